@@ -1,0 +1,428 @@
+Data formats and internal interfaces
+====================================
+
+These are the formats that every unit, model and testbench shares. The
+picture arithmetic below is the bit-exact definition that the C++ model and
+the RTL both implement. Integer division is never used. ``>>`` is an
+arithmetic (flooring) shift on signed values.
+
+Video timing
+------------
+
+Every video interface uses the VESA 1024x768 at 60 Hz timing at 65 MHz.
+
+============  ======  ===========  =====  ==========  =====
+Direction     Active  Front porch  Sync   Back porch  Total
+============  ======  ===========  =====  ==========  =====
+Horizontal    1024    24           136    160         1344
+Vertical      768     3            6      29          806
+============  ======  ===========  =====  ==========  =====
+
+Both syncs are active low. A line lasts 20.677 us, which is 1861 clocks of
+``clk_warp`` (90 MHz) and 2481 clocks of ``clk_mem`` (120 MHz). Lines are
+numbered from the first active line, so line 768 is the first front-porch
+line and line 805 the last back-porch line.
+
+For simulation only, register ``TEST_VLINES`` reduces the number of active
+lines of every input check and of the output timing (blanking is unchanged).
+Its reset value is 768. The short frames of CI use it.
+
+LVDS bit mapping
+----------------
+
+The scene input and both panels use the 24-bit VESA (SPWG) mapping on four
+data pairs and one clock pair. Each pair carries a 7-bit word per pixel
+clock. Bit 6 of a word is sent first. The clock pair carries ``1100011``.
+
+====  =====  =====  =====  =====  =====  =====  =====
+Pair  bit 6  bit 5  bit 4  bit 3  bit 2  bit 1  bit 0
+====  =====  =====  =====  =====  =====  =====  =====
+Y0    G0     R5     R4     R3     R2     R1     R0
+Y1    B1     B0     G5     G4     G3     G2     G1
+Y2    DE     VS     HS     B5     B4     B3     B2
+Y3    0      B7     B6     G7     G6     R7     R6
+====  =====  =====  =====  =====  =====  =====  =====
+
+HS and VS are sent with their active-low polarity. On ODDR71B the word bit 6
+goes to D0. The receiver takes the word whose clock pattern is ``1100011``
+as aligned.
+
+Layers and texels
+-----------------
+
+=========  ============  ========  ============  =====================
+Layer      Source size   Texel     Tile (w x h)  Expansion to 8 bits
+=========  ============  ========  ============  =====================
+scene      1024 x 768    RGB565    4 x 4         ``{r5, r5[4:2]}``, ``{g6, g6[5:4]}``, ``{b5, b5[4:2]}``
+sensor     1024 x 768    8 bit     8 x 4         none
+symbology  1024 x 768    4 bit     8 x 8         ``s4 * 17``
+alerts     256 x 192     2 bit     on chip       ``a2 * 85``
+=========  ============  ========  ============  =====================
+
+The scene is reduced from RGB888 by truncation (``r5 = R[7:3]``,
+``g6 = G[7:2]``, ``b5 = B[7:3]``). Layer indices are scene 0, sensor 1,
+symbology 2 and alerts 3. Color indices are red 0, green 1 and blue 2. Eye 0
+is the left eye.
+
+Texel ``(x, y)`` covers ``[x, x+1) x [y, y+1)`` in source coordinates, so its
+center is at ``(x + 0.5, y + 0.5)``. A texel outside the source reads as 0 in
+every layer.
+
+Tile rows are staggered by tile column. Tile column ``i = x / w`` starts its
+rows ``(i mod 4) * h / 4`` texel rows lower, so with ``o = (i mod 4) * h / 4``
+a texel lies in tile row ``j = (y + o) / h`` at in-tile row ``r = (y + o) mod
+h`` and in-tile column ``c = x mod w``. Column 0 has tile rows 0 to
+``H/h - 1``, and the other columns have one more, part of which lies above
+the source and reads as 0.
+
+A tile is one SDRAM burst of eight 32-bit words (32 bytes). Texel ``(r, c)``
+is element ``n = r * w + c`` of the tile. A scene element is 16 bits at byte
+``2n``, a sensor element 8 bits at byte ``n``, and a symbology element 4 bits
+at nibble ``n`` (low nibble first). Byte ``b`` of the tile is byte ``b mod
+4`` (little-endian) of word ``b / 4``.
+
+SDRAM map
+---------
+
+Each SDRAM is 4 banks x 4096 rows x 256 columns x 32 bits. A tile address
+inside one part is 19 bits: bank (2), row (12) and tile column in the row
+(5). Tile ``(i, j)`` of layer ``L`` and buffer ``f`` (0 to 2) is placed by:
+
+* part ``p = (i + (i >> 2) + j) mod 2``
+* bank ``i[3:2]``
+* row ``ROW_BASE[L] + f * ROWS[L] + j``
+* tile column in the row ``{i[7:4], i[1]}`` (scene), ``{0, i[6:4], i[1]}`` (sensor and symbology)
+
+========== ========= ======= =========================
+Layer      ROW_BASE  ROWS    tile columns x tile rows
+========== ========= ======= =========================
+scene      0         193     256 x 193
+sensor     600       193     128 x 193
+symbology  1200      97      128 x 97
+========== ========= ======= =========================
+
+The part select sends the tiles that a level source row enters (all with one
+value of ``i mod 4``) to both parts alternately, and the bank rotates with
+``i[3:2]`` over the same tiles.
+
+Geometry
+--------
+
+Output pixel ``(x, y)`` has its center at ``(x, y)`` in display coordinates.
+Each eye and color has a mesh of 33 x 25 nodes. Node ``(n, m)`` lies at
+display position ``(32n, 32m)`` and is stored at index ``k = 33m + n``. A node
+is the head-frame direction of its display point, three signed 18-bit values
+``(dx, dy, dz)`` in Q2.16 (value = integer / 65536). The head frame has x to
+the right, y down and z forward. In the mesh store a node is one 72-bit
+SECDED word of 64 data bits ``{10'b0, dz, dy, dx}``.
+
+The pose is a rotation matrix ``R`` of nine signed 18-bit Q2.16 elements
+``r[a][b]``, row-major, which turns a head-frame direction into the source
+frame. The source projection registers are ``PROJ_F`` (unsigned 16 bits,
+Q10.6 texels), ``PROJ_CX`` and ``PROJ_CY`` (signed 18 bits, Q11.6 texels).
+
+Coordinates are signed 18-bit Q11.6 texel values (range -2048 to
+2047.984375). Each node yields two coordinate pairs per line: rotated
+``(u, v)`` from ``s = R d``, and fixed ``(uf, vf)`` from ``s = d``. Each layer
+selects one of them (``LAYER_CTRL.world``). The alert layer always uses the
+fixed pair divided by 4, ``ua = uf >> 2`` and ``va = vf >> 2``.
+
+Rotation, for each output component ``a``::
+
+    acc  = r[a][0]*dx + r[a][1]*dy + r[a][2]*dz        (exact, 38 bits)
+    s[a] = sat18((acc + 2^15) >> 16)
+
+Reciprocal. A node is invalid when ``s[2] < 2^14`` (below 0.25). Otherwise
+``sh`` is 0, 1 or 2 so that ``m = s[2] << sh`` lies in ``[2^16, 2^17)``::
+
+    idx = m[15:8]          fr = m[7:0]
+    T[k] = round(2^24 / (256 + k))            k = 0 .. 256 (T[0] = 65536)
+    rm   = T[idx] - (((T[idx] - T[idx+1]) * fr + 128) >> 8)
+
+``round`` is round half up. Projection of ``a`` in 0 and 1::
+
+    q[a] = sat18((s[a] * rm + 2^(15 - sh)) >> (16 - sh))      (ratio, Q2.16)
+    c[a] = sat18(C[a] + ((PROJ_F * q[a] + 2^15) >> 16))       (Q11.6)
+
+where ``C[0] = PROJ_CX``, ``C[1] = PROJ_CY`` and ``sat18`` clamps to
+``[-2^17, 2^17 - 1]``. The rotated pair is ``(u, v) = (c[0], c[1])``. The same
+steps with ``s = d`` give ``(uf, vf)``.
+
+Vertical interpolation. For output line ``y``, ``m = y >> 5`` and ``fy = y &
+31``. For each node column ``n`` and each coordinate::
+
+    P[n] = (N[m][n] * (32 - fy) + N[m+1][n] * fy) >> 5
+
+``P[n]`` is valid when both nodes are valid.
+
+Horizontal interpolation. For pixel ``x``, ``n = x >> 5`` and ``k = x & 31``::
+
+    coord(x) = (32 * P[n] + k * (P[n+1] - P[n])) >> 5
+
+which a forward-difference accumulator produces exactly. A pixel whose
+``P[n]`` or ``P[n+1]`` is invalid samples 0 from every layer that uses that
+coordinate pair.
+
+Bilinear filter
+---------------
+
+For a layer sample at ``(u, v)`` in that layer's texels (Q11.6)::
+
+    a  = u - 32          b  = v - 32
+    x0 = a >> 6          y0 = b >> 6
+    fx = a & 63          fy = b & 63
+    top = t(x0, y0)   * 64 + (t(x0+1, y0)   - t(x0, y0))   * fx
+    bot = t(x0, y0+1) * 64 + (t(x0+1, y0+1) - t(x0, y0+1)) * fx
+    val = (top * 64 + (bot - top) * fy + 2048) >> 12
+
+``t`` is the 8-bit expanded texel of the color being computed (the scene
+channel of that color, or the monochrome value). ``val`` lies in 0 to 255.
+
+Blend
+-----
+
+Each layer has ``LAYER_CTRL`` (enable, world, mode), ``ALPHA`` (9 bits, 0 to
+256) and ``TINT`` (9 bits per color, 0 to 256). Scene and sensor are image
+layers, symbology and alerts are overlay layers. For color ``c`` with the
+filtered value ``val`` of layer ``L``:
+
+* image layer: ``col = (val * TINT[c] + 128) >> 8`` and ``k = ALPHA``
+* overlay layer: ``col = (255 * TINT[c] + 128) >> 8`` and ``k = (val * ALPHA + 128) >> 8``
+
+Starting from ``acc = 0``, the layers are applied in the order scene,
+sensor, symbology, alerts. A layer that is disabled, masked or not built is
+skipped::
+
+    mode 0 (over): acc = (acc * 256 + (col - acc) * k + 128) >> 8
+    mode 1 (add):  acc = min(255, acc + ((col * k + 128) >> 8))
+
+``acc`` is the 8-bit output of color ``c``. A layer is masked on a line when
+its input is lost or not latched, or when it uses the rotated pair and the
+line's pose age limit is reached. A pixel of a line that is not finished in
+time is black.
+
+Fragments
+---------
+
+The warp works on pixel pairs. For line ``y`` it issues, for every pair
+``(2q, 2q+1)``, one fragment per color in the order red, green, blue, which
+is 1536 fragments per line and eye. A fragment carries one window per stored
+layer. The window of a layer is the 4x4 texel block at ``(wx, wy)`` that
+holds the 2x2 bilinear quads of both pixels, with ``wx = min(x0)`` and ``wy =
+min(y0)`` over the two pixels. When ``|x0(2q) - x0(2q+1)| > 2`` or
+``|y0(2q) - y0(2q+1)| > 2`` in any layer, the pair is split and each pixel is
+issued as a fragment of its own (a second clock), and the split counter
+counts it.
+
+The window of a fragment reads one texel from each of the 16 store banks.
+Bank ``(bx, by)`` holds the texels with ``x mod 4 = bx`` and ``y mod 4 = by``.
+A window spans at most two tile columns and two tile rows in each column, so
+it touches at most four tiles, and these lie in four different directory tag
+banks ``(i mod 2, j mod 2)``.
+
+Tile cache
+----------
+
+============  =====  ======  ===========  ===================================
+Layer         Slots  Texels  Bank words   Bank address
+============  =====  ======  ===========  ===================================
+scene         1024   16K     1024 x 18    ``slot``
+sensor        1024   32K     2048 x 9     ``{slot, c[2]}``
+symbology     512    32K     2048 x 9     ``{slot, r[2], c[2]}``
+============  =====  ======  ===========  ===================================
+
+A bank word holds one texel and its parity (even parity over the texel
+bits, in the top bit). Each eye has its own 16 banks per layer, and a fill
+writes both eyes' banks together.
+
+The directory of a layer is shared by both eyes. Its slots form four tag
+banks (one per ``(i mod 2, j mod 2)``) of ``WAYS``-way sets. The set index in
+a tag bank is ``SET(i >> 1, j >> 1)``. The tag is ``{buffer, i, j}`` with a
+valid bit and parity. ``WAYS`` and ``SET`` are fixed by the cycle-level
+model. The starting point is ``WAYS = 4`` and ``SET(a, b) = (a + 8 * b) mod
+S``, where ``S`` is the number of sets per tag bank (64 for 1024 slots).
+
+A slot is replaceable when no fragment of either eye that refers to it is
+still queued. Each slot keeps, per eye, the sequence number of the last
+fragment that referred to it. The slot is in use while that number lies
+between the eye's consumed and issued fragment counters. A slot never
+replaced while in use keeps ownership safe even if the stored number is
+stale, because a stale number can only make a free slot look busy.
+
+A miss sends one request per tile to the part that holds it. Each SDRAM
+part serves the misses of one layer in order, so completion is counted per
+layer and part. The fill data is written to both eyes' stores before the
+completion count is incremented. A fragment waits at the head of its eye's
+queue until the completion count of every (layer, part) it depends on has
+reached the sequence number that the tag stage gave it. A miss already
+pending for the other eye is merged: the second fragment waits on the same
+sequence number.
+
+When a newly latched buffer index differs from the previous one of a layer,
+every tag of that layer is invalidated by a sweep before the blanking
+warm-up starts. Tags carry the buffer index, so a buffer that is latched
+again without a new frame keeps its tiles.
+
+Messages
+--------
+
+All fields are little-endian bit vectors in the order given, lowest first.
+
+============  ======================================================  =====
+Message       Fields                                                  Bits
+============  ======================================================  =====
+miss request  slot (10), i (8), j (8), buffer (2), epoch (2), spare   32 + 7 SECDED
+completion    gray-coded count per (layer, part) (8), epoch (2)       TMR
+============  ======================================================  =====
+
+The miss request crosses from ``clk_warp`` to ``clk_mem`` through an
+asynchronous FIFO per layer and part whose entries are (39,32) SECDED words.
+The completion count crosses the other way as a gray code through three
+synchronizer chains, voted after the last flop. The epoch changes at every
+reset of either side, and a request or completion of an old epoch is
+dropped. The message model in formal/ fixes the remaining rules and
+doc/protocol.rst records them.
+
+SECDED
+------
+
+Every SECDED word in the design uses the code of ``rtl/common/secded.sv``:
+extended Hamming, check bit ``k`` (``k < r``) covering the data positions
+whose codeword index (counting from 1, powers of two skipped) has bit ``k``
+set, and a last bit for overall even parity. A single error is corrected,
+and a double error is flagged and counted.
+
+Internal interfaces
+-------------------
+
+All interfaces are valid/ready unless stated. Widths are in brackets.
+
+Scene receiver to scene writer (``clk_scene``)
+
+=============  ====  ==================================================
+Signal         Dir   Meaning
+=============  ====  ==================================================
+pix_valid      out   a pixel word is present (one per clock when aligned)
+pix_de         out   data enable
+pix_hsync_n    out   horizontal sync, active low
+pix_vsync_n    out   vertical sync, active low
+pix_rgb[24]    out   ``{R, G, B}``, 8 bits each
+rx_locked      out   PLL locked and word alignment found
+=============  ====  ==================================================
+
+Cache to SDRAM port, per layer and part (``clk_mem``)
+
+=============  ====  ==================================================
+Signal         Dir   Meaning
+=============  ====  ==================================================
+miss_valid     c>m   a decoded miss request is offered
+miss_ready     m>c   the port accepts it and will read the tile
+miss_buffer[2] c>m   buffer index
+miss_i[8]      c>m   tile column
+miss_j[8]      c>m   tile row
+miss_slot[10]  c>m   slot
+miss_epoch[2]  c>m   epoch
+fill_valid     m>c   one word of a tile, never stalled
+fill_word[3]   m>c   word index in the tile
+fill_data[32]  m>c   word
+fill_slot[10]  m>c   slot of the accepted request
+fill_epoch[2]  m>c   epoch of the accepted request
+fill_last      m>c   last word, the tile is complete
+=============  ====  ==================================================
+
+The cache offers a miss only when it can take the eight words of every
+accepted and undelivered request and of this one, so ``fill_valid`` needs
+no back-pressure. The port returns the words of one layer's requests in
+order.
+
+Warp to cache, per eye (``clk_warp``)
+
+==================  ====  ===============================================
+Signal              Dir   Meaning
+==================  ====  ===============================================
+frag_valid          w>c   a fragment is offered
+frag_ready          c>w   accepted by the tag stage
+frag_win_x[3][12]   w>c   window column per stored layer, signed
+frag_win_y[3][12]   w>c   window row per stored layer, signed
+frag_win_en[3]      w>c   the layer is sampled by this fragment
+frag_side[SIDE_W]   w>c   payload returned unchanged with the window
+win_valid           c>w   the fragment's windows are read
+win_ready           w>c   the datapath takes them
+win_scene[16][16]   c>w   texel ``T(wx + n mod 4, wy + n / 4)`` at index ``n``
+win_sensor[16][8]   c>w   same order
+win_symbol[16][4]   c>w   same order
+win_masked[3]       c>w   the layer's samples are to be dropped
+win_side[SIDE_W]    c>w   the payload
+==================  ====  ===============================================
+
+Texels outside the source read as 0 and need no tile. Fragments leave in
+the order they entered.
+
+Frame control (``clk_warp`` and ``clk_mem``)
+
+==================  ====  ===============================================
+Signal              Dir   Meaning
+==================  ====  ===============================================
+latch_req           w>m   toggle, latch the newest ready buffer per layer
+latch_ack           m>w   toggle, answer held until the next request
+latch_buffer[3][2]  m>w   latched buffer per stored layer
+latch_live[3]       m>w   a frame was published since the input returned
+sweep_start[3]      w>c   invalidate the layer's tags (new buffer index)
+sweep_busy[3]       c>w   sweep under way
+==================  ====  ===============================================
+
+Line buffers (``clk_warp`` write side, per eye)
+
+==================  ====  ===============================================
+Signal              Dir   Meaning
+==================  ====  ===============================================
+lb_we               w>s   write one pixel
+lb_slot[2]          w>s   line slot, output line mod 4
+lb_x[10]            w>s   pixel
+lb_rgb[24]          w>s   ``{R, G, B}``
+lb_done             w>s   pulse, the line in ``lb_slot`` is complete
+lb_line[10]         w>s   output line number of that line
+scan_line[10]       s>w   output line being scanned out (synchronized)
+scan_frame          s>w   toggles at the start of line 0
+==================  ====  ===============================================
+
+Register bus (``clk_warp``)
+
+==================  ====  ===============================================
+Signal              Dir   Meaning
+==================  ====  ===============================================
+bus_wr              h>u   write strobe
+bus_rd              h>u   read strobe
+bus_addr[16]        h>u   word address
+bus_wdata[32]       h>u   write data
+bus_rdata[32]       u>h   read data two clocks after ``bus_rd``, 0 when
+                          the address is not the unit's
+==================  ====  ===============================================
+
+Test case files
+---------------
+
+The models, the testbench and the optics generator exchange these files in
+tests/cases/ and in build folders.
+
+=================  =========================================================
+File               Format
+=================  =========================================================
+``*.ppm``          binary P6, 8 bits per channel (scene sources, outputs)
+``*.pgm``          binary P5 (sensor at maxval 255, symbology at 15,
+                   alerts at 3 and 256 x 192)
+``meshes.txt``     six meshes in the order ``eye * 3 + color``, 825 lines
+                   each of ``dx dy dz`` as decimal Q2.16 integers, node order
+                   ``k = 33m + n``
+``poses.txt``      one pose a line, ``serial r00 r01 r02 r10 .. r22`` as
+                   decimal Q2.16 integers
+``regs.txt``       register writes, ``address value`` in hexadecimal, applied
+                   in order
+``schedule.txt``   one output line a line, ``line pose_serial world_masked
+                   layer_mask`` in decimal, ``layer_mask`` bit ``L`` set when
+                   layer ``L`` is masked on that line
+=================  =========================================================
+
+The schedule records what the timing decided, so the picture model needs no
+timing. The testbench writes it from the design and checks the timing rules
+on it separately.
