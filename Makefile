@@ -12,5 +12,6 @@ include perf/perf.mk
 include formal/formal.mk
 include tb/tb.mk
 include flow/flow.mk
+include tb/unit/common/common.mk
 
 test: lint model-test sim synth bit

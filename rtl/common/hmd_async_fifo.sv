@@ -1,0 +1,72 @@
+// Dual-clock FIFO with gray-coded, triplicated pointers in distributed RAM.
+module hmd_async_fifo #(
+  parameter int W = 8,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic         wclk,
+  input  logic         wrst,
+  input  logic         w_valid,
+  output logic         w_ready,
+  input  logic [W-1:0] w_data,
+  input  logic         rclk,
+  input  logic         rrst,
+  output logic         r_valid,
+  input  logic         r_ready,
+  output logic [W-1:0] r_data
+);
+
+  localparam int P = DEPTH_LOG2 + 1;
+
+  function automatic logic [P-1:0] to_gray(input logic [P-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [P-1:0] from_gray(input logic [P-1:0] g);
+    logic [P-1:0] b;
+    b[P-1] = g[P-1];
+    for (int i = P - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [W-1:0] mem [1 << DEPTH_LOG2];
+
+  // WRITE SIDE
+  logic [P-1:0] wptr, wptr_gray, rptr_gray_wclk, rptr_wclk;
+  logic         push;
+
+  assign rptr_wclk = from_gray(rptr_gray_wclk);
+  assign w_ready   = !wrst && (wptr - rptr_wclk) != P'(1 << DEPTH_LOG2);
+  assign push      = w_valid && w_ready;
+
+  hmd_tmr_reg #(.W(P)) u_wptr (
+    .clk(wclk), .rst(wrst), .en(push), .d(wptr + 1'b1), .q(wptr), .mismatch()
+  );
+
+  hmd_tmr_reg #(.W(P)) u_wptr_gray (
+    .clk(wclk), .rst(wrst), .en(1'b1), .d(to_gray(wptr)), .q(wptr_gray), .mismatch()
+  );
+
+  always_ff @(posedge wclk)
+    if (push) mem[wptr[DEPTH_LOG2-1:0]] <= w_data;
+
+  // READ SIDE
+  logic [P-1:0] rptr, rptr_gray, wptr_gray_rclk;
+  logic         pop;
+
+  assign r_valid = !rrst && rptr_gray != wptr_gray_rclk;
+  assign pop     = r_valid && r_ready;
+  assign r_data  = mem[rptr[DEPTH_LOG2-1:0]];
+
+  hmd_tmr_reg #(.W(P)) u_rptr (
+    .clk(rclk), .rst(rrst), .en(pop), .d(rptr + 1'b1), .q(rptr), .mismatch()
+  );
+
+  hmd_tmr_reg #(.W(P)) u_rptr_gray (
+    .clk(rclk), .rst(rrst), .en(1'b1), .d(to_gray(rptr + P'(pop))), .q(rptr_gray), .mismatch()
+  );
+
+  // CROSSINGS
+  hmd_sync2 #(.W(P)) u_sync_rptr (.clk(wclk), .d(rptr_gray), .q(rptr_gray_wclk));
+  hmd_sync2 #(.W(P)) u_sync_wptr (.clk(rclk), .d(wptr_gray), .q(wptr_gray_rclk));
+
+endmodule
