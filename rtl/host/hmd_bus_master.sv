@@ -1,0 +1,117 @@
+// Register bus master: decodes SPI frames into bus reads and writes.
+module hmd_bus_master (
+  input  logic        clk,              // clk_warp
+  input  logic        rst,
+  input  logic        frame_active,
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  output logic [7:0]  tx_byte,
+  output logic        bus_wr,
+  output logic        bus_rd,
+  output logic [15:0] bus_addr,
+  output logic [31:0] bus_wdata,
+  input  logic [31:0] bus_rdata,
+  output logic        tmr_mismatch
+);
+
+  localparam logic [7:0] CMD_WRITE = 8'h01;
+  localparam logic [7:0] CMD_READ  = 8'h02;
+
+  typedef enum logic [1:0] {CMD_NONE, CMD_WR, CMD_RD, CMD_IGNORE} command_t;
+
+  typedef struct packed {
+    logic [2:0]  index;                 // bytes received, saturating at 4
+    logic [1:0]  phase;                 // byte within the data word
+    command_t    command;
+    logic [15:0] addr;                  // address of the next word
+  } frame_t;
+
+  // FRAME STATE
+  frame_t frame, frame_next;
+
+  hmd_tmr_reg #(.W($bits(frame_t))) frame_reg (
+    .clk, .rst, .en(1'b1), .d(frame_next), .q(frame), .mismatch(tmr_mismatch)
+  );
+
+  logic [23:0] write_shift;
+  logic [31:0] read_next, read_word;
+  logic [1:0]  read_pending;
+  logic        issue_read, issue_write;
+
+  always_comb begin
+    frame_next  = frame;
+    issue_read  = 1'b0;
+    issue_write = 1'b0;
+    if (!frame_active) begin
+      frame_next = '{index: '0, phase: '0, command: CMD_NONE, addr: '0};
+    end else if (byte_valid) begin
+      if (frame.index != 3'd4) frame_next.index = frame.index + 3'd1;
+      unique case (frame.index)
+        3'd0: frame_next.command = byte_data == CMD_WRITE ? CMD_WR
+                                 : byte_data == CMD_READ  ? CMD_RD : CMD_IGNORE;
+        3'd1: frame_next.addr[15:8] = byte_data;
+        3'd2: begin
+          // A read keeps the address of the word after the one being fetched.
+          frame_next.addr = {frame.addr[15:8], byte_data};
+          if (frame.command == CMD_RD) begin
+            issue_read      = 1'b1;
+            frame_next.addr = {frame.addr[15:8], byte_data} + 16'd1;
+          end
+        end
+        default: begin
+          // Byte 3 is the first write byte or the read dummy. Reads then run a word ahead.
+          frame_next.phase = frame.phase + 2'd1;
+          if (frame.command == CMD_WR && frame.phase == 2'd3) begin
+            issue_write     = 1'b1;
+            frame_next.addr = frame.addr + 16'd1;
+          end
+          if (frame.command == CMD_RD && (frame.index == 3'd3 || frame.phase == 2'd3)) begin
+            issue_read       = 1'b1;
+            frame_next.phase = '0;
+            frame_next.addr  = frame.addr + 16'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // BUS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_wr       <= 1'b0;
+      bus_rd       <= 1'b0;
+      bus_addr     <= '0;
+      bus_wdata    <= '0;
+      write_shift  <= '0;
+      read_pending <= '0;
+      read_next    <= '0;
+      read_word    <= '0;
+    end else begin
+      bus_wr       <= issue_write;
+      bus_rd       <= issue_read;
+      read_pending <= {read_pending[0], bus_rd};
+      if (byte_valid) write_shift <= {write_shift[15:0], byte_data};
+      if (issue_write) begin
+        bus_addr  <= frame.addr;
+        bus_wdata <= {write_shift, byte_data};
+      end else if (issue_read) begin
+        bus_addr <= frame.index == 3'd2 ? {frame.addr[15:8], byte_data} : frame.addr;
+      end
+      if (read_pending[1]) read_next <= bus_rdata;
+      if (issue_read && frame.index != 3'd2) read_word <= read_next;
+    end
+  end
+
+  // The byte that leaves next is chosen from the state after this byte.
+  always_comb begin
+    tx_byte = '0;
+    if (frame.command == CMD_RD && frame.index == 3'd4)
+      unique case (frame.phase)
+        2'd0: tx_byte = read_word[31:24];
+        2'd1: tx_byte = read_word[23:16];
+        2'd2: tx_byte = read_word[15:8];
+        2'd3: tx_byte = read_word[7:0];
+      endcase
+  end
+
+endmodule

@@ -1,0 +1,129 @@
+// Scanout of both eyes: timing, line buffers, underrun counts and the crossings to clk_warp.
+module hmd_scanout (
+  // WARP SIDE (clk_warp)
+  input  logic        clk_warp,
+  input  logic        warp_rst,         // clk_warp reset, joined with the clk_pix reset
+  input  logic [9:0]  test_vlines,
+  input  logic        lb_we [2],
+  input  logic [1:0]  lb_slot [2],
+  input  logic [9:0]  lb_x [2],
+  input  logic [23:0] lb_rgb [2],
+  input  logic        lb_done [2],
+  input  logic [9:0]  lb_line [2],
+  output logic [9:0]  scan_line,
+  output logic        scan_frame,
+  output logic [15:0] underrun_count [2],
+  // PANEL SIDE (clk_pix)
+  input  logic        clk_pix,
+  input  logic        pix_rst,          // clk_pix reset, joined with the clk_warp reset
+  output logic [23:0] panel_rgb [2],
+  output logic        panel_de,
+  output logic        panel_hsync_n,
+  output logic        panel_vsync_n,
+  output logic        frame_toggle,
+  output logic        tmr_mismatch
+);
+
+  // TIMING
+  logic [9:0]  active_lines, v, v_active;
+  logic [10:0] h;
+  logic        de, hsync_n, vsync_n, line_start, frame_start;
+
+  hmd_word_sync #(.W(10), .INIT(10'd768)) vlines_sync (
+    .clk(clk_pix), .rst(pix_rst), .d(test_vlines), .q(active_lines)
+  );
+
+  hmd_timing_gen timing (
+    .clk(clk_pix), .rst(pix_rst), .active_lines, .h, .v, .v_active, .de, .hsync_n, .vsync_n,
+    .line_start, .frame_start, .tmr_mismatch
+  );
+
+  // LINE BUFFERS
+  logic [23:0] line_rgb [2];
+  logic        line_ready [2];
+  logic        underrun [2];
+
+  for (genvar eye = 0; eye < 2; eye++) begin : gen_eye
+    hmd_line_buffer buffer (
+      .clk_warp, .warp_rst,
+      .lb_we(lb_we[eye]), .lb_slot(lb_slot[eye]), .lb_x(lb_x[eye]), .lb_rgb(lb_rgb[eye]),
+      .lb_done(lb_done[eye]), .lb_line(lb_line[eye]),
+      .clk_pix, .pix_rst,
+      .rd_en(de), .rd_slot(v[1:0]), .rd_x(h[9:0]), .rd_rgb(line_rgb[eye]),
+      .line_check(line_start && v < v_active), .check_line(v),
+      .line_ready(line_ready[eye]), .underrun(underrun[eye])
+    );
+  end
+
+  // OUTPUT PIPELINE
+  // Both eyes leave through the same two registers, so the panels stay on the same clock.
+  logic de_read, hsync_read, vsync_read;
+
+  always_ff @(posedge clk_pix) begin
+    if (pix_rst) begin
+      de_read       <= 1'b0;
+      hsync_read    <= 1'b1;
+      vsync_read    <= 1'b1;
+      panel_de      <= 1'b0;
+      panel_hsync_n <= 1'b1;
+      panel_vsync_n <= 1'b1;
+      panel_rgb     <= '{default: '0};
+    end else begin
+      de_read       <= de;
+      hsync_read    <= hsync_n;
+      vsync_read    <= vsync_n;
+      panel_de      <= de_read;
+      panel_hsync_n <= hsync_read;
+      panel_vsync_n <= vsync_read;
+      for (int eye = 0; eye < 2; eye++)
+        panel_rgb[eye] <= (de_read && line_ready[eye]) ? line_rgb[eye] : '0;
+    end
+  end
+
+  // UNDERRUN COUNTS
+  logic [15:0] underrun_binary [2], underrun_gray [2], underrun_synced [2];
+
+  for (genvar eye = 0; eye < 2; eye++) begin : gen_count
+    always_ff @(posedge clk_pix) begin
+      if (pix_rst) begin
+        underrun_binary[eye] <= '0;
+        underrun_gray[eye]   <= '0;
+      end else begin
+        if (underrun[eye] && underrun_binary[eye] != '1)
+          underrun_binary[eye] <= underrun_binary[eye] + 16'd1;
+        underrun_gray[eye] <= underrun_binary[eye] ^ (underrun_binary[eye] >> 1);
+      end
+    end
+
+    hmd_word_sync #(.W(16)) count_sync (
+      .clk(clk_warp), .rst(warp_rst), .d(underrun_gray[eye]), .q(underrun_synced[eye])
+    );
+
+    always_comb
+      for (int bit_index = 0; bit_index < 16; bit_index++)
+        underrun_count[eye][bit_index] = ^(underrun_synced[eye] >> bit_index);
+  end
+
+  // SCAN POSITION
+  logic [9:0] line_gray, line_synced;
+
+  always_ff @(posedge clk_pix) begin
+    if (pix_rst) begin
+      line_gray    <= '0;
+      frame_toggle <= 1'b0;
+    end else begin
+      line_gray <= v ^ (v >> 1);
+      if (frame_start) frame_toggle <= !frame_toggle;
+    end
+  end
+
+  hmd_word_sync #(.W(10)) line_sync (
+    .clk(clk_warp), .rst(warp_rst), .d(line_gray), .q(line_synced)
+  );
+  hmd_sync2 #(.W(1)) frame_sync (.clk(clk_warp), .d(frame_toggle), .q(scan_frame));
+
+  always_comb
+    for (int bit_index = 0; bit_index < 10; bit_index++)
+      scan_line[bit_index] = ^(line_synced >> bit_index);
+
+endmodule
