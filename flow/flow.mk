@@ -1,1 +1,57 @@
-# rules of flow
+# Lint, synthesis, place and route, packing and the full-size runs
+TOP      ?= hmd_top
+RTL_PKG  := rtl/common/hmd_pkg.sv
+RTL_SRC  := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*/*.sv)))
+PRIM_SRC := $(sort $(wildcard tb/primitives/*.sv) $(wildcard tb/primitives/*.v))
+LPF      := constraints/hmd_top.lpf
+SYN      := $(BUILD)/synth
+PNR      := $(BUILD)/pnr
+SEED     ?= 1
+SEEDS    ?= 1 2 3 4
+NEXTPNR  := nextpnr-ecp5 --85k --package CABGA381 --speed 8
+STAGE    := scripts/stage.sh
+
+.PHONY: lint synth pack pnr bit full ooc
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
+	  $(PRIM_SRC) $(RTL_SRC) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint.log | scripts/check_lint.py
+
+synth:
+	@mkdir -p $(SYN)
+	printf '%s\n' $(RTL_SRC) > $(SYN)/files.f
+	$(STAGE) $(SYN)/synth flow/synth.tcl $(RTL_SRC) -- \
+	  env TOP=$(TOP) OUT=$(SYN) FILELIST=$(SYN)/files.f TMPDIR=/tmp yosys -q -l $(SYN)/synth.log -c flow/synth.tcl
+	$(PYTHON) scripts/check_tmr.py $(SYN)/$(TOP).json
+
+# CI packs the synthesized design for the device without placing it.
+pack: synth
+	$(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --pack-only -l $(SYN)/pack.log -q
+	$(PYTHON) scripts/check_pins.py $(LPF)
+
+pnr: synth
+	@mkdir -p $(PNR)/seed$(SEED)
+	$(STAGE) $(PNR)/seed$(SEED)/pnr $(SYN)/$(TOP).json $(LPF) flow/flow.mk -- \
+	  $(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
+	  --report $(PNR)/seed$(SEED)/report.json --write $(PNR)/seed$(SEED)/routed.json \
+	  --textcfg $(PNR)/seed$(SEED)/$(TOP).config -l $(PNR)/seed$(SEED)/pnr.log -q \
+	  || true
+	$(PYTHON) scripts/check_timing.py $(PNR)/seed$(SEED)/report.json flow/clocks.csv
+
+bit: pnr
+	ecppack --compress $(PNR)/seed$(SEED)/$(TOP).config $(PNR)/seed$(SEED)/$(TOP).bit
+
+# Full-size runs: the committed seed and three others side by side.
+full: synth
+	$(foreach s,$(SEEDS),($(MAKE) --no-print-directory pnr SEED=$(s) > $(BUILD)/full-seed$(s).log 2>&1; echo $$? > $(BUILD)/full-seed$(s).rc) &) wait
+	$(PYTHON) scripts/full_report.py $(PNR) flow/clocks.csv $(SEEDS)
+
+# Out-of-context timing of one unit: make ooc TOP=<module> FREQ=<MHz>
+ooc:
+	@mkdir -p $(BUILD)/ooc/$(TOP)
+	printf '%s\n' $(RTL_SRC) > $(BUILD)/ooc/$(TOP)/files.f
+	env TOP=$(TOP) OUT=$(BUILD)/ooc/$(TOP) FILELIST=$(BUILD)/ooc/$(TOP)/files.f TMPDIR=/tmp \
+	  yosys -q -l $(BUILD)/ooc/$(TOP)/synth.log -c flow/synth.tcl
+	$(NEXTPNR) --json $(BUILD)/ooc/$(TOP)/$(TOP).json --out-of-context --freq $(FREQ) --placer static \
+	  --report $(BUILD)/ooc/$(TOP)/report.json -l $(BUILD)/ooc/$(TOP)/pnr.log -q || true
+	$(PYTHON) scripts/check_timing.py $(BUILD)/ooc/$(TOP)/report.json
