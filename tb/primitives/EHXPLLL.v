@@ -51,19 +51,22 @@ module EHXPLLL #(
   output CLKINTFB
 );
 
-  // INPUT PERIOD
-  real    last_edge;
-  real    period_in;
-  real    period_prev;
+  // REFERENCE WINDOWS
+  // Outputs are re-phased to CLKI once every CLKI_DIV reference periods, so they stay locked to
+  // a drifting reference instead of accumulating the rounding of the delay values.
+  real    window_start;
+  real    window;
+  real    window_prev;
+  integer ref_count;
+  integer windows;
   integer stable_count;
-  real    vco_period;
   reg     running;
 
   initial begin
     CLKOP = 1'b0; CLKOS = 1'b0; CLKOS2 = 1'b0; CLKOS3 = 1'b0;
     LOCK = 1'b0; running = 1'b0;
-    last_edge = -1.0; period_in = 0.0; period_prev = 0.0;
-    stable_count = 0; vco_period = 0.0;
+    window_start = -1.0; window = 0.0; window_prev = 0.0;
+    ref_count = 0; windows = 0; stable_count = 0;
   end
 
   assign INTLOCK  = LOCK;
@@ -80,38 +83,61 @@ module EHXPLLL #(
     end
   endfunction
 
-  // The input period is tracked edge to edge, so a drifting reference moves every output with it.
+  // Output half periods in one window; every output must fit a whole number of them.
+  localparam integer VCO_PER_WINDOW = CLKFB_DIV * (FEEDBK_PATH == "CLKOS"  ? CLKOS_DIV  :
+                                                   FEEDBK_PATH == "CLKOS2" ? CLKOS2_DIV :
+                                                   FEEDBK_PATH == "CLKOS3" ? CLKOS3_DIV : CLKOP_DIV);
+  localparam integer HALVES_OP  = 2 * VCO_PER_WINDOW / CLKOP_DIV;
+  localparam integer HALVES_OS  = 2 * VCO_PER_WINDOW / CLKOS_DIV;
+  localparam integer HALVES_OS2 = 2 * VCO_PER_WINDOW / CLKOS2_DIV;
+  localparam integer HALVES_OS3 = 2 * VCO_PER_WINDOW / CLKOS3_DIV;
+
+  initial begin
+    if (HALVES_OP * CLKOP_DIV != 2 * VCO_PER_WINDOW ||
+        (CLKOS_ENABLE == "ENABLED" && HALVES_OS * CLKOS_DIV != 2 * VCO_PER_WINDOW) ||
+        (CLKOS2_ENABLE == "ENABLED" && HALVES_OS2 * CLKOS2_DIV != 2 * VCO_PER_WINDOW) ||
+        (CLKOS3_ENABLE == "ENABLED" && HALVES_OS3 * CLKOS3_DIV != 2 * VCO_PER_WINDOW))
+      $display("EHXPLLL %m: output divider does not fit the reference window, model invalid");
+  end
+
   always @(posedge CLKI or posedge RST) begin
     if (RST) begin
       LOCK <= 1'b0;
       running <= 1'b0;
       stable_count = 0;
-      last_edge = -1.0;
+      ref_count = 0;
+      window_start = -1.0;
     end else begin
-      if (last_edge >= 0.0) begin
-        period_prev = period_in;
-        period_in = $realtime - last_edge;
-        if (period_prev > 0.0 && period_in > 0.98 * period_prev && period_in < 1.02 * period_prev) begin
-          if (stable_count < LOCK_CYCLES) stable_count = stable_count + 1;
-        end else begin
-          stable_count = 0;
+      ref_count = ref_count + 1;
+      if (window_start < 0.0 || ref_count == CLKI_DIV) begin
+        ref_count = 0;
+        if (window_start >= 0.0) begin
+          window_prev = window;
+          window = $realtime - window_start;
+          if (window_prev > 0.0 && window > 0.98 * window_prev && window < 1.02 * window_prev) begin
+            if (stable_count < LOCK_CYCLES) stable_count = stable_count + 1;
+          end else begin
+            stable_count = 0;
+          end
+          running <= (stable_count >= 2);
+          LOCK <= (stable_count >= LOCK_CYCLES);
         end
-        vco_period = period_in * CLKI_DIV / (CLKFB_DIV * feedback_div(0));
-        running <= (stable_count >= 2);
-        LOCK <= (stable_count >= LOCK_CYCLES);
+        window_start = $realtime;
+        windows = windows + 1;
       end
-      last_edge = $realtime;
     end
   end
 
-  // A stopped reference drops LOCK after two expected periods.
+  // A reference that stops drops LOCK and the outputs.
   always begin
-    if (running && period_in > 0.0) begin
-      #(period_in * 2.5);
-      if ($realtime - last_edge > period_in * 2.0) begin
+    if (running && window > 0.0) begin
+      #(window * 1.5);
+      if ($realtime - window_start > window * 1.4) begin
         LOCK <= 1'b0;
         running <= 1'b0;
         stable_count = 0;
+        window_start = -1.0;
+        ref_count = 0;
       end
     end else begin
       #1;
@@ -119,39 +145,64 @@ module EHXPLLL #(
   end
 
   // OUTPUTS
+  // Each output rises at the window start and toggles HALVES - 1 more times within it. The half
+  // period is rounded down to the time precision, so the last low phase absorbs the remainder.
+  integer op_seen = 0, os_seen = 0, os2_seen = 0, os3_seen = 0;
+  integer op_edge, os_edge, os2_edge, os3_edge;
+
   always begin
-    if (running && vco_period > 0.0) begin
-      #(vco_period * CLKOP_DIV / 2.0) CLKOP = ~CLKOP;
+    wait (windows != op_seen);
+    op_seen = windows;
+    if (running) begin
+      CLKOP = 1'b1;
+      for (op_edge = 1; op_edge < HALVES_OP; op_edge = op_edge + 1) begin
+        #(window / HALVES_OP - 0.001);
+        CLKOP = ~CLKOP;
+      end
     end else begin
       CLKOP = 1'b0;
-      #0.5;
     end
   end
 
   always begin
-    if (running && vco_period > 0.0 && CLKOS_ENABLE == "ENABLED") begin
-      #(vco_period * CLKOS_DIV / 2.0) CLKOS = ~CLKOS;
+    wait (windows != os_seen);
+    os_seen = windows;
+    if (running && CLKOS_ENABLE == "ENABLED") begin
+      CLKOS = 1'b1;
+      for (os_edge = 1; os_edge < HALVES_OS; os_edge = os_edge + 1) begin
+        #(window / HALVES_OS - 0.001);
+        CLKOS = ~CLKOS;
+      end
     end else begin
       CLKOS = 1'b0;
-      #0.5;
     end
   end
 
   always begin
-    if (running && vco_period > 0.0 && CLKOS2_ENABLE == "ENABLED") begin
-      #(vco_period * CLKOS2_DIV / 2.0) CLKOS2 = ~CLKOS2;
+    wait (windows != os2_seen);
+    os2_seen = windows;
+    if (running && CLKOS2_ENABLE == "ENABLED") begin
+      CLKOS2 = 1'b1;
+      for (os2_edge = 1; os2_edge < HALVES_OS2; os2_edge = os2_edge + 1) begin
+        #(window / HALVES_OS2 - 0.001);
+        CLKOS2 = ~CLKOS2;
+      end
     end else begin
       CLKOS2 = 1'b0;
-      #0.5;
     end
   end
 
   always begin
-    if (running && vco_period > 0.0 && CLKOS3_ENABLE == "ENABLED") begin
-      #(vco_period * CLKOS3_DIV / 2.0) CLKOS3 = ~CLKOS3;
+    wait (windows != os3_seen);
+    os3_seen = windows;
+    if (running && CLKOS3_ENABLE == "ENABLED") begin
+      CLKOS3 = 1'b1;
+      for (os3_edge = 1; os3_edge < HALVES_OS3; os3_edge = os3_edge + 1) begin
+        #(window / HALVES_OS3 - 0.001);
+        CLKOS3 = ~CLKOS3;
+      end
     end else begin
       CLKOS3 = 1'b0;
-      #0.5;
     end
   end
 
