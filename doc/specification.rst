@@ -1,0 +1,601 @@
+Display processor specification
+===============================
+
+The display processor takes three streamed layers (scene, night sensor and
+symbology) into two SDR SDRAMs, keeps a fourth layer (alerts) on chip, and
+drives two 1024x768 panels at 60 Hz. For every output pixel of each eye and
+color it interpolates an inverse-distortion mesh rotated with the latest head
+pose, samples the four layers with bilinear filters and blends them. The two
+eyes share the pose, the source frames, the output timing and the cache
+directories. They differ in their meshes and in their cache data stores.
+
+The data formats, the bit-exact arithmetic and the internal interfaces are in
+doc/formats.rst and are not repeated here. The external ports and registers
+are in doc/interface.rst, the clocks and resets in doc/clocks.rst, the upset
+classes in doc/protection.rst, the pins and banks in doc/pins.rst and the
+cache fill protocol in doc/protocol.rst.
+
+Units
+-----
+
+=====================================  =====  =================  ====  ======
+Unit                                   Count  Clocks             EBR   MULT18
+=====================================  =====  =================  ====  ======
+Scene receiver and capture             1      clk_scene          0     0
+Sensor and symbology capture           2      clk_sensor,        0     0
+                                              clk_symbol
+Input staging and tiling writer        3      source, clk_mem    16    0
+Return holding store                   1      clk_mem            4     0
+SDRAM controller and arbiter           2      clk_mem            0     0
+Buffer managers                        3      clk_mem            0     0
+Tile cache directory and miss stream   3      clk_warp, clk_mem  0     0
+Tile cache data stores                 6      clk_mem, clk_warp  96    0
+Fragment queue                         2      clk_warp           14    0
+Pose and mesh unit                     2      clk_warp           30    32
+Pixel lane (filters and blend)         4      clk_warp           0     80
+Alert store and read port              1      clk_warp           6     0
+Line buffers and scanout               2      clk_warp, clk_pix  12    0
+Output timing and serializers          1      clk_pix            0     0
+Host SPI port and registers            1      clk_warp           0     0
+Voters, SECDED codecs, scrubbers       1      all                0     0
+Night-mode curve (later release)       2      clk_warp           2     0
+Total                                                            180   112
+=====================================  =====  =================  ====  ======
+
+The pose and mesh units hold the six meshes (24 EBRs), the reciprocal tables
+(2) and the node buffers (4). The device has 208 EBRs and 156 multipliers, so
+28 EBRs and 44 multipliers are spare. Both budgets are derived below. LUT
+figures come from the synthesis report and are not restated here.
+
+Normal operation
+----------------
+
+Each input port captures its own raster in its own clock, checks the format
+and writes whole source rows into a dual-clock staging buffer. The tiling
+writer in ``clk_mem`` cuts complete tiles from staging and writes each as one
+SDRAM burst. A layer is triple-buffered. The buffer manager publishes a
+buffer once both SDRAM parts have completed its last tile write.
+
+At output line 770 of every frame the warp domain latches one published
+buffer per layer for both eyes, together with the blend, projection and
+``CONTROL`` registers. A layer whose latched buffer index changed, or which
+returns after a loss, has its tags swept (1024 clocks). The tag stages then
+walk the footprint of output lines 0 to 3 without producing pixels, which
+fetches the first rows' tiles. Line ``y`` may start when scanout starts line
+``y - 3``, so line 0 starts at line 803.
+
+For every line the pose unit of each eye rotates and projects the two node
+rows of all three colors (198 nodes, both the rotated and the fixed pair),
+and interpolates them vertically into the line's node buffer. The warp then
+issues the line as 512 pixel pairs. Each pair takes three fragments, one per
+color in the order red, green and blue. The tag stage looks up the tiles
+under the fragment's windows, allocates slots and sends one miss per
+missing tile. The fragment waits in the eye's fragment queue until its
+fills have completed, then reads a 4x4 window per stored layer from the
+eye's data stores. The two pixel lanes of the eye each take their 2x2 quads
+from the window, filter the four layers and blend them into one 8-bit color.
+After the blue fragment the lane writes its pixel into the line buffer.
+
+One output timing generator in ``clk_pix`` reads both eyes' line buffers in
+lockstep and drives both 7:1 serializers. A line that is not complete when
+its first active pixel is due is shown black and counted as an underrun.
+
+Units in detail
+---------------
+
+Input ports
+~~~~~~~~~~~
+
+The scene receiver deserializes four data pairs with IDDR71B at
+``eclk_rx`` (227.5 MHz), finds the word alignment on the clock pair
+pattern, reduces RGB888 to RGB565 and captures into staging. The sensor
+(8-bit) and symbology (4-bit) ports register their data, syncs and data
+enable in their own clocks.
+
+Each port checks the format. A line is good when data enable is high for
+exactly 1024 consecutive clocks and the horizontal sync period lies within
+1344 +/- 16 clocks. A frame is good when 768 lines with data enable lie
+between vertical syncs (``TEST_VLINES`` in simulation). A port is lost after
+two consecutive bad line periods, when its clock stops (activity monitor in
+``clk_mem``, no toggle of the source clock divided by 8 within 64
+``clk_mem`` clocks), or when the scene PLL unlocks. A port returns after two
+consecutive good lines.
+
+Staging holds two tile rows per layer as 64-bit words with 8 check bits.
+Tiles complete column by column because of the tile-row stagger, so the
+writer cuts a quarter of the tile columns every h/4 source rows and the
+write traffic is even over the lines.
+
+Frame buffers and SDRAM
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each buffer manager holds the state of its layer's three buffers (free,
+writing, ready, reading) and, for a buffer written after a return, its
+origin. Every SDRAM access is one tile burst (doc/formats.rst, SDRAM map).
+The controller keeps rows open, prepares the next bank during the current
+burst and refreshes every 1875 clocks (64 ms over 4096 rows). The arbiter of
+a part serves refresh when due, then writes whose tile has waited one line,
+then reads, then other writes.
+
+Tile caches
+~~~~~~~~~~~
+
+Each stored layer has one directory, shared by both eyes, and one 16-bank
+data store per eye (sizes in doc/formats.rst, Tile cache). A fill writes
+both eyes' stores from ``clk_mem``. Each eye's window reads come from the
+other port in ``clk_warp``.
+
+The tag stage of an eye reads the four ways of up to four tag banks of
+every stored layer in one clock, and both eyes do so in the same clock. An
+EBR gives two ports, so the tags and the slot state are kept in distributed
+RAM, one read copy per eye. Misses cross to ``clk_mem`` in one asynchronous
+FIFO per layer and part, 64 entries deep, in (39,32) SECDED words.
+Completion crosses back as an 8-bit gray count per layer and part through
+three voted synchronizer chains. The rules of merge, replacement, epochs
+and sweeps, and what the message models found, are in doc/protocol.rst.
+
+The fragment wait compares the completion count with the fragment's target
+modulo 256, so fewer than 128 misses of one layer and part may be
+outstanding. The FIFO depth (64) plus the requests that a port has accepted
+and not filled (at most 8) keeps this at 72 or fewer.
+
+Warp and pixel lanes
+~~~~~~~~~~~~~~~~~~~~
+
+Each eye has two pixel lanes. A lane takes one color of its pixel per clock
+and steps through the three colors, so a fragment serves one color of a
+pixel pair. Each lane has four bilinear filters (scene, sensor, symbology
+and alerts) and the blend. The horizontal mesh interpolation is a
+forward-difference accumulator per color and coordinate pair, stepping two
+pixels a pair.
+
+This replaces the plan's six per-color datapaths. With one window per pixel
+holding all three colors, a pixel whose colors lie more than two texels
+apart needed a second clock. At the optics' separation that was most
+pixels, and 2048 clocks a line do not fit in 1861. A window that holds one
+color of two adjacent pixels fits whenever their sample positions lie within
+two texels, which holds wherever the local minification is below 2,
+whatever the separation. A line then costs 1536 clocks. A pair that does not
+fit is split and counted in ``SPLIT_COUNT``.
+
+Pose and mesh units
+~~~~~~~~~~~~~~~~~~~
+
+Each eye's unit holds its three meshes (825 nodes of 72-bit SECDED words,
+4 EBRs each), a reciprocal table and a double-buffered node buffer. It
+computes one projection per clock, rotated pairs first, 396 projections a
+line, and interpolates 396 coordinates vertically. The table holds ``T[k]``
+and ``T[k] - T[k+1]`` in one 31-bit word (25 data bits and 6 check bits),
+which gives the exact ``rm`` of doc/formats.rst from one read.
+
+The pose used for a line is taken when the first eye starts the line and
+recorded with its serial, the pose-age decision and the layer mask in a
+line table that both eyes read. Both eyes therefore show every line with the
+same pose and the same layers.
+
+Alerts
+~~~~~~
+
+The alert layer (1536 words of 32 texels) is kept in 72-bit SECDED words in
+6 EBRs. Each lane keeps a two-row window of alert words per color and
+refills it at the start of every line through a round-robin read port. A
+word covers at least 24 output pixels on the steepest mesh, so the four
+lanes need at most 4 x 3 x 2 x 512 / 24 = 512 words a line of 1861 clocks
+(28%). Alerts never wait on a cache fill.
+
+Scanout
+~~~~~~~
+
+Each eye's line buffer holds four lines of 1024 x 24 bits (4096 x 4 per
+EBR, 6 EBRs). The timing generator follows doc/formats.rst, Video timing.
+Both serializers have the same pipeline length and use edge clocks from the
+one output PLL, so the panels stay within one pixel clock of each other.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the formats, the video timing and the
+assumed SDRAM efficiency. Those that the cycle-level model (perf/) measures
+are collected in the last table with their measured value, which is still
+open.
+
+SDRAM bandwidth on the worst line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line lasts 20.677 us, 2481 ``clk_mem`` clocks. A tile is one burst of 8
+words. We assume 70% efficiency, 11.43 clocks a tile, so one part delivers
+336 MB/s. The steepest mesh reads A = 1.44 source texels per output pixel
+(m = 1.2 both ways), and each stored tile is fetched once for both eyes.
+
+New tiles per line are L A / (w h) per layer, with L = 1024:
+
+=========  ======  =========  ===========  =========================
+Layer      w x h   A = 1.0    A = 1.44     worst line, A = 1.44
+=========  ======  =========  ===========  =========================
+scene      4 x 4   64         92.2         153.6
+sensor     8 x 4   32         46.1         76.8
+symbology  8 x 8   16         23.0         38.4
+total              112        161.3        268.8
+=========  ======  =========  ===========  =========================
+
+The worst line comes from the stagger. A quarter of the tile columns cross
+a tile row every h/4 source rows, and an output line advances m = 1.2
+source rows, so a line crosses one or two such boundaries (scene and
+sensor, h/4 = 1) or zero or one (symbology, h/4 = 2). The worst line is
+2 / 1.2 = 1.67 times the mean.
+
+Writes are 1024 x 3.5 / 32 = 112 tiles a source line. The stagger makes them
+even: 64 scene, 32 sensor and 16 symbology tiles every line.
+
+Per part, with 1.25 overfetch on reads and the two parts sharing evenly:
+
+=====================  ====================  ====================  ====================
+Per part and line      A = 1.0, mean         A = 1.44, mean        A = 1.44, worst
+=====================  ====================  ====================  ====================
+reads (tiles)          70.0                  100.8                 168.0
+writes (tiles)         56.0                  56.0                  56.0
+clocks at 11.43        1440                  1792                  2560
+share of 2481          58%                   72%                   103%
+=====================  ====================  ====================  ====================
+
+In bandwidth terms the mean at A = 1.44 is 156.8 x 32 bytes per 20.677 us,
+243 MB/s per part against 336 MB/s. The single worst line needs 103% of a
+line. It is followed by lighter lines (at m = 1.2 one line in five crosses
+two boundaries), and the warp's three-line lead covers the difference.
+The margin therefore rests on the lead and on the 70% assumption, which the
+model checks.
+
+The even split depends on the part select ``p = (i + (i >> 2) + j) mod 2``.
+The tiles that a level source row enters all have one value of ``i mod 4``
+and one ``j``, and so do the tiles that one source line completes for the
+writer. With the earlier checkerboard ``(i + j) mod 2`` each of these groups
+went to one part. A line crossing one boundary of every layer then put its
+192 reads (76.8 + 38.4 + 38.4 tiles, times 1.25) and, in the worst phase of
+the input, the 112 writes of a source line on one part: (192 + 112) x 11.43
+= 3475 clocks, 140% of a line, with the other part idle. With the current
+select ``i >> 2`` changes by one between the tiles of a group, so they
+alternate between the parts, and ``i[3:2]`` alternates the bank within each
+part. The same line then costs 152 tiles, 1737 clocks (70%), on each part.
+
+The requirements state 165 MB/s of writes and 413 MB/s of reads (578 MB/s).
+That is the frame average at A = 1.0 with each eye fetching its own tiles.
+We keep the per-line figures above, which are larger: at A = 1.44 with a
+fetch per eye the reads alone would be 789 MB/s.
+
+Cache live set and capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The live set of a layer is the band of tiles that the current output row
+crosses and that later rows will use again. For a row of L = 1024 pixels at
+minification m, tiles of w x h, roll theta and color separation s it is
+about L m (1 + s + h cos theta + w sin theta). The two eyes' optics differ,
+and their footprints lie up to 8 source rows apart, which adds 8 L m texels
+to the shared band. At m = 1.2, theta = 30 degrees and s = 2:
+
+=========  =========================  ========  ===========  ======  ========
+Layer      1 + s + h cos + w sin      one eye   both eyes    store   use
+=========  =========================  ========  ===========  ======  ========
+scene      8.46                       10.4K     20.2K        16K     126%
+sensor     10.46                      12.9K     22.7K        32K     71%
+symbology  13.93                      17.1K     26.9K        32K     84%
+=========  =========================  ========  ===========  ======  ========
+
+The scene store is below the two-eye live set by this estimate. The model
+measures the live set with the two eyes' meshes offset. If the measured
+scene figure exceeds about 14K texels (set conflicts of a 4-way directory
+cost some capacity), the scene store is doubled to 2048 slots and 32K
+texels. That costs 32 EBRs (212 of 208), so the night-mode curves and the
+reciprocal tables move to distributed RAM (208 of 208, none spare), and the
+slot field of the miss request grows to 11 bits from the spare bits.
+
+A 300 degree per second turn at ``PROJ_F`` = 256 texels moves the footprint
+by 1.34 texels a millisecond, 0.028 texels a line. That adds little to the
+per-line misses, so the steep mesh sets the load.
+
+Warp time
+~~~~~~~~~
+
+A line is 1536 fragments in 1861 ``clk_warp`` clocks, which leaves 325
+clocks (3.6 us) a line for miss stalls and splits. The requirements give
+about 9 us, which was 1024 pixels at one a clock. The pair scheme spends
+512 more clocks a line but makes the cost independent of the color
+separation. At m below 2 no pair is split.
+
+Fragment queue depth
+~~~~~~~~~~~~~~~~~~~~
+
+The queue holds 256 fragments per eye, 2.84 us at one fragment a clock. An
+unloaded miss takes about 0.3 us (FIFO crossing, activate, CAS latency 3,
+eight words, and the gray count back through three flops). On the mean line
+at A = 1.44 a fragment carries 201.6 / 1536 = 0.13 tile misses, so a full
+queue has about 34 misses in flight, 17 per part, which a part serves in
+17 x 11.43 = 194 clocks (1.6 us). The queue covers that with a factor 1.8.
+
+An entry holds the two pixels' rotated and fixed coordinates (144 bits), the
+way of each of up to four tiles per stored layer (24 bits, the tag bank
+and set follow from the tile), a completion target per layer and part (48
+bits), color, pair index, validity and parity (about 20 bits), 236 bits in
+all. At 36 bits per EBR that is 7 EBRs per eye.
+
+Line buffer depth and warp lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Line ``y`` may start when scanout starts line ``y - 3``, so the line buffer
+needs four slots: three lines ahead and the line being shown. The lead gives
+each line up to 3 x 1861 = 5583 warp clocks against the 1536 it needs, which
+absorbs the 103% worst line above. Four lines of 1024 x 24 bits are 98,304
+bits, six EBRs in the 4096 x 4 shape. A longer lead would add 20.7 us of
+pose age per line.
+
+Staging depth
+~~~~~~~~~~~~~
+
+Each tile column fills h rows while the writer drains the h rows before
+them, so staging holds two tile rows. A completed tile must be written
+within h line periods (82.7 us for scene and sensor, 165 us for symbology).
+The arbiter makes a write urgent after one line. Sizes as 72-bit words:
+
+=========  ===================================  ======  ====
+Layer      Two tile rows                        Words   EBR
+=========  ===================================  ======  ====
+scene      2 x 4 rows x 1024 x 16 bits          2048    8
+sensor     2 x 4 rows x 1024 x 8 bits           1024    4
+symbology  2 x 8 rows x 1024 x 4 bits           1024    4
+=========  ===================================  ======  ====
+
+Pose age
+~~~~~~~~
+
+The age of a pixel is the time since the SPI port committed its pose. It is
+the age when the line was started plus the time from the start to the end
+of the line's emission. With the lead of three lines the second part is at
+most 4 x 20.677 = 82.7 us, plus a few output clocks. A line is computed
+with its world layers masked when the age at its start plus its own
+emission delay, counted to the end of the line from the scan position,
+reaches 2 ms. The age counter saturates and is set to its limit by every
+reset, so a pose is never taken as fresh without a commit.
+
+At a 1 kHz pose rate the age at a line start stays below 1 ms plus the
+host's lateness, so pixels are at most 1.083 ms old. The host may be late
+by up to 0.917 ms before lines are masked. A pose frame (nine elements and
+the commit, 43 bytes) takes 34.4 us at 10 MHz.
+
+Input loss and return
+~~~~~~~~~~~~~~~~~~~~~
+
+A loss is seen within two line periods (41 us), 1 us for a stopped clock.
+The layer is masked from the next line started, so the panel stops showing
+it within 5 lines plus that (145 us), far inside one output frame.
+
+A returning source's row number is unknown until its next vertical sync.
+Waiting for it costs up to a frame: 15 ms of PLL lock (the data sheet
+maximum, assumed), up to 16.7 ms of wait and a frame of 16.7 ms give 48.3 ms
+against the 33.3 ms allowed. The writer therefore starts at once:
+
+* The writer takes a free buffer and stores rows from the first good line
+  on, numbering them ``y' = 0, 1, ...`` in arrival order.
+* At the first vertical sync it records the origin R, the number of rows
+  stored before it, so a source row ``y`` lies at ``y' = (y + R) mod 768``.
+* The buffer uses the circular layout: tile row ``j = ((y' + o) / h) mod
+  (768 / h)`` with the stagger ``o`` of its column. Tile row 0 of a column
+  with ``o > 0`` then holds the first ``h - o`` rows written and the last
+  ``o`` rows written. Its first part waits in the return holding store
+  until the last rows arrive, and the whole tile is written then.
+* The buffer is published when its last tile is written. The latch answer
+  carries the origin and the layout.
+
+The circular layout keeps two properties that a plain row offset would
+break. A 4-row window covers at most two tile rows of a column, and
+these lie in different tag banks because every column has an even number
+(192 or 96) of tile rows around the circle. With the linear layout of
+doc/formats.rst a column with ``o > 0`` has 193 or 97 tile rows, and a
+window at the seam could touch three tile rows, two of them in one tag
+bank.
+
+The returning layer stays masked until its buffer is published, then is
+unmasked at the next line started, for both eyes together through the line
+table. If the buffer is still being written at the blanking latch it is
+latched as it stands and a ready level unmasks it later. The return time
+from the source's clock is:
+
+=================================================  ========
+Step                                               Time
+=================================================  ========
+Scene PLL lock (assumed maximum)                   15.000 ms
+Word alignment and two good lines                  0.062 ms
+768 rows from an arbitrary row (806 line periods)  16.667 ms
+Last tiles written and published (2 lines)         0.041 ms
+Next line started and shown (5 lines)              0.103 ms
+Total                                              31.873 ms
+Allowed, two source frames                         33.333 ms
+=================================================  ========
+
+The margin (1.46 ms) rests on the assumed lock time. The sensor and
+symbology ports need no lock and return in 16.9 ms.
+
+The holding store keeps ``h - o`` rows of three quarters of the columns,
+384 h texels per layer: 384 words for the scene and 192 each for the sensor
+and symbology, 768 72-bit words in 4 EBRs, shared by the three writers.
+
+EBR budget
+~~~~~~~~~~
+
+==========================================  ====================  ====
+Store                                       Shape                 EBR
+==========================================  ====================  ====
+Meshes, six                                 1024 x 72             24
+Cache data, scene, two eyes x 16 banks      1024 x 18             32
+Cache data, sensor, two eyes x 16 banks     2048 x 9              32
+Cache data, symbology, two eyes x 16 banks  2048 x 9              32
+Cache directories                           distributed RAM       0
+Miss FIFOs                                  distributed RAM       0
+Fragment queues, two                        256 x 236             14
+Reciprocal tables, two                      257 x 31              2
+Node buffers, two                           2 x 99 x 72           4
+SDRAM read and write buffers                none                  0
+Input staging                               see above             16
+Return holding store                        768 x 72              4
+Line buffers, two                           4096 x 24             12
+Alert layer                                 1536 x 72             6
+Night-mode curves, two                      256 x 13              2
+Total                                                             180
+==========================================  ====================  ====
+
+That is 180 of 208. The plan's figure was also 180, but made up
+differently: its six directory EBRs cannot give the tag stages their
+parallel reads, and its eight SDRAM buffer EBRs are not needed because fill
+words go straight to the data stores and staging is the write buffer. The
+fragment queues, pose units and holding store take the difference.
+
+Multipliers
+~~~~~~~~~~~
+
+Every product maps to one MULT18X18D.
+
+=================================================  ========  =====
+Use                                                Per unit  Total
+=================================================  ========  =====
+Rotation, three by three                           9         18
+Reciprocal interpolation                           1         2
+Projection, ``s * rm`` and ``PROJ_F * q``          4         8
+Vertical interpolation, 19-bit difference          2         4
+Bilinear filters, 3 each, 4 layers, 4 lanes        12        48
+Blend, 2 per layer, 4 layers, 4 lanes              8         32
+Total                                                        112
+=================================================  ========  =====
+
+The pose units count per eye and the filters and blend per lane. That is
+112 of 156. The plan's 108 had six datapaths with 90 and the pose units
+with 18. The pair scheme needs four lanes instead of six datapaths, and the
+pose units need their projection and interpolation counted too. The
+night-mode curve is a table and needs none.
+
+I/O count
+~~~~~~~~~
+
+==============================================  ====
+Signal group                                    I/O
+==============================================  ====
+SDRAM A and B, 52 each                          104
+Sensor port (8 data, clock, syncs, enable)      12
+Symbology port (4 data, clock, syncs, enable)   8
+Scene LVDS input, five pairs                    10
+Panels, five pairs each                         20
+Host SPI and interrupt                          5
+Oscillator                                      1
+Reset, fault, heartbeat, two panel and two      7
+backlight enables
+Total                                           167
+==============================================  ====
+
+The requirements count 174 of the package's 205 I/O and place the memories
+and parallel ports on the 3.3 V top and bottom banks. Those banks bond 27,
+33 and 13 balls (73), against 124 for the memories and parallel ports, so
+we keep the package figures and put SDRAM B and the sensor port on the left
+banks (doc/pins.rst). The 167 here against the requirements' 174 comes from
+joining each part's four DQM lines on one ball and tying CKE high on the
+board. The ball list in doc/pins.rst is the count that the pin check uses.
+
+Figures waiting for the cycle-level model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model in perf/ measures these at full size on the steepest meshes
+during a 300 degree per second turn. Its run record goes in runs/.
+
+==================================================  ================  ====================
+Figure                                              Derived here      Measured by perf/
+==================================================  ================  ====================
+Scene live set, two eyes offset                     20.2K texels      not yet measured
+Sensor live set, two eyes offset                    22.7K texels      not yet measured
+Symbology live set, two eyes offset                 26.9K texels      not yet measured
+Overfetch                                           1.25 (assumed)    not yet measured
+SDRAM efficiency                                    70% (assumed)     not yet measured
+Memory time per part, mean line                     1792 clocks       not yet measured
+Memory time per part, worst line                    2560 clocks       not yet measured
+Fragment queue occupancy, maximum                   256 or less       not yet measured
+Split fragments per line                            0 at m below 2    not yet measured
+Warm-up time, latch to last fill                    under 33 lines    not yet measured
+Underrun count                                      0 required        not yet measured
+==================================================  ================  ====================
+
+The associativity, the set function and the scene store size are fixed from
+these figures.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released through
+a synchronizer (doc/clocks.rst). Each reset is also brought, synchronized,
+into every domain it exchanges data with. No port, FIFO or memory port
+accepts a transfer while the logic behind it is in reset, and a port opens
+only after its partner has been seen out of reset.
+
+``clk_scene``, ``clk_sensor`` or ``clk_symbol`` alone
+   The capture stops and writes nothing into staging. The writer drops the
+   buffer being written unpublished, and the layer is masked from the next
+   line started. When the reset ends the port waits for two good lines and
+   the layer returns as described under input loss. Other layers, alerts
+   and scanout are unaffected.
+
+``clk_mem`` alone
+   The SDRAM controllers stop issuing commands (CS high), and the buffer
+   managers, writers and fill writes reset. In ``clk_warp`` the epoch
+   advances, the directories drop every slot and pending miss, and the
+   fragments waiting on fills are released with their world samples
+   masked. The world layers stay masked until each has a newly published
+   frame. The source domains stop writing staging. After the release the
+   controllers precharge, refresh twice and set the mode register, and each
+   writer restarts as after a return, so each layer is back within one
+   source frame and 0.2 ms. SDRAM contents are not relied on. Alerts and
+   scanout continue throughout.
+
+``clk_warp`` alone
+   The SPI slave drops a transfer in progress and does not drive
+   ``spi_miso``. The pose units, pixel lanes, tag stages, fragment queues,
+   scrubbers and the line buffer write side reset, and the pose age is set
+   to its limit. The configuration registers, the committed pose and the
+   counters keep their values, because only the board reset clears them.
+   In ``clk_mem`` requests of the old epoch are dropped and fills of the
+   old epoch are not written. Scanout shows black from the first line not
+   written. The warp restarts at the next line 770 latch, so the picture
+   returns with the next frame, world layers masked until a pose is
+   committed. Lines shown black in the frame of the reset are not counted
+   as underruns.
+
+``clk_pix`` alone
+   The serializers send zero on every pair and the line buffer read side
+   resets. The warp discards the line in flight and waits for the frame
+   start. After the release the timing generator starts at line 768, so
+   the next frame's latch and warm-up run normally. Both panels share the
+   clock and stay aligned. The panel and backlight enables stay as
+   ``CONTROL`` sets them.
+
+Board reset
+   Every domain and every PLL resets. Registers take their reset values
+   (doc/interface.rst), so ``CONTROL.run`` is 0 and the panels are black and
+   disabled until the host sets them. Mesh, alert and table memories keep
+   their contents, and the scrubbers correct them.
+
+The first transfer after a release is taken as normal. The SPI synchronizers
+reset to the idle levels, so a ``spi_cs_n`` fall in the first clock after
+the release starts a transfer. An input port counts its first good line from
+the first full line it sees. The first miss request after a ``clk_mem`` or
+``clk_warp`` release carries the new epoch.
+
+Contradictions kept
+-------------------
+
+Where two figures disagree we keep the external one and record the
+arithmetic:
+
+* Top and bottom banks hold 73 balls, not the 124 that the memories and
+  parallel ports need (I/O count above).
+* The design uses 167 of 205 I/O against the requirements' 174 (I/O count
+  above).
+* The requirements' 578 MB/s total is a frame average at A = 1.0. The worst
+  line at A = 1.44 needs 103% of a line per part at the assumed efficiency
+  (SDRAM bandwidth above).
+* The requirements' 9 us a line for misses becomes 3.6 us with the pair
+  scheme (warp time above).
+* The requirements' unit table gives 130 EBRs and 108 multipliers. The
+  derived budgets are 180 and 112.
