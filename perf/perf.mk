@@ -1,1 +1,53 @@
 # rules of perf
+PERF_DIR := $(BUILD)/perf
+PERF_BIN := $(PERF_DIR)/perf
+PERF_CASES := $(PERF_DIR)/cases
+PERF_CXX ?= g++
+PERF_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
+PERF_SRC := perf/main.cpp perf/sim.cpp perf/sdram.cpp perf/geometry.cpp
+PERF_HDR := perf/model.h perf/sim.h perf/sdram.h
+
+# Sizes the runs recommend; the model's own defaults are those of doc/formats.rst
+PERF_SIZES := --ways 4 --set 0 --slots 2048,1024,512 --queue 256
+PERF_RUNS := level steep turn nod
+PERF_OPTICS := $(patsubst %/meshes.txt,%,$(wildcard tests/cases/*/meshes.txt))
+
+.PHONY: perf perf-test
+
+$(PERF_BIN): $(PERF_SRC) $(PERF_HDR)
+	@mkdir -p $(PERF_DIR)
+	$(PERF_CXX) $(PERF_CXXFLAGS) -o $@ $(PERF_SRC)
+
+$(PERF_DIR)/perf_cases: perf/cases.cpp
+	@mkdir -p $(PERF_DIR)
+	$(PERF_CXX) $(PERF_CXXFLAGS) -o $@ perf/cases.cpp
+
+$(PERF_CASES)/.done: $(PERF_DIR)/perf_cases
+	$(PERF_DIR)/perf_cases $(PERF_CASES)
+	touch $@
+
+# FULL-SIZE RUNS
+perf: $(PERF_BIN) $(PERF_CASES)/.done
+	for c in $(PERF_RUNS); do \
+	  $(PERF_BIN) --case $(PERF_CASES)/$$c --frames 3 $(PERF_SIZES) \
+	    --report $(PERF_DIR)/full-$$c.txt > /dev/null || exit 1; \
+	done
+	for d in $(PERF_OPTICS); do \
+	  $(PERF_BIN) --case $$d --frames 3 $(PERF_SIZES) \
+	    --report $(PERF_DIR)/full-optics-$$(basename $$d).txt > /dev/null || exit 1; \
+	done
+	$(PYTHON) perf/check_report.py $(foreach r,$(PERF_RUNS),pass $(PERF_DIR)/full-$(r).txt) \
+	  $(foreach d,$(PERF_OPTICS),pass $(PERF_DIR)/full-optics-$(notdir $(d)).txt)
+
+# REGRESSION
+# A short run of the turn must be clean, and the checker must reject the
+# scene store of 1024 slots and a report cut short.
+PERF_SHORT := --case $(PERF_CASES)/turn --frames 1 --lines 360:391
+
+perf-test: $(PERF_BIN) $(PERF_CASES)/.done
+	$(PERF_BIN) $(PERF_SHORT) $(PERF_SIZES) --report $(PERF_DIR)/test.txt > /dev/null
+	$(PERF_BIN) $(PERF_SHORT) $(PERF_SIZES) --slots 1024,1024,512 \
+	  --report $(PERF_DIR)/test-small.txt > /dev/null
+	sed '/== queue ==/,$$d' $(PERF_DIR)/test.txt > $(PERF_DIR)/test-cut.txt
+	$(PYTHON) perf/check_report.py pass $(PERF_DIR)/test.txt \
+	  fail $(PERF_DIR)/test-small.txt fail $(PERF_DIR)/test-cut.txt

@@ -1,0 +1,167 @@
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <string>
+
+#include "model.h"
+#include "sim.h"
+
+namespace {
+
+void usage() {
+  std::fprintf(stderr,
+               "usage: perf --case DIR [--ways N] [--set N] [--slots S,S,S] [--queue N]\n"
+               "            [--fifo N] [--frames N] [--lines FIRST:LAST] [--lead N]\n"
+               "            [--urgent LINES] [--phase P,P,P] [--sdram NAME=CLOCKS,...]\n"
+               "            [--regs-layers] [--report FILE]\n");
+}
+
+bool parse_list(const char* text, int count, double* out) {
+  const char* p = text;
+  for (int k = 0; k < count; ++k) {
+    char* end;
+    out[k] = std::strtod(p, &end);
+    if (end == p) return false;
+    p = end;
+    if (k + 1 < count) {
+      if (*p != ',') return false;
+      ++p;
+    }
+  }
+  return *p == 0;
+}
+
+bool parse_int(const char* text, int& out) {
+  char* end;
+  long v = std::strtol(text, &end, 10);
+  if (*text == 0 || *end != 0) return false;
+  out = int(v);
+  return true;
+}
+
+bool parse_sdram(const char* text, perf::SdramTiming& t) {
+  std::string s = text;
+  size_t pos = 0;
+  while (pos < s.size()) {
+    size_t comma = s.find(',', pos);
+    std::string item = s.substr(pos, comma == std::string::npos ? std::string::npos : comma - pos);
+    pos = comma == std::string::npos ? s.size() : comma + 1;
+    size_t eq = item.find('=');
+    if (eq == std::string::npos) return false;
+    std::string name = item.substr(0, eq);
+    int v;
+    if (!parse_int(item.c_str() + eq + 1, v)) return false;
+    if (name == "cl") t.cl = v;
+    else if (name == "rcd") t.rcd = v;
+    else if (name == "rp") t.rp = v;
+    else if (name == "ras") t.ras = v;
+    else if (name == "rc") t.rc = v;
+    else if (name == "rrd") t.rrd = v;
+    else if (name == "wr") t.wr = v;
+    else if (name == "rfc") t.rfc = v;
+    else if (name == "refi") t.refi = v;
+    else if (name == "turnaround") t.turnaround = v;
+    else return false;
+  }
+  return true;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  perf::Config cfg;
+  bool regs_layers = false;
+  for (int k = 1; k < argc; ++k) {
+    std::string a = argv[k];
+    const char* v = k + 1 < argc ? argv[k + 1] : nullptr;
+    bool ok = true;
+    if (a == "--regs-layers") {
+      regs_layers = true;
+      continue;
+    }
+    if (!v) {
+      usage();
+      return 2;
+    }
+    ++k;
+    if (a == "--case") {
+      cfg.case_dir = v;
+    } else if (a == "--ways") {
+      ok = parse_int(v, cfg.ways);
+    } else if (a == "--set") {
+      ok = parse_int(v, cfg.set_function);
+    } else if (a == "--slots") {
+      double s[3];
+      ok = parse_list(v, 3, s);
+      for (int l = 0; ok && l < 3; ++l) cfg.slots[l] = int(s[l]);
+    } else if (a == "--queue") {
+      ok = parse_int(v, cfg.queue_depth);
+    } else if (a == "--fifo") {
+      ok = parse_int(v, cfg.fifo_depth);
+    } else if (a == "--frames") {
+      ok = parse_int(v, cfg.frames);
+    } else if (a == "--lead") {
+      ok = parse_int(v, cfg.lead);
+    } else if (a == "--urgent") {
+      ok = parse_int(v, cfg.urgent_lines);
+    } else if (a == "--lines") {
+      ok = std::sscanf(v, "%d:%d", &cfg.first_line, &cfg.last_line) == 2;
+    } else if (a == "--phase") {
+      ok = parse_list(v, 3, cfg.input_phase);
+    } else if (a == "--sdram") {
+      ok = parse_sdram(v, cfg.sdram);
+    } else if (a == "--report") {
+      cfg.report_path = v;
+    } else {
+      ok = false;
+    }
+    if (!ok) {
+      std::fprintf(stderr, "perf: bad argument %s %s\n", a.c_str(), v);
+      usage();
+      return 2;
+    }
+  }
+
+  if (cfg.case_dir.empty() || cfg.frames < 1 || cfg.first_line < 0 ||
+      cfg.last_line >= perf::kActiveLines || cfg.first_line > cfg.last_line || cfg.ways < 1 ||
+      cfg.queue_depth < 1) {
+    usage();
+    return 2;
+  }
+  for (int l = 0; l < perf::kLayers; ++l) {
+    if (cfg.slots[l] % (4 * cfg.ways) != 0) {
+      std::fprintf(stderr, "perf: %d slots do not form four tag banks of %d ways\n",
+                   cfg.slots[l], cfg.ways);
+      return 2;
+    }
+  }
+
+  perf::Case c;
+  std::string error;
+  if (!perf::load_case(cfg.case_dir, c, error)) {
+    std::fprintf(stderr, "perf: %s\n", error.c_str());
+    return 2;
+  }
+  // Every stored layer is sampled with the rotated pair unless the case's registers are asked for.
+  if (!regs_layers) {
+    for (int l = 0; l < perf::kLayers; ++l) {
+      c.enabled[l] = true;
+      c.world[l] = true;
+    }
+  }
+
+  perf::Sim sim(cfg, c);
+  std::string report;
+  sim.run(report);
+  std::fputs(report.c_str(), stdout);
+  if (!cfg.report_path.empty()) {
+    std::ofstream out(cfg.report_path);
+    out << report;
+    if (!out) {
+      std::fprintf(stderr, "perf: cannot write %s\n", cfg.report_path.c_str());
+      return 2;
+    }
+  }
+  return 0;
+}

@@ -1,0 +1,735 @@
+#include "sim.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <cstdarg>
+
+namespace perf {
+
+namespace {
+
+int64_t ceil_div(int64_t a, int64_t b) { return a >= 0 ? (a + b - 1) / b : -((-a) / b); }
+
+int64_t floor_div(int64_t a, int64_t b) { return a >= 0 ? a / b : -((-a + b - 1) / b); }
+
+}  // namespace
+
+// DIRECTORY
+void Directory::init(int layer, int slots, int ways, int set_function) {
+  layer_ = layer;
+  ways_ = ways;
+  sets_ = slots / (4 * ways);
+  set_function_ = set_function;
+  this->slots.assign(size_t(slots), Slot());
+}
+
+int Directory::base(int i, int j) const {
+  int bank = (i & 1) | ((j & 1) << 1);
+  int a = i >> 1, b = j >> 1;
+  int set = 0;
+  switch (set_function_) {
+    case 0:
+      set = (a + 8 * b) % sets_;
+      break;
+    case 1:
+      set = (a + 8 * b + (a / sets_) * (sets_ / 2)) % sets_;
+      break;
+    default:
+      set = (a + 8 * b) % sets_;
+  }
+  return (bank * sets_ + set) * ways_;
+}
+
+void Directory::sweep() {
+  for (Slot& s : slots) s = Slot();
+}
+
+// HISTOGRAM
+double Histogram::mean() const {
+  if (values.empty()) return 0;
+  double s = 0;
+  for (double v : values) s += v;
+  return s / double(values.size());
+}
+
+double Histogram::max() const {
+  return values.empty() ? 0 : *std::max_element(values.begin(), values.end());
+}
+
+double Histogram::quantile(double q) const {
+  if (values.empty()) return 0;
+  std::vector<double> v = values;
+  size_t k = std::min(v.size() - 1, size_t(q * double(v.size())));
+  std::nth_element(v.begin(), v.begin() + long(k), v.end());
+  return v[k];
+}
+
+// SETUP
+Sim::Sim(const Config& cfg, const Case& c) : cfg_(cfg), case_(c) {
+  for (int layer = 0; layer < kLayers; ++layer) {
+    dir_[layer].init(layer, cfg.slots[layer], cfg.ways, cfg.set_function);
+    first_[layer].assign(256 * 256, -1);
+    last_[layer].assign(256 * 256, -1);
+  }
+  int64_t urgent = int64_t(cfg.urgent_lines) * kLineUnits / kMemPeriod;
+  for (int p = 0; p < kParts; ++p) parts_.emplace_back(cfg.sdram, urgent);
+
+  // Tile completions of one input frame, in arrival order.
+  for (int layer = 0; layer < kLayers; ++layer) {
+    int w = kTileW[layer], h = kTileH[layer];
+    for (int i = 0; i < kTileCols[layer]; ++i) {
+      int o = (i % 4) * h / 4;
+      for (int j = 0; j < kTileRows[layer]; ++j) {
+        int top = j * h - o;
+        if (top + h - 1 < 0 || top > kActiveLines - 1) continue;
+        int last_row = std::min(top + h - 1, kActiveLines - 1);
+        int reuse_row = (j + 2) * h - o;
+        if (reuse_row >= kActiveLines) reuse_row += kFrameLines - kActiveLines;
+        TileEvent e;
+        e.offset = int64_t(last_row) * kLineClocks + i * w + w - 1 + 2;
+        e.deadline = int64_t(reuse_row) * kLineClocks + i * w;
+        e.i = int16_t(i);
+        e.j = int16_t(j);
+        events_[layer].push_back(e);
+      }
+    }
+    std::sort(events_[layer].begin(), events_[layer].end(),
+              [](const TileEvent& a, const TileEvent& b) { return a.offset < b.offset; });
+  }
+
+  start_ = line_time(0, cfg.first_line) - int64_t(cfg.latch_lead_lines + 4) * kLineUnits;
+  end_ = line_time(cfg.frames - 1, cfg.last_line) + 2 * kLineUnits;
+  for (int layer = 0; layer < kLayers; ++layer) {
+    int64_t phase = int64_t(cfg.input_phase[layer] * double(kFrameUnits));
+    input_[layer].frame = floor_div(start_ - phase, kFrameUnits);
+  }
+
+  size_t lines = size_t(cfg.frames) * kActiveLines;
+  for (int layer = 0; layer < kLayers; ++layer) line_fills_[layer].assign(lines, 0);
+  line_splits_.assign(lines, 0);
+  for (int e = 0; e < kEyes; ++e) line_done_[e].assign(lines, -1);
+  size_t periods = size_t((end_ - start_) / kLineUnits + 2);
+  for (int p = 0; p < kParts; ++p) {
+    busy_[p].assign(periods, 0);
+    line_reads_[p].assign(periods, 0);
+    line_writes_[p].assign(periods, 0);
+  }
+  line_pose_.assign(kActiveLines, -1);
+}
+
+// Frame 0 starts one frame after time zero, so every clock count of a run is positive.
+int64_t Sim::line_time(int frame, int line) const {
+  return int64_t(frame + 1) * kFrameUnits + int64_t(line) * kLineUnits;
+}
+
+const Pose& Sim::pose_at(int64_t t) const {
+  int64_t k = (t - start_) / (kUnitsPerUs * 1000);
+  k = std::max<int64_t>(0, std::min<int64_t>(k, int64_t(case_.poses.size()) - 1));
+  return case_.poses[size_t(k)];
+}
+
+// TAG STAGE
+bool Sim::in_use(int layer, const Slot& s) const {
+  for (int e = 0; e < kEyes; ++e)
+    if (s.stamp[e] >= eye_[e].consumed) return true;
+  return s.fill > complete_seen_[layer][s.part];
+}
+
+int Sim::victim(int layer, int base) const {
+  const Directory& d = dir_[layer];
+  int best = -1;
+  for (int w = 0; w < d.ways(); ++w) {
+    const Slot& s = d.slots[size_t(base + w)];
+    if (s.key < 0) return base + w;
+    if (in_use(layer, s)) continue;
+    if (best < 0 || s.recent < d.slots[size_t(best)].recent) best = base + w;
+  }
+  return best;
+}
+
+// Looks up every tile of a fragment. Either all lookups take effect or the
+// fragment stalls in the tag stage and nothing changes.
+bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool last) {
+  Eye& E = eye_[eye];
+  if (!warm && E.queue.size() >= size_t(cfg_.queue_depth)) {
+    ++E.stall_queue;
+    return false;
+  }
+
+  struct Plan {
+    int layer, slot, part;
+    int32_t key;
+    bool miss;
+  };
+  Plan plan[kLayers * 4];
+  int n = 0;
+  int new_requests[kLayers][kParts] = {};
+  for (int layer = 0; layer < kLayers; ++layer) {
+    for (int k = 0; k < g.count[layer]; ++k) {
+      int i = g.tile[layer][k].i, j = g.tile[layer][k].j;
+      int32_t key = tile_key(latched_[layer], i, j);
+      int base = dir_[layer].base(i, j);
+      int hit = -1;
+      for (int w = 0; w < dir_[layer].ways(); ++w)
+        if (dir_[layer].slots[size_t(base + w)].key == key) hit = base + w;
+      if (hit >= 0) {
+        plan[n++] = Plan{layer, hit, 0, key, false};
+        continue;
+      }
+      int v = victim(layer, base);
+      if (v < 0) {
+        ++E.stall_set;
+        return false;
+      }
+      int p = part_of(i, j);
+      if (int(parts_[size_t(p)].fills[layer].size()) + new_requests[layer][p] >= cfg_.fifo_depth) {
+        ++E.stall_fifo;
+        return false;
+      }
+      ++new_requests[layer][p];
+      plan[n++] = Plan{layer, v, p, key, true};
+    }
+  }
+
+  QueuedFragment q{};
+  q.ready = now + cfg_.tag_latency * kWarpPeriod;
+  q.line = line;
+  q.last = last;
+  FrameStats& fs = frames_.back();
+  for (int k = 0; k < n; ++k) {
+    const Plan& pl = plan[k];
+    Slot& s = dir_[pl.layer].slots[size_t(pl.slot)];
+    if (pl.miss) {
+      s.key = pl.key;
+      s.part = uint8_t(pl.part);
+      s.requester = uint8_t(warm ? 2 : eye);
+      s.fill = ++requests_[pl.layer][pl.part];
+      s.stamp[0] = s.stamp[1] = -1;
+      int i = pl.key & 255, j = (pl.key >> 8) & 255;
+      MemRequest r;
+      r.client = pl.layer;
+      r.bank = (i >> 2) & 3;
+      r.row = kRowBase[pl.layer] + latched_[pl.layer] * kTileRows[pl.layer] + j;
+      r.arrive = ceil_div(now, kMemPeriod) + 3;
+      r.sequence = s.fill;
+      r.born = now;
+      std::deque<MemRequest>& fifo = parts_[size_t(pl.part)].fills[pl.layer];
+      fifo.push_back(r);
+      fifo_max_[pl.layer][pl.part] = std::max(fifo_max_[pl.layer][pl.part], fifo.size());
+      if (warm)
+        ++fs.warm_fills[pl.layer];
+      else
+        ++line_fills_[pl.layer][size_t(frame_) * kActiveLines + size_t(line)];
+      ++fs.fills[pl.layer];
+    } else if (s.fill > complete_seen_[pl.layer][s.part] && s.requester != eye) {
+      ++fs.merges[pl.layer];
+    }
+    if (s.fill > complete_seen_[pl.layer][s.part])
+      q.need[pl.layer][s.part] = std::max(q.need[pl.layer][s.part], s.fill);
+    s.recent = now;
+    if (!warm) s.stamp[eye] = E.issued;
+  }
+  if (!warm) {
+    E.queue.push_back(q);
+    ++E.issued;
+    note_tiles(g, line);
+  }
+  return true;
+}
+
+void Sim::note_tiles(const FragGeom& g, int line) {
+  for (int layer = 0; layer < kLayers; ++layer) {
+    for (int k = 0; k < g.count[layer]; ++k) {
+      size_t t = size_t(g.tile[layer][k].j) * 256 + size_t(g.tile[layer][k].i);
+      if (first_[layer][t] < 0) first_[layer][t] = line;
+      last_[layer][t] = std::max(last_[layer][t], line);
+    }
+  }
+}
+
+// WARP DOMAIN
+void Sim::eye_step(int e, int64_t now) {
+  Eye& E = eye_[e];
+
+  // Queue head
+  if (!E.queue.empty()) {
+    const QueuedFragment& h = E.queue.front();
+    bool ready = h.ready <= now;
+    for (int layer = 0; ready && layer < kLayers; ++layer)
+      for (int p = 0; p < kParts; ++p)
+        if (h.need[layer][p] > complete_seen_[layer][p]) ready = false;
+    if (ready) {
+      if (h.last) {
+        line_done_[e][size_t(frame_) * kActiveLines + size_t(h.line)] =
+            now + cfg_.datapath_latency * kWarpPeriod;
+        ++E.lines_done;
+      }
+      E.queue.pop_front();
+      ++E.consumed;
+    } else if (h.ready <= now) {
+      ++E.head_wait;
+    }
+  }
+  if (E.phase == Phase::Run || E.phase == Phase::Drain) {
+    E.occupancy_sum += int64_t(E.queue.size());
+    ++E.samples;
+    E.occupancy_max = std::max(E.occupancy_max, int64_t(E.queue.size()));
+  }
+
+  // Warm-up walk
+  if (E.phase == Phase::Warm) {
+    if (!E.line_open) {
+      line_fragments(case_, e, pose_at(now), E.warm_line, E.geom);
+      E.index = 0;
+      E.line_open = true;
+    }
+    if (E.index < E.geom.frags.size() &&
+        tag(e, E.geom.frags[E.index], now, true, E.warm_line, false))
+      ++E.index;
+    if (E.index == E.geom.frags.size()) {
+      E.line_open = false;
+      if (++E.warm_line >= std::min(cfg_.first_line + cfg_.warm_lines, cfg_.last_line + 1)) {
+        E.phase = Phase::Run;
+        E.line = cfg_.first_line;
+      }
+    }
+    return;
+  }
+
+  // Line issue
+  if (E.phase == Phase::Run) {
+    if (!E.line_open) {
+      if (now < line_time(frame_, E.line - cfg_.lead) + 3 * kWarpPeriod) {
+        ++E.lead_wait;
+        return;
+      }
+      int& pose = line_pose_[size_t(E.line)];
+      if (pose < 0) {
+        const Pose& p = pose_at(now);
+        pose = int(&p - case_.poses.data());
+      }
+      line_fragments(case_, e, case_.poses[size_t(pose)], E.line, E.geom);
+      line_splits_[size_t(frame_) * kActiveLines + size_t(E.line)] += E.geom.splits;
+      frames_.back().splits += E.geom.splits;
+      frames_.back().pixels += kWidth;
+      E.index = 0;
+      E.line_open = true;
+    }
+    size_t count = E.geom.frags.size();
+    if (tag(e, E.geom.frags[E.index], now, false, E.line, E.index + 1 == count)) ++E.index;
+    if (E.index == count) {
+      E.line_open = false;
+      if (++E.line > cfg_.last_line) E.phase = Phase::Drain;
+    }
+    return;
+  }
+
+  if (E.phase == Phase::Drain && E.queue.empty()) E.phase = Phase::Done;
+}
+
+void Sim::frame_control(int64_t now) {
+  if (frame_ >= cfg_.frames) return;
+  Phase p0 = eye_[0].phase, p1 = eye_[1].phase;
+
+  if (p0 == Phase::Done && p1 == Phase::Done) {
+    close_frame(frame_);
+    ++frame_;
+    for (Eye& E : eye_) E.phase = Phase::Wait;
+    return;
+  }
+
+  if (p0 == Phase::Wait && p1 == Phase::Wait &&
+      now >= line_time(frame_, cfg_.first_line) - int64_t(cfg_.latch_lead_lines) * kLineUnits) {
+    int sweep = 0;
+    for (int layer = 0; layer < kLayers; ++layer) {
+      if (published_[layer] == latched_[layer]) continue;
+      latched_[layer] = published_[layer];
+      dir_[layer].sweep();
+      ++sweeps_;
+      sweep = std::max(sweep, cfg_.slots[layer]);
+    }
+    sweep_end_ = now + sweep * kWarpPeriod;
+    frames_.emplace_back();
+    for (int layer = 0; layer < kLayers; ++layer) {
+      std::fill(first_[layer].begin(), first_[layer].end(), -1);
+      std::fill(last_[layer].begin(), last_[layer].end(), -1);
+    }
+    std::fill(line_pose_.begin(), line_pose_.end(), -1);
+    for (Eye& E : eye_) E.phase = Phase::Sweep;
+    return;
+  }
+
+  if (p0 == Phase::Sweep && now >= sweep_end_) {
+    for (Eye& E : eye_) {
+      E.phase = Phase::Warm;
+      E.warm_line = cfg_.first_line;
+      E.line_open = false;
+    }
+  }
+}
+
+void Sim::warp_step(int64_t now) {
+  for (int layer = 0; layer < kLayers; ++layer) {
+    for (int p = 0; p < kParts; ++p) {
+      auto& v = visible_[layer][p];
+      while (!v.empty() && v.front().first <= now) {
+        complete_seen_[layer][p] = v.front().second;
+        v.pop_front();
+      }
+    }
+  }
+  frame_control(now);
+  for (int e = 0; e < kEyes; ++e) eye_step(e, now);
+}
+
+// MEMORY DOMAIN
+void Sim::write_done(int layer, int64_t frame) {
+  Input& in = input_[layer];
+  for (auto w = in.writing.begin(); w != in.writing.end(); ++w) {
+    if (w->frame != frame) continue;
+    if (--w->remaining == 0 && w->queued) {
+      published_[layer] = w->buffer;
+      ++published_frames_[layer];
+      in.writing.erase(w);
+    }
+    return;
+  }
+}
+
+void Sim::input_events(int64_t clock) {
+  for (int layer = 0; layer < kLayers; ++layer) {
+    Input& in = input_[layer];
+    int64_t phase = int64_t(cfg_.input_phase[layer] * double(kFrameUnits));
+    for (;;) {
+      const TileEvent& ev = events_[layer][in.next];
+      int64_t frame_start = phase + in.frame * kFrameUnits;
+      int64_t t = frame_start + ev.offset * kPixPeriod;
+      int64_t arrive = ceil_div(t, kMemPeriod) + 3;
+      if (t >= start_ && arrive > clock) break;
+      if (in.writing.empty() || in.writing.back().frame != in.frame) {
+        int b = 0;
+        while (b == published_[layer] || b == latched_[layer]) ++b;
+        for (const Writing& w : in.writing)
+          if (w.buffer == b) ++buffer_conflicts_;
+        in.writing.push_back(Writing{in.frame, b, int64_t(events_[layer].size()), false});
+      }
+      Writing& w = in.writing.back();
+      if (t < start_) {
+        // Written before the run started
+        --w.remaining;
+      } else {
+        MemRequest r;
+        r.write = true;
+        r.client = layer;
+        r.bank = (ev.i >> 2) & 3;
+        r.row = kRowBase[layer] + w.buffer * kTileRows[layer] + ev.j;
+        r.arrive = arrive;
+        r.deadline = (frame_start + ev.deadline * kPixPeriod) / kMemPeriod;
+        r.frame = in.frame;
+        parts_[size_t(part_of(ev.i, ev.j))].writes[layer].push_back(r);
+      }
+      if (++in.next == events_[layer].size()) {
+        in.next = 0;
+        ++in.frame;
+        w.queued = true;
+        if (w.remaining == 0) {
+          published_[layer] = w.buffer;
+          ++published_frames_[layer];
+          in.writing.pop_back();
+        }
+      }
+    }
+  }
+}
+
+void Sim::mem_step(int64_t clock) {
+  input_events(clock);
+  int64_t now = clock * kMemPeriod;
+  size_t period = size_t((now - start_) / kLineUnits);
+  for (int p = 0; p < kParts; ++p) {
+    SdramPart& part = parts_[size_t(p)];
+    Issue is;
+    if (part.step(clock, is)) {
+      const MemRequest& r = is.request;
+      if (r.write) {
+        ++line_writes_[p][period];
+        write_slack_min_ = std::min(write_slack_min_, r.deadline - is.done);
+        if (is.done > r.deadline) ++write_overflows_;
+        ++writes_done_[r.client];
+        write_done(r.client, r.frame);
+      } else {
+        ++line_reads_[p][period];
+        int64_t seen = ceil_div(is.done * kMemPeriod, kWarpPeriod) * kWarpPeriod + 2 * kWarpPeriod;
+        complete_mem_[r.client][p] = r.sequence;
+        visible_[r.client][p].push_back({seen, r.sequence});
+        int64_t latency = seen - r.born;
+        fill_latency_sum_ += latency;
+        fill_latency_max_ = std::max(fill_latency_max_, latency);
+        ++fill_count_;
+      }
+    }
+    if (part.busy(clock)) ++busy_[p][period];
+  }
+}
+
+// LIVE SET
+void Sim::close_frame(int frame) {
+  FrameStats& fs = frames_[size_t(frame)];
+  int lines = cfg_.last_line - cfg_.first_line + 1;
+  for (int layer = 0; layer < kLayers; ++layer) {
+    std::vector<int64_t> diff(size_t(lines) + 1, 0);
+    int sets = dir_[layer].sets_total();
+    std::vector<int32_t> set_diff(size_t(sets) * size_t(lines + 1), 0);
+    int64_t distinct = 0;
+    for (int j = 0; j < kTileRows[layer]; ++j) {
+      for (int i = 0; i < kTileCols[layer]; ++i) {
+        size_t t = size_t(j) * 256 + size_t(i);
+        if (first_[layer][t] < 0) continue;
+        ++distinct;
+        int a = first_[layer][t] - cfg_.first_line, b = last_[layer][t] - cfg_.first_line;
+        ++diff[size_t(a)];
+        --diff[size_t(b) + 1];
+        size_t s = size_t(dir_[layer].set_id(i, j)) * size_t(lines + 1);
+        ++set_diff[s + size_t(a)];
+        --set_diff[s + size_t(b) + 1];
+      }
+    }
+    fs.distinct[layer] = distinct;
+    int64_t live = 0, sum = 0;
+    for (int y = 0; y < lines; ++y) {
+      live += diff[size_t(y)];
+      sum += live;
+      if (live > fs.live_max[layer]) {
+        fs.live_max[layer] = live;
+        fs.live_line[layer] = y + cfg_.first_line;
+      }
+    }
+    fs.live_mean[layer] = double(sum) / lines;
+    for (int s = 0; s < sets; ++s) {
+      int32_t v = 0;
+      for (int y = 0; y < lines; ++y) {
+        v += set_diff[size_t(s) * size_t(lines + 1) + size_t(y)];
+        fs.live_set_max[layer] = std::max(fs.live_set_max[layer], int64_t(v));
+      }
+    }
+  }
+}
+
+// MAIN LOOP
+int Sim::run(std::string& report) {
+  int64_t warp = ceil_div(start_, kWarpPeriod) * kWarpPeriod;
+  int64_t mem = ceil_div(start_, kMemPeriod) * kMemPeriod;
+  while (std::min(warp, mem) < end_) {
+    if (mem <= warp) {
+      mem_step(mem / kMemPeriod);
+      mem += kMemPeriod;
+    } else {
+      warp_step(warp);
+      warp += kWarpPeriod;
+    }
+  }
+  if (frame_ < cfg_.frames && size_t(frame_) < frames_.size()) close_frame(frame_);
+  report = build_report();
+  int underruns = 0;
+  for (int e = 0; e < kEyes; ++e)
+    for (int f = 0; f < cfg_.frames; ++f)
+      for (int y = cfg_.first_line; y <= cfg_.last_line; ++y) {
+        int64_t done = line_done_[e][size_t(f) * kActiveLines + size_t(y)];
+        if (done < 0 || done + 3 * kPixPeriod > line_time(f, y)) ++underruns;
+      }
+  return underruns;
+}
+
+}  // namespace perf
+
+// REPORT
+namespace perf {
+
+namespace {
+
+std::string format(const char* fmt, ...) __attribute__((format(printf, 1, 2)));
+
+std::string format(const char* fmt, ...) {
+  char buffer[512];
+  va_list args;
+  va_start(args, fmt);
+  std::vsnprintf(buffer, sizeof buffer, fmt, args);
+  va_end(args);
+  return buffer;
+}
+
+double us(int64_t units) { return double(units) / double(kUnitsPerUs); }
+
+}  // namespace
+
+std::string Sim::build_report() {
+  std::string r;
+  const SdramTiming& t = cfg_.sdram;
+  int texels[kLayers];
+  for (int layer = 0; layer < kLayers; ++layer) texels[layer] = kTileW[layer] * kTileH[layer];
+
+  r += "== configuration ==\n";
+  r += format("case %s\n", cfg_.case_dir.c_str());
+  r += format("ways %d  set function %d  slots %d %d %d  queue %d  miss fifo %d  lead %d\n",
+              cfg_.ways, cfg_.set_function, cfg_.slots[0], cfg_.slots[1], cfg_.slots[2],
+              cfg_.queue_depth, cfg_.fifo_depth, cfg_.lead);
+  r += format("lines %d to %d  frames %d  warm-up lines %d  latch %d lines ahead\n",
+              cfg_.first_line, cfg_.last_line, cfg_.frames, cfg_.warm_lines,
+              cfg_.latch_lead_lines);
+  r += format("sdram clocks CL %d BL %d tRCD %d tRP %d tRAS %d tRC %d tRRD %d tWR %d tRFC %d "
+              "tREFI %d turnaround %d (assumed part figures)\n",
+              t.cl, t.burst, t.rcd, t.rp, t.ras, t.rc, t.rrd, t.wr, t.rfc, t.refi, t.turnaround);
+  r += format("input phases %.2f %.2f %.2f of a frame  urgent write %d line\n",
+              cfg_.input_phase[0], cfg_.input_phase[1], cfg_.input_phase[2], cfg_.urgent_lines);
+
+  // Steady frames only, unless the run has just one
+  size_t from = frames_.size() > 1 ? 1 : 0;
+
+  r += "== live set ==\n";
+  r += "layer       slots  live-max  texels-max  live-mean  at-line  set-max  ways\n";
+  for (int layer = 0; layer < kLayers; ++layer) {
+    int64_t mx = 0, smx = 0;
+    double mean = 0;
+    int line = 0;
+    for (size_t f = from; f < frames_.size(); ++f) {
+      if (frames_[f].live_max[layer] > mx) {
+        mx = frames_[f].live_max[layer];
+        line = frames_[f].live_line[layer];
+      }
+      smx = std::max(smx, frames_[f].live_set_max[layer]);
+      mean = std::max(mean, frames_[f].live_mean[layer]);
+    }
+    r += format("%-10s  %5d  %8lld  %10lld  %9.1f  %7d  %7lld  %4d\n", kLayerName[layer],
+                cfg_.slots[layer], (long long)mx, (long long)(mx * texels[layer]), mean, line,
+                (long long)smx, cfg_.ways);
+  }
+
+  r += "== overfetch ==\n";
+  r += "layer        fills  warm-up  distinct  fills/distinct  texels/pixel (both eyes)\n";
+  for (int layer = 0; layer < kLayers; ++layer) {
+    int64_t fills = 0, warm = 0, distinct = 0, pixels = 0;
+    for (size_t f = from; f < frames_.size(); ++f) {
+      fills += frames_[f].fills[layer];
+      warm += frames_[f].warm_fills[layer];
+      distinct += frames_[f].distinct[layer];
+      pixels += frames_[f].pixels;
+    }
+    r += format("%-10s  %6lld  %7lld  %8lld  %14.3f  %12.3f\n", kLayerName[layer],
+                (long long)fills, (long long)warm, (long long)distinct,
+                distinct ? double(fills) / double(distinct) : 0.0,
+                pixels ? double(fills) * texels[layer] * kEyes / double(pixels) : 0.0);
+  }
+
+  r += "== miss traffic ==\n";
+  r += "layer       tiles/line-mean  p99  max  bytes/line-max  merges\n";
+  int64_t total_max = 0;
+  {
+    std::vector<int64_t> total(line_fills_[0].size(), 0);
+    for (int layer = 0; layer < kLayers; ++layer) {
+      Histogram h;
+      int64_t merges = 0;
+      for (size_t f = from; f < frames_.size(); ++f) {
+        merges += frames_[f].merges[layer];
+        for (int y = cfg_.first_line; y <= cfg_.last_line; ++y) {
+          size_t k = f * kActiveLines + size_t(y);
+          h.add(double(line_fills_[layer][k]));
+          total[k] += line_fills_[layer][k];
+        }
+      }
+      r += format("%-10s  %15.1f  %3.0f  %3.0f  %14.0f  %6lld\n", kLayerName[layer], h.mean(),
+                  h.quantile(0.99), h.max(), h.max() * 32, (long long)merges);
+    }
+    for (int64_t v : total) total_max = std::max(total_max, v);
+  }
+  r += format("all layers  max %lld tiles in one line (both eyes)\n", (long long)total_max);
+
+  r += "== memory ==\n";
+  r += "part  busy-mean  busy-p99  busy-max  of  reads-mean  reads-max  writes-mean  writes-max"
+       "  row-hit  turnarounds  refreshes  urgent\n";
+  for (int p = 0; p < kParts; ++p) {
+    Histogram busy, reads, writes;
+    for (size_t k = 0; k + 1 < busy_[p].size(); ++k) {
+      busy.add(double(busy_[p][k]));
+      reads.add(double(line_reads_[p][k]));
+      writes.add(double(line_writes_[p][k]));
+    }
+    const SdramPart& part = parts_[size_t(p)];
+    double hits = double(part.row_hits) / double(std::max<int64_t>(1, part.row_hits + part.row_misses));
+    r += format("%4d  %9.0f  %8.0f  %8.0f  %4lld  %10.1f  %9.0f  %11.1f  %10.0f  %6.1f%%  %11lld  %9lld  %6lld\n",
+                p, busy.mean(), busy.quantile(0.99), busy.max(),
+                (long long)(kLineUnits / kMemPeriod), reads.mean(), reads.max(), writes.mean(),
+                writes.max(), 100 * hits, (long long)part.turnarounds, (long long)part.refreshes,
+                (long long)part.urgent);
+  }
+  r += format("fill latency mean %.2f us  max %.2f us  (tag stage to completion seen)\n",
+              fill_count_ ? us(fill_latency_sum_) / double(fill_count_) : 0.0,
+              us(fill_latency_max_));
+
+  r += "== writers ==\n";
+  r += format("tiles written %lld %lld %lld  frames published %lld %lld %lld  sweeps %lld\n",
+              (long long)writes_done_[0], (long long)writes_done_[1], (long long)writes_done_[2],
+              (long long)published_frames_[0], (long long)published_frames_[1],
+              (long long)published_frames_[2], (long long)sweeps_);
+  r += format("overflows %lld  min slack %.2f us  buffer conflicts %lld\n",
+              (long long)write_overflows_,
+              write_slack_min_ == INT64_MAX ? 0.0 : us(write_slack_min_ * kMemPeriod),
+              (long long)buffer_conflicts_);
+
+  r += "== splits ==\n";
+  {
+    int64_t total = 0, mx = 0, lines = 0;
+    for (size_t f = 0; f < frames_.size(); ++f)
+      for (int y = cfg_.first_line; y <= cfg_.last_line; ++y) {
+        int64_t v = line_splits_[f * kActiveLines + size_t(y)];
+        total += v;
+        mx = std::max(mx, v);
+        ++lines;
+      }
+    r += format("split fragments %lld  per line max %lld (both eyes)  of %lld lines\n",
+                (long long)total, (long long)mx, (long long)lines);
+  }
+
+  r += "== queue ==\n";
+  r += "eye  depth  mean   max  full-stall  set-stall  fifo-stall  head-wait  lead-wait\n";
+  for (int e = 0; e < kEyes; ++e) {
+    const Eye& E = eye_[e];
+    r += format("%3d  %5d  %5.1f  %4lld  %10lld  %9lld  %10lld  %9lld  %9lld\n", e,
+                cfg_.queue_depth, E.samples ? double(E.occupancy_sum) / double(E.samples) : 0.0,
+                (long long)E.occupancy_max, (long long)E.stall_queue, (long long)E.stall_set,
+                (long long)E.stall_fifo, (long long)E.head_wait, (long long)E.lead_wait);
+  }
+  r += "miss fifo max";
+  for (int layer = 0; layer < kLayers; ++layer)
+    for (int p = 0; p < kParts; ++p) r += format("  %s/%d %zu", kLayerName[layer], p, fifo_max_[layer][p]);
+  r += "\n";
+
+  r += "== lines ==\n";
+  r += "eye  lines  underruns  min-slack-us  at-line\n";
+  int underruns = 0;
+  for (int e = 0; e < kEyes; ++e) {
+    int count = 0, lines = 0, worst = -1;
+    int64_t slack_min = INT64_MAX;
+    for (int f = 0; f < cfg_.frames; ++f)
+      for (int y = cfg_.first_line; y <= cfg_.last_line; ++y) {
+        ++lines;
+        int64_t done = line_done_[e][size_t(f) * kActiveLines + size_t(y)];
+        int64_t slack = done < 0 ? INT64_MIN / 2 : line_time(f, y) - (done + 3 * kPixPeriod);
+        if (slack < 0) ++count;
+        if (slack < slack_min) {
+          slack_min = slack;
+          worst = y;
+        }
+      }
+    underruns += count;
+    r += format("%3d  %5d  %9d  %12.2f  %7d\n", e, lines, count,
+                slack_min < INT64_MIN / 4 ? -1e9 : us(slack_min), worst);
+  }
+
+  r += "== result ==\n";
+  r += format("underruns %d\n", underruns);
+  r += format("overflows %lld\n", (long long)write_overflows_);
+  return r;
+}
+
+}  // namespace perf

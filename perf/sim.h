@@ -1,0 +1,177 @@
+#pragma once
+
+#include <climits>
+#include <deque>
+#include <string>
+#include <vector>
+
+#include "model.h"
+#include "sdram.h"
+
+namespace perf {
+
+struct Slot {
+  int32_t key = -1;
+  uint8_t part = 0;
+  uint8_t requester = 0;   // eye that missed, 2 for the warm-up
+  int64_t fill = 0;        // completion count that makes the slot's data valid
+  int64_t stamp[kEyes] = {-1, -1};
+  int64_t recent = 0;
+};
+
+class Directory {
+ public:
+  void init(int layer, int slots, int ways, int set_function);
+  int base(int i, int j) const;
+  int set_id(int i, int j) const { return base(i, j) / ways_; }
+  int ways() const { return ways_; }
+  int sets_total() const { return int(slots.size()) / ways_; }
+  void sweep();
+
+  std::vector<Slot> slots;
+
+ private:
+  int layer_ = 0;
+  int ways_ = 4;
+  int sets_ = 64;
+  int set_function_ = 0;
+};
+
+struct QueuedFragment {
+  int64_t need[kLayers][kParts];
+  int64_t ready;
+  int line;
+  bool last;
+};
+
+struct Histogram {
+  std::vector<double> values;
+  void add(double v) { values.push_back(v); }
+  double mean() const;
+  double max() const;
+  double quantile(double q) const;
+};
+
+class Sim {
+ public:
+  Sim(const Config& cfg, const Case& c);
+  int run(std::string& report);
+
+ private:
+  enum class Phase { Wait, Sweep, Warm, Run, Drain, Done };
+
+  struct Eye {
+    Phase phase = Phase::Wait;
+    std::deque<QueuedFragment> queue;
+    int64_t issued = 0;
+    int64_t consumed = 0;
+    int line = 0;
+    bool line_open = false;
+    LineGeom geom;
+    size_t index = 0;
+    int warm_line = 0;
+    int lines_done = 0;
+
+    int64_t occupancy_sum = 0;
+    int64_t samples = 0;
+    int64_t occupancy_max = 0;
+    int64_t stall_queue = 0;
+    int64_t stall_set = 0;
+    int64_t stall_fifo = 0;
+    int64_t head_wait = 0;
+    int64_t lead_wait = 0;
+  };
+
+  struct Writing {
+    int64_t frame;
+    int buffer;
+    int64_t remaining;
+    bool queued;
+  };
+
+  struct Input {
+    int64_t frame = 0;
+    size_t next = 0;
+    std::deque<Writing> writing;
+  };
+
+  struct TileEvent {
+    int64_t offset;   // pixel clocks from the input frame start
+    int64_t deadline; // pixel clocks from the input frame start
+    int16_t i, j;
+  };
+
+  int64_t line_time(int frame, int line) const;
+  const Pose& pose_at(int64_t t) const;
+  int part_of(int i, int j) const { return (i + (i >> 2) + j) & 1; }
+  bool in_use(int layer, const Slot& s) const;
+  int victim(int layer, int base) const;
+  bool tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool last);
+
+  void warp_step(int64_t now);
+  void eye_step(int e, int64_t now);
+  void mem_step(int64_t clock);
+  void input_events(int64_t clock);
+  void write_done(int layer, int64_t frame);
+  void frame_control(int64_t now);
+  void close_frame(int frame);
+  void note_tiles(const FragGeom& g, int line);
+
+  std::string build_report();
+
+  Config cfg_;
+  const Case& case_;
+  Directory dir_[kLayers];
+  std::vector<SdramPart> parts_;
+  Eye eye_[kEyes];
+  Input input_[kLayers];
+  std::vector<TileEvent> events_[kLayers];
+
+  int latched_[kLayers] = {-1, -1, -1};
+  int published_[kLayers] = {0, 0, 0};
+  int frame_ = 0;
+  int64_t sweep_end_ = 0;
+  int64_t start_ = 0;
+  int64_t end_ = 0;
+  std::vector<int> line_pose_;
+
+  int64_t requests_[kLayers][kParts] = {};
+  int64_t complete_mem_[kLayers][kParts] = {};
+  int64_t complete_seen_[kLayers][kParts] = {};
+  std::deque<std::pair<int64_t, int64_t>> visible_[kLayers][kParts];
+  size_t fifo_max_[kLayers][kParts] = {};
+
+  // STATISTICS
+  struct FrameStats {
+    int64_t fills[kLayers] = {};
+    int64_t warm_fills[kLayers] = {};
+    int64_t merges[kLayers] = {};
+    int64_t distinct[kLayers] = {};
+    int64_t live_max[kLayers] = {};
+    int live_line[kLayers] = {};
+    double live_mean[kLayers] = {};
+    int64_t live_set_max[kLayers] = {};
+    int64_t splits = 0;
+    int64_t pixels = 0;
+  };
+  std::vector<FrameStats> frames_;
+  std::vector<int> first_[kLayers];
+  std::vector<int> last_[kLayers];
+  std::vector<int64_t> line_fills_[kLayers];
+  std::vector<int> line_splits_;
+  std::vector<int64_t> line_done_[kEyes];
+  std::vector<int64_t> busy_[kParts];
+  std::vector<int64_t> line_reads_[kParts];
+  std::vector<int64_t> line_writes_[kParts];
+  int64_t write_overflows_ = 0;
+  int64_t write_slack_min_ = INT64_MAX;
+  int64_t writes_done_[kLayers] = {};
+  int64_t buffer_conflicts_ = 0;
+  int64_t sweeps_ = 0;
+  int64_t published_frames_[kLayers] = {};
+  int64_t fill_latency_sum_ = 0;
+  int64_t fill_latency_max_ = 0;
+  int64_t fill_count_ = 0;
+};
+
+}  // namespace perf
