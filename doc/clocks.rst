@@ -1,0 +1,196 @@
+Clock and reset plan
+====================
+
+The design has six clock domains from three PLLs and the two parallel
+ports' own clocks. Every crossing between them goes through a dual-clock
+memory ordered by a synchronized count, an asynchronous FIFO with gray
+pointers, or a synchronizer on a single level or toggle. Crossings that
+carry protected state use three synchronizer chains, voted after the last
+flop.
+
+Domains
+-------
+
+==============  =========  ============================  =========================================
+Domain          Frequency  Source                        Contents
+==============  =========  ============================  =========================================
+``clk_scene``   65 MHz     scene PLL, CLKDIVF /3.5       deserializer, alignment, scene capture,
+                tracks                                   staging write side
+                source
+``clk_sensor``  65 MHz     sensor port clock, PCLK pin   sensor capture, staging write side
+``clk_symbol``  65 MHz     symbology port clock, PCLK    symbology capture, staging write side
+                           pin
+``clk_mem``     120 MHz    system PLL, CLKOP             SDRAM controllers and arbiters, writers,
+                                                         buffer managers, cache fills, holding
+                                                         store, activity monitors
+``clk_warp``    90 MHz     system PLL, CLKOS             SPI slave, registers, pose and mesh
+                                                         units, directories, fragment queues,
+                                                         pixel lanes, alerts, scrubbers
+``clk_pix``     65 MHz     output PLL, CLKDIVF /3.5      output timing, line buffer reads, both
+                                                         7:1 serializers
+==============  =========  ============================  =========================================
+
+The 7:1 ports get their divided clock from the edge clock divider itself.
+The IDDR71B blocks of the scene input run on ``eclk_rx`` and ``clk_scene``,
+and the ODDR71B blocks of both panels on ``eclk_tx`` and ``clk_pix``. Both
+panels take their edge clock from the one output PLL through the right-side
+edge clock bridge, so their serializers are phase-locked to each other.
+
+PLLs
+----
+
+Every PLL is an EHXPLLL with feedback from CLKOP. The output frequency of
+CLKOP is the input times CLKFB_DIV over CLKI_DIV, and the VCO runs at CLKOP
+times CLKOP_DIV.
+
+=========  ======  ==================  ========  =========  ========  =========  ==========  ==================
+PLL        Site    Input               CLKI_DIV  CLKFB_DIV  PFD       CLKOP_DIV  VCO         Outputs
+=========  ======  ==================  ========  =========  ========  =========  ==========  ==================
+system     LLC     oscillator, 65 MHz  13        24         5 MHz     6          720 MHz     CLKOP 120 MHz,
+                   (primary clock)                                                           CLKOS /8 90 MHz
+scene      URC     scene LVDS clock    2         7          32.5 MHz  3          682.5 MHz   CLKOP 227.5 MHz
+                   pair, 65 MHz                                                              (``eclk_rx``)
+output     LRC     oscillator, 65 MHz  2         7          32.5 MHz  3          682.5 MHz   CLKOP 227.5 MHz
+                   (PLL input pin)                                                           (``eclk_tx``)
+=========  ======  ==================  ========  =========  ========  =========  ==========  ==================
+
+The arithmetic, against the EHXPLLL ranges of the ECP5 family data sheet
+(sysCLOCK PLL timing) as quoted (VCO 400 to 800 MHz, PFD 3.125 to 400 MHz):
+
+* System PLL: 65 / 13 = 5 MHz at the PFD, 5 x 24 = 120 MHz at CLKOP, 120 x 6
+  = 720 MHz at the VCO, within 400 to 800 MHz. CLKOS divides the VCO by 8,
+  720 / 8 = 90 MHz.
+* Scene and output PLLs: 65 / 2 = 32.5 MHz at the PFD, 32.5 x 7 = 227.5 MHz at
+  CLKOP, 227.5 x 3 = 682.5 MHz at the VCO. CLKDIVF divides by 3.5 back to
+  65 MHz. Seven bits a pixel clock at double data rate on 227.5 MHz give
+  455 Mb/s a pair.
+
+Trellis' ``ecppll -i 65 -o 227.5`` gives the same dividers for the 3.5x
+PLLs. For 120 and 90 MHz together it gives none, because it picks a 600 MHz
+VCO for 120 MHz, so the system dividers were set by hand as above.
+
+The oscillator ball is the LRC PLL input. It reaches the system PLL through
+the primary clock network, which adds the clock tree's jitter to its input,
+acceptable for core clocks. The scene PLL's lock time is taken as 15 ms, the
+data sheet maximum, assumed (doc/specification.rst, input loss and return).
+
+``clk_mem`` and ``clk_warp`` come from one VCO, so their edges repeat every
+33.3 ns. We still treat every path between them as asynchronous and cross
+through synchronizers, so the design does not depend on the PLL's output
+phase or on a timing model of the relation.
+
+The SDRAM clocks are ``clk_mem`` forwarded through ODDRX1F. The SDRAM and
+parallel port input budgets are in doc/pins.rst.
+
+Crossings
+---------
+
+Every crossing is listed below with its synchronizer and its bound on
+routed delay. Kinds:
+
+* **gray x3**: gray-coded count from a triplicated register, three two-flop
+  chains, voted bit by bit after the last flop. The chains sample on the same
+  destination edge and the count changes by one between source clocks, so
+  each chain holds the old or the new value and the vote is one of the two.
+* **toggle x3**: a toggle per event or request through three two-flop chains,
+  voted. Events are at least four destination clocks apart.
+* **level x3**: a level through three two-flop chains, voted.
+* **level**: a level through one two-flop chain, where an upset cannot
+  change a pixel or persistent state.
+* **held data**: a multi-bit value held stable from before a toggle x3 until
+  the next request, sampled after the synchronized toggle.
+* **memory**: a dual-clock EBR or distributed RAM, written in one domain and
+  read in the other. The write happens at least one source clock before
+  the count or toggle that releases it, and that takes at least two
+  destination clocks, so no read meets a write of the same word.
+* **reset**: asynchronous assertion, release on the third destination clock,
+  three synchronizers voted.
+
+Bounds. For gray, held-data and multi-bit level crossings every bit's routed
+delay from the launching flop to the first synchronizer flop must lie below
+one destination period less 1.5 ns: 6.8 ns into ``clk_mem``, 9.6 ns into
+``clk_warp`` and 13.8 ns into the 65 MHz domains. The skew between bits is
+then below one destination period. For every chain the net from the first
+to the second flop must be below 1.0 ns, which leaves most of a period for
+settling. The check of these bounds on the routed design is not yet written.
+
+============================  ===============  ===================================  =============  ========
+From                          To               Signal                               Kind           Bound
+============================  ===============  ===================================  =============  ========
+``clk_scene``                 ``clk_mem``      staging rows written                 gray x3        6.8 ns
+``clk_mem``                   ``clk_scene``    staging rows drained                 gray x3        13.8 ns
+``clk_scene``                 ``clk_mem``      staging words (8 EBRs)               memory         none
+``clk_sensor``                ``clk_mem``      staging rows written                 gray x3        6.8 ns
+``clk_mem``                   ``clk_sensor``   staging rows drained                 gray x3        13.8 ns
+``clk_sensor``                ``clk_mem``      staging words (4 EBRs)               memory         none
+``clk_symbol``                ``clk_mem``      staging rows written                 gray x3        6.8 ns
+``clk_mem``                   ``clk_symbol``   staging rows drained                 gray x3        13.8 ns
+``clk_symbol``                ``clk_mem``      staging words (4 EBRs)               memory         none
+each source                   ``clk_mem``      port good (format check)             level x3       6.8 ns
+each source                   ``clk_mem``      source clock divided by 8            level          1.0 ns
+                                                                                                   chain
+scene PLL                     ``clk_mem``,     lock                                 reset          none
+                              ``clk_scene``
+``clk_warp``                  ``clk_mem``      miss FIFOs (six), write pointer      gray x3        6.8 ns
+``clk_mem``                   ``clk_warp``     miss FIFOs (six), read pointer       gray x3        9.6 ns
+``clk_warp``                  ``clk_mem``      miss FIFO entries, (39,32) SECDED    memory         none
+``clk_mem``                   ``clk_warp``     completion counts (six, 8 bits)      gray x3        9.6 ns
+``clk_warp``                  ``clk_mem``      warp epoch (2 bits)                  gray x3        6.8 ns
+``clk_mem``                   ``clk_warp``     memory epoch (2 bits)                gray x3        9.6 ns
+``clk_mem``                   ``clk_warp``     cache data stores (96 EBRs)          memory         none
+``clk_warp``                  ``clk_mem``      ``latch_req``                        toggle x3      6.8 ns
+``clk_mem``                   ``clk_warp``     ``latch_ack``                        toggle x3      9.6 ns
+``clk_mem``                   ``clk_warp``     latched buffer, live, origin,        held data      9.6 ns
+                                               layout per layer
+``clk_mem``                   ``clk_warp``     layer live and buffer ready          level x3       9.6 ns
+``clk_warp``                  ``clk_pix``      line done per eye                    toggle x3      13.8 ns
+``clk_warp``                  ``clk_pix``      line number per eye                  held data      13.8 ns
+``clk_warp``                  ``clk_pix``      line buffers (12 EBRs)               memory         none
+``clk_pix``                   ``clk_warp``     scan line (10 bits)                  gray x3        9.6 ns
+``clk_pix``                   ``clk_warp``     ``scan_frame``                       toggle x3      9.6 ns
+``clk_pix``                   ``clk_warp``     underrun per eye                     toggle x3      9.6 ns
+``clk_warp``                  ``clk_pix``      ``CONTROL.run`` at the latch         level x3       13.8 ns
+``clk_warp``                  ``clk_pix``,     ``TEST_VLINES``                      held data      13.8 ns
+                              sources
+``clk_mem``, sources,         ``clk_warp``     corrected and uncorrectable events   gray x3        9.6 ns
+``clk_pix``                                    (2 bits each)
+scene PLL                     ``clk_warp``     lock, for ``STATUS``                 level          1.0 ns
+                                                                                                   chain
+pins                          ``clk_warp``     ``spi_sck``, ``spi_cs_n``,           level x3       1.0 ns
+                                               ``spi_mosi``                                        chain
+============================  ===============  ===================================  =============  ========
+
+``TEST_VLINES`` is a simulation register. A write lands while the input
+checks run, so it can make one line or frame check fail and the layer go
+through one loss and return. Testbenches write it before the inputs start.
+
+Resets
+------
+
+==============  ======================================  ===============================================
+Reset           Asserted by                             Brought, synchronized, into
+==============  ======================================  ===============================================
+``rst_scene``   board reset, scene PLL unlocked         ``clk_mem``
+``rst_sensor``  board reset, sensor clock lost          ``clk_mem``
+``rst_symbol``  board reset, symbology clock lost       ``clk_mem``
+``rst_mem``     board reset, system PLL unlocked        ``clk_warp``, ``clk_scene``, ``clk_sensor``,
+                                                        ``clk_symbol``
+``rst_warp``    board reset, system PLL unlocked        ``clk_mem``, ``clk_pix``
+``rst_pix``     board reset, output PLL unlocked        ``clk_warp``
+==============  ======================================  ===============================================
+
+Each reset is asserted asynchronously, so a partner sees it even when the
+clock of the domain that raised it has stopped, and released on the third
+clock of the destination. A clock lost by the activity monitor asserts
+``rst_sensor`` or ``rst_symbol`` until the clock returns. The board reset
+(``rst_n``, bank 8) also resets the three PLLs.
+
+The synchronizers are triplicated and voted like every other control flop,
+because one flipped flop in a single synchronizer would reset a whole
+domain. A port stays closed until its own domain and every partner it
+exchanges data with are out of reset. What each reset does is in
+doc/specification.rst, Resets.
+
+As of this revision ``rtl/common/hmd_reset_sync.sv`` and the pointer
+crossings of ``rtl/common/hmd_async_fifo.sv`` use one chain each, against
+the three that this plan requires.
