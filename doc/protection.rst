@@ -1,0 +1,190 @@
+Protection map
+==============
+
+Every register and store of the design is in one of four classes. Control
+state is triplicated with voted feedback. Long-lived data words carry
+SECDED check bits. Cache lines, tags and slot state carry parity and are
+refetched or held when it fails. What is left unprotected is rebuilt every
+line, so an upset there spoils at most the line in flight. Configuration
+memory is the board supervisor's and lies outside this map.
+
+Classes
+-------
+
+=============  ============================================  ==============================================
+Class          Mechanism                                     Effect of one upset
+=============  ============================================  ==============================================
+TMR            three copies, voted feedback into each copy   masked, the copy is corrected on the next
+               every clock, copies kept apart in three       clock
+               regions
+SECDED         correction on every read, long-lived stores   masked
+               scrubbed, a double error counted and
+               reported
+Parity         error on data or tag taken as a miss and      masked, at the cost of one refetch (0.3 us
+               the tile refetched, error on slot state       unloaded, 1.6 us at mean load)
+               keeps the slot until both queues drain
+Unprotected    rebuilt every line                            at most the line in flight
+=============  ============================================  ==============================================
+
+The triplicated registers use ``hmd_tmr_reg``, whose copies carry keep
+attributes so that synthesis does not merge them. A netlist check counts the
+surviving copies and a region file places them in three separated regions.
+Every crossing of triplicated state uses three synchronizer chains
+(doc/clocks.rst).
+
+A parity refetch delays one fragment by one miss time. The three-line lead
+leaves about 4000 warp clocks (45 us) of slack on a mean line, so the
+refetch is hidden unless the line was already within one miss time of an
+underrun.
+
+TMR
+---
+
+=================================================  ==============  ==================================
+Register                                           Domain          Notes
+=================================================  ==============  ==================================
+``CONTROL``, ``TEST_VLINES``, ``LAYER_CTRL``,       ``clk_warp``    host copies and the copies taken
+``ALPHA``, ``TINT``, ``PROJ_F``, ``PROJ_CX``,                       at the line 770 latch
+``PROJ_CY``
+Staged pose, committed pose, ``POSE_SERIAL``       ``clk_warp``
+Pose age counter                                   ``clk_warp``    set to its limit by every reset
+Line table (pose, serial, world and layer masks)   ``clk_warp``    three distributed RAMs, voted on
+                                                                   read, rewritten every 8 lines
+Mesh ``dx`` and ``dy`` staging, alert low half     ``clk_warp``
+SPI slave state, shift register, address counter   ``clk_warp``
+``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``,             ``clk_warp``
+``SPLIT_COUNT``, ``FAULT_COUNT``
+Scrub sequencers, pending write-back and cancel    ``clk_warp``
+Line sequencer, lead gate, frame phase, sweep      ``clk_warp``
+Fragment queue pointers, issued and consumed       ``clk_warp``
+counters
+Miss issue counts and outstanding counts per       ``clk_warp``
+layer and part
+Alert read port arbiter                            ``clk_warp``
+Latch answer (buffer, live, origin, layout)        ``clk_warp``
+Fault latch and ``host_irq`` state                 ``clk_warp``
+Completion counts per layer and part (gray, 8      ``clk_mem``     crossed through three chains
+bits)
+Miss FIFO pointers, six each side                  both            crossed through three chains
+SDRAM controller state, bank state, refresh        ``clk_mem``
+counter, arbiter
+Buffer managers (buffer states, origins, layouts)  ``clk_mem``
+Writer back ends (row, tile and restart state)     ``clk_mem``
+Holding store pointers                             ``clk_mem``
+Activity monitors, port-good flags                 ``clk_mem``
+Input format checkers, capture counters, staging   each source
+write counts
+Capture registers ahead of the staging encoders    each source     only the I/O cell flop is single
+Output timing generator                            ``clk_pix``
+Epochs, warp and memory                            both            crossed through three chains
+Toggle and level sources of every crossing         all
+Reset synchronizers                                all             three per reset, voted
+=================================================  ==============  ==================================
+
+SECDED
+------
+
+Every word uses the extended Hamming code of doc/formats.rst, SECDED, as
+built by ``rtl/common/hmd_secded_enc.sv`` and ``hmd_secded_dec.sv``. A single error is corrected on the read and
+counted. A double error is counted as uncorrectable and sets the fault
+pin.
+
+======================  ==============  =======  ==========================================
+Store                   Domain          Code     Lifetime and scrub
+======================  ==============  =======  ==========================================
+Meshes, six             ``clk_warp``    (72,64)  until the host rewrites, scrubbed
+Alert layer             ``clk_warp``    (72,64)  until the host rewrites, scrubbed
+Reciprocal tables, two  ``clk_warp``    (31,25)  permanent, scrubbed
+Night-mode curves, two  ``clk_warp``    (13,8)   until the host rewrites, scrubbed
+Input staging           source, mem     (72,64)  at most two tile rows (165 us), read once
+Return holding store    ``clk_mem``     (72,64)  at most one source frame, read once
+Miss FIFO entries       warp, mem       (39,32)  microseconds, read once
+======================  ==============  =======  ==========================================
+
+The scrubber reads one word every 1024 ``clk_warp`` clocks through the
+store's second port and writes back a corrected word. The scrubbed stores
+hold 4950 + 1536 + 514 + 512 = 7512 words, so one pass takes 7512 x 11.4 us
+= 85 ms, well inside the one second allowed. A write-back is cancelled when
+the host wrote the same word between the scrub read and the write-back, so
+the host's value stands (doc/interface.rst).
+
+The short-lived stores are read exactly once and not scrubbed, because a
+second upset in the same word within their lifetime is not credible. A
+double error in staging or in the holding store still writes the tile as
+decoded, so the wrong texels live for one source frame, and the fault pin
+is set.
+
+In the miss FIFO the SECDED word makes a request survive one upset, so the
+fill lands in the right slot and both eyes are released. Completion carries
+no message content: it is a triplicated count, so no single upset can lose
+or duplicate a fill-done.
+
+Parity
+------
+
+=================================  ==============  ===============================================
+Store                              Domain          On a parity error
+=================================  ==============  ===============================================
+Cache data words (texel + parity)  written mem,    tile refetched into its slot, fragment waits
+                                   read warp       again
+Tags with valid bit                ``clk_warp``    taken as a miss
+Slot state (last fragment per      ``clk_warp``    slot not replaced until both queues drain
+eye)
+Fragment queue entries             ``clk_warp``    fragment released with world samples masked
+=================================  ==============  ===============================================
+
+Parity on the texels is generated in the first fabric register after the
+SDRAM data input, so the fill path and the bank words are covered from
+there. The rules of the refetch and of the conservative slot hold are part
+of the cache protocol (doc/protocol.rst).
+
+The fragment queue belongs to the pixel pipeline, so an upset there may
+spoil its line. Its parity is there so that a flipped completion target or
+way cannot make a fragment wait for ever or read a slot it does not own.
+
+Unprotected
+-----------
+
+=================================================  =================================================
+Register or store                                  Why its effect ends with the line
+=================================================  =================================================
+Pixel lanes, filter and blend registers            each pixel passes once
+Horizontal interpolation accumulators              reloaded at every node column and line
+Node buffers and pose unit pipeline                rebuilt for every line
+Alert windows                                      refilled at the start of every line
+Window read pipeline                               each fragment passes once
+Line buffers                                       each slot is written for one line and shown once
+Serializer pipeline                                each pixel passes once
+=================================================  =================================================
+
+Residual exposures
+------------------
+
+Three places fall outside the classes above, and an upset there lasts longer
+than a line:
+
+* SDRAM contents. Each part has 32 data lines and every bit carries texel
+  data, so the frame buffers have no check bits. An upset spoils texels
+  until the buffer is replaced at the next latch, at most one output frame
+  while the source runs.
+* The I/O cell input flops of the SDRAM data, the parallel ports and the
+  IDDR71B gearing. Each holds a word for one clock and cannot be
+  triplicated. An upset there is stored in staging or in a cache slot and
+  lasts up to one source frame or the slot's life.
+* The SDRAM output register of the write path, between the staging decoder
+  and the pin, for one clock.
+
+These exposures are listed as known issues.
+
+Fault injection
+---------------
+
+The requirements ask for fault injection in simulation into every class.
+The targets are one copy of each TMR register group above (including the
+completion counts, FIFO pointers and reset synchronizers), one and two bits
+of a word in each SECDED store (including staging, the holding store and
+the miss FIFO entries), one bit of a cache data word, a tag and a slot
+state word, and one bit of the fragment queue and each unprotected store.
+The pass rule is a bit-exact output for TMR, SECDED and parity, and a
+difference confined to the line in flight for the unprotected stores. No
+injection test exists yet.
