@@ -1,0 +1,43 @@
+// SDRAM map and tile geometry of the stored layers.
+package hmd_mem_pkg;
+
+  // TILE ADDRESS INSIDE ONE PART
+  localparam int TILE_ADDR_W = 19;     // bank (2), row (12), tile column (5)
+
+  typedef struct packed {
+    logic [1:0]  bank;
+    logic [11:0] row;
+    logic [4:0]  column;
+  } tile_addr_t;
+
+  // SDRAM MAP
+  function automatic int row_base(input int layer);
+    case (layer)
+      0:       return 0;
+      1:       return 600;
+      default: return 1200;
+    endcase
+  endfunction
+
+  function automatic int buffer_rows(input int layer);
+    return (layer == 2) ? 97 : 193;
+  endfunction
+
+  function automatic logic tile_part(input logic [7:0] i, input logic [7:0] j);
+    return i[0] ^ i[2] ^ j[0];
+  endfunction
+
+  function automatic tile_addr_t tile_addr(input int layer, input logic [1:0] buffer,
+                                           input logic [7:0] i, input logic [7:0] j);
+    tile_addr_t a;
+    a.bank   = i[3:2];
+    a.row    = 12'(row_base(layer)) + 12'(buffer) * 12'(buffer_rows(layer)) + 12'(j);
+    a.column = (layer == 0) ? {i[7:4], i[1]} : {1'b0, i[6:4], i[1]};
+    return a;
+  endfunction
+
+  // SCENE TILES
+  localparam int SCENE_TILE_ROWS = 193;
+  localparam int SCENE_TILE_COLS = 256;
+
+endpackage

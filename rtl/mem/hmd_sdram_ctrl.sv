@@ -1,0 +1,322 @@
+// SDR SDRAM controller for one 32-bit part: burst 8 with auto precharge, CAS latency 3.
+module hmd_sdram_ctrl #(
+  parameter int TAG_W = 8,
+
+  // Part timing in clocks of clk_mem at 120 MHz. Assumed figures of a 128 Mb x32
+  // part of the 143 MHz grade (tRCD 20 ns, tRP 20 ns, tRC 70 ns, tRAS 42 ns,
+  // tRRD 14 ns, tWR 14 ns, tRFC 70 ns), not taken from a chosen data sheet.
+  parameter int T_RCD = 3,
+  parameter int T_RP  = 3,
+  parameter int T_RC  = 9,
+  parameter int T_RAS = 6,
+  parameter int T_RRD = 2,
+  parameter int T_WR  = 2,
+  parameter int T_RFC = 9,
+  parameter int T_MRD = 2,
+
+  parameter int INIT_WAIT        = 24000,  // 200 us
+  parameter int REFRESH_INTERVAL = 1800,   // under 15.625 us less the longest wait for idle banks
+
+  // Clocks from the edge that registers a READ to the edge whose input flop holds
+  // word 0. CL + 1 assumes the part's clock is clk_mem inverted through the ODDR
+  // (rising at the part about one clk_mem period after the command leaves).
+  parameter int CAPTURE_DELAY = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  output logic             init_done,
+
+  // REQUESTS
+  input  logic             req_valid,
+  output logic             req_ready,
+  input  logic             req_write,
+  input  logic [18:0]      req_addr,       // hmd_mem_pkg::tile_addr_t
+  input  logic [TAG_W-1:0] req_tag,
+
+  // WRITE DATA, word wr_word of the burst tagged wr_tag, taken the same clock
+  output logic             wr_valid,
+  output logic [2:0]       wr_word,
+  output logic [TAG_W-1:0] wr_tag,
+  input  logic [31:0]      wr_data,
+
+  // READ DATA
+  output logic             rd_valid,
+  output logic [2:0]       rd_word,
+  output logic [TAG_W-1:0] rd_tag,
+  output logic [31:0]      rd_data,
+
+  output logic             mismatch,
+
+  // PINS, every one from or into an I/O flop
+  output logic             sd_cs_n,
+  output logic             sd_ras_n,
+  output logic             sd_cas_n,
+  output logic             sd_we_n,
+  output logic [1:0]       sd_ba,
+  output logic [11:0]      sd_a,
+  output logic             sd_dqm,
+  output logic [31:0]      sd_dq_o,
+  output logic [31:0]      sd_dq_oe,
+  input  logic [31:0]      sd_dq_i
+);
+
+  localparam int CL = 3;
+  localparam int BL = 8;
+
+  // Distances in clocks between command edges
+  localparam int READ_TO_ACT   = BL + T_RP;            // auto precharge starts BL after READ
+  localparam int WRITE_TO_ACT  = BL + T_WR + T_RP;     // one clock over tWR after the last word
+  localparam int READ_TO_WRITE = CL + BL + 1;          // one idle clock on DQ
+  localparam logic [11:0] MODE = 12'b00_0_00_011_0_011;  // burst 8, sequential, CL 3
+
+  localparam int WAIT_W = $clog2(INIT_WAIT + 1);
+  localparam int REF_W  = $clog2(REFRESH_INTERVAL + 1);
+
+  typedef enum logic [2:0] {
+    PH_POWER_UP, PH_REFRESH, PH_MODE, PH_RUN
+  } phase_t;
+
+  typedef struct packed {
+    logic             valid;
+    logic [2:0]       word;
+    logic [TAG_W-1:0] tag;
+  } mark_t;
+
+  typedef struct packed {
+    phase_t                phase;
+    logic [WAIT_W-1:0]     wait_count;     // all banks: power-up, tRP, tRFC, tMRD
+    logic                  init_second;
+    logic [REF_W-1:0]      refresh_count;
+    logic                  refresh_due;
+
+    // activate stage
+    logic                  a_valid;
+    logic                  a_write;
+    logic [18:0]           a_addr;
+    logic [TAG_W-1:0]      a_tag;
+
+    // column stage
+    logic                  c_valid;
+    logic                  c_write;
+    logic [1:0]            c_bank;
+    logic [4:0]            c_column;
+    logic [TAG_W-1:0]      c_tag;
+    logic [1:0]            c_rcd;
+
+    logic [3:0][3:0]       bank_wait;
+    logic [1:0]            rrd_wait;
+    logic [2:0]            col_wait;
+    logic [3:0]            turn_wait;      // READ to WRITE
+
+    // data phase of the last column command
+    logic                  burst_active;
+    logic                  burst_write;
+    logic [2:0]            burst_word;
+    logic [TAG_W-1:0]      burst_tag;
+
+    mark_t [CAPTURE_DELAY-1:0] mark;
+  } state_t;
+
+  localparam state_t RESET_STATE = '{
+    phase: PH_POWER_UP, wait_count: WAIT_W'(INIT_WAIT - 1), default: '0
+  };
+
+  state_t s, n;
+
+  hmd_tmr_reg #(.W($bits(state_t)), .INIT(RESET_STATE)) u_state (
+    .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch
+  );
+
+  // DECISIONS, from the voted state only
+  hmd_mem_pkg::tile_addr_t a_view;
+  logic bank_idle_all;
+  logic col_now, act_now, ref_now;
+
+  assign a_view = s.a_addr;
+  assign bank_idle_all = (s.bank_wait == '0) && !s.c_valid;
+
+  assign col_now = (s.phase == PH_RUN) && s.c_valid && (s.c_rcd == '0) && (s.col_wait == '0) &&
+                   (!s.c_write || s.turn_wait == '0);
+
+  assign ref_now = (s.phase == PH_RUN) && !col_now && s.refresh_due && bank_idle_all &&
+                   (s.wait_count == '0) && (s.rrd_wait == '0);
+
+  assign act_now = (s.phase == PH_RUN) && !col_now && !s.refresh_due && s.a_valid && !s.c_valid &&
+                   (s.bank_wait[a_view.bank] == '0) && (s.rrd_wait == '0) && (s.wait_count == '0);
+
+  assign req_ready = !rst && (s.phase == PH_RUN) && (!s.a_valid || act_now);
+  assign init_done = (s.phase == PH_RUN);
+
+  // WRITE DATA REQUEST
+  assign wr_valid = (col_now && s.c_write) ||
+                    (s.burst_active && s.burst_write && s.burst_word != 3'd7);
+  assign wr_word  = (col_now && s.c_write) ? 3'd0 : s.burst_word + 3'd1;
+  assign wr_tag   = (col_now && s.c_write) ? s.c_tag : s.burst_tag;
+
+  // READ DATA RETURN
+  logic [31:0] dq_in;
+
+  always_ff @(posedge clk) dq_in <= sd_dq_i;
+
+  assign rd_valid = s.mark[CAPTURE_DELAY-1].valid;
+  assign rd_word  = s.mark[CAPTURE_DELAY-1].word;
+  assign rd_tag   = s.mark[CAPTURE_DELAY-1].tag;
+  assign rd_data  = dq_in;
+
+  // NEXT STATE AND COMMAND
+  typedef enum logic [3:0] {
+    CMD_INHIBIT   = 4'b1111,
+    CMD_NOP       = 4'b0111,
+    CMD_ACTIVE    = 4'b0011,
+    CMD_READ      = 4'b0101,
+    CMD_WRITE     = 4'b0100,
+    CMD_PRECHARGE = 4'b0010,
+    CMD_REFRESH   = 4'b0001,
+    CMD_MODE      = 4'b0000
+  } cmd_t;
+
+  cmd_t        cmd;
+  logic [1:0]  cmd_ba;
+  logic [11:0] cmd_a;
+
+  always_comb begin
+    n      = s;
+    cmd    = CMD_NOP;
+    cmd_ba = '0;
+    cmd_a  = '0;
+
+    // timers
+    if (s.wait_count != '0) n.wait_count = s.wait_count - 1'b1;
+    if (s.rrd_wait != '0)   n.rrd_wait   = s.rrd_wait - 1'b1;
+    if (s.col_wait != '0)   n.col_wait   = s.col_wait - 1'b1;
+    if (s.turn_wait != '0)  n.turn_wait  = s.turn_wait - 1'b1;
+    if (s.c_rcd != '0)      n.c_rcd      = s.c_rcd - 1'b1;
+    for (int b = 0; b < 4; b++)
+      if (s.bank_wait[b] != '0) n.bank_wait[b] = s.bank_wait[b] - 1'b1;
+
+    // data phase
+    if (s.burst_active) begin
+      n.burst_word = s.burst_word + 1'b1;
+      if (s.burst_word == 3'd7) n.burst_active = 1'b0;
+    end
+
+    // read capture markers
+    for (int k = CAPTURE_DELAY - 1; k > 0; k--) n.mark[k] = s.mark[k-1];
+    n.mark[0].valid = s.burst_active && !s.burst_write;
+    n.mark[0].word  = s.burst_word;
+    n.mark[0].tag   = s.burst_tag;
+
+    case (s.phase)
+      PH_POWER_UP: begin
+        cmd = CMD_INHIBIT;
+        if (s.wait_count == '0) begin
+          cmd          = CMD_PRECHARGE;
+          cmd_a[10]    = 1'b1;
+          n.phase      = PH_REFRESH;
+          n.wait_count = WAIT_W'(T_RP - 1);
+        end
+      end
+
+      PH_REFRESH: begin
+        if (s.wait_count == '0) begin
+          cmd           = CMD_REFRESH;
+          n.wait_count  = WAIT_W'(T_RFC - 1);
+          n.init_second = 1'b1;
+          if (s.init_second) n.phase = PH_MODE;
+        end
+      end
+
+      PH_MODE: begin
+        if (s.wait_count == '0) begin
+          cmd          = CMD_MODE;
+          cmd_a        = MODE;
+          n.phase      = PH_RUN;
+          n.wait_count = WAIT_W'(T_MRD - 1);
+        end
+      end
+
+      PH_RUN: begin
+        // refresh request
+        if (s.refresh_count == REF_W'(REFRESH_INTERVAL - 1)) begin
+          n.refresh_count = '0;
+          n.refresh_due   = 1'b1;
+        end else begin
+          n.refresh_count = s.refresh_count + 1'b1;
+        end
+
+        if (col_now) begin
+          cmd      = s.c_write ? CMD_WRITE : CMD_READ;
+          cmd_ba   = s.c_bank;
+          cmd_a    = {1'b0, 1'b1, 2'b00, s.c_column, 3'b000};
+          n.c_valid      = 1'b0;
+          n.col_wait     = 3'(BL - 1);
+          n.burst_active = 1'b1;
+          n.burst_write  = s.c_write;
+          n.burst_word   = '0;
+          n.burst_tag    = s.c_tag;
+          if (!s.c_write) n.turn_wait = 4'(READ_TO_WRITE - 1);
+          if (s.c_write) begin
+            if (s.bank_wait[s.c_bank] < 4'(WRITE_TO_ACT - 1)) n.bank_wait[s.c_bank] = 4'(WRITE_TO_ACT - 1);
+          end else begin
+            if (s.bank_wait[s.c_bank] < 4'(READ_TO_ACT - 1)) n.bank_wait[s.c_bank] = 4'(READ_TO_ACT - 1);
+          end
+        end else if (ref_now) begin
+          cmd           = CMD_REFRESH;
+          n.refresh_due = 1'b0;
+          n.wait_count  = WAIT_W'(T_RFC - 1);
+        end else if (act_now) begin
+          cmd      = CMD_ACTIVE;
+          cmd_ba   = a_view.bank;
+          cmd_a    = a_view.row;
+          n.a_valid  = 1'b0;
+          n.c_valid  = 1'b1;
+          n.c_write  = s.a_write;
+          n.c_bank   = a_view.bank;
+          n.c_column = a_view.column;
+          n.c_tag    = s.a_tag;
+          n.c_rcd    = 2'(T_RCD - 1);
+          n.rrd_wait = 2'(T_RRD - 1);
+          n.bank_wait[a_view.bank] = 4'(T_RC - 1);
+        end
+
+        if (req_valid && req_ready) begin
+          n.a_valid = 1'b1;
+          n.a_write = req_write;
+          n.a_addr  = req_addr;
+          n.a_tag   = req_tag;
+        end
+      end
+
+      default: n.phase = PH_POWER_UP;
+    endcase
+  end
+
+  // PIN REGISTERS
+  // DQM is held high until the mode register is set, then low for the life of the part.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_INHIBIT;
+      sd_ba    <= '0;
+      sd_a     <= '0;
+      sd_dqm   <= 1'b1;
+      sd_dq_oe <= '0;
+    end else begin
+      {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= cmd;
+      sd_ba    <= cmd_ba;
+      sd_a     <= cmd_a;
+      sd_dqm   <= (s.phase != PH_RUN);
+      sd_dq_oe <= {32{wr_valid}};
+    end
+  end
+
+  always_ff @(posedge clk) sd_dq_o <= wr_data;
+
+  // Timing parameters the counters can hold
+  initial begin
+    if (T_RCD < 1 || T_RCD > 4 || T_RRD > 4 || WRITE_TO_ACT > 16 || T_RC > 16 || READ_TO_WRITE > 16)
+      $fatal(1, "hmd_sdram_ctrl: timing parameter out of range");
+    if (T_RAS > T_RCD + BL)
+      $fatal(1, "hmd_sdram_ctrl: tRAS not covered by the auto precharge distance");
+  end
+
+endmodule

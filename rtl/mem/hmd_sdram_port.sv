@@ -1,0 +1,221 @@
+// One SDRAM part with its controller and the arbiter between tile writers and cache fills.
+module hmd_sdram_port #(
+  parameter int NUM_LAYERS  = 1,
+  parameter int NUM_WRITERS = 1,
+  parameter logic [NUM_LAYERS-1:0][1:0] LAYER_ID = '0,  // stored layer of each fill client
+  parameter int INIT_WAIT        = 24000,
+  parameter int REFRESH_INTERVAL = 1800,
+  parameter int CAPTURE_DELAY    = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+  output logic                            init_done,
+  output logic                            mismatch,
+
+  // TILE WRITERS
+  input  logic [NUM_WRITERS-1:0]          wr_req_valid,
+  output logic [NUM_WRITERS-1:0]          wr_req_ready,
+  input  logic [NUM_WRITERS-1:0][18:0]    wr_req_addr,
+  input  logic [NUM_WRITERS-1:0]          wr_urgent,     // staging above its watermark
+  output logic [NUM_WRITERS-1:0]          wr_take,       // word wr_word of the oldest issued tile
+  output logic [2:0]                      wr_word,
+  input  logic [NUM_WRITERS-1:0][31:0]    wr_data,
+  output logic [NUM_WRITERS-1:0]          wr_done,       // last word of that tile taken
+
+  // CACHE MISSES AND FILLS, per layer
+  input  logic [NUM_LAYERS-1:0]           miss_valid,
+  output logic [NUM_LAYERS-1:0]           miss_ready,
+  input  logic [NUM_LAYERS-1:0][1:0]      miss_buffer,
+  input  logic [NUM_LAYERS-1:0][7:0]      miss_i,
+  input  logic [NUM_LAYERS-1:0][7:0]      miss_j,
+  input  logic [NUM_LAYERS-1:0][9:0]      miss_slot,
+  input  logic [NUM_LAYERS-1:0][1:0]      miss_epoch,
+  output logic [NUM_LAYERS-1:0]           fill_valid,
+  output logic [NUM_LAYERS-1:0][2:0]      fill_word,
+  output logic [NUM_LAYERS-1:0][31:0]     fill_data,
+  output logic [NUM_LAYERS-1:0][9:0]      fill_slot,
+  output logic [NUM_LAYERS-1:0][1:0]      fill_epoch,
+  output logic [NUM_LAYERS-1:0]           fill_last,
+
+  // PINS
+  output logic                            sd_cs_n,
+  output logic                            sd_ras_n,
+  output logic                            sd_cas_n,
+  output logic                            sd_we_n,
+  output logic [1:0]                      sd_ba,
+  output logic [11:0]                     sd_a,
+  output logic                            sd_dqm,
+  output logic [31:0]                     sd_dq_o,
+  output logic [31:0]                     sd_dq_oe,
+  input  logic [31:0]                     sd_dq_i
+);
+
+  localparam int CLIENT_W = (NUM_LAYERS > NUM_WRITERS) ? $clog2(NUM_LAYERS + 1) : $clog2(NUM_WRITERS + 1);
+
+  typedef struct packed {
+    logic                fill;
+    logic [CLIENT_W-1:0] client;
+    logic [9:0]          slot;
+    logic [1:0]          epoch;
+  } tag_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [18:0] addr;
+    logic [9:0]  slot;
+    logic [1:0]  epoch;
+  } miss_t;
+
+  typedef struct packed {
+    logic                fill_valid;
+    logic [CLIENT_W-1:0] fill_layer;
+    logic [2:0]          fill_word;
+    logic [9:0]          fill_slot;
+    logic [1:0]          fill_epoch;
+    logic                fill_last;
+    logic [CLIENT_W-1:0] last_fill;
+    logic [CLIENT_W-1:0] last_writer;
+    miss_t [NUM_LAYERS-1:0] miss;
+  } state_t;
+
+  state_t s, n;
+  logic   state_mismatch, ctrl_mismatch;
+
+  hmd_tmr_reg #(.W($bits(state_t))) u_state (
+    .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch(state_mismatch)
+  );
+
+  assign mismatch = state_mismatch || ctrl_mismatch;
+
+  // CONTROLLER
+  logic        req_valid, req_ready, req_write;
+  logic [18:0] req_addr;
+  tag_t        req_tag, wr_tag, rd_tag;
+  logic        wr_valid, rd_valid;
+  logic [2:0]  rd_word;
+  logic [31:0] rd_data, wr_word_data;
+
+  hmd_sdram_ctrl #(
+    .TAG_W($bits(tag_t)), .INIT_WAIT(INIT_WAIT), .REFRESH_INTERVAL(REFRESH_INTERVAL),
+    .CAPTURE_DELAY(CAPTURE_DELAY)
+  ) u_ctrl (
+    .clk, .rst, .init_done,
+    .req_valid, .req_ready, .req_write, .req_addr, .req_tag,
+    .wr_valid, .wr_word, .wr_tag, .wr_data(wr_word_data),
+    .rd_valid, .rd_word, .rd_tag, .rd_data,
+    .mismatch(ctrl_mismatch),
+    .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq_o, .sd_dq_oe, .sd_dq_i
+  );
+
+  // ARBITER
+  // Urgent writers first, then fills, then the other writers, round robin within each group.
+  logic [NUM_LAYERS-1:0]  miss_held;
+  logic                   pick_fill, pick_any;
+  logic [CLIENT_W-1:0]    pick_client;
+  logic [NUM_WRITERS-1:0] writers_urgent;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LAYERS; l++) miss_held[l] = s.miss[l].valid;
+    writers_urgent = wr_req_valid & wr_urgent;
+  end
+
+  function automatic logic [CLIENT_W:0] round_robin(input logic [15:0] candidates, input int count,
+                                                    input logic [CLIENT_W-1:0] last);
+    logic [CLIENT_W:0] result;
+    int idx;
+    result = '0;
+    for (int k = count; k >= 1; k--) begin
+      idx = (int'(last) + k) % count;
+      if (candidates[idx]) result = {1'b1, CLIENT_W'(idx)};
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    logic [CLIENT_W:0] choice;
+    pick_fill = 1'b0;
+    choice    = '0;
+    if (writers_urgent != '0) begin
+      choice = round_robin(16'(writers_urgent), NUM_WRITERS, s.last_writer);
+    end else if (miss_held != '0) begin
+      choice    = round_robin(16'(miss_held), NUM_LAYERS, s.last_fill);
+      pick_fill = 1'b1;
+    end else if (wr_req_valid != '0) begin
+      choice = round_robin(16'(wr_req_valid), NUM_WRITERS, s.last_writer);
+    end
+    pick_any    = choice[CLIENT_W];
+    pick_client = choice[CLIENT_W-1:0];
+  end
+
+  always_comb begin
+    req_valid       = pick_any;
+    req_write       = !pick_fill;
+    req_addr        = pick_fill ? s.miss[pick_client].addr : wr_req_addr[pick_client];
+    req_tag         = '0;
+    req_tag.fill    = pick_fill;
+    req_tag.client  = pick_client;
+    if (pick_fill) begin
+      req_tag.slot  = s.miss[pick_client].slot;
+      req_tag.epoch = s.miss[pick_client].epoch;
+    end
+  end
+
+  always_comb
+    for (int w = 0; w < NUM_WRITERS; w++)
+      wr_req_ready[w] = req_ready && pick_any && !pick_fill && (pick_client == CLIENT_W'(w));
+
+  // WRITE DATA
+  always_comb begin
+    wr_word_data = wr_data[wr_tag.client];
+    for (int w = 0; w < NUM_WRITERS; w++) begin
+      wr_take[w] = wr_valid && (wr_tag.client == CLIENT_W'(w));
+      wr_done[w] = wr_take[w] && (wr_word == 3'd7);
+    end
+  end
+
+  // MISS INTAKE AND FILL RETURN
+  always_comb begin
+    n = s;
+
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      miss_ready[l] = !rst && !s.miss[l].valid;
+      if (miss_valid[l] && miss_ready[l]) begin
+        n.miss[l].valid = 1'b1;
+        n.miss[l].addr  = hmd_mem_pkg::tile_addr(int'(LAYER_ID[l]), miss_buffer[l], miss_i[l], miss_j[l]);
+        n.miss[l].slot  = miss_slot[l];
+        n.miss[l].epoch = miss_epoch[l];
+      end
+    end
+
+    if (req_valid && req_ready) begin
+      if (pick_fill) begin
+        n.miss[pick_client].valid = 1'b0;
+        n.last_fill = pick_client;
+      end else begin
+        n.last_writer = pick_client;
+      end
+    end
+
+    n.fill_valid = rd_valid && rd_tag.fill;
+    n.fill_layer = rd_tag.client;
+    n.fill_word  = rd_word;
+    n.fill_slot  = rd_tag.slot;
+    n.fill_epoch = rd_tag.epoch;
+    n.fill_last  = rd_word == 3'd7;
+  end
+
+  logic [31:0] fill_data_q;
+
+  always_ff @(posedge clk) fill_data_q <= rd_data;
+
+  always_comb
+    for (int l = 0; l < NUM_LAYERS; l++) begin
+      fill_valid[l] = s.fill_valid && (s.fill_layer == CLIENT_W'(l));
+      fill_word[l]  = s.fill_word;
+      fill_data[l]  = fill_data_q;
+      fill_slot[l]  = s.fill_slot;
+      fill_epoch[l] = s.fill_epoch;
+      fill_last[l]  = s.fill_last;
+    end
+
+endmodule

@@ -1,0 +1,26 @@
+# Unit tests and out-of-context build of the memory side
+MEM_COMMON := $(addprefix rtl/common/,hmd_pkg.sv hmd_sync2.sv hmd_reset_sync.sv hmd_tmr_reg.sv hmd_async_fifo.sv \
+                hmd_secded_enc.sv hmd_secded_dec.sv hmd_dpram.sv)
+MEM_RTL    := $(addprefix rtl/mem/,hmd_mem_pkg.sv hmd_sdram_ctrl.sv hmd_sdram_port.sv)
+MEM_BUILD  := $(BUILD)/mem
+MEM_VFLAGS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --assert
+VERILATOR ?= verilator
+
+.PHONY: mem-test mem-test-port mem-test-model
+
+mem-test: mem-test-port mem-test-model
+
+mem-test-port:
+	@mkdir -p $(MEM_BUILD)/port
+	$(VERILATOR) $(MEM_VFLAGS) $(MEM_COMMON) $(MEM_RTL) tb/unit/mem/sdram_check_model.sv tb/unit/mem/tb_sdram_port.sv \
+	  --top-module tb_sdram_port --Mdir $(MEM_BUILD)/port -o sim >$(MEM_BUILD)/port/build.log 2>&1 || (tail -30 $(MEM_BUILD)/port/build.log; exit 1)
+	$(MEM_BUILD)/port/sim
+
+# The model must flag a controller that is one clock short of its tRCD.
+mem-test-model:
+	@mkdir -p $(MEM_BUILD)/model
+	$(VERILATOR) $(MEM_VFLAGS) $(MEM_COMMON) $(MEM_RTL) tb/unit/mem/sdram_check_model.sv tb/unit/mem/tb_sdram_port.sv \
+	  --top-module tb_sdram_port -GMODEL_TRCD_NS=30.0 --Mdir $(MEM_BUILD)/model -o sim >$(MEM_BUILD)/model/build.log 2>&1 || (tail -30 $(MEM_BUILD)/model/build.log; exit 1)
+	@if $(MEM_BUILD)/model/sim >$(MEM_BUILD)/model/run.log 2>&1; then echo "FAIL mem-test-model: short tRCD not flagged"; exit 1; fi
+	@grep -q "violation.*tRCD" $(MEM_BUILD)/model/run.log || (echo "FAIL mem-test-model: no tRCD violation reported"; tail $(MEM_BUILD)/model/run.log; exit 1)
+	@echo "PASS mem-test-model: short tRCD flagged"
