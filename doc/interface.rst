@@ -22,6 +22,41 @@ A write takes effect when its fourth byte has been received. A transfer
 that ends inside a word drops that word. Any other command byte is ignored
 up to the end of the transfer.
 
+Transfers are spaced by the host. A pose frame at 1 kHz takes 43 bytes
+(34.4 us at 10 MHz), so mesh and alert loads are split into bursts between
+pose frames. ``spi_miso`` is driven only while ``spi_cs_n`` is low and is
+high-impedance otherwise. Before the data bytes of a read it is 0.
+
+The port samples ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` through equal
+synchronizers and acts on a detected rising ``spi_sck`` edge 2 to 3
+``clk_warp`` clocks after it. It shifts the next ``spi_miso`` bit out after
+the detected rising edge, so the host samples each bit a whole period after
+it was launched. Figures marked assumed are board or host figures that the
+design does not control.
+
+=====================================  ========  ========  ====================================
+Parameter                              Min       Max       Derivation
+=====================================  ========  ========  ====================================
+``spi_sck`` frequency                            10 MHz    specification
+``spi_sck`` high or low                40 ns               3 ``clk_warp`` periods (33.3 ns)
+                                                           and margin
+``spi_cs_n`` fall to first rising      100 ns              3 clocks to see the fall, 1 to start
+``spi_sck``
+last rising ``spi_sck`` to             50 ns               last bit detected
+``spi_cs_n`` rise
+``spi_cs_n`` high between transfers    100 ns              3 clocks to see the rise
+``spi_mosi`` setup to rising           12 ns               1 ``clk_warp`` period
+``spi_sck``
+``spi_mosi`` hold after rising         34 ns               3 ``clk_warp`` periods, met by a
+``spi_sck``                                                mode 0 host at 10 MHz (50 ns)
+``spi_miso`` valid after rising                  56 ns     4 ``clk_warp`` periods (44.4 ns) and
+``spi_sck``                                                11 ns of output path (assumed)
+``spi_miso`` hold after rising         22 ns               2 ``clk_warp`` periods
+``spi_sck``
+host setup of ``spi_miso`` (assumed)             10 ns     leaves 100 - 56 - 10 = 34 ns at
+                                                           10 MHz
+=====================================  ========  ========  ====================================
+
 Register map
 ------------
 
@@ -61,3 +96,177 @@ A mesh node is written when its ``dz`` word is written. The ``dx`` and
 ``dy`` words are held in a staging register until then. An alert word
 (32 texels of 2 bits, texel ``t`` of the word in bits ``2t+1:2t``, texels in
 row-major order) is written when its high half is written.
+
+Register behaviour
+------------------
+
+Reads of an address outside the map return 0 and writes to it are ignored.
+Reads return the value the host wrote, at once. Values take effect as
+follows:
+
+======================================  ==============================================================
+Registers                               Effect
+======================================  ==============================================================
+``LAYER_CTRL``, ``ALPHA``, ``TINT``,    copied at the line 770 latch, used for every line of the
+``PROJ_F``, ``PROJ_CX``, ``PROJ_CY``    next frame by both eyes
+``CONTROL`` bit 0 (run)                 copied at the line 770 latch. At 0 the warp starts no
+                                        line, the panels show black with their timing running,
+                                        and no underrun is counted. The input ports run either way
+``CONTROL`` bits 1 and 2                drive ``panel_en`` and ``backlight_en`` of both panels at
+                                        once
+``TEST_VLINES``                         used by the input checks and the output timing from the
+                                        next frame. Written before the inputs start (simulation
+                                        only)
+``POSE[k]``                             staged only, no effect until a commit
+``POSE_COMMIT``                         commits the staged pose (pose frame below)
+======================================  ==============================================================
+
+``ALPHA`` and each ``TINT`` field above 256 are stored as 256. The ``world``
+bit of ``LAYER_CTRL[3]`` reads 0, because the alert layer always uses the
+fixed coordinates.
+
+Pose frame
+----------
+
+A pose frame is one write transfer of ten words from ``0x0120``: the nine
+elements ``POSE[0]`` to ``POSE[8]`` and a word of any value to
+``POSE_COMMIT``. The commit takes effect when the fourth byte of the commit
+word has been received. It copies all nine staged elements at once,
+increments ``POSE_SERIAL`` (modulo 256) and restarts the pose age.
+
+The pose used for a line is taken when the first eye starts that line, and
+both eyes use it. A line whose pose age at its start plus its own emission
+delay reaches 2 ms is shown with the world-stabilized layers masked (the
+layers with ``LAYER_CTRL.world`` set). Alerts and fixed layers are never
+masked for age. After any reset the age starts at its limit, so world layers
+stay masked until the first commit. The staged elements are not checked, so
+the host sends a rotation.
+
+Mesh and alert load
+-------------------
+
+A mesh node is stored when its ``dz`` word is written, together with the
+last ``dx`` and ``dy`` words written to any node. The host therefore writes
+the three words of a node in order, which a burst does. Word ``+3`` of a
+node and nodes beyond 824 read 0 and ignore writes. A read of ``dx`` or
+``dy`` returns the stored node, not the staged word. A full mesh is one
+burst of 3300 words (13,203 bytes, 10.6 ms at 10 MHz). Six meshes take
+63 ms, split between pose frames.
+
+An alert word is stored when its high half is written, together with the
+last low half written. A full alert layer is 3072 halves (12,291 bytes,
+9.8 ms).
+
+Mesh, alert and curve words are stored with SECDED check bits and read back
+corrected. A node or an alert word changes in one clock. There is no
+frame-atomic load, so a frame during a load may show old and new words on
+different lines.
+
+Status, counters and fault pin
+------------------------------
+
+===================  ====================================================================
+Field                Meaning
+===================  ====================================================================
+``STATUS`` bit 0     scene PLL locked and word alignment found
+``STATUS`` bits 4-6  layer shown (scene, sensor, symbology): port good and its latched
+                     buffer complete
+``STATUS`` bit 8     fault, set by the first uncorrectable event, cleared only by the
+                     board reset
+``UNDERRUN_*``       lines of that panel shown black because they were not complete, not
+                     counting lines while ``run`` is 0 or in the frame of a ``clk_warp``
+                     or ``clk_pix`` reset
+``SPLIT_COUNT``      fragments issued as single pixels
+``FAULT_COUNT``      bits 15-0: single SECDED errors, cache parity refetches and
+                     one-clock TMR disagreements. Bits 31-16: double SECDED errors and
+                     TMR disagreements lasting 16 clocks of their domain. Errors in
+                     meshes, alerts and tables are counted by the scrubber, once a pass,
+                     not by every read. Errors in staging, the holding store and the
+                     miss FIFOs are counted on their one read
+===================  ====================================================================
+
+Counters are 32 bits (``FAULT_COUNT`` two 16-bit halves), saturate at all
+ones and are cleared only by the board reset.
+
+The ``fault`` output equals ``STATUS`` bit 8. ``host_irq`` is high while the
+fault bit is set or while ``STATUS`` bits 0 and 4 to 6 differ from the value
+returned by the last read of ``STATUS``. ``heartbeat`` toggles every 2^23
+``clk_warp`` clocks (93 ms) while ``clk_warp`` runs out of reset.
+
+Video ports
+-----------
+
+=====================  ===========  =================================================================
+Port                   Direction    Contents
+=====================  ===========  =================================================================
+scene input            in           five LVDS pairs, the mapping of doc/formats.rst, 65 MHz pixel
+                                    clock on the clock pair
+sensor port            in           clock, 8 data bits, ``hsync_n``, ``vsync_n``, ``de``, sampled
+                                    on the rising clock edge
+symbology port         in           clock, 4 data bits, ``hsync_n``, ``vsync_n``, ``de``, sampled
+                                    on the rising clock edge
+left and right panels  out          five LVDS pairs each, the mapping of doc/formats.rst, 65 MHz
+``panel_en``,          out          ``CONTROL`` bits 1 and 2, both panels
+``backlight_en``
+``rst_n``              in           board reset, asynchronous, active low
+``osc``                in           65 MHz oscillator
+=====================  ===========  =================================================================
+
+Every video input follows the timing of doc/formats.rst. A port is taken
+as lost after two consecutive bad line periods, when its clock stops for
+about 1 us, or when the scene PLL unlocks. The layer is masked from the next
+line started and returns within two of its source frames of the source's
+return (doc/specification.rst). Both panels carry the same timing, start
+every line within one pixel clock of each other, and show black on lines
+that underrun. Balls, banks and I/O standards are in doc/pins.rst.
+
+While a domain is in reset its ports take no transfer. The SPI port ignores
+``spi_sck`` and leaves ``spi_miso`` undriven, an input port writes nothing,
+the SDRAM controllers hold CS high, and the serializers send zero on every
+pair. What each reset does is in doc/specification.rst.
+
+Where requests meet
+-------------------
+
+================================================  ==================================================
+Requests                                          Outcome
+================================================  ==================================================
+Host write and scrub write-back of the same       The host's word stands. The write-back is
+mesh, alert or curve word                         cancelled when the host wrote the word between
+                                                  the scrub read and the write-back. A scrub read
+                                                  after the host write reads the new word
+Host write of a node or alert word and a pose     The read returns the old word and the write lands
+unit or lane read of it in the same clock         one clock later
+Mesh write during scanout                         Lines started after the ``dz`` write use the new
+                                                  node. Lines in flight use the old or the new
+                                                  node, and one frame may mix both
+Alert write during scanout                        Lines started after the high-half write show the
+                                                  new word. On lines in flight the two eyes may
+                                                  differ for up to four lines
+Pose commit during a line                         The line keeps the pose taken when its first eye
+                                                  started it, for both eyes. The new pose is used
+                                                  from the next line started
+Two commits between two line starts               Only the later one is used. ``POSE_SERIAL``
+                                                  counts both
+Register write during a frame                     Used from the next line 770 latch, for the
+                                                  whole frame and both eyes
+Two eyes missing on one tile                      One SDRAM read. If both look it up in the same
+                                                  clock, eye 0 allocates and eye 1 merges. Both
+                                                  eyes read the same texels. No counter changes
+Host read of a counter while it increments        The word is taken in the clock of the read. An
+                                                  increment in that clock shows in the next read.
+                                                  The halves of ``FAULT_COUNT`` come from one clock
+Host read of a word with a single error           The corrected value. The error is counted by
+                                                  the scrubber, not by the read
+Buffer published in the clock of the line 770     Order free. The latch takes the newest buffer
+latch                                             that crossed before it was answered, otherwise
+                                                  the previous one, both whole frames
+Layer returns during a frame                      Shown from the next line started after its
+                                                  buffer completes, on both eyes
+Underrun on both panels on one line               Both counters increment
+Reset during an SPI transfer                      Words completed before the reset stand. The rest
+                                                  of the transfer is ignored
+================================================  ==================================================
+
+The rules inside the cache (merge, replacement and epochs) are in
+doc/protocol.rst.
