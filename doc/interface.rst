@@ -185,8 +185,9 @@ Field                Meaning
                      miss FIFOs are counted on their one read
 ===================  ====================================================================
 
-Counters are 32 bits (``FAULT_COUNT`` two 16-bit halves), saturate at all
-ones and are cleared only by the board reset.
+``UNDERRUN_LEFT`` and ``UNDERRUN_RIGHT`` are 16 bits wide in bits 15-0,
+``SPLIT_COUNT`` is 32 bits and ``FAULT_COUNT`` is two 16-bit halves. Each
+saturates at all ones and is cleared only by the board reset.
 
 The ``fault`` output equals ``STATUS`` bit 8. ``host_irq`` is high while the
 fault bit is set or while ``STATUS`` bits 0 and 4 to 6 differ from the value

@@ -85,9 +85,9 @@ SECDED
 ------
 
 Every word uses the extended Hamming code of doc/formats.rst, SECDED, as
-built by ``rtl/common/hmd_secded_enc.sv`` and ``hmd_secded_dec.sv``. A single error is corrected on the read and
-counted. A double error is counted as uncorrectable and sets the fault
-pin.
+built by ``rtl/common/hmd_secded_enc.sv`` and ``hmd_secded_dec.sv``. A single error is corrected on every read. A double error sets the fault
+pin. Errors in the scrubbed stores are counted by the scrubber, once a
+pass, and errors in the short-lived stores on their one read.
 
 ======================  ==============  =======  ==========================================
 Store                   Domain          Code     Lifetime and scrub

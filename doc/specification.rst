@@ -281,12 +281,14 @@ symbology  13.93                      17.1K     26.9K        32K     84%
 =========  =========================  ========  ===========  ======  ========
 
 The scene store is below the two-eye live set by this estimate. The model
-measures the live set with the two eyes' meshes offset. If the measured
-scene figure exceeds about 14K texels (set conflicts of a 4-way directory
-cost some capacity), the scene store is doubled to 2048 slots and 32K
+measures the live set with the two eyes' meshes offset. Its short
+regression run (below) already finds 21,824 scene texels live and 61
+underruns with the 1024-slot store, and none with 2048 slots. If the
+full-size run confirms it, the scene store is doubled to 2048 slots and 32K
 texels. That costs 32 EBRs (212 of 208), so the night-mode curves and the
 reciprocal tables move to distributed RAM (208 of 208, none spare), and the
-slot field of the miss request grows to 11 bits from the spare bits.
+slot field of the miss request grows to 11 bits from the spare bits. Until
+then the design follows doc/formats.rst (1024 slots).
 
 A 300 degree per second turn at ``PROJ_F`` = 256 texels moves the footprint
 by 1.34 texels a millisecond, 0.028 texels a line. That adds little to the
@@ -420,28 +422,30 @@ and symbology, 768 72-bit words in 4 EBRs, shared by the three writers.
 EBR budget
 ~~~~~~~~~~
 
-==========================================  ====================  ====
-Store                                       Shape                 EBR
-==========================================  ====================  ====
-Meshes, six                                 1024 x 72             24
-Cache data, scene, two eyes x 16 banks      1024 x 18             32
-Cache data, sensor, two eyes x 16 banks     2048 x 9              32
-Cache data, symbology, two eyes x 16 banks  2048 x 9              32
-Cache directories                           distributed RAM       0
-Miss FIFOs                                  distributed RAM       0
-Fragment queues, two                        256 x 236             14
-Reciprocal tables, two                      257 x 31              2
-Node buffers, two                           2 x 99 x 72           4
-SDRAM read and write buffers                none                  0
-Input staging                               see above             16
-Return holding store                        768 x 72              4
-Line buffers, two                           4096 x 24             12
-Alert layer                                 1536 x 72             6
-Night-mode curves, two                      256 x 13              2
-Total                                                             180
-==========================================  ====================  ====
+==========================================  ====================  =====  =======
+Store                                       Shape                 16K    32K
+                                                                  scene  scene
+==========================================  ====================  =====  =======
+Meshes, six                                 1024 x 72             24     24
+Cache data, scene, two eyes x 16 banks      1024 or 2048 x 18     32     64
+Cache data, sensor, two eyes x 16 banks     2048 x 9              32     32
+Cache data, symbology, two eyes x 16 banks  2048 x 9              32     32
+Cache directories                           distributed RAM       0      0
+Miss FIFOs                                  distributed RAM       0      0
+Fragment queues, two                        256 x 236             14     14
+Reciprocal tables, two                      257 x 31              2      0
+Node buffers, two                           2 x 99 x 72           4      4
+SDRAM read and write buffers                none                  0      0
+Input staging                               see above             16     16
+Return holding store                        768 x 72              4      4
+Line buffers, two                           4096 x 24             12     12
+Alert layer                                 1536 x 72             6      6
+Night-mode curves, two                      256 x 13              2      0
+Total                                                             180    208
+==========================================  ====================  =====  =======
 
-That is 180 of 208. The plan's figure was also 180, but made up
+With the store of doc/formats.rst that is 180 of 208. The doubled scene
+store leaves no EBR spare. The plan's figure was also 180, but made up
 differently: its six directory EBRs cannot give the tag stages their
 parallel reads, and its eight SDRAM buffer EBRs are not needed because fill
 words go straight to the data stores and staging is the write buffer. The
@@ -500,23 +504,44 @@ Figures waiting for the cycle-level model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model in perf/ measures these at full size on the steepest meshes
-during a 300 degree per second turn. Its run record goes in runs/.
+during a 300 degree per second turn (``make perf``). Its run record goes in
+runs/. The full-size run has not been made. The short column is the model's
+regression (``make perf-test``: the model's turn case, output lines 360 to
+391 of one frame, 2048 scene slots), run for this document. It covers 32
+lines, so it is no substitute for the full run.
 
-==================================================  ================  ====================
-Figure                                              Derived here      Measured by perf/
-==================================================  ================  ====================
-Scene live set, two eyes offset                     20.2K texels      not yet measured
-Sensor live set, two eyes offset                    22.7K texels      not yet measured
-Symbology live set, two eyes offset                 26.9K texels      not yet measured
-Overfetch                                           1.25 (assumed)    not yet measured
-SDRAM efficiency                                    70% (assumed)     not yet measured
-Memory time per part, mean line                     1792 clocks       not yet measured
-Memory time per part, worst line                    2560 clocks       not yet measured
-Fragment queue occupancy, maximum                   256 or less       not yet measured
-Split fragments per line                            0 at m below 2    not yet measured
-Warm-up time, latch to last fill                    under 33 lines    not yet measured
-Underrun count                                      0 required        not yet measured
-==================================================  ================  ====================
+===================================  ==============  ==============  ==============
+Figure                               Derived here    Short run       Full size
+===================================  ==============  ==============  ==============
+Scene live set, two eyes offset      20.2K texels    21.8K texels    not yet
+                                                                     measured
+Sensor live set, two eyes offset     22.7K texels    24.4K texels    not yet
+                                                                     measured
+Symbology live set, two eyes offset  26.9K texels    28.4K texels    not yet
+                                                                     measured
+Overfetch                            1.25 (assumed)  not measured    not yet
+                                                                     measured
+Fills per distinct tile              1.0 if it fits  1.00, 1.00,     not yet
+                                                     1.12            measured
+SDRAM efficiency                     70% (assumed)   not measured    not yet
+                                                                     measured
+Memory time per part, mean line      1792 clocks     1289 and 1265   not yet
+                                                                     measured
+Memory time per part, worst line     2560 clocks     2482 of 2481    not yet
+                                                                     measured
+Fill latency, mean                   0.3 to 1.6 us   3.85 us         not yet
+                                                                     measured
+Fragment queue occupancy, maximum    256 or less     44              not yet
+                                                                     measured
+Split fragments per line             0 at m below 2  0               not yet
+                                                                     measured
+Underrun count                       0 required      0 (61 with      not yet
+                                                     1024 slots)     measured
+===================================  ==============  ==============  ==============
+
+The short run's worst line fills a whole line of memory time, and its fill
+latency is above the estimate here, so the full run has to show that the
+lead absorbs them over a whole frame and on every mesh.
 
 The associativity, the set function and the scene store size are fixed from
 these figures.

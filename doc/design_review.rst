@@ -1,0 +1,337 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by working
+concrete cases through it and recomputing its budgets. The findings and
+their fixes are below, followed by the faults found while the specification
+derived the sizes again. A row names the test or run that covers it, or
+says that there is none yet. Severity is high when the case breaks a
+requirement, medium when it breaks a budget or a margin, and low when it
+only affects a figure or a report.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 6 30 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Test or run
+   * - B1
+     - True LVDS outputs exist only on the A pad of a pair. Bank 2 has nine
+       A/B pairs and the scene clock takes one, so ten panel pairs cannot
+       all sit there.
+     - high
+     - One panel on each right bank (2 and 3) at 2.5 V. CKE tied high and
+       the four DQM lines joined (52 balls a part), so both SDRAMs and the
+       parallel ports fit the 3.3 V banks 0, 1, 6 and 7.
+     - no test yet (pin check against the device database and the placed
+       design)
+   * - B2, O2
+     - The read budget assumed one texel per pixel. At A = 1.44 with a
+       fetch per eye the reads reach 789 MB/s against 672 MB/s, and the
+       tile-row crossings of both eyes and all layers fall on one line, so
+       one line in eight needs 3.1 line periods of memory time.
+     - high
+     - One directory and miss stream per stored layer for both eyes, fills
+       written to both data stores (312 MB/s of reads at A = 1.44). Tile
+       rows staggered by column.
+     - cycle-level model, not yet run at full size
+   * - B3, O1
+     - Sensor and symbology caches of 8K texels lie below their live sets
+       (10.4K and 14.7K at 30 degrees of roll and m = 1.2). Color
+       separation adds L m texels per texel of spread.
+     - high
+     - 16-bank stores with 4x4 windows: 16K scene, 32K sensor and
+       symbology texels per eye. The live-set formula includes the
+       separation.
+     - cycle-level model, not yet run at full size. No cache unit test yet
+   * - L1, O3, B5
+     - Each frame starts cold and the warp runs across vertical blanking,
+       so lines 0 to 2 use a pose 0.86 ms older than shown and may show
+       another source frame on each eye. A fixed 1.9 ms mask lets a
+       2.002 ms pose reach the panel.
+     - high
+     - Latch at line 770 for both eyes, tag-only warm-up over lines 0 to 3,
+       line y started when scanout starts line y - 3, pose per line in a
+       table both eyes read, mask on start age plus the line's own emission
+       delay.
+     - no test yet
+   * - L2
+     - A reset of ``clk_mem`` alone loses a pending miss and hangs the eye,
+       alerts included. A reset of ``clk_warp`` alone lets an old fill land
+       in a reallocated slot.
+     - high
+     - Epochs on requests and completions, every reset brought into its
+       partners, directories cleared and waiting fragments released with
+       world layers masked. Alerts never wait on a fill.
+     - ``tb/unit/mem/tb_sdram_port.sv`` (``make mem-test-port``) resets
+       one SDRAM port in mid-traffic and holds a miss at the first clock
+       after it. Other domains and the message model: no test yet
+   * - L3
+     - Reference counts, slot state and FIFO pointers were in no
+       protection class. One flipped pointer bit replays stale requests
+       and corrupts live slots for several lines.
+     - high
+     - FIFO and queue pointers triplicated, slot state under parity with
+       conservative handling. See S8 for the pointer crossings.
+     - no test yet
+   * - L4
+     - The scene PLL takes up to 15 ms to lock, so waiting for a frame
+       start and writing a whole frame returns the layer in up to 47.7 ms
+       against 33.3 ms.
+     - high
+     - The plan restarted the writer at the next tile row. That assumed a
+       known row number and is replaced by the fix of case 5.
+     - no test yet
+   * - O4
+     - With 4x4 scene tiles, colors 4 pixels apart touch three tile
+       columns, beyond the 2x2-tile lookup.
+     - medium
+     - The plan took a second clock beyond two texels. Replaced by the
+       pixel pairs of case 3.
+     - no test yet
+   * - L5
+     - A scrub write-back can undo a host write to the same mesh or alert
+       word.
+     - medium
+     - The write-back is cancelled when the host wrote the word since the
+       scrub read.
+     - no test yet
+   * - B4, O5
+     - Line buffers (six EBRs per eye for four lines), input staging (16),
+       fragment queues and directories were missing from the EBR budget.
+     - medium
+     - Budget derived per store, 180 of 208 (doc/specification.rst).
+     - synthesis utilization report, not yet compared
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 6 30 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A small footprint with the pose held: buffer 0 is latched again
+       three frames later and hits the tags of its old contents.
+     - high
+     - When a layer's newly latched buffer index differs from the previous
+       one, its 1024 tags are swept (11 us) before the warm-up. See S4 for
+       the returning layer.
+     - no test yet
+   * - R2
+     - One upset in a fill-done message (its slot number) hangs both eyes.
+     - high
+     - Miss requests cross as (39,32) SECDED words. Completion is a gray
+       count per layer and part through three voted chains, with no
+       message content to upset. Staging is kept as 64-bit words with 8
+       check bits.
+     - codec only, ``tb/unit/common/tb_secded.sv`` (``make common-test``,
+       39 and 72 bits). Fault injection into these stores: no test yet
+   * - R3
+     - Color separation above two texels needs a second clock for every
+       fragment, 2048 clocks against 1861 a line.
+     - high
+     - A window serves one color of two adjacent pixels, so three reads
+       cover a pair and a line costs 1536 clocks whatever the separation.
+       A pair that does not fit is split and counted.
+     - no test yet
+   * - R4
+     - The shared cache was sized for one eye. With the eyes 8 rows apart
+       the scene live set is 1229 x (8.46 + 8) = 20.2K texels against 16K
+       at m = 1.2 and 30 degrees.
+     - high
+     - Open. The model measures the live set with offset meshes. Doubling
+       the scene store costs 32 EBRs and fits only as in S12.
+     - ``make perf-test`` (turn case, lines 360 to 391): 21.8K scene
+       texels live, 61 underruns with 1024 slots and none with 2048.
+       Full-size run: not yet run
+   * - R5
+     - A returning scene cannot be written mid-frame because its row
+       number is unknown until the next vertical sync: 15 ms lock, up to
+       16.7 ms wait and a frame give 48.3 ms against 33.3 ms.
+     - high
+     - Rows stored from an arbitrary origin in a circular layout, origin
+       recorded at the first vertical sync, first partial tiles held until
+       the end (S3). Return in 31.9 ms.
+     - no test yet
+   * - R6
+     - Tile stagger and the checkerboard sent a level line's misses to one
+       SDRAM, 140% of a line on one part.
+     - high
+     - Part ``p = (i + (i >> 2) + j) mod 2``, bank ``i[3:2]``. The same
+       line costs 70% on each part.
+     - ``tb/unit/mem/tb_sdram_port.sv`` uses the part select to pick its
+       tiles. No test of the balance yet
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 6 30 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Test or run
+   * - S1
+     - The tag stage of each eye reads four ways of up to four tag banks
+       per layer every clock, both eyes in the same clock. The six
+       directory EBRs of the plan give two ports each.
+     - medium
+     - Tags and slot state in distributed RAM, one read copy per eye. The
+       six EBRs are freed.
+     - no test yet
+   * - S2
+     - A fragment queue entry needs about 236 bits, 7 EBRs per eye, against
+       3 in the plan.
+     - medium
+     - Budget 14. The total stays at 180 because the eight SDRAM buffer
+       EBRs are not needed.
+     - synthesis utilization report, not yet compared
+   * - S3
+     - With an arbitrary origin and the linear layout a column with a
+       stagger has 193 (or 97) tile rows. A window at the seam then covers
+       three tile rows, two of them in one tag bank.
+     - high
+     - A returning buffer uses the circular layout (192 or 96 tile rows),
+       and the first partial tile row waits in a 4-EBR holding store until
+       the last rows arrive.
+     - no test yet
+   * - S4
+     - A layer is lost while buffer 1 is latched and returns into buffer 1.
+       The index does not change at the latch, so no sweep runs and the
+       old tiles hit.
+     - high
+     - Every latch of a layer after a loss sweeps its tags, whatever the
+       index.
+     - no test yet
+   * - S5
+     - The host writes a mesh node while the pose unit reads the same word
+       through the other EBR port. The read data are undefined, which can
+       show as a double error and set the fault pin.
+     - medium
+     - The host write is held one clock when the other port reads the same
+       word. The same holds for alert words.
+     - no test yet
+   * - S6
+     - A ``clk_warp`` reset that restarts the pose age at zero would show
+       the held pose as fresh for up to 2 ms.
+     - high
+     - Every reset sets the age to its limit, so world layers stay masked
+       until a commit.
+     - no test yet
+   * - S7
+     - Completion counts are 8 bits and compared modulo 256. With 256
+       queued fragments of up to four tiles each, 128 misses of one layer
+       and part could be outstanding and the comparison would wrap.
+     - high
+     - A 64-entry miss FIFO and at most 8 accepted requests keep 72 or
+       fewer outstanding.
+     - no test yet
+   * - S8
+     - ``hmd_async_fifo`` crosses its triplicated pointers through one
+       chain, and ``hmd_reset_sync`` and the SPI pin synchronizer are
+       single chains. One upset in a chain flop shows a phantom FIFO entry
+       (the replay of L3), resets a whole domain, or flips a bit of a
+       register write.
+     - high
+     - Three chains voted after the last flop (doc/clocks.rst). Not yet in
+       the shared cells.
+     - no test yet
+   * - S9
+     - Changing ``spi_miso`` after the detected falling edge of
+       ``spi_sck`` puts it up to 56 ns after that edge, beyond the 50 ns
+       half period at 10 MHz.
+     - medium
+     - ``spi_miso`` changes after the detected rising edge, valid 56 ns
+       after it and 44 ns before the next (doc/interface.rst).
+     - no test yet
+   * - S10
+     - The pair scheme leaves 325 clocks (3.6 us) a line for stalls and
+       splits, not the 9 us of the requirements.
+     - medium
+     - None. The cost is fixed and independent of the separation, and the
+       three-line lead covers stalls.
+     - cycle-level model, not yet run at full size
+   * - S11
+     - At m = 1.2 one line in five crosses two tile-row boundaries per
+       layer, and that line needs 103% of a line of memory time per part
+       at 70% efficiency.
+     - medium
+     - None. The next lines need 72% on average and the lead covers the
+       difference.
+     - cycle-level model, not yet run at full size
+   * - S12
+     - A doubled scene store (case 4) makes the budget 212 of 208 EBRs and
+       needs 11-bit slot numbers, where the miss request gives 10.
+     - medium
+     - Move the night-mode curves and reciprocal tables to distributed RAM
+       (208 of 208) and take the slot bit from the spare bits. Decided
+       after the model.
+     - cycle-level model, not yet run at full size
+   * - S13
+     - The frame-control interface has no origin, layout or buffer-ready
+       signal for a returning buffer (and no watermark as the plan had).
+     - medium
+     - Origin and layout travel with the latch answer, buffer ready as a
+       level (doc/clocks.rst). The internal interface needs these fields.
+     - no test yet
+   * - S14
+     - An alert window kept for a whole alert row serves four output lines,
+       so an upset in it outlives its line.
+     - medium
+     - The windows are refilled at the start of every line.
+     - no test yet
+   * - S15
+     - An upset in a queued fragment's completion target can make it wait
+       for ever and hang its eye.
+     - high
+     - Fragment queue entries carry parity. A failing entry is released
+       with its world samples masked.
+     - no test yet
+   * - S16
+     - Blend and projection registers sampled per line and per eye let the
+       eyes differ for up to three lines after a write.
+     - low
+     - Copied at the line 770 latch for both eyes and the whole frame.
+     - no test yet
+   * - S17
+     - SDRAM contents, the I/O cell input flops and the SDRAM output
+       register have no protection. An upset there lasts one source frame
+       or a slot's life.
+     - medium
+     - None in the image. The data lines carry no spare bits and an I/O
+       cell flop cannot be triplicated. The fabric capture registers are
+       triplicated. Listed as a known issue.
+     - no test yet
+   * - S18
+     - The design needs 167 I/O, the requirements count 174 of 205.
+     - low
+     - None needed. Joined DQM lines and tied CKE account for the
+       difference.
+     - no test yet (pin check)
+   * - S19
+     - Counting a SECDED correction on every read would count one mesh
+       upset on every line.
+     - low
+     - Scrubbed stores are counted by the scrubber once a pass.
+     - no test yet
+   * - S20
+     - A parity refetch in a line that is already within one miss time of
+       its deadline ends in an underrun, which changes pixels.
+     - low
+     - None. The lead leaves about 45 us of slack on a mean line.
+     - no test yet
