@@ -191,13 +191,22 @@ EBR, 6 EBRs). The timing generator follows doc/formats.rst, Video timing.
 Both serializers have the same pipeline length and use edge clocks from the
 one output PLL, so the panels stay within one pixel clock of each other.
 
+Host port
+~~~~~~~~~
+
+The SPI slave is oversampled in ``clk_warp`` and turns transfers into
+register bus reads and writes (doc/interface.rst). The register file, the
+staged and committed pose, the mesh and alert staging and the counters are
+triplicated. Meshes, alerts and tables are written through the second port
+of their EBRs, shared with the scrubber.
+
 Sizes and margins
 -----------------
 
 The figures below are derived from the formats, the video timing and the
 assumed SDRAM efficiency. Those that the cycle-level model (perf/) measures
-are collected in the last table with their measured value, which is still
-open.
+are collected in the last table, beside a short run of the model. The
+full-size measurement is still open.
 
 SDRAM bandwidth on the worst line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,8 +383,8 @@ Waiting for it costs up to a frame: 15 ms of PLL lock (the data sheet
 maximum, assumed), up to 16.7 ms of wait and a frame of 16.7 ms give 48.3 ms
 against the 33.3 ms allowed. The writer therefore starts at once:
 
-* The writer takes a free buffer and stores rows from the first good line
-  on, numbering them ``y' = 0, 1, ...`` in arrival order.
+* The writer takes a free buffer and stores rows from the line after the
+  second good line on, numbering them ``y' = 0, 1, ...`` in arrival order.
 * At the first vertical sync it records the origin R, the number of rows
   stored before it, so a source row ``y`` lies at ``y' = (y + R) mod 768``.
 * The buffer uses the circular layout: tile row ``j = ((y' + o) / h) mod
@@ -384,7 +393,8 @@ against the 33.3 ms allowed. The writer therefore starts at once:
   ``o`` rows written. Its first part waits in the return holding store
   until the last rows arrive, and the whole tile is written then.
 * The buffer is published when its last tile is written. The latch answer
-  carries the origin and the layout.
+  carries the origin and the layout. The 192 or 96 tile rows fit the 193 or
+  97 rows that the SDRAM map gives a buffer.
 
 The circular layout keeps two properties that a plain row offset would
 break. A 4-row window covers at most two tile rows of a column, and
@@ -496,9 +506,11 @@ The requirements count 174 of the package's 205 I/O and place the memories
 and parallel ports on the 3.3 V top and bottom banks. Those banks bond 27,
 33 and 13 balls (73), against 124 for the memories and parallel ports, so
 we keep the package figures and put SDRAM B and the sensor port on the left
-banks (doc/pins.rst). The 167 here against the requirements' 174 comes from
-joining each part's four DQM lines on one ball and tying CKE high on the
-board. The ball list in doc/pins.rst is the count that the pin check uses.
+banks (doc/pins.rst). The requirements do not break their 174 down. Four
+DQM lines and CKE on each part would add 8 to the 167 here (175), so the
+difference is mostly the joined DQM lines and the tied CKE, and the
+remaining ball is not traced. The ball list in doc/pins.rst is the count
+that the pin check uses.
 
 Figures waiting for the cycle-level model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,9 +613,11 @@ Board reset
    disabled until the host sets them. Mesh, alert and table memories keep
    their contents, and the scrubbers correct them.
 
-The first transfer after a release is taken as normal. The SPI synchronizers
-reset to the idle levels, so a ``spi_cs_n`` fall in the first clock after
-the release starts a transfer. An input port counts its first good line from
+The first transfer after a release is taken as normal. The SPI
+synchronizers are not reset and keep sampling the pins, so a ``spi_cs_n``
+fall in the first clock after the release starts a transfer, while a
+transfer already under way across the reset is ignored until ``spi_cs_n``
+rises. An input port counts its first good line from
 the first full line it sees. The first miss request after a ``clk_mem`` or
 ``clk_warp`` release carries the new epoch.
 
