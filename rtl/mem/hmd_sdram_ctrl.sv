@@ -148,10 +148,13 @@ module hmd_sdram_ctrl #(
   assign init_done = (s.phase == PH_RUN);
 
   // WRITE DATA REQUEST
-  assign wr_valid = (col_now && s.c_write) ||
-                    (s.burst_active && s.burst_write && s.burst_word != 3'd7);
-  assign wr_word  = (col_now && s.c_write) ? 3'd0 : s.burst_word + 3'd1;
-  assign wr_tag   = (col_now && s.c_write) ? s.c_tag : s.burst_tag;
+  // Word and tag come from the state alone, to keep the data path into the DQ flops short.
+  logic write_burst_on;
+
+  assign write_burst_on = s.burst_active && s.burst_write && s.burst_word != 3'd7;
+  assign wr_valid = (col_now && s.c_write) || write_burst_on;
+  assign wr_word  = write_burst_on ? s.burst_word + 3'd1 : 3'd0;
+  assign wr_tag   = write_burst_on ? s.burst_tag : s.c_tag;
 
   // READ DATA RETURN
   logic [31:0] dq_in;

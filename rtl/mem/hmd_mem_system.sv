@@ -1,0 +1,180 @@
+// Memory side: both SDRAM ports, the scene tiling writer and the scene frame buffers.
+module hmd_mem_system #(
+  parameter int NUM_LAYERS       = 1,       // cache clients per part, stored layers from 0
+  parameter int INIT_WAIT        = 24000,
+  parameter int REFRESH_INTERVAL = 1800,
+  parameter int CAPTURE_DELAY    = 4,
+  parameter int ACTIVITY_TIMEOUT = 128
+) (
+  input  logic                                clk_mem,
+  input  logic                                rst_mem,
+  input  logic                                clk_scene,
+  input  logic                                rst_scene,
+
+  // SCENE STREAM (clk_scene)
+  input  logic                                pix_valid,
+  input  logic                                pix_de,
+  input  logic                                pix_hsync_n,
+  input  logic                                pix_vsync_n,
+  input  logic [23:0]                         pix_rgb,
+  input  logic                                rx_locked,
+  input  logic [9:0]                          test_vlines,
+
+  // CACHES, per part and layer (clk_mem)
+  input  logic [1:0][NUM_LAYERS-1:0]          miss_valid,
+  output logic [1:0][NUM_LAYERS-1:0]          miss_ready,
+  input  logic [1:0][NUM_LAYERS-1:0][1:0]     miss_buffer,
+  input  logic [1:0][NUM_LAYERS-1:0][7:0]     miss_i,
+  input  logic [1:0][NUM_LAYERS-1:0][7:0]     miss_j,
+  input  logic [1:0][NUM_LAYERS-1:0][9:0]     miss_slot,
+  input  logic [1:0][NUM_LAYERS-1:0][1:0]     miss_epoch,
+  output logic [1:0][NUM_LAYERS-1:0]          fill_valid,
+  output logic [1:0][NUM_LAYERS-1:0][2:0]     fill_word,
+  output logic [1:0][NUM_LAYERS-1:0][31:0]    fill_data,
+  output logic [1:0][NUM_LAYERS-1:0][9:0]     fill_slot,
+  output logic [1:0][NUM_LAYERS-1:0][1:0]     fill_epoch,
+  output logic [1:0][NUM_LAYERS-1:0]          fill_last,
+
+  // FRAME CONTROL (latch_req from clk_warp, the rest in clk_mem)
+  input  logic                                latch_req,
+  output logic                                latch_ack,
+  output logic [2:0][1:0]                     latch_buffer,
+  output logic [2:0]                          latch_live,
+
+  // STATUS (clk_mem unless named)
+  output logic                                scene_locked,
+  output logic [2:0]                          layer_live,
+  output logic                                ecc_corrected,
+  output logic                                ecc_uncorrectable,
+  output logic                                tmr_mismatch_mem,
+  output logic                                tmr_mismatch_scene,
+
+  // SDRAM A (part 0) and B (part 1). Each part's clock is clk_mem inverted,
+  // sent by the top through an ODDRX1F with D0 = 0 and D1 = 1.
+  output logic                                sda_cs_n,
+  output logic                                sda_ras_n,
+  output logic                                sda_cas_n,
+  output logic                                sda_we_n,
+  output logic [1:0]                          sda_ba,
+  output logic [11:0]                         sda_a,
+  output logic                                sda_dqm,
+  output logic [31:0]                         sda_dq_o,
+  output logic [31:0]                         sda_dq_oe,
+  input  logic [31:0]                         sda_dq_i,
+  output logic                                sdb_cs_n,
+  output logic                                sdb_ras_n,
+  output logic                                sdb_cas_n,
+  output logic                                sdb_we_n,
+  output logic [1:0]                          sdb_ba,
+  output logic [11:0]                         sdb_a,
+  output logic                                sdb_dqm,
+  output logic [31:0]                         sdb_dq_o,
+  output logic [31:0]                         sdb_dq_oe,
+  input  logic [31:0]                         sdb_dq_i
+);
+
+  localparam logic [NUM_LAYERS-1:0][1:0] LAYER_ID = layer_ids();
+
+  function automatic logic [NUM_LAYERS-1:0][1:0] layer_ids();
+    logic [NUM_LAYERS-1:0][1:0] ids;
+    for (int l = 0; l < NUM_LAYERS; l++) ids[l] = 2'(l);
+    return ids;
+  endfunction
+
+  // SCENE WRITER
+  logic             frame_alloc, alloc_ok, frame_publish, frame_drop, input_lost;
+  logic [1:0]       alloc_buffer;
+  logic [1:0]       wr_req_valid, wr_req_ready, wr_urgent, wr_done;
+  logic [1:0][18:0] wr_req_addr;
+  logic [1:0][2:0]  wr_word;
+  logic [1:0][31:0] wr_data;
+  logic             writer_mismatch;
+
+  hmd_scene_writer #(.ACTIVITY_TIMEOUT(ACTIVITY_TIMEOUT)) u_scene_writer (
+    .clk_scene, .rst_scene, .clk_mem, .rst_mem,
+    .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked, .test_vlines,
+    .frame_alloc, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost, .scene_locked,
+    .wr_req_valid, .wr_req_ready, .wr_req_addr, .wr_urgent, .wr_word, .wr_data, .wr_done,
+    .ecc_corrected, .ecc_uncorrectable,
+    .mismatch_scene(tmr_mismatch_scene), .mismatch_mem(writer_mismatch)
+  );
+
+  // SCENE FRAME BUFFERS AND LATCH HANDSHAKE
+  logic latch_req_mem, latch, scene_live, buffers_mismatch, handshake_mismatch;
+
+  hmd_sync2 u_sync_latch (.clk(clk_mem), .d(latch_req), .q(latch_req_mem));
+
+  typedef struct packed {
+    logic ack;
+    logic answering;
+  } handshake_t;
+
+  handshake_t h, h_next;
+
+  // The answer toggles one clock after the latched values settle.
+  always_comb begin
+    h_next = h;
+    latch  = 1'b0;
+    if (h.answering) begin
+      h_next.ack       = !h.ack;
+      h_next.answering = 1'b0;
+    end else if (latch_req_mem != h.ack) begin
+      latch            = 1'b1;
+      h_next.answering = 1'b1;
+    end
+  end
+
+  hmd_tmr_reg #(.W($bits(handshake_t))) u_handshake (
+    .clk(clk_mem), .rst(rst_mem), .en(1'b1), .d(h_next), .q(h), .mismatch(handshake_mismatch)
+  );
+
+  assign latch_ack = h.ack;
+
+  hmd_frame_buffers u_scene_buffers (
+    .clk(clk_mem), .rst(rst_mem),
+    .frame_alloc, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost,
+    .latch, .latch_buffer(latch_buffer[0]), .latch_live(latch_live[0]),
+    .live(scene_live), .mismatch(buffers_mismatch)
+  );
+
+  // Sensor and symbology writers are not built yet.
+  assign latch_buffer[2:1] = '0;
+  assign latch_live[2:1]   = '0;
+  assign layer_live        = {2'b00, scene_live};
+
+  // PORTS
+  logic [1:0] port_mismatch;
+
+  hmd_sdram_port #(
+    .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(1), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
+    .REFRESH_INTERVAL(REFRESH_INTERVAL), .CAPTURE_DELAY(CAPTURE_DELAY)
+  ) u_port_a (
+    .clk(clk_mem), .rst(rst_mem), .init_done(), .mismatch(port_mismatch[0]),
+    .wr_req_valid(wr_req_valid[0]), .wr_req_ready(wr_req_ready[0]), .wr_req_addr(wr_req_addr[0]),
+    .wr_urgent(wr_urgent[0]), .wr_take(), .wr_word(wr_word[0]), .wr_data(wr_data[0]), .wr_done(wr_done[0]),
+    .miss_valid(miss_valid[0]), .miss_ready(miss_ready[0]), .miss_buffer(miss_buffer[0]), .miss_i(miss_i[0]),
+    .miss_j(miss_j[0]), .miss_slot(miss_slot[0]), .miss_epoch(miss_epoch[0]),
+    .fill_valid(fill_valid[0]), .fill_word(fill_word[0]), .fill_data(fill_data[0]), .fill_slot(fill_slot[0]),
+    .fill_epoch(fill_epoch[0]), .fill_last(fill_last[0]),
+    .sd_cs_n(sda_cs_n), .sd_ras_n(sda_ras_n), .sd_cas_n(sda_cas_n), .sd_we_n(sda_we_n), .sd_ba(sda_ba),
+    .sd_a(sda_a), .sd_dqm(sda_dqm), .sd_dq_o(sda_dq_o), .sd_dq_oe(sda_dq_oe), .sd_dq_i(sda_dq_i)
+  );
+
+  hmd_sdram_port #(
+    .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(1), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
+    .REFRESH_INTERVAL(REFRESH_INTERVAL), .CAPTURE_DELAY(CAPTURE_DELAY)
+  ) u_port_b (
+    .clk(clk_mem), .rst(rst_mem), .init_done(), .mismatch(port_mismatch[1]),
+    .wr_req_valid(wr_req_valid[1]), .wr_req_ready(wr_req_ready[1]), .wr_req_addr(wr_req_addr[1]),
+    .wr_urgent(wr_urgent[1]), .wr_take(), .wr_word(wr_word[1]), .wr_data(wr_data[1]), .wr_done(wr_done[1]),
+    .miss_valid(miss_valid[1]), .miss_ready(miss_ready[1]), .miss_buffer(miss_buffer[1]), .miss_i(miss_i[1]),
+    .miss_j(miss_j[1]), .miss_slot(miss_slot[1]), .miss_epoch(miss_epoch[1]),
+    .fill_valid(fill_valid[1]), .fill_word(fill_word[1]), .fill_data(fill_data[1]), .fill_slot(fill_slot[1]),
+    .fill_epoch(fill_epoch[1]), .fill_last(fill_last[1]),
+    .sd_cs_n(sdb_cs_n), .sd_ras_n(sdb_ras_n), .sd_cas_n(sdb_cas_n), .sd_we_n(sdb_we_n), .sd_ba(sdb_ba),
+    .sd_a(sdb_a), .sd_dqm(sdb_dqm), .sd_dq_o(sdb_dq_o), .sd_dq_oe(sdb_dq_oe), .sd_dq_i(sdb_dq_i)
+  );
+
+  assign tmr_mismatch_mem = writer_mismatch || buffers_mismatch || handshake_mismatch || (port_mismatch != '0);
+
+endmodule

@@ -1,0 +1,219 @@
+// Scene input front end: format check, RGB565 reduction and line staging in clk_scene.
+module hmd_scene_capture (
+  input  logic        clk,
+  input  logic        rst,
+
+  // PIXEL STREAM
+  input  logic        pix_valid,
+  input  logic        pix_de,
+  input  logic        pix_hsync_n,
+  input  logic        pix_vsync_n,
+  input  logic [23:0] pix_rgb,
+  input  logic        rx_locked,
+  input  logic [9:0]  vlines,          // active lines per frame (TEST_VLINES)
+
+  // STAGING, 8 lines of 256 SECDED words
+  output logic        stage_we,
+  output logic [10:0] stage_addr,
+  output logic [71:0] stage_data,
+
+  // LINE MESSAGES TO THE TILER
+  output logic        msg_valid,
+  input  logic        msg_ready,
+  output logic [15:0] msg_data,
+
+  output logic        lost,
+  output logic        activity,        // toggles every 8 clocks while the clock runs
+  output logic        mismatch
+);
+
+  import hmd_pkg::H_ACTIVE, hmd_pkg::H_TOTAL, hmd_pkg::H_SYNC;
+
+  localparam logic [1:0] MSG_LINE  = 2'd1;
+  localparam logic [1:0] MSG_ABORT = 2'd2;
+  localparam int H_TIMEOUT = H_TOTAL + 64;
+
+  typedef struct packed {
+    logic        hs_prev;
+    logic        vs_prev;
+    logic        de_prev;
+    logic [10:0] h_count;
+    logic        h_synced;
+    logic [7:0]  hs_width;
+    logic [10:0] de_x;
+    logic        de_seen;
+    logic        line_bad;
+    logic [1:0]  bad_count;
+    logic [9:0]  de_lines;
+    logic        v_synced;
+    logic        frame_bad;
+    logic        lost;
+    logic        writing;
+    logic [9:0]  y;
+    logic [2:0]  slot;
+    logic        abort_pending;
+    logic        msg_valid;
+    logic [15:0] msg_data;
+  } state_t;
+
+  localparam state_t RESET_STATE = '{hs_prev: 1'b1, vs_prev: 1'b1, lost: 1'b1, default: '0};
+
+  state_t s, n;
+
+  hmd_tmr_reg #(.W($bits(state_t)), .INIT(RESET_STATE)) u_state (
+    .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch
+  );
+
+  assign lost      = s.lost;
+  assign msg_valid = s.msg_valid;
+  assign msg_data  = s.msg_data;
+
+  // CLOCK ACTIVITY
+  // Free-running without reset so that the monitor in clk_mem sees it through a reset.
+  logic [3:0] activity_count = '0;
+
+  always_ff @(posedge clk) activity_count <= activity_count + 1'b1;
+
+  assign activity = activity_count[3];
+
+  // FORMAT AND FRAME CONTROL
+  logic hs_fall, hs_rise, vs_fall, de_rise, de_fall, timeout, boundary, period_bad;
+
+  always_comb begin
+    logic       send;
+    logic [15:0] message;
+    logic       abort;
+
+    hs_fall = pix_valid && s.hs_prev && !pix_hsync_n;
+    hs_rise = pix_valid && !s.hs_prev && pix_hsync_n;
+    vs_fall = pix_valid && s.vs_prev && !pix_vsync_n;
+    de_rise = pix_valid && !s.de_prev && pix_de;
+    de_fall = pix_valid && s.de_prev && !pix_de;
+    timeout = pix_valid && !hs_fall && s.h_count == 11'(H_TIMEOUT);
+    boundary = hs_fall || timeout;
+
+    n       = s;
+    send    = 1'b0;
+    message = '0;
+    abort   = 1'b0;
+
+    if (pix_valid) begin
+      n.hs_prev = pix_hsync_n;
+      n.vs_prev = pix_vsync_n;
+      n.de_prev = pix_de;
+      if (s.h_count != 11'(H_TIMEOUT)) n.h_count = s.h_count + 1'b1;
+      if (!pix_hsync_n && s.hs_width != 8'hff) n.hs_width = s.hs_width + 1'b1;
+      if (pix_de && s.de_x != 11'h7ff) n.de_x = s.de_x + 1'b1;
+    end
+
+    // horizontal checks
+    if (hs_rise && s.h_synced && s.hs_width != 8'(H_SYNC)) n.line_bad = 1'b1;
+    if (de_rise) begin
+      n.de_x = 11'd1;
+      if (s.de_seen) n.line_bad = 1'b1;
+      if (s.v_synced && s.de_lines >= vlines) n.line_bad = 1'b1;
+      n.de_seen = 1'b1;
+      if (s.de_lines != 10'h3ff) n.de_lines = s.de_lines + 1'b1;
+    end
+    if (de_fall && s.de_x != 11'(H_ACTIVE)) n.line_bad = 1'b1;
+
+    // end of a line period
+    period_bad = n.line_bad || timeout || (s.h_synced && s.h_count != 11'(H_TOTAL));
+    if (boundary) begin
+      n.h_count  = 11'd1;
+      n.hs_width = hs_fall ? 8'd1 : 8'd0;
+      n.h_synced = hs_fall;
+      n.de_seen  = 1'b0;
+      n.line_bad = 1'b0;
+      if (s.h_synced || timeout) begin
+        if (period_bad) begin
+          if (s.bad_count != 2'd2) n.bad_count = s.bad_count + 1'b1;
+          abort = 1'b1;
+        end else begin
+          n.bad_count = '0;
+        end
+      end
+    end
+    if (n.bad_count == 2'd2 || !rx_locked) begin
+      n.lost = 1'b1;
+      abort  = 1'b1;
+    end
+
+    // line stored
+    if (de_fall && s.writing) begin
+      if (n.line_bad) begin
+        abort = 1'b1;
+      end else begin
+        send    = 1'b1;
+        message = {MSG_LINE, (s.y == vlines - 1'b1), s.slot, s.y};
+        n.y     = s.y + 1'b1;
+        n.slot  = s.slot + 1'b1;
+        if (s.y == vlines - 1'b1) n.writing = 1'b0;
+      end
+    end
+
+    // frame start, a wrong line count in two frames running loses the input
+    if (vs_fall) begin
+      if (s.writing) abort = 1'b1;
+      n.de_lines  = '0;
+      n.v_synced  = 1'b1;
+      n.frame_bad = s.v_synced && s.de_lines != vlines;
+      if (n.frame_bad && s.frame_bad) n.lost = 1'b1;
+      if (rx_locked && n.h_synced && n.bad_count == '0 && !(n.frame_bad && s.frame_bad)) begin
+        n.lost    = 1'b0;
+        n.writing = 1'b1;
+        n.y       = '0;
+      end
+    end
+
+    // messages, one held at a time
+    if (s.msg_valid && msg_ready) n.msg_valid = 1'b0;
+    if (abort && (s.writing || send)) begin
+      n.writing       = 1'b0;
+      n.abort_pending = 1'b1;
+      send            = 1'b0;
+    end
+    if (send) begin
+      if (n.msg_valid) begin
+        n.writing       = 1'b0;
+        n.abort_pending = 1'b1;
+      end else begin
+        n.msg_valid = 1'b1;
+        n.msg_data  = message;
+      end
+    end else if (s.abort_pending && !n.msg_valid) begin
+      n.abort_pending = 1'b0;
+      n.msg_valid     = 1'b1;
+      n.msg_data      = {MSG_ABORT, 14'd0};
+    end
+  end
+
+  // PIXELS TO STAGING
+  logic [47:0] pixels;
+  logic        word_we;
+  logic [10:0] word_addr;
+  logic [63:0] word_data;
+  logic [15:0] rgb565;
+
+  assign rgb565 = {pix_rgb[23:19], pix_rgb[15:10], pix_rgb[7:3]};
+
+  always_ff @(posedge clk) begin
+    word_we <= 1'b0;
+    if (pix_valid && pix_de && s.writing && (de_rise || s.de_x[10] == 1'b0)) begin
+      logic [9:0] x;
+      x = de_rise ? 10'd0 : s.de_x[9:0];
+      pixels <= {rgb565, pixels[47:16]};
+      if (x[1:0] == 2'd3) begin
+        word_we   <= !rst;
+        word_addr <= {s.slot, x[9:2]};
+        word_data <= {rgb565, pixels[47:0]};
+      end
+    end
+  end
+
+  hmd_secded_enc #(.K(64)) u_encode (.data(word_data), .code(stage_data));
+
+  assign stage_we   = word_we;
+  assign stage_addr = word_addr;
+
+endmodule

@@ -1,0 +1,261 @@
+// Scene tiling back end: cuts completed staggered tiles from staging and queues their writes per part.
+module hmd_scene_tiler (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 input_lost,
+
+  // LINE MESSAGES FROM THE FRONT END
+  input  logic                 msg_valid,
+  output logic                 msg_ready,
+  input  logic [15:0]          msg_data,
+
+  // STAGING READ
+  output logic                 stage_re,
+  output logic [10:0]          stage_addr,
+  input  logic [71:0]          stage_data,
+
+  // FRAME BUFFER MANAGER
+  output logic                 frame_alloc,
+  input  logic                 alloc_ok,
+  input  logic [1:0]           alloc_buffer,
+  output logic                 frame_publish,
+  output logic                 frame_drop,
+
+  // TILE WRITES, one channel per part
+  output logic [1:0]           wr_req_valid,
+  input  logic [1:0]           wr_req_ready,
+  output logic [1:0][18:0]     wr_req_addr,
+  output logic [1:0]           wr_urgent,
+  input  logic [1:0][2:0]      wr_word,
+  output logic [1:0][31:0]     wr_data,
+  input  logic [1:0]           wr_done,
+
+  output logic                 ecc_corrected,
+  output logic                 ecc_uncorrectable,
+  output logic                 mismatch
+);
+
+  localparam logic [1:0] MSG_LINE  = 2'd1;
+  localparam logic [1:0] MSG_ABORT = 2'd2;
+  localparam int         LAST_TILE_ROW = hmd_mem_pkg::SCENE_TILE_ROWS - 1;
+
+  typedef enum logic [1:0] {PH_IDLE, PH_LINE, PH_DRAIN} phase_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       part;
+    logic [1:0] entry;
+    logic [1:0] row;
+    logic       zero;
+  } stage_t;
+
+  typedef struct packed {
+    logic [2:0]      wptr;       // allocated
+    logic [2:0]      cptr;       // all four rows written
+    logic [2:0]      iptr;       // request taken by the port
+    logic [2:0]      dptr;       // last word taken by the port
+    logic [3:0][18:0] addr;
+  } pending_t;
+
+  typedef struct packed {
+    phase_t      phase;
+    logic        frame_active;
+    logic [1:0]  buffer;
+    logic [9:0]  expect_y;
+    logic [9:0]  cur_y;
+    logic [2:0]  cur_slot;
+    logic [9:0]  last_y;
+    logic        ending;
+    logic [5:0]  k;
+    logic [1:0]  r;
+    logic        tile_part;
+    logic [1:0]  tile_entry;
+    stage_t      p1, p2, p3;
+    pending_t [1:0] pending;
+  } state_t;
+
+  state_t s, n;
+
+  hmd_tmr_reg #(.W($bits(state_t))) u_state (
+    .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch
+  );
+
+  // CURRENT TILE
+  logic [1:0] offset;
+  logic [9:0] offset_y;
+  logic [7:0] tile_i, tile_j;
+  logic       part;
+  logic [9:0] row_line;
+  logic       row_zero;
+
+  assign offset   = ~s.cur_y[1:0];
+  assign offset_y = s.cur_y + 10'(offset);
+  assign tile_j   = offset_y[9:2];
+  assign tile_i   = {s.k, offset};
+  assign part     = (s.r == 2'd0) ? hmd_mem_pkg::tile_part(tile_i, tile_j) : s.tile_part;
+  assign row_line = s.cur_y - 10'd3 + 10'(s.r);
+  assign row_zero = (s.cur_y + 10'(s.r) < 10'd3) || (s.ending && row_line > s.last_y);
+
+  // MESSAGE FIELDS
+  logic [1:0] msg_kind;
+  logic       msg_last;
+  logic [2:0] msg_slot;
+  logic [9:0] msg_y;
+  logic [9:0] msg_offset_y;
+
+  assign {msg_kind, msg_last, msg_slot, msg_y} = msg_data;
+  assign msg_offset_y = msg_y + 10'(~msg_y[1:0]);
+
+  // CONTROL
+  logic drop_now;
+
+  assign drop_now = s.phase == PH_IDLE && s.frame_active && input_lost;
+
+  always_comb begin
+    logic       start_line, bad_line;
+    logic [2:0] fill;
+
+    n             = s;
+    msg_ready     = 1'b0;
+    frame_alloc   = 1'b0;
+    frame_publish = 1'b0;
+    frame_drop    = 1'b0;
+    stage_re      = 1'b0;
+    stage_addr    = {s.cur_slot - 3'd3 + 3'(s.r), tile_i};
+    start_line    = 1'b0;
+
+    // read pipeline
+    n.p1       = '0;
+    n.p2       = s.p1;
+    n.p3       = s.p2;
+
+    for (int q = 0; q < 2; q++) begin
+      if (s.p3.valid && s.p3.part == q[0] && s.p3.row == 2'd3) n.pending[q].cptr = s.pending[q].cptr + 1'b1;
+      if (wr_req_valid[q] && wr_req_ready[q]) n.pending[q].iptr = s.pending[q].iptr + 1'b1;
+      if (wr_done[q]) n.pending[q].dptr = s.pending[q].dptr + 1'b1;
+    end
+
+    bad_line = msg_y != s.expect_y || msg_slot != s.cur_slot + 3'd1 || msg_offset_y[9:2] > 8'(LAST_TILE_ROW);
+
+    case (s.phase)
+      PH_IDLE: begin
+        if (drop_now) begin
+          frame_drop     = 1'b1;
+          n.frame_active = 1'b0;
+        end else if (msg_valid) begin
+          msg_ready = 1'b1;
+          if (msg_kind == MSG_ABORT) begin
+            if (s.frame_active) begin
+              frame_drop     = 1'b1;
+              n.frame_active = 1'b0;
+            end
+          end else if (msg_kind == MSG_LINE && !s.frame_active) begin
+            if (msg_y == '0 && !input_lost) begin
+              frame_alloc = 1'b1;
+              if (alloc_ok) begin
+                n.frame_active = 1'b1;
+                n.buffer       = alloc_buffer;
+                start_line     = 1'b1;
+              end
+            end
+          end else if (msg_kind == MSG_LINE) begin
+            if (bad_line) begin
+              frame_drop     = 1'b1;
+              n.frame_active = 1'b0;
+            end else begin
+              start_line = 1'b1;
+            end
+          end
+        end
+      end
+
+      PH_LINE: begin
+        fill = s.pending[part].wptr - s.pending[part].dptr;
+        if (s.r != 2'd0 || fill != 3'd4) begin
+          stage_re = 1'b1;
+          if (s.r == 2'd0) begin
+            n.tile_part  = part;
+            n.tile_entry = s.pending[part].wptr[1:0];
+            n.pending[part].wptr = s.pending[part].wptr + 1'b1;
+            n.pending[part].addr[s.pending[part].wptr[1:0]] = hmd_mem_pkg::tile_addr(0, s.buffer, tile_i, tile_j);
+          end
+          n.p1.valid = 1'b1;
+          n.p1.part  = part;
+          n.p1.entry = (s.r == 2'd0) ? s.pending[part].wptr[1:0] : s.tile_entry;
+          n.p1.row   = s.r;
+          n.p1.zero  = row_zero;
+          n.r = s.r + 1'b1;
+          if (s.r == 2'd3) begin
+            n.k = s.k + 1'b1;
+            if (s.k == 6'd63) begin
+              if (s.ending && s.cur_y != s.last_y + 10'd3) begin
+                n.cur_y    = s.cur_y + 1'b1;
+                n.cur_slot = s.cur_slot + 1'b1;
+              end else if (s.ending) begin
+                n.phase = PH_DRAIN;
+              end else begin
+                n.phase = PH_IDLE;
+              end
+            end
+          end
+        end
+      end
+
+      PH_DRAIN: begin
+        if (!s.p1.valid && !s.p2.valid && !s.p3.valid &&
+            s.pending[0].dptr == s.pending[0].wptr && s.pending[1].dptr == s.pending[1].wptr) begin
+          n.phase        = PH_IDLE;
+          n.frame_active = 1'b0;
+          if (input_lost) frame_drop    = 1'b1;
+          else            frame_publish = 1'b1;
+        end
+      end
+
+      default: n.phase = PH_IDLE;
+    endcase
+
+    if (start_line) begin
+      n.phase    = PH_LINE;
+      n.cur_y    = msg_y;
+      n.cur_slot = msg_slot;
+      n.expect_y = msg_y + 1'b1;
+      n.ending   = msg_last;
+      n.last_y   = msg_y;
+      n.k        = '0;
+      n.r        = '0;
+    end
+  end
+
+  // Staging is behind by more than the line in hand
+  assign wr_urgent = {2{s.phase == PH_LINE && msg_valid}};
+
+  // DECODE
+  logic [71:0] code;
+  logic [63:0] decoded, word;
+  logic        single_err, double_err;
+
+  hmd_secded_dec #(.K(64)) u_decode (.code, .data(decoded), .single_err, .double_err);
+
+  always_ff @(posedge clk) begin
+    code              <= stage_data;
+    word              <= s.p2.zero ? '0 : decoded;
+    ecc_corrected     <= s.p2.valid && !s.p2.zero && single_err;
+    ecc_uncorrectable <= s.p2.valid && !s.p2.zero && double_err;
+  end
+
+  // TILE QUEUES, four tiles per part
+  logic [63:0] tiles [2][16];
+
+  always_ff @(posedge clk)
+    if (s.p3.valid) tiles[s.p3.part][{s.p3.entry, s.p3.row}] <= word;
+
+  always_comb
+    for (int q = 0; q < 2; q++) begin
+      logic [63:0] pair;
+      wr_req_valid[q] = !rst && s.pending[q].iptr != s.pending[q].cptr;
+      wr_req_addr[q]  = s.pending[q].addr[s.pending[q].iptr[1:0]];
+      pair            = tiles[q][{s.pending[q].dptr[1:0], wr_word[q][2:1]}];
+      wr_data[q]      = wr_word[q][0] ? pair[63:32] : pair[31:0];
+    end
+
+endmodule
