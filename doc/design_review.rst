@@ -69,9 +69,10 @@ First review of the plan
      - Epochs on requests and completions, every reset brought into its
        partners, directories cleared and waiting fragments released with
        world layers masked. Alerts never wait on a fill.
-     - ``tb/unit/mem/tb_sdram_port.sv`` (``make mem-test-port``) resets
-       one SDRAM port in mid-traffic and holds a miss at the first clock
-       after it. Other domains and the message model: no test yet
+     - ``tb/unit/mem/tb_sdram_port.sv`` (target ``mem-test-port`` of
+       tb/unit/mem/mem.mk, passes) resets one SDRAM port in mid-traffic and
+       holds a miss at the first clock after it. Other domains and the
+       message model: no test yet
    * - L3
      - Reference counts, slot state and FIFO pointers were in no
        protection class. One flipped pointer bit replays stale requests
@@ -137,7 +138,8 @@ Second review of the plan
        message content to upset. Staging is kept as 64-bit words with 8
        check bits.
      - codec only, ``tb/unit/common/tb_secded.sv`` (``make common-test``,
-       39 and 72 bits). Fault injection into these stores: no test yet
+       39 and 72 bits, passes). Fault injection into these stores: no test
+       yet
    * - R3
      - Color separation above two texels needs a second clock for every
        fragment, 2048 clocks against 1861 a line.

@@ -551,6 +551,11 @@ Underrun count                       0 required      0 (61 with      not yet
                                                      1024 slots)     measured
 ===================================  ==============  ==============  ==============
 
+The SDRAM port's unit test (tb/unit/mem/tb_sdram_port.sv, phase 2) moves
+2880 bursts in 29,186 clocks of its mixed traffic, 78% of the data bus,
+against the 70% assumed here. Its traffic is not the design's, so the
+assumption stands until the full run.
+
 The short run's worst line fills a whole line of memory time, and its fill
 latency is above the estimate here, so the full run has to show that the
 lead absorbs them over a whole frame and on every mesh.
