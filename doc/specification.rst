@@ -93,8 +93,8 @@ pattern, reduces RGB888 to RGB565 and captures into staging. The sensor
 enable in their own clocks.
 
 Each port checks the format. A line is good when data enable is high for
-exactly 1024 consecutive clocks and the horizontal sync period lies within
-1344 +/- 16 clocks. A frame is good when 768 lines with data enable lie
+exactly 1024 consecutive clocks, the horizontal sync is 136 clocks wide and
+the line period is 1344 clocks. A frame is good when 768 lines with data enable lie
 between vertical syncs (``TEST_VLINES`` in simulation). A port is lost after
 two consecutive bad line periods, when its clock stops (activity monitor in
 ``clk_mem``, no toggle of the source clock divided by 8 within 64
