@@ -1,1 +1,90 @@
 # rules of tb
+
+TB_BUILD     := $(BUILD)/tb
+TB_CXXFLAGS  := -O2 -std=c++17
+TB_MODELS    := tb/models/sdram_model.cpp tb/models/video.cpp tb/models/spi_master.cpp
+TB_PRIMS     := $(wildcard tb/primitives/*.v)
+TB_PKGS      := rtl/common/hmd_pkg.sv $(wildcard rtl/*/*_pkg.sv)
+TB_RTL       := $(TB_PKGS) $(sort $(filter-out $(TB_PKGS),$(wildcard rtl/*/*.sv)))
+TB_HARNESS   := tb/top/tb_main.cpp tb/top/reference.cpp $(TB_MODELS)
+TB_CI_CASES  ?= base stale_tiles separation reset loss
+TB_VERILATOR := verilator --cc --exe --build --timing -O2 --timescale 1ns/1ps --pins-inout-enables \
+                -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 2 \
+                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+TB_MODEL_SRC ?= model/picture.cpp
+
+.PHONY: sim sim-units sim-loopback sim-top sim-full sim-mutant sim-xassign
+
+sim: sim-units sim-top
+
+# MODEL UNIT TESTS
+$(TB_BUILD)/sdram_test: tb/models/sdram_test.cpp tb/models/sdram_model.cpp tb/models/sdram_model.h
+	@mkdir -p $(@D)
+	g++ $(TB_CXXFLAGS) -Wall -o $@ tb/models/sdram_test.cpp tb/models/sdram_model.cpp
+
+$(TB_BUILD)/video_test: tb/models/video_test.cpp tb/models/video.cpp tb/models/video.h
+	@mkdir -p $(@D)
+	g++ $(TB_CXXFLAGS) -Wall -o $@ tb/models/video_test.cpp tb/models/video.cpp
+
+$(TB_BUILD)/loopback/loopback: tb/top/lvds_loopback.sv tb/top/loopback_main.cpp tb/models/video.cpp $(TB_PRIMS)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --Mdir $(@D) --top-module lvds_loopback -CFLAGS "$(TB_CXXFLAGS) -I$(CURDIR)/tb/models" \
+	  tb/top/lvds_loopback.sv $(TB_PRIMS) $(CURDIR)/tb/top/loopback_main.cpp $(CURDIR)/tb/models/video.cpp \
+	  -o loopback > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+sim-units: $(TB_BUILD)/sdram_test $(TB_BUILD)/video_test $(TB_BUILD)/loopback/loopback
+	$(TB_BUILD)/sdram_test
+	$(TB_BUILD)/video_test
+	$(TB_BUILD)/loopback/loopback
+
+sim-loopback: $(TB_BUILD)/loopback/loopback
+	$(TB_BUILD)/loopback/loopback
+
+# TOP LEVEL
+# The design and harness are built once per flavour: plain, with --x-assign unique, and against the mutant model.
+define tb_build
+$(TB_BUILD)/$(1)/tb: $(TB_RTL) $(TB_PRIMS) $(TB_HARNESS) tb/top/ports.h tb/top/reference.h tb/top/public.vlt $(2)
+	@mkdir -p $$(@D)
+	@test -f rtl/top/hmd_top.sv || { echo "tb: rtl/top/hmd_top.sv is missing, the top-level testbench cannot run"; exit 1; }
+	$(TB_VERILATOR) $(3) --Mdir $$(@D) --top-module hmd_top \
+	  -CFLAGS "$(TB_CXXFLAGS) -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model" \
+	  tb/top/public.vlt $(TB_RTL) $(TB_PRIMS) $(addprefix $(CURDIR)/,$(TB_HARNESS)) $(abspath $(2)) \
+	  -o tb > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
+endef
+$(eval $(call tb_build,obj,$(TB_MODEL_SRC),))
+$(eval $(call tb_build,xassign,$(TB_MODEL_SRC),--x-assign unique --x-initial unique))
+$(eval $(call tb_build,mutant,$(TB_BUILD)/mutant/picture.cpp,))
+
+$(TB_BUILD)/mutant/picture.cpp: model/picture.cpp tb/top/make_mutant.sh
+	tb/top/make_mutant.sh model/picture.cpp $@
+
+sim-case-%: $(TB_BUILD)/obj/tb
+	@mkdir -p $(TB_BUILD)/run/$*
+	@echo "tb: case $*"; $(TB_BUILD)/obj/tb --case tests/cases/tb/$* --out $(TB_BUILD)/run/$* \
+	  > $(TB_BUILD)/run/$*/log.txt 2>&1; status=$$?; tail -40 $(TB_BUILD)/run/$*/log.txt; exit $$status
+
+sim-top: $(addprefix sim-case-,$(TB_CI_CASES))
+
+sim-full: $(TB_BUILD)/obj/tb
+	@mkdir -p $(TB_BUILD)/run/full
+	$(TB_BUILD)/obj/tb --case tests/cases/tb/full --out $(TB_BUILD)/run/full > $(TB_BUILD)/run/full/log.txt 2>&1; \
+	  status=$$?; tail -40 $(TB_BUILD)/run/full/log.txt; exit $$status
+
+sim-xassign: $(TB_BUILD)/xassign/tb
+	@mkdir -p $(TB_BUILD)/run/xassign
+	$(TB_BUILD)/xassign/tb --case tests/cases/tb/base --out $(TB_BUILD)/run/xassign +verilator+rand+reset+2 \
+	  > $(TB_BUILD)/run/xassign/log.txt 2>&1; status=$$?; tail -40 $(TB_BUILD)/run/xassign/log.txt; exit $$status
+
+# The mutant run passes only when the testbench fails on a pixel comparison.
+sim-mutant: $(TB_BUILD)/mutant/tb
+	@mkdir -p $(TB_BUILD)/run/mutant
+	@if $(TB_BUILD)/mutant/tb --case tests/cases/tb/base --out $(TB_BUILD)/run/mutant \
+	    > $(TB_BUILD)/run/mutant/log.txt 2>&1; then \
+	  echo "FAIL sim-mutant: the testbench passed against the mutant model"; exit 1; \
+	elif grep -q "^FAIL pixels bit-exact against the model" $(TB_BUILD)/run/mutant/log.txt; then \
+	  grep "^CHECK FAIL pixels" $(TB_BUILD)/run/mutant/log.txt | head -3; \
+	  echo "PASS sim-mutant: the testbench caught the mutant model"; \
+	else \
+	  tail -20 $(TB_BUILD)/run/mutant/log.txt; \
+	  echo "FAIL sim-mutant: the testbench failed, but not on the pixel comparison"; exit 1; \
+	fi

@@ -26,12 +26,27 @@ uint32_t SpiTransfer::read_word(unsigned n) const {
 uint64_t SpiMaster::next_time() const {
     if (active_) return static_cast<uint64_t>(next_ps_);
     if (queue_.empty()) return UINT64_MAX;
-    return std::max(static_cast<uint64_t>(next_ps_), queue_.front().not_before_ps);
+    uint64_t first = UINT64_MAX;
+    for (const auto& transfer : queue_) first = std::min(first, transfer.not_before_ps);
+    return std::max(static_cast<uint64_t>(next_ps_), first);
+}
+
+// Urgent transfers first, then queue order, among those whose time has come.
+int SpiMaster::eligible(uint64_t t_ps) const {
+    int pick = -1;
+    for (size_t i = 0; i < queue_.size(); ++i) {
+        if (queue_[i].not_before_ps > t_ps) continue;
+        if (queue_[i].urgent) return static_cast<int>(i);
+        if (pick < 0) pick = static_cast<int>(i);
+    }
+    return pick;
 }
 
 void SpiMaster::begin(uint64_t t_ps) {
-    current_ = std::move(queue_.front());
-    queue_.pop_front();
+    int pick = eligible(t_ps);
+    if (pick < 0) return;
+    current_ = std::move(queue_[pick]);
+    queue_.erase(queue_.begin() + pick);
     current_.miso.assign(current_.mosi.size(), 0);
     current_.byte_end_ps.assign(current_.mosi.size(), 0);
     current_.start_ps = t_ps;
@@ -41,12 +56,13 @@ void SpiMaster::begin(uint64_t t_ps) {
     sck = false;
     mosi = (current_.mosi[0] >> 7) & 1;
     phase_ = Phase::Rise;
-    next_ps_ = t_ps + clock_.period_at(t_ps) / 2;
+    next_ps_ = t_ps + lead_ps;
 }
 
 void SpiMaster::step(uint64_t t_ps, bool miso) {
     if (!active_) {
         begin(t_ps);
+        if (!active_) next_ps_ = static_cast<double>(t_ps) + 1000;
         return;
     }
     double half = clock_.period_at(static_cast<double>(t_ps)) / 2;

@@ -14,6 +14,7 @@ struct SpiTransfer {
     std::vector<uint8_t> miso;
     std::vector<uint64_t> byte_end_ps;  // last rising SCK edge of each byte
     uint64_t not_before_ps = 0;
+    bool urgent = false;                 // taken ahead of waiting transfers (pose frames)
     uint64_t start_ps = 0, end_ps = 0;
     std::string label;
     std::function<void(const SpiTransfer&)> done;
@@ -43,11 +44,13 @@ public:
     void abort(uint64_t t_ps);
 
     bool cs_n = true, sck = false, mosi = false;
-    uint64_t gap_ps = 300000;  // CS high between transfers
+    uint64_t gap_ps = 300000;   // CS high between transfers
+    uint64_t lead_ps = 120000;  // CS fall to the first rising SCK, 100 ns at least
     uint64_t transfers = 0;
 
 private:
     void begin(uint64_t t_ps);
+    int eligible(uint64_t t_ps) const;
 
     DriftClock clock_;
     std::deque<SpiTransfer> queue_;

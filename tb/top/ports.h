@@ -1,0 +1,99 @@
+// Port names of hmd_top as the testbench drives and reads them.
+#pragma once
+
+#include <cstdint>
+
+#include "Vhmd_top.h"
+
+struct SdramPins;
+
+namespace ports {
+
+// BOARD
+inline void osc(Vhmd_top* top, bool v) { top->osc = v; }
+inline void rst_n(Vhmd_top* top, bool v) { top->rst_n = v; }
+
+// SCENE INPUT, bit 0 the clock pair, bits 1 to 4 the data pairs Y0 to Y3
+inline void scene(Vhmd_top* top, uint8_t pins) {
+    top->scene_clk = pins & 1;
+    top->scene_data = (pins >> 1) & 0xF;
+}
+
+// PARALLEL PORTS, held idle
+inline void parallel_idle(Vhmd_top* top) {
+    top->sensor_clk = 0;
+    top->sensor_data = 0;
+    top->sensor_hsync_n = 1;
+    top->sensor_vsync_n = 1;
+    top->sensor_de = 0;
+    top->symbol_clk = 0;
+    top->symbol_data = 0;
+    top->symbol_hsync_n = 1;
+    top->symbol_vsync_n = 1;
+    top->symbol_de = 0;
+}
+
+// HOST PORT
+inline void spi(Vhmd_top* top, bool cs_n, bool sck, bool mosi) {
+    top->spi_cs_n = cs_n;
+    top->spi_sck = sck;
+    top->spi_mosi = mosi;
+}
+// Undriven MISO reads as 1 (board pull-up, assumed).
+inline bool spi_miso(Vhmd_top* top) { return top->spi_miso__en ? top->spi_miso__out : 1; }
+
+// PANELS
+inline uint8_t panel_left(Vhmd_top* top) { return (top->panel_l_clk & 1) | (top->panel_l_data & 0xF) << 1; }
+inline uint8_t panel_right(Vhmd_top* top) { return (top->panel_r_clk & 1) | (top->panel_r_data & 0xF) << 1; }
+
+// SDRAM
+template <int Part>
+struct Sdram;
+
+template <>
+struct Sdram<0> {
+    static bool clk(Vhmd_top* top) { return top->sda_clk; }
+    static void pins(Vhmd_top* top, SdramPins& p);
+    static bool dq_oe(Vhmd_top* top) { return top->sda_dq__en != 0; }
+    static void dq_in(Vhmd_top* top, uint32_t v) { top->sda_dq = v; }
+};
+
+template <>
+struct Sdram<1> {
+    static bool clk(Vhmd_top* top) { return top->sdb_clk; }
+    static void pins(Vhmd_top* top, SdramPins& p);
+    static bool dq_oe(Vhmd_top* top) { return top->sdb_dq__en != 0; }
+    static void dq_in(Vhmd_top* top, uint32_t v) { top->sdb_dq = v; }
+};
+
+}  // namespace ports
+
+#include "sdram_model.h"
+
+namespace ports {
+
+inline void Sdram<0>::pins(Vhmd_top* top, SdramPins& p) {
+    p.cs_n = top->sda_cs_n;
+    p.ras_n = top->sda_ras_n;
+    p.cas_n = top->sda_cas_n;
+    p.we_n = top->sda_we_n;
+    p.ba = top->sda_ba;
+    p.addr = top->sda_a;
+    p.dqm = top->sda_dqm;
+    p.dq = top->sda_dq__out;
+    p.dq_oe = top->sda_dq__en != 0;
+}
+
+inline void Sdram<1>::pins(Vhmd_top* top, SdramPins& p) {
+    p.cs_n = top->sdb_cs_n;
+    p.ras_n = top->sdb_ras_n;
+    p.cas_n = top->sdb_cas_n;
+    p.we_n = top->sdb_we_n;
+    p.ba = top->sdb_ba;
+    p.addr = top->sdb_a;
+    p.dqm = top->sdb_dqm;
+    p.dq = top->sdb_dq__out;
+    p.dq_oe = top->sdb_dq__en != 0;
+}
+
+}  // namespace ports

@@ -1,0 +1,711 @@
+// Top-level testbench of hmd_top: board, scene, host, SDRAMs and panels, checked against the picture model.
+#include <algorithm>
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <memory>
+#include <queue>
+#include <string>
+#include <vector>
+
+#include "ports.h"
+#include "reference.h"
+#include "sdram_model.h"
+#include "spi_master.h"
+#include "verilated.h"
+#include "video.h"
+
+namespace {
+
+constexpr uint64_t kNs = 1000;
+constexpr uint64_t kUs = 1000000;
+constexpr uint64_t kMs = 1000000000;
+constexpr double kPixelPs = 1e6 / 65.0;
+constexpr double kLinePs = 1344 * kPixelPs;
+constexpr uint32_t kId = 0x484D4401;
+
+// CHECK LIST
+struct Checks {
+    struct Item {
+        std::string name;
+        bool pass = true;
+        std::string detail;
+        unsigned count = 0;
+    };
+    std::vector<Item> items;
+    Item& item(const std::string& name) {
+        for (auto& i : items)
+            if (i.name == name) return i;
+        items.push_back({name});
+        return items.back();
+    }
+    void fail(const std::string& name, const std::string& detail) {
+        Item& i = item(name);
+        if (i.count++ < 10) std::printf("CHECK FAIL %s: %s\n", name.c_str(), detail.c_str());
+        if (i.pass) i.detail = detail;
+        i.pass = false;
+    }
+    void pass(const std::string& name, const std::string& detail = "") {
+        Item& i = item(name);
+        if (i.pass && !detail.empty()) i.detail = detail;
+    }
+};
+
+struct Timers {
+    std::multimap<uint64_t, std::function<void()>> events;
+    void at(uint64_t t, std::function<void()> f) { events.emplace(t, std::move(f)); }
+    uint64_t next() const { return events.empty() ? UINT64_MAX : events.begin()->first; }
+};
+
+// POSE MOTION
+picture::Pose pose_at(double t_s, double rate_dps, double tilt_deg, double amplitude_deg) {
+    // turn about an axis tilted from yaw toward roll, back and forth with the given amplitude
+    double angle = rate_dps * t_s;
+    if (amplitude_deg > 0) {
+        double period = 4 * amplitude_deg / std::max(rate_dps, 1e-9);
+        double phase = std::fmod(t_s, period) / period;
+        angle = amplitude_deg * (phase < 0.5 ? 4 * phase - 1 : 3 - 4 * phase);
+    }
+    double a = angle * M_PI / 180, tilt = tilt_deg * M_PI / 180;
+    double k[3] = {0, std::cos(tilt), std::sin(tilt)};
+    double c = std::cos(a), s = std::sin(a), v = 1 - c;
+    double m[3][3] = {{c + k[0] * k[0] * v, k[0] * k[1] * v - k[2] * s, k[0] * k[2] * v + k[1] * s},
+                      {k[1] * k[0] * v + k[2] * s, c + k[1] * k[1] * v, k[1] * k[2] * v - k[0] * s},
+                      {k[2] * k[0] * v - k[1] * s, k[2] * k[1] * v + k[0] * s, c + k[2] * k[2] * v}};
+    picture::Pose pose;
+    for (int i = 0; i < 9; ++i) pose.r[i] = static_cast<int32_t>(std::lround(m[i / 3][i % 3] * 65536));
+    return pose;
+}
+
+int32_t signed18(uint32_t v) {
+    v &= 0x3FFFF;
+    return v & 0x20000 ? static_cast<int32_t>(v) - (1 << 18) : static_cast<int32_t>(v);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    setvbuf(stdout, nullptr, _IOLBF, 0);
+    auto wall_start = std::chrono::steady_clock::now();
+
+    // OPTIONS
+    std::string case_dir = "tests/cases/tb/base", out_dir = "build/tb";
+    int vlines_override = -1, frames_override = -1;
+    for (int i = 1; i < argc; ++i) {
+        std::string a = argv[i];
+        if (a == "--case" && i + 1 < argc) case_dir = argv[++i];
+        else if (a == "--out" && i + 1 < argc) out_dir = argv[++i];
+        else if (a == "--vlines" && i + 1 < argc) vlines_override = std::atoi(argv[++i]);
+        else if (a == "--frames" && i + 1 < argc) frames_override = std::atoi(argv[++i]);
+    }
+    CaseSettings settings;
+    Checks checks;
+    if (!settings.load(case_dir + "/case.txt")) {
+        std::printf("FAIL cannot read %s/case.txt\n0 passed, 1 failed\n", case_dir.c_str());
+        return 1;
+    }
+    unsigned vlines = vlines_override > 0 ? vlines_override : static_cast<unsigned>(settings.number("vlines", 32));
+    unsigned frames_to_check = frames_override > 0 ? frames_override : static_cast<unsigned>(settings.number("frames", 3));
+    unsigned mesh_rows = std::min(25u, static_cast<unsigned>(settings.number("mesh_rows", (vlines + 31) / 32 + 1)));
+    std::string name = case_dir.substr(case_dir.find_last_of('/') + 1);
+    std::printf("case %s: %u active lines, %u frames checked, mesh rows 0 to %u loaded\n", name.c_str(), vlines,
+                frames_to_check, mesh_rows - 1);
+
+    // REFERENCE
+    Reference reference;
+    reference.set_pattern(settings.text("scene_pattern", "noise"));
+    reference.set_source_lines(vlines);
+    std::vector<RegisterWrite> regs;
+    std::vector<picture::Node> nodes;
+    if (!load_register_writes(case_dir + "/regs.txt", regs) || !load_mesh_file(case_dir + "/meshes.txt", nodes)) {
+        std::printf("FAIL cannot read regs.txt or meshes.txt of %s\n0 passed, 1 failed\n", case_dir.c_str());
+        return 1;
+    }
+    reference.base().write_register(0x0007, vlines);
+    for (const auto& w : regs) reference.base().write_register(w.address, w.value);
+    for (int mesh = 0; mesh < 6; ++mesh)
+        for (unsigned k = 0; k < 33 * mesh_rows; ++k) reference.base().set_node(mesh, k, nodes[mesh * 825 + k]);
+    std::vector<uint64_t> alert_words;  // 32 texels of 2 bits, texel t in bits 2t+1:2t
+    for (unsigned row = 0; row < static_cast<unsigned>(settings.number("alert_rows", 0)); ++row)
+        for (unsigned w = 0; w < 8; ++w) {
+            uint64_t word = 0;
+            for (unsigned t = 0; t < 32; ++t) {
+                unsigned x = w * 32 + t;
+                unsigned texel = (x / 4 + row) % 9 == 0 ? 3 : ((x + 3 * row) % 13 == 0 ? 2 : ((x ^ row) % 17 == 0));
+                word |= static_cast<uint64_t>(texel) << (2 * t);
+            }
+            alert_words.push_back(word);
+        }
+    for (size_t i = 0; i < alert_words.size(); ++i) {
+        reference.base().write_register(0x8000 + 2 * i, static_cast<uint32_t>(alert_words[i]));
+        reference.base().write_register(0x8000 + 2 * i + 1, static_cast<uint32_t>(alert_words[i] >> 32));
+    }
+
+    // DESIGN
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+    auto top = std::make_unique<Vhmd_top>(context.get(), "TOP");
+    if (context->timeprecision() != -12) {
+        std::printf("FAIL time precision is 1e%d s, expected 1 ps\n0 passed, 1 failed\n", context->timeprecision());
+        return 1;
+    }
+
+    // BOARD CLOCKS
+    DriftClock osc_clock;
+    osc_clock.nominal_ps = kPixelPs;
+    osc_clock.offset_ppm = settings.number("osc_ppm", 30);
+    osc_clock.wander_ppm = settings.number("osc_wander_ppm", 20);
+    osc_clock.wander_period_ps = 2.1e9;
+    bool osc_level = false;
+    double osc_next = 2000;
+
+    VideoTiming timing;
+    timing.v_active = vlines;
+    DriftClock scene_clock;
+    scene_clock.offset_ppm = settings.number("scene_ppm", -60);
+    scene_clock.wander_ppm = settings.number("scene_wander_ppm", 40);
+    scene_clock.wander_period_ps = 3.3e9;
+    std::string pattern = settings.text("scene_pattern", "noise");
+    LvdsSource scene(timing, scene_clock,
+                     [&](uint64_t frame, unsigned x, unsigned y) { return scene_pixel(pattern, frame, x, y); });
+    scene.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(frame, t); };
+    uint64_t scene_restart_ps = UINT64_MAX, scene_stop_ps = UINT64_MAX;
+
+    DriftClock sck_clock;
+    sck_clock.nominal_ps = 1e6 / settings.number("spi_mhz", 9.9);
+    sck_clock.offset_ppm = 200;
+    sck_clock.wander_ppm = 300;
+    sck_clock.wander_period_ps = 0.7e9;
+    SpiMaster spi(sck_clock);
+
+    SdramTiming sdram_timing;
+    SdramModel sdram_a("sdram A", sdram_timing), sdram_b("sdram B", sdram_timing);
+    // Round trip from the clock ball to the data balls: output buffer, traces and input buffer (assumed).
+    uint64_t round_trip_ps = static_cast<uint64_t>(settings.number("sdram_round_trip_ns", 3.0) * kNs);
+
+    LvdsReceiver left("left panel", timing), right("right panel", timing);
+    Timers timers;
+
+    // STATE
+    uint64_t now = 0;
+    bool finished = false;
+    bool config_done = false;
+    uint64_t config_done_ps = UINT64_MAX;
+    uint64_t check_from_ps = UINT64_MAX;
+    unsigned frames_checked = 0, lines_checked = 0, lines_matched = 0;
+    bool final_read_queued = false;
+    int64_t left_frame_index = -1;
+    std::map<uint64_t, uint64_t> output_frame_start;  // output frame -> line 0 start
+    std::vector<uint32_t> final_registers;
+    uint64_t board_reset_until = 0;
+    std::FILE* line_log = std::fopen((out_dir + "/lines.txt").c_str(), "w");
+    std::FILE* schedule_log = std::fopen((out_dir + "/schedule.txt").c_str(), "w");
+
+    // HOST TRAFFIC
+    auto queue_config = [&](uint64_t not_before, bool with_meshes) {
+        SpiTransfer id = spi_read(0x0000, 1);
+        id.not_before_ps = not_before;
+        id.label = "ID";
+        id.done = [&](const SpiTransfer& t) {
+            if (t.read_word(0) != kId) {
+                char text[64];
+                std::snprintf(text, sizeof text, "read 0x%08x", t.read_word(0));
+                checks.fail("host port reads ID", text);
+            } else {
+                checks.pass("host port reads ID");
+            }
+        };
+        spi.queue(std::move(id));
+
+        SpiTransfer vl = spi_write(0x0007, {vlines});
+        vl.label = "TEST_VLINES";
+        vl.done = [&](const SpiTransfer& t) {
+            uint64_t start = t.end_ps + 10 * kUs;
+            timers.at(start, [&, start]() {
+                if (!scene.running()) {
+                    scene.start(start, vlines / 3, 517, 3, scene.frame() + 1);
+                    std::printf("%.3f us: scene source starts\n", start / 1e6);
+                }
+            });
+        };
+        spi.queue(std::move(vl));
+
+        // registers in bursts of consecutive addresses
+        for (size_t i = 0; i < regs.size();) {
+            size_t j = i + 1;
+            while (j < regs.size() && regs[j].address == regs[j - 1].address + 1) ++j;
+            std::vector<uint32_t> words;
+            for (size_t k = i; k < j; ++k) words.push_back(regs[k].value);
+            SpiTransfer w = spi_write(regs[i].address, words);
+            w.label = "registers";
+            spi.queue(std::move(w));
+            i = j;
+        }
+
+        // meshes in bursts of 32 nodes, so pose frames get in between
+        if (with_meshes) {
+            for (int mesh = 0; mesh < 6; ++mesh)
+                for (unsigned k0 = 0; k0 < 33 * mesh_rows; k0 += 32) {
+                    std::vector<uint32_t> words;
+                    for (unsigned k = k0; k < std::min(k0 + 32, 33 * mesh_rows); ++k) {
+                        const picture::Node& n = nodes[mesh * 825 + k];
+                        words.push_back(static_cast<uint32_t>(n.dx) & 0x3FFFF);
+                        words.push_back(static_cast<uint32_t>(n.dy) & 0x3FFFF);
+                        words.push_back(static_cast<uint32_t>(n.dz) & 0x3FFFF);
+                        words.push_back(0);
+                    }
+                    SpiTransfer w = spi_write(0x1000 + 0x1000 * mesh + 4 * k0, words);
+                    w.label = "mesh";
+                    spi.queue(std::move(w));
+                }
+            for (size_t w0 = 0; w0 < alert_words.size(); w0 += 16) {
+                std::vector<uint32_t> halves;
+                for (size_t w = w0; w < std::min(w0 + 16, alert_words.size()); ++w) {
+                    halves.push_back(static_cast<uint32_t>(alert_words[w]));
+                    halves.push_back(static_cast<uint32_t>(alert_words[w] >> 32));
+                }
+                SpiTransfer t = spi_write(0x8000 + 2 * w0, halves);
+                t.label = "alerts";
+                spi.queue(std::move(t));
+            }
+        }
+
+        SpiTransfer control = spi_write(0x0001, {0x7});
+        control.label = "CONTROL";
+        control.done = [&](const SpiTransfer& t) {
+            config_done = true;
+            config_done_ps = t.end_ps;
+            // registers latch at line 770, so the first whole frame after it is checked
+            check_from_ps = t.end_ps + static_cast<uint64_t>((vlines + 38 + 2) * kLinePs);
+            std::printf("%.3f us: configuration written\n", t.end_ps / 1e6);
+        };
+        spi.queue(std::move(control));
+    };
+
+    double pose_rate = settings.number("pose_rate_dps", 300);
+    double pose_tilt = settings.number("pose_tilt_deg", 30);
+    double pose_amplitude = settings.number("pose_amplitude_deg", 1.0);
+    bool pose_held = settings.number("pose_held", 0) != 0;
+    std::function<void(uint64_t)> pose_frame = [&](uint64_t t) {
+        if (t >= board_reset_until) {
+            picture::Pose pose = pose_at(pose_held ? 0.0 : t / 1e12, pose_rate, pose_tilt, pose_amplitude);
+            std::vector<uint32_t> words;
+            for (int i = 0; i < 9; ++i) words.push_back(static_cast<uint32_t>(pose.r[i]) & 0x3FFFF);
+            words.push_back(0);
+            SpiTransfer commit = spi_write(0x0120, words);
+            commit.not_before_ps = t;
+            commit.urgent = true;
+            commit.label = "pose";
+            auto commit_time = std::make_shared<uint64_t>(0);
+            commit.done = [commit_time](const SpiTransfer& x) { *commit_time = x.word_time(9); };
+            spi.queue(std::move(commit));
+            SpiTransfer serial = spi_read(0x0129, 1);
+            serial.not_before_ps = t;
+            serial.urgent = true;
+            serial.label = "POSE_SERIAL";
+            serial.done = [&, pose, commit_time](const SpiTransfer& x) {
+                CommittedPose committed;
+                committed.serial = x.read_word(0) & 0xFF;
+                committed.commit_ps = *commit_time;
+                committed.pose = pose;
+                reference.pose_committed(committed);
+            };
+            spi.queue(std::move(serial));
+        }
+        timers.at(t + kMs, [&, t]() { pose_frame(t + kMs); });
+    };
+
+    // LINE CHECK
+    struct Pending {
+        bool valid = false;
+        ReceivedLine line;
+    };
+    Pending pending[2];
+    int64_t preferred_frame = -1;
+    int preferred_serial = -1;
+    bool preferred_world_masked = false, preferred_scene_mask = true;
+    std::map<uint64_t, std::pair<int64_t, unsigned>> frame_shown;  // output frame -> source frame, lines
+    int64_t last_shown = -1;
+    uint64_t scene_masked_lines = 0;
+    uint64_t first_unmasked_after_return = UINT64_MAX;
+
+    auto compare_pair = [&]() {
+        const ReceivedLine& l = pending[0].line;
+        const ReceivedLine& r = pending[1].line;
+        pending[0].valid = pending[1].valid = false;
+
+        uint64_t skew = l.start_ps > r.start_ps ? l.start_ps - r.start_ps : r.start_ps - l.start_ps;
+        if (skew > static_cast<uint64_t>(kPixelPs)) {
+            char text[96];
+            std::snprintf(text, sizeof text, "line %u starts %.3f ns apart", l.line, skew / 1000.0);
+            checks.fail("panels within one pixel clock", text);
+        }
+        if (l.start_ps < check_from_ps || finished) return;
+
+        LineFinding found[2];
+        for (int eye = 0; eye < 2; ++eye) {
+            const ReceivedLine& line = eye ? r : l;
+            found[eye] = reference.check(eye, static_cast<int>(line.line), line.pixels, line.start_ps, line.end_ps,
+                                         preferred_frame, preferred_serial, preferred_world_masked,
+                                         preferred_scene_mask);
+            ++lines_checked;
+            if (found[eye].matched) {
+                ++lines_matched;
+            } else {
+                char text[200];
+                std::snprintf(text, sizeof text,
+                              "eye %d line %u at %.3f us: %u pixels differ from every candidate, first x %u got "
+                              "%06x expected %06x (frame %lld, serial %d, world masked %d, layer mask %u)",
+                              eye, line.line, line.start_ps / 1e6, found[eye].bad_pixels, found[eye].first_bad,
+                              found[eye].got, found[eye].expected, (long long)found[eye].source_frame,
+                              found[eye].serial, found[eye].world_masked, found[eye].layer_mask);
+                checks.fail("pixels bit-exact against the model", text);
+            }
+            if (line_log)
+                std::fprintf(line_log, "%d %u %.3f %d %lld %d %d %u %u\n", eye, line.line, line.start_ps / 1e6,
+                             found[eye].matched, (long long)found[eye].source_frame, found[eye].serial,
+                             found[eye].world_masked, found[eye].layer_mask, found[eye].bad_pixels);
+        }
+        if (!found[0].matched || !found[1].matched) return;
+
+        // both eyes read one line table
+        if (found[0].source_frame != found[1].source_frame || found[0].serial != found[1].serial ||
+            found[0].world_masked != found[1].world_masked || found[0].layer_mask != found[1].layer_mask) {
+            char text[160];
+            std::snprintf(text, sizeof text, "line %u: left frame %lld serial %d, right frame %lld serial %d", l.line,
+                          (long long)found[0].source_frame, found[0].serial, (long long)found[1].source_frame,
+                          found[1].serial);
+            checks.fail("both eyes show one pose and one source frame", text);
+        }
+        if (schedule_log)
+            std::fprintf(schedule_log, "%u %d %d %u\n", l.line, found[0].serial < 0 ? 0 : found[0].serial,
+                         found[0].world_masked, found[0].layer_mask);
+
+        // pose age at the last pixel of the later panel
+        if (found[0].serial >= 0 && !found[0].world_masked) {
+            const CommittedPose* pose = reference.pose_by_serial(found[0].serial, l.start_ps);
+            uint64_t end = std::max(l.end_ps, r.end_ps) + static_cast<uint64_t>(kPixelPs);
+            if (pose) {
+                double age_ms = (end - pose->commit_ps) / 1e9;
+                Checks::Item& item = checks.item("no emitted pixel uses a pose of 2 ms or more");
+                if (age_ms >= 2.0) {
+                    char text[96];
+                    std::snprintf(text, sizeof text, "line %u shows serial %d at %.3f ms", l.line, found[0].serial,
+                                  age_ms);
+                    checks.fail(item.name, text);
+                }
+                static double oldest = 0;
+                if (age_ms > oldest) {
+                    oldest = age_ms;
+                    char text[64];
+                    std::snprintf(text, sizeof text, "oldest %.3f ms", age_ms);
+                    checks.pass(item.name, text);
+                    item.detail = text;
+                }
+            }
+        }
+
+        // source frame per output frame
+        if (found[0].source_frame >= 0) {
+            auto& shown = frame_shown[left_frame_index];
+            if (shown.second && shown.first != found[0].source_frame) {
+                char text[96];
+                std::snprintf(text, sizeof text, "output frame %lld shows source frames %lld and %lld",
+                              (long long)left_frame_index, (long long)shown.first, (long long)found[0].source_frame);
+                checks.fail("one source frame per output frame", text);
+            }
+            if (found[0].source_frame < last_shown) {
+                char text[96];
+                std::snprintf(text, sizeof text, "source frame %lld after %lld", (long long)found[0].source_frame,
+                              (long long)last_shown);
+                checks.fail("source frames shown in order", text);
+            }
+            last_shown = std::max(last_shown, found[0].source_frame);
+            shown.first = found[0].source_frame;
+            ++shown.second;
+            if (scene_restart_ps != UINT64_MAX && l.start_ps > scene_restart_ps &&
+                first_unmasked_after_return == UINT64_MAX &&
+                reference.frame_end(found[0].source_frame) > scene_restart_ps)
+                first_unmasked_after_return = l.start_ps;
+        } else if (reference.base().registers().enabled(0)) {
+            ++scene_masked_lines;
+        }
+        preferred_frame = found[0].source_frame;
+        preferred_serial = found[0].serial;
+        preferred_world_masked = found[0].world_masked;
+        preferred_scene_mask = found[0].source_frame < 0;
+    };
+
+    auto on_line = [&](int eye, const ReceivedLine& line) {
+        if (pending[eye].valid) {
+            checks.fail("panels within one pixel clock", std::string(eye ? "right" : "left") +
+                                                             " panel line without a partner on the other panel");
+        }
+        pending[eye].valid = true;
+        pending[eye].line = line;
+        if (pending[0].valid && pending[1].valid) {
+            if (pending[0].line.line != pending[1].line.line) {
+                checks.fail("panels within one pixel clock", "panels on different lines");
+                pending[0].valid = pending[1].valid = false;
+                return;
+            }
+            compare_pair();
+        }
+    };
+    left.on_line = [&](const ReceivedLine& line) { on_line(0, line); };
+    right.on_line = [&](const ReceivedLine& line) { on_line(1, line); };
+    left.on_frame = [&](uint64_t, uint64_t t) {
+        ++left_frame_index;
+        output_frame_start[left_frame_index] = t;
+        if (t < check_from_ps || final_read_queued) return;
+
+        // the finished frame: it must show the newest source frame published before its latch
+        auto it = frame_shown.find(left_frame_index - 1);
+        if (it != frame_shown.end() && it->second.second) {
+            uint64_t latch = output_frame_start[left_frame_index - 1] - static_cast<uint64_t>(2 * kLinePs);
+            int64_t newest = -1;
+            for (int64_t f = it->second.first + 1; reference.frame_known(f); ++f)
+                if (reference.frame_end(f) + 100 * kUs < latch) newest = f;
+            if (newest > it->second.first) {
+                char text[128];
+                std::snprintf(text, sizeof text, "output frame %lld shows source frame %lld, frame %lld was complete",
+                              (long long)it->first, (long long)it->second.first, (long long)newest);
+                checks.fail("each output frame shows the newest published source frame", text);
+            }
+        }
+        if (++frames_checked > frames_to_check && !final_read_queued) {
+            final_read_queued = true;
+            SpiTransfer counters = spi_read(0x0000, 8);
+            counters.urgent = true;
+            counters.label = "counters";
+            counters.done = [&](const SpiTransfer& x) {
+                for (unsigned i = 0; i < 8; ++i) final_registers.push_back(x.read_word(i));
+                finished = true;
+            };
+            spi.queue(std::move(counters));
+        }
+    };
+
+    // SCENARIO EVENTS
+    uint64_t scene_loss_ps = static_cast<uint64_t>(settings.number("scene_loss_ms", -1) * kMs);
+    uint64_t scene_loss_len = static_cast<uint64_t>(settings.number("scene_loss_us", 300) * kUs);
+    if (settings.number("scene_loss_ms", -1) > 0) {
+        timers.at(scene_loss_ps, [&]() {
+            scene.stop();
+            scene_stop_ps = now;
+            std::printf("%.3f us: scene source stops\n", now / 1e6);
+            timers.at(now + scene_loss_len, [&]() {
+                scene.start(now, vlines / 2 + 1, 1100, 5, scene.frame() + 1);
+                scene_restart_ps = now;
+                std::printf("%.3f us: scene source returns\n", now / 1e6);
+            });
+        });
+    }
+    if (settings.number("board_reset_ms", -1) > 0) {
+        uint64_t at = static_cast<uint64_t>(settings.number("board_reset_ms", -1) * kMs);
+        uint64_t length = static_cast<uint64_t>(settings.number("board_reset_us", 5) * kUs);
+        timers.at(at, [&, length]() {
+            ports::rst_n(top.get(), false);
+            spi.abort(now);
+            sdram_a.controller_reset(now, true);
+            sdram_b.controller_reset(now, true);
+            left.resync();
+            right.resync();
+            board_reset_until = now + length;
+            config_done = false;
+            check_from_ps = UINT64_MAX;
+            std::printf("%.3f us: board reset asserted\n", now / 1e6);
+            timers.at(now + length, [&]() {
+                ports::rst_n(top.get(), true);
+                sdram_a.controller_reset(now, false);
+                sdram_b.controller_reset(now, false);
+                std::printf("%.3f us: board reset released\n", now / 1e6);
+                // a transfer whose chip select falls as the reset ends, then the configuration again
+                SpiTransfer first = spi_read(0x0000, 1);
+                first.urgent = true;
+                first.label = "ID at release";
+                first.done = [&](const SpiTransfer& x) {
+                    uint32_t word = x.read_word(0);
+                    if (word != kId && word != 0xFFFFFFFFu) {
+                        char text[64];
+                        std::snprintf(text, sizeof text, "read 0x%08x", word);
+                        checks.fail("transfer at the board reset release is taken whole or not at all", text);
+                    } else {
+                        checks.pass("transfer at the board reset release is taken whole or not at all",
+                                    word == kId ? "taken" : "ignored");
+                    }
+                };
+                spi.queue(std::move(first));
+                queue_config(now + 20 * kUs, false);
+            });
+        });
+    }
+
+    // START
+    ports::rst_n(top.get(), false);
+    ports::parallel_idle(top.get());
+    ports::scene(top.get(), 0);
+    ports::spi(top.get(), true, false, false);
+    ports::osc(top.get(), false);
+    timers.at(1 * kUs, [&]() { ports::rst_n(top.get(), true); });
+    queue_config(40 * kUs, true);
+    timers.at(60 * kUs, [&]() { pose_frame(60 * kUs); });
+
+    uint64_t max_ps = static_cast<uint64_t>(settings.number("max_ms", 40) * kMs);
+    uint64_t evaluations = 0;
+    SdramPins before_a, before_b;
+    bool clk_a = false, clk_b = false;
+    std::vector<std::pair<uint64_t, std::pair<int, SdramPins>>> deliveries;
+    uint64_t dq_wake = UINT64_MAX;
+    uint8_t panel_l = 0, panel_r = 0;
+
+    // EVENT LOOP
+    while (!finished && now < max_ps && !context->gotFinish()) {
+        uint64_t t = static_cast<uint64_t>(osc_next);
+        t = std::min(t, scene.next_time());
+        t = std::min(t, spi.next_time());
+        t = std::min(t, timers.next());
+        t = std::min(t, dq_wake);
+        if (!deliveries.empty()) t = std::min(t, deliveries.front().first);
+        if (top->eventsPending()) t = std::min<uint64_t>(t, top->nextTimeSlot());
+        now = t;
+        context->time(t);
+
+        if (static_cast<uint64_t>(osc_next) == t) {
+            osc_level = !osc_level;
+            osc_next += osc_clock.period_at(osc_next) / 2;
+            ports::osc(top.get(), osc_level);
+        }
+        while (scene.next_time() == t) scene.step();
+        ports::scene(top.get(), scene.pins());
+        if (spi.next_time() == t) spi.step(t, ports::spi_miso(top.get()));
+        ports::spi(top.get(), spi.cs_n, spi.sck, spi.mosi);
+        while (timers.next() == t) {
+            auto f = std::move(timers.events.begin()->second);
+            timers.events.erase(timers.events.begin());
+            f();
+        }
+
+        // SDRAM edges reach the parts one round trip late, with the pins as they stood before the edge
+        while (!deliveries.empty() && deliveries.front().first == t) {
+            auto& d = deliveries.front().second;
+            (d.first ? sdram_b : sdram_a).clock_edge(t, d.second);
+            deliveries.erase(deliveries.begin());
+        }
+        dq_wake = UINT64_MAX;
+        std::vector<uint64_t> changes;
+        sdram_a.change_times(t, changes);
+        sdram_b.change_times(t, changes);
+        for (uint64_t c : changes) dq_wake = std::min(dq_wake, c);
+        SdramDrive drive_a = sdram_a.drive_at(t), drive_b = sdram_b.drive_at(t);
+        ports::Sdram<0>::dq_in(top.get(), drive_a.oe ? drive_a.value : 0);
+        ports::Sdram<1>::dq_in(top.get(), drive_b.oe ? drive_b.value : 0);
+
+        top->eval();
+        ++evaluations;
+
+        // OBSERVE
+        bool ca = ports::Sdram<0>::clk(top.get()), cb = ports::Sdram<1>::clk(top.get());
+        if (ca && !clk_a) deliveries.push_back({t + round_trip_ps, {0, before_a}});
+        if (cb && !clk_b) deliveries.push_back({t + round_trip_ps, {1, before_b}});
+        clk_a = ca;
+        clk_b = cb;
+        ports::Sdram<0>::pins(top.get(), before_a);
+        ports::Sdram<1>::pins(top.get(), before_b);
+        if (before_a.dq_oe) sdram_a.controller_drive(t, true);
+        if (before_b.dq_oe) sdram_b.controller_drive(t, true);
+
+        uint8_t pl = ports::panel_left(top.get()), pr = ports::panel_right(top.get());
+        if (pl != panel_l) left.observe(t, pl);
+        if (pr != panel_r) right.observe(t, pr);
+        panel_l = pl;
+        panel_r = pr;
+    }
+    top->final();
+    sdram_a.finish(now);
+    sdram_b.finish(now);
+    if (line_log) std::fclose(line_log);
+    if (schedule_log) std::fclose(schedule_log);
+
+    // RESULTS
+    double wall_s = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    if (!finished) {
+        char text[96];
+        std::snprintf(text, sizeof text, "stopped at %.3f ms with %u of %u frames checked", now / 1e9, frames_checked,
+                      frames_to_check);
+        checks.fail("run completes", text);
+    } else {
+        checks.pass("run completes");
+    }
+    if (!config_done) checks.fail("configuration written", "the host configuration did not finish");
+    if (lines_checked == 0) checks.fail("pixels bit-exact against the model", "no line was checked");
+    else checks.pass("pixels bit-exact against the model");
+    checks.item("panels within one pixel clock");
+    checks.item("both eyes show one pose and one source frame");
+
+    for (auto* model : {&sdram_a, &sdram_b}) {
+        std::string item = "SDRAM command timing";
+        if (model->violations()) checks.fail(item, model->messages().front());
+        else checks.pass(item);
+        if (!model->initialized()) checks.fail("SDRAM initialization", "a part was never initialized");
+    }
+    for (auto* receiver : {&left, &right}) {
+        if (receiver->errors()) checks.fail("panel timing and serial format", receiver->messages().front());
+        else checks.pass("panel timing and serial format");
+    }
+    if (finished && final_registers.size() == 8) {
+        char text[160];
+        std::snprintf(text, sizeof text, "UNDERRUN_LEFT %u, UNDERRUN_RIGHT %u, SPLIT_COUNT %u, STATUS 0x%x, FAULT_COUNT 0x%x",
+                      final_registers[3], final_registers[4], final_registers[5], final_registers[2],
+                      final_registers[6]);
+        std::printf("counters: %s\n", text);
+        if (final_registers[3] || final_registers[4]) checks.fail("underrun counters zero", text);
+        else checks.pass("underrun counters zero", text);
+        if ((final_registers[6] >> 16) != 0) checks.fail("no uncorrectable fault", text);
+        else checks.pass("no uncorrectable fault");
+    } else {
+        checks.fail("underrun counters zero", "counters not read");
+    }
+    if (scene_restart_ps != UINT64_MAX) {
+        double allowed_ms = settings.number("return_allowed_ms", 2 * (vlines + 38) * kLinePs / 1e9 + 1.0);
+        if (first_unmasked_after_return == UINT64_MAX) {
+            checks.fail("scene returns within its allowance", "never returned");
+        } else {
+            double took = (first_unmasked_after_return - scene_restart_ps) / 1e9;
+            char text[96];
+            std::snprintf(text, sizeof text, "returned %.3f ms after the source, allowed %.3f ms", took, allowed_ms);
+            if (took > allowed_ms) checks.fail("scene returns within its allowance", text);
+            else checks.pass("scene returns within its allowance", text);
+        }
+    }
+
+    std::printf("%llu evaluations, %.3f ms simulated in %.1f s (%.1f s per simulated ms), %u lines checked, "
+                "%u matched, %llu model renders\n",
+                (unsigned long long)evaluations, now / 1e9, wall_s, wall_s / (now / 1e9), lines_checked,
+                lines_matched, (unsigned long long)reference.renders);
+    std::printf("SDRAM A: %llu activates, %llu reads, %llu writes, %llu refreshes, %llu reads of unwritten words\n",
+                (unsigned long long)sdram_a.count_activate, (unsigned long long)sdram_a.count_read,
+                (unsigned long long)sdram_a.count_write, (unsigned long long)sdram_a.count_refresh,
+                (unsigned long long)sdram_a.count_unwritten_reads);
+    std::printf("SDRAM B: %llu activates, %llu reads, %llu writes, %llu refreshes, %llu reads of unwritten words\n",
+                (unsigned long long)sdram_b.count_activate, (unsigned long long)sdram_b.count_read,
+                (unsigned long long)sdram_b.count_write, (unsigned long long)sdram_b.count_refresh,
+                (unsigned long long)sdram_b.count_unwritten_reads);
+    std::printf("scene masked on %llu checked lines\n", (unsigned long long)scene_masked_lines);
+
+    unsigned passed = 0, failed = 0;
+    for (const auto& item : checks.items) {
+        std::printf("%s %s%s%s\n", item.pass ? "PASS" : "FAIL", item.name.c_str(), item.detail.empty() ? "" : ": ",
+                    item.detail.c_str());
+        (item.pass ? passed : failed)++;
+    }
+    std::printf("%u passed, %u failed\n", passed, failed);
+    (void)signed18;
+    (void)scene_stop_ps;
+    (void)config_done_ps;
+    return failed ? 1 : 0;
+}
