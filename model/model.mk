@@ -4,7 +4,7 @@ MODEL_CXX ?= g++
 MODEL_CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 MODEL_LIBRARY := model/picture.cpp model/picture.h
 
-.PHONY: model-bin model-unit model-mutants
+.PHONY: model-bin model-unit model-mutants model-golden model-golden-update
 
 model-bin: $(MODEL_BUILD)/picture_model
 
@@ -26,3 +26,19 @@ model-mutants:
 	  --flags "$(MODEL_CXXFLAGS)"
 
 model-test: model-unit model-mutants
+
+# GOLDEN RENDER
+MODEL_GOLDEN := tests/cases/model/layers16
+MODEL_GOLDEN_RUN := --case tests/cases/optics/layers --frames tests/cases/frames --lines 16
+
+model-golden: $(MODEL_BUILD)/picture_model
+	mkdir -p $(MODEL_BUILD)/golden
+	$(MODEL_BUILD)/picture_model $(MODEL_GOLDEN_RUN) --out $(MODEL_BUILD)/golden
+	cmp $(MODEL_BUILD)/golden/left.ppm $(MODEL_GOLDEN)/left.ppm
+	cmp $(MODEL_BUILD)/golden/right.ppm $(MODEL_GOLDEN)/right.ppm
+	@echo "model golden render matches"
+
+model-golden-update: $(MODEL_BUILD)/picture_model
+	$(MODEL_BUILD)/picture_model $(MODEL_GOLDEN_RUN) --out $(MODEL_GOLDEN)
+
+model-test: model-golden
