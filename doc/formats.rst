@@ -286,7 +286,7 @@ doc/protocol.rst records them.
 SECDED
 ------
 
-Every SECDED word in the design uses the code of ``rtl/common/secded.sv``:
+Every SECDED word in the design uses the code of ``hmd_secded_enc`` and ``hmd_secded_dec`` (rtl/common/):
 extended Hamming, check bit ``k`` (``k < r``) covering the data positions
 whose codeword index (counting from 1, powers of two skipped) has bit ``k``
 set, and a last bit for overall even parity. A single error is corrected,

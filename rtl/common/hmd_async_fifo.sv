@@ -66,7 +66,7 @@ module hmd_async_fifo #(
   );
 
   // CROSSINGS
-  hmd_sync2 #(.W(P)) u_sync_rptr (.clk(wclk), .d(rptr_gray), .q(rptr_gray_wclk));
-  hmd_sync2 #(.W(P)) u_sync_wptr (.clk(rclk), .d(wptr_gray), .q(wptr_gray_rclk));
+  hmd_sync2_tmr #(.W(P)) u_sync_rptr (.clk(wclk), .d(rptr_gray), .q(rptr_gray_wclk));
+  hmd_sync2_tmr #(.W(P)) u_sync_wptr (.clk(rclk), .d(wptr_gray), .q(wptr_gray_rclk));
 
 endmodule

@@ -1,5 +1,5 @@
 # Unit tests of the shared cells
-COMMON_RTL := $(addprefix rtl/common/,hmd_pkg.sv hmd_sync2.sv hmd_tmr_reg.sv hmd_async_fifo.sv hmd_secded_enc.sv hmd_secded_dec.sv)
+COMMON_RTL := $(addprefix rtl/common/,hmd_pkg.sv hmd_sync2.sv hmd_sync2_tmr.sv hmd_tmr_reg.sv hmd_async_fifo.sv hmd_secded_enc.sv hmd_secded_dec.sv)
 COMMON_BUILD := $(BUILD)/unit/common
 VERILATOR ?= verilator
 
