@@ -32,10 +32,25 @@ $(TB_BUILD)/loopback/loopback: tb/top/lvds_loopback.sv tb/top/loopback_main.cpp 
 	  tb/top/lvds_loopback.sv $(TB_PRIMS) $(CURDIR)/tb/top/loopback_main.cpp $(CURDIR)/tb/models/video.cpp \
 	  -o loopback > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-sim-units: $(TB_BUILD)/sdram_test $(TB_BUILD)/video_test $(TB_BUILD)/loopback/loopback
+TB_CROSS_RTL := rtl/common/hmd_pkg.sv rtl/mem/hmd_mem_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/mem/hmd_sdram_ctrl.sv
+
+$(TB_BUILD)/crosscheck/crosscheck: tb/top/sdram_crosscheck.sv tb/top/crosscheck_main.cpp tb/models/sdram_model.cpp \
+                                   tb/models/sdram_model.h $(TB_CROSS_RTL) tb/primitives/ODDRX1F.v
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --Mdir $(@D) --top-module sdram_crosscheck -CFLAGS "$(TB_CXXFLAGS) -I$(CURDIR)/tb/models" \
+	  $(TB_CROSS_RTL) tb/primitives/ODDRX1F.v tb/top/sdram_crosscheck.sv \
+	  $(CURDIR)/tb/top/crosscheck_main.cpp $(CURDIR)/tb/models/sdram_model.cpp \
+	  -o crosscheck > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+# The cross-check runs at the assumed 3 ns round trip, and at 1 ns where the capture must fail.
+sim-units: $(TB_BUILD)/sdram_test $(TB_BUILD)/video_test $(TB_BUILD)/loopback/loopback $(TB_BUILD)/crosscheck/crosscheck
 	$(TB_BUILD)/sdram_test
 	$(TB_BUILD)/video_test
 	$(TB_BUILD)/loopback/loopback
+	$(TB_BUILD)/crosscheck/crosscheck
+	@if $(TB_BUILD)/crosscheck/crosscheck +round_trip_ps=1000 > $(TB_BUILD)/crosscheck/short.log; then \
+	  echo "FAIL the cross-check passed with a 1 ns round trip"; exit 1; \
+	else echo "PASS the cross-check fails with a 1 ns round trip"; fi
 
 sim-loopback: $(TB_BUILD)/loopback/loopback
 	$(TB_BUILD)/loopback/loopback
