@@ -46,7 +46,8 @@ def readme(figures):
         "  level   identity pose (serial 0) on every line, scene layer alone",
         "  turn    300 deg/s turn about an axis tilted 30 degrees from yaw toward roll,",
         "          poses 0 to 99 at 1 kHz through level at serial 50, line y uses serial",
-        "          42 + floor(y * 20.677 us / 1 ms), scene layer alone",
+        "          84 + floor(y * 20.677 us / 1 ms), 10 to 15 degrees from level,",
+        "          scene layer alone",
         "  layers  the turn with all four layers blended, world layers masked on lines",
         "          300 to 303, sensor masked on lines 500 to 519, every layer on line 700",
         "",
@@ -76,7 +77,7 @@ def main():
     level_pose = optics.pose_text([(0, optics.quantize_pose(optics.rotation_x(0.0)))])
     turn_poses = optics.pose_text(optics.turn_poses())
     level_schedule = "".join(f"{line} 0 0 0\n" for line in range(optics.HEIGHT))
-    turn_schedule = optics.schedule_text(optics.HEIGHT, 42, 0.0)
+    turn_schedule = optics.schedule_text(optics.HEIGHT, 84, 0.0)
 
     cases = {
         "level": (level_pose, level_schedule, optics.registers_text()),
