@@ -42,8 +42,20 @@ $(TB_BUILD)/crosscheck/crosscheck: tb/top/sdram_crosscheck.sv tb/top/crosscheck_
 	  $(CURDIR)/tb/top/crosscheck_main.cpp $(CURDIR)/tb/models/sdram_model.cpp \
 	  -o crosscheck > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+TB_SPI_RTL := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2.sv $(wildcard rtl/host/*.sv)
+
+$(TB_BUILD)/spicheck/spicheck: tb/top/spi_crosscheck.sv tb/top/spi_check_main.cpp tb/models/spi_master.cpp \
+                               tb/models/spi_master.h $(TB_SPI_RTL)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --Mdir $(@D) --top-module spi_crosscheck -CFLAGS "$(TB_CXXFLAGS) -I$(CURDIR)/tb/models" \
+	  $(TB_SPI_RTL) tb/top/spi_crosscheck.sv $(CURDIR)/tb/top/spi_check_main.cpp \
+	  $(CURDIR)/tb/models/spi_master.cpp $(CURDIR)/tb/models/video.cpp \
+	  -o spicheck > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
 # The cross-check runs at the assumed 3 ns round trip, and at 1 ns where the capture must fail.
-sim-units: $(TB_BUILD)/sdram_test $(TB_BUILD)/video_test $(TB_BUILD)/loopback/loopback $(TB_BUILD)/crosscheck/crosscheck
+sim-units: $(TB_BUILD)/sdram_test $(TB_BUILD)/video_test $(TB_BUILD)/loopback/loopback $(TB_BUILD)/crosscheck/crosscheck \
+           $(TB_BUILD)/spicheck/spicheck
+	$(TB_BUILD)/spicheck/spicheck
 	$(TB_BUILD)/sdram_test
 	$(TB_BUILD)/video_test
 	$(TB_BUILD)/loopback/loopback
