@@ -1,0 +1,244 @@
+Verification
+============
+
+The top-level testbench runs the real ``hmd_top`` in Verilator with
+``--timing``, so the ECP5 primitive models of tb/primitives/ make every
+clock from the board oscillator and the scene clock pair. A C++ harness
+(tb/top/tb_main.cpp) owns every pin of the board. It drives the oscillator,
+the scene LVDS input bit by bit, the host SPI port and both SDRAMs, and it
+receives both panels bit by bit. Every received pixel is compared with the
+bit-exact picture model (model/picture.cpp), which the harness links
+directly.
+
+The testbench is written from doc/formats.rst, doc/interface.rst and
+doc/specification.rst. It reads no internal signal of the design: the pose,
+source frame and layer masks of each line are found from what the line
+shows, as described below.
+
+Board models
+------------
+
+=====================  ===================================================================
+Model                  Function
+=====================  ===================================================================
+oscillator             65 MHz, +30 ppm with a 20 ppm wander of 2.1 ms period
+scene source           VESA 1024 x 768 raster (``TEST_VLINES`` active lines in short
+                       frames), SPWG mapping, seven bits a pair per pixel clock, its own
+                       65 MHz clock at -60 ppm with a 40 ppm wander, started at an
+                       arbitrary raster position and four bits into a word so that the
+                       receiver must align, random data during blanking
+SPI host               mode 0 at 9.9 MHz with drift, 120 ns from ``spi_cs_n`` to the first
+                       rising ``spi_sck``, 300 ns between transfers, pose frames at 1 kHz
+                       ahead of waiting mesh and alert bursts
+SDRAM A and B          tb/models/sdram_model.cpp, one per part on the ``sda_*`` and
+                       ``sdb_*`` pins, with a board round trip of 3 ns (assumed)
+panels                 receivers that recover the bits from the clock pair as a PLL would,
+                       and check the serial format and the raster
+=====================  ===================================================================
+
+SDRAM model
+~~~~~~~~~~~
+
+The model is a 4 bank x 4096 row x 256 column x 32 bit part with CAS
+latency 3, burst 8 and auto precharge. It keeps the data, so the picture
+comparison also checks every tile written and read. A word never written
+reads as a fixed hash of its address. Read data follow the part's output
+timing: a word is held for tOH after the clock edge, the bus carries no
+valid word until tAC, and the next word follows. A controller that samples
+outside the window sees wrong data.
+
+The timing figures are those of a 128 Mb x32 part of the 143 MHz grade run
+at 120 MHz. They are assumed, not taken from a chosen data sheet.
+
+=========  ========  ==============================================
+Figure     Value     Check
+=========  ========  ==============================================
+tRCD       20 ns     ACTIVE to READ or WRITE
+tRP        20 ns     precharge (explicit or auto) to ACTIVE, REFRESH
+                     or LOAD MODE
+tRC        70 ns     ACTIVE to ACTIVE, same bank
+tRAS       42 ns     ACTIVE to precharge, 100 us at most
+tRRD       14 ns     ACTIVE to ACTIVE, other bank
+tWR        14 ns     last write data to precharge
+tRFC       70 ns     AUTO REFRESH to any command
+tMRD       2 clocks  LOAD MODE to any command
+tAC, tOH   5.4 ns,   read data valid window
+           2.7 ns
+power-up   100 us    only NOP before PRECHARGE ALL, then two AUTO
+                     REFRESH and LOAD MODE (burst 8, sequential,
+                     CL 3) before the first ACTIVE
+refresh    15.625    the n-th refresh after the first is due n x
+           us        15.625 us after it (64 ms over 4096 rows), and
+                     every row within 64 ms
+=========  ========  ==============================================
+
+The model also flags a READ or WRITE that cuts a burst short, a WRITE whose
+data meet the read data on DQ, both sides driving DQ at once, a command to
+a bank with an auto precharge pending, BURST TERMINATE and any other mode
+value. While the board reset holds the controller, refreshes are not owed.
+The rate count starts again at the first refresh after the release.
+
+Line check
+----------
+
+Each panel line is matched with the other panel's line of the same number.
+Their first active words must lie within one pixel clock (15.4 ns) of each
+other. The line is then rendered by the model for each candidate and must
+equal one of them exactly:
+
+* source frame: the frame tried for the previous line, then the last five
+  frames sent whole before the line started, then the scene masked;
+* pose: the pose of the previous line, then the last six poses committed
+  before the line started, then the world layers masked.
+
+The sensor and symbology ports are not driven, so their layers are masked
+on every line. The candidate that matches gives the line's schedule, which
+is written to ``schedule.txt`` in the format of doc/formats.rst. On it the
+testbench checks:
+
+* both eyes show the same source frame, pose and masks on every line;
+* the age of the pose at the end of the later panel's line, from the
+  rising ``spi_sck`` edge that completed the ``POSE_COMMIT`` word, is below
+  2 ms on every line whose world layers are shown;
+* one output frame shows one source frame, the frames shown never go
+  back, and an output frame shows the newest source frame that was sent
+  whole at least 0.1 ms before the frame's line 770 latch;
+* after a loss of the scene, it is shown again within two source frames
+  and 1 ms (the simulated lock time is far below the 15 ms assumed on the
+  board).
+
+At the end the harness reads ``ID`` to ``TEST_VLINES`` in one burst and
+reports ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``, ``SPLIT_COUNT``, ``STATUS``
+and ``FAULT_COUNT``. A nonzero underrun count or an uncorrectable fault is a
+failure. The run prints one PASS or FAIL line per check and closes with
+``N passed, M failed``.
+
+Cases
+-----
+
+The cases in tests/cases/tb/ are written by ``gen_cases.py`` from the
+optics model (optics/optics.py). Short frames move ``PROJ_CY`` so that the
+footprint of the active lines lies inside the rows that a short source
+frame writes, three rows from its last one. Only the mesh rows that the
+active lines use are loaded over SPI (rows 0 and 1 for 32 lines), because a
+whole set of meshes takes 63 ms at 10 MHz.
+
+============  ============================================================  ==================
+Case          Content                                                       Review finding
+============  ============================================================  ==================
+base          32 lines, steepest optics, scene and alerts, turn of +-1      L1, O3, B5, L2
+              degree at 300 degrees a second about an axis tilted 30
+              degrees, three frames checked after the configuration,
+              pose frames and status reads during the frames
+loss          base with the scene stopped for 200 us at 9 ms and started    L4, R5
+              again at another raster position and bit offset, six frames
+reset         base with a 5 us board reset at 9 ms, a read whose            L2
+              ``spi_cs_n`` falls at the release, the registers written
+              again (meshes and alerts are kept by the design)
+stale_tiles   pose held, ``PROJ_F`` = 24 texels so the whole output comes   R1
+              from a few tiles, a smooth pattern that differs in every
+              frame, six frames, so buffer 0 is latched again after three
+separation    lateral color four times the optics (16.5 texels red to       O4, R3
+              blue at the top edge)
+full          one whole 1024 x 768 frame, all meshes and the whole alert    B2, O2
+              layer (``make sim-full``, outside CI)
+============  ============================================================  ==================
+
+Unit and cross-checks
+---------------------
+
+====================  ==============================================================  ========
+Test                  What it shows                                                   Target
+====================  ==============================================================  ========
+tb/models/            legal traffic with data read back raises no violation, and one  sim-units
+sdram_test.cpp        too-early command per rule raises exactly one: tRCD, tRP, tRC,
+                      tRAS, tRRD, tWR, tDAL, READ auto precharge, tRFC, tMRD, refresh
+                      with a bank open, burst cut, read-write collision, wrong mode,
+                      refresh rate, power-up wait, incomplete initialization, DQ
+                      contention, read window
+tb/models/            source into receiver with drift and a cut first word, a stopped  sim-units
+video_test.cpp        source, a flipped bit that must be seen, the SPWG mapping
+tb/top/               scene source through PLL, IDDR71B, word alignment and ODDR71B    sim-units
+lvds_loopback.sv      models back into the receiver, every pixel compared
+tb/top/               the design's ``hmd_sdram_ctrl`` writes and reads back 1536       sim-units
+sdram_crosscheck.sv   tiles through the SDRAM model, then must fail with a 1 ns round
+                      trip
+tb/top/               the design's ``hmd_host`` against the SPI master: ``ID``,        sim-units
+spi_crosscheck.sv     counters, write and read back, a reset in mid-transfer, a read
+                      whose ``spi_cs_n`` falls in the first clock after the release
+====================  ==============================================================  ========
+
+Resets
+------
+
+The board reset and a loss of the scene clock (which resets ``clk_scene``
+through the PLL lock) are driven from the pins. A reset of ``clk_mem``,
+``clk_warp`` or ``clk_pix`` alone cannot be reached from the pins: the
+system and output PLLs share the oscillator. The harness does not force
+them yet, because it reads no internal signal. The host port's own reset is
+exercised in the SPI cross-check, where the testbench owns it.
+
+Mutant run
+----------
+
+``make sim-mutant`` copies the picture model with the rounding constant of
+the bilinear filter removed (``+ 2048`` becomes ``+ 0``,
+tb/top/make_mutant.sh), builds the testbench against the copy and runs the
+base case. It passes only when the testbench fails on the pixel comparison.
+
+Commands
+--------
+
+=====================  ===============================================================
+Command                Runs
+=====================  ===============================================================
+``make sim``           model unit tests, cross-checks and the short-frame cases base,
+                       stale_tiles, separation, reset and loss (CI)
+``make sim-full``      one 1024 x 768 frame (outside CI)
+``make sim-mutant``    the base case against the mutant model, expected to fail
+``make sim-xassign``   the base case built with ``--x-assign unique`` and
+                       ``--x-initial unique``
+=====================  ===============================================================
+
+Results
+-------
+
+Runs of this revision, ``make sim-units BUILD=build``:
+
+=====================  ===========================================  ========
+Test                   Result                                       Time
+=====================  ===========================================  ========
+sdram_test             22 passed, 0 failed                          0.3 s
+video_test             5 passed, 0 failed                           0.5 s
+loopback               42 lines, 0 differ, 0 panel errors           2.5 s
+crosscheck             no violation, 12,261 words read back, 0      0.2 s
+                       differ; fails at 0 and 1 ns and at 8 ns of
+                       round trip, passes from 2 to 7 ns
+spicheck               0 passed, 4 failed: every read returns its   0.02 s
+                       data one byte late (``ID`` reads
+                       0x00484D44, 0x01...)
+=====================  ===========================================  ========
+
+The capture window of the cross-check agrees with the arithmetic. With the
+part's clock inverted through the ODDR and the read captured CAS latency
+plus one clock after the command, the round trip must lie between
+0.5 x 8.33 - 2.7 = 1.5 ns and 1.5 x 8.33 - 5.4 = 7.1 ns.
+
+The top-level cases have not run: ``rtl/top/hmd_top.sv`` is not in this
+revision, so ``make sim`` stops with that message. The port names in
+tb/top/ports.h are those of doc/interface.rst where it names them, and
+assumed elsewhere. The run time of a short frame, the underrun and split
+counts and the mutant result are not yet measured.
+
+Known limits
+------------
+
+* The schedule is found from the picture. Where two candidates give the
+  same line (a held pose, a layer at zero alpha) the check cannot tell
+  them apart, so the pose-age rule is only as strong as the pose motion of
+  the case. stale_tiles holds the pose, and its pose age is not checked.
+* Only the scene and alert layers are shown. The sensor and symbology ports
+  are held idle, so their capture, writers and caches are not exercised.
+* Fault injection is not part of this testbench.
+* The SDRAM board round trip and the SPI pull-up on an undriven
+  ``spi_miso`` are assumed.
