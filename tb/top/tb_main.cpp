@@ -546,7 +546,10 @@ int main(int argc, char** argv) {
     }
 
     // START
-    ports::rst_n(top.get(), false);
+    // The board reset falls 1 ns in, because an asynchronous reset that is low from time zero has no
+    // edge and the simulator would not apply it before the first clock.
+    ports::rst_n(top.get(), true);
+    timers.at(1 * kNs, [&]() { ports::rst_n(top.get(), false); });
     ports::parallel_idle(top.get());
     ports::scene(top.get(), 0);
     ports::spi(top.get(), true, false, false);
