@@ -267,7 +267,9 @@ blend passes the filtered value unchanged, so::
 
     |out - ideal| <= L_x B_u + L_y B_v + 0.5
 
-The measured figures are in runs/model-error.md (``make optics-error``). The
+``make optics-error`` also writes the ideal pictures, rounded to 8 bits, beside
+the model's (build/optics/CASE/ideal_left.ppm and ideal_right.ppm). The
+measured figures are in runs/model-error.md. The
 largest over both eyes and all colors, with the smallest bound of the same
 kind in parentheses, are:
 

@@ -128,6 +128,9 @@ def main():
     parser.add_argument("--perturb", metavar="EYE,COLOR,NODE,LSB",
                         help="give the model the case's meshes with one node's dx moved")
     parser.add_argument("--markdown", help="append the result table to this file")
+    parser.add_argument("--ideal", action="store_true",
+                        help="also write the ideal pictures, rounded, as ideal_left.ppm and "
+                        "ideal_right.ppm in the build folder")
     arguments = parser.parse_args()
     name = os.path.basename(os.path.normpath(arguments.case))
     os.makedirs(arguments.build, exist_ok=True)
@@ -186,6 +189,7 @@ def main():
     if measured_rm > RECIPROCAL_ERROR:
         failures.append("reciprocal error above its bound")
 
+    ideal_pictures = np.zeros((2, lines, optics.WIDTH, 3))
     y, x = np.mgrid[0:lines, 0:optics.WIDTH].astype(float)
     node_x, node_y = optics.node_positions()
     used_nodes = node_y <= optics.GRID * (((lines - 1) >> 5) + 1)
@@ -255,11 +259,18 @@ def main():
             # intensity of the scene alone
             pair = "rotated" if world else "fixed"
             ideal = bilinear(planes[color], reference[pair][0], reference[pair][1])
+            ideal_pictures[eye, ..., color] = ideal
             error = np.abs(pictures[eye][..., color].astype(float) - ideal)
             slope_x, slope_y = lipschitz(planes[color])
             limit = slope_x * bound[pair][0] + slope_y * bound[pair][1] + 0.5
             rows.append((eye, color, "intensity", error.max(), limit, error.mean(), slope_x,
                          slope_y))
+
+    if arguments.ideal:
+        for eye, side in enumerate(("left", "right")):
+            frames.write_pnm(os.path.join(arguments.build, f"ideal_{side}.ppm"),
+                             np.clip(np.round(ideal_pictures[eye]), 0, 255).astype(np.uint8),
+                             255)
 
     # REPORT
     table = [f"### Case {name}, {lines} lines, poses {serials[0]} to {serials[-1]}", "",

@@ -23,9 +23,9 @@ optics-error: $(MODEL_BUILD)/picture_model
 	mkdir -p $(OPTICS_BUILD)
 	rm -f $(OPTICS_BUILD)/model-error.md
 	$(OPTICS_CHECK) --case $(OPTICS_CASES)/level --build $(OPTICS_BUILD)/level \
-	  --markdown $(OPTICS_BUILD)/model-error.md
+	  --markdown $(OPTICS_BUILD)/model-error.md --ideal
 	$(OPTICS_CHECK) --case $(OPTICS_CASES)/turn --build $(OPTICS_BUILD)/turn \
-	  --markdown $(OPTICS_BUILD)/model-error.md
+	  --markdown $(OPTICS_BUILD)/model-error.md --ideal
 
 # A node moved by 64 LSB (about 0.8 texels) must break the bound.
 optics-error-bad: $(MODEL_BUILD)/picture_model
