@@ -1,4 +1,3 @@
-// Bit-exact picture path: geometry, bilinear filters and blend of both eyes.
 #pragma once
 
 #include <array>
