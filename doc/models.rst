@@ -240,11 +240,11 @@ with the second derivatives taken by second differences on a 2-pixel grid.
 The rounding term follows the node through the arithmetic. With ``z = s_z``
 and ``q_a = s_a / s_z`` at each node::
 
-    eps    = (sum_b |r_ab| + 1) 2^-17 (rotated)  or  2^-17 (fixed)
-    dq     = (eps + |q_a| eps) / (z - eps) + 2 x 1.25 |q_a| 2^-16 + 2^-17
-    B_round = F max(dq) + 2^-7 + 2 x (31/32) 2^-6
+    eps_a   = (sum_b |r_ab| + 1) 2^-17 (rotated)  or  2^-17 (fixed)
+    dq_a    = (eps_a + |q_a| eps_z) / (z - eps_z) + 2 x 1.25 |q_a| 2^-16 + 2^-17
+    B_round = F max(dq_a) + 2^-7 + 2 x (31/32) 2^-6
 
-The first part of ``dq`` is the rounding of the node and of the rotation. The
+The first part of ``dq_a`` is the rounding of the node and of the rotation. The
 second is the reciprocal, whose ``rm`` is within 1.25 LSB of ``2^32 / m``
 (table rounding 0.5, chord of ``1/x`` 0.25, interpolation rounding 0.5). The
 check computes ``rm`` for every ``m`` and finds at most 1.101 LSB. Since
