@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice before design work, each time by working
 concrete cases through it and recomputing its budgets. The findings and
 their fixes are below, followed by the faults found while the specification
-derived the sizes again. A row names the test or run that covers it, or
+derived the sizes again and by a third review of the revised specification
+(pixel lanes, part select, returning buffers, doubled scene store and
+directories in distributed RAM). A row names the test or run that covers it, or
 says that there is none yet. Severity is high when the case breaks a
 requirement, medium when it breaks a budget or a margin, and low when it
 only affects a figure or a report.
@@ -337,3 +339,109 @@ Found while writing the specification
      - low
      - None. The lead leaves about 45 us of slack on a mean line.
      - no test yet
+
+Third review, of the revised specification
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 6 30 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - A returning scene is unmasked at the next line started, with its
+       tags swept and no warm-up. That line needs the footprint of both
+       eyes at once, 20.2K texels or 1262 tiles at m = 1.2, which is 631
+       tiles (7212 clocks) on each part. With the writes of three lines
+       (168 tiles, 1920 clocks) and the other layers' reads (43 tiles, 494
+       clocks) that is 9626 ``clk_mem`` clocks against the 7443 of the
+       three-line lead. The line ends 0.88 line late, and at the 28% spare
+       of a mean line the deficit takes about four lines to clear. Those
+       lines are black with their alerts on both panels. A ``clk_mem``
+       reset unmasks all three layers the same way.
+     - high
+     - Before unmasking, the tag stages walk the footprint of the next
+       lines for that layer alone while it stays masked, and the layer is
+       unmasked at the first line started after the walk's fills have
+       completed. At the spare 689 clocks of a mean line per part the 631 tiles
+       take about 10 lines (0.22 ms), so the return takes 32.1 ms against
+       33.3 ms.
+     - no test yet
+   * - T2
+     - The origin of a returning buffer is known only at the source's
+       first vertical sync, but it reaches ``clk_warp`` only in the latch
+       answer. Scene clock back at 0 ms, writer starting at source row 10
+       at 15.062 ms, first vertical sync 761 lines later at 30.797 ms
+       (R = 758), output latch at 30.0 ms. The buffer is latched without
+       an origin and published at 31.770 ms. The held answer cannot change
+       and no other crossing carries the origin, so the ready level either
+       unmasks a picture shifted by R rows on both eyes or the layer waits
+       for the latch at 46.667 ms and is shown from 47.4 ms, against
+       33.3 ms. Every latch that falls between the writer's start and that
+       vertical sync is affected, most of the phases when the writer starts
+       near the top of the frame.
+     - high
+     - The buffer manager writes the origin and layout before it raises
+       buffer ready and holds them until the buffer is freed. They cross
+       as held data behind the ready level (a new row in the crossing
+       table, 9.6 ns), and the warp takes them with the ready level, not
+       with the latch answer.
+     - no test yet
+   * - T3
+     - A parity refetch writes the slot again in both eyes' stores while
+       the other eye may be reading it. Eye 0 finds a parity error in
+       scene slot 517. The fill rewrites all 16 banks of the slot in both
+       stores over 8 ``clk_mem`` clocks, and eye 1, whose fragments on
+       that tile were released long before, reads the same words in that
+       window. By the read-during-write rule behind S5 the read data are
+       undefined, and an even number of wrong bits passes the parity
+       check, so one upset in a parity-checked line can change a pixel.
+       This also breaks the memory crossing rule that no read meets a
+       write.
+     - high
+     - A refetch writes only the store of the eye that found the error.
+       That eye's reads wait behind the failing fragment (fragments already
+       in its read pipeline are read again), so no read meets the write,
+       and the other eye's copy was never wrong.
+     - no test yet
+   * - T4
+     - Both eyes can allocate in one tag bank in the same clock, and a
+       distributed RAM (``TRELLIS_DPR16X4``) has one write port. Eye 0
+       misses scene tile (40, 100) and eye 1 tile (24, 102), 8 rows lower
+       and 64 texels (about 80 clocks) behind. Both fall in tag bank (0, 0),
+       set ``(20 + 8 x 50) mod 64 = (12 + 8 x 51) mod 64 = 36``. Each eye's
+       read copy must take both allocations in one clock, and two victim
+       choices made apart can pick the same way, which puts two tiles in
+       one slot and shows one eye the other tile's texels with no upset.
+       The cycle-level model steps eye 1 after eye 0 in the same clock, so
+       it cannot show this.
+     - high
+     - One allocator per layer and tag bank, shared by both eyes, with at
+       most one allocation a clock. When both eyes miss in one tag bank,
+       eye 0 allocates and eye 1 looks up again in the next clock, where it
+       may merge. The cost comes out of the 325 spare clocks a line, and the
+       model counts it.
+     - no test yet
+   * - T5
+     - The directories in distributed RAM are not in any LUT budget. One
+       tag bank copy of 256 slots by 20 bits, packed alone (``synth_ecp5``
+       and ``nextpnr-ecp5 --pack-only``), takes 833 LUT sites and 80 RAM
+       write slices. A slot holds a 20-bit tag and two 10-bit stamps, each
+       read by both eyes, so 80 bits in two copies. The 2560 slots come to
+       about 33,300 LUT sites and 3200 of 10,455 RAM slices, and the 3584
+       slots of the doubled scene store to about 46,600 and 4480. The plan
+       gives 7,200 LUTs for all six caches, and with its other estimates
+       (38,100) the doubled store needs 84,700 of the device's 83,640.
+     - high
+     - With the allocator of T4 the stamps need one copy, and the tag
+       keeps only the bits that its bank and set do not give (``buffer``,
+       ``j >> 1`` and ``i[7]``, 12 bits with valid and parity). That is 44
+       bits a slot, about 18,300 LUT sites, or 25,700 with the doubled
+       store. The specification budgets the directories in LUTs and decides
+       the doubled store on LUTs as well as EBRs.
+     - no test yet (synthesis utilization report once the directory is
+       written)
