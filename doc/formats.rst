@@ -242,6 +242,10 @@ valid bit and parity. ``WAYS`` and ``SET`` are fixed by the cycle-level
 model. The starting point is ``WAYS = 4`` and ``SET(a, b) = (a + 8 * b) mod
 S``, where ``S`` is the number of sets per tag bank (64 for 1024 slots).
 
+Each layer has one allocator per tag bank, which makes at most one
+allocation a clock. When both eyes miss in the same tag bank in one clock,
+eye 1 retries in the next clock, so two tiles never take one slot.
+
 A slot is replaceable when no fragment of either eye that refers to it is
 still queued. Each slot keeps, per eye, the sequence number of the last
 fragment that referred to it. The slot is in use while that number lies
@@ -271,12 +275,15 @@ All fields are little-endian bit vectors in the order given, lowest first.
 ============  ======================================================  =====
 Message       Fields                                                  Bits
 ============  ======================================================  =====
-miss request  slot (10), i (8), j (8), buffer (2), epoch (2), spare   32 + 7 SECDED
+miss request  slot (11), i (8), j (8), buffer (2), epoch (2), eyes     40 + 7 SECDED
+              (2), spare (7)
 completion    gray-coded count per (layer, part) (8), epoch (2)       TMR
 ============  ======================================================  =====
 
 The miss request crosses from ``clk_warp`` to ``clk_mem`` through an
-asynchronous FIFO per layer and part whose entries are (39,32) SECDED words.
+asynchronous FIFO per layer and part whose entries are (47,40) SECDED words.
+The eyes field names the stores that the fill writes (both, or only the eye
+that found a parity error).
 The completion count crosses the other way as a gray code through three
 synchronizer chains, voted after the last flop. The epoch changes at every
 reset of either side, and a request or completion of an old epoch is

@@ -125,8 +125,8 @@ Parity
 =================================  ==============  ===============================================
 Store                              Domain          On a parity error
 =================================  ==============  ===============================================
-Cache data words (texel + parity)  written mem,    tile refetched into its slot, fragment waits
-                                   read warp       again
+Cache data words (texel + parity)  written mem,    tile refetched into the failing eye's store
+                                   read warp       only, fragment waits again
 Tags with valid bit                ``clk_warp``    taken as a miss
 Slot state (last fragment per      ``clk_warp``    slot not replaced until both queues drain
 eye)
@@ -135,8 +135,11 @@ Fragment queue entries             ``clk_warp``    fragment released with world 
 
 Parity on the texels is generated in the first fabric register after the
 SDRAM data input, so the fill path and the bank words are covered from
-there. The rules of the refetch and of the conservative slot hold are part
-of the cache protocol (doc/protocol.rst).
+there. The refetch writes only the store of the eye that found the error,
+because the other eye may be reading the same words and a read that meets a
+write across the crossing returns undefined data. The rules of the refetch
+and of the conservative slot hold are part of the cache protocol
+(doc/protocol.rst).
 
 The fragment queue belongs to the pixel pipeline, so an upset there may
 spoil its line. Its parity is there so that a flipped completion target or
