@@ -319,23 +319,23 @@ rx_locked      out   PLL locked and word alignment found
 
 Cache to SDRAM port, per layer and part (``clk_mem``)
 
-=============  ====  ==================================================
-Signal         Dir   Meaning
-=============  ====  ==================================================
-miss_valid     c>m   a decoded miss request is offered
-miss_ready     m>c   the port accepts it and will read the tile
-miss_buffer[2] c>m   buffer index
-miss_i[8]      c>m   tile column
-miss_j[8]      c>m   tile row
-miss_slot[10]  c>m   slot
-miss_epoch[2]  c>m   epoch
-fill_valid     m>c   one word of a tile, never stalled
-fill_word[3]   m>c   word index in the tile
-fill_data[32]  m>c   word
-fill_slot[10]  m>c   slot of the accepted request
-fill_epoch[2]  m>c   epoch of the accepted request
-fill_last      m>c   last word, the tile is complete
-=============  ====  ==================================================
+================  ====  ==================================================
+Signal            Dir   Meaning
+================  ====  ==================================================
+miss_valid        c>m   a decoded miss request is offered
+miss_ready        m>c   the port accepts it and will read the tile
+miss_buffer[2]    c>m   buffer index
+miss_i[8]         c>m   tile column
+miss_j[8]         c>m   tile row
+miss_slot[S]      c>m   slot (S is 10 for 1024 slots, 11 for 2048)
+miss_epoch[2]     c>m   epoch
+fill_valid        m>c   one word of a tile, never stalled
+fill_word[3]      m>c   word index in the tile
+fill_data[32]     m>c   word
+fill_slot[S]      m>c   slot of the accepted request
+fill_epoch[2]     m>c   epoch of the accepted request
+fill_last         m>c   last word, the tile is complete
+================  ====  ==================================================
 
 The cache offers a miss only when it can take the eight words of every
 accepted and undelivered request and of this one, so ``fill_valid`` needs
