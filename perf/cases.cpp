@@ -140,8 +140,15 @@ int main(int argc, char** argv) {
   nod.pitch_rate = -300.0;
   nod.poses = 200;
 
+  // Tilt: rows at a slope of one tile pair down per eight across, either way.
+  Shape tilt = level;
+  tilt.roll = std::atan(1.0 / 8.0) * 180.0 / M_PI;
+  Shape tilt_back = level;
+  tilt_back.roll = -tilt.roll;
+
   bool ok = write_case(out + "/level", level) && write_case(out + "/steep", steep) &&
-            write_case(out + "/turn", turn) && write_case(out + "/nod", nod);
+            write_case(out + "/turn", turn) && write_case(out + "/nod", nod) &&
+            write_case(out + "/tilt", tilt) && write_case(out + "/tilt-back", tilt_back);
   if (!ok) {
     std::fprintf(stderr, "perf_cases: cannot write %s\n", out.c_str());
     return 1;

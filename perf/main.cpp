@@ -1,3 +1,4 @@
+#include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -11,10 +12,10 @@ namespace {
 
 void usage() {
   std::fprintf(stderr,
-               "usage: perf --case DIR [--ways N] [--set N] [--slots S,S,S] [--queue N]\n"
-               "            [--fifo N] [--frames N] [--lines FIRST:LAST] [--lead N]\n"
+               "usage: perf --case DIR [--ways N] [--set N] [--replace N] [--slots S,S,S] [--queue N]\n"
+               "            [--fifo N] [--fill-delay CLOCKS] [--frames N] [--lines FIRST:LAST] [--lead N]\n"
                "            [--urgent LINES] [--phase P,P,P] [--sdram NAME=CLOCKS,...]\n"
-               "            [--regs-layers] [--report FILE]\n");
+               "            [--roll DEGREES] [--regs-layers] [--report FILE] [--trace FILE]\n");
 }
 
 bool parse_list(const char* text, int count, double* out) {
@@ -89,6 +90,10 @@ int main(int argc, char** argv) {
       cfg.case_dir = v;
     } else if (a == "--ways") {
       ok = parse_int(v, cfg.ways);
+    } else if (a == "--fill-delay") {
+      ok = parse_int(v, cfg.fill_delay);
+    } else if (a == "--replace") {
+      ok = parse_int(v, cfg.replace);
     } else if (a == "--set") {
       ok = parse_int(v, cfg.set_function);
     } else if (a == "--slots") {
@@ -111,6 +116,10 @@ int main(int argc, char** argv) {
       ok = parse_list(v, 3, cfg.input_phase);
     } else if (a == "--sdram") {
       ok = parse_sdram(v, cfg.sdram);
+    } else if (a == "--roll") {
+      ok = parse_list(v, 1, &cfg.roll);
+    } else if (a == "--trace") {
+      cfg.trace_path = v;
     } else if (a == "--report") {
       cfg.report_path = v;
     } else {
@@ -143,6 +152,22 @@ int main(int argc, char** argv) {
     std::fprintf(stderr, "perf: %s\n", error.c_str());
     return 2;
   }
+  // Head roll on top of every pose of the case
+  if (cfg.roll != 0) {
+    double t = cfg.roll * M_PI / 180, c0 = std::cos(t), s0 = std::sin(t);
+    double rz[3][3] = {{c0, -s0, 0}, {s0, c0, 0}, {0, 0, 1}};
+    for (perf::Pose& p : c.poses) {
+      int32_t out[3][3];
+      for (int i = 0; i < 3; ++i)
+        for (int j = 0; j < 3; ++j) {
+          double sum = 0;
+          for (int k = 0; k < 3; ++k) sum += p.r[i][k] / 65536.0 * rz[k][j];
+          out[i][j] = int32_t(std::lround(sum * 65536.0));
+        }
+      std::memcpy(p.r, out, sizeof out);
+    }
+  }
+
   // Every stored layer is sampled with the rotated pair unless the case's registers are asked for.
   if (!regs_layers) {
     for (int l = 0; l < perf::kLayers; ++l) {

@@ -51,6 +51,7 @@ struct Config {
   std::string case_dir;
   int ways = 4;
   int set_function = 0;
+  int replace = 0;
   int slots[kLayers] = {1024, 1024, 512};
   int queue_depth = 256;
   int fifo_depth = 64;
@@ -63,10 +64,12 @@ struct Config {
   int urgent_lines = 1;
   int tag_latency = 3;
   int datapath_latency = 16;
+  int fill_delay = 0;  // clk_mem clocks added to every fill, for margin runs
   double input_phase[kLayers] = {0.31, 0.57, 0.83};
-  bool all_layers = true;
+  double roll = 0;
   SdramTiming sdram;
   std::string report_path;
+  std::string trace_path;
 };
 
 // GEOMETRY

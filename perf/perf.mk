@@ -8,9 +8,9 @@ PERF_SRC := perf/main.cpp perf/sim.cpp perf/sdram.cpp perf/geometry.cpp
 PERF_HDR := perf/model.h perf/sim.h perf/sdram.h
 
 # Sizes the runs recommend; the model's own defaults are those of doc/formats.rst
-PERF_SIZES := --ways 4 --set 0 --slots 2048,1024,512 --queue 256
-PERF_RUNS := level steep turn nod
-PERF_OPTICS := $(patsubst %/meshes.txt,%,$(wildcard tests/cases/*/meshes.txt))
+PERF_SIZES := --ways 4 --set 1 --slots 2048,1024,512 --queue 256
+PERF_RUNS := level steep turn nod tilt tilt-back
+PERF_OPTICS := $(patsubst %/meshes.txt,%,$(wildcard tests/cases/optics/*/meshes.txt))
 
 .PHONY: perf perf-test
 
@@ -35,9 +35,12 @@ perf: $(PERF_BIN) $(PERF_CASES)/.done
 	for d in $(PERF_OPTICS); do \
 	  $(PERF_BIN) --case $$d --frames 3 $(PERF_SIZES) \
 	    --report $(PERF_DIR)/full-optics-$$(basename $$d).txt > /dev/null || exit 1; \
+	  $(PERF_BIN) --case $$d --roll 30 --frames 3 $(PERF_SIZES) \
+	    --report $(PERF_DIR)/full-optics-$$(basename $$d)-roll.txt > /dev/null || exit 1; \
 	done
 	$(PYTHON) perf/check_report.py $(foreach r,$(PERF_RUNS),pass $(PERF_DIR)/full-$(r).txt) \
-	  $(foreach d,$(PERF_OPTICS),pass $(PERF_DIR)/full-optics-$(notdir $(d)).txt)
+	  $(foreach d,$(PERF_OPTICS),pass $(PERF_DIR)/full-optics-$(notdir $(d)).txt \
+	  pass $(PERF_DIR)/full-optics-$(notdir $(d))-roll.txt)
 
 # REGRESSION
 # A short run of the turn must be clean, and the checker must reject the

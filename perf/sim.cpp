@@ -13,6 +13,8 @@ int64_t ceil_div(int64_t a, int64_t b) { return a >= 0 ? (a + b - 1) / b : -((-a
 
 int64_t floor_div(int64_t a, int64_t b) { return a >= 0 ? a / b : -((-a + b - 1) / b); }
 
+double us(int64_t units) { return double(units) / double(kUnitsPerUs); }
+
 }  // namespace
 
 // DIRECTORY
@@ -33,7 +35,10 @@ int Directory::base(int i, int j) const {
       set = (a + 8 * b) % sets_;
       break;
     case 1:
-      set = (a + 8 * b + (a / sets_) * (sets_ / 2)) % sets_;
+      set = a % sets_;
+      break;
+    case 2:
+      set = (a + (sets_ / 2) * b) % sets_;
       break;
     default:
       set = (a + 8 * b) % sets_;
@@ -143,7 +148,21 @@ int Sim::victim(int layer, int base) const {
     const Slot& s = d.slots[size_t(base + w)];
     if (s.key < 0) return base + w;
     if (in_use(layer, s)) continue;
-    if (best < 0 || s.recent < d.slots[size_t(best)].recent) best = base + w;
+    if (best < 0) {
+      best = base + w;
+      continue;
+    }
+    const Slot& b = d.slots[size_t(best)];
+    if (cfg_.replace == 1) {
+      // Both eyes done with a slot ranks it ahead of one the other eye has still to read.
+      bool s_both = s.stamp[0] >= 0 && s.stamp[1] >= 0;
+      bool b_both = b.stamp[0] >= 0 && b.stamp[1] >= 0;
+      if (s_both != b_both) {
+        if (s_both) best = base + w;
+        continue;
+      }
+    }
+    if (s.recent < b.recent) best = base + w;
   }
   return best;
 }
@@ -460,7 +479,8 @@ void Sim::mem_step(int64_t clock) {
         write_done(r.client, r.frame);
       } else {
         ++line_reads_[p][period];
-        int64_t seen = ceil_div(is.done * kMemPeriod, kWarpPeriod) * kWarpPeriod + 2 * kWarpPeriod;
+        int64_t done = is.done + cfg_.fill_delay;
+        int64_t seen = ceil_div(done * kMemPeriod, kWarpPeriod) * kWarpPeriod + 2 * kWarpPeriod;
         complete_mem_[r.client][p] = r.sequence;
         visible_[r.client][p].push_back({seen, r.sequence});
         int64_t latency = seen - r.born;
@@ -516,6 +536,30 @@ void Sim::close_frame(int frame) {
   }
 }
 
+// LINE TRACE
+void Sim::write_trace() const {
+  FILE* f = std::fopen(cfg_.trace_path.c_str(), "w");
+  if (!f) return;
+  std::fprintf(f, "frame line fills_scene fills_sensor fills_symbology splits slack0_us slack1_us"
+                  " busy0 busy1 reads0 reads1 writes0 writes1\n");
+  for (int fr = 0; fr < cfg_.frames; ++fr) {
+    for (int y = cfg_.first_line; y <= cfg_.last_line; ++y) {
+      size_t k = size_t(fr) * kActiveLines + size_t(y);
+      double slack[kEyes];
+      for (int e = 0; e < kEyes; ++e)
+        slack[e] = line_done_[e][k] < 0 ? -1e9 : us(line_time(fr, y) - line_done_[e][k] - 3 * kPixPeriod);
+      size_t period = size_t((line_time(fr, y) - start_) / kLineUnits);
+      std::fprintf(f, "%d %d %lld %lld %lld %d %.2f %.2f %lld %lld %lld %lld %lld %lld\n", fr, y,
+                   (long long)line_fills_[0][k], (long long)line_fills_[1][k],
+                   (long long)line_fills_[2][k], line_splits_[k], slack[0], slack[1],
+                   (long long)busy_[0][period], (long long)busy_[1][period],
+                   (long long)line_reads_[0][period], (long long)line_reads_[1][period],
+                   (long long)line_writes_[0][period], (long long)line_writes_[1][period]);
+    }
+  }
+  std::fclose(f);
+}
+
 // MAIN LOOP
 int Sim::run(std::string& report) {
   int64_t warp = ceil_div(start_, kWarpPeriod) * kWarpPeriod;
@@ -531,6 +575,7 @@ int Sim::run(std::string& report) {
   }
   if (frame_ < cfg_.frames && size_t(frame_) < frames_.size()) close_frame(frame_);
   report = build_report();
+  if (!cfg_.trace_path.empty()) write_trace();
   int underruns = 0;
   for (int e = 0; e < kEyes; ++e)
     for (int f = 0; f < cfg_.frames; ++f)
@@ -559,8 +604,6 @@ std::string format(const char* fmt, ...) {
   return buffer;
 }
 
-double us(int64_t units) { return double(units) / double(kUnitsPerUs); }
-
 }  // namespace
 
 std::string Sim::build_report() {
@@ -570,7 +613,8 @@ std::string Sim::build_report() {
   for (int layer = 0; layer < kLayers; ++layer) texels[layer] = kTileW[layer] * kTileH[layer];
 
   r += "== configuration ==\n";
-  r += format("case %s\n", cfg_.case_dir.c_str());
+  r += format("case %s  roll %+.1f degrees on every pose\n", cfg_.case_dir.c_str(), cfg_.roll);
+  r += format("replacement %d  ", cfg_.replace);
   r += format("ways %d  set function %d  slots %d %d %d  queue %d  miss fifo %d  lead %d\n",
               cfg_.ways, cfg_.set_function, cfg_.slots[0], cfg_.slots[1], cfg_.slots[2],
               cfg_.queue_depth, cfg_.fifo_depth, cfg_.lead);
@@ -580,6 +624,7 @@ std::string Sim::build_report() {
   r += format("sdram clocks CL %d BL %d tRCD %d tRP %d tRAS %d tRC %d tRRD %d tWR %d tRFC %d "
               "tREFI %d turnaround %d (assumed part figures)\n",
               t.cl, t.burst, t.rcd, t.rp, t.ras, t.rc, t.rrd, t.wr, t.rfc, t.refi, t.turnaround);
+  r += format("extra fill delay %d clocks  ", cfg_.fill_delay);
   r += format("input phases %.2f %.2f %.2f of a frame  urgent write %d line\n",
               cfg_.input_phase[0], cfg_.input_phase[1], cfg_.input_phase[2], cfg_.urgent_lines);
 

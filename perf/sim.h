@@ -118,6 +118,7 @@ class Sim {
   void note_tiles(const FragGeom& g, int line);
 
   std::string build_report();
+  void write_trace() const;
 
   Config cfg_;
   const Case& case_;
