@@ -78,9 +78,10 @@ $(TB_BUILD)/$(1)/tb: $(TB_RTL) $(TB_PRIMS) $(TB_HARNESS) tb/top/ports.h tb/top/r
 	  tb/top/public.vlt $(TB_RTL) $(TB_PRIMS) $(addprefix $(CURDIR)/,$(TB_HARNESS)) $(abspath $(2)) \
 	  -o tb > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
 endef
-$(eval $(call tb_build,obj,$(TB_MODEL_SRC),))
-$(eval $(call tb_build,xassign,$(TB_MODEL_SRC),--x-assign unique --x-initial unique))
-$(eval $(call tb_build,mutant,$(TB_BUILD)/mutant/picture.cpp,))
+# An asynchronous reset held low from time zero has no edge, so --x-initial-edge applies it at start.
+$(eval $(call tb_build,obj,$(TB_MODEL_SRC),--x-initial-edge))
+$(eval $(call tb_build,xassign,$(TB_MODEL_SRC),--x-assign unique --x-initial unique --x-initial-edge))
+$(eval $(call tb_build,mutant,$(TB_BUILD)/mutant/picture.cpp,--x-initial-edge))
 
 $(TB_BUILD)/mutant/picture.cpp: model/picture.cpp tb/top/make_mutant.sh
 	tb/top/make_mutant.sh model/picture.cpp $@

@@ -220,10 +220,19 @@ void LvdsReceiver::raster_reset() {
     prev_de_ = false;
     prev_hs_ = true;
     prev_vs_ = true;
+    first_word_ = true;
 }
 
 void LvdsReceiver::word(uint64_t t_ps, const PixelWord& pixel) {
     ++word_count_;
+    if (first_word_) {
+        // no edge is taken from the first word after a restart
+        first_word_ = false;
+        prev_hs_ = pixel.hsync_n;
+        prev_vs_ = pixel.vsync_n;
+        prev_de_ = pixel.de;
+        return;
+    }
     bool hs_fall = prev_hs_ && !pixel.hsync_n;
     bool vs_fall = prev_vs_ && !pixel.vsync_n;
     bool de_rise = !prev_de_ && pixel.de;

@@ -133,6 +133,7 @@ private:
     unsigned good_periods_ = 0;
     double last_period_ = 0;
     bool de_open_ = false;
+    bool first_word_ = true;
     uint64_t edge_ps_ = 0;
     std::vector<std::pair<uint64_t, uint8_t>> changes_;
     uint8_t pins_at_edge_ = 0;
