@@ -13,7 +13,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -O2 --timescale 1ns/1ps --
                 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 TB_MODEL_SRC ?= model/picture.cpp
 
-.PHONY: sim sim-units sim-loopback sim-top sim-full sim-mutant sim-xassign
+.PHONY: sim sim-units sim-loopback sim-top sim-full sim-mutant sim-xassign sim-standin
 
 sim: sim-units sim-top
 
@@ -102,6 +102,30 @@ sim-xassign: $(TB_BUILD)/xassign/tb
 	@mkdir -p $(TB_BUILD)/run/xassign
 	$(TB_BUILD)/xassign/tb --case tests/cases/tb/base --out $(TB_BUILD)/run/xassign +verilator+rand+reset+2 \
 	  > $(TB_BUILD)/run/xassign/log.txt 2>&1; status=$$?; tail -40 $(TB_BUILD)/run/xassign/log.txt; exit $$status
+
+# STAND-IN TOP
+# The harness on a stand-in of the top's pins. Its pictures are the unwarped scene and its host port is
+# the design's, so only the checks of the harness machinery are required to pass here.
+TB_STANDIN_SRC := rtl/common/hmd_pkg.sv rtl/mem/hmd_mem_pkg.sv $(wildcard rtl/common/*.sv rtl/host/*.sv) \
+                  rtl/mem/hmd_sdram_ctrl.sv tb/top/lvds_loopback.sv tb/top/spi_crosscheck.sv \
+                  tb/top/sdram_crosscheck.sv tb/top/standin_top.sv
+
+$(TB_BUILD)/standin/tb: $(TB_STANDIN_SRC) $(TB_PRIMS) $(TB_HARNESS) tb/top/ports.h tb/top/reference.h
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --x-initial-edge --Mdir $(@D) --top-module standin_top --prefix Vhmd_top \
+	  -CFLAGS "$(TB_CXXFLAGS) -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model" \
+	  $(sort $(TB_STANDIN_SRC)) $(TB_PRIMS) $(addprefix $(CURDIR)/,$(TB_HARNESS)) $(CURDIR)/$(TB_MODEL_SRC) \
+	  -o tb > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+sim-standin: $(TB_BUILD)/standin/tb
+	@mkdir -p $(TB_BUILD)/run/standin
+	@$(TB_BUILD)/standin/tb --case tests/cases/tb/reset --out $(TB_BUILD)/run/standin \
+	  > $(TB_BUILD)/run/standin/log.txt 2>&1 || true
+	@grep -E "simulated|^(PASS|FAIL)" $(TB_BUILD)/run/standin/log.txt
+	@for check in "run completes" "SDRAM command timing" "panel timing and serial format" \
+	  "panels within one pixel clock" "transfer at the board reset release"; do \
+	  grep -q "^PASS $$check" $(TB_BUILD)/run/standin/log.txt || { echo "FAIL sim-standin: $$check"; exit 1; }; \
+	done; echo "PASS sim-standin: the harness machinery checks pass on the stand-in"
 
 # The mutant run passes only when the testbench fails on a pixel comparison.
 sim-mutant: $(TB_BUILD)/mutant/tb
