@@ -2,7 +2,7 @@
 module hmd_scene_align (
   input  logic        clk,              // clk_scene
   input  logic        rst,
-  input  logic        pll_locked,       // already synchronized to clk
+  input  logic        pll_locked,
   input  logic [6:0]  clock_word,       // IDDR71B words, bit 6 received first
   input  logic [6:0]  data_word [4],
   output logic        alignwd,
@@ -11,7 +11,7 @@ module hmd_scene_align (
   output logic        pix_hsync_n,
   output logic        pix_vsync_n,
   output logic [23:0] pix_rgb,
-  output logic        rx_locked,
+  output logic        rx_locked,        // also drops at once with the PLL lock
   output logic        tmr_mismatch
 );
 
@@ -81,6 +81,10 @@ module hmd_scene_align (
     endcase
   end
 
+  // The word clock stops with the PLL, so the lock output is also gated by the PLL lock itself.
+  logic aligned;
+  assign rx_locked = aligned && pll_locked;
+
   // UNPACK
   logic [6:0] y0, y1, y2, y3;
   assign {y0, y1, y2, y3} = {data_word[0], data_word[1], data_word[2], data_word[3]};
@@ -92,11 +96,11 @@ module hmd_scene_align (
       pix_hsync_n <= 1'b1;
       pix_vsync_n <= 1'b1;
       pix_rgb     <= '0;
-      rx_locked   <= 1'b0;
+      aligned     <= 1'b0;
       alignwd     <= 1'b0;
     end else begin
       alignwd     <= state == SLIP;
-      rx_locked   <= pll_locked && state == LOCKED;
+      aligned     <= pll_locked && state == LOCKED;
       pix_valid   <= pll_locked && state == LOCKED;
       pix_de      <= y2[6];
       pix_vsync_n <= y2[5];

@@ -145,17 +145,22 @@ module EHXPLLL #(
   end
 
   // OUTPUTS
-  // Each output rises at the window start and toggles HALVES - 1 more times within it. The half
-  // period is rounded down to the time precision, so the last low phase absorbs the remainder.
-  integer op_seen = 0, os_seen = 0, os2_seen = 0, os3_seen = 0;
-  integer op_edge, os_edge, os2_edge, os3_edge;
+  // Each output rises at the window start plus its static phase and toggles HALVES - 1 more times.
+  // The half period is rounded down to the time precision, so the last low phase absorbs the rest.
+  integer clkop_seen = 0, clkos_seen = 0, clkos2_seen = 0, clkos3_seen = 0;
+  integer clkop_edge, clkos_edge, clkos2_edge, clkos3_edge;
+  real    clkop_start, clkos_start, clkos2_start, clkos3_start;
+  real    clkop_shift, clkos_shift, clkos2_shift, clkos3_shift;
 
   always begin
-    wait (windows != op_seen);
-    op_seen = windows;
+    wait (windows != clkop_seen);
+    clkop_seen = windows;
+    clkop_start = window_start;
     if (running) begin
+      clkop_shift = (((CLKOP_CPHASE) - ((CLKOP_DIV) - 1)) + (CLKOP_FPHASE) / 8.0) * window / VCO_PER_WINDOW;
+      if (clkop_start + clkop_shift > $realtime) #(clkop_start + clkop_shift - $realtime);
       CLKOP = 1'b1;
-      for (op_edge = 1; op_edge < HALVES_OP; op_edge = op_edge + 1) begin
+      for (clkop_edge = 1; clkop_edge < HALVES_OP; clkop_edge = clkop_edge + 1) begin
         #(window / HALVES_OP - 0.001);
         CLKOP = ~CLKOP;
       end
@@ -165,11 +170,14 @@ module EHXPLLL #(
   end
 
   always begin
-    wait (windows != os_seen);
-    os_seen = windows;
+    wait (windows != clkos_seen);
+    clkos_seen = windows;
+    clkos_start = window_start;
     if (running && CLKOS_ENABLE == "ENABLED") begin
+      clkos_shift = (((CLKOS_CPHASE) - ((CLKOS_DIV) - 1)) + (CLKOS_FPHASE) / 8.0) * window / VCO_PER_WINDOW;
+      if (clkos_start + clkos_shift > $realtime) #(clkos_start + clkos_shift - $realtime);
       CLKOS = 1'b1;
-      for (os_edge = 1; os_edge < HALVES_OS; os_edge = os_edge + 1) begin
+      for (clkos_edge = 1; clkos_edge < HALVES_OS; clkos_edge = clkos_edge + 1) begin
         #(window / HALVES_OS - 0.001);
         CLKOS = ~CLKOS;
       end
@@ -179,11 +187,14 @@ module EHXPLLL #(
   end
 
   always begin
-    wait (windows != os2_seen);
-    os2_seen = windows;
+    wait (windows != clkos2_seen);
+    clkos2_seen = windows;
+    clkos2_start = window_start;
     if (running && CLKOS2_ENABLE == "ENABLED") begin
+      clkos2_shift = (((CLKOS2_CPHASE) - ((CLKOS2_DIV) - 1)) + (CLKOS2_FPHASE) / 8.0) * window / VCO_PER_WINDOW;
+      if (clkos2_start + clkos2_shift > $realtime) #(clkos2_start + clkos2_shift - $realtime);
       CLKOS2 = 1'b1;
-      for (os2_edge = 1; os2_edge < HALVES_OS2; os2_edge = os2_edge + 1) begin
+      for (clkos2_edge = 1; clkos2_edge < HALVES_OS2; clkos2_edge = clkos2_edge + 1) begin
         #(window / HALVES_OS2 - 0.001);
         CLKOS2 = ~CLKOS2;
       end
@@ -193,11 +204,14 @@ module EHXPLLL #(
   end
 
   always begin
-    wait (windows != os3_seen);
-    os3_seen = windows;
+    wait (windows != clkos3_seen);
+    clkos3_seen = windows;
+    clkos3_start = window_start;
     if (running && CLKOS3_ENABLE == "ENABLED") begin
+      clkos3_shift = (((CLKOS3_CPHASE) - ((CLKOS3_DIV) - 1)) + (CLKOS3_FPHASE) / 8.0) * window / VCO_PER_WINDOW;
+      if (clkos3_start + clkos3_shift > $realtime) #(clkos3_start + clkos3_shift - $realtime);
       CLKOS3 = 1'b1;
-      for (os3_edge = 1; os3_edge < HALVES_OS3; os3_edge = os3_edge + 1) begin
+      for (clkos3_edge = 1; clkos3_edge < HALVES_OS3; clkos3_edge = clkos3_edge + 1) begin
         #(window / HALVES_OS3 - 0.001);
         CLKOS3 = ~CLKOS3;
       end
