@@ -97,11 +97,13 @@ The formats leave some choices open. The model settles them as follows:
   layer that is never active. The test frames are in tests/cases/frames.
 * Inputs are applied in the order frames, meshes.txt, regs.txt, so mesh and
   alert writes in regs.txt override the files.
-* regs.txt accepts a value with or without ``0x``. A write outside the register
-  map, an ``ALPHA`` or ``TINT`` above 256 and a ``TEST_VLINES`` outside 1 to
-  768 are errors. Writes to ``POSE`` and ``POSE_COMMIT`` are ignored, because
-  the pose comes from the schedule. One staging register holds ``dx`` and
-  ``dy`` for every mesh, and one holds the low half of an alert word.
+* regs.txt accepts a value with or without ``0x``. Register writes behave as
+  doc/interface.rst says: writes outside the map and to word 3 of a node are
+  ignored, ``ALPHA`` and ``TINT`` fields above 256 are stored as 256, and the
+  alert layer's ``world`` bit is dropped. One staging register holds ``dx``
+  and ``dy`` for every mesh, and one holds the low half of an alert word.
+  Writes to ``POSE`` and ``POSE_COMMIT`` are ignored, because the pose comes
+  from the schedule. A ``TEST_VLINES`` outside 1 to 768 is an error.
 * A serial appears at most once in poses.txt. Every line from 0 to N-1 appears
   exactly once in schedule.txt, and lines from N on are ignored.
 * None of these files has comments, so a generated case names its generator in
@@ -122,7 +124,7 @@ Tests
 =========================  ===================================================================
 Target                     Check
 =========================  ===================================================================
-``model-unit``             141 hand-computed checks: rounding and flooring shifts, rotation
+``model-unit``             143 hand-computed checks: rounding and flooring shifts, rotation
                            saturation and rounding, reciprocal table and ``rm`` at both ends
                            of every shift range, projection saturation and invalid nodes,
                            negative coordinates, texels outside every source, expansion, over
@@ -131,7 +133,7 @@ Target                     Check
                            known exactly (source returned unchanged, half-texel averages, a
                            four-layer blend, masks, an invalid node, every pair split)
 ``model-mutants``          builds each broken copy listed in model/mutants.tsv and fails
-                           unless the unit tests reject every one
+                           unless the unit tests reject every one not marked equivalent
 ``model-golden``           renders the first 16 lines of the four-layer turn case and compares
                            them with tests/cases/model/layers16
 ``optics-cases-check``     regenerates the cases and frames and compares them with the
@@ -144,7 +146,9 @@ Target                     Check
 ``model-mutants`` caught 12 of the 14 faults. The overlay weight without its
 rounding and the alerts masked by pose age went through, so we added a
 rounding case for the overlay weight and set the world bit of the alert layer
-in the masked blend case. Both are caught since.
+in the masked blend case. Once the register decode dropped that bit, as
+doc/interface.rst requires, the second fault became equivalent. It stays
+listed as such, and fault 15 (the bit kept) was added and is caught.
 
 Optics reference
 ----------------

@@ -45,6 +45,8 @@ def run(mutant):
     (folder / "test.log").write_text(test.stdout + test.stderr)
     failures = [line for line in test.stdout.splitlines() if line.startswith("FAIL")]
     if test.returncode == 0:
+        if mutant["equivalent"]:
+            return name, None
         return name, "survived: the unit tests passed"
     return name, None if failures else "test crashed without a failing check"
 
@@ -53,12 +55,15 @@ with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
     results = list(pool.map(run, mutants))
 
 caught = 0
-for name, problem in results:
+for mutant, (name, problem) in zip(mutants, results):
     if problem:
         print(f"{name}: {problem}")
+        continue
+    caught += 1
+    log = (build / mutant["id"] / "test.log").read_text().splitlines()
+    if log[0].startswith("FAIL"):
+        print(f"{name}: caught, {log[0]}")
     else:
-        caught += 1
-        first = (build / name.split()[1] / "test.log").read_text().splitlines()[0]
-        print(f"{name}: caught, {first}")
+        print(f"{name}: equivalent ({mutant['equivalent']}), survived as expected")
 print(f"model mutants: {caught} passed, {len(results) - caught} failed")
 sys.exit(0 if caught == len(results) else 1)

@@ -186,31 +186,24 @@ void Model::set_node(int mesh, int index, const Node& node) {
 }
 
 void Model::write_register(uint32_t address, uint32_t value) {
-  std::ostringstream where;
-  where << "register 0x" << std::hex << address;
-
   if (address <= 0x0006) return;  // ID, CONTROL and read-only status
   if (address == 0x0007) {
-    if (value < 1 || value > kHeight) fail(where.str() + ": TEST_VLINES out of range");
+    if (value < 1 || value > kHeight) fail("TEST_VLINES outside 1 to 768");
     registers_.test_vlines = value;
     return;
   }
   if (address >= 0x0100 && address < 0x0104) {
-    registers_.layer_ctrl[address - 0x0100] = value & 0x7;
+    const int layer = static_cast<int>(address - 0x0100);
+    registers_.layer_ctrl[layer] = value & (layer == kAlerts ? 0x5 : 0x7);
     return;
   }
   if (address >= 0x0104 && address < 0x0108) {
-    const uint32_t alpha = value & 0x1FF;
-    if (alpha > 256) fail(where.str() + ": ALPHA above 256");
-    registers_.alpha[address - 0x0104] = alpha;
+    registers_.alpha[address - 0x0104] = std::min<uint32_t>(value & 0x1FF, 256);
     return;
   }
   if (address >= 0x0108 && address < 0x010C) {
-    for (int c = 0; c < kColors; ++c) {
-      const uint32_t tint = (value >> (9 * c)) & 0x1FF;
-      if (tint > 256) fail(where.str() + ": TINT above 256");
-      registers_.tint[address - 0x0108][c] = tint;
-    }
+    for (int c = 0; c < kColors; ++c)
+      registers_.tint[address - 0x0108][c] = std::min<uint32_t>((value >> (9 * c)) & 0x1FF, 256);
     return;
   }
   if (address == 0x0110) {
@@ -231,7 +224,7 @@ void Model::write_register(uint32_t address, uint32_t value) {
     const int mesh = static_cast<int>((address - 0x1000) >> 12);
     const int node = static_cast<int>((address & 0xFFF) >> 2);
     const int word = static_cast<int>(address & 3);
-    if (node >= kNodes || word == 3) fail(where.str() + ": outside the mesh");
+    if (node >= kNodes || word == 3) return;
     if (word == 0) staged_dx_ = sign_extend18(value);
     if (word == 1) staged_dy_ = sign_extend18(value);
     if (word == 2) set_node(mesh, node, {staged_dx_, staged_dy_, sign_extend18(value)});
@@ -247,7 +240,6 @@ void Model::write_register(uint32_t address, uint32_t value) {
     for (int t = 0; t < 32; ++t) alerts_[word * 32 + t] = (bits >> (2 * t)) & 3;
     return;
   }
-  fail(where.str() + ": not in the register map");
 }
 
 void Model::set_scene(const std::vector<uint16_t>& rgb565) {

@@ -235,7 +235,8 @@ void test_registers() {
   expect_equal("TINT green", model.registers().tint[2][1], 1);
   expect_equal("TINT blue", model.registers().tint[2][2], 256);
   model.write_register(0x0103, 0xFFFFFFFF);
-  expect_equal("LAYER_CTRL reserved bits", model.registers().layer_ctrl[3], 7);
+  model.write_register(0x0102, 0xFFFFFFF8);
+  expect_equal("LAYER_CTRL reserved bits", model.registers().layer_ctrl[2], 0);
 
   model.write_register(0x1000 + 0x1000 * 4 + 4 * 824, 0x3FFFF);
   model.write_register(0x1000 + 0x1000 * 4 + 4 * 824 + 1, 5);
@@ -252,10 +253,17 @@ void test_registers() {
   expect_equal("alert texel 0 of word 9", model.texel(kAlerts, 0, 32, 1), 170);
   expect_equal("alert texel 31 of word 9", model.texel(kAlerts, 0, 63, 1), 255);
 
-  expect_throw("ALPHA above 256", [&] { model.write_register(0x0104, 257); });
-  expect_throw("TINT above 256", [&] { model.write_register(0x0108, 300); });
-  expect_throw("unmapped address", [&] { model.write_register(0x0200, 0); });
-  expect_throw("fourth mesh word", [&] { model.write_register(0x1003, 0); });
+  model.write_register(0x0104, 257);
+  expect_equal("ALPHA above 256 stored as 256", model.registers().alpha[0], 256);
+  model.write_register(0x0108, (511u << 18) | (256u << 9) | 300u);
+  expect_equal("TINT red above 256 stored as 256", model.registers().tint[0][0], 256);
+  expect_equal("TINT blue above 256 stored as 256", model.registers().tint[0][2], 256);
+  expect_equal("alert world bit reads 0", model.registers().layer_ctrl[3], 5);
+  model.write_register(0x0200, 0);
+  model.write_register(0x1003, 0x3FFFF);
+  model.write_register(0x1000 + 4 * 825 + 2, 0x3FFFF);
+  expect_equal("fourth mesh word ignored", model.node(0, 0).dz, 0);
+  expect_equal("node beyond 824 ignored", model.node(0, 824).dz, 0);
   expect_throw("TEST_VLINES 0", [&] { model.write_register(0x0007, 0); });
 }
 

@@ -39,14 +39,17 @@ doc/models.rst, Limits of the check).
 
 ## Planted faults in the model
 
-`make model-mutants` builds the 14 broken copies of model/mutants.tsv and runs the unit tests
-on each. The first run let two through. Two checks were added and the second run caught all 14.
+`make model-mutants` builds the broken copies of model/mutants.tsv and runs the unit tests on
+each. The first run let two of 14 through, and two checks were added. When the register decode
+later dropped the alert layer's `world` bit (doc/interface.rst), fault 12 could no longer reach
+the output. It stays listed as equivalent, and fault 15 was drawn in its place.
 
-| Fault | First run | After the added checks |
-|---|---|---|
-| overlay weight without its rounding | passed the tests | caught (overlay weight rounds) |
-| alerts masked by pose age | passed the tests | caught (world layers masked) |
-| the other 12 | caught | caught |
+| Fault | First run | Checks added | Register decode as specified |
+|---|---|---|---|
+| 10, overlay weight without its rounding | passed the tests | caught | caught |
+| 12, alerts masked by pose age | passed the tests | caught | equivalent |
+| 15, alert `world` bit kept | not listed | not listed | caught |
+| the other 12 | caught | caught | caught |
 
 ## Not checked
 
