@@ -35,8 +35,8 @@ A layer is active on a line when it is enabled and built, its bit in
 line with ``world_masked`` set. The alert layer always uses the fixed pair, so
 ``world_masked`` never masks it and its ``LAYER_CTRL.world`` bit has no effect.
 A stored layer takes part in the split test of a pair when it is active and
-both pixels of the pair have a valid pair. ``SPLIT_COUNT`` counts both eyes, and
-the model reports each eye and the sum.
+both pixels of the pair have a valid pair. There is one ``SPLIT_COUNT`` for
+both eyes, so the model reports each eye and their sum.
 
 Library
 ~~~~~~~
