@@ -10,7 +10,7 @@ module hmd_spi_slave (
   output logic       frame_active,
   output logic       byte_valid,        // pulse, byte_data holds the received byte
   output logic [7:0] byte_data,
-  input  logic [7:0] tx_byte,           // next byte to send, taken the clock after byte_valid
+  input  logic [7:0] tx_byte,           // next byte to send, taken two clocks after byte_valid
   output logic       tmr_mismatch
 );
 
@@ -43,7 +43,7 @@ module hmd_spi_slave (
   // MISO moves to the next bit just after the rising edge that sampled the current one. That
   // leaves a whole SCK period for the synchronizer delay, where the falling edge would leave half.
   logic [7:0] rx_shift, tx_shift;
-  logic       load_pending;
+  logic [1:0] load_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,15 +52,16 @@ module hmd_spi_slave (
       spi_miso     <= 1'b0;
       byte_valid   <= 1'b0;
       byte_data    <= '0;
-      load_pending <= 1'b0;
+      load_pending <= '0;
       frame_active <= 1'b0;
       spi_miso_oe  <= 1'b0;
     end else begin
       byte_valid   <= 1'b0;
       frame_active <= !cs_n;
       spi_miso_oe  <= !cs_n;
+      load_pending <= {load_pending[0], 1'b0};
       if (cs_n) begin
-        load_pending <= 1'b0;
+        load_pending <= '0;
         spi_miso     <= 1'b0;
         tx_shift     <= '0;
       end else if (rise) begin
@@ -68,13 +69,12 @@ module hmd_spi_slave (
         if (bit_count == 3'd7) begin
           byte_valid   <= 1'b1;
           byte_data    <= {rx_shift[6:0], mosi};
-          load_pending <= 1'b1;
+          load_pending <= 2'b01;
         end else begin
           tx_shift <= {tx_shift[6:0], 1'b0};
           spi_miso <= tx_shift[6];
         end
-      end else if (load_pending) begin
-        load_pending <= 1'b0;
+      end else if (load_pending[1]) begin
         tx_shift     <= tx_byte;
         spi_miso     <= tx_byte[7];
       end
