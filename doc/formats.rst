@@ -25,7 +25,7 @@ line and line 805 the last back-porch line.
 
 For simulation only, register ``TEST_VLINES`` reduces the number of active
 lines of every input check and of the output timing (blanking is unchanged).
-Its reset value is 768. The short frames of CI use it.
+Its reset value is 768 and its range 1 to 768. The short frames of CI use it.
 
 LVDS bit mapping
 ----------------
@@ -212,7 +212,8 @@ holds the 2x2 bilinear quads of both pixels, with ``wx = min(x0)`` and ``wy =
 min(y0)`` over the two pixels. When ``|x0(2q) - x0(2q+1)| > 2`` or
 ``|y0(2q) - y0(2q+1)| > 2`` in any layer, the pair is split and each pixel is
 issued as a fragment of its own (a second clock), and the split counter
-counts it.
+counts it. Only enabled, unmasked stored layers in which both pixels are
+valid take part in the test. One counter covers both eyes.
 
 The window of a fragment reads one texel from each of the 16 store banks.
 Bank ``(bx, by)`` holds the texels with ``x mod 4 = bx`` and ``y mod 4 = by``.
@@ -429,6 +430,15 @@ File               Format
                    layer_mask`` in decimal, ``layer_mask`` bit ``L`` set when
                    layer ``L`` is masked on that line
 =================  =========================================================
+
+The source frames of a case are ``scene.ppm``, ``sensor.pgm``,
+``symbology.pgm`` and ``alerts.pgm``. Pose serials are 8 bits and wrap, and
+the serials within one case are unique. ``world_masked`` masks only the
+layers that use the rotated pair. A line shown black because it was not
+finished in time has no entry, and the testbench counts it as a failure.
+A pixel with an invalid coordinate pair samples 0, so an image layer that
+uses that pair covers the layers below it with black, as the optics give no
+picture there.
 
 The schedule records what the timing decided, so the picture model needs no
 timing. The testbench writes it from the design and checks the timing rules
