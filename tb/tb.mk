@@ -13,7 +13,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -O2 --timescale 1ns/1ps --
                 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 TB_MODEL_SRC ?= model/picture.cpp
 
-.PHONY: sim sim-units sim-loopback sim-top sim-full sim-mutant sim-xassign sim-standin
+.PHONY: sim sim-units sim-loopback sim-top sim-full sim-mutant sim-xassign sim-standin sim-refcheck
 
 sim: sim-units sim-top
 
@@ -52,9 +52,29 @@ $(TB_BUILD)/spicheck/spicheck: tb/top/spi_crosscheck.sv tb/top/spi_check_main.cp
 	  $(CURDIR)/tb/models/spi_master.cpp $(CURDIR)/tb/models/video.cpp \
 	  -o spicheck > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
+# LINE CHECK SELF-TEST
+# Lines rendered under a known schedule are found again, and the build against the mutant model fails.
+$(TB_BUILD)/refcheck/refcheck: tb/top/refcheck_main.cpp tb/top/reference.cpp tb/top/reference.h $(TB_MODEL_SRC) model/picture.h
+	@mkdir -p $(@D)
+	g++ $(TB_CXXFLAGS) -Itb/top -Imodel -o $@ tb/top/refcheck_main.cpp tb/top/reference.cpp $(TB_MODEL_SRC)
+
+$(TB_BUILD)/refcheck/refcheck-mutant: tb/top/refcheck_main.cpp tb/top/reference.cpp tb/top/reference.h \
+                                      $(TB_BUILD)/mutant/picture.cpp
+	@mkdir -p $(@D)
+	g++ $(TB_CXXFLAGS) -Itb/top -I$(TB_BUILD)/mutant -o $@ tb/top/refcheck_main.cpp tb/top/reference.cpp \
+	  $(TB_BUILD)/mutant/picture.cpp
+
+sim-refcheck: $(TB_BUILD)/refcheck/refcheck $(TB_BUILD)/refcheck/refcheck-mutant
+	$(TB_BUILD)/refcheck/refcheck --write tests/cases/tb/base $(TB_BUILD)/refcheck/lines.bin
+	$(TB_BUILD)/refcheck/refcheck --check tests/cases/tb/base $(TB_BUILD)/refcheck/lines.bin
+	@if $(TB_BUILD)/refcheck/refcheck-mutant --check tests/cases/tb/base $(TB_BUILD)/refcheck/lines.bin \
+	    > $(TB_BUILD)/refcheck/mutant.log; then \
+	  echo "FAIL the line check accepted the lines against the mutant model"; exit 1; \
+	else grep "lines," $(TB_BUILD)/refcheck/mutant.log; echo "PASS the line check rejects the mutant model"; fi
+
 # The cross-check runs at the assumed 3 ns round trip, and at 1 ns where the capture must fail.
 sim-units: $(TB_BUILD)/sdram_test $(TB_BUILD)/video_test $(TB_BUILD)/loopback/loopback $(TB_BUILD)/crosscheck/crosscheck \
-           $(TB_BUILD)/spicheck/spicheck
+           $(TB_BUILD)/spicheck/spicheck sim-refcheck
 	$(TB_BUILD)/spicheck/spicheck
 	$(TB_BUILD)/sdram_test
 	$(TB_BUILD)/video_test

@@ -1,5 +1,6 @@
 #include "reference.h"
 
+#include <cmath>
 #include <cstdio>
 #include <fstream>
 #include <sstream>
@@ -70,6 +71,41 @@ uint32_t scene_pixel(const std::string& pattern, uint64_t frame, unsigned x, uns
         return r << 16 | g << 8 | b;
     }
     return static_cast<uint32_t>(h & 0xFFFFFF);
+}
+
+std::vector<uint64_t> alert_pattern(unsigned rows) {
+    std::vector<uint64_t> words;
+    for (unsigned row = 0; row < rows; ++row)
+        for (unsigned w = 0; w < 8; ++w) {
+            uint64_t word = 0;
+            for (unsigned t = 0; t < 32; ++t) {
+                unsigned x = w * 32 + t;
+                unsigned texel = (x / 4 + row) % 9 == 0 ? 3 : ((x + 3 * row) % 13 == 0 ? 2 : ((x ^ row) % 17 == 0));
+                word |= static_cast<uint64_t>(texel) << (2 * t);
+            }
+            words.push_back(word);
+        }
+    return words;
+}
+
+// POSE MOTION
+picture::Pose pose_at(double t_s, double rate_dps, double tilt_deg, double amplitude_deg) {
+    // turn about an axis tilted from yaw toward roll, back and forth with the given amplitude
+    double angle = rate_dps * t_s;
+    if (amplitude_deg > 0) {
+        double period = 4 * amplitude_deg / std::max(rate_dps, 1e-9);
+        double phase = std::fmod(t_s, period) / period;
+        angle = amplitude_deg * (phase < 0.5 ? 4 * phase - 1 : 3 - 4 * phase);
+    }
+    double a = angle * M_PI / 180, tilt = tilt_deg * M_PI / 180;
+    double k[3] = {0, std::cos(tilt), std::sin(tilt)};
+    double c = std::cos(a), s = std::sin(a), v = 1 - c;
+    double m[3][3] = {{c + k[0] * k[0] * v, k[0] * k[1] * v - k[2] * s, k[0] * k[2] * v + k[1] * s},
+                      {k[1] * k[0] * v + k[2] * s, c + k[1] * k[1] * v, k[1] * k[2] * v - k[0] * s},
+                      {k[2] * k[0] * v - k[1] * s, k[2] * k[1] * v + k[0] * s, c + k[2] * k[2] * v}};
+    picture::Pose pose;
+    for (int i = 0; i < 9; ++i) pose.r[i] = static_cast<int32_t>(std::lround(m[i / 3][i % 3] * 65536));
+    return pose;
 }
 
 // REFERENCE
@@ -183,9 +219,12 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
         picture::LineMasks masks;
         masks.layer_mask = lost | (frame < 0 ? 1u : 0u);
 
-        // world-masked first if preferred, then each pose
+        // world-masked first if preferred, then each pose; with no world layer shown the pose is not seen
+        bool world_shown = false;
+        for (int layer = 0; layer < picture::kStoredLayers; ++layer)
+            world_shown |= regs.enabled(layer) && regs.world(layer) && !(masks.layer_mask >> layer & 1);
         std::vector<std::pair<const CommittedPose*, bool>> options;
-        if (!world_used) {
+        if (!world_shown) {
             options.push_back({nullptr, false});
         } else {
             if (preferred_world_masked) options.push_back({nullptr, true});
@@ -205,6 +244,27 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
                 finding.world_masked = option.second;
                 finding.layer_mask = masks.layer_mask;
                 finding.black = black;
+
+                // Lines whose footprint misses the source, or shows no world layer, look the same under
+                // other candidates. Such a line says nothing about its frame or its pose.
+                for (int64_t other : frames) {
+                    if (frame < 0 || other < 0 || other == frame) continue;
+                    ++renders;
+                    finding.frame_ambiguous =
+                        same(model_for(static_cast<uint64_t>(other)).render_line(eye, line, pose, masks), pixels, nullptr);
+                    break;
+                }
+                if (frame < 0) finding.frame_ambiguous = true;
+                finding.pose_ambiguous = true;
+                if (option.first) {
+                    for (const CommittedPose* p : poses) {
+                        if (p == option.first) continue;
+                        ++renders;
+                        const picture::Model& again = frame >= 0 ? model_for(static_cast<uint64_t>(frame)) : base_;
+                        finding.pose_ambiguous = same(again.render_line(eye, line, p->pose, masks), pixels, nullptr);
+                        break;
+                    }
+                }
                 return finding;
             }
             if (finding.bad_pixels < best.bad_pixels) {

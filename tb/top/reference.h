@@ -30,12 +30,20 @@ bool load_mesh_file(const std::string& path, std::vector<picture::Node>& nodes);
 // RGB888 of source frame `frame` at (x, y); every frame differs from the others.
 uint32_t scene_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y);
 
+// ALERT LAYER
+// Alert words of the first `rows` rows, 32 texels of 2 bits a word, texel t in bits 2t+1:2t.
+std::vector<uint64_t> alert_pattern(unsigned rows);
+
 // POSES
 struct CommittedPose {
     unsigned serial = 0;
     uint64_t commit_ps = 0;
     picture::Pose pose;
 };
+
+// Head pose at time t: a turn about an axis tilted from yaw toward roll, back and forth over
+// +-amplitude degrees (a steady turn when the amplitude is 0).
+picture::Pose pose_at(double t_s, double rate_dps, double tilt_deg, double amplitude_deg);
 
 // LINE CHECK
 // What the testbench found a received line to be.
@@ -49,6 +57,8 @@ struct LineFinding {
     unsigned first_bad = 0;
     uint32_t got = 0, expected = 0;
     bool black = false;
+    bool frame_ambiguous = false;  // another source frame gives the same line
+    bool pose_ambiguous = false;   // another pose gives the same line
 };
 
 class Reference {

@@ -61,26 +61,6 @@ struct Timers {
     uint64_t next() const { return events.empty() ? UINT64_MAX : events.begin()->first; }
 };
 
-// POSE MOTION
-picture::Pose pose_at(double t_s, double rate_dps, double tilt_deg, double amplitude_deg) {
-    // turn about an axis tilted from yaw toward roll, back and forth with the given amplitude
-    double angle = rate_dps * t_s;
-    if (amplitude_deg > 0) {
-        double period = 4 * amplitude_deg / std::max(rate_dps, 1e-9);
-        double phase = std::fmod(t_s, period) / period;
-        angle = amplitude_deg * (phase < 0.5 ? 4 * phase - 1 : 3 - 4 * phase);
-    }
-    double a = angle * M_PI / 180, tilt = tilt_deg * M_PI / 180;
-    double k[3] = {0, std::cos(tilt), std::sin(tilt)};
-    double c = std::cos(a), s = std::sin(a), v = 1 - c;
-    double m[3][3] = {{c + k[0] * k[0] * v, k[0] * k[1] * v - k[2] * s, k[0] * k[2] * v + k[1] * s},
-                      {k[1] * k[0] * v + k[2] * s, c + k[1] * k[1] * v, k[1] * k[2] * v - k[0] * s},
-                      {k[2] * k[0] * v - k[1] * s, k[2] * k[1] * v + k[0] * s, c + k[2] * k[2] * v}};
-    picture::Pose pose;
-    for (int i = 0; i < 9; ++i) pose.r[i] = static_cast<int32_t>(std::lround(m[i / 3][i % 3] * 65536));
-    return pose;
-}
-
 int32_t signed18(uint32_t v) {
     v &= 0x3FFFF;
     return v & 0x20000 ? static_cast<int32_t>(v) - (1 << 18) : static_cast<int32_t>(v);
@@ -129,17 +109,7 @@ int main(int argc, char** argv) {
     for (const auto& w : regs) reference.base().write_register(w.address, w.value);
     for (int mesh = 0; mesh < 6; ++mesh)
         for (unsigned k = 0; k < 33 * mesh_rows; ++k) reference.base().set_node(mesh, k, nodes[mesh * 825 + k]);
-    std::vector<uint64_t> alert_words;  // 32 texels of 2 bits, texel t in bits 2t+1:2t
-    for (unsigned row = 0; row < static_cast<unsigned>(settings.number("alert_rows", 0)); ++row)
-        for (unsigned w = 0; w < 8; ++w) {
-            uint64_t word = 0;
-            for (unsigned t = 0; t < 32; ++t) {
-                unsigned x = w * 32 + t;
-                unsigned texel = (x / 4 + row) % 9 == 0 ? 3 : ((x + 3 * row) % 13 == 0 ? 2 : ((x ^ row) % 17 == 0));
-                word |= static_cast<uint64_t>(texel) << (2 * t);
-            }
-            alert_words.push_back(word);
-        }
+    std::vector<uint64_t> alert_words = alert_pattern(static_cast<unsigned>(settings.number("alert_rows", 0)));
     for (size_t i = 0; i < alert_words.size(); ++i) {
         reference.base().write_register(0x8000 + 2 * i, static_cast<uint32_t>(alert_words[i]));
         reference.base().write_register(0x8000 + 2 * i + 1, static_cast<uint32_t>(alert_words[i] >> 32));
@@ -373,28 +343,35 @@ int main(int argc, char** argv) {
         if (!found[0].matched || !found[1].matched) return;
 
         // both eyes read one line table
-        if (found[0].source_frame != found[1].source_frame || found[0].serial != found[1].serial ||
-            found[0].world_masked != found[1].world_masked || found[0].layer_mask != found[1].layer_mask) {
+        bool frames_differ = !found[0].frame_ambiguous && !found[1].frame_ambiguous &&
+                             found[0].source_frame != found[1].source_frame;
+        bool poses_differ = !found[0].pose_ambiguous && !found[1].pose_ambiguous && found[0].serial != found[1].serial;
+        if (frames_differ || poses_differ || found[0].world_masked != found[1].world_masked ||
+            found[0].layer_mask != found[1].layer_mask) {
             char text[160];
             std::snprintf(text, sizeof text, "line %u: left frame %lld serial %d, right frame %lld serial %d", l.line,
                           (long long)found[0].source_frame, found[0].serial, (long long)found[1].source_frame,
                           found[1].serial);
             checks.fail("both eyes show one pose and one source frame", text);
         }
+        int pose_eye = found[0].pose_ambiguous ? 1 : 0;
+        int frame_eye = found[0].frame_ambiguous ? 1 : 0;
+        const LineFinding& posed = found[pose_eye];
+        const LineFinding& framed = found[frame_eye];
         if (schedule_log)
-            std::fprintf(schedule_log, "%u %d %d %u\n", l.line, found[0].serial < 0 ? 0 : found[0].serial,
+            std::fprintf(schedule_log, "%u %d %d %u\n", l.line, posed.serial < 0 ? 0 : posed.serial,
                          found[0].world_masked, found[0].layer_mask);
 
         // pose age at the last pixel of the later panel
-        if (found[0].serial >= 0 && !found[0].world_masked) {
-            const CommittedPose* pose = reference.pose_by_serial(found[0].serial, l.start_ps);
+        if (posed.serial >= 0 && !posed.world_masked && !posed.pose_ambiguous) {
+            const CommittedPose* pose = reference.pose_by_serial(posed.serial, l.start_ps);
             uint64_t end = std::max(l.end_ps, r.end_ps) + static_cast<uint64_t>(kPixelPs);
             if (pose) {
                 double age_ms = (end - pose->commit_ps) / 1e9;
                 Checks::Item& item = checks.item("no emitted pixel uses a pose of 2 ms or more");
                 if (age_ms >= 2.0) {
                     char text[96];
-                    std::snprintf(text, sizeof text, "line %u shows serial %d at %.3f ms", l.line, found[0].serial,
+                    std::snprintf(text, sizeof text, "line %u shows serial %d at %.3f ms", l.line, posed.serial,
                                   age_ms);
                     checks.fail(item.name, text);
                 }
@@ -409,33 +386,33 @@ int main(int argc, char** argv) {
             }
         }
 
-        // source frame per output frame
-        if (found[0].source_frame >= 0) {
+        // source frame per output frame, from the lines whose frame can be told
+        if (framed.source_frame >= 0 && !framed.frame_ambiguous) {
             auto& shown = frame_shown[left_frame_index];
-            if (shown.second && shown.first != found[0].source_frame) {
+            if (shown.second && shown.first != framed.source_frame) {
                 char text[96];
                 std::snprintf(text, sizeof text, "output frame %lld shows source frames %lld and %lld",
-                              (long long)left_frame_index, (long long)shown.first, (long long)found[0].source_frame);
+                              (long long)left_frame_index, (long long)shown.first, (long long)framed.source_frame);
                 checks.fail("one source frame per output frame", text);
             }
-            if (found[0].source_frame < last_shown) {
+            if (framed.source_frame < last_shown) {
                 char text[96];
-                std::snprintf(text, sizeof text, "source frame %lld after %lld", (long long)found[0].source_frame,
+                std::snprintf(text, sizeof text, "source frame %lld after %lld", (long long)framed.source_frame,
                               (long long)last_shown);
                 checks.fail("source frames shown in order", text);
             }
-            last_shown = std::max(last_shown, found[0].source_frame);
-            shown.first = found[0].source_frame;
+            last_shown = std::max(last_shown, framed.source_frame);
+            shown.first = framed.source_frame;
             ++shown.second;
             if (scene_restart_ps != UINT64_MAX && l.start_ps > scene_restart_ps &&
                 first_unmasked_after_return == UINT64_MAX &&
-                reference.frame_end(found[0].source_frame) > scene_restart_ps)
+                reference.frame_end(framed.source_frame) > scene_restart_ps)
                 first_unmasked_after_return = l.start_ps;
-        } else if (reference.base().registers().enabled(0)) {
+            preferred_frame = framed.source_frame;
+        } else if (framed.source_frame < 0 && reference.base().registers().enabled(0)) {
             ++scene_masked_lines;
         }
-        preferred_frame = found[0].source_frame;
-        preferred_serial = found[0].serial;
+        if (!posed.pose_ambiguous) preferred_serial = posed.serial;
         preferred_world_masked = found[0].world_masked;
         preferred_scene_mask = found[0].source_frame < 0;
     };
