@@ -25,21 +25,31 @@ uint32_t SpiTransfer::read_word(unsigned n) const {
 
 uint64_t SpiMaster::next_time() const {
     if (active_) return static_cast<uint64_t>(next_ps_);
-    if (queue_.empty()) return UINT64_MAX;
     uint64_t first = UINT64_MAX;
-    for (const auto& transfer : queue_) first = std::min(first, transfer.not_before_ps);
-    return std::max(static_cast<uint64_t>(next_ps_), first);
+    bool head_seen = false;
+    for (const auto& transfer : queue_) {
+        if (transfer.urgent) {
+            first = std::min(first, transfer.not_before_ps);
+        } else if (!head_seen) {
+            head_seen = true;
+            first = std::min(first, transfer.not_before_ps);
+        }
+    }
+    return first == UINT64_MAX ? first : std::max(static_cast<uint64_t>(next_ps_), first);
 }
 
-// Urgent transfers first, then queue order, among those whose time has come.
+// An urgent transfer whose time has come goes first. The others keep their queue order, so one
+// waiting for its time holds back those queued after it.
 int SpiMaster::eligible(uint64_t t_ps) const {
-    int pick = -1;
+    int head = -1;
     for (size_t i = 0; i < queue_.size(); ++i) {
-        if (queue_[i].not_before_ps > t_ps) continue;
-        if (queue_[i].urgent) return static_cast<int>(i);
-        if (pick < 0) pick = static_cast<int>(i);
+        if (queue_[i].urgent) {
+            if (queue_[i].not_before_ps <= t_ps) return static_cast<int>(i);
+        } else if (head < 0) {
+            head = static_cast<int>(i);
+        }
     }
-    return pick;
+    return head >= 0 && queue_[head].not_before_ps <= t_ps ? head : -1;
 }
 
 void SpiMaster::begin(uint64_t t_ps) {
