@@ -101,10 +101,12 @@ module hmd_scene_tiler (
   logic       msg_last;
   logic [2:0] msg_slot;
   logic [9:0] msg_y;
+  logic [1:0] msg_offset;
   logic [9:0] msg_offset_y;
 
   assign {msg_kind, msg_last, msg_slot, msg_y} = msg_data;
-  assign msg_offset_y = msg_y + 10'(~msg_y[1:0]);
+  assign msg_offset   = ~msg_y[1:0];
+  assign msg_offset_y = msg_y + 10'(msg_offset);
 
   // CONTROL
   logic drop_now;

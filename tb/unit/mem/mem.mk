@@ -1,14 +1,14 @@
 # Unit tests and out-of-context build of the memory side
-MEM_COMMON := $(addprefix rtl/common/,hmd_pkg.sv hmd_sync2.sv hmd_reset_sync.sv hmd_tmr_reg.sv hmd_async_fifo.sv \
-                hmd_secded_enc.sv hmd_secded_dec.sv hmd_dpram.sv)
-MEM_RTL    := $(addprefix rtl/mem/,hmd_mem_pkg.sv hmd_sdram_ctrl.sv hmd_sdram_port.sv)
+MEM_COMMON := rtl/common/hmd_pkg.sv $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/common/*.sv))
+MEM_RTL    := $(addprefix rtl/mem/,hmd_mem_pkg.sv hmd_sdram_ctrl.sv hmd_sdram_port.sv hmd_scene_capture.sv \
+                hmd_scene_tiler.sv hmd_frame_buffers.sv hmd_scene_writer.sv hmd_mem_system.sv)
 MEM_BUILD  := $(BUILD)/mem
 MEM_VFLAGS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --assert
 VERILATOR ?= verilator
 
-.PHONY: mem-test mem-test-port mem-test-model
+.PHONY: mem-test mem-test-port mem-test-model mem-test-system
 
-mem-test: mem-test-port mem-test-model
+mem-test: mem-test-port mem-test-model mem-test-system
 
 mem-test-port:
 	@mkdir -p $(MEM_BUILD)/port
@@ -24,3 +24,9 @@ mem-test-model:
 	@if $(MEM_BUILD)/model/sim >$(MEM_BUILD)/model/run.log 2>&1; then echo "FAIL mem-test-model: short tRCD not flagged"; exit 1; fi
 	@grep -q "violation.*tRCD" $(MEM_BUILD)/model/run.log || (echo "FAIL mem-test-model: no tRCD violation reported"; tail $(MEM_BUILD)/model/run.log; exit 1)
 	@echo "PASS mem-test-model: short tRCD flagged"
+
+mem-test-system:
+	@mkdir -p $(MEM_BUILD)/system
+	$(VERILATOR) $(MEM_VFLAGS) $(MEM_COMMON) $(MEM_RTL) tb/unit/mem/sdram_check_model.sv tb/unit/mem/tb_mem_system.sv \
+	  --top-module tb_mem_system --Mdir $(MEM_BUILD)/system -o sim >$(MEM_BUILD)/system/build.log 2>&1 || (tail -30 $(MEM_BUILD)/system/build.log; exit 1)
+	$(MEM_BUILD)/system/sim
