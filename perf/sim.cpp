@@ -192,9 +192,21 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
       int hit = -1;
       for (int w = 0; w < dir_[layer].ways(); ++w)
         if (dir_[layer].slots[size_t(base + w)].key == key) hit = base + w;
+      // One allocator per tag bank. When eye 0 allocated there in this clock,
+      // eye 1 missed in the same lookup and looks up again in the next clock.
+      int bank = (i & 1) | ((j & 1) << 1);
+      bool taken = eye == 1 && allocated_[layer][bank] == now;
       if (hit >= 0) {
+        if (taken && dir_[layer].slots[size_t(hit)].allocated == now) {
+          ++E.stall_alloc;
+          return false;
+        }
         plan[n++] = Plan{layer, hit, 0, key, false};
         continue;
+      }
+      if (taken) {
+        ++E.stall_alloc;
+        return false;
       }
       int v = victim(layer, base);
       if (v < 0) {
@@ -225,7 +237,9 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
       s.requester = uint8_t(warm ? 2 : eye);
       s.fill = ++requests_[pl.layer][pl.part];
       s.stamp[0] = s.stamp[1] = -1;
+      s.allocated = now;
       int i = pl.key & 255, j = (pl.key >> 8) & 255;
+      allocated_[pl.layer][(i & 1) | ((j & 1) << 1)] = now;
       MemRequest r;
       r.client = pl.layer;
       r.bank = (i >> 2) & 3;
@@ -736,13 +750,14 @@ std::string Sim::build_report() {
   }
 
   r += "== queue ==\n";
-  r += "eye  depth  mean   max  full-stall  set-stall  fifo-stall  head-wait  lead-wait\n";
+  r += "eye  depth  mean   max  full-stall  set-stall  fifo-stall  alloc-stall  head-wait  lead-wait\n";
   for (int e = 0; e < kEyes; ++e) {
     const Eye& E = eye_[e];
-    r += format("%3d  %5d  %5.1f  %4lld  %10lld  %9lld  %10lld  %9lld  %9lld\n", e,
+    r += format("%3d  %5d  %5.1f  %4lld  %10lld  %9lld  %10lld  %11lld  %9lld  %9lld\n", e,
                 cfg_.queue_depth, E.samples ? double(E.occupancy_sum) / double(E.samples) : 0.0,
                 (long long)E.occupancy_max, (long long)E.stall_queue, (long long)E.stall_set,
-                (long long)E.stall_fifo, (long long)E.head_wait, (long long)E.lead_wait);
+                (long long)E.stall_fifo, (long long)E.stall_alloc, (long long)E.head_wait,
+                (long long)E.lead_wait);
   }
   r += "miss fifo max";
   for (int layer = 0; layer < kLayers; ++layer)
@@ -767,8 +782,8 @@ std::string Sim::build_report() {
         }
       }
     underruns += count;
-    r += format("%3d  %5d  %9d  %12.2f  %7d\n", e, lines, count,
-                slack_min < INT64_MIN / 4 ? -1e9 : us(slack_min), worst);
+    std::string slack = slack_min < INT64_MIN / 4 ? "unfinished" : format("%.2f", us(slack_min));
+    r += format("%3d  %5d  %9d  %12s  %7d\n", e, lines, count, slack.c_str(), worst);
   }
 
   r += "== result ==\n";

@@ -17,6 +17,7 @@ struct Slot {
   int64_t fill = 0;        // completion count that makes the slot's data valid
   int64_t stamp[kEyes] = {-1, -1};
   int64_t recent = 0;
+  int64_t allocated = -1;  // time units of the allocation
 };
 
 class Directory {
@@ -78,6 +79,7 @@ class Sim {
     int64_t stall_queue = 0;
     int64_t stall_set = 0;
     int64_t stall_fifo = 0;
+    int64_t stall_alloc = 0;
     int64_t head_wait = 0;
     int64_t lead_wait = 0;
   };
@@ -141,6 +143,7 @@ class Sim {
   int64_t complete_seen_[kLayers][kParts] = {};
   std::deque<std::pair<int64_t, int64_t>> visible_[kLayers][kParts];
   size_t fifo_max_[kLayers][kParts] = {};
+  int64_t allocated_[kLayers][4] = {};  // last allocation per tag bank
 
   // STATISTICS
   struct FrameStats {
