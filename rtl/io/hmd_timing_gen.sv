@@ -4,7 +4,7 @@ module hmd_timing_gen
 (
   input  logic        clk,              // clk_pix
   input  logic        rst,
-  input  logic [9:0]  active_lines,     // TEST_VLINES, taken at the end of each frame
+  input  logic [9:0]  active_lines,     // TEST_VLINES, taken in line 0 and at the end of a frame
   output logic [10:0] h,                // 0 is the first active pixel
   output logic [9:0]  v,                // 0 is the first active line
   output logic [9:0]  v_active,         // active lines of the running frame
@@ -32,7 +32,8 @@ module hmd_timing_gen
 
   assign lines_request = (active_lines == '0 || active_lines > 10'(V_ACTIVE)) ? 10'(V_ACTIVE)
                                                                               : active_lines;
-  assign lines_next    = frame_end ? lines_request : v_active;
+  // Line 0 lies below any line count, so the count can change there without cutting the frame.
+  assign lines_next    = (frame_end || v == '0) ? lines_request : v_active;
 
   hmd_tmr_reg #(.W(11)) h_reg (
     .clk, .rst, .en(1'b1), .d(h_next), .q(h), .mismatch(mismatch[0])

@@ -1,0 +1,40 @@
+# rules of the I/O, host and top-level unit tests
+IO_BUILD   := $(BUILD)/io
+IO_COMMON  := rtl/common/hmd_pkg.sv rtl/common/hmd_sync2.sv rtl/common/hmd_reset_sync.sv \
+              rtl/common/hmd_tmr_reg.sv rtl/common/hmd_dpram.sv
+IO_VFLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style
+IO_PRIMS   := $(wildcard tb/primitives/*.v)
+
+IO_LVDS_RTL    := rtl/io/hmd_scene_align.sv rtl/io/hmd_scene_rx.sv rtl/io/hmd_panel_tx.sv
+IO_SCANOUT_RTL := rtl/io/hmd_word_sync.sv rtl/io/hmd_timing_gen.sv rtl/io/hmd_line_buffer.sv \
+                  rtl/io/hmd_scanout.sv
+IO_HOST_RTL    := rtl/host/hmd_spi_slave.sv rtl/host/hmd_bus_master.sv rtl/host/hmd_host_regs.sv \
+                  rtl/host/hmd_host.sv
+
+.PHONY: io-test io-lvds-test io-scanout-test io-host-test io-pins-test io-synth
+
+io-test: io-host-test io-lvds-test io-scanout-test io-pins-test
+
+$(IO_BUILD)/host/Vtb: $(IO_COMMON) $(IO_HOST_RTL) tb/unit/io/tb_host.sv
+	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/host/obj $^ --top-module tb_host -o ../Vtb
+
+io-host-test: $(IO_BUILD)/host/Vtb
+	$< | tee $(IO_BUILD)/host/run.log
+	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/host/run.log
+
+$(IO_BUILD)/lvds/Vtb: $(IO_COMMON) $(IO_PRIMS) $(IO_LVDS_RTL) tb/unit/io/tb_lvds_loop.sv
+	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/lvds/obj $^ --top-module tb_lvds_loop -o ../Vtb
+
+# One run per word phase that the receiver has to find.
+io-lvds-test: $(IO_BUILD)/lvds/Vtb
+	rm -f $(IO_BUILD)/lvds/run.log
+	for phase in 0 1 2 3 4 5 6; do $< +delay_bits=$$phase >> $(IO_BUILD)/lvds/run.log || exit 1; done
+	grep "^tb_lvds_loop\|FAIL" $(IO_BUILD)/lvds/run.log
+	test $$(grep -c "^1 passed, 0 failed" $(IO_BUILD)/lvds/run.log) -eq 7
+
+$(IO_BUILD)/scanout/Vtb: $(IO_COMMON) $(IO_SCANOUT_RTL) tb/unit/io/tb_scanout.sv
+	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/scanout/obj $^ --top-module tb_scanout -o ../Vtb
+
+io-scanout-test: $(IO_BUILD)/scanout/Vtb
+	$< | tee $(IO_BUILD)/scanout/run.log
+	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/scanout/run.log
