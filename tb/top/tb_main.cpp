@@ -507,13 +507,15 @@ int main(int argc, char** argv) {
                 first.label = "ID at release";
                 first.done = [&](const SpiTransfer& x) {
                     uint32_t word = x.read_word(0);
-                    if (word != kId && word != 0xFFFFFFFFu) {
+                    // Not taken shows as an undriven line (all ones) or as the zeros of a port that
+                    // came out of reset with the chip select already low.
+                    if (word != kId && word != 0xFFFFFFFFu && word != 0) {
                         char text[64];
                         std::snprintf(text, sizeof text, "read 0x%08x", word);
                         checks.fail("transfer at the board reset release is taken whole or not at all", text);
                     } else {
                         checks.pass("transfer at the board reset release is taken whole or not at all",
-                                    word == kId ? "taken" : "ignored");
+                                    word == kId ? "taken" : word ? "ignored, spi_miso undriven" : "ignored, zeros");
                     }
                 };
                 spi.queue(std::move(first));
@@ -543,6 +545,10 @@ int main(int argc, char** argv) {
     uint64_t dq_wake = UINT64_MAX;
     uint8_t panel_l = 0, panel_r = 0;
 
+    // The initial blocks run at time zero, before any input moves.
+    context->time(0);
+    top->eval();
+
     // EVENT LOOP
     while (!finished && now < max_ps && !context->gotFinish()) {
         uint64_t t = static_cast<uint64_t>(osc_next);
@@ -552,6 +558,8 @@ int main(int argc, char** argv) {
         t = std::min(t, dq_wake);
         if (!deliveries.empty()) t = std::min(t, deliveries.front().first);
         if (top->eventsPending()) t = std::min<uint64_t>(t, top->nextTimeSlot());
+        // a source whose time has passed (an SPI transfer that waited for its turn) acts now
+        t = std::max(t, now);
         now = t;
         context->time(t);
 
@@ -562,9 +570,9 @@ int main(int argc, char** argv) {
         }
         while (scene.next_time() == t) scene.step();
         ports::scene(top.get(), scene.pins());
-        if (spi.next_time() == t) spi.step(t, ports::spi_miso(top.get()));
+        if (spi.next_time() <= t) spi.step(t, ports::spi_miso(top.get()));
         ports::spi(top.get(), spi.cs_n, spi.sck, spi.mosi);
-        while (timers.next() == t) {
+        while (timers.next() <= t) {
             auto f = std::move(timers.events.begin()->second);
             timers.events.erase(timers.events.begin());
             f();
