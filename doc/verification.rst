@@ -192,8 +192,10 @@ Commands
 =====================  ===============================================================
 Command                Runs
 =====================  ===============================================================
-``make sim``           model unit tests, cross-checks and the short-frame cases base,
-                       stale_tiles, separation, reset and loss (CI)
+``make sim``           model unit tests, cross-checks, the line check self-test and
+                       the short-frame cases base, stale_tiles, separation, reset
+                       and loss (CI)
+``make sim-standin``   the reset case on the stand-in top, harness checks only
 ``make sim-full``      one 1024 x 768 frame (outside CI)
 ``make sim-mutant``    the base case against the mutant model, expected to fail
 ``make sim-xassign``   the base case built with ``--x-assign unique`` and
@@ -203,7 +205,7 @@ Command                Runs
 Results
 -------
 
-Runs of this revision, ``make sim-units BUILD=build``:
+Runs of this revision, ``make sim-units BUILD=build`` and ``make sim-standin BUILD=build``:
 
 =====================  ===========================================  ========
 Test                   Result                                       Time
@@ -214,9 +216,16 @@ loopback               42 lines, 0 differ, 0 panel errors           2.5 s
 crosscheck             no violation, 12,261 words read back, 0      0.2 s
                        differ; fails at 0 and 1 ns and at 8 ns of
                        round trip, passes from 2 to 7 ns
-spicheck               0 passed, 4 failed: every read returns its   0.02 s
-                       data one byte late (``ID`` reads
-                       0x00484D44, 0x01...)
+spicheck               4 passed, 0 failed (``ID``, counters, write  0.02 s
+                       and read back, the read in the first clock
+                       after a reset)
+refcheck               192 lines found with the schedule they were  0.2 s
+                       rendered with (35 partly ambiguous), and
+                       171 of 192 rejected against the mutant model
+sim-standin            reset case on the stand-in: SDRAM timing,    36 s
+                       panel format and skew, eye agreement and
+                       the transfer at the release pass (13.6 ms
+                       simulated, 2.0 s per simulated ms)
 =====================  ===========================================  ========
 
 The capture window of the cross-check agrees with the arithmetic. With the
@@ -224,18 +233,37 @@ part's clock inverted through the ODDR and the read captured CAS latency
 plus one clock after the command, the round trip must lie between
 0.5 x 8.33 - 2.7 = 1.5 ns and 1.5 x 8.33 - 5.4 = 7.1 ns.
 
+The stand-in (tb/top/standin_top.sv) has the pins of ``hmd_top`` but loops
+the scene back to both panels, so its pixel check and its counters (tied
+to constants) fail by construction, and only the harness checks listed
+above are required of it. It found four faults of the harness that are now
+fixed: an asynchronous reset held low from time zero had no edge (the
+builds use ``--x-initial-edge``), the SPI queue let a write overtake a
+delayed read and land during reset, the first panel word after a restart
+gave a false sync edge, and the design was first evaluated after time zero.
+
+On the stand-in the read whose ``spi_cs_n`` falls at the board reset release
+returns zeros: the port leaves reset with the chip select already low and
+drives ``spi_miso`` low for a transfer it does not take.
+doc/interface.rst does not say what ``spi_miso`` does then. The check
+accepts all ones or all zeros as not taken.
+
 The top-level cases have not run: ``rtl/top/hmd_top.sv`` is not in this
-revision, so ``make sim`` stops with that message. The port names in
-tb/top/ports.h are those of doc/interface.rst where it names them, and
-assumed elsewhere. The run time of a short frame, the underrun and split
-counts and the mutant result are not yet measured.
+revision, so ``make sim`` stops with that message after the unit tests.
+The port names in tb/top/ports.h are those of doc/interface.rst where it
+names them, and assumed elsewhere. The run time of a short frame on the
+design, the underrun and split counts and the result of ``make
+sim-mutant`` are not yet measured. On the stand-in a case takes about
+6 ms of simulated configuration (mesh rows over SPI) before the first
+checked frame.
 
 Known limits
 ------------
 
-* The schedule is found from the picture. Where two candidates give the
-  same line (a held pose, a layer at zero alpha) the check cannot tell
-  them apart, so the pose-age rule is only as strong as the pose motion of
+* The schedule is found from the picture. A line whose frame or pose
+  another candidate reproduces (footprint outside the source, scene
+  masked, a held pose) is marked ambiguous and left out of the frame and
+  pose rules, so the pose-age rule is only as strong as the pose motion of
   the case. stale_tiles holds the pose, and its pose age is not checked.
 * Only the scene and alert layers are shown. The sensor and symbology ports
   are held idle, so their capture, writers and caches are not exercised.
