@@ -147,26 +147,33 @@ full          one whole 1024 x 768 frame, all meshes and the whole alert    B2, 
 Unit and cross-checks
 ---------------------
 
-====================  ==============================================================  ========
-Test                  What it shows                                                   Target
-====================  ==============================================================  ========
-tb/models/            legal traffic with data read back raises no violation, and one  sim-units
-sdram_test.cpp        too-early command per rule raises exactly one: tRCD, tRP, tRC,
-                      tRAS, tRRD, tWR, tDAL, READ auto precharge, tRFC, tMRD, refresh
-                      with a bank open, burst cut, read-write collision, wrong mode,
-                      refresh rate, power-up wait, incomplete initialization, DQ
-                      contention, read window
-tb/models/            source into receiver with drift and a cut first word, a stopped  sim-units
-video_test.cpp        source, a flipped bit that must be seen, the SPWG mapping
-tb/top/               scene source through PLL, IDDR71B, word alignment and ODDR71B    sim-units
-lvds_loopback.sv      models back into the receiver, every pixel compared
-tb/top/               the design's ``hmd_sdram_ctrl`` writes and reads back 1536       sim-units
-sdram_crosscheck.sv   tiles through the SDRAM model, then must fail with a 1 ns round
-                      trip
-tb/top/               the design's ``hmd_host`` against the SPI master: ``ID``,        sim-units
-spi_crosscheck.sv     counters, write and read back, a reset in mid-transfer, a read
-                      whose ``spi_cs_n`` falls in the first clock after the release
-====================  ==============================================================  ========
+All run under ``make sim-units``.
+
+=====================  =============================================================
+Test                   What it shows
+=====================  =============================================================
+sdram_test.cpp         Legal traffic with data read back raises no violation, and
+(tb/models)            one too-early command per rule raises exactly one: tRCD,
+                       tRP, tRC, tRAS, tRRD, tWR, tDAL, READ auto precharge, tRFC,
+                       tMRD, refresh with a bank open, burst cut, read-write
+                       collision, wrong mode, refresh rate, power-up wait,
+                       incomplete initialization, DQ contention, read window.
+video_test.cpp         Source into receiver with drift and a cut first word, a
+(tb/models)            stopped source, a flipped bit that must be seen, the SPWG
+                       mapping.
+lvds_loopback.sv       Scene source through the PLL, IDDR71B, word alignment and
+(tb/top)               ODDR71B models back into the receiver, every pixel compared.
+sdram_crosscheck.sv    The design's ``hmd_sdram_ctrl`` writes and reads back 1536
+(tb/top)               tiles through the SDRAM model, then must fail with a 1 ns
+                       round trip.
+spi_crosscheck.sv      The design's ``hmd_host`` against the SPI master: ``ID``,
+(tb/top)               counters, write and read back, a reset in mid-transfer, a
+                       read whose ``spi_cs_n`` falls in the first clock after the
+                       release.
+refcheck_main.cpp      Lines rendered by the model under a known schedule (frames,
+(tb/top)               poses, masked lines) are found again by the line check, and
+                       the build against the mutant model must reject them.
+=====================  =============================================================
 
 Resets
 ------
