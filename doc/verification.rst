@@ -214,26 +214,25 @@ Results
 
 Runs of this revision, ``make sim-units BUILD=build`` and ``make sim-standin BUILD=build``:
 
-=====================  ===========================================  ========
-Test                   Result                                       Time
-=====================  ===========================================  ========
-sdram_test             22 passed, 0 failed                          0.3 s
-video_test             5 passed, 0 failed                           0.5 s
-loopback               42 lines, 0 differ, 0 panel errors           2.5 s
-crosscheck             no violation, 12,261 words read back, 0      0.2 s
-                       differ; fails at 0 and 1 ns and at 8 ns of
-                       round trip, passes from 2 to 7 ns
-spicheck               4 passed, 0 failed (``ID``, counters, write  0.02 s
-                       and read back, the read in the first clock
-                       after a reset)
-refcheck               192 lines found with the schedule they were  0.2 s
-                       rendered with (35 partly ambiguous), and
-                       171 of 192 rejected against the mutant model
-sim-standin            reset case on the stand-in: SDRAM timing,    36 s
-                       panel format and skew, eye agreement and
-                       the transfer at the release pass (13.6 ms
-                       simulated, 2.0 s per simulated ms)
-=====================  ===========================================  ========
+=============  ====================================================  ======
+Test           Result                                                Time
+=============  ====================================================  ======
+sdram_test     22 passed, 0 failed                                   0.3 s
+video_test     5 passed, 0 failed                                    0.5 s
+loopback       42 lines, 0 differ, 0 panel errors                    2.5 s
+crosscheck     no violation, 12,261 words read back, 0 differ.       0.2 s
+               Fails at 0, 1 and 8 ns of round trip, passes from 2
+               to 7 ns
+spicheck       4 passed, 0 failed (``ID``, counters, write and read  0.02 s
+               back, the read in the first clock after a reset)
+refcheck       192 lines found with the schedule they were rendered  0.2 s
+               with (35 partly ambiguous). Against the mutant model
+               171 of 192 are rejected
+sim-standin    reset case on the stand-in: SDRAM timing, panel       36 s
+               format and skew, eye agreement and the transfer at
+               the release pass (13.6 ms simulated, 2.0 s per
+               simulated ms)
+=============  ====================================================  ======
 
 The capture window of the cross-check agrees with the arithmetic. With the
 part's clock inverted through the ODDR and the read captured CAS latency
