@@ -31,7 +31,8 @@ package hmd_mem_pkg;
                                            input logic [7:0] i, input logic [7:0] j);
     tile_addr_t a;
     a.bank   = i[3:2];
-    a.row    = 12'(row_base(layer)) + 12'(buffer) * 12'(buffer_rows(layer)) + 12'(j);
+    a.row    = 12'(row_base(layer)) + (buffer[0] ? 12'(buffer_rows(layer)) : 12'd0) +
+               (buffer[1] ? 12'(2 * buffer_rows(layer)) : 12'd0) + 12'(j);
     a.column = (layer == 0) ? {i[7:4], i[1]} : {1'b0, i[6:4], i[1]};
     return a;
   endfunction

@@ -118,6 +118,7 @@ module hmd_scene_tiler (
     logic [2:0] fill;
 
     n             = s;
+    fill          = '0;
     msg_ready     = 1'b0;
     frame_alloc   = 1'b0;
     frame_publish = 1'b0;
@@ -245,19 +246,18 @@ module hmd_scene_tiler (
     ecc_uncorrectable <= s.p2.valid && !s.p2.zero && double_err;
   end
 
-  // TILE QUEUES, four tiles per part
-  logic [63:0] tiles [2][16];
+  // TILE QUEUES, four tiles per part in distributed RAM
+  for (genvar q = 0; q < 2; q++) begin : g_part
+    logic [63:0] tiles [16];
+    logic [63:0] pair;
 
-  always_ff @(posedge clk)
-    if (s.p3.valid) tiles[s.p3.part][{s.p3.entry, s.p3.row}] <= word;
+    always_ff @(posedge clk)
+      if (s.p3.valid && s.p3.part == q[0]) tiles[{s.p3.entry, s.p3.row}] <= word;
 
-  always_comb
-    for (int q = 0; q < 2; q++) begin
-      logic [63:0] pair;
-      wr_req_valid[q] = !rst && s.pending[q].iptr != s.pending[q].cptr;
-      wr_req_addr[q]  = s.pending[q].addr[s.pending[q].iptr[1:0]];
-      pair            = tiles[q][{s.pending[q].dptr[1:0], wr_word[q][2:1]}];
-      wr_data[q]      = wr_word[q][0] ? pair[63:32] : pair[31:0];
-    end
+    assign pair            = tiles[{s.pending[q].dptr[1:0], wr_word[q][2:1]}];
+    assign wr_data[q]      = wr_word[q][0] ? pair[63:32] : pair[31:0];
+    assign wr_req_valid[q] = !rst && s.pending[q].iptr != s.pending[q].cptr;
+    assign wr_req_addr[q]  = s.pending[q].addr[s.pending[q].iptr[1:0]];
+  end
 
 endmodule

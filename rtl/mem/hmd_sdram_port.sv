@@ -119,16 +119,18 @@ module hmd_sdram_port #(
     writers_urgent = wr_req_valid & wr_urgent;
   end
 
-  function automatic logic [CLIENT_W:0] round_robin(input logic [15:0] candidates, input int count,
+  // first candidate above the last grant, else the first candidate
+  function automatic logic [CLIENT_W:0] round_robin(input logic [15:0] candidates,
                                                     input logic [CLIENT_W-1:0] last);
-    logic [CLIENT_W:0] result;
-    int idx;
-    result = '0;
-    for (int k = count; k >= 1; k--) begin
-      idx = (int'(last) + k) % count;
-      if (candidates[idx]) result = {1'b1, CLIENT_W'(idx)};
-    end
-    return result;
+    logic [CLIENT_W:0] first, above;
+    first = '0;
+    above = '0;
+    for (int idx = 15; idx >= 0; idx--)
+      if (candidates[idx]) begin
+        first = {1'b1, CLIENT_W'(idx)};
+        if (idx > int'(last)) above = {1'b1, CLIENT_W'(idx)};
+      end
+    return above[CLIENT_W] ? above : first;
   endfunction
 
   always_comb begin
@@ -136,12 +138,12 @@ module hmd_sdram_port #(
     pick_fill = 1'b0;
     choice    = '0;
     if (writers_urgent != '0) begin
-      choice = round_robin(16'(writers_urgent), NUM_WRITERS, s.last_writer);
+      choice = round_robin(16'(writers_urgent), s.last_writer);
     end else if (miss_held != '0) begin
-      choice    = round_robin(16'(miss_held), NUM_LAYERS, s.last_fill);
+      choice    = round_robin(16'(miss_held), s.last_fill);
       pick_fill = 1'b1;
     end else if (wr_req_valid != '0) begin
-      choice = round_robin(16'(wr_req_valid), NUM_WRITERS, s.last_writer);
+      choice = round_robin(16'(wr_req_valid), s.last_writer);
     end
     pick_any    = choice[CLIENT_W];
     pick_client = choice[CLIENT_W-1:0];

@@ -30,3 +30,20 @@ mem-test-system:
 	$(VERILATOR) $(MEM_VFLAGS) $(MEM_COMMON) $(MEM_RTL) tb/unit/mem/sdram_check_model.sv tb/unit/mem/tb_mem_system.sv \
 	  --top-module tb_mem_system --Mdir $(MEM_BUILD)/system -o sim >$(MEM_BUILD)/system/build.log 2>&1 || (tail -30 $(MEM_BUILD)/system/build.log; exit 1)
 	$(MEM_BUILD)/system/sim
+
+# Out-of-context synthesis, placement and timing of hmd_mem_system, outside CI. The SECDED
+# loops of the 64-bit staging words need more than slang's default unroll limit.
+MEM_OOC  := $(MEM_BUILD)/ooc
+MEM_SEED ?= 1
+
+.PHONY: mem-ooc
+
+mem-ooc:
+	@mkdir -p $(MEM_OOC)
+	env TMPDIR=/tmp yosys -q -l $(MEM_OOC)/synth.log -p "read_slang --unroll-limit=200000 $(MEM_COMMON) $(MEM_RTL) \
+	  --top hmd_mem_system; synth_ecp5 -nowidelut -top hmd_mem_system -json $(MEM_OOC)/hmd_mem_system.json; \
+	  tee -q -o $(MEM_OOC)/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(MEM_OOC)/hmd_mem_system.json --out-of-context \
+	  --pre-pack tb/unit/mem/mem_clocks.py --placer static --seed $(MEM_SEED) \
+	  --report $(MEM_OOC)/report-seed$(MEM_SEED).json -l $(MEM_OOC)/pnr-seed$(MEM_SEED).log -q || true
+	$(PYTHON) scripts/check_timing.py $(MEM_OOC)/report-seed$(MEM_SEED).json tb/unit/mem/mem_clocks.csv
