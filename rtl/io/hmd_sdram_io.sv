@@ -31,34 +31,50 @@ module hmd_sdram_io (
     .SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(pad_clk)
   );
 
-  // OUTPUT REGISTERS
-  // Every register below must be packed into its I/O cell, so each pad has its own copy and
-  // synthesis must not share one between pads.
-  (* syn_useioff = 1, keep = 1 *) logic        cs_q, ras_q, cas_q, we_q, dqm_q;
-  (* syn_useioff = 1, keep = 1 *) logic [1:0]  ba_q;
-  (* syn_useioff = 1, keep = 1 *) logic [11:0] a_q;
-  (* syn_useioff = 1, keep = 1 *) logic [31:0] dq_q;
-  (* syn_useioff = 1, keep = 1 *) logic [31:0] tristate_q;   // 1 releases the pad
-  (* syn_useioff = 1, keep = 1 *) logic [31:0] dq_in_q;
+  // I/O CELL REGISTERS
+  // Every register here is an instantiated I/O cell flop, one for each pad, so that synthesis
+  // neither shares one between pads nor puts logic between the flop and its pad.
+  logic [4:0] command_in, command_pad;
+  logic [1:0] ba_pad;
+  logic [11:0] a_pad;
 
-  always_ff @(posedge clk) begin
-    {cs_q, ras_q, cas_q, we_q} <= {cs_n, ras_n, cas_n, we_n};
-    ba_q       <= ba;
-    a_q        <= a;
-    dqm_q      <= dqm;
-    dq_q       <= dq_o;
-    tristate_q <= ~dq_oe;
-    dq_in_q    <= pad_dq;
+  assign command_in = {cs_n, ras_n, cas_n, we_n, dqm};
+  assign {pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n, pad_dqm} = command_pad;
+  assign pad_ba = ba_pad;
+  assign pad_a  = a_pad;
+
+  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : gen_command
+    OFS1P3DX #(.GSR("DISABLED")) command_reg (
+      .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(command_in[bit_index]), .Q(command_pad[bit_index])
+    );
   end
 
-  assign {pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n} = {cs_q, ras_q, cas_q, we_q};
-  assign pad_ba  = ba_q;
-  assign pad_a   = a_q;
-  assign pad_dqm = dqm_q;
-  assign dq_i    = dq_in_q;
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : gen_ba
+    OFS1P3DX #(.GSR("DISABLED")) ba_reg (
+      .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(ba[bit_index]), .Q(ba_pad[bit_index])
+    );
+  end
 
+  for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : gen_a
+    OFS1P3DX #(.GSR("DISABLED")) a_reg (
+      .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(a[bit_index]), .Q(a_pad[bit_index])
+    );
+  end
+
+  // The tristate flop holds 1 for a released pad, as the pad's T input expects.
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : gen_dq
-    assign pad_dq[bit_index] = tristate_q[bit_index] ? 1'bz : dq_q[bit_index];
+    logic data_q, release_q, pad_in;
+
+    OFS1P3DX #(.GSR("DISABLED")) data_reg (
+      .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(dq_o[bit_index]), .Q(data_q)
+    );
+    OFS1P3BX #(.GSR("DISABLED")) release_reg (
+      .SCLK(clk), .SP(1'b1), .PD(1'b0), .D(!dq_oe[bit_index]), .Q(release_q)
+    );
+    BB pad (.I(data_q), .T(release_q), .O(pad_in), .B(pad_dq[bit_index]));
+    IFS1P3DX #(.GSR("DISABLED")) capture_reg (
+      .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad_in), .Q(dq_i[bit_index])
+    );
   end
 
 endmodule

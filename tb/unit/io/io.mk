@@ -11,7 +11,7 @@ IO_SCANOUT_RTL := rtl/io/hmd_word_sync.sv rtl/io/hmd_timing_gen.sv rtl/io/hmd_li
 IO_HOST_RTL    := rtl/host/hmd_spi_slave.sv rtl/host/hmd_bus_master.sv rtl/host/hmd_host_regs.sv \
                   rtl/host/hmd_host.sv
 
-.PHONY: io-test io-lvds-test io-scanout-test io-host-test io-pins-test io-synth
+.PHONY: io-test io-lvds-test io-scanout-test io-host-test io-pins-test io-pins-placed
 
 io-test: io-host-test io-lvds-test io-scanout-test io-pins-test
 
@@ -38,3 +38,18 @@ $(IO_BUILD)/scanout/Vtb: $(IO_COMMON) $(IO_SCANOUT_RTL) tb/unit/io/tb_scanout.sv
 io-scanout-test: $(IO_BUILD)/scanout/Vtb
 	$< | tee $(IO_BUILD)/scanout/run.log
 	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/scanout/run.log
+
+# The pin check passes on the constraints and fails, with every planted fault named, on the bad copy.
+io-pins-test:
+	@mkdir -p $(IO_BUILD)/pins
+	$(PYTHON) scripts/check_pins.py constraints/hmd_top.lpf
+	! $(PYTHON) scripts/check_pins.py tests/cases/pins/bad_hmd_top.lpf > $(IO_BUILD)/pins/bad.log
+	cat $(IO_BUILD)/pins/bad.log
+	while IFS= read -r expected; do \
+	  grep -qF "$$expected" $(IO_BUILD)/pins/bad.log || { echo "pins: not reported: $$expected"; exit 1; }; \
+	done < tests/cases/pins/bad_hmd_top.expect
+	@echo "pins: bad LPF rejected with every planted fault"
+
+# Pins of a placed design: make io-pins-placed PLACED=build/pnr/seed1/routed.json
+io-pins-placed:
+	$(PYTHON) scripts/check_pins.py constraints/hmd_top.lpf --placed $(PLACED)

@@ -1,0 +1,13 @@
+// Behavioral model of the bidirectional pad buffer, T high releases the pad.
+`timescale 1ns / 1ps
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
