@@ -58,6 +58,8 @@ module hmd_scene_tiler (
   } pending_t;
 
   typedef struct packed {
+    logic        msg_valid;
+    logic [15:0] msg_data;
     phase_t      phase;
     logic        frame_active;
     logic [1:0]  buffer;
@@ -104,7 +106,7 @@ module hmd_scene_tiler (
   logic [1:0] msg_offset;
   logic [9:0] msg_offset_y;
 
-  assign {msg_kind, msg_last, msg_slot, msg_y} = msg_data;
+  assign {msg_kind, msg_last, msg_slot, msg_y} = s.msg_data;
   assign msg_offset   = ~msg_y[1:0];
   assign msg_offset_y = msg_y + 10'(msg_offset);
 
@@ -119,7 +121,6 @@ module hmd_scene_tiler (
 
     n             = s;
     fill          = '0;
-    msg_ready     = 1'b0;
     frame_alloc   = 1'b0;
     frame_publish = 1'b0;
     frame_drop    = 1'b0;
@@ -145,8 +146,8 @@ module hmd_scene_tiler (
         if (drop_now) begin
           frame_drop     = 1'b1;
           n.frame_active = 1'b0;
-        end else if (msg_valid) begin
-          msg_ready = 1'b1;
+        end else if (s.msg_valid) begin
+          n.msg_valid = 1'b0;
           if (msg_kind == MSG_ABORT) begin
             if (s.frame_active) begin
               frame_drop     = 1'b1;
@@ -217,6 +218,13 @@ module hmd_scene_tiler (
       default: n.phase = PH_IDLE;
     endcase
 
+    // message register, refilled the clock after the held message is used
+    msg_ready = !rst && !s.msg_valid;
+    if (msg_valid && msg_ready) begin
+      n.msg_valid = 1'b1;
+      n.msg_data  = msg_data;
+    end
+
     if (start_line) begin
       n.phase    = PH_LINE;
       n.cur_y    = msg_y;
@@ -230,7 +238,7 @@ module hmd_scene_tiler (
   end
 
   // Staging is behind by more than the line in hand
-  assign wr_urgent = {2{s.phase == PH_LINE && msg_valid}};
+  assign wr_urgent = {2{s.phase == PH_LINE && s.msg_valid}};
 
   // DECODE
   logic [71:0] code;

@@ -144,7 +144,7 @@ module hmd_sdram_ctrl #(
   assign act_now = (s.phase == PH_RUN) && !col_now && !s.refresh_due && s.a_valid && !s.c_valid &&
                    (s.bank_wait[a_view.bank] == '0) && (s.rrd_wait == '0) && (s.wait_count == '0);
 
-  assign req_ready = !rst && (s.phase == PH_RUN) && (!s.a_valid || act_now);
+  assign req_ready = !rst && (s.phase == PH_RUN) && !s.a_valid;
   assign init_done = (s.phase == PH_RUN);
 
   // WRITE DATA REQUEST
