@@ -209,7 +209,14 @@ def check_placed(path, lpf, ports, balls, by_site, errors):
     modules = design.get("modules", {})
     if len(modules) != 1:
         raise PinError(f"{path}: expected one module, found {len(modules)}")
-    cells = next(iter(modules.values())).get("cells", {})
+    module = next(iter(modules.values()))
+    cells = module.get("cells", {})
+    port_of_bit = {}
+    for name, port in module.get("ports", {}).items():
+        bits = port.get("bits", [])
+        offset = port.get("offset", 0)
+        for index, bit in enumerate(bits):
+            port_of_bit[bit] = name if len(bits) == 1 else f"{name}[{index + offset}]"
     assignment = {}
     for name, cell in cells.items():
         if cell.get("type") != "TRELLIS_IO":
@@ -224,7 +231,11 @@ def check_placed(path, lpf, ports, balls, by_site, errors):
             continue
         col, row, pio = int(match.group(1)), int(match.group(2)), match.group(3)
         ball = by_site.get((row, col, pio))
-        port = name.split("$")[0]
+        pad_bits = cell.get("connections", {}).get("B", [])
+        port = port_of_bit.get(pad_bits[0]) if pad_bits else None
+        if port is None:
+            errors.append(f"placed: I/O cell {name} drives no top-level port")
+            continue
         io_type = cell.get("attributes", {}).get("IO_TYPE") or cell.get("parameters", {}).get("IO_TYPE")
         if ball is None:
             errors.append(f"placed: {port} at {bel}, which is not a bonded ball")

@@ -13,8 +13,8 @@ module hmd_port_monitor #(
 );
 
   // CAPTURE (port_clk)
-  (* syn_useioff = 1 *) logic [DATA_W-1:0] data_q;
-  (* syn_useioff = 1 *) logic              hsync_q, vsync_q, de_q;
+  logic [DATA_W-1:0] data_q;
+  logic              hsync_q, vsync_q, de_q;
   // This domain has no reset, so its registers start from their initial values.
   logic [DATA_W-1:0] seen_high = '0, seen_low = '0;
   logic              vsync_last = 1'b1, frame_ok = 1'b0, clock_toggle = 1'b0;

@@ -52,4 +52,13 @@ io-pins-test:
 
 # Pins of a placed design: make io-pins-placed PLACED=build/pnr/seed1/routed.json
 io-pins-placed:
+	@mkdir -p $(IO_BUILD)/pins
 	$(PYTHON) scripts/check_pins.py constraints/hmd_top.lpf --placed $(PLACED)
+	$(PYTHON) -c "import json, sys; d = json.load(open('$(PLACED)')); m = next(iter(d['modules'].values())); \
+	  c = [c for n, c in m['cells'].items() if n.startswith('lpanel_clk_p') and c['type'] == 'TRELLIS_IO'][0]; \
+	  c['attributes']['NEXTPNR_BEL'] = c['attributes']['NEXTPNR_BEL'][:-1] + 'B'; \
+	  json.dump(d, open('$(IO_BUILD)/pins/bad_placed.json', 'w'))"
+	! $(PYTHON) scripts/check_pins.py constraints/hmd_top.lpf --placed $(IO_BUILD)/pins/bad_placed.json \
+	  > $(IO_BUILD)/pins/bad_placed.log
+	grep -q "placed: LVDS output lpanel_clk_p" $(IO_BUILD)/pins/bad_placed.log
+	@echo "pins: placed design with a panel clock moved to its B pad rejected"
