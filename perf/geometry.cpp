@@ -157,6 +157,29 @@ bool load_case(const std::string& dir, Case& out, std::string& error) {
     return false;
   }
 
+  // The schedule names the pose serial of every output line.
+  std::ifstream schedule(dir + "/schedule.txt");
+  while (schedule && std::getline(schedule, line)) {
+    if (line.find_first_not_of(" \t\r") == std::string::npos) continue;
+    std::istringstream in(line);
+    long y, serial;
+    if (!(in >> y >> serial) || y != long(out.schedule.size())) {
+      error = "schedule.txt: unparsed line '" + line + "'";
+      return false;
+    }
+    size_t k = 0;
+    while (k < out.poses.size() && out.poses[k].serial != serial) ++k;
+    if (k == out.poses.size()) {
+      error = "schedule.txt: no pose with serial " + std::to_string(serial);
+      return false;
+    }
+    out.schedule.push_back(int(k));
+  }
+  if (!out.schedule.empty() && out.schedule.size() != size_t(kActiveLines)) {
+    error = "schedule.txt: " + std::to_string(out.schedule.size()) + " lines, not 768";
+    return false;
+  }
+
   // Registers are optional and start from their reset values.
   std::ifstream regs(dir + "/regs.txt");
   while (regs && std::getline(regs, line)) {

@@ -87,6 +87,7 @@ struct Case {
   std::vector<Pose> poses;
   int32_t proj_f = 256 * 64;
   int32_t proj_c[2] = {512 * 64, 384 * 64};
+  std::vector<int> schedule;  // pose index of every output line, empty when the case has none
   bool enabled[kLayers] = {true, false, false};
   bool world[kLayers] = {true, false, false};
 };

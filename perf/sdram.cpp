@@ -48,7 +48,7 @@ void SdramPart::refresh(int64_t clock) {
   ++refreshes;
 }
 
-// Arbiter: a write close to overrunning its staging first, then the fill
+// Arbiter: refresh when due, a write that has waited a line, then the fill
 // that can start soonest, then the write that can start soonest.
 void SdramPart::choose(int64_t clock) {
   if (has_next_ || clock < block_until_) return;
@@ -63,7 +63,7 @@ void SdramPart::choose(int64_t clock) {
   auto consider = [&](std::deque<MemRequest>& q, bool fill) {
     if (q.empty() || q.front().arrive > clock) return;
     const MemRequest& r = q.front();
-    bool is_urgent = !fill && r.deadline - clock < urgent_clocks_;
+    bool is_urgent = !fill && clock - r.arrive >= urgent_clocks_;
     int64_t pre, act;
     int64_t col = schedule(r, clock, pre, act);
     int rank = is_urgent ? 0 : fill ? 1 : 2;

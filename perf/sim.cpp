@@ -89,11 +89,11 @@ Sim::Sim(const Config& cfg, const Case& c) : cfg_(cfg), case_(c) {
         int top = j * h - o;
         if (top + h - 1 < 0 || top > kActiveLines - 1) continue;
         int last_row = std::min(top + h - 1, kActiveLines - 1);
-        int reuse_row = (j + 2) * h - o;
-        if (reuse_row >= kActiveLines) reuse_row += kFrameLines - kActiveLines;
+
         TileEvent e;
         e.offset = int64_t(last_row) * kLineClocks + i * w + w - 1 + 2;
-        e.deadline = int64_t(reuse_row) * kLineClocks + i * w;
+        // Staging holds two tile rows, so a tile must leave within h line periods.
+        e.deadline = e.offset + int64_t(h) * kLineClocks;
         e.i = int16_t(i);
         e.j = int16_t(j);
         events_[layer].push_back(e);
@@ -313,7 +313,9 @@ void Sim::eye_step(int e, int64_t now) {
   // Warm-up walk
   if (E.phase == Phase::Warm) {
     if (!E.line_open) {
-      line_fragments(case_, e, pose_at(now), E.warm_line, E.geom);
+      const Pose& pose = case_.schedule.empty() ? pose_at(now)
+                                                : case_.poses[size_t(case_.schedule[size_t(E.warm_line)])];
+      line_fragments(case_, e, pose, E.warm_line, E.geom);
       E.index = 0;
       E.line_open = true;
     }
@@ -338,6 +340,7 @@ void Sim::eye_step(int e, int64_t now) {
         return;
       }
       int& pose = line_pose_[size_t(E.line)];
+      if (pose < 0 && !case_.schedule.empty()) pose = case_.schedule[size_t(E.line)];
       if (pose < 0) {
         const Pose& p = pose_at(now);
         pose = int(&p - case_.poses.data());
@@ -627,7 +630,8 @@ std::string Sim::build_report() {
   for (int layer = 0; layer < kLayers; ++layer) texels[layer] = kTileW[layer] * kTileH[layer];
 
   r += "== configuration ==\n";
-  r += format("case %s  roll %+.1f degrees on every pose\n", cfg_.case_dir.c_str(), cfg_.roll);
+  r += format("case %s  roll %+.1f degrees on every pose  poses %s\n", cfg_.case_dir.c_str(),
+              cfg_.roll, case_.schedule.empty() ? "at 1 kHz from the start" : "by schedule.txt");
   r += format("replacement %d  ", cfg_.replace);
   r += format("ways %d  set function %d  slots %d %d %d  queue %d  miss fifo %d  lead %d\n",
               cfg_.ways, cfg_.set_function, cfg_.slots[0], cfg_.slots[1], cfg_.slots[2],
@@ -642,7 +646,7 @@ std::string Sim::build_report() {
   r += format("input phases %.2f %.2f %.2f of a frame  urgent write %d line\n",
               cfg_.input_phase[0], cfg_.input_phase[1], cfg_.input_phase[2], cfg_.urgent_lines);
 
-  // Steady frames only, unless the run has just one
+  // Traffic from the second frame on, unless the run has just one
   size_t from = frames_.size() > 1 ? 1 : 0;
 
   r += "== live set ==\n";
@@ -651,7 +655,7 @@ std::string Sim::build_report() {
     int64_t mx = 0, smx = 0;
     double mean = 0;
     int line = 0;
-    for (size_t f = from; f < frames_.size(); ++f) {
+    for (size_t f = 0; f < frames_.size(); ++f) {
       if (frames_[f].live_max[layer] > mx) {
         mx = frames_[f].live_max[layer];
         line = frames_[f].live_line[layer];
