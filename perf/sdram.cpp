@@ -111,6 +111,11 @@ void SdramPart::choose(int64_t clock) {
 }
 
 bool SdramPart::step(int64_t clock, Issue& issued) {
+  // The refresh interval starts at the first clock of the run.
+  if (!started_) {
+    next_refresh_ = clock + t_.refi;
+    started_ = true;
+  }
   if (clock >= next_refresh_) {
     ++refresh_pending_;
     next_refresh_ += t_.refi;

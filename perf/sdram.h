@@ -64,6 +64,7 @@ class SdramPart {
   int64_t last_write_ = -1000;
   bool last_was_write_ = false;
   int64_t next_refresh_;
+  bool started_ = false;
   int refresh_pending_ = 0;
   int64_t block_until_ = 0;
   int64_t busy_until_ = 0;
