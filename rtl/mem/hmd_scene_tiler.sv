@@ -66,14 +66,22 @@ module hmd_scene_tiler (
     logic [9:0]  expect_y;
     logic [9:0]  cur_y;
     logic [2:0]  cur_slot;
-    logic [9:0]  last_y;
+    logic [1:0]  cur_offset;
+    logic [7:0]  cur_j;
+    logic [11:0] row_base;     // first SDRAM row of the buffer
+    logic [11:0] cur_row;
+    logic [3:0]  zero_rows;
     logic        ending;
+    logic [1:0]  virtual_line; // lines past the last one, to complete the bottom tiles
     logic [5:0]  k;
     logic [1:0]  r;
     logic        tile_part;
     logic [1:0]  tile_entry;
     stage_t      p1, p2, p3;
     pending_t [1:0] pending;
+    logic [1:0]  full;
+    logic [1:0]  requesting;
+    logic        settled;      // no tile in the pipeline or the queues
   } state_t;
 
   state_t s, n;
@@ -83,20 +91,11 @@ module hmd_scene_tiler (
   );
 
   // CURRENT TILE
-  logic [1:0] offset;
-  logic [9:0] offset_y;
-  logic [7:0] tile_i, tile_j;
+  logic [7:0] tile_i;
   logic       part;
-  logic [9:0] row_line;
-  logic       row_zero;
 
-  assign offset   = ~s.cur_y[1:0];
-  assign offset_y = s.cur_y + 10'(offset);
-  assign tile_j   = offset_y[9:2];
-  assign tile_i   = {s.k, offset};
-  assign part     = (s.r == 2'd0) ? hmd_mem_pkg::tile_part(tile_i, tile_j) : s.tile_part;
-  assign row_line = s.cur_y - 10'd3 + 10'(s.r);
-  assign row_zero = (s.cur_y + 10'(s.r) < 10'd3) || (s.ending && row_line > s.last_y);
+  assign tile_i = {s.k, s.cur_offset};
+  assign part   = (s.r == 2'd0) ? s.cur_offset[0] ^ s.k[0] ^ s.cur_j[0] : s.tile_part;
 
   // MESSAGE FIELDS
   logic [1:0] msg_kind;
@@ -105,10 +104,13 @@ module hmd_scene_tiler (
   logic [9:0] msg_y;
   logic [1:0] msg_offset;
   logic [9:0] msg_offset_y;
+  logic [11:0] new_row_base;
 
   assign {msg_kind, msg_last, msg_slot, msg_y} = s.msg_data;
   assign msg_offset   = ~msg_y[1:0];
   assign msg_offset_y = msg_y + 10'(msg_offset);
+  assign new_row_base = (alloc_buffer[0] ? 12'(LAST_TILE_ROW + 1) : 12'd0) +
+                        (alloc_buffer[1] ? 12'(2 * (LAST_TILE_ROW + 1)) : 12'd0);
 
   // CONTROL
   logic drop_now;
@@ -117,10 +119,8 @@ module hmd_scene_tiler (
 
   always_comb begin
     logic       start_line, bad_line;
-    logic [2:0] fill;
 
     n             = s;
-    fill          = '0;
     frame_alloc   = 1'b0;
     frame_publish = 1'b0;
     frame_drop    = 1'b0;
@@ -159,6 +159,7 @@ module hmd_scene_tiler (
               if (alloc_ok) begin
                 n.frame_active = 1'b1;
                 n.buffer       = alloc_buffer;
+                n.row_base     = new_row_base;
                 start_line     = 1'b1;
               end
             end
@@ -174,27 +175,32 @@ module hmd_scene_tiler (
       end
 
       PH_LINE: begin
-        fill = s.pending[part].wptr - s.pending[part].dptr;
-        if (s.r != 2'd0 || fill != 3'd4) begin
+        if (s.r != 2'd0 || !s.full[part]) begin
           stage_re = 1'b1;
           if (s.r == 2'd0) begin
             n.tile_part  = part;
             n.tile_entry = s.pending[part].wptr[1:0];
             n.pending[part].wptr = s.pending[part].wptr + 1'b1;
-            n.pending[part].addr[s.pending[part].wptr[1:0]] = hmd_mem_pkg::tile_addr(0, s.buffer, tile_i, tile_j);
+            n.pending[part].addr[s.pending[part].wptr[1:0]] = {tile_i[3:2], s.cur_row, tile_i[7:4], tile_i[1]};
           end
           n.p1.valid = 1'b1;
           n.p1.part  = part;
           n.p1.entry = (s.r == 2'd0) ? s.pending[part].wptr[1:0] : s.tile_entry;
           n.p1.row   = s.r;
-          n.p1.zero  = row_zero;
+          n.p1.zero  = s.zero_rows[s.r];
           n.r = s.r + 1'b1;
           if (s.r == 2'd3) begin
             n.k = s.k + 1'b1;
             if (s.k == 6'd63) begin
-              if (s.ending && s.cur_y != s.last_y + 10'd3) begin
-                n.cur_y    = s.cur_y + 1'b1;
-                n.cur_slot = s.cur_slot + 1'b1;
+              if (s.ending && s.virtual_line != 2'd3) begin
+                n.virtual_line = s.virtual_line + 1'b1;
+                n.cur_y        = s.cur_y + 1'b1;
+                n.cur_slot     = s.cur_slot + 1'b1;
+                n.cur_offset   = s.cur_offset - 1'b1;
+                if (s.cur_offset == 2'd0) begin
+                  n.cur_j   = s.cur_j + 1'b1;
+                  n.cur_row = s.cur_row + 1'b1;
+                end
               end else if (s.ending) begin
                 n.phase = PH_DRAIN;
               end else begin
@@ -206,8 +212,7 @@ module hmd_scene_tiler (
       end
 
       PH_DRAIN: begin
-        if (!s.p1.valid && !s.p2.valid && !s.p3.valid &&
-            s.pending[0].dptr == s.pending[0].wptr && s.pending[1].dptr == s.pending[1].wptr) begin
+        if (s.settled) begin
           n.phase        = PH_IDLE;
           n.frame_active = 1'b0;
           if (input_lost) frame_drop    = 1'b1;
@@ -226,15 +231,29 @@ module hmd_scene_tiler (
     end
 
     if (start_line) begin
-      n.phase    = PH_LINE;
-      n.cur_y    = msg_y;
-      n.cur_slot = msg_slot;
-      n.expect_y = msg_y + 1'b1;
-      n.ending   = msg_last;
-      n.last_y   = msg_y;
-      n.k        = '0;
-      n.r        = '0;
+      n.phase        = PH_LINE;
+      n.cur_y        = msg_y;
+      n.cur_slot     = msg_slot;
+      n.cur_offset   = msg_offset;
+      n.cur_j        = msg_offset_y[9:2];
+      n.cur_row      = n.row_base + 12'(msg_offset_y[9:2]);
+      n.expect_y     = msg_y + 1'b1;
+      n.ending       = msg_last;
+      n.virtual_line = '0;
+      n.k            = '0;
+      n.r            = '0;
     end
+
+    // rows above the source and below its last line read as zero
+    for (int r = 0; r < 4; r++)
+      n.zero_rows[r] = (n.cur_y + 10'(r) < 10'd3) || (32'(r) + 32'(n.virtual_line) > 3);
+
+    for (int q = 0; q < 2; q++) begin
+      n.full[q]       = (n.pending[q].wptr - n.pending[q].dptr) == 3'd4;
+      n.requesting[q] = n.pending[q].iptr != n.pending[q].cptr;
+    end
+    n.settled = !n.p1.valid && !n.p2.valid && !n.p3.valid &&
+                n.pending[0].dptr == n.pending[0].wptr && n.pending[1].dptr == n.pending[1].wptr;
   end
 
   // Staging is behind by more than the line in hand
@@ -264,7 +283,7 @@ module hmd_scene_tiler (
 
     assign pair            = tiles[{s.pending[q].dptr[1:0], wr_word[q][2:1]}];
     assign wr_data[q]      = wr_word[q][0] ? pair[63:32] : pair[31:0];
-    assign wr_req_valid[q] = !rst && s.pending[q].iptr != s.pending[q].cptr;
+    assign wr_req_valid[q] = !rst && s.requesting[q];
     assign wr_req_addr[q]  = s.pending[q].addr[s.pending[q].iptr[1:0]];
   end
 

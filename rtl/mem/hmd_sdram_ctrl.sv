@@ -37,6 +37,7 @@ module hmd_sdram_ctrl #(
   output logic             wr_valid,
   output logic [2:0]       wr_word,
   output logic [TAG_W-1:0] wr_tag,
+  output logic             wr_last,
   input  logic [31:0]      wr_data,
 
   // READ DATA
@@ -115,6 +116,14 @@ module hmd_sdram_ctrl #(
     logic [TAG_W-1:0]      burst_tag;
 
     mark_t [CAPTURE_DELAY-1:0] mark;
+
+    // decisions and write data index for the next clock, kept with the state to keep paths short
+    logic                  col_ready;
+    logic                  act_ready;
+    logic                  ref_ready;
+    logic                  write_on;
+    logic [2:0]            write_word;
+    logic [TAG_W-1:0]      write_tag;
   } state_t;
 
   localparam state_t RESET_STATE = '{
@@ -127,34 +136,23 @@ module hmd_sdram_ctrl #(
     .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch
   );
 
-  // DECISIONS, from the voted state only
-  hmd_mem_pkg::tile_addr_t a_view;
-  logic bank_idle_all;
+  // DECISIONS
+  hmd_mem_pkg::tile_addr_t a_view, a_next;
   logic col_now, act_now, ref_now;
 
-  assign a_view = s.a_addr;
-  assign bank_idle_all = (s.bank_wait == '0) && !s.c_valid;
-
-  assign col_now = (s.phase == PH_RUN) && s.c_valid && (s.c_rcd == '0) && (s.col_wait == '0) &&
-                   (!s.c_write || s.turn_wait == '0);
-
-  assign ref_now = (s.phase == PH_RUN) && !col_now && s.refresh_due && bank_idle_all &&
-                   (s.wait_count == '0) && (s.rrd_wait == '0);
-
-  assign act_now = (s.phase == PH_RUN) && !col_now && !s.refresh_due && s.a_valid && !s.c_valid &&
-                   (s.bank_wait[a_view.bank] == '0) && (s.rrd_wait == '0) && (s.wait_count == '0);
+  assign a_view  = s.a_addr;
+  assign col_now = s.col_ready;
+  assign ref_now = s.ref_ready && !col_now;
+  assign act_now = s.act_ready && !col_now;
 
   assign req_ready = !rst && (s.phase == PH_RUN) && !s.a_valid;
   assign init_done = (s.phase == PH_RUN);
 
   // WRITE DATA REQUEST
-  // Word and tag come from the state alone, to keep the data path into the DQ flops short.
-  logic write_burst_on;
-
-  assign write_burst_on = s.burst_active && s.burst_write && s.burst_word != 3'd7;
-  assign wr_valid = (col_now && s.c_write) || write_burst_on;
-  assign wr_word  = write_burst_on ? s.burst_word + 3'd1 : 3'd0;
-  assign wr_tag   = write_burst_on ? s.burst_tag : s.c_tag;
+  assign wr_valid = (col_now && s.c_write) || s.write_on;
+  assign wr_word  = s.write_word;
+  assign wr_tag   = s.write_tag;
+  assign wr_last  = s.write_on && s.write_word == 3'd7;
 
   // READ DATA RETURN
   logic [31:0] dq_in;
@@ -292,6 +290,18 @@ module hmd_sdram_ctrl #(
 
       default: n.phase = PH_POWER_UP;
     endcase
+
+    // what the next clock may issue
+    a_next      = n.a_addr;
+    n.col_ready = (n.phase == PH_RUN) && n.c_valid && (n.c_rcd == '0) && (n.col_wait == '0) &&
+                  (!n.c_write || n.turn_wait == '0);
+    n.ref_ready = (n.phase == PH_RUN) && n.refresh_due && (n.bank_wait == '0) && !n.c_valid &&
+                  (n.wait_count == '0) && (n.rrd_wait == '0);
+    n.act_ready = (n.phase == PH_RUN) && !n.refresh_due && n.a_valid && !n.c_valid &&
+                  (n.bank_wait[a_next.bank] == '0) && (n.rrd_wait == '0) && (n.wait_count == '0);
+    n.write_on   = n.burst_active && n.burst_write && n.burst_word != 3'd7;
+    n.write_word = n.write_on ? n.burst_word + 3'd1 : 3'd0;
+    n.write_tag  = n.write_on ? n.burst_tag : n.c_tag;
   end
 
   // PIN REGISTERS

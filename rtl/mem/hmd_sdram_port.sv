@@ -76,6 +76,10 @@ module hmd_sdram_port #(
     logic [CLIENT_W-1:0] last_fill;
     logic [CLIENT_W-1:0] last_writer;
     miss_t [NUM_LAYERS-1:0] miss;
+    logic                grant_valid;    // the arbiter's choice, waiting for the controller
+    logic                grant_write;
+    logic [18:0]         grant_addr;
+    tag_t                grant_tag;
   } state_t;
 
   state_t s, n;
@@ -91,7 +95,7 @@ module hmd_sdram_port #(
   logic        req_valid, req_ready, req_write;
   logic [18:0] req_addr;
   tag_t        req_tag, wr_tag, rd_tag;
-  logic        wr_valid, rd_valid;
+  logic        wr_valid, wr_last, rd_valid;
   logic [2:0]  rd_word;
   logic [31:0] rd_data, wr_word_data;
 
@@ -101,7 +105,7 @@ module hmd_sdram_port #(
   ) u_ctrl (
     .clk, .rst, .init_done,
     .req_valid, .req_ready, .req_write, .req_addr, .req_tag,
-    .wr_valid, .wr_word, .wr_tag, .wr_data(wr_word_data),
+    .wr_valid, .wr_word, .wr_tag, .wr_last, .wr_data(wr_word_data),
     .rd_valid, .rd_word, .rd_tag, .rd_data,
     .mismatch(ctrl_mismatch),
     .sd_cs_n, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_ba, .sd_a, .sd_dqm, .sd_dq_o, .sd_dq_oe, .sd_dq_i
@@ -149,29 +153,36 @@ module hmd_sdram_port #(
     pick_client = choice[CLIENT_W-1:0];
   end
 
+  logic  grant_load;
+  tag_t  pick_tag;
+
+  assign grant_load = !rst && pick_any && (!s.grant_valid || req_ready);
+
   always_comb begin
-    req_valid       = pick_any;
-    req_write       = !pick_fill;
-    req_addr        = pick_fill ? s.miss[pick_client].addr : wr_req_addr[pick_client];
-    req_tag         = '0;
-    req_tag.fill    = pick_fill;
-    req_tag.client  = pick_client;
+    pick_tag        = '0;
+    pick_tag.fill   = pick_fill;
+    pick_tag.client = pick_client;
     if (pick_fill) begin
-      req_tag.slot  = s.miss[pick_client].slot;
-      req_tag.epoch = s.miss[pick_client].epoch;
+      pick_tag.slot  = s.miss[pick_client].slot;
+      pick_tag.epoch = s.miss[pick_client].epoch;
     end
   end
 
+  assign req_valid = s.grant_valid;
+  assign req_write = s.grant_write;
+  assign req_addr  = s.grant_addr;
+  assign req_tag   = s.grant_tag;
+
   always_comb
     for (int w = 0; w < NUM_WRITERS; w++)
-      wr_req_ready[w] = req_ready && pick_any && !pick_fill && (pick_client == CLIENT_W'(w));
+      wr_req_ready[w] = grant_load && !pick_fill && (pick_client == CLIENT_W'(w));
 
   // WRITE DATA
   always_comb begin
     wr_word_data = wr_data[wr_tag.client];
     for (int w = 0; w < NUM_WRITERS; w++) begin
       wr_take[w] = wr_valid && (wr_tag.client == CLIENT_W'(w));
-      wr_done[w] = wr_take[w] && (wr_word == 3'd7);
+      wr_done[w] = wr_last && (wr_tag.client == CLIENT_W'(w));
     end
   end
 
@@ -189,7 +200,12 @@ module hmd_sdram_port #(
       end
     end
 
-    if (req_valid && req_ready) begin
+    if (req_valid && req_ready) n.grant_valid = 1'b0;
+    if (grant_load) begin
+      n.grant_valid = 1'b1;
+      n.grant_write = !pick_fill;
+      n.grant_addr  = pick_fill ? s.miss[pick_client].addr : wr_req_addr[pick_client];
+      n.grant_tag   = pick_tag;
       if (pick_fill) begin
         n.miss[pick_client].valid = 1'b0;
         n.last_fill = pick_client;
