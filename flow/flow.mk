@@ -1,7 +1,7 @@
 # Lint, synthesis, place and route, packing and the full-size runs
 TOP      ?= hmd_top
 RTL_PKG  := rtl/common/hmd_pkg.sv
-RTL_SRC  := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*/*.sv)))
+RTL_SRC  := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*/*.sv) $(wildcard rtl/*/*.v)))
 PRIM_SRC := $(sort $(wildcard tb/primitives/*.sv) $(wildcard tb/primitives/*.v))
 LPF      := constraints/hmd_top.lpf
 SYN      := $(BUILD)/synth

@@ -5,7 +5,8 @@ set out    $::env(OUT)
 set files  [split [string trim [read [open $::env(FILELIST)]]] "\n"]
 
 # READ
-read_slang {*}$files --top $top
+set cells  [exec yosys-config --datdir]/ecp5/cells_bb.v
+read_slang -v $cells {*}$files --top $top
 hierarchy -top $top
 
 # SYNTHESIS

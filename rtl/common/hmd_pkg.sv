@@ -42,13 +42,25 @@ package hmd_pkg;
     return k + secded_checks(k) + 1;
   endfunction
 
-  // Hamming position of data bit d: positions from 3 upward, powers of two skipped.
+  // Data bits covered by check bit c: those whose Hamming position (from 3 upward, powers of two
+  // skipped) has bit c set.
+  function automatic logic [127:0] secded_mask(input int k, input int c);
+    logic [127:0] mask = '0;
+    int pos = 2;
+    for (int d = 0; d < k; d++) begin
+      pos++;
+      if ((pos & (pos - 1)) == 0) pos++;
+      mask[d] = ((pos >> c) & 1) != 0;
+    end
+    return mask;
+  endfunction
+
+  // Hamming position of data bit d.
   function automatic int secded_position(input int d);
     int pos = 2;
-    int seen = -1;
-    while (seen < d) begin
+    for (int i = 0; i <= d; i++) begin
       pos++;
-      if ((pos & (pos - 1)) != 0) seen++;
+      if ((pos & (pos - 1)) == 0) pos++;
     end
     return pos;
   endfunction

@@ -13,19 +13,16 @@ module hmd_secded_dec #(
   logic [R-1:0] syndrome;
   logic         parity;
 
-  always_comb begin
-    syndrome = code[K +: R];
-    for (int d = 0; d < K; d++)
-      for (int k = 0; k < R; k++)
-        if (((hmd_pkg::secded_position(d) >> k) & 1) != 0) syndrome[k] ^= code[d];
+  for (genvar c = 0; c < R; c++) begin : g_syndrome
+    localparam logic [127:0] MASK = hmd_pkg::secded_mask(K, c);
+    assign syndrome[c] = code[K + c] ^ ^(code[K-1:0] & MASK[K-1:0]);
   end
 
   assign parity = ^code;
 
-  always_comb begin
-    data = code[K-1:0];
-    for (int d = 0; d < K; d++)
-      if (parity && syndrome == R'(hmd_pkg::secded_position(d))) data[d] = ~code[d];
+  for (genvar d = 0; d < K; d++) begin : g_correct
+    localparam int POSITION = hmd_pkg::secded_position(d);
+    assign data[d] = code[d] ^ (parity && syndrome == R'(POSITION));
   end
 
   assign single_err = parity;

@@ -10,11 +10,9 @@ module hmd_secded_enc #(
 
   logic [R-1:0] check;
 
-  always_comb begin
-    check = '0;
-    for (int d = 0; d < K; d++)
-      for (int k = 0; k < R; k++)
-        if (((hmd_pkg::secded_position(d) >> k) & 1) != 0) check[k] ^= data[d];
+  for (genvar c = 0; c < R; c++) begin : g_check
+    localparam logic [127:0] MASK = hmd_pkg::secded_mask(K, c);
+    assign check[c] = ^(data & MASK[K-1:0]);
   end
 
   assign code = {^{check, data}, check, data};
