@@ -11,11 +11,12 @@ IO_SCANOUT_RTL := rtl/io/hmd_word_sync.sv rtl/io/hmd_timing_gen.sv rtl/io/hmd_li
 IO_HOST_RTL    := rtl/host/hmd_spi_slave.sv rtl/host/hmd_bus_master.sv rtl/host/hmd_host_regs.sv \
                   rtl/host/hmd_host.sv
 
-.PHONY: io-test io-lvds-test io-scanout-test io-host-test io-pins-test io-pins-placed
+.PHONY: io-test io-lvds-test io-scanout-test io-host-test io-pins-test io-pins-placed io-top-smoke
 
 io-test: io-host-test io-lvds-test io-scanout-test io-pins-test
 
 $(IO_BUILD)/host/Vtb: $(IO_COMMON) $(IO_HOST_RTL) tb/unit/io/tb_host.sv
+	@mkdir -p $(@D)/obj
 	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/host/obj $^ --top-module tb_host -o ../Vtb
 
 io-host-test: $(IO_BUILD)/host/Vtb
@@ -23,6 +24,7 @@ io-host-test: $(IO_BUILD)/host/Vtb
 	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/host/run.log
 
 $(IO_BUILD)/lvds/Vtb: $(IO_COMMON) $(IO_PRIMS) $(IO_LVDS_RTL) tb/unit/io/tb_lvds_loop.sv
+	@mkdir -p $(@D)/obj
 	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/lvds/obj $^ --top-module tb_lvds_loop -o ../Vtb
 
 # One run per word phase that the receiver has to find.
@@ -33,6 +35,7 @@ io-lvds-test: $(IO_BUILD)/lvds/Vtb
 	test $$(grep -c "^1 passed, 0 failed" $(IO_BUILD)/lvds/run.log) -eq 7
 
 $(IO_BUILD)/scanout/Vtb: $(IO_COMMON) $(IO_SCANOUT_RTL) tb/unit/io/tb_scanout.sv
+	@mkdir -p $(@D)/obj
 	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/scanout/obj $^ --top-module tb_scanout -o ../Vtb
 
 io-scanout-test: $(IO_BUILD)/scanout/Vtb
@@ -62,3 +65,15 @@ io-pins-placed:
 	  > $(IO_BUILD)/pins/bad_placed.log
 	grep -q "placed: LVDS output lpanel_clk_p" $(IO_BUILD)/pins/bad_placed.log
 	@echo "pins: placed design with a panel clock moved to its B pad rejected"
+
+# Whole top with the left panel looped into the scene input; about two minutes, outside io-test.
+IO_TOP_RTL := rtl/common/hmd_pkg.sv rtl/mem/hmd_mem_pkg.sv \
+              $(sort $(filter-out rtl/common/hmd_pkg.sv rtl/mem/hmd_mem_pkg.sv,$(wildcard rtl/*/*.sv)))
+
+$(IO_BUILD)/top_smoke/Vtb: $(IO_TOP_RTL) $(IO_PRIMS) tb/unit/io/tb_top_smoke.sv
+	@mkdir -p $(@D)/obj
+	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/top_smoke/obj $^ --top-module tb_top_smoke -o ../Vtb
+
+io-top-smoke: $(IO_BUILD)/top_smoke/Vtb
+	$< | tee $(IO_BUILD)/top_smoke/run.log
+	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/top_smoke/run.log

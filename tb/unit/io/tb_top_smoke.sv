@@ -1,0 +1,104 @@
+// Smoke test of the top level: clocks, resets, host port, scanout timing and the scene loop.
+`timescale 1ns / 1ps
+module tb_top_smoke;
+
+  localparam real OSC_HALF = 7.692;
+  localparam real SCK_HALF = 50.0;
+
+  integer errors = 0;
+  integer checks = 0;
+
+  logic osc_clk = 1'b0;
+  always #(OSC_HALF) osc_clk = !osc_clk;
+
+  logic        rst_n = 1'b0;
+  logic        spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
+  wire         spi_miso;
+  wire         fault, heartbeat, lpanel_en, rpanel_en, lbacklight_en, rbacklight_en, host_irq;
+  wire         lpanel_clk_p, rpanel_clk_p;
+  wire  [3:0]  lpanel_data_p, rpanel_data_p;
+  wire         sda_clk, sda_cs_n, sda_ras_n, sda_cas_n, sda_we_n, sda_dqm;
+  wire         sdb_clk, sdb_cs_n, sdb_ras_n, sdb_cas_n, sdb_we_n, sdb_dqm;
+  wire  [1:0]  sda_ba, sdb_ba;
+  wire  [11:0] sda_a, sdb_a;
+  wire  [31:0] sda_dq, sdb_dq;
+
+  // The left panel is looped into the scene input.
+  hmd_top #(.SDRAM_INIT_WAIT(100)) dut (
+    .osc_clk, .rst_n, .fault, .heartbeat, .lpanel_en, .rpanel_en, .lbacklight_en, .rbacklight_en,
+    .scene_clk_p(lpanel_clk_p), .scene_clk_sample_p(lpanel_clk_p), .scene_data_p(lpanel_data_p),
+    .lpanel_clk_p, .lpanel_data_p, .rpanel_clk_p, .rpanel_data_p,
+    .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq,
+    .sda_clk, .sda_cs_n, .sda_ras_n, .sda_cas_n, .sda_we_n, .sda_ba, .sda_a, .sda_dqm, .sda_dq,
+    .sdb_clk, .sdb_cs_n, .sdb_ras_n, .sdb_cas_n, .sdb_we_n, .sdb_ba, .sdb_a, .sdb_dqm, .sdb_dq,
+    .sym_clk(1'b0), .sym_data(4'd0), .sym_hsync_n(1'b1), .sym_vsync_n(1'b1), .sym_de(1'b0),
+    .sen_clk(1'b0), .sen_data(8'd0), .sen_hsync_n(1'b1), .sen_vsync_n(1'b1), .sen_de(1'b0)
+  );
+
+  logic [7:0] rx_bytes [16];
+
+  task automatic spi_transfer(input logic [7:0] tx_bytes [16], input integer count);
+    spi_cs_n = 1'b0;
+    #(60);
+    for (int byte_index = 0; byte_index < count; byte_index++)
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        spi_mosi = tx_bytes[byte_index][bit_index];
+        #(SCK_HALF);
+        rx_bytes[byte_index][bit_index] = spi_miso;
+        spi_sck = 1'b1;
+        #(SCK_HALF);
+        spi_sck = 1'b0;
+      end
+    #(SCK_HALF);
+    spi_cs_n = 1'b1;
+    #(300);
+  endtask
+
+  task automatic check(input string what, input logic ok);
+    checks = checks + 1;
+    if (!ok) begin
+      errors = errors + 1;
+      $display("FAIL: %s", what);
+    end
+  endtask
+
+  initial begin
+    logic [7:0] frame [16];
+    logic       beat;
+    #(100);
+    rst_n = 1'b1;
+    wait (dut.system_locked && dut.output_pll_locked);
+    #(1000);
+
+    frame = '{default: 8'h00};
+    frame[0] = 8'h02;
+    spi_transfer(frame, 8);
+    check($sformatf("ID read through the top (%h)", {rx_bytes[4], rx_bytes[5], rx_bytes[6], rx_bytes[7]}),
+          {rx_bytes[4], rx_bytes[5], rx_bytes[6], rx_bytes[7]} == 32'h484D_4401);
+
+    frame = '{default: 8'h00};
+    frame[0] = 8'h01;
+    frame[2] = 8'h07;
+    frame[6] = 8'd12;
+    spi_transfer(frame, 7);
+    frame = '{default: 8'h00};
+    frame[0] = 8'h01;
+    frame[2] = 8'h01;
+    frame[6] = 8'h06;
+    spi_transfer(frame, 7);
+    check("panel and backlight enables", lpanel_en && rpanel_en && lbacklight_en && rbacklight_en);
+
+    // The frame running at the TEST_VLINES write keeps its 768 lines, the next one has 12.
+    #(17_000_000);
+    beat = heartbeat;
+    #(1_100_000);
+    check("heartbeat toggles every short frame", heartbeat != beat);
+    check("scene receiver aligned on the looped panel", dut.rx_locked);
+    check("no fault", !fault && !host_irq);
+
+    $display("tb_top_smoke: %0d checks, %0d errors", checks, errors);
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    $finish;
+  end
+
+endmodule
