@@ -1,0 +1,230 @@
+// Pixel datapath of one eye: two lanes of filters and blend, then the line buffer write.
+module hmd_warp_datapath
+  import hmd_warp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   win_valid,
+  output logic                   win_ready,
+  input  logic [15:0][15:0]      win_scene,
+  input  logic [15:0][7:0]       win_sensor,
+  input  logic [15:0][3:0]       win_symbol,
+  input  logic [2:0]             win_masked,
+  input  logic [SIDE_W-1:0]      win_side,
+
+  // line state by slot
+  input  logic [3:0][9:0]        slot_line,
+  input  logic [3:0][3:0]        slot_active,
+  input  logic [3:0][2:0]        slot_world,
+
+  input  logic [3:0][2:0]        layer_ctrl,
+  input  logic [3:0][8:0]        alpha,
+  input  logic [3:0][2:0][8:0]   tint,
+
+  output logic                   lb_we,
+  output logic [1:0]             lb_slot,
+  output logic [9:0]             lb_x,
+  output logic [23:0]            lb_rgb,
+  output logic                   lb_done,
+  output logic [9:0]             lb_line
+);
+
+  localparam int FILTER_LATENCY = 6;
+  localparam int BLEND_LATENCY  = 6;
+
+  function automatic int blend_count();
+    int n = 0;
+    for (int l = 0; l < 4; l++) if (BUILT_LAYERS[l]) n++;
+    return n;
+  endfunction
+
+  localparam int LANE_LATENCY = FILTER_LATENCY + BLEND_LATENCY * blend_count();
+
+  assign win_ready = 1'b1;
+
+  // WINDOW REGISTER
+  logic             w_valid;
+  logic [15:0][15:0] w_scene;
+  logic [2:0]       w_masked;
+  side_t            w_side;
+
+  always_ff @(posedge clk) begin
+    w_valid  <= win_valid;
+    w_scene  <= win_scene;
+    w_masked <= win_masked;
+    w_side   <= side_t'(win_side);
+    if (rst) w_valid <= 1'b0;
+  end
+
+  // Sensor and symbology windows wait for their filters.
+  logic unused_windows;
+  assign unused_windows = ^{win_sensor, win_symbol};
+
+  // QUAD SELECTION
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] color;
+    logic [9:0] x;
+    logic [1:0] slot;
+    logic [3:0] skip;
+    logic       last;
+  } lane_meta_t;
+
+  function automatic logic [7:0] channel(input logic [15:0] texel, input logic [1:0] color);
+    unique case (color)
+      2'd0:    return {texel[15:11], texel[15:13]};
+      2'd1:    return {texel[10:5], texel[10:9]};
+      default: return {texel[4:0], texel[4:2]};
+    endcase
+  endfunction
+
+  lane_meta_t quad_meta [2];
+  logic [7:0] quad_t [2][4];
+  logic [5:0] quad_fx [2], quad_fy [2];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      sample_t    sample;
+      logic [3:0] base;
+      logic [3:0] active;
+      logic       pair;
+      active = slot_active[w_side.slot];
+      pair   = slot_world[w_side.slot][0];
+      sample = w_side.sample[pair][p];
+      base   = {sample.oy, 2'b00} + 4'(sample.ox);
+
+      quad_meta[p].valid <= w_valid && w_side.present[p];
+      quad_meta[p].color <= w_side.color;
+      quad_meta[p].x     <= {w_side.pair_index, p[0]};
+      quad_meta[p].slot  <= w_side.slot;
+      quad_meta[p].last  <= w_side.pair_index == 9'd511 && p == 1;
+      for (int l = 0; l < 4; l++)
+        quad_meta[p].skip[l] <= !active[l] || (l < 3 && w_masked[l > 2 ? 0 : l]);
+
+      quad_t[p][0] <= sample.valid ? channel(w_scene[base], w_side.color) : 8'd0;
+      quad_t[p][1] <= sample.valid ? channel(w_scene[base + 4'd1], w_side.color) : 8'd0;
+      quad_t[p][2] <= sample.valid ? channel(w_scene[base + 4'd4], w_side.color) : 8'd0;
+      quad_t[p][3] <= sample.valid ? channel(w_scene[base + 4'd5], w_side.color) : 8'd0;
+      quad_fx[p]   <= sample.fx;
+      quad_fy[p]   <= sample.fy;
+    end
+    if (rst) begin
+      quad_meta[0].valid <= 1'b0;
+      quad_meta[1].valid <= 1'b0;
+    end
+  end
+
+  // LANES
+  lane_meta_t lane_meta [2];
+  logic [7:0] lane_value [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_lane
+    logic [7:0] scene_val;
+    lane_meta_t meta_d [LANE_LATENCY];
+    logic [7:0] acc [5];
+
+    hmd_warp_filter u_scene (
+      .clk, .t00(quad_t[p][0]), .t10(quad_t[p][1]), .t01(quad_t[p][2]), .t11(quad_t[p][3]),
+      .fx(quad_fx[p]), .fy(quad_fy[p]), .val(scene_val)
+    );
+
+    always_ff @(posedge clk) begin
+      meta_d[0] <= quad_meta[p];
+      for (int i = 1; i < LANE_LATENCY; i++) meta_d[i] <= meta_d[i-1];
+      if (rst) for (int i = 0; i < LANE_LATENCY; i++) meta_d[i].valid <= 1'b0;
+    end
+
+    // Layer l blends in from stage FILTER_LATENCY + BLEND_LATENCY * (built layers below l).
+    assign acc[0] = 8'd0;
+    for (genvar l = 0; l < 4; l++) begin : g_layer
+      if (BUILT_LAYERS[l]) begin : g_built
+        localparam int START = FILTER_LATENCY - 1 + BLEND_LATENCY * $countones(BUILT_LAYERS[l:0] & ~(4'b1 << l));
+        lane_meta_t meta_in;
+        logic [7:0] val;
+        assign meta_in = meta_d[START];
+        if (l == 0) begin : g_scene
+          assign val = scene_val;
+        end else begin : g_zero
+          assign val = 8'd0;
+        end
+        hmd_warp_blend #(.OVERLAY(l >= 2)) u_blend (
+          .clk, .val, .acc_in(acc[l]), .skip(meta_in.skip[l]),
+          .add_mode(layer_ctrl[l][2]), .alpha(alpha[l]), .tint(tint[l][meta_in.color]),
+          .acc_out(acc[l + 1])
+        );
+      end else begin : g_skipped
+        assign acc[l + 1] = acc[l];
+      end
+    end
+
+    assign lane_meta[p]  = meta_d[LANE_LATENCY - 1];
+    assign lane_value[p] = acc[4];
+  end
+
+  // PIXEL ASSEMBLY
+  logic [1:0][7:0] red, green;
+  logic [1:0]      complete;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      if (lane_meta[p].valid) begin
+        if (lane_meta[p].color == 2'd0) red[p]   <= lane_value[p];
+        if (lane_meta[p].color == 2'd1) green[p] <= lane_value[p];
+      end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_complete
+    assign complete[p] = lane_meta[p].valid && lane_meta[p].color == 2'd2;
+  end
+
+  // LINE BUFFER WRITE
+  logic        held;
+  logic [9:0]  held_x;
+  logic [1:0]  held_slot;
+  logic [23:0] held_rgb;
+  logic        held_last;
+  logic        done_next;
+  logic [1:0]  done_slot;
+
+  always_ff @(posedge clk) begin
+    lb_we     <= 1'b0;
+    lb_done   <= 1'b0;
+    done_next <= 1'b0;
+    if (complete[0]) begin
+      lb_we     <= 1'b1;
+      lb_x      <= lane_meta[0].x;
+      lb_slot   <= lane_meta[0].slot;
+      lb_rgb    <= {red[0], green[0], lane_value[0]};
+      done_next <= lane_meta[0].last;
+      done_slot <= lane_meta[0].slot;
+      if (complete[1]) begin
+        held      <= 1'b1;
+        held_x    <= lane_meta[1].x;
+        held_slot <= lane_meta[1].slot;
+        held_rgb  <= {red[1], green[1], lane_value[1]};
+        held_last <= lane_meta[1].last;
+      end
+    end else if (held || complete[1]) begin
+      lb_we     <= 1'b1;
+      lb_x      <= held ? held_x : lane_meta[1].x;
+      lb_slot   <= held ? held_slot : lane_meta[1].slot;
+      lb_rgb    <= held ? held_rgb : {red[1], green[1], lane_value[1]};
+      done_next <= held ? held_last : lane_meta[1].last;
+      done_slot <= held ? held_slot : lane_meta[1].slot;
+      held      <= 1'b0;
+    end
+    if (done_next) begin
+      lb_done <= 1'b1;
+      lb_slot <= done_slot;
+      lb_line <= slot_line[done_slot];
+    end
+    if (rst) begin
+      lb_we     <= 1'b0;
+      lb_done   <= 1'b0;
+      done_next <= 1'b0;
+      held      <= 1'b0;
+    end
+  end
+
+endmodule

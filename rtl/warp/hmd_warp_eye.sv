@@ -1,0 +1,165 @@
+// One eye of the warp: pose unit, point buffers, fragment generator and pixel datapath.
+module hmd_warp_eye
+  import hmd_warp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // line schedule
+  input  logic                   node_start,
+  input  logic [9:0]             node_line,
+  input  logic                   node_parity,
+  input  logic [8:0][17:0]       line_pose,
+  input  line_info_t [3:0]       line_table,
+  input  logic [9:0]             scan_line,
+  input  logic signed [10:0]     scan_rel,
+  input  logic                   scan_parity,
+  output logic                   ready,
+
+  input  logic [3:0][2:0]        layer_ctrl,
+  input  logic [3:0][8:0]        alpha,
+  input  logic [3:0][2:0][8:0]   tint,
+  input  logic [15:0]            proj_f,
+  input  logic signed [17:0]     proj_cx,
+  input  logic signed [17:0]     proj_cy,
+
+  output logic                   mesh_req,
+  output logic [1:0]             mesh_color,
+  output logic [9:0]             mesh_node,
+  input  logic                   mesh_grant,
+  input  logic                   mesh_rvalid,
+  input  logic [MESH_CODE_W-1:0] mesh_rdata,
+  output logic                   double_err,
+
+  output logic                   frag_valid,
+  input  logic                   frag_ready,
+  output logic [2:0][11:0]       frag_win_x,
+  output logic [2:0][11:0]       frag_win_y,
+  output logic [2:0]             frag_win_en,
+  output logic [SIDE_W-1:0]      frag_side,
+  input  logic                   win_valid,
+  output logic                   win_ready,
+  input  logic [15:0][15:0]      win_scene,
+  input  logic [15:0][7:0]       win_sensor,
+  input  logic [15:0][3:0]       win_symbol,
+  input  logic [2:0]             win_masked,
+  input  logic [SIDE_W-1:0]      win_side,
+
+  output logic                   lb_we,
+  output logic [1:0]             lb_slot,
+  output logic [9:0]             lb_x,
+  output logic [23:0]            lb_rgb,
+  output logic                   lb_done,
+  output logic [9:0]             lb_line,
+
+  output logic                   split,
+  output logic                   mismatch
+);
+
+  // BUFFER OWNERSHIP
+  typedef struct packed {
+    logic [1:0]      owned;
+    logic            write_ptr;
+    logic            read_ptr;
+    logic [1:0][9:0] line;
+    logic [1:0]      parity;
+  } buffers_t;
+
+  buffers_t buffers, buffers_next;
+
+  hmd_tmr_reg #(.W($bits(buffers_t))) u_buffers (
+    .clk, .rst, .en(1'b1), .d(buffers_next), .q(buffers), .mismatch(mismatch)
+  );
+
+  logic pose_busy, pose_done;
+  logic frag_busy, line_read;
+  logic computing;        // buffer write_ptr ^ 1 is being computed
+  logic head_ready, head_late, head_allowed, line_go, line_skip;
+  logic [9:0] head_line;
+
+  assign ready     = !pose_busy && !buffers.owned[buffers.write_ptr];
+  assign head_line = buffers.line[buffers.read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (node_start)     computing <= 1'b1;
+    else if (pose_done) computing <= 1'b0;
+    if (rst) computing <= 1'b0;
+  end
+
+  assign head_ready   = buffers.owned[buffers.read_ptr]
+                        && !(computing && buffers.read_ptr != buffers.write_ptr);
+  assign head_late    = buffers.parity[buffers.read_ptr] == scan_parity
+                        && scan_line >= head_line;
+  assign head_allowed = head_line == '0
+                        || 12'(head_line) <= 12'(scan_rel) + 12'(SCAN_AHEAD);
+  assign line_skip    = head_ready && !frag_busy && !line_read && head_late;
+  assign line_go      = head_ready && !frag_busy && !line_read && !head_late && head_allowed;
+
+  always_comb begin
+    buffers_next = buffers;
+    if (node_start) begin
+      buffers_next.owned[buffers.write_ptr]  = 1'b1;
+      buffers_next.line[buffers.write_ptr]   = node_line;
+      buffers_next.parity[buffers.write_ptr] = node_parity;
+      buffers_next.write_ptr                 = !buffers.write_ptr;
+    end
+    if (line_read || line_skip) begin
+      buffers_next.owned[buffers.read_ptr] = 1'b0;
+      buffers_next.read_ptr                = !buffers.read_ptr;
+    end
+  end
+
+  // SLOT TABLE FOR THE DATAPATH
+  logic [3:0][9:0] slot_line;
+  logic [3:0][3:0] slot_active;
+  logic [3:0][2:0] slot_world;
+
+  always_ff @(posedge clk)
+    if (line_go) begin
+      slot_line[head_line[1:0]]   <= head_line;
+      slot_active[head_line[1:0]] <= line_table[head_line[1:0]].active;
+      slot_world[head_line[1:0]]  <= line_table[head_line[1:0]].world;
+    end
+
+  // POSE UNIT AND POINT BUFFERS
+  logic        point_we, point_wvalid, point_re, point_rvalid;
+  logic [8:0]  point_waddr, point_raddr;
+  logic [35:0] point_wdata, point_rdata;
+
+  hmd_warp_pose u_pose (
+    .clk, .rst,
+    .start(node_start), .line(node_line), .buffer(buffers.write_ptr), .pose(line_pose),
+    .proj_f, .proj_cx, .proj_cy, .busy(pose_busy), .done(pose_done),
+    .mesh_req, .mesh_color, .mesh_node, .mesh_grant, .mesh_rvalid, .mesh_rdata, .double_err,
+    .point_we, .point_addr(point_waddr), .point_data(point_wdata), .point_valid(point_wvalid)
+  );
+
+  hmd_dpram #(.AW(9), .DW(36)) u_points (
+    .wclk(clk), .we(point_we), .waddr(point_waddr), .wdata(point_wdata),
+    .rclk(clk), .re(point_re), .raddr(point_raddr), .rdata(point_rdata)
+  );
+
+  logic point_ok [512];
+  always_ff @(posedge clk) begin
+    if (point_we) point_ok[point_waddr] <= point_wvalid;
+    if (point_re) point_rvalid <= point_ok[point_raddr];
+  end
+
+  // FRAGMENTS
+  hmd_warp_frag u_frag (
+    .clk, .rst,
+    .line_start(line_go), .line(head_line), .buffer(buffers.read_ptr),
+    .info(line_table[head_line[1:0]]), .busy(frag_busy), .line_read,
+    .point_re, .point_addr(point_raddr), .point_data(point_rdata), .point_valid(point_rvalid),
+    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side, .split
+  );
+
+  // PIXELS
+  hmd_warp_datapath u_datapath (
+    .clk, .rst,
+    .win_valid, .win_ready, .win_scene, .win_sensor, .win_symbol, .win_masked, .win_side,
+    .slot_line, .slot_active, .slot_world, .layer_ctrl, .alpha, .tint,
+    .lb_we, .lb_slot, .lb_x, .lb_rgb, .lb_done, .lb_line
+  );
+
+endmodule

@@ -1,0 +1,316 @@
+// Fragment generator of one eye: pixel pairs, one color a clock, windows and payload.
+module hmd_warp_frag
+  import hmd_warp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   line_start,
+  input  logic [9:0]             line,
+  input  logic                   buffer,
+  input  line_info_t             info,
+  output logic                   busy,
+  output logic                   line_read,   // the point buffer is free again
+
+  output logic                   point_re,
+  output logic [8:0]             point_addr,
+  input  logic [35:0]            point_data,
+  input  logic                   point_valid,
+
+  output logic                   frag_valid,
+  input  logic                   frag_ready,
+  output logic [2:0][11:0]       frag_win_x,
+  output logic [2:0][11:0]       frag_win_y,
+  output logic [2:0]             frag_win_en,
+  output logic [SIDE_W-1:0]      frag_side,
+  output logic                   split
+);
+
+  typedef enum logic [1:0] {IDLE, LOAD, RUN} state_t;
+
+  // Combination j holds color j / 2 and pair j % 2 (0 fixed, 1 rotated).
+  typedef struct packed {
+    logic               ok;
+    logic signed [17:0] u;
+    logic signed [17:0] v;
+  } point_t;
+
+  typedef struct packed {
+    logic               ok;
+    logic signed [11:0] x0;
+    logic signed [11:0] y0;
+    logic [5:0]         fx;
+    logic [5:0]         fy;
+  } pixel_t;
+
+  state_t             state;
+  logic               target;
+  logic [1:0]         slot;
+  logic [3:0]         active;
+  logic [2:0]         world;
+
+  logic signed [23:0] acc_u [6];
+  logic signed [23:0] acc_v [6];
+  logic signed [18:0] step_u [6];
+  logic signed [18:0] step_v [6];
+  logic               segment_ok [6];
+  point_t             current [6];
+  point_t             upcoming [6];
+
+  logic [8:0]         pair_index;
+  logic [1:0]         color;
+
+  // POINT READS
+  logic [3:0] load_count;
+  logic [2:0] fetch_count;
+  logic [5:0] fetch_column;
+  logic       fetching;
+  logic       read_issue;
+  logic [2:0] read_combo;
+  logic [5:0] read_column;
+  logic       read_to_current;
+
+  logic       return_valid;
+  logic [2:0] return_combo;
+  logic       return_to_current;
+
+  always_comb begin
+    read_issue      = 1'b0;
+    read_combo      = '0;
+    read_column     = '0;
+    read_to_current = 1'b0;
+    if (state == LOAD && load_count < 4'd12) begin
+      read_issue      = 1'b1;
+      read_combo      = load_count < 4'd6 ? 3'(load_count) : 3'(load_count - 4'd6);
+      read_column     = load_count < 4'd6 ? 6'd0 : 6'd1;
+      read_to_current = load_count < 4'd6;
+    end else if (fetching) begin
+      read_issue  = 1'b1;
+      read_combo  = fetch_count;
+      read_column = fetch_column;
+    end
+  end
+
+  logic [1:0] read_color;
+  assign read_color = read_combo[2:1];
+  assign point_re   = read_issue;
+  assign point_addr = {target, read_combo[0],
+                       7'({read_color, 5'b0}) + 7'(read_color) + 7'(read_column)};
+
+  point_t returned;
+  assign returned = '{ok: point_valid, u: point_data[17:0], v: point_data[35:18]};
+
+  // FRAGMENT SAMPLE STAGE
+  logic   p_full, p_take;
+  logic   s_go, s_last;
+  logic   segment_end;
+
+  assign s_go        = state == RUN && (!p_full || p_take);
+  assign s_last      = pair_index == 9'd511 && color == 2'd2;
+  assign segment_end = color == 2'd2 && pair_index[3:0] == 4'hf;
+
+  function automatic pixel_t sample(input logic signed [23:0] au, input logic signed [23:0] av,
+                                    input logic signed [18:0] du, input logic signed [18:0] dv,
+                                    input logic odd, input logic ok);
+    logic signed [24:0] su, sv;
+    logic signed [13:0] xi, yi;
+    pixel_t px;
+    su = 25'(au) + (odd ? 25'(du) : 25'sd0) - 25'sd1024;
+    sv = 25'(av) + (odd ? 25'(dv) : 25'sd0) - 25'sd1024;
+    xi = 14'(su >>> 11);
+    yi = 14'(sv >>> 11);
+    px.ok = ok;
+    px.x0 = xi < -14'sd2048 ? -12'sd2048 : 12'(xi);
+    px.y0 = yi < -14'sd2048 ? -12'sd2048 : 12'(yi);
+    px.fx = su[10:5];
+    px.fy = sv[10:5];
+    return px;
+  endfunction
+
+  pixel_t     p_pixel [2][2];   // [pair][pixel]
+  logic [1:0] p_color;
+  logic [8:0] p_pair_index;
+
+  always_ff @(posedge clk) begin
+    if (s_go) begin
+      for (int k = 0; k < 2; k++)
+        for (int p = 0; p < 2; p++)
+          p_pixel[k][p] <= sample(acc_u[2 * color + k], acc_v[2 * color + k],
+                                  step_u[2 * color + k], step_v[2 * color + k],
+                                  p[0], segment_ok[2 * color + k]);
+      p_color      <= color;
+      p_pair_index <= pair_index;
+    end
+  end
+
+  // LINE SEQUENCE
+  always_ff @(posedge clk) begin
+    line_read <= 1'b0;
+
+    return_valid      <= read_issue;
+    return_combo      <= read_combo;
+    return_to_current <= read_to_current;
+    if (return_valid) begin
+      if (return_to_current) current[return_combo] <= returned;
+      else                   upcoming[return_combo] <= returned;
+    end
+
+    if (fetching) begin
+      fetch_count <= fetch_count + 1'b1;
+      if (fetch_count == 3'd5) fetching <= 1'b0;
+    end
+
+    unique case (state)
+      IDLE: if (line_start) begin
+        state      <= LOAD;
+        target     <= buffer;
+        slot       <= line[1:0];
+        active     <= info.active;
+        world      <= info.world;
+        load_count <= '0;
+        pair_index <= '0;
+        color      <= '0;
+      end
+      LOAD: begin
+        if (load_count != 4'd14) load_count <= load_count + 1'b1;
+        // The last point has landed two clocks after its read.
+        if (load_count == 4'd13) begin
+          for (int j = 0; j < 6; j++) begin
+            acc_u[j]      <= 24'(current[j].u) <<< 5;
+            acc_v[j]      <= 24'(current[j].v) <<< 5;
+            step_u[j]     <= 19'(upcoming[j].u) - 19'(current[j].u);
+            step_v[j]     <= 19'(upcoming[j].v) - 19'(current[j].v);
+            segment_ok[j] <= current[j].ok && upcoming[j].ok;
+            current[j]    <= upcoming[j];
+          end
+          fetching     <= 1'b1;
+          fetch_count  <= '0;
+          fetch_column <= 6'd2;
+          state        <= RUN;
+        end
+      end
+      RUN: if (s_go) begin
+        for (int k = 0; k < 2; k++) begin
+          acc_u[2 * color + k] <= acc_u[2 * color + k] + (24'(step_u[2 * color + k]) <<< 1);
+          acc_v[2 * color + k] <= acc_v[2 * color + k] + (24'(step_v[2 * color + k]) <<< 1);
+        end
+        color <= color == 2'd2 ? 2'd0 : color + 1'b1;
+        if (color == 2'd2) pair_index <= pair_index + 1'b1;
+        if (segment_end && !s_last) begin
+          for (int j = 0; j < 6; j++) begin
+            step_u[j]     <= 19'(upcoming[j].u) - 19'(current[j].u);
+            step_v[j]     <= 19'(upcoming[j].v) - 19'(current[j].v);
+            segment_ok[j] <= current[j].ok && upcoming[j].ok;
+            current[j]    <= upcoming[j];
+          end
+          if (pair_index[8:4] < 5'd30) begin
+            fetching     <= 1'b1;
+            fetch_count  <= '0;
+            fetch_column <= 6'(pair_index[8:4]) + 6'd3;
+          end
+        end
+        if (s_last) begin
+          state     <= IDLE;
+          line_read <= 1'b1;
+        end
+      end
+      default: state <= IDLE;
+    endcase
+
+    if (rst) begin
+      state        <= IDLE;
+      fetching     <= 1'b0;
+      return_valid <= 1'b0;
+      line_read    <= 1'b0;
+    end
+  end
+
+  // A new line waits until the last fragment has left the sample stage.
+  assign busy = state != IDLE || p_full;
+
+  // SPLIT AND WINDOWS
+  logic       o_ready;
+  logic       second_half;
+  logic [1:0] pair_used;
+  logic [1:0] pair_split;
+  logic       p_split;
+
+  function automatic logic far(input logic signed [11:0] a, input logic signed [11:0] b);
+    logic signed [12:0] d;
+    d = 13'(a) - 13'(b);
+    return d > 13'sd2 || d < -13'sd2;
+  endfunction
+
+  always_comb begin
+    pair_used = '0;
+    for (int l = 0; l < 3; l++)
+      if (active[l]) pair_used[world[l]] = 1'b1;
+    for (int k = 0; k < 2; k++)
+      pair_split[k] = p_pixel[k][0].ok && p_pixel[k][1].ok
+                      && (far(p_pixel[k][0].x0, p_pixel[k][1].x0)
+                          || far(p_pixel[k][0].y0, p_pixel[k][1].y0));
+    p_split = |(pair_used & pair_split);
+  end
+
+  logic [1:0]         present;
+  logic [1:0]         pair_has;
+  logic signed [11:0] win_x [2];
+  logic signed [11:0] win_y [2];
+  side_t              side;
+
+  always_comb begin
+    present = !p_split ? 2'b11 : second_half ? 2'b10 : 2'b01;
+    side    = '0;
+    for (int k = 0; k < 2; k++) begin
+      logic use0, use1;
+      use0 = present[0] && p_pixel[k][0].ok;
+      use1 = present[1] && p_pixel[k][1].ok;
+      pair_has[k] = use0 || use1;
+      if (use0 && (!use1 || p_pixel[k][0].x0 <= p_pixel[k][1].x0)) win_x[k] = p_pixel[k][0].x0;
+      else                                                         win_x[k] = p_pixel[k][1].x0;
+      if (use0 && (!use1 || p_pixel[k][0].y0 <= p_pixel[k][1].y0)) win_y[k] = p_pixel[k][0].y0;
+      else                                                         win_y[k] = p_pixel[k][1].y0;
+      for (int p = 0; p < 2; p++) begin
+        side.sample[k][p].valid = present[p] && p_pixel[k][p].ok;
+        side.sample[k][p].ox    = 2'(p_pixel[k][p].x0 - win_x[k]);
+        side.sample[k][p].oy    = 2'(p_pixel[k][p].y0 - win_y[k]);
+        side.sample[k][p].fx    = p_pixel[k][p].fx;
+        side.sample[k][p].fy    = p_pixel[k][p].fy;
+      end
+    end
+    side.color      = p_color;
+    side.present    = present;
+    side.pair_index = p_pair_index;
+    side.slot       = slot;
+  end
+
+  // OUTPUT REGISTER
+  assign o_ready = !frag_valid || frag_ready;
+  assign p_take  = p_full && o_ready && (!p_split || second_half);
+
+  always_ff @(posedge clk) begin
+    split <= 1'b0;
+    if (o_ready) frag_valid <= p_full;
+    if (o_ready && p_full) begin
+      for (int l = 0; l < 3; l++) begin
+        frag_win_x[l]  <= win_x[world[l]];
+        frag_win_y[l]  <= win_y[world[l]];
+        frag_win_en[l] <= active[l] && pair_has[world[l]];
+      end
+      frag_side <= side;
+      if (p_split) begin
+        second_half <= !second_half;
+        split       <= !second_half;
+      end
+    end
+    if (s_go)        p_full <= 1'b1;
+    else if (p_take) p_full <= 1'b0;
+    if (rst) begin
+      frag_valid  <= 1'b0;
+      p_full      <= 1'b0;
+      second_half <= 1'b0;
+      split       <= 1'b0;
+    end
+  end
+
+endmodule

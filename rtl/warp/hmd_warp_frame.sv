@@ -1,0 +1,223 @@
+// Frame control: buffer latch, tag sweeps, line schedule, pose age mask and line table.
+module hmd_warp_frame
+  import hmd_warp_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic [9:0]            active_lines,
+  input  logic [9:0]            scan_line,
+  input  logic                  scan_frame,
+
+  output logic                  latch_req,
+  input  logic                  latch_ack,
+  input  logic [2:0][1:0]       latch_buffer,
+  input  logic [2:0]            latch_live,
+  output logic [2:0]            sweep_start,
+  input  logic [2:0]            sweep_busy,
+  output logic [2:0][1:0]       frame_buffer,
+  output logic [2:0]            frame_live,
+
+  input  logic [3:0][2:0]       layer_ctrl,
+  input  logic [8:0][17:0]      pose,
+  input  logic [7:0]            pose_serial,
+  input  logic [AGE_W-1:0]      pose_age,
+
+  input  logic [1:0]            eye_ready,    // each eye can take a new line
+  output logic                  node_start,
+  output logic [9:0]            node_line,
+  output logic                  node_parity,
+  output logic [8:0][17:0]      line_pose,
+  output line_info_t [3:0]      line_table,
+
+  output logic signed [10:0]    scan_rel,     // scan line counted from the next frame in blanking
+  output logic                  scan_parity,
+
+  output logic                  sched_valid,
+  output logic [9:0]            sched_line,
+  output logic [7:0]            sched_serial,
+  output logic                  sched_world_masked,
+  output logic [3:0]            sched_layer_mask,
+  output logic                  mismatch
+);
+
+  localparam int BLANK = hmd_pkg::V_BLANK;
+
+  // SCAN POSITION
+  logic [9:0] scan_prev;
+  logic       scan_frame_prev;
+  logic [1:0] scan_mismatch;
+
+  always_ff @(posedge clk) begin
+    scan_prev       <= scan_line;
+    scan_frame_prev <= scan_frame;
+    scan_rel        <= scan_line >= active_lines
+                       ? 11'(scan_line) - 11'(active_lines) - 11'(BLANK)
+                       : 11'(scan_line);
+  end
+
+  hmd_tmr_reg #(.W(1)) u_scan_parity (
+    .clk, .rst, .en(scan_line < scan_prev), .d(!scan_parity), .q(scan_parity),
+    .mismatch(scan_mismatch[0])
+  );
+
+  // FRAME SEQUENCE
+  typedef enum logic [2:0] {IDLE, WAIT_ACK, SWEEP, WAIT_START, RUN} phase_t;
+
+  typedef struct packed {
+    phase_t         phase;
+    logic           armed;
+    logic           req;
+    logic           latched;
+    logic           parity;
+    logic [1:0]     wait_count;
+    logic [9:0]     next_line;
+    logic [2:0][1:0] buffer;
+    logic [2:0]     live;
+    logic [2:0]     stuck;
+    logic [2:0]     known;
+  } frame_t;
+
+  frame_t state, next;
+  logic   ack;
+
+  hmd_sync2 #(.W(1)) u_ack_sync (.clk, .d(latch_ack), .q(ack));
+
+  hmd_tmr_reg #(.W($bits(frame_t))) u_state (
+    .clk, .rst, .en(1'b1), .d(next), .q(state), .mismatch(scan_mismatch[1])
+  );
+
+  logic [9:0] latch_at, start_at;
+  assign latch_at = active_lines + 10'(BLANK - LATCH_LEAD);
+  assign start_at = active_lines + 10'(BLANK - START_LEAD);
+
+  // POSE AGE AT EMISSION
+  function automatic logic [AGE_W+1:0] line_time(input logic [4:0] lines);
+    logic [AGE_W+1:0] sum;
+    sum = '0;
+    for (int b = 0; b < 12; b++)
+      if (((LINE_CLOCKS >> b) & 1) != 0) sum = sum + ((AGE_W+2)'(lines) << b);
+    return sum;
+  endfunction
+
+  logic signed [11:0] lines_ahead;
+  logic [4:0]         ahead_clamped;
+  logic [AGE_W+1:0]   emission_age;
+  logic               age_limit;
+
+  always_ff @(posedge clk) begin
+    lines_ahead   <= 12'(state.next_line) - 12'(scan_rel) + 12'sd1;
+    ahead_clamped <= lines_ahead < 0 ? 5'd0 : lines_ahead > 12'sd31 ? 5'd31 : 5'(lines_ahead);
+    emission_age  <= (AGE_W+2)'(pose_age) + line_time(ahead_clamped) + (AGE_W+2)'(AGE_MARGIN);
+    age_limit     <= emission_age >= (AGE_W+2)'(POSE_AGE_LIMIT);
+  end
+
+  // NODE START
+  logic late, start_ok, go;
+  // A start waits until the age pipeline has seen the current line number.
+  logic [4:0] recent;
+
+  assign late     = state.parity == scan_parity && scan_line >= state.next_line;
+  assign start_ok = state.next_line == '0
+                    || 12'(state.next_line) <= 12'(scan_rel) + 12'sd4;
+  assign go       = state.phase == RUN && state.next_line < active_lines && !late
+                    && start_ok && &eye_ready && recent == '0;
+
+  logic [2:0] changed;
+
+  always_comb begin
+    next        = state;
+    sweep_start = '0;
+    changed     = '0;
+    for (int l = 0; l < 3; l++)
+      changed[l] = !state.known[l] || state.buffer[l] != latch_buffer[l];
+
+    if (scan_frame != scan_frame_prev) next.armed = 1'b1;
+
+    unique case (state.phase)
+      WAIT_ACK: if (ack == state.req) begin
+        next.latched = 1'b1;
+        next.buffer  = latch_buffer;
+        next.live    = latch_live;
+        next.known   = 3'b111;
+        sweep_start  = changed;
+        next.wait_count = 2'd3;
+        next.phase   = SWEEP;
+      end
+      SWEEP: begin
+        if (state.wait_count != 0) next.wait_count = state.wait_count - 1'b1;
+        else if (!(|sweep_busy)) next.phase = WAIT_START;
+      end
+      RUN: begin
+        if (state.next_line < active_lines && (go || late))
+          next.next_line = state.next_line + 1'b1;
+      end
+      default: ;
+    endcase
+
+    // Latch at a fixed blanking line, abandoning whatever of the old frame is left.
+    if (scan_line == latch_at && state.armed && state.phase inside {IDLE, RUN}) begin
+      next.armed   = 1'b0;
+      next.latched = 1'b0;
+      next.stuck   = '0;
+      if (ack == state.req) begin
+        next.req   = !state.req;
+        next.phase = WAIT_ACK;
+      end else begin
+        next.phase = WAIT_START;
+      end
+    end
+
+    // Line 0 starts at a fixed line whatever the latch and sweeps have reached.
+    if (scan_line == start_at && state.phase inside {WAIT_ACK, SWEEP, WAIT_START}) begin
+      next.phase     = RUN;
+      next.next_line = '0;
+      next.parity    = !scan_parity;
+      if (state.phase == WAIT_ACK) next.latched = 1'b0;
+      if (state.phase == SWEEP)    next.stuck   = sweep_busy;
+    end
+  end
+
+  assign latch_req    = state.req;
+  assign frame_buffer = state.buffer;
+  assign frame_live   = state.live & {3{state.latched}} & ~state.stuck;
+
+  // LINE TABLE
+  line_info_t info;
+
+  always_comb begin
+    info.serial       = pose_serial;
+    info.world_masked = age_limit;
+    for (int l = 0; l < 3; l++) begin
+      info.world[l]      = layer_ctrl[l][1];
+      info.layer_mask[l] = !frame_live[l] || (layer_ctrl[l][1] && age_limit);
+    end
+    info.layer_mask[3] = 1'b0;
+    for (int l = 0; l < 4; l++)
+      info.active[l] = layer_ctrl[l][0] && BUILT_LAYERS[l] && !info.layer_mask[l];
+  end
+
+  always_ff @(posedge clk) begin
+    node_start  <= go;
+    sched_valid <= go;
+    recent      <= {recent[3:0], next.next_line != state.next_line};
+    if (go) begin
+      node_line                       <= state.next_line;
+      node_parity                     <= state.parity;
+      line_pose                       <= pose;
+      line_table[state.next_line[1:0]] <= info;
+      sched_line                      <= state.next_line;
+      sched_serial                    <= info.serial;
+      sched_world_masked              <= info.world_masked;
+      sched_layer_mask                <= info.layer_mask;
+    end
+    if (rst) begin
+      node_start  <= 1'b0;
+      sched_valid <= 1'b0;
+      recent      <= '0;
+    end
+  end
+
+  assign mismatch = |scan_mismatch;
+
+endmodule

@@ -1,0 +1,285 @@
+// Six mesh stores in SECDED words with host access, pose read ports and a scrubber.
+module hmd_warp_mesh
+  import hmd_warp_pkg::*;
+#(
+  parameter int SCRUB_INTERVAL = 16
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+
+  input  logic                        bus_wr,
+  input  logic                        bus_rd,
+  input  logic [15:0]                 bus_addr,
+  input  logic [31:0]                 bus_wdata,
+  output logic [31:0]                 rdata,          // two clocks after bus_rd
+
+  // pose read ports, one per eye
+  input  logic [1:0]                  pose_req,
+  input  logic [1:0][1:0]             pose_color,
+  input  logic [1:0][9:0]             pose_node,
+  output logic [1:0]                  pose_grant,
+  output logic [1:0]                  pose_rvalid,
+  output logic [1:0][MESH_CODE_W-1:0] pose_rdata,
+  input  logic [1:0]                  pose_double_err,
+
+  output logic [15:0]                 corrected_count,
+  output logic [15:0]                 uncorrectable_count,
+  output logic                        fault,
+  output logic                        scrub_wrap,
+  output logic                        mismatch
+);
+
+  localparam int NODES = 825;
+
+  // HOST DECODE
+  logic       host_hit;
+  logic [2:0] host_mesh;
+  logic [9:0] host_node;
+  logic [1:0] host_word;
+
+  assign host_hit  = bus_addr[15:12] >= 4'd1 && bus_addr[15:12] <= 4'd6;
+  assign host_mesh = 3'(bus_addr[15:12] - 4'd1);
+  assign host_node = bus_addr[11:2];
+  assign host_word = bus_addr[1:0];
+
+  // STAGING OF DX AND DY
+  logic [17:0] staged_dx, staged_dy;
+  logic [1:0]  staged_mismatch;
+
+  hmd_tmr_reg #(.W(18)) u_staged_dx (
+    .clk, .rst, .en(bus_wr && host_hit && host_word == 2'd0),
+    .d(bus_wdata[17:0]), .q(staged_dx), .mismatch(staged_mismatch[0])
+  );
+  hmd_tmr_reg #(.W(18)) u_staged_dy (
+    .clk, .rst, .en(bus_wr && host_hit && host_word == 2'd1),
+    .d(bus_wdata[17:0]), .q(staged_dy), .mismatch(staged_mismatch[1])
+  );
+
+  // HOST NODE WRITE, ONE CLOCK AFTER THE DZ WORD
+  logic                   host_write;
+  logic [2:0]             host_write_mesh;
+  logic [9:0]             host_write_node;
+  logic [MESH_DATA_W-1:0] host_write_data;
+  logic [MESH_CODE_W-1:0] host_write_code;
+
+  always_ff @(posedge clk) begin
+    host_write      <= bus_wr && host_hit && host_word == 2'd2 && host_node < 10'(NODES);
+    host_write_mesh <= host_mesh;
+    host_write_node <= host_node;
+    host_write_data <= {10'b0, bus_wdata[17:0], staged_dy, staged_dx};
+    if (rst) host_write <= 1'b0;
+  end
+
+  hmd_secded_enc #(.K(MESH_DATA_W)) u_host_enc (.data(host_write_data), .code(host_write_code));
+
+  // SCRUBBER STATE
+  typedef enum logic [2:0] {
+    SCRUB_WAIT, SCRUB_READ, SCRUB_DATA, SCRUB_CHECK, SCRUB_WRITE
+  } scrub_state_t;
+
+  typedef struct packed {
+    scrub_state_t state;
+    logic [4:0]   timer;
+    logic [2:0]   mesh;
+    logic [9:0]   node;
+  } scrub_t;
+
+  scrub_t scrub, scrub_next;
+  logic   scrub_mismatch;
+
+  hmd_tmr_reg #(.W($bits(scrub_t))) u_scrub (
+    .clk, .rst, .en(1'b1), .d(scrub_next), .q(scrub), .mismatch(scrub_mismatch)
+  );
+
+  // READ PORT ARBITRATION, HOST FIRST, THEN POSE, THEN SCRUB
+  logic [5:0]             ram_re;
+  logic [5:0][9:0]        ram_raddr;
+  logic [5:0][MESH_CODE_W-1:0] ram_rdata;
+  logic [5:0]             ram_we;
+  logic [5:0][9:0]        ram_waddr;
+  logic [5:0][MESH_CODE_W-1:0] ram_wdata;
+
+  logic       host_read;
+  logic       scrub_read_req, scrub_granted;
+  logic [5:0] scrub_grant_mesh;
+
+  assign host_read      = bus_rd && host_hit;
+  assign scrub_read_req = scrub.state == SCRUB_READ;
+
+  always_comb begin
+    pose_grant       = '0;
+    scrub_grant_mesh = '0;
+    for (int m = 0; m < 6; m++) begin
+      ram_re[m]    = 1'b0;
+      ram_raddr[m] = scrub.node;
+      if (host_read && host_mesh == 3'(m)) begin
+        ram_re[m]    = 1'b1;
+        ram_raddr[m] = host_node;
+      end else if (pose_req[m / 3] && pose_color[m / 3] == 2'(m % 3)) begin
+        ram_re[m]            = 1'b1;
+        ram_raddr[m]         = pose_node[m / 3];
+        pose_grant[m / 3]    = 1'b1;
+      end else if (scrub_read_req && scrub.mesh == 3'(m)) begin
+        ram_re[m]           = 1'b1;
+        scrub_grant_mesh[m] = 1'b1;
+      end
+    end
+  end
+
+  assign scrub_granted = |scrub_grant_mesh;
+
+  // WRITE PORT ARBITRATION, HOST FIRST
+  logic                   scrub_write_req, scrub_written, scrub_cancel;
+  logic [MESH_CODE_W-1:0] scrub_code;
+
+  assign scrub_write_req = scrub.state == SCRUB_WRITE && !scrub_cancel;
+
+  always_comb begin
+    scrub_written = 1'b0;
+    for (int m = 0; m < 6; m++) begin
+      ram_we[m]    = 1'b0;
+      ram_waddr[m] = scrub.node;
+      ram_wdata[m] = scrub_code;
+      if (host_write && host_write_mesh == 3'(m)) begin
+        ram_we[m]    = 1'b1;
+        ram_waddr[m] = host_write_node;
+        ram_wdata[m] = host_write_code;
+      end else if (scrub_write_req && scrub.mesh == 3'(m)) begin
+        ram_we[m]     = 1'b1;
+        scrub_written = 1'b1;
+      end
+    end
+  end
+
+  // STORES
+  for (genvar m = 0; m < 6; m++) begin : g_store
+    hmd_dpram #(.AW(10), .DW(MESH_CODE_W)) u_ram (
+      .wclk(clk), .we(ram_we[m]), .waddr(ram_waddr[m]), .wdata(ram_wdata[m]),
+      .rclk(clk), .re(ram_re[m]), .raddr(ram_raddr[m]), .rdata(ram_rdata[m])
+    );
+  end
+
+  // READ RETURN
+  logic       host_read_q;
+  logic [2:0] host_read_mesh;
+  logic [1:0] host_read_word;
+  logic [1:0] pose_color_q [2];
+
+  always_ff @(posedge clk) begin
+    host_read_q    <= host_read && host_word != 2'd3 && host_node < 10'(NODES);
+    host_read_mesh <= host_mesh;
+    host_read_word <= host_word;
+    for (int e = 0; e < 2; e++) begin
+      pose_rvalid[e]  <= pose_grant[e];
+      pose_color_q[e] <= pose_color[e];
+    end
+    if (rst) begin
+      host_read_q <= 1'b0;
+      pose_rvalid <= '0;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_pose_data
+    assign pose_rdata[e] = ram_rdata[3 * e + pose_color_q[e]];
+  end
+
+  // Host reads return the stored data bits without correction, because the
+  // decoder does not fit between the block RAM output and the two-clock answer.
+  logic [MESH_CODE_W-1:0] host_code;
+  assign host_code = ram_rdata[host_read_mesh];
+
+  always_ff @(posedge clk) begin
+    rdata <= '0;
+    if (host_read_q) rdata <= 32'(host_code[18 * host_read_word +: 18]);
+    if (rst) rdata <= '0;
+  end
+
+  // SCRUB CHECK
+  logic [MESH_CODE_W-1:0] scrub_raw;
+  logic [MESH_DATA_W-1:0] scrub_data;
+  logic                   scrub_single, scrub_double;
+
+  always_ff @(posedge clk)
+    if (scrub.state == SCRUB_DATA) scrub_raw <= ram_rdata[scrub.mesh];
+
+  hmd_secded_dec #(.K(MESH_DATA_W)) u_scrub_dec (
+    .code(scrub_raw), .data(scrub_data), .single_err(scrub_single), .double_err(scrub_double)
+  );
+
+  logic [MESH_CODE_W-1:0] scrub_fixed;
+  hmd_secded_enc #(.K(MESH_DATA_W)) u_scrub_enc (.data(scrub_data), .code(scrub_fixed));
+
+  always_ff @(posedge clk)
+    if (scrub.state == SCRUB_CHECK) scrub_code <= scrub_fixed;
+
+  // A host write to the word since the scrub read cancels the write-back.
+  logic host_hits_scrub;
+  assign host_hits_scrub = host_write && host_write_mesh == scrub.mesh
+                           && host_write_node == scrub.node;
+
+  always_ff @(posedge clk) begin
+    if (scrub_read_req && scrub_granted) scrub_cancel <= host_hits_scrub;
+    else                                 scrub_cancel <= scrub_cancel || host_hits_scrub;
+    if (rst) scrub_cancel <= 1'b0;
+  end
+
+  // SCRUB SEQUENCE
+  logic scrub_advance;
+
+  always_comb begin
+    scrub_next    = scrub;
+    scrub_advance = 1'b0;
+    unique case (scrub.state)
+      SCRUB_WAIT: begin
+        scrub_next.timer = scrub.timer + 1'b1;
+        if (scrub.timer == 5'(SCRUB_INTERVAL - 1)) scrub_next.state = SCRUB_READ;
+      end
+      SCRUB_READ:  if (scrub_granted) scrub_next.state = SCRUB_DATA;
+      SCRUB_DATA:  scrub_next.state = SCRUB_CHECK;
+      SCRUB_CHECK: begin
+        if (scrub_single && !scrub_double) scrub_next.state = SCRUB_WRITE;
+        else scrub_advance = 1'b1;
+      end
+      SCRUB_WRITE: if (scrub_cancel || scrub_written) scrub_advance = 1'b1;
+      default:     scrub_next.state = SCRUB_WAIT;
+    endcase
+    if (scrub_advance) begin
+      scrub_next.state = SCRUB_WAIT;
+      scrub_next.timer = '0;
+      if (scrub.node == 10'(NODES - 1)) begin
+        scrub_next.node = '0;
+        scrub_next.mesh = scrub.mesh == 3'd5 ? 3'd0 : scrub.mesh + 1'b1;
+      end else begin
+        scrub_next.node = scrub.node + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scrub_wrap <= scrub_advance && scrub.node == 10'(NODES - 1) && scrub.mesh == 3'd5;
+    if (rst) scrub_wrap <= 1'b0;
+  end
+
+  // ERROR COUNTS AND FAULT
+  logic count_single, count_double;
+  assign count_single = scrub.state == SCRUB_CHECK && scrub_single;
+  assign count_double = scrub.state == SCRUB_CHECK && scrub_double;
+
+  logic [2:0] count_mismatch;
+
+  hmd_tmr_reg #(.W(16)) u_corrected (
+    .clk, .rst, .en(count_single && corrected_count != '1),
+    .d(corrected_count + 1'b1), .q(corrected_count), .mismatch(count_mismatch[0])
+  );
+  hmd_tmr_reg #(.W(16)) u_uncorrectable (
+    .clk, .rst, .en(count_double && uncorrectable_count != '1),
+    .d(uncorrectable_count + 1'b1), .q(uncorrectable_count), .mismatch(count_mismatch[1])
+  );
+  hmd_tmr_reg #(.W(1)) u_fault (
+    .clk, .rst, .en(count_double || |pose_double_err), .d(1'b1), .q(fault),
+    .mismatch(count_mismatch[2])
+  );
+
+  assign mismatch = scrub_mismatch || |staged_mismatch || |count_mismatch;
+
+endmodule

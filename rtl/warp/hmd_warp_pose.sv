@@ -1,0 +1,338 @@
+// Pose unit of one eye: rotates, projects and interpolates the node rows of a line.
+module hmd_warp_pose
+  import hmd_warp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  logic                   start,
+  input  logic [9:0]             line,
+  input  logic                   buffer,
+  input  logic [8:0][17:0]       pose,        // held for the whole line
+  input  logic [15:0]            proj_f,
+  input  logic signed [17:0]     proj_cx,
+  input  logic signed [17:0]     proj_cy,
+  output logic                   busy,
+  output logic                   done,
+
+  output logic                   mesh_req,
+  output logic [1:0]             mesh_color,
+  output logic [9:0]             mesh_node,
+  input  logic                   mesh_grant,
+  input  logic                   mesh_rvalid,
+  input  logic [MESH_CODE_W-1:0] mesh_rdata,
+  output logic                   double_err,
+
+  output logic                   point_we,
+  output logic [8:0]             point_addr,  // {buffer, pair, color * 33 + column}
+  output logic [35:0]            point_data,  // {v, u}
+  output logic                   point_valid
+);
+
+  typedef struct packed {
+    logic       rotated;
+    logic       bottom;
+    logic [1:0] color;
+    logic [5:0] column;
+    logic       last;
+  } item_t;
+
+  // READ SEQUENCE
+  logic       running, hold;
+  logic [1:0] color;
+  logic [5:0] column;
+  logic       bottom;
+  logic [9:0] row_base;
+  logic [4:0] frac_y;
+  logic       target;
+
+  assign mesh_req   = running && !hold;
+  assign mesh_color = color;
+  assign mesh_node  = row_base + (bottom ? 10'd33 : 10'd0) + 10'(column);
+
+  logic issue_last;
+  assign issue_last = color == 2'd2 && column == 6'd32 && bottom;
+
+  always_ff @(posedge clk) begin
+    hold <= mesh_req && mesh_grant;
+    if (start) begin
+      running  <= 1'b1;
+      color    <= '0;
+      column   <= '0;
+      bottom   <= 1'b0;
+      row_base <= 10'({line[9:5], 5'b0}) + 10'(line[9:5]);
+      frac_y   <= line[4:0];
+      target   <= buffer;
+    end else if (mesh_req && mesh_grant) begin
+      bottom <= !bottom;
+      if (bottom) begin
+        if (column == 6'd32) begin
+          column <= '0;
+          color  <= color + 1'b1;
+        end else begin
+          column <= column + 1'b1;
+        end
+      end
+      if (issue_last) running <= 1'b0;
+    end
+    if (rst) begin
+      running <= 1'b0;
+      hold    <= 1'b0;
+    end
+  end
+
+  // NODE DECODE
+  item_t read_item, raw_item, node_item;
+  logic  raw_valid, node_valid;
+  logic [MESH_CODE_W-1:0] raw_code;
+  logic [MESH_DATA_W-1:0] node_data;
+  logic  node_single, node_double;
+  logic signed [17:0] node_d [3];
+
+  assign read_item = '{rotated: 1'b0, bottom: bottom, color: color, column: column,
+                       last: issue_last};
+
+  item_t granted_item;
+  always_ff @(posedge clk) begin
+    if (mesh_req && mesh_grant) granted_item <= read_item;
+    if (mesh_rvalid) raw_item <= granted_item;
+    raw_valid <= mesh_rvalid;
+    raw_code  <= mesh_rdata;
+    if (rst) raw_valid <= 1'b0;
+  end
+
+  hmd_secded_dec #(.K(MESH_DATA_W)) u_dec (
+    .code(raw_code), .data(node_data), .single_err(node_single), .double_err(node_double)
+  );
+
+  always_ff @(posedge clk) begin
+    node_valid <= raw_valid;
+    if (raw_valid) node_item <= raw_item;
+    double_err <= raw_valid && node_double;
+    if (raw_valid) begin
+      node_d[0] <= node_data[17:0];
+      node_d[1] <= node_data[35:18];
+      node_d[2] <= node_data[53:36];
+    end
+    if (rst) begin
+      node_valid <= 1'b0;
+      double_err <= 1'b0;
+    end
+  end
+
+  // Each node feeds a rotated item and then a fixed item, which uses the identity.
+  logic  second;
+  logic  rot_valid;
+  item_t rot_item;
+  logic signed [17:0] mat_a [3][3];
+  logic signed [17:0] mat_b [3];
+
+  always_ff @(posedge clk) begin
+    second    <= node_valid;
+    rot_valid <= node_valid || second;
+    rot_item  <= node_item;
+    rot_item.rotated <= node_valid;
+    rot_item.last    <= node_item.last && !node_valid;
+    for (int a = 0; a < 3; a++) begin
+      mat_b[a] <= node_d[a];
+      for (int b = 0; b < 3; b++)
+        mat_a[a][b] <= node_valid ? pose[3 * a + b] : (a == b ? 18'sh10000 : 18'sh0);
+    end
+    if (rst) begin
+      second    <= 1'b0;
+      rot_valid <= 1'b0;
+    end
+  end
+
+  // ROTATION
+  logic signed [35:0] product [3][3];
+  logic signed [36:0] partial [3];
+  logic signed [35:0] third [3];
+  logic signed [37:0] acc [3];
+  logic signed [17:0] s [3];
+  logic [3:0]         rot_valid_d;
+  item_t              rot_item_d [4];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 3; a++) begin
+      for (int b = 0; b < 3; b++) product[a][b] <= mat_a[a][b] * mat_b[b];
+      partial[a] <= 37'(product[a][0]) + 37'(product[a][1]);
+      third[a]   <= product[a][2];
+      acc[a]     <= 38'(partial[a]) + 38'(third[a]);
+      s[a]       <= sat18(48'((acc[a] + 38'sd32768) >>> 16));
+    end
+    rot_valid_d   <= {rot_valid_d[2:0], rot_valid};
+    rot_item_d[0] <= rot_item;
+    for (int i = 1; i < 4; i++) rot_item_d[i] <= rot_item_d[i-1];
+    if (rst) rot_valid_d <= '0;
+  end
+
+  // RECIPROCAL
+  typedef struct packed {
+    item_t              item;
+    logic               node_ok;
+    logic [1:0]         shift;
+    logic signed [17:0] s0;
+    logic signed [17:0] s1;
+  } proj_t;
+
+  proj_t       p1, p2, p3, p4, p5;
+  logic [7:0]  p1_index, p1_frac, p2_frac;
+  logic [16:0] table_value, p3_value, p4_value;
+  logic [8:0]  table_step, p3_step;
+  logic [7:0]  p3_frac;
+  logic [16:0] p4_product;
+  logic [16:0] p5_rm;
+  logic [4:0]  p_valid;
+
+  always_ff @(posedge clk) begin
+    logic [16:0] scaled;
+    logic [1:0]  sh;
+    sh = s[2][16] ? 2'd0 : s[2][15] ? 2'd1 : 2'd2;
+    scaled = 17'(s[2]) << sh;
+    p1.item    <= rot_item_d[3];
+    p1.node_ok <= s[2] >= 18'sd16384;
+    p1.shift   <= sh;
+    p1.s0      <= s[0];
+    p1.s1      <= s[1];
+    p1_index   <= scaled[15:8];
+    p1_frac    <= scaled[7:0];
+
+    p2      <= p1;
+    p2_frac <= p1_frac;
+
+    p3       <= p2;
+    p3_value <= table_value;
+    p3_step  <= table_step;
+    p3_frac  <= p2_frac;
+
+    p4         <= p3;
+    p4_value   <= p3_value;
+    p4_product <= p3_step * p3_frac;
+
+    p5    <= p4;
+    p5_rm <= p4_value - 17'((p4_product + 17'd128) >> 8);
+
+    p_valid <= {p_valid[3:0], rot_valid_d[3]};
+    if (rst) p_valid <= '0;
+  end
+
+  hmd_warp_recip_rom u_rom (
+    .clk, .re(1'b1), .index(p1_index), .value(table_value), .step(table_step)
+  );
+
+  // PROJECTION
+  logic signed [17:0] q1_s [2];
+  logic signed [17:0] q1_rm;
+  logic signed [34:0] q2_product [2];
+  logic signed [17:0] q3_q [2];
+  logic signed [17:0] c1_f, c1_q [2];
+  logic signed [34:0] c2_product [2];
+  logic signed [17:0] c3_c [2];
+  proj_t              q1, q2, q3, c1, c2, c3;
+  logic [5:0]         q_valid;
+
+  always_ff @(posedge clk) begin
+    q1      <= p5;
+    q1_s[0] <= p5.s0;
+    q1_s[1] <= p5.s1;
+    q1_rm   <= 18'(p5_rm);
+
+    q2 <= q1;
+    for (int a = 0; a < 2; a++) q2_product[a] <= q1_s[a] * q1_rm;
+
+    q3 <= q2;
+    for (int a = 0; a < 2; a++) begin
+      unique case (q2.shift)
+        2'd0:    q3_q[a] <= sat18(48'((q2_product[a] + 35'sd32768) >>> 16));
+        2'd1:    q3_q[a] <= sat18(48'((q2_product[a] + 35'sd16384) >>> 15));
+        default: q3_q[a] <= sat18(48'((q2_product[a] + 35'sd8192) >>> 14));
+      endcase
+    end
+
+    c1   <= q3;
+    c1_f <= 18'(proj_f);
+    c1_q <= q3_q;
+
+    c2 <= c1;
+    for (int a = 0; a < 2; a++) c2_product[a] <= c1_f * c1_q[a];
+
+    c3 <= c2;
+    c3_c[0] <= sat18(48'(proj_cx) + 48'((c2_product[0] + 35'sd32768) >>> 16));
+    c3_c[1] <= sat18(48'(proj_cy) + 48'((c2_product[1] + 35'sd32768) >>> 16));
+
+    q_valid <= {q_valid[4:0], p_valid[4]};
+    if (rst) q_valid <= '0;
+  end
+
+  // VERTICAL INTERPOLATION
+  typedef struct packed {
+    logic               ok;
+    logic signed [17:0] u;
+    logic signed [17:0] v;
+  } node_xy_t;
+
+  node_xy_t           current, history [2];
+  logic               v1_valid, v2_valid;
+  item_t              v1_item, v2_item;
+  logic               v1_ok, v2_ok;
+  logic signed [17:0] v1_top [2];
+  logic signed [18:0] v1_diff [2];
+  logic signed [17:0] v2_point [2];
+
+  assign current = '{ok: c3.node_ok, u: c3_c[0], v: c3_c[1]};
+
+  function automatic logic signed [23:0] times_frac(input logic signed [18:0] diff,
+                                                    input logic [4:0] frac);
+    logic signed [23:0] sum;
+    sum = '0;
+    for (int i = 0; i < 5; i++)
+      if (frac[i]) sum = sum + (24'(diff) <<< i);
+    return sum;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic signed [23:0] scaled;
+    if (q_valid[5]) begin
+      history[0] <= current;
+      history[1] <= history[0];
+    end
+    v1_valid <= q_valid[5] && c3.item.bottom;
+    v1_item  <= c3.item;
+    v1_ok    <= current.ok && history[1].ok;
+    v1_top[0]  <= history[1].u;
+    v1_top[1]  <= history[1].v;
+    v1_diff[0] <= 19'(current.u) - 19'(history[1].u);
+    v1_diff[1] <= 19'(current.v) - 19'(history[1].v);
+
+    v2_valid <= v1_valid;
+    v2_item  <= v1_item;
+    v2_ok    <= v1_ok;
+    for (int a = 0; a < 2; a++) begin
+      scaled = (24'(v1_top[a]) <<< 5) + times_frac(v1_diff[a], frac_y);
+      v2_point[a] <= 18'(scaled >>> 5);
+    end
+    if (rst) begin
+      v1_valid <= 1'b0;
+      v2_valid <= 1'b0;
+    end
+  end
+
+  // POINT WRITE
+  assign point_we    = v2_valid;
+  assign point_addr  = {target, v2_item.rotated, 7'({v2_item.color, 5'b0}) + 7'(v2_item.color)
+                                                 + 7'(v2_item.column)};
+  assign point_data  = {v2_point[1], v2_point[0]};
+  assign point_valid = v2_ok;
+
+  always_ff @(posedge clk) begin
+    done <= v2_valid && v2_item.last;
+    if (start) busy <= 1'b1;
+    else if (done) busy <= 1'b0;
+    if (rst) begin
+      done <= 1'b0;
+      busy <= 1'b0;
+    end
+  end
+
+endmodule
