@@ -1,6 +1,6 @@
 # Lint, synthesis, place and route, packing and the full-size runs
 TOP      ?= hmd_top
-RTL_PKG  := rtl/common/hmd_pkg.sv
+RTL_PKG  := rtl/common/hmd_pkg.sv $(sort $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/*/*_pkg.sv)))
 RTL_SRC  := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*/*.sv) $(wildcard rtl/*/*.v)))
 PRIM_SRC := $(sort $(wildcard tb/primitives/*.sv) $(wildcard tb/primitives/*.v))
 LPF      := constraints/hmd_top.lpf
@@ -14,8 +14,11 @@ STAGE    := scripts/stage.sh
 .PHONY: lint synth pack pnr bit full ooc
 
 lint:
+	@mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal --timing -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  $(PRIM_SRC) $(RTL_SRC) --top-module $(TOP) 2>&1 | tee $(BUILD)/lint.log | scripts/check_lint.py
+	  $(PRIM_SRC) $(filter-out rtl/io/ecp5_io_cells.v,$(RTL_SRC)) --top-module $(TOP) \
+	  > $(BUILD)/lint.log 2>&1; echo $$? > $(BUILD)/lint.rc
+	$(PYTHON) scripts/check_lint.py $(BUILD)/lint.log $(BUILD)/lint.rc
 
 synth:
 	@mkdir -p $(SYN)
