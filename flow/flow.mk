@@ -39,7 +39,7 @@ pnr: synth
 	  --report $(PNR)/seed$(SEED)/report.json --write $(PNR)/seed$(SEED)/routed.json \
 	  --textcfg $(PNR)/seed$(SEED)/$(TOP).config -l $(PNR)/seed$(SEED)/pnr.log -q \
 	  || true
-	$(PYTHON) scripts/check_timing.py $(PNR)/seed$(SEED)/report.json flow/clocks.csv
+	$(PYTHON) scripts/check_timing.py $(PNR)/seed$(SEED)/report.json flow/clocks.csv $(PNR)/seed$(SEED)/pnr.log
 
 bit: pnr
 	ecppack --compress $(PNR)/seed$(SEED)/$(TOP).config $(PNR)/seed$(SEED)/$(TOP).bit
@@ -58,3 +58,18 @@ ooc:
 	$(NEXTPNR) --json $(BUILD)/ooc/$(TOP)/$(TOP).json --out-of-context --freq $(FREQ) --placer static \
 	  --report $(BUILD)/ooc/$(TOP)/report.json -l $(BUILD)/ooc/$(TOP)/pnr.log -q || true
 	$(PYTHON) scripts/check_timing.py $(BUILD)/ooc/$(TOP)/report.json
+
+# The flow's own checks, each shown failing on a bad input and passing on a good one.
+.PHONY: flow-selftest
+flow-selftest:
+	@mkdir -p $(BUILD)/flow-selftest
+	$(PYTHON) scripts/check_timing.py tests/cases/flow/report_all_pass.json flow/clocks.csv tests/cases/flow/pnr_clean.log
+	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_clk_mem_fails.json flow/clocks.csv
+	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_all_pass.json flow/clocks.csv tests/cases/flow/pnr_hold_fails.log
+	! $(PYTHON) scripts/check_timing.py $(BUILD)/flow-selftest/missing.json flow/clocks.csv
+	TMPDIR=/tmp yosys -q -p "read_slang tests/cases/flow/merged_tmr.sv --top merged_tmr; synth_ecp5 -nowidelut -top merged_tmr -json $(BUILD)/flow-selftest/merged.json"
+	! $(PYTHON) scripts/check_tmr.py $(BUILD)/flow-selftest/merged.json
+	TMPDIR=/tmp yosys -q -p "read_slang rtl/common/hmd_tmr_reg.sv --top hmd_tmr_reg -G W=4; synth_ecp5 -nowidelut -top hmd_tmr_reg -json $(BUILD)/flow-selftest/kept.json"
+	$(PYTHON) scripts/check_tmr.py $(BUILD)/flow-selftest/kept.json
+	printf '%%Error: bad\n' > $(BUILD)/flow-selftest/lint.log; echo 1 > $(BUILD)/flow-selftest/lint.rc
+	! $(PYTHON) scripts/check_lint.py $(BUILD)/flow-selftest/lint.log $(BUILD)/flow-selftest/lint.rc
