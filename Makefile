@@ -3,7 +3,7 @@ BUILD ?= build
 PYTHON ?= python3
 export BUILD PYTHON
 
-.PHONY: all test lint sim synth pnr bit full model model-test
+.PHONY: all test unit-test lint sim synth pnr bit full model model-test
 all: test
 
 include model/model.mk
@@ -13,5 +13,11 @@ include formal/formal.mk
 include tb/tb.mk
 include flow/flow.mk
 include tb/unit/common/common.mk
+include tb/unit/io/io.mk
+include tb/unit/mem/mem.mk
+include tb/unit/warp/warp.mk
 
-test: lint model-test sim synth bit
+unit-test: flow-selftest common-test io-test mem-test warp-test
+
+# CI: the test command of the README.
+test: lint unit-test model-test perf-test sim pack
