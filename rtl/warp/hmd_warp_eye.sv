@@ -91,7 +91,7 @@ module hmd_warp_eye
   assign head_late    = buffers.parity[buffers.read_ptr] == scan_parity
                         && scan_line >= head_line;
   assign head_allowed = head_line == '0
-                        || 12'(head_line) <= 12'(scan_rel) + 12'(SCAN_AHEAD);
+                        || $signed({2'b0, head_line}) <= 12'(scan_rel) + 12'(SCAN_AHEAD);
   assign line_skip    = head_ready && !frag_busy && !line_read && head_late;
   assign line_go      = head_ready && !frag_busy && !line_read && !head_late && head_allowed;
 

@@ -12,7 +12,7 @@ module hmd_warp_filter (
 
   // HORIZONTAL
   logic signed [8:0]  top_step, bottom_step;
-  logic signed [6:0]  fx_1, fy_1, fy_2, fy_3;
+  logic signed [6:0]  fx_1, fy_1, fy_2, fy_3, fy_4;
   logic [7:0]         t00_1, t01_1, t00_2, t01_2;
   logic signed [14:0] top_product, bottom_product;
 
@@ -43,8 +43,9 @@ module hmd_warp_filter (
 
     span  <= 17'(bottom) - 17'(top);
     top_4 <= top;
+    fy_4  <= fy_3;
 
-    span_product <= span * fy_3;
+    span_product <= span * fy_4;
     top_5        <= top_4;
 
     val <= 8'((23'({top_5, 6'b0}) + span_product + 23'sd2048) >>> 12);

@@ -119,7 +119,7 @@ module hmd_warp_frame
 
   assign late     = state.parity == scan_parity && scan_line >= state.next_line;
   assign start_ok = state.next_line == '0
-                    || 12'(state.next_line) <= 12'(scan_rel) + 12'sd4;
+                    || $signed({2'b0, state.next_line}) <= 12'(scan_rel) + 12'sd4;
   assign go       = state.phase == RUN && state.next_line < active_lines && !late
                     && start_ok && &eye_ready && recent == '0;
 

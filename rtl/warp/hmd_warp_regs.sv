@@ -115,8 +115,8 @@ module hmd_warp_regs
         8'b0000_10??: read_value = 32'({tint[offset[1:0]][2], tint[offset[1:0]][1],
                                          tint[offset[1:0]][0]});
         8'h10:        read_value = 32'(proj_f);
-        8'h11:        read_value = 32'(proj_cx);
-        8'h12:        read_value = 32'(proj_cy);
+        8'h11:        read_value = {14'b0, proj_cx};
+        8'h12:        read_value = {14'b0, proj_cy};
         8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27, 8'h28:
                       read_value = 32'(staged[offset[3:0]]);
         8'h29:        read_value = 32'(pose_serial);

@@ -1,0 +1,612 @@
+// Unit testbench of hmd_warp against the bit-exact picture model.
+#include <array>
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vhmd_warp.h"
+#include "Vhmd_warp___024root.h"
+#include "picture.h"
+#include "verilated.h"
+
+namespace {
+
+// BIT ACCESS ON VERILATOR PORTS
+uint64_t bits(const uint32_t* words, int lsb, int width) {
+  uint64_t value = 0;
+  for (int i = 0; i < width; ++i)
+    value |= uint64_t((words[(lsb + i) / 32] >> ((lsb + i) % 32)) & 1) << i;
+  return value;
+}
+
+uint64_t bits(uint64_t word, int lsb, int width) {
+  return (word >> lsb) & ((width == 64) ? ~0ull : ((1ull << width) - 1));
+}
+
+void put(uint32_t* words, int lsb, int width, uint64_t value) {
+  for (int i = 0; i < width; ++i) {
+    const uint32_t mask = 1u << ((lsb + i) % 32);
+    if ((value >> i) & 1) words[(lsb + i) / 32] |= mask;
+    else words[(lsb + i) / 32] &= ~mask;
+  }
+}
+
+int32_t signed_bits(uint64_t value, int width) {
+  return int32_t(int64_t(value << (64 - width)) >> (64 - width));
+}
+
+constexpr int kLineClocks = 1861;
+constexpr int kBlank = 38;
+constexpr int kSideWidth = 83;
+constexpr int kAgeLimit = 180000;
+
+struct Options {
+  std::string name = "basic";
+  int lines = 40;
+  int frames = 3;
+  int pose_period = 90000;   // 1 kHz
+  int pose_stop = -1;        // frame after which commits stop
+  double ready = 0.95;
+  int latency_min = 8;
+  int latency_max = 60;
+  int stall_every = 20000;   // a long cache stall now and then
+  int stall_length = 300;
+  bool invalid_nodes = false;
+  bool faults = false;
+  bool world = true;
+  int live_mask = 7;
+  int alpha = 256;
+  bool add_mode = false;
+  int tint_red = 256;
+  uint32_t seed = 1;
+};
+
+struct Fragment {
+  std::array<int32_t, 3> wx{}, wy{};
+  std::array<bool, 3> en{};
+  std::array<uint32_t, 3> side{};
+  int buffer = 0;
+  uint64_t due = 0;
+};
+
+struct Schedule {
+  int serial = 0;
+  bool world_masked = false;
+  unsigned layer_mask = 0;
+  int buffer = 0;
+};
+
+class Bench {
+ public:
+  explicit Bench(const Options& options)
+      : opt_(options), rng_(options.seed), top_(new Vhmd_warp) {
+    for (int b = 0; b < 3; ++b) make_scene(b);
+    for (auto& m : models_) m.set_built(0x1);
+    for (int b = 0; b < 3; ++b) models_[b].set_scene(scenes_[b]);
+  }
+
+  int run();
+
+ private:
+  // CLOCK
+  void tick() {
+    drive_cache();
+    top_->clk = 1;
+    top_->eval();
+    top_->clk = 0;
+    top_->eval();
+    ++now_;
+    observe();
+  }
+
+  // BUS
+  void write(uint32_t address, uint32_t value) {
+    top_->bus_wr = 1;
+    top_->bus_addr = address;
+    top_->bus_wdata = value;
+    tick();
+    top_->bus_wr = 0;
+    for (auto& m : models_)
+      if (address < 0x1000 || address >= 0x7000) m.write_register(address, value);
+  }
+
+  uint32_t read(uint32_t address) {
+    top_->bus_rd = 1;
+    top_->bus_addr = address;
+    tick();
+    top_->bus_rd = 0;
+    tick();
+    return top_->bus_rdata;
+  }
+
+  void make_scene(int buffer);
+  void write_meshes();
+  void commit_pose();
+  void drive_cache();
+  void observe();
+  void check_line(int eye, int line);
+  void scan_step();
+  void check_registers();
+  void inject(int mesh, int node, int bit_a, int bit_b);
+  int mesh_errors();
+
+  Options opt_;
+  std::mt19937 rng_;
+  std::unique_ptr<Vhmd_warp> top_;
+  std::array<picture::Model, 3> models_;
+  std::array<std::vector<uint16_t>, 3> scenes_;
+  uint64_t now_ = 0;
+
+  // scanout
+  int scan_line_ = 0;
+  int scan_count_ = 0;
+  int frames_done_ = 0;
+  bool scan_frame_ = false;
+
+  // frame buffer manager and cache
+  bool latch_seen_ = false;
+  int latch_wait_ = -1;
+  int next_buffer_ = 0;
+  std::array<int, 3> sweep_left_{};
+  std::array<std::deque<Fragment>, 2> queue_;
+  std::array<bool, 2> ready_{};
+  uint64_t stall_until_ = 0;
+
+  // poses
+  std::map<int, picture::Pose> poses_;
+  std::map<int, uint64_t> commit_time_;
+  int serial_ = 0;
+  uint64_t next_commit_ = 0;
+  bool pose_stopped_ = false;
+
+  // results
+  std::array<std::array<std::array<picture::Rgb, 1024>, 4>, 2> slots_{};
+  std::array<std::array<bool, 1024>, 2> done_{};
+  std::map<int, Schedule> schedule_;
+  std::array<uint64_t, 2> lines_checked_{}, pixel_errors_{};
+  uint64_t underruns_ = 0, overwrites_ = 0, age_violations_ = 0, masked_lines_ = 0;
+  uint64_t splits_seen_ = 0, model_splits_ = 0, fragments_ = 0;
+  int failures_ = 0;
+  bool debug_ = std::getenv("WARP_DEBUG") != nullptr;
+};
+
+void Bench::make_scene(int buffer) {
+  auto& scene = scenes_[buffer];
+  scene.resize(1024 * 768);
+  std::mt19937 local(1234 + buffer);
+  for (int y = 0; y < 768; ++y)
+    for (int x = 0; x < 1024; ++x) {
+      const int r = (x / 3 + buffer * 40 + ((x ^ y) & 7)) & 31;
+      const int g = (y / 2 + 20 * std::sin(x * 0.05) + buffer * 9) ;
+      const int b = ((x + y) / 5 + (local() & 3)) & 31;
+      scene[y * 1024 + x] = uint16_t((r << 11) | ((g & 63) << 5) | b);
+    }
+}
+
+void Bench::write_meshes() {
+  for (int e = 0; e < 2; ++e)
+    for (int c = 0; c < 3; ++c)
+      for (int m = 0; m < 25; ++m)
+        for (int n = 0; n < 33; ++n) {
+          const double x = (32.0 * n - 512) / 256 * 0.75 + (e ? -0.01 : 0.012);
+          const double y = (32.0 * m - 384) / 256 * 0.75 + (e ? 0.004 : -0.003);
+          const double scale = (1 + 0.06 * (x * x + y * y)) * (1 + 0.004 * (c - 1));
+          int32_t dx = int32_t(std::lround(x * scale * 65536));
+          int32_t dy = int32_t(std::lround(y * scale * 65536));
+          int32_t dz = int32_t(std::lround(0.75 * 65536));
+          if (opt_.invalid_nodes && e == 1 && ((m == 0 && n < 3) || (m == 1 && n == 20)))
+            dz = 12000;  // below 0.25, so the node is invalid
+          const uint32_t base = 0x1000 + 0x1000 * (e * 3 + c) + 4 * (33 * m + n);
+          write(base + 0, uint32_t(dx) & 0x3FFFF);
+          write(base + 1, uint32_t(dy) & 0x3FFFF);
+          write(base + 2, uint32_t(dz) & 0x3FFFF);
+          for (auto& model : models_) model.set_node(e * 3 + c, 33 * m + n, {dx, dy, dz});
+        }
+}
+
+void Bench::commit_pose() {
+  const double t = now_ / 90.0e6;
+  const double yaw = 0.03 * std::sin(2 * M_PI * 1.3 * t) + 0.0004 * serial_;
+  const double pitch = 0.01 * std::cos(2 * M_PI * 0.7 * t) - 0.0003 * serial_;
+  const double roll = 0.002 * serial_;
+  const double cy = std::cos(yaw), sy = std::sin(yaw), cp = std::cos(pitch),
+               sp = std::sin(pitch), cr = std::cos(roll), sr = std::sin(roll);
+  const double r[9] = {cy * cr + sy * sp * sr, -cy * sr + sy * sp * cr, sy * cp,
+                       cp * sr,                cp * cr,                 -sp,
+                       -sy * cr + cy * sp * sr, sy * sr + cy * sp * cr, cy * cp};
+  picture::Pose pose;
+  for (int k = 0; k < 9; ++k) {
+    pose.r[k] = int32_t(std::lround(r[k] * 65536));
+    write(0x0120 + k, uint32_t(pose.r[k]) & 0x3FFFF);
+  }
+  write(0x0129, 1);
+  serial_ = (serial_ + 1) & 0xFF;
+  poses_[serial_] = pose;
+  commit_time_[serial_] = now_;
+}
+
+// The cache stand-in reads windows from the frame held here, in order, after a random latency.
+void Bench::drive_cache() {
+  for (int e = 0; e < 2; ++e) {
+    const bool valid = (top_->frag_valid >> e) & 1;
+    if (valid && ready_[e]) {
+      Fragment f;
+      const uint32_t* wx = top_->frag_win_x.data();
+      const uint32_t* wy = top_->frag_win_y.data();
+      for (int l = 0; l < 3; ++l) {
+        f.wx[l] = signed_bits(bits(wx, 36 * e + 12 * l, 12), 12);
+        f.wy[l] = signed_bits(bits(wy, 36 * e + 12 * l, 12), 12);
+        f.en[l] = (top_->frag_win_en >> (3 * e + l)) & 1;
+      }
+      for (int w = 0; w < 3; ++w)
+        f.side[w] = uint32_t(bits(top_->frag_side.data(), kSideWidth * e + 32 * w,
+                                  std::min(32, kSideWidth - 32 * w)));
+      f.buffer = top_->frame_buffer & 3;
+      if (debug_) {
+        const uint32_t* side = top_->frag_side.data();
+        const int pair = bits(side, kSideWidth * e + 2, 9);
+        const int color = bits(side, kSideWidth * e + 13, 2);
+        if (e == 1 && pair == 284 && color == 0)
+          std::printf("%8llu frag eye %d pair %d slot %d win %d %d en %d side %05llx %05llx %05llx %05llx\n",
+                      (unsigned long long)now_, e, pair, int(bits(side, kSideWidth * e, 2)), f.wx[0], f.wy[0],
+                      f.en[0], (unsigned long long)bits(side, kSideWidth * e + 15, 17),
+                      (unsigned long long)bits(side, kSideWidth * e + 32, 17),
+                      (unsigned long long)bits(side, kSideWidth * e + 49, 17),
+                      (unsigned long long)bits(side, kSideWidth * e + 66, 17));
+      }
+      std::uniform_int_distribution<int> latency(opt_.latency_min, opt_.latency_max);
+      f.due = std::max(now_ + latency(rng_), queue_[e].empty() ? 0 : queue_[e].back().due);
+      queue_[e].push_back(f);
+      ++fragments_;
+    }
+    std::uniform_real_distribution<double> coin(0, 1);
+    ready_[e] = queue_[e].size() < 256 && now_ >= stall_until_ && coin(rng_) < opt_.ready;
+    top_->frag_ready = (top_->frag_ready & ~(1u << e)) | (uint32_t(ready_[e]) << e);
+
+    bool out = !queue_[e].empty() && queue_[e].front().due <= now_;
+    top_->win_valid = (top_->win_valid & ~(1u << e)) | (uint32_t(out) << e);
+    if (!out) continue;
+    const Fragment f = queue_[e].front();
+    queue_[e].pop_front();
+    uint32_t* scene = top_->win_scene.data();
+    for (int n = 0; n < 16; ++n) {
+      const int x = f.wx[0] + n % 4, y = f.wy[0] + n / 4;
+      uint16_t texel = 0;
+      if (f.en[0] && x >= 0 && y >= 0 && x < 1024 && y < 768)
+        texel = scenes_[f.buffer][y * 1024 + x];
+      put(scene, 256 * e + 16 * n, 16, texel);
+    }
+    for (int w = 0; w < 3; ++w)
+      put(top_->win_side.data(), kSideWidth * e + 32 * w, std::min(32, kSideWidth - 32 * w),
+          f.side[w]);
+    if (debug_ && e == 1 && ((f.side[0] >> 2) & 511) == 284 && ((f.side[0] >> 13) & 3) == 0 &&
+        (f.side[0] & 3) == 0) {
+      std::printf("%8llu window eye 1 pair 284 red at %d %d buffer %d:", (unsigned long long)now_,
+                  f.wx[0], f.wy[0], f.buffer);
+      for (int n = 0; n < 16; ++n) std::printf(" %04x", unsigned(bits(scene, 256 * e + 16 * n, 16)));
+      std::printf("\n");
+    }
+  }
+  if (opt_.stall_every > 0 && now_ % opt_.stall_every == 0 && now_ > 0)
+    stall_until_ = now_ + opt_.stall_length;
+}
+
+void Bench::check_line(int eye, int line) {
+  auto it = schedule_.find(line);
+  if (it == schedule_.end()) {
+    std::printf("FAIL %s: eye %d line %d finished without a schedule entry\n",
+                opt_.name.c_str(), eye, line);
+    ++failures_;
+    return;
+  }
+  const Schedule& entry = it->second;
+  picture::LineMasks masks;
+  masks.world_masked = entry.world_masked;
+  masks.layer_mask = entry.layer_mask;
+  picture::LineTrace trace;
+  const picture::Line expected =
+      models_[entry.buffer].render_line(eye, line, poses_.at(entry.serial), masks, &trace);
+  model_splits_ += trace.splits;
+  int errors = 0;
+  for (int x = 0; x < 1024; ++x) {
+    const auto& got = slots_[eye][line & 3][x];
+    const auto& want = expected[x];
+    if (got.red != want.red || got.green != want.green || got.blue != want.blue) {
+      if (errors < 4)
+        std::printf("  eye %d line %d x %d: got %02x%02x%02x want %02x%02x%02x\n", eye, line, x,
+                    got.red, got.green, got.blue, want.red, want.green, want.blue);
+      if (errors < 2 && debug_)
+        for (int c = 0; c < 3; ++c) {
+          const auto& p = trace.pixels[c][x];
+          std::printf("    color %d rotated %d %d %d fixed %d %d %d pos %d %d %d %d val %d out %d\n",
+                      c, p.rotated.u, p.rotated.v, p.rotated.valid, p.fixed.u, p.fixed.v,
+                      p.fixed.valid, p.position[0].x0, p.position[0].y0, p.position[0].fx,
+                      p.position[0].fy, p.val[0], p.out);
+        }
+      ++errors;
+    }
+  }
+  ++lines_checked_[eye];
+  pixel_errors_[eye] += errors;
+  if (debug_) {
+    int nonzero = 0;
+    for (int x = 0; x < 1024; ++x) nonzero += expected[x].red || expected[x].green || expected[x].blue;
+    std::printf("  check eye %d line %d: %d nonzero, %d errors\n", eye, line, nonzero, errors);
+  }
+  if (entry.world_masked) ++masked_lines_;
+}
+
+void Bench::observe() {
+  // schedule
+  if (top_->sched_valid) {
+    Schedule s;
+    s.serial = top_->sched_serial;
+    s.world_masked = top_->sched_world_masked;
+    s.layer_mask = top_->sched_layer_mask;
+    s.buffer = top_->frame_buffer & 3;
+    schedule_[top_->sched_line] = s;
+    if (debug_)
+      std::printf("%8llu scan %3d start line %d serial %d mask %d/%x\n", (unsigned long long)now_,
+                  scan_line_, top_->sched_line, s.serial, s.world_masked, s.layer_mask);
+  }
+
+  // line buffer writes
+  for (int e = 0; e < 2; ++e) {
+    const int slot = bits(top_->lb_slot, 2 * e, 2);
+    if ((top_->lb_we >> e) & 1) {
+      const int x = bits(top_->lb_x, 10 * e, 10);
+      const uint32_t rgb = bits(top_->lb_rgb, 24 * e, 24);
+      slots_[e][slot][x] = {uint8_t(rgb >> 16), uint8_t(rgb >> 8), uint8_t(rgb)};
+      if (scan_line_ < opt_.lines && slot == (scan_line_ & 3)) ++overwrites_;
+    }
+    if ((top_->lb_done >> e) & 1) {
+      const int line = bits(top_->lb_line, 10 * e, 10);
+      if ((line & 3) != slot) {
+        std::printf("FAIL %s: lb_done slot %d for line %d\n", opt_.name.c_str(), slot, line);
+        ++failures_;
+      }
+      done_[e][line] = true;
+      if (debug_)
+        std::printf("%8llu scan %3d eye %d done line %d\n", (unsigned long long)now_, scan_line_,
+                    e, line);
+      check_line(e, line);
+    }
+  }
+  if (top_->split_count != splits_seen_) splits_seen_ = top_->split_count;
+}
+
+void Bench::scan_step() {
+  if (++scan_count_ < kLineClocks) return;
+  scan_count_ = 0;
+  const int total = opt_.lines + kBlank;
+  const int finished = scan_line_;
+  scan_line_ = (scan_line_ + 1) % total;
+  if (scan_line_ == 0) {
+    scan_frame_ = !scan_frame_;
+    ++frames_done_;
+  }
+  top_->scan_line = scan_line_;
+  top_->scan_frame = scan_frame_;
+
+  // pose age of the line just shown
+  if (finished < opt_.lines && frames_done_ > 1) {
+    auto it = schedule_.find(finished);
+    if (it != schedule_.end() && !it->second.world_masked && opt_.world &&
+        !(it->second.layer_mask & 1)) {
+      const uint64_t age = now_ - commit_time_[it->second.serial];
+      if (age >= uint64_t(kAgeLimit)) {
+        if (age_violations_ < 4)
+          std::printf("  line %d shown with pose %d of age %llu clocks\n", finished,
+                      it->second.serial, (unsigned long long)age);
+        ++age_violations_;
+      }
+    }
+  }
+  // every active line must be complete when its scan starts
+  if (scan_line_ < opt_.lines && frames_done_ > 1)
+    for (int e = 0; e < 2; ++e) {
+      if (!done_[e][scan_line_]) {
+        if (underruns_ < 4) std::printf("  underrun eye %d line %d\n", e, scan_line_);
+        ++underruns_;
+      }
+      done_[e][scan_line_] = false;
+    }
+}
+
+void Bench::check_registers() {
+  struct Case { uint32_t address, value, expect; };
+  const Case cases[] = {
+      {0x0105, 0x1FF, 0x1FF}, {0x0109, 0xFFFFFFFF, 0x7FFFFFF}, {0x0110, 0x12345, 0x2345},
+      {0x0112, 0xFFFFFFFF, 0x3FFFF}, {0x0103, 0xFF, 0x7}, {0x0124, 0x3FFFF, 0x3FFFF},
+  };
+  for (const auto& c : cases) {
+    const uint32_t before = read(c.address);
+    write(c.address, c.value);
+    const uint32_t got = read(c.address);
+    if (got != c.expect) {
+      std::printf("FAIL %s: register %04x read %08x want %08x\n", opt_.name.c_str(), c.address,
+                  got, c.expect);
+      ++failures_;
+    }
+    write(c.address, before);
+  }
+  // a mesh word reads back as stored, and an address outside the unit reads 0
+  const uint32_t node = 0x1000 + 0x1000 * 4 + 4 * 100;
+  const uint32_t checks[][2] = {{node + 0, 0}, {node + 1, 0}, {node + 2, 0}};
+  (void)checks;
+  const picture::Node& n = models_[0].node(4, 100);
+  const uint32_t want[3] = {uint32_t(n.dx) & 0x3FFFF, uint32_t(n.dy) & 0x3FFFF,
+                            uint32_t(n.dz) & 0x3FFFF};
+  for (int w = 0; w < 3; ++w) {
+    const uint32_t got = read(node + w);
+    if (got != want[w]) {
+      std::printf("FAIL %s: mesh word %04x read %05x want %05x\n", opt_.name.c_str(), node + w,
+                  got, want[w]);
+      ++failures_;
+    }
+  }
+  for (uint32_t address : {0x0000u, 0x0200u, 0x7000u, 0x0113u, 0x1000u + 4 * 900}) {
+    if (read(address) != 0) {
+      std::printf("FAIL %s: address %04x is not the unit's but read nonzero\n",
+                  opt_.name.c_str(), address);
+      ++failures_;
+    }
+  }
+  if (read(0x0129) != uint32_t(serial_)) {
+    std::printf("FAIL %s: POSE_SERIAL %u want %d\n", opt_.name.c_str(), read(0x0129), serial_);
+    ++failures_;
+  }
+}
+
+// Flip bits of a stored mesh word behind the SECDED code.
+void Bench::inject(int mesh, int node, int bit_a, int bit_b) {
+  auto* root = top_->rootp;
+  VlWide<3>* word = nullptr;
+  switch (mesh) {
+    case 0: word = &root->hmd_warp__DOT__u_mesh__DOT__g_store__BRA__0__KET____DOT__u_ram__DOT__mem[node]; break;
+    case 4: word = &root->hmd_warp__DOT__u_mesh__DOT__g_store__BRA__4__KET____DOT__u_ram__DOT__mem[node]; break;
+    default: std::abort();
+  }
+  uint32_t* w = word->data();
+  w[bit_a / 32] ^= 1u << (bit_a % 32);
+  if (bit_b >= 0) w[bit_b / 32] ^= 1u << (bit_b % 32);
+}
+
+int Bench::run() {
+  top_->clk = 0;
+  top_->rst = 1;
+  top_->active_lines = opt_.lines;
+  top_->scan_line = opt_.lines + 5;
+  scan_line_ = opt_.lines + 5;
+  top_->latch_live = opt_.live_mask;
+  for (int i = 0; i < 8; ++i) tick();
+  top_->rst = 0;
+  tick();
+
+  write_meshes();
+  if (!opt_.world) write(0x0100, 0x1);
+  if (opt_.alpha != 256) write(0x0104, opt_.alpha);
+  if (opt_.add_mode) write(0x0100, opt_.world ? 0x7 : 0x5);
+  if (opt_.tint_red != 256) write(0x0108, (256 << 18) | (200 << 9) | opt_.tint_red);
+  commit_pose();
+  check_registers();
+
+  const uint64_t limit = uint64_t(opt_.frames + 3) * (opt_.lines + kBlank) * kLineClocks + now_;
+  int injected = 0;
+  bool latch_req = false;
+  while (now_ < limit && frames_done_ < opt_.frames + 2) {
+    scan_step();
+
+    if (opt_.pose_stop >= 0 && frames_done_ > opt_.pose_stop + 1) pose_stopped_ = true;
+    if (now_ >= next_commit_ && !pose_stopped_) {
+      commit_pose();
+      next_commit_ = now_ + opt_.pose_period;
+    }
+
+    // frame buffer manager: answers a latch after a few clocks with the next buffer
+    const bool req = top_->latch_req;
+    if (req != latch_req) {
+      latch_req = req;
+      latch_wait_ = 30;
+    }
+    if (latch_wait_ > 0 && --latch_wait_ == 0) {
+      const int b = next_buffer_;
+      next_buffer_ = (next_buffer_ + 1) % 3;
+      top_->latch_buffer = b | (b << 2) | (b << 4);
+      top_->latch_ack = !top_->latch_ack;
+    }
+    for (int l = 0; l < 3; ++l) {
+      if ((top_->sweep_start >> l) & 1) sweep_left_[l] = 1000;
+      if (sweep_left_[l] > 0) --sweep_left_[l];
+    }
+    top_->sweep_busy = (sweep_left_[0] > 0) | ((sweep_left_[1] > 0) << 1) |
+                       ((sweep_left_[2] > 0) << 2);
+
+    if (opt_.faults && frames_done_ == 2 && injected == 0 && scan_line_ == 2) {
+      inject(0, 40, 5, -1);       // single error in a node that line 0 to 31 reads
+      inject(4, 70, 60, -1);      // single error in a check bit
+      injected = 1;
+    }
+    tick();
+  }
+
+  // RESULTS
+  if (opt_.faults) {
+    const int corrected = top_->mesh_corrected;
+    if (corrected != 2 || top_->fault) {
+      std::printf("FAIL %s: corrected %d (want 2), fault %d (want 0)\n", opt_.name.c_str(),
+                  corrected, top_->fault);
+      ++failures_;
+    }
+    inject(4, 500, 3, 9);
+    for (int i = 0; i < 200000 && !top_->fault; ++i) tick();
+    if (!top_->fault || top_->mesh_uncorrectable != 1) {
+      std::printf("FAIL %s: double error gave fault %d count %d\n", opt_.name.c_str(),
+                  top_->fault, top_->mesh_uncorrectable);
+      ++failures_;
+    }
+  }
+
+  const uint64_t errors = pixel_errors_[0] + pixel_errors_[1];
+  const uint64_t expect_lines = uint64_t(opt_.frames) * opt_.lines;
+  std::printf("%s: lines checked %llu/%llu and %llu/%llu, pixel errors %llu, underruns %llu, "
+              "overwrites %llu, age violations %llu, world-masked lines %llu, splits %llu "
+              "(model %llu), fragments %llu\n",
+              opt_.name.c_str(), (unsigned long long)lines_checked_[0],
+              (unsigned long long)expect_lines, (unsigned long long)lines_checked_[1],
+              (unsigned long long)expect_lines, (unsigned long long)errors,
+              (unsigned long long)underruns_, (unsigned long long)overwrites_,
+              (unsigned long long)age_violations_, (unsigned long long)masked_lines_,
+              (unsigned long long)splits_seen_, (unsigned long long)model_splits_,
+              (unsigned long long)fragments_);
+  if (errors) ++failures_;
+  if (underruns_ || overwrites_ || age_violations_) ++failures_;
+  if (lines_checked_[0] < expect_lines || lines_checked_[1] < expect_lines) ++failures_;
+  if (splits_seen_ != model_splits_) ++failures_;
+  if (opt_.pose_stop >= 0 && masked_lines_ == 0) {
+    std::printf("FAIL %s: commits stopped but no line was world-masked\n", opt_.name.c_str());
+    ++failures_;
+  }
+  std::printf("%s: %s\n", opt_.name.c_str(), failures_ ? "FAILED" : "passed");
+  return failures_ ? 1 : 0;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  Options opt;
+  for (int i = 1; i < argc; ++i) {
+    const std::string arg = argv[i];
+    auto next = [&]() { return std::string(i + 1 < argc ? argv[++i] : ""); };
+    if (arg == "--name") opt.name = next();
+    else if (arg == "--lines") opt.lines = std::stoi(next());
+    else if (arg == "--frames") opt.frames = std::stoi(next());
+    else if (arg == "--pose-stop") opt.pose_stop = std::stoi(next());
+    else if (arg == "--ready") opt.ready = std::stod(next());
+    else if (arg == "--latency") opt.latency_max = std::stoi(next());
+    else if (arg == "--invalid") opt.invalid_nodes = true;
+    else if (arg == "--faults") opt.faults = true;
+    else if (arg == "--fixed") opt.world = false;
+    else if (arg == "--live") opt.live_mask = std::stoi(next());
+    else if (arg == "--alpha") opt.alpha = std::stoi(next());
+    else if (arg == "--add") opt.add_mode = true;
+    else if (arg == "--tint") opt.tint_red = std::stoi(next());
+    else if (arg == "--seed") opt.seed = std::stoul(next());
+    else if (arg.rfind("+", 0) == 0) continue;
+    else {
+      std::fprintf(stderr, "unknown option %s\n", arg.c_str());
+      return 2;
+    }
+  }
+  Bench bench(opt);
+  return bench.run();
+}

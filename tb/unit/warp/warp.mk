@@ -1,0 +1,50 @@
+# WARP UNIT TESTS
+WARP_BUILD := $(BUILD)/warp
+WARP_COMMON := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2.sv \
+  rtl/common/hmd_dpram.sv rtl/common/hmd_secded_enc.sv rtl/common/hmd_secded_dec.sv
+WARP_RTL := rtl/warp/hmd_warp_pkg.sv rtl/warp/hmd_warp_regs.sv rtl/warp/hmd_warp_mesh.sv \
+  rtl/warp/hmd_warp_recip_rom.sv rtl/warp/hmd_warp_pose.sv rtl/warp/hmd_warp_frag.sv \
+  rtl/warp/hmd_warp_filter.sv rtl/warp/hmd_warp_blend.sv rtl/warp/hmd_warp_datapath.sv \
+  rtl/warp/hmd_warp_frame.sv rtl/warp/hmd_warp_eye.sv rtl/warp/hmd_warp.sv
+WARP_SIM := $(WARP_BUILD)/sim/Vhmd_warp
+WARP_JOBS ?= 2
+
+# name and arguments of each case
+WARP_CASES := \
+  basic:--frames,3 \
+  stalls:--frames,2,--ready,0.5,--latency,300,--seed,7 \
+  stale:--frames,4,--pose-stop,1 \
+  invalid:--frames,2,--invalid,--alpha,200,--tint,180 \
+  fixed:--frames,2,--fixed,--add,--alpha,160 \
+  lost:--frames,2,--live,6 \
+  faults:--frames,2,--faults
+
+.PHONY: warp-test warp-sim warp-lint
+
+warp-lint:
+	verilator --lint-only -Wall -Wno-WIDTHEXPAND -Wno-PINCONNECTEMPTY tb/unit/warp/warp.vlt \
+	  $(WARP_COMMON) $(WARP_RTL) --top-module hmd_warp
+
+warp-sim: $(WARP_SIM)
+
+$(WARP_SIM): $(WARP_COMMON) $(WARP_RTL) tb/unit/warp/tb_warp.cpp tb/unit/warp/warp.vlt \
+    model/picture.cpp model/picture.h
+	mkdir -p $(WARP_BUILD)/sim
+	verilator --cc --exe --build -j $(WARP_JOBS) -O2 -Wno-fatal -Wno-WIDTHEXPAND \
+	  -Wno-PINCONNECTEMPTY --Mdir $(WARP_BUILD)/sim -CFLAGS "-O2 -std=c++17 -I$(CURDIR)/model" \
+	  --top-module hmd_warp tb/unit/warp/warp.vlt $(WARP_COMMON) $(WARP_RTL) \
+	  $(CURDIR)/tb/unit/warp/tb_warp.cpp $(CURDIR)/model/picture.cpp > $(WARP_BUILD)/sim.log 2>&1 \
+	  || (tail -30 $(WARP_BUILD)/sim.log; exit 1)
+
+warp-test: $(WARP_SIM)
+	@pass=0; fail=0; \
+	for c in $(WARP_CASES); do \
+	  name=$${c%%:*}; args=$$(echo $${c#*:} | tr ',' ' '); \
+	  if $(WARP_SIM) --name $$name $$args > $(WARP_BUILD)/$$name.log 2>&1; then \
+	    pass=$$((pass + 1)); tail -2 $(WARP_BUILD)/$$name.log | head -1; \
+	  else \
+	    fail=$$((fail + 1)); echo "$$name FAILED (log $(WARP_BUILD)/$$name.log)"; \
+	    grep -E "FAIL|eye|underrun|shown" $(WARP_BUILD)/$$name.log | head -8; \
+	  fi; \
+	done; \
+	echo "warp: $$pass passed, $$fail failed"; test $$fail -eq 0

@@ -1,0 +1,3 @@
+`verilator_config
+public_flat_rw -module "hmd_dpram" -var "mem"
+lint_off -rule UNUSEDPARAM -file "*/rtl/common/hmd_pkg.sv"
