@@ -725,6 +725,23 @@ std::string Sim::build_report() {
                 writes.max(), 100 * hits, (long long)part.turnarounds, (long long)part.refreshes,
                 (long long)part.urgent);
   }
+  {
+    // Line period whose reads are split most unevenly between the parts
+    int64_t worst = -1, a = 0, b = 0, total = 0;
+    for (size_t k = 0; k < line_reads_[0].size(); ++k) {
+      int64_t d = std::llabs(line_reads_[0][k] - line_reads_[1][k]);
+      total += line_reads_[0][k] + line_reads_[1][k];
+      if (d > worst) {
+        worst = d;
+        a = line_reads_[0][k];
+        b = line_reads_[1][k];
+      }
+    }
+    r += format("reads split between parts, most uneven line %lld / %lld, whole run %.3f / %.3f\n",
+                (long long)a, (long long)b,
+                total ? double(parts_[0].reads) / double(total) : 0.0,
+                total ? double(parts_[1].reads) / double(total) : 0.0);
+  }
   r += format("fill latency mean %.2f us  max %.2f us  (tag stage to completion seen)\n",
               fill_count_ ? us(fill_latency_sum_) / double(fill_count_) : 0.0,
               us(fill_latency_max_));
