@@ -60,6 +60,8 @@ module hmd_scene_tiler (
   typedef struct packed {
     logic        msg_valid;
     logic [15:0] msg_data;
+    logic [7:0]  msg_j;        // tile row the line completes
+    logic [3:0]  msg_zero;     // tile rows above the source
     phase_t      phase;
     logic        frame_active;
     logic [1:0]  buffer;
@@ -69,7 +71,6 @@ module hmd_scene_tiler (
     logic [1:0]  cur_offset;
     logic [7:0]  cur_j;
     logic [11:0] row_base;     // first SDRAM row of the buffer
-    logic [11:0] cur_row;
     logic [3:0]  zero_rows;
     logic        ending;
     logic [1:0]  virtual_line; // lines past the last one, to complete the bottom tiles
@@ -102,15 +103,22 @@ module hmd_scene_tiler (
   logic       msg_last;
   logic [2:0] msg_slot;
   logic [9:0] msg_y;
-  logic [1:0] msg_offset;
-  logic [9:0] msg_offset_y;
+  logic [1:0]  msg_offset;
   logic [11:0] new_row_base;
+  logic [1:0]  in_offset;
+  logic [9:0]  in_offset_y;
 
   assign {msg_kind, msg_last, msg_slot, msg_y} = s.msg_data;
-  assign msg_offset   = ~msg_y[1:0];
-  assign msg_offset_y = msg_y + 10'(msg_offset);
-  assign new_row_base = (alloc_buffer[0] ? 12'(LAST_TILE_ROW + 1) : 12'd0) +
-                        (alloc_buffer[1] ? 12'(2 * (LAST_TILE_ROW + 1)) : 12'd0);
+  assign msg_offset  = ~msg_y[1:0];
+  assign in_offset   = ~msg_data[1:0];
+  assign in_offset_y = msg_data[9:0] + 10'(in_offset);
+
+  always_comb
+    case (alloc_buffer)
+      2'd1:    new_row_base = 12'(LAST_TILE_ROW + 1);
+      2'd2:    new_row_base = 12'(2 * (LAST_TILE_ROW + 1));
+      default: new_row_base = '0;
+    endcase
 
   // CONTROL
   logic drop_now;
@@ -139,7 +147,7 @@ module hmd_scene_tiler (
       if (wr_done[q]) n.pending[q].dptr = s.pending[q].dptr + 1'b1;
     end
 
-    bad_line = msg_y != s.expect_y || msg_slot != s.cur_slot + 3'd1 || msg_offset_y[9:2] > 8'(LAST_TILE_ROW);
+    bad_line = msg_y != s.expect_y || msg_slot != s.cur_slot + 3'd1 || s.msg_j > 8'(LAST_TILE_ROW);
 
     case (s.phase)
       PH_IDLE: begin
@@ -181,7 +189,7 @@ module hmd_scene_tiler (
             n.tile_part  = part;
             n.tile_entry = s.pending[part].wptr[1:0];
             n.pending[part].wptr = s.pending[part].wptr + 1'b1;
-            n.pending[part].addr[s.pending[part].wptr[1:0]] = {tile_i[3:2], s.cur_row, tile_i[7:4], tile_i[1]};
+            n.pending[part].addr[s.pending[part].wptr[1:0]] = {tile_i[3:2], s.row_base + 12'(s.cur_j), tile_i[7:4], tile_i[1]};
           end
           n.p1.valid = 1'b1;
           n.p1.part  = part;
@@ -197,10 +205,8 @@ module hmd_scene_tiler (
                 n.cur_y        = s.cur_y + 1'b1;
                 n.cur_slot     = s.cur_slot + 1'b1;
                 n.cur_offset   = s.cur_offset - 1'b1;
-                if (s.cur_offset == 2'd0) begin
-                  n.cur_j   = s.cur_j + 1'b1;
-                  n.cur_row = s.cur_row + 1'b1;
-                end
+                if (s.cur_offset == 2'd0) n.cur_j = s.cur_j + 1'b1;
+                for (int r = 0; r < 4; r++) n.zero_rows[r] = 32'(r) + 32'(s.virtual_line) >= 3;
               end else if (s.ending) begin
                 n.phase = PH_DRAIN;
               end else begin
@@ -228,6 +234,8 @@ module hmd_scene_tiler (
     if (msg_valid && msg_ready) begin
       n.msg_valid = 1'b1;
       n.msg_data  = msg_data;
+      n.msg_j     = in_offset_y[9:2];
+      for (int r = 0; r < 4; r++) n.msg_zero[r] = msg_data[9:0] < 10'(3 - r);
     end
 
     if (start_line) begin
@@ -235,18 +243,14 @@ module hmd_scene_tiler (
       n.cur_y        = msg_y;
       n.cur_slot     = msg_slot;
       n.cur_offset   = msg_offset;
-      n.cur_j        = msg_offset_y[9:2];
-      n.cur_row      = n.row_base + 12'(msg_offset_y[9:2]);
+      n.cur_j        = s.msg_j;
+      n.zero_rows    = s.msg_zero;
       n.expect_y     = msg_y + 1'b1;
       n.ending       = msg_last;
       n.virtual_line = '0;
       n.k            = '0;
       n.r            = '0;
     end
-
-    // rows above the source and below its last line read as zero
-    for (int r = 0; r < 4; r++)
-      n.zero_rows[r] = (n.cur_y + 10'(r) < 10'd3) || (32'(r) + 32'(n.virtual_line) > 3);
 
     for (int q = 0; q < 2; q++) begin
       n.full[q]       = (n.pending[q].wptr - n.pending[q].dptr) == 3'd4;
