@@ -60,6 +60,8 @@ struct Options {
   int stall_every = 20000;   // a long cache stall now and then
   int stall_length = 300;
   bool invalid_nodes = false;
+  double zoom = 1.0;          // source texels per display pixel near the center
+  double spread = 0.004;      // color separation
   bool faults = false;
   bool world = true;
   int live_mask = 7;
@@ -198,10 +200,10 @@ void Bench::write_meshes() {
         for (int n = 0; n < 33; ++n) {
           const double x = (32.0 * n - 512) / 256 * 0.75 + (e ? -0.01 : 0.012);
           const double y = (32.0 * m - 384) / 256 * 0.75 + (e ? 0.004 : -0.003);
-          const double scale = (1 + 0.06 * (x * x + y * y)) * (1 + 0.004 * (c - 1));
-          int32_t dx = int32_t(std::lround(x * scale * 65536));
-          int32_t dy = int32_t(std::lround(y * scale * 65536));
-          int32_t dz = int32_t(std::lround(0.75 * 65536));
+          const double scale = (opt_.zoom - 0.15 * (x * x + y * y)) * (1 + opt_.spread * (c - 1));
+          int32_t dx = int32_t(std::lround(x * scale / opt_.zoom * 65536));
+          int32_t dy = int32_t(std::lround(y * scale / opt_.zoom * 65536));
+          int32_t dz = int32_t(std::lround(0.75 / opt_.zoom * 65536));
           if (opt_.invalid_nodes && e == 1 && ((m == 0 && n < 3) || (m == 1 && n == 20)))
             dz = 12000;  // below 0.25, so the node is invalid
           const uint32_t base = 0x1000 + 0x1000 * (e * 3 + c) + 4 * (33 * m + n);
@@ -236,6 +238,10 @@ void Bench::commit_pose() {
 // The cache stand-in reads windows from the frame held here, in order, after a random latency.
 void Bench::drive_cache() {
   for (int e = 0; e < 2; ++e) {
+    std::uniform_real_distribution<double> coin(0, 1);
+    ready_[e] = queue_[e].size() < 256 && now_ >= stall_until_ && coin(rng_) < opt_.ready;
+    top_->frag_ready = (top_->frag_ready & ~(1u << e)) | (uint32_t(ready_[e]) << e);
+
     const bool valid = (top_->frag_valid >> e) & 1;
     if (valid && ready_[e]) {
       Fragment f;
@@ -254,7 +260,7 @@ void Bench::drive_cache() {
         const uint32_t* side = top_->frag_side.data();
         const int pair = bits(side, kSideWidth * e + 2, 9);
         const int color = bits(side, kSideWidth * e + 13, 2);
-        if (e == 1 && pair == 284 && color == 0)
+        if (e == 1 && pair == 0 && color == 0)
           std::printf("%8llu frag eye %d pair %d slot %d win %d %d en %d side %05llx %05llx %05llx %05llx\n",
                       (unsigned long long)now_, e, pair, int(bits(side, kSideWidth * e, 2)), f.wx[0], f.wy[0],
                       f.en[0], (unsigned long long)bits(side, kSideWidth * e + 15, 17),
@@ -267,10 +273,6 @@ void Bench::drive_cache() {
       queue_[e].push_back(f);
       ++fragments_;
     }
-    std::uniform_real_distribution<double> coin(0, 1);
-    ready_[e] = queue_[e].size() < 256 && now_ >= stall_until_ && coin(rng_) < opt_.ready;
-    top_->frag_ready = (top_->frag_ready & ~(1u << e)) | (uint32_t(ready_[e]) << e);
-
     bool out = !queue_[e].empty() && queue_[e].front().due <= now_;
     top_->win_valid = (top_->win_valid & ~(1u << e)) | (uint32_t(out) << e);
     if (!out) continue;
@@ -538,6 +540,9 @@ int Bench::run() {
     tick();
   }
 
+  // Hold the scan and let every started line finish, so the split counts compare.
+  for (int i = 0; i < 4 * kLineClocks; ++i) tick();
+
   // RESULTS
   if (opt_.faults) {
     const int corrected = top_->mesh_corrected;
@@ -594,6 +599,8 @@ int main(int argc, char** argv) {
     else if (arg == "--ready") opt.ready = std::stod(next());
     else if (arg == "--latency") opt.latency_max = std::stoi(next());
     else if (arg == "--invalid") opt.invalid_nodes = true;
+    else if (arg == "--zoom") opt.zoom = std::stod(next());
+    else if (arg == "--spread") opt.spread = std::stod(next());
     else if (arg == "--faults") opt.faults = true;
     else if (arg == "--fixed") opt.world = false;
     else if (arg == "--live") opt.live_mask = std::stoi(next());

@@ -12,7 +12,8 @@ WARP_JOBS ?= 2
 # name and arguments of each case
 WARP_CASES := \
   basic:--frames,3 \
-  stalls:--frames,2,--ready,0.5,--latency,300,--seed,7 \
+  stalls:--frames,2,--ready,0.9,--latency,300,--seed,7 \
+  zoom:--frames,2,--zoom,2.6,--spread,0.01 \
   stale:--frames,4,--pose-stop,1 \
   invalid:--frames,2,--invalid,--alpha,200,--tint,180 \
   fixed:--frames,2,--fixed,--add,--alpha,160 \
