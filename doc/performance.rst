@@ -204,14 +204,15 @@ Option               Meaning                                                   D
 ===================  ========================================================  ==============
 ``--case DIR``       case folder (meshes, poses, regs, schedule)               required
 ``--ways N``         ways per set                                              4
-``--set N``          0 ``(a + 8b) mod S``, 1 ``a mod S``,                      0
-                     2 ``(a + S/2 b) mod S``
+``--set N``          0 ``(a + 8b) mod S``, 1 ``a mod S``                       0
 ``--slots A,B,C``    slots of scene, sensor, symbology                         1024,1024,512
 ``--queue N``        fragment queue depth                                      256
 ``--fifo N``         miss FIFO depth per layer and part                        64
 ``--frames N``       frames to run                                             2
 ``--lines A:B``      output lines of each frame                                0:767
 ``--roll DEG``       roll added to every pose                                  0
+``--lead N``         lines the warp may run ahead of scanout                   3
+``--urgent N``       lines a write waits before it goes ahead of fills         1
 ``--fill-delay N``   ``clk_mem`` clocks added to every fill                    0
 ``--replace N``      1 prefers slots both eyes have read                       0
 ``--phase P,P,P``    input frame phases, fractions of a frame                  0.31,0.57,0.83

@@ -134,7 +134,8 @@ int main(int argc, char** argv) {
 
   if (cfg.case_dir.empty() || cfg.frames < 1 || cfg.first_line < 0 ||
       cfg.last_line >= perf::kActiveLines || cfg.first_line > cfg.last_line || cfg.ways < 1 ||
-      cfg.queue_depth < 1) {
+      cfg.queue_depth < 1 || cfg.set_function < 0 || cfg.set_function > 1 || cfg.replace < 0 ||
+      cfg.replace > 1) {
     usage();
     return 2;
   }

@@ -18,8 +18,7 @@ double us(int64_t units) { return double(units) / double(kUnitsPerUs); }
 }  // namespace
 
 // DIRECTORY
-void Directory::init(int layer, int slots, int ways, int set_function) {
-  layer_ = layer;
+void Directory::init(int slots, int ways, int set_function) {
   ways_ = ways;
   sets_ = slots / (4 * ways);
   set_function_ = set_function;
@@ -29,20 +28,7 @@ void Directory::init(int layer, int slots, int ways, int set_function) {
 int Directory::base(int i, int j) const {
   int bank = (i & 1) | ((j & 1) << 1);
   int a = i >> 1, b = j >> 1;
-  int set = 0;
-  switch (set_function_) {
-    case 0:
-      set = (a + 8 * b) % sets_;
-      break;
-    case 1:
-      set = a % sets_;
-      break;
-    case 2:
-      set = (a + (sets_ / 2) * b) % sets_;
-      break;
-    default:
-      set = (a + 8 * b) % sets_;
-  }
+  int set = set_function_ == 1 ? a % sets_ : (a + 8 * b) % sets_;
   return (bank * sets_ + set) * ways_;
 }
 
@@ -73,7 +59,7 @@ double Histogram::quantile(double q) const {
 // SETUP
 Sim::Sim(const Config& cfg, const Case& c) : cfg_(cfg), case_(c) {
   for (int layer = 0; layer < kLayers; ++layer) {
-    dir_[layer].init(layer, cfg.slots[layer], cfg.ways, cfg.set_function);
+    dir_[layer].init(cfg.slots[layer], cfg.ways, cfg.set_function);
     first_[layer].assign(256 * 256, -1);
     last_[layer].assign(256 * 256, -1);
   }
@@ -498,7 +484,6 @@ void Sim::mem_step(int64_t clock) {
         ++line_reads_[p][period];
         int64_t done = is.done + cfg_.fill_delay;
         int64_t seen = ceil_div(done * kMemPeriod, kWarpPeriod) * kWarpPeriod + 2 * kWarpPeriod;
-        complete_mem_[r.client][p] = r.sequence;
         visible_[r.client][p].push_back({seen, r.sequence});
         int64_t latency = seen - r.born;
         fill_latency_sum_ += latency;

@@ -22,7 +22,7 @@ struct Slot {
 
 class Directory {
  public:
-  void init(int layer, int slots, int ways, int set_function);
+  void init(int slots, int ways, int set_function);
   int base(int i, int j) const;
   int set_id(int i, int j) const { return base(i, j) / ways_; }
   int ways() const { return ways_; }
@@ -32,7 +32,6 @@ class Directory {
   std::vector<Slot> slots;
 
  private:
-  int layer_ = 0;
   int ways_ = 4;
   int sets_ = 64;
   int set_function_ = 0;
@@ -139,7 +138,6 @@ class Sim {
   std::vector<int> line_pose_;
 
   int64_t requests_[kLayers][kParts] = {};
-  int64_t complete_mem_[kLayers][kParts] = {};
   int64_t complete_seen_[kLayers][kParts] = {};
   std::deque<std::pair<int64_t, int64_t>> visible_[kLayers][kParts];
   size_t fifo_max_[kLayers][kParts] = {};
