@@ -227,7 +227,7 @@ Tile cache
 ============  =====  ======  ===========  ===================================
 Layer         Slots  Texels  Bank words   Bank address
 ============  =====  ======  ===========  ===================================
-scene         1024   16K     1024 x 18    ``slot``
+scene         2048   32K     2048 x 18    ``slot``
 sensor        1024   32K     2048 x 9     ``{slot, c[2]}``
 symbology     512    32K     2048 x 9     ``{slot, r[2], c[2]}``
 ============  =====  ======  ===========  ===================================
@@ -239,9 +239,11 @@ writes both eyes' banks together.
 The directory of a layer is shared by both eyes. Its slots form four tag
 banks (one per ``(i mod 2, j mod 2)``) of ``WAYS``-way sets. The set index in
 a tag bank is ``SET(i >> 1, j >> 1)``. The tag is ``{buffer, i, j}`` with a
-valid bit and parity. ``WAYS`` and ``SET`` are fixed by the cycle-level
-model. The starting point is ``WAYS = 4`` and ``SET(a, b) = (a + 8 * b) mod
-S``, where ``S`` is the number of sets per tag bank (64 for 1024 slots).
+valid bit and parity. The cycle-level model fixed ``WAYS = 4`` and ``SET(a,
+b) = a mod S``, where ``S`` is the number of sets per tag bank (128 for the
+scene's 2048 slots, 64 for the sensor's 1024, 32 for the symbology's 512).
+A set function that mixes in the tile row puts a whole row of tiles into one
+set at some roll angles (doc/performance.rst).
 
 Each layer has one allocator per tag bank, which makes at most one
 allocation a clock. When both eyes miss in the same tag bank in one clock,
@@ -250,7 +252,9 @@ eye 1 retries in the next clock, so two tiles never take one slot.
 A slot is replaceable when no fragment of either eye that refers to it is
 still queued. Each slot keeps, per eye, the sequence number of the last
 fragment that referred to it. The slot is in use while that number lies
-between the eye's consumed and issued fragment counters. A slot never
+between the eye's consumed and issued fragment counters, and also while its
+fill is outstanding, because a warm-up lookup allocates a slot without
+queueing a fragment. A slot never
 replaced while in use keeps ownership safe even if the stored number is
 stale, because a stale number can only make a free slot look busy.
 
@@ -265,7 +269,8 @@ sequence number.
 
 When a newly latched buffer index differs from the previous one of a layer,
 every tag of that layer is invalidated by a sweep before the blanking
-warm-up starts. Tags carry the buffer index, so a buffer that is latched
+warm-up starts. The sweep takes at most one clock a slot (2048 clocks, 23 us,
+for the scene). Tags carry the buffer index, so a buffer that is latched
 again without a new frame keeps its tiles.
 
 Messages
