@@ -83,7 +83,10 @@ module hmd_warp_frame
 
   hmd_sync2 #(.W(1)) u_ack_sync (.clk, .d(latch_ack), .q(ack));
 
-  hmd_tmr_reg #(.W($bits(frame_t))) u_state (
+  // Armed out of reset, so the first blanking after reset already latches.
+  localparam frame_t FRAME_INIT = '{phase: IDLE, armed: 1'b1, default: '0};
+
+  hmd_tmr_reg #(.W($bits(frame_t)), .INIT(FRAME_INIT)) u_state (
     .clk, .rst, .en(1'b1), .d(next), .q(state), .mismatch(scan_mismatch[1])
   );
 

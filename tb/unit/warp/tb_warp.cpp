@@ -60,6 +60,7 @@ struct Options {
   int stall_every = 20000;   // a long cache stall now and then
   int stall_length = 300;
   bool invalid_nodes = false;
+  int model_alpha = -1;       // a wrong model register, to see the check fail
   double zoom = 1.0;          // source texels per display pixel near the center
   double spread = 0.004;      // color separation
   bool faults = false;
@@ -137,6 +138,7 @@ class Bench {
   void check_line(int eye, int line);
   void scan_step();
   void check_registers();
+  void check_access();
   void inject(int mesh, int node, int bit_a, int bit_b);
   int mesh_errors();
 
@@ -355,6 +357,18 @@ void Bench::observe() {
     s.layer_mask = top_->sched_layer_mask;
     s.buffer = top_->frame_buffer & 3;
     schedule_[top_->sched_line] = s;
+    if (frames_done_ > 1 && (s.layer_mask & 1) != unsigned(!(opt_.live_mask & 1) ||
+                                                            (s.world_masked && opt_.world))) {
+      std::printf("FAIL %s: line %d scene mask %u with live %d world_masked %d\n",
+                  opt_.name.c_str(), int(top_->sched_line), s.layer_mask & 1, opt_.live_mask,
+                  s.world_masked);
+      ++failures_;
+    }
+    if (s.world_masked && now_ - commit_time_[s.serial] < uint64_t(kAgeLimit - 12 * kLineClocks)) {
+      std::printf("FAIL %s: line %d masked with a pose only %llu clocks old\n", opt_.name.c_str(),
+                  int(top_->sched_line), (unsigned long long)(now_ - commit_time_[s.serial]));
+      ++failures_;
+    }
     if (debug_)
       std::printf("%8llu scan %3d start line %d serial %d mask %d/%x\n", (unsigned long long)now_,
                   scan_line_, top_->sched_line, s.serial, s.world_masked, s.layer_mask);
@@ -367,7 +381,12 @@ void Bench::observe() {
       const int x = bits(top_->lb_x, 10 * e, 10);
       const uint32_t rgb = bits(top_->lb_rgb, 24 * e, 24);
       slots_[e][slot][x] = {uint8_t(rgb >> 16), uint8_t(rgb >> 8), uint8_t(rgb)};
-      if (scan_line_ < opt_.lines && slot == (scan_line_ & 3)) ++overwrites_;
+      if (scan_line_ < opt_.lines && slot == (scan_line_ & 3) && frames_done_ > 0) {
+        if (overwrites_ < 3)
+          std::printf("  eye %d writes x %d into slot %d while line %d is shown\n", e, x, slot,
+                      scan_line_);
+        ++overwrites_;
+      }
     }
     if ((top_->lb_done >> e) & 1) {
       const int line = bits(top_->lb_line, 10 * e, 10);
@@ -399,7 +418,7 @@ void Bench::scan_step() {
   top_->scan_frame = scan_frame_;
 
   // pose age of the line just shown
-  if (finished < opt_.lines && frames_done_ > 1) {
+  if (finished < opt_.lines && frames_done_ > 0) {
     auto it = schedule_.find(finished);
     if (it != schedule_.end() && !it->second.world_masked && opt_.world &&
         !(it->second.layer_mask & 1)) {
@@ -413,9 +432,9 @@ void Bench::scan_step() {
     }
   }
   // every active line must be complete when its scan starts
-  if (scan_line_ < opt_.lines && frames_done_ > 1)
+  if (scan_line_ < opt_.lines)
     for (int e = 0; e < 2; ++e) {
-      if (!done_[e][scan_line_]) {
+      if (!done_[e][scan_line_] && frames_done_ > 0) {
         if (underruns_ < 4) std::printf("  underrun eye %d line %d\n", e, scan_line_);
         ++underruns_;
       }
@@ -424,6 +443,24 @@ void Bench::scan_step() {
 }
 
 void Bench::check_registers() {
+  struct Reset { uint32_t address, value; };
+  const Reset resets[] = {
+      {0x0100, 0x3}, {0x0101, 0}, {0x0103, 0}, {0x0104, 256}, {0x0107, 256},
+      {0x0108, 0x4020100}, {0x010B, 0x4020100}, {0x0110, 0x4000}, {0x0111, 0x8000},
+      {0x0112, 0x6000}, {0x0120, 0x10000}, {0x0121, 0}, {0x0124, 0x10000}, {0x0128, 0x10000},
+      {0x0129, 0},
+  };
+  for (const auto& r : resets) {
+    const uint32_t got = read(r.address);
+    if (got != r.value) {
+      std::printf("FAIL %s: register %04x resets to %08x want %08x\n", opt_.name.c_str(),
+                  r.address, got, r.value);
+      ++failures_;
+    }
+  }
+}
+
+void Bench::check_access() {
   struct Case { uint32_t address, value, expect; };
   const Case cases[] = {
       {0x0105, 0x1FF, 0x1FF}, {0x0109, 0xFFFFFFFF, 0x7FFFFFF}, {0x0110, 0x12345, 0x2345},
@@ -493,13 +530,16 @@ int Bench::run() {
   top_->rst = 0;
   tick();
 
+  check_registers();
   write_meshes();
   if (!opt_.world) write(0x0100, 0x1);
   if (opt_.alpha != 256) write(0x0104, opt_.alpha);
   if (opt_.add_mode) write(0x0100, opt_.world ? 0x7 : 0x5);
   if (opt_.tint_red != 256) write(0x0108, (256 << 18) | (200 << 9) | opt_.tint_red);
   commit_pose();
-  check_registers();
+  check_access();
+  if (opt_.model_alpha >= 0)
+    for (auto& m : models_) m.write_register(0x0104, opt_.model_alpha);
 
   const uint64_t limit = uint64_t(opt_.frames + 3) * (opt_.lines + kBlank) * kLineClocks + now_;
   int injected = 0;
@@ -598,7 +638,9 @@ int main(int argc, char** argv) {
     else if (arg == "--pose-stop") opt.pose_stop = std::stoi(next());
     else if (arg == "--ready") opt.ready = std::stod(next());
     else if (arg == "--latency") opt.latency_max = std::stoi(next());
+    else if (arg == "--stall-every") opt.stall_every = std::stoi(next());
     else if (arg == "--invalid") opt.invalid_nodes = true;
+    else if (arg == "--model-alpha") opt.model_alpha = std::stoi(next());
     else if (arg == "--zoom") opt.zoom = std::stod(next());
     else if (arg == "--spread") opt.spread = std::stod(next());
     else if (arg == "--faults") opt.faults = true;

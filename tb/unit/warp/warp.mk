@@ -13,12 +13,16 @@ WARP_JOBS ?= 2
 WARP_CASES := \
   basic:--frames,3 \
   stalls:--frames,2,--ready,0.9,--latency,300,--seed,7 \
-  zoom:--frames,2,--zoom,2.6,--spread,0.01 \
+  zoom:--frames,2,--zoom,2.6,--spread,0.01,--ready,1,--stall-every,0 \
   stale:--frames,4,--pose-stop,1 \
   invalid:--frames,2,--invalid,--alpha,200,--tint,180 \
   fixed:--frames,2,--fixed,--add,--alpha,160 \
   lost:--frames,2,--live,6 \
-  faults:--frames,2,--faults
+  faults:--frames,2,--faults \
+  full:--lines,768,--frames,1 \
+  bad-model:--frames,1,--model-alpha,255
+
+# A case named bad-* runs against a wrong reference and must fail.
 
 .PHONY: warp-test warp-sim warp-lint
 
@@ -41,7 +45,9 @@ warp-test: $(WARP_SIM)
 	@pass=0; fail=0; \
 	for c in $(WARP_CASES); do \
 	  name=$${c%%:*}; args=$$(echo $${c#*:} | tr ',' ' '); \
-	  if $(WARP_SIM) --name $$name $$args > $(WARP_BUILD)/$$name.log 2>&1; then \
+	  $(WARP_SIM) --name $$name $$args > $(WARP_BUILD)/$$name.log 2>&1; status=$$?; \
+	  case $$name in bad-*) if [ $$status -eq 1 ]; then status=0; else status=1; fi;; esac; \
+	  if [ $$status -eq 0 ]; then \
 	    pass=$$((pass + 1)); tail -2 $(WARP_BUILD)/$$name.log | head -1; \
 	  else \
 	    fail=$$((fail + 1)); echo "$$name FAILED (log $(WARP_BUILD)/$$name.log)"; \
@@ -49,3 +55,21 @@ warp-test: $(WARP_SIM)
 	  fi; \
 	done; \
 	echo "warp: $$pass passed, $$fail failed"; test $$fail -eq 0
+
+# OUT-OF-CONTEXT SYNTHESIS AND PLACEMENT AT 120 MHZ
+WARP_SEED ?= 1
+
+.PHONY: warp-synth warp-pnr
+
+warp-synth: $(WARP_BUILD)/hmd_warp.json
+
+$(WARP_BUILD)/hmd_warp.json: $(WARP_COMMON) $(WARP_RTL)
+	mkdir -p $(WARP_BUILD)
+	yosys -q -l $(WARP_BUILD)/synth.log -p "read_slang $(WARP_COMMON) $(WARP_RTL) --top hmd_warp; \
+	  synth_ecp5 -nowidelut -json $@; tee -o $(WARP_BUILD)/synth_stat.txt stat"
+
+warp-pnr: $(WARP_BUILD)/hmd_warp.json
+	echo 'ctx.addClock("clk", 120)' > $(WARP_BUILD)/clock.py
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed $(WARP_SEED) \
+	  --json $< --pre-pack $(WARP_BUILD)/clock.py --log $(WARP_BUILD)/pnr_$(WARP_SEED).log \
+	  --report $(WARP_BUILD)/pnr_$(WARP_SEED).json
