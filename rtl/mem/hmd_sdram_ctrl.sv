@@ -117,10 +117,14 @@ module hmd_sdram_ctrl #(
 
     mark_t [CAPTURE_DELAY-1:0] mark;
 
-    // decisions and write data index for the next clock, kept with the state to keep paths short
-    logic                  col_ready;
-    logic                  act_ready;
-    logic                  ref_ready;
+    // counters at zero in this clock, and the write data index, kept as flags to keep paths short
+    logic                  run;
+    logic [3:0]            bank_free;
+    logic                  rrd_free;
+    logic                  rcd_free;
+    logic                  col_free;
+    logic                  turn_free;
+    logic                  wait_free;
     logic                  write_on;
     logic [2:0]            write_word;
     logic [TAG_W-1:0]      write_tag;
@@ -137,15 +141,17 @@ module hmd_sdram_ctrl #(
   );
 
   // DECISIONS
-  hmd_mem_pkg::tile_addr_t a_view, a_next;
+  // The column command needs an open row and ACTIVE and AUTO REFRESH need none, so the three exclude each other.
+  hmd_mem_pkg::tile_addr_t a_view;
   logic col_now, act_now, ref_now;
 
   assign a_view  = s.a_addr;
-  assign col_now = s.col_ready;
-  assign ref_now = s.ref_ready && !col_now;
-  assign act_now = s.act_ready && !col_now;
+  assign col_now = s.run && s.c_valid && s.rcd_free && s.col_free && (!s.c_write || s.turn_free);
+  assign ref_now = s.run && s.refresh_due && !s.c_valid && (&s.bank_free) && s.wait_free && s.rrd_free;
+  assign act_now = s.run && !s.refresh_due && s.a_valid && !s.c_valid && s.bank_free[a_view.bank] &&
+                   s.rrd_free && s.wait_free;
 
-  assign req_ready = !rst && (s.phase == PH_RUN) && !s.a_valid;
+  assign req_ready = !rst && s.run && !s.a_valid;
   assign init_done = (s.phase == PH_RUN);
 
   // WRITE DATA REQUEST
@@ -181,10 +187,15 @@ module hmd_sdram_ctrl #(
   logic [11:0] cmd_a;
 
   always_comb begin
-    n      = s;
-    cmd    = CMD_NOP;
-    cmd_ba = '0;
-    cmd_a  = '0;
+    logic                  wait_load;
+    logic [WAIT_W-1:0]     wait_value;
+
+    n          = s;
+    cmd        = CMD_NOP;
+    cmd_ba     = '0;
+    cmd_a      = '0;
+    wait_load  = 1'b0;
+    wait_value = '0;
 
     // timers
     if (s.wait_count != '0) n.wait_count = s.wait_count - 1'b1;
@@ -214,14 +225,16 @@ module hmd_sdram_ctrl #(
           cmd          = CMD_PRECHARGE;
           cmd_a[10]    = 1'b1;
           n.phase      = PH_REFRESH;
-          n.wait_count = WAIT_W'(T_RP - 1);
+          wait_load    = 1'b1;
+          wait_value   = WAIT_W'(T_RP - 1);
         end
       end
 
       PH_REFRESH: begin
         if (s.wait_count == '0) begin
           cmd           = CMD_REFRESH;
-          n.wait_count  = WAIT_W'(T_RFC - 1);
+          wait_load     = 1'b1;
+          wait_value    = WAIT_W'(T_RFC - 1);
           n.init_second = 1'b1;
           if (s.init_second) n.phase = PH_MODE;
         end
@@ -232,7 +245,8 @@ module hmd_sdram_ctrl #(
           cmd          = CMD_MODE;
           cmd_a        = MODE;
           n.phase      = PH_RUN;
-          n.wait_count = WAIT_W'(T_MRD - 1);
+          wait_load    = 1'b1;
+          wait_value   = WAIT_W'(T_MRD - 1);
         end
       end
 
@@ -264,7 +278,8 @@ module hmd_sdram_ctrl #(
         end else if (ref_now) begin
           cmd           = CMD_REFRESH;
           n.refresh_due = 1'b0;
-          n.wait_count  = WAIT_W'(T_RFC - 1);
+          wait_load     = 1'b1;
+          wait_value    = WAIT_W'(T_RFC - 1);
         end else if (act_now) begin
           cmd      = CMD_ACTIVE;
           cmd_ba   = a_view.bank;
@@ -291,14 +306,18 @@ module hmd_sdram_ctrl #(
       default: n.phase = PH_POWER_UP;
     endcase
 
-    // what the next clock may issue
-    a_next      = n.a_addr;
-    n.col_ready = (n.phase == PH_RUN) && n.c_valid && (n.c_rcd == '0) && (n.col_wait == '0) &&
-                  (!n.c_write || n.turn_wait == '0);
-    n.ref_ready = (n.phase == PH_RUN) && n.refresh_due && (n.bank_wait == '0) && !n.c_valid &&
-                  (n.wait_count == '0) && (n.rrd_wait == '0);
-    n.act_ready = (n.phase == PH_RUN) && !n.refresh_due && n.a_valid && !n.c_valid &&
-                  (n.bank_wait[a_next.bank] == '0) && (n.rrd_wait == '0) && (n.wait_count == '0);
+    if (wait_load) n.wait_count = wait_value;
+
+    // counters that reach zero next clock, predicted from this clock's loads
+    n.run       = n.phase == PH_RUN;
+    n.wait_free = wait_load ? (wait_value == '0) : (s.wait_count <= WAIT_W'(1));
+    n.rrd_free  = act_now ? (T_RRD <= 1) : (s.rrd_wait <= 2'd1);
+    n.rcd_free  = act_now ? (T_RCD <= 1) : (s.c_rcd <= 2'd1);
+    n.col_free  = !col_now && (s.col_wait <= 3'd1);
+    n.turn_free = !(col_now && !s.c_write) && (s.turn_wait <= 4'd1);
+    for (int b = 0; b < 4; b++)
+      n.bank_free[b] = !(col_now && s.c_bank == 2'(b)) && !(act_now && a_view.bank == 2'(b)) &&
+                       (s.bank_wait[b] <= 4'd1);
     n.write_on   = n.burst_active && n.burst_write && n.burst_word != 3'd7;
     n.write_word = n.write_on ? n.burst_word + 3'd1 : 3'd0;
     n.write_tag  = n.write_on ? n.burst_tag : n.c_tag;
@@ -326,7 +345,7 @@ module hmd_sdram_ctrl #(
 
   // Timing parameters the counters can hold
   initial begin
-    if (T_RCD < 1 || T_RCD > 4 || T_RRD > 4 || WRITE_TO_ACT > 16 || T_RC > 16 || READ_TO_WRITE > 16)
+    if (T_RCD < 1 || T_RCD > 4 || T_RC < 2 || T_RRD > 4 || WRITE_TO_ACT > 16 || T_RC > 16 || READ_TO_WRITE > 16)
       $fatal(1, "hmd_sdram_ctrl: timing parameter out of range");
     if (T_RAS > T_RCD + BL)
       $fatal(1, "hmd_sdram_ctrl: tRAS not covered by the auto precharge distance");
