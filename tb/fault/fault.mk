@@ -1,0 +1,74 @@
+# rules of fault injection, read after tb/tb.mk
+
+FAULT_BUILD  := $(BUILD)/fault
+FAULT_JOBS   ?= 1
+FAULT_CFLAGS := $(TB_CXXFLAGS) -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model
+FAULT_CXX    := $(addprefix $(CURDIR)/,tb/fault/fault_main.cpp tb/top/reference.cpp $(TB_MODELS) $(TB_MODEL_SRC))
+FAULT_DEPS   := tb/fault/fault_main.cpp tb/fault/fault.vlt tb/top/tb_main.cpp tb/top/reference.cpp \
+                tb/top/reference.h tb/top/ports.h $(TB_MODELS) $(TB_MODEL_SRC)
+FAULT_CI     := tests/cases/fault/ci_base.txt tests/cases/fault/ci_reset.txt
+FAULT_FULL   := tests/cases/fault/full_base.txt tests/cases/fault/full_reset.txt
+FAULT_RUN    = $(1) --campaign $(2) --out $(FAULT_BUILD)/run/$(basename $(notdir $(2))) --jobs $(FAULT_JOBS) \
+               > $(FAULT_BUILD)/run/$(basename $(notdir $(2))).log 2>&1; status=$$?; \
+               sed -n '/^INJECTIONS/,$$p' $(FAULT_BUILD)/run/$(basename $(notdir $(2))).log; exit $$status
+
+.PHONY: fault fault-full fault-bypass fault-standin
+
+# TOP LEVEL
+# fault_top gives hmd_top the pin names of tb/top/ports.h.
+$(FAULT_BUILD)/obj/fault: $(TB_RTL) $(TB_PRIMS) $(FAULT_DEPS) tb/fault/fault_top.sv
+	@mkdir -p $(@D)
+	@test -f rtl/top/hmd_top.sv || { echo "fault: rtl/top/hmd_top.sv is missing, the campaign cannot run"; exit 1; }
+	$(TB_VERILATOR) --x-initial-edge --Mdir $(@D) --top-module fault_top --prefix Vhmd_top \
+	  -CFLAGS "$(FAULT_CFLAGS)" tb/fault/fault.vlt $(TB_RTL) tb/fault/fault_top.sv $(TB_PRIMS) $(FAULT_CXX) \
+	  -o fault > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+fault-case-%: $(FAULT_BUILD)/obj/fault
+	@mkdir -p $(FAULT_BUILD)/run
+	@echo "fault: campaign $*"; $(call FAULT_RUN,$(FAULT_BUILD)/obj/fault,tests/cases/fault/$*.txt)
+
+fault: $(addprefix fault-case-,$(basename $(notdir $(FAULT_CI))))
+
+fault-full: $(addprefix fault-case-,$(basename $(notdir $(FAULT_FULL))))
+
+# BYPASSED VOTER
+# One register of the output timing loses its voter. The campaign must then see a pixel change.
+FAULT_BYPASS_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/bypass/rtl/%,$(TB_RTL))
+
+$(FAULT_BUILD)/bypass/obj/fault: $(TB_RTL) $(TB_PRIMS) $(FAULT_DEPS) tb/fault/fault_top.sv tb/fault/make_bypass.sh
+	@mkdir -p $(@D)
+	@test -f rtl/top/hmd_top.sv || { echo "fault: rtl/top/hmd_top.sv is missing, the campaign cannot run"; exit 1; }
+	tb/fault/make_bypass.sh rtl $(FAULT_BUILD)/bypass/rtl io/hmd_timing_gen.sv v_reg
+	$(TB_VERILATOR) --x-initial-edge --Mdir $(@D) --top-module fault_top --prefix Vhmd_top \
+	  -CFLAGS "$(FAULT_CFLAGS)" tb/fault/fault.vlt $(FAULT_BYPASS_RTL) \
+	  $(FAULT_BUILD)/bypass/rtl/common/hmd_tmr_bypass.sv tb/fault/fault_top.sv $(TB_PRIMS) $(FAULT_CXX) \
+	  -o fault > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+fault-bypass: $(FAULT_BUILD)/bypass/obj/fault
+	@mkdir -p $(FAULT_BUILD)/run
+	@if $(FAULT_BUILD)/bypass/obj/fault --campaign tests/cases/fault/bypass.txt --only '*timing.v_reg.copy_a' \
+	    --out $(FAULT_BUILD)/run/bypass > $(FAULT_BUILD)/run/bypass.log 2>&1; then \
+	  echo "FAIL fault-bypass: the campaign passed with the voter of v_reg bypassed"; exit 1; \
+	elif grep -q "^FAIL tmr .*a pixel changed" $(FAULT_BUILD)/run/bypass.log; then \
+	  grep "^FAIL tmr" $(FAULT_BUILD)/run/bypass.log | head -3; \
+	  echo "PASS fault-bypass: the campaign caught the bypassed voter"; \
+	else \
+	  tail -20 $(FAULT_BUILD)/run/bypass.log; \
+	  echo "FAIL fault-bypass: the campaign failed, but not on a changed pixel"; exit 1; \
+	fi
+
+# STAND-IN TOP
+# The machinery on the stand-in of the top's pins, whose panels show the scene looped back. Only the
+# loopback words and the host and SDRAM registers exist there, so missing classes are expected.
+$(FAULT_BUILD)/standin/fault: $(TB_STANDIN_SRC) $(TB_PRIMS) $(FAULT_DEPS)
+	@mkdir -p $(@D)
+	$(TB_VERILATOR) --x-initial-edge --Mdir $(@D) --top-module standin_top --prefix Vhmd_top \
+	  -CFLAGS "$(FAULT_CFLAGS)" tb/fault/fault.vlt $(sort $(TB_STANDIN_SRC)) $(TB_PRIMS) $(FAULT_CXX) \
+	  -o fault > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+fault-standin: $(FAULT_BUILD)/standin/fault
+	@mkdir -p $(FAULT_BUILD)/run
+	@$(FAULT_BUILD)/standin/fault --campaign tests/cases/fault/standin.txt --out $(FAULT_BUILD)/run/standin \
+	  --harness-may-fail > $(FAULT_BUILD)/run/standin.log 2>&1 || true
+	@sed -n '/^INJECTIONS/,$$p' $(FAULT_BUILD)/run/standin.log
+	@tb/fault/check_standin.sh $(FAULT_BUILD)/run/standin.log

@@ -1,0 +1,1065 @@
+// Fault injection on the top-level testbench: each upset of a seeded list runs in a forked copy of the run.
+#include <fcntl.h>
+#include <fnmatch.h>
+#include <signal.h>
+#include <sys/stat.h>
+#include <sys/wait.h>
+#include <unistd.h>
+
+#include <algorithm>
+#include <chrono>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <map>
+#include <set>
+#include <sstream>
+#include <string>
+#include <tuple>
+#include <vector>
+
+#include "Vhmd_top.h"
+#include "spi_master.h"
+#include "verilated.h"
+#include "verilated_syms.h"
+#include "video.h"
+
+// HARNESS HOOK
+// The harness is compiled in whole with its main renamed. Its model is replaced by a subclass, so
+// that every evaluation passes through after_eval.
+class FaultTop;
+namespace fault {
+void after_eval(FaultTop* top);
+}  // namespace fault
+
+class FaultTop : public Vhmd_top {
+public:
+    using Vhmd_top::Vhmd_top;
+    void eval() {
+        Vhmd_top::eval();
+        fault::after_eval(this);
+    }
+};
+
+#define Vhmd_top FaultTop
+#define main harness_main
+#include "tb_main.cpp"
+#undef main
+#undef Vhmd_top
+
+namespace fault {
+
+constexpr uint64_t kUsPs = 1000000;
+constexpr double kLineUs = 1344 / 65.0;
+
+// The fault pin where the top has one, -1 where it has none (the stand-in).
+template <typename T>
+auto fault_pin(T* top, int) -> decltype(static_cast<int>(top->fault)) {
+    return top->fault ? 1 : 0;
+}
+template <typename T>
+int fault_pin(T*, long) {
+    return -1;
+}
+
+// TARGETS
+struct Target {
+    std::string scope, name;
+    const VerilatedVar* var = nullptr;
+    uint8_t* data = nullptr;
+    uint32_t elements = 1;
+    uint32_t bits = 0;
+    uint32_t stride = 0;
+    std::string group;
+    std::string path() const { return scope + "." + name; }
+    uint8_t* element(uint32_t e) const { return data + static_cast<size_t>(e) * stride; }
+    bool get(uint32_t e, uint32_t b) const { return (element(e)[b / 8] >> (b % 8)) & 1; }
+    void flip(uint32_t e, uint32_t b) const { element(e)[b / 8] ^= static_cast<uint8_t>(1u << (b % 8)); }
+    void set(uint32_t e, uint32_t b, bool v) const {
+        if (get(e, b) != v) flip(e, b);
+    }
+    uint64_t value(uint32_t e) const {
+        uint64_t v = 0;
+        for (uint32_t b = 0; b < std::min(bits, 64u); ++b) v |= static_cast<uint64_t>(get(e, b)) << b;
+        return v;
+    }
+};
+
+struct Group {
+    std::string name, cls;
+    bool required = false;
+    std::string position = "random";  // ahead:<address variable>:<span> or onread:<address variable>
+    std::string scope_glob;
+    std::vector<std::string> names;
+    std::vector<Target*> targets;
+    uint64_t total_bits = 0;
+};
+
+// INJECTIONS AND COPIES
+struct Injection {
+    int child = 0;
+    std::string when;  // microseconds, or release:<scope glob>
+    std::string group, kind;
+    uint64_t draw = 0;
+    double window_us = 0;  // run after the upset, when longer than the campaign's
+    // resolved in the copy
+    uint64_t at_ps = 0;
+    bool applied = false;
+    std::string target;
+    uint32_t element = 0, bit = 0, bit2 = 0;
+    bool reached = false;
+    // in the copy only
+    bool armed = false, overwritten = false;
+    uint64_t last_address = 0;
+    std::vector<uint8_t> word;  // the upset word as left by the upset
+};
+
+// Fault reports along the run: the FAULT_COUNT halves at the host port and the fault pin.
+struct Report {
+    uint64_t t_ps = 0;
+    uint32_t corrected = 0, uncorrectable = 0;
+    int pin = -1;
+};
+
+struct Line {
+    uint8_t eye = 0;
+    uint64_t frame = 0;
+    unsigned line = 0;
+    uint64_t start_ps = 0, end_ps = 0;
+    std::vector<uint32_t> pixels;
+};
+
+struct Child {
+    int id = 0;
+    std::vector<int> injections;
+    uint64_t start_ps = UINT64_MAX, end_ps = 0;
+    bool triggered = false;  // start known
+    pid_t pid = 0;
+    bool forked = false, finished = false;
+    int status = 0;
+    double wall_s = 0;
+    std::chrono::steady_clock::time_point wall_start;
+};
+
+struct Settings {
+    std::string case_dir, out_dir, only;
+    unsigned frames = 0, vlines = 32;
+    double window_us = 1600, hold_us = 5, give_up_us = 2000, timeout_s = 900;
+    int jobs = 1;
+};
+
+Settings settings;
+std::vector<Group> groups;
+std::vector<Target> targets;
+std::vector<Injection> injections;
+std::vector<Child> children;
+std::vector<Report> reports;
+Target* corrected_count = nullptr;
+Target* uncorrectable_count = nullptr;
+uint64_t next_reap_ps = 0;
+std::vector<Line> golden;
+std::vector<Line> captured;
+bool initialised = false, init_failed = false;
+int child_index = -1;  // -1 in the fault-free run
+LvdsReceiver* receivers[2] = {};
+uint8_t panel_pins[2] = {};
+uint64_t capture_from_ps = UINT64_MAX;
+struct ResetWatch {
+    Target* chains[3];
+    bool held = true;
+};
+std::map<std::string, ResetWatch> resets;
+std::vector<std::string> problems;
+uint64_t last_ps = 0;
+
+uint64_t mix(uint64_t x) {
+    x += 0x9E3779B97F4A7C15ull;
+    x = (x ^ (x >> 30)) * 0xBF58476D1CE4E5B9ull;
+    x = (x ^ (x >> 27)) * 0x94D049BB133111EBull;
+    return x ^ (x >> 31);
+}
+
+Target* find_target(const std::string& scope, const std::string& name) {
+    for (auto& t : targets)
+        if (t.scope == scope && t.name == name) return &t;
+    return nullptr;
+}
+
+// DISCOVERY
+// Every public variable of the model is a possible target. Groups claim them by scope and name.
+void discover(FaultTop* top) {
+    const VerilatedScopeNameMap* scopes = top->contextp()->scopeNameMap();
+    if (scopes)
+        for (const auto& s : *scopes) {
+            const VerilatedVarNameMap* vars = s.second->varsp();
+            if (!vars) continue;
+            for (const auto& v : *vars) {
+                const VerilatedVar& var = v.second;
+                if (var.vltype() == VLVT_STRING || var.vltype() == VLVT_REAL) continue;
+                Target t;
+                t.scope = s.first;
+                t.name = v.first;
+                t.var = &var;
+                t.data = static_cast<uint8_t*>(var.datap());
+                t.bits = var.entBits();
+                t.stride = var.entSize();
+                for (int d = 1; d <= var.udims(); ++d) t.elements *= var.elements(d);
+                targets.push_back(t);
+            }
+        }
+    for (auto& t : targets) {
+        if (t.scope.size() > 5 && t.scope.compare(t.scope.size() - 5, 5, ".host") == 0) {
+            if (t.name == "corrected_count") corrected_count = &t;
+            if (t.name == "uncorrectable_count") uncorrectable_count = &t;
+        }
+    }
+    for (auto& g : groups)
+        for (auto& t : targets) {
+            if (!t.group.empty() || !t.var->isPublicRW()) continue;
+            if (fnmatch(g.scope_glob.c_str(), t.scope.c_str(), 0) != 0) continue;
+            if (std::find(g.names.begin(), g.names.end(), t.name) == g.names.end()) continue;
+            if (!settings.only.empty() && fnmatch(settings.only.c_str(), t.path().c_str(), 0) != 0) continue;
+            t.group = g.name;
+            g.targets.push_back(&t);
+            g.total_bits += static_cast<uint64_t>(t.elements) * t.bits;
+        }
+    for (auto& t : targets)
+        if (t.name == "chain_a") {
+            ResetWatch w{{&t, find_target(t.scope, "chain_b"), find_target(t.scope, "chain_c")}};
+            if (w.chains[1] && w.chains[2]) resets[t.scope] = w;
+        }
+}
+
+Group* group_by_name(const std::string& name) {
+    for (auto& g : groups)
+        if (g.name == name) return &g;
+    return nullptr;
+}
+
+// The copies of a triplicated bit: the same bit of the sibling variables (copy_a, copy_b, copy_c).
+std::vector<Target*> siblings(const Target& t) {
+    std::vector<Target*> out;
+    if (t.name.size() < 2 || t.name[t.name.size() - 2] != '_') return out;
+    std::string stem = t.name.substr(0, t.name.size() - 1);
+    for (char c : {'a', 'b', 'c'}) {
+        Target* s = find_target(t.scope, stem + c);
+        if (s && s != &t) out.push_back(s);
+    }
+    return out;
+}
+
+// The address variable named by a group's position, beside the target or in a scope below it (u_rptr/copy_a).
+Target* address_of(const Group& g, const Target& t) {
+    std::string rest = g.position.substr(g.position.find(':') + 1);
+    std::string address = rest.substr(0, rest.find(':'));
+    std::string scope = t.scope, name = address;
+    if (address.find('/') != std::string::npos) {
+        scope += "." + address.substr(0, address.find('/'));
+        name = address.substr(address.find('/') + 1);
+    }
+    Target* a = find_target(scope, name);
+    if (!a) problems.push_back("group " + g.name + ": address variable " + scope + "." + name + " not found");
+    return a;
+}
+
+Target* target_of(const Injection& inj) {
+    size_t dot = inj.target.rfind('.');
+    return dot == std::string::npos ? nullptr : find_target(inj.target.substr(0, dot), inj.target.substr(dot + 1));
+}
+
+// Resolves the target, word and bits of an injection from its draw, at the moment it is applied.
+bool resolve(Injection& inj) {
+    Group* g = group_by_name(inj.group);
+    if (!g || g->total_bits == 0) return false;
+    uint64_t r = mix(inj.draw);
+    uint64_t pick = r % g->total_bits;
+    Target* t = nullptr;
+    for (Target* c : g->targets) {
+        uint64_t size = static_cast<uint64_t>(c->elements) * c->bits;
+        if (pick < size) {
+            t = c;
+            break;
+        }
+        pick -= size;
+    }
+    if (!t) return false;
+    inj.target = t->path();
+    inj.element = static_cast<uint32_t>(pick / t->bits);
+    inj.bit = static_cast<uint32_t>(pick % t->bits);
+    r = mix(r);
+    if (g->position.rfind("ahead:", 0) == 0 && t->elements > 1) {
+        // a word a little ahead of the reader
+        Target* a = address_of(*g, *t);
+        if (!a) return false;
+        uint32_t span = static_cast<uint32_t>(std::stoul(g->position.substr(g->position.rfind(':') + 1)));
+        inj.element = static_cast<uint32_t>((a->value(0) + 1 + r % span) % t->elements);
+    }
+    if (inj.kind == "double") inj.bit2 = static_cast<uint32_t>((inj.bit + 1 + mix(r) % (t->bits - 1)) % t->bits);
+    return true;
+}
+
+// SCHEDULE
+void child_times(Child& c, uint64_t first_ps) {
+    c.start_ps = first_ps;
+    uint64_t t = first_ps;
+    for (int i : c.injections) {
+        Injection& inj = injections[i];
+        if (inj.when.rfind("release:", 0) != 0) inj.at_ps = static_cast<uint64_t>(std::stod(inj.when) * kUsPs);
+        else inj.at_ps = first_ps;
+        t = std::max(t, inj.at_ps + static_cast<uint64_t>(std::max(settings.window_us, inj.window_us) * kUsPs));
+    }
+    c.end_ps = t;
+    c.triggered = true;
+}
+
+// The copy runs a window past each upset. An upset that waits for a read moves its window with it.
+uint64_t copy_end(const Child& c) {
+    uint64_t t = c.start_ps;
+    for (int i : c.injections) {
+        const Injection& inj = injections[i];
+        if (!inj.applied && inj.at_ps != UINT64_MAX) return UINT64_MAX;
+        uint64_t at = inj.applied ? inj.at_ps : c.start_ps;
+        t = std::max(t, at + static_cast<uint64_t>(std::max(settings.window_us, inj.window_us) * kUsPs));
+    }
+    return t;
+}
+
+void sample_reports(FaultTop* top, uint64_t now) {
+    Report r;
+    r.t_ps = now;
+    r.corrected = corrected_count ? static_cast<uint32_t>(corrected_count->value(0)) : 0;
+    r.uncorrectable = uncorrectable_count ? static_cast<uint32_t>(uncorrectable_count->value(0)) : 0;
+    r.pin = fault_pin(top, 0);
+    if (reports.empty() || r.corrected != reports.back().corrected ||
+        r.uncorrectable != reports.back().uncorrectable || r.pin != reports.back().pin)
+        reports.push_back(r);
+}
+
+Report report_at(const std::vector<Report>& list, uint64_t t_ps) {
+    Report r;
+    for (const auto& x : list) {
+        if (x.t_ps > t_ps) break;
+        r = x;
+    }
+    return r;
+}
+
+// RESULTS OF A COPY
+void write_results(FaultTop* top) {
+    std::string path = settings.out_dir + "/child_" + std::to_string(child_index) + ".bin";
+    std::FILE* f = std::fopen(path.c_str(), "wb");
+    if (!f) _exit(3);
+    auto put = [&](const void* p, size_t n) { std::fwrite(p, 1, n, f); };
+    auto put64 = [&](uint64_t v) { put(&v, 8); };
+    auto puts = [&](const std::string& s) {
+        put64(s.size());
+        put(s.data(), s.size());
+    };
+    put64(0x4641554C54303031ull);
+    const Child& c = children[child_index];
+    put64(c.injections.size());
+    for (int i : c.injections) {
+        const Injection& inj = injections[i];
+        put64(inj.applied);
+        put64(inj.at_ps);
+        puts(inj.target);
+        put64(inj.element);
+        put64(inj.bit);
+        put64(inj.bit2);
+        put64(inj.reached);
+    }
+    put64(static_cast<uint64_t>(fault_pin(top, 0) + 1));
+    put64(receivers[0]->errors());
+    put64(receivers[1]->errors());
+    put64(top->contextp()->time());
+    put64(reports.size());
+    for (const auto& r : reports) {
+        put64(r.t_ps);
+        put64(r.corrected);
+        put64(r.uncorrectable);
+        put64(static_cast<uint64_t>(r.pin + 1));
+    }
+    put64(captured.size());
+    for (const auto& l : captured) {
+        put64(l.eye);
+        put64(l.frame);
+        put64(l.line);
+        put64(l.start_ps);
+        put64(l.end_ps);
+        put64(l.pixels.size());
+        put(l.pixels.data(), l.pixels.size() * 4);
+    }
+    std::fclose(f);
+}
+
+// Drops the harness's own log files in a copy, which would otherwise write into the fault-free run's files.
+void detach_harness_files() {
+    int null_fd = open("/dev/null", O_WRONLY);
+    for (int fd = 3; fd < 256; ++fd) {
+        char link[64], target[512];
+        std::snprintf(link, sizeof link, "/proc/self/fd/%d", fd);
+        ssize_t n = readlink(link, target, sizeof target - 1);
+        if (n <= 0) continue;
+        target[n] = 0;
+        std::string path = target;
+        for (std::string name : {"/lines.txt", "/schedule.txt"})
+            if (path.size() >= name.size() && path.compare(path.size() - name.size(), name.size(), name) == 0)
+                dup2(null_fd, fd);
+    }
+    std::string log = settings.out_dir + "/child_" + std::to_string(child_index) + ".log";
+    int log_fd = open(log.c_str(), O_WRONLY | O_CREAT | O_TRUNC, 0644);
+    if (log_fd >= 0) {
+        dup2(log_fd, 1);
+        dup2(log_fd, 2);
+    }
+}
+
+void reap(bool block) {
+    for (auto& c : children) {
+        if (!c.forked || c.finished) continue;
+        int status = 0;
+        pid_t r = waitpid(c.pid, &status, block ? 0 : WNOHANG);
+        double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - c.wall_start).count();
+        if (r == c.pid) {
+            c.finished = true;
+            c.status = status;
+            c.wall_s = wall;
+            block = false;
+        } else if (wall > settings.timeout_s) {
+            kill(c.pid, SIGKILL);
+            waitpid(c.pid, &status, 0);
+            c.finished = true;
+            c.status = -1;
+            c.wall_s = wall;
+        }
+    }
+}
+
+int running() {
+    int n = 0;
+    for (auto& c : children) n += c.forked && !c.finished;
+    return n;
+}
+
+void fork_child(Child& c, FaultTop* top) {
+    while (running() >= settings.jobs) {
+        reap(true);
+    }
+    std::fflush(stdout);
+    std::fflush(stderr);
+    c.wall_start = std::chrono::steady_clock::now();
+    pid_t pid = fork();
+    if (pid < 0) {
+        problems.push_back("fork failed for copy " + std::to_string(c.id));
+        c.forked = c.finished = true;
+        c.status = -2;
+        return;
+    }
+    if (pid == 0) {
+        child_index = c.id;
+        captured.clear();
+        golden.clear();
+        detach_harness_files();
+        std::printf("copy %d forked at %.3f us\n", c.id, top->contextp()->time() / 1e6);
+        return;
+    }
+    c.pid = pid;
+    c.forked = true;
+}
+
+// PANELS
+void on_line(int eye, const ReceivedLine& l) {
+    if (l.start_ps < capture_from_ps) return;
+    Line line;
+    line.eye = static_cast<uint8_t>(eye);
+    line.frame = l.frame;
+    line.line = l.line;
+    line.start_ps = l.start_ps;
+    line.end_ps = l.end_ps;
+    line.pixels = l.pixels;
+    (child_index < 0 ? golden : captured).push_back(std::move(line));
+}
+
+bool initialise(FaultTop* top) {
+    discover(top);
+    for (auto& g : groups)
+        if (g.required && g.targets.empty() && settings.only.empty())
+            problems.push_back("group " + g.name + " (" + g.cls + "): no variable of this build matches " +
+                               g.scope_glob + " " + g.names.front() + ", so the class cannot be reached");
+    VideoTiming timing;
+    timing.v_active = settings.vlines;
+    receivers[0] = new LvdsReceiver("left panel", timing);
+    receivers[1] = new LvdsReceiver("right panel", timing);
+    receivers[0]->on_line = [](const ReceivedLine& l) { on_line(0, l); };
+    receivers[1]->on_line = [](const ReceivedLine& l) { on_line(1, l); };
+    for (auto& c : children) {
+        bool released = false;
+        for (int i : c.injections) released |= injections[i].when.rfind("release:", 0) == 0;
+        if (!released) {
+            uint64_t first = UINT64_MAX;
+            for (int i : c.injections) first = std::min<uint64_t>(first, std::stod(injections[i].when) * kUsPs);
+            child_times(c, first);
+        }
+        if (c.triggered) capture_from_ps = std::min(capture_from_ps, c.start_ps);
+    }
+    return true;
+}
+
+// Keeps a triplicated bit in disagreement with its two siblings for the hold time.
+void hold_persistent(FaultTop* top, Injection& inj, uint64_t now) {
+    if (now > inj.at_ps + static_cast<uint64_t>(settings.hold_us * kUsPs)) return;
+    Target* t = target_of(inj);
+    std::vector<Target*> s = siblings(*t);
+    if (s.size() != 2) return;
+    bool vote = s[0]->get(inj.element, inj.bit);
+    if (t->get(inj.element, inj.bit) == vote) {
+        t->set(inj.element, inj.bit, !vote);
+        top->Vhmd_top::eval();
+    }
+}
+
+void flip(FaultTop* top, Injection& inj, uint64_t now) {
+    inj.applied = true;
+    inj.at_ps = now;
+    Target* t = target_of(inj);
+    t->flip(inj.element, inj.bit);
+    if (inj.kind == "double") t->flip(inj.element, inj.bit2);
+    if (inj.kind == "persistent") {
+        std::vector<Target*> s = siblings(*t);
+        if (s.size() == 2) t->set(inj.element, inj.bit, !s[0]->get(inj.element, inj.bit));
+        else problems.push_back("persistent upset in " + inj.target + ", which has no two sibling copies");
+    }
+    inj.word.assign(t->element(inj.element), t->element(inj.element) + t->stride);
+    top->Vhmd_top::eval();
+    std::printf("copy %d: %s upset at %.3f us in %s word %u bit %u", child_index, inj.kind.c_str(), now / 1e6,
+                inj.target.c_str(), inj.element, inj.bit);
+    if (inj.kind == "double") std::printf(" and %u", inj.bit2);
+    std::printf("\n");
+}
+
+// An upset of a group positioned on reads waits for its reader to move to a new word, and then
+// falls in that word before the read clock edge takes it.
+void apply(FaultTop* top, Injection& inj, uint64_t now) {
+    Group* g = group_by_name(inj.group);
+    if (!inj.armed) {
+        inj.armed = true;
+        if (!resolve(inj)) {
+            std::printf("copy %d: group %s has no target\n", child_index, inj.group.c_str());
+            inj.applied = false;
+            inj.at_ps = UINT64_MAX;
+            return;
+        }
+        if (g->position.rfind("onread:", 0) == 0) {
+            Target* a = address_of(*g, *target_of(inj));
+            if (!a) {
+                inj.at_ps = UINT64_MAX;
+                return;
+            }
+            inj.last_address = a->value(0);
+            return;
+        }
+        flip(top, inj, now);
+        return;
+    }
+    Target* t = target_of(inj);
+    Target* a = address_of(*g, *t);
+    uint64_t address = a->value(0) % t->elements;
+    if (address != inj.last_address) {
+        inj.element = static_cast<uint32_t>(address);
+        inj.reached = true;
+        flip(top, inj, now);
+    }
+}
+
+// An upset counts as read when its reader's address comes to the word before the word is rewritten.
+void watch_reached(Injection& inj) {
+    Group* g = group_by_name(inj.group);
+    if (!g || g->position.rfind("ahead:", 0) != 0 || inj.overwritten) return;
+    Target* t = target_of(inj);
+    Target* a = address_of(*g, *t);
+    if (!t || !a) return;
+    if (std::memcmp(t->element(inj.element), inj.word.data(), t->stride) != 0) {
+        inj.overwritten = true;
+        return;
+    }
+    if (a->value(0) % t->elements == inj.element) inj.reached = true;
+}
+
+void after_eval(FaultTop* top) {
+    if (init_failed) return;
+    if (!initialised) {
+        initialised = true;
+        initialise(top);
+    }
+    uint64_t now = top->contextp()->time();
+    last_ps = now;
+
+    // panels
+    uint8_t pins[2] = {ports::panel_left(top), ports::panel_right(top)};
+    for (int eye = 0; eye < 2; ++eye) {
+        if (pins[eye] != panel_pins[eye]) receivers[eye]->observe(now, pins[eye]);
+        panel_pins[eye] = pins[eye];
+    }
+
+    // reset releases
+    for (auto& r : resets) {
+        ResetWatch& w = r.second;
+        int votes = w.chains[0]->get(0, 2) + w.chains[1]->get(0, 2) + w.chains[2]->get(0, 2);
+        bool held = votes >= 2;
+        if (w.held && !held) {
+            for (auto& c : children) {
+                if (c.triggered || c.injections.empty()) continue;
+                const std::string& when = injections[c.injections.front()].when;
+                if (when.rfind("release:", 0) != 0) continue;
+                // release:GLOB@US is the first release of a matching reset after US
+                std::string glob = when.substr(8);
+                uint64_t after = 0;
+                if (glob.find('@') != std::string::npos) {
+                    after = static_cast<uint64_t>(std::stod(glob.substr(glob.find('@') + 1)) * kUsPs);
+                    glob.resize(glob.find('@'));
+                }
+                if (now >= after && fnmatch(glob.c_str(), r.first.c_str(), 0) == 0) {
+                    std::printf("fault: %s released at %.3f us, copy %d starts\n", r.first.c_str(), now / 1e6, c.id);
+                    child_times(c, now);
+                    capture_from_ps = std::min(capture_from_ps, now);
+                }
+            }
+        }
+        w.held = held;
+    }
+
+    if (corrected_count || fault_pin(top, 0) >= 0) sample_reports(top, now);
+
+    // copies
+    if (child_index < 0) {
+        for (auto& c : children)
+            if (c.triggered && !c.forked && now >= c.start_ps) {
+                fork_child(c, top);
+                if (child_index >= 0) break;
+            }
+        if (child_index < 0) {
+            if (now >= next_reap_ps) {
+                reap(false);
+                next_reap_ps = now + 10 * kUsPs;
+            }
+            return;
+        }
+    }
+
+    Child& c = children[child_index];
+    for (int i : c.injections) {
+        Injection& inj = injections[i];
+        if (!inj.applied && inj.at_ps != UINT64_MAX && now >= inj.at_ps) apply(top, inj, now);
+        if (inj.applied && inj.kind == "persistent") hold_persistent(top, inj, now);
+        if (inj.applied && !inj.reached) watch_reached(inj);
+    }
+    for (int i : c.injections) {
+        const Injection& inj = injections[i];
+        if (!inj.applied && inj.at_ps != UINT64_MAX && now > inj.at_ps + settings.give_up_us * kUsPs) {
+            std::printf("copy %d: %s upset found no read within %.0f us\n", child_index, inj.group.c_str(),
+                        settings.give_up_us);
+            injections[i].at_ps = UINT64_MAX;
+        }
+    }
+    if (now >= copy_end(c)) {
+        write_results(top);
+        std::fflush(stdout);
+        _exit(0);
+    }
+}
+
+// CAMPAIGN FILES
+bool load_groups(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) return false;
+    std::string line;
+    while (std::getline(in, line)) {
+        if (line.find('#') != std::string::npos) line.resize(line.find('#'));
+        std::istringstream words(line);
+        Group g;
+        std::string required, name;
+        if (!(words >> g.name >> g.cls >> required >> g.position >> g.scope_glob)) continue;
+        g.required = required == "yes";
+        while (words >> name) g.names.push_back(name);
+        groups.push_back(g);
+    }
+    return !groups.empty();
+}
+
+bool load_campaign(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) return false;
+    std::string line;
+    std::map<int, int> child_of;
+    while (std::getline(in, line)) {
+        if (line.find('#') != std::string::npos) line.resize(line.find('#'));
+        std::istringstream words(line);
+        std::string key;
+        if (!(words >> key)) continue;
+        if (key == "case") words >> settings.case_dir;
+        else if (key == "frames") words >> settings.frames;
+        else if (key == "window_us") words >> settings.window_us;
+        else if (key == "give_up_us") words >> settings.give_up_us;
+        else if (key == "hold_us") words >> settings.hold_us;
+        else if (key == "inject") {
+            Injection inj;
+            if (!(words >> inj.child >> inj.when >> inj.group >> inj.kind >> inj.draw)) return false;
+            double window = 0;
+            if (words >> window) inj.window_us = window;
+            if (!child_of.count(inj.child)) {
+                child_of[inj.child] = static_cast<int>(children.size());
+                Child c;
+                c.id = static_cast<int>(children.size());
+                children.push_back(c);
+            }
+            inj.child = child_of[inj.child];
+            children[inj.child].injections.push_back(static_cast<int>(injections.size()));
+            injections.push_back(inj);
+        } else {
+            return false;
+        }
+    }
+    return !injections.empty();
+}
+
+// COMPARISON
+
+struct CopyResult {
+    std::vector<Line> lines;
+    std::vector<Report> reports;
+    int pin = -1;
+    uint64_t rx_errors[2] = {};
+    uint64_t end_ps = 0;
+};
+
+bool read_child(int id, CopyResult& out) {
+    std::string path = settings.out_dir + "/child_" + std::to_string(id) + ".bin";
+    std::FILE* f = std::fopen(path.c_str(), "rb");
+    if (!f) return false;
+    bool ok = true;
+    auto get = [&](void* p, size_t n) { ok = ok && std::fread(p, 1, n, f) == n; };
+    auto get64 = [&]() {
+        uint64_t v = 0;
+        get(&v, 8);
+        return v;
+    };
+    auto gets = [&]() {
+        std::string s(get64(), '\0');
+        if (ok && !s.empty()) get(&s[0], s.size());
+        return s;
+    };
+    if (get64() != 0x4641554C54303031ull) ok = false;
+    Child& c = children[id];
+    uint64_t n = get64();
+    if (n != c.injections.size()) ok = false;
+    for (uint64_t i = 0; ok && i < n; ++i) {
+        Injection& inj = injections[c.injections[i]];
+        inj.applied = get64();
+        inj.at_ps = get64();
+        inj.target = gets();
+        inj.element = get64();
+        inj.bit = get64();
+        inj.bit2 = get64();
+        inj.reached = get64();
+    }
+    out.pin = static_cast<int>(get64()) - 1;
+    out.rx_errors[0] = get64();
+    out.rx_errors[1] = get64();
+    out.end_ps = get64();
+    n = get64();
+    for (uint64_t i = 0; ok && i < n; ++i) {
+        Report r;
+        r.t_ps = get64();
+        r.corrected = static_cast<uint32_t>(get64());
+        r.uncorrectable = static_cast<uint32_t>(get64());
+        r.pin = static_cast<int>(get64()) - 1;
+        out.reports.push_back(r);
+    }
+    n = get64();
+    for (uint64_t i = 0; ok && i < n && i < 1000000; ++i) {
+        Line l;
+        l.eye = static_cast<uint8_t>(get64());
+        l.frame = get64();
+        l.line = static_cast<unsigned>(get64());
+        l.start_ps = get64();
+        l.end_ps = get64();
+        l.pixels.resize(get64());
+        get(l.pixels.data(), l.pixels.size() * 4);
+        out.lines.push_back(std::move(l));
+    }
+    std::fclose(f);
+    return ok;
+}
+
+struct ClassTotals {
+    unsigned injections = 0, applied = 0, masked = 0, detected = 0, reached = 0, positioned = 0, lines = 0,
+             failed = 0;
+    uint64_t pixels = 0;
+};
+
+int report(int harness_status, double wall_s) {
+    while (running()) reap(true);
+
+    std::map<std::tuple<int, uint64_t, unsigned>, const Line*> by_key;
+    for (const auto& l : golden) by_key[{l.eye, l.frame, l.line}] = &l;
+
+    std::map<std::string, ClassTotals> totals;
+    std::vector<std::string> failures;
+    char text[600];
+
+    std::printf("\nINJECTIONS\n");
+    for (auto& c : children) {
+        CopyResult result;
+        bool loaded = c.forked && c.status == 0 && read_child(c.id, result);
+        if (!loaded) {
+            std::snprintf(text, sizeof text, "copy %d did not complete (%s, status %d)", c.id,
+                          !c.triggered ? "its trigger never came" : !c.forked ? "never forked" : "crash or time-out",
+                          c.status);
+            failures.push_back(text);
+            for (int i : c.injections) {
+                Group* g = group_by_name(injections[i].group);
+                ClassTotals& tot = totals[g ? g->cls : "?"];
+                tot.injections++;
+                tot.failed++;
+            }
+            continue;
+        }
+        if (last_ps < result.end_ps) {
+            std::snprintf(text, sizeof text, "the fault-free run ended at %.3f us, before copy %d ended at %.3f us",
+                          last_ps / 1e6, c.id, result.end_ps / 1e6);
+            failures.push_back(text);
+        }
+
+        // lines that differ, each given to the last upset applied before the line ended
+        std::vector<size_t> order;
+        for (size_t i = 0; i < c.injections.size(); ++i) order.push_back(i);
+        std::sort(order.begin(), order.end(), [&](size_t x, size_t y) {
+            return injections[c.injections[x]].at_ps < injections[c.injections[y]].at_ps;
+        });
+        auto owner = [&](uint64_t end_ps) {
+            int k = -1;
+            for (size_t i : order)
+                if (injections[c.injections[i]].applied && injections[c.injections[i]].at_ps < end_ps)
+                    k = static_cast<int>(i);
+            return k;
+        };
+        std::vector<std::vector<const Line*>> diff_lines(c.injections.size());
+        std::vector<uint64_t> diff_pixels(c.injections.size(), 0);
+        std::set<std::tuple<int, uint64_t, unsigned>> seen;
+        uint64_t unowned = 0;
+        for (const auto& l : result.lines) {
+            if (l.end_ps > result.end_ps) continue;
+            seen.insert({l.eye, l.frame, l.line});
+            auto it = by_key.find({l.eye, l.frame, l.line});
+            uint64_t bad = 0;
+            if (it == by_key.end()) {
+                bad = std::max<size_t>(1, l.pixels.size());
+            } else {
+                const Line& g = *it->second;
+                if (g.start_ps != l.start_ps || g.pixels.size() != l.pixels.size())
+                    bad = std::max<size_t>(1, l.pixels.size());
+                else
+                    for (size_t x = 0; x < l.pixels.size(); ++x) bad += l.pixels[x] != g.pixels[x];
+            }
+            if (!bad) continue;
+            int k = owner(l.end_ps);
+            if (k < 0) {
+                unowned += bad;
+                continue;
+            }
+            diff_lines[k].push_back(&l);
+            diff_pixels[k] += bad;
+        }
+        for (const auto& g : golden) {
+            if (g.start_ps < c.start_ps || g.end_ps > result.end_ps) continue;
+            if (seen.count({g.eye, g.frame, g.line})) continue;
+            int k = owner(g.end_ps);
+            if (k < 0) continue;
+            diff_lines[k].push_back(&g);
+            diff_pixels[k] += std::max<size_t>(1, g.pixels.size());
+        }
+        if (unowned) {
+            std::snprintf(text, sizeof text, "copy %d: %llu pixels differ before its first upset", c.id,
+                          (unsigned long long)unowned);
+            failures.push_back(text);
+        }
+
+        for (size_t n = 0; n < order.size(); ++n) {
+            size_t k = order[n];
+            Injection& inj = injections[c.injections[k]];
+            Group* g = group_by_name(inj.group);
+            std::string cls = g ? g->cls : "?";
+            ClassTotals& tot = totals[cls];
+            tot.injections++;
+            if (!inj.applied) {
+                tot.failed++;
+                std::snprintf(text, sizeof text, "FAIL %-12s %-10s %-24s copy %d: not applied (%s)", cls.c_str(),
+                              inj.kind.c_str(), inj.group.c_str(), c.id,
+                              g && g->total_bits ? "its reader did not move" : "no target in this build");
+                std::printf("%s\n", text);
+                failures.push_back(text);
+                continue;
+            }
+            tot.applied++;
+
+            // reports from the upset to the next upset of the copy, against the fault-free run
+            uint64_t from = inj.at_ps, to = result.end_ps;
+            for (size_t m = n + 1; m < order.size(); ++m)
+                if (injections[c.injections[order[m]]].applied) {
+                    to = injections[c.injections[order[m]]].at_ps;
+                    break;
+                }
+            Report c0 = report_at(result.reports, from), c1 = report_at(result.reports, to);
+            Report g0 = report_at(reports, from), g1 = report_at(reports, to);
+            long corrected = static_cast<long>(c1.corrected - c0.corrected) - static_cast<long>(g1.corrected - g0.corrected);
+            long uncorrectable =
+                static_cast<long>(c1.uncorrectable - c0.uncorrectable) - static_cast<long>(g1.uncorrectable - g0.uncorrectable);
+            bool pin_rose = c1.pin == 1 && c0.pin != 1 && g1.pin != 1;
+            bool reported = uncorrectable > 0 || pin_rose;
+            bool detected = corrected > 0 || reported;
+            if (detected) tot.detected++;
+            if (inj.reached) tot.reached++;
+            if (g && g->position != "random") tot.positioned++;
+
+            std::set<unsigned> line_numbers;
+            uint64_t last_end = 0;
+            for (const Line* l : diff_lines[k]) {
+                line_numbers.insert(l->line);
+                last_end = std::max(last_end, l->end_ps);
+            }
+            bool differs = diff_pixels[k] > 0;
+            if (!differs) tot.masked++;
+            tot.pixels += diff_pixels[k];
+            tot.lines += static_cast<unsigned>(diff_lines[k].size());
+
+            std::string verdict = "pass", why;
+            bool masked_class = cls == "tmr" || cls == "secded" || cls == "parity";
+            if (inj.kind == "single" && masked_class && differs) {
+                verdict = "FAIL";
+                why = "a pixel changed";
+            } else if (inj.kind == "single" && !masked_class && differs) {
+                double lines_after = (last_end - inj.at_ps) / (kLineUs * kUsPs);
+                if (line_numbers.size() > 1 || lines_after > 6) {
+                    verdict = "FAIL";
+                    std::snprintf(text, sizeof text, "%zu lines spoilt, the last ending %.1f lines after the upset",
+                                  line_numbers.size(), lines_after);
+                    why = text;
+                }
+            } else if ((inj.kind == "double" || inj.kind == "persistent") && !reported) {
+                verdict = "FAIL";
+                why = corrected_count ? "not reported on the fault pin or in FAULT_COUNT bits 31-16"
+                                      : "not reported, and this top has no FAULT_COUNT source";
+            }
+            if (inj.kind == "single" && masked_class && uncorrectable > 0) {
+                verdict = "FAIL";
+                why += why.empty() ? "" : ", ";
+                why += "a single upset counted as uncorrectable";
+            }
+            if (verdict == "FAIL") tot.failed++;
+            std::string bits = std::to_string(inj.bit);
+            if (inj.kind == "double") bits += "," + std::to_string(inj.bit2);
+            std::snprintf(text, sizeof text,
+                          "%s %-12s %-10s %-24s t %9.3f us  %s[%u] bit %s  %s%s  lines %zu pixels %llu%s%s",
+                          verdict.c_str(), cls.c_str(), inj.kind.c_str(), inj.group.c_str(), inj.at_ps / 1e6,
+                          inj.target.c_str(), inj.element, bits.c_str(), detected ? "detected" : "silent",
+                          inj.reached ? ", read" : "", diff_lines[k].size(), (unsigned long long)diff_pixels[k],
+                          why.empty() ? "" : ": ", why.c_str());
+            std::printf("%s\n", text);
+            if (verdict == "FAIL") failures.push_back(text);
+        }
+        if (result.rx_errors[0] + result.rx_errors[1] > receivers[0]->errors() + receivers[1]->errors())
+            std::printf("     copy %d: %llu panel receiver errors against %u in the fault-free run\n", c.id,
+                        (unsigned long long)(result.rx_errors[0] + result.rx_errors[1]),
+                        receivers[0]->errors() + receivers[1]->errors());
+    }
+
+    // SUMMARY
+    std::printf("\nCLASSES\n%-12s %10s %8s %8s %8s %8s %12s %8s\n", "class", "injections", "masked", "detected",
+                "read", "lines", "pixels", "failed");
+    for (const auto& t : totals) {
+        std::string read = t.second.positioned
+                               ? std::to_string(t.second.reached) + "/" + std::to_string(t.second.positioned)
+                               : "-";
+        std::printf("%-12s %10u %8u %8u %8s %8u %12llu %8u\n", t.first.c_str(), t.second.injections,
+                    t.second.masked, t.second.detected, read.c_str(), t.second.lines,
+                    (unsigned long long)t.second.pixels, t.second.failed);
+    }
+
+    std::printf("\nTARGETS\n");
+    for (const auto& g : groups)
+        std::printf("%-26s %-12s %5zu variables %10llu bits%s\n", g.name.c_str(), g.cls.c_str(), g.targets.size(),
+                    (unsigned long long)g.total_bits, g.targets.empty() ? (g.required ? "  MISSING" : "  none") : "");
+    unsigned unclaimed = 0;
+    for (const auto& t : targets)
+        if (t.group.empty() && t.var->isPublicRW() && unclaimed++ < 20)
+            std::printf("unclaimed public variable %s (%u x %u bits)\n", t.path().c_str(), t.elements, t.bits);
+    if (unclaimed > 20) std::printf("... %u unclaimed public variables in all\n", unclaimed);
+    if (!corrected_count) std::printf("no FAULT_COUNT source found (a .host scope with corrected_count)\n");
+
+    for (const auto& p : problems) failures.push_back(p);
+    if (harness_status != 0)
+        failures.push_back("the fault-free run failed its own checks (status " + std::to_string(harness_status) + ")");
+    for (const auto& f : failures) std::printf("%s%s\n", f.rfind("FAIL ", 0) == 0 ? "" : "FAIL ", f.c_str());
+    unsigned total = 0;
+    for (const auto& t : totals) total += t.second.injections;
+    std::printf("%u injections in %zu copies, %.1f s; %zu failures\n", total, children.size(), wall_s,
+                failures.size());
+    return failures.empty() ? 0 : 1;
+}
+
+}  // namespace fault
+
+int main(int argc, char** argv) {
+    auto start = std::chrono::steady_clock::now();
+    std::string campaign, targets_path = "tests/cases/fault/targets.txt";
+    bool harness_must_pass = true;
+    std::vector<std::string> extra;
+    for (int i = 1; i < argc; ++i) {
+        std::string a = argv[i];
+        if (a == "--campaign" && i + 1 < argc) campaign = argv[++i];
+        else if (a == "--targets" && i + 1 < argc) targets_path = argv[++i];
+        else if (a == "--out" && i + 1 < argc) fault::settings.out_dir = argv[++i];
+        else if (a == "--jobs" && i + 1 < argc) fault::settings.jobs = std::max(1, std::atoi(argv[++i]));
+        else if (a == "--only" && i + 1 < argc) fault::settings.only = argv[++i];
+        else if (a == "--timeout" && i + 1 < argc) fault::settings.timeout_s = std::atof(argv[++i]);
+        else if (a == "--harness-may-fail") harness_must_pass = false;
+        else extra.push_back(a);
+    }
+    if (campaign.empty() || fault::settings.out_dir.empty()) {
+        std::printf("usage: fault --campaign FILE --out DIR [--targets FILE] [--jobs N] [--only GLOB]\n");
+        return 2;
+    }
+    if (!fault::load_groups(targets_path)) {
+        std::printf("FAIL cannot read the target groups in %s\n", targets_path.c_str());
+        return 1;
+    }
+    if (!fault::load_campaign(campaign)) {
+        std::printf("FAIL cannot read the campaign %s\n", campaign.c_str());
+        return 1;
+    }
+    mkdir(fault::settings.out_dir.c_str(), 0755);
+    CaseSettings case_settings;
+    if (!case_settings.load(fault::settings.case_dir + "/case.txt")) {
+        std::printf("FAIL cannot read %s/case.txt\n", fault::settings.case_dir.c_str());
+        return 1;
+    }
+    fault::settings.vlines = static_cast<unsigned>(case_settings.number("vlines", 32));
+
+    std::vector<std::string> args = {argv[0], "--case", fault::settings.case_dir, "--out", fault::settings.out_dir};
+    if (fault::settings.frames) {
+        args.push_back("--frames");
+        args.push_back(std::to_string(fault::settings.frames));
+    }
+    for (const auto& e : extra) args.push_back(e);
+    std::vector<char*> argp;
+    for (auto& a : args) argp.push_back(&a[0]);
+    argp.push_back(nullptr);
+
+    std::printf("fault campaign %s: %zu upsets in %zu copies, case %s\n", campaign.c_str(),
+                fault::injections.size(), fault::children.size(), fault::settings.case_dir.c_str());
+    int status = harness_main(static_cast<int>(argp.size()) - 1, argp.data());
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    return fault::report(harness_must_pass ? status : 0, wall);
+}
