@@ -1,10 +1,11 @@
 // Word alignment and pixel unpacking for the scene LVDS receiver.
-module hmd_scene_align (
+module hmd_scene_align
+  import hmd_pkg::*;
+(
   input  logic        clk,              // clk_scene
   input  logic        rst,
   input  logic        pll_locked,
-  input  logic [6:0]  clock_word,       // IDDR71B words, bit 6 received first
-  input  logic [6:0]  data_word [4],
+  input  logic [6:0]  data_word [4],    // IDDR71B words of Y0 to Y3, bit 6 received first
   output logic        alignwd,
   output logic        pix_valid,
   output logic        pix_de,
@@ -15,75 +16,123 @@ module hmd_scene_align (
   output logic        tmr_mismatch
 );
 
-  localparam logic [6:0] CLOCK_PATTERN = 7'b1100011;
-  localparam int         SETTLE        = 15;   // clocks after a slip before the word is judged
-  localparam int         LOCK_RUN      = 31;   // matching words in a row before lock
-  localparam int         LOSS_RUN      = 3;    // failing words in a row that drop lock
+  // The clock pair feeds the PLL only, so the word boundary is found from the data. In the right
+  // rotation bit 6 of Y2 is DE, high for exactly H_ACTIVE clocks and low for H_TOTAL - H_ACTIVE
+  // (or whole lines more in vertical blanking), HS (bit 4 of Y2) is low for H_SYNC clocks of
+  // every line window in the low run, and bit 6 of Y3 is always 0. No other rotation shows all
+  // three, whatever the picture.
+  localparam int SETTLE       = 15;   // clocks after a slip before the words are judged
+  localparam int H_BLANKING   = H_TOTAL - H_ACTIVE;
+  localparam int GOOD_LINES   = 2;    // lines in a row that match before lock
+  localparam int BLANK_LIMIT  = 63;   // line windows without DE before the rotation is given up
 
-  typedef enum logic [1:0] {SLIP, SETTLING, CHECKING, LOCKED} state_t;
+  typedef enum logic [1:0] {SLIP, SETTLING, SEARCHING, LOCKED} phase_t;
 
-  // STATE
-  state_t     state, state_next;
-  logic [4:0] count, count_next;
-  logic [1:0] state_q;
-  logic       mismatch_state, mismatch_count;
+  typedef struct packed {
+    phase_t      phase;
+    logic        de;                  // DE candidate of the previous word
+    logic        seen_rise;           // the current high run started at an edge
+    logic        seen_fall;           // the current low run started at an edge
+    logic [10:0] run;                 // clocks in the current run, or in its last line window
+    logic [10:0] hs_low;              // HS low clocks in the current line window of a low run
+    logic [5:0]  blank_windows;       // whole line windows in the current low run
+    logic [1:0]  good;                // lines matched since the slip
+  } align_t;
 
-  hmd_tmr_reg #(.W(2), .INIT(2'(SLIP))) state_reg (
-    .clk, .rst(rst || !pll_locked), .en(1'b1), .d(2'(state_next)), .q(state_q),
-    .mismatch(mismatch_state)
+  align_t s, n;
+
+  hmd_tmr_reg #(.W($bits(align_t)), .INIT('0)) state_reg (
+    .clk, .rst(rst || !pll_locked), .en(1'b1), .d(n), .q(s), .mismatch(tmr_mismatch)
   );
-  hmd_tmr_reg #(.W(5)) count_reg (
-    .clk, .rst(rst || !pll_locked), .en(1'b1), .d(count_next), .q(count),
-    .mismatch(mismatch_count)
-  );
 
-  assign state        = state_t'(state_q);
-  assign tmr_mismatch = mismatch_state | mismatch_count;
+  // CANDIDATE BITS
+  logic de_bit, hs_bit, zero_bit;
+  assign de_bit   = data_word[2][6];
+  assign hs_bit   = data_word[2][4];
+  assign zero_bit = data_word[3][6];
 
-  logic clock_ok;
-  assign clock_ok = (clock_word == CLOCK_PATTERN);
+  // LINE CHECK
+  logic bad, line_good;
 
   always_comb begin
-    state_next = state;
-    count_next = count;
-    unique case (state)
+    n         = s;
+    bad       = 1'b0;
+    line_good = 1'b0;
+
+    n.de = de_bit;
+    if (zero_bit) bad = 1'b1;
+
+    if (de_bit && !s.de) begin
+      // rising edge: the low run must have been one blanking interval and one sync pulse
+      if (s.seen_fall) begin
+        if (s.run != 11'(H_BLANKING) || s.hs_low != 11'(H_SYNC)) bad = 1'b1;
+        else line_good = 1'b1;
+      end
+      n.run       = 11'd1;
+      n.seen_rise = 1'b1;
+      n.seen_fall = 1'b0;
+    end else if (!de_bit && s.de) begin
+      // falling edge: the high run must have been one active line
+      if (s.seen_rise && s.run != 11'(H_ACTIVE)) bad = 1'b1;
+      n.run           = 11'd1;
+      n.hs_low        = hs_bit ? 11'd0 : 11'd1;
+      n.blank_windows = '0;
+      n.seen_fall     = s.seen_rise;
+      n.seen_rise     = 1'b0;
+    end else if (de_bit) begin
+      if (s.run >= 11'(H_ACTIVE)) bad = 1'b1;
+      else n.run = s.run + 11'd1;
+    end else begin
+      if (s.run == 11'(H_TOTAL)) begin
+        // Any H_TOTAL clocks of vertical blanking hold exactly one sync pulse.
+        if (s.hs_low != 11'(H_SYNC)) bad = 1'b1;
+        if (s.blank_windows == 6'(BLANK_LIMIT)) bad = 1'b1;
+        n.run           = 11'd1;
+        n.hs_low        = hs_bit ? 11'd0 : 11'd1;
+        n.blank_windows = s.blank_windows + 6'd1;
+      end else begin
+        n.run    = s.run + 11'd1;
+        n.hs_low = s.hs_low + (hs_bit ? 11'd0 : 11'd1);
+      end
+    end
+
+    unique case (s.phase)
       SLIP: begin
-        count_next = '0;
-        state_next = SETTLING;
+        n       = '0;
+        n.phase = SETTLING;
       end
       SETTLING: begin
-        count_next = count + 5'd1;
-        if (count == 5'(SETTLE)) begin
-          count_next = '0;
-          state_next = CHECKING;
+        n       = '0;
+        n.phase = SETTLING;
+        n.run   = s.run + 11'd1;
+        if (s.run == 11'(SETTLE)) begin
+          n.phase = SEARCHING;
+          n.run   = '0;
+          n.de    = de_bit;
         end
       end
-      CHECKING: begin
-        if (!clock_ok) begin
-          state_next = SLIP;
-        end else if (count == 5'(LOCK_RUN)) begin
-          count_next = '0;
-          state_next = LOCKED;
-        end else begin
-          count_next = count + 5'd1;
+      SEARCHING: begin
+        if (bad) begin
+          n       = '0;
+          n.phase = SLIP;
+        end else if (line_good) begin
+          n.good = s.good + 2'd1;
+          if (s.good == 2'(GOOD_LINES - 1)) n.phase = LOCKED;
         end
       end
       LOCKED: begin
-        if (clock_ok) begin
-          count_next = '0;
-        end else if (count == 5'(LOSS_RUN - 1)) begin
-          count_next = '0;
-          state_next = SLIP;
-        end else begin
-          count_next = count + 5'd1;
+        if (bad) begin
+          n       = '0;
+          n.phase = SLIP;
         end
       end
     endcase
   end
 
-  // The word clock stops with the PLL, so the lock output is also gated by the PLL lock itself.
+  // The word clock stops with the PLL, so the lock output is also gated by the reset, which the
+  // PLL lock asserts at once and releases three clocks after the clock returns.
   logic aligned;
-  assign rx_locked = aligned && pll_locked;
+  assign rx_locked = aligned && pll_locked && !rst;
 
   // UNPACK
   logic [6:0] y0, y1, y2, y3;
@@ -99,9 +148,9 @@ module hmd_scene_align (
       aligned     <= 1'b0;
       alignwd     <= 1'b0;
     end else begin
-      alignwd     <= state == SLIP;
-      aligned     <= pll_locked && state == LOCKED;
-      pix_valid   <= pll_locked && state == LOCKED;
+      alignwd     <= s.phase == SLIP;
+      aligned     <= pll_locked && s.phase == LOCKED && !bad;
+      pix_valid   <= pll_locked && s.phase == LOCKED && !bad;
       pix_de      <= y2[6];
       pix_vsync_n <= y2[5];
       pix_hsync_n <= y2[4];

@@ -13,7 +13,6 @@ module hmd_top #(
   output wire        rbacklight_en,
   // SCENE INPUT
   input  wire        scene_clk_p,
-  input  wire        scene_clk_sample_p,  // second copy of the scene clock pair
   input  wire [3:0]  scene_data_p,
   // PANELS
   output wire        lpanel_clk_p,
@@ -143,8 +142,7 @@ module hmd_top #(
   logic [23:0] pix_rgb;
 
   hmd_scene_rx scene_rx (
-    .clk_scene, .eclk_rx, .rst(rst_scene), .pll_locked(scene_pll_locked),
-    .clock_pad(scene_clk_sample_p), .data_pad(scene_data_p),
+    .clk_scene, .eclk_rx, .rst(rst_scene), .pll_locked(scene_pll_locked), .data_pad(scene_data_p),
     .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked,
     .tmr_mismatch(rx_mismatch)
   );

@@ -27,12 +27,14 @@ $(IO_BUILD)/lvds/Vtb: $(IO_COMMON) $(IO_PRIMS) $(IO_LVDS_RTL) tb/unit/io/tb_lvds
 	@mkdir -p $(@D)/obj
 	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/lvds/obj $^ --top-module tb_lvds_loop -o ../Vtb
 
-# One run per word phase that the receiver has to find.
+# One run per word phase that the receiver has to find, and a blue picture with black blanking,
+# whose blue bits look like DE in four of the wrong phases.
 io-lvds-test: $(IO_BUILD)/lvds/Vtb
 	rm -f $(IO_BUILD)/lvds/run.log
 	for phase in 0 1 2 3 4 5 6; do $< +delay_bits=$$phase >> $(IO_BUILD)/lvds/run.log || exit 1; done
+	for phase in 0 3; do $< +delay_bits=$$phase +blue=1 >> $(IO_BUILD)/lvds/run.log || exit 1; done
 	grep "^tb_lvds_loop\|FAIL" $(IO_BUILD)/lvds/run.log
-	test $$(grep -c "^1 passed, 0 failed" $(IO_BUILD)/lvds/run.log) -eq 7
+	test $$(grep -c "^1 passed, 0 failed" $(IO_BUILD)/lvds/run.log) -eq 9
 
 $(IO_BUILD)/scanout/Vtb: $(IO_COMMON) $(IO_SCANOUT_RTL) tb/unit/io/tb_scanout.sv
 	@mkdir -p $(@D)/obj

@@ -5,6 +5,7 @@ module tb_lvds_loop;
   localparam real OSC_HALF = 7.692;      // 65.0 MHz
 
   integer delay_bits = 0;
+  integer blue = 0;                     // bluish picture, black blanking
   integer errors = 0;
 
   // TRANSMIT CLOCKS
@@ -26,17 +27,39 @@ module tb_lvds_loop;
   CLKDIVF #(.DIV("3.5")) tx_div (.CLKI(eclk_tx), .RST(!tx_lock), .ALIGNWD(1'b0), .CDIVX(clk_pix));
 
   // TRANSMITTER
+  // A raster of short frames (8 active lines, 4 blanking lines) with random pixels, also in the
+  // blanking, because the receiver finds the word boundary from DE and HS.
+  localparam int V_LINES = 8;
+  localparam int V_TOTAL_TEST = 12;
+
   logic [26:0] lfsr;
   logic [26:0] sent [0:4095];
   integer      sent_count = 0;
   logic        tx_rst;
+  logic [10:0] h;
+  logic [3:0]  v;
+  logic        de, hsync_n, vsync_n;
+  logic [23:0] rgb;
+
+  assign de      = h < 11'd1024 && v < 4'(V_LINES);
+  assign hsync_n = !(h >= 11'd1048 && h < 11'd1184);
+  assign vsync_n = v != 4'(V_LINES + 1);
+  // The blue picture holds B5 to B2 high and R7, R6, G7 and G6 low on every active pixel, and sends
+  // zeros in blanking, so four wrong rotations show DE-like runs. The other bits stay random, so
+  // the check can place every word.
+  assign rgb     = blue == 0 ? lfsr[23:0]
+                 : de ? {2'b00, lfsr[5:0], 2'b00, lfsr[11:6], lfsr[13:12], 4'b1111, lfsr[15:14]} : 24'h0;
 
   always_ff @(posedge clk_pix) begin
     if (tx_rst) begin
       lfsr <= 27'h5A5A5A5;
+      h    <= 11'd700;
+      v    <= 4'd3;
     end else begin
       lfsr <= {lfsr[25:0], lfsr[26] ^ lfsr[25] ^ lfsr[24] ^ lfsr[21]};
-      sent[sent_count % 4096] <= lfsr;
+      h    <= h == 11'd1343 ? 11'd0 : h + 11'd1;
+      if (h == 11'd1343) v <= v == 4'(V_TOTAL_TEST - 1) ? 4'd0 : v + 4'd1;
+      sent[sent_count % 4096] <= {de, vsync_n, hsync_n, rgb};
       sent_count <= sent_count + 1;
     end
   end
@@ -45,8 +68,8 @@ module tb_lvds_loop;
   logic [3:0] data_pad;
 
   hmd_panel_tx tx (
-    .clk_pix, .eclk_tx, .rst(tx_rst), .rgb(lfsr[23:0]), .de(lfsr[26]), .vsync_n(lfsr[25]),
-    .hsync_n(lfsr[24]), .clock_pad, .data_pad
+    .clk_pix, .eclk_tx, .rst(tx_rst), .rgb, .de, .vsync_n, .hsync_n, .clock_pad,
+    .data_pad
   );
 
   // LINK
@@ -103,8 +126,7 @@ module tb_lvds_loop;
   logic [23:0] pix_rgb;
 
   hmd_scene_rx rx (
-    .clk_scene, .eclk_rx, .rst(rx_rst), .pll_locked(rx_lock), .clock_pad(clock_line),
-    .data_pad(data_line), .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked,
+    .clk_scene, .eclk_rx, .rst(rx_rst), .pll_locked(rx_lock), .data_pad(data_line), .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked,
     .tmr_mismatch(rx_mismatch)
   );
 
@@ -145,10 +167,10 @@ module tb_lvds_loop;
   task automatic wait_lock(input string phase);
     fork
       begin
-        wait (rx_locked);
+        do @(posedge clk_scene); while (!rx_locked);
       end
       begin
-        #(200_000);
+        #(2_000_000);
         errors = errors + 1;
         $display("FAIL: no lock during %s", phase);
       end
@@ -159,6 +181,7 @@ module tb_lvds_loop;
 
   initial begin
     if (!$value$plusargs("delay_bits=%d", delay_bits)) delay_bits = 0;
+    if (!$value$plusargs("blue=%d", blue)) blue = 0;
     tx_rst = 1'b1;
     rx_request_n = 1'b0;
     wait (tx_lock);
@@ -210,7 +233,7 @@ module tb_lvds_loop;
       errors = errors + 1;
       $display("FAIL: TMR mismatch in the aligner");
     end
-    $display("tb_lvds_loop delay %0d: %0d words checked, %0d slips", delay_bits, checked, slips);
+    $display("tb_lvds_loop delay %0d%s: %0d words checked, %0d slips", delay_bits, blue != 0 ? " blue" : "", checked, slips);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end

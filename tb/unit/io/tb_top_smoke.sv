@@ -26,7 +26,7 @@ module tb_top_smoke;
   // The left panel is looped into the scene input.
   hmd_top #(.SDRAM_INIT_WAIT(100)) dut (
     .osc_clk, .rst_n, .fault, .heartbeat, .lpanel_en, .rpanel_en, .lbacklight_en, .rbacklight_en,
-    .scene_clk_p(lpanel_clk_p), .scene_clk_sample_p(lpanel_clk_p), .scene_data_p(lpanel_data_p),
+    .scene_clk_p(lpanel_clk_p), .scene_data_p(lpanel_data_p),
     .lpanel_clk_p, .lpanel_data_p, .rpanel_clk_p, .rpanel_data_p,
     .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .host_irq,
     .sda_clk, .sda_cs_n, .sda_ras_n, .sda_cas_n, .sda_we_n, .sda_ba, .sda_a, .sda_dqm, .sda_dq,

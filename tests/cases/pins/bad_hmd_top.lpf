@@ -27,8 +27,6 @@ IOBUF PORT "osc_clk" IO_TYPE=LVCMOS25;
 # SCENE INPUT, clk_scene (bank 2)
 LOCATE COMP "scene_clk_p" SITE "C18";
 IOBUF PORT "scene_clk_p" IO_TYPE=LVDS DIFFRESISTOR=100;
-LOCATE COMP "scene_clk_sample_p" SITE "F20";
-IOBUF PORT "scene_clk_sample_p" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "scene_data_p[0]" SITE "E16";
 IOBUF PORT "scene_data_p[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "scene_data_p[1]" SITE "E18";
