@@ -10,27 +10,27 @@ struct SdramPins;
 namespace ports {
 
 // BOARD
-inline void osc(Vhmd_top* top, bool v) { top->osc = v; }
+inline void osc(Vhmd_top* top, bool v) { top->osc_clk = v; }
 inline void rst_n(Vhmd_top* top, bool v) { top->rst_n = v; }
 
 // SCENE INPUT, bit 0 the clock pair, bits 1 to 4 the data pairs Y0 to Y3
 inline void scene(Vhmd_top* top, uint8_t pins) {
-    top->scene_clk = pins & 1;
-    top->scene_data = (pins >> 1) & 0xF;
+    top->scene_clk_p = pins & 1;
+    top->scene_data_p = (pins >> 1) & 0xF;
 }
 
 // PARALLEL PORTS, held idle
 inline void parallel_idle(Vhmd_top* top) {
-    top->sensor_clk = 0;
-    top->sensor_data = 0;
-    top->sensor_hsync_n = 1;
-    top->sensor_vsync_n = 1;
-    top->sensor_de = 0;
-    top->symbol_clk = 0;
-    top->symbol_data = 0;
-    top->symbol_hsync_n = 1;
-    top->symbol_vsync_n = 1;
-    top->symbol_de = 0;
+    top->sen_clk = 0;
+    top->sen_data = 0;
+    top->sen_hsync_n = 1;
+    top->sen_vsync_n = 1;
+    top->sen_de = 0;
+    top->sym_clk = 0;
+    top->sym_data = 0;
+    top->sym_hsync_n = 1;
+    top->sym_vsync_n = 1;
+    top->sym_de = 0;
 }
 
 // HOST PORT
@@ -43,8 +43,8 @@ inline void spi(Vhmd_top* top, bool cs_n, bool sck, bool mosi) {
 inline bool spi_miso(Vhmd_top* top) { return top->spi_miso__en ? top->spi_miso__out : 1; }
 
 // PANELS
-inline uint8_t panel_left(Vhmd_top* top) { return (top->panel_l_clk & 1) | (top->panel_l_data & 0xF) << 1; }
-inline uint8_t panel_right(Vhmd_top* top) { return (top->panel_r_clk & 1) | (top->panel_r_data & 0xF) << 1; }
+inline uint8_t panel_left(Vhmd_top* top) { return (top->lpanel_clk_p & 1) | (top->lpanel_data_p & 0xF) << 1; }
+inline uint8_t panel_right(Vhmd_top* top) { return (top->rpanel_clk_p & 1) | (top->rpanel_data_p & 0xF) << 1; }
 
 // SDRAM
 template <int Part>
