@@ -63,31 +63,29 @@ module hmd_warp_eye
     logic            read_ptr;
     logic [1:0][9:0] line;
     logic [1:0]      parity;
+    logic            computing;    // buffer !write_ptr is being computed
   } buffers_t;
 
   buffers_t buffers, buffers_next;
 
+  logic [2:0] mismatches;
+
   hmd_tmr_reg #(.W($bits(buffers_t))) u_buffers (
-    .clk, .rst, .en(1'b1), .d(buffers_next), .q(buffers), .mismatch(mismatch)
+    .clk, .rst, .en(1'b1), .d(buffers_next), .q(buffers), .mismatch(mismatches[0])
   );
+
+  assign mismatch = |mismatches;
 
   logic pose_busy, pose_done;
   logic frag_busy, line_read;
-  logic computing;        // buffer write_ptr ^ 1 is being computed
   logic head_ready, head_late, head_allowed, line_go, line_skip;
   logic [9:0] head_line;
 
   assign ready     = !pose_busy && !buffers.owned[buffers.write_ptr];
   assign head_line = buffers.line[buffers.read_ptr];
 
-  always_ff @(posedge clk) begin
-    if (node_start)     computing <= 1'b1;
-    else if (pose_done) computing <= 1'b0;
-    if (rst) computing <= 1'b0;
-  end
-
   assign head_ready   = buffers.owned[buffers.read_ptr]
-                        && !(computing && buffers.read_ptr != buffers.write_ptr);
+                        && !(buffers.computing && buffers.read_ptr != buffers.write_ptr);
   assign head_late    = buffers.parity[buffers.read_ptr] == scan_parity
                         && scan_line >= head_line;
   assign head_allowed = head_line == '0
@@ -97,7 +95,9 @@ module hmd_warp_eye
 
   always_comb begin
     buffers_next = buffers;
+    if (pose_done) buffers_next.computing = 1'b0;
     if (node_start) begin
+      buffers_next.computing                 = 1'b1;
       buffers_next.owned[buffers.write_ptr]  = 1'b1;
       buffers_next.line[buffers.write_ptr]   = node_line;
       buffers_next.parity[buffers.write_ptr] = node_parity;
@@ -131,7 +131,8 @@ module hmd_warp_eye
     .start(node_start), .line(node_line), .buffer(buffers.write_ptr), .pose(line_pose),
     .proj_f, .proj_cx, .proj_cy, .busy(pose_busy), .done(pose_done),
     .mesh_req, .mesh_color, .mesh_node, .mesh_grant, .mesh_rvalid, .mesh_rdata, .double_err,
-    .point_we, .point_addr(point_waddr), .point_data(point_wdata), .point_valid(point_wvalid)
+    .point_we, .point_addr(point_waddr), .point_data(point_wdata), .point_valid(point_wvalid),
+    .mismatch(mismatches[1])
   );
 
   hmd_dpram #(.AW(9), .DW(36)) u_points (
@@ -151,7 +152,8 @@ module hmd_warp_eye
     .line_start(line_go), .line(head_line), .buffer(buffers.read_ptr),
     .info(line_table[head_line[1:0]]), .busy(frag_busy), .line_read,
     .point_re, .point_addr(point_raddr), .point_data(point_rdata), .point_valid(point_rvalid),
-    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side, .split
+    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side, .split,
+    .mismatch(mismatches[2])
   );
 
   // PIXELS

@@ -23,7 +23,8 @@ module hmd_warp_frag
   output logic [2:0][11:0]       frag_win_y,
   output logic [2:0]             frag_win_en,
   output logic [SIDE_W-1:0]      frag_side,
-  output logic                   split
+  output logic                   split,
+  output logic                   mismatch
 );
 
   typedef enum logic [1:0] {IDLE, LOAD, RUN} state_t;
@@ -43,11 +44,50 @@ module hmd_warp_frag
     logic [5:0]         fy;
   } pixel_t;
 
-  state_t             state;
-  logic               target;
-  logic [1:0]         slot;
-  logic [3:0]         active;
-  logic [2:0]         world;
+  // Sequence state is triplicated, so an upset cannot stop the line.
+  typedef struct packed {
+    state_t     state;
+    logic       target;
+    logic [1:0] slot;
+    logic [3:0] active;
+    logic [2:0] world;
+    logic [3:0] load_count;
+    logic [8:0] pair_index;
+    logic [1:0] color;
+    logic       fetching;
+    logic [2:0] fetch_count;
+    logic [5:0] fetch_column;
+  } ctrl_t;
+
+  ctrl_t ctrl, ctrl_next;
+
+  hmd_tmr_reg #(.W($bits(ctrl_t))) u_ctrl (
+    .clk, .rst, .en(1'b1), .d(ctrl_next), .q(ctrl), .mismatch(mismatch)
+  );
+
+  state_t     state;
+  logic       target;
+  logic [1:0] slot;
+  logic [3:0] active;
+  logic [2:0] world;
+  logic [8:0] pair_index;
+  logic [1:0] color;
+  logic [3:0] load_count;
+  logic [2:0] fetch_count;
+  logic [5:0] fetch_column;
+  logic       fetching;
+
+  assign state        = ctrl.state;
+  assign target       = ctrl.target;
+  assign slot         = ctrl.slot;
+  assign active       = ctrl.active;
+  assign world        = ctrl.world;
+  assign pair_index   = ctrl.pair_index;
+  assign color        = ctrl.color;
+  assign load_count   = ctrl.load_count;
+  assign fetch_count  = ctrl.fetch_count;
+  assign fetch_column = ctrl.fetch_column;
+  assign fetching     = ctrl.fetching;
 
   logic signed [23:0] acc_u [6];
   logic signed [23:0] acc_v [6];
@@ -57,14 +97,7 @@ module hmd_warp_frag
   point_t             current [6];
   point_t             upcoming [6];
 
-  logic [8:0]         pair_index;
-  logic [1:0]         color;
-
   // POINT READS
-  logic [3:0] load_count;
-  logic [2:0] fetch_count;
-  logic [5:0] fetch_column;
-  logic       fetching;
   logic       read_issue;
   logic [2:0] read_combo;
   logic [5:0] read_column;
@@ -144,9 +177,55 @@ module hmd_warp_frag
   end
 
   // LINE SEQUENCE
-  always_ff @(posedge clk) begin
-    line_read <= 1'b0;
+  logic init, advance, transition;
 
+  assign init       = state == LOAD && load_count == 4'd13;
+  assign advance    = state == RUN && s_go;
+  assign transition = advance && segment_end && !s_last;
+  assign line_read  = advance && s_last;
+
+  always_comb begin
+    ctrl_next = ctrl;
+    if (fetching) begin
+      ctrl_next.fetch_count = fetch_count + 1'b1;
+      if (fetch_count == 3'd5) ctrl_next.fetching = 1'b0;
+    end
+    unique case (state)
+      IDLE: if (line_start) begin
+        ctrl_next.state      = LOAD;
+        ctrl_next.target     = buffer;
+        ctrl_next.slot       = line[1:0];
+        ctrl_next.active     = info.active;
+        ctrl_next.world      = info.world;
+        ctrl_next.load_count = '0;
+        ctrl_next.pair_index = '0;
+        ctrl_next.color      = '0;
+      end
+      LOAD: begin
+        if (load_count != 4'd14) ctrl_next.load_count = load_count + 1'b1;
+        if (init) begin
+          ctrl_next.fetching     = 1'b1;
+          ctrl_next.fetch_count  = '0;
+          ctrl_next.fetch_column = 6'd2;
+          ctrl_next.state        = RUN;
+        end
+      end
+      RUN: if (advance) begin
+        ctrl_next.color = color == 2'd2 ? 2'd0 : color + 1'b1;
+        if (color == 2'd2) ctrl_next.pair_index = pair_index + 1'b1;
+        if (transition && pair_index[8:4] < 5'd30) begin
+          ctrl_next.fetching     = 1'b1;
+          ctrl_next.fetch_count  = '0;
+          ctrl_next.fetch_column = 6'(pair_index[8:4]) + 6'd3;
+        end
+        if (s_last) ctrl_next.state = IDLE;
+      end
+      default: ctrl_next.state = IDLE;
+    endcase
+  end
+
+  // The last point has landed two clocks after its read.
+  always_ff @(posedge clk) begin
     return_valid      <= read_issue;
     return_combo      <= read_combo;
     return_to_current <= read_to_current;
@@ -155,74 +234,32 @@ module hmd_warp_frag
       else                   upcoming[return_combo] <= returned;
     end
 
-    if (fetching) begin
-      fetch_count <= fetch_count + 1'b1;
-      if (fetch_count == 3'd5) fetching <= 1'b0;
+    if (init) begin
+      for (int j = 0; j < 6; j++) begin
+        acc_u[j]      <= 24'(current[j].u) <<< 5;
+        acc_v[j]      <= 24'(current[j].v) <<< 5;
+        step_u[j]     <= 19'(upcoming[j].u) - 19'(current[j].u);
+        step_v[j]     <= 19'(upcoming[j].v) - 19'(current[j].v);
+        segment_ok[j] <= current[j].ok && upcoming[j].ok;
+        current[j]    <= upcoming[j];
+      end
     end
 
-    unique case (state)
-      IDLE: if (line_start) begin
-        state      <= LOAD;
-        target     <= buffer;
-        slot       <= line[1:0];
-        active     <= info.active;
-        world      <= info.world;
-        load_count <= '0;
-        pair_index <= '0;
-        color      <= '0;
+    if (advance)
+      for (int k = 0; k < 2; k++) begin
+        acc_u[2 * color + k] <= acc_u[2 * color + k] + (24'(step_u[2 * color + k]) <<< 1);
+        acc_v[2 * color + k] <= acc_v[2 * color + k] + (24'(step_v[2 * color + k]) <<< 1);
       end
-      LOAD: begin
-        if (load_count != 4'd14) load_count <= load_count + 1'b1;
-        // The last point has landed two clocks after its read.
-        if (load_count == 4'd13) begin
-          for (int j = 0; j < 6; j++) begin
-            acc_u[j]      <= 24'(current[j].u) <<< 5;
-            acc_v[j]      <= 24'(current[j].v) <<< 5;
-            step_u[j]     <= 19'(upcoming[j].u) - 19'(current[j].u);
-            step_v[j]     <= 19'(upcoming[j].v) - 19'(current[j].v);
-            segment_ok[j] <= current[j].ok && upcoming[j].ok;
-            current[j]    <= upcoming[j];
-          end
-          fetching     <= 1'b1;
-          fetch_count  <= '0;
-          fetch_column <= 6'd2;
-          state        <= RUN;
-        end
-      end
-      RUN: if (s_go) begin
-        for (int k = 0; k < 2; k++) begin
-          acc_u[2 * color + k] <= acc_u[2 * color + k] + (24'(step_u[2 * color + k]) <<< 1);
-          acc_v[2 * color + k] <= acc_v[2 * color + k] + (24'(step_v[2 * color + k]) <<< 1);
-        end
-        color <= color == 2'd2 ? 2'd0 : color + 1'b1;
-        if (color == 2'd2) pair_index <= pair_index + 1'b1;
-        if (segment_end && !s_last) begin
-          for (int j = 0; j < 6; j++) begin
-            step_u[j]     <= 19'(upcoming[j].u) - 19'(current[j].u);
-            step_v[j]     <= 19'(upcoming[j].v) - 19'(current[j].v);
-            segment_ok[j] <= current[j].ok && upcoming[j].ok;
-            current[j]    <= upcoming[j];
-          end
-          if (pair_index[8:4] < 5'd30) begin
-            fetching     <= 1'b1;
-            fetch_count  <= '0;
-            fetch_column <= 6'(pair_index[8:4]) + 6'd3;
-          end
-        end
-        if (s_last) begin
-          state     <= IDLE;
-          line_read <= 1'b1;
-        end
-      end
-      default: state <= IDLE;
-    endcase
 
-    if (rst) begin
-      state        <= IDLE;
-      fetching     <= 1'b0;
-      return_valid <= 1'b0;
-      line_read    <= 1'b0;
-    end
+    if (transition)
+      for (int j = 0; j < 6; j++) begin
+        step_u[j]     <= 19'(upcoming[j].u) - 19'(current[j].u);
+        step_v[j]     <= 19'(upcoming[j].v) - 19'(current[j].v);
+        segment_ok[j] <= current[j].ok && upcoming[j].ok;
+        current[j]    <= upcoming[j];
+      end
+
+    if (rst) return_valid <= 1'b0;
   end
 
   // A new line waits until the last fragment has left the sample stage.

@@ -26,7 +26,8 @@ module hmd_warp_pose
   output logic                   point_we,
   output logic [8:0]             point_addr,  // {buffer, pair, color * 33 + column}
   output logic [35:0]            point_data,  // {v, u}
-  output logic                   point_valid
+  output logic                   point_valid,
+  output logic                   mismatch
 );
 
   typedef struct packed {
@@ -34,51 +35,73 @@ module hmd_warp_pose
     logic       bottom;
     logic [1:0] color;
     logic [5:0] column;
-    logic       last;
   } item_t;
 
   // READ SEQUENCE
-  logic       running, hold;
-  logic [1:0] color;
-  logic [5:0] column;
-  logic       bottom;
+  // The line ends a fixed time after its last read, so no pipeline upset can hang it.
+  localparam int DRAIN = 24;
+
+  typedef struct packed {
+    logic       running;
+    logic       busy;
+    logic [1:0] color;
+    logic [5:0] column;
+    logic       bottom;
+    logic [4:0] drain;
+  } seq_t;
+
+  seq_t       seq, seq_next;
+  logic       hold;
   logic [9:0] row_base;
   logic [4:0] frac_y;
   logic       target;
+  logic       issue_last;
 
-  assign mesh_req   = running && !hold;
-  assign mesh_color = color;
-  assign mesh_node  = row_base + (bottom ? 10'd33 : 10'd0) + 10'(column);
+  assign mesh_req   = seq.running && !hold;
+  assign mesh_color = seq.color;
+  assign mesh_node  = row_base + (seq.bottom ? 10'd33 : 10'd0) + 10'(seq.column);
+  assign issue_last = seq.color == 2'd2 && seq.column == 6'd32 && seq.bottom;
+  assign busy       = seq.busy;
+  assign done       = seq.busy && !seq.running && seq.drain == '0;
 
-  logic issue_last;
-  assign issue_last = color == 2'd2 && column == 6'd32 && bottom;
+  always_comb begin
+    seq_next = seq;
+    if (start) begin
+      seq_next = '{running: 1'b1, busy: 1'b1, default: '0};
+    end else if (seq.running) begin
+      if (mesh_req && mesh_grant) begin
+        seq_next.bottom = !seq.bottom;
+        if (seq.bottom) begin
+          if (seq.column == 6'd32) begin
+            seq_next.column = '0;
+            seq_next.color  = seq.color + 1'b1;
+          end else begin
+            seq_next.column = seq.column + 1'b1;
+          end
+        end
+        if (issue_last) begin
+          seq_next.running = 1'b0;
+          seq_next.drain   = 5'(DRAIN);
+        end
+      end
+    end else if (seq.busy) begin
+      if (seq.drain != '0) seq_next.drain = seq.drain - 1'b1;
+      else                 seq_next.busy  = 1'b0;
+    end
+  end
+
+  hmd_tmr_reg #(.W($bits(seq_t))) u_seq (
+    .clk, .rst, .en(1'b1), .d(seq_next), .q(seq), .mismatch(mismatch)
+  );
 
   always_ff @(posedge clk) begin
     hold <= mesh_req && mesh_grant;
     if (start) begin
-      running  <= 1'b1;
-      color    <= '0;
-      column   <= '0;
-      bottom   <= 1'b0;
       row_base <= 10'({line[9:5], 5'b0}) + 10'(line[9:5]);
       frac_y   <= line[4:0];
       target   <= buffer;
-    end else if (mesh_req && mesh_grant) begin
-      bottom <= !bottom;
-      if (bottom) begin
-        if (column == 6'd32) begin
-          column <= '0;
-          color  <= color + 1'b1;
-        end else begin
-          column <= column + 1'b1;
-        end
-      end
-      if (issue_last) running <= 1'b0;
     end
-    if (rst) begin
-      running <= 1'b0;
-      hold    <= 1'b0;
-    end
+    if (rst) hold <= 1'b0;
   end
 
   // NODE DECODE
@@ -89,8 +112,8 @@ module hmd_warp_pose
   logic  node_single, node_double;
   logic signed [17:0] node_d [3];
 
-  assign read_item = '{rotated: 1'b0, bottom: bottom, color: color, column: column,
-                       last: issue_last};
+  assign read_item = '{rotated: 1'b0, bottom: seq.bottom, color: seq.color,
+                       column: seq.column};
 
   item_t granted_item;
   always_ff @(posedge clk) begin
@@ -132,7 +155,6 @@ module hmd_warp_pose
     rot_valid <= node_valid || second;
     rot_item  <= node_item;
     rot_item.rotated <= node_valid;
-    rot_item.last    <= node_item.last && !node_valid;
     for (int a = 0; a < 3; a++) begin
       mat_b[a] <= node_d[a];
       for (int b = 0; b < 3; b++)
@@ -324,15 +346,5 @@ module hmd_warp_pose
                                                  + 7'(v2_item.column)};
   assign point_data  = {v2_point[1], v2_point[0]};
   assign point_valid = v2_ok;
-
-  always_ff @(posedge clk) begin
-    done <= v2_valid && v2_item.last;
-    if (start) busy <= 1'b1;
-    else if (done) busy <= 1'b0;
-    if (rst) begin
-      done <= 1'b0;
-      busy <= 1'b0;
-    end
-  end
 
 endmodule

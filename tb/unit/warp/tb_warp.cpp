@@ -60,7 +60,9 @@ struct Options {
   int stall_every = 20000;   // a long cache stall now and then
   int stall_length = 300;
   bool invalid_nodes = false;
-  int model_alpha = -1;       // a wrong model register, to see the check fail
+  int model_alpha = -1;
+  bool no_ack = false;        // the frame buffer manager never answers
+  bool same_buffer = false;   // every latch returns buffer 0       // a wrong model register, to see the check fail
   double zoom = 1.0;          // source texels per display pixel near the center
   double spread = 0.004;      // color separation
   bool faults = false;
@@ -160,6 +162,8 @@ class Bench {
   int latch_wait_ = -1;
   int next_buffer_ = 0;
   std::array<int, 3> sweep_left_{};
+  std::array<int, 3> sweeps_{};
+  int latches_ = 0, buffer_changes_ = 0, last_buffer_ = -1;
   std::array<std::deque<Fragment>, 2> queue_;
   std::array<bool, 2> ready_{};
   uint64_t stall_until_ = 0;
@@ -357,7 +361,7 @@ void Bench::observe() {
     s.layer_mask = top_->sched_layer_mask;
     s.buffer = top_->frame_buffer & 3;
     schedule_[top_->sched_line] = s;
-    if (frames_done_ > 1 && (s.layer_mask & 1) != unsigned(!(opt_.live_mask & 1) ||
+    if (frames_done_ > 1 && (s.layer_mask & 1) != unsigned(!(opt_.live_mask & 1) || opt_.no_ack ||
                                                             (s.world_masked && opt_.world))) {
       std::printf("FAIL %s: line %d scene mask %u with live %d world_masked %d\n",
                   opt_.name.c_str(), int(top_->sched_line), s.layer_mask & 1, opt_.live_mask,
@@ -557,16 +561,22 @@ int Bench::run() {
     const bool req = top_->latch_req;
     if (req != latch_req) {
       latch_req = req;
-      latch_wait_ = 30;
+      ++latches_;
+      if (!opt_.no_ack) latch_wait_ = 30;
     }
     if (latch_wait_ > 0 && --latch_wait_ == 0) {
       const int b = next_buffer_;
-      next_buffer_ = (next_buffer_ + 1) % 3;
+      if (!opt_.same_buffer) next_buffer_ = (next_buffer_ + 1) % 3;
+      if (b != last_buffer_) ++buffer_changes_;
+      last_buffer_ = b;
       top_->latch_buffer = b | (b << 2) | (b << 4);
       top_->latch_ack = !top_->latch_ack;
     }
     for (int l = 0; l < 3; ++l) {
-      if ((top_->sweep_start >> l) & 1) sweep_left_[l] = 1000;
+      if ((top_->sweep_start >> l) & 1) {
+        sweep_left_[l] = 1000;
+        ++sweeps_[l];
+      }
       if (sweep_left_[l] > 0) --sweep_left_[l];
     }
     top_->sweep_busy = (sweep_left_[0] > 0) | ((sweep_left_[1] > 0) << 1) |
@@ -598,6 +608,19 @@ int Bench::run() {
                   top_->fault, top_->mesh_uncorrectable);
       ++failures_;
     }
+  }
+
+  // one sweep per layer whenever the latched buffer changes
+  for (int l = 0; l < 3; ++l)
+    if (sweeps_[l] != buffer_changes_) {
+      std::printf("FAIL %s: layer %d swept %d times for %d buffer changes\n", opt_.name.c_str(),
+                  l, sweeps_[l], buffer_changes_);
+      ++failures_;
+    }
+  if (opt_.no_ack ? latches_ != 1 : latches_ < opt_.frames) {
+    std::printf("FAIL %s: %d latch requests in %d frames\n", opt_.name.c_str(), latches_,
+                opt_.frames);
+    ++failures_;
   }
 
   const uint64_t errors = pixel_errors_[0] + pixel_errors_[1];
@@ -638,6 +661,8 @@ int main(int argc, char** argv) {
     else if (arg == "--pose-stop") opt.pose_stop = std::stoi(next());
     else if (arg == "--ready") opt.ready = std::stod(next());
     else if (arg == "--latency") opt.latency_max = std::stoi(next());
+    else if (arg == "--no-ack") opt.no_ack = true;
+    else if (arg == "--same-buffer") opt.same_buffer = true;
     else if (arg == "--stall-every") opt.stall_every = std::stoi(next());
     else if (arg == "--invalid") opt.invalid_nodes = true;
     else if (arg == "--model-alpha") opt.model_alpha = std::stoi(next());

@@ -18,6 +18,8 @@ WARP_CASES := \
   invalid:--frames,2,--invalid,--alpha,200,--tint,180 \
   fixed:--frames,2,--fixed,--add,--alpha,160 \
   lost:--frames,2,--live,6 \
+  no-ack:--frames,2,--no-ack \
+  same-buffer:--frames,3,--same-buffer \
   faults:--frames,2,--faults \
   full:--lines,768,--frames,1 \
   bad-model:--frames,1,--model-alpha,255
