@@ -4,9 +4,10 @@ module hmd_frame_buffers (
   input  logic       rst,
 
   // WRITER
-  input  logic       frame_alloc,      // take a free buffer for a new frame
-  output logic       alloc_ok,
+  output logic       alloc_ok,         // a free buffer, the lowest one, can be taken
   output logic [1:0] alloc_buffer,
+  input  logic       frame_alloc,      // take free buffer frame_buffer for a new frame
+  input  logic [1:0] frame_buffer,
   input  logic       frame_publish,    // the buffer being written is complete in both parts
   input  logic       frame_drop,       // the buffer being written is abandoned
   input  logic       input_lost,
@@ -48,7 +49,7 @@ module hmd_frame_buffers (
         alloc_buffer = 2'(b);
       end
     end
-    if (writing || rst) alloc_ok = 1'b0;
+    if (writing || frame_alloc || rst) alloc_ok = 1'b0;
   end
 
   always_comb begin
@@ -60,7 +61,7 @@ module hmd_frame_buffers (
       if (frame_publish && s.state[b] == READY) n.state[b] = FREE;
       if ((frame_publish || frame_drop) && s.state[b] == WRITING) n.state[b] = frame_publish ? READY : FREE;
     end
-    if (frame_alloc && alloc_ok) n.state[alloc_buffer] = WRITING;
+    if (frame_alloc && s.state[frame_buffer] == FREE) n.state[frame_buffer] = WRITING;
 
     if (input_lost) n.live = 1'b0;
     else if (frame_publish) n.live = 1'b1;

@@ -83,7 +83,7 @@ module hmd_mem_system #(
 
   // SCENE WRITER
   logic             frame_alloc, alloc_ok, frame_publish, frame_drop, input_lost;
-  logic [1:0]       alloc_buffer;
+  logic [1:0]       alloc_buffer, frame_buffer;
   logic [1:0]       wr_req_valid, wr_req_ready, wr_urgent, wr_done;
   logic [1:0][18:0] wr_req_addr;
   logic [1:0][2:0]  wr_word;
@@ -93,7 +93,7 @@ module hmd_mem_system #(
   hmd_scene_writer #(.ACTIVITY_TIMEOUT(ACTIVITY_TIMEOUT)) u_scene_writer (
     .clk_scene, .rst_scene, .clk_mem, .rst_mem,
     .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked, .test_vlines,
-    .frame_alloc, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost, .scene_locked,
+    .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost, .scene_locked,
     .wr_req_valid, .wr_req_ready, .wr_req_addr, .wr_urgent, .wr_word, .wr_data, .wr_done,
     .ecc_corrected, .ecc_uncorrectable,
     .mismatch_scene(tmr_mismatch_scene), .mismatch_mem(writer_mismatch)
@@ -132,7 +132,7 @@ module hmd_mem_system #(
 
   hmd_frame_buffers u_scene_buffers (
     .clk(clk_mem), .rst(rst_mem),
-    .frame_alloc, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost,
+    .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost,
     .latch, .latch_buffer(latch_buffer[0]), .latch_live(latch_live[0]),
     .live(scene_live), .mismatch(buffers_mismatch)
   );

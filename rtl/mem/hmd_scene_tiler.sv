@@ -15,7 +15,8 @@ module hmd_scene_tiler (
   input  logic [71:0]          stage_data,
 
   // FRAME BUFFER MANAGER
-  output logic                 frame_alloc,
+  output logic                 frame_alloc,      // registered requests, applied a clock later
+  output logic [1:0]           frame_buffer,
   input  logic                 alloc_ok,
   input  logic [1:0]           alloc_buffer,
   output logic                 frame_publish,
@@ -83,6 +84,9 @@ module hmd_scene_tiler (
     logic [1:0]  full;
     logic [1:0]  requesting;
     logic        settled;      // no tile in the pipeline or the queues
+    logic        alloc_req;
+    logic        publish_req;
+    logic        drop_req;
   } state_t;
 
   state_t s, n;
@@ -129,9 +133,9 @@ module hmd_scene_tiler (
     logic       start_line, bad_line;
 
     n             = s;
-    frame_alloc   = 1'b0;
-    frame_publish = 1'b0;
-    frame_drop    = 1'b0;
+    n.alloc_req   = 1'b0;
+    n.publish_req = 1'b0;
+    n.drop_req    = 1'b0;
     stage_re      = 1'b0;
     stage_addr    = {s.cur_slot - 3'd3 + 3'(s.r), tile_i};
     start_line    = 1'b0;
@@ -152,19 +156,19 @@ module hmd_scene_tiler (
     case (s.phase)
       PH_IDLE: begin
         if (drop_now) begin
-          frame_drop     = 1'b1;
+          n.drop_req     = 1'b1;
           n.frame_active = 1'b0;
         end else if (s.msg_valid) begin
           n.msg_valid = 1'b0;
           if (msg_kind == MSG_ABORT) begin
             if (s.frame_active) begin
-              frame_drop     = 1'b1;
+              n.drop_req     = 1'b1;
               n.frame_active = 1'b0;
             end
           end else if (msg_kind == MSG_LINE && !s.frame_active) begin
             if (msg_y == '0 && !input_lost) begin
-              frame_alloc = 1'b1;
               if (alloc_ok) begin
+                n.alloc_req    = 1'b1;
                 n.frame_active = 1'b1;
                 n.buffer       = alloc_buffer;
                 n.row_base     = new_row_base;
@@ -173,7 +177,7 @@ module hmd_scene_tiler (
             end
           end else if (msg_kind == MSG_LINE) begin
             if (bad_line) begin
-              frame_drop     = 1'b1;
+              n.drop_req     = 1'b1;
               n.frame_active = 1'b0;
             end else begin
               start_line = 1'b1;
@@ -221,8 +225,8 @@ module hmd_scene_tiler (
         if (s.settled) begin
           n.phase        = PH_IDLE;
           n.frame_active = 1'b0;
-          if (input_lost) frame_drop    = 1'b1;
-          else            frame_publish = 1'b1;
+          if (input_lost) n.drop_req    = 1'b1;
+          else            n.publish_req = 1'b1;
         end
       end
 
@@ -259,6 +263,11 @@ module hmd_scene_tiler (
     n.settled = !n.p1.valid && !n.p2.valid && !n.p3.valid &&
                 n.pending[0].dptr == n.pending[0].wptr && n.pending[1].dptr == n.pending[1].wptr;
   end
+
+  assign frame_alloc   = s.alloc_req;
+  assign frame_buffer  = s.buffer;
+  assign frame_publish = s.publish_req;
+  assign frame_drop    = s.drop_req;
 
   // Staging is behind by more than the line in hand
   assign wr_urgent = {2{s.phase == PH_LINE && s.msg_valid}};

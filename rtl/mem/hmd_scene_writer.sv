@@ -18,6 +18,7 @@ module hmd_scene_writer #(
 
   // FRAME BUFFER MANAGER (clk_mem)
   output logic             frame_alloc,
+  output logic [1:0]       frame_buffer,
   input  logic             alloc_ok,
   input  logic [1:0]       alloc_buffer,
   output logic             frame_publish,
@@ -123,7 +124,7 @@ module hmd_scene_writer #(
     .clk(clk_mem), .rst(rst_mem), .input_lost,
     .msg_valid(msg_r_valid), .msg_ready(msg_r_ready), .msg_data(msg_r_data),
     .stage_re, .stage_addr(stage_raddr), .stage_data(stage_rdata),
-    .frame_alloc, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop,
+    .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop,
     .wr_req_valid, .wr_req_ready, .wr_req_addr, .wr_urgent, .wr_word, .wr_data, .wr_done,
     .ecc_corrected, .ecc_uncorrectable, .mismatch(tiler_mismatch)
   );
