@@ -73,6 +73,7 @@ module hmd_scene_tiler (
     logic [7:0]  cur_j;
     logic [11:0] row_base;     // first SDRAM row of the buffer
     logic [3:0]  zero_rows;
+    logic [3:0]  above_rows;   // rows above the source, the rest of zero_rows lie below the last line
     logic        ending;
     logic [1:0]  virtual_line; // lines past the last one, to complete the bottom tiles
     logic [5:0]  k;
@@ -210,7 +211,9 @@ module hmd_scene_tiler (
                 n.cur_slot     = s.cur_slot + 1'b1;
                 n.cur_offset   = s.cur_offset - 1'b1;
                 if (s.cur_offset == 2'd0) n.cur_j = s.cur_j + 1'b1;
-                for (int r = 0; r < 4; r++) n.zero_rows[r] = 32'(r) + 32'(s.virtual_line) >= 3;
+                n.above_rows = {1'b0, s.above_rows[3:1]};
+                for (int r = 0; r < 4; r++)
+                  n.zero_rows[r] = n.above_rows[r] || (32'(r) + 32'(s.virtual_line) >= 3);
               end else if (s.ending) begin
                 n.phase = PH_DRAIN;
               end else begin
@@ -249,6 +252,7 @@ module hmd_scene_tiler (
       n.cur_offset   = msg_offset;
       n.cur_j        = s.msg_j;
       n.zero_rows    = s.msg_zero;
+      n.above_rows   = s.msg_zero;
       n.expect_y     = msg_y + 1'b1;
       n.ending       = msg_last;
       n.virtual_line = '0;

@@ -127,7 +127,6 @@ module hmd_sdram_ctrl #(
     logic                  wait_free;
     logic                  write_on;
     logic [2:0]            write_word;
-    logic [TAG_W-1:0]      write_tag;
   } state_t;
 
   localparam state_t RESET_STATE = '{
@@ -157,7 +156,7 @@ module hmd_sdram_ctrl #(
   // WRITE DATA REQUEST
   assign wr_valid = (col_now && s.c_write) || s.write_on;
   assign wr_word  = s.write_word;
-  assign wr_tag   = s.write_tag;
+  assign wr_tag   = s.write_on ? s.burst_tag : s.c_tag;
   assign wr_last  = s.write_on && s.write_word == 3'd7;
 
   // READ DATA RETURN
@@ -320,7 +319,6 @@ module hmd_sdram_ctrl #(
                        (s.bank_wait[b] <= 4'd1);
     n.write_on   = n.burst_active && n.burst_write && n.burst_word != 3'd7;
     n.write_word = n.write_on ? n.burst_word + 3'd1 : 3'd0;
-    n.write_tag  = n.write_on ? n.burst_tag : n.c_tag;
   end
 
   // PIN REGISTERS

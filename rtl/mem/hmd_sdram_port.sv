@@ -28,12 +28,12 @@ module hmd_sdram_port #(
   input  logic [NUM_LAYERS-1:0][1:0]      miss_buffer,
   input  logic [NUM_LAYERS-1:0][7:0]      miss_i,
   input  logic [NUM_LAYERS-1:0][7:0]      miss_j,
-  input  logic [NUM_LAYERS-1:0][9:0]      miss_slot,
+  input  logic [NUM_LAYERS-1:0][10:0]     miss_slot,     // top bits zero for smaller stores
   input  logic [NUM_LAYERS-1:0][1:0]      miss_epoch,
   output logic [NUM_LAYERS-1:0]           fill_valid,
   output logic [NUM_LAYERS-1:0][2:0]      fill_word,
   output logic [NUM_LAYERS-1:0][31:0]     fill_data,
-  output logic [NUM_LAYERS-1:0][9:0]      fill_slot,
+  output logic [NUM_LAYERS-1:0][10:0]     fill_slot,
   output logic [NUM_LAYERS-1:0][1:0]      fill_epoch,
   output logic [NUM_LAYERS-1:0]           fill_last,
 
@@ -55,14 +55,14 @@ module hmd_sdram_port #(
   typedef struct packed {
     logic                fill;
     logic [CLIENT_W-1:0] client;
-    logic [9:0]          slot;
+    logic [10:0]         slot;
     logic [1:0]          epoch;
   } tag_t;
 
   typedef struct packed {
     logic        valid;
     logic [18:0] addr;
-    logic [9:0]  slot;
+    logic [10:0] slot;
     logic [1:0]  epoch;
   } miss_t;
 
@@ -70,7 +70,7 @@ module hmd_sdram_port #(
     logic                fill_valid;
     logic [CLIENT_W-1:0] fill_layer;
     logic [2:0]          fill_word;
-    logic [9:0]          fill_slot;
+    logic [10:0]         fill_slot;
     logic [1:0]          fill_epoch;
     logic                fill_last;
     logic [CLIENT_W-1:0] last_fill;

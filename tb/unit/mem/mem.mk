@@ -30,6 +30,8 @@ mem-test-system:
 	$(VERILATOR) $(MEM_VFLAGS) $(MEM_COMMON) $(MEM_RTL) tb/unit/mem/sdram_check_model.sv tb/unit/mem/tb_mem_system.sv \
 	  --top-module tb_mem_system --Mdir $(MEM_BUILD)/system -o sim >$(MEM_BUILD)/system/build.log 2>&1 || (tail -30 $(MEM_BUILD)/system/build.log; exit 1)
 	$(MEM_BUILD)/system/sim
+	$(MEM_BUILD)/system/sim +vlines=1 +quick
+	$(MEM_BUILD)/system/sim +vlines=5 +quick
 
 # Out-of-context synthesis, placement and timing of hmd_mem_system, outside CI. The SECDED
 # loops of the 64-bit staging words need more than slang's default unroll limit.

@@ -1,11 +1,19 @@
 // Unit test of the memory side: scene frames into both parts, read back through fills, loss and resets.
 `timescale 1ps / 1ps
 module tb_mem_system #(
-  parameter int V = 16,              // TEST_VLINES
   parameter int INIT_WAIT = 24000
 );
 
   import hmd_pkg::*;
+
+  // +vlines=N sets TEST_VLINES, +quick runs the normal frames only
+  int V = 16;
+  bit QUICK = 0;
+
+  initial begin
+    void'($value$plusargs("vlines=%d", V));
+    QUICK = $test$plusargs("quick");
+  end
 
   // CLOCKS
   logic clk_mem = 0, clk_scene = 0, clk_warp = 0;
@@ -22,7 +30,7 @@ module tb_mem_system #(
   logic [1:0][0:0]        miss_valid, miss_ready, fill_valid, fill_last;
   logic [1:0][0:0][1:0]   miss_buffer, miss_epoch, fill_epoch;
   logic [1:0][0:0][7:0]   miss_i, miss_j;
-  logic [1:0][0:0][9:0]   miss_slot, fill_slot;
+  logic [1:0][0:0][10:0]  miss_slot, fill_slot;
   logic [1:0][0:0][2:0]   fill_word;
   logic [1:0][0:0][31:0]  fill_data;
   logic                   latch_req = 0, latch_ack;
@@ -79,7 +87,6 @@ module tb_mem_system #(
 
   int  src_frame = 0, src_h = 0, src_v = 0;
   int  short_frame = -1, short_line = 0, short_count = 0;
-  localparam int V_TOTAL_TEST = V + V_BLANK;
 
   always @(posedge clk_scene) begin
     logic [15:0] t;
@@ -93,7 +100,7 @@ module tb_mem_system #(
     pix_rgb     <= {t[15:11], 3'b101, t[10:5], 2'b10, t[4:0], 3'b011};
     if (src_h == H_TOTAL - 1) begin
       src_h <= 0;
-      if (src_v == V_TOTAL_TEST - 1) begin
+      if (src_v == V + V_BLANK - 1) begin
         src_v <= 0;
         src_frame <= src_frame + 1;
       end else src_v <= src_v + 1;
@@ -179,7 +186,7 @@ module tb_mem_system #(
         miss_buffer[p][0] <= 2'(latched_buffer);
         miss_i[p][0]      <= read_queue[p][0].i;
         miss_j[p][0]      <= read_queue[p][0].j;
-        miss_slot[p][0]   <= 10'(miss_slot_next[p]);
+        miss_slot[p][0]   <= 11'(miss_slot_next[p]);
         miss_epoch[p][0]  <= 2'd1;
         miss_slot_next[p] <= miss_slot_next[p] + 1;
       end
@@ -256,6 +263,10 @@ module tb_mem_system #(
     wait_frames(2);
     expect_live(1, "two frames later");
     read_back();
+
+    if (QUICK) begin
+      report_and_finish();
+    end
 
     // one short line drops that frame only
     publishes_before = publishes;
@@ -348,6 +359,10 @@ module tb_mem_system #(
     expect_live(1, "after a memory reset");
     read_back();
 
+    report_and_finish();
+  end
+
+  task automatic report_and_finish();
     if (part_a.errors != 0 || part_b.errors != 0) fail($sformatf("SDRAM timing: %0d and %0d violations", part_a.errors, part_b.errors));
     $display("publishes %0d, drops %0d, tiles read %0d, SDRAM A %0d/%0d/%0d and B %0d/%0d/%0d ACT/WRITE/REF",
              publishes, drops, tiles_read, part_a.count_act, part_a.count_write, part_a.count_refresh,
@@ -358,7 +373,7 @@ module tb_mem_system #(
     end
     $display("PASS tb_mem_system");
     $finish;
-  end
+  endtask
 
   initial begin
     #400ms;

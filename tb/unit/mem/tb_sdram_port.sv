@@ -21,7 +21,7 @@ module tb_sdram_port #(
   logic [NL-1:0]        miss_valid, miss_ready, fill_valid, fill_last;
   logic [NL-1:0][1:0]   miss_buffer, miss_epoch, fill_epoch;
   logic [NL-1:0][7:0]   miss_i, miss_j;
-  logic [NL-1:0][9:0]   miss_slot, fill_slot;
+  logic [NL-1:0][10:0]  miss_slot, fill_slot;
   logic [NL-1:0][2:0]   fill_word;
   logic [NL-1:0][31:0]  fill_data;
   logic                 cs_n, ras_n, cas_n, we_n, dqm, drive_en;
@@ -116,7 +116,7 @@ module tb_sdram_port #(
   typedef struct {
     tile_t t;
     int    gen;
-    logic [9:0] slot;
+    logic [10:0] slot;
     logic [1:0] epoch;
   } expect_t;
 
@@ -125,13 +125,13 @@ module tb_sdram_port #(
   int      fill_words [NL];
   int      fills_done = 0;
   int      miss_gap = 1;
-  logic [9:0] next_slot [NL];
+  logic [10:0] next_slot [NL];
 
   always @(posedge clk) begin
     for (int l = 0; l < NL; l++) begin
       if (rst) begin
         miss_valid[l] <= miss_valid[l];
-        next_slot[l]  <= 10'(l * 100);
+        next_slot[l]  <= 11'(l * 100);
       end else begin
         if (miss_valid[l] && miss_ready[l]) begin
           expect_t x;
