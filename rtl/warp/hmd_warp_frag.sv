@@ -89,7 +89,7 @@ module hmd_warp_frag
   assign fetch_column = ctrl.fetch_column;
   assign fetching     = ctrl.fetching;
 
-  logic signed [23:0] acc_u [6];
+  logic signed [23:0] acc_u [6];    // 32 times the coordinate, less 1024 (32 texels in Q11.6)
   logic signed [23:0] acc_v [6];
   logic signed [18:0] step_u [6];
   logic signed [18:0] step_v [6];
@@ -148,8 +148,8 @@ module hmd_warp_frag
     logic signed [24:0] su, sv;
     logic signed [13:0] xi, yi;
     pixel_t px;
-    su = 25'(au) + (odd ? 25'(du) : 25'sd0) - 25'sd1024;
-    sv = 25'(av) + (odd ? 25'(dv) : 25'sd0) - 25'sd1024;
+    su = 25'(au) + (odd ? 25'(du) : 25'sd0);
+    sv = 25'(av) + (odd ? 25'(dv) : 25'sd0);
     xi = 14'(su >>> 11);
     yi = 14'(sv >>> 11);
     px.ok = ok;
@@ -236,8 +236,8 @@ module hmd_warp_frag
 
     if (init) begin
       for (int j = 0; j < 6; j++) begin
-        acc_u[j]      <= 24'(current[j].u) <<< 5;
-        acc_v[j]      <= 24'(current[j].v) <<< 5;
+        acc_u[j]      <= (24'(current[j].u) <<< 5) - 24'sd1024;
+        acc_v[j]      <= (24'(current[j].v) <<< 5) - 24'sd1024;
         step_u[j]     <= 19'(upcoming[j].u) - 19'(current[j].u);
         step_v[j]     <= 19'(upcoming[j].v) - 19'(current[j].v);
         segment_ok[j] <= current[j].ok && upcoming[j].ok;
@@ -263,14 +263,19 @@ module hmd_warp_frag
   end
 
   // A new line waits until the last fragment has left the sample stage.
-  assign busy = state != IDLE || p_full;
+  assign busy = state != IDLE || p_full || q_full;
 
-  // SPLIT AND WINDOWS
+  // SPLIT DECISION
+  // The split flag is registered with the pixels, so the ready chain back to the
+  // accumulators passes no comparator.
   logic       o_ready;
   logic       second_half;
   logic [1:0] pair_used;
   logic [1:0] pair_split;
-  logic       p_split;
+  logic       q_full, q_take, q_split;
+  pixel_t     q_pixel [2][2];
+  logic [1:0] q_color;
+  logic [8:0] q_pair_index;
 
   function automatic logic far(input logic signed [11:0] a, input logic signed [11:0] b);
     logic signed [12:0] d;
@@ -286,9 +291,23 @@ module hmd_warp_frag
       pair_split[k] = p_pixel[k][0].ok && p_pixel[k][1].ok
                       && (far(p_pixel[k][0].x0, p_pixel[k][1].x0)
                           || far(p_pixel[k][0].y0, p_pixel[k][1].y0));
-    p_split = |(pair_used & pair_split);
   end
 
+  assign p_take = p_full && (!q_full || q_take);
+
+  always_ff @(posedge clk) begin
+    if (p_take) begin
+      q_pixel      <= p_pixel;
+      q_color      <= p_color;
+      q_pair_index <= p_pair_index;
+      q_split      <= |(pair_used & pair_split);
+    end
+    if (p_take)      q_full <= 1'b1;
+    else if (q_take) q_full <= 1'b0;
+    if (rst) q_full <= 1'b0;
+  end
+
+  // WINDOWS AND PAYLOAD
   logic [1:0]         present;
   logic [1:0]         pair_has;
   logic signed [11:0] win_x [2];
@@ -296,46 +315,46 @@ module hmd_warp_frag
   side_t              side;
 
   always_comb begin
-    present = !p_split ? 2'b11 : second_half ? 2'b10 : 2'b01;
+    present = !q_split ? 2'b11 : second_half ? 2'b10 : 2'b01;
     side    = '0;
     for (int k = 0; k < 2; k++) begin
       logic use0, use1;
-      use0 = present[0] && p_pixel[k][0].ok;
-      use1 = present[1] && p_pixel[k][1].ok;
+      use0 = present[0] && q_pixel[k][0].ok;
+      use1 = present[1] && q_pixel[k][1].ok;
       pair_has[k] = use0 || use1;
-      if (use0 && (!use1 || p_pixel[k][0].x0 <= p_pixel[k][1].x0)) win_x[k] = p_pixel[k][0].x0;
-      else                                                         win_x[k] = p_pixel[k][1].x0;
-      if (use0 && (!use1 || p_pixel[k][0].y0 <= p_pixel[k][1].y0)) win_y[k] = p_pixel[k][0].y0;
-      else                                                         win_y[k] = p_pixel[k][1].y0;
+      if (use0 && (!use1 || q_pixel[k][0].x0 <= q_pixel[k][1].x0)) win_x[k] = q_pixel[k][0].x0;
+      else                                                         win_x[k] = q_pixel[k][1].x0;
+      if (use0 && (!use1 || q_pixel[k][0].y0 <= q_pixel[k][1].y0)) win_y[k] = q_pixel[k][0].y0;
+      else                                                         win_y[k] = q_pixel[k][1].y0;
       for (int p = 0; p < 2; p++) begin
-        side.sample[k][p].valid = present[p] && p_pixel[k][p].ok;
-        side.sample[k][p].ox    = 2'(p_pixel[k][p].x0 - win_x[k]);
-        side.sample[k][p].oy    = 2'(p_pixel[k][p].y0 - win_y[k]);
-        side.sample[k][p].fx    = p_pixel[k][p].fx;
-        side.sample[k][p].fy    = p_pixel[k][p].fy;
+        side.sample[k][p].valid = present[p] && q_pixel[k][p].ok;
+        side.sample[k][p].ox    = 2'(q_pixel[k][p].x0 - win_x[k]);
+        side.sample[k][p].oy    = 2'(q_pixel[k][p].y0 - win_y[k]);
+        side.sample[k][p].fx    = q_pixel[k][p].fx;
+        side.sample[k][p].fy    = q_pixel[k][p].fy;
       end
     end
-    side.color      = p_color;
+    side.color      = q_color;
     side.present    = present;
-    side.pair_index = p_pair_index;
+    side.pair_index = q_pair_index;
     side.slot       = slot;
   end
 
   // OUTPUT REGISTER
   assign o_ready = !frag_valid || frag_ready;
-  assign p_take  = p_full && o_ready && (!p_split || second_half);
+  assign q_take  = q_full && o_ready && (!q_split || second_half);
 
   always_ff @(posedge clk) begin
     split <= 1'b0;
-    if (o_ready) frag_valid <= p_full;
-    if (o_ready && p_full) begin
+    if (o_ready) frag_valid <= q_full;
+    if (o_ready && q_full) begin
       for (int l = 0; l < 3; l++) begin
         frag_win_x[l]  <= win_x[world[l]];
         frag_win_y[l]  <= win_y[world[l]];
         frag_win_en[l] <= active[l] && pair_has[world[l]];
       end
       frag_side <= side;
-      if (p_split) begin
+      if (q_split) begin
         second_half <= !second_half;
         split       <= !second_half;
       end

@@ -105,20 +105,21 @@ module hmd_warp_frame
 
   logic signed [11:0] lines_ahead;
   logic [4:0]         ahead_clamped;
-  logic [AGE_W+1:0]   emission_age;
+  logic [AGE_W+1:0]   emission_time, emission_age;
   logic               age_limit;
 
   always_ff @(posedge clk) begin
     lines_ahead   <= 12'(state.next_line) - 12'(scan_rel) + 12'sd1;
     ahead_clamped <= lines_ahead < 0 ? 5'd0 : lines_ahead > 12'sd31 ? 5'd31 : 5'(lines_ahead);
-    emission_age  <= (AGE_W+2)'(pose_age) + line_time(ahead_clamped) + (AGE_W+2)'(AGE_MARGIN);
+    emission_time <= line_time(ahead_clamped) + (AGE_W+2)'(AGE_MARGIN);
+    emission_age  <= (AGE_W+2)'(pose_age) + emission_time;
     age_limit     <= emission_age >= (AGE_W+2)'(POSE_AGE_LIMIT);
   end
 
   // NODE START
   logic late, start_ok, go;
   // A start waits until the age pipeline has seen the current line number.
-  logic [4:0] recent;
+  logic [5:0] recent;
 
   assign late     = state.parity == scan_parity && scan_line >= state.next_line;
   assign start_ok = state.next_line == '0
@@ -203,7 +204,7 @@ module hmd_warp_frame
   always_ff @(posedge clk) begin
     node_start  <= go;
     sched_valid <= go;
-    recent      <= {recent[3:0], next.next_line != state.next_line};
+    recent      <= {recent[4:0], next.next_line != state.next_line};
     if (go) begin
       node_line                       <= state.next_line;
       node_parity                     <= state.parity;

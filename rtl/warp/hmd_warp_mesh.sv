@@ -206,11 +206,12 @@ module hmd_warp_mesh
     .code(scrub_raw), .data(scrub_data), .single_err(scrub_single), .double_err(scrub_double)
   );
 
-  logic [MESH_CODE_W-1:0] scrub_fixed;
-  hmd_secded_enc #(.K(MESH_DATA_W)) u_scrub_enc (.data(scrub_data), .code(scrub_fixed));
+  logic [MESH_DATA_W-1:0] scrub_fixed;
 
   always_ff @(posedge clk)
-    if (scrub.state == SCRUB_CHECK) scrub_code <= scrub_fixed;
+    if (scrub.state == SCRUB_CHECK) scrub_fixed <= scrub_data;
+
+  hmd_secded_enc #(.K(MESH_DATA_W)) u_scrub_enc (.data(scrub_fixed), .code(scrub_code));
 
   // A host write to the word since the scrub read cancels the write-back.
   logic host_hits_scrub;

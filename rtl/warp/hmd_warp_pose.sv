@@ -39,7 +39,7 @@ module hmd_warp_pose
 
   // READ SEQUENCE
   // The line ends a fixed time after its last read, so no pipeline upset can hang it.
-  localparam int DRAIN = 24;
+  localparam int DRAIN = 28;
 
   typedef struct packed {
     logic       running;
@@ -251,8 +251,9 @@ module hmd_warp_pose
   logic signed [17:0] c1_f, c1_q [2];
   logic signed [34:0] c2_product [2];
   logic signed [17:0] c3_c [2];
-  proj_t              q1, q2, q3, c1, c2, c3;
-  logic [5:0]         q_valid;
+  logic signed [18:0] c2b_offset [2];
+  proj_t              q1, q2, q3, c1, c2, c2b, c3;
+  logic [6:0]         q_valid;
 
   always_ff @(posedge clk) begin
     q1      <= p5;
@@ -279,11 +280,14 @@ module hmd_warp_pose
     c2 <= c1;
     for (int a = 0; a < 2; a++) c2_product[a] <= c1_f * c1_q[a];
 
-    c3 <= c2;
-    c3_c[0] <= sat18(48'(proj_cx) + 48'((c2_product[0] + 35'sd32768) >>> 16));
-    c3_c[1] <= sat18(48'(proj_cy) + 48'((c2_product[1] + 35'sd32768) >>> 16));
+    c2b <= c2;
+    for (int a = 0; a < 2; a++) c2b_offset[a] <= 19'((c2_product[a] + 35'sd32768) >>> 16);
 
-    q_valid <= {q_valid[4:0], p_valid[4]};
+    c3 <= c2b;
+    c3_c[0] <= sat18(48'(proj_cx) + 48'(c2b_offset[0]));
+    c3_c[1] <= sat18(48'(proj_cy) + 48'(c2b_offset[1]));
+
+    q_valid <= {q_valid[5:0], p_valid[4]};
     if (rst) q_valid <= '0;
   end
 
@@ -295,56 +299,55 @@ module hmd_warp_pose
   } node_xy_t;
 
   node_xy_t           current, history [2];
-  logic               v1_valid, v2_valid;
-  item_t              v1_item, v2_item;
-  logic               v1_ok, v2_ok;
+  logic [3:0]         v_valid;
+  item_t              v_item [4];
+  logic [3:0]         v_ok;
   logic signed [17:0] v1_top [2];
   logic signed [18:0] v1_diff [2];
-  logic signed [17:0] v2_point [2];
+  logic signed [23:0] v2_low [2], v2_high [2], v2_top [2];
+  logic signed [23:0] v3_sum [2], v3_top [2];
+  logic signed [17:0] v4_point [2];
 
   assign current = '{ok: c3.node_ok, u: c3_c[0], v: c3_c[1]};
 
-  function automatic logic signed [23:0] times_frac(input logic signed [18:0] diff,
-                                                    input logic [4:0] frac);
-    logic signed [23:0] sum;
-    sum = '0;
-    for (int i = 0; i < 5; i++)
-      if (frac[i]) sum = sum + (24'(diff) <<< i);
-    return sum;
-  endfunction
-
+  // The product with the 5-bit weight is a three-level adder tree.
   always_ff @(posedge clk) begin
-    logic signed [23:0] scaled;
-    if (q_valid[5]) begin
+    if (q_valid[6]) begin
       history[0] <= current;
       history[1] <= history[0];
     end
-    v1_valid <= q_valid[5] && c3.item.bottom;
-    v1_item  <= c3.item;
-    v1_ok    <= current.ok && history[1].ok;
+    v_valid[0] <= q_valid[6] && c3.item.bottom;
+    v_item[0]  <= c3.item;
+    v_ok[0]    <= current.ok && history[1].ok;
     v1_top[0]  <= history[1].u;
     v1_top[1]  <= history[1].v;
     v1_diff[0] <= 19'(current.u) - 19'(history[1].u);
     v1_diff[1] <= 19'(current.v) - 19'(history[1].v);
 
-    v2_valid <= v1_valid;
-    v2_item  <= v1_item;
-    v2_ok    <= v1_ok;
     for (int a = 0; a < 2; a++) begin
-      scaled = (24'(v1_top[a]) <<< 5) + times_frac(v1_diff[a], frac_y);
-      v2_point[a] <= 18'(scaled >>> 5);
+      v2_low[a]  <= (frac_y[0] ? 24'(v1_diff[a]) : 24'sd0) + (frac_y[1] ? 24'(v1_diff[a]) <<< 1 : 24'sd0);
+      v2_high[a] <= (frac_y[2] ? 24'(v1_diff[a]) <<< 2 : 24'sd0) + (frac_y[3] ? 24'(v1_diff[a]) <<< 3 : 24'sd0);
+      v2_top[a]  <= (24'(v1_top[a]) <<< 5) + (frac_y[4] ? 24'(v1_diff[a]) <<< 4 : 24'sd0);
+
+      v3_sum[a] <= v2_low[a] + v2_high[a];
+      v3_top[a] <= v2_top[a];
+
+      v4_point[a] <= 18'((v3_sum[a] + v3_top[a]) >>> 5);
     end
-    if (rst) begin
-      v1_valid <= 1'b0;
-      v2_valid <= 1'b0;
+
+    for (int i = 1; i < 4; i++) begin
+      v_valid[i] <= v_valid[i-1];
+      v_item[i]  <= v_item[i-1];
+      v_ok[i]    <= v_ok[i-1];
     end
+    if (rst) v_valid <= '0;
   end
 
   // POINT WRITE
-  assign point_we    = v2_valid;
-  assign point_addr  = {target, v2_item.rotated, 7'({v2_item.color, 5'b0}) + 7'(v2_item.color)
-                                                 + 7'(v2_item.column)};
-  assign point_data  = {v2_point[1], v2_point[0]};
-  assign point_valid = v2_ok;
+  assign point_we    = v_valid[3];
+  assign point_addr  = {target, v_item[3].rotated, 7'({v_item[3].color, 5'b0})
+                        + 7'(v_item[3].color) + 7'(v_item[3].column)};
+  assign point_data  = {v4_point[1], v4_point[0]};
+  assign point_valid = v_ok[3];
 
 endmodule
