@@ -55,6 +55,8 @@ module hmd_scene_tiler (
     logic [2:0]      cptr;       // all four rows written
     logic [2:0]      iptr;       // request taken by the port
     logic [2:0]      dptr;       // last word taken by the port
+    logic [2:0]      held;       // wptr - dptr
+    logic [2:0]      ready;      // cptr - iptr
     logic [3:0][18:0] addr;
   } pending_t;
 
@@ -132,6 +134,7 @@ module hmd_scene_tiler (
 
   always_comb begin
     logic       start_line, bad_line;
+    logic [1:0] commit, take, alloc;
 
     n             = s;
     n.alloc_req   = 1'b0;
@@ -147,8 +150,11 @@ module hmd_scene_tiler (
     n.p3       = s.p2;
 
     for (int q = 0; q < 2; q++) begin
-      if (s.p3.valid && s.p3.part == q[0] && s.p3.row == 2'd3) n.pending[q].cptr = s.pending[q].cptr + 1'b1;
-      if (wr_req_valid[q] && wr_req_ready[q]) n.pending[q].iptr = s.pending[q].iptr + 1'b1;
+      commit[q] = s.p3.valid && s.p3.part == q[0] && s.p3.row == 2'd3;
+      take[q]   = wr_req_valid[q] && wr_req_ready[q];
+      alloc[q]  = 1'b0;
+      if (commit[q]) n.pending[q].cptr = s.pending[q].cptr + 1'b1;
+      if (take[q]) n.pending[q].iptr = s.pending[q].iptr + 1'b1;
       if (wr_done[q]) n.pending[q].dptr = s.pending[q].dptr + 1'b1;
     end
 
@@ -191,6 +197,7 @@ module hmd_scene_tiler (
         if (s.r != 2'd0 || !s.full[part]) begin
           stage_re = 1'b1;
           if (s.r == 2'd0) begin
+            alloc[part]  = 1'b1;
             n.tile_part  = part;
             n.tile_entry = s.pending[part].wptr[1:0];
             n.pending[part].wptr = s.pending[part].wptr + 1'b1;
@@ -260,12 +267,16 @@ module hmd_scene_tiler (
       n.r            = '0;
     end
 
+    // queue levels and their flags, predicted from this clock's moves to keep the flags shallow
     for (int q = 0; q < 2; q++) begin
-      n.full[q]       = (n.pending[q].wptr - n.pending[q].dptr) == 3'd4;
-      n.requesting[q] = n.pending[q].iptr != n.pending[q].cptr;
+      n.pending[q].held  = s.pending[q].held + 3'(alloc[q]) - 3'(wr_done[q]);
+      n.pending[q].ready = s.pending[q].ready + 3'(commit[q]) - 3'(take[q]);
+      n.full[q]       = !wr_done[q] && (s.pending[q].held == 3'd4 || (s.pending[q].held == 3'd3 && alloc[q]));
+      n.requesting[q] = commit[q] || s.pending[q].ready >= 3'd2 || (s.pending[q].ready == 3'd1 && !take[q]);
     end
-    n.settled = !n.p1.valid && !n.p2.valid && !n.p3.valid &&
-                n.pending[0].dptr == n.pending[0].wptr && n.pending[1].dptr == n.pending[1].wptr;
+    n.settled = s.phase != PH_LINE && !s.p1.valid && !s.p2.valid &&
+                (s.pending[0].held == '0 || (s.pending[0].held == 3'd1 && wr_done[0])) &&
+                (s.pending[1].held == '0 || (s.pending[1].held == 3'd1 && wr_done[1]));
   end
 
   assign frame_alloc   = s.alloc_req;

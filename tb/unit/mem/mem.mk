@@ -32,6 +32,10 @@ mem-test-system:
 	$(MEM_BUILD)/system/sim
 	$(MEM_BUILD)/system/sim +vlines=1 +quick
 	$(MEM_BUILD)/system/sim +vlines=5 +quick
+	@if $(MEM_BUILD)/system/sim +vlines=1 +quick +corrupt_expect >$(MEM_BUILD)/system/corrupt.log 2>&1; then \
+	  echo "FAIL mem-test-system: spoiled expectation not caught"; exit 1; fi
+	@grep -q "ERROR part" $(MEM_BUILD)/system/corrupt.log || (echo "FAIL mem-test-system: no read-back error reported"; exit 1)
+	@echo "PASS mem-test-system: spoiled expectation caught"
 
 # Out-of-context synthesis, placement and timing of hmd_mem_system, outside CI. The SECDED
 # loops of the 64-bit staging words need more than slang's default unroll limit.

@@ -6,13 +6,16 @@ module tb_mem_system #(
 
   import hmd_pkg::*;
 
-  // +vlines=N sets TEST_VLINES, +quick runs the normal frames only
+  // +vlines=N sets TEST_VLINES, +quick runs the normal frames only, +corrupt_expect
+  // spoils the expected texels to see the read-back check fail
   int V = 16;
   bit QUICK = 0;
+  bit CORRUPT = 0;
 
   initial begin
     void'($value$plusargs("vlines=%d", V));
     QUICK = $test$plusargs("quick");
+    CORRUPT = $test$plusargs("corrupt_expect");
   end
 
   // CLOCKS
@@ -122,6 +125,12 @@ module tb_mem_system #(
       publishes++;
     end
     if (dut.frame_drop) drops++;
+    for (int q = 0; q < 2; q++)
+      if (dut.u_scene_writer.u_tiler.s.pending[q].held !=
+          dut.u_scene_writer.u_tiler.s.pending[q].wptr - dut.u_scene_writer.u_tiler.s.pending[q].dptr ||
+          dut.u_scene_writer.u_tiler.s.pending[q].ready !=
+          dut.u_scene_writer.u_tiler.s.pending[q].cptr - dut.u_scene_writer.u_tiler.s.pending[q].iptr)
+        fail($sformatf("tile queue %0d levels disagree with its pointers", q));
     if (mismatch_mem || mismatch_scene) fail("TMR mismatch without an injected fault");
     if (ecc_uncorrectable) fail("uncorrectable staging word");
   end
@@ -171,7 +180,7 @@ module tb_mem_system #(
       int x = 4 * t.i + n % 4;
       e[h] = (y >= 0 && y < V) ? texel(t.frame, x, y) : 16'h0;
     end
-    return {e[1], e[0]};
+    return {e[1], e[0] ^ 16'(CORRUPT)};
   endfunction
 
   for (genvar p = 0; p < 2; p++) begin : g_cache
