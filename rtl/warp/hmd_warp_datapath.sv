@@ -79,35 +79,47 @@ module hmd_warp_datapath
     endcase
   endfunction
 
+  // The channel is taken first and the 2x2 quad a clock later, to keep the
+  // texel multiplexers off one path.
+  lane_meta_t         pick_meta [2];
+  sample_t            pick_sample [2];
+  logic [15:0][7:0]   pick_channel;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 16; n++) pick_channel[n] <= channel(w_scene[n], w_side.color);
+    for (int p = 0; p < 2; p++) begin
+      logic [3:0] active;
+      active = slot_active[w_side.slot];
+      pick_sample[p]     <= w_side.sample[slot_world[w_side.slot][0]][p];
+      pick_meta[p].valid <= w_valid && w_side.present[p];
+      pick_meta[p].color <= w_side.color;
+      pick_meta[p].x     <= {w_side.pair_index, p[0]};
+      pick_meta[p].slot  <= w_side.slot;
+      pick_meta[p].last  <= w_side.pair_index == 9'd511 && p == 1;
+      for (int l = 0; l < 4; l++)
+        pick_meta[p].skip[l] <= !active[l] || (l < 3 && w_masked[l > 2 ? 0 : l]);
+    end
+    if (rst) begin
+      pick_meta[0].valid <= 1'b0;
+      pick_meta[1].valid <= 1'b0;
+    end
+  end
+
   lane_meta_t quad_meta [2];
   logic [7:0] quad_t [2][4];
   logic [5:0] quad_fx [2], quad_fy [2];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      sample_t    sample;
       logic [3:0] base;
-      logic [3:0] active;
-      logic       pair;
-      active = slot_active[w_side.slot];
-      pair   = slot_world[w_side.slot][0];
-      sample = w_side.sample[pair][p];
-      base   = {sample.oy, 2'b00} + 4'(sample.ox);
-
-      quad_meta[p].valid <= w_valid && w_side.present[p];
-      quad_meta[p].color <= w_side.color;
-      quad_meta[p].x     <= {w_side.pair_index, p[0]};
-      quad_meta[p].slot  <= w_side.slot;
-      quad_meta[p].last  <= w_side.pair_index == 9'd511 && p == 1;
-      for (int l = 0; l < 4; l++)
-        quad_meta[p].skip[l] <= !active[l] || (l < 3 && w_masked[l > 2 ? 0 : l]);
-
-      quad_t[p][0] <= sample.valid ? channel(w_scene[base], w_side.color) : 8'd0;
-      quad_t[p][1] <= sample.valid ? channel(w_scene[base + 4'd1], w_side.color) : 8'd0;
-      quad_t[p][2] <= sample.valid ? channel(w_scene[base + 4'd4], w_side.color) : 8'd0;
-      quad_t[p][3] <= sample.valid ? channel(w_scene[base + 4'd5], w_side.color) : 8'd0;
-      quad_fx[p]   <= sample.fx;
-      quad_fy[p]   <= sample.fy;
+      base = {pick_sample[p].oy, 2'b00} + 4'(pick_sample[p].ox);
+      quad_meta[p] <= pick_meta[p];
+      quad_t[p][0] <= pick_sample[p].valid ? pick_channel[base] : 8'd0;
+      quad_t[p][1] <= pick_sample[p].valid ? pick_channel[base + 4'd1] : 8'd0;
+      quad_t[p][2] <= pick_sample[p].valid ? pick_channel[base + 4'd4] : 8'd0;
+      quad_t[p][3] <= pick_sample[p].valid ? pick_channel[base + 4'd5] : 8'd0;
+      quad_fx[p]   <= pick_sample[p].fx;
+      quad_fy[p]   <= pick_sample[p].fy;
     end
     if (rst) begin
       quad_meta[0].valid <= 1'b0;

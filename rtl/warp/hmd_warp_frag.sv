@@ -262,8 +262,6 @@ module hmd_warp_frag
     if (rst) return_valid <= 1'b0;
   end
 
-  // A new line waits until the last fragment has left the sample stage.
-  assign busy = state != IDLE || p_full || q_full;
 
   // SPLIT DECISION
   // The split flag is registered with the pixels, so the ready chain back to the
@@ -306,6 +304,9 @@ module hmd_warp_frag
     else if (q_take) q_full <= 1'b0;
     if (rst) q_full <= 1'b0;
   end
+
+  // A new line waits until its predecessor has left the split stage.
+  assign busy = state != IDLE || p_full || q_full;
 
   // WINDOWS AND PAYLOAD
   logic [1:0]         present;

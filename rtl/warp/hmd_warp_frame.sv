@@ -91,8 +91,10 @@ module hmd_warp_frame
   );
 
   logic [9:0] latch_at, start_at;
-  assign latch_at = active_lines + 10'(BLANK - LATCH_LEAD);
-  assign start_at = active_lines + 10'(BLANK - START_LEAD);
+  always_ff @(posedge clk) begin
+    latch_at <= active_lines + 10'(BLANK - LATCH_LEAD);
+    start_at <= active_lines + 10'(BLANK - START_LEAD);
+  end
 
   // POSE AGE AT EMISSION
   function automatic logic [AGE_W+1:0] line_time(input logic [4:0] lines);
