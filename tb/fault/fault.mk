@@ -6,8 +6,8 @@ FAULT_CFLAGS := $(TB_CXXFLAGS) -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURD
 FAULT_CXX    := $(addprefix $(CURDIR)/,tb/fault/fault_main.cpp tb/top/reference.cpp $(TB_MODELS) $(TB_MODEL_SRC))
 FAULT_DEPS   := tb/fault/fault_main.cpp tb/fault/fault.vlt tb/top/tb_main.cpp tb/top/reference.cpp \
                 tb/top/reference.h tb/top/ports.h $(TB_MODELS) $(TB_MODEL_SRC)
-FAULT_CI     := tests/cases/fault/ci_base.txt tests/cases/fault/ci_reset.txt
-FAULT_FULL   := tests/cases/fault/full_base.txt tests/cases/fault/full_reset.txt
+FAULT_CI     := tests/cases/fault/ci.txt
+FAULT_FULL   := tests/cases/fault/full.txt
 FAULT_RUN    = $(1) --campaign $(2) --out $(FAULT_BUILD)/run/$(basename $(notdir $(2))) --jobs $(FAULT_JOBS) \
                > $(FAULT_BUILD)/run/$(basename $(notdir $(2))).log 2>&1; status=$$?; \
                sed -n '/^INJECTIONS/,$$p' $(FAULT_BUILD)/run/$(basename $(notdir $(2))).log; exit $$status
@@ -15,13 +15,12 @@ FAULT_RUN    = $(1) --campaign $(2) --out $(FAULT_BUILD)/run/$(basename $(notdir
 .PHONY: fault fault-full fault-bypass fault-standin
 
 # TOP LEVEL
-# fault_top gives hmd_top the pin names of tb/top/ports.h.
-$(FAULT_BUILD)/obj/fault: $(TB_RTL) $(TB_PRIMS) $(FAULT_DEPS) tb/fault/fault_top.sv
+$(FAULT_BUILD)/obj/fault: $(TB_RTL) $(TB_PRIMS) $(FAULT_DEPS)
 	@mkdir -p $(@D)
 	@test -f rtl/top/hmd_top.sv || { echo "fault: rtl/top/hmd_top.sv is missing, the campaign cannot run"; exit 1; }
-	$(TB_VERILATOR) --x-initial-edge --Mdir $(@D) --top-module fault_top --prefix Vhmd_top \
-	  -CFLAGS "$(FAULT_CFLAGS)" tb/fault/fault.vlt $(TB_RTL) tb/fault/fault_top.sv $(TB_PRIMS) $(FAULT_CXX) \
-	  -o fault > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+	$(TB_VERILATOR) --x-initial-edge --Mdir $(@D) --top-module hmd_top -CFLAGS "$(FAULT_CFLAGS)" \
+	  tb/fault/fault.vlt $(TB_RTL) $(TB_PRIMS) $(FAULT_CXX) -o fault > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }
 
 fault-case-%: $(FAULT_BUILD)/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
@@ -32,29 +31,28 @@ fault: $(addprefix fault-case-,$(basename $(notdir $(FAULT_CI))))
 fault-full: $(addprefix fault-case-,$(basename $(notdir $(FAULT_FULL))))
 
 # BYPASSED VOTER
-# One register of the output timing loses its voter. The campaign must then see a pixel change.
+# The horizontal counter of the output timing loses its voter. The campaign must then see the panels change.
 FAULT_BYPASS_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/bypass/rtl/%,$(TB_RTL))
 
-$(FAULT_BUILD)/bypass/obj/fault: $(TB_RTL) $(TB_PRIMS) $(FAULT_DEPS) tb/fault/fault_top.sv tb/fault/make_bypass.sh
+$(FAULT_BUILD)/bypass/obj/fault: $(TB_RTL) $(TB_PRIMS) $(FAULT_DEPS) tb/fault/make_bypass.sh
 	@mkdir -p $(@D)
 	@test -f rtl/top/hmd_top.sv || { echo "fault: rtl/top/hmd_top.sv is missing, the campaign cannot run"; exit 1; }
-	tb/fault/make_bypass.sh rtl $(FAULT_BUILD)/bypass/rtl io/hmd_timing_gen.sv v_reg
-	$(TB_VERILATOR) --x-initial-edge --Mdir $(@D) --top-module fault_top --prefix Vhmd_top \
-	  -CFLAGS "$(FAULT_CFLAGS)" tb/fault/fault.vlt $(FAULT_BYPASS_RTL) \
-	  $(FAULT_BUILD)/bypass/rtl/common/hmd_tmr_bypass.sv tb/fault/fault_top.sv $(TB_PRIMS) $(FAULT_CXX) \
-	  -o fault > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+	tb/fault/make_bypass.sh rtl $(FAULT_BUILD)/bypass/rtl io/hmd_timing_gen.sv h_reg
+	$(TB_VERILATOR) --x-initial-edge --Mdir $(@D) --top-module hmd_top -CFLAGS "$(FAULT_CFLAGS)" \
+	  tb/fault/fault.vlt $(FAULT_BYPASS_RTL) $(FAULT_BUILD)/bypass/rtl/common/hmd_tmr_bypass.sv $(TB_PRIMS) \
+	  $(FAULT_CXX) -o fault > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 fault-bypass: $(FAULT_BUILD)/bypass/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
-	@if $(FAULT_BUILD)/bypass/obj/fault --campaign tests/cases/fault/bypass.txt --only '*timing.v_reg.copy_a' \
+	@if $(FAULT_BUILD)/bypass/obj/fault --campaign tests/cases/fault/bypass.txt --only '*timing.h_reg.copy_a' \
 	    --out $(FAULT_BUILD)/run/bypass > $(FAULT_BUILD)/run/bypass.log 2>&1; then \
-	  echo "FAIL fault-bypass: the campaign passed with the voter of v_reg bypassed"; exit 1; \
-	elif grep -q "^FAIL tmr .*a pixel changed" $(FAULT_BUILD)/run/bypass.log; then \
+	  echo "FAIL fault-bypass: the campaign passed with the voter of h_reg bypassed"; exit 1; \
+	elif grep -Eq "^FAIL tmr .*(a pixel changed|panel format errors)" $(FAULT_BUILD)/run/bypass.log; then \
 	  grep "^FAIL tmr" $(FAULT_BUILD)/run/bypass.log | head -3; \
 	  echo "PASS fault-bypass: the campaign caught the bypassed voter"; \
 	else \
 	  tail -20 $(FAULT_BUILD)/run/bypass.log; \
-	  echo "FAIL fault-bypass: the campaign failed, but not on a changed pixel"; exit 1; \
+	  echo "FAIL fault-bypass: the campaign failed, but not on the panels"; exit 1; \
 	fi
 
 # STAND-IN TOP
@@ -69,6 +67,6 @@ $(FAULT_BUILD)/standin/fault: $(TB_STANDIN_SRC) $(TB_PRIMS) $(FAULT_DEPS)
 fault-standin: $(FAULT_BUILD)/standin/fault
 	@mkdir -p $(FAULT_BUILD)/run
 	@$(FAULT_BUILD)/standin/fault --campaign tests/cases/fault/standin.txt --out $(FAULT_BUILD)/run/standin \
-	  --harness-may-fail > $(FAULT_BUILD)/run/standin.log 2>&1 || true
+	  > $(FAULT_BUILD)/run/standin.log 2>&1 || true
 	@sed -n '/^INJECTIONS/,$$p' $(FAULT_BUILD)/run/standin.log
 	@tb/fault/check_standin.sh $(FAULT_BUILD)/run/standin.log

@@ -17,7 +17,8 @@ public_flat_rw -module "hmd_reset_sync" -var "chain_c"
 
 // STORES
 public_flat_rw -module "hmd_dpram" -var "mem"
-public_flat_rw -module "hmd_dpram" -var "raddr"
+public_flat_rd -module "hmd_dpram" -var "raddr"
+public_flat_rd -module "hmd_dpram" -var "re"
 public_flat_rw -module "hmd_async_fifo" -var "mem"
 
 // COUNTERS
@@ -42,6 +43,9 @@ public_flat_rw -module "lvds_loopback" -var "word"
 // REPORTS
 public_flat_rd -module "hmd_host" -var "corrected_count"
 public_flat_rd -module "hmd_host" -var "uncorrectable_count"
+public_flat_rd -module "hmd_host" -var "underrun_left"
+public_flat_rd -module "hmd_host" -var "underrun_right"
+public_flat_rd -module "hmd_host" -var "split_count"
 
 // BYPASSED VOTER
 public_flat_rw -module "hmd_tmr_bypass" -var "copy_a"

@@ -112,14 +112,15 @@ struct Injection {
     bool reached = false;
     // in the copy only
     bool armed = false, overwritten = false;
-    uint64_t last_address = 0;
+    uint64_t last_address = 0, skip = 0;
+    Target* enable = nullptr;
     std::vector<uint8_t> word;  // the upset word as left by the upset
 };
 
 // Fault reports along the run: the FAULT_COUNT halves at the host port and the fault pin.
 struct Report {
     uint64_t t_ps = 0;
-    uint32_t corrected = 0, uncorrectable = 0;
+    uint32_t corrected = 0, uncorrectable = 0, underrun = 0, split = 0, panel_errors = 0;
     int pin = -1;
 };
 
@@ -158,6 +159,8 @@ std::vector<Child> children;
 std::vector<Report> reports;
 Target* corrected_count = nullptr;
 Target* uncorrectable_count = nullptr;
+Target* underrun_counts[2] = {};
+Target* split_count = nullptr;
 uint64_t next_reap_ps = 0;
 std::vector<Line> golden;
 std::vector<Line> captured;
@@ -173,6 +176,7 @@ struct ResetWatch {
 std::map<std::string, ResetWatch> resets;
 std::vector<std::string> problems;
 uint64_t last_ps = 0;
+uint64_t copies_end_ps = 0;  // latest end reported by a finished copy
 
 uint64_t mix(uint64_t x) {
     x += 0x9E3779B97F4A7C15ull;
@@ -213,6 +217,9 @@ void discover(FaultTop* top) {
         if (t.scope.size() > 5 && t.scope.compare(t.scope.size() - 5, 5, ".host") == 0) {
             if (t.name == "corrected_count") corrected_count = &t;
             if (t.name == "uncorrectable_count") uncorrectable_count = &t;
+            if (t.name == "underrun_left") underrun_counts[0] = &t;
+            if (t.name == "underrun_right") underrun_counts[1] = &t;
+            if (t.name == "split_count") split_count = &t;
         }
     }
     for (auto& g : groups)
@@ -331,9 +338,15 @@ void sample_reports(FaultTop* top, uint64_t now) {
     r.t_ps = now;
     r.corrected = corrected_count ? static_cast<uint32_t>(corrected_count->value(0)) : 0;
     r.uncorrectable = uncorrectable_count ? static_cast<uint32_t>(uncorrectable_count->value(0)) : 0;
+    for (Target* u : underrun_counts)
+        if (u) r.underrun += static_cast<uint32_t>(u->value(0));
+    r.split = split_count ? static_cast<uint32_t>(split_count->value(0)) : 0;
+    r.panel_errors = receivers[0]->errors() + receivers[1]->errors();
     r.pin = fault_pin(top, 0);
     if (reports.empty() || r.corrected != reports.back().corrected ||
-        r.uncorrectable != reports.back().uncorrectable || r.pin != reports.back().pin)
+        r.uncorrectable != reports.back().uncorrectable || r.underrun != reports.back().underrun ||
+        r.split != reports.back().split || r.panel_errors != reports.back().panel_errors ||
+        r.pin != reports.back().pin)
         reports.push_back(r);
 }
 
@@ -379,6 +392,9 @@ void write_results(FaultTop* top) {
         put64(r.t_ps);
         put64(r.corrected);
         put64(r.uncorrectable);
+        put64(r.underrun);
+        put64(r.split);
+        put64(r.panel_errors);
         put64(static_cast<uint64_t>(r.pin + 1));
     }
     put64(captured.size());
@@ -392,6 +408,7 @@ void write_results(FaultTop* top) {
         put(l.pixels.data(), l.pixels.size() * 4);
     }
     std::fclose(f);
+    std::ofstream(settings.out_dir + "/child_" + std::to_string(child_index) + ".end") << top->contextp()->time();
 }
 
 // Drops the harness's own log files in a copy, which would otherwise write into the fault-free run's files.
@@ -427,6 +444,9 @@ void reap(bool block) {
             c.status = status;
             c.wall_s = wall;
             block = false;
+            std::ifstream end(settings.out_dir + "/child_" + std::to_string(c.id) + ".end");
+            uint64_t end_ps = 0;
+            if (end >> end_ps) copies_end_ps = std::max(copies_end_ps, end_ps);
         } else if (wall > settings.timeout_s) {
             kill(c.pid, SIGKILL);
             waitpid(c.pid, &status, 0);
@@ -539,8 +559,9 @@ void flip(FaultTop* top, Injection& inj, uint64_t now) {
     std::printf("\n");
 }
 
-// An upset of a group positioned on reads waits for its reader to move to a new word, and then
-// falls in that word before the read clock edge takes it.
+// An upset of a group positioned on reads (onread:ADDRESS[:ENABLE[:SKIP]]) lets a drawn number of reads
+// below SKIP pass, then falls in the word that the reader has just addressed, before the read clock
+// edge takes it.
 void apply(FaultTop* top, Injection& inj, uint64_t now) {
     Group* g = group_by_name(inj.group);
     if (!inj.armed) {
@@ -558,6 +579,14 @@ void apply(FaultTop* top, Injection& inj, uint64_t now) {
                 return;
             }
             inj.last_address = a->value(0);
+            std::vector<std::string> fields;
+            std::istringstream parts(g->position);
+            for (std::string f; std::getline(parts, f, ':');) fields.push_back(f);
+            inj.skip = fields.size() > 3 ? mix(inj.draw ^ 0x5EED) % std::stoul(fields[3]) : 0;
+            if (fields.size() > 2 && fields[2] != "-") {
+                inj.enable = find_target(target_of(inj)->scope, fields[2]);
+                if (!inj.enable) problems.push_back("group " + g->name + ": enable " + fields[2] + " not found");
+            }
             return;
         }
         flip(top, inj, now);
@@ -566,11 +595,16 @@ void apply(FaultTop* top, Injection& inj, uint64_t now) {
     Target* t = target_of(inj);
     Target* a = address_of(*g, *t);
     uint64_t address = a->value(0) % t->elements;
-    if (address != inj.last_address) {
-        inj.element = static_cast<uint32_t>(address);
-        inj.reached = true;
-        flip(top, inj, now);
+    if (address == inj.last_address) return;
+    inj.last_address = address;
+    if (inj.enable && !inj.enable->value(0)) return;
+    if (inj.skip) {
+        --inj.skip;
+        return;
     }
+    inj.element = static_cast<uint32_t>(address);
+    inj.reached = true;
+    flip(top, inj, now);
 }
 
 // An upset counts as read when its reader's address comes to the word before the word is rewritten.
@@ -630,7 +664,7 @@ void after_eval(FaultTop* top) {
         w.held = held;
     }
 
-    if (corrected_count || fault_pin(top, 0) >= 0) sample_reports(top, now);
+    sample_reports(top, now);
 
     // copies
     if (child_index < 0) {
@@ -643,6 +677,19 @@ void after_eval(FaultTop* top) {
             if (now >= next_reap_ps) {
                 reap(false);
                 next_reap_ps = now + 10 * kUsPs;
+                // The fault-free run stops once every copy has ended, because nothing later is compared.
+                bool all_done = true;
+                uint64_t planned = 0;
+                for (auto& x : children) {
+                    all_done = all_done && x.finished;
+                    planned = std::max(planned, x.triggered ? x.end_ps : UINT64_MAX);
+                }
+                uint64_t give_up = planned == UINT64_MAX ? UINT64_MAX
+                                                         : planned + static_cast<uint64_t>(settings.give_up_us * kUsPs);
+                if ((all_done && now > copies_end_ps + 50 * kUsPs) || now > give_up) {
+                    std::printf("fault: every copy has ended, the fault-free run stops at %.3f us\n", now / 1e6);
+                    top->contextp()->gotFinish(true);
+                }
             }
             return;
         }
@@ -774,6 +821,9 @@ bool read_child(int id, CopyResult& out) {
         r.t_ps = get64();
         r.corrected = static_cast<uint32_t>(get64());
         r.uncorrectable = static_cast<uint32_t>(get64());
+        r.underrun = static_cast<uint32_t>(get64());
+        r.split = static_cast<uint32_t>(get64());
+        r.panel_errors = static_cast<uint32_t>(get64());
         r.pin = static_cast<int>(get64()) - 1;
         out.reports.push_back(r);
     }
@@ -913,9 +963,12 @@ int report(int harness_status, double wall_s) {
                 }
             Report c0 = report_at(result.reports, from), c1 = report_at(result.reports, to);
             Report g0 = report_at(reports, from), g1 = report_at(reports, to);
-            long corrected = static_cast<long>(c1.corrected - c0.corrected) - static_cast<long>(g1.corrected - g0.corrected);
-            long uncorrectable =
-                static_cast<long>(c1.uncorrectable - c0.uncorrectable) - static_cast<long>(g1.uncorrectable - g0.uncorrectable);
+            auto moved = [](uint32_t c_from, uint32_t c_to, uint32_t g_from, uint32_t g_to) {
+                return (static_cast<long>(c_to) - static_cast<long>(c_from)) -
+                       (static_cast<long>(g_to) - static_cast<long>(g_from));
+            };
+            long corrected = moved(c0.corrected, c1.corrected, g0.corrected, g1.corrected);
+            long uncorrectable = moved(c0.uncorrectable, c1.uncorrectable, g0.uncorrectable, g1.uncorrectable);
             bool pin_rose = c1.pin == 1 && c0.pin != 1 && g1.pin != 1;
             bool reported = uncorrectable > 0 || pin_rose;
             bool detected = corrected > 0 || reported;
@@ -952,10 +1005,22 @@ int report(int harness_status, double wall_s) {
                 why = corrected_count ? "not reported on the fault pin or in FAULT_COUNT bits 31-16"
                                       : "not reported, and this top has no FAULT_COUNT source";
             }
-            if (inj.kind == "single" && masked_class && uncorrectable > 0) {
+            // A protected single upset may add one corrected event and nothing else.
+            long underrun = moved(c0.underrun, c1.underrun, g0.underrun, g1.underrun);
+            long split = moved(c0.split, c1.split, g0.split, g1.split);
+            long panel = moved(c0.panel_errors, c1.panel_errors, g0.panel_errors, g1.panel_errors);
+            if (panel != 0) {
+                std::snprintf(text, sizeof text, ", %+ld panel format errors", panel);
+                why += why.empty() ? text + 2 : text;
+                if (masked_class) verdict = "FAIL";
+            }
+            if (inj.kind == "single" && masked_class && (uncorrectable != 0 || corrected < 0 || corrected > 1 ||
+                                                          underrun != 0 || split != 0)) {
                 verdict = "FAIL";
-                why += why.empty() ? "" : ", ";
-                why += "a single upset counted as uncorrectable";
+                std::snprintf(text, sizeof text, "%scounters moved against the fault-free run (FAULT_COUNT %+ld "
+                              "corrected, %+ld uncorrectable, UNDERRUN %+ld, SPLIT_COUNT %+ld)",
+                              why.empty() ? "" : ", ", corrected, uncorrectable, underrun, split);
+                why += text;
             }
             if (verdict == "FAIL") tot.failed++;
             std::string bits = std::to_string(inj.bit);
@@ -998,9 +1063,19 @@ int report(int harness_status, double wall_s) {
     if (unclaimed > 20) std::printf("... %u unclaimed public variables in all\n", unclaimed);
     if (!corrected_count) std::printf("no FAULT_COUNT source found (a .host scope with corrected_count)\n");
 
+    uint64_t lit = 0, compared = 0;
+    for (const auto& l : golden) {
+        ++compared;
+        for (uint32_t p : l.pixels) lit += p != 0;
+    }
+    std::printf("fault-free run: %llu lines captured from the first copy on, %llu pixels not black, panel words "
+                "%llu and %llu, %u and %u receiver errors; its own checks %s (they are judged by make sim, not "
+                "here)\n",
+                (unsigned long long)compared, (unsigned long long)lit, (unsigned long long)receivers[0]->words(),
+                (unsigned long long)receivers[1]->words(), receivers[0]->errors(), receivers[1]->errors(),
+                harness_status ? "failed" : "passed");
+    if (!lit) failures.push_back("the fault-free panels are black in every copy's window, so no upset can show");
     for (const auto& p : problems) failures.push_back(p);
-    if (harness_status != 0)
-        failures.push_back("the fault-free run failed its own checks (status " + std::to_string(harness_status) + ")");
     for (const auto& f : failures) std::printf("%s%s\n", f.rfind("FAIL ", 0) == 0 ? "" : "FAIL ", f.c_str());
     unsigned total = 0;
     for (const auto& t : totals) total += t.second.injections;
@@ -1014,7 +1089,6 @@ int report(int harness_status, double wall_s) {
 int main(int argc, char** argv) {
     auto start = std::chrono::steady_clock::now();
     std::string campaign, targets_path = "tests/cases/fault/targets.txt";
-    bool harness_must_pass = true;
     std::vector<std::string> extra;
     for (int i = 1; i < argc; ++i) {
         std::string a = argv[i];
@@ -1024,7 +1098,6 @@ int main(int argc, char** argv) {
         else if (a == "--jobs" && i + 1 < argc) fault::settings.jobs = std::max(1, std::atoi(argv[++i]));
         else if (a == "--only" && i + 1 < argc) fault::settings.only = argv[++i];
         else if (a == "--timeout" && i + 1 < argc) fault::settings.timeout_s = std::atof(argv[++i]);
-        else if (a == "--harness-may-fail") harness_must_pass = false;
         else extra.push_back(a);
     }
     if (campaign.empty() || fault::settings.out_dir.empty()) {
@@ -1061,5 +1134,5 @@ int main(int argc, char** argv) {
                 fault::injections.size(), fault::children.size(), fault::settings.case_dir.c_str());
     int status = harness_main(static_cast<int>(argp.size()) - 1, argp.data());
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
-    return fault::report(harness_must_pass ? status : 0, wall);
+    return fault::report(status, wall);
 }
