@@ -84,14 +84,25 @@ module hmd_warp_eye
   assign ready     = !pose_busy && !buffers.owned[buffers.write_ptr];
   assign head_line = buffers.line[buffers.read_ptr];
 
-  assign head_ready   = buffers.owned[buffers.read_ptr]
-                        && !(buffers.computing && buffers.read_ptr != buffers.write_ptr);
-  assign head_late    = buffers.parity[buffers.read_ptr] == scan_parity
-                        && scan_line >= head_line;
-  assign head_allowed = head_line == '0
-                        || $signed({2'b0, head_line}) <= 12'(scan_rel) + 12'(SCAN_AHEAD);
-  assign line_skip    = head_ready && !frag_busy && !line_read && head_late;
-  assign line_go      = head_ready && !frag_busy && !line_read && !head_late && head_allowed;
+  // The head decisions are registered and used once the buffers have been steady
+  // for two clocks.
+  logic [1:0] changed;
+  logic       settled;
+
+  always_ff @(posedge clk) begin
+    head_ready   <= buffers.owned[buffers.read_ptr]
+                    && !(buffers.computing && buffers.read_ptr != buffers.write_ptr);
+    head_late    <= buffers.parity[buffers.read_ptr] == scan_parity && scan_line >= head_line;
+    head_allowed <= head_line == '0
+                    || $signed({2'b0, head_line}) <= 12'(scan_rel) + 12'(SCAN_AHEAD);
+    changed      <= {changed[0], buffers_next != buffers};
+    if (rst) changed <= '1;
+  end
+
+  assign settled   = changed == '0;
+  assign line_skip = settled && head_ready && !frag_busy && !line_read && head_late;
+  assign line_go   = settled && head_ready && !frag_busy && !line_read && !head_late
+                     && head_allowed;
 
   always_comb begin
     buffers_next = buffers;

@@ -119,15 +119,21 @@ module hmd_warp_frame
   end
 
   // NODE START
-  logic late, start_ok, go;
-  // A start waits until the age pipeline has seen the current line number.
+  // Line decisions are registered and act only once the line number has been
+  // steady for six clocks, which also lets the age pipeline see it.
+  logic late, start_ok, in_frame, go, skip;
   logic [5:0] recent;
 
-  assign late     = state.parity == scan_parity && scan_line >= state.next_line;
-  assign start_ok = state.next_line == '0
-                    || $signed({2'b0, state.next_line}) <= 12'(scan_rel) + 12'sd4;
-  assign go       = state.phase == RUN && state.next_line < active_lines && !late
-                    && start_ok && &eye_ready && recent == '0;
+  always_ff @(posedge clk) begin
+    late     <= state.parity == scan_parity && scan_line >= state.next_line;
+    start_ok <= state.next_line == '0
+                || $signed({2'b0, state.next_line}) <= 12'(scan_rel) + 12'sd4;
+    in_frame <= state.phase == RUN && state.next_line < active_lines;
+  end
+
+  assign go   = in_frame && state.phase == RUN && !late && start_ok && &eye_ready
+                && recent == '0;
+  assign skip = in_frame && state.phase == RUN && late && recent == '0;
 
   logic [2:0] changed;
 
@@ -155,8 +161,7 @@ module hmd_warp_frame
         else if (!(|sweep_busy)) next.phase = WAIT_START;
       end
       RUN: begin
-        if (state.next_line < active_lines && (go || late))
-          next.next_line = state.next_line + 1'b1;
+        if (go || skip) next.next_line = state.next_line + 1'b1;
       end
       default: ;
     endcase
