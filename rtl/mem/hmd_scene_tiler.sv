@@ -65,6 +65,8 @@ module hmd_scene_tiler (
     logic [15:0] msg_data;
     logic [7:0]  msg_j;        // tile row the line completes
     logic [3:0]  msg_zero;     // tile rows above the source
+    logic        msg_first;    // line 0
+    logic        msg_bad;      // not the line after the last one taken
     phase_t      phase;
     logic        frame_active;
     logic [1:0]  buffer;
@@ -133,7 +135,7 @@ module hmd_scene_tiler (
   assign drop_now = s.phase == PH_IDLE && s.frame_active && input_lost;
 
   always_comb begin
-    logic       start_line, bad_line;
+    logic       start_line;
     logic [1:0] commit, take, alloc;
 
     n             = s;
@@ -158,7 +160,6 @@ module hmd_scene_tiler (
       if (wr_done[q]) n.pending[q].dptr = s.pending[q].dptr + 1'b1;
     end
 
-    bad_line = msg_y != s.expect_y || msg_slot != s.cur_slot + 3'd1 || s.msg_j > 8'(LAST_TILE_ROW);
 
     case (s.phase)
       PH_IDLE: begin
@@ -173,7 +174,7 @@ module hmd_scene_tiler (
               n.frame_active = 1'b0;
             end
           end else if (msg_kind == MSG_LINE && !s.frame_active) begin
-            if (msg_y == '0 && !input_lost) begin
+            if (s.msg_first && !input_lost) begin
               if (alloc_ok) begin
                 n.alloc_req    = 1'b1;
                 n.frame_active = 1'b1;
@@ -183,7 +184,7 @@ module hmd_scene_tiler (
               end
             end
           end else if (msg_kind == MSG_LINE) begin
-            if (bad_line) begin
+            if (s.msg_bad) begin
               n.drop_req     = 1'b1;
               n.frame_active = 1'b0;
             end else begin
@@ -249,6 +250,10 @@ module hmd_scene_tiler (
       n.msg_valid = 1'b1;
       n.msg_data  = msg_data;
       n.msg_j     = in_offset_y[9:2];
+      n.msg_first = msg_data[9:0] == '0;
+      // Line checks against the line in hand, which stays until this message is used.
+      n.msg_bad   = msg_data[9:0] != s.expect_y || msg_data[12:10] != s.cur_slot + 3'd1 ||
+                    in_offset_y[9:2] > 8'(LAST_TILE_ROW);
       for (int r = 0; r < 4; r++) n.msg_zero[r] = msg_data[9:0] < 10'(3 - r);
     end
 
