@@ -2,6 +2,7 @@
 
 FAULT_BUILD  := $(BUILD)/fault
 FAULT_JOBS   ?= 1
+FAULT_FULL_JOBS ?= 1
 FAULT_CFLAGS := $(TB_CXXFLAGS) -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model
 FAULT_CXX    := $(addprefix $(CURDIR)/,tb/fault/fault_main.cpp tb/top/reference.cpp $(TB_MODELS) $(TB_MODEL_SRC))
 FAULT_DEPS   := tb/fault/fault_main.cpp tb/fault/fault.vlt tb/top/tb_main.cpp tb/top/reference.cpp \
@@ -12,7 +13,33 @@ FAULT_RUN    = $(1) --campaign $(2) --out $(FAULT_BUILD)/run/$(basename $(notdir
                > $(FAULT_BUILD)/run/$(basename $(notdir $(2))).log 2>&1; status=$$?; \
                sed -n '/^INJECTIONS/,$$p' $(FAULT_BUILD)/run/$(basename $(notdir $(2))).log; exit $$status
 
-.PHONY: fault fault-full fault-bypass fault-standin
+.PHONY: fault fault-full fault-bypass fault-standin fault-lists
+
+# UPSET LISTS
+# Every copy of the mixed lists cycles through the groups, one upset each, 150 us apart.
+# A counter upset stands for the rest of the run, so it comes last.
+FAULT_MIX := tmr.register+secded.staging+unprotected.line_buffer+tmr.fifo_pointer+unprotected.serializer+$\
+             tmr.crossing+unlisted.line_control+tmr.reset+unlisted.scene_messages+unlisted.crossing+$\
+             secded.staging+tmr.counter
+FAULT_MIX_AFTER := tmr.register+secded.staging+unprotected.line_buffer+tmr.fifo_pointer+$\
+                   unprotected.serializer+tmr.crossing+unlisted.line_control+tmr.reset
+FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --case tests/cases/tb/reset --frames 3 --start-us 7000 \
+             --end-us 8800 --window-us 300 --gap-us 150 --hold-us 0.5
+
+fault-lists:
+	$(FAULT_GEN) --seed 5 --output tests/cases/fault/ci.txt \
+	  --copy '$(FAULT_MIX):single:1:12' --copy secded.staging:double:1:1 --copy tmr.register:persistent:1:1 \
+	  --copy 'tmr.register:single:release=*.warp_reset@8000:1' \
+	  --copy 'tmr.fifo_pointer:single:release=*.mem_reset@8000:1' \
+	  --copy 'unprotected.serializer:single:release=*.pix_reset@8000:1' \
+	  --copy '$(FAULT_MIX_AFTER):single:1:8@9300-11800'
+	$(FAULT_GEN) --seed 6 --output tests/cases/fault/full.txt \
+	  --copy '$(FAULT_MIX):single:6:12' --copy secded.staging:double:6:1 \
+	  --copy 'tmr.register+tmr.fifo_pointer+tmr.crossing+tmr.reset:persistent:8:1' \
+	  --copy 'tmr.register+tmr.fifo_pointer+secded.staging+unprotected.serializer:single:release=*.warp_reset@8000:4' \
+	  --copy 'tmr.register+tmr.fifo_pointer+secded.staging+unprotected.serializer:single:release=*.mem_reset@8000:4' \
+	  --copy 'tmr.register+unprotected.line_buffer+unprotected.serializer+tmr.crossing:single:release=*.pix_reset@8000:4' \
+	  --copy '$(FAULT_MIX_AFTER):single:4:8@9300-11800'
 
 # TOP LEVEL
 $(FAULT_BUILD)/obj/fault: $(TB_RTL) $(TB_PRIMS) $(FAULT_DEPS)
@@ -28,6 +55,7 @@ fault-case-%: $(FAULT_BUILD)/obj/fault
 
 fault: $(addprefix fault-case-,$(basename $(notdir $(FAULT_CI))))
 
+fault-full: FAULT_JOBS = $(FAULT_FULL_JOBS)
 fault-full: $(addprefix fault-case-,$(basename $(notdir $(FAULT_FULL))))
 
 # BYPASSED VOTER

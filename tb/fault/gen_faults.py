@@ -2,6 +2,8 @@
 """Writes a fault campaign: upset times, groups and draws from a seed."""
 import argparse
 import random
+import shlex
+import sys
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--seed", type=int, required=True)
@@ -11,7 +13,7 @@ parser.add_argument("--start-us", type=float, required=True, help="earliest upse
 parser.add_argument("--end-us", type=float, required=True, help="latest upset")
 parser.add_argument("--window-us", type=float, default=1600, help="run of a copy after its last upset")
 parser.add_argument("--gap-us", type=float, default=150, help="least time between upsets of one copy")
-parser.add_argument("--hold-us", type=float, default=5, help="length of a persistent disagreement")
+parser.add_argument("--hold-us", type=float, default=0.5, help="length of a persistent disagreement")
 parser.add_argument("--copy", action="append", default=[],
                     help="GROUP[+GROUP..]:KIND:COPIES:UPSETS[@START-END][:WINDOW_US], or "
                          "GROUP:KIND:release=GLOB[@AFTER_US]:COPIES[:WINDOW_US] for the first clock after a reset")
@@ -20,7 +22,7 @@ args = parser.parse_args()
 
 rng = random.Random(args.seed)
 lines = [
-    f"# written by tb/fault/gen_faults.py --seed {args.seed}",
+    "# written by " + " ".join(shlex.quote(a) for a in ["tb/fault/gen_faults.py"] + sys.argv[1:]),
     f"case {args.case}",
     f"frames {args.frames}",
     f"window_us {args.window_us:g}",
@@ -46,6 +48,7 @@ for spec in args.copy:
         start, end = (float(x) for x in span.split("-"))
     upsets = int(upsets)
     window = f" {fields[4]}" if len(fields) > 4 else ""
+    turn = 0  # the groups rotate over the upsets of every copy of the spec
     for _ in range(copies):
         # upsets of one copy lie at least a gap apart, so each is read back and judged alone
         room = end - start - (upsets - 1) * args.gap_us
@@ -54,7 +57,8 @@ for spec in args.copy:
         offsets = sorted(rng.uniform(0, room) for _ in range(upsets))
         for n, offset in enumerate(offsets):
             when = start + offset + n * args.gap_us
-            lines.append(f"inject {copy} {when:.3f} {groups[n % len(groups)]} {kind} {rng.getrandbits(48)}{window}")
+            lines.append(f"inject {copy} {when:.3f} {groups[turn % len(groups)]} {kind} {rng.getrandbits(48)}{window}")
+            turn += 1
         copy += 1
 
 with open(args.output, "w") as out:
