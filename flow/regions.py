@@ -2,11 +2,12 @@ import re
 
 # REGIONS
 # Logic tiles of the LFE5U-85F lie in columns 2 to 124 and rows 2 to 93.
-# Every region is a rectangle (name, x0, y0, x1, y1), corners included.
+# Every region is a rectangle (name, x0, y0, x1, y1), corners included. The middle
+# band is narrow because its width is the least distance between copies a and c.
 REGIONS = (
-    ("tmr_a", 2, 2, 40, 93),
-    ("tmr_b", 43, 2, 82, 93),
-    ("tmr_c", 85, 2, 124, 93),
+    ("tmr_a", 2, 2, 56, 93),
+    ("tmr_b", 59, 2, 68, 93),
+    ("tmr_c", 71, 2, 124, 93),
 )
 GUARD = 2  # empty columns or rows between two regions
 COPY_REGION = {"a": "tmr_a", "b": "tmr_b", "c": "tmr_c"}
@@ -113,7 +114,7 @@ def repair(ctx, copy):
             if not ctx.checkBelAvail(bel):
                 continue
             ctx.bindBel(bel, cell, strength)
-            if ctx.isBelLocationValid(bel):
+            if ctx.isBelLocationValid(bel, False):
                 break
             ctx.unbindBel(bel)
         else:
