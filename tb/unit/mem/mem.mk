@@ -37,8 +37,7 @@ mem-test-system:
 	@grep -q "ERROR part" $(MEM_BUILD)/system/corrupt.log || (echo "FAIL mem-test-system: no read-back error reported"; exit 1)
 	@echo "PASS mem-test-system: spoiled expectation caught"
 
-# Out-of-context synthesis, placement and timing of hmd_mem_system, outside CI. The SECDED
-# loops of the 64-bit staging words need more than slang's default unroll limit.
+# Out-of-context synthesis, placement and timing of hmd_mem_system at a third above each clock, outside CI
 MEM_OOC  := $(MEM_BUILD)/ooc
 MEM_SEED ?= 1
 
@@ -46,9 +45,9 @@ MEM_SEED ?= 1
 
 mem-ooc:
 	@mkdir -p $(MEM_OOC)
-	env TMPDIR=/tmp yosys -q -l $(MEM_OOC)/synth.log -p "read_slang --unroll-limit=200000 $(MEM_COMMON) $(MEM_RTL) \
-	  --top hmd_mem_system; synth_ecp5 -nowidelut -top hmd_mem_system -json $(MEM_OOC)/hmd_mem_system.json; \
-	  tee -q -o $(MEM_OOC)/stat.txt stat"
+	printf '%s\n' $(MEM_COMMON) $(MEM_RTL) > $(MEM_OOC)/files.f
+	env TOP=hmd_mem_system OUT=$(MEM_OOC) FILELIST=$(MEM_OOC)/files.f TMPDIR=/tmp \
+	  yosys -q -l $(MEM_OOC)/synth.log -c flow/synth.tcl
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $(MEM_OOC)/hmd_mem_system.json --out-of-context \
 	  --pre-pack tb/unit/mem/mem_clocks.py --placer static --seed $(MEM_SEED) \
 	  --report $(MEM_OOC)/report-seed$(MEM_SEED).json -l $(MEM_OOC)/pnr-seed$(MEM_SEED).log -q || true
