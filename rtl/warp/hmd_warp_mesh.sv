@@ -160,37 +160,39 @@ module hmd_warp_mesh
   end
 
   // READ RETURN
-  logic       host_read_q;
-  logic [2:0] host_read_mesh;
-  logic [1:0] host_read_word;
   logic [1:0] pose_color_q [2];
 
   always_ff @(posedge clk) begin
-    host_read_q    <= host_read && host_word != 2'd3 && host_node < 10'(NODES);
-    host_read_mesh <= host_mesh;
-    host_read_word <= host_word;
     for (int e = 0; e < 2; e++) begin
       pose_rvalid[e]  <= pose_grant[e];
       pose_color_q[e] <= pose_color[e];
     end
-    if (rst) begin
-      host_read_q <= 1'b0;
-      pose_rvalid <= '0;
-    end
+    if (rst) pose_rvalid <= '0;
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_pose_data
     assign pose_rdata[e] = ram_rdata[3 * e + pose_color_q[e]];
   end
 
-  // Host reads return the stored data bits without correction, because the
-  // decoder does not fit between the block RAM output and the two-clock answer.
-  logic [MESH_CODE_W-1:0] host_code;
-  assign host_code = ram_rdata[host_read_mesh];
+  // Host reads return the stored data bits without correction. The block RAM
+  // output is slow, so the word is picked by a one-hot AND-OR of depth three.
+  logic [5:0][2:0] host_pick;
 
   always_ff @(posedge clk) begin
-    rdata <= '0;
-    if (host_read_q) rdata <= 32'(host_code[18 * host_read_word +: 18]);
+    for (int m = 0; m < 6; m++)
+      for (int w = 0; w < 3; w++)
+        host_pick[m][w] <= host_read && host_mesh == 3'(m) && host_word == 2'(w)
+                           && host_node < 10'(NODES);
+    if (rst) host_pick <= '0;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [17:0] word;
+    word = '0;
+    for (int m = 0; m < 6; m++)
+      for (int w = 0; w < 3; w++)
+        word = word | (ram_rdata[m][18 * w +: 18] & {18{host_pick[m][w]}});
+    rdata <= 32'(word);
     if (rst) rdata <= '0;
   end
 

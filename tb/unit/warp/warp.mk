@@ -74,4 +74,4 @@ warp-pnr: $(WARP_BUILD)/hmd_warp.json
 	echo 'ctx.addClock("clk", 120)' > $(WARP_BUILD)/clock.py
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed $(WARP_SEED) \
 	  --json $< --pre-pack $(WARP_BUILD)/clock.py --log $(WARP_BUILD)/pnr_$(WARP_SEED).log \
-	  --report $(WARP_BUILD)/pnr_$(WARP_SEED).json
+	  --report $(WARP_BUILD)/pnr_$(WARP_SEED).json --detailed-timing-report
