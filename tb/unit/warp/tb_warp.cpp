@@ -61,6 +61,7 @@ struct Options {
   int stall_length = 300;
   bool invalid_nodes = false;
   int model_alpha = -1;
+  int reset_line = -1;        // reset the unit at this line of the second frame
   bool no_ack = false;        // the frame buffer manager never answers
   bool same_buffer = false;   // every latch returns buffer 0       // a wrong model register, to see the check fail
   double zoom = 1.0;          // source texels per display pixel near the center
@@ -164,6 +165,8 @@ class Bench {
   std::array<int, 3> sweep_left_{};
   std::array<int, 3> sweeps_{};
   int latches_ = 0, buffer_changes_ = 0, last_buffer_ = -1;
+  int reset_frame_ = -1;
+  void reset_in_traffic();
   std::array<std::deque<Fragment>, 2> queue_;
   std::array<bool, 2> ready_{};
   uint64_t stall_until_ = 0;
@@ -385,7 +388,8 @@ void Bench::observe() {
       const int x = bits(top_->lb_x, 10 * e, 10);
       const uint32_t rgb = bits(top_->lb_rgb, 24 * e, 24);
       slots_[e][slot][x] = {uint8_t(rgb >> 16), uint8_t(rgb >> 8), uint8_t(rgb)};
-      if (scan_line_ < opt_.lines && slot == (scan_line_ & 3) && frames_done_ > 0) {
+      if (scan_line_ < opt_.lines && slot == (scan_line_ & 3) && frames_done_ > 0 &&
+          frames_done_ != reset_frame_) {
         if (overwrites_ < 3)
           std::printf("  eye %d writes x %d into slot %d while line %d is shown\n", e, x, slot,
                       scan_line_);
@@ -422,7 +426,7 @@ void Bench::scan_step() {
   top_->scan_frame = scan_frame_;
 
   // pose age of the line just shown
-  if (finished < opt_.lines && frames_done_ > 0) {
+  if (finished < opt_.lines && frames_done_ > 0 && frames_done_ != reset_frame_) {
     auto it = schedule_.find(finished);
     if (it != schedule_.end() && !it->second.world_masked && opt_.world &&
         !(it->second.layer_mask & 1)) {
@@ -438,7 +442,7 @@ void Bench::scan_step() {
   // every active line must be complete when its scan starts
   if (scan_line_ < opt_.lines)
     for (int e = 0; e < 2; ++e) {
-      if (!done_[e][scan_line_] && frames_done_ > 0) {
+      if (!done_[e][scan_line_] && frames_done_ > 0 && frames_done_ != reset_frame_) {
         if (underruns_ < 4) std::printf("  underrun eye %d line %d\n", e, scan_line_);
         ++underruns_;
       }
@@ -507,6 +511,30 @@ void Bench::check_access() {
     std::printf("FAIL %s: POSE_SERIAL %u want %d\n", opt_.name.c_str(), read(0x0129), serial_);
     ++failures_;
   }
+}
+
+// A reset in mid-frame: the cache stand-in drops its queue like the real cache,
+// the pose returns to the identity with serial 0, and a register is read in the
+// first clock after the reset ends.
+void Bench::reset_in_traffic() {
+  reset_frame_ = frames_done_;
+  top_->rst = 1;
+  for (int e = 0; e < 2; ++e) queue_[e].clear();
+  for (int i = 0; i < 5; ++i) {
+    tick();
+    for (int e = 0; e < 2; ++e) queue_[e].clear();
+  }
+  top_->rst = 0;
+  serial_ = 0;
+  poses_[0] = picture::Pose::identity();
+  commit_time_[0] = now_;
+  const uint32_t first = read(0x0104);
+  if (first != 256) {
+    std::printf("FAIL %s: ALPHA[0] read %u in the first clock after reset\n", opt_.name.c_str(),
+                first);
+    ++failures_;
+  }
+  if (opt_.alpha != 256 || opt_.add_mode || !opt_.world || opt_.tint_red != 256) std::abort();
 }
 
 // Flip bits of a stored mesh word behind the SECDED code.
@@ -582,6 +610,9 @@ int Bench::run() {
     top_->sweep_busy = (sweep_left_[0] > 0) | ((sweep_left_[1] > 0) << 1) |
                        ((sweep_left_[2] > 0) << 2);
 
+    if (opt_.reset_line >= 0 && frames_done_ == 2 && reset_frame_ < 0 &&
+        scan_line_ == opt_.reset_line && scan_count_ == 700)
+      reset_in_traffic();
     if (opt_.faults && frames_done_ == 2 && injected == 0 && scan_line_ == 2) {
       inject(0, 40, 5, -1);       // single error in a node that line 0 to 31 reads
       inject(4, 70, 60, -1);      // single error in a check bit
@@ -661,6 +692,7 @@ int main(int argc, char** argv) {
     else if (arg == "--pose-stop") opt.pose_stop = std::stoi(next());
     else if (arg == "--ready") opt.ready = std::stod(next());
     else if (arg == "--latency") opt.latency_max = std::stoi(next());
+    else if (arg == "--reset-line") opt.reset_line = std::stoi(next());
     else if (arg == "--no-ack") opt.no_ack = true;
     else if (arg == "--same-buffer") opt.same_buffer = true;
     else if (arg == "--stall-every") opt.stall_every = std::stoi(next());

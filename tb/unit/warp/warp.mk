@@ -21,6 +21,7 @@ WARP_CASES := \
   no-ack:--frames,2,--no-ack \
   same-buffer:--frames,3,--same-buffer \
   faults:--frames,2,--faults \
+  reset:--frames,3,--reset-line,20 \
   full:--lines,768,--frames,1 \
   bad-model:--frames,1,--model-alpha,255
 
