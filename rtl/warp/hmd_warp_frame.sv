@@ -167,7 +167,9 @@ module hmd_warp_frame
     endcase
 
     // Latch at a fixed blanking line, abandoning whatever of the old frame is left.
-    if (scan_line == latch_at && state.armed && state.phase inside {IDLE, RUN}) begin
+    // Up to the start line a late latch is still taken, so a reset there loses no frame.
+    if (scan_line >= latch_at && scan_line < start_at && state.armed
+        && state.phase inside {IDLE, RUN}) begin
       next.armed   = 1'b0;
       next.latched = 1'b0;
       next.stuck   = '0;

@@ -181,6 +181,7 @@ class Bench {
   // results
   std::array<std::array<std::array<picture::Rgb, 1024>, 4>, 2> slots_{};
   std::array<std::array<bool, 1024>, 2> done_{};
+  std::array<bool, 1024> shown_{};
   std::map<int, Schedule> schedule_;
   std::array<uint64_t, 2> lines_checked_{}, pixel_errors_{};
   uint64_t underruns_ = 0, overwrites_ = 0, age_violations_ = 0, masked_lines_ = 0;
@@ -426,9 +427,9 @@ void Bench::scan_step() {
   top_->scan_frame = scan_frame_;
 
   // pose age of the line just shown
-  if (finished < opt_.lines && frames_done_ > 0 && frames_done_ != reset_frame_) {
+  if (finished < opt_.lines && frames_done_ > 0) {
     auto it = schedule_.find(finished);
-    if (it != schedule_.end() && !it->second.world_masked && opt_.world &&
+    if (it != schedule_.end() && shown_[finished] && !it->second.world_masked && opt_.world &&
         !(it->second.layer_mask & 1)) {
       const uint64_t age = now_ - commit_time_[it->second.serial];
       if (age >= uint64_t(kAgeLimit)) {
@@ -440,6 +441,7 @@ void Bench::scan_step() {
     }
   }
   // every active line must be complete when its scan starts
+  if (scan_line_ < opt_.lines) shown_[scan_line_] = done_[0][scan_line_] && done_[1][scan_line_];
   if (scan_line_ < opt_.lines)
     for (int e = 0; e < 2; ++e) {
       if (!done_[e][scan_line_] && frames_done_ > 0 && frames_done_ != reset_frame_) {

@@ -22,6 +22,7 @@ WARP_CASES := \
   same-buffer:--frames,3,--same-buffer \
   faults:--frames,2,--faults \
   reset:--frames,3,--reset-line,20 \
+  reset-blank:--frames,3,--reset-line,69 \
   full:--lines,768,--frames,1 \
   bad-model:--frames,1,--model-alpha,255
 
