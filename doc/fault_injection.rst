@@ -151,7 +151,7 @@ Commands
 Command                  Runs
 =======================  ============================================================================
 ``make fault``           tests/cases/fault/ci.txt: 25 upsets in 7 copies on the reset case (CI)
-``make fault-full``      tests/cases/fault/full.txt: 131 upsets in 36 copies (outside CI)
+``make fault-full``      tests/cases/fault/full.txt: 130 upsets in 36 copies (outside CI)
 ``make fault-bypass``    the horizontal counter of the output timing built with its voter bypassed
                          (tb/fault/make_bypass.sh), three upsets of ``copy_a``; passes only when the
                          campaign fails on the panels

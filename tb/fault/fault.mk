@@ -16,15 +16,16 @@ FAULT_RUN    = $(1) --campaign $(2) --out $(FAULT_BUILD)/run/$(basename $(notdir
 .PHONY: fault fault-full fault-bypass fault-standin fault-lists
 
 # UPSET LISTS
-# Every copy of the mixed lists cycles through the groups, one upset each, 150 us apart.
+# Every copy of the mixed lists cycles through the groups, one upset each, 150 us apart. Copies before the
+# board reset of the case (9 ms) end before it.
 # A counter upset stands for the rest of the run, so it comes last.
 FAULT_MIX := tmr.register+secded.staging+unprotected.line_buffer+tmr.fifo_pointer+unprotected.serializer+$\
              tmr.crossing+unlisted.line_control+tmr.reset+unlisted.scene_messages+unlisted.crossing+$\
              secded.staging+tmr.counter
 FAULT_MIX_AFTER := tmr.register+secded.staging+unprotected.line_buffer+tmr.fifo_pointer+$\
                    unprotected.serializer+tmr.crossing+unlisted.line_control+tmr.reset
-FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --case tests/cases/tb/reset --frames 3 --start-us 7000 \
-             --end-us 8800 --window-us 300 --gap-us 150 --hold-us 0.5
+FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --case tests/cases/tb/reset --frames 3 --start-us 6700 \
+             --end-us 8500 --window-us 300 --gap-us 150 --hold-us 0.5
 
 fault-lists:
 	$(FAULT_GEN) --seed 5 --output tests/cases/fault/ci.txt \

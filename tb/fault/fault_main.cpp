@@ -176,6 +176,8 @@ struct ResetWatch {
 std::map<std::string, ResetWatch> resets;
 std::vector<std::string> problems;
 uint64_t last_ps = 0;
+std::vector<uint64_t> board_resets;  // times the board reset pin fell
+bool board_reset_low = false;
 uint64_t copies_end_ps = 0;  // latest end reported by a finished copy
 
 uint64_t mix(uint64_t x) {
@@ -629,6 +631,8 @@ void after_eval(FaultTop* top) {
     }
     uint64_t now = top->contextp()->time();
     last_ps = now;
+    if (!top->rst_n && !board_reset_low && now > 10 * kUsPs) board_resets.push_back(now);
+    board_reset_low = !top->rst_n;
 
     // panels
     uint8_t pins[2] = {ports::panel_left(top), ports::panel_right(top)};
@@ -845,7 +849,7 @@ bool read_child(int id, CopyResult& out) {
 
 struct ClassTotals {
     unsigned injections = 0, applied = 0, masked = 0, detected = 0, reached = 0, positioned = 0, lines = 0,
-             failed = 0;
+             failed = 0, unjudged = 0;
     uint64_t pixels = 0;
 };
 
@@ -936,6 +940,25 @@ int report(int harness_status, double wall_s) {
             failures.push_back(text);
         }
 
+        // Once a copy shows a difference, its later upsets act on a changed run and are not judged.
+        uint64_t diverged_ps = UINT64_MAX;
+        int diverged_by = -1;
+        for (size_t k = 0; k < c.injections.size(); ++k)
+            for (const Line* l : diff_lines[k])
+                if (l->end_ps < diverged_ps) {
+                    diverged_ps = l->end_ps;
+                    diverged_by = static_cast<int>(k);
+                }
+        if (diverged_by >= 0)
+            for (size_t k = 0; k < c.injections.size(); ++k) {
+                if (static_cast<int>(k) == diverged_by) continue;
+                if (injections[c.injections[k]].at_ps <= injections[c.injections[diverged_by]].at_ps) continue;
+                for (const Line* l : diff_lines[k]) diff_lines[diverged_by].push_back(l);
+                diff_pixels[diverged_by] += diff_pixels[k];
+                diff_lines[k].clear();
+                diff_pixels[k] = 0;
+            }
+
         for (size_t n = 0; n < order.size(); ++n) {
             size_t k = order[n];
             Injection& inj = injections[c.injections[k]];
@@ -943,6 +966,15 @@ int report(int harness_status, double wall_s) {
             std::string cls = g ? g->cls : "?";
             ClassTotals& tot = totals[cls];
             tot.injections++;
+            if (inj.applied && diverged_by >= 0 && static_cast<int>(k) != diverged_by &&
+                inj.at_ps > injections[c.injections[diverged_by]].at_ps) {
+                tot.unjudged++;
+                std::snprintf(text, sizeof text, "skip %-12s %-10s %-24s t %9.3f us  %s[%u] bit %u  not judged, the "
+                              "copy already differs from the fault-free run", cls.c_str(), inj.kind.c_str(),
+                              inj.group.c_str(), inj.at_ps / 1e6, inj.target.c_str(), inj.element, inj.bit);
+                std::printf("%s\n", text);
+                continue;
+            }
             if (!inj.applied) {
                 tot.failed++;
                 std::snprintf(text, sizeof text, "FAIL %-12s %-10s %-24s copy %d: not applied (%s)", cls.c_str(),
@@ -961,6 +993,8 @@ int report(int harness_status, double wall_s) {
                     to = injections[c.injections[order[m]]].at_ps;
                     break;
                 }
+            for (uint64_t r : board_resets)
+                if (r > from && r < to) to = r;
             Report c0 = report_at(result.reports, from), c1 = report_at(result.reports, to);
             Report g0 = report_at(reports, from), g1 = report_at(reports, to);
             auto moved = [](uint32_t c_from, uint32_t c_to, uint32_t g_from, uint32_t g_to) {
@@ -1041,15 +1075,15 @@ int report(int harness_status, double wall_s) {
     }
 
     // SUMMARY
-    std::printf("\nCLASSES\n%-12s %10s %8s %8s %8s %8s %12s %8s\n", "class", "injections", "masked", "detected",
-                "read", "lines", "pixels", "failed");
+    std::printf("\nCLASSES\n%-12s %10s %8s %8s %8s %8s %12s %8s %8s\n", "class", "injections", "masked",
+                "detected", "read", "lines", "pixels", "failed", "unjudged");
     for (const auto& t : totals) {
         std::string read = t.second.positioned
                                ? std::to_string(t.second.reached) + "/" + std::to_string(t.second.positioned)
                                : "-";
-        std::printf("%-12s %10u %8u %8u %8s %8u %12llu %8u\n", t.first.c_str(), t.second.injections,
+        std::printf("%-12s %10u %8u %8u %8s %8u %12llu %8u %8u\n", t.first.c_str(), t.second.injections,
                     t.second.masked, t.second.detected, read.c_str(), t.second.lines,
-                    (unsigned long long)t.second.pixels, t.second.failed);
+                    (unsigned long long)t.second.pixels, t.second.failed, t.second.unjudged);
     }
 
     std::printf("\nTARGETS\n");
