@@ -89,6 +89,7 @@ module hmd_scene_tiler (
     logic [1:0]  full;
     logic [1:0]  requesting;
     logic        settled;      // no tile in the pipeline or the queues
+    logic        go;           // the tile loop moves this clock
     logic        alloc_req;
     logic        publish_req;
     logic        drop_req;
@@ -195,7 +196,7 @@ module hmd_scene_tiler (
       end
 
       PH_LINE: begin
-        if (s.r != 2'd0 || !s.full[part]) begin
+        if (s.go) begin
           stage_re = 1'b1;
           if (s.r == 2'd0) begin
             alloc[part]  = 1'b1;
@@ -279,6 +280,7 @@ module hmd_scene_tiler (
       n.full[q]       = !wr_done[q] && (s.pending[q].held == 3'd4 || (s.pending[q].held == 3'd3 && alloc[q]));
       n.requesting[q] = commit[q] || s.pending[q].ready >= 3'd2 || (s.pending[q].ready == 3'd1 && !take[q]);
     end
+    n.go = n.phase == PH_LINE && (n.r != 2'd0 || !n.full[n.cur_offset[0] ^ n.k[0] ^ n.cur_j[0]]);
     n.settled = s.phase != PH_LINE && !s.p1.valid && !s.p2.valid &&
                 (s.pending[0].held == '0 || (s.pending[0].held == 3'd1 && wr_done[0])) &&
                 (s.pending[1].held == '0 || (s.pending[1].held == 3'd1 && wr_done[1]));
