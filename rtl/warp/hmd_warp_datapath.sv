@@ -57,7 +57,7 @@ module hmd_warp_datapath
     if (rst) w_valid <= 1'b0;
   end
 
-  // Sensor and symbology windows wait for their filters.
+  // Sensor and symbology windows are ignored until their filters are built.
   logic unused_windows;
   assign unused_windows = ^{win_sensor, win_symbol};
 
@@ -96,8 +96,7 @@ module hmd_warp_datapath
       pick_meta[p].x     <= {w_side.pair_index, p[0]};
       pick_meta[p].slot  <= w_side.slot;
       pick_meta[p].last  <= w_side.pair_index == 9'd511 && p == 1;
-      for (int l = 0; l < 4; l++)
-        pick_meta[p].skip[l] <= !active[l] || (l < 3 && w_masked[l > 2 ? 0 : l]);
+      pick_meta[p].skip <= ~active | {1'b0, w_masked};
     end
     if (rst) begin
       pick_meta[0].valid <= 1'b0;

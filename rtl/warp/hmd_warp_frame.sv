@@ -173,12 +173,9 @@ module hmd_warp_frame
       next.armed   = 1'b0;
       next.latched = 1'b0;
       next.stuck   = '0;
-      if (ack == state.req) begin
-        next.req   = !state.req;
-        next.phase = WAIT_ACK;
-      end else begin
-        next.phase = WAIT_START;
-      end
+      next.phase   = WAIT_ACK;
+      // A request still open, after a reset of this side alone, is answered as a new one.
+      if (ack == state.req) next.req = !state.req;
     end
 
     // Line 0 starts at a fixed line whatever the latch and sweeps have reached.

@@ -74,7 +74,7 @@ module hmd_warp_mesh
 
   // SCRUBBER STATE
   typedef enum logic [2:0] {
-    SCRUB_WAIT, SCRUB_READ, SCRUB_DATA, SCRUB_CHECK, SCRUB_WRITE
+    SCRUB_WAIT, SCRUB_READ, SCRUB_DATA, SCRUB_DECODE, SCRUB_CHECK, SCRUB_WRITE
   } scrub_state_t;
 
   typedef struct packed {
@@ -209,9 +209,14 @@ module hmd_warp_mesh
   );
 
   logic [MESH_DATA_W-1:0] scrub_fixed;
+  logic                   scrub_single_q, scrub_double_q;
 
   always_ff @(posedge clk)
-    if (scrub.state == SCRUB_CHECK) scrub_fixed <= scrub_data;
+    if (scrub.state == SCRUB_DECODE) begin
+      scrub_fixed    <= scrub_data;
+      scrub_single_q <= scrub_single;
+      scrub_double_q <= scrub_double;
+    end
 
   hmd_secded_enc #(.K(MESH_DATA_W)) u_scrub_enc (.data(scrub_fixed), .code(scrub_code));
 
@@ -238,9 +243,10 @@ module hmd_warp_mesh
         if (scrub.timer == 5'(SCRUB_INTERVAL - 1)) scrub_next.state = SCRUB_READ;
       end
       SCRUB_READ:  if (scrub_granted) scrub_next.state = SCRUB_DATA;
-      SCRUB_DATA:  scrub_next.state = SCRUB_CHECK;
+      SCRUB_DATA:   scrub_next.state = SCRUB_DECODE;
+      SCRUB_DECODE: scrub_next.state = SCRUB_CHECK;
       SCRUB_CHECK: begin
-        if (scrub_single && !scrub_double) scrub_next.state = SCRUB_WRITE;
+        if (scrub_single_q && !scrub_double_q) scrub_next.state = SCRUB_WRITE;
         else scrub_advance = 1'b1;
       end
       SCRUB_WRITE: if (scrub_cancel || scrub_written) scrub_advance = 1'b1;
@@ -265,8 +271,8 @@ module hmd_warp_mesh
 
   // ERROR COUNTS AND FAULT
   logic count_single, count_double;
-  assign count_single = scrub.state == SCRUB_CHECK && scrub_single;
-  assign count_double = scrub.state == SCRUB_CHECK && scrub_double;
+  assign count_single = scrub.state == SCRUB_CHECK && scrub_single_q;
+  assign count_double = scrub.state == SCRUB_CHECK && scrub_double_q;
 
   logic [2:0] count_mismatch;
 

@@ -47,7 +47,7 @@ package hmd_warp_pkg;
     logic [2:0] world;        // stored layer samples the rotated pair
   } line_info_t;
 
-  // RTL helpers
+  // SATURATION
   function automatic logic signed [17:0] sat18(input logic signed [47:0] value);
     if (value > 48'sd131071) return 18'sd131071;
     if (value < -48'sd131072) return -18'sd131072;

@@ -588,19 +588,21 @@ int Bench::run() {
     }
 
     // frame buffer manager: answers a latch after a few clocks with the next buffer
+    // The manager answers whenever the request level differs from its answer.
     const bool req = top_->latch_req;
     if (req != latch_req) {
       latch_req = req;
       ++latches_;
-      if (!opt_.no_ack) latch_wait_ = 30;
     }
+    if (req != bool(top_->latch_ack) && latch_wait_ < 0 && !opt_.no_ack) latch_wait_ = 30;
     if (latch_wait_ > 0 && --latch_wait_ == 0) {
       const int b = next_buffer_;
       if (!opt_.same_buffer) next_buffer_ = (next_buffer_ + 1) % 3;
       if (b != last_buffer_) ++buffer_changes_;
       last_buffer_ = b;
       top_->latch_buffer = b | (b << 2) | (b << 4);
-      top_->latch_ack = !top_->latch_ack;
+      top_->latch_ack = top_->latch_req;
+      latch_wait_ = -1;
     }
     for (int l = 0; l < 3; ++l) {
       if ((top_->sweep_start >> l) & 1) {
