@@ -4,6 +4,7 @@ module hmd_scanout (
   input  logic        clk_warp,
   input  logic        warp_rst,         // clk_warp reset, joined with the clk_pix reset
   input  logic [9:0]  test_vlines,
+  input  logic        run,              // CONTROL bit 0
   input  logic        lb_we [2],
   input  logic [1:0]  lb_slot [2],
   input  logic [9:0]  lb_x [2],
@@ -37,6 +38,18 @@ module hmd_scanout (
     .clk(clk_pix), .rst(pix_rst), .active_lines, .h, .v, .v_active, .de, .hsync_n, .vsync_n,
     .line_start, .frame_start, .tmr_mismatch
   );
+
+  // RUN
+  // CONTROL.run is taken at line 770 (two lines after the last active line) for the next frame.
+  // While it is 0 the panels are black and no underrun is counted.
+  logic run_pix, run_frame;
+
+  hmd_sync2 #(.W(1)) run_sync (.clk(clk_pix), .d(run), .q(run_pix));
+
+  always_ff @(posedge clk_pix) begin
+    if (pix_rst)                                  run_frame <= 1'b0;
+    else if (line_start && v == v_active + 10'd2) run_frame <= run_pix;
+  end
 
   // LINE BUFFERS
   logic [23:0] line_rgb [2];
@@ -76,7 +89,7 @@ module hmd_scanout (
       panel_hsync_n <= hsync_read;
       panel_vsync_n <= vsync_read;
       for (int eye = 0; eye < 2; eye++)
-        panel_rgb[eye] <= (de_read && line_ready[eye]) ? line_rgb[eye] : '0;
+        panel_rgb[eye] <= (de_read && line_ready[eye] && run_frame) ? line_rgb[eye] : '0;
     end
   end
 
@@ -89,7 +102,7 @@ module hmd_scanout (
         underrun_binary[eye] <= '0;
         underrun_gray[eye]   <= '0;
       end else begin
-        if (underrun[eye] && underrun_binary[eye] != '1)
+        if (underrun[eye] && run_frame && underrun_binary[eye] != '1)
           underrun_binary[eye] <= underrun_binary[eye] + 16'd1;
         underrun_gray[eye] <= underrun_binary[eye] ^ (underrun_binary[eye] >> 1);
       end

@@ -1,6 +1,7 @@
 // I/O cell registers and clock output of one SDRAM part.
 module hmd_sdram_io (
   input  logic        clk,              // clk_mem
+  input  logic        rst,              // rst_mem, asserted asynchronously
   // CONTROLLER SIDE
   input  logic        cs_n,
   input  logic        ras_n,
@@ -43,7 +44,13 @@ module hmd_sdram_io (
   assign pad_ba = ba_pad;
   assign pad_a  = a_pad;
 
-  for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : gen_command
+  // Chip select is preset while clk_mem is in reset, so the part sees no command from power-up,
+  // when every flop starts at 0, until the controller drives its first inhibit through.
+  OFS1P3BX #(.GSR("DISABLED")) select_reg (
+    .SCLK(clk), .SP(1'b1), .PD(rst), .D(command_in[4]), .Q(command_pad[4])
+  );
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_command
     OFS1P3DX #(.GSR("DISABLED")) command_reg (
       .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(command_in[bit_index]), .Q(command_pad[bit_index])
     );

@@ -38,7 +38,9 @@ module hmd_timing_gen
   hmd_tmr_reg #(.W(11)) h_reg (
     .clk, .rst, .en(1'b1), .d(h_next), .q(h), .mismatch(mismatch[0])
   );
-  hmd_tmr_reg #(.W(10)) v_reg (
+  // After a reset the generator starts at line 768, the first blanking line, so the frame's latch
+  // and warm-up run before its first active line and a TEST_VLINES write lands in time for it.
+  hmd_tmr_reg #(.W(10), .INIT(10'(V_ACTIVE))) v_reg (
     .clk, .rst, .en(1'b1), .d(v_next), .q(v), .mismatch(mismatch[1])
   );
   hmd_tmr_reg #(.W(10), .INIT(10'(V_ACTIVE))) lines_reg (
@@ -53,7 +55,11 @@ module hmd_timing_gen
 
   assign de          = h < 11'(H_ACTIVE) && v < v_active;
   assign hsync_n     = !(h >= 11'(HS_BEGIN) && h < 11'(HS_END));
-  assign vsync_n     = !(v >= vs_begin && v < vs_begin + 10'(V_SYNC));
+  // Vertical sync changes on the leading edge of horizontal sync.
+  logic after_hs;
+  assign after_hs    = h >= 11'(HS_BEGIN);
+  assign vsync_n     = !((v == vs_begin && after_hs) || (v > vs_begin && v < vs_begin + 10'(V_SYNC))
+                         || (v == vs_begin + 10'(V_SYNC) && !after_hs));
   assign line_start  = h == '0;
   assign frame_start = h == '0 && v == '0;
 

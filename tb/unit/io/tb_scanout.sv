@@ -26,7 +26,7 @@ module tb_scanout;
   logic        panel_de, panel_hsync_n, panel_vsync_n;
 
   hmd_scanout dut (
-    .clk_warp, .warp_rst, .test_vlines(10'(VLINES)), .lb_we, .lb_slot, .lb_x, .lb_rgb,
+    .clk_warp, .warp_rst, .test_vlines(10'(VLINES)), .run(1'b1), .lb_we, .lb_slot, .lb_x, .lb_rgb,
     .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count,
     .clk_pix, .pix_rst, .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n, .frame_toggle,
     .tmr_mismatch
@@ -211,14 +211,14 @@ module tb_scanout;
     if (scan_line != (line_before + 1) % VTOTAL && scan_line != (line_before + 2) % VTOTAL)
       fail($sformatf("scan_line went from %0d to %0d in 25 us", line_before, scan_line));
 
-    // reset of clk_pix alone in mid-frame: timing restarts at line 0
+    // reset of clk_pix alone in mid-frame: timing restarts at line 768
     checking = 1'b0;
     @(posedge clk_pix) pix_rst = 1'b1;
     repeat (3) @(posedge clk_pix);
     pix_rst = 1'b0;
     @(posedge clk_pix);
     checks = checks + 1;
-    if (dut.v != 0 || dut.h != 1) fail($sformatf("timing at %0d/%0d after reset", dut.v, dut.h));
+    if (dut.v != 768 || dut.h != 1) fail($sformatf("timing at %0d/%0d after reset", dut.v, dut.h));
     checks = checks + 1;
     if (underrun_count[0] != '0) begin
       #(2000);
@@ -230,7 +230,7 @@ module tb_scanout;
     repeat (3) @(posedge clk_warp);
     warp_rst = 1'b0;
     checks = checks + 1;
-    if (dut.v != 0) fail("clk_pix timing disturbed by a clk_warp reset");
+    if (dut.v != 768) fail("clk_pix timing disturbed by a clk_warp reset");
 
     checks = checks + 1;
     if (tmr_mismatch) fail("TMR mismatch");
