@@ -170,31 +170,82 @@ module hmd_top #(
   assign spi_miso = miso_oe ? miso : 1'bz;
 
   // WARP
-  // Stand-in ties until the warp unit is connected: no line is written, so every line is
-  // counted as an underrun and shown black.
+  logic [1:0]             warp_lb_we, warp_lb_done;
+  logic [1:0][1:0]        warp_lb_slot;
+  logic [1:0][9:0]        warp_lb_x, warp_lb_line;
+  logic [1:0][23:0]       warp_lb_rgb;
+  logic [9:0]             scan_line;
+  logic                   scan_frame, latch_req, latch_ack;
+  logic [2:0][1:0]        latch_buffer, frame_buffer;
+  logic [2:0]             latch_live, frame_live, sweep_start, sweep_busy;
+  logic [15:0]            mesh_corrected, mesh_uncorrectable;
+  logic                   warp_fault, warp_mismatch;
+
+  logic [1:0]                              frag_valid, frag_ready, win_valid, win_ready;
+  logic [1:0][2:0][11:0]                   frag_win_x, frag_win_y;
+  logic [1:0][2:0]                         frag_win_en, win_masked;
+  logic [1:0][hmd_warp_pkg::SIDE_W-1:0]    frag_side, win_side;
+  logic [1:0][15:0][15:0]                  win_scene;
+  logic [1:0][15:0][7:0]                   win_sensor;
+  logic [1:0][15:0][3:0]                   win_symbol;
+
+  hmd_warp warp (
+    .clk(clk_warp), .rst(rst_warp),
+    .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(unit_rdata), .active_lines(test_vlines),
+    .scan_line, .scan_frame,
+    .latch_req, .latch_ack, .latch_buffer, .latch_live, .sweep_start, .sweep_busy,
+    .frame_buffer, .frame_live,
+    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
+    .win_valid, .win_ready, .win_scene, .win_sensor, .win_symbol, .win_masked, .win_side,
+    .lb_we(warp_lb_we), .lb_slot(warp_lb_slot), .lb_x(warp_lb_x), .lb_rgb(warp_lb_rgb),
+    .lb_done(warp_lb_done), .lb_line(warp_lb_line),
+    .split_count, .pose_serial(), .mesh_corrected, .mesh_uncorrectable, .fault(warp_fault),
+    .tmr_mismatch(warp_mismatch),
+    .sched_valid(), .sched_line(), .sched_serial(), .sched_world_masked(), .sched_layer_mask()
+  );
+
   logic        lb_we [2], lb_done [2];
   logic [1:0]  lb_slot [2];
   logic [9:0]  lb_x [2], lb_line [2];
   logic [23:0] lb_rgb [2];
-  logic [9:0]  scan_line;
-  logic        scan_frame, latch_req;
 
-  assign lb_we       = '{1'b0, 1'b0};
-  assign lb_done     = '{1'b0, 1'b0};
-  assign lb_slot     = '{2'd0, 2'd0};
-  assign lb_x        = '{10'd0, 10'd0};
-  assign lb_line     = '{10'd0, 10'd0};
-  assign lb_rgb      = '{24'd0, 24'd0};
-  assign unit_rdata  = '0;
-  assign split_count = '0;
-  assign latch_req   = 1'b0;
+  for (genvar eye = 0; eye < 2; eye++) begin : gen_lb
+    assign lb_we[eye]   = warp_lb_we[eye];
+    assign lb_done[eye] = warp_lb_done[eye];
+    assign lb_slot[eye] = warp_lb_slot[eye];
+    assign lb_x[eye]    = warp_lb_x[eye];
+    assign lb_line[eye] = warp_lb_line[eye];
+    assign lb_rgb[eye]  = warp_lb_rgb[eye];
+  end
+
+  // TILE CACHE
+  // hmd_interim_cache stands in for hmd_tile_cache: the scene layer only, without merging,
+  // parity or triplication.
+  logic [1:0]      cache_miss_valid, cache_miss_ready, cache_fill_valid, cache_fill_last;
+  logic [1:0][1:0] cache_miss_buffer, cache_miss_epoch, cache_fill_epoch;
+  logic [1:0][7:0] cache_miss_i, cache_miss_j;
+  logic [1:0][10:0] cache_miss_slot, cache_fill_slot;
+  logic [1:0][2:0] cache_fill_word;
+  logic [1:0][31:0] cache_fill_data;
+
+  hmd_interim_cache cache (
+    .clk_warp, .rst_warp, .clk_mem, .rst_mem,
+    .active_lines(test_vlines), .sweep_start, .sweep_busy, .frame_buffer,
+    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
+    .win_valid, .win_ready, .win_scene, .win_sensor, .win_symbol, .win_masked, .win_side,
+    .miss_valid(cache_miss_valid), .miss_ready(cache_miss_ready), .miss_buffer(cache_miss_buffer),
+    .miss_i(cache_miss_i), .miss_j(cache_miss_j), .miss_slot(cache_miss_slot),
+    .miss_epoch(cache_miss_epoch),
+    .fill_valid(cache_fill_valid), .fill_word(cache_fill_word), .fill_data(cache_fill_data),
+    .fill_slot(cache_fill_slot), .fill_epoch(cache_fill_epoch), .fill_last(cache_fill_last)
+  );
 
   // SCANOUT
   logic [23:0] panel_rgb [2];
   logic        panel_de, panel_hsync_n, panel_vsync_n, frame_toggle, scan_mismatch;
 
   hmd_scanout scanout (
-    .clk_warp, .warp_rst(rst_warp_scan), .test_vlines, .lb_we, .lb_slot, .lb_x, .lb_rgb,
+    .clk_warp, .warp_rst(rst_warp_scan), .test_vlines, .run, .lb_we, .lb_slot, .lb_x, .lb_rgb,
     .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count,
     .clk_pix, .pix_rst(rst_pix_scan), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n,
     .frame_toggle, .tmr_mismatch(scan_mismatch)
@@ -213,9 +264,7 @@ module hmd_top #(
 
   // MEMORY SYSTEM
   logic        scene_locked, ecc_corrected, ecc_uncorrectable, mem_mismatch, scene_mismatch;
-  logic [2:0]  layer_live, latch_live;
-  logic [2:0][1:0] latch_buffer;
-  logic        latch_ack;
+  logic [2:0]  layer_live;
   logic        sda_cs_c, sda_ras_c, sda_cas_c, sda_we_c, sda_dqm_c;
   logic        sdb_cs_c, sdb_ras_c, sdb_cas_c, sdb_we_c, sdb_dqm_c;
   logic [1:0]  sda_ba_c, sdb_ba_c;
@@ -225,16 +274,25 @@ module hmd_top #(
   logic [1:0][0:0]       miss_valid, miss_ready, fill_valid, fill_last;
   logic [1:0][0:0][1:0]  miss_buffer, miss_epoch, fill_epoch;
   logic [1:0][0:0][7:0]  miss_i, miss_j;
-  logic [1:0][0:0][9:0]  miss_slot, fill_slot;
+  logic [1:0][0:0][10:0] miss_slot, fill_slot;
   logic [1:0][0:0][2:0]  fill_word;
   logic [1:0][0:0][31:0] fill_data;
 
-  assign miss_valid  = '0;
-  assign miss_buffer = '0;
-  assign miss_i      = '0;
-  assign miss_j      = '0;
-  assign miss_slot   = '0;
-  assign miss_epoch  = '0;
+  for (genvar part = 0; part < 2; part++) begin : gen_part
+    assign miss_valid[part][0]      = cache_miss_valid[part];
+    assign miss_buffer[part][0]     = cache_miss_buffer[part];
+    assign miss_i[part][0]          = cache_miss_i[part];
+    assign miss_j[part][0]          = cache_miss_j[part];
+    assign miss_slot[part][0]       = cache_miss_slot[part];
+    assign miss_epoch[part][0]      = cache_miss_epoch[part];
+    assign cache_miss_ready[part]   = miss_ready[part][0];
+    assign cache_fill_valid[part]   = fill_valid[part][0];
+    assign cache_fill_word[part]    = fill_word[part][0];
+    assign cache_fill_data[part]    = fill_data[part][0];
+    assign cache_fill_slot[part]    = fill_slot[part][0];
+    assign cache_fill_epoch[part]   = fill_epoch[part][0];
+    assign cache_fill_last[part]    = fill_last[part][0];
+  end
 
   // The I/O cell registers add one clock on the way out and one on the way in.
   hmd_mem_system #(
@@ -256,14 +314,14 @@ module hmd_top #(
   );
 
   hmd_sdram_io sdram_a (
-    .clk(clk_mem), .cs_n(sda_cs_c), .ras_n(sda_ras_c), .cas_n(sda_cas_c), .we_n(sda_we_c),
+    .clk(clk_mem), .rst(rst_mem), .cs_n(sda_cs_c), .ras_n(sda_ras_c), .cas_n(sda_cas_c), .we_n(sda_we_c),
     .ba(sda_ba_c), .a(sda_a_c), .dqm(sda_dqm_c), .dq_o(sda_dq_o), .dq_oe(sda_dq_oe),
     .dq_i(sda_dq_i),
     .pad_clk(sda_clk), .pad_cs_n(sda_cs_n), .pad_ras_n(sda_ras_n), .pad_cas_n(sda_cas_n),
     .pad_we_n(sda_we_n), .pad_ba(sda_ba), .pad_a(sda_a), .pad_dqm(sda_dqm), .pad_dq(sda_dq)
   );
   hmd_sdram_io sdram_b (
-    .clk(clk_mem), .cs_n(sdb_cs_c), .ras_n(sdb_ras_c), .cas_n(sdb_cas_c), .we_n(sdb_we_c),
+    .clk(clk_mem), .rst(rst_mem), .cs_n(sdb_cs_c), .ras_n(sdb_ras_c), .cas_n(sdb_cas_c), .we_n(sdb_we_c),
     .ba(sdb_ba_c), .a(sdb_a_c), .dqm(sdb_dqm_c), .dq_o(sdb_dq_o), .dq_oe(sdb_dq_oe),
     .dq_i(sdb_dq_i),
     .pad_clk(sdb_clk), .pad_cs_n(sdb_cs_n), .pad_ras_n(sdb_ras_n), .pad_cas_n(sdb_cas_n),
@@ -290,14 +348,23 @@ module hmd_top #(
     .clk(clk_warp), .d({scene_locked, layer_live}), .q({scene_locked_warp, layer_live_warp})
   );
 
+  logic [15:0] staging_corrected, staging_uncorrectable;
+  logic [16:0] corrected_sum, uncorrectable_sum;
+
   hmd_event_count corrected_counter (
     .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(ecc_corrected),
-    .dst_clk(clk_warp), .count(corrected_count)
+    .dst_clk(clk_warp), .count(staging_corrected)
   );
   hmd_event_count uncorrectable_counter (
     .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(ecc_uncorrectable),
-    .dst_clk(clk_warp), .count(uncorrectable_count)
+    .dst_clk(clk_warp), .count(staging_uncorrectable)
   );
+
+  // FAULT_COUNT adds the staging and mesh counts, saturating
+  assign corrected_sum       = 17'(staging_corrected) + 17'(mesh_corrected);
+  assign uncorrectable_sum   = 17'(staging_uncorrectable) + 17'(mesh_uncorrectable);
+  assign corrected_count     = corrected_sum[16] ? '1 : corrected_sum[15:0];
+  assign uncorrectable_count = uncorrectable_sum[16] ? '1 : uncorrectable_sum[15:0];
 
   // FAULT
   // A TMR copy corrects itself on the next clock, so a disagreement that lasts is a fault.
@@ -315,9 +382,9 @@ module hmd_top #(
       mismatch_run <= '0;
       fault_q      <= 1'b0;
     end else begin
-      if (!(|mismatch_warp || host_mismatch)) mismatch_run <= '0;
+      if (!(|mismatch_warp || host_mismatch || warp_mismatch)) mismatch_run <= '0;
       else if (mismatch_run != '1)            mismatch_run <= mismatch_run + 8'd1;
-      if (mismatch_run == '1 || uncorrectable_count != '0) fault_q <= 1'b1;
+      if (mismatch_run == '1 || uncorrectable_count != '0 || warp_fault) fault_q <= 1'b1;
     end
   end
 
