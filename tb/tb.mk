@@ -4,7 +4,7 @@ TB_BUILD     := $(BUILD)/tb
 TB_CXXFLAGS  := -O2 -std=c++17
 TB_MODELS    := tb/models/sdram_model.cpp tb/models/video.cpp tb/models/spi_master.cpp
 TB_PRIMS     := $(wildcard tb/primitives/*.v)
-TB_PKGS      := rtl/common/hmd_pkg.sv $(wildcard rtl/*/*_pkg.sv)
+TB_PKGS      := rtl/common/hmd_pkg.sv $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL       := $(TB_PKGS) $(sort $(filter-out $(TB_PKGS),$(wildcard rtl/*/*.sv)))
 TB_HARNESS   := tb/top/tb_main.cpp tb/top/reference.cpp $(TB_MODELS)
 TB_CI_CASES  ?= base stale_tiles separation reset loss

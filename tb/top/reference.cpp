@@ -176,6 +176,13 @@ unsigned Reference::stored_layers_enabled() const {
     return mask;
 }
 
+namespace {
+picture::LineMasks masks_shown(picture::LineMasks masks) {
+    masks.layer_mask &= ~(1u << picture::kScene);
+    return masks;
+}
+}  // namespace
+
 LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pixels, uint64_t start_ps,
                              uint64_t end_ps, int64_t preferred_frame, int preferred_serial,
                              bool preferred_world_masked, bool preferred_scene_mask) {
@@ -254,7 +261,16 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
                         same(model_for(static_cast<uint64_t>(other)).render_line(eye, line, pose, masks), pixels, nullptr);
                     break;
                 }
-                if (frame < 0) finding.frame_ambiguous = true;
+                // A line that shows no scene texel matches the masked scene and any frame alike.
+                if (frame < 0)
+                    for (int64_t other : frames) {
+                        if (other < 0) continue;
+                        ++renders;
+                        finding.frame_ambiguous =
+                            same(model_for(static_cast<uint64_t>(other)).render_line(eye, line, pose, masks_shown(masks)),
+                                 pixels, nullptr);
+                        break;
+                    }
                 finding.pose_ambiguous = true;
                 if (option.first) {
                     for (const CommittedPose* p : poses) {
@@ -279,4 +295,43 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
     best.matched = false;
     best.black = black;
     return best;
+}
+
+void Reference::explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels,
+                        const LineFinding& finding, unsigned limit) {
+    const CommittedPose* committed = finding.serial >= 0 ? pose_by_serial(finding.serial, UINT64_MAX) : nullptr;
+    picture::Pose pose = committed ? committed->pose : picture::Pose::identity();
+    picture::LineMasks masks;
+    masks.world_masked = finding.world_masked;
+    masks.layer_mask = finding.layer_mask;
+    const picture::Model& model = finding.source_frame >= 0 ? model_for(static_cast<uint64_t>(finding.source_frame)) : base_;
+    auto trace = std::make_unique<picture::LineTrace>();
+    picture::Line expected = model.render_line(eye, line, pose, masks, trace.get());
+    std::fprintf(out, "eye %d line %d frame %lld serial %d world masked %d layer mask %u\n", eye, line,
+                 (long long)finding.source_frame, finding.serial, finding.world_masked, finding.layer_mask);
+    // the same line from the neighbouring source frames, to tell stale tiles from wrong ones
+    std::vector<std::pair<int64_t, picture::Line>> others;
+    if (finding.source_frame >= 0)
+        for (int64_t f = finding.source_frame - 3; f <= finding.source_frame + 1; ++f)
+            if (f >= 0 && f != finding.source_frame && frame_known(static_cast<uint64_t>(f)))
+                others.push_back({f, model_for(static_cast<uint64_t>(f)).render_line(eye, line, pose, masks)});
+    unsigned shown = 0;
+    for (int x = 0; x < kWidth && shown < limit; ++x) {
+        uint32_t want = static_cast<uint32_t>(expected[x].red) << 16 | expected[x].green << 8 | expected[x].blue;
+        if (want == pixels[x]) continue;
+        ++shown;
+        std::fprintf(out, "  x %4d got %06x expected %06x", x, pixels[x], want);
+        for (int color = 0; color < picture::kColors; ++color) {
+            const auto& p = trace->pixels[color][x];
+            const auto& s = p.position[picture::kScene];
+            std::fprintf(out, "  c%d %d (%d,%d)+(%d,%d) val %d", color, p.sampled[picture::kScene] ? 1 : 0, s.x0, s.y0,
+                         s.fx, s.fy, p.val[picture::kScene]);
+        }
+        for (const auto& other : others) {
+            uint32_t v = static_cast<uint32_t>(other.second[x].red) << 16 | other.second[x].green << 8 |
+                         other.second[x].blue;
+            if (v == pixels[x]) std::fprintf(out, "  = frame %lld", (long long)other.first);
+        }
+        std::fprintf(out, "\n");
+    }
 }

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <cstdio>
 #include <deque>
 #include <functional>
 #include <map>
@@ -82,6 +83,11 @@ public:
     LineFinding check(int eye, int line, const std::vector<uint32_t>& pixels, uint64_t start_ps,
                       uint64_t end_ps, int64_t preferred_frame, int preferred_serial, bool preferred_world_masked,
                       bool preferred_scene_mask);
+
+    // Writes the pixels of a line that differ from the closest candidate, with each color's scene
+    // sample position, to `out` (at most `limit` pixels).
+    void explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels, const LineFinding& finding,
+                 unsigned limit);
 
     // Which stored layers the check may find masked or shown
     unsigned stored_layers_enabled() const;

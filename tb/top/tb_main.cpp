@@ -74,13 +74,16 @@ int main(int argc, char** argv) {
 
     // OPTIONS
     std::string case_dir = "tests/cases/tb/base", out_dir = "build/tb";
-    int vlines_override = -1, frames_override = -1;
+    int vlines_override = -1, frames_override = -1, built_override = -1;
+    bool audit = false;
     for (int i = 1; i < argc; ++i) {
         std::string a = argv[i];
         if (a == "--case" && i + 1 < argc) case_dir = argv[++i];
         else if (a == "--out" && i + 1 < argc) out_dir = argv[++i];
         else if (a == "--vlines" && i + 1 < argc) vlines_override = std::atoi(argv[++i]);
         else if (a == "--frames" && i + 1 < argc) frames_override = std::atoi(argv[++i]);
+        else if (a == "--built" && i + 1 < argc) built_override = static_cast<int>(std::strtol(argv[++i], nullptr, 0));
+        else if (a == "--audit") audit = true;
     }
     CaseSettings settings;
     Checks checks;
@@ -104,6 +107,11 @@ int main(int argc, char** argv) {
     if (!load_register_writes(case_dir + "/regs.txt", regs) || !load_mesh_file(case_dir + "/meshes.txt", nodes)) {
         std::printf("FAIL cannot read regs.txt or meshes.txt of %s\n0 passed, 1 failed\n", case_dir.c_str());
         return 1;
+    }
+    // Layers the design builds, for debugging a design that lacks some; a run with it is no pass.
+    if (built_override >= 0) {
+        reference.base().set_built(static_cast<unsigned>(built_override));
+        std::printf("model renders only the layers of mask 0x%x\n", built_override);
     }
     reference.base().write_register(0x0007, vlines);
     for (const auto& w : regs) reference.base().write_register(w.address, w.value);
@@ -143,6 +151,59 @@ int main(int argc, char** argv) {
     LvdsSource scene(timing, scene_clock,
                      [&](uint64_t frame, unsigned x, unsigned y) { return scene_pixel(pattern, frame, x, y); });
     scene.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(frame, t); };
+
+    // SDRAM AUDIT (debugging)
+    // Half a millisecond after a source frame ends, every scene tile of each buffer is compared
+    // with that frame, read through the SDRAM models' backdoor.
+    SdramModel* parts[2] = {nullptr, nullptr};
+    auto tile_word = [&](uint64_t frame, int i, int j, int w) {
+        uint32_t word = 0;
+        for (int half = 0; half < 2; ++half) {
+            int n = 2 * w + half, o = i % 4;
+            int x = 4 * i + n % 4, y = 4 * j - o + n / 4;
+            uint32_t texel = 0;
+            if (y >= 0 && y < static_cast<int>(vlines)) {
+                uint32_t rgb = scene_pixel(pattern, frame, x, y);
+                texel = ((rgb >> 19) & 0x1F) << 11 | ((rgb >> 10) & 0x3F) << 5 | ((rgb >> 3) & 0x1F);
+            }
+            word |= texel << (16 * half);
+        }
+        return word;
+    };
+    auto tile_at = [&](int buffer, int i, int j, int w) {
+        int part = (i + (i >> 2) + j) & 1;
+        unsigned bank = (i >> 2) & 3, row = buffer * 193 + j, column = (((i >> 4) << 1) | ((i >> 1) & 1)) * 8 + w;
+        return parts[part]->peek(bank, row, column);
+    };
+    auto audit_frame = [&](uint64_t frame) {
+        for (int buffer = 0; buffer < 3; ++buffer) {
+            unsigned tiles = 0, good = 0, shown = 0;
+            for (int j = 0; j <= 192; ++j)
+                for (int i = 0; i < 256; ++i) {
+                    int o = i % 4;
+                    if (4 * j - o > static_cast<int>(vlines) - 1 || 4 * j - o + 3 < 0) continue;
+                    ++tiles;
+                    bool same = true;
+                    for (int w = 0; w < 8 && same; ++w) same = tile_at(buffer, i, j, w) == tile_word(frame, i, j, w);
+                    if (same) { ++good; continue; }
+                    if (shown++ >= 6 || good + 40 < tiles / 2) continue;
+                    std::string found;
+                    for (int64_t f = static_cast<int64_t>(frame); f >= static_cast<int64_t>(frame) - 3 && f >= 0; --f)
+                        for (int di = -2; di <= 2; ++di)
+                            for (int dj = -2; dj <= 2; ++dj) {
+                                bool match = true;
+                                for (int w = 0; w < 8 && match; ++w)
+                                    match = tile_at(buffer, i, j, w) == tile_word(f, i + di, j + dj, w);
+                                if (match) found += " frame " + std::to_string(f) + " tile (" + std::to_string(i + di) +
+                                                    "," + std::to_string(j + dj) + ")";
+                            }
+                    std::printf("audit: buffer %d tile (%d,%d) part %d holds%s\n", buffer, i, j,
+                                (i + (i >> 2) + j) & 1, found.empty() ? " nothing known" : found.c_str());
+                }
+            std::printf("audit: frame %llu, buffer %d: %u of %u tiles\n", (unsigned long long)frame, buffer, good,
+                        tiles);
+        }
+    };
     uint64_t scene_restart_ps = UINT64_MAX, scene_stop_ps = UINT64_MAX;
 
     DriftClock sck_clock;
@@ -154,11 +215,18 @@ int main(int argc, char** argv) {
 
     SdramTiming sdram_timing;
     SdramModel sdram_a("sdram A", sdram_timing), sdram_b("sdram B", sdram_timing);
+    parts[0] = &sdram_a;
+    parts[1] = &sdram_b;
     // Round trip from the clock ball to the data balls: output buffer, traces and input buffer (assumed).
     uint64_t round_trip_ps = static_cast<uint64_t>(settings.number("sdram_round_trip_ns", 3.0) * kNs);
 
     LvdsReceiver left("left panel", timing), right("right panel", timing);
     Timers timers;
+    if (audit)
+        scene.on_frame_end = [&](uint64_t frame, uint64_t t) {
+            reference.frame_sent(frame, t);
+            timers.at(t + 500 * kUs, [&, frame]() { audit_frame(frame); });
+        };
 
     // STATE
     uint64_t now = 0;
@@ -166,7 +234,7 @@ int main(int argc, char** argv) {
     bool config_done = false;
     uint64_t config_done_ps = UINT64_MAX;
     uint64_t check_from_ps = UINT64_MAX;
-    unsigned frames_checked = 0, lines_checked = 0, lines_matched = 0;
+    unsigned frames_checked = 0, lines_checked = 0, lines_matched = 0, lines_black = 0;
     bool final_read_queued = false;
     int64_t left_frame_index = -1;
     std::map<uint64_t, uint64_t> output_frame_start;  // output frame -> line 0 start
@@ -174,6 +242,8 @@ int main(int argc, char** argv) {
     uint64_t board_reset_until = 0;
     std::FILE* line_log = std::fopen((out_dir + "/lines.txt").c_str(), "w");
     std::FILE* schedule_log = std::fopen((out_dir + "/schedule.txt").c_str(), "w");
+    std::FILE* explain_log = std::fopen((out_dir + "/mismatches.txt").c_str(), "w");
+    unsigned explained = 0;
 
     // HOST TRAFFIC
     auto queue_config = [&](uint64_t not_before, bool with_meshes) {
@@ -325,6 +395,13 @@ int main(int argc, char** argv) {
             ++lines_checked;
             if (found[eye].matched) {
                 ++lines_matched;
+            } else if (found[eye].black) {
+                // a line that was not finished in time is shown black
+                ++lines_black;
+                char text[96];
+                std::snprintf(text, sizeof text, "eye %d line %u at %.3f us shown black", eye, line.line,
+                              line.start_ps / 1e6);
+                checks.fail("no checked line shown black", text);
             } else {
                 char text[200];
                 std::snprintf(text, sizeof text,
@@ -334,6 +411,10 @@ int main(int argc, char** argv) {
                               found[eye].got, found[eye].expected, (long long)found[eye].source_frame,
                               found[eye].serial, found[eye].world_masked, found[eye].layer_mask);
                 checks.fail("pixels bit-exact against the model", text);
+                if (explain_log && explained < 40) {
+                    ++explained;
+                    reference.explain(explain_log, eye, static_cast<int>(line.line), line.pixels, found[eye], 24);
+                }
             }
             if (line_log)
                 std::fprintf(line_log, "%d %u %.3f %d %lld %d %d %u %u\n", eye, line.line, line.start_ps / 1e6,
@@ -346,8 +427,10 @@ int main(int argc, char** argv) {
         bool frames_differ = !found[0].frame_ambiguous && !found[1].frame_ambiguous &&
                              found[0].source_frame != found[1].source_frame;
         bool poses_differ = !found[0].pose_ambiguous && !found[1].pose_ambiguous && found[0].serial != found[1].serial;
+        // the scene's mask bit says nothing on a line whose frame cannot be told
+        unsigned mask_known = (found[0].frame_ambiguous || found[1].frame_ambiguous) ? ~1u : ~0u;
         if (frames_differ || poses_differ || found[0].world_masked != found[1].world_masked ||
-            found[0].layer_mask != found[1].layer_mask) {
+            ((found[0].layer_mask ^ found[1].layer_mask) & mask_known) != 0) {
             char text[160];
             std::snprintf(text, sizeof text, "line %u: left frame %lld serial %d, right frame %lld serial %d", l.line,
                           (long long)found[0].source_frame, found[0].serial, (long long)found[1].source_frame,
@@ -618,6 +701,7 @@ int main(int argc, char** argv) {
     sdram_b.finish(now);
     if (line_log) std::fclose(line_log);
     if (schedule_log) std::fclose(schedule_log);
+    if (explain_log) std::fclose(explain_log);
 
     // RESULTS
     double wall_s = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
@@ -630,8 +714,9 @@ int main(int argc, char** argv) {
         checks.pass("run completes");
     }
     if (!config_done) checks.fail("configuration written", "the host configuration did not finish");
-    if (lines_checked == 0) checks.fail("pixels bit-exact against the model", "no line was checked");
+    if (lines_checked == lines_black) checks.fail("pixels bit-exact against the model", "no line was checked");
     else checks.pass("pixels bit-exact against the model");
+    checks.item("no checked line shown black");
     checks.item("panels within one pixel clock");
     checks.item("both eyes show one pose and one source frame");
 
@@ -672,9 +757,9 @@ int main(int argc, char** argv) {
     }
 
     std::printf("%llu evaluations, %.3f ms simulated in %.1f s (%.1f s per simulated ms), %u lines checked, "
-                "%u matched, %llu model renders\n",
+                "%u matched, %u black, %llu model renders\n",
                 (unsigned long long)evaluations, now / 1e9, wall_s, wall_s / (now / 1e9), lines_checked,
-                lines_matched, (unsigned long long)reference.renders);
+                lines_matched, lines_black, (unsigned long long)reference.renders);
     std::printf("SDRAM A: %llu activates, %llu reads, %llu writes, %llu refreshes, %llu reads of unwritten words\n",
                 (unsigned long long)sdram_a.count_activate, (unsigned long long)sdram_a.count_read,
                 (unsigned long long)sdram_a.count_write, (unsigned long long)sdram_a.count_refresh,
