@@ -166,6 +166,8 @@ class Bench {
   std::array<int, 3> sweeps_{};
   int latches_ = 0, buffer_changes_ = 0, last_buffer_ = -1;
   int reset_frame_ = -1;
+  uint64_t mismatch_clocks_ = 0;
+  bool tmr_injected_ = false;
   void reset_in_traffic();
   std::array<std::deque<Fragment>, 2> queue_;
   std::array<bool, 2> ready_{};
@@ -411,6 +413,7 @@ void Bench::observe() {
     }
   }
   if (top_->split_count != splits_seen_) splits_seen_ = top_->split_count;
+  if (top_->tmr_mismatch && !top_->rst) ++mismatch_clocks_;
 }
 
 void Bench::scan_step() {
@@ -622,6 +625,17 @@ int Bench::run() {
       inject(4, 70, 60, -1);      // single error in a check bit
       injected = 1;
     }
+    if (opt_.faults && frames_done_ == 2 && injected == 1 && scan_line_ == 5) {
+      // one copy of the scene enable, of a committed pose element and of the frame state
+      auto* root = top_->rootp;
+      root->hmd_warp__DOT__u_regs__DOT__g_layer__BRA__0__KET____DOT__u_ctrl__DOT__copy_a ^= 1;
+      root->hmd_warp__DOT__u_regs__DOT__g_pose__BRA__0__KET____DOT__u_pose__DOT__copy_a ^= 0x8000;
+      root->hmd_warp__DOT__u_frame__DOT__u_state__DOT__copy_a ^= 0x3FF0ull;
+      injected = 2;
+      tmr_injected_ = true;
+      top_->eval();
+      if (top_->tmr_mismatch) ++mismatch_clocks_;
+    }
     tick();
   }
 
@@ -671,6 +685,11 @@ int Bench::run() {
               (unsigned long long)splits_seen_, (unsigned long long)model_splits_,
               (unsigned long long)fragments_);
   if (errors) ++failures_;
+  if (mismatch_clocks_ != (tmr_injected_ ? 1u : 0u)) {
+    std::printf("FAIL %s: triplicated copies disagreed on %llu clocks\n", opt_.name.c_str(),
+                (unsigned long long)mismatch_clocks_);
+    ++failures_;
+  }
   if (underruns_ || overwrites_ || age_violations_) ++failures_;
   if (lines_checked_[0] < expect_lines || lines_checked_[1] < expect_lines) ++failures_;
   if (splits_seen_ != model_splits_) ++failures_;

@@ -1,3 +1,4 @@
 `verilator_config
 public_flat_rw -module "hmd_dpram" -var "mem"
 lint_off -rule UNUSEDPARAM -file "*/rtl/common/hmd_pkg.sv"
+public_flat_rw -module "hmd_tmr_reg" -var "copy_a"
