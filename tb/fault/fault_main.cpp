@@ -1147,6 +1147,10 @@ int main(int argc, char** argv) {
         return 1;
     }
     mkdir(fault::settings.out_dir.c_str(), 0755);
+    // results of an earlier run in the same folder would be taken for this run's
+    for (size_t c = 0; c < fault::children.size(); ++c)
+        for (const char* suffix : {".bin", ".end", ".log"})
+            std::remove((fault::settings.out_dir + "/child_" + std::to_string(c) + suffix).c_str());
     CaseSettings case_settings;
     if (!case_settings.load(fault::settings.case_dir + "/case.txt")) {
         std::printf("FAIL cannot read %s/case.txt\n", fault::settings.case_dir.c_str());
