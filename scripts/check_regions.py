@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Checks that every copy of a triplicated flop lies in its own region of flow/regions.py.
 
-Usage: check_regions.py SYNTH.json ROUTED.json [REGIONS.py]
-
 The copies are found in the synthesized netlist, where every name of a net is kept, and
-located in the placed netlist that nextpnr writes with --write.
+located in the placed netlist that nextpnr writes with --write. With --timing, the latest
+arrival at the copies' data inputs is listed per clock from a report written with
+--report and --detailed-timing-report.
 """
+import argparse
 import collections
 import json
 import re
@@ -118,16 +119,39 @@ def inside(box, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
+def arrivals(path, copies):
+    """Clock -> latest arrival in ns at each copy's data input."""
+    try:
+        nets = json.loads(Path(path).read_text())["detailed_net_timings"]
+    except (OSError, ValueError, KeyError) as err:
+        raise RegionError(f"no detailed timing report: {err}")
+    found = collections.defaultdict(list)
+    for net in nets:
+        for sink in net["endpoints"]:
+            if sink["cell"] in copies and sink["port"] in ("DI", "M"):
+                clock = re.sub(r"^(posedge|negedge) (\$glbnet\$)?", "", sink["event"])
+                found[clock].append(max(sink["delay"]))
+    if not found:
+        raise RegionError(f"{path} times no copy input")
+    return found
+
+
 def main():
-    if len(sys.argv) not in (3, 4):
-        sys.exit(__doc__)
-    table = sys.argv[3] if len(sys.argv) > 3 else Path(__file__).resolve().parent.parent / "flow" / "regions.py"
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("synth", help="synthesized netlist (yosys JSON)")
+    parser.add_argument("routed", help="placed netlist (nextpnr --write)")
+    parser.add_argument("table", nargs="?", default=Path(__file__).resolve().parent.parent / "flow" / "regions.py",
+                        help="region table, flow/regions.py by default")
+    parser.add_argument("--timing", help="nextpnr report written with --detailed-timing-report")
+    args = parser.parse_args()
+
     errors = []
     try:
-        regions, copy_region, guard = load_regions(table)
+        regions, copy_region, guard = load_regions(args.table)
         check_separation(regions, copy_region, guard, errors)
-        copies, unnamed = find_copies(top_module(sys.argv[1]))
-        placed = top_module(sys.argv[2])["cells"]
+        copies, unnamed = find_copies(top_module(args.synth))
+        placed = top_module(args.routed)["cells"]
+        timing = arrivals(args.timing, copies) if args.timing else {}
     except RegionError as err:
         sys.exit(f"regions: FAIL, {err}")
     if not copies:
@@ -162,6 +186,10 @@ def main():
         spread.sort()
         print(f"regions: distance between the copies of a bit, tiles: median {spread[len(spread) // 2]}, "
               f"largest {spread[-1]}")
+    for clock, times in sorted(timing.items()):
+        times.sort()
+        print(f"regions: {clock} arrival at {len(times)} copy inputs, ns: median {times[len(times) // 2]:.2f}, "
+              f"99% {times[int(0.99 * len(times))]:.2f}, latest {times[-1]:.2f}")
     if errors:
         for line in errors[:40]:
             print("regions:", line)
@@ -171,4 +199,5 @@ def main():
     print("regions: PASS")
 
 
-main()
+if __name__ == "__main__":
+    main()
