@@ -84,7 +84,7 @@ module hmd_warp
   assign bus_rdata = regs_rdata | mesh_rdata;
 
   // MESHES
-  logic [1:0]                  mesh_req, mesh_grant, mesh_rvalid, double_err;
+  logic [1:0]                  mesh_req, mesh_lost, mesh_rvalid, double_err;
   logic [1:0][1:0]             mesh_color;
   logic [1:0][9:0]             mesh_node;
   logic [1:0][MESH_CODE_W-1:0] mesh_code;
@@ -92,7 +92,7 @@ module hmd_warp
   hmd_warp_mesh u_mesh (
     .clk, .rst, .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .rdata(mesh_rdata),
     .pose_req(mesh_req), .pose_color(mesh_color), .pose_node(mesh_node),
-    .pose_grant(mesh_grant), .pose_rvalid(mesh_rvalid), .pose_rdata(mesh_code),
+    .pose_lost(mesh_lost), .pose_rvalid(mesh_rvalid), .pose_rdata(mesh_code),
     .pose_double_err(double_err),
     .corrected_count(mesh_corrected), .uncorrectable_count(mesh_uncorrectable), .fault,
     .scrub_wrap(), .mismatch(mismatches[1])
@@ -126,7 +126,7 @@ module hmd_warp
       .scan_line, .scan_rel, .scan_parity, .ready(eye_ready[e]),
       .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy,
       .mesh_req(mesh_req[e]), .mesh_color(mesh_color[e]), .mesh_node(mesh_node[e]),
-      .mesh_grant(mesh_grant[e]), .mesh_rvalid(mesh_rvalid[e]), .mesh_rdata(mesh_code[e]),
+      .mesh_lost(mesh_lost[e]), .mesh_rvalid(mesh_rvalid[e]), .mesh_rdata(mesh_code[e]),
       .double_err(double_err[e]),
       .frag_valid(frag_valid[e]), .frag_ready(frag_ready[e]),
       .frag_win_x(frag_win_x[e]), .frag_win_y(frag_win_y[e]), .frag_win_en(frag_win_en[e]),

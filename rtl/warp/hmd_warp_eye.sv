@@ -26,7 +26,7 @@ module hmd_warp_eye
   output logic                   mesh_req,
   output logic [1:0]             mesh_color,
   output logic [9:0]             mesh_node,
-  input  logic                   mesh_grant,
+  input  logic                   mesh_lost,
   input  logic                   mesh_rvalid,
   input  logic [MESH_CODE_W-1:0] mesh_rdata,
   output logic                   double_err,
@@ -141,7 +141,7 @@ module hmd_warp_eye
     .clk, .rst,
     .start(node_start), .line(node_line), .buffer(buffers.write_ptr), .pose(line_pose),
     .proj_f, .proj_cx, .proj_cy, .busy(pose_busy), .done(pose_done),
-    .mesh_req, .mesh_color, .mesh_node, .mesh_grant, .mesh_rvalid, .mesh_rdata, .double_err,
+    .mesh_req, .mesh_color, .mesh_node, .mesh_lost, .mesh_rvalid, .mesh_rdata, .double_err,
     .point_we, .point_addr(point_waddr), .point_data(point_wdata), .point_valid(point_wvalid),
     .mismatch(mismatches[1])
   );

@@ -17,7 +17,7 @@ module hmd_warp_mesh
   input  logic [1:0]                  pose_req,
   input  logic [1:0][1:0]             pose_color,
   input  logic [1:0][9:0]             pose_node,
-  output logic [1:0]                  pose_grant,
+  output logic [1:0]                  pose_lost,      // the request of the last clock lost to the host
   output logic [1:0]                  pose_rvalid,
   output logic [1:0][MESH_CODE_W-1:0] pose_rdata,
   input  logic [1:0]                  pose_double_err,
@@ -74,7 +74,7 @@ module hmd_warp_mesh
 
   // SCRUBBER STATE
   typedef enum logic [2:0] {
-    SCRUB_WAIT, SCRUB_READ, SCRUB_DATA, SCRUB_DECODE, SCRUB_CHECK, SCRUB_WRITE
+    SCRUB_WAIT, SCRUB_READ, SCRUB_DATA, SCRUB_COPY, SCRUB_DECODE, SCRUB_CHECK, SCRUB_WRITE
   } scrub_state_t;
 
   typedef struct packed {
@@ -105,6 +105,8 @@ module hmd_warp_mesh
 
   assign host_read      = bus_rd && host_hit;
   assign scrub_read_req = scrub.state == SCRUB_READ;
+
+  logic [1:0] pose_grant;
 
   always_comb begin
     pose_grant       = '0;
@@ -160,40 +162,57 @@ module hmd_warp_mesh
   end
 
   // READ RETURN
-  logic [1:0] pose_color_q [2];
+  // Every block RAM output is registered next to its RAM, because the output is
+  // slow and the six stores lie apart. Pose and scrub reads take that copy.
+  logic [5:0][MESH_CODE_W-1:0] ram_q;
+  logic [1:0]                  pose_granted;
+  logic [1:0][1:0]             pose_color_q, pose_color_qq;
 
   always_ff @(posedge clk) begin
+    ram_q <= ram_rdata;
     for (int e = 0; e < 2; e++) begin
-      pose_rvalid[e]  <= pose_grant[e];
-      pose_color_q[e] <= pose_color[e];
+      pose_granted[e]  <= pose_grant[e];
+      pose_lost[e]     <= pose_req[e] && !pose_grant[e];
+      pose_rvalid[e]   <= pose_granted[e];
+      pose_color_q[e]  <= pose_color[e];
+      pose_color_qq[e] <= pose_color_q[e];
     end
-    if (rst) pose_rvalid <= '0;
+    if (rst) begin
+      pose_granted <= '0;
+      pose_lost    <= '0;
+      pose_rvalid  <= '0;
+    end
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_pose_data
-    assign pose_rdata[e] = ram_rdata[3 * e + pose_color_q[e]];
+    assign pose_rdata[e] = ram_q[3 * e + pose_color_qq[e]];
   end
 
-  // Host reads return the stored data bits without correction. The block RAM
-  // output is slow, so the word is picked by a one-hot AND-OR of depth three.
-  logic [5:0][2:0] host_pick;
+  // Host reads return the stored data bits without correction. Each store
+  // registers its own pick, and the answer is the OR of the six registers.
+  logic [5:0][2:0]  host_pick;
+  logic [5:0][17:0] host_word_q;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 6; m++)
       for (int w = 0; w < 3; w++)
         host_pick[m][w] <= host_read && host_mesh == 3'(m) && host_word == 2'(w)
                            && host_node < 10'(NODES);
-    if (rst) host_pick <= '0;
+    for (int m = 0; m < 6; m++)
+      host_word_q[m] <= (ram_rdata[m][17:0] & {18{host_pick[m][0]}})
+                        | (ram_rdata[m][35:18] & {18{host_pick[m][1]}})
+                        | (ram_rdata[m][53:36] & {18{host_pick[m][2]}});
+    if (rst) begin
+      host_pick   <= '0;
+      host_word_q <= '0;
+    end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     logic [17:0] word;
     word = '0;
-    for (int m = 0; m < 6; m++)
-      for (int w = 0; w < 3; w++)
-        word = word | (ram_rdata[m][18 * w +: 18] & {18{host_pick[m][w]}});
-    rdata <= 32'(word);
-    if (rst) rdata <= '0;
+    for (int m = 0; m < 6; m++) word = word | host_word_q[m];
+    rdata = 32'(word);
   end
 
   // SCRUB CHECK
@@ -202,7 +221,7 @@ module hmd_warp_mesh
   logic                   scrub_single, scrub_double;
 
   always_ff @(posedge clk)
-    if (scrub.state == SCRUB_DATA) scrub_raw <= ram_rdata[scrub.mesh];
+    if (scrub.state == SCRUB_COPY) scrub_raw <= ram_q[scrub.mesh];
 
   hmd_secded_dec #(.K(MESH_DATA_W)) u_scrub_dec (
     .code(scrub_raw), .data(scrub_data), .single_err(scrub_single), .double_err(scrub_double)
@@ -243,7 +262,8 @@ module hmd_warp_mesh
         if (scrub.timer == 5'(SCRUB_INTERVAL - 1)) scrub_next.state = SCRUB_READ;
       end
       SCRUB_READ:  if (scrub_granted) scrub_next.state = SCRUB_DATA;
-      SCRUB_DATA:   scrub_next.state = SCRUB_DECODE;
+      SCRUB_DATA:   scrub_next.state = SCRUB_COPY;
+      SCRUB_COPY:   scrub_next.state = SCRUB_DECODE;
       SCRUB_DECODE: scrub_next.state = SCRUB_CHECK;
       SCRUB_CHECK: begin
         if (scrub_single_q && !scrub_double_q) scrub_next.state = SCRUB_WRITE;

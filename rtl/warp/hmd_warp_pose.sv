@@ -18,7 +18,7 @@ module hmd_warp_pose
   output logic                   mesh_req,
   output logic [1:0]             mesh_color,
   output logic [9:0]             mesh_node,
-  input  logic                   mesh_grant,
+  input  logic                   mesh_lost,
   input  logic                   mesh_rvalid,
   input  logic [MESH_CODE_W-1:0] mesh_rdata,
   output logic                   double_err,
@@ -38,28 +38,31 @@ module hmd_warp_pose
   } item_t;
 
   // READ SEQUENCE
-  // The line ends a fixed time after its last read, so no pipeline upset can hang it.
-  localparam int DRAIN = 28;
+  // A read is offered every other clock. The clock after it tells whether the host
+  // took the port, and a lost read is offered again. The line ends a fixed time
+  // after its last read, so no pipeline upset can hang it.
+  localparam int DRAIN = 34;
 
   typedef struct packed {
     logic       running;
     logic       busy;
+    logic       waiting;    // the clock after an offer
     logic [1:0] color;
     logic [5:0] column;
     logic       bottom;
-    logic [4:0] drain;
+    logic [5:0] drain;
   } seq_t;
 
   seq_t       seq, seq_next;
-  logic       hold;
   logic [9:0] row_base;
+  logic [9:0] node_q;
   logic [4:0] frac_y;
   logic       target;
   logic       issue_last;
 
-  assign mesh_req   = seq.running && !hold;
+  assign mesh_req   = seq.running && !seq.waiting;
   assign mesh_color = seq.color;
-  assign mesh_node  = row_base + (seq.bottom ? 10'd33 : 10'd0) + 10'(seq.column);
+  assign mesh_node  = node_q;
   assign issue_last = seq.color == 2'd2 && seq.column == 6'd32 && seq.bottom;
   assign busy       = seq.busy;
   assign done       = seq.busy && !seq.running && seq.drain == '0;
@@ -69,7 +72,8 @@ module hmd_warp_pose
     if (start) begin
       seq_next = '{running: 1'b1, busy: 1'b1, default: '0};
     end else if (seq.running) begin
-      if (mesh_req && mesh_grant) begin
+      seq_next.waiting = !seq.waiting;
+      if (seq.waiting && !mesh_lost) begin
         seq_next.bottom = !seq.bottom;
         if (seq.bottom) begin
           if (seq.column == 6'd32) begin
@@ -81,7 +85,7 @@ module hmd_warp_pose
         end
         if (issue_last) begin
           seq_next.running = 1'b0;
-          seq_next.drain   = 5'(DRAIN);
+          seq_next.drain   = 6'(DRAIN);
         end
       end
     end else if (seq.busy) begin
@@ -94,14 +98,15 @@ module hmd_warp_pose
     .clk, .rst, .en(1'b1), .d(seq_next), .q(seq), .mismatch(mismatch)
   );
 
+  // The node address follows the sequence a clock later, in a plain register.
   always_ff @(posedge clk) begin
-    hold <= mesh_req && mesh_grant;
     if (start) begin
       row_base <= 10'({line[9:5], 5'b0}) + 10'(line[9:5]);
       frac_y   <= line[4:0];
       target   <= buffer;
     end
-    if (rst) hold <= 1'b0;
+    if (start) node_q <= 10'({line[9:5], 5'b0}) + 10'(line[9:5]);
+    else       node_q <= row_base + (seq_next.bottom ? 10'd33 : 10'd0) + 10'(seq_next.column);
   end
 
   // NODE DECODE
@@ -115,24 +120,47 @@ module hmd_warp_pose
   assign read_item = '{rotated: 1'b0, bottom: seq.bottom, color: seq.color,
                        column: seq.column};
 
-  item_t granted_item;
+  item_t granted_item, check_item;
+  logic  check_valid;
+  logic [MESH_CODE_W-1:0] check_code, recoded;
+  logic [6:0]             check_bits;
+  logic                   check_parity;
+
   always_ff @(posedge clk) begin
-    if (mesh_req && mesh_grant) granted_item <= read_item;
+    if (mesh_req) granted_item <= read_item;
     if (mesh_rvalid) raw_item <= granted_item;
     raw_valid <= mesh_rvalid;
     raw_code  <= mesh_rdata;
     if (rst) raw_valid <= 1'b0;
   end
 
-  hmd_secded_dec #(.K(MESH_DATA_W)) u_dec (
-    .code(raw_code), .data(node_data), .single_err(node_single), .double_err(node_double)
-  );
+  // The decode is split over two clocks: check bits and parity, then the correction.
+  hmd_secded_enc #(.K(MESH_DATA_W)) u_recode (.data(raw_code[MESH_DATA_W-1:0]), .code(recoded));
 
   always_ff @(posedge clk) begin
-    node_valid <= raw_valid;
-    if (raw_valid) node_item <= raw_item;
-    double_err <= raw_valid && node_double;
-    if (raw_valid) begin
+    check_valid  <= raw_valid;
+    check_item   <= raw_item;
+    check_code   <= raw_code;
+    check_bits   <= recoded[MESH_DATA_W +: 7] ^ raw_code[MESH_DATA_W +: 7];
+    check_parity <= ^raw_code;
+    if (rst) check_valid <= 1'b0;
+  end
+
+  always_comb begin
+    node_data = check_code[MESH_DATA_W-1:0];
+    for (int d = 0; d < MESH_DATA_W; d++)
+      if (check_parity && check_bits == 7'(hmd_pkg::secded_position(d)))
+        node_data[d] = !check_code[d];
+  end
+
+  assign node_single = check_parity;
+  assign node_double = !check_parity && check_bits != '0;
+
+  always_ff @(posedge clk) begin
+    node_valid <= check_valid;
+    if (check_valid) node_item <= check_item;
+    double_err <= check_valid && node_double;
+    if (check_valid) begin
       node_d[0] <= node_data[17:0];
       node_d[1] <= node_data[35:18];
       node_d[2] <= node_data[53:36];
@@ -252,8 +280,9 @@ module hmd_warp_pose
   logic signed [34:0] c2_product [2];
   logic signed [17:0] c3_c [2];
   logic signed [18:0] c2b_offset [2];
-  proj_t              q1, q2, q3, c1, c2, c2b, c3;
-  logic [6:0]         q_valid;
+  logic signed [19:0] c2c_sum [2];
+  proj_t              q1, q2, q3, c1, c2, c2b, c2c, c3;
+  logic [7:0]         q_valid;
 
   always_ff @(posedge clk) begin
     q1      <= p5;
@@ -283,11 +312,15 @@ module hmd_warp_pose
     c2b <= c2;
     for (int a = 0; a < 2; a++) c2b_offset[a] <= 19'((c2_product[a] + 35'sd32768) >>> 16);
 
-    c3 <= c2b;
-    c3_c[0] <= sat18(48'(proj_cx) + 48'(c2b_offset[0]));
-    c3_c[1] <= sat18(48'(proj_cy) + 48'(c2b_offset[1]));
+    c2c <= c2b;
+    c2c_sum[0] <= 20'(proj_cx) + 20'(c2b_offset[0]);
+    c2c_sum[1] <= 20'(proj_cy) + 20'(c2b_offset[1]);
 
-    q_valid <= {q_valid[5:0], p_valid[4]};
+    c3 <= c2c;
+    c3_c[0] <= sat18(48'(c2c_sum[0]));
+    c3_c[1] <= sat18(48'(c2c_sum[1]));
+
+    q_valid <= {q_valid[6:0], p_valid[4]};
     if (rst) q_valid <= '0;
   end
 
@@ -312,11 +345,11 @@ module hmd_warp_pose
 
   // The product with the 5-bit weight is a three-level adder tree.
   always_ff @(posedge clk) begin
-    if (q_valid[6]) begin
+    if (q_valid[7]) begin
       history[0] <= current;
       history[1] <= history[0];
     end
-    v_valid[0] <= q_valid[6] && c3.item.bottom;
+    v_valid[0] <= q_valid[7] && c3.item.bottom;
     v_item[0]  <= c3.item;
     v_ok[0]    <= current.ok && history[1].ok;
     v1_top[0]  <= history[1].u;

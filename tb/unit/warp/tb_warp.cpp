@@ -61,6 +61,7 @@ struct Options {
   int stall_length = 300;
   bool invalid_nodes = false;
   int model_alpha = -1;
+  int host_reads = 0;         // clocks between mesh reads of the host during frames
   int reset_line = -1;        // reset the unit at this line of the second frame
   bool no_ack = false;        // the frame buffer manager never answers
   bool same_buffer = false;   // every latch returns buffer 0       // a wrong model register, to see the check fail
@@ -167,6 +168,7 @@ class Bench {
   int latches_ = 0, buffer_changes_ = 0, last_buffer_ = -1;
   int reset_frame_ = -1;
   uint64_t mismatch_clocks_ = 0;
+  uint64_t host_reads_ = 0, lost_reads_ = 0;
   bool tmr_injected_ = false;
   void reset_in_traffic();
   std::array<std::deque<Fragment>, 2> queue_;
@@ -414,6 +416,7 @@ void Bench::observe() {
   }
   if (top_->split_count != splits_seen_) splits_seen_ = top_->split_count;
   if (top_->tmr_mismatch && !top_->rst) ++mismatch_clocks_;
+  lost_reads_ += __builtin_popcount(top_->rootp->hmd_warp__DOT__u_mesh__DOT__pose_lost);
 }
 
 void Bench::scan_step() {
@@ -617,6 +620,21 @@ int Bench::run() {
     top_->sweep_busy = (sweep_left_[0] > 0) | ((sweep_left_[1] > 0) << 1) |
                        ((sweep_left_[2] > 0) << 2);
 
+    // host reads of mesh words while the pose units read the same stores
+    if (opt_.host_reads > 0 && now_ % opt_.host_reads == 0) {
+      std::uniform_int_distribution<int> pick(0, 6 * 825 * 3 - 1);
+      const int r = pick(rng_);
+      const int mesh = r / (825 * 3), node = (r / 3) % 825, word = r % 3;
+      const picture::Node& n = models_[0].node(mesh, node);
+      const int32_t want = (word == 0 ? n.dx : word == 1 ? n.dy : n.dz) & 0x3FFFF;
+      const uint32_t got = read(0x1000 + 0x1000 * mesh + 4 * node + word);
+      ++host_reads_;
+      if (got != uint32_t(want)) {
+        std::printf("FAIL %s: mesh %d node %d word %d read %05x want %05x\n", opt_.name.c_str(),
+                    mesh, node, word, got, want);
+        ++failures_;
+      }
+    }
     if (opt_.reset_line >= 0 && frames_done_ == 2 && reset_frame_ < 0 &&
         scan_line_ == opt_.reset_line && scan_count_ == 700)
       reset_in_traffic();
@@ -697,6 +715,12 @@ int Bench::run() {
     std::printf("FAIL %s: commits stopped but no line was world-masked\n", opt_.name.c_str());
     ++failures_;
   }
+  if (opt_.host_reads > 0) {
+    std::printf("%s: %llu host mesh reads during frames, %llu pose reads offered again\n",
+                opt_.name.c_str(), (unsigned long long)host_reads_,
+                (unsigned long long)lost_reads_);
+    if (lost_reads_ == 0) ++failures_;
+  }
   std::printf("%s: %s\n", opt_.name.c_str(), failures_ ? "FAILED" : "passed");
   return failures_ ? 1 : 0;
 }
@@ -715,6 +739,7 @@ int main(int argc, char** argv) {
     else if (arg == "--pose-stop") opt.pose_stop = std::stoi(next());
     else if (arg == "--ready") opt.ready = std::stod(next());
     else if (arg == "--latency") opt.latency_max = std::stoi(next());
+    else if (arg == "--host-reads") opt.host_reads = std::stoi(next());
     else if (arg == "--reset-line") opt.reset_line = std::stoi(next());
     else if (arg == "--no-ack") opt.no_ack = true;
     else if (arg == "--same-buffer") opt.same_buffer = true;

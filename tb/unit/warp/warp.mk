@@ -11,7 +11,7 @@ WARP_JOBS ?= 2
 
 # name and arguments of each case
 WARP_CASES := \
-  basic:--frames,3 \
+  basic:--frames,3,--host-reads,37 \
   stalls:--frames,2,--ready,0.9,--latency,300,--seed,7 \
   zoom:--frames,2,--zoom,2.6,--spread,0.01,--ready,1,--stall-every,0 \
   stale:--frames,4,--pose-stop,1 \
