@@ -1,0 +1,234 @@
+Tile cache protocol
+===================
+
+Each stored layer has one directory, shared by both eyes, and one data store
+per eye. The directory lives in ``clk_warp``. Fills are written into both
+eyes' stores from ``clk_mem``. The two sides exchange only miss requests
+(SECDED words through an asynchronous FIFO per part) and one completion count
+per part (gray code through three voted synchronizer chains). This note fixes
+the rules that doc/formats.rst leaves to the cache, and records the two Murphi
+models in formal/ that check them.
+
+Tables
+------
+
+=================  =========  ==================================================
+Table              Domain     Contents
+=================  =========  ==================================================
+tag                warp       per slot: valid, buffer, ``i[7:1]``, ``j[7:1]``,
+                              miss number, parity over all of them
+stamp              warp       per slot and eye: 9-bit fragment number, parity
+issued (eye)       warp       fragments that passed the tag read, TMR
+consumed (eye)     warp       fragments that left the cache, TMR
+issued (part)      warp       miss requests sent to the part, 8 bits, TMR
+completed (part)   mem        fills of the part written to both stores, 8 bits,
+                              TMR, seen in ``clk_warp`` through the gray crossing
+epoch              mem        2 bits, TMR, sent back with the completion count
+=================  =========  ==================================================
+
+The tag bank ``(i mod 2, j mod 2)`` supplies ``i[0]`` and ``j[0]``, so a tag
+word is 26 bits. A slot's miss number is the part's issued count after its
+request. A slot counts as pending while its miss number lies in the window
+``(completed, issued]`` of its part.
+
+Fragment path
+-------------
+
+A fragment of an eye passes four stages:
+
+#. Accept. The window is split into at most four tiles, one per tag bank, and
+   the set of each is formed.
+#. L1, the tag read. Each eye reads its own copy of the tag banks. A tile hits
+   when a valid tag with the latched buffer, ``i`` and ``j`` has good parity.
+   When L1 moves on, the fragment takes the number ``issued + 1`` of its eye,
+   and the stamp of every hit slot is written with it in the same clock.
+#. L2, allocation. One allocator serves both eyes, one missing tile a clock,
+   with the eyes in turn. It takes the lowest way of the set that neither eye
+   uses, writes the tag with the new miss number, writes the stamp, and sends
+   the request. When every tile of the fragment has a slot, the fragment
+   enters its eye's queue.
+#. Queue and output. The head of the queue waits until the completion count
+   of every part it depends on has reached its need, then reads the 16 banks.
+   It counts as consumed when ``win_valid`` and ``win_ready`` are both high.
+
+A slot is in use by an eye while its stamp lies in ``(consumed, issued]`` of
+that eye. A stamp that fell out of the window long ago can come back into it
+when the 9-bit number wraps, which only makes a free slot look busy.
+
+Decided rules
+-------------
+
+* Need. A fragment that misses in part ``p``, or hits a pending slot of part
+  ``p``, waits until completed reaches the part's issued count at the moment
+  it enters the queue. This is at least the miss number it depends on, so a
+  merge with the other eye's pending miss waits for that miss or a later one
+  of the same part. Every entry stores the need of both parts whether it
+  depends on them or not.
+* Wrap limit. The allocator sends no request to part ``p`` when the part would
+  then have 128 or more misses outstanding, or when issued would pass the
+  stored need of either eye's queue head by 128 or more. Needs are stored in
+  queue order and never decrease, so every queued need then lies within half
+  the 8-bit range of the completion count, and the head check
+  ``(completed - need) mod 256 < 128`` never wraps.
+* L1 stall. L1 holds while either eye's L2 holds a miss in a set that L1 reads.
+  Without it a tag read in the clock of an allocation hits the way being
+  replaced. The RTL holds L1 while either L2 holds any unresolved miss, which
+  covers the modelled rule, and so no stamp or tag is ever written by L1 and
+  the allocator in the same clock.
+* Stalled fragment. When the allocator tests whether an eye uses a way, the
+  number of that eye's L2 fragment is left out if the fragment has no hit in
+  that set. Such a fragment refers to none of the set's ways. Without this
+  rule a stale stamp equal to the stalled fragment's own number holds the way
+  busy forever, because the stalled fragment keeps the window from moving.
+* Two eyes missing the same tile. A fragment in L2 does not look at tags
+  again, so two eyes that miss one tile in nearby clocks can allocate it
+  twice. Both copies are filled with the same data. The lookup takes the
+  lowest matching way, and the other copy ages out.
+* Fill order. A fill is written to both eyes' stores word by word, and the
+  completion count of its part is incremented in the clock after its last
+  word. A request, every fill word and the count increment are dropped when
+  their epoch differs from the current one.
+* Latch. The warp requests a latch only after the last fragment of the frame
+  has left both queues. On ``sweep_start`` the cache takes ``latch_buffer`` as
+  the layer's buffer, holds ``frag_ready`` low until L1 and L2 are empty, and
+  clears every tag, one set of every way and bank a clock. ``sweep_busy`` is
+  high from ``sweep_start`` until the last set is cleared. The warp asserts
+  ``sweep_start`` after every latch that changes the index and after each
+  reset.
+* Parity. A tag with bad parity never hits, so the tile is allocated again in
+  another way, and the bad way is replaced once neither eye uses it. A stamp
+  with bad parity makes its slot count as in use until that eye has nothing
+  queued. A texel with bad parity at the read stage is refetched in place and
+  the read is replayed. The allocator sends the request for the same slot and
+  tile, rewrites the tag with the new miss number, and sets a read guard (slot,
+  part, miss number). Until the count of that part reaches the guard's number,
+  no eye issues a read that touches the slot. The failing fragment keeps its
+  place and reads again after the fill. Only one refetch is open at a time. A
+  queued fragment of the other eye would otherwise read the slot while the
+  fill rewrites it, so the guard is what keeps a rewrite of a slot in use safe.
+  Going back through L1 with a new way instead can deadlock, because the head
+  may need a way of a set that its own queued followers hold.
+
+Resets
+------
+
+Each side's reset is brought into the other domain through
+``hmd_reset_sync``, which asserts at once and releases after three clocks.
+
+* The mem side of the cache is held in reset by ``clk_mem`` reset and by the
+  synchronized ``clk_warp`` reset. While in reset it offers no request, drops
+  every fill word and clears the completion counts. At its release it advances
+  the epoch by one. A ``clk_mem`` reset also clears the epoch, together with
+  the port, so no fill of an older epoch remains.
+* The directory is held in reset by ``clk_warp`` reset and by the synchronized
+  mem side reset, and it is released three ``clk_warp`` clocks after the mem
+  side, with the epoch taken from the completion crossing. While in reset it
+  clears every tag (the sweep), sets both parts' issued counts to 0, and holds
+  ``frag_ready`` low.
+* After a ``clk_mem`` reset alone, every fragment already accepted (in L1, L2,
+  the queue or the output) leaves in order with ``win_masked`` set for the
+  layer and without waiting for a fill. Their slots stay in use until they
+  leave, so none is reused under them.
+* A ``clk_warp`` reset clears the queues as well. The port may still return
+  fills of requests accepted before it. They carry the old epoch and are
+  dropped.
+
+Models
+------
+
+Both models are run by ``make model``, which fails when rumur is missing,
+when a model reports an error, when a verifier runs past five minutes, or
+when a mutant passes. Each verifier is generated with one thread and built
+with ``-O2 -mcx16``. Counts, fragment numbers and epochs are shifted after
+every rule so that only their differences are stored, and fields of idle
+entries are undefined.
+
+The message model (formal/cache_messages.m) has two eyes, two parts, two
+slots, two tiles (one per part), two buffers, a queue of two fragments per
+eye, a miss FIFO and a port of one request per part, completion counts modulo
+6, fragment numbers modulo 3 and one reset of each domain. Its rules are
+lookup hit (with merge), lookup miss, release, accept request, fill, fill
+done, completion sync, publish, latch with sweep, both resets and the staged
+releases. An unexpected fill or completion is an assertion. It checks
+ownership at every allocation, data at every release (buffer, tile and frame
+contents), order, stuck states, and that the queues can always drain once
+resets stop. It leaves out parity errors, the pipeline timing (a lookup is
+one step) and a fragment that spans several tiles.
+
+The pipeline model (formal/cache_pipeline.m) is one set of two ways, two tiles
+in two parts, both eyes with L1, L2, a queue of one and the output register,
+the shared allocator, at most one outstanding fill per part, completion counts
+modulo 4 and fragment numbers modulo 4. Each rule is one clock with the
+fragment offered to each eye, a shared ``win_ready`` and a fill on each part as
+inputs. It checks ownership, data and order as above, and that every fragment
+can always leave. It leaves out resets, the sweep, parity errors, several tag
+banks and a third tile (three tiles did not finish in five minutes).
+
+Results of ``make -j2 model`` (run of runs/model-protocol.md):
+
+=====================  ===========  =========  ========  ===========================================
+Model                  Expected     States     Seconds   Result
+=====================  ===========  =========  ========  ===========================================
+cache_messages         pass         1,225,530  176       no error
+cache_pipeline         pass         510,191    145       no error
+no_epoch_check         fail         808        0         fill for a slot that expects no fill
+no_alloc_stall         fail         57,799     4         fragment read a tile it did not ask for
+stalled_in_window      fail         515,447    137       liveness: every fragment leaves
+=====================  ===========  =========  ========  ===========================================
+
+The mutants are listed in formal/mutants.txt. Each is its model with one
+constant changed.
+
+Counterexamples
+---------------
+
+Each is replayed by the cache unit testbench from tests/cases/protocol/.
+
+#. Completion of a stale fill (message model, first version). A fill was
+   written before a ``clk_warp`` reset and its completion arrived after the
+   mem side released, when the count had been cleared. The count then passed
+   the directory's issued count, so a later fragment would have been released
+   before its own fill. Fix: the epoch is checked again at the count
+   increment. Case ``stale_fill_done.txt``.
+#. Stale fill into a reallocated slot (mutant ``no_epoch_check``). A request
+   accepted by the port before a ``clk_warp`` reset returns after the
+   directory has given its slot to another tile. Case ``stale_fill_slot.txt``.
+#. Hit on a way being replaced (mutant ``no_alloc_stall``). Both eyes read the
+   tag of a way in L1 in the clock the allocator replaces it for the other
+   tile. They stamp the way too late and read the other tile. Case
+   ``hit_during_allocation.txt``.
+#. Stale stamp holds a set (pipeline model, first version, mutant
+   ``stalled_in_window``). Both eyes stall in L2 on a miss in one set, and
+   each way carries an old stamp of one eye equal to that eye's stalled
+   number. Both ways look busy for ever. With four ways two eyes can block at
+   most two, so the scene configuration cannot hang, but the rule holds for
+   any ``WAYS``. Case ``stale_stamp_window.txt``, run with ``WAYS = 2``.
+
+Trace format
+------------
+
+A case in tests/cases/protocol/ is a text file of commands, one a line, with
+``#`` comments. Every fragment's window is checked against the testbench's
+SDRAM contents, and every fragment must leave in order.
+
+==========================  ====================================================
+Command                     Action
+==========================  ====================================================
+``param WAYS n``            the case needs the build with that ``WAYS``
+``publish b``               new contents for buffer ``b``
+``latch b``                 ``latch_buffer`` = ``b``, ``sweep_start``, wait for
+                            ``sweep_busy`` low
+``frag e x y``              offer a fragment to eye ``e`` with its scene window
+                            at texel ``(x, y)``
+``frags e x y dx dy n``     ``n`` fragments, the window moving by ``(dx, dy)``
+``both x y``                the same fragment to both eyes in the same clock
+``wait n``                  ``n`` ``clk_warp`` clocks
+``drain``                   wait until every fragment has left (fails after
+                            200,000 clocks)
+``port p hold|run``         stop or resume the port of part ``p``
+``ready e 0|1``             ``win_ready`` of eye ``e``
+``reset warp|mem n``        assert the domain's reset for ``n`` of its clocks
+``flip data e b``           invert one bit of the next word that eye ``e``
+                            reads from bank ``b``
+``expect_masked e n``       the next ``n`` fragments of eye ``e`` leave masked
+==========================  ====================================================
