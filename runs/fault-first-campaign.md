@@ -114,3 +114,23 @@ and every copy completed.
   and no line yet decoded by the receivers.
 * The meshes, alert layer, tables, holding store, miss FIFOs, cache and pixel pipeline, which are
   not in the top.
+
+## With the warp in the top (07d40ab)
+
+c95a8bb put `hmd_warp` and an interim cache in the top, so the panels show a picture. The CI list
+ran again at 07d40ab, with the mesh words, node buffers and interim miss FIFO added to the target
+table (`make fault`, 208 s for the campaign, above the 3 minutes aimed at):
+
+```
+class        injections   masked detected     read    lines       pixels   failed unjudged
+secded                4        4        3      4/4        0            0        0        0
+tmr                  12       11        0        -        0            0        1        1
+unlisted              4        3        1        -        1          546        0        0
+unprotected           5        5        0      2/2        0            0        0        0
+fault-free run: 244 lines captured from the first copy on, 62141 pixels not black
+FAIL tmr persistent tmr.register t 6703.195 us TOP.hmd_top.mem_system.u_scene_writer.u_tiler.u_state.copy_a[0] bit 267 ... not reported
+```
+
+An upset of `ready_line[1]` of the left line buffer spoilt 546 pixels of one line and passed the
+line rule. No TMR or SECDED upset changed a pixel. The staging double error of the list was
+reported on this build. The full list has not run on this build.
