@@ -91,10 +91,13 @@ tmr.counter                TMR          ``FAULT_COUNT`` and underrun counters   
 tmr.crossing               TMR          chains of ``hmd_sync2_tmr``                            random
 tmr.reset                  TMR          chains of ``hmd_reset_sync``                           random
 secded.staging             SECDED       scene input staging words                              on read
+secded.mesh                SECDED       mesh words                                             on read
 unprotected.line_buffer    Unprotected  line buffer words                                      on read
 unprotected.serializer     Unprotected  panel words ahead of the gearboxes                     random
+unprotected.node_buffer    Unprotected  node buffer words of each eye                          on read
 unlisted.line_control      unlisted     line buffer completion state                           random
 unlisted.scene_messages    unlisted     scene line messages (capture to tiler)                 random
+unlisted.interim_misses    unlisted     miss words of the interim cache                        random
 unlisted.crossing          unlisted     single ``hmd_sync2`` chains                            random
 =========================  ===========  =====================================================  ==========
 
@@ -109,16 +112,16 @@ single registers.
 What is not reached
 -------------------
 
-At this revision ``hmd_top`` contains the host port, the memory system with
-the scene writer, the scanout and the panels. The warp and the tile caches
-are not instantiated, so the panels are black, every line is an underrun, and
-the pixel rule cannot show anything. The campaign fails on this with its own
-message. Neither are these stores built, so they have no group yet:
+The top now holds the host port, the memory system with the scene writer,
+the warp with its meshes and node buffers, an interim cache in place of the
+tile cache, the scanout and the panels. The mesh words (SECDED), node
+buffers (unprotected) and the interim cache's miss FIFO words (outside the
+map) have groups. These stores have none yet, because they are not built:
 
-* the meshes, alert layer, reciprocal tables and night-mode curves (SECDED);
-* the return holding store and the miss FIFO entries (SECDED);
+* the alert layer, reciprocal tables and night-mode curves (SECDED);
+* the return holding store and the SECDED miss FIFO entries;
 * the cache data words, tags, slot state and fragment queue (parity);
-* the pixel lanes, filters, node buffers and alert windows (unprotected).
+* the pixel lanes, filters and alert windows (unprotected).
 
 Each will be added to the target table and to fault.vlt when its module is in
 the top, as a required group, so that the campaign fails until it is reached.
