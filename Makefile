@@ -11,6 +11,7 @@ include optics/optics.mk
 include perf/perf.mk
 include formal/formal.mk
 include tb/tb.mk
+include tb/fault/fault.mk
 include flow/flow.mk
 include tb/unit/common/common.mk
 include tb/unit/io/io.mk
