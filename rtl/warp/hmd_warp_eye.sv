@@ -95,7 +95,7 @@ module hmd_warp_eye
     head_late    <= buffers.parity[buffers.read_ptr] == scan_parity && scan_line >= head_line;
     head_allowed <= head_line == '0
                     || $signed({2'b0, head_line}) <= 12'(scan_rel) + 12'(SCAN_AHEAD);
-    changed      <= {changed[0], buffers_next != buffers};
+    changed      <= {changed[0], node_start || pose_done || line_read || line_skip};
     if (rst) changed <= '1;
   end
 

@@ -36,10 +36,11 @@ module hmd_warp_frag
     logic signed [17:0] v;
   } point_t;
 
+  // Texel positions keep 13 bits, one more than a window, so splits see the true distance.
   typedef struct packed {
     logic               ok;
-    logic signed [11:0] x0;
-    logic signed [11:0] y0;
+    logic signed [12:0] x0;
+    logic signed [12:0] y0;
     logic [5:0]         fx;
     logic [5:0]         fy;
   } pixel_t;
@@ -146,15 +147,12 @@ module hmd_warp_frag
                                     input logic signed [18:0] du, input logic signed [18:0] dv,
                                     input logic odd, input logic ok);
     logic signed [24:0] su, sv;
-    logic signed [13:0] xi, yi;
     pixel_t px;
     su = 25'(au) + (odd ? 25'(du) : 25'sd0);
     sv = 25'(av) + (odd ? 25'(dv) : 25'sd0);
-    xi = 14'(su >>> 11);
-    yi = 14'(sv >>> 11);
     px.ok = ok;
-    px.x0 = xi < -14'sd2048 ? -12'sd2048 : 12'(xi);
-    px.y0 = yi < -14'sd2048 ? -12'sd2048 : 12'(yi);
+    px.x0 = 13'(su >>> 11);
+    px.y0 = 13'(sv >>> 11);
     px.fx = su[10:5];
     px.fy = sv[10:5];
     return px;
@@ -179,7 +177,7 @@ module hmd_warp_frag
   // LINE SEQUENCE
   logic init, advance, transition;
 
-  assign init       = state == LOAD && load_count == 4'd13;
+  assign init       = state == LOAD && load_count == 4'd14;
   assign advance    = state == RUN && s_go;
   assign transition = advance && segment_end && !s_last;
   assign line_read  = advance && s_last;
@@ -202,7 +200,7 @@ module hmd_warp_frag
         ctrl_next.color      = '0;
       end
       LOAD: begin
-        if (load_count != 4'd14) ctrl_next.load_count = load_count + 1'b1;
+        if (load_count != 4'd15) ctrl_next.load_count = load_count + 1'b1;
         if (init) begin
           ctrl_next.fetching     = 1'b1;
           ctrl_next.fetch_count  = '0;
@@ -224,14 +222,22 @@ module hmd_warp_frag
     endcase
   end
 
-  // The last point has landed two clocks after its read.
+  // Point reads land two clocks after the read, through a register behind the RAM.
+  point_t     landed;
+  logic       landed_valid, landed_to_current;
+  logic [2:0] landed_combo;
+
   always_ff @(posedge clk) begin
     return_valid      <= read_issue;
     return_combo      <= read_combo;
     return_to_current <= read_to_current;
-    if (return_valid) begin
-      if (return_to_current) current[return_combo] <= returned;
-      else                   upcoming[return_combo] <= returned;
+    landed            <= returned;
+    landed_valid      <= return_valid;
+    landed_combo      <= return_combo;
+    landed_to_current <= return_to_current;
+    if (landed_valid) begin
+      if (landed_to_current) current[landed_combo] <= landed;
+      else                   upcoming[landed_combo] <= landed;
     end
 
     if (init) begin
@@ -259,7 +265,10 @@ module hmd_warp_frag
         current[j]    <= upcoming[j];
       end
 
-    if (rst) return_valid <= 1'b0;
+    if (rst) begin
+      return_valid <= 1'b0;
+      landed_valid <= 1'b0;
+    end
   end
 
 
@@ -275,10 +284,10 @@ module hmd_warp_frag
   logic [1:0] q_color;
   logic [8:0] q_pair_index;
 
-  function automatic logic far(input logic signed [11:0] a, input logic signed [11:0] b);
-    logic signed [12:0] d;
-    d = 13'(a) - 13'(b);
-    return d > 13'sd2 || d < -13'sd2;
+  function automatic logic far(input logic signed [12:0] a, input logic signed [12:0] b);
+    logic signed [13:0] d;
+    d = 14'(a) - 14'(b);
+    return d > 14'sd2 || d < -14'sd2;
   endfunction
 
   always_comb begin
@@ -311,8 +320,8 @@ module hmd_warp_frag
   // WINDOWS AND PAYLOAD
   logic [1:0]         present;
   logic [1:0]         pair_has;
-  logic signed [11:0] win_x [2];
-  logic signed [11:0] win_y [2];
+  logic signed [12:0] win_x [2];
+  logic signed [12:0] win_y [2];
   side_t              side;
 
   always_comb begin
@@ -341,33 +350,76 @@ module hmd_warp_frag
     side.slot       = slot;
   end
 
-  // OUTPUT REGISTER
-  assign o_ready = !frag_valid || frag_ready;
+  // OUTPUT QUEUE
+  // Two entries, so the cache's ready reaches only the queue and not the sequence.
+  typedef struct packed {
+    logic [2:0][11:0] win_x;
+    logic [2:0][11:0] win_y;
+    logic [2:0]       win_en;
+    side_t            side;
+  } frag_t;
+
+  function automatic logic [11:0] window(input logic signed [12:0] position);
+    return position < -13'sd2048 ? 12'h800 : position[11:0];
+  endfunction
+
+  frag_t      entry, head, tail;
+  logic [1:0] count;
+  logic       push, pop;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      entry.win_x[l]  = window(win_x[world[l]]);
+      entry.win_y[l]  = window(win_y[world[l]]);
+      entry.win_en[l] = active[l] && pair_has[world[l]];
+    end
+    entry.side = side;
+  end
+
+  assign o_ready = count != 2'd2;
   assign q_take  = q_full && o_ready && (!q_split || second_half);
+  assign push    = q_full && o_ready;
+  assign pop     = frag_valid && frag_ready;
 
   always_ff @(posedge clk) begin
     split <= 1'b0;
-    if (o_ready) frag_valid <= q_full;
-    if (o_ready && q_full) begin
-      for (int l = 0; l < 3; l++) begin
-        frag_win_x[l]  <= win_x[world[l]];
-        frag_win_y[l]  <= win_y[world[l]];
-        frag_win_en[l] <= active[l] && pair_has[world[l]];
-      end
-      frag_side <= side;
-      if (q_split) begin
-        second_half <= !second_half;
-        split       <= !second_half;
-      end
+    if (push && q_split) begin
+      second_half <= !second_half;
+      split       <= !second_half;
     end
+    unique case ({push, pop})
+      2'b10: begin
+        if (count == 2'd0) head <= entry;
+        else               tail <= entry;
+        count <= count + 1'b1;
+      end
+      2'b01: begin
+        head  <= tail;
+        count <= count - 1'b1;
+      end
+      2'b11: begin
+        if (count == 2'd1) head <= entry;
+        else begin
+          head <= tail;
+          tail <= entry;
+        end
+      end
+      default: ;
+    endcase
     if (s_go)        p_full <= 1'b1;
     else if (p_take) p_full <= 1'b0;
     if (rst) begin
-      frag_valid  <= 1'b0;
+      count       <= '0;
       p_full      <= 1'b0;
       second_half <= 1'b0;
       split       <= 1'b0;
     end
   end
+
+  assign frag_valid  = count != 2'd0;
+  assign frag_win_x  = head.win_x;
+  assign frag_win_y  = head.win_y;
+  assign frag_win_en = head.win_en;
+  assign frag_side   = head.side;
 
 endmodule

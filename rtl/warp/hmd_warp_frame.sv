@@ -91,9 +91,12 @@ module hmd_warp_frame
   );
 
   logic [9:0] latch_at, start_at;
+  logic       latch_window, start_line;
   always_ff @(posedge clk) begin
-    latch_at <= active_lines + 10'(BLANK - LATCH_LEAD);
-    start_at <= active_lines + 10'(BLANK - START_LEAD);
+    latch_at     <= active_lines + 10'(BLANK - LATCH_LEAD);
+    start_at     <= active_lines + 10'(BLANK - START_LEAD);
+    latch_window <= scan_line >= latch_at && scan_line < start_at;
+    start_line   <= scan_line == start_at;
   end
 
   // POSE AGE AT EMISSION
@@ -131,7 +134,10 @@ module hmd_warp_frame
     in_frame <= state.phase == RUN && state.next_line < active_lines;
   end
 
-  assign go   = in_frame && state.phase == RUN && !late && start_ok && &eye_ready
+  logic ready_q;
+  always_ff @(posedge clk) ready_q <= &eye_ready;
+
+  assign go   = in_frame && state.phase == RUN && !late && start_ok && ready_q
                 && recent == '0;
   assign skip = in_frame && state.phase == RUN && late && recent == '0;
 
@@ -168,8 +174,7 @@ module hmd_warp_frame
 
     // Latch at a fixed blanking line, abandoning whatever of the old frame is left.
     // Up to the start line a late latch is still taken, so a reset there loses no frame.
-    if (scan_line >= latch_at && scan_line < start_at && state.armed
-        && state.phase inside {IDLE, RUN}) begin
+    if (latch_window && state.armed && state.phase inside {IDLE, RUN}) begin
       next.armed   = 1'b0;
       next.latched = 1'b0;
       next.stuck   = '0;
@@ -179,7 +184,7 @@ module hmd_warp_frame
     end
 
     // Line 0 starts at a fixed line whatever the latch and sweeps have reached.
-    if (scan_line == start_at && state.phase inside {WAIT_ACK, SWEEP, WAIT_START}) begin
+    if (start_line && state.phase inside {WAIT_ACK, SWEEP, WAIT_START}) begin
       next.phase     = RUN;
       next.next_line = '0;
       next.parity    = !scan_parity;
