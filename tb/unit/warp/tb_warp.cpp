@@ -61,7 +61,8 @@ struct Options {
   int stall_length = 300;
   bool invalid_nodes = false;
   int model_alpha = -1;
-  int host_reads = 0;         // clocks between mesh reads of the host during frames
+  int host_reads = 0;
+  int masked_every = 0;       // every Nth window comes back with its scene samples dropped         // clocks between mesh reads of the host during frames
   int reset_line = -1;        // reset the unit at this line of the second frame
   bool no_ack = false;        // the frame buffer manager never answers
   bool same_buffer = false;   // every latch returns buffer 0       // a wrong model register, to see the check fail
@@ -186,6 +187,8 @@ class Bench {
   std::array<std::array<std::array<picture::Rgb, 1024>, 4>, 2> slots_{};
   std::array<std::array<bool, 1024>, 2> done_{};
   std::array<bool, 1024> shown_{};
+  std::array<std::array<std::array<std::array<bool, 3>, 1024>, 4>, 2> dropped_{};
+  uint64_t windows_out_ = 0, dropped_count_ = 0;
   std::map<int, Schedule> schedule_;
   std::array<uint64_t, 2> lines_checked_{}, pixel_errors_{};
   uint64_t underruns_ = 0, overwrites_ = 0, age_violations_ = 0, masked_lines_ = 0;
@@ -289,9 +292,18 @@ void Bench::drive_cache() {
     }
     bool out = !queue_[e].empty() && queue_[e].front().due <= now_;
     top_->win_valid = (top_->win_valid & ~(1u << e)) | (uint32_t(out) << e);
+    top_->win_masked &= ~(7u << (3 * e));
     if (!out) continue;
     const Fragment f = queue_[e].front();
     queue_[e].pop_front();
+    if (opt_.masked_every > 0 && ++windows_out_ % opt_.masked_every == 0) {
+      top_->win_masked |= 1u << (3 * e);
+      const int slot = f.side[0] & 3, pair = (f.side[0] >> 2) & 511;
+      const int present = (f.side[0] >> 11) & 3, color = (f.side[0] >> 13) & 3;
+      for (int p = 0; p < 2; ++p)
+        if ((present >> p) & 1) dropped_[e][slot][2 * pair + p][color] = true;
+      ++dropped_count_;
+    }
     uint32_t* scene = top_->win_scene.data();
     for (int n = 0; n < 16; ++n) {
       const int x = f.wx[0] + n % 4, y = f.wy[0] + n / 4;
@@ -334,7 +346,13 @@ void Bench::check_line(int eye, int line) {
   int errors = 0;
   for (int x = 0; x < 1024; ++x) {
     const auto& got = slots_[eye][line & 3][x];
-    const auto& want = expected[x];
+    picture::Rgb want = expected[x];
+    // A dropped scene sample skips the only layer, which leaves the channel at 0.
+    auto& dropped = dropped_[eye][line & 3][x];
+    if (dropped[0]) want.red = 0;
+    if (dropped[1]) want.green = 0;
+    if (dropped[2]) want.blue = 0;
+    dropped = {false, false, false};
     if (got.red != want.red || got.green != want.green || got.blue != want.blue) {
       if (errors < 4)
         std::printf("  eye %d line %d x %d: got %02x%02x%02x want %02x%02x%02x\n", eye, line, x,
@@ -739,6 +757,7 @@ int main(int argc, char** argv) {
     else if (arg == "--pose-stop") opt.pose_stop = std::stoi(next());
     else if (arg == "--ready") opt.ready = std::stod(next());
     else if (arg == "--latency") opt.latency_max = std::stoi(next());
+    else if (arg == "--masked-every") opt.masked_every = std::stoi(next());
     else if (arg == "--host-reads") opt.host_reads = std::stoi(next());
     else if (arg == "--reset-line") opt.reset_line = std::stoi(next());
     else if (arg == "--no-ack") opt.no_ack = true;

@@ -18,6 +18,8 @@ WARP_CASES := \
   invalid:--frames,2,--invalid,--alpha,200,--tint,180 \
   fixed:--frames,2,--fixed,--add,--alpha,160 \
   lost:--frames,2,--live,6 \
+  dropped:--frames,2,--masked-every,97 \
+  short:--lines,5,--frames,3 \
   no-ack:--frames,2,--no-ack \
   same-buffer:--frames,3,--same-buffer \
   faults:--frames,2,--faults \
