@@ -89,8 +89,9 @@ bands touch (``touching.py``).
 Measured effect
 ---------------
 
-Full design at f641a04, three seeds each, run ``runs/floorplan-regions.md``. The figures
-are the lowest and highest of the three seeds, in MHz.
+Full design at f641a04, three seeds each (``runs/floorplan-regions.md``). The figures are
+the lowest and highest of the three seeds, in MHz. No run has a hold violation, and every
+crossing stays within its bound.
 
 ==============  ======  ==============  ==============
 Clock           Target  No regions      Regions
@@ -101,20 +102,27 @@ Clock           Target  No regions      Regions
 ``clk_scene``   65      117.5 to 119.2  106.0 to 110.6
 ==============  ======  ==============  ==============
 
-``clk_mem`` misses 120 MHz with or without regions. The regions cost it about 22 MHz.
-Its critical paths start at a copy or at a reset chain and end at a copy of a
-triplicated register in the memory system (tiler and port state), through 8 to 10 levels
-of logic. Without regions the same logic already gives 8.4 ns against 8.33 ns. The
-regions add a long route at each end, 1.3 to 2.5 ns from the far copy to its voter and
-1.0 to 1.3 ns from the shared next-state logic to the far copy. In two seeds the path
+The paths that end at a copy show the cost directly. On seed 1 the median arrival at the
+3123 ``clk_mem`` copy inputs grows from 5.06 to 6.85 ns and the latest from 8.42 to
+10.71 ns, and 733 of them arrive after 8.33 ns, against 3 without regions. The regions
+also take 13% more slices, for the same number of cells.
+
+``clk_mem`` misses 120 MHz with or without regions, and the regions cost it about 22 MHz.
+Its critical paths start at a copy or at a reset chain and end at a copy of the tiler or
+port state, through 8 or 9 LUTs. Without regions the same logic already takes 8.42 ns.
+The regions add a long route at each end, 1.3 to 2.5 ns from the far copy to its voter
+and 1.0 to 1.3 ns from the shared next-state logic to the far copy. In two seeds the path
 starts at a reset chain copy placed 36 to 39 rows from the voter it feeds.
 
-The copies-to-logic distance cannot be removed inside ``hmd_tmr_reg``. A voter per copy
-keeps the hold term local, but the data input ``d`` still has to reach all three
-regions, and synthesis merges the three voters into one unless the hierarchy is kept.
-What can close ``clk_mem`` is fewer levels of logic between the voted output and ``d`` in
-the memory system (a register stage in the tiler and port state). The reset chains would
-also have to sit nearer their voters. We have not tried either.
+This distance cannot be removed inside ``hmd_tmr_reg``. A voter per copy keeps the hold
+term beside its copy, but the data input ``d`` still has to reach all three regions, and
+the extra LUT level would cost time. In our trials synthesis also merged the three voters
+into one. What can close ``clk_mem`` is fewer levels of logic between the voted outputs
+and ``d`` in the memory system (a register stage in the tiler and port state), with the
+reset chains placed nearer their voters. We have not tried either.
 
-``clk_warp`` keeps its margin, but at f641a04 it holds only the host registers, because
-the warp unit is not yet connected in the top level.
+At f641a04 the top level has no warp unit, so ``clk_warp`` holds only the host registers.
+The warp unit alone (out of context, seed 1) misses 90 MHz with or without regions on
+its pose arithmetic, which holds no copy. Its latest copy input moves from 10.51 to
+11.30 ns with regions, in the frame control state, so 4 of its 2301 copy inputs miss
+90 MHz by up to 0.19 ns.
