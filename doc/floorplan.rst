@@ -33,8 +33,8 @@ We chose this layout for these reasons:
   Trellis tile grid, a tile's first frame depends on its column only). Bands of columns
   keep the copies in disjoint frames, with at least 212 frames between two regions.
   Bands of rows would put all three copies of a bit in the same frames.
-* The shortest distance between copies a and c is the width of the middle band plus the
-  guards. With a 10-column middle band it is 14 columns, against 44 for three equal
+* Copies a and c are never closer than the middle band and its guards allow. With a
+  10-column middle band they are at least 15 columns apart, against 45 for three equal
   bands. In the runs the copies of a bit lie 17 tiles apart at the median and 32 at most.
 * The middle band sits on the centre of the device. Its copies fill 18% of its flop sites
   at f641a04, which leaves room for the warp unit's registers.
@@ -70,7 +70,7 @@ Check
 
 ::
 
-    scripts/check_regions.py SYNTH.json ROUTED.json [REGIONS.py]
+    scripts/check_regions.py SYNTH.json ROUTED.json [REGIONS.py] [--timing REPORT.json]
 
 The check finds the copies in the synthesized netlist, which keeps every net name, and
 takes their sites from the netlist that nextpnr writes with ``--write``. It fails when:
@@ -80,8 +80,9 @@ takes their sites from the netlist that nextpnr writes with ``--write``. It fail
 * two regions are fewer than ``GUARD`` tiles apart;
 * a netlist or the region table cannot be read, or no copy is found.
 
-It also prints the median and largest distance between the copies of a bit. The
-self-test places ``tests/cases/regions/tmr_block.sv`` out of context. It passes with the
+It also prints the median and largest distance between the copies of a bit and, with
+``--timing`` and a report written with ``--detailed-timing-report``, the arrival times at
+the copies' inputs per clock. Its self-test places ``tests/cases/regions/tmr_block.sv`` out of context. It passes with the
 region script and with a copy displaced before routing (``displace.py``), and it must
 fail on a placement with every flop in one band (``one_region.py``) and on a table whose
 bands touch (``touching.py``).

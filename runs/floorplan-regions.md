@@ -124,6 +124,21 @@ fault and scrub state (10.51 ns) without them. Later commits (5599eb9) register 
 frame control's line start decisions and were not measured. Out of context the clock is
 not promoted to a global net.
 
+## Self-test of the check
+
+The block `tests/cases/regions/tmr_block.sv` (one 8-bit `hmd_tmr_reg`, one 4-bit
+`hmd_sync2_tmr`, one `hmd_reset_sync`, 19 flops a copy) was synthesized and placed out
+of context, by hand, with the lines proposed for `make flow-selftest`:
+
+| placement | check_regions.py |
+|---|---|
+| `--pre-place flow/regions.py --pre-route tests/cases/regions/displace.py` | PASS, "1 copies moved back" |
+| `--pre-place tests/cases/regions/one_region.py` | FAIL, 38 faults ("... (copy b) at X28/Y49 lies outside tmr_b") |
+| good placement against `tests/cases/regions/touching.py` | FAIL, 39 faults, among them "tmr_a and tmr_b are 0 tiles apart" |
+| missing placed netlist | FAIL, "no netlist" |
+
+About 26 s in all, mostly nextpnr loading the device.
+
 ## Not checked
 
 * The warp unit is not in the top level at f641a04, so the full-design `clk_warp` figures
