@@ -44,7 +44,8 @@ module hmd_interim_cache_eye
   // A slot holds tile (i, j) at {j[1:0], i[7:0]}, four tile rows of every column. The four tiles
   // of a window lie in the four tag banks (i mod 2, j mod 2), so each bank is read once a clock.
 
-  localparam int QUEUE_LOG2 = 5;
+  localparam int QUEUE_LOG2 = 6;
+  localparam int SEQ_W      = 12;    // fragment numbers, wide so that an old number rarely looks queued
 
   function automatic logic [10:0] lines_in_source(input logic [9:0] lines);
     return (lines == '0 || lines > 10'd768) ? 11'd768 : {1'b0, lines};
@@ -97,13 +98,13 @@ module hmd_interim_cache_eye
   } tag_t;
 
   tag_t       tags [4][256];
-  logic [7:0] refs [4][256];    // fragment number of the last fragment that read the slot
+  logic [SEQ_W-1:0] refs [4][256];  // fragment number of the last fragment that read the slot
 
   logic [3:0]       needed, hit, busy;
   logic [3:0][7:0]  index;
   logic [3:0][7:0]  tile_i, tile_j;
   logic [3:0]       tile_part;
-  logic [7:0]       issued_frags, consumed_frags;
+  logic [SEQ_W-1:0] issued_frags, consumed_frags;
 
   always_comb
     for (int b = 0; b < 4; b++) begin
@@ -138,7 +139,7 @@ module hmd_interim_cache_eye
       index[b]     = {j[1], i[7:1]};
       tag          = tags[b][index[b]];
       hit[b]       = tag.valid && tag.buffer == f_buffer && tag.row == j[7:2];
-      busy[b]      = 8'(refs[b][index[b]] - consumed_frags) < 8'(issued_frags - consumed_frags);
+      busy[b]      = SEQ_W'(refs[b][index[b]] - consumed_frags) < SEQ_W'(issued_frags - consumed_frags);
     end
 
   // MISSES, THEN THE QUEUE
@@ -206,11 +207,11 @@ module hmd_interim_cache_eye
       queue[write_ptr[QUEUE_LOG2-1:0]] <= '{side: f_side, x: f_x, y: f_y, en: f_en, epoch: epoch,
                                             target: issued};
       write_ptr <= write_ptr + 1'b1;
-      issued_frags <= issued_frags + 8'd1;
+      issued_frags <= issued_frags + 1'b1;
     end
     if (pop) begin
       read_ptr <= read_ptr + 1'b1;
-      consumed_frags <= consumed_frags + 8'd1;
+      consumed_frags <= consumed_frags + 1'b1;
     end
     if (rst) begin
       write_ptr      <= '0;
@@ -252,9 +253,15 @@ module hmd_interim_cache_eye
       i       = 11'(tx >>> 2);
       stagger = ty + {11'd0, i[1:0]};
       j       = 11'(stagger >>> 2);
-      read_addr[bank]                = {j[1:0], i[7:0]};
-      read_ok[{dy, dx}]              = head.en && !stale && tx >= 0 && tx <= 13'sd1023
-                                       && ty >= 0 && ty <= last_row;
+      read_addr[bank] = {j[1:0], i[7:0]};
+    end
+
+  always_comb
+    for (int n = 0; n < 16; n++) begin
+      logic signed [12:0] tx, ty;
+      tx         = 13'($signed(head.x)) + 13'(n % 4);
+      ty         = 13'($signed(head.y)) + 13'(n / 4);
+      read_ok[n] = head.en && !stale && tx >= 0 && tx <= 13'sd1023 && ty >= 0 && ty <= last_row;
     end
 
   for (genvar bank = 0; bank < 16; bank++) begin : g_bank

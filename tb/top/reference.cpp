@@ -281,6 +281,18 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
                         break;
                     }
                 }
+
+                // A line whose world layers show nothing looks the same masked for pose age or not.
+                if (world_shown) {
+                    picture::LineMasks other = masks;
+                    other.world_masked = !option.second;
+                    const CommittedPose* p = option.first ? option.first : (poses.empty() ? nullptr : poses.front());
+                    if (p || option.first == nullptr) {
+                        ++renders;
+                        finding.world_ambiguous =
+                            same(model.render_line(eye, line, p ? p->pose : identity, other), pixels, nullptr);
+                    }
+                }
                 return finding;
             }
             if (finding.bad_pixels < best.bad_pixels) {

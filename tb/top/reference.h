@@ -60,6 +60,7 @@ struct LineFinding {
     bool black = false;
     bool frame_ambiguous = false;  // another source frame gives the same line
     bool pose_ambiguous = false;   // another pose gives the same line
+    bool world_ambiguous = false;  // the line is the same with the world layers masked or shown
 };
 
 class Reference {

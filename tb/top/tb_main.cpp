@@ -396,12 +396,13 @@ int main(int argc, char** argv) {
             if (found[eye].matched) {
                 ++lines_matched;
             } else if (found[eye].black) {
-                // a line that was not finished in time is shown black
+                // A line that was not finished in time is shown black. So is a line whose every
+                // layer the design left out, which the underrun counters tell apart.
                 ++lines_black;
                 char text[96];
                 std::snprintf(text, sizeof text, "eye %d line %u at %.3f us shown black", eye, line.line,
                               line.start_ps / 1e6);
-                checks.fail("no checked line shown black", text);
+                checks.fail("no line shown black where the model has a picture", text);
             } else {
                 char text[200];
                 std::snprintf(text, sizeof text,
@@ -429,7 +430,9 @@ int main(int argc, char** argv) {
         bool poses_differ = !found[0].pose_ambiguous && !found[1].pose_ambiguous && found[0].serial != found[1].serial;
         // the scene's mask bit says nothing on a line whose frame cannot be told
         unsigned mask_known = (found[0].frame_ambiguous || found[1].frame_ambiguous) ? ~1u : ~0u;
-        if (frames_differ || poses_differ || found[0].world_masked != found[1].world_masked ||
+        bool world_differ = !found[0].world_ambiguous && !found[1].world_ambiguous &&
+                            found[0].world_masked != found[1].world_masked;
+        if (frames_differ || poses_differ || world_differ ||
             ((found[0].layer_mask ^ found[1].layer_mask) & mask_known) != 0) {
             char text[160];
             std::snprintf(text, sizeof text, "line %u: left frame %lld serial %d, right frame %lld serial %d", l.line,
@@ -501,6 +504,8 @@ int main(int argc, char** argv) {
     };
 
     auto on_line = [&](int eye, const ReceivedLine& line) {
+        if (audit && std::all_of(line.pixels.begin(), line.pixels.end(), [](uint32_t p) { return p == 0; }))
+            std::printf("audit: eye %d line %u at %.3f us is black\n", eye, line.line, line.start_ps / 1e6);
         if (pending[eye].valid) {
             checks.fail("panels within one pixel clock", std::string(eye ? "right" : "left") +
                                                              " panel line without a partner on the other panel");
@@ -716,7 +721,7 @@ int main(int argc, char** argv) {
     if (!config_done) checks.fail("configuration written", "the host configuration did not finish");
     if (lines_checked == lines_black) checks.fail("pixels bit-exact against the model", "no line was checked");
     else checks.pass("pixels bit-exact against the model");
-    checks.item("no checked line shown black");
+    checks.item("no line shown black where the model has a picture");
     checks.item("panels within one pixel clock");
     checks.item("both eyes show one pose and one source frame");
 
