@@ -100,8 +100,8 @@ Decided rules
   with bad parity makes its slot count as in use until that eye has nothing
   queued. A texel with bad parity at the read stage is refetched in place and
   the read is replayed. The allocator sends the request for the same slot and
-  tile, rewrites the tag with the new miss number, and sets a read guard (slot,
-  part, miss number). Until the count of that part reaches the guard's number,
+  tile and sets a read guard (slot, part, miss number). The tag is left as it
+  is. Until the count of that part reaches the guard's number,
   no eye issues a read that touches the slot. The failing fragment keeps its
   place and reads again after the fill. Only one refetch is open at a time. A
   queued fragment of the other eye would otherwise read the slot while the
@@ -117,9 +117,11 @@ Each side's reset is brought into the other domain through
 
 * The mem side of the cache is held in reset by ``clk_mem`` reset and by the
   synchronized ``clk_warp`` reset. While in reset it offers no request, drops
-  every fill word and clears the completion counts. At its release it advances
-  the epoch by one. A ``clk_mem`` reset also clears the epoch, together with
-  the port, so no fill of an older epoch remains.
+  every fill word and clears the completion counts. It advances the epoch by
+  one in the first clock of the reset, so the new value has settled in
+  ``clk_warp`` long before the directory is released. A ``clk_mem`` reset
+  clears the epoch instead, together with the port, so no fill of an older
+  epoch remains.
 * The directory is held in reset by ``clk_warp`` reset and by the synchronized
   mem side reset, and it is released three ``clk_warp`` clocks after the mem
   side, with the epoch taken from the completion crossing. While in reset it
@@ -228,7 +230,8 @@ Command                     Action
 ``port p hold|run``         stop or resume the port of part ``p``
 ``ready e 0|1``             ``win_ready`` of eye ``e``
 ``reset warp|mem n``        assert the domain's reset for ``n`` of its clocks
-``flip data e b``           invert one bit of the next word that eye ``e``
-                            reads from bank ``b``
-``expect_masked e n``       the next ``n`` fragments of eye ``e`` leave masked
+``flip data e x y``         invert bit 0 of texel ``(x, y)`` in eye ``e``'s
+                            store, in the slot last requested for its tile
+``expect_masked e n``       the ``n`` oldest fragments of eye ``e`` still
+                            queued must leave masked
 ==========================  ====================================================

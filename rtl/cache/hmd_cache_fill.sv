@@ -1,0 +1,228 @@
+// Memory side of one stored layer's cache: decoded misses out, fills into both eyes' banks, completion counts back.
+module hmd_cache_fill #(
+  parameter int TEXEL_W   = 16,
+  parameter int TILE_W    = 4,
+  parameter int TILE_H    = 4,
+  parameter int SLOT_W    = 10,
+  parameter int WAY_W     = 2,
+  parameter int BANK_AW   = 10,
+  parameter int FILL_LOG2 = 6,      // fill words buffered per part
+  localparam int CODE_W   = hmd_pkg::secded_width(32)
+) (
+  input  logic                          clk_mem,
+  input  logic                          rst,            // mem side of the cache in reset
+  input  logic                          rst_mem,        // clk_mem reset alone, clears the epoch
+
+  // MISS FIFOS (read side)
+  input  logic [1:0]                    req_valid,
+  output logic [1:0]                    req_ready,
+  input  logic [1:0][CODE_W-1:0]        req_code,
+
+  // SDRAM PORTS
+  output logic [1:0]                    miss_valid,
+  input  logic [1:0]                    miss_ready,
+  output logic [1:0][1:0]               miss_buffer,
+  output logic [1:0][7:0]               miss_i,
+  output logic [1:0][7:0]               miss_j,
+  output logic [1:0][SLOT_W-1:0]        miss_slot,
+  output logic [1:0][1:0]               miss_epoch,
+  input  logic [1:0]                    fill_valid,
+  input  logic [1:0][2:0]               fill_word,
+  input  logic [1:0][31:0]              fill_data,
+  input  logic [1:0][SLOT_W-1:0]        fill_slot,
+  input  logic [1:0][1:0]               fill_epoch,
+  input  logic [1:0]                    fill_last,
+
+  // BANK WRITES, shared by both eyes' stores
+  output logic [15:0]                   bank_we,
+  output logic [15:0][BANK_AW-1:0]      bank_waddr,
+  output logic [15:0][TEXEL_W:0]        bank_wdata,
+
+  // COUNTS AND EPOCH TOWARDS clk_warp
+  output logic [1:0][7:0]               count_gray,
+  output logic [1:0]                    epoch_gray,
+
+  output logic                          ecc_corrected,
+  output logic                          ecc_uncorrectable,
+  output logic                          tmr_mismatch
+);
+
+  localparam int WB       = $clog2(TILE_W);
+  localparam int HB       = $clog2(TILE_H);
+  localparam int TPW      = 32 / TEXEL_W;            // texels per fill word
+  localparam int FILL_D   = 1 << FILL_LOG2;
+  localparam int OUT_MAX  = FILL_D / 8 - 1;          // accepted requests not yet filled
+  localparam int OUT_W    = $clog2(OUT_MAX + 1) + 1;
+
+  // Each texel of a fill word must land in its own bank column.
+  if (TPW > 4 || TILE_W % 4 != 0 || TILE_H % 4 != 0) begin : g_shape_check
+    $error("hmd_cache_fill: unsupported tile shape or texel width");
+  end
+
+  // EPOCH
+  // Advanced in the first clock of every reset of the mem side, so it is settled long before the
+  // directory leaves its reset and takes it. A clk_mem reset clears it together with the port.
+  logic [1:0] epoch;
+  logic       rst_seen;
+  logic [3:0] tmr_flags;
+
+  hmd_tmr_reg #(.W(1)) u_rst_seen (
+    .clk(clk_mem), .rst(1'b0), .en(1'b1), .d(rst), .q(rst_seen), .mismatch(tmr_flags[0])
+  );
+  hmd_tmr_reg #(.W(2)) u_epoch (
+    .clk(clk_mem), .rst(rst_mem), .en(rst && !rst_seen), .d(epoch + 2'd1), .q(epoch),
+    .mismatch(tmr_flags[1])
+  );
+
+  always_ff @(posedge clk_mem) epoch_gray <= epoch ^ (epoch >> 1);
+
+  // PER PART
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic [2:0]        word;
+    logic [31:0]       data;
+    logic              last;
+  } fill_t;
+
+  fill_t [1:0]      head;
+  logic  [1:0]      head_valid, head_take, count_inc;
+  logic  [1:0][7:0] count;
+  logic  [1:0]      corrected, uncorrectable;
+  logic  [1:0][3:0] part_mismatch;
+
+  for (genvar p = 0; p < 2; p++) begin : g_part
+
+    // REQUEST DECODE
+    logic [31:0] word;
+    logic        single_err, double_err, current, credit, drop;
+    logic [OUT_W-1:0]      outstanding;
+    logic [FILL_LOG2:0]    wptr, rptr, used;
+
+    hmd_secded_dec #(.K(32)) u_dec (
+      .code(req_code[p]), .data(word), .single_err, .double_err
+    );
+
+    assign current = word[29:28] == epoch;
+    assign used    = wptr - rptr;
+    // Room for eight words of every accepted request and of this one, so fills need no back-pressure.
+    assign credit  = outstanding < OUT_W'(OUT_MAX)
+                     && 32'(used) + 32'(outstanding + 1'b1) * 8 <= FILL_D;
+    assign drop    = req_valid[p] && (double_err || !current);
+
+    assign miss_valid[p]  = !rst && req_valid[p] && !drop && credit;
+    assign miss_slot[p]   = word[SLOT_W-1:0];
+    assign miss_i[p]      = word[17:10];
+    assign miss_j[p]      = word[25:18];
+    assign miss_buffer[p] = word[27:26];
+    assign miss_epoch[p]  = word[29:28];
+    assign req_ready[p]   = !rst && (drop || (credit && miss_ready[p]));
+
+    assign corrected[p]     = req_valid[p] && req_ready[p] && single_err;
+    assign uncorrectable[p] = req_valid[p] && req_ready[p] && double_err;
+
+    // FILL BUFFER
+    logic  fill_ok, accept, fill_done;
+    fill_t fills [FILL_D];
+
+    // Fill words of an older epoch, or arriving in reset, are dropped whole.
+    assign fill_ok   = !rst && fill_valid[p] && fill_epoch[p] == epoch && outstanding != '0;
+    assign accept    = miss_valid[p] && miss_ready[p];
+    assign fill_done = fill_ok && fill_last[p];
+
+    hmd_tmr_reg #(.W(OUT_W)) u_outstanding (
+      .clk(clk_mem), .rst, .en(accept != fill_done),
+      .d(accept ? outstanding + 1'b1 : outstanding - 1'b1), .q(outstanding),
+      .mismatch(part_mismatch[p][0])
+    );
+    hmd_tmr_reg #(.W(FILL_LOG2 + 1)) u_wptr (
+      .clk(clk_mem), .rst, .en(fill_ok), .d(wptr + 1'b1), .q(wptr), .mismatch(part_mismatch[p][1])
+    );
+    hmd_tmr_reg #(.W(FILL_LOG2 + 1)) u_rptr (
+      .clk(clk_mem), .rst, .en(head_take[p]), .d(rptr + 1'b1), .q(rptr),
+      .mismatch(part_mismatch[p][2])
+    );
+
+    always_ff @(posedge clk_mem)
+      if (fill_ok)
+        fills[wptr[FILL_LOG2-1:0]] <= '{slot: fill_slot[p], word: fill_word[p], data: fill_data[p],
+                                         last: fill_last[p]};
+
+    assign head[p]       = fills[rptr[FILL_LOG2-1:0]];
+    assign head_valid[p] = used != '0;
+
+    // COMPLETION COUNT
+    // Counted in the clock after the last word reaches the banks.
+    always_ff @(posedge clk_mem) count_inc[p] <= !rst && head_take[p] && head[p].last;
+
+    hmd_tmr_reg #(.W(8)) u_count (
+      .clk(clk_mem), .rst, .en(count_inc[p]), .d(count[p] + 8'd1), .q(count[p]),
+      .mismatch(part_mismatch[p][3])
+    );
+
+    always_ff @(posedge clk_mem) count_gray[p] <= count[p] ^ (count[p] >> 1);
+  end
+
+  // BANK TARGETS
+  // Word w holds elements w*TPW and on of its tile. Tile column i starts its rows
+  // (i mod 4) * TILE_H/4 lower, so row r lies in bank row (r - that) mod 4.
+  logic [1:0][15:0] targets;
+  logic [1:0][TPW-1:0][3:0] target_bank;
+  logic [1:0][TPW-1:0][BANK_AW-1:0] target_addr;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [1:0] i_low;
+      logic [HB-1:0] r;
+      logic [WB-1:0] c;
+      logic [1:0] by;
+      int n;
+      targets[p] = '0;
+      // i[0] is the tag bank's column bit, i[1] the low bit of the set (the set function keeps it)
+      i_low = {head[p].slot[WAY_W], head[p].slot[SLOT_W-2]};
+      for (int k = 0; k < TPW; k++) begin
+        n = int'(head[p].word) * TPW + k;
+        r = HB'(n >> WB);
+        c = WB'(n);
+        by = 2'(int'(r) - int'(i_low) * (TILE_H / 4));
+        target_bank[p][k] = {by, c[1:0]};
+        target_addr[p][k] = BANK_AW'(32'(head[p].slot) * (TILE_H / 4) * (TILE_W / 4)
+                                     + 32'(r >> 2) * (TILE_W / 4) + 32'(c >> 2));
+        targets[p][{by, c[1:0]}] = head_valid[p];
+      end
+    end
+  end
+
+  // WRITE MERGE
+  // Both parts write in the same clock unless their banks collide, then they take turns.
+  logic turn;
+
+  always_comb begin
+    head_take[0] = head_valid[0] && (!(|(targets[0] & targets[1])) || !turn || !head_valid[1]);
+    head_take[1] = head_valid[1] && (!(|(targets[0] & targets[1])) || turn || !head_valid[0]);
+  end
+
+  always_ff @(posedge clk_mem)
+    if (rst) turn <= 1'b0;
+    else if (|(targets[0] & targets[1])) turn <= !turn;
+
+  always_ff @(posedge clk_mem) begin
+    bank_we <= '0;
+    for (int p = 0; p < 2; p++)
+      if (head_take[p] && !rst)
+        for (int k = 0; k < TPW; k++) begin
+          logic [TEXEL_W-1:0] texel;
+          texel = head[p].data[k*TEXEL_W +: TEXEL_W];
+          bank_we[target_bank[p][k]]    <= 1'b1;
+          bank_waddr[target_bank[p][k]] <= target_addr[p][k];
+          bank_wdata[target_bank[p][k]] <= {^texel, texel};
+        end
+  end
+
+  // FAULTS
+  always_ff @(posedge clk_mem) begin
+    ecc_corrected     <= |corrected;
+    ecc_uncorrectable <= |uncorrectable;
+    tmr_mismatch      <= |{tmr_flags[1:0], part_mismatch};
+  end
+
+endmodule

@@ -1,0 +1,765 @@
+// Tile cache of one stored layer: a directory shared by both eyes, a data store per eye.
+module hmd_cache_layer #(
+  parameter int TEXEL_W    = 16,
+  parameter int TILE_W     = 4,
+  parameter int TILE_H     = 4,
+  parameter int SLOTS      = 1024,
+  parameter int WAYS       = 4,
+  parameter int SET_MULT   = 8,       // SET(a, b) = (a + SET_MULT * b) mod sets
+  parameter int SRC_W      = 1024,
+  parameter int SIDE_W     = 8,
+  parameter int QUEUE_LOG2 = 8,
+  localparam int SLOT_W    = $clog2(SLOTS)
+) (
+  input  logic                              clk_warp,
+  input  logic                              rst_warp,
+  input  logic                              clk_mem,
+  input  logic                              rst_mem,
+
+  // FRAME CONTROL (clk_warp)
+  input  logic [9:0]                        source_lines,
+  input  logic                              sweep_start,
+  output logic                              sweep_busy,
+  input  logic [1:0]                        frame_buffer,
+
+  // WARP PORTS PER EYE (clk_warp)
+  input  logic [1:0]                        frag_valid,
+  output logic [1:0]                        frag_ready,
+  input  logic [1:0][11:0]                  frag_x,
+  input  logic [1:0][11:0]                  frag_y,
+  input  logic [1:0]                        frag_en,
+  input  logic [1:0][SIDE_W-1:0]            frag_side,
+  output logic [1:0]                        win_valid,
+  input  logic [1:0]                        win_ready,
+  output logic [1:0][15:0][TEXEL_W-1:0]     win_texel,
+  output logic [1:0]                        win_masked,
+  output logic [1:0][SIDE_W-1:0]            win_side,
+
+  // SDRAM PORTS PER PART (clk_mem)
+  output logic [1:0]                        miss_valid,
+  input  logic [1:0]                        miss_ready,
+  output logic [1:0][1:0]                   miss_buffer,
+  output logic [1:0][7:0]                   miss_i,
+  output logic [1:0][7:0]                   miss_j,
+  output logic [1:0][SLOT_W-1:0]            miss_slot,
+  output logic [1:0][1:0]                   miss_epoch,
+  input  logic [1:0]                        fill_valid,
+  input  logic [1:0][2:0]                   fill_word,
+  input  logic [1:0][31:0]                  fill_data,
+  input  logic [1:0][SLOT_W-1:0]            fill_slot,
+  input  logic [1:0][1:0]                   fill_epoch,
+  input  logic [1:0]                        fill_last,
+
+  // FAULTS
+  output logic                              parity_error,     // clk_warp
+  output logic                              ecc_corrected,    // clk_mem
+  output logic                              ecc_uncorrectable,
+  output logic                              tmr_mismatch_warp,
+  output logic                              tmr_mismatch_mem
+);
+
+  localparam int WB       = $clog2(TILE_W);
+  localparam int HB       = $clog2(TILE_H);
+  localparam int SETS     = SLOTS / (4 * WAYS);
+  localparam int SET_W    = $clog2(SETS);
+  localparam int WAY_W    = $clog2(WAYS);
+  localparam int BANK_AW  = SLOT_W + (HB - 2) + (WB - 2);
+  localparam int SEQ_W    = QUEUE_LOG2 + 1;
+  localparam int TAG_W    = 1 + 2 + 7 + 7 + 8 + 1;     // valid, buffer, i[7:1], j[7:1], miss number, parity
+  localparam int STAMP_W  = SEQ_W + 1;
+  localparam int CODE_W   = hmd_pkg::secded_width(32);
+  localparam int QDEPTH   = 1 << QUEUE_LOG2;
+  localparam int COLS     = SRC_W / TILE_W;
+
+  // The fill side finds i[1] in the low set bit, and a slot's part follows from its bank and set.
+  if (SET_MULT % 2 != 0 || WAYS < 2 || SLOTS != 4 * WAYS * SETS) begin : g_shape_check
+    $error("hmd_cache_layer: unsupported directory shape");
+  end
+
+  // TYPES
+  typedef struct packed {
+    logic             used;
+    logic [7:0]       i;
+    logic [7:0]       j;
+    logic [SET_W-1:0] set;
+    logic             part;
+  } tile_t;
+
+  typedef struct packed {
+    logic [11:0]       x;
+    logic [11:0]       y;
+    logic              en;
+    logic [SIDE_W-1:0] side;
+  } window_t;
+
+  typedef struct packed {
+    window_t                 win;
+    logic [SEQ_W-1:0]        seq;
+    logic                    masked;
+    logic [3:0]              used;
+    logic [3:0][SLOT_W-1:0]  slot;
+    logic [1:0]              dep;
+    logic [1:0][7:0]         need;
+  } entry_t;
+
+  // TILES UNDER A WINDOW
+  // At most two tile columns and two rows in each, one tile per tag bank (i mod 2, j mod 2).
+  function automatic logic [3:0][$bits(tile_t)-1:0] tiles_of(input window_t w, input logic [9:0] lines);
+    tile_t [3:0] t;
+    logic signed [13:0] x0, col, ic0, ic, top, ya, row, first, last, row_lo, row_hi, lim;
+    logic [1:0] bank;
+    t = '0;
+    lim = {4'b0, lines};
+    x0  = 14'(signed'(w.x));
+    ic0 = x0 >>> WB;
+    for (int k = 0; k < 2; k++) begin
+      col = (x0 + 14'(k * 3)) >>> WB;
+      ic  = col;
+      if (w.en && (k == 0 || ic != ic0) && ic >= 0 && ic < 14'(COLS)) begin
+        top = 14'(signed'(w.y));
+        ya  = top + 14'((int'(ic) % 4) * (TILE_H / 4));
+        for (int m = 0; m < 2; m++) begin
+          row    = (ya + 14'(m * 3)) >>> HB;
+          first  = (row <<< HB) - 14'((int'(ic) % 4) * (TILE_H / 4));
+          last   = first + 14'(TILE_H - 1);
+          row_lo = first > top ? first : top;
+          row_hi = last < top + 14'sd3 ? last : top + 14'sd3;
+          if (row_lo < 0) row_lo = 0;
+          if (row_hi > lim - 14'sd1) row_hi = lim - 14'sd1;
+          if ((m == 0 || row != ((ya >>> HB))) && row_lo <= row_hi && row >= 0) begin
+            bank = {row[0], ic[0]};
+            t[bank].used = 1'b1;
+            t[bank].i    = 8'(ic);
+            t[bank].j    = 8'(row);
+            t[bank].set  = SET_W'(32'(ic[8:1]) + SET_MULT * 32'(row[8:1]));
+            t[bank].part = ic[0] ^ ic[2] ^ row[0];
+          end
+        end
+      end
+    end
+    return t;
+  endfunction
+
+  // BANK READ ADDRESSES
+  // Bank (bx, by) holds the window texel at column (bx - x) mod 4 and row (by - y) mod 4.
+  function automatic logic [15:0][BANK_AW:0] reads_of(input window_t w, input logic [3:0][SLOT_W-1:0] slot,
+                                                       input logic [9:0] lines);
+    logic [15:0][BANK_AW:0] a;   // {inside source, address}
+    logic signed [13:0] tx, ty, ic, yy, lim;
+    logic [1:0] bank;
+    logic [HB-1:0] r;
+    logic [WB-1:0] c;
+    lim = {4'b0, lines};
+    for (int b = 0; b < 16; b++) begin
+      tx = 14'(signed'(w.x)) + 14'((b % 4 - int'(w.x[1:0])) & 3);
+      ty = 14'(signed'(w.y)) + 14'((b / 4 - int'(w.y[1:0])) & 3);
+      ic = tx >>> WB;
+      yy = ty + 14'((int'(ic) % 4) * (TILE_H / 4));
+      bank = {yy[HB], ic[0]};
+      r = HB'(yy);
+      c = WB'(tx);
+      a[b][BANK_AW] = w.en && tx >= 0 && tx < 14'(SRC_W) && ty >= 0 && ty < lim;
+      a[b][BANK_AW-1:0] = BANK_AW'(32'(slot[bank]) * (TILE_H / 4) * (TILE_W / 4)
+                                    + 32'(r >> 2) * (TILE_W / 4) + 32'(c >> 2));
+    end
+    return a;
+  endfunction
+
+  // RESETS
+  // The mem side is held by either domain's reset, the directory by its own and by the mem side.
+  // A mem side reset alone releases the waiting fragments masked.
+  logic warp_rst_mem, mem_side_rst, mem_rst_warp, dir_rst, soft_rst;
+
+  hmd_reset_sync u_warp_to_mem (.clk(clk_mem), .arst_n(!rst_warp), .rst(warp_rst_mem));
+  assign mem_side_rst = rst_mem || warp_rst_mem;
+  hmd_reset_sync u_mem_to_warp (.clk(clk_warp), .arst_n(!mem_side_rst), .rst(mem_rst_warp));
+  assign dir_rst  = rst_warp || mem_rst_warp;
+  assign soft_rst = mem_rst_warp && !rst_warp;
+
+  // CROSSINGS
+  logic [1:0][CODE_W-1:0] req_wcode, req_rcode;
+  logic [1:0]             req_push, req_wready, req_rvalid, req_rready;
+  logic [1:0][7:0]        count_gray, count_gray_warp;
+  logic [1:0]             epoch_gray, epoch_gray_warp;
+  logic [15:0]            bank_we;
+  logic [15:0][BANK_AW-1:0] bank_waddr;
+  logic [15:0][TEXEL_W:0] bank_wdata;
+
+  for (genvar p = 0; p < 2; p++) begin : g_req
+    hmd_async_fifo #(.W(CODE_W), .DEPTH_LOG2(4)) u_fifo (
+      .wclk(clk_warp), .wrst(dir_rst), .w_valid(req_push[p]), .w_ready(req_wready[p]), .w_data(req_wcode[p]),
+      .rclk(clk_mem), .rrst(mem_side_rst), .r_valid(req_rvalid[p]), .r_ready(req_rready[p]),
+      .r_data(req_rcode[p])
+    );
+  end
+
+  hmd_sync2_tmr #(.W(16)) u_count_sync (.clk(clk_warp), .d(count_gray), .q(count_gray_warp));
+  hmd_sync2_tmr #(.W(2))  u_epoch_sync (.clk(clk_warp), .d(epoch_gray), .q(epoch_gray_warp));
+
+  hmd_cache_fill #(
+    .TEXEL_W(TEXEL_W), .TILE_W(TILE_W), .TILE_H(TILE_H), .SLOT_W(SLOT_W), .WAY_W(WAY_W), .BANK_AW(BANK_AW)
+  ) u_fill (
+    .clk_mem, .rst(mem_side_rst), .rst_mem,
+    .req_valid(req_rvalid), .req_ready(req_rready), .req_code(req_rcode),
+    .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
+    .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
+    .bank_we, .bank_waddr, .bank_wdata, .count_gray, .epoch_gray,
+    .ecc_corrected, .ecc_uncorrectable, .tmr_mismatch(tmr_mismatch_mem)
+  );
+
+  // COMPLETION VIEW AND EPOCH (clk_warp)
+  logic [1:0][7:0] completed, issued, issued_next;
+  logic [1:0]      epoch_warp, epoch_now;
+  logic [15:0]     mismatch;
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      completed[p][7] = count_gray_warp[p][7];
+      for (int b = 6; b >= 0; b--) completed[p][b] = completed[p][b+1] ^ count_gray_warp[p][b];
+    end
+  assign epoch_now = {epoch_gray_warp[1], epoch_gray_warp[1] ^ epoch_gray_warp[0]};
+
+  // Taken while the directory is in reset, so it holds the epoch the mem side entered at its release.
+  hmd_tmr_reg #(.W(2)) u_epoch_warp (
+    .clk(clk_warp), .rst(1'b0), .en(dir_rst), .d(epoch_now), .q(epoch_warp), .mismatch(mismatch[0])
+  );
+
+  for (genvar p = 0; p < 2; p++) begin : g_issued
+    hmd_tmr_reg #(.W(8)) u_issued (
+      .clk(clk_warp), .rst(dir_rst), .en(1'b1), .d(issued_next[p]), .q(issued[p]), .mismatch(mismatch[1+p])
+    );
+  end
+
+  function automatic logic reached(input logic [7:0] count, input logic [7:0] need);
+    return 8'(count - need) < 8'd128;
+  endfunction
+
+  // SWEEP
+  logic             sweep_pending, sweeping, pipe_empty;
+  logic [SET_W-1:0] sweep_set;
+  logic [1:0]       buffer;
+
+  always_ff @(posedge clk_warp) begin
+    if (sweeping) begin
+      sweep_set <= sweep_set + 1'b1;
+      if (sweep_set == SET_W'(SETS - 1)) sweeping <= 1'b0;
+    end else if (sweep_pending && pipe_empty) begin
+      sweep_pending <= 1'b0;
+      sweeping      <= 1'b1;
+      sweep_set     <= '0;
+    end
+    if (sweep_start) begin
+      sweep_pending <= 1'b1;
+      buffer        <= frame_buffer;
+    end
+    if (dir_rst) begin
+      sweep_pending <= 1'b1;
+      sweeping      <= 1'b0;
+    end
+    if (rst_warp) buffer <= '0;
+  end
+
+  assign sweep_busy = sweep_pending || sweeping;
+
+  // DIRECTORY TABLES
+  // One RAM per tag bank and way. Each eye reads its own copy of the tags in L1, the allocator
+  // reads the stamps of one set, and the allocator and the sweep are the only tag writers.
+  logic [3:0][WAYS-1:0]              tag_we;
+  logic [3:0][SET_W-1:0]             tag_waddr;
+  logic [TAG_W-1:0]                  tag_wdata;
+  logic [1:0][3:0][WAYS-1:0][TAG_W-1:0] tag_rd;
+  logic [1:0][3:0][SET_W-1:0]        tag_raddr;
+
+  logic [1:0][3:0][WAYS-1:0]              stamp_we;
+  logic [1:0][3:0][SET_W-1:0]             stamp_waddr;
+  logic [1:0][3:0][STAMP_W-1:0]           stamp_wdata;
+  logic [1:0][3:0][WAYS-1:0][STAMP_W-1:0] stamp_rd;
+  logic [SET_W-1:0]                       alloc_set;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar w = 0; w < WAYS; w++) begin : g_way
+      logic [TAG_W-1:0] tags [SETS];
+
+      always_ff @(posedge clk_warp)
+        if (tag_we[b][w]) tags[tag_waddr[b]] <= tag_wdata;
+
+      for (genvar e = 0; e < 2; e++) begin : g_eye
+        logic [STAMP_W-1:0] stamps [SETS];
+
+        assign tag_rd[e][b][w] = tags[tag_raddr[e][b]];
+
+        always_ff @(posedge clk_warp)
+          if (stamp_we[e][b][w]) stamps[stamp_waddr[e][b]] <= stamp_wdata[e][b];
+
+        assign stamp_rd[e][b][w] = stamps[alloc_set];
+      end
+    end
+  end
+
+  // EYE STATE
+  logic [1:0][SEQ_W-1:0] fissued, fconsumed;
+  logic [1:0]            l1_valid, l2_valid, l1_go, l2_go, accept_frag, queue_push;
+  window_t [1:0]         l1_win, l2_win;
+  logic [1:0]            l1_masked, l2_masked;
+  tile_t [1:0][3:0]      l1_tile, l2_tile;
+  logic [1:0][3:0]       l2_done;
+  logic [1:0][3:0][SLOT_W-1:0] l2_slot;
+  logic [1:0][SEQ_W-1:0] l2_seq;
+  logic [1:0][1:0]       l2_dep;
+  logic [1:0][1:0][7:0]  floor_need;
+  logic [1:0]            mask_active;
+  logic [1:0][SEQ_W-1:0] mask_end;
+  logic [1:0][QUEUE_LOG2:0] queue_used;
+
+  logic any_miss, stall;
+  assign any_miss = |(l2_valid[0] ? ~l2_done[0] : 4'b0) || |(l2_valid[1] ? ~l2_done[1] : 4'b0);
+  assign stall    = any_miss;
+  assign pipe_empty = !(|l1_valid) && !(|l2_valid);
+
+  // ALLOCATOR
+  // One missing tile a clock, eyes in turn, lowest free way. A read guard refetch takes its clock.
+  logic       turn, grant, grant_eye;
+  logic [1:0] grant_bank;
+  logic [WAY_W-1:0] victim;
+  logic       victim_free;
+  logic [1:0] want;
+  logic       alloc_eye;
+  logic [1:0] alloc_bank;
+  tile_t      alloc_tile;
+
+  logic       refetch_req_any, refetch_go;
+  logic [1:0] refetch_req;
+  logic       refetch_eye;
+  tile_t [1:0] refetch_tile;
+  logic [1:0][SLOT_W-1:0] refetch_slot;
+
+  logic                  guard_active;
+  logic [SLOT_W-1:0]     guard_slot;
+  logic                  guard_part;
+  logic [7:0]            guard_need;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) want[e] = l2_valid[e] && !l2_masked[e] && (l2_win[e].en) && |(~l2_done[e] & {l2_tile[e][3].used, l2_tile[e][2].used, l2_tile[e][1].used, l2_tile[e][0].used});
+    alloc_eye = want[turn] ? turn : !turn;
+    alloc_bank = 2'd0;
+    for (int b = 3; b >= 0; b--)
+      if (l2_tile[alloc_eye][b].used && !l2_done[alloc_eye][b]) alloc_bank = 2'(b);
+    alloc_tile = l2_tile[alloc_eye][alloc_bank];
+    alloc_set  = alloc_tile.set;
+  end
+
+  // A stamp counts while it lies in (consumed, issued] of its eye. The number of an eye's L2
+  // fragment that has no slot in this set yet is left out, because that fragment refers to none of
+  // its ways and a stale stamp equal to it would hold the way for ever.
+  function automatic logic in_use(input logic [STAMP_W-1:0] stamp, input logic [SEQ_W-1:0] issued_e,
+                                  input logic [SEQ_W-1:0] consumed_e, input logic exclude_top);
+    logic [SEQ_W-1:0] top, age;
+    top = issued_e - consumed_e - SEQ_W'(exclude_top);
+    age = stamp[SEQ_W-1:0] - consumed_e;
+    if (^stamp) return issued_e != consumed_e;     // bad parity: busy until the eye drains
+    return age != '0 && age <= top;
+  endfunction
+
+  logic wrap_ok;
+
+  always_comb begin
+    logic [1:0] exclude;
+    victim_free = 1'b0;
+    victim      = '0;
+    for (int e = 0; e < 2; e++)
+      exclude[e] = l2_valid[e] && !l2_done[e][alloc_bank];
+    for (int w = WAYS - 1; w >= 0; w--)
+      if (!in_use(stamp_rd[0][alloc_bank][w], fissued[0], fconsumed[0], exclude[0]) &&
+          !in_use(stamp_rd[1][alloc_bank][w], fissued[1], fconsumed[1], exclude[1])) begin
+        victim_free = 1'b1;
+        victim      = WAY_W'(w);
+      end
+    wrap_ok = 8'(issued[alloc_tile.part] + 8'd1 - completed[alloc_tile.part]) < 8'd128;
+    for (int e = 0; e < 2; e++)
+      if (8'(issued[alloc_tile.part] + 8'd1 - floor_need[e][alloc_tile.part]) >= 8'd128) wrap_ok = 1'b0;
+  end
+
+  assign refetch_req_any = |refetch_req;
+  assign refetch_eye     = refetch_req[0] ? 1'b0 : 1'b1;
+  assign refetch_go      = !dir_rst && refetch_req_any && !guard_active
+                           && req_wready[refetch_tile[refetch_eye].part]
+                           && 8'(issued[refetch_tile[refetch_eye].part] + 8'd1
+                                 - completed[refetch_tile[refetch_eye].part]) < 8'd128;
+  assign grant           = !dir_rst && !refetch_go && |want && victim_free && wrap_ok
+                           && req_wready[alloc_tile.part];
+  assign grant_eye       = alloc_eye;
+  assign grant_bank      = alloc_bank;
+
+  always_ff @(posedge clk_warp)
+    if (dir_rst) turn <= 1'b0;
+    else if (grant) turn <= !grant_eye;
+
+  // REQUEST WORDS
+  logic [31:0] req_word;
+  logic        req_part;
+
+  always_comb begin
+    tile_t t;
+    logic [SLOT_W-1:0] s;
+    if (refetch_go) begin
+      t = refetch_tile[refetch_eye];
+      s = refetch_slot[refetch_eye];
+    end else begin
+      t = alloc_tile;
+      s = {alloc_bank, alloc_set, victim};
+    end
+    req_part = t.part;
+    req_word = {2'b00, epoch_warp, buffer, t.j, t.i, s};
+  end
+
+  logic [CODE_W-1:0] req_code;
+  hmd_secded_enc #(.K(32)) u_req_enc (.data(req_word), .code(req_code));
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      req_push[p]    = (grant || refetch_go) && req_part == 1'(p);
+      req_wcode[p]   = req_code;
+      issued_next[p] = issued[p] + 8'(req_push[p]);
+    end
+
+  // TAG WRITES
+  always_comb begin
+    tag_we    = '0;
+    tag_waddr = '{default: sweep_set};
+    tag_wdata = '0;
+    if (sweeping) begin
+      tag_we = '1;
+    end else if (grant) begin
+      tag_we[grant_bank][victim] = 1'b1;
+      tag_waddr[grant_bank]      = alloc_set;
+      tag_wdata[TAG_W-1]         = 1'b1;
+      tag_wdata[TAG_W-2 -: 2]    = buffer;
+      tag_wdata[TAG_W-4 -: 7]    = alloc_tile.i[7:1];
+      tag_wdata[TAG_W-11 -: 7]   = alloc_tile.j[7:1];
+      tag_wdata[8:1]             = issued_next[alloc_tile.part];
+      tag_wdata[0]               = ^tag_wdata[TAG_W-1:1];
+    end
+  end
+
+  // EYES
+  logic [1:0][15:0][TEXEL_W:0] store_rd;
+  logic [1:0]                  store_re;
+  logic [1:0][15:0][BANK_AW-1:0] store_raddr;
+
+  for (genvar e = 0; e < 2; e++) begin : g_eye
+
+    // ACCEPT
+    window_t in_win;
+    assign in_win = '{x: frag_x[e], y: frag_y[e], en: frag_en[e], side: frag_side[e]};
+
+    logic room;
+    // The queue keeps a place for every fragment in L1 and L2, so L2 never waits for it.
+    assign room = 32'(queue_used[e]) + 32'(l1_valid[e]) + 32'(l2_valid[e]) < QDEPTH - 1;
+    assign frag_ready[e]  = !dir_rst && !sweep_busy && room && (!l1_valid[e] || l1_go[e]);
+    assign accept_frag[e] = frag_valid[e] && frag_ready[e];
+
+    always_ff @(posedge clk_warp) begin
+      if (accept_frag[e]) begin
+        l1_win[e]  <= in_win;
+        l1_tile[e] <= tiles_of(in_win, source_lines);
+      end
+      if (l1_go[e] && !accept_frag[e]) l1_valid[e] <= 1'b0;
+      if (accept_frag[e]) l1_valid[e] <= 1'b1;
+      if (soft_rst) l1_masked[e] <= 1'b1;
+      else if (accept_frag[e]) l1_masked[e] <= 1'b0;
+      if (rst_warp) l1_valid[e] <= 1'b0;
+    end
+
+    // L1: TAG READ
+    logic [3:0]             hit, pend;
+    logic [3:0][WAY_W-1:0]  hit_way;
+
+    always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        tag_raddr[e][b] = l1_tile[e][b].set;
+        hit[b]     = 1'b0;
+        hit_way[b] = '0;
+        pend[b]    = 1'b0;
+        for (int w = WAYS - 1; w >= 0; w--) begin
+          logic [TAG_W-1:0] t;
+          t = tag_rd[e][b][w];
+          if (!(^t) && t[TAG_W-1] && t[TAG_W-2 -: 2] == buffer && t[TAG_W-4 -: 7] == l1_tile[e][b].i[7:1]
+              && t[TAG_W-11 -: 7] == l1_tile[e][b].j[7:1]) begin
+            hit[b]     = l1_tile[e][b].used;
+            hit_way[b] = WAY_W'(w);
+            pend[b]    = 8'(t[8:1] - completed[l1_tile[e][b].part]) != 8'd0
+                         && 8'(t[8:1] - completed[l1_tile[e][b].part])
+                            <= 8'(issued[l1_tile[e][b].part] - completed[l1_tile[e][b].part]);
+          end
+        end
+      end
+    end
+
+    assign l1_go[e] = l1_valid[e] && (!l2_valid[e] || l2_go[e]) && (!stall || l1_masked[e] || soft_rst);
+
+    // Hit stamps are written as L1 moves on, with the fragment's new number.
+    logic [SEQ_W-1:0] seq_new;
+    assign seq_new = fissued[e] + 1'b1;
+
+    always_comb begin
+      stamp_we[e]    = '0;
+      stamp_waddr[e] = '0;
+      stamp_wdata[e] = '0;
+      for (int b = 0; b < 4; b++) begin
+        stamp_waddr[e][b] = l1_tile[e][b].set;
+        stamp_wdata[e][b] = {^seq_new, seq_new};
+        if (l1_go[e] && !l1_masked[e] && !soft_rst && hit[b]) stamp_we[e][b][hit_way[b]] = 1'b1;
+      end
+      if (grant && grant_eye == e) begin
+        stamp_we[e][grant_bank]           = '0;
+        stamp_we[e][grant_bank][victim]   = 1'b1;
+        stamp_waddr[e][grant_bank]        = alloc_set;
+        stamp_wdata[e][grant_bank]        = {^l2_seq[e], l2_seq[e]};
+      end
+    end
+
+    hmd_tmr_reg #(.W(SEQ_W)) u_fissued (
+      .clk(clk_warp), .rst(rst_warp), .en(l1_go[e]), .d(seq_new), .q(fissued[e]), .mismatch(mismatch[3+e])
+    );
+
+    // L2: ALLOCATION
+    logic [3:0] done_now;
+    always_comb begin
+      done_now = l2_done[e];
+      if (grant && grant_eye == e) done_now[grant_bank] = 1'b1;
+    end
+
+    logic all_done;
+    assign all_done = l2_masked[e] || &(done_now | ~{l2_tile[e][3].used, l2_tile[e][2].used,
+                                                     l2_tile[e][1].used, l2_tile[e][0].used});
+    assign l2_go[e]      = l2_valid[e] && (all_done || soft_rst);
+    assign queue_push[e] = l2_go[e];
+
+    always_ff @(posedge clk_warp) begin
+      if (l1_go[e]) begin
+        l2_win[e]    <= l1_win[e];
+        l2_tile[e]   <= l1_tile[e];
+        l2_seq[e]    <= seq_new;
+        l2_masked[e] <= l1_masked[e] || soft_rst;
+        l2_dep[e]    <= '0;
+        for (int b = 0; b < 4; b++) begin
+          l2_done[e][b] <= hit[b] || !l1_tile[e][b].used;
+          l2_slot[e][b] <= {2'(b), l1_tile[e][b].set, hit_way[b]};
+          if (hit[b] && pend[b]) l2_dep[e][l1_tile[e][b].part] <= 1'b1;
+        end
+      end else begin
+        if (grant && grant_eye == e) begin
+          l2_done[e][grant_bank] <= 1'b1;
+          l2_slot[e][grant_bank] <= {grant_bank, alloc_set, victim};
+          l2_dep[e][alloc_tile.part] <= 1'b1;
+        end
+        if (soft_rst) l2_masked[e] <= 1'b1;
+      end
+      if (l2_go[e] && !l1_go[e]) l2_valid[e] <= 1'b0;
+      if (l1_go[e]) l2_valid[e] <= 1'b1;
+      if (rst_warp) l2_valid[e] <= 1'b0;
+    end
+
+    // QUEUE
+    entry_t push_entry, head_entry;
+    logic [QUEUE_LOG2:0] wptr, rptr;
+    logic                head_load, head_valid, head_go;
+    entry_t              queue [QDEPTH];
+
+    always_comb begin
+      push_entry.win    = l2_win[e];
+      push_entry.seq    = l2_seq[e];
+      push_entry.masked = l2_masked[e] || soft_rst;
+      push_entry.used   = {l2_tile[e][3].used, l2_tile[e][2].used, l2_tile[e][1].used, l2_tile[e][0].used};
+      push_entry.slot   = l2_slot[e];
+      if (grant && grant_eye == e) push_entry.slot[grant_bank] = {grant_bank, alloc_set, victim};
+      push_entry.dep    = l2_dep[e];
+      if (grant && grant_eye == e) push_entry.dep[alloc_tile.part] = 1'b1;
+      push_entry.need   = issued_next;
+    end
+
+    hmd_tmr_reg #(.W(QUEUE_LOG2 + 1)) u_wptr (
+      .clk(clk_warp), .rst(rst_warp), .en(queue_push[e]), .d(wptr + 1'b1), .q(wptr), .mismatch(mismatch[5+e])
+    );
+    hmd_tmr_reg #(.W(QUEUE_LOG2 + 1)) u_rptr (
+      .clk(clk_warp), .rst(rst_warp), .en(head_load), .d(rptr + 1'b1), .q(rptr), .mismatch(mismatch[7+e])
+    );
+
+    always_ff @(posedge clk_warp)
+      if (queue_push[e]) queue[wptr[QUEUE_LOG2-1:0]] <= push_entry;
+
+    // One entry is read ahead into the head register.
+    assign head_load = (wptr != rptr) && (!head_valid || head_go) && !rst_warp;
+
+    always_ff @(posedge clk_warp) begin
+      if (head_load) head_entry <= queue[rptr[QUEUE_LOG2-1:0]];
+      if (head_go) head_valid <= 1'b0;
+      if (head_load) head_valid <= 1'b1;
+      if (rst_warp) head_valid <= 1'b0;
+    end
+
+    // entries in the RAM, the head and the read stage count against the queue
+    logic rd_valid, out_valid;
+    assign queue_used[e] = (QUEUE_LOG2 + 1)'(wptr - rptr) + (QUEUE_LOG2 + 1)'(head_valid)
+                           + (QUEUE_LOG2 + 1)'(rd_valid);
+
+    // MASKING AFTER A MEM SIDE RESET
+    function automatic logic masked_seq(input logic [SEQ_W-1:0] seq);
+      return mask_active[e] && SEQ_W'(mask_end[e] - seq) < SEQ_W'(QDEPTH);
+    endfunction
+
+    always_ff @(posedge clk_warp) begin
+      if (soft_rst && !mask_active[e]) begin
+        mask_active[e] <= 1'b1;
+        mask_end[e]    <= fissued[e] + SEQ_W'(l1_valid[e]);
+      end else if (soft_rst) begin
+        mask_end[e]    <= fissued[e] + SEQ_W'(l1_valid[e]);
+      end else if (mask_active[e] && fconsumed[e] == mask_end[e]) begin
+        mask_active[e] <= 1'b0;
+      end
+      if (rst_warp) mask_active[e] <= 1'b0;
+    end
+
+    // HEAD: DEPENDENCIES AND GUARD
+    logic head_masked, deps_met, guarded, touches_guard;
+    assign head_masked = head_entry.masked || masked_seq(head_entry.seq);
+
+    always_comb begin
+      deps_met = 1'b1;
+      for (int p = 0; p < 2; p++)
+        if (head_entry.dep[p] && !reached(completed[p], head_entry.need[p])) deps_met = 1'b0;
+      touches_guard = 1'b0;
+      for (int b = 0; b < 4; b++)
+        if (head_entry.used[b] && head_entry.slot[b] == guard_slot) touches_guard = 1'b1;
+      guarded = guard_active && touches_guard;
+    end
+
+    // Needs of the oldest waiting fragment bound the wrap of the completion counts.
+    always_ff @(posedge clk_warp)
+      if (head_valid) floor_need[e] <= head_entry.need;
+      else if (wptr == rptr) floor_need[e] <= issued;
+
+    // READ STAGE
+    entry_t rd_entry;
+    logic   rd_data, rd_go, rd_bad, rd_reread, rd_masked;
+    logic [15:0] rd_inside;
+    logic [15:0] bad_bank;
+
+    assign head_go = head_valid && (head_masked || (deps_met && !guarded && !dir_rst))
+                     && (!rd_valid || rd_go);
+
+    // Reads are issued for the head, or again for the read stage after its refetch.
+    logic [15:0][BANK_AW:0] reads;
+    logic rd_guard_clear;
+    assign rd_guard_clear = rd_valid && !rd_data && !refetch_req[e] && !guard_active;
+    assign rd_reread      = rd_guard_clear;
+    assign reads          = reads_of(rd_reread ? rd_entry.win : head_entry.win,
+                                     rd_reread ? rd_entry.slot : head_entry.slot, source_lines);
+    assign store_re[e]    = head_go || rd_reread;
+    always_comb
+      for (int b = 0; b < 16; b++) store_raddr[e][b] = reads[b][BANK_AW-1:0];
+
+    always_ff @(posedge clk_warp) begin
+      if (head_go) begin
+        rd_entry  <= head_entry;
+        rd_masked <= head_masked;
+        for (int b = 0; b < 16; b++) rd_inside[b] <= reads[b][BANK_AW];
+      end
+      if (head_go || rd_reread) rd_data <= 1'b1;
+      else if (rd_bad) rd_data <= 1'b0;
+      if (rd_go && !head_go) rd_valid <= 1'b0;
+      if (head_go) rd_valid <= 1'b1;
+      if (rst_warp) begin
+        rd_valid <= 1'b0;
+        rd_data  <= 1'b0;
+      end
+    end
+
+    always_comb
+      for (int b = 0; b < 16; b++) bad_bank[b] = rd_inside[b] && ^store_rd[e][b];
+
+    assign rd_bad = rd_valid && rd_data && !rd_masked && !masked_seq(rd_entry.seq) && |bad_bank;
+    assign rd_go  = rd_valid && rd_data && !rd_bad && (!out_valid || win_ready[e]);
+
+    // REFETCH REQUEST
+    // The tile of the lowest bad bank is fetched again into the same slot.
+    always_ff @(posedge clk_warp) begin
+      if (rd_bad && !refetch_req[e]) begin
+        tile_t [3:0] t;
+        logic [1:0] tb;
+        logic signed [13:0] tx, ty, ic, yy;
+        t = tiles_of(rd_entry.win, source_lines);
+        tb = '0;
+        for (int b = 15; b >= 0; b--)
+          if (bad_bank[b]) begin
+            tx = 14'(signed'(rd_entry.win.x)) + 14'((b % 4 - int'(rd_entry.win.x[1:0])) & 3);
+            ty = 14'(signed'(rd_entry.win.y)) + 14'((b / 4 - int'(rd_entry.win.y[1:0])) & 3);
+            ic = tx >>> WB;
+            yy = ty + 14'((int'(ic) % 4) * (TILE_H / 4));
+            tb = {yy[HB], ic[0]};
+          end
+        refetch_req[e]  <= 1'b1;
+        refetch_tile[e] <= t[tb];
+        refetch_slot[e] <= rd_entry.slot[tb];
+      end
+      if (refetch_go && refetch_eye == e) refetch_req[e] <= 1'b0;
+      if (dir_rst) refetch_req[e] <= 1'b0;
+    end
+
+    // OUTPUT
+    logic [15:0][TEXEL_W-1:0] texels;
+    always_comb
+      for (int n = 0; n < 16; n++) begin
+        int b;
+        b = ((n / 4 + int'(rd_entry.win.y[1:0])) % 4) * 4 + (n % 4 + int'(rd_entry.win.x[1:0])) % 4;
+        texels[n] = rd_inside[b] ? store_rd[e][b][TEXEL_W-1:0] : '0;
+      end
+
+    always_ff @(posedge clk_warp) begin
+      if (rd_go) begin
+        win_texel[e]  <= texels;
+        win_masked[e] <= rd_masked || masked_seq(rd_entry.seq);
+        win_side[e]   <= rd_entry.win.side;
+      end
+      if (out_valid && win_ready[e] && !rd_go) out_valid <= 1'b0;
+      if (rd_go) out_valid <= 1'b1;
+      if (rst_warp) out_valid <= 1'b0;
+    end
+
+    assign win_valid[e] = out_valid;
+
+    hmd_tmr_reg #(.W(SEQ_W)) u_fconsumed (
+      .clk(clk_warp), .rst(rst_warp), .en(out_valid && win_ready[e]), .d(fconsumed[e] + 1'b1),
+      .q(fconsumed[e]), .mismatch(mismatch[9+e])
+    );
+
+    // STORES
+    for (genvar b = 0; b < 16; b++) begin : g_store
+      hmd_dpram #(.AW(BANK_AW), .DW(TEXEL_W + 1)) u_bank (
+        .wclk(clk_mem), .we(bank_we[b]), .waddr(bank_waddr[b]), .wdata(bank_wdata[b]),
+        .rclk(clk_warp), .re(store_re[e]), .raddr(store_raddr[e][b]), .rdata(store_rd[e][b])
+      );
+    end
+  end
+
+  // READ GUARD
+  always_ff @(posedge clk_warp) begin
+    if (refetch_go) begin
+      guard_active <= 1'b1;
+      guard_slot   <= refetch_slot[refetch_eye];
+      guard_part   <= refetch_tile[refetch_eye].part;
+      guard_need   <= issued_next[refetch_tile[refetch_eye].part];
+    end else if (guard_active && reached(completed[guard_part], guard_need)) begin
+      guard_active <= 1'b0;
+    end
+    if (dir_rst) guard_active <= 1'b0;
+  end
+
+  // FAULTS
+  assign mismatch[15:11] = '0;
+  always_ff @(posedge clk_warp) begin
+    parity_error      <= g_eye[0].rd_bad || g_eye[1].rd_bad;
+    tmr_mismatch_warp <= |mismatch;
+  end
+
+endmodule
