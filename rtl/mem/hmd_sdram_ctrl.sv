@@ -105,7 +105,6 @@ module hmd_sdram_ctrl #(
     logic [1:0]            c_rcd;
 
     logic [3:0][3:0]       bank_wait;
-    logic [1:0]            rrd_wait;
     logic [2:0]            col_wait;
     logic [3:0]            turn_wait;      // READ to WRITE
 
@@ -117,20 +116,21 @@ module hmd_sdram_ctrl #(
 
     mark_t [CAPTURE_DELAY-1:0] mark;
 
-    // counters at zero in this clock, and the write data index, kept as flags to keep paths short
+    // decisions of this clock and counters at zero, predicted a clock ahead to keep paths short
+    logic                  col_go;
+    logic                  act_go;
+    logic                  ref_go;
+    logic                  refresh_hit;    // refresh_count at its last value
     logic                  run;
     logic [3:0]            bank_free;
-    logic                  rrd_free;
-    logic                  rcd_free;
-    logic                  col_free;
-    logic                  turn_free;
     logic                  wait_free;
+    logic                  wait_low;       // wait_count at most 1
     logic                  write_on;
     logic [2:0]            write_word;
   } state_t;
 
   localparam state_t RESET_STATE = '{
-    phase: PH_POWER_UP, wait_count: WAIT_W'(INIT_WAIT - 1), default: '0
+    phase: PH_POWER_UP, wait_count: WAIT_W'(INIT_WAIT - 1), wait_low: (INIT_WAIT <= 2), default: '0
   };
 
   state_t s, n;
@@ -141,14 +141,14 @@ module hmd_sdram_ctrl #(
 
   // DECISIONS
   // The column command needs an open row and ACTIVE and AUTO REFRESH need none, so the three exclude each other.
+  // tRRD needs no timer: the next ACTIVE waits for the column command, at least tRCD after the last one.
   hmd_mem_pkg::tile_addr_t a_view;
   logic col_now, act_now, ref_now;
 
   assign a_view  = s.a_addr;
-  assign col_now = s.run && s.c_valid && s.rcd_free && s.col_free && (!s.c_write || s.turn_free);
-  assign ref_now = s.run && s.refresh_due && !s.c_valid && (&s.bank_free) && s.wait_free && s.rrd_free;
-  assign act_now = s.run && !s.refresh_due && s.a_valid && !s.c_valid && s.bank_free[a_view.bank] &&
-                   s.rrd_free && s.wait_free;
+  assign col_now = s.col_go;
+  assign act_now = s.act_go;
+  assign ref_now = s.ref_go;
 
   assign req_ready = !rst && s.run && !s.a_valid;
   assign init_done = (s.phase == PH_RUN);
@@ -197,8 +197,7 @@ module hmd_sdram_ctrl #(
     wait_value = '0;
 
     // timers
-    if (s.wait_count != '0) n.wait_count = s.wait_count - 1'b1;
-    if (s.rrd_wait != '0)   n.rrd_wait   = s.rrd_wait - 1'b1;
+    if (!s.wait_free)       n.wait_count = s.wait_count - 1'b1;
     if (s.col_wait != '0)   n.col_wait   = s.col_wait - 1'b1;
     if (s.turn_wait != '0)  n.turn_wait  = s.turn_wait - 1'b1;
     if (s.c_rcd != '0)      n.c_rcd      = s.c_rcd - 1'b1;
@@ -220,7 +219,7 @@ module hmd_sdram_ctrl #(
     case (s.phase)
       PH_POWER_UP: begin
         cmd = CMD_INHIBIT;
-        if (s.wait_count == '0) begin
+        if (s.wait_free) begin
           cmd          = CMD_PRECHARGE;
           cmd_a[10]    = 1'b1;
           n.phase      = PH_REFRESH;
@@ -230,7 +229,7 @@ module hmd_sdram_ctrl #(
       end
 
       PH_REFRESH: begin
-        if (s.wait_count == '0) begin
+        if (s.wait_free) begin
           cmd           = CMD_REFRESH;
           wait_load     = 1'b1;
           wait_value    = WAIT_W'(T_RFC - 1);
@@ -240,7 +239,7 @@ module hmd_sdram_ctrl #(
       end
 
       PH_MODE: begin
-        if (s.wait_count == '0) begin
+        if (s.wait_free) begin
           cmd          = CMD_MODE;
           cmd_a        = MODE;
           n.phase      = PH_RUN;
@@ -251,7 +250,7 @@ module hmd_sdram_ctrl #(
 
       PH_RUN: begin
         // refresh request
-        if (s.refresh_count == REF_W'(REFRESH_INTERVAL - 1)) begin
+        if (s.refresh_hit) begin
           n.refresh_count = '0;
           n.refresh_due   = 1'b1;
         end else begin
@@ -269,17 +268,24 @@ module hmd_sdram_ctrl #(
           n.burst_word   = '0;
           n.burst_tag    = s.c_tag;
           if (!s.c_write) n.turn_wait = 4'(READ_TO_WRITE - 1);
-          if (s.c_write) begin
-            if (s.bank_wait[s.c_bank] < 4'(WRITE_TO_ACT - 1)) n.bank_wait[s.c_bank] = 4'(WRITE_TO_ACT - 1);
-          end else begin
-            if (s.bank_wait[s.c_bank] < 4'(READ_TO_ACT - 1)) n.bank_wait[s.c_bank] = 4'(READ_TO_ACT - 1);
-          end
-        end else if (ref_now) begin
+          for (int b = 0; b < 4; b++)
+            if (s.c_bank == 2'(b)) begin
+              if (s.c_write) begin
+                if (s.bank_wait[b] < 4'(WRITE_TO_ACT - 1)) n.bank_wait[b] = 4'(WRITE_TO_ACT - 1);
+              end else begin
+                if (s.bank_wait[b] < 4'(READ_TO_ACT - 1)) n.bank_wait[b] = 4'(READ_TO_ACT - 1);
+              end
+            end
+        end
+
+        if (ref_now) begin
           cmd           = CMD_REFRESH;
           n.refresh_due = 1'b0;
           wait_load     = 1'b1;
           wait_value    = WAIT_W'(T_RFC - 1);
-        end else if (act_now) begin
+        end
+
+        if (act_now) begin
           cmd      = CMD_ACTIVE;
           cmd_ba   = a_view.bank;
           cmd_a    = a_view.row;
@@ -290,7 +296,6 @@ module hmd_sdram_ctrl #(
           n.c_column = a_view.column;
           n.c_tag    = s.a_tag;
           n.c_rcd    = 2'(T_RCD - 1);
-          n.rrd_wait = 2'(T_RRD - 1);
           n.bank_wait[a_view.bank] = 4'(T_RC - 1);
         end
 
@@ -308,15 +313,27 @@ module hmd_sdram_ctrl #(
     if (wait_load) n.wait_count = wait_value;
 
     // counters that reach zero next clock, predicted from this clock's loads
-    n.run       = n.phase == PH_RUN;
-    n.wait_free = wait_load ? (wait_value == '0) : (s.wait_count <= WAIT_W'(1));
-    n.rrd_free  = act_now ? (T_RRD <= 1) : (s.rrd_wait <= 2'd1);
-    n.rcd_free  = act_now ? (T_RCD <= 1) : (s.c_rcd <= 2'd1);
-    n.col_free  = !col_now && (s.col_wait <= 3'd1);
-    n.turn_free = !(col_now && !s.c_write) && (s.turn_wait <= 4'd1);
+    n.run         = n.phase == PH_RUN;
+    n.refresh_hit = s.run && s.refresh_count == REF_W'(REFRESH_INTERVAL - 2);
+    n.wait_free   = wait_load ? (wait_value == '0) : s.wait_low;
+    n.wait_low    = wait_load ? (wait_value <= WAIT_W'(1)) : (s.wait_count <= WAIT_W'(2));
     for (int b = 0; b < 4; b++)
       n.bank_free[b] = !(col_now && s.c_bank == 2'(b)) && !(act_now && a_view.bank == 2'(b)) &&
                        (s.bank_wait[b] <= 4'd1);
+
+    // Next clock's column command: the stage holds a tile that is not issued now and its timers run out.
+    // An ACTIVE now leaves tRCD to run, so it needs no term.
+    n.col_go = s.c_valid && !col_now && (s.c_rcd <= 2'd1) && (s.col_wait <= 3'd1) &&
+               (!s.c_write || s.turn_wait <= 4'd1);
+
+    // Next clock's ACTIVE: the column stage empties now or stays empty, no refresh is due or about to be
+    // (a refresh now leaves tRFC), and the bank of the tile then held is free.
+    n.act_go = s.run && !s.refresh_hit && !s.refresh_due && s.wait_low &&
+               (col_now || (!s.c_valid && !act_now)) && n.a_valid && n.bank_free[n.a_addr[18:17]];
+
+    // Next clock's AUTO REFRESH, on the same terms with every bank free
+    n.ref_go = s.run && !ref_now && (s.refresh_hit || s.refresh_due) && s.wait_low &&
+               (col_now || (!s.c_valid && !act_now)) && (&n.bank_free);
     n.write_on   = n.burst_active && n.burst_write && n.burst_word != 3'd7;
     n.write_word = n.write_on ? n.burst_word + 3'd1 : 3'd0;
   end
@@ -341,9 +358,32 @@ module hmd_sdram_ctrl #(
 
   always_ff @(posedge clk) sd_dq_o <= wr_data;
 
+`ifndef SYNTHESIS
+  // PREDICTION CHECKS
+  // Each predicted decision and flag must equal its value computed from the counters in the same clock.
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (col_now == (s.run && s.c_valid && s.c_rcd == '0 && s.col_wait == '0 &&
+                          (!s.c_write || s.turn_wait == '0)))
+        else $error("hmd_sdram_ctrl: predicted column command differs");
+      assert (act_now == (s.run && !s.refresh_due && s.a_valid && !s.c_valid && s.bank_free[a_view.bank] &&
+                          s.wait_free))
+        else $error("hmd_sdram_ctrl: predicted ACTIVE differs");
+      assert (ref_now == (s.run && s.refresh_due && !s.c_valid && (&s.bank_free) && s.wait_free))
+        else $error("hmd_sdram_ctrl: predicted AUTO REFRESH differs");
+      assert (s.wait_free == (s.wait_count == '0))
+        else $error("hmd_sdram_ctrl: wait flag differs");
+      assert (s.refresh_hit == (s.run && s.refresh_count == REF_W'(REFRESH_INTERVAL - 1)))
+        else $error("hmd_sdram_ctrl: predicted refresh count differs");
+      assert (s.wait_low == (s.wait_count <= WAIT_W'(1)))
+        else $error("hmd_sdram_ctrl: predicted wait flag differs");
+    end
+`endif
+
   // Timing parameters the counters can hold
   initial begin
-    if (T_RCD < 1 || T_RCD > 4 || T_RC < 2 || T_RRD > 4 || WRITE_TO_ACT > 16 || T_RC > 16 || READ_TO_WRITE > 16)
+    if (T_RCD < 2 || T_RCD > 4 || T_RC < 2 || T_RRD > T_RCD + 1 || T_RFC < 2 || WRITE_TO_ACT > 16 || T_RC > 16 ||
+        READ_TO_WRITE > 16 || REFRESH_INTERVAL < 2 || INIT_WAIT < 3)
       $fatal(1, "hmd_sdram_ctrl: timing parameter out of range");
     if (T_RAS > T_RCD + BL)
       $fatal(1, "hmd_sdram_ctrl: tRAS not covered by the auto precharge distance");
