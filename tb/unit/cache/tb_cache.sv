@@ -70,10 +70,10 @@ module tb_cache;
   endfunction
 
   // PORT MODEL
-  // Each part serves its requests in order and answers with eight words after LATENCY clocks.
-  // A part on hold keeps accepting but returns nothing.
+  // Each part serves its requests in order and answers with eight words after LATENCY clocks. The
+  // tile is read when the request is accepted. A part on hold keeps accepting but returns nothing.
   typedef struct {
-    int slot, i, j, b, epoch, due;
+    int slot, i, j, b, v, epoch, due;
   } req_t;
 
   req_t pending [2][$];
@@ -99,7 +99,7 @@ module tb_cache;
         if (miss_valid[p] && miss_ready[p]) begin
           req_t r;
           r = '{slot: int'(miss_slot[p]), i: int'(miss_i[p]), j: int'(miss_j[p]), b: int'(miss_buffer[p]),
-                epoch: int'(miss_epoch[p]), due: mem_clock + LATENCY};
+                v: version[int'(miss_buffer[p])], epoch: int'(miss_epoch[p]), due: mem_clock + LATENCY};
           pending[p].push_back(r);
           last_slot[r.b * 65536 + r.i * 256 + r.j] = r.slot;
           misses_seen++;
@@ -110,7 +110,7 @@ module tb_cache;
           r = pending[p][0];
           fill_valid[p] <= 1'b1;
           fill_word[p]  <= 3'(words_sent[p]);
-          fill_data[p]  <= tile_word(r.b, version[r.b], r.i, r.j, words_sent[p]);
+          fill_data[p]  <= tile_word(r.b, r.v, r.i, r.j, words_sent[p]);
           fill_slot[p]  <= 11'(r.slot);
           fill_epoch[p] <= 2'(r.epoch);
           fill_last[p]  <= words_sent[p] == 7;
@@ -183,10 +183,13 @@ module tb_cache;
     repeat (n) @(posedge clk_warp);
   endtask
 
+  // Offers of consecutive commands go out on consecutive clocks.
+  realtime free_at = -1.0;
+
   task automatic offer(input bit [1:0] eyes, input int x, input int y);
     int waited;
     waited = 0;
-    @(negedge clk_warp);
+    if ($realtime != free_at) @(negedge clk_warp);
     for (int e = 0; e < 2; e++)
       if (eyes[e]) begin
         frag_valid[e] = 1'b1;
@@ -210,6 +213,7 @@ module tb_cache;
       if (frag_valid == '0) break;
       if (++waited > TIMEOUT) $fatal(1, "FAIL no frag_ready for %0d clocks", TIMEOUT);
     end
+    free_at = $realtime;
     side_count = (side_count + 2) % (1 << SIDE_W);
   endtask
 
