@@ -17,8 +17,9 @@ include tb/unit/common/common.mk
 include tb/unit/io/io.mk
 include tb/unit/mem/mem.mk
 include tb/unit/warp/warp.mk
+include tb/unit/cache/cache.mk
 
-unit-test: flow-selftest common-test io-test mem-test warp-test
+unit-test: flow-selftest common-test io-test mem-test warp-test cache-test
 
 # CI: the test command of the README.
 test: lint unit-test model-test perf-test sim pack
