@@ -111,7 +111,19 @@ sim-case-%: $(TB_BUILD)/obj/tb
 	@echo "tb: case $*"; $(TB_BUILD)/obj/tb --case tests/cases/tb/$* --out $(TB_BUILD)/run/$* \
 	  > $(TB_BUILD)/run/$*/log.txt 2>&1; status=$$?; tail -40 $(TB_BUILD)/run/$*/log.txt; exit $$status
 
-sim-top: $(addprefix sim-case-,$(TB_CI_CASES))
+# Every case runs, TB_JOBS at a time, then the target fails if any case failed or left no result.
+TB_JOBS ?= 2
+
+sim-top: $(TB_BUILD)/obj/tb
+	@rm -f $(addprefix $(TB_BUILD)/case-,$(addsuffix .rc,$(TB_CI_CASES)))
+	@printf '%s\n' $(TB_CI_CASES) | xargs -P $(TB_JOBS) -I{} sh -c \
+	  '$(MAKE) --no-print-directory sim-case-{} > $(TB_BUILD)/case-{}.log 2>&1; echo $$? > $(TB_BUILD)/case-{}.rc'
+	@failed=0; for case in $(TB_CI_CASES); do \
+	  tail -16 $(TB_BUILD)/case-$$case.log; \
+	done; for case in $(TB_CI_CASES); do \
+	  if [ "$$(cat $(TB_BUILD)/case-$$case.rc 2>/dev/null)" = 0 ]; then echo "PASS case $$case"; \
+	  else echo "FAIL case $$case"; failed=1; fi; \
+	done; exit $$failed
 
 sim-full: $(TB_BUILD)/obj/tb
 	@mkdir -p $(TB_BUILD)/run/full
