@@ -136,10 +136,12 @@ module hmd_warp_frag
 
   // FRAGMENT SAMPLE STAGE
   logic   p_full, p_take;
-  logic   s_go, s_last;
+  logic   s_go, s_ok, s_last;
   logic   segment_end;
 
-  assign s_go        = state == RUN && (!p_full || p_take);
+  // The sample stage may advance when s_ok, a register that predicts whether the
+  // stage behind it can take a fragment, so no ready chain reaches the sequence.
+  assign s_go        = state == RUN && s_ok;
   assign s_last      = pair_index == 9'd511 && color == 2'd2;
   assign segment_end = color == 2'd2 && pair_index[3:0] == 4'hf;
 
@@ -180,7 +182,10 @@ module hmd_warp_frag
   assign init       = state == LOAD && load_count == 4'd14;
   assign advance    = state == RUN && s_go;
   assign transition = advance && segment_end && !s_last;
-  assign line_read  = advance && s_last;
+  always_ff @(posedge clk) begin
+    line_read <= advance && s_last;
+    if (rst) line_read <= 1'b0;
+  end
 
   always_comb begin
     ctrl_next = ctrl;
@@ -273,16 +278,13 @@ module hmd_warp_frag
 
 
   // SPLIT DECISION
-  // The split flag is registered with the pixels, so the ready chain back to the
-  // accumulators passes no comparator.
-  logic       o_ready;
-  logic       second_half;
   logic [1:0] pair_used;
-  logic [1:0] pair_split;
-  logic       q_full, q_take, q_split;
-  pixel_t     q_pixel [2][2];
-  logic [1:0] q_color;
-  logic [8:0] q_pair_index;
+  logic       p2_full, p2_take;
+  pixel_t     p2_pixel [2][2];
+  logic [1:0] p2_color;
+  logic [8:0] p2_pair_index;
+  logic [1:0] p2_split, p2_x_first, p2_y_first;   // per pair
+  logic [1:0][1:0][11:0] p2_x_window, p2_y_window; // clamped positions [pair][pixel]
 
   function automatic logic far(input logic signed [12:0] a, input logic signed [12:0] b);
     logic signed [13:0] d;
@@ -290,56 +292,83 @@ module hmd_warp_frag
     return d > 14'sd2 || d < -14'sd2;
   endfunction
 
+  function automatic logic [11:0] window(input logic signed [12:0] position);
+    return position < -13'sd2048 ? 12'h800 : position[11:0];
+  endfunction
+
   always_comb begin
     pair_used = '0;
     for (int l = 0; l < 3; l++)
       if (active[l]) pair_used[world[l]] = 1'b1;
-    for (int k = 0; k < 2; k++)
-      pair_split[k] = p_pixel[k][0].ok && p_pixel[k][1].ok
-                      && (far(p_pixel[k][0].x0, p_pixel[k][1].x0)
-                          || far(p_pixel[k][0].y0, p_pixel[k][1].y0));
   end
-
-  assign p_take = p_full && (!q_full || q_take);
 
   always_ff @(posedge clk) begin
     if (p_take) begin
-      q_pixel      <= p_pixel;
-      q_color      <= p_color;
-      q_pair_index <= p_pair_index;
-      q_split      <= |(pair_used & pair_split);
+      p2_pixel      <= p_pixel;
+      p2_color      <= p_color;
+      p2_pair_index <= p_pair_index;
+      for (int k = 0; k < 2; k++) begin
+        p2_split[k]   <= p_pixel[k][0].ok && p_pixel[k][1].ok
+                         && (far(p_pixel[k][0].x0, p_pixel[k][1].x0)
+                             || far(p_pixel[k][0].y0, p_pixel[k][1].y0));
+        p2_x_first[k] <= p_pixel[k][0].x0 <= p_pixel[k][1].x0;
+        p2_y_first[k] <= p_pixel[k][0].y0 <= p_pixel[k][1].y0;
+        for (int p = 0; p < 2; p++) begin
+          p2_x_window[k][p] <= window(p_pixel[k][p].x0);
+          p2_y_window[k][p] <= window(p_pixel[k][p].y0);
+        end
+      end
     end
-    if (p_take)      q_full <= 1'b1;
-    else if (q_take) q_full <= 1'b0;
-    if (rst) q_full <= 1'b0;
   end
 
-  // A new line waits until its predecessor has left the split stage.
-  assign busy = state != IDLE || p_full || q_full;
+  logic       q_full, q_take, q_split;
+  pixel_t     q_pixel [2][2];
+  logic [1:0] q_color;
+  logic [8:0] q_pair_index;
+  logic [1:0] q_x_first, q_y_first;
+  logic [1:0][1:0][11:0] q_x_window, q_y_window;
+
+  always_ff @(posedge clk) begin
+    if (p2_take) begin
+      q_pixel      <= p2_pixel;
+      q_color      <= p2_color;
+      q_pair_index <= p2_pair_index;
+      q_split      <= |(pair_used & p2_split);
+      q_x_first    <= p2_x_first;
+      q_y_first    <= p2_y_first;
+      q_x_window   <= p2_x_window;
+      q_y_window   <= p2_y_window;
+    end
+  end
 
   // WINDOWS AND PAYLOAD
-  logic [1:0]         present;
-  logic [1:0]         pair_has;
-  logic signed [12:0] win_x [2];
-  logic signed [12:0] win_y [2];
-  side_t              side;
+  logic       second_half;
+  logic [1:0] present;
+  logic [1:0] pair_has;
+  logic [11:0] win_x [2];
+  logic [11:0] win_y [2];
+  side_t      side;
 
   always_comb begin
     present = !q_split ? 2'b11 : second_half ? 2'b10 : 2'b01;
     side    = '0;
     for (int k = 0; k < 2; k++) begin
-      logic use0, use1;
+      logic use0, use1, take_x0, take_y0;
       use0 = present[0] && q_pixel[k][0].ok;
       use1 = present[1] && q_pixel[k][1].ok;
       pair_has[k] = use0 || use1;
-      if (use0 && (!use1 || q_pixel[k][0].x0 <= q_pixel[k][1].x0)) win_x[k] = q_pixel[k][0].x0;
-      else                                                         win_x[k] = q_pixel[k][1].x0;
-      if (use0 && (!use1 || q_pixel[k][0].y0 <= q_pixel[k][1].y0)) win_y[k] = q_pixel[k][0].y0;
-      else                                                         win_y[k] = q_pixel[k][1].y0;
+      take_x0 = use0 && (!use1 || q_x_first[k]);
+      take_y0 = use0 && (!use1 || q_y_first[k]);
+      win_x[k] = take_x0 ? q_x_window[k][0] : q_x_window[k][1];
+      win_y[k] = take_y0 ? q_y_window[k][0] : q_y_window[k][1];
       for (int p = 0; p < 2; p++) begin
+        // Offsets are taken from the unclamped positions, since a window clamped at
+        // -2048 reads only zeros whatever quad is picked.
         side.sample[k][p].valid = present[p] && q_pixel[k][p].ok;
-        side.sample[k][p].ox    = 2'(q_pixel[k][p].x0 - win_x[k]);
-        side.sample[k][p].oy    = 2'(q_pixel[k][p].y0 - win_y[k]);
+        side.sample[k][p].ox    = q_pixel[k][p].x0[1:0]
+                                  - (take_x0 ? q_pixel[k][0].x0[1:0] : q_pixel[k][1].x0[1:0]);
+        side.sample[k][p].oy    = q_pixel[k][p].y0[1:0]
+                                  - (take_y0 ? q_pixel[k][0].y0[1:0] : q_pixel[k][1].y0[1:0]);
         side.sample[k][p].fx    = q_pixel[k][p].fx;
         side.sample[k][p].fy    = q_pixel[k][p].fy;
       end
@@ -351,7 +380,7 @@ module hmd_warp_frag
   end
 
   // OUTPUT QUEUE
-  // Two entries, so the cache's ready reaches only the queue and not the sequence.
+  // Two entries, so the cache's ready reaches only the queue.
   typedef struct packed {
     logic [2:0][11:0] win_x;
     logic [2:0][11:0] win_y;
@@ -359,44 +388,63 @@ module hmd_warp_frag
     side_t            side;
   } frag_t;
 
-  function automatic logic [11:0] window(input logic signed [12:0] position);
-    return position < -13'sd2048 ? 12'h800 : position[11:0];
-  endfunction
-
   frag_t      entry, head, tail;
   logic [1:0] count;
   logic       push, pop;
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      entry.win_x[l]  = window(win_x[world[l]]);
-      entry.win_y[l]  = window(win_y[world[l]]);
+      entry.win_x[l]  = win_x[world[l]];
+      entry.win_y[l]  = win_y[world[l]];
       entry.win_en[l] = active[l] && pair_has[world[l]];
     end
     entry.side = side;
   end
 
-  assign o_ready = count != 2'd2;
-  assign q_take  = q_full && o_ready && (!q_split || second_half);
-  assign push    = q_full && o_ready;
+  // READY CHAIN AND ITS PREDICTION
+  function automatic logic sample_ready(input logic p_full_now, input logic p2_full_now,
+                                        input logic q_full_now, input logic q_split_now,
+                                        input logic second_now, input logic [1:0] count_now);
+    logic q_go, p2_go, p_go;
+    q_go  = q_full_now && count_now != 2'd2 && (!q_split_now || second_now);
+    p2_go = p2_full_now && (!q_full_now || q_go);
+    p_go  = p_full_now && (!p2_full_now || p2_go);
+    return !p_full_now || p_go;
+  endfunction
+
+  assign q_take  = q_full && count != 2'd2 && (!q_split || second_half);
+  assign p2_take = p2_full && (!q_full || q_take);
+  assign p_take  = p_full && (!p2_full || p2_take);
+  assign push    = q_full && count != 2'd2;
   assign pop     = frag_valid && frag_ready;
 
+  logic       p_full_next, p2_full_next, q_full_next, q_split_next, second_next;
+  logic [1:0] count_next;
+
+  always_comb begin
+    p_full_next  = s_go ? 1'b1 : p_take ? 1'b0 : p_full;
+    p2_full_next = p_take ? 1'b1 : p2_take ? 1'b0 : p2_full;
+    q_full_next  = p2_take ? 1'b1 : q_take ? 1'b0 : q_full;
+    q_split_next = p2_take ? |(pair_used & p2_split) : q_split;
+    second_next  = push && q_split ? !second_half : second_half;
+    count_next   = count + 2'(push) - 2'(pop);
+  end
+
   always_ff @(posedge clk) begin
-    split <= 1'b0;
-    if (push && q_split) begin
-      second_half <= !second_half;
-      split       <= !second_half;
-    end
+    s_ok <= sample_ready(p_full_next, p2_full_next, q_full_next, q_split_next, second_next,
+                         count_next);
+    p_full      <= p_full_next;
+    p2_full     <= p2_full_next;
+    q_full      <= q_full_next;
+    second_half <= second_next;
+    count       <= count_next;
+    split       <= push && q_split && !second_half;
     unique case ({push, pop})
       2'b10: begin
         if (count == 2'd0) head <= entry;
         else               tail <= entry;
-        count <= count + 1'b1;
       end
-      2'b01: begin
-        head  <= tail;
-        count <= count - 1'b1;
-      end
+      2'b01: head <= tail;
       2'b11: begin
         if (count == 2'd1) head <= entry;
         else begin
@@ -406,15 +454,19 @@ module hmd_warp_frag
       end
       default: ;
     endcase
-    if (s_go)        p_full <= 1'b1;
-    else if (p_take) p_full <= 1'b0;
     if (rst) begin
+      s_ok        <= 1'b1;
       count       <= '0;
       p_full      <= 1'b0;
+      p2_full     <= 1'b0;
+      q_full      <= 1'b0;
       second_half <= 1'b0;
       split       <= 1'b0;
     end
   end
+
+  // A new line waits until its predecessor has left the split stages.
+  assign busy = state != IDLE || p_full || p2_full || q_full;
 
   assign frag_valid  = count != 2'd0;
   assign frag_win_x  = head.win_x;

@@ -62,15 +62,28 @@ module hmd_warp_mesh
   logic [MESH_DATA_W-1:0] host_write_data;
   logic [MESH_CODE_W-1:0] host_write_code;
 
+  // The node is encoded a clock after the bus write and written the clock after.
+  logic                   host_encode;
+  logic [2:0]             host_encode_mesh;
+  logic [9:0]             host_encode_node;
+  logic [MESH_CODE_W-1:0] host_encoded;
+
   always_ff @(posedge clk) begin
-    host_write      <= bus_wr && host_hit && host_word == 2'd2 && host_node < 10'(NODES);
-    host_write_mesh <= host_mesh;
-    host_write_node <= host_node;
-    host_write_data <= {10'b0, bus_wdata[17:0], staged_dy, staged_dx};
-    if (rst) host_write <= 1'b0;
+    host_encode      <= bus_wr && host_hit && host_word == 2'd2 && host_node < 10'(NODES);
+    host_encode_mesh <= host_mesh;
+    host_encode_node <= host_node;
+    host_write_data  <= {10'b0, bus_wdata[17:0], staged_dy, staged_dx};
+    host_write       <= host_encode;
+    host_write_mesh  <= host_encode_mesh;
+    host_write_node  <= host_encode_node;
+    host_write_code  <= host_encoded;
+    if (rst) begin
+      host_encode <= 1'b0;
+      host_write  <= 1'b0;
+    end
   end
 
-  hmd_secded_enc #(.K(MESH_DATA_W)) u_host_enc (.data(host_write_data), .code(host_write_code));
+  hmd_secded_enc #(.K(MESH_DATA_W)) u_host_enc (.data(host_write_data), .code(host_encoded));
 
   // SCRUBBER STATE
   typedef enum logic [2:0] {
@@ -104,7 +117,18 @@ module hmd_warp_mesh
   logic [5:0] scrub_grant_mesh;
 
   assign host_read      = bus_rd && host_hit;
-  assign scrub_read_req = scrub.state == SCRUB_READ;
+  // The scrub offer is a plain register copy, and a read lost to the host or a
+  // pose unit is seen a clock later and offered again.
+  logic scrub_lost;
+
+  always_ff @(posedge clk) begin
+    scrub_read_req <= scrub_next.state == SCRUB_READ;
+    scrub_lost     <= scrub_read_req && !scrub_granted;
+    if (rst) begin
+      scrub_read_req <= 1'b0;
+      scrub_lost     <= 1'b0;
+    end
+  end
 
   logic [1:0] pose_grant;
 
@@ -237,7 +261,11 @@ module hmd_warp_mesh
       scrub_double_q <= scrub_double;
     end
 
-  hmd_secded_enc #(.K(MESH_DATA_W)) u_scrub_enc (.data(scrub_fixed), .code(scrub_code));
+  logic [MESH_CODE_W-1:0] scrub_encoded;
+  hmd_secded_enc #(.K(MESH_DATA_W)) u_scrub_enc (.data(scrub_fixed), .code(scrub_encoded));
+
+  always_ff @(posedge clk)
+    if (scrub.state == SCRUB_CHECK) scrub_code <= scrub_encoded;
 
   // A host write to the word since the scrub read cancels the write-back.
   logic host_hits_scrub;
@@ -245,7 +273,7 @@ module hmd_warp_mesh
                            && host_write_node == scrub.node;
 
   always_ff @(posedge clk) begin
-    if (scrub_read_req && scrub_granted) scrub_cancel <= host_hits_scrub;
+    if (scrub_read_req) scrub_cancel <= host_hits_scrub;
     else                                 scrub_cancel <= scrub_cancel || host_hits_scrub;
     if (rst) scrub_cancel <= 1'b0;
   end
@@ -261,8 +289,8 @@ module hmd_warp_mesh
         scrub_next.timer = scrub.timer + 1'b1;
         if (scrub.timer == 5'(SCRUB_INTERVAL - 1)) scrub_next.state = SCRUB_READ;
       end
-      SCRUB_READ:  if (scrub_granted) scrub_next.state = SCRUB_DATA;
-      SCRUB_DATA:   scrub_next.state = SCRUB_COPY;
+      SCRUB_READ:   scrub_next.state = SCRUB_DATA;
+      SCRUB_DATA:   scrub_next.state = scrub_lost ? SCRUB_READ : SCRUB_COPY;
       SCRUB_COPY:   scrub_next.state = SCRUB_DECODE;
       SCRUB_DECODE: scrub_next.state = SCRUB_CHECK;
       SCRUB_CHECK: begin

@@ -60,7 +60,9 @@ module hmd_warp_pose
   logic       target;
   logic       issue_last;
 
-  assign mesh_req   = seq.running && !seq.waiting;
+  logic       request;    // plain copy of the offer, for the arbiter
+
+  assign mesh_req   = request;
   assign mesh_color = seq.color;
   assign mesh_node  = node_q;
   assign issue_last = seq.color == 2'd2 && seq.column == 6'd32 && seq.bottom;
@@ -105,8 +107,13 @@ module hmd_warp_pose
       frac_y   <= line[4:0];
       target   <= buffer;
     end
-    if (start) node_q <= 10'({line[9:5], 5'b0}) + 10'(line[9:5]);
-    else       node_q <= row_base + (seq_next.bottom ? 10'd33 : 10'd0) + 10'(seq_next.column);
+    // Down a row for the bottom node, then up a row and one column on.
+    if (start)
+      node_q <= 10'({line[9:5], 5'b0}) + 10'(line[9:5]);
+    else if (seq.running && seq.waiting && !mesh_lost)
+      node_q <= !seq.bottom ? node_q + 10'd33 : seq.column == 6'd32 ? row_base : node_q - 10'd32;
+    request <= seq_next.running && !seq_next.waiting;
+    if (rst) request <= 1'b0;
   end
 
   // NODE DECODE

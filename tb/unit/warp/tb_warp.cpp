@@ -62,6 +62,7 @@ struct Options {
   bool invalid_nodes = false;
   int model_alpha = -1;
   int host_reads = 0;
+  bool scrub_race = false;    // host rewrites a node while the scrubber corrects it
   int masked_every = 0;       // every Nth window comes back with its scene samples dropped         // clocks between mesh reads of the host during frames
   int reset_line = -1;        // reset the unit at this line of the second frame
   bool no_ack = false;        // the frame buffer manager never answers
@@ -170,6 +171,7 @@ class Bench {
   int reset_frame_ = -1;
   uint64_t mismatch_clocks_ = 0;
   uint64_t host_reads_ = 0, lost_reads_ = 0;
+  int race_step_ = 0;
   bool tmr_injected_ = false;
   void reset_in_traffic();
   std::array<std::deque<Fragment>, 2> queue_;
@@ -653,6 +655,30 @@ int Bench::run() {
         ++failures_;
       }
     }
+    // A single error in node 665 of mesh 0 (row 20, outside the short frame), then a
+    // host rewrite whose store lands on the scrubber's write-back clock.
+    if (opt_.scrub_race) {
+      const uint32_t scrub = top_->rootp->hmd_warp__DOT__u_mesh__DOT__u_scrub__DOT__copy_a;
+      const int state = scrub >> 18, mesh = (scrub >> 10) & 7, node = scrub & 1023;
+      if (race_step_ == 0 && frames_done_ == 1) {
+        inject(0, 665, 7, -1);
+        race_step_ = 1;
+      } else if (race_step_ == 1 && state == 2 && mesh == 0 && node == 665) {
+        write(0x1000 + 4 * 665 + 0, 0x1234);
+        write(0x1000 + 4 * 665 + 1, 0x3fedc);
+        write(0x1000 + 4 * 665 + 2, 0x0c000);
+        race_step_ = 2;
+      } else if (race_step_ == 2 && state == 0 && node == 666) {
+        const uint32_t want[3] = {0x1234, 0x3fedc, 0x0c000};
+        for (int w = 0; w < 3; ++w)
+          if (read(0x1000 + 4 * 665 + w) != want[w]) {
+            std::printf("FAIL %s: scrub write-back overwrote the host's word %d\n",
+                        opt_.name.c_str(), w);
+            ++failures_;
+          }
+        race_step_ = 3;
+      }
+    }
     if (opt_.reset_line >= 0 && frames_done_ == 2 && reset_frame_ < 0 &&
         scan_line_ == opt_.reset_line && scan_count_ == 700)
       reset_in_traffic();
@@ -673,6 +699,12 @@ int Bench::run() {
       if (top_->tmr_mismatch) ++mismatch_clocks_;
     }
     tick();
+  }
+
+  if (opt_.scrub_race && (race_step_ != 3 || top_->mesh_corrected != 1)) {
+    std::printf("FAIL %s: scrub race reached step %d with %d corrections (want 3 and 1)\n",
+                opt_.name.c_str(), race_step_, top_->mesh_corrected);
+    ++failures_;
   }
 
   // Hold the scan and let every started line finish, so the split counts compare.
@@ -758,6 +790,7 @@ int main(int argc, char** argv) {
     else if (arg == "--ready") opt.ready = std::stod(next());
     else if (arg == "--latency") opt.latency_max = std::stoi(next());
     else if (arg == "--masked-every") opt.masked_every = std::stoi(next());
+    else if (arg == "--scrub-race") opt.scrub_race = true;
     else if (arg == "--host-reads") opt.host_reads = std::stoi(next());
     else if (arg == "--reset-line") opt.reset_line = std::stoi(next());
     else if (arg == "--no-ack") opt.no_ack = true;

@@ -23,6 +23,7 @@ WARP_CASES := \
   no-ack:--frames,2,--no-ack \
   same-buffer:--frames,3,--same-buffer \
   faults:--frames,2,--faults \
+  scrub-race:--frames,2,--scrub-race \
   reset:--frames,3,--reset-line,20 \
   reset-blank:--frames,3,--reset-line,69 \
   full:--lines,768,--frames,1 \
