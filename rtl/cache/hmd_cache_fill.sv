@@ -7,7 +7,7 @@ module hmd_cache_fill #(
   parameter int WAY_W     = 2,
   parameter int BANK_AW   = 10,
   parameter int FILL_LOG2 = 6,      // fill words buffered per part
-  localparam int CODE_W   = hmd_pkg::secded_width(32)
+  localparam int CODE_W   = hmd_pkg::secded_width(40)
 ) (
   input  logic                          clk_mem,
   input  logic                          rst,            // mem side of the cache in reset
@@ -93,16 +93,17 @@ module hmd_cache_fill #(
   for (genvar p = 0; p < 2; p++) begin : g_part
 
     // REQUEST DECODE
-    logic [31:0] word;
+    logic [39:0] word;
     logic        single_err, double_err, current, credit, drop;
     logic [OUT_W-1:0]      outstanding;
     logic [FILL_LOG2:0]    wptr, rptr, used;
 
-    hmd_secded_dec #(.K(32)) u_dec (
+    hmd_secded_dec #(.K(40)) u_dec (
       .code(req_code[p]), .data(word), .single_err, .double_err
     );
 
-    assign current = word[29:28] == epoch;
+    // slot (11), i (8), j (8), buffer (2), epoch (2), eyes (2), spare (7)
+    assign current = word[30:29] == epoch;
     assign used    = wptr - rptr;
     // Room for eight words of every accepted request and of this one, so fills need no back-pressure.
     assign credit  = outstanding < OUT_W'(OUT_MAX)
@@ -111,10 +112,10 @@ module hmd_cache_fill #(
 
     assign miss_valid[p]  = !rst && req_valid[p] && !drop && credit;
     assign miss_slot[p]   = word[SLOT_W-1:0];
-    assign miss_i[p]      = word[17:10];
-    assign miss_j[p]      = word[25:18];
-    assign miss_buffer[p] = word[27:26];
-    assign miss_epoch[p]  = word[29:28];
+    assign miss_i[p]      = word[18:11];
+    assign miss_j[p]      = word[26:19];
+    assign miss_buffer[p] = word[28:27];
+    assign miss_epoch[p]  = word[30:29];
     assign req_ready[p]   = !rst && (drop || (credit && miss_ready[p]));
 
     assign corrected[p]     = req_valid[p] && req_ready[p] && single_err;

@@ -5,7 +5,7 @@ module hmd_cache_layer #(
   parameter int TILE_H     = 4,
   parameter int SLOTS      = 1024,
   parameter int WAYS       = 4,
-  parameter int SET_MULT   = 8,       // SET(a, b) = (a + SET_MULT * b) mod sets
+  parameter int SET_MULT   = 0,       // SET(a, b) = (a + SET_MULT * b) mod sets
   parameter int SRC_W      = 1024,
   parameter int SIDE_W     = 8,
   parameter int QUEUE_LOG2 = 8,
@@ -67,7 +67,7 @@ module hmd_cache_layer #(
   localparam int SEQ_W    = QUEUE_LOG2 + 1;
   localparam int TAG_W    = 1 + 2 + 7 + 7 + 8 + 1;     // valid, buffer, i[7:1], j[7:1], miss number, parity
   localparam int STAMP_W  = SEQ_W + 1;
-  localparam int CODE_W   = hmd_pkg::secded_width(32);
+  localparam int CODE_W   = hmd_pkg::secded_width(40);
   localparam int QDEPTH   = 1 << QUEUE_LOG2;
   localparam int COLS     = SRC_W / TILE_W;
 
@@ -395,7 +395,7 @@ module hmd_cache_layer #(
     else if (grant) turn <= !grant_eye;
 
   // REQUEST WORDS
-  logic [31:0] req_word;
+  logic [39:0] req_word;
   logic        req_part;
 
   always_comb begin
@@ -408,12 +408,13 @@ module hmd_cache_layer #(
       t = alloc_tile;
       s = {alloc_bank, alloc_set, victim};
     end
+    // Every fill writes both eyes' stores, a refetch included.
     req_part = t.part;
-    req_word = {2'b00, epoch_warp, buffer, t.j, t.i, s};
+    req_word = 40'({7'b0, 2'b11, epoch_warp, buffer, t.j, t.i, 11'(s)});
   end
 
   logic [CODE_W-1:0] req_code;
-  hmd_secded_enc #(.K(32)) u_req_enc (.data(req_word), .code(req_code));
+  hmd_secded_enc #(.K(40)) u_req_enc (.data(req_word), .code(req_code));
 
   always_comb
     for (int p = 0; p < 2; p++) begin

@@ -3,7 +3,7 @@ module hmd_tile_cache
   import hmd_warp_pkg::SIDE_W;
 #(
   parameter int WAYS     = 4,
-  parameter int SET_MULT = 8
+  parameter int SET_MULT = 0
 ) (
   input  logic                    clk_warp,
   input  logic                    rst_warp,
@@ -57,7 +57,6 @@ module hmd_tile_cache
   // SCENE
   logic [1:0][11:0] scene_x, scene_y;
   logic [1:0]       scene_en, scene_masked;
-  logic [1:0][9:0]  scene_miss_slot, scene_fill_slot;
 
   for (genvar e = 0; e < 2; e++) begin : g_eye
     assign scene_x[e]  = frag_win_x[e][hmd_pkg::LAYER_SCENE];
@@ -69,13 +68,8 @@ module hmd_tile_cache
     assign win_masked[e] = {2'b11, scene_masked[e]};
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_part
-    assign miss_slot[p]       = {1'b0, scene_miss_slot[p]};
-    assign scene_fill_slot[p] = fill_slot[p][9:0];
-  end
-
   hmd_cache_layer #(
-    .TEXEL_W(16), .TILE_W(4), .TILE_H(4), .SLOTS(1024), .WAYS(WAYS), .SET_MULT(SET_MULT),
+    .TEXEL_W(16), .TILE_W(4), .TILE_H(4), .SLOTS(2048), .WAYS(WAYS), .SET_MULT(SET_MULT),
     .SRC_W(hmd_pkg::H_ACTIVE), .SIDE_W(SIDE_W), .QUEUE_LOG2(8)
   ) u_scene (
     .clk_warp, .rst_warp, .clk_mem, .rst_mem,
@@ -83,8 +77,8 @@ module hmd_tile_cache
     .sweep_busy(sweep_busy[hmd_pkg::LAYER_SCENE]), .frame_buffer(frame_buffer[hmd_pkg::LAYER_SCENE]),
     .frag_valid, .frag_ready, .frag_x(scene_x), .frag_y(scene_y), .frag_en(scene_en), .frag_side,
     .win_valid, .win_ready, .win_texel(win_scene), .win_masked(scene_masked), .win_side,
-    .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot(scene_miss_slot), .miss_epoch,
-    .fill_valid, .fill_word, .fill_data, .fill_slot(scene_fill_slot), .fill_epoch, .fill_last,
+    .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
+    .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
     .parity_error, .ecc_corrected, .ecc_uncorrectable, .tmr_mismatch_warp, .tmr_mismatch_mem
   );
 
