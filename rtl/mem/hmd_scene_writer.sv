@@ -93,7 +93,10 @@ module hmd_scene_writer #(
     logic                                  activity_prev;
     logic [$clog2(ACTIVITY_TIMEOUT+1)-1:0] idle_count;
     logic                                  stopped;
+    logic                                  lost;
   } monitor_t;
+
+  localparam monitor_t MONITOR_RESET = '{lost: 1'b1, default: '0};
 
   monitor_t m, m_next;
 
@@ -108,13 +111,17 @@ module hmd_scene_writer #(
     end else begin
       m_next.idle_count = m.idle_count + 1'b1;
     end
+    m_next.lost = front_lost_mem || !locked_mem || m_next.stopped || rst_scene_at_mem;
   end
 
-  hmd_tmr_reg #(.W($bits(monitor_t))) u_monitor (
+  // The loss is registered to keep it off the tiler's line start, and reads as lost in the first clock after
+  // a reset. A stopped clock counts in the clock its flag is set, the other causes one clock after their
+  // synchronizers.
+  hmd_tmr_reg #(.W($bits(monitor_t)), .INIT(MONITOR_RESET)) u_monitor (
     .clk(clk_mem), .rst(rst_mem), .en(1'b1), .d(m_next), .q(m), .mismatch(monitor_mismatch)
   );
 
-  assign input_lost   = front_lost_mem || !locked_mem || m.stopped || rst_scene_at_mem;
+  assign input_lost   = m.lost;
   assign scene_locked = locked_mem;
 
   // BACK END

@@ -153,10 +153,12 @@ module hmd_sdram_port #(
     pick_client = choice[CLIENT_W-1:0];
   end
 
-  logic  grant_load;
+  logic  grant_open, grant_load;
   tag_t  pick_tag;
 
-  assign grant_load = !rst && pick_any && (!s.grant_valid || req_ready);
+  // The grant fields follow the pick whenever the register is open, so only the valid bit waits for a candidate.
+  assign grant_open = !s.grant_valid || req_ready;
+  assign grant_load = !rst && pick_any && grant_open;
 
   always_comb begin
     pick_tag        = '0;
@@ -201,11 +203,13 @@ module hmd_sdram_port #(
     end
 
     if (req_valid && req_ready) n.grant_valid = 1'b0;
-    if (grant_load) begin
-      n.grant_valid = 1'b1;
+    if (grant_open) begin
       n.grant_write = !pick_fill;
       n.grant_addr  = pick_fill ? s.miss[pick_client].addr : wr_req_addr[pick_client];
       n.grant_tag   = pick_tag;
+    end
+    if (grant_load) begin
+      n.grant_valid = 1'b1;
       if (pick_fill) begin
         n.miss[pick_client].valid = 1'b0;
         n.last_fill = pick_client;
