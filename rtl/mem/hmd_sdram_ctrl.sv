@@ -361,8 +361,13 @@ module hmd_sdram_ctrl #(
 `ifndef SYNTHESIS
   // PREDICTION CHECKS
   // Each predicted decision and flag must equal its value computed from the counters in the same clock.
+  // The state holds its reset values only after a first reset, so nothing is checked before one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) if (rst) reset_seen <= 1'b1;
+
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (!rst && reset_seen) begin
       assert (col_now == (s.run && s.c_valid && s.c_rcd == '0 && s.col_wait == '0 &&
                           (!s.c_write || s.turn_wait == '0)))
         else $error("hmd_sdram_ctrl: predicted column command differs");
