@@ -50,7 +50,8 @@ module hmd_frame_buffers (
       if (frame_publish && s.state[b] == READY) n.state[b] = FREE;
       if ((frame_publish || frame_drop) && s.state[b] == WRITING) n.state[b] = frame_publish ? READY : FREE;
     end
-    if (frame_alloc && s.state[frame_buffer] == FREE) n.state[frame_buffer] = WRITING;
+    for (int b = 0; b < 3; b++)
+      if (frame_alloc && frame_buffer == 2'(b) && s.state[b] == FREE) n.state[b] = WRITING;
 
     if (input_lost) n.live = 1'b0;
     else if (frame_publish) n.live = 1'b1;

@@ -71,17 +71,20 @@ module hmd_scene_tiler (
     logic        frame_active;
     logic [1:0]  buffer;
     logic [9:0]  expect_y;
-    logic [9:0]  cur_y;
     logic [2:0]  cur_slot;
     logic [1:0]  cur_offset;
-    logic [7:0]  cur_j;
+    logic        cur_j_odd;    // low bit of the tile row the line completes
     logic [11:0] row_base;     // first SDRAM row of the buffer
+    logic [11:0] cur_row;      // SDRAM row of that tile row
+    logic [11:0] next_row;     // cur_row + 1, taken by a virtual line that moves to the next tile row
     logic [3:0]  zero_rows;
     logic [3:0]  above_rows;   // rows above the source, the rest of zero_rows lie below the last line
     logic        ending;
+    logic        start;        // start the line of the held message, decided a clock before
     logic [1:0]  virtual_line; // lines past the last one, to complete the bottom tiles
     logic [5:0]  k;
     logic [1:0]  r;
+    logic        line_end;     // last row of the last tile column
     logic        tile_part;
     logic [1:0]  tile_entry;
     stage_t      p1, p2, p3;
@@ -106,7 +109,7 @@ module hmd_scene_tiler (
   logic       part;
 
   assign tile_i = {s.k, s.cur_offset};
-  assign part   = (s.r == 2'd0) ? s.cur_offset[0] ^ s.k[0] ^ s.cur_j[0] : s.tile_part;
+  assign part   = (s.r == 2'd0) ? s.cur_offset[0] ^ s.k[0] ^ s.cur_j_odd : s.tile_part;
 
   // MESSAGE FIELDS
   logic [1:0] msg_kind;
@@ -114,26 +117,26 @@ module hmd_scene_tiler (
   logic [2:0] msg_slot;
   logic [9:0] msg_y;
   logic [1:0]  msg_offset;
-  logic [11:0] new_row_base;
-  logic [1:0]  in_offset;
-  logic [9:0]  in_offset_y;
+  logic [11:0] new_row_base, line_row_base, line_row;
 
   assign {msg_kind, msg_last, msg_slot, msg_y} = s.msg_data;
-  assign msg_offset  = ~msg_y[1:0];
-  assign in_offset   = ~msg_data[1:0];
-  assign in_offset_y = msg_data[9:0] + 10'(in_offset);
+  assign msg_offset = ~msg_y[1:0];
 
   always_comb
-    case (alloc_buffer)
+    case (s.buffer)
       2'd1:    new_row_base = 12'(LAST_TILE_ROW + 1);
       2'd2:    new_row_base = 12'(2 * (LAST_TILE_ROW + 1));
       default: new_row_base = '0;
     endcase
 
+  // The first line of a frame takes the new buffer's rows.
+  assign line_row_base = s.frame_active ? s.row_base : new_row_base;
+  assign line_row      = line_row_base + 12'(s.msg_j);
+
   // CONTROL
   logic drop_now;
 
-  assign drop_now = s.phase == PH_IDLE && s.frame_active && input_lost;
+  assign drop_now = s.phase == PH_IDLE && s.frame_active && input_lost && !s.start;
 
   always_comb begin
     logic       start_line;
@@ -145,7 +148,6 @@ module hmd_scene_tiler (
     n.drop_req    = 1'b0;
     stage_re      = 1'b0;
     stage_addr    = {s.cur_slot - 3'd3 + 3'(s.r), tile_i};
-    start_line    = 1'b0;
 
     // read pipeline
     n.p1       = '0;
@@ -176,62 +178,18 @@ module hmd_scene_tiler (
             end
           end else if (msg_kind == MSG_LINE && !s.frame_active) begin
             if (s.msg_first && !input_lost) begin
-              if (alloc_ok) begin
-                n.alloc_req    = 1'b1;
-                n.frame_active = 1'b1;
-                n.buffer       = alloc_buffer;
-                n.row_base     = new_row_base;
-                start_line     = 1'b1;
-              end
+              if (alloc_ok) n.buffer = alloc_buffer;
             end
           end else if (msg_kind == MSG_LINE) begin
             if (s.msg_bad) begin
               n.drop_req     = 1'b1;
               n.frame_active = 1'b0;
-            end else begin
-              start_line = 1'b1;
             end
           end
         end
       end
 
-      PH_LINE: begin
-        if (s.go) begin
-          stage_re = 1'b1;
-          if (s.r == 2'd0) begin
-            alloc[part]  = 1'b1;
-            n.tile_part  = part;
-            n.tile_entry = s.pending[part].wptr[1:0];
-            n.pending[part].wptr = s.pending[part].wptr + 1'b1;
-            n.pending[part].addr[s.pending[part].wptr[1:0]] = {tile_i[3:2], s.row_base + 12'(s.cur_j), tile_i[7:4], tile_i[1]};
-          end
-          n.p1.valid = 1'b1;
-          n.p1.part  = part;
-          n.p1.entry = (s.r == 2'd0) ? s.pending[part].wptr[1:0] : s.tile_entry;
-          n.p1.row   = s.r;
-          n.p1.zero  = s.zero_rows[s.r];
-          n.r = s.r + 1'b1;
-          if (s.r == 2'd3) begin
-            n.k = s.k + 1'b1;
-            if (s.k == 6'd63) begin
-              if (s.ending && s.virtual_line != 2'd3) begin
-                n.virtual_line = s.virtual_line + 1'b1;
-                n.cur_y        = s.cur_y + 1'b1;
-                n.cur_slot     = s.cur_slot + 1'b1;
-                n.cur_offset   = s.cur_offset - 1'b1;
-                if (s.cur_offset == 2'd0) n.cur_j = s.cur_j + 1'b1;
-                n.above_rows = {1'b0, s.above_rows[3:1]};
-                for (int r = 0; r < 4; r++)
-                  n.zero_rows[r] = n.above_rows[r] || (32'(r) + 32'(s.virtual_line) >= 3);
-              end else if (s.ending) begin
-                n.phase = PH_DRAIN;
-              end else begin
-                n.phase = PH_IDLE;
-              end
-            end
-          end
-        end
-      end
+      PH_LINE: ;
 
       PH_DRAIN: begin
         if (s.settled) begin
@@ -245,25 +203,80 @@ module hmd_scene_tiler (
       default: n.phase = PH_IDLE;
     endcase
 
-    // message register, refilled the clock after the held message is used
-    msg_ready = !rst && !s.msg_valid;
-    if (msg_valid && msg_ready) begin
-      n.msg_valid = 1'b1;
+    // Line start, flattened from the IDLE branch above (a held line message, no loss, and either the next
+    // line of the frame or the first line with a free buffer). It is registered and acted on in the next
+    // clock, while the message fields still hold.
+    start_line = s.phase == PH_IDLE && s.msg_valid && msg_kind == MSG_LINE && !input_lost &&
+                 (s.frame_active ? !s.msg_bad : s.msg_first && alloc_ok);
+    n.start    = start_line;
+
+    // Tile loop, which moves only in PH_LINE
+    if (s.go) begin
+      stage_re = 1'b1;
+      if (s.r == 2'd0) begin
+        alloc[part]  = 1'b1;
+        n.tile_part  = part;
+        n.tile_entry = s.pending[part].wptr[1:0];
+        n.pending[part].wptr = s.pending[part].wptr + 1'b1;
+        n.pending[part].addr[s.pending[part].wptr[1:0]] = {tile_i[3:2], s.cur_row, tile_i[7:4], tile_i[1]};
+      end
+      n.p1.valid = 1'b1;
+      n.p1.part  = part;
+      n.p1.entry = (s.r == 2'd0) ? s.pending[part].wptr[1:0] : s.tile_entry;
+      n.p1.row   = s.r;
+      n.p1.zero  = s.zero_rows[s.r];
+      n.r        = s.r + 1'b1;
+      n.line_end = s.r == 2'd2 && s.k == 6'd63;
+      if (s.r == 2'd3) begin
+        n.k = s.k + 1'b1;
+        if (s.line_end) begin
+          if (s.ending && s.virtual_line != 2'd3) begin
+            n.virtual_line = s.virtual_line + 1'b1;
+            n.cur_slot     = s.cur_slot + 1'b1;
+            n.cur_offset   = s.cur_offset - 1'b1;
+            if (s.cur_offset == 2'd0) begin
+              n.cur_j_odd = !s.cur_j_odd;
+              n.cur_row   = s.next_row;
+            end
+            n.above_rows = {1'b0, s.above_rows[3:1]};
+            for (int r = 0; r < 4; r++)
+              n.zero_rows[r] = n.above_rows[r] || (32'(r) + 32'(s.virtual_line) >= 3);
+          end else if (s.ending) begin
+            n.phase = PH_DRAIN;
+          end else begin
+            n.phase = PH_IDLE;
+          end
+        end
+      end
+    end
+
+    // Message register, refilled the clock after the held message is used. Its fields follow the FIFO head
+    // while it is empty, so only the valid bit waits for a message.
+    msg_ready = !rst && !s.msg_valid && !s.start;
+    if (msg_valid && msg_ready) n.msg_valid = 1'b1;
+    if (!s.msg_valid) begin
       n.msg_data  = msg_data;
-      n.msg_j     = in_offset_y[9:2];
+      n.msg_j     = msg_data[9:2];
       n.msg_first = msg_data[9:0] == '0;
       // Line checks against the line in hand, which stays until this message is used.
       n.msg_bad   = msg_data[9:0] != s.expect_y || msg_data[12:10] != s.cur_slot + 3'd1 ||
-                    in_offset_y[9:2] > 8'(LAST_TILE_ROW);
+                    msg_data[9:2] > 8'(LAST_TILE_ROW);
       for (int r = 0; r < 4; r++) n.msg_zero[r] = msg_data[9:0] < 10'(3 - r);
     end
 
-    if (start_line) begin
+    if (s.start) begin
+      if (!s.frame_active) begin
+        n.alloc_req    = 1'b1;
+        n.frame_active = 1'b1;
+        n.row_base     = new_row_base;
+      end
       n.phase        = PH_LINE;
-      n.cur_y        = msg_y;
       n.cur_slot     = msg_slot;
       n.cur_offset   = msg_offset;
-      n.cur_j        = s.msg_j;
+      n.cur_j_odd    = s.msg_j[0];
+      n.cur_row      = line_row;
+      n.next_row     = line_row + 1'b1;
+      n.line_end     = 1'b0;
       n.zero_rows    = s.msg_zero;
       n.above_rows   = s.msg_zero;
       n.expect_y     = msg_y + 1'b1;
@@ -280,7 +293,7 @@ module hmd_scene_tiler (
       n.full[q]       = !wr_done[q] && (s.pending[q].held == 3'd4 || (s.pending[q].held == 3'd3 && alloc[q]));
       n.requesting[q] = commit[q] || s.pending[q].ready >= 3'd2 || (s.pending[q].ready == 3'd1 && !take[q]);
     end
-    n.go = n.phase == PH_LINE && (n.r != 2'd0 || !n.full[n.cur_offset[0] ^ n.k[0] ^ n.cur_j[0]]);
+    n.go = n.phase == PH_LINE && (n.r != 2'd0 || !n.full[n.cur_offset[0] ^ n.k[0] ^ n.cur_j_odd]);
     n.settled = s.phase != PH_LINE && !s.p1.valid && !s.p2.valid &&
                 (s.pending[0].held == '0 || (s.pending[0].held == 3'd1 && wr_done[0])) &&
                 (s.pending[1].held == '0 || (s.pending[1].held == 3'd1 && wr_done[1]));
@@ -293,6 +306,19 @@ module hmd_scene_tiler (
 
   // Staging is behind by more than the line in hand
   assign wr_urgent = {2{s.phase == PH_LINE && s.msg_valid}};
+
+`ifndef SYNTHESIS
+  // PREDICTION CHECKS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!s.go || s.phase == PH_LINE)
+        else $error("hmd_scene_tiler: tile loop moves outside a line");
+      assert (s.line_end == (s.r == 2'd3 && s.k == 6'd63))
+        else $error("hmd_scene_tiler: line end flag differs");
+      assert (s.phase != PH_LINE || (s.cur_row[0] ^ s.row_base[0]) == s.cur_j_odd)
+        else $error("hmd_scene_tiler: line row differs");
+    end
+`endif
 
   // DECODE
   logic [71:0] code;
