@@ -97,8 +97,8 @@ module hmd_interim_cache_eye
     logic [5:0] row;            // j[7:2]
   } tag_t;
 
-  tag_t       tags [4][256];
-  logic [SEQ_W-1:0] refs [4][256];  // fragment number of the last fragment that read the slot
+  tag_t             tag_read [4];
+  logic [SEQ_W-1:0] ref_read [4];   // fragment number of the last fragment that read the slot
 
   logic [3:0]       needed, hit, busy;
   logic [3:0][7:0]  index;
@@ -137,9 +137,9 @@ module hmd_interim_cache_eye
       tile_j[b]    = j[7:0];
       tile_part[b] = i[0] ^ i[2] ^ j[0];
       index[b]     = {j[1], i[7:1]};
-      tag          = tags[b][index[b]];
+      tag          = tag_read[b];
       hit[b]       = tag.valid && tag.buffer == f_buffer && tag.row == j[7:2];
-      busy[b]      = SEQ_W'(refs[b][index[b]] - consumed_frags) < SEQ_W'(issued_frags - consumed_frags);
+      busy[b]      = SEQ_W'(ref_read[b] - consumed_frags) < SEQ_W'(issued_frags - consumed_frags);
     end
 
   // MISSES, THEN THE QUEUE
@@ -167,14 +167,25 @@ module hmd_interim_cache_eye
     if (miss_go) miss_push[tile_part[miss_bank]] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (sweep) begin
-      for (int b = 0; b < 4; b++) tags[b][sweep_index] <= '0;
-    end else if (miss_go) begin
-      tags[miss_bank][index[miss_bank]] <= '{valid: 1'b1, buffer: f_buffer, row: tile_j[miss_bank][7:2]};
+  // One memory per tag bank, each with one write and one read port, so that they map to
+  // distributed RAM.
+  for (genvar b = 0; b < 4; b++) begin : g_tag_bank
+    tag_t             tags [256];
+    logic [SEQ_W-1:0] refs [256];
+    logic             tag_we;
+    logic [7:0]       tag_addr;
+    tag_t             tag_new;
+
+    assign tag_we      = sweep || (miss_go && miss_bank == 2'(b));
+    assign tag_addr    = sweep ? sweep_index : index[b];
+    assign tag_new     = sweep ? tag_t'('0) : tag_t'({1'b1, f_buffer, tile_j[b][7:2]});
+    assign tag_read[b] = tags[index[b]];
+    assign ref_read[b] = refs[index[b]];
+
+    always_ff @(posedge clk) begin
+      if (tag_we) tags[tag_addr] <= tag_new;
+      if (queue_push && needed[b]) refs[index[b]] <= issued_frags;
     end
-    if (queue_push)
-      for (int b = 0; b < 4; b++) if (needed[b]) refs[b][index[b]] <= issued_frags;
   end
 
   always_ff @(posedge clk) begin
