@@ -146,16 +146,16 @@ module hmd_warp_eye
     .mismatch(mismatches[1])
   );
 
-  hmd_dpram #(.AW(9), .DW(36)) u_points (
-    .wclk(clk), .we(point_we), .waddr(point_waddr), .wdata(point_wdata),
-    .rclk(clk), .re(point_re), .raddr(point_raddr), .rdata(point_rdata)
+  // The generator never reads the buffer the pose unit is writing.
+  hmd_warp_ram #(.AW(9), .DW(36)) u_points (
+    .clk, .we(point_we), .waddr(point_waddr), .wdata(point_wdata),
+    .re(point_re), .raddr(point_raddr), .rdata(point_rdata)
   );
 
-  logic point_ok [512];
-  always_ff @(posedge clk) begin
-    if (point_we) point_ok[point_waddr] <= point_wvalid;
-    if (point_re) point_rvalid <= point_ok[point_raddr];
-  end
+  hmd_warp_ram #(.AW(9), .DW(1)) u_points_ok (
+    .clk, .we(point_we), .waddr(point_waddr), .wdata(point_wvalid),
+    .re(point_re), .raddr(point_raddr), .rdata(point_rvalid)
+  );
 
   // FRAGMENTS
   hmd_warp_frag u_frag (

@@ -141,7 +141,8 @@ module hmd_warp_frag
 
   // The sample stage may advance when s_ok, a register that predicts whether the
   // stage behind it can take a fragment, so no ready chain reaches the sequence.
-  assign s_go        = state == RUN && s_ok;
+  logic   running;      // plain copy of state == RUN
+  assign s_go        = running && s_ok;
   assign s_last      = pair_index == 9'd511 && color == 2'd2;
   assign segment_end = color == 2'd2 && pair_index[3:0] == 4'hf;
 
@@ -184,7 +185,11 @@ module hmd_warp_frag
   assign transition = advance && segment_end && !s_last;
   always_ff @(posedge clk) begin
     line_read <= advance && s_last;
-    if (rst) line_read <= 1'b0;
+    running   <= ctrl_next.state == RUN;
+    if (rst) begin
+      line_read <= 1'b0;
+      running   <= 1'b0;
+    end
   end
 
   always_comb begin

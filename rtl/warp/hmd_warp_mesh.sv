@@ -141,6 +141,8 @@ module hmd_warp_mesh
       if (host_read && host_mesh == 3'(m)) begin
         ram_re[m]    = 1'b1;
         ram_raddr[m] = host_node;
+      end else if (host_write && host_write_mesh == 3'(m)) begin
+        // A store being written by the host is not read, so no read meets the write.
       end else if (pose_req[m / 3] && pose_color[m / 3] == 2'(m % 3)) begin
         ram_re[m]            = 1'b1;
         ram_raddr[m]         = pose_node[m / 3];
@@ -170,7 +172,7 @@ module hmd_warp_mesh
         ram_we[m]    = 1'b1;
         ram_waddr[m] = host_write_node;
         ram_wdata[m] = host_write_code;
-      end else if (scrub_write_req && scrub.mesh == 3'(m)) begin
+      end else if (scrub_write_req && scrub.mesh == 3'(m) && !ram_re[m]) begin
         ram_we[m]     = 1'b1;
         scrub_written = 1'b1;
       end
@@ -179,9 +181,9 @@ module hmd_warp_mesh
 
   // STORES
   for (genvar m = 0; m < 6; m++) begin : g_store
-    hmd_dpram #(.AW(10), .DW(MESH_CODE_W)) u_ram (
-      .wclk(clk), .we(ram_we[m]), .waddr(ram_waddr[m]), .wdata(ram_wdata[m]),
-      .rclk(clk), .re(ram_re[m]), .raddr(ram_raddr[m]), .rdata(ram_rdata[m])
+    hmd_warp_ram #(.AW(10), .DW(MESH_CODE_W)) u_ram (
+      .clk, .we(ram_we[m]), .waddr(ram_waddr[m]), .wdata(ram_wdata[m]),
+      .re(ram_re[m]), .raddr(ram_raddr[m]), .rdata(ram_rdata[m])
     );
   end
 

@@ -41,7 +41,7 @@ module hmd_warp_pose
   // A read is offered every other clock. The clock after it tells whether the host
   // took the port, and a lost read is offered again. The line ends a fixed time
   // after its last read, so no pipeline upset can hang it.
-  localparam int DRAIN = 34;
+  localparam int DRAIN = 36;
 
   typedef struct packed {
     logic       running;
@@ -60,10 +60,11 @@ module hmd_warp_pose
   logic       target;
   logic       issue_last;
 
-  logic       request;    // plain copy of the offer, for the arbiter
+  logic       request;    // plain copies of the offer, for the arbiter
+  logic [1:0] color_q;
 
   assign mesh_req   = request;
-  assign mesh_color = seq.color;
+  assign mesh_color = color_q;
   assign mesh_node  = node_q;
   assign issue_last = seq.color == 2'd2 && seq.column == 6'd32 && seq.bottom;
   assign busy       = seq.busy;
@@ -113,6 +114,7 @@ module hmd_warp_pose
     else if (seq.running && seq.waiting && !mesh_lost)
       node_q <= !seq.bottom ? node_q + 10'd33 : seq.column == 6'd32 ? row_base : node_q - 10'd32;
     request <= seq_next.running && !seq_next.waiting;
+    color_q <= seq_next.color;
     if (rst) request <= 1'b0;
   end
 
@@ -202,25 +204,35 @@ module hmd_warp_pose
   end
 
   // ROTATION
+  // The multipliers have a second register on each side, so the placer can put
+  // one of them beside the DSP block.
+  logic signed [17:0] mat_a2 [3][3];
+  logic signed [17:0] mat_b2 [3];
+  logic signed [35:0] product_raw [3][3];
   logic signed [35:0] product [3][3];
   logic signed [36:0] partial [3];
   logic signed [35:0] third [3];
   logic signed [37:0] acc [3];
   logic signed [17:0] s [3];
-  logic [3:0]         rot_valid_d;
-  item_t              rot_item_d [4];
+  logic [5:0]         rot_valid_d;
+  item_t              rot_item_d [6];
 
   always_ff @(posedge clk) begin
+    mat_a2 <= mat_a;
+    mat_b2 <= mat_b;
     for (int a = 0; a < 3; a++) begin
-      for (int b = 0; b < 3; b++) product[a][b] <= mat_a[a][b] * mat_b[b];
+      for (int b = 0; b < 3; b++) begin
+        product_raw[a][b] <= mat_a2[a][b] * mat_b2[b];
+        product[a][b]     <= product_raw[a][b];
+      end
       partial[a] <= 37'(product[a][0]) + 37'(product[a][1]);
       third[a]   <= product[a][2];
       acc[a]     <= 38'(partial[a]) + 38'(third[a]);
       s[a]       <= sat18(48'((acc[a] + 38'sd32768) >>> 16));
     end
-    rot_valid_d   <= {rot_valid_d[2:0], rot_valid};
+    rot_valid_d   <= {rot_valid_d[4:0], rot_valid};
     rot_item_d[0] <= rot_item;
-    for (int i = 1; i < 4; i++) rot_item_d[i] <= rot_item_d[i-1];
+    for (int i = 1; i < 6; i++) rot_item_d[i] <= rot_item_d[i-1];
     if (rst) rot_valid_d <= '0;
   end
 
@@ -247,7 +259,7 @@ module hmd_warp_pose
     logic [1:0]  sh;
     sh = s[2][16] ? 2'd0 : s[2][15] ? 2'd1 : 2'd2;
     scaled = 17'(s[2]) << sh;
-    p1.item    <= rot_item_d[3];
+    p1.item    <= rot_item_d[5];
     p1.node_ok <= s[2] >= 18'sd16384;
     p1.shift   <= sh;
     p1.s0      <= s[0];
@@ -270,7 +282,7 @@ module hmd_warp_pose
     p5    <= p4;
     p5_rm <= p4_value - 17'((p4_product + 17'd128) >> 8);
 
-    p_valid <= {p_valid[3:0], rot_valid_d[3]};
+    p_valid <= {p_valid[3:0], rot_valid_d[5]};
     if (rst) p_valid <= '0;
   end
 
