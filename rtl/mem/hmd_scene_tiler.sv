@@ -66,7 +66,7 @@ module hmd_scene_tiler (
     logic [7:0]  msg_j;        // tile row the line completes
     logic [3:0]  msg_zero;     // tile rows above the source
     logic        msg_first;    // line 0
-    logic        msg_bad;      // not the line after the last one taken
+    logic [3:0]  msg_bad;      // not the line after the last one taken: line low and high bits, slot, tile row
     phase_t      phase;
     logic        frame_active;
     logic [1:0]  buffer;
@@ -181,7 +181,7 @@ module hmd_scene_tiler (
               if (alloc_ok) n.buffer = alloc_buffer;
             end
           end else if (msg_kind == MSG_LINE) begin
-            if (s.msg_bad) begin
+            if (s.msg_bad != '0) begin
               n.drop_req     = 1'b1;
               n.frame_active = 1'b0;
             end
@@ -207,7 +207,7 @@ module hmd_scene_tiler (
     // line of the frame or the first line with a free buffer). It is registered and acted on in the next
     // clock, while the message fields still hold.
     start_line = s.phase == PH_IDLE && s.msg_valid && msg_kind == MSG_LINE && !input_lost &&
-                 (s.frame_active ? !s.msg_bad : s.msg_first && alloc_ok);
+                 (s.frame_active ? s.msg_bad == '0 : s.msg_first && alloc_ok);
     n.start    = start_line;
 
     // Tile loop, which moves only in PH_LINE
@@ -250,6 +250,9 @@ module hmd_scene_tiler (
       end
     end
 
+    // The successor row follows a clock behind, which is in time because a line takes over 256 clocks.
+    n.next_row = s.cur_row + 1'b1;
+
     // Message register, refilled the clock after the held message is used. Its fields follow the FIFO head
     // while it is empty, so only the valid bit waits for a message.
     msg_ready = !rst && !s.msg_valid && !s.start;
@@ -259,8 +262,9 @@ module hmd_scene_tiler (
       n.msg_j     = msg_data[9:2];
       n.msg_first = msg_data[9:0] == '0;
       // Line checks against the line in hand, which stays until this message is used.
-      n.msg_bad   = msg_data[9:0] != s.expect_y || msg_data[12:10] != s.cur_slot + 3'd1 ||
-                    msg_data[9:2] > 8'(LAST_TILE_ROW);
+      // Each check is kept apart and combined where the message is used, to keep the FIFO read short.
+      n.msg_bad   = {msg_data[4:0] != s.expect_y[4:0], msg_data[9:5] != s.expect_y[9:5],
+                     msg_data[12:10] != s.cur_slot + 3'd1, msg_data[9:2] > 8'(LAST_TILE_ROW)};
       for (int r = 0; r < 4; r++) n.msg_zero[r] = msg_data[9:0] < 10'(3 - r);
     end
 
@@ -275,7 +279,6 @@ module hmd_scene_tiler (
       n.cur_offset   = msg_offset;
       n.cur_j_odd    = s.msg_j[0];
       n.cur_row      = line_row;
-      n.next_row     = line_row + 1'b1;
       n.line_end     = 1'b0;
       n.zero_rows    = s.msg_zero;
       n.above_rows   = s.msg_zero;
@@ -311,6 +314,8 @@ module hmd_scene_tiler (
   // PREDICTION CHECKS
   always_ff @(posedge clk)
     if (!rst) begin
+      assert (!(s.go && s.line_end && s.ending && s.cur_offset == 2'd0) || s.next_row == s.cur_row + 1'b1)
+        else $error("hmd_scene_tiler: successor row not ready");
       assert (!s.go || s.phase == PH_LINE)
         else $error("hmd_scene_tiler: tile loop moves outside a line");
       assert (s.line_end == (s.r == 2'd3 && s.k == 6'd63))

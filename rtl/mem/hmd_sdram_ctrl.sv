@@ -121,6 +121,7 @@ module hmd_sdram_ctrl #(
     logic                  act_go;
     logic                  ref_go;
     logic                  refresh_hit;    // refresh_count at its last value
+    logic                  accept;         // a request can be taken
     logic                  run;
     logic [3:0]            bank_free;
     logic                  wait_free;
@@ -150,7 +151,7 @@ module hmd_sdram_ctrl #(
   assign act_now = s.act_go;
   assign ref_now = s.ref_go;
 
-  assign req_ready = !rst && s.run && !s.a_valid;
+  assign req_ready = !rst && s.accept;
   assign init_done = (s.phase == PH_RUN);
 
   // WRITE DATA REQUEST
@@ -314,6 +315,7 @@ module hmd_sdram_ctrl #(
 
     // counters that reach zero next clock, predicted from this clock's loads
     n.run         = n.phase == PH_RUN;
+    n.accept      = n.run && !n.a_valid;
     n.refresh_hit = s.run && s.refresh_count == REF_W'(REFRESH_INTERVAL - 2);
     n.wait_free   = wait_load ? (wait_value == '0) : s.wait_low;
     n.wait_low    = wait_load ? (wait_value <= WAIT_W'(1)) : (s.wait_count <= WAIT_W'(2));
@@ -380,6 +382,8 @@ module hmd_sdram_ctrl #(
         else $error("hmd_sdram_ctrl: wait flag differs");
       assert (s.refresh_hit == (s.run && s.refresh_count == REF_W'(REFRESH_INTERVAL - 1)))
         else $error("hmd_sdram_ctrl: predicted refresh count differs");
+      assert (s.accept == (s.run && !s.a_valid))
+        else $error("hmd_sdram_ctrl: request flag differs");
       assert (s.wait_low == (s.wait_count <= WAIT_W'(1)))
         else $error("hmd_sdram_ctrl: predicted wait flag differs");
     end
