@@ -85,6 +85,7 @@ module hmd_scene_tiler (
     logic [5:0]  k;
     logic [1:0]  r;
     logic        line_end;     // last row of the last tile column
+    logic        parity;       // part of the tile in hand at row 0: cur_offset[0] ^ k[0] ^ cur_j_odd
     logic        tile_part;
     logic [1:0]  tile_entry;
     stage_t      p1, p2, p3;
@@ -109,7 +110,7 @@ module hmd_scene_tiler (
   logic       part;
 
   assign tile_i = {s.k, s.cur_offset};
-  assign part   = (s.r == 2'd0) ? s.cur_offset[0] ^ s.k[0] ^ s.cur_j_odd : s.tile_part;
+  assign part   = (s.r == 2'd0) ? s.parity : s.tile_part;
 
   // MESSAGE FIELDS
   logic [1:0] msg_kind;
@@ -228,10 +229,12 @@ module hmd_scene_tiler (
       n.r        = s.r + 1'b1;
       n.line_end = s.r == 2'd2 && s.k == 6'd63;
       if (s.r == 2'd3) begin
-        n.k = s.k + 1'b1;
+        n.k      = s.k + 1'b1;
+        n.parity = !s.parity;
         if (s.line_end) begin
           if (s.ending && s.virtual_line != 2'd3) begin
             n.virtual_line = s.virtual_line + 1'b1;
+          n.parity       = s.parity ^ (s.cur_offset == 2'd0);
             n.cur_slot     = s.cur_slot + 1'b1;
             n.cur_offset   = s.cur_offset - 1'b1;
             if (s.cur_offset == 2'd0) begin
@@ -278,6 +281,7 @@ module hmd_scene_tiler (
       n.cur_slot     = msg_slot;
       n.cur_offset   = msg_offset;
       n.cur_j_odd    = s.msg_j[0];
+      n.parity       = msg_offset[0] ^ s.msg_j[0];
       n.cur_row      = line_row;
       n.line_end     = 1'b0;
       n.zero_rows    = s.msg_zero;
@@ -296,7 +300,7 @@ module hmd_scene_tiler (
       n.full[q]       = !wr_done[q] && (s.pending[q].held == 3'd4 || (s.pending[q].held == 3'd3 && alloc[q]));
       n.requesting[q] = commit[q] || s.pending[q].ready >= 3'd2 || (s.pending[q].ready == 3'd1 && !take[q]);
     end
-    n.go = n.phase == PH_LINE && (n.r != 2'd0 || !n.full[n.cur_offset[0] ^ n.k[0] ^ n.cur_j_odd]);
+    n.go = n.phase == PH_LINE && (n.r != 2'd0 || !n.full[n.parity]);
     n.settled = s.phase != PH_LINE && !s.p1.valid && !s.p2.valid &&
                 (s.pending[0].held == '0 || (s.pending[0].held == 3'd1 && wr_done[0])) &&
                 (s.pending[1].held == '0 || (s.pending[1].held == 3'd1 && wr_done[1]));
@@ -316,6 +320,8 @@ module hmd_scene_tiler (
     if (!rst) begin
       assert (!(s.go && s.line_end && s.ending && s.cur_offset == 2'd0) || s.next_row == s.cur_row + 1'b1)
         else $error("hmd_scene_tiler: successor row not ready");
+      assert (s.parity == (s.cur_offset[0] ^ s.k[0] ^ s.cur_j_odd))
+        else $error("hmd_scene_tiler: part parity differs");
       assert (!s.go || s.phase == PH_LINE)
         else $error("hmd_scene_tiler: tile loop moves outside a line");
       assert (s.line_end == (s.r == 2'd3 && s.k == 6'd63))

@@ -257,59 +257,60 @@ module hmd_sdram_ctrl #(
         end else begin
           n.refresh_count = s.refresh_count + 1'b1;
         end
-
-        if (col_now) begin
-          cmd      = s.c_write ? CMD_WRITE : CMD_READ;
-          cmd_ba   = s.c_bank;
-          cmd_a    = {1'b0, 1'b1, 2'b00, s.c_column, 3'b000};
-          n.c_valid      = 1'b0;
-          n.col_wait     = 3'(BL - 1);
-          n.burst_active = 1'b1;
-          n.burst_write  = s.c_write;
-          n.burst_word   = '0;
-          n.burst_tag    = s.c_tag;
-          if (!s.c_write) n.turn_wait = 4'(READ_TO_WRITE - 1);
-          for (int b = 0; b < 4; b++)
-            if (s.c_bank == 2'(b)) begin
-              if (s.c_write) begin
-                if (s.bank_wait[b] < 4'(WRITE_TO_ACT - 1)) n.bank_wait[b] = 4'(WRITE_TO_ACT - 1);
-              end else begin
-                if (s.bank_wait[b] < 4'(READ_TO_ACT - 1)) n.bank_wait[b] = 4'(READ_TO_ACT - 1);
-              end
-            end
-        end
-
-        if (ref_now) begin
-          cmd           = CMD_REFRESH;
-          n.refresh_due = 1'b0;
-          wait_load     = 1'b1;
-          wait_value    = WAIT_W'(T_RFC - 1);
-        end
-
-        if (act_now) begin
-          cmd      = CMD_ACTIVE;
-          cmd_ba   = a_view.bank;
-          cmd_a    = a_view.row;
-          n.a_valid  = 1'b0;
-          n.c_valid  = 1'b1;
-          n.c_write  = s.a_write;
-          n.c_bank   = a_view.bank;
-          n.c_column = a_view.column;
-          n.c_tag    = s.a_tag;
-          n.c_rcd    = 2'(T_RCD - 1);
-          n.bank_wait[a_view.bank] = 4'(T_RC - 1);
-        end
-
-        if (req_valid && req_ready) begin
-          n.a_valid = 1'b1;
-          n.a_write = req_write;
-          n.a_addr  = req_addr;
-          n.a_tag   = req_tag;
-        end
       end
 
       default: n.phase = PH_POWER_UP;
     endcase
+
+    // Commands and request intake, which the decisions and the request flag allow only in PH_RUN
+    if (col_now) begin
+      cmd      = s.c_write ? CMD_WRITE : CMD_READ;
+      cmd_ba   = s.c_bank;
+      cmd_a    = {1'b0, 1'b1, 2'b00, s.c_column, 3'b000};
+      n.c_valid      = 1'b0;
+      n.col_wait     = 3'(BL - 1);
+      n.burst_active = 1'b1;
+      n.burst_write  = s.c_write;
+      n.burst_word   = '0;
+      n.burst_tag    = s.c_tag;
+      if (!s.c_write) n.turn_wait = 4'(READ_TO_WRITE - 1);
+      for (int b = 0; b < 4; b++)
+        if (s.c_bank == 2'(b)) begin
+          if (s.c_write) begin
+            if (s.bank_wait[b] < 4'(WRITE_TO_ACT - 1)) n.bank_wait[b] = 4'(WRITE_TO_ACT - 1);
+          end else begin
+            if (s.bank_wait[b] < 4'(READ_TO_ACT - 1)) n.bank_wait[b] = 4'(READ_TO_ACT - 1);
+          end
+        end
+    end
+
+    if (ref_now) begin
+      cmd           = CMD_REFRESH;
+      n.refresh_due = 1'b0;
+      wait_load     = 1'b1;
+      wait_value    = WAIT_W'(T_RFC - 1);
+    end
+
+    if (act_now) begin
+      cmd      = CMD_ACTIVE;
+      cmd_ba   = a_view.bank;
+      cmd_a    = a_view.row;
+      n.a_valid  = 1'b0;
+      n.c_valid  = 1'b1;
+      n.c_write  = s.a_write;
+      n.c_bank   = a_view.bank;
+      n.c_column = a_view.column;
+      n.c_tag    = s.a_tag;
+      n.c_rcd    = 2'(T_RCD - 1);
+      n.bank_wait[a_view.bank] = 4'(T_RC - 1);
+    end
+
+    if (req_valid && req_ready) begin
+      n.a_valid = 1'b1;
+      n.a_write = req_write;
+      n.a_addr  = req_addr;
+      n.a_tag   = req_tag;
+    end
 
     if (wait_load) n.wait_count = wait_value;
 
@@ -382,6 +383,8 @@ module hmd_sdram_ctrl #(
         else $error("hmd_sdram_ctrl: wait flag differs");
       assert (s.refresh_hit == (s.run && s.refresh_count == REF_W'(REFRESH_INTERVAL - 1)))
         else $error("hmd_sdram_ctrl: predicted refresh count differs");
+      assert (!(col_now || act_now || ref_now || s.accept) || s.phase == PH_RUN)
+        else $error("hmd_sdram_ctrl: command decided outside PH_RUN");
       assert (s.accept == (s.run && !s.a_valid))
         else $error("hmd_sdram_ctrl: request flag differs");
       assert (s.wait_low == (s.wait_count <= WAIT_W'(1)))
