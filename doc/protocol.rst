@@ -40,20 +40,29 @@ A fragment of an eye passes four stages:
    the set of each is formed.
 #. L1, the tag read. Each eye reads its own copy of the tag banks. A tile hits
    when a valid tag with the latched buffer, ``i`` and ``j`` has good parity.
-   When L1 moves on, the fragment takes the number ``issued + 1`` of its eye,
-   and the stamp of every hit slot is written with it in the same clock.
-#. L2, allocation. One allocator serves both eyes, one missing tile a clock,
-   with the eyes in turn. It takes the lowest way of the set that neither eye
-   uses, writes the tag with the new miss number, writes the stamp, and sends
-   the request. When every tile of the fragment has a slot, the fragment
-   enters its eye's queue.
+   When L1 moves on, the fragment takes the number ``issued + 1`` of its eye.
+#. L2, allocation. In its first clock in L2 the fragment writes its number
+   into the stamp of every hit slot. One allocator serves both eyes and all
+   four tag banks in three stages: it selects an open miss (eyes in turn),
+   reads the stamps of its set and takes the lowest way that neither eye
+   uses, then writes the tag with the new miss number, writes the stamp and
+   sends the request. The stages overlap only for misses in different tag
+   banks, so a set is never read for a victim while another allocation of the
+   same bank is in flight. When every tile of the fragment has a slot, the
+   fragment enters its eye's queue, and a hit on a pending slot then takes a
+   dependency on the part. doc/formats.rst allows one allocation a clock in
+   each tag bank. This allocator finishes at most one a clock for the layer
+   and three clocks after the miss reaches L2.
 #. Queue and output. The head of the queue waits until the completion count
    of every part it depends on has reached its need, then reads the 16 banks.
    It counts as consumed when ``win_valid`` and ``win_ready`` are both high.
 
 A slot is in use by an eye while its stamp lies in ``(consumed, issued]`` of
 that eye. A stamp that fell out of the window long ago can come back into it
-when the 9-bit number wraps, which only makes a free slot look busy.
+when the 9-bit number wraps, which only makes a free slot look busy. Every
+lookup, the warm-up included, goes through the queue as a fragment, and a
+fragment that allocated a slot leaves only after its fill. A slot with an
+outstanding fill is therefore always in use through a stamp.
 
 Decided rules
 -------------
@@ -89,12 +98,15 @@ Decided rules
   word. A request, every fill word and the count increment are dropped when
   their epoch differs from the current one.
 * Latch. The warp requests a latch only after the last fragment of the frame
-  has left both queues. On ``sweep_start`` the cache takes ``latch_buffer`` as
+  has left both queues. On ``sweep_start`` the cache takes ``frame_buffer`` as
   the layer's buffer, holds ``frag_ready`` low until L1 and L2 are empty, and
-  clears every tag, one set of every way and bank a clock. ``sweep_busy`` is
-  high from ``sweep_start`` until the last set is cleared. The warp asserts
-  ``sweep_start`` after every latch that changes the index and after each
-  reset.
+  clears every tag, one set of every way and bank a clock (128 clocks for the
+  scene). ``sweep_busy`` is high from ``sweep_start`` until the last set is
+  cleared. The warp asserts ``sweep_start`` after every latch that changes the
+  index and after each reset.
+* Requests. A request word carries the eyes field of doc/formats.rst set to
+  both eyes, for a refetch too. The read guard below makes the rewrite of the
+  other eye's store safe.
 * Parity. A tag with bad parity never hits, so the tile is allocated again in
   another way, and the bad way is replaced once neither eye uses it. A stamp
   with bad parity makes its slot count as in use until that eye has nothing
@@ -134,6 +146,34 @@ Each side's reset is brought into the other domain through
 * A ``clk_warp`` reset clears the queues as well. The port may still return
   fills of requests accepted before it. They carry the old epoch and are
   dropped.
+
+Unit
+----
+
+``hmd_tile_cache`` has the ports of the "Warp to cache" and "Cache to SDRAM
+port" tables of doc/formats.rst for both eyes and both parts, with the scene
+layer built (``WAYS`` and ``SET_MULT`` are parameters, 4 and 0). The sensor and
+symbology windows read 0 and are always masked. The generic layer is
+``hmd_cache_layer``, with parameters for texel width, tile shape, slots,
+``WAYS``, the set function and the queue depth. Its fill side supports up to
+four texels per fill word, so the 4-bit symbology layer would need a second
+write clock per word. The ports beyond those tables are:
+
+=====================  ====  =================================================
+Signal                 Dir   Meaning
+=====================  ====  =================================================
+active_lines[10]       in    rows of the source (``TEST_VLINES``), clk_warp
+frame_buffer[3][2]     in    buffer index, taken on ``sweep_start``
+parity_error           out   a texel read with bad parity, clk_warp pulse
+ecc_corrected          out   a request word corrected, clk_mem pulse
+ecc_uncorrectable      out   a request word dropped, clk_mem pulse
+tmr_mismatch_warp      out   a triplicated register disagrees, clk_warp
+tmr_mismatch_mem       out   a triplicated register disagrees, clk_mem
+=====================  ====  =================================================
+
+A request word with a double error is dropped. The fragments waiting on it
+then never leave, so that case (two upsets in one word) hangs the eye until
+the next reset.
 
 Models
 ------

@@ -84,6 +84,16 @@ module hmd_cache_fill #(
     logic              last;
   } fill_t;
 
+  typedef struct packed {
+    logic [15:0]                   target;
+    logic [15:0][BANK_AW-1:0]      addr;
+    logic [15:0][TEXEL_W:0]        data;
+    logic                          last;
+  } staged_t;
+
+  staged_t [1:0] staged, fresh;
+  logic    [1:0] staged_valid, stage_load, write;
+
   fill_t [1:0]      head;
   logic  [1:0]      head_valid, head_take, count_inc;
   logic  [1:0][7:0] count;
@@ -153,7 +163,7 @@ module hmd_cache_fill #(
 
     // COMPLETION COUNT
     // Counted in the clock after the last word reaches the banks.
-    always_ff @(posedge clk_mem) count_inc[p] <= !rst && head_take[p] && head[p].last;
+    always_ff @(posedge clk_mem) count_inc[p] <= !rst && write[p] && staged[p].last;
 
     hmd_tmr_reg #(.W(8)) u_count (
       .clk(clk_mem), .rst, .en(count_inc[p]), .d(count[p] + 8'd1), .q(count[p]),
@@ -163,21 +173,21 @@ module hmd_cache_fill #(
     always_ff @(posedge clk_mem) count_gray[p] <= count[p] ^ (count[p] >> 1);
   end
 
-  // BANK TARGETS
+  // STAGING
+  // Each part's oldest word waits in a register with its bank targets worked out, so the merge
+  // below only compares two masks.
   // Word w holds elements w*TPW and on of its tile. Tile column i starts its rows
   // (i mod 4) * TILE_H/4 lower, so row r lies in bank row (r - that) mod 4.
-  logic [1:0][15:0] targets;
-  logic [1:0][TPW-1:0][3:0] target_bank;
-  logic [1:0][TPW-1:0][BANK_AW-1:0] target_addr;
-
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [1:0] i_low;
       logic [HB-1:0] r;
       logic [WB-1:0] c;
       logic [1:0] by;
+      logic [TEXEL_W-1:0] texel;
       int n;
-      targets[p] = '0;
+      fresh[p] = '0;
+      fresh[p].last = head[p].last;
       // i[0] is the tag bank's column bit, i[1] the low bit of the set (the set function keeps it)
       i_low = {head[p].slot[WAY_W], head[p].slot[SLOT_W-2]};
       for (int k = 0; k < TPW; k++) begin
@@ -185,38 +195,54 @@ module hmd_cache_fill #(
         r = HB'(n >> WB);
         c = WB'(n);
         by = 2'(int'(r) - int'(i_low) * (TILE_H / 4));
-        target_bank[p][k] = {by, c[1:0]};
-        target_addr[p][k] = BANK_AW'(32'(head[p].slot) * (TILE_H / 4) * (TILE_W / 4)
-                                     + 32'(r >> 2) * (TILE_W / 4) + 32'(c >> 2));
-        targets[p][{by, c[1:0]}] = head_valid[p];
+        texel = head[p].data[k*TEXEL_W +: TEXEL_W];
+        fresh[p].target[{by, c[1:0]}] = 1'b1;
+        fresh[p].addr[{by, c[1:0]}]   = BANK_AW'(32'(head[p].slot) * (TILE_H / 4) * (TILE_W / 4)
+                                                 + 32'(r >> 2) * (TILE_W / 4) + 32'(c >> 2));
+        fresh[p].data[{by, c[1:0]}]   = {^texel, texel};
       end
     end
   end
 
   // WRITE MERGE
   // Both parts write in the same clock unless their banks collide, then they take turns.
-  logic turn;
+  logic       turn, collide;
 
-  always_comb begin
-    head_take[0] = head_valid[0] && (!(|(targets[0] & targets[1])) || !turn || !head_valid[1]);
-    head_take[1] = head_valid[1] && (!(|(targets[0] & targets[1])) || turn || !head_valid[0]);
+  assign collide  = &staged_valid && |(staged[0].target & staged[1].target);
+  assign write[0] = staged_valid[0] && (!collide || !turn);
+  assign write[1] = staged_valid[1] && (!collide || turn);
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      stage_load[p] = head_valid[p] && (!staged_valid[p] || write[p]);
+      head_take[p]  = stage_load[p];
+    end
+
+  always_ff @(posedge clk_mem) begin
+    for (int p = 0; p < 2; p++) begin
+      if (stage_load[p]) staged[p] <= fresh[p];
+      if (write[p] && !stage_load[p]) staged_valid[p] <= 1'b0;
+      if (stage_load[p]) staged_valid[p] <= 1'b1;
+    end
+    if (collide) turn <= !turn;
+    if (rst) begin
+      staged_valid <= '0;
+      turn         <= 1'b0;
+    end
   end
-
-  always_ff @(posedge clk_mem)
-    if (rst) turn <= 1'b0;
-    else if (|(targets[0] & targets[1])) turn <= !turn;
 
   always_ff @(posedge clk_mem) begin
     bank_we <= '0;
-    for (int p = 0; p < 2; p++)
-      if (head_take[p] && !rst)
-        for (int k = 0; k < TPW; k++) begin
-          logic [TEXEL_W-1:0] texel;
-          texel = head[p].data[k*TEXEL_W +: TEXEL_W];
-          bank_we[target_bank[p][k]]    <= 1'b1;
-          bank_waddr[target_bank[p][k]] <= target_addr[p][k];
-          bank_wdata[target_bank[p][k]] <= {^texel, texel};
-        end
+    for (int b = 0; b < 16; b++)
+      if (write[0] && staged[0].target[b]) begin
+        bank_we[b]    <= !rst;
+        bank_waddr[b] <= staged[0].addr[b];
+        bank_wdata[b] <= staged[0].data[b];
+      end else if (write[1] && staged[1].target[b]) begin
+        bank_we[b]    <= !rst;
+        bank_waddr[b] <= staged[1].addr[b];
+        bank_wdata[b] <= staged[1].data[b];
+      end
   end
 
   // FAULTS

@@ -317,15 +317,16 @@ module hmd_cache_layer #(
   assign pipe_empty = !(|l1_valid) && !(|l2_valid);
 
   // ALLOCATOR
-  // One missing tile a clock, eyes in turn, lowest free way. A read guard refetch takes its clock.
-  logic       turn, grant, grant_eye;
-  logic [1:0] grant_bank;
-  logic [WAY_W-1:0] victim;
-  logic       victim_free;
-  logic [1:0] want;
-  logic       alloc_eye;
-  logic [1:0] alloc_bank;
-  tile_t      alloc_tile;
+  // Three stages: select an eye and tag bank with a missing tile, read that set's stamps and take
+  // the lowest free way, then write the tag and the stamp and send the request. Allocations in
+  // flight are always in different tag banks, whose stamp and tag RAMs are apart.
+  logic             turn, grant;
+  logic             sel_valid, vic_valid, wr_valid, sel_go, vic_go, pick;
+  logic             sel_eye, vic_eye, wr_eye, pick_eye;
+  logic [1:0]       sel_bank, vic_bank, wr_bank, pick_bank;
+  tile_t            sel_tile, vic_tile, wr_tile;
+  logic [WAY_W-1:0] victim, wr_way;
+  logic             victim_free;
 
   logic       refetch_req_any, refetch_go;
   logic [1:0] refetch_req;
@@ -339,13 +340,20 @@ module hmd_cache_layer #(
   logic [7:0]            guard_need;
 
   always_comb begin
-    for (int e = 0; e < 2; e++) want[e] = l2_valid[e] && !l2_masked[e] && (l2_win[e].en) && |(~l2_done[e] & {l2_tile[e][3].used, l2_tile[e][2].used, l2_tile[e][1].used, l2_tile[e][0].used});
-    alloc_eye = want[turn] ? turn : !turn;
-    alloc_bank = 2'd0;
+    logic [1:0][3:0] open_miss;
+    logic [3:0] busy_bank;
+    busy_bank = '0;
+    if (sel_valid) busy_bank[sel_bank] = 1'b1;
+    if (vic_valid) busy_bank[vic_bank] = 1'b1;
+    if (wr_valid)  busy_bank[wr_bank]  = 1'b1;
+    for (int e = 0; e < 2; e++)
+      for (int b = 0; b < 4; b++)
+        open_miss[e][b] = l2_valid[e] && !l2_masked[e] && l2_tile[e][b].used && !l2_done[e][b] && !busy_bank[b];
+    pick_eye  = |open_miss[turn] ? turn : !turn;
+    pick      = |open_miss[pick_eye];
+    pick_bank = 2'd0;
     for (int b = 3; b >= 0; b--)
-      if (l2_tile[alloc_eye][b].used && !l2_done[alloc_eye][b]) alloc_bank = 2'(b);
-    alloc_tile = l2_tile[alloc_eye][alloc_bank];
-    alloc_set  = alloc_tile.set;
+      if (open_miss[pick_eye][b]) pick_bank = 2'(b);
   end
 
   // A stamp counts while it lies in (consumed, issued] of its eye. The number of an eye's L2
@@ -360,39 +368,72 @@ module hmd_cache_layer #(
     return age != '0 && age <= top;
   endfunction
 
-  logic wrap_ok;
+  assign alloc_set = vic_tile.set;
 
   always_comb begin
     logic [1:0] exclude;
     victim_free = 1'b0;
     victim      = '0;
     for (int e = 0; e < 2; e++)
-      exclude[e] = l2_valid[e] && !l2_done[e][alloc_bank];
+      exclude[e] = l2_valid[e] && !l2_done[e][vic_bank];
     for (int w = WAYS - 1; w >= 0; w--)
-      if (!in_use(stamp_rd[0][alloc_bank][w], fissued[0], fconsumed[0], exclude[0]) &&
-          !in_use(stamp_rd[1][alloc_bank][w], fissued[1], fconsumed[1], exclude[1])) begin
+      if (!in_use(stamp_rd[0][vic_bank][w], fissued[0], fconsumed[0], exclude[0]) &&
+          !in_use(stamp_rd[1][vic_bank][w], fissued[1], fconsumed[1], exclude[1])) begin
         victim_free = 1'b1;
         victim      = WAY_W'(w);
       end
-    wrap_ok = 8'(issued[alloc_tile.part] + 8'd1 - completed[alloc_tile.part]) < 8'd128;
+  end
+
+  logic wrap_ok;
+  always_comb begin
+    wrap_ok = 8'(issued[wr_tile.part] + 8'd1 - completed[wr_tile.part]) < 8'd128;
     for (int e = 0; e < 2; e++)
-      if (8'(issued[alloc_tile.part] + 8'd1 - floor_need[e][alloc_tile.part]) >= 8'd128) wrap_ok = 1'b0;
+      if (8'(issued[wr_tile.part] + 8'd1 - floor_need[e][wr_tile.part]) >= 8'd128) wrap_ok = 1'b0;
+  end
+
+  assign grant  = !dir_rst && wr_valid && wrap_ok && req_wready[wr_tile.part];
+  assign vic_go = vic_valid && victim_free && (!wr_valid || grant);
+  assign sel_go = sel_valid && (!vic_valid || vic_go);
+
+  always_ff @(posedge clk_warp) begin
+    if (grant) wr_valid <= 1'b0;
+    if (vic_go) begin
+      wr_valid <= 1'b1;
+      wr_eye   <= vic_eye;
+      wr_bank  <= vic_bank;
+      wr_tile  <= vic_tile;
+      wr_way   <= victim;
+    end
+    if (sel_go) vic_valid <= 1'b1;
+    else if (vic_go) vic_valid <= 1'b0;
+    if (sel_go) begin
+      vic_eye  <= sel_eye;
+      vic_bank <= sel_bank;
+      vic_tile <= sel_tile;
+    end
+    if (pick && (!sel_valid || sel_go)) begin
+      sel_valid <= 1'b1;
+      sel_eye   <= pick_eye;
+      sel_bank  <= pick_bank;
+      sel_tile  <= l2_tile[pick_eye][pick_bank];
+      turn      <= !pick_eye;
+    end else if (sel_go) begin
+      sel_valid <= 1'b0;
+    end
+    if (dir_rst) begin
+      sel_valid <= 1'b0;
+      vic_valid <= 1'b0;
+      wr_valid  <= 1'b0;
+      turn      <= 1'b0;
+    end
   end
 
   assign refetch_req_any = |refetch_req;
   assign refetch_eye     = refetch_req[0] ? 1'b0 : 1'b1;
-  assign refetch_go      = !dir_rst && refetch_req_any && !guard_active
+  assign refetch_go      = !dir_rst && refetch_req_any && !guard_active && !grant
                            && req_wready[refetch_tile[refetch_eye].part]
                            && 8'(issued[refetch_tile[refetch_eye].part] + 8'd1
                                  - completed[refetch_tile[refetch_eye].part]) < 8'd128;
-  assign grant           = !dir_rst && !refetch_go && |want && victim_free && wrap_ok
-                           && req_wready[alloc_tile.part];
-  assign grant_eye       = alloc_eye;
-  assign grant_bank      = alloc_bank;
-
-  always_ff @(posedge clk_warp)
-    if (dir_rst) turn <= 1'b0;
-    else if (grant) turn <= !grant_eye;
 
   // REQUEST WORDS
   logic [39:0] req_word;
@@ -405,8 +446,8 @@ module hmd_cache_layer #(
       t = refetch_tile[refetch_eye];
       s = refetch_slot[refetch_eye];
     end else begin
-      t = alloc_tile;
-      s = {alloc_bank, alloc_set, victim};
+      t = wr_tile;
+      s = {wr_bank, wr_tile.set, wr_way};
     end
     // Every fill writes both eyes' stores, a refetch included.
     req_part = t.part;
@@ -431,13 +472,13 @@ module hmd_cache_layer #(
     if (sweeping) begin
       tag_we = '1;
     end else if (grant) begin
-      tag_we[grant_bank][victim] = 1'b1;
-      tag_waddr[grant_bank]      = alloc_set;
+      tag_we[wr_bank][wr_way]    = 1'b1;
+      tag_waddr[wr_bank]         = wr_tile.set;
       tag_wdata[TAG_W-1]         = 1'b1;
       tag_wdata[TAG_W-2 -: 2]    = buffer;
-      tag_wdata[TAG_W-4 -: 7]    = alloc_tile.i[7:1];
-      tag_wdata[TAG_W-11 -: 7]   = alloc_tile.j[7:1];
-      tag_wdata[8:1]             = issued_next[alloc_tile.part];
+      tag_wdata[TAG_W-4 -: 7]    = wr_tile.i[7:1];
+      tag_wdata[TAG_W-11 -: 7]   = wr_tile.j[7:1];
+      tag_wdata[8:1]             = issued_next[wr_tile.part];
       tag_wdata[0]               = ^tag_wdata[TAG_W-1:1];
     end
   end
@@ -472,25 +513,24 @@ module hmd_cache_layer #(
     end
 
     // L1: TAG READ
-    logic [3:0]             hit, pend;
+    logic [3:0]             hit;
     logic [3:0][WAY_W-1:0]  hit_way;
+    logic [3:0][7:0]        hit_miss;
 
     always_comb begin
       for (int b = 0; b < 4; b++) begin
         tag_raddr[e][b] = l1_tile[e][b].set;
-        hit[b]     = 1'b0;
-        hit_way[b] = '0;
-        pend[b]    = 1'b0;
+        hit[b]      = 1'b0;
+        hit_way[b]  = '0;
+        hit_miss[b] = '0;
         for (int w = WAYS - 1; w >= 0; w--) begin
           logic [TAG_W-1:0] t;
           t = tag_rd[e][b][w];
           if (!(^t) && t[TAG_W-1] && t[TAG_W-2 -: 2] == buffer && t[TAG_W-4 -: 7] == l1_tile[e][b].i[7:1]
               && t[TAG_W-11 -: 7] == l1_tile[e][b].j[7:1]) begin
-            hit[b]     = l1_tile[e][b].used;
-            hit_way[b] = WAY_W'(w);
-            pend[b]    = 8'(t[8:1] - completed[l1_tile[e][b].part]) != 8'd0
-                         && 8'(t[8:1] - completed[l1_tile[e][b].part])
-                            <= 8'(issued[l1_tile[e][b].part] - completed[l1_tile[e][b].part]);
+            hit[b]      = l1_tile[e][b].used;
+            hit_way[b]  = WAY_W'(w);
+            hit_miss[b] = t[8:1];
           end
         end
       end
@@ -498,8 +538,12 @@ module hmd_cache_layer #(
 
     assign l1_go[e] = l1_valid[e] && (!l2_valid[e] || l2_go[e]) && (!stall || l1_masked[e] || soft_rst);
 
-    // Hit stamps are written as L1 moves on, with the fragment's new number.
+    // Hit stamps are written in the first clock in L2. No allocation reads a set before that,
+    // because L1 holds while any miss is open and selecting a miss takes a clock.
     logic [SEQ_W-1:0] seq_new;
+    logic             l2_fresh;
+    logic [3:0]       l2_hit;
+    logic [3:0][7:0]  l2_miss_number;
     assign seq_new = fissued[e] + 1'b1;
 
     always_comb begin
@@ -507,15 +551,35 @@ module hmd_cache_layer #(
       stamp_waddr[e] = '0;
       stamp_wdata[e] = '0;
       for (int b = 0; b < 4; b++) begin
-        stamp_waddr[e][b] = l1_tile[e][b].set;
-        stamp_wdata[e][b] = {^seq_new, seq_new};
-        if (l1_go[e] && !l1_masked[e] && !soft_rst && hit[b]) stamp_we[e][b][hit_way[b]] = 1'b1;
+        stamp_waddr[e][b] = l2_tile[e][b].set;
+        stamp_wdata[e][b] = {^l2_seq[e], l2_seq[e]};
+        if (l2_fresh && !l2_masked[e] && !soft_rst && l2_hit[b]) stamp_we[e][b][l2_slot[e][b][WAY_W-1:0]] = 1'b1;
       end
-      if (grant && grant_eye == e) begin
-        stamp_we[e][grant_bank]           = '0;
-        stamp_we[e][grant_bank][victim]   = 1'b1;
-        stamp_waddr[e][grant_bank]        = alloc_set;
-        stamp_wdata[e][grant_bank]        = {^l2_seq[e], l2_seq[e]};
+      if (grant && wr_eye == e) begin
+        stamp_we[e][wr_bank]          = '0;
+        stamp_we[e][wr_bank][wr_way]  = 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk_warp) begin
+      l2_fresh <= l1_go[e] && !rst_warp;
+      if (l1_go[e]) begin
+        l2_hit         <= hit;
+        l2_miss_number <= hit_miss;
+      end
+    end
+
+    // A hit on a fill not yet seen complete waits for the part, judged when the fragment enters
+    // the queue, which can only be later than the tag read.
+    logic [1:0] pend_dep;
+    always_comb begin
+      pend_dep = '0;
+      for (int b = 0; b < 4; b++) begin
+        logic p;
+        p = l2_tile[e][b].part;
+        if (l2_hit[b] && 8'(l2_miss_number[b] - completed[p]) != 8'd0
+            && 8'(l2_miss_number[b] - completed[p]) <= 8'(issued[p] - completed[p]))
+          pend_dep[p] = 1'b1;
       end
     end
 
@@ -527,7 +591,7 @@ module hmd_cache_layer #(
     logic [3:0] done_now;
     always_comb begin
       done_now = l2_done[e];
-      if (grant && grant_eye == e) done_now[grant_bank] = 1'b1;
+      if (grant && wr_eye == e) done_now[wr_bank] = 1'b1;
     end
 
     logic all_done;
@@ -546,13 +610,12 @@ module hmd_cache_layer #(
         for (int b = 0; b < 4; b++) begin
           l2_done[e][b] <= hit[b] || !l1_tile[e][b].used;
           l2_slot[e][b] <= {2'(b), l1_tile[e][b].set, hit_way[b]};
-          if (hit[b] && pend[b]) l2_dep[e][l1_tile[e][b].part] <= 1'b1;
         end
       end else begin
-        if (grant && grant_eye == e) begin
-          l2_done[e][grant_bank] <= 1'b1;
-          l2_slot[e][grant_bank] <= {grant_bank, alloc_set, victim};
-          l2_dep[e][alloc_tile.part] <= 1'b1;
+        if (grant && wr_eye == e) begin
+          l2_done[e][wr_bank] <= 1'b1;
+          l2_slot[e][wr_bank] <= {wr_bank, wr_tile.set, wr_way};
+          l2_dep[e][wr_tile.part] <= 1'b1;
         end
         if (soft_rst) l2_masked[e] <= 1'b1;
       end
@@ -573,9 +636,9 @@ module hmd_cache_layer #(
       push_entry.masked = l2_masked[e] || soft_rst;
       push_entry.used   = {l2_tile[e][3].used, l2_tile[e][2].used, l2_tile[e][1].used, l2_tile[e][0].used};
       push_entry.slot   = l2_slot[e];
-      if (grant && grant_eye == e) push_entry.slot[grant_bank] = {grant_bank, alloc_set, victim};
-      push_entry.dep    = l2_dep[e];
-      if (grant && grant_eye == e) push_entry.dep[alloc_tile.part] = 1'b1;
+      if (grant && wr_eye == e) push_entry.slot[wr_bank] = {wr_bank, wr_tile.set, wr_way};
+      push_entry.dep    = l2_dep[e] | pend_dep;
+      if (grant && wr_eye == e) push_entry.dep[wr_tile.part] = 1'b1;
       push_entry.need   = issued_next;
     end
 

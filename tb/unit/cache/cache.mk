@@ -30,3 +30,26 @@ cache-test: $(foreach w,$(CACHE_WAYS),$(CACHE_OUT)/ways$(w)/tb_cache)
 	done; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0 && test $$pass -gt 0
+
+# Each mutant of tb/unit/cache/mutants.txt takes out one rule and must fail its case.
+CACHE_MUTANTS := $(shell awk '!/^\#/ && NF {print $$1}' tb/unit/cache/mutants.txt)
+
+.PHONY: cache-mutants
+
+cache-mutants:
+	@caught=0; missed=0; \
+	for m in $(CACHE_MUTANTS); do \
+	  set -- $$(awk -v m=$$m '$$1 == m {print $$2, $$3, $$4}' tb/unit/cache/mutants.txt); \
+	  d=$(CACHE_OUT)/mutants/$$m; rm -rf $$d; mkdir -p $$d/rtl; cp rtl/cache/*.sv $$d/rtl/; \
+	  $(PYTHON) tb/unit/cache/mutate.py $$m rtl/cache/$$1 $$d/rtl/$$1 || exit 1; \
+	  verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -j 1 --top-module tb_cache -GWAYS=$$2 \
+	    --Mdir $$d/obj -o tb_cache $(filter-out rtl/cache/%,$(CACHE_RTL)) $$d/rtl/hmd_cache_fill.sv \
+	    $$d/rtl/hmd_cache_layer.sv $$d/rtl/hmd_tile_cache.sv tb/unit/cache/tb_cache.sv > $$d/build.log 2>&1 \
+	    || { echo "FAIL $$m: does not build"; exit 1; }; \
+	  timeout 600 $$d/obj/tb_cache +trace=tests/cases/protocol/$$3 > $$d/run.log 2>&1; \
+	  if grep -q '^PASS' $$d/run.log; then missed=$$((missed + 1)); echo "FAIL $$m: $$3 passed"; \
+	  elif grep -q 'FAIL' $$d/run.log; then caught=$$((caught + 1)); echo "caught $$m: $$(grep -m1 FAIL $$d/run.log)"; \
+	  else missed=$$((missed + 1)); echo "FAIL $$m: $$3 ended without a verdict"; fi; \
+	done; \
+	echo "$$caught passed, $$missed failed"; \
+	test $$missed -eq 0
