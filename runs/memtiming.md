@@ -78,6 +78,14 @@ SDRAM row was a 12-bit add of the buffer base and the tile row in the tile loop.
 The buffer manager marks an allocated buffer per buffer rather than through an indexed
 compare.
 
+## Checks
+
+Every registered prediction has a simulation-only check (`ifndef SYNTHESIS`) in its module,
+which runs in `make mem-test` and stops the simulation on a difference. The controller's
+checks were seen to fail on a controller whose column prediction allowed one clock less of
+tRCD (tb_sdram_port), and the tiler's on a tiler whose part parity did not flip at a new tile
+column (tb_mem_system at 5 lines). Neither mutant is kept in the repository.
+
 ## Open
 
 - 160 MHz out of context is not reached. The last step gives 132.4 to 141.9 MHz on the four
