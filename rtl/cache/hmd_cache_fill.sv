@@ -103,13 +103,37 @@ module hmd_cache_fill #(
   for (genvar p = 0; p < 2; p++) begin : g_part
 
     // REQUEST DECODE
-    logic [39:0] word;
+    // The word is taken from the FIFO into a register and decoded into a second one, so neither
+    // the FIFO read nor the decoder lies on the port's handshake.
+    logic [39:0] word, decoded;
     logic        single_err, double_err, current, credit, drop;
     logic [OUT_W-1:0]      outstanding;
     logic [FILL_LOG2:0]    wptr, rptr, used;
+    logic [CODE_W-1:0]     code;
+    logic                  code_valid, word_valid, word_single, word_double, word_take, code_take;
+
+    assign code_take    = code_valid && (!word_valid || word_take);
+    assign req_ready[p] = !rst && (!code_valid || code_take);
+
+    always_ff @(posedge clk_mem) begin
+      if (req_valid[p] && req_ready[p]) code <= req_code[p];
+      if (req_valid[p] && req_ready[p]) code_valid <= 1'b1;
+      else if (code_take) code_valid <= 1'b0;
+      if (code_take) begin
+        word        <= decoded;
+        word_single <= single_err;
+        word_double <= double_err;
+      end
+      if (code_take) word_valid <= 1'b1;
+      else if (word_take) word_valid <= 1'b0;
+      if (rst) begin
+        code_valid <= 1'b0;
+        word_valid <= 1'b0;
+      end
+    end
 
     hmd_secded_dec #(.K(40)) u_dec (
-      .code(req_code[p]), .data(word), .single_err, .double_err
+      .code, .data(decoded), .single_err, .double_err
     );
 
     // slot (11), i (8), j (8), buffer (2), epoch (2), eyes (2), spare (7)
@@ -118,18 +142,18 @@ module hmd_cache_fill #(
     // Room for eight words of every accepted request and of this one, so fills need no back-pressure.
     assign credit  = outstanding < OUT_W'(OUT_MAX)
                      && 32'(used) + 32'(outstanding + 1'b1) * 8 <= FILL_D;
-    assign drop    = req_valid[p] && (double_err || !current);
+    assign drop      = word_valid && (word_double || !current);
+    assign word_take = !rst && (drop || (word_valid && credit && miss_ready[p]));
 
-    assign miss_valid[p]  = !rst && req_valid[p] && !drop && credit;
+    assign miss_valid[p]  = !rst && word_valid && !drop && credit;
     assign miss_slot[p]   = word[SLOT_W-1:0];
     assign miss_i[p]      = word[18:11];
     assign miss_j[p]      = word[26:19];
     assign miss_buffer[p] = word[28:27];
     assign miss_epoch[p]  = word[30:29];
-    assign req_ready[p]   = !rst && (drop || (credit && miss_ready[p]));
 
-    assign corrected[p]     = req_valid[p] && req_ready[p] && single_err;
-    assign uncorrectable[p] = req_valid[p] && req_ready[p] && double_err;
+    assign corrected[p]     = word_take && word_single;
+    assign uncorrectable[p] = word_take && word_double;
 
     // FILL BUFFER
     logic  fill_ok, accept, fill_done;

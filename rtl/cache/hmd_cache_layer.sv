@@ -317,14 +317,17 @@ module hmd_cache_layer #(
   assign pipe_empty = !(|l1_valid) && !(|l2_valid);
 
   // ALLOCATOR
-  // Three stages: select an eye and tag bank with a missing tile, read that set's stamps and take
-  // the lowest free way, then write the tag and the stamp and send the request. Allocations in
-  // flight are always in different tag banks, whose stamp and tag RAMs are apart.
+  // Four stages: select an eye and tag bank with a missing tile, read that set's stamps, take the
+  // lowest free way, then write the tag and the stamp and send the request. Allocations in flight
+  // are always in different tag banks, whose stamp and tag RAMs are apart, and L1 holds while any
+  // miss is open, so the stamps read for an allocation stay valid until it is written. A stage
+  // loads only when the next one is empty, which keeps the stages' controls apart.
   logic             turn, grant;
-  logic             sel_valid, vic_valid, wr_valid, sel_go, vic_go, pick;
-  logic             sel_eye, vic_eye, wr_eye, pick_eye;
-  logic [1:0]       sel_bank, vic_bank, wr_bank, pick_bank;
-  tile_t            sel_tile, vic_tile, wr_tile;
+  logic             sel_valid, rd_stamp_valid, vic_valid, wr_valid, sel_go, rd_stamp_go, vic_go, pick;
+  logic             sel_eye, rd_stamp_eye, vic_eye, wr_eye, pick_eye;
+  logic [1:0]       sel_bank, rd_stamp_bank, vic_bank, wr_bank, pick_bank;
+  tile_t            sel_tile, rd_stamp_tile, vic_tile, wr_tile;
+  logic [1:0][WAYS-1:0][STAMP_W-1:0] vic_stamp;
   logic [WAY_W-1:0] victim, wr_way;
   logic             victim_free;
 
@@ -343,9 +346,10 @@ module hmd_cache_layer #(
     logic [1:0][3:0] open_miss;
     logic [3:0] busy_bank;
     busy_bank = '0;
-    if (sel_valid) busy_bank[sel_bank] = 1'b1;
-    if (vic_valid) busy_bank[vic_bank] = 1'b1;
-    if (wr_valid)  busy_bank[wr_bank]  = 1'b1;
+    if (sel_valid)      busy_bank[sel_bank]      = 1'b1;
+    if (rd_stamp_valid) busy_bank[rd_stamp_bank] = 1'b1;
+    if (vic_valid)      busy_bank[vic_bank]      = 1'b1;
+    if (wr_valid)       busy_bank[wr_bank]       = 1'b1;
     for (int e = 0; e < 2; e++)
       for (int b = 0; b < 4; b++)
         open_miss[e][b] = l2_valid[e] && !l2_masked[e] && l2_tile[e][b].used && !l2_done[e][b] && !busy_bank[b];
@@ -368,7 +372,7 @@ module hmd_cache_layer #(
     return age != '0 && age <= top;
   endfunction
 
-  assign alloc_set = vic_tile.set;
+  assign alloc_set = rd_stamp_tile.set;
 
   always_comb begin
     logic [1:0] exclude;
@@ -377,8 +381,8 @@ module hmd_cache_layer #(
     for (int e = 0; e < 2; e++)
       exclude[e] = l2_valid[e] && !l2_done[e][vic_bank];
     for (int w = WAYS - 1; w >= 0; w--)
-      if (!in_use(stamp_rd[0][vic_bank][w], fissued[0], fconsumed[0], exclude[0]) &&
-          !in_use(stamp_rd[1][vic_bank][w], fissued[1], fconsumed[1], exclude[1])) begin
+      if (!in_use(vic_stamp[0][w], fissued[0], fconsumed[0], exclude[0]) &&
+          !in_use(vic_stamp[1][w], fissued[1], fconsumed[1], exclude[1])) begin
         victim_free = 1'b1;
         victim      = WAY_W'(w);
       end
@@ -391,9 +395,10 @@ module hmd_cache_layer #(
       if (8'(issued[wr_tile.part] + 8'd1 - floor_need[e][wr_tile.part]) >= 8'd128) wrap_ok = 1'b0;
   end
 
-  assign grant  = !dir_rst && wr_valid && wrap_ok && req_wready[wr_tile.part];
-  assign vic_go = vic_valid && victim_free && (!wr_valid || grant);
-  assign sel_go = sel_valid && (!vic_valid || vic_go);
+  assign grant       = !dir_rst && wr_valid && wrap_ok && req_wready[wr_tile.part];
+  assign vic_go      = vic_valid && victim_free && !wr_valid;
+  assign rd_stamp_go = rd_stamp_valid && !vic_valid;
+  assign sel_go      = sel_valid && !rd_stamp_valid;
 
   always_ff @(posedge clk_warp) begin
     if (grant) wr_valid <= 1'b0;
@@ -404,12 +409,20 @@ module hmd_cache_layer #(
       wr_tile  <= vic_tile;
       wr_way   <= victim;
     end
-    if (sel_go) vic_valid <= 1'b1;
+    if (rd_stamp_go) vic_valid <= 1'b1;
     else if (vic_go) vic_valid <= 1'b0;
+    if (rd_stamp_go) begin
+      vic_eye  <= rd_stamp_eye;
+      vic_bank <= rd_stamp_bank;
+      vic_tile <= rd_stamp_tile;
+      for (int e = 0; e < 2; e++) vic_stamp[e] <= stamp_rd[e][rd_stamp_bank];
+    end
+    if (sel_go) rd_stamp_valid <= 1'b1;
+    else if (rd_stamp_go) rd_stamp_valid <= 1'b0;
     if (sel_go) begin
-      vic_eye  <= sel_eye;
-      vic_bank <= sel_bank;
-      vic_tile <= sel_tile;
+      rd_stamp_eye  <= sel_eye;
+      rd_stamp_bank <= sel_bank;
+      rd_stamp_tile <= sel_tile;
     end
     if (pick && (!sel_valid || sel_go)) begin
       sel_valid <= 1'b1;
@@ -421,10 +434,11 @@ module hmd_cache_layer #(
       sel_valid <= 1'b0;
     end
     if (dir_rst) begin
-      sel_valid <= 1'b0;
-      vic_valid <= 1'b0;
-      wr_valid  <= 1'b0;
-      turn      <= 1'b0;
+      sel_valid      <= 1'b0;
+      rd_stamp_valid <= 1'b0;
+      vic_valid      <= 1'b0;
+      wr_valid       <= 1'b0;
+      turn           <= 1'b0;
     end
   end
 
