@@ -10,6 +10,16 @@ receives both panels bit by bit. Every received pixel is compared with the
 bit-exact picture model (model/picture.cpp), which the harness links
 directly.
 
+Until the tile cache (``hmd_tile_cache``) lands, ``hmd_top`` carries
+``hmd_interim_cache`` (rtl/top/) in its place. It serves the scene layer
+only, with a direct-mapped store of 1024 tiles per eye (four tile rows of
+every column), its own tags per eye, no merging of the eyes' misses, no
+parity and no triplication. Misses go through the memory system's miss and
+fill ports with the eye in the top bit of the slot, and a 64-fragment queue
+per eye lets misses overlap. It is correct for every window, which its unit
+test checks, but it is not the design's cache, so the cases below measure
+the picture path and the timing rules, not the cache's rate or protection.
+
 The testbench is written from doc/formats.rst, doc/interface.rst and
 doc/specification.rst. It reads no internal signal of the design: the pose,
 source frame and layer masks of each line are found from what the line
@@ -96,7 +106,10 @@ on every line. The candidate that matches gives the line's schedule, which
 is written to ``schedule.txt`` in the format of doc/formats.rst. On it the
 testbench checks:
 
-* both eyes show the same source frame, pose and masks on every line;
+* both eyes show the same source frame, pose and masks on every line. A
+  part that a line cannot tell is not compared: the scene mask on a line
+  that shows no scene texel, and the pose-age mask on a line whose world
+  layers show nothing;
 * the age of the pose at the end of the later panel's line, from the
   rising ``spi_sck`` edge that completed the ``POSE_COMMIT`` word, is below
   2 ms on every line whose world layers are shown;
@@ -106,6 +119,15 @@ testbench checks:
 * after a loss of the scene, it is shown again within two source frames
   and 1 ms (the simulated lock time is far below the 15 ms assumed on the
   board).
+
+A line that is all black where the model has a picture is counted apart
+from the pixel comparison, under its own check, because it is either a line
+that was not finished in time or a line whose layers the design left out.
+The underrun counters tell the two apart. For every line that differs, the
+harness writes the differing pixels to ``mismatches.txt`` in the run folder
+with each color's scene sample position and filter result, and names a
+neighbouring source frame that reproduces a pixel, which tells stale tiles
+from wrong ones.
 
 At the end the harness reads ``ID`` to ``TEST_VLINES`` in one burst and
 reports ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``, ``SPLIT_COUNT``, ``STATUS``
@@ -175,6 +197,28 @@ refcheck_main.cpp      Lines rendered by the model under a known schedule (frame
                        the build against the mutant model must reject them.
 =====================  =============================================================
 
+The I/O unit tests that the top-level cases rest on run under ``make
+io-test`` (tb/unit/io/io.mk):
+
+=====================  =============================================================
+Test                   What it shows
+=====================  =============================================================
+tb_lvds_loop.sv        Panel transmitter into the scene receiver at each of the
+                       seven word phases: the aligner finds the word boundary from
+                       DE, HS and the zero bit of Y3, then every word is compared,
+                       through a stopped link and a receiver reset. Two more runs
+                       send a bluish picture with black blanking, on which a
+                       DE-only aligner locks on a blue bit (seen to fail with the
+                       HS and zero-bit checks removed).
+tb_interim_cache.sv    Both eyes' windows from ``hmd_interim_cache`` against a
+                       memory that lays tiles out as doc/formats.rst states, with
+                       random miss acceptance and fill delays, a source of 40
+                       lines and a buffer change with a sweep in mid-run. Every
+                       texel of 40,000 windows is compared, and the part of every
+                       miss is checked. Seen to fail with the stagger left out of
+                       the store bank of a fill word.
+=====================  =============================================================
+
 Resets
 ------
 
@@ -201,7 +245,8 @@ Command                Runs
 =====================  ===============================================================
 ``make sim``           model unit tests, cross-checks, the line check self-test and
                        the short-frame cases base, stale_tiles, separation, reset
-                       and loss (CI)
+                       and loss, ``TB_JOBS`` (2) at a time, each one to its end
+                       (CI)
 ``make sim-standin``   the reset case on the stand-in top, harness checks only
 ``make sim-full``      one 1024 x 768 frame (outside CI)
 ``make sim-mutant``    the base case against the mutant model, expected to fail
@@ -209,10 +254,19 @@ Command                Runs
                        ``--x-initial unique``
 =====================  ===============================================================
 
+Two options of the harness help debugging and are never used for a result:
+``--built MASK`` renders only the layers of the mask (for a design that
+lacks some), and ``--audit`` compares every scene tile in the SDRAM models
+with each source frame half a millisecond after the frame ends and lists
+every black line.
+
 Results
 -------
 
-Runs of this revision, ``make sim-units BUILD=build`` and ``make sim-standin BUILD=build``:
+The unit tests and cross-checks below gave these results again in the
+``make sim`` run of the next section, and ``make sim-standin`` passed its
+harness checks on the same export in 56 s. The times are those of their
+first run, ``make sim-units BUILD=build`` and ``make sim-standin BUILD=build``:
 
 =============  ====================================================  ======
 Test           Result                                                Time
@@ -252,16 +306,78 @@ On the stand-in the read whose ``spi_cs_n`` falls at the board reset release
 returns zeros: the port leaves reset with the chip select already low and
 drives ``spi_miso`` low for a transfer it does not take.
 doc/interface.rst does not say what ``spi_miso`` does then. The check
-accepts all ones or all zeros as not taken.
+accepts all ones or all zeros as not taken. On the design the same read
+is taken whole.
 
-The top-level cases have not run: ``rtl/top/hmd_top.sv`` is not in this
-revision, so ``make sim`` stops with that message after the unit tests.
-The port names in tb/top/ports.h are those of doc/interface.rst where it
-names them, and assumed elsewhere. The run time of a short frame on the
-design, the underrun and split counts and the result of ``make
-sim-mutant`` are not yet measured. On the stand-in a case takes about
-6 ms of simulated configuration (mesh rows over SPI) before the first
-checked frame.
+Top-level cases
+~~~~~~~~~~~~~~~
+
+The cases ran on ``hmd_top`` with ``hmd_interim_cache``, from an export of
+the committed tree (``git archive HEAD``), with ``time make sim
+BUILD=<folder>`` and its default ``TB_JOBS=2``. The whole target took
+5 min 54 s (real) on two cores, which includes the unit tests and both builds.
+
+============  ==========  ============  ========  =========  ======  ==========================================
+Case          Passed,     Lines         Underrun  Simulated  Wall    Failing checks
+              failed      matched
+============  ==========  ============  ========  =========  ======  ==========================================
+base          8, 2        28 of 256     0         13.1 ms    75 s    pixels (alerts missing), 8 lines all black
+stale_tiles   10, 0       408 of 408    0         16.0 ms    83 s
+separation    11, 0       216 of 216    0         11.7 ms    63 s
+reset         9, 2        28 of 256     0         14.9 ms    104 s   pixels (alerts missing), 8 lines all black
+loss          8, 3        49 of 448     0         17.5 ms    83 s    pixels (alerts missing), 124 lines all
+                                                                     black, scene return not seen
+============  ==========  ============  ========  =========  ======  ==========================================
+
+Every failure comes from the alert layer. ``hmd_warp`` builds the scene
+layer only (``BUILT_LAYERS`` of its package), so the alerts that base,
+reset and loss enable are missing from the picture, and a line whose only
+content is alerts is all black. The same cases run with ``--built 1``, so
+that the model renders the scene alone, pass every check:
+
+============  ======================================================  =======
+Case          Result with ``--built 1``                               Wall
+============  ======================================================  =======
+base          11 passed, 0 failed, 256 of 256 lines                   69 s
+reset         12 passed, 0 failed, 256 of 256 lines, no underrun      80 s
+loss          12 passed, 0 failed, 448 of 448 lines                   115 s
+============  ======================================================  =======
+
+The loss case needs the pictures to tell the source frame of a line, so
+with the alerts missing it cannot see the scene return. With the scene
+alone the scene is shown again 3.241 ms after the source returns,
+against 3.895 ms allowed.
+
+Faults found on the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These were found by the top-level cases and the SDRAM audit, and are fixed
+in this revision:
+
+* The top still carried 10-bit slots after the memory side widened them to
+  11. The packed arrays were joined bit by bit, so part 1's slots were
+  shifted into part 0's and fills landed in wrong slots. The pictures
+  showed texels of neighbouring tiles and of older frames, while the
+  ``--audit`` of both SDRAMs found every scene tile written correctly.
+* The output timing started at line 0 after a reset instead of line 768,
+  so the ``TEST_VLINES`` write missed the first frame, which ran to 768
+  lines (16.7 ms of every case).
+* Vertical sync changed at the start of a line, not on the leading edge of
+  horizontal sync as the receivers expect.
+* The SDRAM command flops start at 0 at power-up, so chip select was low
+  until the first ``clk_mem`` edge in reset, and the part saw a command in
+  its power-up wait. Chip select is now preset while ``clk_mem`` is in
+  reset.
+* ``CONTROL.run`` had no effect. Scanout now takes it at line 770 for the
+  next frame, shows black and counts no underrun while it is 0.
+* The scene receiver's lock output could be high between the PLL lock and
+  the first word clock edge, from a flop that had not yet seen the reset.
+* The SDRAM controller's prediction checks (simulation only) ran before
+  the first reset, on a state without reset values, and stopped every case
+  at time zero.
+* The interim cache at first read signed struct fields as unsigned in
+  Verilator (windows above the source read as zero), and with a 32-entry
+  queue it let four lines of the reset case run late.
 
 Known limits
 ------------
@@ -273,6 +389,20 @@ Known limits
   the case. stale_tiles holds the pose, and its pose age is not checked.
 * Only the scene and alert layers are shown. The sensor and symbology ports
   are held idle, so their capture, writers and caches are not exercised.
-* Fault injection is not part of this testbench.
+* The design runs with ``hmd_interim_cache``, not the tile cache, so the
+  cache's merge, parity, epochs and rate are not tested at the top level,
+  and the scene reads are fetched once per eye.
+* ``hmd_warp`` builds no alert, sensor or symbology filter. base, reset and
+  loss fail on the alert layer, and ``make sim-mutant`` is not meaningful
+  until they pass, because it requires a pixel failure. It was not run.
+* The warp latches its buffers and registers at line 796 of a full frame
+  (``LATCH_LEAD`` of its package), not at line 770. The frame-order check
+  assumes the later of the two, which is the weaker test.
+* While ``CONTROL.run`` is 0 the warp still computes lines. Only the panels
+  are blanked and the underrun count held.
+* A case takes 6.2 ms of simulated configuration before its first checked
+  frame, and the design simulates at 6 to 7 s per simulated ms.
+* Fault injection is not part of these cases. doc/fault_injection.rst
+  describes the campaign that tb/fault runs on the same harness.
 * The SDRAM board round trip and the SPI pull-up on an undriven
   ``spi_miso`` are assumed.
