@@ -136,13 +136,15 @@ module hmd_warp_frag
 
   // FRAGMENT SAMPLE STAGE
   logic   p_full, p_take;
-  logic   s_go, s_ok, s_last;
+  logic   s_go, s_ok_next, s_last;
   logic   segment_end;
 
-  // The sample stage may advance when s_ok, a register that predicts whether the
-  // stage behind it can take a fragment, so no ready chain reaches the sequence.
-  logic   running;      // plain copy of state == RUN
-  assign s_go        = running && s_ok;
+  // The sample stage advances on a register set from next-state values, including a
+  // prediction of whether the stage behind it can take a fragment. No ready chain
+  // reaches the sequence, and the wide enables start at flip-flops.
+  logic       adv_q, transition_q;
+  logic [2:0] adv_color_q;
+  assign s_go        = adv_q;
   assign s_last      = pair_index == 9'd511 && color == 2'd2;
   assign segment_end = color == 2'd2 && pair_index[3:0] == 4'hf;
 
@@ -184,11 +186,18 @@ module hmd_warp_frag
   assign advance    = state == RUN && s_go;
   assign transition = advance && segment_end && !s_last;
   always_ff @(posedge clk) begin
-    line_read <= advance && s_last;
-    running   <= ctrl_next.state == RUN;
+    logic adv_next;
+    adv_next     = ctrl_next.state == RUN && s_ok_next;
+    adv_q        <= adv_next;
+    for (int c = 0; c < 3; c++) adv_color_q[c] <= adv_next && ctrl_next.color == 2'(c);
+    transition_q <= adv_next && ctrl_next.color == 2'd2 && ctrl_next.pair_index[3:0] == 4'hf
+                    && ctrl_next.pair_index != 9'd511;
+    line_read    <= advance && s_last;
     if (rst) begin
-      line_read <= 1'b0;
-      running   <= 1'b0;
+      line_read    <= 1'b0;
+      adv_q        <= 1'b0;
+      adv_color_q  <= '0;
+      transition_q <= 1'b0;
     end
   end
 
@@ -261,13 +270,14 @@ module hmd_warp_frag
       end
     end
 
-    if (advance)
-      for (int k = 0; k < 2; k++) begin
-        acc_u[2 * color + k] <= acc_u[2 * color + k] + (24'(step_u[2 * color + k]) <<< 1);
-        acc_v[2 * color + k] <= acc_v[2 * color + k] + (24'(step_v[2 * color + k]) <<< 1);
-      end
+    for (int c = 0; c < 3; c++)
+      if (adv_color_q[c])
+        for (int k = 0; k < 2; k++) begin
+          acc_u[2 * c + k] <= acc_u[2 * c + k] + (24'(step_u[2 * c + k]) <<< 1);
+          acc_v[2 * c + k] <= acc_v[2 * c + k] + (24'(step_v[2 * c + k]) <<< 1);
+        end
 
-    if (transition)
+    if (transition_q)
       for (int j = 0; j < 6; j++) begin
         step_u[j]     <= 19'(upcoming[j].u) - 19'(current[j].u);
         step_v[j]     <= 19'(upcoming[j].v) - 19'(current[j].v);
@@ -435,9 +445,10 @@ module hmd_warp_frag
     count_next   = count + 2'(push) - 2'(pop);
   end
 
+  assign s_ok_next = sample_ready(p_full_next, p2_full_next, q_full_next, q_split_next,
+                                  second_next, count_next);
+
   always_ff @(posedge clk) begin
-    s_ok <= sample_ready(p_full_next, p2_full_next, q_full_next, q_split_next, second_next,
-                         count_next);
     p_full      <= p_full_next;
     p2_full     <= p2_full_next;
     q_full      <= q_full_next;
@@ -460,7 +471,6 @@ module hmd_warp_frag
       default: ;
     endcase
     if (rst) begin
-      s_ok        <= 1'b1;
       count       <= '0;
       p_full      <= 1'b0;
       p2_full     <= 1'b0;

@@ -87,7 +87,8 @@ module hmd_warp_mesh
 
   // SCRUBBER STATE
   typedef enum logic [2:0] {
-    SCRUB_WAIT, SCRUB_READ, SCRUB_DATA, SCRUB_COPY, SCRUB_DECODE, SCRUB_CHECK, SCRUB_WRITE
+    SCRUB_WAIT, SCRUB_READ, SCRUB_DATA, SCRUB_COPY, SCRUB_DECODE, SCRUB_CHECK, SCRUB_WRITE,
+    SCRUB_WROTE
   } scrub_state_t;
 
   typedef struct packed {
@@ -158,9 +159,21 @@ module hmd_warp_mesh
 
   // WRITE PORT ARBITRATION, HOST FIRST
   logic                   scrub_write_req, scrub_written, scrub_cancel;
+  logic                   scrub_offer, scrub_written_q;
   logic [MESH_CODE_W-1:0] scrub_code;
 
-  assign scrub_write_req = scrub.state == SCRUB_WRITE && !scrub_cancel;
+  // The write-back is offered from a plain register, and the clock after shows
+  // whether the store took it.
+  assign scrub_write_req = scrub_offer && !scrub_cancel;
+
+  always_ff @(posedge clk) begin
+    scrub_offer     <= scrub_next.state == SCRUB_WRITE;
+    scrub_written_q <= scrub_written;
+    if (rst) begin
+      scrub_offer     <= 1'b0;
+      scrub_written_q <= 1'b0;
+    end
+  end
 
   always_comb begin
     scrub_written = 1'b0;
@@ -299,7 +312,11 @@ module hmd_warp_mesh
         if (scrub_single_q && !scrub_double_q) scrub_next.state = SCRUB_WRITE;
         else scrub_advance = 1'b1;
       end
-      SCRUB_WRITE: if (scrub_cancel || scrub_written) scrub_advance = 1'b1;
+      SCRUB_WRITE: scrub_next.state = SCRUB_WROTE;
+      SCRUB_WROTE: begin
+        if (scrub_cancel || scrub_written_q) scrub_advance = 1'b1;
+        else                                 scrub_next.state = SCRUB_WRITE;
+      end
       default:     scrub_next.state = SCRUB_WAIT;
     endcase
     if (scrub_advance) begin
