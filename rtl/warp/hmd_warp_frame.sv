@@ -141,11 +141,15 @@ module hmd_warp_frame
                 && recent == '0;
   assign skip = in_frame && state.phase == RUN && late && recent == '0;
 
-  logic [2:0] changed;
+  logic [2:0] changed, sweep_now;
+
+  // The sweep request leaves with the new buffer index, one clock after the latch answer, because
+  // the cache takes the index of its tags in the clock of the request.
+  always_ff @(posedge clk) sweep_start <= rst ? '0 : sweep_now;
 
   always_comb begin
     next        = state;
-    sweep_start = '0;
+    sweep_now   = '0;
     changed     = '0;
     for (int l = 0; l < 3; l++)
       changed[l] = !state.known[l] || state.buffer[l] != latch_buffer[l];
@@ -158,7 +162,7 @@ module hmd_warp_frame
         next.buffer  = latch_buffer;
         next.live    = latch_live;
         next.known   = 3'b111;
-        sweep_start  = changed;
+        sweep_now    = changed;
         next.wait_count = 2'd3;
         next.phase   = SWEEP;
       end
