@@ -219,16 +219,16 @@ module hmd_top #(
   end
 
   // TILE CACHE
-  // hmd_interim_cache stands in for hmd_tile_cache: the scene layer only, without merging,
-  // parity or triplication.
-  logic [1:0]      cache_miss_valid, cache_miss_ready, cache_fill_valid, cache_fill_last;
-  logic [1:0][1:0] cache_miss_buffer, cache_miss_epoch, cache_fill_epoch;
-  logic [1:0][7:0] cache_miss_i, cache_miss_j;
+  logic [1:0]       cache_miss_valid, cache_miss_ready, cache_fill_valid, cache_fill_last;
+  logic [1:0][1:0]  cache_miss_buffer, cache_miss_epoch, cache_fill_epoch;
+  logic [1:0][7:0]  cache_miss_i, cache_miss_j;
   logic [1:0][10:0] cache_miss_slot, cache_fill_slot;
-  logic [1:0][2:0] cache_fill_word;
+  logic [1:0][2:0]  cache_fill_word;
   logic [1:0][31:0] cache_fill_data;
+  logic             cache_parity, cache_corrected, cache_uncorrectable;
+  logic             cache_mismatch_warp, cache_mismatch_mem;
 
-  hmd_interim_cache cache (
+  hmd_tile_cache cache (
     .clk_warp, .rst_warp, .clk_mem, .rst_mem,
     .active_lines(test_vlines), .sweep_start, .sweep_busy, .frame_buffer,
     .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
@@ -237,7 +237,10 @@ module hmd_top #(
     .miss_i(cache_miss_i), .miss_j(cache_miss_j), .miss_slot(cache_miss_slot),
     .miss_epoch(cache_miss_epoch),
     .fill_valid(cache_fill_valid), .fill_word(cache_fill_word), .fill_data(cache_fill_data),
-    .fill_slot(cache_fill_slot), .fill_epoch(cache_fill_epoch), .fill_last(cache_fill_last)
+    .fill_slot(cache_fill_slot), .fill_epoch(cache_fill_epoch), .fill_last(cache_fill_last),
+    .parity_error(cache_parity), .ecc_corrected(cache_corrected),
+    .ecc_uncorrectable(cache_uncorrectable), .tmr_mismatch_warp(cache_mismatch_warp),
+    .tmr_mismatch_mem(cache_mismatch_mem)
   );
 
   // SCANOUT
@@ -348,8 +351,9 @@ module hmd_top #(
     .clk(clk_warp), .d({scene_locked, layer_live}), .q({scene_locked_warp, layer_live_warp})
   );
 
-  logic [15:0] staging_corrected, staging_uncorrectable;
-  logic [16:0] corrected_sum, uncorrectable_sum;
+  logic [15:0] staging_corrected, staging_uncorrectable, request_corrected, request_uncorrectable;
+  logic [15:0] parity_count;
+  logic [17:0] corrected_sum, uncorrectable_sum;
 
   hmd_event_count corrected_counter (
     .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(ecc_corrected),
@@ -359,12 +363,27 @@ module hmd_top #(
     .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(ecc_uncorrectable),
     .dst_clk(clk_warp), .count(staging_uncorrectable)
   );
+  hmd_event_count request_corrected_counter (
+    .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(cache_corrected),
+    .dst_clk(clk_warp), .count(request_corrected)
+  );
+  hmd_event_count request_uncorrectable_counter (
+    .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(cache_uncorrectable),
+    .dst_clk(clk_warp), .count(request_uncorrectable)
+  );
 
-  // FAULT_COUNT adds the staging and mesh counts, saturating
-  assign corrected_sum       = 17'(staging_corrected) + 17'(mesh_corrected);
-  assign uncorrectable_sum   = 17'(staging_uncorrectable) + 17'(mesh_uncorrectable);
-  assign corrected_count     = corrected_sum[16] ? '1 : corrected_sum[15:0];
-  assign uncorrectable_count = uncorrectable_sum[16] ? '1 : uncorrectable_sum[15:0];
+  always_ff @(posedge clk_warp) begin
+    if (rst_warp)                           parity_count <= '0;
+    else if (cache_parity && parity_count != '1) parity_count <= parity_count + 16'd1;
+  end
+
+  // FAULT_COUNT adds the counts of every source, saturating
+  assign corrected_sum       = 18'(staging_corrected) + 18'(mesh_corrected) + 18'(request_corrected)
+                               + 18'(parity_count);
+  assign uncorrectable_sum   = 18'(staging_uncorrectable) + 18'(mesh_uncorrectable)
+                               + 18'(request_uncorrectable);
+  assign corrected_count     = corrected_sum[17:16] != '0 ? '1 : corrected_sum[15:0];
+  assign uncorrectable_count = uncorrectable_sum[17:16] != '0 ? '1 : uncorrectable_sum[15:0];
 
   // FAULT
   // A TMR copy corrects itself on the next clock, so a disagreement that lasts is a fault.
@@ -373,7 +392,7 @@ module hmd_top #(
   logic       fault_q;
 
   hmd_sync2 #(.W(4)) mismatch_sync (
-    .clk(clk_warp), .d({rx_mismatch || scene_mismatch, scan_mismatch, mem_mismatch, 1'b0}),
+    .clk(clk_warp), .d({rx_mismatch || scene_mismatch, scan_mismatch, mem_mismatch, cache_mismatch_mem}),
     .q(mismatch_warp)
   );
 
@@ -382,7 +401,7 @@ module hmd_top #(
       mismatch_run <= '0;
       fault_q      <= 1'b0;
     end else begin
-      if (!(|mismatch_warp || host_mismatch || warp_mismatch)) mismatch_run <= '0;
+      if (!(|mismatch_warp || host_mismatch || warp_mismatch || cache_mismatch_warp)) mismatch_run <= '0;
       else if (mismatch_run != '1)            mismatch_run <= mismatch_run + 8'd1;
       if (mismatch_run == '1 || uncorrectable_count != '0 || warp_fault) fault_q <= 1'b1;
     end

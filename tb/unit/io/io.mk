@@ -11,9 +11,9 @@ IO_SCANOUT_RTL := rtl/io/hmd_word_sync.sv rtl/io/hmd_timing_gen.sv rtl/io/hmd_li
 IO_HOST_RTL    := rtl/host/hmd_spi_slave.sv rtl/host/hmd_bus_master.sv rtl/host/hmd_host_regs.sv \
                   rtl/host/hmd_host.sv
 
-.PHONY: io-test io-lvds-test io-scanout-test io-host-test io-pins-test io-pins-placed io-top-smoke io-cache-test
+.PHONY: io-test io-lvds-test io-scanout-test io-host-test io-pins-test io-pins-placed io-top-smoke
 
-io-test: io-host-test io-lvds-test io-scanout-test io-pins-test io-cache-test
+io-test: io-host-test io-lvds-test io-scanout-test io-pins-test
 
 $(IO_BUILD)/host/Vtb: $(IO_COMMON) $(IO_HOST_RTL) tb/unit/io/tb_host.sv
 	@mkdir -p $(@D)/obj
@@ -43,17 +43,6 @@ $(IO_BUILD)/scanout/Vtb: $(IO_COMMON) $(IO_SCANOUT_RTL) tb/unit/io/tb_scanout.sv
 io-scanout-test: $(IO_BUILD)/scanout/Vtb
 	$< | tee $(IO_BUILD)/scanout/run.log
 	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/scanout/run.log
-
-IO_CACHE_RTL := rtl/warp/hmd_warp_pkg.sv rtl/common/hmd_sync2.sv rtl/common/hmd_sync2_tmr.sv \
-                rtl/common/hmd_async_fifo.sv rtl/top/hmd_interim_cache_eye.sv rtl/top/hmd_interim_cache.sv
-
-$(IO_BUILD)/cache/Vtb: $(IO_COMMON) $(IO_CACHE_RTL) tb/unit/io/tb_interim_cache.sv
-	@mkdir -p $(@D)/obj
-	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/cache/obj $^ --top-module tb_interim_cache -o ../Vtb
-
-io-cache-test: $(IO_BUILD)/cache/Vtb
-	$< | tee $(IO_BUILD)/cache/run.log
-	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/cache/run.log
 
 # The pin check passes on the constraints and fails, with every planted fault named, on the bad copy.
 io-pins-test:
