@@ -43,16 +43,17 @@ A fragment of an eye passes four stages:
    When L1 moves on, the fragment takes the number ``issued + 1`` of its eye.
 #. L2, allocation. In its first clock in L2 the fragment writes its number
    into the stamp of every hit slot. One allocator serves both eyes and all
-   four tag banks in three stages: it selects an open miss (eyes in turn),
-   reads the stamps of its set and takes the lowest way that neither eye
-   uses, then writes the tag with the new miss number, writes the stamp and
-   sends the request. The stages overlap only for misses in different tag
-   banks, so a set is never read for a victim while another allocation of the
-   same bank is in flight. When every tile of the fragment has a slot, the
-   fragment enters its eye's queue, and a hit on a pending slot then takes a
-   dependency on the part. doc/formats.rst allows one allocation a clock in
-   each tag bank. This allocator finishes at most one a clock for the layer
-   and three clocks after the miss reaches L2.
+   four tag banks in four stages: it selects an open miss (eyes in turn),
+   reads the stamps of its set, takes the lowest way that neither eye uses,
+   then writes the tag with the new miss number, writes the stamp and sends
+   the request. A stage loads only when the next one is empty, and the
+   stages hold misses of different tag banks only, so a set is never read
+   for a victim while another allocation of the same bank is in flight. The
+   tag is written five clocks after the miss reaches L2, and the allocator
+   finishes at most one miss every two clocks for the layer, where
+   doc/formats.rst allows one a clock in each tag bank. When every tile of
+   the fragment has a slot, the fragment enters its eye's queue, and a hit
+   on a pending slot then takes a dependency on the part.
 #. Queue and output. The head of the queue waits until the completion count
    of every part it depends on has reached its need, then reads the 16 banks.
    It counts as consumed when ``win_valid`` and ``win_ready`` are both high.
@@ -79,11 +80,12 @@ Decided rules
   queue order and never decrease, so every queued need then lies within half
   the 8-bit range of the completion count, and the head check
   ``(completed - need) mod 256 < 128`` never wraps.
-* L1 stall. L1 holds while either eye's L2 holds a miss in a set that L1 reads.
-  Without it a tag read in the clock of an allocation hits the way being
-  replaced. The RTL holds L1 while either L2 holds any unresolved miss, which
-  covers the modelled rule, and so no stamp or tag is ever written by L1 and
-  the allocator in the same clock.
+* L1 stall. L1 holds while either eye's L2 holds an open miss in a set that
+  L1 reads. Without it a tag read between the victim choice and the tag
+  write hits the way being replaced. The same rule keeps hit stamps out of a
+  set whose stamps an allocation holds in a register. An eye whose L2 is
+  still allocating takes no new fragment into L2, so its stamp RAMs have one
+  writer a clock.
 * Stalled fragment. When the allocator tests whether an eye uses a way, the
   number of that eye's L2 fragment is left out if the fragment has no hit in
   that set. Such a fragment refers to none of the set's ways. Without this

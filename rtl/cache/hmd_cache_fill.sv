@@ -77,12 +77,18 @@ module hmd_cache_fill #(
   always_ff @(posedge clk_mem) epoch_gray <= epoch ^ (epoch >> 1);
 
   // PER PART
+  // Texel parity is added as a word enters the buffer.
   typedef struct packed {
-    logic [SLOT_W-1:0] slot;
-    logic [2:0]        word;
-    logic [31:0]       data;
-    logic              last;
+    logic [SLOT_W-1:0]             slot;
+    logic [2:0]                    word;
+    logic [TPW-1:0][TEXEL_W:0]     data;
+    logic                          last;
   } fill_t;
+
+  function automatic logic [TPW-1:0][TEXEL_W:0] with_parity(input logic [31:0] word);
+    for (int k = 0; k < TPW; k++)
+      with_parity[k] = {^word[k*TEXEL_W +: TEXEL_W], word[k*TEXEL_W +: TEXEL_W]};
+  endfunction
 
   typedef struct packed {
     logic [15:0]                   target;
@@ -179,8 +185,8 @@ module hmd_cache_fill #(
 
     always_ff @(posedge clk_mem)
       if (fill_ok)
-        fills[wptr[FILL_LOG2-1:0]] <= '{slot: fill_slot[p], word: fill_word[p], data: fill_data[p],
-                                         last: fill_last[p]};
+        fills[wptr[FILL_LOG2-1:0]] <= '{slot: fill_slot[p], word: fill_word[p],
+                                         data: with_parity(fill_data[p]), last: fill_last[p]};
 
     assign head[p]       = fills[rptr[FILL_LOG2-1:0]];
     assign head_valid[p] = used != '0;
@@ -208,7 +214,6 @@ module hmd_cache_fill #(
       logic [HB-1:0] r;
       logic [WB-1:0] c;
       logic [1:0] by;
-      logic [TEXEL_W-1:0] texel;
       int n;
       fresh[p] = '0;
       fresh[p].last = head[p].last;
@@ -219,11 +224,10 @@ module hmd_cache_fill #(
         r = HB'(n >> WB);
         c = WB'(n);
         by = 2'(int'(r) - int'(i_low) * (TILE_H / 4));
-        texel = head[p].data[k*TEXEL_W +: TEXEL_W];
         fresh[p].target[{by, c[1:0]}] = 1'b1;
         fresh[p].addr[{by, c[1:0]}]   = BANK_AW'(32'(head[p].slot) * (TILE_H / 4) * (TILE_W / 4)
                                                  + 32'(r >> 2) * (TILE_W / 4) + 32'(c >> 2));
-        fresh[p].data[{by, c[1:0]}]   = {^texel, texel};
+        fresh[p].data[{by, c[1:0]}]   = head[p].data[k];
       end
     end
   end

@@ -284,7 +284,8 @@ module hmd_cache_layer #(
         if (tag_we[b][w]) tags[tag_waddr[b]] <= tag_wdata;
 
       for (genvar e = 0; e < 2; e++) begin : g_eye
-        logic [STAMP_W-1:0] stamps [SETS];
+        // Distributed RAM, because block RAM is the scarcer resource and only the allocator reads.
+        (* ram_style = "distributed" *) logic [STAMP_W-1:0] stamps [SETS];
 
         assign tag_rd[e][b][w] = tags[tag_raddr[e][b]];
 
@@ -311,9 +312,18 @@ module hmd_cache_layer #(
   logic [1:0][SEQ_W-1:0] mask_end;
   logic [1:0][QUEUE_LOG2:0] queue_used;
 
-  logic any_miss, stall;
-  assign any_miss = |(l2_valid[0] ? ~l2_done[0] : 4'b0) || |(l2_valid[1] ? ~l2_done[1] : 4'b0);
-  assign stall    = any_miss;
+  // L1 holds while either L2 has a miss open in a set that L1 reads, so no tag read meets the
+  // replacement of its set and no hit stamp lands in a set whose stamps an allocation holds.
+  logic [1:0] stall;
+  always_comb
+    for (int e = 0; e < 2; e++) begin
+      stall[e] = 1'b0;
+      for (int o = 0; o < 2; o++)
+        for (int b = 0; b < 4; b++)
+          if (l2_valid[o] && !l2_masked[o] && l2_tile[o][b].used && !l2_done[o][b]
+              && l1_tile[e][b].used && l1_tile[e][b].set == l2_tile[o][b].set)
+            stall[e] = 1'b1;
+    end
   assign pipe_empty = !(|l1_valid) && !(|l2_valid);
 
   // ALLOCATOR
@@ -444,7 +454,7 @@ module hmd_cache_layer #(
 
   assign refetch_req_any = |refetch_req;
   assign refetch_eye     = refetch_req[0] ? 1'b0 : 1'b1;
-  assign refetch_go      = !dir_rst && refetch_req_any && !guard_active && !grant
+  assign refetch_go      = !dir_rst && refetch_req_any && !guard_active && !wr_valid
                            && req_wready[refetch_tile[refetch_eye].part]
                            && 8'(issued[refetch_tile[refetch_eye].part] + 8'd1
                                  - completed[refetch_tile[refetch_eye].part]) < 8'd128;
@@ -456,7 +466,7 @@ module hmd_cache_layer #(
   always_comb begin
     tile_t t;
     logic [SLOT_W-1:0] s;
-    if (refetch_go) begin
+    if (!wr_valid) begin
       t = refetch_tile[refetch_eye];
       s = refetch_slot[refetch_eye];
     end else begin
@@ -550,10 +560,10 @@ module hmd_cache_layer #(
       end
     end
 
-    assign l1_go[e] = l1_valid[e] && (!l2_valid[e] || l2_go[e]) && (!stall || l1_masked[e] || soft_rst);
+    assign l1_go[e] = l1_valid[e] && (!l2_valid[e] || l2_go[e]) && (!stall[e] || l1_masked[e] || soft_rst);
 
     // Hit stamps are written in the first clock in L2. No allocation reads a set before that,
-    // because L1 holds while any miss is open and selecting a miss takes a clock.
+    // because L1 holds on a set with an open miss and selecting a miss takes a clock.
     logic [SEQ_W-1:0] seq_new;
     logic             l2_fresh;
     logic [3:0]       l2_hit;
@@ -608,9 +618,10 @@ module hmd_cache_layer #(
       if (grant && wr_eye == e) done_now[wr_bank] = 1'b1;
     end
 
+    // The fragment leaves L2 in the clock after its last allocation, from registers only.
     logic all_done;
-    assign all_done = l2_masked[e] || &(done_now | ~{l2_tile[e][3].used, l2_tile[e][2].used,
-                                                     l2_tile[e][1].used, l2_tile[e][0].used});
+    assign all_done = l2_masked[e] || &(l2_done[e] | ~{l2_tile[e][3].used, l2_tile[e][2].used,
+                                                       l2_tile[e][1].used, l2_tile[e][0].used});
     assign l2_go[e]      = l2_valid[e] && (all_done || soft_rst);
     assign queue_push[e] = l2_go[e];
 
@@ -650,9 +661,7 @@ module hmd_cache_layer #(
       push_entry.masked = l2_masked[e] || soft_rst;
       push_entry.used   = {l2_tile[e][3].used, l2_tile[e][2].used, l2_tile[e][1].used, l2_tile[e][0].used};
       push_entry.slot   = l2_slot[e];
-      if (grant && wr_eye == e) push_entry.slot[wr_bank] = {wr_bank, wr_tile.set, wr_way};
       push_entry.dep    = l2_dep[e] | pend_dep;
-      if (grant && wr_eye == e) push_entry.dep[wr_tile.part] = 1'b1;
       push_entry.need   = issued_next;
     end
 
@@ -721,7 +730,8 @@ module hmd_cache_layer #(
     entry_t rd_entry;
     logic   rd_data, rd_go, rd_bad, rd_reread, rd_masked;
     logic [15:0] rd_inside;
-    logic [15:0] bad_bank;
+    logic [15:0] bad_bank, bad_bank_q;
+    logic        bad_seen;
 
     assign head_go = head_valid && (head_masked || (deps_met && !guarded && !dir_rst))
                      && (!rd_valid || rd_go);
@@ -729,7 +739,7 @@ module hmd_cache_layer #(
     // Reads are issued for the head, or again for the read stage after its refetch.
     logic [15:0][BANK_AW:0] reads;
     logic rd_guard_clear;
-    assign rd_guard_clear = rd_valid && !rd_data && !refetch_req[e] && !guard_active;
+    assign rd_guard_clear = rd_valid && !rd_data && !bad_seen && !refetch_req[e] && !guard_active;
     assign rd_reread      = rd_guard_clear;
     assign reads          = reads_of(rd_reread ? rd_entry.win : head_entry.win,
                                      rd_reread ? rd_entry.slot : head_entry.slot, source_lines);
@@ -760,16 +770,23 @@ module hmd_cache_layer #(
     assign rd_go  = rd_valid && rd_data && !rd_bad && (!out_valid || win_ready[e]);
 
     // REFETCH REQUEST
-    // The tile of the lowest bad bank is fetched again into the same slot.
+    // The tile of the lowest bad bank is fetched again into the same slot. The bad banks are
+    // registered first and the tile is worked out in the next clock, while the read stage waits.
     always_ff @(posedge clk_warp) begin
-      if (rd_bad && !refetch_req[e]) begin
+      bad_seen <= rd_bad && !refetch_req[e] && !bad_seen;
+      if (rd_bad) bad_bank_q <= bad_bank;
+      if (rst_warp) bad_seen <= 1'b0;
+    end
+
+    always_ff @(posedge clk_warp) begin
+      if (bad_seen && !refetch_req[e]) begin
         tile_t [3:0] t;
         logic [1:0] tb;
         logic signed [13:0] tx, ty, ic, yy;
         t = tiles_of(rd_entry.win, source_lines);
         tb = '0;
         for (int b = 15; b >= 0; b--)
-          if (bad_bank[b]) begin
+          if (bad_bank_q[b]) begin
             tx = 14'(signed'(rd_entry.win.x)) + 14'((b % 4 - int'(rd_entry.win.x[1:0])) & 3);
             ty = 14'(signed'(rd_entry.win.y)) + 14'((b / 4 - int'(rd_entry.win.y[1:0])) & 3);
             ic = tx >>> WB;
