@@ -125,11 +125,23 @@ module hmd_warp_frag
     end
   end
 
+  // The read goes to the RAM from registers a clock after it is decided.
   logic [1:0] read_color;
+  logic       read_q, read_to_current_q;
+  logic [2:0] read_combo_q;
+
   assign read_color = read_combo[2:1];
-  assign point_re   = read_issue;
-  assign point_addr = {target, read_combo[0],
-                       7'({read_color, 5'b0}) + 7'(read_color) + 7'(read_column)};
+
+  always_ff @(posedge clk) begin
+    read_q            <= read_issue;
+    read_combo_q      <= read_combo;
+    read_to_current_q <= read_to_current;
+    point_addr        <= {target, read_combo[0],
+                          7'({read_color, 5'b0}) + 7'(read_color) + 7'(read_column)};
+    if (rst) read_q <= 1'b0;
+  end
+
+  assign point_re = read_q;
 
   point_t returned;
   assign returned = '{ok: point_valid, u: point_data[17:0], v: point_data[35:18]};
@@ -182,7 +194,7 @@ module hmd_warp_frag
   // LINE SEQUENCE
   logic init, advance, transition;
 
-  assign init       = state == LOAD && load_count == 4'd14;
+  assign init       = state == LOAD && load_count == 4'd15;
   assign advance    = state == RUN && s_go;
   assign transition = advance && segment_end && !s_last;
   always_ff @(posedge clk) begin
@@ -241,15 +253,15 @@ module hmd_warp_frag
     endcase
   end
 
-  // Point reads land two clocks after the read, through a register behind the RAM.
+  // Point reads land three clocks after they are decided, through a register behind the RAM.
   point_t     landed;
   logic       landed_valid, landed_to_current;
   logic [2:0] landed_combo;
 
   always_ff @(posedge clk) begin
-    return_valid      <= read_issue;
-    return_combo      <= read_combo;
-    return_to_current <= read_to_current;
+    return_valid      <= read_q;
+    return_combo      <= read_combo_q;
+    return_to_current <= read_to_current_q;
     landed            <= returned;
     landed_valid      <= return_valid;
     landed_combo      <= return_combo;

@@ -1,4 +1,4 @@
-// Simple dual-port block RAM in one clock, for stores whose users never read a word in the clock it is written.
+// Simple dual-port block RAM in one clock, with no bypass for a read of the word being written.
 module hmd_warp_ram #(
   parameter int AW = 9,
   parameter int DW = 36
