@@ -134,6 +134,12 @@ const CommittedPose* Reference::pose_by_serial(int serial, uint64_t before_ps) c
     return nullptr;
 }
 
+const CommittedPose* Reference::newest_pose(uint64_t before_ps) const {
+    for (auto it = poses_.rbegin(); it != poses_.rend(); ++it)
+        if (it->commit_ps <= before_ps) return &*it;
+    return nullptr;
+}
+
 const picture::Model& Reference::model_for(uint64_t frame) {
     auto it = frame_models_.find(frame);
     if (it != frame_models_.end()) return *it->second;

@@ -78,6 +78,8 @@ public:
 
     void pose_committed(const CommittedPose& pose);
     const CommittedPose* pose_by_serial(int serial, uint64_t before_ps) const;
+    // The newest pose committed at or before the given time, or none.
+    const CommittedPose* newest_pose(uint64_t before_ps) const;
 
     // Finds the source frame, pose and masks under which the line is reproduced bit for bit.
     // Candidates are tried newest first. `scene_live` says whether the scene layer can be unmasked.

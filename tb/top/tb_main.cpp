@@ -448,6 +448,24 @@ int main(int argc, char** argv) {
             std::fprintf(schedule_log, "%u %d %d %u\n", l.line, posed.serial < 0 ? 0 : posed.serial,
                          found[0].world_masked, found[0].layer_mask);
 
+        // A line is masked for pose age only when no pose younger than 2 ms at its end could have been
+        // taken. It is started at most five lines before it is shown, so a pose committed before that
+        // was available to it.
+        for (int eye = 0; eye < 2; ++eye) {
+            if (!found[eye].world_masked || found[eye].world_ambiguous) continue;
+            const ReceivedLine& line = eye ? r : l;
+            uint64_t earliest_start = line.start_ps - std::min(line.start_ps, static_cast<uint64_t>(5 * kLinePs));
+            const CommittedPose* fresh = reference.newest_pose(earliest_start);
+            Checks::Item& item = checks.item("world layers masked only for a pose of 2 ms or more");
+            // a reset sets the age to its limit, so poses from before it do not count
+            if (fresh && fresh->commit_ps >= board_reset_until && line.end_ps - fresh->commit_ps < 2 * kMs) {
+                char text[128];
+                std::snprintf(text, sizeof text, "eye %d line %u at %.3f us masked, serial %u was %.3f ms old", eye,
+                              line.line, line.start_ps / 1e6, fresh->serial, (line.end_ps - fresh->commit_ps) / 1e9);
+                checks.fail(item.name, text);
+            }
+        }
+
         // pose age at the last pixel of the later panel
         if (posed.serial >= 0 && !posed.world_masked && !posed.pose_ambiguous) {
             const CommittedPose* pose = reference.pose_by_serial(posed.serial, l.start_ps);
