@@ -248,6 +248,27 @@ Each is replayed by the cache unit testbench from tests/cases/protocol/.
    most two, so the scene configuration cannot hang, but the rule holds for
    any ``WAYS``. Case ``stale_stamp_window.txt``, run with ``WAYS = 2``.
 
+Unit tests
+----------
+
+``make cache-test`` builds tb/unit/cache/tb_cache.sv with Verilator for
+``WAYS`` 4 and 2 and replays every case of tests/cases/protocol/ on the
+build it names. An SDRAM port model per part reads the tile when it accepts a
+request and returns its eight words in order after 14 ``clk_mem`` clocks. The
+testbench checks every window against the SDRAM contents of the fragment's
+buffer and frame, the order of every eye's fragments, and the masking rules.
+``make cache-mutants`` takes out one rule at a time (the epoch check on fills,
+the L1 stall, the left-out stalled number, the sweep, the parity check and
+the masking) and requires the case written for it to fail. ``make
+cache-ooc`` synthesizes ``hmd_tile_cache`` alone and places it out of context
+with ``clk_warp`` at 120 MHz and ``clk_mem`` at 160 MHz, and fails when
+either clock is missed. The results are in runs/cache-unit.md.
+
+Not covered by the unit tests: ``miss_ready`` held low, upsets in tags,
+stamps, request words or triplicated registers, a double error in a request
+word, drifting clock ratios, and an access in the first clock after each
+reset ends.
+
 Trace format
 ------------
 

@@ -9,7 +9,7 @@ for row in open("tb/unit/cache/mutants.txt"):
     fields = row.split(None, 4)
     if fields[0] != name:
         continue
-    before, after = (part.strip() for part in fields[4].split("|"))
+    before, after = (part.strip() for part in fields[4].split(" | "))
     text = open(src).read()
     if text.count(before) != 1:
         sys.exit(f"FAIL {name}: '{before}' found {text.count(before)} times in {src}")
