@@ -118,8 +118,9 @@ module hmd_cache_fill #(
     logic [CODE_W-1:0]     code;
     logic                  code_valid, word_valid, word_single, word_double, word_take, code_take;
 
-    assign code_take    = code_valid && (!word_valid || word_take);
-    assign req_ready[p] = !rst && (!code_valid || code_take);
+    // Each stage loads only when empty. Misses are far apart, so the lost clock costs nothing.
+    assign code_take    = code_valid && !word_valid;
+    assign req_ready[p] = !rst && !code_valid;
 
     always_ff @(posedge clk_mem) begin
       if (req_valid[p] && req_ready[p]) code <= req_code[p];
@@ -146,8 +147,10 @@ module hmd_cache_fill #(
     assign current = word[30:29] == epoch;
     assign used    = wptr - rptr;
     // Room for eight words of every accepted request and of this one, so fills need no back-pressure.
-    assign credit  = outstanding < OUT_W'(OUT_MAX)
-                     && 32'(used) + 32'(outstanding + 1'b1) * 8 <= FILL_D;
+    // The credit is registered with room for one more request, which covers the acceptance in the
+    // clock it takes to update.
+    always_ff @(posedge clk_mem)
+      credit <= outstanding < OUT_W'(OUT_MAX - 1) && 32'(used) + 32'(outstanding + 2'd2) * 8 <= FILL_D;
     assign drop      = word_valid && (word_double || !current);
     assign word_take = !rst && (drop || (word_valid && credit && miss_ready[p]));
 

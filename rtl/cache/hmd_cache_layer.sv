@@ -324,7 +324,8 @@ module hmd_cache_layer #(
               && l1_tile[e][b].used && l1_tile[e][b].set == l2_tile[o][b].set)
             stall[e] = 1'b1;
     end
-  assign pipe_empty = !(|l1_valid) && !(|l2_valid);
+  logic [1:0] a_busy;
+  assign pipe_empty = !(|a_busy) && !(|l1_valid) && !(|l2_valid);
 
   // ALLOCATOR
   // Four stages: select an eye and tag bank with a missing tile, read that set's stamps, take the
@@ -518,21 +519,34 @@ module hmd_cache_layer #(
     window_t in_win;
     assign in_win = '{x: frag_x[e], y: frag_y[e], en: frag_en[e], side: frag_side[e]};
 
-    logic room;
-    // The queue keeps a place for every fragment in L1 and L2, so L2 never waits for it.
-    assign room = 32'(queue_used[e]) + 32'(l1_valid[e]) + 32'(l2_valid[e]) < QDEPTH - 1;
-    assign frag_ready[e]  = !dir_rst && !sweep_busy && room && (!l1_valid[e] || l1_go[e]);
+    // A fragment is registered as it is accepted and split into tiles on its way into L1.
+    logic    room, a_valid, a_masked, a_go;
+    window_t a_win;
+    // The queue keeps a place for every fragment before it, so L2 never waits for it.
+    assign room = 32'(queue_used[e]) + 32'(a_valid) + 32'(l1_valid[e]) + 32'(l2_valid[e]) < QDEPTH - 1;
+    assign frag_ready[e]  = !dir_rst && !sweep_busy && room && (!a_valid || a_go);
     assign accept_frag[e] = frag_valid[e] && frag_ready[e];
+    assign a_go           = a_valid && (!l1_valid[e] || l1_go[e]);
+    assign a_busy[e]      = a_valid;
 
     always_ff @(posedge clk_warp) begin
-      if (accept_frag[e]) begin
-        l1_win[e]  <= in_win;
-        l1_tile[e] <= tiles_of(in_win, source_lines);
+      if (accept_frag[e]) a_win <= in_win;
+      if (a_go && !accept_frag[e]) a_valid <= 1'b0;
+      if (accept_frag[e]) a_valid <= 1'b1;
+      if (soft_rst) a_masked <= 1'b1;
+      else if (accept_frag[e]) a_masked <= 1'b0;
+      if (rst_warp) a_valid <= 1'b0;
+    end
+
+    always_ff @(posedge clk_warp) begin
+      if (a_go) begin
+        l1_win[e]  <= a_win;
+        l1_tile[e] <= tiles_of(a_win, source_lines);
       end
-      if (l1_go[e] && !accept_frag[e]) l1_valid[e] <= 1'b0;
-      if (accept_frag[e]) l1_valid[e] <= 1'b1;
+      if (l1_go[e] && !a_go) l1_valid[e] <= 1'b0;
+      if (a_go) l1_valid[e] <= 1'b1;
       if (soft_rst) l1_masked[e] <= 1'b1;
-      else if (accept_frag[e]) l1_masked[e] <= 1'b0;
+      else if (a_go) l1_masked[e] <= a_masked;
       if (rst_warp) l1_valid[e] <= 1'b0;
     end
 
@@ -698,9 +712,9 @@ module hmd_cache_layer #(
     always_ff @(posedge clk_warp) begin
       if (soft_rst && !mask_active[e]) begin
         mask_active[e] <= 1'b1;
-        mask_end[e]    <= fissued[e] + SEQ_W'(l1_valid[e]);
+        mask_end[e]    <= fissued[e] + SEQ_W'(l1_valid[e]) + SEQ_W'(a_valid);
       end else if (soft_rst) begin
-        mask_end[e]    <= fissued[e] + SEQ_W'(l1_valid[e]);
+        mask_end[e]    <= fissued[e] + SEQ_W'(l1_valid[e]) + SEQ_W'(a_valid);
       end else if (mask_active[e] && fconsumed[e] == mask_end[e]) begin
         mask_active[e] <= 1'b0;
       end
@@ -778,12 +792,15 @@ module hmd_cache_layer #(
       if (rst_warp) bad_seen <= 1'b0;
     end
 
+    tile_t [3:0] rd_tiles;
+    always_ff @(posedge clk_warp) rd_tiles <= tiles_of(rd_entry.win, source_lines);
+
     always_ff @(posedge clk_warp) begin
       if (bad_seen && !refetch_req[e]) begin
         tile_t [3:0] t;
         logic [1:0] tb;
         logic signed [13:0] tx, ty, ic, yy;
-        t = tiles_of(rd_entry.win, source_lines);
+        t = rd_tiles;
         tb = '0;
         for (int b = 15; b >= 0; b--)
           if (bad_bank_q[b]) begin
