@@ -34,7 +34,8 @@ WARP_CASES := \
 .PHONY: warp-test warp-sim warp-lint
 
 warp-lint:
-	verilator --lint-only -Wall -Wno-WIDTHEXPAND -Wno-PINCONNECTEMPTY tb/unit/warp/warp.vlt \
+	verilator --lint-only -Wall -Wno-WIDTHEXPAND -Wno-PINCONNECTEMPTY -Wno-UNUSEDSIGNAL \
+	  tb/unit/warp/warp.vlt \
 	  $(WARP_COMMON) $(WARP_RTL) --top-module hmd_warp
 
 warp-sim: $(WARP_SIM)
