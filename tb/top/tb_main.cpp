@@ -454,6 +454,10 @@ int main(int argc, char** argv) {
         for (int eye = 0; eye < 2; ++eye) {
             if (!found[eye].world_masked || found[eye].world_ambiguous) continue;
             const ReceivedLine& line = eye ? r : l;
+            // while the scene is lost, a masked world layer and a masked scene look alike
+            bool scene_lost = scene_stop_ps != UINT64_MAX && line.start_ps >= scene_stop_ps &&
+                              (first_unmasked_after_return == UINT64_MAX || line.start_ps < first_unmasked_after_return);
+            if (scene_lost) continue;
             uint64_t earliest_start = line.start_ps - std::min(line.start_ps, static_cast<uint64_t>(5 * kLinePs));
             const CommittedPose* fresh = reference.newest_pose(earliest_start);
             Checks::Item& item = checks.item("world layers masked only for a pose of 2 ms or more");
