@@ -10,16 +10,6 @@ receives both panels bit by bit. Every received pixel is compared with the
 bit-exact picture model (model/picture.cpp), which the harness links
 directly.
 
-Until the tile cache (``hmd_tile_cache``) lands, ``hmd_top`` carries
-``hmd_interim_cache`` (rtl/top/) in its place. It serves the scene layer
-only, with a direct-mapped store of 1024 tiles per eye (four tile rows of
-every column), its own tags per eye, no merging of the eyes' misses, no
-parity and no triplication. Misses go through the memory system's miss and
-fill ports with the eye in the top bit of the slot, and a 64-fragment queue
-per eye lets misses overlap. It is correct for every window, which its unit
-test checks, but it is not the design's cache, so the cases below measure
-the picture path and the timing rules, not the cache's rate or protection.
-
 The testbench is written from doc/formats.rst, doc/interface.rst and
 doc/specification.rst. It reads no internal signal of the design: the pose,
 source frame and layer masks of each line are found from what the line
@@ -113,6 +103,12 @@ testbench checks:
 * the age of the pose at the end of the later panel's line, from the
   rising ``spi_sck`` edge that completed the ``POSE_COMMIT`` word, is below
   2 ms on every line whose world layers are shown;
+* a line is shown with its world layers masked only if no pose committed
+  five lines before the line was shown (after the last board reset) is
+  younger than 2 ms at the line's end. Without this rule a line that was
+  not finished, and so is black, matched the masked candidate whenever no
+  fixed layer was shown. The rule is not applied while the scene is lost,
+  because a masked scene then looks the same;
 * one output frame shows one source frame, the frames shown never go
   back, and an output frame shows the newest source frame that was sent
   whole at least 0.1 ms before the frame's line 770 latch;
@@ -197,8 +193,8 @@ refcheck_main.cpp      Lines rendered by the model under a known schedule (frame
                        the build against the mutant model must reject them.
 =====================  =============================================================
 
-The I/O unit tests that the top-level cases rest on run under ``make
-io-test`` (tb/unit/io/io.mk):
+The receiver's unit test, which the top-level cases rest on, runs under
+``make io-test`` (tb/unit/io/io.mk):
 
 =====================  =============================================================
 Test                   What it shows
@@ -210,13 +206,6 @@ tb_lvds_loop.sv        Panel transmitter into the scene receiver at each of the
                        send a bluish picture with black blanking, on which a
                        DE-only aligner locks on a blue bit (seen to fail with the
                        HS and zero-bit checks removed).
-tb_interim_cache.sv    Both eyes' windows from ``hmd_interim_cache`` against a
-                       memory that lays tiles out as doc/formats.rst states, with
-                       random miss acceptance and fill delays, a source of 40
-                       lines and a buffer change with a sweep in mid-run. Every
-                       texel of 40,000 windows is compared, and the part of every
-                       miss is checked. Seen to fail with the stagger left out of
-                       the store bank of a fill word.
 =====================  =============================================================
 
 Resets
@@ -312,41 +301,52 @@ is taken whole.
 Top-level cases
 ~~~~~~~~~~~~~~~
 
-The cases ran on ``hmd_top`` with ``hmd_interim_cache``, from an export of
+The cases ran on ``hmd_top`` with ``hmd_tile_cache``, from an export of
 the committed tree (``git archive HEAD``), with ``time make sim
 BUILD=<folder>`` and its default ``TB_JOBS=2``. The whole target took
-5 min 54 s (real) on two cores, which includes the unit tests and both builds.
+6 min 41 s (real) on two cores, which includes the unit tests and both
+builds. The design simulates at 5 to 7 s per simulated ms.
 
 ============  ==========  ============  ========  =========  ======  ==========================================
 Case          Passed,     Lines         Underrun  Simulated  Wall    Failing checks
               failed      matched
 ============  ==========  ============  ========  =========  ======  ==========================================
-base          8, 2        28 of 256     0         13.1 ms    75 s    pixels (alerts missing), 8 lines all black
-stale_tiles   10, 0       408 of 408    0         16.0 ms    83 s
-separation    11, 0       216 of 216    0         11.7 ms    63 s
-reset         9, 2        28 of 256     0         14.9 ms    104 s   pixels (alerts missing), 8 lines all black
-loss          8, 3        49 of 448     0         17.5 ms    83 s    pixels (alerts missing), 124 lines all
+base          8, 2        28 of 256     0         13.1 ms    86 s    pixels (alerts missing), 8 lines all black
+stale_tiles   10, 0       408 of 408    0         16.0 ms    112 s
+separation    9, 3        216 of 216    0, 1      11.7 ms    72 s    underrun, and its black line 31 taken as
+                                                                     masked for pose age by one eye only
+reset         9, 2        28 of 256     0         14.9 ms    79 s    pixels (alerts missing), 8 lines all black
+loss          8, 3        49 of 448     0         17.5 ms    96 s    pixels (alerts missing), 124 lines all
                                                                      black, scene return not seen
 ============  ==========  ============  ========  =========  ======  ==========================================
 
-Every failure comes from the alert layer. ``hmd_warp`` builds the scene
-layer only (``BUILT_LAYERS`` of its package), so the alerts that base,
-reset and loss enable are missing from the picture, and a line whose only
-content is alerts is all black. The same cases run with ``--built 1``, so
-that the model renders the scene alone, pass every check:
+The failures of base, reset and loss come from the alert layer.
+``hmd_warp`` builds the scene layer only (``BUILT_LAYERS`` of its
+package), so the alerts that these cases enable are missing from the
+picture, and a line whose only content is alerts is all black. The same
+cases run with ``--built 1``, so that the model renders the scene alone:
 
 ============  ======================================================  =======
 Case          Result with ``--built 1``                               Wall
 ============  ======================================================  =======
-base          11 passed, 0 failed, 256 of 256 lines                   69 s
-reset         12 passed, 0 failed, 256 of 256 lines, no underrun      80 s
-loss          12 passed, 0 failed, 448 of 448 lines                   115 s
+base          11 passed, 0 failed, 256 of 256 lines                   93 s
+reset         12 passed, 0 failed, 256 of 256 lines                   100 s
+loss          12 passed, 0 failed, 448 of 448 lines                   105 s
 ============  ======================================================  =======
 
 The loss case needs the pictures to tell the source frame of a line, so
 with the alerts missing it cannot see the scene return. With the scene
 alone the scene is shown again 3.241 ms after the source returns,
 against 3.895 ms allowed.
+
+separation fails on its own. Line 31 of the right eye was not finished in
+time at 11.57 ms (the right panel's underrun count is 1). The same case
+counted 4 lines on each eye (lines 29 to 31 near the end of two frames) on
+the tile cache of the previous revision, and none on a direct-mapped
+stand-in cache with separate tags per eye that the top carried before the
+tile cache landed. The lines late are the last of a frame, where the
+footprint of the separated colors covers the most tiles. The cause in the
+cache or the warp is not found.
 
 Faults found on the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,6 +359,8 @@ in this revision:
   shifted into part 0's and fills landed in wrong slots. The pictures
   showed texels of neighbouring tiles and of older frames, while the
   ``--audit`` of both SDRAMs found every scene tile written correctly.
+  This was found with a stand-in cache in the top, before the tile cache
+  landed.
 * The output timing started at line 0 after a reset instead of line 768,
   so the ``TEST_VLINES`` write missed the first frame, which ran to 768
   lines (16.7 ms of every case).
@@ -375,9 +377,12 @@ in this revision:
 * The SDRAM controller's prediction checks (simulation only) ran before
   the first reset, on a state without reset values, and stopped every case
   at time zero.
-* The interim cache at first read signed struct fields as unsigned in
-  Verilator (windows above the source read as zero), and with a 32-entry
-  queue it let four lines of the reset case run late.
+* The warp raised ``sweep_start`` in the clock of the latch answer, a clock
+  before ``frame_buffer`` carried the new index, and the tile cache takes
+  the index with the request. The cache then read the previous buffer for
+  the whole frame, which the writer reuses for the next source frame, so
+  the last lines of base showed texels of a newer frame. ``sweep_start`` now
+  leaves a clock later.
 
 Known limits
 ------------
@@ -389,9 +394,9 @@ Known limits
   the case. stale_tiles holds the pose, and its pose age is not checked.
 * Only the scene and alert layers are shown. The sensor and symbology ports
   are held idle, so their capture, writers and caches are not exercised.
-* The design runs with ``hmd_interim_cache``, not the tile cache, so the
-  cache's merge, parity, epochs and rate are not tested at the top level,
-  and the scene reads are fetched once per eye.
+* No case injects a parity or ECC error or resets ``clk_mem`` or
+  ``clk_warp`` alone, so the cache's refetch and epoch rules are tested
+  only by the cache's own unit test (``make cache-test``).
 * ``hmd_warp`` builds no alert, sensor or symbology filter. base, reset and
   loss fail on the alert layer, and ``make sim-mutant`` is not meaningful
   until they pass, because it requires a pixel failure. It was not run.
