@@ -6,6 +6,7 @@ draw: picks lines of the given files at random and a fault for each from the fix
 run:  applies each row to a fresh copy of the tracked files and runs its check, which must fail.
 """
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -88,48 +89,62 @@ def draw(args):
     save(rows)
 
 
+def run_one(row, tracked, args):
+    """Applies one row to a fresh copy and runs its check; returns (id, caught, text)."""
+    work = os.path.abspath(os.path.join(args.build, f"mutant{row['id']}"))
+    shutil.rmtree(work, ignore_errors=True)
+    for path in tracked:
+        os.makedirs(os.path.join(work, os.path.dirname(path)), exist_ok=True)
+        shutil.copy2(path, os.path.join(work, path))
+    target = os.path.join(work, row['file'])
+    lines = open(target).read().split('\n')
+    number = int(row['line']) - 1
+    if number >= len(lines) or lines[number].strip() != row['original']:
+        return row['id'], False, f"line gone from {row['file']}:{row['line']}"
+    indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
+    lines[number] = indent + row['mutated']
+    open(target, 'w').write('\n'.join(lines))
+    env = dict(os.environ, BUILD=os.path.join(work, 'build'))
+    try:
+        result = subprocess.run(row['check'], shell=True, cwd=work, env=env,
+                                capture_output=True, text=True, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        return row['id'], False, f"check timed out after {args.timeout} s"
+    caught = result.returncode != 0
+    text = (f"{row['file']}:{row['line']} {row['operator']} "
+            f"{'caught' if caught else 'SURVIVED'} by '{row['check']}'")
+    if caught:
+        shutil.rmtree(work, ignore_errors=True)
+    else:
+        text += '\n' + result.stdout[-2000:]
+    return row['id'], caught, text
+
+
 def run(args):
     rows = load()
     if not rows:
         raise SystemExit("mutants: empty table")
     tracked = subprocess.run(['git', 'ls-files'], capture_output=True, text=True,
                              check=True).stdout.split()
-    failed = []
+    chosen = []
     for row in rows:
         if args.ids and row['id'] not in args.ids:
             continue
         if row['status'] == 'equivalent':
             print(f"mutant {row['id']}: listed as equivalent, not run")
             continue
-        work = os.path.abspath(os.path.join(args.build, f"mutant{row['id']}"))
-        shutil.rmtree(work, ignore_errors=True)
-        for path in tracked:
-            os.makedirs(os.path.join(work, os.path.dirname(path)), exist_ok=True)
-            shutil.copy2(path, os.path.join(work, path))
-        target = os.path.join(work, row['file'])
-        lines = open(target).read().split('\n')
-        number = int(row['line']) - 1
-        if number >= len(lines) or lines[number].strip() != row['original']:
-            print(f"mutant {row['id']}: line gone from {row['file']}:{row['line']}")
-            failed.append(row['id'])
-            continue
-        indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
-        lines[number] = indent + row['mutated']
-        open(target, 'w').write('\n'.join(lines))
-        env = dict(os.environ, BUILD=os.path.join(work, 'build'))
-        result = subprocess.run(row['check'], shell=True, cwd=work, env=env,
-                                capture_output=True, text=True, timeout=args.timeout)
-        caught = result.returncode != 0
-        print(f"mutant {row['id']}: {row['file']}:{row['line']} {row['operator']} "
-              f"{'caught' if caught else 'SURVIVED'} by '{row['check']}'")
-        if not caught:
-            failed.append(row['id'])
-            print(result.stdout[-2000:])
-        else:
-            shutil.rmtree(work, ignore_errors=True)
+        chosen.append(row)
+    if not chosen:
+        raise SystemExit("mutants: no row to run")
+    failed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for ident, caught, text in pool.map(lambda r: run_one(r, tracked, args), chosen):
+            print(f"mutant {ident}: {text}")
+            if not caught:
+                failed.append(ident)
     if failed:
         raise SystemExit(f"mutants: FAIL, not caught: {' '.join(failed)}")
-    print("mutants: PASS, every planted fault was caught")
+    print(f"mutants: PASS, all {len(chosen)} planted faults were caught")
 
 
 def main():
@@ -143,6 +158,7 @@ def main():
     r = sub.add_parser('run')
     r.add_argument('--build', default=os.path.join(os.environ.get('BUILD', 'build'), 'mutants'))
     r.add_argument('--timeout', type=int, default=1200)
+    r.add_argument('--jobs', type=int, default=4)
     r.add_argument('ids', nargs='*')
     args = parser.parse_args()
     draw(args) if args.cmd == 'draw' else run(args)
