@@ -36,8 +36,9 @@ Fragment path
 
 A fragment of an eye passes four stages:
 
-#. Accept. The window is split into at most four tiles, one per tag bank, and
-   the set of each is formed.
+#. Accept. The fragment is registered, and on its way into L1 the window is
+   split into at most four tiles, one per tag bank, and the set of each is
+   formed.
 #. L1, the tag read. Each eye reads its own copy of the tag banks. A tile hits
    when a valid tag with the latched buffer, ``i`` and ``j`` has good parity.
    When L1 moves on, the fragment takes the number ``issued + 1`` of its eye.
