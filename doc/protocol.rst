@@ -88,10 +88,11 @@ Decided rules
   still allocating takes no new fragment into L2, so its stamp RAMs have one
   writer a clock.
 * Stalled fragment. When the allocator tests whether an eye uses a way, the
-  number of that eye's L2 fragment is left out if the fragment has no hit in
-  that set. Such a fragment refers to none of the set's ways. Without this
-  rule a stale stamp equal to the stalled fragment's own number holds the way
-  busy forever, because the stalled fragment keeps the window from moving.
+  number of that eye's L2 fragment is left out while the fragment still
+  waits for a slot in that tag bank. Such a fragment refers to none of the
+  set's ways. Without this rule a stale stamp equal to the stalled
+  fragment's own number holds the way busy forever, because the stalled
+  fragment keeps the window from moving.
 * Two eyes missing the same tile. A fragment in L2 does not look at tags
   again, so two eyes that miss one tile in nearby clocks can allocate it
   twice. Both copies are filled with the same data. The lookup takes the
