@@ -64,7 +64,7 @@ module hmd_cache_fill #(
   // directory leaves its reset and takes it. A clk_mem reset clears it together with the port.
   logic [1:0] epoch;
   logic       rst_seen;
-  logic [3:0] tmr_flags;
+  logic [1:0] tmr_flags;
 
   hmd_tmr_reg #(.W(1)) u_rst_seen (
     .clk(clk_mem), .rst(1'b0), .en(1'b1), .d(rst), .q(rst_seen), .mismatch(tmr_flags[0])

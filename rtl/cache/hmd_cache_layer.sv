@@ -626,12 +626,6 @@ module hmd_cache_layer #(
     );
 
     // L2: ALLOCATION
-    logic [3:0] done_now;
-    always_comb begin
-      done_now = l2_done[e];
-      if (grant && wr_eye == e) done_now[wr_bank] = 1'b1;
-    end
-
     // The fragment leaves L2 in the clock after its last allocation, from registers only.
     logic all_done;
     assign all_done = l2_masked[e] || &(l2_done[e] | ~{l2_tile[e][3].used, l2_tile[e][2].used,
