@@ -22,4 +22,9 @@ include tb/unit/cache/cache.mk
 unit-test: flow-selftest common-test io-test mem-test warp-test cache-test
 
 # CI: the test command of the README.
-test: lint unit-test model-test perf-test sim pack
+test: lint unit-test model-test perf-test sim pack mutants
+
+# Planted faults of tests/cases/mutants/table.csv, each caught by its own check.
+.PHONY: mutants
+mutants:
+	$(PYTHON) scripts/mutants.py run --build $(abspath $(BUILD))/mutants
