@@ -304,19 +304,19 @@ Top-level cases
 The cases ran on ``hmd_top`` with ``hmd_tile_cache``, from an export of
 the committed tree (``git archive HEAD``), with ``time make sim
 BUILD=<folder>`` and its default ``TB_JOBS=2``. The whole target took
-6 min 41 s (real) on two cores, which includes the unit tests and both
-builds. The design simulates at 5 to 7 s per simulated ms.
+7 min 9 s (real) on two cores of a shared machine, which includes the unit
+tests and both builds. The design simulates at 6.6 to 8.1 s per simulated ms.
 
 ============  ==========  ============  ========  =========  ======  ==========================================
 Case          Passed,     Lines         Underrun  Simulated  Wall    Failing checks
               failed      matched
 ============  ==========  ============  ========  =========  ======  ==========================================
-base          8, 2        28 of 256     0         13.1 ms    86 s    pixels (alerts missing), 8 lines all black
-stale_tiles   10, 0       408 of 408    0         16.0 ms    112 s
-separation    9, 3        216 of 216    0, 1      11.7 ms    72 s    underrun, and its black line 31 taken as
+base          8, 2        28 of 256     0         13.1 ms    106 s   pixels (alerts missing), 8 lines all black
+stale_tiles   10, 0       408 of 408    0         16.0 ms    114 s
+separation    9, 3        216 of 216    0, 3      11.7 ms    88 s    underrun, and its black line 31 taken as
                                                                      masked for pose age by one eye only
-reset         9, 2        28 of 256     0         14.9 ms    79 s    pixels (alerts missing), 8 lines all black
-loss          8, 3        49 of 448     0         17.5 ms    96 s    pixels (alerts missing), 124 lines all
+reset         9, 2        28 of 256     0         14.9 ms    114 s   pixels (alerts missing), 8 lines all black
+loss          8, 3        49 of 448     0         17.5 ms    116 s   pixels (alerts missing), 124 lines all
                                                                      black, scene return not seen
 ============  ==========  ============  ========  =========  ======  ==========================================
 
@@ -339,14 +339,16 @@ with the alerts missing it cannot see the scene return. With the scene
 alone the scene is shown again 3.241 ms after the source returns,
 against 3.895 ms allowed.
 
-separation fails on its own. Line 31 of the right eye was not finished in
-time at 11.57 ms (the right panel's underrun count is 1). The same case
-counted 4 lines on each eye (lines 29 to 31 near the end of two frames) on
-the tile cache of the previous revision, and none on a direct-mapped
-stand-in cache with separate tags per eye that the top carried before the
-tile cache landed. The lines late are the last of a frame, where the
-footprint of the separated colors covers the most tiles. The cause in the
-cache or the warp is not found.
+separation fails on its own. Lines of the right eye near the end of a
+frame are not finished in time (3 counted in this run, line 31 at 8.68 ms
+among them). Earlier revisions of the cache counted 1, and 4 on each eye,
+and a direct-mapped stand-in cache with separate tags per eye, which the
+top carried before the tile cache landed, counted none. A trace of the
+warp shows why: near the end of a frame the right eye's fragments wait on
+the cache about 600 clocks a line, against the 325 that a line of 1861
+clocks leaves, so each of the last lines takes about 23.7 us against
+20.7 us and the three-line lead runs out. The left eye waits about 300
+clocks a line. The cause inside the cache is not found.
 
 Faults found on the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
