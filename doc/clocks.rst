@@ -112,7 +112,21 @@ one destination period less 1.5 ns: 6.8 ns into ``clk_mem``, 9.6 ns into
 ``clk_warp`` and 13.8 ns into the 65 MHz domains. The skew between bits is
 then below one destination period. For every chain the net from the first
 to the second flop must be below 1.0 ns, which leaves most of a period for
-settling. The check of these bounds on the routed design is not yet written.
+settling.
+
+scripts/check_timing.py checks the bounds on the routed design in ``make
+pnr`` and ``make full``. It takes nextpnr's worst routed delay for every pair
+of clocks from the log and compares it with the bound of the destination
+clock in flow/clocks.csv: 6.8 ns into ``clk_mem``, 9.6 ns into ``clk_warp``
+and 13.8 ns into ``clk_pix`` and ``clk_scene``. A pair with no bound in the
+file fails, and so would a crossing into ``clk_sensor`` or ``clk_symbol``,
+which have none because their ports are not built. ``make flow-selftest``
+shows the check failing on a report and a log of tests/cases/flow/. The
+worst pair is a bound on every path between the two clocks, so it is
+stricter than the per-bit rule above. The 1.0 ns chain net is not checked.
+In runs/floorplan-regions.md every crossing of the top as then built met its
+bound, the closest being ``clk_mem`` to ``clk_warp`` at 7.88 to 8.00 ns, and
+8.47 to 8.93 ns with the three TMR regions, against 9.6 ns.
 
 ============================  ===============  ===================================  =============  ========
 From                          To               Signal                               Kind           Bound
@@ -133,16 +147,17 @@ scene PLL                     ``clk_mem``,     lock                             
                               ``clk_scene``
 ``clk_warp``                  ``clk_mem``      miss FIFOs (six), write pointer      gray x3        6.8 ns
 ``clk_mem``                   ``clk_warp``     miss FIFOs (six), read pointer       gray x3        9.6 ns
-``clk_warp``                  ``clk_mem``      miss FIFO entries, (39,32) SECDED    memory         none
+``clk_warp``                  ``clk_mem``      miss FIFO entries, (47,40) SECDED    memory         none
 ``clk_mem``                   ``clk_warp``     completion counts (six, 8 bits)      gray x3        9.6 ns
 ``clk_warp``                  ``clk_mem``      warp epoch (2 bits)                  gray x3        6.8 ns
 ``clk_mem``                   ``clk_warp``     memory epoch (2 bits)                gray x3        9.6 ns
-``clk_mem``                   ``clk_warp``     cache data stores (96 EBRs)          memory         none
+``clk_mem``                   ``clk_warp``     cache data stores (128 EBRs)         memory         none
 ``clk_warp``                  ``clk_mem``      ``latch_req``                        toggle x3      6.8 ns
 ``clk_mem``                   ``clk_warp``     ``latch_ack``                        toggle x3      9.6 ns
-``clk_mem``                   ``clk_warp``     latched buffer, live, origin,        held data      9.6 ns
-                                               layout per layer
+``clk_mem``                   ``clk_warp``     latched buffer and live per layer    held data      9.6 ns
 ``clk_mem``                   ``clk_warp``     layer live and buffer ready          level x3       9.6 ns
+``clk_mem``                   ``clk_warp``     origin and layout per layer, held    held data      9.6 ns
+                                               behind buffer ready
 ``clk_warp``                  ``clk_pix``      line done per eye                    toggle x3      13.8 ns
 ``clk_warp``                  ``clk_pix``      line number per eye                  held data      13.8 ns
 ``clk_warp``                  ``clk_pix``      line buffers (12 EBRs)               memory         none
@@ -191,6 +206,32 @@ domain. A port stays closed until its own domain and every partner it
 exchanges data with are out of reset. What each reset does is in
 doc/specification.rst, Resets.
 
-As of this revision ``rtl/common/hmd_reset_sync.sv`` and the pointer
-crossings of ``rtl/common/hmd_async_fifo.sv`` use one chain each, against
-the three that this plan requires.
+Departures of the built design
+------------------------------
+
+``hmd_reset_sync`` and the pointer crossings of ``hmd_async_fifo`` now use
+three voted chains, and so do the completion counts and epochs of the tile
+cache. The following crossings still go through ``hmd_sync2``, one chain,
+where the table above asks for three. They are open:
+
+==================================  =====================================================
+Instance                            Crossing
+==================================  =====================================================
+``hmd_mem_system.u_sync_latch``     ``latch_req`` into ``clk_mem``
+``hmd_warp_frame.u_ack_sync``       ``latch_ack`` into ``clk_warp``
+``hmd_spi_slave.pin_sync``          ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+``hmd_scanout``, ``hmd_word_sync``  scan line, underrun counts and ``TEST_VLINES``
+``hmd_scanout.run_sync``,           ``CONTROL.run``, ``scan_frame``
+``frame_sync``
+``hmd_line_buffer.toggle_sync``     line done per eye
+``hmd_event_count.sync``            corrected and uncorrectable events
+``hmd_port_monitor.port_sync``      port good and source clock toggle
+``hmd_top.status_sync``             lock and layer live for ``STATUS``
+``hmd_top.mismatch_sync``           TMR disagreements into the fault latch
+``hmd_scene_writer``                ``TEST_VLINES`` and writer status
+==================================  =====================================================
+
+The underrun counts cross as gray words sampled until two samples agree,
+not as toggles. The origin and layout row above belongs to the returning
+buffer, which is not built. The sensor and symbology crossings are not built
+either.
