@@ -98,7 +98,7 @@ Reciprocal tables, two  ``clk_warp``    (31,25)  permanent, scrubbed
 Night-mode curves, two  ``clk_warp``    (13,8)   until the host rewrites, scrubbed
 Input staging           source, mem     (72,64)  at most two tile rows (165 us), read once
 Return holding store    ``clk_mem``     (72,64)  at most one source frame, read once
-Miss FIFO entries       warp, mem       (39,32)  microseconds, read once
+Miss FIFO entries       warp, mem       (47,40)  microseconds, read once
 ======================  ==============  =======  ==========================================
 
 The scrubber reads one word every 1024 ``clk_warp`` clocks through the
@@ -182,12 +182,44 @@ These exposures are listed as known issues.
 Fault injection
 ---------------
 
-The requirements ask for fault injection in simulation into every class.
-The targets are one copy of each TMR register group above (including the
-completion counts, FIFO pointers and reset synchronizers), one and two bits
-of a word in each SECDED store (including staging, the holding store and
-the miss FIFO entries), one bit of a cache data word, a tag and a slot
-state word, and one bit of the fragment queue and each unprotected store.
-The pass rule is a bit-exact output for TMR, SECDED and parity, and a
-difference confined to the line in flight for the unprotected stores. No
-injection test exists yet.
+Upsets are injected in simulation into the real ``hmd_top`` by the campaign
+of doc/fault_injection.rst (``make fault`` in CI, ``make fault-full``), with
+the target groups, pass rules and results given there and in
+runs/fault-first-campaign.md. In that campaign no single upset of TMR or
+SECDED state changed a pixel. The parity class has not been reached yet,
+and the cache's own parity and refetch rules are tested only by ``make
+cache-test`` (parity_data).
+
+Departures found
+----------------
+
+The campaign and the unit tests found these places where the built design
+falls short of the map above. They are open.
+
+==========================================  ==============================================================
+Departure                                   Effect
+==========================================  ==============================================================
+``FAULT_COUNT`` and the underrun counters   One upset moves a count for the rest of the run (``FAULT_COUNT``
+are single registers, not TMR               +512, ``UNDERRUN`` +32768 in the campaign).
+Control registers of the tile cache are     Stage valid bits, sweep state, allocator stages, the read guard
+not triplicated                             and the mask registers can be upset without a vote, which can
+                                            lose or repeat a request or release a fragment wrongly.
+Persistent TMR disagreements are not        ``fault`` rises only after 255 ``clk_warp`` clocks of
+reported                                    disagreement, the disagreement is never counted in
+                                            ``FAULT_COUNT`` bits 31-16, and ``hmd_async_fifo``,
+                                            ``hmd_sync2_tmr`` and ``hmd_reset_sync`` report none.
+One-clock TMR corrections are not counted   ``FAULT_COUNT`` bits 15-0 miss every single TMR upset.
+A double error in a miss request word       The request is dropped and the fragments waiting on it hang
+                                            until the next reset, where the map expects a detected error
+                                            and a masked release.
+Serializer sync bits                        An upset of ``vsync_n`` in a panel word sends a one-clock
+                                            vertical sync, and a panel in sync mode loses the whole frame,
+                                            beyond the line allowed for the unprotected class.
+Staging double errors                       Three of 11 were read and not reported. The campaign cannot
+                                            yet tell them from rows that the tiler drops unread.
+Parity refetch                              The refetch rewrites both eyes' stores and a read guard keeps
+                                            every reader off the slot until the fill completes, instead of
+                                            writing the failing eye's store alone (doc/protocol.rst).
+Single-chain crossings                      The crossings listed in doc/clocks.rst under departures use
+                                            one synchronizer chain.
+==========================================  ==============================================================
