@@ -6,8 +6,11 @@ concrete cases through it and recomputing its budgets. The findings and
 their fixes are below, followed by the faults found while the specification
 derived the sizes again and by a third review of the revised specification
 (pixel lanes, part select, returning buffers, doubled scene store and
-directories in distributed RAM). A row names the test or run that covers it, or
-says that there is none yet. Severity is high when the case breaks a
+directories in distributed RAM). The last table holds the faults found
+since, by the cycle-level model, the protocol models, the cache unit and
+fault injection. A row names the test or run that covers it and its
+result, or says that there is none yet. Make targets are those of the
+top-level Makefile, and case names are those of tests/cases/. Severity is high when the case breaks a
 requirement, medium when it breaks a budget or a margin, and low when it
 only affects a figure or a report.
 
@@ -31,8 +34,10 @@ First review of the plan
      - One panel on each right bank (2 and 3) at 2.5 V. CKE tied high and
        the four DQM lines joined (52 balls a part), so both SDRAMs and the
        parallel ports fit the 3.3 V banks 0, 1, 6 and 7.
-     - no test yet (pin check against the device database and the placed
-       design)
+     - ``make io-pins-test`` passes (scripts/check_pins.py against the
+       device database) and rejects tests/cases/pins/bad_hmd_top.lpf with
+       every planted fault. ``make io-pins-placed`` checks a routed design
+       (outside CI)
    * - B2, O2
      - The read budget assumed one texel per pixel. At A = 1.44 with a
        fetch per eye the reads reach 789 MB/s against 672 MB/s, and the
@@ -42,7 +47,9 @@ First review of the plan
      - One directory and miss stream per stored layer for both eyes, fills
        written to both data stores (312 MB/s of reads at A = 1.44). Tile
        rows staggered by column.
-     - cycle-level model, not yet run at full size
+     - ``make perf``: 12 full-size runs, 1.000 to 1.004 fills per distinct
+       tile, no underrun (runs/perf-full.md). The whole frame at top level
+       (``make sim-full``, outside CI) has no recorded result
    * - B3, O1
      - Sensor and symbology caches of 8K texels lie below their live sets
        (10.4K and 14.7K at 30 degrees of roll and m = 1.2). Color
@@ -51,7 +58,9 @@ First review of the plan
      - 16-bank stores with 4x4 windows: 16K scene, 32K sensor and
        symbology texels per eye. The live-set formula includes the
        separation.
-     - cycle-level model, not yet run at full size. No cache unit test yet
+     - ``make perf``: at most 772 of 1024 sensor and 450 of 512 symbology
+       tiles live (turn), no underrun (runs/perf-full.md). The sensor and
+       symbology caches are not built, so they have no RTL test
    * - L1, O3, B5
      - Each frame starts cold and the warp runs across vertical blanking,
        so lines 0 to 2 use a pose 0.86 ms older than shown and may show
@@ -62,7 +71,12 @@ First review of the plan
        line y started when scanout starts line y - 3, pose per line in a
        table both eyes read, mask on start age plus the line's own emission
        delay.
-     - no test yet
+     - Partly built. The warp latches at line 796 (``LATCH_LEAD``), not
+       770, and has no tag-only warm-up: line 0 starts 6 lines before its
+       active period and that delay is counted in its pose mask. ``make
+       warp-test`` checks the pose age of every line shown, and ``make
+       sim`` checks it on the panels with both eyes on one pose (base passes
+       with the scene alone, doc/verification.rst)
    * - L2
      - A reset of ``clk_mem`` alone loses a pending miss and hangs the eye,
        alerts included. A reset of ``clk_warp`` alone lets an old fill land
@@ -71,10 +85,15 @@ First review of the plan
      - Epochs on requests and completions, every reset brought into its
        partners, directories cleared and waiting fragments released with
        world layers masked. Alerts never wait on a fill.
-     - ``tb/unit/mem/tb_sdram_port.sv`` (target ``mem-test-port`` of
-       tb/unit/mem/mem.mk, passes) resets one SDRAM port in mid-traffic and
-       holds a miss at the first clock after it. Other domains and the
-       message model: no test yet
+     - Pass: ``make mem-test`` (port reset in mid-traffic with a miss at its
+       first clock, scene and memory resets each alone), ``make io-test``
+       (``clk_pix`` and ``clk_warp`` resets alone at scanout), ``make
+       warp-test`` (reset, reset-blank), ``make cache-test``
+       (stale_fill_done, stale_fill_slot, mem_reset_masked, each failing
+       without its rule in ``make cache-mutants``) and ``make model``
+       (runs/model-protocol.md). A reset of one domain cannot be reached
+       from the pins, so the top-level cases do not cover it. The alert
+       layer is not built
    * - L3
      - Reference counts, slot state and FIFO pointers were in no
        protection class. One flipped pointer bit replays stale requests
@@ -82,7 +101,9 @@ First review of the plan
      - high
      - FIFO and queue pointers triplicated, slot state under parity with
        conservative handling. See S8 for the pointer crossings.
-     - no test yet
+     - ``make fault``: upsets of the triplicated FIFO pointers are masked
+       (runs/fault-first-campaign.md), but a persistent disagreement on
+       them is not reported (F2). Slot state parity: no test yet
    * - L4
      - The scene PLL takes up to 15 ms to lock, so waiting for a frame
        start and writing a whole frame returns the layer in up to 47.7 ms
@@ -90,27 +111,33 @@ First review of the plan
      - high
      - The plan restarted the writer at the next tile row. That assumed a
        known row number and is replaced by the fix of case 5.
-     - no test yet
+     - see R5
    * - O4
      - With 4x4 scene tiles, colors 4 pixels apart touch three tile
        columns, beyond the 2x2-tile lookup.
      - medium
      - The plan took a second clock beyond two texels. Replaced by the
        pixel pairs of case 3.
-     - no test yet
+     - ``make sim`` case separation: fails, late lines on the right eye (3
+       in the latest run, doc/verification.rst), cause in the cache not
+       found
    * - L5
      - A scrub write-back can undo a host write to the same mesh or alert
        word.
      - medium
      - The write-back is cancelled when the host wrote the word since the
        scrub read.
-     - no test yet
+     - ``make warp-test`` case scrub-race races a host rewrite against a
+       scrub write-back and passes. It fails with the cancel removed
    * - B4, O5
      - Line buffers (six EBRs per eye for four lines), input staging (16),
        fragment queues and directories were missing from the EBR budget.
      - medium
-     - Budget derived per store, 180 of 208 (doc/specification.rst).
-     - synthesis utilization report, not yet compared
+     - Budget derived per store, 208 of 208 with the doubled scene store
+       (doc/specification.rst).
+     - Not met as built. ``make cache-ooc`` gives 108 EBRs for the scene
+       cache alone, 32 of them tags that the budget keeps in distributed
+       RAM (runs/cache-unit.md, C6). The whole design has not been compared
 
 Second review of the plan
 -------------------------
@@ -128,20 +155,25 @@ Second review of the plan
      - A small footprint with the pose held: buffer 0 is latched again
        three frames later and hits the tags of its old contents.
      - high
-     - When a layer's newly latched buffer index differs from the previous
-       one, its 1024 tags are swept (11 us) before the warm-up. See S4 for
-       the returning layer.
-     - no test yet
+     - Fixed. When a layer's newly latched buffer index differs from the
+       previous one, its tags are swept before the warm-up. With 2048 scene
+       slots that takes at most 2048 clocks (P5). See S4 for the returning
+       layer.
+     - ``make sim`` case stale_tiles passes. ``make cache-test`` case
+       sweep_reused_index passes and fails without the sweep (``make
+       cache-mutants``)
    * - R2
      - One upset in a fill-done message (its slot number) hangs both eyes.
      - high
-     - Miss requests cross as (39,32) SECDED words. Completion is a gray
-       count per layer and part through three voted chains, with no
-       message content to upset. Staging is kept as 64-bit words with 8
-       check bits.
-     - codec only, ``tb/unit/common/tb_secded.sv`` (``make common-test``,
-       39 and 72 bits, passes). Fault injection into these stores: no test
-       yet
+     - Fixed for the scene layer. Miss requests cross as (47,40) SECDED
+       words. Completion is a gray count per layer and part through three
+       voted chains, with no message content to upset. Staging is kept as
+       64-bit words with 8 check bits. A double error in a request still
+       hangs its fragments (C5).
+     - ``make common-test`` passes (codec at 32 and 64 data bits, not at the
+       request's 40). ``make fault``: staging upsets masked, 3 of 11 double
+       errors not reported (F5). The campaign ran before the tile cache, so
+       no request word has been upset
    * - R3
      - Color separation above two texels needs a second clock for every
        fragment, 2048 clocks against 1861 a line.
@@ -149,17 +181,22 @@ Second review of the plan
      - A window serves one color of two adjacent pixels, so three reads
        cover a pair and a line costs 1536 clocks whatever the separation.
        A pair that does not fit is split and counted.
-     - no test yet
+     - Fixed in ``hmd_warp``. ``make warp-test`` compares the split count
+       with the model (zoom case). ``make perf``: no split at m = 1.2.
+       ``make sim`` case separation: fails, late lines on the right eye
+       (see O4)
    * - R4
      - The shared cache was sized for one eye. With the eyes 8 rows apart
        the scene live set is 1229 x (8.46 + 8) = 20.2K texels against 16K
        at m = 1.2 and 30 degrees.
      - high
-     - Open. The model measures the live set with offset meshes. Doubling
-       the scene store costs 32 EBRs and fits only as in S12.
-     - ``make perf-test`` (turn case, lines 360 to 391): 21.8K scene
-       texels live, 61 underruns with 1024 slots and none with 2048.
-       Full-size run: not yet run
+     - Fixed by the model's figures. The scene store is doubled to 2048
+       slots (32K texels) in doc/formats.rst and ``hmd_tile_cache``, at 32
+       EBRs (S12).
+     - ``make perf``: 1267 to 1390 live scene tiles at the envelope, no
+       underrun in 12 runs (runs/perf-scene-store.md, runs/perf-full.md).
+       ``make perf-test`` rejects 1024 slots (63 underruns in 32 lines).
+       ``make cache-test`` case capacity passes
    * - R5
      - A returning scene cannot be written mid-frame because its row
        number is unknown until the next vertical sync: 15 ms lock, up to
@@ -168,15 +205,20 @@ Second review of the plan
      - Rows stored from an arbitrary origin in a circular layout, origin
        recorded at the first vertical sync, first partial tiles held until
        the end (S3). Return in 31.9 ms.
-     - no test yet
+     - Still open. The memory side builds only the plain scheme, writing
+       from the first vertical sync after lock: 15 + 16.7 + 16.6 + 16.7 ms
+       (latch) = 64.9 ms against 33.3 ms. ``make sim`` case loss passes with
+       the scene alone (``--built 1``), but its simulated lock is far below
+       15 ms, so it cannot show the miss
    * - R6
      - Tile stagger and the checkerboard sent a level line's misses to one
        SDRAM, 140% of a line on one part.
      - high
      - Part ``p = (i + (i >> 2) + j) mod 2``, bank ``i[3:2]``. The same
        line costs 70% on each part.
-     - ``tb/unit/mem/tb_sdram_port.sv`` uses the part select to pick its
-       tiles. No test of the balance yet
+     - Fixed. ``make mem-test`` places its tiles by the part select. ``make
+       perf`` splits reads 0.500 / 0.500 over each run, but single lines
+       still reach 177 against 14 (P4)
 
 Found while writing the specification
 -------------------------------------
@@ -197,14 +239,17 @@ Found while writing the specification
      - medium
      - Tags and slot state in distributed RAM, one read copy per eye. The
        six EBRs are freed.
-     - no test yet
+     - Departs. The built cache keeps the stamps in distributed RAM and the
+       tags in 32 EBRs, each read by both eyes (``make cache-ooc``,
+       runs/cache-unit.md, C6)
    * - S2
      - A fragment queue entry needs about 236 bits, 7 EBRs per eye, against
        3 in the plan.
      - medium
      - Budget 14. The total stays at 180 because the eight SDRAM buffer
        EBRs are not needed.
-     - synthesis utilization report, not yet compared
+     - ``make cache-ooc``: the two queues of the scene cache take 12 EBRs
+       (runs/cache-unit.md)
    * - S3
      - With an arbitrary origin and the linear layout a column with a
        stagger has 193 (or 97) tile rows. A window at the seam then covers
@@ -213,7 +258,7 @@ Found while writing the specification
      - A returning buffer uses the circular layout (192 or 96 tile rows),
        and the first partial tile row waits in a 4-EBR holding store until
        the last rows arrive.
-     - no test yet
+     - not built (R5), no test yet
    * - S4
      - A layer is lost while buffer 1 is latched and returns into buffer 1.
        The index does not change at the latch, so no sweep runs and the
@@ -221,7 +266,8 @@ Found while writing the specification
      - high
      - Every latch of a layer after a loss sweeps its tags, whatever the
        index.
-     - no test yet
+     - Not built. The warp sweeps only when the latched index changes and
+       at the first latch after a reset (``hmd_warp_frame``). No test yet
    * - S5
      - The host writes a mesh node while the pose unit reads the same word
        through the other EBR port. The read data are undefined, which can
@@ -229,14 +275,17 @@ Found while writing the specification
      - medium
      - The host write is held one clock when the other port reads the same
        word. The same holds for alert words.
-     - no test yet
+     - Built in the warp's RAM arbiter, which keeps reads off a store being
+       written and offers a lost read again. No test of the collision yet
    * - S6
      - A ``clk_warp`` reset that restarts the pose age at zero would show
        the held pose as fresh for up to 2 ms.
      - high
      - Every reset sets the age to its limit, so world layers stay masked
        until a commit.
-     - no test yet
+     - Not built. The age register resets to zero (``hmd_warp_regs``), and
+       ``make warp-test`` (reset) takes the reset as a commit of the
+       identity pose, so it passes on this
    * - S7
      - Completion counts are 8 bits and compared modulo 256. With 256
        queued fragments of up to four tiles each, 128 misses of one layer
@@ -244,7 +293,7 @@ Found while writing the specification
      - high
      - A 64-entry miss FIFO and at most 8 accepted requests keep 72 or
        fewer outstanding.
-     - no test yet
+     - no test of the bound yet
    * - S8
      - ``hmd_async_fifo`` crosses its triplicated pointers through one
        chain, and ``hmd_reset_sync`` and the SPI pin synchronizer are
@@ -252,9 +301,12 @@ Found while writing the specification
        (the replay of L3), resets a whole domain, or flips a bit of a
        register write.
      - high
-     - Three chains voted after the last flop (doc/clocks.rst). Not yet in
-       the shared cells.
-     - no test yet
+     - Partly fixed. ``hmd_reset_sync``, the pointer crossings of
+       ``hmd_async_fifo`` and the cache's counts use three voted chains.
+       The SPI pins, the latch handshake and other crossings still use one
+       (doc/clocks.rst).
+     - ``make fault``: upsets of the reset and crossing chains masked
+       (runs/fault-first-campaign.md). The single chains: no test
    * - S9
      - Changing ``spi_miso`` after the detected falling edge of
        ``spi_sck`` puts it up to 56 ns after that edge, beyond the 50 ns
@@ -262,14 +314,17 @@ Found while writing the specification
      - medium
      - ``spi_miso`` changes after the detected rising edge, valid 56 ns
        after it and 44 ns before the next (doc/interface.rst).
-     - no test yet
+     - ``make io-host-test`` and the SPI cross-check of ``make sim-units``
+       pass at 9.9 to 10 MHz. The output delay on the routed design: no
+       test yet
    * - S10
      - The pair scheme leaves 325 clocks (3.6 us) a line for stalls and
        splits, not the 9 us of the requirements.
      - medium
      - None. The cost is fixed and independent of the separation, and the
        three-line lead covers stalls.
-     - cycle-level model, not yet run at full size
+     - ``make perf``: no split, least slack of a line 31.5 us (nod) in 12
+       runs (runs/perf-full.md)
    * - S11
      - At m = 1.2 one line in five crosses two tile-row boundaries per
        layer, and that line needs 103% of a line of memory time per part
@@ -277,35 +332,39 @@ Found while writing the specification
      - medium
      - None. The next lines need 72% on average and the lead covers the
        difference.
-     - cycle-level model, not yet run at full size
+     - ``make perf``: lines reaching a whole line of one part occur in most
+       runs (p99 up to 2446 of 2481 clocks, nod) and the lead absorbs them
+       (runs/perf-full.md)
    * - S12
      - A doubled scene store (case 4) makes the budget 212 of 208 EBRs and
        needs 11-bit slot numbers, where the miss request gives 10.
      - medium
      - Move the night-mode curves and reciprocal tables to distributed RAM
-       (208 of 208) and take the slot bit from the spare bits. Decided
-       after the model.
-     - cycle-level model, not yet run at full size
+       (208 of 208) and take the slot bit from the spare bits.
+     - Decided by R4. doc/formats.rst has 11-bit slots in a (47,40) request
+       word. The EBR count is not met as built (C6)
    * - S13
      - The frame-control interface has no origin, layout or buffer-ready
        signal for a returning buffer (and no watermark as the plan had).
      - medium
      - Origin and layout travel with the latch answer, buffer ready as a
        level (doc/clocks.rst). The internal interface needs these fields.
-     - no test yet
+     - Not built. T2 moves origin and layout behind buffer ready, and the
+       frame-control interface of doc/formats.rst has neither yet
    * - S14
      - An alert window kept for a whole alert row serves four output lines,
        so an upset in it outlives its line.
      - medium
      - The windows are refilled at the start of every line.
-     - no test yet
+     - alert layer not built, no test yet
    * - S15
      - An upset in a queued fragment's completion target can make it wait
        for ever and hang its eye.
      - high
      - Fragment queue entries carry parity. A failing entry is released
        with its world samples masked.
-     - no test yet
+     - Not built. The queue entries of ``hmd_cache_layer`` carry no
+       parity. No test yet
    * - S16
      - Blend and projection registers sampled per line and per eye let the
        eyes differ for up to three lines after a write.
@@ -320,19 +379,20 @@ Found while writing the specification
      - None in the image. The data lines carry no spare bits and an I/O
        cell flop cannot be triplicated. The fabric capture registers are
        triplicated. Listed as a known issue.
-     - no test yet
+     - no test (unprotected by design)
    * - S18
      - The design needs 167 I/O, the requirements count 174 of 205.
      - low
      - None needed. Joined DQM lines and tied CKE account for the
        difference.
-     - no test yet (pin check)
+     - ``make io-pins-test`` (167 of 205 balls)
    * - S19
      - Counting a SECDED correction on every read would count one mesh
        upset on every line.
      - low
      - Scrubbed stores are counted by the scrubber once a pass.
-     - no test yet
+     - ``make warp-test`` case faults: two single mesh errors count two
+       corrections, and a double error raises ``fault``
    * - S20
      - A parity refetch in a line that is already within one miss time of
        its deadline ends in an underrun, which changes pixels.
@@ -370,7 +430,8 @@ Third review, of the revised specification
        completed. At the spare 689 clocks of a mean line per part the 631 tiles
        take about 10 lines (0.22 ms), so the return takes 32.1 ms against
        33.3 ms.
-     - no test yet
+     - Not built (no warm-up walk, no pre-read). The rule is in the
+       specification. No test yet
    * - T2
      - The origin of a returning buffer is known only at the source's
        first vertical sync, but it reaches ``clk_warp`` only in the latch
@@ -390,7 +451,7 @@ Third review, of the revised specification
        as held data behind the ready level (a new row in the crossing
        table, 9.6 ns), and the warp takes them with the ready level, not
        with the latch answer.
-     - no test yet
+     - Not built (R5). The rule is in the specification. No test yet
    * - T3
      - A parity refetch writes the slot again in both eyes' stores while
        the other eye may be reading it. Eye 0 finds a parity error in
@@ -407,7 +468,11 @@ Third review, of the revised specification
        That eye's reads wait behind the failing fragment (fragments already
        in its read pipeline are read again), so no read meets the write,
        and the other eye's copy was never wrong.
-     - no test yet
+     - Built otherwise. The refetch rewrites both stores, and a read guard
+       keeps every reader off the slot until the fill completes
+       (doc/protocol.rst). ``make cache-test`` case parity_data passes and
+       fails without the parity check. No case has the other eye reading
+       the slot during the refetch
    * - T4
      - Both eyes can allocate in one tag bank in the same clock, and a
        distributed RAM (``TRELLIS_DPR16X4``) has one write port. Eye 0
@@ -425,7 +490,11 @@ Third review, of the revised specification
        eye 0 allocates and eye 1 looks up again in the next clock, where it
        may merge. The cost comes out of the 325 spare clocks a line, and the
        model counts it.
-     - no test yet
+     - Built otherwise. One allocator per layer makes at most one
+       allocation every two clocks, where ``make perf`` models one a clock
+       per tag bank, so the cost is not measured. ``make cache-test`` cases
+       hit_during_allocation and stale_stamp_window pass and fail on their
+       mutants, and ``make model`` passes the pipeline model
    * - T5
      - The directories in distributed RAM are not in any LUT budget. One
        tag bank copy of 256 slots by 20 bits, packed alone (``synth_ecp5``
@@ -443,5 +512,132 @@ Third review, of the revised specification
        bits a slot, about 18,300 LUT sites, or 25,700 with the doubled
        store. The specification budgets the directories in LUTs and decides
        the doubled store on LUTs as well as EBRs.
-     - no test yet (synthesis utilization report once the directory is
-       written)
+     - ``make cache-ooc``: the scene cache alone takes 22,069 LUT4, 892
+       RAM slices and 108 EBRs and misses timing (``clk_warp`` 48 to 51 MHz
+       against 120, ``clk_mem`` 94 to 98 MHz against 160,
+       runs/cache-unit.md)
+
+Found since
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 6 30 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - ``SET(a, b) = (a + 8b) mod S`` puts a whole tile row into one set at
+       a roll of -7.1 degrees: 16 live scene tiles in a set, 9.7 fetches a
+       tile, 4511 underruns. Eight ways do not help.
+     - high
+     - ``SET(a, b) = a mod S`` with 4 ways (doc/formats.rst).
+     - ``make perf`` case tilt-back passes (runs/perf-set-function.md)
+   * - P2
+     - A warm-up lookup allocates a slot without a queued fragment, so by
+       the first rule of doc/formats.rst the slot is replaceable while its
+       fill is on the way, and a second tile can receive the first tile's
+       data.
+     - high
+     - A slot stays in use until its fill completes (doc/formats.rst). The
+       built cache sends every lookup through the queue.
+     - ``make perf`` models the rule. No RTL case
+   * - P3
+     - The bottom partial tile row of an input frame completes 3 of 4 tile
+       columns with the last source line, up to 210 writes a part in one
+       line.
+     - medium
+     - None. The writes have h line periods and the lead absorbs the line.
+     - ``make perf``: no overflow, least staging slack 61.7 us
+       (runs/perf-full.md)
+   * - P4
+     - The part select still sends up to 177 of a line's reads to one part
+       and 14 to the other (turn), and at +20.6 degrees of roll the 99th
+       percentile line needs 95% of a line on one part.
+     - medium
+     - None yet. The lead absorbs it in every run. Other part selects were
+       not tried.
+     - ``make perf`` (runs/perf-full.md)
+   * - P5
+     - The sweep of the doubled scene store takes 2048 clocks, not the
+       1024 clocks (11 us) of case 1.
+     - low
+     - doc/formats.rst states at most 2048 clocks (23 us). The built cache
+       clears one set of every bank and way a clock, 128 clocks.
+     - ``make cache-test`` case sweep_reused_index
+   * - M1
+     - A fill written before a ``clk_warp`` reset was counted after the
+       memory side released, so a fragment of the new epoch saw a stale
+       completion.
+     - high
+     - The epoch is checked again at the count increment.
+     - ``make model`` passes and its mutant no_epoch_check fails
+       (runs/model-protocol.md). ``make cache-test`` case stale_fill_done
+       passes and fails on its mutant
+   * - M2
+     - A stale stamp equal to a stalled fragment's own number held a set
+       busy for ever.
+     - high
+     - The allocator leaves that number out.
+     - ``make model`` (pipeline model) passes and its mutant
+       stalled_in_window fails. ``make cache-test`` case
+       stale_stamp_window passes and fails on its mutant
+   * - C5
+     - A double error in a miss request word drops the request, and the
+       fragments waiting on it hang until the next reset.
+     - high
+     - None yet.
+     - no test yet
+   * - C6
+     - The scene cache keeps its tags in 32 EBRs, which the budget puts in
+       distributed RAM. With the sensor and symbology stores the design
+       would need 240 of 208 EBRs.
+     - high
+     - None yet.
+     - ``make cache-ooc`` (runs/cache-unit.md)
+   * - C7
+     - After a ``clk_mem`` reset the cache clears its epoch and then
+       advances it, where doc/formats.rst changes it once.
+     - low
+     - None needed. The old epoch is still left behind.
+     - ``make cache-test`` case mem_reset_masked
+   * - F1
+     - ``FAULT_COUNT`` and the underrun counters are single registers. One
+       upset moves a count for the rest of the run (+512, +32768).
+     - medium
+     - None yet (doc/protection.rst, departures).
+     - ``make fault`` fails on it (runs/fault-first-campaign.md)
+   * - F2
+     - A persistent TMR disagreement is reported nowhere: ``fault`` rises
+       only after 255 clocks, it is not counted, and the FIFO pointers,
+       voted chains and reset synchronizers report none.
+     - medium
+     - None yet.
+     - ``make fault`` and ``make fault-full``: 9 of 9 held upsets fail
+   * - F3
+     - One-clock TMR corrections are not counted in ``FAULT_COUNT``.
+     - low
+     - None yet.
+     - ``make fault``
+   * - F4
+     - An upset of the serializer's ``vsync_n`` bit sends a one-clock
+       vertical sync, and a panel in sync mode loses the frame (74 lines
+       in the campaign).
+     - high
+     - None yet.
+     - ``make fault-full`` fails on it
+   * - F5
+     - Three of 11 double errors in staging were read and not reported.
+     - medium
+     - Open. The campaign cannot yet tell them from rows the tiler drops
+       unread.
+     - ``make fault``, ``make fault-full``
+   * - F6
+     - Stage valid bits, sweep state, allocator stages, the read guard and
+       the mask registers of the cache are not triplicated.
+     - high
+     - None yet.
+     - no test yet (the campaign ran before the tile cache)
