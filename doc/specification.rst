@@ -29,22 +29,23 @@ Return holding store                   1      clk_mem            4     0
 SDRAM controller and arbiter           2      clk_mem            0     0
 Buffer managers                        3      clk_mem            0     0
 Tile cache directory and miss stream   3      clk_warp, clk_mem  0     0
-Tile cache data stores                 6      clk_mem, clk_warp  96    0
+Tile cache data stores                 6      clk_mem, clk_warp  128   0
 Fragment queue                         2      clk_warp           14    0
-Pose and mesh unit                     2      clk_warp           30    32
+Pose and mesh unit                     2      clk_warp           28    32
 Pixel lane (filters and blend)         4      clk_warp           0     80
 Alert store and read port              1      clk_warp           6     0
 Line buffers and scanout               2      clk_warp, clk_pix  12    0
 Output timing and serializers          1      clk_pix            0     0
 Host SPI port and registers            1      clk_warp           0     0
 Voters, SECDED codecs, scrubbers       1      all                0     0
-Night-mode curve (later release)       2      clk_warp           2     0
-Total                                                            180   112
+Night-mode curve (later release)       2      clk_warp           0     0
+Total                                                            208   112
 =====================================  =====  =================  ====  ======
 
-The pose and mesh units hold the six meshes (24 EBRs), the reciprocal tables
-(2) and the node buffers (4). The device has 208 EBRs and 156 multipliers, so
-28 EBRs and 44 multipliers are spare. Both budgets are derived below. LUT
+The pose and mesh units hold the six meshes (24 EBRs) and the node buffers
+(4). The reciprocal tables and the night-mode curves are kept in distributed
+RAM to make room for the doubled scene store. The device has 208 EBRs and
+156 multipliers, so no EBR and 44 multipliers are spare. Both budgets are derived below. LUT
 figures come from the synthesis report and are not restated here.
 
 Normal operation
@@ -59,7 +60,8 @@ buffer once both SDRAM parts have completed its last tile write.
 At output line 770 of every frame the warp domain latches one published
 buffer per layer for both eyes, together with the blend, projection and
 ``CONTROL`` registers. A layer whose latched buffer index changed, or which
-returns after a loss, has its tags swept (1024 clocks). The tag stages then
+returns after a loss, has its tags swept (at most 2048 clocks for the
+scene). The tag stages then
 walk the footprint of output lines 0 to 3 without producing pixels, which
 fetches the first rows' tiles. Line ``y`` may start when scanout starts line
 ``y - 3``, so line 0 starts at line 803.
@@ -87,8 +89,8 @@ Input ports
 ~~~~~~~~~~~
 
 The scene receiver deserializes four data pairs with IDDR71B at
-``eclk_rx`` (227.5 MHz), finds the word alignment on the clock pair
-pattern, reduces RGB888 to RGB565 and captures into staging. The sensor
+``eclk_rx`` (227.5 MHz), finds the word alignment from data enable,
+horizontal sync and the zero bit of the data pairs, reduces RGB888 to RGB565 and captures into staging. The sensor
 (8-bit) and symbology (4-bit) ports register their data, syncs and data
 enable in their own clocks.
 
@@ -129,7 +131,7 @@ The tag stage of an eye reads the four ways of up to four tag banks of
 every stored layer in one clock, and both eyes do so in the same clock. An
 EBR gives two ports, so the tags and the slot state are kept in distributed
 RAM, one read copy per eye. Misses cross to ``clk_mem`` in one asynchronous
-FIFO per layer and part, 64 entries deep, in (39,32) SECDED words.
+FIFO per layer and part, 64 entries deep, in (47,40) SECDED words.
 Completion crosses back as an 8-bit gray count per layer and part through
 three voted synchronizer chains. The rules of merge, replacement, epochs
 and sweeps, and what the message models found, are in doc/protocol.rst.
@@ -205,8 +207,7 @@ Sizes and margins
 
 The figures below are derived from the formats, the video timing and the
 assumed SDRAM efficiency. Those that the cycle-level model (perf/) measures
-are collected in the last table, beside a short run of the model. The
-full-size measurement is still open.
+are collected in the last table with the full-size runs that measured them.
 
 SDRAM bandwidth on the worst line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,20 +285,22 @@ to the shared band. At m = 1.2, theta = 30 degrees and s = 2:
 =========  =========================  ========  ===========  ======  ========
 Layer      1 + s + h cos + w sin      one eye   both eyes    store   use
 =========  =========================  ========  ===========  ======  ========
-scene      8.46                       10.4K     20.2K        16K     126%
+scene      8.46                       10.4K     20.2K        32K     63%
 sensor     10.46                      12.9K     22.7K        32K     71%
 symbology  13.93                      17.1K     26.9K        32K     84%
 =========  =========================  ========  ===========  ======  ========
 
-The scene store is below the two-eye live set by this estimate. The model
-measures the live set with the two eyes' meshes offset. Its short
-regression run (below) already finds 21,824 scene texels live and 61
-underruns with the 1024-slot store, and none with 2048 slots. If the
-full-size run confirms it, the scene store is doubled to 2048 slots and 32K
-texels. That costs 32 EBRs (212 of 208), so the night-mode curves and the
-reciprocal tables move to distributed RAM (208 of 208, none spare), and the
-slot field of the miss request grows to 11 bits from the spare bits. Until
-then the design follows doc/formats.rst (1024 slots).
+The plan's scene store of 16K texels (1024 slots) is below the two-eye live
+set by this estimate. The model measured 1267 to 1390 live scene tiles
+(20.3K to 22.2K texels) at the envelope, and with 1024 slots it fetched the
+scene 4.3 to 5.1 times over and underran (runs/perf-scene-store.md). The
+scene store is therefore doubled to 2048 slots and 32K texels. That costs
+32 EBRs, so the night-mode curves and the reciprocal tables move to
+distributed RAM (208 of 208), and the slot field of the miss request is 11
+bits. The directories use ``WAYS = 4`` and ``SET(a, b) = a mod S``
+(doc/formats.rst), because a set function that mixes in the tile row puts a
+whole row of tiles into one set at -7.1 degrees of roll
+(runs/perf-set-function.md).
 
 A 300 degree per second turn at ``PROJ_F`` = 256 texels moves the footprint
 by 1.34 texels a millisecond, 0.028 texels a line. That adds little to the
@@ -327,6 +330,11 @@ way of each of up to four tiles per stored layer (24 bits, the tag bank
 and set follow from the tile), a completion target per layer and part (48
 bits), color, pair index, validity and parity (about 20 bits), 236 bits in
 all. At 36 bits per EBR that is 7 EBRs per eye.
+
+The model needs 32 entries, and 64 with 0.2 us of fill latency added, and a
+queue of 256 still runs clean with 2.4 us added (runs/perf-queue.md). We
+keep 256, because the entry width and not the depth sets the EBR count. Any
+miss FIFO of 16 entries or more leaves the underrun count unchanged.
 
 Line buffer depth and warp lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,9 +400,13 @@ against the 33.3 ms allowed. The writer therefore starts at once:
   with ``o > 0`` then holds the first ``h - o`` rows written and the last
   ``o`` rows written. Its first part waits in the return holding store
   until the last rows arrive, and the whole tile is written then.
-* The buffer is published when its last tile is written. The latch answer
-  carries the origin and the layout. The 192 or 96 tile rows fit the 193 or
-  97 rows that the SDRAM map gives a buffer.
+* The buffer is published when its last tile is written. The buffer
+  manager writes the origin and the layout before it raises buffer ready
+  and holds them until the buffer is freed. They cross as held data behind
+  the ready level, and the warp takes them with the ready level, not with
+  the latch answer, which may have been given before the origin was known.
+  The 192 or 96 tile rows fit the 193 or 97 rows that the SDRAM map gives a
+  buffer.
 
 The circular layout keeps two properties that a plain row offset would
 break. A 4-row window covers at most two tile rows of a column, and
@@ -404,11 +416,16 @@ doc/formats.rst a column with ``o > 0`` has 193 or 97 tile rows, and a
 window at the seam could touch three tile rows, two of them in one tag
 bank.
 
-The returning layer stays masked until its buffer is published, then is
-unmasked at the next line started, for both eyes together through the line
-table. If the buffer is still being written at the blanking latch it is
-latched as it stands and a ready level unmasks it later. The return time
-from the source's clock is:
+The returning layer stays masked until its buffer is published. If the
+buffer is still being written at the blanking latch it is latched as it
+stands and the ready level unmasks it later. Before it is unmasked, the tag
+stages walk the footprint of the next lines for that layer alone while it
+stays masked. Unmasking at once would need the footprint of both eyes in one
+line, 1262 scene tiles at m = 1.2, and end about four lines late. The layer
+is unmasked at the first line started after the walk's fills have
+completed, for both eyes together through the line table. At the 689 spare
+clocks of a mean line per part the walk takes about 10 lines. The return
+time from the source's clock is:
 
 =================================================  ========
 Step                                               Time
@@ -417,13 +434,14 @@ Scene PLL lock (assumed maximum)                   15.000 ms
 Word alignment and two good lines                  0.062 ms
 768 rows from an arbitrary row (806 line periods)  16.667 ms
 Last tiles written and published (2 lines)         0.041 ms
+Footprint walk before unmasking (10 lines)         0.207 ms
 Next line started and shown (5 lines)              0.103 ms
-Total                                              31.873 ms
+Total                                              32.080 ms
 Allowed, two source frames                         33.333 ms
 =================================================  ========
 
-The margin (1.46 ms) rests on the assumed lock time. The sensor and
-symbology ports need no lock and return in 16.9 ms.
+The margin (1.25 ms) rests on the assumed lock time. The sensor and
+symbology ports need no lock and return in 17.1 ms.
 
 The holding store keeps ``h - o`` rows of three quarters of the columns,
 384 h texels per layer: 384 words for the scene and 192 each for the sensor
@@ -454,8 +472,8 @@ Night-mode curves, two                      256 x 13              2      0
 Total                                                             180    208
 ==========================================  ====================  =====  =======
 
-With the store of doc/formats.rst that is 180 of 208. The doubled scene
-store leaves no EBR spare. The plan's figure was also 180, but made up
+The model decided the 32K scene store, so the budget is 208 of 208 with no
+EBR spare. The 16K column is kept for comparison. The plan's figure was also 180, but made up
 differently: its six directory EBRs cannot give the tag stages their
 parallel reads, and its eight SDRAM buffer EBRs are not needed because fill
 words go straight to the data stores and staging is the write buffer. The
@@ -512,56 +530,56 @@ difference is mostly the joined DQM lines and the tied CKE, and the
 remaining ball is not traced. The ball list in doc/pins.rst is the count
 that the pin check uses.
 
-Figures waiting for the cycle-level model
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures from the cycle-level model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model in perf/ measures these at full size on the steepest meshes
-during a 300 degree per second turn (``make perf``). Its run record goes in
-runs/. The full-size run has not been made. The short column is the model's
-regression (``make perf-test``: the model's turn case, output lines 360 to
-391 of one frame, 2048 scene slots), run for this document. It covers 32
-lines, so it is no substitute for the full run.
+The model in perf/ measured these at full size in ``make perf``: three
+frames of each of its six analytic cases at the envelope (minification 1.2
+over the whole display, eyes 8 source rows apart, still, rolled, turning at
+300 degrees a second and nodding) and of the steepest optics meshes, also
+with 30 degrees of roll, 12 runs at ``WAYS`` 4, ``SET`` a mod S, slots 2048
+/ 1024 / 512 and a queue of 256. The figures are the worst over the runs
+unless a case is named. Reports are build/perf/full-CASE.txt, and the run
+record is runs/perf-full.md.
 
-===================================  ==============  ==============  ==============
-Figure                               Derived here    Short run       Full size
-===================================  ==============  ==============  ==============
-Scene live set, two eyes offset      20.2K texels    21.8K texels    not yet
-                                                                     measured
-Sensor live set, two eyes offset     22.7K texels    24.4K texels    not yet
-                                                                     measured
-Symbology live set, two eyes offset  26.9K texels    28.4K texels    not yet
-                                                                     measured
-Overfetch                            1.25 (assumed)  not measured    not yet
-                                                                     measured
-Fills per distinct tile              1.0 if it fits  1.00, 1.00,     not yet
-                                                     1.12            measured
-SDRAM efficiency                     70% (assumed)   not measured    not yet
-                                                                     measured
-Memory time per part, mean line      1792 clocks     1289 and 1265   not yet
-                                                                     measured
-Memory time per part, worst line     2560 clocks     2482 of 2481    not yet
-                                                                     measured
-Fill latency, mean                   0.3 to 1.6 us   3.85 us         not yet
-                                                                     measured
-Fragment queue occupancy, maximum    256 or less     44              not yet
-                                                                     measured
-Split fragments per line             0 at m below 2  0               not yet
-                                                                     measured
-Underrun count                       0 required      0 (61 with      not yet
-                                                     1024 slots)     measured
-===================================  ==============  ==============  ==============
+===================================  ==============  ===================================  ==========================
+Figure                               Derived here    Full size                            Run
+===================================  ==============  ===================================  ==========================
+Scene live set, two eyes offset      20.2K texels    22.2K texels, 1388 tiles (turn)      runs/perf-full.md
+Sensor live set, two eyes offset     22.7K texels    24.7K texels, 772 tiles (turn)       runs/perf-full.md
+Symbology live set, two eyes offset  26.9K texels    28.8K texels, 450 tiles (turn)       runs/perf-full.md
+Fills per distinct tile              1.0 if it fits  1.000 to 1.004 (nod)                 runs/perf-full.md
+Reads per part, mean line            100.8 tiles     45.7 tiles (turn)                    ``full-turn.txt``
+SDRAM clocks per tile moved          11.43 (70%)     11.4 to 12.8 (63% to 70%)            ``full-CASE.txt``
+Memory time per part, mean line      1792 clocks     1036 to 1331 clocks                  runs/perf-full.md
+Memory time per part, worst line     2560 clocks     2482 of 2481 (nod), p99 2446         runs/perf-full.md
+Fill latency, mean                   0.3 to 1.6 us   0.24 to 0.64 us, longest 14.6 us     runs/perf-full.md
+Fragment queue occupancy, maximum    256 or less     256 (level, turn, nod, eye 1)        runs/perf-full.md
+Split fragments per line             0 at m below 2  0                                    runs/perf-full.md
+Least slack of a line                none derived    31.5 us (nod)                        runs/perf-full.md
+Underrun count                       0 required      0 in 12 runs                         runs/perf-full.md
+===================================  ==============  ===================================  ==========================
+
+The clocks per tile are the mean busy clocks of a part over the tiles it
+moved, at the model's assumed part timing. The mean reads are less than
+half the derived figure, which takes A = 1.44 and 1.25 overfetch on every
+line. The difference has not been traced, so the derived figure stays the
+budget. The worst lines
+fill a whole line of one part: the top edge of the source entering the
+footprint, the line after a pose step during fast motion, the bottom
+partial tile row of an input frame (up to 210 writes a part) and rows at
+slopes where the part select sends most new tiles to one part (177 against
+14 reads in one line of the turn). The three-line lead absorbed all of them.
+``make perf-test`` runs 32 lines of the turn and must reject a 1024-slot
+scene store, which underruns 63 times there (runs/perf-test.md).
 
 The SDRAM port's unit test (tb/unit/mem/tb_sdram_port.sv, phase 2) moves
-2880 bursts in 29,186 clocks of its mixed traffic, 78% of the data bus,
-against the 70% assumed here. Its traffic is not the design's, so the
-assumption stands until the full run.
+2880 bursts in 29,186 clocks of its mixed traffic, 78% of the data bus.
 
-The short run's worst line fills a whole line of memory time, and its fill
-latency is above the estimate here, so the full run has to show that the
-lead absorbs them over a whole frame and on every mesh.
-
-The associativity, the set function and the scene store size are fixed from
-these figures.
+Not measured: a mesh with minification 1.2 on the axis and the optics'
+curvature together, rolls beyond 35 degrees in a turn, and what
+doc/performance.rst lists as left out of the model (upsets, resets, the
+return of a layer, command bus conflicts).
 
 Resets
 ------
@@ -626,6 +644,45 @@ rises. An input port counts its first good line from
 the first full line it sees. The first miss request after a ``clk_mem`` or
 ``clk_warp`` release carries the new epoch.
 
+Not built yet
+-------------
+
+The image as built carries the scene and the panels. These parts of this
+specification are not built, or are built otherwise:
+
+==========================================  =========================================================
+Part                                        State
+==========================================  =========================================================
+Sensor and symbology ports, writers and     not built, their layers are masked
+caches
+Alert layer and its read port               not built, so lines whose only content is alerts are
+                                            black
+Night-mode curve                            not built (later release)
+Returning buffer (circular layout, origin,  not built. The writer starts at the first vertical sync
+holding store, origin behind buffer ready)  after lock, so a scene returns in up to 15 + 16.7 + 16.6
+                                            + 16.7 = 64.9 ms against 33.3 ms
+Footprint walk before unmasking a           not built
+returning layer
+Tag-only warm-up                            not built. Line 0 starts 6 lines before its active
+                                            period and its emission delay is counted in its pose
+                                            mask, which masks a line when age + (lines ahead + 1) x
+                                            1861 + 256 clocks reaches 180,000
+Latch line                                  line 796, not 770
+Sweep after a loss                          the warp sweeps only when the index changes and after a
+                                            reset
+Pose age at reset                           reset to zero, not to its limit
+Fragment queue parity                       not built
+Allocator                                   one per layer, at most one allocation every two clocks,
+                                            not one per tag bank
+Parity refetch                              rewrites both stores behind a read guard, not the
+                                            failing eye's store alone
+Directories                                 the scene tags are in 32 EBRs, not in distributed RAM,
+                                            and the reciprocal tables are in 2 EBRs
+==========================================  =========================================================
+
+The review findings behind each of these are in doc/design_review.rst, and
+the protection departures in doc/protection.rst.
+
 Contradictions kept
 -------------------
 
@@ -642,4 +699,4 @@ arithmetic:
 * The requirements' 9 us a line for misses becomes 3.6 us with the pair
   scheme (warp time above).
 * The requirements' unit table gives 130 EBRs and 108 multipliers. The
-  derived budgets are 180 and 112.
+  derived budgets are 208 and 112.
