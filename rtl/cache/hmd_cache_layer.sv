@@ -104,39 +104,53 @@ module hmd_cache_layer #(
 
   // TILES UNDER A WINDOW
   // At most two tile columns and two rows in each, one tile per tag bank (i mod 2, j mod 2).
+  // The row tests use the window's low bits and sums taken in parallel, so no comparison waits
+  // on another sum.
   function automatic logic [3:0][$bits(tile_t)-1:0] tiles_of(input window_t w, input logic [9:0] lines);
     tile_t [3:0] t;
-    logic signed [13:0] x0, col, ic0, ic, top, ya, row, first, last, row_lo, row_hi, lim;
-    logic [1:0] bank;
-    t = '0;
-    lim = {4'b0, lines};
-    x0  = 14'(signed'(w.x));
-    ic0 = x0 >>> WB;
+    tile_t cand;
+    logic signed [13:0] x0, top, room, row;
+    logic signed [13:0] ic [2];
+    logic signed [13:0] ya [2];
+    logic signed [13:0] yb [2];
+    logic [1:0] col_ok, second_row, top_ok;
+    logic [1:0][1:0] row_ok;
+    logic [2:0] n0;
+    logic [HB-1:0] ya_low;
+    t     = '0;
+    x0    = 14'(signed'(w.x));
+    top   = 14'(signed'(w.y));
+    room  = 14'({4'b0, lines}) - 14'sd1 - top;      // rows of the source from the window's top on
+    ic[0] = x0 >>> WB;
+    ic[1] = (x0 + 14'sd3) >>> WB;
+    col_ok[0] = w.en && ic[0] >= 0 && ic[0] < 14'(COLS);
+    col_ok[1] = w.en && int'(x0[WB-1:0]) > TILE_W - 4 && ic[1] >= 0 && ic[1] < 14'(COLS);
     for (int k = 0; k < 2; k++) begin
-      col = (x0 + 14'(k * 3)) >>> WB;
-      ic  = col;
-      if (w.en && (k == 0 || ic != ic0) && ic >= 0 && ic < 14'(COLS)) begin
-        top = 14'(signed'(w.y));
-        ya  = top + 14'((int'(ic) % 4) * (TILE_H / 4));
-        for (int m = 0; m < 2; m++) begin
-          row    = (ya + 14'(m * 3)) >>> HB;
-          first  = (row <<< HB) - 14'((int'(ic) % 4) * (TILE_H / 4));
-          last   = first + 14'(TILE_H - 1);
-          row_lo = first > top ? first : top;
-          row_hi = last < top + 14'sd3 ? last : top + 14'sd3;
-          if (row_lo < 0) row_lo = 0;
-          if (row_hi > lim - 14'sd1) row_hi = lim - 14'sd1;
-          if ((m == 0 || row != ((ya >>> HB))) && row_lo <= row_hi && row >= 0) begin
-            bank = {row[0], ic[0]};
-            t[bank].used = 1'b1;
-            t[bank].i    = 8'(ic);
-            t[bank].j    = 8'(row);
-            t[bank].set  = SET_W'(32'(ic[8:1]) + SET_MULT * 32'(row[8:1]));
-            t[bank].part = ic[0] ^ ic[2] ^ row[0];
-          end
-        end
-      end
+      // Rows of tile column i start (i mod 4) * TILE_H/4 lower.
+      ya[k]  = top + 14'(int'(ic[k][1:0]) * (TILE_H / 4));
+      yb[k]  = top + 14'(int'(ic[k][1:0]) * (TILE_H / 4) + TILE_H);
+      ya_low = HB'(top) + HB'(int'(ic[k][1:0]) * (TILE_H / 4));
+      second_row[k] = int'(ya_low) > TILE_H - 4;
+      n0 = second_row[k] ? 3'(TILE_H - int'(ya_low)) : 3'd4;     // window rows in the first tile row
+      // top + n0 - 1 >= 0, and top + 3 >= 0 for the second row
+      top_ok[0] = !top[13] || (&top[12:2] && 3'(top[1:0]) + n0 >= 3'd5);
+      top_ok[1] = !top[13] || (&top[12:2] && top[1:0] != 2'd0);
+      row_ok[k][0] = lines != '0 && top_ok[0] && !room[13] && !ya[k][13];
+      row_ok[k][1] = lines != '0 && second_row[k] && top_ok[1] && !room[13]
+                     && (|room[12:3] || room[2:0] >= n0) && !yb[k][13];
     end
+    for (int k = 0; k < 2; k++)
+      for (int m = 0; m < 2; m++) begin
+        row = m == 0 ? ya[k] >>> HB : yb[k] >>> HB;
+        cand.used = 1'b1;
+        cand.i    = 8'(ic[k]);
+        cand.j    = 8'(row);
+        cand.set  = SET_W'(32'(ic[k][8:1]) + SET_MULT * 32'(row[8:1]));
+        cand.part = ic[k][0] ^ ic[k][2] ^ row[0];
+        // Candidates never share a tag bank, so each bank takes an OR of the selected ones.
+        for (int b = 0; b < 4; b++)
+          if (col_ok[k] && row_ok[k][m] && 2'(b) == {row[0], ic[k][0]}) t[b] = t[b] | cand;
+      end
     return t;
   endfunction
 
