@@ -123,6 +123,8 @@ and ``d`` in the memory system (a register stage in the tiler and port state), w
 reset chains placed nearer their voters. We have not tried either.
 
 At f641a04 the top level has no warp unit, so ``clk_warp`` holds only the host registers.
+At 0a6103d, which has it, the design fills 81% of the LUT sites and did not route within
+an hour, with or without regions, so those figures are still to come.
 The warp unit alone (out of context, seed 1) misses 90 MHz with or without regions on
 its pose arithmetic, which holds no copy. Its latest copy input moves from 10.51 to
 11.30 ns with regions, in the frame control state, so 4 of its 2301 copy inputs miss

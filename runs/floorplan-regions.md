@@ -124,6 +124,26 @@ fault and scrub state (10.51 ns) without them. Later commits (5599eb9) register 
 frame control's line start decisions and were not measured. Out of context the clock is
 not promoted to a global net.
 
+## Later commit with the warp unit in the top (0a6103d)
+
+The warp unit entered the top level after f641a04 (c95a8bb), with `hmd_interim_cache` in
+place of the tile cache. We synthesized 0a6103d the same way (19 minutes, 59,430 LUT4,
+58,010 flops, 48 MULT18X18D, 86 DP16KD, 2,221 bits in `hmd_tmr_reg` and 2,347 flops a
+copy in all) and tried two seeds without regions and one with them.
+
+* nextpnr stops before placement with "Timing analysis failed due to combinational
+  loops". It finds 32 loops, all through `cache.g_eye[*].u_eye.read_ok` in
+  `rtl/top/hmd_interim_cache_eye.sv`. The runs below use `--ignore-loops`, so those
+  paths are not timed.
+* The design fills 68,563 of 83,640 LUT sites (81%) and 57,780 flop sites (69%).
+* After placement nextpnr estimates `clk_warp` at 23.1 and 25.4 MHz and `clk_mem` at 48.7
+  and 51.9 MHz without regions (seeds 2 and 1), and 24.3 and 54.4 MHz with them (seed 1,
+  255 copies moved back before routing). These are placement estimates, far below every
+  target with or without regions.
+* Routing 330,000 arcs had not converged after about an hour: 228,000 arcs were left
+  without regions and 218,000 with them after 3,680 and 3,490 s of routing. We stopped
+  the runs, so this commit has no routed figures and no region check.
+
 ## Self-test of the check
 
 The block `tests/cases/regions/tmr_block.sv` (one 8-bit `hmd_tmr_reg`, one 4-bit
@@ -142,7 +162,7 @@ About 26 s in all, mostly nextpnr loading the device.
 ## Not checked
 
 * The warp unit is not in the top level at f641a04, so the full-design `clk_warp` figures
-  cover the host only.
+  cover the host only. At 0a6103d, which has it, no run was routed.
 * Seeds 2 and 3 were not run for the layout trials or out of context.
 * `--threads 1` was not compared with the flow's default thread count.
 * The escape of copies from their regions was traced to the annealer by reading its
