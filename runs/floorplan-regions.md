@@ -17,9 +17,10 @@ reset chain flops in `hmd_reset_sync`.
     python3 scripts/check_timing.py OUT/report.json flow/clocks.csv OUT/pnr.log
     python3 /work/main/scripts/check_regions.py RUN/synth/hmd_top.json OUT/routed.json [--timing OUT/report.json]
 
-`--threads 1` keeps each run on one core; three runs went side by side. Seed 1 without
-regions was run twice (once with `--detailed-timing-report`) and gave the same clocks.
-The region script is the one of commit 2cd716a (10-column middle band).
+`--threads 1` keeps each run on one core, and three runs went side by side. Seed 1 was
+run twice with and twice without regions (once with `--detailed-timing-report`), and
+each pair gave the same clocks. The region script is that of commit 2cd716a (10-column
+middle band). check_timing.py fails every run on `clk_mem`.
 
 ## Result
 
