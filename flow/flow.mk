@@ -32,14 +32,20 @@ pack: synth
 	$(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --pack-only -l $(SYN)/pack.log -q
 	$(PYTHON) scripts/check_pins.py $(LPF)
 
+# The three copies of every triplicated flop go to three column bands (doc/floorplan.rst).
+REGIONS  ?= 1
+REGION_OPTS := $(if $(filter 1,$(REGIONS)),--pre-place flow/regions.py --pre-route flow/regions.py)
+
 pnr: synth
 	@mkdir -p $(PNR)/seed$(SEED)
-	$(STAGE) $(PNR)/seed$(SEED)/pnr $(SYN)/$(TOP).json $(LPF) flow/flow.mk -- \
-	  $(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
+	$(STAGE) $(PNR)/seed$(SEED)/pnr $(SYN)/$(TOP).json $(LPF) flow/flow.mk flow/regions.py -- \
+	  $(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) $(REGION_OPTS) \
 	  --report $(PNR)/seed$(SEED)/report.json --write $(PNR)/seed$(SEED)/routed.json \
 	  --textcfg $(PNR)/seed$(SEED)/$(TOP).config -l $(PNR)/seed$(SEED)/pnr.log -q \
 	  || true
-	$(PYTHON) scripts/check_timing.py $(PNR)/seed$(SEED)/report.json flow/clocks.csv $(PNR)/seed$(SEED)/pnr.log
+	$(if $(filter 1,$(REGIONS)),$(PYTHON) scripts/check_regions.py $(SYN)/$(TOP).json $(PNR)/seed$(SEED)/routed.json; status=$$?;) \
+	$(PYTHON) scripts/check_timing.py $(PNR)/seed$(SEED)/report.json flow/clocks.csv $(PNR)/seed$(SEED)/pnr.log \
+	  && exit $${status:-0}
 
 bit: pnr
 	ecppack --compress $(PNR)/seed$(SEED)/$(TOP).config $(PNR)/seed$(SEED)/$(TOP).bit
@@ -73,3 +79,20 @@ flow-selftest:
 	$(PYTHON) scripts/check_tmr.py $(BUILD)/flow-selftest/kept.json
 	printf '%%Error: bad\n' > $(BUILD)/flow-selftest/lint.log; echo 1 > $(BUILD)/flow-selftest/lint.rc
 	! $(PYTHON) scripts/check_lint.py $(BUILD)/flow-selftest/lint.log $(BUILD)/flow-selftest/lint.rc
+	TMPDIR=/tmp yosys -q -p "read_slang rtl/common/hmd_reset_sync.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2_tmr.sv tests/cases/regions/tmr_block.sv --top tmr_block; synth_ecp5 -nowidelut -top tmr_block -json $(BUILD)/flow-selftest/block.json"
+	$(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \
+	  --pre-place flow/regions.py --pre-route tests/cases/regions/displace.py \
+	  --write $(BUILD)/flow-selftest/block_regions.json -l $(BUILD)/flow-selftest/block_regions.log -q \
+	  > $(BUILD)/flow-selftest/block_regions.out
+	grep -q "regions: 1 copies moved back" $(BUILD)/flow-selftest/block_regions.out
+	$(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json
+	$(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \
+	  --pre-place tests/cases/regions/one_region.py \
+	  --write $(BUILD)/flow-selftest/block_one.json -l $(BUILD)/flow-selftest/block_one.log -q
+	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_one.json \
+	  > $(BUILD)/flow-selftest/block_one.txt
+	grep -q "(copy b) at .* lies outside tmr_b" $(BUILD)/flow-selftest/block_one.txt
+	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json \
+	  tests/cases/regions/touching.py > $(BUILD)/flow-selftest/block_touching.txt
+	grep -q "tmr_a and tmr_b are 0 tiles apart" $(BUILD)/flow-selftest/block_touching.txt
+	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/missing.json
