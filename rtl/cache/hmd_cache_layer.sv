@@ -191,8 +191,9 @@ module hmd_cache_layer #(
   assign soft_rst = mem_rst_warp && !rst_warp;
 
   // CROSSINGS
-  logic [1:0][CODE_W-1:0] req_wcode, req_rcode;
-  logic [1:0]             req_push, req_wready, req_rvalid, req_rready;
+  logic [1:0][CODE_W-1:0] req_rcode;
+  logic [1:0]             req_push, req_wready, req_rvalid, req_rready, hold_valid;
+  logic [1:0][CODE_W-1:0] hold_code;
   logic [1:0][7:0]        count_gray, count_gray_warp;
   logic [1:0]             epoch_gray, epoch_gray_warp;
   logic [15:0]            bank_we;
@@ -201,7 +202,7 @@ module hmd_cache_layer #(
 
   for (genvar p = 0; p < 2; p++) begin : g_req
     hmd_async_fifo #(.W(CODE_W), .DEPTH_LOG2(4)) u_fifo (
-      .wclk(clk_warp), .wrst(dir_rst), .w_valid(req_push[p]), .w_ready(req_wready[p]), .w_data(req_wcode[p]),
+      .wclk(clk_warp), .wrst(dir_rst), .w_valid(hold_valid[p]), .w_ready(req_wready[p]), .w_data(hold_code[p]),
       .rclk(clk_mem), .rrst(mem_side_rst), .r_valid(req_rvalid[p]), .r_ready(req_rready[p]),
       .r_data(req_rcode[p])
     );
@@ -222,15 +223,20 @@ module hmd_cache_layer #(
   );
 
   // COMPLETION VIEW AND EPOCH (clk_warp)
-  logic [1:0][7:0] completed, issued, issued_next;
+  logic [1:0][7:0] completed, completed_now, issued, issued_next;
   logic [1:0]      epoch_warp, epoch_now;
   logic [15:0]     mismatch;
 
   always_comb
     for (int p = 0; p < 2; p++) begin
-      completed[p][7] = count_gray_warp[p][7];
-      for (int b = 6; b >= 0; b--) completed[p][b] = completed[p][b+1] ^ count_gray_warp[p][b];
+      completed_now[p][7] = count_gray_warp[p][7];
+      for (int b = 6; b >= 0; b--) completed_now[p][b] = completed_now[p][b+1] ^ count_gray_warp[p][b];
     end
+
+  // The count is decoded into a register of its own. A view one clock older only delays a release.
+  hmd_tmr_reg #(.W(16)) u_completed (
+    .clk(clk_warp), .rst(1'b0), .en(1'b1), .d(completed_now), .q(completed), .mismatch(mismatch[11])
+  );
   assign epoch_now = {epoch_gray_warp[1], epoch_gray_warp[1] ^ epoch_gray_warp[0]};
 
   // Taken while the directory is in reset, so it holds the epoch the mem side entered at its release.
@@ -413,14 +419,37 @@ module hmd_cache_layer #(
       end
   end
 
-  logic wrap_ok;
-  always_comb begin
-    wrap_ok = 8'(issued[wr_tile.part] + 8'd1 - completed[wr_tile.part]) < 8'd128;
-    for (int e = 0; e < 2; e++)
-      if (8'(issued[wr_tile.part] + 8'd1 - floor_need[e][wr_tile.part]) >= 8'd128) wrap_ok = 1'b0;
-  end
+  // WRAP LIMIT
+  // Judged a clock ahead for the issued count as it is and for one more, then chosen by whether the
+  // part took a request in that clock. The completion count and the floors seen are a clock old,
+  // which only holds a request back.
+  logic [1:0]      pushed, room_out, room_floor;
+  logic [1:0][1:0] ahead_out, ahead_floor;       // [part][requests taken meanwhile]
+  logic [9:0]      ahead_next;
+  logic            wrap_ok;
 
-  assign grant       = !dir_rst && wr_valid && wrap_ok && req_wready[wr_tile.part];
+  always_comb
+    for (int p = 0; p < 2; p++)
+      for (int n = 0; n < 2; n++) begin
+        ahead_next[4*p + n]     = 8'(issued[p] + 8'(n + 1) - completed[p]) < 8'd128;
+        ahead_next[4*p + 2 + n] = 8'(issued[p] + 8'(n + 1) - floor_need[0][p]) < 8'd128
+                                  && 8'(issued[p] + 8'(n + 1) - floor_need[1][p]) < 8'd128;
+      end
+  assign ahead_next[9:8] = req_push;
+
+  hmd_tmr_reg #(.W(10)) u_ahead (
+    .clk(clk_warp), .rst(dir_rst), .en(1'b1), .d(ahead_next),
+    .q({pushed, ahead_floor[1], ahead_out[1], ahead_floor[0], ahead_out[0]}), .mismatch(mismatch[12])
+  );
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      room_out[p]   = ahead_out[p][pushed[p]];
+      room_floor[p] = ahead_floor[p][pushed[p]];
+    end
+
+  assign wrap_ok = room_out[wr_tile.part] && room_floor[wr_tile.part];
+  assign grant   = !dir_rst && wr_valid && wrap_ok && !hold_valid[wr_tile.part];
   assign vic_go      = vic_valid && victim_free && !wr_valid;
   assign rd_stamp_go = rd_stamp_valid && !vic_valid;
   assign sel_go      = sel_valid && !rd_stamp_valid;
@@ -470,9 +499,8 @@ module hmd_cache_layer #(
   assign refetch_req_any = |refetch_req;
   assign refetch_eye     = refetch_req[0] ? 1'b0 : 1'b1;
   assign refetch_go      = !dir_rst && refetch_req_any && !guard_active && !wr_valid
-                           && req_wready[refetch_tile[refetch_eye].part]
-                           && 8'(issued[refetch_tile[refetch_eye].part] + 8'd1
-                                 - completed[refetch_tile[refetch_eye].part]) < 8'd128;
+                           && !hold_valid[refetch_tile[refetch_eye].part]
+                           && room_out[refetch_tile[refetch_eye].part];
 
   // REQUEST WORDS
   logic [39:0] req_word;
@@ -499,9 +527,19 @@ module hmd_cache_layer #(
   always_comb
     for (int p = 0; p < 2; p++) begin
       req_push[p]    = (grant || refetch_go) && req_part == 1'(p);
-      req_wcode[p]   = req_code;
       issued_next[p] = issued[p] + 8'(req_push[p]);
     end
+
+  // A request waits in a register of its part for the FIFO, so the FIFO's ready flag stays off the
+  // grant. The allocator finishes at most one miss every two clocks, so the wait costs nothing.
+  hmd_tmr_reg #(.W(2)) u_hold (
+    .clk(clk_warp), .rst(dir_rst), .en(1'b1), .d(req_push | (hold_valid & ~req_wready)), .q(hold_valid),
+    .mismatch(mismatch[13])
+  );
+
+  always_ff @(posedge clk_warp)
+    for (int p = 0; p < 2; p++)
+      if (req_push[p]) hold_code[p] <= req_code;
 
   // TAG WRITES
   always_comb begin
@@ -517,7 +555,7 @@ module hmd_cache_layer #(
       tag_wdata[TAG_W-2 -: 2]    = buffer;
       tag_wdata[TAG_W-4 -: 7]    = wr_tile.i[7:1];
       tag_wdata[TAG_W-11 -: 7]   = wr_tile.j[7:1];
-      tag_wdata[8:1]             = issued_next[wr_tile.part];
+      tag_wdata[8:1]             = issued[wr_tile.part] + 8'd1;
       tag_wdata[0]               = ^tag_wdata[TAG_W-1:1];
     end
   end
@@ -876,7 +914,7 @@ module hmd_cache_layer #(
   end
 
   // FAULTS
-  assign mismatch[15:11] = '0;
+  assign mismatch[15:14] = '0;
   always_ff @(posedge clk_warp) begin
     parity_error      <= g_eye[0].rd_bad || g_eye[1].rd_bad;
     tmr_mismatch_warp <= |mismatch;
