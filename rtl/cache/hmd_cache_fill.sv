@@ -104,7 +104,7 @@ module hmd_cache_fill #(
   logic  [1:0]      head_valid, head_take, count_inc;
   logic  [1:0][7:0] count;
   logic  [1:0]      corrected, uncorrectable;
-  logic  [1:0][3:0] part_mismatch;
+  logic  [1:0][4:0] part_mismatch;
 
   for (genvar p = 0; p < 2; p++) begin : g_part
 
@@ -191,8 +191,22 @@ module hmd_cache_fill #(
         fills[wptr[FILL_LOG2-1:0]] <= '{slot: fill_slot[p], word: fill_word[p],
                                          data: with_parity(fill_data[p]), last: fill_last[p]};
 
-    assign head[p]       = fills[rptr[FILL_LOG2-1:0]];
-    assign head_valid[p] = used != '0;
+    // The oldest word is read into a register before its bank targets are worked out.
+    fill_t next_word;
+    logic  next_valid;
+
+    assign head_take[p] = !rst && used != '0 && (!next_valid || stage_load[p]);
+
+    always_ff @(posedge clk_mem)
+      if (head_take[p]) next_word <= fills[rptr[FILL_LOG2-1:0]];
+
+    hmd_tmr_reg #(.W(1)) u_next_valid (
+      .clk(clk_mem), .rst, .en(1'b1), .d(head_take[p] || (next_valid && !stage_load[p])), .q(next_valid),
+      .mismatch(part_mismatch[p][4])
+    );
+
+    assign head[p]       = next_word;
+    assign head_valid[p] = next_valid;
 
     // COMPLETION COUNT
     // Counted in the clock after the last word reaches the banks.
@@ -246,7 +260,6 @@ module hmd_cache_fill #(
   always_comb
     for (int p = 0; p < 2; p++) begin
       stage_load[p] = head_valid[p] && (!staged_valid[p] || write[p]);
-      head_take[p]  = stage_load[p];
     end
 
   always_ff @(posedge clk_mem) begin

@@ -66,5 +66,5 @@ cache-ooc: $(CACHE_RTL)
 	  tee -q -o $(CACHE_OUT)/ooc/stat.txt stat"
 	$(foreach s,$(CACHE_SEEDS),(nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
 	  --json $(CACHE_OUT)/ooc/hmd_tile_cache.json --pre-pack tb/unit/cache/cache_clocks.py --placer static \
-	  --seed $(s) --report $(CACHE_OUT)/ooc/report$(s).json -l $(CACHE_OUT)/ooc/pnr$(s).log -q; true) &) wait
+	  --seed $(s) --report $(CACHE_OUT)/ooc/report$(s).json --detailed-timing-report -l $(CACHE_OUT)/ooc/pnr$(s).log -q; true) &) wait
 	$(PYTHON) tb/unit/cache/check_fmax.py $(foreach s,$(CACHE_SEEDS),$(CACHE_OUT)/ooc/pnr$(s).log)
