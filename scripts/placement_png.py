@@ -43,7 +43,11 @@ def main():
             cells.append((int(m.group(1)), int(m.group(2)), unit_of(name)))
     if not cells:
         sys.exit("placement: no placed cells")
-    units = sorted({u for _, _, u in cells if u})
+    counts = {}
+    for _, _, u in cells:
+        counts[u] = counts.get(u, 0) + 1
+    # Units with few cells share the grey of the top-level glue, so the palette stays readable.
+    units = sorted((u for u in counts if u and counts[u] >= 200), key=lambda u: -counts[u])
     colors = {u: PALETTE[i % len(PALETTE)] for i, u in enumerate(units)}
     width = (max(x for x, _, _ in cells) + 1) * SCALE
     height = (max(y for _, y, _ in cells) + 1) * SCALE
@@ -54,7 +58,8 @@ def main():
                 pixels[y * SCALE + dy][x * SCALE + dx] = colors.get(u, OTHER)
     write_png(out, width, height, pixels)
     for u in units:
-        print(f"placement: {u} rgb{colors[u]}")
+        print(f"placement: {u} rgb{colors[u]} {counts[u]} cells")
+    print(f"placement: other units and top-level logic rgb{OTHER}")
 
 
 main()
