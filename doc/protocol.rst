@@ -57,7 +57,10 @@ A fragment of an eye passes four stages:
    on a pending slot then takes a dependency on the part.
 #. Queue and output. The head of the queue waits until the completion count
    of every part it depends on has reached its need, then reads the 16 banks.
-   It counts as consumed when ``win_valid`` and ``win_ready`` are both high.
+   The texels move to the output register before their parity is known, and
+   the parity is checked as they are loaded. ``win_valid`` stays low while
+   the output holds a fragment with a bad texel. A fragment counts as
+   consumed when ``win_valid`` and ``win_ready`` are both high.
 
 A slot is in use by an eye while its stamp lies in ``(consumed, issued]`` of
 that eye. A stamp that fell out of the window long ago can come back into it
@@ -80,7 +83,11 @@ Decided rules
   stored need of either eye's queue head by 128 or more. Needs are stored in
   queue order and never decrease, so every queued need then lies within half
   the 8-bit range of the completion count, and the head check
-  ``(completed - need) mod 256 < 128`` never wraps.
+  ``(completed - need) mod 256 < 128`` never wraps. The limit is judged from
+  registers a clock ahead, for the issued count as it is and for one more
+  request, and the case that happened is taken. The directory decodes the
+  completion count into a voted register, so every check sees it one clock
+  after the synchronizer, which can only delay a request or a release.
 * L1 stall. L1 holds while either eye's L2 holds an open miss in a set that
   L1 reads. Without it a tag read between the victim choice and the tag
   write hits the way being replaced. The same rule keeps hit stamps out of a
@@ -110,16 +117,21 @@ Decided rules
   index and after each reset.
 * Requests. A request word carries the eyes field of doc/formats.rst set to
   both eyes, for a refetch too. The read guard below makes the rewrite of the
-  other eye's store safe.
+  other eye's store safe. A request waits one clock in a register of its
+  part before it enters the FIFO, and the part takes no new request while
+  that register is full. Issued counts the request at the grant.
 * Parity. A tag with bad parity never hits, so the tile is allocated again in
   another way, and the bad way is replaced once neither eye uses it. A stamp
   with bad parity makes its slot count as in use until that eye has nothing
-  queued. A texel with bad parity at the read stage is refetched in place and
-  the read is replayed. The allocator sends the request for the same slot and
-  tile and sets a read guard (slot, part, miss number). The tag is left as it
-  is. Until the count of that part reaches the guard's number,
+  queued. A texel with bad parity at the output register is refetched in
+  place and the read is replayed. The allocator sends the request for the
+  same slot and tile and sets a read guard (slot, part, miss number). The tag
+  is left as it is. Until the count of that part reaches the guard's number,
   no eye issues a read that touches the slot. The failing fragment keeps its
-  place and reads again after the fill. Only one refetch is open at a time. A
+  place in the output register and reads again after the fill. No fragment
+  of that eye leaves the queue meanwhile. The replayed read takes the data of
+  the fragment behind it in the read stage, which reads again in the next
+  clock that no guard is set. Only one refetch is open at a time. A
   queued fragment of the other eye would otherwise read the slot while the
   fill rewrites it, so the guard is what keeps a rewrite of a slot in use safe.
   Going back through L1 with a new way instead can deadlock, because the head

@@ -787,23 +787,29 @@ module hmd_cache_layer #(
       else if (wptr == rptr) floor_need[e] <= issued;
 
     // READ STAGE
-    entry_t rd_entry;
-    logic   rd_data, rd_go, rd_bad, rd_reread, rd_masked;
-    logic [15:0] rd_inside;
+    // A read moves on to the output before its parity is known. A fragment found bad there is
+    // held, its tile fetched again, and its banks read again once the guard clears, which also
+    // takes the read port from the fragment behind it, so that one reads again after it.
+    entry_t rd_entry, out_entry;
+    logic   rd_data, rd_go, rd_reread, rd_masked;
+    logic   out_bad, out_wait, out_reread, out_fill, out_masked, bad_load;
+    logic [15:0] rd_inside, out_inside, src_inside;
     logic [15:0] bad_bank, bad_bank_q;
     logic        bad_seen;
+    window_t     src_win;
 
-    assign head_go = head_valid && (head_masked || (deps_met && !guarded && !dir_rst))
-                     && (!rd_valid || rd_go);
+    assign out_wait = out_valid && out_bad;
+    assign head_go  = head_valid && (head_masked || (deps_met && !guarded && !dir_rst))
+                      && (!rd_valid || rd_go) && !out_wait;
 
-    // Reads are issued for the head, or again for the read stage after its refetch.
+    // Reads are issued for the head, or again for a held output and then for the read stage.
     logic [15:0][BANK_AW:0] reads;
-    logic rd_guard_clear;
-    assign rd_guard_clear = rd_valid && !rd_data && !bad_seen && !refetch_req[e] && !guard_active;
-    assign rd_reread      = rd_guard_clear;
-    assign reads          = reads_of(rd_reread ? rd_entry.win : head_entry.win,
-                                     rd_reread ? rd_entry.slot : head_entry.slot, source_lines);
-    assign store_re[e]    = head_go || rd_reread;
+    assign out_reread  = out_wait && !out_fill && !bad_seen && !refetch_req[e] && !guard_active;
+    assign rd_reread   = rd_valid && !rd_data && !out_wait && !guard_active;
+    assign reads       = reads_of(out_reread ? out_entry.win : rd_reread ? rd_entry.win : head_entry.win,
+                                  out_reread ? out_entry.slot : rd_reread ? rd_entry.slot : head_entry.slot,
+                                  source_lines);
+    assign store_re[e] = head_go || rd_reread || out_reread;
     always_comb
       for (int b = 0; b < 16; b++) store_raddr[e][b] = reads[b][BANK_AW-1:0];
 
@@ -814,7 +820,7 @@ module hmd_cache_layer #(
         for (int b = 0; b < 16; b++) rd_inside[b] <= reads[b][BANK_AW];
       end
       if (head_go || rd_reread) rd_data <= 1'b1;
-      else if (rd_bad) rd_data <= 1'b0;
+      else if (out_reread) rd_data <= 1'b0;
       if (rd_go && !head_go) rd_valid <= 1'b0;
       if (head_go) rd_valid <= 1'b1;
       if (rst_warp) begin
@@ -823,42 +829,68 @@ module hmd_cache_layer #(
       end
     end
 
-    always_comb
-      for (int b = 0; b < 16; b++) bad_bank[b] = rd_inside[b] && ^store_rd[e][b];
+    assign rd_go = rd_valid && rd_data && (!out_valid || (win_ready[e] && !out_bad));
 
-    assign rd_bad = rd_valid && rd_data && !rd_masked && !masked_seq(rd_entry.seq) && |bad_bank;
-    assign rd_go  = rd_valid && rd_data && !rd_bad && (!out_valid || win_ready[e]);
+    // Banks read now belong to the output's fragment in the clock after its own read.
+    assign src_win    = out_fill ? out_entry.win : rd_entry.win;
+    assign src_inside = out_fill ? out_inside : rd_inside;
+
+    always_comb
+      for (int b = 0; b < 16; b++) bad_bank[b] = src_inside[b] && ^store_rd[e][b];
+
+    // PARITY AT THE OUTPUT
+    logic load_out, load_masked;
+    assign load_out    = rd_go || out_fill;
+    assign load_masked = out_fill ? out_masked || masked_seq(out_entry.seq)
+                                  : rd_masked || masked_seq(rd_entry.seq);
+    assign bad_load    = load_out && !load_masked && |bad_bank;
+
+    always_ff @(posedge clk_warp) begin
+      out_fill <= out_reread;
+      if (rd_go) begin
+        out_entry  <= rd_entry;
+        out_inside <= rd_inside;
+        out_masked <= rd_masked;
+      end
+      if (load_out) out_bad <= bad_load;
+      else if (out_bad && masked_seq(out_entry.seq)) out_bad <= 1'b0;
+      if (rst_warp) begin
+        out_fill <= 1'b0;
+        out_bad  <= 1'b0;
+      end
+    end
 
     // REFETCH REQUEST
     // The tile of the lowest bad bank is fetched again into the same slot. The bad banks are
-    // registered first and the tile is worked out in the next clock, while the read stage waits.
+    // registered first and the tile is worked out in the next clock, while the output waits.
     always_ff @(posedge clk_warp) begin
-      bad_seen <= rd_bad && !refetch_req[e] && !bad_seen;
-      if (rd_bad) bad_bank_q <= bad_bank;
+      bad_seen <= bad_load && !refetch_req[e];
+      if (bad_load) bad_bank_q <= bad_bank;
       if (rst_warp) bad_seen <= 1'b0;
     end
 
-    tile_t [3:0] rd_tiles;
-    always_ff @(posedge clk_warp) rd_tiles <= tiles_of(rd_entry.win, source_lines);
+    tile_t [3:0] out_tiles;
+    always_ff @(posedge clk_warp)
+      if (rd_go) out_tiles <= tiles_of(rd_entry.win, source_lines);
 
     always_ff @(posedge clk_warp) begin
       if (bad_seen && !refetch_req[e]) begin
         tile_t [3:0] t;
         logic [1:0] tb;
         logic signed [13:0] tx, ty, ic, yy;
-        t = rd_tiles;
+        t = out_tiles;
         tb = '0;
         for (int b = 15; b >= 0; b--)
           if (bad_bank_q[b]) begin
-            tx = 14'(signed'(rd_entry.win.x)) + 14'((b % 4 - int'(rd_entry.win.x[1:0])) & 3);
-            ty = 14'(signed'(rd_entry.win.y)) + 14'((b / 4 - int'(rd_entry.win.y[1:0])) & 3);
+            tx = 14'(signed'(out_entry.win.x)) + 14'((b % 4 - int'(out_entry.win.x[1:0])) & 3);
+            ty = 14'(signed'(out_entry.win.y)) + 14'((b / 4 - int'(out_entry.win.y[1:0])) & 3);
             ic = tx >>> WB;
             yy = ty + 14'((int'(ic) % 4) * (TILE_H / 4));
             tb = {yy[HB], ic[0]};
           end
         refetch_req[e]  <= 1'b1;
         refetch_tile[e] <= t[tb];
-        refetch_slot[e] <= rd_entry.slot[tb];
+        refetch_slot[e] <= out_entry.slot[tb];
       end
       if (refetch_go && refetch_eye == e) refetch_req[e] <= 1'b0;
       if (dir_rst) refetch_req[e] <= 1'b0;
@@ -869,25 +901,27 @@ module hmd_cache_layer #(
     always_comb
       for (int n = 0; n < 16; n++) begin
         int b;
-        b = ((n / 4 + int'(rd_entry.win.y[1:0])) % 4) * 4 + (n % 4 + int'(rd_entry.win.x[1:0])) % 4;
-        texels[n] = rd_inside[b] ? store_rd[e][b][TEXEL_W-1:0] : '0;
+        b = ((n / 4 + int'(src_win.y[1:0])) % 4) * 4 + (n % 4 + int'(src_win.x[1:0])) % 4;
+        texels[n] = src_inside[b] ? store_rd[e][b][TEXEL_W-1:0] : '0;
       end
 
     always_ff @(posedge clk_warp) begin
+      if (load_out) win_texel[e] <= texels;
       if (rd_go) begin
-        win_texel[e]  <= texels;
         win_masked[e] <= rd_masked || masked_seq(rd_entry.seq);
         win_side[e]   <= rd_entry.win.side;
+      end else if (out_fill || (out_bad && masked_seq(out_entry.seq))) begin
+        win_masked[e] <= load_masked || masked_seq(out_entry.seq);
       end
-      if (out_valid && win_ready[e] && !rd_go) out_valid <= 1'b0;
+      if (win_valid[e] && win_ready[e] && !rd_go) out_valid <= 1'b0;
       if (rd_go) out_valid <= 1'b1;
       if (rst_warp) out_valid <= 1'b0;
     end
 
-    assign win_valid[e] = out_valid;
+    assign win_valid[e] = out_valid && !out_bad;
 
     hmd_tmr_reg #(.W(SEQ_W)) u_fconsumed (
-      .clk(clk_warp), .rst(rst_warp), .en(out_valid && win_ready[e]), .d(fconsumed[e] + 1'b1),
+      .clk(clk_warp), .rst(rst_warp), .en(win_valid[e] && win_ready[e]), .d(fconsumed[e] + 1'b1),
       .q(fconsumed[e]), .mismatch(mismatch[9+e])
     );
 
@@ -916,7 +950,7 @@ module hmd_cache_layer #(
   // FAULTS
   assign mismatch[15:14] = '0;
   always_ff @(posedge clk_warp) begin
-    parity_error      <= g_eye[0].rd_bad || g_eye[1].rd_bad;
+    parity_error      <= g_eye[0].bad_load || g_eye[1].bad_load;
     tmr_mismatch_warp <= |mismatch;
   end
 
