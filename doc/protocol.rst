@@ -272,8 +272,8 @@ request and returns its eight words in order after 14 ``clk_mem`` clocks. The
 testbench checks every window against the SDRAM contents of the fragment's
 buffer and frame, the order of every eye's fragments, and the masking rules.
 ``make cache-mutants`` takes out one rule at a time (the epoch check on fills,
-the L1 stall, the left-out stalled number, the sweep, the parity check and
-the masking) and requires the case written for it to fail. ``make
+the L1 stall, the left-out stalled number, the sweep, the parity check, the
+second read of the fragment behind a held output and the masking) and requires the case written for it to fail. ``make
 cache-ooc`` synthesizes ``hmd_tile_cache`` alone and places it out of context
 with ``clk_warp`` at 120 MHz and ``clk_mem`` at 160 MHz, and fails when
 either clock is missed. The results are in runs/cache-unit.md.
