@@ -44,8 +44,11 @@ Y3    0      B7     B6     G7     G6     R7     R6
 ====  =====  =====  =====  =====  =====  =====  =====
 
 HS and VS are sent with their active-low polarity. On ODDR71B the word bit 6
-goes to D0. The receiver takes the word whose clock pattern is ``1100011``
-as aligned.
+goes to D0. The clock pair drives the scene PLL only, so the receiver finds
+the word boundary from the data pairs. The right rotation shows DE (bit 6 of
+Y2) in runs of exactly 1024 ones and 320 zeros, HS low for exactly 136 clocks
+within each run of zeros, and bit 6 of Y3 always 0. The receiver slips until
+two lines match and drops its lock on the first line that does not.
 
 Layers and texels
 -----------------
@@ -380,8 +383,11 @@ latch_req           w>m   toggle, latch the newest ready buffer per layer
 latch_ack           m>w   toggle, answer held until the next request
 latch_buffer[3][2]  m>w   latched buffer per stored layer
 latch_live[3]       m>w   a frame was published since the input returned
-sweep_start[3]      w>c   invalidate the layer's tags (new buffer index)
+sweep_start[3]      w>c   invalidate the layer's tags (new buffer index,
+                          already on ``frame_buffer`` in that clock)
 sweep_busy[3]       c>w   sweep under way
+frame_buffer[3][2]  w>c   buffer of the frame being drawn, per layer
+frame_live[3]       w>c   the layer has a latched frame
 ==================  ====  ===============================================
 
 Line buffers (``clk_warp`` write side, per eye)

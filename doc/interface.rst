@@ -210,7 +210,7 @@ left and right panels  out          five LVDS pairs each, the mapping of doc/for
 ``panel_en``,          out          ``CONTROL`` bits 1 and 2, both panels
 ``backlight_en``
 ``rst_n``              in           board reset, asynchronous, active low
-``osc``                in           65 MHz oscillator
+``osc_clk``            in           65 MHz oscillator
 =====================  ===========  =================================================================
 
 Every video input follows the timing of doc/formats.rst. A port is taken
