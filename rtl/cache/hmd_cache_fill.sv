@@ -166,7 +166,9 @@ module hmd_cache_fill #(
 
     // FILL BUFFER
     logic  fill_ok, accept, fill_done;
-    fill_t fills [FILL_D];
+    // Distributed RAM, so the registered read below stays in the fabric. In block RAM its clock to
+    // output time alone took half the clk_mem period.
+    (* ram_style = "distributed" *) fill_t fills [FILL_D];
 
     // Fill words of an older epoch, or arriving in reset, are dropped whole.
     assign fill_ok   = !rst && fill_valid[p] && fill_epoch[p] == epoch && outstanding != '0;
