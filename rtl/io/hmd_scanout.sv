@@ -28,7 +28,7 @@ module hmd_scanout (
   // TIMING
   logic [9:0]  active_lines, v, v_active;
   logic [10:0] h;
-  logic        de, hsync_n, vsync_n, line_start, frame_start;
+  logic        de, hsync_n, vsync_n, line_start, frame_start, timing_mismatch;
 
   hmd_word_sync #(.W(10), .INIT(10'd768)) vlines_sync (
     .clk(clk_pix), .rst(pix_rst), .d(test_vlines), .q(active_lines)
@@ -36,7 +36,7 @@ module hmd_scanout (
 
   hmd_timing_gen timing (
     .clk(clk_pix), .rst(pix_rst), .active_lines, .h, .v, .v_active, .de, .hsync_n, .vsync_n,
-    .line_start, .frame_start, .tmr_mismatch
+    .line_start, .frame_start, .tmr_mismatch(timing_mismatch)
   );
 
   // RUN
@@ -95,27 +95,30 @@ module hmd_scanout (
 
   // UNDERRUN COUNTS
   logic [15:0] underrun_binary [2], underrun_gray [2], underrun_synced [2];
+  logic [3:0]  count_mismatch;
 
   for (genvar eye = 0; eye < 2; eye++) begin : gen_count
-    always_ff @(posedge clk_pix) begin
-      if (pix_rst) begin
-        underrun_binary[eye] <= '0;
-        underrun_gray[eye]   <= '0;
-      end else begin
-        if (underrun[eye] && run_frame && underrun_binary[eye] != '1)
-          underrun_binary[eye] <= underrun_binary[eye] + 16'd1;
-        underrun_gray[eye] <= underrun_binary[eye] ^ (underrun_binary[eye] >> 1);
-      end
-    end
+    hmd_tmr_reg #(.W(16)) u_count_binary (
+      .clk(clk_pix), .rst(pix_rst),
+      .en(underrun[eye] && run_frame && underrun_binary[eye] != '1),
+      .d(underrun_binary[eye] + 16'd1), .q(underrun_binary[eye]), .mismatch(count_mismatch[2*eye])
+    );
+    hmd_tmr_reg #(.W(16)) u_count_gray (
+      .clk(clk_pix), .rst(pix_rst), .en(1'b1),
+      .d(underrun_binary[eye] ^ (underrun_binary[eye] >> 1)), .q(underrun_gray[eye]),
+      .mismatch(count_mismatch[2*eye+1])
+    );
 
-    hmd_word_sync #(.W(16)) count_sync (
-      .clk(clk_warp), .rst(warp_rst), .d(underrun_gray[eye]), .q(underrun_synced[eye])
+    hmd_sync2_tmr #(.W(16)) u_count_sync (
+      .clk(clk_warp), .d(underrun_gray[eye]), .q(underrun_synced[eye])
     );
 
     always_comb
       for (int bit_index = 0; bit_index < 16; bit_index++)
         underrun_count[eye][bit_index] = ^(underrun_synced[eye] >> bit_index);
   end
+
+  assign tmr_mismatch = timing_mismatch || |count_mismatch;
 
   // SCAN POSITION
   logic [9:0] line_gray, line_synced;

@@ -125,6 +125,13 @@ module hmd_top #(
   logic rst_mem, rst_warp, rst_pix, rst_scene, rst_warp_scan, rst_pix_scan;
 
   hmd_reset_sync mem_reset (.clk(clk_mem), .arst_n(rst_n && system_locked), .rst(rst_mem));
+
+  // The large clk_mem units take their own synchronizers from the same source, so no one voter
+  // reaches every flop of the domain.
+  logic rst_cache_mem;
+
+  hmd_reset_sync cache_mem_reset (.clk(clk_mem), .arst_n(rst_n && system_locked), .rst(rst_cache_mem));
+
   hmd_reset_sync warp_reset (.clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_warp));
   hmd_reset_sync pix_reset (.clk(clk_pix), .arst_n(rst_n && output_pll_locked), .rst(rst_pix));
   hmd_reset_sync scene_reset (
@@ -229,7 +236,7 @@ module hmd_top #(
   logic             cache_mismatch_warp, cache_mismatch_mem;
 
   hmd_tile_cache cache (
-    .clk_warp, .rst_warp, .clk_mem, .rst_mem,
+    .clk_warp, .rst_warp, .clk_mem, .rst_mem(rst_cache_mem),
     .active_lines(test_vlines), .sweep_start, .sweep_busy, .frame_buffer,
     .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
     .win_valid, .win_ready, .win_scene, .win_sensor, .win_symbol, .win_masked, .win_side,
@@ -301,7 +308,7 @@ module hmd_top #(
   hmd_mem_system #(
     .NUM_LAYERS(1), .INIT_WAIT(SDRAM_INIT_WAIT), .CAPTURE_DELAY(6)
   ) mem_system (
-    .clk_mem, .rst_mem, .clk_scene, .rst_scene,
+    .clk_mem, .arst_mem_n(rst_n && system_locked), .clk_scene, .rst_scene,
     .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked, .test_vlines,
     .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
     .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
@@ -354,28 +361,34 @@ module hmd_top #(
   logic [15:0] staging_corrected, staging_uncorrectable, request_corrected, request_uncorrectable;
   logic [15:0] parity_count;
   logic [17:0] corrected_sum, uncorrectable_sum;
+  logic [3:0]  counter_mismatch;          // clk_mem
+  logic        parity_mismatch;
 
   hmd_event_count corrected_counter (
     .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(ecc_corrected),
-    .dst_clk(clk_warp), .count(staging_corrected)
+    .dst_clk(clk_warp), .count(staging_corrected),
+    .tmr_mismatch(counter_mismatch[0])
   );
   hmd_event_count uncorrectable_counter (
     .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(ecc_uncorrectable),
-    .dst_clk(clk_warp), .count(staging_uncorrectable)
+    .dst_clk(clk_warp), .count(staging_uncorrectable),
+    .tmr_mismatch(counter_mismatch[1])
   );
   hmd_event_count request_corrected_counter (
     .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(cache_corrected),
-    .dst_clk(clk_warp), .count(request_corrected)
+    .dst_clk(clk_warp), .count(request_corrected),
+    .tmr_mismatch(counter_mismatch[2])
   );
   hmd_event_count request_uncorrectable_counter (
     .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(cache_uncorrectable),
-    .dst_clk(clk_warp), .count(request_uncorrectable)
+    .dst_clk(clk_warp), .count(request_uncorrectable),
+    .tmr_mismatch(counter_mismatch[3])
   );
 
-  always_ff @(posedge clk_warp) begin
-    if (rst_warp)                           parity_count <= '0;
-    else if (cache_parity && parity_count != '1) parity_count <= parity_count + 16'd1;
-  end
+  hmd_tmr_reg #(.W(16)) u_count_parity (
+    .clk(clk_warp), .rst(rst_warp), .en(cache_parity && parity_count != '1),
+    .d(parity_count + 16'd1), .q(parity_count), .mismatch(parity_mismatch)
+  );
 
   // FAULT_COUNT adds the counts of every source, saturating
   assign corrected_sum       = 18'(staging_corrected) + 18'(mesh_corrected) + 18'(request_corrected)
@@ -389,23 +402,27 @@ module hmd_top #(
   // A TMR copy corrects itself on the next clock, so a disagreement that lasts is a fault.
   logic [3:0] mismatch_warp;
   logic [7:0] mismatch_run;
-  logic       fault_q;
+  logic       fault_q, disagreement, run_mismatch, fault_mismatch;
 
   hmd_sync2 #(.W(4)) mismatch_sync (
-    .clk(clk_warp), .d({rx_mismatch || scene_mismatch, scan_mismatch, mem_mismatch, cache_mismatch_mem}),
+    .clk(clk_warp),
+    .d({rx_mismatch || scene_mismatch, scan_mismatch, mem_mismatch || |counter_mismatch,
+        cache_mismatch_mem}),
     .q(mismatch_warp)
   );
 
-  always_ff @(posedge clk_warp) begin
-    if (rst_warp) begin
-      mismatch_run <= '0;
-      fault_q      <= 1'b0;
-    end else begin
-      if (!(|mismatch_warp || host_mismatch || warp_mismatch || cache_mismatch_warp)) mismatch_run <= '0;
-      else if (mismatch_run != '1)            mismatch_run <= mismatch_run + 8'd1;
-      if (mismatch_run == '1 || uncorrectable_count != '0 || warp_fault) fault_q <= 1'b1;
-    end
-  end
+  assign disagreement = |mismatch_warp || host_mismatch || warp_mismatch || cache_mismatch_warp
+                        || parity_mismatch || run_mismatch || fault_mismatch;
+
+  hmd_tmr_reg #(.W(8)) u_mismatch_run (
+    .clk(clk_warp), .rst(rst_warp), .en(!disagreement || mismatch_run != '1),
+    .d(disagreement ? mismatch_run + 8'd1 : '0), .q(mismatch_run), .mismatch(run_mismatch)
+  );
+  hmd_tmr_reg #(.W(1)) u_fault (
+    .clk(clk_warp), .rst(rst_warp),
+    .en(mismatch_run == '1 || uncorrectable_count != '0 || warp_fault), .d(1'b1), .q(fault_q),
+    .mismatch(fault_mismatch)
+  );
 
   assign fault_warp = fault_q;
 

@@ -1,7 +1,7 @@
 # rules of the I/O, host and top-level unit tests
 IO_BUILD   := $(BUILD)/io
-IO_COMMON  := rtl/common/hmd_pkg.sv rtl/common/hmd_sync2.sv rtl/common/hmd_reset_sync.sv \
-              rtl/common/hmd_tmr_reg.sv rtl/common/hmd_dpram.sv
+IO_COMMON  := rtl/common/hmd_pkg.sv rtl/common/hmd_sync2.sv rtl/common/hmd_sync2_tmr.sv \
+              rtl/common/hmd_reset_sync.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_dpram.sv
 IO_VFLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style
 IO_PRIMS   := $(wildcard tb/primitives/*.v)
 
