@@ -7,7 +7,7 @@ module hmd_mem_system #(
   parameter int ACTIVITY_TIMEOUT = 128
 ) (
   input  logic                                clk_mem,
-  input  logic                                rst_mem,
+  input  logic                                arst_mem_n,   // asynchronous source of the clk_mem reset
   input  logic                                clk_scene,
   input  logic                                rst_scene,
 
@@ -91,7 +91,7 @@ module hmd_mem_system #(
   logic             writer_mismatch;
 
   hmd_scene_writer #(.ACTIVITY_TIMEOUT(ACTIVITY_TIMEOUT)) u_scene_writer (
-    .clk_scene, .rst_scene, .clk_mem, .rst_mem,
+    .clk_scene, .rst_scene, .clk_mem, .arst_mem_n,
     .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked, .test_vlines,
     .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost, .scene_locked,
     .wr_req_valid, .wr_req_ready, .wr_req_addr, .wr_urgent, .wr_word, .wr_data, .wr_done,
@@ -100,7 +100,9 @@ module hmd_mem_system #(
   );
 
   // SCENE FRAME BUFFERS AND LATCH HANDSHAKE
-  logic latch_req_mem, latch, scene_live, buffers_mismatch, handshake_mismatch;
+  logic rst_buffers, latch_req_mem, latch, scene_live, buffers_mismatch, handshake_mismatch;
+
+  hmd_reset_sync u_rst_buffers (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_buffers));
 
   hmd_sync2 u_sync_latch (.clk(clk_mem), .d(latch_req), .q(latch_req_mem));
 
@@ -125,13 +127,13 @@ module hmd_mem_system #(
   end
 
   hmd_tmr_reg #(.W($bits(handshake_t))) u_handshake (
-    .clk(clk_mem), .rst(rst_mem), .en(1'b1), .d(h_next), .q(h), .mismatch(handshake_mismatch)
+    .clk(clk_mem), .rst(rst_buffers), .en(1'b1), .d(h_next), .q(h), .mismatch(handshake_mismatch)
   );
 
   assign latch_ack = h.ack;
 
   hmd_frame_buffers u_scene_buffers (
-    .clk(clk_mem), .rst(rst_mem),
+    .clk(clk_mem), .rst(rst_buffers),
     .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost,
     .latch, .latch_buffer(latch_buffer[0]), .latch_live(latch_live[0]),
     .live(scene_live), .mismatch(buffers_mismatch)
@@ -143,13 +145,16 @@ module hmd_mem_system #(
   assign layer_live        = {2'b00, scene_live};
 
   // PORTS
-  logic [1:0] port_mismatch;
+  logic [1:0] rst_port, port_mismatch;
+
+  hmd_reset_sync u_rst_port_a (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_port[0]));
+  hmd_reset_sync u_rst_port_b (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_port[1]));
 
   hmd_sdram_port #(
     .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(1), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
     .REFRESH_INTERVAL(REFRESH_INTERVAL), .CAPTURE_DELAY(CAPTURE_DELAY)
   ) u_port_a (
-    .clk(clk_mem), .rst(rst_mem), .init_done(), .mismatch(port_mismatch[0]),
+    .clk(clk_mem), .rst(rst_port[0]), .init_done(), .mismatch(port_mismatch[0]),
     .wr_req_valid(wr_req_valid[0]), .wr_req_ready(wr_req_ready[0]), .wr_req_addr(wr_req_addr[0]),
     .wr_urgent(wr_urgent[0]), .wr_take(), .wr_word(wr_word[0]), .wr_data(wr_data[0]), .wr_done(wr_done[0]),
     .miss_valid(miss_valid[0]), .miss_ready(miss_ready[0]), .miss_buffer(miss_buffer[0]), .miss_i(miss_i[0]),
@@ -164,7 +169,7 @@ module hmd_mem_system #(
     .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(1), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
     .REFRESH_INTERVAL(REFRESH_INTERVAL), .CAPTURE_DELAY(CAPTURE_DELAY)
   ) u_port_b (
-    .clk(clk_mem), .rst(rst_mem), .init_done(), .mismatch(port_mismatch[1]),
+    .clk(clk_mem), .rst(rst_port[1]), .init_done(), .mismatch(port_mismatch[1]),
     .wr_req_valid(wr_req_valid[1]), .wr_req_ready(wr_req_ready[1]), .wr_req_addr(wr_req_addr[1]),
     .wr_urgent(wr_urgent[1]), .wr_take(), .wr_word(wr_word[1]), .wr_data(wr_data[1]), .wr_done(wr_done[1]),
     .miss_valid(miss_valid[1]), .miss_ready(miss_ready[1]), .miss_buffer(miss_buffer[1]), .miss_i(miss_i[1]),

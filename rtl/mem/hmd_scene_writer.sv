@@ -5,7 +5,7 @@ module hmd_scene_writer #(
   input  logic             clk_scene,
   input  logic             rst_scene,
   input  logic             clk_mem,
-  input  logic             rst_mem,
+  input  logic             arst_mem_n,     // asynchronous source of the clk_mem reset
 
   // PIXEL STREAM (clk_scene)
   input  logic             pix_valid,
@@ -41,10 +41,12 @@ module hmd_scene_writer #(
   output logic             mismatch_mem
 );
 
-  // RESET CROSSINGS
-  logic rst_mem_at_scene, rst_scene_at_mem;
+  // RESETS
+  // The clk_mem side takes its own synchronizer so that the voted release stays local to the unit.
+  logic rst_mem, rst_mem_at_scene, rst_scene_at_mem;
 
-  hmd_reset_sync u_rst_mem_at_scene (.clk(clk_scene), .arst_n(!rst_mem),   .rst(rst_mem_at_scene));
+  hmd_reset_sync u_rst_mem (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_mem));
+  hmd_reset_sync u_rst_mem_at_scene (.clk(clk_scene), .arst_n(arst_mem_n), .rst(rst_mem_at_scene));
   hmd_reset_sync u_rst_scene_at_mem (.clk(clk_mem),   .arst_n(!rst_scene), .rst(rst_scene_at_mem));
 
   // FRONT END

@@ -21,7 +21,13 @@ module tb_mem_system #(
   // CLOCKS
   logic clk_mem = 0, clk_scene = 0, clk_warp = 0;
   logic scene_run = 1;
-  logic rst_mem = 1, rst_scene = 1;
+  logic rst_scene = 1, mem_arst_n = 1, rst_mem;
+
+  // The memory reset is driven as at the top, an asynchronous source with a domain synchronizer
+  // beside the unit's own ones. The source falls after time zero so the chains see an edge.
+  initial #1 mem_arst_n = 0;
+
+  hmd_reset_sync u_mem_reset (.clk(clk_mem), .arst_n(mem_arst_n), .rst(rst_mem));
 
   always #4166 clk_mem = ~clk_mem;
   always #7692 if (scene_run) clk_scene = ~clk_scene;
@@ -47,7 +53,7 @@ module tb_mem_system #(
   logic [1:0][31:0]       dq_o, dq_oe, dq_i, drive;
 
   hmd_mem_system #(.NUM_LAYERS(1), .INIT_WAIT(INIT_WAIT)) dut (
-    .clk_mem, .rst_mem, .clk_scene, .rst_scene,
+    .clk_mem, .arst_mem_n(mem_arst_n), .clk_scene, .rst_scene,
     .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked, .test_vlines(10'(V)),
     .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
     .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
@@ -261,7 +267,7 @@ module tb_mem_system #(
 
   initial begin
     repeat (5) @(negedge clk_mem);
-    rst_mem = 0;
+    mem_arst_n = 1;
     rst_scene = 0;
     rx_locked = 1;
 
@@ -343,7 +349,7 @@ module tb_mem_system #(
     for (int k = 0; k < 400; k++)
       read_queue[hmd_mem_pkg::tile_part(8'(k % 256), 8'(k / 256))].push_back('{i: 8'(k % 256), j: 8'(k / 256), frame: latched_frame});
     repeat (300) @(negedge clk_mem);
-    rst_mem = 1;
+    mem_arst_n = 0;
     repeat (10) @(negedge clk_mem);
     if (miss_ready != '0) fail("miss accepted during the memory reset");
     for (int p = 0; p < 2; p++) begin
@@ -360,7 +366,8 @@ module tb_mem_system #(
     miss_i[0]        = '0;
     miss_j[0]        = '0;
     miss_slot[0]     = '0;
-    rst_mem = 0;
+    mem_arst_n = 1;
+    wait (!rst_mem);
     @(posedge clk_mem);
     #1;
     if (expected[0].size() != 1) fail("miss not taken at the first clock after the memory reset");
