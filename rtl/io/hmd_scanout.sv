@@ -69,28 +69,26 @@ module hmd_scanout (
   end
 
   // OUTPUT PIPELINE
-  // Both eyes leave through the same two registers, so the panels stay on the same clock.
-  logic de_read, hsync_read, vsync_read;
+  // Both eyes leave through the same two registers, so the panels stay on the same clock. The
+  // syncs and DE are voted at each stage, because a false sync pulse spoils a panel's frame.
+  logic       de_read, hsync_read, vsync_read;
+  logic [1:0] control_mismatch;
+
+  hmd_tmr_reg #(.W(3), .INIT(3'b011)) u_control_read (
+    .clk(clk_pix), .rst(pix_rst), .en(1'b1), .d({de, hsync_n, vsync_n}),
+    .q({de_read, hsync_read, vsync_read}), .mismatch(control_mismatch[0])
+  );
+  hmd_tmr_reg #(.W(3), .INIT(3'b011)) u_control_out (
+    .clk(clk_pix), .rst(pix_rst), .en(1'b1), .d({de_read, hsync_read, vsync_read}),
+    .q({panel_de, panel_hsync_n, panel_vsync_n}), .mismatch(control_mismatch[1])
+  );
 
   always_ff @(posedge clk_pix) begin
-    if (pix_rst) begin
-      de_read       <= 1'b0;
-      hsync_read    <= 1'b1;
-      vsync_read    <= 1'b1;
-      panel_de      <= 1'b0;
-      panel_hsync_n <= 1'b1;
-      panel_vsync_n <= 1'b1;
-      panel_rgb     <= '{default: '0};
-    end else begin
-      de_read       <= de;
-      hsync_read    <= hsync_n;
-      vsync_read    <= vsync_n;
-      panel_de      <= de_read;
-      panel_hsync_n <= hsync_read;
-      panel_vsync_n <= vsync_read;
+    if (pix_rst)
+      panel_rgb <= '{default: '0};
+    else
       for (int eye = 0; eye < 2; eye++)
         panel_rgb[eye] <= (de_read && line_ready[eye] && run_frame) ? line_rgb[eye] : '0;
-    end
   end
 
   // UNDERRUN COUNTS
@@ -118,7 +116,7 @@ module hmd_scanout (
         underrun_count[eye][bit_index] = ^(underrun_synced[eye] >> bit_index);
   end
 
-  assign tmr_mismatch = timing_mismatch || |count_mismatch;
+  assign tmr_mismatch = timing_mismatch || |count_mismatch || |control_mismatch;
 
   // SCAN POSITION
   logic [9:0] line_gray, line_synced;

@@ -253,6 +253,7 @@ module hmd_top #(
   // SCANOUT
   logic [23:0] panel_rgb [2];
   logic        panel_de, panel_hsync_n, panel_vsync_n, frame_toggle, scan_mismatch;
+  logic [1:0]  panel_mismatch;
 
   hmd_scanout scanout (
     .clk_warp, .warp_rst(rst_warp_scan), .test_vlines, .run, .lb_we, .lb_slot, .lb_x, .lb_rgb,
@@ -264,12 +265,12 @@ module hmd_top #(
   hmd_panel_tx left_panel (
     .clk_pix, .eclk_tx(eclk_tx_left), .rst(rst_pix_scan), .rgb(panel_rgb[0]), .de(panel_de),
     .hsync_n(panel_hsync_n), .vsync_n(panel_vsync_n),
-    .clock_pad(lpanel_clk_p), .data_pad(lpanel_data_p)
+    .clock_pad(lpanel_clk_p), .data_pad(lpanel_data_p), .tmr_mismatch(panel_mismatch[0])
   );
   hmd_panel_tx right_panel (
     .clk_pix, .eclk_tx(eclk_tx_right), .rst(rst_pix_scan), .rgb(panel_rgb[1]), .de(panel_de),
     .hsync_n(panel_hsync_n), .vsync_n(panel_vsync_n),
-    .clock_pad(rpanel_clk_p), .data_pad(rpanel_data_p)
+    .clock_pad(rpanel_clk_p), .data_pad(rpanel_data_p), .tmr_mismatch(panel_mismatch[1])
   );
 
   // MEMORY SYSTEM
@@ -406,7 +407,8 @@ module hmd_top #(
 
   hmd_sync2 #(.W(4)) mismatch_sync (
     .clk(clk_warp),
-    .d({rx_mismatch || scene_mismatch, scan_mismatch, mem_mismatch || |counter_mismatch,
+    .d({rx_mismatch || scene_mismatch, scan_mismatch || |panel_mismatch,
+        mem_mismatch || |counter_mismatch,
         cache_mismatch_mem}),
     .q(mismatch_warp)
   );

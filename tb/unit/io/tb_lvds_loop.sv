@@ -69,7 +69,7 @@ module tb_lvds_loop;
 
   hmd_panel_tx tx (
     .clk_pix, .eclk_tx, .rst(tx_rst), .rgb, .de, .vsync_n, .hsync_n, .clock_pad,
-    .data_pad
+    .data_pad, .tmr_mismatch()
   );
 
   // LINK
