@@ -68,3 +68,14 @@ cache-ooc: $(CACHE_RTL)
 	  --json $(CACHE_OUT)/ooc/hmd_tile_cache.json --pre-pack tb/unit/cache/cache_clocks.py --placer static \
 	  --seed $(s) --report $(CACHE_OUT)/ooc/report$(s).json --detailed-timing-report -l $(CACHE_OUT)/ooc/pnr$(s).log -q; true) &) wait
 	$(PYTHON) tb/unit/cache/check_fmax.py $(foreach s,$(CACHE_SEEDS),$(CACHE_OUT)/ooc/pnr$(s).log)
+
+# The tile split must stay the function of the version before it was rewritten for timing.
+SPLIT_REF := 1c8c162
+
+.PHONY: cache-split-equiv
+
+cache-split-equiv:
+	@mkdir -p $(CACHE_OUT)/split
+	git show $(SPLIT_REF):rtl/cache/hmd_cache_layer.sv > $(CACHE_OUT)/split/reference.sv
+	TMPDIR=/tmp $(PYTHON) tb/unit/cache/split_equiv.py $(CACHE_OUT)/split/reference.sv rtl/cache/hmd_cache_layer.sv \
+	  $(CACHE_OUT)/split
