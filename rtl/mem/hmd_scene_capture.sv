@@ -54,6 +54,11 @@ module hmd_scene_capture (
     logic        abort_pending;
     logic        msg_valid;
     logic [15:0] msg_data;
+    logic [9:0]  vlines;
+    logic [9:0]  last_line;
+    logic        y_last;          // y == last_line
+    logic        lines_full;      // de_lines >= vlines
+    logic        lines_exact;     // de_lines == vlines
   } state_t;
 
   localparam state_t RESET_STATE = '{hs_prev: 1'b1, vs_prev: 1'b1, lost: 1'b1, default: '0};
@@ -83,6 +88,7 @@ module hmd_scene_capture (
     logic       send;
     logic [15:0] message;
     logic       abort;
+    logic [9:0] de_lines_next;
 
     hs_fall = pix_valid && s.hs_prev && !pix_hsync_n;
     hs_rise = pix_valid && !s.hs_prev && pix_hsync_n;
@@ -106,14 +112,28 @@ module hmd_scene_capture (
       if (pix_de && s.de_x != 11'h7ff) n.de_x = s.de_x + 1'b1;
     end
 
+    // TEST_VLINES and its compares
+    // They are registered here and follow y and de_lines wherever those change, so no path runs from
+    // the synchronizer through the line checks. TEST_VLINES changes only while the input is idle.
+    n.vlines      = vlines;
+    n.last_line   = s.vlines - 1'b1;
+    n.y_last      = s.y == s.last_line;
+    n.lines_full  = s.de_lines >= s.vlines;
+    n.lines_exact = s.de_lines == s.vlines;
+    de_lines_next = s.de_lines + 1'b1;
+
     // horizontal checks
     if (hs_rise && s.h_synced && s.hs_width != 8'(H_SYNC)) n.line_bad = 1'b1;
     if (de_rise) begin
       n.de_x = 11'd1;
       if (s.de_seen) n.line_bad = 1'b1;
-      if (s.v_synced && s.de_lines >= vlines) n.line_bad = 1'b1;
+      if (s.v_synced && s.lines_full) n.line_bad = 1'b1;
       n.de_seen = 1'b1;
-      if (s.de_lines != 10'h3ff) n.de_lines = s.de_lines + 1'b1;
+      if (s.de_lines != 10'h3ff) begin
+        n.de_lines    = de_lines_next;
+        n.lines_full  = de_lines_next >= s.vlines;
+        n.lines_exact = de_lines_next == s.vlines;
+      end
     end
     if (de_fall && s.de_x != 11'(H_ACTIVE)) n.line_bad = 1'b1;
 
@@ -145,24 +165,28 @@ module hmd_scene_capture (
         abort = 1'b1;
       end else begin
         send    = 1'b1;
-        message = {MSG_LINE, (s.y == vlines - 1'b1), s.slot, s.y};
-        n.y     = s.y + 1'b1;
-        n.slot  = s.slot + 1'b1;
-        if (s.y == vlines - 1'b1) n.writing = 1'b0;
+        message  = {MSG_LINE, s.y_last, s.slot, s.y};
+        n.y      = s.y + 1'b1;
+        n.y_last = s.y + 1'b1 == s.last_line;
+        n.slot   = s.slot + 1'b1;
+        if (s.y_last) n.writing = 1'b0;
       end
     end
 
     // frame start, a wrong line count in two frames running loses the input
     if (vs_fall) begin
       if (s.writing) abort = 1'b1;
-      n.de_lines  = '0;
-      n.v_synced  = 1'b1;
-      n.frame_bad = s.v_synced && s.de_lines != vlines;
+      n.de_lines    = '0;
+      n.lines_full  = s.vlines == '0;
+      n.lines_exact = s.vlines == '0;
+      n.v_synced    = 1'b1;
+      n.frame_bad   = s.v_synced && !s.lines_exact;
       if (n.frame_bad && s.frame_bad) n.lost = 1'b1;
       if (rx_locked && n.h_synced && n.bad_count == '0 && !(n.frame_bad && s.frame_bad)) begin
         n.lost    = 1'b0;
         n.writing = 1'b1;
         n.y       = '0;
+        n.y_last  = s.last_line == '0;
       end
     end
 
