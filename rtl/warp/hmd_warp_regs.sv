@@ -89,7 +89,7 @@ module hmd_warp_regs
     .clk, .rst, .en(commit), .d(pose_serial + 8'd1), .q(pose_serial), .mismatch(mismatches[15])
   );
 
-  // Reset counts as a commit of the identity pose.
+  // Every reset saturates the age, so world layers stay masked until the first commit.
   logic [AGE_W-1:0] age_next;
   always_comb begin
     age_next = pose_age;
@@ -97,7 +97,7 @@ module hmd_warp_regs
     else if (pose_age != '1) age_next = pose_age + 1'b1;
   end
 
-  hmd_tmr_reg #(.W(AGE_W)) u_age (
+  hmd_tmr_reg #(.W(AGE_W), .INIT('1)) u_age (
     .clk, .rst, .en(1'b1), .d(age_next), .q(pose_age), .mismatch(mismatches[16])
   );
 

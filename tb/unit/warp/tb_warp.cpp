@@ -139,6 +139,7 @@ class Bench {
   void make_scene(int buffer);
   void write_meshes();
   void commit_pose();
+  uint64_t pose_age(int serial) const;
   void drive_cache();
   void observe();
   void check_line(int eye, int line);
@@ -180,7 +181,7 @@ class Bench {
 
   // poses
   std::map<int, picture::Pose> poses_;
-  std::map<int, uint64_t> commit_time_;
+  std::map<int, uint64_t> commit_time_;   // serials without an entry were never committed
   int serial_ = 0;
   uint64_t next_commit_ = 0;
   bool pose_stopped_ = false;
@@ -231,6 +232,11 @@ void Bench::write_meshes() {
           write(base + 2, uint32_t(dz) & 0x3FFFF);
           for (auto& model : models_) model.set_node(e * 3 + c, 33 * m + n, {dx, dy, dz});
         }
+}
+
+uint64_t Bench::pose_age(int serial) const {
+  const auto it = commit_time_.find(serial);
+  return it == commit_time_.end() ? UINT64_MAX : now_ - it->second;
 }
 
 void Bench::commit_pose() {
@@ -396,9 +402,9 @@ void Bench::observe() {
                   s.world_masked);
       ++failures_;
     }
-    if (s.world_masked && now_ - commit_time_[s.serial] < uint64_t(kAgeLimit - 12 * kLineClocks)) {
+    if (s.world_masked && pose_age(s.serial) < uint64_t(kAgeLimit - 12 * kLineClocks)) {
       std::printf("FAIL %s: line %d masked with a pose only %llu clocks old\n", opt_.name.c_str(),
-                  int(top_->sched_line), (unsigned long long)(now_ - commit_time_[s.serial]));
+                  int(top_->sched_line), (unsigned long long)pose_age(s.serial));
       ++failures_;
     }
     if (debug_)
@@ -457,7 +463,7 @@ void Bench::scan_step() {
     auto it = schedule_.find(finished);
     if (it != schedule_.end() && shown_[finished] && !it->second.world_masked && opt_.world &&
         !(it->second.layer_mask & 1)) {
-      const uint64_t age = now_ - commit_time_[it->second.serial];
+      const uint64_t age = pose_age(it->second.serial);
       if (age >= uint64_t(kAgeLimit)) {
         if (age_violations_ < 4)
           std::printf("  line %d shown with pose %d of age %llu clocks\n", finished,
@@ -542,8 +548,8 @@ void Bench::check_access() {
 }
 
 // A reset in mid-frame: the cache stand-in drops its queue like the real cache,
-// the pose returns to the identity with serial 0, and a register is read in the
-// first clock after the reset ends.
+// the pose returns to the identity with serial 0 and a saturated age, and a
+// register is read in the first clock after the reset ends.
 void Bench::reset_in_traffic() {
   reset_frame_ = frames_done_;
   top_->rst = 1;
@@ -553,9 +559,10 @@ void Bench::reset_in_traffic() {
     for (int e = 0; e < 2; ++e) queue_[e].clear();
   }
   top_->rst = 0;
+  // The age saturates at reset, so serial 0 counts as never committed.
   serial_ = 0;
   poses_[0] = picture::Pose::identity();
-  commit_time_[0] = now_;
+  commit_time_.erase(0);
   const uint32_t first = read(0x0104);
   if (first != 256) {
     std::printf("FAIL %s: ALPHA[0] read %u in the first clock after reset\n", opt_.name.c_str(),
