@@ -713,6 +713,8 @@ module hmd_cache_layer #(
     entry_t push_entry, head_entry;
     logic [QUEUE_LOG2:0] wptr, rptr;
     logic                head_load, head_valid, head_go;
+    entry_t              fetch_entry;
+    logic                fetch_load, fetch_valid;
     entry_t              queue [QDEPTH];
 
     always_comb begin
@@ -729,26 +731,34 @@ module hmd_cache_layer #(
       .clk(clk_warp), .rst(rst_warp), .en(queue_push[e]), .d(wptr + 1'b1), .q(wptr), .mismatch(mismatch[5+e])
     );
     hmd_tmr_reg #(.W(QUEUE_LOG2 + 1)) u_rptr (
-      .clk(clk_warp), .rst(rst_warp), .en(head_load), .d(rptr + 1'b1), .q(rptr), .mismatch(mismatch[7+e])
+      .clk(clk_warp), .rst(rst_warp), .en(fetch_load), .d(rptr + 1'b1), .q(rptr), .mismatch(mismatch[7+e])
     );
 
     always_ff @(posedge clk_warp)
       if (queue_push[e]) queue[wptr[QUEUE_LOG2-1:0]] <= push_entry;
 
-    // One entry is read ahead into the head register.
-    assign head_load = (wptr != rptr) && (!head_valid || head_go) && !rst_warp;
+    // One entry is read ahead from the RAM and then moved into the head register, so the head's
+    // checks and bank addresses start from flip-flops rather than from the RAM's slow output.
+    assign fetch_load = (wptr != rptr) && (!fetch_valid || head_load) && !rst_warp;
+    assign head_load  = fetch_valid && (!head_valid || head_go) && !rst_warp;
 
     always_ff @(posedge clk_warp) begin
-      if (head_load) head_entry <= queue[rptr[QUEUE_LOG2-1:0]];
+      if (fetch_load) fetch_entry <= queue[rptr[QUEUE_LOG2-1:0]];
+      if (head_load) fetch_valid <= 1'b0;
+      if (fetch_load) fetch_valid <= 1'b1;
+      if (head_load) head_entry <= fetch_entry;
       if (head_go) head_valid <= 1'b0;
       if (head_load) head_valid <= 1'b1;
-      if (rst_warp) head_valid <= 1'b0;
+      if (rst_warp) begin
+        fetch_valid <= 1'b0;
+        head_valid  <= 1'b0;
+      end
     end
 
-    // entries in the RAM, the head and the read stage count against the queue
+    // entries in the RAM, the two read-ahead registers and the read stage count against the queue
     logic rd_valid, out_valid;
-    assign queue_used[e] = (QUEUE_LOG2 + 1)'(wptr - rptr) + (QUEUE_LOG2 + 1)'(head_valid)
-                           + (QUEUE_LOG2 + 1)'(rd_valid);
+    assign queue_used[e] = (QUEUE_LOG2 + 1)'(wptr - rptr) + (QUEUE_LOG2 + 1)'(fetch_valid)
+                           + (QUEUE_LOG2 + 1)'(head_valid) + (QUEUE_LOG2 + 1)'(rd_valid);
 
     // MASKING AFTER A MEM SIDE RESET
     function automatic logic masked_seq(input logic [SEQ_W-1:0] seq);
@@ -784,6 +794,7 @@ module hmd_cache_layer #(
     // Needs of the oldest waiting fragment bound the wrap of the completion counts.
     always_ff @(posedge clk_warp)
       if (head_valid) floor_need[e] <= head_entry.need;
+      else if (fetch_valid) floor_need[e] <= fetch_entry.need;
       else if (wptr == rptr) floor_need[e] <= issued;
 
     // READ STAGE
