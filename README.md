@@ -77,16 +77,16 @@ Figures name the commit and run that made them. Run records are in runs/.
 ### Full-size place and route
 
 The whole design at d2f7594 was placed and routed once at full size (runs/full-d2f7594.md,
-with a picture of the placement). On seed 3, the only seed that finished routing in the time
-of that run:
+with a picture of the placement). Achieved MHz on the seeds that finished routing:
 
-| Clock | Target | Achieved |
-|---|---|---|
-| clk_warp | 90 MHz | 45.8 MHz (fails, tile cache) |
-| clk_mem | 120 MHz | 72.6 MHz (fails, reset fan-out into the tiler) |
-| clk_pix | 65 MHz | 113.9 MHz |
-| clk_scene | 65 MHz | 70.6 MHz |
-| clk_sensor, clk_symbol | 65 MHz | 273.6, 380.4 MHz (port monitors only) |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_warp | 90 | 49.8 | 47.4 | 45.8 (fails, tile cache) |
+| clk_mem | 120 | 89.1 | 88.2 | 72.6 (fails, reset fan-out into the tiler) |
+| clk_pix | 65 | 115.1 | 117.8 | 113.9 |
+| clk_scene | 65 | 88.9 | 70.2 | 70.6 |
+
+Seed 4 had not finished routing when this was written.
 
 No hold violation was reported, and every routed clock crossing lies within its bound of
 doc/clocks.rst. The design used 47,656 of 83,640 logic cells, 28,043 flip-flops, 158 of 208
@@ -110,8 +110,9 @@ Not built in this revision:
   emission delay is counted in its pose mask.
 
 Failing tests and missed targets:
-- Timing. The full-size run of d2f7594 misses clk_warp (45.8 MHz against 90 on seed 3, in the tile
-  cache) and clk_mem (72.6 MHz against 120, reset fan-out into the tiler). Out of context the tile
+- Timing. The full-size run of d2f7594 misses clk_warp (45.8 to 49.8 MHz against 90 on seeds 1
+  to 3, in the tile cache) and clk_mem (72.6 to 89.1 MHz against 120; on seed 3 the reset
+  fan-out into the tiler). Out of context the tile
   cache reached clk_warp 48 to 51 MHz and clk_mem 94 to 98 MHz at its first version
   (runs/cache-unit.md, later steps in runs/cache-timing.md), the memory side 132 to 142 MHz against
   160 (runs/memtiming.md), the warp 122.8 MHz against 120.
