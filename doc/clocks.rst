@@ -206,6 +206,13 @@ domain. A port stays closed until its own domain and every partner it
 exchanges data with are out of reset. What each reset does is in
 doc/specification.rst, Resets.
 
+Within ``clk_mem`` the scene writer, the scene frame buffers, each SDRAM port
+and the tile cache's memory side take their own voted synchronizer from the
+``rst_mem`` source (board reset and system PLL lock), so no single voter
+drives every flip-flop of the domain. The local synchronizers may leave
+reset up to one clock apart, so every handshake into a port or the frame
+buffers is gated by the receiving unit's own reset.
+
 Departures of the built design
 ------------------------------
 
