@@ -194,13 +194,16 @@ Departures found
 ----------------
 
 The campaign and the unit tests found these places where the built design
-falls short of the map above. They are open.
+falls short of the map above. They are open. Two more that the first
+campaign found are fixed and not yet injected again: the ``FAULT_COUNT`` and
+underrun counters are now TMR (one upset had moved a count by 512 or 32768
+for the rest of the run), and the panel sync and DE bits are now voted at
+the serializer input (one upset of ``vsync_n`` had sent a false vertical sync
+and spoiled a whole frame).
 
 ==========================================  ==============================================================
 Departure                                   Effect
 ==========================================  ==============================================================
-``FAULT_COUNT`` and the underrun counters   One upset moves a count for the rest of the run (``FAULT_COUNT``
-are single registers, not TMR               +512, ``UNDERRUN`` +32768 in the campaign).
 Control registers of the tile cache are     Stage valid bits, sweep state, allocator stages, the read guard
 not triplicated                             and the mask registers can be upset without a vote, which can
                                             lose or repeat a request or release a fragment wrongly.
@@ -212,9 +215,8 @@ One-clock TMR corrections are not counted   ``FAULT_COUNT`` bits 15-0 miss every
 A double error in a miss request word       The request is dropped and the fragments waiting on it hang
                                             until the next reset, where the map expects a detected error
                                             and a masked release.
-Serializer sync bits                        An upset of ``vsync_n`` in a panel word sends a one-clock
-                                            vertical sync, and a panel in sync mode loses the whole frame,
-                                            beyond the line allowed for the unprotected class.
+Activity monitors                           ``idle`` and ``port_live`` of ``hmd_port_monitor`` are single
+                                            registers, although the map puts activity monitors in TMR.
 Staging double errors                       Three of 11 were read and not reported. The campaign cannot
                                             yet tell them from rows that the tiler drops unread.
 Parity refetch                              The refetch rewrites both eyes' stores and a read guard keeps
