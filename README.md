@@ -126,10 +126,10 @@ Failing tests and missed targets:
 - The tile cache uses about 22K LUTs for the scene layer, against 7,200 planned for all six caches.
 
 Protection weaknesses (doc/protection.rst, doc/fault_injection.rst):
-- FAULT_COUNT and the underrun counters are single registers, not TMR; an upset changed a count.
 - Persistent TMR disagreements are not reported on the fault pin within the specified time, and
   one-clock disagreements are not counted in FAULT_COUNT.
-- An upset of the serializer's sync bits spoils the whole frame on a panel, not one line.
+- The counter and panel sync fixes (FAULT_COUNT and underrun counters in TMR, sync and DE bits
+  voted) came after the fault campaign's run and have not been injected again.
 - The tile cache's stage valid bits, sweep state, allocator stages, read guard and mask registers
   are not triplicated; a double error in a miss request word drops it, and the fragments waiting
   on it hang until the next reset.
