@@ -137,7 +137,6 @@ Protection weaknesses (doc/protection.rst, doc/fault_injection.rst):
 - The parity class (cache stores, tags) is not yet reached by the fault campaign, so `make fault`
   fails and is not in CI.
 - Mesh readback over SPI returns the stored bits uncorrected.
-- The pose age register resets to 0, not to its limit.
 
 Other:
 - The tile cache departs from doc/formats.rst in four places (one allocator per layer, every
