@@ -7,7 +7,8 @@ TB_PRIMS     := $(wildcard tb/primitives/*.v)
 TB_PKGS      := rtl/common/hmd_pkg.sv $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL       := $(TB_PKGS) $(sort $(filter-out $(TB_PKGS),$(wildcard rtl/*/*.sv)))
 TB_HARNESS   := tb/top/tb_main.cpp tb/top/reference.cpp $(TB_MODELS)
-TB_CI_CASES  ?= base stale_tiles separation reset loss base-scene reset-scene loss-scene
+TB_CI_CASES  ?= base stale_tiles separation reset loss base-scene reset-scene loss-scene reset_mem reset_warp \
+                reset_pix
 TB_KNOWN     := tests/cases/tb/known_misses.txt
 TB_VERILATOR := verilator --cc --exe --build --timing -O2 --timescale 1ns/1ps --pins-inout-enables \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 2 \
@@ -121,7 +122,7 @@ sim-case-%-scene: $(TB_BUILD)/obj/tb
 	  tail -40 $(TB_BUILD)/run/$*-scene/log.txt; exit $$status
 
 # Every case runs, TB_JOBS at a time, then the target fails if any case failed or left no result.
-TB_JOBS ?= 2
+TB_JOBS ?= 4
 
 sim-top: $(TB_BUILD)/obj/tb
 	@rm -f $(addprefix $(TB_BUILD)/case-,$(addsuffix .rc,$(TB_CI_CASES)))

@@ -1,1 +1,6 @@
 `verilator_config
+// The harness forces one domain's reset through its synchronizer chains and counts that domain's clocks.
+public_flat_rw -module "hmd_reset_sync" -var "chain_a"
+public_flat_rw -module "hmd_reset_sync" -var "chain_b"
+public_flat_rw -module "hmd_reset_sync" -var "chain_c"
+public_flat_rd -module "hmd_reset_sync" -var "clk"

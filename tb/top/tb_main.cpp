@@ -17,6 +17,7 @@
 #include "sdram_model.h"
 #include "spi_master.h"
 #include "verilated.h"
+#include "verilated_syms.h"
 #include "video.h"
 
 namespace {
@@ -240,6 +241,30 @@ int main(int argc, char** argv) {
     std::map<uint64_t, uint64_t> output_frame_start;  // output frame -> line 0 start
     std::vector<uint32_t> final_registers;
     uint64_t board_reset_until = 0;
+
+    // DOMAIN RESET STATE
+    // The pins reset every domain together, so a reset of one domain alone is forced on its
+    // synchronizer: the three chains are written to ones before every evaluation for a number of
+    // that domain's clocks and then left to shift out as after a release.
+    struct DomainReset {
+        std::string domain;
+        uint8_t* chains[3] = {nullptr, nullptr, nullptr};
+        const uint8_t* clock = nullptr;
+        bool holding = false, clock_level = false, in_reset = false;
+        unsigned clocks = 0, hold_clocks = 0, frames_after = 0;
+        uint64_t assert_ps = UINT64_MAX, release_ps = UINT64_MAX, end_ps = UINT64_MAX;
+        uint64_t first_picture_ps = UINT64_MAX;
+        double allowed_ms = 0;
+        unsigned black_lines = 0;
+        bool voted() const {
+            auto bit = [&](int i) { return (*chains[i] >> 2) & 1; };
+            return (bit(0) & bit(1)) | (bit(1) & bit(2)) | (bit(0) & bit(2));
+        }
+        bool window(uint64_t t) const {
+            return t >= assert_ps && (end_ps == UINT64_MAX || t < end_ps + static_cast<uint64_t>(allowed_ms * kMs));
+        }
+    } domain;
+    domain.domain = settings.text("domain_reset", "");
     std::FILE* line_log = std::fopen((out_dir + "/lines.txt").c_str(), "w");
     std::FILE* schedule_log = std::fopen((out_dir + "/schedule.txt").c_str(), "w");
     std::FILE* explain_log = std::fopen((out_dir + "/mismatches.txt").c_str(), "w");
@@ -395,6 +420,10 @@ int main(int argc, char** argv) {
             ++lines_checked;
             if (found[eye].matched) {
                 ++lines_matched;
+            } else if (found[eye].black && domain.window(line.start_ps)) {
+                // black from the domain reset until the picture is due back
+                ++lines_black;
+                ++domain.black_lines;
             } else if (found[eye].black) {
                 // A line that was not finished in time is shown black. So is a line whose every
                 // layer the design left out, which the underrun counters tell apart.
@@ -440,6 +469,9 @@ int main(int argc, char** argv) {
                           found[1].serial);
             checks.fail("both eyes show one pose and one source frame", text);
         }
+        if (domain.end_ps != UINT64_MAX && l.start_ps > domain.end_ps && domain.first_picture_ps == UINT64_MAX &&
+            found[0].source_frame >= 0 && !found[0].world_masked && !found[0].black)
+            domain.first_picture_ps = l.start_ps;
         int pose_eye = found[0].pose_ambiguous ? 1 : 0;
         int frame_eye = found[0].frame_ambiguous ? 1 : 0;
         const LineFinding& posed = found[pose_eye];
@@ -458,6 +490,8 @@ int main(int argc, char** argv) {
             bool scene_lost = scene_stop_ps != UINT64_MAX && line.start_ps >= scene_stop_ps &&
                               (first_unmasked_after_return == UINT64_MAX || line.start_ps < first_unmasked_after_return);
             if (scene_lost) continue;
+            // a clk_mem reset masks the world layers until each has a new frame
+            if (domain.domain == "mem" && domain.window(line.start_ps)) continue;
             uint64_t earliest_start = line.start_ps - std::min(line.start_ps, static_cast<uint64_t>(5 * kLinePs));
             const CommittedPose* fresh = reference.newest_pose(earliest_start);
             Checks::Item& item = checks.item("world layers masked only for a pose of 2 ms or more");
@@ -564,7 +598,9 @@ int main(int argc, char** argv) {
                 checks.fail("each output frame shows the newest published source frame", text);
             }
         }
-        if (++frames_checked > frames_to_check && !final_read_queued) {
+        if (domain.end_ps != UINT64_MAX && t > domain.end_ps) ++domain.frames_after;
+        bool domain_done = domain.domain.empty() || domain.frames_after > 3;
+        if (++frames_checked > frames_to_check && domain_done && !final_read_queued) {
             final_read_queued = true;
             SpiTransfer counters = spi_read(0x0000, 8);
             counters.urgent = true;
@@ -631,6 +667,80 @@ int main(int argc, char** argv) {
                 spi.queue(std::move(first));
                 queue_config(now + 20 * kUs, false);
             });
+        });
+    }
+
+    // DOMAIN RESET
+    // clk_mem: the SDRAM parts owe no refresh while the controller is held. clk_warp: the host port
+    // drops the transfer under way, and a read is started in the first clock after the release.
+    // clk_pix: the panels restart at the next frame.
+    std::string held_instance = domain.domain == "mem" ? "mem_reset" : domain.domain == "warp" ? "warp_reset"
+                                : domain.domain == "pix" ? "pix_reset" : "";
+    if (!domain.domain.empty() && held_instance.empty()) {
+        std::printf("FAIL domain_reset %s is not mem, warp or pix\n0 passed, 1 failed\n", domain.domain.c_str());
+        return 1;
+    }
+    auto domain_reset_end = [&]() {
+        domain.end_ps = now;
+        std::printf("%.3f us: %s reset ends\n", now / 1e6, held_instance.c_str());
+        if (domain.domain == "mem") {
+            sdram_a.controller_reset(now, false);
+            sdram_b.controller_reset(now, false);
+        }
+        if (domain.domain == "warp") board_reset_until = now;
+        SpiTransfer first = spi_read(0x0000, 1);
+        first.urgent = true;
+        first.not_before_ps = now;
+        first.label = "ID after the domain reset";
+        std::string item = "host port reads ID after the " + domain.domain + " reset";
+        first.done = [&, item](const SpiTransfer& x) {
+            char text[96];
+            std::snprintf(text, sizeof text, "read 0x%08x, chip select fell %.1f ns after the reset ended",
+                          x.read_word(0), (x.start_ps - domain.end_ps) / 1e3);
+            if (x.read_word(0) != kId) checks.fail(item, text);
+            else checks.pass(item, text);
+            // the clk_warp read must start in the first clock after the release (11.1 ns at 90 MHz)
+            if (domain.domain == "warp" && x.start_ps - domain.end_ps > 11111)
+                checks.fail("read starts in the first clk_warp clock after the reset", text);
+            else if (domain.domain == "warp")
+                checks.pass("read starts in the first clk_warp clock after the reset");
+        };
+        spi.queue_front(std::move(first));
+    };
+    if (!domain.domain.empty()) {
+        uint64_t at = static_cast<uint64_t>(settings.number("domain_reset_ms", 9.0) * kMs);
+        domain.hold_clocks = static_cast<unsigned>(settings.number("domain_reset_clocks", 64));
+        domain.allowed_ms = settings.number("domain_return_ms", 2 * (vlines + 38) * kLinePs / 1e9 + 1.0);
+        timers.at(at, [&]() {
+            std::string scope_name = "TOP.hmd_top." + held_instance;
+            const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
+            const char* names[3] = {"chain_a", "chain_b", "chain_c"};
+            for (int i = 0; scope && i < 3; ++i) {
+                const VerilatedVar* var = scope->varFind(names[i]);
+                domain.chains[i] = var ? static_cast<uint8_t*>(var->datap()) : nullptr;
+            }
+            const VerilatedVar* clock = scope ? scope->varFind("clk") : nullptr;
+            domain.clock = clock ? static_cast<const uint8_t*>(clock->datap()) : nullptr;
+            if (!domain.chains[0] || !domain.chains[1] || !domain.chains[2] || !domain.clock) {
+                checks.fail("domain reset forced", scope_name + " has no public chain_a, chain_b, chain_c and clk");
+                return;
+            }
+            domain.holding = true;
+            domain.assert_ps = now;
+            domain.clock_level = *domain.clock & 1;
+            if (domain.domain == "mem") {
+                sdram_a.controller_reset(now, true);
+                sdram_b.controller_reset(now, true);
+            }
+            if (domain.domain == "warp") {
+                spi.abort(now);
+                board_reset_until = UINT64_MAX;
+            }
+            if (domain.domain == "pix") {
+                left.resync();
+                right.resync();
+            }
+            std::printf("%.3f us: %s held for %u clocks\n", now / 1e6, held_instance.c_str(), domain.hold_clocks);
         });
     }
 
@@ -703,8 +813,28 @@ int main(int argc, char** argv) {
         ports::Sdram<0>::dq_in(top.get(), drive_a.oe ? drive_a.value : 0);
         ports::Sdram<1>::dq_in(top.get(), drive_b.oe ? drive_b.value : 0);
 
+        if (domain.holding)
+            for (uint8_t* chain : domain.chains) *chain = 0x7;
         top->eval();
         ++evaluations;
+
+        if (domain.holding) {
+            bool level = *domain.clock & 1;
+            if (level && !domain.clock_level && ++domain.clocks >= domain.hold_clocks) {
+                domain.holding = false;
+                domain.release_ps = t;
+                std::printf("%.3f us: %s released\n", t / 1e6, held_instance.c_str());
+            }
+            domain.clock_level = level;
+            domain.in_reset = true;
+        } else if (domain.in_reset && !domain.voted()) {
+            domain.in_reset = false;
+            if (domain.domain == "pix") {
+                left.resync();
+                right.resync();
+            }
+            domain_reset_end();
+        }
 
         // OBSERVE
         bool ca = ports::Sdram<0>::clk(top.get()), cb = ports::Sdram<1>::clk(top.get());
@@ -780,6 +910,23 @@ int main(int argc, char** argv) {
             std::snprintf(text, sizeof text, "returned %.3f ms after the source, allowed %.3f ms", took, allowed_ms);
             if (took > allowed_ms) checks.fail("scene returns within its allowance", text);
             else checks.pass("scene returns within its allowance", text);
+        }
+    }
+
+    if (!domain.domain.empty()) {
+        std::string item = "picture returns within its allowance after the " + domain.domain + " reset";
+        char text[160];
+        if (domain.end_ps == UINT64_MAX) {
+            checks.fail(item, "the reset did not end");
+        } else if (domain.first_picture_ps == UINT64_MAX) {
+            checks.fail(item, "never returned");
+        } else {
+            double took = (domain.first_picture_ps - domain.end_ps) / 1e9;
+            std::snprintf(text, sizeof text, "held %.3f us, returned %.3f ms after the reset ended, allowed %.3f ms, "
+                          "%u lines black meanwhile", (domain.release_ps - domain.assert_ps) / 1e6, took,
+                          domain.allowed_ms, domain.black_lines);
+            if (took > domain.allowed_ms) checks.fail(item, text);
+            else checks.pass(item, text);
         }
     }
 

@@ -70,6 +70,14 @@ def main():
     write_case("reset", steepest, dict(base, frames=3, board_reset_ms=9.0, board_reset_us=5, max_ms=40),
                layers=alerts)
 
+    # One domain reset alone in mid-line, forced on its synchronizer, without alerts so that the
+    # whole picture is checked.
+    for domain in ("mem", "warp", "pix"):
+        write_case(f"reset_{domain}", steepest,
+                   dict(base, frames=3, alert_rows=0, max_ms=40, domain_reset=domain, domain_reset_ms=9.0123,
+                        domain_reset_clocks=64),
+                   layers=[(0x0100, 0x3)])
+
     # Held pose and a footprint of a few tiles: every frame reuses the tiles of the one before, and
     # buffer 0 comes back three frames later with different content.
     write_case("stale_tiles", steepest,
