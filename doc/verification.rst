@@ -158,6 +158,10 @@ stale_tiles   pose held, ``PROJ_F`` = 24 texels so the whole output comes   R1
               frame, six frames, so buffer 0 is latched again after three
 separation    lateral color four times the optics (16.5 texels red to       O4, R3
               blue at the top edge)
+reset_mem     base without alerts, ``clk_mem`` alone held in reset for 64   L2
+reset_warp    of its clocks from 9.0123 ms (in mid-line), the run going
+reset_pix     on until four output frames after the reset ends; the same
+              for ``clk_warp`` and ``clk_pix``
 full          one whole 1024 x 768 frame, all meshes and the whole alert    B2, O2
               layer (``make sim-full``, outside CI)
 ============  ============================================================  ==================
@@ -213,10 +217,43 @@ Resets
 
 The board reset and a loss of the scene clock (which resets ``clk_scene``
 through the PLL lock) are driven from the pins. A reset of ``clk_mem``,
-``clk_warp`` or ``clk_pix`` alone cannot be reached from the pins: the
-system and output PLLs share the oscillator. The harness does not force
-them yet, because it reads no internal signal. The host port's own reset is
-exercised in the SPI cross-check, where the testbench owns it.
+``clk_warp`` or ``clk_pix`` alone cannot be reached from the pins, because
+the system and output PLLs share the oscillator. The harness forces it on
+the domain's ``hmd_reset_sync`` instance (``mem_reset``, ``warp_reset``,
+``pix_reset``), whose chains tb/top/public.vlt makes writable. The case
+settings are:
+
+=======================  ====================================================
+Setting                  Meaning
+=======================  ====================================================
+``domain_reset``         ``mem``, ``warp`` or ``pix``
+``domain_reset_ms``      time of the assertion
+``domain_reset_clocks``  clocks of the domain for which the chains are held
+``domain_return_ms``     allowance from the end of the reset to the first
+                         line with the scene shown, two short frames plus
+                         1 ms by default
+=======================  ====================================================
+
+The three chains are written to ones before every evaluation while they
+are held, and then shift out as after a release. The reset therefore
+takes effect at the domain's next clock edge, not asynchronously. The
+reset ends when the vote of the chains falls, and an urgent ``ID`` read is
+queued at that moment. For ``clk_warp`` its ``spi_cs_n`` falls in the
+first clock after the release and it must be taken whole. The transfer
+under way at the assertion is dropped and no pose is written during the
+hold. For ``clk_mem`` the SDRAM models owe no refresh while the controller
+is held. For ``clk_pix`` both receivers resynchronize at the assertion and
+at the end.
+
+The harness's rules stay in force. A line from the assertion until the
+allowance has run out may be black. Any other line must match the model
+bit-exact, the underrun counters must read zero at the end, and the run
+must end. After a ``clk_mem`` reset the pose-age rule is not applied to
+masked lines within the allowance, because the world layers stay masked
+until each has a new frame.
+
+The host port's own reset is exercised in the SPI cross-check, where the
+testbench owns it.
 
 Mutant run
 ----------
@@ -233,8 +270,9 @@ Commands
 Command                Runs
 =====================  ===============================================================
 ``make sim``           model unit tests, cross-checks, the line check self-test and
-                       the short-frame cases base, stale_tiles, separation, reset
-                       and loss, ``TB_JOBS`` (2) at a time, each one to its end
+                       the short-frame cases base, stale_tiles, separation, reset,
+                       loss, reset_mem, reset_warp and reset_pix,
+                       ``TB_JOBS`` (4) at a time, each one to its end
                        (CI)
 ``make sim-standin``   the reset case on the stand-in top, harness checks only
 ``make sim-full``      one 1024 x 768 frame (outside CI)
@@ -339,6 +377,25 @@ with the alerts missing it cannot see the scene return. With the scene
 alone the scene is shown again 3.241 ms after the source returns,
 against 3.895 ms allowed.
 
+The domain reset cases ran on an export of the committed tree at 36d000a
+with the harness of this revision (``make sim-case-reset_mem BUILD=<folder>``
+and likewise), three at a time:
+
+============  ==========  ============  ========  =========  ======  ==========================================
+Case          Passed,     Lines         Underrun  Simulated  Wall    Return after the reset ends
+              failed      matched
+============  ==========  ============  ========  =========  ======  ==========================================
+reset_mem     13, 0       344 of 344    0         14.6 ms    131 s   0.595 ms, no line black
+reset_pix     13, 0       280 of 280    0         14.6 ms    124 s   2.042 ms, no line black
+============  ==========  ============  ========  =========  ======  ==========================================
+
+reset_mem and reset_pix gave the same SDRAM command counts (17,230
+activates on part A) and the same number of evaluations, so it is not
+shown that the ``clk_mem`` reset made the controllers restart their
+initialization. The chains were seen held at ones for the 64 clocks and
+chip select high meanwhile, but the 200 us power-up wait and the writer
+restart after the release were not traced.
+
 separation fails on its own. Lines of the right eye near the end of a
 frame are not finished in time (3 counted in this run, line 31 at 8.68 ms
 among them). Earlier revisions of the cache counted 1, and 4 on each eye,
@@ -396,9 +453,12 @@ Known limits
   the case. stale_tiles holds the pose, and its pose age is not checked.
 * Only the scene and alert layers are shown. The sensor and symbology ports
   are held idle, so their capture, writers and caches are not exercised.
-* No case injects a parity or ECC error or resets ``clk_mem`` or
-  ``clk_warp`` alone, so the cache's refetch and epoch rules are tested
+* No case injects a parity or ECC error, so the cache's refetch is tested
   only by the cache's own unit test (``make cache-test``).
+* A forced domain reset asserts at the domain's next clock edge, and the
+  resets brought into partner domains follow from the forced vote. The
+  path from the pins (``rst_n`` and the PLL lock) into one domain alone is
+  not exercised.
 * ``hmd_warp`` builds no alert, sensor or symbology filter. base, reset and
   loss fail on the alert layer, and ``make sim-mutant`` is not meaningful
   until they pass, because it requires a pixel failure. It was not run.
