@@ -248,7 +248,8 @@ int main(int argc, char** argv) {
     // that domain's clocks and then left to shift out as after a release.
     struct DomainReset {
         std::string domain;
-        uint8_t* chains[3] = {nullptr, nullptr, nullptr};
+        uint8_t* chains[3] = {nullptr, nullptr, nullptr};  // first instance, whose vote ends the reset
+        std::vector<uint8_t*> held;
         const uint8_t* clock = nullptr;
         bool holding = false, clock_level = false, in_reset = false;
         unsigned clocks = 0, hold_clocks = 0, frames_after = 0;
@@ -674,8 +675,23 @@ int main(int argc, char** argv) {
     // clk_mem: the SDRAM parts owe no refresh while the controller is held. clk_warp: the host port
     // drops the transfer under way, and a read is started in the first clock after the release.
     // clk_pix: the panels restart at the next frame.
+    // Every synchronizer of the domain that the pins reach is held, including those inside the units.
     std::string held_instance = domain.domain == "mem" ? "mem_reset" : domain.domain == "warp" ? "warp_reset"
                                 : domain.domain == "pix" ? "pix_reset" : "";
+    std::string default_scopes = domain.domain == "mem" ? "mem_reset cache_mem_reset mem_system.u_rst_buffers "
+                                                          "mem_system.u_rst_port_a mem_system.u_rst_port_b "
+                                                          "mem_system.u_scene_writer.u_rst_mem"
+                                 : domain.domain == "warp" ? "warp_reset warp_scan_reset"
+                                                           : "pix_reset pix_scan_reset";
+    std::vector<std::string> held_scopes;
+    {
+        std::string list = settings.text("domain_reset_scopes", default_scopes) + " ", word;
+        for (char c : list) {
+            if (c != ' ' && c != ',') { word += c; continue; }
+            if (!word.empty()) held_scopes.push_back(word);
+            word.clear();
+        }
+    }
     if (!domain.domain.empty() && held_instance.empty()) {
         std::printf("FAIL domain_reset %s is not mem, warp or pix\n0 passed, 1 failed\n", domain.domain.c_str());
         return 1;
@@ -712,18 +728,25 @@ int main(int argc, char** argv) {
         domain.hold_clocks = static_cast<unsigned>(settings.number("domain_reset_clocks", 64));
         domain.allowed_ms = settings.number("domain_return_ms", 2 * (vlines + 38) * kLinePs / 1e9 + 1.0);
         timers.at(at, [&]() {
-            std::string scope_name = "TOP.hmd_top." + held_instance;
-            const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
             const char* names[3] = {"chain_a", "chain_b", "chain_c"};
-            for (int i = 0; scope && i < 3; ++i) {
-                const VerilatedVar* var = scope->varFind(names[i]);
-                domain.chains[i] = var ? static_cast<uint8_t*>(var->datap()) : nullptr;
-            }
-            const VerilatedVar* clock = scope ? scope->varFind("clk") : nullptr;
-            domain.clock = clock ? static_cast<const uint8_t*>(clock->datap()) : nullptr;
-            if (!domain.chains[0] || !domain.chains[1] || !domain.chains[2] || !domain.clock) {
-                checks.fail("domain reset forced", scope_name + " has no public chain_a, chain_b, chain_c and clk");
-                return;
+            for (size_t n = 0; n < held_scopes.size(); ++n) {
+                std::string scope_name = "TOP.hmd_top." + held_scopes[n];
+                const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
+                uint8_t* found[3] = {nullptr, nullptr, nullptr};
+                for (int i = 0; scope && i < 3; ++i) {
+                    const VerilatedVar* var = scope->varFind(names[i]);
+                    found[i] = var ? static_cast<uint8_t*>(var->datap()) : nullptr;
+                }
+                const VerilatedVar* clock = scope ? scope->varFind("clk") : nullptr;
+                if (!found[0] || !found[1] || !found[2] || !clock) {
+                    checks.fail("domain reset forced", scope_name + " has no public chain_a, chain_b, chain_c and clk");
+                    return;
+                }
+                if (n == 0) {
+                    for (int i = 0; i < 3; ++i) domain.chains[i] = found[i];
+                    domain.clock = static_cast<const uint8_t*>(clock->datap());
+                }
+                domain.held.insert(domain.held.end(), found, found + 3);
             }
             domain.holding = true;
             domain.assert_ps = now;
@@ -740,7 +763,8 @@ int main(int argc, char** argv) {
                 left.resync();
                 right.resync();
             }
-            std::printf("%.3f us: %s held for %u clocks\n", now / 1e6, held_instance.c_str(), domain.hold_clocks);
+            std::printf("%.3f us: %s held for %u clocks (%zu synchronizers)\n", now / 1e6, held_instance.c_str(),
+                        domain.hold_clocks, held_scopes.size());
         });
     }
 
@@ -814,7 +838,7 @@ int main(int argc, char** argv) {
         ports::Sdram<1>::dq_in(top.get(), drive_b.oe ? drive_b.value : 0);
 
         if (domain.holding)
-            for (uint8_t* chain : domain.chains) *chain = 0x7;
+            for (uint8_t* chain : domain.held) *chain = 0x7;
         top->eval();
         ++evaluations;
 
