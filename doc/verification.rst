@@ -378,23 +378,42 @@ alone the scene is shown again 3.241 ms after the source returns,
 against 3.895 ms allowed.
 
 The domain reset cases ran on an export of the committed tree at 36d000a
-with the harness of this revision (``make sim-case-reset_mem BUILD=<folder>``
-and likewise), three at a time:
+with the harness of this revision, one case at a time with
+``tb --case tests/cases/tb/<case>``:
 
-============  ==========  ============  ========  =========  ======  ==========================================
-Case          Passed,     Lines         Underrun  Simulated  Wall    Return after the reset ends
+============  ==========  ============  ========  =========  ==========================================
+Case          Passed,     Lines         Underrun  Simulated  Result
               failed      matched
-============  ==========  ============  ========  =========  ======  ==========================================
-reset_mem     13, 0       344 of 344    0         14.6 ms    131 s   0.595 ms, no line black
-reset_pix     13, 0       280 of 280    0         14.6 ms    124 s   2.042 ms, no line black
-============  ==========  ============  ========  =========  ======  ==========================================
+============  ==========  ============  ========  =========  ==========================================
+reset_mem     13, 0       all           0         14.6 ms    six synchronizers held 0.532 us, scene back
+                                                             2.042 ms after the reset ended (3.895 ms
+                                                             allowed), no line black
+reset_pix     12, 2       all           32, 32    14.6 ms    two synchronizers held 0.983 us, scene back
+                                                             2.357 ms after, underruns, world layers
+                                                             masked with a 0.78 ms pose
+reset_warp    9, 5        2932 of 2932  not read  40.0 ms    ``warp_reset`` alone held 0.710 us (the
+                                                             harness of 58b6669), the ``ID`` read in the
+                                                             first clock after it taken whole, panel
+                                                             line of 1673 clocks, picture never back
+============  ==========  ============  ========  =========  ==========================================
 
-reset_mem and reset_pix gave the same SDRAM command counts (17,230
-activates on part A) and the same number of evaluations, so it is not
-shown that the ``clk_mem`` reset made the controllers restart their
-initialization. The chains were seen held at ones for the 64 clocks and
-chip select high meanwhile, but the 200 us power-up wait and the writer
-restart after the release were not traced.
+reset_mem first held ``mem_reset`` alone and gave the same SDRAM command
+counts as reset_pix, because ``hmd_mem_system`` synchronizes its own reset
+from the pins. The harness now holds every synchronizer of the domain
+that the pins reach, and reset_mem then made 948 refreshes on part B
+against 960 without the reset. reset_warp was not run again with
+``warp_scan_reset`` held as well.
+
+After the ``clk_warp`` reset the panels carry a line of 1673 clocks at
+9.029 ms and a frame of 15 lines, and from then on frames of 768 active
+lines, so ``TEST_VLINES`` no longer applies and the run ends at its 40 ms
+limit with the picture not back. The reset reaches the output timing
+through ``pix_scan_reset``, which the specification does not allow
+(scanout shows black and the panels keep their timing). After the
+``clk_pix`` reset the next frame counts 32 underruns on each eye, and the
+first lines of the frame after the release mask the world layers although
+a pose 0.78 ms old was committed. The same masking shows after the
+``clk_warp`` reset. Both cases are listed as known misses.
 
 separation fails on its own. Lines of the right eye near the end of a
 frame are not finished in time (3 counted in this run, line 31 at 8.68 ms
