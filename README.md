@@ -142,8 +142,12 @@ Other:
 - The tile cache departs from doc/formats.rst in four places (one allocator per layer, every
   lookup through the queue, refetch into both stores behind a read guard, epoch cleared then
   advanced after a clk_mem reset); doc/protocol.rst states the rules as built.
-- Single-domain resets of clk_mem, clk_warp and clk_pix are tested only in the unit testbenches;
-  the top level cannot reach them from its pins.
+- Single-domain resets at the top level are forced on the domain's reset synchronizer chains by
+  the testbench (cases reset_mem, reset_warp, reset_pix), since one oscillator feeds both PLLs and
+  the pins cannot reset one domain alone. reset_mem passes (picture back 2.042 ms after the
+  reset). reset_warp fails: the warp reset reaches the output timing, the panels run full frames
+  afterwards and the picture does not return. reset_pix fails: 32 underruns on each eye after the
+  release, and its first lines are masked with a 0.78 ms pose. Both are listed known misses.
 - SDRAM timing figures, PLL lock time (15 ms) and board figures are assumed, not from a data sheet.
 - The scene gearboxes sample at a fixed +90 degree PLL phase; nextpnr does not time edge-clock paths.
 - Coverage of the RTL's lines, the smoke test on the synthesized netlist and the four-state run in
