@@ -58,8 +58,8 @@ A fragment of an eye passes four stages:
 #. Queue and output. The head of the queue waits until the completion count
    of every part it depends on has reached its need, then reads the 16 banks.
    The texels move to the output register before their parity is known, and
-   the parity is checked as they are loaded. ``win_valid`` stays low while
-   the output holds a fragment with a bad texel. A fragment counts as
+   the parity of every bank is registered with them. ``win_valid`` stays low
+   while the output holds a fragment with a bad texel. A fragment counts as
    consumed when ``win_valid`` and ``win_ready`` are both high.
 
 A slot is in use by an eye while its stamp lies in ``(consumed, issued]`` of

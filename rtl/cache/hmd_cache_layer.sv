@@ -798,12 +798,12 @@ module hmd_cache_layer #(
       else if (wptr == rptr) floor_need[e] <= issued;
 
     // READ STAGE
-    // A read moves on to the output before its parity is known. A fragment found bad there is
-    // held, its tile fetched again, and its banks read again once the guard clears, which also
+    // A read moves on to the output before its parity is known. A fragment found bad there in
+    // the next clock is held, its tile fetched again, and its banks read again once the guard clears, which also
     // takes the read port from the fragment behind it, so that one reads again after it.
     entry_t rd_entry, out_entry;
     logic   rd_data, rd_go, rd_reread, rd_masked;
-    logic   out_bad, out_wait, out_reread, out_fill, out_masked, bad_load;
+    logic   out_bad, out_wait, out_reread, out_fill, out_new, out_masked, bad_load;
     logic [15:0] rd_inside, out_inside, src_inside;
     logic [15:0] bad_bank, bad_bank_q;
     logic        bad_seen;
@@ -815,7 +815,7 @@ module hmd_cache_layer #(
 
     // Reads are issued for the head, or again for a held output and then for the read stage.
     logic [15:0][BANK_AW:0] reads;
-    assign out_reread  = out_wait && !out_fill && !bad_seen && !refetch_req[e] && !guard_active;
+    assign out_reread  = out_wait && !out_fill && !out_new && !bad_seen && !refetch_req[e] && !guard_active;
     assign rd_reread   = rd_valid && !rd_data && !out_wait && !guard_active;
     assign reads       = reads_of(out_reread ? out_entry.win : rd_reread ? rd_entry.win : head_entry.win,
                                   out_reread ? out_entry.slot : rd_reread ? rd_entry.slot : head_entry.slot,
@@ -850,24 +850,34 @@ module hmd_cache_layer #(
       for (int b = 0; b < 16; b++) bad_bank[b] = src_inside[b] && ^store_rd[e][b];
 
     // PARITY AT THE OUTPUT
-    logic load_out, load_masked;
+    // The parity of every bank is registered with the texels and judged from those registers,
+    // so the block RAM output meets only the parity trees.
+    logic        load_out, load_masked, out_check;
+    logic [15:0] out_parity;
     assign load_out    = rd_go || out_fill;
     assign load_masked = out_fill ? out_masked || masked_seq(out_entry.seq)
                                   : rd_masked || masked_seq(rd_entry.seq);
-    assign bad_load    = load_out && !load_masked && |bad_bank;
+    assign out_bad     = out_check && |out_parity;
+    assign bad_load    = out_new && out_bad;
 
     always_ff @(posedge clk_warp) begin
       out_fill <= out_reread;
+      out_new  <= load_out;
       if (rd_go) begin
         out_entry  <= rd_entry;
         out_inside <= rd_inside;
         out_masked <= rd_masked;
       end
-      if (load_out) out_bad <= bad_load;
-      else if (out_bad && masked_seq(out_entry.seq)) out_bad <= 1'b0;
+      if (load_out) begin
+        out_parity <= bad_bank;
+        out_check  <= !load_masked;
+      end else if (out_check && masked_seq(out_entry.seq)) begin
+        out_check  <= 1'b0;
+      end
       if (rst_warp) begin
-        out_fill <= 1'b0;
-        out_bad  <= 1'b0;
+        out_fill  <= 1'b0;
+        out_new   <= 1'b0;
+        out_check <= 1'b0;
       end
     end
 
@@ -876,7 +886,7 @@ module hmd_cache_layer #(
     // registered first and the tile is worked out in the next clock, while the output waits.
     always_ff @(posedge clk_warp) begin
       bad_seen <= bad_load && !refetch_req[e];
-      if (bad_load) bad_bank_q <= bad_bank;
+      if (bad_load) bad_bank_q <= out_parity;
       if (rst_warp) bad_seen <= 1'b0;
     end
 
