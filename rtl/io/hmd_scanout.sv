@@ -16,7 +16,8 @@ module hmd_scanout (
   output logic [15:0] underrun_count [2],
   // PANEL SIDE (clk_pix)
   input  logic        clk_pix,
-  input  logic        pix_rst,          // clk_pix reset, joined with the clk_warp reset
+  input  logic        pix_rst,          // clk_pix reset alone
+  input  logic        read_rst,         // clk_pix reset joined with the clk_warp reset
   output logic [23:0] panel_rgb [2],
   output logic        panel_de,
   output logic        panel_hsync_n,
@@ -41,13 +42,16 @@ module hmd_scanout (
 
   // RUN
   // CONTROL.run is taken at line 770 (two lines after the last active line) for the next frame.
-  // While it is 0 the panels are black and no underrun is counted.
-  logic run_pix, run_frame;
+  // While it is 0 the panels are black and no underrun is counted. A clk_warp reset clears it as
+  // well, so the rest of that frame is black without counts while the timing runs on.
+  logic run_pix, run_frame, line_rst;
+
+  assign line_rst = pix_rst || read_rst;
 
   hmd_sync2 #(.W(1)) run_sync (.clk(clk_pix), .d(run), .q(run_pix));
 
   always_ff @(posedge clk_pix) begin
-    if (pix_rst)                                  run_frame <= 1'b0;
+    if (line_rst)                                 run_frame <= 1'b0;
     else if (line_start && v == v_active + 10'd2) run_frame <= run_pix;
   end
 
@@ -61,7 +65,7 @@ module hmd_scanout (
       .clk_warp, .warp_rst,
       .lb_we(lb_we[eye]), .lb_slot(lb_slot[eye]), .lb_x(lb_x[eye]), .lb_rgb(lb_rgb[eye]),
       .lb_done(lb_done[eye]), .lb_line(lb_line[eye]),
-      .clk_pix, .pix_rst,
+      .clk_pix, .pix_rst(line_rst),
       .rd_en(de), .rd_slot(v[1:0]), .rd_x(h[9:0]), .rd_rgb(line_rgb[eye]),
       .line_check(line_start && v < v_active), .check_line(v),
       .line_ready(line_ready[eye]), .underrun(underrun[eye])

@@ -22,18 +22,23 @@ module hmd_timing_gen
   // COUNTERS
   logic [10:0] h_next;
   logic [9:0]  v_next, lines_next, lines_request;
-  logic        line_end, frame_end;
+  logic        line_end, frame_end, rebase;
   logic [2:0]  mismatch;
-
-  assign line_end  = h == 11'(H_TOTAL - 1);
-  assign frame_end = line_end && v == v_active + 10'(V_BLANK - 1);
-  assign h_next    = line_end ? '0 : h + 11'd1;
-  assign v_next    = frame_end ? '0 : line_end ? v + 10'd1 : v;
 
   assign lines_request = (active_lines == '0 || active_lines > 10'(V_ACTIVE)) ? 10'(V_ACTIVE)
                                                                               : active_lines;
+
+  // The first blanking line moves to the requested count at its end. After a reset the generator
+  // starts there with 768 lines, and a short TEST_VLINES frame would otherwise run a blanking
+  // of the wrong lines that the warp cannot place.
+  assign line_end  = h == 11'(H_TOTAL - 1);
+  assign frame_end = line_end && v == v_active + 10'(V_BLANK - 1);
+  assign rebase    = line_end && v == v_active && lines_request != v_active;
+  assign h_next    = line_end ? '0 : h + 11'd1;
+  assign v_next    = frame_end ? '0 : rebase ? lines_request + 10'd1 : line_end ? v + 10'd1 : v;
+
   // Line 0 lies below any line count, so the count can change there without cutting the frame.
-  assign lines_next    = (frame_end || v == '0) ? lines_request : v_active;
+  assign lines_next    = (frame_end || v == '0 || rebase) ? lines_request : v_active;
 
   hmd_tmr_reg #(.W(11)) h_reg (
     .clk, .rst, .en(1'b1), .d(h_next), .q(h), .mismatch(mismatch[0])

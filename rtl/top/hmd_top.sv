@@ -133,6 +133,12 @@ module hmd_top #(
   hmd_reset_sync cache_mem_reset (.clk(clk_mem), .arst_n(rst_n && system_locked), .rst(rst_cache_mem));
 
   hmd_reset_sync warp_reset (.clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_warp));
+
+  // The host registers, the counters and the fault latch keep their values over a clk_warp reset,
+  // so they take their own synchronizer and only the board reset clears them.
+  logic rst_host;
+
+  hmd_reset_sync host_reset (.clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_host));
   hmd_reset_sync pix_reset (.clk(clk_pix), .arst_n(rst_n && output_pll_locked), .rst(rst_pix));
   hmd_reset_sync scene_reset (
     .clk(clk_scene), .arst_n(rst_n && scene_pll_locked), .rst(rst_scene)
@@ -166,7 +172,7 @@ module hmd_top #(
   logic [31:0] split_count;
 
   hmd_host host (
-    .clk(clk_warp), .rst(rst_warp), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(miso),
+    .clk(clk_warp), .rst(rst_host), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(miso),
     .spi_miso_oe(miso_oe), .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .unit_rdata,
     .scene_locked(scene_locked_warp), .layer_live(layer_live_warp), .fault(fault_warp),
     .underrun_left(underrun_count[0]), .underrun_right(underrun_count[1]), .split_count,
@@ -258,17 +264,17 @@ module hmd_top #(
   hmd_scanout scanout (
     .clk_warp, .warp_rst(rst_warp_scan), .test_vlines, .run, .lb_we, .lb_slot, .lb_x, .lb_rgb,
     .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count,
-    .clk_pix, .pix_rst(rst_pix_scan), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n,
+    .clk_pix, .pix_rst(rst_pix), .read_rst(rst_pix_scan), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n,
     .frame_toggle, .tmr_mismatch(scan_mismatch)
   );
 
   hmd_panel_tx left_panel (
-    .clk_pix, .eclk_tx(eclk_tx_left), .rst(rst_pix_scan), .rgb(panel_rgb[0]), .de(panel_de),
+    .clk_pix, .eclk_tx(eclk_tx_left), .rst(rst_pix), .rgb(panel_rgb[0]), .de(panel_de),
     .hsync_n(panel_hsync_n), .vsync_n(panel_vsync_n),
     .clock_pad(lpanel_clk_p), .data_pad(lpanel_data_p), .tmr_mismatch(panel_mismatch[0])
   );
   hmd_panel_tx right_panel (
-    .clk_pix, .eclk_tx(eclk_tx_right), .rst(rst_pix_scan), .rgb(panel_rgb[1]), .de(panel_de),
+    .clk_pix, .eclk_tx(eclk_tx_right), .rst(rst_pix), .rgb(panel_rgb[1]), .de(panel_de),
     .hsync_n(panel_hsync_n), .vsync_n(panel_vsync_n),
     .clock_pad(rpanel_clk_p), .data_pad(rpanel_data_p), .tmr_mismatch(panel_mismatch[1])
   );
@@ -387,7 +393,7 @@ module hmd_top #(
   );
 
   hmd_tmr_reg #(.W(16)) u_count_parity (
-    .clk(clk_warp), .rst(rst_warp), .en(cache_parity && parity_count != '1),
+    .clk(clk_warp), .rst(rst_host), .en(cache_parity && parity_count != '1),
     .d(parity_count + 16'd1), .q(parity_count), .mismatch(parity_mismatch)
   );
 
@@ -417,11 +423,11 @@ module hmd_top #(
                         || parity_mismatch || run_mismatch || fault_mismatch;
 
   hmd_tmr_reg #(.W(8)) u_mismatch_run (
-    .clk(clk_warp), .rst(rst_warp), .en(!disagreement || mismatch_run != '1),
+    .clk(clk_warp), .rst(rst_host), .en(!disagreement || mismatch_run != '1),
     .d(disagreement ? mismatch_run + 8'd1 : '0), .q(mismatch_run), .mismatch(run_mismatch)
   );
   hmd_tmr_reg #(.W(1)) u_fault (
-    .clk(clk_warp), .rst(rst_warp),
+    .clk(clk_warp), .rst(rst_host),
     .en(mismatch_run == '1 || uncorrectable_count != '0 || warp_fault), .d(1'b1), .q(fault_q),
     .mismatch(fault_mismatch)
   );

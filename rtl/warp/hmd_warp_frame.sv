@@ -91,11 +91,12 @@ module hmd_warp_frame
   );
 
   logic [9:0] latch_at, start_at;
-  logic       latch_window, start_line;
+  logic       latch_window, start_line, blank_before_latch;
   always_ff @(posedge clk) begin
     latch_at     <= active_lines + 10'(BLANK - LATCH_LEAD);
     start_at     <= active_lines + 10'(BLANK - START_LEAD);
     latch_window <= scan_line >= latch_at && scan_line < start_at;
+    blank_before_latch <= scan_line >= active_lines && scan_line < latch_at;
     start_line   <= scan_line == start_at;
   end
 
@@ -154,7 +155,9 @@ module hmd_warp_frame
     for (int l = 0; l < 3; l++)
       changed[l] = !state.known[l] || state.buffer[l] != latch_buffer[l];
 
-    if (scan_frame != scan_frame_prev) next.armed = 1'b1;
+    // Blanking ahead of the latch arms it too, because a clk_pix reset restarts scanout there
+    // without a frame start, and the frame after it would otherwise be lost.
+    if (scan_frame != scan_frame_prev || blank_before_latch) next.armed = 1'b1;
 
     unique case (state.phase)
       WAIT_ACK: if (ack == state.req) begin
