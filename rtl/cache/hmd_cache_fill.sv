@@ -130,6 +130,7 @@ module hmd_cache_fill #(
         word        <= decoded;
         word_single <= single_err;
         word_double <= double_err;
+        current     <= decoded[30:29] == epoch;
       end
       if (code_take) word_valid <= 1'b1;
       else if (word_take) word_valid <= 1'b0;
@@ -144,7 +145,7 @@ module hmd_cache_fill #(
     );
 
     // slot (11), i (8), j (8), buffer (2), epoch (2), eyes (2), spare (7)
-    assign current = word[30:29] == epoch;
+    // The epoch is compared as the word is decoded. It changes only in reset, which empties the stage.
     assign used    = wptr - rptr;
     // Room for eight words of every accepted request and of this one, so fills need no back-pressure.
     // The credit is registered with room for one more request, which covers the acceptance in the

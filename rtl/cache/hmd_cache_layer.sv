@@ -606,23 +606,28 @@ module hmd_cache_layer #(
     logic [3:0]             hit;
     logic [3:0][WAY_W-1:0]  hit_way;
     logic [3:0][7:0]        hit_miss;
+    logic [3:0][WAYS-1:0]   match, first;
 
     always_comb begin
       for (int b = 0; b < 4; b++) begin
         tag_raddr[e][b] = l1_tile[e][b].set;
-        hit[b]      = 1'b0;
         hit_way[b]  = '0;
         hit_miss[b] = '0;
-        for (int w = WAYS - 1; w >= 0; w--) begin
+        // Ways are matched side by side and the lowest match selects with an AND-OR, which is
+        // shallower after the block RAM output than a chain of priority multiplexers.
+        for (int w = 0; w < WAYS; w++) begin
           logic [TAG_W-1:0] t;
           t = tag_rd[e][b][w];
-          if (!(^t) && t[TAG_W-1] && t[TAG_W-2 -: 2] == buffer && t[TAG_W-4 -: 7] == l1_tile[e][b].i[7:1]
-              && t[TAG_W-11 -: 7] == l1_tile[e][b].j[7:1]) begin
-            hit[b]      = l1_tile[e][b].used;
-            hit_way[b]  = WAY_W'(w);
-            hit_miss[b] = t[8:1];
-          end
+          match[b][w] = !(^t) && t[TAG_W-1] && t[TAG_W-2 -: 2] == buffer && t[TAG_W-4 -: 7] == l1_tile[e][b].i[7:1]
+                        && t[TAG_W-11 -: 7] == l1_tile[e][b].j[7:1];
         end
+        for (int w = 0; w < WAYS; w++) begin
+          first[b][w] = match[b][w];
+          for (int v = 0; v < w; v++) if (match[b][v]) first[b][w] = 1'b0;
+          hit_way[b]  = hit_way[b] | (first[b][w] ? WAY_W'(w) : '0);
+          hit_miss[b] = hit_miss[b] | (first[b][w] ? tag_rd[e][b][w][8:1] : 8'd0);
+        end
+        hit[b] = l1_tile[e][b].used && |match[b];
       end
     end
 
