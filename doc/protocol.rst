@@ -276,7 +276,9 @@ the L1 stall, the left-out stalled number, the sweep, the parity check, the
 second read of the fragment behind a held output and the masking) and requires the case written for it to fail. ``make
 cache-ooc`` synthesizes ``hmd_tile_cache`` alone and places it out of context
 with ``clk_warp`` at 120 MHz and ``clk_mem`` at 160 MHz, and fails when
-either clock is missed. The results are in runs/cache-unit.md.
+either clock is missed. ``make cache-split-equiv`` proves the tile split
+equal to the version it replaced. The results are in runs/cache-unit.md and
+runs/cache-timing.md.
 
 Not covered by the unit tests: ``miss_ready`` held low, upsets in tags,
 stamps, request words or triplicated registers, a double error in a request
