@@ -203,7 +203,7 @@ module hmd_top #(
   logic [1:0][15:0][3:0]                   win_symbol;
 
   hmd_warp warp (
-    .clk(clk_warp), .rst(rst_warp),
+    .clk(clk_warp), .rst(rst_warp), .rst_regs(rst_host),
     .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(unit_rdata), .active_lines(test_vlines),
     .scan_line, .scan_frame,
     .latch_req, .latch_ack, .latch_buffer, .latch_live, .sweep_start, .sweep_busy,

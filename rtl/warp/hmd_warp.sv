@@ -4,6 +4,7 @@ module hmd_warp
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        rst_regs,     // board reset only, for the register file
 
   // register bus
   input  logic                        bus_wr,
@@ -76,7 +77,7 @@ module hmd_warp
   logic [4:0]           mismatches;
 
   hmd_warp_regs u_regs (
-    .clk, .rst, .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .rdata(regs_rdata),
+    .clk, .rst, .rst_regs, .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .rdata(regs_rdata),
     .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy, .pose, .pose_serial, .pose_age,
     .mismatch(mismatches[0])
   );

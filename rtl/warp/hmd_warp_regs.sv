@@ -4,6 +4,7 @@ module hmd_warp_regs
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      rst_regs,     // board reset only: settings and pose survive a clk_warp reset
 
   input  logic                      bus_wr,
   input  logic                      bus_rd,
@@ -42,15 +43,15 @@ module hmd_warp_regs
     logic [26:0] tint_q;
 
     hmd_tmr_reg #(.W(3), .INIT(l == 0 ? 3'h3 : 3'h0)) u_ctrl (
-      .clk, .rst, .en(bus_wr && in_range && offset == 8'h00 + 8'(l)),
+      .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h00 + 8'(l)),
       .d(bus_wdata[2:0]), .q(layer_ctrl[l]), .mismatch(mismatches[l])
     );
     hmd_tmr_reg #(.W(9), .INIT(9'd256)) u_alpha (
-      .clk, .rst, .en(bus_wr && in_range && offset == 8'h04 + 8'(l)),
+      .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h04 + 8'(l)),
       .d(bus_wdata[8:0]), .q(alpha[l]), .mismatch(mismatches[4 + l])
     );
     hmd_tmr_reg #(.W(27), .INIT(TINT_INIT)) u_tint (
-      .clk, .rst, .en(bus_wr && in_range && offset == 8'h08 + 8'(l)),
+      .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h08 + 8'(l)),
       .d(bus_wdata[26:0]), .q(tint_q), .mismatch(mismatches[8 + l])
     );
     assign tint[l] = {tint_q[26:18], tint_q[17:9], tint_q[8:0]};
@@ -58,15 +59,15 @@ module hmd_warp_regs
 
   // PROJECTION
   hmd_tmr_reg #(.W(16), .INIT(16'h4000)) u_proj_f (
-    .clk, .rst, .en(bus_wr && in_range && offset == 8'h10),
+    .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h10),
     .d(bus_wdata[15:0]), .q(proj_f), .mismatch(mismatches[12])
   );
   hmd_tmr_reg #(.W(18), .INIT(18'(512 * 64))) u_proj_cx (
-    .clk, .rst, .en(bus_wr && in_range && offset == 8'h11),
+    .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h11),
     .d(bus_wdata[17:0]), .q(proj_cx), .mismatch(mismatches[13])
   );
   hmd_tmr_reg #(.W(18), .INIT(18'(384 * 64))) u_proj_cy (
-    .clk, .rst, .en(bus_wr && in_range && offset == 8'h12),
+    .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h12),
     .d(bus_wdata[17:0]), .q(proj_cy), .mismatch(mismatches[14])
   );
 
@@ -77,16 +78,16 @@ module hmd_warp_regs
   for (genvar k = 0; k < 9; k++) begin : g_pose
     localparam logic [17:0] INIT = (k % 4 == 0) ? ONE : 18'h0;
     hmd_tmr_reg #(.W(18), .INIT(INIT)) u_staged (
-      .clk, .rst, .en(bus_wr && in_range && offset == 8'h20 + 8'(k)),
+      .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h20 + 8'(k)),
       .d(bus_wdata[17:0]), .q(staged[k]), .mismatch(staged_mismatch[k])
     );
     hmd_tmr_reg #(.W(18), .INIT(INIT)) u_pose (
-      .clk, .rst, .en(commit), .d(staged[k]), .q(pose[k]), .mismatch(pose_mismatch[k])
+      .clk, .rst(rst_regs), .en(commit), .d(staged[k]), .q(pose[k]), .mismatch(pose_mismatch[k])
     );
   end
 
   hmd_tmr_reg #(.W(8)) u_serial (
-    .clk, .rst, .en(commit), .d(pose_serial + 8'd1), .q(pose_serial), .mismatch(mismatches[15])
+    .clk, .rst(rst_regs), .en(commit), .d(pose_serial + 8'd1), .q(pose_serial), .mismatch(mismatches[15])
   );
 
   // Every reset saturates the age, so world layers stay masked until the first commit.

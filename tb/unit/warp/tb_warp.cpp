@@ -88,6 +88,7 @@ struct Fragment {
 
 struct Schedule {
   int serial = 0;
+  bool stale = false;         // started after a warp reset, before the next commit
   bool world_masked = false;
   unsigned layer_mask = 0;
   int buffer = 0;
@@ -183,6 +184,7 @@ class Bench {
   std::map<int, picture::Pose> poses_;
   std::map<int, uint64_t> commit_time_;   // serials without an entry were never committed
   int serial_ = 0;
+  int stale_serial_ = -1;     // pose that survived a warp reset with its age saturated
   uint64_t next_commit_ = 0;
   bool pose_stopped_ = false;
 
@@ -240,6 +242,7 @@ uint64_t Bench::pose_age(int serial) const {
 }
 
 void Bench::commit_pose() {
+  stale_serial_ = -1;
   const double t = now_ / 90.0e6;
   const double yaw = 0.03 * std::sin(2 * M_PI * 1.3 * t) + 0.0004 * serial_;
   const double pitch = 0.01 * std::cos(2 * M_PI * 0.7 * t) - 0.0003 * serial_;
@@ -392,6 +395,7 @@ void Bench::observe() {
     Schedule s;
     s.serial = top_->sched_serial;
     s.world_masked = top_->sched_world_masked;
+    s.stale = s.serial == stale_serial_;
     s.layer_mask = top_->sched_layer_mask;
     s.buffer = top_->frame_buffer & 3;
     schedule_[top_->sched_line] = s;
@@ -402,7 +406,7 @@ void Bench::observe() {
                   s.world_masked);
       ++failures_;
     }
-    if (s.world_masked && pose_age(s.serial) < uint64_t(kAgeLimit - 12 * kLineClocks)) {
+    if (s.world_masked && !s.stale && pose_age(s.serial) < uint64_t(kAgeLimit - 12 * kLineClocks)) {
       std::printf("FAIL %s: line %d masked with a pose only %llu clocks old\n", opt_.name.c_str(),
                   int(top_->sched_line), (unsigned long long)pose_age(s.serial));
       ++failures_;
@@ -463,7 +467,7 @@ void Bench::scan_step() {
     auto it = schedule_.find(finished);
     if (it != schedule_.end() && shown_[finished] && !it->second.world_masked && opt_.world &&
         !(it->second.layer_mask & 1)) {
-      const uint64_t age = pose_age(it->second.serial);
+      const uint64_t age = it->second.stale ? UINT64_MAX : pose_age(it->second.serial);
       if (age >= uint64_t(kAgeLimit)) {
         if (age_violations_ < 4)
           std::printf("  line %d shown with pose %d of age %llu clocks\n", finished,
@@ -547,9 +551,10 @@ void Bench::check_access() {
   }
 }
 
-// A reset in mid-frame: the cache stand-in drops its queue like the real cache,
-// the pose returns to the identity with serial 0 and a saturated age, and a
-// register is read in the first clock after the reset ends.
+// A reset of the warp domain in mid-frame: the cache stand-in drops its queue like
+// the real cache, the settings and the committed pose survive (their reset is the
+// board reset), the pose age saturates, and a register is read in the first clock
+// after the reset ends.
 void Bench::reset_in_traffic() {
   reset_frame_ = frames_done_;
   top_->rst = 1;
@@ -559,10 +564,9 @@ void Bench::reset_in_traffic() {
     for (int e = 0; e < 2; ++e) queue_[e].clear();
   }
   top_->rst = 0;
-  // The age saturates at reset, so serial 0 counts as never committed.
-  serial_ = 0;
-  poses_[0] = picture::Pose::identity();
-  commit_time_.erase(0);
+  // The pose survives with its age saturated: lines started before the reset used it fresh,
+  // lines started after it must be masked until the next commit.
+  stale_serial_ = serial_;
   const uint32_t first = read(0x0104);
   if (first != 256) {
     std::printf("FAIL %s: ALPHA[0] read %u in the first clock after reset\n", opt_.name.c_str(),
@@ -589,12 +593,14 @@ void Bench::inject(int mesh, int node, int bit_a, int bit_b) {
 int Bench::run() {
   top_->clk = 0;
   top_->rst = 1;
+  top_->rst_regs = 1;
   top_->active_lines = opt_.lines;
   top_->scan_line = opt_.lines + 5;
   scan_line_ = opt_.lines + 5;
   top_->latch_live = opt_.live_mask;
   for (int i = 0; i < 8; ++i) tick();
   top_->rst = 0;
+  top_->rst_regs = 0;
   tick();
 
   check_registers();
