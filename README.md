@@ -144,10 +144,10 @@ Other:
   advanced after a clk_mem reset); doc/protocol.rst states the rules as built.
 - Single-domain resets at the top level are forced on the domain's reset synchronizer chains by
   the testbench (cases reset_mem, reset_warp, reset_pix), since one oscillator feeds both PLLs and
-  the pins cannot reset one domain alone. reset_mem passes (picture back 2.042 ms after the
-  reset). reset_warp fails: the warp reset reaches the output timing, the panels run full frames
-  afterwards and the picture does not return. reset_pix fails: 32 underruns on each eye after the
-  release, and its first lines are masked with a 0.78 ms pose. Both are listed known misses.
+  the pins cannot reset one domain alone. reset_mem and reset_pix pass. reset_warp returns its
+  picture bit-exact but fails one rule: lines 3 to 9 of the first frame after the reset are
+  masked for pose age although a pose 0.455 ms old was committed (listed known miss, cause not
+  found).
 - SDRAM timing figures, PLL lock time (15 ms) and board figures are assumed, not from a data sheet.
 - The scene gearboxes sample at a fixed +90 degree PLL phase; nextpnr does not time edge-clock paths.
 - Coverage of the RTL's lines, the smoke test on the synthesized netlist and the four-state run in
