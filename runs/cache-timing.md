@@ -4,7 +4,7 @@ We time `hmd_tile_cache` alone with `make cache-ooc` (yosys 0.69 `read_slang`, `
 -nowidelut`, nextpnr-ecp5 `--85k --package CABGA381 --speed 8 --out-of-context --placer static
 --detailed-timing-report`), `clk_warp` constrained at 120 MHz and `clk_mem` at 160 MHz, a third
 above the 90 and 120 MHz of the design. Each row is one RTL version, placed with seeds 1 and 2
-side by side. Where a version ran with one seed only, the other column is empty.
+side by side.
 
 | Version | clk_warp s1 / s2 (MHz) | clk_mem s1 / s2 (MHz) | LUT4/COMB | FF | RAMW | DP16KD | Limiting path |
 |---|---|---|---|---|---|---|---|
@@ -12,9 +12,12 @@ side by side. Where a version ran with one seed only, the other column is empty.
 | 1c91554 (split, wrap check ahead, request register, fill word register) | 54.53 / 50.24 | 85.05 / 97.81 | 19,459 | 6,193 | 788 | 112 | store read, texel parity, read stage handshake into the store read enable (18.3 / 19.9 ns). Fill buffer, now in block RAM, into the staging register |
 | 16da6cd (speculative store read with replay) | 57.20 / 58.73 | 73.05 / 86.63 | 19,697 | 6,387 | 788 | 112 | queue RAM output through the head checks into the store read enable (17.5 / 17.0 ns). Fill buffer in block RAM into the staging register (13.7 / 11.5 ns) |
 | 2f97c55 (fill buffer in LUT RAM, queue head read ahead) | 75.59 / 73.71 | 126.89 / 121.01 | 20,599 | 6,643 | 892 | 108 | s1: tag RAM output through the hit compare into the L2 miss number (13.2 ns). s2: store RAM output through the parity trees into `parity_error` (13.6 ns). `clk_mem`: epoch compare into the outstanding count (7.9 ns), and the write merge's collision test into the bank write registers' enables (8.3 ns) |
-| 3b60e10 (parity registered per bank, tag match AND-OR, epoch compared at decode) | placement not finished | | | | | | |
+| 3b60e10 (parity registered per bank, tag match AND-OR, epoch compared at decode) | 69.62 / 76.29 | 115.58 / 127.52 | 20,575 | 6,679 | 892 | 108 | s1: tag RAM output through the hit into `l2_done` (14.4 ns). s2: the output's registered parity through the replay select into the store read address (13.1 ns, 2.9 ns of it logic). `clk_mem`: fill buffer write pointer through `head_take` into the read pointer (8.7 / 7.8 ns) |
 
-Neither clock is met in any run. e63db4a was not placed on its own; its change is part of the
+Neither clock is met in any run. The last version reaches 69.6 MHz on `clk_warp` and 115.6
+MHz on `clk_mem` on the worse seed, from 46.3 and 86.3 MHz at the start. Seed 1 of the last
+version came out 6 MHz below seed 1 of 2f97c55 on the same tag hit path, so the spread between
+seeds is as large as the last step's gain. e63db4a was not placed on its own; its change is part of the
 last row. The run of 3b60e10 was made from a copy of the sources taken before the commit, with
 the same yosys and nextpnr commands as `make cache-ooc`, and the copy was compared equal to the
 commit.
@@ -37,8 +40,7 @@ register of its part before the FIFO, so the FIFO's ready flag stays off the gra
 miss number is taken as `issued + 1` rather than through the grant.
 
 The store read, its parity and the read stage's handshake formed a loop into the next read
-enable. The texels now move to the output before their parity is known (following 16da6cd, the
-parity of each bank is registered with them). A bad fragment is held at the output with
+enable. The texels now move to the output before their parity is known (16da6cd). A bad fragment is held at the output with
 `win_valid` low, its tile is fetched again, and it reads again once the guard clears. That read
 takes the port from the fragment behind it, which reads again in turn. The new case
 `parity_replay.txt` reaches that second read, and the mutant `no_replay_read` shows that it fails
@@ -63,8 +65,11 @@ ways) now matches the ways side by side and selects the lowest with an AND-OR (3
 
 ## Tests
 
-Every step passed `make cache-test` (ten cases from a5d352a on, nine before) and `make
-cache-mutants` (eight mutants from a5d352a on, seven before). `make lint` on `hmd_top` passed with
+Every commit passed `make cache-test` (ten cases from a5d352a on, nine before) and `make
+cache-mutants` (eight mutants from a5d352a on, seven before). For a5d352a only its new mutant was
+run, on the RTL of 16da6cd. In e63db4a two declarations were moved after its mutant run, because
+`read_slang` rejects a signal used before its declaration where Verilator accepted it, and that
+version passed `make cache-test` again. `make lint` on `hmd_top` passed with
 warnings only. The protocol changes are in doc/protocol.rst: the request register, the wrap check
 a clock ahead with the completion count a clock older, and the parity check and replay at the
 output instead of the read stage.
@@ -77,8 +82,13 @@ output instead of the read stage.
   clock more in L1 and in the read stage. A clock more in L1 moves the window in which a tag read
   meets a replacement, so the L1 stall must then cover both clocks, and `hit_during_allocation`
   must be widened and seen failing again.
-- On `clk_mem` the write merge's collision test drives the enables of 16 bank write registers
-  (8.3 ns in 2f97c55, mostly routing).
+- The replay select (`out_reread`, from the OR of the registered parity) steers the 16 store
+  read addresses through `reads_of` (13.1 ns in 3b60e10, mostly routing). Computing the
+  addresses of the three sources apart, or registering the select a clock after the load, would
+  take it off.
+- On `clk_mem` the fill buffer's pointers reach the read pointer through `head_take` (8.7 ns),
+  and the write merge's collision test drives the enables of 16 bank write registers (8.3 ns in
+  2f97c55, mostly routing).
 - The Murphi models were not run again. The request register, the read-ahead of the queue head,
   the clock-old completion count and the replay at the output are not in them (the pipeline
   model leaves out parity errors in any case).
