@@ -113,9 +113,11 @@ Failing tests and missed targets:
 - Timing. The full-size run of d2f7594 misses clk_warp (45.8 to 49.8 MHz against 90 on seeds 1
   to 3, in the tile cache) and clk_mem (72.6 to 89.1 MHz against 120; on seed 3 the reset
   fan-out into the tiler). Out of context the tile
-  cache reached clk_warp 48 to 51 MHz and clk_mem 94 to 98 MHz at its first version
-  (runs/cache-unit.md, later steps in runs/cache-timing.md), the memory side 132 to 142 MHz against
-  160 (runs/memtiming.md), the warp 122.8 MHz against 120.
+  cache reached clk_warp 69.6 / 76.3 MHz and clk_mem 115.6 / 127.5 MHz on seeds 1 / 2 at
+  3b60e10, against 120 and 160 (runs/cache-timing.md; 46.3 and 86.3 MHz at its first version),
+  the memory side 132 to 142 MHz against 160 (runs/memtiming.md), the warp 122.8 MHz against
+  120. The block RAM's 4.1 ns clock-to-output starts the cache's worst path; an output register
+  option in `hmd_dpram` is needed.
 - Regions. Placing the three TMR copies in three column bands (flow/regions.py, now the default of
   `make pnr`) cost clk_mem about 22 MHz at f641a04 (runs/floorplan-regions.md). The run of
   d2f7594 was made before the regions were in the flow.
@@ -139,6 +141,10 @@ Protection weaknesses (doc/protection.rst, doc/fault_injection.rst):
 - Mesh readback over SPI returns the stored bits uncorrected.
 
 Other:
+- The cache's timing work added pipeline rules (request register, queue read-ahead, a clock-old
+  completion count, parity replay at the output) that are written in doc/protocol.rst and
+  tested by `make cache-test` and `make cache-mutants`, but the Murphi models were not run again
+  with them, and the added latency was not checked against the line rate.
 - The tile cache departs from doc/formats.rst in four places (one allocator per layer, every
   lookup through the queue, refetch into both stores behind a read guard, epoch cleared then
   advanced after a clk_mem reset); doc/protocol.rst states the rules as built.
