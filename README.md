@@ -77,16 +77,17 @@ Figures name the commit and run that made them. Run records are in runs/.
 ### Full-size place and route
 
 The whole design at d2f7594 was placed and routed once at full size (runs/full-d2f7594.md,
-with a picture of the placement). Achieved MHz on the seeds that finished routing:
+with a picture of the placement). Achieved MHz on the committed seed (1) and three others:
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|
-| clk_warp | 90 | 49.8 | 47.4 | 45.8 (fails, tile cache) |
-| clk_mem | 120 | 89.1 | 88.2 | 72.6 (fails, reset fan-out into the tiler) |
-| clk_pix | 65 | 115.1 | 117.8 | 113.9 |
-| clk_scene | 65 | 88.9 | 70.2 | 70.6 |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_warp | 90 | 49.8 | 47.4 | 45.8 | 46.3 |
+| clk_mem | 120 | 89.1 | 88.2 | 72.6 | 81.5 |
+| clk_pix | 65 | 115.1 | 117.8 | 113.9 | 119.2 |
+| clk_scene | 65 | 88.9 | 70.2 | 70.6 | 69.6 |
 
-Seed 4 had not finished routing when this was written.
+clk_warp fails in the tile cache on every seed; clk_mem fails, on seed 3 in the reset fan-out
+into the tiler (fixed since, not yet placed).
 
 No hold violation was reported, and every routed clock crossing lies within its bound of
 doc/clocks.rst. The design used 47,656 of 83,640 logic cells, 28,043 flip-flops, 158 of 208
@@ -111,7 +112,7 @@ Not built in this revision:
 
 Failing tests and missed targets:
 - Timing. The full-size run of d2f7594 misses clk_warp (45.8 to 49.8 MHz against 90 on seeds 1
-  to 3, in the tile cache) and clk_mem (72.6 to 89.1 MHz against 120; on seed 3 the reset
+  to 4, in the tile cache) and clk_mem (72.6 to 89.1 MHz against 120; on seed 3 the reset
   fan-out into the tiler). Out of context the tile
   cache reached clk_warp 69.6 / 76.3 MHz and clk_mem 115.6 / 127.5 MHz on seeds 1 / 2 at
   3b60e10, against 120 and 160 (runs/cache-timing.md; 46.3 and 86.3 MHz at its first version),

@@ -10,8 +10,7 @@ make full BUILD=<folder>
 
 The flow at that commit had no placement regions for the TMR copies (they became the default of
 `make pnr` later). Synthesis took about 6 minutes. Seed 3 placed in 472 s (static placer, then
-annealing) and routed in 897 s; seeds 1 and 2 routed in 2027 s and 2066 s. Seed 4 was still
-routing when this record was written.
+annealing) and routed in 897 s; seeds 1, 2 and 4 routed in 2027 s, 2066 s and 2927 s.
 
 ## Utilization (seed 3)
 
@@ -48,12 +47,12 @@ All seeds, achieved MHz:
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_warp | 90 | 49.82 | 47.44 | 45.81 | not finished |
-| clk_mem | 120 | 89.05 | 88.21 | 72.61 | not finished |
-| clk_pix | 65 | 115.14 | 117.79 | 113.86 | not finished |
-| clk_scene | 65 | 88.86 | 70.17 | 70.61 | not finished |
+| clk_warp | 90 | 49.82 | 47.44 | 45.81 | 46.25 |
+| clk_mem | 120 | 89.05 | 88.21 | 72.61 | 81.47 |
+| clk_pix | 65 | 115.14 | 117.79 | 113.86 | 119.15 |
+| clk_scene | 65 | 88.86 | 70.17 | 70.61 | 69.58 |
 
-No seed reported a hold violation, and on every finished seed each routed crossing lies within
+No seed reported a hold violation, and on every seed each routed crossing lies within
 its bound (the closest, clk_mem to clk_warp, 9.07 ns against 9.6 ns on seed 2).
 
 The placer's estimate on seed 3 was 38.3 MHz for clk_warp and 53.5 MHz for clk_mem; routing came out
@@ -76,7 +75,6 @@ completion compare and parity loop (runs/cache-timing.md). None of these is in d
 
 ## What failed or was not checked
 
-- Seed 4 had not finished routing when this record was written.
 - No bitstream was packed from the failing run (`make bit` follows `make pnr`, which fails).
 - The region check was not run: this flow placed no regions.
 
