@@ -61,18 +61,19 @@ Figures name the commit and run that made them. Run records are in runs/.
 
 | Target | Result | Run |
 |---|---|---|
-| Scene path bit-exact on both panels | `make sim` cases stale_tiles, base-scene, reset-scene and loss-scene pass every check: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms (oldest 1.098 ms), SDRAM command timing, zero underruns | CI run of 32d7ff4 |
-| Stale tiles after a buffer index is reused | stale_tiles passes (six frames, pose held, small footprint) | CI run of 32d7ff4 |
-| Scene returns after a loss (short frames) | 3.241 ms after the source against 3.895 ms allowed in the short-frame case | CI run of 32d7ff4 (loss-scene) |
+| Scene path bit-exact on both panels | `make sim` cases stale_tiles, base-scene, reset-scene, loss-scene, reset_mem and reset_pix pass every check: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms (oldest 1.098 ms), SDRAM command timing, zero underruns | CI run of a1a2c80 |
+| Stale tiles after a buffer index is reused | stale_tiles passes (six frames, pose held, small footprint) | CI run of a1a2c80 |
+| Scene returns after a loss (short frames) | 3.229 ms after the source against 3.895 ms allowed in the short-frame case | CI run of a1a2c80 (loss-scene) |
+| Reset of clk_mem or clk_pix alone in mid-traffic | picture back within the allowance, read in the first clock after the release | CI run of a1a2c80 (reset_mem, reset_pix) |
 | Cycle-level model at full size, 300 deg/s turn, steepest meshes | 12 cases, zero underruns at WAYS 4, SET a mod S, 2048 scene slots, queue 256 | runs/perf-full.md |
-| Protocol model checks | `make model` passes in 5 min 24 s, three mutants fail as intended | runs/model-protocol.md |
+| Protocol model checks | `make model` passes (5 min 24 s), three mutants fail as intended; passed again at 36d000a | runs/model-protocol.md |
 | Bit-exact model against the optics reference | within the stated bound on both cases (largest 0.450 texels against 0.676) | runs/model-error.md |
-| Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank, checked against iodb.json and the placed design | `make io-pins-test`, `io-pins-placed` |
-| TMR copies survive synthesis | 100 triplicated registers, 2,340 bits, 7,020 flip-flops | `make synth` at d2f7594 |
-| Planted faults | rows 1, 3, 4 and 5 of tests/cases/mutants/table.csv caught (one in the pin constraints) | `make mutants` runs at 32d7ff4 and b5dfa76 |
+| Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank, checked against iodb.json and the placed design | CI run of a1a2c80, runs/full-d2f7594.md |
+| TMR copies survive synthesis | 124 triplicated registers, 2,622 bits, 7,866 flip-flops | CI run of a1a2c80 |
+| Planted faults | rows 1, 3, 4 and 5 of tests/cases/mutants/table.csv caught, one of them in the pin constraints | CI run of a1a2c80 |
 | Testbench seen to fail | `make sim-mutant` catches the model with its filter rounding removed | run at 32d7ff4 |
 | No TMR or SECDED upset changed a pixel | 25 upsets of the CI list on the top with the warp | runs/fault-first-campaign.md |
-| CI time | `.ci/run` took 11 min 15 s from a fresh clone (it stopped at the planted fault whose line had gone, fixed in b5dfa76) | CI run of 32d7ff4 |
+| CI time | `.ci/run` passed from a fresh clone with an empty HOME in 10 min 12 s, with its listed known misses | CI run of a1a2c80 |
 
 ### Full-size place and route
 
