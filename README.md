@@ -122,7 +122,9 @@ Failing tests and missed targets:
   option in `hmd_dpram` is needed.
 - Regions. Placing the three TMR copies in three column bands (flow/regions.py, now the default of
   `make pnr`) cost clk_mem about 22 MHz at f641a04 (runs/floorplan-regions.md). The run of
-  d2f7594 was made before the regions were in the flow.
+  d2f7594 was made before the regions were in the flow. The second full run (d677c50, with the
+  regions) placed every copy in its band but did not route: about 184,000 overused wire
+  segments remained after 1,400 s on every seed (runs/full-d677c50-regions.md).
 - Case separation (16.5 texels of color separation) ends frames with late lines on the right eye
   (underrun 3 in the last run); the cause is not found.
 - The EBR budget of the full function is not met: the scene cache alone takes 108 EBRs (64 for the

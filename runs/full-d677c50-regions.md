@@ -30,8 +30,8 @@ The first run (d2f7594, no regions) estimated 38.3 MHz and 53.5 MHz on seed 3 at
 
 After about 1,400 s of routing every seed still had about 184,000 overused wire segments,
 against 12,000 to 23,000 at the same stage of the first run. The bands send every voted
-feedback path across the device, and the router had not converged when the session ended,
-which stopped the runs. No routed figure, region check or timing check exists for this commit.
+feedback path across the device, and the router had not converged when the record was written,
+and the runs were stopped. No routed figure, region check or timing check exists for this commit.
 
 What follows from it: with the regions the design does not route in the time the flow allows
 until the voter feedback is shortened (a register stage between the voted outputs and the
