@@ -283,9 +283,10 @@ Found while writing the specification
      - high
      - Every reset sets the age to its limit, so world layers stay masked
        until a commit.
-     - Not built. The age register resets to zero (``hmd_warp_regs``), and
-       ``make warp-test`` (reset) takes the reset as a commit of the
-       identity pose, so it passes on this
+     - ``make warp-test`` cases reset and reset-blank (the age resets to
+       its limit and the committed pose survives a ``clk_warp`` reset since
+       fae45da and the board-only register reset), ``make sim`` case
+       reset_warp, which still fails on masked lines after the first commit
    * - S7
      - Completion counts are 8 bits and compared modulo 256. With 256
        queued fragments of up to four tiles each, 128 misses of one layer
@@ -608,8 +609,10 @@ Found since
      - ``FAULT_COUNT`` and the underrun counters are single registers. One
        upset moves a count for the rest of the run (+512, +32768).
      - medium
-     - None yet (doc/protection.rst, departures).
-     - ``make fault`` fails on it (runs/fault-first-campaign.md)
+     - The counters are TMR registers with their gray copies crossing
+       through three voted chains (f1ca543).
+     - ``make fault`` found it (runs/fault-first-campaign.md); the
+       campaign has not been run again since the fix
    * - F2
      - A persistent TMR disagreement is reported nowhere: ``fault`` rises
        only after 255 clocks, it is not counted, and the FIFO pointers,
@@ -627,8 +630,10 @@ Found since
        vertical sync, and a panel in sync mode loses the frame (74 lines
        in the campaign).
      - high
-     - None yet.
-     - ``make fault-full`` fails on it
+     - The sync and DE bits of the scanout's output stages and of each
+       serializer's last word are TMR registers voted at the gearbox
+       input (3058b5d).
+     - ``make fault-full`` found it; not run again since the fix
    * - F5
      - Three of 11 double errors in staging were read and not reported.
      - medium
