@@ -415,6 +415,19 @@ first lines of the frame after the release mask the world layers although
 a pose 0.78 ms old was committed. The same masking shows after the
 ``clk_warp`` reset. Both cases are listed as known misses.
 
+Three fixes followed. The host registers, the warp settings and the
+committed pose take a register reset that only the board reset clears, so a
+``clk_warp`` reset keeps them and saturates only the pose age. The output
+timing and the panel transmitters run on ``rst_pix`` alone, so a
+``clk_warp`` reset no longer restarts them. The output timing takes
+``TEST_VLINES`` at the end of its first blanking line after a reset, and the
+warp arms its latch in the blanking lines before the latch line. In the CI
+run of a1a2c80 (``.ci/run`` from a fresh clone, 10 min 12 s) reset_mem and
+reset_pix pass every check. reset_warp returns its picture bit-exact and
+fails one rule: lines 3 to 9 of the first frame after the reset are masked
+for pose age although a pose 0.455 ms old was committed. It stays a known
+miss, with the cause not found.
+
 separation fails on its own. Lines of the right eye near the end of a
 frame are not finished in time (3 counted in this run, line 31 at 8.68 ms
 among them). Earlier revisions of the cache counted 1, and 4 on each eye,
