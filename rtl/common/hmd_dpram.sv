@@ -1,4 +1,4 @@
-// Simple dual-port, dual-clock block RAM with a registered read.
+// Simple dual-port block RAM with a registered read, on one clock or two.
 module hmd_dpram #(
   parameter int AW = 10,
   parameter int DW = 18
@@ -13,7 +13,9 @@ module hmd_dpram #(
   output logic [DW-1:0] rdata
 );
 
-  logic [DW-1:0] mem [1 << AW];
+  // A read of the word being written returns no defined value, so synthesis adds no
+  // bypass around the RAM when both ports share a clock. Users keep such reads apart.
+  (* no_rw_check *) logic [DW-1:0] mem [1 << AW];
 
   always_ff @(posedge wclk)
     if (we) mem[waddr] <= wdata;

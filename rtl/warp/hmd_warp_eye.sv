@@ -147,13 +147,13 @@ module hmd_warp_eye
   );
 
   // The generator never reads the buffer the pose unit is writing.
-  hmd_warp_ram #(.AW(9), .DW(36)) u_points (
-    .clk, .we(point_we), .waddr(point_waddr), .wdata(point_wdata),
+  hmd_dpram #(.AW(9), .DW(36)) u_points (
+    .wclk(clk), .rclk(clk), .we(point_we), .waddr(point_waddr), .wdata(point_wdata),
     .re(point_re), .raddr(point_raddr), .rdata(point_rdata)
   );
 
-  hmd_warp_ram #(.AW(9), .DW(1)) u_points_ok (
-    .clk, .we(point_we), .waddr(point_waddr), .wdata(point_wvalid),
+  hmd_dpram #(.AW(9), .DW(1)) u_points_ok (
+    .wclk(clk), .rclk(clk), .we(point_we), .waddr(point_waddr), .wdata(point_wvalid),
     .re(point_re), .raddr(point_raddr), .rdata(point_rvalid)
   );
 

@@ -194,8 +194,8 @@ module hmd_warp_mesh
 
   // STORES
   for (genvar m = 0; m < 6; m++) begin : g_store
-    hmd_warp_ram #(.AW(10), .DW(MESH_CODE_W)) u_ram (
-      .clk, .we(ram_we[m]), .waddr(ram_waddr[m]), .wdata(ram_wdata[m]),
+    hmd_dpram #(.AW(10), .DW(MESH_CODE_W)) u_ram (
+      .wclk(clk), .rclk(clk), .we(ram_we[m]), .waddr(ram_waddr[m]), .wdata(ram_wdata[m]),
       .re(ram_re[m]), .raddr(ram_raddr[m]), .rdata(ram_rdata[m])
     );
   end

@@ -1,5 +1,5 @@
 `verilator_config
-public_flat_rw -module "hmd_warp_ram" -var "mem"
+public_flat_rw -module "hmd_dpram" -var "mem"
 lint_off -rule UNUSEDPARAM -file "*hmd_pkg.sv"
 public_flat_rw -module "hmd_tmr_reg" -var "copy_a"
 public_flat_rd -module "hmd_warp_mesh" -var "pose_lost"

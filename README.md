@@ -158,9 +158,8 @@ Other:
   picture bit-exact but fails one rule: lines 3 to 9 of the first frame after the reset are
   masked for pose age although a pose 0.455 ms old was committed (listed known miss, cause not
   found).
-- `rtl/warp/hmd_warp_ram.sv` repeats `hmd_dpram` with read-during-write checks off, because the
-  shared cell's bypass logic sat on the warp's critical path; a no-check option and an output
-  register option of `hmd_dpram` would serve the warp and the tile cache alike.
+- `hmd_dpram` has no output register option, so every block RAM read costs 4.1 ns of
+  clock-to-output, which starts the tile cache's worst path.
 - SDRAM timing figures, PLL lock time (15 ms) and board figures are assumed, not from a data sheet.
 - The scene gearboxes sample at a fixed +90 degree PLL phase; nextpnr does not time edge-clock paths.
 - Coverage of the RTL's lines, the smoke test on the synthesized netlist and the four-state run in
