@@ -132,7 +132,9 @@ sim-top: $(TB_BUILD)/obj/tb
 	  tail -16 $(TB_BUILD)/case-$$case.log; \
 	done; for case in $(TB_CI_CASES); do \
 	  reason=$$(awk -v c=$$case '$$1 == c {$$1 = ""; print substr($$0, 2)}' $(TB_KNOWN)); \
-	  if [ "$$(cat $(TB_BUILD)/case-$$case.rc 2>/dev/null)" = 0 ]; then \
+	  if ! grep -q "^[0-9]* passed, [0-9]* failed" $(TB_BUILD)/run/$$case/log.txt 2>/dev/null; then \
+	    echo "FAIL case $$case left no result"; failed=1; \
+	  elif [ "$$(cat $(TB_BUILD)/case-$$case.rc 2>/dev/null)" = 0 ]; then \
 	    if [ -n "$$reason" ]; then echo "FAIL case $$case passes but is listed as a known miss"; failed=1; \
 	    else echo "PASS case $$case"; fi; \
 	  elif [ -n "$$reason" ]; then echo "KNOWN MISS case $$case: $$reason"; \
