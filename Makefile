@@ -18,6 +18,7 @@ include tb/unit/io/io.mk
 include tb/unit/mem/mem.mk
 include tb/unit/warp/warp.mk
 include tb/unit/cache/cache.mk
+include tb/unit/cache/cache_ooc.mk
 
 unit-test: flow-selftest common-test io-test mem-test warp-test cache-test
 
