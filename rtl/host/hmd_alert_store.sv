@@ -1,0 +1,267 @@
+// Alert layer store in SECDED words with host access, a lane read port and a scrubber.
+module hmd_alert_store #(
+  parameter int CLIENTS        = 4,
+  parameter int SCRUB_INTERVAL = 1024     // clk_warp clocks between scrub reads
+) (
+  input  logic                     clk,             // clk_warp
+  input  logic                     rst,
+
+  input  logic                     bus_wr,
+  input  logic                     bus_rd,
+  input  logic [15:0]              bus_addr,
+  input  logic [31:0]              bus_wdata,
+  output logic [31:0]              rdata,           // four clocks after bus_rd
+
+  // lane read port, answered four clocks after the grant
+  input  logic [CLIENTS-1:0]       rd_req,
+  input  logic [CLIENTS-1:0][10:0] rd_addr,
+  output logic [CLIENTS-1:0]       rd_grant,
+  output logic [CLIENTS-1:0]       rd_valid,
+  output logic [63:0]              rd_data,
+
+  output logic                     uncorrectable,        // double error on a lane or host read
+  output logic                     scrub_corrected,      // scrub found and rewrote a single error
+  output logic                     scrub_uncorrectable,  // scrub found a double error
+  output logic                     mismatch
+);
+
+  localparam int WORDS   = 1536;
+  localparam int DATA_W  = 64;
+  localparam int CHECK_W = hmd_pkg::secded_checks(DATA_W);
+  localparam int CODE_W  = hmd_pkg::secded_width(DATA_W);
+  localparam int TIMER_W = $clog2(SCRUB_INTERVAL) + 1;
+  localparam int CLIENT_W = CLIENTS > 1 ? $clog2(CLIENTS) : 1;
+
+  // HOST DECODE
+  logic        host_hit, host_high;
+  logic [10:0] host_word;
+
+  assign host_hit  = bus_addr[15:12] == 4'h8 && bus_addr[11:0] < 12'(2 * WORDS);
+  assign host_word = bus_addr[11:1];
+  assign host_high = bus_addr[0];
+
+  // LOW HALF STAGING
+  logic [31:0] staged_low;
+  logic [4:0]  mismatches;
+
+  hmd_tmr_reg #(.W(32)) u_staged_low (
+    .clk, .rst, .en(bus_wr && host_hit && !host_high), .d(bus_wdata), .q(staged_low),
+    .mismatch(mismatches[0])
+  );
+
+  // HOST WORD WRITE
+  // The word is encoded in the clock after the high half and written in the clock after that.
+  logic [1:0]        host_valid;
+  logic [10:0]       encode_addr, write_addr;
+  logic [DATA_W-1:0] encode_data;
+  logic [CODE_W-1:0] encoded_host, write_code;
+
+  hmd_tmr_reg #(.W(2)) u_host_valid (
+    .clk, .rst, .en(1'b1), .d({host_valid[0], bus_wr && host_hit && host_high}), .q(host_valid),
+    .mismatch(mismatches[1])
+  );
+
+  hmd_secded_enc #(.K(DATA_W)) u_host_enc (.data(encode_data), .code(encoded_host));
+
+  always_ff @(posedge clk) begin
+    encode_addr <= host_word;
+    encode_data <= {bus_wdata, staged_low};
+    write_addr  <= encode_addr;
+    write_code  <= encoded_host;
+  end
+
+  logic host_write;
+  assign host_write = host_valid[1];
+
+  // SCRUB STATE
+  typedef enum logic [1:0] {SCRUB_WAIT, SCRUB_READ, SCRUB_PENDING, SCRUB_WRITE} scrub_state_t;
+
+  typedef struct packed {
+    scrub_state_t       state;
+    logic               cancel;           // host wrote the word since the scrub read
+    logic [TIMER_W-1:0] timer;
+    logic [10:0]        addr;
+  } scrub_t;
+
+  scrub_t scrub, scrub_next;
+
+  hmd_tmr_reg #(.W($bits(scrub_t))) u_scrub (
+    .clk, .rst, .en(1'b1), .d(scrub_next), .q(scrub), .mismatch(mismatches[2])
+  );
+
+  // PORT ARBITRATION
+  // Order: host write, host read, scrub write-back, scrub read, lanes in turn. A clock that
+  // writes reads nothing, so no read meets a write of the same word.
+  logic                scrub_write, scrub_read, port_free;
+  logic [CLIENT_W-1:0] last_client, next_client;
+  logic                lane_read;
+
+  assign scrub_write = scrub.state == SCRUB_WRITE && !scrub.cancel && !host_write
+                       && !(bus_rd && host_hit);
+  assign scrub_read  = scrub.state == SCRUB_READ && !host_write && !(bus_rd && host_hit);
+  assign port_free   = !host_write && !(bus_rd && host_hit) && !scrub_write
+                       && scrub.state != SCRUB_READ;
+
+  always_comb begin
+    rd_grant    = '0;
+    lane_read   = 1'b0;
+    next_client = last_client;
+    for (int offset = CLIENTS; offset >= 1; offset--) begin
+      logic [CLIENT_W-1:0] client;
+      client = CLIENT_W'((int'(last_client) + offset) % CLIENTS);
+      if (rd_req[client]) next_client = CLIENT_W'(client);
+    end
+    if (port_free && rd_req[next_client]) begin
+      rd_grant[next_client] = 1'b1;
+      lane_read             = 1'b1;
+    end
+  end
+
+  hmd_tmr_reg #(.W(CLIENT_W)) u_last_client (
+    .clk, .rst, .en(lane_read), .d(next_client), .q(last_client), .mismatch(mismatches[3])
+  );
+
+  logic        read_enable;
+  logic [10:0] read_addr;
+
+  always_comb begin
+    read_enable = 1'b1;
+    read_addr   = rd_addr[next_client];
+    if (bus_rd && host_hit) read_addr = host_word;
+    else if (scrub_read)    read_addr = scrub.addr;
+    else if (!lane_read)    read_enable = 1'b0;
+  end
+
+  // STORES
+  // Three banks of 512 words, two block RAMs each in the 512 x 36 shape.
+  logic [2:0]                   bank_write, bank_read;
+  logic [10:0]                  store_write_addr;
+  logic [CODE_W-1:0]            store_write_code, scrub_code;
+  logic [2:0][CODE_W-1:0]       bank_rdata;
+
+  assign store_write_addr = host_write ? write_addr : scrub.addr;
+  assign store_write_code = host_write ? write_code : scrub_code;
+
+  for (genvar bank = 0; bank < 3; bank++) begin : g_bank
+    assign bank_write[bank] = (host_write || scrub_write) && store_write_addr[10:9] == 2'(bank);
+    assign bank_read[bank]  = read_enable && read_addr[10:9] == 2'(bank);
+
+    hmd_dpram #(.AW(9), .DW(CODE_W)) u_ram (
+      .wclk(clk), .we(bank_write[bank]), .waddr(store_write_addr[8:0]), .wdata(store_write_code),
+      .rclk(clk), .re(bank_read[bank]), .raddr(read_addr[8:0]), .rdata(bank_rdata[bank])
+    );
+  end
+
+  // READ PIPELINE TAGS
+  typedef struct packed {
+    logic [CLIENTS-1:0] lane;
+    logic               host;
+    logic               high;
+    logic               scrub;
+  } tag_t;
+
+  tag_t tag_issue;
+  tag_t [4:1] tag;
+  logic [1:0] bank_q;
+
+  assign tag_issue = '{lane: rd_grant, host: bus_rd && host_hit, high: host_high,
+                       scrub: scrub_read};
+
+  hmd_tmr_reg #(.W(4 * $bits(tag_t))) u_tags (
+    .clk, .rst, .en(1'b1), .d({tag[3:1], tag_issue}), .q(tag), .mismatch(mismatches[4])
+  );
+
+  always_ff @(posedge clk) bank_q <= read_addr[10:9];
+
+  // READ PIPELINE DATA
+  // The block RAM output is registered before the syndrome, and the syndrome before the
+  // correction, so each stage is a short logic tree at the warp clock.
+  logic [CODE_W-1:0]  code_q;
+  logic [DATA_W-1:0]  data_q;
+  logic [CHECK_W-1:0] syndrome, syndrome_q;
+  logic               parity_q;
+
+  always_ff @(posedge clk) code_q <= bank_rdata[bank_q];
+
+  for (genvar c = 0; c < CHECK_W; c++) begin : g_syndrome
+    localparam logic [127:0] MASK = hmd_pkg::secded_mask(DATA_W, c);
+    assign syndrome[c] = code_q[DATA_W + c] ^ ^(code_q[DATA_W-1:0] & MASK[DATA_W-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    data_q     <= code_q[DATA_W-1:0];
+    syndrome_q <= syndrome;
+    parity_q   <= ^code_q;
+  end
+
+  logic [DATA_W-1:0] corrected;
+
+  for (genvar d = 0; d < DATA_W; d++) begin : g_correct
+    localparam int POSITION = hmd_pkg::secded_position(d);
+    assign corrected[d] = data_q[d] ^ (parity_q && syndrome_q == CHECK_W'(POSITION));
+  end
+
+  logic [DATA_W-1:0] word;
+  logic              word_single, word_double;
+
+  always_ff @(posedge clk) begin
+    word        <= corrected;
+    word_single <= parity_q;
+    word_double <= !parity_q && syndrome_q != '0;
+  end
+
+  // ANSWERS
+  assign rd_valid = tag[4].lane;
+  assign rd_data  = word_double ? '0 : word;
+  assign rdata    = !tag[4].host ? '0 : tag[4].high ? word[63:32] : word[31:0];
+
+  assign uncorrectable       = (|tag[4].lane || tag[4].host) && word_double;
+  assign scrub_corrected     = tag[4].scrub && word_single;
+  assign scrub_uncorrectable = tag[4].scrub && word_double;
+
+  logic [CODE_W-1:0] encoded_scrub;
+
+  hmd_secded_enc #(.K(DATA_W)) u_scrub_enc (.data(word), .code(encoded_scrub));
+
+  always_ff @(posedge clk)
+    if (tag[4].scrub) scrub_code <= encoded_scrub;
+
+  // SCRUB SEQUENCE
+  // A single error is written back corrected. A double error is left for the host to rewrite.
+  logic host_hits_scrub, scrub_done;
+
+  assign host_hits_scrub = host_write && write_addr == scrub.addr;
+
+  always_comb begin
+    scrub_next = scrub;
+    scrub_done = 1'b0;
+    if (host_hits_scrub) scrub_next.cancel = 1'b1;
+    unique case (scrub.state)
+      SCRUB_WAIT: begin
+        scrub_next.timer = scrub.timer + 1'b1;
+        if (scrub.timer == TIMER_W'(SCRUB_INTERVAL - 1)) scrub_next.state = SCRUB_READ;
+      end
+      SCRUB_READ:
+        if (scrub_read) begin
+          scrub_next.state  = SCRUB_PENDING;
+          scrub_next.cancel = 1'b0;
+        end
+      SCRUB_PENDING:
+        if (tag[4].scrub) begin
+          if (word_single) scrub_next.state = SCRUB_WRITE;
+          else             scrub_done = 1'b1;
+        end
+      SCRUB_WRITE:
+        if (scrub.cancel || scrub_write) scrub_done = 1'b1;
+      default: scrub_next.state = SCRUB_WAIT;
+    endcase
+    if (scrub_done) begin
+      scrub_next.state = SCRUB_WAIT;
+      scrub_next.timer = '0;
+      scrub_next.addr  = scrub.addr == 11'(WORDS - 1) ? '0 : scrub.addr + 1'b1;
+    end
+  end
+
+  assign mismatch = |mismatches;
+
+endmodule
