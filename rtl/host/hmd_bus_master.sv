@@ -10,7 +10,7 @@ module hmd_bus_master (
   output logic        bus_rd,
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
-  input  logic [31:0] bus_rdata,
+  input  logic [31:0] bus_rdata,        // four clocks after bus_rd
   output logic        tmr_mismatch
 );
 
@@ -35,7 +35,7 @@ module hmd_bus_master (
 
   logic [23:0] write_shift;
   logic [31:0] read_next, read_word;
-  logic [1:0]  read_pending;
+  logic [3:0]  read_pending;
   logic        issue_read, issue_write;
 
   always_comb begin
@@ -89,7 +89,7 @@ module hmd_bus_master (
     end else begin
       bus_wr       <= issue_write;
       bus_rd       <= issue_read;
-      read_pending <= {read_pending[0], bus_rd};
+      read_pending <= {read_pending[2:0], bus_rd};
       if (byte_valid) write_shift <= {write_shift[15:0], byte_data};
       if (issue_write) begin
         bus_addr  <= frame.addr;
@@ -97,7 +97,7 @@ module hmd_bus_master (
       end else if (issue_read) begin
         bus_addr <= frame.index == 3'd2 ? {frame.addr[15:8], byte_data} : frame.addr;
       end
-      if (read_pending[1]) read_next <= bus_rdata;
+      if (read_pending[3]) read_next <= bus_rdata;
       if (issue_read && frame.index != 3'd2) read_word <= read_next;
     end
   end

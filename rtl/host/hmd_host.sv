@@ -27,6 +27,8 @@ module hmd_host (
   output logic        panel_enable,
   output logic        backlight_enable,
   output logic [9:0]  test_vlines,
+  output logic        host_irq,
+  output logic        heartbeat,
   output logic        tmr_mismatch
 );
 
@@ -51,7 +53,8 @@ module hmd_host (
     .clk, .rst, .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(regs_rdata),
     .scene_locked, .layer_live, .fault, .underrun_left, .underrun_right, .split_count,
     .corrected_count, .uncorrectable_count,
-    .run, .panel_enable, .backlight_enable, .test_vlines, .tmr_mismatch(mismatch[2])
+    .run, .panel_enable, .backlight_enable, .test_vlines, .host_irq, .heartbeat,
+    .tmr_mismatch(mismatch[2])
   );
 
   assign tmr_mismatch = |mismatch;

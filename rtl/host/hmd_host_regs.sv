@@ -6,7 +6,7 @@ module hmd_host_regs (
   input  logic        bus_rd,
   input  logic [15:0] bus_addr,
   input  logic [31:0] bus_wdata,
-  output logic [31:0] bus_rdata,
+  output logic [31:0] bus_rdata,        // four clocks after bus_rd
   // STATUS SOURCES (clk_warp)
   input  logic        scene_locked,
   input  logic [2:0]  layer_live,
@@ -21,6 +21,8 @@ module hmd_host_regs (
   output logic        panel_enable,
   output logic        backlight_enable,
   output logic [9:0]  test_vlines,
+  output logic        host_irq,
+  output logic        heartbeat,
   output logic        tmr_mismatch
 );
 
@@ -40,7 +42,7 @@ module hmd_host_regs (
 
   // CONTROL REGISTERS
   logic [2:0] control;
-  logic [1:0] mismatch;
+  logic [3:0] mismatch;
 
   hmd_tmr_reg #(.W(3)) control_reg (
     .clk, .rst, .en(bus_wr && selected && bus_addr[7:0] == ADDR_CONTROL),
@@ -52,10 +54,39 @@ module hmd_host_regs (
   );
 
   assign {backlight_enable, panel_enable, run} = control;
+
+  // INTERRUPT
+  // The line stays high while the fault bit is set or the status differs from the last value read.
+  logic [31:0] status;
+  logic [3:0]  status_seen;
+  logic        status_read;
+
+  assign status      = {23'd0, fault, 1'b0, layer_live, 3'd0, scene_locked};
+  assign status_read = bus_rd && selected && bus_addr[7:0] == ADDR_STATUS;
+
+  hmd_tmr_reg #(.W(4)) seen_reg (
+    .clk, .rst, .en(status_read), .d({layer_live, scene_locked}), .q(status_seen),
+    .mismatch(mismatch[2])
+  );
+
+  always_ff @(posedge clk) begin
+    host_irq <= fault || {layer_live, scene_locked} != status_seen;
+    if (rst) host_irq <= 1'b0;
+  end
+
+  // HEARTBEAT
+  logic [23:0] beat;
+
+  hmd_tmr_reg #(.W(24)) beat_reg (
+    .clk, .rst, .en(1'b1), .d(beat + 24'd1), .q(beat), .mismatch(mismatch[3])
+  );
+
+  assign heartbeat    = beat[23];
   assign tmr_mismatch = |mismatch;
 
   // READ
-  logic [31:0] read_mux, read_stage;
+  logic [31:0] read_mux;
+  logic [2:0][31:0] read_stage;
 
   always_comb begin
     read_mux = '0;
@@ -63,7 +94,7 @@ module hmd_host_regs (
       unique case (bus_addr[7:0])
         ADDR_ID:             read_mux = ID;
         ADDR_CONTROL:        read_mux = {29'd0, control};
-        ADDR_STATUS:         read_mux = {23'd0, fault, 1'b0, layer_live, 3'd0, scene_locked};
+        ADDR_STATUS:         read_mux = status;
         ADDR_UNDERRUN_LEFT:  read_mux = {16'd0, underrun_left};
         ADDR_UNDERRUN_RIGHT: read_mux = {16'd0, underrun_right};
         ADDR_SPLIT_COUNT:    read_mux = split_count;
@@ -79,8 +110,8 @@ module hmd_host_regs (
       read_stage <= '0;
       bus_rdata  <= '0;
     end else begin
-      read_stage <= bus_rd ? read_mux : '0;
-      bus_rdata  <= read_stage;
+      read_stage <= {read_stage[1:0], bus_rd ? read_mux : '0};
+      bus_rdata  <= read_stage[2];
     end
   end
 

@@ -11,7 +11,7 @@ module hmd_warp_mesh
   input  logic                        bus_rd,
   input  logic [15:0]                 bus_addr,
   input  logic [31:0]                 bus_wdata,
-  output logic [31:0]                 rdata,          // two clocks after bus_rd
+  output logic [31:0]                 rdata,          // four clocks after bus_rd
 
   // pose read ports, one per eye
   input  logic [1:0]                  pose_req,
@@ -22,6 +22,9 @@ module hmd_warp_mesh
   output logic [1:0][MESH_CODE_W-1:0] pose_rdata,
   input  logic [1:0]                  pose_double_err,
 
+  output logic                        scrub_corrected,      // pulses for the fault monitor
+  output logic                        scrub_uncorrectable,
+  output logic                        read_uncorrectable,   // double error on a pose or host read
   output logic [15:0]                 corrected_count,
   output logic [15:0]                 uncorrectable_count,
   output logic                        fault,
@@ -47,11 +50,11 @@ module hmd_warp_mesh
   logic [1:0]  staged_mismatch;
 
   hmd_tmr_reg #(.W(18)) u_staged_dx (
-    .clk, .rst, .en(bus_wr && host_hit && host_word == 2'd0),
+    .clk, .rst, .en(bus_wr && host_hit && host_word == 2'd0 && host_node < 10'(NODES)),
     .d(bus_wdata[17:0]), .q(staged_dx), .mismatch(staged_mismatch[0])
   );
   hmd_tmr_reg #(.W(18)) u_staged_dy (
-    .clk, .rst, .en(bus_wr && host_hit && host_word == 2'd1),
+    .clk, .rst, .en(bus_wr && host_hit && host_word == 2'd1 && host_node < 10'(NODES)),
     .d(bus_wdata[17:0]), .q(staged_dy), .mismatch(staged_mismatch[1])
   );
 
@@ -227,31 +230,76 @@ module hmd_warp_mesh
     assign pose_rdata[e] = ram_q[3 * e + pose_color_qq[e]];
   end
 
-  // Host reads return the stored data bits without correction. Each store
-  // registers its own pick, and the answer is the OR of the six registers.
-  logic [5:0][2:0]  host_pick;
-  logic [5:0][17:0] host_word_q;
+  // HOST READ RETURN
+  // The host read is corrected in two stages after the store's output register: the selected
+  // code word's syndrome, then the correction of the addressed word.
+  localparam int CHECK_W = hmd_pkg::secded_checks(MESH_DATA_W);
+
+  logic [5:0]             host_pick, host_pick_q;
+  logic [1:0]             host_word_q, host_word_qq, host_word_q3;
+  logic [MESH_CODE_W-1:0] host_code;
+  logic [CHECK_W-1:0]     host_syndrome, host_syndrome_q;
+  logic [53:0]            host_data_q;
+  logic                   host_parity_q, host_check, host_valid_q;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 6; m++)
-      for (int w = 0; w < 3; w++)
-        host_pick[m][w] <= host_read && host_mesh == 3'(m) && host_word == 2'(w)
-                           && host_node < 10'(NODES);
-    for (int m = 0; m < 6; m++)
-      host_word_q[m] <= (ram_rdata[m][17:0] & {18{host_pick[m][0]}})
-                        | (ram_rdata[m][35:18] & {18{host_pick[m][1]}})
-                        | (ram_rdata[m][53:36] & {18{host_pick[m][2]}});
+      host_pick[m] <= host_read && host_mesh == 3'(m) && host_word != 2'd3
+                      && host_node < 10'(NODES);
+    host_pick_q   <= host_pick;
+    host_word_q   <= host_word;
+    host_word_qq  <= host_word_q;
+    host_word_q3  <= host_word_qq;
+    host_check    <= |host_pick_q;
     if (rst) begin
       host_pick   <= '0;
-      host_word_q <= '0;
+      host_pick_q <= '0;
+      host_check  <= 1'b0;
     end
   end
 
   always_comb begin
-    logic [17:0] word;
-    word = '0;
-    for (int m = 0; m < 6; m++) word = word | host_word_q[m];
-    rdata = 32'(word);
+    host_code = '0;
+    for (int m = 0; m < 6; m++) host_code = host_code | (ram_q[m] & {MESH_CODE_W{host_pick_q[m]}});
+  end
+
+  for (genvar c = 0; c < CHECK_W; c++) begin : g_host_syndrome
+    localparam logic [127:0] MASK = hmd_pkg::secded_mask(MESH_DATA_W, c);
+    assign host_syndrome[c] = host_code[MESH_DATA_W + c]
+                              ^ ^(host_code[MESH_DATA_W-1:0] & MASK[MESH_DATA_W-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    host_syndrome_q <= host_syndrome;
+    host_parity_q   <= ^host_code;
+    host_data_q     <= host_code[53:0];
+  end
+
+  logic [53:0] host_corrected;
+  logic [17:0] host_answer;
+
+  for (genvar d = 0; d < 54; d++) begin : g_host_correct
+    localparam int POSITION = hmd_pkg::secded_position(d);
+    assign host_corrected[d] = host_data_q[d]
+                               ^ (host_parity_q && host_syndrome_q == CHECK_W'(POSITION));
+  end
+
+  always_ff @(posedge clk) begin
+    unique case (host_word_q3)
+      2'd0:    host_answer <= host_corrected[17:0];
+      2'd1:    host_answer <= host_corrected[35:18];
+      default: host_answer <= host_corrected[53:36];
+    endcase
+    host_valid_q <= host_check;
+    if (rst) host_valid_q <= 1'b0;
+  end
+
+  assign rdata = host_valid_q ? 32'(host_answer) : '0;
+
+  always_ff @(posedge clk) begin
+    read_uncorrectable <= (host_check && !host_parity_q && host_syndrome_q != '0)
+                          || |pose_double_err;
+    if (rst) read_uncorrectable <= 1'b0;
   end
 
   // SCRUB CHECK
@@ -355,6 +403,9 @@ module hmd_warp_mesh
     .clk, .rst, .en(count_double || |pose_double_err), .d(1'b1), .q(fault),
     .mismatch(count_mismatch[2])
   );
+
+  assign scrub_corrected     = count_single;
+  assign scrub_uncorrectable = count_double;
 
   assign mismatch = scrub_mismatch || |staged_mismatch || |count_mismatch;
 

@@ -10,7 +10,7 @@ module hmd_warp_regs
   input  logic                      bus_rd,
   input  logic [15:0]               bus_addr,
   input  logic [31:0]               bus_wdata,
-  output logic [31:0]               rdata,        // two clocks after bus_rd
+  output logic [31:0]               rdata,        // four clocks after bus_rd
 
   output logic [3:0][2:0]           layer_ctrl,
   output logic [3:0][8:0]           alpha,
@@ -38,21 +38,28 @@ module hmd_warp_regs
 
   logic [26:0] mismatches;
 
+  // Weights above 256 are stored as 256.
+  function automatic logic [8:0] weight(input logic [8:0] value);
+    return value > 9'd256 ? 9'd256 : value;
+  endfunction
+
   // LAYER REGISTERS
   for (genvar l = 0; l < 4; l++) begin : g_layer
+    localparam logic [2:0] CTRL_MASK = l == hmd_pkg::LAYER_ALERT ? 3'b101 : 3'b111;
     logic [26:0] tint_q;
 
     hmd_tmr_reg #(.W(3), .INIT(l == 0 ? 3'h3 : 3'h0)) u_ctrl (
       .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h00 + 8'(l)),
-      .d(bus_wdata[2:0]), .q(layer_ctrl[l]), .mismatch(mismatches[l])
+      .d(bus_wdata[2:0] & CTRL_MASK), .q(layer_ctrl[l]), .mismatch(mismatches[l])
     );
     hmd_tmr_reg #(.W(9), .INIT(9'd256)) u_alpha (
       .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h04 + 8'(l)),
-      .d(bus_wdata[8:0]), .q(alpha[l]), .mismatch(mismatches[4 + l])
+      .d(weight(bus_wdata[8:0])), .q(alpha[l]), .mismatch(mismatches[4 + l])
     );
     hmd_tmr_reg #(.W(27), .INIT(TINT_INIT)) u_tint (
       .clk, .rst(rst_regs), .en(bus_wr && in_range && offset == 8'h08 + 8'(l)),
-      .d(bus_wdata[26:0]), .q(tint_q), .mismatch(mismatches[8 + l])
+      .d({weight(bus_wdata[26:18]), weight(bus_wdata[17:9]), weight(bus_wdata[8:0])}),
+      .q(tint_q), .mismatch(mismatches[8 + l])
     );
     assign tint[l] = {tint_q[26:18], tint_q[17:9], tint_q[8:0]};
   end
@@ -126,10 +133,10 @@ module hmd_warp_regs
     end
   end
 
-  logic [31:0] read_stage;
+  logic [2:0][31:0] read_stage;
   always_ff @(posedge clk) begin
-    read_stage <= bus_rd ? read_value : '0;
-    rdata      <= read_stage;
+    read_stage <= {read_stage[1:0], bus_rd ? read_value : '0};
+    rdata      <= read_stage[2];
     if (rst) begin
       read_stage <= '0;
       rdata      <= '0;

@@ -34,12 +34,14 @@ module tb_host;
 
   // STAND-IN UNIT AT 0x0100-0x01FF
   logic [31:0] unit_mem [256];
-  logic [31:0] unit_stage;
-  integer      unit_writes = 0;
+  logic [2:0][31:0] unit_stage;
+  integer           unit_writes = 0;
 
+  // answers four clocks after bus_rd, like every unit on the bus
   always_ff @(posedge clk) begin
-    unit_stage <= (bus_rd && bus_addr[15:8] == 8'h01) ? unit_mem[bus_addr[7:0]] : '0;
-    unit_rdata <= unit_stage;
+    unit_stage <= {unit_stage[1:0],
+                   (bus_rd && bus_addr[15:8] == 8'h01) ? unit_mem[bus_addr[7:0]] : 32'h0};
+    unit_rdata <= unit_stage[2];
     if (bus_wr && bus_addr[15:8] == 8'h01) begin
       unit_mem[bus_addr[7:0]] <= bus_wdata;
       unit_writes <= unit_writes + 1;
