@@ -4,9 +4,11 @@ import sys
 SECTIONS = [
     "configuration",
     "live set",
+    "band",
     "overfetch",
     "miss traffic",
     "memory",
+    "store ports",
     "writers",
     "splits",
     "queue",
@@ -26,7 +28,7 @@ def problems(path):
     out = [f"section '{s}' missing" for s in SECTIONS if s not in found]
 
     result = text.split("== result ==", 1)[1] if "== result ==" in text else ""
-    for name in ("underruns", "overflows"):
+    for name in ("underruns", "overflows", "rows-over"):
         m = re.search(rf"^{name} (\d+)$", result, re.M)
         if not m:
             out.append(f"no '{name}' line in the result")

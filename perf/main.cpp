@@ -12,8 +12,9 @@ namespace {
 
 void usage() {
   std::fprintf(stderr,
-               "usage: perf --case DIR [--ways N] [--set N] [--replace N] [--slots S,S,S] [--queue N]\n"
-               "            [--fifo N] [--fill-delay CLOCKS] [--frames N] [--lines FIRST:LAST] [--lead N]\n"
+               "usage: perf --case DIR [--rows R,R,R] [--copies C,C,C] [--no-bypass] [--tag-delay N]\n"
+               "            [--queue N] [--fifo N] [--fill-delay CLOCKS] [--frames N]\n"
+               "            [--lines FIRST:LAST] [--lead N]\n"
                "            [--urgent LINES] [--phase P,P,P] [--sdram NAME=CLOCKS,...]\n"
                "            [--roll DEGREES] [--regs-layers] [--report FILE] [--trace FILE]\n");
 }
@@ -81,6 +82,10 @@ int main(int argc, char** argv) {
       regs_layers = true;
       continue;
     }
+    if (a == "--no-bypass") {
+      cfg.bypass = false;
+      continue;
+    }
     if (!v) {
       usage();
       return 2;
@@ -88,18 +93,15 @@ int main(int argc, char** argv) {
     ++k;
     if (a == "--case") {
       cfg.case_dir = v;
-    } else if (a == "--ways") {
-      ok = parse_int(v, cfg.ways);
     } else if (a == "--fill-delay") {
       ok = parse_int(v, cfg.fill_delay);
-    } else if (a == "--replace") {
-      ok = parse_int(v, cfg.replace);
-    } else if (a == "--set") {
-      ok = parse_int(v, cfg.set_function);
-    } else if (a == "--slots") {
+    } else if (a == "--rows" || a == "--copies") {
       double s[3];
       ok = parse_list(v, 3, s);
-      for (int l = 0; ok && l < 3; ++l) cfg.slots[l] = int(s[l]);
+      int* out = a == "--rows" ? cfg.rows : cfg.copies;
+      for (int l = 0; ok && l < 3; ++l) out[l] = int(s[l]);
+    } else if (a == "--tag-delay") {
+      ok = parse_int(v, cfg.tag_delay);
     } else if (a == "--queue") {
       ok = parse_int(v, cfg.queue_depth);
     } else if (a == "--fifo") {
@@ -133,16 +135,16 @@ int main(int argc, char** argv) {
   }
 
   if (cfg.case_dir.empty() || cfg.frames < 1 || cfg.first_line < 0 ||
-      cfg.last_line >= perf::kActiveLines || cfg.first_line > cfg.last_line || cfg.ways < 1 ||
-      cfg.queue_depth < 1 || cfg.set_function < 0 || cfg.set_function > 1 || cfg.replace < 0 ||
-      cfg.replace > 1) {
+      cfg.last_line >= perf::kActiveLines || cfg.first_line > cfg.last_line ||
+      cfg.queue_depth < 1 || cfg.tag_delay < 0) {
     usage();
     return 2;
   }
   for (int l = 0; l < perf::kLayers; ++l) {
-    if (cfg.slots[l] % (4 * cfg.ways) != 0) {
-      std::fprintf(stderr, "perf: %d slots do not form four tag banks of %d ways\n",
-                   cfg.slots[l], cfg.ways);
+    if (cfg.rows[l] < 1 || cfg.rows[l] > perf::kTileRows[l] || cfg.copies[l] < 1 ||
+        cfg.copies[l] > 2) {
+      std::fprintf(stderr, "perf: band rows 1 to %d and store copies 1 or 2 for the %s\n",
+                   perf::kTileRows[l], perf::kLayerName[l]);
       return 2;
     }
   }

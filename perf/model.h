@@ -47,12 +47,15 @@ struct SdramTiming {
   int turnaround = 1;  // idle clock between read data and write data
 };
 
+constexpr int kFillClocks[kLayers] = {1, 2, 4};  // store write clocks of one tile
+
 struct Config {
   std::string case_dir;
-  int ways = 4;
-  int set_function = 0;
-  int replace = 0;
-  int slots[kLayers] = {1024, 1024, 512};
+  int rows[kLayers] = {8, 8, 4};     // band rows R of each tile column
+  int copies[kLayers] = {1, 1, 1};   // 1 one store read by both eyes, 2 one per eye
+  bool bypass = true;
+  int tag_delay = 4;                 // clk_warp clocks from a tag write to its read
+  int fill_cross = 3;                // clk_warp clocks through the fill FIFO
   int queue_depth = 256;
   int fifo_depth = 64;
   int lead = 3;

@@ -7,8 +7,8 @@ PERF_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
 PERF_SRC := perf/main.cpp perf/sim.cpp perf/sdram.cpp perf/geometry.cpp
 PERF_HDR := perf/model.h perf/sim.h perf/sdram.h
 
-# Sizes the runs recommend; the model's own defaults are those of doc/formats.rst
-PERF_SIZES := --ways 4 --set 1 --slots 2048,1024,512 --queue 256
+# Sizes of the specification: band rows, one store per layer, tag bypass
+PERF_SIZES := --rows 8,8,4 --copies 1,1,1 --queue 256
 PERF_RUNS := level steep turn nod tilt tilt-back
 PERF_OPTICS := $(patsubst %/meshes.txt,%,$(wildcard tests/cases/optics/*/meshes.txt))
 
@@ -43,13 +43,13 @@ perf: $(PERF_BIN) $(PERF_CASES)/.done
 	  pass $(PERF_DIR)/full-optics-$(notdir $(d))-roll.txt)
 
 # REGRESSION
-# A short run of the turn must be clean, and the checker must reject the
-# scene store of 1024 slots and a report cut short.
+# A short run of the turn must be clean, and the checker must reject a scene
+# band of four rows and a report cut short.
 PERF_SHORT := --case $(PERF_CASES)/turn --frames 1 --lines 360:391
 
 perf-test: $(PERF_BIN) $(PERF_CASES)/.done
 	$(PERF_BIN) $(PERF_SHORT) $(PERF_SIZES) --report $(PERF_DIR)/test.txt > /dev/null
-	$(PERF_BIN) $(PERF_SHORT) $(PERF_SIZES) --slots 1024,1024,512 \
+	$(PERF_BIN) $(PERF_SHORT) $(PERF_SIZES) --rows 4,8,4 \
 	  --report $(PERF_DIR)/test-small.txt > /dev/null
 	sed '/== queue ==/,$$d' $(PERF_DIR)/test.txt > $(PERF_DIR)/test-cut.txt
 	$(PYTHON) perf/check_report.py pass $(PERF_DIR)/test.txt \

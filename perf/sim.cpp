@@ -17,25 +17,6 @@ double us(int64_t units) { return double(units) / double(kUnitsPerUs); }
 
 }  // namespace
 
-// DIRECTORY
-void Directory::init(int slots, int ways, int set_function) {
-  ways_ = ways;
-  sets_ = slots / (4 * ways);
-  set_function_ = set_function;
-  this->slots.assign(size_t(slots), Slot());
-}
-
-int Directory::base(int i, int j) const {
-  int bank = (i & 1) | ((j & 1) << 1);
-  int a = i >> 1, b = j >> 1;
-  int set = set_function_ == 1 ? a % sets_ : (a + 8 * b) % sets_;
-  return (bank * sets_ + set) * ways_;
-}
-
-void Directory::sweep() {
-  for (Slot& s : slots) s = Slot();
-}
-
 // HISTOGRAM
 double Histogram::mean() const {
   if (values.empty()) return 0;
@@ -59,7 +40,7 @@ double Histogram::quantile(double q) const {
 // SETUP
 Sim::Sim(const Config& cfg, const Case& c) : cfg_(cfg), case_(c) {
   for (int layer = 0; layer < kLayers; ++layer) {
-    dir_[layer].init(cfg.slots[layer], cfg.ways, cfg.set_function);
+    dir_[layer].init(kTileCols[layer], cfg.rows[layer]);
     first_[layer].assign(256 * 256, -1);
     last_[layer].assign(256 * 256, -1);
   }
@@ -106,6 +87,8 @@ Sim::Sim(const Config& cfg, const Case& c) : cfg_(cfg), case_(c) {
     line_reads_[p].assign(periods, 0);
     line_writes_[p].assign(periods, 0);
   }
+  for (int layer = 0; layer < kLayers; ++layer) port_clocks_[layer].assign(periods, 0);
+  for (int e = 0; e < kEyes; ++e) port_waits_[e].assign(periods, 0);
   line_pose_.assign(kActiveLines, -1);
 }
 
@@ -121,40 +104,17 @@ const Pose& Sim::pose_at(int64_t t) const {
 }
 
 // TAG STAGE
+// A slot is in use while a queued fragment of either eye refers to it or its
+// fill has not completed.
 bool Sim::in_use(int layer, const Slot& s) const {
   for (int e = 0; e < kEyes; ++e)
     if (s.stamp[e] >= eye_[e].consumed) return true;
   return s.fill > complete_seen_[layer][s.part];
 }
 
-int Sim::victim(int layer, int base) const {
-  const Directory& d = dir_[layer];
-  int best = -1;
-  for (int w = 0; w < d.ways(); ++w) {
-    const Slot& s = d.slots[size_t(base + w)];
-    if (s.key < 0) return base + w;
-    if (in_use(layer, s)) continue;
-    if (best < 0) {
-      best = base + w;
-      continue;
-    }
-    const Slot& b = d.slots[size_t(best)];
-    if (cfg_.replace == 1) {
-      // Both eyes done with a slot ranks it ahead of one the other eye has still to read.
-      bool s_both = s.stamp[0] >= 0 && s.stamp[1] >= 0;
-      bool b_both = b.stamp[0] >= 0 && b.stamp[1] >= 0;
-      if (s_both != b_both) {
-        if (s_both) best = base + w;
-        continue;
-      }
-    }
-    if (s.recent < b.recent) best = base + w;
-  }
-  return best;
-}
-
 // Looks up every tile of a fragment. Either all lookups take effect or the
-// fragment stalls in the tag stage and nothing changes.
+// fragment stalls in the tag stage and nothing changes. A warm-up lookup that
+// would wait on a conflict is dropped for that tile instead.
 bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool last) {
   Eye& E = eye_[eye];
   if (!warm && E.queue.size() >= size_t(cfg_.queue_depth)) {
@@ -165,38 +125,48 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
   struct Plan {
     int layer, slot, part;
     int32_t key;
-    bool miss;
+    bool miss, conflict, repeat;
   };
   Plan plan[kLayers * 4];
   int n = 0;
   int new_requests[kLayers][kParts] = {};
+  int drops[kLayers] = {};
   for (int layer = 0; layer < kLayers; ++layer) {
     for (int k = 0; k < g.count[layer]; ++k) {
       int i = g.tile[layer][k].i, j = g.tile[layer][k].j;
       int32_t key = tile_key(latched_[layer], i, j);
-      int base = dir_[layer].base(i, j);
-      int hit = -1;
-      for (int w = 0; w < dir_[layer].ways(); ++w)
-        if (dir_[layer].slots[size_t(base + w)].key == key) hit = base + w;
-      // One allocator per tag bank. When eye 0 allocated there in this clock,
-      // eye 1 missed in the same lookup and looks up again in the next clock.
+      int index = dir_[layer].index(i, j);
+      const Slot& s = dir_[layer].slots[size_t(index)];
+
+      // One tag write port per tag bank. When eye 0 allocated there in this
+      // clock, eye 1 looks up again in the next clock.
       int bank = (i & 1) | ((j & 1) << 1);
       bool taken = eye == 1 && allocated_[layer][bank] == now;
-      if (hit >= 0) {
-        if (taken && dir_[layer].slots[size_t(hit)].allocated == now) {
+      bool seen = s.key == key && (cfg_.bypass || now >= s.visible);
+      if (seen) {
+        if (taken && s.allocated == now) {
           ++E.stall_alloc;
           return false;
         }
-        plan[n++] = Plan{layer, hit, 0, key, false};
+        plan[n++] = Plan{layer, index, 0, key, false, false, false};
         continue;
       }
       if (taken) {
         ++E.stall_alloc;
         return false;
       }
-      int v = victim(layer, base);
-      if (v < 0) {
-        ++E.stall_set;
+
+      // Without the bypass a lookup still reads the tag from before the
+      // allocation, so it misses the same tile again.
+      bool repeat = s.key == key;
+      bool conflict = !repeat && s.key >= 0;
+      if (conflict && in_use(layer, s)) {
+        if (warm) {
+          ++drops[layer];
+          continue;
+        }
+        ++E.stall_conflict;
+        ++conflict_clocks_[layer];
         return false;
       }
       int p = part_of(i, j);
@@ -205,7 +175,7 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
         return false;
       }
       ++new_requests[layer][p];
-      plan[n++] = Plan{layer, v, p, key, true};
+      plan[n++] = Plan{layer, index, p, key, true, conflict, repeat};
     }
   }
 
@@ -214,15 +184,19 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
   q.line = line;
   q.last = last;
   FrameStats& fs = frames_.back();
+  for (int layer = 0; layer < kLayers; ++layer) fs.warm_drops[layer] += drops[layer];
   for (int k = 0; k < n; ++k) {
     const Plan& pl = plan[k];
     Slot& s = dir_[pl.layer].slots[size_t(pl.slot)];
     if (pl.miss) {
+      if (!pl.repeat) {
+        s.stamp[0] = s.stamp[1] = -1;
+        s.visible = now + cfg_.tag_delay * kWarpPeriod;
+      }
       s.key = pl.key;
       s.part = uint8_t(pl.part);
       s.requester = uint8_t(warm ? 2 : eye);
       s.fill = ++requests_[pl.layer][pl.part];
-      s.stamp[0] = s.stamp[1] = -1;
       s.allocated = now;
       int i = pl.key & 255, j = (pl.key >> 8) & 255;
       allocated_[pl.layer][(i & 1) | ((j & 1) << 1)] = now;
@@ -241,12 +215,13 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
       else
         ++line_fills_[pl.layer][size_t(frame_) * kActiveLines + size_t(line)];
       ++fs.fills[pl.layer];
+      if (pl.conflict) ++fs.conflicts[pl.layer];
+      if (pl.repeat) ++fs.repeats[pl.layer];
     } else if (s.fill > complete_seen_[pl.layer][s.part] && s.requester != eye) {
       ++fs.merges[pl.layer];
     }
     if (s.fill > complete_seen_[pl.layer][s.part])
       q.need[pl.layer][s.part] = std::max(q.need[pl.layer][s.part], s.fill);
-    s.recent = now;
     if (!warm) s.stamp[eye] = E.issued;
   }
   if (!warm) {
@@ -271,24 +246,18 @@ void Sim::note_tiles(const FragGeom& g, int line) {
 void Sim::eye_step(int e, int64_t now) {
   Eye& E = eye_[e];
 
-  // Queue head
-  if (!E.queue.empty()) {
+  // Queue head, unless a fill has its store port in this clock
+  if (E.head_ready && !E.port_taken) {
     const QueuedFragment& h = E.queue.front();
-    bool ready = h.ready <= now;
-    for (int layer = 0; ready && layer < kLayers; ++layer)
-      for (int p = 0; p < kParts; ++p)
-        if (h.need[layer][p] > complete_seen_[layer][p]) ready = false;
-    if (ready) {
-      if (h.last) {
-        line_done_[e][size_t(frame_) * kActiveLines + size_t(h.line)] =
-            now + cfg_.datapath_latency * kWarpPeriod;
-        ++E.lines_done;
-      }
-      E.queue.pop_front();
-      ++E.consumed;
-    } else if (h.ready <= now) {
-      ++E.head_wait;
+    if (h.last) {
+      line_done_[e][size_t(frame_) * kActiveLines + size_t(h.line)] =
+          now + cfg_.datapath_latency * kWarpPeriod;
+      ++E.lines_done;
     }
+    E.queue.pop_front();
+    ++E.consumed;
+  } else if (!E.queue.empty() && E.queue.front().ready <= now && !E.head_ready) {
+    ++E.head_wait;
   }
   if (E.phase == Phase::Run || E.phase == Phase::Drain) {
     E.occupancy_sum += int64_t(E.queue.size());
@@ -369,7 +338,7 @@ void Sim::frame_control(int64_t now) {
       latched_[layer] = published_[layer];
       dir_[layer].sweep();
       ++sweeps_;
-      sweep = std::max(sweep, cfg_.slots[layer]);
+      sweep = std::max(sweep, int(dir_[layer].slots.size()));
     }
     sweep_end_ = now + sweep * kWarpPeriod;
     frames_.emplace_back();
@@ -391,6 +360,67 @@ void Sim::frame_control(int64_t now) {
   }
 }
 
+bool Sim::head_ready(int e, int64_t now) const {
+  const Eye& E = eye_[e];
+  if (E.queue.empty()) return false;
+  const QueuedFragment& h = E.queue.front();
+  if (h.ready > now) return false;
+  for (int layer = 0; layer < kLayers; ++layer)
+    for (int p = 0; p < kParts; ++p)
+      if (h.need[layer][p] > complete_seen_[layer][p]) return false;
+  return true;
+}
+
+// FILL WRITES
+// Each layer writes one tile at a time into its store. In a store that both
+// eyes read, the write takes one eye's port for its clocks, the port of an
+// eye that is not reading when there is one, otherwise the eyes in turn.
+void Sim::fill_step(int64_t now) {
+  size_t period = size_t((now - start_) / kLineUnits);
+  bool shared = false;
+  for (int layer = 0; layer < kLayers; ++layer) {
+    std::deque<FillWrite>& in = incoming_[layer];
+    incoming_max_[layer] = std::max(incoming_max_[layer], in.size());
+    if (write_left_[layer] == 0 && !in.empty() && in.front().arrive <= now) {
+      writing_[layer] = in.front();
+      in.pop_front();
+      write_left_[layer] = kFillClocks[layer];
+    }
+    if (write_left_[layer] > 0 && cfg_.copies[layer] == 1) shared = true;
+  }
+
+  if (shared) {
+    bool waiting[kEyes] = {!eye_[0].head_ready, !eye_[1].head_ready};
+    int e;
+    if (waiting[0] != waiting[1]) {
+      e = waiting[0] ? 0 : 1;
+    } else {
+      e = port_turn_;
+      port_turn_ ^= 1;
+    }
+    if (!waiting[e]) {
+      eye_[e].port_taken = true;
+      ++eye_[e].port_wait;
+      ++port_waits_[e][period];
+    }
+  }
+
+  for (int layer = 0; layer < kLayers; ++layer) {
+    if (write_left_[layer] == 0) continue;
+    if (cfg_.copies[layer] == 1) ++port_clocks_[layer][period];
+    if (--write_left_[layer] > 0) continue;
+
+    // Completion counted in clk_warp, seen by the queue heads in the next clock
+    const FillWrite& w = writing_[layer];
+    int64_t seen = now + kWarpPeriod;
+    visible_[layer][w.part].push_back({seen, w.sequence});
+    int64_t latency = seen - w.born;
+    fill_latency_sum_ += latency;
+    fill_latency_max_ = std::max(fill_latency_max_, latency);
+    ++fill_count_;
+  }
+}
+
 void Sim::warp_step(int64_t now) {
   for (int layer = 0; layer < kLayers; ++layer) {
     for (int p = 0; p < kParts; ++p) {
@@ -402,6 +432,11 @@ void Sim::warp_step(int64_t now) {
     }
   }
   frame_control(now);
+  for (int e = 0; e < kEyes; ++e) {
+    eye_[e].head_ready = head_ready(e, now);
+    eye_[e].port_taken = false;
+  }
+  fill_step(now);
   for (int e = 0; e < kEyes; ++e) eye_step(e, now);
 }
 
@@ -482,13 +517,18 @@ void Sim::mem_step(int64_t clock) {
         write_done(r.client, r.frame);
       } else {
         ++line_reads_[p][period];
+        // The whole tile crosses to clk_warp through the fill FIFO.
         int64_t done = is.done + cfg_.fill_delay;
-        int64_t seen = ceil_div(done * kMemPeriod, kWarpPeriod) * kWarpPeriod + 2 * kWarpPeriod;
-        visible_[r.client][p].push_back({seen, r.sequence});
-        int64_t latency = seen - r.born;
-        fill_latency_sum_ += latency;
-        fill_latency_max_ = std::max(fill_latency_max_, latency);
-        ++fill_count_;
+        FillWrite w;
+        w.arrive = ceil_div(done * kMemPeriod, kWarpPeriod) * kWarpPeriod +
+                   cfg_.fill_cross * kWarpPeriod;
+        w.part = p;
+        w.sequence = r.sequence;
+        w.born = r.born;
+        std::deque<FillWrite>& in = incoming_[r.client];
+        auto at = std::upper_bound(in.begin(), in.end(), w.arrive,
+                                   [](int64_t t, const FillWrite& x) { return t < x.arrive; });
+        in.insert(at, w);
       }
     }
     if (part.busy(clock)) ++busy_[p][period];
@@ -496,25 +536,38 @@ void Sim::mem_step(int64_t clock) {
 }
 
 // LIVE SET
+// A tile is live from the first output line that refers to it to the last,
+// for both eyes together. The band holds while the live tiles of every
+// column lie within R consecutive tile rows.
 void Sim::close_frame(int frame) {
   FrameStats& fs = frames_[size_t(frame)];
   int lines = cfg_.last_line - cfg_.first_line + 1;
   for (int layer = 0; layer < kLayers; ++layer) {
     std::vector<int64_t> diff(size_t(lines) + 1, 0);
-    int sets = dir_[layer].sets_total();
-    std::vector<int32_t> set_diff(size_t(sets) * size_t(lines + 1), 0);
+    std::vector<int> low(size_t(lines), INT_MAX), high(size_t(lines), -1);
     int64_t distinct = 0;
-    for (int j = 0; j < kTileRows[layer]; ++j) {
-      for (int i = 0; i < kTileCols[layer]; ++i) {
+    for (int i = 0; i < kTileCols[layer]; ++i) {
+      std::fill(low.begin(), low.end(), INT_MAX);
+      std::fill(high.begin(), high.end(), -1);
+      for (int j = 0; j < kTileRows[layer]; ++j) {
         size_t t = size_t(j) * 256 + size_t(i);
         if (first_[layer][t] < 0) continue;
         ++distinct;
         int a = first_[layer][t] - cfg_.first_line, b = last_[layer][t] - cfg_.first_line;
         ++diff[size_t(a)];
         --diff[size_t(b) + 1];
-        size_t s = size_t(dir_[layer].set_id(i, j)) * size_t(lines + 1);
-        ++set_diff[s + size_t(a)];
-        --set_diff[s + size_t(b) + 1];
+        for (int y = a; y <= b; ++y) {
+          low[size_t(y)] = std::min(low[size_t(y)], j);
+          high[size_t(y)] = std::max(high[size_t(y)], j);
+        }
+      }
+      for (int y = 0; y < lines; ++y) {
+        int rows = high[size_t(y)] - low[size_t(y)] + 1;
+        if (high[size_t(y)] >= 0 && rows > fs.rows_needed[layer]) {
+          fs.rows_needed[layer] = rows;
+          fs.rows_column[layer] = i;
+          fs.rows_line[layer] = y + cfg_.first_line;
+        }
       }
     }
     fs.distinct[layer] = distinct;
@@ -528,13 +581,6 @@ void Sim::close_frame(int frame) {
       }
     }
     fs.live_mean[layer] = double(sum) / lines;
-    for (int s = 0; s < sets; ++s) {
-      int32_t v = 0;
-      for (int y = 0; y < lines; ++y) {
-        v += set_diff[size_t(s) * size_t(lines + 1) + size_t(y)];
-        fs.live_set_max[layer] = std::max(fs.live_set_max[layer], int64_t(v));
-      }
-    }
   }
 }
 
@@ -617,10 +663,12 @@ std::string Sim::build_report() {
   r += "== configuration ==\n";
   r += format("case %s  roll %+.1f degrees on every pose  poses %s\n", cfg_.case_dir.c_str(),
               cfg_.roll, case_.schedule.empty() ? "at 1 kHz from the start" : "by schedule.txt");
-  r += format("replacement %d  ", cfg_.replace);
-  r += format("ways %d  set function %d  slots %d %d %d  queue %d  miss fifo %d  lead %d\n",
-              cfg_.ways, cfg_.set_function, cfg_.slots[0], cfg_.slots[1], cfg_.slots[2],
-              cfg_.queue_depth, cfg_.fifo_depth, cfg_.lead);
+  r += format("band rows %d %d %d  store copies %d %d %d  tag bypass %s",
+              cfg_.rows[0], cfg_.rows[1], cfg_.rows[2], cfg_.copies[0], cfg_.copies[1],
+              cfg_.copies[2], cfg_.bypass ? "on" : "off");
+  if (!cfg_.bypass) r += format(" (tag seen %d clocks after its write)", cfg_.tag_delay);
+  r += format("\nqueue %d  miss fifo %d  lead %d  fill crossing %d clocks\n", cfg_.queue_depth,
+              cfg_.fifo_depth, cfg_.lead, cfg_.fill_cross);
   r += format("lines %d to %d  frames %d  warm-up lines %d  latch %d lines ahead\n",
               cfg_.first_line, cfg_.last_line, cfg_.frames, cfg_.warm_lines,
               cfg_.latch_lead_lines);
@@ -635,9 +683,9 @@ std::string Sim::build_report() {
   size_t from = frames_.size() > 1 ? 1 : 0;
 
   r += "== live set ==\n";
-  r += "layer       slots  live-max  texels-max  live-mean  at-line  set-max  ways\n";
+  r += "layer       slots  live-max  texels-max  live-mean  at-line\n";
   for (int layer = 0; layer < kLayers; ++layer) {
-    int64_t mx = 0, smx = 0;
+    int64_t mx = 0;
     double mean = 0;
     int line = 0;
     for (size_t f = 0; f < frames_.size(); ++f) {
@@ -645,12 +693,35 @@ std::string Sim::build_report() {
         mx = frames_[f].live_max[layer];
         line = frames_[f].live_line[layer];
       }
-      smx = std::max(smx, frames_[f].live_set_max[layer]);
       mean = std::max(mean, frames_[f].live_mean[layer]);
     }
-    r += format("%-10s  %5d  %8lld  %10lld  %9.1f  %7d  %7lld  %4d\n", kLayerName[layer],
-                cfg_.slots[layer], (long long)mx, (long long)(mx * texels[layer]), mean, line,
-                (long long)smx, cfg_.ways);
+    r += format("%-10s  %5zu  %8lld  %10lld  %9.1f  %7d\n", kLayerName[layer],
+                dir_[layer].slots.size(), (long long)mx, (long long)(mx * texels[layer]), mean,
+                line);
+  }
+
+  int rows_over = 0;
+  r += "== band ==\n";
+  r += "layer       rows  rows-needed  column  at-line  conflicts  conflict-stall  repeats"
+       "  warm-drops\n";
+  for (int layer = 0; layer < kLayers; ++layer) {
+    int need = 0, column = 0, line = 0;
+    int64_t conflicts = 0, repeats = 0, drops = 0;
+    for (size_t f = 0; f < frames_.size(); ++f) {
+      const FrameStats& fs = frames_[f];
+      if (fs.rows_needed[layer] > need) {
+        need = fs.rows_needed[layer];
+        column = fs.rows_column[layer];
+        line = fs.rows_line[layer];
+      }
+      conflicts += fs.conflicts[layer];
+      repeats += fs.repeats[layer];
+      drops += fs.warm_drops[layer];
+    }
+    if (need > cfg_.rows[layer]) ++rows_over;
+    r += format("%-10s  %4d  %11d  %6d  %7d  %9lld  %14lld  %7lld  %10lld\n", kLayerName[layer],
+                cfg_.rows[layer], need, column, line, (long long)conflicts,
+                (long long)conflict_clocks_[layer], (long long)repeats, (long long)drops);
   }
 
   r += "== overfetch ==\n";
@@ -731,6 +802,24 @@ std::string Sim::build_report() {
               fill_count_ ? us(fill_latency_sum_) / double(fill_count_) : 0.0,
               us(fill_latency_max_));
 
+  r += "== store ports ==\n";
+  r += "layer       copies  clocks/fill  port-clocks/line-mean  p99  max  fill-fifo-max\n";
+  for (int layer = 0; layer < kLayers; ++layer) {
+    Histogram h;
+    for (size_t k = 0; k + 1 < port_clocks_[layer].size(); ++k)
+      h.add(double(port_clocks_[layer][k]));
+    r += format("%-10s  %6d  %11d  %21.1f  %3.0f  %3.0f  %13zu\n", kLayerName[layer],
+                cfg_.copies[layer], kFillClocks[layer], h.mean(), h.quantile(0.99), h.max(),
+                incoming_max_[layer]);
+  }
+  r += "eye  reads-delayed  per-line-mean  p99  max\n";
+  for (int e = 0; e < kEyes; ++e) {
+    Histogram h;
+    for (size_t k = 0; k + 1 < port_waits_[e].size(); ++k) h.add(double(port_waits_[e][k]));
+    r += format("%3d  %13lld  %13.2f  %3.0f  %3.0f\n", e, (long long)eye_[e].port_wait, h.mean(),
+                h.quantile(0.99), h.max());
+  }
+
   r += "== writers ==\n";
   r += format("tiles written %lld %lld %lld  frames published %lld %lld %lld  sweeps %lld\n",
               (long long)writes_done_[0], (long long)writes_done_[1], (long long)writes_done_[2],
@@ -756,12 +845,12 @@ std::string Sim::build_report() {
   }
 
   r += "== queue ==\n";
-  r += "eye  depth  mean   max  full-stall  set-stall  fifo-stall  alloc-stall  head-wait  lead-wait\n";
+  r += "eye  depth  mean   max  full-stall  conflict-stall  fifo-stall  alloc-stall  head-wait  lead-wait\n";
   for (int e = 0; e < kEyes; ++e) {
     const Eye& E = eye_[e];
-    r += format("%3d  %5d  %5.1f  %4lld  %10lld  %9lld  %10lld  %11lld  %9lld  %9lld\n", e,
+    r += format("%3d  %5d  %5.1f  %4lld  %10lld  %14lld  %10lld  %11lld  %9lld  %9lld\n", e,
                 cfg_.queue_depth, E.samples ? double(E.occupancy_sum) / double(E.samples) : 0.0,
-                (long long)E.occupancy_max, (long long)E.stall_queue, (long long)E.stall_set,
+                (long long)E.occupancy_max, (long long)E.stall_queue, (long long)E.stall_conflict,
                 (long long)E.stall_fifo, (long long)E.stall_alloc, (long long)E.head_wait,
                 (long long)E.lead_wait);
   }
@@ -795,6 +884,7 @@ std::string Sim::build_report() {
   r += "== result ==\n";
   r += format("underruns %d\n", underruns);
   r += format("overflows %lld\n", (long long)write_overflows_);
+  r += format("rows-over %d\n", rows_over);
   return r;
 }
 

@@ -14,27 +14,36 @@ struct Slot {
   int32_t key = -1;
   uint8_t part = 0;
   uint8_t requester = 0;   // eye that missed, 2 for the warm-up
-  int64_t fill = 0;        // completion count that makes the slot's data valid
+  int64_t fill = 0;        // miss number that makes the slot's data valid
   int64_t stamp[kEyes] = {-1, -1};
-  int64_t recent = 0;
-  int64_t allocated = -1;  // time units of the allocation
+  int64_t allocated = -1;  // time units of the last tag write
+  int64_t visible = 0;     // time units from which lookups see the tile
 };
 
-class Directory {
+// Direct-mapped band: tile (i, j) lives in slot (i, j mod R).
+class Band {
  public:
-  void init(int slots, int ways, int set_function);
-  int base(int i, int j) const;
-  int set_id(int i, int j) const { return base(i, j) / ways_; }
-  int ways() const { return ways_; }
-  int sets_total() const { return int(slots.size()) / ways_; }
-  void sweep();
+  void init(int columns, int rows) {
+    rows_ = rows;
+    slots.assign(size_t(columns * rows), Slot());
+  }
+  int index(int i, int j) const { return i * rows_ + j % rows_; }
+  int rows() const { return rows_; }
+  void sweep() {
+    for (Slot& s : slots) s = Slot();
+  }
 
   std::vector<Slot> slots;
 
  private:
-  int ways_ = 4;
-  int sets_ = 64;
-  int set_function_ = 0;
+  int rows_ = 8;
+};
+
+struct FillWrite {
+  int64_t arrive;          // time units when the whole tile is through the FIFO
+  int part;
+  int64_t sequence;
+  int64_t born;
 };
 
 struct QueuedFragment {
@@ -76,11 +85,14 @@ class Sim {
     int64_t samples = 0;
     int64_t occupancy_max = 0;
     int64_t stall_queue = 0;
-    int64_t stall_set = 0;
+    int64_t stall_conflict = 0;
     int64_t stall_fifo = 0;
     int64_t stall_alloc = 0;
     int64_t head_wait = 0;
     int64_t lead_wait = 0;
+    int64_t port_wait = 0;
+    bool head_ready = false;
+    bool port_taken = false;
   };
 
   struct Writing {
@@ -106,7 +118,8 @@ class Sim {
   const Pose& pose_at(int64_t t) const;
   int part_of(int i, int j) const { return (i + (i >> 2) + j) & 1; }
   bool in_use(int layer, const Slot& s) const;
-  int victim(int layer, int base) const;
+  bool head_ready(int e, int64_t now) const;
+  void fill_step(int64_t now);
   bool tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool last);
 
   void warp_step(int64_t now);
@@ -123,7 +136,7 @@ class Sim {
 
   Config cfg_;
   const Case& case_;
-  Directory dir_[kLayers];
+  Band dir_[kLayers];
   std::vector<SdramPart> parts_;
   Eye eye_[kEyes];
   Input input_[kLayers];
@@ -140,6 +153,11 @@ class Sim {
   int64_t requests_[kLayers][kParts] = {};
   int64_t complete_seen_[kLayers][kParts] = {};
   std::deque<std::pair<int64_t, int64_t>> visible_[kLayers][kParts];
+  std::deque<FillWrite> incoming_[kLayers];
+  FillWrite writing_[kLayers];
+  int write_left_[kLayers] = {};
+  size_t incoming_max_[kLayers] = {};
+  int port_turn_ = 0;
   size_t fifo_max_[kLayers][kParts] = {};
   int64_t allocated_[kLayers][4] = {};  // last allocation per tag bank
 
@@ -148,11 +166,16 @@ class Sim {
     int64_t fills[kLayers] = {};
     int64_t warm_fills[kLayers] = {};
     int64_t merges[kLayers] = {};
+    int64_t conflicts[kLayers] = {};
+    int64_t repeats[kLayers] = {};
+    int64_t warm_drops[kLayers] = {};
+    int rows_needed[kLayers] = {};
+    int rows_column[kLayers] = {};
+    int rows_line[kLayers] = {};
     int64_t distinct[kLayers] = {};
     int64_t live_max[kLayers] = {};
     int live_line[kLayers] = {};
     double live_mean[kLayers] = {};
-    int64_t live_set_max[kLayers] = {};
     int64_t splits = 0;
     int64_t pixels = 0;
   };
@@ -165,6 +188,9 @@ class Sim {
   std::vector<int64_t> busy_[kParts];
   std::vector<int64_t> line_reads_[kParts];
   std::vector<int64_t> line_writes_[kParts];
+  std::vector<int64_t> port_clocks_[kLayers];
+  std::vector<int64_t> port_waits_[kEyes];
+  int64_t conflict_clocks_[kLayers] = {};
   int64_t write_overflows_ = 0;
   int64_t write_slack_min_ = INT64_MAX;
   int64_t writes_done_[kLayers] = {};
