@@ -23,27 +23,26 @@ lint:
 synth:
 	@mkdir -p $(SYN)
 	printf '%s\n' $(RTL_SRC) > $(SYN)/files.f
-	$(STAGE) $(SYN)/synth flow/synth.tcl $(RTL_SRC) -- \
+	$(STAGE) $(SYN)/synth flow/synth.tcl flow/units.csv $(RTL_SRC) -- \
 	  env TOP=$(TOP) OUT=$(SYN) FILELIST=$(SYN)/files.f TMPDIR=/tmp yosys -q -l $(SYN)/synth.log -c flow/synth.tcl
 	$(PYTHON) scripts/check_tmr.py $(SYN)/$(TOP).json
+	$(PYTHON) scripts/unit_table.py $(SYN)/stat.txt flow/units.csv flow/unit_budget.csv $(TOP) $(SYN)/units.rst
 
 # CI packs the synthesized design for the device without placing it.
 pack: synth
 	$(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --pack-only -l $(SYN)/pack.log -q
 	$(PYTHON) scripts/check_pins.py $(LPF)
 
-# The three copies of every triplicated flop go to three column bands (doc/floorplan.rst).
+# The three copies of every triplicated flop go to three boxes beside their unit (doc/floorplan.rst).
 REGIONS  ?= 1
-REGION_OPTS := $(if $(filter 1,$(REGIONS)),--pre-place flow/regions.py --pre-route flow/regions.py)
 
 pnr: synth
 	@mkdir -p $(PNR)/seed$(SEED)
-	$(STAGE) $(PNR)/seed$(SEED)/pnr $(SYN)/$(TOP).json $(LPF) flow/flow.mk flow/regions.py -- \
-	  $(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) $(REGION_OPTS) \
-	  --report $(PNR)/seed$(SEED)/report.json --write $(PNR)/seed$(SEED)/routed.json \
-	  --textcfg $(PNR)/seed$(SEED)/$(TOP).config -l $(PNR)/seed$(SEED)/pnr.log -q \
+	$(STAGE) $(PNR)/seed$(SEED)/pnr $(SYN)/$(TOP).json $(SYN)/units.txt $(LPF) flow/flow.mk flow/pnr.sh \
+	  flow/regions.py scripts/unit_boxes.py -- flow/pnr.sh $(SYN) $(PNR)/seed$(SEED) $(SEED) $(REGIONS) $(LPF) $(TOP) \
 	  || true
-	$(if $(filter 1,$(REGIONS)),$(PYTHON) scripts/check_regions.py $(SYN)/$(TOP).json $(PNR)/seed$(SEED)/routed.json; status=$$?;) \
+	$(if $(filter 1,$(REGIONS)),$(PYTHON) scripts/check_regions.py $(SYN)/$(TOP).json $(PNR)/seed$(SEED)/routed.json \
+	  $(PNR)/seed$(SEED)/regions.json --timing $(PNR)/seed$(SEED)/report.json; status=$$?;) \
 	$(PYTHON) scripts/check_timing.py $(PNR)/seed$(SEED)/report.json flow/clocks.csv $(PNR)/seed$(SEED)/pnr.log \
 	  && exit $${status:-0}
 
@@ -81,18 +80,26 @@ flow-selftest:
 	! $(PYTHON) scripts/check_lint.py $(BUILD)/flow-selftest/lint.log $(BUILD)/flow-selftest/lint.rc
 	TMPDIR=/tmp yosys -q -p "read_slang rtl/common/hmd_reset_sync.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2_tmr.sv tests/cases/regions/tmr_block.sv --top tmr_block; synth_ecp5 -nowidelut -top tmr_block -json $(BUILD)/flow-selftest/block.json"
 	$(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \
+	  --pre-place flow/regions.py --no-route --write $(BUILD)/flow-selftest/block_placed.json \
+	  -l $(BUILD)/flow-selftest/block_placed.log -q
+	$(PYTHON) scripts/unit_boxes.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_placed.json \
+	  tests/cases/regions/units.txt $(BUILD)/flow-selftest/boxes.json
+	env HMD_BOXES=$(BUILD)/flow-selftest/boxes.json \
+	  $(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \
 	  --pre-place flow/regions.py --pre-route tests/cases/regions/displace.py \
 	  --write $(BUILD)/flow-selftest/block_regions.json -l $(BUILD)/flow-selftest/block_regions.log -q \
 	  > $(BUILD)/flow-selftest/block_regions.out
-	grep -q "regions: 1 copies moved back" $(BUILD)/flow-selftest/block_regions.out
-	$(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json
+	grep -q "regions: 1 copies moved back into their boxes" $(BUILD)/flow-selftest/block_regions.out
+	$(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json \
+	  $(BUILD)/flow-selftest/boxes.json
 	$(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \
-	  --pre-place tests/cases/regions/one_region.py \
-	  --write $(BUILD)/flow-selftest/block_one.json -l $(BUILD)/flow-selftest/block_one.log -q
-	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_one.json \
-	  > $(BUILD)/flow-selftest/block_one.txt
-	grep -q "(copy b) at .* lies outside tmr_b" $(BUILD)/flow-selftest/block_one.txt
+	  --pre-route tests/cases/regions/no_boxes.py \
+	  --write $(BUILD)/flow-selftest/block_free.json -l $(BUILD)/flow-selftest/block_free.log -q
+	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_free.json \
+	  $(BUILD)/flow-selftest/boxes.json > $(BUILD)/flow-selftest/block_free.txt
+	grep -q "(copy [abc]) at .* lies outside box" $(BUILD)/flow-selftest/block_free.txt
 	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json \
-	  tests/cases/regions/touching.py > $(BUILD)/flow-selftest/block_touching.txt
-	grep -q "tmr_a and tmr_b are 0 tiles apart" $(BUILD)/flow-selftest/block_touching.txt
-	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/missing.json
+	  tests/cases/regions/touching.json > $(BUILD)/flow-selftest/block_touching.txt
+	grep -q "unit count_reg: boxes a and b are 0 tiles apart" $(BUILD)/flow-selftest/block_touching.txt
+	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json \
+	  $(BUILD)/flow-selftest/missing.json

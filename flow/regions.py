@@ -1,16 +1,22 @@
+import json
+import math
+import os
 import re
 
-# REGIONS
-# Logic tiles of the LFE5U-85F lie in columns 2 to 124 and rows 2 to 93.
-# Every region is a rectangle (name, x0, y0, x1, y1), corners included. The middle
-# band is narrow because its width is the least distance between copies a and c.
-REGIONS = (
-    ("tmr_a", 2, 2, 56, 93),
-    ("tmr_b", 59, 2, 68, 93),
-    ("tmr_c", 71, 2, 124, 93),
-)
-GUARD = 2  # empty columns or rows between two regions
-COPY_REGION = {"a": "tmr_a", "b": "tmr_b", "c": "tmr_c"}
+# DEVICE
+# Logic tiles of the LFE5U-85F lie in columns 2 to 124 and rows 2 to 93, eight flops a tile.
+COLUMNS = (2, 124)
+ROWS = (2, 93)
+FLOPS_PER_TILE = 8
+
+# BOXES
+# Every unit gets three boxes side by side, one per copy, GAP empty columns apart, centred on
+# where a first placement without boxes put the unit's copies (scripts/unit_boxes.py). A box is sized so that its copies take at most FILL
+# of its flop sites, and is as tall as MAX_HEIGHT allows before it widens.
+GAP = 2
+FILL = 0.35
+MAX_HEIGHT = 48
+LETTERS = ("a", "b", "c")
 
 # NAMES
 # hmd_tmr_reg, hmd_sync2_tmr and hmd_reset_sync name their copies this way.
@@ -62,20 +68,27 @@ def assign_copies(ctx):
     return copy
 
 
-def constrain(ctx, copy):
-    for name, x0, y0, x1, y1 in REGIONS:
-        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+def unit_of(name, units):
+    matches = [unit for unit in units if unit != "top" and name.startswith(unit + ".")]
+    return max(matches, key=len) if matches else "top"
 
-    counts = {letter: 0 for letter in COPY_REGION}
-    for name, letter in sorted(copy.items()):
-        ctx.constrainCellToRegion(name, COPY_REGION[letter])
-        counts[letter] += 1
 
-    print("regions: " + ", ".join(f"copy {letter} {counts[letter]} flops in {COPY_REGION[letter]}" for letter in sorted(counts)))
-    if not copy:
-        raise RuntimeError("regions: no triplicated flop found")
-    if len(set(counts.values())) != 1:
-        raise RuntimeError(f"regions: unequal copy counts {counts}")
+def box_shape(count):
+    tiles = max(1, math.ceil(count / (FLOPS_PER_TILE * FILL)))
+    height = min(MAX_HEIGHT, max(2, math.ceil(math.sqrt(tiles * 4))))
+    width = max(1, math.ceil(tiles / height))
+    return width, height
+
+
+def place_boxes(centre, width, height):
+    total = 3 * width + 2 * GAP
+    x0 = min(max(round(centre[0] - total / 2), COLUMNS[0]), COLUMNS[1] - total + 1)
+    y0 = min(max(round(centre[1] - height / 2), ROWS[0]), ROWS[1] - height + 1)
+    boxes = {}
+    for index, letter in enumerate(LETTERS):
+        left = x0 + index * (width + GAP)
+        boxes[letter] = (left, y0, left + width - 1, y0 + height - 1)
+    return boxes
 
 
 def inside(box, x, y):
@@ -83,34 +96,57 @@ def inside(box, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
-def repair(ctx, copy):
-    """Moves every copy that placement left outside its region to the nearest free flop inside it."""
-    boxes = {name: (x0, y0, x1, y1) for name, x0, y0, x1, y1 in REGIONS}
+def median(values):
+    values = sorted(values)
+    return values[len(values) // 2]
+
+
+def load_boxes(path):
+    with open(path) as handle:
+        table = json.load(handle)
+    return {unit: {k: tuple(v) for k, v in entry["boxes"].items()} for unit, entry in table["units"].items()}
+
+
+def constrain(ctx, copy, boxes):
+    for unit, by_letter in sorted(boxes.items()):
+        for letter, (x0, y0, x1, y1) in sorted(by_letter.items()):
+            ctx.createRectangularRegion(f"tmr_{letter}_{unit}", x0, y0, x1, y1)
+
+    counts = {}
+    for name, letter in sorted(copy.items()):
+        unit = unit_of(name, boxes)
+        if unit not in boxes:
+            raise RuntimeError(f"regions: copy {name} belongs to unit {unit}, which has no boxes")
+        ctx.constrainCellToRegion(name, f"tmr_{letter}_{unit}")
+        counts[letter] = counts.get(letter, 0) + 1
+    print("regions: " + ", ".join(f"copy {k} {v} flops" for k, v in sorted(counts.items())) + f" in {len(boxes)} units")
+
+
+def repair(ctx, copy, boxes):
+    """Moves every copy that placement left outside its box to the nearest free flop inside it."""
     escaped = []
     for name, cell in ctx.cells:
         if str(name) in copy:
+            box = boxes[unit_of(str(name), boxes)][copy[str(name)]]
             here = ctx.getBelLocation(cell.bel)
-            if not inside(boxes[COPY_REGION[copy[str(name)]]], here.x, here.y):
-                escaped.append(cell)
+            if not inside(box, here.x, here.y):
+                escaped.append((cell, box))
     if not escaped:
-        print("regions: every copy placed inside its region")
+        print("regions: every copy placed inside its box")
         return
 
-    flops = {name: [] for name in boxes}
+    flops = []
     for bel in ctx.getBels():
-        if str(ctx.getBelType(bel)) != FLOP:
-            continue
-        where = ctx.getBelLocation(bel)
-        for name, box in boxes.items():
-            if inside(box, where.x, where.y):
-                flops[name].append((where.x, where.y, bel))
+        if str(ctx.getBelType(bel)) == FLOP:
+            where = ctx.getBelLocation(bel)
+            flops.append((where.x, where.y, bel))
 
-    for cell in escaped:
-        region = COPY_REGION[copy[str(cell.name)]]
+    for cell, box in escaped:
         old, strength = cell.bel, cell.belStrength
         here = ctx.getBelLocation(old)
         ctx.unbindBel(old)
-        for x, y, bel in sorted(flops[region], key=lambda f: abs(f[0] - here.x) + abs(f[1] - here.y)):
+        candidates = [f for f in flops if inside(box, f[0], f[1])]
+        for x, y, bel in sorted(candidates, key=lambda f: abs(f[0] - here.x) + abs(f[1] - here.y)):
             if not ctx.checkBelAvail(bel):
                 continue
             ctx.bindBel(bel, cell, strength)
@@ -119,19 +155,32 @@ def repair(ctx, copy):
             ctx.unbindBel(bel)
         else:
             ctx.bindBel(old, cell, strength)
-            raise RuntimeError(f"regions: no free flop in {region} for {cell.name}")
-    print(f"regions: {len(escaped)} copies moved back into their regions after placement")
+            raise RuntimeError(f"regions: no free flop in its box for {cell.name}")
+    print(f"regions: {len(escaped)} copies moved back into their boxes after placement")
 
 
-# The same script runs before placement, to constrain the copies, and before routing.
-# The annealer of nextpnr 0.11.1 tests the region of the cell it moves but not of the
-# cell it displaces, so a copy can be swapped out of its region and is put back here.
+# The same script runs before placement and before routing. Without a box table
+# (HMD_BOXES) it only checks that the copies survived synthesis, for the first placement
+# from which scripts/unit_boxes.py builds the boxes. With one, it constrains every copy to
+# the box of its unit and letter before placement, and before routing it puts back the
+# copies that the annealer swapped out: it tests the region of the cell it moves but not of
+# the cell it displaces.
 if "ctx" in globals():
     copies = assign_copies(ctx)
+    if not copies:
+        raise RuntimeError("regions: no triplicated flop found")
+    counts = {letter: 0 for letter in LETTERS}
+    for letter in copies.values():
+        counts[letter] += 1
+    if len(set(counts.values())) != 1:
+        raise RuntimeError(f"regions: unequal copy counts {counts}")
     placed = False
     for name, cell in ctx.cells:
         placed |= str(name) in copies and bool(cell.bel)
-    if placed:
-        repair(ctx, copies)
+    table = os.environ.get("HMD_BOXES")
+    if not table:
+        print("regions: " + ", ".join(f"copy {k} {v} flops" for k, v in sorted(counts.items())) + ", no boxes")
+    elif placed:
+        repair(ctx, copies, load_boxes(table))
     else:
-        constrain(ctx, copies)
+        constrain(ctx, copies, load_boxes(table))

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Checks that every copy of a triplicated flop lies in its own region of flow/regions.py.
+"""Checks that every copy of a triplicated flop lies in its unit's box for that copy.
 
-The copies are found in the synthesized netlist, where every name of a net is kept, and
-located in the placed netlist that nextpnr writes with --write. With --timing, the latest
-arrival at the copies' data inputs is listed per clock from a report written with
---report and --detailed-timing-report.
+The boxes are those that flow/regions.py built before routing and wrote to a JSON file
+(HMD_REGIONS_OUT). The copies are found in the synthesized netlist, where every name of a
+net is kept, and located in the placed netlist that nextpnr writes with --write. With
+--timing, the routed delay from every copy to its voter is listed per unit, from a report
+written with --report and --detailed-timing-report.
 """
 import argparse
 import collections
@@ -15,39 +16,48 @@ import sys
 from pathlib import Path
 
 TRIPLICATED = re.compile(r"(?:(?P<prefix>.*)\.)?(?P<kind>copy|meta|stable|chain)_(?P<copy>[abc])")
+LETTERS = ("a", "b", "c")
 
 
 class RegionError(Exception):
     pass
 
 
-def load_regions(path):
+def load_boxes(path, table):
     try:
-        table = runpy.run_path(str(path))
-        regions = {name: (x0, y0, x1, y1) for name, x0, y0, x1, y1 in table["REGIONS"]}
-        copy_region = dict(table["COPY_REGION"])
-        guard = int(table["GUARD"])
+        stated = int(runpy.run_path(str(table))["GAP"])
     except Exception as err:  # the table is Python, so any fault in it lands here
-        raise RegionError(f"no usable region table in {path}: {err}")
-    if sorted(copy_region) != ["a", "b", "c"] or len(set(copy_region.values())) != 3:
-        raise RegionError(f"copies a, b and c need three different regions, table gives {copy_region}")
-    for letter, name in sorted(copy_region.items()):
-        if name not in regions:
-            raise RegionError(f"copy {letter} goes to {name}, which is not a region")
-    return regions, copy_region, guard
+        raise RegionError(f"no stated gap in {table}: {err}")
+    try:
+        boxes = json.loads(Path(path).read_text())
+        units = {unit: {k: tuple(v) for k, v in entry["boxes"].items()} for unit, entry in boxes["units"].items()}
+    except (OSError, ValueError, KeyError, TypeError) as err:
+        raise RegionError(f"no box table: {err}")
+    if not units:
+        raise RegionError(f"{path} holds no unit")
+    return units, stated
 
 
-def check_separation(regions, copy_region, guard, errors):
-    names = sorted(set(copy_region.values()))
-    for i, first in enumerate(names):
-        ax0, ay0, ax1, ay1 = regions[first]
-        if ax0 > ax1 or ay0 > ay1:
-            errors.append(f"region {first} is empty")
-        for second in names[i + 1:]:
-            bx0, by0, bx1, by1 = regions[second]
-            gap = max(bx0 - ax1, ax0 - bx1, by0 - ay1, ay0 - by1) - 1
-            if gap < guard:
-                errors.append(f"regions {first} and {second} are {gap} tiles apart, under the guard of {guard}")
+def check_separation(units, gap, errors):
+    for unit, boxes in sorted(units.items()):
+        if sorted(boxes) != list(LETTERS):
+            errors.append(f"unit {unit} has boxes {sorted(boxes)}")
+            continue
+        for i, first in enumerate(LETTERS):
+            ax0, ay0, ax1, ay1 = boxes[first]
+            if ax0 > ax1 or ay0 > ay1:
+                errors.append(f"unit {unit} box {first} is empty")
+            for second in LETTERS[i + 1:]:
+                bx0, by0, bx1, by1 = boxes[second]
+                apart = max(bx0 - ax1, ax0 - bx1, by0 - ay1, ay0 - by1) - 1
+                if apart < gap:
+                    errors.append(f"unit {unit}: boxes {first} and {second} are {apart} tiles apart, "
+                                  f"under the gap of {gap}")
+
+
+def unit_of(name, units):
+    matches = [unit for unit in units if unit != "top" and name.startswith(unit + ".")]
+    return max(matches, key=len) if matches else "top"
 
 
 def top_module(path):
@@ -119,20 +129,19 @@ def inside(box, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
-def arrivals(path, copies):
-    """Clock -> latest arrival in ns at each copy's data input."""
+def voter_delays(path, copies, units):
+    """Unit -> routed delays in ns from each copy's output to the logic it feeds."""
     try:
         nets = json.loads(Path(path).read_text())["detailed_net_timings"]
     except (OSError, ValueError, KeyError) as err:
         raise RegionError(f"no detailed timing report: {err}")
     found = collections.defaultdict(list)
     for net in nets:
-        for sink in net["endpoints"]:
-            if sink["cell"] in copies and sink["port"] in ("DI", "M"):
-                clock = re.sub(r"^(posedge|negedge) (\$glbnet\$)?", "", sink["event"])
-                found[clock].append(max(sink["delay"]))
+        if net.get("driver") in copies and net.get("port") == "Q":
+            for sink in net["endpoints"]:
+                found[unit_of(net["driver"], units)].append(max(sink["delay"]))
     if not found:
-        raise RegionError(f"{path} times no copy input")
+        raise RegionError(f"{path} times no net driven by a copy")
     return found
 
 
@@ -140,18 +149,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("synth", help="synthesized netlist (yosys JSON)")
     parser.add_argument("routed", help="placed netlist (nextpnr --write)")
-    parser.add_argument("table", nargs="?", default=Path(__file__).resolve().parent.parent / "flow" / "regions.py",
-                        help="region table, flow/regions.py by default")
+    parser.add_argument("boxes", help="box table written by flow/regions.py")
+    parser.add_argument("--table", default=Path(__file__).resolve().parent.parent / "flow" / "regions.py",
+                        help="region script that states the gap, flow/regions.py by default")
     parser.add_argument("--timing", help="nextpnr report written with --detailed-timing-report")
     args = parser.parse_args()
 
     errors = []
     try:
-        regions, copy_region, guard = load_regions(args.table)
-        check_separation(regions, copy_region, guard, errors)
+        units, gap = load_boxes(args.boxes, args.table)
+        check_separation(units, gap, errors)
         copies, unnamed = find_copies(top_module(args.synth))
         placed = top_module(args.routed)["cells"]
-        timing = arrivals(args.timing, copies) if args.timing else {}
+        delays = voter_delays(args.timing, copies, units) if args.timing else {}
     except RegionError as err:
         sys.exit(f"regions: FAIL, {err}")
     if not copies:
@@ -165,15 +175,19 @@ def main():
         if where is None:
             errors.append(f"{flop} (copy {letter}) is not placed")
             continue
-        region = copy_region[letter]
-        if not inside(regions[region], *where):
-            errors.append(f"{flop} (copy {letter}) at X{where[0]}/Y{where[1]} lies outside {region}")
+        unit = unit_of(flop, units)
+        box = units.get(unit, {}).get(letter)
+        if box is None:
+            errors.append(f"{flop} (copy {letter}) belongs to unit {unit}, which has no box {letter}")
+        elif not inside(box, *where):
+            errors.append(f"{flop} (copy {letter}) at X{where[0]}/Y{where[1]} lies outside box {letter} "
+                          f"of unit {unit}")
         counts[letter] += 1
         groups[key][letter] = where
 
     spread = []
     for key, found in sorted(groups.items()):
-        if sorted(found) != ["a", "b", "c"]:
+        if sorted(found) != list(LETTERS):
             prefix, kind, index, depth = key
             errors.append(f"{prefix}.{kind} bit {index} stage {depth}: copies {sorted(found)} only")
             continue
@@ -181,15 +195,15 @@ def main():
         spread.append(max(abs(p[0] - q[0]) + abs(p[1] - q[1]) for p in points for q in points))
 
     print("regions: " + ", ".join(f"copy {letter} {counts[letter]} flops" for letter in sorted(counts))
-          + f", {len(groups)} triplicated bits, {unnamed} copy names without a flop")
+          + f", {len(groups)} triplicated bits in {len(units)} units, {unnamed} copy names without a flop")
     if spread:
         spread.sort()
         print(f"regions: distance between the copies of a bit, tiles: median {spread[len(spread) // 2]}, "
               f"largest {spread[-1]}")
-    for clock, times in sorted(timing.items()):
+    for unit, times in sorted(delays.items()):
         times.sort()
-        print(f"regions: {clock} arrival at {len(times)} copy inputs, ns: median {times[len(times) // 2]:.2f}, "
-              f"99% {times[int(0.99 * len(times))]:.2f}, latest {times[-1]:.2f}")
+        print(f"regions: {unit}: copy to voter, {len(times)} arcs, ns: median {times[len(times) // 2]:.2f}, "
+              f"99% {times[int(0.99 * len(times))]:.2f}, longest {times[-1]:.2f}")
     if errors:
         for line in errors[:40]:
             print("regions:", line)

@@ -1,5 +1,5 @@
-# Moves one copy b flop of the placed block into tmr_a, then runs the region script,
-# which must put it back before routing.
+# Moves one copy b flop of the placed block to column 20, then runs the region script,
+# which must put it into its box before routing.
 for name, cell in ctx.cells:
     if str(name).startswith("count_reg.copy_b") and cell.type == "TRELLIS_FF":
         break
