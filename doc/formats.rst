@@ -227,54 +227,232 @@ banks ``(i mod 2, j mod 2)``.
 Tile cache
 ----------
 
-============  =====  ======  ===========  ===================================
-Layer         Slots  Texels  Bank words   Bank address
-============  =====  ======  ===========  ===================================
-scene         2048   32K     2048 x 18    ``slot``
-sensor        1024   32K     2048 x 9     ``{slot, c[2]}``
-symbology     512    32K     2048 x 9     ``{slot, r[2], c[2]}``
-============  =====  ======  ===========  ===================================
+Each stored layer has one cache that both eyes share: a data store, a tag
+table and a stamp table in ``clk_warp``, and a fill path from ``clk_mem``.
+Every fragment looks up the tiles of its three windows together, and the
+three layers move through the lookup in step.
 
-A bank word holds one texel and its parity (even parity over the texel
-bits, in the top bit). Each eye has its own 16 banks per layer, and a fill
-writes both eyes' banks together.
+Placement
+~~~~~~~~~
 
-The directory of a layer is shared by both eyes. Its slots form four tag
-banks (one per ``(i mod 2, j mod 2)``) of ``WAYS``-way sets. The set index in
-a tag bank is ``SET(i >> 1, j >> 1)``. The tag is ``{buffer, i, j}`` with a
-valid bit and parity. The cycle-level model fixed ``WAYS = 4`` and ``SET(a,
-b) = a mod S``, where ``S`` is the number of sets per tag bank (128 for the
-scene's 2048 slots, 64 for the sensor's 1024, 32 for the symbology's 512).
-A set function that mixes in the tile row puts a whole row of tiles into one
-set at some roll angles (doc/performance.rst).
+Tile ``(i, j)`` of a layer, ``j`` being the staggered tile row above, lives
+in slot ``(i, j mod R)``. There is no victim choice. With ``jm = j mod R``
+the slot number is ``s = i * R + jm``.
 
-Each layer has one allocator per tag bank, which makes at most one
-allocation a clock. When both eyes miss in the same tag bank in one clock,
-eye 1 retries in the next clock, so two tiles never take one slot.
+=========  =====  ===  =======  =====  ======  ========================  ======================
+Layer      Tile   R    Columns  Slots  ``s``   Tag and stamp address     Store address
+=========  =====  ===  =======  =====  ======  ========================  ======================
+scene      4 x 4  8    256      2048   11 bit  ``{i[7:1], jm[2:1]}``     ``s``
+sensor     8 x 4  8    128      1024   10 bit  ``{i[6:1], jm[2:1]}``     ``{s, c[2]}``
+symbology  8 x 8  4    128      512    9 bit   ``{i[6:1], jm[1]}``       ``{s, r[2], c[2]}``
+=========  =====  ===  =======  =====  ======  ========================  ======================
 
-A slot is replaceable when no fragment of either eye that refers to it is
-still queued. Each slot keeps, per eye, the sequence number of the last
-fragment that referred to it. The slot is in use while that number lies
-between the eye's consumed and issued fragment counters, and also while its
-fill is outstanding, because a warm-up lookup allocates a slot without
-queueing a fragment. A slot never
-replaced while in use keeps ownership safe even if the stored number is
-stale, because a stale number can only make a free slot look busy.
+``r`` and ``c`` are the in-tile row and column of a texel. On the SDRAM
+ports ``miss_slot`` and ``fill_slot`` carry ``s`` with the unused top bits
+zero. Each column holds a band of 32 source rows.
 
-A miss sends one request per tile to the part that holds it. Each SDRAM
-part serves the misses of one layer in order, so completion is counted per
-layer and part. The fill data is written to both eyes' stores before the
-completion count is incremented. A fragment waits at the head of its eye's
-queue until the completion count of every (layer, part) it depends on has
-reached the sequence number that the tag stage gave it. A miss already
-pending for the other eye is merged: the second fragment waits on the same
-sequence number.
+Tags and stamps are split into four banks, number ``2 * j[0] + i[0]``. A
+window touches at most two tile columns and two tile rows in each, so its
+tiles of one layer lie in four different banks. Because R is even,
+``jm[0] = j[0]``, and the part of a tile, ``(i + (i >> 2) + j) mod 2 = i[0]
+^ i[2] ^ j[0]``, follows from its slot. Every fill of a slot therefore comes
+from one part, in request order.
 
-When a newly latched buffer index differs from the previous one of a layer,
-every tag of that layer is invalidated by a sweep before the blanking
-warm-up starts. The sweep takes at most one clock a slot (2048 clocks, 23 us,
-for the scene). Tags carry the buffer index, so a buffer that is latched
-again without a new frame keeps its tiles.
+Data store
+~~~~~~~~~~
+
+A layer's store has 16 banks. Bank ``n = 4 * by + bx`` holds the texels with
+``x mod 4 = bx`` and ``y mod 4 = by``, 2048 words each, at the store address
+of the table. A word is the texel with its parity in the top bit (even
+parity over all ``w + 1`` bits). A bank is a true dual-port EBR with its
+output register (2048 x 9, two side by side for the scene): port A reads
+for eye 0 and port B for eye 1. Element ``(r, c)`` of a tile in column ``i``
+goes to bank ``(c mod 4, (r - o) mod 4)`` with ``o = (i mod 4) * h / 4``.
+
+Windows leave in bank order. Element ``n = 4 * by + bx`` of
+``win_scene[e]``, ``win_sensor[e]`` and ``win_symbol[e]`` is texel ``T(x,
+y)`` of the window at ``(wx, wy)`` with ``x = wx + ((bx - wx) mod 4)`` and
+``y = wy + ((by - wy) mod 4)``. A texel outside the source (``x`` outside 0
+to 1023, or ``y`` outside 0 to ``active_lines - 1``) reads 0 and needs no
+tile. A layer whose ``frag_win_en`` bit is low takes no lookup and reads 0.
+
+Tag and stamp words
+~~~~~~~~~~~~~~~~~~~
+
+=====  ==========================================================
+Bits   Tag field
+=====  ==========================================================
+0      valid
+2:1    buffer index
+7:3    ``j div R``
+15:8   miss number, the part's issued count after the tile's request
+16     parity, even over bits 16 to 0
+=====  ==========================================================
+
+A cleared tag is all zero. A stamp is the number of the eye's last
+committed fragment that used the slot (8 bits) with an even parity bit
+above it. The stamp word of a slot is ``{eye 1 stamp, eye 0 stamp}``.
+
+Storage from ports
+~~~~~~~~~~~~~~~~~~
+
+Per layer and clock, each eye reads up to four tags (one per bank) and
+writes up to four stamps, a miss writes one tag, and a conflict check reads
+one stamp word. An EBR has two ports, and distributed RAM one write port and
+one read port per copy:
+
+* Tags. One EBR per bank and layer, port A read by eye 0 and port B by
+  eye 1. A tag write takes the port of the eye whose fragment is being
+  resolved, because that eye's tag read is stalled in that clock. 12 EBRs.
+* Stamps. One EBR per bank and layer, eye 0 writing the low byte on port A
+  and eye 1 the high byte on port B. When both eyes write one word in the
+  same clock, port A writes both bytes. A check reads the word on the port
+  of the checking eye, which writes no stamp while it waits. 12 EBRs.
+* In distributed RAM the stamps would take 3584 slots x 2 eyes x 9 bits =
+  64,512 bits (1008 DPR16X4 and their read multiplexers), and the tags,
+  with one read copy per eye, 1904 DPR16X4. Either is far beyond the LUT
+  budget, so both stay in EBR.
+
+=============================================================  =====
+Store                                                          EBR
+=============================================================  =====
+Data, scene 32, sensor 16, symbology 16                        64
+Tags, 4 banks x 3 layers                                       12
+Stamps, 4 banks x 3 layers                                     12
+Fragment queues, 256 entries up to 252 bits, 512 x 36 mode     14
+Total                                                          102
+=============================================================  =====
+
+That is 12 above the 90 of the cache budget. The queue is set by its width,
+since one entry is written and one read in every clock, so its EBR count
+does not fall with depth.
+
+Lookup
+~~~~~~
+
+A fragment passes five stages per eye: accept, tiles (tiles, slots and tag
+addresses of the three windows), tag read, tag output register and resolve.
+Stages hold while the resolve stage holds. In the resolve stage every used
+tile is one of:
+
+* hit: valid, the layer's latched buffer, the same ``j div R`` and good
+  parity;
+* empty: a cleared tag with good parity, allocated at once;
+* conflict: a valid tag of another tile, or a tag with bad parity (handled
+  as a conflict with an unknown resident tile).
+
+Every tag write of a layer is compared in the clock it is made with the
+tiles of both eyes' fragments in the tag read, tag output and resolve
+stages, and replaces their tag word. A fragment behind an allocation
+therefore sees the new tile and miss number and hits, and so does the other
+eye: two eyes that miss one tile make one request.
+
+One engine per layer serves the misses of both eyes, one at a time, the eye
+with the lower number first when both wait and then in turn. An allocation
+writes the tag ``{buffer, j div R, miss = issued[p] + 1}``, sends the
+request and increments ``issued[p]`` of the tile's part ``p``. It waits while
+the part's request register is full, while the layer's fill credit is used
+up, or while ``issued[p] + 1`` would lie 128 or more past the need of either
+eye's oldest queued fragment.
+
+A conflict check holds the slot for both eyes: no fragment with a tile in
+that slot leaves the resolve stage until the check has ended and the new
+tag is in place. It reads the slot's stamps and replaces the tile when both
+of these hold, evaluated again in every clock:
+
+* For each eye ``e``, the stamp is not in use: ``(stamp - consumed[e]) mod
+  256`` is 0 or greater than ``committed[e] - consumed[e]``. A stamp with bad
+  parity is in use until ``consumed[e]`` reaches the ``committed[e]`` of the
+  clock the stamp was read.
+* The resident tile's fill has completed: ``(miss - completed[p]) mod 256``
+  is 0 or greater than ``issued[p] - completed[p]``. With bad tag parity, until
+  ``completed[p]`` reaches the ``issued[p]`` of the clock the check started.
+
+The check only waits on queued fragments and requested fills, so it cannot
+deadlock.
+
+A fragment commits when every used tile hits, fewer than 248 of its eye's
+fragments are committed and not consumed, and none of its tiles lies in a
+slot held by the other eye's check. It takes the number ``committed[e] + 1``
+(8 bits), writes it into the stamps of its tiles and enters the queue.
+
+Warm-up fragments (``frag_warm``) take the same stages. Empty slots are
+allocated, a conflict check that finds the slot in use drops that tile, and
+hits need nothing. They take no number, write no stamp and are never queued.
+
+Dependencies and release
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Completion is counted per layer and part in ``clk_warp``. A hit tile is
+pending while ``(miss - completed[p]) mod 256`` lies in ``1 .. issued[p] -
+completed[p]``. For each layer and part a queue entry holds a flag, set when
+one of its tiles there is pending, and a need, the part's ``issued`` count
+at commit. At the head, with ``d = (need - completed) mod 256`` and ``out =
+issued - completed``:
+
+* ``d = 0`` or ``d >= 128``: met;
+* ``1 <= d <= out``: the head waits;
+* ``out < d < 128``: a wait number beyond the issued count. The entry is
+  released at once with its three stored layers masked.
+
+Queue entries carry one parity bit over the entry, and an entry with bad
+parity is released the same way. Both pulse ``queue_released``.
+
+Fill path
+~~~~~~~~~
+
+In ``clk_mem`` each layer and part decodes its request words, offers the
+miss, and collects the eight fill words of the accepted request into a tile
+with a parity bit per texel. Whole tiles cross into ``clk_warp`` through one
+asynchronous FIFO per layer, 16 tiles deep in distributed RAM, whose entry
+is ``{marker, part, slot, texels with parity}``. A miss is offered only
+while the tiles in that FIFO (as the write side sees them) and the accepted,
+unfinished requests of both parts number fewer than 16, so fill words need
+no back-pressure.
+
+In ``clk_warp`` the layer's writer takes one tile at a time and writes it
+into all 16 banks in 1 (scene), 2 (sensor) or 4 (symbology) clocks, taking
+one read port for those clocks. It prefers the port of an eye that has no
+read to issue, and otherwise alternates. That eye issues no read in those
+clocks. In the clock after the last write ``completed[layer][part]``
+increments. No count crosses between the clocks.
+
+Read and data parity
+~~~~~~~~~~~~~~~~~~~~
+
+A head whose needs are met enters a ring of four fragments in front of the
+store. Each read computes the 48 bank addresses of the three windows from
+the window origins, and the window reaches the output register two clocks
+after the address. ``win_valid`` stays low while the output holds a texel
+with bad parity in a layer that is enabled, unmasked and inside the source.
+The cache then requests the tile of the lowest such bank again into the same
+slot, issues no read for either eye until ``completed`` of that part reaches
+the refetch's miss number, and reads the held fragment and the ones behind
+it again. ``parity_error`` pulses once for the fragment.
+
+Sweep, double errors and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``sweep_start[L]`` the layer takes ``frame_buffer[L]`` as its buffer,
+``frag_ready`` goes low, and once the lookup stages of both eyes are empty
+every tag of the layer is cleared, two per bank a clock (256 clocks for the
+scene, 128 for the sensor and 64 for the symbology). ``sweep_busy[L]`` is
+high from ``sweep_start`` until the last tag is cleared.
+
+A request word with a double error is reported on ``ecc_uncorrectable``.
+The decoder holds it until every earlier request of that part has its fill
+and then passes an empty marker tile, which counts as the request's
+completion. The marker masks every fragment accepted so far (all three
+stored layers, in the queue and in the lookup stages) and sweeps the layer,
+so no fragment reads the slot that the lost request would have filled and
+the eye does not hang.
+
+The epoch and the resets follow doc/protocol.rst: the mem side is held in
+reset by either domain's reset and advances the epoch, the tag side is
+released three clocks after it, requests and fills of an older epoch are
+dropped. After a ``clk_mem`` reset alone every fragment already accepted
+leaves in order with ``win_masked = 3'b111`` and without waiting, and every
+layer is swept.
 
 Messages
 --------
