@@ -19,9 +19,44 @@ $(IO_BUILD)/host/Vtb: $(IO_COMMON) $(IO_HOST_RTL) tb/unit/io/tb_host.sv
 	@mkdir -p $(@D)/obj
 	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/host/obj $^ --top-module tb_host -o ../Vtb
 
-io-host-test: $(IO_BUILD)/host/Vtb
+io-host-test: $(IO_BUILD)/host/Vtb io-alert-test
 	$< | tee $(IO_BUILD)/host/run.log
 	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/host/run.log
+
+# Alert store, fault monitor and the register map of doc/interface.rst, benches in tb/unit/host.
+IO_ALERT_RTL := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_dpram.sv \
+                rtl/common/hmd_secded_enc.sv rtl/host/hmd_alert_store.sv
+IO_FAULT_RTL := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2_tmr.sv \
+                rtl/common/hmd_reset_sync.sv rtl/common/hmd_fault_monitor.sv
+IO_REGMAP_RTL := $(IO_COMMON) rtl/common/hmd_secded_enc.sv rtl/common/hmd_secded_dec.sv \
+                 rtl/warp/hmd_warp_pkg.sv $(IO_HOST_RTL) rtl/host/hmd_alert_store.sv \
+                 rtl/warp/hmd_warp_regs.sv rtl/warp/hmd_warp_mesh.sv
+
+.PHONY: io-alert-test io-fault-test io-regmap-test
+
+$(IO_BUILD)/alert/Vtb: $(IO_ALERT_RTL) tb/unit/host/tb_alert_store.sv
+	@mkdir -p $(@D)/obj
+	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/alert/obj $^ --top-module tb_alert_store -o ../Vtb
+
+io-alert-test: $(IO_BUILD)/alert/Vtb
+	$< | tee $(IO_BUILD)/alert/run.log
+	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/alert/run.log
+
+$(IO_BUILD)/fault/Vtb: $(IO_FAULT_RTL) tb/unit/host/tb_fault_monitor.sv
+	@mkdir -p $(@D)/obj
+	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/fault/obj $^ --top-module tb_fault_monitor -o ../Vtb
+
+io-fault-test: $(IO_BUILD)/fault/Vtb
+	$< | tee $(IO_BUILD)/fault/run.log
+	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/fault/run.log
+
+$(IO_BUILD)/regmap/Vtb: $(IO_REGMAP_RTL) tb/unit/host/tb_register_map.sv
+	@mkdir -p $(@D)/obj
+	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/regmap/obj $^ --top-module tb_register_map -o ../Vtb
+
+io-regmap-test: $(IO_BUILD)/regmap/Vtb
+	$< | tee $(IO_BUILD)/regmap/run.log
+	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/regmap/run.log
 
 $(IO_BUILD)/lvds/Vtb: $(IO_COMMON) $(IO_PRIMS) $(IO_LVDS_RTL) tb/unit/io/tb_lvds_loop.sv
 	@mkdir -p $(@D)/obj
