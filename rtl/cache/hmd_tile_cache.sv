@@ -1,87 +1,599 @@
-// Tile caches of both eyes between the warp and the SDRAM ports, the scene layer built.
+// Tile caches of the three stored layers between the warp of both eyes and the SDRAM ports.
 module hmd_tile_cache
   import hmd_warp_pkg::SIDE_W;
-#(
-  parameter int WAYS     = 4,
-  parameter int SET_MULT = 0
-) (
-  input  logic                    clk_warp,
-  input  logic                    rst_warp,
-  input  logic                    clk_mem,
-  input  logic                    rst_mem,
+  import hmd_cache_pkg::*;
+(
+  input  logic                         clk_warp,
+  input  logic                         rst_warp,
+  input  logic                         clk_mem,
+  input  logic                         rst_mem,
 
   // FRAME CONTROL (clk_warp)
-  input  logic [9:0]              active_lines,     // TEST_VLINES, rows of the source
-  input  logic [2:0]              sweep_start,
-  output logic [2:0]              sweep_busy,
-  input  logic [2:0][1:0]         frame_buffer,
+  input  logic [9:0]                   active_lines,     // TEST_VLINES, rows of the source
+  input  logic [2:0]                   sweep_start,
+  output logic [2:0]                   sweep_busy,
+  input  logic [2:0][1:0]              frame_buffer,
 
   // WARP PORTS PER EYE (clk_warp)
-  input  logic [1:0]              frag_valid,
-  output logic [1:0]              frag_ready,
-  input  logic [1:0][2:0][11:0]   frag_win_x,
-  input  logic [1:0][2:0][11:0]   frag_win_y,
-  input  logic [1:0][2:0]         frag_win_en,
-  input  logic [1:0][SIDE_W-1:0]  frag_side,
-  output logic [1:0]              win_valid,
-  input  logic [1:0]              win_ready,
-  output logic [1:0][15:0][15:0]  win_scene,
-  output logic [1:0][15:0][7:0]   win_sensor,
-  output logic [1:0][15:0][3:0]   win_symbol,
-  output logic [1:0][2:0]         win_masked,
-  output logic [1:0][SIDE_W-1:0]  win_side,
+  input  logic [1:0]                   frag_valid,
+  output logic [1:0]                   frag_ready,
+  input  logic [1:0]                   frag_warm,
+  input  logic [1:0][2:0][11:0]        frag_win_x,
+  input  logic [1:0][2:0][11:0]        frag_win_y,
+  input  logic [1:0][2:0]              frag_win_en,
+  input  logic [1:0][SIDE_W-1:0]       frag_side,
+  output logic [1:0]                   win_valid,
+  input  logic [1:0]                   win_ready,
+  output logic [1:0][15:0][15:0]       win_scene,
+  output logic [1:0][15:0][7:0]        win_sensor,
+  output logic [1:0][15:0][3:0]        win_symbol,
+  output logic [1:0][2:0]              win_masked,
+  output logic [1:0][SIDE_W-1:0]       win_side,
 
-  // SCENE MISSES AND FILLS PER PART (clk_mem)
-  output logic [1:0]              miss_valid,
-  input  logic [1:0]              miss_ready,
-  output logic [1:0][1:0]         miss_buffer,
-  output logic [1:0][7:0]         miss_i,
-  output logic [1:0][7:0]         miss_j,
-  output logic [1:0][10:0]        miss_slot,
-  output logic [1:0][1:0]         miss_epoch,
-  input  logic [1:0]              fill_valid,
-  input  logic [1:0][2:0]         fill_word,
-  input  logic [1:0][31:0]        fill_data,
-  input  logic [1:0][10:0]        fill_slot,
-  input  logic [1:0][1:0]         fill_epoch,
-  input  logic [1:0]              fill_last,
+  // MISSES AND FILLS PER PART AND LAYER (clk_mem)
+  output logic [1:0][2:0]              miss_valid,
+  input  logic [1:0][2:0]              miss_ready,
+  output logic [1:0][2:0][1:0]         miss_buffer,
+  output logic [1:0][2:0][7:0]         miss_i,
+  output logic [1:0][2:0][7:0]         miss_j,
+  output logic [1:0][2:0][10:0]        miss_slot,
+  output logic [1:0][2:0][1:0]         miss_epoch,
+  input  logic [1:0][2:0]              fill_valid,
+  input  logic [1:0][2:0][2:0]         fill_word,
+  input  logic [1:0][2:0][31:0]        fill_data,
+  input  logic [1:0][2:0][10:0]        fill_slot,
+  input  logic [1:0][2:0][1:0]         fill_epoch,
+  input  logic [1:0][2:0]              fill_last,
 
   // FAULTS
-  output logic                    parity_error,      // clk_warp pulse
-  output logic                    ecc_corrected,     // clk_mem pulse
-  output logic                    ecc_uncorrectable, // clk_mem pulse
-  output logic                    tmr_mismatch_warp,
-  output logic                    tmr_mismatch_mem
+  output logic                         parity_error,      // clk_warp pulse
+  output logic                         queue_released,    // clk_warp pulse
+  output logic                         ecc_corrected,     // clk_mem pulse
+  output logic                         ecc_uncorrectable, // clk_mem pulse
+  output logic                         tmr_mismatch_warp,
+  output logic                         tmr_mismatch_mem
 );
 
-  // SCENE
-  logic [1:0][11:0] scene_x, scene_y;
-  logic [1:0]       scene_en, scene_masked;
+  localparam int WIN_W   = $bits(window_t);
+  localparam int ENTRY_W = 3 * WIN_W + SIDE_W + 1 + SEQ_W + 6 + 48;   // parity added on top
+  localparam int ROOM    = 248;                                       // committed, not consumed
 
-  for (genvar e = 0; e < 2; e++) begin : g_eye
-    assign scene_x[e]  = frag_win_x[e][hmd_pkg::LAYER_SCENE];
-    assign scene_y[e]  = frag_win_y[e][hmd_pkg::LAYER_SCENE];
-    assign scene_en[e] = frag_win_en[e][hmd_pkg::LAYER_SCENE];
-    // Sensor and symbology caches are not built, so their samples are always dropped.
-    assign win_sensor[e] = '0;
-    assign win_symbol[e] = '0;
-    assign win_masked[e] = {2'b11, scene_masked[e]};
+  typedef struct packed {
+    window_t [2:0]     win;
+    logic [SIDE_W-1:0] side;
+    logic              masked;
+    logic [SEQ_W-1:0]  seq;
+    logic [2:0][1:0]   dep;      // [layer][part]
+    logic [2:0][1:0][7:0] need;
+  } entry_t;
+
+  // RESETS
+  // The mem side is held by either domain's reset, the tag side by its own and by the mem side.
+  // A mem side reset alone releases the waiting fragments masked.
+  logic warp_rst_mem, mem_side_rst, mem_rst_warp, dir_rst, soft_rst;
+
+  hmd_reset_sync u_warp_to_mem (.clk(clk_mem), .arst_n(!rst_warp), .rst(warp_rst_mem));
+  assign mem_side_rst = rst_mem || warp_rst_mem;
+  hmd_reset_sync u_mem_to_warp (.clk(clk_warp), .arst_n(!mem_side_rst), .rst(mem_rst_warp));
+  assign dir_rst  = rst_warp || mem_rst_warp;
+  assign soft_rst = mem_rst_warp && !rst_warp;
+
+  // LAYER INTERFACES
+  logic [2:0]                  snoop_valid, hold_valid, hold_eye, spoil;
+  logic [2:0][1:0]             snoop_bank, hold_bank, serving, port_busy_layer;
+  logic [2:0][8:0]             snoop_addr, hold_addr;
+  tag_t [2:0]                  snoop_word;
+  logic [2:0][1:0]             tag_ce, tag_oce;
+  logic [2:0][1:0][3:0][8:0]   tag_addr;
+  tag_t [2:0][1:0][3:0]        tag_rd;
+  logic [2:0][1:0][3:0]        res_req, res_drop;
+  tile_t [2:0][1:0][3:0]       res_tile;
+  tag_t [2:0][1:0][3:0]        res_tag;
+  logic [1:0]                  res_warm;
+  logic [2:0][1:0][3:0]        stamp_we;
+  logic [2:0][1:0][3:0][8:0]   stamp_addr;
+  logic [1:0][7:0]             stamp_seq, committed, consumed;
+  logic [2:0][1:0][1:0][7:0]   floor_need;      // [layer][eye][part]
+  logic [2:0][1:0][7:0]        issued, completed;
+  logic [2:0]                  rf_valid, rf_grant;
+  tile_t                       rf_tile;
+  logic [2:0][7:0]             rf_need;
+  logic [1:0]                  rd_ce, rd_oce, eye_idle, port_busy;
+  logic [2:0][1:0][15:0][10:0] rd_addr;
+  logic [1:0][15:0][16:0]      rd_scene;
+  logic [1:0][15:0][8:0]       rd_sensor;
+  logic [1:0][15:0][4:0]       rd_symbol;
+  logic [2:0][1:0]             buffer;
+  logic [2:0]                  layer_parity, layer_corrected, layer_uncorrectable, layer_mismatch_warp,
+                               layer_mismatch_mem;
+  logic                        lookup_idle, any_sweep;
+  logic [1:0]                  eye_lookup_idle;
+
+  assign lookup_idle = &eye_lookup_idle;
+  assign any_sweep   = |sweep_busy;
+  assign port_busy   = port_busy_layer[0] | port_busy_layer[1] | port_busy_layer[2];
+
+  // REFETCH GUARD
+  // One refetch at a time. No read is issued by either eye until its fill has completed, so no read
+  // meets the rewrite of the slot.
+  logic       guard_active, guard_part, guard_done, guard_mismatch;
+  logic [1:0] guard_layer;
+  logic [7:0] guard_need, guard_completed, guard_issued;
+  logic [1:0] rf_req, rf_taken;
+  tile_t [1:0] rf_req_tile;
+  logic [1:0][1:0] rf_req_layer;
+  logic       rf_eye;
+
+  assign rf_eye = !rf_req[0];
+  always_comb begin
+    rf_valid = '0;
+    if (|rf_req && !guard_active) rf_valid[rf_req_layer[rf_eye]] = 1'b1;
+  end
+  assign rf_tile     = rf_req_tile[rf_eye];
+  assign rf_taken[0] = |rf_grant && !rf_eye;
+  assign rf_taken[1] = |rf_grant && rf_eye;
+
+  assign guard_completed = completed[guard_layer][guard_part];
+  assign guard_issued    = issued[guard_layer][guard_part];
+  assign guard_done      = !in_window(guard_need, guard_completed, 8'(guard_issued - guard_completed));
+
+  logic [1:0] guard_layer_next;
+  always_comb begin
+    guard_layer_next = guard_layer;
+    for (int l = 0; l < 3; l++) if (rf_grant[l]) guard_layer_next = 2'(l);
   end
 
-  hmd_cache_layer #(
-    .TEXEL_W(16), .TILE_W(4), .TILE_H(4), .SLOTS(2048), .WAYS(WAYS), .SET_MULT(SET_MULT),
-    .SRC_W(hmd_pkg::H_ACTIVE), .SIDE_W(SIDE_W), .QUEUE_LOG2(8)
-  ) u_scene (
-    .clk_warp, .rst_warp, .clk_mem, .rst_mem,
-    .source_lines(active_lines), .sweep_start(sweep_start[hmd_pkg::LAYER_SCENE]),
-    .sweep_busy(sweep_busy[hmd_pkg::LAYER_SCENE]), .frame_buffer(frame_buffer[hmd_pkg::LAYER_SCENE]),
-    .frag_valid, .frag_ready, .frag_x(scene_x), .frag_y(scene_y), .frag_en(scene_en), .frag_side,
-    .win_valid, .win_ready, .win_texel(win_scene), .win_masked(scene_masked), .win_side,
-    .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
-    .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
-    .parity_error, .ecc_corrected, .ecc_uncorrectable, .tmr_mismatch_warp, .tmr_mismatch_mem
+  hmd_tmr_reg #(.W(1 + 2 + 1 + 8)) u_guard (
+    .clk(clk_warp), .rst(dir_rst), .en(1'b1),
+    .d({|rf_grant || (guard_active && !guard_done), guard_layer_next,
+        |rf_grant ? rf_tile.part : guard_part, |rf_grant ? rf_need[guard_layer_next] : guard_need}),
+    .q({guard_active, guard_layer, guard_part, guard_need}), .mismatch(guard_mismatch)
   );
 
-  assign sweep_busy[2:1] = '0;
+  // LAYERS
+  for (genvar l = 0; l < 3; l++) begin : g_layer
+    localparam int TW = texel_w(l);
+    logic [1:0][15:0][TW:0] rd_data;
+
+    hmd_cache_layer #(.LAYER(l)) u_layer (
+      .clk_warp, .rst_warp, .dir_rst, .clk_mem, .rst_mem, .mem_side_rst,
+      .sweep_start(sweep_start[l]), .frame_buffer(frame_buffer[l]), .sweep_busy(sweep_busy[l]),
+      .buffer(buffer[l]), .lookup_idle,
+      .tag_ce(tag_ce[l]), .tag_oce(tag_oce[l]), .tag_addr(tag_addr[l]), .tag_rd(tag_rd[l]),
+      .snoop_valid(snoop_valid[l]), .snoop_bank(snoop_bank[l]), .snoop_addr(snoop_addr[l]),
+      .snoop_word(snoop_word[l]),
+      .res_req(res_req[l]), .res_tile(res_tile[l]), .res_tag(res_tag[l]), .res_warm,
+      .res_drop(res_drop[l]), .serving(serving[l]), .hold_valid(hold_valid[l]), .hold_eye(hold_eye[l]),
+      .hold_bank(hold_bank[l]), .hold_addr(hold_addr[l]),
+      .stamp_we(stamp_we[l]), .stamp_addr(stamp_addr[l]), .stamp_seq, .committed, .consumed,
+      .floor_need(floor_need[l]), .issued(issued[l]), .completed(completed[l]),
+      .rf_valid(rf_valid[l]), .rf_tile, .rf_grant(rf_grant[l]), .rf_need(rf_need[l]),
+      .rd_ce, .rd_oce, .rd_addr(rd_addr[l]), .rd_data, .port_busy(port_busy_layer[l]), .eye_idle,
+      .spoil(spoil[l]),
+      .miss_valid({miss_valid[1][l], miss_valid[0][l]}), .miss_ready({miss_ready[1][l], miss_ready[0][l]}),
+      .miss_buffer({miss_buffer[1][l], miss_buffer[0][l]}), .miss_i({miss_i[1][l], miss_i[0][l]}),
+      .miss_j({miss_j[1][l], miss_j[0][l]}), .miss_slot({miss_slot[1][l], miss_slot[0][l]}),
+      .miss_epoch({miss_epoch[1][l], miss_epoch[0][l]}),
+      .fill_valid({fill_valid[1][l], fill_valid[0][l]}), .fill_word({fill_word[1][l], fill_word[0][l]}),
+      .fill_data({fill_data[1][l], fill_data[0][l]}), .fill_slot({fill_slot[1][l], fill_slot[0][l]}),
+      .fill_epoch({fill_epoch[1][l], fill_epoch[0][l]}), .fill_last({fill_last[1][l], fill_last[0][l]}),
+      .parity_error(layer_parity[l]), .ecc_corrected(layer_corrected[l]),
+      .ecc_uncorrectable(layer_uncorrectable[l]), .tmr_mismatch_warp(layer_mismatch_warp[l]),
+      .tmr_mismatch_mem(layer_mismatch_mem[l])
+    );
+
+    if (l == 0) begin : g_scene
+      assign rd_scene = rd_data;
+    end else if (l == 1) begin : g_sensor
+      assign rd_sensor = rd_data;
+    end else begin : g_symbol
+      assign rd_symbol = rd_data;
+    end
+  end
+
+  // EYES
+  logic [1:0] eye_parity, eye_released, eye_mismatch, soft_event;
+
+  // A lost request or a mem side reset masks every fragment accepted so far.
+  assign soft_event[0] = soft_rst || |spoil;
+  assign soft_event[1] = soft_event[0];
+
+  for (genvar e = 0; e < 2; e++) begin : g_eye
+
+    logic [15:0] mm;
+
+    // LOOKUP STAGES
+    // Accept (A), tiles (B), tag read (C), tag output register (D), resolve (E). All stages
+    // move together when the resolve stage is empty or leaves.
+    logic              a_valid, b_valid, c_valid, d_valid, e_valid;
+    logic              a_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next;
+    window_t [2:0]     a_win, b_win, c_win, d_win, e_win;
+    logic [SIDE_W-1:0] a_side, b_side, c_side, d_side, e_side;
+    logic              a_warm, b_warm, c_warm, d_warm, e_warm;
+    logic              a_masked, b_masked, c_masked, d_masked, e_masked;
+    tile_t [2:0][3:0]  b_tiles, c_tiles, d_tiles, e_tiles;
+    logic [2:0][3:0]   c_snooped, d_snooped, e_hit, e_drop;
+    tag_t [2:0][3:0]   c_word, d_word, e_tag;
+    logic              adv, leave, commit, all_done, held, serve, room;
+    logic [2:0][3:0]   c_match, d_match, e_match, b_match;
+
+    assign serve = serving[0][e] || serving[1][e] || serving[2][e];
+    assign adv   = !e_valid || leave;
+
+    always_comb begin
+      all_done = 1'b1;
+      held     = 1'b0;
+      for (int l = 0; l < 3; l++) begin
+        for (int b = 0; b < 4; b++)
+          if (e_tiles[l][b].used && !e_hit[l][b] && !e_drop[l][b]) all_done = 1'b0;
+        if (hold_valid[l] && hold_eye[l] != 1'(e) && e_tiles[l][hold_bank[l]].used
+            && e_tiles[l][hold_bank[l]].addr == hold_addr[l])
+          held = 1'b1;
+      end
+    end
+
+    assign leave  = e_valid && !serve && (e_warm ? (e_masked || all_done)
+                                                 : room && (e_masked || (all_done && !held)));
+    assign commit = leave && !e_warm;
+
+    // Tag writes of each layer, matched against the tiles of every stage.
+    always_comb
+      for (int l = 0; l < 3; l++)
+        for (int b = 0; b < 4; b++) begin
+          logic ev;
+          ev = snoop_valid[l] && snoop_bank[l] == 2'(b);
+          b_match[l][b] = ev && b_tiles[l][b].used && b_tiles[l][b].addr == snoop_addr[l];
+          c_match[l][b] = ev && c_tiles[l][b].used && c_tiles[l][b].addr == snoop_addr[l];
+          d_match[l][b] = ev && d_tiles[l][b].used && d_tiles[l][b].addr == snoop_addr[l];
+          e_match[l][b] = ev && e_tiles[l][b].used && e_tiles[l][b].addr == snoop_addr[l];
+        end
+
+    assign a_valid_next = frag_valid[e] && frag_ready[e] || (a_valid && !adv);
+    assign b_valid_next = adv ? a_valid : b_valid;
+    assign c_valid_next = adv ? b_valid : c_valid;
+    assign d_valid_next = adv ? c_valid : d_valid;
+    assign e_valid_next = adv ? d_valid : e_valid;
+
+    assign frag_ready[e] = (!a_valid || adv) && !any_sweep && !dir_rst;
+
+    always_ff @(posedge clk_warp) begin
+      if (frag_valid[e] && frag_ready[e]) begin
+        for (int l = 0; l < 3; l++)
+          a_win[l] <= '{en: frag_win_en[e][l], x: frag_win_x[e][l], y: frag_win_y[e][l]};
+        a_side   <= frag_side[e];
+        a_warm   <= frag_warm[e];
+        a_masked <= 1'b0;
+      end
+      if (adv) begin
+        b_win <= a_win;  b_side <= a_side;  b_warm <= a_warm;  b_masked <= a_masked;
+        for (int l = 0; l < 3; l++) b_tiles[l] <= a_masked ? '0 : tiles_of(l, a_win[l], active_lines);
+        c_win <= b_win;  c_side <= b_side;  c_warm <= b_warm;  c_masked <= b_masked;  c_tiles <= b_tiles;
+        d_win <= c_win;  d_side <= c_side;  d_warm <= c_warm;  d_masked <= c_masked;  d_tiles <= c_tiles;
+        e_win <= d_win;  e_side <= d_side;  e_warm <= d_warm;  e_masked <= d_masked;  e_tiles <= d_tiles;
+      end
+      for (int l = 0; l < 3; l++)
+        for (int b = 0; b < 4; b++) begin
+          if (adv) begin
+            // The read at this edge may miss a tag written at the same edge, so that write is kept.
+            c_snooped[l][b] <= b_match[l][b];
+            c_word[l][b]    <= snoop_word[l];
+            d_snooped[l][b] <= c_snooped[l][b] || c_match[l][b];
+            d_word[l][b]    <= c_match[l][b] ? snoop_word[l] : c_word[l][b];
+            e_tag[l][b]     <= d_match[l][b] ? snoop_word[l] : d_snooped[l][b] ? d_word[l][b] : tag_rd[l][e][b];
+            e_hit[l][b]     <= tag_hit(d_match[l][b] ? snoop_word[l] : d_snooped[l][b] ? d_word[l][b]
+                                                     : tag_rd[l][e][b], d_tiles[l][b], buffer[l]);
+            e_drop[l][b]    <= 1'b0;
+          end else begin
+            if (c_match[l][b]) begin
+              c_snooped[l][b] <= 1'b1;
+              c_word[l][b]    <= snoop_word[l];
+            end
+            if (d_match[l][b]) begin
+              d_snooped[l][b] <= 1'b1;
+              d_word[l][b]    <= snoop_word[l];
+            end
+            if (e_match[l][b]) begin
+              e_tag[l][b] <= snoop_word[l];
+              e_hit[l][b] <= tag_hit(snoop_word[l], e_tiles[l][b], buffer[l]);
+            end
+            if (res_drop[l][e][b]) e_drop[l][b] <= 1'b1;
+          end
+        end
+      // Everything accepted before a lost request or a mem side reset leaves masked.
+      if (soft_event[e]) begin
+        a_masked <= 1'b1;
+        b_masked <= 1'b1;
+        c_masked <= 1'b1;
+        d_masked <= 1'b1;
+        e_masked <= 1'b1;
+        if (adv) begin
+          b_tiles <= '0;
+          c_tiles <= '0;
+          d_tiles <= '0;
+          e_tiles <= '0;
+        end
+      end
+    end
+
+    hmd_tmr_reg #(.W(5)) u_lookup_valid (
+      .clk(clk_warp), .rst(rst_warp), .en(1'b1),
+      .d({a_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next}),
+      .q({a_valid, b_valid, c_valid, d_valid, e_valid}), .mismatch(mm[0])
+    );
+
+    assign eye_lookup_idle[e] = !(a_valid || b_valid || c_valid || d_valid || e_valid);
+
+    for (genvar l = 0; l < 3; l++) begin : g_lookup
+      assign tag_ce[l][e]  = adv;
+      assign tag_oce[l][e] = adv;
+      for (genvar b = 0; b < 4; b++) begin : g_bank
+        assign tag_addr[l][e][b]  = b_tiles[l][b].addr;
+        assign res_req[l][e][b]   = e_valid && !e_masked && e_tiles[l][b].used && !e_hit[l][b] && !e_drop[l][b];
+        assign res_tile[l][e][b]  = e_tiles[l][b];
+        assign res_tag[l][e][b]   = e_tag[l][b];
+        assign stamp_we[l][e][b]  = commit && !e_masked && e_tiles[l][b].used;
+        assign stamp_addr[l][e][b] = e_tiles[l][b].addr;
+      end
+    end
+    assign res_warm[e]  = e_warm;
+    assign stamp_seq[e] = committed[e] + 8'd1;
+
+    // FRAGMENT COUNTS
+    logic out_take;
+    hmd_tmr_reg #(.W(8)) u_committed (
+      .clk(clk_warp), .rst(rst_warp), .en(commit), .d(committed[e] + 8'd1), .q(committed[e]), .mismatch(mm[1])
+    );
+    hmd_tmr_reg #(.W(8)) u_consumed (
+      .clk(clk_warp), .rst(rst_warp), .en(out_take), .d(consumed[e] + 8'd1), .q(consumed[e]), .mismatch(mm[2])
+    );
+
+    always_ff @(posedge clk_warp) room <= 8'(committed[e] - consumed[e]) < 8'(ROOM - 1);
+
+    // MASKING
+    logic       mask_active;
+    logic [7:0] mask_end;
+    hmd_tmr_reg #(.W(9)) u_mask (
+      .clk(clk_warp), .rst(rst_warp), .en(1'b1),
+      .d(soft_event[e] ? {1'b1, committed[e] + 8'(commit)}
+                       : {mask_active && mask_end != consumed[e], mask_end}),
+      .q({mask_active, mask_end}), .mismatch(mm[3])
+    );
+
+    function automatic logic masked_seq(input logic [7:0] seq);
+      return mask_active && in_window(seq, consumed[e], 8'(mask_end - consumed[e]));
+    endfunction
+
+    // QUEUE
+    entry_t              push_entry, head_entry, next_entry;
+    logic                push_valid, q1_valid, q2_valid, h_valid, qadv, q_re;
+    logic [8:0]          wptr, rptr;
+    logic [ENTRY_W:0]    q_rdata, push_word;
+    logic                h_ready, h_bad, n_ready, n_bad, head_go, h_bad_parity;
+
+    always_ff @(posedge clk_warp) begin
+      push_valid <= commit && !rst_warp;
+      if (commit) begin
+        push_entry.win    <= e_win;
+        push_entry.side   <= e_side;
+        push_entry.masked <= e_masked;
+        push_entry.seq    <= committed[e] + 8'd1;
+        for (int l = 0; l < 3; l++)
+          for (int p = 0; p < 2; p++) begin
+            push_entry.need[l][p] <= issued[l][p];
+            push_entry.dep[l][p]  <= 1'b0;
+            for (int b = 0; b < 4; b++)
+              if (e_tiles[l][b].used && e_tiles[l][b].part == 1'(p)
+                  && in_window(e_tag[l][b][15:8], completed[l][p], 8'(issued[l][p] - completed[l][p])))
+                push_entry.dep[l][p] <= 1'b1;
+          end
+      end
+    end
+
+    assign push_word = {^push_entry, push_entry};
+
+    hmd_dpram #(.AW(8), .DW(ENTRY_W + 1), .OUTREG(1'b1)) u_queue (
+      .wclk(clk_warp), .we(push_valid), .waddr(wptr[7:0]), .wdata(push_word),
+      .rclk(clk_warp), .re(q_re), .raddr(rptr[7:0]), .rdata(q_rdata), .oce(qadv)
+    );
+
+    assign qadv = !h_valid || head_go;
+    assign q_re = qadv && wptr != rptr;
+
+    hmd_tmr_reg #(.W(18)) u_queue_ptr (
+      .clk(clk_warp), .rst(rst_warp), .en(1'b1),
+      .d({wptr + 9'(push_valid), rptr + 9'(q_re)}), .q({wptr, rptr}), .mismatch(mm[4])
+    );
+    hmd_tmr_reg #(.W(3)) u_queue_valid (
+      .clk(clk_warp), .rst(rst_warp), .en(qadv), .d({q_re, q1_valid, q2_valid}),
+      .q({q1_valid, q2_valid, h_valid}), .mismatch(mm[5])
+    );
+
+    // The head's checks are worked out for the entry that is in the head in the next clock, from
+    // the queue output as it loads and from the head itself while it waits.
+    assign next_entry = qadv ? entry_t'(q_rdata[ENTRY_W-1:0]) : head_entry;
+
+    always_comb begin
+      logic       parity_bad, beyond, waiting;
+      logic [7:0] d, out;
+      parity_bad = qadv ? ^q_rdata : h_bad_parity;
+      beyond  = 1'b0;
+      waiting = 1'b0;
+      for (int l = 0; l < 3; l++)
+        for (int p = 0; p < 2; p++) begin
+          d   = next_entry.need[l][p] - completed[l][p];
+          out = issued[l][p] - completed[l][p];
+          if (next_entry.dep[l][p] && d != 8'd0 && d <= out) waiting = 1'b1;
+          if (next_entry.dep[l][p] && d > out && d < 8'd128) beyond = 1'b1;
+        end
+      n_bad   = !next_entry.masked && !masked_seq(next_entry.seq) && (parity_bad || beyond);
+      n_ready = next_entry.masked || masked_seq(next_entry.seq) || n_bad || !waiting;
+    end
+
+    always_ff @(posedge clk_warp) begin
+      if (qadv) begin
+        head_entry   <= entry_t'(q_rdata[ENTRY_W-1:0]);
+        h_bad_parity <= ^q_rdata;
+      end
+      h_ready <= n_ready;
+      h_bad   <= n_bad;
+    end
+
+    // Needs of the oldest waiting fragment bound how far the issued counts may run ahead.
+    logic [2:0][1:0][7:0] floor;
+    entry_t               q_entry;
+    assign q_entry = entry_t'(q_rdata[ENTRY_W-1:0]);
+
+    always_ff @(posedge clk_warp)
+      if (h_valid) floor <= head_entry.need;
+      else if (q2_valid) floor <= q_entry.need;
+      else if (!q1_valid && wptr == rptr && !push_valid && !commit) floor <= issued;
+
+    for (genvar l = 0; l < 3; l++) begin : g_floor
+      assign floor_need[l][e] = floor[l];
+    end
+
+    // RING IN FRONT OF THE STORE
+    // A fragment stays in the ring from the head until it leaves the output, so a read found bad
+    // at the output is issued again with the fragments behind it.
+    window_t [3:0][2:0]      ring_win;
+    logic [3:0][SIDE_W-1:0]  ring_side;
+    logic [3:0]              ring_masked;
+    logic [2:0]              load_ptr, issue_ptr, out_ptr;
+    logic                    ring_room;
+
+    assign ring_room = 3'(load_ptr - out_ptr) < 3'd4;
+    assign head_go   = h_valid && h_ready && ring_room;
+
+    always_ff @(posedge clk_warp)
+      if (head_go) begin
+        ring_win[load_ptr[1:0]]    <= head_entry.win;
+        ring_side[load_ptr[1:0]]   <= head_entry.side;
+        ring_masked[load_ptr[1:0]] <= head_entry.masked || masked_seq(head_entry.seq) || h_bad;
+      end
+
+    always_ff @(posedge clk_warp) eye_released[e] <= head_go && h_bad;
+
+    // READ STAGES
+    // Address (P0), block RAM read (P1), block RAM output register (P2), output.
+    logic                    p0_valid, p1_valid, p2_valid, out_valid, replay, detect, rf_pending;
+    logic                    p0_next, p1_next, p2_next, out_next;
+    logic [1:0]              p0_index, p1_index, p2_index, out_index;
+    logic [2:0][15:0]        p0_inside, p1_inside, p2_inside;
+    logic [2:0][15:0][10:0]  p0_addr;
+    logic                    issue, move1, move2, move_out, oce, out_free, out_bad, masked_now;
+    logic [2:0][15:0]        out_bad_bank;
+    logic                    out_masked;
+
+    assign oce      = !p2_valid || move_out;
+    assign move2    = p1_valid && oce;
+    assign move1    = p0_valid && (!p1_valid || oce) && !port_busy[e] && !guard_active && !detect;
+    assign issue    = issue_ptr != load_ptr && (!p0_valid || move1) && !guard_active && !detect
+                      && !(replay && rf_pending);
+    assign masked_now = out_masked || (mask_active && mask_end != consumed[e]);
+    assign out_bad  = out_valid && !masked_now && |out_bad_bank;
+    assign out_take = out_valid && !out_bad && win_ready[e];
+    assign out_free = !out_valid || out_take || (out_bad && replay);
+    assign move_out = p2_valid && out_free;
+    assign detect   = out_bad && !replay;
+
+    assign p0_next  = issue || (p0_valid && !move1 && !detect);
+    assign p1_next  = move1 || (p1_valid && !move2 && !detect);
+    assign p2_next  = (move2 || (p2_valid && !move_out)) && !detect;
+    assign out_next = move_out || (out_valid && !out_take);
+
+    hmd_tmr_reg #(.W(4 + 1 + 9)) u_read_state (
+      .clk(clk_warp), .rst(rst_warp), .en(1'b1),
+      .d({p0_next, p1_next, p2_next, out_next,
+          (replay && !move_out) || detect,
+          load_ptr + 3'(head_go), detect ? out_ptr : issue_ptr + 3'(issue), out_ptr + 3'(out_take)}),
+      .q({p0_valid, p1_valid, p2_valid, out_valid, replay, load_ptr, issue_ptr, out_ptr}), .mismatch(mm[6])
+    );
+
+    always_ff @(posedge clk_warp) begin
+      if (issue) begin
+        p0_index <= issue_ptr[1:0];
+        for (int l = 0; l < 3; l++)
+          for (int n = 0; n < 16; n++) begin
+            logic [11:0] r;
+            r = store_reads(l, ring_win[issue_ptr[1:0]][l], active_lines)[n];
+            p0_addr[l][n]   <= r[10:0];
+            p0_inside[l][n] <= r[11];
+          end
+      end
+      if (move1) begin
+        p1_index  <= p0_index;
+        p1_inside <= p0_inside;
+      end
+      if (move2) begin
+        p2_index  <= p1_index;
+        p2_inside <= p1_inside;
+      end
+    end
+
+    assign rd_ce[e]  = move1;
+    assign rd_oce[e] = oce;
+    for (genvar l = 0; l < 3; l++) begin : g_read
+      assign rd_addr[l][e] = p0_addr[l];
+    end
+
+    assign eye_idle[e] = issue_ptr == load_ptr && !p0_valid;
+
+    // OUTPUT
+    // The parity of every bank is registered with the texels and judged from those registers.
+    always_ff @(posedge clk_warp)
+      if (move_out) begin
+        out_index  <= p2_index;
+        out_masked <= ring_masked[p2_index];
+        win_side[e] <= ring_side[p2_index];
+        for (int n = 0; n < 16; n++) begin
+          win_scene[e][n]  <= p2_inside[0][n] ? rd_scene[e][n][15:0] : '0;
+          win_sensor[e][n] <= p2_inside[1][n] ? rd_sensor[e][n][7:0] : '0;
+          win_symbol[e][n] <= p2_inside[2][n] ? rd_symbol[e][n][3:0] : '0;
+          out_bad_bank[0][n] <= p2_inside[0][n] && ^rd_scene[e][n];
+          out_bad_bank[1][n] <= p2_inside[1][n] && ^rd_sensor[e][n];
+          out_bad_bank[2][n] <= p2_inside[2][n] && ^rd_symbol[e][n];
+        end
+      end
+
+    assign win_valid[e]  = out_valid && !out_bad;
+    assign win_masked[e] = {3{masked_now}};
+
+    // REFETCH REQUEST
+    // The tile of the lowest bad bank is fetched again into its slot. The failing fragment and the
+    // ones behind it are read again once the refetch has completed.
+    always_ff @(posedge clk_warp) begin
+      eye_parity[e] <= detect;
+      if (detect && !guard_active && !rf_req[e]) begin
+        logic found;
+        found = 1'b0;
+        for (int l = 0; l < 3; l++)
+          for (int n = 0; n < 16; n++)
+            if (!found && out_bad_bank[l][n]) begin
+              found = 1'b1;
+              rf_req_layer[e] <= 2'(l);
+              rf_req_tile[e]  <= tile_at(l, ring_win[out_index][l], n);
+            end
+        rf_req[e] <= 1'b1;
+      end
+      if (rf_taken[e] || dir_rst) rf_req[e] <= 1'b0;
+    end
+    assign rf_pending = rf_req[e] || (detect && !guard_active);
+
+    assign eye_mismatch[e] = |mm;
+    assign mm[15:7] = '0;
+  end
+
+  // FAULTS
+  always_ff @(posedge clk_warp) begin
+    parity_error      <= |eye_parity || |layer_parity;
+    queue_released    <= |eye_released;
+    tmr_mismatch_warp <= |eye_mismatch || |layer_mismatch_warp || guard_mismatch;
+  end
+
+  always_ff @(posedge clk_mem) begin
+    ecc_corrected     <= |layer_corrected;
+    ecc_uncorrectable <= |layer_uncorrectable;
+    tmr_mismatch_mem  <= |layer_mismatch_mem;
+  end
 
 endmodule

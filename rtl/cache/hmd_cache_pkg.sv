@@ -1,0 +1,227 @@
+// Geometry, tag and stamp formats of the tile caches.
+package hmd_cache_pkg;
+
+  localparam int LAYERS  = 3;
+  localparam int TAG_W   = 17;       // valid, buffer, j div R, miss number, parity
+  localparam int STAMP_W = 9;        // fragment number, parity
+  localparam int SEQ_W   = 8;
+  localparam int STORE_AW = 11;      // 2048 words per bank in every layer
+  localparam int FILL_WORDS = 8;
+
+  // LAYER SHAPES
+  function automatic int texel_w(input int l);
+    return l == 0 ? 16 : l == 1 ? 8 : 4;
+  endfunction
+
+  function automatic int tile_wb(input int l);     // log2 of the tile width
+    return l == 0 ? 2 : 3;
+  endfunction
+
+  function automatic int tile_hb(input int l);     // log2 of the tile height
+    return l == 2 ? 3 : 2;
+  endfunction
+
+  function automatic int band_rb(input int l);     // log2 of R
+    return l == 2 ? 2 : 3;
+  endfunction
+
+  function automatic int col_b(input int l);       // log2 of the tile columns
+    return l == 0 ? 8 : 7;
+  endfunction
+
+  function automatic int slot_w(input int l);
+    return col_b(l) + band_rb(l);
+  endfunction
+
+  function automatic int tag_aw(input int l);      // tag and stamp address width
+    return slot_w(l) - 2;
+  endfunction
+
+  function automatic int tile_texels(input int l);
+    return 256 / texel_w(l);
+  endfunction
+
+  function automatic int write_clocks(input int l); // clocks to write a tile into 16 banks
+    return tile_texels(l) / 16;
+  endfunction
+
+  // TYPES
+  typedef struct packed {
+    logic        en;
+    logic [11:0] x;
+    logic [11:0] y;
+  } window_t;
+
+  typedef struct packed {
+    logic        used;
+    logic [7:0]  i;
+    logic [7:0]  j;
+    logic [10:0] slot;
+    logic [8:0]  addr;     // tag and stamp address within the bank
+    logic [4:0]  jhigh;    // j div R
+    logic        part;
+  } tile_t;
+
+  typedef logic [TAG_W-1:0] tag_t;
+
+  // TAG WORDS
+  function automatic tag_t tag_word(input logic [1:0] buffer, input logic [4:0] jhigh,
+                                    input logic [7:0] miss);
+    logic [15:0] body;
+    body = {miss, jhigh, buffer, 1'b1};
+    return {^body, body};
+  endfunction
+
+  function automatic logic tag_ok(input tag_t t);
+    return !(^t);
+  endfunction
+
+  function automatic logic tag_hit(input tag_t t, input tile_t tile, input logic [1:0] buffer);
+    return tag_ok(t) && t[0] && t[2:1] == buffer && t[7:3] == tile.jhigh;
+  endfunction
+
+  function automatic logic tag_empty(input tag_t t);
+    return tag_ok(t) && !t[0];
+  endfunction
+
+  // A count lies in the window (base, base + span] of a modulo-256 counter.
+  function automatic logic in_window(input logic [7:0] value, input logic [7:0] base, input logic [7:0] span);
+    logic [7:0] d;
+    d = value - base;
+    return d != 8'd0 && d <= span;
+  endfunction
+
+  // TILES UNDER A WINDOW
+  // At most two tile columns and two rows in each, one tile per bank (i mod 2, j mod 2).
+  function automatic tile_t [3:0] tiles_of(input int l, input window_t w, input logic [9:0] lines);
+    tile_t [3:0] t;
+    tile_t cand;
+    int wb, hb, rb, cols, h, wd;
+    logic signed [13:0] x, y, ic, o, yo, j, ymin, ymax, last;
+    logic two;
+    wb   = tile_wb(l);
+    hb   = tile_hb(l);
+    rb   = band_rb(l);
+    cols = 1 << col_b(l);
+    h    = 1 << hb;
+    wd   = 1 << wb;
+    t    = '0;
+    x    = 14'(signed'(w.x));
+    y    = 14'(signed'(w.y));
+    last = 14'({4'b0, lines}) - 14'sd1;
+    for (int k = 0; k < 2; k++) begin
+      ic = (x >>> wb) + 14'(k);
+      o  = 14'(int'(ic[1:0]) * (h / 4));
+      yo = y + o;
+      two = int'(yo[2:0]) % h > h - 4;
+      for (int m = 0; m < 2; m++) begin
+        j    = (yo >>> hb) + 14'(m);
+        ymin = m == 0 ? y : (j <<< hb) - o;
+        ymax = m == 0 ? ((((j + 14'sd1) <<< hb) - 14'sd1 - o) < y + 14'sd3 ? ((j + 14'sd1) <<< hb) - 14'sd1 - o
+                                                                           : y + 14'sd3)
+                      : y + 14'sd3;
+        cand.used  = w.en && (k == 0 || (((x + 14'sd3) >>> wb) != (x >>> wb)))
+                     && ic >= 0 && ic < 14'(cols) && (m == 0 || two)
+                     && lines != '0 && ymax >= 0 && ymin <= last;
+        cand.i     = 8'(ic);
+        cand.j     = 8'(j);
+        cand.slot  = 11'((int'(ic) % cols) * (1 << rb) + int'(j[2:0]) % (1 << rb));
+        cand.addr  = 9'((int'(ic) % cols) / 2 * (1 << (rb - 1)) + (int'(j[2:0]) % (1 << rb)) / 2);
+        cand.jhigh = 5'(j >>> rb);
+        cand.part  = ic[0] ^ ic[2] ^ j[0];
+        for (int b = 0; b < 4; b++)
+          if (cand.used && 2'(b) == {j[0], ic[0]}) t[b] = cand;
+      end
+    end
+    return t;
+  endfunction
+
+  // Tile that holds the texel read by bank n of a window.
+  function automatic tile_t tile_at(input int l, input window_t w, input int n);
+    tile_t t;
+    int wb, hb, rb, colb;
+    logic signed [13:0] x, y, ic, yo, j;
+    wb   = tile_wb(l);
+    hb   = tile_hb(l);
+    rb   = band_rb(l);
+    colb = col_b(l);
+    x  = 14'(signed'(w.x)) + 14'((n % 4 - int'(w.x[1:0])) & 3);
+    y  = 14'(signed'(w.y)) + 14'((n / 4 - int'(w.y[1:0])) & 3);
+    ic = x >>> wb;
+    yo = y + 14'(int'(ic[1:0]) * ((1 << hb) / 4));
+    j  = yo >>> hb;
+    t.used  = 1'b1;
+    t.i     = 8'(ic);
+    t.j     = 8'(j);
+    t.slot  = 11'((int'(ic) % (1 << colb)) * (1 << rb) + int'(j[2:0]) % (1 << rb));
+    t.addr  = 9'((int'(ic) % (1 << colb)) / 2 * (1 << (rb - 1)) + (int'(j[2:0]) % (1 << rb)) / 2);
+    t.jhigh = 5'(j >>> rb);
+    t.part  = ic[0] ^ ic[2] ^ j[0];
+    return t;
+  endfunction
+
+  // STORE READS OF A WINDOW
+  // Bank n = 4 by + bx reads texel (x, y) with x = wx + ((bx - wx) mod 4), y likewise. Each bank
+  // takes one of two column groups and two row groups, so the sums are formed once per window and
+  // every bank only selects. Result per bank: {inside the source, store address}.
+  function automatic logic [15:0][11:0] store_reads(input int l, input window_t w, input logic [9:0] lines);
+    logic [15:0][11:0] a;
+    int wb, hb, rb, colb;
+    logic signed [11:0] xg [2];
+    logic signed [11:0] yg [2];
+    logic signed [11:0] ic [2];
+    logic signed [11:0] jg [2][3];
+    logic signed [11:0] jgv, j;
+    logic [2:0] o [2];
+    logic [1:0] ins_x;
+    logic [1:0][3:0] ins_y;
+    logic [10:0] slot;
+    logic [10:0] addr;
+    int c, r, s, q;
+    wb   = tile_wb(l);
+    hb   = tile_hb(l);
+    rb   = band_rb(l);
+    colb = col_b(l);
+    for (int k = 0; k < 2; k++) begin
+      xg[k] = (signed'(w.x) >>> 2) + 12'(k);
+      yg[k] = (signed'(w.y) >>> 2) + 12'(k);
+      ic[k] = wb == 2 ? xg[k] : xg[k] >>> 1;
+      o[k]  = 3'(int'(ic[k][1:0]) * ((1 << hb) / 4));
+      ins_x[k] = xg[k] >= 0 && xg[k] < 12'sd256;
+      for (int b = 0; b < 4; b++)
+        ins_y[k][b] = yg[k] >= 0 && (yg[k] < signed'({4'b0, lines[9:2]})
+                                     || (yg[k] == signed'({4'b0, lines[9:2]}) && 2'(b) < lines[1:0]));
+      for (int d = 0; d < 3; d++) jg[k][d] = yg[k] + 12'(d);
+    end
+    for (int n = 0; n < 16; n++) begin
+      c   = (n % 4) < int'(w.x[1:0]) ? 1 : 0;
+      r   = (n / 4) < int'(w.y[1:0]) ? 1 : 0;
+      s   = n / 4 + int'(o[c]);
+      q   = s / 4;
+      jgv = jg[r][q];
+      j   = hb == 2 ? jgv : jgv >>> 1;
+      slot = 11'((int'(ic[c]) % (1 << colb)) * (1 << rb) + int'(j[2:0]) % (1 << rb));
+      addr = l == 0 ? slot : l == 1 ? {slot[9:0], xg[c][0]} : {slot[8:0], jgv[0], xg[c][0]};
+      a[n] = {w.en && ins_x[c] && ins_y[r][n / 4], addr};
+    end
+    return a;
+  endfunction
+
+  // TILE WRITE
+  // Element of the tile and store address for bank n in write clock k of a fill of slot s.
+  function automatic logic [5:0] write_element(input int l, input logic [10:0] slot, input int k, input int n);
+    int hb, rb, wd, o, rr, cc;
+    hb = tile_hb(l);
+    rb = band_rb(l);
+    wd = 1 << tile_wb(l);
+    o  = (int'(32'(slot) >> rb) % 4) * ((1 << hb) / 4);
+    rr = (n / 4 + o) % 4 + (l == 2 ? 4 * (k / 2) : 0);
+    cc = n % 4 + (l == 0 ? 0 : 4 * (k % 2));
+    return 6'(rr * wd + cc);
+  endfunction
+
+  function automatic logic [10:0] write_address(input int l, input logic [10:0] slot, input int k);
+    return l == 0 ? slot : l == 1 ? {slot[9:0], 1'(k)} : {slot[8:0], 2'(k)};
+  endfunction
+
+endpackage
