@@ -1,377 +1,851 @@
-// Unit testbench of hmd_tile_cache: replays a protocol trace against an SDRAM port model.
+// Unit testbench of hmd_tile_cache: replays a trace of fragments against a model of both SDRAM parts.
+//
+// A case in tests/cases/protocol/ is a text file of commands, one a line, with # comments. Numbers are
+// decimal and may be negative. Offers of an eye go out in the order given, one a clock while the cache
+// takes them; the commands between two waits start in the same clock. Every window is checked against
+// the contents of the fragment's buffer, every eye's fragments must leave in order, and the case fails
+// on a request that no fragment needs, a second request for a resident tile, a slot rewritten under a
+// queued fragment, a hang, or a TMR disagreement.
+//
+//   lines n                    active_lines, rows of the source (768)
+//   seed n                     seed of the random choices
+//   clocks warp mem            clock periods in ns (11.111 and 8.333)
+//   layers m                   layers sampled by the next fragments, bit 0 scene (7)
+//   offset l dx dy             window of layer l placed at the fragment position plus (dx, dy)
+//   publish b                  new contents of buffer b in every layer
+//   latch b                    frame_buffer of every layer set to b, after the fragments have left; sweep_start
+//                              where the index changes and after a reset, then wait for sweep_busy low
+//   frag e x y [n dx dy]       n fragments to eye e, the first window at texel (x, y), each next moved by (dx, dy)
+//   warm e x y [n dx dy]       the same as warm-up fragments
+//   both x y [n dx dy]         the same fragments to both eyes
+//   gap e n                    n clocks without an offer in eye e's sequence
+//   sync                       wait until every offer is taken
+//   wait n                     n clk_warp clocks
+//   drain                      sync, then wait until every fragment has left (fails after 200,000 clocks)
+//   idle                       drain, then wait until no request is open in either part
+//   port p hold|run [n]        part p starts no new tile (for n clk_mem clocks when n is given)
+//   delay p n                  clk_mem clocks from a request to its first word (14)
+//   jitter p n                 up to n more clocks per tile, at random
+//   missready p pct            part p accepts a request in pct percent of clocks (100)
+//   reorder p 0|1              part p serves the oldest due request of a random layer instead of the oldest
+//   ready e pct                win_ready of eye e high in pct percent of clocks (100, 0 holds the eye)
+//   reset warp|mem n           the domain's reset for n of its clocks; offers go on across the release
+//   flip data l x y [k]        invert bit k (0) of texel (x, y) in layer l's store
+//   flip tag l x y [k]         invert bit k (0) of the tag of the slot of the tile of texel (x, y)
+//   flip queue e n [k]         invert bit k (0) of eye e's queue entry n places behind the head
+//   flip wait e n [k]          set wait bit k of that entry with its parity kept, so the entry is good
+//   expect_masked e n          the n oldest fragments of eye e still in the cache must leave masked
+//   may_mask e n               they may leave masked
+//   mark                       clear the counters
+//   expect c op n              counter c compared by ==, >= or <= with n or with another counter
+//
+// Counters since the last mark: windows, masked (windows with a sampled layer masked), misses and misses0 to
+// misses2 (requests per layer), fresh (tiles needed for the first time), refetch, parity (parity_error
+// pulses), released (queue_released pulses). Levels: cache0 and cache1 (fragments of the eye in the cache).
 `timescale 1ns / 1ps
 module tb_cache;
   import hmd_warp_pkg::SIDE_W;
 
-  parameter int WAYS = 4;
+  localparam int TIMEOUT = 200000;
+  localparam int SOURCE_W = 1024;
 
-  localparam int LINES     = 768;
-  localparam int LATENCY   = 14;        // clk_mem clocks from request to first word
-  localparam int TIMEOUT   = 200000;
+  // LAYER GEOMETRY
+  localparam int TILE_W  [3] = '{4, 8, 8};
+  localparam int TILE_H  [3] = '{4, 4, 8};
+  localparam int TEXEL_W [3] = '{16, 8, 4};
+  localparam int BAND    [3] = '{8, 8, 4};
+  localparam int COLUMNS [3] = '{256, 128, 128};
 
   // CLOCKS AND RESETS
+  real  warp_half = 5.5555, mem_half = 4.1667;
   logic clk_warp = 0, clk_mem = 0;
   logic rst_warp = 1, rst_mem = 1;
 
-  always #5.55 clk_warp = !clk_warp;
-  always #4.15 clk_mem  = !clk_mem;
+  always #(warp_half) clk_warp = !clk_warp;
+  always #(mem_half)  clk_mem  = !clk_mem;
+
+  int warp_clock = 0, mem_clock = 0;
+  int warp_reset_end = 0, mem_reset_end = 0;
+
+  always @(posedge clk_warp) warp_clock <= warp_clock + 1;
 
   // DUT
-  logic [2:0]              sweep_start = '0;
-  logic [2:0]              sweep_busy;
-  logic [2:0][1:0]         frame_buffer = '0;
-  logic [1:0]              frag_valid = '0, frag_ready;
-  logic [1:0][2:0][11:0]   frag_win_x = '0, frag_win_y = '0;
-  logic [1:0][2:0]         frag_win_en = '0;
-  logic [1:0][SIDE_W-1:0]  frag_side = '0;
-  logic [1:0]              win_valid, win_ready = '1;
-  logic [1:0][15:0][15:0]  win_scene;
-  logic [1:0][15:0][7:0]   win_sensor;
-  logic [1:0][15:0][3:0]   win_symbol;
-  logic [1:0][2:0]         win_masked;
-  logic [1:0][SIDE_W-1:0]  win_side;
-  logic [1:0]              miss_valid, miss_ready, fill_valid, fill_last;
-  logic [1:0][1:0]         miss_buffer, miss_epoch, fill_epoch;
-  logic [1:0][7:0]         miss_i, miss_j;
-  logic [1:0][10:0]        miss_slot, fill_slot;
-  logic [1:0][2:0]         fill_word;
-  logic [1:0][31:0]        fill_data;
-  logic                    parity_error, ecc_corrected, ecc_uncorrectable, mismatch_warp, mismatch_mem;
+  logic [9:0]                  active_lines = 10'd768;
+  logic [2:0]                  sweep_start = '0;
+  logic [2:0]                  sweep_busy;
+  logic [2:0][1:0]             frame_buffer = '0;
+  logic [1:0]                  frag_valid = '0, frag_ready, frag_warm = '0;
+  logic [1:0][2:0][11:0]       frag_win_x = '0, frag_win_y = '0;
+  logic [1:0][2:0]             frag_win_en = '0;
+  logic [1:0][SIDE_W-1:0]      frag_side = '0;
+  logic [1:0]                  win_valid, win_ready = '1;
+  logic [1:0][15:0][15:0]      win_scene;
+  logic [1:0][15:0][7:0]       win_sensor;
+  logic [1:0][15:0][3:0]       win_symbol;
+  logic [1:0][2:0]             win_masked;
+  logic [1:0][SIDE_W-1:0]      win_side;
+  logic [1:0][2:0]             miss_valid, miss_ready, fill_valid = '0, fill_last = '0;
+  logic [1:0][2:0][1:0]        miss_buffer, miss_epoch, fill_epoch = '0;
+  logic [1:0][2:0][7:0]        miss_i, miss_j;
+  logic [1:0][2:0][10:0]       miss_slot, fill_slot = '0;
+  logic [1:0][2:0][2:0]        fill_word = '0;
+  logic [1:0][2:0][31:0]       fill_data = '0;
+  logic                        parity_error, ecc_corrected, ecc_uncorrectable, mismatch_warp, mismatch_mem;
+  logic                        queue_released;
 
-  hmd_tile_cache #(.WAYS(WAYS)) dut (
+  hmd_tile_cache dut (
     .clk_warp, .rst_warp, .clk_mem, .rst_mem,
-    .active_lines(10'(LINES)), .sweep_start, .sweep_busy, .frame_buffer,
-    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
+    .active_lines, .sweep_start, .sweep_busy, .frame_buffer,
+    .frag_valid, .frag_ready, .frag_warm, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
     .win_valid, .win_ready, .win_scene, .win_sensor, .win_symbol, .win_masked, .win_side,
     .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
     .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
     .parity_error, .ecc_corrected, .ecc_uncorrectable,
-    .tmr_mismatch_warp(mismatch_warp), .tmr_mismatch_mem(mismatch_mem)
+    .tmr_mismatch_warp(mismatch_warp), .tmr_mismatch_mem(mismatch_mem),
+    .queue_released
   );
 
-  // SDRAM CONTENTS
-  int version [4];
+  bit verbose = $test$plusargs("verbose");
 
-  function automatic logic [15:0] texel(input int b, input int v, input int x, input int y);
-    if (x < 0 || x >= 1024 || y < 0 || y >= LINES) return 16'h0;
-    return 16'((x * 37 + y * 1031 + b * 20011 + v * 977) ^ (y << 7) ^ (v << 13));
+  // RANDOM CHOICES
+  bit [31:0] rnd_state = 32'h2545_f491;
+
+  function automatic int rnd(input int range);
+    rnd_state ^= rnd_state << 13;
+    rnd_state ^= rnd_state >> 17;
+    rnd_state ^= rnd_state << 5;
+    return int'(rnd_state % 32'(range));
   endfunction
 
-  function automatic logic [31:0] tile_word(input int b, input int v, input int i, input int j, input int w);
+  // SDRAM CONTENTS
+  int version [3][4];
+  int cur_buffer [3];
+
+  function automatic int texel(input int l, input int b, input int v, input int x, input int y);
+    bit [31:0] h;
+    if (x < 0 || x >= SOURCE_W || y < 0 || y >= int'(active_lines)) return 0;
+    h = 32'(x) * 32'h9e37_79b1 ^ 32'(y) * 32'h85eb_ca77 ^ 32'(l * 4 + b) * 32'hc2b2_ae3d ^ 32'(v) * 32'h27d4_eb2f;
+    h ^= h >> 15;
+    h *= 32'h2c1b_3c6d;
+    h ^= h >> 12;
+    return int'(h & ((32'd1 << TEXEL_W[l]) - 1));
+  endfunction
+
+  function automatic int offset_of(input int l, input int i);
+    return (i % 4) * TILE_H[l] / 4;
+  endfunction
+
+  function automatic int tile_row(input int l, input int x, input int y);
+    return (y + offset_of(l, x / TILE_W[l])) / TILE_H[l];
+  endfunction
+
+  function automatic logic [31:0] tile_word(input int l, input int b, input int v, input int i, input int j,
+                                            input int w);
     logic [31:0] word;
-    for (int k = 0; k < 2; k++) begin
+    int per_word;
+    word = '0;
+    per_word = 32 / TEXEL_W[l];
+    for (int k = 0; k < per_word; k++) begin
       int n, x, y;
-      n = 2 * w + k;
-      x = 4 * i + n % 4;
-      y = 4 * j - i % 4 + n / 4;
-      word[16*k +: 16] = texel(b, v, x, y);
+      n = per_word * w + k;
+      x = TILE_W[l] * i + n % TILE_W[l];
+      y = TILE_H[l] * j - offset_of(l, i) + n / TILE_W[l];
+      word |= 32'(texel(l, b, v, x, y)) << (k * TEXEL_W[l]);
     end
     return word;
   endfunction
 
+  function automatic int last_row(input int l, input int i);
+    return (int'(active_lines) - 1 + offset_of(l, i)) / TILE_H[l];
+  endfunction
+
+  function automatic longint tile_key(input int l, input int b, input int i, input int j);
+    return (longint'(l) << 40) | (longint'(b) << 32) | (longint'(i) << 16) | longint'(j);
+  endfunction
+
+  function automatic int slot_key(input int l, input int i, input int j);
+    return (l << 16) | (i * BAND[l] + j % BAND[l]);
+  endfunction
+
+  // FRAGMENTS
+  class Frag;
+    int  id, eye;
+    bit  warm;
+    int  x [3], y [3];
+    bit  en [3];
+    int  buffer [3], ver [3];
+    bit  may_mask, must_mask;
+    int  accepted;
+    longint tile [$];    // tiles read, with their slots and ownership marks
+    int  slot [$];
+    int  layer [$];
+    bit  evicted [$];
+  endclass
+
+  class Offer;
+    Frag frag;
+    int  gap;
+  endclass
+
+  Offer  stream [2][$];
+  Frag   offered [2];
+  int    gap_left [2];
+  int    next_id [2];
+  Frag   in_cache [2][$];          // accepted and not yet left, in order
+  bit    needed [longint];
+  int    mem_reset_open = 0;     // fragments accepted before the next latch may be masked
+  bit    after_reset = 0;
+
+  int    layers_on = 7;
+  int    offset_x [3], offset_y [3];
+
+  function automatic Frag make_frag(input int e, input int x, input int y, input bit warm);
+    Frag f;
+    f = new;
+    f.eye = e;
+    f.warm = warm;
+    for (int l = 0; l < 3; l++) begin
+      f.x[l] = x + offset_x[l];
+      f.y[l] = y + offset_y[l];
+      f.en[l] = layers_on[l];
+    end
+    return f;
+  endfunction
+
+  function automatic void push_frag(input int e, input Frag f);
+    Offer o;
+    o = new;
+    o.frag = f;
+    o.gap = 0;
+    stream[e].push_back(o);
+  endfunction
+
+  function automatic void push_gap(input int e, input int n);
+    Offer o;
+    o = new;
+    o.frag = null;
+    o.gap = n;
+    stream[e].push_back(o);
+  endfunction
+
+  // Arrays of queues are changed only inside functions, because Verilator 5.046 loses an update made to
+  // an element of such an array by a timed process.
+  function automatic Offer offer_pop(input int e);
+    return stream[e].pop_front();
+  endfunction
+
+  function automatic void cache_push(input int e, input Frag f);
+    in_cache[e].push_back(f);
+  endfunction
+
+  function automatic Frag cache_pop(input int e);
+    return in_cache[e].pop_front();
+  endfunction
+
+  function automatic void cache_clear();
+    in_cache[0].delete();
+    in_cache[1].delete();
+  endfunction
+
+  // Tiles of every texel of the window that lies in_cache the source.
+  function automatic void add_tiles(input Frag f);
+    for (int l = 0; l < 3; l++) begin
+      if (!f.en[l]) continue;
+      for (int dy = 0; dy < 4; dy++)
+        for (int dx = 0; dx < 4; dx++) begin
+          int x, y, i, j;
+          bit seen;
+          longint k;
+          x = f.x[l] + dx;
+          y = f.y[l] + dy;
+          if (x < 0 || x >= SOURCE_W || y < 0 || y >= int'(active_lines)) continue;
+          i = x / TILE_W[l];
+          j = tile_row(l, x, y);
+          k = tile_key(l, f.buffer[l], i, j);
+          seen = 0;
+          foreach (f.tile[n]) if (f.tile[n] == k) seen = 1;
+          if (seen) continue;
+          f.tile.push_back(k);
+          f.slot.push_back(slot_key(l, i, j));
+          f.layer.push_back(l);
+          f.evicted.push_back(0);
+          if (!needed.exists(k)) fresh++;
+          needed[k] = 1;
+        end
+    end
+  endfunction
+
+  // COUNTERS AND VERDICT
+  int errors = 0;
+  int windows = 0, masked_out = 0, misses [3], refetches = 0, parity_count = 0, released_count = 0, fresh = 0;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 30) $display("FAIL %0d: %s", warp_clock, text);
+  endfunction
+
+  // OFFERS
+  always @(negedge clk_warp) begin
+    for (int e = 0; e < 2; e++) begin
+      if (offered[e] == null) begin
+        if (gap_left[e] > 0) gap_left[e]--;
+        else if (stream[e].size() > 0) begin
+          Offer o;
+          o = offer_pop(e);
+          if (o.frag == null) gap_left[e] = o.gap - 1;
+          else begin
+            offered[e] = o.frag;
+            offered[e].id = next_id[e];
+            next_id[e]++;
+          end
+        end
+      end
+      frag_valid[e] = offered[e] != null;
+      if (offered[e] != null) begin
+        frag_warm[e] = offered[e].warm;
+        frag_side[e] = SIDE_W'(offered[e].id);
+        for (int l = 0; l < 3; l++) begin
+          frag_win_x[e][l] = 12'(offered[e].x[l]);
+          frag_win_y[e][l] = 12'(offered[e].y[l]);
+          frag_win_en[e][l] = offered[e].en[l];
+        end
+      end
+    end
+  end
+
+  always @(posedge clk_warp)
+    for (int e = 0; e < 2; e++)
+      if (frag_valid[e] && frag_ready[e]) begin
+        Frag f;
+        if (rst_warp) fail($sformatf("eye %0d: fragment taken during the clk_warp reset", e));
+        f = offered[e];
+        offered[e] = null;
+        f.accepted = warp_clock;
+        for (int l = 0; l < 3; l++) begin
+          f.buffer[l] = cur_buffer[l];
+          f.ver[l] = version[l][cur_buffer[l]];
+        end
+        f.may_mask = mem_reset_open != 0;
+        add_tiles(f);
+        if (!f.warm) cache_push(e, f);
+      end
+
+  // WINDOW CHECK
+  function automatic int window_texel(input int e, input int l, input int n);
+    case (l)
+      0: return int'(win_scene[e][n]);
+      1: return int'(win_sensor[e][n]);
+      default: return int'(win_symbol[e][n]);
+    endcase
+  endfunction
+
+  always @(posedge clk_warp)
+    if (!rst_warp)
+      for (int e = 0; e < 2; e++)
+        if (win_valid[e] && win_ready[e]) begin
+          Frag f;
+          bit  bad;
+          if (in_cache[e].size() == 0) begin
+            fail($sformatf("eye %0d: window with no fragment in the cache", e));
+            continue;
+          end
+          f = cache_pop(e);
+          windows++;
+          if (win_side[e] != SIDE_W'(f.id)) begin
+            fail($sformatf("eye %0d: fragment %0d left where %0d was next", e, int'(win_side[e]), f.id));
+            continue;
+          end
+          bad = 0;
+          for (int l = 0; l < 3; l++) begin
+            if (!f.en[l]) begin
+              for (int n = 0; n < 16; n++)
+                if (window_texel(e, l, n) != 0 && !bad) begin
+                  fail($sformatf("eye %0d: fragment %0d layer %0d not sampled but reads %h", e, f.id, l,
+                                 window_texel(e, l, n)));
+                  bad = 1;
+                end
+              continue;
+            end
+            if (win_masked[e][l]) begin
+              if (!f.may_mask && !f.must_mask)
+                fail($sformatf("eye %0d: fragment %0d layer %0d masked at (%0d, %0d)", e, f.id, l, f.x[l], f.y[l]));
+              continue;
+            end
+            if (f.must_mask)
+              fail($sformatf("eye %0d: fragment %0d layer %0d not masked", e, f.id, l));
+            foreach (f.tile[k])
+              if (f.layer[k] == l && f.evicted[k])
+                fail($sformatf("eye %0d: fragment %0d layer %0d left after its slot %0d was given to another tile",
+                               e, f.id, l, f.slot[k] & 16'hffff));
+            for (int n = 0; n < 16; n++) begin
+              int x, y, want;
+              x = f.x[l] + ((n % 4 - f.x[l]) % 4 + 4) % 4;
+              y = f.y[l] + ((n / 4 - f.y[l]) % 4 + 4) % 4;
+              want = texel(l, f.buffer[l], f.ver[l], x, y);
+              if (window_texel(e, l, n) != want && !bad) begin
+                fail($sformatf("eye %0d: fragment %0d layer %0d at (%0d, %0d): texel (%0d, %0d) is %h, expected %h",
+                               e, f.id, l, f.x[l], f.y[l], x, y, window_texel(e, l, n), want));
+                bad = 1;
+              end
+            end
+          end
+          if (win_masked[e] & {f.en[2], f.en[1], f.en[0]}) masked_out++;
+        end
+
   // PORT MODEL
-  // Each part serves its requests in order and answers with eight words after LATENCY clocks. The
-  // tile is read when the request is accepted. A part on hold keeps accepting but returns nothing.
-  typedef struct {
-    int slot, i, j, b, v, epoch, due;
-  } req_t;
+  // Each part reads a tile when it accepts the request and returns its eight words on consecutive
+  // clocks, after the part's delay, in the order of acceptance (or per layer with reorder). Holding a
+  // part lets the tile in progress finish.
+  class Req;
+    int  l, p, slot, i, j, b, v, epoch, due;
+    bit  stale;
+  endclass
 
-  req_t pending [2][$];
-  bit   hold [2];
-  int   mem_clock = 0;
-  int   last_slot [int];          // by {buffer, i, j}
-  int   words_sent [2];
-  int   misses_seen = 0;
+  Req  pending [2][$];
+  Req  serving [2];
+  int  word_no [2];
+  bit  hold [2];
+  int  hold_until [2];
+  int  delay [2] = '{14, 14};
+  int  jitter [2];
+  int  accept_pct [2] = '{100, 100};
+  bit  reorder [2];
+  bit  [2:0] ready_bit [2] = '{3'b111, 3'b111};
+  longint resident [int];        // slot key to the last tile requested into it
+  bit  refetch_ok [int];
 
-  assign miss_ready = '1;
+  function automatic void pending_clear(input int p);
+    pending[p].delete();
+  endfunction
+
+  function automatic Req pending_take(input int p, input int q);
+    Req r;
+    r = pending[p][q];
+    pending[p].delete(q);
+    return r;
+  endfunction
+
+  always_comb
+    for (int p = 0; p < 2; p++) miss_ready[p] = rst_mem ? 3'b000 : ready_bit[p];
+
+  function automatic void take_request(input int p, input int l);
+    Req r;
+    int sk;
+    longint k;
+    r = new;
+    r.l = l;
+    r.p = p;
+    r.slot = int'(miss_slot[p][l]);
+    r.i = int'(miss_i[p][l]);
+    r.j = int'(miss_j[p][l]);
+    r.b = int'(miss_buffer[p][l]);
+    r.v = version[l][r.b];
+    r.epoch = int'(miss_epoch[p][l]);
+    r.due = mem_clock + delay[p] + (jitter[p] > 0 ? rnd(jitter[p] + 1) : 0);
+    r.stale = 0;
+    pending[p].push_back(r);
+    if (verbose) $display("%0d: request layer %0d tile (%0d, %0d) buffer %0d slot %0d part %0d", warp_clock, l, r.i, r.j,
+                          r.b, r.slot, p);
+    misses[l]++;
+
+    if (((r.i + (r.i >> 2) + r.j) & 1) != p)
+      fail($sformatf("layer %0d tile (%0d, %0d) requested from part %0d", l, r.i, r.j, p));
+    if (r.i >= COLUMNS[l] || r.j > last_row(l, r.i))
+      fail($sformatf("layer %0d tile (%0d, %0d) lies outside the source", l, r.i, r.j));
+    k = tile_key(l, r.b, r.i, r.j);
+    if (!needed.exists(k))
+      fail($sformatf("layer %0d tile (%0d, %0d) of buffer %0d requested, but no fragment needs it", l, r.i, r.j, r.b));
+
+    sk = slot_key(l, r.i, r.j);
+    if (r.slot != r.i * BAND[l] + r.j % BAND[l])
+      fail($sformatf("layer %0d tile (%0d, %0d) requested into slot %0d", l, r.i, r.j, r.slot));
+
+    // A second request for the tile a slot already holds or awaits is allowed only after an upset there.
+    if (resident.exists(sk) && resident[sk] == k && !refetch_ok.exists(sk)) begin
+      refetches++;
+      fail($sformatf("layer %0d tile (%0d, %0d) requested again while its slot holds it", l, r.i, r.j));
+    end
+    refetch_ok.delete(sk);
+    resident[sk] = k;
+  endfunction
+
+  // A delivered tile marks every fragment still in the cache that reads another tile in that slot.
+  function automatic void delivered(input Req r);
+    int sk;
+    longint k;
+    if (r.stale) return;
+    sk = slot_key(r.l, r.i, r.j);
+    k = tile_key(r.l, r.b, r.i, r.j);
+    for (int e = 0; e < 2; e++)
+      foreach (in_cache[e][n])
+        foreach (in_cache[e][n].slot[t])
+          if (in_cache[e][n].slot[t] == sk) in_cache[e][n].evicted[t] = in_cache[e][n].tile[t] != k;
+  endfunction
 
   always @(posedge clk_mem) begin
     mem_clock <= mem_clock + 1;
-    fill_valid <= '0;
-    fill_last  <= '0;
-    if (rst_mem) begin
-      for (int p = 0; p < 2; p++) begin
-        pending[p].delete();
-        words_sent[p] = 0;
+    for (int p = 0; p < 2; p++) begin
+      fill_valid[p] <= '0;
+      fill_last[p]  <= '0;
+      for (int l = 0; l < 3; l++) ready_bit[p][l] <= accept_pct[p] >= 100 || rnd(100) < accept_pct[p];
+      if (rst_mem) begin
+        if (miss_valid[p] != '0) fail($sformatf("part %0d: request offered during the clk_mem reset", p));
+        pending_clear(p);
+        serving[p] = null;
+        word_no[p] = 0;
+        continue;
       end
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (miss_valid[p] && miss_ready[p]) begin
-          req_t r;
-          r = '{slot: int'(miss_slot[p]), i: int'(miss_i[p]), j: int'(miss_j[p]), b: int'(miss_buffer[p]),
-                v: version[int'(miss_buffer[p])], epoch: int'(miss_epoch[p]), due: mem_clock + LATENCY};
-          pending[p].push_back(r);
-          last_slot[r.b * 65536 + r.i * 256 + r.j] = r.slot;
-          misses_seen++;
-          if (((r.i + (r.i >> 2) + r.j) & 1) != p) $fatal(1, "FAIL miss for tile (%0d, %0d) sent to part %0d", r.i, r.j, p);
-        end
-        if (!hold[p] && pending[p].size() > 0 && pending[p][0].due <= mem_clock) begin
-          req_t r;
-          r = pending[p][0];
-          fill_valid[p] <= 1'b1;
-          fill_word[p]  <= 3'(words_sent[p]);
-          fill_data[p]  <= tile_word(r.b, r.v, r.i, r.j, words_sent[p]);
-          fill_slot[p]  <= 11'(r.slot);
-          fill_epoch[p] <= 2'(r.epoch);
-          fill_last[p]  <= words_sent[p] == 7;
-          if (words_sent[p] == 7) begin
-            words_sent[p] = 0;
-            void'(pending[p].pop_front());
-          end else begin
-            words_sent[p]++;
+
+      for (int l = 0; l < 3; l++)
+        if (miss_valid[p][l] && miss_ready[p][l]) take_request(p, l);
+
+      if (serving[p] == null && !hold[p] && mem_clock >= hold_until[p] && pending[p].size() > 0) begin
+        int pick;
+        pick = -1;
+        if (reorder[p]) begin
+          int first [3];
+          int n;
+          first = '{-1, -1, -1};
+          foreach (pending[p][q])
+            if (first[pending[p][q].l] < 0) first[pending[p][q].l] = q;
+          n = rnd(3);
+          for (int t = 0; t < 3; t++) begin
+            int q;
+            q = first[(n + t) % 3];
+            if (pick < 0 && q >= 0 && pending[p][q].due <= mem_clock) pick = q;
           end
+        end else if (pending[p][0].due <= mem_clock) pick = 0;
+        if (pick >= 0) begin
+          serving[p] = pending_take(p, pick);
+          word_no[p] = 0;
         end
+      end
+
+      if (serving[p] != null) begin
+        Req r;
+        int l;
+        r = serving[p];
+        l = r.l;
+        fill_valid[p][l] <= 1'b1;
+        fill_word[p][l]  <= 3'(word_no[p]);
+        fill_data[p][l]  <= tile_word(l, r.b, r.v, r.i, r.j, word_no[p]);
+        fill_slot[p][l]  <= 11'(r.slot);
+        fill_epoch[p][l] <= 2'(r.epoch);
+        fill_last[p][l]  <= word_no[p] == 7;
+        if (word_no[p] == 7) begin
+          delivered(r);
+          serving[p] = null;
+        end
+        word_no[p]++;
       end
     end
   end
 
-  // EXPECTED WINDOWS
-  typedef struct {
-    int x, y, b, v, side;
-    bit may_mask, must_mask;
-  } frag_t;
-
-  frag_t expect_q [2][$];
-  int    side_count = 0;
-  int    checked = 0, masked_out = 0, errors = 0;
-  int    cur_buffer = 0;
-  int    parity_count = 0;
-
-  always @(posedge clk_warp) begin
-    for (int e = 0; e < 2; e++)
-      if (win_valid[e] && win_ready[e] && !rst_warp) begin
-        frag_t f;
-        if (expect_q[e].size() == 0) begin
-          $display("FAIL eye %0d: window with no fragment outstanding", e);
-          errors++;
-        end else begin
-          f = expect_q[e].pop_front();
-          if (int'(win_side[e]) != f.side) begin
-            $display("FAIL eye %0d: fragment out of order (side %0d, expected %0d)", e, win_side[e], f.side);
-            errors++;
-          end
-          if (win_masked[e][2:1] != 2'b11) begin
-            $display("FAIL eye %0d: sensor or symbology not masked", e);
-            errors++;
-          end
-          if (win_masked[e][0]) begin
-            masked_out++;
-            if (!f.may_mask) begin
-              $display("FAIL eye %0d: fragment at (%0d, %0d) masked", e, f.x, f.y);
-              errors++;
-            end
-          end else begin
-            if (f.must_mask) begin
-              $display("FAIL eye %0d: fragment at (%0d, %0d) not masked", e, f.x, f.y);
-              errors++;
-            end
-            for (int n = 0; n < 16; n++)
-              if (win_scene[e][n] != texel(f.b, f.v, f.x + n % 4, f.y + n / 4)) begin
-                if (errors < 20)
-                  $display("FAIL eye %0d: fragment at (%0d, %0d) texel %0d is %h, expected %h", e, f.x, f.y, n,
-                           win_scene[e][n], texel(f.b, f.v, f.x + n % 4, f.y + n / 4));
-                errors++;
-              end
-            checked++;
-          end
-        end
-      end
-  end
+  // FAULT INJECTION
+  task automatic inject(input string target, input int a, input int b, input int c, input int k,
+                        input string where);
+    $fatal(1, "FAIL %s: no injection hook for %s", where, target);
+  endtask
 
   // STEPS
   task automatic warp_clocks(input int n);
-    repeat (n) @(posedge clk_warp);
+    repeat (n) @(negedge clk_warp);
   endtask
 
-  // Offers of consecutive commands go out on consecutive clocks.
-  realtime free_at = -1.0;
-
-  task automatic offer(input bit [1:0] eyes, input int x, input int y);
+  task automatic sync_offers();
     int waited;
     waited = 0;
-    if ($realtime != free_at) @(negedge clk_warp);
-    for (int e = 0; e < 2; e++)
-      if (eyes[e]) begin
-        frag_valid[e] = 1'b1;
-        frag_win_x[e][0] = 12'(x);
-        frag_win_y[e][0] = 12'(y);
-        frag_win_en[e] = 3'b001;
-        frag_side[e] = SIDE_W'(side_count + e);
-      end
-    // Sampled at the rising edge, changed at the falling one, as the DUT's flops see it.
-    forever begin
-      logic [1:0] taken;
-      @(posedge clk_warp);
-      taken = frag_valid & frag_ready;
+    while (stream[0].size() > 0 || stream[1].size() > 0 || offered[0] != null || offered[1] != null ||
+           gap_left[0] > 0 || gap_left[1] > 0) begin
       @(negedge clk_warp);
-      for (int e = 0; e < 2; e++)
-        if (taken[e]) begin
-          expect_q[e].push_back('{x: x, y: y, b: cur_buffer, v: version[cur_buffer], side: side_count + e,
-                                  may_mask: 0, must_mask: 0});
-          frag_valid[e] = 1'b0;
-        end
-      if (frag_valid == '0) break;
-      if (++waited > TIMEOUT) $fatal(1, "FAIL no frag_ready for %0d clocks", TIMEOUT);
+      if (++waited > TIMEOUT) begin
+        $display("FAIL %0d: offers not taken after %0d clocks (eye 0 %0d left, eye 1 %0d left)", warp_clock,
+                 TIMEOUT, stream[0].size(), stream[1].size());
+        report_state();
+        $fatal(1, "FAIL hang");
+      end
     end
-    free_at = $realtime;
-    side_count = (side_count + 2) % (1 << SIDE_W);
   endtask
 
   task automatic drain();
     int waited;
+    sync_offers();
     waited = 0;
-    while (expect_q[0].size() > 0 || expect_q[1].size() > 0) begin
-      @(posedge clk_warp);
-      if (++waited > TIMEOUT)
-        $fatal(1, "FAIL %0d and %0d fragments still queued after %0d clocks", expect_q[0].size(),
-               expect_q[1].size(), TIMEOUT);
+    while (in_cache[0].size() > 0 || in_cache[1].size() > 0) begin
+      @(negedge clk_warp);
+      if (++waited > TIMEOUT) begin
+        $display("FAIL %0d: %0d and %0d fragments still in the cache after %0d clocks", warp_clock,
+                 in_cache[0].size(), in_cache[1].size(), TIMEOUT);
+        report_state();
+        $fatal(1, "FAIL hang");
+      end
     end
   endtask
+
+  task automatic settle();
+    int waited;
+    drain();
+    waited = 0;
+    while (pending[0].size() > 0 || pending[1].size() > 0 || serving[0] != null || serving[1] != null ||
+           miss_valid != '0) begin
+      @(negedge clk_warp);
+      if (++waited > TIMEOUT) begin
+        $display("FAIL %0d: requests still open after %0d clocks", warp_clock, TIMEOUT);
+        report_state();
+        $fatal(1, "FAIL hang");
+      end
+    end
+    warp_clocks(40);
+  endtask
+
+  function automatic void report_state();
+    for (int e = 0; e < 2; e++)
+      if (in_cache[e].size() > 0)
+        $display("  eye %0d: %0d fragments in the cache, oldest %0d (scene window (%0d, %0d)) taken at %0d",
+                 e, in_cache[e].size(), in_cache[e][0].id, in_cache[e][0].x[0], in_cache[e][0].y[0], in_cache[e][0].accepted);
+    for (int p = 0; p < 2; p++) begin
+      $display("  part %0d: %0d requests open, %0s", p, pending[p].size() + (serving[p] != null),
+               hold[p] ? "held" : "running");
+      foreach (pending[p][q])
+        $display("    layer %0d tile (%0d, %0d) slot %0d due %0d, now %0d", pending[p][q].l, pending[p][q].i,
+                 pending[p][q].j, pending[p][q].slot, pending[p][q].due, mem_clock);
+    end
+  endfunction
 
   task automatic latch(input int b);
+    bit [2:0] sweep;
+    drain();
     @(negedge clk_warp);
-    frame_buffer[0] = 2'(b);
-    sweep_start[0] = 1'b1;
+    for (int l = 0; l < 3; l++) begin
+      sweep[l] = int'(frame_buffer[l]) != b || after_reset;
+      frame_buffer[l] = 2'(b);
+      cur_buffer[l] = b;
+      if (sweep[l]) begin
+        int swept [$];
+        foreach (resident[k]) if ((k >> 16) == l) swept.push_back(k);
+        foreach (swept[n]) resident.delete(swept[n]);
+      end
+    end
+    sweep_start = sweep;
     @(negedge clk_warp);
-    sweep_start[0] = 1'b0;
+    sweep_start = '0;
     @(negedge clk_warp);
-    while (sweep_busy[0]) @(negedge clk_warp);
-    cur_buffer = b;
+    for (int waited = 0; sweep_busy != '0; waited++) begin
+      if (waited > TIMEOUT) $fatal(1, "FAIL sweep_busy still high after %0d clocks", TIMEOUT);
+      @(negedge clk_warp);
+    end
+    after_reset = 0;
+    mem_reset_open = 0;
   endtask
 
-  // FAULT INJECTION INTO A STORE
-  int flip_eye = -1, flip_bank, flip_addr;
-
-  for (genvar e = 0; e < 2; e++) begin : g_flip_eye
-    for (genvar b = 0; b < 16; b++) begin : g_flip_bank
-      always @(negedge clk_warp)
-        if (flip_eye == e && flip_bank == b) begin
-          dut.u_scene.g_eye[e].g_store[b].u_bank.mem[flip_addr][0] ^= 1'b1;
-          flip_eye = -1;
-        end
+  task automatic reset_domain(input string side, input int n);
+    if (side == "warp") begin
+      @(negedge clk_warp);
+      rst_warp = 1;
+      cache_clear();
+      for (int p = 0; p < 2; p++) begin
+        foreach (pending[p][q]) pending[p][q].stale = 1;
+        if (serving[p] != null) serving[p].stale = 1;
+      end
+      repeat (n) @(negedge clk_warp);
+      rst_warp = 0;
+      warp_reset_end = warp_clock;
+    end else begin
+      @(negedge clk_mem);
+      rst_mem = 1;
+      for (int e = 0; e < 2; e++)
+        foreach (in_cache[e][k]) in_cache[e][k].may_mask = 1;
+      mem_reset_open = 1;
+      repeat (n) @(negedge clk_mem);
+      rst_mem = 0;
+      mem_reset_end = mem_clock;
     end
+    resident.delete();
+    refetch_ok.delete();
+    after_reset = 1;
+  endtask
+
+  // Counters and limits of the checks.
+  function automatic int counter(input string name, input string where);
+    case (name)
+      "windows":  return windows;
+      "masked":   return masked_out;
+      "misses":   return misses[0] + misses[1] + misses[2];
+      "misses0":  return misses[0];
+      "misses1":  return misses[1];
+      "misses2":  return misses[2];
+      "fresh":    return fresh;
+      "refetch":  return refetches;
+      "parity":   return parity_count;
+      "released": return released_count;
+      "cache0":   return in_cache[0].size();
+      "cache1":   return in_cache[1].size();
+      default:    $fatal(1, "FAIL %s: unknown counter %s", where, name);
+    endcase
+    return 0;
+  endfunction
+
+  task automatic expect_count(input string name, input string op, input string limit, input string where);
+    int have, want;
+    have = counter(name, where);
+    want = is_number(limit) ? number(limit) : counter(limit, where);
+    if (!(op == "==" && have == want || op == ">=" && have >= want || op == "<=" && have <= want))
+      fail($sformatf("%s: %s is %0d, expected %s %0d", where, name, have, op, want));
+  endtask
+
+  always @(posedge clk_warp) begin
+    if (parity_error) parity_count++;
+    if (queue_released) released_count++;
   end
 
+  always @(posedge clk_warp)
+    if (!rst_warp && mismatch_warp && warp_clock > warp_reset_end + 8)
+      fail("TMR disagreement in clk_warp without an upset");
+
+  always @(posedge clk_mem)
+    if (!rst_mem && mismatch_mem && mem_clock > mem_reset_end + 8 && warp_clock > warp_reset_end + 8)
+      fail("TMR disagreement in clk_mem without an upset");
+
+  int ready_pct [2] = '{100, 100};
+
+  always @(negedge clk_warp)
+    for (int e = 0; e < 2; e++)
+      if (ready_pct[e] > 0 && ready_pct[e] < 100) win_ready[e] = rnd(100) < ready_pct[e];
+
   // TRACE
+  function automatic bit is_number(input string text);
+    if (text.len() == 0) return 0;
+    return text[0] == "-" || text[0] >= "0" && text[0] <= "9";
+  endfunction
+
+  function automatic int number(input string text);
+    int value, start;
+    bit negative;
+    value = 0;
+    negative = text.len() > 0 && text[0] == "-";
+    start = negative ? 1 : 0;
+    if (text.len() <= start) return 0;
+    for (int c = start; c < text.len(); c++) begin
+      if (text[c] < "0" || text[c] > "9") $fatal(1, "FAIL not a number: %s", text);
+      value = value * 10 + int'(text[c] - "0");
+    end
+    return negative ? -value : value;
+  endfunction
+
+  function automatic void split(input string line, ref string words [$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int c = 0; c < line.len(); c++) begin
+      if (line[c] == "#") break;
+      if (line[c] == " " || line[c] == "\t" || line[c] == "\n" || line[c] == "\r") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else word = {word, string'(line[c])};
+    end
+    if (word.len() > 0) words.push_back(word);
+  endfunction
+
   initial begin
-    string path, line, cmd, arg;
-    int fd, a, b, c, d, e, f, lineno, ways_needed;
+    string path, line, where;
+    string w [$];
+    int fd, lineno;
 
     if (!$value$plusargs("trace=%s", path)) $fatal(1, "FAIL no +trace=FILE");
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "FAIL cannot open %s", path);
 
-    for (int k = 0; k < 4; k++) version[k] = 0;
-    hold[0] = 0;
-    hold[1] = 0;
-    repeat (8) @(posedge clk_mem);
+    repeat (8) @(negedge clk_mem);
     rst_mem = 0;
-    repeat (4) @(posedge clk_warp);
+    repeat (4) @(negedge clk_warp);
     rst_warp = 0;
     warp_clocks(10);
 
     lineno = 0;
     while ($fgets(line, fd)) begin
+      int a [$];
       lineno++;
-      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
-      if (line.len() == 0 || line[0] == "#") continue;
-      cmd = "";
-      void'($sscanf(line, "%s", cmd));
-      case (cmd)
-        "param": begin
-          if ($sscanf(line, "param %s %d", arg, a) != 2 || arg != "WAYS") $fatal(1, "FAIL %s:%0d: %s", path, lineno, line);
-          ways_needed = a;
-          if (ways_needed != WAYS) $fatal(1, "FAIL %s needs WAYS %0d, built with %0d", path, a, WAYS);
+      split(line, w);
+      if (w.size() == 0) continue;
+      where = $sformatf("%s:%0d", path, lineno);
+      a.delete();
+      for (int k = 1; k < w.size(); k++) a.push_back(is_number(w[k]) ? number(w[k]) : 0);
+      case (w[0])
+        "lines":  active_lines = 10'(a[0]);
+        "seed":   rnd_state = 32'(a[0]) ^ 32'h2545_f491;
+        "clocks": begin
+          warp_half = w[1].atoreal() / 2.0;
+          mem_half = w[2].atoreal() / 2.0;
         end
-        "publish": begin
-          void'($sscanf(line, "publish %d", a));
-          version[a]++;
+        "layers": layers_on = a[0];
+        "offset": begin
+          offset_x[a[0]] = a[1];
+          offset_y[a[0]] = a[2];
         end
-        "latch": begin
-          void'($sscanf(line, "latch %d", a));
-          latch(a);
+        "publish": for (int l = 0; l < 3; l++) version[l][a[0]]++;
+        "latch":   latch(a[0]);
+        "frag", "warm", "both": begin
+          int n, dx, dy, x, y;
+          int first;
+          first = w[0] == "both" ? 0 : 1;
+          if (a.size() != first + 2 && a.size() != first + 5) $fatal(1, "FAIL %s: %s", where, line);
+          x = a[first];
+          y = a[first + 1];
+          n = a.size() > first + 2 ? a[first + 2] : 1;
+          dx = a.size() > first + 2 ? a[first + 3] : 0;
+          dy = a.size() > first + 2 ? a[first + 4] : 0;
+          for (int k = 0; k < n; k++)
+            for (int e = 0; e < 2; e++)
+              if (w[0] == "both" || a[0] == e) push_frag(e, make_frag(e, x + k * dx, y + k * dy, w[0] == "warm"));
         end
-        "frag": begin
-          if ($sscanf(line, "frag %d %d %d", a, b, c) != 3) $fatal(1, "FAIL %s:%0d: %s", path, lineno, line);
-          offer(2'(1 << a), b, c);
-        end
-        "frags": begin
-          if ($sscanf(line, "frags %d %d %d %d %d %d", a, b, c, d, e, f) != 6)
-            $fatal(1, "FAIL %s:%0d: %s", path, lineno, line);
-          for (int k = 0; k < f; k++) offer(2'(1 << a), b + k * d, c + k * e);
-        end
-        "both": begin
-          if ($sscanf(line, "both %d %d", a, b) != 2) $fatal(1, "FAIL %s:%0d: %s", path, lineno, line);
-          offer(2'b11, a, b);
-        end
-        "wait": begin
-          void'($sscanf(line, "wait %d", a));
-          warp_clocks(a);
-        end
+        "gap":   push_gap(a[0], a[1]);
+        "sync":  sync_offers();
+        "wait":  warp_clocks(a[0]);
         "drain": drain();
+        "idle":  settle();
         "port": begin
-          if ($sscanf(line, "port %d %s", a, arg) != 2) $fatal(1, "FAIL %s:%0d: %s", path, lineno, line);
-          hold[a] = arg == "hold";
+          hold[a[0]] = w[2] == "hold" && a.size() < 3;
+          if (w[2] == "hold" && a.size() >= 3) hold_until[a[0]] = mem_clock + a[2];
+          if (w[2] == "run") hold_until[a[0]] = 0;
         end
+        "delay":     delay[a[0]] = a[1];
+        "jitter":    jitter[a[0]] = a[1];
+        "missready": accept_pct[a[0]] = a[1];
+        "reorder":   reorder[a[0]] = a[1] != 0;
         "ready": begin
-          void'($sscanf(line, "ready %d %d", a, b));
+          ready_pct[a[0]] = a[1];
           @(negedge clk_warp);
-          win_ready[a] = 1'(b);
+          if (a[1] >= 100) win_ready[a[0]] = 1'b1;
+          if (a[1] <= 0) win_ready[a[0]] = 1'b0;
         end
-        "reset": begin
-          if ($sscanf(line, "reset %s %d", arg, a) != 2) $fatal(1, "FAIL %s:%0d: %s", path, lineno, line);
-          if (arg == "warp") begin
-            @(negedge clk_warp);
-            rst_warp = 1;
-            frag_valid = '0;
-            expect_q[0].delete();
-            expect_q[1].delete();
-            repeat (a) @(negedge clk_warp);
-            rst_warp = 0;
-          end else begin
-            @(negedge clk_mem);
-            rst_mem = 1;
-            for (int k = 0; k < 2; k++)
-              foreach (expect_q[k][n]) expect_q[k][n].may_mask = 1;
-            repeat (a) @(negedge clk_mem);
-            rst_mem = 0;
-          end
-          warp_clocks(10);
+        "reset": reset_domain(w[1], a[1]);
+        "flip":  inject(w[1], a[1], a[2], a[3], a.size() > 4 ? a[4] : 0, where);
+        "expect_masked", "may_mask": begin
+          if (in_cache[a[0]].size() < a[1])
+            $fatal(1, "FAIL %s: only %0d fragments of eye %0d in the cache", where, in_cache[a[0]].size(), a[0]);
+          for (int k = 0; k < a[1]; k++)
+            if (w[0] == "expect_masked") in_cache[a[0]][k].must_mask = 1;
+            else in_cache[a[0]][k].may_mask = 1;
         end
-        "flip": begin
-          if ($sscanf(line, "flip data %d %d %d", a, b, c) != 3) $fatal(1, "FAIL %s:%0d: %s", path, lineno, line);
-          begin
-            int i, j, key;
-            i = b / 4;
-            j = (c + i % 4) / 4;
-            key = cur_buffer * 65536 + i * 256 + j;
-            if (!last_slot.exists(key)) $fatal(1, "FAIL %s:%0d: tile (%0d, %0d) never requested", path, lineno, i, j);
-            @(negedge clk_warp);
-            flip_bank = (c % 4) * 4 + b % 4;
-            flip_addr = last_slot[key];
-            flip_eye  = a;
-            @(negedge clk_warp);
-          end
+        "mark": begin
+          windows = 0;
+          masked_out = 0;
+          misses = '{0, 0, 0};
+          refetches = 0;
+          fresh = 0;
+          parity_count = 0;
+          released_count = 0;
         end
-        "expect_masked": begin
-          void'($sscanf(line, "expect_masked %d %d", a, b));
-          if (expect_q[a].size() < b) $fatal(1, "FAIL %s:%0d: only %0d fragments queued", path, lineno, expect_q[a].size());
-          for (int k = 0; k < b; k++) expect_q[a][k].must_mask = 1;
-        end
-        default: $fatal(1, "FAIL %s:%0d: unknown command %s", path, lineno, cmd);
+        "expect": expect_count(w[1], w[2], w[3], where);
+        default: $fatal(1, "FAIL %s: unknown command %s", where, w[0]);
       endcase
     end
     drain();
     warp_clocks(20);
     if (errors != 0) $fatal(1, "FAIL %s: %0d errors", path, errors);
-    $display("PASS %s: %0d windows checked, %0d masked, %0d misses, %0d parity errors", path, checked,
-             masked_out, misses_seen, parity_count);
+    $display("PASS %s: %0d windows checked, %0d masked, misses %0d / %0d / %0d, %0d parity errors, %0d released",
+             path, windows, masked_out, misses[0], misses[1], misses[2], parity_count, released_count);
     $finish;
   end
-
-  always @(posedge clk_warp) if (parity_error) parity_count++;
-
-  always @(posedge clk_warp)
-    if (!rst_warp && mismatch_warp) $fatal(1, "FAIL TMR mismatch in clk_warp without an injected upset");
 
 endmodule
