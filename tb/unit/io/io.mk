@@ -19,7 +19,7 @@ $(IO_BUILD)/host/Vtb: $(IO_COMMON) $(IO_HOST_RTL) tb/unit/io/tb_host.sv
 	@mkdir -p $(@D)/obj
 	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/host/obj $^ --top-module tb_host -o ../Vtb
 
-io-host-test: $(IO_BUILD)/host/Vtb io-alert-test io-fault-test
+io-host-test: $(IO_BUILD)/host/Vtb io-alert-test io-fault-test io-regmap-test
 	$< | tee $(IO_BUILD)/host/run.log
 	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/host/run.log
 
