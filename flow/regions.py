@@ -11,7 +11,9 @@ FLOPS_PER_TILE = 8
 
 # BOXES
 # Every unit gets three boxes side by side, one per copy, GAP empty columns apart, centred on
-# where a first placement without boxes put the unit's copies (scripts/unit_boxes.py). A box is sized so that its copies take at most FILL
+# where a first placement without boxes put the unit's copies (scripts/unit_boxes.py). A
+# register outside the kept units counts with the block that instantiates it, so a reset
+# synchronizer or a counter of the top level gets boxes beside its own logic. A box is sized so that its copies take at most FILL
 # of its flop sites, and is as tall as MAX_HEIGHT allows before it widens.
 GAP = 2
 FILL = 0.35
@@ -69,8 +71,12 @@ def assign_copies(ctx):
 
 
 def unit_of(name, units):
-    matches = [unit for unit in units if unit != "top" and name.startswith(unit + ".")]
-    return max(matches, key=len) if matches else "top"
+    """The kept unit that holds a flop, or else the block around its register."""
+    matches = [unit for unit in units if name.startswith(unit + ".")]
+    if matches:
+        return max(matches, key=len)
+    path = name.rsplit(".", 1)[0] if "." in name else "top"
+    return path.rsplit(".", 1)[0] if "." in path else path
 
 
 def box_shape(count):
@@ -104,17 +110,18 @@ def median(values):
 def load_boxes(path):
     with open(path) as handle:
         table = json.load(handle)
-    return {unit: {k: tuple(v) for k, v in entry["boxes"].items()} for unit, entry in table["units"].items()}
+    boxes = {unit: {k: tuple(v) for k, v in entry["boxes"].items()} for unit, entry in table["units"].items()}
+    return boxes, table["kept"]
 
 
-def constrain(ctx, copy, boxes):
+def constrain(ctx, copy, boxes, kept):
     for unit, by_letter in sorted(boxes.items()):
         for letter, (x0, y0, x1, y1) in sorted(by_letter.items()):
             ctx.createRectangularRegion(f"tmr_{letter}_{unit}", x0, y0, x1, y1)
 
     counts = {}
     for name, letter in sorted(copy.items()):
-        unit = unit_of(name, boxes)
+        unit = unit_of(name, kept)
         if unit not in boxes:
             raise RuntimeError(f"regions: copy {name} belongs to unit {unit}, which has no boxes")
         ctx.constrainCellToRegion(name, f"tmr_{letter}_{unit}")
@@ -122,12 +129,12 @@ def constrain(ctx, copy, boxes):
     print("regions: " + ", ".join(f"copy {k} {v} flops" for k, v in sorted(counts.items())) + f" in {len(boxes)} units")
 
 
-def repair(ctx, copy, boxes):
+def repair(ctx, copy, boxes, kept):
     """Moves every copy that placement left outside its box to the nearest free flop inside it."""
     escaped = []
     for name, cell in ctx.cells:
         if str(name) in copy:
-            box = boxes[unit_of(str(name), boxes)][copy[str(name)]]
+            box = boxes[unit_of(str(name), kept)][copy[str(name)]]
             here = ctx.getBelLocation(cell.bel)
             if not inside(box, here.x, here.y):
                 escaped.append((cell, box))
@@ -181,6 +188,6 @@ if "ctx" in globals():
     if not table:
         print("regions: " + ", ".join(f"copy {k} {v} flops" for k, v in sorted(counts.items())) + ", no boxes")
     elif placed:
-        repair(ctx, copies, load_boxes(table))
+        repair(ctx, copies, *load_boxes(table))
     else:
-        constrain(ctx, copies, load_boxes(table))
+        constrain(ctx, copies, *load_boxes(table))

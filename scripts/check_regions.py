@@ -25,17 +25,20 @@ class RegionError(Exception):
 
 def load_boxes(path, table):
     try:
-        stated = int(runpy.run_path(str(table))["GAP"])
+        script = runpy.run_path(str(table))
+        stated = int(script["GAP"])
+        unit_of = script["unit_of"]
     except Exception as err:  # the table is Python, so any fault in it lands here
-        raise RegionError(f"no stated gap in {table}: {err}")
+        raise RegionError(f"no stated gap or unit rule in {table}: {err}")
     try:
         boxes = json.loads(Path(path).read_text())
         units = {unit: {k: tuple(v) for k, v in entry["boxes"].items()} for unit, entry in boxes["units"].items()}
+        kept = list(boxes["kept"])
     except (OSError, ValueError, KeyError, TypeError) as err:
         raise RegionError(f"no box table: {err}")
     if not units:
         raise RegionError(f"{path} holds no unit")
-    return units, stated
+    return units, stated, lambda name: unit_of(name, kept)
 
 
 def check_separation(units, gap, errors):
@@ -53,11 +56,6 @@ def check_separation(units, gap, errors):
                 if apart < gap:
                     errors.append(f"unit {unit}: boxes {first} and {second} are {apart} tiles apart, "
                                   f"under the gap of {gap}")
-
-
-def unit_of(name, units):
-    matches = [unit for unit in units if unit != "top" and name.startswith(unit + ".")]
-    return max(matches, key=len) if matches else "top"
 
 
 def top_module(path):
@@ -129,7 +127,7 @@ def inside(box, x, y):
     return x0 <= x <= x1 and y0 <= y <= y1
 
 
-def voter_delays(path, copies, units):
+def voter_delays(path, copies, group):
     """Unit -> routed delays in ns from each copy's output to the logic it feeds."""
     try:
         nets = json.loads(Path(path).read_text())["detailed_net_timings"]
@@ -139,7 +137,7 @@ def voter_delays(path, copies, units):
     for net in nets:
         if net.get("driver") in copies and net.get("port") == "Q":
             for sink in net["endpoints"]:
-                found[unit_of(net["driver"], units)].append(max(sink["delay"]))
+                found[group(net["driver"])].append(max(sink["delay"]))
     if not found:
         raise RegionError(f"{path} times no net driven by a copy")
     return found
@@ -157,11 +155,11 @@ def main():
 
     errors = []
     try:
-        units, gap = load_boxes(args.boxes, args.table)
+        units, gap, group = load_boxes(args.boxes, args.table)
         check_separation(units, gap, errors)
         copies, unnamed = find_copies(top_module(args.synth))
         placed = top_module(args.routed)["cells"]
-        delays = voter_delays(args.timing, copies, units) if args.timing else {}
+        delays = voter_delays(args.timing, copies, group) if args.timing else {}
     except RegionError as err:
         sys.exit(f"regions: FAIL, {err}")
     if not copies:
@@ -175,7 +173,7 @@ def main():
         if where is None:
             errors.append(f"{flop} (copy {letter}) is not placed")
             continue
-        unit = unit_of(flop, units)
+        unit = group(flop)
         box = units.get(unit, {}).get(letter)
         if box is None:
             errors.append(f"{flop} (copy {letter}) belongs to unit {unit}, which has no box {letter}")

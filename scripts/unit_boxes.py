@@ -12,7 +12,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_regions import RegionError, find_copies, location, top_module, unit_of  # noqa: E402
+from check_regions import RegionError, find_copies, location, top_module  # noqa: E402
 
 REGIONS = Path(__file__).resolve().parent.parent / "flow" / "regions.py"
 
@@ -41,11 +41,11 @@ def main():
         where = location(placed[flop]) if flop in placed else None
         if where is None:
             sys.exit(f"unit_boxes: FAIL, copy {flop} is not placed")
-        unit = unit_of(flop, units)
+        unit = table["unit_of"](flop, units)
         sites[unit].append(where)
         letters[unit][letter] += 1
 
-    out = {"gap": table["GAP"], "units": {}}
+    out = {"gap": table["GAP"], "kept": units, "units": {}}
     for unit in sorted(sites):
         counts = letters[unit]
         if len(set(counts[k] for k in table["LETTERS"])) != 1:
