@@ -7,15 +7,15 @@ TB_PRIMS     := $(wildcard tb/primitives/*.v)
 TB_PKGS      := rtl/common/hmd_pkg.sv $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL       := $(TB_PKGS) $(sort $(filter-out $(TB_PKGS),$(wildcard rtl/*/*.sv)))
 TB_HARNESS   := tb/top/tb_main.cpp tb/top/reference.cpp $(TB_MODELS)
-TB_CI_CASES  ?= base stale_tiles separation reset loss base-scene reset-scene loss-scene reset_mem reset_warp \
-                reset_pix
+TB_CI_CASES  ?= base loss reset reset_streams reset_mem reset_warp reset_pix stale_tiles separation
+TB_MORE_CASES ?= blend
 TB_KNOWN     := tests/cases/tb/known_misses.txt
 TB_VERILATOR := verilator --cc --exe --build --timing -O2 --timescale 1ns/1ps --pins-inout-enables \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 2 \
                 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 TB_MODEL_SRC ?= model/picture.cpp
 
-.PHONY: sim sim-units sim-loopback sim-top sim-full sim-mutant sim-xassign sim-standin sim-refcheck
+.PHONY: sim sim-units sim-loopback sim-top sim-more sim-full sim-mutant sim-xassign sim-standin sim-refcheck
 
 sim: sim-units sim-top
 
@@ -113,33 +113,27 @@ sim-case-%: $(TB_BUILD)/obj/tb
 	@echo "tb: case $*"; $(TB_BUILD)/obj/tb --case tests/cases/tb/$* --out $(TB_BUILD)/run/$* \
 	  > $(TB_BUILD)/run/$*/log.txt 2>&1; status=$$?; tail -40 $(TB_BUILD)/run/$*/log.txt; exit $$status
 
-# The scene-path variant of a case compares against the model rendering only the layers this
-# revision builds (the scene); the case itself still runs and must pass once every layer is built.
-sim-case-%-scene: $(TB_BUILD)/obj/tb
-	@mkdir -p $(TB_BUILD)/run/$*-scene
-	@echo "tb: case $* (scene layer)"; $(TB_BUILD)/obj/tb --case tests/cases/tb/$* --built 1 \
-	  --out $(TB_BUILD)/run/$*-scene > $(TB_BUILD)/run/$*-scene/log.txt 2>&1; status=$$?; \
-	  tail -40 $(TB_BUILD)/run/$*-scene/log.txt; exit $$status
-
-# Every case runs, TB_JOBS at a time, then the target fails if any case failed or left no result.
+# Every case runs, TB_JOBS at a time, then the target fails if any case failed, left no result,
+# or failed a check beyond those listed for it as known misses (tb/top/case_verdict.sh).
 TB_JOBS ?= 4
 
-sim-top: $(TB_BUILD)/obj/tb
-	@rm -f $(addprefix $(TB_BUILD)/case-,$(addsuffix .rc,$(TB_CI_CASES)))
-	@printf '%s\n' $(TB_CI_CASES) | xargs -P $(TB_JOBS) -I{} sh -c \
+define tb_cases
+	@rm -f $(addprefix $(TB_BUILD)/case-,$(addsuffix .rc,$(1)))
+	@printf '%s\n' $(1) | xargs -P $(TB_JOBS) -I{} sh -c \
 	  '$(MAKE) --no-print-directory sim-case-{} > $(TB_BUILD)/case-{}.log 2>&1; echo $$? > $(TB_BUILD)/case-{}.rc'
-	@failed=0; for case in $(TB_CI_CASES); do \
-	  tail -16 $(TB_BUILD)/case-$$case.log; \
-	done; for case in $(TB_CI_CASES); do \
-	  reason=$$(awk -v c=$$case '$$1 == c {$$1 = ""; print substr($$0, 2)}' $(TB_KNOWN)); \
-	  if ! grep -q "^[0-9]* passed, [0-9]* failed" $(TB_BUILD)/run/$$case/log.txt 2>/dev/null; then \
-	    echo "FAIL case $$case left no result"; failed=1; \
-	  elif [ "$$(cat $(TB_BUILD)/case-$$case.rc 2>/dev/null)" = 0 ]; then \
-	    if [ -n "$$reason" ]; then echo "FAIL case $$case passes but is listed as a known miss"; failed=1; \
-	    else echo "PASS case $$case"; fi; \
-	  elif [ -n "$$reason" ]; then echo "KNOWN MISS case $$case: $$reason"; \
-	  else echo "FAIL case $$case"; failed=1; fi; \
+	@failed=0; for case in $(1); do \
+	  tail -24 $(TB_BUILD)/case-$$case.log; \
+	done; for case in $(1); do \
+	  tb/top/case_verdict.sh $$case $(TB_BUILD)/run/$$case/log.txt "$$(cat $(TB_BUILD)/case-$$case.rc 2>/dev/null)" \
+	    $(TB_KNOWN) || failed=1; \
 	done; exit $$failed
+endef
+
+sim-top: $(TB_BUILD)/obj/tb
+	$(call tb_cases,$(TB_CI_CASES))
+
+sim-more: $(TB_BUILD)/obj/tb
+	$(call tb_cases,$(TB_MORE_CASES))
 
 sim-full: $(TB_BUILD)/obj/tb
 	@mkdir -p $(TB_BUILD)/run/full

@@ -41,6 +41,7 @@ uint64_t SpiMaster::next_time() const {
 // An urgent transfer whose time has come goes first. The others keep their queue order, so one
 // waiting for its time holds back those queued after it.
 int SpiMaster::eligible(uint64_t t_ps) const {
+    if (paused) return -1;
     int head = -1;
     for (size_t i = 0; i < queue_.size(); ++i) {
         if (queue_[i].urgent) {

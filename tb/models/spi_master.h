@@ -43,6 +43,10 @@ public:
     // Drops the transfer in progress (CS rises now) and everything queued.
     void abort(uint64_t t_ps);
 
+    bool active() const { return active_; }
+    // While paused no transfer begins, and the one under way finishes.
+    bool paused = false;
+
     bool cs_n = true, sck = false, mosi = false;
     uint64_t gap_ps = 300000;   // CS high between transfers
     uint64_t lead_ps = 120000;  // CS fall to the first rising SCK, 100 ns at least

@@ -105,6 +105,81 @@ void LvdsSource::step() {
     load_word();
 }
 
+// PARALLEL SOURCE
+ParallelSource::ParallelSource(const VideoTiming& timing, const DriftClock& clock, unsigned bits, Picture picture)
+    : timing_(timing), clock_(clock), bits_(bits), picture_(std::move(picture)) {}
+
+void ParallelSource::load_word() {
+    unsigned total = timing_.h_total() - (break_ == Break::Short ? short_clocks : 0);
+    if (position_.column >= total) position_.column = 0;
+    bool active = position_.line < timing_.v_active && position_.column < timing_.h_active;
+    PixelWord word = raster_word(timing_, position_, 0);
+    noise_ = noise_ * 1664525u + 1013904223u;
+    uint8_t mask = static_cast<uint8_t>((1u << bits_) - 1);
+    pins_.data = active ? picture_(frame_, position_.column, position_.line) & mask
+                        : static_cast<uint8_t>(noise_ >> 24) & mask;
+    pins_.de = word.de;
+    pins_.hsync_n = word.hsync_n;
+    pins_.vsync_n = word.vsync_n;
+    if (break_ == Break::Idle) {
+        pins_.de = false;
+        pins_.hsync_n = true;
+        pins_.vsync_n = true;
+    }
+}
+
+void ParallelSource::start(uint64_t t_ps, unsigned line, unsigned column, uint64_t frame) {
+    running_ = true;
+    next_ps_ = static_cast<double>(t_ps);
+    position_.line = line;
+    position_.column = column;
+    frame_ = frame;
+    frame_whole_ = line == 0 && column == 0;
+    pins_.clk = false;
+    load_word();
+}
+
+void ParallelSource::jump(unsigned line, unsigned column, uint64_t frame) {
+    break_ = Break::None;
+    position_.line = line;
+    position_.column = column == 0 ? timing_.h_total() - 1 : column - 1;
+    if (column == 0) position_.line = line == 0 ? timing_.v_total() - 1 : line - 1;
+    frame_ = line == 0 && column == 0 ? frame - 1 : frame;
+    frame_whole_ = false;
+}
+
+void ParallelSource::stop() {
+    running_ = false;
+    pins_.clk = false;
+}
+
+void ParallelSource::step() {
+    double half = clock_.period_at(next_ps_) / 2;
+    if (!pins_.clk) {
+        pins_.clk = true;
+        next_ps_ += half;
+        return;
+    }
+    pins_.clk = false;
+    next_ps_ += half;
+
+    // next pixel, on the falling edge
+    bool last_active = position_.line == timing_.v_active - 1 && position_.column == timing_.h_active - 1;
+    if (last_active && frame_whole_ && break_ == Break::None && on_frame_end)
+        on_frame_end(frame_, static_cast<uint64_t>(next_ps_));
+    unsigned total = timing_.h_total() - (break_ == Break::Short ? short_clocks : 0);
+    if (++position_.column >= total) {
+        position_.column = 0;
+        if (++position_.line == timing_.v_total()) {
+            position_.line = 0;
+            ++frame_;
+            frame_whole_ = break_ == Break::None;
+        }
+    }
+    if (break_ != Break::None) frame_whole_ = false;
+    load_word();
+}
+
 // RECEIVER
 LvdsReceiver::LvdsReceiver(const std::string& name, const VideoTiming& timing) : name_(name), timing_(timing) {}
 

@@ -61,6 +61,7 @@ public:
     bool running() const { return running_; }
     uint64_t next_time() const { return running_ ? static_cast<uint64_t>(next_ps_) : UINT64_MAX; }
     void step();  // emit the bit due at next_time()
+    unsigned line() const { return position_.line; }
     uint8_t pins() const { return pins_; }
 
     // Counted from the first frame started whole.
@@ -87,6 +88,62 @@ private:
     uint8_t words_[5] = {};
     uint8_t pins_ = 0;
     uint32_t noise_ = 1;
+};
+
+// PARALLEL SOURCE
+// Sensor or symbology port: clock, data, hsync_n, vsync_n and de, sampled by the design on the
+// rising clock edge. Data and syncs change on the falling edge.
+struct ParallelPins {
+    bool clk = false;
+    bool de = false;
+    bool hsync_n = true;
+    bool vsync_n = true;
+    uint8_t data = 0;
+};
+
+class ParallelSource {
+public:
+    using Picture = std::function<uint8_t(uint64_t frame, unsigned x, unsigned y)>;
+    // What the port sends while its format is broken: lines cut short by `short_clocks` (300 leaves
+    // out horizontal sync), or a running clock with no syncs and no data enable.
+    enum class Break { None, Short, Idle };
+
+    ParallelSource(const VideoTiming& timing, const DriftClock& clock, unsigned bits, Picture picture);
+
+    // Starts the clock at t with the raster at (line, column) of frame `frame`.
+    void start(uint64_t t_ps, unsigned line, unsigned column, uint64_t frame);
+    // Stops the clock low, the other pins held as they are.
+    void stop();
+    void set_break(Break kind) { break_ = kind; }
+    // Moves the raster to (line, column) of `frame` at the next falling edge, the clock untouched.
+    void jump(unsigned line, unsigned column, uint64_t frame);
+    unsigned line() const { return position_.line; }
+    Break broken() const { return break_; }
+    bool running() const { return running_; }
+    uint64_t next_time() const { return running_ ? static_cast<uint64_t>(next_ps_) : UINT64_MAX; }
+    void step();  // the clock edge due at next_time()
+    const ParallelPins& pins() const { return pins_; }
+
+    uint64_t frame() const { return frame_; }
+    double period_ps() const { return clock_.nominal_ps; }
+    std::function<void(uint64_t frame, uint64_t t_ps)> on_frame_end;
+    unsigned short_clocks = 300;
+
+private:
+    void load_word();
+
+    VideoTiming timing_;
+    DriftClock clock_;
+    unsigned bits_;
+    Picture picture_;
+    bool running_ = false;
+    bool frame_whole_ = false;
+    Break break_ = Break::None;
+    double next_ps_ = 0;
+    RasterPosition position_;
+    uint64_t frame_ = 0;
+    ParallelPins pins_;
+    uint32_t noise_ = 7;
 };
 
 // LVDS PANEL RECEIVER

@@ -1,4 +1,5 @@
 // LVDS source straight into the panel receiver, with drift, a cut first word and a stopped clock.
+#include <cmath>
 #include <cstdio>
 #include <map>
 
@@ -59,6 +60,82 @@ Run run(const DriftClock& clock, unsigned bit_offset, bool corrupt, bool stop_mi
     return result;
 }
 
+// PARALLEL PORT
+// The pins sampled on every rising edge, as the design does: line and sync lengths, data enable
+// runs, frame length and data against the picture.
+struct ParallelRun {
+    unsigned lines = 0, bad_lines = 0, bad_format = 0, sync_lines = 0;
+};
+
+ParallelRun parallel_run(ParallelSource::Break kind, bool stop_midway) {
+    VideoTiming timing;
+    timing.v_active = 16;
+    DriftClock clock;
+    clock.offset_ppm = 80;
+    clock.wander_ppm = 60;
+    clock.wander_period_ps = 0.5e9;
+    auto picture = [](uint64_t frame, unsigned x, unsigned y) { return static_cast<uint8_t>(x * 3 + y * 7 + frame); };
+    ParallelSource source(timing, clock, 8, picture);
+    source.start(1000, 3, 500, 0);
+    ParallelRun result;
+    bool clk = false, prev_hs = true, prev_vs = true, prev_de = false;
+    unsigned since_hs = 0, de_run = 0, hs_run = 0, line = 0, lines_in_frame = 0;
+    uint64_t frame = 0;
+    bool synced = false, frame_synced = false;
+    double last_edge = 0;
+    bool broken = false;
+    uint64_t end_ps = 3 * 54 * 20677000ull;
+    while (source.next_time() < end_ps) {
+        uint64_t t = source.next_time();
+        if (stop_midway && t > end_ps / 2 && !broken) {
+            source.set_break(kind);
+            broken = true;
+        }
+        if (stop_midway && t > end_ps / 2 + 100000000 && source.broken() != ParallelSource::Break::None)
+            source.jump(0, 0, frame + 2);
+        source.step();
+        const ParallelPins& p = source.pins();
+        if (p.clk && !clk) {
+            if (last_edge > 0 && std::fabs((t - last_edge) - 1e6 / 65.0) > 1e6 / 65.0 * 0.01) ++result.bad_format;
+            last_edge = static_cast<double>(t);
+            ++since_hs;
+            if (!p.hsync_n) ++hs_run;
+            if (prev_hs && !p.hsync_n) {
+                if (synced && since_hs != timing.h_total()) ++result.bad_format;
+                synced = true;
+                since_hs = 0;
+                hs_run = 1;
+                ++lines_in_frame;
+                if (!p.vsync_n) ++result.sync_lines;
+            }
+            if (!prev_hs && p.hsync_n && hs_run != timing.h_sync) ++result.bad_format;
+            if (prev_vs && !p.vsync_n) {
+                if (frame_synced && lines_in_frame != timing.v_total()) ++result.bad_format;
+                frame_synced = true;
+                lines_in_frame = 0;
+                line = 0;
+                frame = source.frame();
+            }
+            if (p.de && frame_synced) {
+                bool good = p.data == picture(source.frame(), de_run, line);
+                if (de_run == 0) ++result.lines;
+                if (!good && de_run == 0) ++result.bad_lines;
+                ++de_run;
+            }
+            if (prev_de && !p.de && frame_synced) {
+                if (de_run != timing.h_active) ++result.bad_format;
+                de_run = 0;
+                ++line;
+            }
+            prev_hs = p.hsync_n;
+            prev_vs = p.vsync_n;
+            prev_de = p.de;
+        }
+        clk = p.clk;
+    }
+    return result;
+}
+
 }  // namespace
 
 int main() {
@@ -101,6 +178,18 @@ int main() {
     uint8_t w[4];
     lvds_encode(red, w);
     expect(round_trip && w[0] == 0x01, "SPWG mapping round trip, R0 on Y0 bit 0");
+
+    ParallelRun e = parallel_run(ParallelSource::Break::None, false);
+    std::printf("  %u lines, %u differ, %u format errors, %u vertical sync lines\n", e.lines, e.bad_lines,
+                e.bad_format, e.sync_lines);
+    expect(e.lines >= 32 && e.bad_lines == 0 && e.bad_format == 0 && e.sync_lines == 3 * 6,
+           "parallel port: line, sync and frame lengths, data sampled on the rising edge");
+    ParallelRun f = parallel_run(ParallelSource::Break::Short, true);
+    std::printf("  %u lines, %u format errors\n", f.lines, f.bad_format);
+    expect(f.bad_format > 0, "parallel port: lines cut short are seen as a format error");
+    ParallelRun g = parallel_run(ParallelSource::Break::Idle, true);
+    std::printf("  %u lines, %u format errors\n", g.lines, g.bad_format);
+    expect(g.bad_format > 0, "parallel port: a port without syncs is seen as a format error");
     std::printf("%d passed, %d failed\n", passes, failures);
     return failures ? 1 : 0;
 }

@@ -4,6 +4,7 @@
 #include <cstdint>
 
 #include "Vhmd_top.h"
+#include "video.h"
 
 struct SdramPins;
 
@@ -19,18 +20,21 @@ inline void scene(Vhmd_top* top, uint8_t pins) {
     top->scene_data_p = (pins >> 1) & 0xF;
 }
 
-// PARALLEL PORTS, held idle
-inline void parallel_idle(Vhmd_top* top) {
-    top->sen_clk = 0;
-    top->sen_data = 0;
-    top->sen_hsync_n = 1;
-    top->sen_vsync_n = 1;
-    top->sen_de = 0;
-    top->sym_clk = 0;
-    top->sym_data = 0;
-    top->sym_hsync_n = 1;
-    top->sym_vsync_n = 1;
-    top->sym_de = 0;
+// PARALLEL PORTS
+inline void sensor(Vhmd_top* top, const ParallelPins& p) {
+    top->sen_clk = p.clk;
+    top->sen_data = p.data;
+    top->sen_hsync_n = p.hsync_n;
+    top->sen_vsync_n = p.vsync_n;
+    top->sen_de = p.de;
+}
+
+inline void symbol(Vhmd_top* top, const ParallelPins& p) {
+    top->sym_clk = p.clk;
+    top->sym_data = p.data & 0xF;
+    top->sym_hsync_n = p.hsync_n;
+    top->sym_vsync_n = p.vsync_n;
+    top->sym_de = p.de;
 }
 
 // HOST PORT

@@ -13,12 +13,44 @@ constexpr double kLinePs = 1344 * 1e6 / 65.0;
 
 struct Truth {
     int eye, line;
-    int64_t frame;
+    LayerFrames frames;
     int serial;
     bool world_masked;
-    unsigned layer_mask;
     uint64_t start_ps;
 };
+
+// The model with the given frames loaded, built without the reference's own frame store.
+picture::Model truth_model(const picture::Model& base, const LayerFrames& frames, unsigned vlines,
+                           const std::string patterns[3]) {
+    picture::Model model = base;
+    auto frame_of = [&](const LayerFrame& f, unsigned y) { return static_cast<int>(y) < f.split ? f.frame + 1 : f.frame; };
+    size_t size = static_cast<size_t>(picture::kWidth) * picture::kHeight;
+    if (frames[0].shown()) {
+        std::vector<uint16_t> rgb565(size, 0);
+        for (unsigned y = 0; y < vlines; ++y)
+            for (unsigned x = 0; x < static_cast<unsigned>(picture::kWidth); ++x) {
+                uint32_t rgb = scene_pixel(patterns[0], frame_of(frames[0], y), x, y);
+                rgb565[y * picture::kWidth + x] =
+                    static_cast<uint16_t>(((rgb >> 19) & 0x1F) << 11 | ((rgb >> 10) & 0x3F) << 5 | ((rgb >> 3) & 0x1F));
+            }
+        model.set_scene(rgb565);
+    }
+    if (frames[1].shown()) {
+        std::vector<uint8_t> texels(size, 0);
+        for (unsigned y = 0; y < vlines; ++y)
+            for (unsigned x = 0; x < static_cast<unsigned>(picture::kWidth); ++x)
+                texels[y * picture::kWidth + x] = sensor_pixel(patterns[1], frame_of(frames[1], y), x, y);
+        model.set_sensor(texels);
+    }
+    if (frames[2].shown()) {
+        std::vector<uint8_t> texels(size, 0);
+        for (unsigned y = 0; y < vlines; ++y)
+            for (unsigned x = 0; x < static_cast<unsigned>(picture::kWidth); ++x)
+                texels[y * picture::kWidth + x] = symbol_pixel(patterns[2], frame_of(frames[2], y), x, y);
+        model.set_symbology(texels);
+    }
+    return model;
+}
 
 }  // namespace
 
@@ -41,24 +73,29 @@ int main(int argc, char** argv) {
         return 1;
     }
     unsigned vlines = static_cast<unsigned>(settings.number("vlines", 32));
+    std::string patterns[3] = {settings.text("scene_pattern", "noise"), settings.text("sensor_pattern", "noise"),
+                               settings.text("symbol_pattern", "noise")};
     Reference reference;
-    reference.set_pattern(settings.text("scene_pattern", "noise"));
+    for (int layer = 0; layer < kStored; ++layer) reference.set_pattern(layer, patterns[layer]);
     reference.set_source_lines(vlines);
     reference.base().write_register(0x0007, vlines);
     for (const auto& w : regs) reference.base().write_register(w.address, w.value);
     for (int mesh = 0; mesh < 6; ++mesh)
         for (unsigned k = 0; k < 33 * 2; ++k) reference.base().set_node(mesh, k, nodes[mesh * 825 + k]);
-    std::vector<uint64_t> alerts = alert_pattern(static_cast<unsigned>(settings.number("alert_rows", 0)));
-    for (size_t i = 0; i < alerts.size(); ++i) {
-        reference.base().write_register(0x8000 + 2 * i, static_cast<uint32_t>(alerts[i]));
-        reference.base().write_register(0x8000 + 2 * i + 1, static_cast<uint32_t>(alerts[i] >> 32));
-    }
+    std::vector<uint64_t> alerts;
+    std::string error;
+    if (load_alert_words(case_dir + "/alerts.pgm", alerts, error)) reference.base().load_alerts(case_dir + "/alerts.pgm");
 
     // SCHEDULE
-    // Four source frames of 70 lines, poses every millisecond, three output frames, one of them with
-    // the scene masked on its first lines and one with the world layers masked on a few lines.
+    // Six frames of each source, each source a third of a frame behind the one before, poses every
+    // millisecond, three output frames. The scene is masked on the first lines of the first frame,
+    // the sensor on a few lines of the second, the world layers on a few lines of the third, and the
+    // third shows a symbology buffer written after a return from row 10 on.
     double frame_ps = (vlines + 38) * kLinePs;
-    for (uint64_t f = 0; f < 6; ++f) reference.frame_sent(f, static_cast<uint64_t>((f + 1) * frame_ps));
+    for (uint64_t f = 0; f < 6; ++f)
+        for (int layer = 0; layer < kStored; ++layer)
+            reference.frame_sent(layer, f, static_cast<uint64_t>((f + 1 + layer / 3.0) * frame_ps));
+    reference.source_returned(2, 2, 10, static_cast<uint64_t>(2.9 * frame_ps));
     for (unsigned serial = 1; serial <= 12; ++serial) {
         CommittedPose pose;
         pose.serial = serial;
@@ -67,42 +104,37 @@ int main(int argc, char** argv) {
                             settings.number("pose_amplitude_deg", 1.0));
         reference.pose_committed(pose);
     }
+    unsigned shown = reference.stored_layers_shown();
     std::vector<Truth> truth;
     for (int out = 0; out < 3; ++out)
         for (int line = 0; line < static_cast<int>(vlines); ++line) {
             uint64_t start = static_cast<uint64_t>((out + 3) * frame_ps + (line + 38) * kLinePs);
             int serial = static_cast<int>(start / 1e9 - 0.3);
             for (int eye = 0; eye < 2; ++eye) {
-                Truth t{eye, line, out + 1, serial, false, 6u, start};
-                if (out == 0 && line < 5) t.frame = -1, t.layer_mask |= 1;
+                Truth t{eye, line, {}, serial, false, start};
+                t.frames[0] = LayerFrame{out + 1, 0};
+                t.frames[1] = LayerFrame{out + 1, 0};
+                t.frames[2] = out == 2 ? LayerFrame{2, 10} : LayerFrame{out, 0};
+                if (out == 0 && line < 5) t.frames[0] = LayerFrame{};
+                if (out == 1 && line >= 3 && line < 9) t.frames[1] = LayerFrame{};
                 if (out == 2 && line >= 10 && line < 13) t.world_masked = true, t.serial = -1;
+                for (int layer = 0; layer < kStored; ++layer)
+                    if (!(shown >> layer & 1)) t.frames[layer] = LayerFrame{};
                 truth.push_back(t);
             }
         }
 
     if (mode == "--write") {
         std::ofstream out(file, std::ios::binary);
-        picture::Model scenes[3];
         for (const Truth& t : truth) {
             picture::LineMasks masks;
             masks.world_masked = t.world_masked;
-            masks.layer_mask = t.layer_mask;
+            for (int layer = 0; layer < kStored; ++layer)
+                if (!t.frames[layer].shown()) masks.layer_mask |= 1u << layer;
             const CommittedPose* pose = reference.pose_by_serial(t.serial < 0 ? 1 : t.serial, UINT64_MAX);
-            std::vector<uint32_t> pixels(picture::kWidth);
-            LineFinding unused;
-            // Render through the reference so that the frame's scene is set up the same way.
-            picture::Model model = reference.base();
-            if (t.frame >= 0) {
-                std::vector<uint16_t> rgb565(static_cast<size_t>(picture::kWidth) * picture::kHeight, 0);
-                for (unsigned y = 0; y < vlines; ++y)
-                    for (unsigned x = 0; x < static_cast<unsigned>(picture::kWidth); ++x) {
-                        uint32_t rgb = scene_pixel(settings.text("scene_pattern", "noise"), t.frame, x, y);
-                        rgb565[y * picture::kWidth + x] =
-                            static_cast<uint16_t>(((rgb >> 19) & 0x1F) << 11 | ((rgb >> 10) & 0x3F) << 5 | ((rgb >> 3) & 0x1F));
-                    }
-                model.set_scene(rgb565);
-            }
+            picture::Model model = truth_model(reference.base(), t.frames, vlines, patterns);
             picture::Line line = model.render_line(t.eye, t.line, pose->pose, masks);
+            std::vector<uint32_t> pixels(picture::kWidth);
             for (int x = 0; x < picture::kWidth; ++x)
                 pixels[x] = static_cast<uint32_t>(line[x].red) << 16 | line[x].green << 8 | line[x].blue;
             out.write(reinterpret_cast<const char*>(pixels.data()), pixels.size() * sizeof(uint32_t));
@@ -118,29 +150,33 @@ int main(int argc, char** argv) {
         return 1;
     }
     unsigned matched = 0, found_right = 0, lines = 0, ambiguous = 0;
-    int64_t preferred_frame = -1;
-    int preferred_serial = -1;
-    bool preferred_world = false, preferred_scene = true;
+    Preferred preferred;
     for (const Truth& t : truth) {
         std::vector<uint32_t> pixels(picture::kWidth);
         in.read(reinterpret_cast<char*>(pixels.data()), pixels.size() * sizeof(uint32_t));
-        LineFinding f = reference.check(t.eye, t.line, pixels, t.start_ps, t.start_ps + 15000000, preferred_frame,
-                                        preferred_serial, preferred_world, preferred_scene);
+        LineFinding f = reference.check(t.eye, t.line, pixels, t.start_ps, preferred);
         ++lines;
-        if (f.matched) {
-            ++matched;
-            bool right = (f.frame_ambiguous || f.source_frame == t.frame) && f.world_masked == t.world_masked &&
-                         (f.pose_ambiguous || t.world_masked || f.serial == t.serial);
-            ambiguous += f.frame_ambiguous || f.pose_ambiguous;
-            found_right += right;
-            if (!right)
-                std::printf("  eye %d line %d: found frame %lld serial %d, was frame %lld serial %d\n", t.eye, t.line,
-                            (long long)f.source_frame, f.serial, (long long)t.frame, t.serial);
-            if (!f.frame_ambiguous) preferred_frame = f.source_frame;
-            if (!f.pose_ambiguous) preferred_serial = f.serial;
-            preferred_world = f.world_masked;
-            preferred_scene = f.source_frame < 0;
+        if (!f.matched || f.missing) continue;
+        ++matched;
+        bool right = f.world_masked == t.world_masked && (f.pose_ambiguous || t.world_masked || f.serial == t.serial);
+        bool any_ambiguous = f.pose_ambiguous;
+        for (int layer = 0; layer < kStored; ++layer) {
+            bool mask_right = f.mask_ambiguous[layer] || f.frames[layer].shown() == t.frames[layer].shown();
+            bool frame_right = f.frame_ambiguous[layer] || !f.frames[layer].shown() || !t.frames[layer].shown() ||
+                               f.frames[layer] == t.frames[layer];
+            right &= mask_right && frame_right;
+            any_ambiguous |= f.frame_ambiguous[layer] || f.mask_ambiguous[layer];
         }
+        ambiguous += any_ambiguous;
+        found_right += right;
+        if (!right)
+            std::printf("  eye %d line %d: found %s %s %s serial %d, was %s %s %s serial %d\n", t.eye, t.line,
+                        f.frames[0].text().c_str(), f.frames[1].text().c_str(), f.frames[2].text().c_str(), f.serial,
+                        t.frames[0].text().c_str(), t.frames[1].text().c_str(), t.frames[2].text().c_str(), t.serial);
+        for (int layer = 0; layer < kStored; ++layer)
+            if (!f.frame_ambiguous[layer] || !f.mask_ambiguous[layer]) preferred.frames[layer] = f.frames[layer];
+        if (!f.pose_ambiguous) preferred.serial = f.serial;
+        preferred.world_masked = f.world_masked;
     }
     bool pass = matched == lines && found_right == lines;
     std::printf("%u lines, %u matched, %u with the schedule they were rendered with (%u partly ambiguous), "

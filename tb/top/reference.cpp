@@ -1,6 +1,9 @@
 #include "reference.h"
 
+#include <algorithm>
 #include <cmath>
+#include <cstdlib>
+#include <stdexcept>
 #include <cstdio>
 #include <fstream>
 #include <sstream>
@@ -56,13 +59,19 @@ bool load_mesh_file(const std::string& path, std::vector<picture::Node>& nodes) 
     return nodes.size() == static_cast<size_t>(picture::kEyes * picture::kColors * picture::kNodes);
 }
 
-// SCENE PICTURE
-uint32_t scene_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y) {
+// SOURCE PICTURES
+namespace {
+uint64_t mix(uint64_t frame, unsigned x, unsigned y, uint64_t salt) {
     uint64_t h = (static_cast<uint64_t>(x) * 0x9E3779B1u) ^ (static_cast<uint64_t>(y) * 0x85EBCA77u) ^
-                 ((frame + 1) * 0xC2B2AE3D27D4EB4Full);
+                 ((frame + 1) * 0xC2B2AE3D27D4EB4Full) ^ salt;
     h ^= h >> 29;
     h *= 0xBF58476D1CE4E5B9ull;
     h ^= h >> 32;
+    return h;
+}
+}  // namespace
+
+uint32_t scene_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y) {
     if (pattern == "smooth") {
         // gradients that move with the frame, plus a fine checker that shows texel errors
         uint32_t r = (x * 2 + frame * 23) & 0xFF;
@@ -70,22 +79,59 @@ uint32_t scene_pixel(const std::string& pattern, uint64_t frame, unsigned x, uns
         uint32_t b = (((x ^ y) & 1) ? 0xC0 : 0x40) ^ static_cast<uint32_t>((frame * 37) & 0x3F);
         return r << 16 | g << 8 | b;
     }
-    return static_cast<uint32_t>(h & 0xFFFFFF);
+    return static_cast<uint32_t>(mix(frame, x, y, 0) & 0xFFFFFF);
 }
 
-std::vector<uint64_t> alert_pattern(unsigned rows) {
-    std::vector<uint64_t> words;
-    for (unsigned row = 0; row < rows; ++row)
-        for (unsigned w = 0; w < 8; ++w) {
-            uint64_t word = 0;
-            for (unsigned t = 0; t < 32; ++t) {
-                unsigned x = w * 32 + t;
-                unsigned texel = (x / 4 + row) % 9 == 0 ? 3 : ((x + 3 * row) % 13 == 0 ? 2 : ((x ^ row) % 17 == 0));
-                word |= static_cast<uint64_t>(texel) << (2 * t);
+uint8_t sensor_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y) {
+    if (pattern == "smooth") return static_cast<uint8_t>(x * 3 + y * 5 + frame * 29 + ((x ^ y) & 1) * 64);
+    return static_cast<uint8_t>(mix(frame, x, y, 0x5E45) >> 8);
+}
+
+uint8_t symbol_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y) {
+    // strokes on a clear background: a moving grid and sparse marks
+    bool grid = (x + frame * 3) % 24 < 2 || (y + frame) % 16 == 0;
+    uint64_t h = mix(frame, x, y, 0x5A4B);
+    if (pattern == "smooth") return grid ? 15 : 0;
+    if (grid) return static_cast<uint8_t>(8 + (h & 7));
+    return (h >> 12) % 5 == 0 ? static_cast<uint8_t>(h & 0xF) : 0;
+}
+
+bool load_alert_words(const std::string& path, std::vector<uint64_t>& words, std::string& error) {
+    words.clear();
+    std::ifstream probe(path);
+    if (!probe) {
+        error = path + " is missing";
+        return false;
+    }
+    picture::Image image;
+    try {
+        image = picture::read_pnm(path);
+    } catch (const std::exception& e) {
+        error = e.what();
+        return false;
+    }
+    if (image.channels != 1 || image.width != picture::kAlertWidth || image.height != picture::kAlertHeight ||
+        image.maxval != 3) {
+        error = path + " is not P5 256 x 192 at maxval 3";
+        return false;
+    }
+    int last_row = -1;
+    for (int y = 0; y < picture::kAlertHeight; ++y)
+        for (int x = 0; x < picture::kAlertWidth; ++x)
+            if (image.data[y * picture::kAlertWidth + x] > 3) {
+                error = path + " has a sample above 3";
+                return false;
+            } else if (image.data[y * picture::kAlertWidth + x]) {
+                last_row = y;
             }
+    for (int y = 0; y <= last_row; ++y)
+        for (int w = 0; w < 8; ++w) {
+            uint64_t word = 0;
+            for (int t = 0; t < 32; ++t)
+                word |= static_cast<uint64_t>(image.data[y * picture::kAlertWidth + 32 * w + t]) << (2 * t);
             words.push_back(word);
         }
-    return words;
+    return true;
 }
 
 // POSE MOTION
@@ -109,18 +155,31 @@ picture::Pose pose_at(double t_s, double rate_dps, double tilt_deg, double ampli
 }
 
 // REFERENCE
+const char* const kLayerNames[picture::kLayers] = {"scene", "sensor", "symbology", "alerts"};
+
+std::string LayerFrame::text() const {
+    if (frame < 0) return "masked";
+    if (split == 0) return std::to_string(frame);
+    return std::to_string(frame) + "/" + std::to_string(frame + 1) + " at row " + std::to_string(split);
+}
+
 Reference::Reference() {
     std::vector<uint16_t> black(static_cast<size_t>(kWidth) * kHeight, 0);
     base_.set_scene(black);
 }
 
-void Reference::frame_sent(uint64_t frame, uint64_t end_ps) { frame_end_[frame] = end_ps; }
+void Reference::frame_sent(int layer, uint64_t frame, uint64_t end_ps) { frame_end_[layer][frame] = end_ps; }
 
-bool Reference::frame_known(uint64_t frame) const { return frame_end_.count(frame) != 0; }
+bool Reference::frame_known(int layer, uint64_t frame) const { return frame_end_[layer].count(frame) != 0; }
 
-uint64_t Reference::frame_end(uint64_t frame) const {
-    auto it = frame_end_.find(frame);
-    return it == frame_end_.end() ? UINT64_MAX : it->second;
+uint64_t Reference::frame_end(int layer, uint64_t frame) const {
+    auto it = frame_end_[layer].find(frame);
+    return it == frame_end_[layer].end() ? UINT64_MAX : it->second;
+}
+
+void Reference::source_returned(int layer, uint64_t frame, unsigned line, uint64_t t_ps) {
+    returns_[layer].push_back({frame, line, t_ps});
+    if (returns_[layer].size() > 2) returns_[layer].erase(returns_[layer].begin());
 }
 
 void Reference::pose_committed(const CommittedPose& pose) {
@@ -140,199 +199,345 @@ const CommittedPose* Reference::newest_pose(uint64_t before_ps) const {
     return nullptr;
 }
 
-const picture::Model& Reference::model_for(uint64_t frame) {
-    auto it = frame_models_.find(frame);
-    if (it != frame_models_.end()) return *it->second;
-    auto model = std::make_unique<picture::Model>(base_);
+unsigned Reference::stored_layers_shown() const {
+    unsigned mask = 0;
+    for (int layer = 0; layer < kStored; ++layer)
+        if (base_.registers().enabled(layer) && (built_ >> layer & 1)) mask |= 1u << layer;
+    return mask;
+}
+
+// SOURCE FRAMES
+// A buffer written after a return holds rows from `split` on of the frame it started in, and the
+// rows above of the next frame.
+const std::vector<uint16_t>& Reference::scene_frame(const LayerFrame& f) {
+    auto key = std::make_pair(0, f);
+    auto it = scene_frames_.find(key);
+    if (it != scene_frames_.end()) return it->second;
     std::vector<uint16_t> rgb565(static_cast<size_t>(kWidth) * kHeight, 0);
-    for (unsigned y = 0; y < source_lines_ && y < static_cast<unsigned>(kHeight); ++y)
+    for (unsigned y = 0; y < source_lines_ && y < static_cast<unsigned>(kHeight); ++y) {
+        uint64_t frame = static_cast<int>(y) < f.split ? f.frame + 1 : f.frame;
         for (unsigned x = 0; x < static_cast<unsigned>(kWidth); ++x) {
-            uint32_t rgb = scene_pixel(pattern_, frame, x, y);
+            uint32_t rgb = scene_pixel(pattern_[0], frame, x, y);
             uint32_t r5 = (rgb >> 19) & 0x1F, g6 = (rgb >> 10) & 0x3F, b5 = (rgb >> 3) & 0x1F;
             rgb565[static_cast<size_t>(y) * kWidth + x] = static_cast<uint16_t>(r5 << 11 | g6 << 5 | b5);
         }
-    model->set_scene(rgb565);
-    while (frame_models_.size() >= 6) frame_models_.erase(frame_models_.begin());
-    auto& stored = frame_models_[frame];
+    }
+    if (scene_frames_.size() >= 12) scene_frames_.erase(scene_frames_.begin());
+    return scene_frames_[key] = std::move(rgb565);
+}
+
+const std::vector<uint8_t>& Reference::gray_frame(int layer, const LayerFrame& f) {
+    auto key = std::make_pair(layer, f);
+    auto it = gray_frames_.find(key);
+    if (it != gray_frames_.end()) return it->second;
+    std::vector<uint8_t> texels(static_cast<size_t>(kWidth) * kHeight, 0);
+    for (unsigned y = 0; y < source_lines_ && y < static_cast<unsigned>(kHeight); ++y) {
+        uint64_t frame = static_cast<int>(y) < f.split ? f.frame + 1 : f.frame;
+        for (unsigned x = 0; x < static_cast<unsigned>(kWidth); ++x)
+            texels[static_cast<size_t>(y) * kWidth + x] = layer == picture::kSensor
+                                                              ? sensor_pixel(pattern_[1], frame, x, y)
+                                                              : symbol_pixel(pattern_[2], frame, x, y);
+    }
+    if (gray_frames_.size() >= 24) {
+        // drop the oldest frame of this layer
+        for (auto g = gray_frames_.begin(); g != gray_frames_.end(); ++g)
+            if (g->first.first == layer) {
+                gray_frames_.erase(g);
+                break;
+            }
+    }
+    return gray_frames_[key] = std::move(texels);
+}
+
+const picture::Model& Reference::model_for(const LayerFrames& frames, unsigned missing) {
+    LayerFrames key_frames = frames;
+    for (auto& f : key_frames)
+        if (!f.shown()) f = LayerFrame{};
+    auto key = std::make_pair(key_frames, missing);
+    auto it = models_.find(key);
+    if (it != models_.end()) return *it->second;
+    auto model = std::make_unique<picture::Model>(base_);
+    model->set_built(built_ & ~missing);
+    if (key_frames[0].shown()) model->set_scene(scene_frame(key_frames[0]));
+    if (key_frames[1].shown()) model->set_sensor(gray_frame(picture::kSensor, key_frames[1]));
+    if (key_frames[2].shown()) model->set_symbology(gray_frame(picture::kSymbology, key_frames[2]));
+    while (model_order_.size() >= 16) {
+        models_.erase(model_order_.front());
+        model_order_.pop_front();
+    }
+    model_order_.push_back(key);
+    auto& stored = models_[key];
     stored = std::move(model);
     return *stored;
 }
 
-bool Reference::same(const picture::Line& line, const std::vector<uint32_t>& pixels, LineFinding* finding) const {
-    unsigned bad = 0;
+picture::Line Reference::render(int eye, int line, const Candidate& c, picture::LineTrace* trace) {
+    picture::LineMasks masks;
+    masks.world_masked = c.world_masked;
+    for (int layer = 0; layer < kStored; ++layer)
+        if (!c.frames[layer].shown()) masks.layer_mask |= 1u << layer;
+    ++renders;
+    return model_for(c.frames, c.missing)
+        .render_line(eye, line, c.pose ? c.pose->pose : picture::Pose::identity(), masks, trace);
+}
+
+Reference::Score Reference::score(const picture::Line& line, const std::vector<uint32_t>& pixels) const {
+    Score s;
+    s.error = 0;
     for (int x = 0; x < kWidth; ++x) {
         uint32_t want = static_cast<uint32_t>(line[x].red) << 16 | line[x].green << 8 | line[x].blue;
-        if (want != pixels[x]) {
-            if (bad == 0 && finding) {
-                finding->first_bad = x;
-                finding->got = pixels[x];
-                finding->expected = want;
-            }
-            ++bad;
+        if (want == pixels[x]) continue;
+        if (s.bad++ == 0) {
+            s.first_bad = x;
+            s.got = pixels[x];
+            s.expected = want;
         }
+        for (int shift = 0; shift < 24; shift += 8)
+            s.error += static_cast<uint64_t>(std::abs(static_cast<int>((want >> shift) & 0xFF) -
+                                                      static_cast<int>((pixels[x] >> shift) & 0xFF)));
     }
-    if (finding) finding->bad_pixels = bad;
-    return bad == 0;
+    return s;
 }
 
-unsigned Reference::stored_layers_enabled() const {
-    unsigned mask = 0;
-    for (int layer = 0; layer < picture::kStoredLayers; ++layer)
-        if (base_.registers().enabled(layer)) mask |= 1u << layer;
-    return mask;
+bool Reference::same(int eye, int line, const Candidate& c, const std::vector<uint32_t>& pixels) {
+    return score(render(eye, line, c), pixels).bad == 0;
 }
 
-namespace {
-picture::LineMasks masks_shown(picture::LineMasks masks) {
-    masks.layer_mask &= ~(1u << picture::kScene);
-    return masks;
+std::vector<LayerFrame> Reference::frame_options(int layer, uint64_t start_ps, const LayerFrame& preferred) const {
+    std::vector<LayerFrame> options;
+    auto add = [&](const LayerFrame& f) {
+        for (const auto& o : options)
+            if (o == f) return;
+        options.push_back(f);
+    };
+    if (!(stored_layers_shown() >> layer & 1)) return {LayerFrame{}};
+    if (!preferred.shown()) add(LayerFrame{});
+    if (preferred.shown()) add(preferred);
+    unsigned whole = 0;
+    for (auto it = frame_end_[layer].rbegin(); it != frame_end_[layer].rend() && whole < 4; ++it)
+        if (it->second < start_ps) {
+            add(LayerFrame{static_cast<int64_t>(it->first), 0});
+            ++whole;
+        }
+    for (const Return& r : returns_[layer])
+        if (r.t_ps < start_ps && r.line < source_lines_)
+            for (unsigned split = r.line; split < std::min(source_lines_, r.line + 7); ++split)
+                add(LayerFrame{static_cast<int64_t>(r.frame), static_cast<int>(split)});
+    add(LayerFrame{});
+    return options;
 }
-}  // namespace
 
 LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pixels, uint64_t start_ps,
-                             uint64_t end_ps, int64_t preferred_frame, int preferred_serial,
-                             bool preferred_world_masked, bool preferred_scene_mask) {
-    (void)end_ps;
-    LineFinding best;
-    best.bad_pixels = kWidth + 1;
-    bool black = true;
-    for (uint32_t p : pixels) black &= p == 0;
-
+                             const Preferred& preferred) {
+    LineFinding finding;
+    finding.black = std::all_of(pixels.begin(), pixels.end(), [](uint32_t p) { return p == 0; });
     const auto& regs = base_.registers();
-    bool scene_on = regs.enabled(picture::kScene);
+
+    // CANDIDATES
+    std::array<std::vector<LayerFrame>, kStored> layer_options;
+    for (int layer = 0; layer < kStored; ++layer)
+        layer_options[layer] = frame_options(layer, start_ps, preferred.frames[layer]);
     bool world_used = false;
-    for (int layer = 0; layer < picture::kLayers - 1; ++layer)
-        world_used |= regs.enabled(layer) && regs.world(layer);
-
-    // sensor and symbology are not driven, so their ports are lost and their layers masked
-    unsigned lost = (1u << picture::kSensor) | (1u << picture::kSymbology);
-
-    // candidate source frames, newest first, the preferred one ahead
-    std::vector<int64_t> frames;
-    if (scene_on) {
-        if (preferred_frame >= 0 && frame_known(preferred_frame)) frames.push_back(preferred_frame);
-        for (auto it = frame_end_.rbegin(); it != frame_end_.rend() && frames.size() < 5; ++it)
-            if (it->second < start_ps && static_cast<int64_t>(it->first) != preferred_frame)
-                frames.push_back(static_cast<int64_t>(it->first));
-    }
-    if (preferred_scene_mask) frames.insert(frames.begin(), -1);
-    else frames.push_back(-1);
-
-    // candidate poses, newest first
-    std::vector<const CommittedPose*> poses;
+    for (int layer = 0; layer < kStored; ++layer)
+        world_used |= (stored_layers_shown() >> layer & 1) && regs.world(layer);
+    // poses as (pose, world masked), nullptr with false being the identity of a line without world layers
+    std::vector<std::pair<const CommittedPose*, bool>> pose_options;
     if (world_used) {
-        if (const CommittedPose* p = pose_by_serial(preferred_serial, start_ps)) poses.push_back(p);
-        for (auto it = poses_.rbegin(); it != poses_.rend() && poses.size() < 6; ++it)
-            if (it->commit_ps <= start_ps && static_cast<int>(it->serial) != preferred_serial) poses.push_back(&*it);
+        const CommittedPose* pref = pose_by_serial(preferred.serial, start_ps);
+        if (preferred.world_masked) pose_options.push_back({nullptr, true});
+        if (pref) pose_options.push_back({pref, false});
+        unsigned count = 0;
+        for (auto it = poses_.rbegin(); it != poses_.rend() && count < 6; ++it)
+            if (it->commit_ps <= start_ps && &*it != pref) {
+                pose_options.push_back({&*it, false});
+                ++count;
+            }
+        if (!preferred.world_masked) pose_options.push_back({nullptr, true});
+    } else {
+        pose_options.push_back({nullptr, false});
     }
 
-    picture::Pose identity = picture::Pose::identity();
-    for (int64_t frame : frames) {
-        const picture::Model& model = frame >= 0 ? model_for(static_cast<uint64_t>(frame)) : base_;
-        picture::LineMasks masks;
-        masks.layer_mask = lost | (frame < 0 ? 1u : 0u);
-
-        // world-masked first if preferred, then each pose; with no world layer shown the pose is not seen
-        bool world_shown = false;
-        for (int layer = 0; layer < picture::kStoredLayers; ++layer)
-            world_shown |= regs.enabled(layer) && regs.world(layer) && !(masks.layer_mask >> layer & 1);
-        std::vector<std::pair<const CommittedPose*, bool>> options;
-        if (!world_shown) {
-            options.push_back({nullptr, false});
+    // SEARCH
+    // The previous line's candidate, then every layer on its newest frame, then one dimension at a
+    // time toward the smallest error, then (for a few lines) every combination.
+    Candidate best;
+    Score best_score;
+    bool found = false;
+    auto dimension_count = [&](int d) {
+        return d < kStored ? layer_options[d].size() : pose_options.size();
+    };
+    auto with = [&](Candidate c, int d, size_t option) {
+        if (d < kStored) {
+            c.frames[d] = layer_options[d][option];
         } else {
-            if (preferred_world_masked) options.push_back({nullptr, true});
-            for (const CommittedPose* p : poses) options.push_back({p, false});
-            if (!preferred_world_masked) options.push_back({nullptr, true});
+            c.pose = pose_options[option].first;
+            c.world_masked = pose_options[option].second;
         }
-        for (const auto& option : options) {
-            masks.world_masked = option.second;
-            const picture::Pose& pose = option.first ? option.first->pose : identity;
-            picture::Line expected = model.render_line(eye, line, pose, masks);
-            ++renders;
-            LineFinding finding;
-            if (same(expected, pixels, &finding)) {
-                finding.matched = true;
-                finding.source_frame = frame;
-                finding.serial = option.first ? static_cast<int>(option.first->serial) : -1;
-                finding.world_masked = option.second;
-                finding.layer_mask = masks.layer_mask;
-                finding.black = black;
+        return c;
+    };
+    auto trial = [&](const Candidate& c) {
+        Score s = score(render(eye, line, c), pixels);
+        if (s.error < best_score.error) {
+            best = c;
+            best_score = s;
+        }
+        if (s.bad == 0) found = true;
+        return s.bad == 0;
+    };
+    auto descend = [&](Candidate start, int rounds) {
+        if (trial(start)) return true;
+        Candidate current = start;
+        for (int round = 0; round < rounds; ++round) {
+            bool moved = false;
+            // the pose first: one world mask explains a line better than every world layer masked
+            for (int d : {kStored, 0, 1, 2})
+                for (size_t option = 0; option < dimension_count(d); ++option) {
+                    Candidate c = with(current, d, option);
+                    uint64_t before = best_score.error;
+                    if (trial(c)) return true;
+                    if (best_score.error < before) {
+                        current = c;
+                        moved = true;
+                    }
+                }
+            if (!moved) break;
+        }
+        return false;
+    };
 
-                // Lines whose footprint misses the source, or shows no world layer, look the same under
-                // other candidates. Such a line says nothing about its frame or its pose.
-                for (int64_t other : frames) {
-                    if (frame < 0 || other < 0 || other == frame) continue;
-                    ++renders;
-                    finding.frame_ambiguous =
-                        same(model_for(static_cast<uint64_t>(other)).render_line(eye, line, pose, masks), pixels, nullptr);
+    // A stored layer left out looks the same as one masked, so only the alerts are tried left out.
+    std::vector<unsigned> missing_order = {preferred.missing};
+    if (preferred.missing != 0) missing_order.push_back(0);
+    else missing_order.push_back(1u << picture::kAlerts);
+
+    for (size_t step = 0; step < missing_order.size() && !found; ++step) {
+        unsigned missing = missing_order[step];
+        if ((missing & built_) != missing) continue;
+        Candidate start;
+        start.missing = missing;
+        for (int layer = 0; layer < kStored; ++layer) start.frames[layer] = layer_options[layer][0];
+        start.pose = pose_options[0].first;
+        start.world_masked = pose_options[0].second;
+        if (descend(start, 1)) break;
+
+        Candidate newest = start;
+        for (int layer = 0; layer < kStored; ++layer)
+            for (const auto& f : layer_options[layer])
+                if (f.shown() && f.split == 0) {
+                    newest.frames[layer] = f;
                     break;
                 }
-                // A line that shows no scene texel matches the masked scene and any frame alike.
-                if (frame < 0)
-                    for (int64_t other : frames) {
-                        if (other < 0) continue;
-                        ++renders;
-                        finding.frame_ambiguous =
-                            same(model_for(static_cast<uint64_t>(other)).render_line(eye, line, pose, masks_shown(masks)),
-                                 pixels, nullptr);
-                        break;
-                    }
-                finding.pose_ambiguous = true;
-                if (option.first) {
-                    for (const CommittedPose* p : poses) {
-                        if (p == option.first) continue;
-                        ++renders;
-                        const picture::Model& again = frame >= 0 ? model_for(static_cast<uint64_t>(frame)) : base_;
-                        finding.pose_ambiguous = same(again.render_line(eye, line, p->pose, masks), pixels, nullptr);
-                        break;
-                    }
-                }
+        for (const auto& p : pose_options)
+            if (p.first && !p.second) {
+                newest.pose = p.first;
+                newest.world_masked = false;
+                if (p.first != start.pose) break;
+            }
+        if (descend(newest, 3)) break;
+        if (step > 1 || exhaustive_budget == 0) continue;
 
-                // A line whose world layers show nothing looks the same masked for pose age or not.
-                if (world_shown) {
-                    picture::LineMasks other = masks;
-                    other.world_masked = !option.second;
-                    const CommittedPose* p = option.first ? option.first : (poses.empty() ? nullptr : poses.front());
-                    if (p || option.first == nullptr) {
-                        ++renders;
-                        finding.world_ambiguous =
-                            same(model.render_line(eye, line, p ? p->pose : identity, other), pixels, nullptr);
-                    }
-                }
-                return finding;
+        --exhaustive_budget;
+        size_t total = 1;
+        for (int d = 0; d <= kStored; ++d) total *= dimension_count(d);
+        for (size_t n = 0; n < total && !found; ++n) {
+            Candidate c = start;
+            size_t rest = n;
+            for (int d = 0; d <= kStored; ++d) {
+                c = with(c, d, rest % dimension_count(d));
+                rest /= dimension_count(d);
             }
-            if (finding.bad_pixels < best.bad_pixels) {
-                best = finding;
-                best.source_frame = frame;
-                best.serial = option.first ? static_cast<int>(option.first->serial) : -1;
-                best.world_masked = option.second;
-                best.layer_mask = masks.layer_mask;
-            }
+            trial(c);
         }
     }
-    best.matched = false;
-    best.black = black;
-    return best;
+
+    finding.frames = best.frames;
+    finding.serial = best.pose ? static_cast<int>(best.pose->serial) : -1;
+    finding.world_masked = best.world_masked;
+    finding.missing = best.missing;
+    for (int layer = 0; layer < kStored; ++layer)
+        if (!best.frames[layer].shown() && (stored_layers_shown() >> layer & 1)) finding.layer_mask |= 1u << layer;
+    finding.bad_pixels = best_score.bad;
+    finding.first_bad = best_score.first_bad;
+    finding.got = best_score.got;
+    finding.expected = best_score.expected;
+    if (!found) return finding;
+    finding.matched = true;
+
+    // AMBIGUITY
+    // A part of the schedule that another candidate reproduces says nothing about the design.
+    for (int layer = 0; layer < kStored; ++layer) {
+        finding.frame_ambiguous[layer] = finding.mask_ambiguous[layer] = true;
+        if (!(stored_layers_shown() >> layer & 1) || (best.missing >> layer & 1)) continue;
+        Candidate other = best;
+        if (best.frames[layer].shown()) {
+            finding.frame_ambiguous[layer] = false;
+            unsigned tried = 0;
+            for (const auto& f : layer_options[layer])
+                if (f.shown() && f != best.frames[layer] && tried++ < 4) {
+                    other.frames[layer] = f;
+                    if ((finding.frame_ambiguous[layer] = same(eye, line, other, pixels))) break;
+                }
+            other.frames[layer] = LayerFrame{};
+            finding.mask_ambiguous[layer] = same(eye, line, other, pixels);
+        } else {
+            for (const auto& f : layer_options[layer])
+                if (f.shown()) {
+                    other.frames[layer] = f;
+                    finding.mask_ambiguous[layer] = same(eye, line, other, pixels);
+                    break;
+                }
+        }
+    }
+    finding.pose_ambiguous = true;
+    if (best.pose) {
+        for (const auto& p : pose_options)
+            if (p.first && p.first != best.pose) {
+                Candidate other = best;
+                other.pose = p.first;
+                finding.pose_ambiguous = same(eye, line, other, pixels);
+                break;
+            }
+    }
+    finding.world_ambiguous = true;
+    if (world_used) {
+        Candidate other = best;
+        other.world_masked = !best.world_masked;
+        if (best.world_masked) {
+            other.pose = nullptr;
+            for (const auto& p : pose_options)
+                if (p.first) {
+                    other.pose = p.first;
+                    break;
+                }
+        } else {
+            other.pose = nullptr;
+        }
+        finding.world_ambiguous = same(eye, line, other, pixels);
+    }
+    return finding;
 }
 
 void Reference::explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels,
                         const LineFinding& finding, unsigned limit) {
-    const CommittedPose* committed = finding.serial >= 0 ? pose_by_serial(finding.serial, UINT64_MAX) : nullptr;
-    picture::Pose pose = committed ? committed->pose : picture::Pose::identity();
-    picture::LineMasks masks;
-    masks.world_masked = finding.world_masked;
-    masks.layer_mask = finding.layer_mask;
-    const picture::Model& model = finding.source_frame >= 0 ? model_for(static_cast<uint64_t>(finding.source_frame)) : base_;
+    Candidate c;
+    c.frames = finding.frames;
+    c.pose = finding.serial >= 0 ? pose_by_serial(finding.serial, UINT64_MAX) : nullptr;
+    c.world_masked = finding.world_masked;
+    c.missing = finding.missing;
     auto trace = std::make_unique<picture::LineTrace>();
-    picture::Line expected = model.render_line(eye, line, pose, masks, trace.get());
-    std::fprintf(out, "eye %d line %d frame %lld serial %d world masked %d layer mask %u\n", eye, line,
-                 (long long)finding.source_frame, finding.serial, finding.world_masked, finding.layer_mask);
-    // the same line from the neighbouring source frames, to tell stale tiles from wrong ones
+    picture::Line expected = render(eye, line, c, trace.get());
+    std::fprintf(out, "eye %d line %d scene %s sensor %s symbology %s serial %d world masked %d left out 0x%x\n", eye,
+                 line, finding.frames[0].text().c_str(), finding.frames[1].text().c_str(),
+                 finding.frames[2].text().c_str(), finding.serial, finding.world_masked, finding.missing);
+    // the same line from the neighbouring scene frames, to tell stale tiles from wrong ones
     std::vector<std::pair<int64_t, picture::Line>> others;
-    if (finding.source_frame >= 0)
-        for (int64_t f = finding.source_frame - 3; f <= finding.source_frame + 1; ++f)
-            if (f >= 0 && f != finding.source_frame && frame_known(static_cast<uint64_t>(f)))
-                others.push_back({f, model_for(static_cast<uint64_t>(f)).render_line(eye, line, pose, masks)});
+    if (finding.frames[0].shown())
+        for (int64_t f = finding.frames[0].frame - 3; f <= finding.frames[0].frame + 1; ++f)
+            if (f >= 0 && f != finding.frames[0].frame && frame_known(0, static_cast<uint64_t>(f))) {
+                Candidate o = c;
+                o.frames[0] = LayerFrame{f, 0};
+                others.push_back({f, render(eye, line, o)});
+            }
     unsigned shown = 0;
     for (int x = 0; x < kWidth && shown < limit; ++x) {
         uint32_t want = static_cast<uint32_t>(expected[x].red) << 16 | expected[x].green << 8 | expected[x].blue;
@@ -342,13 +547,14 @@ void Reference::explain(std::FILE* out, int eye, int line, const std::vector<uin
         for (int color = 0; color < picture::kColors; ++color) {
             const auto& p = trace->pixels[color][x];
             const auto& s = p.position[picture::kScene];
-            std::fprintf(out, "  c%d %d (%d,%d)+(%d,%d) val %d", color, p.sampled[picture::kScene] ? 1 : 0, s.x0, s.y0,
-                         s.fx, s.fy, p.val[picture::kScene]);
+            std::fprintf(out, "  c%d (%d,%d)+(%d,%d) val", color, s.x0, s.y0, s.fx, s.fy);
+            for (int layer = 0; layer < picture::kLayers; ++layer)
+                std::fprintf(out, " %d", p.sampled[layer] ? p.val[layer] : -1);
         }
         for (const auto& other : others) {
             uint32_t v = static_cast<uint32_t>(other.second[x].red) << 16 | other.second[x].green << 8 |
                          other.second[x].blue;
-            if (v == pixels[x]) std::fprintf(out, "  = frame %lld", (long long)other.first);
+            if (v == pixels[x]) std::fprintf(out, "  = scene frame %lld", (long long)other.first);
         }
         std::fprintf(out, "\n");
     }

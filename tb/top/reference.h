@@ -1,6 +1,7 @@
 // Reference side of the top-level testbench: case files, source frames, poses and the line check.
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <cstdio>
 #include <deque>
@@ -18,6 +19,7 @@ struct CaseSettings {
     bool load(const std::string& path);
     double number(const std::string& key, double fallback) const;
     std::string text(const std::string& key, const std::string& fallback) const;
+    bool has(const std::string& key) const { return values.count(key) != 0; }
 };
 
 struct RegisterWrite {
@@ -27,13 +29,16 @@ struct RegisterWrite {
 bool load_register_writes(const std::string& path, std::vector<RegisterWrite>& writes);
 bool load_mesh_file(const std::string& path, std::vector<picture::Node>& nodes);  // 6 x 825
 
-// SCENE PICTURE
-// RGB888 of source frame `frame` at (x, y); every frame differs from the others.
-uint32_t scene_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y);
+// SOURCE PICTURES
+// Every frame of every source differs from the others.
+uint32_t scene_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y);  // RGB888
+uint8_t sensor_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y);  // 8 bits
+uint8_t symbol_pixel(const std::string& pattern, uint64_t frame, unsigned x, unsigned y);  // 4 bits
 
 // ALERT LAYER
-// Alert words of the first `rows` rows, 32 texels of 2 bits a word, texel t in bits 2t+1:2t.
-std::vector<uint64_t> alert_pattern(unsigned rows);
+// Alert words from a P5 256 x 192 picture at maxval 3, 32 texels of 2 bits a word, texel t in bits
+// 2t+1:2t. Rows below the last nonzero texel are left out, so they keep their reset value of 0.
+bool load_alert_words(const std::string& path, std::vector<uint64_t>& words, std::string& error);
 
 // POSES
 struct CommittedPose {
@@ -46,21 +51,48 @@ struct CommittedPose {
 // +-amplitude degrees (a steady turn when the amplitude is 0).
 picture::Pose pose_at(double t_s, double rate_dps, double tilt_deg, double amplitude_deg);
 
+// STORED LAYER CONTENT
+// What a stored layer shows on a line: nothing (masked), a source frame, or a buffer that a return
+// wrote from row `split` of `frame` on, whose rows above `split` came from the next frame.
+struct LayerFrame {
+    int64_t frame = -1;
+    int split = 0;
+    bool shown() const { return frame >= 0; }
+    bool operator==(const LayerFrame& o) const { return frame == o.frame && split == o.split; }
+    bool operator!=(const LayerFrame& o) const { return !(*this == o); }
+    bool operator<(const LayerFrame& o) const { return frame != o.frame ? frame < o.frame : split < o.split; }
+    std::string text() const;
+};
+
+constexpr int kStored = picture::kStoredLayers;
+using LayerFrames = std::array<LayerFrame, kStored>;
+extern const char* const kLayerNames[picture::kLayers];
+
 // LINE CHECK
 // What the testbench found a received line to be.
 struct LineFinding {
     bool matched = false;
-    int64_t source_frame = -1;   // -1 when the scene is masked
-    int serial = -1;             // -1 when the world layers are masked
+    LayerFrames frames{};                  // per stored layer
+    int serial = -1;                       // -1 when the world layers are masked
     bool world_masked = false;
-    unsigned layer_mask = 0;
+    unsigned layer_mask = 0;               // stored layers masked
+    unsigned missing = 0;                  // layers that the line matches only when left out
     unsigned bad_pixels = 0;
     unsigned first_bad = 0;
     uint32_t got = 0, expected = 0;
     bool black = false;
-    bool frame_ambiguous = false;  // another source frame gives the same line
-    bool pose_ambiguous = false;   // another pose gives the same line
-    bool world_ambiguous = false;  // the line is the same with the world layers masked or shown
+    std::array<bool, kStored> frame_ambiguous{};  // another frame of the layer gives the same line
+    std::array<bool, kStored> mask_ambiguous{};   // the line is the same with the layer masked or shown
+    bool pose_ambiguous = false;                  // another pose gives the same line
+    bool world_ambiguous = false;                 // the same with the world layers masked or shown
+};
+
+// The previous line's finding, tried first.
+struct Preferred {
+    LayerFrames frames{};
+    int serial = -1;
+    bool world_masked = false;
+    unsigned missing = 0;
 };
 
 class Reference {
@@ -68,42 +100,72 @@ public:
     Reference();
 
     picture::Model& base() { return base_; }
-    void set_pattern(const std::string& pattern) { pattern_ = pattern; }
+    void set_pattern(int layer, const std::string& pattern) { pattern_[layer] = pattern; }
     void set_source_lines(unsigned lines) { source_lines_ = lines; }
+    void set_built(unsigned mask) { built_ = mask; }
 
     // Source frames as they are sent whole, with the time their last active pixel left.
-    void frame_sent(uint64_t frame, uint64_t end_ps);
-    bool frame_known(uint64_t frame) const;
-    uint64_t frame_end(uint64_t frame) const;
+    void frame_sent(int layer, uint64_t frame, uint64_t end_ps);
+    bool frame_known(int layer, uint64_t frame) const;
+    uint64_t frame_end(int layer, uint64_t frame) const;
+    // A source that starts again at `line` of `frame` at t may be stored from a later row on.
+    void source_returned(int layer, uint64_t frame, unsigned line, uint64_t t_ps);
 
     void pose_committed(const CommittedPose& pose);
     const CommittedPose* pose_by_serial(int serial, uint64_t before_ps) const;
     // The newest pose committed at or before the given time, or none.
     const CommittedPose* newest_pose(uint64_t before_ps) const;
 
-    // Finds the source frame, pose and masks under which the line is reproduced bit for bit.
-    // Candidates are tried newest first. `scene_live` says whether the scene layer can be unmasked.
+    // Finds the source frames, pose and masks under which the line is reproduced bit for bit.
     LineFinding check(int eye, int line, const std::vector<uint32_t>& pixels, uint64_t start_ps,
-                      uint64_t end_ps, int64_t preferred_frame, int preferred_serial, bool preferred_world_masked,
-                      bool preferred_scene_mask);
+                      const Preferred& preferred);
 
-    // Writes the pixels of a line that differ from the closest candidate, with each color's scene
-    // sample position, to `out` (at most `limit` pixels).
+    // Writes the pixels of a line that differ from the closest candidate, with each layer's filter
+    // result and each color's scene sample position, to `out` (at most `limit` pixels).
     void explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels, const LineFinding& finding,
                  unsigned limit);
 
-    // Which stored layers the check may find masked or shown
-    unsigned stored_layers_enabled() const;
+    // Stored layers that are enabled and built
+    unsigned stored_layers_shown() const;
     uint64_t renders = 0;
+    // Exhaustive searches left for lines that match no nearby candidate
+    unsigned exhaustive_budget = 8;
 
 private:
-    const picture::Model& model_for(uint64_t frame);
-    bool same(const picture::Line& line, const std::vector<uint32_t>& pixels, LineFinding* finding) const;
+    struct Candidate {
+        LayerFrames frames{};
+        const CommittedPose* pose = nullptr;
+        bool world_masked = false;
+        unsigned missing = 0;
+    };
+    struct Score {
+        uint64_t error = UINT64_MAX;
+        unsigned bad = 0, first_bad = 0;
+        uint32_t got = 0, expected = 0;
+    };
+    struct Return {
+        uint64_t frame;
+        unsigned line;
+        uint64_t t_ps;
+    };
+
+    const std::vector<uint16_t>& scene_frame(const LayerFrame& f);
+    const std::vector<uint8_t>& gray_frame(int layer, const LayerFrame& f);
+    const picture::Model& model_for(const LayerFrames& frames, unsigned missing);
+    picture::Line render(int eye, int line, const Candidate& c, picture::LineTrace* trace = nullptr);
+    Score score(const picture::Line& line, const std::vector<uint32_t>& pixels) const;
+    bool same(int eye, int line, const Candidate& c, const std::vector<uint32_t>& pixels);
+    std::vector<LayerFrame> frame_options(int layer, uint64_t start_ps, const LayerFrame& preferred) const;
 
     picture::Model base_;
-    std::string pattern_ = "noise";
+    std::array<std::string, kStored> pattern_{"noise", "noise", "noise"};
     unsigned source_lines_ = 768;
-    std::map<uint64_t, uint64_t> frame_end_;
-    std::map<uint64_t, std::unique_ptr<picture::Model>> frame_models_;
+    unsigned built_ = 0xF;
+    std::array<std::map<uint64_t, uint64_t>, kStored> frame_end_;
+    std::array<std::vector<Return>, kStored> returns_;
+    std::map<std::pair<int, LayerFrame>, std::vector<uint16_t>> scene_frames_;
+    std::map<std::pair<int, LayerFrame>, std::vector<uint8_t>> gray_frames_;
+    std::map<std::pair<LayerFrames, unsigned>, std::unique_ptr<picture::Model>> models_;
+    std::deque<std::pair<LayerFrames, unsigned>> model_order_;
     std::deque<CommittedPose> poses_;
 };

@@ -1,14 +1,18 @@
-// Top-level testbench of hmd_top: board, scene, host, SDRAMs and panels, checked against the picture model.
+// Top-level testbench of hmd_top: board, three sources, host, SDRAMs and panels, checked against the picture model.
 #include <algorithm>
 #include <chrono>
+#include <cstdarg>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
+#include <deque>
+#include <fnmatch.h>
 #include <fstream>
 #include <functional>
 #include <map>
 #include <memory>
 #include <queue>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -62,10 +66,63 @@ struct Timers {
     uint64_t next() const { return events.empty() ? UINT64_MAX : events.begin()->first; }
 };
 
-int32_t signed18(uint32_t v) {
-    v &= 0x3FFFF;
-    return v & 0x20000 ? static_cast<int32_t>(v) - (1 << 18) : static_cast<int32_t>(v);
+std::string format(const char* fmt, ...) __attribute__((format(printf, 1, 2)));
+std::string format(const char* fmt, ...) {
+    char text[512];
+    va_list args;
+    va_start(args, fmt);
+    std::vsnprintf(text, sizeof text, fmt, args);
+    va_end(args);
+    return text;
 }
+
+std::vector<std::string> split(const std::string& text, const std::string& separators) {
+    std::vector<std::string> words;
+    std::string word;
+    for (char c : text + separators.substr(0, 1)) {
+        if (separators.find(c) == std::string::npos) {
+            word += c;
+            continue;
+        }
+        if (!word.empty()) words.push_back(word);
+        word.clear();
+    }
+    return words;
+}
+
+// A point in the output frames: frame `frame` counted from the first checked one, at `phase` of it.
+struct FramePoint {
+    unsigned frame = 0;
+    double phase = 0;
+};
+
+// SOURCE LOSS
+struct Loss {
+    FramePoint at;
+    double length_us = 200;
+    std::string kind = "stop";  // stop, short or idle
+};
+
+// One streamed source and what the line check found of its layer.
+struct Source {
+    int layer = 0;
+    std::string name;            // scene, sensor, symbol
+    double frame_ps = 0;         // source frame period
+    std::vector<Loss> losses;
+    // loss and return
+    bool lost = false;
+    uint64_t loss_ps = UINT64_MAX, return_ps = UINT64_MAX, returned_ps = UINT64_MAX;
+    int64_t return_frame = -1;
+    unsigned returns_seen = 0, returns_due = 0;
+    double worst_return_ms = 0;
+    // masking
+    bool mask_allowed = true;    // until seen shown after the start, a loss or a reset
+    bool seen_shown = false;
+    uint64_t masked_lines = 0, shown_lines = 0;
+    // frame order
+    LayerFrame last_shown;
+    std::map<int64_t, std::pair<LayerFrame, unsigned>> per_output_frame;
+};
 
 }  // namespace
 
@@ -101,7 +158,9 @@ int main(int argc, char** argv) {
 
     // REFERENCE
     Reference reference;
-    reference.set_pattern(settings.text("scene_pattern", "noise"));
+    std::string patterns[3] = {settings.text("scene_pattern", "noise"), settings.text("sensor_pattern", "noise"),
+                               settings.text("symbol_pattern", "noise")};
+    for (int layer = 0; layer < kStored; ++layer) reference.set_pattern(layer, patterns[layer]);
     reference.set_source_lines(vlines);
     std::vector<RegisterWrite> regs;
     std::vector<picture::Node> nodes;
@@ -111,18 +170,31 @@ int main(int argc, char** argv) {
     }
     // Layers the design builds, for debugging a design that lacks some; a run with it is no pass.
     if (built_override >= 0) {
-        reference.base().set_built(static_cast<unsigned>(built_override));
+        reference.set_built(static_cast<unsigned>(built_override));
         std::printf("model renders only the layers of mask 0x%x\n", built_override);
     }
     reference.base().write_register(0x0007, vlines);
     for (const auto& w : regs) reference.base().write_register(w.address, w.value);
     for (int mesh = 0; mesh < 6; ++mesh)
         for (unsigned k = 0; k < 33 * mesh_rows; ++k) reference.base().set_node(mesh, k, nodes[mesh * 825 + k]);
-    std::vector<uint64_t> alert_words = alert_pattern(static_cast<unsigned>(settings.number("alert_rows", 0)));
-    for (size_t i = 0; i < alert_words.size(); ++i) {
-        reference.base().write_register(0x8000 + 2 * i, static_cast<uint32_t>(alert_words[i]));
-        reference.base().write_register(0x8000 + 2 * i + 1, static_cast<uint32_t>(alert_words[i] >> 32));
+    std::vector<uint64_t> alert_words;
+    {
+        std::string error, path = case_dir + "/alerts.pgm";
+        if (load_alert_words(path, alert_words, error)) {
+            reference.base().load_alerts(path);
+        } else if (reference.base().registers().enabled(picture::kAlerts)) {
+            std::printf("FAIL the alert layer is enabled, but %s\n0 passed, 1 failed\n", error.c_str());
+            return 1;
+        }
     }
+    const auto& model_regs = reference.base().registers();
+    std::printf("layers:");
+    for (int layer = 0; layer < picture::kLayers; ++layer)
+        std::printf(" %s %s%s%s alpha %u tint %u/%u/%u;", kLayerNames[layer], model_regs.enabled(layer) ? "on" : "off",
+                    model_regs.world(layer) ? " world" : "", model_regs.add_mode(layer) ? " add" : " over",
+                    model_regs.alpha[layer], model_regs.tint[layer][0], model_regs.tint[layer][1],
+                    model_regs.tint[layer][2]);
+    std::printf(" %zu alert words\n", alert_words.size());
 
     // DESIGN
     auto context = std::make_unique<VerilatedContext>();
@@ -141,17 +213,62 @@ int main(int argc, char** argv) {
     osc_clock.wander_period_ps = 2.1e9;
     bool osc_level = false;
     double osc_next = 2000;
+    double output_frame_ps = (vlines + 38) * kLinePs;
 
+    // SOURCES
+    // Each source runs on its own clock with its own offset and wander.
     VideoTiming timing;
     timing.v_active = vlines;
-    DriftClock scene_clock;
-    scene_clock.offset_ppm = settings.number("scene_ppm", -60);
-    scene_clock.wander_ppm = settings.number("scene_wander_ppm", 40);
-    scene_clock.wander_period_ps = 3.3e9;
-    std::string pattern = settings.text("scene_pattern", "noise");
+    auto source_clock = [&](const std::string& key, double ppm, double wander, double period_ms) {
+        DriftClock clock;
+        clock.offset_ppm = settings.number(key + "_ppm", ppm);
+        clock.wander_ppm = settings.number(key + "_wander_ppm", wander);
+        clock.wander_period_ps = period_ms * 1e9;
+        return clock;
+    };
+    DriftClock scene_clock = source_clock("scene", -60, 40, 3.3);
+    DriftClock sensor_clock = source_clock("sensor", 45, 35, 2.7);
+    DriftClock symbol_clock = source_clock("symbol", -25, 50, 1.9);
     LvdsSource scene(timing, scene_clock,
-                     [&](uint64_t frame, unsigned x, unsigned y) { return scene_pixel(pattern, frame, x, y); });
-    scene.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(frame, t); };
+                     [&](uint64_t frame, unsigned x, unsigned y) { return scene_pixel(patterns[0], frame, x, y); });
+    ParallelSource sensor(timing, sensor_clock, 8,
+                          [&](uint64_t frame, unsigned x, unsigned y) { return sensor_pixel(patterns[1], frame, x, y); });
+    ParallelSource symbol(timing, symbol_clock, 4,
+                          [&](uint64_t frame, unsigned x, unsigned y) { return symbol_pixel(patterns[2], frame, x, y); });
+
+    std::vector<Source> sources(3);
+    const char* source_names[3] = {"scene", "sensor", "symbol"};
+    const DriftClock* source_clocks[3] = {&scene_clock, &sensor_clock, &symbol_clock};
+    for (int layer = 0; layer < 3; ++layer) {
+        Source& s = sources[layer];
+        s.layer = layer;
+        s.name = source_names[layer];
+        s.frame_ps = timing.v_total() * timing.h_total() * kPixelPs * (1 + source_clocks[layer]->offset_ppm * 1e-6);
+        for (const std::string& item : split(settings.text("loss_" + s.name, ""), ",")) {
+            std::vector<std::string> f = split(item, ":");
+            Loss loss;
+            loss.at.frame = static_cast<unsigned>(std::stoul(f.at(0)));
+            loss.at.phase = f.size() > 1 ? std::stod(f[1]) : 0.0;
+            loss.length_us = f.size() > 2 ? std::stod(f[2]) : 200.0;
+            loss.kind = f.size() > 3 ? f[3] : "stop";
+            if ((layer == 0 && loss.kind != "stop") ||
+                (loss.kind != "stop" && loss.kind != "short" && loss.kind != "idle")) {
+                std::printf("FAIL loss kind %s of the %s source is not stop, short or idle (stop only for the "
+                            "scene)\n0 passed, 1 failed\n", loss.kind.c_str(), s.name.c_str());
+                return 1;
+            }
+            s.losses.push_back(loss);
+        }
+    }
+    scene.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(0, frame, t); };
+    sensor.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(1, frame, t); };
+    symbol.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(2, frame, t); };
+    auto source_line = [&](int layer) {
+        return layer == 0 ? scene.line() : layer == 1 ? sensor.line() : symbol.line();
+    };
+    auto source_frame = [&](int layer) {
+        return layer == 0 ? scene.frame() : layer == 1 ? sensor.frame() : symbol.frame();
+    };
 
     // SDRAM AUDIT (debugging)
     // Half a millisecond after a source frame ends, every scene tile of each buffer is compared
@@ -164,7 +281,7 @@ int main(int argc, char** argv) {
             int x = 4 * i + n % 4, y = 4 * j - o + n / 4;
             uint32_t texel = 0;
             if (y >= 0 && y < static_cast<int>(vlines)) {
-                uint32_t rgb = scene_pixel(pattern, frame, x, y);
+                uint32_t rgb = scene_pixel(patterns[0], frame, x, y);
                 texel = ((rgb >> 19) & 0x1F) << 11 | ((rgb >> 10) & 0x3F) << 5 | ((rgb >> 3) & 0x1F);
             }
             word |= texel << (16 * half);
@@ -178,7 +295,7 @@ int main(int argc, char** argv) {
     };
     auto audit_frame = [&](uint64_t frame) {
         for (int buffer = 0; buffer < 3; ++buffer) {
-            unsigned tiles = 0, good = 0, shown = 0;
+            unsigned tiles = 0, good = 0;
             for (int j = 0; j <= 192; ++j)
                 for (int i = 0; i < 256; ++i) {
                     int o = i % 4;
@@ -186,26 +303,12 @@ int main(int argc, char** argv) {
                     ++tiles;
                     bool same = true;
                     for (int w = 0; w < 8 && same; ++w) same = tile_at(buffer, i, j, w) == tile_word(frame, i, j, w);
-                    if (same) { ++good; continue; }
-                    if (shown++ >= 6 || good + 40 < tiles / 2) continue;
-                    std::string found;
-                    for (int64_t f = static_cast<int64_t>(frame); f >= static_cast<int64_t>(frame) - 3 && f >= 0; --f)
-                        for (int di = -2; di <= 2; ++di)
-                            for (int dj = -2; dj <= 2; ++dj) {
-                                bool match = true;
-                                for (int w = 0; w < 8 && match; ++w)
-                                    match = tile_at(buffer, i, j, w) == tile_word(f, i + di, j + dj, w);
-                                if (match) found += " frame " + std::to_string(f) + " tile (" + std::to_string(i + di) +
-                                                    "," + std::to_string(j + dj) + ")";
-                            }
-                    std::printf("audit: buffer %d tile (%d,%d) part %d holds%s\n", buffer, i, j,
-                                (i + (i >> 2) + j) & 1, found.empty() ? " nothing known" : found.c_str());
+                    good += same;
                 }
-            std::printf("audit: frame %llu, buffer %d: %u of %u tiles\n", (unsigned long long)frame, buffer, good,
-                        tiles);
+            std::printf("audit: frame %llu, buffer %d: %u of %u scene tiles\n", (unsigned long long)frame, buffer,
+                        good, tiles);
         }
     };
-    uint64_t scene_restart_ps = UINT64_MAX, scene_stop_ps = UINT64_MAX;
 
     DriftClock sck_clock;
     sck_clock.nominal_ps = 1e6 / settings.number("spi_mhz", 9.9);
@@ -225,7 +328,7 @@ int main(int argc, char** argv) {
     Timers timers;
     if (audit)
         scene.on_frame_end = [&](uint64_t frame, uint64_t t) {
-            reference.frame_sent(frame, t);
+            reference.frame_sent(0, frame, t);
             timers.at(t + 500 * kUs, [&, frame]() { audit_frame(frame); });
         };
 
@@ -233,25 +336,33 @@ int main(int argc, char** argv) {
     uint64_t now = 0;
     bool finished = false;
     bool config_done = false;
-    uint64_t config_done_ps = UINT64_MAX;
     uint64_t check_from_ps = UINT64_MAX;
-    unsigned frames_checked = 0, lines_checked = 0, lines_matched = 0, lines_black = 0;
+    unsigned frames_checked = 0, lines_checked = 0, lines_matched = 0, lines_black = 0, lines_missing = 0;
+    unsigned missing_layers = 0;
     bool final_read_queued = false;
     int64_t left_frame_index = -1;
-    std::map<uint64_t, uint64_t> output_frame_start;  // output frame -> line 0 start
+    std::map<int64_t, uint64_t> output_frame_start;  // output frame -> its vertical sync
     std::vector<uint32_t> final_registers;
     uint64_t board_reset_until = 0;
+    double oldest_pose_ms = 0;
+    // events placed at a phase of a checked output frame
+    std::multimap<unsigned, std::pair<double, std::function<void()>>> frame_events;
 
-    // DOMAIN RESET STATE
+    // DOMAIN RESETS
     // The pins reset every domain together, so a reset of one domain alone is forced on its
-    // synchronizer: the three chains are written to ones before every evaluation for a number of
+    // synchronizers: the three chains are written to ones before every evaluation for a number of
     // that domain's clocks and then left to shift out as after a release.
     struct DomainReset {
         std::string domain;
+        std::vector<std::string> patterns;  // synchronizer scopes below hmd_top, shell patterns
+        double clock_ps = 0;
+        int layer = -1;                     // the source layer of a source domain
         uint8_t* chains[3] = {nullptr, nullptr, nullptr};  // first instance, whose vote ends the reset
         std::vector<uint8_t*> held;
         const uint8_t* clock = nullptr;
-        bool holding = false, clock_level = false, in_reset = false;
+        std::vector<std::pair<std::string, const uint8_t*>> others;  // synchronizers not held
+        std::vector<bool> others_same;
+        bool holding = false, clock_level = false, in_reset = false, not_forced = false;
         unsigned clocks = 0, hold_clocks = 0, frames_after = 0;
         uint64_t assert_ps = UINT64_MAX, release_ps = UINT64_MAX, end_ps = UINT64_MAX;
         uint64_t first_picture_ps = UINT64_MAX;
@@ -264,26 +375,40 @@ int main(int argc, char** argv) {
         bool window(uint64_t t) const {
             return t >= assert_ps && (end_ps == UINT64_MAX || t < end_ps + static_cast<uint64_t>(allowed_ms * kMs));
         }
-    } domain;
-    domain.domain = settings.text("domain_reset", "");
+    };
+    std::deque<DomainReset> resets;
+    auto in_reset_window = [&](const std::string& domain, uint64_t t) {
+        for (const auto& r : resets)
+            if (r.layer < 0 && (domain.empty() || r.domain == domain) && r.window(t)) return true;
+        return false;
+    };
     std::FILE* line_log = std::fopen((out_dir + "/lines.txt").c_str(), "w");
     std::FILE* schedule_log = std::fopen((out_dir + "/schedule.txt").c_str(), "w");
     std::FILE* explain_log = std::fopen((out_dir + "/mismatches.txt").c_str(), "w");
     unsigned explained = 0;
 
     // HOST TRAFFIC
+    auto start_sources = [&](uint64_t start) {
+        if (!scene.running()) {
+            scene.start(start, vlines / 3, 517, 3, scene.frame() + 1);
+            std::printf("%.3f us: scene source starts\n", start / 1e6);
+        }
+        if (!sensor.running() && settings.number("sensor_off", 0) == 0) {
+            sensor.start(start + 3 * kUs, vlines / 2, 211, sensor.frame() + 1);
+            std::printf("%.3f us: sensor source starts\n", (start + 3 * kUs) / 1e6);
+        }
+        if (!symbol.running() && settings.number("symbol_off", 0) == 0) {
+            symbol.start(start + 7 * kUs, 5, 1290, symbol.frame() + 1);
+            std::printf("%.3f us: symbology source starts\n", (start + 7 * kUs) / 1e6);
+        }
+    };
     auto queue_config = [&](uint64_t not_before, bool with_meshes) {
         SpiTransfer id = spi_read(0x0000, 1);
         id.not_before_ps = not_before;
         id.label = "ID";
         id.done = [&](const SpiTransfer& t) {
-            if (t.read_word(0) != kId) {
-                char text[64];
-                std::snprintf(text, sizeof text, "read 0x%08x", t.read_word(0));
-                checks.fail("host port reads ID", text);
-            } else {
-                checks.pass("host port reads ID");
-            }
+            if (t.read_word(0) != kId) checks.fail("host port reads ID", format("read 0x%08x", t.read_word(0)));
+            else checks.pass("host port reads ID");
         };
         spi.queue(std::move(id));
 
@@ -291,12 +416,7 @@ int main(int argc, char** argv) {
         vl.label = "TEST_VLINES";
         vl.done = [&](const SpiTransfer& t) {
             uint64_t start = t.end_ps + 10 * kUs;
-            timers.at(start, [&, start]() {
-                if (!scene.running()) {
-                    scene.start(start, vlines / 3, 517, 3, scene.frame() + 1);
-                    std::printf("%.3f us: scene source starts\n", start / 1e6);
-                }
-            });
+            timers.at(start, [&, start]() { start_sources(start); });
         };
         spi.queue(std::move(vl));
 
@@ -344,7 +464,6 @@ int main(int argc, char** argv) {
         control.label = "CONTROL";
         control.done = [&](const SpiTransfer& t) {
             config_done = true;
-            config_done_ps = t.end_ps;
             // registers latch at line 770, so the first whole frame after it is checked
             check_from_ps = t.end_ps + static_cast<uint64_t>((vlines + 38 + 2) * kLinePs);
             std::printf("%.3f us: configuration written\n", t.end_ps / 1e6);
@@ -355,33 +474,35 @@ int main(int argc, char** argv) {
     double pose_rate = settings.number("pose_rate_dps", 300);
     double pose_tilt = settings.number("pose_tilt_deg", 30);
     double pose_amplitude = settings.number("pose_amplitude_deg", 1.0);
+    double pose_center_s = settings.number("pose_center_ms", 0) * 1e-3;
     bool pose_held = settings.number("pose_held", 0) != 0;
+    auto queue_pose = [&](uint64_t t) {
+        picture::Pose pose = pose_at(pose_held ? 0.0 : t / 1e12 - pose_center_s, pose_rate, pose_tilt, pose_amplitude);
+        std::vector<uint32_t> words;
+        for (int i = 0; i < 9; ++i) words.push_back(static_cast<uint32_t>(pose.r[i]) & 0x3FFFF);
+        words.push_back(0);
+        SpiTransfer commit = spi_write(0x0120, words);
+        commit.not_before_ps = t;
+        commit.urgent = true;
+        commit.label = "pose";
+        auto commit_time = std::make_shared<uint64_t>(0);
+        commit.done = [commit_time](const SpiTransfer& x) { *commit_time = x.word_time(9); };
+        spi.queue(std::move(commit));
+        SpiTransfer serial = spi_read(0x0129, 1);
+        serial.not_before_ps = t;
+        serial.urgent = true;
+        serial.label = "POSE_SERIAL";
+        serial.done = [&, pose, commit_time](const SpiTransfer& x) {
+            CommittedPose committed;
+            committed.serial = x.read_word(0) & 0xFF;
+            committed.commit_ps = *commit_time;
+            committed.pose = pose;
+            reference.pose_committed(committed);
+        };
+        spi.queue(std::move(serial));
+    };
     std::function<void(uint64_t)> pose_frame = [&](uint64_t t) {
-        if (t >= board_reset_until) {
-            picture::Pose pose = pose_at(pose_held ? 0.0 : t / 1e12, pose_rate, pose_tilt, pose_amplitude);
-            std::vector<uint32_t> words;
-            for (int i = 0; i < 9; ++i) words.push_back(static_cast<uint32_t>(pose.r[i]) & 0x3FFFF);
-            words.push_back(0);
-            SpiTransfer commit = spi_write(0x0120, words);
-            commit.not_before_ps = t;
-            commit.urgent = true;
-            commit.label = "pose";
-            auto commit_time = std::make_shared<uint64_t>(0);
-            commit.done = [commit_time](const SpiTransfer& x) { *commit_time = x.word_time(9); };
-            spi.queue(std::move(commit));
-            SpiTransfer serial = spi_read(0x0129, 1);
-            serial.not_before_ps = t;
-            serial.urgent = true;
-            serial.label = "POSE_SERIAL";
-            serial.done = [&, pose, commit_time](const SpiTransfer& x) {
-                CommittedPose committed;
-                committed.serial = x.read_word(0) & 0xFF;
-                committed.commit_ps = *commit_time;
-                committed.pose = pose;
-                reference.pose_committed(committed);
-            };
-            spi.queue(std::move(serial));
-        }
+        if (t >= board_reset_until) queue_pose(t);
         timers.at(t + kMs, [&, t]() { pose_frame(t + kMs); });
     };
 
@@ -391,13 +512,10 @@ int main(int argc, char** argv) {
         ReceivedLine line;
     };
     Pending pending[2];
-    int64_t preferred_frame = -1;
-    int preferred_serial = -1;
-    bool preferred_world_masked = false, preferred_scene_mask = true;
-    std::map<uint64_t, std::pair<int64_t, unsigned>> frame_shown;  // output frame -> source frame, lines
-    int64_t last_shown = -1;
-    uint64_t scene_masked_lines = 0;
-    uint64_t first_unmasked_after_return = UINT64_MAX;
+    Preferred preferred;
+    for (auto& f : preferred.frames) f = LayerFrame{};
+    unsigned shown_mask = reference.stored_layers_shown();
+    auto world_layer = [&](int layer) { return (shown_mask >> layer & 1) && model_regs.world(layer); };
 
     auto compare_pair = [&]() {
         const ReceivedLine& l = pending[0].line;
@@ -405,104 +523,105 @@ int main(int argc, char** argv) {
         pending[0].valid = pending[1].valid = false;
 
         uint64_t skew = l.start_ps > r.start_ps ? l.start_ps - r.start_ps : r.start_ps - l.start_ps;
-        if (skew > static_cast<uint64_t>(kPixelPs)) {
-            char text[96];
-            std::snprintf(text, sizeof text, "line %u starts %.3f ns apart", l.line, skew / 1000.0);
-            checks.fail("panels within one pixel clock", text);
-        }
+        if (skew > static_cast<uint64_t>(kPixelPs))
+            checks.fail("panels within one pixel clock", format("line %u starts %.3f ns apart", l.line, skew / 1000.0));
         if (l.start_ps < check_from_ps || finished) return;
 
         LineFinding found[2];
         for (int eye = 0; eye < 2; ++eye) {
             const ReceivedLine& line = eye ? r : l;
-            found[eye] = reference.check(eye, static_cast<int>(line.line), line.pixels, line.start_ps, line.end_ps,
-                                         preferred_frame, preferred_serial, preferred_world_masked,
-                                         preferred_scene_mask);
+            found[eye] = reference.check(eye, static_cast<int>(line.line), line.pixels, line.start_ps, preferred);
             ++lines_checked;
-            if (found[eye].matched) {
+            bool matched = found[eye].matched;
+            if (matched && found[eye].missing) {
+                // the line is the model's with a layer left out
+                ++lines_missing;
+                missing_layers |= found[eye].missing;
+            } else if (matched) {
                 ++lines_matched;
-            } else if (found[eye].black && domain.window(line.start_ps)) {
-                // black from the domain reset until the picture is due back
+            } else if (found[eye].black && in_reset_window("", line.start_ps)) {
+                // black from a domain reset until the picture is due back
                 ++lines_black;
-                ++domain.black_lines;
+                for (auto& d : resets)
+                    if (d.layer < 0 && d.window(line.start_ps)) ++d.black_lines;
             } else if (found[eye].black) {
                 // A line that was not finished in time is shown black. So is a line whose every
                 // layer the design left out, which the underrun counters tell apart.
                 ++lines_black;
-                char text[96];
-                std::snprintf(text, sizeof text, "eye %d line %u at %.3f us shown black", eye, line.line,
-                              line.start_ps / 1e6);
-                checks.fail("no line shown black where the model has a picture", text);
+                checks.fail("no line shown black where the model has a picture",
+                            format("eye %d line %u at %.3f us shown black", eye, line.line, line.start_ps / 1e6));
             } else {
-                char text[200];
-                std::snprintf(text, sizeof text,
-                              "eye %d line %u at %.3f us: %u pixels differ from every candidate, first x %u got "
-                              "%06x expected %06x (frame %lld, serial %d, world masked %d, layer mask %u)",
-                              eye, line.line, line.start_ps / 1e6, found[eye].bad_pixels, found[eye].first_bad,
-                              found[eye].got, found[eye].expected, (long long)found[eye].source_frame,
-                              found[eye].serial, found[eye].world_masked, found[eye].layer_mask);
-                checks.fail("pixels bit-exact against the model", text);
+                const LineFinding& f = found[eye];
+                checks.fail("pixels bit-exact against the model",
+                            format("eye %d line %u at %.3f us: %u pixels differ from every candidate, first x %u got "
+                                   "%06x expected %06x (scene %s, sensor %s, symbology %s, serial %d, world masked "
+                                   "%d)",
+                                   eye, line.line, line.start_ps / 1e6, f.bad_pixels, f.first_bad, f.got, f.expected,
+                                   f.frames[0].text().c_str(), f.frames[1].text().c_str(), f.frames[2].text().c_str(),
+                                   f.serial, f.world_masked));
                 if (explain_log && explained < 40) {
                     ++explained;
-                    reference.explain(explain_log, eye, static_cast<int>(line.line), line.pixels, found[eye], 24);
+                    reference.explain(explain_log, eye, static_cast<int>(line.line), line.pixels, f, 24);
                 }
             }
-            if (line_log)
-                std::fprintf(line_log, "%d %u %.3f %d %lld %d %d %u %u\n", eye, line.line, line.start_ps / 1e6,
-                             found[eye].matched, (long long)found[eye].source_frame, found[eye].serial,
-                             found[eye].world_masked, found[eye].layer_mask, found[eye].bad_pixels);
+            if (line_log) {
+                const LineFinding& f = found[eye];
+                std::fprintf(line_log, "%d %u %.3f %d %s %s %s %d %d %u %u %u\n", eye, line.line, line.start_ps / 1e6,
+                             f.matched, f.frames[0].text().c_str(), f.frames[1].text().c_str(),
+                             f.frames[2].text().c_str(), f.serial, f.world_masked, f.layer_mask, f.missing,
+                             f.bad_pixels);
+            }
         }
         if (!found[0].matched || !found[1].matched) return;
 
-        // both eyes read one line table
-        bool frames_differ = !found[0].frame_ambiguous && !found[1].frame_ambiguous &&
-                             found[0].source_frame != found[1].source_frame;
-        bool poses_differ = !found[0].pose_ambiguous && !found[1].pose_ambiguous && found[0].serial != found[1].serial;
-        // the scene's mask bit says nothing on a line whose frame cannot be told
-        unsigned mask_known = (found[0].frame_ambiguous || found[1].frame_ambiguous) ? ~1u : ~0u;
-        bool world_differ = !found[0].world_ambiguous && !found[1].world_ambiguous &&
-                            found[0].world_masked != found[1].world_masked;
-        if (frames_differ || poses_differ || world_differ ||
-            ((found[0].layer_mask ^ found[1].layer_mask) & mask_known) != 0) {
-            char text[160];
-            std::snprintf(text, sizeof text, "line %u: left frame %lld serial %d, right frame %lld serial %d", l.line,
-                          (long long)found[0].source_frame, found[0].serial, (long long)found[1].source_frame,
-                          found[1].serial);
-            checks.fail("both eyes show one pose and one source frame", text);
+        // BOTH EYES
+        // A part of the schedule that a line cannot tell is not compared.
+        std::string differ;
+        for (int layer = 0; layer < kStored; ++layer) {
+            bool frame_known = !found[0].frame_ambiguous[layer] && !found[1].frame_ambiguous[layer];
+            bool mask_known = !found[0].mask_ambiguous[layer] && !found[1].mask_ambiguous[layer];
+            bool shown0 = found[0].frames[layer].shown(), shown1 = found[1].frames[layer].shown();
+            if ((mask_known && shown0 != shown1) ||
+                (frame_known && shown0 && shown1 && found[0].frames[layer] != found[1].frames[layer]))
+                differ += format(" %s %s and %s", kLayerNames[layer], found[0].frames[layer].text().c_str(),
+                                 found[1].frames[layer].text().c_str());
         }
-        if (domain.end_ps != UINT64_MAX && l.start_ps > domain.end_ps && domain.first_picture_ps == UINT64_MAX &&
-            found[0].source_frame >= 0 && !found[0].world_masked && !found[0].black)
-            domain.first_picture_ps = l.start_ps;
+        if (!found[0].pose_ambiguous && !found[1].pose_ambiguous && found[0].serial != found[1].serial)
+            differ += format(" serials %d and %d", found[0].serial, found[1].serial);
+        if (!found[0].world_ambiguous && !found[1].world_ambiguous && found[0].world_masked != found[1].world_masked)
+            differ += " world mask";
+        if (!differ.empty())
+            checks.fail("both eyes show one pose and one frame of each source", format("line %u:", l.line) + differ);
+
+        for (auto& d : resets)
+            if (d.layer < 0 && d.end_ps != UINT64_MAX && l.start_ps > d.end_ps && d.first_picture_ps == UINT64_MAX &&
+                found[0].frames[0].shown() && !found[0].world_masked && !found[0].black)
+                d.first_picture_ps = l.start_ps;
         int pose_eye = found[0].pose_ambiguous ? 1 : 0;
-        int frame_eye = found[0].frame_ambiguous ? 1 : 0;
         const LineFinding& posed = found[pose_eye];
-        const LineFinding& framed = found[frame_eye];
         if (schedule_log)
             std::fprintf(schedule_log, "%u %d %d %u\n", l.line, posed.serial < 0 ? 0 : posed.serial,
                          found[0].world_masked, found[0].layer_mask);
 
+        // POSE AGE
         // A line is masked for pose age only when no pose younger than 2 ms at its end could have been
         // taken. It is started at most five lines before it is shown, so a pose committed before that
-        // was available to it.
+        // was available to it. While a world layer that was shown before may be masked for its input,
+        // a masked world layer and a masked input look alike.
+        bool world_input_masked = false;
+        for (int layer = 0; layer < kStored; ++layer)
+            world_input_masked |= world_layer(layer) && sources[layer].mask_allowed && sources[layer].seen_shown;
         for (int eye = 0; eye < 2; ++eye) {
-            if (!found[eye].world_masked || found[eye].world_ambiguous) continue;
+            if (!found[eye].world_masked || found[eye].world_ambiguous || world_input_masked) continue;
             const ReceivedLine& line = eye ? r : l;
-            // while the scene is lost, a masked world layer and a masked scene look alike
-            bool scene_lost = scene_stop_ps != UINT64_MAX && line.start_ps >= scene_stop_ps &&
-                              (first_unmasked_after_return == UINT64_MAX || line.start_ps < first_unmasked_after_return);
-            if (scene_lost) continue;
-            // a clk_mem reset masks the world layers until each has a new frame
-            if (domain.domain == "mem" && domain.window(line.start_ps)) continue;
             uint64_t earliest_start = line.start_ps - std::min(line.start_ps, static_cast<uint64_t>(5 * kLinePs));
             const CommittedPose* fresh = reference.newest_pose(earliest_start);
             Checks::Item& item = checks.item("world layers masked only for a pose of 2 ms or more");
             // a reset sets the age to its limit, so poses from before it do not count
-            if (fresh && fresh->commit_ps >= board_reset_until && line.end_ps - fresh->commit_ps < 2 * kMs) {
-                char text[128];
-                std::snprintf(text, sizeof text, "eye %d line %u at %.3f us masked, serial %u was %.3f ms old", eye,
-                              line.line, line.start_ps / 1e6, fresh->serial, (line.end_ps - fresh->commit_ps) / 1e9);
-                checks.fail(item.name, text);
-            }
+            if (fresh && fresh->commit_ps >= board_reset_until && line.end_ps - fresh->commit_ps < 2 * kMs)
+                checks.fail(item.name, format("eye %d line %u at %.3f us masked, serial %u was %.3f ms old", eye,
+                                              line.line, line.start_ps / 1e6, fresh->serial,
+                                              (line.end_ps - fresh->commit_ps) / 1e9));
         }
 
         // pose age at the last pixel of the later panel
@@ -512,61 +631,91 @@ int main(int argc, char** argv) {
             if (pose) {
                 double age_ms = (end - pose->commit_ps) / 1e9;
                 Checks::Item& item = checks.item("no emitted pixel uses a pose of 2 ms or more");
-                if (age_ms >= 2.0) {
-                    char text[96];
-                    std::snprintf(text, sizeof text, "line %u shows serial %d at %.3f ms", l.line, posed.serial,
-                                  age_ms);
-                    checks.fail(item.name, text);
-                }
-                static double oldest = 0;
-                if (age_ms > oldest) {
-                    oldest = age_ms;
-                    char text[64];
-                    std::snprintf(text, sizeof text, "oldest %.3f ms", age_ms);
-                    checks.pass(item.name, text);
-                    item.detail = text;
+                if (age_ms >= 2.0)
+                    checks.fail(item.name, format("line %u shows serial %d at %.3f ms", l.line, posed.serial, age_ms));
+                if (age_ms > oldest_pose_ms) {
+                    oldest_pose_ms = age_ms;
+                    checks.pass(item.name, format("oldest %.3f ms", age_ms));
+                    if (item.pass) item.detail = format("oldest %.3f ms", age_ms);
                 }
             }
         }
 
-        // source frame per output frame, from the lines whose frame can be told
-        if (framed.source_frame >= 0 && !framed.frame_ambiguous) {
-            auto& shown = frame_shown[left_frame_index];
-            if (shown.second && shown.first != framed.source_frame) {
-                char text[96];
-                std::snprintf(text, sizeof text, "output frame %lld shows source frames %lld and %lld",
-                              (long long)left_frame_index, (long long)shown.first, (long long)framed.source_frame);
-                checks.fail("one source frame per output frame", text);
+        // LAYERS
+        for (int layer = 0; layer < kStored; ++layer) {
+            if (!(shown_mask >> layer & 1)) continue;
+            Source& s = sources[layer];
+            int eye = found[0].mask_ambiguous[layer] ? 1 : 0;
+            const LineFinding& f = found[eye];
+            if (f.mask_ambiguous[layer]) continue;
+            LayerFrame shown = f.frames[layer];
+            if (!shown.shown()) {
+                ++s.masked_lines;
+                if (!s.mask_allowed)
+                    checks.fail(std::string(kLayerNames[layer]) + " masked only while its input is lost or reset",
+                                format("line %u at %.3f us masked", l.line, l.start_ps / 1e6));
+                continue;
             }
-            if (framed.source_frame < last_shown) {
-                char text[96];
-                std::snprintf(text, sizeof text, "source frame %lld after %lld", (long long)framed.source_frame,
-                              (long long)last_shown);
-                checks.fail("source frames shown in order", text);
+            ++s.shown_lines;
+            s.seen_shown = true;
+
+            // a lost layer is masked from the next line started until a frame sent after the return
+            bool old_frame = s.lost || (s.return_ps != UINT64_MAX && s.returned_ps == UINT64_MAX &&
+                                        shown.frame < s.return_frame);
+            if (old_frame && s.loss_ps != UINT64_MAX && l.start_ps > s.loss_ps + 145 * kUs)
+                checks.fail(std::string(kLayerNames[layer]) + " masked within 145 us of its loss",
+                            format("line %u at %.3f us shows frame %s, lost at %.3f us", l.line, l.start_ps / 1e6,
+                                   shown.text().c_str(), s.loss_ps / 1e6));
+            if (old_frame) continue;
+            if (f.frame_ambiguous[layer]) continue;
+
+            // back after a return: the first line on a frame sent after it
+            if (s.return_ps != UINT64_MAX && s.returned_ps == UINT64_MAX && shown.frame >= s.return_frame) {
+                s.returned_ps = l.start_ps;
+                double took = (l.start_ps - s.return_ps) / 1e9, allowed = 2 * s.frame_ps / 1e9;
+                s.worst_return_ms = std::max(s.worst_return_ms, took);
+                ++s.returns_seen;
+                std::string item = std::string(kLayerNames[layer]) + " back within two source frames of its return";
+                std::string text = format("back %.3f ms after the source, allowed %.3f ms, frame %s", took, allowed,
+                                          shown.text().c_str());
+                std::printf("%.3f us: %s layer back, %s\n", l.start_ps / 1e6, kLayerNames[layer], text.c_str());
+                if (took > allowed) checks.fail(item, text);
+                else checks.pass(item, text);
             }
-            last_shown = std::max(last_shown, framed.source_frame);
-            shown.first = framed.source_frame;
-            ++shown.second;
-            if (scene_restart_ps != UINT64_MAX && l.start_ps > scene_restart_ps &&
-                first_unmasked_after_return == UINT64_MAX &&
-                reference.frame_end(framed.source_frame) > scene_restart_ps)
-                first_unmasked_after_return = l.start_ps;
-            preferred_frame = framed.source_frame;
-        } else if (framed.source_frame < 0 && reference.base().registers().enabled(0)) {
-            ++scene_masked_lines;
+            if (s.return_ps == UINT64_MAX || s.returned_ps != UINT64_MAX) s.mask_allowed = false;
+
+            // frame order
+            int64_t effective = shown.frame + (shown.split > 0 ? 1 : 0);
+            auto& per = s.per_output_frame[left_frame_index];
+            if (per.second && per.first != shown)
+                checks.fail(std::string("one frame of each source per output frame"),
+                            format("output frame %lld shows %s frames %s and %s", (long long)left_frame_index,
+                                   kLayerNames[layer], per.first.text().c_str(), shown.text().c_str()));
+            if (s.last_shown.shown() && effective < s.last_shown.frame + (s.last_shown.split > 0 ? 1 : 0))
+                checks.fail("source frames shown in order",
+                            format("%s frame %s after %s", kLayerNames[layer], shown.text().c_str(),
+                                   s.last_shown.text().c_str()));
+            s.last_shown = shown;
+            per.first = shown;
+            ++per.second;
         }
-        if (!posed.pose_ambiguous) preferred_serial = posed.serial;
-        preferred_world_masked = found[0].world_masked;
-        preferred_scene_mask = found[0].source_frame < 0;
+
+        for (int layer = 0; layer < kStored; ++layer) {
+            int eye = found[0].frame_ambiguous[layer] && found[0].mask_ambiguous[layer] ? 1 : 0;
+            if (!found[eye].frame_ambiguous[layer] || !found[eye].mask_ambiguous[layer])
+                preferred.frames[layer] = found[eye].frames[layer];
+        }
+        if (!posed.pose_ambiguous) preferred.serial = posed.serial;
+        preferred.world_masked = found[0].world_masked;
+        preferred.missing = found[0].missing;
     };
 
     auto on_line = [&](int eye, const ReceivedLine& line) {
         if (audit && std::all_of(line.pixels.begin(), line.pixels.end(), [](uint32_t p) { return p == 0; }))
             std::printf("audit: eye %d line %u at %.3f us is black\n", eye, line.line, line.start_ps / 1e6);
-        if (pending[eye].valid) {
-            checks.fail("panels within one pixel clock", std::string(eye ? "right" : "left") +
-                                                             " panel line without a partner on the other panel");
-        }
+        if (pending[eye].valid)
+            checks.fail("panels within one pixel clock",
+                        std::string(eye ? "right" : "left") + " panel line without a partner on the other panel");
         pending[eye].valid = true;
         pending[eye].line = line;
         if (pending[0].valid && pending[1].valid) {
@@ -585,23 +734,40 @@ int main(int argc, char** argv) {
         output_frame_start[left_frame_index] = t;
         if (t < check_from_ps || final_read_queued) return;
 
-        // the finished frame: it must show the newest source frame published before its latch
-        auto it = frame_shown.find(left_frame_index - 1);
-        if (it != frame_shown.end() && it->second.second) {
-            uint64_t latch = output_frame_start[left_frame_index - 1] - static_cast<uint64_t>(2 * kLinePs);
+        // the finished frame: each layer must show the newest frame of its source published before its latch
+        uint64_t latch = output_frame_start.count(left_frame_index - 1)
+                             ? output_frame_start[left_frame_index - 1] - static_cast<uint64_t>(2 * kLinePs)
+                             : 0;
+        for (int layer = 0; layer < kStored && latch; ++layer) {
+            auto it = sources[layer].per_output_frame.find(left_frame_index - 1);
+            if (it == sources[layer].per_output_frame.end() || !it->second.second) continue;
+            const LayerFrame& shown = it->second.first;
+            int64_t effective = shown.frame + (shown.split > 0 ? 1 : 0);
             int64_t newest = -1;
-            for (int64_t f = it->second.first + 1; reference.frame_known(f); ++f)
-                if (reference.frame_end(f) + 100 * kUs < latch) newest = f;
-            if (newest > it->second.first) {
-                char text[128];
-                std::snprintf(text, sizeof text, "output frame %lld shows source frame %lld, frame %lld was complete",
-                              (long long)it->first, (long long)it->second.first, (long long)newest);
-                checks.fail("each output frame shows the newest published source frame", text);
-            }
+            for (int64_t f = effective + 1; reference.frame_known(layer, f); ++f)
+                if (reference.frame_end(layer, f) + 100 * kUs < latch) newest = f;
+            if (newest > effective)
+                checks.fail("each output frame shows the newest published frame of each source",
+                            format("output frame %lld shows %s frame %s, frame %lld was complete",
+                                   (long long)it->first, kLayerNames[layer], shown.text().c_str(), (long long)newest));
         }
-        if (domain.end_ps != UINT64_MAX && t > domain.end_ps) ++domain.frames_after;
-        bool domain_done = domain.domain.empty() || domain.frames_after > 3;
-        if (++frames_checked > frames_to_check && domain_done && !final_read_queued) {
+
+        // events placed in this frame
+        auto range = frame_events.equal_range(frames_checked);
+        for (auto it = range.first; it != range.second; ++it)
+            timers.at(t + static_cast<uint64_t>(it->second.first * output_frame_ps), it->second.second);
+
+        bool resets_done = true;
+        for (auto& d : resets) {
+            if (d.end_ps != UINT64_MAX && t > d.end_ps) ++d.frames_after;
+            resets_done &= d.frames_after > 3 || d.not_forced;
+        }
+        bool returns_done = true;
+        for (const auto& s : sources) returns_done &= s.lost == false && (s.return_ps == UINT64_MAX ||
+                                                                          s.returned_ps != UINT64_MAX ||
+                                                                          t > s.return_ps + 3 * s.frame_ps);
+        if (++frames_checked > frames_to_check && resets_done && returns_done && frame_events.upper_bound(
+                frames_checked - 1) == frame_events.end() && !final_read_queued) {
             final_read_queued = true;
             SpiTransfer counters = spi_read(0x0000, 8);
             counters.urgent = true;
@@ -614,21 +780,43 @@ int main(int argc, char** argv) {
         }
     };
 
-    // SCENARIO EVENTS
-    uint64_t scene_loss_ps = static_cast<uint64_t>(settings.number("scene_loss_ms", -1) * kMs);
-    uint64_t scene_loss_len = static_cast<uint64_t>(settings.number("scene_loss_us", 300) * kUs);
-    if (settings.number("scene_loss_ms", -1) > 0) {
-        timers.at(scene_loss_ps, [&]() {
-            scene.stop();
-            scene_stop_ps = now;
-            std::printf("%.3f us: scene source stops\n", now / 1e6);
-            timers.at(now + scene_loss_len, [&]() {
-                scene.start(now, vlines / 2 + 1, 1100, 5, scene.frame() + 1);
-                scene_restart_ps = now;
-                std::printf("%.3f us: scene source returns\n", now / 1e6);
-            });
+    // SOURCE LOSS AND RETURN
+    // stop: the clock stops. short: lines too short to carry a horizontal sync. idle: a running clock
+    // with no syncs and no data enable. Each source comes back at another raster position.
+    auto lose = [&](int layer, const Loss& loss) {
+        Source& s = sources[layer];
+        if (s.lost) return;
+        s.lost = true;
+        s.mask_allowed = true;
+        s.loss_ps = now;
+        s.return_ps = s.returned_ps = UINT64_MAX;
+        ++s.returns_due;
+        if (layer == 0) scene.stop();
+        ParallelSource& p = layer == 1 ? sensor : symbol;
+        if (layer > 0 && loss.kind == "stop") p.stop();
+        if (layer > 0 && loss.kind == "short") p.set_break(ParallelSource::Break::Short);
+        if (layer > 0 && loss.kind == "idle") p.set_break(ParallelSource::Break::Idle);
+        std::printf("%.3f us: %s source lost (%s) for %.0f us\n", now / 1e6, s.name.c_str(), loss.kind.c_str(),
+                    loss.length_us);
+        timers.at(now + static_cast<uint64_t>(loss.length_us * kUs), [&, layer, loss]() {
+            Source& s = sources[layer];
+            uint64_t frame = source_frame(layer) + 1;
+            unsigned line = (vlines / 2 + 1 + 7 * s.returns_due) % vlines;
+            if (layer == 0) scene.start(now, line, 1100, 5, frame);
+            else if (loss.kind == "stop") (layer == 1 ? sensor : symbol).start(now, line, 700, frame);
+            else (layer == 1 ? sensor : symbol).jump(line, 700, frame);
+            s.lost = false;
+            s.return_ps = now;
+            s.return_frame = static_cast<int64_t>(frame);
+            reference.source_returned(layer, frame, line, now);
+            std::printf("%.3f us: %s source returns at line %u of frame %llu\n", now / 1e6, s.name.c_str(), line,
+                        (unsigned long long)frame);
         });
-    }
+    };
+    for (int layer = 0; layer < kStored; ++layer)
+        for (const Loss& loss : sources[layer].losses)
+            frame_events.insert({loss.at.frame, {loss.at.phase, [&, layer, loss]() { lose(layer, loss); }}});
+
     if (settings.number("board_reset_ms", -1) > 0) {
         uint64_t at = static_cast<uint64_t>(settings.number("board_reset_ms", -1) * kMs);
         uint64_t length = static_cast<uint64_t>(settings.number("board_reset_us", 5) * kUs);
@@ -642,6 +830,7 @@ int main(int argc, char** argv) {
             board_reset_until = now + length;
             config_done = false;
             check_from_ps = UINT64_MAX;
+            for (auto& s : sources) s.mask_allowed = true;
             std::printf("%.3f us: board reset asserted\n", now / 1e6);
             timers.at(now + length, [&]() {
                 ports::rst_n(top.get(), true);
@@ -656,14 +845,9 @@ int main(int argc, char** argv) {
                     uint32_t word = x.read_word(0);
                     // Not taken shows as an undriven line (all ones) or as the zeros of a port that
                     // came out of reset with the chip select already low.
-                    if (word != kId && word != 0xFFFFFFFFu && word != 0) {
-                        char text[64];
-                        std::snprintf(text, sizeof text, "read 0x%08x", word);
-                        checks.fail("transfer at the board reset release is taken whole or not at all", text);
-                    } else {
-                        checks.pass("transfer at the board reset release is taken whole or not at all",
-                                    word == kId ? "taken" : word ? "ignored, spi_miso undriven" : "ignored, zeros");
-                    }
+                    std::string item = "transfer at the board reset release is taken whole or not at all";
+                    if (word != kId && word != 0xFFFFFFFFu && word != 0) checks.fail(item, format("read 0x%08x", word));
+                    else checks.pass(item, word == kId ? "taken" : word ? "ignored, spi_miso undriven" : "ignored, zeros");
                 };
                 spi.queue(std::move(first));
                 queue_config(now + 20 * kUs, false);
@@ -673,99 +857,168 @@ int main(int argc, char** argv) {
 
     // DOMAIN RESET
     // clk_mem: the SDRAM parts owe no refresh while the controller is held. clk_warp: the host port
-    // drops the transfer under way, and a read is started in the first clock after the release.
-    // clk_pix: the panels restart at the next frame.
+    // drops the transfer under way. clk_pix: the panels restart at the next frame. clk_scene,
+    // clk_sensor, clk_symbol: the layer is lost and returns as after a loss. In every domain a
+    // register read starts in the first clock after the release, with no other transfer under way.
     // Every synchronizer of the domain that the pins reach is held, including those inside the units.
-    std::string held_instance = domain.domain == "mem" ? "mem_reset" : domain.domain == "warp" ? "warp_reset"
-                                : domain.domain == "pix" ? "pix_reset" : "";
-    std::string default_scopes = domain.domain == "mem" ? "mem_reset cache_mem_reset mem_system.u_rst_buffers "
-                                                          "mem_system.u_rst_port_a mem_system.u_rst_port_b "
-                                                          "mem_system.u_scene_writer.u_rst_mem"
-                                 : domain.domain == "warp" ? "warp_reset warp_scan_reset"
-                                                           : "pix_reset pix_scan_reset";
-    std::vector<std::string> held_scopes;
-    {
-        std::string list = settings.text("domain_reset_scopes", default_scopes) + " ", word;
-        for (char c : list) {
-            if (c != ' ' && c != ',') { word += c; continue; }
-            if (!word.empty()) held_scopes.push_back(word);
-            word.clear();
-        }
+    auto default_scopes = [](const std::string& domain) -> std::string {
+        if (domain == "mem")
+            return "mem_reset cache_mem_reset mem_system.u_rst_buffers mem_system.u_rst_port_a "
+                   "mem_system.u_rst_port_b mem_system.*.u_rst_mem";
+        if (domain == "warp") return "warp_reset warp_scan_reset";
+        if (domain == "pix") return "pix_reset pix_scan_reset";
+        if (domain == "scene") return "scene_reset";
+        if (domain == "sensor") return "sensor_reset";
+        if (domain == "symbol") return "symbol_reset";
+        return "";
+    };
+    auto domain_clock_ps = [](const std::string& domain) {
+        return domain == "mem" ? 1e6 / 120.0 : domain == "warp" ? 1e6 / 90.0 : 1e6 / 65.0;
+    };
+    auto domain_layer = [](const std::string& domain) {
+        return domain == "scene" ? 0 : domain == "sensor" ? 1 : domain == "symbol" ? 2 : -1;
+    };
+    std::vector<std::pair<std::string, const VerilatedScope*>> sync_scopes;
+    for (const auto& entry : *context->scopeNameMap()) {
+        const VerilatedScope* scope = entry.second;
+        if (scope->varFind("chain_a") && std::string(entry.first).rfind("TOP.hmd_top.", 0) == 0)
+            sync_scopes.push_back({std::string(entry.first).substr(12), scope});
     }
-    if (!domain.domain.empty() && held_instance.empty()) {
-        std::printf("FAIL domain_reset %s is not mem, warp or pix\n0 passed, 1 failed\n", domain.domain.c_str());
-        return 1;
-    }
-    auto domain_reset_end = [&]() {
-        domain.end_ps = now;
-        std::printf("%.3f us: %s reset ends\n", now / 1e6, held_instance.c_str());
-        if (domain.domain == "mem") {
+    auto domain_reset_end = [&](DomainReset& d) {
+        d.end_ps = now;
+        std::printf("%.3f us: %s reset ends\n", now / 1e6, d.domain.c_str());
+        if (d.domain == "mem") {
             sdram_a.controller_reset(now, false);
             sdram_b.controller_reset(now, false);
         }
-        if (domain.domain == "warp") board_reset_until = now;
-        SpiTransfer first = spi_read(0x0000, 1);
+        if (d.domain == "warp") board_reset_until = now;
+        if (d.layer >= 0) {
+            Source& s = sources[d.layer];
+            s.lost = false;
+            s.return_ps = now;
+            s.returned_ps = UINT64_MAX;
+            s.return_frame = static_cast<int64_t>(source_frame(d.layer));
+            reference.source_returned(d.layer, source_frame(d.layer), source_line(d.layer) + 1, now);
+        }
+        spi.paused = false;
+        SpiTransfer first = spi_read(0x0000, 3);
         first.urgent = true;
         first.not_before_ps = now;
-        first.label = "ID after the domain reset";
-        std::string item = "host port reads ID after the " + domain.domain + " reset";
-        first.done = [&, item](const SpiTransfer& x) {
-            char text[96];
-            std::snprintf(text, sizeof text, "read 0x%08x, chip select fell %.1f ns after the reset ended",
-                          x.read_word(0), (x.start_ps - domain.end_ps) / 1e3);
+        first.label = "ID and STATUS after the domain reset";
+        std::string item = "register read in the first clock after each domain reset";
+        DomainReset* reset = &d;
+        first.done = [&, item, reset](const SpiTransfer& x) {
+            double delay_ns = (x.start_ps - reset->end_ps) / 1e3;
+            std::string text = format("%s: read 0x%08x, STATUS 0x%x, chip select fell %.1f ns after the release",
+                                      reset->domain.c_str(), x.read_word(0), x.read_word(2), delay_ns);
             if (x.read_word(0) != kId) checks.fail(item, text);
+            else if (delay_ns * 1e3 > reset->clock_ps)
+                checks.fail(item, text + format(", one clock is %.1f ns", reset->clock_ps / 1e3));
             else checks.pass(item, text);
-            // the clk_warp read must start in the first clock after the release (11.1 ns at 90 MHz)
-            if (domain.domain == "warp" && x.start_ps - domain.end_ps > 11111)
-                checks.fail("read starts in the first clk_warp clock after the reset", text);
-            else if (domain.domain == "warp")
-                checks.pass("read starts in the first clk_warp clock after the reset");
         };
         spi.queue_front(std::move(first));
+        // the host commits a pose at once, so the first frame after a clk_warp reset shows the world layers
+        if (d.domain == "warp") queue_pose(now);
     };
-    if (!domain.domain.empty()) {
-        uint64_t at = static_cast<uint64_t>(settings.number("domain_reset_ms", 9.0) * kMs);
-        domain.hold_clocks = static_cast<unsigned>(settings.number("domain_reset_clocks", 64));
-        domain.allowed_ms = settings.number("domain_return_ms", 2 * (vlines + 38) * kLinePs / 1e9 + 1.0);
-        timers.at(at, [&]() {
-            const char* names[3] = {"chain_a", "chain_b", "chain_c"};
-            for (size_t n = 0; n < held_scopes.size(); ++n) {
-                std::string scope_name = "TOP.hmd_top." + held_scopes[n];
-                const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
-                uint8_t* found[3] = {nullptr, nullptr, nullptr};
-                for (int i = 0; scope && i < 3; ++i) {
-                    const VerilatedVar* var = scope->varFind(names[i]);
-                    found[i] = var ? static_cast<uint8_t*>(var->datap()) : nullptr;
+    std::function<void(DomainReset&)> domain_reset_begin = [&](DomainReset& d) {
+        // a transfer under way finishes first, so that the read after the release finds the port free
+        if (spi.active()) {
+            timers.at(now + 2 * kUs, [&]() { domain_reset_begin(d); });
+            return;
+        }
+        const char* names[3] = {"chain_a", "chain_b", "chain_c"};
+        for (size_t n = 0; n < d.patterns.size(); ++n) {
+            unsigned matched = 0;
+            for (const auto& s : sync_scopes) {
+                if (fnmatch(d.patterns[n].c_str(), s.first.c_str(), 0) != 0) continue;
+                uint8_t* found[3];
+                for (int i = 0; i < 3; ++i) found[i] = static_cast<uint8_t*>(s.second->varFind(names[i])->datap());
+                const VerilatedVar* clock = s.second->varFind("clk");
+                if (!clock) continue;
+                if (!d.clock) {
+                    for (int i = 0; i < 3; ++i) d.chains[i] = found[i];
+                    d.clock = static_cast<const uint8_t*>(clock->datap());
                 }
-                const VerilatedVar* clock = scope ? scope->varFind("clk") : nullptr;
-                if (!found[0] || !found[1] || !found[2] || !clock) {
-                    checks.fail("domain reset forced", scope_name + " has no public chain_a, chain_b, chain_c and clk");
-                    return;
-                }
-                if (n == 0) {
-                    for (int i = 0; i < 3; ++i) domain.chains[i] = found[i];
-                    domain.clock = static_cast<const uint8_t*>(clock->datap());
-                }
-                domain.held.insert(domain.held.end(), found, found + 3);
+                d.held.insert(d.held.end(), found, found + 3);
+                std::printf("%.3f us: %s reset holds %s\n", now / 1e6, d.domain.c_str(), s.first.c_str());
+                ++matched;
             }
-            domain.holding = true;
-            domain.assert_ps = now;
-            domain.clock_level = *domain.clock & 1;
-            if (domain.domain == "mem") {
-                sdram_a.controller_reset(now, true);
-                sdram_b.controller_reset(now, true);
+            if (!matched) {
+                checks.fail("domain reset forced", format("%s: no synchronizer (hmd_reset_sync with public chain_a, "
+                                                          "chain_b, chain_c and clk) matches %s",
+                                                          d.domain.c_str(), d.patterns[n].c_str()));
+                d.not_forced = true;
+                d.held.clear();
+                d.clock = nullptr;
+                return;
             }
-            if (domain.domain == "warp") {
-                spi.abort(now);
-                board_reset_until = UINT64_MAX;
+        }
+        // synchronizers that are not held, to tell which of them run on the domain's clock
+        for (const auto& s : sync_scopes) {
+            uint8_t* chain = static_cast<uint8_t*>(s.second->varFind("chain_a")->datap());
+            const VerilatedVar* clock = s.second->varFind("clk");
+            if (clock && std::find(d.held.begin(), d.held.end(), chain) == d.held.end())
+                d.others.push_back({s.first, static_cast<const uint8_t*>(clock->datap())});
+        }
+        d.others_same.assign(d.others.size(), true);
+        d.holding = true;
+        d.assert_ps = now;
+        d.clock_level = *d.clock & 1;
+        if (d.domain == "mem") {
+            sdram_a.controller_reset(now, true);
+            sdram_b.controller_reset(now, true);
+            for (auto& s : sources) s.mask_allowed = true;
+        }
+        if (d.domain == "warp") {
+            spi.abort(now);
+            board_reset_until = UINT64_MAX;
+        } else {
+            spi.paused = true;
+        }
+        if (d.domain == "pix") {
+            left.resync();
+            right.resync();
+        }
+        if (d.layer >= 0) {
+            Source& s = sources[d.layer];
+            s.lost = true;
+            s.mask_allowed = true;
+            s.loss_ps = now;
+            s.return_ps = s.returned_ps = UINT64_MAX;
+            ++s.returns_due;
+        }
+        std::printf("%.3f us: %s domain held for %u clocks (%zu synchronizers)\n", now / 1e6, d.domain.c_str(),
+                    d.hold_clocks, d.held.size() / 3);
+    };
+    {
+        std::vector<std::string> domains = split(settings.text("domain_reset", ""), ",");
+        std::vector<std::string> points = split(settings.text("domain_reset_at", ""), ",");
+        for (size_t n = 0; n < domains.size(); ++n) {
+            DomainReset d;
+            d.domain = domains[n];
+            d.layer = domain_layer(d.domain);
+            d.clock_ps = domain_clock_ps(d.domain);
+            std::string scopes = default_scopes(d.domain);
+            if (scopes.empty()) {
+                std::printf("FAIL domain_reset %s is not scene, sensor, symbol, mem, warp or pix\n0 passed, 1 "
+                            "failed\n", d.domain.c_str());
+                return 1;
             }
-            if (domain.domain == "pix") {
-                left.resync();
-                right.resync();
+            d.patterns = split(settings.text("domain_reset_scopes_" + d.domain,
+                                             settings.text("domain_reset_scopes", scopes)), " ,");
+            d.hold_clocks = static_cast<unsigned>(settings.number("domain_reset_clocks", 64));
+            d.allowed_ms = settings.number("domain_return_ms", 2 * (vlines + 38) * kLinePs / 1e9 + 1.0);
+            resets.push_back(d);
+            DomainReset* reset = &resets.back();
+            if (n < points.size()) {
+                std::vector<std::string> f = split(points[n], ":");
+                FramePoint at{static_cast<unsigned>(std::stoul(f.at(0))), f.size() > 1 ? std::stod(f[1]) : 0.0};
+                frame_events.insert({at.frame, {at.phase, [&, reset]() { domain_reset_begin(*reset); }}});
+            } else {
+                uint64_t at = static_cast<uint64_t>(settings.number("domain_reset_ms", 9.0) * kMs);
+                timers.at(at, [&, reset]() { domain_reset_begin(*reset); });
             }
-            std::printf("%.3f us: %s held for %u clocks (%zu synchronizers)\n", now / 1e6, held_instance.c_str(),
-                        domain.hold_clocks, held_scopes.size());
-        });
+        }
     }
 
     // START
@@ -773,7 +1026,8 @@ int main(int argc, char** argv) {
     // edge and the simulator would not apply it before the first clock.
     ports::rst_n(top.get(), true);
     timers.at(1 * kNs, [&]() { ports::rst_n(top.get(), false); });
-    ports::parallel_idle(top.get());
+    ports::sensor(top.get(), sensor.pins());
+    ports::symbol(top.get(), symbol.pins());
     ports::scene(top.get(), 0);
     ports::spi(top.get(), true, false, false);
     ports::osc(top.get(), false);
@@ -797,6 +1051,8 @@ int main(int argc, char** argv) {
     while (!finished && now < max_ps && !context->gotFinish()) {
         uint64_t t = static_cast<uint64_t>(osc_next);
         t = std::min(t, scene.next_time());
+        t = std::min(t, sensor.next_time());
+        t = std::min(t, symbol.next_time());
         t = std::min(t, spi.next_time());
         t = std::min(t, timers.next());
         t = std::min(t, dq_wake);
@@ -814,6 +1070,10 @@ int main(int argc, char** argv) {
         }
         while (scene.next_time() == t) scene.step();
         ports::scene(top.get(), scene.pins());
+        if (sensor.next_time() == t) sensor.step();
+        ports::sensor(top.get(), sensor.pins());
+        if (symbol.next_time() == t) symbol.step();
+        ports::symbol(top.get(), symbol.pins());
         if (spi.next_time() <= t) spi.step(t, ports::spi_miso(top.get()));
         ports::spi(top.get(), spi.cs_n, spi.sck, spi.mosi);
         while (timers.next() <= t) {
@@ -821,6 +1081,9 @@ int main(int argc, char** argv) {
             timers.events.erase(timers.events.begin());
             f();
         }
+        ports::sensor(top.get(), sensor.pins());
+        ports::symbol(top.get(), symbol.pins());
+        ports::spi(top.get(), spi.cs_n, spi.sck, spi.mosi);
 
         // SDRAM edges reach the parts one round trip late, with the pins as they stood before the edge
         while (!deliveries.empty() && deliveries.front().first == t) {
@@ -837,27 +1100,36 @@ int main(int argc, char** argv) {
         ports::Sdram<0>::dq_in(top.get(), drive_a.oe ? drive_a.value : 0);
         ports::Sdram<1>::dq_in(top.get(), drive_b.oe ? drive_b.value : 0);
 
-        if (domain.holding)
-            for (uint8_t* chain : domain.held) *chain = 0x7;
+        for (auto& d : resets)
+            if (d.holding)
+                for (uint8_t* chain : d.held) *chain = 0x7;
         top->eval();
         ++evaluations;
 
-        if (domain.holding) {
-            bool level = *domain.clock & 1;
-            if (level && !domain.clock_level && ++domain.clocks >= domain.hold_clocks) {
-                domain.holding = false;
-                domain.release_ps = t;
-                std::printf("%.3f us: %s released\n", t / 1e6, held_instance.c_str());
+        for (auto& d : resets) {
+            if (d.holding) {
+                bool level = *d.clock & 1;
+                for (size_t i = 0; i < d.others.size(); ++i)
+                    if ((*d.others[i].second & 1) != level) d.others_same[i] = false;
+                if (level && !d.clock_level && ++d.clocks >= d.hold_clocks) {
+                    d.holding = false;
+                    d.release_ps = t;
+                    std::printf("%.3f us: %s domain released\n", t / 1e6, d.domain.c_str());
+                    for (size_t i = 0; i < d.others.size(); ++i)
+                        if (d.others_same[i])
+                            std::printf("%.3f us: %s runs on the clock of the %s domain and was not held\n", t / 1e6,
+                                        d.others[i].first.c_str(), d.domain.c_str());
+                }
+                d.clock_level = level;
+                d.in_reset = true;
+            } else if (d.in_reset && !d.voted()) {
+                d.in_reset = false;
+                if (d.domain == "pix") {
+                    left.resync();
+                    right.resync();
+                }
+                domain_reset_end(d);
             }
-            domain.clock_level = level;
-            domain.in_reset = true;
-        } else if (domain.in_reset && !domain.voted()) {
-            domain.in_reset = false;
-            if (domain.domain == "pix") {
-                left.resync();
-                right.resync();
-            }
-            domain_reset_end();
         }
 
         // OBSERVE
@@ -886,20 +1158,40 @@ int main(int argc, char** argv) {
 
     // RESULTS
     double wall_s = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
-    if (!finished) {
-        char text[96];
-        std::snprintf(text, sizeof text, "stopped at %.3f ms with %u of %u frames checked", now / 1e9, frames_checked,
-                      frames_to_check);
-        checks.fail("run completes", text);
-    } else {
+    if (!finished)
+        checks.fail("run completes", format("stopped at %.3f ms with %u of %u frames checked", now / 1e9,
+                                            frames_checked, frames_to_check));
+    else
         checks.pass("run completes");
-    }
     if (!config_done) checks.fail("configuration written", "the host configuration did not finish");
     if (lines_checked == lines_black) checks.fail("pixels bit-exact against the model", "no line was checked");
     else checks.pass("pixels bit-exact against the model");
     checks.item("no line shown black where the model has a picture");
     checks.item("panels within one pixel clock");
-    checks.item("both eyes show one pose and one source frame");
+    checks.item("both eyes show one pose and one frame of each source");
+
+    // LAYERS SHOWN
+    // A stored layer that is enabled with its source running must be seen, and the alert layer must
+    // be in every line that the model draws it in.
+    for (int layer = 0; layer < kStored; ++layer) {
+        if (!(shown_mask >> layer & 1)) continue;
+        const Source& s = sources[layer];
+        std::string item = std::string(kLayerNames[layer]) + " layer shown";
+        std::string text = format("shown on %llu lines, masked on %llu", (unsigned long long)s.shown_lines,
+                                  (unsigned long long)s.masked_lines);
+        if (!s.seen_shown) checks.fail(item, "never shown on a checked line, " + text);
+        else checks.pass(item, text);
+        if (s.returns_due && s.returns_seen < s.returns_due)
+            checks.fail(std::string(kLayerNames[layer]) + " back within two source frames of its return",
+                        format("%u of %u returns seen", s.returns_seen, s.returns_due));
+    }
+    if (model_regs.enabled(picture::kAlerts) && !alert_words.empty()) {
+        std::string item = "alerts layer shown";
+        if (missing_layers >> picture::kAlerts & 1)
+            checks.fail(item, format("%u lines match the model only with the alert layer left out", lines_missing));
+        else
+            checks.pass(item);
+    }
 
     for (auto* model : {&sdram_a, &sdram_b}) {
         std::string item = "SDRAM command timing";
@@ -912,11 +1204,10 @@ int main(int argc, char** argv) {
         else checks.pass("panel timing and serial format");
     }
     if (finished && final_registers.size() == 8) {
-        char text[160];
-        std::snprintf(text, sizeof text, "UNDERRUN_LEFT %u, UNDERRUN_RIGHT %u, SPLIT_COUNT %u, STATUS 0x%x, FAULT_COUNT 0x%x",
-                      final_registers[3], final_registers[4], final_registers[5], final_registers[2],
-                      final_registers[6]);
-        std::printf("counters: %s\n", text);
+        std::string text = format("UNDERRUN_LEFT %u, UNDERRUN_RIGHT %u, SPLIT_COUNT %u, STATUS 0x%x, FAULT_COUNT 0x%x",
+                                  final_registers[3], final_registers[4], final_registers[5], final_registers[2],
+                                  final_registers[6]);
+        std::printf("counters: %s\n", text.c_str());
         if (final_registers[3] || final_registers[4]) checks.fail("underrun counters zero", text);
         else checks.pass("underrun counters zero", text);
         if ((final_registers[6] >> 16) != 0) checks.fail("no uncorrectable fault", text);
@@ -924,49 +1215,41 @@ int main(int argc, char** argv) {
     } else {
         checks.fail("underrun counters zero", "counters not read");
     }
-    if (scene_restart_ps != UINT64_MAX) {
-        double allowed_ms = settings.number("return_allowed_ms", 2 * (vlines + 38) * kLinePs / 1e9 + 1.0);
-        if (first_unmasked_after_return == UINT64_MAX) {
-            checks.fail("scene returns within its allowance", "never returned");
-        } else {
-            double took = (first_unmasked_after_return - scene_restart_ps) / 1e9;
-            char text[96];
-            std::snprintf(text, sizeof text, "returned %.3f ms after the source, allowed %.3f ms", took, allowed_ms);
-            if (took > allowed_ms) checks.fail("scene returns within its allowance", text);
-            else checks.pass("scene returns within its allowance", text);
-        }
-    }
 
-    if (!domain.domain.empty()) {
-        std::string item = "picture returns within its allowance after the " + domain.domain + " reset";
-        char text[160];
-        if (domain.end_ps == UINT64_MAX) {
+    for (const auto& d : resets) {
+        if (d.layer >= 0 || d.not_forced) continue;
+        std::string item = "picture returns within its allowance after the " + d.domain + " reset";
+        if (d.end_ps == UINT64_MAX) {
             checks.fail(item, "the reset did not end");
-        } else if (domain.first_picture_ps == UINT64_MAX) {
+        } else if (d.first_picture_ps == UINT64_MAX) {
             checks.fail(item, "never returned");
         } else {
-            double took = (domain.first_picture_ps - domain.end_ps) / 1e9;
-            std::snprintf(text, sizeof text, "held %.3f us, returned %.3f ms after the reset ended, allowed %.3f ms, "
-                          "%u lines black meanwhile", (domain.release_ps - domain.assert_ps) / 1e6, took,
-                          domain.allowed_ms, domain.black_lines);
-            if (took > domain.allowed_ms) checks.fail(item, text);
+            double took = (d.first_picture_ps - d.end_ps) / 1e9;
+            std::string text = format("held %.3f us, returned %.3f ms after the reset ended, allowed %.3f ms, "
+                                      "%u lines black meanwhile", (d.release_ps - d.assert_ps) / 1e6, took,
+                                      d.allowed_ms, d.black_lines);
+            if (took > d.allowed_ms) checks.fail(item, text);
             else checks.pass(item, text);
         }
     }
+    for (const auto& d : resets)
+        if (d.end_ps == UINT64_MAX && !d.not_forced) checks.fail("register read in the first clock after each domain reset",
+                                                d.domain + ": the reset did not end");
 
     std::printf("%llu evaluations, %.3f ms simulated in %.1f s (%.1f s per simulated ms), %u lines checked, "
-                "%u matched, %u black, %llu model renders\n",
+                "%u matched, %u matched with a layer left out, %u black, %llu model renders\n",
                 (unsigned long long)evaluations, now / 1e9, wall_s, wall_s / (now / 1e9), lines_checked,
-                lines_matched, lines_black, (unsigned long long)reference.renders);
-    std::printf("SDRAM A: %llu activates, %llu reads, %llu writes, %llu refreshes, %llu reads of unwritten words\n",
-                (unsigned long long)sdram_a.count_activate, (unsigned long long)sdram_a.count_read,
-                (unsigned long long)sdram_a.count_write, (unsigned long long)sdram_a.count_refresh,
-                (unsigned long long)sdram_a.count_unwritten_reads);
-    std::printf("SDRAM B: %llu activates, %llu reads, %llu writes, %llu refreshes, %llu reads of unwritten words\n",
-                (unsigned long long)sdram_b.count_activate, (unsigned long long)sdram_b.count_read,
-                (unsigned long long)sdram_b.count_write, (unsigned long long)sdram_b.count_refresh,
-                (unsigned long long)sdram_b.count_unwritten_reads);
-    std::printf("scene masked on %llu checked lines\n", (unsigned long long)scene_masked_lines);
+                lines_matched, lines_missing, lines_black, (unsigned long long)reference.renders);
+    for (auto* part : {&sdram_a, &sdram_b})
+        std::printf("%s: %llu activates, %llu reads, %llu writes, %llu refreshes, %llu reads of unwritten words\n",
+                    part == &sdram_a ? "SDRAM A" : "SDRAM B", (unsigned long long)part->count_activate,
+                    (unsigned long long)part->count_read, (unsigned long long)part->count_write,
+                    (unsigned long long)part->count_refresh, (unsigned long long)part->count_unwritten_reads);
+    for (const auto& s : sources)
+        std::printf("%s: shown on %llu lines, masked on %llu, %u of %u returns seen, slowest %.3f ms\n",
+                    kLayerNames[s.layer], (unsigned long long)s.shown_lines, (unsigned long long)s.masked_lines,
+                    s.returns_seen, s.returns_due, s.worst_return_ms);
+    std::printf("oldest pose age %.3f ms\n", oldest_pose_ms);
 
     unsigned passed = 0, failed = 0;
     for (const auto& item : checks.items) {
@@ -975,8 +1258,5 @@ int main(int argc, char** argv) {
         (item.pass ? passed : failed)++;
     }
     std::printf("%u passed, %u failed\n", passed, failed);
-    (void)signed18;
-    (void)scene_stop_ps;
-    (void)config_done_ps;
     return failed ? 1 : 0;
 }

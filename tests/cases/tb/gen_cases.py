@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the top-level testbench cases (case.txt, regs.txt, meshes.txt) from the optics model."""
+"""Writes the top-level testbench cases (case.txt, regs.txt, meshes.txt, alerts.pgm) from the optics model."""
 import dataclasses
 import math
 import os
@@ -11,7 +11,62 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "optics"))
 import optics  # noqa: E402
 
-ALERT_TINT = (256 << 9) | (64 << 18)  # green with a little blue
+SCENE, SENSOR, SYMBOLOGY, ALERTS = range(4)
+ENABLE, WORLD, ADD = 1, 2, 4
+
+
+def tint(red, green, blue):
+    return red | green << 9 | blue << 18
+
+
+# Every layer on with its own alpha and tint. Over and add both appear, and each mode is used by an
+# image layer and an overlay layer. The symbology uses the fixed pair.
+ALL_LAYERS = {
+    SCENE: (ENABLE | WORLD, 256, tint(256, 240, 224)),
+    SENSOR: (ENABLE | WORLD | ADD, 160, tint(64, 256, 96)),
+    SYMBOLOGY: (ENABLE, 200, tint(256, 200, 0)),
+    ALERTS: (ENABLE | ADD, 256, tint(0, 256, 64)),
+}
+# The other mode on every layer, the symbology on the rotated pair and the sensor on the fixed one,
+# with a tint of 0 and a saturating add.
+BLEND_LAYERS = {
+    SCENE: (ENABLE | WORLD | ADD, 192, tint(256, 256, 256)),
+    SENSOR: (ENABLE, 96, tint(0, 256, 128)),
+    SYMBOLOGY: (ENABLE | WORLD | ADD, 256, tint(256, 256, 0)),
+    ALERTS: (ENABLE, 144, tint(256, 0, 256)),
+}
+SCENE_ONLY = {SCENE: (ENABLE | WORLD, 256, tint(256, 256, 256))}
+
+
+def layer_writes(layers):
+    writes = []
+    for base, field in ((0x0100, 0), (0x0104, 1), (0x0108, 2)):
+        for layer in range(4):
+            default = (0, 256, tint(256, 256, 256))
+            if layer == SCENE:
+                default = (ENABLE | WORLD, 256, tint(256, 256, 256))
+            writes.append((base + layer, layers.get(layer, default)[field]))
+    return writes
+
+
+def alert_picture(rows):
+    """Alert texels of the first `rows` rows (the rest 0): stripes, dots and a sparse grid."""
+    picture = np.zeros((192, 256), dtype=np.uint8)
+    for row in range(rows):
+        for x in range(256):
+            if (x // 4 + row) % 9 == 0:
+                picture[row, x] = 3
+            elif (x + 3 * row) % 13 == 0:
+                picture[row, x] = 2
+            elif (x ^ row) % 17 == 0:
+                picture[row, x] = 1
+    return picture
+
+
+def write_pgm(path, picture, maxval):
+    with open(path, "wb") as out:
+        out.write(f"P5\n{picture.shape[1]} {picture.shape[0]}\n{maxval}\n".encode())
+        out.write(picture.astype(np.uint8).tobytes())
 
 
 def footprint_rows(model, lines, focal, amplitude, tilt):
@@ -30,7 +85,7 @@ def footprint_rows(model, lines, focal, amplitude, tilt):
     return float(v.min()), float(v.max())
 
 
-def write_case(name, model, settings, focal=optics.PROJ_F, layers=None, short=True):
+def write_case(name, model, settings, focal=optics.PROJ_F, layers=ALL_LAYERS, alert_rows=12, short=True):
     folder = os.path.join(HERE, name)
     os.makedirs(folder, exist_ok=True)
     lines = settings["vlines"]
@@ -50,47 +105,59 @@ def write_case(name, model, settings, focal=optics.PROJ_F, layers=None, short=Tr
         for key, value in settings.items():
             out.write(f"{key} {value}\n")
     writes = [(0x0110, focal), (0x0111, optics.PROJ_CX), (0x0112, center_y & 0x3FFFF)]
-    writes += layers or [(0x0100, 0x3)]
+    writes += layer_writes(layers)
     with open(os.path.join(folder, "regs.txt"), "w") as out:
         out.write("".join(f"{address:04x} {value:x}\n" for address, value in writes))
     with open(os.path.join(folder, "meshes.txt"), "w") as out:
         out.write(optics.mesh_text(model))
+    write_pgm(os.path.join(folder, "alerts.pgm"), alert_picture(alert_rows if ALERTS in layers else 0), 3)
 
 
 def main():
     steepest = optics.STEEPEST
-    alerts = [(0x0100, 0x3), (0x0103, 0x1), (0x0107, 256), (0x010B, ALERT_TINT)]
     base = {"vlines": 32, "frames": 3, "pose_rate_dps": 300, "pose_tilt_deg": 30,
-            "pose_amplitude_deg": 1.0, "scene_pattern": "noise", "alert_rows": 12, "max_ms": 30}
-    write_case("base", steepest, base, layers=alerts)
+            "pose_amplitude_deg": 1.0, "scene_pattern": "noise", "sensor_pattern": "noise",
+            "symbol_pattern": "noise", "max_ms": 30}
+    write_case("base", steepest, base)
+    write_case("blend", steepest, base, layers=BLEND_LAYERS)
 
-    write_case("loss", steepest, dict(base, frames=6, scene_loss_ms=9.0, scene_loss_us=200, max_ms=40),
-               layers=alerts)
+    # Each source lost and returned twice, at phases spread over the output frame, the sensor and
+    # symbology ports by a stopped clock and by a broken format.
+    write_case("loss", steepest,
+               dict(base, frames=9, max_ms=40,
+                    loss_scene="1:0.15:200:stop,5:0.70:150:stop",
+                    loss_sensor="2:0.45:200:short,6:0.90:120:stop",
+                    loss_symbol="3:0.05:250:idle,7:0.55:200:stop"))
 
-    write_case("reset", steepest, dict(base, frames=3, board_reset_ms=9.0, board_reset_us=5, max_ms=40),
-               layers=alerts)
+    write_case("reset", steepest, dict(base, frames=3, board_reset_ms=9.0, board_reset_us=5, max_ms=40))
 
-    # One domain reset alone in mid-line, forced on its synchronizer, without alerts so that the
-    # whole picture is checked.
-    for domain in ("mem", "warp", "pix"):
+    # One domain reset alone in mid-line, forced on its synchronizers, each followed by a register
+    # read in the first clock after the release.
+    for domain, phase in (("mem", 0.47), ("warp", 0.21), ("pix", 0.68)):
         write_case(f"reset_{domain}", steepest,
-                   dict(base, frames=3, alert_rows=0, max_ms=40, domain_reset=domain, domain_reset_ms=9.0123,
-                        domain_reset_clocks=64),
-                   layers=[(0x0100, 0x3)])
+                   dict(base, frames=3, max_ms=40, domain_reset=domain, domain_reset_at=f"1:{phase}",
+                        domain_reset_clocks=64))
+    write_case("reset_streams", steepest,
+               dict(base, frames=6, max_ms=40, domain_reset="scene,sensor,symbol",
+                    domain_reset_at="1:0.33,2:0.62,3:0.91", domain_reset_clocks=64))
 
     # Held pose and a footprint of a few tiles: every frame reuses the tiles of the one before, and
     # buffer 0 comes back three frames later with different content.
     write_case("stale_tiles", steepest,
-               dict(base, frames=6, pose_held=1, scene_pattern="smooth", alert_rows=0, max_ms=40),
+               dict(base, frames=6, pose_held=1, scene_pattern="smooth", sensor_pattern="smooth",
+                    symbol_pattern="smooth", max_ms=40),
                focal=24 * 64)
 
     # Lateral color four times that of the optics.
     wide = dataclasses.replace(steepest, lateral=(4 * 0.00305, 0.0, -4 * 0.00305))
-    write_case("separation", wide, dict(base, alert_rows=0), layers=[(0x0100, 0x3)])
+    write_case("separation", wide, base)
 
-    full = {"vlines": 768, "frames": 1, "mesh_rows": 25, "pose_rate_dps": 300, "pose_tilt_deg": 30,
-            "pose_amplitude_deg": 1.0, "scene_pattern": "noise", "alert_rows": 192, "max_ms": 200}
-    write_case("full", steepest, full, layers=alerts, short=False)
+    # Two whole 1024 x 768 frames during the turn, all meshes and the whole alert layer. The pose
+    # passes through zero in the checked frames.
+    full = {"vlines": 768, "frames": 2, "mesh_rows": 25, "pose_rate_dps": 300, "pose_tilt_deg": 30,
+            "pose_amplitude_deg": 0, "pose_center_ms": 110, "scene_pattern": "noise",
+            "sensor_pattern": "noise", "symbol_pattern": "noise", "max_ms": 260}
+    write_case("full", steepest, full, alert_rows=192, short=False)
 
 
 if __name__ == "__main__":
