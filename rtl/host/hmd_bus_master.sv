@@ -29,14 +29,13 @@ module hmd_bus_master (
   // FRAME STATE
   frame_t frame, frame_next;
 
+  logic frame_mismatch;
+
   hmd_tmr_reg #(.W($bits(frame_t))) frame_reg (
-    .clk, .rst, .en(1'b1), .d(frame_next), .q(frame), .mismatch(tmr_mismatch)
+    .clk, .rst, .en(1'b1), .d(frame_next), .q(frame), .mismatch(frame_mismatch)
   );
 
-  logic [23:0] write_shift;
-  logic [31:0] read_next, read_word;
-  logic [3:0]  read_pending;
-  logic        issue_read, issue_write;
+  logic issue_read, issue_write;
 
   always_comb begin
     frame_next  = frame;
@@ -76,41 +75,57 @@ module hmd_bus_master (
   end
 
   // BUS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bus_wr       <= 1'b0;
-      bus_rd       <= 1'b0;
-      bus_addr     <= '0;
-      bus_wdata    <= '0;
-      write_shift  <= '0;
-      read_pending <= '0;
-      read_next    <= '0;
-      read_word    <= '0;
-    end else begin
-      bus_wr       <= issue_write;
-      bus_rd       <= issue_read;
-      read_pending <= {read_pending[2:0], bus_rd};
-      if (byte_valid) write_shift <= {write_shift[15:0], byte_data};
-      if (issue_write) begin
-        bus_addr  <= frame.addr;
-        bus_wdata <= {write_shift, byte_data};
-      end else if (issue_read) begin
-        bus_addr <= frame.index == 3'd2 ? {frame.addr[15:8], byte_data} : frame.addr;
-      end
-      if (read_pending[3]) read_next <= bus_rdata;
-      if (issue_read && frame.index != 3'd2) read_word <= read_next;
+  // The bus registers are triplicated as well, because a false write strobe would repeat the
+  // last write, and a repeated POSE_COMMIT would restart the pose age.
+  typedef struct packed {
+    logic        wr;
+    logic        rd;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [23:0] write_shift;
+    logic [3:0]  read_pending;
+    logic [31:0] read_next;
+    logic [31:0] read_word;
+  } bus_t;
+
+  bus_t bus, bus_next;
+  logic bus_mismatch;
+
+  always_comb begin
+    bus_next              = bus;
+    bus_next.wr           = issue_write;
+    bus_next.rd           = issue_read;
+    bus_next.read_pending = {bus.read_pending[2:0], bus.rd};
+    if (byte_valid) bus_next.write_shift = {bus.write_shift[15:0], byte_data};
+    if (issue_write) begin
+      bus_next.addr  = frame.addr;
+      bus_next.wdata = {bus.write_shift, byte_data};
+    end else if (issue_read) begin
+      bus_next.addr = frame.index == 3'd2 ? {frame.addr[15:8], byte_data} : frame.addr;
     end
+    if (bus.read_pending[3]) bus_next.read_next = bus_rdata;
+    if (issue_read && frame.index != 3'd2) bus_next.read_word = bus.read_next;
   end
+
+  hmd_tmr_reg #(.W($bits(bus_t))) bus_reg (
+    .clk, .rst, .en(1'b1), .d(bus_next), .q(bus), .mismatch(bus_mismatch)
+  );
+
+  assign bus_wr    = bus.wr;
+  assign bus_rd    = bus.rd;
+  assign bus_addr  = bus.addr;
+  assign bus_wdata = bus.wdata;
+  assign tmr_mismatch = frame_mismatch || bus_mismatch;
 
   // The byte that leaves next is chosen from the state after this byte.
   always_comb begin
     tx_byte = '0;
     if (frame.command == CMD_RD && frame.index == 3'd4)
       unique case (frame.phase)
-        2'd0: tx_byte = read_word[31:24];
-        2'd1: tx_byte = read_word[23:16];
-        2'd2: tx_byte = read_word[15:8];
-        2'd3: tx_byte = read_word[7:0];
+        2'd0: tx_byte = bus.read_word[31:24];
+        2'd1: tx_byte = bus.read_word[23:16];
+        2'd2: tx_byte = bus.read_word[15:8];
+        2'd3: tx_byte = bus.read_word[7:0];
       endcase
   end
 

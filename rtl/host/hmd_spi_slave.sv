@@ -15,70 +15,76 @@ module hmd_spi_slave (
 );
 
   // SAMPLING
-  logic sck, cs_n, mosi, sck_last;
+  logic sck, cs_n, mosi;
 
-  hmd_sync2 #(.W(3)) pin_sync (
+  hmd_sync2_tmr #(.W(3)) pin_sync (
     .clk, .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi})
   );
 
-  always_ff @(posedge clk) sck_last <= sck;
+  // PORT STATE
+  // Every register of the port is triplicated, because a flipped bit in a shift register
+  // would write a wrong value into a setting that lives until the host rewrites it.
+  typedef struct packed {
+    logic       armed;          // spi_cs_n seen high since the reset
+    logic       sck_last;
+    logic [2:0] bit_count;
+    logic [7:0] rx_shift;
+    logic [7:0] tx_shift;
+    logic       miso;
+    logic       miso_oe;
+    logic       byte_valid;
+    logic [7:0] byte_data;
+    logic [1:0] load_pending;
+    logic       frame_active;
+  } port_t;
 
-  logic rise;
-  assign rise = sck && !sck_last && !cs_n;
+  port_t port, next;
 
-  // BIT COUNT
-  logic [2:0] bit_count, bit_count_next;
+  // A transfer under way across a reset is ignored until spi_cs_n rises.
+  logic selected, rise;
+  assign selected = !cs_n && port.armed;
+  assign rise     = sck && !port.sck_last && selected;
 
-  always_comb begin
-    bit_count_next = bit_count;
-    if (cs_n)      bit_count_next = '0;
-    else if (rise) bit_count_next = bit_count + 3'd1;
-  end
-
-  hmd_tmr_reg #(.W(3)) bit_count_reg (
-    .clk, .rst, .en(1'b1), .d(bit_count_next), .q(bit_count), .mismatch(tmr_mismatch)
-  );
-
-  // SHIFT
   // MISO moves to the next bit just after the rising edge that sampled the current one. That
   // leaves a whole SCK period for the synchronizer delay, where the falling edge would leave half.
-  logic [7:0] rx_shift, tx_shift;
-  logic [1:0] load_pending;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      rx_shift     <= '0;
-      tx_shift     <= '0;
-      spi_miso     <= 1'b0;
-      byte_valid   <= 1'b0;
-      byte_data    <= '0;
-      load_pending <= '0;
-      frame_active <= 1'b0;
-      spi_miso_oe  <= 1'b0;
-    end else begin
-      byte_valid   <= 1'b0;
-      frame_active <= !cs_n;
-      spi_miso_oe  <= !cs_n;
-      load_pending <= {load_pending[0], 1'b0};
-      if (cs_n) begin
-        load_pending <= '0;
-        spi_miso     <= 1'b0;
-        tx_shift     <= '0;
-      end else if (rise) begin
-        rx_shift <= {rx_shift[6:0], mosi};
-        if (bit_count == 3'd7) begin
-          byte_valid   <= 1'b1;
-          byte_data    <= {rx_shift[6:0], mosi};
-          load_pending <= 2'b01;
-        end else begin
-          tx_shift <= {tx_shift[6:0], 1'b0};
-          spi_miso <= tx_shift[6];
-        end
-      end else if (load_pending[1]) begin
-        tx_shift     <= tx_byte;
-        spi_miso     <= tx_byte[7];
+  always_comb begin
+    next              = port;
+    next.armed        = port.armed || cs_n;
+    next.sck_last     = sck;
+    next.byte_valid   = 1'b0;
+    next.frame_active = selected;
+    next.miso_oe      = selected;
+    next.load_pending = {port.load_pending[0], 1'b0};
+    if (!selected) begin
+      next.bit_count    = '0;
+      next.load_pending = '0;
+      next.miso         = 1'b0;
+      next.tx_shift     = '0;
+    end else if (rise) begin
+      next.bit_count = port.bit_count + 3'd1;
+      next.rx_shift  = {port.rx_shift[6:0], mosi};
+      if (port.bit_count == 3'd7) begin
+        next.byte_valid   = 1'b1;
+        next.byte_data    = {port.rx_shift[6:0], mosi};
+        next.load_pending = 2'b01;
+      end else begin
+        next.tx_shift = {port.tx_shift[6:0], 1'b0};
+        next.miso     = port.tx_shift[6];
       end
+    end else if (port.load_pending[1]) begin
+      next.tx_shift = tx_byte;
+      next.miso     = tx_byte[7];
     end
   end
+
+  hmd_tmr_reg #(.W($bits(port_t))) port_reg (
+    .clk, .rst, .en(1'b1), .d(next), .q(port), .mismatch(tmr_mismatch)
+  );
+
+  assign spi_miso     = port.miso;
+  assign spi_miso_oe  = port.miso_oe;
+  assign byte_valid   = port.byte_valid;
+  assign byte_data    = port.byte_data;
+  assign frame_active = port.frame_active;
 
 endmodule
