@@ -40,9 +40,12 @@ module hmd_fault_monitor #(
     return next;
   endfunction
 
-  function automatic int count_ones(input logic [EVENTS-1:0] bits);
-    int total = 0;
-    for (int i = 0; i < EVENTS; i++) total += int'(bits[i]);
+  localparam int EVENT_W = $clog2(EVENTS + 2);
+
+  function automatic logic [EVENT_W-1:0] count_ones(input logic [EVENTS-1:0] bits, input logic more);
+    logic [EVENT_W-1:0] total;
+    total = EVENT_W'(more);
+    for (int i = 0; i < EVENTS; i++) total = total + EVENT_W'(bits[i]);
     return total;
   endfunction
 
@@ -56,13 +59,14 @@ module hmd_fault_monitor #(
     logic [1:0]           gray;
   } crossing_t;
 
-  function automatic crossing_t crossing_step(input crossing_t state, input int events);
-    crossing_t next;
-    int        total;
-    logic      step;
+  function automatic crossing_t crossing_step(input crossing_t state,
+                                              input logic [EVENT_W-1:0] events);
+    crossing_t          next;
+    logic [PENDING_W:0] total;
+    logic               step;
     step  = state.pending != '0 && state.timer == TIMER_W'(STEP_CLOCKS - 1);
-    total = int'(state.pending) + events - int'(step);
-    next.pending = total > (1 << PENDING_W) - 1 ? '1 : PENDING_W'(total);
+    total = {1'b0, state.pending} + (PENDING_W + 1)'(events) - (PENDING_W + 1)'(step);
+    next.pending = total[PENDING_W] ? '1 : total[PENDING_W-1:0];
     next.timer   = step ? '0 : state.timer == TIMER_W'(STEP_CLOCKS - 1) ? state.timer
                                                                          : state.timer + 1'b1;
     next.gray    = step ? {state.gray[0], !state.gray[1]} : state.gray;
@@ -73,13 +77,16 @@ module hmd_fault_monitor #(
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
     typedef struct packed {
-      run_t      run;
-      crossing_t corrected;
-      crossing_t uncorrectable;
+      run_t               run;
+      logic [EVENT_W-1:0] corrected_events;     // this clock's events, added next clock
+      logic [EVENT_W-1:0] uncorrectable_events;
+      crossing_t          corrected;
+      crossing_t          uncorrectable;
     } source_t;
 
-    logic    rst, seen;
+    logic    rst, seen, own_mismatch;
     source_t state, next;
+    source_t copy_a, copy_b, copy_c;
 
     hmd_reset_sync u_reset (.clk(domain_clk[d]), .arst_n, .rst);
 
@@ -93,18 +100,15 @@ module hmd_fault_monitor #(
       logic short_end, persistent;
       short_end  = !seen && state.run.length != '0 && state.run.length != RUN_W'(RUN_LIMIT);
       persistent = seen && state.run.length == RUN_W'(RUN_LIMIT - 1);
-      next.run           = run_step(state.run, seen);
-      next.corrected     = crossing_step(state.corrected,
-                                         count_ones(domain_corrected[d]) + int'(short_end));
-      next.uncorrectable = crossing_step(state.uncorrectable,
-                                         count_ones(domain_uncorrectable[d]) + int'(persistent));
+      next.run                  = run_step(state.run, seen);
+      next.corrected_events     = count_ones(domain_corrected[d], short_end);
+      next.uncorrectable_events = count_ones(domain_uncorrectable[d], persistent);
+      next.corrected            = crossing_step(state.corrected, state.corrected_events);
+      next.uncorrectable        = crossing_step(state.uncorrectable, state.uncorrectable_events);
     end
 
     // The copies are reset asynchronously, so that the gray counts return to zero with the
     // board reset even while this domain's clock is stopped, as the clk_warp side does.
-    source_t copy_a, copy_b, copy_c;
-    logic    own_mismatch;
-
     (* keep *) always_ff @(posedge domain_clk[d] or posedge rst)
       if (rst) copy_a <= '0; else copy_a <= next;
     (* keep *) always_ff @(posedge domain_clk[d] or posedge rst)
@@ -124,6 +128,8 @@ module hmd_fault_monitor #(
   typedef struct packed {
     run_t                    run;
     logic [DOMAINS-1:0][3:0] last;      // binary of the last gray counts seen
+    logic [SUM_W-1:0]        corrected_add;
+    logic [SUM_W-1:0]        uncorrectable_add;
     logic [15:0]             corrected;
     logic [15:0]             uncorrectable;
     logic                    fault;
@@ -173,10 +179,14 @@ module hmd_fault_monitor #(
       warp_next.last[d] = {uncorrectable_now, corrected_now};
     end
 
-    warp_next.run           = run_step(warp_state.run, warp_seen);
-    warp_next.corrected     = saturate(warp_state.corrected, corrected_sum);
-    warp_next.uncorrectable = saturate(warp_state.uncorrectable, uncorrectable_sum);
-    warp_next.fault         = warp_state.fault || uncorrectable_sum != '0 || |warp_detected;
+    // The sums are registered before they are added to the counts.
+    warp_next.run               = run_step(warp_state.run, warp_seen);
+    warp_next.corrected_add     = corrected_sum;
+    warp_next.uncorrectable_add = uncorrectable_sum;
+    warp_next.corrected         = saturate(warp_state.corrected, warp_state.corrected_add);
+    warp_next.uncorrectable     = saturate(warp_state.uncorrectable, warp_state.uncorrectable_add);
+    warp_next.fault             = warp_state.fault || warp_state.uncorrectable_add != '0
+                                  || |warp_detected;
   end
 
   hmd_tmr_reg #(.W($bits(warp_t))) u_warp_state (
