@@ -6,10 +6,13 @@ size: both eyes, all three stored layers, 1024x768 output with the VESA
 timing (1344 x 806 at 65 MHz), ``clk_warp`` at 90 MHz and ``clk_mem`` at
 120 MHz. It takes the meshes, poses and registers of a case folder
 (doc/formats.rst, Test case files) and reports, per run, the live set of
-each layer, the overfetch, the miss traffic and memory time per line, the
-split fragments, the fragment queue occupancy and the underrun count. We
-used it to fix ``WAYS``, ``SET``, the slots per layer and the fragment
-queue depth. The run records are in ``runs/perf-*.md``.
+each layer, the tile rows that each band column needs, the overfetch, the
+miss traffic and memory time per line, the store port clocks taken by
+fills, the split fragments, the fragment queue occupancy and the underrun
+count. We used it to fix the band rows ``R``, the sharing of the data
+stores and the fragment queue depth, and earlier the sizes of the
+set-associative cache that the band replaced. The run records are in
+``runs/perf-*.md``.
 
 What the model contains
 -----------------------
@@ -25,23 +28,39 @@ the crossings fall where they would in the design.
   fragments when its pixels lie more than two texels apart, and a texel
   outside the source needs no tile.
 * Tag stage. One fragment a clock per eye. All tiles of a fragment are
-  looked up together, and the fragment stalls without effect when a set
-  has no replaceable way, a miss FIFO is full or the queue is full. Each
-  layer has one allocator per tag bank, and eye 1 retries in the next
-  clock when eye 0 allocated in the same tag bank.
-* Directory. Shared by both eyes, four tag banks of ``WAYS``-way sets per
-  layer, tags ``{buffer, i, j}``. A slot is replaceable when neither eye's
-  stamp lies between that eye's consumed and issued counts and its fill
-  has completed. Among the replaceable ways the least recently referenced
-  one is taken, and an invalid way before any. A hit on a slot whose fill
-  is pending waits on that fill (a merge when the other eye asked for it).
+  looked up together, and the fragment stalls without effect when a
+  conflict miss has to wait, a miss FIFO is full or the queue is full. Each
+  tag bank ``(i mod 2, j mod 2)`` takes one allocation a clock, and eye 1
+  looks up again in the next clock when eye 0 allocated in the same bank.
+* Band. One directory per layer, shared by both eyes. Tile ``(i, j)`` lives
+  in slot ``(i, j mod R)``, with ``j`` the staggered tile row. A lookup
+  whose slot holds another tile is a conflict miss. It replaces the tile
+  only when neither eye's stamp lies between that eye's consumed and
+  issued counts and the old tile's fill has been written, and until then
+  that eye's tag stage waits. Stamps are therefore read only on a conflict
+  miss. A hit on a slot whose fill is pending waits on that fill (a merge
+  when the other eye asked for it). The lookups see every allocation at
+  once, which is what the tag bypass gives. With ``--no-bypass`` a lookup
+  sees a new tag only ``--tag-delay`` clocks after its write and misses the
+  same tile again before that.
+* Warm-up. The tag stages walk lines 0 to 3 after the sweep. A warm-up
+  lookup allocates and requests like any other but queues nothing, and a
+  conflict miss that would wait is dropped for that tile.
 * Fragment queue. One per eye, in order. The head leaves when the
-  completion count of every (layer, part) it depends on, as seen in
-  ``clk_warp`` after three clocks of synchronizer, has reached the number
-  that the tag stage gave it.
+  completion count of every (layer, part) it depends on has reached the
+  number that the tag stage gave it, and when no fill holds its store port
+  in that clock.
 * Miss path. A request reaches its port three ``clk_mem`` clocks after the
-  tag stage sent it. Each part serves each layer's requests in order. The
-  fill counts as complete one clock after its last word.
+  tag stage sent it. Each part serves each layer's requests in order.
+* Fill path. A fill crosses to ``clk_warp`` as a whole tile three clocks
+  after its last word and is written into its layer's store, one tile at a
+  time per layer, in 1 clock for a scene tile, 2 for sensor and 4 for
+  symbology. In a store that both eyes read, the write takes the port of
+  one eye for those clocks, the port of an eye whose queue head is not
+  reading if there is one, otherwise the eyes in turn. The completion count
+  of the (layer, part) is incremented in ``clk_warp`` after the last write
+  clock and seen by the queue heads in the next clock. With ``--copies 2``
+  a layer has one store per eye and fills take no read clock.
 * SDRAM. Two parts, four banks each, open rows, the next bank prepared
   during the current burst, refresh every 1875 clocks with all banks
   closed first, and one idle clock between read data and write data. The
@@ -128,84 +147,99 @@ so their live sets are about 60% of the analytic ones.
 Results that fix the sizes
 --------------------------
 
-=====================  =============  ===================================  ======================
-Size                   Value          Reason                               Run
-=====================  =============  ===================================  ======================
-``SET(a, b)``          ``a mod S``    ``(a + 8b) mod S`` puts a whole      runs/perf-baseline.md,
-                                      row in one set at a roll of -7.1     runs/perf-set-function.md
-                                      degrees (16 live scene tiles in a
-                                      set, 9.7 fetches a tile, 4511
-                                      underruns), also with 8 ways
-``WAYS``               4              8 ways gain nothing once ``SET`` is  runs/perf-set-function.md
-                                      right, and cost twice the tags read
-                                      per tag bank and clock
-Scene slots            2048           the envelope's scene live set is     runs/perf-scene-store.md
-                                      1267 to 1390 tiles (22.2K texels),
-                                      1024 slots fetch the scene 4.3 to
-                                      5.1 times over and underrun
-Sensor slots           1024           772 live tiles at most               runs/perf-full.md
-Symbology slots        512            450 live tiles at most, 0.1% extra   runs/perf-full.md
-                                      fills, no underrun
-Fragment queue depth   256            32 needed as modelled, 64 with 0.2   runs/perf-queue.md
-                                      us more fill latency, 256 still
-                                      clean with 2.4 us more
-Miss FIFO depth        16 or more     depth does not change the underrun   runs/perf-queue.md
-                                      count
-Tile shapes            as formats     4x4 gives the narrowest scene band   runs/perf-scene-store.md
-                                      at 30 degrees, and the eye offset
-                                      dominates the band
-=====================  =============  ===================================  ======================
+The band replaced a 4-way set-associative directory with a data store per
+eye (runs/perf-full.md). The figures below are from ``make perf`` at commit
+9e1f977 and the extra runs of runs/perf-band.md. Rows needed is the largest
+number of consecutive tile rows whose tiles are live together in one
+column, for both eyes. Port clocks are the ``clk_warp`` clocks a line in
+which fills held a store port, per layer.
 
-With these sizes every full-size run is free of underruns and staging
-overflows, including the steepest optics meshes during the 300 degree per
-second turn with 30 degrees of roll (runs/perf-full.md). The figures of the
-worst case, the analytic turn:
+================================  ======================  =======================
+Figure, worst case of every run   Scene / sensor /        Case
+                                  symbology
+================================  ======================  =======================
+Rows needed                       7 / 8 / 5               turn (analytic, rolled
+                                                          30 degrees and rolling)
+Rows needed, optics meshes        6 / 6 / 4               turn with 30 degrees of
+                                                          roll
+Fills per distinct tile           1.004 / 1.004 / 1.004   nod
+Port clocks a line, mean          61.1 / 61.1 / 61.4      level
+Port clocks a line, p99           279 / 284 / 293         nod
+Port clocks a line, max           338 / 344 / 512         nod, level
+Reads delayed a line, one eye     468 clocks              level (top edge of the
+                                                          source enters)
+Least slack of a line             31.4 us                 nod
+Underruns                         0                       every run
+================================  ======================  =======================
 
-==================================  ==================================
-Figure                              Turn, three frames
-==================================  ==================================
-Live set, scene / sensor / symbol   1388 / 772 / 450 tiles
-                                    (22.2K / 24.7K / 28.8K texels)
-Fills per distinct tile             1.000 / 1.000 / 1.001
-Scene fills a line, mean / max      52.2 / 162 (both eyes)
-Memory time a line, part 0          1165 mean, 1726 p99, 2481 max
-                                    of 2481 clocks
-Fill latency                        0.32 us mean, 10.2 us max
-Split fragments                     0
-Queue occupancy, eye 0 / eye 1      1.7 / 28.0 mean, 85 / 256 max
-Least slack of a line               39.2 us
-Underruns                           0
-==================================  ==================================
+* ``R`` is 8 for the scene and sensor and 4 for the symbology. Every column
+  of every run needs at most 7 scene rows and 8 sensor rows. The symbology
+  needs 5 rows in the analytic turn, whose roll grows from 30 to about 35
+  degrees during the run, so 0.3% of its symbology tiles are fetched
+  twice. No conflict miss waited and no line underran, but the band does
+  not hold there for the symbology. An ``R`` of 8 for the symbology holds
+  every run (runs/perf-band.md) and needs no more data EBRs, because 1024
+  slots of 4 texels at 4 bits still fit one 16 Kbit EBR a bank. It
+  doubles the symbology tags and is a change of the cache interface, so it
+  is left open.
+* One store per layer serves both eyes, the scene too. Fills take a mean of
+  about 60 port clocks a line per layer, and at most 512 on the line where
+  the top edge of the source enters a level view, against 325 spare clocks
+  a line per eye. The warp's lead of three lines absorbs those lines, and
+  the least slack drops by at most 2.2 us against the 4-way cache with
+  separate stores. A scene store per eye (``--copies 2,1,1``) gains at most
+  1.1 us of slack and is not needed.
+* The tag bypass is needed. Without it every tile is fetched 1.7 to 2.5
+  times, and port clocks a line rise by 1.5 to 2.5 times.
+* Roll envelope. The band holds (rows needed at most ``R`` in every layer)
+  up to 35 degrees of roll on the still analytic meshes and on the optics
+  turn, and to about 35 degrees during the analytic turn for the scene and
+  sensor. At 40 degrees the symbology needs 5 rows, and at 45 degrees the
+  sensor needs 9 and the scene 8. During the analytic turn the first
+  underruns appear at 55 degrees.
 
-A few lines fill a whole line period of one part: the top edge of the
-source entering the footprint on a level view, the line after each 1 kHz
-pose step during fast motion, the bottom tile row of an input frame (3 of 4
-columns hold partial tiles that complete together), and rows at slopes
-where the part select ``(i + (i >> 2) + j) mod 2`` sends most new tiles to
-one part (177 against 14 reads in one line of the turn, 179 against 46 on a
-level mesh rolled +20.6 degrees). The three-line lead absorbed all of them.
+================  ====================  ===================================  ==================
+Roll, degrees     Still analytic mesh   Optics turn                          Analytic turn
+                  rows needed           rows needed                          (30 plus roll)
+================  ====================  ===================================  ==================
+0                 5 / 5 / 3             4 / 4 / 3                            7 / 8 / 5
+10                5 / 5 / 3             5 / 5 / 3                            9 / 9 / 5
+20                6 / 6 / 4             5 / 5 / 3                            10 / 12 / 7
+25                6 / 6 / 4             5 / 6 / 4                            12 / 13 / 7, 2186
+                                                                             underruns
+30                6 / 7 / 4             6 / 6 / 4                            14 / 15 / 9, 3036
+                                                                             underruns
+35                7 / 7 / 4             6 / 7 / 4                            16 / 19 / 10
+40                7 / 8 / 5             7 / 8 / 5                            19 / 22 / 12
+45                8 / 9 / 5             8 / 9 / 5                            26 / 30 / 16
+================  ====================  ===================================  ==================
 
-The slot state must also count a pending fill as a use. A lookup of the
-warm-up walk allocates a slot and sends a miss without queueing a fragment,
-so by the rule of doc/formats.rst the slot is replaceable while its fill is
-still on the way, and a second allocation could then receive the first
-tile's data from the other part after its own. The model keeps a slot in use
-until the completion count of its fill has been seen.
+The roll runs are two frames each, without underruns except in the analytic
+turn from 25 degrees added on (55 in all).
+
+The other sizes stay as the 4-way runs fixed them: a fragment queue of 256
+(runs/perf-queue.md) and a miss FIFO of 16 or more per layer and part. The
+fill FIFO into ``clk_warp`` held at most 6 tiles per layer in any run.
 
 Running the model
 -----------------
 
-``make perf`` makes the full-size runs (about a minute) and checks their
-reports. ``make perf-test`` is the short regression of runs/perf-test.md.
+``make perf`` makes the full-size runs (about a minute) and checks every
+report for its sections and for zero underruns, staging overflows and
+layers whose rows needed exceed ``R`` (``rows-over``). ``make perf-test``
+is the short regression of runs/perf-test.md. It runs 32 lines of the turn
+and must reject the same run with a scene band of four rows and a report
+cut short.
 The model itself takes these options:
 
 ===================  ========================================================  ==============
 Option               Meaning                                                   Default
 ===================  ========================================================  ==============
 ``--case DIR``       case folder (meshes, poses, regs, schedule)               required
-``--ways N``         ways per set                                              4
-``--set N``          0 ``(a + 8b) mod S``, 1 ``a mod S``                       0
-``--slots A,B,C``    slots of scene, sensor, symbology                         1024,1024,512
+``--rows A,B,C``     band rows ``R`` of scene, sensor, symbology               8,8,4
+``--copies A,B,C``   stores per layer, 1 shared by both eyes, 2 one per eye    1,1,1
+``--no-bypass``      lookups see a tag write only after ``--tag-delay``        bypass on
+``--tag-delay N``    clocks from a tag write to the lookups without bypass     4
 ``--queue N``        fragment queue depth                                      256
 ``--fifo N``         miss FIFO depth per layer and part                        64
 ``--frames N``       frames to run                                             2
@@ -214,7 +248,6 @@ Option               Meaning                                                   D
 ``--lead N``         lines the warp may run ahead of scanout                   3
 ``--urgent N``       lines a write waits before it goes ahead of fills         1
 ``--fill-delay N``   ``clk_mem`` clocks added to every fill                    0
-``--replace N``      1 prefers slots both eyes have read                       0
 ``--phase P,P,P``    input frame phases, fractions of a frame                  0.31,0.57,0.83
 ``--sdram K=V,...``  part timing in clocks (cl, rcd, rp, ras, rc, rrd, wr,     as above
                      rfc, refi, turnaround)
@@ -223,8 +256,8 @@ Option               Meaning                                                   D
 ``--trace FILE``     write one line of figures per output line                 none
 ===================  ========================================================  ==============
 
-The defaults are the starting sizes of doc/formats.rst. The recommended
-sizes are passed by perf/perf.mk.
+The defaults are the sizes of the specification, and perf/perf.mk passes
+them again.
 
 Weaknesses
 ----------
@@ -234,6 +267,14 @@ Weaknesses
 * The SDRAM figures are assumed, not taken from a chosen part's data sheet.
 * The controller is modelled at transaction level with the timing rules
   above, not command by command as the RTL issues them.
+* Rows needed counts a tile as live from the first line that refers to it
+  to the last, which can only overstate the band that a column needs.
+* The tag and stamp reads take no time in the model, apart from
+  ``--tag-delay`` without the bypass. The conflict check is therefore
+  decided in the clock of the lookup, where the design takes a few clocks
+  of stamp read and holds the slot meanwhile.
+* The fill writer takes tiles in order of arrival and one at a time per
+  layer. How the design orders the two parts' fill FIFOs is its own.
 * The short regression covers 32 lines and cannot catch a shallow queue or
   the frame start.
 * Part balance is reported but no other part select was tried.
