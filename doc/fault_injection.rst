@@ -8,49 +8,119 @@ the Verilator model in a subclass whose ``eval`` calls the campaign after
 every evaluation. The harness is not edited. Its boards, SPI traffic, SDRAM
 models and panel receivers run unchanged, so the upsets fall in mid-traffic.
 
-Method
-------
+Targets from the design
+-----------------------
 
-A Verilator configuration file (tb/fault/fault.vlt) makes the state of the
-protected and unprotected cells ``public_flat_rw``: the three copies of every
-``hmd_tmr_reg``, the chains of ``hmd_sync2_tmr`` and ``hmd_reset_sync``, the
-word arrays of ``hmd_dpram`` and ``hmd_async_fifo``, the line buffer
-control, the panel words and the FAULT_COUNT event counters. The campaign
-finds every such variable in the model's scope table at start, so a new
-instance is a target without any change to the campaign. A flip writes the
-variable's bytes in place and evaluates the model again at the same time,
-which settles the logic that reads it before the next clock edge.
+The targets are found in the design itself, so a unit is reached as soon as
+it is in the top. Before each build, ``verilator --json-only`` writes the
+elaborated design, and tb/fault/survey.py lists every variable that a
+clocked block writes, in every instance, with the clock net of the top that
+drives it. The rules of tb/fault/classes.txt then give each variable a group
+and a class, by module, runtime scope, kind (register or store) and name.
+The first rule that matches wins. The survey writes two files into the
+build folder:
 
-The fault-free run is the reference. At the time of the first upset of a
-copy the process forks. The copy applies its upsets, runs a window past the
-last one and writes what it saw; the fault-free run goes on and forks the
-next copy. Both record, from the first copy on:
+* the target table, one line per clocked variable with its scope, module,
+  kind, clock domain, unit, class, group and placement;
+* a Verilator configuration that makes every injected variable
+  ``public_flat_rw``, and the reader addresses and event signals that the
+  campaign watches ``public_flat_rd``.
 
-* every active line of both panels, decoded by their own receivers (line
-  number, frame, start time and all 1024 pixels);
-* the panel format errors of those receivers;
-* ``FAULT_COUNT`` (both halves), ``UNDERRUN_LEFT`` + ``UNDERRUN_RIGHT`` and
-  ``SPLIT_COUNT`` at the host port's inputs, and the ``fault`` pin.
+The campaign finds each row of the table in the model's scope table at
+start. A row that is not public in the build fails the campaign. A flip
+writes the variable's bytes in place and evaluates the model again at the
+same time, which settles the logic that reads it before the next clock edge.
 
-After the run each copy's lines are compared with the fault-free lines of
-the same panel, frame and line, pixel for pixel and by start time. A line
-that is missing on either side counts as wholly different. A differing line
-belongs to the last upset applied before it ended, and the counters are
-compared between one upset and the next. The upsets of one copy lie at least
-150 us (7 lines) apart, so that each is judged alone. The fault-free run
-stops once every copy has ended.
+=============  =====================================================================  ============
+Class          Rule in tb/fault/classes.txt                                           Placement
+=============  =====================================================================  ============
+tmr            ``copy_a/b/c`` of every ``hmd_tmr_reg``, the chains of                 random
+               ``hmd_sync2_tmr`` and ``hmd_reset_sync``, split into FIFO pointers,
+               counters, registers, crossings and resets
+secded         ``hmd_dpram`` words of the meshes, alerts, configuration tables,       on read for
+               staging and holding stores, the miss FIFO words of the caches, and     staging and
+               the output register of those RAMs                                      meshes
+parity         cache bank words and fill buffer, and the cache's tag, stamp and       on read for
+               queue stores                                                           bank words
+unprotected    line buffers, node buffers, panel serializers, filter, blend and       on read for
+               datapath registers, pose and fragment pipelines, cache window          the buffers
+               outputs
+unlisted       every clocked variable that no rule claims                             random
+residual       I/O cell and clock primitive models, listed and never injected         none
+=============  =====================================================================  ============
 
-Each upset is drawn from a seeded list (tests/cases/fault/*.txt, written by
-tb/fault/gen_faults.py through ``make fault-lists``). A list line gives the
-copy, the time or the reset release that triggers it, the target group, the
-kind and a 48-bit draw. The draw picks the variable (weighted by its bits),
-the word and the bit at the moment of the upset, so a list stays valid when
-instances are added. A time of ``release:GLOB@US`` is the first evaluation
-after the voted output of a matching ``hmd_reset_sync`` falls after ``US``,
-which puts the upset in the first clock of that domain after its reset.
+Unlisted state lies outside the protection map. It is injected and judged
+by the rule of the unprotected class, so that an upset there that lasts
+longer than a line is reported. The survey prints the unlisted variables of
+each module, which is where a register that doc/protection.rst puts in TMR
+but that the RTL builds single shows up.
 
-Kinds and rules
----------------
+The unit of a target is the instance below ``hmd_top`` that holds it, one
+level further down for the memory system, the warp and the caches. Its
+domain is the clock net of the top (``clk_warp``, ``clk_mem``, ``clk_pix``,
+``clk_scene``, ``clk_sensor``, ``clk_symbol``) that its clocked block
+reaches through the ports.
+
+Required coverage
+-----------------
+
+The ``expect`` lines of tb/fault/classes.txt name the places that the
+campaign must reach: TMR state in each of the six domains and in each unit,
+SECDED words of the meshes, alerts, configuration tables, miss requests and
+the staging of each stored layer, cache data, tags and stamps of each stored
+layer, queue entries, line buffers, node buffers, the pixel pipeline and the
+serializers. Each line is judged on every run:
+
+===============  ==========================================================  ========
+Result           Meaning                                                     Verdict
+===============  ==========================================================  ========
+ok               targets in the build, and at least one upset of the list    pass
+                 landed there
+not built        no instance matches the scope, or no state is clocked in    fail
+                 the domain
+no target        the unit is built, but no variable of the class is found    fail
+                 in it
+not injected     targets exist, and no upset of the list landed there        fail
+===============  ==========================================================  ========
+
+A class with no target is therefore a failure and never a pass.
+
+Triggers
+--------
+
+A list line gives the copy, the trigger, a selector, the kind and a 48-bit
+draw. The selector is a glob of group names, optionally followed by
+``/scope=GLOB`` or ``/domain=NAME``. The draw picks the variable (weighted
+by its bits), the word and the bit at the moment of the upset, so a list
+stays valid when instances are added. The triggers are:
+
+========================  ===========================================================================
+Trigger                   Upset
+========================  ===========================================================================
+``US``                    at that simulated time
+``event:frame@US``        first clock after the output timing's frame start after ``US``
+``event:blank@US``        first clock after the output vertical sync begins, in blanking
+``event:latch@US``        first clock after the warp raises its buffer latch request
+``event:fill@US``         first clock after a fill word reaches the tile cache, with the fill in flight
+``release:GLOB@US``       first clock after the voted output of a matching ``hmd_reset_sync`` falls
+========================  ===========================================================================
+
+The event signals are named in tb/fault/classes.txt by module and variable.
+An event with no signal in the build fails the campaign.
+
+Judging
+-------
+
+The fault-free run is the reference. At the trigger of a copy the process
+forks. The copy applies its upsets, runs a window past the last one and
+writes what it saw, while the fault-free run goes on and forks the next
+copy. Both record, from the first copy on, every active line of both panels
+(line number, frame, start time and all 1024 pixels), the panel format
+errors, ``FAULT_COUNT``, the underrun and split counters at the host port's
+inputs, and the ``fault`` pin. Each copy's lines are then compared with the
+fault-free lines of the same panel, frame and line. A line missing on either
+side counts as wholly different, and a differing line belongs to the last
+upset applied before it ended.
 
 ==========  ===============================================  =================================================
 Kind        Upset                                            Pass rule
@@ -67,67 +137,35 @@ persistent  one bit of one copy held against the other two   as double, and no p
             every domain)
 ==========  ===============================================  =================================================
 
-A store upset can be placed on a read (``onread`` in the target table): the
-campaign lets a drawn number of reads pass, then flips the word that the
-reader has just addressed with its enable high, before the read clock edge
-takes it. Such upsets are marked ``read`` in the report. An upset placed at
-random in a store often lands in a word that is rewritten before it is read,
-and would prove nothing.
+For every kind and class, the left and right lines of each frame and line
+must start within one pixel clock of each other in the copy, as the
+requirements state for the panels. A line without its partner counts as
+apart.
 
-Targets
--------
+A store upset placed on a read lets a drawn number of reads pass, then
+flips the word that the reader has just addressed with its enable high,
+before the read clock edge takes it. Such upsets are marked ``read``. An
+upset placed at random in a store often lands in a word that is rewritten
+before it is read, and would prove nothing.
 
-The groups are listed in tests/cases/fault/targets.txt. A variable belongs to
-the first group that matches its scope and name. A required group that
-matches nothing in a build fails the campaign with its name, because its
-class is then not reached.
+The upsets of one copy lie at least 150 us (7 lines) apart. Once a copy
+differs from the fault-free run, its later upsets are not judged.
 
-=========================  ===========  =====================================================  ==========
-Group                      Class        Variables                                              Placement
-=========================  ===========  =====================================================  ==========
-tmr.fifo_pointer           TMR          copies of the FIFO pointers (``u_wptr``, ``u_rptr``)   random
-tmr.register               TMR          copies of every other ``hmd_tmr_reg``                  random
-tmr.counter                TMR          ``FAULT_COUNT`` and underrun counters                  random
-tmr.crossing               TMR          chains of ``hmd_sync2_tmr``                            random
-tmr.reset                  TMR          chains of ``hmd_reset_sync``                           random
-secded.staging             SECDED       scene input staging words                              on read
-secded.mesh                SECDED       mesh words                                             on read
-unprotected.line_buffer    Unprotected  line buffer words                                      on read
-unprotected.serializer     Unprotected  panel words ahead of the gearboxes                     random
-unprotected.node_buffer    Unprotected  node buffer words of each eye                          on read
-unlisted.line_control      unlisted     line buffer completion state                           random
-unlisted.scene_messages    unlisted     scene line messages (capture to tiler)                 random
-unlisted.interim_misses    unlisted     miss words of the interim cache                        random
-unlisted.crossing          unlisted     single ``hmd_sync2`` chains                            random
-=========================  ===========  =====================================================  ==========
+Checks of the campaign
+----------------------
 
-State that the protection map does not name is put in the unlisted class and
-judged by the rule of the unprotected class, so that an upset there which
-lasts longer than a line is reported.
+Two builds of altered copies of the RTL must make the campaign fail:
 
-The counters are in the TMR class because the protection map puts
-``FAULT_COUNT`` and the underrun counters there, although they are built as
-single registers.
-
-What is not reached
--------------------
-
-The top now holds the host port, the memory system with the scene writer,
-the warp with its meshes and node buffers, an interim cache in place of the
-tile cache, the scanout and the panels. The mesh words (SECDED), node
-buffers (unprotected) and the interim cache's miss FIFO words (outside the
-map) have groups. These stores have none yet, because they are not built:
-
-* the alert layer, reciprocal tables and night-mode curves (SECDED);
-* the return holding store and the SECDED miss FIFO entries;
-* the cache data words, tags, slot state and fragment queue (parity);
-* the pixel lanes, filters and alert windows (unprotected).
-
-Each will be added to the target table and to fault.vlt when its module is in
-the top, as a required group, so that the campaign fails until it is reached.
-The residual exposures of doc/protection.rst (SDRAM contents, I/O cell flops)
-are not injected, because they are accepted as known issues. Configuration
-memory lies outside the image.
+* ``make fault-bypass`` replaces the voter of the output timing's
+  horizontal counter by ``copy_a`` alone (tb/fault/make_bypass.sh) and
+  injects three upsets into ``copy_a``. It passes only when the campaign
+  fails on the panels.
+* ``make fault-no-parity`` rewrites the texel parity check of the scene
+  cache's bank outputs so that it never fires (tb/fault/make_copy.sh) and
+  injects six upsets into bank words as they are read. It passes only when
+  the campaign fails on a changed pixel. The rewritten line is named in
+  tb/fault/fault.mk and must be found exactly once, so the check fails
+  rather than passes when the cache is rebuilt and the line is gone.
 
 Limits
 ------
@@ -136,30 +174,40 @@ Limits
   domain, never inside a clock edge. The model is two-state, so an upset
   never makes an unknown.
 * ``public_flat_rw`` moves the logic that reads the targets into the
-  evaluation of inputs, which costs about a fifth of the run time (perf
-  profile of the campaign binary).
+  evaluation of inputs, which slows the model.
 * A double error in a word that the reader takes but then drops (the staging
   rows above the source) is not reported by the design, correctly, and
   cannot be told from an unreported double error by this campaign. It fails
   and must be read in the log.
+* The board reset of the case releases every domain together, so the
+  release triggers fall in the first clock after a reset of the whole
+  board. A reset of one domain alone runs in the cases reset_mem,
+  reset_warp and reset_pix of ``make sim`` and is not yet a campaign
+  trigger.
 * The fault-free run's own checks (picture model, timing rules) are printed
   but belong to ``make sim``.
+* The residual exposures of doc/protection.rst (SDRAM contents, I/O cell
+  flops) are not injected, because they are accepted as known issues.
+  Configuration memory lies outside the image.
 
 Commands
 --------
 
 ``tb/fault/fault.mk`` is read after tb/tb.mk.
 
-=======================  ============================================================================
-Command                  Runs
-=======================  ============================================================================
-``make fault``           tests/cases/fault/ci.txt: 25 upsets in 7 copies on the reset case (CI)
-``make fault-full``      tests/cases/fault/full.txt: 130 upsets in 36 copies (outside CI)
-``make fault-bypass``    the horizontal counter of the output timing built with its voter bypassed
-                         (tb/fault/make_bypass.sh), three upsets of ``copy_a``; passes only when the
-                         campaign fails on the panels
-``make fault-standin``   the machinery on the stand-in top (tb/top/standin_top.sv)
-``make fault-lists``     writes the CI and full lists from their seeds
-=======================  ============================================================================
+=========================  ============================================================================
+Command                    Runs
+=========================  ============================================================================
+``make fault``             tests/cases/fault/ci.txt: one upset in every required place and under every
+                           trigger, doubles, persistent disagreements, queue and tag upsets during
+                           fills, and unlisted state (CI, ``FAULT_JOBS=4``)
+``make fault-full``        tests/cases/fault/full.txt: three passes over the required places and the
+                           mixed lists
+``make fault-bypass``      the voter of the horizontal counter bypassed, must fail
+``make fault-no-parity``   the texel parity check removed, must fail
+``make fault-standin``     the machinery on the stand-in top (tb/top/standin_top.sv)
+``make fault-survey``      the survey alone, with the unlisted variables of each module
+``make fault-lists``       writes the CI and full lists from their seeds
+=========================  ============================================================================
 
 Results of each run are kept in runs/fault-*.md.

@@ -53,6 +53,7 @@ namespace fault {
 
 constexpr uint64_t kUsPs = 1000000;
 constexpr double kLineUs = 1344 / 65.0;
+constexpr uint64_t kPixelPsFault = 15385;  // one clk_pix period, rounded up
 
 // The fault pin where the top has one, -1 where it has none (the stand-in).
 template <typename T>
@@ -72,7 +73,8 @@ struct Target {
     uint32_t elements = 1;
     uint32_t bits = 0;
     uint32_t stride = 0;
-    std::string group;
+    std::string group, cls, unit, domain, position = "random";
+    bool surveyed = false;
     std::string path() const { return scope + "." + name; }
     uint8_t* element(uint32_t e) const { return data + static_cast<size_t>(e) * stride; }
     bool get(uint32_t e, uint32_t b) const { return (element(e)[b / 8] >> (b % 8)) & 1; }
@@ -87,14 +89,33 @@ struct Target {
     }
 };
 
-struct Group {
-    std::string name, cls;
-    bool required = false;
-    std::string position = "random";  // ahead:<address variable>:<span> or onread:<address variable>
-    std::string scope_glob;
-    std::vector<std::string> names;
+// A row of the survey table (tb/fault/survey.py): one clocked variable of the design and its class.
+struct Row {
+    std::string scope, name, module, kind, domain, unit, cls, group, position;
+    Target* target = nullptr;
+};
+
+// Required coverage: a group pattern and where (scope=GLOB or domain=NAME) it must have targets.
+struct Expect {
+    std::string groups, where, label;
+    bool built = false;
+    size_t targets = 0;
+    unsigned injections = 0, failed = 0;
+};
+
+// Targets of an injection's selector, GROUPS[/WHERE], found once.
+struct Selection {
     std::vector<Target*> targets;
     uint64_t total_bits = 0;
+    std::string cls;
+};
+
+struct EventSource {
+    std::string name, scope, var;
+    bool fall = false;
+    Target* signal = nullptr;
+    bool level = false;
+    uint64_t count = 0;
 };
 
 // INJECTIONS AND COPIES
@@ -111,9 +132,12 @@ struct Injection {
     uint32_t element = 0, bit = 0, bit2 = 0;
     bool reached = false;
     // in the copy only
-    bool armed = false, overwritten = false;
+    bool armed = false, positioned = false;
     uint64_t last_address = 0, skip = 0;
     Target* enable = nullptr;
+    Target* disable = nullptr;
+    Target* address = nullptr;
+    Target* store = nullptr;
     std::vector<uint8_t> word;  // the upset word as left by the upset
 };
 
@@ -152,7 +176,11 @@ struct Settings {
 };
 
 Settings settings;
-std::vector<Group> groups;
+std::vector<Row> rows;
+std::vector<Expect> expects;
+std::map<std::string, Selection> selections;
+std::vector<EventSource> events;
+std::set<std::string> instance_scopes;
 std::vector<Target> targets;
 std::vector<Injection> injections;
 std::vector<Child> children;
@@ -187,10 +215,11 @@ uint64_t mix(uint64_t x) {
     return x ^ (x >> 31);
 }
 
+std::map<std::pair<std::string, std::string>, Target*> target_index;
+
 Target* find_target(const std::string& scope, const std::string& name) {
-    for (auto& t : targets)
-        if (t.scope == scope && t.name == name) return &t;
-    return nullptr;
+    auto it = target_index.find({scope, name});
+    return it == target_index.end() ? nullptr : it->second;
 }
 
 // DISCOVERY
@@ -224,16 +253,30 @@ void discover(FaultTop* top) {
             if (t.name == "split_count") split_count = &t;
         }
     }
-    for (auto& g : groups)
-        for (auto& t : targets) {
-            if (!t.group.empty() || !t.var->isPublicRW()) continue;
-            if (fnmatch(g.scope_glob.c_str(), t.scope.c_str(), 0) != 0) continue;
-            if (std::find(g.names.begin(), g.names.end(), t.name) == g.names.end()) continue;
-            if (!settings.only.empty() && fnmatch(settings.only.c_str(), t.path().c_str(), 0) != 0) continue;
-            t.group = g.name;
-            g.targets.push_back(&t);
-            g.total_bits += static_cast<uint64_t>(t.elements) * t.bits;
+    for (auto& t : targets) target_index[{t.scope, t.name}] = &t;
+    auto& by_path = target_index;
+    for (auto& r : rows) {
+        auto it = by_path.find({r.scope, r.name});
+        if (r.group.rfind("none.", 0) == 0 || r.position == "listed") continue;
+        if (it == by_path.end() || !it->second->var->isPublicRW()) {
+            problems.push_back("survey target " + r.scope + "." + r.name + " (" + r.group +
+                               ") is not public in this build");
+            continue;
         }
+        Target& t = *it->second;
+        r.target = &t;
+        t.surveyed = true;
+        t.group = r.group;
+        t.cls = r.cls;
+        t.unit = r.unit;
+        t.domain = r.domain;
+        t.position = r.position;
+        if (!settings.only.empty() && fnmatch(settings.only.c_str(), t.path().c_str(), 0) != 0) t.group.clear();
+    }
+    for (auto& e : events) {
+        auto it = by_path.find({e.scope, e.var});
+        e.signal = it == by_path.end() ? nullptr : it->second;
+    }
     for (auto& t : targets)
         if (t.name == "chain_a") {
             ResetWatch w{{&t, find_target(t.scope, "chain_b"), find_target(t.scope, "chain_c")}};
@@ -241,10 +284,33 @@ void discover(FaultTop* top) {
         }
 }
 
-Group* group_by_name(const std::string& name) {
-    for (auto& g : groups)
-        if (g.name == name) return &g;
-    return nullptr;
+bool where_holds(const std::string& where, const std::string& scope, const std::string& domain) {
+    if (where.empty()) return true;
+    if (where.rfind("scope=", 0) == 0) return fnmatch(where.c_str() + 6, scope.c_str(), 0) == 0;
+    if (where.rfind("domain=", 0) == 0) return where.substr(7) == domain;
+    return false;
+}
+
+// An injection names GROUPS (a glob of group names) and optionally /WHERE.
+Selection& select(const std::string& selector) {
+    auto found = selections.find(selector);
+    if (found != selections.end()) return found->second;
+    Selection& s = selections[selector];
+    std::string groups_glob = selector.substr(0, selector.find('/'));
+    std::string where = selector.find('/') == std::string::npos ? "" : selector.substr(selector.find('/') + 1);
+    for (auto& t : targets) {
+        if (t.group.empty() || t.group.rfind("none.", 0) == 0) continue;
+        if (fnmatch(groups_glob.c_str(), t.group.c_str(), 0) != 0) continue;
+        if (!where_holds(where, t.scope, t.domain)) continue;
+        s.targets.push_back(&t);
+        s.total_bits += static_cast<uint64_t>(t.elements) * t.bits;
+        s.cls = s.cls.empty() || s.cls == t.cls ? t.cls : "mixed";
+    }
+    if (s.cls.empty()) {
+        // the class of an empty selection, from the group name
+        s.cls = groups_glob.substr(0, groups_glob.find('.'));
+    }
+    return s;
 }
 
 // The copies of a triplicated bit: the same bit of the sibling variables (copy_a, copy_b, copy_c).
@@ -259,18 +325,22 @@ std::vector<Target*> siblings(const Target& t) {
     return out;
 }
 
-// The address variable named by a group's position, beside the target or in a scope below it (u_rptr/copy_a).
-Target* address_of(const Group& g, const Target& t) {
-    std::string rest = g.position.substr(g.position.find(':') + 1);
-    std::string address = rest.substr(0, rest.find(':'));
-    std::string scope = t.scope, name = address;
-    if (address.find('/') != std::string::npos) {
-        scope += "." + address.substr(0, address.find('/'));
-        name = address.substr(address.find('/') + 1);
+// A reader's variable named by a target's position (onread:ADDRESS:ENABLE:SKIP), in the target's scope
+// or in one of the two scopes above it, because RAM cells keep their words in a generate block.
+Target* reader_of(const Target& t, const std::string& name) {
+    std::string scope = t.scope;
+    for (int up = 0; up < 3; ++up) {
+        if (Target* a = find_target(scope, name)) return a;
+        if (scope.rfind('.') == std::string::npos) break;
+        scope.resize(scope.rfind('.'));
     }
-    Target* a = find_target(scope, name);
-    if (!a) problems.push_back("group " + g.name + ": address variable " + scope + "." + name + " not found");
-    return a;
+    problems.push_back("target " + t.path() + ": reader variable " + name + " not found");
+    return nullptr;
+}
+
+Target* address_of(const Target& t) {
+    std::string rest = t.position.substr(t.position.find(':') + 1);
+    return reader_of(t, rest.substr(0, rest.find(':')));
 }
 
 Target* target_of(const Injection& inj) {
@@ -280,12 +350,12 @@ Target* target_of(const Injection& inj) {
 
 // Resolves the target, word and bits of an injection from its draw, at the moment it is applied.
 bool resolve(Injection& inj) {
-    Group* g = group_by_name(inj.group);
-    if (!g || g->total_bits == 0) return false;
+    Selection& sel = select(inj.group);
+    if (sel.total_bits == 0) return false;
     uint64_t r = mix(inj.draw);
-    uint64_t pick = r % g->total_bits;
+    uint64_t pick = r % sel.total_bits;
     Target* t = nullptr;
-    for (Target* c : g->targets) {
+    for (Target* c : sel.targets) {
         uint64_t size = static_cast<uint64_t>(c->elements) * c->bits;
         if (pick < size) {
             t = c;
@@ -298,14 +368,8 @@ bool resolve(Injection& inj) {
     inj.element = static_cast<uint32_t>(pick / t->bits);
     inj.bit = static_cast<uint32_t>(pick % t->bits);
     r = mix(r);
-    if (g->position.rfind("ahead:", 0) == 0 && t->elements > 1) {
-        // a word a little ahead of the reader
-        Target* a = address_of(*g, *t);
-        if (!a) return false;
-        uint32_t span = static_cast<uint32_t>(std::stoul(g->position.substr(g->position.rfind(':') + 1)));
-        inj.element = static_cast<uint32_t>((a->value(0) + 1 + r % span) % t->elements);
-    }
-    if (inj.kind == "double") inj.bit2 = static_cast<uint32_t>((inj.bit + 1 + mix(r) % (t->bits - 1)) % t->bits);
+    if (inj.kind == "double")
+        inj.bit2 = static_cast<uint32_t>((inj.bit + 1 + mix(r) % std::max(1u, t->bits - 1)) % t->bits);
     return true;
 }
 
@@ -315,7 +379,7 @@ void child_times(Child& c, uint64_t first_ps) {
     uint64_t t = first_ps;
     for (int i : c.injections) {
         Injection& inj = injections[i];
-        if (inj.when.rfind("release:", 0) != 0) inj.at_ps = static_cast<uint64_t>(std::stod(inj.when) * kUsPs);
+        if (inj.when.rfind("release:", 0) != 0 && inj.when.rfind("event:", 0) != 0) inj.at_ps = static_cast<uint64_t>(std::stod(inj.when) * kUsPs);
         else inj.at_ps = first_ps;
         t = std::max(t, inj.at_ps + static_cast<uint64_t>(std::max(settings.window_us, inj.window_us) * kUsPs));
     }
@@ -383,7 +447,7 @@ void write_results(FaultTop* top) {
         put64(inj.element);
         put64(inj.bit);
         put64(inj.bit2);
-        put64(inj.reached);
+        put64((inj.reached ? 1 : 0) | (inj.positioned ? 2 : 0));
     }
     put64(static_cast<uint64_t>(fault_pin(top, 0) + 1));
     put64(receivers[0]->errors());
@@ -506,10 +570,18 @@ void on_line(int eye, const ReceivedLine& l) {
 
 bool initialise(FaultTop* top) {
     discover(top);
-    for (auto& g : groups)
-        if (g.required && g.targets.empty() && settings.only.empty())
-            problems.push_back("group " + g.name + " (" + g.cls + "): no variable of this build matches " +
-                               g.scope_glob + " " + g.names.front() + ", so the class cannot be reached");
+    // required coverage, judged on the targets of this build
+    for (auto& e : expects) {
+        Selection& sel = select(e.groups + "/" + e.where);
+        e.targets = sel.targets.size();
+        if (e.where.rfind("scope=", 0) == 0) {
+            for (const auto& scope : instance_scopes)
+                if (fnmatch(e.where.c_str() + 6, scope.c_str(), 0) == 0) e.built = true;
+        } else {
+            for (const auto& r : rows)
+                if (where_holds(e.where, r.scope, r.domain)) e.built = true;
+        }
+    }
     VideoTiming timing;
     timing.v_active = settings.vlines;
     receivers[0] = new LvdsReceiver("left panel", timing);
@@ -518,7 +590,8 @@ bool initialise(FaultTop* top) {
     receivers[1]->on_line = [](const ReceivedLine& l) { on_line(1, l); };
     for (auto& c : children) {
         bool released = false;
-        for (int i : c.injections) released |= injections[i].when.rfind("release:", 0) == 0;
+        for (int i : c.injections)
+            released |= injections[i].when.rfind("release:", 0) == 0 || injections[i].when.rfind("event:", 0) == 0;
         if (!released) {
             uint64_t first = UINT64_MAX;
             for (int i : c.injections) first = std::min<uint64_t>(first, std::stod(injections[i].when) * kUsPs);
@@ -561,45 +634,52 @@ void flip(FaultTop* top, Injection& inj, uint64_t now) {
     std::printf("\n");
 }
 
-// An upset of a group positioned on reads (onread:ADDRESS[:ENABLE[:SKIP]]) lets a drawn number of reads
+// An upset of a target positioned on reads (onread:ADDRESS[:ENABLE[:SKIP]]) lets a drawn number of reads
 // below SKIP pass, then falls in the word that the reader has just addressed, before the read clock
 // edge takes it.
 void apply(FaultTop* top, Injection& inj, uint64_t now) {
-    Group* g = group_by_name(inj.group);
     if (!inj.armed) {
         inj.armed = true;
         if (!resolve(inj)) {
-            std::printf("copy %d: group %s has no target\n", child_index, inj.group.c_str());
+            std::printf("copy %d: %s has no target\n", child_index, inj.group.c_str());
             inj.applied = false;
             inj.at_ps = UINT64_MAX;
             return;
         }
-        if (g->position.rfind("onread:", 0) == 0) {
-            Target* a = address_of(*g, *target_of(inj));
-            if (!a) {
+        Target* t = target_of(inj);
+        if (t->position.rfind("onread:", 0) == 0 && t->elements > 1) {
+            inj.address = address_of(*t);
+            if (!inj.address) {
                 inj.at_ps = UINT64_MAX;
                 return;
             }
-            inj.last_address = a->value(0);
+            inj.last_address = inj.address->value(0);
             std::vector<std::string> fields;
-            std::istringstream parts(g->position);
+            std::istringstream parts(t->position);
             for (std::string f; std::getline(parts, f, ':');) fields.push_back(f);
             inj.skip = fields.size() > 3 ? mix(inj.draw ^ 0x5EED) % std::stoul(fields[3]) : 0;
+            // ENABLE is a variable, or NAME&!NAME for a port that reads when enabled and not writing
             if (fields.size() > 2 && fields[2] != "-") {
-                inj.enable = find_target(target_of(inj)->scope, fields[2]);
-                if (!inj.enable) problems.push_back("group " + g->name + ": enable " + fields[2] + " not found");
+                std::string enable = fields[2];
+                if (enable.find("&!") != std::string::npos) {
+                    inj.disable = reader_of(*t, enable.substr(enable.find("&!") + 2));
+                    enable.resize(enable.find("&!"));
+                }
+                inj.enable = reader_of(*t, enable);
             }
+            inj.positioned = true;
+            inj.store = t;
             return;
         }
         flip(top, inj, now);
         return;
     }
-    Target* t = target_of(inj);
-    Target* a = address_of(*g, *t);
-    uint64_t address = a->value(0) % t->elements;
+    Target* t = inj.store;
+    uint64_t address = inj.address->value(0) % t->elements;
     if (address == inj.last_address) return;
     inj.last_address = address;
     if (inj.enable && !inj.enable->value(0)) return;
+    if (inj.disable && inj.disable->value(0)) return;
     if (inj.skip) {
         --inj.skip;
         return;
@@ -607,20 +687,6 @@ void apply(FaultTop* top, Injection& inj, uint64_t now) {
     inj.element = static_cast<uint32_t>(address);
     inj.reached = true;
     flip(top, inj, now);
-}
-
-// An upset counts as read when its reader's address comes to the word before the word is rewritten.
-void watch_reached(Injection& inj) {
-    Group* g = group_by_name(inj.group);
-    if (!g || g->position.rfind("ahead:", 0) != 0 || inj.overwritten) return;
-    Target* t = target_of(inj);
-    Target* a = address_of(*g, *t);
-    if (!t || !a) return;
-    if (std::memcmp(t->element(inj.element), inj.word.data(), t->stride) != 0) {
-        inj.overwritten = true;
-        return;
-    }
-    if (a->value(0) % t->elements == inj.element) inj.reached = true;
 }
 
 void after_eval(FaultTop* top) {
@@ -668,6 +734,32 @@ void after_eval(FaultTop* top) {
         w.held = held;
     }
 
+    // events of the design
+    for (auto& e : events) {
+        if (!e.signal) continue;
+        bool level = false;
+        for (uint32_t k = 0; k < e.signal->elements && !level; ++k) level = e.signal->value(k) != 0;
+        bool edge = e.fall ? (e.level && !level) : (!e.level && level);
+        e.level = level;
+        if (!edge || child_index >= 0) continue;
+        ++e.count;
+        for (auto& c : children) {
+            if (c.triggered || c.injections.empty()) continue;
+            const std::string& when = injections[c.injections.front()].when;
+            if (when.rfind("event:", 0) != 0) continue;
+            // event:NAME@US is the first such event after US
+            std::string name = when.substr(6, when.find('@') - 6);
+            uint64_t after = when.find('@') == std::string::npos
+                                 ? 0 : static_cast<uint64_t>(std::stod(when.substr(when.find('@') + 1)) * kUsPs);
+            if (name == e.name && now >= after) {
+                std::printf("fault: %s at %.3f us (%s.%s), copy %d starts\n", e.name.c_str(), now / 1e6,
+                            e.scope.c_str(), e.var.c_str(), c.id);
+                child_times(c, now);
+                capture_from_ps = std::min(capture_from_ps, now);
+            }
+        }
+    }
+
     sample_reports(top, now);
 
     // copies
@@ -704,7 +796,6 @@ void after_eval(FaultTop* top) {
         Injection& inj = injections[i];
         if (!inj.applied && inj.at_ps != UINT64_MAX && now >= inj.at_ps) apply(top, inj, now);
         if (inj.applied && inj.kind == "persistent") hold_persistent(top, inj, now);
-        if (inj.applied && !inj.reached) watch_reached(inj);
     }
     for (int i : c.injections) {
         const Injection& inj = injections[i];
@@ -722,21 +813,45 @@ void after_eval(FaultTop* top) {
 }
 
 // CAMPAIGN FILES
-bool load_groups(const std::string& path) {
+// The survey table of the build: targets with their class, required coverage, events and instances.
+bool load_table(const std::string& path) {
     std::ifstream in(path);
     if (!in) return false;
     std::string line;
+    unsigned number = 0;
     while (std::getline(in, line)) {
+        ++number;
         if (line.find('#') != std::string::npos) line.resize(line.find('#'));
         std::istringstream words(line);
-        Group g;
-        std::string required, name;
-        if (!(words >> g.name >> g.cls >> required >> g.position >> g.scope_glob)) continue;
-        g.required = required == "yes";
-        while (words >> name) g.names.push_back(name);
-        groups.push_back(g);
+        std::string first;
+        if (!(words >> first)) continue;
+        if (first == "expect") {
+            Expect e;
+            words >> e.groups >> e.where;
+            std::getline(words, e.label);
+            e.label.erase(0, e.label.find_first_not_of(' '));
+            expects.push_back(e);
+        } else if (first == "event") {
+            EventSource e;
+            std::string edge;
+            words >> e.name >> e.scope >> e.var >> edge;
+            e.fall = edge == "fall";
+            events.push_back(e);
+        } else if (first == "instance") {
+            std::string scope;
+            words >> scope;
+            instance_scopes.insert(scope);
+        } else {
+            Row r;
+            r.scope = first;
+            if (!(words >> r.name >> r.module >> r.kind >> r.domain >> r.unit >> r.cls >> r.group >> r.position)) {
+                std::printf("%s:%u: unparsed line\n", path.c_str(), number);
+                return false;
+            }
+            rows.push_back(r);
+        }
     }
-    return !groups.empty();
+    return !rows.empty();
 }
 
 bool load_campaign(const std::string& path) {
@@ -813,7 +928,9 @@ bool read_child(int id, CopyResult& out) {
         inj.element = get64();
         inj.bit = get64();
         inj.bit2 = get64();
-        inj.reached = get64();
+        uint64_t flags = get64();
+        inj.reached = flags & 1;
+        inj.positioned = flags & 2;
     }
     out.pin = static_cast<int>(get64()) - 1;
     out.rx_errors[0] = get64();
@@ -851,10 +968,58 @@ struct ClassTotals {
     unsigned injections = 0, applied = 0, masked = 0, detected = 0, reached = 0, positioned = 0, lines = 0,
              failed = 0, unjudged = 0;
     uint64_t pixels = 0;
+    void add(const ClassTotals& o) {
+        injections += o.injections;
+        applied += o.applied;
+        masked += o.masked;
+        detected += o.detected;
+        reached += o.reached;
+        positioned += o.positioned;
+        lines += o.lines;
+        failed += o.failed;
+        unjudged += o.unjudged;
+        pixels += o.pixels;
+    }
 };
+
+// One injection's counts, added to its class and to its unit when the judgement ends.
+struct Tally {
+    ClassTotals t;
+    ClassTotals* by_class;
+    ClassTotals* by_unit;
+    ~Tally() {
+        by_class->add(t);
+        by_unit->add(t);
+    }
+};
+
+// Class, unit and group of an injection: those of the variable it hit, or of its selection.
+struct Place {
+    std::string cls, unit, group;
+};
+
+Place place_of(const Injection& inj) {
+    Target* t = inj.applied ? target_of(inj) : nullptr;
+    if (t) return {t->cls, t->unit, t->group};
+    Selection& sel = select(inj.group);
+    size_t slash = inj.group.find('/');
+    return {sel.cls, slash == std::string::npos ? "(none)" : "(" + inj.group.substr(slash + 1) + ")",
+            inj.group.substr(0, slash)};
+}
+
+void count_expected(const Injection& inj, bool failed) {
+    Target* t = inj.applied ? target_of(inj) : nullptr;
+    if (!t) return;
+    for (auto& e : expects)
+        if (fnmatch(e.groups.c_str(), t->group.c_str(), 0) == 0 && where_holds(e.where, t->scope, t->domain)) {
+            e.injections++;
+            if (failed) e.failed++;
+        }
+}
 
 int report(int harness_status, double wall_s) {
     while (running()) reap(true);
+    std::map<std::pair<std::string, std::string>, ClassTotals> unit_totals;
 
     std::map<std::tuple<int, uint64_t, unsigned>, const Line*> by_key;
     for (const auto& l : golden) by_key[{l.eye, l.frame, l.line}] = &l;
@@ -873,10 +1038,11 @@ int report(int harness_status, double wall_s) {
                           c.status);
             failures.push_back(text);
             for (int i : c.injections) {
-                Group* g = group_by_name(injections[i].group);
-                ClassTotals& tot = totals[g ? g->cls : "?"];
-                tot.injections++;
-                tot.failed++;
+                Place where = place_of(injections[i]);
+                for (ClassTotals* tot : {&totals[where.cls], &unit_totals[{where.cls, where.unit}]}) {
+                    tot->injections++;
+                    tot->failed++;
+                }
             }
             continue;
         }
@@ -940,6 +1106,36 @@ int report(int harness_status, double wall_s) {
             failures.push_back(text);
         }
 
+        // Left and right lines of one frame and line start within one pixel clock, as in the fault-free run.
+        std::vector<unsigned> apart(c.injections.size(), 0);
+        {
+            std::map<std::pair<uint64_t, unsigned>, const Line*> left;
+            std::map<std::pair<uint64_t, unsigned>, const Line*> right;
+            for (const auto& l : result.lines)
+                if (l.end_ps <= result.end_ps) (l.eye ? right : left)[{l.frame, l.line}] = &l;
+            auto check_pair = [&](const Line* a, const Line* b) {
+                const Line* l = a ? a : b;
+                bool bad = !a || !b;
+                if (a && b) {
+                    uint64_t gap = a->start_ps > b->start_ps ? a->start_ps - b->start_ps : b->start_ps - a->start_ps;
+                    bad = gap > kPixelPsFault;
+                }
+                if (!bad) return;
+                int k = owner(l->end_ps);
+                if (k >= 0) apart[k]++;
+            };
+            uint64_t last_common = 0;
+            for (const auto& x : left)
+                if (right.count(x.first)) last_common = std::max(last_common, x.second->end_ps);
+            for (const auto& x : left) {
+                auto it = right.find(x.first);
+                if (it == right.end() && x.second->end_ps > last_common) continue;  // partner after the copy ended
+                check_pair(x.second, it == right.end() ? nullptr : it->second);
+            }
+            for (const auto& x : right)
+                if (!left.count(x.first) && x.second->end_ps <= last_common) check_pair(nullptr, x.second);
+        }
+
         // Once a copy shows a difference, its later upsets act on a changed run and are not judged.
         uint64_t diverged_ps = UINT64_MAX;
         int diverged_by = -1;
@@ -962,9 +1158,10 @@ int report(int harness_status, double wall_s) {
         for (size_t n = 0; n < order.size(); ++n) {
             size_t k = order[n];
             Injection& inj = injections[c.injections[k]];
-            Group* g = group_by_name(inj.group);
-            std::string cls = g ? g->cls : "?";
-            ClassTotals& tot = totals[cls];
+            Place where = place_of(inj);
+            const std::string& cls = where.cls;
+            Tally tally{{}, &totals[cls], &unit_totals[{cls, where.unit}]};
+            ClassTotals& tot = tally.t;
             tot.injections++;
             if (inj.applied && diverged_by >= 0 && static_cast<int>(k) != diverged_by &&
                 inj.at_ps > injections[c.injections[diverged_by]].at_ps) {
@@ -979,7 +1176,7 @@ int report(int harness_status, double wall_s) {
                 tot.failed++;
                 std::snprintf(text, sizeof text, "FAIL %-12s %-10s %-24s copy %d: not applied (%s)", cls.c_str(),
                               inj.kind.c_str(), inj.group.c_str(), c.id,
-                              g && g->total_bits ? "its reader did not move" : "no target in this build");
+                              select(inj.group).total_bits ? "its reader did not move" : "no target in this build");
                 std::printf("%s\n", text);
                 failures.push_back(text);
                 continue;
@@ -1008,7 +1205,7 @@ int report(int harness_status, double wall_s) {
             bool detected = corrected > 0 || reported;
             if (detected) tot.detected++;
             if (inj.reached) tot.reached++;
-            if (g && g->position != "random") tot.positioned++;
+            if (inj.positioned) tot.positioned++;
 
             std::set<unsigned> line_numbers;
             uint64_t last_end = 0;
@@ -1048,6 +1245,12 @@ int report(int harness_status, double wall_s) {
                 why += why.empty() ? text + 2 : text;
                 if (masked_class) verdict = "FAIL";
             }
+            if (apart[k]) {
+                verdict = "FAIL";
+                std::snprintf(text, sizeof text, "%s%u line pairs of the panels more than one pixel clock apart",
+                              why.empty() ? "" : ", ", apart[k]);
+                why += text;
+            }
             if (inj.kind == "single" && masked_class && (uncorrectable != 0 || corrected < 0 || corrected > 1 ||
                                                           underrun != 0 || split != 0)) {
                 verdict = "FAIL";
@@ -1057,11 +1260,12 @@ int report(int harness_status, double wall_s) {
                 why += text;
             }
             if (verdict == "FAIL") tot.failed++;
+            count_expected(inj, verdict == "FAIL");
             std::string bits = std::to_string(inj.bit);
             if (inj.kind == "double") bits += "," + std::to_string(inj.bit2);
             std::snprintf(text, sizeof text,
                           "%s %-12s %-10s %-24s t %9.3f us  %s[%u] bit %s  %s%s  lines %zu pixels %llu%s%s",
-                          verdict.c_str(), cls.c_str(), inj.kind.c_str(), inj.group.c_str(), inj.at_ps / 1e6,
+                          verdict.c_str(), cls.c_str(), inj.kind.c_str(), where.group.c_str(), inj.at_ps / 1e6,
                           inj.target.c_str(), inj.element, bits.c_str(), detected ? "detected" : "silent",
                           inj.reached ? ", read" : "", diff_lines[k].size(), (unsigned long long)diff_pixels[k],
                           why.empty() ? "" : ": ", why.c_str());
@@ -1086,16 +1290,57 @@ int report(int harness_status, double wall_s) {
                     (unsigned long long)t.second.pixels, t.second.failed, t.second.unjudged);
     }
 
+    std::printf("\nUNITS\n%-12s %-28s %10s %8s %8s %8s %8s\n", "class", "unit", "injections", "masked", "detected",
+                "lines", "failed");
+    for (const auto& t : unit_totals)
+        std::printf("%-12s %-28s %10u %8u %8u %8u %8u\n", t.first.first.c_str(), t.first.second.c_str(),
+                    t.second.injections, t.second.masked, t.second.detected, t.second.lines, t.second.failed);
+
+    // targets per group, from the survey of this build
     std::printf("\nTARGETS\n");
-    for (const auto& g : groups)
-        std::printf("%-26s %-12s %5zu variables %10llu bits%s\n", g.name.c_str(), g.cls.c_str(), g.targets.size(),
-                    (unsigned long long)g.total_bits, g.targets.empty() ? (g.required ? "  MISSING" : "  none") : "");
+    std::map<std::string, std::pair<unsigned, uint64_t>> per_group;
+    std::map<std::string, std::string> group_class;
+    for (const auto& r : rows) {
+        auto& g = per_group[r.group];
+        group_class[r.group] = r.cls;
+        if (r.target) {
+            g.first++;
+            g.second += static_cast<uint64_t>(r.target->elements) * r.target->bits;
+        }
+    }
+    for (const auto& g : per_group)
+        std::printf("%-30s %-12s %5u variables %10llu bits%s\n", g.first.c_str(), group_class[g.first].c_str(),
+                    g.second.first, (unsigned long long)g.second.second,
+                    g.first.rfind("none.", 0) == 0 ? "  not injected" : "");
+    std::set<const Target*> watched;
+    for (const auto& e : events) watched.insert(e.signal);
     unsigned unclaimed = 0;
     for (const auto& t : targets)
-        if (t.group.empty() && t.var->isPublicRW() && unclaimed++ < 20)
-            std::printf("unclaimed public variable %s (%u x %u bits)\n", t.path().c_str(), t.elements, t.bits);
-    if (unclaimed > 20) std::printf("... %u unclaimed public variables in all\n", unclaimed);
+        if (!t.surveyed && t.var->isPublicRW() && !watched.count(&t) && unclaimed++ < 20)
+            std::printf("public variable outside the survey %s (%u x %u bits)\n", t.path().c_str(), t.elements,
+                        t.bits);
     if (!corrected_count) std::printf("no FAULT_COUNT source found (a .host scope with corrected_count)\n");
+
+    // required coverage: targets in the build and injections in this list
+    std::printf("\nCOVERAGE\n%-26s %-34s %8s %10s %7s  %s\n", "groups", "where", "targets", "injections", "failed",
+                "result");
+    for (const auto& e : expects) {
+        std::string result = !e.built ? "not built" : !e.targets ? "no target" : !e.injections ? "not injected" : "ok";
+        std::printf("%-26s %-34s %8zu %10u %7u  %s (%s)\n", e.groups.c_str(), e.where.c_str(), e.targets,
+                    e.injections, e.failed, result.c_str(), e.label.c_str());
+        if (result != "ok" && settings.only.empty())
+            failures.push_back("coverage " + e.label + " (" + e.groups + " " + e.where + "): " + result);
+    }
+    for (const auto& e : events)
+        std::printf("event %-8s %s.%s: %llu in the fault-free run%s\n", e.name.c_str(), e.scope.c_str(),
+                    e.var.c_str(), (unsigned long long)e.count, e.signal ? "" : " (not public in this build)");
+    for (const auto& inj : injections)
+        if (inj.when.rfind("event:", 0) == 0) {
+            std::string name = inj.when.substr(6, inj.when.find('@') - 6);
+            bool known = false;
+            for (const auto& e : events) known |= e.name == name && e.signal;
+            if (!known) problems.push_back("event " + name + " has no signal in this build");
+        }
 
     uint64_t lit = 0, compared = 0;
     for (const auto& l : golden) {
@@ -1122,7 +1367,7 @@ int report(int harness_status, double wall_s) {
 
 int main(int argc, char** argv) {
     auto start = std::chrono::steady_clock::now();
-    std::string campaign, targets_path = "tests/cases/fault/targets.txt";
+    std::string campaign, targets_path;
     std::vector<std::string> extra;
     for (int i = 1; i < argc; ++i) {
         std::string a = argv[i];
@@ -1134,12 +1379,12 @@ int main(int argc, char** argv) {
         else if (a == "--timeout" && i + 1 < argc) fault::settings.timeout_s = std::atof(argv[++i]);
         else extra.push_back(a);
     }
-    if (campaign.empty() || fault::settings.out_dir.empty()) {
-        std::printf("usage: fault --campaign FILE --out DIR [--targets FILE] [--jobs N] [--only GLOB]\n");
+    if (campaign.empty() || fault::settings.out_dir.empty() || targets_path.empty()) {
+        std::printf("usage: fault --campaign FILE --targets SURVEY --out DIR [--jobs N] [--only GLOB]\n");
         return 2;
     }
-    if (!fault::load_groups(targets_path)) {
-        std::printf("FAIL cannot read the target groups in %s\n", targets_path.c_str());
+    if (!fault::load_table(targets_path)) {
+        std::printf("FAIL cannot read the survey table %s\n", targets_path.c_str());
         return 1;
     }
     if (!fault::load_campaign(campaign)) {
