@@ -22,7 +22,8 @@
 //   sync                       wait until every offer is taken
 //   wait n                     n clk_warp clocks
 //   drain                      sync, then wait until every fragment has left (fails after 200,000 clocks)
-//   idle                       drain, then wait until no request is open in either part
+//   idle                       drain, then wait until no request is open in either part; later requests
+//                              must come from fragments taken after it
 //   port p hold|run [n]        part p starts no new tile (for n clk_mem clocks when n is given)
 //   delay p n                  clk_mem clocks from a request to its first word (14)
 //   jitter p n                 up to n more clocks per tile, at random
@@ -32,8 +33,9 @@
 //   reset warp|mem n           the domain's reset for n of its clocks; offers go on across the release
 //   flip data l x y [k]        invert bit k (0) of texel (x, y) in layer l's store
 //   flip tag l x y [k]         invert bit k (0) of the tag of the slot of the tile of texel (x, y)
-//   flip queue e n [k]         invert bit k (0) of eye e's queue entry n places behind the head
-//   flip wait e n [k]          set wait bit k of that entry with its parity kept, so the entry is good
+//   flip queue e n [k]         invert bit k (0) of the entry that eye e queued n entries before its newest
+//   flip wait e n l p k        invert bit k of that entry's need for layer l and part p, and its parity bit,
+//                              so the entry has good parity and a wait number beyond the issued count
 //   expect_masked e n          the n oldest fragments of eye e still in the cache must leave masked
 //   may_mask e n               they may leave masked
 //   mark                       clear the counters
@@ -192,7 +194,9 @@ module tb_cache;
   int    gap_left [2];
   int    next_id [2];
   Frag   in_cache [2][$];          // accepted and not yet left, in order
-  bit    needed [longint];
+  int    needed [longint];       // tile to the reset generation of its last fragment
+  int    generation = 0, grace_until = 0;
+  bit    previous_ok = 0;           // after a clk_mem reset, lookups of fragments taken before it may go on
   int    mem_reset_open = 0;     // fragments accepted before the next latch may be masked
   bit    after_reset = 0;
 
@@ -270,7 +274,7 @@ module tb_cache;
           f.layer.push_back(l);
           f.evicted.push_back(0);
           if (!needed.exists(k)) fresh++;
-          needed[k] = 1;
+          needed[k] = generation;
         end
     end
   endfunction
@@ -453,19 +457,21 @@ module tb_cache;
     if (r.i >= COLUMNS[l] || r.j > last_row(l, r.i))
       fail($sformatf("layer %0d tile (%0d, %0d) lies outside the source", l, r.i, r.j));
     k = tile_key(l, r.b, r.i, r.j);
-    if (!needed.exists(k))
-      fail($sformatf("layer %0d tile (%0d, %0d) of buffer %0d requested, but no fragment needs it", l, r.i, r.j, r.b));
+    if (!needed.exists(k) || needed[k] != generation && !(previous_ok && needed[k] == generation - 1) &&
+                             mem_clock > grace_until)
+      fail($sformatf("layer %0d tile (%0d, %0d) of buffer %0d requested, but no fragment %0s needs it", l, r.i, r.j,
+                     r.b, needed.exists(k) ? $sformatf("since generation %0d (now %0d)", needed[k], generation) : "ever"));
 
     sk = slot_key(l, r.i, r.j);
     if (r.slot != r.i * BAND[l] + r.j % BAND[l])
       fail($sformatf("layer %0d tile (%0d, %0d) requested into slot %0d", l, r.i, r.j, r.slot));
 
-    // A second request for the tile a slot already holds or awaits is allowed only after an upset there.
+    // A second request for the tile a slot already holds or awaits is allowed only after an upset there,
+    // until the next idle.
     if (resident.exists(sk) && resident[sk] == k && !refetch_ok.exists(sk)) begin
       refetches++;
       fail($sformatf("layer %0d tile (%0d, %0d) requested again while its slot holds it", l, r.i, r.j));
     end
-    refetch_ok.delete(sk);
     resident[sk] = k;
   endfunction
 
@@ -542,9 +548,88 @@ module tb_cache;
   end
 
   // FAULT INJECTION
-  task automatic inject(input string target, input int a, input int b, input int c, input int k,
-                        input string where);
-    $fatal(1, "FAIL %s: no injection hook for %s", where, target);
+  // The paths and the queue entry layout follow the RTL (hmd_tile_cache, hmd_cache_layer) and must follow
+  // any change to them.
+`define TAG_RAM(l, b)   dut.g_layer[l].u_layer.g_tags[b].u_ram.mem
+`define STORE_RAM(l, n) dut.g_layer[l].u_layer.g_bank[n].u_bank.mem
+`define QUEUE_RAM(e)    dut.g_eye[e].u_queue.g_outreg.mem
+`define QUEUE_WPTR(e)   dut.g_eye[e].wptr
+
+  localparam int NEED_BIT   = 0;       // need[layer][part] of a queue entry at bits 8 * (2 * layer + part)
+  localparam int PARITY_BIT = 3 * $bits(hmd_cache_pkg::window_t) + SIDE_W + 1 + 8 + 6 + 48;
+
+  int flip_kind = 0;                    // 1 tag, 2 store, 3 queue
+  int flip_a, flip_b, flip_addr, flip_bit, flip_bit2;
+
+  for (genvar l = 0; l < 3; l++) begin : g_flip_layer
+    for (genvar b = 0; b < 4; b++) begin : g_flip_tag
+      always @(negedge clk_warp)
+        if (flip_kind == 1 && flip_a == l && flip_b == b) begin
+          `TAG_RAM(l, b)[flip_addr][flip_bit] ^= 1'b1;
+          flip_kind = 0;
+        end
+    end
+    for (genvar n = 0; n < 16; n++) begin : g_flip_bank
+      always @(negedge clk_warp)
+        if (flip_kind == 2 && flip_a == l && flip_b == n) begin
+          `STORE_RAM(l, n)[flip_addr][flip_bit] ^= 1'b1;
+          flip_kind = 0;
+        end
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_flip_queue
+    always @(negedge clk_warp)
+      if (flip_kind == 3 && flip_a == e) begin
+        flip_addr = int'(`QUEUE_WPTR(e)) - 1 - flip_addr;
+        `QUEUE_RAM(e)[8'(flip_addr)][flip_bit] ^= 1'b1;
+        if (flip_bit2 >= 0) `QUEUE_RAM(e)[8'(flip_addr)][flip_bit2] ^= 1'b1;
+        flip_kind = 0;
+      end
+  end
+
+  // Tag and store addresses of the tile of texel (x, y) as doc/formats.rst places them.
+  task automatic inject(input string target, input int a [$], input string where);
+    int l, x, y, i, j, jm, o, slot;
+    if (target == "queue" || target == "wait") begin
+      flip_a = a[1];
+      flip_addr = a[2];
+      if (target == "queue") begin
+        flip_bit = a.size() > 3 ? a[3] : 0;
+        flip_bit2 = -1;
+      end else begin
+        flip_bit = NEED_BIT + 8 * (2 * a[3] + a[4]) + a[5];
+        flip_bit2 = PARITY_BIT;
+      end
+      flip_kind = 3;
+      warp_clocks(2);
+      return;
+    end
+    l = a[1];
+    x = a[2];
+    y = a[3];
+    flip_bit = a.size() > 4 ? a[4] : 0;
+    i = x / TILE_W[l];
+    o = offset_of(l, i);
+    j = (y + o) / TILE_H[l];
+    jm = j % BAND[l];
+    slot = i * BAND[l] + jm;
+    refetch_ok[slot_key(l, i, j)] = 1;
+    if (target == "tag") begin
+      flip_a = l;
+      flip_b = 2 * (j % 2) + i % 2;
+      flip_addr = l == 2 ? (i / 2) * 2 + jm / 2 : (i / 2) * 4 + jm / 2;
+      flip_kind = 1;
+    end else if (target == "data") begin
+      int r, c;
+      r = (y + o) % TILE_H[l];
+      c = x % TILE_W[l];
+      flip_a = l;
+      flip_b = 4 * (y % 4) + x % 4;
+      flip_addr = l == 0 ? slot : l == 1 ? slot * 2 + c / 4 : slot * 4 + (r / 4) * 2 + c / 4;
+      flip_kind = 2;
+    end else $fatal(1, "FAIL %s: nothing to flip called %s", where, target);
+    warp_clocks(2);
   endtask
 
   // STEPS
@@ -596,6 +681,9 @@ module tb_cache;
       end
     end
     warp_clocks(40);
+    generation++;
+    previous_ok = 0;
+    refetch_ok.delete();
   endtask
 
   function automatic void report_state();
@@ -612,6 +700,13 @@ module tb_cache;
     end
   endfunction
 
+  // A sweep, commanded or after a reset, lets every tile of the layer be requested again.
+  function automatic void forget_layer(input int l);
+    int swept [$];
+    foreach (resident[k]) if ((k >> 16) == l) swept.push_back(k);
+    foreach (swept[n]) resident.delete(swept[n]);
+  endfunction
+
   task automatic latch(input int b);
     bit [2:0] sweep;
     drain();
@@ -620,11 +715,7 @@ module tb_cache;
       sweep[l] = int'(frame_buffer[l]) != b || after_reset;
       frame_buffer[l] = 2'(b);
       cur_buffer[l] = b;
-      if (sweep[l]) begin
-        int swept [$];
-        foreach (resident[k]) if ((k >> 16) == l) swept.push_back(k);
-        foreach (swept[n]) resident.delete(swept[n]);
-      end
+      if (sweep[l]) forget_layer(l);
     end
     sweep_start = sweep;
     @(negedge clk_warp);
@@ -638,7 +729,11 @@ module tb_cache;
     mem_reset_open = 0;
   endtask
 
+  // Requests offered up to eight clk_mem clocks after a reset starts may still be of the old epoch.
   task automatic reset_domain(input string side, input int n);
+    generation++;
+    grace_until = mem_clock + 8;
+    previous_ok = side == "mem";
     if (side == "warp") begin
       @(negedge clk_warp);
       rst_warp = 1;
@@ -650,6 +745,7 @@ module tb_cache;
       repeat (n) @(negedge clk_warp);
       rst_warp = 0;
       warp_reset_end = warp_clock;
+      if (verbose) $display("%0d: clk_warp reset released", warp_clock);
     end else begin
       @(negedge clk_mem);
       rst_mem = 1;
@@ -659,6 +755,7 @@ module tb_cache;
       repeat (n) @(negedge clk_mem);
       rst_mem = 0;
       mem_reset_end = mem_clock;
+      if (verbose) $display("%0d: clk_mem reset released", warp_clock);
     end
     resident.delete();
     refetch_ok.delete();
@@ -693,7 +790,13 @@ module tb_cache;
       fail($sformatf("%s: %s is %0d, expected %s %0d", where, name, have, op, want));
   endtask
 
+  logic [2:0] sweep_seen = '0;
+
   always @(posedge clk_warp) begin
+    if (verbose && sweep_busy != sweep_seen) $display("%0d: sweep_busy %b", warp_clock, sweep_busy);
+    for (int l = 0; l < 3; l++)
+      if (sweep_busy[l]) forget_layer(l);
+    sweep_seen <= sweep_busy;
     if (parity_error) parity_count++;
     if (queue_released) released_count++;
   end
@@ -819,7 +922,7 @@ module tb_cache;
           if (a[1] <= 0) win_ready[a[0]] = 1'b0;
         end
         "reset": reset_domain(w[1], a[1]);
-        "flip":  inject(w[1], a[1], a[2], a[3], a.size() > 4 ? a[4] : 0, where);
+        "flip":  inject(w[1], a, where);
         "expect_masked", "may_mask": begin
           if (in_cache[a[0]].size() < a[1])
             $fatal(1, "FAIL %s: only %0d fragments of eye %0d in the cache", where, in_cache[a[0]].size(), a[0]);
