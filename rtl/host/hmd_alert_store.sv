@@ -51,27 +51,37 @@ module hmd_alert_store #(
 
   // HOST WORD WRITE
   // The word is encoded in the clock after the high half and written in the clock after that.
-  logic [1:0]        host_valid;
-  logic [10:0]       encode_addr, write_addr;
+  // Strobes and addresses are triplicated, so an upset cannot write a word elsewhere. The data
+  // and code registers are not, because a flipped bit there is stored as a correctable error.
+  typedef struct packed {
+    logic        encode;
+    logic [10:0] encode_addr;
+    logic        write;
+    logic [10:0] write_addr;
+  } host_t;
+
+  host_t             host, host_next;
   logic [DATA_W-1:0] encode_data;
   logic [CODE_W-1:0] encoded_host, write_code;
 
-  hmd_tmr_reg #(.W(2)) u_host_valid (
-    .clk, .rst, .en(1'b1), .d({host_valid[0], bus_wr && host_hit && host_high}), .q(host_valid),
-    .mismatch(mismatches[1])
+  assign host_next = '{encode: bus_wr && host_hit && host_high, encode_addr: host_word,
+                       write: host.encode, write_addr: host.encode_addr};
+
+  hmd_tmr_reg #(.W($bits(host_t))) u_host (
+    .clk, .rst, .en(1'b1), .d(host_next), .q(host), .mismatch(mismatches[1])
   );
 
   hmd_secded_enc #(.K(DATA_W)) u_host_enc (.data(encode_data), .code(encoded_host));
 
   always_ff @(posedge clk) begin
-    encode_addr <= host_word;
     encode_data <= {bus_wdata, staged_low};
-    write_addr  <= encode_addr;
     write_code  <= encoded_host;
   end
 
-  logic host_write;
-  assign host_write = host_valid[1];
+  logic        host_write;
+  logic [10:0] write_addr;
+  assign host_write = host.write;
+  assign write_addr = host.write_addr;
 
   // SCRUB STATE
   typedef enum logic [1:0] {SCRUB_WAIT, SCRUB_READ, SCRUB_PENDING, SCRUB_WRITE} scrub_state_t;

@@ -58,33 +58,46 @@ module hmd_warp_mesh
     .d(bus_wdata[17:0]), .q(staged_dy), .mismatch(staged_mismatch[1])
   );
 
-  // HOST NODE WRITE, ONE CLOCK AFTER THE DZ WORD
-  logic                   host_write;
-  logic [2:0]             host_write_mesh;
-  logic [9:0]             host_write_node;
-  logic [MESH_DATA_W-1:0] host_write_data;
-  logic [MESH_CODE_W-1:0] host_write_code;
+  // HOST NODE WRITE, TWO CLOCKS AFTER THE DZ WORD
+  // The node is encoded a clock after the bus write and written the clock after. Strobes and
+  // addresses are triplicated, so an upset cannot write a node elsewhere. A flipped data or
+  // code bit is stored as a correctable error.
+  typedef struct packed {
+    logic       encode;
+    logic [2:0] encode_mesh;
+    logic [9:0] encode_node;
+    logic       write;
+    logic [2:0] write_mesh;
+    logic [9:0] write_node;
+  } host_t;
 
-  // The node is encoded a clock after the bus write and written the clock after.
-  logic                   host_encode;
-  logic [2:0]             host_encode_mesh;
-  logic [9:0]             host_encode_node;
-  logic [MESH_CODE_W-1:0] host_encoded;
+  host_t                  host, host_next;
+  logic                   host_mismatch;
+  logic [MESH_DATA_W-1:0] host_write_data;
+  logic [MESH_CODE_W-1:0] host_write_code, host_encoded;
+
+  assign host_next = '{
+    encode: bus_wr && host_hit && host_word == 2'd2 && host_node < 10'(NODES),
+    encode_mesh: host_mesh, encode_node: host_node,
+    write: host.encode, write_mesh: host.encode_mesh, write_node: host.encode_node
+  };
+
+  hmd_tmr_reg #(.W($bits(host_t))) u_host (
+    .clk, .rst, .en(1'b1), .d(host_next), .q(host), .mismatch(host_mismatch)
+  );
 
   always_ff @(posedge clk) begin
-    host_encode      <= bus_wr && host_hit && host_word == 2'd2 && host_node < 10'(NODES);
-    host_encode_mesh <= host_mesh;
-    host_encode_node <= host_node;
-    host_write_data  <= {10'b0, bus_wdata[17:0], staged_dy, staged_dx};
-    host_write       <= host_encode;
-    host_write_mesh  <= host_encode_mesh;
-    host_write_node  <= host_encode_node;
-    host_write_code  <= host_encoded;
-    if (rst) begin
-      host_encode <= 1'b0;
-      host_write  <= 1'b0;
-    end
+    host_write_data <= {10'b0, bus_wdata[17:0], staged_dy, staged_dx};
+    host_write_code <= host_encoded;
   end
+
+  logic       host_write;
+  logic [2:0] host_write_mesh;
+  logic [9:0] host_write_node;
+
+  assign host_write      = host.write;
+  assign host_write_mesh = host.write_mesh;
+  assign host_write_node = host.write_node;
 
   hmd_secded_enc #(.K(MESH_DATA_W)) u_host_enc (.data(host_write_data), .code(host_encoded));
 
@@ -407,6 +420,6 @@ module hmd_warp_mesh
   assign scrub_corrected     = count_single;
   assign scrub_uncorrectable = count_double;
 
-  assign mismatch = scrub_mismatch || |staged_mismatch || |count_mismatch;
+  assign mismatch = scrub_mismatch || host_mismatch || |staged_mismatch || |count_mismatch;
 
 endmodule
