@@ -1007,7 +1007,11 @@ int main(int argc, char** argv) {
             d.patterns = split(settings.text("domain_reset_scopes_" + d.domain,
                                              settings.text("domain_reset_scopes", scopes)), " ,");
             d.hold_clocks = static_cast<unsigned>(settings.number("domain_reset_clocks", 64));
-            d.allowed_ms = settings.number("domain_return_ms", 2 * (vlines + 38) * kLinePs / 1e9 + 1.0);
+            // clk_warp and clk_pix: the picture is back in the next output frame, by its first lines that
+            // show the scene. clk_mem: each layer returns as after a loss, within two source frames.
+            double next_frame_ms = ((vlines + 38) + 10) * kLinePs / 1e9;
+            d.allowed_ms = settings.number("domain_return_ms", d.domain == "mem" ? 2 * sources[0].frame_ps / 1e9
+                                                                                 : next_frame_ms);
             resets.push_back(d);
             DomainReset* reset = &resets.back();
             if (n < points.size()) {
@@ -1250,6 +1254,21 @@ int main(int argc, char** argv) {
                     kLayerNames[s.layer], (unsigned long long)s.shown_lines, (unsigned long long)s.masked_lines,
                     s.returns_seen, s.returns_due, s.worst_return_ms);
     std::printf("oldest pose age %.3f ms\n", oldest_pose_ms);
+
+    // SUMMARY
+    // The figures a run record takes, one per line.
+    if (std::FILE* summary = std::fopen((out_dir + "/summary.txt").c_str(), "w")) {
+        std::fprintf(summary, "case %s\nactive_lines %u\nsimulated_ms %.3f\nlines_checked %u\nlines_matched %u\n"
+                     "lines_black %u\noldest_pose_age_ms %.3f\n", name.c_str(), vlines, now / 1e9, lines_checked,
+                     lines_matched, lines_black, oldest_pose_ms);
+        if (final_registers.size() == 8)
+            std::fprintf(summary, "underrun_left %u\nunderrun_right %u\nsplit_count %u\nfault_count 0x%x\n",
+                         final_registers[3], final_registers[4], final_registers[5], final_registers[6]);
+        for (const auto& s : sources)
+            std::fprintf(summary, "%s_shown_lines %llu\n%s_slowest_return_ms %.3f\n", s.name.c_str(),
+                         (unsigned long long)s.shown_lines, s.name.c_str(), s.worst_return_ms);
+        std::fclose(summary);
+    }
 
     unsigned passed = 0, failed = 0;
     for (const auto& item : checks.items) {
