@@ -92,6 +92,9 @@ routed delay. Kinds:
   chains, voted bit by bit after the last flop. The chains sample on the same
   destination edge and the count changes by one between source clocks, so
   each chain holds the old or the new value and the vote is one of the two.
+  The fault monitor's event counts are two bits wide and step at most once
+  every four source clocks (33 ns from ``clk_mem``), so ``clk_warp`` sees
+  every step and takes the difference modulo 4.
 * **toggle x3**: a toggle per event or request through three two-flop chains,
   voted. Events are at least four destination clocks apart.
 * **level x3**: a level through three two-flop chains, voted.
@@ -202,7 +205,13 @@ clock of the destination. A clock lost by the activity monitor asserts
 
 The synchronizers are triplicated and voted like every other control flop,
 because one flipped flop in a single synchronizer would reset a whole
-domain. A port stays closed until its own domain and every partner it
+domain.
+
+The fault monitor takes the board reset with the system PLL lock through a
+synchronizer of its own in every domain, so only the board reset clears the
+upset counts and the fault latch. Its source-side counts are reset
+asynchronously, so they return to zero with the ``clk_warp`` side even while
+their clock is stopped. A port stays closed until its own domain and every partner it
 exchanges data with are out of reset. What each reset does is in
 doc/specification.rst, Resets.
 
@@ -226,15 +235,16 @@ Instance                            Crossing
 ==================================  =====================================================
 ``hmd_mem_system.u_sync_latch``     ``latch_req`` into ``clk_mem``
 ``hmd_warp_frame.u_ack_sync``       ``latch_ack`` into ``clk_warp``
-``hmd_spi_slave.pin_sync``          ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
 ``hmd_scanout``, ``hmd_word_sync``  scan line, underrun counts and ``TEST_VLINES``
 ``hmd_scanout.run_sync``,           ``CONTROL.run``, ``scan_frame``
 ``frame_sync``
 ``hmd_line_buffer.toggle_sync``     line done per eye
-``hmd_event_count.sync``            corrected and uncorrectable events
+``hmd_event_count.sync``            corrected and uncorrectable events, replaced by
+                                    ``hmd_fault_monitor`` once the top instantiates it
 ``hmd_port_monitor.port_sync``      port good and source clock toggle
 ``hmd_top.status_sync``             lock and layer live for ``STATUS``
-``hmd_top.mismatch_sync``           TMR disagreements into the fault latch
+``hmd_top.mismatch_sync``           TMR disagreements into the fault latch, replaced by
+                                    ``hmd_fault_monitor`` as above
 ``hmd_scene_writer``                ``TEST_VLINES`` and writer status
 ==================================  =====================================================
 

@@ -158,9 +158,12 @@ last low half written. A full alert layer is 3072 halves (12,291 bytes,
 9.8 ms).
 
 Mesh, alert and curve words are stored with SECDED check bits and read back
-corrected. A node or an alert word changes in one clock. There is no
-frame-atomic load, so a frame during a load may show old and new words on
-different lines.
+corrected. A read of a word with a double error returns its data bits as
+stored and sets the fault bit. A node or an alert word changes in one clock.
+There is no frame-atomic load, so a frame during a load may show old and new
+words on different lines. A ``clk_warp`` reset clears the staged ``dx``,
+``dy`` and low half, so a load cut by that reset is repeated from the first
+word of the node or the low half of the word.
 
 Status, counters and fault pin
 ------------------------------
@@ -171,19 +174,33 @@ Field                Meaning
 ``STATUS`` bit 0     scene PLL locked and word alignment found
 ``STATUS`` bits 4-6  layer shown (scene, sensor, symbology): port good and its latched
                      buffer complete
-``STATUS`` bit 8     fault, set by the first uncorrectable event, cleared only by the
-                     board reset
+``STATUS`` bit 8     fault, set by the first uncorrectable event counted in
+                     ``FAULT_COUNT`` or by a double error found on any read, cleared
+                     only by the board reset
 ``UNDERRUN_*``       lines of that panel shown black because they were not complete, not
                      counting lines while ``run`` is 0 or in the frame of a ``clk_warp``
                      or ``clk_pix`` reset
 ``SPLIT_COUNT``      fragments issued as single pixels
-``FAULT_COUNT``      bits 15-0: single SECDED errors, cache parity refetches and
-                     one-clock TMR disagreements. Bits 31-16: double SECDED errors and
-                     TMR disagreements lasting 16 clocks of their domain. Errors in
-                     meshes, alerts and tables are counted by the scrubber, once a pass,
-                     not by every read. Errors in staging, the holding store and the
-                     miss FIFOs are counted on their one read
+``FAULT_COUNT``      bits 15-0: single SECDED errors, cache parity refetches and TMR
+                     disagreements that end within 16 clocks of their domain. Bits
+                     31-16: double SECDED errors and TMR disagreements lasting 16
+                     clocks of their domain. Errors in meshes, alerts and tables are
+                     counted by the scrubber, once a pass, not by every read. Errors in
+                     staging, the holding store and the miss FIFOs are counted on their
+                     one read
 ===================  ====================================================================
+
+A TMR disagreement is counted once per domain, however many registers of the
+domain disagree together and for however many clocks, so two upsets of one
+domain in consecutive clocks count one. A disagreement that reaches 16 clocks
+of its domain is taken as a copy that stays wrong, which voted feedback cannot
+cause. It is counted in bits 31-16 and not in bits 15-0, and it sets the fault
+bit and the ``fault`` pin within 0.5 us of its start in any domain: 17 clocks
+of its domain (262 ns at 65 MHz), two clocks to queue the count, the crossing
+into ``clk_warp`` and the latch. ``make io-fault-test`` at 4414534 measured
+202.8 ns from ``clk_mem``, 337.9 ns from a 65 MHz domain and 205.6 ns from
+``clk_warp``. Events of one domain cross at most one every four clocks of that
+domain and wait in a count of 255, so only a longer burst is counted short.
 
 ``UNDERRUN_LEFT`` and ``UNDERRUN_RIGHT`` are 16 bits wide in bits 15-0,
 ``SPLIT_COUNT`` is 32 bits and ``FAULT_COUNT`` is two 16-bit halves. Each
@@ -236,8 +253,16 @@ Host write and scrub write-back of the same       The host's word stands. The wr
 mesh, alert or curve word                         cancelled when the host wrote the word between
                                                   the scrub read and the write-back. A scrub read
                                                   after the host write reads the new word
-Host write of a node or alert word and a pose     The read returns the old word and the write lands
-unit or lane read of it in the same clock         one clock later
+Host write of a node or alert word and a pose     Reads taken in the clock of the write and the
+unit or lane read of it                           next return the old word. The word is stored in
+                                                  the second clock, in which its store takes no
+                                                  read, and later reads return the new word
+Lane reads of the alert store in one clock        One is taken a clock, the lanes in turn. A host
+                                                  read, a stored host word, a scrub read or a
+                                                  scrub write-back takes the clock first. Each
+                                                  read is answered four clocks after it is taken
+Host read and scrub write-back of a store in      The host read goes first and the write-back
+one clock                                         follows in a later clock, unless cancelled
 Mesh write during scanout                         Lines started after the ``dz`` write use the new
                                                   node. Lines in flight use the old or the new
                                                   node, and one frame may mix both

@@ -43,7 +43,7 @@ TMR
 =================================================  ==============  ==================================
 Register                                           Domain          Notes
 =================================================  ==============  ==================================
-``CONTROL``, ``TEST_VLINES``, ``LAYER_CTRL``,       ``clk_warp``    host copies and the copies taken
+``CONTROL``, ``TEST_VLINES``, ``LAYER_CTRL``,      ``clk_warp``    host copies and the copies taken
 ``ALPHA``, ``TINT``, ``PROJ_F``, ``PROJ_CX``,                       at the line 770 latch
 ``PROJ_CY``
 Staged pose, committed pose, ``POSE_SERIAL``       ``clk_warp``
@@ -55,14 +55,20 @@ SPI slave state, shift register, address counter   ``clk_warp``
 ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``,             ``clk_warp``
 ``SPLIT_COUNT``, ``FAULT_COUNT``
 Scrub sequencers, pending write-back and cancel    ``clk_warp``
+Mesh and alert host write strobes and addresses    ``clk_warp``    two clocks from the bus to the
+                                                                   store
 Line sequencer, lead gate, frame phase, sweep      ``clk_warp``
 Fragment queue pointers, issued and consumed       ``clk_warp``
 counters
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
-Alert read port arbiter                            ``clk_warp``
+Alert read port arbiter and answer strobes         ``clk_warp``
 Latch answer (buffer, live, origin, layout)        ``clk_warp``
-Fault latch and ``host_irq`` state                 ``clk_warp``
+Fault monitor: disagreement runs, pending event    each domain     crossed through three chains,
+counts and gray counts                                             reset by the board reset only
+Fault monitor: ``FAULT_COUNT`` halves, fault       ``clk_warp``
+latch, last STATUS read for ``host_irq``,
+heartbeat
 Completion counts per layer and part (gray, 8      ``clk_mem``     crossed through three chains
 bits)
 Miss FIFO pointers, six each side                  both            crossed through three chains
@@ -85,9 +91,12 @@ SECDED
 ------
 
 Every word uses the extended Hamming code of doc/formats.rst, SECDED, as
-built by ``rtl/common/hmd_secded_enc.sv`` and ``hmd_secded_dec.sv``. A single error is corrected on every read. A double error sets the fault
-pin. Errors in the scrubbed stores are counted by the scrubber, once a
-pass, and errors in the short-lived stores on their one read.
+built by ``rtl/common/hmd_secded_enc.sv`` and ``hmd_secded_dec.sv``. A single
+error is corrected on every read. A double error is reported and sets the
+fault pin, and no unit waits on the word. Errors in the scrubbed stores are
+counted by the scrubber, once a pass, and errors in the short-lived stores on
+their one read. A double error found by a pose unit, lane or host read sets the
+fault pin without a count, because the scrubber counts it.
 
 ======================  ==============  =======  ==========================================
 Store                   Domain          Code     Lifetime and scrub
@@ -101,18 +110,54 @@ Return holding store    ``clk_mem``     (72,64)  at most one source frame, read 
 Miss FIFO entries       warp, mem       (47,40)  microseconds, read once
 ======================  ==============  =======  ==========================================
 
-The scrubber reads one word every 1024 ``clk_warp`` clocks through the
-store's second port and writes back a corrected word. The scrubbed stores
-hold 4950 + 1536 + 514 + 512 = 7512 words, so one pass takes 7512 x 11.4 us
-= 85 ms, well inside the one second allowed. A write-back is cancelled when
-the host wrote the same word between the scrub read and the write-back, so
-the host's value stands (doc/interface.rst).
+Each scrubber reads one word at a time through the store's read port, when
+no host or lane read wants it, and writes back a corrected word. A write-back
+is cancelled when the host wrote the same word between the scrub read and the
+write-back, so the host's value stands (doc/interface.rst). A double error is
+not written back, so it is found and counted again on every pass until the
+host rewrites the word.
+
+==============  =====================================  =============  ============================
+Store           Scrub step                             Pass           Source
+==============  =====================================  =============  ============================
+Meshes          a word every 21 clocks (16 waiting,    103,950        derived
+                5 reading and checking), 23 with a     clocks,
+                write-back, 4950 words                 1.2 ms
+Alert layer     a word every 1030 clocks (1024         1,580,545      measured, ``make
+                waiting), 1536 words                   clocks,        io-alert-test`` at 4414534
+                                                       17.6 ms
+==============  =====================================  =============  ============================
+
+Both passes lie far inside the one second allowed. The reciprocal tables
+are built as a read-only table without check bits (``hmd_warp_recip_rom``)
+and the night-mode curves are not built, so their rows above are not built
+either.
 
 The short-lived stores are read exactly once and not scrubbed, because a
-second upset in the same word within their lifetime is not credible. A
-double error in staging or in the holding store still writes the tile as
-decoded, so the wrong texels live for one source frame, and the fault pin
-is set.
+second upset in the same word within their lifetime is not credible.
+
+What a double error may spoil, besides setting the fault pin:
+
+==================  ============================================================================
+Word                Effect of a double error
+==================  ============================================================================
+Mesh node           The pose unit takes the node as stored, so the lines between the node's two
+                    rows show that color of that eye wrongly around the node, in every frame
+                    until the host rewrites it. The scrubber counts it once a pass.
+Alert word          Lanes read zero coverage for its 32 texels (128 output pixels of four
+                    lines) until the host rewrites it, and the read is answered on time. The
+                    scrubber counts it once a pass.
+Staging, holding    The tile is written as decoded, so its wrong texels live for one source
+store               frame.
+Miss request        The request cannot be trusted for its slot or epoch. It completes as an
+                    empty marker tile once every earlier request of its part has its fill, so
+                    the completion count stays in step and no fragment waits for ever, and the
+                    layer's tags are swept (``hmd_cache_fill``, ``hmd_cache_layer``).
+==================  ============================================================================
+
+The alert row is shown by ``make io-alert-test`` and the mesh readback by
+``make io-regmap-test``. The mesh row's picture effect, the staging and the
+miss request rows are not shown by a test yet.
 
 In the miss FIFO the SECDED word makes a request survive one upset, so the
 fill lands in the right slot and both eyes are released. Completion carries
@@ -207,14 +252,16 @@ Departure                                   Effect
 Control registers of the tile cache are     Stage valid bits, sweep state, allocator stages, the read guard
 not triplicated                             and the mask registers can be upset without a vote, which can
                                             lose or repeat a request or release a fragment wrongly.
-Persistent TMR disagreements are not        ``fault`` rises only after 255 ``clk_warp`` clocks of
-reported                                    disagreement, the disagreement is never counted in
-                                            ``FAULT_COUNT`` bits 31-16, and ``hmd_async_fifo``,
-                                            ``hmd_sync2_tmr`` and ``hmd_reset_sync`` report none.
-One-clock TMR corrections are not counted   ``FAULT_COUNT`` bits 15-0 miss every single TMR upset.
-A double error in a miss request word       The request is dropped and the fragments waiting on it hang
-                                            until the next reset, where the map expects a detected error
-                                            and a masked release.
+Fault monitor not yet in the top            ``hmd_fault_monitor`` counts every disagreement and check-bit event
+                                            of every domain and reports a persistent disagreement (``make
+                                            io-fault-test``), but the top still counts with its inline logic,
+                                            where ``fault`` rises only after 255 ``clk_warp`` clocks of
+                                            disagreement and one-clock disagreements are not counted. The
+                                            alert store's events are not wired.
+A double error in a miss request word       The rebuilt cache completes the request as an empty marker tile
+                                            and sweeps the layer (``hmd_cache_fill``), but no test or
+                                            injection has shown yet that the waiting fragments are released.
+Reciprocal tables                           ``hmd_warp_recip_rom`` holds them without check bits or scrub.
 Activity monitors                           ``idle`` and ``port_live`` of ``hmd_port_monitor`` are single
                                             registers, although the map puts activity monitors in TMR.
 Staging double errors                       Three of 11 were read and not reported. The campaign cannot
