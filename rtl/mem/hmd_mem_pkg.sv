@@ -41,4 +41,39 @@ package hmd_mem_pkg;
   localparam int SCENE_TILE_ROWS = 193;
   localparam int SCENE_TILE_COLS = 256;
 
+  // TILE GEOMETRY PER STORED LAYER
+  function automatic int texel_bits(input int layer);
+    case (layer)
+      0:       return 16;
+      1:       return 8;
+      default: return 4;
+    endcase
+  endfunction
+
+  function automatic int tile_height(input int layer);
+    return (layer == 2) ? 8 : 4;
+  endfunction
+
+  function automatic int tile_columns(input int layer);
+    return (layer == 0) ? 256 : 128;
+  endfunction
+
+  // Staging holds two tile rows of 64-bit words, so one word is one tile row of the scene or
+  // sensor and two of the symbology.
+  function automatic int slot_bits(input int layer);
+    return (layer == 2) ? 4 : 3;
+  endfunction
+
+  function automatic int word_shift(input int layer);
+    return $clog2(64 / texel_bits(layer));
+  endfunction
+
+  function automatic int staging_addr_bits(input int layer);
+    return slot_bits(layer) + 10 - word_shift(layer);
+  endfunction
+
+  function automatic int line_msg_bits(input int layer);
+    return 13 + slot_bits(layer);
+  endfunction
+
 endpackage

@@ -1,6 +1,6 @@
-// Memory side: both SDRAM ports, the scene tiling writer and the scene frame buffers.
+// Memory side: both SDRAM ports, the tiling writers and the frame buffers of the three stored layers.
 module hmd_mem_system #(
-  parameter int NUM_LAYERS       = 1,       // cache clients per part, stored layers from 0
+  parameter int NUM_LAYERS       = 3,       // cache clients per part, stored layers from 0
   parameter int INIT_WAIT        = 24000,
   parameter int REFRESH_INTERVAL = 1800,
   parameter int CAPTURE_DELAY    = 4,
@@ -18,7 +18,23 @@ module hmd_mem_system #(
   input  logic                                pix_vsync_n,
   input  logic [23:0]                         pix_rgb,
   input  logic                                rx_locked,
-  input  logic [9:0]                          test_vlines,
+  input  logic [9:0]                          test_vlines,   // quasi-static, taken by every source
+
+  // SENSOR STREAM (clk_sensor, registered at the pins)
+  input  logic                                clk_sensor,
+  input  logic                                rst_sensor,
+  input  logic                                sen_de,
+  input  logic                                sen_hsync_n,
+  input  logic                                sen_vsync_n,
+  input  logic [7:0]                          sen_data,
+
+  // SYMBOLOGY STREAM (clk_symbol, registered at the pins)
+  input  logic                                clk_symbol,
+  input  logic                                rst_symbol,
+  input  logic                                sym_de,
+  input  logic                                sym_hsync_n,
+  input  logic                                sym_vsync_n,
+  input  logic [3:0]                          sym_data,
 
   // CACHES, per part and layer (clk_mem)
   input  logic [1:0][NUM_LAYERS-1:0]          miss_valid,
@@ -48,6 +64,8 @@ module hmd_mem_system #(
   output logic                                ecc_uncorrectable,
   output logic                                tmr_mismatch_mem,
   output logic                                tmr_mismatch_scene,
+  output logic                                tmr_mismatch_sensor,
+  output logic                                tmr_mismatch_symbol,
 
   // SDRAM A (part 0) and B (part 1). Each part's clock is clk_mem inverted,
   // sent by the top through an ODDRX1F with D0 = 0 and D1 = 1.
@@ -81,30 +99,79 @@ module hmd_mem_system #(
     return ids;
   endfunction
 
-  // SCENE WRITER
-  logic             frame_alloc, alloc_ok, frame_publish, frame_drop, input_lost;
-  logic [1:0]       alloc_buffer, frame_buffer;
-  logic [1:0]       wr_req_valid, wr_req_ready, wr_urgent, wr_done;
-  logic [1:0][18:0] wr_req_addr;
-  logic [1:0][2:0]  wr_word;
-  logic [1:0][31:0] wr_data;
-  logic             writer_mismatch;
+  // WRITERS, one per stored layer
+  logic [2:0]            frame_alloc, alloc_ok, frame_publish, frame_drop, input_lost;
+  logic [2:0][1:0]       alloc_buffer, frame_buffer;
+  logic [2:0]            writer_corrected, writer_uncorrectable, writer_mismatch;
+  logic [1:0][2:0]       wr_req_valid, wr_req_ready, wr_urgent, wr_done;
+  logic [1:0][2:0][18:0] wr_req_addr;
+  logic [1:0][2:0]       wr_word;
+  logic [1:0][2:0][31:0] wr_data;
+  logic [2:0][1:0]       layer_req_valid, layer_req_ready, layer_urgent, layer_done;
+  logic [2:0][1:0][18:0] layer_req_addr;
+  logic [2:0][1:0][31:0] layer_data;
 
-  hmd_scene_writer #(.ACTIVITY_TIMEOUT(ACTIVITY_TIMEOUT)) u_scene_writer (
-    .clk_scene, .rst_scene, .clk_mem, .arst_mem_n,
-    .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked, .test_vlines,
-    .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost, .scene_locked,
-    .wr_req_valid, .wr_req_ready, .wr_req_addr, .wr_urgent, .wr_word, .wr_data, .wr_done,
-    .ecc_corrected, .ecc_uncorrectable,
-    .mismatch_scene(tmr_mismatch_scene), .mismatch_mem(writer_mismatch)
+  hmd_layer_writer #(.LAYER(0), .ACTIVITY_TIMEOUT(ACTIVITY_TIMEOUT)) u_scene_writer (
+    .clk_source(clk_scene), .rst_source(rst_scene), .clk_mem, .arst_mem_n,
+    .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_data(pix_rgb), .rx_locked, .test_vlines,
+    .frame_alloc(frame_alloc[0]), .frame_buffer(frame_buffer[0]), .alloc_ok(alloc_ok[0]),
+    .alloc_buffer(alloc_buffer[0]), .frame_publish(frame_publish[0]), .frame_drop(frame_drop[0]),
+    .input_lost(input_lost[0]), .locked(scene_locked),
+    .wr_req_valid(layer_req_valid[0]), .wr_req_ready(layer_req_ready[0]), .wr_req_addr(layer_req_addr[0]),
+    .wr_urgent(layer_urgent[0]), .wr_word, .wr_data(layer_data[0]), .wr_done(layer_done[0]),
+    .ecc_corrected(writer_corrected[0]), .ecc_uncorrectable(writer_uncorrectable[0]),
+    .mismatch_source(tmr_mismatch_scene), .mismatch_mem(writer_mismatch[0])
   );
 
-  // SCENE FRAME BUFFERS AND LATCH HANDSHAKE
-  logic rst_buffers, latch_req_mem, latch, scene_live, buffers_mismatch, handshake_mismatch;
+  hmd_layer_writer #(.LAYER(1), .ACTIVITY_TIMEOUT(ACTIVITY_TIMEOUT)) u_sensor_writer (
+    .clk_source(clk_sensor), .rst_source(rst_sensor), .clk_mem, .arst_mem_n,
+    .pix_valid(1'b1), .pix_de(sen_de), .pix_hsync_n(sen_hsync_n), .pix_vsync_n(sen_vsync_n),
+    .pix_data({16'd0, sen_data}), .rx_locked(1'b1), .test_vlines,
+    .frame_alloc(frame_alloc[1]), .frame_buffer(frame_buffer[1]), .alloc_ok(alloc_ok[1]),
+    .alloc_buffer(alloc_buffer[1]), .frame_publish(frame_publish[1]), .frame_drop(frame_drop[1]),
+    .input_lost(input_lost[1]), .locked(),
+    .wr_req_valid(layer_req_valid[1]), .wr_req_ready(layer_req_ready[1]), .wr_req_addr(layer_req_addr[1]),
+    .wr_urgent(layer_urgent[1]), .wr_word, .wr_data(layer_data[1]), .wr_done(layer_done[1]),
+    .ecc_corrected(writer_corrected[1]), .ecc_uncorrectable(writer_uncorrectable[1]),
+    .mismatch_source(tmr_mismatch_sensor), .mismatch_mem(writer_mismatch[1])
+  );
+
+  hmd_layer_writer #(.LAYER(2), .ACTIVITY_TIMEOUT(ACTIVITY_TIMEOUT)) u_symbol_writer (
+    .clk_source(clk_symbol), .rst_source(rst_symbol), .clk_mem, .arst_mem_n,
+    .pix_valid(1'b1), .pix_de(sym_de), .pix_hsync_n(sym_hsync_n), .pix_vsync_n(sym_vsync_n),
+    .pix_data({20'd0, sym_data}), .rx_locked(1'b1), .test_vlines,
+    .frame_alloc(frame_alloc[2]), .frame_buffer(frame_buffer[2]), .alloc_ok(alloc_ok[2]),
+    .alloc_buffer(alloc_buffer[2]), .frame_publish(frame_publish[2]), .frame_drop(frame_drop[2]),
+    .input_lost(input_lost[2]), .locked(),
+    .wr_req_valid(layer_req_valid[2]), .wr_req_ready(layer_req_ready[2]), .wr_req_addr(layer_req_addr[2]),
+    .wr_urgent(layer_urgent[2]), .wr_word, .wr_data(layer_data[2]), .wr_done(layer_done[2]),
+    .ecc_corrected(writer_corrected[2]), .ecc_uncorrectable(writer_uncorrectable[2]),
+    .mismatch_source(tmr_mismatch_symbol), .mismatch_mem(writer_mismatch[2])
+  );
+
+  // Events of two writers in one clock are counted once.
+  assign ecc_corrected     = writer_corrected != '0;
+  assign ecc_uncorrectable = writer_uncorrectable != '0;
+
+  // writer channels regrouped per part
+  always_comb
+    for (int part = 0; part < 2; part++)
+      for (int layer = 0; layer < 3; layer++) begin
+        wr_req_valid[part][layer]       = layer_req_valid[layer][part];
+        wr_req_addr[part][layer]        = layer_req_addr[layer][part];
+        wr_urgent[part][layer]          = layer_urgent[layer][part];
+        wr_data[part][layer]            = layer_data[layer][part];
+        layer_req_ready[layer][part]    = wr_req_ready[part][layer];
+        layer_done[layer][part]         = wr_done[part][layer];
+      end
+
+  // FRAME BUFFERS AND LATCH HANDSHAKE
+  logic       rst_buffers, latch_req_mem, latch, handshake_mismatch;
+  logic [2:0] buffers_mismatch;
 
   hmd_reset_sync u_rst_buffers (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_buffers));
 
-  hmd_sync2 u_sync_latch (.clk(clk_mem), .d(latch_req), .q(latch_req_mem));
+  hmd_sync2_tmr u_sync_latch (.clk(clk_mem), .d(latch_req), .q(latch_req_mem));
 
   typedef struct packed {
     logic ack;
@@ -132,17 +199,17 @@ module hmd_mem_system #(
 
   assign latch_ack = h.ack;
 
-  hmd_frame_buffers u_scene_buffers (
-    .clk(clk_mem), .rst(rst_buffers),
-    .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop, .input_lost,
-    .latch, .latch_buffer(latch_buffer[0]), .latch_live(latch_live[0]),
-    .live(scene_live), .mismatch(buffers_mismatch)
-  );
-
-  // Sensor and symbology writers are not built yet.
-  assign latch_buffer[2:1] = '0;
-  assign latch_live[2:1]   = '0;
-  assign layer_live        = {2'b00, scene_live};
+  // Both eyes take one latch answer, so every layer is latched in the same clock.
+  for (genvar layer = 0; layer < 3; layer++) begin : g_buffers
+    hmd_frame_buffers u_buffers (
+      .clk(clk_mem), .rst(rst_buffers),
+      .frame_alloc(frame_alloc[layer]), .frame_buffer(frame_buffer[layer]), .alloc_ok(alloc_ok[layer]),
+      .alloc_buffer(alloc_buffer[layer]), .frame_publish(frame_publish[layer]), .frame_drop(frame_drop[layer]),
+      .input_lost(input_lost[layer]),
+      .latch, .latch_buffer(latch_buffer[layer]), .latch_live(latch_live[layer]),
+      .live(layer_live[layer]), .mismatch(buffers_mismatch[layer])
+    );
+  end
 
   // PORTS
   logic [1:0] rst_port, port_mismatch;
@@ -151,7 +218,7 @@ module hmd_mem_system #(
   hmd_reset_sync u_rst_port_b (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_port[1]));
 
   hmd_sdram_port #(
-    .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(1), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
+    .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(3), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
     .REFRESH_INTERVAL(REFRESH_INTERVAL), .CAPTURE_DELAY(CAPTURE_DELAY)
   ) u_port_a (
     .clk(clk_mem), .rst(rst_port[0]), .init_done(), .mismatch(port_mismatch[0]),
@@ -166,7 +233,7 @@ module hmd_mem_system #(
   );
 
   hmd_sdram_port #(
-    .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(1), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
+    .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(3), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
     .REFRESH_INTERVAL(REFRESH_INTERVAL), .CAPTURE_DELAY(CAPTURE_DELAY)
   ) u_port_b (
     .clk(clk_mem), .rst(rst_port[1]), .init_done(), .mismatch(port_mismatch[1]),
@@ -180,6 +247,7 @@ module hmd_mem_system #(
     .sd_a(sdb_a), .sd_dqm(sdb_dqm), .sd_dq_o(sdb_dq_o), .sd_dq_oe(sdb_dq_oe), .sd_dq_i(sdb_dq_i)
   );
 
-  assign tmr_mismatch_mem = writer_mismatch || buffers_mismatch || handshake_mismatch || (port_mismatch != '0);
+  assign tmr_mismatch_mem = (writer_mismatch != '0) || (buffers_mismatch != '0) || handshake_mismatch ||
+                            (port_mismatch != '0);
 
 endmodule

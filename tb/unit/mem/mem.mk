@@ -1,7 +1,7 @@
 # Unit tests and out-of-context build of the memory side
 MEM_COMMON := rtl/common/hmd_pkg.sv $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/common/*.sv))
-MEM_RTL    := $(addprefix rtl/mem/,hmd_mem_pkg.sv hmd_sdram_ctrl.sv hmd_sdram_port.sv hmd_scene_capture.sv \
-                hmd_scene_tiler.sv hmd_frame_buffers.sv hmd_scene_writer.sv hmd_mem_system.sv)
+MEM_RTL    := $(addprefix rtl/mem/,hmd_mem_pkg.sv hmd_sdram_ctrl.sv hmd_sdram_port.sv hmd_video_capture.sv \
+                hmd_tiler.sv hmd_frame_buffers.sv hmd_layer_writer.sv hmd_mem_system.sv)
 MEM_BUILD  := $(BUILD)/mem
 MEM_VFLAGS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --assert
 VERILATOR ?= verilator
@@ -32,10 +32,13 @@ mem-test-system:
 	$(MEM_BUILD)/system/sim
 	$(MEM_BUILD)/system/sim +vlines=1 +quick
 	$(MEM_BUILD)/system/sim +vlines=5 +quick
-	@if $(MEM_BUILD)/system/sim +vlines=1 +quick +corrupt_expect >$(MEM_BUILD)/system/corrupt.log 2>&1; then \
-	  echo "FAIL mem-test-system: spoiled expectation not caught"; exit 1; fi
-	@grep -q "ERROR part" $(MEM_BUILD)/system/corrupt.log || (echo "FAIL mem-test-system: no read-back error reported"; exit 1)
-	@echo "PASS mem-test-system: spoiled expectation caught"
+	@for layer in 0 1 2; do \
+	  if $(MEM_BUILD)/system/sim +vlines=1 +quick +corrupt_expect=$$layer >$(MEM_BUILD)/system/corrupt$$layer.log 2>&1; then \
+	    echo "FAIL mem-test-system: spoiled expectation of layer $$layer not caught"; exit 1; fi; \
+	  grep -q "ERROR part" $(MEM_BUILD)/system/corrupt$$layer.log || { echo "FAIL mem-test-system: no fill error for layer $$layer"; exit 1; }; \
+	  grep -q "ERROR map" $(MEM_BUILD)/system/corrupt$$layer.log || { echo "FAIL mem-test-system: no map error for layer $$layer"; exit 1; }; \
+	done
+	@echo "PASS mem-test-system: spoiled expectation caught in the fills and the map of every layer"
 
 # Out-of-context synthesis, placement and timing of hmd_mem_system at a third above each clock, outside CI
 MEM_OOC  := $(MEM_BUILD)/ooc

@@ -167,7 +167,7 @@ module sdram_check_model #(
     end
 
     cmd = {cs_n, ras_n, cas_n, we_n};
-    if (!power_up_over && !cs_n && !reset_prev && cmd != 4'b0111) begin
+    if (!power_up_over && !cs_n && !reset_prev && !controller_reset && cmd != 4'b0111) begin
       if (e - power_up_origin <= POWER_UP) violation($sformatf("command %b in the power-up wait", cmd));
       power_up_over = 1;
     end

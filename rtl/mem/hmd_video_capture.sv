@@ -1,26 +1,30 @@
-// Scene input front end: format check, RGB565 reduction and line staging in clk_scene.
-module hmd_scene_capture (
-  input  logic        clk,
-  input  logic        rst,
+// Input port front end: format check, texel reduction and line staging in the source clock.
+module hmd_video_capture #(
+  parameter int LAYER    = 0,
+  parameter int STAGE_AW = hmd_mem_pkg::staging_addr_bits(LAYER),
+  parameter int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER)
+) (
+  input  logic                clk,
+  input  logic                rst,
 
   // PIXEL STREAM
-  input  logic        pix_valid,
-  input  logic        pix_de,
-  input  logic        pix_hsync_n,
-  input  logic        pix_vsync_n,
-  input  logic [23:0] pix_rgb,
-  input  logic        rx_locked,
-  input  logic [9:0]  vlines,          // active lines per frame (TEST_VLINES)
+  input  logic                pix_valid,
+  input  logic                pix_de,
+  input  logic                pix_hsync_n,
+  input  logic                pix_vsync_n,
+  input  logic [23:0]         pix_data,        // RGB888 for the scene, texel in the low bits otherwise
+  input  logic                rx_locked,
+  input  logic [9:0]          vlines,          // active lines per frame (TEST_VLINES)
 
-  // STAGING, 8 lines of 256 SECDED words
-  output logic        stage_we,
-  output logic [10:0] stage_addr,
-  output logic [71:0] stage_data,
+  // STAGING, two tile rows of SECDED words
+  output logic                stage_we,
+  output logic [STAGE_AW-1:0] stage_addr,
+  output logic [71:0]         stage_data,
 
   // LINE MESSAGES TO THE TILER
-  output logic        msg_valid,
-  input  logic        msg_ready,
-  output logic [15:0] msg_data,
+  output logic                msg_valid,
+  input  logic                msg_ready,
+  output logic [MSG_W-1:0]    msg_data,
 
   output logic        lost,
   output logic        activity,        // toggles every 8 clocks while the clock runs
@@ -32,6 +36,9 @@ module hmd_scene_capture (
   localparam logic [1:0] MSG_LINE  = 2'd1;
   localparam logic [1:0] MSG_ABORT = 2'd2;
   localparam int H_TIMEOUT = H_TOTAL + 64;
+  localparam int TEXEL_W   = hmd_mem_pkg::texel_bits(LAYER);
+  localparam int SLOT_W    = hmd_mem_pkg::slot_bits(LAYER);
+  localparam int SHIFT     = hmd_mem_pkg::word_shift(LAYER);
 
   typedef struct packed {
     logic        hs_prev;
@@ -50,10 +57,10 @@ module hmd_scene_capture (
     logic        lost;
     logic        writing;
     logic [9:0]  y;
-    logic [2:0]  slot;
+    logic [SLOT_W-1:0] slot;
     logic        abort_pending;
     logic        msg_valid;
-    logic [15:0] msg_data;
+    logic [MSG_W-1:0] msg_data;
     logic [9:0]  vlines;
     logic [9:0]  last_line;
     logic        y_last;          // y == last_line
@@ -86,7 +93,7 @@ module hmd_scene_capture (
 
   always_comb begin
     logic       send;
-    logic [15:0] message;
+    logic [MSG_W-1:0] message;
     logic       abort;
     logic [9:0] de_lines_next;
 
@@ -208,29 +215,34 @@ module hmd_scene_capture (
     end else if (s.abort_pending && !n.msg_valid) begin
       n.abort_pending = 1'b0;
       n.msg_valid     = 1'b1;
-      n.msg_data      = {MSG_ABORT, 14'd0};
+      n.msg_data      = {MSG_ABORT, (MSG_W - 2)'(0)};
     end
   end
 
   // PIXELS TO STAGING
-  logic [47:0] pixels;
-  logic        word_we;
-  logic [10:0] word_addr;
-  logic [63:0] word_data;
-  logic [15:0] rgb565;
+  // Texels are shifted in from the top, so the first texel of a word lands in its low bits.
+  logic [63-TEXEL_W:0]  pixels;
+  logic                 word_we;
+  logic [STAGE_AW-1:0]  word_addr;
+  logic [63:0]          word_data;
+  logic [TEXEL_W-1:0]   texel;
 
-  assign rgb565 = {pix_rgb[23:19], pix_rgb[15:10], pix_rgb[7:3]};
+  if (LAYER == 0) begin : g_rgb565
+    assign texel = {pix_data[23:19], pix_data[15:10], pix_data[7:3]};
+  end else begin : g_mono
+    assign texel = pix_data[TEXEL_W-1:0];
+  end
 
   always_ff @(posedge clk) begin
     word_we <= 1'b0;
     if (pix_valid && pix_de && s.writing && (de_rise || s.de_x[10] == 1'b0)) begin
       logic [9:0] x;
       x = de_rise ? 10'd0 : s.de_x[9:0];
-      pixels <= {rgb565, pixels[47:16]};
-      if (x[1:0] == 2'd3) begin
+      pixels <= {texel, pixels[63-TEXEL_W:TEXEL_W]};
+      if (x[SHIFT-1:0] == '1) begin
         word_we   <= !rst;
-        word_addr <= {s.slot, x[9:2]};
-        word_data <= {rgb565, pixels[47:0]};
+        word_addr <= {s.slot, x[9:SHIFT]};
+        word_data <= {texel, pixels};
       end
     end
   end

@@ -1,5 +1,9 @@
-// Scene tiling back end: cuts completed staggered tiles from staging and queues their writes per part.
-module hmd_scene_tiler (
+// Tiling back end: cuts completed staggered tiles from staging and queues their writes per part.
+module hmd_tiler #(
+  parameter int LAYER    = 0,
+  parameter int STAGE_AW = hmd_mem_pkg::staging_addr_bits(LAYER),
+  parameter int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER)
+) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 input_lost,
@@ -7,11 +11,11 @@ module hmd_scene_tiler (
   // LINE MESSAGES FROM THE FRONT END
   input  logic                 msg_valid,
   output logic                 msg_ready,
-  input  logic [15:0]          msg_data,
+  input  logic [MSG_W-1:0]     msg_data,
 
   // STAGING READ
   output logic                 stage_re,
-  output logic [10:0]          stage_addr,
+  output logic [STAGE_AW-1:0]  stage_addr,
   input  logic [71:0]          stage_data,
 
   // FRAME BUFFER MANAGER
@@ -38,16 +42,26 @@ module hmd_scene_tiler (
 
   localparam logic [1:0] MSG_LINE  = 2'd1;
   localparam logic [1:0] MSG_ABORT = 2'd2;
-  localparam int         LAST_TILE_ROW = hmd_mem_pkg::SCENE_TILE_ROWS - 1;
+  localparam int         LAST_TILE_ROW = hmd_mem_pkg::buffer_rows(LAYER) - 1;
+  localparam int         TILE_H  = hmd_mem_pkg::tile_height(LAYER);
+  localparam int         ROW_W   = $clog2(TILE_H);
+  localparam int         SLOT_W  = hmd_mem_pkg::slot_bits(LAYER);
+  localparam int         K_W     = $clog2(hmd_mem_pkg::tile_columns(LAYER) / 4);
+  localparam int         I_W     = K_W + 2;
+  // Symbology tiles are 8 rows of 32 bits, so a staging word holds the row of two tile columns
+  // and only odd lines complete tiles. Its virtual lines below the frame step two lines at a time.
+  localparam bit         HALF    = LAYER == 2;
+  localparam int         STEP    = HALF ? 2 : 1;
 
   typedef enum logic [1:0] {PH_IDLE, PH_LINE, PH_DRAIN} phase_t;
 
   typedef struct packed {
-    logic       valid;
-    logic       part;
-    logic [1:0] entry;
-    logic [1:0] row;
-    logic       zero;
+    logic             valid;
+    logic             part;
+    logic [1:0]       entry;
+    logic [ROW_W-1:0] row;
+    logic             zero;
+    logic             high;       // upper half of the staging word
   } stage_t;
 
   typedef struct packed {
@@ -62,28 +76,29 @@ module hmd_scene_tiler (
 
   typedef struct packed {
     logic        msg_valid;
-    logic [15:0] msg_data;
+    logic [MSG_W-1:0] msg_data;
     logic [7:0]  msg_j;        // tile row the line completes
-    logic [3:0]  msg_zero;     // tile rows above the source
+    logic [TILE_H-1:0] msg_zero; // tile rows above the source
     logic        msg_first;    // line 0
+    logic        msg_cuts;     // the line completes tiles
     logic [3:0]  msg_bad;      // not the line after the last one taken: line low and high bits, slot, tile row
     phase_t      phase;
     logic        frame_active;
     logic [1:0]  buffer;
     logic [9:0]  expect_y;
-    logic [2:0]  cur_slot;
+    logic [SLOT_W-1:0] cur_slot;
     logic [1:0]  cur_offset;
     logic        cur_j_odd;    // low bit of the tile row the line completes
     logic [11:0] row_base;     // first SDRAM row of the buffer
     logic [11:0] cur_row;      // SDRAM row of that tile row
     logic [11:0] next_row;     // cur_row + 1, taken by a virtual line that moves to the next tile row
-    logic [3:0]  zero_rows;
-    logic [3:0]  above_rows;   // rows above the source, the rest of zero_rows lie below the last line
+    logic [TILE_H-1:0] zero_rows;
+    logic [TILE_H-1:0] above_rows; // rows above the source, the rest of zero_rows lie below the last line
     logic        ending;
     logic        start;        // start the line of the held message, decided a clock before
-    logic [1:0]  virtual_line; // lines past the last one, to complete the bottom tiles
-    logic [5:0]  k;
-    logic [1:0]  r;
+    logic [ROW_W-1:0] virtual_line; // lines past the last one, to complete the bottom tiles
+    logic [K_W-1:0] k;
+    logic [ROW_W-1:0] r;
     logic        line_end;     // last row of the last tile column
     logic        parity;       // part of the tile in hand at row 0: cur_offset[0] ^ k[0] ^ cur_j_odd
     logic        tile_part;
@@ -106,28 +121,37 @@ module hmd_scene_tiler (
   );
 
   // CURRENT TILE
-  logic [7:0] tile_i;
-  logic       part;
+  logic [I_W-1:0]    tile_i;
+  logic [4:0]        tile_column;
+  logic              part;
+  logic [SLOT_W-1:0] read_slot;
 
-  assign tile_i = {s.k, s.cur_offset};
-  assign part   = (s.r == 2'd0) ? s.parity : s.tile_part;
+  assign tile_i    = {s.k, s.cur_offset};
+  assign part      = (s.r == '0) ? s.parity : s.tile_part;
+  assign read_slot = s.cur_slot - SLOT_W'(TILE_H - 1) + SLOT_W'(s.r);
+
+  if (LAYER == 0) begin : g_scene_column
+    assign tile_column = {tile_i[7:4], tile_i[1]};
+  end else begin : g_column
+    assign tile_column = {1'b0, tile_i[6:4], tile_i[1]};
+  end
 
   // MESSAGE FIELDS
-  logic [1:0] msg_kind;
-  logic       msg_last;
-  logic [2:0] msg_slot;
-  logic [9:0] msg_y;
-  logic [1:0]  msg_offset;
-  logic [11:0] new_row_base, line_row_base, line_row;
+  logic [1:0]        msg_kind;
+  logic              msg_last;
+  logic [SLOT_W-1:0] msg_slot;
+  logic [9:0]        msg_y;
+  logic [1:0]        msg_offset;
+  logic [11:0]       new_row_base, line_row_base, line_row;
 
   assign {msg_kind, msg_last, msg_slot, msg_y} = s.msg_data;
-  assign msg_offset = ~msg_y[1:0];
+  assign msg_offset = HALF ? ~msg_y[2:1] : ~msg_y[1:0];
 
   always_comb
     case (s.buffer)
-      2'd1:    new_row_base = 12'(LAST_TILE_ROW + 1);
-      2'd2:    new_row_base = 12'(2 * (LAST_TILE_ROW + 1));
-      default: new_row_base = '0;
+      2'd1:    new_row_base = 12'(hmd_mem_pkg::row_base(LAYER) + LAST_TILE_ROW + 1);
+      2'd2:    new_row_base = 12'(hmd_mem_pkg::row_base(LAYER) + 2 * (LAST_TILE_ROW + 1));
+      default: new_row_base = 12'(hmd_mem_pkg::row_base(LAYER));
     endcase
 
   // The first line of a frame takes the new buffer's rows.
@@ -148,7 +172,7 @@ module hmd_scene_tiler (
     n.publish_req = 1'b0;
     n.drop_req    = 1'b0;
     stage_re      = 1'b0;
-    stage_addr    = {s.cur_slot - 3'd3 + 3'(s.r), tile_i};
+    stage_addr    = {read_slot, tile_i[I_W-1:int'(HALF)]};
 
     // read pipeline
     n.p1       = '0;
@@ -156,7 +180,7 @@ module hmd_scene_tiler (
     n.p3       = s.p2;
 
     for (int q = 0; q < 2; q++) begin
-      commit[q] = s.p3.valid && s.p3.part == q[0] && s.p3.row == 2'd3;
+      commit[q] = s.p3.valid && s.p3.part == q[0] && s.p3.row == ROW_W'(TILE_H - 1);
       take[q]   = wr_req_valid[q] && wr_req_ready[q];
       alloc[q]  = 1'b0;
       if (commit[q]) n.pending[q].cptr = s.pending[q].cptr + 1'b1;
@@ -214,36 +238,37 @@ module hmd_scene_tiler (
     // Tile loop, which moves only in PH_LINE
     if (s.go) begin
       stage_re = 1'b1;
-      if (s.r == 2'd0) begin
+      if (s.r == '0) begin
         alloc[part]  = 1'b1;
         n.tile_part  = part;
         n.tile_entry = s.pending[part].wptr[1:0];
         n.pending[part].wptr = s.pending[part].wptr + 1'b1;
-        n.pending[part].addr[s.pending[part].wptr[1:0]] = {tile_i[3:2], s.cur_row, tile_i[7:4], tile_i[1]};
+        n.pending[part].addr[s.pending[part].wptr[1:0]] = {tile_i[3:2], s.cur_row, tile_column};
       end
       n.p1.valid = 1'b1;
       n.p1.part  = part;
-      n.p1.entry = (s.r == 2'd0) ? s.pending[part].wptr[1:0] : s.tile_entry;
+      n.p1.entry = (s.r == '0) ? s.pending[part].wptr[1:0] : s.tile_entry;
       n.p1.row   = s.r;
       n.p1.zero  = s.zero_rows[s.r];
+      n.p1.high  = HALF && tile_i[0];
       n.r        = s.r + 1'b1;
-      n.line_end = s.r == 2'd2 && s.k == 6'd63;
-      if (s.r == 2'd3) begin
+      n.line_end = s.r == ROW_W'(TILE_H - 2) && s.k == '1;
+      if (s.r == ROW_W'(TILE_H - 1)) begin
         n.k      = s.k + 1'b1;
         n.parity = !s.parity;
         if (s.line_end) begin
-          if (s.ending && s.virtual_line != 2'd3) begin
-            n.virtual_line = s.virtual_line + 1'b1;
-          n.parity       = s.parity ^ (s.cur_offset == 2'd0);
-            n.cur_slot     = s.cur_slot + 1'b1;
+          if (s.ending && int'(s.virtual_line) + STEP <= TILE_H - 1) begin
+            n.virtual_line = s.virtual_line + ROW_W'(STEP);
+            n.parity       = s.parity ^ (s.cur_offset == 2'd0);
+            n.cur_slot     = s.cur_slot + SLOT_W'(STEP);
             n.cur_offset   = s.cur_offset - 1'b1;
             if (s.cur_offset == 2'd0) begin
               n.cur_j_odd = !s.cur_j_odd;
               n.cur_row   = s.next_row;
             end
-            n.above_rows = {1'b0, s.above_rows[3:1]};
-            for (int r = 0; r < 4; r++)
-              n.zero_rows[r] = n.above_rows[r] || (32'(r) + 32'(s.virtual_line) >= 3);
+            n.above_rows = s.above_rows >> STEP;
+            for (int r = 0; r < TILE_H; r++)
+              n.zero_rows[r] = n.above_rows[r] || (r + int'(s.virtual_line) + STEP >= TILE_H);
           end else if (s.ending) begin
             n.phase = PH_DRAIN;
           end else begin
@@ -262,13 +287,14 @@ module hmd_scene_tiler (
     if (msg_valid && msg_ready) n.msg_valid = 1'b1;
     if (!s.msg_valid) begin
       n.msg_data  = msg_data;
-      n.msg_j     = msg_data[9:2];
+      n.msg_j     = 8'(msg_data[9:ROW_W]);
       n.msg_first = msg_data[9:0] == '0;
+      n.msg_cuts  = !HALF || msg_data[0];
       // Line checks against the line in hand, which stays until this message is used.
       // Each check is kept apart and combined where the message is used, to keep the FIFO read short.
       n.msg_bad   = {msg_data[4:0] != s.expect_y[4:0], msg_data[9:5] != s.expect_y[9:5],
-                     msg_data[12:10] != s.cur_slot + 3'd1, msg_data[9:2] > 8'(LAST_TILE_ROW)};
-      for (int r = 0; r < 4; r++) n.msg_zero[r] = msg_data[9:0] < 10'(3 - r);
+                     msg_data[SLOT_W+9:10] != s.cur_slot + 1'b1, 8'(msg_data[9:ROW_W]) > 8'(LAST_TILE_ROW)};
+      for (int r = 0; r < TILE_H; r++) n.msg_zero[r] = msg_data[9:0] < 10'(TILE_H - 1 - r);
     end
 
     if (s.start) begin
@@ -291,6 +317,20 @@ module hmd_scene_tiler (
       n.virtual_line = '0;
       n.k            = '0;
       n.r            = '0;
+
+      // An even symbology line completes no tile. The last one starts the virtual lines at the
+      // next, odd line, which lies in the same tile row and offset group.
+      if (!s.msg_cuts) begin
+        if (msg_last) begin
+          n.cur_slot     = msg_slot + 1'b1;
+          n.virtual_line = ROW_W'(1);
+          n.above_rows   = s.msg_zero >> 1;
+          for (int r = 0; r < TILE_H; r++)
+            n.zero_rows[r] = n.above_rows[r] || r == TILE_H - 1;
+        end else begin
+          n.phase = PH_IDLE;
+        end
+      end
     end
 
     // queue levels and their flags, predicted from this clock's moves to keep the flags shallow
@@ -300,7 +340,7 @@ module hmd_scene_tiler (
       n.full[q]       = !wr_done[q] && (s.pending[q].held == 3'd4 || (s.pending[q].held == 3'd3 && alloc[q]));
       n.requesting[q] = commit[q] || s.pending[q].ready >= 3'd2 || (s.pending[q].ready == 3'd1 && !take[q]);
     end
-    n.go = n.phase == PH_LINE && (n.r != 2'd0 || !n.full[n.parity]);
+    n.go = n.phase == PH_LINE && (n.r != '0 || !n.full[n.parity]);
     n.settled = s.phase != PH_LINE && !s.p1.valid && !s.p2.valid &&
                 (s.pending[0].held == '0 || (s.pending[0].held == 3'd1 && wr_done[0])) &&
                 (s.pending[1].held == '0 || (s.pending[1].held == 3'd1 && wr_done[1]));
@@ -319,15 +359,15 @@ module hmd_scene_tiler (
   always_ff @(posedge clk)
     if (!rst) begin
       assert (!(s.go && s.line_end && s.ending && s.cur_offset == 2'd0) || s.next_row == s.cur_row + 1'b1)
-        else $error("hmd_scene_tiler: successor row not ready");
+        else $error("hmd_tiler: successor row not ready");
       assert (s.parity == (s.cur_offset[0] ^ s.k[0] ^ s.cur_j_odd))
-        else $error("hmd_scene_tiler: part parity differs");
+        else $error("hmd_tiler: part parity differs");
       assert (!s.go || s.phase == PH_LINE)
-        else $error("hmd_scene_tiler: tile loop moves outside a line");
-      assert (s.line_end == (s.r == 2'd3 && s.k == 6'd63))
-        else $error("hmd_scene_tiler: line end flag differs");
+        else $error("hmd_tiler: tile loop moves outside a line");
+      assert (s.line_end == (s.r == ROW_W'(TILE_H - 1) && s.k == '1))
+        else $error("hmd_tiler: line end flag differs");
       assert (s.phase != PH_LINE || (s.cur_row[0] ^ s.row_base[0]) == s.cur_j_odd)
-        else $error("hmd_scene_tiler: line row differs");
+        else $error("hmd_tiler: line row differs");
     end
 `endif
 
@@ -340,21 +380,37 @@ module hmd_scene_tiler (
 
   always_ff @(posedge clk) begin
     code              <= stage_data;
-    word              <= s.p2.zero ? '0 : decoded;
+    if (s.p2.zero)                word <= '0;
+    else if (HALF && s.p2.high)   word <= {2{decoded[63:32]}};
+    else if (HALF)                word <= {2{decoded[31:0]}};
+    else                          word <= decoded;
     ecc_corrected     <= s.p2.valid && !s.p2.zero && single_err;
     ecc_uncorrectable <= s.p2.valid && !s.p2.zero && double_err;
   end
 
   // TILE QUEUES, four tiles per part in distributed RAM
+  // Tile word w sits in the low array for even w and the high one for odd w. A staging read gives two
+  // words of a scene or sensor tile and one of a symbology tile.
+  logic [3:0] queue_index;
+  logic       queue_low, queue_high;
+
+  assign queue_index = HALF ? 4'({s.p3.entry, s.p3.row[ROW_W-1:1]}) : 4'({s.p3.entry, s.p3.row[1:0]});
+  assign queue_low   = !HALF || !s.p3.row[0];
+  assign queue_high  = !HALF || s.p3.row[0];
+
   for (genvar q = 0; q < 2; q++) begin : g_part
-    logic [63:0] tiles [16];
-    logic [63:0] pair;
+    logic [31:0] tiles_low [16];
+    logic [31:0] tiles_high [16];
+    logic [3:0]  read_index;
 
     always_ff @(posedge clk)
-      if (s.p3.valid && s.p3.part == q[0]) tiles[{s.p3.entry, s.p3.row}] <= word;
+      if (s.p3.valid && s.p3.part == q[0]) begin
+        if (queue_low)  tiles_low[queue_index]  <= word[31:0];
+        if (queue_high) tiles_high[queue_index] <= word[63:32];
+      end
 
-    assign pair            = tiles[{s.pending[q].dptr[1:0], wr_word[q][2:1]}];
-    assign wr_data[q]      = wr_word[q][0] ? pair[63:32] : pair[31:0];
+    assign read_index      = {s.pending[q].dptr[1:0], wr_word[q][2:1]};
+    assign wr_data[q]      = wr_word[q][0] ? tiles_high[read_index] : tiles_low[read_index];
     assign wr_req_valid[q] = !rst && s.requesting[q];
     assign wr_req_addr[q]  = s.pending[q].addr[s.pending[q].iptr[1:0]];
   end

@@ -1,18 +1,19 @@
-// Scene tiling writer: capture in clk_scene, staging, tile cutting in clk_mem and input loss.
-module hmd_scene_writer #(
-  parameter int ACTIVITY_TIMEOUT = 128   // clk_mem clocks without a clk_scene toggle
+// Tiling writer of one stored layer: capture in the source clock, staging, tile cutting in clk_mem and input loss.
+module hmd_layer_writer #(
+  parameter int LAYER            = 0,
+  parameter int ACTIVITY_TIMEOUT = 128   // clk_mem clocks without a source clock toggle
 ) (
-  input  logic             clk_scene,
-  input  logic             rst_scene,
+  input  logic             clk_source,
+  input  logic             rst_source,
   input  logic             clk_mem,
   input  logic             arst_mem_n,     // asynchronous source of the clk_mem reset
 
-  // PIXEL STREAM (clk_scene)
+  // PIXEL STREAM (clk_source)
   input  logic             pix_valid,
   input  logic             pix_de,
   input  logic             pix_hsync_n,
   input  logic             pix_vsync_n,
-  input  logic [23:0]      pix_rgb,
+  input  logic [23:0]      pix_data,       // RGB888 for the scene, texel in the low bits otherwise
   input  logic             rx_locked,
   input  logic [9:0]       test_vlines,    // quasi-static register value
 
@@ -24,7 +25,7 @@ module hmd_scene_writer #(
   output logic             frame_publish,
   output logic             frame_drop,
   output logic             input_lost,
-  output logic             scene_locked,
+  output logic             locked,
 
   // TILE WRITES PER PART (clk_mem)
   output logic [1:0]       wr_req_valid,
@@ -37,59 +38,64 @@ module hmd_scene_writer #(
 
   output logic             ecc_corrected,
   output logic             ecc_uncorrectable,
-  output logic             mismatch_scene,
+  output logic             mismatch_source,
   output logic             mismatch_mem
 );
 
+  localparam int STAGE_AW = hmd_mem_pkg::staging_addr_bits(LAYER);
+  localparam int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER);
+
   // RESETS
   // The clk_mem side takes its own synchronizer so that the voted release stays local to the unit.
-  logic rst_mem, rst_mem_at_scene, rst_scene_at_mem;
+  logic rst_mem, rst_mem_at_source, rst_source_at_mem;
 
   hmd_reset_sync u_rst_mem (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_mem));
-  hmd_reset_sync u_rst_mem_at_scene (.clk(clk_scene), .arst_n(arst_mem_n), .rst(rst_mem_at_scene));
-  hmd_reset_sync u_rst_scene_at_mem (.clk(clk_mem),   .arst_n(!rst_scene), .rst(rst_scene_at_mem));
+  hmd_reset_sync u_rst_mem_at_source (.clk(clk_source), .arst_n(arst_mem_n), .rst(rst_mem_at_source));
+  hmd_reset_sync u_rst_source_at_mem (.clk(clk_mem), .arst_n(!rst_source), .rst(rst_source_at_mem));
 
   // FRONT END
-  logic [9:0]  vlines;
-  logic        stage_we, stage_re;
-  logic [10:0] stage_waddr, stage_raddr;
-  logic [71:0] stage_wdata, stage_rdata;
-  logic        msg_w_valid, msg_w_ready, msg_r_valid, msg_r_ready;
-  logic [15:0] msg_w_data, msg_r_data;
-  logic        front_lost, activity, capture_mismatch;
+  logic [9:0]          vlines;
+  logic                stage_we, stage_re;
+  logic [STAGE_AW-1:0] stage_waddr, stage_raddr;
+  logic [71:0]         stage_wdata, stage_rdata;
+  logic                msg_w_valid, msg_w_ready, msg_r_valid, msg_r_ready;
+  logic [MSG_W-1:0]    msg_w_data, msg_r_data;
+  logic                front_lost, activity, capture_mismatch;
 
   // TEST_VLINES changes only while the input is idle, so per-bit synchronizers suffice.
-  hmd_sync2 #(.W(10)) u_sync_vlines (.clk(clk_scene), .d(test_vlines), .q(vlines));
+  hmd_sync2_tmr #(.W(10)) u_sync_vlines (.clk(clk_source), .d(test_vlines), .q(vlines));
 
-  hmd_scene_capture u_capture (
-    .clk(clk_scene), .rst(rst_scene),
-    .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked, .vlines,
+  hmd_video_capture #(.LAYER(LAYER)) u_capture (
+    .clk(clk_source), .rst(rst_source),
+    .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_data, .rx_locked, .vlines,
     .stage_we, .stage_addr(stage_waddr), .stage_data(stage_wdata),
     .msg_valid(msg_w_valid), .msg_ready(msg_w_ready), .msg_data(msg_w_data),
     .lost(front_lost), .activity, .mismatch(capture_mismatch)
   );
 
-  assign mismatch_scene = capture_mismatch;
+  assign mismatch_source = capture_mismatch;
 
   // STAGING AND MESSAGES
-  hmd_dpram #(.AW(11), .DW(72)) u_staging (
-    .wclk(clk_scene), .we(stage_we), .waddr(stage_waddr), .wdata(stage_wdata),
+  hmd_dpram #(.AW(STAGE_AW), .DW(72)) u_staging (
+    .wclk(clk_source), .we(stage_we), .waddr(stage_waddr), .wdata(stage_wdata),
     .rclk(clk_mem), .re(stage_re), .raddr(stage_raddr), .rdata(stage_rdata)
   );
 
-  hmd_async_fifo #(.W(16), .DEPTH_LOG2(3)) u_messages (
-    .wclk(clk_scene), .wrst(rst_scene || rst_mem_at_scene),
+  hmd_async_fifo #(.W(MSG_W), .DEPTH_LOG2(3)) u_messages (
+    .wclk(clk_source), .wrst(rst_source || rst_mem_at_source),
     .w_valid(msg_w_valid), .w_ready(msg_w_ready), .w_data(msg_w_data),
-    .rclk(clk_mem), .rrst(rst_mem || rst_scene_at_mem),
+    .rclk(clk_mem), .rrst(rst_mem || rst_source_at_mem),
     .r_valid(msg_r_valid), .r_ready(msg_r_ready), .r_data(msg_r_data)
   );
 
   // LOSS OF INPUT
   logic front_lost_mem, locked_mem, activity_mem, monitor_mismatch;
 
-  hmd_sync2 #(.W(3)) u_sync_status (
-    .clk(clk_mem), .d({front_lost, rx_locked, activity}), .q({front_lost_mem, locked_mem, activity_mem})
+  // The clock toggle comes from an unprotected counter, where an upset only moves its phase.
+  hmd_sync2_tmr #(.W(2)) u_sync_status (
+    .clk(clk_mem), .d({front_lost, rx_locked}), .q({front_lost_mem, locked_mem})
   );
+  hmd_sync2 u_sync_activity (.clk(clk_mem), .d(activity), .q(activity_mem));
 
   typedef struct packed {
     logic                                  activity_prev;
@@ -113,7 +119,7 @@ module hmd_scene_writer #(
     end else begin
       m_next.idle_count = m.idle_count + 1'b1;
     end
-    m_next.lost = front_lost_mem || !locked_mem || m_next.stopped || rst_scene_at_mem;
+    m_next.lost = front_lost_mem || !locked_mem || m_next.stopped || rst_source_at_mem;
   end
 
   // The loss is registered to keep it off the tiler's line start, and reads as lost in the first clock after
@@ -123,13 +129,13 @@ module hmd_scene_writer #(
     .clk(clk_mem), .rst(rst_mem), .en(1'b1), .d(m_next), .q(m), .mismatch(monitor_mismatch)
   );
 
-  assign input_lost   = m.lost;
-  assign scene_locked = locked_mem;
+  assign input_lost = m.lost;
+  assign locked     = locked_mem;
 
   // BACK END
   logic tiler_mismatch;
 
-  hmd_scene_tiler u_tiler (
+  hmd_tiler #(.LAYER(LAYER)) u_tiler (
     .clk(clk_mem), .rst(rst_mem), .input_lost,
     .msg_valid(msg_r_valid), .msg_ready(msg_r_ready), .msg_data(msg_r_data),
     .stage_re, .stage_addr(stage_raddr), .stage_data(stage_rdata),
