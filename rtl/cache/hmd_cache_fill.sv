@@ -134,11 +134,27 @@ module hmd_cache_fill
     assign uncorrectable[p] = word_take && word_double;
 
     // FILL WORDS
-    // Words of an older epoch, or arriving in reset, are dropped whole.
-    logic fill_ok, accept, fill_done;
-    assign fill_ok   = !rst && fill_valid[p] && fill_epoch[p] == epoch && outstanding[p] != '0;
+    // The port's words are registered first. Words of an older epoch, or arriving in reset, are
+    // dropped whole, and the tile is assembled from that register without waiting for the check.
+    logic        in_valid, in_last;
+    logic [2:0]  in_word;
+    logic [31:0] in_data;
+    logic [10:0] in_slot;
+    logic [1:0]  in_epoch;
+    logic        fill_ok, accept, fill_done;
+
+    always_ff @(posedge clk_mem) begin
+      in_valid <= fill_valid[p] && !rst;
+      in_last  <= fill_last[p];
+      in_word  <= fill_word[p];
+      in_data  <= fill_data[p];
+      in_slot  <= fill_slot[p];
+      in_epoch <= fill_epoch[p];
+    end
+
+    assign fill_ok   = !rst && in_valid && in_epoch == epoch && outstanding[p] != '0;
     assign accept    = miss_valid[p] && miss_ready[p];
-    assign fill_done = fill_ok && fill_last[p];
+    assign fill_done = fill_ok && in_last;
 
     hmd_tmr_reg #(.W(5)) u_outstanding (
       .clk(clk_mem), .rst, .en(accept != fill_done),
@@ -147,7 +163,7 @@ module hmd_cache_fill
     );
 
     always_ff @(posedge clk_mem)
-      if (fill_ok) assembly[p][fill_word[p] * TPW +: TPW] <= with_parity(fill_data[p]);
+      if (in_valid) assembly[p][in_word * TPW +: TPW] <= with_parity(in_data);
 
     // A completed tile waits in its own register until the merge below takes it. The next tile
     // of the part needs eight more words, so the register is always free in time.
@@ -158,13 +174,15 @@ module hmd_cache_fill
       .clk(clk_mem), .rst, .en(1'b1), .d(done_next), .q(done_valid[p]), .mismatch(part_mismatch[p][1])
     );
 
-    always_ff @(posedge clk_mem)
-      if (fill_done || marker_go) begin
-        done_marker[p] <= marker_go;
-        done_slot[p]   <= fill_slot[p];
-        done_texels[p] <= assembly[p];
-        done_texels[p][fill_word[p] * TPW +: TPW] <= with_parity(fill_data[p]);
+    // The port returns the words of a tile in order, so the last one is word 7 and goes to the
+    // top of the tile without a multiplexer. A marker carries no texels.
+    always_ff @(posedge clk_mem) begin
+      if (fill_done || marker_go) done_marker[p] <= marker_go;
+      if (fill_done) begin
+        done_slot[p]   <= in_slot;
+        done_texels[p] <= {with_parity(in_data), assembly[p][7*TPW-1:0]};
       end
+    end
 
     assign part_mismatch[p][2] = 1'b0;
   end

@@ -168,8 +168,9 @@ module hmd_cache_layer
   // ENGINE
   // One miss or conflict check at a time. A check holds its slot for both eyes from the clock it
   // starts until the clock after the new tag is written, so no fragment of the other eye commits
-  // on the old tile after the stamps were read, and the resolve stages see the new tag.
-  typedef enum logic [2:0] {IDLE, HOLD, WAIT, EVAL, ALLOC, SETTLE, REFETCH} state_t;
+  // on the old tile after the stamps were read, and the resolve stages see the new tag. The eyes
+  // see the hold a clock late, so the stamps are read in the second clock of the hold.
+  typedef enum logic [2:0] {IDLE, HOLD0, HOLD, WAIT, EVAL, ALLOC, SETTLE, REFETCH} state_t;
 
   state_t           state, state_next;
   logic             eye, eye_next, turn;
@@ -228,7 +229,8 @@ module hmd_cache_layer
     state_next = state;
     case (state)
       IDLE:    if (rf_valid && !sweep_busy && !dir_rst) state_next = REFETCH;
-               else if (select) state_next = tag_empty(res_tag[eye_next][bank_next]) ? ALLOC : HOLD;
+               else if (select) state_next = tag_empty(res_tag[eye_next][bank_next]) ? ALLOC : HOLD0;
+      HOLD0:   state_next = HOLD;
       HOLD:    state_next = WAIT;
       WAIT:    state_next = EVAL;
       EVAL:    if (free) state_next = ALLOC;

@@ -220,17 +220,26 @@ module hmd_tile_cache
     assign serve = serving[0][e] || serving[1][e] || serving[2][e];
     assign adv   = !e_valid || leave;
 
+    // A slot under the other eye's conflict check is judged a clock late. The engine holds the
+    // slot one clock before it reads the stamps, so a commit in that clock is still seen.
+    logic held_d, held_e;
     always_comb begin
       all_done = 1'b1;
-      held     = 1'b0;
+      held_d   = 1'b0;
+      held_e   = 1'b0;
       for (int l = 0; l < 3; l++) begin
         for (int b = 0; b < 4; b++)
           if (e_tiles[l][b].used && !e_hit[l][b] && !e_drop[l][b]) all_done = 1'b0;
+        if (hold_valid[l] && hold_eye[l] != 1'(e) && d_tiles[l][hold_bank[l]].used
+            && d_tiles[l][hold_bank[l]].addr == hold_addr[l])
+          held_d = 1'b1;
         if (hold_valid[l] && hold_eye[l] != 1'(e) && e_tiles[l][hold_bank[l]].used
             && e_tiles[l][hold_bank[l]].addr == hold_addr[l])
-          held = 1'b1;
+          held_e = 1'b1;
       end
     end
+
+    always_ff @(posedge clk_warp) held <= adv ? held_d : held_e;
 
     assign leave  = e_valid && !serve && (e_warm ? (e_masked || all_done)
                                                  : room && (e_masked || (all_done && !held)));
@@ -266,7 +275,7 @@ module hmd_tile_cache
       end
       if (adv) begin
         b_win <= a_win;  b_side <= a_side;  b_warm <= a_warm;  b_masked <= a_masked;
-        for (int l = 0; l < 3; l++) b_tiles[l] <= a_masked ? '0 : tiles_of(l, a_win[l], active_lines);
+        for (int l = 0; l < 3; l++) b_tiles[l] <= tiles_of(l, a_win[l], active_lines);
         c_win <= b_win;  c_side <= b_side;  c_warm <= b_warm;  c_masked <= b_masked;  c_tiles <= b_tiles;
         d_win <= c_win;  d_side <= c_side;  d_warm <= c_warm;  d_masked <= c_masked;  d_tiles <= c_tiles;
         e_win <= d_win;  e_side <= d_side;  e_warm <= d_warm;  e_masked <= d_masked;  e_tiles <= d_tiles;
@@ -306,12 +315,6 @@ module hmd_tile_cache
         c_masked <= 1'b1;
         d_masked <= 1'b1;
         e_masked <= 1'b1;
-        if (adv) begin
-          b_tiles <= '0;
-          c_tiles <= '0;
-          d_tiles <= '0;
-          e_tiles <= '0;
-        end
       end
     end
 
@@ -364,7 +367,7 @@ module hmd_tile_cache
     endfunction
 
     // QUEUE
-    entry_t              push_entry, head_entry, next_entry;
+    entry_t              push_entry, head_entry;
     logic                push_valid, q1_valid, q2_valid, h_valid, qadv, q_re;
     logic [8:0]          wptr, rptr;
     logic [ENTRY_W:0]    q_rdata, push_word;
@@ -377,19 +380,25 @@ module hmd_tile_cache
         push_entry.side   <= e_side;
         push_entry.masked <= e_masked;
         push_entry.seq    <= committed[e] + 8'd1;
-        for (int l = 0; l < 3; l++)
-          for (int p = 0; p < 2; p++) begin
-            push_entry.need[l][p] <= issued[l][p];
-            push_entry.dep[l][p]  <= 1'b0;
-            for (int b = 0; b < 4; b++)
-              if (e_tiles[l][b].used && e_tiles[l][b].part == 1'(p)
-                  && in_window(e_tag[l][b][15:8], completed[l][p], 8'(issued[l][p] - completed[l][p])))
-                push_entry.dep[l][p] <= 1'b1;
-          end
+        push_entry.need <= issued;
+        push_entry.dep  <= tile_pending;
       end
     end
 
     assign push_word = {^push_entry, push_entry};
+
+    // A hit tile still waiting for its fill makes the fragment depend on the tile's part.
+    logic [2:0][1:0] tile_pending;
+    always_comb begin
+      tile_pending = '0;
+      for (int l = 0; l < 3; l++)
+        for (int b = 0; b < 4; b++) begin
+          logic p;
+          p = e_tiles[l][b].part;
+          if (e_tiles[l][b].used && in_window(e_tag[l][b][15:8], completed[l][p], 8'(issued[l][p] - completed[l][p])))
+            tile_pending[l][p] = 1'b1;
+        end
+    end
 
     hmd_dpram #(.AW(8), .DW(ENTRY_W + 1), .OUTREG(1'b1)) u_queue (
       .wclk(clk_warp), .we(push_valid), .waddr(wptr[7:0]), .wdata(push_word),
@@ -408,26 +417,29 @@ module hmd_tile_cache
       .q({q1_valid, q2_valid, h_valid}), .mismatch(mm[5])
     );
 
-    // The head's checks are worked out for the entry that is in the head in the next clock, from
-    // the queue output as it loads and from the head itself while it waits.
-    assign next_entry = qadv ? entry_t'(q_rdata[ENTRY_W-1:0]) : head_entry;
-
-    always_comb begin
-      logic       parity_bad, beyond, waiting;
+    // The head's checks are worked out for the entry that is in the head in the next clock, both
+    // for the queue output as it loads and for the head itself while it waits, then selected.
+    function automatic logic [1:0] judge(input entry_t entry, input logic parity_bad);
+      logic       beyond, waiting, masked;
       logic [7:0] d, out;
-      parity_bad = qadv ? ^q_rdata : h_bad_parity;
       beyond  = 1'b0;
       waiting = 1'b0;
       for (int l = 0; l < 3; l++)
         for (int p = 0; p < 2; p++) begin
-          d   = next_entry.need[l][p] - completed[l][p];
+          d   = entry.need[l][p] - completed[l][p];
           out = issued[l][p] - completed[l][p];
-          if (next_entry.dep[l][p] && d != 8'd0 && d <= out) waiting = 1'b1;
-          if (next_entry.dep[l][p] && d > out && d < 8'd128) beyond = 1'b1;
+          if (entry.dep[l][p] && d != 8'd0 && d <= out) waiting = 1'b1;
+          if (entry.dep[l][p] && d > out && d < 8'd128) beyond = 1'b1;
         end
-      n_bad   = !next_entry.masked && !masked_seq(next_entry.seq) && (parity_bad || beyond);
-      n_ready = next_entry.masked || masked_seq(next_entry.seq) || n_bad || !waiting;
-    end
+      masked = entry.masked || masked_seq(entry.seq);
+      judge[1] = !masked && (parity_bad || beyond);                   // release masked
+      judge[0] = masked || parity_bad || beyond || !waiting;          // ready
+    endfunction
+
+    logic [1:0] judge_queue, judge_head;
+    assign judge_queue = judge(entry_t'(q_rdata[ENTRY_W-1:0]), ^q_rdata);
+    assign judge_head  = judge(head_entry, h_bad_parity);
+    assign {n_bad, n_ready} = qadv ? judge_queue : judge_head;
 
     always_ff @(posedge clk_warp) begin
       if (qadv) begin
@@ -464,12 +476,14 @@ module hmd_tile_cache
     assign ring_room = 3'(load_ptr - out_ptr) < 3'd4;
     assign head_go   = h_valid && h_ready && ring_room;
 
-    always_ff @(posedge clk_warp)
+    always_ff @(posedge clk_warp) begin
       if (head_go) begin
         ring_win[load_ptr[1:0]]    <= head_entry.win;
         ring_side[load_ptr[1:0]]   <= head_entry.side;
         ring_masked[load_ptr[1:0]] <= head_entry.masked || masked_seq(head_entry.seq) || h_bad;
       end
+      if (soft_event[e]) ring_masked <= '1;
+    end
 
     always_ff @(posedge clk_warp) eye_released[e] <= head_go && h_bad;
 
@@ -482,15 +496,15 @@ module hmd_tile_cache
     logic [2:0][15:0][10:0]  p0_addr;
     logic                    issue, move1, move2, move_out, oce, out_free, out_bad, masked_now;
     logic [2:0][15:0]        out_bad_bank;
-    logic                    out_masked;
+    logic                    out_masked, out_bad_any;
 
     assign oce      = !p2_valid || move_out;
     assign move2    = p1_valid && oce;
     assign move1    = p0_valid && (!p1_valid || oce) && !port_busy[e] && !guard_active && !detect;
     assign issue    = issue_ptr != load_ptr && (!p0_valid || move1) && !guard_active && !detect
                       && !(replay && rf_pending);
-    assign masked_now = out_masked || (mask_active && mask_end != consumed[e]);
-    assign out_bad  = out_valid && !masked_now && |out_bad_bank;
+    assign masked_now = out_masked;
+    assign out_bad  = out_valid && !out_masked && out_bad_any;
     assign out_take = out_valid && !out_bad && win_ready[e];
     assign out_free = !out_valid || out_take || (out_bad && replay);
     assign move_out = p2_valid && out_free;
@@ -540,44 +554,66 @@ module hmd_tile_cache
 
     // OUTPUT
     // The parity of every bank is registered with the texels and judged from those registers.
-    always_ff @(posedge clk_warp)
+    logic [2:0][15:0] bad_now;
+    always_comb
+      for (int n = 0; n < 16; n++) begin
+        bad_now[0][n] = p2_inside[0][n] && ^rd_scene[e][n];
+        bad_now[1][n] = p2_inside[1][n] && ^rd_sensor[e][n];
+        bad_now[2][n] = p2_inside[2][n] && ^rd_symbol[e][n];
+      end
+
+    always_ff @(posedge clk_warp) begin
       if (move_out) begin
-        out_index  <= p2_index;
-        out_masked <= ring_masked[p2_index];
-        win_side[e] <= ring_side[p2_index];
+        out_index    <= p2_index;
+        out_masked   <= ring_masked[p2_index];
+        out_bad_bank <= bad_now;
+        out_bad_any  <= |bad_now;
+        win_side[e]  <= ring_side[p2_index];
         for (int n = 0; n < 16; n++) begin
           win_scene[e][n]  <= p2_inside[0][n] ? rd_scene[e][n][15:0] : '0;
           win_sensor[e][n] <= p2_inside[1][n] ? rd_sensor[e][n][7:0] : '0;
           win_symbol[e][n] <= p2_inside[2][n] ? rd_symbol[e][n][3:0] : '0;
-          out_bad_bank[0][n] <= p2_inside[0][n] && ^rd_scene[e][n];
-          out_bad_bank[1][n] <= p2_inside[1][n] && ^rd_sensor[e][n];
-          out_bad_bank[2][n] <= p2_inside[2][n] && ^rd_symbol[e][n];
         end
       end
+      if (soft_event[e]) out_masked <= 1'b1;
+    end
 
     assign win_valid[e]  = out_valid && !out_bad;
     assign win_masked[e] = {3{masked_now}};
 
     // REFETCH REQUEST
-    // The tile of the lowest bad bank is fetched again into its slot. The failing fragment and the
-    // ones behind it are read again once the refetch has completed.
+    // The tile of the lowest bad bank is fetched again into its slot. The bank is found in the
+    // clock after the detection and its tile in the next. The failing fragment and the ones behind
+    // it are read again once the refetch has completed.
+    logic          bad_seen;
+    logic [1:0]    bad_layer;
+    logic [3:0]    bad_bank;
+    window_t [2:0] bad_win;
+
     always_ff @(posedge clk_warp) begin
       eye_parity[e] <= detect;
-      if (detect && !guard_active && !rf_req[e]) begin
+      bad_seen      <= detect && !guard_active && !rf_req[e] && !dir_rst;
+      if (detect) begin
         logic found;
-        found = 1'b0;
+        found   = 1'b0;
+        bad_win <= ring_win[out_index];
         for (int l = 0; l < 3; l++)
           for (int n = 0; n < 16; n++)
             if (!found && out_bad_bank[l][n]) begin
               found = 1'b1;
-              rf_req_layer[e] <= 2'(l);
-              rf_req_tile[e]  <= tile_at(l, ring_win[out_index][l], n);
+              bad_layer <= 2'(l);
+              bad_bank  <= 4'(n);
             end
+      end
+      if (bad_seen) begin
+        rf_req_layer[e] <= bad_layer;
+        for (int l = 0; l < 3; l++)
+          if (bad_layer == 2'(l)) rf_req_tile[e] <= tile_at(l, bad_win[l], int'(bad_bank));
         rf_req[e] <= 1'b1;
       end
       if (rf_taken[e] || dir_rst) rf_req[e] <= 1'b0;
     end
-    assign rf_pending = rf_req[e] || (detect && !guard_active);
+    assign rf_pending = rf_req[e] || bad_seen || (detect && !guard_active);
 
     assign eye_mismatch[e] = |mm;
     assign mm[15:7] = '0;
