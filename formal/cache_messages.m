@@ -2,24 +2,32 @@
 
 const
   EYES: 2;
-  PARTS: 2;          -- one tile per part, so parts stand for tiles
+  PARTS: 2;
   SLOTS: 2;
+  TILES: 3;          -- tile 0 in slot 0 on part 0, tile 1 in slot 0 on part 1, tile 2 in slot 1 on part 1
   BUFS: 2;
   QLEN: 2;           -- fragment queue per eye
-  FIFOLEN: 1;        -- miss FIFO per part
-  PORTLEN: 1;        -- requests accepted by a port and not yet filled
-  CNT: 6;            -- completion count modulus
+  FIFOLEN: 1;        -- request crossing per part
+  FILLLEN: 1;        -- fill crossing per part, whole tiles
+  CNT: 6;            -- miss and completion count modulus
   HALF: 3;
   FSEQ: 3;           -- fragment sequence modulus
   VERS: 2;           -- frame contents of a buffer, modulo
-  EPOCHS: 4;
+  EPOCHS: 3;
   MAXRST: 1;         -- resets of each domain per run
+  MAXUPSET: 0;       -- upsets per run (tag, queue entry or texel)
+  WARM: true;        -- warm-up lookups
+  PER_PART: true;
   CHECK_EPOCH: true;
+  CONFLICT_WAITS_FILL: true;
+  TAG_PARITY_CONFLICT: true;
+  QUEUE_PARITY: true;
 
 type
   eye_t: scalarset(EYES);
-  part_t: scalarset(PARTS);
-  slot_t: scalarset(SLOTS);
+  part_t: 0..PARTS-1;
+  slot_t: 0..SLOTS-1;
+  tile_t: 0..TILES-1;
   buf_t: scalarset(BUFS);
   cnt_t: 0..CNT-1;
   fseq_t: 0..FSEQ-1;
@@ -29,41 +37,42 @@ type
   qn_t: 0..QLEN;
   fidx_t: 0..FIFOLEN-1;
   fn_t: 0..FIFOLEN;
-  pidx_t: 0..PORTLEN-1;
-  pn_t: 0..PORTLEN;
+  lidx_t: 0..FILLLEN-1;
+  ln_t: 0..FILLLEN;
   bstate_t: enum { FREE, READY, READING };
 
+  -- bad marks a parity error. The other fields keep the tag as written, for
+  -- the checks only; the directory ignores them while bad is set.
   tag_r: record
     valid: boolean;
+    bad: boolean;
     buf: buf_t;
-    tile: part_t;
+    tile: tile_t;
     missseq: cnt_t;
   end;
 
   -- Queued fragments all belong to the latched frame, because a latch needs
   -- empty queues, so buffer and contents are not stored per fragment.
   frag_r: record
-    tile: part_t;
-    slot: slot_t;
+    tile: tile_t;
     dep: boolean;                      -- waits on the part of its tile
     need: cnt_t;
     masked: boolean;
+    bad: boolean;                      -- parity error in the entry
   end;
 
   req_r: record
-    slot: slot_t;
-    tile: part_t;
+    tile: tile_t;
     buf: buf_t;
     epoch: epoch_t;
     ver: ver_t;                        -- read from SDRAM when the port serves it
-    written: boolean;
   end;
 
-  -- both eyes' stores are written together, so one record stands for both
   data_r: record
     valid: boolean;
+    bad: boolean;
     buf: buf_t;
-    tile: part_t;
+    tile: tile_t;
     ver: ver_t;
   end;
 
@@ -72,9 +81,12 @@ var
   tag: array [slot_t] of tag_r;
   stamp: array [eye_t] of array [slot_t] of fseq_t;
   issued: array [part_t] of cnt_t;
-  cw: array [part_t] of cnt_t;         -- synchronized completion count
-  epoch_w: epoch_t;
+  done: array [part_t] of cnt_t;       -- fills written, counted in clk_warp
+  snapped: boolean;                    -- issued counts taken at a tag parity error
+  snap: array [part_t] of cnt_t;
+  epoch: epoch_t;
   dir_rst: boolean;
+  reqreg: array [part_t] of record valid: boolean; req: req_r; end;
 
   -- FRAGMENT QUEUES (clk_warp)
   q: array [eye_t] of array [qidx_t] of frag_r;
@@ -82,18 +94,14 @@ var
   fissued: array [eye_t] of fseq_t;
   fconsumed: array [eye_t] of fseq_t;
 
-  -- MISS FIFOS AND PORTS
+  -- CROSSINGS AND PORTS
   fifo: array [part_t] of array [fidx_t] of req_r;
   fn: array [part_t] of fn_t;
-  port: array [part_t] of array [pidx_t] of req_r;
-  pn: array [part_t] of pn_t;
-
-  -- CACHE FILL SIDE (clk_mem)
-  cm: array [part_t] of cnt_t;
-  epoch_m: epoch_t;
+  fills: array [part_t] of array [lidx_t] of req_r;
+  ln: array [part_t] of ln_t;
   mem_rst: boolean;
 
-  -- DATA STORES
+  -- DATA STORE, read by both eyes
   store: array [slot_t] of data_r;
 
   -- FRAME BUFFERS
@@ -105,13 +113,25 @@ var
   -- RUN CONTROL
   warp_resets: 0..MAXRST;
   mem_resets: 0..MAXRST;
+  upsets: 0..MAXUPSET;
   frozen: boolean;
 
 -- HELPERS
 
-function part_of(t: part_t): part_t;
+function slot_of(t: tile_t): slot_t;
 begin
-  return t;
+  return (t = 2) ? 1 : 0;
+end;
+
+function part_of(t: tile_t): part_t;
+begin
+  return (t = 0) ? 0 : 1;
+end;
+
+-- count kept for a part; one count for the layer without PER_PART
+function cp(t: tile_t): part_t;
+begin
+  return PER_PART ? part_of(t) : 0;
 end;
 
 function dist(a: cnt_t; b: cnt_t): cnt_t;
@@ -119,16 +139,15 @@ begin
   return (a + CNT - b) % CNT;
 end;
 
--- count c has reached value n
 function reached(c: cnt_t; n: cnt_t): boolean;
 begin
   return dist(c, n) < HALF;
 end;
 
--- the fill of missseq m is not yet seen complete
-function pending(m: cnt_t; p: part_t): boolean;
+-- miss m of count c has not been written yet
+function pending(m: cnt_t; c: part_t): boolean;
 begin
-  return dist(m, cw[p]) >= 1 & dist(m, cw[p]) <= dist(issued[p], cw[p]);
+  return dist(m, done[c]) >= 1 & dist(m, done[c]) <= dist(issued[c], done[c]);
 end;
 
 function in_use(e: eye_t; s: slot_t): boolean;
@@ -138,71 +157,132 @@ begin
   return d >= 1 & d <= (fissued[e] + FSEQ - fconsumed[e]) % FSEQ;
 end;
 
+function used(s: slot_t): boolean;
+begin
+  return exists e: eye_t do in_use(e, s) endexists;
+end;
+
 function referenced(s: slot_t): boolean;
 begin
   for e: eye_t do
     for i: qidx_t do
-      if i < qn[e] & q[e][i].slot = s then return true; endif;
+      if i < qn[e] & slot_of(q[e][i].tile) = s & !q[e][i].masked then return true; endif;
     endfor;
   endfor;
   return false;
 end;
 
--- every queued need of part p stays less than HALF behind issued after one more miss
-function wrap_ok(p: part_t): boolean;
+-- one more miss on count c keeps every queued need within HALF of the count
+function wrap_ok(c: part_t): boolean;
 begin
   for e: eye_t do
     for i: qidx_t do
-      if i < qn[e] & q[e][i].dep & part_of(q[e][i].tile) = p &
-         dist((issued[p] + 1) % CNT, q[e][i].need) >= HALF then
+      if i < qn[e] & q[e][i].dep & !q[e][i].bad & cp(q[e][i].tile) = c &
+         dist((issued[c] + 1) % CNT, q[e][i].need) >= HALF then
         return false;
       endif;
     endfor;
   endfor;
-  return dist((issued[p] + 1) % CNT, cw[p]) < HALF;
+  return dist((issued[c] + 1) % CNT, done[c]) < HALF;
+end;
+
+function can_request(t: tile_t): boolean;
+begin
+  return !reqreg[part_of(t)].valid & wrap_ok(cp(t));
+end;
+
+function hits(t: tile_t): boolean;
+var s: slot_t;
+begin
+  s := slot_of(t);
+  return tag[s].valid & !tag[s].bad & tag[s].buf = lat_buf & tag[s].tile = t;
+end;
+
+-- A slot that holds another tile is replaced only when no queued fragment of
+-- either eye refers to it and its fill has been written.
+function replaceable(s: slot_t): boolean;
+begin
+  if !tag[s].valid then return true; endif;
+  if used(s) then return false; endif;
+  return !CONFLICT_WAITS_FILL | !pending(tag[s].missseq, cp(tag[s].tile));
 end;
 
 procedure forget(s: slot_t);
 begin
   store[s].valid := false;
+  store[s].bad := false;
   undefine store[s].buf;
   undefine store[s].tile;
   undefine store[s].ver;
 end;
 
-procedure clear_tags();
+procedure clear_tag(s: slot_t);
+begin
+  tag[s].valid := false;
+  tag[s].bad := false;
+  undefine tag[s].buf;
+  undefine tag[s].tile;
+  undefine tag[s].missseq;
+end;
+
+procedure clear_directory();
 begin
   for s: slot_t do
     forget(s);
-    tag[s].valid := false;
-    undefine tag[s].buf;
-    undefine tag[s].tile;
-    undefine tag[s].missseq;
+    clear_tag(s);
   endfor;
-end;
-
-procedure clear_fifos();
-begin
   for p: part_t do
-    fn[p] := 0;
-    undefine fifo[p];
+    issued[p] := 0;
+    done[p] := 0;
+    reqreg[p].valid := false;
+    undefine reqreg[p].req;
   endfor;
+  snapped := false;
+  undefine snap;
 end;
 
-procedure enqueue(e: eye_t; t: part_t; s: slot_t; dep: boolean);
+procedure request(t: tile_t);
+var p: part_t;
+begin
+  p := part_of(t);
+  reqreg[p].valid := true;
+  reqreg[p].req.tile := t;
+  reqreg[p].req.buf := lat_buf;
+  reqreg[p].req.epoch := epoch;
+  undefine reqreg[p].req.ver;
+end;
+
+-- the tag carries the miss number that a merging fragment waits on
+procedure allocate(t: tile_t);
+var s: slot_t; c: part_t;
+begin
+  s := slot_of(t);
+  c := cp(t);
+  assert !referenced(s) "slot refilled while a queued fragment refers to it";
+  forget(s);
+  issued[c] := (issued[c] + 1) % CNT;
+  tag[s].valid := true;
+  tag[s].bad := false;
+  tag[s].buf := lat_buf;
+  tag[s].tile := t;
+  tag[s].missseq := issued[c];
+  request(t);
+end;
+
+procedure enqueue(e: eye_t; t: tile_t; dep: boolean; need: cnt_t);
 begin
   q[e][qn[e]].tile := t;
-  q[e][qn[e]].slot := s;
   q[e][qn[e]].dep := dep;
   if dep then
-    q[e][qn[e]].need := issued[part_of(t)];
+    q[e][qn[e]].need := need;
   else
     undefine q[e][qn[e]].need;
   endif;
   q[e][qn[e]].masked := false;
+  q[e][qn[e]].bad := false;
   qn[e] := qn[e] + 1;
   fissued[e] := (fissued[e] + 1) % FSEQ;
-  stamp[e][s] := fissued[e];
+  stamp[e][slot_of(t)] := fissued[e];
 end;
 
 procedure pop(e: eye_t);
@@ -215,34 +295,48 @@ begin
   fconsumed[e] := (fconsumed[e] + 1) % FSEQ;
 end;
 
-procedure pop_port(p: part_t);
+procedure pop_fifo(p: part_t);
 begin
-  for i: pidx_t do
-    if i + 1 < pn[p] then port[p][i] := port[p][i + 1]; endif;
+  for i: fidx_t do
+    if i + 1 < fn[p] then fifo[p][i] := fifo[p][i + 1]; endif;
   endfor;
-  pn[p] := pn[p] - 1;
-  undefine port[p][pn[p]];
+  fn[p] := fn[p] - 1;
+  undefine fifo[p][fn[p]];
+end;
+
+procedure pop_fills(p: part_t);
+begin
+  for i: lidx_t do
+    if i + 1 < ln[p] then fills[p][i] := fills[p][i + 1]; endif;
+  endfor;
+  ln[p] := ln[p] - 1;
+  undefine fills[p][ln[p]];
+end;
+
+procedure shift_epoch(var r: req_r; h: epoch_t);
+begin
+  r.epoch := (r.epoch + EPOCHS - h) % EPOCHS;
 end;
 
 -- Only differences of counts, sequence numbers and epochs are ever compared,
--- so each is shifted to keep the completion view, the consumed count and the
--- mem side epoch at 0. This removes rotations of the same state.
+-- so each is shifted to keep the written count, the consumed count and the
+-- epoch at 0. This removes rotations of the same state.
 procedure normalize();
-var d: 0..CNT-1; g: 0..FSEQ-1; h: 0..EPOCHS-1;
+var d: cnt_t; g: fseq_t; h: epoch_t;
 begin
-  for p: part_t do
-    d := cw[p];
-    cw[p] := 0;
-    cm[p] := (cm[p] + CNT - d) % CNT;
-    issued[p] := (issued[p] + CNT - d) % CNT;
+  for c: part_t do
+    d := done[c];
+    done[c] := 0;
+    issued[c] := (issued[c] + CNT - d) % CNT;
+    if snapped then snap[c] := (snap[c] + CNT - d) % CNT; endif;
     for s: slot_t do
-      if tag[s].valid & part_of(tag[s].tile) = p then
+      if tag[s].valid & cp(tag[s].tile) = c then
         tag[s].missseq := (tag[s].missseq + CNT - d) % CNT;
       endif;
     endfor;
     for e: eye_t do
       for i: qidx_t do
-        if i < qn[e] & q[e][i].dep & part_of(q[e][i].tile) = p then
+        if i < qn[e] & q[e][i].dep & cp(q[e][i].tile) = c then
           q[e][i].need := (q[e][i].need + CNT - d) % CNT;
         endif;
       endfor;
@@ -256,15 +350,15 @@ begin
       stamp[e][s] := (stamp[e][s] + FSEQ - g) % FSEQ;
     endfor;
   endfor;
-  h := epoch_m;
-  epoch_m := 0;
-  if !isundefined(epoch_w) then epoch_w := (epoch_w + EPOCHS - h) % EPOCHS; endif;
+  h := epoch;
+  epoch := 0;
   for p: part_t do
+    if reqreg[p].valid then shift_epoch(reqreg[p].req, h); endif;
     for i: fidx_t do
-      if i < fn[p] then fifo[p][i].epoch := (fifo[p][i].epoch + EPOCHS - h) % EPOCHS; endif;
+      if i < fn[p] then shift_epoch(fifo[p][i], h); endif;
     endfor;
-    for i: pidx_t do
-      if i < pn[p] then port[p][i].epoch := (port[p][i].epoch + EPOCHS - h) % EPOCHS; endif;
+    for i: lidx_t do
+      if i < ln[p] then shift_epoch(fills[p][i], h); endif;
     endfor;
   endfor;
 end;
@@ -273,7 +367,7 @@ end;
 
 startstate
 begin
-  clear_tags();
+  clear_directory();
   for e: eye_t do
     for s: slot_t do
       stamp[e][s] := 0;
@@ -284,15 +378,12 @@ begin
     fconsumed[e] := 0;
   endfor;
   for p: part_t do
-    issued[p] := 0;
-    cw[p] := 0;
-    cm[p] := 0;
-    pn[p] := 0;
-    undefine port[p];
+    fn[p] := 0;
+    undefine fifo[p];
+    ln[p] := 0;
+    undefine fills[p];
   endfor;
-  clear_fifos();
-  epoch_w := 0;
-  epoch_m := 0;
+  epoch := 0;
   dir_rst := false;
   mem_rst := false;
   for b: buf_t do
@@ -303,148 +394,152 @@ begin
   undefine lat_buf;
   warp_resets := 0;
   mem_resets := 0;
+  upsets := 0;
   frozen := false;
 end;
 
--- TAG STAGE: lookup, hit, merge and miss
+-- LOOKUP: hit, merge through the tag, miss and conflict miss
 
-function hit_slot_exists(t: part_t): boolean;
-begin
-  return exists s: slot_t do tag[s].valid & tag[s].buf = lat_buf & tag[s].tile = t endexists;
-end;
-
-ruleset e: eye_t; t: part_t; s: slot_t do
+ruleset e: eye_t; t: tile_t do
   rule "lookup hit"
-    !dir_rst & latched & qn[e] < QLEN & tag[s].valid & tag[s].buf = lat_buf & tag[s].tile = t
+    !dir_rst & latched & qn[e] < QLEN & hits(t)
   ==>
+  var s: slot_t;
   begin
-    -- a hit on a pending tile merges with the miss already sent
-    enqueue(e, t, s, pending(tag[s].missseq, t));
+    s := slot_of(t);
+    enqueue(e, t, pending(tag[s].missseq, cp(t)), tag[s].missseq);
     normalize();
   end;
 
-  -- Any way not in use by either eye may be the victim. No free way, a full
-  -- FIFO or the wrap limit stalls the tag stage.
   rule "lookup miss"
-    !dir_rst & latched & qn[e] < QLEN & !hit_slot_exists(t) &
-    (forall o: eye_t do !in_use(o, s) endforall) & fn[t] < FIFOLEN & wrap_ok(t)
+    !dir_rst & latched & qn[e] < QLEN & !tag[slot_of(t)].bad & !hits(t) &
+    replaceable(slot_of(t)) & can_request(t)
   ==>
-  var p: part_t;
   begin
-    p := part_of(t);
-    assert !referenced(s) "slot refilled while a queued fragment refers to it";
-    forget(s);
-    issued[p] := (issued[p] + 1) % CNT;
-    tag[s].valid := true;
-    tag[s].buf := lat_buf;
-    tag[s].tile := t;
-    tag[s].missseq := issued[p];
-    fifo[p][fn[p]].slot := s;
-    fifo[p][fn[p]].tile := t;
-    fifo[p][fn[p]].buf := lat_buf;
-    fifo[p][fn[p]].epoch := epoch_w;
-    undefine fifo[p][fn[p]].ver;
-    fifo[p][fn[p]].written := false;
-    fn[p] := fn[p] + 1;
-    enqueue(e, t, s, true);
+    allocate(t);
+    enqueue(e, t, true, issued[cp(t)]);
+    normalize();
+  end;
+
+  -- A tag with bad parity holds an unknown tile. The first lookup takes the
+  -- issued counts, and the slot is refetched once no queued fragment refers
+  -- to it and every miss issued before has been written.
+  rule "lookup bad tag"
+    !dir_rst & latched & qn[e] < QLEN & tag[slot_of(t)].bad & TAG_PARITY_CONFLICT & !snapped
+  ==>
+  begin
+    snapped := true;
+    for c: part_t do snap[c] := issued[c]; endfor;
+    normalize();
+  end;
+
+  rule "refetch bad tag"
+    !dir_rst & latched & qn[e] < QLEN & tag[slot_of(t)].bad & can_request(t) &
+    (!TAG_PARITY_CONFLICT |
+     snapped & !used(slot_of(t)) & forall c: part_t do reached(done[c], snap[c]) endforall)
+  ==>
+  begin
+    snapped := false;
+    undefine snap;
+    allocate(t);
+    enqueue(e, t, true, issued[cp(t)]);
+    normalize();
+  end;
+
+  -- Warm-up lookups allocate and request, queue nothing, and never wait.
+  rule "warm-up miss"
+    WARM & !dir_rst & latched & !tag[slot_of(t)].bad & !hits(t) &
+    replaceable(slot_of(t)) & can_request(t)
+  ==>
+  begin
+    allocate(t);
     normalize();
   end;
 end;
 
--- RELEASE: the queue head leaves when its fill is complete
+-- RELEASE: the queue head reads the store once its fills are written
 
 ruleset e: eye_t do
   rule "release"
     qn[e] > 0 &
-    (q[e][0].masked | !q[e][0].dep | reached(cw[part_of(q[e][0].tile)], q[e][0].need))
+    (q[e][0].masked | QUEUE_PARITY & q[e][0].bad | !q[e][0].dep |
+     reached(done[cp(q[e][0].tile)], q[e][0].need))
   ==>
-  var f: frag_r;
+  var f: frag_r; s: slot_t;
   begin
     f := q[e][0];
-    if !f.masked then
-      assert !dir_rst & latched "unmasked fragment outside a latched frame";
-      assert store[f.slot].valid & store[f.slot].buf = lat_buf &
-             store[f.slot].tile = f.tile & store[f.slot].ver = ver[lat_buf]
-        "fragment read a tile it did not ask for";
+    s := slot_of(f.tile);
+    if !f.masked & !(QUEUE_PARITY & f.bad) & store[s].bad then
+      -- texel parity error: refetch the tile into its slot and read again
+      if can_request(f.tile) then
+        issued[cp(f.tile)] := (issued[cp(f.tile)] + 1) % CNT;
+        tag[s].missseq := issued[cp(f.tile)];
+        request(f.tile);
+        q[e][0].dep := true;
+        q[e][0].need := issued[cp(f.tile)];
+      endif;
+    else
+      if !f.masked & !(QUEUE_PARITY & f.bad) then
+        assert !dir_rst & latched "unmasked fragment outside a latched frame";
+        assert store[s].valid & store[s].buf = lat_buf & store[s].tile = f.tile &
+               store[s].ver = ver[lat_buf]
+          "fragment read a tile it did not ask for";
+      endif;
+      pop(e);
     endif;
-    pop(e);
     normalize();
   end;
 end;
 
--- PORT: takes a request from the miss FIFO
+-- REQUEST PATH: register, crossing, port
 
 ruleset p: part_t do
-  rule "accept request"
-    !mem_rst & fn[p] > 0 & pn[p] < PORTLEN
+  rule "request into crossing"
+    reqreg[p].valid & fn[p] < FIFOLEN
+  ==>
+  begin
+    fifo[p][fn[p]] := reqreg[p].req;
+    fn[p] := fn[p] + 1;
+    reqreg[p].valid := false;
+    undefine reqreg[p].req;
+    normalize();
+  end;
+
+  -- The port reads the tile and the whole tile crosses back with the epoch
+  -- of its request.
+  rule "serve request"
+    !mem_rst & fn[p] > 0 & ln[p] < FILLLEN
   ==>
   var r: req_r;
   begin
     r := fifo[p][0];
-    for i: fidx_t do
-      if i + 1 < fn[p] then fifo[p][i] := fifo[p][i + 1]; endif;
-    endfor;
-    fn[p] := fn[p] - 1;
-    undefine fifo[p][fn[p]];
-    if !CHECK_EPOCH | r.epoch = epoch_m then
-      r.ver := ver[r.buf];
-      port[p][pn[p]] := r;
-      pn[p] := pn[p] + 1;
-    endif;
+    pop_fifo(p);
+    r.ver := ver[r.buf];
+    fills[p][ln[p]] := r;
+    ln[p] := ln[p] + 1;
     normalize();
   end;
-end;
 
--- FILL: data written to both eyes' stores
-
-ruleset p: part_t do
-  rule "fill"
-    pn[p] > 0 & !port[p][0].written
+  -- FILL WRITE in clk_warp, counted there
+  rule "fill write"
+    ln[p] > 0
   ==>
-  var r: req_r;
+  var r: req_r; s: slot_t; c: part_t;
   begin
-    r := port[p][0];
-    if mem_rst | (CHECK_EPOCH & r.epoch != epoch_m) then
-      pop_port(p);
-    else
-      assert !dir_rst & tag[r.slot].valid & tag[r.slot].buf = r.buf & tag[r.slot].tile = r.tile &
-             pending(tag[r.slot].missseq, p)
+    r := fills[p][0];
+    pop_fills(p);
+    s := slot_of(r.tile);
+    c := cp(r.tile);
+    if !dir_rst & (!CHECK_EPOCH | r.epoch = epoch) then
+      assert tag[s].valid & tag[s].buf = r.buf & tag[s].tile = r.tile & pending(tag[s].missseq, c)
         "fill for a slot that expects no fill";
-      store[r.slot].valid := true;
-      store[r.slot].buf := r.buf;
-      store[r.slot].tile := r.tile;
-      store[r.slot].ver := r.ver;
-      port[p][0].written := true;
+      store[s].valid := true;
+      store[s].bad := false;
+      store[s].buf := r.buf;
+      store[s].tile := r.tile;
+      store[s].ver := r.ver;
+      done[c] := (done[c] + 1) % CNT;
     endif;
-    normalize();
-  end;
-end;
-
--- FILL DONE: completion count of the layer and part, epoch checked again
-
-ruleset p: part_t do
-  rule "fill done"
-    pn[p] > 0 & port[p][0].written
-  ==>
-  begin
-    if !mem_rst & (!CHECK_EPOCH | port[p][0].epoch = epoch_m) then
-      assert !dir_rst & epoch_w = epoch_m & dist(issued[p], cm[p]) >= 1 & dist(issued[p], cm[p]) < HALF
-        "completion without an outstanding request";
-      cm[p] := (cm[p] + 1) % CNT;
-    endif;
-    pop_port(p);
-    normalize();
-  end;
-end;
-
--- COMPLETION CROSSING, one gray step at a time
-
-ruleset p: part_t do
-  rule "sync completion"
-    !dir_rst & cw[p] != cm[p]
-  ==>
-  begin
-    cw[p] := (cw[p] + 1) % CNT;
     normalize();
   end;
 end;
@@ -464,27 +559,68 @@ ruleset b: buf_t do
   end;
 end;
 
--- The warp latches between frames, after the last fragment of the frame has left.
+-- The warp latches between frames, after the last fragment of the frame has
+-- left and every miss, the warm-up's too, has been written.
 ruleset b: buf_t do
   rule "latch"
-    !dir_rst & !mem_rst & bstate[b] = READY & forall e: eye_t do qn[e] = 0 endforall
+    !dir_rst & !mem_rst & bstate[b] = READY & forall e: eye_t do qn[e] = 0 endforall &
+    forall c: part_t do issued[c] = done[c] & !reqreg[c].valid endforall
   ==>
   begin
     for o: buf_t do
       if bstate[o] = READING then bstate[o] := FREE; endif;
     endfor;
     bstate[b] := READING;
-    if !latched then
-      clear_tags();
-    elsif b != lat_buf then
-      clear_tags();
+    if !latched | b != lat_buf then
+      for s: slot_t do
+        forget(s);
+        clear_tag(s);
+      endfor;
+      snapped := false;
+      undefine snap;
     endif;
     latched := true;
     lat_buf := b;
   end;
 end;
 
--- RESETS: assertion reaches both sides at once, release is staged
+-- UPSETS
+
+ruleset s: slot_t do
+  rule "tag upset"
+    !frozen & upsets < MAXUPSET & tag[s].valid & !tag[s].bad
+  ==>
+  begin
+    upsets := upsets + 1;
+    tag[s].bad := true;
+  end;
+
+  rule "texel upset"
+    !frozen & upsets < MAXUPSET & store[s].valid & !store[s].bad
+  ==>
+  begin
+    upsets := upsets + 1;
+    store[s].bad := true;
+  end;
+end;
+
+-- any value may be read back from an entry with bad parity
+ruleset e: eye_t; i: qidx_t; v: cnt_t do
+  rule "queue entry upset"
+    !frozen & upsets < MAXUPSET & i < qn[e] & !q[e][i].bad & !q[e][i].masked
+  ==>
+  begin
+    upsets := upsets + 1;
+    q[e][i].bad := true;
+    q[e][i].dep := true;
+    q[e][i].need := v;
+    normalize();
+  end;
+end;
+
+-- RESETS
+-- Either reset changes the epoch. The crossings keep their contents, so a
+-- request or fill of an older epoch can still arrive.
 
 rule "reset clk_warp"
   !frozen & warp_resets < MAXRST
@@ -500,37 +636,24 @@ begin
   latched := false;
   undefine lat_buf;
   dir_rst := true;
-  clear_tags();
-  for p: part_t do
-    issued[p] := 0;
-    cw[p] := 0;
-    cm[p] := 0;
-  endfor;
-  clear_fifos();
-  mem_rst := true;
-  undefine epoch_w;
+  clear_directory();
+  epoch := (epoch + 1) % EPOCHS;
   normalize();
 end;
 
+-- The directory sees the clk_mem reset through its synchronizer: it drops
+-- every slot and pending miss and lets the queued fragments go masked.
 rule "reset clk_mem"
   !frozen & mem_resets < MAXRST
 ==>
 begin
   mem_resets := mem_resets + 1;
-  for p: part_t do
-    pn[p] := 0;
-    undefine port[p];
-    cm[p] := 0;
-    issued[p] := 0;
-    cw[p] := 0;
-  endfor;
-  clear_fifos();
   for b: buf_t do
     bstate[b] := FREE;
   endfor;
   mem_rst := true;
   dir_rst := true;
-  clear_tags();
+  clear_directory();
   for e: eye_t do
     for i: qidx_t do
       if i < qn[e] then q[e][i].masked := true; endif;
@@ -538,7 +661,7 @@ begin
   endfor;
   latched := false;
   undefine lat_buf;
-  undefine epoch_w;
+  epoch := (epoch + 1) % EPOCHS;
   normalize();
 end;
 
@@ -547,8 +670,6 @@ rule "release mem side"
 ==>
 begin
   mem_rst := false;
-  epoch_m := (epoch_m + 1) % EPOCHS;
-  normalize();
 end;
 
 rule "release directory"
@@ -556,11 +677,9 @@ rule "release directory"
 ==>
 begin
   dir_rst := false;
-  epoch_w := epoch_m;
-  normalize();
 end;
 
-rule "freeze resets"
+rule "freeze"
   !frozen
 ==>
 begin
@@ -569,9 +688,8 @@ end;
 
 -- PROPERTIES
 
-invariant "a fill count never passes the misses issued"
-  dir_rst | mem_rst | epoch_w != epoch_m |
-  forall p: part_t do dist(issued[p], cm[p]) < HALF endforall;
+invariant "the written count never passes the misses issued"
+  dir_rst | forall c: part_t do dist(issued[c], done[c]) < HALF endforall;
 
 invariant "queue and stamp counters agree"
   forall e: eye_t do (fissued[e] + FSEQ - fconsumed[e]) % FSEQ = qn[e] endforall;
