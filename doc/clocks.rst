@@ -102,6 +102,8 @@ routed delay. Kinds:
   change a pixel or persistent state.
 * **held data**: a multi-bit value held stable from before a toggle x3 until
   the next request, sampled after the synchronized toggle.
+* **held data x3**: a quasi-static multi-bit value through three two-flop
+  chains, voted bit by bit. It changes only while its users are idle.
 * **memory**: a dual-clock EBR or distributed RAM, written in one domain and
   read in the other. The write happens at least one source clock before
   the count or toggle that releases it, and that takes at least two
@@ -134,17 +136,21 @@ bound, the closest being ``clk_mem`` to ``clk_warp`` at 7.88 to 8.00 ns, and
 ============================  ===============  ===================================  =============  ========
 From                          To               Signal                               Kind           Bound
 ============================  ===============  ===================================  =============  ========
-``clk_scene``                 ``clk_mem``      staging rows written                 gray x3        6.8 ns
-``clk_mem``                   ``clk_scene``    staging rows drained                 gray x3        13.8 ns
-``clk_scene``                 ``clk_mem``      staging words (8 EBRs)               memory         none
-``clk_sensor``                ``clk_mem``      staging rows written                 gray x3        6.8 ns
-``clk_mem``                   ``clk_sensor``   staging rows drained                 gray x3        13.8 ns
-``clk_sensor``                ``clk_mem``      staging words (4 EBRs)               memory         none
-``clk_symbol``                ``clk_mem``      staging rows written                 gray x3        6.8 ns
-``clk_mem``                   ``clk_symbol``   staging rows drained                 gray x3        13.8 ns
-``clk_symbol``                ``clk_mem``      staging words (4 EBRs)               memory         none
-each source                   ``clk_mem``      port good (format check)             level x3       6.8 ns
-each source                   ``clk_mem``      source clock divided by 8            level          1.0 ns
+``clk_scene``                 ``clk_mem``      line messages, FIFO write pointer    gray x3        6.8 ns
+``clk_mem``                   ``clk_scene``    line messages, FIFO read pointer     gray x3        13.8 ns
+``clk_scene``                 ``clk_mem``      staging words (8 EBRs), message      memory         none
+                                               entries
+``clk_sensor``                ``clk_mem``      line messages, FIFO write pointer    gray x3        6.8 ns
+``clk_mem``                   ``clk_sensor``   line messages, FIFO read pointer     gray x3        13.8 ns
+``clk_sensor``                ``clk_mem``      staging words (4 EBRs), message      memory         none
+                                               entries
+``clk_symbol``                ``clk_mem``      line messages, FIFO write pointer    gray x3        6.8 ns
+``clk_mem``                   ``clk_symbol``   line messages, FIFO read pointer     gray x3        13.8 ns
+``clk_symbol``                ``clk_mem``      staging words (4 EBRs), message      memory         none
+                                               entries
+each source                   ``clk_mem``      port good (format check), scene      level x3       6.8 ns
+                                               lock
+each source                   ``clk_mem``      source clock divided by 16           level          1.0 ns
                                                                                                    chain
 scene PLL                     ``clk_mem``,     lock                                 reset          none
                               ``clk_scene``
@@ -168,8 +174,8 @@ scene PLL                     ``clk_mem``,     lock                             
 ``clk_pix``                   ``clk_warp``     ``scan_frame``                       toggle x3      9.6 ns
 ``clk_pix``                   ``clk_warp``     underrun per eye                     toggle x3      9.6 ns
 ``clk_warp``                  ``clk_pix``      ``CONTROL.run`` at the latch         level x3       13.8 ns
-``clk_warp``                  ``clk_pix``,     ``TEST_VLINES``                      held data      13.8 ns
-                              sources
+``clk_warp``                  ``clk_pix``      ``TEST_VLINES``                      held data      13.8 ns
+``clk_warp``                  each source      ``TEST_VLINES``                      held data x3   13.8 ns
 ``clk_mem``, sources,         ``clk_warp``     corrected and uncorrectable events   gray x3        9.6 ns
 ``clk_pix``                                    (2 bits each)
 scene PLL                     ``clk_warp``     lock, for ``STATUS``                 level          1.0 ns
@@ -189,8 +195,8 @@ Resets
 Reset           Asserted by                             Brought, synchronized, into
 ==============  ======================================  ===============================================
 ``rst_scene``   board reset, scene PLL unlocked         ``clk_mem``
-``rst_sensor``  board reset, sensor clock lost          ``clk_mem``
-``rst_symbol``  board reset, symbology clock lost       ``clk_mem``
+``rst_sensor``  board reset                             ``clk_mem``
+``rst_symbol``  board reset                             ``clk_mem``
 ``rst_mem``     board reset, system PLL unlocked        ``clk_warp``, ``clk_scene``, ``clk_sensor``,
                                                         ``clk_symbol``
 ``rst_warp``    board reset, system PLL unlocked        ``clk_mem``, ``clk_pix``
@@ -199,9 +205,11 @@ Reset           Asserted by                             Brought, synchronized, i
 
 Each reset is asserted asynchronously, so a partner sees it even when the
 clock of the domain that raised it has stopped, and released on the third
-clock of the destination. A clock lost by the activity monitor asserts
-``rst_sensor`` or ``rst_symbol`` until the clock returns. The board reset
-(``rst_n``, bank 8) also resets the three PLLs.
+clock of the destination. A sensor or symbology clock that stops is not
+turned into a reset. The activity monitor in ``clk_mem`` takes it as a loss
+of the layer, and the capture keeps its state and writes again only after two
+good lines and a vertical sync, as after any loss. The board reset (``rst_n``,
+bank 8) also resets the three PLLs.
 
 The synchronizers are triplicated and voted like every other control flop,
 because one flipped flop in a single synchronizer would reset a whole
@@ -215,9 +223,9 @@ their clock is stopped. A port stays closed until its own domain and every partn
 exchanges data with are out of reset. What each reset does is in
 doc/specification.rst, Resets.
 
-Within ``clk_mem`` the scene writer, the scene frame buffers, each SDRAM port
-and the tile cache's memory side take their own voted synchronizer from the
-``rst_mem`` source (board reset and system PLL lock), so no single voter
+Within ``clk_mem`` each of the three tiling writers, the frame buffers, each
+SDRAM port and the tile cache's memory side take their own voted synchronizer
+from the ``rst_mem`` source (board reset and system PLL lock), so no single voter
 drives every flip-flop of the domain. The local synchronizers may leave
 reset up to one clock apart, so every handshake into a port or the frame
 buffers is gated by the receiving unit's own reset.
@@ -233,7 +241,6 @@ where the table above asks for three. They are open:
 ==================================  =====================================================
 Instance                            Crossing
 ==================================  =====================================================
-``hmd_mem_system.u_sync_latch``     ``latch_req`` into ``clk_mem``
 ``hmd_warp_frame.u_ack_sync``       ``latch_ack`` into ``clk_warp``
 ``hmd_scanout``, ``hmd_word_sync``  scan line, underrun counts and ``TEST_VLINES``
 ``hmd_scanout.run_sync``,           ``CONTROL.run``, ``scan_frame``
@@ -241,14 +248,14 @@ Instance                            Crossing
 ``hmd_line_buffer.toggle_sync``     line done per eye
 ``hmd_event_count.sync``            corrected and uncorrectable events, replaced by
                                     ``hmd_fault_monitor`` once the top instantiates it
-``hmd_port_monitor.port_sync``      port good and source clock toggle
+``hmd_port_monitor.port_sync``      port good and source clock toggle of the monitors
+                                    that the top still holds for the sensor and
+                                    symbology pins
 ``hmd_top.status_sync``             lock and layer live for ``STATUS``
 ``hmd_top.mismatch_sync``           TMR disagreements into the fault latch, replaced by
                                     ``hmd_fault_monitor`` as above
-``hmd_scene_writer``                ``TEST_VLINES`` and writer status
 ==================================  =====================================================
 
 The underrun counts cross as gray words sampled until two samples agree,
 not as toggles. The origin and layout row above belongs to the returning
-buffer, which is not built. The sensor and symbology crossings are not built
-either.
+buffer, which is not built.

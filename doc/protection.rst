@@ -74,13 +74,18 @@ bits)
 Miss FIFO pointers, six each side                  both            crossed through three chains
 SDRAM controller state, bank state, refresh        ``clk_mem``
 counter, arbiter
-Buffer managers (buffer states, origins, layouts)  ``clk_mem``
-Writer back ends (row, tile and restart state)     ``clk_mem``
+Buffer managers (buffer states, origins, layouts)  ``clk_mem``       one per stored layer
+Latch handshake (answer toggle, answering flag)    ``clk_mem``
+Tiling writer back ends (line in hand, tile loop,  ``clk_mem``       one per stored layer
+read pipeline, tile queue pointers and addresses,
+frame requests)
 Holding store pointers                             ``clk_mem``
-Activity monitors, port-good flags                 ``clk_mem``
+Activity monitors, port-good flags                 ``clk_mem``       one per input port
 Input format checkers, capture counters, staging   each source
 write counts
 Capture registers ahead of the staging encoders    each source     only the I/O cell flop is single
+(texel shift register, staging word, address and
+write enable)
 Output timing generator                            ``clk_pix``
 Epochs, warp and memory                            both            crossed through three chains
 Toggle and level sources of every crossing         all
@@ -176,6 +181,9 @@ Tags with valid bit                ``clk_warp``    taken as a miss
 Slot state (last fragment per      ``clk_warp``    slot not replaced until both queues drain
 eye)
 Fragment queue entries             ``clk_warp``    fragment released with world samples masked
+Line messages from each capture    written         taken as an abort, so the frame being written is
+to its tiler (16 or 17 bits and    source, read    dropped unpublished and the previous one stays
+even parity)                       ``clk_mem``
 =================================  ==============  ===============================================
 
 Parity on the texels is generated in the first fabric register after the
@@ -203,6 +211,9 @@ Alert windows                                      refilled at the start of ever
 Window read pipeline                               each fragment passes once
 Line buffers                                       each slot is written for one line and shown once
 Serializer pipeline                                each pixel passes once
+Source clock activity counter (4 bits, each        an upset moves the toggle phase by at most 8
+source, no reset)                                  source clocks, inside the monitor's time-out of
+                                                   128 ``clk_mem`` clocks
 =================================================  =================================================
 
 Residual exposures
@@ -219,6 +230,11 @@ than a line:
   IDDR71B gearing. Each holds a word for one clock and cannot be
   triplicated. An upset there is stored in staging or in a cache slot and
   lasts up to one source frame or the slot's life.
+* The tile queues of each tiling writer (distributed RAM, four tiles a part)
+  and the decoded word register in front of them, between the staging
+  decoder and the SDRAM pins. A tile waits there for at most a few
+  microseconds, and an upset spoils its texels until the buffer is replaced,
+  as an upset in the SDRAM would.
 * The SDRAM output register of the write path, between the staging decoder
   and the pin, for one clock.
 
@@ -262,8 +278,10 @@ A double error in a miss request word       The rebuilt cache completes the requ
                                             and sweeps the layer (``hmd_cache_fill``), but no test or
                                             injection has shown yet that the waiting fragments are released.
 Reciprocal tables                           ``hmd_warp_recip_rom`` holds them without check bits or scrub.
-Activity monitors                           ``idle`` and ``port_live`` of ``hmd_port_monitor`` are single
-                                            registers, although the map puts activity monitors in TMR.
+Activity monitors of the top                ``hmd_port_monitor``, which the top still holds on the sensor and
+                                            symbology pins, has single ``idle`` and ``port_live`` registers.
+                                            The writers in ``hmd_mem_system`` carry TMR monitors for all
+                                            three ports and replace it once the top wires the ports.
 Staging double errors                       Three of 11 were read and not reported. The campaign cannot
                                             yet tell them from rows that the tiler drops unread.
 Parity refetch                              The refetch rewrites both eyes' stores and a read guard keeps
