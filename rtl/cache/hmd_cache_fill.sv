@@ -44,7 +44,9 @@ module hmd_cache_fill
   output logic                      tmr_mismatch
 );
 
-  localparam int TPW = 32 / TW;      // texels per fill word
+  localparam int TPW    = 32 / TW;      // texels per fill word
+  localparam int RB     = band_rb(LAYER);
+  localparam int WRITES = write_clocks(LAYER);
 
   // EPOCH
   // Advanced in the first clock of every reset of the mem side, so it is settled long before the
@@ -64,11 +66,22 @@ module hmd_cache_fill
   always_ff @(posedge clk_mem) epoch_gray <= epoch ^ (epoch >> 1);
 
   // TILES
-  typedef logic [TEXELS-1:0][TW:0] texels_t;
+  // A tile is assembled in store order, [write clock][bank], so the writer in clk_warp needs no
+  // multiplexer for the bank rows that turn with the tile column. Each texel of a fill word has a
+  // fixed lane, and only the word that loads a bank depends on the column (i mod 4).
+  typedef logic [WRITES-1:0][15:0][TW:0] texels_t;
 
   function automatic logic [TPW-1:0][TW:0] with_parity(input logic [31:0] word);
     for (int k = 0; k < TPW; k++)
       with_parity[k] = {^word[k*TW +: TW], word[k*TW +: TW]};
+  endfunction
+
+  function automatic int lane_of(input int k, input int n);
+    return int'(write_element(LAYER, 11'd0, k, n)) % TPW;
+  endfunction
+
+  function automatic logic [2:0] word_of(input int column, input int k, input int n);
+    return 3'(int'(write_element(LAYER, 11'(column << RB), k, n)) / TPW);
   endfunction
 
   texels_t [1:0]     assembly;
@@ -162,26 +175,35 @@ module hmd_cache_fill
       .mismatch(part_mismatch[p][0])
     );
 
+    logic [TPW-1:0][TW:0] in_texels;
+    assign in_texels = with_parity(in_data);
+
     always_ff @(posedge clk_mem)
-      if (in_valid) assembly[p][in_word * TPW +: TPW] <= with_parity(in_data);
+      for (int k = 0; k < WRITES; k++)
+        for (int n = 0; n < 16; n++)
+          for (int column = 0; column < 4; column++)
+            if (in_valid && in_slot[RB+1:RB] == 2'(column) && in_word == word_of(column, k, n))
+              assembly[p][k][n] <= in_texels[lane_of(k, n)];
+
+    // The tile is taken in the clock after its last word entered the assembly.
+    logic finish;
+    always_ff @(posedge clk_mem) finish <= fill_done;
 
     // A completed tile waits in its own register until the merge below takes it. The next tile
     // of the part needs eight more words, so the register is always free in time.
     logic done_next;
-    assign done_next = fill_done || marker_go || (done_valid[p] && !done_take[p]);
+    assign done_next = finish || marker_go || (done_valid[p] && !done_take[p]);
 
     hmd_tmr_reg #(.W(1)) u_done_valid (
       .clk(clk_mem), .rst, .en(1'b1), .d(done_next), .q(done_valid[p]), .mismatch(part_mismatch[p][1])
     );
 
-    // The port returns the words of a tile in order, so the last one is word 7 and goes to the
-    // top of the tile without a multiplexer. A marker carries no texels.
+    // A marker carries no texels. The next tile's first word can enter the assembly in the clock
+    // the tile is taken, and the register still holds the old word at that edge.
     always_ff @(posedge clk_mem) begin
-      if (fill_done || marker_go) done_marker[p] <= marker_go;
-      if (fill_done) begin
-        done_slot[p]   <= in_slot;
-        done_texels[p] <= {with_parity(in_data), assembly[p][7*TPW-1:0]};
-      end
+      if (fill_done) done_slot[p] <= in_slot;
+      if (finish || marker_go) done_marker[p] <= marker_go;
+      if (finish) done_texels[p] <= assembly[p];
     end
 
     assign part_mismatch[p][2] = 1'b0;

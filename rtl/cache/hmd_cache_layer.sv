@@ -424,14 +424,11 @@ module hmd_cache_layer
     always_comb begin
       wdata = '0;
       waddr = '0;
-      // The bank row of a tile row turns with the column (i mod 4), so each bank takes one of four
-      // texels for every write clock.
-      for (int k = 0; k < WRITES; k++) begin
-        if (32'(write_clock) == k) waddr = write_address(LAYER, write_slot, k);
-        for (int column = 0; column < 4; column++)
-          if (32'(write_clock) == k && write_slot[RB+1:RB] == 2'(column))
-            wdata = write_texels[write_element(LAYER, 11'(column << RB), k, n)];
-      end
+      for (int k = 0; k < WRITES; k++)
+        if (32'(write_clock) == k) begin
+          waddr = write_address(LAYER, write_slot, k);
+          wdata = write_texels[k * 16 + n];
+        end
     end
 
     hmd_tdpram #(.AW(11), .DW(TW + 1)) u_bank (
