@@ -34,7 +34,8 @@ $(TB_BUILD)/loopback/loopback: tb/top/lvds_loopback.sv tb/top/loopback_main.cpp 
 	  tb/top/lvds_loopback.sv $(TB_PRIMS) $(CURDIR)/tb/top/loopback_main.cpp $(CURDIR)/tb/models/video.cpp \
 	  -o loopback > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-TB_CROSS_RTL := rtl/common/hmd_pkg.sv rtl/mem/hmd_mem_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/mem/hmd_sdram_ctrl.sv
+TB_COMMON    := rtl/common/hmd_pkg.sv $(sort $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/common/*.sv)))
+TB_CROSS_RTL := $(TB_COMMON) rtl/mem/hmd_mem_pkg.sv rtl/mem/hmd_sdram_ctrl.sv
 
 $(TB_BUILD)/crosscheck/crosscheck: tb/top/sdram_crosscheck.sv tb/top/crosscheck_main.cpp tb/models/sdram_model.cpp \
                                    tb/models/sdram_model.h $(TB_CROSS_RTL) tb/primitives/ODDRX1F.v
@@ -44,7 +45,7 @@ $(TB_BUILD)/crosscheck/crosscheck: tb/top/sdram_crosscheck.sv tb/top/crosscheck_
 	  $(CURDIR)/tb/top/crosscheck_main.cpp $(CURDIR)/tb/models/sdram_model.cpp \
 	  -o crosscheck > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-TB_SPI_RTL := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2.sv $(wildcard rtl/host/*.sv)
+TB_SPI_RTL := $(TB_COMMON) $(sort $(wildcard rtl/host/*.sv))
 
 $(TB_BUILD)/spicheck/spicheck: tb/top/spi_crosscheck.sv tb/top/spi_check_main.cpp tb/models/spi_master.cpp \
                                tb/models/spi_master.h $(TB_SPI_RTL)

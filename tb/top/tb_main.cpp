@@ -921,8 +921,9 @@ int main(int argc, char** argv) {
         if (d.domain == "warp") queue_pose(now);
     };
     std::function<void(DomainReset&)> domain_reset_begin = [&](DomainReset& d) {
-        // a transfer under way finishes first, so that the read after the release finds the port free
-        if (spi.active()) {
+        // A transfer under way finishes first, so that the read after the release finds the port free.
+        // A clk_warp reset drops it instead.
+        if (spi.active() && d.domain != "warp") {
             timers.at(now + 2 * kUs, [&]() { domain_reset_begin(d); });
             return;
         }
