@@ -166,11 +166,12 @@ module hmd_cache_layer
   assign sweep_busy = sweep_pending || sweeping;
 
   // ENGINE
-  // One miss or conflict check at a time. A check holds its slot for both eyes from the clock it
-  // starts until the clock after the new tag is written, so no fragment of the other eye commits
-  // on the old tile after the stamps were read, and the resolve stages see the new tag. The eyes
-  // see the hold a clock late, so the stamps are read in the second clock of the hold.
-  typedef enum logic [2:0] {IDLE, HOLD0, HOLD, WAIT, EVAL, ALLOC, SETTLE, REFETCH} state_t;
+  // One miss or conflict check at a time. A check holds its slot for both eyes until the new tag
+  // is written, so no fragment of the other eye commits on the old tile after the stamps were
+  // read, and the resolve stages take the new tag with the write. The other eye sees the hold a
+  // clock late, so it may still write the slot's stamp in the clock of the read. The read is then
+  // made again, since a read meeting a write of its word returns no defined value.
+  typedef enum logic [2:0] {IDLE, HOLD, WAIT, EVAL, ALLOC, REFETCH} state_t;
 
   state_t           state, state_next;
   logic             eye, eye_next, turn;
@@ -186,7 +187,7 @@ module hmd_cache_layer
   logic [17:0]      stamp_rd;
   logic             free, stale, busy_stamp, pending;
   logic [3:0]       pick0, pick1;
-  logic             engine_write, engine_request, select, first_eval;
+  logic             engine_write, engine_request, select, first_eval, collide;
 
   assign engine_idle = state == IDLE;
 
@@ -229,14 +230,12 @@ module hmd_cache_layer
     state_next = state;
     case (state)
       IDLE:    if (rf_valid && !sweep_busy && !dir_rst) state_next = REFETCH;
-               else if (select) state_next = tag_empty(res_tag[eye_next][bank_next]) ? ALLOC : HOLD0;
-      HOLD0:   state_next = HOLD;
-      HOLD:    state_next = WAIT;
+               else if (select) state_next = tag_empty(res_tag[eye_next][bank_next]) ? ALLOC : HOLD;
+      HOLD:    if (!collide) state_next = WAIT;
       WAIT:    state_next = EVAL;
       EVAL:    if (free) state_next = ALLOC;
-               else if (warm) state_next = SETTLE;
-      ALLOC:   if (can_issue[tile.part]) state_next = SETTLE;
-      SETTLE:  state_next = IDLE;
+               else if (warm) state_next = IDLE;
+      ALLOC:   if (can_issue[tile.part]) state_next = IDLE;
       REFETCH: if (can_issue[rf_tile.part]) state_next = IDLE;
       default: state_next = IDLE;
     endcase
@@ -263,6 +262,7 @@ module hmd_cache_layer
   end
 
   assign hold_valid = state != IDLE && state != REFETCH;
+  assign collide    = state == HOLD && stamp_we[!eye][bank] && stamp_addr[!eye][bank] == tile.addr;
   assign serving[0] = hold_valid && !eye;
   assign serving[1] = hold_valid && eye;
   assign hold_eye   = eye;
