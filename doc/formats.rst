@@ -369,7 +369,11 @@ of these hold, evaluated again in every clock:
   ``completed[p]`` reaches the ``issued[p]`` of the clock the check started.
 
 The check only waits on queued fragments and requested fills, so it cannot
-deadlock.
+deadlock. An allocation into a cleared slot stalls the eye's lookup for two
+clocks, and a conflict check that finds the slot free for five (selection,
+stamp read, output register, evaluation, tag write). The other eye sees the
+hold one clock late, so a stamp it writes to the slot in the clock of the
+read makes the engine read again.
 
 A fragment commits when every used tile hits, fewer than 248 of its eye's
 fragments are committed and not consumed, and none of its tiles lies in a
