@@ -86,7 +86,7 @@ module hmd_fault_monitor #(
 
     logic    rst, seen, own_mismatch;
     source_t state, next;
-    source_t copy_a, copy_b, copy_c;
+    (* keep *) source_t copy_a, copy_b, copy_c;
 
     hmd_reset_sync u_reset (.clk(domain_clk[d]), .arst_n, .rst);
 
