@@ -12,6 +12,23 @@ Neither model knows about timing. The schedule file says which pose serial and
 which layer masks apply to each line, and the testbench checks the timing rules
 on that file separately.
 
+Timing and protocol are held by three other models, each described where its
+results are used:
+
+=======================  ==================================  ======================================
+Model                    Covers                              Described in, with what it leaves out
+=======================  ==================================  ======================================
+perf/ (C++)              tile caches, fills, SDRAM and        doc/performance.rst
+                         writers, cycle by cycle at full
+                         size, underruns per line
+formal/cache_messages.m  fill protocol of one layer:          doc/protocol.rst
+                         misses, merges, fills, epochs,
+                         resets, latch, upsets
+formal/cache_pipeline.m  tag pipeline of one slot, clock      doc/protocol.rst
+                         by clock: bypass, conflict check,
+                         fill port, texel replay
+=======================  ==================================  ======================================
+
 Bit-exact model
 ---------------
 

@@ -1,13 +1,16 @@
 Tile cache protocol
 ===================
 
-Each stored layer has one directory, shared by both eyes, and one data store
-per eye. The directory lives in ``clk_warp``. Fills are written into both
-eyes' stores from ``clk_mem``. The two sides exchange only miss requests
-(SECDED words through an asynchronous FIFO per part) and one completion count
-per part (gray code through three voted synchronizer chains). This note fixes
-the rules that doc/formats.rst leaves to the cache, and records the two Murphi
-models in formal/ that check them.
+Each stored layer has one directory and one data store, both shared by the
+two eyes. Tile ``(i, j)`` of a layer, ``j`` being the staggered tile row of
+column ``i``, lives in slot ``(i, j mod R)`` (``R`` 8 for the scene and
+sensor, 4 for the symbology). The directory and the store live in
+``clk_warp``. Miss requests cross to ``clk_mem`` in SECDED words through an
+asynchronous FIFO per part, and each fill comes back as a whole tile
+through a second FIFO and is written into the store in ``clk_warp``.
+Completion is counted where the fill is written, per layer and part, so no
+count crosses clocks. This note fixes the rules that doc/formats.rst leaves
+to the cache and records the two Murphi models in formal/ that check them.
 
 Tables
 ------
@@ -15,127 +18,117 @@ Tables
 =================  =========  ==================================================
 Table              Domain     Contents
 =================  =========  ==================================================
-tag                warp       per slot: valid, buffer, ``i[7:1]``, ``j[7:1]``,
-                              miss number, parity over all of them
+tag                warp       per slot: valid, buffer, ``j div R``, miss number,
+                              parity over all of them
 stamp              warp       per slot and eye: 9-bit fragment number, parity
-issued (eye)       warp       fragments that passed the tag read, TMR
+issued (eye)       warp       fragments that passed the tag stage, TMR
 consumed (eye)     warp       fragments that left the cache, TMR
-issued (part)      warp       miss requests sent to the part, 8 bits, TMR
-completed (part)   mem        fills of the part written to both stores, 8 bits,
-                              TMR, seen in ``clk_warp`` through the gray crossing
-epoch              mem        2 bits, TMR, sent back with the completion count
+issued (part)      warp       miss requests of the layer sent to the part, TMR
+written (part)     warp       fills of the layer from the part written into the
+                              store, TMR
+epoch              warp       changes at every reset of either side, TMR
 =================  =========  ==================================================
 
-The tag bank ``(i mod 2, j mod 2)`` supplies ``i[0]`` and ``j[0]``, so a tag
-word is 26 bits. A slot's miss number is the part's issued count after its
-request. A slot counts as pending while its miss number lies in the window
-``(completed, issued]`` of its part.
+A slot's miss number is the issued count of its part after its request. A
+slot is pending while its miss number lies in the window ``(written,
+issued]`` of its part. A slot is in use by an eye while its stamp lies in
+``(consumed, issued]`` of that eye.
 
 Fragment path
 -------------
 
-A fragment of an eye passes four stages:
-
-#. Accept. The fragment is registered, and on its way into L1 the window is
-   split into at most four tiles, one per tag bank, and the set of each is
-   formed.
-#. L1, the tag read. Each eye reads its own copy of the tag banks. A tile hits
-   when a valid tag with the latched buffer, ``i`` and ``j`` has good parity.
-   When L1 moves on, the fragment takes the number ``issued + 1`` of its eye.
-#. L2, allocation. In its first clock in L2 the fragment writes its number
-   into the stamp of every hit slot. One allocator serves both eyes and all
-   four tag banks in four stages: it selects an open miss (eyes in turn),
-   reads the stamps of its set, takes the lowest way that neither eye uses,
-   then writes the tag with the new miss number, writes the stamp and sends
-   the request. A stage loads only when the next one is empty, and the
-   stages hold misses of different tag banks only, so a set is never read
-   for a victim while another allocation of the same bank is in flight. The
-   tag is written five clocks after the miss reaches L2, and the allocator
-   finishes at most one miss every two clocks for the layer, where
-   doc/formats.rst allows one a clock in each tag bank. When every tile of
-   the fragment has a slot, the fragment enters its eye's queue, and a hit
-   on a pending slot then takes a dependency on the part.
-#. Queue and output. The head of the queue waits until the completion count
-   of every part it depends on has reached its need, then reads the 16 banks.
-   The texels move to the output register before their parity is known, and
-   the parity of every bank is registered with them. ``win_valid`` stays low
-   while the output holds a fragment with a bad texel. A fragment counts as
+#. Accept. The fragment is registered and its window split into at most
+   four tiles per layer, each with its slot.
+#. Tag read. Both eyes read the tags of their slots every clock, through
+   the EBR output register, so a tag written by an allocation is in the RAM
+   output a few clocks later.
+#. Lookup. Each slot is compared with the allocations and conflict checks
+   of both eyes still in flight, and the newest tag and miss number win
+   (the bypass). A tile hits when the tag has good parity and holds the
+   latched buffer and the tile's ``j div R``. A hit on a pending slot takes
+   the slot's miss number as its need (a merge when the other eye missed).
+   A miss on an empty slot allocates it: the tag is written with the next
+   miss number of the part and the request goes to the part's request
+   register. A miss on a slot that holds another tile is a conflict miss.
+#. Conflict check. The stamps of the slot are read, and the eye's tag stage
+   waits until neither eye uses the slot and the old tile's fill has been
+   written. The check compares the stamps with the fragments of both eyes
+   whose stamp writes are still on the way, and while it runs the slot is
+   held for both eyes, so no lookup of either eye hits the old tile. The
+   slot is then allocated as above.
+#. Queue. The fragment takes the number ``issued + 1`` of its eye, writes
+   its stamp into every slot it refers to and enters its eye's queue with
+   the need of each part it depends on and a parity bit.
+#. Read. The head leaves when the written count of every part it depends on
+   has reached its need and no fill holds its store port in that clock. It
+   reads the 16 banks through the output register. A fragment counts as
    consumed when ``win_valid`` and ``win_ready`` are both high.
 
-A slot is in use by an eye while its stamp lies in ``(consumed, issued]`` of
-that eye. A stamp that fell out of the window long ago can come back into it
-when the 9-bit number wraps, which only makes a free slot look busy. Every
-lookup, the warm-up included, goes through the queue as a fragment, and a
-fragment that allocated a slot leaves only after its fill. A slot with an
-outstanding fill is therefore always in use through a stamp.
+A fill is written one tile at a time per layer (1 clock for a scene tile, 2
+for sensor and 4 for symbology). Port A of every bank reads for eye 0 and
+port B for eye 1, and the fill takes the port of an eye whose queue head is
+not reading, or the ports in turn when both read. The written count of the
+part is incremented after the last write clock.
 
 Decided rules
 -------------
 
-* Need. A fragment that misses in part ``p``, or hits a pending slot of part
-  ``p``, waits until completed reaches the part's issued count at the moment
-  it enters the queue. This is at least the miss number it depends on, so a
-  merge with the other eye's pending miss waits for that miss or a later one
-  of the same part. Every entry stores the need of both parts whether it
-  depends on them or not.
-* Wrap limit. The allocator sends no request to part ``p`` when the part would
-  then have 128 or more misses outstanding, or when issued would pass the
-  stored need of either eye's queue head by 128 or more. Needs are stored in
-  queue order and never decrease, so every queued need then lies within half
-  the 8-bit range of the completion count, and the head check
-  ``(completed - need) mod 256 < 128`` never wraps. The limit is judged from
-  registers a clock ahead, for the issued count as it is and for one more
-  request, and the case that happened is taken. The directory decodes the
-  completion count into a voted register, so every check sees it one clock
-  after the synchronizer, which can only delay a request or a release.
-* L1 stall. L1 holds while either eye's L2 holds an open miss in a set that
-  L1 reads. Without it a tag read between the victim choice and the tag
-  write hits the way being replaced. The same rule keeps hit stamps out of a
-  set whose stamps an allocation holds in a register. An eye whose L2 is
-  still allocating takes no new fragment into L2, so its stamp RAMs have one
-  writer a clock.
-* Stalled fragment. When the allocator tests whether an eye uses a way, the
-  number of that eye's L2 fragment is left out while the fragment still
-  waits for a slot in that tag bank. Such a fragment refers to none of the
-  set's ways. Without this rule a stale stamp equal to the stalled
-  fragment's own number holds the way busy forever, because the stalled
-  fragment keeps the window from moving.
-* Two eyes missing the same tile. A fragment in L2 does not look at tags
-  again, so two eyes that miss one tile in nearby clocks can allocate it
-  twice. Both copies are filled with the same data. The lookup takes the
-  lowest matching way, and the other copy ages out.
-* Fill order. A fill is written to both eyes' stores word by word, and the
-  completion count of its part is incremented in the clock after its last
-  word. A request, every fill word and the count increment are dropped when
-  their epoch differs from the current one.
-* Latch. The warp requests a latch only after the last fragment of the frame
-  has left both queues. On ``sweep_start`` the cache takes ``frame_buffer`` as
-  the layer's buffer, holds ``frag_ready`` low until L1 and L2 are empty, and
-  clears every tag, one set of every way and bank a clock (128 clocks for the
-  scene). ``sweep_busy`` is high from ``sweep_start`` until the last set is
-  cleared. The warp asserts ``sweep_start`` after every latch that changes the
-  index and after each reset.
-* Requests. A request word carries the eyes field of doc/formats.rst set to
-  both eyes, for a refetch too. The read guard below makes the rewrite of the
-  other eye's store safe. A request waits one clock in a register of its
-  part before it enters the FIFO, and the part takes no new request while
-  that register is full. Issued counts the request at the grant.
-* Parity. A tag with bad parity never hits, so the tile is allocated again in
-  another way, and the bad way is replaced once neither eye uses it. A stamp
-  with bad parity makes its slot count as in use until that eye has nothing
-  queued. A texel with bad parity at the output register is refetched in
-  place and the read is replayed. The allocator sends the request for the
-  same slot and tile and sets a read guard (slot, part, miss number). The tag
-  is left as it is. Until the count of that part reaches the guard's number,
-  no eye issues a read that touches the slot. The failing fragment keeps its
-  place in the output register and reads again after the fill. No fragment
-  of that eye leaves the queue meanwhile. The replayed read takes the data of
-  the fragment behind it in the read stage, which reads again in the next
-  clock that no guard is set. Only one refetch is open at a time. A
-  queued fragment of the other eye would otherwise read the slot while the
-  fill rewrites it, so the guard is what keeps a rewrite of a slot in use safe.
-  Going back through L1 with a new way instead can deadlock, because the head
-  may need a way of a set that its own queued followers hold.
+* Need. A fragment waits, for each part, on the miss number of every
+  pending slot it hit and on the number of every slot it allocated. The
+  merge takes the number from the tag, which the bypass makes current.
+* Completion per part. The parts finish a layer's misses out of order
+  (refresh, write bursts), so each part has its own written count and a
+  fragment waits on the count of each part it depends on. One count per
+  layer releases a fragment on the fill of a later miss of the other part.
+* Wrap limit. No request is sent to part ``p`` when the part would then
+  have half the count range or more outstanding, or when issued would pass
+  a queued need by that much. The head check ``(written - need) mod 2^n <
+  2^(n-1)`` then never wraps.
+* Conflict miss. A slot holding another tile is replaced only when no
+  queued fragment of either eye refers to it (stamps) and its fill has been
+  written. The stall waits only on queued fragments, whose tiles are
+  resident or on the way, so it cannot deadlock. The fill condition
+  matters for warm-up allocations, which queue nothing and so leave no
+  stamp.
+* Bypass and hold. Without the bypass a lookup in the clocks after an
+  allocation reads the old tag. On an empty slot it allocates a second tile
+  into the slot. On the tile that was just replaced it hits and reads the
+  new tile. Without the hold, a hit of the other eye in the clock in which
+  a conflict check decides has not written its stamp yet, and the slot is
+  replaced under it.
+* Warm-up. A ``frag_warm`` lookup allocates and requests like any other,
+  queues nothing, and drops a tile whose lookup would wait on a conflict.
+* Latch. The warp requests a latch after the last fragment of the frame has
+  left both queues. The sweep waits until every miss issued, the warm-up's
+  included, has been written, because a sweep clears the miss numbers that
+  the conflict check needs, and a late fill of the old frame could then land
+  after the fill of a new tile of the other part.
+* Tag parity. A tag with bad parity holds an unknown tile, so the lookup is
+  a conflict miss. The first lookup that sees it records the issued count
+  of both parts, and the slot is refetched once no queued fragment of
+  either eye refers to it and both written counts have reached the
+  recorded ones, so every earlier miss of the slot has been written. A
+  refetch at once lets the other eye's queued fragments read the new tile.
+* Queue parity. An entry with bad parity, or whose need lies beyond the
+  issued count of its part, is released at once with its world samples
+  masked (``queue_released``). Waiting on a corrupted need either releases
+  the fragment before its fill or stalls the eye for many lines.
+* Texel parity. A texel with bad parity at the read is a miss of that tile.
+  The tile is requested again into its own slot with the next miss number,
+  the tag takes that number, and the fragment stays in the head register,
+  waits on it and reads again. Fragments of either eye that hit the slot
+  meanwhile merge on the refetch. A read guard (part and miss number of the
+  refetch) keeps both eyes from reading the slot until the refetch has been
+  written, because the fill rewrites a slot that the other eye's queued
+  fragments still refer to, and a read of the other port in the clock of
+  the write returns undefined data.
+* Fragment numbers. A stamp is compared with the window ``(consumed,
+  issued]`` of its eye, so the numbers must count beyond the fragments that
+  an eye holds between its stamp write stage and its output register (the
+  queue depth and three). The 9-bit numbers cover a queue of 256.
+* Fill order and epoch. Each request carries the epoch, and the fill
+  returns it. A fill whose epoch differs from the current one is dropped
+  and not counted.
 
 Resets
 ------
@@ -143,147 +136,186 @@ Resets
 Each side's reset is brought into the other domain through
 ``hmd_reset_sync``, which asserts at once and releases after three clocks.
 
-* The mem side of the cache is held in reset by ``clk_mem`` reset and by the
-  synchronized ``clk_warp`` reset. While in reset it offers no request, drops
-  every fill word and clears the completion counts. It advances the epoch by
-  one in the first clock of the reset, so the new value has settled in
-  ``clk_warp`` long before the directory is released. A ``clk_mem`` reset
-  clears the epoch instead, together with the port, so no fill of an older
-  epoch remains.
-* The directory is held in reset by ``clk_warp`` reset and by the synchronized
-  mem side reset, and it is released three ``clk_warp`` clocks after the mem
-  side, with the epoch taken from the completion crossing. While in reset it
-  clears every tag (the sweep), sets both parts' issued counts to 0, and holds
-  ``frag_ready`` low.
-* After a ``clk_mem`` reset alone, every fragment already accepted (in L1, L2,
-  the queue or the output) leaves in order with ``win_masked`` set for the
-  layer and without waiting for a fill. Their slots stay in use until they
-  leave, so none is reused under them.
-* A ``clk_warp`` reset clears the queues as well. The port may still return
-  fills of requests accepted before it. They carry the old epoch and are
-  dropped.
-
-Unit
-----
-
-``hmd_tile_cache`` has the ports of the "Warp to cache" and "Cache to SDRAM
-port" tables of doc/formats.rst for both eyes and both parts, with the scene
-layer built (``WAYS`` and ``SET_MULT`` are parameters, 4 and 0). The sensor and
-symbology windows read 0 and are always masked. The generic layer is
-``hmd_cache_layer``, with parameters for texel width, tile shape, slots,
-``WAYS``, the set function and the queue depth. Its fill side supports up to
-four texels per fill word, so the 4-bit symbology layer would need a second
-write clock per word. The ports beyond those tables are:
-
-=====================  ====  =================================================
-Signal                 Dir   Meaning
-=====================  ====  =================================================
-active_lines[10]       in    rows of the source (``TEST_VLINES``), clk_warp
-frame_buffer[3][2]     in    buffer index, taken on ``sweep_start``
-parity_error           out   a texel read with bad parity, clk_warp pulse
-ecc_corrected          out   a request word corrected, clk_mem pulse
-ecc_uncorrectable      out   a request word dropped, clk_mem pulse
-tmr_mismatch_warp      out   a triplicated register disagrees, clk_warp
-tmr_mismatch_mem       out   a triplicated register disagrees, clk_mem
-=====================  ====  =================================================
-
-A request word with a double error is dropped. The fragments waiting on it
-then never leave, so that case (two upsets in one word) hangs the eye until
-the next reset.
+* The epoch changes at every reset of either side. The request and fill
+  FIFOs may still hold words of the old epoch, and they are dropped where
+  the fill is written.
+* A ``clk_warp`` reset clears the directory, the request registers, the
+  counts and the queues. The mem side goes on and returns the fills of
+  requests it already took.
+* A ``clk_mem`` reset drops every request in service. The directory sees
+  it through its synchronizer, drops every slot and pending miss, and lets
+  every fragment already accepted leave in order with ``win_masked`` set
+  and without waiting for a fill. The world layers stay masked until a new
+  frame is published and latched.
+* The directory is released only after the mem side, so no request is
+  taken while the port behind it is in reset.
 
 Models
 ------
 
 Both models are run by ``make model``, which fails when rumur is missing,
-when a model reports an error, when a verifier runs past five minutes, or
-when a mutant passes. Each verifier is generated with one thread and built
-with ``-O2 -mcx16``. Counts, fragment numbers and epochs are shifted after
-every rule so that only their differences are stored, and fields of idle
-entries are undefined.
+when a verifier does not translate or build, runs past five minutes,
+reports an error that its run does not expect, or passes when it should
+fail. Each verifier is generated with one thread and built with ``-O2
+-mcx16``. Counts, fragment numbers and epochs are shifted after every rule
+so that only their differences are stored, and fields of idle entries are
+undefined. The runs are listed in formal/runs.txt, each as its model with
+some constants set.
 
-The message model (formal/cache_messages.m) has two eyes, two parts, two
-slots, two tiles (one per part), two buffers, a queue of two fragments per
-eye, a miss FIFO and a port of one request per part, completion counts modulo
-6, fragment numbers modulo 3 and one reset of each domain. Its rules are
-lookup hit (with merge), lookup miss, release, accept request, fill, fill
-done, completion sync, publish, latch with sweep, both resets and the staged
-releases. An unexpected fill or completion is an assertion. It checks
-ownership at every allocation, data at every release (buffer, tile and frame
-contents), order, stuck states, and that the queues can always drain once
-resets stop. It leaves out parity errors, the pipeline timing (a lookup is
-one step) and a fragment that spans several tiles.
+The message model (formal/cache_messages.m) has two eyes, two parts, three
+tiles in two slots (tiles 0 and 1 share slot 0 and lie on parts 0 and 1,
+tile 2 has slot 1 on part 1), two buffers, a queue of two fragments per
+eye, a request register, a request FIFO of one and a fill FIFO of one per
+part, counts modulo 6 and fragment numbers modulo 3. Its rules are lookup
+hit and merge, miss and conflict miss, bad tag and refetch, warm-up miss,
+release with texel replay, request into the crossing, serve, fill write,
+publish, latch with sweep, both resets and their releases, and the three
+upsets. An unexpected fill is an assertion. It checks ownership at every
+allocation, data at every read (buffer, tile and frame contents), the
+counts, stuck states, and that the queues can always drain once resets
+and upsets stop. Its three passing runs split the events so that each
+finishes in five minutes: resets with two tiles and no warm-up
+(``messages``), warm-up without resets (``messages_warm``), and one upset
+without resets or warm-up (``messages_upsets``). It leaves out the
+pipeline timing (a lookup is one step), the port taken by a fill, a
+fragment that spans several tiles, a stamp upset, a double error in a
+request word and more than one reset of each side or one upset in a run.
 
-The pipeline model (formal/cache_pipeline.m) is one set of two ways, two tiles
-in two parts, both eyes with L1, L2, a queue of one and the output register,
-the shared allocator, at most one outstanding fill per part, completion counts
-modulo 4 and fragment numbers modulo 4. Each rule is one clock with the
-fragment offered to each eye, a shared ``win_ready`` and a fill on each part as
-inputs. It checks ownership, data and order as above, and that every fragment
-can always leave. It leaves out resets, the sweep, parity errors, several tag
-banks and a third tile (three tiles did not finish in five minutes).
+The pipeline model (formal/cache_pipeline.m) is one slot of the band with
+two tiles on two parts. Both eyes have accept, lookup, conflict check,
+stamp write stage, a queue of two, the head register read ahead from the
+queue RAM and the output register. The tag write is on its way into the RAM
+for a clock, and each part has one request register and one outstanding
+request. The fill write takes a store port by the rule above. Counts are
+modulo 4 and fragment numbers modulo 6. Each rule is one clock with the
+fragment offered to each eye, a shared ``win_ready``, a fill of either part
+and a texel upset as inputs. It checks ownership, data and order as above,
+that no eye reads the slot in the clock a fill writes it, and that every
+fragment can always leave. The run ``pipeline`` has no upset.
+``pipeline_parity`` has one texel upset with a queue of one, and no
+fragment is offered after the upset, which keeps its liveness check inside
+five minutes. The model leaves out a second slot (completion per part is
+checked by the message model), resets, the sweep, tag and queue parity, and
+the warm-up.
 
-Results of ``make -j2 model`` (run of runs/model-protocol.md):
+Results of ``make -j3 model`` at commit e584e1a (runs/model-protocol.md):
 
-=====================  ===========  =========  ========  ===========================================
-Model                  Expected     States     Seconds   Result
-=====================  ===========  =========  ========  ===========================================
-cache_messages         pass         1,225,530  176       no error
-cache_pipeline         pass         510,191    145       no error
-no_epoch_check         fail         808        0         fill for a slot that expects no fill
-no_alloc_stall         fail         57,799     4         fragment read a tile it did not ask for
-stalled_in_window      fail         515,447    137       liveness: every fragment leaves
-=====================  ===========  =========  ========  ===========================================
+=====================  ======================  =========  =======  ===========================================
+Run                    Model                   States     Seconds  Result
+=====================  ======================  =========  =======  ===========================================
+messages               message, resets         1,525,308  256      no error
+messages_warm          message, warm-up        419,354    106      no error
+messages_upsets        message, one upset      277,162    42       no error
+pipeline               pipeline                83,305     72       no error
+pipeline_parity        pipeline, texel upset   116,551    93       no error
+no_epoch_check         message                 1,331      0        fill for a slot that expects no fill
+one_count_per_layer    message                 2,814      0        fragment read a tile it did not ask for
+conflict_ignores_fill  message                 1,480      0        fill for a slot that expects no fill
+tag_error_refetch      message                 121        0        slot refilled while a queued fragment
+                                                                   refers to it
+no_queue_parity        message                 123        0        fragment read a tile it did not ask for
+no_bypass              pipeline                2,619      0        read of the slot in the clock its fill is
+                                                                   written
+no_hold                pipeline                45,984     8        read of the slot in the clock its fill is
+                                                                   written
+no_read_guard          pipeline, texel upset   43,410     6        read of the slot in the clock its fill is
+                                                                   written
+=====================  ======================  =========  =======  ===========================================
 
-The mutants are listed in formal/mutants.txt. Each is its model with one
-constant changed.
+The times are of three verifiers side by side on a loaded machine. The
+``messages`` run took 145 s alone.
 
 Counterexamples
 ---------------
 
-Each is replayed by the cache unit testbench from tests/cases/protocol/.
+Every counterexample so far comes from a mutant, a run of a model with one
+rule taken out (formal/runs.txt). The passing runs found none. Each
+becomes a replay case of the cache unit testbench in tests/cases/protocol/.
+In the sequences below, tiles A and B share one slot (rows ``j`` and ``j +
+R`` of one column) and lie on parts 0 and 1, and tile C has another slot on
+part 1. Clocks are ``clk_warp`` clocks.
 
-#. Completion of a stale fill (message model, first version). A fill was
-   written before a ``clk_warp`` reset and its completion arrived after the
-   mem side released, when the count had been cleared. The count then passed
-   the directory's issued count, so a later fragment would have been released
-   before its own fill. Fix: the epoch is checked again at the count
-   increment. Case ``stale_fill_done.txt``.
-#. Stale fill into a reallocated slot (mutant ``no_epoch_check``). A request
-   accepted by the port before a ``clk_warp`` reset returns after the
-   directory has given its slot to another tile. Case ``stale_fill_slot.txt``.
-#. Hit on a way being replaced (mutant ``no_alloc_stall``). Both eyes read the
-   tag of a way in L1 in the clock the allocator replaces it for the other
-   tile. They stamp the way too late and read the other tile. Case
-   ``hit_during_allocation.txt``.
-#. Stale stamp holds a set (pipeline model, first version, mutant
-   ``stalled_in_window``). Both eyes stall in L2 on a miss in one set, and
-   each way carries an old stamp of one eye equal to that eye's stalled
-   number. Both ways look busy for ever. With four ways two eyes can block at
-   most two, so the scene configuration cannot hang, but the rule holds for
-   any ``WAYS``. Case ``stale_stamp_window.txt``, run with ``WAYS = 2``.
+#. Stale fill counted after a ``clk_warp`` reset (first message model of
+   the 4-way cache). A fill of the old epoch must be neither written nor
+   counted. Case ``stale_fill_done.txt``, which still applies.
+#. Stale fill into a reallocated slot (``no_epoch_check``). Eye 1 misses A,
+   the request crosses and the port reads the tile. ``clk_warp`` is reset
+   and released, and the fill of the old epoch arrives at a directory
+   without that miss. With the epoch check it is dropped. Case
+   ``stale_fill_slot.txt``, which still applies.
+#. Allocation seen late (``no_bypass``, C1). The slot is empty. In clock 1
+   eye 0 is offered A and eye 1 B. In clock 3 eye 0 allocates A. In clock
+   4 eye 1 still reads the empty tag and allocates B into the same slot
+   without a conflict check. Fill A is written in clock 5 and releases eye
+   0's fragment, and fill B is written into the slot in the clock eye 0
+   reads it. Expected: eye 1 sees A in flight, its lookup is a conflict
+   miss and waits until eye 0's fragment has left and fill A is written.
+   New case ``bypass_two_eyes.txt``. The same finding needs
+   ``bypass_one_tile.txt``: one eye, consecutive fragments whose windows
+   enter tile A one after the other at minification 1.2, with exactly one
+   request for A.
+#. Stamp in flight during a conflict check (``no_hold``, C1). A is resident
+   and written, and no fragment refers to it. Eye 1 looks up B, a conflict
+   miss, and reads the stamps. In the next clock eye 0 looks up A and hits,
+   while eye 1's check decides on stamps that do not hold eye 0's fragment
+   yet and replaces A with B. Eye 0's fragment then reads the slot while
+   fill B writes it, or reads B. Expected: the slot is held for both eyes
+   during the check, eye 0's lookup waits, then misses A as a conflict
+   after B. New case ``conflict_hold.txt``.
+#. Parts finishing out of order (``one_count_per_layer``, C2). Eye 1 misses
+   A on part 0, then eye 0 misses C on part 1. Part 1 returns C first. With
+   one count per layer the count reaches A's number and eye 1 reads slot
+   A before its fill. Expected: eye 1 waits for part 0. New case
+   ``parts_out_of_order.txt``: hold part 0 (as a refresh would), let part 1
+   complete the later miss, check that eye 1 has not left, then run part 0.
+#. Conflict over a warm-up fill (``conflict_ignores_fill``). A warm-up
+   lookup allocates A and requests it, which leaves no stamp. Eye 0 then
+   misses B in the same slot before fill A is written, and the check, with
+   no stamp to see, replaces A. Fill A arrives for a slot that holds B, and
+   could land after fill B because the parts differ. Expected: eye 0 waits
+   until fill A is written. New case ``warm_conflict.txt`` (hold part 0
+   during the warm-up).
+#. Tag error refetched at once (``tag_error_refetch``, C5). Eye 1 misses A
+   and waits in its queue. The tag of A's slot is upset. Eye 0 looks up B,
+   and a refetch at once reallocates the slot while eye 1's fragment refers
+   to it. Expected: eye 0 waits until eye 1's fragment has left and every
+   miss issued before the error has been written, then refetches. New case
+   ``tag_parity_conflict.txt``: flip one bit of the tag while the other eye
+   has queued fragments on the slot, and check that no window changes.
+#. Queue entry read without its parity (``no_queue_parity``, C4). Eye 1
+   misses A. An upset changes the need of its queued entry to the written
+   count, and the entry leaves before fill A and reads an empty slot.
+   Expected: the bad entry leaves at once with its world samples masked
+   and ``queue_released`` pulses, and the eye goes on with the next
+   fragment. New case ``queue_parity.txt``: flip the top bit of a queued
+   need, and once more a low bit.
+
+#. Refetch under the other eye's read (``no_read_guard``). A is resident
+   and written, and both eyes have queued fragments on it whose needs are
+   met. A texel of A is upset. Eye 1 reads it, finds bad parity and
+   refetches A into its slot. Eye 0's head, queued before the refetch, is
+   still ready and reads the slot through the other port in the clock the
+   refetch fill writes it. Expected: no eye reads the slot until the
+   refetch is written, then both read A. New case ``refetch_guard.txt``:
+   flip one texel bit of A in the store while both eyes have fragments on
+   A queued, and hold the port of A's part for a few clocks so that the
+   other eye's head is waiting when the fill arrives.
+
+Cases of the 4-way cache that no longer apply: ``hit_during_allocation.txt``
+(the L1 stall on a set under allocation, replaced by the bypass and hold
+above) and ``stale_stamp_window.txt`` (a stalled fragment's own number
+holding a set, which cannot happen because a fragment in a conflict check
+has no number yet).
 
 Unit tests
 ----------
 
-``make cache-test`` builds tb/unit/cache/tb_cache.sv with Verilator for
-``WAYS`` 4 and 2 and replays every case of tests/cases/protocol/ on the
-build it names. An SDRAM port model per part reads the tile when it accepts a
-request and returns its eight words in order after 14 ``clk_mem`` clocks. The
-testbench checks every window against the SDRAM contents of the fragment's
-buffer and frame, the order of every eye's fragments, and the masking rules.
-``make cache-mutants`` takes out one rule at a time (the epoch check on fills,
-the L1 stall, the left-out stalled number, the sweep, the parity check, the
-second read of the fragment behind a held output and the masking) and requires the case written for it to fail. ``make
-cache-ooc`` synthesizes ``hmd_tile_cache`` alone and places it out of context
-with ``clk_warp`` at 120 MHz and ``clk_mem`` at 160 MHz, and fails when
-either clock is missed. ``make cache-split-equiv`` proves the tile split
-equal to the version it replaced. The results are in runs/cache-unit.md and
-runs/cache-timing.md.
-
-Not covered by the unit tests: ``miss_ready`` held low, upsets in tags,
-stamps, request words or triplicated registers, a double error in a request
-word, drifting clock ratios, and an access in the first clock after each
-reset ends.
+``make cache-test`` replays every case of tests/cases/protocol/ on the cache
+unit and checks every window against the SDRAM contents of the fragment's
+buffer and frame, the order of every eye's fragments and the masking
+rules. The results for the 4-way cache are in runs/cache-unit.md and
+runs/cache-timing.md. The cases named above for the band are written with
+its testbench, and none of them has been run yet.
 
 Trace format
 ------------

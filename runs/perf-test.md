@@ -1,44 +1,46 @@
 # Perf: the short regression run and its checker
 
 `make perf-test` runs the analytic turn case for output lines 360 to 391 of
-one frame (32 lines, about a second) with the recommended sizes, runs it
-again with a 1024-slot scene store, cuts the first report short, and hands
-all three to perf/check_report.py. The checker fails a report that lacks any
-of its ten sections, its underrun or overflow line, or shows an underrun or
-a staging overflow. The target passes only when the first report is clean
-and the other two are rejected.
+one frame (32 lines, under a second) with the sizes of the specification
+(band rows 8 / 8 / 4, one store per layer, queue 256), runs it again with a
+scene band of four rows, cuts the first report short, and hands all three to
+perf/check_report.py. The checker fails a report that lacks any of its
+twelve sections, its underrun, overflow or rows-over line, or shows an
+underrun, a staging overflow or a layer whose rows needed exceed its band.
+The target passes only when the first report is clean and the other two are
+rejected.
 
-    make perf-test
-
-Result with the recommended sizes (WAYS 4, SET a mod S, 2048 / 1024 / 512
-slots, queue 256):
+    make perf-test        # commit 9e1f977
 
 ```
 ok       expect pass  build/perf/test.txt: clean
-ok       expect fail  build/perf/test-small.txt: underruns 63
-ok       expect fail  build/perf/test-cut.txt: section 'queue' missing; section 'lines' missing; section 'result' missing; no 'underruns' line in the result; no 'overflows' line in the result
+ok       expect fail  build/perf/test-small.txt: underruns 53; rows-over 1
+ok       expect fail  build/perf/test-cut.txt: section 'queue' missing; section 'lines' missing; section 'result' missing; no 'underruns' line in the result; no 'overflows' line in the result; no 'rows-over' line in the result
 perf-reports: 3 passed, 0 failed
 ```
 
-The same target on a bad configuration, the starting sizes of
-doc/formats.rst, fails as it should:
+The same target with the four-row scene band as its own sizes fails as it
+should:
 
-    make perf-test PERF_SIZES="--ways 4 --set 0 --slots 1024,1024,512 --queue 256"
+    make perf-test PERF_SIZES="--rows 4,8,4 --queue 256"
 
 ```
-MISMATCH expect pass  build/perf/test.txt: underruns 62
-ok       expect fail  build/perf/test-small.txt: underruns 62
+MISMATCH expect pass  build/perf/test.txt: underruns 53; rows-over 1
+ok       expect fail  build/perf/test-small.txt: underruns 53; rows-over 1
 ok       expect fail  build/perf/test-cut.txt: section 'queue' missing; ...
 perf-reports: 2 passed, 1 failed
 make: *** [perf/perf.mk:54: perf-test] Error 1
 ```
 
-| sizes | scene live tiles | underruns in 32 lines, both eyes | min slack us | verdict |
-|---|---|---|---|---|
-| 2048 / 1024 / 512, SET a mod S | 1364 | 0 | 44.22 | pass |
-| 1024 / 1024 / 512, SET (a + 8b) mod S | 1364 | 62 | unfinished | fail |
+| scene band | scene rows needed | conflict stall clocks | underruns in 32 lines, both eyes | min slack us | verdict |
+|---|---|---|---|---|---|
+| 8 rows | 6 | 0 | 0 | 42.80 | pass |
+| 4 rows | 6 | 548 | 53 | unfinished | fail |
+
+With four rows every tile of the scene band is refetched about three times
+(12,419 conflict misses in 32 lines) and the warm-up drops 1,656 lookups.
 
 Weak spots of the short run: 32 lines do not show a fragment queue that is
-too shallow (a queue of 16 passes here and fails over full frames, see
-perf-queue.md), nor the tilt slopes, nor the frame start. Only the full runs
-of `make perf` cover those.
+too shallow (runs/perf-queue.md), nor the tilt slopes, nor the frame start,
+nor the symbology's fifth row in the turn. Only the full runs of `make perf`
+cover those.
