@@ -33,7 +33,8 @@
 //   reset warp|mem n           the domain's reset for n of its clocks; offers go on across the release
 //   flip data l x y [k]        invert bit k (0) of texel (x, y) in layer l's store
 //   flip tag l x y [k]         invert bit k (0) of the tag of the slot of the tile of texel (x, y)
-//   flip queue e n [k]         invert bit k (0) of the entry that eye e queued n entries before its newest
+//   flip queue e n [k]         invert bit k (0, negative counts down from the parity bit) of the entry that
+//                              eye e queued n entries before its newest
 //   flip wait e n l p k        invert bit k of that entry's need for layer l and part p, and its parity bit,
 //                              so the entry has good parity and a wait number beyond the issued count
 //   expect_masked e n          the n oldest fragments of eye e still in the cache must leave masked
@@ -596,6 +597,7 @@ module tb_cache;
       flip_addr = a[2];
       if (target == "queue") begin
         flip_bit = a.size() > 3 ? a[3] : 0;
+        if (flip_bit < 0) flip_bit += PARITY_BIT;
         flip_bit2 = -1;
       end else begin
         flip_bit = NEED_BIT + 8 * (2 * a[3] + a[4]) + a[5];
