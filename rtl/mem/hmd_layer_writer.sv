@@ -59,7 +59,8 @@ module hmd_layer_writer #(
   logic [STAGE_AW-1:0] stage_waddr, stage_raddr;
   logic [71:0]         stage_wdata, stage_rdata;
   logic                msg_w_valid, msg_w_ready, msg_r_valid, msg_r_ready;
-  logic [MSG_W-1:0]    msg_w_data, msg_r_data;
+  logic [MSG_W-1:0]    msg_w_data;
+  logic [MSG_W:0]      msg_r_data;
   logic                front_lost, activity, capture_mismatch;
 
   // TEST_VLINES changes only while the input is idle, so per-bit synchronizers suffice.
@@ -81,9 +82,10 @@ module hmd_layer_writer #(
     .rclk(clk_mem), .re(stage_re), .raddr(stage_raddr), .rdata(stage_rdata)
   );
 
-  hmd_async_fifo #(.W(MSG_W), .DEPTH_LOG2(3)) u_messages (
+  // Each message carries even parity through the FIFO, and the tiler takes a bad one as an abort.
+  hmd_async_fifo #(.W(MSG_W + 1), .DEPTH_LOG2(3)) u_messages (
     .wclk(clk_source), .wrst(rst_source || rst_mem_at_source),
-    .w_valid(msg_w_valid), .w_ready(msg_w_ready), .w_data(msg_w_data),
+    .w_valid(msg_w_valid), .w_ready(msg_w_ready), .w_data({^msg_w_data, msg_w_data}),
     .rclk(clk_mem), .rrst(rst_mem || rst_source_at_mem),
     .r_valid(msg_r_valid), .r_ready(msg_r_ready), .r_data(msg_r_data)
   );

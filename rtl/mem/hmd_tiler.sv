@@ -11,7 +11,7 @@ module hmd_tiler #(
   // LINE MESSAGES FROM THE FRONT END
   input  logic                 msg_valid,
   output logic                 msg_ready,
-  input  logic [MSG_W-1:0]     msg_data,
+  input  logic [MSG_W:0]       msg_data,         // parity over the message in the top bit
 
   // STAGING READ
   output logic                 stage_re,
@@ -81,6 +81,7 @@ module hmd_tiler #(
     logic [TILE_H-1:0] msg_zero; // tile rows above the source
     logic        msg_first;    // line 0
     logic        msg_cuts;     // the line completes tiles
+    logic        msg_odd;      // parity error, the message is taken as an abort
     logic [3:0]  msg_bad;      // not the line after the last one taken: line low and high bits, slot, tile row
     phase_t      phase;
     logic        frame_active;
@@ -144,7 +145,11 @@ module hmd_tiler #(
   logic [1:0]        msg_offset;
   logic [11:0]       new_row_base, line_row_base, line_row;
 
+  logic msg_abort, msg_line;
+
   assign {msg_kind, msg_last, msg_slot, msg_y} = s.msg_data;
+  assign msg_abort = msg_kind == MSG_ABORT || s.msg_odd;
+  assign msg_line  = msg_kind == MSG_LINE && !s.msg_odd;
   assign msg_offset = HALF ? ~msg_y[2:1] : ~msg_y[1:0];
 
   always_comb
@@ -196,16 +201,16 @@ module hmd_tiler #(
           n.frame_active = 1'b0;
         end else if (s.msg_valid) begin
           n.msg_valid = 1'b0;
-          if (msg_kind == MSG_ABORT) begin
+          if (msg_abort) begin
             if (s.frame_active) begin
               n.drop_req     = 1'b1;
               n.frame_active = 1'b0;
             end
-          end else if (msg_kind == MSG_LINE && !s.frame_active) begin
+          end else if (msg_line && !s.frame_active) begin
             if (s.msg_first && !input_lost) begin
               if (alloc_ok) n.buffer = alloc_buffer;
             end
-          end else if (msg_kind == MSG_LINE) begin
+          end else if (msg_line) begin
             if (s.msg_bad != '0) begin
               n.drop_req     = 1'b1;
               n.frame_active = 1'b0;
@@ -231,7 +236,7 @@ module hmd_tiler #(
     // Line start, flattened from the IDLE branch above (a held line message, no loss, and either the next
     // line of the frame or the first line with a free buffer). It is registered and acted on in the next
     // clock, while the message fields still hold.
-    start_line = s.phase == PH_IDLE && s.msg_valid && msg_kind == MSG_LINE && !input_lost &&
+    start_line = s.phase == PH_IDLE && s.msg_valid && msg_line && !input_lost &&
                  (s.frame_active ? s.msg_bad == '0 : s.msg_first && alloc_ok);
     n.start    = start_line;
 
@@ -286,7 +291,8 @@ module hmd_tiler #(
     msg_ready = !rst && !s.msg_valid && !s.start;
     if (msg_valid && msg_ready) n.msg_valid = 1'b1;
     if (!s.msg_valid) begin
-      n.msg_data  = msg_data;
+      n.msg_data  = msg_data[MSG_W-1:0];
+      n.msg_odd   = ^msg_data;
       n.msg_j     = 8'(msg_data[9:ROW_W]);
       n.msg_first = msg_data[9:0] == '0;
       n.msg_cuts  = !HALF || msg_data[0];

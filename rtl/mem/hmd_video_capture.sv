@@ -71,9 +71,10 @@ module hmd_video_capture #(
   localparam state_t RESET_STATE = '{hs_prev: 1'b1, vs_prev: 1'b1, lost: 1'b1, default: '0};
 
   state_t s, n;
+  logic   state_mismatch;
 
   hmd_tmr_reg #(.W($bits(state_t)), .INIT(RESET_STATE)) u_state (
-    .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch
+    .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch(state_mismatch)
   );
 
   assign lost      = s.lost;
@@ -221,11 +222,16 @@ module hmd_video_capture #(
 
   // PIXELS TO STAGING
   // Texels are shifted in from the top, so the first texel of a word lands in its low bits.
-  logic [63-TEXEL_W:0]  pixels;
-  logic                 word_we;
-  logic [STAGE_AW-1:0]  word_addr;
-  logic [63:0]          word_data;
-  logic [TEXEL_W-1:0]   texel;
+  typedef struct packed {
+    logic [63-TEXEL_W:0] pixels;
+    logic                we;
+    logic [STAGE_AW-1:0] addr;
+    logic [63:0]         data;
+  } pack_t;
+
+  pack_t              p, p_next;
+  logic [TEXEL_W-1:0] texel;
+  logic               pack_mismatch;
 
   if (LAYER == 0) begin : g_rgb565
     assign texel = {pix_data[23:19], pix_data[15:10], pix_data[7:3]};
@@ -233,23 +239,32 @@ module hmd_video_capture #(
     assign texel = pix_data[TEXEL_W-1:0];
   end
 
-  always_ff @(posedge clk) begin
-    word_we <= 1'b0;
+  always_comb begin
+    logic [9:0] x;
+    x        = de_rise ? 10'd0 : s.de_x[9:0];
+    p_next   = p;
+    p_next.we = 1'b0;
     if (pix_valid && pix_de && s.writing && (de_rise || s.de_x[10] == 1'b0)) begin
-      logic [9:0] x;
-      x = de_rise ? 10'd0 : s.de_x[9:0];
-      pixels <= {texel, pixels[63-TEXEL_W:TEXEL_W]};
+      p_next.pixels = {texel, p.pixels[63-TEXEL_W:TEXEL_W]};
       if (x[SHIFT-1:0] == '1) begin
-        word_we   <= !rst;
-        word_addr <= {s.slot, x[9:SHIFT]};
-        word_data <= {texel, pixels};
+        p_next.we   = 1'b1;
+        p_next.addr = {s.slot, x[9:SHIFT]};
+        p_next.data = {texel, p.pixels};
       end
     end
   end
 
-  hmd_secded_enc #(.K(64)) u_encode (.data(word_data), .code(stage_data));
+  hmd_tmr_reg #(.W($bits(pack_t))) u_pack (
+    .clk, .rst, .en(1'b1), .d(p_next), .q(p), .mismatch(pack_mismatch)
+  );
 
-  assign stage_we   = word_we;
-  assign stage_addr = word_addr;
+  logic [63:0] word_data;
+
+  assign word_data  = p.data;
+  assign stage_we   = p.we && !rst;
+  assign stage_addr = p.addr;
+  assign mismatch   = state_mismatch || pack_mismatch;
+
+  hmd_secded_enc #(.K(64)) u_encode (.data(word_data), .code(stage_data));
 
 endmodule
