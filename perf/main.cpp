@@ -13,6 +13,7 @@ namespace {
 void usage() {
   std::fprintf(stderr,
                "usage: perf --case DIR [--rows R,R,R] [--copies C,C,C] [--no-bypass] [--tag-delay N]\n"
+               "            [--engine MISS,CONFLICT]\n"
                "            [--queue N] [--fifo N] [--fill-delay CLOCKS] [--frames N]\n"
                "            [--lines FIRST:LAST] [--lead N]\n"
                "            [--urgent LINES] [--phase P,P,P] [--sdram NAME=CLOCKS,...]\n"
@@ -102,6 +103,8 @@ int main(int argc, char** argv) {
       for (int l = 0; ok && l < 3; ++l) out[l] = int(s[l]);
     } else if (a == "--tag-delay") {
       ok = parse_int(v, cfg.tag_delay);
+    } else if (a == "--engine") {
+      ok = std::sscanf(v, "%d,%d", &cfg.miss_clocks, &cfg.check_clocks) == 2;
     } else if (a == "--queue") {
       ok = parse_int(v, cfg.queue_depth);
     } else if (a == "--fifo") {
@@ -136,7 +139,8 @@ int main(int argc, char** argv) {
 
   if (cfg.case_dir.empty() || cfg.frames < 1 || cfg.first_line < 0 ||
       cfg.last_line >= perf::kActiveLines || cfg.first_line > cfg.last_line ||
-      cfg.queue_depth < 1 || cfg.tag_delay < 0) {
+      cfg.queue_depth < 1 || cfg.tag_delay < 0 || cfg.miss_clocks < 0 ||
+      cfg.check_clocks < 0) {
     usage();
     return 2;
   }

@@ -55,6 +55,8 @@ struct Config {
   int copies[kLayers] = {1, 1, 1};   // 1 one store read by both eyes, 2 one per eye
   bool bypass = true;
   int tag_delay = 4;                 // clk_warp clocks from a tag write to its read
+  int miss_clocks = 0;               // engine clocks of a miss on an empty slot
+  int check_clocks = 0;              // engine clocks of a conflict miss
   int fill_cross = 3;                // clk_warp clocks through the fill FIFO
   int queue_depth = 256;
   int fifo_depth = 64;

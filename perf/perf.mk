@@ -7,8 +7,9 @@ PERF_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra
 PERF_SRC := perf/main.cpp perf/sim.cpp perf/sdram.cpp perf/geometry.cpp
 PERF_HDR := perf/model.h perf/sim.h perf/sdram.h
 
-# Sizes of the specification: band rows, one store per layer, tag bypass
-PERF_SIZES := --rows 8,8,4 --copies 1,1,1 --queue 256
+# Sizes of the specification: band rows, one store per layer, tag bypass,
+# and the slowest miss engine that holds (clocks a miss, a conflict miss)
+PERF_SIZES := --rows 8,8,4 --copies 1,1,1 --engine 2,3 --queue 256
 PERF_RUNS := level steep turn nod tilt tilt-back
 PERF_OPTICS := $(patsubst %/meshes.txt,%,$(wildcard tests/cases/optics/*/meshes.txt))
 

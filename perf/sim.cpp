@@ -113,8 +113,7 @@ bool Sim::in_use(int layer, const Slot& s) const {
 }
 
 // Looks up every tile of a fragment. Either all lookups take effect or the
-// fragment stalls in the tag stage and nothing changes. A warm-up lookup that
-// would wait on a conflict is dropped for that tile instead.
+// fragment stalls in the tag stage and nothing changes.
 bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool last) {
   Eye& E = eye_[eye];
   if (!warm && E.queue.size() >= size_t(cfg_.queue_depth)) {
@@ -130,7 +129,6 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
   Plan plan[kLayers * 4];
   int n = 0;
   int new_requests[kLayers][kParts] = {};
-  int drops[kLayers] = {};
   for (int layer = 0; layer < kLayers; ++layer) {
     for (int k = 0; k < g.count[layer]; ++k) {
       int i = g.tile[layer][k].i, j = g.tile[layer][k].j;
@@ -160,15 +158,6 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
       // allocation, so it misses the same tile again.
       bool repeat = s.key == key;
       bool conflict = !repeat && s.key >= 0;
-      if (conflict && in_use(layer, s)) {
-        if (warm) {
-          ++drops[layer];
-          continue;
-        }
-        ++E.stall_conflict;
-        ++conflict_clocks_[layer];
-        return false;
-      }
       int p = part_of(i, j);
       if (int(parts_[size_t(p)].fills[layer].size()) + new_requests[layer][p] >= cfg_.fifo_depth) {
         ++E.stall_fifo;
@@ -179,12 +168,70 @@ bool Sim::tag(int eye, const FragGeom& g, int64_t now, bool warm, int line, bool
     }
   }
 
+  // Each layer has one engine that takes the misses and conflict checks of
+  // both eyes one at a time. The fragment waits until the engines of its
+  // layers have done its lookups.
+  int64_t work[kLayers] = {};
+  for (int k = 0; k < n; ++k)
+    if (plan[k].miss) work[plan[k].layer] += plan[k].conflict ? cfg_.check_clocks : cfg_.miss_clocks;
+  bool engine = false;
+  for (int layer = 0; layer < kLayers; ++layer) engine = engine || work[layer] > 0;
+  if (engine && E.engine_done < 0) {
+    // Eyes in turn when both wait for an engine
+    const Eye& other = eye_[1 - eye];
+    for (int layer = 0; layer < kLayers; ++layer) {
+      bool yield = engine_turn_[layer] != eye && other.engine_asked == now - kWarpPeriod;
+      if (work[layer] > 0 && (engine_until_[layer] > now || yield)) {
+        ++E.engine_wait;
+        E.engine_asked = now;
+        return false;
+      }
+    }
+    int64_t done = now;
+    for (int layer = 0; layer < kLayers; ++layer) {
+      if (work[layer] == 0) continue;
+      engine_until_[layer] = now + work[layer] * kWarpPeriod;
+      engine_clocks_[layer] += work[layer];
+      engine_turn_[layer] = 1 - eye;
+      done = std::max(done, engine_until_[layer] - kWarpPeriod);
+    }
+    E.engine_done = done;
+  }
+  if (engine && now < E.engine_done) {
+    ++E.engine_wait;
+    return false;
+  }
+
+  // Conflict misses are decided on the stamps now. A slot still in use holds
+  // the eye, and its engine, or drops the tile of a warm-up lookup.
+  FrameStats& fs = frames_.back();
+  for (int k = 0; k < n; ++k) {
+    const Plan& pl = plan[k];
+    if (!pl.conflict || !in_use(pl.layer, dir_[pl.layer].slots[size_t(pl.slot)])) continue;
+    if (warm) continue;
+    ++E.stall_conflict;
+    ++conflict_clocks_[pl.layer];
+    engine_until_[pl.layer] = std::max(engine_until_[pl.layer], now + kWarpPeriod);
+    return false;
+  }
+  if (warm) {
+    int kept = 0;
+    for (int k = 0; k < n; ++k) {
+      const Plan& pl = plan[k];
+      if (pl.conflict && in_use(pl.layer, dir_[pl.layer].slots[size_t(pl.slot)])) {
+        ++fs.warm_drops[pl.layer];
+        continue;
+      }
+      plan[kept++] = pl;
+    }
+    n = kept;
+  }
+  E.engine_done = -1;
+
   QueuedFragment q{};
   q.ready = now + cfg_.tag_latency * kWarpPeriod;
   q.line = line;
   q.last = last;
-  FrameStats& fs = frames_.back();
-  for (int layer = 0; layer < kLayers; ++layer) fs.warm_drops[layer] += drops[layer];
   for (int k = 0; k < n; ++k) {
     const Plan& pl = plan[k];
     Slot& s = dir_[pl.layer].slots[size_t(pl.slot)];
@@ -667,6 +714,8 @@ std::string Sim::build_report() {
               cfg_.rows[0], cfg_.rows[1], cfg_.rows[2], cfg_.copies[0], cfg_.copies[1],
               cfg_.copies[2], cfg_.bypass ? "on" : "off");
   if (!cfg_.bypass) r += format(" (tag seen %d clocks after its write)", cfg_.tag_delay);
+  r += format("  engine %d clocks a miss, %d a conflict miss", cfg_.miss_clocks,
+              cfg_.check_clocks);
   r += format("\nqueue %d  miss fifo %d  lead %d  fill crossing %d clocks\n", cfg_.queue_depth,
               cfg_.fifo_depth, cfg_.lead, cfg_.fill_cross);
   r += format("lines %d to %d  frames %d  warm-up lines %d  latch %d lines ahead\n",
@@ -702,8 +751,8 @@ std::string Sim::build_report() {
 
   int rows_over = 0;
   r += "== band ==\n";
-  r += "layer       rows  rows-needed  column  at-line  conflicts  conflict-stall  repeats"
-       "  warm-drops\n";
+  r += "layer       rows  rows-needed  column  at-line  conflicts  engine-clocks  conflict-stall"
+       "  repeats  warm-drops\n";
   for (int layer = 0; layer < kLayers; ++layer) {
     int need = 0, column = 0, line = 0;
     int64_t conflicts = 0, repeats = 0, drops = 0;
@@ -719,9 +768,10 @@ std::string Sim::build_report() {
       drops += fs.warm_drops[layer];
     }
     if (need > cfg_.rows[layer]) ++rows_over;
-    r += format("%-10s  %4d  %11d  %6d  %7d  %9lld  %14lld  %7lld  %10lld\n", kLayerName[layer],
-                cfg_.rows[layer], need, column, line, (long long)conflicts,
-                (long long)conflict_clocks_[layer], (long long)repeats, (long long)drops);
+    r += format("%-10s  %4d  %11d  %6d  %7d  %9lld  %13lld  %14lld  %7lld  %10lld\n",
+                kLayerName[layer], cfg_.rows[layer], need, column, line, (long long)conflicts,
+                (long long)engine_clocks_[layer], (long long)conflict_clocks_[layer],
+                (long long)repeats, (long long)drops);
   }
 
   r += "== overfetch ==\n";
@@ -845,12 +895,14 @@ std::string Sim::build_report() {
   }
 
   r += "== queue ==\n";
-  r += "eye  depth  mean   max  full-stall  conflict-stall  fifo-stall  alloc-stall  head-wait  lead-wait\n";
+  r += "eye  depth  mean   max  full-stall  conflict-stall  engine-wait  fifo-stall  alloc-stall"
+       "  head-wait  lead-wait\n";
   for (int e = 0; e < kEyes; ++e) {
     const Eye& E = eye_[e];
-    r += format("%3d  %5d  %5.1f  %4lld  %10lld  %14lld  %10lld  %11lld  %9lld  %9lld\n", e,
+    r += format("%3d  %5d  %5.1f  %4lld  %10lld  %14lld  %11lld  %10lld  %11lld  %9lld  %9lld\n", e,
                 cfg_.queue_depth, E.samples ? double(E.occupancy_sum) / double(E.samples) : 0.0,
                 (long long)E.occupancy_max, (long long)E.stall_queue, (long long)E.stall_conflict,
+                (long long)E.engine_wait,
                 (long long)E.stall_fifo, (long long)E.stall_alloc, (long long)E.head_wait,
                 (long long)E.lead_wait);
   }

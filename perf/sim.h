@@ -91,6 +91,9 @@ class Sim {
     int64_t head_wait = 0;
     int64_t lead_wait = 0;
     int64_t port_wait = 0;
+    int64_t engine_wait = 0;
+    int64_t engine_done = -1;        // time units when the engines finish the fragment's lookups
+    int64_t engine_asked = -1;       // last clock in which the eye waited for an engine
     bool head_ready = false;
     bool port_taken = false;
   };
@@ -191,6 +194,9 @@ class Sim {
   std::vector<int64_t> port_clocks_[kLayers];
   std::vector<int64_t> port_waits_[kEyes];
   int64_t conflict_clocks_[kLayers] = {};
+  int64_t engine_clocks_[kLayers] = {};
+  int64_t engine_until_[kLayers] = {};
+  int engine_turn_[kLayers] = {};
   int64_t write_overflows_ = 0;
   int64_t write_slack_min_ = INT64_MAX;
   int64_t writes_done_[kLayers] = {};
