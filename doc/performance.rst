@@ -43,6 +43,11 @@ the crossings fall where they would in the design.
   once, which is what the tag bypass gives. With ``--no-bypass`` a lookup
   sees a new tag only ``--tag-delay`` clocks after its write and misses the
   same tile again before that.
+* Miss engine. Each layer has one engine that takes the misses and conflict
+  checks of both eyes one at a time, the eyes in turn, for a set number of
+  clocks each (``--engine``). A fragment with misses waits until the
+  engines of all its layers have done its lookups, and a conflict check
+  that finds the slot in use keeps its engine until the slot is free.
 * Warm-up. The tag stages walk lines 0 to 3 after the sweep. A warm-up
   lookup allocates and requests like any other but queues nothing, and a
   conflict miss that would wait is dropped for that tile.
@@ -149,10 +154,10 @@ Results that fix the sizes
 
 The band replaced a 4-way set-associative directory with a data store per
 eye (runs/perf-full.md). The figures below are from ``make perf`` at commit
-9e1f977 and the extra runs of runs/perf-band.md. Rows needed is the largest
+a188651 and the extra runs of runs/perf-band.md. Rows needed is the largest
 number of consecutive tile rows whose tiles are live together in one
 column, for both eyes. Port clocks are the ``clk_warp`` clocks a line in
-which fills held a store port, per layer.
+which fills held a store port.
 
 ================================  ======================  =======================
 Figure, worst case of every run   Scene / sensor /        Case
@@ -164,11 +169,11 @@ Rows needed, optics meshes        6 / 6 / 4               turn with 30 degrees o
                                                           roll
 Fills per distinct tile           1.004 / 1.004 / 1.004   nod
 Port clocks a line, mean          61.1 / 61.1 / 61.4      level
-Port clocks a line, p99           279 / 284 / 293         nod
-Port clocks a line, max           338 / 344 / 512         nod, level
-Reads delayed a line, one eye     468 clocks              level (top edge of the
+Port clocks a line, p99           270 / 272 / 278         nod
+Port clocks a line, max           301 / 306 / 512         nod, level
+Reads delayed a line, one eye     447 clocks              level (top edge of the
                                                           source enters)
-Least slack of a line             31.4 us                 nod
+Least slack of a line             27.9 us                 nod
 Underruns                         0                       every run
 ================================  ======================  =======================
 
@@ -177,20 +182,27 @@ Underruns                         0                       every run
   needs 5 rows in the analytic turn, whose roll grows from 30 to about 35
   degrees during the run, so 0.3% of its symbology tiles are fetched
   twice. No conflict miss waited and no line underran, but the band does
-  not hold there for the symbology. An ``R`` of 8 for the symbology holds
-  every run (runs/perf-band.md) and needs no more data EBRs, because 1024
-  slots of 4 texels at 4 bits still fit one 16 Kbit EBR a bank. It
-  doubles the symbology tags and is a change of the cache interface, so it
-  is left open.
+  not hold there for the symbology, and ``make perf`` reports it. An ``R``
+  of 8 for the symbology holds every run and needs no more data EBRs,
+  because 1024 slots of 4 texels at 4 bits still fit one 16 Kbit EBR a
+  bank. It doubles the symbology tags and changes the cache interface, so
+  it is left open.
 * One store per layer serves both eyes, the scene too. Fills take a mean of
-  about 60 port clocks a line per layer, and at most 512 on the line where
-  the top edge of the source enters a level view, against 325 spare clocks
-  a line per eye. The warp's lead of three lines absorbs those lines, and
-  the least slack drops by at most 2.2 us against the 4-way cache with
-  separate stores. A scene store per eye (``--copies 2,1,1``) gains at most
-  1.1 us of slack and is not needed.
-* The tag bypass is needed. Without it every tile is fetched 1.7 to 2.5
-  times, and port clocks a line rise by 1.5 to 2.5 times.
+  about 60 port clocks a line per layer, and 1,024 on the line where the
+  top edge of the source enters a level view, against 325 spare clocks a
+  line per eye. The warp's lead of three lines absorbs that line. A scene
+  store per eye (``--copies 2,1,1``) gains at most 0.9 us of slack and is
+  not needed.
+* The miss engine of a layer, which takes the misses and conflict checks of
+  both eyes one at a time, must finish a miss in 2 clocks and a conflict
+  miss in 3, or overlap them. In a full band almost every miss is a
+  conflict miss. With 4 clocks a conflict miss the analytic steep, turn and
+  nod cases underrun (366 to 981 lines of both eyes in three frames), and
+  with 5 every analytic case does (1,335 to 1,854). The optics meshes pass
+  with 5.
+* The tag bypass is needed. Without it every tile is fetched 1.4 to 1.5
+  times, and the repeated misses take the engine's time, so the analytic
+  level and turn cases underrun.
 * Roll envelope. The band holds (rows needed at most ``R`` in every layer)
   up to 35 degrees of roll on the still analytic meshes and on the optics
   turn, and to about 35 degrees during the analytic turn for the scene and
@@ -198,24 +210,22 @@ Underruns                         0                       every run
   sensor needs 9 and the scene 8. During the analytic turn the first
   underruns appear at 55 degrees.
 
-================  ====================  ===================================  ==================
-Roll, degrees     Still analytic mesh   Optics turn                          Analytic turn
-                  rows needed           rows needed                          (30 plus roll)
-================  ====================  ===================================  ==================
-0                 5 / 5 / 3             4 / 4 / 3                            7 / 8 / 5
-10                5 / 5 / 3             5 / 5 / 3                            9 / 9 / 5
-20                6 / 6 / 4             5 / 5 / 3                            10 / 12 / 7
-25                6 / 6 / 4             5 / 6 / 4                            12 / 13 / 7, 2186
-                                                                             underruns
-30                6 / 7 / 4             6 / 6 / 4                            14 / 15 / 9, 3036
-                                                                             underruns
-35                7 / 7 / 4             6 / 7 / 4                            16 / 19 / 10
-40                7 / 8 / 5             7 / 8 / 5                            19 / 22 / 12
-45                8 / 9 / 5             8 / 9 / 5                            26 / 30 / 16
-================  ====================  ===================================  ==================
+================  ====================  ====================  ==================
+Roll, degrees     Still analytic mesh   Optics turn           Analytic turn
+                  rows needed           rows needed           (30 plus roll)
+================  ====================  ====================  ==================
+0                 5 / 5 / 3             4 / 4 / 3             7 / 8 / 5
+10                5 / 5 / 3             5 / 5 / 3             9 / 9 / 5
+20                6 / 6 / 4             5 / 5 / 3             10 / 12 / 7
+25                6 / 6 / 4             5 / 6 / 4             12 / 13 / 7
+30                6 / 7 / 4             6 / 6 / 4             14 / 16 / 9
+35                7 / 7 / 4             6 / 7 / 4             16 / 19 / 10
+40                7 / 8 / 5             7 / 8 / 5             20 / 23 / 12
+45                8 / 9 / 5             8 / 9 / 5             26 / 31 / 16
+================  ====================  ====================  ==================
 
-The roll runs are two frames each, without underruns except in the analytic
-turn from 25 degrees added on (55 in all).
+The roll runs are two frames each. None underruns except the analytic turn
+from 25 degrees added on.
 
 The other sizes stay as the 4-way runs fixed them: a fragment queue of 256
 (runs/perf-queue.md) and a miss FIFO of 16 or more per layer and part. The
@@ -240,6 +250,7 @@ Option               Meaning                                                   D
 ``--copies A,B,C``   stores per layer, 1 shared by both eyes, 2 one per eye    1,1,1
 ``--no-bypass``      lookups see a tag write only after ``--tag-delay``        bypass on
 ``--tag-delay N``    clocks from a tag write to the lookups without bypass     4
+``--engine M,C``     miss engine clocks for a miss and a conflict miss         0,0
 ``--queue N``        fragment queue depth                                      256
 ``--fifo N``         miss FIFO depth per layer and part                        64
 ``--frames N``       frames to run                                             2
@@ -256,8 +267,8 @@ Option               Meaning                                                   D
 ``--trace FILE``     write one line of figures per output line                 none
 ===================  ========================================================  ==============
 
-The defaults are the sizes of the specification, and perf/perf.mk passes
-them again.
+The defaults are the sizes of the specification with a free engine.
+perf/perf.mk passes the sizes again, with the engine at 2 and 3 clocks.
 
 Weaknesses
 ----------
@@ -269,10 +280,9 @@ Weaknesses
   above, not command by command as the RTL issues them.
 * Rows needed counts a tile as live from the first line that refers to it
   to the last, which can only overstate the band that a column needs.
-* The tag and stamp reads take no time in the model, apart from
-  ``--tag-delay`` without the bypass. The conflict check is therefore
-  decided in the clock of the lookup, where the design takes a few clocks
-  of stamp read and holds the slot meanwhile.
+* The engine's clocks are fixed per miss, and a conflict is decided in the
+  engine's last clock. The hold of the slot for the other eye during a
+  check is not modelled.
 * The fill writer takes tiles in order of arrival and one at a time per
   layer. How the design orders the two parts' fill FIFOs is its own.
 * The short regression covers 32 lines and cannot catch a shallow queue or
