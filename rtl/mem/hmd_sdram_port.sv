@@ -67,6 +67,11 @@ module hmd_sdram_port #(
   } miss_t;
 
   typedef struct packed {
+    logic        valid;
+    logic [18:0] addr;
+  } write_t;
+
+  typedef struct packed {
     logic                fill_valid;
     logic [CLIENT_W-1:0] fill_layer;
     logic [2:0]          fill_word;
@@ -76,6 +81,8 @@ module hmd_sdram_port #(
     logic [CLIENT_W-1:0] last_fill;
     logic [CLIENT_W-1:0] last_writer;
     miss_t [NUM_LAYERS-1:0] miss;
+    write_t [NUM_WRITERS-1:0] write;
+    logic [NUM_WRITERS-1:0] urgent;
     logic                grant_valid;    // the arbiter's choice, waiting for the controller
     logic                grant_write;
     logic [18:0]         grant_addr;
@@ -112,15 +119,19 @@ module hmd_sdram_port #(
   );
 
   // ARBITER
-  // Urgent writers first, then fills, then the other writers, round robin within each group.
+  // Urgent writers first, then fills, then the other writers, round robin within each group. Write
+  // requests and their urgency are taken into registers first, like the misses, so that no path runs
+  // from one writer through the arbiter and the controller into another.
   logic [NUM_LAYERS-1:0]  miss_held;
+  logic [NUM_WRITERS-1:0] write_held;
   logic                   pick_fill, pick_any;
   logic [CLIENT_W-1:0]    pick_client;
   logic [NUM_WRITERS-1:0] writers_urgent;
 
   always_comb begin
     for (int l = 0; l < NUM_LAYERS; l++) miss_held[l] = s.miss[l].valid;
-    writers_urgent = wr_req_valid & wr_urgent;
+    for (int w = 0; w < NUM_WRITERS; w++) write_held[w] = s.write[w].valid;
+    writers_urgent = write_held & s.urgent;
   end
 
   // first candidate above the last grant, else the first candidate
@@ -146,8 +157,8 @@ module hmd_sdram_port #(
     end else if (miss_held != '0) begin
       choice    = round_robin(16'(miss_held), s.last_fill);
       pick_fill = 1'b1;
-    end else if (wr_req_valid != '0) begin
-      choice = round_robin(16'(wr_req_valid), s.last_writer);
+    end else if (write_held != '0) begin
+      choice = round_robin(16'(write_held), s.last_writer);
     end
     pick_any    = choice[CLIENT_W];
     pick_client = choice[CLIENT_W-1:0];
@@ -177,7 +188,7 @@ module hmd_sdram_port #(
 
   always_comb
     for (int w = 0; w < NUM_WRITERS; w++)
-      wr_req_ready[w] = grant_load && !pick_fill && (pick_client == CLIENT_W'(w));
+      wr_req_ready[w] = !rst && !s.write[w].valid;
 
   // WRITE DATA
   always_comb begin
@@ -202,10 +213,17 @@ module hmd_sdram_port #(
       end
     end
 
+    n.urgent = wr_urgent;
+    for (int w = 0; w < NUM_WRITERS; w++)
+      if (wr_req_valid[w] && wr_req_ready[w]) begin
+        n.write[w].valid = 1'b1;
+        n.write[w].addr  = wr_req_addr[w];
+      end
+
     if (req_valid && req_ready) n.grant_valid = 1'b0;
     if (grant_open) begin
       n.grant_write = !pick_fill;
-      n.grant_addr  = pick_fill ? s.miss[pick_client].addr : wr_req_addr[pick_client];
+      n.grant_addr  = pick_fill ? s.miss[pick_client].addr : s.write[pick_client].addr;
       n.grant_tag   = pick_tag;
     end
     if (grant_load) begin
@@ -214,6 +232,7 @@ module hmd_sdram_port #(
         n.miss[pick_client].valid = 1'b0;
         n.last_fill = pick_client;
       end else begin
+        n.write[pick_client].valid = 1'b0;
         n.last_writer = pick_client;
       end
     end
