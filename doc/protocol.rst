@@ -176,7 +176,7 @@ counts, stuck states, and that the queues can always drain once resets
 and upsets stop. Its three passing runs split the events so that each
 finishes in five minutes: resets with two tiles and no warm-up
 (``messages``), warm-up without resets (``messages_warm``), and one upset
-without resets or warm-up (``messages_upsets``). It leaves out the
+with two tiles, without resets or warm-up (``messages_upsets``). It leaves out the
 pipeline timing (a lookup is one step), the port taken by a fill, a
 fragment that spans several tiles, a stamp upset, a double error in a
 request word and more than one reset of each side or one upset in a run.

@@ -22,6 +22,7 @@ const
   CONFLICT_WAITS_FILL: true;
   TAG_PARITY_CONFLICT: true;
   QUEUE_PARITY: true;
+  STAMP_PARITY: true;
 
 type
   eye_t: scalarset(EYES);
@@ -80,6 +81,7 @@ var
   -- DIRECTORY (clk_warp)
   tag: array [slot_t] of tag_r;
   stamp: array [eye_t] of array [slot_t] of fseq_t;
+  stamp_bad: array [eye_t] of array [slot_t] of boolean;
   issued: array [part_t] of cnt_t;
   done: array [part_t] of cnt_t;       -- fills written, counted in clk_warp
   snapped: boolean;                    -- issued counts taken at a tag parity error
@@ -150,9 +152,11 @@ begin
   return dist(m, done[c]) >= 1 & dist(m, done[c]) <= dist(issued[c], done[c]);
 end;
 
+-- A stamp with bad parity counts as the eye's newest fragment.
 function in_use(e: eye_t; s: slot_t): boolean;
 var d: 0..FSEQ-1;
 begin
+  if STAMP_PARITY & stamp_bad[e][s] then return fissued[e] != fconsumed[e]; endif;
   d := (stamp[e][s] + FSEQ - fconsumed[e]) % FSEQ;
   return d >= 1 & d <= (fissued[e] + FSEQ - fconsumed[e]) % FSEQ;
 end;
@@ -283,6 +287,7 @@ begin
   qn[e] := qn[e] + 1;
   fissued[e] := (fissued[e] + 1) % FSEQ;
   stamp[e][slot_of(t)] := fissued[e];
+  stamp_bad[e][slot_of(t)] := false;
 end;
 
 procedure pop(e: eye_t);
@@ -371,6 +376,7 @@ begin
   for e: eye_t do
     for s: slot_t do
       stamp[e][s] := 0;
+      stamp_bad[e][s] := false;
     endfor;
     qn[e] := 0;
     undefine q[e];
@@ -604,7 +610,19 @@ ruleset s: slot_t do
   end;
 end;
 
--- any value may be read back from an entry with bad parity
+-- any value may be read back from a stamp or an entry with bad parity
+ruleset e: eye_t; s: slot_t; v: fseq_t do
+  rule "stamp upset"
+    !frozen & upsets < MAXUPSET & !stamp_bad[e][s]
+  ==>
+  begin
+    upsets := upsets + 1;
+    stamp_bad[e][s] := true;
+    stamp[e][s] := v;
+    normalize();
+  end;
+end;
+
 ruleset e: eye_t; i: qidx_t; v: cnt_t do
   rule "queue entry upset"
     !frozen & upsets < MAXUPSET & i < qn[e] & !q[e][i].bad & !q[e][i].masked
