@@ -373,6 +373,19 @@ module hmd_tile_cache
     logic [ENTRY_W:0]    q_rdata, push_word;
     logic                h_ready, h_bad, n_ready, n_bad, head_go, h_bad_parity;
 
+    // A hit tile still waiting for its fill makes the fragment depend on the tile's part.
+    logic [2:0][1:0] tile_pending;
+    always_comb begin
+      tile_pending = '0;
+      for (int l = 0; l < 3; l++)
+        for (int b = 0; b < 4; b++) begin
+          logic p;
+          p = e_tiles[l][b].part;
+          if (e_tiles[l][b].used && in_window(e_tag[l][b][15:8], completed[l][p], 8'(issued[l][p] - completed[l][p])))
+            tile_pending[l][p] = 1'b1;
+        end
+    end
+
     always_ff @(posedge clk_warp) begin
       push_valid <= commit && !rst_warp;
       if (commit) begin
@@ -386,19 +399,6 @@ module hmd_tile_cache
     end
 
     assign push_word = {^push_entry, push_entry};
-
-    // A hit tile still waiting for its fill makes the fragment depend on the tile's part.
-    logic [2:0][1:0] tile_pending;
-    always_comb begin
-      tile_pending = '0;
-      for (int l = 0; l < 3; l++)
-        for (int b = 0; b < 4; b++) begin
-          logic p;
-          p = e_tiles[l][b].part;
-          if (e_tiles[l][b].used && in_window(e_tag[l][b][15:8], completed[l][p], 8'(issued[l][p] - completed[l][p])))
-            tile_pending[l][p] = 1'b1;
-        end
-    end
 
     hmd_dpram #(.AW(8), .DW(ENTRY_W + 1), .OUTREG(1'b1)) u_queue (
       .wclk(clk_warp), .we(push_valid), .waddr(wptr[7:0]), .wdata(push_word),
