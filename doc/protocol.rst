@@ -109,6 +109,8 @@ Decided rules
   either eye refers to it and both written counts have reached the
   recorded ones, so every earlier miss of the slot has been written. A
   refetch at once lets the other eye's queued fragments read the new tile.
+* Stamp parity. A stamp with bad parity counts as its eye's newest
+  fragment, so the slot stays in use until that eye has nothing queued.
 * Queue parity. An entry with bad parity, or whose need lies beyond the
   issued count of its part, is released at once with its world samples
   masked (``queue_released``). Waiting on a corrupted need either releases
@@ -164,22 +166,22 @@ some constants set.
 
 The message model (formal/cache_messages.m) has two eyes, two parts, three
 tiles in two slots (tiles 0 and 1 share slot 0 and lie on parts 0 and 1,
-tile 2 has slot 1 on part 1), two buffers, a queue of two fragments per
-eye, a request register, a request FIFO of one and a fill FIFO of one per
-part, counts modulo 6 and fragment numbers modulo 3. Its rules are lookup
-hit and merge, miss and conflict miss, bad tag and refetch, warm-up miss,
-release with texel replay, request into the crossing, serve, fill write,
-publish, latch with sweep, both resets and their releases, and the three
-upsets. An unexpected fill is an assertion. It checks ownership at every
-allocation, data at every read (buffer, tile and frame contents), the
-counts, stuck states, and that the queues can always drain once resets
-and upsets stop. Its three passing runs split the events so that each
-finishes in five minutes: resets with two tiles and no warm-up
+tile 2 has slot 1 on part 1), two buffers, a queue of two fragments per eye,
+a request register, a request FIFO of one and a fill FIFO of one per part,
+counts modulo 6 and fragment numbers modulo 3. Its rules are lookup hit and
+merge, miss and conflict miss, bad tag and refetch, warm-up miss, release
+with texel replay, request into the crossing, serve, fill write, publish,
+latch with sweep, both resets and their releases, and the four upsets (tag,
+stamp, queue entry, texel). An unexpected fill is an assertion. It checks
+ownership at every allocation, data at every read (buffer, tile and frame
+contents), the counts, stuck states, and that the queues can always drain
+once resets and upsets stop. Its three passing runs split the events so that
+each finishes in five minutes: resets with two tiles and no warm-up
 (``messages``), warm-up without resets (``messages_warm``), and one upset
-with two tiles, without resets or warm-up (``messages_upsets``). It leaves out the
-pipeline timing (a lookup is one step), the port taken by a fill, a
-fragment that spans several tiles, a stamp upset, a double error in a
-request word and more than one reset of each side or one upset in a run.
+with two tiles, without resets or warm-up (``messages_upsets``). It leaves
+out the pipeline timing (a lookup is one step), the port taken by a fill, a
+fragment that spans several tiles, a double error in a request word, and
+more than one reset of each side or one upset in a run.
 
 The pipeline model (formal/cache_pipeline.m) is one slot of the band with
 two tiles on two parts. Both eyes have accept, lookup, conflict check,
@@ -198,23 +200,25 @@ five minutes. The model leaves out a second slot (completion per part is
 checked by the message model), resets, the sweep, tag and queue parity, and
 the warm-up.
 
-Results of ``make -j3 model`` at commit e584e1a (runs/model-protocol.md):
+Results of ``make -j3 model`` at commit 7c0b583 (runs/model-protocol.md):
 
 =====================  ======================  =========  =======  ===========================================
 Run                    Model                   States     Seconds  Result
 =====================  ======================  =========  =======  ===========================================
-messages               message, resets         1,525,308  256      no error
-messages_warm          message, warm-up        419,354    106      no error
-messages_upsets        message, one upset      277,162    42       no error
-pipeline               pipeline                83,305     72       no error
-pipeline_parity        pipeline, texel upset   116,551    93       no error
+messages               message, resets         1,525,308  162      no error
+messages_warm          message, warm-up        419,354    61       no error
+messages_upsets        message, one upset      346,918    37       no error
+pipeline               pipeline                83,305     45       no error
+pipeline_parity        pipeline, texel upset   116,551    63       no error
 no_epoch_check         message                 1,331      0        fill for a slot that expects no fill
 one_count_per_layer    message                 2,814      0        fragment read a tile it did not ask for
 conflict_ignores_fill  message                 1,480      0        fill for a slot that expects no fill
-tag_error_refetch      message                 121        0        slot refilled while a queued fragment
+tag_error_refetch      message, one upset      311        0        slot refilled while a queued fragment
                                                                    refers to it
-no_queue_parity        message                 123        0        fragment read a tile it did not ask for
-no_bypass              pipeline                2,619      0        read of the slot in the clock its fill is
+no_queue_parity        message, one upset      327        0        fragment read a tile it did not ask for
+no_stamp_parity        message, one upset      4,939      1        slot refilled while a queued fragment
+                                                                   refers to it
+no_bypass              pipeline                2,619      1        read of the slot in the clock its fill is
                                                                    written
 no_hold                pipeline                45,984     8        read of the slot in the clock its fill is
                                                                    written
@@ -222,8 +226,8 @@ no_read_guard          pipeline, texel upset   43,410     6        read of the s
                                                                    written
 =====================  ======================  =========  =======  ===========================================
 
-The times are of three verifiers side by side on a loaded machine. The
-``messages`` run took 145 s alone.
+The times are of three verifiers side by side on a shared machine. The
+``messages`` run took 145 s alone and 256 s under the heaviest load seen.
 
 Counterexamples
 ---------------
@@ -300,6 +304,16 @@ part 1. Clocks are ``clk_warp`` clocks.
    flip one texel bit of A in the store while both eyes have fragments on
    A queued, and hold the port of A's part for a few clocks so that the
    other eye's head is waiting when the fill arrives.
+
+#. Stamp read without its parity (``no_stamp_parity``). Eye 1 misses A,
+   fill A is written, and eye 1's fragment waits in its queue. An upset
+   turns eye 1's stamp of A's slot into a number outside its window. Eye 0
+   misses B in the same slot, the check sees no stamp in use and replaces
+   A under eye 1's fragment. Expected: a stamp with bad parity counts as
+   the eye's newest fragment, so eye 0 waits until eye 1 has nothing
+   queued. New case ``stamp_parity.txt``: flip one bit of a stamp while
+   that eye has a queued fragment on the slot and the other eye misses a
+   tile of the same slot.
 
 Cases of the 4-way cache that no longer apply: ``hit_during_allocation.txt``
 (the L1 stall on a set under allocation, replaced by the bypass and hold
