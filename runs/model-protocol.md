@@ -5,12 +5,11 @@ data store per layer for both eyes, fills written and counted in clk_warp
 per layer and part, the conflict-miss rule, the merge through the tag, the
 tag bypass and the hold of a slot under a conflict check, tag parity as a
 conflict miss, stamp and queue entry parity, texel replay with a read guard,
-warm-up
-lookups, and epochs that change at every reset of either side. The request
-register (both models) and the read-ahead head register (pipeline model)
-were added. The earlier mutant list became formal/runs.txt, where every run
-is a model with some constants set, and a mutant must now fail with the
-assertion its line names.
+warm-up lookups, and epochs that change at every reset of either side. The
+request register (both models) and the read-ahead head register (pipeline
+model) were added. The earlier mutant list became formal/runs.txt, where
+every run is a model with some constants set, and a mutant must now fail
+with the assertion its line names.
 
     make -j3 model        # commit 7c0b583, rumur 2025.02.02, cc -std=c11 -O2 -mcx16, one thread each
 
