@@ -112,8 +112,8 @@ What it leaves out
 * Write data is taken to be ready in staging when the write is chosen.
 * The node computation of the pose unit overlaps the previous line and
   costs the fragment stream nothing.
-* Upsets, parity replays and the single-eye refills they cause, resets,
-  lost inputs and the return of a layer.
+* Upsets and the refetches and replays they cause, resets, lost inputs
+  and the return of a layer.
 * Clock drift. Every input runs at exactly 65 MHz.
 * The alert layer, which never waits on a fill.
 * Every stored layer is sampled with the rotated pair whatever the case's
@@ -239,8 +239,7 @@ report for its sections and for zero underruns, staging overflows and
 layers whose rows needed exceed ``R`` (``rows-over``). ``make perf-test``
 is the short regression of runs/perf-test.md. It runs 32 lines of the turn
 and must reject the same run with a scene band of four rows and a report
-cut short.
-The model itself takes these options:
+cut short. The model itself takes these options:
 
 ===================  ========================================================  ==============
 Option               Meaning                                                   Default
