@@ -270,7 +270,6 @@ var
   writing: boolean;
   port: eye_t;                         -- eye whose store port the fill takes
   leaving: array [eye_t] of boolean;
-  popping: array [eye_t] of boolean;
   entering: array [eye_t] of boolean;
   l2_free: array [eye_t] of boolean;
   allocated: boolean;
@@ -341,7 +340,6 @@ begin
   endfor;
 
   for x: eye_t do
-    popping[x] := false;
     if leaving[x] then
       o[x].valid := false;
       undefine o[x].seq;
@@ -365,7 +363,6 @@ begin
           h[x].need := n.issued[p];
         endif;
       else
-        popping[x] := true;
         o[x].valid := true;
         o[x].seq := h[x].seq;
         clear_frag(h[x]);
