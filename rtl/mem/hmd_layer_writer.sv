@@ -83,7 +83,11 @@ module hmd_layer_writer #(
   );
 
   // Each message carries even parity through the FIFO, and the tiler takes a bad one as an abort.
-  hmd_async_fifo #(.W(MSG_W + 1), .DEPTH_LOG2(3)) u_messages (
+  // Two entries make the capture abort the frame at the end of the line that overwrites a staging
+  // row the tiler has not yet read: the tiler holds the line it cuts and the next message, the FIFO
+  // two more and the capture one, so a fifth line that cannot be sent is the one that wrote over the
+  // oldest row of the cut. A deeper FIFO would let that frame be published.
+  hmd_async_fifo #(.W(MSG_W + 1), .DEPTH_LOG2(1)) u_messages (
     .wclk(clk_source), .wrst(rst_source || rst_mem_at_source),
     .w_valid(msg_w_valid), .w_ready(msg_w_ready), .w_data({^msg_w_data, msg_w_data}),
     .rclk(clk_mem), .rrst(rst_mem || rst_source_at_mem),

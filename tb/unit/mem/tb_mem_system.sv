@@ -267,6 +267,24 @@ module tb_mem_system #(
     return 0;
   endfunction
 
+  // MESSAGE UPSET
+  // Flips the last-line bit of one sensor line message in its FIFO entry after the write and before
+  // the read, so a line in mid frame claims to end the frame.
+  bit         message_upset = 0;
+  int         message_upsets = 0;
+  logic [1:0] message_wptr = '0;
+
+  always @(negedge clk_source[1]) begin
+    logic [1:0] w;
+    w = dut.u_sensor_writer.u_messages.wptr;
+    if (message_upset && w != message_wptr) begin
+      dut.u_sensor_writer.u_messages.mem[1'(w - 1'b1)][13] = !dut.u_sensor_writer.u_messages.mem[1'(w - 1'b1)][13];
+      message_upset = 0;
+      message_upsets++;
+    end
+    message_wptr = w;
+  end
+
   logic [1:0] ack_sync = '0;
   always @(posedge clk_warp) ack_sync <= {ack_sync[0], latch_ack};
 
@@ -514,6 +532,9 @@ module tb_mem_system #(
   endtask
 
   initial begin
+    int counted [NL];
+    int counted_drops [NL];
+    int upset_frame;
     repeat (5) @(negedge clk_mem);
     mem_arst_n = 1;
     rx_locked = 1;
@@ -528,6 +549,23 @@ module tb_mem_system #(
     read_back();
 
     if (QUICK) report_and_finish();
+
+    // an upset line message drops its frame, and the layer stays live
+    wait_line(1, 0);
+    counted = publishes;
+    counted_drops = drops;
+    upset_frame = src_frame[1];
+    wait_line(1, V / 2);
+    message_upset = 1;
+    wait_frames(1, 2);
+    if (message_upsets != 1) fail("message upset not made");
+    if (drops[1] - counted_drops[1] != 1 || publishes[1] - counted[1] != 1)
+      fail($sformatf("sensor: %0d drops and %0d publishes over an upset message and the frame after",
+                     drops[1] - counted_drops[1], publishes[1] - counted[1]));
+    if (dut.input_lost[1]) fail("sensor: an upset message lost the input");
+    expect_live('1, "after an upset message");
+    if (latched_frame[1] == upset_frame) fail("sensor: the frame with the upset message was published");
+    read_back();
 
     for (int l = 0; l < NL; l++) loss_and_return(l);
 
