@@ -35,12 +35,15 @@ module hmd_cache_layer
   output logic                       snoop_valid,
   output logic [1:0]                 snoop_bank,
   output logic [8:0]                 snoop_addr,
-  output tag_t                       snoop_word,
+  output logic [4:0]                 snoop_jhigh,
+  output logic [7:0]                 snoop_miss,
 
   // RESOLVE STAGES
   input  logic [1:0][3:0]            res_req,         // used tile that neither hits nor was dropped
   input  tile_t [1:0][3:0]           res_tile,
-  input  tag_t [1:0][3:0]            res_tag,
+  input  logic [1:0][3:0]            res_empty,       // a cleared tag with good parity
+  input  logic [1:0][3:0]            res_bad,         // a tag with bad parity
+  input  logic [1:0][3:0][7:0]       res_miss,
   input  logic [1:0]                 res_warm,
   output logic [1:0][3:0]            res_drop,
   output logic [1:0]                 serving,         // the engine works for the eye's resolve stage
@@ -177,7 +180,8 @@ module hmd_cache_layer
   logic             eye, eye_next, turn;
   logic [1:0]       bank, bank_next;
   tile_t            tile;
-  tag_t             old_tag;
+  logic [7:0]       old_miss;
+  logic             old_bad;
   logic             warm;
   logic [1:0][7:0]  seen_committed;
   logic [7:0]       seen_issued;
@@ -221,7 +225,7 @@ module hmd_cache_layer
       if (in_window(number, consumed[f], 8'(committed[f] - consumed[f]))) busy_stamp = 1'b1;
       if (^s) stale = 1'b1;
     end
-    pending = in_window(tag_ok(old_tag) ? old_tag[15:8] : seen_issued, completed[tile.part],
+    pending = in_window(old_bad ? seen_issued : old_miss, completed[tile.part],
                         8'(issued[tile.part] - completed[tile.part]));
     free = !busy_stamp && !pending;
   end
@@ -230,7 +234,7 @@ module hmd_cache_layer
     state_next = state;
     case (state)
       IDLE:    if (rf_valid && !sweep_busy && !dir_rst) state_next = REFETCH;
-               else if (select) state_next = tag_empty(res_tag[eye_next][bank_next]) ? ALLOC : HOLD;
+               else if (select) state_next = res_empty[eye_next][bank_next] ? ALLOC : HOLD;
       HOLD:    if (!collide) state_next = WAIT;
       WAIT:    state_next = EVAL;
       EVAL:    if (free) state_next = ALLOC;
@@ -254,7 +258,8 @@ module hmd_cache_layer
   always_ff @(posedge clk_warp) begin
     if (select) begin
       tile        <= res_tile[eye_next][bank_next];
-      old_tag     <= res_tag[eye_next][bank_next];
+      old_miss    <= res_miss[eye_next][bank_next];
+      old_bad     <= res_bad[eye_next][bank_next];
       warm        <= res_warm[eye_next];
       seen_issued <= issued[res_tile[eye_next][bank_next].part];
     end
@@ -319,7 +324,8 @@ module hmd_cache_layer
   assign snoop_valid = engine_write;
   assign snoop_bank  = bank;
   assign snoop_addr  = tile.addr;
-  assign snoop_word  = new_tag;
+  assign snoop_jhigh = tile.jhigh;
+  assign snoop_miss  = issued[tile.part] + 8'd1;
 
   for (genvar b = 0; b < 4; b++) begin : g_tags
     logic write_a, write_b;
@@ -444,7 +450,7 @@ module hmd_cache_layer
   assign mismatch[15:10] = '0;
   always_ff @(posedge clk_warp) begin
     first_eval        <= state == WAIT;
-    parity_error      <= (select && !tag_ok(res_tag[eye_next][bank_next])) || (first_eval && stale);
+    parity_error      <= (state == HOLD && old_bad && !collide) || (first_eval && stale);
     tmr_mismatch_warp <= |mismatch || fifo_mismatch_r;
   end
 

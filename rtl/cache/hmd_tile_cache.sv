@@ -82,13 +82,15 @@ module hmd_tile_cache
   logic [2:0]                  snoop_valid, hold_valid, hold_eye, spoil;
   logic [2:0][1:0]             snoop_bank, hold_bank, serving, port_busy_layer;
   logic [2:0][8:0]             snoop_addr, hold_addr;
-  tag_t [2:0]                  snoop_word;
+  logic [2:0][4:0]             snoop_jhigh;
+  logic [2:0][7:0]             snoop_miss;
   logic [2:0][1:0]             tag_ce, tag_oce;
   logic [2:0][1:0][3:0][8:0]   tag_addr;
   tag_t [2:0][1:0][3:0]        tag_rd;
   logic [2:0][1:0][3:0]        res_req, res_drop;
   tile_t [2:0][1:0][3:0]       res_tile;
-  tag_t [2:0][1:0][3:0]        res_tag;
+  logic [2:0][1:0][3:0]        res_empty, res_bad;
+  logic [2:0][1:0][3:0][7:0]   res_miss;
   logic [1:0]                  res_warm;
   logic [2:0][1:0][3:0]        stamp_we;
   logic [2:0][1:0][3:0][8:0]   stamp_addr;
@@ -161,8 +163,9 @@ module hmd_tile_cache
       .buffer(buffer[l]), .lookup_idle,
       .tag_ce(tag_ce[l]), .tag_oce(tag_oce[l]), .tag_addr(tag_addr[l]), .tag_rd(tag_rd[l]),
       .snoop_valid(snoop_valid[l]), .snoop_bank(snoop_bank[l]), .snoop_addr(snoop_addr[l]),
-      .snoop_word(snoop_word[l]),
-      .res_req(res_req[l]), .res_tile(res_tile[l]), .res_tag(res_tag[l]), .res_warm,
+      .snoop_jhigh(snoop_jhigh[l]), .snoop_miss(snoop_miss[l]),
+      .res_req(res_req[l]), .res_tile(res_tile[l]), .res_empty(res_empty[l]), .res_bad(res_bad[l]),
+      .res_miss(res_miss[l]), .res_warm,
       .res_drop(res_drop[l]), .serving(serving[l]), .hold_valid(hold_valid[l]), .hold_eye(hold_eye[l]),
       .hold_bank(hold_bank[l]), .hold_addr(hold_addr[l]),
       .stamp_we(stamp_we[l]), .stamp_addr(stamp_addr[l]), .stamp_seq, .committed, .consumed,
@@ -212,8 +215,8 @@ module hmd_tile_cache
     logic              a_warm, b_warm, c_warm, d_warm, e_warm;
     logic              a_masked, b_masked, c_masked, d_masked, e_masked;
     tile_t [2:0][3:0]  b_tiles, c_tiles, d_tiles, e_tiles;
-    logic [2:0][3:0]   c_snooped, d_snooped, e_hit, e_drop;
-    tag_t [2:0][3:0]   c_word, d_word, e_tag;
+    logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
+    logic [2:0][3:0][7:0] c_sn_miss, d_sn_miss, e_miss;
     logic              adv, leave, commit, all_done, held, serve, room;
     logic [2:0][3:0]   c_match, d_match, e_match, b_match;
 
@@ -280,30 +283,46 @@ module hmd_tile_cache
         d_win <= c_win;  d_side <= c_side;  d_warm <= c_warm;  d_masked <= c_masked;  d_tiles <= c_tiles;
         e_win <= d_win;  e_side <= d_side;  e_warm <= d_warm;  e_masked <= d_masked;  e_tiles <= d_tiles;
       end
+      // A tag written by the engine is always valid, of the latched buffer and of good parity, so
+      // only its hit and miss number are kept.
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++) begin
           if (adv) begin
             // The read at this edge may miss a tag written at the same edge, so that write is kept.
-            c_snooped[l][b] <= b_match[l][b];
-            c_word[l][b]    <= snoop_word[l];
-            d_snooped[l][b] <= c_snooped[l][b] || c_match[l][b];
-            d_word[l][b]    <= c_match[l][b] ? snoop_word[l] : c_word[l][b];
-            e_tag[l][b]     <= d_match[l][b] ? snoop_word[l] : d_snooped[l][b] ? d_word[l][b] : tag_rd[l][e][b];
-            e_hit[l][b]     <= tag_hit(d_match[l][b] ? snoop_word[l] : d_snooped[l][b] ? d_word[l][b]
-                                                     : tag_rd[l][e][b], d_tiles[l][b], buffer[l]);
-            e_drop[l][b]    <= 1'b0;
+            c_sn[l][b]      <= b_match[l][b];
+            c_sn_hit[l][b]  <= snoop_jhigh[l] == b_tiles[l][b].jhigh;
+            c_sn_miss[l][b] <= snoop_miss[l];
+            d_sn[l][b]      <= c_sn[l][b] || c_match[l][b];
+            d_sn_hit[l][b]  <= c_match[l][b] ? snoop_jhigh[l] == c_tiles[l][b].jhigh : c_sn_hit[l][b];
+            d_sn_miss[l][b] <= c_match[l][b] ? snoop_miss[l] : c_sn_miss[l][b];
+            if (d_match[l][b] || d_sn[l][b]) begin
+              e_hit[l][b]   <= d_match[l][b] ? snoop_jhigh[l] == d_tiles[l][b].jhigh : d_sn_hit[l][b];
+              e_miss[l][b]  <= d_match[l][b] ? snoop_miss[l] : d_sn_miss[l][b];
+              e_empty[l][b] <= 1'b0;
+              e_bad[l][b]   <= 1'b0;
+            end else begin
+              e_hit[l][b]   <= tag_hit(tag_rd[l][e][b], d_tiles[l][b], buffer[l]);
+              e_miss[l][b]  <= tag_rd[l][e][b][15:8];
+              e_empty[l][b] <= tag_empty(tag_rd[l][e][b]);
+              e_bad[l][b]   <= !tag_ok(tag_rd[l][e][b]);
+            end
+            e_drop[l][b] <= 1'b0;
           end else begin
             if (c_match[l][b]) begin
-              c_snooped[l][b] <= 1'b1;
-              c_word[l][b]    <= snoop_word[l];
+              c_sn[l][b]      <= 1'b1;
+              c_sn_hit[l][b]  <= snoop_jhigh[l] == c_tiles[l][b].jhigh;
+              c_sn_miss[l][b] <= snoop_miss[l];
             end
             if (d_match[l][b]) begin
-              d_snooped[l][b] <= 1'b1;
-              d_word[l][b]    <= snoop_word[l];
+              d_sn[l][b]      <= 1'b1;
+              d_sn_hit[l][b]  <= snoop_jhigh[l] == d_tiles[l][b].jhigh;
+              d_sn_miss[l][b] <= snoop_miss[l];
             end
             if (e_match[l][b]) begin
-              e_tag[l][b] <= snoop_word[l];
-              e_hit[l][b] <= tag_hit(snoop_word[l], e_tiles[l][b], buffer[l]);
+              e_hit[l][b]   <= snoop_jhigh[l] == e_tiles[l][b].jhigh;
+              e_miss[l][b]  <= snoop_miss[l];
+              e_empty[l][b] <= 1'b0;
+              e_bad[l][b]   <= 1'b0;
             end
             if (res_drop[l][e][b]) e_drop[l][b] <= 1'b1;
           end
@@ -333,7 +352,9 @@ module hmd_tile_cache
         assign tag_addr[l][e][b]  = b_tiles[l][b].addr;
         assign res_req[l][e][b]   = e_valid && !e_masked && e_tiles[l][b].used && !e_hit[l][b] && !e_drop[l][b];
         assign res_tile[l][e][b]  = e_tiles[l][b];
-        assign res_tag[l][e][b]   = e_tag[l][b];
+        assign res_empty[l][e][b] = e_empty[l][b];
+        assign res_bad[l][e][b]   = e_bad[l][b];
+        assign res_miss[l][e][b]  = e_miss[l][b];
         assign stamp_we[l][e][b]  = commit && !e_masked && e_tiles[l][b].used;
         assign stamp_addr[l][e][b] = e_tiles[l][b].addr;
       end
@@ -381,7 +402,7 @@ module hmd_tile_cache
         for (int b = 0; b < 4; b++) begin
           logic p;
           p = e_tiles[l][b].part;
-          if (e_tiles[l][b].used && in_window(e_tag[l][b][15:8], completed[l][p], 8'(issued[l][p] - completed[l][p])))
+          if (e_tiles[l][b].used && in_window(e_miss[l][b], completed[l][p], 8'(issued[l][p] - completed[l][p])))
             tile_pending[l][p] = 1'b1;
         end
     end
@@ -467,8 +488,8 @@ module hmd_tile_cache
     // RING IN FRONT OF THE STORE
     // A fragment stays in the ring from the head until it leaves the output, so a read found bad
     // at the output is issued again with the fragments behind it.
-    window_t [3:0][2:0]      ring_win;
-    logic [3:0][SIDE_W-1:0]  ring_side;
+    window_t [2:0]           ring_win [4];      // distributed RAM, one copy per read
+    logic [SIDE_W-1:0]       ring_side [4];
     logic [3:0]              ring_masked;
     logic [2:0]              load_ptr, issue_ptr, out_ptr;
     logic                    ring_room;
@@ -477,13 +498,15 @@ module hmd_tile_cache
     assign head_go   = h_valid && h_ready && ring_room;
 
     always_ff @(posedge clk_warp) begin
-      if (head_go) begin
-        ring_win[load_ptr[1:0]]    <= head_entry.win;
-        ring_side[load_ptr[1:0]]   <= head_entry.side;
-        ring_masked[load_ptr[1:0]] <= head_entry.masked || masked_seq(head_entry.seq) || h_bad;
-      end
+      if (head_go) ring_masked[load_ptr[1:0]] <= head_entry.masked || masked_seq(head_entry.seq) || h_bad;
       if (soft_event[e]) ring_masked <= '1;
     end
+
+    always_ff @(posedge clk_warp)
+      if (head_go) begin
+        ring_win[load_ptr[1:0]]  <= head_entry.win;
+        ring_side[load_ptr[1:0]] <= head_entry.side;
+      end
 
     always_ff @(posedge clk_warp) eye_released[e] <= head_go && h_bad;
 
