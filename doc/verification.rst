@@ -5,15 +5,16 @@ The top-level testbench runs the real ``hmd_top`` in Verilator with
 ``--timing``, so the ECP5 primitive models of tb/primitives/ make every
 clock from the board oscillator and the scene clock pair. A C++ harness
 (tb/top/tb_main.cpp) owns every pin of the board. It drives the oscillator,
-the scene LVDS input bit by bit, the host SPI port and both SDRAMs, and it
-receives both panels bit by bit. Every received pixel is compared with the
-bit-exact picture model (model/picture.cpp), which the harness links
-directly.
+the scene LVDS input bit by bit, the sensor and symbology parallel ports,
+the host SPI port and both SDRAMs, and it receives both panels bit by bit.
+Every received pixel is compared with the bit-exact picture model
+(model/picture.cpp), which the harness links directly.
 
 The testbench is written from doc/formats.rst, doc/interface.rst and
 doc/specification.rst. It reads no internal signal of the design: the pose,
-source frame and layer masks of each line are found from what the line
-shows, as described below.
+the frame of each source and the layer masks of each line are found from
+what the line shows, as described below. The only exception is the forced
+reset of one clock domain (Resets below).
 
 Board models
 ------------
@@ -24,9 +25,13 @@ Model                  Function
 oscillator             65 MHz, +30 ppm with a 20 ppm wander of 2.1 ms period
 scene source           VESA 1024 x 768 raster (``TEST_VLINES`` active lines in short
                        frames), SPWG mapping, seven bits a pair per pixel clock, its own
-                       65 MHz clock at -60 ppm with a 40 ppm wander, started at an
-                       arbitrary raster position and four bits into a word so that the
+                       65 MHz clock at -60 ppm with a 40 ppm wander of 3.3 ms, started at
+                       an arbitrary raster position and four bits into a word so that the
                        receiver must align, random data during blanking
+sensor source          the same raster on ``sen_*``, 8 data bits, its own 65 MHz clock at
+                       +45 ppm with a 35 ppm wander of 2.7 ms
+symbology source       the same raster on ``sym_*``, 4 data bits, its own 65 MHz clock at
+                       -25 ppm with a 50 ppm wander of 1.9 ms
 SPI host               mode 0 at 9.9 MHz with drift, 120 ns from ``spi_cs_n`` to the first
                        rising ``spi_sck``, 300 ns between transfers, pose frames at 1 kHz
                        ahead of waiting mesh and alert bursts
@@ -35,6 +40,26 @@ SDRAM A and B          tb/models/sdram_model.cpp, one per part on the ``sda_*`` 
 panels                 receivers that recover the bits from the clock pair as a PLL would,
                        and check the serial format and the raster
 =====================  ===================================================================
+
+The parallel sources (tb/models/video.cpp, ``ParallelSource``) change data,
+syncs and data enable on the falling edge of their clock, so the design
+samples them in the middle of the pixel on the rising edge. Each case may
+set the offset and wander of every clock (``scene_ppm``,
+``sensor_wander_ppm`` and so on). Blanking carries random data.
+
+Source pictures
+~~~~~~~~~~~~~~~
+
+Each frame of each source differs from every other frame, so the line
+check can tell frames apart. The scene is RGB888 noise, or smooth gradients
+with a fine checker (``scene_pattern smooth``). The sensor is 8-bit noise or
+a gradient. The symbology is an overlay: a grid that moves with the frame
+and sparse marks on a clear background, so that the layers below it stay
+visible. The alert layer is the case's ``alerts.pgm`` (P5, 256 x 192,
+maxval 3). The harness writes it over SPI through the ``ALERT`` registers,
+low half then high half of each word, up to the last row that holds a
+nonzero texel. The model reads the same file directly, so the packing of the
+words is checked by the picture.
 
 SDRAM model
 ~~~~~~~~~~~
@@ -83,53 +108,170 @@ Line check
 
 Each panel line is matched with the other panel's line of the same number.
 Their first active words must lie within one pixel clock (15.4 ns) of each
-other. The line is then rendered by the model for each candidate and must
-equal one of them exactly:
+other. The line is then rendered by the model for candidate schedules and
+must equal one of them exactly. A schedule names, for each stored layer,
+what it shows, and the pose:
 
-* source frame: the frame tried for the previous line, then the last five
-  frames sent whole before the line started, then the scene masked;
-* pose: the pose of the previous line, then the last six poses committed
-  before the line started, then the world layers masked.
+* each stored layer: the frame of the previous line, the four newest
+  frames of its source sent whole before the line started, the buffers that
+  a return may have written (below), or nothing (masked);
+* pose: the pose of the previous line, the six newest poses committed
+  before the line started, or the world layers masked.
 
-The sensor and symbology ports are not driven, so their layers are masked
-on every line. The candidate that matches gives the line's schedule, which
-is written to ``schedule.txt`` in the format of doc/formats.rst. On it the
-testbench checks:
+After a source returns in mid-frame, a buffer may hold its rows from the
+row where the writer started (frame N) and the rows above it from the next
+frame (N + 1), the layout of the fast return (doc/specification.rst, Input
+loss and return). For the last two returns of each source the harness adds
+these buffers for a start in each of the seven rows from the row at which
+the source came back.
 
-* both eyes show the same source frame, pose and masks on every line. A
-  part that a line cannot tell is not compared: the scene mask on a line
-  that shows no scene texel, and the pose-age mask on a line whose world
-  layers show nothing;
+The candidates are searched in order: the previous line's schedule, then
+every layer on its newest frame with the newest pose, then one part at a
+time toward the smallest sum of absolute pixel differences, the pose first
+(one world mask is the simpler reading of a line than every world layer
+masked for its input). The first eight lines of a run that match none of
+these are tried against every combination. A line that matches no
+candidate is tried again with the alert layer left out of the model. A
+line that then matches counts as matched with a layer left out and fails
+``alerts layer shown``, so a design that lacks the alert layer is reported
+as such and its other layers are still checked bit for bit. A stored layer
+left out looks the same as a masked one, so a missing sensor or symbology
+layer shows as a layer that is never shown (``sensor layer shown``).
+
+A part of the schedule that another candidate reproduces is marked
+ambiguous and is not used by the rules below: a layer whose frame cannot be
+told (its footprint lies outside the source, or another frame gives the same
+pixels), a layer that looks the same masked or shown, a pose that another
+pose reproduces, and a world mask that makes no difference. The schedule of
+each line is written to ``schedule.txt`` in the format of doc/formats.rst,
+and every finding to ``lines.txt``. On the schedule the testbench checks:
+
+* both eyes show the same frame of each source, the same pose and the same
+  masks on every line;
 * the age of the pose at the end of the later panel's line, from the
   rising ``spi_sck`` edge that completed the ``POSE_COMMIT`` word, is below
   2 ms on every line whose world layers are shown;
 * a line is shown with its world layers masked only if no pose committed
-  five lines before the line was shown (after the last board reset) is
-  younger than 2 ms at the line's end. Without this rule a line that was
-  not finished, and so is black, matched the masked candidate whenever no
-  fixed layer was shown. The rule is not applied while the scene is lost,
-  because a masked scene then looks the same;
-* one output frame shows one source frame, the frames shown never go
-  back, and an output frame shows the newest source frame that was sent
-  whole at least 0.1 ms before the frame's line 770 latch;
-* after a loss of the scene, it is shown again within two source frames
-  and 1 ms (the simulated lock time is far below the 15 ms assumed on the
-  board).
+  five lines before the line was shown (after the last board or
+  ``clk_warp`` reset) is younger than 2 ms at the line's end. The rule is not
+  applied while a world layer that was shown before may be masked for its
+  input (lost, or in a stream or ``clk_mem`` reset), because a masked world
+  layer and a masked input then look alike;
+* a stored layer is masked only from a loss or reset of its input until it
+  is seen again; otherwise it is shown on every line;
+* one output frame shows one frame of each source, the frames of a source
+  never go back, and an output frame shows the newest frame of each source
+  that was sent whole at least 0.1 ms before the frame's line 770 latch;
+* every enabled layer is seen on the checked lines, and the alert layer on
+  every line where the model draws it.
 
 A line that is all black where the model has a picture is counted apart
 from the pixel comparison, under its own check, because it is either a line
 that was not finished in time or a line whose layers the design left out.
-The underrun counters tell the two apart. For every line that differs, the
+The underrun counters tell the two apart. Masking every layer also gives a
+black line, so a black line that matches only that way still counts as
+black when every input is live, no domain reset is in its window, a pose
+younger than 2 ms was committed, and the model draws something on the line
+with each layer on its newest frame. For every line that differs, the
 harness writes the differing pixels to ``mismatches.txt`` in the run folder
-with each color's scene sample position and filter result, and names a
-neighbouring source frame that reproduces a pixel, which tells stale tiles
-from wrong ones.
+with each color's scene sample position and each layer's filter result, and
+names a neighbouring scene frame that reproduces a pixel, which tells stale
+tiles from wrong ones.
 
 At the end the harness reads ``ID`` to ``TEST_VLINES`` in one burst and
 reports ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``, ``SPLIT_COUNT``, ``STATUS``
 and ``FAULT_COUNT``. A nonzero underrun count or an uncorrectable fault is a
-failure. The run prints one PASS or FAIL line per check and closes with
-``N passed, M failed``.
+failure. The run prints one PASS or FAIL line per check, writes the figures
+of a run record to ``summary.txt`` (underrun counts, oldest pose age,
+slowest return of each source) and closes with ``N passed, M failed``.
+
+Loss and return of a source
+---------------------------
+
+A case lists the losses of each source as ``loss_scene``, ``loss_sensor``
+and ``loss_symbol``, each a comma-separated list of
+``frame:phase:length_us:kind``. The loss starts in output frame ``frame``
+(counted from the first checked frame) at ``phase`` of the frame period
+after the left panel's vertical sync, so it can be placed at any point of
+the output frame. The kinds are:
+
+==========  ===============================================================
+Kind        What the source does for ``length_us``
+==========  ===============================================================
+``stop``    the clock stops low (for the scene, the clock pair stops, so
+            the scene PLL unlocks)
+``short``   lines of 1044 clocks, which carry no horizontal sync
+            (sensor and symbology)
+``idle``    the clock runs with no sync and no data enable (sensor and
+            symbology)
+==========  ===============================================================
+
+The source then starts again in the next frame, at another line of the
+raster (``TEST_VLINES / 2 + 1`` plus seven lines a return), so the writer
+sees a return in mid-frame. The checks are:
+
+* ``<layer> masked within 145 us of its loss``: no line that starts more
+  than 145 us after the loss shows a frame sent before it (loss seen within
+  two line periods, 41 us, and the layer masked from the next line started,
+  which reaches the panel within five lines);
+* ``<layer> back within two source frames of its return``: the first line
+  that shows a frame sent after the return, a returned buffer included,
+  starts at most two source frame periods after the source's first clock
+  edge (2.895 ms for 32 active lines). The simulated scene PLL locks in
+  64 reference clocks, so the 15 ms lock time of the board is not part of
+  this figure.
+
+Known misses
+------------
+
+tests/cases/tb/known_misses.txt lists each case of ``make sim`` that fails,
+with the checks it fails and the reason::
+
+    base checks sensor layer shown; symbology layer shown; alerts layer shown
+    base reason the top builds the scene layer only
+
+tb/top/case_verdict.sh judges each case from its log and exit status. A case
+that is not listed must pass. A listed case must fail, and only the listed
+checks, so a listed case still checks everything else. A listed case that
+passes, a case that fails an unlisted check, and a case that leaves no
+result line fail the target.
+
+What the harness expects of the top
+-----------------------------------
+
+==============================  ============================================================
+Item                            Expected
+==============================  ============================================================
+pins                            the ports of rtl/top/hmd_top.sv as they are, with
+                                ``spi_miso`` and the SDRAM ``dq`` buses as inout
+                                (``--pins-inout-enables``) and ``SDRAM_INIT_WAIT`` at its
+                                default
+registers                       doc/interface.rst: ``ID`` 0x484D4401, ``CONTROL``,
+                                ``TEST_VLINES``, the counters at 0x0003 to 0x0006,
+                                ``LAYER_CTRL``, ``ALPHA``, ``TINT``, ``PROJ_*``, the pose
+                                words 0x0120 to 0x0128, ``POSE_COMMIT`` 0x0129 (its read
+                                returns the serial), meshes from 0x1000, alerts from 0x8000
+stream ports                    taken from the first whole line after ``TEST_VLINES`` is
+                                written, in short frames of that many active lines
+alert layer                     shown through the fixed mesh at x4, words written low half
+                                then high half
+reset synchronizers             ``hmd_reset_sync`` instances (``chain_a``, ``chain_b``,
+                                ``chain_c`` and ``clk`` made public by tb/top/public.vlt),
+                                below ``hmd_top``: ``mem_reset``, ``cache_mem_reset``,
+                                ``mem_system.u_rst_buffers``, ``mem_system.u_rst_port_a``,
+                                ``mem_system.u_rst_port_b`` and ``mem_system.*.u_rst_mem``
+                                (``clk_mem``); ``warp_reset`` and ``warp_scan_reset``
+                                (``clk_warp``); ``pix_reset`` and ``pix_scan_reset``
+                                (``clk_pix``); ``scene_reset``, ``sensor_reset`` and
+                                ``symbol_reset`` (the stream domains)
+==============================  ============================================================
+
+A case may name other synchronizers with ``domain_reset_scopes`` (all
+domains) or ``domain_reset_scopes_<domain>``, as shell patterns below
+``hmd_top``. A pattern that matches no synchronizer fails ``domain reset
+forced``. While a domain is held, the harness lists every synchronizer that
+runs on the same clock and was not held, so a synchronizer added to a unit
+is seen.
 
 Cases
 -----
@@ -141,30 +283,56 @@ frame writes, three rows from its last one. Only the mesh rows that the
 active lines use are loaded over SPI (rows 0 and 1 for 32 lines), because a
 whole set of meshes takes 63 ms at 10 MHz.
 
-============  ============================================================  ==================
-Case          Content                                                       Review finding
-============  ============================================================  ==================
-base          32 lines, steepest optics, scene and alerts, turn of +-1      L1, O3, B5, L2
-              degree at 300 degrees a second about an axis tilted 30
-              degrees, three frames checked after the configuration,
-              pose frames and status reads during the frames
-loss          base with the scene stopped for 200 us at 9 ms and started    L4, R5
-              again at another raster position and bit offset, six frames
-reset         base with a 5 us board reset at 9 ms, a read whose            L2
-              ``spi_cs_n`` falls at the release, the registers written
-              again (meshes and alerts are kept by the design)
-stale_tiles   pose held, ``PROJ_F`` = 24 texels so the whole output comes   R1
-              from a few tiles, a smooth pattern that differs in every
-              frame, six frames, so buffer 0 is latched again after three
-separation    lateral color four times the optics (16.5 texels red to       O4, R3
-              blue at the top edge)
-reset_mem     base without alerts, ``clk_mem`` alone held in reset for 64   L2
-reset_warp    of its clocks from 9.0123 ms (in mid-line), the run going
-reset_pix     on until four output frames after the reset ends; the same
-              for ``clk_warp`` and ``clk_pix``
-full          one whole 1024 x 768 frame, all meshes and the whole alert    B2, O2
-              layer (``make sim-full``, outside CI)
-============  ============================================================  ==================
+Every case has every layer on, with these settings unless stated:
+
+=========  ==============  =====  ============  ======================
+Layer      LAYER_CTRL      ALPHA  TINT (R/G/B)  Mode
+=========  ==============  =====  ============  ======================
+scene      on, world       256    256/240/224   over
+sensor     on, world       160    64/256/96     add
+symbology  on, fixed       200    256/200/0     over
+alerts     on              256    0/256/64      add
+=========  ==============  =====  ============  ======================
+
+``blend`` swaps the modes (scene add, sensor over, symbology add, alerts
+over), puts the symbology on the rotated pair and the sensor on the fixed
+one, and sets a tint of 0 and an add that saturates. The alert picture has
+stripes, dots and a sparse grid in its first 12 rows (all 192 in ``full``).
+
+==============  ==========================================================  ==================
+Case            Content                                                     Review finding
+==============  ==========================================================  ==================
+base            32 lines, steepest optics, every layer, turn of +-1         L1, O3, B5, L2
+                degree at 300 degrees a second about an axis tilted 30
+                degrees, three frames checked after the configuration,
+                pose frames and status reads during the frames
+blend           base with the other blend modes (``make sim-more``)
+loss            each source lost twice and returned, nine frames: scene     L4, R5
+                stopped at 0.15 of frame 1 and 0.70 of frame 5, sensor
+                lines cut short at 0.45 of frame 2 and stopped at 0.90
+                of frame 6, symbology without syncs at 0.05 of frame 3
+                and stopped at 0.55 of frame 7
+reset           a 5 us board reset at 9 ms, a read whose ``spi_cs_n``       L2
+                falls at the release, the registers written again
+                (meshes and alerts are kept by the design)
+reset_streams   ``clk_scene``, ``clk_sensor`` and ``clk_symbol`` each       L2
+                held alone for 64 of its clocks, at 0.33 of frame 1,
+                0.62 of frame 2 and 0.91 of frame 3
+reset_mem       ``clk_mem``, ``clk_warp`` and ``clk_pix`` each alone        L2
+reset_warp      held for 64 of its clocks in mid-line (at 0.47, 0.21 and
+reset_pix       0.68 of frame 1), the run going on until four output
+                frames after the reset ends
+stale_tiles     pose held, ``PROJ_F`` = 24 texels so the whole output       R1
+                comes from a few tiles, smooth pictures that differ in
+                every frame, six frames, so buffer 0 is latched again
+                after three
+separation      lateral color four times the optics (16.5 texels red to     O4, R3
+                blue at the top edge)
+full            two whole 1024 x 768 frames during the 300 degree a         B2, O2
+                second turn (the pose passes zero at 110 ms), all meshes
+                and the whole alert layer, so that a buffer latch and a
+                frame change fall inside (``make sim-full``, outside CI)
+==============  ==========================================================  ==================
 
 Unit and cross-checks
 ---------------------
@@ -182,7 +350,9 @@ sdram_test.cpp         Legal traffic with data read back raises no violation, an
                        incomplete initialization, DQ contention, read window.
 video_test.cpp         Source into receiver with drift and a cut first word, a
 (tb/models)            stopped source, a flipped bit that must be seen, the SPWG
-                       mapping.
+                       mapping. The parallel source sampled on the rising edge:
+                       line, sync and frame lengths and data, and lines cut short
+                       and a port without syncs seen as format errors.
 lvds_loopback.sv       Scene source through the PLL, IDDR71B, word alignment and
 (tb/top)               ODDR71B models back into the receiver, every pixel compared.
 sdram_crosscheck.sv    The design's ``hmd_sdram_ctrl`` writes and reads back 1536
@@ -192,9 +362,10 @@ spi_crosscheck.sv      The design's ``hmd_host`` against the SPI master: ``ID``,
 (tb/top)               counters, write and read back, a reset in mid-transfer, a
                        read whose ``spi_cs_n`` falls in the first clock after the
                        release.
-refcheck_main.cpp      Lines rendered by the model under a known schedule (frames,
-(tb/top)               poses, masked lines) are found again by the line check, and
-                       the build against the mutant model must reject them.
+refcheck_main.cpp      Lines rendered by the model under a known schedule (a frame
+(tb/top)               of each source, poses, masked lines, a returned buffer)
+                       are found again by the line check, and the build against
+                       the mutant model must reject them.
 =====================  =============================================================
 
 The receiver's unit test, which the top-level cases rest on, runs under
@@ -216,41 +387,64 @@ Resets
 ------
 
 The board reset and a loss of the scene clock (which resets ``clk_scene``
-through the PLL lock) are driven from the pins. A reset of ``clk_mem``,
-``clk_warp`` or ``clk_pix`` alone cannot be reached from the pins, because
-the system and output PLLs share the oscillator. The harness forces it on
-the domain's ``hmd_reset_sync`` instance (``mem_reset``, ``warp_reset``,
-``pix_reset``), whose chains tb/top/public.vlt makes writable. The case
-settings are:
+through the PLL lock) are driven from the pins. A reset of one domain
+alone cannot be reached from the pins, because the system and output PLLs
+share the oscillator and the stream domains reset only with their clock.
+The harness forces it on the domain's ``hmd_reset_sync`` instances (What
+the harness expects of the top), whose chains tb/top/public.vlt makes
+writable. The case settings are:
 
-=======================  ====================================================
-Setting                  Meaning
-=======================  ====================================================
-``domain_reset``         ``mem``, ``warp`` or ``pix``
-``domain_reset_ms``      time of the assertion
-``domain_reset_clocks``  clocks of the domain for which the chains are held
-``domain_return_ms``     allowance from the end of the reset to the first
-                         line with the scene shown, two short frames plus
-                         1 ms by default
-=======================  ====================================================
+=============================  ==================================================
+Setting                        Meaning
+=============================  ==================================================
+``domain_reset``               comma-separated list of ``scene``, ``sensor``,
+                               ``symbol``, ``mem``, ``warp`` and ``pix``, each
+                               reset alone in turn
+``domain_reset_at``            ``frame:phase`` of the output frame for each, as
+                               for a loss (``domain_reset_ms`` gives one time
+                               instead)
+``domain_reset_clocks``        clocks of the domain for which the chains are held
+``domain_return_ms``           allowance from the end of a ``mem``, ``warp`` or
+                               ``pix`` reset to the first line with the scene
+                               shown
+=============================  ==================================================
 
 The three chains are written to ones before every evaluation while they
 are held, and then shift out as after a release. The reset therefore
 takes effect at the domain's next clock edge, not asynchronously. The
-reset ends when the vote of the chains falls, and an urgent ``ID`` read is
-queued at that moment. For ``clk_warp`` its ``spi_cs_n`` falls in the
-first clock after the release and it must be taken whole. The transfer
-under way at the assertion is dropped and no pose is written during the
-hold. For ``clk_mem`` the SDRAM models owe no refresh while the controller
-is held. For ``clk_pix`` both receivers resynchronize at the assertion and
-at the end.
+reset ends when the vote of the chains falls. A transfer under way on the
+SPI port finishes before the reset is asserted (a ``clk_warp`` reset drops
+it instead), no transfer starts while it is held, and an urgent read of ``ID`` to ``STATUS`` starts as the vote
+falls. Its ``spi_cs_n`` must fall within one clock of the domain after the
+release (8.3 ns for ``clk_mem``, 11.1 ns for ``clk_warp``, 15.4 ns for the
+others) and the read must return ``ID``. The stream sources run on through
+the reset, so the port of a stream domain also sees data in its first
+clock.
 
-The harness's rules stay in force. A line from the assertion until the
-allowance has run out may be black. Any other line must match the model
-bit-exact, the underrun counters must read zero at the end, and the run
-must end. After a ``clk_mem`` reset the pose-age rule is not applied to
-masked lines within the allowance, because the world layers stay masked
-until each has a new frame.
+================  ==============================================================
+Domain            What the harness does and checks
+================  ==============================================================
+``clk_scene``,    the layer is taken as lost from the assertion and as returned
+``clk_sensor``,   at the release (from the row after the current one of its
+``clk_symbol``    source): it must be masked within 145 us and back within two
+                  source frames, as after a loss, and the other layers are
+                  unaffected
+``clk_mem``       the SDRAM models owe no refresh while the controllers are
+                  held; every stored layer may be masked until it is seen again;
+                  the picture must return within two source frames
+``clk_warp``      the transfer under way is dropped, no pose is written during
+                  the hold, and a pose is committed right after the ``ID`` read,
+                  so the next frame must show the world layers; the picture must
+                  return in the next output frame (one frame and ten lines after
+                  the release)
+``clk_pix``       both receivers resynchronize at the assertion and at the end;
+                  the picture must return in the next output frame
+================  ==============================================================
+
+The harness's rules stay in force. A line from the assertion of a
+``clk_mem``, ``clk_warp`` or ``clk_pix`` reset until its allowance has run out
+may be black. Any other line must match the model bit-exact, the underrun
+counters must read zero at the end, and the run must end.
 
 The host port's own reset is exercised in the SPI cross-check, where the
 testbench owns it.
@@ -261,7 +455,8 @@ Mutant run
 ``make sim-mutant`` copies the picture model with the rounding constant of
 the bilinear filter removed (``+ 2048`` becomes ``+ 0``,
 tb/top/make_mutant.sh), builds the testbench against the copy and runs the
-base case. It passes only when the testbench fails on the pixel comparison.
+stale_tiles case. It passes only when the testbench fails on the pixel
+comparison.
 
 Commands
 --------
@@ -270,49 +465,56 @@ Commands
 Command                Runs
 =====================  ===============================================================
 ``make sim``           model unit tests, cross-checks, the line check self-test and
-                       the short-frame cases base, stale_tiles, separation, reset,
-                       loss, reset_mem, reset_warp and reset_pix,
-                       ``TB_JOBS`` (4) at a time, each one to its end
-                       (CI)
+                       the short-frame cases base, loss, reset, reset_streams,
+                       reset_mem, reset_warp, reset_pix, stale_tiles and separation,
+                       ``TB_JOBS`` (4) at a time, each one to its end, judged against
+                       the known misses (CI)
+``make sim-more``      the cases outside CI (``TB_MORE_CASES``, now blend)
+``make sim-full``      two 1024 x 768 frames (outside CI)
 ``make sim-standin``   the reset case on the stand-in top, harness checks only
-``make sim-full``      one 1024 x 768 frame (outside CI)
-``make sim-mutant``    the base case against the mutant model, expected to fail
+``make sim-mutant``    stale_tiles against the mutant model, expected to fail
 ``make sim-xassign``   the base case built with ``--x-assign unique`` and
                        ``--x-initial unique``
 =====================  ===============================================================
 
-Two options of the harness help debugging and are never used for a result:
-``--built MASK`` renders only the layers of the mask (for a design that
-lacks some), and ``--audit`` compares every scene tile in the SDRAM models
-with each source frame half a millisecond after the frame ends and lists
-every black line.
+One case runs alone with ``make sim-case-<case>``. Two options of the
+harness help debugging and are never used for a result: ``--built MASK``
+renders only the layers of the mask, and ``--audit`` compares every scene
+tile in the SDRAM models with each source frame half a millisecond after
+the frame ends and lists every black line.
 
 Results
 -------
 
-The unit tests and cross-checks below gave these results again in the
-``make sim`` run of the next section, and ``make sim-standin`` passed its
-harness checks on the same export in 56 s. The times are those of their
-first run, ``make sim-units BUILD=build`` and ``make sim-standin BUILD=build``:
+The unit tests and cross-checks gave these results in ``make sim
+BUILD=<folder> TB_JOBS=3`` on an export of 1a7c5bf with the tb/tb.mk of
+b735d23 (the cross-check file lists), and again in ``make sim-units`` on
+958d7a8 with the harness of fcfc013. ``make sim-standin`` was not run
+again in this revision; the figure below is that of its first run.
 
 =============  ====================================================  ======
 Test           Result                                                Time
 =============  ====================================================  ======
 sdram_test     22 passed, 0 failed                                   0.3 s
-video_test     5 passed, 0 failed                                    0.5 s
+video_test     8 passed, 0 failed, three of them on the parallel     0.6 s
+               source: line, sync and frame lengths and data
+               sampled on the rising edge, and lines cut short and
+               a port without syncs seen as format errors
 loopback       42 lines, 0 differ, 0 panel errors                    2.5 s
-crosscheck     no violation, 12,261 words read back, 0 differ.       0.2 s
-               Fails at 0, 1 and 8 ns of round trip, passes from 2
-               to 7 ns
+crosscheck     no violation, 12,262 words read back, 0 differ.       0.2 s
+               Fails with a 1 ns round trip
 spicheck       4 passed, 0 failed (``ID``, counters, write and read  0.02 s
-               back, the read in the first clock after a reset)
-refcheck       192 lines found with the schedule they were rendered  0.2 s
-               with (35 partly ambiguous). Against the mutant model
-               171 of 192 are rejected
-sim-standin    reset case on the stand-in: SDRAM timing, panel       36 s
-               format and skew, eye agreement and the transfer at
-               the release pass (13.6 ms simulated, 2.0 s per
-               simulated ms)
+               back, the read in the first clock after a reset), on
+               the triplicated SPI port of 92e6a05
+refcheck       192 lines found with the schedule they were rendered  3.4 s
+               with (58 partly ambiguous): three sources on their
+               own frames, masked scene and sensor lines, world
+               masked lines and a symbology buffer returned from
+               row 10. Against the mutant model 171 of 192 are
+               rejected
+sim-standin    reset case on the stand-in (first run, earlier        36 s
+               harness): SDRAM timing, panel format and skew, eye
+               agreement and the transfer at the release pass
 =============  ====================================================  ======
 
 The capture window of the cross-check agrees with the arithmetic. With the
@@ -336,108 +538,95 @@ doc/interface.rst does not say what ``spi_miso`` does then. The check
 accepts all ones or all zeros as not taken. On the design the same read
 is taken whole.
 
-Top-level cases
-~~~~~~~~~~~~~~~
+Top-level cases on the scene-only top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cases ran on ``hmd_top`` with ``hmd_tile_cache``, from an export of
-the committed tree (``git archive HEAD``), with ``time make sim
-BUILD=<folder>`` and its default ``TB_JOBS=2``. The whole target took
-7 min 9 s (real) on two cores of a shared machine, which includes the unit
-tests and both builds. The design simulates at 6.6 to 8.1 s per simulated ms.
+The nine CI cases ran on the RTL of 958d7a8, the last top whose scene path
+works, with ``make sim-top BUILD=<folder> TB_JOBS=2``. base, loss, reset,
+reset_pix and stale_tiles ran with the harness of fcfc013, the other four
+with that of 1a7c5bf (a pose committed after a ``clk_warp`` reset, the
+picture due in the next frame after a ``clk_warp`` or ``clk_pix`` reset, a
+stream reset that cannot be forced no longer holds the run open). The
+machine was shared, and the design simulated at 8 to 10 s per simulated ms.
 
-============  ==========  ============  ========  =========  ======  ==========================================
-Case          Passed,     Lines         Underrun  Simulated  Wall    Failing checks
-              failed      matched
-============  ==========  ============  ========  =========  ======  ==========================================
-base          8, 2        28 of 256     0         13.1 ms    106 s   pixels (alerts missing), 8 lines all black
-stale_tiles   10, 0       408 of 408    0         16.0 ms    114 s
-separation    9, 3        216 of 216    0, 3      11.7 ms    88 s    underrun, and its black line 31 taken as
-                                                                     masked for pose age by one eye only
-reset         9, 2        28 of 256     0         14.9 ms    114 s   pixels (alerts missing), 8 lines all black
-loss          8, 3        49 of 448     0         17.5 ms    116 s   pixels (alerts missing), 124 lines all
-                                                                     black, scene return not seen
-============  ==========  ============  ========  =========  ======  ==========================================
+==============  ========  =============================  ========  =========  ======
+Case            Passed,   Lines: model, alerts left      Underrun  Simulated  Wall
+                failed    out, other
+==============  ========  =============================  ========  =========  ======
+base            12, 3     7, 249, 0 of 256               0, 0      13.1 ms    98 s
+loss            12, 7     7, 761, 0 of 768               0, 0      24.7 ms    244 s
+reset           13, 3     7, 249, 0 of 256               0, 0      14.9 ms    161 s
+reset_streams   13, 5     7, 441, 0 of 448               0, 0      17.5 ms    167 s
+reset_mem       11, 7     7, 321, 56 of 384              16, 30    16.0 ms    152 s
+reset_warp      13, 5     7, 377, 0 of 384               0, 0      16.0 ms    153 s
+reset_pix       14, 3     7, 339, 0 of 346               0, 0      15.6 ms    139 s
+stale_tiles     11, 3     0, 448, 0 of 448               0, 0      17.5 ms    153 s
+separation      10, 6     5, 251, 0 of 256               0, 5      13.1 ms    126 s
+==============  ========  =============================  ========  =========  ======
 
-The failures of base, reset and loss come from the alert layer.
-``hmd_warp`` builds the scene layer only (``BUILT_LAYERS`` of its
-package), so the alerts that these cases enable are missing from the
-picture, and a line whose only content is alerts is all black. The same
-cases run with ``--built 1``, so that the model renders the scene alone:
+Every case fails ``sensor layer shown``, ``symbology layer shown`` and
+``alerts layer shown``: the top builds the scene layer only, its lines
+match the model bit for bit with the sensor and symbology masked and the
+alert layer left out, and every scene check holds unless named below.
+The cases of 1,393 s in all take about 6 min on four jobs, plus about
+3 min for the builds and unit tests.
 
-============  ======================================================  =======
-Case          Result with ``--built 1``                               Wall
-============  ======================================================  =======
-base          11 passed, 0 failed, 256 of 256 lines                   93 s
-reset         12 passed, 0 failed, 256 of 256 lines                   100 s
-loss          12 passed, 0 failed, 448 of 448 lines                   105 s
-============  ======================================================  =======
+What else fails, and why:
 
-The loss case needs the pictures to tell the source frame of a line, so
-with the alerts missing it cannot see the scene return. With the scene
-alone the scene is shown again 3.241 ms after the source returns,
-against 3.895 ms allowed.
+* loss: the scene is back 3.785 and 3.949 ms after its source returns,
+  against two source frames (2.895 ms), because the writer starts at the
+  first vertical sync after lock (the returning buffer is not built). After
+  the loss at 0.70 of frame 5 (17.015 ms) lines 22 to 31 still show the
+  frame sent before the loss, 149 to 336 us after it: ``hmd_warp_frame``
+  takes each layer's liveness only at the buffer latch (``state.live`` from
+  ``latch_live``), so a layer lost in mid-frame stays shown to the end of
+  the frame, where the specification masks it from the next line started.
+  The loss at 0.15 of frame 1 falls before the latch and is masked at once.
+* reset_streams: the scene is back 3.186 ms after the ``clk_scene`` reset
+  ends, for the same reason. The top has no ``sensor_reset`` or
+  ``symbol_reset``, so those two resets are not forced.
+* reset_warp: after the ``clk_warp`` reset at 0.21 of frame 1 (10.517 ms)
+  the whole next frame is black on both panels, without underrun counts,
+  and the picture is back 1.974 ms after the reset against one frame and
+  ten lines (1.654 ms). A probe of the warp (a debug build, not committed)
+  showed that it draws that frame: the line table has the scene unmasked
+  and the pose committed after the reset, and the cache returns no masked
+  window. The blank comes from ``hmd_scanout``: the ``clk_warp`` reset clears
+  ``run_frame`` through ``pix_scan_reset``, and ``run_frame`` is taken again
+  only at line 770 (``v_active + 2``), so a reset between line 770 and the
+  end of blanking blanks the following frame, which the warp, latching up
+  to its start line, does draw. With only world layers shown such a black
+  line matched the world-masked candidate, which is why the earlier record
+  reported lines 3 to 9 masked for pose age after a fresh commit; the
+  pose-age logic itself is right.
+* reset_mem: after the ``clk_mem`` reset at 0.47 of frame 1 (10.893 ms) the
+  SDRAM holds the next scene frame (8) whole in buffer 0 (``--audit``, 2240
+  of 2240 tiles), yet lines 28 to 31 of the frame that shows it carry
+  texels of frames 6 and 7, the contents of buffers 0 and 1 before the
+  reset, and 16 and 30 lines underrun on the left and right eye. The tile
+  cache keeps or writes tiles of the old epoch across a ``clk_mem`` reset.
+  The same reset at 9.0123 ms passed in the earlier record.
+* separation: 5 lines of the right eye underrun near the end of a frame,
+  where its fragments wait on fills about 600 ``clk_warp`` clocks a line
+  against the 325 that a line leaves (earlier trace). The cause inside the
+  old tile cache was not found, and that cache is now replaced. In the
+  earlier record the black line matched the world-masked candidate on one
+  eye and was reported as masked for pose age. With the black-line rule of
+  b735d23's successor (Line check) the same run reports 5 black lines, one
+  for each underrun count (``make sim-top TB_CI_CASES="base separation"`` on
+  958d7a8).
 
-The domain reset cases ran on an export of the committed tree at 36d000a
-with the harness of this revision, one case at a time with
-``tb --case tests/cases/tb/<case>``:
+Top-level cases after the tile cache rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============  ==========  ============  ========  =========  ==========================================
-Case          Passed,     Lines         Underrun  Simulated  Result
-              failed      matched
-============  ==========  ============  ========  =========  ==========================================
-reset_mem     13, 0       all           0         14.6 ms    six synchronizers held 0.532 us, scene back
-                                                             2.042 ms after the reset ended (3.895 ms
-                                                             allowed), no line black
-reset_pix     12, 2       all           32, 32    14.6 ms    two synchronizers held 0.983 us, scene back
-                                                             2.357 ms after, underruns, world layers
-                                                             masked with a 0.78 ms pose
-reset_warp    9, 5        2932 of 2932  not read  40.0 ms    ``warp_reset`` alone held 0.710 us (the
-                                                             harness of 58b6669), the ``ID`` read in the
-                                                             first clock after it taken whole, panel
-                                                             line of 1673 clocks, picture never back
-============  ==========  ============  ========  =========  ==========================================
-
-reset_mem first held ``mem_reset`` alone and gave the same SDRAM command
-counts as reset_pix, because ``hmd_mem_system`` synchronizes its own reset
-from the pins. The harness now holds every synchronizer of the domain
-that the pins reach, and reset_mem then made 948 refreshes on part B
-against 960 without the reset. reset_warp was not run again with
-``warp_scan_reset`` held as well.
-
-After the ``clk_warp`` reset the panels carry a line of 1673 clocks at
-9.029 ms and a frame of 15 lines, and from then on frames of 768 active
-lines, so ``TEST_VLINES`` no longer applies and the run ends at its 40 ms
-limit with the picture not back. The reset reaches the output timing
-through ``pix_scan_reset``, which the specification does not allow
-(scanout shows black and the panels keep their timing). After the
-``clk_pix`` reset the next frame counts 32 underruns on each eye, and the
-first lines of the frame after the release mask the world layers although
-a pose 0.78 ms old was committed. The same masking shows after the
-``clk_warp`` reset. Both cases are listed as known misses.
-
-Three fixes followed. The host registers, the warp settings and the
-committed pose take a register reset that only the board reset clears, so a
-``clk_warp`` reset keeps them and saturates only the pose age. The output
-timing and the panel transmitters run on ``rst_pix`` alone, so a
-``clk_warp`` reset no longer restarts them. The output timing takes
-``TEST_VLINES`` at the end of its first blanking line after a reset, and the
-warp arms its latch in the blanking lines before the latch line. In the CI
-run of a1a2c80 (``.ci/run`` from a fresh clone, 10 min 12 s) reset_mem and
-reset_pix pass every check. reset_warp returns its picture bit-exact and
-fails one rule: lines 3 to 9 of the first frame after the reset are masked
-for pose age although a pose 0.455 ms old was committed. It stays a known
-miss, with the cause not found.
-
-separation fails on its own. Lines of the right eye near the end of a
-frame are not finished in time (3 counted in this run, line 31 at 8.68 ms
-among them). Earlier revisions of the cache counted 1, and 4 on each eye,
-and a direct-mapped stand-in cache with separate tags per eye, which the
-top carried before the tile cache landed, counted none. A trace of the
-warp shows why: near the end of a frame the right eye's fragments wait on
-the cache about 600 clocks a line, against the 325 that a line of 1861
-clocks leaves, so each of the last lines takes about 23.7 us against
-20.7 us and the three-line lead runs out. The left eye waits about 300
-clocks a line. The cause inside the cache is not found.
+``make sim BUILD=<folder> TB_JOBS=3`` on an export of 1a7c5bf (with the
+tb/tb.mk of b735d23) took 15 min 15 s. The rebuilt cache of 77f476c has the
+ports of the fixed interface, while ``hmd_top`` still wires the old ones,
+so no line is finished: every case counts every line as an underrun (128
+on each eye in base), the scene is never shown, and the design simulated at
+14 to 17 s per simulated ms. The unit tests and cross-checks passed. The
+known misses list these checks too, so that the scene checks are held
+again as soon as the top is rewired.
 
 Faults found on the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,30 +667,45 @@ in this revision:
 Known limits
 ------------
 
-* The schedule is found from the picture. A line whose frame or pose
-  another candidate reproduces (footprint outside the source, scene
-  masked, a held pose) is marked ambiguous and left out of the frame and
-  pose rules, so the pose-age rule is only as strong as the pose motion of
-  the case. stale_tiles holds the pose, and its pose age is not checked.
-* Only the scene and alert layers are shown. The sensor and symbology ports
-  are held idle, so their capture, writers and caches are not exercised.
-* No case injects a parity or ECC error, so the cache's refetch is tested
-  only by the cache's own unit test (``make cache-test``).
+* The schedule is found from the picture. A part of it that another
+  candidate reproduces (footprint outside the source, a layer that shows
+  nothing on the line, a held pose) is left out of the rules, so the rules
+  are only as strong as the content of the case. stale_tiles holds the
+  pose, and its pose age is not checked.
+* A black line matches the candidate with every layer masked. It is
+  counted as a black line when the model draws something on it with each
+  layer on its newest frame and the newest pose, every input is live and
+  no domain reset is in its window; otherwise (a layer lost or returning,
+  a pose older than 2 ms) it is taken as masked.
+* A stored layer that is not built looks the same as one that is masked,
+  so it shows as a layer never shown, not as a pixel failure.
+* The returned buffers tried are those that start within seven rows of the
+  row at which the source came back, for the last two returns of a source.
 * A forced domain reset asserts at the domain's next clock edge, and the
   resets brought into partner domains follow from the forced vote. The
   path from the pins (``rst_n`` and the PLL lock) into one domain alone is
   not exercised.
-* ``hmd_warp`` builds no alert, sensor or symbology filter. base, reset and
-  loss fail on the alert layer, and ``make sim-mutant`` is not meaningful
-  until they pass, because it requires a pixel failure. It was not run.
+* The simulated scene PLL locks in 64 reference clocks, so the scene's
+  return in short frames does not include the 15 ms lock of the board.
+  The return budget with that lock (doc/specification.rst) is arithmetic,
+  not simulated.
+* No case injects a parity or ECC error. The fault campaign of tb/fault
+  runs on this harness with its own injections (doc/fault_injection.rst).
+  It uses the cases reset, reset_mem and reset_warp, whose registers (every
+  layer on) and reset times (a phase of frame 1 instead of 9.0123 ms)
+  changed in this revision.
 * The warp latches its buffers and registers at line 796 of a full frame
   (``LATCH_LEAD`` of its package), not at line 770. The frame-order check
   assumes the later of the two, which is the weaker test.
 * While ``CONTROL.run`` is 0 the warp still computes lines. Only the panels
   are blanked and the underrun count held.
 * A case takes 6.2 ms of simulated configuration before its first checked
-  frame, and the design simulates at 6 to 7 s per simulated ms.
-* Fault injection is not part of these cases. doc/fault_injection.rst
-  describes the campaign that tb/fault runs on the same harness.
+  frame, most of it the mesh rows over SPI.
+* ``make sim-full`` has not been run in this revision. It is meant for the
+  integrated top, and at 9 to 17 s per simulated ms its 125 ms take 20 to
+  35 minutes. Its figures (underrun counts, oldest pose age) are written
+  to ``summary.txt`` in its run folder.
+* ``make sim-mutant`` needs a top that passes its pixel checks, and was not
+  run in this revision.
 * The SDRAM board round trip and the SPI pull-up on an undriven
   ``spi_miso`` are assumed.

@@ -517,6 +517,21 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
     return finding;
 }
 
+bool Reference::newest_black(int eye, int line, uint64_t start_ps, unsigned missing) {
+    Candidate c;
+    c.missing = missing;
+    for (int layer = 0; layer < kStored; ++layer)
+        for (const auto& f : frame_options(layer, start_ps, LayerFrame{}))
+            if (f.shown() && f.split == 0) {
+                c.frames[layer] = f;
+                break;
+            }
+    c.pose = newest_pose(start_ps);
+    picture::Line rendered = render(eye, line, c);
+    return std::all_of(rendered.begin(), rendered.end(),
+                       [](const picture::Rgb& p) { return p.red == 0 && p.green == 0 && p.blue == 0; });
+}
+
 void Reference::explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels,
                         const LineFinding& finding, unsigned limit) {
     Candidate c;

@@ -120,6 +120,9 @@ public:
     LineFinding check(int eye, int line, const std::vector<uint32_t>& pixels, uint64_t start_ps,
                       const Preferred& preferred);
 
+    // Whether the line is black with every shown layer on its newest frame and the newest pose.
+    bool newest_black(int eye, int line, uint64_t start_ps, unsigned missing);
+
     // Writes the pixels of a line that differ from the closest candidate, with each layer's filter
     // result and each color's scene sample position, to `out` (at most `limit` pixels).
     void explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels, const LineFinding& finding,

@@ -533,6 +533,16 @@ int main(int argc, char** argv) {
             found[eye] = reference.check(eye, static_cast<int>(line.line), line.pixels, line.start_ps, preferred);
             ++lines_checked;
             bool matched = found[eye].matched;
+            // A black line that the model draws with every input live and a fresh pose was not finished,
+            // even where masking every layer reproduces it.
+            bool inputs_live = true;
+            for (const auto& s : sources)
+                inputs_live &= !s.lost && (s.return_ps == UINT64_MAX || s.returned_ps != UINT64_MAX);
+            const CommittedPose* newest = reference.newest_pose(line.start_ps);
+            if (matched && found[eye].black && inputs_live && !in_reset_window("", line.start_ps) && newest &&
+                newest->commit_ps >= board_reset_until && line.end_ps - newest->commit_ps < 2 * kMs &&
+                !reference.newest_black(eye, static_cast<int>(line.line), line.start_ps, found[eye].missing))
+                matched = found[eye].matched = false;
             if (matched && found[eye].missing) {
                 // the line is the model's with a layer left out
                 ++lines_missing;
