@@ -91,22 +91,44 @@ Input ports
 The scene receiver deserializes four data pairs with IDDR71B at
 ``eclk_rx`` (227.5 MHz), finds the word alignment from data enable,
 horizontal sync and the zero bit of the data pairs, reduces RGB888 to RGB565 and captures into staging. The sensor
-(8-bit) and symbology (4-bit) ports register their data, syncs and data
-enable in their own clocks.
+(8-bit) and symbology (4-bit) ports have their data, syncs and data enable
+registered at the pins in their own clocks. The three ports share one
+capture, writer and tiler design (``hmd_video_capture``,
+``hmd_layer_writer``, ``hmd_tiler``) with the layer as its parameter.
 
 Each port checks the format. A line is good when data enable is high for
 exactly 1024 consecutive clocks, the horizontal sync is 136 clocks wide and
 the line period is 1344 clocks. A frame is good when 768 lines with data enable lie
 between vertical syncs (``TEST_VLINES`` in simulation). A port is lost after
 two consecutive bad line periods, when its clock stops (activity monitor in
-``clk_mem``, no toggle of the source clock divided by 8 within 64
-``clk_mem`` clocks), or when the scene PLL unlocks. A port returns after two
-consecutive good lines.
+``clk_mem``, no change of the source clock divided by 16 within 128
+``clk_mem`` clocks, 1.07 us), or when the scene PLL unlocks. A port returns
+after two consecutive good lines.
+
+A bad line drops the frame being written and the buffer goes back unpublished,
+so the previous frame stays the newest. The capture takes lines again from
+the next vertical sync, once the lines before it were good.
 
 Staging holds two tile rows per layer as 64-bit words with 8 check bits.
+A staging word is one tile row of the scene (4 texels) or the sensor (8
+texels) and one row of two symbology tiles (16 texels). For every stored
+line the capture sends a line message (line number, staging slot, last line
+of the frame, with even parity) through an asynchronous FIFO of 8 entries.
 Tiles complete column by column because of the tile-row stagger, so the
-writer cuts a quarter of the tile columns every h/4 source rows and the
-write traffic is even over the lines.
+tiler cuts a quarter of the tile columns every h/4 source rows: 64 scene
+and 32 sensor tiles after every line, and 32 symbology tiles after every
+odd line. After the last line of a frame the tiler runs h - 1 lines below
+the source (zero rows) to complete the last tile row of every column, and
+publishes the buffer when both parts have taken its last tile.
+
+Each tiler queues at most four tiles per part. A message with a parity
+error is taken as an abort, and a line that is not the one after the last,
+or whose slot does not follow, drops the frame. The message FIFO holds two
+entries, so a tiler more than four lines behind its capture drops the frame:
+the capture cannot send the fifth line, which is the one that wrote over
+the oldest staging row still to be cut. A scene or sensor cut must
+therefore finish within four line periods (82.7 us), which the urgent writes
+keep.
 
 Frame buffers and SDRAM
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,6 +140,16 @@ The controller keeps rows open, prepares the next bank during the current
 burst and refreshes every 1875 clocks (64 ms over 4096 rows). The arbiter of
 a part serves refresh when due, then writes whose tile has waited one line,
 then reads, then other writes.
+
+Each part has three writers (scene, sensor, symbology) and three fill
+clients (one per stored layer), and each group is served round robin from
+the client after the last one granted. A fill client holds at most one
+request in the port, so a miss waits for at most two other fills and the
+urgent writes. A writer's tile becomes urgent when the next line's message
+is waiting, so writes yield to fills for at most one line and then take the
+part ahead of them. The arbiter picks from registers in the port, one per
+fill client and one per writer with its urgency, so no path runs from one
+client through the arbiter and the controller into another.
 
 Tile caches
 ~~~~~~~~~~~
@@ -234,8 +266,10 @@ source rows, so a line crosses one or two such boundaries (scene and
 sensor, h/4 = 1) or zero or one (symbology, h/4 = 2). The worst line is
 2 / 1.2 = 1.67 times the mean.
 
-Writes are 1024 x 3.5 / 32 = 112 tiles a source line. The stagger makes them
-even: 64 scene, 32 sensor and 16 symbology tiles every line.
+Writes are 1024 x 3.5 / 32 = 112 tiles a source line on average. The
+stagger makes the scene and sensor even, 64 and 32 tiles after every line.
+The symbology stagger is 2 rows, so its 32 tiles come after every odd line.
+A part then takes 64 writes after an odd line and 48 after an even one.
 
 Per part, with 1.25 overfetch on reads and the two parts sharing evenly:
 
@@ -243,14 +277,16 @@ Per part, with 1.25 overfetch on reads and the two parts sharing evenly:
 Per part and line      A = 1.0, mean         A = 1.44, mean        A = 1.44, worst
 =====================  ====================  ====================  ====================
 reads (tiles)          70.0                  100.8                 168.0
-writes (tiles)         56.0                  56.0                  56.0
-clocks at 11.43        1440                  1792                  2560
-share of 2481          58%                   72%                   103%
+writes (tiles)         56.0                  56.0                  64.0
+clocks at 11.43        1440                  1792                  2652
+share of 2481          58%                   72%                   107%
 =====================  ====================  ====================  ====================
 
 In bandwidth terms the mean at A = 1.44 is 156.8 x 32 bytes per 20.677 us,
-243 MB/s per part against 336 MB/s. The single worst line needs 103% of a
-line. It is followed by lighter lines (at m = 1.2 one line in five crosses
+243 MB/s per part against 336 MB/s. The single worst line needs 107% of a
+line, where the worst reads meet the symbology writes of an odd line.
+Those writes may wait up to a line behind the fills, so they can move to
+the next, lighter line. It is followed by lighter lines (at m = 1.2 one line in five crosses
 two boundaries), and the warp's three-line lead covers the difference.
 The margin therefore rests on the lead and on the 70% assumption, which the
 model checks.
@@ -342,7 +378,7 @@ Line buffer depth and warp lead
 Line ``y`` may start when scanout starts line ``y - 3``, so the line buffer
 needs four slots: three lines ahead and the line being shown. The lead gives
 each line up to 3 x 1861 = 5583 warp clocks against the 1536 it needs, which
-absorbs the 103% worst line above. Four lines of 1024 x 24 bits are 98,304
+absorbs the 107% worst line above. Four lines of 1024 x 24 bits are 98,304
 bits, six EBRs in the 4096 x 4 shape. A longer lead would add 20.7 us of
 pose age per line.
 
@@ -653,8 +689,9 @@ specification are not built, or are built otherwise:
 ==========================================  =========================================================
 Part                                        State
 ==========================================  =========================================================
-Sensor and symbology ports, writers and     not built, their layers are masked
-caches
+Sensor and symbology ports at the top       the memory side builds their capture, writers and buffer
+                                            managers (``hmd_mem_system``), but the top does not wire
+                                            them yet, so their layers are masked
 Alert layer and its read port               not built, so lines whose only content is alerts are
                                             black
 Night-mode curve                            not built (later release)
@@ -694,7 +731,7 @@ arithmetic:
 * The design uses 167 of 205 I/O against the requirements' 174 (I/O count
   above).
 * The requirements' 578 MB/s total is a frame average at A = 1.0. The worst
-  line at A = 1.44 needs 103% of a line per part at the assumed efficiency
+  line at A = 1.44 needs 107% of a line per part at the assumed efficiency
   (SDRAM bandwidth above).
 * The requirements' 9 us a line for misses becomes 3.6 us with the pair
   scheme (warp time above).
