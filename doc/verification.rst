@@ -121,9 +121,9 @@ what it shows, and the pose:
 After a source returns in mid-frame, a buffer may hold its rows from the
 row where the writer started (frame N) and the rows above it from the next
 frame (N + 1), the layout of the fast return (doc/specification.rst, Input
-loss and return). For the last two returns of each source the harness adds
-these buffers for a start in each of the seven rows from the row at which
-the source came back.
+loss and return). For the last two returns of each source, and for four
+source frames after each, the harness adds these buffers for a start in
+each of the twelve rows from the row at which the source came back.
 
 The candidates are searched in order: the previous line's schedule, then
 every layer on its newest frame with the newest pose, then one part at a
@@ -612,9 +612,9 @@ What else fails, and why:
   old tile cache was not found, and that cache is now replaced. In the
   earlier record the black line matched the world-masked candidate on one
   eye and was reported as masked for pose age. With the black-line rule of
-  b735d23's successor (Line check) the same run reports 5 black lines, one
-  for each underrun count (``make sim-top TB_CI_CASES="base separation"`` on
-  958d7a8).
+  bd3e4ef (Line check) the same run reports 5 black lines, one for each
+  underrun count (``make sim-top TB_CI_CASES="base separation"`` on the
+  RTL of 958d7a8).
 
 Top-level cases after the tile cache rebuild
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -679,8 +679,9 @@ Known limits
   a pose older than 2 ms) it is taken as masked.
 * A stored layer that is not built looks the same as one that is masked,
   so it shows as a layer never shown, not as a pixel failure.
-* The returned buffers tried are those that start within seven rows of the
-  row at which the source came back, for the last two returns of a source.
+* The returned buffers tried are those that start within twelve rows of the
+  row at which the source came back, for four source frames after each of
+  the last two returns of a source.
 * A forced domain reset asserts at the domain's next clock edge, and the
   resets brought into partner domains follow from the forced vote. The
   path from the pins (``rst_n`` and the PLL lock) into one domain alone is

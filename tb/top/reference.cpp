@@ -320,8 +320,8 @@ std::vector<LayerFrame> Reference::frame_options(int layer, uint64_t start_ps, c
             ++whole;
         }
     for (const Return& r : returns_[layer])
-        if (r.t_ps < start_ps && r.line < source_lines_)
-            for (unsigned split = r.line; split < std::min(source_lines_, r.line + 7); ++split)
+        if (r.t_ps < start_ps && start_ps - r.t_ps < return_window_ps_ && r.line < source_lines_)
+            for (unsigned split = r.line; split < std::min(source_lines_, r.line + 12); ++split)
                 add(LayerFrame{static_cast<int64_t>(r.frame), static_cast<int>(split)});
     add(LayerFrame{});
     return options;

@@ -108,8 +108,10 @@ public:
     void frame_sent(int layer, uint64_t frame, uint64_t end_ps);
     bool frame_known(int layer, uint64_t frame) const;
     uint64_t frame_end(int layer, uint64_t frame) const;
-    // A source that starts again at `line` of `frame` at t may be stored from a later row on.
+    // A source that starts again at `line` of `frame` at t may be stored from a later row on. Such
+    // buffers are tried for `window_ps` after the return.
     void source_returned(int layer, uint64_t frame, unsigned line, uint64_t t_ps);
+    void set_return_window(uint64_t window_ps) { return_window_ps_ = window_ps; }
 
     void pose_committed(const CommittedPose& pose);
     const CommittedPose* pose_by_serial(int serial, uint64_t before_ps) const;
@@ -164,6 +166,7 @@ private:
     std::array<std::string, kStored> pattern_{"noise", "noise", "noise"};
     unsigned source_lines_ = 768;
     unsigned built_ = 0xF;
+    uint64_t return_window_ps_ = UINT64_MAX;
     std::array<std::map<uint64_t, uint64_t>, kStored> frame_end_;
     std::array<std::vector<Return>, kStored> returns_;
     std::map<std::pair<int, LayerFrame>, std::vector<uint16_t>> scene_frames_;

@@ -260,6 +260,8 @@ int main(int argc, char** argv) {
             s.losses.push_back(loss);
         }
     }
+    // a returned buffer is shown within two source frames, so it is looked for during four
+    reference.set_return_window(static_cast<uint64_t>(4 * sources[0].frame_ps));
     scene.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(0, frame, t); };
     sensor.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(1, frame, t); };
     symbol.on_frame_end = [&](uint64_t frame, uint64_t t) { reference.frame_sent(2, frame, t); };
