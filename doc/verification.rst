@@ -181,9 +181,11 @@ tiles from wrong ones.
 At the end the harness reads ``ID`` to ``TEST_VLINES`` in one burst and
 reports ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``, ``SPLIT_COUNT``, ``STATUS``
 and ``FAULT_COUNT``. A nonzero underrun count or an uncorrectable fault is a
-failure. The run prints one PASS or FAIL line per check, writes the figures
-of a run record to ``summary.txt`` (underrun counts, oldest pose age,
-slowest return of each source) and closes with ``N passed, M failed``.
+failure, and so is a ``STATUS`` that does not set bit 4 + L for every source
+L that runs at the end. The run prints one PASS or FAIL line per check,
+writes the figures of a run record to ``summary.txt`` (underrun counts,
+oldest pose age, slowest return of each source) and closes with ``N passed,
+M failed``.
 
 Loss and return of a source
 ---------------------------

@@ -1229,6 +1229,13 @@ int main(int argc, char** argv) {
         else checks.pass("underrun counters zero", text);
         if ((final_registers[6] >> 16) != 0) checks.fail("no uncorrectable fault", text);
         else checks.pass("no uncorrectable fault");
+        // STATUS bits 4 to 6: each source whose port runs and whose layer has a complete buffer
+        std::string missing;
+        for (const auto& s : sources)
+            if (!s.lost && !(final_registers[2] >> (4 + s.layer) & 1)) missing += " " + std::string(kLayerNames[s.layer]);
+        std::string item = "STATUS shows every source that runs";
+        if (!missing.empty()) checks.fail(item, format("STATUS 0x%x lacks", final_registers[2]) + missing);
+        else checks.pass(item, format("STATUS 0x%x", final_registers[2]));
     } else {
         checks.fail("underrun counters zero", "counters not read");
     }
