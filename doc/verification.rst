@@ -309,11 +309,11 @@ base            32 lines, steepest optics, every layer, turn of +-1         L1, 
                 degrees, three frames checked after the configuration,
                 pose frames and status reads during the frames
 blend           base with the other blend modes (``make sim-more``)
-loss            each source lost twice and returned, nine frames: scene     L4, R5
-                stopped at 0.15 of frame 1 and 0.70 of frame 5, sensor
+loss            each source lost twice and returned, seven frames: scene     L4, R5
+                stopped at 0.15 of frame 1 and 0.70 of frame 4, sensor
                 lines cut short at 0.45 of frame 2 and stopped at 0.90
                 of frame 6, symbology without syncs at 0.05 of frame 3
-                and stopped at 0.55 of frame 7
+                and stopped at 0.55 of frame 6
 reset           a 5 us board reset at 9 ms, a read whose ``spi_cs_n``       L2
                 falls at the release, the registers written again
                 (meshes and alerts are kept by the design)
@@ -322,7 +322,7 @@ reset_streams   ``clk_scene``, ``clk_sensor`` and ``clk_symbol`` each       L2
                 0.62 of frame 2 and 0.91 of frame 3
 reset_mem       ``clk_mem``, ``clk_warp`` and ``clk_pix`` each alone        L2
 reset_warp      held for 64 of its clocks in mid-line (at 0.47, 0.21 and
-reset_pix       0.68 of frame 1), the run going on until four output
+reset_pix       0.68 of frame 1), the run going on until three output
                 frames after the reset ends
 stale_tiles     pose held, ``PROJ_F`` = 24 texels so the whole output       R1
                 comes from a few tiles, smooth pictures that differ in
@@ -544,7 +544,10 @@ Top-level cases on the scene-only top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The nine CI cases ran on the RTL of 958d7a8, the last top whose scene path
-works, with ``make sim-top BUILD=<folder> TB_JOBS=2``. base, loss, reset,
+works, with ``make sim-top BUILD=<folder> TB_JOBS=2``. loss then had nine
+frames (its losses in frames 1 to 7) and reset_streams six, and the domain
+reset cases ran four frames after the reset; 21096b1's successor shortens
+them to seven, five and three frames to keep the CI set near 8 minutes. base, loss, reset,
 reset_pix and stale_tiles ran with the harness of fcfc013, the other four
 with that of 1a7c5bf (a pose committed after a ``clk_warp`` reset, the
 picture due in the next frame after a ``clk_warp`` or ``clk_pix`` reset, a

@@ -772,7 +772,7 @@ int main(int argc, char** argv) {
         bool resets_done = true;
         for (auto& d : resets) {
             if (d.end_ps != UINT64_MAX && t > d.end_ps) ++d.frames_after;
-            resets_done &= d.frames_after > 3 || d.not_forced;
+            resets_done &= d.frames_after > 2 || d.not_forced;
         }
         bool returns_done = true;
         for (const auto& s : sources) returns_done &= s.lost == false && (s.return_ps == UINT64_MAX ||

@@ -124,10 +124,10 @@ def main():
     # Each source lost and returned twice, at phases spread over the output frame, the sensor and
     # symbology ports by a stopped clock and by a broken format.
     write_case("loss", steepest,
-               dict(base, frames=9, max_ms=40,
-                    loss_scene="1:0.15:200:stop,5:0.70:150:stop",
-                    loss_sensor="2:0.45:200:short,6:0.90:120:stop",
-                    loss_symbol="3:0.05:250:idle,7:0.55:200:stop"))
+               dict(base, frames=7, max_ms=40,
+                    loss_scene="1:0.15:200:stop,4:0.70:150:stop",
+                    loss_sensor="2:0.45:200:short,5:0.90:120:stop",
+                    loss_symbol="3:0.05:250:idle,6:0.55:200:stop"))
 
     write_case("reset", steepest, dict(base, frames=3, board_reset_ms=9.0, board_reset_us=5, max_ms=40))
 
@@ -138,7 +138,7 @@ def main():
                    dict(base, frames=3, max_ms=40, domain_reset=domain, domain_reset_at=f"1:{phase}",
                         domain_reset_clocks=64))
     write_case("reset_streams", steepest,
-               dict(base, frames=6, max_ms=40, domain_reset="scene,sensor,symbol",
+               dict(base, frames=5, max_ms=40, domain_reset="scene,sensor,symbol",
                     domain_reset_at="1:0.33,2:0.62,3:0.91", domain_reset_clocks=64))
 
     # Held pose and a footprint of a few tiles: every frame reuses the tiles of the one before, and
