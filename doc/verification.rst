@@ -546,7 +546,7 @@ Top-level cases on the scene-only top
 The nine CI cases ran on the RTL of 958d7a8, the last top whose scene path
 works, with ``make sim-top BUILD=<folder> TB_JOBS=2``. loss then had nine
 frames (its losses in frames 1 to 7) and reset_streams six, and the domain
-reset cases ran four frames after the reset; 21096b1's successor shortens
+reset cases ran four frames after the reset; 7cf4b8a shortens
 them to seven, five and three frames to keep the CI set near 8 minutes. base, loss, reset,
 reset_pix and stale_tiles ran with the harness of fcfc013, the other four
 with that of 1a7c5bf (a pose committed after a ``clk_warp`` reset, the
