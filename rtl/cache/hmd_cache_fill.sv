@@ -102,7 +102,7 @@ module hmd_cache_fill
     logic [CODE_W-1:0] code;
     logic              single_err, double_err, current;
     logic              code_valid, word_valid, word_single, word_double, word_take, code_take;
-    logic              drop, lost, marker_go;
+    logic              drop, lost, marker_go, live;
 
     assign code_take    = code_valid && !word_valid;
     assign req_ready[p] = !rst && !code_valid;
@@ -133,7 +133,7 @@ module hmd_cache_fill
     // completes as an empty marker tile, so the completion count of the part stays in step.
     assign drop      = word_valid && !word_double && !current;
     assign lost      = word_valid && word_double;
-    assign marker_go = lost && outstanding[p] == '0 && !done_valid[p];
+    assign marker_go = lost && !live && !done_valid[p];
     assign word_take = !rst && (drop || marker_go || (miss_valid[p] && miss_ready[p]));
 
     assign miss_valid[p]  = !rst && word_valid && !word_double && current && credit;
@@ -165,9 +165,13 @@ module hmd_cache_fill
       in_epoch <= fill_epoch[p];
     end
 
-    assign fill_ok   = !rst && in_valid && in_epoch == epoch && outstanding[p] != '0;
+    assign fill_ok   = !rst && in_valid && in_epoch == epoch && live;
     assign accept    = miss_valid[p] && miss_ready[p];
     assign fill_done = fill_ok && in_last;
+
+    // Whether a request is outstanding is registered, a clock late. A fill word never follows
+    // its request's acceptance that closely, and a marker only waits a clock longer.
+    always_ff @(posedge clk_mem) live <= outstanding[p] != '0;
 
     hmd_tmr_reg #(.W(5)) u_outstanding (
       .clk(clk_mem), .rst, .en(accept != fill_done),

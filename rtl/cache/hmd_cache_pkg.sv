@@ -92,48 +92,86 @@ package hmd_cache_pkg;
   endfunction
 
   // TILES UNDER A WINDOW
-  // At most two tile columns and two rows in each, one tile per bank (i mod 2, j mod 2).
-  function automatic tile_t [3:0] tiles_of(input int l, input window_t w, input logic [9:0] lines);
-    tile_t [3:0] t;
-    tile_t cand;
-    int wb, hb, rb, cols, h, wd;
-    logic signed [13:0] x, y, ic, o, yo, j, ymin, ymax, last;
-    logic two;
+  // At most two tile columns and two rows in each, one tile per bank (i mod 2, j mod 2). The work
+  // is split over two clocks: the columns and their row offsets first, with the window row tested
+  // against the source for each small offset, then the tile rows and the result.
+  typedef struct packed {
+    logic [1:0]              col_ok;
+    logic [1:0][7:0]         ic;
+    logic [1:0][13:0]        yo;        // window top plus the column's row offset
+    logic                    y_ok;      // y <= last
+    logic [2:0]              y_below;   // y + n <= last, n = 1 to 3
+    logic [2:0]              y_above;   // y >= -n + 1, n = 1 to 3
+    logic                    y3_ok;     // y + 3 >= 0
+    logic                    lines_ok;  // the source has a row
+  } tile_pre_t;
+
+  function automatic tile_pre_t tiles_pre(input int l, input window_t w, input logic [3:0][13:0] last_minus);
+    tile_pre_t t;
+    int wb, hb, cols, h;
+    logic signed [13:0] x, y, ic;
     wb   = tile_wb(l);
     hb   = tile_hb(l);
-    rb   = band_rb(l);
     cols = 1 << col_b(l);
     h    = 1 << hb;
-    wd   = 1 << wb;
-    t    = '0;
     x    = 14'(signed'(w.x));
     y    = 14'(signed'(w.y));
-    last = 14'({4'b0, lines}) - 14'sd1;
     for (int k = 0; k < 2; k++) begin
       ic = (x >>> wb) + 14'(k);
-      o  = 14'(int'(ic[1:0]) * (h / 4));
-      yo = y + o;
-      two = int'(yo[2:0]) % h > h - 4;
+      t.ic[k]     = 8'(ic);
+      t.col_ok[k] = w.en && (k == 0 || int'(w.x[2:0]) % (1 << wb) > (1 << wb) - 4)
+                    && ic >= 0 && ic < 14'(cols);
+      t.yo[k]     = y + 14'(int'(ic[1:0]) * (h / 4));
+    end
+    // last_minus[n] is lines - 1 - n, and last_minus[0] is negative for an empty source.
+    t.y_ok  = y <= signed'(last_minus[0]);
+    for (int n = 1; n <= 3; n++) begin
+      t.y_below[n-1] = y <= signed'(last_minus[n]);
+      t.y_above[n-1] = y >= 14'(1 - n);
+    end
+    t.y3_ok    = y >= -14'sd3;
+    t.lines_ok = !last_minus[0][13];
+    return t;
+  endfunction
+
+  function automatic tile_t [3:0] tiles_post(input int l, input tile_pre_t pre);
+    tile_t [3:0] t;
+    tile_t cand;
+    int hb, rb, h, rem, n0;
+    logic signed [13:0] j0, j;
+    logic two, ok;
+    hb = tile_hb(l);
+    rb = band_rb(l);
+    h  = 1 << hb;
+    t  = '0;
+    for (int k = 0; k < 2; k++) begin
+      j0  = signed'(pre.yo[k]) >>> hb;
+      rem = int'(pre.yo[k][2:0]) % h;
+      two = rem > h - 4;
+      n0  = two ? h - rem : 4;                 // window rows in the first tile row
       for (int m = 0; m < 2; m++) begin
-        j    = (yo >>> hb) + 14'(m);
-        ymin = m == 0 ? y : (j <<< hb) - o;
-        ymax = m == 0 ? ((((j + 14'sd1) <<< hb) - 14'sd1 - o) < y + 14'sd3 ? ((j + 14'sd1) <<< hb) - 14'sd1 - o
-                                                                           : y + 14'sd3)
-                      : y + 14'sd3;
-        cand.used  = w.en && (k == 0 || (((x + 14'sd3) >>> wb) != (x >>> wb)))
-                     && ic >= 0 && ic < 14'(cols) && (m == 0 || two)
-                     && lines != '0 && ymax >= 0 && ymin <= last;
-        cand.i     = 8'(ic);
+        j = j0 + 14'(m);
+        if (m == 0) ok = pre.lines_ok && pre.y_ok && (two ? pre.y_above[n0-1] : pre.y3_ok);
+        else        ok = pre.lines_ok && two && pre.y_below[n0-1] && pre.y3_ok;
+        cand.used  = pre.col_ok[k] && ok;
+        cand.i     = pre.ic[k];
         cand.j     = 8'(j);
-        cand.slot  = 11'((int'(ic) % cols) * (1 << rb) + int'(j[2:0]) % (1 << rb));
-        cand.addr  = 9'((int'(ic) % cols) / 2 * (1 << (rb - 1)) + (int'(j[2:0]) % (1 << rb)) / 2);
+        cand.slot  = 11'(int'(pre.ic[k]) % (1 << col_b(l)) * (1 << rb) + int'(j[2:0]) % (1 << rb));
+        cand.addr  = 9'(int'(pre.ic[k]) % (1 << col_b(l)) / 2 * (1 << (rb - 1)) + (int'(j[2:0]) % (1 << rb)) / 2);
         cand.jhigh = 5'(j >>> rb);
-        cand.part  = ic[0] ^ ic[2] ^ j[0];
+        cand.part  = pre.ic[k][0] ^ pre.ic[k][2] ^ j[0];
         for (int b = 0; b < 4; b++)
-          if (cand.used && 2'(b) == {j[0], ic[0]}) t[b] = cand;
+          if (cand.used && 2'(b) == {j[0], pre.ic[k][0]}) t[b] = cand;
       end
     end
     return t;
+  endfunction
+
+  // The same in one step, for checks.
+  function automatic tile_t [3:0] tiles_of(input int l, input window_t w, input logic [9:0] lines);
+    logic [3:0][13:0] last_minus;
+    for (int n = 0; n < 4; n++) last_minus[n] = 14'({4'b0, lines}) - 14'sd1 - 14'(n);
+    return tiles_post(l, tiles_pre(l, w, last_minus));
   endfunction
 
   // Tile that holds the texel read by bank n of a window.

@@ -112,6 +112,11 @@ module hmd_tile_cache
   logic [1:0]                  eye_lookup_idle;
 
   assign lookup_idle = &eye_lookup_idle;
+
+  // Last source rows for the tile split, from TEST_VLINES.
+  logic [3:0][13:0] last_minus;
+  always_ff @(posedge clk_warp)
+    for (int n = 0; n < 4; n++) last_minus[n] <= 14'({4'b0, active_lines}) - 14'sd1 - 14'(n);
   assign any_sweep   = |sweep_busy;
   assign port_busy   = port_busy_layer[0] | port_busy_layer[1] | port_busy_layer[2];
 
@@ -206,14 +211,15 @@ module hmd_tile_cache
     logic [15:0] mm;
 
     // LOOKUP STAGES
-    // Accept (A), tiles (B), tag read (C), tag output register (D), resolve (E). All stages
-    // move together when the resolve stage is empty or leaves.
-    logic              a_valid, b_valid, c_valid, d_valid, e_valid;
-    logic              a_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next;
-    window_t [2:0]     a_win, b_win, c_win, d_win, e_win;
-    logic [SIDE_W-1:0] a_side, b_side, c_side, d_side, e_side;
-    logic              a_warm, b_warm, c_warm, d_warm, e_warm;
-    logic              a_masked, b_masked, c_masked, d_masked, e_masked;
+    // Accept (A), tile columns (S), tiles (B), tag read (C), tag output register (D), resolve (E).
+    // All stages move together when the resolve stage is empty or leaves.
+    logic              a_valid, s_valid, b_valid, c_valid, d_valid, e_valid;
+    logic              a_valid_next, s_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next;
+    window_t [2:0]     a_win, s_win, b_win, c_win, d_win, e_win;
+    logic [SIDE_W-1:0] a_side, s_side, b_side, c_side, d_side, e_side;
+    logic              a_warm, s_warm, b_warm, c_warm, d_warm, e_warm;
+    logic              a_masked, s_masked, b_masked, c_masked, d_masked, e_masked;
+    tile_pre_t [2:0]   s_pre;
     tile_t [2:0][3:0]  b_tiles, c_tiles, d_tiles, e_tiles;
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
     logic [2:0][3:0][7:0] c_sn_miss, d_sn_miss, e_miss;
@@ -261,7 +267,8 @@ module hmd_tile_cache
         end
 
     assign a_valid_next = frag_valid[e] && frag_ready[e] || (a_valid && !adv);
-    assign b_valid_next = adv ? a_valid : b_valid;
+    assign s_valid_next = adv ? a_valid : s_valid;
+    assign b_valid_next = adv ? s_valid : b_valid;
     assign c_valid_next = adv ? b_valid : c_valid;
     assign d_valid_next = adv ? c_valid : d_valid;
     assign e_valid_next = adv ? d_valid : e_valid;
@@ -277,8 +284,10 @@ module hmd_tile_cache
         a_masked <= 1'b0;
       end
       if (adv) begin
-        b_win <= a_win;  b_side <= a_side;  b_warm <= a_warm;  b_masked <= a_masked;
-        for (int l = 0; l < 3; l++) b_tiles[l] <= tiles_of(l, a_win[l], active_lines);
+        s_win <= a_win;  s_side <= a_side;  s_warm <= a_warm;  s_masked <= a_masked;
+        for (int l = 0; l < 3; l++) s_pre[l] <= tiles_pre(l, a_win[l], last_minus);
+        b_win <= s_win;  b_side <= s_side;  b_warm <= s_warm;  b_masked <= s_masked;
+        for (int l = 0; l < 3; l++) b_tiles[l] <= tiles_post(l, s_pre[l]);
         c_win <= b_win;  c_side <= b_side;  c_warm <= b_warm;  c_masked <= b_masked;  c_tiles <= b_tiles;
         d_win <= c_win;  d_side <= c_side;  d_warm <= c_warm;  d_masked <= c_masked;  d_tiles <= c_tiles;
         e_win <= d_win;  e_side <= d_side;  e_warm <= d_warm;  e_masked <= d_masked;  e_tiles <= d_tiles;
@@ -330,6 +339,7 @@ module hmd_tile_cache
       // Everything accepted before a lost request or a mem side reset leaves masked.
       if (soft_event[e]) begin
         a_masked <= 1'b1;
+        s_masked <= 1'b1;
         b_masked <= 1'b1;
         c_masked <= 1'b1;
         d_masked <= 1'b1;
@@ -337,13 +347,13 @@ module hmd_tile_cache
       end
     end
 
-    hmd_tmr_reg #(.W(5)) u_lookup_valid (
+    hmd_tmr_reg #(.W(6)) u_lookup_valid (
       .clk(clk_warp), .rst(rst_warp), .en(1'b1),
-      .d({a_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next}),
-      .q({a_valid, b_valid, c_valid, d_valid, e_valid}), .mismatch(mm[0])
+      .d({a_valid_next, s_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next}),
+      .q({a_valid, s_valid, b_valid, c_valid, d_valid, e_valid}), .mismatch(mm[0])
     );
 
-    assign eye_lookup_idle[e] = !(a_valid || b_valid || c_valid || d_valid || e_valid);
+    assign eye_lookup_idle[e] = !(a_valid || s_valid || b_valid || c_valid || d_valid || e_valid);
 
     for (genvar l = 0; l < 3; l++) begin : g_lookup
       assign tag_ce[l][e]  = adv;
