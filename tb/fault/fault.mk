@@ -19,7 +19,7 @@ FAULT_RUN    = $(1) --campaign $(2) --targets $(3) --out $(FAULT_BUILD)/run/$(ba
 # triggered in turn at a drawn time, a frame start, vertical blanking, the buffer latch request, a
 # cache fill, or the first clock after a domain's reset. Doubles, persistent disagreements and C4
 # and C5 follow. The board reset of the case falls at 9 ms.
-FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --case tests/cases/tb/reset --frames 3 --start-us 6700 \
+FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --case tests/cases/tb/reset --frames 8 --start-us 6700 \
              --end-us 8500 --window-us 300 --gap-us 150 --hold-us 0.5 --give-up-us 4000 --classes tb/fault/classes.txt
 FAULT_TRIGGERS := time,event=frame,event=blank,event=latch,event=fill,release=*.warp_reset@8000,$\
                   release=*.mem_reset@8000,release=*.pix_reset@8000
@@ -110,21 +110,22 @@ fault-bypass: $(FAULT_BUILD)/bypass/obj/fault
 	fi
 
 # PARITY CHECK REMOVED
-# The texel parity of the scene cache's bank outputs is never judged bad. Upsets of the bank words
-# must then reach the panels.
-FAULT_PARITY_FILE    := cache/hmd_cache_layer.sv
-FAULT_PARITY_PATTERN := bad_bank[b] = src_inside[b] && ^store_rd[e][b];
+# The texel parity of the scene store's bank outputs is never judged bad. Upsets of the scene bank
+# words must then reach the panels.
+FAULT_PARITY_FILE    := cache/hmd_tile_cache.sv
+FAULT_PARITY_PATTERN := out_bad_bank[0][n] <= p2_inside[0][n] && ^rd_scene[e][n];
 FAULT_PARITY_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/no_parity/rtl/%,$(TB_RTL))
 
 $(FAULT_PARITY_RTL) &: $(TB_RTL) tb/fault/make_copy.sh
 	tb/fault/make_copy.sh rtl $(FAULT_BUILD)/no_parity/rtl $(FAULT_PARITY_FILE) '$(FAULT_PARITY_PATTERN)' \
-	  "bad_bank[b] = 1'b0;"
+	  "out_bad_bank[0][n] <= 1'b0;"
 
 $(eval $(call fault_flavour,no_parity,$(FAULT_PARITY_RTL),hmd_top))
 
 fault-no-parity: $(FAULT_BUILD)/no_parity/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
-	@if $(FAULT_BUILD)/no_parity/obj/fault --campaign tests/cases/fault/no_parity.txt --only '*u_bank.mem' \
+	@if $(FAULT_BUILD)/no_parity/obj/fault --campaign tests/cases/fault/no_parity.txt \
+	    --only '*g_layer[[]0]*g_bank*.mem' \
 	    --targets $(FAULT_BUILD)/no_parity/survey.txt --out $(FAULT_BUILD)/run/no_parity --jobs $(FAULT_JOBS) \
 	    > $(FAULT_BUILD)/run/no_parity.log 2>&1; then \
 	  echo "FAIL fault-no-parity: the campaign passed with the texel parity check removed"; exit 1; \

@@ -32,11 +32,13 @@
 class FaultTop;
 namespace fault {
 void after_eval(FaultTop* top);
+void model_end();
 }  // namespace fault
 
 class FaultTop : public Vhmd_top {
 public:
     using Vhmd_top::Vhmd_top;
+    ~FaultTop() { fault::model_end(); }
     void eval() {
         Vhmd_top::eval();
         fault::after_eval(this);
@@ -204,6 +206,7 @@ struct ResetWatch {
 std::map<std::string, ResetWatch> resets;
 std::vector<std::string> problems;
 uint64_t last_ps = 0;
+int last_pin = -1;
 std::vector<uint64_t> board_resets;  // times the board reset pin fell
 bool board_reset_low = false;
 uint64_t copies_end_ps = 0;  // latest end reported by a finished copy
@@ -426,7 +429,7 @@ Report report_at(const std::vector<Report>& list, uint64_t t_ps) {
 }
 
 // RESULTS OF A COPY
-void write_results(FaultTop* top) {
+void write_results(uint64_t now, int pin, bool cut) {
     std::string path = settings.out_dir + "/child_" + std::to_string(child_index) + ".bin";
     std::FILE* f = std::fopen(path.c_str(), "wb");
     if (!f) _exit(3);
@@ -436,7 +439,7 @@ void write_results(FaultTop* top) {
         put64(s.size());
         put(s.data(), s.size());
     };
-    put64(0x4641554C54303031ull);
+    put64(0x4641554C54303032ull);
     const Child& c = children[child_index];
     put64(c.injections.size());
     for (int i : c.injections) {
@@ -449,10 +452,11 @@ void write_results(FaultTop* top) {
         put64(inj.bit2);
         put64((inj.reached ? 1 : 0) | (inj.positioned ? 2 : 0));
     }
-    put64(static_cast<uint64_t>(fault_pin(top, 0) + 1));
+    put64(static_cast<uint64_t>(pin + 1));
     put64(receivers[0]->errors());
     put64(receivers[1]->errors());
-    put64(top->contextp()->time());
+    put64(now);
+    put64(cut);
     put64(reports.size());
     for (const auto& r : reports) {
         put64(r.t_ps);
@@ -474,7 +478,7 @@ void write_results(FaultTop* top) {
         put(l.pixels.data(), l.pixels.size() * 4);
     }
     std::fclose(f);
-    std::ofstream(settings.out_dir + "/child_" + std::to_string(child_index) + ".end") << top->contextp()->time();
+    std::ofstream(settings.out_dir + "/child_" + std::to_string(child_index) + ".end") << now;
 }
 
 // Drops the harness's own log files in a copy, which would otherwise write into the fault-free run's files.
@@ -499,27 +503,34 @@ void detach_harness_files() {
     }
 }
 
+// Collects ended copies. Blocking waits poll, so that a copy past its time-out is killed.
 void reap(bool block) {
-    for (auto& c : children) {
-        if (!c.forked || c.finished) continue;
-        int status = 0;
-        pid_t r = waitpid(c.pid, &status, block ? 0 : WNOHANG);
-        double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - c.wall_start).count();
-        if (r == c.pid) {
-            c.finished = true;
-            c.status = status;
-            c.wall_s = wall;
-            block = false;
-            std::ifstream end(settings.out_dir + "/child_" + std::to_string(c.id) + ".end");
-            uint64_t end_ps = 0;
-            if (end >> end_ps) copies_end_ps = std::max(copies_end_ps, end_ps);
-        } else if (wall > settings.timeout_s) {
-            kill(c.pid, SIGKILL);
-            waitpid(c.pid, &status, 0);
-            c.finished = true;
-            c.status = -1;
-            c.wall_s = wall;
+    for (;;) {
+        bool any = false;
+        for (auto& c : children) {
+            if (!c.forked || c.finished) continue;
+            int status = 0;
+            pid_t r = waitpid(c.pid, &status, WNOHANG);
+            double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - c.wall_start).count();
+            if (r == c.pid) {
+                c.finished = true;
+                c.status = status;
+                c.wall_s = wall;
+                any = true;
+                std::ifstream end(settings.out_dir + "/child_" + std::to_string(c.id) + ".end");
+                uint64_t end_ps = 0;
+                if (end >> end_ps) copies_end_ps = std::max(copies_end_ps, end_ps);
+            } else if (wall > settings.timeout_s) {
+                kill(c.pid, SIGKILL);
+                waitpid(c.pid, &status, 0);
+                c.finished = true;
+                c.status = -1;
+                c.wall_s = wall;
+                any = true;
+            }
         }
+        if (!block || any) return;
+        usleep(20000);
     }
 }
 
@@ -697,6 +708,7 @@ void after_eval(FaultTop* top) {
     }
     uint64_t now = top->contextp()->time();
     last_ps = now;
+    last_pin = fault_pin(top, 0);
     if (!top->rst_n && !board_reset_low && now > 10 * kUsPs) board_resets.push_back(now);
     board_reset_low = !top->rst_n;
 
@@ -806,10 +818,19 @@ void after_eval(FaultTop* top) {
         }
     }
     if (now >= copy_end(c)) {
-        write_results(top);
+        write_results(now, fault_pin(top, 0), false);
         std::fflush(stdout);
         _exit(0);
     }
+}
+
+// The harness finished inside a copy's window. What was seen so far is judged and the cut reported.
+// The copy leaves before the harness tears down its context, whose thread pool was not forked.
+void model_end() {
+    if (child_index < 0) return;
+    write_results(last_ps, last_pin, true);
+    std::fflush(stdout);
+    _exit(0);
 }
 
 // CAMPAIGN FILES
@@ -898,6 +919,7 @@ struct CopyResult {
     int pin = -1;
     uint64_t rx_errors[2] = {};
     uint64_t end_ps = 0;
+    bool cut = false;  // the harness ended before the copy's window
 };
 
 bool read_child(int id, CopyResult& out) {
@@ -916,7 +938,7 @@ bool read_child(int id, CopyResult& out) {
         if (ok && !s.empty()) get(&s[0], s.size());
         return s;
     };
-    if (get64() != 0x4641554C54303031ull) ok = false;
+    if (get64() != 0x4641554C54303032ull) ok = false;
     Child& c = children[id];
     uint64_t n = get64();
     if (n != c.injections.size()) ok = false;
@@ -936,6 +958,7 @@ bool read_child(int id, CopyResult& out) {
     out.rx_errors[0] = get64();
     out.rx_errors[1] = get64();
     out.end_ps = get64();
+    out.cut = get64();
     n = get64();
     for (uint64_t i = 0; ok && i < n; ++i) {
         Report r;
@@ -1045,6 +1068,11 @@ int report(int harness_status, double wall_s) {
                 }
             }
             continue;
+        }
+        if (result.cut) {
+            std::snprintf(text, sizeof text, "copy %d: the harness finished at %.3f us, inside the copy's window",
+                          c.id, result.end_ps / 1e6);
+            failures.push_back(text);
         }
         if (last_ps < result.end_ps) {
             std::snprintf(text, sizeof text, "the fault-free run ended at %.3f us, before copy %d ended at %.3f us",
@@ -1290,10 +1318,10 @@ int report(int harness_status, double wall_s) {
                     (unsigned long long)t.second.pixels, t.second.failed, t.second.unjudged);
     }
 
-    std::printf("\nUNITS\n%-12s %-28s %10s %8s %8s %8s %8s\n", "class", "unit", "injections", "masked", "detected",
+    std::printf("\nUNITS\n%-12s %-44s %10s %8s %8s %8s %8s\n", "class", "unit", "injections", "masked", "detected",
                 "lines", "failed");
     for (const auto& t : unit_totals)
-        std::printf("%-12s %-28s %10u %8u %8u %8u %8u\n", t.first.first.c_str(), t.first.second.c_str(),
+        std::printf("%-12s %-44s %10u %8u %8u %8u %8u\n", t.first.first.c_str(), t.first.second.c_str(),
                     t.second.injections, t.second.masked, t.second.detected, t.second.lines, t.second.failed);
 
     // targets per group, from the survey of this build
@@ -1322,11 +1350,11 @@ int report(int harness_status, double wall_s) {
     if (!corrected_count) std::printf("no FAULT_COUNT source found (a .host scope with corrected_count)\n");
 
     // required coverage: targets in the build and injections in this list
-    std::printf("\nCOVERAGE\n%-26s %-34s %8s %10s %7s  %s\n", "groups", "where", "targets", "injections", "failed",
+    std::printf("\nCOVERAGE\n%-26s %-38s %8s %10s %7s  %s\n", "groups", "where", "targets", "injections", "failed",
                 "result");
     for (const auto& e : expects) {
         std::string result = !e.built ? "not built" : !e.targets ? "no target" : !e.injections ? "not injected" : "ok";
-        std::printf("%-26s %-34s %8zu %10u %7u  %s (%s)\n", e.groups.c_str(), e.where.c_str(), e.targets,
+        std::printf("%-26s %-38s %8zu %10u %7u  %s (%s)\n", e.groups.c_str(), e.where.c_str(), e.targets,
                     e.injections, e.failed, result.c_str(), e.label.c_str());
         if (result != "ok" && settings.only.empty())
             failures.push_back("coverage " + e.label + " (" + e.groups + " " + e.where + "): " + result);
