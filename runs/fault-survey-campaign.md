@@ -98,9 +98,10 @@ PASS fault-bypass: the campaign caught the bypassed voter
 
 ## Run time
 
-With every classed and unlisted variable public, the model ran the one-upset list at
-25.2 s per simulated ms against 14.5 s for the build of the first campaign (same machine load,
-at 9e1f977). Leaving the unlisted state private gave 19.7 s. The CI run at fcfc013 took 26 min
+With every classed and unlisted variable public, the model ran a one-upset list to 4.15 ms at
+25.2 s per simulated ms (design at 9e1f977), against 14.5 s for the build of the first campaign
+(design at 958d7a8, which differs in the host bus and mesh readback), side by side on the same
+machine. Leaving the unlisted state private gave 19.7 s. The CI run at fcfc013 took 26 min
 on a machine loaded to 15 to 20 of its 15 cores, far above the few minutes aimed at.
 
 ## Not run
