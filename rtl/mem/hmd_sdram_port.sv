@@ -83,6 +83,7 @@ module hmd_sdram_port #(
     miss_t [NUM_LAYERS-1:0] miss;
     write_t [NUM_WRITERS-1:0] write;
     logic [NUM_WRITERS-1:0] urgent;
+    logic [NUM_WRITERS-1:0] done;          // the writer's last word is taken in this clock
     logic                grant_valid;    // the arbiter's choice, waiting for the controller
     logic                grant_write;
     logic [18:0]         grant_addr;
@@ -195,9 +196,18 @@ module hmd_sdram_port #(
     wr_word_data = wr_data[wr_tag.client];
     for (int w = 0; w < NUM_WRITERS; w++) begin
       wr_take[w] = wr_valid && (wr_tag.client == CLIENT_W'(w));
-      wr_done[w] = wr_last && (wr_tag.client == CLIENT_W'(w));
+      wr_done[w] = s.done[w];
     end
   end
+
+`ifndef SYNTHESIS
+  // PREDICTION CHECK
+  always_ff @(posedge clk)
+    if (!rst)
+      for (int w = 0; w < NUM_WRITERS; w++)
+        assert (s.done[w] == (wr_last && wr_tag.client == CLIENT_W'(w)))
+          else $error("hmd_sdram_port: last write word of writer %0d not predicted", w);
+`endif
 
   // MISS INTAKE AND FILL RETURN
   always_comb begin
@@ -213,7 +223,10 @@ module hmd_sdram_port #(
       end
     end
 
+    // A burst's words are taken in consecutive clocks, so word 6 marks the last word a clock ahead.
     n.urgent = wr_urgent;
+    for (int w = 0; w < NUM_WRITERS; w++)
+      n.done[w] = wr_valid && wr_word == 3'd6 && (wr_tag.client == CLIENT_W'(w));
     for (int w = 0; w < NUM_WRITERS; w++)
       if (wr_req_valid[w] && wr_req_ready[w]) begin
         n.write[w].valid = 1'b1;
