@@ -389,18 +389,21 @@ Dependencies and release
 
 Completion is counted per layer and part in ``clk_warp``. A hit tile is
 pending while ``(miss - completed[p]) mod 256`` lies in ``1 .. issued[p] -
-completed[p]``. For each layer and part a queue entry holds a flag, set when
-one of its tiles there is pending, and a need, the part's ``issued`` count
-at commit. At the head, with ``d = (need - completed) mod 256`` and ``out =
-issued - completed``:
+completed[p]``. For each layer and part a queue entry holds a need: the
+part's ``issued`` count at commit when one of its tiles there is pending,
+and otherwise the part's ``completed`` count, which is met at once. At the
+head, with ``d = (need - completed) mod 256`` and ``out = issued -
+completed``:
 
 * ``d = 0`` or ``d >= 128``: met;
 * ``1 <= d <= out``: the head waits;
 * ``out < d < 128``: a wait number beyond the issued count. The entry is
   released at once with its three stored layers masked.
 
-Queue entries carry one parity bit over the entry, and an entry with bad
-parity is released the same way. Both pulse ``queue_released``.
+A queue entry is ``{three windows, side payload, masked, six needs}`` with
+one parity bit over the whole entry, and an entry with bad parity is
+released the same way. Both pulse ``queue_released``. The fragment number
+of the head is counted as entries leave, since the queue keeps their order.
 
 Fill path
 ~~~~~~~~~

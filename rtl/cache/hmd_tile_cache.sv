@@ -55,15 +55,13 @@ module hmd_tile_cache
 );
 
   localparam int WIN_W   = $bits(window_t);
-  localparam int ENTRY_W = 3 * WIN_W + SIDE_W + 1 + SEQ_W + 6 + 48;   // parity added on top
+  localparam int ENTRY_W = 3 * WIN_W + SIDE_W + 1 + 48;               // parity added on top
   localparam int ROOM    = 248;                                       // committed, not consumed
 
   typedef struct packed {
     window_t [2:0]     win;
     logic [SIDE_W-1:0] side;
     logic              masked;
-    logic [SEQ_W-1:0]  seq;
-    logic [2:0][1:0]   dep;      // [layer][part]
     logic [2:0][1:0][7:0] need;
   } entry_t;
 
@@ -403,6 +401,7 @@ module hmd_tile_cache
     logic [8:0]          wptr, rptr;
     logic [ENTRY_W:0]    q_rdata, push_word;
     logic                h_ready, h_bad, n_ready, n_bad, head_go, h_bad_parity;
+    logic [7:0]          head_seq;
 
     // A hit tile still waiting for its fill makes the fragment depend on the tile's part.
     logic [2:0][1:0] tile_pending;
@@ -423,9 +422,10 @@ module hmd_tile_cache
         push_entry.win    <= e_win;
         push_entry.side   <= e_side;
         push_entry.masked <= e_masked;
-        push_entry.seq    <= committed[e] + 8'd1;
-        push_entry.need <= issued;
-        push_entry.dep  <= tile_pending;
+        // A part the fragment does not wait on gets the completed count, which is met at once.
+        for (int l = 0; l < 3; l++)
+          for (int p = 0; p < 2; p++)
+            push_entry.need[l][p] <= tile_pending[l][p] ? issued[l][p] : completed[l][p];
       end
     end
 
@@ -450,7 +450,7 @@ module hmd_tile_cache
 
     // The head's checks are worked out for the entry that is in the head in the next clock, both
     // for the queue output as it loads and for the head itself while it waits, then selected.
-    function automatic logic [1:0] judge(input entry_t entry, input logic parity_bad);
+    function automatic logic [1:0] judge(input entry_t entry, input logic [7:0] seq, input logic parity_bad);
       logic       beyond, waiting, masked;
       logic [7:0] d, out;
       beyond  = 1'b0;
@@ -459,17 +459,22 @@ module hmd_tile_cache
         for (int p = 0; p < 2; p++) begin
           d   = entry.need[l][p] - completed[l][p];
           out = issued[l][p] - completed[l][p];
-          if (entry.dep[l][p] && d != 8'd0 && d <= out) waiting = 1'b1;
-          if (entry.dep[l][p] && d > out && d < 8'd128) beyond = 1'b1;
+          if (d != 8'd0 && d <= out) waiting = 1'b1;
+          if (d > out && d < 8'd128) beyond = 1'b1;
         end
-      masked = entry.masked || masked_seq(entry.seq);
+      masked = entry.masked || masked_seq(seq);
       judge[1] = !masked && (parity_bad || beyond);                   // release masked
       judge[0] = masked || parity_bad || beyond || !waiting;          // ready
     endfunction
 
     logic [1:0] judge_queue, judge_head;
-    assign judge_queue = judge(entry_t'(q_rdata[ENTRY_W-1:0]), ^q_rdata);
-    assign judge_head  = judge(head_entry, h_bad_parity);
+    assign judge_queue = judge(entry_t'(q_rdata[ENTRY_W-1:0]), head_seq + 8'(head_go), ^q_rdata);
+    assign judge_head  = judge(head_entry, head_seq, h_bad_parity);
+
+    // Entries leave the queue in order, so the head's fragment number is counted, not stored.
+    hmd_tmr_reg #(.W(8), .INIT(8'd1)) u_head_seq (
+      .clk(clk_warp), .rst(rst_warp), .en(head_go), .d(head_seq + 8'd1), .q(head_seq), .mismatch(mm[7])
+    );
     assign {n_bad, n_ready} = qadv ? judge_queue : judge_head;
 
     always_ff @(posedge clk_warp) begin
@@ -508,7 +513,7 @@ module hmd_tile_cache
     assign head_go   = h_valid && h_ready && ring_room;
 
     always_ff @(posedge clk_warp) begin
-      if (head_go) ring_masked[load_ptr[1:0]] <= head_entry.masked || masked_seq(head_entry.seq) || h_bad;
+      if (head_go) ring_masked[load_ptr[1:0]] <= head_entry.masked || masked_seq(head_seq) || h_bad;
       if (soft_event[e]) ring_masked <= '1;
     end
 
@@ -649,7 +654,7 @@ module hmd_tile_cache
     assign rf_pending = rf_req[e] || bad_seen || (detect && !guard_active);
 
     assign eye_mismatch[e] = |mm;
-    assign mm[15:7] = '0;
+    assign mm[15:8] = '0;
   end
 
   // FAULTS
