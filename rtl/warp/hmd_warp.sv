@@ -1,4 +1,4 @@
-// Warp domain of both eyes: registers, meshes, frame control and the two picture paths.
+// Warp domain of both eyes: registers, meshes, alert store, frame control and the two picture paths.
 module hmd_warp
   import hmd_warp_pkg::*;
 (
@@ -31,6 +31,7 @@ module hmd_warp
   // cache ports per eye
   output logic [1:0]                  frag_valid,
   input  logic [1:0]                  frag_ready,
+  output logic [1:0]                  frag_warm,      // warm-up fragment: tags only
   output logic [1:0][2:0][11:0]       frag_win_x,
   output logic [1:0][2:0][11:0]       frag_win_y,
   output logic [1:0][2:0]             frag_win_en,
@@ -58,6 +59,16 @@ module hmd_warp
   output logic [15:0]                 mesh_uncorrectable,
   output logic                        fault,
   output logic                        tmr_mismatch,
+  output logic [1:0]                  alert_wait,     // an eye's fragment waits for alert words
+
+  // check-bit events for the fault monitor
+  output logic                        mesh_scrub_corrected,
+  output logic                        mesh_scrub_uncorrectable,
+  output logic                        mesh_read_uncorrectable,
+  output logic                        alert_uncorrectable,
+  output logic                        alert_scrub_corrected,
+  output logic                        alert_scrub_uncorrectable,
+
   output logic                        sched_valid,
   output logic [9:0]                  sched_line,
   output logic [7:0]                  sched_serial,
@@ -73,8 +84,8 @@ module hmd_warp
   logic signed [17:0]   proj_cx, proj_cy;
   logic [8:0][17:0]     pose;
   logic [AGE_W-1:0]     pose_age;
-  logic [31:0]          regs_rdata, mesh_rdata;
-  logic [4:0]           mismatches;
+  logic [31:0]          regs_rdata, mesh_rdata, alert_rdata;
+  logic [5:0]           mismatches;
 
   hmd_warp_regs u_regs (
     .clk, .rst, .rst_regs, .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .rdata(regs_rdata),
@@ -82,7 +93,7 @@ module hmd_warp
     .mismatch(mismatches[0])
   );
 
-  assign bus_rdata = regs_rdata | mesh_rdata;
+  assign bus_rdata = regs_rdata | mesh_rdata | alert_rdata;
 
   // MESHES
   logic [1:0]                  mesh_req, mesh_lost, mesh_rvalid, double_err;
@@ -95,13 +106,28 @@ module hmd_warp
     .pose_req(mesh_req), .pose_color(mesh_color), .pose_node(mesh_node),
     .pose_lost(mesh_lost), .pose_rvalid(mesh_rvalid), .pose_rdata(mesh_code),
     .pose_double_err(double_err),
+    .scrub_corrected(mesh_scrub_corrected), .scrub_uncorrectable(mesh_scrub_uncorrectable),
+    .read_uncorrectable(mesh_read_uncorrectable),
     .corrected_count(mesh_corrected), .uncorrectable_count(mesh_uncorrectable), .fault,
     .scrub_wrap(), .mismatch(mismatches[1])
   );
 
+  // ALERT STORE
+  logic [1:0]       alert_rd_req, alert_rd_grant, alert_rd_valid;
+  logic [1:0][10:0] alert_rd_addr;
+  logic [63:0]      alert_rd_data;
+
+  hmd_alert_store #(.CLIENTS(2)) u_alerts (
+    .clk, .rst, .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .rdata(alert_rdata),
+    .rd_req(alert_rd_req), .rd_addr(alert_rd_addr), .rd_grant(alert_rd_grant),
+    .rd_valid(alert_rd_valid), .rd_data(alert_rd_data),
+    .uncorrectable(alert_uncorrectable), .scrub_corrected(alert_scrub_corrected),
+    .scrub_uncorrectable(alert_scrub_uncorrectable), .mismatch(mismatches[5])
+  );
+
   // FRAME CONTROL
   logic [1:0]             eye_ready;
-  logic                   node_start, node_parity, scan_parity;
+  logic                   node_start, node_warm, node_parity, scan_parity;
   logic [9:0]             node_line;
   logic [8:0][17:0]       line_pose;
   line_info_t [3:0]       line_table;
@@ -111,7 +137,7 @@ module hmd_warp
     .clk, .rst, .active_lines, .scan_line, .scan_frame,
     .latch_req, .latch_ack, .latch_buffer, .latch_live, .sweep_start, .sweep_busy,
     .frame_buffer, .frame_live, .layer_ctrl, .pose, .pose_serial, .pose_age,
-    .eye_ready, .node_start, .node_line, .node_parity, .line_pose, .line_table,
+    .eye_ready, .node_start, .node_warm, .node_line, .node_parity, .line_pose, .line_table,
     .scan_rel, .scan_parity,
     .sched_valid, .sched_line, .sched_serial, .sched_world_masked, .sched_layer_mask,
     .mismatch(mismatches[2])
@@ -123,18 +149,21 @@ module hmd_warp
   for (genvar e = 0; e < 2; e++) begin : g_eye
     hmd_warp_eye u_eye (
       .clk, .rst,
-      .node_start, .node_line, .node_parity, .line_pose, .line_table,
+      .node_start, .node_warm, .node_line, .node_parity, .line_pose, .line_table,
       .scan_line, .scan_rel, .scan_parity, .ready(eye_ready[e]),
       .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy,
       .mesh_req(mesh_req[e]), .mesh_color(mesh_color[e]), .mesh_node(mesh_node[e]),
       .mesh_lost(mesh_lost[e]), .mesh_rvalid(mesh_rvalid[e]), .mesh_rdata(mesh_code[e]),
       .double_err(double_err[e]),
-      .frag_valid(frag_valid[e]), .frag_ready(frag_ready[e]),
+      .frag_valid(frag_valid[e]), .frag_ready(frag_ready[e]), .frag_warm(frag_warm[e]),
       .frag_win_x(frag_win_x[e]), .frag_win_y(frag_win_y[e]), .frag_win_en(frag_win_en[e]),
       .frag_side(frag_side[e]),
       .win_valid(win_valid[e]), .win_ready(win_ready[e]), .win_scene(win_scene[e]),
       .win_sensor(win_sensor[e]), .win_symbol(win_symbol[e]), .win_masked(win_masked[e]),
       .win_side(win_side[e]),
+      .alert_rd_req(alert_rd_req[e]), .alert_rd_addr(alert_rd_addr[e]),
+      .alert_rd_grant(alert_rd_grant[e]), .alert_rd_valid(alert_rd_valid[e]),
+      .alert_rd_data, .alert_wait(alert_wait[e]),
       .lb_we(lb_we[e]), .lb_slot(lb_slot[e]), .lb_x(lb_x[e]), .lb_rgb(lb_rgb[e]),
       .lb_done(lb_done[e]), .lb_line(lb_line[e]),
       .split(split[e]), .mismatch(mismatches[3 + e])

@@ -1,4 +1,4 @@
-// Pixel datapath of one eye: two lanes of filters and blend, then the line buffer write.
+// Pixel datapath of one eye: two lanes of four filters and the blend, then the line buffer write.
 module hmd_warp_datapath
   import hmd_warp_pkg::*;
 (
@@ -7,7 +7,7 @@ module hmd_warp_datapath
 
   input  logic                   win_valid,
   output logic                   win_ready,
-  input  logic [15:0][15:0]      win_scene,
+  input  logic [15:0][15:0]      win_scene,   // bank order, n = 4 (y mod 4) + (x mod 4)
   input  logic [15:0][7:0]       win_sensor,
   input  logic [15:0][3:0]       win_symbol,
   input  logic [2:0]             win_masked,
@@ -44,24 +44,24 @@ module hmd_warp_datapath
   assign win_ready = 1'b1;
 
   // WINDOW REGISTER
-  logic             w_valid;
+  logic              w_valid;
   logic [15:0][15:0] w_scene;
-  logic [2:0]       w_masked;
-  side_t            w_side;
+  logic [15:0][7:0]  w_sensor;
+  logic [15:0][3:0]  w_symbol;
+  logic [2:0]        w_masked;
+  side_t             w_side;
 
   always_ff @(posedge clk) begin
     w_valid  <= win_valid;
     w_scene  <= win_scene;
+    w_sensor <= win_sensor;
+    w_symbol <= win_symbol;
     w_masked <= win_masked;
     w_side   <= side_t'(win_side);
     if (rst) w_valid <= 1'b0;
   end
 
-  // Sensor and symbology windows are ignored until their filters are built.
-  logic unused_windows;
-  assign unused_windows = ^{win_sensor, win_symbol};
-
-  // QUAD SELECTION
+  // CHANNEL AND SAMPLE SELECTION
   typedef struct packed {
     logic       valid;
     logic [1:0] color;
@@ -79,24 +79,30 @@ module hmd_warp_datapath
     endcase
   endfunction
 
-  // The channel is taken first and the 2x2 quad a clock later, to keep the
-  // texel multiplexers off one path.
-  lane_meta_t         pick_meta [2];
-  sample_t            pick_sample [2];
-  logic [15:0][7:0]   pick_channel;
+  // The scene channel is taken a clock ahead of the quads, so the texel multiplexers of the
+  // two steps do not share a path.
+  lane_meta_t        pick_meta [2];
+  sample_t           pick_sample [2][3];  // [lane][stored layer]
+  alert_t            pick_alert [2];
+  logic [15:0][7:0]  pick_scene, pick_sensor;
+  logic [15:0][3:0]  pick_symbol;
 
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 16; n++) pick_channel[n] <= channel(w_scene[n], w_side.color);
+    for (int n = 0; n < 16; n++) pick_scene[n] <= channel(w_scene[n], w_side.color);
+    pick_sensor <= w_sensor;
+    pick_symbol <= w_symbol;
     for (int p = 0; p < 2; p++) begin
       logic [3:0] active;
       active = slot_active[w_side.slot];
-      pick_sample[p]     <= w_side.sample[slot_world[w_side.slot][0]][p];
+      for (int l = 0; l < 3; l++)
+        pick_sample[p][l] <= w_side.sample[slot_world[w_side.slot][l]][p];
+      pick_alert[p]      <= w_side.alert[p];
       pick_meta[p].valid <= w_valid && w_side.present[p];
       pick_meta[p].color <= w_side.color;
       pick_meta[p].x     <= {w_side.pair_index, p[0]};
       pick_meta[p].slot  <= w_side.slot;
       pick_meta[p].last  <= w_side.pair_index == 9'd511 && p == 1;
-      pick_meta[p].skip <= ~active | {1'b0, w_masked};
+      pick_meta[p].skip  <= ~active | {1'b0, w_masked};
     end
     if (rst) begin
       pick_meta[0].valid <= 1'b0;
@@ -104,21 +110,45 @@ module hmd_warp_datapath
     end
   end
 
+  // QUADS FROM BANK ORDER
+  typedef logic [3:0][7:0] quad_t;   // t11, t01, t10, t00
+
+  logic [1:0][2:0][3:0][7:0] stored;
+  sample_t [1:0][2:0]        pick_layer;
+
+  always_comb
+    for (int p = 0; p < 2; p++)
+      for (int l = 0; l < 3; l++) pick_layer[p][l] = pick_sample[p][l];
+
+  hmd_warp_quad u_quad (
+    .clk, .scene(pick_scene), .sensor(pick_sensor), .symbol(pick_symbol), .sample(pick_layer),
+    .quad(stored)
+  );
+
   lane_meta_t quad_meta [2];
-  logic [7:0] quad_t [2][4];
-  logic [5:0] quad_fx [2], quad_fy [2];
+  quad_t      quad [2][4];     // [lane][layer]
+  quad_t      alert_quad [2];
+  logic [5:0] quad_fx [2][4];
+  logic [5:0] quad_fy [2][4];
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      quad[p][0] = stored[p][0];
+      quad[p][1] = stored[p][1];
+      for (int i = 0; i < 4; i++) quad[p][2][i] = {stored[p][2][i][3:0], stored[p][2][i][3:0]};
+      quad[p][3] = alert_quad[p];
+    end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      logic [3:0] base;
-      base = {pick_sample[p].oy, 2'b00} + 4'(pick_sample[p].ox);
       quad_meta[p] <= pick_meta[p];
-      quad_t[p][0] <= pick_sample[p].valid ? pick_channel[base] : 8'd0;
-      quad_t[p][1] <= pick_sample[p].valid ? pick_channel[base + 4'd1] : 8'd0;
-      quad_t[p][2] <= pick_sample[p].valid ? pick_channel[base + 4'd4] : 8'd0;
-      quad_t[p][3] <= pick_sample[p].valid ? pick_channel[base + 4'd5] : 8'd0;
-      quad_fx[p]   <= pick_sample[p].fx;
-      quad_fy[p]   <= pick_sample[p].fy;
+      for (int i = 0; i < 4; i++) alert_quad[p][i] <= {4{pick_alert[p].texel[i]}};
+      for (int l = 0; l < 3; l++) begin
+        quad_fx[p][l] <= pick_sample[p][l].fx;
+        quad_fy[p][l] <= pick_sample[p][l].fy;
+      end
+      quad_fx[p][3] <= pick_alert[p].fx;
+      quad_fy[p][3] <= pick_alert[p].fy;
     end
     if (rst) begin
       quad_meta[0].valid <= 1'b0;
@@ -131,14 +161,8 @@ module hmd_warp_datapath
   logic [7:0] lane_value [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_lane
-    logic [7:0] scene_val;
     lane_meta_t meta_d [LANE_LATENCY];
     logic [7:0] acc [5];
-
-    hmd_warp_filter u_scene (
-      .clk, .t00(quad_t[p][0]), .t10(quad_t[p][1]), .t01(quad_t[p][2]), .t11(quad_t[p][3]),
-      .fx(quad_fx[p]), .fy(quad_fy[p]), .val(scene_val)
-    );
 
     always_ff @(posedge clk) begin
       meta_d[0] <= quad_meta[p];
@@ -146,19 +170,34 @@ module hmd_warp_datapath
       if (rst) for (int i = 0; i < LANE_LATENCY; i++) meta_d[i].valid <= 1'b0;
     end
 
-    // Layer l blends in from stage FILTER_LATENCY + BLEND_LATENCY * (built layers below l).
+    // Every filter runs at once. Layer l blends in from stage FILTER_LATENCY + BLEND_LATENCY *
+    // (built layers below l), so its filtered value waits that many blend stages.
     assign acc[0] = 8'd0;
     for (genvar l = 0; l < 4; l++) begin : g_layer
       if (BUILT_LAYERS[l]) begin : g_built
-        localparam int START = FILTER_LATENCY - 1 + BLEND_LATENCY * $countones(BUILT_LAYERS[l:0] & ~(4'b1 << l));
+        localparam int BELOW = $countones(BUILT_LAYERS & ((4'b1 << l) - 4'b1));
+        localparam int START = FILTER_LATENCY - 1 + BLEND_LATENCY * BELOW;
+        localparam int DELAY = BLEND_LATENCY * BELOW;
         lane_meta_t meta_in;
-        logic [7:0] val;
-        assign meta_in = meta_d[START];
-        if (l == 0) begin : g_scene
-          assign val = scene_val;
-        end else begin : g_zero
-          assign val = 8'd0;
+        logic [7:0] filtered, val;
+
+        hmd_warp_filter u_filter (
+          .clk, .t00(quad[p][l][0]), .t10(quad[p][l][1]), .t01(quad[p][l][2]),
+          .t11(quad[p][l][3]), .fx(quad_fx[p][l]), .fy(quad_fy[p][l]), .val(filtered)
+        );
+
+        if (DELAY == 0) begin : g_direct
+          assign val = filtered;
+        end else begin : g_delayed
+          logic [7:0] held [DELAY];
+          always_ff @(posedge clk) begin
+            held[0] <= filtered;
+            for (int i = 1; i < DELAY; i++) held[i] <= held[i-1];
+          end
+          assign val = held[DELAY-1];
         end
+
+        assign meta_in = meta_d[START];
         hmd_warp_blend #(.OVERLAY(l >= 2)) u_blend (
           .clk, .val, .acc_in(acc[l]), .skip(meta_in.skip[l]),
           .add_mode(layer_ctrl[l][2]), .alpha(alpha[l]), .tint(tint[l][meta_in.color]),

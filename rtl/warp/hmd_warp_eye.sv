@@ -1,4 +1,4 @@
-// One eye of the warp: pose unit, point buffers, fragment generator and pixel datapath.
+// One eye of the warp: pose unit, point buffers, fragment generator, alert sampling and pixel datapath.
 module hmd_warp_eye
   import hmd_warp_pkg::*;
 (
@@ -7,6 +7,7 @@ module hmd_warp_eye
 
   // line schedule
   input  logic                   node_start,
+  input  logic                   node_warm,
   input  logic [9:0]             node_line,
   input  logic                   node_parity,
   input  logic [8:0][17:0]       line_pose,
@@ -33,6 +34,7 @@ module hmd_warp_eye
 
   output logic                   frag_valid,
   input  logic                   frag_ready,
+  output logic                   frag_warm,
   output logic [2:0][11:0]       frag_win_x,
   output logic [2:0][11:0]       frag_win_y,
   output logic [2:0]             frag_win_en,
@@ -44,6 +46,13 @@ module hmd_warp_eye
   input  logic [15:0][3:0]       win_symbol,
   input  logic [2:0]             win_masked,
   input  logic [SIDE_W-1:0]      win_side,
+
+  output logic                   alert_rd_req,
+  output logic [10:0]            alert_rd_addr,
+  input  logic                   alert_rd_grant,
+  input  logic                   alert_rd_valid,
+  input  logic [63:0]            alert_rd_data,
+  output logic                   alert_wait,
 
   output logic                   lb_we,
   output logic [1:0]             lb_slot,
@@ -63,12 +72,13 @@ module hmd_warp_eye
     logic            read_ptr;
     logic [1:0][9:0] line;
     logic [1:0]      parity;
+    logic [1:0]      warm;         // a warm-up line, which writes no pixels
     logic            computing;    // buffer !write_ptr is being computed
   } buffers_t;
 
   buffers_t buffers, buffers_next;
 
-  logic [2:0] mismatches;
+  logic [3:0] mismatches;
 
   hmd_tmr_reg #(.W($bits(buffers_t))) u_buffers (
     .clk, .rst, .en(1'b1), .d(buffers_next), .q(buffers), .mismatch(mismatches[0])
@@ -80,9 +90,11 @@ module hmd_warp_eye
   logic frag_busy, line_read;
   logic head_ready, head_late, head_allowed, line_go, line_skip;
   logic [9:0] head_line;
+  logic       head_warm;
 
   assign ready     = !pose_busy && !buffers.owned[buffers.write_ptr];
   assign head_line = buffers.line[buffers.read_ptr];
+  assign head_warm = buffers.warm[buffers.read_ptr];
 
   // The head decisions are registered and used once the buffers have been steady
   // for two clocks.
@@ -93,7 +105,7 @@ module hmd_warp_eye
     head_ready   <= buffers.owned[buffers.read_ptr]
                     && !(buffers.computing && buffers.read_ptr != buffers.write_ptr);
     head_late    <= buffers.parity[buffers.read_ptr] == scan_parity && scan_line >= head_line;
-    head_allowed <= head_line == '0
+    head_allowed <= head_line == '0 || head_warm
                     || $signed({2'b0, head_line}) <= 12'(scan_rel) + 12'(SCAN_AHEAD);
     changed      <= {changed[0], node_start || pose_done || line_read || line_skip};
     if (rst) changed <= '1;
@@ -112,6 +124,7 @@ module hmd_warp_eye
       buffers_next.owned[buffers.write_ptr]  = 1'b1;
       buffers_next.line[buffers.write_ptr]   = node_line;
       buffers_next.parity[buffers.write_ptr] = node_parity;
+      buffers_next.warm[buffers.write_ptr]   = node_warm;
       buffers_next.write_ptr                 = !buffers.write_ptr;
     end
     if (line_read || line_skip) begin
@@ -126,7 +139,7 @@ module hmd_warp_eye
   logic [3:0][2:0] slot_world;
 
   always_ff @(posedge clk)
-    if (line_go) begin
+    if (line_go && !head_warm) begin
       slot_line[head_line[1:0]]   <= head_line;
       slot_active[head_line[1:0]] <= line_table[head_line[1:0]].active;
       slot_world[head_line[1:0]]  <= line_table[head_line[1:0]].world;
@@ -158,13 +171,32 @@ module hmd_warp_eye
   );
 
   // FRAGMENTS
+  logic                  gen_valid, gen_ready;
+  logic [2:0][11:0]      gen_win_x, gen_win_y;
+  logic [2:0]            gen_win_en;
+  logic [SIDE_W-1:0]     gen_side;
+  alert_pos_t [1:0]      gen_alert;
+  logic                  gen_warm;
+
   hmd_warp_frag u_frag (
     .clk, .rst,
-    .line_start(line_go), .line(head_line), .buffer(buffers.read_ptr),
+    .line_start(line_go), .line_warm(head_warm), .line(head_line), .buffer(buffers.read_ptr),
     .info(line_table[head_line[1:0]]), .busy(frag_busy), .line_read,
     .point_re, .point_addr(point_raddr), .point_data(point_rdata), .point_valid(point_rvalid),
-    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side, .split,
-    .mismatch(mismatches[2])
+    .frag_valid(gen_valid), .frag_ready(gen_ready), .frag_win_x(gen_win_x),
+    .frag_win_y(gen_win_y), .frag_win_en(gen_win_en), .frag_side(gen_side),
+    .frag_alert(gen_alert), .frag_warm(gen_warm), .split, .mismatch(mismatches[2])
+  );
+
+  // ALERTS
+  hmd_warp_alert u_alert (
+    .clk, .rst,
+    .in_valid(gen_valid), .in_ready(gen_ready), .in_win_x(gen_win_x), .in_win_y(gen_win_y),
+    .in_win_en(gen_win_en), .in_side(gen_side), .in_alert(gen_alert), .in_warm(gen_warm),
+    .frag_valid, .frag_ready, .frag_warm, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
+    .rd_req(alert_rd_req), .rd_addr(alert_rd_addr), .rd_grant(alert_rd_grant),
+    .rd_valid(alert_rd_valid), .rd_data(alert_rd_data), .waiting(alert_wait),
+    .mismatch(mismatches[3])
   );
 
   // PIXELS

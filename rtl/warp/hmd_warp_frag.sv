@@ -6,6 +6,7 @@ module hmd_warp_frag
   input  logic                   rst,
 
   input  logic                   line_start,
+  input  logic                   line_warm,   // warm-up line: its fragments only fetch tiles
   input  logic [9:0]             line,
   input  logic                   buffer,
   input  line_info_t             info,
@@ -23,6 +24,8 @@ module hmd_warp_frag
   output logic [2:0][11:0]       frag_win_y,
   output logic [2:0]             frag_win_en,
   output logic [SIDE_W-1:0]      frag_side,
+  output alert_pos_t [1:0]       frag_alert,
+  output logic                   frag_warm,
   output logic                   split,
   output logic                   mismatch
 );
@@ -48,6 +51,7 @@ module hmd_warp_frag
   // Sequence state is triplicated, so an upset cannot stop the line.
   typedef struct packed {
     state_t     state;
+    logic       warm;
     logic       target;
     logic [1:0] slot;
     logic [3:0] active;
@@ -222,6 +226,7 @@ module hmd_warp_frag
     unique case (state)
       IDLE: if (line_start) begin
         ctrl_next.state      = LOAD;
+        ctrl_next.warm       = line_warm;
         ctrl_next.target     = buffer;
         ctrl_next.slot       = line[1:0];
         ctrl_next.active     = info.active;
@@ -369,6 +374,22 @@ module hmd_warp_frag
   end
 
   // WINDOWS AND PAYLOAD
+  // The alert position is ((64 x0 + fx - 96) >> 2) in alert texels less half a texel, the
+  // fixed coordinate divided by 4 and taken apart like any sample.
+  function automatic alert_pos_t alert_position(input pixel_t px);
+    logic signed [19:0] scaled;
+    alert_pos_t pos;
+    scaled = (20'(px.x0) <<< 6) + 20'(px.fx) - 20'sd96;
+    pos.x0 = 11'(scaled >>> 8);
+    pos.fx = scaled[7:2];
+    scaled = (20'(px.y0) <<< 6) + 20'(px.fy) - 20'sd96;
+    pos.y0 = 11'(scaled >>> 8);
+    pos.fy = scaled[7:2];
+    pos.ok = px.ok;
+    return pos;
+  endfunction
+
+  alert_pos_t [1:0] alert_pos;
   logic       second_half;
   logic [1:0] present;
   logic [1:0] pair_has;
@@ -389,16 +410,18 @@ module hmd_warp_frag
       win_x[k] = take_x0 ? q_x_window[k][0] : q_x_window[k][1];
       win_y[k] = take_y0 ? q_y_window[k][0] : q_y_window[k][1];
       for (int p = 0; p < 2; p++) begin
-        // Offsets are taken from the unclamped positions, since a window clamped at
+        // Bank coordinates come from the unclamped positions, since a window clamped at
         // -2048 reads only zeros whatever quad is picked.
         side.sample[k][p].valid = present[p] && q_pixel[k][p].ok;
-        side.sample[k][p].ox    = q_pixel[k][p].x0[1:0]
-                                  - (take_x0 ? q_pixel[k][0].x0[1:0] : q_pixel[k][1].x0[1:0]);
-        side.sample[k][p].oy    = q_pixel[k][p].y0[1:0]
-                                  - (take_y0 ? q_pixel[k][0].y0[1:0] : q_pixel[k][1].y0[1:0]);
+        side.sample[k][p].bx    = q_pixel[k][p].x0[1:0];
+        side.sample[k][p].by    = q_pixel[k][p].y0[1:0];
         side.sample[k][p].fx    = q_pixel[k][p].fx;
         side.sample[k][p].fy    = q_pixel[k][p].fy;
       end
+    end
+    for (int p = 0; p < 2; p++) begin
+      alert_pos[p]    = alert_position(q_pixel[0][p]);
+      alert_pos[p].ok = present[p] && q_pixel[0][p].ok && active[3] && !ctrl.warm;
     end
     side.color      = q_color;
     side.present    = present;
@@ -413,6 +436,8 @@ module hmd_warp_frag
     logic [2:0][11:0] win_y;
     logic [2:0]       win_en;
     side_t            side;
+    alert_pos_t [1:0] alert;
+    logic             warm;
   } frag_t;
 
   frag_t      entry, head, tail;
@@ -425,7 +450,9 @@ module hmd_warp_frag
       entry.win_y[l]  = win_y[world[l]];
       entry.win_en[l] = active[l] && pair_has[world[l]];
     end
-    entry.side = side;
+    entry.side  = side;
+    entry.alert = alert_pos;
+    entry.warm  = ctrl.warm;
   end
 
   // READY CHAIN AND ITS PREDICTION
@@ -466,7 +493,7 @@ module hmd_warp_frag
     q_full      <= q_full_next;
     second_half <= second_next;
     count       <= count_next;
-    split       <= push && q_split && !second_half;
+    split       <= push && q_split && !second_half && !ctrl.warm;
     unique case ({push, pop})
       2'b10: begin
         if (count == 2'd0) head <= entry;
@@ -500,5 +527,7 @@ module hmd_warp_frag
   assign frag_win_y  = head.win_y;
   assign frag_win_en = head.win_en;
   assign frag_side   = head.side;
+  assign frag_alert  = head.alert;
+  assign frag_warm   = head.warm;
 
 endmodule

@@ -1,4 +1,4 @@
-// Frame control: buffer latch, tag sweeps, line schedule, pose age mask and line table.
+// Frame control: buffer latch, tag sweeps, warm-up, line schedule, pose age mask and line table.
 module hmd_warp_frame
   import hmd_warp_pkg::*;
 (
@@ -25,6 +25,7 @@ module hmd_warp_frame
 
   input  logic [1:0]            eye_ready,    // each eye can take a new line
   output logic                  node_start,
+  output logic                  node_warm,    // a warm-up line: tags only, no pixels
   output logic [9:0]            node_line,
   output logic                  node_parity,
   output logic [8:0][17:0]      line_pose,
@@ -62,7 +63,7 @@ module hmd_warp_frame
   );
 
   // FRAME SEQUENCE
-  typedef enum logic [2:0] {IDLE, WAIT_ACK, SWEEP, WAIT_START, RUN} phase_t;
+  typedef enum logic [2:0] {IDLE, WAIT_ACK, SWEEP, WARM, WAIT_START, RUN} phase_t;
 
   typedef struct packed {
     phase_t         phase;
@@ -125,7 +126,7 @@ module hmd_warp_frame
   // NODE START
   // Line decisions are registered and act only once the line number has been
   // steady for six clocks, which also lets the age pipeline see it.
-  logic late, start_ok, in_frame, go, skip;
+  logic late, start_ok, in_frame, go, skip, warm_go;
   logic [5:0] recent;
 
   always_ff @(posedge clk) begin
@@ -141,6 +142,15 @@ module hmd_warp_frame
   assign go   = in_frame && state.phase == RUN && !late && start_ok && ready_q
                 && recent == '0;
   assign skip = in_frame && state.phase == RUN && late && recent == '0;
+
+  // WARM-UP
+  // After the sweeps the lines 0 to 3 of the coming frame are started with the current pose as
+  // warm-up lines, whose fragments only look up and fetch tiles. They use next_line as their
+  // count, which line 0 resets.
+  localparam int WARM_LINES = 4;
+
+  assign warm_go = state.phase == WARM && state.next_line < 10'(WARM_LINES)
+                   && state.next_line < active_lines && ready_q && recent == '0;
 
   logic [2:0] changed, sweep_now;
 
@@ -171,7 +181,15 @@ module hmd_warp_frame
       end
       SWEEP: begin
         if (state.wait_count != 0) next.wait_count = state.wait_count - 1'b1;
-        else if (!(|sweep_busy)) next.phase = WAIT_START;
+        else if (!(|sweep_busy)) begin
+          next.phase     = WARM;
+          next.next_line = '0;
+        end
+      end
+      WARM: begin
+        if (warm_go) next.next_line = state.next_line + 1'b1;
+        else if (state.next_line >= 10'(WARM_LINES) || state.next_line >= active_lines)
+          next.phase = WAIT_START;
       end
       RUN: begin
         if (go || skip) next.next_line = state.next_line + 1'b1;
@@ -191,7 +209,7 @@ module hmd_warp_frame
     end
 
     // Line 0 starts at a fixed line whatever the latch and sweeps have reached.
-    if (start_line && state.phase inside {WAIT_ACK, SWEEP, WAIT_START}) begin
+    if (start_line && state.phase inside {WAIT_ACK, SWEEP, WARM, WAIT_START}) begin
       next.phase     = RUN;
       next.next_line = '0;
       next.parity    = !scan_parity;
@@ -208,11 +226,12 @@ module hmd_warp_frame
   line_info_t info;
 
   always_comb begin
+    // Warm-up lines emit nothing, so the pose age does not mask them.
     info.serial       = pose_serial;
-    info.world_masked = age_limit;
+    info.world_masked = age_limit && state.phase != WARM;
     for (int l = 0; l < 3; l++) begin
       info.world[l]      = layer_ctrl[l][1];
-      info.layer_mask[l] = !frame_live[l] || (layer_ctrl[l][1] && age_limit);
+      info.layer_mask[l] = !frame_live[l] || (layer_ctrl[l][1] && info.world_masked);
     end
     info.layer_mask[3] = 1'b0;
     for (int l = 0; l < 4; l++)
@@ -220,14 +239,17 @@ module hmd_warp_frame
   end
 
   always_ff @(posedge clk) begin
-    node_start  <= go;
+    node_start  <= go || warm_go;
+    node_warm   <= warm_go;
     sched_valid <= go;
     recent      <= {recent[4:0], next.next_line != state.next_line};
-    if (go) begin
+    if (go || warm_go) begin
       node_line                       <= state.next_line;
-      node_parity                     <= state.parity;
+      node_parity                     <= warm_go ? !scan_parity : state.parity;
       line_pose                       <= pose;
       line_table[state.next_line[1:0]] <= info;
+    end
+    if (go) begin
       sched_line                      <= state.next_line;
       sched_serial                    <= info.serial;
       sched_world_masked              <= info.world_masked;
@@ -235,6 +257,7 @@ module hmd_warp_frame
     end
     if (rst) begin
       node_start  <= 1'b0;
+      node_warm   <= 1'b0;
       sched_valid <= 1'b0;
       recent      <= '0;
     end

@@ -8,28 +8,37 @@ package hmd_warp_pkg;
   localparam int AGE_W          = 18;
 
   // FRAME SCHEDULE, IN LINES BEFORE THE FIRST ACTIVE LINE
-  localparam int LATCH_LEAD = 10;
-  localparam int START_LEAD = 6;
+  localparam int LATCH_LEAD = 36;   // line 770
+  localparam int START_LEAD = 3;    // line 803
   localparam int SCAN_AHEAD = 3;
 
-  // Sensor, symbology and alerts have no filter yet, so they are skipped in the blend.
-  localparam logic [3:0] BUILT_LAYERS = 4'b0001;
+  localparam logic [3:0] BUILT_LAYERS = 4'b1111;
 
   // MESH WORDS
   localparam int MESH_DATA_W = 64;
   localparam int MESH_CODE_W = 72;
 
   // FRAGMENT SIDE PAYLOAD, PAIR 0 FIXED AND PAIR 1 ROTATED
+  // A sample keeps x0 mod 4 and y0 mod 4, the store bank of its top left texel. The window
+  // holds the whole quad, so the lane needs nothing of the window origin.
   typedef struct packed {
     logic       valid;
-    logic [1:0] ox;
-    logic [1:0] oy;
+    logic [1:0] bx;
+    logic [1:0] by;
     logic [5:0] fx;
     logic [5:0] fy;
   } sample_t;
 
+  // Alert quad as read from the alert window, zero where the fixed pair is invalid.
+  typedef struct packed {
+    logic [3:0][1:0] texel;      // t11, t01, t10, t00
+    logic [5:0]      fx;
+    logic [5:0]      fy;
+  } alert_t;
+
   typedef struct packed {
     sample_t [1:0][1:0] sample;  // [pair][pixel]
+    alert_t [1:0]       alert;   // [pixel]
     logic [1:0]         color;
     logic [1:0]         present; // pixels carried by this fragment
     logic [8:0]         pair_index;
@@ -37,6 +46,15 @@ package hmd_warp_pkg;
   } side_t;
 
   localparam int SIDE_W = $bits(side_t);
+
+  // Alert sample position of one pixel, from the fixed pair at a quarter scale.
+  typedef struct packed {
+    logic               ok;
+    logic signed [10:0] x0;
+    logic signed [10:0] y0;
+    logic [5:0]         fx;
+    logic [5:0]         fy;
+  } alert_pos_t;
 
   // Per-line state that both eyes take from the line table.
   typedef struct packed {

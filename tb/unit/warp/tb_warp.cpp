@@ -1,4 +1,5 @@
 // Unit testbench of hmd_warp against the bit-exact picture model.
+#include <algorithm>
 #include <array>
 #include <cmath>
 #include <cstdint>
@@ -6,6 +7,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <fstream>
 #include <map>
 #include <memory>
 #include <random>
@@ -45,7 +47,10 @@ int32_t signed_bits(uint64_t value, int width) {
 
 constexpr int kLineClocks = 1861;
 constexpr int kBlank = 38;
-constexpr int kSideWidth = 83;
+// side_t of hmd_warp_pkg, low bits first: slot 2, pair 9, present 2, color 2, alert quads
+// 2 x 20, samples 4 x 17
+constexpr int kSideWidth = 123;
+constexpr int kSideWords = 4;
 constexpr int kAgeLimit = 180000;
 
 struct Options {
@@ -63,7 +68,7 @@ struct Options {
   int model_alpha = -1;
   int host_reads = 0;
   bool scrub_race = false;    // host rewrites a node while the scrubber corrects it
-  int masked_every = 0;       // every Nth window comes back with its scene samples dropped         // clocks between mesh reads of the host during frames
+  int masked_every = 0;       // every Nth window comes back with some of its stored layers dropped
   int reset_line = -1;        // reset the unit at this line of the second frame
   bool no_ack = false;        // the frame buffer manager never answers
   bool same_buffer = false;   // every latch returns buffer 0       // a wrong model register, to see the check fail
@@ -76,12 +81,19 @@ struct Options {
   bool add_mode = false;
   int tint_red = 256;
   uint32_t seed = 1;
+  int blend = -1;
+  int proj_cy = -1;           // PROJ_CY in Q11.6, so a steep mesh still meets the source
+  std::string optics;         // folder with meshes.txt and regs.txt of an optics case
+  int layer_enable = -1;      // enable bits of the four layers after the settings above
+  bool model_alerts = false;  // a wrong reference for the alert layer, to see the check fail
+  int warm_shift = 0;         // a wrong reference for the warm-up windows, to see the check fail             // seed of random layer settings, all four layers on
+  unsigned alert_words = 0;   // alert words written before the frames (1536 for the whole layer)
 };
 
 struct Fragment {
   std::array<int32_t, 3> wx{}, wy{};
   std::array<bool, 3> en{};
-  std::array<uint32_t, 3> side{};
+  std::array<uint32_t, kSideWords> side{};
   int buffer = 0;
   uint64_t due = 0;
 };
@@ -98,9 +110,12 @@ class Bench {
  public:
   explicit Bench(const Options& options)
       : opt_(options), rng_(options.seed), top_(new Vhmd_warp) {
-    for (int b = 0; b < 3; ++b) make_scene(b);
-    for (auto& m : models_) m.set_built(0x1);
-    for (int b = 0; b < 3; ++b) models_[b].set_scene(scenes_[b]);
+    for (int b = 0; b < 3; ++b) make_frames(b);
+    for (int b = 0; b < 3; ++b) {
+      models_[b].set_scene(scenes_[b]);
+      models_[b].set_sensor(sensors_[b]);
+      models_[b].set_symbology(symbols_[b]);
+    }
   }
 
   int run();
@@ -128,22 +143,28 @@ class Bench {
       if (address < 0x1000 || address >= 0x7000) m.write_register(address, value);
   }
 
+  // Every unit of the bus answers four clocks after bus_rd.
   uint32_t read(uint32_t address) {
     top_->bus_rd = 1;
     top_->bus_addr = address;
     tick();
     top_->bus_rd = 0;
-    tick();
+    for (int i = 0; i < 3; ++i) tick();
     return top_->bus_rdata;
   }
 
-  void make_scene(int buffer);
+  void make_frames(int buffer);
+  void write_alerts();
+  void write_layers();
+  int window_texel(int layer, int buffer, int x, int y) const;
   void write_meshes();
   void commit_pose();
   uint64_t pose_age(int serial) const;
   void drive_cache();
   void observe();
   void check_line(int eye, int line);
+  void check_warm(int eye, const Fragment& f);
+  void check_warm_frame();
   void scan_step();
   void check_registers();
   void check_access();
@@ -155,6 +176,7 @@ class Bench {
   std::unique_ptr<Vhmd_warp> top_;
   std::array<picture::Model, 3> models_;
   std::array<std::vector<uint16_t>, 3> scenes_;
+  std::array<std::vector<uint8_t>, 3> sensors_, symbols_;
   uint64_t now_ = 0;
 
   // scanout
@@ -178,6 +200,14 @@ class Bench {
   void reset_in_traffic();
   std::array<std::deque<Fragment>, 2> queue_;
   std::array<bool, 2> ready_{};
+
+  // warm-up: fragments per eye and line in this frame, pose serial of each warm line
+  std::array<std::array<uint64_t, 4>, 2> warm_count_{};
+  std::array<int, 4> warm_serial_{};
+  std::array<bool, 2> line0_seen_{};
+  std::map<std::pair<int, int>, picture::LineTrace> warm_traces_;
+  int prev_serial_ = 0;
+  uint64_t warm_fragments_ = 0, warm_frames_ = 0;
   uint64_t stall_until_ = 0;
 
   // poses
@@ -192,19 +222,30 @@ class Bench {
   std::array<std::array<std::array<picture::Rgb, 1024>, 4>, 2> slots_{};
   std::array<std::array<bool, 1024>, 2> done_{};
   std::array<bool, 1024> shown_{};
-  std::array<std::array<std::array<std::array<bool, 3>, 1024>, 4>, 2> dropped_{};
+  std::array<std::array<std::array<std::array<uint8_t, 3>, 1024>, 4>, 2> dropped_{};
   uint64_t windows_out_ = 0, dropped_count_ = 0;
   std::map<int, Schedule> schedule_;
   std::array<uint64_t, 2> lines_checked_{}, pixel_errors_{};
   uint64_t underruns_ = 0, overwrites_ = 0, age_violations_ = 0, masked_lines_ = 0;
   uint64_t splits_seen_ = 0, model_splits_ = 0, fragments_ = 0;
+  std::array<uint64_t, 2> alert_waits_{}, alert_reads_{}, line_waits_{}, worst_waits_{};
+  std::array<uint64_t, 2> wait_runs_{}, line_reads_{}, worst_reads_{};
+  std::array<bool, 2> was_waiting_{};
+  std::array<uint64_t, 4> nonzero_{};   // filtered samples above 0 in the checked lines, per layer
+  std::array<uint64_t, 4> sampled_{};   // samples of a layer active on its line
   int failures_ = 0;
   bool debug_ = std::getenv("WARP_DEBUG") != nullptr;
 };
 
-void Bench::make_scene(int buffer) {
+// SOURCE FRAMES
+// Scene, sensor and symbology differ per buffer, so a wrong latch shows.
+void Bench::make_frames(int buffer) {
   auto& scene = scenes_[buffer];
+  auto& sensor = sensors_[buffer];
+  auto& symbol = symbols_[buffer];
   scene.resize(1024 * 768);
+  sensor.resize(1024 * 768);
+  symbol.resize(1024 * 768);
   std::mt19937 local(1234 + buffer);
   for (int y = 0; y < 768; ++y)
     for (int x = 0; x < 1024; ++x) {
@@ -212,10 +253,74 @@ void Bench::make_scene(int buffer) {
       const int g = (y / 2 + 20 * std::sin(x * 0.05) + buffer * 9) ;
       const int b = ((x + y) / 5 + (local() & 3)) & 31;
       scene[y * 1024 + x] = uint16_t((r << 11) | ((g & 63) << 5) | b);
+      const double ring = std::sin(std::hypot(x - 500.0, y - 380.0) * 0.09 + buffer);
+      sensor[y * 1024 + x] = uint8_t(std::clamp(128 + 110 * ring + int(local() % 17) - 8, 0.0, 255.0));
+      const bool stroke = (x + 3 * buffer) % 37 < 2 || (y + 5 * buffer) % 29 < 2 ||
+                          std::abs(x - y - 100 * buffer) < 2;
+      symbol[y * 1024 + x] = uint8_t(stroke ? 15 - (local() & 3) : (local() % 23 == 0) * 6);
     }
 }
 
+int Bench::window_texel(int layer, int buffer, int x, int y) const {
+  if (x < 0 || y < 0 || x >= 1024 || y >= 768) return 0;
+  if (layer == 0) return scenes_[buffer][y * 1024 + x];
+  if (layer == 1) return sensors_[buffer][y * 1024 + x];
+  return symbols_[buffer][y * 1024 + x];
+}
+
+// Alert words through the ALERT registers, low half then high half, blocks and edges of all
+// four coverage values.
+void Bench::write_alerts() {
+  for (unsigned w = 0; w < opt_.alert_words; ++w) {
+    uint64_t bits = 0;
+    for (int t = 0; t < 32; ++t) {
+      const int x = int(w % 8) * 32 + t, y = int(w / 8);
+      int a = ((x / 7 + y / 5) & 3);
+      if ((x % 40) < 3 || (y % 24) < 2) a = 3;
+      if (std::hypot(x - 128.0, y - 96.0) < 30) a = 0;
+      bits |= uint64_t(a) << (2 * t);
+    }
+    write(0x8000 + 2 * w, uint32_t(bits));
+    write(0x8000 + 2 * w + 1, uint32_t(bits >> 32));
+  }
+}
+
+// Layer settings drawn from a seed: every layer on, each world bit, mode, alpha and tint.
+void Bench::write_layers() {
+  std::mt19937 local(opt_.blend);
+  const uint32_t weights[] = {0, 1, 64, 128, 200, 255, 256, 300};
+  for (int l = 0; l < 4; ++l) {
+    uint32_t ctrl = 1 | ((local() & 1) << 1) | ((local() % 3 == 0) << 2);
+    if (l == 3) ctrl &= 5;
+    if (l < 3 && !opt_.world) ctrl &= 5;
+    write(0x0100 + l, ctrl);
+    write(0x0104 + l, weights[local() % 8]);
+    uint32_t tint = 0;
+    for (int c = 0; c < 3; ++c) tint |= (weights[local() % 8] & 0x1FF) << (9 * c);
+    write(0x0108 + l, tint);
+  }
+}
+
 void Bench::write_meshes() {
+  if (!opt_.optics.empty()) {
+    picture::Model optics;
+    optics.load_meshes(opt_.optics + "/meshes.txt");
+    for (int mesh = 0; mesh < 6; ++mesh)
+      for (int k = 0; k < 825; ++k) {
+        const picture::Node& n = optics.node(mesh, k);
+        const uint32_t base = 0x1000 + 0x1000 * mesh + 4 * k;
+        write(base + 0, uint32_t(n.dx) & 0x3FFFF);
+        write(base + 1, uint32_t(n.dy) & 0x3FFFF);
+        write(base + 2, uint32_t(n.dz) & 0x3FFFF);
+        for (auto& model : models_) model.set_node(mesh, k, n);
+      }
+    // projection of the optics case; TEST_VLINES belongs to the bench
+    std::ifstream regs(opt_.optics + "/regs.txt");
+    uint32_t address, value;
+    while (regs >> std::hex >> address >> value)
+      if (address != 0x0007) write(address, value);
+    return;
+  }
   for (int e = 0; e < 2; ++e)
     for (int c = 0; c < 3; ++c)
       for (int m = 0; m < 25; ++m)
@@ -280,22 +385,16 @@ void Bench::drive_cache() {
         f.wy[l] = signed_bits(bits(wy, 36 * e + 12 * l, 12), 12);
         f.en[l] = (top_->frag_win_en >> (3 * e + l)) & 1;
       }
-      for (int w = 0; w < 3; ++w)
+      for (int w = 0; w < kSideWords; ++w)
         f.side[w] = uint32_t(bits(top_->frag_side.data(), kSideWidth * e + 32 * w,
                                   std::min(32, kSideWidth - 32 * w)));
       f.buffer = top_->frame_buffer & 3;
-      if (debug_) {
-        const uint32_t* side = top_->frag_side.data();
-        const int pair = bits(side, kSideWidth * e + 2, 9);
-        const int color = bits(side, kSideWidth * e + 13, 2);
-        if (e == 1 && pair == 0 && color == 0)
-          std::printf("%8llu frag eye %d pair %d slot %d win %d %d en %d side %05llx %05llx %05llx %05llx\n",
-                      (unsigned long long)now_, e, pair, int(bits(side, kSideWidth * e, 2)), f.wx[0], f.wy[0],
-                      f.en[0], (unsigned long long)bits(side, kSideWidth * e + 15, 17),
-                      (unsigned long long)bits(side, kSideWidth * e + 32, 17),
-                      (unsigned long long)bits(side, kSideWidth * e + 49, 17),
-                      (unsigned long long)bits(side, kSideWidth * e + 66, 17));
+      // A warm-up fragment only looks up tiles: the cache takes it and returns no window.
+      if ((top_->frag_warm >> e) & 1) {
+        check_warm(e, f);
+        continue;
       }
+      if ((f.side[0] & 3) == 0 && ((f.side[0] >> 2) & 511) == 0) line0_seen_[e] = true;
       std::uniform_int_distribution<int> latency(opt_.latency_min, opt_.latency_max);
       f.due = std::max(now_ + latency(rng_), queue_[e].empty() ? 0 : queue_[e].back().due);
       queue_[e].push_back(f);
@@ -308,34 +407,96 @@ void Bench::drive_cache() {
     const Fragment f = queue_[e].front();
     queue_[e].pop_front();
     if (opt_.masked_every > 0 && ++windows_out_ % opt_.masked_every == 0) {
-      top_->win_masked |= 1u << (3 * e);
+      const unsigned layers = 1 + (windows_out_ / opt_.masked_every) % 7;
+      top_->win_masked |= layers << (3 * e);
       const int slot = f.side[0] & 3, pair = (f.side[0] >> 2) & 511;
       const int present = (f.side[0] >> 11) & 3, color = (f.side[0] >> 13) & 3;
       for (int p = 0; p < 2; ++p)
-        if ((present >> p) & 1) dropped_[e][slot][2 * pair + p][color] = true;
+        if ((present >> p) & 1) dropped_[e][slot][2 * pair + p][color] = uint8_t(layers);
       ++dropped_count_;
     }
+    // Bank order: element n = 4 by + bx holds the window texel whose x mod 4 is bx and whose
+    // y mod 4 is by.
     uint32_t* scene = top_->win_scene.data();
+    uint32_t* sensor = top_->win_sensor.data();
+    uint32_t* symbol = top_->win_symbol.data();
     for (int n = 0; n < 16; ++n) {
-      const int x = f.wx[0] + n % 4, y = f.wy[0] + n / 4;
-      uint16_t texel = 0;
-      if (f.en[0] && x >= 0 && y >= 0 && x < 1024 && y < 768)
-        texel = scenes_[f.buffer][y * 1024 + x];
-      put(scene, 256 * e + 16 * n, 16, texel);
+      const int bx = n % 4, by = n / 4;
+      std::array<int, 3> texel{};
+      for (int l = 0; l < 3; ++l) {
+        const int x = f.wx[l] + ((bx - f.wx[l]) & 3), y = f.wy[l] + ((by - f.wy[l]) & 3);
+        if (f.en[l]) texel[l] = window_texel(l, f.buffer, x, y);
+      }
+      put(scene, 256 * e + 16 * n, 16, texel[0]);
+      put(sensor, 128 * e + 8 * n, 8, texel[1]);
+      put(symbol, 64 * e + 4 * n, 4, texel[2]);
     }
-    for (int w = 0; w < 3; ++w)
+    for (int w = 0; w < kSideWords; ++w)
       put(top_->win_side.data(), kSideWidth * e + 32 * w, std::min(32, kSideWidth - 32 * w),
           f.side[w]);
-    if (debug_ && e == 1 && ((f.side[0] >> 2) & 511) == 284 && ((f.side[0] >> 13) & 3) == 0 &&
-        (f.side[0] & 3) == 0) {
-      std::printf("%8llu window eye 1 pair 284 red at %d %d buffer %d:", (unsigned long long)now_,
-                  f.wx[0], f.wy[0], f.buffer);
-      for (int n = 0; n < 16; ++n) std::printf(" %04x", unsigned(bits(scene, 256 * e + 16 * n, 16)));
-      std::printf("\n");
-    }
   }
   if (opt_.stall_every > 0 && now_ % opt_.stall_every == 0 && now_ > 0)
     stall_until_ = now_ + opt_.stall_length;
+}
+
+// A warm-up fragment carries lines 0 to 3 of the coming frame. Its windows must hold the quads
+// of its pixels under the pose taken for that line, or the warm-up fetched the wrong tiles.
+void Bench::check_warm(int eye, const Fragment& f) {
+  const int line = f.side[0] & 3, pair = (f.side[0] >> 2) & 511;
+  const int present = (f.side[0] >> 11) & 3, color = (f.side[0] >> 13) & 3;
+  ++warm_fragments_;
+  ++warm_count_[eye][line];
+  if (line0_seen_[eye]) {
+    std::printf("FAIL %s: eye %d warm-up fragment of line %d after line 0 started\n",
+                opt_.name.c_str(), eye, line);
+    ++failures_;
+  }
+  // While the meshes are written, before the first frame, only the count is kept.
+  if (frames_done_ == 0 || !poses_.count(warm_serial_[line])) return;
+  auto key = std::make_pair(eye, line);
+  auto it = warm_traces_.find(key);
+  if (it == warm_traces_.end()) {
+    picture::LineMasks masks;
+    it = warm_traces_.emplace(key, picture::LineTrace{}).first;
+    models_[f.buffer].render_line(eye, line, poses_.at(warm_serial_[line]), masks, &it->second);
+  }
+  const auto& trace = it->second;
+  for (int l = 0; l < 3; ++l) {
+    if (!f.en[l]) continue;
+    for (int p = 0; p < 2; ++p) {
+      if (!((present >> p) & 1)) continue;
+      const auto& px = trace.pixels[color][2 * pair + p];
+      const bool valid = models_[0].registers().world(l) ? px.rotated.valid : px.fixed.valid;
+      picture::SamplePosition pos = px.position[l];
+      pos.x0 += opt_.warm_shift;
+      if (!valid || pos.x0 < -2048 || pos.y0 < -2048) continue;
+      if (pos.x0 < f.wx[l] || pos.x0 > f.wx[l] + 2 || pos.y0 < f.wy[l] || pos.y0 > f.wy[l] + 2) {
+        if (failures_ < 8)
+          std::printf("FAIL %s: eye %d warm-up line %d pair %d color %d layer %d window %d %d "
+                      "misses the quad at %d %d\n", opt_.name.c_str(), eye, line, pair, color, l,
+                      f.wx[l], f.wy[l], pos.x0, pos.y0);
+        ++failures_;
+      }
+    }
+  }
+}
+
+// At each latch: every eye warmed lines 0 to 3 of the frame before, one fragment at least per
+// pair and color.
+void Bench::check_warm_frame() {
+  const int lines = std::min(4, opt_.lines);
+  if (frames_done_ > 0 && !opt_.no_ack && reset_frame_ < 0)
+    for (int e = 0; e < 2; ++e)
+      for (int line = 0; line < lines; ++line)
+        if (warm_count_[e][line] < 1536) {
+          std::printf("FAIL %s: eye %d warmed line %d with %llu fragments\n", opt_.name.c_str(), e,
+                      line, (unsigned long long)warm_count_[e][line]);
+          ++failures_;
+        }
+  if (warm_count_[0][0] > 0) ++warm_frames_;
+  warm_count_ = {};
+  line0_seen_ = {};
+  warm_traces_.clear();
 }
 
 void Bench::check_line(int eye, int line) {
@@ -353,17 +514,32 @@ void Bench::check_line(int eye, int line) {
   picture::LineTrace trace;
   const picture::Line expected =
       models_[entry.buffer].render_line(eye, line, poses_.at(entry.serial), masks, &trace);
+  // A dropped window skips its layers for that pixel and color, as a masked layer would.
+  std::map<unsigned, picture::Line> dropped_renders;
+  auto dropped_line = [&](unsigned layers) -> const picture::Line& {
+    auto it = dropped_renders.find(layers);
+    if (it != dropped_renders.end()) return it->second;
+    picture::LineMasks more = masks;
+    more.layer_mask |= layers;
+    return dropped_renders[layers] =
+               models_[entry.buffer].render_line(eye, line, poses_.at(entry.serial), more);
+  };
   model_splits_ += trace.splits;
+  for (int c = 0; c < 3; ++c)
+    for (int x = 0; x < 1024; ++x)
+      for (int l = 0; l < 4; ++l) {
+        nonzero_[l] += trace.pixels[c][x].val[l] != 0;
+        sampled_[l] += trace.pixels[c][x].sampled[l];
+      }
   int errors = 0;
   for (int x = 0; x < 1024; ++x) {
     const auto& got = slots_[eye][line & 3][x];
     picture::Rgb want = expected[x];
-    // A dropped scene sample skips the only layer, which leaves the channel at 0.
     auto& dropped = dropped_[eye][line & 3][x];
-    if (dropped[0]) want.red = 0;
-    if (dropped[1]) want.green = 0;
-    if (dropped[2]) want.blue = 0;
-    dropped = {false, false, false};
+    if (dropped[0]) want.red = dropped_line(dropped[0])[x].red;
+    if (dropped[1]) want.green = dropped_line(dropped[1])[x].green;
+    if (dropped[2]) want.blue = dropped_line(dropped[2])[x].blue;
+    dropped = {0, 0, 0};
     if (got.red != want.red || got.green != want.green || got.blue != want.blue) {
       if (errors < 4)
         std::printf("  eye %d line %d x %d: got %02x%02x%02x want %02x%02x%02x\n", eye, line, x,
@@ -390,6 +566,23 @@ void Bench::check_line(int eye, int line) {
 }
 
 void Bench::observe() {
+  {
+    auto* root = top_->rootp;
+    if (root->hmd_warp__DOT__node_start && root->hmd_warp__DOT__node_warm)
+      warm_serial_[root->hmd_warp__DOT__node_line & 3] = prev_serial_;
+    prev_serial_ = top_->pose_serial;
+  }
+  // tag sweeps, seen in every clock since a bus read spans several
+  for (int l = 0; l < 3; ++l) {
+    if ((top_->sweep_start >> l) & 1) {
+      sweep_left_[l] = 1000;
+      ++sweeps_[l];
+    }
+    if (sweep_left_[l] > 0) --sweep_left_[l];
+  }
+  top_->sweep_busy = (sweep_left_[0] > 0) | ((sweep_left_[1] > 0) << 1) |
+                     ((sweep_left_[2] > 0) << 2);
+
   // schedule
   if (top_->sched_valid) {
     Schedule s;
@@ -400,7 +593,7 @@ void Bench::observe() {
     s.buffer = top_->frame_buffer & 3;
     schedule_[top_->sched_line] = s;
     if (frames_done_ > 1 && (s.layer_mask & 1) != unsigned(!(opt_.live_mask & 1) || opt_.no_ack ||
-                                                            (s.world_masked && opt_.world))) {
+                                                            (s.world_masked && models_[0].registers().world(0)))) {
       std::printf("FAIL %s: line %d scene mask %u with live %d world_masked %d\n",
                   opt_.name.c_str(), int(top_->sched_line), s.layer_mask & 1, opt_.live_mask,
                   s.world_masked);
@@ -445,6 +638,18 @@ void Bench::observe() {
     }
   }
   if (top_->split_count != splits_seen_) splits_seen_ = top_->split_count;
+  {
+    auto* root = top_->rootp;
+    for (int e = 0; e < 2; ++e) {
+      const bool waiting = (top_->alert_wait >> e) & 1;
+      alert_waits_[e] += waiting;
+      line_waits_[e] += waiting;
+      if (waiting && !was_waiting_[e]) ++wait_runs_[e];
+      was_waiting_[e] = waiting;
+      alert_reads_[e] += (root->hmd_warp__DOT__alert_rd_grant >> e) & 1;
+      line_reads_[e] += (root->hmd_warp__DOT__alert_rd_grant >> e) & 1;
+    }
+  }
   if (top_->tmr_mismatch && !top_->rst) ++mismatch_clocks_;
   lost_reads_ += __builtin_popcount(top_->rootp->hmd_warp__DOT__u_mesh__DOT__pose_lost);
 }
@@ -452,6 +657,12 @@ void Bench::observe() {
 void Bench::scan_step() {
   if (++scan_count_ < kLineClocks) return;
   scan_count_ = 0;
+  for (int e = 0; e < 2; ++e) {
+    worst_waits_[e] = std::max(worst_waits_[e], line_waits_[e]);
+    worst_reads_[e] = std::max(worst_reads_[e], line_reads_[e]);
+    line_waits_[e] = 0;
+    line_reads_[e] = 0;
+  }
   const int total = opt_.lines + kBlank;
   const int finished = scan_line_;
   scan_line_ = (scan_line_ + 1) % total;
@@ -465,7 +676,7 @@ void Bench::scan_step() {
   // pose age of the line just shown
   if (finished < opt_.lines && frames_done_ > 0) {
     auto it = schedule_.find(finished);
-    if (it != schedule_.end() && shown_[finished] && !it->second.world_masked && opt_.world &&
+    if (it != schedule_.end() && shown_[finished] && !it->second.world_masked && models_[0].registers().world(0) &&
         !(it->second.layer_mask & 1)) {
       const uint64_t age = it->second.stale ? UINT64_MAX : pose_age(it->second.serial);
       if (age >= uint64_t(kAgeLimit)) {
@@ -509,8 +720,9 @@ void Bench::check_registers() {
 void Bench::check_access() {
   struct Case { uint32_t address, value, expect; };
   const Case cases[] = {
-      {0x0105, 0x1FF, 0x1FF}, {0x0109, 0xFFFFFFFF, 0x7FFFFFF}, {0x0110, 0x12345, 0x2345},
-      {0x0112, 0xFFFFFFFF, 0x3FFFF}, {0x0103, 0xFF, 0x7}, {0x0124, 0x3FFFF, 0x3FFFF},
+      {0x0105, 0x1FF, 0x100}, {0x0109, 0xFFFFFFFF, 0x4020100}, {0x0110, 0x12345, 0x2345},
+      {0x0112, 0xFFFFFFFF, 0x3FFFF}, {0x0103, 0xFF, 0x5}, {0x0124, 0x3FFFF, 0x3FFFF},
+      {0x0106, 0x0FF, 0x0FF},
   };
   for (const auto& c : cases) {
     const uint32_t before = read(c.address);
@@ -581,8 +793,8 @@ void Bench::inject(int mesh, int node, int bit_a, int bit_b) {
   auto* root = top_->rootp;
   VlWide<3>* word = nullptr;
   switch (mesh) {
-    case 0: word = &root->hmd_warp__DOT__u_mesh__DOT__g_store__BRA__0__KET____DOT__u_ram__DOT__mem[node]; break;
-    case 4: word = &root->hmd_warp__DOT__u_mesh__DOT__g_store__BRA__4__KET____DOT__u_ram__DOT__mem[node]; break;
+    case 0: word = &root->hmd_warp__DOT__u_mesh__DOT__g_store__BRA__0__KET____DOT__u_ram__DOT__g_plain__DOT__mem[node]; break;
+    case 4: word = &root->hmd_warp__DOT__u_mesh__DOT__g_store__BRA__4__KET____DOT__u_ram__DOT__g_plain__DOT__mem[node]; break;
     default: std::abort();
   }
   uint32_t* w = word->data();
@@ -605,6 +817,18 @@ int Bench::run() {
 
   check_registers();
   write_meshes();
+  write_alerts();
+  if (opt_.blend >= 0) write_layers();
+  if (opt_.proj_cy >= 0) write(0x0112, uint32_t(opt_.proj_cy));
+  if (opt_.layer_enable >= 0)
+    for (int l = 0; l < 4; ++l)
+      write(0x0100 + l, (models_[0].registers().layer_ctrl[l] & 6) | ((opt_.layer_enable >> l) & 1));
+  if (opt_.model_alerts)
+    for (auto& m : models_)
+      for (uint32_t w = 0; w < 200; ++w) {
+        m.write_register(0x8000 + 2 * w, 0x5555aaaa);
+        m.write_register(0x8000 + 2 * w + 1, 0xffff0000);
+      }
   if (!opt_.world) write(0x0100, 0x1);
   if (opt_.alpha != 256) write(0x0104, opt_.alpha);
   if (opt_.add_mode) write(0x0100, opt_.world ? 0x7 : 0x5);
@@ -632,6 +856,7 @@ int Bench::run() {
     if (req != latch_req) {
       latch_req = req;
       ++latches_;
+      check_warm_frame();
     }
     if (req != bool(top_->latch_ack) && latch_wait_ < 0 && !opt_.no_ack) latch_wait_ = 30;
     if (latch_wait_ > 0 && --latch_wait_ == 0) {
@@ -643,15 +868,6 @@ int Bench::run() {
       top_->latch_ack = top_->latch_req;
       latch_wait_ = -1;
     }
-    for (int l = 0; l < 3; ++l) {
-      if ((top_->sweep_start >> l) & 1) {
-        sweep_left_[l] = 1000;
-        ++sweeps_[l];
-      }
-      if (sweep_left_[l] > 0) --sweep_left_[l];
-    }
-    top_->sweep_busy = (sweep_left_[0] > 0) | ((sweep_left_[1] > 0) << 1) |
-                       ((sweep_left_[2] > 0) << 2);
 
     // host reads of mesh words while the pose units read the same stores
     if (opt_.host_reads > 0 && now_ % opt_.host_reads == 0) {
@@ -753,6 +969,30 @@ int Bench::run() {
     ++failures_;
   }
 
+  // Alert port load and waits per line computed, the figures doc/specification.rst states.
+  std::printf("%s: alert reads per line %.1f and %.1f, alert wait clocks per line %.2f and %.2f "
+              "(worst scan line %llu and %llu, %llu and %llu waits), most reads in a scan line "
+              "%llu and %llu\n",
+              opt_.name.c_str(), double(alert_reads_[0]) / std::max<uint64_t>(1, lines_checked_[0]),
+              double(alert_reads_[1]) / std::max<uint64_t>(1, lines_checked_[1]),
+              double(alert_waits_[0]) / std::max<uint64_t>(1, lines_checked_[0]),
+              double(alert_waits_[1]) / std::max<uint64_t>(1, lines_checked_[1]),
+              (unsigned long long)worst_waits_[0], (unsigned long long)worst_waits_[1],
+              (unsigned long long)wait_runs_[0], (unsigned long long)wait_runs_[1],
+              (unsigned long long)worst_reads_[0], (unsigned long long)worst_reads_[1]);
+  std::printf("%s: warm-up fragments %llu in %llu frames\n", opt_.name.c_str(),
+              (unsigned long long)warm_fragments_, (unsigned long long)warm_frames_);
+  // Every enabled layer with content must reach the picture, or the case checks nothing of it.
+  std::printf("%s: nonzero samples scene %llu sensor %llu symbology %llu alerts %llu\n",
+              opt_.name.c_str(), (unsigned long long)nonzero_[0], (unsigned long long)nonzero_[1],
+              (unsigned long long)nonzero_[2], (unsigned long long)nonzero_[3]);
+  for (int l = 0; l < 4; ++l) {
+    const bool content = l < 3 || opt_.alert_words > 0;
+    if (sampled_[l] > 0 && content && nonzero_[l] == 0) {
+      std::printf("FAIL %s: layer %d is enabled but never sampled above 0\n", opt_.name.c_str(), l);
+      ++failures_;
+    }
+  }
   const uint64_t errors = pixel_errors_[0] + pixel_errors_[1];
   const uint64_t expect_lines = uint64_t(opt_.frames) * opt_.lines;
   std::printf("%s: lines checked %llu/%llu and %llu/%llu, pixel errors %llu, underruns %llu, "
@@ -820,6 +1060,13 @@ int main(int argc, char** argv) {
     else if (arg == "--add") opt.add_mode = true;
     else if (arg == "--tint") opt.tint_red = std::stoi(next());
     else if (arg == "--seed") opt.seed = std::stoul(next());
+    else if (arg == "--blend") opt.blend = std::stoi(next());
+    else if (arg == "--proj-cy") opt.proj_cy = std::stoi(next());
+    else if (arg == "--optics") opt.optics = next();
+    else if (arg == "--layers") opt.layer_enable = std::stoi(next());
+    else if (arg == "--model-alerts") opt.model_alerts = true;
+    else if (arg == "--warm-shift") opt.warm_shift = std::stoi(next());
+    else if (arg == "--alerts") opt.alert_words = unsigned(std::stoi(next()));
     else if (arg.rfind("+", 0) == 0) continue;
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());

@@ -2,9 +2,10 @@
 WARP_BUILD := $(BUILD)/warp
 WARP_COMMON := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2.sv \
   rtl/common/hmd_secded_enc.sv rtl/common/hmd_secded_dec.sv rtl/common/hmd_dpram.sv
-WARP_RTL := rtl/warp/hmd_warp_pkg.sv rtl/warp/hmd_warp_regs.sv rtl/warp/hmd_warp_mesh.sv \
+WARP_RTL := rtl/host/hmd_alert_store.sv rtl/warp/hmd_warp_pkg.sv rtl/warp/hmd_warp_regs.sv rtl/warp/hmd_warp_mesh.sv \
   rtl/warp/hmd_warp_recip_rom.sv rtl/warp/hmd_warp_pose.sv rtl/warp/hmd_warp_frag.sv \
-  rtl/warp/hmd_warp_filter.sv rtl/warp/hmd_warp_blend.sv rtl/warp/hmd_warp_datapath.sv \
+  rtl/warp/hmd_warp_alert.sv rtl/warp/hmd_warp_quad.sv rtl/warp/hmd_warp_filter.sv rtl/warp/hmd_warp_blend.sv \
+  rtl/warp/hmd_warp_datapath.sv \
   rtl/warp/hmd_warp_frame.sv rtl/warp/hmd_warp_eye.sv rtl/warp/hmd_warp.sv
 WARP_SIM := $(WARP_BUILD)/sim/Vhmd_warp
 WARP_JOBS ?= 2
@@ -13,7 +14,7 @@ WARP_JOBS ?= 2
 WARP_CASES := \
   basic:--frames,3,--host-reads,37 \
   stalls:--frames,2,--ready,0.9,--latency,300,--seed,7 \
-  zoom:--frames,2,--zoom,2.6,--spread,0.01,--ready,1,--stall-every,0 \
+  zoom:--frames,2,--zoom,2.6,--spread,0.01,--ready,1,--stall-every,0,--proj-cy,64000 \
   stale:--frames,4,--pose-stop,1 \
   invalid:--frames,2,--invalid,--alpha,200,--tint,180 \
   fixed:--frames,2,--fixed,--add,--alpha,160 \
@@ -26,8 +27,19 @@ WARP_CASES := \
   scrub-race:--frames,2,--scrub-race \
   reset:--frames,3,--reset-line,20 \
   reset-blank:--frames,3,--reset-line,69 \
-  full:--lines,768,--frames,1 \
-  bad-model:--frames,1,--model-alpha,255
+  layers:--frames,2,--blend,1,--alerts,1536 \
+  layers-add:--frames,2,--blend,5,--alerts,1536,--latency,200 \
+  layers-masked:--frames,2,--blend,2,--alerts,1536,--masked-every,41 \
+  layers-zoom:--frames,2,--blend,3,--alerts,1536,--zoom,2.3,--spread,0.01,--ready,1,--stall-every,0,--proj-cy,64000 \
+  layers-invalid:--frames,2,--blend,7,--alerts,1536,--invalid \
+  layers-stale:--frames,4,--blend,9,--alerts,1536,--pose-stop,1 \
+  alerts-only:--frames,2,--blend,11,--alerts,1536,--layers,8 \
+  alerts-empty:--frames,2,--blend,12,--layers,8 \
+  full:--lines,768,--frames,1,--blend,4,--alerts,1536 \
+  optics:--frames,2,--blend,6,--alerts,1536,--optics,tests/cases/optics/level \
+  bad-model:--frames,1,--model-alpha,255 \
+  bad-alerts:--frames,1,--blend,11,--alerts,1536,--layers,8,--model-alerts \
+  bad-warm:--frames,2,--warm-shift,3
 
 # A case named bad-* runs against a wrong reference and must fail.
 

@@ -1,0 +1,551 @@
+// Alert sampling of one eye: a window of alert words per color, refilled through the shared read port.
+module hmd_warp_alert
+  import hmd_warp_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // fragments from the generator
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [2:0][11:0]       in_win_x,
+  input  logic [2:0][11:0]       in_win_y,
+  input  logic [2:0]             in_win_en,
+  input  logic [SIDE_W-1:0]      in_side,
+  input  alert_pos_t [1:0]       in_alert,
+  input  logic                   in_warm,
+
+  // fragments to the cache, with the alert quads in the payload
+  output logic                   frag_valid,
+  input  logic                   frag_ready,
+  output logic                   frag_warm,
+  output logic [2:0][11:0]       frag_win_x,
+  output logic [2:0][11:0]       frag_win_y,
+  output logic [2:0]             frag_win_en,
+  output logic [SIDE_W-1:0]      frag_side,
+
+  // alert store read port
+  output logic                   rd_req,
+  output logic [10:0]            rd_addr,
+  input  logic                   rd_grant,
+  input  logic                   rd_valid,
+  input  logic [63:0]            rd_data,
+
+  output logic                   waiting,    // the head fragment waits for alert words
+  output logic                   mismatch
+);
+
+  localparam int ROWS   = 192;
+  localparam int HALVES = 16;    // half words (16 texels) in an alert row
+  localparam int FLIGHT = 8;     // requests granted and not yet answered, a power of 2
+  localparam int PATIENCE = 255; // waiting clocks after which the head's reads are issued again
+
+  // Where the window of a fragment's color goes, worked out as the fragment enters. Variant a
+  // serves both pixels, or pixel 0 alone when the pair does not fit one window; variant b
+  // serves pixel 1 alone.
+  typedef struct packed {
+    logic signed [10:0] row;     // top row of the window
+    logic signed [6:0]  half;    // first half word of the window
+    logic [4:0]         left;    // leftmost texel column of the pixels served, mod 32
+  } place_t;
+
+  typedef struct packed {
+    logic [2:0][11:0] win_x;
+    logic [2:0][11:0] win_y;
+    logic [2:0]       win_en;
+    side_t            side;
+    alert_pos_t [1:0] alert;
+    logic             warm;
+    logic             fits;      // both pixels in one window
+    place_t           place_a;
+    place_t           place_b;
+  } entry_t;
+
+  // PLACEMENT
+  // Rows start one above the upper quad row, so that a row change in either direction finds
+  // the next row loaded, and half words start at the one holding the leftmost texel. Pixels
+  // served together lie within two rows and two columns, so their quads fit one 4 x 4 block.
+  function automatic place_t place_of(input logic signed [10:0] y_min, input logic signed [10:0] y_max,
+                                      input logic signed [10:0] x_min);
+    place_t place;
+    place.row  = 12'(y_max) - 12'(y_min) <= 12'sd1 ? y_min - 11'sd1 : y_min;
+    place.half = 7'(x_min >>> 4);
+    place.left = x_min[4:0];
+    return place;
+  endfunction
+
+  entry_t in_entry;
+
+  always_comb begin
+    alert_pos_t         a0, a1;
+    logic signed [10:0] y_min, y_max, x_min, x_max;
+    logic               fits;
+    a0    = in_alert[0];
+    a1    = in_alert[1];
+    y_min = a0.y0 < a1.y0 ? a0.y0 : a1.y0;
+    y_max = a0.y0 < a1.y0 ? a1.y0 : a0.y0;
+    x_min = a0.x0 < a1.x0 ? a0.x0 : a1.x0;
+    x_max = a0.x0 < a1.x0 ? a1.x0 : a0.x0;
+    fits  = a0.ok && a1.ok && 12'(y_max) - 12'(y_min) <= 12'sd2
+            && 12'(x_max) - 12'(x_min) <= 12'sd2;
+    in_entry = '{win_x: in_win_x, win_y: in_win_y, win_en: in_win_en, side: side_t'(in_side),
+                 alert: in_alert, warm: in_warm, fits: fits,
+                 place_a: fits ? place_of(y_min, y_max, x_min) : place_of(a0.y0, a0.y0, a0.x0),
+                 place_b: place_of(a1.y0, a1.y0, a1.x0)};
+  end
+
+  // INPUT QUEUE
+  // Two entries, so the generator's ready comes from a count register alone. Entries stay in
+  // place and a read pointer picks the head, so the head's decision reaches only the pointers.
+  entry_t     in_slot [2];
+  entry_t     head;
+  logic [1:0] in_count;
+  logic       in_write, in_read;
+  logic       push, advance;
+
+  assign in_ready = in_count != 2'd2;
+  assign push     = in_valid && in_ready;
+  assign head     = in_slot[in_read];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      in_slot[in_write] <= in_entry;
+      in_write          <= !in_write;
+    end
+    if (advance) in_read <= !in_read;
+    in_count <= in_count + 2'(push) - 2'(advance);
+    if (rst) begin
+      in_count <= '0;
+      in_write <= 1'b0;
+      in_read  <= 1'b0;
+    end
+  end
+
+  // WINDOWS
+  // Each color keeps four alert rows from win_row (slot r mod 4) of two half words from
+  // win_half (slot h mod 2).
+  logic signed [10:0] win_row [3];
+  logic signed [6:0]  win_half [3];
+  logic [2:0][7:0]    slot_valid, slot_pending, slot_zero;
+  logic [7:0][31:0]   color_data;      // the head color's slots
+  logic [2:0]         placed_color;    // the window has been placed in this line
+  logic               epoch;
+
+  // HEAD LOOKUP
+  logic       head_valid, first_of_line, line_open, fresh;
+  logic [1:0] color;
+  logic       first_done;              // pixel 0 of a wide pair has been served
+  logic       second;                  // variant b serves the head
+  logic [1:0] serve, hit;
+  logic [1:0][7:0] wanted;             // slots under each pixel's quad
+  place_t     place;
+  logic       go, final_go;
+
+  assign head_valid    = in_count != 2'd0;
+  assign color         = head.side.color;
+  assign first_of_line = head.side.pair_index == '0 && head.side.color == 2'd0
+                         && head.side.present[0] && !head.warm;
+  assign fresh         = head_valid && first_of_line && !line_open;
+  assign second        = first_done || !head.alert[0].ok;
+  assign place         = second ? head.place_b : head.place_a;
+  assign serve[0]      = head_valid && head.alert[0].ok && !first_done;
+  assign serve[1]      = head_valid && head.alert[1].ok && (second || head.fits);
+  assign final_go      = !(head.alert[1].ok && !serve[1]);
+
+  for (genvar p = 0; p < 2; p++) begin : g_pixel
+    alert_pos_t         pos;
+    logic signed [10:0] x1, y1;
+    logic [3:0][2:0]    slots;
+    logic signed [11:0] rows_in;
+    logic signed [7:0]  first_in, last_in;
+    logic               placed, loaded;
+
+    assign pos       = head.alert[p];
+    assign x1        = pos.x0 + 11'sd1;
+    assign y1        = pos.y0 + 11'sd1;
+    assign slots     = {{y1[1:0], x1[4]}, {y1[1:0], pos.x0[4]},
+                        {pos.y0[1:0], x1[4]}, {pos.y0[1:0], pos.x0[4]}};
+    assign rows_in   = 12'(pos.y0) - 12'(win_row[color]);
+    assign first_in  = 8'(pos.x0 >>> 4) - 8'(win_half[color]);
+    assign last_in   = 8'(x1 >>> 4) - 8'(win_half[color]);
+    assign placed    = rows_in >= 0 && rows_in <= 12'sd2 && first_in >= 0 && first_in <= 8'sd1
+                       && last_in >= 0 && last_in <= 8'sd1;
+    assign loaded    = slot_valid[color][slots[0]] && slot_valid[color][slots[1]]
+                       && slot_valid[color][slots[2]] && slot_valid[color][slots[3]];
+    assign hit[p]    = placed && loaded;
+
+    always_comb begin
+      wanted[p] = '0;
+      for (int i = 0; i < 4; i++) wanted[p][slots[i]] = 1'b1;
+    end
+  end
+
+  logic       sel_valid, sel_final, sel_load;
+  logic [1:0] out_count;
+  logic       ready_all;
+
+  // The selection stage takes the head in every clock in which it is free, whether or not the
+  // head goes, so only its valid bit waits on the decision.
+  assign sel_load  = !sel_valid || !sel_final || out_count != 2'd2;
+  assign ready_all = (!serve[0] || hit[0]) && (!serve[1] || hit[1]);
+  assign go        = head_valid && !fresh && ready_all && sel_load;
+  assign advance   = go && final_go;
+  assign waiting   = head_valid && !fresh && !ready_all;
+
+  always_ff @(posedge clk) begin
+    if (go) first_done <= !final_go;
+    if (fresh) line_open <= 1'b1;
+    if (advance && first_of_line) line_open <= 1'b0;
+    if (rst) begin
+      first_done <= 1'b0;
+      line_open  <= 1'b0;
+    end
+  end
+
+  // BLOCK
+  // A window row in slot order holds texel x at position x mod 32. Column j of the block holds
+  // the texel of the four columns from the leftmost one whose x mod 4 is j, so the block is in
+  // bank order like a cache window and each quad is taken from it as from one.
+  logic [3:0][3:0][1:0] block;   // [y mod 4][x mod 4]
+
+  always_comb
+    for (int r = 0; r < 4; r++) begin
+      logic [63:0] row;
+      logic [1:0]  zero;
+      row  = {color_data[2 * r + 1], color_data[2 * r]};
+      zero = {slot_zero[color][2 * r + 1], slot_zero[color][2 * r]};
+      for (int j = 0; j < 4; j++) begin
+        logic [4:0] position;
+        position = {place.left[4:2] + 3'(j < int'(place.left[1:0])), 2'(j)};
+        block[r][j] = zero[position[4]] ? 2'b00 : row[{position, 1'b0} +: 2];
+      end
+    end
+
+  // SELECTION STAGE
+  entry_t               sel_entry;
+  logic [1:0]           sel_serve;
+  logic [3:0][3:0][1:0] sel_block;
+  logic [7:0]           first_quad;
+  logic [1:0][7:0]      sel_quad;
+  logic                 sel_push;
+
+  function automatic logic [7:0] quad_of(input logic [3:0][3:0][1:0] b, input alert_pos_t pos);
+    logic [1:0] x0, x1, y0, y1;
+    x0 = pos.x0[1:0];
+    x1 = pos.x0[1:0] + 2'd1;
+    y0 = pos.y0[1:0];
+    y1 = pos.y0[1:0] + 2'd1;
+    return {b[y1][x1], b[y1][x0], b[y0][x1], b[y0][x0]};
+  endfunction
+
+  assign sel_push = sel_valid && sel_final && out_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (sel_valid && !sel_final) first_quad <= quad_of(sel_block, sel_entry.alert[0]);
+    if (sel_load) begin
+      sel_valid <= go;
+      sel_final <= final_go;
+      sel_entry <= head;
+      sel_serve <= serve;
+      sel_block <= block;
+    end
+    if (rst) sel_valid <= 1'b0;
+  end
+
+  // A pixel served in an earlier pass keeps its quad, and a pixel without a sample reads zeros.
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      if (sel_serve[p])                          sel_quad[p] = quad_of(sel_block, sel_entry.alert[p]);
+      else if (p == 0 && sel_entry.alert[0].ok)  sel_quad[p] = first_quad;
+      else                                       sel_quad[p] = '0;
+    end
+
+  // WINDOW PLACEMENT
+  // A slot whose row or half word changes is dropped, and a slot outside the layer is marked
+  // zero and needs no read. The row a slot keeps is the one of its residue in the new window,
+  // and it is unchanged when that row lay in the old window too.
+  logic signed [10:0] new_row [4];
+  logic signed [6:0]  new_half [2];
+  logic [3:0]         row_outside, row_kept;
+  logic [1:0]         half_outside, half_kept;
+  logic               placing;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic signed [11:0] offset;
+      new_row[r]     = place.row + 11'(2'(2'(r) - place.row[1:0]));
+      row_outside[r] = new_row[r] < 0 || new_row[r] >= 11'(ROWS);
+      offset         = 12'(new_row[r]) - 12'(win_row[color]);
+      row_kept[r]    = offset >= 0 && offset <= 12'sd3;
+    end
+    for (int h = 0; h < 2; h++) begin
+      logic signed [7:0] offset;
+      new_half[h]     = place.half + 7'(1'(h) ^ place.half[0]);
+      half_outside[h] = new_half[h] < 0 || new_half[h] >= 7'(HALVES);
+      offset          = 8'(new_half[h]) - 8'(win_half[color]);
+      half_kept[h]    = offset >= 0 && offset <= 8'sd1;
+    end
+    placing = (serve[0] || serve[1]) && !fresh;
+  end
+
+  // READ REQUESTS
+  // One request is held until granted. Slots under the head's quads go first, then the same
+  // slots of the other colors (at a line start their windows lie in the same place), then the
+  // rest of the head's color, then the other colors.
+  typedef struct packed {
+    logic               epoch;
+    logic [1:0]         color;
+    logic [2:0]         slot;
+    logic signed [10:0] row;
+    logic signed [6:0]  half;
+  } flight_t;
+
+  typedef struct packed {
+    logic [$clog2(FLIGHT)-1:0]   head;
+    logic [$clog2(FLIGHT)-1:0]   tail;
+    logic [$clog2(FLIGHT+1)-1:0] count;
+  } flight_ptr_t;
+
+  typedef struct packed {
+    logic [1:0] color;
+    logic [2:0] slot;
+  } pick_t;
+
+  flight_t     request, issue;
+  pick_t       choice, chosen;
+  logic        found, was_found, choose;
+  flight_ptr_t flight_ptr, flight_next;
+  logic [$clog2(FLIGHT+1)-1:0] flight_count;
+  flight_t     flight [FLIGHT];
+  logic        landing, accept;
+  flight_t     landed;
+
+  assign flight_count = flight_ptr.count;
+
+  // The slot is picked a clock ahead from the slot state and issued if it is still empty. Its
+  // row and half word are taken from the window when it is issued, so a window that moved in
+  // between is read at its new place. The preference follows the head of the clock before.
+  logic [7:0] under_q;
+  logic [1:0] color_q;
+
+  always_ff @(posedge clk) begin
+    under_q <= (serve[0] ? wanted[0] : 8'h00) | (serve[1] ? wanted[1] : 8'h00);
+    color_q <= color;
+  end
+
+  function automatic logic [3:0] lowest(input logic [7:0] mask);   // {found, slot}
+    for (int s = 0; s < 8; s++) if (mask[s]) return {1'b1, 3'(s)};
+    return '0;
+  endfunction
+
+  // First the preferred color, then the lowest other color with a slot in the mask.
+  function automatic logic [5:0] pick(input logic [2:0][7:0] mask, input logic [1:0] first);
+    logic [2:0][3:0] per_color;
+    for (int c = 0; c < 3; c++) per_color[c] = lowest(mask[c]);
+    if (per_color[first][3]) return {1'b1, first, per_color[first][2:0]};
+    for (int c = 0; c < 3; c++) if (per_color[c][3]) return {1'b1, 2'(c), per_color[c][2:0]};
+    return '0;
+  endfunction
+
+  always_comb begin
+    logic [2:0][7:0] open, open_under;
+    logic [5:0]      by_quad, by_color;
+    for (int c = 0; c < 3; c++) open[c] = ~slot_valid[c] & ~slot_pending[c] & {8{placed_color[c]}};
+    if (was_found) open[chosen.color][chosen.slot] = 1'b0;
+    for (int c = 0; c < 3; c++) open_under[c] = open[c] & under_q;
+    by_quad  = pick(open_under, color_q);
+    by_color = pick(open, color_q);
+    found    = by_quad[5] || by_color[5];
+    {choice.color, choice.slot} = by_quad[5] ? by_quad[4:0] : by_color[4:0];
+  end
+
+  always_ff @(posedge clk) begin
+    chosen    <= choice;
+    was_found <= found && !fresh;
+    if (rst) was_found <= 1'b0;
+  end
+
+  always_comb begin
+    issue.epoch = epoch;
+    issue.color = chosen.color;
+    issue.slot  = chosen.slot;
+    issue.row   = win_row[chosen.color] + 11'(2'(chosen.slot[2:1] - win_row[chosen.color][1:0]));
+    issue.half  = win_half[chosen.color] + 7'(chosen.slot[0] ^ win_half[chosen.color][0]);
+    choose = was_found && !slot_valid[chosen.color][chosen.slot]
+             && !slot_pending[chosen.color][chosen.slot] && placed_color[chosen.color]
+             && !fresh && (!rd_req || rd_grant) && 32'(flight_count) + 32'(rd_req) < FLIGHT;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_req && rd_grant) rd_req <= 1'b0;
+    if (choose) begin
+      rd_req  <= 1'b1;
+      request <= issue;
+      rd_addr <= {issue.row[7:0], issue.half[3:1]};
+    end
+    if (rst) rd_req <= 1'b0;
+  end
+
+  // Requests granted wait in order for their data. The pointers are triplicated, because a
+  // wrong count would stop the requests of the eye for good.
+  assign landing = rd_valid && flight_count != 0;
+  assign landed  = flight[flight_ptr.tail];
+
+  always_comb begin
+    flight_next = flight_ptr;
+    if (rd_req && rd_grant) flight_next.head = flight_ptr.head + 1'b1;
+    if (landing) flight_next.tail = flight_ptr.tail + 1'b1;
+    flight_next.count = flight_ptr.count + (rd_req && rd_grant) - landing;
+  end
+
+  hmd_tmr_reg #(.W($bits(flight_ptr_t))) u_flight (
+    .clk, .rst, .en(1'b1), .d(flight_next), .q(flight_ptr), .mismatch
+  );
+
+  always_ff @(posedge clk)
+    if (rd_req && rd_grant) flight[flight_ptr.head] <= request;
+
+  // A request lost to an upset would leave its slot pending for good, so a head that has
+  // waited PATIENCE clocks has the pending reads of its color issued again.
+  logic [7:0] patience;
+  logic       impatient;
+
+  assign impatient = patience == 8'(PATIENCE);
+
+  always_ff @(posedge clk) begin
+    patience <= waiting && !impatient ? patience + 1'b1 : '0;
+    if (rst) patience <= '0;
+  end
+
+  // SLOT STATE
+  // A landing is kept only if its slot still waits for that word in this line. A placement
+  // drops every slot whose word changes, and the first fragment of a line drops them all,
+  // so a line shows no word read before it started.
+  logic signed [11:0] landed_row;
+  logic signed [7:0]  landed_half;
+
+  assign landed_row  = 12'(landed.row) - 12'(win_row[landed.color]);
+  assign landed_half = 8'(landed.half) - 8'(win_half[landed.color]);
+  assign accept      = landing && landed.epoch == epoch && landed_row >= 0 && landed_row <= 12'sd3
+                       && landed_half >= 0 && landed_half <= 8'sd1;
+
+  // Each slot keeps its three colors in distributed RAM, read at the head's color.
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic [31:0] words [4];
+
+    always_ff @(posedge clk)
+      if (accept && landed.slot == 3'(s))
+        words[landed.color] <= landed.half[0] ? rd_data[63:32] : rd_data[31:0];
+
+    assign color_data[s] = words[color];
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      slot_valid[landed.color][landed.slot]   <= 1'b1;
+      slot_pending[landed.color][landed.slot] <= 1'b0;
+      slot_zero[landed.color][landed.slot]    <= 1'b0;
+    end
+
+    if (choose) slot_pending[chosen.color][chosen.slot] <= 1'b1;
+    if (impatient) slot_pending[color] <= '0;
+
+    // The first fragment of a line places the windows of all three colors, whose pixels lie
+    // close together, so that green and blue load while red is served. Their slots are all
+    // empty after the line start, so they are set from the new window alone.
+    for (int c = 0; c < 3; c++)
+      if (placing && c == int'(color)) begin
+        placed_color[c] <= 1'b1;
+        win_row[c]      <= place.row;
+        win_half[c]     <= place.half;
+        for (int s = 0; s < 8; s++) begin
+          logic outside;
+          outside = row_outside[s >> 1] || half_outside[s & 1];
+          if (!row_kept[s >> 1] || !half_kept[s & 1]) begin
+            slot_valid[c][s]   <= outside;
+            slot_zero[c][s]    <= outside;
+            slot_pending[c][s] <= 1'b0;
+          end else if (!slot_valid[c][s] && outside) begin
+            slot_valid[c][s] <= 1'b1;
+            slot_zero[c][s]  <= 1'b1;
+          end
+        end
+      end else if (placing && first_of_line && !placed_color[c]) begin
+        placed_color[c] <= 1'b1;
+        win_row[c]      <= place.row;
+        win_half[c]     <= place.half;
+        for (int s = 0; s < 8; s++) begin
+          slot_valid[c][s] <= row_outside[s >> 1] || half_outside[s & 1];
+          slot_zero[c][s]  <= row_outside[s >> 1] || half_outside[s & 1];
+        end
+      end
+
+    if (fresh) begin
+      slot_valid   <= '0;
+      slot_pending <= '0;
+      placed_color <= '0;
+      epoch        <= !epoch;
+    end
+
+    if (rst) begin
+      slot_valid   <= '0;
+      slot_pending <= '0;
+      slot_zero    <= '0;
+      placed_color <= '0;
+      epoch        <= 1'b0;
+    end
+  end
+
+  // OUTPUT QUEUE
+  typedef struct packed {
+    logic [2:0][11:0] win_x;
+    logic [2:0][11:0] win_y;
+    logic [2:0]       win_en;
+    side_t            side;
+    logic             warm;
+  } out_t;
+
+  out_t out_entry, out_head;
+  out_t out_slot [2];
+  logic out_write, out_read;
+  logic pop;
+
+  always_comb begin
+    out_entry.win_x  = sel_entry.win_x;
+    out_entry.win_y  = sel_entry.win_y;
+    out_entry.win_en = sel_entry.win_en;
+    out_entry.side   = sel_entry.side;
+    out_entry.warm   = sel_entry.warm;
+    for (int p = 0; p < 2; p++) begin
+      out_entry.side.alert[p].texel = sel_quad[p];
+      out_entry.side.alert[p].fx    = sel_entry.alert[p].fx;
+      out_entry.side.alert[p].fy    = sel_entry.alert[p].fy;
+    end
+  end
+
+  assign pop = frag_valid && frag_ready;
+
+  assign out_head = out_slot[out_read];
+
+  always_ff @(posedge clk) begin
+    if (sel_push) begin
+      out_slot[out_write] <= out_entry;
+      out_write           <= !out_write;
+    end
+    if (pop) out_read <= !out_read;
+    out_count <= out_count + 2'(sel_push) - 2'(pop);
+    if (rst) begin
+      out_count <= '0;
+      out_write <= 1'b0;
+      out_read  <= 1'b0;
+    end
+  end
+
+  assign frag_valid  = out_count != 2'd0;
+  assign frag_win_x  = out_head.win_x;
+  assign frag_win_y  = out_head.win_y;
+  assign frag_win_en = out_head.win_en;
+  assign frag_side   = out_head.side;
+  assign frag_warm   = out_head.warm;
+
+endmodule
