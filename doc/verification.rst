@@ -118,12 +118,13 @@ what it shows, and the pose:
 * pose: the pose of the previous line, the six newest poses committed
   before the line started, or the world layers masked.
 
-After a source returns in mid-frame, a buffer may hold its rows from the
-row where the writer started (frame N) and the rows above it from the next
-frame (N + 1), the layout of the fast return (doc/specification.rst, Input
-loss and return). For the last two returns of each source, and for four
-source frames after each, the harness adds these buffers for a start in
-each of the twelve rows from the row at which the source came back.
+After a source returns in mid-frame, a buffer may hold its rows from the row
+where the writer started (frame N) and the rows above it from the next frame
+(N + 1), the layout of the fast return (doc/specification.rst, Input loss
+and return). A ``clk_mem`` reset and the board reset count as a return of
+every source at their release. For the last two returns of each source, and
+for four source frames after each, the harness adds these buffers for a
+start in each of the twelve rows from the row at which the source came back.
 
 The candidates are searched in order: the previous line's schedule, then
 every layer on its newest frame with the newest pose, then one part at a

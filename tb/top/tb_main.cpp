@@ -848,6 +848,8 @@ int main(int argc, char** argv) {
                 ports::rst_n(top.get(), true);
                 sdram_a.controller_reset(now, false);
                 sdram_b.controller_reset(now, false);
+                for (int layer = 0; layer < kStored; ++layer)
+                    reference.source_returned(layer, source_frame(layer), source_line(layer) + 1, now);
                 std::printf("%.3f us: board reset released\n", now / 1e6);
                 // a transfer whose chip select falls as the reset ends, then the configuration again
                 SpiTransfer first = spi_read(0x0000, 1);
@@ -902,6 +904,9 @@ int main(int argc, char** argv) {
         if (d.domain == "mem") {
             sdram_a.controller_reset(now, false);
             sdram_b.controller_reset(now, false);
+            // every writer starts again as after a return
+            for (int layer = 0; layer < kStored; ++layer)
+                reference.source_returned(layer, source_frame(layer), source_line(layer) + 1, now);
         }
         if (d.domain == "warp") board_reset_until = now;
         if (d.layer >= 0) {
