@@ -90,9 +90,10 @@ Triggers
 
 A list line gives the copy, the trigger, a selector, the kind and a 48-bit
 draw. The selector is a glob of group names, optionally followed by
-``/scope=GLOB`` or ``/domain=NAME``. The draw picks the variable (weighted
-by its bits), the word and the bit at the moment of the upset, so a list
-stays valid when instances are added. The triggers are:
+``/scope=GLOB`` or ``/domain=NAME``, and by ``/bits=B,B..`` to hold the
+upset to chosen bits of the word. The draw picks the variable (weighted by
+its bits), the word and the bit at the moment of the upset, so a list stays
+valid when instances are added. The triggers are:
 
 ========================  ===========================================================================
 Trigger                   Upset
@@ -151,6 +152,20 @@ before it is read, and would prove nothing.
 The upsets of one copy lie at least 150 us (7 lines) apart. Once a copy
 differs from the fault-free run, its later upsets are not judged.
 
+Two findings of the design review have upsets of their own in both lists:
+
+* C4, fragment queue entries: entries are flipped as the queue head reads
+  them, after a cache fill, half of them in the top bit of a wait number
+  (``/bits=7,15,23,31,39,47``, the wait numbers being the low 48 bits of
+  the entry in the rebuilt cache). The rule of the parity class applies, so
+  a released fragment that spoils its line fails the upset. The line rule of
+  the unprotected class, which the protection map allows for a bad entry,
+  is read from the line count in the report.
+* C5, a tag upset while the other eye has queued fragments on the slot: tags
+  are flipped as eye 0's lookup reads them, while eye 1, which sees the same
+  tiles a few pixels apart, has fragments queued on them. The campaign does
+  not check that eye 1 holds a fragment on that slot at that moment.
+
 Checks of the campaign
 ----------------------
 
@@ -174,16 +189,17 @@ Limits
   domain, never inside a clock edge. The model is two-state, so an upset
   never makes an unknown.
 * ``public_flat_rw`` moves the logic that reads the targets into the
-  evaluation of inputs, which slows the model.
+  evaluation of inputs, which slows the model. The CI build therefore
+  leaves the unlisted state private (``--listed 'unlisted.*'`` to the
+  survey), and only ``make fault-full`` injects it.
 * A double error in a word that the reader takes but then drops (the staging
   rows above the source) is not reported by the design, correctly, and
   cannot be told from an unreported double error by this campaign. It fails
   and must be read in the log.
-* The board reset of the case releases every domain together, so the
+* The board reset of the CI case releases every domain together, so its
   release triggers fall in the first clock after a reset of the whole
-  board. A reset of one domain alone runs in the cases reset_mem,
-  reset_warp and reset_pix of ``make sim`` and is not yet a campaign
-  trigger.
+  board. A reset of one domain alone is injected only by ``make
+  fault-full``, on the cases reset_mem and reset_warp.
 * The fault-free run's own checks (picture model, timing rules) are printed
   but belong to ``make sim``.
 * The residual exposures of doc/protection.rst (SDRAM contents, I/O cell
@@ -198,11 +214,12 @@ Commands
 =========================  ============================================================================
 Command                    Runs
 =========================  ============================================================================
-``make fault``             tests/cases/fault/ci.txt: one upset in every required place and under every
-                           trigger, doubles, persistent disagreements, queue and tag upsets during
-                           fills, and unlisted state (CI, ``FAULT_JOBS=4``)
-``make fault-full``        tests/cases/fault/full.txt: three passes over the required places and the
-                           mixed lists
+``make fault``             tests/cases/fault/ci.txt: one upset in every required place, the triggers
+                           taken in turn, doubles, persistent disagreements, and queue and tag upsets
+                           during fills (CI, ``FAULT_JOBS=4``)
+``make fault-full``        tests/cases/fault/full.txt: three passes over the required places, mixed
+                           lists and unlisted state; full_mem.txt and full_warp.txt: upsets in the
+                           first clock after a reset of ``clk_mem`` or ``clk_warp`` alone
 ``make fault-bypass``      the voter of the horizontal counter bypassed, must fail
 ``make fault-no-parity``   the texel parity check removed, must fail
 ``make fault-standin``     the machinery on the stand-in top (tb/top/standin_top.sv)

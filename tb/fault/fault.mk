@@ -17,22 +17,23 @@ FAULT_RUN    = $(1) --campaign $(2) --targets $(3) --out $(FAULT_BUILD)/run/$(ba
 # UPSET LISTS
 # The CI list puts one upset in every required place of tb/fault/classes.txt, each in its own copy,
 # triggered in turn at a drawn time, a frame start, vertical blanking, the buffer latch request, a
-# cache fill, or the first clock after a domain's reset. Doubles, persistent disagreements and C4
-# and C5 follow. The board reset of the case falls at 9 ms.
+# cache fill, or the first clock after a domain's reset. Doubles, persistent disagreements and the
+# queue and tag upsets of C4 and C5 follow. The board reset of the case falls at 9 ms.
 FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --case tests/cases/tb/reset --frames 8 --start-us 6700 \
              --end-us 8500 --window-us 300 --gap-us 150 --hold-us 0.5 --give-up-us 4000 --classes tb/fault/classes.txt
 FAULT_TRIGGERS := time,event=frame,event=blank,event=latch,event=fill,release=*.warp_reset@8000,$\
                   release=*.mem_reset@8000,release=*.pix_reset@8000
 FAULT_DOUBLES := secded.mesh+secded.staging+secded.miss_request+secded.alert+secded.configuration
-FAULT_QUEUE := parity.queue_entry
+# C4: queue entries, half of them in the top bit of a wait number (bits 7 to 47 by 8 of the entry at
+# 700174f). C5: tags flipped as eye 0 looks them up, while eye 1 queues on the same tiles.
+FAULT_QUEUE := parity.queue_entry+parity.queue_entry/bits=7,15,23,31,39,47
 FAULT_MEM_ALONE := tmr.*/domain=clk_mem+parity.*+secded.miss_request+secded.staging+unlisted.*
 FAULT_WARP_ALONE := tmr.*/domain=clk_warp+parity.*+secded.mesh+unprotected.*+unlisted.*
 
 fault-lists:
 	$(FAULT_GEN) --seed 7 --output tests/cases/fault/ci.txt --cover 'single:$(FAULT_TRIGGERS)' \
 	  --copy '$(FAULT_DOUBLES):double:5:1' --copy 'tmr.*:persistent:2:1' \
-	  --copy '$(FAULT_QUEUE):single:event=fill:2' --copy 'parity.tag:single:event=fill:2' \
-	  --copy 'unlisted.*:single:4:1'
+	  --copy '$(FAULT_QUEUE):single:event=fill:4' --copy 'parity.tag:single:event=fill:2'
 	$(FAULT_GEN) --seed 8 --output tests/cases/fault/full.txt --cover 'single:$(FAULT_TRIGGERS)' \
 	  --cover 'single:event=fill,time,event=latch,event=frame,event=blank' \
 	  --cover 'single:time,release=*.cache_mem_reset@8000,event=fill' \
@@ -47,15 +48,15 @@ fault-lists:
 	  --copy '$(FAULT_WARP_ALONE):single:release=*.warp_reset@1000:10'
 
 # SURVEY AND BUILD
-# fault_flavour NAME, RTL, TOP: the design's clocked state is surveyed, classed and made public, then
-# the campaign is built on it.
+# fault_flavour NAME, RTL, TOP, SURVEY OPTIONS: the design's clocked state is surveyed, classed and
+# made public, then the campaign is built on it.
 define fault_flavour
 $(FAULT_BUILD)/$(1)/survey.txt: $(2) $(TB_PRIMS) $(FAULT_SURVEY_DEPS)
 	@mkdir -p $$(@D)/json
 	$(FAULT_JSON) --top-module $(3) --Mdir $$(@D)/json $(2) $(TB_PRIMS) > $$(@D)/json/log 2>&1 \
 	  || { tail -20 $$(@D)/json/log; exit 1; }
 	$(PYTHON) tb/fault/survey.py --tree $$(@D)/json/V$(3).tree.json --rules tb/fault/classes.txt --top $(3) \
-	  --table $$@ --vlt $$(@D)/targets.vlt > $$(@D)/survey.log || { cat $$(@D)/survey.log; exit 1; }
+	  --table $$@ --vlt $$(@D)/targets.vlt $(4) > $$(@D)/survey.log || { cat $$(@D)/survey.log; exit 1; }
 	@head -1 $$(@D)/survey.log
 
 $(FAULT_BUILD)/$(1)/obj/fault: $(FAULT_BUILD)/$(1)/survey.txt $(2) $(TB_PRIMS) $(FAULT_DEPS)
@@ -65,12 +66,17 @@ $(FAULT_BUILD)/$(1)/obj/fault: $(FAULT_BUILD)/$(1)/survey.txt $(2) $(TB_PRIMS) $
 	  > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
 endef
 
-$(FAULT_BUILD)/design/survey.txt: | fault-top-present
+$(FAULT_BUILD)/design/survey.txt $(FAULT_BUILD)/ci/survey.txt: | fault-top-present
 .PHONY: fault-top-present
 fault-top-present:
 	@test -f rtl/top/hmd_top.sv || { echo "fault: rtl/top/hmd_top.sv is missing, the campaign cannot run"; exit 1; }
 
+# Public state slows the model, so the CI build leaves the unlisted state private and the CI list
+# does not inject it.
+FAULT_PRIVATE := --listed 'unlisted.*'
+
 $(eval $(call fault_flavour,design,$(TB_RTL),hmd_top))
+$(eval $(call fault_flavour,ci,$(TB_RTL),hmd_top,$(FAULT_PRIVATE)))
 
 fault-survey: $(FAULT_BUILD)/design/survey.txt
 	@cat $(FAULT_BUILD)/design/survey.log
@@ -80,7 +86,10 @@ fault-case-%: $(FAULT_BUILD)/design/obj/fault
 	@echo "fault: campaign $*"
 	@$(call FAULT_RUN,$(FAULT_BUILD)/design/obj/fault,tests/cases/fault/$*.txt,$(FAULT_BUILD)/design/survey.txt)
 
-fault: fault-case-ci
+fault: $(FAULT_BUILD)/ci/obj/fault
+	@mkdir -p $(FAULT_BUILD)/run
+	@echo "fault: campaign ci"
+	@$(call FAULT_RUN,$(FAULT_BUILD)/ci/obj/fault,tests/cases/fault/ci.txt,$(FAULT_BUILD)/ci/survey.txt)
 
 # The full campaign adds a reset of clk_mem alone and of clk_warp alone, each its own fault-free run.
 fault-full: fault-case-full fault-case-full_mem fault-case-full_warp
@@ -93,7 +102,7 @@ FAULT_BYPASS_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/bypass/rtl/%,$(TB_RTL)) \
 $(FAULT_BYPASS_RTL) &: $(TB_RTL) tb/fault/make_bypass.sh
 	tb/fault/make_bypass.sh rtl $(FAULT_BUILD)/bypass/rtl io/hmd_timing_gen.sv h_reg
 
-$(eval $(call fault_flavour,bypass,$(FAULT_BYPASS_RTL),hmd_top))
+$(eval $(call fault_flavour,bypass,$(FAULT_BYPASS_RTL),hmd_top,$(FAULT_PRIVATE)))
 
 fault-bypass: $(FAULT_BUILD)/bypass/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
@@ -120,7 +129,7 @@ $(FAULT_PARITY_RTL) &: $(TB_RTL) tb/fault/make_copy.sh
 	tb/fault/make_copy.sh rtl $(FAULT_BUILD)/no_parity/rtl $(FAULT_PARITY_FILE) '$(FAULT_PARITY_PATTERN)' \
 	  "out_bad_bank[0][n] <= 1'b0;"
 
-$(eval $(call fault_flavour,no_parity,$(FAULT_PARITY_RTL),hmd_top))
+$(eval $(call fault_flavour,no_parity,$(FAULT_PARITY_RTL),hmd_top,$(FAULT_PRIVATE)))
 
 fault-no-parity: $(FAULT_BUILD)/no_parity/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run

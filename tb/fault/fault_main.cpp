@@ -105,11 +105,12 @@ struct Expect {
     unsigned injections = 0, failed = 0;
 };
 
-// Targets of an injection's selector, GROUPS[/WHERE], found once.
+// Targets of an injection's selector, GROUPS[/WHERE][/bits=B,B..], found once.
 struct Selection {
     std::vector<Target*> targets;
     uint64_t total_bits = 0;
     std::string cls;
+    std::vector<uint32_t> bits;  // the upset bit is one of these, when given
 };
 
 struct EventSource {
@@ -299,8 +300,18 @@ Selection& select(const std::string& selector) {
     auto found = selections.find(selector);
     if (found != selections.end()) return found->second;
     Selection& s = selections[selector];
-    std::string groups_glob = selector.substr(0, selector.find('/'));
-    std::string where = selector.find('/') == std::string::npos ? "" : selector.substr(selector.find('/') + 1);
+    std::vector<std::string> parts;
+    std::istringstream fields(selector);
+    for (std::string f; std::getline(fields, f, '/');) parts.push_back(f);
+    std::string groups_glob = parts.empty() ? "" : parts[0], where;
+    for (size_t k = 1; k < parts.size(); ++k) {
+        if (parts[k].rfind("bits=", 0) == 0) {
+            std::istringstream list(parts[k].substr(5));
+            for (std::string b; std::getline(list, b, ',');) s.bits.push_back(static_cast<uint32_t>(std::stoul(b)));
+        } else {
+            where = parts[k];
+        }
+    }
     for (auto& t : targets) {
         if (t.group.empty() || t.group.rfind("none.", 0) == 0) continue;
         if (fnmatch(groups_glob.c_str(), t.group.c_str(), 0) != 0) continue;
@@ -371,6 +382,10 @@ bool resolve(Injection& inj) {
     inj.element = static_cast<uint32_t>(pick / t->bits);
     inj.bit = static_cast<uint32_t>(pick % t->bits);
     r = mix(r);
+    if (!sel.bits.empty()) {
+        uint32_t b = sel.bits[r % sel.bits.size()];
+        if (b < t->bits) inj.bit = b;
+    }
     if (inj.kind == "double")
         inj.bit2 = static_cast<uint32_t>((inj.bit + 1 + mix(r) % std::max(1u, t->bits - 1)) % t->bits);
     return true;

@@ -92,7 +92,7 @@ def clock_of(always):
         for item in tree_node.get("sensesp", []):
             if item.get("edgeType") in ("POS", "NEG", "BOTH"):
                 edges += [ref["name"] for ref in item.get("sensp", []) if ref["type"] == "VARREF"]
-    clocks = [e for e in edges if not any(word in e.lower() for word in ("rst", "reset", "clr"))]
+    clocks = [e for e in edges if not any(word in e.lower() for word in ("rst", "reset", "clr", "lock"))]
     return (clocks or edges or [None])[0]
 
 
