@@ -40,8 +40,10 @@ tmr            ``copy_a/b/c`` of every ``hmd_tmr_reg``, the chains of           
 secded         ``hmd_dpram`` words of the meshes, alerts, configuration tables,       on read for
                staging and holding stores, the miss FIFO words of the caches, and     staging and
                the output register of those RAMs                                      meshes
-parity         cache bank words and fill buffer, and the cache's tag, stamp and       on read for
-               queue stores                                                           bank words
+parity         cache bank words and fill buffer, and the cache's tag and stamp        on read for
+               stores                                                                 bank words
+                                                                                      and tags
+release        fragment queue entries, whose parity releases a bad entry masked       on read
 unprotected    line buffers, node buffers, panel serializers, filter, blend and       on read for
                datapath registers, pose and fragment pipelines, cache window          the buffers
                outputs
@@ -128,9 +130,10 @@ Kind        Upset                                            Pass rule
 ==========  ===============================================  =================================================
 single      one bit of one copy or word                      TMR, SECDED and parity: no pixel, line time or
                                                              panel format differs, and the counters differ
-                                                             by at most one corrected event. Unprotected and
-                                                             unlisted state: the differing lines share one
-                                                             line number and end within 6 lines of the upset
+                                                             by at most one corrected event. Release,
+                                                             unprotected and unlisted state: the differing
+                                                             lines share one line number and end within 6
+                                                             lines of the upset
 double      two bits of one SECDED word                      ``FAULT_COUNT`` bits 31-16 rise or the ``fault``
                                                              pin rises, against the fault-free run
 persistent  one bit of one copy held against the other two   as double, and no pixel differs
@@ -157,10 +160,10 @@ Two findings of the design review have upsets of their own in both lists:
 * C4, fragment queue entries: entries are flipped as the queue head reads
   them, after a cache fill, half of them in the top bit of a wait number
   (``/bits=7,15,23,31,39,47``, the wait numbers being the low 48 bits of
-  the entry in the rebuilt cache). The rule of the parity class applies, so
-  a released fragment that spoils its line fails the upset. The line rule of
-  the unprotected class, which the protection map allows for a bad entry,
-  is read from the line count in the report.
+  the entry in the rebuilt cache). They are judged by the line rule,
+  because a bad entry is released with its world samples masked and may
+  spoil its line, and a stall of the eye beyond it shows as later lines that
+  differ.
 * C5, a tag upset while the other eye has queued fragments on the slot: tags
   are flipped as eye 0's lookup reads them, while eye 1, which sees the same
   tiles a few pixels apart, has fragments queued on them. The campaign does

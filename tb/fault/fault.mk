@@ -26,7 +26,7 @@ FAULT_TRIGGERS := time,event=frame,event=blank,event=latch,event=fill,release=*.
 FAULT_DOUBLES := secded.mesh+secded.staging+secded.miss_request+secded.alert+secded.configuration
 # C4: queue entries, half of them in the top bit of a wait number (bits 7 to 47 by 8 of the entry at
 # 700174f). C5: tags flipped as eye 0 looks them up, while eye 1 queues on the same tiles.
-FAULT_QUEUE := parity.queue_entry+parity.queue_entry/bits=7,15,23,31,39,47
+FAULT_QUEUE := release.queue_entry+release.queue_entry/bits=7,15,23,31,39,47
 FAULT_MEM_ALONE := tmr.*/domain=clk_mem+parity.*+secded.miss_request+secded.staging+unlisted.*
 FAULT_WARP_ALONE := tmr.*/domain=clk_warp+parity.*+secded.mesh+unprotected.*+unlisted.*
 
