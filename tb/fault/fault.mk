@@ -18,7 +18,8 @@ FAULT_RUN    = $(1) --campaign $(2) --targets $(3) --out $(FAULT_BUILD)/run/$(ba
 # The CI list puts one upset in every required place of tb/fault/classes.txt, each in its own copy,
 # triggered in turn at a drawn time, a frame start, vertical blanking, the buffer latch request, a
 # cache fill, or the first clock after a domain's reset. Doubles, persistent disagreements and the
-# queue and tag upsets of C4 and C5 follow. The board reset of the case falls at 9 ms.
+# queue and tag upsets of C4 and C5 follow. The board reset of the case falls at 9 ms. The scene list
+# injects the cache stores without a layer scope, for the scene-only cache before 77f476c.
 FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --case tests/cases/tb/reset --frames 8 --start-us 6700 \
              --end-us 8500 --window-us 300 --gap-us 150 --hold-us 0.5 --give-up-us 4000 --classes tb/fault/classes.txt
 FAULT_TRIGGERS := time,event=frame,event=blank,event=latch,event=fill,release=*.warp_reset@8000,$\
@@ -42,6 +43,9 @@ fault-lists:
 	  --copy 'parity.*:single:8:4' --copy 'tmr.*:single:8:6' --copy 'secded.*:single:6:4' \
 	  --copy 'unprotected.*:single:12:1' --copy 'unlisted.*:single:16:1' \
 	  --copy 'tmr.*+secded.*+parity.*:single:4:6@9300-11800'
+	$(FAULT_GEN) --seed 11 --output tests/cases/fault/scene.txt --cover 'single:$(FAULT_TRIGGERS)' \
+	  --copy 'parity.cache_data+parity.tag+parity.stamp+release.queue_entry:single:event=fill:8' \
+	  --copy '$(FAULT_DOUBLES):double:5:1' --copy 'tmr.*:persistent:2:1'
 	$(FAULT_GEN) --seed 9 --output tests/cases/fault/full_mem.txt --case tests/cases/tb/reset_mem \
 	  --copy '$(FAULT_MEM_ALONE):single:release=*.mem_reset@1000:10'
 	$(FAULT_GEN) --seed 10 --output tests/cases/fault/full_warp.txt --case tests/cases/tb/reset_warp \
@@ -81,10 +85,14 @@ $(eval $(call fault_flavour,ci,$(TB_RTL),hmd_top,$(FAULT_PRIVATE)))
 fault-survey: $(FAULT_BUILD)/design/survey.txt
 	@cat $(FAULT_BUILD)/design/survey.log
 
-fault-case-%: $(FAULT_BUILD)/design/obj/fault
+# A list of tests/cases/fault on the build with every variable public, or on the CI build with
+# FAULT_FLAVOUR=ci.
+FAULT_FLAVOUR ?= design
+
+fault-case-%: $(FAULT_BUILD)/$(FAULT_FLAVOUR)/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
 	@echo "fault: campaign $*"
-	@$(call FAULT_RUN,$(FAULT_BUILD)/design/obj/fault,tests/cases/fault/$*.txt,$(FAULT_BUILD)/design/survey.txt)
+	@$(call FAULT_RUN,$<,tests/cases/fault/$*.txt,$(FAULT_BUILD)/$(FAULT_FLAVOUR)/survey.txt)
 
 fault: $(FAULT_BUILD)/ci/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
@@ -123,18 +131,20 @@ fault-bypass: $(FAULT_BUILD)/bypass/obj/fault
 # words must then reach the panels.
 FAULT_PARITY_FILE    := cache/hmd_tile_cache.sv
 FAULT_PARITY_PATTERN := out_bad_bank[0][n] <= p2_inside[0][n] && ^rd_scene[e][n];
+FAULT_PARITY_REPLACE := out_bad_bank[0][n] <= 1'b0;
+FAULT_PARITY_ONLY    := *g_layer[[]0]*g_bank*.mem
 FAULT_PARITY_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/no_parity/rtl/%,$(TB_RTL))
 
 $(FAULT_PARITY_RTL) &: $(TB_RTL) tb/fault/make_copy.sh
 	tb/fault/make_copy.sh rtl $(FAULT_BUILD)/no_parity/rtl $(FAULT_PARITY_FILE) '$(FAULT_PARITY_PATTERN)' \
-	  "out_bad_bank[0][n] <= 1'b0;"
+	  "$(FAULT_PARITY_REPLACE)"
 
 $(eval $(call fault_flavour,no_parity,$(FAULT_PARITY_RTL),hmd_top,$(FAULT_PRIVATE)))
 
 fault-no-parity: $(FAULT_BUILD)/no_parity/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
 	@if $(FAULT_BUILD)/no_parity/obj/fault --campaign tests/cases/fault/no_parity.txt \
-	    --only '*g_layer[[]0]*g_bank*.mem' \
+	    --only '$(FAULT_PARITY_ONLY)' \
 	    --targets $(FAULT_BUILD)/no_parity/survey.txt --out $(FAULT_BUILD)/run/no_parity --jobs $(FAULT_JOBS) \
 	    > $(FAULT_BUILD)/run/no_parity.log 2>&1; then \
 	  echo "FAIL fault-no-parity: the campaign passed with the texel parity check removed"; exit 1; \
