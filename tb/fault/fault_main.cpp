@@ -141,7 +141,6 @@ struct Injection {
     Target* disable = nullptr;
     Target* address = nullptr;
     Target* store = nullptr;
-    std::vector<uint8_t> word;  // the upset word as left by the upset
 };
 
 // Fault reports along the run: the FAULT_COUNT halves at the host port and the fault pin.
@@ -652,7 +651,6 @@ void flip(FaultTop* top, Injection& inj, uint64_t now) {
         if (s.size() == 2) t->set(inj.element, inj.bit, !s[0]->get(inj.element, inj.bit));
         else problems.push_back("persistent upset in " + inj.target + ", which has no two sibling copies");
     }
-    inj.word.assign(t->element(inj.element), t->element(inj.element) + t->stride);
     top->Vhmd_top::eval();
     std::printf("copy %d: %s upset at %.3f us in %s word %u bit %u", child_index, inj.kind.c_str(), now / 1e6,
                 inj.target.c_str(), inj.element, inj.bit);

@@ -63,7 +63,6 @@ class Module:
         self.ports = {}      # name -> direction
         self.cells = []      # (local path, module addr, pins {port: expression})
         self.state = {}      # local path -> clock name as seen in this module
-        self.scopes = []     # generate scopes
 
 
 modules = {}
@@ -122,9 +121,7 @@ def walk_items(module, items, prefix, var_paths):
                 module.ports[item["name"]] = item.get("direction")
         elif kind == "GENBLOCK":
             if item.get("itemsp"):
-                name = item["name"]
-                module.scopes.append(prefix + name)
-                walk_items(module, item["itemsp"], prefix + name + ".", var_paths)
+                walk_items(module, item["itemsp"], prefix + item["name"] + ".", var_paths)
         elif kind == "CELL":
             pins = {}
             for pin in item.get("pinsp", []):
@@ -156,18 +153,8 @@ for node in tree["modulesp"]:
             if path and path not in module.state:
                 module.state[path] = clock
 
-# CLOCK OF A LOCAL NAME, followed up through the ports to the top
-top = next(a for a, m in modules.items() if m.name == args.top)
-
-
-def local_addr(module, name):
-    for path, var in module.vars.items():
-        if path.split(".")[-1] == name and "." not in path:
-            return var["addr"]
-    return None
-
-
 # INSTANCES
+top = next(a for a, m in modules.items() if m.name == args.top)
 instances = []  # (scope, module, parent instance index, pin map)
 
 
