@@ -219,15 +219,18 @@ Command                    Runs
 =========================  ============================================================================
 ``make fault``             tests/cases/fault/ci.txt: one upset in every required place, the triggers
                            taken in turn, doubles, persistent disagreements, and queue and tag upsets
-                           during fills (CI, ``FAULT_JOBS=4``)
+                           during fills (``FAULT_JOBS=4``), for CI, not yet part of ``make test``
 ``make fault-full``        tests/cases/fault/full.txt: three passes over the required places, mixed
                            lists and unlisted state; full_mem.txt and full_warp.txt: upsets in the
                            first clock after a reset of ``clk_mem`` or ``clk_warp`` alone
 ``make fault-bypass``      the voter of the horizontal counter bypassed, must fail
 ``make fault-no-parity``   the texel parity check removed, must fail
 ``make fault-standin``     the machinery on the stand-in top (tb/top/standin_top.sv)
+``make fault-case-NAME``   tests/cases/fault/NAME.txt on the build with every variable public, or on
+                           the CI build with ``FAULT_FLAVOUR=ci`` (scene.txt: the cache stores without
+                           a layer scope, for the scene-only cache)
 ``make fault-survey``      the survey alone, with the unlisted variables of each module
-``make fault-lists``       writes the CI and full lists from their seeds
+``make fault-lists``       writes the lists from their seeds
 =========================  ============================================================================
 
 Results of each run are kept in runs/fault-*.md.
