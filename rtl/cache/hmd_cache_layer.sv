@@ -268,8 +268,11 @@ module hmd_cache_layer
 
   assign hold_valid = state != IDLE && state != REFETCH;
   assign collide    = state == HOLD && stamp_we[!eye][bank] && stamp_addr[!eye][bank] == tile.addr;
-  assign serving[0] = hold_valid && !eye;
-  assign serving[1] = hold_valid && eye;
+  // Registered from the engine's next state, so the eyes' stall logic starts from a flip-flop.
+  always_ff @(posedge clk_warp) begin
+    serving[0] <= !dir_rst && state_next != IDLE && state_next != REFETCH && !(select ? eye_next : eye);
+    serving[1] <= !dir_rst && state_next != IDLE && state_next != REFETCH && (select ? eye_next : eye);
+  end
   assign hold_eye   = eye;
   assign hold_bank  = bank;
   assign hold_addr  = tile.addr;

@@ -403,17 +403,18 @@ module hmd_tile_cache
     logic                h_ready, h_bad, n_ready, n_bad, head_go, h_bad_parity;
     logic [7:0]          head_seq;
 
-    // A hit tile still waiting for its fill makes the fragment depend on the tile's part.
+    // A hit tile still waiting for its fill makes the fragment depend on the tile's part. Both
+    // parts are tested in carry chains and the tile's part picks one, which is cheaper than
+    // selecting the counts first.
     logic [2:0][1:0] tile_pending;
     always_comb begin
       tile_pending = '0;
       for (int l = 0; l < 3; l++)
-        for (int b = 0; b < 4; b++) begin
-          logic p;
-          p = e_tiles[l][b].part;
-          if (e_tiles[l][b].used && in_window(e_miss[l][b], completed[l][p], 8'(issued[l][p] - completed[l][p])))
-            tile_pending[l][p] = 1'b1;
-        end
+        for (int b = 0; b < 4; b++)
+          for (int p = 0; p < 2; p++)
+            if (e_tiles[l][b].used && e_tiles[l][b].part == 1'(p)
+                && in_window(e_miss[l][b], completed[l][p], 8'(issued[l][p] - completed[l][p])))
+              tile_pending[l][p] = 1'b1;
     end
 
     always_ff @(posedge clk_warp) begin
