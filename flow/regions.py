@@ -11,12 +11,13 @@ FLOPS_PER_TILE = 8
 
 # BOXES
 # Every unit gets three boxes side by side, one per copy, GAP empty columns apart, centred on
-# where a first placement without boxes put the unit's copies (scripts/unit_boxes.py). A
+# where a first placement without boxes put the unit's copies (scripts/unit_boxes.py), or at
+# the nearest spot where they share no tile with the boxes of a larger unit. A
 # register outside the kept units counts with the block that instantiates it, so a reset
 # synchronizer or a counter of the top level gets boxes beside its own logic. A box is sized so that its copies take at most FILL
 # of its flop sites, and is as tall as MAX_HEIGHT allows before it widens.
 GAP = 2
-FILL = 0.35
+FILL = 0.25
 MAX_HEIGHT = 48
 LETTERS = ("a", "b", "c")
 
@@ -95,6 +96,24 @@ def place_boxes(centre, width, height):
         left = x0 + index * (width + GAP)
         boxes[letter] = (left, y0, left + width - 1, y0 + height - 1)
     return boxes
+
+
+def free_boxes(centre, width, height, used):
+    """The group of three boxes nearest its place by place_boxes that touches no used tile."""
+    total = 3 * width + 2 * GAP
+    ideal = place_boxes(centre, width, height)["a"]
+    spots = [(x, y) for x in range(COLUMNS[0], COLUMNS[1] - total + 2)
+             for y in range(ROWS[0], ROWS[1] - height + 2)]
+    spots.sort(key=lambda s: abs(s[0] - ideal[0]) + abs(s[1] - ideal[1]))
+    for x0, y0 in spots:
+        boxes = {}
+        for index, letter in enumerate(LETTERS):
+            left = x0 + index * (width + GAP)
+            boxes[letter] = (left, y0, left + width - 1, y0 + height - 1)
+        if not any((x, y) in used for b in boxes.values()
+                   for x in range(b[0], b[2] + 1) for y in range(b[1], b[3] + 1)):
+            return boxes
+    return None
 
 
 def inside(box, x, y):

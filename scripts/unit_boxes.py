@@ -45,17 +45,25 @@ def main():
         sites[unit].append(where)
         letters[unit][letter] += 1
 
+    # Largest units first, each group of three boxes at the free spot nearest its centre, so no
+    # two units share a tile and no box holds more copies than its sites allow.
     out = {"gap": table["GAP"], "kept": units, "units": {}}
-    for unit in sorted(sites):
+    used = set()
+    order = sorted(sites, key=lambda u: (-letters[u]["a"], u))
+    for unit in order:
         counts = letters[unit]
         if len(set(counts[k] for k in table["LETTERS"])) != 1:
             sys.exit(f"unit_boxes: FAIL, unit {unit} has unequal copy counts {dict(counts)}")
         centre = (table["median"](x for x, _ in sites[unit]), table["median"](y for _, y in sites[unit]))
         width, height = table["box_shape"](counts["a"])
-        boxes = table["place_boxes"](centre, width, height)
+        boxes = table["free_boxes"](centre, width, height, used)
+        if boxes is None:
+            sys.exit(f"unit_boxes: FAIL, no free room for the boxes of {unit}")
+        for x0, y0, x1, y1 in boxes.values():
+            used.update((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1))
         out["units"][unit] = {"copies": counts["a"], "centre": centre, "boxes": boxes}
         print(f"unit_boxes: {unit}: {counts['a']} flops a copy around X{centre[0]}/Y{centre[1]}, "
-              f"boxes {width} x {height} tiles")
+              f"boxes {width} x {height} tiles at X{boxes['a'][0]}/Y{boxes['a'][1]}")
     Path(args.out).write_text(json.dumps(out, indent=1, sort_keys=True) + "\n")
 
 
