@@ -200,6 +200,12 @@ class Structures:
             return ('reset', scope, local[-1])
         return None
 
+    def chain_output(self, register):
+        scope, local = scope_of(re.sub(r'\[\d+\]$', '', register))
+        kind = self.kind(scope)
+        return (kind == 'sync2' and local == 'stable') or \
+            (kind == 'sync2_tmr' and re.fullmatch(r'stable_[abc]', local) is not None)
+
     def triplicated(self, register):
         """A register with copies _a, _b and _c beside it (hmd_tmr_reg, voted chains)."""
         match = re.fullmatch(r'(.*)_([abc])', re.sub(r'\[\d+\]$', '', register))
@@ -260,13 +266,28 @@ def load_allowances(path, table):
     return allowances
 
 
-def allowed(allowances, kind, source, destination, cell):
+def matches(register, pattern):
+    """Glob on a register name in which only * is a wildcard. A final [low:high] takes a range of
+    bits, and brackets are otherwise literal."""
+    bits = re.fullmatch(r'(.*)\[(\d+):(\d+)\]', pattern)
+    if bits:
+        pattern = bits.group(1) + '[*]'
+    expression = re.escape(pattern).replace(r'\*', '.*')
+    if not re.fullmatch(expression, register):
+        return False
+    if bits:
+        index = int(register.rsplit('[', 1)[1].rstrip(']'))
+        return int(bits.group(2)) <= index <= int(bits.group(3))
+    return True
+
+
+def allowed(allowances, kind, source, destination, register):
     for row in allowances:
         if row['kind'] != kind:
             continue
         if row['source'] not in ('*', source) or row['destination'] not in ('*', destination):
             continue
-        if fnmatch.fnmatchcase(cell, row['cells']):
+        if matches(register, row['cells']):
             row['used'] += 1
             return row
     return None
@@ -468,6 +489,23 @@ class Graph:
             memo[bit] = result
         return memo[start]
 
+    def behind_flag(self, cell, structures):
+        """Whether a synchronizer output of the cell's own domain reaches its data or enable."""
+        seen = set()
+        stack = [b for pin in ('DI', 'CE', 'M', 'LSR') for b in bits_of(self.net.cells[cell], pin)
+                 if isinstance(b, int)]
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            if bit in self.launch and self.launch[bit][2] == 'ff':
+                if structures.chain_output(self.net.register_name(self.launch[bit][1], bit)):
+                    return True
+                continue
+            stack.extend(self.arcs.get(bit, []))
+        return False
+
     def sources(self, start, domain):
         """Launch points of one domain behind a net: {(cell, kind, q bit): largest depth}."""
         found = {}
@@ -529,7 +567,7 @@ def main():
             continue
         register = netlist.register_name(cell, q) if kind == 'ff' else f"{cell}.{pin}"
         first = structures.first_flop(register) if kind == 'ff' else None
-        destination = register + (f" pin {pin}" if kind == 'ff' and pin != 'DI' else '')
+        destination = f"{register} ({cell}" + (f" pin {pin})" if kind == 'ff' and pin != 'DI' else ')')
 
         for source_domain in foreign:
             pair = (source_domain, domain)
@@ -545,6 +583,7 @@ def main():
                 continue
             depth = max(registers.values())
             tmr = sorted(r for r in registers if structures.triplicated(r))
+            source_cells = sorted(k[0] for k in launches if k[1] != 'ram')
 
             structure = None
             if first and pin == 'DI' and first[0] in ('chain', 'chains', 'gray'):
@@ -558,6 +597,8 @@ def main():
             causes = []
             if structure is None:
                 causes.append('no synchronizer')
+            if structure == 'held' and not graph.behind_flag(cell, structures):
+                causes.append('held data not sampled behind a synchronized flag')
             if structure in ('chain', 'chains', 'gray', 'reset') and depth > 1:
                 causes.append(f"{depth} levels of logic before the first flop")
             if structure == 'chain' and tmr:
@@ -568,7 +609,7 @@ def main():
             if causes:
                 counts[pair]['failed'] += 1
                 failures.append((', '.join(causes), f"{source_domain} -> {domain}", destination,
-                                 sorted(registers)))
+                                 source_cells))
 
     # Three chains must stay three after synthesis
     for (scope, index), copies in sorted(chains.items()):
@@ -600,6 +641,14 @@ def main():
         print(f"\ncrossings: {len(failures)} failures")
         for cause, number in sorted(grouped.items()):
             print(f"  {number:>5}  {cause}")
+        registers = collections.Counter()
+        for cause, pair, destination, _ in failures:
+            register = re.sub(r'_[abc]$', '_[abc]', re.sub(r'\[\d+\]$', '', destination.split(' (')[0]))
+            registers[(pair, register, cause)] += 1
+        print("\ncrossings: failing endpoints per register")
+        for (pair, register, cause), number in sorted(registers.items()):
+            print(f"  {number:>5}  {pair:<24} {register:<48} {cause}")
+        print()
         for cause, pair, destination, names in sorted(failures, key=lambda f: (f[1], f[2]))[:args.max_list]:
             shown = '; '.join(names[:args.sources]) + \
                 (f"; and {len(names) - args.sources} more" if len(names) > args.sources else '')
