@@ -556,8 +556,9 @@ module tb_cache;
 `define QUEUE_RAM(e)    dut.g_eye[e].u_queue.g_outreg.mem
 `define QUEUE_WPTR(e)   dut.g_eye[e].wptr
 
-  localparam int NEED_BIT   = 0;       // need[layer][part] of a queue entry at bits 8 * (2 * layer + part)
-  localparam int PARITY_BIT = 3 * $bits(hmd_cache_pkg::window_t) + SIDE_W + 1 + 8 + 6 + 48;
+  localparam int NEED_BIT = 0;         // need[layer][part] of a queue entry at bits 8 * (2 * layer + part)
+  int PARITY_BIT;                       // the top bit of an entry
+  initial PARITY_BIT = $bits(dut.g_eye[0].q_rdata) - 1;
 
   int flip_kind = 0;                    // 1 tag, 2 store, 3 queue
   int flip_a, flip_b, flip_addr, flip_bit, flip_bit2;
