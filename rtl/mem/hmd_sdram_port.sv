@@ -84,6 +84,9 @@ module hmd_sdram_port #(
     write_t [NUM_WRITERS-1:0] write;
     logic [NUM_WRITERS-1:0] urgent;
     logic [NUM_WRITERS-1:0] done;          // the writer's last word is taken in this clock
+    logic                pick_valid;       // the arbiter's choice for the grant register
+    logic                pick_fill;
+    logic [CLIENT_W-1:0] pick_client;
     logic                grant_valid;    // the arbiter's choice, waiting for the controller
     logic                grant_write;
     logic [18:0]         grant_addr;
@@ -122,16 +125,26 @@ module hmd_sdram_port #(
   // ARBITER
   // Urgent writers first, then fills, then the other writers, round robin within each group. Write
   // requests and their urgency are taken into registers first, like the misses, so that no path runs
-  // from one writer through the arbiter and the controller into another.
+  // from one writer through the arbiter and the controller into another. The choice is registered and
+  // made a clock ahead from the held requests, less the one granted in this clock, so a request that
+  // arrives waits one more clock and a registered choice always names a held request.
   logic [NUM_LAYERS-1:0]  miss_held;
   logic [NUM_WRITERS-1:0] write_held;
-  logic                   pick_fill, pick_any;
+  logic                   pick_fill, pick_any, next_fill;
   logic [CLIENT_W-1:0]    pick_client;
   logic [NUM_WRITERS-1:0] writers_urgent;
+  logic                   grant_open, grant_load;
+  logic [CLIENT_W:0]      choice;
+
+  assign pick_any    = s.pick_valid;
+  assign pick_fill   = s.pick_fill;
+  assign pick_client = s.pick_client;
 
   always_comb begin
-    for (int l = 0; l < NUM_LAYERS; l++) miss_held[l] = s.miss[l].valid;
-    for (int w = 0; w < NUM_WRITERS; w++) write_held[w] = s.write[w].valid;
+    for (int l = 0; l < NUM_LAYERS; l++)
+      miss_held[l] = s.miss[l].valid && !(grant_load && pick_fill && pick_client == CLIENT_W'(l));
+    for (int w = 0; w < NUM_WRITERS; w++)
+      write_held[w] = s.write[w].valid && !(grant_load && !pick_fill && pick_client == CLIENT_W'(w));
     writers_urgent = write_held & s.urgent;
   end
 
@@ -149,23 +162,23 @@ module hmd_sdram_port #(
     return above[CLIENT_W] ? above : first;
   endfunction
 
+  // The last grant of a group is taken from this clock's grant, so the choice turns past it.
   always_comb begin
-    logic [CLIENT_W:0] choice;
-    pick_fill = 1'b0;
-    choice    = '0;
+    logic [CLIENT_W-1:0] last_writer, last_fill;
+    last_writer = (grant_load && !pick_fill) ? pick_client : s.last_writer;
+    last_fill   = (grant_load && pick_fill) ? pick_client : s.last_fill;
+    next_fill   = 1'b0;
+    choice      = '0;
     if (writers_urgent != '0) begin
-      choice = round_robin(16'(writers_urgent), s.last_writer);
+      choice = round_robin(16'(writers_urgent), last_writer);
     end else if (miss_held != '0) begin
-      choice    = round_robin(16'(miss_held), s.last_fill);
-      pick_fill = 1'b1;
+      choice    = round_robin(16'(miss_held), last_fill);
+      next_fill = 1'b1;
     end else if (write_held != '0) begin
-      choice = round_robin(16'(write_held), s.last_writer);
+      choice = round_robin(16'(write_held), last_writer);
     end
-    pick_any    = choice[CLIENT_W];
-    pick_client = choice[CLIENT_W-1:0];
   end
 
-  logic  grant_open, grant_load;
   tag_t  pick_tag;
 
   // The grant fields follow the pick whenever the register is open, so only the valid bit waits for a candidate.
@@ -224,9 +237,10 @@ module hmd_sdram_port #(
     end
 
     // A burst's words are taken in consecutive clocks, so word 6 marks the last word a clock ahead.
+    // Only a burst under way counts past word 0, so the word alone tells that one is.
     n.urgent = wr_urgent;
     for (int w = 0; w < NUM_WRITERS; w++)
-      n.done[w] = wr_valid && wr_word == 3'd6 && (wr_tag.client == CLIENT_W'(w));
+      n.done[w] = wr_word == 3'd6 && (wr_tag.client == CLIENT_W'(w));
     for (int w = 0; w < NUM_WRITERS; w++)
       if (wr_req_valid[w] && wr_req_ready[w]) begin
         n.write[w].valid = 1'b1;
@@ -239,6 +253,10 @@ module hmd_sdram_port #(
       n.grant_addr  = pick_fill ? s.miss[pick_client].addr : s.write[pick_client].addr;
       n.grant_tag   = pick_tag;
     end
+    n.pick_valid  = choice[CLIENT_W] && !rst;
+    n.pick_fill   = next_fill;
+    n.pick_client = choice[CLIENT_W-1:0];
+
     if (grant_load) begin
       n.grant_valid = 1'b1;
       if (pick_fill) begin
