@@ -622,6 +622,20 @@ What else fails, and why:
   underrun count (``make sim-top TB_CI_CASES="base separation"`` on the
   RTL of 958d7a8).
 
+Full-size frames on the scene-only top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-full BUILD=<folder>`` ran once on the RTL of 958d7a8 with the
+harness of bd3e4ef, as a figure to compare with after integration. The
+configuration (all 25 mesh rows and the 192 alert rows) ended at 78.1 ms,
+and the run ended at 133.4 ms after 1,418 s (10.6 s per simulated ms). Of
+3,578 checked lines 3,102 were black: the old tile cache does not finish
+full-size lines during the 300 degree a second turn. The design counted
+1,839 and 2,016 underruns on the left and right panel since ``CONTROL.run``
+was set, and ``SPLIT_COUNT`` read 6,634. The lines that were shown kept
+their pose below 1.078 ms. Line 725 of one eye was partly black (653 pixels
+differ). Sensor, symbology and alerts are not built there.
+
 Top-level cases after the tile cache rebuild
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -708,10 +722,10 @@ Known limits
   are blanked and the underrun count held.
 * A case takes 6.2 ms of simulated configuration before its first checked
   frame, most of it the mesh rows over SPI.
-* ``make sim-full`` has not been run in this revision. It is meant for the
-  integrated top, and at 9 to 17 s per simulated ms its 125 ms take 20 to
-  35 minutes. Its figures (underrun counts, oldest pose age) are written
-  to ``summary.txt`` in its run folder.
+* ``make sim-full`` ran only on the scene-only top (Results). It is meant
+  for the integrated top, and at 10 to 17 s per simulated ms its 133 ms take
+  25 to 40 minutes. Its figures (underrun counts, oldest pose age) are
+  written to ``summary.txt`` in its run folder.
 * ``make sim-mutant`` needs a top that passes its pixel checks, and was not
   run in this revision.
 * The SDRAM board round trip and the SPI pull-up on an undriven
