@@ -104,3 +104,69 @@ column (tb_mem_system at 5 lines). Neither mutant is kept in the repository.
 - The line start and the input loss each take one more clock than before. The system test
   checks the data of every frame and not cycle counts, so the extra clocks were not measured
   against the line time.
+
+# Three stored layers
+
+The sensor and symbology writers were added to `hmd_mem_system` (f6ec363): the scene's
+capture, tiler and writer became one design per layer, and each SDRAM port got three writers and
+three fill clients. `make mem-ooc` and the same nextpnr command with other seeds were run on each
+step below. `clk_sensor` and `clk_symbol` are timed at 87 MHz like `clk_scene`
+(tb/unit/mem/mem_clocks.csv). After every step `make mem-test` passed.
+
+| Commit | What | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|
+| 8343c96 | scene only (last step above) | 132.4 | 135.9 | 136.4 |
+| f6ec363 | three writers, three fill clients per part | 80.7 | 87.3 | |
+| 4cab3dd | write requests and urgency registered in the port | 114.0 | | |
+| 20d869f | last write word marked a clock ahead | 124.8 | 111.2 | |
+| 7be1d6a | arbiter choice registered a clock ahead | 131.7 | 121.0 | 124.4 |
+
+`clk_mem` in MHz from the last timing summary of each log. The source clocks met 87 MHz in every
+run (122.5 to 143.5 MHz). `make mem-ooc` at 7be1d6a reports, for seed 1:
+
+    clock                                      target  achieved margin %
+    clk_mem                                    160.00    131.67    -17.7 FAIL
+    clk_scene                                   87.00    132.35     52.1
+    clk_sensor                                  87.00    134.81     55.0
+    clk_symbol                                  87.00    137.38     57.9
+    timing: FAIL
+ Synthesis of the last step gives 13,030 LUT4, 9,320 flops, 340
+CCU2C, 111 DPR16X4 and 16 EBRs (8 + 4 + 4 staging) for the whole memory side, against 7,447 LUT4
+and 5,536 flops for the writers alone at f6ec363 and 8,735 LUT4 at 20d869f, after the capture
+registers were triplicated.
+
+## Causes and fixes
+
+At f6ec363 the worst path on both seeds ran from one tiler's state through its urgency flag into
+the other part's arbiter, through the round robin over three writers and the controller's ready
+into `wr_req_ready`, and back into another writer's tiler, whose queue pointers and flags take
+the handshake (16 LUT levels, 9.65 of 12.39 ns routing). With one writer that loop stayed
+inside the scene writer and its port.
+
+- Each writer's request address and urgency are now taken into a register of the port, as the
+  misses always were, and `wr_req_ready` is the register's free flag. A write waits one clock
+  more.
+- The last-word strobe `wr_done` came from the controller's state through the client decode into
+  every tiler (113.97 MHz, seed 1). It is now a port register set by word 6 of a burst, whose
+  words follow in consecutive clocks. A simulation check compares it with the controller's last
+  flag in every clock.
+- The arbiter's pick fed the grant fields through the group priority, the round robin and a
+  six-way address multiplexer in one clock (124.84 MHz). The choice is now registered, made a
+  clock ahead from the held requests less the one being granted, with the last grant of the
+  group taken from the grant in the same clock.
+
+## Open
+
+- 160 MHz out of context is not reached, as before the new layers, and seeds 2 and 3 stay
+  below the scene-only figures by about 12 MHz. The worst path of the last step on seed 1 starts
+  at the port's reset synchronizer and runs through the request registers' free flags into the
+  grant masking (7.59 ns, 8 levels). On seed 2 it runs inside the sensor tiler from its state
+  through the staging slot and line-end logic (8.27 ns), and on seed 3 from the symbology
+  tiler's staging word through the SECDED decode and the half-word select into `word` (8.04
+  ns), the decode stage already named above.
+- The memory side takes 13,030 LUT4, well above the plan's 7,100 for two controllers with their
+  arbiters and three input ports. The writers' voted state (tiler state with four queued tile
+  addresses per part, capture state and the capture registers ahead of the staging encoder)
+  and the SECDED codecs make most of it. It has not been broken down per unit, because
+  flow/units.csv still names the scene writer's old module.
+- Not run: the crossing bounds of check_timing.py, which `make mem-ooc` does not pass a log to.
