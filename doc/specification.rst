@@ -697,7 +697,8 @@ Alert layer and its read port               not built, so lines whose only conte
 Night-mode curve                            not built (later release)
 Returning buffer (circular layout, origin,  not built. The writer starts at the first vertical sync
 holding store, origin behind buffer ready)  after lock, so a scene returns in up to 15 + 16.7 + 16.6
-                                            + 16.7 = 64.9 ms against 33.3 ms
+                                            + 16.7 = 64.9 ms against 33.3 ms, and the sensor or
+                                            symbology in up to 16.7 + 16.6 + 16.7 = 50.0 ms
 Footprint walk before unmasking a           not built
 returning layer
 Tag-only warm-up                            not built. Line 0 starts 6 lines before its active
