@@ -370,8 +370,8 @@ of these hold, evaluated again in every clock:
 
 The check only waits on queued fragments and requested fills, so it cannot
 deadlock. An allocation into a cleared slot stalls the eye's lookup for two
-clocks, and a conflict check that finds the slot free for five (selection,
-stamp read, output register, evaluation, tag write). The other eye sees the
+clocks, and a conflict check that finds the slot free for six (selection,
+stamp read, output register, stamp register, evaluation, tag write). The other eye sees the
 hold one clock late, so a stamp it writes to the slot in the clock of the
 read makes the engine read again.
 

@@ -216,15 +216,19 @@ module hmd_cache_fill
   // MERGE INTO THE TILE FIFO
   assign done_take[0] = done_valid[0];
   assign done_take[1] = done_valid[1] && !done_valid[0];
-  assign tile_push    = !rst && (done_valid[0] || done_valid[1]);
-  assign tile_data    = done_valid[0] ? {done_marker[0], 1'b0, done_slot[0], done_texels[0]}
-                                      : {done_marker[1], 1'b1, done_slot[1], done_texels[1]};
+  // The write into the FIFO is registered once more, so its enable leaves a flip-flop for the
+  // many distributed RAM cells it drives.
+  always_ff @(posedge clk_mem) begin
+    tile_push <= !rst && (done_valid[0] || done_valid[1]);
+    tile_data <= done_valid[0] ? {done_marker[0], 1'b0, done_slot[0], done_texels[0]}
+                               : {done_marker[1], 1'b1, done_slot[1], done_texels[1]};
+  end
 
   // CREDIT
   // Room for every accepted request and for two more, judged a clock late against the FIFO as
   // its write side sees it, so a tile always finds a free entry.
   always_ff @(posedge clk_mem)
-    credit <= 32'(tile_used) + 32'(outstanding[0]) + 32'(outstanding[1]) + 32'(done_valid[0])
+    credit <= 32'(tile_used) + 32'(tile_push) + 32'(outstanding[0]) + 32'(outstanding[1]) + 32'(done_valid[0])
               + 32'(done_valid[1]) + 3 < DEPTH;
 
   // FAULTS

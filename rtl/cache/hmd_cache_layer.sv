@@ -174,7 +174,7 @@ module hmd_cache_layer
   // read, and the resolve stages take the new tag with the write. The other eye sees the hold a
   // clock late, so it may still write the slot's stamp in the clock of the read. The read is then
   // made again, since a read meeting a write of its word returns no defined value.
-  typedef enum logic [2:0] {IDLE, HOLD, WAIT, EVAL, ALLOC, REFETCH} state_t;
+  typedef enum logic [2:0] {IDLE, HOLD, WAIT, LOAD, EVAL, ALLOC, REFETCH} state_t;
 
   state_t           state, state_next;
   logic             eye, eye_next, turn;
@@ -185,7 +185,7 @@ module hmd_cache_layer
   logic             warm;
   logic [1:0][7:0]  seen_committed;
   logic [7:0]       seen_issued;
-  logic [1:0]       can_issue, req_hold;
+  logic [1:0]       can_issue, req_hold, issue_inc, complete_inc;
   logic [1:0][39:0] req_word;
   logic [1:0][8:0]  stamp_word;
   logic [17:0]      stamp_rd;
@@ -195,11 +195,13 @@ module hmd_cache_layer
 
   assign engine_idle = state == IDLE;
 
-  always_comb
+  // Registered a clock ahead. An issue is always followed by a clock in IDLE, so the request
+  // register and the issued count it filled are seen before the next one.
+  always_ff @(posedge clk_warp)
     for (int p = 0; p < 2; p++)
-      can_issue[p] = !req_hold[p]
-                     && !(8'(issued[p] + 8'd1 - floor_need[0][p]) >= 8'd128)
-                     && !(8'(issued[p] + 8'd1 - floor_need[1][p]) >= 8'd128);
+      can_issue[p] <= !req_hold[p] && !issue_inc[p]
+                      && !(8'(issued[p] + 8'd1 - floor_need[0][p]) >= 8'd128)
+                      && !(8'(issued[p] + 8'd1 - floor_need[1][p]) >= 8'd128);
 
   // Eye 0 first when both wait, then in turn. The lowest waiting bank of the eye is taken.
   always_comb begin
@@ -236,7 +238,8 @@ module hmd_cache_layer
       IDLE:    if (rf_valid && !sweep_busy && !dir_rst) state_next = REFETCH;
                else if (select) state_next = res_empty[eye_next][bank_next] ? ALLOC : HOLD;
       HOLD:    if (!collide) state_next = WAIT;
-      WAIT:    state_next = EVAL;
+      WAIT:    state_next = LOAD;
+      LOAD:    state_next = EVAL;
       EVAL:    if (free) state_next = ALLOC;
                else if (warm) state_next = IDLE;
       ALLOC:   if (can_issue[tile.part]) state_next = IDLE;
@@ -286,7 +289,6 @@ module hmd_cache_layer
   assign rf_need  = issued[rf_tile.part] + 8'd1;
 
   // ISSUED AND COMPLETED COUNTS
-  logic [1:0] issue_inc, complete_inc;
   always_comb
     for (int p = 0; p < 2; p++)
       issue_inc[p] = engine_request && (state == REFETCH ? rf_tile.part : tile.part) == 1'(p);
@@ -378,7 +380,9 @@ module hmd_cache_layer
     );
   end
 
-  assign stamp_rd = eye ? stamp_out_b[bank] : stamp_out_a[bank];
+  // The stamp word is registered after the block RAM's own output register, so the checks below
+  // start from a flip-flop next to the engine.
+  always_ff @(posedge clk_warp) stamp_rd <= eye ? stamp_out_b[bank] : stamp_out_a[bank];
 
   // DATA STORE
   // The writer holds one port of every bank for the clocks of a tile, and the eye of that port
@@ -452,7 +456,7 @@ module hmd_cache_layer
   // FAULTS
   assign mismatch[15:10] = '0;
   always_ff @(posedge clk_warp) begin
-    first_eval        <= state == WAIT;
+    first_eval        <= state == LOAD;
     parity_error      <= (state == HOLD && old_bad && !collide) || (first_eval && stale);
     tmr_mismatch_warp <= |mismatch || fifo_mismatch_r;
   end
