@@ -80,6 +80,14 @@ class Netlist:
                 return f"{base}[{bits.index(bit)}]" if len(bits) > 1 else base
         return base
 
+    def names(self, cell, bit):
+        """Every name of a flip-flop: its register and the wires on its output."""
+        found = [self.register_name(cell, bit)]
+        for name, index in self.aliases.get(bit, []):
+            width = len(self.top['netnames'][name]['bits'])
+            found.append(f"{name}[{index}]" if width > 1 else name)
+        return found
+
     def net_name(self, bit):
         names = sorted((n for n, _ in self.aliases.get(bit, []) if not n.startswith('$')),
                        key=lambda n: (n.count('.'), n))
@@ -184,32 +192,47 @@ class Structures:
             return 'sync2'
         return None
 
-    def first_flop(self, register):
-        """For a flop of a synchronizer: (structure, instance, chain). The first flop of a chain of
+    def first_flop(self, names):
+        """For a flop of a synchronizer: (structure, instance, chain, bit). The first flop of a chain of
         hmd_sync2 or hmd_sync2_tmr, or any flop of hmd_reset_sync, which all take the reset."""
+        for name in names:
+            found = self.first_flop_named(name)
+            if found:
+                return found
+        return None
+
+    def first_flop_named(self, register):
+        index = re.search(r'\[(\d+)\]$', register)
+        index = index.group(1) if index else ''
         scope, local = scope_of(re.sub(r'\[\d+\]$', '', register))
         kind = self.kind(scope)
         if kind == 'sync2' and local == 'meta':
-            return ('chain', scope, '')
+            return ('chain', scope, '', index)
         if kind == 'sync2_tmr' and re.fullmatch(r'meta_[abc]', local):
             parent = scope.rsplit('.', 1)[0] if '.' in scope else ''
             fifo = re.search(r'u_sync_[rw]ptr$', scope) and \
                 any(p + '.copy_a' in self.net.wires for p in (parent + '.u_wptr_gray', parent + '.u_rptr_gray'))
-            return ('gray' if fifo else 'chains', scope, local[-1])
+            return ('gray' if fifo else 'chains', scope, local[-1], index)
         if kind == 'reset_sync' and re.fullmatch(r'chain_[abc]', local):
-            return ('reset', scope, local[-1])
+            return ('reset', scope, local[-1], index)
         return None
 
-    def chain_output(self, register):
-        scope, local = scope_of(re.sub(r'\[\d+\]$', '', register))
-        kind = self.kind(scope)
-        return (kind == 'sync2' and local == 'stable') or \
-            (kind == 'sync2_tmr' and re.fullmatch(r'stable_[abc]', local) is not None)
+    def chain_output(self, names):
+        for name in names:
+            scope, local = scope_of(re.sub(r'\[\d+\]$', '', name))
+            kind = self.kind(scope)
+            if (kind == 'sync2' and local == 'stable') or \
+                    (kind == 'sync2_tmr' and re.fullmatch(r'stable_[abc]', local)):
+                return True
+        return False
 
-    def triplicated(self, register):
+    def triplicated(self, names):
         """A register with copies _a, _b and _c beside it (hmd_tmr_reg, voted chains)."""
-        match = re.fullmatch(r'(.*)_([abc])', re.sub(r'\[\d+\]$', '', register))
-        return bool(match) and all(f"{match.group(1)}_{c}" in self.net.wires for c in 'abc')
+        for name in names:
+            match = re.fullmatch(r'(.*)_([abc])', re.sub(r'\[\d+\]$', '', name))
+            if match and all(f"{match.group(1)}_{c}" in self.net.wires for c in 'abc'):
+                return True
+        return False
 
 
 # ALLOWANCES
@@ -500,7 +523,7 @@ class Graph:
                 continue
             seen.add(bit)
             if bit in self.launch and self.launch[bit][2] == 'ff':
-                if structures.chain_output(self.net.register_name(self.launch[bit][1], bit)):
+                if structures.chain_output(self.net.names(self.launch[bit][1], bit)):
                     return True
                 continue
             stack.extend(self.arcs.get(bit, []))
@@ -566,7 +589,7 @@ def main():
         if not foreign:
             continue
         register = netlist.register_name(cell, q) if kind == 'ff' else f"{cell}.{pin}"
-        first = structures.first_flop(register) if kind == 'ff' else None
+        first = structures.first_flop(netlist.names(cell, q)) if kind == 'ff' else None
         destination = f"{register} ({cell}" + (f" pin {pin})" if kind == 'ff' and pin != 'DI' else ')')
 
         for source_domain in foreign:
@@ -577,18 +600,17 @@ def main():
                     for memory in graph.memories:
                         if memory[2] == key[0]:
                             memory[1].add(domain)
-            registers = {netlist.register_name(k[0], k[2]) if k[1] == 'ff' else k[0]: v
-                         for k, v in launches.items() if k[1] != 'ram'}
+            registers = {k: v for k, v in launches.items() if k[1] != 'ram'}
             if not registers:
                 continue
             depth = max(registers.values())
-            tmr = sorted(r for r in registers if structures.triplicated(r))
+            tmr = [k for k in registers if k[1] == 'ff' and structures.triplicated(netlist.names(k[0], k[2]))]
             source_cells = sorted(k[0] for k in launches if k[1] != 'ram')
 
             structure = None
             if first and pin == 'DI' and first[0] in ('chain', 'chains', 'gray'):
                 structure = first[0]
-                chains[(first[1], register.rsplit('[', 1)[-1] if '[' in register else '')].add(first[2])
+                chains[(first[1], first[3])].add(first[2])
             elif first and first[0] == 'reset' and pin == 'LSR async':
                 structure = 'reset'
             elif allowed(allowances, 'held data', source_domain, domain, register):
