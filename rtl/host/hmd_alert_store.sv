@@ -30,7 +30,6 @@ module hmd_alert_store #(
   localparam int CHECK_W = hmd_pkg::secded_checks(DATA_W);
   localparam int CODE_W  = hmd_pkg::secded_width(DATA_W);
   localparam int TIMER_W = $clog2(SCRUB_INTERVAL) + 1;
-  localparam int CLIENT_W = CLIENTS > 1 ? $clog2(CLIENTS) : 1;
 
   // HOST DECODE
   logic        host_hit, host_high;
@@ -102,9 +101,7 @@ module hmd_alert_store #(
   // PORT ARBITRATION
   // Order: host write, host read, scrub write-back, scrub read, lanes in turn. A clock that
   // writes reads nothing, so no read meets a write of the same word.
-  logic                scrub_write, scrub_read, port_free;
-  logic [CLIENT_W-1:0] last_client, next_client;
-  logic                lane_read;
+  logic scrub_write, scrub_read, port_free;
 
   assign scrub_write = scrub.state == SCRUB_WRITE && !scrub.cancel && !host_write
                        && !(bus_rd && host_hit);
@@ -112,23 +109,25 @@ module hmd_alert_store #(
   assign port_free   = !host_write && !(bus_rd && host_hit) && !scrub_write
                        && scrub.state != SCRUB_READ;
 
+  // The lanes after the last one granted come first, then the others, lowest first. The pick
+  // is one-hot, so the address is an AND-OR of the requests.
+  logic [CLIENTS-1:0] after_last, masked, pick;
+  logic               lane_read;
+  logic [10:0]        lane_addr;
+
   always_comb begin
-    rd_grant    = '0;
-    lane_read   = 1'b0;
-    next_client = last_client;
-    for (int offset = CLIENTS; offset >= 1; offset--) begin
-      logic [CLIENT_W-1:0] client;
-      client = CLIENT_W'((int'(last_client) + offset) % CLIENTS);
-      if (rd_req[client]) next_client = CLIENT_W'(client);
-    end
-    if (port_free && rd_req[next_client]) begin
-      rd_grant[next_client] = 1'b1;
-      lane_read             = 1'b1;
-    end
+    masked = rd_req & after_last;
+    pick   = masked != '0 ? masked & (~masked + 1'b1) : rd_req & (~rd_req + 1'b1);
+    lane_read = port_free && rd_req != '0;
+    rd_grant  = port_free ? pick : '0;
+    lane_addr = '0;
+    for (int client = 0; client < CLIENTS; client++)
+      lane_addr = lane_addr | (rd_addr[client] & {11{pick[client]}});
   end
 
-  hmd_tmr_reg #(.W(CLIENT_W)) u_last_client (
-    .clk, .rst, .en(lane_read), .d(next_client), .q(last_client), .mismatch(mismatches[3])
+  hmd_tmr_reg #(.W(CLIENTS)) u_after_last (
+    .clk, .rst, .en(lane_read), .d(~(pick | (pick - 1'b1))), .q(after_last),
+    .mismatch(mismatches[3])
   );
 
   logic        read_enable;
@@ -136,7 +135,7 @@ module hmd_alert_store #(
 
   always_comb begin
     read_enable = 1'b1;
-    read_addr   = rd_addr[next_client];
+    read_addr   = lane_addr;
     if (bus_rd && host_hit) read_addr = host_word;
     else if (scrub_read)    read_addr = scrub.addr;
     else if (!lane_read)    read_enable = 1'b0;
