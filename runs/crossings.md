@@ -14,7 +14,8 @@ CLKOS, the two CLKDIVF dividers, the `sen_clk` and `sym_clk` pins) and names it 
 flow/clocks.csv. An endpoint is one sampled pin with a register of another domain behind
 it. Memories count the dual-clock RAM cells read in the other domain. Held-data and
 single-chain allowances are the rows of flow/crossings.csv. The same result was seen at
-9a5dbb6, apart from the logic depths of the fault latch chain.
+9a5dbb6, apart from the logic depths of the fault latch chain, and the check of f7004e8
+gives it again on the netlist of 5970ceb.
 
 ## Result
 
