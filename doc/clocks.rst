@@ -246,8 +246,6 @@ Instance                            Crossing
 ``hmd_scanout.run_sync``,           ``CONTROL.run``, ``scan_frame``
 ``frame_sync``
 ``hmd_line_buffer.toggle_sync``     line done per eye
-``hmd_event_count.sync``            corrected and uncorrectable events, replaced by
-                                    ``hmd_fault_monitor`` once the top instantiates it
 ``hmd_port_monitor.port_sync``      port good and source clock toggle of the monitors
                                     that the top still holds for the sensor and
                                     symbology pins
