@@ -251,7 +251,7 @@ Instance                            Crossing
                                     symbology pins
 ``hmd_top.status_sync``             lock and layer live for ``STATUS``
 ``hmd_top.mismatch_sync``           TMR disagreements into the fault latch, replaced by
-                                    ``hmd_fault_monitor`` as above
+                                    ``hmd_fault_monitor`` once the top instantiates it
 ==================================  =====================================================
 
 The underrun counts cross as gray words sampled until two samples agree,
