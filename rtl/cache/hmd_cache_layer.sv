@@ -191,7 +191,7 @@ module hmd_cache_layer
   logic [17:0]      stamp_rd;
   logic             free, stale, busy_stamp, pending;
   logic [3:0]       pick0, pick1;
-  logic             engine_write, engine_request, select, first_eval, collide;
+  logic             engine_write, engine_request, select, first_eval, collided;
 
   assign engine_idle = state == IDLE;
 
@@ -237,8 +237,8 @@ module hmd_cache_layer
     case (state)
       IDLE:    if (rf_valid && !sweep_busy && !dir_rst) state_next = REFETCH;
                else if (select) state_next = res_empty[eye_next][bank_next] ? ALLOC : HOLD;
-      HOLD:    if (!collide) state_next = WAIT;
-      WAIT:    state_next = LOAD;
+      HOLD:    state_next = WAIT;
+      WAIT:    state_next = collided ? HOLD : LOAD;
       LOAD:    state_next = EVAL;
       EVAL:    if (free) state_next = ALLOC;
                else if (warm) state_next = IDLE;
@@ -270,7 +270,8 @@ module hmd_cache_layer
   end
 
   assign hold_valid = state != IDLE && state != REFETCH;
-  assign collide    = state == HOLD && stamp_we[!eye][bank] && stamp_addr[!eye][bank] == tile.addr;
+  always_ff @(posedge clk_warp)
+    collided <= state == HOLD && stamp_we[!eye][bank] && stamp_addr[!eye][bank] == tile.addr;
   // Registered from the engine's next state, so the eyes' stall logic starts from a flip-flop.
   always_ff @(posedge clk_warp) begin
     serving[0] <= !dir_rst && state_next != IDLE && state_next != REFETCH && !(select ? eye_next : eye);
@@ -457,7 +458,7 @@ module hmd_cache_layer
   assign mismatch[15:10] = '0;
   always_ff @(posedge clk_warp) begin
     first_eval        <= state == LOAD;
-    parity_error      <= (state == HOLD && old_bad && !collide) || (first_eval && stale);
+    parity_error      <= (state == WAIT && old_bad && !collided) || (first_eval && stale);
     tmr_mismatch_warp <= |mismatch || fifo_mismatch_r;
   end
 

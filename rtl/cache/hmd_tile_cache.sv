@@ -231,12 +231,9 @@ module hmd_tile_cache
     // slot one clock before it reads the stamps, so a commit in that clock is still seen.
     logic held_d, held_e;
     always_comb begin
-      all_done = 1'b1;
       held_d   = 1'b0;
       held_e   = 1'b0;
       for (int l = 0; l < 3; l++) begin
-        for (int b = 0; b < 4; b++)
-          if (e_tiles[l][b].used && !e_hit[l][b] && !e_drop[l][b]) all_done = 1'b0;
         if (hold_valid[l] && hold_eye[l] != 1'(e) && d_tiles[l][hold_bank[l]].used
             && d_tiles[l][hold_bank[l]].addr == hold_addr[l])
           held_d = 1'b1;
@@ -247,6 +244,22 @@ module hmd_tile_cache
     end
 
     always_ff @(posedge clk_warp) held <= adv ? held_d : held_e;
+
+    // Whether every tile of the resolve stage is resolved is registered from the stage's next
+    // contents, so the commit starts from flip-flops.
+    logic [2:0][3:0] done_next;
+    always_comb
+      for (int l = 0; l < 3; l++)
+        for (int b = 0; b < 4; b++)
+          if (adv)
+            done_next[l][b] = !d_tiles[l][b].used
+                              || (d_match[l][b] ? snoop_jhigh[l] == d_tiles[l][b].jhigh
+                                  : d_sn[l][b] ? d_sn_hit[l][b] : tag_hit(tag_rd[l][e][b], d_tiles[l][b], buffer[l]));
+          else
+            done_next[l][b] = !e_tiles[l][b].used || e_drop[l][b] || res_drop[l][e][b]
+                              || (e_match[l][b] ? snoop_jhigh[l] == e_tiles[l][b].jhigh : e_hit[l][b]);
+
+    always_ff @(posedge clk_warp) all_done <= &done_next;
 
     assign leave  = e_valid && !serve && (e_warm ? (e_masked || all_done)
                                                  : room && (e_masked || (all_done && !held)));
