@@ -39,7 +39,7 @@ REGIONS  ?= 1
 pnr: synth
 	@mkdir -p $(PNR)/seed$(SEED)
 	$(STAGE) $(PNR)/seed$(SEED)/pnr $(SYN)/$(TOP).json $(SYN)/units.txt $(LPF) flow/flow.mk flow/pnr.sh \
-	  flow/regions.py scripts/unit_boxes.py -- flow/pnr.sh $(SYN) $(PNR)/seed$(SEED) $(SEED) $(REGIONS) $(LPF) $(TOP) \
+	  flow/regions.py -- flow/pnr.sh $(SYN) $(PNR)/seed$(SEED) $(SEED) $(REGIONS) $(LPF) $(TOP) \
 	  || true
 	$(if $(filter 1,$(REGIONS)),$(PYTHON) scripts/check_regions.py $(SYN)/$(TOP).json $(PNR)/seed$(SEED)/routed.json \
 	  $(PNR)/seed$(SEED)/regions.json --timing $(PNR)/seed$(SEED)/report.json; status=$$?;) \
@@ -79,17 +79,12 @@ flow-selftest:
 	printf '%%Error: bad\n' > $(BUILD)/flow-selftest/lint.log; echo 1 > $(BUILD)/flow-selftest/lint.rc
 	! $(PYTHON) scripts/check_lint.py $(BUILD)/flow-selftest/lint.log $(BUILD)/flow-selftest/lint.rc
 	TMPDIR=/tmp yosys -q -p "read_slang rtl/common/hmd_reset_sync.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2_tmr.sv tests/cases/regions/tmr_block.sv --top tmr_block; synth_ecp5 -nowidelut -top tmr_block -json $(BUILD)/flow-selftest/block.json"
-	$(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \
-	  --pre-place flow/regions.py --no-route --write $(BUILD)/flow-selftest/block_placed.json \
-	  -l $(BUILD)/flow-selftest/block_placed.log -q
-	$(PYTHON) scripts/unit_boxes.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_placed.json \
-	  tests/cases/regions/units.txt $(BUILD)/flow-selftest/boxes.json
-	env HMD_BOXES=$(BUILD)/flow-selftest/boxes.json \
+	env HMD_UNITS=tests/cases/regions/units.txt HMD_REGIONS_OUT=$(BUILD)/flow-selftest/boxes.json \
 	  $(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \
 	  --pre-place flow/regions.py --pre-route tests/cases/regions/displace.py \
 	  --write $(BUILD)/flow-selftest/block_regions.json -l $(BUILD)/flow-selftest/block_regions.log -q \
 	  > $(BUILD)/flow-selftest/block_regions.out
-	grep -q "regions: 1 copies moved back into their boxes" $(BUILD)/flow-selftest/block_regions.out
+	grep -q "regions: [1-9][0-9]* copies moved into their boxes after placement" $(BUILD)/flow-selftest/block_regions.out
 	$(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json \
 	  $(BUILD)/flow-selftest/boxes.json
 	$(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \

@@ -11,11 +11,11 @@ FLOPS_PER_TILE = 8
 
 # BOXES
 # Every unit gets three boxes side by side, one per copy, GAP empty columns apart, centred on
-# where a first placement without boxes put the unit's copies (scripts/unit_boxes.py), or at
-# the nearest spot where they share no tile with the boxes of a larger unit. A
-# register outside the kept units counts with the block that instantiates it, so a reset
-# synchronizer or a counter of the top level gets boxes beside its own logic. A box is sized so that its copies take at most FILL
-# of its flop sites, and is as tall as MAX_HEIGHT allows before it widens.
+# where placement put the unit's copies, or at the nearest spot where they share no tile
+# with the boxes of a larger unit. A register outside the kept units counts with the block
+# that instantiates it, so a reset synchronizer or a counter of the top level gets boxes
+# beside its own logic. A box is sized so that its copies take at most FILL of its flop
+# sites, and is as tall as MAX_HEIGHT allows before it widens.
 GAP = 2
 FILL = 0.25
 MAX_HEIGHT = 48
@@ -126,71 +126,119 @@ def median(values):
     return values[len(values) // 2]
 
 
-def load_boxes(path):
-    with open(path) as handle:
-        table = json.load(handle)
-    boxes = {unit: {k: tuple(v) for k, v in entry["boxes"].items()} for unit, entry in table["units"].items()}
-    return boxes, table["kept"]
-
-
-def constrain(ctx, copy, boxes, kept):
-    for unit, by_letter in sorted(boxes.items()):
-        for letter, (x0, y0, x1, y1) in sorted(by_letter.items()):
-            ctx.createRectangularRegion(f"tmr_{letter}_{unit}", x0, y0, x1, y1)
-
-    counts = {}
-    for name, letter in sorted(copy.items()):
+def build_boxes(copy_sites, kept):
+    """Unit -> boxes per letter, from the sites of each unit's copies."""
+    sites, letters = {}, {}
+    for name, (letter, x, y) in copy_sites.items():
         unit = unit_of(name, kept)
-        if unit not in boxes:
-            raise RuntimeError(f"regions: copy {name} belongs to unit {unit}, which has no boxes")
-        ctx.constrainCellToRegion(name, f"tmr_{letter}_{unit}")
-        counts[letter] = counts.get(letter, 0) + 1
-    print("regions: " + ", ".join(f"copy {k} {v} flops" for k, v in sorted(counts.items())) + f" in {len(boxes)} units")
+        sites.setdefault(unit, []).append((x, y))
+        letters.setdefault(unit, {k: 0 for k in LETTERS})[letter] += 1
+    table, used = {}, set()
+    for unit in sorted(sites, key=lambda u: (-letters[u]["a"], u)):
+        counts = letters[unit]
+        if len(set(counts.values())) != 1:
+            raise RuntimeError(f"regions: unit {unit} has unequal copy counts {counts}")
+        centre = (median(x for x, _ in sites[unit]), median(y for _, y in sites[unit]))
+        width, height = box_shape(counts["a"])
+        boxes = free_boxes(centre, width, height, used)
+        if boxes is None:
+            raise RuntimeError(f"regions: no free room for the boxes of {unit}")
+        for x0, y0, x1, y1 in boxes.values():
+            used.update((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1))
+        table[unit] = {"copies": counts["a"], "centre": centre, "boxes": boxes}
+    return table
 
 
-def repair(ctx, copy, boxes, kept):
-    """Moves every copy that placement left outside its box to the nearest free flop inside it."""
-    escaped = []
+def slice_sites(ctx):
+    """Flop sites by tile, each with the name of the LUT site that feeds its DI directly."""
+    names = {}
+    for bel in ctx.getBels():
+        names[str(bel)] = bel
+    sites = {}
+    for name, bel in names.items():
+        if name.endswith((".FF0", ".FF1")) and str(ctx.getBelType(bel)) == FLOP:
+            where = ctx.getBelLocation(bel)
+            lut = names.get(name[:-3] + "K" + name[-1])
+            sites.setdefault((where.x, where.y), []).append((bel, lut))
+    return sites
+
+
+def move_into(ctx, cell, lut, box, sites):
+    """Moves a copy (with the LUT that drives its DI, if any) to the nearest legal site in its box."""
+    here = ctx.getBelLocation(cell.bel)
+    old = [(c, c.bel, c.belStrength) for c in ([cell, lut] if lut is not None else [cell])]
+    for c, bel, _ in old:
+        ctx.unbindBel(bel)
+    tiles = [t for t in sites if inside(box, t[0], t[1])]
+    tiles.sort(key=lambda t: abs(t[0] - here.x) + abs(t[1] - here.y))
+    for tile in tiles:
+        for flop_bel, lut_bel in sites[tile]:
+            if not ctx.checkBelAvail(flop_bel):
+                continue
+            if lut is not None and (lut_bel is None or not ctx.checkBelAvail(lut_bel)):
+                continue
+            ctx.bindBel(flop_bel, cell, old[0][2])
+            if lut is not None:
+                ctx.bindBel(lut_bel, lut, old[1][2])
+            if ctx.isBelLocationValid(flop_bel, False) and (lut is None or ctx.isBelLocationValid(lut_bel, False)):
+                return True
+            ctx.unbindBel(flop_bel)
+            if lut is not None:
+                ctx.unbindBel(lut_bel)
+    for c, bel, strength in old:
+        ctx.bindBel(bel, c, strength)
+    return False
+
+
+def box_copies(ctx, copy, kept):
+    cells = {}
+    copy_sites = {}
     for name, cell in ctx.cells:
         if str(name) in copy:
-            box = boxes[unit_of(str(name), kept)][copy[str(name)]]
-            here = ctx.getBelLocation(cell.bel)
-            if not inside(box, here.x, here.y):
-                escaped.append((cell, box))
-    if not escaped:
-        print("regions: every copy placed inside its box")
-        return
+            where = ctx.getBelLocation(cell.bel)
+            cells[str(name)] = cell
+            copy_sites[str(name)] = (copy[str(name)], where.x, where.y)
+    table = build_boxes(copy_sites, kept)
+    sites = slice_sites(ctx)
 
-    flops = []
-    for bel in ctx.getBels():
-        if str(ctx.getBelType(bel)) == FLOP:
-            where = ctx.getBelLocation(bel)
-            flops.append((where.x, where.y, bel))
-
-    for cell, box in escaped:
-        old, strength = cell.bel, cell.belStrength
-        here = ctx.getBelLocation(old)
-        ctx.unbindBel(old)
-        candidates = [f for f in flops if inside(box, f[0], f[1])]
-        for x, y, bel in sorted(candidates, key=lambda f: abs(f[0] - here.x) + abs(f[1] - here.y)):
-            if not ctx.checkBelAvail(bel):
+    moved, paired, stuck = 0, 0, []
+    for name, cell in sorted(cells.items()):
+        box = table[unit_of(name, kept)]["boxes"][copy[name]]
+        here = ctx.getBelLocation(cell.bel)
+        if inside(box, here.x, here.y):
+            continue
+        # A flop fed on DI shares its slice with the LUT that drives it, so both move.
+        lut = None
+        net = cell.ports["DI"].net if "DI" in cell.ports else None
+        if net is not None and net.driver.cell is not None and str(net.driver.cell.type) == "TRELLIS_COMB":
+            lut = net.driver.cell
+            if "MODE" in lut.params and "CCU2" in str(lut.params["MODE"]):
+                stuck.append(name)
                 continue
-            ctx.bindBel(bel, cell, strength)
-            if ctx.isBelLocationValid(bel, False):
-                break
-            ctx.unbindBel(bel)
+        if move_into(ctx, cell, lut, box, sites):
+            moved += 1
+            paired += lut is not None
         else:
-            ctx.bindBel(old, cell, strength)
-            raise RuntimeError(f"regions: no free flop in its box for {cell.name}")
-    print(f"regions: {len(escaped)} copies moved back into their boxes after placement")
+            stuck.append(name)
+    for unit, entry in sorted(table.items()):
+        b = entry["boxes"]
+        print(f"regions: {unit}: {entry['copies']} flops a copy, "
+              + " ".join(f"{k}=X{v[0]}-{v[2]}/Y{v[1]}-{v[3]}" for k, v in sorted(b.items())))
+    print(f"regions: {moved} copies moved into their boxes after placement, {paired} with their LUT")
+    out = os.environ.get("HMD_REGIONS_OUT")
+    if out:
+        with open(out, "w") as handle:
+            json.dump({"gap": GAP, "kept": kept, "units": table}, handle, indent=1, sort_keys=True)
+    if stuck:
+        raise RuntimeError(f"regions: {len(stuck)} copies found no site in their box, first {stuck[0]}")
 
 
-# The same script runs before placement and before routing. Without a box table
-# (HMD_BOXES) it only checks that the copies survived synthesis, for the first placement
-# from which scripts/unit_boxes.py builds the boxes. With one, it constrains every copy to
-# the box of its unit and letter before placement, and before routing it puts back the
-# copies that the annealer swapped out: it tests the region of the cell it moves but not of
-# the cell it displaces.
+# The same script runs before placement, where it checks that the copies survived synthesis,
+# and before routing, where it builds the boxes of every unit around its placed copies and
+# moves each copy outside its box to the nearest legal site inside, with the LUT that feeds
+# its DI. The placer is not given the boxes: its strict legaliser searches around each cell's
+# solved position, which for a cell held to a small box far from it took longer than 30
+# minutes on the full design.
 if "ctx" in globals():
     copies = assign_copies(ctx)
     if not copies:
@@ -203,10 +251,8 @@ if "ctx" in globals():
     placed = False
     for name, cell in ctx.cells:
         placed |= str(name) in copies and bool(cell.bel)
-    table = os.environ.get("HMD_BOXES")
-    if not table:
-        print("regions: " + ", ".join(f"copy {k} {v} flops" for k, v in sorted(counts.items())) + ", no boxes")
-    elif placed:
-        repair(ctx, copies, *load_boxes(table))
+    if placed:
+        with open(os.environ["HMD_UNITS"]) as handle:
+            box_copies(ctx, copies, [line.strip() for line in handle if line.strip()])
     else:
-        constrain(ctx, copies, *load_boxes(table))
+        print("regions: " + ", ".join(f"copy {k} {v} flops" for k, v in sorted(counts.items())))
