@@ -13,6 +13,7 @@ include formal/formal.mk
 include tb/tb.mk
 include tb/fault/fault.mk
 include flow/flow.mk
+include flow/crossings.mk
 include tb/unit/common/common.mk
 include tb/unit/io/io.mk
 include tb/unit/mem/mem.mk
@@ -20,7 +21,7 @@ include tb/unit/warp/warp.mk
 include tb/unit/cache/cache.mk
 include tb/unit/cache/cache_ooc.mk
 
-unit-test: flow-selftest common-test io-test mem-test warp-test cache-test
+unit-test: flow-selftest crossings-selftest common-test io-test mem-test warp-test cache-test
 
 # CI: the test command of the README.
 test: lint unit-test model-test perf-test sim pack mutants
