@@ -208,6 +208,27 @@ module tb_host;
     expect_read("CONTROL after a reset in mid-transfer", 16'h0001, 32'h0);
     expect_read("ID after a reset", 16'h0000, 32'h484D_4401);
 
+    // A reset that ends on a byte boundary of a transfer: the bytes after it form a whole write
+    // of CONTROL, which must be ignored because spi_cs_n has not risen since the reset.
+    frame = '{default: 8'h00};
+    frame[0] = 8'hff;
+    frame[1] = 8'h01;
+    frame[2] = 8'h00;
+    frame[3] = 8'h01;
+    frame[7] = 8'h05;
+    fork
+      spi_transfer(frame, 8);
+      begin
+        #(830);
+        @(posedge clk) rst = 1'b1;
+        @(posedge clk) rst = 1'b0;
+      end
+    join
+    expect_read("a transfer under way across a reset is ignored", 16'h0001, 32'h0);
+    data[0] = 32'h0000_0005;
+    write_words(16'h0001, data, 1);
+    expect_read("the next transfer is taken", 16'h0001, 32'h5);
+
     checks = checks + 1;
     if (tmr_mismatch) begin
       errors = errors + 1;
