@@ -26,7 +26,7 @@ FAULT_TRIGGERS := time,event=frame,event=blank,event=latch,event=fill,release=*.
                   release=*.mem_reset@8000,release=*.pix_reset@8000
 FAULT_DOUBLES := secded.mesh+secded.staging+secded.miss_request+secded.alert+secded.configuration
 # C4: queue entries, half of them in the top bit of a wait number (bits 7 to 47 by 8 of the entry at
-# 700174f). C5: tags flipped as eye 0 looks them up, while eye 1 queues on the same tiles.
+# 2933937). C5: tags flipped as eye 0 looks them up, while eye 1 queues on the same tiles.
 FAULT_QUEUE := release.queue_entry+release.queue_entry/bits=7,15,23,31,39,47
 FAULT_MEM_ALONE := tmr.*/domain=clk_mem+parity.*+secded.miss_request+secded.staging+unlisted.*
 FAULT_WARP_ALONE := tmr.*/domain=clk_warp+parity.*+secded.mesh+unprotected.*+unlisted.*
@@ -46,6 +46,7 @@ fault-lists:
 	$(FAULT_GEN) --seed 11 --output tests/cases/fault/scene.txt --cover 'single:$(FAULT_TRIGGERS)' \
 	  --copy 'parity.cache_data+parity.tag+parity.stamp+release.queue_entry:single:event=fill:8' \
 	  --copy '$(FAULT_DOUBLES):double:5:1' --copy 'tmr.*:persistent:2:1'
+	$(FAULT_GEN) --seed 12 --output tests/cases/fault/no_parity.txt --copy 'parity.cache_data/bits=4,10,15:single:12:1'
 	$(FAULT_GEN) --seed 9 --output tests/cases/fault/full_mem.txt --case tests/cases/tb/reset_mem \
 	  --copy '$(FAULT_MEM_ALONE):single:release=*.mem_reset@1000:10'
 	$(FAULT_GEN) --seed 10 --output tests/cases/fault/full_warp.txt --case tests/cases/tb/reset_warp \
@@ -127,8 +128,8 @@ fault-bypass: $(FAULT_BUILD)/bypass/obj/fault
 	fi
 
 # PARITY CHECK REMOVED
-# The texel parity of the scene store's bank outputs is never judged bad. Upsets of the scene bank
-# words must then reach the panels.
+# The texel parity of the scene store's bank outputs is never judged bad. Upsets of the top bits of
+# red, green and blue in scene bank words, placed as they are read, must then reach the panels.
 FAULT_PARITY_FILE    := cache/hmd_tile_cache.sv
 FAULT_PARITY_PATTERN := out_bad_bank[0][n] <= p2_inside[0][n] && ^rd_scene[e][n];
 FAULT_PARITY_REPLACE := out_bad_bank[0][n] <= 1'b0;

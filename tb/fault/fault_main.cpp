@@ -135,7 +135,7 @@ struct Injection {
     uint32_t element = 0, bit = 0, bit2 = 0;
     bool reached = false;
     // in the copy only
-    bool armed = false, positioned = false;
+    bool armed = false, positioned = false, live_only = false;
     uint64_t last_address = 0, skip = 0;
     Target* enable = nullptr;
     Target* disable = nullptr;
@@ -658,9 +658,9 @@ void flip(FaultTop* top, Injection& inj, uint64_t now) {
     std::printf("\n");
 }
 
-// An upset of a target positioned on reads (onread:ADDRESS[:ENABLE[:SKIP]]) lets a drawn number of reads
-// below SKIP pass, then falls in the word that the reader has just addressed, before the read clock
-// edge takes it.
+// An upset of a target positioned on reads (onread:ADDRESS[:ENABLE[:SKIP[:live]]]) lets a drawn number of
+// reads below SKIP pass, then falls in the word that the reader has just addressed, before the read clock
+// edge takes it. With live, reads of a word whose bits below the top one are all zero are passed over.
 void apply(FaultTop* top, Injection& inj, uint64_t now) {
     if (!inj.armed) {
         inj.armed = true;
@@ -682,6 +682,7 @@ void apply(FaultTop* top, Injection& inj, uint64_t now) {
             std::istringstream parts(t->position);
             for (std::string f; std::getline(parts, f, ':');) fields.push_back(f);
             inj.skip = fields.size() > 3 ? mix(inj.draw ^ 0x5EED) % std::stoul(fields[3]) : 0;
+            inj.live_only = fields.size() > 4 && fields[4] == "live";
             // ENABLE is a variable, or NAME&!NAME for a port that reads when enabled and not writing
             if (fields.size() > 2 && fields[2] != "-") {
                 std::string enable = fields[2];
@@ -704,6 +705,12 @@ void apply(FaultTop* top, Injection& inj, uint64_t now) {
     inj.last_address = address;
     if (inj.enable && !inj.enable->value(0)) return;
     if (inj.disable && inj.disable->value(0)) return;
+    if (inj.live_only) {
+        // a word of zeros is taken for one that holds nothing yet, such as a texel outside the source
+        bool zero = true;
+        for (uint32_t b = 0; b + 1 < t->bits && zero; ++b) zero = !t->get(static_cast<uint32_t>(address), b);
+        if (zero) return;
+    }
     if (inj.skip) {
         --inj.skip;
         return;
