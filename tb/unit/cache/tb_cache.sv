@@ -37,6 +37,7 @@
 //                              eye e queued n entries before its newest
 //   flip wait e n l p k        invert bit k of that entry's need for layer l and part p, and its parity bit,
 //                              so the entry has good parity and a wait number beyond the issued count
+//   flip request l p k [k2]    invert bit k (and k2) of every word in the request FIFO of layer l and part p
 //   expect_masked e n          the n oldest fragments of eye e still in the cache must leave masked
 //   may_mask e n               they may leave masked
 //   mark                       clear the counters
@@ -44,7 +45,8 @@
 //
 // Counters since the last mark: windows, masked (windows with a sampled layer masked), misses and misses0 to
 // misses2 (requests per layer), fresh (tiles needed for the first time), refetch, parity (parity_error
-// pulses), released (queue_released pulses). Levels: cache0 and cache1 (fragments of the eye in the cache).
+// pulses), released (queue_released pulses), corrected and uncorrectable (request words). Levels: cache0
+// and cache1 (fragments of the eye in the cache).
 `timescale 1ns / 1ps
 module tb_cache;
   import hmd_warp_pkg::SIDE_W;
@@ -283,6 +285,7 @@ module tb_cache;
   // COUNTERS AND VERDICT
   int errors = 0;
   int windows = 0, masked_out = 0, misses [3], refetches = 0, parity_count = 0, released_count = 0, fresh = 0;
+  int corrected = 0, uncorrectable = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -555,12 +558,13 @@ module tb_cache;
 `define STORE_RAM(l, n) dut.g_layer[l].u_layer.g_bank[n].u_bank.mem
 `define QUEUE_RAM(e)    dut.g_eye[e].u_queue.g_outreg.mem
 `define QUEUE_WPTR(e)   dut.g_eye[e].wptr
+`define REQUEST_RAM(l, p) dut.g_layer[l].u_layer.g_req[p].u_fifo.mem
 
   localparam int NEED_BIT = 0;         // need[layer][part] of a queue entry at bits 8 * (2 * layer + part)
   int PARITY_BIT;                       // the top bit of an entry
   initial PARITY_BIT = $bits(dut.g_eye[0].q_rdata) - 1;
 
-  int flip_kind = 0;                    // 1 tag, 2 store, 3 queue
+  int flip_kind = 0;                    // 1 tag, 2 store, 3 queue, 4 request words
   int flip_a, flip_b, flip_addr, flip_bit, flip_bit2;
 
   for (genvar l = 0; l < 3; l++) begin : g_flip_layer
@@ -580,6 +584,19 @@ module tb_cache;
     end
   end
 
+  for (genvar l = 0; l < 3; l++) begin : g_flip_request
+    for (genvar p = 0; p < 2; p++) begin : g_part
+      always @(negedge clk_mem)
+        if (flip_kind == 4 && flip_a == l && flip_b == p) begin
+          for (int n = 0; n < $size(`REQUEST_RAM(l, p)); n++) begin
+            `REQUEST_RAM(l, p)[n][flip_bit] ^= 1'b1;
+            if (flip_bit2 >= 0) `REQUEST_RAM(l, p)[n][flip_bit2] ^= 1'b1;
+          end
+          flip_kind = 0;
+        end
+    end
+  end
+
   for (genvar e = 0; e < 2; e++) begin : g_flip_queue
     always @(negedge clk_warp)
       if (flip_kind == 3 && flip_a == e) begin
@@ -593,6 +610,15 @@ module tb_cache;
   // Tag and store addresses of the tile of texel (x, y) as doc/formats.rst places them.
   task automatic inject(input string target, input int a [$], input string where);
     int l, x, y, i, j, jm, o, slot;
+    if (target == "request") begin
+      flip_a = a[1];
+      flip_b = a[2];
+      flip_bit = a[3];
+      flip_bit2 = a.size() > 4 ? a[4] : -1;
+      flip_kind = 4;
+      warp_clocks(4);
+      return;
+    end
     if (target == "queue" || target == "wait") begin
       flip_a = a[1];
       flip_addr = a[2];
@@ -778,6 +804,8 @@ module tb_cache;
       "refetch":  return refetches;
       "parity":   return parity_count;
       "released": return released_count;
+      "corrected": return corrected;
+      "uncorrectable": return uncorrectable;
       "cache0":   return in_cache[0].size();
       "cache1":   return in_cache[1].size();
       default:    $fatal(1, "FAIL %s: unknown counter %s", where, name);
@@ -808,6 +836,11 @@ module tb_cache;
     if (!rst_warp && mismatch_warp && warp_clock > warp_reset_end + 8)
       fail("TMR disagreement in clk_warp without an upset");
 
+  always @(posedge clk_mem) begin
+    if (ecc_corrected) corrected++;
+    if (ecc_uncorrectable) uncorrectable++;
+  end
+
   always @(posedge clk_mem)
     if (!rst_mem && mismatch_mem && mem_clock > mem_reset_end + 8 && warp_clock > warp_reset_end + 8)
       fail("TMR disagreement in clk_mem without an upset");
@@ -820,8 +853,10 @@ module tb_cache;
 
   // TRACE
   function automatic bit is_number(input string text);
-    if (text.len() == 0) return 0;
-    return text[0] == "-" || text[0] >= "0" && text[0] <= "9";
+    if (text.len() == 0 || text == "-") return 0;
+    for (int c = 0; c < text.len(); c++)
+      if (!(text[c] >= "0" && text[c] <= "9" || c == 0 && text[c] == "-")) return 0;
+    return 1;
   endfunction
 
   function automatic int number(input string text);
@@ -941,6 +976,8 @@ module tb_cache;
           fresh = 0;
           parity_count = 0;
           released_count = 0;
+          corrected = 0;
+          uncorrectable = 0;
         end
         "expect": expect_count(w[1], w[2], w[3], where);
         default: $fatal(1, "FAIL %s: unknown command %s", where, w[0]);
