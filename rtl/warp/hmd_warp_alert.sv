@@ -31,7 +31,7 @@ module hmd_warp_alert
   input  logic                   rd_valid,
   input  logic [63:0]            rd_data,
 
-  output logic                   waiting,    // the head fragment waits for alert words
+  output logic                   waiting,    // the head fragment waited for alert words a clock before
   output logic                   mismatch
 );
 
@@ -190,7 +190,8 @@ module hmd_warp_alert
   assign ready_all = (!serve[0] || hit[0]) && (!serve[1] || hit[1]);
   assign go        = head_valid && !fresh && ready_all && sel_load;
   assign advance   = go && final_go;
-  assign waiting   = head_valid && !fresh && !ready_all;
+  logic  head_waits;
+  assign head_waits = head_valid && !fresh && !ready_all;
 
   always_ff @(posedge clk) begin
     if (go) first_done <= !final_go;
@@ -264,26 +265,36 @@ module hmd_warp_alert
   // A slot whose row or half word changes is dropped, and a slot outside the layer is marked
   // zero and needs no read. The row a slot keeps is the one of its residue in the new window,
   // and it is unchanged when that row lay in the old window too.
-  logic signed [10:0] new_row [4];
-  logic signed [6:0]  new_half [2];
-  logic [3:0]         row_outside, row_kept;
-  logic [1:0]         half_outside, half_kept;
-  logic               placing;
+  // With d the move of the window's first row, the row of residue r moves to d + ((r - row)
+  // mod 4) rows below the old first row, and it stays when that lies within the old four.
+  logic [3:0] row_outside, row_kept;
+  logic [1:0] half_outside, half_kept;
+  logic       placing;
 
+  // Row k of the new window lies outside when the first row is below -k or at ROWS - k or
+  // above, compared with constants rather than after a sum.
   always_comb begin
+    logic signed [11:0] row_move;
+    logic signed [7:0]  half_move;
+    logic [3:0]         row_k_out;
+    logic [1:0]         half_k_out;
+    for (int k = 0; k < 4; k++)
+      row_k_out[k] = place.row < -11'(k) || place.row >= 11'(ROWS - k);
+    for (int k = 0; k < 2; k++)
+      half_k_out[k] = place.half < -7'(k) || place.half >= 7'(HALVES - k);
+    for (int r = 0; r < 4; r++) row_outside[r] = row_k_out[2'(2'(r) - place.row[1:0])];
+    for (int h = 0; h < 2; h++) half_outside[h] = half_k_out[1'(h) ^ place.half[0]];
+    row_move  = 12'(place.row) - 12'(win_row[color]);
+    half_move = 8'(place.half) - 8'(win_half[color]);
     for (int r = 0; r < 4; r++) begin
-      logic signed [11:0] offset;
-      new_row[r]     = place.row + 11'(2'(2'(r) - place.row[1:0]));
-      row_outside[r] = new_row[r] < 0 || new_row[r] >= 11'(ROWS);
-      offset         = 12'(new_row[r]) - 12'(win_row[color]);
-      row_kept[r]    = offset >= 0 && offset <= 12'sd3;
+      logic signed [3:0] offset;
+      offset      = 4'(row_move) + 4'(2'(2'(r) - place.row[1:0]));
+      row_kept[r] = row_move > -12'sd4 && row_move < 12'sd4 && offset >= 0 && offset <= 4'sd3;
     end
     for (int h = 0; h < 2; h++) begin
-      logic signed [7:0] offset;
-      new_half[h]     = place.half + 7'(1'(h) ^ place.half[0]);
-      half_outside[h] = new_half[h] < 0 || new_half[h] >= 7'(HALVES);
-      offset          = 8'(new_half[h]) - 8'(win_half[color]);
-      half_kept[h]    = offset >= 0 && offset <= 8'sd1;
+      logic signed [2:0] offset;
+      offset       = 3'(half_move) + 3'(1'(h) ^ place.half[0]);
+      half_kept[h] = half_move > -8'sd2 && half_move < 8'sd2 && offset >= 0 && offset <= 3'sd1;
     end
     placing = (serve[0] || serve[1]) && !fresh;
   end
@@ -359,9 +370,19 @@ module hmd_warp_alert
     {choice.color, choice.slot} = by_quad[5] ? by_quad[4:0] : by_color[4:0];
   end
 
+  // A pick that waits for the port is kept until it goes, so a blocked request is not passed
+  // over by the next pick.
+  logic chosen_open, hold;
+
+  assign chosen_open = !slot_valid[chosen.color][chosen.slot] && !slot_pending[chosen.color][chosen.slot]
+                       && placed_color[chosen.color];
+  assign hold        = was_found && chosen_open && !choose && !fresh;
+
   always_ff @(posedge clk) begin
-    chosen    <= choice;
-    was_found <= found && !fresh;
+    if (!hold) begin
+      chosen    <= choice;
+      was_found <= found && !fresh;
+    end
     if (rst) was_found <= 1'b0;
   end
 
@@ -371,9 +392,8 @@ module hmd_warp_alert
     issue.slot  = chosen.slot;
     issue.row   = win_row[chosen.color] + 11'(2'(chosen.slot[2:1] - win_row[chosen.color][1:0]));
     issue.half  = win_half[chosen.color] + 7'(chosen.slot[0] ^ win_half[chosen.color][0]);
-    choose = was_found && !slot_valid[chosen.color][chosen.slot]
-             && !slot_pending[chosen.color][chosen.slot] && placed_color[chosen.color]
-             && !fresh && (!rd_req || rd_grant) && 32'(flight_count) + 32'(rd_req) < FLIGHT;
+    choose = was_found && chosen_open && !fresh && (!rd_req || rd_grant)
+             && 32'(flight_count) + 32'(rd_req) < FLIGHT;
   end
 
   always_ff @(posedge clk) begin
@@ -413,8 +433,12 @@ module hmd_warp_alert
   assign impatient = patience == 8'(PATIENCE);
 
   always_ff @(posedge clk) begin
+    waiting  <= head_waits;
     patience <= waiting && !impatient ? patience + 1'b1 : '0;
-    if (rst) patience <= '0;
+    if (rst) begin
+      waiting  <= 1'b0;
+      patience <= '0;
+    end
   end
 
   // SLOT STATE
