@@ -125,10 +125,10 @@ host rewrites the word.
 ==============  =====================================  =============  ============================
 Store           Scrub step                             Pass           Source
 ==============  =====================================  =============  ============================
-Meshes          a word every 21 clocks (16 waiting,    103,950        derived
-                5 reading and checking), 23 with a     clocks,
+Meshes          a word every 21 clocks (16 waiting,    103,950        derived, with the pose
+                5 reading and checking), 23 with a     clocks,        units idle
                 write-back, 4950 words                 1.2 ms
-Alert layer     a word every 1030 clocks (1024         1,580,545      measured, ``make
+Alert layer     a word every 1029 clocks (1024         1,580,545      measured, ``make
                 waiting), 1536 words                   clocks,        io-alert-test`` at 4414534
                                                        17.6 ms
 ==============  =====================================  =============  ============================
