@@ -104,7 +104,7 @@ module hmd_tiler #(
     logic        parity;       // part of the tile in hand at row 0: cur_offset[0] ^ k[0] ^ cur_j_odd
     logic        tile_part;
     logic [1:0]  tile_entry;
-    stage_t      p1, p2, p3;
+    stage_t      p1, p2, p3, p4;
     pending_t [1:0] pending;
     logic [1:0]  full;
     logic [1:0]  requesting;
@@ -183,9 +183,10 @@ module hmd_tiler #(
     n.p1       = '0;
     n.p2       = s.p1;
     n.p3       = s.p2;
+    n.p4       = s.p3;
 
     for (int q = 0; q < 2; q++) begin
-      commit[q] = s.p3.valid && s.p3.part == q[0] && s.p3.row == ROW_W'(TILE_H - 1);
+      commit[q] = s.p4.valid && s.p4.part == q[0] && s.p4.row == ROW_W'(TILE_H - 1);
       take[q]   = wr_req_valid[q] && wr_req_ready[q];
       alloc[q]  = 1'b0;
       if (commit[q]) n.pending[q].cptr = s.pending[q].cptr + 1'b1;
@@ -347,7 +348,7 @@ module hmd_tiler #(
       n.requesting[q] = commit[q] || s.pending[q].ready >= 3'd2 || (s.pending[q].ready == 3'd1 && !take[q]);
     end
     n.go = n.phase == PH_LINE && (n.r != '0 || !n.full[n.parity]);
-    n.settled = s.phase != PH_LINE && !s.p1.valid && !s.p2.valid &&
+    n.settled = s.phase != PH_LINE && !s.p1.valid && !s.p2.valid && !s.p3.valid &&
                 (s.pending[0].held == '0 || (s.pending[0].held == 3'd1 && wr_done[0])) &&
                 (s.pending[1].held == '0 || (s.pending[1].held == 3'd1 && wr_done[1]));
   end
@@ -378,18 +379,21 @@ module hmd_tiler #(
 `endif
 
   // DECODE
+  // The corrected word is registered before the zero rows and the symbology half are selected, which
+  // keeps the decode alone in its clock.
   logic [71:0] code;
-  logic [63:0] decoded, word;
+  logic [63:0] decoded, corrected, word;
   logic        single_err, double_err;
 
   hmd_secded_dec #(.K(64)) u_decode (.code, .data(decoded), .single_err, .double_err);
 
   always_ff @(posedge clk) begin
     code              <= stage_data;
-    if (s.p2.zero)                word <= '0;
-    else if (HALF && s.p2.high)   word <= {2{decoded[63:32]}};
-    else if (HALF)                word <= {2{decoded[31:0]}};
-    else                          word <= decoded;
+    corrected         <= decoded;
+    if (s.p3.zero)                word <= '0;
+    else if (HALF && s.p3.high)   word <= {2{corrected[63:32]}};
+    else if (HALF)                word <= {2{corrected[31:0]}};
+    else                          word <= corrected;
     ecc_corrected     <= s.p2.valid && !s.p2.zero && single_err;
     ecc_uncorrectable <= s.p2.valid && !s.p2.zero && double_err;
   end
@@ -400,9 +404,9 @@ module hmd_tiler #(
   logic [3:0] queue_index;
   logic       queue_low, queue_high;
 
-  assign queue_index = HALF ? 4'({s.p3.entry, s.p3.row[ROW_W-1:1]}) : 4'({s.p3.entry, s.p3.row[1:0]});
-  assign queue_low   = !HALF || !s.p3.row[0];
-  assign queue_high  = !HALF || s.p3.row[0];
+  assign queue_index = HALF ? 4'({s.p4.entry, s.p4.row[ROW_W-1:1]}) : 4'({s.p4.entry, s.p4.row[1:0]});
+  assign queue_low   = !HALF || !s.p4.row[0];
+  assign queue_high  = !HALF || s.p4.row[0];
 
   for (genvar q = 0; q < 2; q++) begin : g_part
     logic [31:0] tiles_low [16];
@@ -410,7 +414,7 @@ module hmd_tiler #(
     logic [3:0]  read_index;
 
     always_ff @(posedge clk)
-      if (s.p3.valid && s.p3.part == q[0]) begin
+      if (s.p4.valid && s.p4.part == q[0]) begin
         if (queue_low)  tiles_low[queue_index]  <= word[31:0];
         if (queue_high) tiles_high[queue_index] <= word[63:32];
       end
