@@ -231,8 +231,8 @@ than a line:
   triplicated. An upset there is stored in staging or in a cache slot and
   lasts up to one source frame or the slot's life.
 * The tile queues of each tiling writer (distributed RAM, four tiles a part)
-  and the decoded word register in front of them, between the staging
-  decoder and the SDRAM pins. A tile waits there for at most a few
+  and the two word registers after the staging decoder in front of them, on
+  the way to the SDRAM pins. A tile waits there for at most a few
   microseconds, and an upset spoils its texels until the buffer is replaced,
   as an upset in the SDRAM would.
 * The SDRAM output register of the write path, between the staging decoder
