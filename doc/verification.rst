@@ -648,6 +648,15 @@ on each eye in base), the scene is never shown, and the design simulated at
 known misses list these checks too, so that the scene checks are held
 again as soon as the top is rewired.
 
+``make sim BUILD=<folder> TB_JOBS=2`` on an export of 0eac4e1 took 28 min
+1 s on a machine loaded with other runs (15 to 23 s per simulated ms, 219
+to 446 s a case). Every case but stale_tiles was judged a known miss.
+stale_tiles showed every line black, so its pixel check compared no line,
+and 64dff12 lists that check for it. On an unloaded machine with four jobs
+the CI set of the rebuilt design will take longer than the 6 min of
+cases measured on the scene-only top. If it runs well beyond 8 minutes,
+loss or reset_streams can move to ``TB_MORE_CASES``.
+
 Faults found on the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
