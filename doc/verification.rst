@@ -234,10 +234,13 @@ with the checks it fails and the reason::
     base reason the top builds the scene layer only
 
 tb/top/case_verdict.sh judges each case from its log and exit status. A case
-that is not listed must pass. A listed case must fail, and only the listed
-checks, so a listed case still checks everything else. A listed case that
-passes, a case that fails an unlisted check, and a case that leaves no
-result line fail the target.
+that is not listed must pass. A listed case must fail, and only checks that
+its list names, so a listed case still checks everything else. A listed
+case that passes, a case that fails an unlisted check, and a case that
+leaves no result line fail the target. The lists name the checks that fail
+on either of the two tops of the Results below, so a check that passes on
+one of them stays listed until the list is written again for the
+integrated top.
 
 What the harness expects of the top
 -----------------------------------
