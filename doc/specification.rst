@@ -192,6 +192,38 @@ two texels, which holds wherever the local minification is below 2,
 whatever the separation. A line then costs 1536 clocks. A pair that does not
 fit is split and counted in ``SPLIT_COUNT``.
 
+The tile caches return each window in bank order, so element ``4 (y mod 4) +
+(x mod 4)`` holds the window texel with those residues. The fragment payload
+carries, for every pixel and coordinate pair, ``x0 mod 4`` and ``y0 mod 4``
+of the pixel's quad. Because the window holds the whole quad, these name its
+four banks directly and the lane needs nothing of the window origin. Each
+lane takes the two bank rows of its quad, then the two banks of each row,
+for the scene channel of the fragment's color, the sensor and the
+symbology. This quad selection (``hmd_warp_quad``) is counted with the tile
+caches.
+
+The four filters of a lane run side by side, each in six clocks with three
+multipliers. The blend applies the layers in the order of doc/formats.rst,
+six clocks and two multipliers a layer, and the filtered value of a later
+layer waits in a delay line for its blend stage. A lane therefore takes 30
+clocks from its quads to its color value, and 20 multipliers. A layer that
+is disabled, masked on the line or dropped by the cache (``win_masked``)
+passes the running value through unchanged. Symbology and alert texels are
+expanded to 8 bits after the quad selection. The pixel is written to the
+line buffer after its blue fragment, and the datapath never stalls the
+cache (``win_ready`` is always high).
+
+After the line 770 latch and the sweeps, the frame control starts lines 0 to
+3 of the coming frame as warm-up lines with the current pose. Their
+fragments reach the tag stages marked ``frag_warm`` and are dropped there
+once they have allocated and requested their tiles, so they write no pixel
+and count no split. A warm-up line is never masked for pose age and takes no
+alert samples. Its line table entry is rewritten when the real line starts.
+The four lines take about 6,200 clocks (3.3 lines), and the latch, the
+sweeps (at most 1.1 lines) and the warm-up fit the 33 lines before line 0
+starts at line 803. A warm-up line that has not started when line 0 of the
+scan begins is dropped as late.
+
 Pose and mesh units
 ~~~~~~~~~~~~~~~~~~~
 
@@ -211,11 +243,57 @@ Alerts
 ~~~~~~
 
 The alert layer (1536 words of 32 texels) is kept in 72-bit SECDED words in
-6 EBRs. Each lane keeps a two-row window of alert words per color and
-refills it at the start of every line through a round-robin read port. A
-word covers at least 24 output pixels on the steepest mesh, so the four
-lanes need at most 4 x 3 x 2 x 512 / 24 = 512 words a line of 1861 clocks
-(28%). Alerts never wait on a cache fill.
+6 EBRs. The two eyes read it through one round-robin port of the store.
+
+Alert samples are taken before a fragment enters the tile caches, so they
+never wait on a fill, and they use the fixed pair, so they are never masked
+for pose age. The alert stage of each eye takes each pixel's fixed
+coordinate divided by 4, reads the pixel's quad from its alert window and
+puts the four 2-bit texels and the two 6-bit fractions into the fragment
+payload. The lanes filter and blend them like the stored layers. An alert
+word written by the host is seen by every line whose first fragment leaves
+the alert stage after the write, because that fragment empties the windows
+and drops the reads still in flight.
+
+Each eye keeps one window per color, shared by its two lanes because they
+take adjacent pixels. A window holds four alert rows of two half words (16
+texels each), 256 bits, and the three colors of a slot share one address of
+a distributed RAM. The window is placed one row above the upper quad row of
+the pixels it serves and at the half word that holds their leftmost texel.
+A row change in either direction therefore finds the next row loaded, and
+the half word to the right is read as soon as the pixels enter the one
+before it. The first fragment of a line places the windows of all three
+colors at its own position. A fragment whose quads are not all loaded waits
+at the head of the alert stage. Pixels whose alert positions lie more than
+two rows or columns apart are served one after the other, so any mesh gives
+the exact result.
+
+A line costs a window 8 reads at its start, 4 at each 16-texel boundary
+that the pixels cross and 2 at each row change. The fixed footprint of the
+steepest optics mesh spans 267 alert columns, 17 boundaries, so a window
+reads 8 + 68 = 76 half words a line plus two for each row change. The warp
+unit bench measured the load on that mesh with every layer on (below). The
+most reads of one eye in any scan line were 307, so both eyes together
+use at most 33% of the port's 1861 clocks a line.
+
+The store serves host accesses and scrub reads and write-backs first, one
+clock each, and then the eyes in turn. A request of an eye therefore waits
+for at most one grant of the other eye and for the host and scrub clocks in
+between: one clock per alert word while the host loads the layer (one in 576
+clocks at 10 MHz), one per host read, and one scrub read in 1024 clocks with
+a write-back only after a corrected error. Neither eye starves.
+
+=======================================  =====  ==========  ===========  ==================
+Run (commit 5b497e7, eye 0 and eye 1)    Lines  Reads a     Most reads   Wait clocks a line,
+                                                line, mean  in a scan    mean (worst line)
+                                                            line
+=======================================  =====  ==========  ===========  ==================
+``make warp-test``, case ``optics``      0-39   249, 260    307, 305     3.5, 9.8 (16, 25)
+the same case with ``--lines 768``       0-767  247, 247    307, 305     17.1, 19.0 (28, 28)
+=======================================  =====  ==========  ===========  ==================
+
+A wait stops the eye's fragments, so the waits come out of the 325 spare
+clocks of a line (warp time below).
 
 Scanout
 ~~~~~~~
@@ -692,8 +770,6 @@ Part                                        State
 Sensor and symbology ports at the top       the memory side builds their capture, writers and buffer
                                             managers (``hmd_mem_system``), but the top does not wire
                                             them yet, so their layers are masked
-Alert layer and its read port               not built, so lines whose only content is alerts are
-                                            black
 Night-mode curve                            not built (later release)
 Returning buffer (circular layout, origin,  not built. The writer starts at the first vertical sync
 holding store, origin behind buffer ready)  after lock, so a scene returns in up to 15 + 16.7 + 16.6
@@ -701,11 +777,6 @@ holding store, origin behind buffer ready)  after lock, so a scene returns in up
                                             symbology in up to 16.7 + 16.6 + 16.7 = 50.0 ms
 Footprint walk before unmasking a           not built
 returning layer
-Tag-only warm-up                            not built. Line 0 starts 6 lines before its active
-                                            period and its emission delay is counted in its pose
-                                            mask, which masks a line when age + (lines ahead + 1) x
-                                            1861 + 256 clocks reaches 180,000
-Latch line                                  line 796, not 770
 Sweep after a loss                          the warp sweeps only when the index changes and after a
                                             reset
 Pose age at reset                           reset to zero, not to its limit
