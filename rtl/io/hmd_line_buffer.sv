@@ -19,7 +19,8 @@ module hmd_line_buffer (
   input  logic        line_check,       // first clock of an active line
   input  logic [9:0]  check_line,
   output logic        line_ready,       // from the clock after line_check to the next check
-  output logic        underrun          // pulse, the checked line is shown black
+  output logic        underrun,         // pulse, the checked line is shown black
+  output logic        mismatch_warp
 );
 
   // STORE
@@ -29,17 +30,19 @@ module hmd_line_buffer (
   );
 
   // COMPLETION (clk_warp)
+  // The toggles are triplicated, because a flipped toggle would pass as a completion. The line
+  // numbers are single, and a flipped one only makes its line fail the check.
   logic [9:0] done_line [4];
   logic [3:0] done_toggle;
 
+  hmd_tmr_reg #(.W(4)) toggle_reg (
+    .clk(clk_warp), .rst(warp_rst), .en(lb_done), .d(done_toggle ^ (4'b1 << lb_slot)),
+    .q(done_toggle), .mismatch(mismatch_warp)
+  );
+
   always_ff @(posedge clk_warp) begin
-    if (warp_rst) begin
-      done_toggle <= '0;
-      done_line   <= '{default: '0};
-    end else if (lb_done) begin
-      done_toggle[lb_slot] <= !done_toggle[lb_slot];
-      done_line[lb_slot]   <= lb_line;
-    end
+    if (warp_rst)     done_line          <= '{default: '0};
+    else if (lb_done) done_line[lb_slot] <= lb_line;
   end
 
   // COMPLETION (clk_pix)
@@ -49,7 +52,7 @@ module hmd_line_buffer (
   logic [9:0] ready_line [4];
   logic       check_ok;
 
-  hmd_sync2 #(.W(4)) toggle_sync (.clk(clk_pix), .d(done_toggle), .q(toggle_synced));
+  hmd_sync2_tmr #(.W(4)) toggle_sync (.clk(clk_pix), .d(done_toggle), .q(toggle_synced));
 
   assign check_ok = ready_valid[check_line[1:0]] && ready_line[check_line[1:0]] == check_line;
 

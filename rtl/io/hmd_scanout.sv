@@ -14,6 +14,7 @@ module hmd_scanout (
   output logic [9:0]  scan_line,
   output logic        scan_frame,
   output logic [15:0] underrun_count [2],
+  output logic        tmr_mismatch_warp,
   // PANEL SIDE (clk_pix)
   input  logic        clk_pix,
   input  logic        pix_rst,          // clk_pix reset alone
@@ -29,10 +30,10 @@ module hmd_scanout (
   // TIMING
   logic [9:0]  active_lines, v, v_active;
   logic [10:0] h;
-  logic        de, hsync_n, vsync_n, line_start, frame_start, timing_mismatch;
+  logic        de, hsync_n, vsync_n, line_start, frame_start, timing_mismatch, vlines_mismatch;
 
   hmd_word_sync #(.W(10), .INIT(10'd768)) vlines_sync (
-    .clk(clk_pix), .rst(pix_rst), .d(test_vlines), .q(active_lines)
+    .clk(clk_pix), .rst(pix_rst), .d(test_vlines), .q(active_lines), .mismatch(vlines_mismatch)
   );
 
   hmd_timing_gen timing (
@@ -44,21 +45,22 @@ module hmd_scanout (
   // CONTROL.run is taken at line 770 (two lines after the last active line) for the next frame.
   // While it is 0 the panels are black and no underrun is counted. A clk_warp reset clears it as
   // well, so the rest of that frame is black without counts while the timing runs on.
-  logic run_pix, run_frame, line_rst;
+  logic run_pix, run_frame, line_rst, run_mismatch;
 
   assign line_rst = pix_rst || read_rst;
 
-  hmd_sync2 #(.W(1)) run_sync (.clk(clk_pix), .d(run), .q(run_pix));
+  hmd_sync2_tmr #(.W(1)) run_sync (.clk(clk_pix), .d(run), .q(run_pix));
 
-  always_ff @(posedge clk_pix) begin
-    if (line_rst)                                 run_frame <= 1'b0;
-    else if (line_start && v == v_active + 10'd2) run_frame <= run_pix;
-  end
+  hmd_tmr_reg #(.W(1)) run_reg (
+    .clk(clk_pix), .rst(line_rst), .en(line_start && v == v_active + 10'd2), .d(run_pix),
+    .q(run_frame), .mismatch(run_mismatch)
+  );
 
   // LINE BUFFERS
   logic [23:0] line_rgb [2];
   logic        line_ready [2];
   logic        underrun [2];
+  logic [1:0]  buffer_mismatch;
 
   for (genvar eye = 0; eye < 2; eye++) begin : gen_eye
     hmd_line_buffer buffer (
@@ -68,7 +70,7 @@ module hmd_scanout (
       .clk_pix, .pix_rst(line_rst),
       .rd_en(de), .rd_slot(v[1:0]), .rd_x(h[9:0]), .rd_rgb(line_rgb[eye]),
       .line_check(line_start && v < v_active), .check_line(v),
-      .line_ready(line_ready[eye]), .underrun(underrun[eye])
+      .line_ready(line_ready[eye]), .underrun(underrun[eye]), .mismatch_warp(buffer_mismatch[eye])
     );
   end
 
@@ -120,28 +122,34 @@ module hmd_scanout (
         underrun_count[eye][bit_index] = ^(underrun_synced[eye] >> bit_index);
   end
 
-  assign tmr_mismatch = timing_mismatch || |count_mismatch || |control_mismatch;
-
   // SCAN POSITION
+  // The line number jumps at the end of a frame and when TEST_VLINES moves the blanking, so its
+  // gray code can change in several bits at once and is taken only when two samples agree.
   logic [9:0] line_gray, line_synced;
+  logic [1:0] scan_mismatch;
+  logic       line_mismatch;
 
-  always_ff @(posedge clk_pix) begin
-    if (pix_rst) begin
-      line_gray    <= '0;
-      frame_toggle <= 1'b0;
-    end else begin
-      line_gray <= v ^ (v >> 1);
-      if (frame_start) frame_toggle <= !frame_toggle;
-    end
-  end
+  hmd_tmr_reg #(.W(10)) line_reg (
+    .clk(clk_pix), .rst(pix_rst), .en(1'b1), .d(v ^ (v >> 1)), .q(line_gray),
+    .mismatch(scan_mismatch[0])
+  );
+  hmd_tmr_reg #(.W(1)) frame_reg (
+    .clk(clk_pix), .rst(pix_rst), .en(frame_start), .d(!frame_toggle), .q(frame_toggle),
+    .mismatch(scan_mismatch[1])
+  );
 
   hmd_word_sync #(.W(10)) line_sync (
-    .clk(clk_warp), .rst(warp_rst), .d(line_gray), .q(line_synced)
+    .clk(clk_warp), .rst(warp_rst), .d(line_gray), .q(line_synced), .mismatch(line_mismatch)
   );
-  hmd_sync2 #(.W(1)) frame_sync (.clk(clk_warp), .d(frame_toggle), .q(scan_frame));
+  hmd_sync2_tmr #(.W(1)) frame_sync (.clk(clk_warp), .d(frame_toggle), .q(scan_frame));
 
   always_comb
     for (int bit_index = 0; bit_index < 10; bit_index++)
       scan_line[bit_index] = ^(line_synced >> bit_index);
+
+  // MISMATCH
+  assign tmr_mismatch      = timing_mismatch || vlines_mismatch || run_mismatch || |count_mismatch
+                             || |control_mismatch || |scan_mismatch;
+  assign tmr_mismatch_warp = line_mismatch || |buffer_mismatch;
 
 endmodule

@@ -12,7 +12,7 @@ module hmd_scene_align
   output logic        pix_hsync_n,
   output logic        pix_vsync_n,
   output logic [23:0] pix_rgb,
-  output logic        rx_locked,        // also drops at once with the PLL lock
+  output logic        rx_locked,        // cleared at once by the reset, which the PLL lock asserts
   output logic        tmr_mismatch
 );
 
@@ -40,9 +40,10 @@ module hmd_scene_align
   } align_t;
 
   align_t s, n;
+  logic   state_mismatch;
 
   hmd_tmr_reg #(.W($bits(align_t)), .INIT('0)) state_reg (
-    .clk, .rst(rst || !pll_locked), .en(1'b1), .d(n), .q(s), .mismatch(tmr_mismatch)
+    .clk, .rst(rst || !pll_locked), .en(1'b1), .d(n), .q(s), .mismatch(state_mismatch)
   );
 
   // CANDIDATE BITS
@@ -129,10 +130,28 @@ module hmd_scene_align
     endcase
   end
 
-  // The word clock stops with the PLL, so the lock output is also gated by the reset, which the
-  // PLL lock asserts at once and releases three clocks after the clock returns.
-  logic aligned;
-  assign rx_locked = aligned && pll_locked && !rst;
+  // LOCK FLAG
+  // The flag crosses into clk_mem on three chains, so it leaves its three copies through the vote
+  // alone. The word clock stops with the PLL, so the copies are cleared asynchronously by the
+  // reset, which the PLL lock asserts at once and releases three clocks after the clock returns.
+  logic aligned_next, aligned_a, aligned_b, aligned_c;
+
+  assign aligned_next = pll_locked && s.phase == LOCKED && !bad;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) aligned_a <= 1'b0;
+    else     aligned_a <= aligned_next;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) aligned_b <= 1'b0;
+    else     aligned_b <= aligned_next;
+
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) aligned_c <= 1'b0;
+    else     aligned_c <= aligned_next;
+
+  assign rx_locked    = (aligned_a & aligned_b) | (aligned_b & aligned_c) | (aligned_a & aligned_c);
+  assign tmr_mismatch = state_mismatch || aligned_a != aligned_b || aligned_b != aligned_c;
 
   // UNPACK
   logic [6:0] y0, y1, y2, y3;
@@ -145,12 +164,10 @@ module hmd_scene_align
       pix_hsync_n <= 1'b1;
       pix_vsync_n <= 1'b1;
       pix_rgb     <= '0;
-      aligned     <= 1'b0;
       alignwd     <= 1'b0;
     end else begin
       alignwd     <= s.phase == SLIP;
-      aligned     <= pll_locked && s.phase == LOCKED && !bad;
-      pix_valid   <= pll_locked && s.phase == LOCKED && !bad;
+      pix_valid   <= aligned_next;
       pix_de      <= y2[6];
       pix_vsync_n <= y2[5];
       pix_hsync_n <= y2[4];
