@@ -63,21 +63,30 @@ $(IO_BUILD)/lvds/Vtb: $(IO_COMMON) $(IO_PRIMS) $(IO_LVDS_RTL) tb/unit/io/tb_lvds
 	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/lvds/obj $^ --top-module tb_lvds_loop -o ../Vtb
 
 # One run per word phase that the receiver has to find, and a blue picture with black blanking,
-# whose blue bits look like DE in four of the wrong phases.
+# whose blue bits look like DE in four of the wrong phases. An upset of two lock flag copies at
+# once must be seen.
 io-lvds-test: $(IO_BUILD)/lvds/Vtb
 	rm -f $(IO_BUILD)/lvds/run.log
 	for phase in 0 1 2 3 4 5 6; do $< +delay_bits=$$phase >> $(IO_BUILD)/lvds/run.log || exit 1; done
 	for phase in 0 3; do $< +delay_bits=$$phase +blue=1 >> $(IO_BUILD)/lvds/run.log || exit 1; done
 	grep "^tb_lvds_loop\|FAIL" $(IO_BUILD)/lvds/run.log
 	test $$(grep -c "^1 passed, 0 failed" $(IO_BUILD)/lvds/run.log) -eq 9
+	$< +upset_copies=2 > $(IO_BUILD)/lvds/two_copies.log
+	! grep -q "^1 passed, 0 failed" $(IO_BUILD)/lvds/two_copies.log
+	grep -q "^FAIL: lock lost while words were checked" $(IO_BUILD)/lvds/two_copies.log
 
 $(IO_BUILD)/scanout/Vtb: $(IO_COMMON) $(IO_SCANOUT_RTL) tb/unit/io/tb_scanout.sv
 	@mkdir -p $(@D)/obj
 	verilator $(IO_VFLAGS) -Mdir $(IO_BUILD)/scanout/obj $^ --top-module tb_scanout -o ../Vtb
 
+# Upsets of two copies or chains at once must show in the scan position seen in clk_warp.
 io-scanout-test: $(IO_BUILD)/scanout/Vtb
 	$< | tee $(IO_BUILD)/scanout/run.log
 	grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/scanout/run.log
+	$< +upset_copies=2 > $(IO_BUILD)/scanout/two_copies.log
+	! grep -q "^[0-9]* passed, 0 failed" $(IO_BUILD)/scanout/two_copies.log
+	grep -q "scan_frame toggled without a frame start" $(IO_BUILD)/scanout/two_copies.log
+	grep -q "not the next line made" $(IO_BUILD)/scanout/two_copies.log
 
 # The pin check passes on the constraints and fails, with every planted fault named, on the bad copy.
 io-pins-test:
