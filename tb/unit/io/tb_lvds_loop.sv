@@ -6,6 +6,7 @@ module tb_lvds_loop;
 
   integer delay_bits = 0;
   integer blue = 0;                     // bluish picture, black blanking
+  integer upset_copies = 1;             // copies of the lock flag flipped by the upset
   integer errors = 0;
 
   // TRANSMIT CLOCKS
@@ -164,6 +165,35 @@ module tb_lvds_loop;
     end
   end
 
+  // LOCK REPORT
+  // The lock goes to clk_mem on three chains and must fall with the PLL lock and the reset even
+  // when the word clock has stopped. While words are checked it must stay high.
+  integer lock_errors = 0, mismatch_clocks = 0;
+
+  always @(negedge rx_lock) begin
+    #0.1;
+    if (rx_locked) begin
+      lock_errors = lock_errors + 1;
+      $display("FAIL: lock still reported after the PLL lock fell (t=%0t)", $realtime);
+    end
+  end
+
+  always @(rx_locked or rx_rst) begin
+    #0.1;
+    if (rx_rst && rx_locked) begin
+      lock_errors = lock_errors + 1;
+      $display("FAIL: lock reported during the receiver reset (t=%0t)", $realtime);
+    end
+  end
+
+  always @(posedge clk_scene) begin
+    if (checking && !rx_locked) begin
+      lock_errors = lock_errors + 1;
+      if (lock_errors < 10) $display("FAIL: lock lost while words were checked (t=%0t)", $realtime);
+    end
+    if (rx_mismatch) mismatch_clocks = mismatch_clocks + 1;
+  end
+
   task automatic wait_lock(input string phase);
     fork
       begin
@@ -182,6 +212,7 @@ module tb_lvds_loop;
   initial begin
     if (!$value$plusargs("delay_bits=%d", delay_bits)) delay_bits = 0;
     if (!$value$plusargs("blue=%d", blue)) blue = 0;
+    if (!$value$plusargs("upset_copies=%d", upset_copies)) upset_copies = 1;
     tx_rst = 1'b1;
     rx_request_n = 1'b0;
     wait (tx_lock);
@@ -194,8 +225,20 @@ module tb_lvds_loop;
     // first alignment
     wait_lock("first alignment");
     checking = 1'b1;
-    repeat (2000) @(posedge clk_scene);
+    repeat (1000) @(posedge clk_scene);
+
+    // an upset of the lock flag is outvoted and seen as a mismatch
+    mismatch_clocks = 0;
+    @(negedge clk_scene) begin
+      rx.align.aligned_a = !rx.align.aligned_a;
+      if (upset_copies > 1) rx.align.aligned_b = !rx.align.aligned_b;
+    end
+    repeat (1000) @(posedge clk_scene);
     checking = 1'b0;
+    if (mismatch_clocks == 0) begin
+      errors = errors + 1;
+      $display("FAIL: no mismatch from an upset lock flag copy");
+    end
     $display("delay %0d bits: aligned after %0d slips, %0d words checked", delay_bits, slips, checked);
 
     // a stopped link drops lock, alignment is found again
@@ -229,6 +272,7 @@ module tb_lvds_loop;
       errors = errors + 1;
       $display("FAIL: only %0d words checked", checked);
     end
+    errors = errors + lock_errors;
     if (rx_mismatch) begin
       errors = errors + 1;
       $display("FAIL: TMR mismatch in the aligner");

@@ -2,8 +2,10 @@
 `timescale 1ns / 1ps
 module tb_scanout;
 
-  localparam real WARP_HALF = 5.556;     // 90 MHz
-  localparam real PIX_HALF  = 7.692;     // 65 MHz
+  localparam real WARP_HALF   = 5.556;   // 90 MHz
+  localparam real PIX_HALF    = 7.692;   // 65 MHz
+  localparam real PIX_DRIFT   = 0.005;   // peak deviation of the clk_pix period
+  localparam real DRIFT_CYCLE = 1.3e6;   // ns
   localparam int  VLINES    = 12;
   localparam int  VTOTAL    = VLINES + 38;
 
@@ -12,7 +14,16 @@ module tb_scanout;
 
   logic clk_warp = 1'b0, clk_pix = 1'b0;
   always #(WARP_HALF) clk_warp = !clk_warp;
-  always #(PIX_HALF)  clk_pix  = !clk_pix;
+  // The pixel clock drifts around its nominal period, so the phase of the two clocks sweeps at a
+  // changing rate.
+  initial forever begin
+    #(PIX_HALF * (1.0 + PIX_DRIFT * $sin(6.2832 * $realtime / DRIFT_CYCLE)));
+    clk_pix = !clk_pix;
+  end
+
+  // Each upset flips this many copies or chains; two must make the bench fail.
+  integer upset_copies = 1;
+  initial if (!$value$plusargs("upset_copies=%d", upset_copies)) upset_copies = 1;
 
   logic        warp_rst, pix_rst;
   logic        lb_we [2], lb_done [2];
@@ -20,15 +31,15 @@ module tb_scanout;
   logic [9:0]  lb_x [2], lb_line [2];
   logic [23:0] lb_rgb [2];
   logic [9:0]  scan_line;
-  logic        scan_frame, frame_toggle, tmr_mismatch;
+  logic        scan_frame, frame_toggle, tmr_mismatch, tmr_mismatch_warp;
   logic [15:0] underrun_count [2];
   logic [23:0] panel_rgb [2];
   logic        panel_de, panel_hsync_n, panel_vsync_n;
 
   hmd_scanout dut (
     .clk_warp, .warp_rst, .test_vlines(10'(VLINES)), .run(1'b1), .lb_we, .lb_slot, .lb_x, .lb_rgb,
-    .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count,
-    .clk_pix, .pix_rst, .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n, .frame_toggle,
+    .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count, .tmr_mismatch_warp,
+    .clk_pix, .pix_rst, .read_rst(1'b0), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n, .frame_toggle,
     .tmr_mismatch
   );
 
@@ -170,6 +181,113 @@ module tb_scanout;
     vs_last = panel_vsync_n;
   end
 
+  // SCAN POSITION IN CLK_WARP
+  // Every line number and frame toggle that the timing generator makes must be seen in clk_warp in
+  // order, none skipped, torn or repeated, the line within one clk_pix and five clk_warp periods,
+  // the toggle within three clk_warp periods.
+  localparam real LINE_LAG  = 2 * PIX_HALF * (1.0 + PIX_DRIFT) + 10 * WARP_HALF;
+  localparam real FRAME_LAG = 6 * WARP_HALF;
+
+  logic   scan_monitor = 1'b0;
+  integer line_value [$], line_next = 0, frame_made = 0, frame_taken = 0, scan_errors = 0;
+  real    line_time [$], frame_time [$];
+  logic   scan_frame_last;
+  logic [9:0] scan_line_last;
+
+  task automatic scan_fail(input string what);
+    scan_errors = scan_errors + 1;
+    fail(what);
+  endtask
+
+  always @(dut.v) if (scan_monitor) begin
+    line_value.push_back(dut.v);
+    line_time.push_back($realtime);
+  end
+  always @(frame_toggle) if (scan_monitor) begin
+    frame_time.push_back($realtime);
+    frame_made = frame_made + 1;
+  end
+
+  always @(posedge clk_warp) begin
+    if (!scan_monitor) begin
+      line_value.delete();
+      line_time.delete();
+      frame_time.delete();
+      line_next = 0;
+      frame_made = 0;
+      frame_taken = 0;
+    end else begin
+      if (scan_line != scan_line_last) begin
+        checks = checks + 1;
+        if (line_next >= line_value.size() || scan_line != 10'(line_value[line_next]))
+          scan_fail($sformatf("scan line %0d after %0d, not the next line made", scan_line,
+                              scan_line_last));
+        else if ($realtime - line_time[line_next] > LINE_LAG)
+          scan_fail($sformatf("scan line %0d seen %0.1f ns after it was made", scan_line,
+                              $realtime - line_time[line_next]));
+        line_next = line_next + 1;
+      end else if (line_next < line_value.size() && $realtime - line_time[line_next] > LINE_LAG) begin
+        scan_fail($sformatf("scan line %0d not seen %0.1f ns after it was made", line_value[line_next],
+                            $realtime - line_time[line_next]));
+        line_next = line_next + 1;
+      end
+      if (scan_frame != scan_frame_last) begin
+        checks = checks + 1;
+        if (frame_taken >= frame_made)
+          scan_fail("scan_frame toggled without a frame start");
+        else if ($realtime - frame_time[frame_taken] > FRAME_LAG)
+          scan_fail($sformatf("frame toggle seen %0.1f ns after it was made",
+                              $realtime - frame_time[frame_taken]));
+        frame_taken = frame_taken + 1;
+      end else if (frame_taken < frame_made && $realtime - frame_time[frame_taken] > FRAME_LAG) begin
+        scan_fail("frame toggle not seen in clk_warp");
+        frame_taken = frame_taken + 1;
+      end
+    end
+    scan_line_last  <= scan_line;
+    scan_frame_last <= scan_frame;
+  end
+
+  // UPSETS
+  // One copy of every triplicated register and one chain of every synchronizer on the scan, run
+  // and completion paths is flipped in mid-frame. Each must be masked, and a source copy must
+  // raise its domain's mismatch. The chains have no mismatch output.
+  integer mismatch_pix = 0, mismatch_warp = 0;
+
+  always @(posedge clk_pix)  if (tmr_mismatch)      mismatch_pix  = mismatch_pix + 1;
+  always @(posedge clk_warp) if (tmr_mismatch_warp) mismatch_warp = mismatch_warp + 1;
+
+  `define UPSET(base) begin \
+    base``_a = ~base``_a; \
+    if (upset_copies > 1) base``_b = ~base``_b; \
+  end
+
+  task automatic upsets();
+    @(negedge clk_warp) `UPSET(dut.frame_sync.meta)
+    #(2000);
+    @(negedge clk_warp) `UPSET(dut.line_sync.sync.meta)
+    #(2000);
+    @(negedge clk_warp) `UPSET(dut.line_sync.sync.stable)
+    #(2000);
+    @(negedge clk_pix)  `UPSET(dut.gen_eye[0].buffer.toggle_sync.meta)
+    #(2000);
+    @(negedge clk_pix)  `UPSET(dut.run_sync.meta)
+    #(2000);
+    @(negedge clk_pix)  `UPSET(dut.vlines_sync.sync.meta)
+    #(2000);
+    @(negedge clk_pix)  `UPSET(dut.line_reg.copy)
+    #(2000);
+    @(negedge clk_pix)  `UPSET(dut.frame_reg.copy)
+    #(2000);
+    @(negedge clk_pix)  `UPSET(dut.run_reg.copy)
+    #(2000);
+    @(negedge clk_pix)  `UPSET(dut.vlines_sync.word_reg.copy)
+    #(2000);
+    @(negedge clk_warp) `UPSET(dut.gen_eye[1].buffer.toggle_reg.copy)
+    #(2000);
+    @(negedge clk_warp) `UPSET(dut.line_sync.word_reg.copy)
+  endtask
+
   // SEQUENCE
   integer frames_seen = 0;
   always @(posedge frame_toggle or negedge frame_toggle) frames_seen = frames_seen + 1;
@@ -192,7 +310,20 @@ module tb_scanout;
     right_start = underrun_count[1];
     @(negedge panel_vsync_n);
     checking = 1'b1;
+    scan_monitor = 1'b1;
     black_lines = '{0, 0};
+
+    // upsets in the middle of the third checked frame
+    wait (frames_seen == 4);
+    #(4000);
+    mismatch_pix  = 0;
+    mismatch_warp = 0;
+    upsets();
+    #(1000);
+    checks = checks + 2;
+    if (mismatch_pix == 0)  fail("no clk_pix mismatch from the source copies");
+    if (mismatch_warp == 0) fail("no clk_warp mismatch from the source copies");
+
     wait (frames_seen == 5);
     #(1000);
     checks = checks + 4;
@@ -210,6 +341,13 @@ module tb_scanout;
     checks = checks + 1;
     if (scan_line != (line_before + 1) % VTOTAL && scan_line != (line_before + 2) % VTOTAL)
       fail($sformatf("scan_line went from %0d to %0d in 25 us", line_before, scan_line));
+
+    checks = checks + 2;
+    if (line_next < 40) fail($sformatf("only %0d scan lines followed in clk_warp", line_next));
+    if (frame_taken < 3) fail($sformatf("only %0d frame toggles followed in clk_warp", frame_taken));
+    $display("tb_scanout: %0d scan lines and %0d frame toggles followed in clk_warp, %0d errors",
+             line_next, frame_taken, scan_errors);
+    scan_monitor = 1'b0;
 
     // reset of clk_pix alone in mid-frame: timing restarts at line 768
     checking = 1'b0;
