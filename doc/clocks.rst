@@ -172,9 +172,9 @@ scene PLL                     ``clk_mem``,     lock                             
 ``clk_warp``                  ``clk_pix``      line buffers (12 EBRs)               memory         none
 ``clk_pix``                   ``clk_warp``     scan line (10 bits)                  gray x3        9.6 ns
 ``clk_pix``                   ``clk_warp``     ``scan_frame``                       toggle x3      9.6 ns
-``clk_pix``                   ``clk_warp``     underrun per eye                     toggle x3      9.6 ns
+``clk_pix``                   ``clk_warp``     underrun count per eye (16 bits)     gray x3        9.6 ns
 ``clk_warp``                  ``clk_pix``      ``CONTROL.run`` at the latch         level x3       13.8 ns
-``clk_warp``                  ``clk_pix``      ``TEST_VLINES``                      held data      13.8 ns
+``clk_warp``                  ``clk_pix``      ``TEST_VLINES``                      held data x3   13.8 ns
 ``clk_warp``                  each source      ``TEST_VLINES``                      held data x3   13.8 ns
 ``clk_mem``, sources,         ``clk_warp``     corrected and uncorrectable events   gray x3        9.6 ns
 ``clk_pix``                                    (2 bits each)
@@ -183,6 +183,22 @@ scene PLL                     ``clk_warp``     lock, for ``STATUS``             
 pins                          ``clk_warp``     ``spi_sck``, ``spi_cs_n``,           level x3       1.0 ns
                                                ``spi_mosi``                                        chain
 ============================  ===============  ===================================  =============  ========
+
+The scan line jumps at the end of a frame and where ``TEST_VLINES`` moves the
+blanking, so its gray code can change in several bits at once. It crosses
+through ``hmd_word_sync``, which votes the three chains and takes the voted
+word only when two samples in a row agree. ``TEST_VLINES`` enters ``clk_pix``
+the same way. The agreeing sample and the output are triplicated too,
+because the warp derives its frame parity from the scan line. The scan line
+reaches ``clk_warp`` within one ``clk_pix`` and five ``clk_warp`` clocks of
+the timing generator's step, and the frame toggle within three ``clk_warp``
+clocks. ``make io-scanout-test`` at 560af45 checks both with ``clk_pix``
+drifting by 0.5%. The triplicated sources replace the single registers that
+stood there, so none of these crossings gained a clock.
+
+The scene lock leaves its three flag copies through their vote alone. The
+copies are cleared asynchronously by the scene reset, so the lock falls in
+``clk_mem`` with the PLL lock even when the word clock has stopped.
 
 ``TEST_VLINES`` is a simulation register. A write lands while the input
 checks run, so it can make one line or frame check fail and the layer go
@@ -242,10 +258,6 @@ where the table above asks for three. They are open:
 Instance                            Crossing
 ==================================  =====================================================
 ``hmd_warp_frame.u_ack_sync``       ``latch_ack`` into ``clk_warp``
-``hmd_scanout``, ``hmd_word_sync``  scan line, underrun counts and ``TEST_VLINES``
-``hmd_scanout.run_sync``,           ``CONTROL.run``, ``scan_frame``
-``frame_sync``
-``hmd_line_buffer.toggle_sync``     line done per eye
 ``hmd_port_monitor.port_sync``      port good and source clock toggle of the monitors
                                     that the top still holds for the sensor and
                                     symbology pins
@@ -254,6 +266,5 @@ Instance                            Crossing
                                     ``hmd_fault_monitor`` once the top instantiates it
 ==================================  =====================================================
 
-The underrun counts cross as gray words sampled until two samples agree,
-not as toggles. The origin and layout row above belongs to the returning
-buffer, which is not built.
+The origin and layout row above belongs to the returning buffer, which is
+not built.
