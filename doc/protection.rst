@@ -87,6 +87,14 @@ Capture registers ahead of the staging encoders    each source     only the I/O 
 (texel shift register, staging word, address and
 write enable)
 Output timing generator                            ``clk_pix``
+Scanout run latch, scan line gray register,        ``clk_pix``
+frame toggle
+Line-done toggles, four per eye                    ``clk_warp``
+Word synchronizers of the scan line and            ``clk_warp``,   three chains, agreeing sample and
+``TEST_VLINES``                                    ``clk_pix``     output
+Scene lock flag                                    ``clk_scene``   three copies without feedback,
+                                                                   rewritten every clock and cleared
+                                                                   asynchronously by the scene reset
 Epochs, warp and memory                            both            crossed through three chains
 Toggle and level sources of every crossing         all
 Reset synchronizers                                all             three per reset, voted
@@ -210,6 +218,9 @@ Node buffers and pose unit pipeline                rebuilt for every line
 Alert windows                                      refilled at the start of every line
 Window read pipeline                               each fragment passes once
 Line buffers                                       each slot is written for one line and shown once
+Completed line numbers (``clk_warp``) and the      a flipped number or flag can only make the line
+read side's completion state (``clk_pix``)         it names fail its check or show its slot as it
+                                                   stands
 Serializer pipeline                                each pixel passes once
 Source clock activity counter (4 bits, each        an upset moves the toggle phase by at most 8
 source, no reset)                                  source clocks, inside the monitor's time-out of
@@ -287,6 +298,10 @@ Staging double errors                       Three of 11 were read and not report
 Parity refetch                              The refetch rewrites both eyes' stores and a read guard keeps
                                             every reader off the slot until the fill completes, instead of
                                             writing the failing eye's store alone (doc/protocol.rst).
+Scanout disagreements in ``clk_warp``       ``hmd_scanout`` reports its ``clk_warp`` copies (line-done
+                                            toggles, scan line synchronizer) on ``tmr_mismatch_warp``, which
+                                            the top does not connect yet, so their disagreements are not
+                                            counted.
 Single-chain crossings                      The crossings listed in doc/clocks.rst under departures use
                                             one synchronizer chain.
 ==========================================  ==============================================================
