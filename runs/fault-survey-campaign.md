@@ -86,6 +86,69 @@ Faults that the run shows, apart from the places not built:
   the model's thread pool, which fork does not copy. Fixed in 75421cd (the copy leaves from the
   model's destructor and reports the cut, and the lists now run 8 frames).
 
+## Scene layer at dc921c5
+
+dc921c5 is the last commit whose top shows the scene through the scene-only cache. The list
+tests/cases/fault/scene.txt is the CI list with the cache stores selected without a layer scope,
+so that the scene-only cache is reached:
+
+```
+make fault-case-scene FAULT_FLAVOUR=ci     # design at dc921c5, campaign 42dbcc5, FAULT_JOBS=2
+fault-free run: 196 lines captured from the first copy on, 34670 pixels not black, ...
+48 injections in 48 copies, 468.2 s; 37 failures
+```
+
+| Class | Injections | Masked | Detected | Read | Lines | Pixels | Failed |
+|---|---|---|---|---|---|---|---|
+| parity | 15 | 6 | 0 | 2/2 | 0 | 0 | 9 |
+| release | 3 | 3 | 0 | - | 0 | 0 | 0 |
+| secded | 12 | 5 | 3 | 4/4 | 6 | 373 | 7 |
+| tmr | 14 | 11 | 0 | - | 0 | 0 | 5 |
+| unprotected | 4 | 4 | 0 | 2/2 | 0 | 0 | 0 |
+
+| Class | Unit | Injections | Masked | Failed |
+|---|---|---|---|---|
+| parity | cache.u_scene | 6 | 6 | 0 |
+| release | cache.u_scene | 3 | 3 | 0 |
+| secded | cache.u_scene | 2 | 2 | 1 |
+| secded | mem_system.u_scene_writer | 2 | 2 | 0 |
+| secded | warp.u_mesh | 2 | 1 | 0 |
+| tmr | cache.u_scene, host, scanout, mem_system, warp, counters | 11 | 11 | 2 |
+| unprotected | left_panel, scanout, warp.g_eye[0], warp.g_eye[1] | 4 | 4 | 0 |
+
+No single upset of TMR, SECDED or parity state changed a pixel, among them two cache bank words
+flipped as they were read, two tags and two stamps during fills, and a mesh word as it was read.
+The failures are the places not built (9 parity selections name the three layers of the rebuilt
+cache, and the alert, configuration, sensor and symbology places), two persistent disagreements
+not reported (`warp.u_mesh.u_corrected`, `warp.u_regs.g_pose[6].u_staged`), and a double error in a
+miss request word not reported. The double error in a mesh word was reported and spoilt 6 lines
+(373 pixels), which the rules allow for a double error.
+
+## Parity check removed, at dc921c5
+
+The texel check of the scene-only cache (`bad_bank[b] = src_inside[b] && ^store_rd[e][b];` in
+hmd_cache_layer.sv) was rewritten to `1'b0` by tb/fault/make_copy.sh, and 12 bank words were
+flipped as they were read, in the top bit of red, green or blue (tests/cases/fault/no_parity.txt):
+
+```
+make fault-no-parity FAULT_PARITY_FILE=cache/hmd_cache_layer.sv ...   # design at dc921c5, campaign 604aa37
+FAIL parity single parity.cache_data t 8096.077 us TOP.hmd_top.cache.u_scene.g_eye[0].g_store[11].u_bank.mem[264] bit 15  silent, read  lines 2 pixels 5: a pixel changed
+FAIL parity single parity.cache_data t 8014.542 us TOP.hmd_top.cache.u_scene.g_eye[1].g_store[0].u_bank.mem[784] bit 15  silent, read  lines 2 pixels 4: a pixel changed
+PASS fault-no-parity: the campaign caught the removed parity check
+```
+
+| Build | Upsets | Changed pixels | Detected |
+|---|---|---|---|
+| check removed | 12 | 7 (2 lines, 4 or 5 pixels each) | 0 |
+| design as committed (`make fault-case-no_parity FAULT_FLAVOUR=ci`) | 12 | 0 | 12 |
+
+The five upsets that changed nothing on the altered copy fell before 7.0 ms, in the first frame,
+whose lines the scene does not yet reach. A first list at random bits (campaign 42dbcc5) changed
+no pixel in 6 upsets, because half of them hit the parity bit or a word outside the source, and
+the check passed the altered copy. The placement now passes over all-zero words and the list holds
+the bits. The same check on the rebuilt cache (`make fault-no-parity`, its scene bank check in
+hmd_tile_cache.sv) waits until the rebuilt cache is wired in the top.
+
 ## make fault-bypass at 7c0b583
 
 The voter of `scanout.timing.h_reg` was replaced by `copy_a` alone (tb/fault/make_bypass.sh).
@@ -106,7 +169,7 @@ on a machine loaded to 15 to 20 of its 15 cores, far above the few minutes aimed
 
 ## Not run
 
-* `make fault-no-parity`: its rewritten line is the rebuilt cache's scene bank check, and
-  without the cache in the top no bank word is read, so the check cannot fail yet.
+* `make fault-no-parity` on the rebuilt cache: without the cache in the top no bank word is read,
+  so the check cannot fail yet. It ran on the scene-only cache of dc921c5 (above).
 * `make fault-full`, `make fault-standin`.
 * The pixel rule on a picture, at any commit with the rebuilt cache.
