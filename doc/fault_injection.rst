@@ -152,7 +152,8 @@ before the read clock edge takes it. Such upsets are marked ``read``. An
 upset placed at random in a store often lands in a word that is rewritten
 before it is read, and would prove nothing. Cache bank words are placed
 only on reads of a word that is not all zeros below its top bit, because
-an all-zero word holds texels outside the source, which the window drops.
+a word of zeros most often holds texels outside the source, which the window
+drops.
 
 The upsets of one copy lie at least 150 us (7 lines) apart. Once a copy
 differs from the fault-free run, its later upsets are not judged.
