@@ -495,8 +495,9 @@ Results
 The unit tests and cross-checks gave these results in ``make sim
 BUILD=<folder> TB_JOBS=3`` on an export of 1a7c5bf with the tb/tb.mk of
 b735d23 (the cross-check file lists), and again in ``make sim-units`` on
-958d7a8 with the harness of fcfc013. ``make sim-standin`` was not run
-again in this revision; the figure below is that of its first run.
+958d7a8 with the harness of fcfc013. ``make sim-standin`` ran on an
+export of 64dff12, and ``make sim-mutant`` on the RTL of 958d7a8 with the
+harness of 4dea5c6.
 
 =============  ====================================================  ======
 Test           Result                                                Time
@@ -518,9 +519,13 @@ refcheck       192 lines found with the schedule they were rendered  3.4 s
                masked lines and a symbology buffer returned from
                row 10. Against the mutant model 171 of 192 are
                rejected
-sim-standin    reset case on the stand-in (first run, earlier        36 s
-               harness): SDRAM timing, panel format and skew, eye
-               agreement and the transfer at the release pass
+sim-standin    reset case on the stand-in: SDRAM timing, panel       78 s
+               format and skew, eye agreement and the transfer at
+               the release pass (13.6 ms simulated); the read at
+               the release was ignored (``spi_miso`` undriven)
+sim-mutant     stale_tiles against the model without the filter's    200 s
+               rounding: every checked line fails the pixel
+               comparison (448 lines), so the target passes
 =============  ====================================================  ======
 
 The capture window of the cross-check agrees with the arithmetic. With the
@@ -538,8 +543,9 @@ delayed read and land during reset, the first panel word after a restart
 gave a false sync edge, and the design was first evaluated after time zero.
 
 On the stand-in the read whose ``spi_cs_n`` falls at the board reset release
-returns zeros: the port leaves reset with the chip select already low and
-drives ``spi_miso`` low for a transfer it does not take.
+returned zeros in its first run: the port left reset with the chip select
+already low and drove ``spi_miso`` low for a transfer it did not take. With
+the triplicated port of 92e6a05 it reads all ones (``spi_miso`` undriven).
 doc/interface.rst does not say what ``spi_miso`` does then. The check
 accepts all ones or all zeros as not taken. On the design the same read
 is taken whole.
@@ -738,7 +744,8 @@ Known limits
   for the integrated top, and at 10 to 17 s per simulated ms its 133 ms take
   25 to 40 minutes. Its figures (underrun counts, oldest pose age) are
   written to ``summary.txt`` in its run folder.
-* ``make sim-mutant`` needs a top that passes its pixel checks, and was not
-  run in this revision.
+* ``make sim-mutant`` needs a top whose scene path works. It passed on the
+  RTL of 958d7a8 and cannot pass on the top not yet wired to the rebuilt
+  cache, whose lines are black.
 * The SDRAM board round trip and the SPI pull-up on an undriven
   ``spi_miso`` are assumed.
