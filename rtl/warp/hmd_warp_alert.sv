@@ -328,8 +328,9 @@ module hmd_warp_alert
   flight_ptr_t flight_ptr, flight_next;
   logic [$clog2(FLIGHT+1)-1:0] flight_count;
   flight_t     flight [FLIGHT];
-  logic        landing, accept;
-  flight_t     landed;
+  logic        landing, arrived, accept;
+  flight_t     landed, arrival;
+  logic [31:0] arrival_data;
 
   assign flight_count = flight_ptr.count;
 
@@ -445,30 +446,39 @@ module hmd_warp_alert
   // A landing is kept only if its slot still waits for that word in this line. A placement
   // drops every slot whose word changes, and the first fragment of a line drops them all,
   // so a line shows no word read before it started.
-  logic signed [11:0] landed_row;
-  logic signed [7:0]  landed_half;
+  // The answer is registered with its request before it is judged against the window.
+  logic signed [11:0] arrival_row;
+  logic signed [7:0]  arrival_half;
 
-  assign landed_row  = 12'(landed.row) - 12'(win_row[landed.color]);
-  assign landed_half = 8'(landed.half) - 8'(win_half[landed.color]);
-  assign accept      = landing && landed.epoch == epoch && landed_row >= 0 && landed_row <= 12'sd3
-                       && landed_half >= 0 && landed_half <= 8'sd1;
+  always_ff @(posedge clk) begin
+    arrived      <= landing;
+    arrival      <= landed;
+    arrival_data <= landed.half[0] ? rd_data[63:32] : rd_data[31:0];
+    if (rst) arrived <= 1'b0;
+  end
+
+  assign arrival_row  = 12'(arrival.row) - 12'(win_row[arrival.color]);
+  assign arrival_half = 8'(arrival.half) - 8'(win_half[arrival.color]);
+  assign accept       = arrived && arrival.epoch == epoch
+                        && arrival_row >= 0 && arrival_row <= 12'sd3
+                        && arrival_half >= 0 && arrival_half <= 8'sd1;
 
   // Each slot keeps its three colors in distributed RAM, read at the head's color.
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic [31:0] words [4];
 
     always_ff @(posedge clk)
-      if (accept && landed.slot == 3'(s))
-        words[landed.color] <= landed.half[0] ? rd_data[63:32] : rd_data[31:0];
+      if (accept && arrival.slot == 3'(s))
+        words[arrival.color] <= arrival_data;
 
     assign color_data[s] = words[color];
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      slot_valid[landed.color][landed.slot]   <= 1'b1;
-      slot_pending[landed.color][landed.slot] <= 1'b0;
-      slot_zero[landed.color][landed.slot]    <= 1'b0;
+      slot_valid[arrival.color][arrival.slot]   <= 1'b1;
+      slot_pending[arrival.color][arrival.slot] <= 1'b0;
+      slot_zero[arrival.color][arrival.slot]    <= 1'b0;
     end
 
     if (choose) slot_pending[chosen.color][chosen.slot] <= 1'b1;
