@@ -120,17 +120,20 @@ step below. `clk_sensor` and `clk_symbol` are timed at 87 MHz like `clk_scene`
 | 4cab3dd | write requests and urgency registered in the port | 114.0 | | |
 | 20d869f | last write word marked a clock ahead | 124.8 | 111.2 | |
 | 7be1d6a | arbiter choice registered a clock ahead | 131.7 | 121.0 | 124.4 |
+| ca09492 | corrected staging word registered before the select | 131.7 | 126.2 | 131.9 |
 
 `clk_mem` in MHz from the last timing summary of each log. The source clocks met 87 MHz in every
-run (122.5 to 143.5 MHz). `make mem-ooc` at 7be1d6a reports, for seed 1:
+run (122.5 to 143.5 MHz). `make mem-ooc` at ca09492 reports, for seed 1:
 
     clock                                      target  achieved margin %
-    clk_mem                                    160.00    131.67    -17.7 FAIL
-    clk_scene                                   87.00    132.35     52.1
-    clk_sensor                                  87.00    134.81     55.0
-    clk_symbol                                  87.00    137.38     57.9
+    clk_mem                                    160.00    131.73    -17.7 FAIL
+    clk_scene                                   87.00    136.09     56.4
+    clk_sensor                                  87.00    132.64     52.5
+    clk_symbol                                  87.00    133.12     53.0
     timing: FAIL
- Synthesis of the last step gives 13,030 LUT4, 9,320 flops, 340
+
+Over seeds 1 to 3 the mean is 129.9 MHz against 134.9 MHz for the scene alone at 8343c96.
+ Synthesis of the last step gives 13,230 LUT4, 9,581 flops, 340
 CCU2C, 111 DPR16X4 and 16 EBRs (8 + 4 + 4 staging) for the whole memory side, against 7,447 LUT4
 and 5,536 flops for the writers alone at f6ec363 and 8,735 LUT4 at 20d869f, after the capture
 registers were triplicated.
@@ -154,17 +157,21 @@ inside the scene writer and its port.
   six-way address multiplexer in one clock (124.84 MHz). The choice is now registered, made a
   clock ahead from the held requests less the one being granted, with the last grant of the
   group taken from the grant in the same clock.
+- The tiler's SECDED decode and the zero-row and half-word select shared one clock (8.04 ns on
+  seed 3 at 7be1d6a). The corrected word is now registered first, which moves each tile's
+  commit by a clock.
 
 ## Open
 
-- 160 MHz out of context is not reached, as before the new layers, and seeds 2 and 3 stay
-  below the scene-only figures by about 12 MHz. The worst path of the last step on seed 1 starts
-  at the port's reset synchronizer and runs through the request registers' free flags into the
-  grant masking (7.59 ns, 8 levels). On seed 2 it runs inside the sensor tiler from its state
-  through the staging slot and line-end logic (8.27 ns), and on seed 3 from the symbology
-  tiler's staging word through the SECDED decode and the half-word select into `word` (8.04
-  ns), the decode stage already named above.
-- The memory side takes 13,030 LUT4, well above the plan's 7,100 for two controllers with their
+- 160 MHz out of context is not reached, as before the new layers. At ca09492 the worst path
+  of seed 1 is the SECDED decode alone, from the symbology tiler's staging word register to the
+  corrected word (7.59 ns, 15 LUT levels with the carry-free syndrome and correction). On seeds
+  2 and 3 it starts at a port's reset synchronizer, whose output gates the request registers'
+  free flags and reaches the grant masking (7.93 and 7.58 ns). Registering that gate would make
+  the ports take a request one clock after their release, which the memory test's first-clock
+  miss would then have to allow for. At 7be1d6a seed 2 also showed a path inside the sensor
+  tiler from its state through the staging slot and line-end logic (8.27 ns).
+- The memory side takes 13,230 LUT4, well above the plan's 7,100 for two controllers with their
   arbiters and three input ports. The writers' voted state (tiler state with four queued tile
   addresses per part, capture state and the capture registers ahead of the staging encoder)
   and the SECDED codecs make most of it. It has not been broken down per unit, because
