@@ -45,8 +45,9 @@
 //
 // Counters since the last mark: windows, masked (windows with a sampled layer masked), misses and misses0 to
 // misses2 (requests per layer), fresh (tiles needed for the first time), refetch, parity (parity_error
-// pulses), released (queue_released pulses), corrected and uncorrectable (request words). Levels: cache0
-// and cache1 (fragments of the eye in the cache).
+// pulses), released (queue_released pulses), corrected and uncorrectable (request words), clocks
+// (clk_warp), refused0 and refused1 (clocks with an offer not taken). Levels: cache0 and cache1 (fragments
+// of the eye in the cache).
 `timescale 1ns / 1ps
 module tb_cache;
   import hmd_warp_pkg::SIDE_W;
@@ -285,7 +286,7 @@ module tb_cache;
   // COUNTERS AND VERDICT
   int errors = 0;
   int windows = 0, masked_out = 0, misses [3], refetches = 0, parity_count = 0, released_count = 0, fresh = 0;
-  int corrected = 0, uncorrectable = 0;
+  int corrected = 0, uncorrectable = 0, mark_clock = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -320,6 +321,11 @@ module tb_cache;
       end
     end
   end
+
+  int refused [2];
+  always @(posedge clk_warp)
+    for (int e = 0; e < 2; e++)
+      if (frag_valid[e] && !frag_ready[e]) refused[e]++;
 
   always @(posedge clk_warp)
     for (int e = 0; e < 2; e++)
@@ -804,8 +810,11 @@ module tb_cache;
       "refetch":  return refetches;
       "parity":   return parity_count;
       "released": return released_count;
+      "clocks":   return warp_clock - mark_clock;
       "corrected": return corrected;
       "uncorrectable": return uncorrectable;
+      "refused0": return refused[0];
+      "refused1": return refused[1];
       "cache0":   return in_cache[0].size();
       "cache1":   return in_cache[1].size();
       default:    $fatal(1, "FAIL %s: unknown counter %s", where, name);
@@ -978,6 +987,8 @@ module tb_cache;
           released_count = 0;
           corrected = 0;
           uncorrectable = 0;
+          mark_clock = warp_clock;
+          refused = '{0, 0};
         end
         "expect": expect_count(w[1], w[2], w[3], where);
         default: $fatal(1, "FAIL %s: unknown command %s", where, w[0]);
