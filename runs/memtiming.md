@@ -165,7 +165,7 @@ inside the scene writer and its port.
 
 - 160 MHz out of context is not reached, as before the new layers. At ca09492 the worst path
   of seed 1 is the SECDED decode alone, from the symbology tiler's staging word register to the
-  corrected word (7.59 ns, 15 LUT levels with the carry-free syndrome and correction). On seeds
+  corrected word (7.59 ns, 9 LUT levels of syndrome and correction). On seeds
   2 and 3 it starts at a port's reset synchronizer, whose output gates the request registers'
   free flags and reaches the grant masking (7.93 and 7.58 ns). Registering that gate would make
   the ports take a request one clock after their release, which the memory test's first-clock
