@@ -17,8 +17,10 @@ FLOPS_PER_TILE = 8
 # beside its own logic. A box is sized so that its copies take at most FILL of its flop
 # sites, and is as tall as MAX_HEIGHT allows before it widens.
 GAP = 2
-FILL = 0.25
+FILL = 0.15
 MAX_HEIGHT = 48
+GROW = 4
+GROW_STEPS = 12
 LETTERS = ("a", "b", "c")
 
 # NAMES
@@ -201,30 +203,48 @@ def box_copies(ctx, copy, kept):
     table = build_boxes(copy_sites, kept)
     sites = slice_sites(ctx)
 
-    moved, paired, stuck = 0, 0, []
-    for name, cell in sorted(cells.items()):
-        box = table[unit_of(name, kept)]["boxes"][copy[name]]
-        here = ctx.getBelLocation(cell.bel)
-        if inside(box, here.x, here.y):
-            continue
-        # A flop fed on DI shares its slice with the LUT that drives it, so both move.
-        lut = None
-        net = cell.ports["DI"].net if "DI" in cell.ports else None
-        if net is not None and net.driver.cell is not None and str(net.driver.cell.type) == "TRELLIS_COMB":
-            lut = net.driver.cell
-            if "MODE" in lut.params and "CCU2" in str(lut.params["MODE"]):
-                stuck.append(name)
-                continue
-        if move_into(ctx, cell, lut, box, sites):
-            moved += 1
-            paired += lut is not None
-        else:
-            stuck.append(name)
+    by_unit = {}
+    for name in sorted(cells):
+        by_unit.setdefault(unit_of(name, kept), []).append(name)
+
+    moved, paired, grown, stuck = 0, 0, 0, []
+    for unit, names in sorted(by_unit.items()):
+        # A box whose free sites run out grows by GROW rows above and below, so its columns, and
+        # the gaps between the copies of one unit, stay as they were.
+        for attempt in range(GROW_STEPS + 1):
+            left = []
+            for name in names:
+                cell = cells[name]
+                box = table[unit]["boxes"][copy[name]]
+                here = ctx.getBelLocation(cell.bel)
+                if inside(box, here.x, here.y):
+                    continue
+                # A flop fed on DI shares its slice with the LUT that drives it, so both move.
+                lut = None
+                net = cell.ports["DI"].net if "DI" in cell.ports else None
+                if net is not None and net.driver.cell is not None and str(net.driver.cell.type) == "TRELLIS_COMB":
+                    lut = net.driver.cell
+                    if "MODE" in lut.params and "CCU2" in str(lut.params["MODE"]):
+                        left.append(name)
+                        continue
+                if move_into(ctx, cell, lut, box, sites):
+                    moved += 1
+                    paired += lut is not None
+                else:
+                    left.append(name)
+            if not left or attempt == GROW_STEPS:
+                stuck += left
+                break
+            grown += 1
+            for letter, (x0, y0, x1, y1) in list(table[unit]["boxes"].items()):
+                table[unit]["boxes"][letter] = (x0, max(ROWS[0], y0 - GROW), x1, min(ROWS[1], y1 + GROW))
+            names = left
     for unit, entry in sorted(table.items()):
         b = entry["boxes"]
         print(f"regions: {unit}: {entry['copies']} flops a copy, "
               + " ".join(f"{k}=X{v[0]}-{v[2]}/Y{v[1]}-{v[3]}" for k, v in sorted(b.items())))
-    print(f"regions: {moved} copies moved into their boxes after placement, {paired} with their LUT")
+    print(f"regions: {moved} copies moved into their boxes after placement, {paired} with their LUT, "
+          f"{grown} boxes grown")
     out = os.environ.get("HMD_REGIONS_OUT")
     if out:
         with open(out, "w") as handle:
