@@ -33,6 +33,7 @@
 //   reset warp|mem n           the domain's reset for n of its clocks; offers go on across the release
 //   flip data l x y [k]        invert bit k (0) of texel (x, y) in layer l's store
 //   flip tag l x y [k]         invert bit k (0) of the tag of the slot of the tile of texel (x, y)
+//   flip stamp l x y e [k]     invert bit k (0) of eye e's stamp in that slot
 //   flip queue e n [k]         invert bit k (0, negative counts down from the parity bit) of the entry that
 //                              eye e queued n entries before its newest
 //   flip wait e n l p k        invert bit k of that entry's need for layer l and part p, and its parity bit,
@@ -561,6 +562,7 @@ module tb_cache;
   // The paths and the queue entry layout follow the RTL (hmd_tile_cache, hmd_cache_layer) and must follow
   // any change to them.
 `define TAG_RAM(l, b)   dut.g_layer[l].u_layer.g_tags[b].u_ram.mem
+`define STAMP_RAM(l, b) dut.g_layer[l].u_layer.g_stamps[b].u_ram.mem
 `define STORE_RAM(l, n) dut.g_layer[l].u_layer.g_bank[n].u_bank.mem
 `define QUEUE_RAM(e)    dut.g_eye[e].u_queue.g_outreg.mem
 `define QUEUE_WPTR(e)   dut.g_eye[e].wptr
@@ -570,7 +572,7 @@ module tb_cache;
   int PARITY_BIT;                       // the top bit of an entry
   initial PARITY_BIT = $bits(dut.g_eye[0].q_rdata) - 1;
 
-  int flip_kind = 0;                    // 1 tag, 2 store, 3 queue, 4 request words
+  int flip_kind = 0;                    // 1 tag, 2 store, 3 queue, 4 request words, 5 stamp
   int flip_a, flip_b, flip_addr, flip_bit, flip_bit2;
 
   for (genvar l = 0; l < 3; l++) begin : g_flip_layer
@@ -578,6 +580,13 @@ module tb_cache;
       always @(negedge clk_warp)
         if (flip_kind == 1 && flip_a == l && flip_b == b) begin
           `TAG_RAM(l, b)[flip_addr][flip_bit] ^= 1'b1;
+          flip_kind = 0;
+        end
+    end
+    for (genvar b = 0; b < 4; b++) begin : g_flip_stamp
+      always @(negedge clk_warp)
+        if (flip_kind == 5 && flip_a == l && flip_b == b) begin
+          `STAMP_RAM(l, b)[flip_addr][flip_bit] ^= 1'b1;
           flip_kind = 0;
         end
     end
@@ -650,11 +659,12 @@ module tb_cache;
     jm = j % BAND[l];
     slot = i * BAND[l] + jm;
     refetch_ok[slot_key(l, i, j)] = 1;
-    if (target == "tag") begin
+    if (target == "tag" || target == "stamp") begin
       flip_a = l;
       flip_b = 2 * (j % 2) + i % 2;
       flip_addr = l == 2 ? (i / 2) * 2 + jm / 2 : (i / 2) * 4 + jm / 2;
-      flip_kind = 1;
+      flip_kind = target == "tag" ? 1 : 5;
+      if (target == "stamp") flip_bit = 9 * a[4] + (a.size() > 5 ? a[5] : 0);
     end else if (target == "data") begin
       int r, c;
       r = (y + o) % TILE_H[l];
