@@ -371,7 +371,7 @@ module tb_scanout;
     if (dut.v != 768) fail("clk_pix timing disturbed by a clk_warp reset");
 
     checks = checks + 1;
-    if (tmr_mismatch) fail("TMR mismatch");
+    if (tmr_mismatch || tmr_mismatch_warp) fail("TMR mismatch");
     $display("tb_scanout: %0d checks, %0d errors", checks, errors);
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
