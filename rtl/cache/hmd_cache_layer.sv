@@ -61,6 +61,8 @@ module hmd_cache_layer
   input  logic [1:0][1:0][7:0]       floor_need,      // [eye][part]
   output logic [1:0][7:0]            issued,
   output logic [1:0][7:0]            completed,
+  output logic [1:0][7:0]            completed_late,  // a clock old
+  output logic [1:0][7:0]            outstanding_late,// issued less completed, at least the true value
 
   // REFETCH AFTER A DATA PARITY ERROR
   input  logic                       rf_valid,
@@ -304,6 +306,14 @@ module hmd_cache_layer
       .mismatch(mismatch[7+p])
     );
   end
+
+  // Copies for the pending tests of the eyes, a clock late on completions and on time for requests,
+  // so a test made with them can only find a fill pending that has just completed.
+  always_ff @(posedge clk_warp)
+    for (int p = 0; p < 2; p++) begin
+      completed_late[p]   <= completed[p];
+      outstanding_late[p] <= issued[p] + 8'(issue_inc[p]) - completed[p];
+    end
 
   // REQUESTS
   // A request waits one clock in a register of its part before it enters the FIFO, so the encoder

@@ -4,7 +4,7 @@ module hmd_cache_tile_fifo #(
 ) (
   input  logic         wclk,
   input  logic         wrst,
-  input  logic         w_push,        // never offered when full, the writer keeps a credit
+  input  logic         w_push,        // never when full (the writer keeps a credit) nor in reset
   input  logic [W-1:0] w_data,
   output logic [4:0]   w_used,
   input  logic         rclk,
@@ -35,14 +35,14 @@ module hmd_cache_tile_fifo #(
   logic [1:0] w_mismatch;
 
   hmd_tmr_reg #(.W(5)) u_wptr (
-    .clk(wclk), .rst(wrst), .en(w_push && !wrst), .d(wptr + 1'b1), .q(wptr), .mismatch(w_mismatch[0])
+    .clk(wclk), .rst(wrst), .en(w_push), .d(wptr + 1'b1), .q(wptr), .mismatch(w_mismatch[0])
   );
   hmd_tmr_reg #(.W(5)) u_wptr_gray (
     .clk(wclk), .rst(wrst), .en(1'b1), .d(to_gray(wptr)), .q(wptr_gray), .mismatch(w_mismatch[1])
   );
 
   always_ff @(posedge wclk)
-    if (w_push && !wrst) mem[wptr[3:0]] <= w_data;
+    if (w_push) mem[wptr[3:0]] <= w_data;
 
   always_ff @(posedge wclk) w_used <= wptr - from_gray(rptr_gray_wclk);
 

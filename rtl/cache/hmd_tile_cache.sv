@@ -94,7 +94,7 @@ module hmd_tile_cache
   logic [2:0][1:0][3:0][8:0]   stamp_addr;
   logic [1:0][7:0]             stamp_seq, committed, consumed;
   logic [2:0][1:0][1:0][7:0]   floor_need;      // [layer][eye][part]
-  logic [2:0][1:0][7:0]        issued, completed;
+  logic [2:0][1:0][7:0]        issued, completed, completed_late, outstanding_late;
   logic [2:0]                  rf_valid, rf_grant;
   tile_t                       rf_tile;
   logic [2:0][7:0]             rf_need;
@@ -173,6 +173,7 @@ module hmd_tile_cache
       .hold_bank(hold_bank[l]), .hold_addr(hold_addr[l]),
       .stamp_we(stamp_we[l]), .stamp_addr(stamp_addr[l]), .stamp_seq, .committed, .consumed,
       .floor_need(floor_need[l]), .issued(issued[l]), .completed(completed[l]),
+      .completed_late(completed_late[l]), .outstanding_late(outstanding_late[l]),
       .rf_valid(rf_valid[l]), .rf_tile, .rf_grant(rf_grant[l]), .rf_need(rf_need[l]),
       .rd_ce, .rd_oce, .rd_addr(rd_addr[l]), .rd_data, .port_busy(port_busy_layer[l]), .eye_idle,
       .spoil(spoil[l]),
@@ -426,7 +427,7 @@ module hmd_tile_cache
         for (int b = 0; b < 4; b++)
           for (int p = 0; p < 2; p++)
             if (e_tiles[l][b].used && e_tiles[l][b].part == 1'(p)
-                && in_window(e_miss[l][b], completed[l][p], 8'(issued[l][p] - completed[l][p])))
+                && in_window(e_miss[l][b], completed_late[l][p], outstanding_late[l][p]))
               tile_pending[l][p] = 1'b1;
     end
 
@@ -471,8 +472,8 @@ module hmd_tile_cache
       waiting = 1'b0;
       for (int l = 0; l < 3; l++)
         for (int p = 0; p < 2; p++) begin
-          d   = entry.need[l][p] - completed[l][p];
-          out = issued[l][p] - completed[l][p];
+          d   = entry.need[l][p] - completed_late[l][p];
+          out = outstanding_late[l][p];
           if (d != 8'd0 && d <= out) waiting = 1'b1;
           if (d > out && d < 8'd128) beyond = 1'b1;
         end
