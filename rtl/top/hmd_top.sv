@@ -143,12 +143,21 @@ module hmd_top #(
   hmd_reset_sync scene_reset (
     .clk(clk_scene), .arst_n(rst_n && scene_pll_locked), .rst(rst_scene)
   );
-  hmd_reset_sync warp_scan_reset (
-    .clk(clk_warp), .arst_n(rst_n && system_locked && !rst_pix), .rst(rst_warp_scan)
-  );
-  hmd_reset_sync pix_scan_reset (
-    .clk(clk_pix), .arst_n(rst_n && output_pll_locked && !rst_warp), .rst(rst_pix_scan)
-  );
+
+  // Each side of the scanout is also held while the other is in reset. The partner's reset
+  // takes a synchronizer of its own and is joined after the vote.
+  logic rst_pix_at_warp, rst_warp_at_pix;
+
+  hmd_reset_sync pix_at_warp_reset (.clk(clk_warp), .arst_n(!rst_pix), .rst(rst_pix_at_warp));
+  hmd_reset_sync warp_at_pix_reset (.clk(clk_pix), .arst_n(!rst_warp), .rst(rst_warp_at_pix));
+  assign rst_warp_scan = rst_warp || rst_pix_at_warp;
+  assign rst_pix_scan  = rst_pix || rst_warp_at_pix;
+
+  // The parallel ports run on their own clocks, each with its own reset.
+  logic rst_sensor, rst_symbol;
+
+  hmd_reset_sync sensor_reset (.clk(sen_clk), .arst_n(rst_n), .rst(rst_sensor));
+  hmd_reset_sync symbol_reset (.clk(sym_clk), .arst_n(rst_n), .rst(rst_symbol));
 
   // SCENE RECEIVER
   logic        pix_valid, pix_de, pix_hsync_n, pix_vsync_n, rx_locked, rx_mismatch;
@@ -170,6 +179,7 @@ module hmd_top #(
   logic [2:0]  layer_live_warp;
   logic [15:0] underrun_count [2], corrected_count, uncorrectable_count;
   logic [31:0] split_count;
+  logic        host_irq_q, heartbeat_q;
 
   hmd_host host (
     .clk(clk_warp), .rst(rst_host), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(miso),
@@ -177,7 +187,8 @@ module hmd_top #(
     .scene_locked(scene_locked_warp), .layer_live(layer_live_warp), .fault(fault_warp),
     .underrun_left(underrun_count[0]), .underrun_right(underrun_count[1]), .split_count,
     .corrected_count, .uncorrectable_count,
-    .run, .panel_enable, .backlight_enable, .test_vlines, .tmr_mismatch(host_mismatch)
+    .run, .panel_enable, .backlight_enable, .test_vlines, .host_irq(host_irq_q),
+    .heartbeat(heartbeat_q), .tmr_mismatch(host_mismatch)
   );
 
   assign spi_miso = miso_oe ? miso : 1'bz;
@@ -191,13 +202,15 @@ module hmd_top #(
   logic                   scan_frame, latch_req, latch_ack;
   logic [2:0][1:0]        latch_buffer, frame_buffer;
   logic [2:0]             latch_live, frame_live, sweep_start, sweep_busy;
-  logic [15:0]            mesh_corrected, mesh_uncorrectable;
-  logic                   warp_fault, warp_mismatch;
+  logic                   warp_mismatch, mesh_scrub_corrected, mesh_scrub_uncorrectable;
+  logic                   mesh_read_uncorrectable, alert_uncorrectable, alert_scrub_corrected;
+  logic                   alert_scrub_uncorrectable;
 
   logic [1:0]                              frag_valid, frag_ready, win_valid, win_ready;
   logic [1:0][2:0][11:0]                   frag_win_x, frag_win_y;
   logic [1:0][2:0]                         frag_win_en, win_masked;
   logic [1:0][hmd_warp_pkg::SIDE_W-1:0]    frag_side, win_side;
+  logic [1:0]                              frag_warm;
   logic [1:0][15:0][15:0]                  win_scene;
   logic [1:0][15:0][7:0]                   win_sensor;
   logic [1:0][15:0][3:0]                   win_symbol;
@@ -208,12 +221,14 @@ module hmd_top #(
     .scan_line, .scan_frame,
     .latch_req, .latch_ack, .latch_buffer, .latch_live, .sweep_start, .sweep_busy,
     .frame_buffer, .frame_live,
-    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
+    .frag_valid, .frag_ready, .frag_warm, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
     .win_valid, .win_ready, .win_scene, .win_sensor, .win_symbol, .win_masked, .win_side,
     .lb_we(warp_lb_we), .lb_slot(warp_lb_slot), .lb_x(warp_lb_x), .lb_rgb(warp_lb_rgb),
     .lb_done(warp_lb_done), .lb_line(warp_lb_line),
-    .split_count, .pose_serial(), .mesh_corrected, .mesh_uncorrectable, .fault(warp_fault),
-    .tmr_mismatch(warp_mismatch),
+    .split_count, .pose_serial(), .mesh_corrected(), .mesh_uncorrectable(), .fault(),
+    .tmr_mismatch(warp_mismatch), .alert_wait(),
+    .mesh_scrub_corrected, .mesh_scrub_uncorrectable, .mesh_read_uncorrectable,
+    .alert_uncorrectable, .alert_scrub_corrected, .alert_scrub_uncorrectable,
     .sched_valid(), .sched_line(), .sched_serial(), .sched_world_masked(), .sched_layer_mask()
   );
 
@@ -232,26 +247,23 @@ module hmd_top #(
   end
 
   // TILE CACHE
-  logic [1:0]       cache_miss_valid, cache_miss_ready, cache_fill_valid, cache_fill_last;
-  logic [1:0][1:0]  cache_miss_buffer, cache_miss_epoch, cache_fill_epoch;
-  logic [1:0][7:0]  cache_miss_i, cache_miss_j;
-  logic [1:0][10:0] cache_miss_slot, cache_fill_slot;
-  logic [1:0][2:0]  cache_fill_word;
-  logic [1:0][31:0] cache_fill_data;
-  logic             cache_parity, cache_corrected, cache_uncorrectable;
-  logic             cache_mismatch_warp, cache_mismatch_mem;
+  logic [1:0][2:0]        miss_valid, miss_ready, fill_valid, fill_last;
+  logic [1:0][2:0][1:0]   miss_buffer, miss_epoch, fill_epoch;
+  logic [1:0][2:0][7:0]   miss_i, miss_j;
+  logic [1:0][2:0][10:0]  miss_slot, fill_slot;
+  logic [1:0][2:0][2:0]   fill_word;
+  logic [1:0][2:0][31:0]  fill_data;
+  logic                   cache_parity, cache_released, cache_corrected, cache_uncorrectable;
+  logic                   cache_mismatch_warp, cache_mismatch_mem;
 
   hmd_tile_cache cache (
     .clk_warp, .rst_warp, .clk_mem, .rst_mem(rst_cache_mem),
     .active_lines(test_vlines), .sweep_start, .sweep_busy, .frame_buffer,
-    .frag_valid, .frag_ready, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
+    .frag_valid, .frag_ready, .frag_warm, .frag_win_x, .frag_win_y, .frag_win_en, .frag_side,
     .win_valid, .win_ready, .win_scene, .win_sensor, .win_symbol, .win_masked, .win_side,
-    .miss_valid(cache_miss_valid), .miss_ready(cache_miss_ready), .miss_buffer(cache_miss_buffer),
-    .miss_i(cache_miss_i), .miss_j(cache_miss_j), .miss_slot(cache_miss_slot),
-    .miss_epoch(cache_miss_epoch),
-    .fill_valid(cache_fill_valid), .fill_word(cache_fill_word), .fill_data(cache_fill_data),
-    .fill_slot(cache_fill_slot), .fill_epoch(cache_fill_epoch), .fill_last(cache_fill_last),
-    .parity_error(cache_parity), .ecc_corrected(cache_corrected),
+    .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
+    .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
+    .parity_error(cache_parity), .queue_released(cache_released), .ecc_corrected(cache_corrected),
     .ecc_uncorrectable(cache_uncorrectable), .tmr_mismatch_warp(cache_mismatch_warp),
     .tmr_mismatch_mem(cache_mismatch_mem)
   );
@@ -259,11 +271,13 @@ module hmd_top #(
   // SCANOUT
   logic [23:0] panel_rgb [2];
   logic        panel_de, panel_hsync_n, panel_vsync_n, frame_toggle, scan_mismatch;
+  logic        scan_mismatch_warp;
   logic [1:0]  panel_mismatch;
 
   hmd_scanout scanout (
     .clk_warp, .warp_rst(rst_warp_scan), .test_vlines, .run, .lb_we, .lb_slot, .lb_x, .lb_rgb,
     .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count,
+    .tmr_mismatch_warp(scan_mismatch_warp),
     .clk_pix, .pix_rst(rst_pix), .read_rst(rst_pix_scan), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n,
     .frame_toggle, .tmr_mismatch(scan_mismatch)
   );
@@ -281,6 +295,7 @@ module hmd_top #(
 
   // MEMORY SYSTEM
   logic        scene_locked, ecc_corrected, ecc_uncorrectable, mem_mismatch, scene_mismatch;
+  logic        sensor_mismatch, symbol_mismatch;
   logic [2:0]  layer_live;
   logic        sda_cs_c, sda_ras_c, sda_cas_c, sda_we_c, sda_dqm_c;
   logic        sdb_cs_c, sdb_ras_c, sdb_cas_c, sdb_we_c, sdb_dqm_c;
@@ -288,40 +303,22 @@ module hmd_top #(
   logic [11:0] sda_a_c, sdb_a_c;
   logic [31:0] sda_dq_o, sda_dq_oe, sda_dq_i, sdb_dq_o, sdb_dq_oe, sdb_dq_i;
 
-  logic [1:0][0:0]       miss_valid, miss_ready, fill_valid, fill_last;
-  logic [1:0][0:0][1:0]  miss_buffer, miss_epoch, fill_epoch;
-  logic [1:0][0:0][7:0]  miss_i, miss_j;
-  logic [1:0][0:0][10:0] miss_slot, fill_slot;
-  logic [1:0][0:0][2:0]  fill_word;
-  logic [1:0][0:0][31:0] fill_data;
-
-  for (genvar part = 0; part < 2; part++) begin : gen_part
-    assign miss_valid[part][0]      = cache_miss_valid[part];
-    assign miss_buffer[part][0]     = cache_miss_buffer[part];
-    assign miss_i[part][0]          = cache_miss_i[part];
-    assign miss_j[part][0]          = cache_miss_j[part];
-    assign miss_slot[part][0]       = cache_miss_slot[part];
-    assign miss_epoch[part][0]      = cache_miss_epoch[part];
-    assign cache_miss_ready[part]   = miss_ready[part][0];
-    assign cache_fill_valid[part]   = fill_valid[part][0];
-    assign cache_fill_word[part]    = fill_word[part][0];
-    assign cache_fill_data[part]    = fill_data[part][0];
-    assign cache_fill_slot[part]    = fill_slot[part][0];
-    assign cache_fill_epoch[part]   = fill_epoch[part][0];
-    assign cache_fill_last[part]    = fill_last[part][0];
-  end
-
   // The I/O cell registers add one clock on the way out and one on the way in.
   hmd_mem_system #(
-    .NUM_LAYERS(1), .INIT_WAIT(SDRAM_INIT_WAIT), .CAPTURE_DELAY(6)
+    .NUM_LAYERS(3), .INIT_WAIT(SDRAM_INIT_WAIT), .CAPTURE_DELAY(6)
   ) mem_system (
     .clk_mem, .arst_mem_n(rst_n && system_locked), .clk_scene, .rst_scene,
     .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_rgb, .rx_locked, .test_vlines,
+    .clk_sensor(sen_clk), .rst_sensor, .sen_de(sen_de_q), .sen_hsync_n(sen_hsync_q),
+    .sen_vsync_n(sen_vsync_q), .sen_data(sen_data_q),
+    .clk_symbol(sym_clk), .rst_symbol, .sym_de(sym_de_q), .sym_hsync_n(sym_hsync_q),
+    .sym_vsync_n(sym_vsync_q), .sym_data(sym_data_q),
     .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
     .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
     .latch_req, .latch_ack, .latch_buffer, .latch_live,
     .scene_locked, .layer_live, .ecc_corrected, .ecc_uncorrectable,
     .tmr_mismatch_mem(mem_mismatch), .tmr_mismatch_scene(scene_mismatch),
+    .tmr_mismatch_sensor(sensor_mismatch), .tmr_mismatch_symbol(symbol_mismatch),
     .sda_cs_n(sda_cs_c), .sda_ras_n(sda_ras_c), .sda_cas_n(sda_cas_c), .sda_we_n(sda_we_c),
     .sda_ba(sda_ba_c), .sda_a(sda_a_c), .sda_dqm(sda_dqm_c),
     .sda_dq_o, .sda_dq_oe, .sda_dq_i,
@@ -346,98 +343,48 @@ module hmd_top #(
   );
 
   // PARALLEL PORTS
-  // Their layers are not built. The monitors keep every pin in the netlist and judge activity.
-  (* keep *) logic symbol_live, sensor_live;
+  // Each pin is taken by a flop in the port's own clock, which synthesis can put in the I/O cell.
+  logic       sen_de_q, sen_hsync_q, sen_vsync_q, sym_de_q, sym_hsync_q, sym_vsync_q;
+  logic [7:0] sen_data_q;
+  logic [3:0] sym_data_q;
 
-  hmd_port_monitor #(.DATA_W(4)) symbol_monitor (
-    .port_clk(sym_clk), .port_data(sym_data), .port_hsync_n(sym_hsync_n),
-    .port_vsync_n(sym_vsync_n), .port_de(sym_de), .clk(clk_mem), .rst(rst_mem),
-    .port_live(symbol_live)
-  );
-  hmd_port_monitor #(.DATA_W(8)) sensor_monitor (
-    .port_clk(sen_clk), .port_data(sen_data), .port_hsync_n(sen_hsync_n),
-    .port_vsync_n(sen_vsync_n), .port_de(sen_de), .clk(clk_mem), .rst(rst_mem),
-    .port_live(sensor_live)
-  );
+  always_ff @(posedge sen_clk)
+    {sen_de_q, sen_hsync_q, sen_vsync_q, sen_data_q} <= {sen_de, sen_hsync_n, sen_vsync_n, sen_data};
+
+  always_ff @(posedge sym_clk)
+    {sym_de_q, sym_hsync_q, sym_vsync_q, sym_data_q} <= {sym_de, sym_hsync_n, sym_vsync_n, sym_data};
 
   // STATUS INTO clk_warp
-  hmd_sync2 #(.W(4)) status_sync (
+  hmd_sync2_tmr #(.W(4)) status_sync (
     .clk(clk_warp), .d({scene_locked, layer_live}), .q({scene_locked_warp, layer_live_warp})
   );
 
-  logic [15:0] staging_corrected, staging_uncorrectable, request_corrected, request_uncorrectable;
-  logic [15:0] parity_count;
-  logic [17:0] corrected_sum, uncorrectable_sum;
-  logic [3:0]  counter_mismatch;          // clk_mem
-  logic        parity_mismatch;
+  // FAULTS
+  // One-clock disagreements and check-bit events of every domain are counted, and a disagreement
+  // that lasts sets the fault latch. Domains: clk_mem, clk_scene, clk_pix, clk_sensor, clk_symbol.
+  logic fault_q;
 
-  hmd_event_count corrected_counter (
-    .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(ecc_corrected),
-    .dst_clk(clk_warp), .count(staging_corrected),
-    .tmr_mismatch(counter_mismatch[0])
-  );
-  hmd_event_count uncorrectable_counter (
-    .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(ecc_uncorrectable),
-    .dst_clk(clk_warp), .count(staging_uncorrectable),
-    .tmr_mismatch(counter_mismatch[1])
-  );
-  hmd_event_count request_corrected_counter (
-    .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(cache_corrected),
-    .dst_clk(clk_warp), .count(request_corrected),
-    .tmr_mismatch(counter_mismatch[2])
-  );
-  hmd_event_count request_uncorrectable_counter (
-    .src_clk(clk_mem), .src_rst(rst_mem), .event_pulse(cache_uncorrectable),
-    .dst_clk(clk_warp), .count(request_uncorrectable),
-    .tmr_mismatch(counter_mismatch[3])
-  );
-
-  hmd_tmr_reg #(.W(16)) u_count_parity (
-    .clk(clk_warp), .rst(rst_host), .en(cache_parity && parity_count != '1),
-    .d(parity_count + 16'd1), .q(parity_count), .mismatch(parity_mismatch)
-  );
-
-  // FAULT_COUNT adds the counts of every source, saturating
-  assign corrected_sum       = 18'(staging_corrected) + 18'(mesh_corrected) + 18'(request_corrected)
-                               + 18'(parity_count);
-  assign uncorrectable_sum   = 18'(staging_uncorrectable) + 18'(mesh_uncorrectable)
-                               + 18'(request_uncorrectable);
-  assign corrected_count     = corrected_sum[17:16] != '0 ? '1 : corrected_sum[15:0];
-  assign uncorrectable_count = uncorrectable_sum[17:16] != '0 ? '1 : uncorrectable_sum[15:0];
-
-  // FAULT
-  // A TMR copy corrects itself on the next clock, so a disagreement that lasts is a fault.
-  logic [3:0] mismatch_warp;
-  logic [7:0] mismatch_run;
-  logic       fault_q, disagreement, run_mismatch, fault_mismatch;
-
-  hmd_sync2 #(.W(4)) mismatch_sync (
-    .clk(clk_warp),
-    .d({rx_mismatch || scene_mismatch, scan_mismatch || |panel_mismatch,
-        mem_mismatch || |counter_mismatch,
-        cache_mismatch_mem}),
-    .q(mismatch_warp)
-  );
-
-  assign disagreement = |mismatch_warp || host_mismatch || warp_mismatch || cache_mismatch_warp
-                        || parity_mismatch || run_mismatch || fault_mismatch;
-
-  hmd_tmr_reg #(.W(8)) u_mismatch_run (
-    .clk(clk_warp), .rst(rst_host), .en(!disagreement || mismatch_run != '1),
-    .d(disagreement ? mismatch_run + 8'd1 : '0), .q(mismatch_run), .mismatch(run_mismatch)
-  );
-  hmd_tmr_reg #(.W(1)) u_fault (
-    .clk(clk_warp), .rst(rst_host),
-    .en(mismatch_run == '1 || uncorrectable_count != '0 || warp_fault), .d(1'b1), .q(fault_q),
-    .mismatch(fault_mismatch)
+  hmd_fault_monitor #(.DOMAINS(5), .EVENTS(2), .WARP_EVENTS(3)) fault_monitor (
+    .arst_n(rst_n && system_locked),
+    .clk_warp,
+    .warp_mismatch(host_mismatch || warp_mismatch || cache_mismatch_warp || scan_mismatch_warp),
+    .warp_corrected({alert_scrub_corrected, mesh_scrub_corrected, cache_parity}),
+    .warp_uncorrectable({alert_scrub_uncorrectable, mesh_scrub_uncorrectable, cache_released}),
+    .warp_detected({1'b0, alert_uncorrectable, mesh_read_uncorrectable}),
+    .domain_clk({sym_clk, sen_clk, clk_pix, clk_scene, clk_mem}),
+    .domain_mismatch({symbol_mismatch, sensor_mismatch, scan_mismatch || |panel_mismatch,
+                      rx_mismatch || scene_mismatch, mem_mismatch || cache_mismatch_mem}),
+    .domain_corrected({2'b00, 2'b00, 2'b00, 2'b00, {cache_corrected, ecc_corrected}}),
+    .domain_uncorrectable({2'b00, 2'b00, 2'b00, 2'b00, {cache_uncorrectable, ecc_uncorrectable}}),
+    .corrected_count, .uncorrectable_count, .fault(fault_q)
   );
 
   assign fault_warp = fault_q;
 
   // BOARD OUTPUTS
   assign fault         = fault_q;
-  assign host_irq      = fault_q;
-  assign heartbeat     = frame_toggle;
+  assign host_irq      = host_irq_q;
+  assign heartbeat     = heartbeat_q;
   assign lpanel_en     = panel_enable;
   assign rpanel_en     = panel_enable;
   assign lbacklight_en = backlight_enable;
