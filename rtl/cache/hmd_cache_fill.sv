@@ -65,6 +65,13 @@ module hmd_cache_fill
 
   always_ff @(posedge clk_mem) epoch_gray <= epoch ^ (epoch >> 1);
 
+  // The reset reaches the handshakes through a register of its own, one clock late, because the
+  // reset net is slow. The port and the FIFOs behind it are held by the same reset, so a
+  // transfer in that clock is dropped with them, and a request then accepted carries the old
+  // epoch and its fill is dropped.
+  logic held;
+  always_ff @(posedge clk_mem) held <= rst;
+
   // TILES
   // A tile is assembled in store order, [write clock][bank], so the writer in clk_warp needs no
   // multiplexer for the bank rows that turn with the tile column. Each texel of a fill word has a
@@ -105,7 +112,7 @@ module hmd_cache_fill
     logic              drop, lost, marker_go, live;
 
     assign code_take    = code_valid && !word_valid;
-    assign req_ready[p] = !rst && !code_valid;
+    assign req_ready[p] = !held && !code_valid;
 
     always_ff @(posedge clk_mem) begin
       if (req_valid[p] && req_ready[p]) code <= req_code[p];
@@ -134,9 +141,9 @@ module hmd_cache_fill
     assign drop      = word_valid && !word_double && !current;
     assign lost      = word_valid && word_double;
     assign marker_go = lost && !live && !done_valid[p];
-    assign word_take = !rst && (drop || marker_go || (miss_valid[p] && miss_ready[p]));
+    assign word_take = !held && (drop || marker_go || (miss_valid[p] && miss_ready[p]));
 
-    assign miss_valid[p]  = !rst && word_valid && !word_double && current && credit;
+    assign miss_valid[p]  = !held && word_valid && !word_double && current && credit;
     assign miss_slot[p]   = word[10:0];
     assign miss_i[p]      = word[18:11];
     assign miss_j[p]      = word[26:19];
@@ -165,7 +172,7 @@ module hmd_cache_fill
       in_epoch <= fill_epoch[p];
     end
 
-    assign fill_ok   = !rst && in_valid && in_epoch == epoch && live;
+    assign fill_ok   = !held && in_valid && in_epoch == epoch && live;
     assign accept    = miss_valid[p] && miss_ready[p];
     assign fill_done = fill_ok && in_last;
 
@@ -219,7 +226,7 @@ module hmd_cache_fill
   // The write into the FIFO is registered once more, so its enable leaves a flip-flop for the
   // many distributed RAM cells it drives.
   always_ff @(posedge clk_mem) begin
-    tile_push <= !rst && (done_valid[0] || done_valid[1]);
+    tile_push <= !held && (done_valid[0] || done_valid[1]);
     tile_data <= done_valid[0] ? {done_marker[0], 1'b0, done_slot[0], done_texels[0]}
                                : {done_marker[1], 1'b1, done_slot[1], done_texels[1]};
   end
