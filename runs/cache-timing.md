@@ -1,5 +1,106 @@
 # Tile cache timing
 
+## Rebuilt caches (three layers)
+
+The caches were rebuilt for scene, sensor and symbology to the direct-mapped band of
+doc/formats.rst (Tile cache). We time `hmd_tile_cache` alone with `make cache-ooc` (yosys 0.69
+`read_slang`, `synth_ecp5 -nowidelut`, nextpnr-ecp5 `--85k --package CABGA381 --speed 8
+--out-of-context --placer static --detailed-timing-report`, `clk_warp` at 120 MHz and `clk_mem`
+at 160 MHz, seeds 1 and 2 side by side, tb/unit/cache/check_fmax.py on both logs). The cell
+counts are those of yosys `stat` after `synth_ecp5`, the figures the per-unit table uses. The
+side payload of the fragments is taken from the working copy of hmd_warp_pkg.sv at the time of
+the run (123 bits, with the alert quads), so the queue entry is 248 bits.
+
+Before and after, for the whole unit:
+
+| | Set-associative, scene only | Band, three layers (2b8fd63) | Bar |
+|---|---|---|---|
+| LUT4 (yosys) | 13,070 (full-flow table) | 16,147 | 12,000 |
+| CCU2C | 790 | 1,658 | |
+| FF | 6,679 | 17,361 | |
+| DPR16X4 (RAM slices) | 892 | 430 | |
+| EBR | 108 | 102 | 90 |
+| LUT4/COMB (nextpnr) | 20,575 | 23,671 | |
+| `clk_warp` seeds 1 / 2 | 69.6 / 76.3 MHz | 75.6 / 71.0 | 120 MHz |
+| `clk_mem` seeds 1 / 2 | 115.6 / 127.5 MHz | 126.3 / 104.0 | 160 MHz |
+
+The old LUT4, CCU2C, FF, DPR16X4 and EBR are the unit's row of runs/units-before-rebuild.md
+(full-flow synthesis of 2f23081), and its COMB and Fmax are those of 3b60e10 out of context (last
+row of the table at the end of this file). The old unit carried the scene layer only, with a
+store per eye.
+
+Steps of the rebuild:
+
+| Version | LUT4 | CCU2C | FF | DPR16X4 | EBR | clk_warp s1 / s2 | clk_mem s1 / s2 | Limiting path |
+|---|---|---|---|---|---|---|---|---|
+| 77f476c (first compile) | 27,300 | 2,293 | 19,877 | 292 | 104 | 40.7 / not run | 79.9 / not run | the lowest bad bank found, its tile worked out and the refetch request registered in one clock (24.6 ns). `clk_mem`: fill acceptance through the outstanding count into the enables of the whole done tile |
+| b9ab456 | 24,416 | 1,857 | 20,105 | 292 | 104 | 63.1 / 62.7 | 67.5 / 85.0 | the tile split of a window from the accept register to the tile register (16.0 ns, 11.2 ns of it routing). `clk_mem`: outstanding test into the fill acceptance and back |
+| 700174f | 16,036 | 1,548 | 16,376 | 430 | 104 | 66.2 / 67.6 | 96.8 / 99.0 | into the engine's next state: s1 from the resolve flags through the commit and the other eye's stamp write (15.1 ns), s2 through the wrap test of the issue (14.8 ns). `clk_mem`: the tile FIFO's write enable from the voted done flags to 75 distributed RAM cells (10.1 ns, 9.0 ns of it routing) |
+| 2b8fd63 | 16,147 | 1,658 | 17,361 | 430 | 102 | 75.6 / 71.0 | 126.3 / 104.0 | s1: the completion count through the pending tests into the resolve flags (13.2 ns). s2: the completion count through the pending test into the queue entry (14.1 ns). `clk_mem`: the mem side reset net into the fill acceptance (7.9 ns) and into the tile FIFO write enable (9.6 ns) |
+
+The run of 77f476c was synthesized from the working tree a few minutes before that commit,
+which added one line (no read is moved into the store in the clock a bad texel is found), and
+only seed 1 was placed. The run of b9ab456 was made before that commit's removal of the tile
+clearing in the lookup stages. The other rows are the commits themselves.
+
+### Causes and fixes
+
+Most of every limiting path is routing: the unit spreads over the device with its 102 block
+RAMs in their rows, and a net between a block RAM and the fabric, or a voted flag that drives a
+few hundred enables, takes 1 to 4 ns. Each step therefore took logic off a path that ends in a
+wide enable or starts at a block RAM, at the cost of a clock where the protocol allows it:
+
+* The refetch tile (lowest bad bank, its window and tile) is worked out over two clocks after the
+  detection, and the output's parity and masking are judged from registers.
+* The tile split of a window runs over two clocks: the tile columns, row offsets and the window
+  row tested against the source for each small offset, then the tile rows. It is equal to the
+  one-step split on 124,000 windows at the edges of the source, every layer and seven source
+  heights (a Verilator comparison against the function of 245d7e3, not committed).
+* The other eye sees a conflict check's hold a clock late, from a register, and a stamp it writes
+  in the clock of the read makes the engine read again. The stamp word is registered before the
+  test, and the all-resolved flag of the resolve stage is registered from its next contents, so
+  the commit and the lookup stall start from flip-flops. A conflict check that finds its slot free
+  now stalls the eye six clocks.
+* The engine's issue test (request register free, wrap limit) is registered a clock ahead, which
+  is safe because an issue is always followed by a clock in IDLE.
+* The pending test of a hit and the head's tests use a clock-old completion count with an
+  outstanding count formed from it and the next issued count (fbc4331), so they can only delay a
+  release.
+* On `clk_mem` the fill words are registered before assembly, the outstanding test is a register,
+  the tile FIFO write is registered, and the handshakes take the reset through a local register
+  (b9bee02).
+
+The size came down from 27,300 to 16,147 LUT4 by:
+
+* not clearing the tiles of masked fragments in the four lookup stages (the masked flag already
+  keeps them from every table), about 3,000 LUT4;
+* assembling each tile in store order in `clk_mem`, where each texel has a fixed lane of the fill
+  word and only the loading word depends on the tile column, so the `clk_warp` writer selects only
+  the write clock (about 1,500 LUT4);
+* keeping, in the resolve stage, a tile's hit, cleared and bad-parity flags and its miss number
+  instead of the tag word, and only the hit and miss number of a snooped tag;
+* the four-fragment ring in front of the store in distributed RAM;
+* queue entries without fragment number or dependence flags (the head's number is counted, and a
+  part the fragment does not wait on stores the completed count as its need), which also brings
+  the queue back to seven EBRs per eye with the 123-bit side payload.
+
+### Budget
+
+Neither bar is met. The EBR count is the one derived in doc/formats.rst (Storage from ports): 64
+for the data, 12 for the tags, 12 for the stamps and 14 for the queues, 102 against 90. Both
+eyes read four tags a clock per layer and write four stamps, which takes all the ports of 24
+EBRs. In distributed RAM the stamps alone would be 1,008 DPR16X4 plus their read multiplexers.
+
+The LUT4 count is 16,147 against 12,000 (and the lanes' quad selection is to be added to the
+cache row). By the names of the cells' output nets in the netlist of 700174f, the largest parts
+are the resolve stages of both eyes (tag classification, snoop and hold tests, pending tests,
+about 3,000), the tile split (about 1,500 for six windows), the fill merge of the two parts into
+one tile FIFO (about 900 for three layers), the output stage (zeroing of texels outside the
+source and the parity trees, about 1,300), the tag and store port address multiplexers (about
+1,100), the six SECDED decoders (about 600) and the voters' disagreement trees (about 300).
+
+## Before the rebuild (set-associative scene cache)
+
 We time `hmd_tile_cache` alone with `make cache-ooc` (yosys 0.69 `read_slang`, `synth_ecp5
 -nowidelut`, nextpnr-ecp5 `--85k --package CABGA381 --speed 8 --out-of-context --placer static
 --detailed-timing-report`), `clk_warp` constrained at 120 MHz and `clk_mem` at 160 MHz, a third
