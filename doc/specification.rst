@@ -253,7 +253,8 @@ puts the four 2-bit texels and the two 6-bit fractions into the fragment
 payload. The lanes filter and blend them like the stored layers. An alert
 word written by the host is seen by every line whose first fragment leaves
 the alert stage after the write, because that fragment empties the windows
-and drops the reads still in flight.
+and drops the reads still in flight. A line in flight during the write may
+show old and new words side by side, even within one pixel.
 
 Each eye keeps one window per color, shared by its two lanes because they
 take adjacent pixels. A window holds four alert rows of two half words (16

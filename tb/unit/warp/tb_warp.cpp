@@ -86,7 +86,9 @@ struct Options {
   std::string optics;         // folder with meshes.txt and regs.txt of an optics case
   int layer_enable = -1;      // enable bits of the four layers after the settings above
   bool model_alerts = false;  // a wrong reference for the alert layer, to see the check fail
-  int warm_shift = 0;         // a wrong reference for the warm-up windows, to see the check fail             // seed of random layer settings, all four layers on
+  int warm_shift = 0;         // a wrong reference for the warm-up windows, to see the check fail
+  int alert_rewrite = -1;     // scan line of the second frame at which alert rows 16 to 47 change
+  bool rewrite_model_only = false;  // the new alert words reach the reference only             // seed of random layer settings, all four layers on
   unsigned alert_words = 0;   // alert words written before the frames (1536 for the whole layer)
 };
 
@@ -104,6 +106,7 @@ struct Schedule {
   bool world_masked = false;
   unsigned layer_mask = 0;
   int buffer = 0;
+  uint64_t start = 0;         // clock of the line start
 };
 
 class Bench {
@@ -206,6 +209,11 @@ class Bench {
   std::array<int, 4> warm_serial_{};
   std::array<bool, 2> line0_seen_{};
   std::map<std::pair<int, int>, picture::LineTrace> warm_traces_;
+
+  // alert rewrite during scanout: the reference before it, and the clocks it spans
+  uint64_t rewrite_start_ = UINT64_MAX, rewrite_end_ = UINT64_MAX;
+  uint64_t lines_after_rewrite_ = 0, lines_across_rewrite_ = 0;
+  void rewrite_alerts();
   int prev_serial_ = 0;
   uint64_t warm_fragments_ = 0, warm_frames_ = 0;
   uint64_t stall_until_ = 0;
@@ -483,6 +491,27 @@ void Bench::check_warm(int eye, const Fragment& f) {
 
 // At each latch: every eye warmed lines 0 to 3 of the frame before, one fragment at least per
 // pair and color.
+// New words in alert rows 16 to 47, which the short frames' lines sample, while lines are
+// computed, written like the first ones.
+void Bench::rewrite_alerts() {
+  rewrite_start_ = now_;
+  for (unsigned w = 128; w < 384; ++w) {
+    uint64_t bits = 0;
+    for (int t = 0; t < 32; ++t) bits |= uint64_t(((w + t) / 3) & 3) << (2 * t);
+    const uint32_t address = 0x8000 + 2 * w;
+    if (opt_.rewrite_model_only) {
+      for (auto& m : models_) {
+        m.write_register(address, uint32_t(bits));
+        m.write_register(address + 1, uint32_t(bits >> 32));
+      }
+    } else {
+      write(address, uint32_t(bits));
+      write(address + 1, uint32_t(bits >> 32));
+    }
+  }
+  rewrite_end_ = now_;
+}
+
 void Bench::check_warm_frame() {
   const int lines = std::min(4, opt_.lines);
   if (frames_done_ > 0 && !opt_.no_ack && reset_frame_ < 0)
@@ -531,6 +560,17 @@ void Bench::check_line(int eye, int line) {
         nonzero_[l] += trace.pixels[c][x].val[l] != 0;
         sampled_[l] += trace.pixels[c][x].sampled[l];
       }
+  // A line started before an alert rewrite ended and finished after it began may show old and
+  // new words side by side, even within one pixel, so it is not compared. A line started after
+  // the rewrite shows the new words.
+  const bool across = entry.start < rewrite_end_ && now_ > rewrite_start_;
+  if (across) {
+    ++lines_across_rewrite_;
+    ++lines_checked_[eye];
+    dropped_[eye][line & 3] = {};
+    return;
+  }
+  if (entry.start >= rewrite_end_) ++lines_after_rewrite_;
   int errors = 0;
   for (int x = 0; x < 1024; ++x) {
     const auto& got = slots_[eye][line & 3][x];
@@ -544,6 +584,7 @@ void Bench::check_line(int eye, int line) {
       if (errors < 4)
         std::printf("  eye %d line %d x %d: got %02x%02x%02x want %02x%02x%02x\n", eye, line, x,
                     got.red, got.green, got.blue, want.red, want.green, want.blue);
+
       if (errors < 2 && debug_)
         for (int c = 0; c < 3; ++c) {
           const auto& p = trace.pixels[c][x];
@@ -591,6 +632,7 @@ void Bench::observe() {
     s.stale = s.serial == stale_serial_;
     s.layer_mask = top_->sched_layer_mask;
     s.buffer = top_->frame_buffer & 3;
+    s.start = now_;
     schedule_[top_->sched_line] = s;
     if (frames_done_ > 1 && (s.layer_mask & 1) != unsigned(!(opt_.live_mask & 1) || opt_.no_ack ||
                                                             (s.world_masked && models_[0].registers().world(0)))) {
@@ -908,6 +950,9 @@ int Bench::run() {
         race_step_ = 3;
       }
     }
+    if (opt_.alert_rewrite >= 0 && frames_done_ == 2 && rewrite_start_ == UINT64_MAX &&
+        scan_line_ == opt_.alert_rewrite && scan_count_ == 100)
+      rewrite_alerts();
     if (opt_.reset_line >= 0 && frames_done_ == 2 && reset_frame_ < 0 &&
         scan_line_ == opt_.reset_line && scan_count_ == 700)
       reset_in_traffic();
@@ -982,6 +1027,13 @@ int Bench::run() {
               (unsigned long long)worst_reads_[0], (unsigned long long)worst_reads_[1]);
   std::printf("%s: warm-up fragments %llu in %llu frames\n", opt_.name.c_str(),
               (unsigned long long)warm_fragments_, (unsigned long long)warm_frames_);
+  if (opt_.alert_rewrite >= 0) {
+    std::printf("%s: alert rewrite in clocks %llu to %llu, %llu lines across it, %llu after it\n",
+                opt_.name.c_str(), (unsigned long long)rewrite_start_,
+                (unsigned long long)rewrite_end_, (unsigned long long)lines_across_rewrite_,
+                (unsigned long long)lines_after_rewrite_);
+    if (lines_after_rewrite_ == 0 || lines_across_rewrite_ == 0) ++failures_;
+  }
   // Every enabled layer with content must reach the picture, or the case checks nothing of it.
   std::printf("%s: nonzero samples scene %llu sensor %llu symbology %llu alerts %llu\n",
               opt_.name.c_str(), (unsigned long long)nonzero_[0], (unsigned long long)nonzero_[1],
@@ -1066,6 +1118,8 @@ int main(int argc, char** argv) {
     else if (arg == "--layers") opt.layer_enable = std::stoi(next());
     else if (arg == "--model-alerts") opt.model_alerts = true;
     else if (arg == "--warm-shift") opt.warm_shift = std::stoi(next());
+    else if (arg == "--alert-rewrite") opt.alert_rewrite = std::stoi(next());
+    else if (arg == "--rewrite-model-only") opt.rewrite_model_only = true;
     else if (arg == "--alerts") opt.alert_words = unsigned(std::stoi(next()));
     else if (arg.rfind("+", 0) == 0) continue;
     else {

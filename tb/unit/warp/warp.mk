@@ -37,9 +37,11 @@ WARP_CASES := \
   alerts-empty:--frames,2,--blend,12,--layers,8 \
   full:--lines,768,--frames,1,--blend,4,--alerts,1536 \
   optics:--frames,2,--blend,6,--alerts,1536,--optics,tests/cases/optics/level \
+  alert-rewrite:--frames,3,--blend,11,--alerts,1536,--layers,9,--alert-rewrite,10 \
   bad-model:--frames,1,--model-alpha,255 \
   bad-alerts:--frames,1,--blend,11,--alerts,1536,--layers,8,--model-alerts \
-  bad-warm:--frames,2,--warm-shift,3
+  bad-warm:--frames,2,--warm-shift,3 \
+  bad-rewrite:--frames,3,--blend,11,--alerts,1536,--layers,9,--alert-rewrite,10,--rewrite-model-only
 
 # A case named bad-* runs against a wrong reference and must fail.
 
