@@ -288,6 +288,7 @@ module tb_cache;
   int errors = 0;
   int windows = 0, masked_out = 0, misses [3], refetches = 0, parity_count = 0, released_count = 0, fresh = 0;
   int corrected = 0, uncorrectable = 0, mark_clock = 0;
+  int all_windows = 0, all_masked = 0, all_misses [3], all_parity = 0, all_released = 0;   // before the last mark
 
   function automatic void fail(input string text);
     errors++;
@@ -988,6 +989,11 @@ module tb_cache;
             else in_cache[a[0]][k].may_mask = 1;
         end
         "mark": begin
+          all_windows += windows;
+          all_masked += masked_out;
+          foreach (misses[l]) all_misses[l] += misses[l];
+          all_parity += parity_count;
+          all_released += released_count;
           windows = 0;
           masked_out = 0;
           misses = '{0, 0, 0};
@@ -1008,7 +1014,8 @@ module tb_cache;
     warp_clocks(20);
     if (errors != 0) $fatal(1, "FAIL %s: %0d errors", path, errors);
     $display("PASS %s: %0d windows checked, %0d masked, misses %0d / %0d / %0d, %0d parity errors, %0d released",
-             path, windows, masked_out, misses[0], misses[1], misses[2], parity_count, released_count);
+             path, all_windows + windows, all_masked + masked_out, all_misses[0] + misses[0], all_misses[1] + misses[1],
+             all_misses[2] + misses[2], all_parity + parity_count, all_released + released_count);
     $finish;
   end
 
