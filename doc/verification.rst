@@ -661,7 +661,10 @@ again as soon as the top is rewired.
 1 s on a machine loaded with other runs (15 to 23 s per simulated ms, 219
 to 446 s a case). Every case but stale_tiles was judged a known miss.
 stale_tiles showed every line black, so its pixel check compared no line,
-and 64dff12 lists that check for it. On an unloaded machine with four jobs
+and 64dff12 lists that check for it. ``make sim BUILD=<folder> TB_JOBS=3``
+on an export of a9474b3 then passed in 21 min 12 s, still on a loaded
+machine (18 to 21 s per simulated ms, 250 to 413 s a case, 2,732 s in all),
+every case judged a known miss. On an unloaded machine with four jobs
 the CI set of the rebuilt design will take longer than the 6 min of
 cases measured on the scene-only top. If it runs well beyond 8 minutes,
 loss or reset_streams can move to ``TB_MORE_CASES``.
