@@ -148,8 +148,8 @@ module hmd_top #(
   // takes a synchronizer of its own and is joined after the vote.
   logic rst_pix_at_warp, rst_warp_at_pix;
 
-  hmd_reset_sync pix_at_warp_reset (.clk(clk_warp), .arst_n(!rst_pix), .rst(rst_pix_at_warp));
-  hmd_reset_sync warp_at_pix_reset (.clk(clk_pix), .arst_n(!rst_warp), .rst(rst_warp_at_pix));
+  hmd_reset_sync warp_scan_reset (.clk(clk_warp), .arst_n(!rst_pix), .rst(rst_pix_at_warp));
+  hmd_reset_sync pix_scan_reset (.clk(clk_pix), .arst_n(!rst_warp), .rst(rst_warp_at_pix));
   assign rst_warp_scan = rst_warp || rst_pix_at_warp;
   assign rst_pix_scan  = rst_pix || rst_warp_at_pix;
 
@@ -293,6 +293,18 @@ module hmd_top #(
     .clock_pad(rpanel_clk_p), .data_pad(rpanel_data_p), .tmr_mismatch(panel_mismatch[1])
   );
 
+  // PARALLEL PORTS
+  // Each pin is taken by a flop in the port's own clock, which synthesis can put in the I/O cell.
+  logic       sen_de_q, sen_hsync_q, sen_vsync_q, sym_de_q, sym_hsync_q, sym_vsync_q;
+  logic [7:0] sen_data_q;
+  logic [3:0] sym_data_q;
+
+  always_ff @(posedge sen_clk)
+    {sen_de_q, sen_hsync_q, sen_vsync_q, sen_data_q} <= {sen_de, sen_hsync_n, sen_vsync_n, sen_data};
+
+  always_ff @(posedge sym_clk)
+    {sym_de_q, sym_hsync_q, sym_vsync_q, sym_data_q} <= {sym_de, sym_hsync_n, sym_vsync_n, sym_data};
+
   // MEMORY SYSTEM
   logic        scene_locked, ecc_corrected, ecc_uncorrectable, mem_mismatch, scene_mismatch;
   logic        sensor_mismatch, symbol_mismatch;
@@ -341,18 +353,6 @@ module hmd_top #(
     .pad_clk(sdb_clk), .pad_cs_n(sdb_cs_n), .pad_ras_n(sdb_ras_n), .pad_cas_n(sdb_cas_n),
     .pad_we_n(sdb_we_n), .pad_ba(sdb_ba), .pad_a(sdb_a), .pad_dqm(sdb_dqm), .pad_dq(sdb_dq)
   );
-
-  // PARALLEL PORTS
-  // Each pin is taken by a flop in the port's own clock, which synthesis can put in the I/O cell.
-  logic       sen_de_q, sen_hsync_q, sen_vsync_q, sym_de_q, sym_hsync_q, sym_vsync_q;
-  logic [7:0] sen_data_q;
-  logic [3:0] sym_data_q;
-
-  always_ff @(posedge sen_clk)
-    {sen_de_q, sen_hsync_q, sen_vsync_q, sen_data_q} <= {sen_de, sen_hsync_n, sen_vsync_n, sen_data};
-
-  always_ff @(posedge sym_clk)
-    {sym_de_q, sym_hsync_q, sym_vsync_q, sym_data_q} <= {sym_de, sym_hsync_n, sym_vsync_n, sym_data};
 
   // STATUS INTO clk_warp
   hmd_sync2_tmr #(.W(4)) status_sync (
