@@ -90,7 +90,8 @@ def clock_of(always):
     for tree_node in always.get("sentreep", []):
         for item in tree_node.get("sensesp", []):
             if item.get("edgeType") in ("POS", "NEG", "BOTH"):
-                edges += [ref["name"] for ref in item.get("sensp", []) if ref["type"] == "VARREF"]
+                for sense in item.get("sensp", []):
+                    edges += [ref["name"] for ref in base_ref(sense)]
     clocks = [e for e in edges if not any(word in e.lower() for word in ("rst", "reset", "clr", "lock"))]
     return (clocks or edges or [None])[0]
 
@@ -226,6 +227,13 @@ def domain_of(clock):
 
 
 # TABLE
+# The variable name <triple> in a rule matches X_a, X_b and X_c when all three are clocked in one scope,
+# which is how hand-built triplicated registers are named.
+def triple(path, state):
+    stem = path[:-1]
+    return path[-2:] in ("_a", "_b", "_c") and all(stem + c in state for c in "abc")
+
+
 rows = []
 for index_here, (scope, module, parent, pins) in enumerate(instances):
     for path, clock in sorted(module.state.items()):
@@ -245,7 +253,8 @@ for index_here, (scope, module, parent, pins) in enumerate(instances):
                 continue
             if not fnmatch.fnmatchcase(kind, rule["kind"]):
                 continue
-            if not any(fnmatch.fnmatchcase(name, v) for v in rule["vars"]):
+            if not any(triple(path, module.state) if v == "<triple>" else fnmatch.fnmatchcase(name, v)
+                       for v in rule["vars"]):
                 continue
             row.update(group=rule["group"], cls=rule["cls"], position=rule["position"])
             break
