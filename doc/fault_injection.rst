@@ -35,8 +35,9 @@ same time, which settles the logic that reads it before the next clock edge.
 Class          Rule in tb/fault/classes.txt                                           Placement
 =============  =====================================================================  ============
 tmr            ``copy_a/b/c`` of every ``hmd_tmr_reg``, the chains of                 random
-               ``hmd_sync2_tmr`` and ``hmd_reset_sync``, split into FIFO pointers,
-               counters, registers, crossings and resets
+               ``hmd_sync2_tmr`` and ``hmd_reset_sync``, and any clocked X_a, X_b
+               and X_c of one scope (the fault monitor's copies), split into FIFO
+               pointers, counters, registers, crossings and resets
 secded         ``hmd_dpram`` words of the meshes, alerts, configuration tables,       on read for
                staging and holding stores, the miss FIFO words of the caches, and     staging and
                the output register of those RAMs                                      meshes
@@ -48,7 +49,8 @@ unprotected    line buffers, node buffers, panel serializers, filter, blend and 
                datapath registers, pose and fragment pipelines, cache window          the buffers
                outputs
 unlisted       every clocked variable that no rule claims                             random
-residual       I/O cell and clock primitive models, listed and never injected         none
+residual       I/O cell and clock primitive models and the port pins' flops,          none
+               listed and never injected
 =============  =====================================================================  ============
 
 Unlisted state lies outside the protection map. It is injected and judged
