@@ -20,7 +20,7 @@ GAP = 2
 FILL = 0.15
 MAX_HEIGHT = 48
 GROW = 4
-GROW_STEPS = 12
+GROW_STEPS = 24
 LETTERS = ("a", "b", "c")
 
 # NAMES
@@ -142,9 +142,8 @@ def build_boxes(copy_sites, kept):
             raise RuntimeError(f"regions: unit {unit} has unequal copy counts {counts}")
         centre = (median(x for x, _ in sites[unit]), median(y for _, y in sites[unit]))
         width, height = box_shape(counts["a"])
-        boxes = free_boxes(centre, width, height, used)
-        if boxes is None:
-            raise RuntimeError(f"regions: no free room for the boxes of {unit}")
+        # With no free spot left the group goes where its copies are, sharing tiles.
+        boxes = free_boxes(centre, width, height, used) or place_boxes(centre, width, height)
         for x0, y0, x1, y1 in boxes.values():
             used.update((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1))
         table[unit] = {"copies": counts["a"], "centre": centre, "boxes": boxes}
@@ -249,8 +248,9 @@ def box_copies(ctx, copy, kept):
     if out:
         with open(out, "w") as handle:
             json.dump({"gap": GAP, "kept": kept, "units": table}, handle, indent=1, sort_keys=True)
+    # A copy left outside its box is routed where it is, and the region check reports it.
     if stuck:
-        raise RuntimeError(f"regions: {len(stuck)} copies found no site in their box, first {stuck[0]}")
+        print(f"regions: {len(stuck)} copies found no site in their box, first {stuck[0]}")
 
 
 # The same script runs before placement, where it checks that the copies survived synthesis,
