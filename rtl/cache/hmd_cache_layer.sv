@@ -209,7 +209,9 @@ module hmd_cache_layer
   always_comb begin
     pick0 = res_req[0] & ~(res_req[0] - 4'd1);
     pick1 = res_req[1] & ~(res_req[1] - 4'd1);
-    select = state == IDLE && !sweep_busy && !dir_rst && (|res_req[0] || |res_req[1]) && !rf_valid;
+    // The engine keeps serving while a sweep waits, so fragments in the resolve stage can leave and
+    // the lookup stages empty before the sweep starts.
+    select = state == IDLE && !sweeping && !dir_rst && (|res_req[0] || |res_req[1]) && !rf_valid;
     eye_next = |res_req[1] && (!(|res_req[0]) || turn);
     bank_next = '0;
     for (int b = 0; b < 4; b++)
@@ -237,7 +239,7 @@ module hmd_cache_layer
   always_comb begin
     state_next = state;
     case (state)
-      IDLE:    if (rf_valid && !sweep_busy && !dir_rst) state_next = REFETCH;
+      IDLE:    if (rf_valid && !sweeping && !dir_rst) state_next = REFETCH;
                else if (select) state_next = res_empty[eye_next][bank_next] ? ALLOC : HOLD;
       HOLD:    state_next = WAIT;
       WAIT:    state_next = collided ? HOLD : LOAD;

@@ -558,8 +558,10 @@ module hmd_tile_cache
                       && !(replay && rf_pending);
     assign masked_now = out_masked;
     assign out_bad  = out_valid && !out_masked && out_bad_any;
-    assign out_take = out_valid && !out_bad && win_ready[e];
-    assign out_free = !out_valid || out_take || (out_bad && replay);
+    // A fragment under replay waits for its own second read even if it became masked meanwhile,
+    // because that read is already on its way to the output.
+    assign out_take = out_valid && !out_bad && !replay && win_ready[e];
+    assign out_free = !out_valid || out_take || replay;
     assign move_out = p2_valid && out_free;
     assign detect   = out_bad && !replay;
 
@@ -631,7 +633,7 @@ module hmd_tile_cache
       if (soft_event[e]) out_masked <= 1'b1;
     end
 
-    assign win_valid[e]  = out_valid && !out_bad;
+    assign win_valid[e]  = out_valid && !out_bad && !replay;
     assign win_masked[e] = {3{masked_now}};
 
     // REFETCH REQUEST

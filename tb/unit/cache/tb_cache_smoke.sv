@@ -128,10 +128,15 @@ module tb_cache_smoke;
 
   frag_t expected [2][$];
   int    buffer_now = 0;
-  int    checked = 0, errors = 0;
+  int    checked = 0, errors = 0, masked_seen = 0;
+  bit    allow_masked = 0;
   int    sent [2] = '{0, 0};
 
+  // Inputs change only at the falling edge, and frag_ready is judged there, so the testbench and
+  // the cache agree on the edge that takes a fragment. A fragment offered with frag_ready low
+  // waits; the offer ends with idle() before any pause.
   task automatic send(input int e, input frag_t f, input bit warm);
+    @(negedge clk_warp);
     frag_valid[e] <= 1'b1;
     frag_warm[e]  <= warm;
     for (int l = 0; l < 3; l++) begin
@@ -140,9 +145,13 @@ module tb_cache_smoke;
       frag_win_en[e][l] <= f.en[l];
     end
     frag_side[e] <= SIDE_W'(f.id);
+    while (!frag_ready[e]) @(negedge clk_warp);
     @(posedge clk_warp);
-    while (!frag_ready[e]) @(posedge clk_warp);
     if (!warm) expected[e].push_back(f);
+  endtask
+
+  task automatic idle(input int e);
+    @(negedge clk_warp);
     frag_valid[e] <= 1'b0;
     frag_warm[e]  <= 1'b0;
   endtask
@@ -159,8 +168,12 @@ module tb_cache_smoke;
       f.id = warm ? 0 : sent[e] + 1;
       if (!warm) sent[e]++;
       send(e, f, warm);
-      if ($urandom % 8 == 0) repeat ($urandom % 3) @(posedge clk_warp);
+      if ($urandom % 8 == 0) begin
+        idle(e);
+        repeat ($urandom % 3) @(posedge clk_warp);
+      end
     end
+    idle(e);
   endtask
 
   // CHECK
@@ -172,7 +185,7 @@ module tb_cache_smoke;
       if (win_valid[e] && win_ready[e]) begin
         frag_t f;
         if (expected[e].size() == 0) begin
-          $display("FAIL eye %0d: window without a fragment", e);
+          $display("FAIL eye %0d: window without a fragment (id %0d, masked %b, t %0t)", e, win_side[e][15:0], win_masked[e], $time);
           errors++;
         end else begin
           f = expected[e].pop_front();
@@ -180,11 +193,12 @@ module tb_cache_smoke;
             $display("FAIL eye %0d: fragment %0d left in place of %0d", e, win_side[e][15:0], f.id);
             errors++;
           end
-          if (win_masked[e] != '0) begin
+          if (win_masked[e] != '0 && !allow_masked) begin
             $display("FAIL eye %0d: fragment %0d masked", e, f.id);
             errors++;
           end
-          for (int l = 0; l < 3; l++)
+          if (win_masked[e] != '0) masked_seen++;
+          else for (int l = 0; l < 3; l++)
             for (int n = 0; n < 16; n++) begin
               int x, y, want, got;
               x = f.x[l] + (((n % 4) - f.x[l]) & 3);
@@ -273,8 +287,36 @@ module tb_cache_smoke;
     join
     drain();
 
-    $display("%0d windows checked, %0d fills, %0d parity errors reported, tmr %0b/%0b",
-             checked, fills, parity_seen, tmr_mismatch_warp, tmr_mismatch_mem);
+    // A clk_mem reset alone in mid-traffic: the fragments in flight leave masked, then the layers
+    // are swept and the next rows read correct texels again.
+    allow_masked = 1;
+    fork
+      run_row(0, 60, 200, 1'b0);
+      run_row(1, 60, 200, 1'b0);
+      begin
+        repeat (150) @(posedge clk_warp);
+        rst_mem = 1;
+        repeat (12) @(posedge clk_mem);
+        rst_mem = 0;
+      end
+    join
+    drain();
+    allow_masked = 0;
+    repeat (20) @(posedge clk_warp);
+    while (|sweep_busy) @(posedge clk_warp);
+    latch(1);
+    fork
+      run_row(0, 64, 200, 1'b0);
+      run_row(1, 64, 200, 1'b0);
+    join
+    drain();
+    if (masked_seen == 0) begin
+      $display("FAIL: no fragment left masked after the clk_mem reset");
+      errors++;
+    end
+
+    $display("%0d windows checked, %0d masked, %0d fills, %0d parity errors reported, tmr %0b/%0b",
+             checked, masked_seen, fills, parity_seen, tmr_mismatch_warp, tmr_mismatch_mem);
     if (errors == 0 && checked > 1000) $display("PASS cache smoke: %0d windows", checked);
     else $display("FAIL cache smoke: %0d errors", errors);
     $finish;
