@@ -400,6 +400,10 @@ completed``:
 * ``out < d < 128``: a wait number beyond the issued count. The entry is
   released at once with its three stored layers masked.
 
+These tests, and the pending test of a hit, use the completion count of the
+clock before with an ``out`` formed from it and the next issued count, so
+they can only delay a release by a clock.
+
 A queue entry is ``{three windows, side payload, masked, six needs}`` with
 one parity bit over the whole entry, and an entry with bad parity is
 released the same way. Both pulse ``queue_released``. The fragment number
