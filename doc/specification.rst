@@ -213,6 +213,11 @@ expanded to 8 bits after the quad selection. The pixel is written to the
 line buffer after its blue fragment, and the datapath never stalls the
 cache (``win_ready`` is always high).
 
+The frame control copies ``LAYER_CTRL``, ``ALPHA``, ``TINT`` and the
+projection registers at the line 770 latch into a triplicated register, and
+the pose units, the line table and the blend use that copy, so a frame and
+its warm-up see one set of settings whenever the host writes them.
+
 After the line 770 latch and the sweeps, the frame control starts lines 0 to
 3 of the coming frame as warm-up lines with the current pose. Their
 fragments reach the tag stages marked ``frag_warm`` and are dropped there

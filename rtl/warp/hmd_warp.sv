@@ -126,6 +126,11 @@ module hmd_warp
   );
 
   // FRAME CONTROL
+  logic [3:0][2:0]        frame_ctrl;
+  logic [3:0][8:0]        frame_alpha;
+  logic [3:0][2:0][8:0]   frame_tint;
+  logic [15:0]            frame_proj_f;
+  logic signed [17:0]     frame_proj_cx, frame_proj_cy;
   logic [1:0]             eye_ready;
   logic                   node_start, node_warm, node_parity, scan_parity;
   logic [9:0]             node_line;
@@ -136,7 +141,9 @@ module hmd_warp
   hmd_warp_frame u_frame (
     .clk, .rst, .active_lines, .scan_line, .scan_frame,
     .latch_req, .latch_ack, .latch_buffer, .latch_live, .sweep_start, .sweep_busy,
-    .frame_buffer, .frame_live, .layer_ctrl, .pose, .pose_serial, .pose_age,
+    .frame_buffer, .frame_live, .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy,
+    .frame_ctrl, .frame_alpha, .frame_tint, .frame_proj_f, .frame_proj_cx, .frame_proj_cy,
+    .pose, .pose_serial, .pose_age,
     .eye_ready, .node_start, .node_warm, .node_line, .node_parity, .line_pose, .line_table,
     .scan_rel, .scan_parity,
     .sched_valid, .sched_line, .sched_serial, .sched_world_masked, .sched_layer_mask,
@@ -151,7 +158,8 @@ module hmd_warp
       .clk, .rst,
       .node_start, .node_warm, .node_line, .node_parity, .line_pose, .line_table,
       .scan_line, .scan_rel, .scan_parity, .ready(eye_ready[e]),
-      .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy,
+      .layer_ctrl(frame_ctrl), .alpha(frame_alpha), .tint(frame_tint), .proj_f(frame_proj_f),
+      .proj_cx(frame_proj_cx), .proj_cy(frame_proj_cy),
       .mesh_req(mesh_req[e]), .mesh_color(mesh_color[e]), .mesh_node(mesh_node[e]),
       .mesh_lost(mesh_lost[e]), .mesh_rvalid(mesh_rvalid[e]), .mesh_rdata(mesh_code[e]),
       .double_err(double_err[e]),

@@ -1,4 +1,4 @@
-// Frame control: buffer latch, tag sweeps, warm-up, line schedule, pose age mask and line table.
+// Frame control: buffer and settings latch, tag sweeps, warm-up, line schedule, pose age mask and line table.
 module hmd_warp_frame
   import hmd_warp_pkg::*;
 (
@@ -18,7 +18,20 @@ module hmd_warp_frame
   output logic [2:0][1:0]       frame_buffer,
   output logic [2:0]            frame_live,
 
+  // settings as written, and as latched for the frame
   input  logic [3:0][2:0]       layer_ctrl,
+  input  logic [3:0][8:0]       alpha,
+  input  logic [3:0][2:0][8:0]  tint,
+  input  logic [15:0]           proj_f,
+  input  logic signed [17:0]    proj_cx,
+  input  logic signed [17:0]    proj_cy,
+  output logic [3:0][2:0]       frame_ctrl,
+  output logic [3:0][8:0]       frame_alpha,
+  output logic [3:0][2:0][8:0]  frame_tint,
+  output logic [15:0]           frame_proj_f,
+  output logic signed [17:0]    frame_proj_cx,
+  output logic signed [17:0]    frame_proj_cy,
+
   input  logic [8:0][17:0]      pose,
   input  logic [7:0]            pose_serial,
   input  logic [AGE_W-1:0]      pose_age,
@@ -47,7 +60,7 @@ module hmd_warp_frame
   // SCAN POSITION
   logic [9:0] scan_prev;
   logic       scan_frame_prev;
-  logic [1:0] scan_mismatch;
+  logic [2:0] scan_mismatch;
 
   always_ff @(posedge clk) begin
     scan_prev       <= scan_line;
@@ -218,6 +231,40 @@ module hmd_warp_frame
     end
   end
 
+  // SETTINGS OF THE FRAME
+  // The blend and projection registers are copied at the latch, so a frame and its warm-up
+  // use one set of them whenever the host writes.
+  typedef struct packed {
+    logic [3:0][2:0]      ctrl;
+    logic [3:0][8:0]      alpha;
+    logic [3:0][2:0][8:0] tint;
+    logic [15:0]          proj_f;
+    logic [17:0]          proj_cx;
+    logic [17:0]          proj_cy;
+  } settings_t;
+
+  localparam settings_t SETTINGS_INIT = '{
+    ctrl: {3'h0, 3'h0, 3'h0, 3'h3}, alpha: {4{9'd256}}, tint: {12{9'd256}},
+    proj_f: 16'h4000, proj_cx: 18'(512 * 64), proj_cy: 18'(384 * 64)};
+
+  settings_t settings, written;
+  logic      latch_now;
+
+  assign latch_now = latch_window && state.armed && state.phase inside {IDLE, RUN};
+  assign written   = '{ctrl: layer_ctrl, alpha: alpha, tint: tint, proj_f: proj_f,
+                       proj_cx: proj_cx, proj_cy: proj_cy};
+
+  hmd_tmr_reg #(.W($bits(settings_t)), .INIT(SETTINGS_INIT)) u_settings (
+    .clk, .rst, .en(latch_now), .d(written), .q(settings), .mismatch(scan_mismatch[2])
+  );
+
+  assign frame_ctrl    = settings.ctrl;
+  assign frame_alpha   = settings.alpha;
+  assign frame_tint    = settings.tint;
+  assign frame_proj_f  = settings.proj_f;
+  assign frame_proj_cx = settings.proj_cx;
+  assign frame_proj_cy = settings.proj_cy;
+
   assign latch_req    = state.req;
   assign frame_buffer = state.buffer;
   assign frame_live   = state.live & {3{state.latched}} & ~state.stuck;
@@ -230,12 +277,12 @@ module hmd_warp_frame
     info.serial       = pose_serial;
     info.world_masked = age_limit && state.phase != WARM;
     for (int l = 0; l < 3; l++) begin
-      info.world[l]      = layer_ctrl[l][1];
-      info.layer_mask[l] = !frame_live[l] || (layer_ctrl[l][1] && info.world_masked);
+      info.world[l]      = frame_ctrl[l][1];
+      info.layer_mask[l] = !frame_live[l] || (frame_ctrl[l][1] && info.world_masked);
     end
     info.layer_mask[3] = 1'b0;
     for (int l = 0; l < 4; l++)
-      info.active[l] = layer_ctrl[l][0] && BUILT_LAYERS[l] && !info.layer_mask[l];
+      info.active[l] = frame_ctrl[l][0] && BUILT_LAYERS[l] && !info.layer_mask[l];
   end
 
   always_ff @(posedge clk) begin

@@ -74,6 +74,7 @@ struct Options {
   bool same_buffer = false;   // every latch returns buffer 0       // a wrong model register, to see the check fail
   double zoom = 1.0;          // source texels per display pixel near the center
   double spread = 0.004;      // color separation
+  double stretch = 1.0;       // horizontal minification of the mesh near the center
   bool faults = false;
   bool world = true;
   int live_mask = 7;
@@ -88,7 +89,9 @@ struct Options {
   bool model_alerts = false;  // a wrong reference for the alert layer, to see the check fail
   int warm_shift = 0;         // a wrong reference for the warm-up windows, to see the check fail
   int alert_rewrite = -1;     // scan line of the second frame at which alert rows 16 to 47 change
-  bool rewrite_model_only = false;  // the new alert words reach the reference only             // seed of random layer settings, all four layers on
+  bool rewrite_model_only = false;  // the new alert words reach the reference only
+  int settings_write = -1;    // scan line of the second frame at which blend settings change
+  bool settings_at_once = false;    // the reference takes them at once, to see the check fail             // seed of random layer settings, all four layers on
   unsigned alert_words = 0;   // alert words written before the frames (1536 for the whole layer)
 };
 
@@ -142,6 +145,11 @@ class Bench {
     top_->bus_wdata = value;
     tick();
     top_->bus_wr = 0;
+    // Blend and projection registers take effect at the next latch, the rest at once.
+    if (address >= 0x0100 && address <= 0x0112) {
+      latched_writes_.push_back({address, value});
+      return;
+    }
     for (auto& m : models_)
       if (address < 0x1000 || address >= 0x7000) m.write_register(address, value);
   }
@@ -204,6 +212,11 @@ class Bench {
   std::array<std::deque<Fragment>, 2> queue_;
   std::array<bool, 2> ready_{};
 
+  // register writes waiting for the next latch
+  std::vector<std::pair<uint32_t, uint32_t>> latched_writes_;
+  bool latch_level_ = false;
+  int settings_writes_ = 0;
+
   // warm-up: fragments per eye and line in this frame, pose serial of each warm line
   std::array<std::array<uint64_t, 4>, 2> warm_count_{};
   std::array<int, 4> warm_serial_{};
@@ -241,6 +254,7 @@ class Bench {
   std::array<bool, 2> was_waiting_{};
   std::array<uint64_t, 4> nonzero_{};   // filtered samples above 0 in the checked lines, per layer
   std::array<uint64_t, 4> sampled_{};   // samples of a layer active on its line
+  uint64_t wide_pairs_ = 0;
   int failures_ = 0;
   bool debug_ = std::getenv("WARP_DEBUG") != nullptr;
 };
@@ -336,7 +350,9 @@ void Bench::write_meshes() {
           const double x = (32.0 * n - 512) / 256 * 0.75 + (e ? -0.01 : 0.012);
           const double y = (32.0 * m - 384) / 256 * 0.75 + (e ? 0.004 : -0.003);
           const double scale = (opt_.zoom - 0.15 * (x * x + y * y)) * (1 + opt_.spread * (c - 1));
-          int32_t dx = int32_t(std::lround(x * scale / opt_.zoom * 65536));
+          // A stretch widens the columns near the center, clamped to the range of a node.
+          const double stretched = std::clamp(x * opt_.stretch * scale / opt_.zoom, -1.99, 1.99);
+          int32_t dx = int32_t(std::lround(stretched * 65536));
           int32_t dy = int32_t(std::lround(y * scale / opt_.zoom * 65536));
           int32_t dz = int32_t(std::lround(0.75 / opt_.zoom * 65536));
           if (opt_.invalid_nodes && e == 1 && ((m == 0 && n < 3) || (m == 1 && n == 20)))
@@ -560,6 +576,16 @@ void Bench::check_line(int eye, int line) {
         nonzero_[l] += trace.pixels[c][x].val[l] != 0;
         sampled_[l] += trace.pixels[c][x].sampled[l];
       }
+  // pairs whose alert quads do not fit one 4 x 4 block, served one pixel after the other
+  for (int c = 0; c < 3; ++c)
+    for (int x = 0; x < 1024; x += 2) {
+      const auto& even = trace.pixels[c][x];
+      const auto& odd = trace.pixels[c][x + 1];
+      if (even.sampled[3] && even.fixed.valid && odd.fixed.valid &&
+          (std::abs(even.position[3].x0 - odd.position[3].x0) > 2 ||
+           std::abs(even.position[3].y0 - odd.position[3].y0) > 2))
+        ++wide_pairs_;
+    }
   // A line started before an alert rewrite ended and finished after it began may show old and
   // new words side by side, even within one pixel, so it is not compared. A line started after
   // the rewrite shows the new words.
@@ -607,6 +633,12 @@ void Bench::check_line(int eye, int line) {
 }
 
 void Bench::observe() {
+  if (bool(top_->latch_req) != latch_level_) {
+    latch_level_ = top_->latch_req;
+    for (const auto& w : latched_writes_)
+      for (auto& m : models_) m.write_register(w.first, w.second);
+    latched_writes_.clear();
+  }
   {
     auto* root = top_->rootp;
     if (root->hmd_warp__DOT__node_start && root->hmd_warp__DOT__node_warm)
@@ -863,8 +895,12 @@ int Bench::run() {
   if (opt_.blend >= 0) write_layers();
   if (opt_.proj_cy >= 0) write(0x0112, uint32_t(opt_.proj_cy));
   if (opt_.layer_enable >= 0)
-    for (int l = 0; l < 4; ++l)
-      write(0x0100 + l, (models_[0].registers().layer_ctrl[l] & 6) | ((opt_.layer_enable >> l) & 1));
+    for (int l = 0; l < 4; ++l) {
+      uint32_t ctrl = models_[0].registers().layer_ctrl[l];
+      for (const auto& w : latched_writes_)
+        if (w.first == 0x0100u + l) ctrl = w.second;
+      write(0x0100 + l, (ctrl & 6) | ((opt_.layer_enable >> l) & 1));
+    }
   if (opt_.model_alerts)
     for (auto& m : models_)
       for (uint32_t w = 0; w < 200; ++w) {
@@ -950,6 +986,18 @@ int Bench::run() {
         race_step_ = 3;
       }
     }
+    // Blend settings written in mid-frame act from the next latch on.
+    if (opt_.settings_write >= 0 && frames_done_ == 2 && scan_line_ == opt_.settings_write &&
+        scan_count_ == 200) {
+      write(0x0104, 77);
+      write(0x0108, (256u << 18) | (128u << 9) | 200u);
+      ++settings_writes_;
+      if (opt_.settings_at_once) {
+        for (const auto& w : latched_writes_)
+          for (auto& m : models_) m.write_register(w.first, w.second);
+        latched_writes_.clear();
+      }
+    }
     if (opt_.alert_rewrite >= 0 && frames_done_ == 2 && rewrite_start_ == UINT64_MAX &&
         scan_line_ == opt_.alert_rewrite && scan_count_ == 100)
       rewrite_alerts();
@@ -1025,8 +1073,14 @@ int Bench::run() {
               (unsigned long long)worst_waits_[0], (unsigned long long)worst_waits_[1],
               (unsigned long long)wait_runs_[0], (unsigned long long)wait_runs_[1],
               (unsigned long long)worst_reads_[0], (unsigned long long)worst_reads_[1]);
-  std::printf("%s: warm-up fragments %llu in %llu frames\n", opt_.name.c_str(),
-              (unsigned long long)warm_fragments_, (unsigned long long)warm_frames_);
+  std::printf("%s: warm-up fragments %llu in %llu frames, wide alert pairs %llu\n",
+              opt_.name.c_str(), (unsigned long long)warm_fragments_,
+              (unsigned long long)warm_frames_, (unsigned long long)wide_pairs_);
+  if (opt_.stretch > 4 && wide_pairs_ == 0) {
+    std::printf("FAIL %s: the stretched mesh gave no wide alert pair\n", opt_.name.c_str());
+    ++failures_;
+  }
+  if (opt_.settings_write >= 0 && settings_writes_ != 1) ++failures_;
   if (opt_.alert_rewrite >= 0) {
     std::printf("%s: alert rewrite in clocks %llu to %llu, %llu lines across it, %llu after it\n",
                 opt_.name.c_str(), (unsigned long long)rewrite_start_,
@@ -1105,6 +1159,7 @@ int main(int argc, char** argv) {
     else if (arg == "--model-alpha") opt.model_alpha = std::stoi(next());
     else if (arg == "--zoom") opt.zoom = std::stod(next());
     else if (arg == "--spread") opt.spread = std::stod(next());
+    else if (arg == "--stretch") opt.stretch = std::stod(next());
     else if (arg == "--faults") opt.faults = true;
     else if (arg == "--fixed") opt.world = false;
     else if (arg == "--live") opt.live_mask = std::stoi(next());
@@ -1120,6 +1175,8 @@ int main(int argc, char** argv) {
     else if (arg == "--warm-shift") opt.warm_shift = std::stoi(next());
     else if (arg == "--alert-rewrite") opt.alert_rewrite = std::stoi(next());
     else if (arg == "--rewrite-model-only") opt.rewrite_model_only = true;
+    else if (arg == "--settings-write") opt.settings_write = std::stoi(next());
+    else if (arg == "--settings-at-once") opt.settings_at_once = true;
     else if (arg == "--alerts") opt.alert_words = unsigned(std::stoi(next()));
     else if (arg.rfind("+", 0) == 0) continue;
     else {

@@ -38,10 +38,14 @@ WARP_CASES := \
   full:--lines,768,--frames,1,--blend,4,--alerts,1536 \
   optics:--frames,2,--blend,6,--alerts,1536,--optics,tests/cases/optics/level \
   alert-rewrite:--frames,3,--blend,11,--alerts,1536,--layers,9,--alert-rewrite,10 \
+  alerts-wide:--frames,2,--blend,11,--alerts,1536,--layers,8,--stretch,10 \
+  settings-latch:--frames,3,--settings-write,20 \
+  layers-stress:--frames,2,--blend,5,--alerts,1536,--ready,0.9,--latency,300,--masked-every,37,--seed,3 \
   bad-model:--frames,1,--model-alpha,255 \
   bad-alerts:--frames,1,--blend,11,--alerts,1536,--layers,8,--model-alerts \
   bad-warm:--frames,2,--warm-shift,3 \
-  bad-rewrite:--frames,3,--blend,11,--alerts,1536,--layers,9,--alert-rewrite,10,--rewrite-model-only
+  bad-rewrite:--frames,3,--blend,11,--alerts,1536,--layers,9,--alert-rewrite,10,--rewrite-model-only \
+  bad-settings:--frames,3,--settings-write,20,--settings-at-once
 
 # A case named bad-* runs against a wrong reference and must fail.
 
