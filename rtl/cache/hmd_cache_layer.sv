@@ -176,7 +176,7 @@ module hmd_cache_layer
   // read, and the resolve stages take the new tag with the write. The other eye sees the hold a
   // clock late, so it may still write the slot's stamp in the clock of the read. The read is then
   // made again, since a read meeting a write of its word returns no defined value.
-  typedef enum logic [2:0] {IDLE, HOLD, WAIT, LOAD, EVAL, ALLOC, REFETCH} state_t;
+  typedef enum logic [2:0] {IDLE, HOLD, WAIT, LOAD, EVAL, ALLOC, DROP, REFETCH} state_t;
 
   state_t           state, state_next;
   logic             eye, eye_next, turn;
@@ -245,7 +245,8 @@ module hmd_cache_layer
       WAIT:    state_next = collided ? HOLD : LOAD;
       LOAD:    state_next = EVAL;
       EVAL:    if (free) state_next = ALLOC;
-               else if (warm) state_next = IDLE;
+               else if (warm) state_next = DROP;
+      DROP:    state_next = IDLE;
       ALLOC:   if (can_issue[tile.part]) state_next = IDLE;
       REFETCH: if (can_issue[rf_tile.part]) state_next = IDLE;
       default: state_next = IDLE;
@@ -287,7 +288,7 @@ module hmd_cache_layer
 
   always_comb begin
     res_drop = '0;
-    if (state == EVAL && !free && warm) res_drop[eye][bank] = 1'b1;
+    if (state == DROP) res_drop[eye][bank] = 1'b1;
   end
 
   assign rf_grant = state == REFETCH && can_issue[rf_tile.part];
