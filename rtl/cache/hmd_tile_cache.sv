@@ -76,6 +76,12 @@ module hmd_tile_cache
   assign dir_rst  = rst_warp || mem_rst_warp;
   assign soft_rst = mem_rst_warp && !rst_warp;
 
+  // The mem side's reset arrives asserted asynchronously, so frag_ready takes it through a
+  // register and stays a function of flip-flops. A fragment taken in the first clock of the
+  // reset is masked with the others.
+  logic dir_hold;
+  always_ff @(posedge clk_warp) dir_hold <= dir_rst;
+
   // LAYER INTERFACES
   logic [2:0]                  snoop_valid, hold_valid, hold_eye, spoil;
   logic [2:0][1:0]             snoop_bank, hold_bank, serving, port_busy_layer;
@@ -285,7 +291,7 @@ module hmd_tile_cache
     assign d_valid_next = adv ? c_valid : d_valid;
     assign e_valid_next = adv ? d_valid : e_valid;
 
-    assign frag_ready[e] = (!a_valid || adv) && !any_sweep && !dir_rst;
+    assign frag_ready[e] = (!a_valid || adv) && !any_sweep && !dir_hold;
 
     always_ff @(posedge clk_warp) begin
       if (frag_valid[e] && frag_ready[e]) begin
