@@ -330,8 +330,9 @@ does not fall with depth.
 Lookup
 ~~~~~~
 
-A fragment passes five stages per eye: accept, tiles (tiles, slots and tag
-addresses of the three windows), tag read, tag output register and resolve.
+A fragment passes six stages per eye: accept, tile columns, tiles (tiles,
+slots and tag addresses of the three windows), tag read, tag output register
+and resolve.
 Stages hold while the resolve stage holds. In the resolve stage every used
 tile is one of:
 
@@ -370,8 +371,9 @@ of these hold, evaluated again in every clock:
 
 The check only waits on queued fragments and requested fills, so it cannot
 deadlock. An allocation into a cleared slot stalls the eye's lookup for two
-clocks, and a conflict check that finds the slot free for six (selection,
-stamp read, output register, stamp register, evaluation, tag write). The other eye sees the
+clocks, a conflict check that finds the slot free for six (selection,
+stamp read, output register, stamp register, evaluation, tag write), and one
+that drops a warm-up tile for seven. The other eye sees the
 hold one clock late, so a stamp it writes to the slot in the clock of the
 read makes the engine read again.
 
@@ -433,8 +435,8 @@ Read and data parity
 
 A head whose needs are met enters a ring of four fragments in front of the
 store. Each read computes the 48 bank addresses of the three windows from
-the window origins, and the window reaches the output register two clocks
-after the address. ``win_valid`` stays low while the output holds a texel
+the window origins into a register, and the window reaches the output
+register three clocks later. ``win_valid`` stays low while the output holds a texel
 with bad parity in a layer that is enabled, unmasked and inside the source.
 The cache then requests the tile of the lowest such bank again into the same
 slot, issues no read for either eye until ``completed`` of that part reaches
