@@ -1,58 +1,212 @@
-# Tile cache unit: tests, mutants and out-of-context timing
+# Tile cache unit tests
 
-`make cache-test` (Verilator 5.046, builds for `WAYS` 4 and 2) replays the nine cases of
-tests/cases/protocol/ and passes all nine: `9 passed, 0 failed`. The capacity case checks 2,816
-windows against 2048 slots with 4,544 misses, the parity case corrects one injected texel upset by
-a refetch in place, and the reset case releases 5 fragments masked after a `clk_mem` reset.
-`make cache-mutants` takes out one rule at a time and every case written for it fails:
-`7 passed, 0 failed` (fill epoch check twice, L1 stall, left-out stalled number, sweep, texel
-parity, masking after a `clk_mem` reset).
+`make cache-test` builds tb/unit/cache/tb_cache.sv with `hmd_tile_cache` (Verilator 5.046, one
+build, no parameters) and replays every case of tests/cases/protocol/. The testbench was written
+from doc/formats.rst (Tile cache), doc/protocol.rst and the fixed interface, not from the RTL. It
+has three parts:
 
-Three cases first passed on RTL that lacked their rule, because the test did not reach the
-hazard. The port model returned the contents current at the fill rather than at the request, the
-sweep case refilled the ways that held the stale tiles, and the allocation case offered its
-lookups a clock too late. After each fix the case was seen failing on the mutant. The allocation
-case was widened twice more (gaps of 0 to 3, then 0 to 6 clocks), because each timing change of
-the allocator moved the window in which a tag read meets a replacement.
+- A reference of the SDRAM contents: a hashed texel per layer, buffer, published version and
+  position, 0 outside the source, packed into tile words as doc/formats.rst lays them out.
+- A port model per part. It reads the tile when it accepts a request and returns the eight words
+  on consecutive clocks after a settable delay, with optional random extra delay, a hold (as by a
+  refresh) that lets the tile in progress finish, requests refused at random, and layers served
+  out of order. `miss_ready` is combinational, so a request can be taken in the first clock after a
+  reset.
+- Checks. Every element of every window is compared in bank order with the fragment's buffer and
+  version, and a layer that is not sampled must read 0. Fragments must leave each eye in order.
+  Masking is allowed only where the rules allow it (after a `clk_mem` reset, after a queue upset)
+  and required where a case says so. A request must come from the right part, into slot
+  `i * R + j mod R`, for a tile inside the source that a fragment taken since the last reset or
+  idle needs, and never for the tile its slot already holds or awaits unless an upset was injected
+  there or the layer was swept. A fill that gives a slot to another tile marks every fragment still in the cache that
+  reads the old tile, and such a fragment must not leave unmasked (slot ownership). Offers, drains
+  and sweeps fail after 200,000 clocks, and a TMR disagreement without an upset fails.
 
-`make cache-ooc` synthesizes `hmd_tile_cache` (yosys 0.69 `read_slang`, `synth_ecp5 -nowidelut`)
-and places it with nextpnr-ecp5 `--85k --package CABGA381 --speed 8 --out-of-context
---placer static`, `clk_warp` at 120 MHz and `clk_mem` at 160 MHz, seeds 1 and 2 side by side.
-Neither clock is met. Each row below is one RTL version, worst of the two seeds where both ran.
+Cases are traces of commands. The format is documented at the top of the testbench. Fault
+injection reaches the tag, stamp and store RAMs, the request FIFOs and the queue RAM by their
+hierarchical names in the RTL (`g_layer[l].u_layer.g_tags[b].u_ram`, `g_stamps[b].u_ram`,
+`g_bank[n].u_bank`, `g_req[p].u_fifo`, `g_eye[e].u_queue`), since the format document names no
+hooks. The queue entry width is taken
+from the RTL, and the need fields are assumed at the bottom of an entry.
 
-| Version | clk_warp | clk_mem | LUT4/COMB | FF | RAMW | DP16KD | Limiting path |
-|---|---|---|---|---|---|---|---|
-| 4d177fc (1024 slots, one-clock allocator) | 28.6 | 59.2 | 22,635 | 4,114 | 884 | 108 | stamp read, victim, grant, tag write in one clock |
-| 040cd64 (three-stage allocator) | 47.1 | 74.8 | | | | | stamps in EBR, victim and stage handshakes |
-| 7674b8d (four stages, staged requests) | 49.0 | 70.2 | 15,574 | 5,450 | 116 | 140 | texel parity to refetch tile; stamps had moved to EBR |
-| 6ac4638 (stamps in LUT RAM, narrow L1 stall) | 51.9 | 78.1 | 22,153 | 5,457 | 892 | 108 | window split into tiles; parity to read enable |
-| 22b6e4d (accept register, request stages load when empty) | 48.1 | 94.3 | 22,069 | 5,815 | 892 | 108 | window split into tiles; completion view to the wrap checks and the request FIFO |
+`make cache-mutants` copies rtl/cache, changes one line per mutant (tb/unit/cache/mutants.txt),
+builds it without C++ optimisation and runs the case named for it, which must fail.
 
-The last run (seed 1 / seed 2): `clk_warp` 50.65 / 48.07 MHz and `clk_mem` 97.65 / 94.33 MHz
-against 120 and 160 MHz. Utilisation is the same for both seeds:
+## Results
 
-    TRELLIS_COMB: 22069/83640 26%
-    TRELLIS_FF:    5815/83640  6%
-    TRELLIS_RAMW:   892/10455  8%
-    DP16KD:         108/208   51%
+Run of e8d64e0 (RTL of b9bee02), `make -j3 cache-test cache-mutants` on a copy of the commit:
 
-Of the 108 block RAMs, 64 hold the two eyes' stores (16 banks of 2048 x 17 each), 32 the tags (16
-tag RAMs, each read by both eyes) and the rest the two fragment queues. The stamps sit in
-distributed RAM; in block RAM they took 32 more (7674b8d). The tag reads of both eyes, 832 bits a
-clock, need at least 23 block RAM ports, so the plan's 6 block RAMs for all three directories
-cannot hold them.
+    28 passed, 0 failed, 3 known misses
+    13 caught, 0 missed
 
-What limits each clock now:
+The build takes 80 s alone (250 s beside the mutant builds) and the 31 cases 14 s together. Each
+mutant builds in about 100 s without C++ optimisation. Windows checked per case (the known misses
+stop at the hang):
 
-- `clk_warp`, seed 1: the split of a window into tiles, from the accept register into L1
-  (19.7 ns). It could take a clock of its own.
-- `clk_warp`, seed 2: the synchronized completion count through the wrap checks into the request
-  FIFO's write enable (20.8 ns).
-- `clk_warp`, both seeds in 7674b8d and still present: the store read, texel parity and the
-  read stage's handshake into the next read enable. Breaking it needs a read that goes on before
-  the parity is known and is replayed when it is bad.
-- `clk_mem`: a fill word from the buffer through its bank targets into the staging register
-  (10.2 ns).
+| Case | Windows | Masked | Requests scene / sensor / symbology | Parity errors | Released |
+|---|---|---|---|---|---|
+| bypass_enter_tile | 704 | 0 | 199 / 121 / 82 | 0 | 0 |
+| bypass_one_tile | 100 | 0 | 54 / 28 / 20 | 0 | 0 |
+| bypass_two_eye_conflict | 85 | 0 | 21 / 19 / 15 | 0 | 0 |
+| bypass_two_eyes | 16 | 0 | 8 / 4 / 4 | 0 | 0 |
+| capacity | 2816 | 0 | 4544 / 2272 / 1632 | 0 | 0 |
+| capacity_column | 234 | 0 | 325 / 268 / 143 | 0 | 0 |
+| conflict_hold | 32 | 0 | 19 / 0 / 10 | 0 | 0 |
+| edges | 106 | 0 | 58 / 35 / 27 | 0 | 0 |
+| mem_reset_masked | 29 | 9 | 22 / 11 / 8 | 0 | 0 |
+| merge_pending | 3 | 0 | 4 / 2 / 1 | 0 | 0 |
+| parity_data | 10 | 0 | 7 / 4 / 3 | 3 | 0 |
+| parity_replay | 12 | 0 | 8 / 3 / 2 | 1 | 0 |
+| part_hold_completion | 15 | 0 | 5 / 4 / 4 | 0 | 0 |
+| parts_out_of_order | 6 | 0 | 3 / 3 / 3 | 0 | 0 |
+| port_stress | 3400 | 0 | 3648 / 2067 / 1294 | 0 | 0 |
+| queue_parity | 90 | 5 | 74 / 40 / 29 | 0 | 5 |
+| refetch_guard | 9 | 0 | 2 / 3 / 3 | 5 | 0 |
+| request_ecc | 48 | 16 | 56 / 56 / 48 | 0 | 0 |
+| reset_mem_traffic | 2280 | 150 | 2915 / 1586 / 1003 | 0 | 0 |
+| reset_warp_traffic | 1388 | 0 | 2119 / 1134 / 730 | 0 | 0 |
+| stale_fill_done | 5 | 0 | 2 / 2 / 2 | 0 | 0 |
+| stale_fill_slot | 3 | 0 | 3 / 3 / 3 | 0 | 0 |
+| stale_stamp_wrap | 259 | 0 | 4 / 4 / 4 | 0 | 0 |
+| stamp_parity | 5 | 0 | 3 / 3 / 3 | 2 | 0 |
+| sweep_reused_index | 96 | 0 | 84 / 42 / 30 | 0 | 0 |
+| tag_parity_conflict | 17 | 0 | 6 / 6 / 6 | 2 | 0 |
+| warm_conflict | 3 | 0 | 3 / 3 / 3 | 0 | 0 |
+| warmup | 195 | 0 | 339 / 173 / 112 | 0 | 0 |
+| capacity_two_eyes | known miss | | | | |
+| contested_slots | known miss | | | | |
+| hit_rate | known miss | | | | |
 
-Not run: more seeds, the placement with the rest of the design, and any check of throughput at
-the line rate with the allocator's latency.
+Every mutant fails its case, most on the check written for the rule:
+
+| Mutant | Case | First failure |
+|---|---|---|
+| no_bypass (C1) | bypass_enter_tile | `layer 0 tile (0, 0) requested again while its slot holds it` |
+| tag_parity_refetch (C5) | tag_parity_conflict | `eye 1: fragment 1 layer 0 left after its slot 1024 was given to another tile` |
+| no_stamp_check | bypass_two_eye_conflict | `eye 1: fragment 7 layer 0 left after its slot 0 was given to another tile` |
+| part0_wait_dropped (C2) | part_hold_completion | `eye 0: fragment 0 layer 0 at (0, 32): texel (0, 32) is 00000000, expected 0000f087` |
+| no_queue_parity (C4) | queue_parity | `eye 0: fragment 9 layer 2 at (0, 0): texel (0, 0) is 00000000, expected 00000007` |
+| no_wait_beyond (C4) | queue_parity | `queue_parity.txt:25: masked is 0, expected == 1` |
+| no_fill_epoch | stale_fill_slot | `eye 0: fragment 1 layer 0 at (0, 32): texel (0, 32) is 000096b9, expected 0000f087` |
+| no_fill_epoch_2 | stale_fill_done | `eye 0: fragment 1 layer 0 at (0, 0): texel (0, 0) is 000096b9, expected 0000afab` |
+| no_sweep | sweep_reused_index | `eye 0: fragment 32 layer 0 at (0, 0): texel (0, 0) is 000096b9, expected 0000afab` |
+| no_data_parity | parity_data | `eye 0: fragment 3 layer 0 at (0, 0): texel (1, 1) is 0000b132, expected 0000b133` |
+| no_mem_reset_mask | mem_reset_masked | `eye 0: fragment 4 layer 0 not masked` |
+| warm_queued | warmup | `eye 0: window with no fragment in the cache` |
+| no_stamp_parity | stamp_parity | `eye 1: fragment 1 layer 0 left after its slot 1024 was given to another tile` |
+
+One mutant was first seen passing. Taking out only the queue masking after a `clk_mem` reset is
+covered by the wait-number check, which releases the same fragments masked, so the mutant now
+drops the reset event itself, and mem_reset_masked holds hits behind a stopped output, which must
+leave masked too. The mutant lines follow the RTL and were moved several times as it changed.
+
+## Cases of the first cache
+
+The cases of the 4-way cache were ported where their rule still applies. `param WAYS` is gone with
+the ways, the scene-only windows became three-layer windows, and tiles that shared a set now share
+a band slot (tile rows `j` and `j + R` of one column, which also share a part).
+
+| Case | Now | Reason |
+|---|---|---|
+| capacity | ported | the nine bands of 256 windows, in all three layers |
+| mem_reset_masked | ported | hits held behind a stopped output must now leave masked as well as fragments waiting on fills |
+| merge_pending | ported | the other eye's hit on a pending tile makes no request (`misses == fresh`) |
+| parity_data | ported | one flipped texel per layer in the shared store |
+| parity_replay | ported | unchanged in substance |
+| stale_fill_done | ported | unchanged in substance |
+| stale_fill_slot | ported | (0, 0) and (0, 8) share slot 0 and part 0 |
+| sweep_reused_index | ported | also checks that latching the same index without new contents keeps every tile |
+| hit_during_allocation | dropped, renamed contested_slots | its rule (no tag read of a set between victim choice and tag write) is gone with the sets; the same trace, ported, has both eyes need row 0 and row 8 of one column 0 to 6 clocks apart |
+| stale_stamp_window | dropped, renamed stale_stamp_wrap | a fragment waiting on a conflict has no number yet, so its own number cannot hold a slot; the ported trace checks that a stale 8-bit stamp equal to a queued number only delays a check until that fragment leaves |
+
+## New cases
+
+The replay cases that doc/protocol.rst names for the counterexamples of the Murphi models are
+written under those names (bypass_two_eyes, bypass_one_tile, conflict_hold, parts_out_of_order,
+warm_conflict, tag_parity_conflict, queue_parity, refetch_guard, stamp_parity).
+
+| Case | Rule |
+|---|---|
+| bypass_enter_tile | C1: windows moving one texel a clock, in one eye and in both, 0 to 3 clocks apart, request every tile once |
+| bypass_one_tile | C1: one eye at minification 1.2 requests every tile once |
+| bypass_two_eyes | C1: eyes offered A and B of one empty slot 0 to 3 clocks apart; the later one waits as a conflict |
+| bypass_two_eye_conflict | C1: eye 1 commits fragments on a slot while eye 0 starts a conflict check on it 0 to 6 clocks later, one layer at a time; both eyes missing one new tile 0 to 4 clocks apart make one request |
+| conflict_hold | C1: a lookup of the resident tile 0 to 6 clocks after the other eye's conflict check on its slot |
+| part_hold_completion, parts_out_of_order | C2: part 0 held while part 1 completes a later miss of the same layer; the fragment waiting on part 0 stays, the fragment on part 1 leaves |
+| queue_parity | C4: an entry with bad parity (window, top and low need bits) and one with good parity and a wait number beyond the issued count each leave masked once (`queue_released`), on either eye |
+| tag_parity_conflict | C5: a tag upset in every layer while eye 1 has fragments queued on the slot; eye 0 needs another tile there, then the resident tile itself |
+| stamp_parity | an upset stamp of a queued fragment keeps its slot from being replaced |
+| refetch_guard | a texel upset read by one eye while the other eye's head waits on the same tile and the refetch is held |
+| warm_conflict | a conflict check waits for the fill of a warm-up allocation |
+| capacity_column | more than R tile rows of one column: one eye down two columns, both eyes 8 rows apart, and R + 2 rows while the eye's own output is held |
+| capacity_two_eyes, contested_slots | both eyes need rows one band apart (32 source rows) of one column at once |
+| warmup | warm-up fragments request their tiles and leave no window; a lookup that would wait is dropped |
+| edges | windows at and beyond every edge of a 100-row source, wholly outside windows, layers not sampled, layer windows apart |
+| reset_warp_traffic | `clk_warp` reset in mid-traffic, offers held across the release, an old fill released into the first clocks after it |
+| reset_mem_traffic | `clk_mem` reset in mid-traffic, offers held across the release |
+| request_ecc | a single error in every request word queued for a part is corrected; a double error is reported, and the waiting fragments leave masked instead of hanging |
+| hit_rate | a line of 1536 fragments per eye on resident tiles within the 1861 clocks of a line |
+| port_stress | long diagonal runs of both eyes with both parts slow, uneven, refusing requests and held, layers served out of order, random output stalls, a part refusing requests for 400 clocks, and `clk_mem` at 160 and 80 MHz |
+
+## Failures
+
+Three cases fail and are listed in tests/cases/protocol/known_misses.txt with their cause, so
+`make cache-test` reports them as known misses and still passes. A listed case that starts to pass fails
+the target until it is taken off the list.
+
+**Contested slots (capacity_two_eyes, contested_slots).** When both eyes need, at the same time,
+tiles one band apart (32 source rows) in one column, and each fragment needs more than one
+contested slot (two tile rows of one window, or one slot in each of the three layers), the eyes
+take the slots from each other without end. A tile that hits is held only once its whole fragment
+commits, so each eye's conflict check finds the other eye's new tile unused and replaces it before
+that fragment has all its tiles. In capacity_two_eyes the requests alternate for 200,000 clocks:
+
+    3122: request layer 1 tile (8, 1) buffer 0 slot 65 part 1
+    3123: request layer 2 tile (8, 0) buffer 0 slot 32 part 0
+    3127: request layer 0 tile (16, 9) buffer 0 slot 129 part 1
+    3153: request layer 1 tile (8, 9) buffer 0 slot 65 part 1
+    3156: request layer 2 tile (8, 4) buffer 0 slot 32 part 0
+    3158: request layer 0 tile (16, 1) buffer 0 slot 129 part 1
+
+The eyes' footprints lie at most 8 source rows apart inside the roll envelope, so the band does not
+overflow there, but outside it the cache stops both eyes for good instead of fetching more. The
+rule that the check "cannot deadlock" covers queued fragments only, not fragments that are still
+collecting their tiles. Holding a slot for the fragment that allocated it until that fragment
+commits, or giving one eye priority in a contest, would end it.
+
+**Hit rate (hit_rate).** On resident tiles every offer is taken, but windows leave at about two in
+three clocks per eye: 512 fragments of one eye take 782 clocks from the first offer to the last
+window, and a line of 1536 fragments per eye takes 2318 clocks against the 1861 of a line. The
+queue absorbs the difference for a few hundred fragments, so short cases do not see it.
+
+**Fixed while the cases were written.** On the RTL of 2b8fd63, reset_mem_traffic failed: a few
+clocks after a `clk_mem` reset the mem side offered requests for tiles that no fragment since the
+reset needed (tiles of traffic that had passed long before), and both eyes then stopped with
+fragments in the cache and no request open.
+
+    FAIL 6428: layer 2 tile (39, 0) of buffer 0 requested, but no fragment since generation 1 (now 3) needs it
+    FAIL 206691: 4 and 3 fragments still in the cache after 200000 clocks
+
+It passes on b9bee02, which gives a request offered in the first clock of a reset the old epoch,
+and with resets at four more phases of the traffic, down to one `clk_mem` clock.
+
+## Weaknesses found
+
+- A queue entry with bad parity leaves masked, but with its side payload as stored: an upset in
+  the side field (line slot or pair index) comes back as a different fragment (a run with bit 14
+  of the side flipped returned side 16393 where 9 was next). Since the lanes place pixels by that
+  payload, the upset can reach another line, beyond what C4 allows.
+- The fault injection depends on internal names and on the need fields lying at the bottom of a
+  queue entry. doc/formats.rst names no hooks, so a renamed RAM breaks the parity cases at build
+  time.
+
+## Not covered
+
+- Upsets in the tile FIFO, in triplicated registers, in a request word after it has left the FIFO,
+  and in the lookup stage registers. The fault campaign is the place for these.
+- A sweep of one layer while the other layers are in use, and `active_lines` changed between
+  frames.
+- Throughput with misses: hit_rate measures resident tiles only, and no case compares the clocks
+  that fills take from reads with the line budget.
+- Every case runs on one build with one seed of the random choices, and the eyes' windows are
+  synthetic paths, not meshes of the optics reference.
