@@ -518,6 +518,124 @@ Third review, of the revised specification
        against 120, ``clk_mem`` 94 to 98 MHz against 160,
        runs/cache-unit.md)
 
+Review of the rebuilt cache and per-unit boxes
+----------------------------------------------
+
+After the first full-size run the cache was planned again (direct-mapped
+band, one store per layer read by both eyes, fills written in ``clk_warp``,
+quad selection in the lanes) and the TMR regions moved from chip-wide bands
+to boxes per unit. This plan was reviewed once more in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 6 30 22
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - Tag reads use the EBR output register, so a new tag is seen about
+       four clocks after the lookup that allocated it. At a minification of
+       1.2 the next two fragments miss the same tile again (797 MB/s against
+       672 on the worst line), and a stamp written by the other eye during a
+       conflict check lands too late, so a tile in use can be replaced.
+     - high
+     - Lookups compare their slots with the allocations and conflict checks
+       of both eyes in flight and take the newer tag and miss number. A slot
+       under a conflict check is held for both eyes until the check ends.
+     - ``make model``: mutants ``no_bypass`` and ``no_hold`` fail as they
+       must (runs/model-protocol.md). ``make perf --no-bypass``: 1.4 to 1.5
+       fetches a tile and underruns, 1.004 with the bypass
+       (runs/perf-band.md). ``make cache-test``: bypass_enter_tile,
+       bypass_one_tile, bypass_two_eyes, bypass_two_eye_conflict pass;
+       ``make cache-mutants`` no_bypass fails bypass_enter_tile
+   * - C2
+     - A layer's tiles alternate between the parts, which finish out of
+       order. With one completion count per layer, miss m+1 completing first
+       releases fragments that wait on m, which then read the slot's
+       previous tile with good parity.
+     - high
+     - Completion counted per layer and part in ``clk_warp``; a fragment
+       waits on the count of each part it depends on.
+     - ``make model``: mutant ``one_count_per_layer`` fails.
+       ``make cache-test``: part_hold_completion and parts_out_of_order
+       pass; ``make cache-mutants`` part0_wait_dropped fails
+       part_hold_completion
+   * - C3
+     - The cache budgets did not close: tags read by both eyes every clock
+       take both ports of their EBRs, leaving none for stamp and tag writes,
+       and 12,000 LUT4 exceeds the plan's own redesign threshold for its
+       7,200 row.
+     - medium
+     - Tags and stamps in EBR by their ports (doc/formats.rst, Storage from
+       ports), the quad selection counted in the cache row (12,000) and the
+       datapath row at 10,800. Not met: the storage rule gives 102 EBRs
+       against 90, and the per-unit table of a01f485 gives the caches
+       19,315 LUT4 (16,183 in ``hmd_tile_cache``, 1,566 in each lane's
+       ``hmd_warp_quad``) and 17,777 flip-flops against 12,000 LUT4.
+     - ``make synth`` per-unit table (runs/full-a01f485.md); the derivation
+       in doc/formats.rst
+   * - C4
+     - Queue contents were in no class. An upset in the top bit of a queued
+       wait number makes the head wait for 512 more fills, and the eye stops
+       for 4.5 to 6.4 lines, or for good while the scene is masked.
+     - medium
+     - Queue entries carry parity. A bad entry, or a wait number beyond the
+       issued count, is released with its world samples masked.
+     - ``make model``: mutant ``no_queue_parity`` fails. ``make
+       cache-test``: queue_parity passes; ``make cache-mutants``
+       no_queue_parity and no_wait_beyond fail it. Fault injection into
+       queue entries in ``make fault`` (doc/fault_injection.rst)
+   * - C5
+     - A tag parity error was a plain miss refetched at once, without the
+       conflict check, so the other eye's queued fragments read the new
+       tile.
+     - medium
+     - A tag parity error is a conflict miss with an unknown resident tile,
+       refetched only when no queued fragment of either eye refers to the
+       slot and every earlier miss of it has completed.
+     - ``make model``: mutant ``tag_error_refetch`` fails. ``make
+       cache-test``: tag_parity_conflict passes; ``make cache-mutants``
+       tag_parity_refetch fails it
+   * - C6
+     - Found by the cycle-level model: in a full band almost every miss is
+       a conflict miss, and a miss engine per layer that takes five clocks a
+       conflict miss underruns every analytic case (1,335 to 1,854 lines in
+       three frames); four clocks still underrun steep, turn and nod.
+     - high
+     - Open. The engine must finish a miss in two clocks and a conflict
+       miss in three, or overlap them.
+     - ``make perf`` holds the engine to 2 and 3 clocks (runs/perf-band.md);
+       the RTL engine is not yet at that bound
+   * - C7
+     - Found by the cache unit tests: both eyes take contested slots from
+       each other without end, because a tile that hits is held only once
+       its fragment commits; and resident windows leave at about two in
+       three clocks an eye, so a line needs about 2,300 clocks of 1,861.
+     - high
+     - Open.
+     - ``make cache-test`` known misses capacity_two_eyes, contested_slots,
+       hit_rate (tests/cases/protocol/known_misses.txt); at the top level
+       ``make sim`` case base underruns from line 7 of every frame at
+       a01f485
+   * - C8
+     - The symbology band of 4 rows needs 5 in the analytic turn (30 degrees
+       of roll while rolling); 0.3% of its tiles are fetched twice.
+     - low
+     - None: no stall and no underrun follow. R = 8 would hold in every
+       run at no data EBR cost.
+     - ``make perf`` fails on that case, a listed miss (runs/perf-band.md)
+   * - R1
+     - Three chip-wide TMR bands did not route (about 184,000 overused
+       segments on every seed at d677c50).
+     - high
+     - Three boxes per unit beside its own logic, two columns apart, built
+       before routing around the unit's placed copies (doc/floorplan.rst).
+     - ``make flow-selftest`` (the region check seen failing);
+       ``make full`` at a01f485 (runs/full-a01f485.md)
+
 Found since
 -----------
 
