@@ -266,7 +266,10 @@ module hmd_tile_cache
             done_next[l][b] = !e_tiles[l][b].used || e_drop[l][b] || res_drop[l][e][b]
                               || (e_match[l][b] ? snoop_jhigh[l] == e_tiles[l][b].jhigh : e_hit[l][b]);
 
-    always_ff @(posedge clk_warp) all_done <= &done_next;
+    logic [2:0] layer_done;
+    always_ff @(posedge clk_warp)
+      for (int l = 0; l < 3; l++) layer_done[l] <= &done_next[l];
+    assign all_done = &layer_done;
 
     assign leave  = e_valid && !serve && (e_warm ? (e_masked || all_done)
                                                  : room && (e_masked || (all_done && !held)));
