@@ -131,8 +131,8 @@ fault-bypass: $(FAULT_BUILD)/bypass/obj/fault
 # The texel parity of the scene store's bank outputs is never judged bad. Upsets of the top bits of
 # red, green and blue in scene bank words, placed as they are read, must then reach the panels.
 FAULT_PARITY_FILE    := cache/hmd_tile_cache.sv
-FAULT_PARITY_PATTERN := out_bad_bank[0][n] <= p2_inside[0][n] && ^rd_scene[e][n];
-FAULT_PARITY_REPLACE := out_bad_bank[0][n] <= 1'b0;
+FAULT_PARITY_PATTERN := bad_now[0][n] = p2_inside[0][n] && ^rd_scene[e][n];
+FAULT_PARITY_REPLACE := bad_now[0][n] = 1'b0;
 FAULT_PARITY_ONLY    := *g_layer[[]0]*g_bank*.mem
 FAULT_PARITY_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/no_parity/rtl/%,$(TB_RTL))
 
