@@ -86,6 +86,70 @@ Faults that the run shows, apart from the places not built:
   the model's thread pool, which fork does not copy. Fixed in 75421cd (the copy leaves from the
   model's destructor and reports the cut, and the lists now run 8 frames).
 
+## Every layer in the top, at dc19998
+
+e3cb5a2 wired the rebuilt caches, the sensor and symbology ports, the alert store and the fault
+monitor into the top. The CI list ran on dc19998, which also carries the survey rule for
+hand-built triples (the fault monitor's copies):
+
+```
+make fault      # design and campaign at dc19998, FAULT_JOBS=2
+survey: 843 instances, 3470 clocked variables: parity 363, release 2, residual 381, secded 30, tmr 1062, unlisted 544, unprotected 1088
+fault-free run: 284 lines captured from the first copy on, 3136 pixels not black, ...
+46 injections in 46 copies, 1256.4 s; 7 failures
+```
+
+At this commit every line from line 7 of each frame underruns (the commit message of e3cb5a2
+says so), so the fault-free picture is thin: 3136 lit pixels in 284 lines. An upset that spoils a
+lit line still shows, but most of the panels cannot.
+
+| Class | Injections | Masked | Detected | Read | Lines | Pixels | Failed |
+|---|---|---|---|---|---|---|---|
+| parity | 11 | 9 | 5 | 7/7 | 2 | 345 | 2 |
+| release | 5 | 5 | 5 | 5/5 | 0 | 0 | 0 |
+| secded | 12 | 9 | 5 | 7/7 | 0 | 0 | 4 |
+| tmr | 14 | 14 | 12 | - | 0 | 0 | 0 |
+| unprotected | 4 | 4 | 0 | 2/2 | 0 | 0 | 0 |
+
+| Class | Unit | Injections | Masked | Failed |
+|---|---|---|---|---|
+| parity | cache.g_layer[0] (scene) | 4 | 3 | 1 |
+| parity | cache.g_layer[1] (sensor) | 4 | 4 | 0 |
+| parity | cache.g_layer[2] (symbology) | 3 | 2 | 1 |
+| release | cache.g_eye[0], cache.g_eye[1] | 5 | 5 | 0 |
+| secded | cache.g_layer[1], cache.g_layer[2] | 2 | 2 | 1 |
+| secded | mem_system.u_scene_writer, u_sensor_writer, u_symbol_writer | 4 | 4 | 0 |
+| secded | warp.u_alerts, warp.u_mesh | 3 | 3 | 0 |
+| secded | configuration tables | 3 | - | 3 |
+| tmr | cache, fault_monitor, host, memory side (three writers), scanout, warp | 14 | 14 | 0 |
+| unprotected | right_panel, scanout, warp.g_eye[1] | 4 | 4 | 0 |
+
+Every required place has targets except the configuration tables, and every place with targets
+took at least one upset. The fault monitor now reports: both persistent TMR disagreements (a
+pose register and a symbology capture register) were detected, and 10 of 12 single TMR upsets
+were counted as corrected. The two not counted (a copy of the host's CONTROL and of the symbology
+capture state) fell in the first clock after the board reset.
+
+Faults found:
+
+* Two tag upsets, flipped as eye 0's lookup read them, changed one line each and added one
+  underrun: the scene tag `g_layer[0].g_tags[3]` word 228 at 12791.1 us (174 pixels) and the
+  symbology tag `g_layer[2].g_tags[3]` word 70 at 8133.0 us (171 pixels), both with
+  `FAULT_COUNT +1 corrected, UNDERRUN +1`. The parity error was found and the tile fetched again,
+  but the wait made the line late. This is the case of review finding C5 (a tag upset while the
+  other eye has fragments queued on the slot), and at this commit it fails. The picture already
+  underruns from line 7, so the refetch had no slack to hide in.
+* A double error in a sensor miss request word (`g_layer[1].g_req[0].u_fifo` word 15) was not
+  reported, as at fcfc013 and dc921c5.
+* The configuration tables are not built: the reciprocal table is a ROM without check bits.
+* The double error placed on an alert word found no read within 4 ms after 6.77 ms, because the
+  alert store is not read before the configuration writes the alerts; the single alert upset, at
+  9519.5 us, was read and corrected.
+
+Five upsets went into fragment queue entries as the head read them (C4), two of them in the top
+bit of a wait number, and all five were detected and masked with no line spoilt. Five went into
+tags as eye 0 read them (C5), two of them after a fill, and two of the five failed as above.
+
 ## Scene layer at dc921c5
 
 dc921c5 is the last commit whose top shows the scene through the scene-only cache. The list
