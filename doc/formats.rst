@@ -433,8 +433,9 @@ increments. No count crosses between the clocks.
 Read and data parity
 ~~~~~~~~~~~~~~~~~~~~
 
-A head whose needs are met enters a ring of four fragments in front of the
-store. Each read computes the 48 bank addresses of the three windows from
+A head whose needs are met enters a ring of eight fragments in front of the
+store. A fragment holds its place from the head until it leaves the output,
+six clocks, so the ring needs at least six places for one fragment a clock. Each read computes the 48 bank addresses of the three windows from
 the window origins into a register, and the window reaches the output
 register three clocks later. ``win_valid`` stays low while the output holds a texel
 with bad parity in a layer that is enabled, unmasked and inside the source.

@@ -527,24 +527,24 @@ module hmd_tile_cache
     // RING IN FRONT OF THE STORE
     // A fragment stays in the ring from the head until it leaves the output, so a read found bad
     // at the output is issued again with the fragments behind it.
-    window_t [2:0]           ring_win [4];      // distributed RAM, one copy per read
-    logic [SIDE_W-1:0]       ring_side [4];
-    logic [3:0]              ring_masked;
-    logic [2:0]              load_ptr, issue_ptr, out_ptr;
+    window_t [2:0]           ring_win [8];      // distributed RAM, one copy per read
+    logic [SIDE_W-1:0]       ring_side [8];
+    logic [7:0]              ring_masked;
+    logic [3:0]              load_ptr, issue_ptr, out_ptr;
     logic                    ring_room;
 
-    assign ring_room = 3'(load_ptr - out_ptr) < 3'd4;
+    assign ring_room = 4'(load_ptr - out_ptr) < 4'd8;
     assign head_go   = h_valid && h_ready && ring_room;
 
     always_ff @(posedge clk_warp) begin
-      if (head_go) ring_masked[load_ptr[1:0]] <= head_entry.masked || masked_seq(head_seq) || h_bad;
+      if (head_go) ring_masked[load_ptr[2:0]] <= head_entry.masked || masked_seq(head_seq) || h_bad;
       if (soft_event[e]) ring_masked <= '1;
     end
 
     always_ff @(posedge clk_warp)
       if (head_go) begin
-        ring_win[load_ptr[1:0]]  <= head_entry.win;
-        ring_side[load_ptr[1:0]] <= head_entry.side;
+        ring_win[load_ptr[2:0]]  <= head_entry.win;
+        ring_side[load_ptr[2:0]] <= head_entry.side;
       end
 
     always_ff @(posedge clk_warp) eye_released[e] <= head_go && h_bad;
@@ -553,7 +553,7 @@ module hmd_tile_cache
     // Address (P0), block RAM read (P1), block RAM output register (P2), output.
     logic                    p0_valid, p1_valid, p2_valid, out_valid, replay, detect, rf_pending;
     logic                    p0_next, p1_next, p2_next, out_next;
-    logic [1:0]              p0_index, p1_index, p2_index, out_index;
+    logic [2:0]              p0_index, p1_index, p2_index, out_index;
     logic [2:0][15:0]        p0_inside, p1_inside, p2_inside;
     logic [2:0][15:0][10:0]  p0_addr;
     logic                    issue, move1, move2, move_out, oce, out_free, out_bad, masked_now;
@@ -579,21 +579,21 @@ module hmd_tile_cache
     assign p2_next  = (move2 || (p2_valid && !move_out)) && !detect;
     assign out_next = move_out || (out_valid && !out_take);
 
-    hmd_tmr_reg #(.W(4 + 1 + 9)) u_read_state (
+    hmd_tmr_reg #(.W(4 + 1 + 12)) u_read_state (
       .clk(clk_warp), .rst(rst_warp), .en(1'b1),
       .d({p0_next, p1_next, p2_next, out_next,
           (replay && !move_out) || detect,
-          load_ptr + 3'(head_go), detect ? out_ptr : issue_ptr + 3'(issue), out_ptr + 3'(out_take)}),
+          load_ptr + 4'(head_go), detect ? out_ptr : issue_ptr + 4'(issue), out_ptr + 4'(out_take)}),
       .q({p0_valid, p1_valid, p2_valid, out_valid, replay, load_ptr, issue_ptr, out_ptr}), .mismatch(mm[6])
     );
 
     always_ff @(posedge clk_warp) begin
       if (issue) begin
-        p0_index <= issue_ptr[1:0];
+        p0_index <= issue_ptr[2:0];
         for (int l = 0; l < 3; l++)
           for (int n = 0; n < 16; n++) begin
             logic [11:0] r;
-            r = store_reads(l, ring_win[issue_ptr[1:0]][l], active_lines)[n];
+            r = store_reads(l, ring_win[issue_ptr[2:0]][l], active_lines)[n];
             p0_addr[l][n]   <= r[10:0];
             p0_inside[l][n] <= r[11];
           end
