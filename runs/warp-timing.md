@@ -23,12 +23,16 @@ working copy between two commits and are named by their change.
 | aba7020, answers registered before the window compare | `hmd_warp_eye` | 93.94 | alert queue slot through the placement compares into the slot flags (10.7 ns, 3.3 ns of it logic) |
 | aba7020, seed 2 | `hmd_warp_eye` | 88.81 | alert queue slot through the hit compares and `advance` into `line_open` (11.3 ns, 3.7 ns of it logic) |
 | aba7020 | `hmd_warp` | 87.20 | alert queue slot through the placement compares into a slot RAM write enable and `slot_valid` (11.5 ns, 3.2 ns of it logic) |
+| a63a773, settings latched at 770 | `hmd_warp` | 88.21 | alert queue slot through the placement compares into `slot_valid` (11.3 ns, 3.4 ns of it logic) |
+| a63a773, seed 2 | `hmd_warp` | 88.23 | alert queue slot through the hit compares and `advance` into `line_open` (11.3 ns, 3.7 ns of it logic) |
 
 The lanes' own datapath (quad selection, four filters, blend and line buffer write) meets 120
 MHz alone. Every limiting path of the eye ran through the alert stage, and routing took 60 to
 75% of each, because the alert stage's decisions fanned out to its 316-bit queue entries.
 
 ```
+Info: Max frequency for clock 'clk': 88.21 MHz (FAIL at 120.00 MHz)     hmd_warp, a63a773
+Info: Max frequency for clock 'clk': 88.23 MHz (FAIL at 120.00 MHz)     hmd_warp, a63a773, seed 2
 Info: Max frequency for clock 'clk': 87.20 MHz (FAIL at 120.00 MHz)     hmd_warp, aba7020
 Info: Max frequency for clock 'clk': 93.94 MHz (FAIL at 120.00 MHz)     hmd_warp_eye, aba7020
 Info: Max frequency for clock 'clk': 155.57 MHz (PASS at 120.00 MHz)    hmd_warp_datapath, c701405
@@ -101,9 +105,9 @@ No case underran.
 
 ## Not met and not run
 
-- No version reaches 120 MHz on `hmd_warp_eye` or `hmd_warp`. The best, aba7020, gives 87.2 MHz
-  on `hmd_warp` and 88.8 to 93.9 MHz on the eye, below even the 90 MHz of `clk_warp` on the
-  whole warp. The alert stage's placement into its slot flags is the limit, and 70% of that path
+- No version reaches 120 MHz on `hmd_warp_eye` or `hmd_warp`. The last, a63a773, gives 88.2 MHz
+  on `hmd_warp` on seeds 1 and 2 (the eye of aba7020 88.8 to 93.9 MHz), below even the 90 MHz
+  of `clk_warp` on the whole warp. The alert stage's placement into its slot flags is the limit, and 70% of that path
   is routing. The next step is to decide the placement for the next head a clock ahead.
 - The bench case `layers-zoom` at a zoom of 2.6 (beyond the minification of 2 that the pair
   scheme serves without splits) with layers on both coordinate pairs split 384 pairs a line and
