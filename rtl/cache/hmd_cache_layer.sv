@@ -115,10 +115,15 @@ module hmd_cache_layer
   logic [1:0]             epoch_gray, epoch_gray_warp, epoch_now, epoch_warp;
   logic                   fill_mismatch, fifo_mismatch_w, fifo_mismatch_r;
 
+  // The FIFOs' clk_mem sides take the mem side reset through a local register, off the slow
+  // reset net. Nothing is offered to them in that clock, since the fill side is held too.
+  logic mem_rst_local;
+  always_ff @(posedge clk_mem) mem_rst_local <= mem_side_rst;
+
   for (genvar p = 0; p < 2; p++) begin : g_req
     hmd_async_fifo #(.W(CODE_W), .DEPTH_LOG2(4)) u_fifo (
       .wclk(clk_warp), .wrst(dir_rst), .w_valid(req_push[p]), .w_ready(req_wready[p]), .w_data(req_code[p]),
-      .rclk(clk_mem), .rrst(mem_side_rst), .r_valid(req_rvalid[p]), .r_ready(req_rready[p]),
+      .rclk(clk_mem), .rrst(mem_rst_local), .r_valid(req_rvalid[p]), .r_ready(req_rready[p]),
       .r_data(req_rcode[p])
     );
   end
@@ -133,7 +138,7 @@ module hmd_cache_layer
   );
 
   hmd_cache_tile_fifo #(.W(TILE_W)) u_tiles (
-    .wclk(clk_mem), .wrst(mem_side_rst), .w_push(tile_push), .w_data(tile_wdata), .w_used(tile_used),
+    .wclk(clk_mem), .wrst(mem_rst_local), .w_push(tile_push), .w_data(tile_wdata), .w_used(tile_used),
     .rclk(clk_warp), .rrst(dir_rst), .r_valid(tile_valid), .r_pop(tile_pop), .r_data(tile_rdata),
     .tmr_mismatch_w(fifo_mismatch_w), .tmr_mismatch_r(fifo_mismatch_r)
   );

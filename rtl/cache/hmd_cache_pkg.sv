@@ -200,49 +200,68 @@ package hmd_cache_pkg;
 
   // STORE READS OF A WINDOW
   // Bank n = 4 by + bx reads texel (x, y) with x = wx + ((bx - wx) mod 4), y likewise. Each bank
-  // takes one of two column groups and two row groups, so the sums are formed once per window and
-  // every bank only selects. Result per bank: {inside the source, store address}.
-  function automatic logic [15:0][11:0] store_reads(input int l, input window_t w, input logic [9:0] lines);
-    logic [15:0][11:0] a;
-    int wb, hb, rb, colb;
-    logic signed [11:0] xg [2];
-    logic signed [11:0] yg [2];
-    logic signed [11:0] ic [2];
-    logic signed [11:0] jg [2][3];
-    logic signed [11:0] jgv, j;
-    logic [2:0] o [2];
-    logic [1:0] ins_x;
+  // takes one of two column groups and two row groups, so the sums are formed once per window (in
+  // the clock before) and every bank only selects. Result per bank: {inside the source, address}.
+  typedef struct packed {
+    logic            en;
+    logic [1:0]      x_low, y_low;
+    logic [1:0]      ins_x;
     logic [1:0][3:0] ins_y;
-    logic [10:0] slot;
-    logic [10:0] addr;
-    int c, r, s, q;
-    wb   = tile_wb(l);
+    logic [1:0][7:0] ic;           // tile column of each column group
+    logic [1:0]      x2;           // bit 2 of each column group's texel column
+    logic [1:0][2:0] o;            // row offset of each column group
+    logic [1:0][2:0][3:0] jg;      // low bits of each row group plus 0, 1, 2
+  } read_pre_t;
+
+  function automatic read_pre_t reads_pre(input int l, input window_t w, input logic [9:0] lines);
+    read_pre_t p;
+    int wb, hb;
+    logic signed [11:0] xg, yg, ic;
+    wb = tile_wb(l);
+    hb = tile_hb(l);
+    p.en    = w.en;
+    p.x_low = w.x[1:0];
+    p.y_low = w.y[1:0];
+    for (int k = 0; k < 2; k++) begin
+      xg = (signed'(w.x) >>> 2) + 12'(k);
+      yg = (signed'(w.y) >>> 2) + 12'(k);
+      ic = wb == 2 ? xg : xg >>> 1;
+      p.ic[k]    = 8'(ic);
+      p.x2[k]    = xg[0];
+      p.o[k]     = 3'(int'(ic[1:0]) * ((1 << hb) / 4));
+      p.ins_x[k] = xg >= 0 && xg < 12'sd256;
+      for (int b = 0; b < 4; b++)
+        p.ins_y[k][b] = yg >= 0 && (yg < signed'({4'b0, lines[9:2]})
+                                    || (yg == signed'({4'b0, lines[9:2]}) && 2'(b) < lines[1:0]));
+      for (int d = 0; d < 3; d++) p.jg[k][d] = 4'(yg + 12'(d));
+    end
+    return p;
+  endfunction
+
+  function automatic logic [15:0][11:0] reads_post(input int l, input read_pre_t p);
+    logic [15:0][11:0] a;
+    int hb, rb, colb, c, r, q;
+    logic [3:0] jgv;
+    logic [2:0] j;
+    logic [10:0] slot, addr;
     hb   = tile_hb(l);
     rb   = band_rb(l);
     colb = col_b(l);
-    for (int k = 0; k < 2; k++) begin
-      xg[k] = (signed'(w.x) >>> 2) + 12'(k);
-      yg[k] = (signed'(w.y) >>> 2) + 12'(k);
-      ic[k] = wb == 2 ? xg[k] : xg[k] >>> 1;
-      o[k]  = 3'(int'(ic[k][1:0]) * ((1 << hb) / 4));
-      ins_x[k] = xg[k] >= 0 && xg[k] < 12'sd256;
-      for (int b = 0; b < 4; b++)
-        ins_y[k][b] = yg[k] >= 0 && (yg[k] < signed'({4'b0, lines[9:2]})
-                                     || (yg[k] == signed'({4'b0, lines[9:2]}) && 2'(b) < lines[1:0]));
-      for (int d = 0; d < 3; d++) jg[k][d] = yg[k] + 12'(d);
-    end
     for (int n = 0; n < 16; n++) begin
-      c   = (n % 4) < int'(w.x[1:0]) ? 1 : 0;
-      r   = (n / 4) < int'(w.y[1:0]) ? 1 : 0;
-      s   = n / 4 + int'(o[c]);
-      q   = s / 4;
-      jgv = jg[r][q];
-      j   = hb == 2 ? jgv : jgv >>> 1;
-      slot = 11'((int'(ic[c]) % (1 << colb)) * (1 << rb) + int'(j[2:0]) % (1 << rb));
-      addr = l == 0 ? slot : l == 1 ? {slot[9:0], xg[c][0]} : {slot[8:0], jgv[0], xg[c][0]};
-      a[n] = {w.en && ins_x[c] && ins_y[r][n / 4], addr};
+      c   = (n % 4) < int'(p.x_low) ? 1 : 0;
+      r   = (n / 4) < int'(p.y_low) ? 1 : 0;
+      q   = (n / 4 + int'(p.o[c])) / 4;
+      jgv = p.jg[r][q];
+      j   = hb == 2 ? jgv[2:0] : jgv[3:1];
+      slot = 11'((int'(p.ic[c]) % (1 << colb)) * (1 << rb) + int'(j) % (1 << rb));
+      addr = l == 0 ? slot : l == 1 ? {slot[9:0], p.x2[c]} : {slot[8:0], jgv[0], p.x2[c]};
+      a[n] = {p.en && p.ins_x[c] && p.ins_y[r][n / 4], addr};
     end
     return a;
+  endfunction
+
+  function automatic logic [15:0][11:0] store_reads(input int l, input window_t w, input logic [9:0] lines);
+    return reads_post(l, reads_pre(l, w, lines));
   endfunction
 
   // TILE WRITE
