@@ -434,11 +434,13 @@ Read and data parity
 ~~~~~~~~~~~~~~~~~~~~
 
 A head whose needs are met enters a ring of eight fragments in front of the
-store. A fragment holds its place from the head until it leaves the output,
-six clocks, so the ring needs at least six places for one fragment a clock. Each read computes the 48 bank addresses of the three windows from
-the window origins into a register, and the window reaches the output
-register three clocks later. ``win_valid`` stays low while the output holds a texel
-with bad parity in a layer that is enabled, unmasked and inside the source.
+store. Each read forms the sums of the three window origins in one clock and
+the 48 bank addresses in the next, and the window reaches the output
+register three clocks after its addresses. A fragment holds its place from
+the head until it leaves the output, seven clocks, so the ring needs at
+least seven places for one fragment a clock. ``win_valid`` stays low while
+the output holds a texel with bad parity in a layer that is enabled,
+unmasked and inside the source.
 The cache then requests the tile of the lowest such bank again into the same
 slot, issues no read for either eye until ``completed`` of that part reaches
 the refetch's miss number, and reads the held fragment and the ones behind
