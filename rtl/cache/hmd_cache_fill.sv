@@ -122,7 +122,6 @@ module hmd_cache_fill
         word        <= decoded;
         word_single <= single_err;
         word_double <= double_err;
-        current     <= decoded[30:29] == epoch;
       end
       if (code_take) word_valid <= 1'b1;
       else if (word_take) word_valid <= 1'b0;
@@ -138,6 +137,9 @@ module hmd_cache_fill
     // A word of an older epoch is dropped. A word with a double error cannot be trusted for its
     // slot or its epoch. It is held until every earlier request of the part has its fill and then
     // completes as an empty marker tile, so the completion count of the part stays in step.
+    // The epoch is compared after the decoded word is registered. It changes only in reset,
+    // which empties the stage.
+    assign current   = word[30:29] == epoch;
     assign drop      = word_valid && !word_double && !current;
     assign lost      = word_valid && word_double;
     assign marker_go = lost && !live && !done_valid[p];

@@ -228,6 +228,7 @@ module hmd_tile_cache
     tile_t [2:0][3:0]  b_tiles, c_tiles, d_tiles, e_tiles;
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
     logic [2:0][3:0][7:0] c_sn_miss, d_sn_miss, e_miss;
+    logic [2:0][3:0]   e_pend;
     logic              adv, leave, commit, all_done, held, serve, room;
     logic [2:0][3:0]   c_match, d_match, e_match, b_match;
 
@@ -426,19 +427,30 @@ module hmd_tile_cache
     logic                h_ready, h_bad, n_ready, n_bad, head_go, h_bad_parity;
     logic [7:0]          head_seq;
 
-    // A hit tile still waiting for its fill makes the fragment depend on the tile's part. Both
-    // parts are tested in carry chains and the tile's part picks one, which is cheaper than
-    // selecting the counts first.
+    // A hit tile still waiting for its fill makes the fragment depend on the tile's part. The
+    // test is made as the tile enters the resolve stage and registered, and a tag written for the
+    // tile there is a new request, so pending. A fill completing meanwhile only delays a release.
     logic [2:0][1:0] tile_pending;
     always_comb begin
       tile_pending = '0;
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++)
-          for (int p = 0; p < 2; p++)
-            if (e_tiles[l][b].used && e_tiles[l][b].part == 1'(p)
-                && in_window(e_miss[l][b], completed_late[l][p], outstanding_late[l][p]))
-              tile_pending[l][p] = 1'b1;
+          if (e_tiles[l][b].used && e_pend[l][b]) tile_pending[l][e_tiles[l][b].part] = 1'b1;
     end
+
+    always_ff @(posedge clk_warp)
+      for (int l = 0; l < 3; l++)
+        for (int b = 0; b < 4; b++)
+          if (adv) begin
+            e_pend[l][b] <= d_match[l][b];
+            for (int p = 0; p < 2; p++)
+              if (d_tiles[l][b].part == 1'(p)
+                  && in_window(d_sn[l][b] ? d_sn_miss[l][b] : tag_rd[l][e][b][15:8],
+                               completed_late[l][p], outstanding_late[l][p]))
+                e_pend[l][b] <= 1'b1;
+          end else if (e_match[l][b]) begin
+            e_pend[l][b] <= 1'b1;
+          end
 
     always_ff @(posedge clk_warp) begin
       push_valid <= commit && !rst_warp;
