@@ -37,6 +37,9 @@ Steps of the rebuild:
 | b9ab456 | 24,416 | 1,857 | 20,105 | 292 | 104 | 63.1 / 62.7 | 67.5 / 85.0 | the tile split of a window from the accept register to the tile register (16.0 ns, 11.2 ns of it routing). `clk_mem`: outstanding test into the fill acceptance and back |
 | 700174f | 16,036 | 1,548 | 16,376 | 430 | 104 | 66.2 / 67.6 | 96.8 / 99.0 | into the engine's next state: s1 from the resolve flags through the commit and the other eye's stamp write (15.1 ns), s2 through the wrap test of the issue (14.8 ns). `clk_mem`: the tile FIFO's write enable from the voted done flags to 75 distributed RAM cells (10.1 ns, 9.0 ns of it routing) |
 | 2b8fd63 | 16,147 | 1,658 | 17,361 | 430 | 102 | 75.6 / 71.0 | 126.3 / 104.0 | s1: the completion count through the pending tests into the resolve flags (13.2 ns). s2: the completion count through the pending test into the queue entry (14.1 ns). `clk_mem`: the mem side reset net into the fill acceptance (7.9 ns) and into the tile FIFO write enable (9.6 ns) |
+| fbc4331 | 16,232 | 1,672 | 17,457 | 430 | 102 | 76.5 / 78.8 | 106.1 / 107.7 | the registered stamp word through the conflict test and the warm-up drop into the resolve flags (13.1 / 12.7 ns). `clk_mem`: the reset net into the fill acceptance (9.4 / 9.3 ns) |
+| 78ae58d | 16,222 | 1,668 | 17,457 | 430 | 102 | 80.2 / 82.1 | 111.8 / 97.0 | s1: the clock-old completion count through the pending test into the queue entry (12.5 ns). s2: the ring's issue pointer through the distributed RAM read and the window sums into the store addresses (12.2 ns). `clk_mem`: s1 the request decoder into the epoch compare (8.9 ns), s2 the reset net into the request FIFO's read side (10.3 ns) |
+| RUN9_ROW |
 
 The run of 77f476c was synthesized from the working tree a few minutes before that commit,
 which added one line (no read is moved into the store in the clock a bad texel is found), and
@@ -69,6 +72,16 @@ wide enable or starts at a block RAM, at the cost of a clock where the protocol 
 * On `clk_mem` the fill words are registered before assembly, the outstanding test is a register,
   the tile FIFO write is registered, and the handshakes take the reset through a local register
   (b9bee02).
+* After 78ae58d: the resolved flags are registered per layer (3fa13b6); the store read forms the
+  window sums a clock before the bank addresses, equal to the one-step read on 28,000 edge windows
+  of every layer (e4f02d0); the FIFOs' `clk_mem` sides take the reset through a local register;
+  a hit's pending test is made as the tile enters the resolve stage and registered, and the
+  request's epoch is compared after the decoded word is registered (0d83ef9).
+
+The top-level run of 95cc41b (a change made on top of this unit) found that a fragment holds its
+ring place for six clocks from the head to the output, so a ring of four gave two fragments in
+three clocks and every line from line 7 on underran; the ring is now eight places. With the
+window sums of e4f02d0 a place is held seven clocks.
 
 The size came down from 27,300 to 16,147 LUT4 by:
 
@@ -98,6 +111,46 @@ about 3,000), the tile split (about 1,500 for six windows), the fill merge of th
 one tile FIFO (about 900 for three layers), the output stage (zeroing of texels outside the
 source and the parity trees, about 1,300), the tag and store port address multiplexers (about
 1,100), the six SECDED decoders (about 600) and the voters' disagreement trees (about 300).
+
+### Tests
+
+Every commit of the rebuild from 77f476c on passed `make cache-smoke` (tb/unit/cache/
+tb_cache_smoke.sv, Verilator): both eyes and all three layers, warm-up rows, rows moving down
+through more than R tile rows of every column (band conflicts), 20% of clocks with `win_ready`
+low, a second buffer with its sweep, one stored bit flipped in 80 scene slots (10 to 14 parity
+errors reported and replayed), and from 6198d36 a `clk_mem` reset alone in mid-traffic after
+which the fragments in flight leave masked and the next rows read correct texels. Every window
+is checked texel by texel against the source in bank order, with its order and masking. The last
+run checked 6,400 windows, 22 of them masked. Each commit after fe25a5d was also elaborated by
+`read_slang`, which had rejected two declarations that Verilator accepted (fe25a5d fixed them).
+`make lint` on `hmd_top` passes with warnings only.
+
+Not run: `make cache-test` and `make cache-mutants` (the unit tests are being written again from
+doc/formats.rst, and the old bench drives the old ports), the Murphi models, the top-level
+simulation, and the smoke run on the synthesized netlist. The smoke run does not reach tag,
+stamp or queue-entry upsets, a double error in a request word, `miss_ready` held low, the wrap
+limit, a reset of `clk_warp`, or the C1 and C2 cases in a controlled way (they occur in the rows,
+but are not singled out).
+
+### Open
+
+- Neither bar is met: RUNF_LUT LUT4 against 12,000, 102 EBRs against 90, and out of context
+  `clk_warp` RUNF_WARP MHz against 120 and `clk_mem` RUNF_MEM MHz against 160 on seeds 1 / 2
+  (RUNF_COMMIT). The limiting paths are mostly routing between the block RAM rows and the fabric.
+  Next steps: pipeline the stamp test and the engine's next state, register the snoop compares
+  of the lookup stages, and take the output stage's parity OR off the read handshake.
+- Performance was not measured: a conflict check stalls the eye's lookup for six clocks, an
+  allocation into a cleared slot for two, a warm-up drop for seven, one engine per layer serves
+  both eyes, and only one parity refetch is open at a time (both eyes stop reading meanwhile).
+  The cycle-level model must count these against the 325 spare clocks of a line.
+- The block RAM primitive is instantiated directly (hmd_tdpram, hmd_dpram with OUTREG) because
+  yosys infers no output register. The behaviour assumed of DP16KD (a write in NORMAL mode leaves
+  the port's read latch and output register, byte enables in 18-bit mode, undefined data for a
+  read meeting a write of the other port) is modelled in the behavioural branch only and was
+  not compared with a vendor model; yosys's own DP16KD simulation model has no behaviour.
+- The fill side offers requests and takes fill words for one clock after its reset asserts (the
+  local reset register of b9bee02). Such a request carries the old epoch and its fill is dropped,
+  but doc/protocol.rst states that the mem side offers no request in reset.
 
 ## Before the rebuild (set-associative scene cache)
 
