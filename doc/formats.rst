@@ -404,7 +404,9 @@ completed``:
 
 These tests, and the pending test of a hit, use the completion count of the
 clock before with an ``out`` formed from it and the next issued count, so
-they can only delay a release by a clock.
+they can only delay a release by a clock. The pending test is made as the
+tile enters the resolve stage, and a tag written for the tile while it waits
+there makes it pending.
 
 A queue entry is ``{three windows, side payload, masked, six needs}`` with
 one parity bit over the whole entry, and an entry with bad parity is
