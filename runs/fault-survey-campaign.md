@@ -150,6 +150,25 @@ Five upsets went into fragment queue entries as the head read them (C4), two of 
 bit of a wait number, and all five were detected and masked with no line spoilt. Five went into
 tags as eye 0 read them (C5), two of them after a fill, and two of the five failed as above.
 
+### Parity check removed, at dc19998
+
+The rebuilt cache's check (`bad_now[0][n] = p2_inside[0][n] && ^rd_scene[e][n];` in
+hmd_tile_cache.sv, both eyes) was rewritten to `1'b0`. The first attempt, with the line of
+700174f, stopped in make_copy.sh because the line had moved (`found 0 times ... expected once`),
+as it must. With the line of 186b3cd:
+
+```
+make fault-no-parity     # design at dc19998, campaign 186b3cd, FAULT_JOBS=2
+fault-free run: 112 lines captured from the first copy on, 1229 pixels not black, ...
+12 injections in 12 copies, 484.7 s; 0 failures
+FAIL fault-no-parity: the campaign passed with the texel parity check removed
+```
+
+All 12 scene bank words were flipped as they were read, and none changed a pixel, because at this
+commit the scene reaches only 1229 pixels of the copies' windows (every line from line 7
+underruns). The check is therefore not yet seen to fail on the rebuilt cache. It failed as it must
+on the scene-only cache of dc921c5 (below), and it must run again once the top stops underrunning.
+
 ## Scene layer at dc921c5
 
 dc921c5 is the last commit whose top shows the scene through the scene-only cache. The list
@@ -228,12 +247,19 @@ PASS fault-bypass: the campaign caught the bypassed voter
 With every classed and unlisted variable public, the model ran a one-upset list to 4.15 ms at
 25.2 s per simulated ms (design at 9e1f977), against 14.5 s for the build of the first campaign
 (design at 958d7a8, which differs in the host bus and mesh readback), side by side on the same
-machine. Leaving the unlisted state private gave 19.7 s. The CI run at fcfc013 took 26 min
-on a machine loaded to 15 to 20 of its 15 cores, far above the few minutes aimed at.
+machine. Leaving the unlisted state private gave 19.7 s, and the CI build now does so. The CI
+run took 26 min at fcfc013 (every variable public, FAULT_JOBS=3) and 24 min 41 s at dc19998 (CI
+build, FAULT_JOBS=2, 1256 s of it the campaign), both on a machine loaded to 13 to 27 with 15
+cores, far above the few minutes aimed at. The fault-free run must reach about 11 ms, because the
+configuration over SPI ends at 6.2 ms and the board reset of the case falls at 9 ms.
 
 ## Not run
 
-* `make fault-no-parity` on the rebuilt cache: without the cache in the top no bank word is read,
-  so the check cannot fail yet. It ran on the scene-only cache of dc921c5 (above).
-* `make fault-full`, `make fault-standin`.
+* `make fault-no-parity` failing on the rebuilt cache: it ran at dc19998 and passed, because the
+  picture underruns from line 7 (above). It failed as it must on the scene-only cache of dc921c5.
+* `make fault-full`. It was started on dc921c5 and stopped after 20 minutes to free the cores for
+  the runs at dc19998, so no full campaign is recorded.
+* `make fault-standin` ran at 7c0b583 (campaign 42dbcc5's machinery, before the release class):
+  copies complete, TMR upsets masked, and a loopback upset changed 2 pixels of one line.
+* A reset of one domain alone (full_mem.txt, full_warp.txt), which only `make fault-full` runs.
 * The pixel rule on a picture, at any commit with the rebuilt cache.
