@@ -259,7 +259,7 @@ configuration over SPI ends at 6.2 ms and the board reset of the case falls at 9
   picture underruns from line 7 (above). It failed as it must on the scene-only cache of dc921c5.
 * `make fault-full`. It was started on dc921c5 and stopped after 20 minutes to free the cores for
   the runs at dc19998, so no full campaign is recorded.
-* `make fault-standin` ran at 7c0b583 (campaign 42dbcc5's machinery, before the release class):
+* `make fault-standin` ran at 7c0b583 with the campaign that was then committed as 5208e8e:
   copies complete, TMR upsets masked, and a loopback upset changed 2 pixels of one line.
 * A reset of one domain alone (full_mem.txt, full_warp.txt), which only `make fault-full` runs.
 * The pixel rule on a picture, at any commit with the rebuilt cache.
