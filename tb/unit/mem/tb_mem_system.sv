@@ -251,6 +251,20 @@ module tb_mem_system #(
     end
   end
 
+  // The tilers' queue levels are kept beside their pointers to shorten their flags.
+  `define QUEUE_CHECK(writer, name) \
+    always @(posedge clk_mem) \
+      for (int q = 0; q < 2; q++) \
+        if (dut.writer.u_tiler.s.pending[q].held != \
+            dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].dptr || \
+            dut.writer.u_tiler.s.pending[q].ready != \
+            dut.writer.u_tiler.s.pending[q].cptr - dut.writer.u_tiler.s.pending[q].iptr) \
+          fail($sformatf("%s tile queue %0d levels disagree with its pointers", name, q));
+
+  `QUEUE_CHECK(u_scene_writer, "scene")
+  `QUEUE_CHECK(u_sensor_writer, "sensor")
+  `QUEUE_CHECK(u_symbol_writer, "symbology")
+
   always @(posedge clk_mem) begin
     if (mismatch_mem || mismatch_scene || mismatch_sensor || mismatch_symbol) fail("TMR mismatch without an injected fault");
     if (ecc_uncorrectable) fail("uncorrectable staging word");
