@@ -164,18 +164,19 @@ def slice_sites(ctx):
     return sites
 
 
-def move_into(ctx, cell, lut, box, sites):
-    """Moves a copy (with the LUT that drives its DI, if any) to the nearest legal site in its box."""
-    here = ctx.getBelLocation(cell.bel)
+def move_into(ctx, cell, lut, tiles, sites, full):
+    """Moves a copy (with the LUT that drives its DI, if any) to the first legal site of the tiles."""
     old = [(c, c.bel, c.belStrength) for c in ([cell, lut] if lut is not None else [cell])]
     for c, bel, _ in old:
         ctx.unbindBel(bel)
-    tiles = [t for t in sites if inside(box, t[0], t[1])]
-    tiles.sort(key=lambda t: abs(t[0] - here.x) + abs(t[1] - here.y))
     for tile in tiles:
-        for flop_bel, lut_bel in sites[tile]:
-            if not ctx.checkBelAvail(flop_bel):
-                continue
+        if tile in full:
+            continue
+        free = [f for f in sites[tile] if ctx.checkBelAvail(f[0])]
+        if not free:
+            full.add(tile)
+            continue
+        for flop_bel, lut_bel in free:
             if lut is not None and (lut_bel is None or not ctx.checkBelAvail(lut_bel)):
                 continue
             ctx.bindBel(flop_bel, cell, old[0][2])
@@ -189,6 +190,14 @@ def move_into(ctx, cell, lut, box, sites):
     for c, bel, strength in old:
         ctx.bindBel(bel, c, strength)
     return False
+
+
+def box_tiles(box, sites):
+    """Tiles of a box with flop sites, nearest its centre first."""
+    x0, y0, x1, y1 = box
+    cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+    tiles = [(x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1) if (x, y) in sites]
+    return sorted(tiles, key=lambda t: abs(t[0] - cx) + abs(t[1] - cy))
 
 
 def box_copies(ctx, copy, kept):
@@ -207,11 +216,13 @@ def box_copies(ctx, copy, kept):
         by_unit.setdefault(unit_of(name, kept), []).append(name)
 
     moved, paired, grown, stuck = 0, 0, 0, []
+    full = set()                                  # tiles without a free flop site
     for unit, names in sorted(by_unit.items()):
         # A box whose free sites run out grows by GROW rows above and below, so its columns, and
         # the gaps between the copies of one unit, stay as they were.
         for attempt in range(GROW_STEPS + 1):
             left = []
+            tiles = {k: box_tiles(v, sites) for k, v in table[unit]["boxes"].items()}
             for name in names:
                 cell = cells[name]
                 box = table[unit]["boxes"][copy[name]]
@@ -226,7 +237,7 @@ def box_copies(ctx, copy, kept):
                     if "MODE" in lut.params and "CCU2" in str(lut.params["MODE"]):
                         left.append(name)
                         continue
-                if move_into(ctx, cell, lut, box, sites):
+                if move_into(ctx, cell, lut, tiles[copy[name]], sites, full):
                     moved += 1
                     paired += lut is not None
                 else:
