@@ -7,7 +7,7 @@ CACHE_OWN    := $(sort $(wildcard rtl/cache/*.sv))
 CACHE_RTL    := rtl/common/hmd_pkg.sv rtl/warp/hmd_warp_pkg.sv \
                 $(filter-out rtl/common/hmd_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                 $(filter %_pkg.sv,$(CACHE_OWN)) $(filter-out %_pkg.sv,$(CACHE_OWN))
-CACHE_VFLAGS := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cache
+CACHE_VFLAGS := --binary --timing --assert -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_cache
 CACHE_TB     := tb/unit/cache/tb_cache.sv
 
 .PHONY: cache-test cache-mutants

@@ -39,7 +39,9 @@ Run of e8d64e0 (RTL of b9bee02), `make -j3 cache-test cache-mutants` on a copy o
     28 passed, 0 failed, 3 known misses
     13 caught, 0 missed
 
-The build takes 80 s alone (250 s beside the mutant builds) and the 31 cases 14 s together. Each
+The build takes 80 s alone (250 s beside the mutant builds) and the 31 cases 14 s together. The
+build now enables the RTL's own assertions (`--assert`); the same commit built that way gives the
+same results, and no assertion fires. Each
 mutant builds in about 100 s without C++ optimisation. Windows checked per case (the known misses
 stop at the hang):
 
