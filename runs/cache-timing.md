@@ -13,16 +13,16 @@ the run (123 bits, with the alert quads), so the queue entry is 248 bits.
 
 Before and after, for the whole unit:
 
-| | Set-associative, scene only | Band, three layers (2b8fd63) | Bar |
+| | Set-associative, scene only | Band, three layers (0d83ef9) | Bar |
 |---|---|---|---|
-| LUT4 (yosys) | 13,070 (full-flow table) | 16,147 | 12,000 |
-| CCU2C | 790 | 1,658 | |
-| FF | 6,679 | 17,361 | |
+| LUT4 (yosys) | 13,070 (full-flow table) | 16,553 | 12,000 |
+| CCU2C | 790 | 1,639 | |
+| FF | 6,679 | 17,768 | |
 | DPR16X4 (RAM slices) | 892 | 430 | |
 | EBR | 108 | 102 | 90 |
-| LUT4/COMB (nextpnr) | 20,575 | 23,671 | |
-| `clk_warp` seeds 1 / 2 | 69.6 / 76.3 MHz | 75.6 / 71.0 | 120 MHz |
-| `clk_mem` seeds 1 / 2 | 115.6 / 127.5 MHz | 126.3 / 104.0 | 160 MHz |
+| LUT4/COMB (nextpnr) | 20,575 | 24,001 | |
+| `clk_warp` seeds 1 / 2 | 69.6 / 76.3 MHz | 82.5 / 83.5 MHz | 120 MHz |
+| `clk_mem` seeds 1 / 2 | 115.6 / 127.5 MHz | 133.9 / 139.3 MHz | 160 MHz |
 
 The old LUT4, CCU2C, FF, DPR16X4 and EBR are the unit's row of runs/units-before-rebuild.md
 (full-flow synthesis of 2f23081), and its COMB and Fmax are those of 3b60e10 out of context (last
@@ -39,8 +39,9 @@ Steps of the rebuild:
 | 2b8fd63 | 16,147 | 1,658 | 17,361 | 430 | 102 | 75.6 / 71.0 | 126.3 / 104.0 | s1: the completion count through the pending tests into the resolve flags (13.2 ns). s2: the completion count through the pending test into the queue entry (14.1 ns). `clk_mem`: the mem side reset net into the fill acceptance (7.9 ns) and into the tile FIFO write enable (9.6 ns) |
 | fbc4331 | 16,232 | 1,672 | 17,457 | 430 | 102 | 76.5 / 78.8 | 106.1 / 107.7 | the registered stamp word through the conflict test and the warm-up drop into the resolve flags (13.1 / 12.7 ns). `clk_mem`: the reset net into the fill acceptance (9.4 / 9.3 ns) |
 | 78ae58d | 16,222 | 1,668 | 17,457 | 430 | 102 | 80.2 / 82.1 | 111.8 / 97.0 | s1: the clock-old completion count through the pending test into the queue entry (12.5 ns). s2: the ring's issue pointer through the distributed RAM read and the window sums into the store addresses (12.2 ns). `clk_mem`: s1 the request decoder into the epoch compare (8.9 ns), s2 the reset net into the request FIFO's read side (10.3 ns) |
-| RUN9_ROW |
+| 0d83ef9 | 16,553 | 1,639 | 17,768 | 430 | 102 | 82.5 / 83.5 | 133.9 / 139.3 | the tag RAM's output through the pending test into the registered pending flag (12.1 / 12.0 ns, 8.6 ns of it routing). `clk_mem`: inside the request FIFO, its read pointer through `r_valid` and the pop into the pointer (7.5 / 7.2 ns) |
 
+The rows up to 78ae58d have the ring of four fragments, 0d83ef9 the ring of eight (95cc41b).
 The run of 77f476c was synthesized from the working tree a few minutes before that commit,
 which added one line (no read is moved into the store in the clock a bad texel is found), and
 only seed 1 was placed. The run of b9ab456 was made before that commit's removal of the tile
@@ -83,7 +84,8 @@ ring place for six clocks from the head to the output, so a ring of four gave tw
 three clocks and every line from line 7 on underran; the ring is now eight places. With the
 window sums of e4f02d0 a place is held seven clocks.
 
-The size came down from 27,300 to 16,147 LUT4 by:
+The size came down from 27,300 to 16,036 LUT4 (700174f) by the steps below. The later timing
+steps and the ring of eight brought it back to 16,553.
 
 * not clearing the tiles of masked fragments in the four lookup stages (the masked flag already
   keeps them from every table), about 3,000 LUT4;
@@ -92,7 +94,7 @@ The size came down from 27,300 to 16,147 LUT4 by:
   the write clock (about 1,500 LUT4);
 * keeping, in the resolve stage, a tile's hit, cleared and bad-parity flags and its miss number
   instead of the tag word, and only the hit and miss number of a snooped tag;
-* the four-fragment ring in front of the store in distributed RAM;
+* the ring in front of the store in distributed RAM (four fragments then, eight now);
 * queue entries without fragment number or dependence flags (the head's number is counted, and a
   part the fragment does not wait on stores the completed count as its need), which also brings
   the queue back to seven EBRs per eye with the 123-bit side payload.
@@ -104,7 +106,7 @@ for the data, 12 for the tags, 12 for the stamps and 14 for the queues, 102 agai
 eyes read four tags a clock per layer and write four stamps, which takes all the ports of 24
 EBRs. In distributed RAM the stamps alone would be 1,008 DPR16X4 plus their read multiplexers.
 
-The LUT4 count is 16,147 against 12,000 (and the lanes' quad selection is to be added to the
+The LUT4 count is 16,553 against 12,000 (and the lanes' quad selection is to be added to the
 cache row). By the names of the cells' output nets in the netlist of 700174f, the largest parts
 are the resolve stages of both eyes (tag classification, snoop and hold tests, pending tests,
 about 3,000), the tile split (about 1,500 for six windows), the fill merge of the two parts into
@@ -123,20 +125,25 @@ which the fragments in flight leave masked and the next rows read correct texels
 is checked texel by texel against the source in bank order, with its order and masking. The last
 run checked 6,400 windows, 22 of them masked. Each commit after fe25a5d was also elaborated by
 `read_slang`, which had rejected two declarations that Verilator accepted (fe25a5d fixed them).
-`make lint` on `hmd_top` passes with warnings only.
+`make lint` on `hmd_top` passes with warnings only. The smoke run was seen failing on two faults:
+the first version moved a read into the store in the clock a bad texel was found, so the replay
+returned fragments out of order (fixed before 77f476c), and the first reset case drove the
+inputs at the rising edge, where the testbench and the cache disagreed on the edge that took a
+fragment (fixed in the testbench in 6198d36).
 
-Not run: `make cache-test` and `make cache-mutants` (the unit tests are being written again from
-doc/formats.rst, and the old bench drives the old ports), the Murphi models, the top-level
-simulation, and the smoke run on the synthesized netlist. The smoke run does not reach tag,
+Not run here: `make cache-test` and `make cache-mutants` (the unit tests are being written again
+from doc/formats.rst, and the old bench drives the old ports), the Murphi models, the top-level
+simulation (95cc41b reports `make sim-case base` passing on the integrated top) and the smoke run
+on the synthesized netlist. The smoke run does not reach tag,
 stamp or queue-entry upsets, a double error in a request word, `miss_ready` held low, the wrap
 limit, a reset of `clk_warp`, or the C1 and C2 cases in a controlled way (they occur in the rows,
 but are not singled out).
 
 ### Open
 
-- Neither bar is met: RUNF_LUT LUT4 against 12,000, 102 EBRs against 90, and out of context
-  `clk_warp` RUNF_WARP MHz against 120 and `clk_mem` RUNF_MEM MHz against 160 on seeds 1 / 2
-  (RUNF_COMMIT). The limiting paths are mostly routing between the block RAM rows and the fabric.
+- Neither bar is met: 16,553 LUT4 against 12,000, 102 EBRs against 90, and out of context
+  `clk_warp` 82.5 / 83.5 MHz against 120 and `clk_mem` 133.9 / 139.3 MHz against 160 on seeds 1 / 2
+  (0d83ef9). The limiting paths are mostly routing between the block RAM rows and the fabric.
   Next steps: pipeline the stamp test and the engine's next state, register the snoop compares
   of the lookup stages, and take the output stage's parity OR off the read handshake.
 - Performance was not measured: a conflict check stalls the eye's lookup for six clocks, an
