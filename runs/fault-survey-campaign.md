@@ -169,6 +169,28 @@ commit the scene reaches only 1229 pixels of the copies' windows (every line fro
 underruns). The check is therefore not yet seen to fail on the rebuilt cache. It failed as it must
 on the scene-only cache of dc921c5 (below), and it must run again once the top stops underrunning.
 
+### One domain reset alone, at dc19998
+
+The two lists of `make fault-full` that follow a reset of one domain ran on the CI build, whose
+unlisted state is private, so their unlisted upsets were not applied:
+
+```
+make fault-case-full_mem FAULT_FLAVOUR=ci    # design dc19998, campaign 186b3cd, case reset_mem
+fault: TOP.hmd_top.mem_reset released at 10893.084 us, copy 0 starts
+10 injections in 10 copies, 606.0 s; 31 failures
+make fault-case-full_warp FAULT_FLAVOUR=ci   # case reset_warp
+fault: TOP.hmd_top.warp_reset released at 10516.947 us, copy 0 starts
+10 injections in 10 copies, 645.6 s; 30 failures
+```
+
+Each copy took its upset in the first clock after the domain's reset, or for the stores at the
+first read after it. All 16 applied upsets (TMR state of the symbology tiler and of the host SPI
+and bus, stamps, a tag and bank words, miss requests, staging, meshes, line buffers) left the
+panels' timing and format unchanged, and the TMR ones were counted. The fault-free panels were
+black in every copy's window of both runs (world layers masked after the reset, then the
+underruns of this commit), so neither run says anything about pixels, and both fail on that and on
+the places that these short lists do not reach.
+
 ## Scene layer at dc921c5
 
 dc921c5 is the last commit whose top shows the scene through the scene-only cache. The list
@@ -261,5 +283,6 @@ configuration over SPI ends at 6.2 ms and the board reset of the case falls at 9
   the runs at dc19998, so no full campaign is recorded.
 * `make fault-standin` ran at 7c0b583 with the campaign that was then committed as 5208e8e:
   copies complete, TMR upsets masked, and a loopback upset changed 2 pixels of one line.
-* A reset of one domain alone (full_mem.txt, full_warp.txt), which only `make fault-full` runs.
+* A reset of one domain alone on a picture: full_mem.txt and full_warp.txt ran at dc19998 on
+  black panels (above).
 * The pixel rule on a picture, at any commit with the rebuilt cache.
