@@ -7,9 +7,16 @@ as ok, not built, no target or not injected (doc/fault_injection.rst). These run
 a copy of the committed tree, in its own build folder.
 
 ```
-make fault           # design at fcfc013, campaign 1e103ac, FAULT_JOBS=3
-make fault-bypass    # design at 7c0b583, campaign 75421cd, FAULT_JOBS=2
+make fault                        # design at fcfc013, campaign 1e103ac, FAULT_JOBS=3
+make fault                        # design and campaign at dc19998, FAULT_JOBS=2
+make fault-no-parity              # design at dc19998, campaign 186b3cd
+make fault-case-full_mem, _warp   # design at dc19998, campaign 186b3cd, FAULT_FLAVOUR=ci
+make fault-case-scene             # design at dc921c5 (scene-only cache), campaign 42dbcc5
+make fault-no-parity              # design at dc921c5, campaign 604aa37, old check line
+make fault-bypass                 # design at 7c0b583, campaign 75421cd
 ```
+
+The newest results are those at dc19998, where every layer is in the top.
 
 ## Survey at fcfc013
 
