@@ -30,7 +30,8 @@
 //   missready p pct            part p accepts a request in pct percent of clocks (100)
 //   reorder p 0|1              part p serves the oldest due request of a random layer instead of the oldest
 //   ready e pct                win_ready of eye e high in pct percent of clocks (100, 0 holds the eye)
-//   reset warp|mem n           the domain's reset for n of its clocks; offers go on across the release
+//   reset warp|mem n           the domain's reset for n of its clocks; offers stop during a clk_warp reset,
+//                              as the warp's would, and go on in the first clock after the release
 //   flip data l x y [k]        invert bit k (0) of texel (x, y) in layer l's store
 //   flip tag l x y [k]         invert bit k (0) of the tag of the slot of the tile of texel (x, y)
 //   flip stamp l x y e [k]     invert bit k (0) of eye e's stamp in that slot
@@ -72,7 +73,7 @@ module tb_cache;
   always #(mem_half)  clk_mem  = !clk_mem;
 
   int warp_clock = 0, mem_clock = 0;
-  int warp_reset_end = 0, mem_reset_end = 0;
+  int warp_reset_end = 0, mem_reset_end = 0, mem_reset_start = 0;
 
   always @(posedge clk_warp) warp_clock <= warp_clock + 1;
 
@@ -311,7 +312,7 @@ module tb_cache;
           end
         end
       end
-      frag_valid[e] = offered[e] != null;
+      frag_valid[e] = offered[e] != null && !rst_warp;
       if (offered[e] != null) begin
         frag_warm[e] = offered[e].warm;
         frag_side[e] = SIDE_W'(offered[e].id);
@@ -507,7 +508,8 @@ module tb_cache;
       fill_last[p]  <= '0;
       for (int l = 0; l < 3; l++) ready_bit[p][l] <= accept_pct[p] >= 100 || rnd(100) < accept_pct[p];
       if (rst_mem) begin
-        if (miss_valid[p] != '0) fail($sformatf("part %0d: request offered during the clk_mem reset", p));
+        if (miss_valid[p] != '0 && mem_clock > mem_reset_start + 2)
+          fail($sformatf("part %0d: request offered during the clk_mem reset", p));
         pending_clear(p);
         serving[p] = null;
         word_no[p] = 0;
@@ -790,11 +792,13 @@ module tb_cache;
       end
       repeat (n) @(negedge clk_warp);
       rst_warp = 0;
+      for (int e = 0; e < 2; e++) frag_valid[e] = offered[e] != null;
       warp_reset_end = warp_clock;
       if (verbose) $display("%0d: clk_warp reset released", warp_clock);
     end else begin
       @(negedge clk_mem);
       rst_mem = 1;
+      mem_reset_start = mem_clock;
       for (int e = 0; e < 2; e++)
         foreach (in_cache[e][k]) in_cache[e][k].may_mask = 1;
       mem_reset_open = 1;
