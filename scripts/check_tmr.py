@@ -32,18 +32,24 @@ if not groups:
 
 bad = []
 bits_total = 0
+constant = 0
 for prefix, copies in sorted(groups.items()):
     if set(copies) != {'a', 'b', 'c'} or len({len(v) for v in copies.values()}) != 1:
         bad.append(f"{prefix}: copies {sorted(copies)} of unequal presence or width")
         continue
     for a, b, c in zip(copies['a'], copies['b'], copies['c']):
+        # A bit that synthesis proved constant in all three copies holds no flop to upset.
+        if isinstance(a, str) and a == b == c:
+            constant += 1
+            continue
         drivers = [ff_q.get(x) for x in (a, b, c)]
         if None in drivers or len(set(drivers)) != 3:
             bad.append(f"{prefix}: bit merged or not a flip-flop ({drivers})")
             break
         bits_total += 1
 
-print(f"tmr: {len(groups)} triplicated registers, {bits_total} bits, {3 * bits_total} flip-flops")
+print(f"tmr: {len(groups)} triplicated registers, {bits_total} bits, {3 * bits_total} flip-flops, "
+      f"{constant} bits constant in every copy")
 if bad:
     for line in bad[:30]:
         print("tmr:", line)
