@@ -32,8 +32,9 @@ for seed in seeds:
                      f"{len(path.get('path', []))} steps")
     routed = os.path.join(folder, 'routed.json')
     if os.path.exists(routed):
+        boxes = os.path.join(folder, 'regions.json')
         subprocess.run([sys.executable, 'scripts/placement_png.py', routed,
-                        os.path.join(folder, 'placement.png')])
+                        os.path.join(folder, 'placement.png')] + ([boxes] if os.path.exists(boxes) else []))
 summary = '\n'.join(lines)
 print(summary)
 open(os.path.join(pnr, 'summary.md'), 'w').write(summary + '\n')

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Draws the placed cells of a nextpnr JSON as a small PNG, one color per top-level unit."""
+"""Draws the placed cells of a nextpnr JSON as a small PNG, one color per top-level unit, with the
+TMR boxes of flow/regions.py outlined in black when their table is given.
+
+Usage: placement_png.py ROUTED.json OUT.png [BOXES.json]
+"""
 import json
 import re
 import struct
@@ -56,6 +60,16 @@ def main():
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colors.get(u, OTHER)
+    if len(sys.argv) > 3:
+        boxes = json.load(open(sys.argv[3]))['units']
+        for entry in boxes.values():
+            for x0, y0, x1, y1 in entry['boxes'].values():
+                for x in range(x0 * SCALE, min((x1 + 1) * SCALE, width)):
+                    for y in (y0 * SCALE, min((y1 + 1) * SCALE, height) - 1):
+                        pixels[y][x] = (0, 0, 0)
+                for y in range(y0 * SCALE, min((y1 + 1) * SCALE, height)):
+                    for x in (x0 * SCALE, min((x1 + 1) * SCALE, width) - 1):
+                        pixels[y][x] = (0, 0, 0)
     write_png(out, width, height, pixels)
     for u in units:
         print(f"placement: {u} rgb{colors[u]} {counts[u]} cells")
