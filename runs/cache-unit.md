@@ -77,7 +77,7 @@ stop at the hang):
 | warmup | 195 | 0 | 339 / 173 / 112 | 0 | 0 |
 | capacity_two_eyes | known miss | | | | |
 | contested_slots | known miss | | | | |
-| hit_rate | known miss | | | | |
+| hit_rate (b99a202) | 5120 | 0 | 896 / 448 / 288 | 0 | 0 |
 
 Every mutant fails its case, most on the check written for the rule:
 
@@ -152,8 +152,8 @@ warm_conflict, tag_parity_conflict, queue_parity, refetch_guard, stamp_parity).
 
 ## Failures
 
-Three cases fail and are listed in tests/cases/protocol/known_misses.txt with their cause, so
-`make cache-test` reports them as known misses and still passes. A listed case that starts to pass fails
+Two cases fail and are listed in tests/cases/protocol/known_misses.txt with their cause, so `make
+cache-test` reports them as known misses and still passes. A listed case that starts to pass fails
 the target until it is taken off the list.
 
 **Contested slots (capacity_two_eyes, contested_slots).** When both eyes need, at the same time,
@@ -176,11 +176,6 @@ rule that the check "cannot deadlock" covers queued fragments only, not fragment
 collecting their tiles. Holding a slot for the fragment that allocated it until that fragment
 commits, or giving one eye priority in a contest, would end it.
 
-**Hit rate (hit_rate).** On resident tiles every offer is taken, but windows leave at about two in
-three clocks per eye: 512 fragments of one eye take 782 clocks from the first offer to the last
-window, and a line of 1536 fragments per eye takes 2318 clocks against the 1861 of a line. The
-queue absorbs the difference for a few hundred fragments, so short cases do not see it.
-
 **Fixed while the cases were written.** On the RTL of 2b8fd63, reset_mem_traffic failed: a few
 clocks after a `clk_mem` reset the mem side offered requests for tiles that no fragment since the
 reset needed (tiles of traffic that had passed long before), and both eyes then stopped with
@@ -191,6 +186,17 @@ fragments in the cache and no request open.
 
 It passes on b9bee02, which gives a request offered in the first clock of a reset the old epoch,
 and with resets at four more phases of the traffic, down to one `clk_mem` clock.
+
+On e8d64e0 (RTL b9bee02) hit_rate failed: on resident tiles every offer was taken, but windows left
+at about two in three clocks per eye, so a line of 1536 fragments per eye took 2318 clocks against
+the 1861 of a line. With the read ring of eight fragments (95cc41b) it takes 1553 clocks.
+
+On 0d83ef9 the reset cases first failed on two checks of the testbench that were stricter than the
+rules: offers to an eye went on while its `clk_warp` reset was asserted, which the warp's own
+reset rules out, and a request offered in the first clock of a `clk_mem` reset counted as a
+failure although the port takes none then. The offers now stop during the reset and start again in
+the first clock after the release, and a request offered in the first two clocks of a reset is
+allowed.
 
 ## Weaknesses found
 
