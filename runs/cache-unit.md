@@ -34,16 +34,16 @@ builds it without C++ optimisation and runs the case named for it, which must fa
 
 ## Results
 
-Run of e8d64e0 (RTL of b9bee02), `make -j3 cache-test cache-mutants` on a copy of the commit:
+Run of b99a202 (RTL of 0d83ef9), `make -j3 cache-test cache-mutants` on a copy of the commit:
 
-    28 passed, 0 failed, 3 known misses
+    29 passed, 0 failed, 2 known misses
     13 caught, 0 missed
 
-The build takes 80 s alone (250 s beside the mutant builds) and the 31 cases 14 s together. The
-build now enables the RTL's own assertions (`--assert`); the same commit built that way gives the
-same results, and no assertion fires. Each
-mutant builds in about 100 s without C++ optimisation. Windows checked per case (the known misses
-stop at the hang):
+The build enables the RTL's own assertions (`--assert`), and none fires. It takes 80 s alone (250
+s beside the mutant builds), the 31 cases take 14 s together, and each mutant builds in about
+100 s without C++ optimisation. The table is from the run of e8d64e0 (RTL b9bee02), where hit_rate
+still failed, with hit_rate from b99a202; the other cases of b99a202 differ by at most two requests
+and one masked window. Windows checked per case (the known misses stop at the hang):
 
 | Case | Windows | Masked | Requests scene / sensor / symbology | Parity errors | Released |
 |---|---|---|---|---|---|
