@@ -151,6 +151,13 @@ Each side's reset is brought into the other domain through
   frame is published and latched.
 * The directory is released only after the mem side, so no request is
   taken while the port behind it is in reset.
+* ``frag_ready`` is low in every clock of ``rst_warp`` and ``miss_valid``
+  in every clock of the ``clk_mem`` reset. Each is gated by its own
+  domain's reset in the last gate, because the unit on the other side of
+  the port is held by the same reset. The other domain's reset reaches the
+  handshakes a clock late through a register. A fragment taken in that
+  clock leaves masked, and a request accepted then carries the old epoch,
+  so its fill is dropped.
 
 Models
 ------

@@ -66,9 +66,10 @@ module hmd_cache_fill
   always_ff @(posedge clk_mem) epoch_gray <= epoch ^ (epoch >> 1);
 
   // The reset reaches the handshakes through a register of its own, one clock late, because the
-  // reset net is slow. The port and the FIFOs behind it are held by the same reset, so a
-  // transfer in that clock is dropped with them, and a request then accepted carries the old
-  // epoch and its fill is dropped.
+  // reset net is slow. The FIFOs behind them are held by the same register, and a request
+  // accepted in that clock after a clk_warp reset carries the old epoch and its fill is dropped.
+  // The raw rst_mem closes miss_valid in the last gate, so no request is offered to the SDRAM
+  // side while it is in reset.
   logic held;
   always_ff @(posedge clk_mem) held <= rst;
 
@@ -109,7 +110,7 @@ module hmd_cache_fill
     logic [CODE_W-1:0] code;
     logic              single_err, double_err, current;
     logic              code_valid, word_valid, word_single, word_double, word_take, code_take;
-    logic              drop, lost, marker_go, live;
+    logic              drop, lost, marker_go, live, offer;
 
     assign code_take    = code_valid && !word_valid;
     assign req_ready[p] = !held && !code_valid;
@@ -143,9 +144,10 @@ module hmd_cache_fill
     assign drop      = word_valid && !word_double && !current;
     assign lost      = word_valid && word_double;
     assign marker_go = lost && !live && !done_valid[p];
-    assign word_take = !held && (drop || marker_go || (miss_valid[p] && miss_ready[p]));
+    assign word_take = !held && (drop || marker_go || (offer && miss_ready[p]));
 
-    assign miss_valid[p]  = !held && word_valid && !word_double && current && credit;
+    assign offer          = !held && word_valid && !word_double && current && credit;
+    assign miss_valid[p]  = offer && !rst_mem;
     assign miss_slot[p]   = word[10:0];
     assign miss_i[p]      = word[18:11];
     assign miss_j[p]      = word[26:19];
@@ -175,7 +177,7 @@ module hmd_cache_fill
     end
 
     assign fill_ok   = !held && in_valid && in_epoch == epoch && live;
-    assign accept    = miss_valid[p] && miss_ready[p];
+    assign accept    = offer && miss_ready[p];
     assign fill_done = fill_ok && in_last;
 
     // Whether a request is outstanding is registered, a clock late. A fill word never follows

@@ -78,7 +78,8 @@ module hmd_tile_cache
 
   // The mem side's reset arrives asserted asynchronously, so frag_ready takes it through a
   // register and stays a function of flip-flops. A fragment taken in the first clock of the
-  // reset is masked with the others.
+  // reset is masked with the others. The raw rst_warp closes the port in its own first clock,
+  // in the last gate only, because the warp behind the port is held by the same reset.
   logic dir_hold;
   always_ff @(posedge clk_warp) dir_hold <= dir_rst;
 
@@ -229,7 +230,7 @@ module hmd_tile_cache
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
     logic [2:0][3:0][7:0] c_sn_miss, d_sn_miss, e_miss;
     logic [2:0][3:0]   e_pend;
-    logic              adv, leave, commit, all_done, held, serve, room;
+    logic              adv, leave, commit, all_done, held, serve, room, take;
     logic [2:0][3:0]   c_match, d_match, e_match, b_match;
 
     assign serve = serving[0][e] || serving[1][e] || serving[2][e];
@@ -288,17 +289,18 @@ module hmd_tile_cache
           e_match[l][b] = ev && e_tiles[l][b].used && e_tiles[l][b].addr == snoop_addr[l];
         end
 
-    assign a_valid_next = frag_valid[e] && frag_ready[e] || (a_valid && !adv);
+    assign a_valid_next = take || (a_valid && !adv);
     assign s_valid_next = adv ? a_valid : s_valid;
     assign b_valid_next = adv ? s_valid : b_valid;
     assign c_valid_next = adv ? b_valid : c_valid;
     assign d_valid_next = adv ? c_valid : d_valid;
     assign e_valid_next = adv ? d_valid : e_valid;
 
-    assign frag_ready[e] = (!a_valid || adv) && !any_sweep && !dir_hold;
+    assign take          = frag_valid[e] && (!a_valid || adv) && !any_sweep && !dir_hold;
+    assign frag_ready[e] = (!a_valid || adv) && !any_sweep && !dir_hold && !rst_warp;
 
     always_ff @(posedge clk_warp) begin
-      if (frag_valid[e] && frag_ready[e]) begin
+      if (take) begin
         for (int l = 0; l < 3; l++)
           a_win[l] <= '{en: frag_win_en[e][l], x: frag_win_x[e][l], y: frag_win_y[e][l]};
         a_side   <= frag_side[e];
