@@ -39,10 +39,10 @@ placement put them and builds three boxes around the median site of those copies
 
 Each copy outside its box then moves to the nearest legal flop site inside. A flop fed on its
 DI input shares its slice with the LUT that drives it, so the two move together into a slice
-whose LUT and flop of the same index are free. A flop fed on M moves alone. When a box runs
-out of legal sites it grows by four rows above and below, up to 24 times, so its columns and
-the gaps between the copies of the unit stay as they were. A copy that still finds no site
-is routed where it is, and the check reports it.
+whose LUT and flop of the same index are free. A flop fed on M moves alone. A copy tries at
+most ``SCAN_TILES`` (48) tiles of its box. When a box runs out of legal sites it doubles its
+height, up to five times, so its columns and the gaps between the copies of the unit stay as
+they were. A copy that still finds no site is routed where it is, and the check reports it.
 
 We chose this layout for these reasons:
 

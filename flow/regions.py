@@ -19,8 +19,8 @@ FLOPS_PER_TILE = 8
 GAP = 2
 FILL = 0.15
 MAX_HEIGHT = 48
-GROW = 4
-GROW_STEPS = 24
+GROW_STEPS = 5          # each step doubles the height of a unit's boxes
+SCAN_TILES = 48         # tiles a copy tries before it waits for the box to grow
 LETTERS = ("a", "b", "c")
 
 # NAMES
@@ -169,9 +169,13 @@ def move_into(ctx, cell, lut, tiles, sites, full):
     old = [(c, c.bel, c.belStrength) for c in ([cell, lut] if lut is not None else [cell])]
     for c, bel, _ in old:
         ctx.unbindBel(bel)
+    tried = 0
     for tile in tiles:
         if tile in full:
             continue
+        tried += 1
+        if tried > SCAN_TILES:
+            break
         free = [f for f in sites[tile] if ctx.checkBelAvail(f[0])]
         if not free:
             full.add(tile)
@@ -218,8 +222,8 @@ def box_copies(ctx, copy, kept):
     moved, paired, grown, stuck = 0, 0, 0, []
     full = set()                                  # tiles without a free flop site
     for unit, names in sorted(by_unit.items()):
-        # A box whose free sites run out grows by GROW rows above and below, so its columns, and
-        # the gaps between the copies of one unit, stay as they were.
+        # A box whose free sites run out doubles its height, so its columns, and the gaps
+        # between the copies of one unit, stay as they were.
         for attempt in range(GROW_STEPS + 1):
             left = []
             tiles = {k: box_tiles(v, sites) for k, v in table[unit]["boxes"].items()}
@@ -247,7 +251,8 @@ def box_copies(ctx, copy, kept):
                 break
             grown += 1
             for letter, (x0, y0, x1, y1) in list(table[unit]["boxes"].items()):
-                table[unit]["boxes"][letter] = (x0, max(ROWS[0], y0 - GROW), x1, min(ROWS[1], y1 + GROW))
+                grow = (y1 - y0 + 2) // 2
+                table[unit]["boxes"][letter] = (x0, max(ROWS[0], y0 - grow), x1, min(ROWS[1], y1 + grow))
             names = left
     for unit, entry in sorted(table.items()):
         b = entry["boxes"]
