@@ -95,7 +95,7 @@ module hmd_warp_frame
   frame_t state, next;
   logic   ack;
 
-  hmd_sync2 #(.W(1)) u_ack_sync (.clk, .d(latch_ack), .q(ack));
+  hmd_sync2_tmr #(.W(1)) u_ack_sync (.clk, .d(latch_ack), .q(ack));
 
   // Armed out of reset, so the first blanking after reset already latches.
   localparam frame_t FRAME_INIT = '{phase: IDLE, armed: 1'b1, default: '0};

@@ -1,6 +1,6 @@
 # WARP UNIT TESTS
 WARP_BUILD := $(BUILD)/warp
-WARP_COMMON := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2.sv \
+WARP_COMMON := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2.sv rtl/common/hmd_sync2_tmr.sv \
   rtl/common/hmd_secded_enc.sv rtl/common/hmd_secded_dec.sv rtl/common/hmd_dpram.sv
 WARP_RTL := rtl/host/hmd_alert_store.sv rtl/warp/hmd_warp_pkg.sv rtl/warp/hmd_warp_regs.sv rtl/warp/hmd_warp_mesh.sv \
   rtl/warp/hmd_warp_recip_rom.sv rtl/warp/hmd_warp_pose.sv rtl/warp/hmd_warp_frag.sv \
