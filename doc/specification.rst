@@ -28,8 +28,8 @@ Input staging and tiling writer        3      source, clk_mem    16    0
 Return holding store                   1      clk_mem            4     0
 SDRAM controller and arbiter           2      clk_mem            0     0
 Buffer managers                        3      clk_mem            0     0
-Tile cache directory and miss stream   3      clk_warp, clk_mem  0     0
-Tile cache data stores                 6      clk_mem, clk_warp  128   0
+Tile cache tags, stamps, miss stream   3      clk_warp, clk_mem  24    0
+Tile cache data stores                 3      clk_warp           64    0
 Fragment queue                         2      clk_warp           14    0
 Pose and mesh unit                     2      clk_warp           28    32
 Pixel lane (filters and blend)         4      clk_warp           0     80
@@ -39,14 +39,46 @@ Output timing and serializers          1      clk_pix            0     0
 Host SPI port and registers            1      clk_warp           0     0
 Voters, SECDED codecs, scrubbers       1      all                0     0
 Night-mode curve (later release)       2      clk_warp           0     0
-Total                                                            208   112
+Total                                                            168   112
 =====================================  =====  =================  ====  ======
 
 The pose and mesh units hold the six meshes (24 EBRs) and the node buffers
 (4). The reciprocal tables and the night-mode curves are kept in distributed
-RAM to make room for the doubled scene store. The device has 208 EBRs and
-156 multipliers, so no EBR and 44 multipliers are spare. Both budgets are derived below. LUT
-figures come from the synthesis report and are not restated here.
+RAM. The cache rows follow the band cache of doc/formats.rst (one store per
+layer for both eyes, tags and stamps in EBR by their ports). The device has 208
+EBRs and 156 multipliers, so 40 EBRs and 44 multipliers are spare. The EBR
+budget below was derived for the earlier cache and is kept for its
+derivation of the other stores.
+
+Utilization per unit
+~~~~~~~~~~~~~~~~~~~~
+
+``make synth`` keeps every unit of flow/units.csv as its own hierarchy up to
+the report, and scripts/unit_table.py writes the table beside the plan's
+rows (flow/unit_budget.csv). The cache row includes the lanes' quad
+selection, so the datapath row is compared with 10,800 LUT4 and the cache
+row with 12,000. The table of a01f485, the first top with every layer:
+
+============================================  =====  ======  =====  ======  ===  ======  =========
+Unit                                          Inst.  LUT4    CCU2C  FF      EBR  MULT18  Plan LUT4
+============================================  =====  ======  =====  ======  ===  ======  =========
+Color datapath                                6      7,822   2,455  15,538  0    80      10,800
+Tile cache                                    3      19,315  1,651  17,777  102  0       12,000
+Pose and mesh update                          3      4,301   1,079  7,284   26   28      5,000
+SDRAM controller and arbiter                  2      4,385   78     3,262   0    0       4,400
+Input port and tiling writer                  7      9,302   270    6,669   16   0       2,700
+Scanout, line buffers, 7:1 LVDS               3      881     74     1,149   12   0       2,400
+Host register bus and alert layer             3      4,793   53     3,381   6    0       2,000
+Voters, ECC encoders, scrubbers (monitor)     1      1,294   92     915     0    0       6,000
+Other (frame control, resets, status, glue)          1,086   147    1,282   4    0
+Total                                                53,179  5,899  57,257  166  108     45,300
+============================================  =====  ======  =====  ======  ===  ======  =========
+
+The cache row is over its bar by 61% and the input port row by 245%, both
+beyond the redesign rule of more than half over a row. Voters, codecs and
+scrubbers sit inside the units, so their row holds only the fault monitor.
+The 166 EBRs are two over the 164 of the table above without the return
+holding store, which is not built.
 
 Normal operation
 ----------------
