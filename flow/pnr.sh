@@ -4,7 +4,7 @@ set -u
 syn=$1 out=$2 seed=$3 regions=$4 lpf=$5 top=$6
 
 if [ "$regions" = 1 ]; then
-  export HMD_UNITS="$syn/units.txt" HMD_REGIONS_OUT="$out/regions.json"
+  export HMD_UNITS="$syn/units.txt" HMD_REGIONS_OUT="$out/regions.json" HMD_PLACEMENT_OUT="$out/placed.json"
   hooks="--pre-place flow/regions.py --pre-route flow/regions.py"
 fi
 

@@ -264,6 +264,15 @@ def box_copies(ctx, copy, kept):
     if out:
         with open(out, "w") as handle:
             json.dump({"gap": GAP, "kept": kept, "units": table}, handle, indent=1, sort_keys=True)
+    # The placement as routing starts, for the picture of a run that does not finish routing.
+    placed = os.environ.get("HMD_PLACEMENT_OUT")
+    if placed:
+        sites = {}
+        for name, cell in ctx.cells:
+            if cell.bel:
+                sites[str(name)] = {"attributes": {"NEXTPNR_BEL": str(cell.bel)}}
+        with open(placed, "w") as handle:
+            json.dump({"modules": {"placed": {"cells": sites}}}, handle)
     # A copy left outside its box is routed where it is, and the region check reports it.
     if stuck:
         print(f"regions: {len(stuck)} copies found no site in their box, first {stuck[0]}")
