@@ -208,6 +208,19 @@ Protection weaknesses:
   to be stopped by the warp, and a miss offered in the first two clocks of a `clk_mem` reset;
   the RTL gates both since 2f4f0ca.
 - Staging double errors: an unreported one cannot be told from a row the tiler drops unread.
+- A request of the alert stage lost to an upset is recovered after 255 waiting clocks, which
+  can spoil that line; only its in-flight request pointers are triplicated.
+
+Memory side and lanes:
+- With the scene writer's request handshake held for six lines (forced in a unit run, not a
+  committed case), the stalled frame was dropped as specified but every later scene frame read
+  back wrong; whether the force or the design causes it is not found.
+- A port returns after one good line at the vertical sync, where doc/specification.rst asks
+  for two consecutive good lines.
+- The write load of the worst line per SDRAM part is 107% of a line (2,652 clocks), because
+  the symbology's tiles come after every odd line (doc/specification.rst).
+- At a zoom of 2.6 with layers on both coordinate pairs, 384 pairs a line split and 5 lines
+  underran in the warp bench; the committed zoom case runs at 2.3 (runs/warp-timing.md).
 
 Other:
 - `make fault` is outside CI because of its time (25 minutes alone on a loaded machine).
