@@ -94,7 +94,7 @@ of the LUT sites (74,427 TRELLIS_COMB of 83,640), 56,960 flip-flops, 166 of 208 
 | clk_pix | 65 | 87.8 | 89.8 | 105.6 | 72.6 |
 | clk_scene | 65 | 90.1 | 77.9 | 67.5 | 84.8 |
 
-No seed finished routing within the session: at the end the router still had 95,511 and
+No seed finished routing within the session: at 01:04, shortly before the runs were stopped, the router still had 95,511 and
 99,590 of about 325,000 arcs to route on seeds 1 and 2 (no boxes, after 2,440 and 1,833 s) and
 208,662 and 218,602 on seeds 3 and 4 (boxes). No clock, hold or routed crossing figure and no
 voter feedback delay is reported for this design. With boxes, 8,672 and 9,353 of the 17,085
