@@ -78,7 +78,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 | TMR copies survive synthesis | 226 triplicated registers, 5,353 bits, 16,059 flip-flops (8 bits constant in every copy) | CI run of 805cbb1 |
 | Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | CI run of 805cbb1 |
 | Planted faults | rows 1, 3, 4 and 5 of tests/cases/mutants/table.csv caught, one in the pin constraints | CI run of 805cbb1 |
-| CI | `.ci/run` passed from a fresh clone with an empty HOME in 16 min 48 s, with its listed known misses (21 min 31 s at 48e0741 on a busier machine) | CI run of 805cbb1 |
+| CI | `.ci/run` passed from a fresh clone with an empty HOME in 15 min 58 s, with its listed known misses (16 min 48 s at 805cbb1, 21 min 31 s at 48e0741 on a busier machine) | CI run of c2474d6 |
 
 ### Full-size place and route
 
