@@ -89,15 +89,20 @@ def box_shape(count):
     return width, height
 
 
-def place_boxes(centre, width, height):
-    total = 3 * width + 2 * GAP
-    x0 = min(max(round(centre[0] - total / 2), COLUMNS[0]), COLUMNS[1] - total + 1)
-    y0 = min(max(round(centre[1] - height / 2), ROWS[0]), ROWS[1] - height + 1)
+def group_at(x0, y0, width, height):
+    """The three boxes of a unit side by side from column x0 and row y0."""
     boxes = {}
     for index, letter in enumerate(LETTERS):
         left = x0 + index * (width + GAP)
         boxes[letter] = (left, y0, left + width - 1, y0 + height - 1)
     return boxes
+
+
+def place_boxes(centre, width, height):
+    total = 3 * width + 2 * GAP
+    x0 = min(max(round(centre[0] - total / 2), COLUMNS[0]), COLUMNS[1] - total + 1)
+    y0 = min(max(round(centre[1] - height / 2), ROWS[0]), ROWS[1] - height + 1)
+    return group_at(x0, y0, width, height)
 
 
 def free_boxes(centre, width, height, used):
@@ -108,10 +113,7 @@ def free_boxes(centre, width, height, used):
              for y in range(ROWS[0], ROWS[1] - height + 2)]
     spots.sort(key=lambda s: abs(s[0] - ideal[0]) + abs(s[1] - ideal[1]))
     for x0, y0 in spots:
-        boxes = {}
-        for index, letter in enumerate(LETTERS):
-            left = x0 + index * (width + GAP)
-            boxes[letter] = (left, y0, left + width - 1, y0 + height - 1)
+        boxes = group_at(x0, y0, width, height)
         if not any((x, y) in used for b in boxes.values()
                    for x in range(b[0], b[2] + 1) for y in range(b[1], b[3] + 1)):
             return boxes
@@ -151,7 +153,7 @@ def build_boxes(copy_sites, kept):
 
 
 def slice_sites(ctx):
-    """Flop sites by tile, each with the name of the LUT site that feeds its DI directly."""
+    """Flop sites by tile, each with the LUT site that feeds its DI directly."""
     names = {}
     for bel in ctx.getBels():
         names[str(bel)] = bel
@@ -265,14 +267,14 @@ def box_copies(ctx, copy, kept):
         with open(out, "w") as handle:
             json.dump({"gap": GAP, "kept": kept, "units": table}, handle, indent=1, sort_keys=True)
     # The placement as routing starts, for the picture of a run that does not finish routing.
-    placed = os.environ.get("HMD_PLACEMENT_OUT")
-    if placed:
-        sites = {}
+    placed_out = os.environ.get("HMD_PLACEMENT_OUT")
+    if placed_out:
+        placement = {}
         for name, cell in ctx.cells:
             if cell.bel:
-                sites[str(name)] = {"attributes": {"NEXTPNR_BEL": str(cell.bel)}}
-        with open(placed, "w") as handle:
-            json.dump({"modules": {"placed": {"cells": sites}}}, handle)
+                placement[str(name)] = {"attributes": {"NEXTPNR_BEL": str(cell.bel)}}
+        with open(placed_out, "w") as handle:
+            json.dump({"modules": {"placed": {"cells": placement}}}, handle)
     # A copy left outside its box is routed where it is, and the region check reports it.
     if stuck:
         print(f"regions: {len(stuck)} copies found no site in their box, first {stuck[0]}")
