@@ -12,3 +12,5 @@ common-test:
 	$(COMMON_BUILD)/secded32/sim
 	$(VERILATOR) --binary --timing -Wno-fatal -O2 $(COMMON_RTL) tb/unit/common/tb_async_fifo.sv --top-module tb_async_fifo --Mdir $(COMMON_BUILD)/fifo -o sim >/dev/null
 	$(COMMON_BUILD)/fifo/sim
+	$(VERILATOR) --binary --timing -Wno-fatal -O2 $(COMMON_RTL) tb/unit/common/tb_tmr_reg.sv --top-module tb_tmr_reg --Mdir $(COMMON_BUILD)/tmr -o sim >/dev/null
+	$(COMMON_BUILD)/tmr/sim
