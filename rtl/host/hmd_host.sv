@@ -32,21 +32,22 @@ module hmd_host (
   output logic        tmr_mismatch
 );
 
-  logic       frame_active, byte_valid;
+  logic       frame_active, byte_valid, byte_parity, refused;
   logic [7:0] byte_data, tx_byte;
-  logic [2:0] mismatch;
+  logic [3:0] mismatch;
 
   hmd_spi_slave spi (
     .clk, .rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
-    .frame_active, .byte_valid, .byte_data, .tx_byte, .tmr_mismatch(mismatch[0])
+    .frame_active, .byte_valid, .byte_data, .byte_parity, .tx_byte,
+    .tmr_mismatch(mismatch[0])
   );
 
   logic [31:0] regs_rdata;
 
   hmd_bus_master master (
-    .clk, .rst, .frame_active, .byte_valid, .byte_data, .tx_byte,
+    .clk, .rst, .frame_active, .byte_valid, .byte_data, .byte_parity, .tx_byte,
     .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(regs_rdata | unit_rdata),
-    .tmr_mismatch(mismatch[1])
+    .refused, .tmr_mismatch(mismatch[1])
   );
 
   hmd_host_regs regs (
@@ -57,6 +58,21 @@ module hmd_host (
     .tmr_mismatch(mismatch[2])
   );
 
+  // REFUSED WORDS
+  // A refused word is reported as a disagreement that outlasts the fault monitor's 16-clock
+  // limit, so it is counted as uncorrectable and sets the fault bit.
+  localparam int REPORT_CLOCKS = 20;
+
+  logic [4:0] report, report_next;
+  logic       report_mismatch;
+
+  assign report_next = refused ? 5'(REPORT_CLOCKS) : report != '0 ? report - 5'd1 : '0;
+
+  hmd_tmr_reg #(.W(5)) report_reg (
+    .clk, .rst, .en(1'b1), .d(report_next), .q(report), .mismatch(report_mismatch)
+  );
+
+  assign mismatch[3]  = report_mismatch || report != '0;
   assign tmr_mismatch = |mismatch;
 
 endmodule

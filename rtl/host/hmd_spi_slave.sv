@@ -1,4 +1,4 @@
-// SPI mode 0 slave, oversampled in clk_warp, byte interface.
+// SPI mode 0 slave, oversampled in clk_warp, byte interface with a parity bit.
 module hmd_spi_slave (
   input  logic       clk,               // clk_warp
   input  logic       rst,
@@ -9,7 +9,8 @@ module hmd_spi_slave (
   output logic       spi_miso_oe,
   output logic       frame_active,
   output logic       byte_valid,        // pulse, byte_data holds the received byte
-  output logic [7:0] byte_data,
+  output logic [7:0] byte_data,         // held until the next rising spi_sck
+  output logic       byte_parity,       // even parity of byte_data, counted bit by bit
   input  logic [7:0] tx_byte,           // next byte to send, taken two clocks after byte_valid
   output logic       tmr_mismatch
 );
@@ -21,19 +22,15 @@ module hmd_spi_slave (
     .clk, .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi})
   );
 
-  // PORT STATE
-  // Every register of the port is triplicated, because a flipped bit in a shift register
-  // would write a wrong value into a setting that lives until the host rewrites it.
+  // PORT CONTROL
+  // The sequencing is triplicated. The received bits are not: a parity bit counted from the
+  // same samples travels with them, so a flipped bit refuses its word instead of writing it.
   typedef struct packed {
     logic       armed;          // spi_cs_n seen high since the reset
     logic       sck_last;
     logic [2:0] bit_count;
-    logic [7:0] rx_shift;
-    logic [7:0] tx_shift;
-    logic       miso;
     logic       miso_oe;
     logic       byte_valid;
-    logic [7:0] byte_data;
     logic [1:0] load_pending;
     logic       frame_active;
   } port_t;
@@ -45,8 +42,6 @@ module hmd_spi_slave (
   assign selected = !cs_n && port.armed;
   assign rise     = sck && !port.sck_last && selected;
 
-  // MISO moves to the next bit just after the rising edge that sampled the current one. That
-  // leaves a whole SCK period for the synchronizer delay, where the falling edge would leave half.
   always_comb begin
     next              = port;
     next.armed        = port.armed || cs_n;
@@ -58,22 +53,12 @@ module hmd_spi_slave (
     if (!selected) begin
       next.bit_count    = '0;
       next.load_pending = '0;
-      next.miso         = 1'b0;
-      next.tx_shift     = '0;
     end else if (rise) begin
       next.bit_count = port.bit_count + 3'd1;
-      next.rx_shift  = {port.rx_shift[6:0], mosi};
       if (port.bit_count == 3'd7) begin
         next.byte_valid   = 1'b1;
-        next.byte_data    = {port.rx_shift[6:0], mosi};
         next.load_pending = 2'b01;
-      end else begin
-        next.tx_shift = {port.tx_shift[6:0], 1'b0};
-        next.miso     = port.tx_shift[6];
       end
-    end else if (port.load_pending[1]) begin
-      next.tx_shift = tx_byte;
-      next.miso     = tx_byte[7];
     end
   end
 
@@ -81,10 +66,54 @@ module hmd_spi_slave (
     .clk, .rst, .en(1'b1), .d(next), .q(port), .mismatch(tmr_mismatch)
   );
 
-  assign spi_miso     = port.miso;
+  // RECEIVE SHIFT
+  // The byte stays in the shift register for a whole spi_sck period after it completes.
+  logic [7:0] rx_shift;
+  logic       rx_parity;
+
+  always_ff @(posedge clk) begin
+    if (rise) begin
+      rx_shift  <= {rx_shift[6:0], mosi};
+      rx_parity <= (port.bit_count == 3'd0 ? 1'b0 : rx_parity) ^ mosi;
+    end
+    if (rst) begin
+      rx_shift  <= '0;
+      rx_parity <= 1'b0;
+    end
+  end
+
+  assign byte_data   = rx_shift;
+  assign byte_parity = rx_parity;
+
+  // TRANSMIT SHIFT
+  // MISO moves to the next bit just after the rising edge that sampled the current one. That
+  // leaves a whole SCK period for the synchronizer delay, where the falling edge would leave half.
+  // Read data in flight to the host is not protected.
+  logic [7:0] tx_shift;
+  logic       miso;
+
+  always_ff @(posedge clk) begin
+    if (!selected) begin
+      tx_shift <= '0;
+      miso     <= 1'b0;
+    end else if (rise) begin
+      if (port.bit_count != 3'd7) begin
+        tx_shift <= {tx_shift[6:0], 1'b0};
+        miso     <= tx_shift[6];
+      end
+    end else if (port.load_pending[1]) begin
+      tx_shift <= tx_byte;
+      miso     <= tx_byte[7];
+    end
+    if (rst) begin
+      tx_shift <= '0;
+      miso     <= 1'b0;
+    end
+  end
+
+  assign spi_miso     = miso;
   assign spi_miso_oe  = port.miso_oe;
   assign byte_valid   = port.byte_valid;
-  assign byte_data    = port.byte_data;
   assign frame_active = port.frame_active;
 
 endmodule
