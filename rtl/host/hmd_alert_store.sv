@@ -40,47 +40,70 @@ module hmd_alert_store #(
   assign host_high = bus_addr[0];
 
   // LOW HALF STAGING
-  logic [31:0] staged_low;
-  logic [4:0]  mismatches;
+  // The low half is staged with the check bits of its own half of the word, and the word's code
+  // is the sum of both halves' parts. An upset of a staged bit is then stored as a correctable
+  // error instead of being encoded into the word.
+  typedef struct packed {
+    logic               parity;
+    logic [CHECK_W-1:0] check;
+    logic [31:0]        data;
+  } part_t;
 
-  hmd_tmr_reg #(.W(32)) u_staged_low (
-    .clk, .rst, .en(bus_wr && host_hit && !host_high), .d(bus_wdata), .q(staged_low),
-    .mismatch(mismatches[0])
-  );
+  function automatic part_t part_code(input logic [31:0] value, input int offset);
+    part_t part;
+    for (int c = 0; c < CHECK_W; c++) begin
+      logic [31:0] mask;
+      mask = 32'(hmd_pkg::secded_mask(DATA_W, c) >> offset);
+      part.check[c] = ^(value & mask);
+    end
+    part.data   = value;
+    part.parity = ^{part.check, value};
+    return part;
+  endfunction
+
+  part_t staged_low, part_high;
+  logic [4:0] mismatches;
+
+  assign part_high = part_code(bus_wdata, 32);
+
+  always_ff @(posedge clk) begin
+    if (bus_wr && host_hit && !host_high) staged_low <= part_code(bus_wdata, 0);
+    if (rst) staged_low <= '0;
+  end
 
   // HOST WORD WRITE
-  // The word is encoded in the clock after the high half and written in the clock after that.
-  // Strobes and addresses are triplicated, so an upset cannot write a word elsewhere. The data
-  // and code registers are not, because a flipped bit there is stored as a correctable error.
+  // The word's code is summed in the clock of the high half, held for a clock and written in the
+  // clock after that. The strobes are triplicated. The address carries a parity bit, and a word
+  // whose address fails it is refused and reported rather than written elsewhere.
   typedef struct packed {
-    logic        encode;
-    logic [10:0] encode_addr;
-    logic        write;
-    logic [10:0] write_addr;
+    logic encode;
+    logic write;
   } host_t;
 
   host_t             host, host_next;
-  logic [DATA_W-1:0] encode_data;
-  logic [CODE_W-1:0] encoded_host, write_code;
+  logic [CODE_W-1:0] encode_code, write_code;
+  logic [10:0]       encode_addr, write_addr;
+  logic              encode_addr_parity, write_addr_parity;
 
-  assign host_next = '{encode: bus_wr && host_hit && host_high, encode_addr: host_word,
-                       write: host.encode, write_addr: host.encode_addr};
+  assign host_next = '{encode: bus_wr && host_hit && host_high, write: host.encode};
 
   hmd_tmr_reg #(.W($bits(host_t))) u_host (
-    .clk, .rst, .en(1'b1), .d(host_next), .q(host), .mismatch(mismatches[1])
+    .clk, .rst, .en(1'b1), .d(host_next), .q(host), .mismatch(mismatches[0])
   );
 
-  hmd_secded_enc #(.K(DATA_W)) u_host_enc (.data(encode_data), .code(encoded_host));
-
   always_ff @(posedge clk) begin
-    encode_data <= {bus_wdata, staged_low};
-    write_code  <= encoded_host;
+    encode_code        <= {staged_low.parity ^ part_high.parity, staged_low.check ^ part_high.check,
+                           part_high.data, staged_low.data};
+    encode_addr        <= host_word;
+    encode_addr_parity <= ^host_word;
+    write_code         <= encode_code;
+    write_addr         <= encode_addr;
+    write_addr_parity  <= encode_addr_parity;
   end
 
-  logic        host_write;
-  logic [10:0] write_addr;
-  assign host_write = host.write;
-  assign write_addr = host.write_addr;
+  logic host_write, host_refused;
+  assign host_write   = host.write && ^{write_addr, write_addr_parity} == 1'b0;
+  assign host_refused = host.write && !host_write;
 
   // SCRUB STATE
   typedef enum logic [1:0] {SCRUB_WAIT, SCRUB_READ, SCRUB_PENDING, SCRUB_WRITE} scrub_state_t;
@@ -103,10 +126,10 @@ module hmd_alert_store #(
   // writes reads nothing, so no read meets a write of the same word.
   logic scrub_write, scrub_read, port_free;
 
-  assign scrub_write = scrub.state == SCRUB_WRITE && !scrub.cancel && !host_write
+  assign scrub_write = scrub.state == SCRUB_WRITE && !scrub.cancel && !host.write
                        && !(bus_rd && host_hit);
-  assign scrub_read  = scrub.state == SCRUB_READ && !host_write && !(bus_rd && host_hit);
-  assign port_free   = !host_write && !(bus_rd && host_hit) && !scrub_write
+  assign scrub_read  = scrub.state == SCRUB_READ && !host.write && !(bus_rd && host_hit);
+  assign port_free   = !host.write && !(bus_rd && host_hit) && !scrub_write
                        && scrub.state != SCRUB_READ;
 
   // The lanes after the last one granted come first, then the others, lowest first. The pick
@@ -141,25 +164,19 @@ module hmd_alert_store #(
     else if (!lane_read)    read_enable = 1'b0;
   end
 
-  // STORES
-  // Three banks of 512 words, two block RAMs each in the 512 x 36 shape.
-  logic [2:0]                   bank_write, bank_read;
-  logic [10:0]                  store_write_addr;
-  logic [CODE_W-1:0]            store_write_code, scrub_code;
-  logic [2:0][CODE_W-1:0]       bank_rdata;
+  // STORE
+  // One store of 2048 words in eight block RAMs of the 2048 x 9 shape, so the read needs no bank
+  // multiplexer.
+  logic [10:0]       store_write_addr;
+  logic [CODE_W-1:0] store_write_code, store_rdata, scrub_code;
 
-  assign store_write_addr = host_write ? write_addr : scrub.addr;
-  assign store_write_code = host_write ? write_code : scrub_code;
+  assign store_write_addr = host.write ? write_addr : scrub.addr;
+  assign store_write_code = host.write ? write_code : scrub_code;
 
-  for (genvar bank = 0; bank < 3; bank++) begin : g_bank
-    assign bank_write[bank] = (host_write || scrub_write) && store_write_addr[10:9] == 2'(bank);
-    assign bank_read[bank]  = read_enable && read_addr[10:9] == 2'(bank);
-
-    hmd_dpram #(.AW(9), .DW(CODE_W)) u_ram (
-      .wclk(clk), .we(bank_write[bank]), .waddr(store_write_addr[8:0]), .wdata(store_write_code),
-      .rclk(clk), .re(bank_read[bank]), .raddr(read_addr[8:0]), .rdata(bank_rdata[bank])
-    );
-  end
+  hmd_dpram #(.AW(11), .DW(CODE_W)) u_ram (
+    .wclk(clk), .we(host_write || scrub_write), .waddr(store_write_addr), .wdata(store_write_code),
+    .rclk(clk), .re(read_enable), .raddr(read_addr), .rdata(store_rdata)
+  );
 
   // READ PIPELINE TAGS
   typedef struct packed {
@@ -171,7 +188,6 @@ module hmd_alert_store #(
 
   tag_t tag_issue;
   tag_t [4:1] tag;
-  logic [1:0] bank_q;
 
   assign tag_issue = '{lane: rd_grant, host: bus_rd && host_hit, high: host_high,
                        scrub: scrub_read};
@@ -180,17 +196,14 @@ module hmd_alert_store #(
     .clk, .rst, .en(1'b1), .d({tag[3:1], tag_issue}), .q(tag), .mismatch(mismatches[4])
   );
 
-  always_ff @(posedge clk) bank_q <= read_addr[10:9];
-
   // READ PIPELINE DATA
   // The block RAM output is registered before the syndrome, and the syndrome before the
   // correction, so each stage is a short logic tree at the warp clock.
-  logic [CODE_W-1:0]  code_q;
-  logic [DATA_W-1:0]  data_q;
+  logic [CODE_W-1:0]  code_q, code_qq;
   logic [CHECK_W-1:0] syndrome, syndrome_q;
   logic               parity_q;
 
-  always_ff @(posedge clk) code_q <= bank_rdata[bank_q];
+  always_ff @(posedge clk) code_q <= store_rdata;
 
   for (genvar c = 0; c < CHECK_W; c++) begin : g_syndrome
     localparam logic [127:0] MASK = hmd_pkg::secded_mask(DATA_W, c);
@@ -198,42 +211,44 @@ module hmd_alert_store #(
   end
 
   always_ff @(posedge clk) begin
-    data_q     <= code_q[DATA_W-1:0];
+    code_qq    <= code_q;
     syndrome_q <= syndrome;
     parity_q   <= ^code_q;
   end
 
-  logic [DATA_W-1:0] corrected;
+  // The whole code word is corrected, check bits included, so the scrub writes it back as it is.
+  logic [CODE_W-1:0] corrected;
+  logic              double_q;
 
   for (genvar d = 0; d < DATA_W; d++) begin : g_correct
     localparam int POSITION = hmd_pkg::secded_position(d);
-    assign corrected[d] = data_q[d] ^ (parity_q && syndrome_q == CHECK_W'(POSITION));
+    assign corrected[d] = code_qq[d] ^ (parity_q && syndrome_q == CHECK_W'(POSITION));
   end
+  for (genvar c = 0; c < CHECK_W; c++) begin : g_correct_check
+    assign corrected[DATA_W + c] = code_qq[DATA_W + c] ^ (parity_q && syndrome_q == CHECK_W'(1 << c));
+  end
+  assign corrected[CODE_W-1] = code_qq[CODE_W-1] ^ (parity_q && syndrome_q == '0);
+  assign double_q            = !parity_q && syndrome_q != '0;
 
-  logic [DATA_W-1:0] word;
+  logic [DATA_W-1:0] word, lane_word;
   logic              word_single, word_double;
 
   always_ff @(posedge clk) begin
-    word        <= corrected;
+    word        <= corrected[DATA_W-1:0];
+    lane_word   <= double_q ? '0 : corrected[DATA_W-1:0];
     word_single <= parity_q;
-    word_double <= !parity_q && syndrome_q != '0;
+    word_double <= double_q;
+    if (tag[3].scrub) scrub_code <= corrected;
   end
 
   // ANSWERS
   assign rd_valid = tag[4].lane;
-  assign rd_data  = word_double ? '0 : word;
+  assign rd_data  = lane_word;
   assign rdata    = !tag[4].host ? '0 : tag[4].high ? word[63:32] : word[31:0];
 
   assign uncorrectable       = (|tag[4].lane || tag[4].host) && word_double;
   assign scrub_corrected     = tag[4].scrub && word_single;
   assign scrub_uncorrectable = tag[4].scrub && word_double;
-
-  logic [CODE_W-1:0] encoded_scrub;
-
-  hmd_secded_enc #(.K(DATA_W)) u_scrub_enc (.data(word), .code(encoded_scrub));
-
-  always_ff @(posedge clk)
-    if (tag[4].scrub) scrub_code <= encoded_scrub;
 
   // SCRUB SEQUENCE
   // A single error is written back corrected. A double error is left for the host to rewrite.
@@ -271,6 +286,19 @@ module hmd_alert_store #(
     end
   end
 
-  assign mismatch = |mismatches;
+  // REFUSED WORDS
+  // A refused word is reported as a disagreement that outlasts the fault monitor's 16-clock
+  // limit, so it is counted as uncorrectable and sets the fault bit.
+  localparam int REPORT_CLOCKS = 20;
+
+  logic [4:0] report;
+
+  hmd_tmr_reg #(.W(5)) u_report (
+    .clk, .rst, .en(1'b1),
+    .d(host_refused ? 5'(REPORT_CLOCKS) : report != '0 ? report - 5'd1 : '0),
+    .q(report), .mismatch(mismatches[1])
+  );
+
+  assign mismatch = |mismatches || report != '0;
 
 endmodule
