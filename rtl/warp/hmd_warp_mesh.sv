@@ -46,22 +46,46 @@ module hmd_warp_mesh
   assign host_word = bus_addr[1:0];
 
   // STAGING OF DX AND DY
-  logic [17:0] staged_dx, staged_dy;
-  logic [1:0]  staged_mismatch;
+  // A staged word keeps the check bits of its own part of the node, and the node's code is the
+  // sum of the three parts. An upset of a staged bit is then stored as a correctable error.
+  localparam int CHECK_W = hmd_pkg::secded_checks(MESH_DATA_W);
 
-  hmd_tmr_reg #(.W(18)) u_staged_dx (
-    .clk, .rst, .en(bus_wr && host_hit && host_word == 2'd0 && host_node < 10'(NODES)),
-    .d(bus_wdata[17:0]), .q(staged_dx), .mismatch(staged_mismatch[0])
-  );
-  hmd_tmr_reg #(.W(18)) u_staged_dy (
-    .clk, .rst, .en(bus_wr && host_hit && host_word == 2'd1 && host_node < 10'(NODES)),
-    .d(bus_wdata[17:0]), .q(staged_dy), .mismatch(staged_mismatch[1])
-  );
+  typedef struct packed {
+    logic               parity;
+    logic [CHECK_W-1:0] check;
+    logic [17:0]        data;
+  } part_t;
+
+  function automatic part_t part_code(input logic [17:0] value, input int offset);
+    part_t part;
+    for (int c = 0; c < CHECK_W; c++) begin
+      logic [17:0] mask;
+      mask = 18'(hmd_pkg::secded_mask(MESH_DATA_W, c) >> offset);
+      part.check[c] = ^(value & mask);
+    end
+    part.data   = value;
+    part.parity = ^{part.check, value};
+    return part;
+  endfunction
+
+  logic  node_in_range;
+  part_t staged_dx, staged_dy, part_dz;
+
+  assign node_in_range = host_hit && host_node < 10'(NODES);
+  assign part_dz       = part_code(bus_wdata[17:0], 36);
+
+  always_ff @(posedge clk) begin
+    if (bus_wr && node_in_range && host_word == 2'd0) staged_dx <= part_code(bus_wdata[17:0], 0);
+    if (bus_wr && node_in_range && host_word == 2'd1) staged_dy <= part_code(bus_wdata[17:0], 18);
+    if (rst) begin
+      staged_dx <= '0;
+      staged_dy <= '0;
+    end
+  end
 
   // HOST NODE WRITE, TWO CLOCKS AFTER THE DZ WORD
-  // The node is encoded a clock after the bus write and written the clock after. Strobes and
-  // addresses are triplicated, so an upset cannot write a node elsewhere. A flipped data or
-  // code bit is stored as a correctable error.
+  // The node's code is summed in the clock of the bus write, held for a clock and written in the
+  // next. Strobes and addresses are triplicated, so an upset cannot write a node elsewhere.
   typedef struct packed {
     logic       encode;
     logic [2:0] encode_mesh;
@@ -73,11 +97,10 @@ module hmd_warp_mesh
 
   host_t                  host, host_next;
   logic                   host_mismatch;
-  logic [MESH_DATA_W-1:0] host_write_data;
-  logic [MESH_CODE_W-1:0] host_write_code, host_encoded;
+  logic [MESH_CODE_W-1:0] host_node_code, host_write_code;
 
   assign host_next = '{
-    encode: bus_wr && host_hit && host_word == 2'd2 && host_node < 10'(NODES),
+    encode: bus_wr && node_in_range && host_word == 2'd2,
     encode_mesh: host_mesh, encode_node: host_node,
     write: host.encode, write_mesh: host.encode_mesh, write_node: host.encode_node
   };
@@ -87,8 +110,10 @@ module hmd_warp_mesh
   );
 
   always_ff @(posedge clk) begin
-    host_write_data <= {10'b0, bus_wdata[17:0], staged_dy, staged_dx};
-    host_write_code <= host_encoded;
+    host_node_code  <= {staged_dx.parity ^ staged_dy.parity ^ part_dz.parity,
+                        staged_dx.check ^ staged_dy.check ^ part_dz.check,
+                        10'b0, part_dz.data, staged_dy.data, staged_dx.data};
+    host_write_code <= host_node_code;
   end
 
   logic       host_write;
@@ -98,8 +123,6 @@ module hmd_warp_mesh
   assign host_write      = host.write;
   assign host_write_mesh = host.write_mesh;
   assign host_write_node = host.write_node;
-
-  hmd_secded_enc #(.K(MESH_DATA_W)) u_host_enc (.data(host_write_data), .code(host_encoded));
 
   // SCRUBBER STATE
   typedef enum logic [2:0] {
@@ -164,7 +187,7 @@ module hmd_warp_mesh
         ram_re[m]            = 1'b1;
         ram_raddr[m]         = pose_node[m / 3];
         pose_grant[m / 3]    = 1'b1;
-      end else if (scrub_read_req && scrub.mesh == 3'(m)) begin
+      end else if (scrub_read_req && scrub.mesh == 3'(m) && !host_read) begin
         ram_re[m]           = 1'b1;
         scrub_grant_mesh[m] = 1'b1;
       end
@@ -174,9 +197,12 @@ module hmd_warp_mesh
   assign scrub_granted = |scrub_grant_mesh;
 
   // WRITE PORT ARBITRATION, HOST FIRST
+  // All six stores share one write word and address. A clock with a host write takes no
+  // write-back in any store.
   logic                   scrub_write_req, scrub_written, scrub_cancel;
   logic                   scrub_offer, scrub_written_q;
-  logic [MESH_CODE_W-1:0] scrub_code;
+  logic [MESH_CODE_W-1:0] scrub_code, write_code;
+  logic [9:0]             write_node;
 
   // The write-back is offered from a plain register, and the clock after shows
   // whether the store took it.
@@ -191,16 +217,17 @@ module hmd_warp_mesh
     end
   end
 
+  assign write_code = host_write ? host_write_code : scrub_code;
+  assign write_node = host_write ? host_write_node : scrub.node;
+
   always_comb begin
     scrub_written = 1'b0;
     for (int m = 0; m < 6; m++) begin
       ram_we[m]    = 1'b0;
-      ram_waddr[m] = scrub.node;
-      ram_wdata[m] = scrub_code;
-      if (host_write && host_write_mesh == 3'(m)) begin
-        ram_we[m]    = 1'b1;
-        ram_waddr[m] = host_write_node;
-        ram_wdata[m] = host_write_code;
+      ram_waddr[m] = write_node;
+      ram_wdata[m] = write_code;
+      if (host_write) begin
+        ram_we[m] = host_write_mesh == 3'(m);
       end else if (scrub_write_req && scrub.mesh == 3'(m) && !ram_re[m]) begin
         ram_we[m]     = 1'b1;
         scrub_written = 1'b1;
@@ -243,65 +270,80 @@ module hmd_warp_mesh
     assign pose_rdata[e] = ram_q[3 * e + pose_color_qq[e]];
   end
 
-  // HOST READ RETURN
-  // The host read is corrected in two stages after the store's output register: the selected
-  // code word's syndrome, then the correction of the addressed word.
-  localparam int CHECK_W = hmd_pkg::secded_checks(MESH_DATA_W);
-
-  logic [5:0]             host_pick, host_pick_q;
+  // CHECKED READ RETURN
+  // Host and scrub reads share one correction path, in two stages after the store's output
+  // register: the selected code word's syndrome, then the correction. A scrub read is granted
+  // only in a clock without a host read, so the two never meet in the path.
+  logic [5:0]             check_pick, check_pick_q;
+  logic                   host_pending, host_pending_q, host_check;
   logic [1:0]             host_word_q, host_word_qq, host_word_q3;
-  logic [MESH_CODE_W-1:0] host_code;
-  logic [CHECK_W-1:0]     host_syndrome, host_syndrome_q;
-  logic [53:0]            host_data_q;
-  logic                   host_parity_q, host_check, host_valid_q;
+  logic [MESH_CODE_W-1:0] check_code, check_code_q;
+  logic [CHECK_W-1:0]     check_syndrome, check_syndrome_q;
+  logic                   check_parity_q;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 6; m++)
-      host_pick[m] <= host_read && host_mesh == 3'(m) && host_word != 2'd3
-                      && host_node < 10'(NODES);
-    host_pick_q   <= host_pick;
-    host_word_q   <= host_word;
-    host_word_qq  <= host_word_q;
-    host_word_q3  <= host_word_qq;
-    host_check    <= |host_pick_q;
+      check_pick[m] <= host_read && host_mesh == 3'(m) && host_word != 2'd3
+                       && host_node < 10'(NODES) || scrub_grant_mesh[m];
+    host_pending   <= host_read && host_word != 2'd3 && host_node < 10'(NODES);
+    host_pending_q <= host_pending;
+    host_check     <= host_pending_q;
+    check_pick_q   <= check_pick;
+    host_word_q    <= host_word;
+    host_word_qq   <= host_word_q;
+    host_word_q3   <= host_word_qq;
     if (rst) begin
-      host_pick   <= '0;
-      host_pick_q <= '0;
-      host_check  <= 1'b0;
+      check_pick     <= '0;
+      check_pick_q   <= '0;
+      host_pending   <= 1'b0;
+      host_pending_q <= 1'b0;
+      host_check     <= 1'b0;
     end
   end
 
   always_comb begin
-    host_code = '0;
-    for (int m = 0; m < 6; m++) host_code = host_code | (ram_q[m] & {MESH_CODE_W{host_pick_q[m]}});
+    check_code = '0;
+    for (int m = 0; m < 6; m++)
+      check_code = check_code | (ram_q[m] & {MESH_CODE_W{check_pick_q[m]}});
   end
 
-  for (genvar c = 0; c < CHECK_W; c++) begin : g_host_syndrome
+  for (genvar c = 0; c < CHECK_W; c++) begin : g_syndrome
     localparam logic [127:0] MASK = hmd_pkg::secded_mask(MESH_DATA_W, c);
-    assign host_syndrome[c] = host_code[MESH_DATA_W + c]
-                              ^ ^(host_code[MESH_DATA_W-1:0] & MASK[MESH_DATA_W-1:0]);
+    assign check_syndrome[c] = check_code[MESH_DATA_W + c]
+                               ^ ^(check_code[MESH_DATA_W-1:0] & MASK[MESH_DATA_W-1:0]);
   end
 
   always_ff @(posedge clk) begin
-    host_syndrome_q <= host_syndrome;
-    host_parity_q   <= ^host_code;
-    host_data_q     <= host_code[53:0];
+    check_syndrome_q <= check_syndrome;
+    check_parity_q   <= ^check_code;
+    check_code_q     <= check_code;
   end
 
-  logic [53:0] host_corrected;
-  logic [17:0] host_answer;
+  // The whole code word is corrected, check bits included, so the scrub writes it back as it is.
+  logic [MESH_CODE_W-1:0] corrected;
+  logic                   check_double;
 
-  for (genvar d = 0; d < 54; d++) begin : g_host_correct
+  for (genvar d = 0; d < MESH_DATA_W; d++) begin : g_correct
     localparam int POSITION = hmd_pkg::secded_position(d);
-    assign host_corrected[d] = host_data_q[d]
-                               ^ (host_parity_q && host_syndrome_q == CHECK_W'(POSITION));
+    assign corrected[d] = check_code_q[d]
+                          ^ (check_parity_q && check_syndrome_q == CHECK_W'(POSITION));
   end
+  for (genvar c = 0; c < CHECK_W; c++) begin : g_correct_check
+    assign corrected[MESH_DATA_W + c] = check_code_q[MESH_DATA_W + c]
+                                        ^ (check_parity_q && check_syndrome_q == CHECK_W'(1 << c));
+  end
+  assign corrected[MESH_CODE_W-1] = check_code_q[MESH_CODE_W-1]
+                                    ^ (check_parity_q && check_syndrome_q == '0);
+  assign check_double = !check_parity_q && check_syndrome_q != '0;
+
+  logic [17:0] host_answer;
+  logic        host_valid_q;
 
   always_ff @(posedge clk) begin
     unique case (host_word_q3)
-      2'd0:    host_answer <= host_corrected[17:0];
-      2'd1:    host_answer <= host_corrected[35:18];
-      default: host_answer <= host_corrected[53:36];
+      2'd0:    host_answer <= corrected[17:0];
+      2'd1:    host_answer <= corrected[35:18];
+      default: host_answer <= corrected[53:36];
     endcase
     host_valid_q <= host_check;
     if (rst) host_valid_q <= 1'b0;
@@ -310,38 +352,20 @@ module hmd_warp_mesh
   assign rdata = host_valid_q ? 32'(host_answer) : '0;
 
   always_ff @(posedge clk) begin
-    read_uncorrectable <= (host_check && !host_parity_q && host_syndrome_q != '0)
-                          || |pose_double_err;
+    read_uncorrectable <= (host_check && check_double) || |pose_double_err;
     if (rst) read_uncorrectable <= 1'b0;
   end
 
   // SCRUB CHECK
-  logic [MESH_CODE_W-1:0] scrub_raw;
-  logic [MESH_DATA_W-1:0] scrub_data;
-  logic                   scrub_single, scrub_double;
-
-  always_ff @(posedge clk)
-    if (scrub.state == SCRUB_COPY) scrub_raw <= ram_q[scrub.mesh];
-
-  hmd_secded_dec #(.K(MESH_DATA_W)) u_scrub_dec (
-    .code(scrub_raw), .data(scrub_data), .single_err(scrub_single), .double_err(scrub_double)
-  );
-
-  logic [MESH_DATA_W-1:0] scrub_fixed;
-  logic                   scrub_single_q, scrub_double_q;
+  // The scrub read reaches the correction path in SCRUB_DECODE.
+  logic scrub_single_q, scrub_double_q;
 
   always_ff @(posedge clk)
     if (scrub.state == SCRUB_DECODE) begin
-      scrub_fixed    <= scrub_data;
-      scrub_single_q <= scrub_single;
-      scrub_double_q <= scrub_double;
+      scrub_code     <= corrected;
+      scrub_single_q <= check_parity_q;
+      scrub_double_q <= check_double;
     end
-
-  logic [MESH_CODE_W-1:0] scrub_encoded;
-  hmd_secded_enc #(.K(MESH_DATA_W)) u_scrub_enc (.data(scrub_fixed), .code(scrub_encoded));
-
-  always_ff @(posedge clk)
-    if (scrub.state == SCRUB_CHECK) scrub_code <= scrub_encoded;
 
   // A host write to the word since the scrub read cancels the write-back.
   logic host_hits_scrub;
@@ -420,6 +444,6 @@ module hmd_warp_mesh
   assign scrub_corrected     = count_single;
   assign scrub_uncorrectable = count_double;
 
-  assign mismatch = scrub_mismatch || host_mismatch || |staged_mismatch || |count_mismatch;
+  assign mismatch = scrub_mismatch || host_mismatch || |count_mismatch;
 
 endmodule
