@@ -1,8 +1,9 @@
 Protection map
 ==============
 
-Every register and store of the design is in one of four classes. Control
-state is triplicated with voted feedback. Long-lived data words carry
+Every register and store of the design is in one of five classes. Control
+state is triplicated with voted feedback. Host settings that are read every
+clock are held twice with a parity bit on each copy. Long-lived data words carry
 SECDED check bits. Cache lines, tags and slot state carry parity and are
 refetched or held when it fails. What is left unprotected is rebuilt every
 line, so an upset there spoils at most the line in flight. Configuration
@@ -17,6 +18,9 @@ Class          Mechanism                                     Effect of one upset
 TMR            three copies, voted feedback into each copy   masked, the copy is corrected on the next
                every clock, copies kept apart in three       clock
                regions
+Duplicated     two copies with a parity bit each, output     masked, the copy is repaired within two
+               from the first copy unless its parity fails,  clocks
+               repair writes the output back to both
 SECDED         correction on every read, long-lived stores   masked
                scrubbed, a double error counted and
                reported
@@ -43,20 +47,21 @@ TMR
 =================================================  ==============  ==================================
 Register                                           Domain          Notes
 =================================================  ==============  ==================================
-``CONTROL``, ``TEST_VLINES``, ``LAYER_CTRL``,      ``clk_warp``    host copies and the copies taken
-``ALPHA``, ``TINT``, ``PROJ_F``, ``PROJ_CX``,                       at the line 770 latch
-``PROJ_CY``
-Staged pose, committed pose, ``POSE_SERIAL``       ``clk_warp``
+``CONTROL``, ``TEST_VLINES``                       ``clk_warp``
+Copies of ``LAYER_CTRL``, ``ALPHA``, ``TINT``,     ``clk_warp``    taken at the line 770 latch
+``PROJ_F``, ``PROJ_CX``, ``PROJ_CY``
+Committed pose, ``POSE_SERIAL``                    ``clk_warp``
 Pose age counter                                   ``clk_warp``    set to its limit by every reset
 Line table (pose, serial, world and layer masks)   ``clk_warp``    three distributed RAMs, voted on
                                                                    read, rewritten every 8 lines
-Mesh ``dx`` and ``dy`` staging, alert low half     ``clk_warp``
-SPI slave state, shift register, address counter   ``clk_warp``
+SPI slave sequencing, bus master frame state and   ``clk_warp``    the received bits and the bus
+address counter, bus and read strobes                              word are parity-checked
+Refused-word reports (20-clock runs)               ``clk_warp``    host, warp registers, alerts
 ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``,             ``clk_warp``
 ``SPLIT_COUNT``, ``FAULT_COUNT``
 Scrub sequencers, pending write-back and cancel    ``clk_warp``
-Mesh and alert host write strobes and addresses    ``clk_warp``    two clocks from the bus to the
-                                                                   store
+Mesh host write strobes and addresses, alert host  ``clk_warp``    two clocks from the bus to the
+write strobes                                                      store
 Line sequencer, lead gate, frame phase, sweep      ``clk_warp``
 Fragment queue pointers, issued and consumed       ``clk_warp``
 counters
@@ -100,6 +105,37 @@ Toggle and level sources of every crossing         all
 Reset synchronizers                                all             three per reset, voted
 =================================================  ==============  ==================================
 
+Duplicated with parity
+----------------------
+
+The host copies of the blend and projection settings are read in parallel by
+the line 770 latch, in any clock, so they cannot sit in a memory that is read
+one word at a time. Each of the 15 settings (208 bits) is held in two copies,
+each copy with an even parity bit, in ``hmd_warp_regs``. The output and the
+read-back take the first copy unless its parity fails, and then the second.
+A failing copy is repaired in the next free bus clock: the output value is
+read through the read-back multiplexer, carried across one clock with a
+parity bit and written into both copies. A repair that meets a host write or
+fails that parity is dropped and tried again.
+
+================================  ================================================================
+Upset                             Effect
+================================  ================================================================
+one bit of either copy, or its    output unchanged, reported as a corrected disagreement (two or
+parity bit                        three clocks), both copies rewritten
+one bit in each copy              reported as uncorrectable (a 20-clock disagreement run), and the
+                                  second copy's value written into both
+two bits of one copy              not detected, the output may change until the host rewrites
+================================  ================================================================
+
+In the hierarchical yosys run of ``hmd_warp_regs`` at 592322d the module
+took 1,388 LUT4 and 1,139 flip-flops, against 2,298 and 1,782 at 02fa118 with
+the settings and the staged pose triplicated. The copies are not placed in
+separate regions, so
+an upset of two bits of one copy, which triplication in three regions
+masks, is a residual exposure. ``make io-regmap-test`` plants each row
+above.
+
 SECDED
 ------
 
@@ -116,6 +152,8 @@ Store                   Domain          Code     Lifetime and scrub
 ======================  ==============  =======  ==========================================
 Meshes, six             ``clk_warp``    (72,64)  until the host rewrites, scrubbed
 Alert layer             ``clk_warp``    (72,64)  until the host rewrites, scrubbed
+Mesh and alert staging  ``clk_warp``    part of  until the ``dz`` word or the high half,
+                                        (72,64)  then stored in the word
 Reciprocal tables, two  ``clk_warp``    (31,25)  permanent, scrubbed
 Night-mode curves, two  ``clk_warp``    (13,8)   until the host rewrites, scrubbed
 Input staging           source, mem     (72,64)  at most two tile rows (165 us), read once
@@ -189,6 +227,16 @@ Tags with valid bit                ``clk_warp``    taken as a miss
 Slot state (last fragment per      ``clk_warp``    slot not replaced until both queues drain
 eye)
 Fragment queue entries             ``clk_warp``    fragment released with world samples masked
+SPI received bytes (a parity bit   ``clk_warp``    a command or address byte ends the transfer as
+counted from the pin samples),                     an ignored one, a data word is refused
+bus master's write shift
+Bus word (address and write data,  ``clk_warp``    the bus strobe is withheld and the word refused
+a parity bit each, checked after
+the registers)
+Staged pose elements               ``clk_warp``    the commit is refused: the committed pose, its
+                                                   serial and its age stay
+Alert host write address, two      ``clk_warp``    the word is not written
+stages
 Line messages from each capture    written         taken as an abort, so the frame being written is
 to its tiler (16 or 17 bits and    source, read    dropped unpublished and the previous one stays
 even parity)                       ``clk_mem``
@@ -201,6 +249,14 @@ because the other eye may be reading the same words and a read that meets a
 write across the crossing returns undefined data. The rules of the refetch
 and of the conservative slot hold are part of the cache protocol
 (doc/protocol.rst).
+
+A refused word, command or commit is reported as a disagreement that runs
+for 20 clocks, so the fault monitor counts it as uncorrectable and sets the
+fault bit, and ``host_irq`` tells the host to write it again. A refused
+commit leaves the previous pose in use, as a late pose frame would, so it
+changes pixels by that pose's age and no more. Two flipped bits in one
+parity word are not detected. ``make io-regmap-test`` plants a single upset
+in each row above and a double upset across two parity words.
 
 The fragment queue belongs to the pixel pipeline, so an upset there may
 spoil its line. Its parity is there so that a flipped completion target or
@@ -222,6 +278,8 @@ Completed line numbers (``clk_warp``) and the      a flipped number or flag can 
 read side's completion state (``clk_pix``)         it names fail its check or show its slot as it
                                                    stands
 Serializer pipeline                                each pixel passes once
+Host read-back path (units' read stages, bus       a read word is used once by the host and never
+master's read words, SPI transmit shift)           by the picture
 Source clock activity counter (4 bits, each        an upset moves the toggle phase by at most 8
 source, no reset)                                  source clocks, inside the monitor's time-out of
                                                    128 ``clk_mem`` clocks

@@ -33,20 +33,20 @@ Tile cache data stores                 3      clk_warp           64    0
 Fragment queue                         2      clk_warp           14    0
 Pose and mesh unit                     2      clk_warp           28    32
 Pixel lane (filters and blend)         4      clk_warp           0     80
-Alert store and read port              1      clk_warp           6     0
+Alert store and read port              1      clk_warp           8     0
 Line buffers and scanout               2      clk_warp, clk_pix  12    0
 Output timing and serializers          1      clk_pix            0     0
 Host SPI port and registers            1      clk_warp           0     0
 Voters, SECDED codecs, scrubbers       1      all                0     0
 Night-mode curve (later release)       2      clk_warp           0     0
-Total                                                            168   112
+Total                                                            170   112
 =====================================  =====  =================  ====  ======
 
 The pose and mesh units hold the six meshes (24 EBRs) and the node buffers
 (4). The reciprocal tables and the night-mode curves are kept in distributed
 RAM. The cache rows follow the band cache of doc/formats.rst (one store per
 layer for both eyes, tags and stamps in EBR by their ports). The device has 208
-EBRs and 156 multipliers, so 40 EBRs and 44 multipliers are spare. The EBR
+EBRs and 156 multipliers, so 38 EBRs and 44 multipliers are spare. The EBR
 budget below was derived for the earlier cache and is kept for its
 derivation of the other stores.
 
@@ -280,7 +280,7 @@ Alerts
 ~~~~~~
 
 The alert layer (1536 words of 32 texels) is kept in 72-bit SECDED words in
-6 EBRs. The two eyes read it through one round-robin port of the store.
+8 EBRs of the 2048 x 9 shape, so the read needs no bank multiplexer. The two eyes read it through one round-robin port of the store.
 
 Alert samples are taken before a fragment enters the tile caches, so they
 never wait on a fill, and they use the fixed pair, so they are never masked
@@ -345,10 +345,26 @@ Host port
 ~~~~~~~~~
 
 The SPI slave is oversampled in ``clk_warp`` and turns transfers into
-register bus reads and writes (doc/interface.rst). The register file, the
-staged and committed pose, the mesh and alert staging and the counters are
-triplicated. Meshes, alerts and tables are written through the second port
-of their EBRs, shared with the scrubber.
+register bus reads and writes (doc/interface.rst). Its sequencing, the bus
+master's frame state and address counter, the bus strobes, ``CONTROL``,
+``TEST_VLINES``, the committed pose, ``POSE_SERIAL``, the pose age and the
+counters are triplicated. Meshes, alerts and tables are written through the
+second port of their EBRs, shared with the scrubber.
+
+The data on the way to a register is checked rather than triplicated. Each
+received byte carries a parity bit counted from the same pin samples as its
+bits, and the bus word keeps a parity bit for its address and one for its
+data up to the bus, where the strobe is withheld if either fails. A command
+or address byte that fails ends the transfer as an ignored one. The staged
+pose elements carry a parity bit, and a commit with a failing element is
+refused. The mesh ``dx`` and ``dy`` words and the alert low half are staged
+with their part of the word's check bits, so an upset there is stored as a
+correctable error. The alert write address carries a parity bit over its two
+stages. Every refusal is reported as a 20-clock disagreement, which the
+fault monitor counts as uncorrectable and which sets the fault bit, so the
+host sees ``host_irq`` and writes again. The blend and projection settings
+are held twice with a parity bit each (doc/protection.rst). Read data on
+its way back to the host is not protected.
 
 Sizes and margins
 -----------------

@@ -92,6 +92,63 @@ module tb_register_map;
       plant_armed = 1'b0;
     end
 
+  // DISAGREEMENT RUNS
+  // Longest run of each unit's mismatch output, in clocks, since the last clear. A run of 16
+  // clocks or more is counted as uncorrectable by the fault monitor, a shorter one as corrected.
+  integer run_host = 0, run_regs = 0, run_mesh = 0, run_alert = 0;
+  integer longest_host = 0, longest_regs = 0, longest_mesh = 0, longest_alert = 0;
+
+  always @(posedge clk) begin
+    run_host  <= host_mismatch  ? run_host + 1  : 0;
+    run_regs  <= regs_mismatch  ? run_regs + 1  : 0;
+    run_mesh  <= mesh_mismatch  ? run_mesh + 1  : 0;
+    run_alert <= alert_mismatch ? run_alert + 1 : 0;
+    if (host_mismatch  && run_host + 1  > longest_host)  longest_host  <= run_host + 1;
+    if (regs_mismatch  && run_regs + 1  > longest_regs)  longest_regs  <= run_regs + 1;
+    if (mesh_mismatch  && run_mesh + 1  > longest_mesh)  longest_mesh  <= run_mesh + 1;
+    if (alert_mismatch && run_alert + 1 > longest_alert) longest_alert <= run_alert + 1;
+  end
+
+  task automatic clear_runs();
+    @(negedge clk);
+    longest_host  = 0;
+    longest_regs  = 0;
+    longest_mesh  = 0;
+    longest_alert = 0;
+  endtask
+
+  // Bus words are upset in the clock of their strobe, after the master's registers.
+  logic        plant_bus_armed = 1'b0;
+  logic [15:0] plant_bus_addr, plant_bus_addr_flips;
+  logic [31:0] plant_bus_data_flips;
+
+  always @(negedge clk)
+    if (plant_bus_armed && host.master.strobe.wr && host.master.addr_q == plant_bus_addr) begin
+      host.master.addr_q  = host.master.addr_q ^ plant_bus_addr_flips;
+      host.master.wdata_q = host.master.wdata_q ^ plant_bus_data_flips;
+      plant_bus_armed     = 1'b0;
+    end
+
+  // A received byte is upset in the clock that hands it to the master.
+  logic       plant_byte_armed = 1'b0;
+  logic [2:0] plant_byte_index;
+
+  always @(negedge clk)
+    if (plant_byte_armed && host.spi.port.byte_valid
+        && host.master.frame.index == plant_byte_index) begin
+      host.spi.rx_shift = host.spi.rx_shift ^ 8'h10;
+      plant_byte_armed  = 1'b0;
+    end
+
+  // An alert word's address is upset in the clock after its high half.
+  logic plant_alert_addr_armed = 1'b0;
+
+  always @(negedge clk)
+    if (plant_alert_addr_armed && alerts.host.encode) begin
+      alerts.encode_addr     = alerts.encode_addr ^ 11'h1;
+      plant_alert_addr_armed = 1'b0;
+    end
+
   integer read_doubles = 0;
   always @(posedge clk) if (mesh_read_double || alert_read_double) read_doubles <= read_doubles + 1;
 
@@ -173,7 +230,8 @@ module tb_register_map;
 
   initial begin
     logic [31:0] words [12];
-    logic [31:0] tint_max;
+    logic [31:0] tint_max, neighbour;
+    logic [17:0] cx_before;
     longint      toggle_a, toggle_b;
 
     rst = 1'b1;
@@ -331,6 +389,163 @@ module tb_register_map;
     read_words(16'h8000 + 16'(2 * 77), 2, words);
     check("alert readback of a single error is corrected",
           words[0] == 32'h5555_5555 && words[1] == 32'h6666_6666 && !plant_armed);
+
+    // UPSETS ON THE WAY TO THE REGISTERS
+    // A bus word with a flipped data bit, or flipped data and address bits, is refused and
+    // reported as uncorrectable (a run of 16 clocks or more).
+    write_reg(16'h0108, 32'h0000_0055);
+    read_words(16'h0109, 1, words);
+    neighbour = words[0];
+    clear_runs();
+    plant_bus_addr       = 16'h0108;
+    plant_bus_addr_flips = '0;
+    plant_bus_data_flips = 32'h0000_0040;
+    plant_bus_armed      = 1'b1;
+    write_reg(16'h0108, 32'h0000_00ff);
+    check("bus word with a single data upset is planted", !plant_bus_armed);
+    expect_read("bus word with a single data upset is refused", 16'h0108, 32'h0000_0055);
+    check($sformatf("refused bus word reported as uncorrectable (%0d clocks)", longest_host),
+          longest_host >= 16 && longest_regs == 0);
+    clear_runs();
+    plant_bus_addr_flips = 16'h0001;
+    plant_bus_data_flips = 32'h0000_0001;
+    plant_bus_armed      = 1'b1;
+    write_reg(16'h0108, 32'h0000_00fe);
+    check("bus word with data and address upsets is planted", !plant_bus_armed);
+    expect_read("bus word with data and address upsets is refused", 16'h0108, 32'h0000_0055);
+    expect_read("its address neighbour is unchanged", 16'h0109, neighbour);
+    check("data and address upsets reported as uncorrectable", longest_host >= 16);
+
+    // An address byte with a flipped bit turns the transfer into an ignored one.
+    clear_runs();
+    plant_byte_index = 3'd2;
+    plant_byte_armed = 1'b1;
+    write_reg(16'h0108, 32'h0000_0033);
+    check("address byte upset is planted", !plant_byte_armed);
+    expect_read("transfer with an address byte upset is ignored", 16'h0108, 32'h0000_0055);
+    check("address byte upset reported as uncorrectable", longest_host >= 16);
+
+    // SETTINGS HELD TWICE
+    // An upset of either copy leaves the output as written, is reported as corrected (a short
+    // run) and is repaired. One upset in each copy is reported as uncorrectable.
+    write_reg(16'h0109, 32'h0040_1080);
+    cx_before = proj_cx;
+    clear_runs();
+    regs.g_setting[9].first[3] = !regs.g_setting[9].first[3];
+    #1;
+    check("upset of the first copy leaves TINT[1] as written", tint[1] == {9'd16, 9'd8, 9'd128});
+    repeat (8) @(posedge clk);
+    check($sformatf("first copy upset reported as corrected (%0d clocks)", longest_regs),
+          longest_regs > 0 && longest_regs < 16);
+    check("first copy repaired", regs.g_setting[9].first == regs.g_setting[9].second);
+    clear_runs();
+    regs.g_setting[13].second[17] = !regs.g_setting[13].second[17];
+    #1;
+    check("upset of the second copy leaves PROJ_CX as written", proj_cx == cx_before);
+    repeat (8) @(posedge clk);
+    check("second copy upset reported as corrected", longest_regs > 0 && longest_regs < 16);
+    check("second copy repaired", regs.g_setting[13].first == regs.g_setting[13].second);
+    expect_read("TINT[1] reads as written after the repair", 16'h0109, 32'h0040_1080);
+    clear_runs();
+    regs.g_setting[5].first[0]  = !regs.g_setting[5].first[0];
+    regs.g_setting[5].second[1] = !regs.g_setting[5].second[1];
+    repeat (30) @(posedge clk);
+    check($sformatf("upsets of both copies reported as uncorrectable (%0d clocks)", longest_regs),
+          longest_regs >= 16);
+    write_reg(16'h0105, 32'd256);
+    expect_read("ALPHA[1] rewritten after a double upset", 16'h0105, 32'd256);
+
+    // POSE STAGING
+    // A commit with an upset staged element is refused: the pose, its serial and its age stay.
+    begin
+      logic [31:0] frame_words [12];
+      logic [7:0]  serial_before;
+      logic [8:0][17:0] pose_before;
+      for (int k = 0; k < 9; k++) frame_words[k] = k % 4 == 0 ? 32'h0_ff00 : 32'h0_0100;
+      write_words(16'h0120, frame_words, 9);
+      serial_before = pose_serial;
+      pose_before   = pose;
+      clear_runs();
+      regs.staged[3][5] = !regs.staged[3][5];
+      write_reg(16'h0129, 32'h0);
+      check("commit with an upset staged element keeps the pose and its serial",
+            pose == pose_before && pose_serial == serial_before);
+      check($sformatf("refused commit reported as uncorrectable (%0d clocks)", longest_regs),
+            longest_regs >= 16);
+      write_words(16'h0120, frame_words, 9);
+      clear_runs();
+      regs.staged[2][0]  = !regs.staged[2][0];
+      regs.staged[7][17] = !regs.staged[7][17];
+      write_reg(16'h0129, 32'h0);
+      check("commit with two upset elements is refused", pose_serial == serial_before);
+      check("two upset elements reported as uncorrectable", longest_regs >= 16);
+      frame_words[9] = 32'h0;
+      write_words(16'h0120, frame_words, 10);
+      check("a whole pose frame after the refusals commits",
+            pose_serial == serial_before + 8'd1 && pose[0] == 18'h0_ff00 && pose[1] == 18'h0_0100);
+    end
+
+    // MESH STAGING
+    // The staged dx and dy carry their part of the node's check bits, so an upset there is
+    // stored as a correctable error, and two as a reported double error.
+    write_reg(16'h3000 + 16'(4 * 40), 32'h0001_2345);
+    write_reg(16'h3000 + 16'(4 * 40) + 16'd1, 32'h0002_3456);
+    mesh.staged_dx.data[4] = !mesh.staged_dx.data[4];
+    write_reg(16'h3000 + 16'(4 * 40) + 16'd2, 32'h0003_4567);
+    read_words(16'h3000 + 16'(4 * 40), 3, words);
+    check($sformatf("node with a staged dx upset reads back corrected (%h %h %h)", words[0], words[1], words[2]),
+          words[0] == 32'h1_2345 && words[1] == 32'h2_3456 && words[2] == 32'h3_4567);
+    write_reg(16'h3000 + 16'(4 * 41), 32'h0001_1111);
+    write_reg(16'h3000 + 16'(4 * 41) + 16'd1, 32'h0002_2222);
+    mesh.staged_dy.data[0]  = !mesh.staged_dy.data[0];
+    mesh.staged_dy.check[2] = !mesh.staged_dy.check[2];
+    write_reg(16'h3000 + 16'(4 * 41) + 16'd2, 32'h0003_3333);
+    begin
+      integer doubles_before;
+      doubles_before = read_doubles;
+      read_words(16'h3000 + 16'(4 * 41), 2, words);
+      check("node with two staged dy upsets returns the stored bits",
+            words[0] == 32'h1_1111 && words[1] == (32'h2_2222 ^ 32'h1));
+      check("node with two staged dy upsets reported", read_doubles > doubles_before);
+    end
+
+    // ALERT STAGING AND ADDRESS
+    write_reg(16'h8000 + 16'(2 * 90), 32'h1234_5678);
+    alerts.staged_low.data[7] = !alerts.staged_low.data[7];
+    write_reg(16'h8000 + 16'(2 * 90) + 16'd1, 32'h9abc_def0);
+    read_words(16'h8000 + 16'(2 * 90), 2, words);
+    check("alert word with a staged low half upset reads back corrected",
+          words[0] == 32'h1234_5678 && words[1] == 32'h9abc_def0);
+    write_reg(16'h8000 + 16'(2 * 91), 32'h1234_5678);
+    alerts.staged_low.data[7]  = !alerts.staged_low.data[7];
+    alerts.staged_low.check[1] = !alerts.staged_low.check[1];
+    write_reg(16'h8000 + 16'(2 * 91) + 16'd1, 32'h9abc_def0);
+    begin
+      integer doubles_before;
+      doubles_before = read_doubles;
+      read_words(16'h8000 + 16'(2 * 91), 1, words);
+      check("alert word with two staged upsets returns the stored bits",
+            words[0] == (32'h1234_5678 ^ 32'h80));
+      check("alert word with two staged upsets reported", read_doubles > doubles_before);
+    end
+    words[0] = 32'h0f0f_0f0f;
+    words[1] = 32'hf0f0_f0f0;
+    words[2] = 32'h0f0f_0f0f;
+    words[3] = 32'hf0f0_f0f0;
+    write_words(16'h8000 + 16'(2 * 94), words, 4);
+    clear_runs();
+    plant_alert_addr_armed = 1'b1;
+    words[0] = 32'h7777_7777;
+    words[1] = 32'h8888_8888;
+    write_words(16'h8000 + 16'(2 * 94), words, 2);
+    check("alert address upset is planted", !plant_alert_addr_armed);
+    read_words(16'h8000 + 16'(2 * 94), 4, words);
+    check("alert word with an address upset is refused, its neighbour unchanged",
+          words[0] == 32'h0f0f_0f0f && words[1] == 32'hf0f0_f0f0
+          && words[2] == 32'h0f0f_0f0f && words[3] == 32'hf0f0_f0f0);
+    check($sformatf("refused alert word reported as uncorrectable (%0d clocks)", longest_alert),
+          longest_alert >= 16);
+    repeat (40) @(posedge clk);
 
     // OUTSIDE THE MAP
     begin

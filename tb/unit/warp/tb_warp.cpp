@@ -1012,7 +1012,7 @@ int Bench::run() {
     if (opt_.faults && frames_done_ == 2 && injected == 1 && scan_line_ == 5) {
       // one copy of the scene enable, of a committed pose element and of the frame state
       auto* root = top_->rootp;
-      root->hmd_warp__DOT__u_regs__DOT__g_layer__BRA__0__KET____DOT__u_ctrl__DOT__copy_a ^= 1;
+      root->hmd_warp__DOT__u_regs__DOT__g_setting__BRA__0__KET____DOT__first ^= 1;
       root->hmd_warp__DOT__u_regs__DOT__g_pose__BRA__0__KET____DOT__u_pose__DOT__copy_a ^= 0x8000;
       root->hmd_warp__DOT__u_frame__DOT__u_state__DOT__copy_a ^= 0x3FF0ull;
       injected = 2;
@@ -1112,7 +1112,9 @@ int Bench::run() {
               (unsigned long long)splits_seen_, (unsigned long long)model_splits_,
               (unsigned long long)fragments_);
   if (errors) ++failures_;
-  if (mismatch_clocks_ != (tmr_injected_ ? 1u : 0u)) {
+  // A triplicated copy is outvoted in the clock of the upset. The duplicated scene enable is
+  // rewritten by its repair, which reads in the next clock and writes in the one after.
+  if (mismatch_clocks_ != (tmr_injected_ ? 3u : 0u)) {
     std::printf("FAIL %s: triplicated copies disagreed on %llu clocks\n", opt_.name.c_str(),
                 (unsigned long long)mismatch_clocks_);
     ++failures_;
