@@ -233,8 +233,10 @@ bus master's write shift
 Bus word (address and write data,  ``clk_warp``    the bus strobe is withheld and the word refused
 a parity bit each, checked after
 the registers)
-Staged pose elements               ``clk_warp``    the commit is refused: the committed pose, its
-                                                   serial and its age stay
+Staged pose elements, each held    ``clk_warp``    the commit takes the other copy; with both
+twice with a parity bit a copy                     copies of one element failing the commit is
+                                                   refused and the committed pose, its serial and
+                                                   its age stay
 Alert host write address, two      ``clk_warp``    the word is not written
 stages
 Line messages from each capture    written         taken as an abort, so the frame being written is

@@ -155,26 +155,35 @@ module hmd_warp_regs
   end
 
   // POSE STAGING
-  // Staged elements carry a parity bit. A commit with a failing element is refused and reported,
-  // and the committed pose, its serial and its age stay as they were.
-  logic [8:0][18:0] staged;                  // {parity, element}
-  logic [8:0]       staged_good;
+  // Each staged element is held twice with a parity bit a copy, and the commit takes the copy
+  // whose parity holds, so a single upset is masked. Only an element with both copies failing
+  // refuses the commit, which is reported, and the committed pose, serial and age stay.
+  logic [8:0][18:0] staged, staged_twin;     // {parity, element}
+  logic [8:0]       staged_good, twin_good;
+  logic [8:0][17:0] staged_element;
 
   for (genvar k = 0; k < 9; k++) begin : g_staged
     localparam logic [17:0] INIT = (k % 4 == 0) ? ONE : 18'h0;
 
     always_ff @(posedge clk) begin
-      if (bus_wr && in_range && offset == 8'h20 + 8'(k))
-        staged[k] <= {^bus_wdata[17:0], bus_wdata[17:0]};
-      if (rst_regs) staged[k] <= {^INIT, INIT};
+      if (bus_wr && in_range && offset == 8'h20 + 8'(k)) begin
+        staged[k]      <= {^bus_wdata[17:0], bus_wdata[17:0]};
+        staged_twin[k] <= {^bus_wdata[17:0], bus_wdata[17:0]};
+      end
+      if (rst_regs) begin
+        staged[k]      <= {^INIT, INIT};
+        staged_twin[k] <= {^INIT, INIT};
+      end
     end
 
-    assign staged_good[k] = ^staged[k] == 1'b0;
+    assign staged_good[k]    = ^staged[k] == 1'b0;
+    assign twin_good[k]      = ^staged_twin[k] == 1'b0;
+    assign staged_element[k] = staged_good[k] ? staged[k][17:0] : staged_twin[k][17:0];
   end
 
   logic commit, commit_refused;
-  assign commit         = commit_write && &staged_good;
-  assign commit_refused = commit_write && !(&staged_good);
+  assign commit         = commit_write && &(staged_good | twin_good);
+  assign commit_refused = commit_write && !(&(staged_good | twin_good));
 
   // COMMITTED POSE
   logic [8:0] pose_mismatch;
@@ -182,7 +191,7 @@ module hmd_warp_regs
   for (genvar k = 0; k < 9; k++) begin : g_pose
     localparam logic [17:0] INIT = (k % 4 == 0) ? ONE : 18'h0;
     hmd_tmr_reg #(.W(18), .INIT(INIT)) u_pose (
-      .clk, .rst(rst_regs), .en(commit), .d(staged[k][17:0]), .q(pose[k]),
+      .clk, .rst(rst_regs), .en(commit), .d(staged_element[k]), .q(pose[k]),
       .mismatch(pose_mismatch[k])
     );
   end
@@ -236,7 +245,7 @@ module hmd_warp_regs
         8'h11:        read_value = 32'(setting[13][17:0]);
         8'h12:        read_value = 32'(setting[14][17:0]);
         8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27, 8'h28:
-                      read_value = 32'(staged[read_offset[3:0]][17:0]);
+                      read_value = 32'(staged_element[read_offset[3:0]]);
         8'h29:        read_value = 32'(pose_serial);
         default:      read_value = '0;
       endcase

@@ -456,7 +456,8 @@ module tb_register_map;
     expect_read("ALPHA[1] rewritten after a double upset", 16'h0105, 32'd256);
 
     // POSE STAGING
-    // A commit with an upset staged element is refused: the pose, its serial and its age stay.
+    // An upset in one copy of a staged element is masked. A commit with both copies of an
+    // element upset is refused: the pose, its serial and its age stay.
     begin
       logic [31:0] frame_words [12];
       logic [7:0]  serial_before;
@@ -464,24 +465,26 @@ module tb_register_map;
       for (int k = 0; k < 9; k++) frame_words[k] = k % 4 == 0 ? 32'h0_ff00 : 32'h0_0100;
       write_words(16'h0120, frame_words, 9);
       serial_before = pose_serial;
+      regs.staged[3][5]       = !regs.staged[3][5];
+      regs.staged_twin[6][17] = !regs.staged_twin[6][17];
+      write_reg(16'h0129, 32'h0);
+      check("commit with one copy of two elements upset takes the other copies",
+            pose_serial == serial_before + 8'd1 && pose[3] == 18'h0_0100 && pose[6] == 18'h0_0100
+            && pose[4] == 18'h0_ff00);
+      write_words(16'h0120, frame_words, 9);
+      serial_before = pose_serial;
       pose_before   = pose;
       clear_runs();
-      regs.staged[3][5] = !regs.staged[3][5];
+      regs.staged[3][5]      = !regs.staged[3][5];
+      regs.staged_twin[3][0] = !regs.staged_twin[3][0];
       write_reg(16'h0129, 32'h0);
-      check("commit with an upset staged element keeps the pose and its serial",
+      check("commit with both copies of an element upset keeps the pose and its serial",
             pose == pose_before && pose_serial == serial_before);
       check($sformatf("refused commit reported as uncorrectable (%0d clocks)", longest_regs),
             longest_regs >= 16);
-      write_words(16'h0120, frame_words, 9);
-      clear_runs();
-      regs.staged[2][0]  = !regs.staged[2][0];
-      regs.staged[7][17] = !regs.staged[7][17];
-      write_reg(16'h0129, 32'h0);
-      check("commit with two upset elements is refused", pose_serial == serial_before);
-      check("two upset elements reported as uncorrectable", longest_regs >= 16);
       frame_words[9] = 32'h0;
       write_words(16'h0120, frame_words, 10);
-      check("a whole pose frame after the refusals commits",
+      check("a whole pose frame after the refusal commits",
             pose_serial == serial_before + 8'd1 && pose[0] == 18'h0_ff00 && pose[1] == 18'h0_0100);
     end
 
