@@ -43,8 +43,7 @@ module hmd_scanout (
 
   // RUN
   // CONTROL.run is taken at line 770 (two lines after the last active line) for the next frame.
-  // While it is 0 the panels are black and no underrun is counted. A clk_warp reset clears it as
-  // well, so the rest of that frame is black without counts while the timing runs on.
+  // While it is 0 the panels are black and no underrun is counted.
   logic run_pix, run_frame, line_rst, run_mismatch;
 
   assign line_rst = pix_rst || read_rst;
@@ -52,15 +51,46 @@ module hmd_scanout (
   hmd_sync2_tmr #(.W(1)) run_sync (.clk(clk_pix), .d(run), .q(run_pix));
 
   hmd_tmr_reg #(.W(1)) run_reg (
-    .clk(clk_pix), .rst(line_rst), .en(line_start && v == v_active + 10'd2), .d(run_pix),
+    .clk(clk_pix), .rst(pix_rst), .en(line_start && v == v_active + 10'd2), .d(run_pix),
     .q(run_frame), .mismatch(run_mismatch)
   );
+
+  // WARP RESTART
+  // After a reset of either side no underrun is counted until a line arrives complete, or at most
+  // until the second frame start. A clk_warp reset late in blanking can cost the warp the next
+  // frame, so the excuse cannot end at a fixed line.
+  typedef struct packed {
+    logic waiting;
+    logic frame_seen;
+  } restart_t;
+
+  restart_t restart, restart_next;
+  logic     line_arrived, excused, restart_mismatch;
+
+  always_comb begin
+    restart_next = restart;
+    if (line_arrived) restart_next = '0;
+    else if (frame_start && restart.waiting) begin
+      restart_next.waiting    = !restart.frame_seen;
+      restart_next.frame_seen = 1'b1;
+    end
+  end
+
+  hmd_tmr_reg #(.W($bits(restart_t)), .INIT(restart_t'(2'b10))) restart_reg (
+    .clk(clk_pix), .rst(line_rst), .en(1'b1), .d(restart_next), .q(restart),
+    .mismatch(restart_mismatch)
+  );
+
+  // The first line that arrives ends the excuse for the other eye's line as well.
+  assign excused = restart.waiting && !line_arrived;
 
   // LINE BUFFERS
   logic [23:0] line_rgb [2];
   logic        line_ready [2];
   logic        underrun [2];
   logic [1:0]  buffer_mismatch;
+
+  assign line_arrived = line_ready[0] || line_ready[1];
 
   for (genvar eye = 0; eye < 2; eye++) begin : gen_eye
     hmd_line_buffer buffer (
@@ -104,7 +134,7 @@ module hmd_scanout (
   for (genvar eye = 0; eye < 2; eye++) begin : gen_count
     hmd_tmr_reg #(.W(16)) u_count_binary (
       .clk(clk_pix), .rst(pix_rst),
-      .en(underrun[eye] && run_frame && underrun_binary[eye] != '1),
+      .en(underrun[eye] && run_frame && !excused && underrun_binary[eye] != '1),
       .d(underrun_binary[eye] + 16'd1), .q(underrun_binary[eye]), .mismatch(count_mismatch[2*eye])
     );
     hmd_tmr_reg #(.W(16)) u_count_gray (
@@ -148,7 +178,8 @@ module hmd_scanout (
       scan_line[bit_index] = ^(line_synced >> bit_index);
 
   // MISMATCH
-  assign tmr_mismatch      = timing_mismatch || vlines_mismatch || run_mismatch || |count_mismatch
+  assign tmr_mismatch      = timing_mismatch || vlines_mismatch || run_mismatch || restart_mismatch
+                             || |count_mismatch
                              || |control_mismatch || |scan_mismatch;
   assign tmr_mismatch_warp = line_mismatch || |buffer_mismatch;
 
