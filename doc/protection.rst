@@ -48,8 +48,6 @@ Register                                           Domain          Notes
 ``PROJ_CY``
 Staged pose, committed pose, ``POSE_SERIAL``       ``clk_warp``
 Pose age counter                                   ``clk_warp``    set to its limit by every reset
-Line table (pose, serial, world and layer masks)   ``clk_warp``    three distributed RAMs, voted on
-                                                                   read, rewritten every 8 lines
 Mesh ``dx`` and ``dy`` staging, alert low half     ``clk_warp``
 SPI slave state, shift register, address counter   ``clk_warp``
 ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``,             ``clk_warp``
@@ -87,8 +85,8 @@ Capture registers ahead of the staging encoders    each source     only the I/O 
 (texel shift register, staging word, address and
 write enable)
 Output timing generator                            ``clk_pix``
-Scanout run latch, scan line gray register,        ``clk_pix``
-frame toggle
+Scanout run latch, restart flags, scan line gray   ``clk_pix``
+register, frame toggle
 Line-done toggles, four per eye                    ``clk_warp``
 Word synchronizers of the scan line and            ``clk_warp``,   three chains, agreeing sample and
 ``TEST_VLINES``                                    ``clk_pix``     output
@@ -215,6 +213,8 @@ Register or store                                  Why its effect ends with the 
 Pixel lanes, filter and blend registers            each pixel passes once
 Horizontal interpolation accumulators              reloaded at every node column and line
 Node buffers and pose unit pipeline                rebuilt for every line
+Line table and line pose (serial, world and layer  an entry is written when its line starts and read
+masks, active layers)                              only for that line by both eyes
 Alert windows                                      refilled at the start of every line
 Window read pipeline                               each fragment passes once
 Line buffers                                       each slot is written for one line and shown once

@@ -538,6 +538,17 @@ A loss is seen within two line periods (41 us), 1 us for a stopped clock.
 The layer is masked from the next line started, so the panel stops showing
 it within 5 lines plus that (145 us), far inside one output frame.
 
+The buffer manager's live level (port good and a buffer published since the
+last loss or reset) crosses into ``clk_warp`` through three voted chains. The
+frame control keeps one live bit per layer for the running frame. The latch
+answer sets it from the latched live flag and the live level together, and
+every clock clears it while the level is low, so a layer lost in mid-frame
+is masked from the next line started and stays masked to the end of the
+frame even if the port recovers. Only the next latch, which needs a newly
+published buffer, shows it again. A layer that was masked in the last frame
+has its tags swept at the next latch as if its buffer index had changed,
+because its new buffer may reuse the old index.
+
 A returning source's row number is unknown until its next vertical sync.
 Waiting for it costs up to a frame: 15 ms of PLL lock (the data sheet
 maximum, assumed), up to 16.7 ms of wait and a frame of 16.7 ms give 48.3 ms
@@ -754,12 +765,21 @@ only after its partner has been seen out of reset.
    managers, writers and fill writes reset. In ``clk_warp`` the epoch
    advances, the directories drop every slot and pending miss, and the
    fragments waiting on fills are released with their world samples
-   masked. The world layers stay masked until each has a newly published
-   frame. The source domains stop writing staging. After the release the
-   controllers precharge, refresh twice and set the mode register, and each
-   writer restarts as after a return, so each layer is back within one
-   source frame and 0.2 ms. SDRAM contents are not relied on. Alerts and
-   scanout continue throughout.
+   masked. The stored layers are masked from the next line started and
+   stay masked until each has a newly published frame. The source domains
+   stop writing staging. After the release the controllers precharge,
+   refresh twice and set the mode register, and each writer restarts as
+   after a return, so each layer is back within one source frame and
+   0.2 ms. SDRAM contents are not relied on. Alerts and scanout continue
+   throughout.
+
+   The old buffers cannot be shown to the end of the frame. The reset
+   frees every buffer, so a restarted writer may take the index that the
+   warp is reading, and every miss after the reset would wait for the
+   controllers' start-up. The reset clears the live level of every layer,
+   and the frame control masks each layer as after a loss (input loss and
+   return). Lines started before the reset are shown as computed, at most
+   five lines.
 
 ``clk_warp`` alone
    The SPI slave drops a transfer in progress and does not drive
@@ -768,11 +788,15 @@ only after its partner has been seen out of reset.
    to its limit. The configuration registers, the committed pose and the
    counters keep their values, because only the board reset clears them.
    In ``clk_mem`` requests of the old epoch are dropped and fills of the
-   old epoch are not written. Scanout shows black from the first line not
-   written. The warp restarts at the next line 770 latch, so the picture
-   returns with the next frame, world layers masked until a pose is
-   committed. Lines shown black in the frame of the reset are not counted
-   as underruns.
+   old epoch are not written. The line buffer read side resets with the
+   write side, so scanout shows black from the reset. The warp restarts at
+   the next line 770 latch, or at once when the reset ends between line
+   770 and line 803, so the picture returns with the next frame, world
+   layers masked until a pose is committed. The copy of ``CONTROL.run`` in
+   ``clk_pix`` is kept. Underruns are not counted from the reset until a
+   line arrives complete in either eye, and at most until the second frame
+   start after the reset, because a reset after line 803 costs the warp
+   the next frame.
 
 ``clk_pix`` alone
    The serializers send zero on every pair and the line buffer read side
@@ -815,8 +839,10 @@ holding store, origin behind buffer ready)  after lock, so a scene returns in up
                                             symbology in up to 16.7 + 16.6 + 16.7 = 50.0 ms
 Footprint walk before unmasking a           not built
 returning layer
-Sweep after a loss                          the warp sweeps only when the index changes and after a
-                                            reset
+Live level into the frame control           ``hmd_warp`` takes it on ``layer_live``, which the top
+                                            does not connect yet. Until it does, the port is held
+                                            live, and a layer lost or reset in mid-frame is masked
+                                            only from the next latch
 Pose age at reset                           reset to zero, not to its limit
 Fragment queue parity                       not built
 Allocator                                   one per layer, at most one allocation every two clocks,

@@ -23,6 +23,7 @@ module hmd_warp
   input  logic                        latch_ack,
   input  logic [2:0][1:0]             latch_buffer,
   input  logic [2:0]                  latch_live,
+  input  logic [2:0]                  layer_live = '1,   // synchronized, held live while unconnected
   output logic [2:0]                  sweep_start,
   input  logic [2:0]                  sweep_busy,
   output logic [2:0][1:0]             frame_buffer,
@@ -140,8 +141,8 @@ module hmd_warp
 
   hmd_warp_frame u_frame (
     .clk, .rst, .active_lines, .scan_line, .scan_frame,
-    .latch_req, .latch_ack, .latch_buffer, .latch_live, .sweep_start, .sweep_busy,
-    .frame_buffer, .frame_live, .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy,
+    .latch_req, .latch_ack, .latch_buffer, .latch_live, .layer_live, .sweep_start,
+    .sweep_busy, .frame_buffer, .frame_live, .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy,
     .frame_ctrl, .frame_alpha, .frame_tint, .frame_proj_f, .frame_proj_cx, .frame_proj_cy,
     .pose, .pose_serial, .pose_age,
     .eye_ready, .node_start, .node_warm, .node_line, .node_parity, .line_pose, .line_table,

@@ -13,6 +13,7 @@ module hmd_warp_frame
   input  logic                  latch_ack,
   input  logic [2:0][1:0]       latch_buffer,
   input  logic [2:0]            latch_live,
+  input  logic [2:0]            layer_live,   // port good and a buffer published, synchronized
   output logic [2:0]            sweep_start,
   input  logic [2:0]            sweep_busy,
   output logic [2:0][1:0]       frame_buffer,
@@ -175,8 +176,14 @@ module hmd_warp_frame
     next        = state;
     sweep_now   = '0;
     changed     = '0;
+    // A layer masked in the last frame may come back in the buffer index it had before, so its
+    // tags are swept as for a new index.
     for (int l = 0; l < 3; l++)
-      changed[l] = !state.known[l] || state.buffer[l] != latch_buffer[l];
+      changed[l] = !state.known[l] || state.buffer[l] != latch_buffer[l] || !state.live[l];
+
+    // A layer lost or reset on the memory side stays masked from the next line started until the
+    // next latch, which takes it again only with a newly published buffer.
+    next.live = state.live & layer_live;
 
     // Blanking ahead of the latch arms it too, because a clk_pix reset restarts scanout there
     // without a frame start, and the frame after it would otherwise be lost.
@@ -186,7 +193,7 @@ module hmd_warp_frame
       WAIT_ACK: if (ack == state.req) begin
         next.latched = 1'b1;
         next.buffer  = latch_buffer;
-        next.live    = latch_live;
+        next.live    = latch_live & layer_live;
         next.known   = 3'b111;
         sweep_now    = changed;
         next.wait_count = 2'd3;
