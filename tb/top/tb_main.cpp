@@ -115,6 +115,10 @@ struct Source {
     int64_t return_frame = -1;
     unsigned returns_seen = 0, returns_due = 0;
     double worst_return_ms = 0;
+    // clk_mem reset: frames older than the first one sent after its release count as lost
+    bool memory_reset = false;
+    uint64_t memory_reset_ps = UINT64_MAX;
+    int64_t first_frame_after_reset = INT64_MAX;
     // masking
     bool mask_allowed = true;    // until seen shown after the start, a loss or a reset
     bool seen_shown = false;
@@ -679,6 +683,14 @@ int main(int argc, char** argv) {
                             format("line %u at %.3f us shows frame %s, lost at %.3f us", l.line, l.start_ps / 1e6,
                                    shown.text().c_str(), s.loss_ps / 1e6));
             if (old_frame) continue;
+            if (s.memory_reset && shown.frame < s.first_frame_after_reset) {
+                if (l.start_ps > s.memory_reset_ps + 145 * kUs)
+                    checks.fail(std::string(kLayerNames[layer]) + " masked within 145 us of the clk_mem reset",
+                                format("line %u at %.3f us shows frame %s, reset at %.3f us", l.line,
+                                       l.start_ps / 1e6, shown.text().c_str(), s.memory_reset_ps / 1e6));
+                continue;
+            }
+            s.memory_reset = false;
             if (f.frame_ambiguous[layer]) continue;
 
             // back after a return: the first line on a frame sent after it
@@ -905,8 +917,10 @@ int main(int argc, char** argv) {
             sdram_a.controller_reset(now, false);
             sdram_b.controller_reset(now, false);
             // every writer starts again as after a return
-            for (int layer = 0; layer < kStored; ++layer)
+            for (int layer = 0; layer < kStored; ++layer) {
                 reference.source_returned(layer, source_frame(layer), source_line(layer) + 1, now);
+                sources[layer].first_frame_after_reset = static_cast<int64_t>(source_frame(layer));
+            }
         }
         if (d.domain == "warp") board_reset_until = now;
         if (d.layer >= 0) {
@@ -982,10 +996,17 @@ int main(int argc, char** argv) {
         d.holding = true;
         d.assert_ps = now;
         d.clock_level = *d.clock & 1;
+        // clk_mem: every stored layer is masked from the next line started until a frame sent after
+        // the release is published and latched. Lines started before the reset may still be shown.
         if (d.domain == "mem") {
             sdram_a.controller_reset(now, true);
             sdram_b.controller_reset(now, true);
-            for (auto& s : sources) s.mask_allowed = true;
+            for (auto& s : sources) {
+                s.mask_allowed = true;
+                s.memory_reset = true;
+                s.memory_reset_ps = now;
+                s.first_frame_after_reset = INT64_MAX;
+            }
         }
         if (d.domain == "warp") {
             spi.abort(now);
