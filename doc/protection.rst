@@ -98,6 +98,27 @@ Toggle and level sources of every crossing         all
 Reset synchronizers                                all             three per reset, voted
 =================================================  ==============  ==================================
 
+The frame copy of ``LAYER_CTRL``, ``ALPHA``, ``TINT`` and the projection
+registers (208 bits, ``u_settings`` in ``hmd_warp_frame``) stays triplicated.
+We checked it against the other classes:
+
+* Unprotected does not fit. Every line of the frame reads the copy, so one
+  upset would change the pixels of every line left in the frame, up to
+  16.7 ms, not only the line in flight.
+* Parity would find an upset but could not correct it. The host copy may
+  have been rewritten since the latch, and the frame must keep the old
+  value (doc/interface.rst, register write during a frame), so there is no
+  second source to reload from.
+* None of the bits follows from other state within a clock, for the same
+  reason.
+* SECDED fits the class of configuration tables, but the copy is read on
+  every clock, so it needs a decoder per word. Four (59,52) words with their
+  encoders and decoders synthesize to 736 LUT4 and 236 flip-flops, against
+  696 LUT4 and 624 flip-flops for the triplicated register (``synth_ecp5
+  -nowidelut`` of each alone, tree of 2004886). LUT4 are the scarce
+  resource, so the copy stays in TMR. The whole ``hmd_warp_frame`` takes
+  1,089 LUT4 and 1,116 flip-flops in the same run.
+
 SECDED
 ------
 
