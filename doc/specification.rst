@@ -802,9 +802,10 @@ only after its partner has been seen out of reset.
    The serializers send zero on every pair and the line buffer read side
    resets. The warp discards the line in flight and waits for the frame
    start. After the release the timing generator starts at line 768, so
-   the next frame's latch and warm-up run normally. Both panels share the
-   clock and stay aligned. The panel and backlight enables stay as
-   ``CONTROL`` sets them.
+   the next frame's latch and warm-up run normally. As after a ``clk_warp``
+   reset, no underrun is counted until a line arrives complete. Both
+   panels share the clock and stay aligned. The panel and backlight enables
+   stay as ``CONTROL`` sets them.
 
 Board reset
    Every domain and every PLL resets. Registers take their reset values
