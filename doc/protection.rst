@@ -52,8 +52,6 @@ Copies of ``LAYER_CTRL``, ``ALPHA``, ``TINT``,     ``clk_warp``    taken at the 
 ``PROJ_F``, ``PROJ_CX``, ``PROJ_CY``
 Committed pose, ``POSE_SERIAL``                    ``clk_warp``
 Pose age counter                                   ``clk_warp``    set to its limit by every reset
-Line table (pose, serial, world and layer masks)   ``clk_warp``    three distributed RAMs, voted on
-                                                                   read, rewritten every 8 lines
 SPI slave sequencing, bus master frame state and   ``clk_warp``    the received bits and the bus
 address counter, bus and read strobes                              word are parity-checked
 Refused-word reports (20-clock runs)               ``clk_warp``    host, warp registers, alerts
@@ -92,8 +90,8 @@ Capture registers ahead of the staging encoders    each source     only the I/O 
 (texel shift register, staging word, address and
 write enable)
 Output timing generator                            ``clk_pix``
-Scanout run latch, scan line gray register,        ``clk_pix``
-frame toggle
+Scanout run latch, restart flags, scan line gray   ``clk_pix``
+register, frame toggle
 Line-done toggles, four per eye                    ``clk_warp``
 Word synchronizers of the scan line and            ``clk_warp``,   three chains, agreeing sample and
 ``TEST_VLINES``                                    ``clk_pix``     output
@@ -105,6 +103,7 @@ Toggle and level sources of every crossing         all
 Reset synchronizers                                all             three per reset, voted
 =================================================  ==============  ==================================
 
+<<<<<<< HEAD
 Duplicated with parity
 ----------------------
 
@@ -135,6 +134,28 @@ separate regions, so
 an upset of two bits of one copy, which triplication in three regions
 masks, is a residual exposure. ``make io-regmap-test`` plants each row
 above.
+=======
+The frame copy of ``LAYER_CTRL``, ``ALPHA``, ``TINT`` and the projection
+registers (208 bits, ``u_settings`` in ``hmd_warp_frame``) stays triplicated.
+We checked it against the other classes:
+
+* Unprotected does not fit. Every line of the frame reads the copy, so one
+  upset would change the pixels of every line left in the frame, up to
+  16.7 ms, not only the line in flight.
+* Parity would find an upset but could not correct it. The host copy may
+  have been rewritten since the latch, and the frame must keep the old
+  value (doc/interface.rst, register write during a frame), so there is no
+  second source to reload from.
+* None of the bits follows from other state within a clock, for the same
+  reason.
+* SECDED fits the class of configuration tables, but the copy is read on
+  every clock, so it needs a decoder per word. Four (59,52) words with their
+  encoders and decoders synthesize to 736 LUT4 and 236 flip-flops, against
+  696 LUT4 and 624 flip-flops for the triplicated register (``synth_ecp5
+  -nowidelut`` of each alone, tree of 2004886). LUT4 are the scarce
+  resource, so the copy stays in TMR. The whole ``hmd_warp_frame`` takes
+  1,089 LUT4 and 1,116 flip-flops in the same run.
+>>>>>>> r3-top
 
 SECDED
 ------
@@ -273,6 +294,8 @@ Register or store                                  Why its effect ends with the 
 Pixel lanes, filter and blend registers            each pixel passes once
 Horizontal interpolation accumulators              reloaded at every node column and line
 Node buffers and pose unit pipeline                rebuilt for every line
+Line table and line pose (serial, world and layer  an entry is written when its line starts and read
+masks, active layers)                              only for that line by both eyes
 Alert windows                                      refilled at the start of every line
 Window read pipeline                               each fragment passes once
 Line buffers                                       each slot is written for one line and shown once
