@@ -856,10 +856,6 @@ holding store, origin behind buffer ready)  after lock, so a scene returns in up
                                             symbology in up to 16.7 + 16.6 + 16.7 = 50.0 ms
 Footprint walk before unmasking a           not built
 returning layer
-Live level into the frame control           ``hmd_warp`` takes it on ``layer_live``, which the top
-                                            does not connect yet. Until it does, the port is held
-                                            live, and a layer lost or reset in mid-frame is masked
-                                            only from the next latch
 Pose age at reset                           reset to zero, not to its limit
 Fragment queue parity                       not built
 Allocator                                   one per layer, at most one allocation every two clocks,
