@@ -58,8 +58,9 @@ Scrub sequencers, pending write-back and cancel    ``clk_warp``
 Mesh and alert host write strobes and addresses    ``clk_warp``    two clocks from the bus to the
                                                                    store
 Line sequencer, lead gate, frame phase, sweep      ``clk_warp``
-Fragment queue pointers, issued and consumed       ``clk_warp``
-counters
+Fragment queue read pointer, committed and         ``clk_warp``    the write pointer, ring output
+consumed counts, ring load count, lookup payload                   pointer and head fragment number
+index                                                              are derived from these
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
 Alert read port arbiter and answer strobes         ``clk_warp``
@@ -188,7 +189,10 @@ Cache data words (texel + parity)  written mem,    tile refetched into the faili
 Tags with valid bit                ``clk_warp``    taken as a miss
 Slot state (last fragment per      ``clk_warp``    slot not replaced until both queues drain
 eye)
-Fragment queue entries             ``clk_warp``    fragment released with world samples masked
+Fragment queue entries, and the    ``clk_warp``    fragment released with world samples masked
+window and side payload waiting
+in the tag stages (parity formed
+at the accept)
 Line messages from each capture    written         taken as an abort, so the frame being written is
 to its tiler (16 or 17 bits and    source, read    dropped unpublished and the previous one stays
 even parity)                       ``clk_mem``
@@ -206,6 +210,15 @@ The fragment queue belongs to the pixel pipeline, so an upset there may
 spoil its line. Its parity is there so that a flipped completion target or
 way cannot make a fragment wait for ever or read a slot it does not own.
 
+The write pointer of each queue is not stored. It is the committed count
+less the write of the clock after a commit, and the head's fragment number
+is one past the ring's load count, so neither can drift from the counts
+that the stamps are compared with. A stage index flipped in the tag stages
+gives one fragment the window and side payload of another fragment in
+flight. Its tiles were looked up for its own window, so it can read a slot
+that it does not own, and that spoils the fragment's pixels and at most its
+line.
+
 Unprotected
 -----------
 
@@ -216,7 +229,8 @@ Pixel lanes, filter and blend registers            each pixel passes once
 Horizontal interpolation accumulators              reloaded at every node column and line
 Node buffers and pose unit pipeline                rebuilt for every line
 Alert windows                                      refilled at the start of every line
-Window read pipeline                               each fragment passes once
+Window read pipeline, the ring's window and side   each fragment passes once
+payload, the payload index of each tag stage
 Line buffers                                       each slot is written for one line and shown once
 Completed line numbers (``clk_warp``) and the      a flipped number or flag can only make the line
 read side's completion state (``clk_pix``)         it names fail its check or show its slot as it

@@ -200,6 +200,17 @@ Completion crosses back as an 8-bit gray count per layer and part through
 three voted synchronizer chains. The rules of merge, replacement, epochs
 and sweeps, and what the message models found, are in doc/protocol.rst.
 
+While a fragment is in the tag stages of its eye, its windows and side
+payload wait in a distributed RAM of eight entries, and the stages carry
+only its index, the split of each window into tiles and the tag results.
+A stage keeps the tile of each tag bank as the upper bits of ``i`` and
+``j``, because the bank gives their low bits, and the slot, tag address,
+``j div R`` and part are wired from them. The payload is written into the
+fragment queue in the clock after the commit, with a parity bit formed at
+the accept and folded into the entry's parity. A fragment takes its slot
+in the ring in front of the store as it enters the head, and the side
+payload is read from that slot while the window waits at the output.
+
 The fragment wait compares the completion count with the fragment's target
 modulo 256, so fewer than 128 misses of one layer and part may be
 outstanding. The FIFO depth (64) plus the requests that a port has accepted
@@ -477,11 +488,16 @@ at A = 1.44 a fragment carries 201.6 / 1536 = 0.13 tile misses, so a full
 queue has about 34 misses in flight, 17 per part, which a part serves in
 17 x 11.43 = 194 clocks (1.6 us). The queue covers that with a factor 1.8.
 
-An entry holds the two pixels' rotated and fixed coordinates (144 bits), the
-way of each of up to four tiles per stored layer (24 bits, the tag bank
-and set follow from the tile), a completion target per layer and part (48
-bits), color, pair index, validity and parity (about 20 bits), 236 bits in
-all. At 36 bits per EBR that is 7 EBRs per eye.
+An entry holds the windows of the three stored layers (75 bits), the side
+payload that the lanes take with the window (123 bits: four samples, two
+alert quads, color, present pixels, pair index and line slot), a completion
+target per layer and part (48 bits), the masked flag and one parity bit,
+248 bits in all. Tiles, slots and store addresses are worked out again from
+the window at the head and are not stored. An entry is written and read in
+the same clock at one fragment a clock, and an EBR passes 36 bits each way
+a clock, so the queue takes 7 EBRs per eye at any depth up to 512. Six EBRs
+would need an entry of 216 bits or fewer, and every field above is either
+the lanes' payload or a target that the wait rules need in full.
 
 The model needs 32 entries, and 64 with 0.2 us of fill latency added, and a
 queue of 256 still runs clean with 2.4 us added (runs/perf-queue.md). We

@@ -55,8 +55,10 @@ module hmd_tile_cache
 );
 
   localparam int WIN_W   = $bits(window_t);
-  localparam int ENTRY_W = 3 * WIN_W + SIDE_W + 1 + 48;               // parity added on top
+  localparam int LOOK_W  = 3 * WIN_W + SIDE_W;                        // window and side payload
+  localparam int ENTRY_W = LOOK_W + 1 + 48;                           // parity added on top
   localparam int ROOM    = 248;                                       // committed, not consumed
+  localparam int RING    = 8;
 
   typedef struct packed {
     window_t [2:0]     win;
@@ -64,6 +66,62 @@ module hmd_tile_cache
     logic              masked;
     logic [2:0][1:0][7:0] need;
   } entry_t;
+
+  // TILES PER TAG BANK
+  // Bank b holds the tile with i mod 2 = b[0] and j mod 2 = b[1], so a stage keeps only the upper
+  // bits of i and j, and the slot, tag address, j div R and part are wired from them.
+  typedef struct packed {
+    logic       used;
+    logic [6:0] ih;        // i div 2
+    logic [6:0] jh;        // j div 2
+  } bank_tile_t;
+
+  function automatic tile_t full_tile(input int l, input int b, input bank_tile_t t);
+    tile_t      f;
+    logic [7:0] i, j;
+    int         rb, colb;
+    rb     = band_rb(l);
+    colb   = col_b(l);
+    i      = {t.ih, 1'(b % 2)};
+    j      = {t.jh, 1'(b / 2)};
+    f.used  = t.used;
+    f.i     = i;
+    f.j     = j;
+    f.slot  = 11'(int'(i) % (1 << colb) * (1 << rb) + int'(j[2:0]) % (1 << rb));
+    f.addr  = 9'(int'(i) % (1 << colb) / 2 * (1 << (rb - 1)) + (int'(j[2:0]) % (1 << rb)) / 2);
+    f.jhigh = 5'(j >> rb);
+    f.part  = i[0] ^ i[2] ^ j[0];
+    return f;
+  endfunction
+
+  // Each of the two tile columns gives one tile per j parity. The column whose i has the bank's
+  // parity is then selected per bank, so the rows are worked out twice and not four times.
+  function automatic bank_tile_t [3:0] bank_tiles(input int l, input tile_pre_t pre);
+    bank_tile_t [1:0][1:0] column;       // [tile column][j parity]
+    bank_tile_t [3:0]      t;
+    int                    hb, h, rem, n0;
+    logic signed [13:0]    j0;
+    logic                  two;
+    logic [1:0]            ok;
+    hb = tile_hb(l);
+    h  = 1 << hb;
+    for (int k = 0; k < 2; k++) begin
+      j0  = signed'(pre.yo[k]) >>> hb;
+      rem = int'(pre.yo[k][2:0]) % h;
+      two = rem > h - 4;
+      n0  = two ? h - rem : 4;
+      ok[0] = pre.lines_ok && pre.y_ok && (two ? pre.y_above[n0-1] : pre.y3_ok);
+      ok[1] = pre.lines_ok && two && pre.y_below[n0-1] && pre.y3_ok;
+      for (int p = 0; p < 2; p++) begin
+        column[k][p].used = pre.col_ok[k] && ok[j0[0] ^ 1'(p)];
+        column[k][p].ih   = pre.ic[k][7:1] & (col_b(l) == 8 ? 7'h7f : 7'h3f);
+        column[k][p].jh   = 7'(j0[7:1]) + 7'(j0[0] && p == 0);
+      end
+    end
+    for (int b = 0; b < 4; b++)
+      t[b] = pre.ic[0][0] == 1'(b % 2) ? column[0][b / 2] : column[1][b / 2];
+    return t;
+  endfunction
 
   // RESETS
   // The mem side is held by either domain's reset, the tag side by its own and by the mem side.
@@ -218,20 +276,41 @@ module hmd_tile_cache
 
     // LOOKUP STAGES
     // Accept (A), tile columns (S), tiles (B), tag read (C), tag output register (D), resolve (E).
-    // All stages move together when the resolve stage is empty or leaves.
+    // All stages move together when the resolve stage is empty or leaves. The window and side
+    // payload wait in a distributed RAM under the fragment's index, and only the accept stage
+    // keeps the window in flip-flops for the tile split.
     logic              a_valid, s_valid, b_valid, c_valid, d_valid, e_valid;
     logic              a_valid_next, s_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next;
-    window_t [2:0]     a_win, s_win, b_win, c_win, d_win, e_win;
-    logic [SIDE_W-1:0] a_side, s_side, b_side, c_side, d_side, e_side;
+    logic [2:0]        take_index, a_index, s_index, b_index, c_index, d_index, e_index;
+    window_t [2:0]     a_win;
     logic              a_warm, s_warm, b_warm, c_warm, d_warm, e_warm;
     logic              a_masked, s_masked, b_masked, c_masked, d_masked, e_masked;
     tile_pre_t [2:0]   s_pre;
-    tile_t [2:0][3:0]  b_tiles, c_tiles, d_tiles, e_tiles;
+    bank_tile_t [2:0][3:0] b_tiles, c_tiles, d_tiles, e_tiles;
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
     logic [2:0][3:0][7:0] c_sn_miss, d_sn_miss, e_miss;
     logic [2:0][3:0]   e_pend;
     logic              adv, leave, commit, all_done, held, serve, room, take;
     logic [2:0][3:0]   c_match, d_match, e_match, b_match;
+
+    // Tag address and j div R of every bank of every stage.
+    logic [2:0][3:0][8:0] b_addr, c_addr, d_addr, e_addr;
+    logic [2:0][3:0][4:0] b_jhigh, c_jhigh, d_jhigh, e_jhigh;
+    logic [2:0][3:0]      d_part;
+
+    always_comb
+      for (int l = 0; l < 3; l++)
+        for (int b = 0; b < 4; b++) begin
+          b_addr[l][b]  = full_tile(l, b, b_tiles[l][b]).addr;
+          c_addr[l][b]  = full_tile(l, b, c_tiles[l][b]).addr;
+          d_addr[l][b]  = full_tile(l, b, d_tiles[l][b]).addr;
+          e_addr[l][b]  = full_tile(l, b, e_tiles[l][b]).addr;
+          b_jhigh[l][b] = full_tile(l, b, b_tiles[l][b]).jhigh;
+          c_jhigh[l][b] = full_tile(l, b, c_tiles[l][b]).jhigh;
+          d_jhigh[l][b] = full_tile(l, b, d_tiles[l][b]).jhigh;
+          e_jhigh[l][b] = full_tile(l, b, e_tiles[l][b]).jhigh;
+          d_part[l][b]  = full_tile(l, b, d_tiles[l][b]).part;
+        end
 
     assign serve = serving[0][e] || serving[1][e] || serving[2][e];
     assign adv   = !e_valid || leave;
@@ -242,14 +321,12 @@ module hmd_tile_cache
     always_comb begin
       held_d   = 1'b0;
       held_e   = 1'b0;
-      for (int l = 0; l < 3; l++) begin
-        if (hold_valid[l] && hold_eye[l] != 1'(e) && d_tiles[l][hold_bank[l]].used
-            && d_tiles[l][hold_bank[l]].addr == hold_addr[l])
-          held_d = 1'b1;
-        if (hold_valid[l] && hold_eye[l] != 1'(e) && e_tiles[l][hold_bank[l]].used
-            && e_tiles[l][hold_bank[l]].addr == hold_addr[l])
-          held_e = 1'b1;
-      end
+      for (int l = 0; l < 3; l++)
+        for (int b = 0; b < 4; b++)
+          if (hold_valid[l] && hold_eye[l] != 1'(e) && hold_bank[l] == 2'(b)) begin
+            if (d_tiles[l][b].used && d_addr[l][b] == hold_addr[l]) held_d = 1'b1;
+            if (e_tiles[l][b].used && e_addr[l][b] == hold_addr[l]) held_e = 1'b1;
+          end
     end
 
     always_ff @(posedge clk_warp) held <= adv ? held_d : held_e;
@@ -262,11 +339,11 @@ module hmd_tile_cache
         for (int b = 0; b < 4; b++)
           if (adv)
             done_next[l][b] = !d_tiles[l][b].used
-                              || (d_match[l][b] ? snoop_jhigh[l] == d_tiles[l][b].jhigh
-                                  : d_sn[l][b] ? d_sn_hit[l][b] : tag_hit(tag_rd[l][e][b], d_tiles[l][b], buffer[l]));
+                              || (d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b]
+                                  : d_sn[l][b] ? d_sn_hit[l][b] : tag_hit(tag_rd[l][e][b], full_tile(l, b, d_tiles[l][b]), buffer[l]));
           else
             done_next[l][b] = !e_tiles[l][b].used || e_drop[l][b] || res_drop[l][e][b]
-                              || (e_match[l][b] ? snoop_jhigh[l] == e_tiles[l][b].jhigh : e_hit[l][b]);
+                              || (e_match[l][b] ? snoop_jhigh[l] == e_jhigh[l][b] : e_hit[l][b]);
 
     logic [2:0] layer_done;
     always_ff @(posedge clk_warp)
@@ -283,10 +360,10 @@ module hmd_tile_cache
         for (int b = 0; b < 4; b++) begin
           logic ev;
           ev = snoop_valid[l] && snoop_bank[l] == 2'(b);
-          b_match[l][b] = ev && b_tiles[l][b].used && b_tiles[l][b].addr == snoop_addr[l];
-          c_match[l][b] = ev && c_tiles[l][b].used && c_tiles[l][b].addr == snoop_addr[l];
-          d_match[l][b] = ev && d_tiles[l][b].used && d_tiles[l][b].addr == snoop_addr[l];
-          e_match[l][b] = ev && e_tiles[l][b].used && e_tiles[l][b].addr == snoop_addr[l];
+          b_match[l][b] = ev && b_tiles[l][b].used && b_addr[l][b] == snoop_addr[l];
+          c_match[l][b] = ev && c_tiles[l][b].used && c_addr[l][b] == snoop_addr[l];
+          d_match[l][b] = ev && d_tiles[l][b].used && d_addr[l][b] == snoop_addr[l];
+          e_match[l][b] = ev && e_tiles[l][b].used && e_addr[l][b] == snoop_addr[l];
         end
 
     assign a_valid_next = take || (a_valid && !adv);
@@ -299,22 +376,36 @@ module hmd_tile_cache
     assign take          = frag_valid[e] && (!a_valid || adv) && !any_sweep && !dir_hold;
     assign frag_ready[e] = (!a_valid || adv) && !any_sweep && !dir_hold && !rst_warp;
 
+    // At most six fragments are in the stages and one more in the push register, so eight
+    // indices never meet a payload still to be read.
+    logic [LOOK_W:0] look_ram [8];       // distributed RAM, parity on top
+    logic [LOOK_W-1:0] take_look;
+
+    always_comb begin
+      window_t [2:0] w;
+      for (int l = 0; l < 3; l++) w[l] = '{en: frag_win_en[e][l], x: frag_win_x[e][l], y: frag_win_y[e][l]};
+      take_look = {w, frag_side[e]};
+    end
+
+    always_ff @(posedge clk_warp)
+      if (take) look_ram[take_index] <= {^take_look, take_look};
+
     always_ff @(posedge clk_warp) begin
       if (take) begin
         for (int l = 0; l < 3; l++)
           a_win[l] <= '{en: frag_win_en[e][l], x: frag_win_x[e][l], y: frag_win_y[e][l]};
-        a_side   <= frag_side[e];
+        a_index  <= take_index;
         a_warm   <= frag_warm[e];
         a_masked <= 1'b0;
       end
       if (adv) begin
-        s_win <= a_win;  s_side <= a_side;  s_warm <= a_warm;  s_masked <= a_masked;
+        s_index <= a_index;  s_warm <= a_warm;  s_masked <= a_masked;
         for (int l = 0; l < 3; l++) s_pre[l] <= tiles_pre(l, a_win[l], last_minus);
-        b_win <= s_win;  b_side <= s_side;  b_warm <= s_warm;  b_masked <= s_masked;
-        for (int l = 0; l < 3; l++) b_tiles[l] <= tiles_post(l, s_pre[l]);
-        c_win <= b_win;  c_side <= b_side;  c_warm <= b_warm;  c_masked <= b_masked;  c_tiles <= b_tiles;
-        d_win <= c_win;  d_side <= c_side;  d_warm <= c_warm;  d_masked <= c_masked;  d_tiles <= c_tiles;
-        e_win <= d_win;  e_side <= d_side;  e_warm <= d_warm;  e_masked <= d_masked;  e_tiles <= d_tiles;
+        b_index <= s_index;  b_warm <= s_warm;  b_masked <= s_masked;
+        for (int l = 0; l < 3; l++) b_tiles[l] <= bank_tiles(l, s_pre[l]);
+        c_index <= b_index;  c_warm <= b_warm;  c_masked <= b_masked;  c_tiles <= b_tiles;
+        d_index <= c_index;  d_warm <= c_warm;  d_masked <= c_masked;  d_tiles <= c_tiles;
+        e_index <= d_index;  e_warm <= d_warm;  e_masked <= d_masked;  e_tiles <= d_tiles;
       end
       // A tag written by the engine is always valid, of the latched buffer and of good parity, so
       // only its hit and miss number are kept.
@@ -323,18 +414,18 @@ module hmd_tile_cache
           if (adv) begin
             // The read at this edge may miss a tag written at the same edge, so that write is kept.
             c_sn[l][b]      <= b_match[l][b];
-            c_sn_hit[l][b]  <= snoop_jhigh[l] == b_tiles[l][b].jhigh;
+            c_sn_hit[l][b]  <= snoop_jhigh[l] == b_jhigh[l][b];
             c_sn_miss[l][b] <= snoop_miss[l];
             d_sn[l][b]      <= c_sn[l][b] || c_match[l][b];
-            d_sn_hit[l][b]  <= c_match[l][b] ? snoop_jhigh[l] == c_tiles[l][b].jhigh : c_sn_hit[l][b];
+            d_sn_hit[l][b]  <= c_match[l][b] ? snoop_jhigh[l] == c_jhigh[l][b] : c_sn_hit[l][b];
             d_sn_miss[l][b] <= c_match[l][b] ? snoop_miss[l] : c_sn_miss[l][b];
             if (d_match[l][b] || d_sn[l][b]) begin
-              e_hit[l][b]   <= d_match[l][b] ? snoop_jhigh[l] == d_tiles[l][b].jhigh : d_sn_hit[l][b];
+              e_hit[l][b]   <= d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b] : d_sn_hit[l][b];
               e_miss[l][b]  <= d_match[l][b] ? snoop_miss[l] : d_sn_miss[l][b];
               e_empty[l][b] <= 1'b0;
               e_bad[l][b]   <= 1'b0;
             end else begin
-              e_hit[l][b]   <= tag_hit(tag_rd[l][e][b], d_tiles[l][b], buffer[l]);
+              e_hit[l][b]   <= tag_hit(tag_rd[l][e][b], full_tile(l, b, d_tiles[l][b]), buffer[l]);
               e_miss[l][b]  <= tag_rd[l][e][b][15:8];
               e_empty[l][b] <= tag_empty(tag_rd[l][e][b]);
               e_bad[l][b]   <= !tag_ok(tag_rd[l][e][b]);
@@ -343,16 +434,16 @@ module hmd_tile_cache
           end else begin
             if (c_match[l][b]) begin
               c_sn[l][b]      <= 1'b1;
-              c_sn_hit[l][b]  <= snoop_jhigh[l] == c_tiles[l][b].jhigh;
+              c_sn_hit[l][b]  <= snoop_jhigh[l] == c_jhigh[l][b];
               c_sn_miss[l][b] <= snoop_miss[l];
             end
             if (d_match[l][b]) begin
               d_sn[l][b]      <= 1'b1;
-              d_sn_hit[l][b]  <= snoop_jhigh[l] == d_tiles[l][b].jhigh;
+              d_sn_hit[l][b]  <= snoop_jhigh[l] == d_jhigh[l][b];
               d_sn_miss[l][b] <= snoop_miss[l];
             end
             if (e_match[l][b]) begin
-              e_hit[l][b]   <= snoop_jhigh[l] == e_tiles[l][b].jhigh;
+              e_hit[l][b]   <= snoop_jhigh[l] == e_jhigh[l][b];
               e_miss[l][b]  <= snoop_miss[l];
               e_empty[l][b] <= 1'b0;
               e_bad[l][b]   <= 1'b0;
@@ -371,10 +462,11 @@ module hmd_tile_cache
       end
     end
 
-    hmd_tmr_reg #(.W(6)) u_lookup_valid (
+    hmd_tmr_reg #(.W(6 + 3)) u_lookup_valid (
       .clk(clk_warp), .rst(rst_warp), .en(1'b1),
-      .d({a_valid_next, s_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next}),
-      .q({a_valid, s_valid, b_valid, c_valid, d_valid, e_valid}), .mismatch(mm[0])
+      .d({a_valid_next, s_valid_next, b_valid_next, c_valid_next, d_valid_next, e_valid_next,
+          take_index + 3'(take)}),
+      .q({a_valid, s_valid, b_valid, c_valid, d_valid, e_valid, take_index}), .mismatch(mm[0])
     );
 
     assign eye_lookup_idle[e] = !(a_valid || s_valid || b_valid || c_valid || d_valid || e_valid);
@@ -383,14 +475,14 @@ module hmd_tile_cache
       assign tag_ce[l][e]  = adv;
       assign tag_oce[l][e] = adv;
       for (genvar b = 0; b < 4; b++) begin : g_bank
-        assign tag_addr[l][e][b]  = b_tiles[l][b].addr;
+        assign tag_addr[l][e][b]  = b_addr[l][b];
         assign res_req[l][e][b]   = e_valid && !e_masked && e_tiles[l][b].used && !e_hit[l][b] && !e_drop[l][b];
-        assign res_tile[l][e][b]  = e_tiles[l][b];
+        assign res_tile[l][e][b]  = full_tile(l, b, e_tiles[l][b]);
         assign res_empty[l][e][b] = e_empty[l][b];
         assign res_bad[l][e][b]   = e_bad[l][b];
         assign res_miss[l][e][b]  = e_miss[l][b];
         assign stamp_we[l][e][b]  = commit && !e_masked && e_tiles[l][b].used;
-        assign stamp_addr[l][e][b] = e_tiles[l][b].addr;
+        assign stamp_addr[l][e][b] = e_addr[l][b];
       end
     end
     assign res_warm[e]  = e_warm;
@@ -422,12 +514,16 @@ module hmd_tile_cache
     endfunction
 
     // QUEUE
-    entry_t              push_entry, head_entry;
-    logic                push_valid, q1_valid, q2_valid, h_valid, qadv, q_re;
-    logic [8:0]          wptr, rptr;
-    logic [ENTRY_W:0]    q_rdata, push_word;
-    logic                h_ready, h_bad, n_ready, n_bad, head_go, h_bad_parity;
-    logic [7:0]          head_seq;
+    logic                 push_valid, push_masked, q1_valid, q2_valid, h_valid, qadv, q_re;
+    logic [2:0]           push_index;
+    logic [2:0][1:0][7:0] push_need;
+    logic [LOOK_W:0]      push_look;
+    logic [7:0]           wptr, rptr;
+    logic [ENTRY_W:0]     q_rdata, push_word;
+    entry_t               q_entry;
+    logic [2:0][1:0][7:0] h_need;
+    logic                 h_masked, h_bad_parity, h_ready, h_bad, n_ready, n_bad, head_go, head_load;
+    logic [7:0]           head_seq;
 
     // A hit tile still waiting for its fill makes the fragment depend on the tile's part. The
     // test is made as the tile enters the resolve stage and registered, and a tag written for the
@@ -437,87 +533,120 @@ module hmd_tile_cache
       tile_pending = '0;
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++)
-          if (e_tiles[l][b].used && e_pend[l][b]) tile_pending[l][e_tiles[l][b].part] = 1'b1;
+          if (e_tiles[l][b].used && e_pend[l][b]) tile_pending[l][full_tile(l, b, e_tiles[l][b]).part] = 1'b1;
     end
 
+    // The counts of the tile's part are selected first, from flip-flops, so the tag read meets
+    // one subtraction and one comparison, each a carry chain.
     always_ff @(posedge clk_warp)
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++)
           if (adv) begin
-            e_pend[l][b] <= d_match[l][b];
-            for (int p = 0; p < 2; p++)
-              if (d_tiles[l][b].part == 1'(p)
-                  && in_window(d_sn[l][b] ? d_sn_miss[l][b] : tag_rd[l][e][b][15:8],
-                               completed_late[l][p], outstanding_late[l][p]))
-                e_pend[l][b] <= 1'b1;
+            logic [7:0] number, base, span;
+            number = d_sn[l][b] ? d_sn_miss[l][b] : tag_rd[l][e][b][15:8];
+            base   = completed_late[l][d_part[l][b]];
+            span   = outstanding_late[l][d_part[l][b]];
+            e_pend[l][b] <= d_match[l][b] || 8'(number + ~base) < span;
           end else if (e_match[l][b]) begin
             e_pend[l][b] <= 1'b1;
           end
 
+    // The payload is read from the lookup RAM in the push clock. Its parity, formed at the
+    // accept, is folded into the entry's parity, so an upset in that RAM also releases the entry.
     always_ff @(posedge clk_warp) begin
       push_valid <= commit && !rst_warp;
       if (commit) begin
-        push_entry.win    <= e_win;
-        push_entry.side   <= e_side;
-        push_entry.masked <= e_masked;
+        push_index  <= e_index;
+        push_masked <= e_masked;
         // A part the fragment does not wait on gets the completed count, which is met at once.
         for (int l = 0; l < 3; l++)
           for (int p = 0; p < 2; p++)
-            push_entry.need[l][p] <= tile_pending[l][p] ? issued[l][p] : completed[l][p];
+            push_need[l][p] <= tile_pending[l][p] ? issued[l][p] : completed[l][p];
       end
     end
 
-    assign push_word = {^push_entry, push_entry};
+    assign push_look = look_ram[push_index];
+    assign push_word = {push_look[LOOK_W] ^ ^{push_masked, push_need}, push_look[LOOK_W-1:0], push_masked,
+                        push_need};
 
     hmd_dpram #(.AW(8), .DW(ENTRY_W + 1), .OUTREG(1'b1)) u_queue (
-      .wclk(clk_warp), .we(push_valid), .waddr(wptr[7:0]), .wdata(push_word),
-      .rclk(clk_warp), .re(q_re), .raddr(rptr[7:0]), .rdata(q_rdata), .oce(qadv)
+      .wclk(clk_warp), .we(push_valid), .waddr(wptr), .wdata(push_word),
+      .rclk(clk_warp), .re(q_re), .raddr(rptr), .rdata(q_rdata), .oce(qadv)
     );
 
-    assign qadv = !h_valid || head_go;
-    assign q_re = qadv && wptr != rptr;
+    assign q_entry = entry_t'(q_rdata[ENTRY_W-1:0]);
 
-    hmd_tmr_reg #(.W(18)) u_queue_ptr (
-      .clk(clk_warp), .rst(rst_warp), .en(1'b1),
-      .d({wptr + 9'(push_valid), rptr + 9'(q_re)}), .q({wptr, rptr}), .mismatch(mm[4])
+    // RING IN FRONT OF THE STORE
+    // A fragment takes its ring slot as it enters the head, where its payload is written, and
+    // stays there until it leaves the output, so a read found bad at the output is issued again
+    // with the fragments behind it. The head may load only into a free slot.
+    window_t [2:0]     ring_win [RING];      // distributed RAM
+    logic [SIDE_W-1:0] ring_side [RING];
+    logic [RING-1:0]   ring_masked;
+    logic [7:0]        load_ptr;           // counts with the fragment numbers
+    logic [3:0]        issue_ptr, out_ptr, head_slot;
+    logic              room_one, room_two;
+
+    // Slots leave the ring with out_take, as the consumed count advances.
+    assign out_ptr   = consumed[e][3:0];
+    assign room_one  = 4'(load_ptr[3:0] - out_ptr) < 4'(RING);
+    assign room_two  = 4'(load_ptr[3:0] - out_ptr) < 4'(RING - 1);
+    assign head_go   = h_valid && h_ready && room_two;
+    assign qadv      = h_valid ? head_go : room_one;
+    assign q_re      = qadv && wptr != rptr;
+    assign head_load = qadv && q2_valid;
+    assign head_slot = load_ptr[3:0] + 4'(head_go);
+
+    // Every committed fragment is written in the clock after its commit, so the write pointer
+    // is the committed count less a write still to come.
+    assign wptr = committed[e] - 8'(push_valid);
+
+    hmd_tmr_reg #(.W(8)) u_queue_ptr (
+      .clk(clk_warp), .rst(rst_warp), .en(q_re), .d(rptr + 8'd1), .q(rptr), .mismatch(mm[4])
     );
     hmd_tmr_reg #(.W(3)) u_queue_valid (
       .clk(clk_warp), .rst(rst_warp), .en(qadv), .d({q_re, q1_valid, q2_valid}),
       .q({q1_valid, q2_valid, h_valid}), .mismatch(mm[5])
     );
 
-    // The head's checks are worked out for the entry that is in the head in the next clock, both
-    // for the queue output as it loads and for the head itself while it waits, then selected.
-    function automatic logic [1:0] judge(input entry_t entry, input logic [7:0] seq, input logic parity_bad);
+    always_ff @(posedge clk_warp)
+      if (head_load) begin
+        ring_win[head_slot[2:0]]  <= q_entry.win;
+        ring_side[head_slot[2:0]] <= q_entry.side;
+      end
+
+    // The head's checks are worked out for the entry that is in the head in the next clock, the
+    // queue output as it loads or the head itself while it waits.
+    function automatic logic [1:0] judge(input logic [2:0][1:0][7:0] need, input logic entry_masked,
+                                         input logic [7:0] seq, input logic parity_bad);
       logic       beyond, waiting, masked;
       logic [7:0] d, out;
       beyond  = 1'b0;
       waiting = 1'b0;
       for (int l = 0; l < 3; l++)
         for (int p = 0; p < 2; p++) begin
-          d   = entry.need[l][p] - completed_late[l][p];
+          d   = need[l][p] - completed_late[l][p];
           out = outstanding_late[l][p];
           if (d != 8'd0 && d <= out) waiting = 1'b1;
           if (d > out && d < 8'd128) beyond = 1'b1;
         end
-      masked = entry.masked || masked_seq(seq);
+      masked = entry_masked || masked_seq(seq);
       judge[1] = !masked && (parity_bad || beyond);                   // release masked
       judge[0] = masked || parity_bad || beyond || !waiting;          // ready
     endfunction
 
-    logic [1:0] judge_queue, judge_head;
-    assign judge_queue = judge(entry_t'(q_rdata[ENTRY_W-1:0]), head_seq + 8'(head_go), ^q_rdata);
-    assign judge_head  = judge(head_entry, head_seq, h_bad_parity);
+    // Entries leave the queue in order, so the head's fragment number is one past the ring's load
+    // count.
+    assign head_seq = load_ptr + 8'd1;
+    assign mm[7]    = 1'b0;
 
-    // Entries leave the queue in order, so the head's fragment number is counted, not stored.
-    hmd_tmr_reg #(.W(8), .INIT(8'd1)) u_head_seq (
-      .clk(clk_warp), .rst(rst_warp), .en(head_go), .d(head_seq + 8'd1), .q(head_seq), .mismatch(mm[7])
-    );
-    assign {n_bad, n_ready} = qadv ? judge_queue : judge_head;
+    assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_seq + 8'(head_go), ^q_rdata)
+                                   : judge(h_need, h_masked, head_seq, h_bad_parity);
 
     always_ff @(posedge clk_warp) begin
       if (qadv) begin
-        head_entry   <= entry_t'(q_rdata[ENTRY_W-1:0]);
+        h_need       <= q_entry.need;
+        h_masked     <= q_entry.masked;
         h_bad_parity <= ^q_rdata;
       end
       h_ready <= n_ready;
@@ -526,11 +655,9 @@ module hmd_tile_cache
 
     // Needs of the oldest waiting fragment bound how far the issued counts may run ahead.
     logic [2:0][1:0][7:0] floor;
-    entry_t               q_entry;
-    assign q_entry = entry_t'(q_rdata[ENTRY_W-1:0]);
 
     always_ff @(posedge clk_warp)
-      if (h_valid) floor <= head_entry.need;
+      if (h_valid) floor <= h_need;
       else if (q2_valid) floor <= q_entry.need;
       else if (!q1_valid && wptr == rptr && !push_valid && !commit) floor <= issued;
 
@@ -538,28 +665,10 @@ module hmd_tile_cache
       assign floor_need[l][e] = floor[l];
     end
 
-    // RING IN FRONT OF THE STORE
-    // A fragment stays in the ring from the head until it leaves the output, so a read found bad
-    // at the output is issued again with the fragments behind it.
-    window_t [2:0]           ring_win [8];      // distributed RAM, one copy per read
-    logic [SIDE_W-1:0]       ring_side [8];
-    logic [7:0]              ring_masked;
-    logic [3:0]              load_ptr, issue_ptr, out_ptr;
-    logic                    ring_room;
-
-    assign ring_room = 4'(load_ptr - out_ptr) < 4'd8;
-    assign head_go   = h_valid && h_ready && ring_room;
-
     always_ff @(posedge clk_warp) begin
-      if (head_go) ring_masked[load_ptr[2:0]] <= head_entry.masked || masked_seq(head_seq) || h_bad;
+      if (head_go) ring_masked[load_ptr[2:0]] <= h_masked || masked_seq(head_seq) || h_bad;
       if (soft_event[e]) ring_masked <= '1;
     end
-
-    always_ff @(posedge clk_warp)
-      if (head_go) begin
-        ring_win[load_ptr[2:0]]  <= head_entry.win;
-        ring_side[load_ptr[2:0]] <= head_entry.side;
-      end
 
     always_ff @(posedge clk_warp) eye_released[e] <= head_go && h_bad;
 
@@ -579,7 +688,7 @@ module hmd_tile_cache
     assign move2    = p1_valid && oce;
     assign move1    = p0_valid && (!p1_valid || oce) && !port_busy[e] && !guard_active && !detect;
     assign move0    = pm_valid && (!p0_valid || move1) && !detect;
-    assign issue    = issue_ptr != load_ptr && (!pm_valid || move0) && !guard_active && !detect
+    assign issue    = issue_ptr != load_ptr[3:0] && (!pm_valid || move0) && !guard_active && !detect
                       && !(replay && rf_pending);
     assign masked_now = out_masked;
     assign out_bad  = out_valid && !out_masked && out_bad_any;
@@ -596,12 +705,12 @@ module hmd_tile_cache
     assign p2_next  = (move2 || (p2_valid && !move_out)) && !detect;
     assign out_next = move_out || (out_valid && !out_take);
 
-    hmd_tmr_reg #(.W(5 + 1 + 12)) u_read_state (
+    hmd_tmr_reg #(.W(5 + 1 + 8 + 4)) u_read_state (
       .clk(clk_warp), .rst(rst_warp), .en(1'b1),
       .d({pm_next, p0_next, p1_next, p2_next, out_next,
           (replay && !move_out) || detect,
-          load_ptr + 4'(head_go), detect ? out_ptr : issue_ptr + 4'(issue), out_ptr + 4'(out_take)}),
-      .q({pm_valid, p0_valid, p1_valid, p2_valid, out_valid, replay, load_ptr, issue_ptr, out_ptr}), .mismatch(mm[6])
+          load_ptr + 8'(head_go), detect ? out_ptr : issue_ptr + 4'(issue)}),
+      .q({pm_valid, p0_valid, p1_valid, p2_valid, out_valid, replay, load_ptr, issue_ptr}), .mismatch(mm[6])
     );
 
     always_ff @(posedge clk_warp) begin
@@ -635,10 +744,11 @@ module hmd_tile_cache
       assign rd_addr[l][e] = p0_addr[l];
     end
 
-    assign eye_idle[e] = issue_ptr == load_ptr && !pm_valid && !p0_valid;
+    assign eye_idle[e] = issue_ptr == load_ptr[3:0] && !pm_valid && !p0_valid;
 
     // OUTPUT
-    // The parity of every bank is registered with the texels and judged from those registers.
+    // The parity of every bank is registered with the texels and judged from those registers. The
+    // side payload is read from the ring, where it stays until the fragment is taken.
     logic [2:0][15:0] bad_now;
     always_comb
       for (int n = 0; n < 16; n++) begin
@@ -653,7 +763,6 @@ module hmd_tile_cache
         out_masked   <= ring_masked[p2_index];
         out_bad_bank <= bad_now;
         out_bad_any  <= |bad_now;
-        win_side[e]  <= ring_side[p2_index];
         for (int n = 0; n < 16; n++) begin
           win_scene[e][n]  <= p2_inside[0][n] ? rd_scene[e][n][15:0] : '0;
           win_sensor[e][n] <= p2_inside[1][n] ? rd_sensor[e][n][7:0] : '0;
@@ -663,42 +772,50 @@ module hmd_tile_cache
       if (soft_event[e]) out_masked <= 1'b1;
     end
 
+    assign win_side[e]   = ring_side[out_index];
     assign win_valid[e]  = out_valid && !out_bad && !replay;
     assign win_masked[e] = {3{masked_now}};
 
     // REFETCH REQUEST
     // The tile of the lowest bad bank is fetched again into its slot. The bank is found in the
-    // clock after the detection and its tile in the next. The failing fragment and the ones behind
-    // it are read again once the refetch has completed.
-    logic          bad_seen;
-    logic [1:0]    bad_layer;
-    logic [3:0]    bad_bank;
-    window_t [2:0] bad_win;
+    // clock after the detection and its tile in the next, when the issue pointer has been set back
+    // to the failing fragment and is held there, so the ring's read port gives its window. The
+    // failing fragment and the ones behind it are read again once the refetch has completed.
+    logic       bad_seen;
+    logic [1:0] bad_layer;
+    logic [3:0] bad_bank;
+    logic [5:0] bad_code;
+
+    always_comb begin
+      bad_code = '0;
+      for (int k = 47; k >= 0; k--)
+        if (out_bad_bank[k / 16][k % 16]) bad_code = 6'(k);
+    end
 
     always_ff @(posedge clk_warp) begin
       eye_parity[e] <= detect;
       bad_seen      <= detect && !guard_active && !rf_req[e] && !dir_rst;
       if (detect) begin
-        logic found;
-        found   = 1'b0;
-        bad_win <= ring_win[out_index];
-        for (int l = 0; l < 3; l++)
-          for (int n = 0; n < 16; n++)
-            if (!found && out_bad_bank[l][n]) begin
-              found = 1'b1;
-              bad_layer <= 2'(l);
-              bad_bank  <= 4'(n);
-            end
+        bad_layer <= bad_code[5:4];
+        bad_bank  <= bad_code[3:0];
       end
       if (bad_seen) begin
         rf_req_layer[e] <= bad_layer;
         for (int l = 0; l < 3; l++)
-          if (bad_layer == 2'(l)) rf_req_tile[e] <= tile_at(l, bad_win[l], int'(bad_bank));
+          if (bad_layer == 2'(l)) rf_req_tile[e] <= tile_at(l, ring_win[issue_ptr[2:0]][l], int'(bad_bank));
         rf_req[e] <= 1'b1;
       end
       if (rf_taken[e] || dir_rst) rf_req[e] <= 1'b0;
     end
     assign rf_pending = rf_req[e] || bad_seen || (detect && !guard_active);
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk_warp)
+      if (!rst_warp && bad_seen)
+        assert (issue_ptr[2:0] == out_index)
+          else $error("hmd_tile_cache: refetch window read from slot %0d, failing fragment in %0d",
+                      issue_ptr[2:0], out_index);
+`endif
 
     assign eye_mismatch[e] = |mm;
     assign mm[15:8] = '0;
