@@ -123,6 +123,28 @@ module hmd_tile_cache
     return t;
   endfunction
 
+  // STORE ADDRESSES OF A WINDOW
+  // The same reads as store_reads, written as concatenations. A bank takes the column part of its
+  // column group and the row bits of its row group, so banks of one column share their column
+  // bits, and the registers that hold them are merged.
+  function automatic logic [15:0][11:0] bank_reads(input int l, input read_pre_t p);
+    logic [15:0][11:0] a;
+    logic              c, r;
+    logic [7:0]        ic;
+    logic [3:0]        row;
+    int                q;
+    for (int n = 0; n < 16; n++) begin
+      c    = 2'(n % 4) < p.x_low;
+      r    = 2'(n / 4) < p.y_low;
+      ic   = p.ic[c];
+      q    = (n / 4 + int'(p.o[c])) / 4;
+      row  = p.jg[r][q];
+      a[n] = l == 0 ? {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic, row[2:0]}
+                    : {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic[6:0], row[2:0], p.x2[c]};
+    end
+    return a;
+  endfunction
+
   // RESETS
   // The mem side is held by either domain's reset, the tag side by its own and by the mem side.
   // A mem side reset alone releases the waiting fragments masked.
@@ -288,7 +310,7 @@ module hmd_tile_cache
     tile_pre_t [2:0]   s_pre;
     bank_tile_t [2:0][3:0] b_tiles, c_tiles, d_tiles, e_tiles;
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
-    logic [2:0][3:0][7:0] c_sn_miss, d_sn_miss, e_miss;
+    logic [2:0][3:0][7:0] e_miss;
     logic [2:0][3:0]   e_pend;
     logic              adv, leave, commit, all_done, held, serve, room, take;
     logic [2:0][3:0]   c_match, d_match, e_match, b_match;
@@ -408,20 +430,20 @@ module hmd_tile_cache
         e_index <= d_index;  e_warm <= d_warm;  e_masked <= d_masked;  e_tiles <= d_tiles;
       end
       // A tag written by the engine is always valid, of the latched buffer and of good parity, so
-      // only its hit and miss number are kept.
+      // only its hit is kept while the tile waits for its tag read. Such a tile is then taken as
+      // pending, and when another tile took the slot the part's issued count stands for that
+      // tile's miss number. Both can only make a fragment or a conflict check wait longer.
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++) begin
           if (adv) begin
             // The read at this edge may miss a tag written at the same edge, so that write is kept.
             c_sn[l][b]      <= b_match[l][b];
             c_sn_hit[l][b]  <= snoop_jhigh[l] == b_jhigh[l][b];
-            c_sn_miss[l][b] <= snoop_miss[l];
             d_sn[l][b]      <= c_sn[l][b] || c_match[l][b];
             d_sn_hit[l][b]  <= c_match[l][b] ? snoop_jhigh[l] == c_jhigh[l][b] : c_sn_hit[l][b];
-            d_sn_miss[l][b] <= c_match[l][b] ? snoop_miss[l] : c_sn_miss[l][b];
             if (d_match[l][b] || d_sn[l][b]) begin
               e_hit[l][b]   <= d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b] : d_sn_hit[l][b];
-              e_miss[l][b]  <= d_match[l][b] ? snoop_miss[l] : d_sn_miss[l][b];
+              e_miss[l][b]  <= d_match[l][b] ? snoop_miss[l] : issued[l][d_part[l][b]];
               e_empty[l][b] <= 1'b0;
               e_bad[l][b]   <= 1'b0;
             end else begin
@@ -435,12 +457,10 @@ module hmd_tile_cache
             if (c_match[l][b]) begin
               c_sn[l][b]      <= 1'b1;
               c_sn_hit[l][b]  <= snoop_jhigh[l] == c_jhigh[l][b];
-              c_sn_miss[l][b] <= snoop_miss[l];
             end
             if (d_match[l][b]) begin
               d_sn[l][b]      <= 1'b1;
               d_sn_hit[l][b]  <= snoop_jhigh[l] == d_jhigh[l][b];
-              d_sn_miss[l][b] <= snoop_miss[l];
             end
             if (e_match[l][b]) begin
               e_hit[l][b]   <= snoop_jhigh[l] == e_jhigh[l][b];
@@ -542,11 +562,10 @@ module hmd_tile_cache
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++)
           if (adv) begin
-            logic [7:0] number, base, span;
-            number = d_sn[l][b] ? d_sn_miss[l][b] : tag_rd[l][e][b][15:8];
+            logic [7:0] base, span;
             base   = completed_late[l][d_part[l][b]];
             span   = outstanding_late[l][d_part[l][b]];
-            e_pend[l][b] <= d_match[l][b] || 8'(number + ~base) < span;
+            e_pend[l][b] <= d_match[l][b] || d_sn[l][b] || 8'(tag_rd[l][e][b][15:8] + ~base) < span;
           end else if (e_match[l][b]) begin
             e_pend[l][b] <= 1'b1;
           end
@@ -620,15 +639,17 @@ module hmd_tile_cache
     function automatic logic [1:0] judge(input logic [2:0][1:0][7:0] need, input logic entry_masked,
                                          input logic [7:0] seq, input logic parity_bad);
       logic       beyond, waiting, masked;
-      logic [7:0] d, out;
+      logic [7:0] t, out;
       beyond  = 1'b0;
       waiting = 1'b0;
+      // With t = need - completed - 1, a target is still to come for t < out and lies beyond the
+      // issued count for out <= t < 127. A met target gives t = 255 or t >= 127.
       for (int l = 0; l < 3; l++)
         for (int p = 0; p < 2; p++) begin
-          d   = need[l][p] - completed_late[l][p];
+          t   = need[l][p] + ~completed_late[l][p];
           out = outstanding_late[l][p];
-          if (d != 8'd0 && d <= out) waiting = 1'b1;
-          if (d > out && d < 8'd128) beyond = 1'b1;
+          if (t < out) waiting = 1'b1;
+          if (t >= out && t < 8'd127) beyond = 1'b1;
         end
       masked = entry_masked || masked_seq(seq);
       judge[1] = !masked && (parity_bad || beyond);                   // release masked
@@ -723,7 +744,7 @@ module hmd_tile_cache
         for (int l = 0; l < 3; l++)
           for (int n = 0; n < 16; n++) begin
             logic [11:0] r;
-            r = reads_post(l, pm_pre[l])[n];
+            r = bank_reads(l, pm_pre[l])[n];
             p0_addr[l][n]   <= r[10:0];
             p0_inside[l][n] <= r[11];
           end
