@@ -94,32 +94,75 @@ module hmd_tile_cache
     return f;
   endfunction
 
-  // Each of the two tile columns gives one tile per j parity. The column whose i has the bank's
-  // parity is then selected per bank, so the rows are worked out twice and not four times.
-  function automatic bank_tile_t [3:0] bank_tiles(input int l, input tile_pre_t pre);
-    bank_tile_t [1:0][1:0] column;       // [tile column][j parity]
-    bank_tile_t [3:0]      t;
-    int                    hb, h, rem, n0;
-    logic signed [13:0]    j0;
-    logic                  two;
-    logic [1:0]            ok;
+  // A window covers one or two tile columns. They are kept by the parity of i, which is the bank
+  // column they land in, so no tile is moved between banks. The odd column is ic | 1 and the even
+  // one ic rounded up to even. The window row is tested against the last source row once, as a
+  // difference.
+  typedef struct packed {
+    logic [1:0]       col_ok;    // [i mod 2]
+    logic [1:0][6:0]  ih;        // i div 2
+    logic [1:0][13:0] yo;        // window top plus the column's row offset
+    logic             y_ok;      // y <= last
+    logic [2:0]       y_below;   // y + n <= last, n = 1 to 3
+    logic [2:0]       y_above;   // y >= -n + 1, n = 1 to 3
+    logic             y3_ok;     // y + 3 >= 0
+    logic             lines_ok;  // the source has a row
+  } column_pre_t;
+
+  function automatic column_pre_t columns_pre(input int l, input window_t w, input logic [13:0] last);
+    column_pre_t        t;
+    int                 wb, h;
+    logic signed [13:0] x, y, ic0, room;
+    logic [1:0][13:0]   ic;
+    logic               spans;
+    wb    = tile_wb(l);
+    h     = 1 << tile_hb(l);
+    x     = 14'(signed'(w.x));
+    y     = 14'(signed'(w.y));
+    ic0   = x >>> wb;
+    ic[1] = {ic0[13:1], 1'b1};
+    ic[0] = {13'(ic0[13:1] + 13'(ic0[0])), 1'b0};
+    spans = int'(w.x[2:0]) % (1 << wb) > (1 << wb) - 4;
+    for (int p = 0; p < 2; p++) begin
+      t.col_ok[p] = w.en && (ic0[0] == 1'(p) || spans) && signed'(ic[p]) >= 0
+                    && signed'(ic[p]) < 14'(1 << col_b(l));
+      t.ih[p]     = ic[p][7:1] & (col_b(l) == 8 ? 7'h7f : 7'h3f);
+      t.yo[p]     = y + 14'(int'(ic[p][1:0]) * (h / 4));
+    end
+    // last is lines - 1, negative for an empty source.
+    room  = signed'(last) - y;
+    t.y_ok = room >= 0;
+    for (int n = 1; n <= 3; n++) begin
+      t.y_below[n-1] = room >= 14'(n);
+      t.y_above[n-1] = y >= 14'(1 - n);
+    end
+    t.y3_ok    = y >= -14'sd3;
+    t.lines_ok = !last[13];
+    return t;
+  endfunction
+
+  // Each tile column gives one tile per j parity, so the rows are worked out once per column.
+  function automatic bank_tile_t [3:0] bank_tiles(input int l, input column_pre_t pre);
+    bank_tile_t [3:0]   t;
+    int                 hb, h, rem, n0;
+    logic signed [13:0] j0;
+    logic               two;
+    logic [1:0]         ok;
     hb = tile_hb(l);
     h  = 1 << hb;
-    for (int k = 0; k < 2; k++) begin
-      j0  = signed'(pre.yo[k]) >>> hb;
-      rem = int'(pre.yo[k][2:0]) % h;
+    for (int b0 = 0; b0 < 2; b0++) begin
+      j0  = signed'(pre.yo[b0]) >>> hb;
+      rem = int'(pre.yo[b0][2:0]) % h;
       two = rem > h - 4;
       n0  = two ? h - rem : 4;
       ok[0] = pre.lines_ok && pre.y_ok && (two ? pre.y_above[n0-1] : pre.y3_ok);
       ok[1] = pre.lines_ok && two && pre.y_below[n0-1] && pre.y3_ok;
-      for (int p = 0; p < 2; p++) begin
-        column[k][p].used = pre.col_ok[k] && ok[j0[0] ^ 1'(p)];
-        column[k][p].ih   = pre.ic[k][7:1] & (col_b(l) == 8 ? 7'h7f : 7'h3f);
-        column[k][p].jh   = 7'(j0[7:1]) + 7'(j0[0] && p == 0);
+      for (int b1 = 0; b1 < 2; b1++) begin
+        t[2 * b1 + b0].used = pre.col_ok[b0] && ok[j0[0] ^ 1'(b1)];
+        t[2 * b1 + b0].ih   = pre.ih[b0];
+        t[2 * b1 + b0].jh   = 7'(j0[7:1]) + 7'(j0[0] && b1 == 0);
       end
     end
-    for (int b = 0; b < 4; b++)
-      t[b] = pre.ic[0][0] == 1'(b % 2) ? column[0][b / 2] : column[1][b / 2];
     return t;
   endfunction
 
@@ -198,10 +241,9 @@ module hmd_tile_cache
 
   assign lookup_idle = &eye_lookup_idle;
 
-  // Last source rows for the tile split, from TEST_VLINES.
-  logic [3:0][13:0] last_minus;
-  always_ff @(posedge clk_warp)
-    for (int n = 0; n < 4; n++) last_minus[n] <= 14'({4'b0, active_lines}) - 14'sd1 - 14'(n);
+  // Last source row for the tile split, from TEST_VLINES.
+  logic [13:0] last_row;
+  always_ff @(posedge clk_warp) last_row <= 14'({4'b0, active_lines}) - 14'sd1;
   assign any_sweep   = |sweep_busy;
   assign port_busy   = port_busy_layer[0] | port_busy_layer[1] | port_busy_layer[2];
 
@@ -307,7 +349,7 @@ module hmd_tile_cache
     window_t [2:0]     a_win;
     logic              a_warm, s_warm, b_warm, c_warm, d_warm, e_warm;
     logic              a_masked, s_masked, b_masked, c_masked, d_masked, e_masked;
-    tile_pre_t [2:0]   s_pre;
+    column_pre_t [2:0] s_pre;
     bank_tile_t [2:0][3:0] b_tiles, c_tiles, d_tiles, e_tiles;
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
     logic [2:0][3:0][7:0] e_miss;
@@ -422,7 +464,7 @@ module hmd_tile_cache
       end
       if (adv) begin
         s_index <= a_index;  s_warm <= a_warm;  s_masked <= a_masked;
-        for (int l = 0; l < 3; l++) s_pre[l] <= tiles_pre(l, a_win[l], last_minus);
+        for (int l = 0; l < 3; l++) s_pre[l] <= columns_pre(l, a_win[l], last_row);
         b_index <= s_index;  b_warm <= s_warm;  b_masked <= s_masked;
         for (int l = 0; l < 3; l++) b_tiles[l] <= bank_tiles(l, s_pre[l]);
         c_index <= b_index;  c_warm <= b_warm;  c_masked <= b_masked;  c_tiles <= b_tiles;
@@ -556,16 +598,16 @@ module hmd_tile_cache
           if (e_tiles[l][b].used && e_pend[l][b]) tile_pending[l][full_tile(l, b, e_tiles[l][b]).part] = 1'b1;
     end
 
-    // The counts of the tile's part are selected first, from flip-flops, so the tag read meets
-    // one subtraction and one comparison, each a carry chain.
+    // The window test of both parts is one subtraction and one comparison, each a carry chain,
+    // and the tile's part selects the result.
     always_ff @(posedge clk_warp)
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++)
           if (adv) begin
-            logic [7:0] base, span;
-            base   = completed_late[l][d_part[l][b]];
-            span   = outstanding_late[l][d_part[l][b]];
-            e_pend[l][b] <= d_match[l][b] || d_sn[l][b] || 8'(tag_rd[l][e][b][15:8] + ~base) < span;
+            logic [1:0] waiting;
+            for (int p = 0; p < 2; p++)
+              waiting[p] = 8'(tag_rd[l][e][b][15:8] + ~completed_late[l][p]) < outstanding_late[l][p];
+            e_pend[l][b] <= d_match[l][b] || d_sn[l][b] || waiting[d_part[l][b]];
           end else if (e_match[l][b]) begin
             e_pend[l][b] <= 1'b1;
           end
