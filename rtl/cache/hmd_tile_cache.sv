@@ -188,6 +188,29 @@ module hmd_tile_cache
     return a;
   endfunction
 
+  // REFETCH TILE
+  // Tile that holds the texel read by bank n of a window of layer l, as tile_at, with the window
+  // selected first so that one set of sums serves the three layers.
+  function automatic tile_t refetch_tile(input logic [1:0] l, input window_t w, input logic [3:0] n);
+    tile_t              t;
+    logic signed [13:0] x, y, ic, yo, j;
+    x  = 14'(signed'(w.x)) + 14'((n[1:0] - w.x[1:0]) & 2'd3);
+    y  = 14'(signed'(w.y)) + 14'((n[3:2] - w.y[1:0]) & 2'd3);
+    ic = l == 2'd0 ? x >>> 2 : x >>> 3;
+    yo = y + (l == 2'd2 ? 14'({ic[1:0], 1'b0}) : 14'(ic[1:0]));
+    j  = l == 2'd2 ? yo >>> 3 : yo >>> 2;
+    t.used  = 1'b1;
+    t.i     = 8'(ic);
+    t.j     = 8'(j);
+    t.part  = ic[0] ^ ic[2] ^ j[0];
+    case (l)
+      2'd0:    begin t.slot = {ic[7:0], j[2:0]};        t.addr = {ic[7:1], j[2:1]};        t.jhigh = j[7:3]; end
+      2'd1:    begin t.slot = {1'b0, ic[6:0], j[2:0]};  t.addr = {1'b0, ic[6:1], j[2:1]};  t.jhigh = j[7:3]; end
+      default: begin t.slot = {2'b0, ic[6:0], j[1:0]};  t.addr = {2'b0, ic[6:1], j[1]};    t.jhigh = j[6:2]; end
+    endcase
+    return t;
+  endfunction
+
   // RESETS
   // The mem side is held by either domain's reset, the tag side by its own and by the mem side.
   // A mem side reset alone releases the waiting fragments masked.
@@ -353,6 +376,7 @@ module hmd_tile_cache
     bank_tile_t [2:0][3:0] b_tiles, c_tiles, d_tiles, e_tiles;
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
     logic [2:0][3:0][7:0] e_miss;
+    logic [2:0][3:0]   e_fix;             // e_miss is taken from the issued count next clock
     logic [2:0][3:0]   e_pend;
     logic              adv, leave, commit, all_done, held, serve, room, take;
     logic [2:0][3:0]   c_match, d_match, e_match, b_match;
@@ -360,7 +384,7 @@ module hmd_tile_cache
     // Tag address and j div R of every bank of every stage.
     logic [2:0][3:0][8:0] b_addr, c_addr, d_addr, e_addr;
     logic [2:0][3:0][4:0] b_jhigh, c_jhigh, d_jhigh, e_jhigh;
-    logic [2:0][3:0]      d_part;
+    logic [2:0][3:0]      d_part, e_part;
 
     always_comb
       for (int l = 0; l < 3; l++)
@@ -374,6 +398,7 @@ module hmd_tile_cache
           d_jhigh[l][b] = full_tile(l, b, d_tiles[l][b]).jhigh;
           e_jhigh[l][b] = full_tile(l, b, e_tiles[l][b]).jhigh;
           d_part[l][b]  = full_tile(l, b, d_tiles[l][b]).part;
+          e_part[l][b]  = full_tile(l, b, e_tiles[l][b]).part;
         end
 
     assign serve = serving[0][e] || serving[1][e] || serving[2][e];
@@ -472,9 +497,10 @@ module hmd_tile_cache
         e_index <= d_index;  e_warm <= d_warm;  e_masked <= d_masked;  e_tiles <= d_tiles;
       end
       // A tag written by the engine is always valid, of the latched buffer and of good parity, so
-      // only its hit is kept while the tile waits for its tag read. Such a tile is then taken as
-      // pending, and when another tile took the slot the part's issued count stands for that
-      // tile's miss number. Both can only make a fragment or a conflict check wait longer.
+      // only its hit is kept. Such a tile is taken as pending, and when another tile took the
+      // slot, the part's issued count in the clock after the write stands for that tile's miss
+      // number, while the tile asks the engine for nothing. Both can only make a fragment or a
+      // conflict check wait longer.
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++) begin
           if (adv) begin
@@ -483,14 +509,14 @@ module hmd_tile_cache
             c_sn_hit[l][b]  <= snoop_jhigh[l] == b_jhigh[l][b];
             d_sn[l][b]      <= c_sn[l][b] || c_match[l][b];
             d_sn_hit[l][b]  <= c_match[l][b] ? snoop_jhigh[l] == c_jhigh[l][b] : c_sn_hit[l][b];
+            e_fix[l][b]  <= d_match[l][b] || d_sn[l][b];
+            e_miss[l][b] <= tag_rd[l][e][b][15:8];
             if (d_match[l][b] || d_sn[l][b]) begin
               e_hit[l][b]   <= d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b] : d_sn_hit[l][b];
-              e_miss[l][b]  <= d_match[l][b] ? snoop_miss[l] : issued[l][d_part[l][b]];
               e_empty[l][b] <= 1'b0;
               e_bad[l][b]   <= 1'b0;
             end else begin
               e_hit[l][b]   <= tag_hit(tag_rd[l][e][b], full_tile(l, b, d_tiles[l][b]), buffer[l]);
-              e_miss[l][b]  <= tag_rd[l][e][b][15:8];
               e_empty[l][b] <= tag_empty(tag_rd[l][e][b]);
               e_bad[l][b]   <= !tag_ok(tag_rd[l][e][b]);
             end
@@ -504,9 +530,10 @@ module hmd_tile_cache
               d_sn[l][b]      <= 1'b1;
               d_sn_hit[l][b]  <= snoop_jhigh[l] == d_jhigh[l][b];
             end
+            if (e_fix[l][b]) e_miss[l][b] <= issued[l][e_part[l][b]];
+            e_fix[l][b] <= e_match[l][b];
             if (e_match[l][b]) begin
               e_hit[l][b]   <= snoop_jhigh[l] == e_jhigh[l][b];
-              e_miss[l][b]  <= snoop_miss[l];
               e_empty[l][b] <= 1'b0;
               e_bad[l][b]   <= 1'b0;
             end
@@ -538,7 +565,8 @@ module hmd_tile_cache
       assign tag_oce[l][e] = adv;
       for (genvar b = 0; b < 4; b++) begin : g_bank
         assign tag_addr[l][e][b]  = b_addr[l][b];
-        assign res_req[l][e][b]   = e_valid && !e_masked && e_tiles[l][b].used && !e_hit[l][b] && !e_drop[l][b];
+        assign res_req[l][e][b]   = e_valid && !e_masked && e_tiles[l][b].used && !e_hit[l][b] && !e_drop[l][b]
+                                    && !e_fix[l][b];
         assign res_tile[l][e][b]  = full_tile(l, b, e_tiles[l][b]);
         assign res_empty[l][e][b] = e_empty[l][b];
         assign res_bad[l][e][b]   = e_bad[l][b];
@@ -595,7 +623,7 @@ module hmd_tile_cache
       tile_pending = '0;
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++)
-          if (e_tiles[l][b].used && e_pend[l][b]) tile_pending[l][full_tile(l, b, e_tiles[l][b]).part] = 1'b1;
+          if (e_tiles[l][b].used && e_pend[l][b]) tile_pending[l][e_part[l][b]] = 1'b1;
     end
 
     // The window test of both parts is one subtraction and one comparison, each a carry chain,
@@ -864,8 +892,7 @@ module hmd_tile_cache
       end
       if (bad_seen) begin
         rf_req_layer[e] <= bad_layer;
-        for (int l = 0; l < 3; l++)
-          if (bad_layer == 2'(l)) rf_req_tile[e] <= tile_at(l, ring_win[issue_ptr[2:0]][l], int'(bad_bank));
+        rf_req_tile[e]  <= refetch_tile(bad_layer, ring_win[issue_ptr[2:0]][bad_layer], bad_bank);
         rf_req[e] <= 1'b1;
       end
       if (rf_taken[e] || dir_rst) rf_req[e] <= 1'b0;
