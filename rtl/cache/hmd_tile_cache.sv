@@ -443,16 +443,17 @@ module hmd_tile_cache
                                                  : room && (e_masked || (all_done && !held)));
     assign commit = leave && !e_warm;
 
-    // Tag writes of each layer, matched against the tiles of every stage.
+    // Tag writes of each layer, matched against the tiles of every stage. A match on a bank
+    // without a tile is harmless, because every use of the results asks for a used tile.
     always_comb
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++) begin
           logic ev;
           ev = snoop_valid[l] && snoop_bank[l] == 2'(b);
-          b_match[l][b] = ev && b_tiles[l][b].used && b_addr[l][b] == snoop_addr[l];
-          c_match[l][b] = ev && c_tiles[l][b].used && c_addr[l][b] == snoop_addr[l];
-          d_match[l][b] = ev && d_tiles[l][b].used && d_addr[l][b] == snoop_addr[l];
-          e_match[l][b] = ev && e_tiles[l][b].used && e_addr[l][b] == snoop_addr[l];
+          b_match[l][b] = ev && b_addr[l][b] == snoop_addr[l];
+          c_match[l][b] = ev && c_addr[l][b] == snoop_addr[l];
+          d_match[l][b] = ev && d_addr[l][b] == snoop_addr[l];
+          e_match[l][b] = ev && e_addr[l][b] == snoop_addr[l];
         end
 
     assign a_valid_next = take || (a_valid && !adv);
