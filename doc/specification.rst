@@ -205,17 +205,18 @@ payload wait in a distributed RAM of eight entries, and the stages carry
 only its index, the split of each window into tiles and the tag results.
 A stage keeps the tile of each tag bank as the upper bits of ``i`` and
 ``j``, because the bank gives their low bits, and the slot, tag address,
-``j div R`` and part are wired from them. A tag write that a tile meets
-between its tag read and the resolve stage is kept as one hit bit. The
-tile then counts as pending, and when another tile took the slot, the
-part's issued count in the clock after the write stands for that tile's
-miss number, and the tile asks the engine for nothing in that clock. Both
-can only make a fragment or a conflict check wait longer than the exact
-miss number would. The payload is written into the
+``j div R`` and part are wired from them. The payload is written into the
 fragment queue in the clock after the commit, with a parity bit formed at
 the accept and folded into the entry's parity. A fragment takes its slot
 in the ring in front of the store as it enters the head, and the side
 payload is read from that slot while the window waits at the output.
+
+A tag write that a tile meets between its tag read and the resolve stage
+is kept as one hit bit. The tile then counts as pending, and when another
+tile took the slot, the part's issued count in the clock after the write
+stands for that tile's miss number, and the tile asks the engine for
+nothing in that clock. Both can only make a fragment or a conflict check
+wait longer than the exact miss number would.
 
 The fragment wait compares the completion count with the fragment's target
 modulo 256, so fewer than 128 misses of one layer and part may be

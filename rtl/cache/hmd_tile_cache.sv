@@ -679,8 +679,16 @@ module hmd_tile_cache
 
     // Slots leave the ring with out_take, as the consumed count advances.
     assign out_ptr   = consumed[e][3:0];
-    assign room_one  = 4'(load_ptr[3:0] - out_ptr) < 4'(RING);
-    assign room_two  = 4'(load_ptr[3:0] - out_ptr) < 4'(RING - 1);
+    // Room in the ring is worked out a clock ahead from the next load and consumed counts, so the
+    // head starts from flip-flops. The flags are voted like the counts they follow.
+    logic [3:0] ring_used_next;
+    assign ring_used_next = 4'(load_ptr[3:0] + 4'(head_go) - out_ptr - 4'(out_take));
+
+    hmd_tmr_reg #(.W(2), .INIT(2'b11)) u_ring_room (
+      .clk(clk_warp), .rst(rst_warp), .en(1'b1),
+      .d({ring_used_next < 4'(RING), ring_used_next < 4'(RING - 1)}), .q({room_one, room_two}),
+      .mismatch(mm[8])
+    );
     assign head_go   = h_valid && h_ready && room_two;
     assign qadv      = h_valid ? head_go : room_one;
     assign q_re      = qadv && wptr != rptr;
@@ -909,7 +917,7 @@ module hmd_tile_cache
 `endif
 
     assign eye_mismatch[e] = |mm;
-    assign mm[15:8] = '0;
+    assign mm[15:9] = '0;
   end
 
   // FAULTS
