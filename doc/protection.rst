@@ -59,8 +59,8 @@ Mesh and alert host write strobes and addresses    ``clk_warp``    two clocks fr
                                                                    store
 Line sequencer, lead gate, frame phase, sweep      ``clk_warp``
 Fragment queue read pointer, committed and         ``clk_warp``    the write pointer, ring output
-consumed counts, ring load count, lookup payload                   pointer and head fragment number
-index                                                              are derived from these
+consumed counts, ring load count and room flags,                   pointer and head fragment number
+lookup payload index                                               are derived from these
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
 Alert read port arbiter and answer strobes         ``clk_warp``
