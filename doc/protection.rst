@@ -61,8 +61,9 @@ Scrub sequencers, pending write-back and cancel    ``clk_warp``
 Mesh host write strobes and addresses, alert host  ``clk_warp``    two clocks from the bus to the
 write strobes                                                      store
 Line sequencer, lead gate, frame phase, sweep      ``clk_warp``
-Fragment queue pointers, issued and consumed       ``clk_warp``
-counters
+Fragment queue read pointer, committed and         ``clk_warp``    the write pointer, ring output
+consumed counts, ring load count and room flags,                   pointer and head fragment number
+lookup payload index                                               are derived from these
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
 Alert read port arbiter and answer strobes         ``clk_warp``
@@ -103,7 +104,27 @@ Toggle and level sources of every crossing         all
 Reset synchronizers                                all             three per reset, voted
 =================================================  ==============  ==================================
 
-<<<<<<< HEAD
+The frame copy of ``LAYER_CTRL``, ``ALPHA``, ``TINT`` and the projection
+registers (208 bits, ``u_settings`` in ``hmd_warp_frame``) stays triplicated.
+We checked it against the other classes:
+
+* Unprotected does not fit. Every line of the frame reads the copy, so one
+  upset would change the pixels of every line left in the frame, up to
+  16.7 ms, not only the line in flight.
+* Parity would find an upset but could not correct it. The host copy may
+  have been rewritten since the latch, and the frame must keep the old
+  value (doc/interface.rst, register write during a frame), so there is no
+  second source to reload from.
+* None of the bits follows from other state within a clock, for the same
+  reason.
+* SECDED fits the class of configuration tables, but the copy is read on
+  every clock, so it needs a decoder per word. Four (59,52) words with their
+  encoders and decoders synthesize to 736 LUT4 and 236 flip-flops, against
+  696 LUT4 and 624 flip-flops for the triplicated register (``synth_ecp5
+  -nowidelut`` of each alone, tree of 2004886). LUT4 are the scarce
+  resource, so the copy stays in TMR. The whole ``hmd_warp_frame`` takes
+  1,089 LUT4 and 1,116 flip-flops in the same run.
+
 Duplicated with parity
 ----------------------
 
@@ -134,28 +155,6 @@ separate regions, so
 an upset of two bits of one copy, which triplication in three regions
 masks, is a residual exposure. ``make io-regmap-test`` plants each row
 above.
-=======
-The frame copy of ``LAYER_CTRL``, ``ALPHA``, ``TINT`` and the projection
-registers (208 bits, ``u_settings`` in ``hmd_warp_frame``) stays triplicated.
-We checked it against the other classes:
-
-* Unprotected does not fit. Every line of the frame reads the copy, so one
-  upset would change the pixels of every line left in the frame, up to
-  16.7 ms, not only the line in flight.
-* Parity would find an upset but could not correct it. The host copy may
-  have been rewritten since the latch, and the frame must keep the old
-  value (doc/interface.rst, register write during a frame), so there is no
-  second source to reload from.
-* None of the bits follows from other state within a clock, for the same
-  reason.
-* SECDED fits the class of configuration tables, but the copy is read on
-  every clock, so it needs a decoder per word. Four (59,52) words with their
-  encoders and decoders synthesize to 736 LUT4 and 236 flip-flops, against
-  696 LUT4 and 624 flip-flops for the triplicated register (``synth_ecp5
-  -nowidelut`` of each alone, tree of 2004886). LUT4 are the scarce
-  resource, so the copy stays in TMR. The whole ``hmd_warp_frame`` takes
-  1,089 LUT4 and 1,116 flip-flops in the same run.
->>>>>>> r3-top
 
 SECDED
 ------
@@ -247,7 +246,10 @@ Cache data words (texel + parity)  written mem,    tile refetched into the faili
 Tags with valid bit                ``clk_warp``    taken as a miss
 Slot state (last fragment per      ``clk_warp``    slot not replaced until both queues drain
 eye)
-Fragment queue entries             ``clk_warp``    fragment released with world samples masked
+Fragment queue entries, and the    ``clk_warp``    fragment released with world samples masked
+window and side payload waiting
+in the tag stages (parity formed
+at the accept)
 SPI received bytes (a parity bit   ``clk_warp``    a command or address byte ends the transfer as
 counted from the pin samples),                     an ignored one, a data word is refused
 bus master's write shift
@@ -285,6 +287,15 @@ The fragment queue belongs to the pixel pipeline, so an upset there may
 spoil its line. Its parity is there so that a flipped completion target or
 way cannot make a fragment wait for ever or read a slot it does not own.
 
+The write pointer of each queue is not stored. It is the committed count
+less the write of the clock after a commit, and the head's fragment number
+is one past the ring's load count, so neither can drift from the counts
+that the stamps are compared with. A stage index flipped in the tag stages
+gives one fragment the window and side payload of another fragment in
+flight. Its tiles were looked up for its own window, so it can read a slot
+that it does not own, and that spoils the fragment's pixels and at most its
+line.
+
 Unprotected
 -----------
 
@@ -297,7 +308,8 @@ Node buffers and pose unit pipeline                rebuilt for every line
 Line table and line pose (serial, world and layer  an entry is written when its line starts and read
 masks, active layers)                              only for that line by both eyes
 Alert windows                                      refilled at the start of every line
-Window read pipeline                               each fragment passes once
+Window read pipeline, the ring's window and side   each fragment passes once
+payload, the payload index of each tag stage
 Line buffers                                       each slot is written for one line and shown once
 Completed line numbers (``clk_warp``) and the      a flipped number or flag can only make the line
 read side's completion state (``clk_pix``)         it names fail its check or show its slot as it
