@@ -59,8 +59,7 @@ module hmd_layer_writer #(
   logic [STAGE_AW-1:0] stage_waddr, stage_raddr;
   logic [71:0]         stage_wdata, stage_rdata;
   logic                msg_w_valid, msg_w_ready, msg_r_valid, msg_r_ready;
-  logic [MSG_W-1:0]    msg_w_data;
-  logic [MSG_W:0]      msg_r_data;
+  logic [MSG_W:0]      msg_w_data, msg_r_data;
   logic                front_lost, activity, capture_mismatch;
 
   // TEST_VLINES changes only while the input is idle, so per-bit synchronizers suffice.
@@ -82,14 +81,15 @@ module hmd_layer_writer #(
     .rclk(clk_mem), .re(stage_re), .raddr(stage_raddr), .rdata(stage_rdata)
   );
 
-  // Each message carries even parity through the FIFO, and the tiler takes a bad one as an abort.
+  // Each message carries even parity from the capture through the FIFO, and the tiler takes a bad
+  // one as an abort.
   // Two entries make the capture abort the frame at the end of the line that overwrites a staging
   // row the tiler has not yet read: the tiler holds the line it cuts and the next message, the FIFO
   // two more and the capture one, so a fifth line that cannot be sent is the one that wrote over the
   // oldest row of the cut. A deeper FIFO would let that frame be published.
   hmd_async_fifo #(.W(MSG_W + 1), .DEPTH_LOG2(1)) u_messages (
     .wclk(clk_source), .wrst(rst_source || rst_mem_at_source),
-    .w_valid(msg_w_valid), .w_ready(msg_w_ready), .w_data({^msg_w_data, msg_w_data}),
+    .w_valid(msg_w_valid), .w_ready(msg_w_ready), .w_data(msg_w_data),
     .rclk(clk_mem), .rrst(rst_mem || rst_source_at_mem),
     .r_valid(msg_r_valid), .r_ready(msg_r_ready), .r_data(msg_r_data)
   );

@@ -24,7 +24,7 @@ module hmd_video_capture #(
   // LINE MESSAGES TO THE TILER
   output logic                msg_valid,
   input  logic                msg_ready,
-  output logic [MSG_W-1:0]    msg_data,
+  output logic [MSG_W:0]      msg_data,        // even parity over the message in the top bit
 
   output logic        lost,
   output logic        activity,        // toggles every 8 clocks while the clock runs
@@ -60,12 +60,7 @@ module hmd_video_capture #(
     logic [SLOT_W-1:0] slot;
     logic        abort_pending;
     logic        msg_valid;
-    logic [MSG_W-1:0] msg_data;
     logic [9:0]  vlines;
-    logic [9:0]  last_line;
-    logic        y_last;          // y == last_line
-    logic        lines_full;      // de_lines >= vlines
-    logic        lines_exact;     // de_lines == vlines
   } state_t;
 
   localparam state_t RESET_STATE = '{hs_prev: 1'b1, vs_prev: 1'b1, lost: 1'b1, default: '0};
@@ -77,9 +72,18 @@ module hmd_video_capture #(
     .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch(state_mismatch)
   );
 
+  // The held message is data. Its parity is formed with it, so an upset while it waits is taken
+  // by the tiler as an abort.
+  logic [MSG_W:0] message_word;
+  logic           message_load;
+  logic [MSG_W-1:0] message_next;
+
+  always_ff @(posedge clk)
+    if (message_load) message_word <= {^message_next, message_next};
+
   assign lost      = s.lost;
   assign msg_valid = s.msg_valid;
-  assign msg_data  = s.msg_data;
+  assign msg_data  = message_word;
 
   // CLOCK ACTIVITY
   // Free-running without reset so that the monitor in clk_mem sees it through a reset.
@@ -91,12 +95,19 @@ module hmd_video_capture #(
 
   // FORMAT AND FRAME CONTROL
   logic hs_fall, hs_rise, vs_fall, de_rise, de_fall, timeout, boundary, period_bad;
+  logic y_last, lines_full, lines_exact;
+
+  // TEST_VLINES compares
+  // The synchronized value is taken into the state first, so no path runs from the synchronizer
+  // through the line checks. TEST_VLINES changes only while the input is idle.
+  assign y_last      = s.y == s.vlines - 1'b1;
+  assign lines_full  = s.de_lines >= s.vlines;
+  assign lines_exact = s.de_lines == s.vlines;
 
   always_comb begin
     logic       send;
     logic [MSG_W-1:0] message;
     logic       abort;
-    logic [9:0] de_lines_next;
 
     hs_fall = pix_valid && s.hs_prev && !pix_hsync_n;
     hs_rise = pix_valid && !s.hs_prev && pix_hsync_n;
@@ -110,6 +121,8 @@ module hmd_video_capture #(
     send    = 1'b0;
     message = '0;
     abort   = 1'b0;
+    message_load = 1'b0;
+    message_next = '0;
 
     if (pix_valid) begin
       n.hs_prev = pix_hsync_n;
@@ -120,28 +133,16 @@ module hmd_video_capture #(
       if (pix_de && s.de_x != 11'h7ff) n.de_x = s.de_x + 1'b1;
     end
 
-    // TEST_VLINES and its compares
-    // They are registered here and follow y and de_lines wherever those change, so no path runs from
-    // the synchronizer through the line checks. TEST_VLINES changes only while the input is idle.
-    n.vlines      = vlines;
-    n.last_line   = s.vlines - 1'b1;
-    n.y_last      = s.y == s.last_line;
-    n.lines_full  = s.de_lines >= s.vlines;
-    n.lines_exact = s.de_lines == s.vlines;
-    de_lines_next = s.de_lines + 1'b1;
+    n.vlines = vlines;
 
     // horizontal checks
     if (hs_rise && s.h_synced && s.hs_width != 8'(H_SYNC)) n.line_bad = 1'b1;
     if (de_rise) begin
       n.de_x = 11'd1;
       if (s.de_seen) n.line_bad = 1'b1;
-      if (s.v_synced && s.lines_full) n.line_bad = 1'b1;
+      if (s.v_synced && lines_full) n.line_bad = 1'b1;
       n.de_seen = 1'b1;
-      if (s.de_lines != 10'h3ff) begin
-        n.de_lines    = de_lines_next;
-        n.lines_full  = de_lines_next >= s.vlines;
-        n.lines_exact = de_lines_next == s.vlines;
-      end
+      if (s.de_lines != 10'h3ff) n.de_lines = s.de_lines + 1'b1;
     end
     if (de_fall && s.de_x != 11'(H_ACTIVE)) n.line_bad = 1'b1;
 
@@ -173,28 +174,24 @@ module hmd_video_capture #(
         abort = 1'b1;
       end else begin
         send    = 1'b1;
-        message  = {MSG_LINE, s.y_last, s.slot, s.y};
-        n.y      = s.y + 1'b1;
-        n.y_last = s.y + 1'b1 == s.last_line;
-        n.slot   = s.slot + 1'b1;
-        if (s.y_last) n.writing = 1'b0;
+        message = {MSG_LINE, y_last, s.slot, s.y};
+        n.y     = s.y + 1'b1;
+        n.slot  = s.slot + 1'b1;
+        if (y_last) n.writing = 1'b0;
       end
     end
 
     // frame start, a wrong line count in two frames running loses the input
     if (vs_fall) begin
       if (s.writing) abort = 1'b1;
-      n.de_lines    = '0;
-      n.lines_full  = s.vlines == '0;
-      n.lines_exact = s.vlines == '0;
-      n.v_synced    = 1'b1;
-      n.frame_bad   = s.v_synced && !s.lines_exact;
+      n.de_lines  = '0;
+      n.v_synced  = 1'b1;
+      n.frame_bad = s.v_synced && !lines_exact;
       if (n.frame_bad && s.frame_bad) n.lost = 1'b1;
       if (rx_locked && n.h_synced && n.bad_count == '0 && !(n.frame_bad && s.frame_bad)) begin
         n.lost    = 1'b0;
         n.writing = 1'b1;
         n.y       = '0;
-        n.y_last  = s.last_line == '0;
       end
     end
 
@@ -210,28 +207,26 @@ module hmd_video_capture #(
         n.writing       = 1'b0;
         n.abort_pending = 1'b1;
       end else begin
-        n.msg_valid = 1'b1;
-        n.msg_data  = message;
+        n.msg_valid  = 1'b1;
+        message_load = 1'b1;
+        message_next = message;
       end
     end else if (s.abort_pending && !n.msg_valid) begin
       n.abort_pending = 1'b0;
       n.msg_valid     = 1'b1;
-      n.msg_data      = {MSG_ABORT, (MSG_W - 2)'(0)};
+      message_load    = 1'b1;
+      message_next    = {MSG_ABORT, (MSG_W - 2)'(0)};
     end
   end
 
   // PIXELS TO STAGING
-  // Texels are shifted in from the top, so the first texel of a word lands in its low bits.
-  typedef struct packed {
-    logic [63-TEXEL_W:0] pixels;
-    logic                we;
-    logic [STAGE_AW-1:0] addr;
-    logic [63:0]         data;
-  } pack_t;
-
-  pack_t              p, p_next;
-  logic [TEXEL_W-1:0] texel;
-  logic               pack_mismatch;
+  // Texels are shifted in from the top, so the first texel of a word lands in its low bits. The
+  // shift register holds pixel data only, and the word is written with the texel that completes it.
+  logic [63-TEXEL_W:0] pixels;
+  logic [TEXEL_W-1:0]  texel;
+  logic [9:0]          x;
+  logic                take;
+  logic [63:0]         word_data;
 
   if (LAYER == 0) begin : g_rgb565
     assign texel = {pix_data[23:19], pix_data[15:10], pix_data[7:3]};
@@ -239,31 +234,16 @@ module hmd_video_capture #(
     assign texel = pix_data[TEXEL_W-1:0];
   end
 
-  always_comb begin
-    logic [9:0] x;
-    x        = de_rise ? 10'd0 : s.de_x[9:0];
-    p_next   = p;
-    p_next.we = 1'b0;
-    if (pix_valid && pix_de && s.writing && (de_rise || s.de_x[10] == 1'b0)) begin
-      p_next.pixels = {texel, p.pixels[63-TEXEL_W:TEXEL_W]};
-      if (x[SHIFT-1:0] == '1) begin
-        p_next.we   = 1'b1;
-        p_next.addr = {s.slot, x[9:SHIFT]};
-        p_next.data = {texel, p.pixels};
-      end
-    end
-  end
+  assign x    = de_rise ? 10'd0 : s.de_x[9:0];
+  assign take = pix_valid && pix_de && s.writing && (de_rise || s.de_x[10] == 1'b0);
 
-  hmd_tmr_reg #(.W($bits(pack_t))) u_pack (
-    .clk, .rst, .en(1'b1), .d(p_next), .q(p), .mismatch(pack_mismatch)
-  );
+  always_ff @(posedge clk)
+    if (take) pixels <= {texel, pixels[63-TEXEL_W:TEXEL_W]};
 
-  logic [63:0] word_data;
-
-  assign word_data  = p.data;
-  assign stage_we   = p.we && !rst;
-  assign stage_addr = p.addr;
-  assign mismatch   = state_mismatch || pack_mismatch;
+  assign word_data  = {texel, pixels};
+  assign stage_we   = take && x[SHIFT-1:0] == '1 && !rst;
+  assign stage_addr = {s.slot, x[9:SHIFT]};
+  assign mismatch   = state_mismatch;
 
   hmd_secded_enc #(.K(64)) u_encode (.data(word_data), .code(stage_data));
 

@@ -251,15 +251,17 @@ module tb_mem_system #(
     end
   end
 
-  // The tilers' queue levels are kept beside their pointers to shorten their flags.
+  // The tilers' queue pointers stay in order: at most four tiles held, and every requested tile
+  // committed, every committed tile allocated and every finished tile requested.
   `define QUEUE_CHECK(writer, name) \
     always @(posedge clk_mem) \
       for (int q = 0; q < 2; q++) \
-        if (dut.writer.u_tiler.s.pending[q].held != \
-            dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].dptr || \
-            dut.writer.u_tiler.s.pending[q].ready != \
-            dut.writer.u_tiler.s.pending[q].cptr - dut.writer.u_tiler.s.pending[q].iptr) \
-          fail($sformatf("%s tile queue %0d levels disagree with its pointers", name, q));
+        if (3'(dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].dptr) > 3'd4 || \
+            3'(dut.writer.u_tiler.s.pending[q].cptr - dut.writer.u_tiler.s.pending[q].iptr) > \
+            3'(dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].iptr) || \
+            3'(dut.writer.u_tiler.s.pending[q].iptr - dut.writer.u_tiler.s.pending[q].dptr) > \
+            3'(dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].dptr)) \
+          fail($sformatf("%s tile queue %0d pointers out of order", name, q));
 
   `QUEUE_CHECK(u_scene_writer, "scene")
   `QUEUE_CHECK(u_sensor_writer, "sensor")
