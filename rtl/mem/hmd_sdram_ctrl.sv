@@ -78,12 +78,6 @@ module hmd_sdram_ctrl #(
   } phase_t;
 
   typedef struct packed {
-    logic             valid;
-    logic [2:0]       word;
-    logic [TAG_W-1:0] tag;
-  } mark_t;
-
-  typedef struct packed {
     phase_t                phase;
     logic [WAIT_W-1:0]     wait_count;     // all banks: power-up, tRP, tRFC, tMRD
     logic                  init_second;
@@ -114,7 +108,11 @@ module hmd_sdram_ctrl #(
     logic [2:0]            burst_word;
     logic [TAG_W-1:0]      burst_tag;
 
-    mark_t [CAPTURE_DELAY-1:0] mark;
+    // read return: a valid mark per clock of delay, the word count, and the tag of the burst
+    // whose words arrive once the next burst has begun
+    logic [CAPTURE_DELAY:0] mark;
+    logic [2:0]            rd_count;
+    logic [TAG_W-1:0]      rd_held_tag;
 
     // decisions of this clock and counters at zero, predicted a clock ahead to keep paths short
     logic                  col_go;
@@ -161,14 +159,20 @@ module hmd_sdram_ctrl #(
   assign wr_last  = s.write_on && s.write_word == 3'd7;
 
   // READ DATA RETURN
-  logic [31:0] dq_in;
+  // The input flop's word is registered once more in the fabric before it leaves the part's port.
+  // Word 0 returns before the next column command can load burst_tag, so it takes that tag, and
+  // the others take the copy made with word 0.
+  logic [31:0] dq_in, dq_word;
 
-  always_ff @(posedge clk) dq_in <= sd_dq_i;
+  always_ff @(posedge clk) begin
+    dq_in   <= sd_dq_i;
+    dq_word <= dq_in;
+  end
 
-  assign rd_valid = s.mark[CAPTURE_DELAY-1].valid;
-  assign rd_word  = s.mark[CAPTURE_DELAY-1].word;
-  assign rd_tag   = s.mark[CAPTURE_DELAY-1].tag;
-  assign rd_data  = dq_in;
+  assign rd_valid = s.mark[CAPTURE_DELAY];
+  assign rd_word  = s.rd_count;
+  assign rd_tag   = (s.rd_count == '0) ? s.burst_tag : s.rd_held_tag;
+  assign rd_data  = dq_word;
 
   // NEXT STATE AND COMMAND
   typedef enum logic [3:0] {
@@ -212,10 +216,10 @@ module hmd_sdram_ctrl #(
     end
 
     // read capture markers
-    for (int k = CAPTURE_DELAY - 1; k > 0; k--) n.mark[k] = s.mark[k-1];
-    n.mark[0].valid = s.burst_active && !s.burst_write;
-    n.mark[0].word  = s.burst_word;
-    n.mark[0].tag   = s.burst_tag;
+    for (int k = CAPTURE_DELAY; k > 0; k--) n.mark[k] = s.mark[k-1];
+    n.mark[0] = s.burst_active && !s.burst_write;
+    if (rd_valid) n.rd_count = s.rd_count + 1'b1;
+    if (rd_valid && s.rd_count == '0) n.rd_held_tag = s.burst_tag;
 
     case (s.phase)
       PH_POWER_UP: begin
@@ -399,6 +403,8 @@ module hmd_sdram_ctrl #(
       $fatal(1, "hmd_sdram_ctrl: timing parameter out of range");
     if (T_RAS > T_RCD + BL)
       $fatal(1, "hmd_sdram_ctrl: tRAS not covered by the auto precharge distance");
+    if (CAPTURE_DELAY < 1 || CAPTURE_DELAY + 1 >= BL)
+      $fatal(1, "hmd_sdram_ctrl: word 0 must return before the next burst's tag is loaded");
   end
 
 endmodule

@@ -67,21 +67,10 @@ module hmd_sdram_port #(
   } miss_t;
 
   typedef struct packed {
-    logic        valid;
-    logic [18:0] addr;
-  } write_t;
-
-  typedef struct packed {
-    logic                fill_valid;
-    logic [CLIENT_W-1:0] fill_layer;
-    logic [2:0]          fill_word;
-    logic [10:0]         fill_slot;
-    logic [1:0]          fill_epoch;
-    logic                fill_last;
     logic [CLIENT_W-1:0] last_fill;
     logic [CLIENT_W-1:0] last_writer;
     miss_t [NUM_LAYERS-1:0] miss;
-    write_t [NUM_WRITERS-1:0] write;
+    logic [NUM_WRITERS-1:0] write;         // a write request stood in the last clock
     logic [NUM_WRITERS-1:0] urgent;
     logic [NUM_WRITERS-1:0] done;          // the writer's last word is taken in this clock
     logic                pick_valid;       // the arbiter's choice for the grant register
@@ -123,17 +112,18 @@ module hmd_sdram_port #(
   );
 
   // ARBITER
-  // Urgent writers first, then fills, then the other writers, round robin within each group. Write
-  // requests and their urgency are taken into registers first, like the misses, so that no path runs
-  // from one writer through the arbiter and the controller into another. The choice is registered and
-  // made a clock ahead from the held requests, less the one granted in this clock, so a request that
-  // arrives waits one more clock and a registered choice always names a held request.
+  // Urgent writers first, then fills, then the other writers, round robin within each group. Misses
+  // are taken into registers. A writer keeps its request and address until the grant takes them, so
+  // only its flag and urgency are registered here, and no path runs from one writer through the
+  // arbiter into another. The choice is registered and made a clock ahead from the held requests,
+  // less the one granted in this clock, so a request that arrives waits one more clock and a
+  // registered choice always names a held request.
   logic [NUM_LAYERS-1:0]  miss_held;
   logic [NUM_WRITERS-1:0] write_held;
   logic                   pick_fill, pick_any, next_fill;
   logic [CLIENT_W-1:0]    pick_client;
   logic [NUM_WRITERS-1:0] writers_urgent;
-  logic                   grant_open, grant_load;
+  logic                   grant_open, grant_load, grant_take;
   logic [CLIENT_W:0]      choice;
 
   assign pick_any    = s.pick_valid;
@@ -144,7 +134,7 @@ module hmd_sdram_port #(
     for (int l = 0; l < NUM_LAYERS; l++)
       miss_held[l] = s.miss[l].valid && !(grant_load && pick_fill && pick_client == CLIENT_W'(l));
     for (int w = 0; w < NUM_WRITERS; w++)
-      write_held[w] = s.write[w].valid && !(grant_load && !pick_fill && pick_client == CLIENT_W'(w));
+      write_held[w] = s.write[w] && !(grant_load && !pick_fill && pick_client == CLIENT_W'(w));
     writers_urgent = write_held & s.urgent;
   end
 
@@ -182,8 +172,10 @@ module hmd_sdram_port #(
   tag_t  pick_tag;
 
   // The grant fields follow the pick whenever the register is open, so only the valid bit waits for a candidate.
+  // A write is granted only while its writer still asks, which a writer in reset may not.
   assign grant_open = !s.grant_valid || req_ready;
   assign grant_load = !rst && pick_any && grant_open;
+  assign grant_take = grant_load && (pick_fill || wr_req_valid[pick_client]);
 
   always_comb begin
     pick_tag        = '0;
@@ -202,7 +194,7 @@ module hmd_sdram_port #(
 
   always_comb
     for (int w = 0; w < NUM_WRITERS; w++)
-      wr_req_ready[w] = !rst && !s.write[w].valid;
+      wr_req_ready[w] = grant_take && !pick_fill && pick_client == CLIENT_W'(w);
 
   // WRITE DATA
   always_comb begin
@@ -242,52 +234,39 @@ module hmd_sdram_port #(
     for (int w = 0; w < NUM_WRITERS; w++)
       n.done[w] = wr_word == 3'd6 && (wr_tag.client == CLIENT_W'(w));
     for (int w = 0; w < NUM_WRITERS; w++)
-      if (wr_req_valid[w] && wr_req_ready[w]) begin
-        n.write[w].valid = 1'b1;
-        n.write[w].addr  = wr_req_addr[w];
-      end
+      n.write[w] = wr_req_valid[w] && !wr_req_ready[w] && !rst;
 
     if (req_valid && req_ready) n.grant_valid = 1'b0;
     if (grant_open) begin
       n.grant_write = !pick_fill;
-      n.grant_addr  = pick_fill ? s.miss[pick_client].addr : s.write[pick_client].addr;
+      n.grant_addr  = pick_fill ? s.miss[pick_client].addr : wr_req_addr[pick_client];
       n.grant_tag   = pick_tag;
     end
     n.pick_valid  = choice[CLIENT_W] && !rst;
     n.pick_fill   = next_fill;
     n.pick_client = choice[CLIENT_W-1:0];
 
+    if (grant_take) n.grant_valid = 1'b1;
     if (grant_load) begin
-      n.grant_valid = 1'b1;
       if (pick_fill) begin
         n.miss[pick_client].valid = 1'b0;
         n.last_fill = pick_client;
       end else begin
-        n.write[pick_client].valid = 1'b0;
         n.last_writer = pick_client;
       end
     end
 
-    n.fill_valid = rd_valid && rd_tag.fill;
-    n.fill_layer = rd_tag.client;
-    n.fill_word  = rd_word;
-    n.fill_slot  = rd_tag.slot;
-    n.fill_epoch = rd_tag.epoch;
-    n.fill_last  = rd_word == 3'd7;
   end
 
-  logic [31:0] fill_data_q;
-
-  always_ff @(posedge clk) fill_data_q <= rd_data;
-
+  // The controller's return is registered and voted, so the fills leave from it directly.
   always_comb
     for (int l = 0; l < NUM_LAYERS; l++) begin
-      fill_valid[l] = s.fill_valid && (s.fill_layer == CLIENT_W'(l));
-      fill_word[l]  = s.fill_word;
-      fill_data[l]  = fill_data_q;
-      fill_slot[l]  = s.fill_slot;
-      fill_epoch[l] = s.fill_epoch;
-      fill_last[l]  = s.fill_last;
+      fill_valid[l] = rd_valid && rd_tag.fill && (rd_tag.client == CLIENT_W'(l));
+      fill_word[l]  = rd_word;
+      fill_data[l]  = rd_data;
+      fill_slot[l]  = rd_tag.slot;
+      fill_epoch[l] = rd_tag.epoch;
+      fill_last[l]  = rd_word == 3'd7;
     end
 
 endmodule
