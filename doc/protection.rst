@@ -73,19 +73,17 @@ Completion counts per layer and part (gray, 8      ``clk_mem``     crossed throu
 bits)
 Miss FIFO pointers, six each side                  both            crossed through three chains
 SDRAM controller state, bank state, refresh        ``clk_mem``
-counter, arbiter
+counter, arbiter, held misses, grant
 Buffer managers (buffer states, origins, layouts)  ``clk_mem``       one per stored layer
 Latch handshake (answer toggle, answering flag)    ``clk_mem``
-Tiling writer back ends (line in hand, tile loop,  ``clk_mem``       one per stored layer
-read pipeline, tile queue pointers and addresses,
-frame requests)
+Tiling writer back ends (phase, line in hand,      ``clk_mem``       one per stored layer
+tile loop, last-row marks of the read pipeline,
+tile queue pointers, checked head address of each
+part, frame requests)
 Holding store pointers                             ``clk_mem``
 Activity monitors, port-good flags                 ``clk_mem``       one per input port
 Input format checkers, capture counters, staging   each source
 write counts
-Capture registers ahead of the staging encoders    each source     only the I/O cell flop is single
-(texel shift register, staging word, address and
-write enable)
 Output timing generator                            ``clk_pix``
 Scanout run latch, scan line gray register,        ``clk_pix``
 frame toggle
@@ -191,8 +189,26 @@ eye)
 Fragment queue entries             ``clk_warp``    fragment released with world samples masked
 Line messages from each capture    written         taken as an abort, so the frame being written is
 to its tiler (16 or 17 bits and    source, read    dropped unpublished and the previous one stays
-even parity)                       ``clk_mem``
+even parity), in the capture's     ``clk_mem``
+held message, the FIFO and the
+tiler's held message
+Tile addresses in each tiler's     ``clk_mem``     the tile is written to the first tile row of
+queue (19 bits and even parity,                    the buffer in hand, and the frame is dropped
+distributed RAM, four a part)                      unpublished
 =================================  ==============  ===============================================
+
+The held line messages are checked where they are used (the tiler checks
+its message both when it decides the line and when it starts it), so an
+upset while a message waits cannot start a wrong line. The tiler's line
+checks (line number, slot and tile row against the line in hand) are made
+as the message is taken and kept beside it unprotected: an upset there
+drops the frame, or passes a line only when the line itself was also
+wrong, which is a second fault. A tile address is
+checked as it is read into the triplicated head register of its part, a
+clock before the port may take it, and the frame is marked for dropping
+when the port takes a failed one. The buffer in hand is either the one being
+written, which the frame rewrites or drops, or one already dropped, so a
+failing address never writes a buffer that is ready or being read.
 
 Parity on the texels is generated in the first fabric register after the
 SDRAM data input, so the fill path and the bank words are covered from
@@ -225,7 +241,45 @@ Serializer pipeline                                each pixel passes once
 Source clock activity counter (4 bits, each        an upset moves the toggle phase by at most 8
 source, no reset)                                  source clocks, inside the monitor's time-out of
                                                    128 ``clk_mem`` clocks
+Capture texel shift register (48 to 60 bits, each  pixel data ahead of the staging encoder, so an
+source)                                            upset spoils the texels of one staging word, which
+                                                   live in one stored frame
+Tiler read pipeline data (valid, part, entry,      an upset places, clears or halves one staging
+row, zero and half flags) and rows above the       read wrongly inside the tile queues, which spoils
+source (``clk_mem``, each tiler)                   the texels of at most two queued tiles of one
+                                                   stored frame. Commits follow the triplicated
+                                                   last-row marks
 =================================================  =================================================
+
+The last two rows reach one stored frame rather than one line, as an upset
+in SDRAM does. Their registers hold pixel data of the kind the plan leaves
+unprotected, and the queue pointers and the tile count do not depend on
+them, so the frame is still written whole and published in step.
+
+Derived rather than stored
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that are a function of triplicated state within a clock are not
+stored, so they have no class of their own:
+
+* capture: the last-line flag and the line count compares (from ``y``,
+  ``de_lines`` and the synchronized ``TEST_VLINES``), the sync width (the
+  line's clock count at the sync rise), and the staging word, address and
+  write enable, which are written in the clock of the texel that completes
+  the word
+* tiler: the queue levels and their full and request flags (from the four
+  pointers), the tile's queue entry, the line end, the first row
+  of the buffer (from the buffer number), the SDRAM row of the line (from
+  the tile row), the zero rows (from the rows above the source and the
+  virtual line), the expected next line of the checks (from the tile row
+  and offset group of the line in hand) and the drain test (from the
+  queue levels)
+* buffer managers: the offered free buffer (from the buffer states)
+* SDRAM port: the writers' addresses, which each writer holds until the
+  grant takes them, and the fill outputs, which leave from the controller's
+  registered return
+* SDRAM controller: the read word and tag of every capture stage, replaced
+  by a triplicated word count and one tag held from word 0
 
 Residual exposures
 ------------------

@@ -153,7 +153,11 @@ odd line. After the last line of a frame the tiler runs h - 1 lines below
 the source (zero rows) to complete the last tile row of every column, and
 publishes the buffer when both parts have taken its last tile.
 
-Each tiler queues at most four tiles per part. A message with a parity
+Each tiler queues at most four tiles per part. The SDRAM address of every
+queued tile is kept with even parity in distributed RAM and checked as it
+is read into the part's head register, a clock before the port may take
+it. A failed address is sent to the first tile row of the buffer being
+written instead, and the frame is dropped. A message with a parity
 error is taken as an abort, and a line that is not the one after the last,
 or whose slot does not follow, drops the frame. The message FIFO holds two
 entries, so a tiler more than four lines behind its capture drops the frame:
@@ -179,9 +183,11 @@ the client after the last one granted. A fill client holds at most one
 request in the port, so a miss waits for at most two other fills and the
 urgent writes. A writer's tile becomes urgent when the next line's message
 is waiting, so writes yield to fills for at most one line and then take the
-part ahead of them. The arbiter picks from registers in the port, one per
-fill client and one per writer with its urgency, so no path runs from one
-client through the arbiter and the controller into another.
+part ahead of them. The arbiter picks from registers in the port: the held
+miss of each fill client and the request flag and urgency of each writer. A
+writer keeps its request and address until the grant takes them, so the
+port holds no copy of a write address, and no path runs from one client
+through the arbiter and the controller into another.
 
 Tile caches
 ~~~~~~~~~~~

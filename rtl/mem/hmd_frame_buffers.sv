@@ -28,8 +28,6 @@ module hmd_frame_buffers (
     logic                live;
     logic [1:0]          latch_buffer;
     logic                latch_live;
-    logic                alloc_ok;
-    logic [1:0]          alloc_buffer;
   } state_t;
 
   state_t s, n;
@@ -38,8 +36,18 @@ module hmd_frame_buffers (
     .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch
   );
 
-  assign alloc_ok     = s.alloc_ok && !rst;
-  assign alloc_buffer = s.alloc_buffer;
+  // lowest free buffer, offered only while none is being written
+  always_comb begin
+    alloc_ok     = 1'b0;
+    alloc_buffer = '0;
+    for (int b = 2; b >= 0; b--)
+      if (s.state[b] == FREE) begin
+        alloc_ok     = !rst;
+        alloc_buffer = 2'(b);
+      end
+    for (int b = 0; b < 3; b++)
+      if (s.state[b] == WRITING) alloc_ok = 1'b0;
+  end
 
   always_comb begin
     logic found;
@@ -70,17 +78,6 @@ module hmd_frame_buffers (
         end
       n.latch_live = n.live;
     end
-
-    // lowest free buffer for the next clock, offered only while none is being written
-    n.alloc_ok     = 1'b0;
-    n.alloc_buffer = '0;
-    for (int b = 2; b >= 0; b--)
-      if (n.state[b] == FREE) begin
-        n.alloc_ok     = 1'b1;
-        n.alloc_buffer = 2'(b);
-      end
-    for (int b = 0; b < 3; b++)
-      if (n.state[b] == WRITING) n.alloc_ok = 1'b0;
   end
 
   assign latch_buffer = s.latch_buffer;

@@ -192,9 +192,10 @@ module hmd_sdram_port #(
   assign req_addr  = s.grant_addr;
   assign req_tag   = s.grant_tag;
 
+  // The ready does not wait for the request, so no path runs from a writer back into it.
   always_comb
     for (int w = 0; w < NUM_WRITERS; w++)
-      wr_req_ready[w] = grant_take && !pick_fill && pick_client == CLIENT_W'(w);
+      wr_req_ready[w] = grant_load && !pick_fill && pick_client == CLIENT_W'(w);
 
   // WRITE DATA
   always_comb begin

@@ -71,7 +71,7 @@ module hmd_tiler #(
     logic             frame_active;
     logic             spoiled;      // a queued address failed its parity, drop the frame
     logic [1:0]       buffer;
-    logic [9:0]       expect_y;
+    logic             odd;          // the line in hand is odd (symbology)
     logic [SLOT_W-1:0] cur_slot;
     logic [1:0]       cur_offset;
     logic [7:0]       j;            // tile row the line completes
@@ -80,8 +80,12 @@ module hmd_tiler #(
     logic [ROW_W-1:0] virtual_line; // lines past the last one, to complete the bottom tiles
     logic [K_W-1:0]   k;
     logic [ROW_W-1:0] r;
+    logic             parity;       // part of the tile in hand: cur_offset[0] ^ k[0] ^ j[0]
     logic [3:0][1:0]  last_row;     // last row of a tile per part, one per read stage
     pending_t [1:0]   pending;
+    logic [1:0][18:0] head;         // checked address of the entry at iptr, per part
+    logic [1:0]       head_bad;     // that entry failed its parity
+    logic [1:0]       head_stale;   // iptr moved in the last clock, so head is the old entry's
     logic             go;           // the tile loop moves this clock
     logic             alloc_req;
     logic             publish_req;
@@ -107,6 +111,7 @@ module hmd_tiler #(
   } stage_t;
 
   logic [MSG_W:0]    msg_word;
+  logic [3:0]        msg_bad_q;
   logic [TILE_H-1:0] above_rows, above_next;   // rows above the source
   stage_t            p1, p2, p3, p4, p1_next;
 
@@ -119,7 +124,7 @@ module hmd_tiler #(
   logic [11:0]       row_base, tile_row;
 
   assign tile_i    = {s.k, s.cur_offset};
-  assign part      = s.cur_offset[0] ^ s.k[0] ^ s.j[0];
+  assign part      = s.parity;
   assign read_slot = s.cur_slot - SLOT_W'(TILE_H - 1) + SLOT_W'(s.r);
 
   if (LAYER == 0) begin : g_scene_column
@@ -153,6 +158,16 @@ module hmd_tiler #(
   logic [7:0]        msg_j;
   logic [TILE_H-1:0] msg_zero;
   logic [3:0]        msg_bad;   // not the line after the one in hand: line low and high bits, slot, tile row
+  logic [9:0]        expect_y, head_y;
+  logic [SLOT_W-1:0] head_slot;
+
+  // The line in hand is its tile row and offset group, which change only in the virtual lines
+  // that end the frame.
+  if (HALF) begin : g_expect_half
+    assign expect_y = {s.j[6:0], ~s.cur_offset, s.odd} + 10'd1;
+  end else begin : g_expect
+    assign expect_y = {s.j, ~s.cur_offset} + 10'd1;
+  end
 
   assign {msg_kind, msg_last, msg_slot, msg_y} = msg_word[MSG_W-1:0];
   assign msg_ok     = !(^msg_word);
@@ -162,14 +177,21 @@ module hmd_tiler #(
   assign msg_j      = 8'(msg_y[9:ROW_W]);
   assign msg_first  = msg_y == '0;
   assign msg_cuts   = !HALF || msg_y[0];
-  assign msg_bad    = {msg_y[4:0] != s.expect_y[4:0], msg_y[9:5] != s.expect_y[9:5],
-                       msg_slot != s.cur_slot + 1'b1, msg_j > 8'(LAST_TILE_ROW)};
+  assign msg_bad    = msg_bad_q;
+
+  // The line checks are made as the message is taken, against the line in hand, which stays until
+  // the message is used. They are data beside the message: an upset there drops the frame, or
+  // passes a line only when the line was also wrong.
+  assign head_y    = msg_data[9:0];
+  assign head_slot = msg_data[SLOT_W+9:10];
 
   always_comb
     for (int r = 0; r < TILE_H; r++) msg_zero[r] = msg_y < 10'(TILE_H - 1 - r);
 
   // CONTROL
-  logic       drop_now, address_bad;
+  logic        drop_now;
+  logic [1:0]  head_fail;
+  logic [1:0][18:0] head_checked;
   logic [1:0] commit, take, alloc;
 
   assign drop_now = s.phase == PH_IDLE && s.frame_active && input_lost && !s.start;
@@ -177,8 +199,7 @@ module hmd_tiler #(
 
   always_comb begin
     logic             start_line;
-    logic [2:0]       held_next;
-    logic             part_next;
+    logic [1:0]       full_next;
 
     n             = s;
     n.alloc_req   = 1'b0;
@@ -265,10 +286,12 @@ module hmd_tiler #(
       n.r           = s.r + 1'b1;
       if (s.r == ROW_W'(TILE_H - 1)) begin
         n.last_row[0][part] = 1'b1;
-        n.k = s.k + 1'b1;
+        n.k      = s.k + 1'b1;
+        n.parity = !s.parity;
         if (s.k == '1) begin
           if (s.ending && int'(s.virtual_line) + STEP <= TILE_H - 1) begin
             n.virtual_line = s.virtual_line + ROW_W'(STEP);
+            n.parity       = s.parity ^ (s.cur_offset == 2'd0);
             n.cur_slot     = s.cur_slot + SLOT_W'(STEP);
             n.cur_offset   = s.cur_offset - 1'b1;
             if (s.cur_offset == 2'd0) n.j = s.j + 1'b1;
@@ -303,11 +326,12 @@ module hmd_tiler #(
       n.cur_slot     = msg_slot;
       n.cur_offset   = msg_offset;
       n.j            = msg_j;
-      n.expect_y     = msg_y + 1'b1;
+      n.odd          = msg_y[0];
       n.ending       = msg_last;
       n.virtual_line = '0;
       n.k            = '0;
       n.r            = '0;
+      n.parity       = msg_offset[0] ^ msg_j[0];
       above_next     = msg_zero;
 
       // An even symbology line completes no tile. The last one starts the virtual lines at the
@@ -323,16 +347,26 @@ module hmd_tiler #(
       end
     end
 
-    if (address_bad) n.spoiled = 1'b1;
+    // The head address is read, checked and registered a clock before the port may take it.
+    for (int q = 0; q < 2; q++) begin
+      n.head[q]       = head_checked[q];
+      n.head_bad[q]   = head_fail[q];
+      n.head_stale[q] = take[q];
+      if (take[q] && s.head_bad[q]) n.spoiled = 1'b1;
+    end
 
-    // The loop's next move is decided a clock ahead from the next pointers.
-    part_next = n.cur_offset[0] ^ n.k[0] ^ n.j[0];
-    held_next = n.pending[part_next].wptr - n.pending[part_next].dptr;
-    n.go      = n.phase == PH_LINE && (n.r != '0 || held_next != 3'd4);
+    // The loop's next move is decided a clock ahead, from each queue's level and this clock's moves.
+    for (int q = 0; q < 2; q++)
+      full_next[q] = !wr_done[q] && (held[q] == 3'd4 || (held[q] == 3'd3 && alloc[q]));
+    n.go = n.phase == PH_LINE && (n.r != '0 || !full_next[n.parity]);
   end
 
   always_ff @(posedge clk) begin
-    if (!s.msg_valid) msg_word <= msg_data;
+    if (!s.msg_valid) begin
+      msg_word  <= msg_data;
+      msg_bad_q <= {head_y[4:0] != expect_y[4:0], head_y[9:5] != expect_y[9:5],
+                    head_slot != s.cur_slot + 1'b1, 8'(head_y[9:ROW_W]) > 8'(LAST_TILE_ROW)};
+    end
     above_rows <= above_next;
     p1 <= p1_next;
     p2 <= p1;
@@ -354,6 +388,8 @@ module hmd_tiler #(
     if (!rst) begin
       assert (!s.go || s.phase == PH_LINE)
         else $error("hmd_tiler: tile loop moves outside a line");
+      assert (s.parity == (s.cur_offset[0] ^ s.k[0] ^ s.j[0]))
+        else $error("hmd_tiler: part parity differs");
       for (int q = 0; q < 2; q++)
         assert (held[q] <= 3'd4 && ready[q] <= held[q] && s.pending[q].wptr - s.pending[q].cptr <= held[q])
           else $error("hmd_tiler: queue %0d pointers out of order", q);
@@ -395,10 +431,8 @@ module hmd_tiler #(
   // tile row of the buffer in hand instead, which the frame rewrites or which is dropped with it,
   // so no other buffer is written, and the frame is marked to be dropped.
   logic [19:0] address_word;
-  logic [1:0]  address_fail;
 
   assign address_word = {^{tile_i[3:2], tile_row, tile_column}, tile_i[3:2], tile_row, tile_column};
-  assign address_bad  = address_fail != '0;
 
   for (genvar q = 0; q < 2; q++) begin : g_part
     logic [31:0] tiles_low [16];
@@ -417,11 +451,12 @@ module hmd_tiler #(
       if (alloc[q]) addresses[s.pending[q].wptr[1:0]] <= address_word;
 
     assign head            = addresses[s.pending[q].iptr[1:0]];
-    assign address_fail[q] = take[q] && ^head;
+    assign head_fail[q]    = ^head;
+    assign head_checked[q] = head_fail[q] ? {head[18:17], row_base, head[4:0]} : head[18:0];
     assign read_index      = {s.pending[q].dptr[1:0], wr_word[q][2:1]};
     assign wr_data[q]      = wr_word[q][0] ? tiles_high[read_index] : tiles_low[read_index];
-    assign wr_req_valid[q] = !rst && ready[q] != '0;
-    assign wr_req_addr[q]  = ^head ? {head[18:17], row_base, head[4:0]} : head[18:0];
+    assign wr_req_valid[q] = !rst && ready[q] != '0 && !s.head_stale[q];
+    assign wr_req_addr[q]  = s.head[q];
   end
 
 endmodule

@@ -44,9 +44,8 @@ module hmd_video_capture #(
     logic        hs_prev;
     logic        vs_prev;
     logic        de_prev;
-    logic [10:0] h_count;
+    logic [10:0] h_count;          // clocks since the line boundary, so the sync width at its rise
     logic        h_synced;
-    logic [7:0]  hs_width;
     logic [10:0] de_x;
     logic        de_seen;
     logic        line_bad;
@@ -60,7 +59,6 @@ module hmd_video_capture #(
     logic [SLOT_W-1:0] slot;
     logic        abort_pending;
     logic        msg_valid;
-    logic [9:0]  vlines;
   } state_t;
 
   localparam state_t RESET_STATE = '{hs_prev: 1'b1, vs_prev: 1'b1, lost: 1'b1, default: '0};
@@ -98,11 +96,10 @@ module hmd_video_capture #(
   logic y_last, lines_full, lines_exact;
 
   // TEST_VLINES compares
-  // The synchronized value is taken into the state first, so no path runs from the synchronizer
-  // through the line checks. TEST_VLINES changes only while the input is idle.
-  assign y_last      = s.y == s.vlines - 1'b1;
-  assign lines_full  = s.de_lines >= s.vlines;
-  assign lines_exact = s.de_lines == s.vlines;
+  // TEST_VLINES changes only while the input is idle.
+  assign y_last      = s.y == vlines - 1'b1;
+  assign lines_full  = s.de_lines >= vlines;
+  assign lines_exact = s.de_lines == vlines;
 
   always_comb begin
     logic       send;
@@ -129,14 +126,12 @@ module hmd_video_capture #(
       n.vs_prev = pix_vsync_n;
       n.de_prev = pix_de;
       if (s.h_count != 11'(H_TIMEOUT)) n.h_count = s.h_count + 1'b1;
-      if (!pix_hsync_n && s.hs_width != 8'hff) n.hs_width = s.hs_width + 1'b1;
       if (pix_de && s.de_x != 11'h7ff) n.de_x = s.de_x + 1'b1;
     end
 
-    n.vlines = vlines;
-
     // horizontal checks
-    if (hs_rise && s.h_synced && s.hs_width != 8'(H_SYNC)) n.line_bad = 1'b1;
+    // A line that started at a sync fall has had the sync low since, so its width is h_count.
+    if (hs_rise && s.h_synced && s.h_count != 11'(H_SYNC)) n.line_bad = 1'b1;
     if (de_rise) begin
       n.de_x = 11'd1;
       if (s.de_seen) n.line_bad = 1'b1;
@@ -150,7 +145,6 @@ module hmd_video_capture #(
     period_bad = n.line_bad || timeout || (s.h_synced && s.h_count != 11'(H_TOTAL));
     if (boundary) begin
       n.h_count  = 11'd1;
-      n.hs_width = hs_fall ? 8'd1 : 8'd0;
       n.h_synced = hs_fall;
       n.de_seen  = 1'b0;
       n.line_bad = 1'b0;

@@ -301,6 +301,22 @@ module tb_mem_system #(
     message_wptr = w;
   end
 
+  // ADDRESS UPSET
+  // Flips a row bit of the scene tiler's newest tile address in its queue while the tile is still
+  // being cut, so the tile would land in another buffer unless the parity sends it home.
+  bit address_upset = 0;
+  int address_upsets = 0;
+
+  always @(negedge clk_mem) begin
+    logic [1:0] newest;
+    newest = 2'(dut.u_scene_writer.u_tiler.s.pending[0].wptr - 1'b1);
+    if (address_upset && dut.u_scene_writer.u_tiler.s.pending[0].wptr != dut.u_scene_writer.u_tiler.s.pending[0].cptr) begin
+      dut.u_scene_writer.u_tiler.g_part[0].addresses[newest][12] = !dut.u_scene_writer.u_tiler.g_part[0].addresses[newest][12];
+      address_upset = 0;
+      address_upsets++;
+    end
+  end
+
   logic [1:0] ack_sync = '0;
   always @(posedge clk_warp) ack_sync <= {ack_sync[0], latch_ack};
 
@@ -581,6 +597,23 @@ module tb_mem_system #(
     if (dut.input_lost[1]) fail("sensor: an upset message lost the input");
     expect_live('1, "after an upset message");
     if (latched_frame[1] == upset_frame) fail("sensor: the frame with the upset message was published");
+    read_back();
+
+    // an upset tile address drops its frame, and no published buffer is written
+    wait_line(0, 0);
+    counted = publishes;
+    counted_drops = drops;
+    upset_frame = src_frame[0];
+    wait_line(0, V / 2);
+    address_upset = 1;
+    wait_frames(0, 2);
+    if (address_upsets != 1) fail("address upset not made");
+    if (drops[0] - counted_drops[0] != 1 || publishes[0] - counted[0] != 1)
+      fail($sformatf("scene: %0d drops and %0d publishes over an upset tile address and the frame after",
+                     drops[0] - counted_drops[0], publishes[0] - counted[0]));
+    if (dut.input_lost[0]) fail("scene: an upset tile address lost the input");
+    expect_live('1, "after an upset tile address");
+    if (latched_frame[0] == upset_frame) fail("scene: the frame with the upset tile address was published");
     read_back();
 
     for (int l = 0; l < NL; l++) loss_and_return(l);
