@@ -107,7 +107,10 @@ error is corrected on every read. A double error is reported and sets the
 fault pin, and no unit waits on the word. Errors in the scrubbed stores are
 counted by the scrubber, once a pass, and errors in the short-lived stores on
 their one read. A double error found by a pose unit, lane or host read sets the
-fault pin without a count, because the scrubber counts it.
+fault pin without a count, because the scrubber counts it. The tilers split
+the staging decode over two clocks (the syndrome from the encoder's check
+bits, then the correction at the same bit positions), which keeps the
+decode out of a single ``clk_mem`` period.
 
 ======================  ==============  =======  ==========================================
 Store                   Domain          Code     Lifetime and scrub
@@ -267,13 +270,14 @@ stored, so they have no class of their own:
   line's clock count at the sync rise), and the staging word, address and
   write enable, which are written in the clock of the texel that completes
   the word
-* tiler: the queue levels and their full and request flags (from the four
-  pointers), the tile's queue entry, the line end, the first row
-  of the buffer (from the buffer number), the SDRAM row of the line (from
-  the tile row), the zero rows (from the rows above the source and the
-  virtual line), the expected next line of the checks (from the tile row
-  and offset group of the line in hand) and the drain test (from the
-  queue levels)
+* tiler: the queue levels and the request flags (from the four pointers),
+  the tile's queue entry, the first row of the buffer (from the buffer
+  number), the SDRAM row of the line (from the tile row), the zero rows
+  (from the rows above the source and the virtual line) and the expected
+  next line of the checks (from the tile row and offset group of the line
+  in hand). The loop's move, line end, part and empty-queue flags stay
+  triplicated, because they are predicted a clock ahead to keep the
+  ``clk_mem`` paths short.
 * buffer managers: the offered free buffer (from the buffer states)
 * SDRAM port: the writers' addresses, which each writer holds until the
   grant takes them, and the fill outputs, which leave from the controller's
@@ -295,9 +299,9 @@ than a line:
   IDDR71B gearing. Each holds a word for one clock and cannot be
   triplicated. An upset there is stored in staging or in a cache slot and
   lasts up to one source frame or the slot's life.
-* The tile queues of each tiling writer (distributed RAM, four tiles a part)
-  and the two word registers after the staging decoder in front of them, on
-  the way to the SDRAM pins. A tile waits there for at most a few
+* The tile queues of each tiling writer (distributed RAM, four tiles a part),
+  the received word and syndrome registers of the staging decoder and the
+  two word registers after it, on the way to the SDRAM pins. A tile waits there for at most a few
   microseconds, and an upset spoils its texels until the buffer is replaced,
   as an upset in the SDRAM would.
 * The SDRAM output register of the write path, between the staging decoder

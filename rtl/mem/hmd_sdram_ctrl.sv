@@ -149,7 +149,7 @@ module hmd_sdram_ctrl #(
   assign act_now = s.act_go;
   assign ref_now = s.ref_go;
 
-  assign req_ready = !rst && s.accept;
+  assign req_ready = s.accept;          // cleared by the reset, so the reset net stays off the arbiter
   assign init_done = (s.phase == PH_RUN);
 
   // WRITE DATA REQUEST

@@ -172,9 +172,10 @@ module hmd_sdram_port #(
   tag_t  pick_tag;
 
   // The grant fields follow the pick whenever the register is open, so only the valid bit waits for a candidate.
-  // A write is granted only while its writer still asks, which a writer in reset may not.
+  // A write is granted only while its writer still asks, which a writer in reset may not. The
+  // reset clears the pick and the grant, so it stays out of these terms and off the arbiter's paths.
   assign grant_open = !s.grant_valid || req_ready;
-  assign grant_load = !rst && pick_any && grant_open;
+  assign grant_load = pick_any && grant_open;
   assign grant_take = grant_load && (pick_fill || wr_req_valid[pick_client]);
 
   always_comb begin
@@ -192,10 +193,12 @@ module hmd_sdram_port #(
   assign req_addr  = s.grant_addr;
   assign req_tag   = s.grant_tag;
 
-  // The ready does not wait for the request, so no path runs from a writer back into it.
+  // The ready waits neither for the request nor for the reset, so no path runs from a writer back
+  // into it and the reset net stays off the writers' pointers. A writer offers nothing in reset,
+  // and the writers and ports share their asynchronous reset.
   always_comb
     for (int w = 0; w < NUM_WRITERS; w++)
-      wr_req_ready[w] = grant_load && !pick_fill && pick_client == CLIENT_W'(w);
+      wr_req_ready[w] = pick_any && grant_open && !pick_fill && pick_client == CLIENT_W'(w);
 
   // WRITE DATA
   always_comb begin
@@ -235,7 +238,7 @@ module hmd_sdram_port #(
     for (int w = 0; w < NUM_WRITERS; w++)
       n.done[w] = wr_word == 3'd6 && (wr_tag.client == CLIENT_W'(w));
     for (int w = 0; w < NUM_WRITERS; w++)
-      n.write[w] = wr_req_valid[w] && !wr_req_ready[w] && !rst;
+      n.write[w] = wr_req_valid[w] && !wr_req_ready[w];
 
     if (req_valid && req_ready) n.grant_valid = 1'b0;
     if (grant_open) begin
@@ -243,7 +246,7 @@ module hmd_sdram_port #(
       n.grant_addr  = pick_fill ? s.miss[pick_client].addr : wr_req_addr[pick_client];
       n.grant_tag   = pick_tag;
     end
-    n.pick_valid  = choice[CLIENT_W] && !rst;
+    n.pick_valid  = choice[CLIENT_W];
     n.pick_fill   = next_fill;
     n.pick_client = choice[CLIENT_W-1:0];
 

@@ -81,12 +81,14 @@ module hmd_tiler #(
     logic [K_W-1:0]   k;
     logic [ROW_W-1:0] r;
     logic             parity;       // part of the tile in hand: cur_offset[0] ^ k[0] ^ j[0]
-    logic [3:0][1:0]  last_row;     // last row of a tile per part, one per read stage
+    logic             line_end;     // last row of the last tile column
+    logic [4:0][1:0]  last_row;     // last row of a tile per part, one per read stage
     pending_t [1:0]   pending;
     logic [1:0][18:0] head;         // checked address of the entry at iptr, per part
     logic [1:0]       head_bad;     // that entry failed its parity
     logic [1:0]       head_stale;   // iptr moved in the last clock, so head is the old entry's
     logic             go;           // the tile loop moves this clock
+    logic             empty;        // no tile held in either queue
     logic             alloc_req;
     logic             publish_req;
     logic             drop_req;
@@ -113,7 +115,7 @@ module hmd_tiler #(
   logic [MSG_W:0]    msg_word;
   logic [3:0]        msg_bad_q;
   logic [TILE_H-1:0] above_rows, above_next;   // rows above the source
-  stage_t            p1, p2, p3, p4, p1_next;
+  stage_t            p1, p2, p3, p4, p5, p1_next;
 
   // CURRENT TILE
   logic [I_W-1:0]    tile_i;
@@ -212,10 +214,10 @@ module hmd_tiler #(
 
     // read pipeline, whose last stage commits a tile
     n.last_row[0] = '0;
-    for (int k = 1; k < 4; k++) n.last_row[k] = s.last_row[k-1];
+    for (int k = 1; k < 5; k++) n.last_row[k] = s.last_row[k-1];
 
     for (int q = 0; q < 2; q++) begin
-      commit[q] = s.last_row[3][q];
+      commit[q] = s.last_row[4][q];
       alloc[q]  = 1'b0;
       if (commit[q]) n.pending[q].cptr = s.pending[q].cptr + 1'b1;
       if (take[q]) n.pending[q].iptr = s.pending[q].iptr + 1'b1;
@@ -252,7 +254,7 @@ module hmd_tiler #(
       // Every allocated tile is held until the port takes its last word, so empty queues mean
       // the pipeline is empty too.
       PH_DRAIN: begin
-        if (held[0] == '0 && held[1] == '0) begin
+        if (s.empty) begin
           n.phase        = PH_IDLE;
           n.frame_active = 1'b0;
           if (input_lost || s.spoiled) n.drop_req    = 1'b1;
@@ -284,11 +286,12 @@ module hmd_tiler #(
       p1_next.zero  = above_rows[s.r] || (int'(s.r) + int'(s.virtual_line) >= TILE_H);
       p1_next.high  = HALF && tile_i[0];
       n.r           = s.r + 1'b1;
+      n.line_end    = s.r == ROW_W'(TILE_H - 2) && s.k == '1;
       if (s.r == ROW_W'(TILE_H - 1)) begin
         n.last_row[0][part] = 1'b1;
         n.k      = s.k + 1'b1;
         n.parity = !s.parity;
-        if (s.k == '1) begin
+        if (s.line_end) begin
           if (s.ending && int'(s.virtual_line) + STEP <= TILE_H - 1) begin
             n.virtual_line = s.virtual_line + ROW_W'(STEP);
             n.parity       = s.parity ^ (s.cur_offset == 2'd0);
@@ -331,6 +334,7 @@ module hmd_tiler #(
       n.virtual_line = '0;
       n.k            = '0;
       n.r            = '0;
+      n.line_end     = 1'b0;
       n.parity       = msg_offset[0] ^ msg_j[0];
       above_next     = msg_zero;
 
@@ -358,7 +362,10 @@ module hmd_tiler #(
     // The loop's next move is decided a clock ahead, from each queue's level and this clock's moves.
     for (int q = 0; q < 2; q++)
       full_next[q] = !wr_done[q] && (held[q] == 3'd4 || (held[q] == 3'd3 && alloc[q]));
-    n.go = n.phase == PH_LINE && (n.r != '0 || !full_next[n.parity]);
+    n.go    = n.phase == PH_LINE && (n.r != '0 || !full_next[n.parity]);
+    n.empty = 1'b1;
+    for (int q = 0; q < 2; q++)
+      if (alloc[q] || !(held[q] == '0 || (held[q] == 3'd1 && wr_done[q]))) n.empty = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -372,6 +379,7 @@ module hmd_tiler #(
     p2 <= p1;
     p3 <= p2;
     p4 <= p3;
+    p5 <= p4;
   end
 
   assign frame_alloc   = s.alloc_req;
@@ -390,6 +398,10 @@ module hmd_tiler #(
         else $error("hmd_tiler: tile loop moves outside a line");
       assert (s.parity == (s.cur_offset[0] ^ s.k[0] ^ s.j[0]))
         else $error("hmd_tiler: part parity differs");
+      assert (s.line_end == (s.r == ROW_W'(TILE_H - 1) && s.k == '1))
+        else $error("hmd_tiler: line end flag differs");
+      assert (!s.empty || (held[0] == '0 && held[1] == '0))
+        else $error("hmd_tiler: empty flag set over a held tile");
       for (int q = 0; q < 2; q++)
         assert (held[q] <= 3'd4 && ready[q] <= held[q] && s.pending[q].wptr - s.pending[q].cptr <= held[q])
           else $error("hmd_tiler: queue %0d pointers out of order", q);
@@ -397,23 +409,32 @@ module hmd_tiler #(
 `endif
 
   // DECODE
-  // The corrected word is registered before the zero rows and the symbology half are selected, which
-  // keeps the decode alone in its clock.
-  logic [71:0] code;
-  logic [63:0] decoded, corrected, word;
-  logic        single_err, double_err;
+  // The (72,64) decode of hmd_secded_dec is split over two clocks to keep each short: the syndrome
+  // is formed with the encoder's check bits and registered with the data, then the flagged bit is
+  // flipped. The corrected word is registered before the zero rows and the symbology half are
+  // selected.
+  localparam int CHECKS = hmd_pkg::secded_checks(64);
 
-  hmd_secded_dec #(.K(64)) u_decode (.code, .data(decoded), .single_err, .double_err);
+  logic [71:0]       code, recoded;
+  logic [63:0]       received, corrected, word;
+  logic [CHECKS-1:0] syndrome;
+  logic              odd;
+
+  hmd_secded_enc #(.K(64)) u_check (.data(code[63:0]), .code(recoded));
 
   always_ff @(posedge clk) begin
-    code              <= stage_data;
-    corrected         <= decoded;
-    if (p3.zero)              word <= '0;
-    else if (HALF && p3.high) word <= {2{corrected[63:32]}};
+    code     <= stage_data;
+    received <= code[63:0];
+    syndrome <= code[64 +: CHECKS] ^ recoded[64 +: CHECKS];
+    odd      <= ^code;
+    for (int d = 0; d < 64; d++)
+      corrected[d] <= received[d] ^ (odd && syndrome == CHECKS'(hmd_pkg::secded_position(d)));
+    if (p4.zero)              word <= '0;
+    else if (HALF && p4.high) word <= {2{corrected[63:32]}};
     else if (HALF)            word <= {2{corrected[31:0]}};
     else                      word <= corrected;
-    ecc_corrected     <= p2.valid && !p2.zero && single_err;
-    ecc_uncorrectable <= p2.valid && !p2.zero && double_err;
+    ecc_corrected     <= p3.valid && !p3.zero && odd;
+    ecc_uncorrectable <= p3.valid && !p3.zero && !odd && syndrome != '0;
   end
 
   // TILE QUEUES, four tiles per part in distributed RAM
@@ -422,9 +443,9 @@ module hmd_tiler #(
   logic [3:0] queue_index;
   logic       queue_low, queue_high;
 
-  assign queue_index = HALF ? 4'({p4.entry, p4.row[ROW_W-1:1]}) : 4'({p4.entry, p4.row[1:0]});
-  assign queue_low   = !HALF || !p4.row[0];
-  assign queue_high  = !HALF || p4.row[0];
+  assign queue_index = HALF ? 4'({p5.entry, p5.row[ROW_W-1:1]}) : 4'({p5.entry, p5.row[1:0]});
+  assign queue_low   = !HALF || !p5.row[0];
+  assign queue_high  = !HALF || p5.row[0];
 
   // TILE ADDRESSES
   // Each entry keeps its SDRAM address with even parity. An entry that fails is sent to the first
@@ -442,7 +463,7 @@ module hmd_tiler #(
     logic [3:0]  read_index;
 
     always_ff @(posedge clk)
-      if (p4.valid && p4.part == q[0]) begin
+      if (p5.valid && p5.part == q[0]) begin
         if (queue_low)  tiles_low[queue_index]  <= word[31:0];
         if (queue_high) tiles_high[queue_index] <= word[63:32];
       end
