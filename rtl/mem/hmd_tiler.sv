@@ -202,6 +202,9 @@ module hmd_tiler #(
   always_comb begin
     logic             start_line;
     logic [1:0]       full_next;
+    phase_t           phase_loop;
+    logic [ROW_W-1:0] r_loop;
+    logic             parity_loop;
 
     n             = s;
     n.alloc_req   = 1'b0;
@@ -313,6 +316,12 @@ module hmd_tiler #(
     msg_ready = !rst && !s.msg_valid && !s.start;
     if (msg_valid && msg_ready) n.msg_valid = 1'b1;
 
+    // The loop's move is decided from the state before a line start, so the held message stays out
+    // of it. A line's first tile waits one clock more.
+    phase_loop  = n.phase;
+    r_loop      = n.r;
+    parity_loop = n.parity;
+
     // A message spoiled while it was held is taken as an abort at the start too.
     if (s.start && !msg_ok) begin
       if (s.frame_active) begin
@@ -362,7 +371,7 @@ module hmd_tiler #(
     // The loop's next move is decided a clock ahead, from each queue's level and this clock's moves.
     for (int q = 0; q < 2; q++)
       full_next[q] = !wr_done[q] && (held[q] == 3'd4 || (held[q] == 3'd3 && alloc[q]));
-    n.go    = n.phase == PH_LINE && (n.r != '0 || !full_next[n.parity]);
+    n.go    = !s.start && phase_loop == PH_LINE && (r_loop != '0 || !full_next[parity_loop]);
     n.empty = 1'b1;
     for (int q = 0; q < 2; q++)
       if (alloc[q] || !(held[q] == '0 || (held[q] == 3'd1 && wr_done[q]))) n.empty = 1'b0;
