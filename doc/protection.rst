@@ -78,8 +78,7 @@ Buffer managers (buffer states, origins, layouts)  ``clk_mem``       one per sto
 Latch handshake (answer toggle, answering flag)    ``clk_mem``
 Tiling writer back ends (phase, line in hand,      ``clk_mem``       one per stored layer
 tile loop, last-row marks of the read pipeline,
-tile queue pointers, checked head address of each
-part, frame requests)
+tile queue pointers, frame requests)
 Holding store pointers                             ``clk_mem``
 Activity monitors, port-good flags                 ``clk_mem``       one per input port
 Input format checkers, capture counters, staging   each source
@@ -195,9 +194,11 @@ to its tiler (16 or 17 bits and    source, read    dropped unpublished and the p
 even parity), in the capture's     ``clk_mem``
 held message, the FIFO and the
 tiler's held message
-Tile addresses in each tiler's     ``clk_mem``     the tile is written to the first tile row of
-queue (19 bits and even parity,                    the buffer in hand, and the frame is dropped
-distributed RAM, four a part)                      unpublished
+Tile addresses in each tiler's     ``clk_mem``     in the queue: the tile is written to the first
+queue (19 bits and even parity,                    tile of the buffer in hand, and the frame is
+distributed RAM, four a part) and                  dropped unpublished. In the head register: the
+head registers                                     request waits a clock for the register to be
+                                                   read again
 =================================  ==============  ===============================================
 
 The held line messages are checked where they are used (the tiler checks
@@ -206,12 +207,18 @@ upset while a message waits cannot start a wrong line. The tiler's line
 checks (line number, slot and tile row against the line in hand) are made
 as the message is taken and kept beside it unprotected: an upset there
 drops the frame, or passes a line only when the line itself was also
-wrong, which is a second fault. A tile address is
-checked as it is read into the triplicated head register of its part, a
-clock before the port may take it, and the frame is marked for dropping
-when the port takes a failed one. The buffer in hand is either the one being
-written, which the frame rewrites or drops, or one already dropped, so a
-failing address never writes a buffer that is ready or being read.
+wrong, which is a second fault.
+
+A tile address is checked as it is read into the head register of its
+part, a clock before the port may take it, and the frame is marked for
+dropping when the port takes a failed one. The head register takes a parity
+of its own and is read again every clock, so it offers no request while it
+fails. The buffer in hand is either
+the one being written, which the frame rewrites or drops, or one already
+dropped, so a failing address never writes a buffer that is ready or being
+read. ``make mem-test-system`` flips a row bit of a queued scene address and
+requires that frame to be dropped and the layer to stay live. The same test
+fails with the check taken out (two publishes and no drop over the upset).
 
 Parity on the texels is generated in the first fabric register after the
 SDRAM data input, so the fill path and the bank words are covered from
@@ -270,7 +277,7 @@ stored, so they have no class of their own:
   line's clock count at the sync rise), and the staging word, address and
   write enable, which are written in the clock of the texel that completes
   the word
-* tiler: the queue levels and the request flags (from the four pointers),
+* tiler: the queue levels (from the four pointers),
   the tile's queue entry, the first row of the buffer (from the buffer
   number), the SDRAM row of the line (from the tile row), the zero rows
   (from the rows above the source and the virtual line) and the expected
@@ -301,9 +308,9 @@ than a line:
   lasts up to one source frame or the slot's life.
 * The tile queues of each tiling writer (distributed RAM, four tiles a part),
   the received word and syndrome registers of the staging decoder and the
-  two word registers after it, on the way to the SDRAM pins. A tile waits there for at most a few
-  microseconds, and an upset spoils its texels until the buffer is replaced,
-  as an upset in the SDRAM would.
+  two word registers after it, on the way to the SDRAM pins. A tile waits
+  there for at most a few microseconds, and an upset spoils its texels
+  until the buffer is replaced, as an upset in the SDRAM would.
 * The SDRAM output register of the write path, between the staging decoder
   and the pin, for one clock.
 

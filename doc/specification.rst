@@ -156,8 +156,9 @@ publishes the buffer when both parts have taken its last tile.
 Each tiler queues at most four tiles per part. The SDRAM address of every
 queued tile is kept with even parity in distributed RAM and checked as it
 is read into the part's head register, a clock before the port may take
-it. A failed address is sent to the first tile row of the buffer being
-written instead, and the frame is dropped. A message with a parity
+it. The head register carries a parity of its own, and the request is
+offered only while it holds. A failed address is sent to the first tile of the buffer being written
+instead, and the frame is dropped. A message with a parity
 error is taken as an abort, and a line that is not the one after the last,
 or whose slot does not follow, drops the frame. The message FIFO holds two
 entries, so a tiler more than four lines behind its capture drops the frame:

@@ -84,9 +84,7 @@ module hmd_tiler #(
     logic             line_end;     // last row of the last tile column
     logic [4:0][1:0]  last_row;     // last row of a tile per part, one per read stage
     pending_t [1:0]   pending;
-    logic [1:0][18:0] head;         // checked address of the entry at iptr, per part
-    logic [1:0]       head_bad;     // that entry failed its parity
-    logic [1:0]       head_stale;   // iptr moved in the last clock, so head is the old entry's
+    logic [1:0]       head_stale;   // iptr moved in the last clock, so the head is the old entry's
     logic             go;           // the tile loop moves this clock
     logic             empty;        // no tile held in either queue
     logic             alloc_req;
@@ -192,8 +190,7 @@ module hmd_tiler #(
 
   // CONTROL
   logic        drop_now;
-  logic [1:0]  head_fail;
-  logic [1:0][18:0] head_checked;
+  logic [1:0]  head_fail, head_failed;
   logic [1:0] commit, take, alloc;
 
   assign drop_now = s.phase == PH_IDLE && s.frame_active && input_lost && !s.start;
@@ -360,12 +357,9 @@ module hmd_tiler #(
       end
     end
 
-    // The head address is read, checked and registered a clock before the port may take it.
     for (int q = 0; q < 2; q++) begin
-      n.head[q]       = head_checked[q];
-      n.head_bad[q]   = head_fail[q];
       n.head_stale[q] = take[q];
-      if (take[q] && s.head_bad[q]) n.spoiled = 1'b1;
+      if (take[q] && head_failed[q]) n.spoiled = 1'b1;
     end
 
     // The loop's next move is decided a clock ahead, from each queue's level and this clock's moves.
@@ -458,11 +452,12 @@ module hmd_tiler #(
 
   // TILE ADDRESSES
   // Each entry keeps its SDRAM address with even parity. An entry that fails is sent to the first
-  // tile row of the buffer in hand instead, which the frame rewrites or which is dropped with it,
-  // so no other buffer is written, and the frame is marked to be dropped.
-  logic [19:0] address_word;
+  // tile of the buffer in hand instead, which the frame rewrites or which is dropped with it, so no
+  // other buffer is written, and the frame is marked to be dropped.
+  logic [19:0] address_word, home_word;
 
   assign address_word = {^{tile_i[3:2], tile_row, tile_column}, tile_i[3:2], tile_row, tile_column};
+  assign home_word    = {^row_base, 2'b00, row_base, 5'd0};
 
   for (genvar q = 0; q < 2; q++) begin : g_part
     logic [31:0] tiles_low [16];
@@ -480,13 +475,23 @@ module hmd_tiler #(
     always_ff @(posedge clk)
       if (alloc[q]) addresses[s.pending[q].wptr[1:0]] <= address_word;
 
-    assign head            = addresses[s.pending[q].iptr[1:0]];
-    assign head_fail[q]    = ^head;
-    assign head_checked[q] = head_fail[q] ? {head[18:17], row_base, head[4:0]} : head[18:0];
+    // The head address is read, checked and registered with its parity a clock before the port may
+    // take it. It is reloaded every clock, so a head register that fails holds the request back for
+    // one clock only.
+    logic [19:0] head_word;
+
+    assign head         = addresses[s.pending[q].iptr[1:0]];
+    assign head_fail[q] = ^head;
+
+    always_ff @(posedge clk) begin
+      head_word      <= head_fail[q] ? home_word : head;
+      head_failed[q] <= head_fail[q];
+    end
+
     assign read_index      = {s.pending[q].dptr[1:0], wr_word[q][2:1]};
     assign wr_data[q]      = wr_word[q][0] ? tiles_high[read_index] : tiles_low[read_index];
-    assign wr_req_valid[q] = !rst && ready[q] != '0 && !s.head_stale[q];
-    assign wr_req_addr[q]  = s.head[q];
+    assign wr_req_valid[q] = !rst && ready[q] != '0 && !s.head_stale[q] && !(^head_word);
+    assign wr_req_addr[q]  = head_word[18:0];
   end
 
 endmodule
