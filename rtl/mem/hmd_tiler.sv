@@ -158,8 +158,8 @@ module hmd_tiler #(
   logic [7:0]        msg_j;
   logic [TILE_H-1:0] msg_zero;
   logic [3:0]        msg_bad;   // not the line after the one in hand: line low and high bits, slot, tile row
-  logic [9:0]        expect_y, head_y;
-  logic [SLOT_W-1:0] head_slot;
+  logic [9:0]        expect_y, fifo_y;
+  logic [SLOT_W-1:0] fifo_slot;
 
   // The line in hand is its tile row and offset group, which change only in the virtual lines
   // that end the frame.
@@ -182,15 +182,15 @@ module hmd_tiler #(
   // The line checks are made as the message is taken, against the line in hand, which stays until
   // the message is used. They are data beside the message: an upset there drops the frame, or
   // passes a line only when the line was also wrong.
-  assign head_y    = msg_data[9:0];
-  assign head_slot = msg_data[SLOT_W+9:10];
+  assign fifo_y    = msg_data[9:0];
+  assign fifo_slot = msg_data[SLOT_W+9:10];
 
   always_comb
     for (int r = 0; r < TILE_H; r++) msg_zero[r] = msg_y < 10'(TILE_H - 1 - r);
 
   // CONTROL
-  logic        drop_now;
-  logic [1:0]  head_fail, head_failed;
+  logic       drop_now;
+  logic [1:0] head_fail, head_failed;
   logic [1:0] commit, take, alloc;
 
   assign drop_now = s.phase == PH_IDLE && s.frame_active && input_lost && !s.start;
@@ -357,6 +357,7 @@ module hmd_tiler #(
       end
     end
 
+    // head reload and failed addresses
     for (int q = 0; q < 2; q++) begin
       n.head_stale[q] = take[q];
       if (take[q] && head_failed[q]) n.spoiled = 1'b1;
@@ -374,8 +375,8 @@ module hmd_tiler #(
   always_ff @(posedge clk) begin
     if (!s.msg_valid) begin
       msg_word  <= msg_data;
-      msg_bad_q <= {head_y[4:0] != expect_y[4:0], head_y[9:5] != expect_y[9:5],
-                    head_slot != s.cur_slot + 1'b1, 8'(head_y[9:ROW_W]) > 8'(LAST_TILE_ROW)};
+      msg_bad_q <= {fifo_y[4:0] != expect_y[4:0], fifo_y[9:5] != expect_y[9:5],
+                    fifo_slot != s.cur_slot + 1'b1, 8'(fifo_y[9:ROW_W]) > 8'(LAST_TILE_ROW)};
     end
     above_rows <= above_next;
     p1 <= p1_next;
