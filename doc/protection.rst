@@ -77,19 +77,16 @@ Completion counts per layer and part (gray, 8      ``clk_mem``     crossed throu
 bits)
 Miss FIFO pointers, six each side                  both            crossed through three chains
 SDRAM controller state, bank state, refresh        ``clk_mem``
-counter, arbiter
+counter, arbiter, held misses, grant
 Buffer managers (buffer states, origins, layouts)  ``clk_mem``       one per stored layer
 Latch handshake (answer toggle, answering flag)    ``clk_mem``
-Tiling writer back ends (line in hand, tile loop,  ``clk_mem``       one per stored layer
-read pipeline, tile queue pointers and addresses,
-frame requests)
+Tiling writer back ends (phase, line in hand,      ``clk_mem``       one per stored layer
+tile loop, last-row marks of the read pipeline,
+tile queue pointers, frame requests)
 Holding store pointers                             ``clk_mem``
 Activity monitors, port-good flags                 ``clk_mem``       one per input port
 Input format checkers, capture counters, staging   each source
 write counts
-Capture registers ahead of the staging encoders    each source     only the I/O cell flop is single
-(texel shift register, staging word, address and
-write enable)
 Output timing generator                            ``clk_pix``
 Scanout run latch, restart flags, scan line gray   ``clk_pix``
 register, frame toggle
@@ -165,7 +162,10 @@ error is corrected on every read. A double error is reported and sets the
 fault pin, and no unit waits on the word. Errors in the scrubbed stores are
 counted by the scrubber, once a pass, and errors in the short-lived stores on
 their one read. A double error found by a pose unit, lane or host read sets the
-fault pin without a count, because the scrubber counts it.
+fault pin without a count, because the scrubber counts it. The tilers split
+the staging decode over two clocks (the syndrome from the encoder's check
+bits, then the correction at the same bit positions), which keeps the
+decode out of a single ``clk_mem`` period.
 
 ======================  ==============  =======  ==========================================
 Store                   Domain          Code     Lifetime and scrub
@@ -264,8 +264,34 @@ Alert host write address, two      ``clk_warp``    the word is not written
 stages
 Line messages from each capture    written         taken as an abort, so the frame being written is
 to its tiler (16 or 17 bits and    source, read    dropped unpublished and the previous one stays
-even parity)                       ``clk_mem``
+even parity), in the capture's     ``clk_mem``
+held message, the FIFO and the
+tiler's held message
+Tile addresses in each tiler's     ``clk_mem``     in the queue: the tile is written to the first
+queue (19 bits and even parity,                    tile of the buffer in hand, and the frame is
+distributed RAM, four a part) and                  dropped unpublished. In the head register: the
+head registers                                     request waits a clock for the register to be
+                                                   read again
 =================================  ==============  ===============================================
+
+The held line messages are checked where they are used (the tiler checks
+its message both when it decides the line and when it starts it), so an
+upset while a message waits cannot start a wrong line. The tiler's line
+checks (line number, slot and tile row against the line in hand) are made
+as the message is taken and kept beside it unprotected: an upset there
+drops the frame, or passes a line only when the line itself was also
+wrong, which is a second fault.
+
+A tile address is checked as it is read into the head register of its
+part, a clock before the port may take it, and the frame is marked for
+dropping when the port takes a failed one. The head register takes a parity
+of its own and is read again every clock, so it offers no request while it
+fails. The buffer in hand is either
+the one being written, which the frame rewrites or drops, or one already
+dropped, so a failing address never writes a buffer that is ready or being
+read. ``make mem-test-system`` flips a row bit of a queued scene address and
+requires that frame to be dropped and the layer to stay live. The same test
+fails with the check taken out (two publishes and no drop over the upset).
 
 Parity on the texels is generated in the first fabric register after the
 SDRAM data input, so the fill path and the bank words are covered from
@@ -320,7 +346,46 @@ master's read words, SPI transmit shift)           by the picture
 Source clock activity counter (4 bits, each        an upset moves the toggle phase by at most 8
 source, no reset)                                  source clocks, inside the monitor's time-out of
                                                    128 ``clk_mem`` clocks
+Capture texel shift register (48 to 60 bits, each  pixel data ahead of the staging encoder, so an
+source)                                            upset spoils the texels of one staging word, which
+                                                   live in one stored frame
+Tiler read pipeline data (valid, part, entry,      an upset places, clears or halves one staging
+row, zero and half flags) and rows above the       read wrongly inside the tile queues, which spoils
+source (``clk_mem``, each tiler)                   the texels of at most two queued tiles of one
+                                                   stored frame. Commits follow the triplicated
+                                                   last-row marks
 =================================================  =================================================
+
+The last two rows reach one stored frame rather than one line, as an upset
+in SDRAM does. Their registers hold pixel data of the kind the plan leaves
+unprotected, and the queue pointers and the tile count do not depend on
+them, so the frame is still written whole and published in step.
+
+Derived rather than stored
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that are a function of triplicated state within a clock are not
+stored, so they have no class of their own:
+
+* capture: the last-line flag and the line count compares (from ``y``,
+  ``de_lines`` and the synchronized ``TEST_VLINES``), the sync width (the
+  line's clock count at the sync rise), and the staging word, address and
+  write enable, which are written in the clock of the texel that completes
+  the word
+* tiler: the queue levels (from the four pointers),
+  the tile's queue entry, the first row of the buffer (from the buffer
+  number), the SDRAM row of the line (from the tile row), the zero rows
+  (from the rows above the source and the virtual line) and the expected
+  next line of the checks (from the tile row and offset group of the line
+  in hand). The loop's move, line end, part and empty-queue flags stay
+  triplicated, because they are predicted a clock ahead to keep the
+  ``clk_mem`` paths short.
+* buffer managers: the offered free buffer (from the buffer states)
+* SDRAM port: the writers' addresses, which each writer holds until the
+  grant takes them, and the fill outputs, which leave from the controller's
+  registered return
+* SDRAM controller: the read word and tag of every capture stage, replaced
+  by a triplicated word count and one tag held from word 0
 
 Residual exposures
 ------------------
@@ -336,11 +401,11 @@ than a line:
   IDDR71B gearing. Each holds a word for one clock and cannot be
   triplicated. An upset there is stored in staging or in a cache slot and
   lasts up to one source frame or the slot's life.
-* The tile queues of each tiling writer (distributed RAM, four tiles a part)
-  and the two word registers after the staging decoder in front of them, on
-  the way to the SDRAM pins. A tile waits there for at most a few
-  microseconds, and an upset spoils its texels until the buffer is replaced,
-  as an upset in the SDRAM would.
+* The tile queues of each tiling writer (distributed RAM, four tiles a part),
+  the received word and syndrome registers of the staging decoder and the
+  two word registers after it, on the way to the SDRAM pins. A tile waits
+  there for at most a few microseconds, and an upset spoils its texels
+  until the buffer is replaced, as an upset in the SDRAM would.
 * The SDRAM output register of the write path, between the staging decoder
   and the pin, for one clock.
 

@@ -251,15 +251,17 @@ module tb_mem_system #(
     end
   end
 
-  // The tilers' queue levels are kept beside their pointers to shorten their flags.
+  // The tilers' queue pointers stay in order: at most four tiles held, and every requested tile
+  // committed, every committed tile allocated and every finished tile requested.
   `define QUEUE_CHECK(writer, name) \
     always @(posedge clk_mem) \
       for (int q = 0; q < 2; q++) \
-        if (dut.writer.u_tiler.s.pending[q].held != \
-            dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].dptr || \
-            dut.writer.u_tiler.s.pending[q].ready != \
-            dut.writer.u_tiler.s.pending[q].cptr - dut.writer.u_tiler.s.pending[q].iptr) \
-          fail($sformatf("%s tile queue %0d levels disagree with its pointers", name, q));
+        if (3'(dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].dptr) > 3'd4 || \
+            3'(dut.writer.u_tiler.s.pending[q].cptr - dut.writer.u_tiler.s.pending[q].iptr) > \
+            3'(dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].iptr) || \
+            3'(dut.writer.u_tiler.s.pending[q].iptr - dut.writer.u_tiler.s.pending[q].dptr) > \
+            3'(dut.writer.u_tiler.s.pending[q].wptr - dut.writer.u_tiler.s.pending[q].dptr)) \
+          fail($sformatf("%s tile queue %0d pointers out of order", name, q));
 
   `QUEUE_CHECK(u_scene_writer, "scene")
   `QUEUE_CHECK(u_sensor_writer, "sensor")
@@ -297,6 +299,22 @@ module tb_mem_system #(
       message_upsets++;
     end
     message_wptr = w;
+  end
+
+  // ADDRESS UPSET
+  // Flips a row bit of the scene tiler's newest tile address in its queue while the tile is still
+  // being cut, so the tile would land in another buffer unless the parity sends it home.
+  bit address_upset = 0;
+  int address_upsets = 0;
+
+  always @(negedge clk_mem) begin
+    logic [1:0] newest;
+    newest = 2'(dut.u_scene_writer.u_tiler.s.pending[0].wptr - 1'b1);
+    if (address_upset && dut.u_scene_writer.u_tiler.s.pending[0].wptr != dut.u_scene_writer.u_tiler.s.pending[0].cptr) begin
+      dut.u_scene_writer.u_tiler.g_part[0].addresses[newest][12] = !dut.u_scene_writer.u_tiler.g_part[0].addresses[newest][12];
+      address_upset = 0;
+      address_upsets++;
+    end
   end
 
   logic [1:0] ack_sync = '0;
@@ -579,6 +597,23 @@ module tb_mem_system #(
     if (dut.input_lost[1]) fail("sensor: an upset message lost the input");
     expect_live('1, "after an upset message");
     if (latched_frame[1] == upset_frame) fail("sensor: the frame with the upset message was published");
+    read_back();
+
+    // an upset tile address drops its frame, and no published buffer is written
+    wait_line(0, 0);
+    counted = publishes;
+    counted_drops = drops;
+    upset_frame = src_frame[0];
+    wait_line(0, V / 2);
+    address_upset = 1;
+    wait_frames(0, 2);
+    if (address_upsets != 1) fail("address upset not made");
+    if (drops[0] - counted_drops[0] != 1 || publishes[0] - counted[0] != 1)
+      fail($sformatf("scene: %0d drops and %0d publishes over an upset tile address and the frame after",
+                     drops[0] - counted_drops[0], publishes[0] - counted[0]));
+    if (dut.input_lost[0]) fail("scene: an upset tile address lost the input");
+    expect_live('1, "after an upset tile address");
+    if (latched_frame[0] == upset_frame) fail("scene: the frame with the upset tile address was published");
     read_back();
 
     for (int l = 0; l < NL; l++) loss_and_return(l);
