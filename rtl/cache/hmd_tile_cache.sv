@@ -214,11 +214,16 @@ module hmd_tile_cache
   // RESETS
   // The mem side is held by either domain's reset, the tag side by its own and by the mem side.
   // A mem side reset alone releases the waiting fragments masked.
-  logic warp_rst_mem, mem_side_rst, mem_rst_warp, dir_rst, soft_rst;
+  logic warp_rst_mem, mem_side_rst, mem_rst_own, mem_rst_trip, mem_rst_warp, dir_rst, soft_rst;
 
   hmd_reset_sync u_warp_to_mem (.clk(clk_mem), .arst_n(!rst_warp), .rst(warp_rst_mem));
   assign mem_side_rst = rst_mem || warp_rst_mem;
-  hmd_reset_sync u_mem_to_warp (.clk(clk_warp), .arst_n(!mem_side_rst), .rst(mem_rst_warp));
+
+  // Each source of the mem side's reset gets its own synchronizer, so that no gate sits in
+  // front of an asynchronous reset, and the two are joined in clk_warp.
+  hmd_reset_sync u_mem_to_warp (.clk(clk_warp), .arst_n(!rst_mem), .rst(mem_rst_own));
+  hmd_reset_sync u_trip_to_warp (.clk(clk_warp), .arst_n(!warp_rst_mem), .rst(mem_rst_trip));
+  assign mem_rst_warp = mem_rst_own || mem_rst_trip;
   assign dir_rst  = rst_warp || mem_rst_warp;
   assign soft_rst = mem_rst_warp && !rst_warp;
 
