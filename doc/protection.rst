@@ -116,7 +116,7 @@ Store                   Domain          Code     Lifetime and scrub
 ======================  ==============  =======  ==========================================
 Meshes, six             ``clk_warp``    (72,64)  until the host rewrites, scrubbed
 Alert layer             ``clk_warp``    (72,64)  until the host rewrites, scrubbed
-Reciprocal tables, two  ``clk_warp``    (31,25)  permanent, scrubbed
+Reciprocal tables, two  ``clk_warp``    (32,26)  permanent, not scrubbed
 Night-mode curves, two  ``clk_warp``    (13,8)   until the host rewrites, scrubbed
 Input staging           source, mem     (72,64)  at most two tile rows (165 us), read once
 Return holding store    ``clk_mem``     (72,64)  at most one source frame, read once
@@ -141,10 +141,19 @@ Alert layer     a word every 1029 clocks (1024         1,580,545      measured, 
                                                        17.6 ms
 ==============  =====================================  =============  ============================
 
-Both passes lie far inside the one second allowed. The reciprocal tables
-are built as a read-only table without check bits (``hmd_warp_recip_rom``)
-and the night-mode curves are not built, so their rows above are not built
-either.
+Both passes lie far inside the one second allowed. The night-mode curves
+are not built, so their row above is not built either.
+
+The reciprocal tables (``hmd_warp_recip_rom``, one per pose unit) are
+constant: their SECDED words are set when the image is loaded and never
+written. Each read is decoded after the table's read register, so a single
+error is corrected on every read and a scrubber write-back would add
+nothing. An upset stays in its word until the next load, and a second
+upset in the same word makes a double error. The table flags both
+(``single_err``, ``double_err``) with the word. A single error is not
+counted, because it would be counted again on every read of the word. The
+read flag that gates the two outputs is a single register, and an upset
+there hides or shows the flags of one read only.
 
 The short-lived stores are read exactly once and not scrubbed, because a
 second upset in the same word within their lifetime is not credible.
@@ -288,7 +297,9 @@ Fault monitor not yet in the top            ``hmd_fault_monitor`` counts every d
 A double error in a miss request word       The rebuilt cache completes the request as an empty marker tile
                                             and sweeps the layer (``hmd_cache_fill``), but no test or
                                             injection has shown yet that the waiting fragments are released.
-Reciprocal tables                           ``hmd_warp_recip_rom`` holds them without check bits or scrub.
+Reciprocal table errors not wired          ``hmd_warp_recip_rom`` corrects every read, but ``hmd_warp_pose``
+                                            leaves its ``single_err`` and ``double_err`` outputs unconnected,
+                                            so a double error there sets neither the fault pin nor a count.
 Activity monitors of the top                ``hmd_port_monitor``, which the top still holds on the sensor and
                                             symbology pins, has single ``idle`` and ``port_live`` registers.
                                             The writers in ``hmd_mem_system`` carry TMR monitors for all

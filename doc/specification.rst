@@ -796,6 +796,32 @@ rises. An input port counts its first good line from
 the first full line it sees. The first miss request after a ``clk_mem`` or
 ``clk_warp`` release carries the new epoch.
 
+Upsets
+------
+
+One upset is judged against the same run without it, on both panels, from
+the upset to at least six lit lines of each panel after it:
+
+* A single upset in a triplicated register, an ECC-protected word (meshes,
+  alert layer, reciprocal tables, staging, holding store, miss requests) or
+  a parity-checked cache word, tag or stamp changes no pixel, no line start
+  and no panel format. It may add one corrected event to ``FAULT_COUNT`` and
+  nothing else. The underrun and split counters do not move.
+* A single upset in the pixel pipeline, node buffers, line buffers,
+  serializers or a fragment queue entry changes the pixels of at most one
+  line number, ending within 6 lines of the upset, and adds at most one
+  underrun.
+* A double error in a SECDED word, or a triplicated bit held against the
+  other two for 0.5 us, raises ``FAULT_COUNT`` bits 31-16 or the ``fault``
+  pin.
+* The two panels start every line within one pixel clock of each other.
+
+The reciprocal tables are constant SECDED words (32 bits, 26 of data),
+decoded after the table's read register. A single error is corrected on
+every read. The table raises ``single_err`` or ``double_err`` with the
+corrected word, in the clock after the read. Neither output is wired past
+the pose unit yet, so a double error in a table is not reported.
+
 Not built yet
 -------------
 
