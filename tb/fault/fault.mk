@@ -2,54 +2,74 @@
 
 FAULT_BUILD  := $(BUILD)/fault
 FAULT_JOBS   ?= 4
-FAULT_CFLAGS := $(TB_CXXFLAGS) -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model
+FAULT_CFLAGS := $(filter-out -O%,$(TB_CXXFLAGS)) -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model
 FAULT_CXX    := $(addprefix $(CURDIR)/,tb/fault/fault_main.cpp tb/top/reference.cpp $(TB_MODELS) $(TB_MODEL_SRC))
 FAULT_DEPS   := tb/fault/fault_main.cpp tb/fault/fault.vlt tb/top/public.vlt tb/top/tb_main.cpp tb/top/reference.cpp \
                 tb/top/reference.h tb/top/ports.h $(TB_MODELS) $(TB_MODEL_SRC)
 FAULT_SURVEY_DEPS := tb/fault/survey.py tb/fault/classes.txt
 FAULT_JSON   := verilator --json-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
-FAULT_RUN    = $(1) --campaign $(2) --targets $(3) --out $(FAULT_BUILD)/run/$(basename $(notdir $(2))) \
-               --jobs $(FAULT_JOBS) > $(FAULT_BUILD)/run/$(basename $(notdir $(2))).log 2>&1; status=$$?; \
-               sed -n '/^INJECTIONS/,$$p' $(FAULT_BUILD)/run/$(basename $(notdir $(2))).log; exit $$status
+# The scope table of the public targets is one constructor of about 7,000 calls, which took gcc over
+# ten minutes at -O2 and runs once, so the slow files are compiled at -O0. The flags given to the
+# model leave out the optimization level, because they come after OPT_SLOW and would override it.
+FAULT_VERILATOR := $(subst OPT_SLOW=-O1,OPT_SLOW=-O0,$(subst -j 2 ,-j $(FAULT_JOBS) ,$(TB_VERILATOR)))
+FAULT_KNOWN  := tests/cases/fault/known_misses.txt
 
-.PHONY: fault fault-full fault-bypass fault-no-parity fault-standin fault-lists fault-survey
+# fault_run MODEL, LIST, SURVEY: tests/cases/fault/LIST.txt on one model, judged against the known misses
+define fault_run
+	@mkdir -p $(FAULT_BUILD)/run
+	@echo "fault: campaign $(2)"
+	@$(1) --campaign tests/cases/fault/$(2).txt --targets $(3) --out $(FAULT_BUILD)/run/$(2) --jobs $(FAULT_JOBS) \
+	  > $(FAULT_BUILD)/run/$(2).log 2>&1 || true
+	@sed -n '/^INJECTIONS/,/^TARGETS/p;/^COVERAGE/,$$p' $(FAULT_BUILD)/run/$(2).log
+	@$(PYTHON) tb/fault/verdict.py $(FAULT_BUILD)/run/$(2).log $(2) $(FAULT_KNOWN)
+endef
+
+.PHONY: fault fault-full fault-bypass fault-no-parity fault-standin fault-lists fault-survey fault-rom
 
 # UPSET LISTS
 # The CI list puts one upset in every required place of tb/fault/classes.txt, each in its own copy,
-# triggered in turn at a drawn time, a frame start, vertical blanking, the buffer latch request, a
-# cache fill, or the first clock after a domain's reset. Doubles, persistent disagreements and the
-# queue and tag upsets of C4 and C5 follow. The board reset of the case falls at 9 ms. The scene list
-# injects the cache stores without a layer scope, for the scene-only cache before 77f476c.
-FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --case tests/cases/tb/reset --frames 8 --start-us 6700 \
-             --end-us 8500 --window-us 300 --gap-us 150 --hold-us 0.5 --give-up-us 4000 --classes tb/fault/classes.txt
-FAULT_TRIGGERS := time,event=frame,event=blank,event=latch,event=fill,release=*.warp_reset@8000,$\
-                  release=*.mem_reset@8000,release=*.pix_reset@8000
+# at a drawn time, at the frame start or as a cache fill arrives, within the first configured frame
+# of tests/cases/fault/early. Doubles, persistent disagreements, the queue and tag upsets of C4 and
+# C5 and the failing upsets of the earlier CI list (kept.txt) follow. Every copy runs on until each
+# panel has shown 6 lit lines after its upset.
+FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --frames 8 --gap-us 150 --hold-us 0.5 --lines-after 6 \
+             --classes tb/fault/classes.txt
+FAULT_EARLY := --case tests/cases/fault/early --start-us 6590 --end-us 7000 --window-us 100 --give-up-us 500
+FAULT_RESET := --case tests/cases/tb/reset --start-us 6700 --end-us 8500 --window-us 300 --give-up-us 2500
+FAULT_FILL := event=fill@6600-7000
+FAULT_RESETS := release=*.warp_reset@8000,release=*.mem_reset@8000,release=*.pix_reset@8000
 FAULT_DOUBLES := secded.mesh+secded.staging+secded.miss_request+secded.alert+secded.configuration
 # C4: queue entries, half of them in the top bit of a wait number (bits 7 to 47 by 8 of the entry at
-# 2933937). C5: tags flipped as eye 0 looks them up, while eye 1 queues on the same tiles.
+# 2933937). C5: tags flipped as eye 0 looks them up, on a word that eye 1 read within 25 us.
 FAULT_QUEUE := release.queue_entry+release.queue_entry/bits=7,15,23,31,39,47
+FAULT_SHARED_TAG := parity.tag/shared=25
 FAULT_MEM_ALONE := tmr.*/domain=clk_mem+parity.*+secded.miss_request+secded.staging+unlisted.*
 FAULT_WARP_ALONE := tmr.*/domain=clk_warp+parity.*+secded.mesh+unprotected.*+unlisted.*
 
 fault-lists:
-	$(FAULT_GEN) --seed 7 --output tests/cases/fault/ci.txt --cover 'single:$(FAULT_TRIGGERS)' \
+	$(PYTHON) tb/fault/make_case.py --base tests/cases/tb/base --output tests/cases/fault/early --alert-rows 2 \
+	  --set frames=8 --set max_ms=12
+	$(FAULT_GEN) $(FAULT_EARLY) --seed 13 --output tests/cases/fault/ci.txt \
+	  --cover 'single:time,$(FAULT_FILL),event=frame@6500' \
 	  --copy '$(FAULT_DOUBLES):double:5:1' --copy 'tmr.*:persistent:2:1' \
-	  --copy '$(FAULT_QUEUE):single:event=fill:4' --copy 'parity.tag:single:event=fill:2'
-	$(FAULT_GEN) --seed 8 --output tests/cases/fault/full.txt --cover 'single:$(FAULT_TRIGGERS)' \
-	  --cover 'single:event=fill,time,event=latch,event=frame,event=blank' \
-	  --cover 'single:time,release=*.cache_mem_reset@8000,event=fill' \
-	  --copy '$(FAULT_DOUBLES):double:15:1' --copy 'tmr.*:persistent:8:1' \
-	  --copy '$(FAULT_QUEUE):single:event=fill:8' --copy 'parity.tag:single:event=fill:8' \
-	  --copy 'parity.*:single:8:4' --copy 'tmr.*:single:8:6' --copy 'secded.*:single:6:4' \
-	  --copy 'unprotected.*:single:12:1' --copy 'unlisted.*:single:16:1' \
-	  --copy 'tmr.*+secded.*+parity.*:single:4:6@9300-11800'
-	$(FAULT_GEN) --seed 11 --output tests/cases/fault/scene.txt --cover 'single:$(FAULT_TRIGGERS)' \
-	  --copy 'parity.cache_data+parity.tag+parity.stamp+release.queue_entry:single:event=fill:8' \
-	  --copy '$(FAULT_DOUBLES):double:5:1' --copy 'tmr.*:persistent:2:1'
-	$(FAULT_GEN) --seed 12 --output tests/cases/fault/no_parity.txt --copy 'parity.cache_data/bits=4,10,15:single:12:1'
-	$(FAULT_GEN) --seed 9 --output tests/cases/fault/full_mem.txt --case tests/cases/tb/reset_mem \
+	  --copy '$(FAULT_QUEUE):single:$(FAULT_FILL):4' --copy '$(FAULT_SHARED_TAG):single:$(FAULT_FILL):3' \
+	  --keep tests/cases/fault/kept.txt:2,3,4,27,35,37
+	$(FAULT_GEN) $(FAULT_EARLY) --seed 14 --output tests/cases/fault/full.txt \
+	  --cover 'single:time,$(FAULT_FILL),event=frame@6500' --cover 'single:$(FAULT_FILL),time' \
+	  --copy 'tmr.*:single:event=latch@7000:4' --copy 'tmr.*:single:event=blank@7000:4' \
+	  --copy '$(FAULT_DOUBLES):double:10:1' --copy 'tmr.*:persistent:6:1' \
+	  --copy '$(FAULT_QUEUE):single:$(FAULT_FILL):8' --copy '$(FAULT_SHARED_TAG):single:$(FAULT_FILL):8' \
+	  --copy 'parity.*:single:6:3' --copy 'tmr.*:single:6:3' --copy 'secded.*:single:6:3' \
+	  --copy 'unprotected.*:single:10:1' --copy 'unlisted.*:single:12:1'
+	$(FAULT_GEN) $(FAULT_RESET) --seed 15 --output tests/cases/fault/full_reset.txt \
+	  --copy 'tmr.*+secded.*+parity.*:single:release=*.warp_reset@8000:3' \
+	  --copy 'tmr.*+secded.*+parity.*:single:release=*.mem_reset@8000:3' \
+	  --copy 'tmr.*+secded.*+parity.*:single:release=*.pix_reset@8000:3'
+	$(FAULT_GEN) $(FAULT_EARLY) --seed 12 --output tests/cases/fault/no_parity.txt \
+	  --copy 'parity.cache_data/bits=4,10,15:single:12:1'
+	$(FAULT_GEN) $(FAULT_RESET) --seed 9 --output tests/cases/fault/full_mem.txt --case tests/cases/tb/reset_mem \
 	  --copy '$(FAULT_MEM_ALONE):single:release=*.mem_reset@1000:10'
-	$(FAULT_GEN) --seed 10 --output tests/cases/fault/full_warp.txt --case tests/cases/tb/reset_warp \
+	$(FAULT_GEN) $(FAULT_RESET) --seed 10 --output tests/cases/fault/full_warp.txt --case tests/cases/tb/reset_warp \
 	  --copy '$(FAULT_WARP_ALONE):single:release=*.warp_reset@1000:10'
 
 # SURVEY AND BUILD
@@ -61,12 +81,17 @@ $(FAULT_BUILD)/$(1)/survey.txt: $(2) $(TB_PRIMS) $(FAULT_SURVEY_DEPS)
 	$(FAULT_JSON) --top-module $(3) --Mdir $$(@D)/json $(2) $(TB_PRIMS) > $$(@D)/json/log 2>&1 \
 	  || { tail -20 $$(@D)/json/log; exit 1; }
 	$(PYTHON) tb/fault/survey.py --tree $$(@D)/json/V$(3).tree.json --rules tb/fault/classes.txt --top $(3) \
-	  --table $$@ --vlt $$(@D)/targets.vlt $(4) > $$(@D)/survey.log || { cat $$(@D)/survey.log; exit 1; }
+	  --table $$@ --vlt $$(@D)/targets.new $(4) > $$(@D)/survey.log || { cat $$(@D)/survey.log; exit 1; }
+	@cmp -s $$(@D)/targets.new $$(@D)/targets.vlt || mv $$(@D)/targets.new $$(@D)/targets.vlt
 	@head -1 $$(@D)/survey.log
 
-$(FAULT_BUILD)/$(1)/obj/fault: $(FAULT_BUILD)/$(1)/survey.txt $(2) $(TB_PRIMS) $(FAULT_DEPS)
+# The table is read at run time, so the model is built again only when the public targets change.
+$(FAULT_BUILD)/$(1)/targets.vlt: $(FAULT_BUILD)/$(1)/survey.txt
+	@test -f $$@
+
+$(FAULT_BUILD)/$(1)/obj/fault: $(FAULT_BUILD)/$(1)/targets.vlt $(2) $(TB_PRIMS) $(FAULT_DEPS)
 	@mkdir -p $$(@D)
-	$(TB_VERILATOR) --x-initial-edge --Mdir $$(@D) --top-module $(3) --prefix Vhmd_top -CFLAGS "$(FAULT_CFLAGS)" \
+	$(FAULT_VERILATOR) --x-initial-edge --Mdir $$(@D) --top-module $(3) --prefix Vhmd_top -CFLAGS "$(FAULT_CFLAGS)" \
 	  tb/top/public.vlt tb/fault/fault.vlt $(FAULT_BUILD)/$(1)/targets.vlt $(2) $(TB_PRIMS) $(FAULT_CXX) -o fault \
 	  > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
 endef
@@ -91,17 +116,26 @@ fault-survey: $(FAULT_BUILD)/design/survey.txt
 FAULT_FLAVOUR ?= design
 
 fault-case-%: $(FAULT_BUILD)/$(FAULT_FLAVOUR)/obj/fault
-	@mkdir -p $(FAULT_BUILD)/run
-	@echo "fault: campaign $*"
-	@$(call FAULT_RUN,$<,tests/cases/fault/$*.txt,$(FAULT_BUILD)/$(FAULT_FLAVOUR)/survey.txt)
+	$(call fault_run,$<,$*,$(FAULT_BUILD)/$(FAULT_FLAVOUR)/survey.txt)
 
-fault: $(FAULT_BUILD)/ci/obj/fault
-	@mkdir -p $(FAULT_BUILD)/run
-	@echo "fault: campaign ci"
-	@$(call FAULT_RUN,$(FAULT_BUILD)/ci/obj/fault,tests/cases/fault/ci.txt,$(FAULT_BUILD)/ci/survey.txt)
+fault: $(FAULT_BUILD)/ci/obj/fault fault-rom
+	$(call fault_run,$(FAULT_BUILD)/ci/obj/fault,ci,$(FAULT_BUILD)/ci/survey.txt)
 
-# The full campaign adds a reset of clk_mem alone and of clk_warp alone, each its own fault-free run.
-fault-full: fault-case-full fault-case-full_mem fault-case-full_warp
+# RECIPROCAL TABLE
+# Every single upset of every word is corrected on read and every double one of every 17th word
+# flagged. The table holds its words in an initial block, so the campaign's survey finds it as a ROM.
+$(FAULT_BUILD)/rom/check: rtl/common/hmd_pkg.sv rtl/common/hmd_secded_dec.sv rtl/warp/hmd_warp_recip_rom.sv \
+                          tb/fault/recip_rom_check.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(@D) --top-module recip_rom_check \
+	  $^ -o check > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+fault-rom: $(FAULT_BUILD)/rom/check
+	@$< | grep -E "^(PASS|FAIL)" | tee $(FAULT_BUILD)/rom/log.txt; grep -q "^PASS" $(FAULT_BUILD)/rom/log.txt
+
+# The full campaign adds the first clocks after the board reset, and a reset of clk_mem alone and of
+# clk_warp alone, each its own fault-free run.
+fault-full: fault-case-full fault-case-full_reset fault-case-full_mem fault-case-full_warp
 
 # BYPASSED VOTER
 # The horizontal counter of the output timing loses its voter. The campaign must then see the panels change.

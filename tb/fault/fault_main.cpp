@@ -111,6 +111,7 @@ struct Selection {
     uint64_t total_bits = 0;
     std::string cls;
     std::vector<uint32_t> bits;  // the upset bit is one of these, when given
+    double shared_us = 0;        // placed on a port A read of a word that port B read this recently
 };
 
 struct EventSource {
@@ -135,12 +136,18 @@ struct Injection {
     uint32_t element = 0, bit = 0, bit2 = 0;
     bool reached = false;
     // in the copy only
-    bool armed = false, positioned = false, live_only = false;
+    bool armed = false, positioned = false, live_only = false, on_write = false, was_enabled = false;
     uint64_t last_address = 0, skip = 0;
     Target* enable = nullptr;
     Target* disable = nullptr;
     Target* address = nullptr;
     Target* store = nullptr;
+    // the other port of a two-port store, for /shared=US
+    double shared_us = 0;
+    Target* peer_address = nullptr;
+    Target* peer_enable = nullptr;
+    Target* peer_disable = nullptr;
+    std::map<uint64_t, uint64_t> peer_read_ps;
 };
 
 // Fault reports along the run: the FAULT_COUNT halves at the host port and the fault pin.
@@ -160,6 +167,7 @@ struct Line {
 
 struct Child {
     int id = 0;
+    int listed = 0;  // copy number in the list
     std::vector<int> injections;
     uint64_t start_ps = UINT64_MAX, end_ps = 0;
     bool triggered = false;  // start known
@@ -173,6 +181,7 @@ struct Child {
 struct Settings {
     std::string case_dir, out_dir, only;
     unsigned frames = 0, vlines = 32;
+    unsigned lines_after = 0;  // active lines of each panel that a copy sees after its last upset
     double window_us = 1600, hold_us = 5, give_up_us = 2000, timeout_s = 900;
     int jobs = 1;
 };
@@ -205,6 +214,8 @@ struct ResetWatch {
 };
 std::map<std::string, ResetWatch> resets;
 std::vector<std::string> problems;
+// Failed checks by list copy (-1 for the campaign), judged against the known misses by tb/fault/verdict.py.
+std::map<int, std::set<std::string>> misses;
 uint64_t last_ps = 0;
 int last_pin = -1;
 std::vector<uint64_t> board_resets;  // times the board reset pin fell
@@ -304,7 +315,9 @@ Selection& select(const std::string& selector) {
     for (std::string f; std::getline(fields, f, '/');) parts.push_back(f);
     std::string groups_glob = parts.empty() ? "" : parts[0], where;
     for (size_t k = 1; k < parts.size(); ++k) {
-        if (parts[k].rfind("bits=", 0) == 0) {
+        if (parts[k].rfind("shared=", 0) == 0) {
+            s.shared_us = std::stod(parts[k].substr(7));
+        } else if (parts[k].rfind("bits=", 0) == 0) {
             std::istringstream list(parts[k].substr(5));
             for (std::string b; std::getline(list, b, ',');) s.bits.push_back(static_cast<uint32_t>(std::stoul(b)));
         } else {
@@ -315,6 +328,7 @@ Selection& select(const std::string& selector) {
         if (t.group.empty() || t.group.rfind("none.", 0) == 0) continue;
         if (fnmatch(groups_glob.c_str(), t.group.c_str(), 0) != 0) continue;
         if (!where_holds(where, t.scope, t.domain)) continue;
+        if (s.shared_us > 0 && t.position.rfind("onread:", 0) != 0) continue;
         s.targets.push_back(&t);
         s.total_bits += static_cast<uint64_t>(t.elements) * t.bits;
         s.cls = s.cls.empty() || s.cls == t.cls ? t.cls : "mixed";
@@ -661,6 +675,8 @@ void flip(FaultTop* top, Injection& inj, uint64_t now) {
 // An upset of a target positioned on reads (onread:ADDRESS[:ENABLE[:SKIP[:live]]]) lets a drawn number of
 // reads below SKIP pass, then falls in the word that the reader has just addressed, before the read clock
 // edge takes it. With live, reads of a word whose bits below the top one are all zero are passed over.
+// On writes (onwrite:ADDRESS:-:SKIP) it falls in the word just written as the write address moves on,
+// for a FIFO whose words are read once and whose unused words are never read.
 void apply(FaultTop* top, Injection& inj, uint64_t now) {
     if (!inj.armed) {
         inj.armed = true;
@@ -671,7 +687,9 @@ void apply(FaultTop* top, Injection& inj, uint64_t now) {
             return;
         }
         Target* t = target_of(inj);
-        if (t->position.rfind("onread:", 0) == 0 && t->elements > 1) {
+        bool on_write = t->position.rfind("onwrite:", 0) == 0;
+        if ((on_write || t->position.rfind("onread:", 0) == 0) && t->elements > 1) {
+            inj.on_write = on_write;
             inj.address = address_of(*t);
             if (!inj.address) {
                 inj.at_ps = UINT64_MAX;
@@ -692,6 +710,25 @@ void apply(FaultTop* top, Injection& inj, uint64_t now) {
                 }
                 inj.enable = reader_of(*t, enable);
             }
+            // The other port has the same names with _b for _a.
+            inj.shared_us = select(inj.group).shared_us;
+            if (inj.shared_us > 0) {
+                auto twin = [&](std::string name) {
+                    size_t at = name.find("_a");
+                    return at == std::string::npos ? name : name.replace(at, 2, "_b");
+                };
+                inj.peer_address = reader_of(*t, twin(fields[1]));
+                std::string enable = fields.size() > 2 ? fields[2] : "-";
+                if (enable.find("&!") != std::string::npos) {
+                    inj.peer_disable = reader_of(*t, twin(enable.substr(enable.find("&!") + 2)));
+                    enable.resize(enable.find("&!"));
+                }
+                if (enable != "-") inj.peer_enable = reader_of(*t, twin(enable));
+                if (!inj.peer_address) {
+                    inj.at_ps = UINT64_MAX;
+                    return;
+                }
+            }
             inj.positioned = true;
             inj.store = t;
             return;
@@ -700,24 +737,63 @@ void apply(FaultTop* top, Injection& inj, uint64_t now) {
         return;
     }
     Target* t = inj.store;
+    if (inj.peer_address && (!inj.peer_enable || inj.peer_enable->value(0)) &&
+        (!inj.peer_disable || !inj.peer_disable->value(0)))
+        inj.peer_read_ps[inj.peer_address->value(0) % t->elements] = now;
     uint64_t address = inj.address->value(0) % t->elements;
-    if (address == inj.last_address) return;
-    inj.last_address = address;
-    if (inj.enable && !inj.enable->value(0)) return;
-    if (inj.disable && inj.disable->value(0)) return;
+    uint64_t word = address;
+    if (inj.on_write) {
+        if (address == inj.last_address) return;
+        word = inj.last_address;
+        inj.last_address = address;
+    } else {
+        // A read is a clock with the port enabled on another word than the last read, or the first
+        // enabled clock after an idle one, because some readers set the address before the enable.
+        bool enabled = (!inj.enable || inj.enable->value(0)) && (!inj.disable || !inj.disable->value(0));
+        bool fresh = enabled && (address != inj.last_address || !inj.was_enabled);
+        inj.was_enabled = enabled;
+        if (!fresh) return;
+        inj.last_address = address;
+    }
     if (inj.live_only) {
         // a word of zeros is taken for one that holds nothing yet, such as a texel outside the source
         bool zero = true;
-        for (uint32_t b = 0; b + 1 < t->bits && zero; ++b) zero = !t->get(static_cast<uint32_t>(address), b);
+        for (uint32_t b = 0; b + 1 < t->bits && zero; ++b) zero = !t->get(static_cast<uint32_t>(word), b);
         if (zero) return;
+    }
+    if (inj.peer_address) {
+        auto seen = inj.peer_read_ps.find(word);
+        if (seen == inj.peer_read_ps.end() || now - seen->second > static_cast<uint64_t>(inj.shared_us * kUsPs))
+            return;
     }
     if (inj.skip) {
         --inj.skip;
         return;
     }
-    inj.element = static_cast<uint32_t>(address);
+    inj.element = static_cast<uint32_t>(word);
     inj.reached = true;
     flip(top, inj, now);
+}
+
+// An upset in blanking, or before the picture is configured, shows only on later lines, so a copy runs
+// on until each panel has shown lines_after lines that started after its last upset and are not all
+// black, or for at most give_up_us more.
+bool seen_lines_after(const Child& c, uint64_t now) {
+    static size_t counted = SIZE_MAX;
+    static bool enough = false;
+    if (!settings.lines_after) return true;
+    if (now > copy_end(c) + static_cast<uint64_t>(settings.give_up_us * kUsPs)) return true;
+    if (counted == captured.size()) return enough;
+    counted = captured.size();
+    uint64_t last = 0;
+    for (int i : c.injections)
+        if (injections[i].applied) last = std::max(last, injections[i].at_ps);
+    unsigned seen[2] = {};
+    for (const auto& l : captured)
+        if (l.start_ps > last && std::any_of(l.pixels.begin(), l.pixels.end(), [](uint32_t p) { return p != 0; }))
+            ++seen[l.eye];
+    enough = std::min(seen[0], seen[1]) >= settings.lines_after;
+    return enough;
 }
 
 void after_eval(FaultTop* top) {
@@ -812,8 +888,9 @@ void after_eval(FaultTop* top) {
                     all_done = all_done && x.finished;
                     planned = std::max(planned, x.triggered ? x.end_ps : UINT64_MAX);
                 }
-                uint64_t give_up = planned == UINT64_MAX ? UINT64_MAX
-                                                         : planned + static_cast<uint64_t>(settings.give_up_us * kUsPs);
+                // a copy may wait give_up_us for its read, then as long again for lit lines
+                uint64_t give_up = planned == UINT64_MAX
+                                       ? UINT64_MAX : planned + static_cast<uint64_t>(2 * settings.give_up_us * kUsPs);
                 if ((all_done && now > copies_end_ps + 50 * kUsPs) || now > give_up) {
                     std::printf("fault: every copy has ended, the fault-free run stops at %.3f us\n", now / 1e6);
                     top->contextp()->gotFinish(true);
@@ -837,7 +914,7 @@ void after_eval(FaultTop* top) {
             injections[i].at_ps = UINT64_MAX;
         }
     }
-    if (now >= copy_end(c)) {
+    if (now >= copy_end(c) && seen_lines_after(c, now)) {
         write_results(now, fault_pin(top, 0), false);
         std::fflush(stdout);
         _exit(0);
@@ -910,6 +987,7 @@ bool load_campaign(const std::string& path) {
         else if (key == "window_us") words >> settings.window_us;
         else if (key == "give_up_us") words >> settings.give_up_us;
         else if (key == "hold_us") words >> settings.hold_us;
+        else if (key == "lines_after") words >> settings.lines_after;
         else if (key == "inject") {
             Injection inj;
             if (!(words >> inj.child >> inj.when >> inj.group >> inj.kind >> inj.draw)) return false;
@@ -919,9 +997,10 @@ bool load_campaign(const std::string& path) {
                 child_of[inj.child] = static_cast<int>(children.size());
                 Child c;
                 c.id = static_cast<int>(children.size());
+                c.listed = inj.child;
                 children.push_back(c);
             }
-            inj.child = child_of[inj.child];
+            inj.child = child_of.at(inj.child);
             children[inj.child].injections.push_back(static_cast<int>(injections.size()));
             injections.push_back(inj);
         } else {
@@ -1080,6 +1159,7 @@ int report(int harness_status, double wall_s) {
                           !c.triggered ? "its trigger never came" : !c.forked ? "never forked" : "crash or time-out",
                           c.status);
             failures.push_back(text);
+            misses[c.listed].insert("not complete");
             for (int i : c.injections) {
                 Place where = place_of(injections[i]);
                 for (ClassTotals* tot : {&totals[where.cls], &unit_totals[{where.cls, where.unit}]}) {
@@ -1093,11 +1173,13 @@ int report(int harness_status, double wall_s) {
             std::snprintf(text, sizeof text, "copy %d: the harness finished at %.3f us, inside the copy's window",
                           c.id, result.end_ps / 1e6);
             failures.push_back(text);
+            misses[c.listed].insert("cut");
         }
         if (last_ps < result.end_ps) {
             std::snprintf(text, sizeof text, "the fault-free run ended at %.3f us, before copy %d ended at %.3f us",
                           last_ps / 1e6, c.id, result.end_ps / 1e6);
             failures.push_back(text);
+            misses[c.listed].insert("cut");
         }
 
         // lines that differ, each given to the last upset applied before the line ended
@@ -1152,6 +1234,7 @@ int report(int harness_status, double wall_s) {
             std::snprintf(text, sizeof text, "copy %d: %llu pixels differ before its first upset", c.id,
                           (unsigned long long)unowned);
             failures.push_back(text);
+            misses[c.listed].insert("differs before its upset");
         }
 
         // Left and right lines of one frame and line start within one pixel clock, as in the fault-free run.
@@ -1227,6 +1310,7 @@ int report(int harness_status, double wall_s) {
                               select(inj.group).total_bits ? "its reader did not move" : "no target in this build");
                 std::printf("%s\n", text);
                 failures.push_back(text);
+                misses[c.listed].insert("not applied");
                 continue;
             }
             tot.applied++;
@@ -1267,10 +1351,12 @@ int report(int harness_status, double wall_s) {
             tot.lines += static_cast<unsigned>(diff_lines[k].size());
 
             std::string verdict = "pass", why;
+            std::set<std::string>& checks = misses[c.listed];
             bool masked_class = cls == "tmr" || cls == "secded" || cls == "parity";
             if (inj.kind == "single" && masked_class && differs) {
                 verdict = "FAIL";
                 why = "a pixel changed";
+                checks.insert("pixel changed");
             } else if (inj.kind == "single" && !masked_class && differs) {
                 double lines_after = (last_end - inj.at_ps) / (kLineUs * kUsPs);
                 if (line_numbers.size() > 1 || lines_after > 6) {
@@ -1278,11 +1364,13 @@ int report(int harness_status, double wall_s) {
                     std::snprintf(text, sizeof text, "%zu lines spoilt, the last ending %.1f lines after the upset",
                                   line_numbers.size(), lines_after);
                     why = text;
+                    checks.insert("lines spoilt");
                 }
             } else if ((inj.kind == "double" || inj.kind == "persistent") && !reported) {
                 verdict = "FAIL";
                 why = corrected_count ? "not reported on the fault pin or in FAULT_COUNT bits 31-16"
                                       : "not reported, and this top has no FAULT_COUNT source";
+                checks.insert("not reported");
             }
             // A protected single upset may add one corrected event and nothing else.
             long underrun = moved(c0.underrun, c1.underrun, g0.underrun, g1.underrun);
@@ -1291,17 +1379,24 @@ int report(int harness_status, double wall_s) {
             if (panel != 0) {
                 std::snprintf(text, sizeof text, ", %+ld panel format errors", panel);
                 why += why.empty() ? text + 2 : text;
-                if (masked_class) verdict = "FAIL";
+                if (masked_class) {
+                    verdict = "FAIL";
+                    checks.insert("panel format");
+                }
             }
             if (apart[k]) {
                 verdict = "FAIL";
                 std::snprintf(text, sizeof text, "%s%u line pairs of the panels more than one pixel clock apart",
                               why.empty() ? "" : ", ", apart[k]);
                 why += text;
+                checks.insert("panels apart");
             }
-            if (inj.kind == "single" && masked_class && (uncorrectable != 0 || corrected < 0 || corrected > 1 ||
-                                                          underrun != 0 || split != 0)) {
+            // An unprotected upset or a released entry may spoil the line in flight, so one underrun at most.
+            if (inj.kind == "single" && ((masked_class && (uncorrectable != 0 || corrected < 0 || corrected > 1 ||
+                                                           underrun != 0 || split != 0)) ||
+                                         (!masked_class && underrun > 1))) {
                 verdict = "FAIL";
+                checks.insert("counters moved");
                 std::snprintf(text, sizeof text, "%scounters moved against the fault-free run (FAULT_COUNT %+ld "
                               "corrected, %+ld uncorrectable, UNDERRUN %+ld, SPLIT_COUNT %+ld)",
                               why.empty() ? "" : ", ", corrected, uncorrectable, underrun, split);
@@ -1319,6 +1414,7 @@ int report(int harness_status, double wall_s) {
                           why.empty() ? "" : ": ", why.c_str());
             std::printf("%s\n", text);
             if (verdict == "FAIL") failures.push_back(text);
+            else if (checks.empty()) misses.erase(c.listed);
         }
         if (result.rx_errors[0] + result.rx_errors[1] > receivers[0]->errors() + receivers[1]->errors())
             std::printf("     copy %d: %llu panel receiver errors against %u in the fault-free run\n", c.id,
@@ -1376,8 +1472,10 @@ int report(int harness_status, double wall_s) {
         std::string result = !e.built ? "not built" : !e.targets ? "no target" : !e.injections ? "not injected" : "ok";
         std::printf("%-26s %-38s %8zu %10u %7u  %s (%s)\n", e.groups.c_str(), e.where.c_str(), e.targets,
                     e.injections, e.failed, result.c_str(), e.label.c_str());
-        if (result != "ok" && settings.only.empty())
+        if (result != "ok" && settings.only.empty()) {
             failures.push_back("coverage " + e.label + " (" + e.groups + " " + e.where + "): " + result);
+            misses[-1].insert("coverage " + e.label + ": " + result);
+        }
     }
     for (const auto& e : events)
         std::printf("event %-8s %s.%s: %llu in the fault-free run%s\n", e.name.c_str(), e.scope.c_str(),
@@ -1401,8 +1499,21 @@ int report(int harness_status, double wall_s) {
                 (unsigned long long)compared, (unsigned long long)lit, (unsigned long long)receivers[0]->words(),
                 (unsigned long long)receivers[1]->words(), receivers[0]->errors(), receivers[1]->errors(),
                 harness_status ? "failed" : "passed");
-    if (!lit) failures.push_back("the fault-free panels are black in every copy's window, so no upset can show");
-    for (const auto& p : problems) failures.push_back(p);
+    if (!lit) {
+        failures.push_back("the fault-free panels are black in every copy's window, so no upset can show");
+        misses[-1].insert("black panels");
+    }
+    for (const auto& p : problems) {
+        failures.push_back(p);
+        misses[-1].insert("machinery: " + p);
+    }
+    std::printf("\nMISSES\n");
+    for (const auto& m : misses) {
+        std::string names;
+        for (const auto& n : m.second) names += (names.empty() ? "" : "; ") + n;
+        if (m.first < 0) std::printf("campaign: %s\n", names.c_str());
+        else std::printf("copy %d: %s\n", m.first, names.c_str());
+    }
     for (const auto& f : failures) std::printf("%s%s\n", f.rfind("FAIL ", 0) == 0 ? "" : "FAIL ", f.c_str());
     unsigned total = 0;
     for (const auto& t : totals) total += t.second.injections;

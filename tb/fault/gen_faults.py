@@ -15,6 +15,11 @@ parser.add_argument("--window-us", type=float, default=1600, help="run of a copy
 parser.add_argument("--gap-us", type=float, default=150, help="least time between upsets of one copy")
 parser.add_argument("--hold-us", type=float, default=0.5, help="length of a persistent disagreement")
 parser.add_argument("--give-up-us", type=float, default=2000, help="longest wait of an upset for its read")
+parser.add_argument("--lines-after", type=int, default=0, help="active lines of each panel a copy sees after its upsets")
+parser.add_argument("--keep", action="append", default=[],
+                    help="LIST:COPY[,COPY..]: the upsets of those copies of an earlier list, with their selector, kind "
+                         "and draw, their times drawn again within --start-us and --end-us (a reset trigger becomes "
+                         "a time)")
 parser.add_argument("--copy", action="append", default=[],
                     help="SELECTOR[+SELECTOR..]:KIND:COPIES:UPSETS[@START-END][:WINDOW_US], "
                          "SELECTOR[+..]:KIND:release=GLOB[@AFTER_US]:COPIES[:WINDOW_US] for the first clock after "
@@ -35,8 +40,10 @@ lines = [
     f"window_us {args.window_us:g}",
     f"hold_us {args.hold_us:g}",
     f"give_up_us {args.give_up_us:g}",
-    "# inject COPY WHEN SELECTOR KIND DRAW [WINDOW_US]",
 ]
+if args.lines_after:
+    lines.append(f"lines_after {args.lines_after}")
+lines.append("# inject COPY WHEN SELECTOR KIND DRAW [WINDOW_US]")
 copy = 0
 
 
@@ -90,6 +97,27 @@ for spec in args.copy:
             lines.append(f"inject {copy} {when:.3f} {selectors[turn % len(selectors)]} {kind} "
                          f"{rng.getrandbits(48)}{window}")
             turn += 1
+        copy += 1
+
+for spec in args.keep:
+    path, numbers = spec.rsplit(":", 1)
+    wanted = [int(n) for n in numbers.split(",")]
+    earlier = {}
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if words and words[0] == "inject":
+            earlier.setdefault(int(words[1]), []).append(words)
+    for number in wanted:
+        if number not in earlier:
+            raise SystemExit(f"{path} has no copy {number}")
+        lines.append(f"# copy {copy}: copy {number} of {path}")
+        for words in earlier[number]:
+            when = words[2]
+            if when.startswith("event:"):
+                when = f"event:{when[6:].split('@')[0]}@{rng.uniform(args.start_us, args.end_us):.1f}"
+            else:
+                when = f"{rng.uniform(args.start_us, args.end_us):.3f}"
+            lines.append(" ".join(["inject", str(copy), when] + words[3:]))
         copy += 1
 
 if args.cover:

@@ -143,16 +143,32 @@ for node in tree["modulesp"]:
                 yield item
             elif item["type"] == "GENBLOCK":
                 yield from always_blocks(item.get("itemsp", []))
+    clocked = []
     for always in always_blocks(node.get("stmtsp", [])):
         clock = clock_of(always)
         if not clock:
             continue
+        clocked.append((always, clock))
         found = []
         writes(always.get("stmtsp", []), found)
         for ref in found:
             path = module.var_paths.get(ref.get("varp"))
             if path and path not in module.state:
                 module.state[path] = clock
+    # A table filled by an initial block and written nowhere else is a ROM. It is a store of the
+    # domain whose clocked block reads it.
+    filled = []
+    for item in node.get("stmtsp", []):
+        if item["type"] == "INITIAL":
+            writes(item.get("stmtsp", []), filled)
+    for ref in filled:
+        path = module.var_paths.get(ref.get("varp"))
+        if not path or path in module.state or not unpacked(module.vars[path].get("dtypep")):
+            continue
+        for always, clock in clocked:
+            if f'"varp": "{ref.get("varp")}"' in json.dumps(always):
+                module.state[path] = clock
+                break
 
 # INSTANCES
 top = next(a for a, m in modules.items() if m.name == args.top)
@@ -284,12 +300,16 @@ for r in rows:
     if r["group"].startswith("none.") or r["position"] == "listed":
         continue
     public.add((r["module"], r["var"]))
-    if r["position"].startswith("onread:"):
+    if r["position"].startswith(("onread:", "onwrite:")):
         fields = r["position"].split(":")
         for reader in fields[1:2] + fields[2:3][0].split("&") if len(fields) > 2 else fields[1:2]:
             reader = reader.lstrip("!")
             if reader and reader != "-":
                 readers.add((r["module"], reader))
+                # the twin of a port A reader, for upsets placed on words that both ports read
+                twin = reader.replace("_a", "_b", 1)
+                if twin != reader and any(m.name == r["module"] and twin in m.vars for m in modules.values()):
+                    readers.add((r["module"], twin))
 with open(args.vlt, "w") as out:
     out.write("`verilator_config\n// written by tb/fault/survey.py: the upset targets found in the design\n")
     for module, var in sorted(public):
