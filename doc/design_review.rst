@@ -586,8 +586,10 @@ to boxes per unit. This plan was reviewed once more in the same way.
        issued count, is released with its world samples masked.
      - ``make model``: mutant ``no_queue_parity`` fails. ``make
        cache-test``: queue_parity passes; ``make cache-mutants``
-       no_queue_parity and no_wait_beyond fail it. Fault injection into
-       queue entries in ``make fault`` (doc/fault_injection.rst)
+       no_queue_parity and no_wait_beyond fail it. ``make fault`` at
+       5546c58: five entries flipped as the head read them during fills,
+       two in the top bit of a wait number, all detected, at most one line
+       changed (2 pixels) and no underrun (runs/fault-ci-5546c58.md)
    * - C5
      - A tag parity error was a plain miss refetched at once, without the
        conflict check, so the other eye's queued fragments read the new
@@ -598,7 +600,12 @@ to boxes per unit. This plan was reviewed once more in the same way.
        slot and every earlier miss of it has completed.
      - ``make model``: mutant ``tag_error_refetch`` fails. ``make
        cache-test``: tag_parity_conflict passes; ``make cache-mutants``
-       tag_parity_refetch fails it
+       tag_parity_refetch fails it. ``make fault`` at 5546c58: three tags
+       flipped as eye 0 looked up a slot that eye 1 had read within
+       25 us, one per layer, and five more tags, all detected, no pixel
+       changed and no underrun (runs/fault-ci-5546c58.md). The campaign
+       does not see eye 1's queue, so a queued fragment on the slot is
+       likely but not shown
    * - C6
      - Found by the cycle-level model: in a full band almost every miss is
        a conflict miss, and a miss engine per layer that takes five clocks a
@@ -709,7 +716,10 @@ Found since
        fragments waiting on it hang until the next reset.
      - high
      - None yet.
-     - no test yet
+     - ``make fault`` at 5546c58: two double errors placed as the words
+       were written, both read and reported, 2 and 1 lines changed and
+       the other lit lines after them matched, so no hang was seen within
+       at least 6 lit lines (runs/fault-ci-5546c58.md)
    * - C6
      - The scene cache keeps its tags in 32 EBRs, which the budget puts in
        distributed RAM. With the sensor and symbology stores the design

@@ -264,12 +264,22 @@ Fault injection
 ---------------
 
 Upsets are injected in simulation into the real ``hmd_top`` by the campaign
-of doc/fault_injection.rst (``make fault`` in CI, ``make fault-full``), with
-the target groups, pass rules and results given there and in
-runs/fault-first-campaign.md. In that campaign no single upset of TMR or
-SECDED state changed a pixel. The parity class has not been reached yet,
-and the cache's own parity and refetch rules are tested only by ``make
-cache-test`` (parity_data).
+of doc/fault_injection.rst (``make fault``, ``make fault-full``), with the
+pass rules of doc/specification.rst (Upsets). The short campaign reaches
+every class of this map: TMR registers in every unit and domain, SECDED
+words of the meshes, alert layer, reciprocal tables, staging and miss
+requests, parity-checked cache data, tags and stamps of all three layers,
+fragment queue entries, and the unprotected pixel pipeline, node buffers,
+line buffers and serializers.
+
+At 5546c58 (runs/fault-ci-5546c58.md) no single upset of TMR, SECDED or
+parity state among 34 changed a pixel, and every double error was reported
+except those listed as known misses in tests/cases/fault/known_misses.txt:
+the reciprocal tables' double errors, whose outputs are not wired, one
+staging double error that was read and not reported, and one staging word
+counted twice. With the voter of the output timing's horizontal counter
+removed, or the scene texel parity check removed, the campaign fails as it
+must (``make fault-bypass``, ``make fault-no-parity``).
 
 Departures found
 ----------------
