@@ -131,6 +131,33 @@ Five of the six upsets that changed nothing were in bit 4 or 10, which the filte
 round away. The same 12 upsets were not run on the design as committed; the CI list's three bank
 upsets there (one per layer) were all masked. It took 5 min 7 s with the model built.
 
+## Reciprocal table, size and timing
+
+The table (d0abc6b) is checked alone by `make fault-rom` (tb/fault/recip_rom_check.sv): every single
+upset of all 256 words corrected, and every double of every 17th word flagged, 16,384 reads. With
+the correction removed (the value taken from the raw word) the same check fails with 4,352
+errors. `make warp-test` passed 34 of 34 cases with the table in place.
+
+`make ooc TOP=hmd_warp_pose FREQ=90`, one seed, `--placer static`:
+
+| | 02fa118 | d0abc6b |
+|---|---|---|
+| LUT4, FF, DP16KD | 847, 3,026, 1 | 910, 3,027, 1 |
+| Fmax | 147.6 MHz | 112.3 MHz |
+| Critical path | `q2_product` multiplier | `u_rom.table_rom` DOB to `p3_value`, 4.26 ns clock to output and the decoder, 8.9 ns |
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_rom.table_rom.0.0.DOB6
+Info: 5.34 ns logic, 3.56 ns routing
+Info: Max frequency for clock 'clk': 112.30 MHz (PASS at 90.00 MHz)
+```
+
+The decoder after the block RAM's unregistered output leaves the pose unit 24.8% above 90 MHz,
+short of the third that a unit is given. The table's one clock of latency is fixed by
+`hmd_warp_pose`, which takes `value` and `step` into `p3` in the clock after the index. Either the
+pose unit takes the table's outputs one stage later (the block RAM's output register on, the
+decoder in the following stage), or it addresses the table one clock earlier.
+
 ## Not run or not met
 
 * The 4 minutes aimed at for CI are not met on this machine: 2 min 56 s to build and 9 min 25 s to
