@@ -72,7 +72,7 @@ PASS fault ci: every failure is a listed known miss
 | tmr | 14 | 14 | 12 | - | 0 | 0 | 0 |
 | unprotected | 4 | 3 | 0 | 2/2 | 1 | 1 | 0 |
 
-Every one of the 34 required places had targets and took at least one upset, and the reciprocal
+Every one of the 33 required places had targets and took at least one upset, and the reciprocal
 tables (4 targets, `u_rom.table_rom` and `u_rom.code` of both pose units) are reached for the first
 time. TMR upsets went into all six domains and into the host, warp, caches, scanout, memory side
 and fault monitor; 12 of 14 were counted as corrected (the two silent ones are synchronizer chain
@@ -167,4 +167,8 @@ decoder in the following stage), or it addresses the table one clock earlier.
 * The fault-free run goes on to 7.88 ms, because upsets read after about 7.1 ms find no 6 lit
   lines before the frame ends and wait out their 500 us.
 * Nothing was run against the rewritten cache, memory side or host units of the parallel
-  branches.
+  branches. The survey alone (tb/fault/survey.py, no build) was run on main at 0c0cd84, which
+  already carries a changed host bus master and alert store: every one of the 33 required places
+  still has targets there, and the new single registers of `hmd_bus_master` (`addr_q`, `wdata_q`,
+  `read_word`, `write_shift`, `refused` and their parity bits), `hmd_host_regs` and
+  `hmd_alert_store` come out unlisted until classes.txt names them.

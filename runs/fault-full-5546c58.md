@@ -22,7 +22,7 @@ full_warp) fail coverage on every place they do not aim at. The union is what co
 
 ## full
 
-Three passes over the 34 required places (at a drawn time, at the frame start and as a cache fill
+Three passes over the 33 required places (at a drawn time, at the frame start and as a cache fill
 arrives), TMR upsets at the buffer latch and in vertical blanking, 10 doubles, 6 persistent
 disagreements, 8 C4 queue upsets, 8 C5 tag upsets, copies of three upsets each for parity, TMR
 and SECDED state, 10 unprotected and 12 unlisted upsets. Every required place was reached.
