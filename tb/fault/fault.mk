@@ -37,7 +37,6 @@ FAULT_GEN := $(PYTHON) tb/fault/gen_faults.py --frames 8 --gap-us 150 --hold-us 
 FAULT_EARLY := --case tests/cases/fault/early --start-us 6590 --end-us 7000 --window-us 100 --give-up-us 500
 FAULT_RESET := --case tests/cases/tb/reset --start-us 6700 --end-us 8500 --window-us 300 --give-up-us 2500
 FAULT_FILL := event=fill@6600-7000
-FAULT_RESETS := release=*.warp_reset@8000,release=*.mem_reset@8000,release=*.pix_reset@8000
 FAULT_DOUBLES := secded.mesh+secded.staging+secded.miss_request+secded.alert+secded.configuration
 # C4: queue entries, half of them in the top bit of a wait number (bits 7 to 47 by 8 of the entry at
 # 2933937). C5: tags flipped as eye 0 looks them up, on a word that eye 1 read within 25 us.
