@@ -17,7 +17,7 @@ full_warp) fail coverage on every place they do not aim at. The union is what co
 |---|---|---|---|---|---|
 | full | early | 182, 146 | 7.97 ms | 1353.6 s | 6 |
 | full_reset | reset, first clock after the 9 ms board reset | 9, 9 | 11.80 ms | 1110.8 s | 2 |
-| full_mem | reset_mem, first clock after a clk_mem reset | 10, 10 | | | |
+| full_mem | reset_mem, first clock after a clk_mem reset | 10, 10 | 11.80 ms | 746.4 s | 0 |
 | full_warp | reset_warp, first clock after a clk_warp reset | 10, 10 | | | |
 
 ## full
@@ -87,9 +87,25 @@ words read at 9018 and 9781 us, a scene stamp and a scene bank word read at 1118
 nothing. Two (a parity store and a SECDED store, drawn among every class) found no read within
 2.5 ms of the release. The 26 other failures are the places this list does not aim at.
 
-## full_mem and full_warp
+## full_mem
 
-See the sections below.
+Ten upsets in the first clock after `mem_reset` is released (10893.1 us), or at the first read or
+write after it, in `clk_mem` TMR state, parity state, miss requests, staging and unlisted state.
+
+```
+fault: TOP.hmd_top.mem_reset released at 10893.084 us, copy 0 starts
+fault-free run: 64 lines captured from the first copy on, 22377 pixels not black, ...
+10 injections in 10 copies, 746.4 s; 28 failures
+```
+
+All ten were applied and changed nothing: two copies of the symbology tiler state (both counted),
+two scene stamps, two miss request words placed as written at 10911 and 10913 us (both corrected
+and counted), two scene staging words read at 11443 us, and two unlisted cache stage registers.
+The 28 failures are the places this list does not aim at.
+
+## full_warp
+
+See the section below.
 
 ## Not reached, and why
 
