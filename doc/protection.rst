@@ -314,8 +314,10 @@ Activity monitors of the top                ``hmd_port_monitor``, which the top 
                                             symbology pins, has single ``idle`` and ``port_live`` registers.
                                             The writers in ``hmd_mem_system`` carry TMR monitors for all
                                             three ports and replace it once the top wires the ports.
-Staging double errors                       Three of 11 were read and not reported. The campaign cannot
-                                            yet tell them from rows that the tiler drops unread.
+Staging double errors                       At 5546c58 two of the three that were read (sensor word 979,
+                                            symbology word 667) were not reported, and one single error in
+                                            a symbology word was counted twice. The campaign cannot yet
+                                            tell them from rows that the tiler drops unread.
 Parity refetch                              The refetch rewrites both eyes' stores and a read guard keeps
                                             every reader off the slot until the fill completes, instead of
                                             writing the failing eye's store alone (doc/protocol.rst).
@@ -325,4 +327,8 @@ Scanout disagreements in ``clk_warp``       ``hmd_scanout`` reports its ``clk_wa
                                             counted.
 Single-chain crossings                      The crossings listed in doc/clocks.rst under departures use
                                             one synchronizer chain.
+Voted synchronizer chains                   ``hmd_sync2_tmr`` has no disagreement output, so a chain copy
+                                            held against the other two is reported nowhere (``make
+                                            fault-full`` at 5546c58, ``u_sync_vlines`` of the symbology
+                                            writer).
 ==========================================  ==============================================================
