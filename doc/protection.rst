@@ -307,7 +307,7 @@ Fault monitor not yet in the top            ``hmd_fault_monitor`` counts every d
 A double error in a miss request word       The rebuilt cache completes the request as an empty marker tile
                                             and sweeps the layer (``hmd_cache_fill``), but no test or
                                             injection has shown yet that the waiting fragments are released.
-Reciprocal table errors not wired          ``hmd_warp_recip_rom`` corrects every read, but ``hmd_warp_pose``
+Reciprocal table errors not wired           ``hmd_warp_recip_rom`` corrects every read, but ``hmd_warp_pose``
                                             leaves its ``single_err`` and ``double_err`` outputs unconnected,
                                             so a double error there sets neither the fault pin nor a count.
 Activity monitors of the top                ``hmd_port_monitor``, which the top still holds on the sensor and
