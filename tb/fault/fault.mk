@@ -13,6 +13,8 @@ FAULT_JSON   := verilator --json-only --timing -Wno-fatal -Wno-lint -Wno-style -
 # model leave out the optimization level, because they come after OPT_SLOW and would override it.
 FAULT_VERILATOR := $(subst OPT_SLOW=-O1,OPT_SLOW=-O0,$(subst -j 2 ,-j $(FAULT_JOBS) ,$(TB_VERILATOR)))
 FAULT_KNOWN  := tests/cases/fault/known_misses.txt
+# Lists that aim at some of the required places only
+FAULT_PARTIAL := full_reset full_mem full_warp no_parity
 
 # fault_run MODEL, LIST, SURVEY: tests/cases/fault/LIST.txt on one model, judged against the known misses
 define fault_run
@@ -21,7 +23,8 @@ define fault_run
 	@$(1) --campaign tests/cases/fault/$(2).txt --targets $(3) --out $(FAULT_BUILD)/run/$(2) --jobs $(FAULT_JOBS) \
 	  > $(FAULT_BUILD)/run/$(2).log 2>&1 || true
 	@sed -n '/^INJECTIONS/,/^TARGETS/p;/^COVERAGE/,$$p' $(FAULT_BUILD)/run/$(2).log
-	@$(PYTHON) tb/fault/verdict.py $(FAULT_BUILD)/run/$(2).log $(2) $(FAULT_KNOWN)
+	@$(PYTHON) tb/fault/verdict.py $(FAULT_BUILD)/run/$(2).log $(2) $(FAULT_KNOWN) \
+	  $(if $(filter $(2),$(FAULT_PARTIAL)),--partial)
 endef
 
 .PHONY: fault fault-full fault-bypass fault-no-parity fault-standin fault-lists fault-survey fault-rom

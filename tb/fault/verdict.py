@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("log")
 parser.add_argument("list", help="list name in the known misses (ci, full, ..)")
 parser.add_argument("known")
+parser.add_argument("--partial", action="store_true",
+                    help="the list aims at some places only, so places it did not inject are not judged")
 args = parser.parse_args()
 
 try:
@@ -28,7 +30,11 @@ for line in text[text.index("MISSES") + 1:]:
     if not m:
         continue
     key = m.group(2) if m.group(2) is not None else "campaign"
-    failed[key] = {c.strip() for c in m.group(3).split(";") if c.strip()}
+    checks = {c.strip() for c in m.group(3).split(";") if c.strip()}
+    if args.partial:
+        checks = {c for c in checks if not (c.startswith("coverage ") and c.endswith(": not injected"))}
+    if checks:
+        failed[key] = checks
 
 # KNOWN MISSES
 listed, reasons = {}, {}
