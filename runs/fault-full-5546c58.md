@@ -9,16 +9,18 @@ earlier one fails, on the same machine as runs/fault-ci-5546c58.md (load 12 to 1
 make -k FAULT_JOBS=2 fault-case-full_reset fault-case-full fault-case-full_mem fault-case-full_warp
 ```
 
-No full list has known misses listed yet, so each list fails its verdict on its own failures.
-Each list is also judged alone on the required places, so the short lists (full_reset, full_mem,
-full_warp) fail coverage on every place they do not aim at. The union is what counts here.
+The four lists took 69 min 25 s together. The run judged each list alone on the required places,
+so the short lists (full_reset, full_mem, full_warp) failed coverage on every place they do not
+aim at, and no full list had known misses yet. Since a6a8467 those lists are not judged on the
+places they leave out, and the failures below are listed in tests/cases/fault/known_misses.txt.
+tb/fault/verdict.py then passes all four logs of this run as listed.
 
 | List | Case | Upsets, copies | Fault-free run ends | Campaign | Failures (coverage apart) |
 |---|---|---|---|---|---|
 | full | early | 182, 146 | 7.97 ms | 1353.6 s | 6 |
 | full_reset | reset, first clock after the 9 ms board reset | 9, 9 | 11.80 ms | 1110.8 s | 2 |
 | full_mem | reset_mem, first clock after a clk_mem reset | 10, 10 | 11.80 ms | 746.4 s | 0 |
-| full_warp | reset_warp, first clock after a clk_warp reset | 10, 10 | | | |
+| full_warp | reset_warp, first clock after a clk_warp reset | 10, 10 | 12.82 ms | 953.5 s | 0 |
 
 ## full
 
@@ -105,7 +107,25 @@ The 28 failures are the places this list does not aim at.
 
 ## full_warp
 
-See the section below.
+Ten upsets in the first clock after `warp_reset` is released (10516.9 us), or at the first read
+after it, in `clk_warp` TMR state, parity state, meshes, the unprotected pipeline and unlisted
+state.
+
+```
+fault: TOP.hmd_top.warp_reset released at 10516.947 us, copy 0 starts
+fault-free run: 108 lines captured from the first copy on, 16344 pixels not black, ...
+10 injections in 10 copies, 953.5 s; 25 failures
+```
+
+All ten were applied and changed nothing: a copy of the fault monitor's `clk_warp` state (counted)
+and a scan line synchronizer chain, two mesh words read at 10524 and 10525 us (both corrected and
+counted), a scene bank word and a symbology tag read as the picture returned, a line buffer word,
+a lane register and two unlisted cache registers. The 25 failures are the places this list does
+not aim at.
+
+Over the four lists, 211 upsets were injected. None of the single upsets of TMR, SECDED or parity
+state that were applied changed a pixel, every unprotected or released upset stayed within its
+line, and the failures are the 8 listed above (6 in full, 2 in full_reset).
 
 ## Not reached, and why
 
