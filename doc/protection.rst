@@ -174,7 +174,7 @@ Meshes, six             ``clk_warp``    (72,64)  until the host rewrites, scrubb
 Alert layer             ``clk_warp``    (72,64)  until the host rewrites, scrubbed
 Mesh and alert staging  ``clk_warp``    part of  until the ``dz`` word or the high half,
                                         (72,64)  then stored in the word
-Reciprocal tables, two  ``clk_warp``    (31,25)  permanent, scrubbed
+Reciprocal tables, two  ``clk_warp``    (32,26)  permanent, not scrubbed
 Night-mode curves, two  ``clk_warp``    (13,8)   until the host rewrites, scrubbed
 Input staging           source, mem     (72,64)  at most two tile rows (165 us), read once
 Return holding store    ``clk_mem``     (72,64)  at most one source frame, read once
@@ -199,10 +199,19 @@ Alert layer     a word every 1029 clocks (1024         1,580,545      measured, 
                                                        17.6 ms
 ==============  =====================================  =============  ============================
 
-Both passes lie far inside the one second allowed. The reciprocal tables
-are built as a read-only table without check bits (``hmd_warp_recip_rom``)
-and the night-mode curves are not built, so their rows above are not built
-either.
+Both passes lie far inside the one second allowed. The night-mode curves
+are not built, so their row above is not built either.
+
+The reciprocal tables (``hmd_warp_recip_rom``, one per pose unit) are
+constant: their SECDED words are set when the image is loaded and never
+written. Each read is decoded after the table's read register, so a single
+error is corrected on every read and a scrubber write-back would add
+nothing. An upset stays in its word until the next load, and a second
+upset in the same word makes a double error. The table flags both
+(``single_err``, ``double_err``) with the word. A single error is not
+counted, because it would be counted again on every read of the word. The
+read flag that gates the two outputs is a single register, and an upset
+there hides or shows the flags of one read only.
 
 The short-lived stores are read exactly once and not scrubbed, because a
 second upset in the same word within their lifetime is not credible.
@@ -415,12 +424,22 @@ Fault injection
 ---------------
 
 Upsets are injected in simulation into the real ``hmd_top`` by the campaign
-of doc/fault_injection.rst (``make fault`` in CI, ``make fault-full``), with
-the target groups, pass rules and results given there and in
-runs/fault-first-campaign.md. In that campaign no single upset of TMR or
-SECDED state changed a pixel. The parity class has not been reached yet,
-and the cache's own parity and refetch rules are tested only by ``make
-cache-test`` (parity_data).
+of doc/fault_injection.rst (``make fault``, ``make fault-full``), with the
+pass rules of doc/specification.rst (Upsets). The short campaign reaches
+every class of this map: TMR registers in every unit and domain, SECDED
+words of the meshes, alert layer, reciprocal tables, staging and miss
+requests, parity-checked cache data, tags and stamps of all three layers,
+fragment queue entries, and the unprotected pixel pipeline, node buffers,
+line buffers and serializers.
+
+At 5546c58 (runs/fault-ci-5546c58.md) no single upset of TMR, SECDED or
+parity state among 34 changed a pixel, and every double error was reported
+except those listed as known misses in tests/cases/fault/known_misses.txt:
+the reciprocal tables' double errors, whose outputs are not wired, one
+staging double error that was read and not reported, and one staging word
+counted twice. With the voter of the output timing's horizontal counter
+removed, or the scene texel parity check removed, the campaign fails as it
+must (``make fault-bypass``, ``make fault-no-parity``).
 
 Departures found
 ----------------
@@ -448,13 +467,17 @@ Fault monitor not yet in the top            ``hmd_fault_monitor`` counts every d
 A double error in a miss request word       The rebuilt cache completes the request as an empty marker tile
                                             and sweeps the layer (``hmd_cache_fill``), but no test or
                                             injection has shown yet that the waiting fragments are released.
-Reciprocal tables                           ``hmd_warp_recip_rom`` holds them without check bits or scrub.
+Reciprocal table errors not wired           ``hmd_warp_recip_rom`` corrects every read, but ``hmd_warp_pose``
+                                            leaves its ``single_err`` and ``double_err`` outputs unconnected,
+                                            so a double error there sets neither the fault pin nor a count.
 Activity monitors of the top                ``hmd_port_monitor``, which the top still holds on the sensor and
                                             symbology pins, has single ``idle`` and ``port_live`` registers.
                                             The writers in ``hmd_mem_system`` carry TMR monitors for all
                                             three ports and replace it once the top wires the ports.
-Staging double errors                       Three of 11 were read and not reported. The campaign cannot
-                                            yet tell them from rows that the tiler drops unread.
+Staging double errors                       At 5546c58 two of the three that were read (sensor word 979,
+                                            symbology word 667) were not reported, and one single error in
+                                            a symbology word was counted twice. The campaign cannot yet
+                                            tell them from rows that the tiler drops unread.
 Parity refetch                              The refetch rewrites both eyes' stores and a read guard keeps
                                             every reader off the slot until the fill completes, instead of
                                             writing the failing eye's store alone (doc/protocol.rst).
@@ -464,4 +487,8 @@ Scanout disagreements in ``clk_warp``       ``hmd_scanout`` reports its ``clk_wa
                                             counted.
 Single-chain crossings                      The crossings listed in doc/clocks.rst under departures use
                                             one synchronizer chain.
+Voted synchronizer chains                   ``hmd_sync2_tmr`` has no disagreement output, so a chain copy
+                                            held against the other two is reported nowhere (``make
+                                            fault-full`` at 5546c58, ``u_sync_vlines`` of the symbology
+                                            writer).
 ==========================================  ==============================================================
