@@ -162,13 +162,15 @@ module hmd_warp_pose
         node_data[d] = !check_code[d];
   end
 
+  logic table_double;
+
   assign node_single = check_parity;
   assign node_double = !check_parity && check_bits != '0;
 
   always_ff @(posedge clk) begin
     node_valid <= check_valid;
     if (check_valid) node_item <= check_item;
-    double_err <= check_valid && node_double;
+    double_err <= check_valid && node_double || table_double;
     if (check_valid) begin
       node_d[0] <= node_data[17:0];
       node_d[1] <= node_data[35:18];
@@ -286,8 +288,10 @@ module hmd_warp_pose
     if (rst) p_valid <= '0;
   end
 
+  // A corrected table word needs no count, because the table is never rewritten.
   hmd_warp_recip_rom u_rom (
-    .clk, .re(1'b1), .index(p1_index), .value(table_value), .step(table_step)
+    .clk, .re(1'b1), .index(p1_index), .value(table_value), .step(table_step),
+    .single_err(), .double_err(table_double)
   );
 
   // PROJECTION
