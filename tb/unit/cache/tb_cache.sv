@@ -48,8 +48,8 @@
 // Counters since the last mark: windows, masked (windows with a sampled layer masked), misses and misses0 to
 // misses2 (requests per layer), fresh (tiles needed for the first time), refetch, parity (parity_error
 // pulses), released (queue_released pulses), corrected and uncorrectable (request words), clocks
-// (clk_warp), refused0 and refused1 (clocks with an offer not taken). Levels: cache0 and cache1 (fragments
-// of the eye in the cache).
+// (clk_warp), refused0 and refused1 (clocks with an offer not taken), span0 and span1 (clk_warp clocks from
+// the eye's first to its last fragment taken). Levels: cache0 and cache1 (fragments of the eye in the cache).
 `timescale 1ns / 1ps
 module tb_cache;
   import hmd_warp_pkg::SIDE_W;
@@ -326,6 +326,7 @@ module tb_cache;
   end
 
   int refused [2];
+  int first_take [2] = '{-1, -1}, last_take [2] = '{-1, -1};
   always @(posedge clk_warp)
     for (int e = 0; e < 2; e++)
       if (frag_valid[e] && !frag_ready[e]) refused[e]++;
@@ -338,6 +339,8 @@ module tb_cache;
         f = offered[e];
         offered[e] = null;
         f.accepted = warp_clock;
+        if (first_take[e] < 0) first_take[e] = warp_clock;
+        last_take[e] = warp_clock;
         for (int l = 0; l < 3; l++) begin
           f.buffer[l] = cur_buffer[l];
           f.ver[l] = version[l][cur_buffer[l]];
@@ -830,6 +833,8 @@ module tb_cache;
       "uncorrectable": return uncorrectable;
       "refused0": return refused[0];
       "refused1": return refused[1];
+      "span0":    return last_take[0] - first_take[0];
+      "span1":    return last_take[1] - first_take[1];
       "cache0":   return in_cache[0].size();
       "cache1":   return in_cache[1].size();
       default:    $fatal(1, "FAIL %s: unknown counter %s", where, name);
@@ -1009,6 +1014,8 @@ module tb_cache;
           uncorrectable = 0;
           mark_clock = warp_clock;
           refused = '{0, 0};
+          first_take = '{-1, -1};
+          last_take = '{-1, -1};
         end
         "expect": expect_count(w[1], w[2], w[3], where);
         default: $fatal(1, "FAIL %s: unknown command %s", where, w[0]);
