@@ -176,16 +176,16 @@ module hmd_cache_layer
   assign sweep_busy = sweep_pending || sweeping;
 
   // ENGINE
-  // One miss or conflict check at a time. A check holds its slot for both eyes until the new tag
-  // is written, so no fragment of the other eye commits on the old tile after the stamps were
-  // read, and the resolve stages take the new tag with the write. The other eye sees the hold a
-  // clock late, so it may still write the slot's stamp in the clock of the read. The read is then
-  // made again, since a read meeting a write of its word returns no defined value.
-  typedef enum logic [2:0] {IDLE, HOLD, WAIT, LOAD, EVAL, ALLOC, DROP, REFETCH} state_t;
+  // One miss or conflict check at a time. A miss on an empty slot is allocated in the clock after
+  // the select, a conflict miss two clocks after it. A check holds its slot for both eyes from the
+  // clock after the select until the new tag is written, so no fragment of the other eye commits on
+  // the old tile once the stamps are judged, and the resolve stages take the new tag with the write.
+  typedef enum logic [2:0] {IDLE, ALLOC, CHECK, EVAL, REFETCH} state_t;
 
   state_t           state, state_next;
   logic             eye, eye_next, turn;
   logic [1:0]       bank, bank_next;
+  logic [1:0][3:0]  chosen;              // the selected eye and bank, one-hot
   tile_t            tile;
   logic [7:0]       old_miss;
   logic             old_bad;
@@ -193,20 +193,18 @@ module hmd_cache_layer
   logic [1:0][7:0]  seen_committed;
   logic [7:0]       seen_issued;
   logic [1:0]       can_issue, req_hold, issue_inc, complete_inc;
-  logic [1:0][39:0] req_word;
-  logic [1:0][8:0]  stamp_word;
-  logic [17:0]      stamp_rd;
-  logic             free, stale, busy_stamp, pending;
+  logic             can_issue_tile, pending, busy, free;
   logic [3:0]       pick0, pick1;
-  logic             engine_write, engine_request, select, first_eval, collided;
+  logic             engine_write, engine_request, select, first_eval;
+  logic [1:0][3:0]  stamp_busy, stamp_bad;
 
   assign engine_idle = state == IDLE;
 
-  // Registered a clock ahead. An issue is always followed by a clock in IDLE, so the request
-  // register and the issued count it filled are seen before the next one.
+  // Registered a clock ahead. The engine never issues in two clocks running, and the request
+  // register of a part is free in the next clock when the FIFO takes its word in this one.
   always_ff @(posedge clk_warp)
     for (int p = 0; p < 2; p++)
-      can_issue[p] <= !req_hold[p] && !issue_inc[p]
+      can_issue[p] <= (!req_hold[p] || req_wready[p]) && !issue_inc[p]
                       && !(8'(issued[p] + 8'd1 - floor_need[0][p]) >= 8'd128)
                       && !(8'(issued[p] + 8'd1 - floor_need[1][p]) >= 8'd128);
 
@@ -223,43 +221,30 @@ module hmd_cache_layer
       if ((eye_next ? pick1[b] : pick0[b])) bank_next = 2'(b);
   end
 
-  // Checks of both eyes' stamps. A stamp with bad parity counts as the eye's newest committed
-  // fragment of the read clock, and a tag with bad parity as the part's newest request.
-  always_comb begin
-    busy_stamp = 1'b0;
-    stale      = 1'b0;
-    for (int f = 0; f < 2; f++) begin
-      logic [8:0] s;
-      logic [7:0] number;
-      s = stamp_rd[9*f +: 9];
-      number = ^s ? seen_committed[f] : s[7:0];
-      if (in_window(number, consumed[f], 8'(committed[f] - consumed[f]))) busy_stamp = 1'b1;
-      if (^s) stale = 1'b1;
-    end
-    pending = in_window(old_bad ? seen_issued : old_miss, completed[tile.part],
-                        8'(issued[tile.part] - completed[tile.part]));
-    free = !busy_stamp && !pending;
-  end
+  // A tag with bad parity counts as the part's newest request at the select.
+  always_ff @(posedge clk_warp)
+    pending <= in_window(old_bad ? seen_issued : old_miss, completed[tile.part],
+                         8'(issued[tile.part] - completed[tile.part]));
+
+  assign busy           = |(stamp_busy & chosen);
+  assign free           = !busy && !pending;
+  assign can_issue_tile = can_issue[tile.part];
 
   always_comb begin
     state_next = state;
     case (state)
       IDLE:    if (rf_valid && !sweeping && !dir_rst) state_next = REFETCH;
-               else if (select) state_next = res_empty[eye_next][bank_next] ? ALLOC : HOLD;
-      HOLD:    state_next = WAIT;
-      WAIT:    state_next = collided ? HOLD : LOAD;
-      LOAD:    state_next = EVAL;
-      EVAL:    if (free) state_next = ALLOC;
-               else if (warm) state_next = DROP;
-      DROP:    state_next = IDLE;
-      ALLOC:   if (can_issue[tile.part]) state_next = IDLE;
+               else if (select) state_next = res_empty[eye_next][bank_next] ? ALLOC : CHECK;
+      ALLOC:   if (can_issue_tile) state_next = IDLE;
+      CHECK:   state_next = EVAL;
+      EVAL:    if (free ? can_issue_tile : warm) state_next = IDLE;
       REFETCH: if (can_issue[rf_tile.part]) state_next = IDLE;
       default: state_next = IDLE;
     endcase
     if (dir_rst) state_next = IDLE;
   end
 
-  assign engine_write   = state == ALLOC && can_issue[tile.part];
+  assign engine_write   = (state == ALLOC || (state == EVAL && free)) && can_issue_tile;
   assign engine_request = engine_write || (state == REFETCH && can_issue[rf_tile.part]);
 
   hmd_tmr_reg #(.W(3 + 1 + 2 + 1)) u_engine (
@@ -268,20 +253,19 @@ module hmd_cache_layer
     .q({state, eye, bank, turn}), .mismatch(mismatch[4])
   );
 
-  always_ff @(posedge clk_warp) begin
+  always_ff @(posedge clk_warp)
     if (select) begin
-      tile        <= res_tile[eye_next][bank_next];
-      old_miss    <= res_miss[eye_next][bank_next];
-      old_bad     <= res_bad[eye_next][bank_next];
-      warm        <= res_warm[eye_next];
-      seen_issued <= issued[res_tile[eye_next][bank_next].part];
+      tile           <= res_tile[eye_next][bank_next];
+      old_miss       <= res_miss[eye_next][bank_next];
+      old_bad        <= res_bad[eye_next][bank_next];
+      warm           <= res_warm[eye_next];
+      seen_issued    <= issued[res_tile[eye_next][bank_next].part];
+      seen_committed <= committed;
+      chosen         <= '0;
+      chosen[eye_next][bank_next] <= 1'b1;
     end
-    if (state == HOLD) seen_committed <= committed;
-  end
 
   assign hold_valid = state != IDLE && state != REFETCH;
-  always_ff @(posedge clk_warp)
-    collided <= state == HOLD && stamp_we[!eye][bank] && stamp_addr[!eye][bank] == tile.addr;
   // Registered from the engine's next state, so the eyes' stall logic starts from a flip-flop.
   always_ff @(posedge clk_warp) begin
     serving[0] <= !dir_rst && state_next != IDLE && state_next != REFETCH && !(select ? eye_next : eye);
@@ -293,7 +277,7 @@ module hmd_cache_layer
 
   always_comb begin
     res_drop = '0;
-    if (state == DROP) res_drop[eye][bank] = 1'b1;
+    if (state == EVAL && !free && warm) res_drop[eye][bank] = 1'b1;
   end
 
   assign rf_grant = state == REFETCH && can_issue[rf_tile.part];
@@ -324,20 +308,23 @@ module hmd_cache_layer
     end
 
   // REQUESTS
-  // A request waits one clock in a register of its part before it enters the FIFO, so the encoder
-  // lies between two registers.
-  for (genvar p = 0; p < 2; p++) begin : g_request
-    tile_t t;
-    assign t = state == REFETCH ? rf_tile : tile;
+  // One encoder for both parts, since the engine issues at most one request a clock. The code waits
+  // in a register of its part until the FIFO takes it, so the encoder lies between two registers.
+  tile_t             req_tile;
+  logic [CODE_W-1:0] code;
 
+  assign req_tile = state == REFETCH ? rf_tile : tile;
+  hmd_secded_enc #(.K(40)) u_enc (
+    .data({9'b0, epoch_warp, buffer, req_tile.j, req_tile.i, req_tile.slot}), .code
+  );
+
+  for (genvar p = 0; p < 2; p++) begin : g_request
     always_ff @(posedge clk_warp) begin
-      if (issue_inc[p]) req_word[p] <= {9'b0, epoch_warp, buffer, t.j, t.i, t.slot};
+      if (issue_inc[p]) req_code[p] <= code;
       if (issue_inc[p]) req_hold[p] <= 1'b1;
       else if (req_wready[p]) req_hold[p] <= 1'b0;
       if (dir_rst) req_hold[p] <= 1'b0;
     end
-
-    hmd_secded_enc #(.K(40)) u_enc (.data(req_word[p]), .code(req_code[p]));
     assign req_push[p] = req_hold[p];
   end
 
@@ -374,74 +361,126 @@ module hmd_cache_layer
   end
 
   // STAMPS
-  // Eye 0 writes the low byte on port A and eye 1 the high byte on port B. Both eyes writing one
-  // word in the same clock write it together on port A, because two ports must not write one
-  // address. A check reads on the port of its own eye, which commits nothing while it waits.
-  logic [3:0][17:0] stamp_out_a, stamp_out_b;
+  // One word per slot, eye 0's stamp in the low byte and eye 1's in the high byte. Port A belongs to
+  // eye 0 and port B to eye 1, and both eyes writing one word in the same clock write it together on
+  // port A, because two ports must not write one address. Each port reads the slot of its eye's
+  // resolve stage in every clock in which the eye writes nothing, without the output register, so
+  // the stamps of a waiting tile are judged in the clock after the read.
+  //
+  // A word read in the clock in which the other port writes it returns no defined value. The other
+  // eye sees a hold a clock late, so it can write the slot's word in the select clock and the next.
+  // Such a write makes the slot busy whatever was read, since it comes from a fragment just
+  // committed, which cannot have left two clocks later.
+  logic [1:0][7:0] window_low, window_high;
+  logic [1:0]      window_open, window_wraps, seen_busy;
+  logic [1:0][8:0] stamp_word;
+
+  function automatic logic queued(input logic [7:0] number, input int f);
+    return window_open[f] && (window_wraps[f] ? number >= window_low[f] || number <= window_high[f]
+                                              : number >= window_low[f] && number <= window_high[f]);
+  endfunction
+
+  // Fragment windows (consumed, committed] of both eyes, as they stood in the read clock.
+  always_ff @(posedge clk_warp)
+    for (int f = 0; f < 2; f++) begin
+      window_low[f]   <= consumed[f] + 8'd1;
+      window_high[f]  <= committed[f];
+      window_open[f]  <= committed[f] != consumed[f];
+      window_wraps[f] <= 8'(consumed[f] + 8'd1) > committed[f];
+    end
+
+  // A stamp with bad parity counts as its eye's newest committed fragment at the select.
+  always_comb
+    for (int f = 0; f < 2; f++)
+      seen_busy[f] = in_window(seen_committed[f], consumed[f], 8'(committed[f] - consumed[f]));
 
   always_comb
     for (int e = 0; e < 2; e++) stamp_word[e] = {^stamp_seq[e], stamp_seq[e]};
 
   for (genvar b = 0; b < 4; b++) begin : g_stamps
-    logic same, read_a, read_b;
-    assign same   = stamp_we[0][b] && stamp_we[1][b] && stamp_addr[0][b] == stamp_addr[1][b];
-    assign read_a = state == HOLD && !eye && bank == 2'(b);
-    assign read_b = state == HOLD && eye && bank == 2'(b);
+    logic [17:0]     mem [TAG_DEPTH];
+    logic [1:0][17:0] out;
+    logic [1:0]      read_done, wrote_late;
+    logic            same_slot, write_a, write_b;
 
-    hmd_tdpram #(.AW(10), .DW(18), .BYTES(1'b1)) u_ram (
-      .clk(clk_warp),
-      .ce_a(stamp_we[0][b] || read_a), .oce_a(1'b1), .we_a(stamp_we[0][b]), .be_a({same, 1'b1}),
-      .addr_a(read_a ? 10'(tile.addr) : 10'(stamp_addr[0][b])), .wdata_a({stamp_word[1], stamp_word[0]}),
-      .rdata_a(stamp_out_a[b]),
-      .ce_b((stamp_we[1][b] && !same) || read_b), .oce_b(1'b1), .we_b(stamp_we[1][b] && !same),
-      .be_b(2'b10), .addr_b(read_b ? 10'(tile.addr) : 10'(stamp_addr[1][b])),
-      .wdata_b({stamp_word[1], stamp_word[0]}), .rdata_b(stamp_out_b[b])
-    );
+    assign same_slot = res_tile[0][b].addr == res_tile[1][b].addr;
+    assign write_a   = stamp_we[0][b] || stamp_we[1][b] && same_slot;
+    assign write_b   = stamp_we[1][b] && !same_slot;
+
+    always_ff @(posedge clk_warp) begin
+      if (stamp_we[0][b]) mem[res_tile[0][b].addr][8:0] <= stamp_word[0];
+      if (stamp_we[1][b] && same_slot) mem[res_tile[0][b].addr][17:9] <= stamp_word[1];
+      if (write_b) mem[res_tile[1][b].addr][17:9] <= stamp_word[1];
+      if (!write_a) out[0] <= mem[res_tile[0][b].addr];
+      if (!write_b) out[1] <= mem[res_tile[1][b].addr];
+    end
+
+    for (genvar e = 0; e < 2; e++) begin : g_port
+      logic wrote_now, busy_next, bad_next;
+      assign wrote_now = stamp_we[!e][b] && same_slot;
+
+      always_comb begin
+        busy_next = !read_done[e] || wrote_late[e] || wrote_now;
+        bad_next  = 1'b0;
+        for (int f = 0; f < 2; f++) begin
+          logic [8:0] s;
+          s = out[e][9*f +: 9];
+          if (^s) bad_next = 1'b1;
+          if (^s ? seen_busy[f] : queued(s[7:0], f)) busy_next = 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk_warp) begin
+        read_done[e]     <= !stamp_we[e][b];
+        wrote_late[e]    <= wrote_now;
+        stamp_busy[e][b] <= busy_next;
+        stamp_bad[e][b]  <= read_done[e] && bad_next;
+      end
+    end
   end
-
-  // The stamp word is registered after the block RAM's own output register, so the checks below
-  // start from a flip-flop next to the engine.
-  always_ff @(posedge clk_warp) stamp_rd <= eye ? stamp_out_b[bank] : stamp_out_a[bank];
 
   // DATA STORE
   // The writer holds one port of every bank for the clocks of a tile, and the eye of that port
   // issues no read meanwhile. Its write leaves the port's read latch and output register as they
-  // were, so a read in flight on that port is not disturbed.
-  logic                        write_active, write_port, write_marker, write_part, write_alt, write_last;
+  // were, so a read in flight on that port is not disturbed. The tile is written straight from the
+  // head of the tile FIFO, which is taken once its last clock is written.
+  logic                        write_active, write_port, write_alt, write_last, load_tile;
   logic [$clog2(WRITES+1)-1:0] write_clock;
-  logic [10:0]                 write_slot;
-  logic [TEXELS-1:0][TW:0]     write_texels;
-  logic                        load_tile, done_pending, done_part;
+  logic                        head_marker, head_part;
+  logic [10:0]                 head_slot;
+  logic [TEXELS-1:0][TW:0]     head_texels;
+  logic                        done_pending, done_part;
+
+  assign head_marker = tile_rdata[TILE_W-1];
+  assign head_part   = tile_rdata[TILE_W-2];
+  assign head_slot   = tile_rdata[TILE_W-3 -: 11];
+  assign head_texels = tile_rdata[TEXELS*(TW+1)-1:0];
 
   assign load_tile  = tile_valid && !write_active && !dir_rst;
-  assign tile_pop   = load_tile;
   assign write_last = write_active && 32'(write_clock) == WRITES - 1;
+  assign tile_pop   = (load_tile && head_marker) || write_last;
 
   hmd_tmr_reg #(.W(1)) u_write_active (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
-    .d((load_tile && !tile_rdata[TILE_W-1]) || (write_active && !write_last)), .q(write_active),
+    .d((load_tile && !head_marker) || (write_active && !write_last)), .q(write_active),
     .mismatch(mismatch[9])
   );
 
   always_ff @(posedge clk_warp) begin
     if (load_tile) begin
-      write_marker <= tile_rdata[TILE_W-1];
-      write_part   <= tile_rdata[TILE_W-2];
-      write_slot   <= tile_rdata[TILE_W-3 -: 11];
-      write_texels <= tile_rdata[TEXELS*(TW+1)-1:0];
-      write_clock  <= '0;
-      write_port   <= eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt;
-      write_alt    <= !write_alt;
+      write_clock <= '0;
+      write_port  <= eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt;
+      write_alt   <= !write_alt;
     end else if (write_active) begin
-      write_clock  <= write_clock + 1'b1;
+      write_clock <= write_clock + 1'b1;
     end
   end
 
   // Completion counts in the clock after the last write of a tile, or after a marker.
   always_ff @(posedge clk_warp) begin
-    done_pending <= !dir_rst && (write_last || (load_tile && tile_rdata[TILE_W-1]));
-    done_part    <= write_last ? write_part : tile_rdata[TILE_W-2];
-    spoil        <= !dir_rst && load_tile && tile_rdata[TILE_W-1];
+    done_pending <= !dir_rst && (write_last || (load_tile && head_marker));
+    done_part    <= head_part;
+    spoil        <= !dir_rst && load_tile && head_marker;
   end
 
   always_comb
@@ -458,8 +497,8 @@ module hmd_cache_layer
       waddr = '0;
       for (int k = 0; k < WRITES; k++)
         if (32'(write_clock) == k) begin
-          waddr = write_address(LAYER, write_slot, k);
-          wdata = write_texels[k * 16 + n];
+          waddr = write_address(LAYER, head_slot, k);
+          wdata = head_texels[k * 16 + n];
         end
     end
 
@@ -475,8 +514,8 @@ module hmd_cache_layer
   // FAULTS
   assign mismatch[15:10] = '0;
   always_ff @(posedge clk_warp) begin
-    first_eval        <= state == LOAD;
-    parity_error      <= (state == WAIT && old_bad && !collided) || (first_eval && stale);
+    first_eval        <= state == CHECK;
+    parity_error      <= (state == CHECK && old_bad) || (first_eval && |(stamp_bad & chosen));
     tmr_mismatch_warp <= |mismatch || fifo_mismatch_r;
   end
 
@@ -488,6 +527,10 @@ module hmd_cache_layer
         else $error("hmd_cache_layer %0d: store read on a port the writer holds", LAYER);
       assert (!(tag_ce[0] && engine_write && !eye) && !(tag_ce[1] && engine_write && eye))
         else $error("hmd_cache_layer %0d: tag read on the port of a tag write", LAYER);
+      for (int e = 0; e < 2; e++)
+        for (int b = 0; b < 4; b++)
+          assert (!stamp_we[e][b] || stamp_addr[e][b] == res_tile[e][b].addr)
+            else $error("hmd_cache_layer %0d: stamp written outside the resolve stage's slot", LAYER);
     end
 `endif
 
