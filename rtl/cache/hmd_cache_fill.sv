@@ -123,6 +123,7 @@ module hmd_cache_fill
         word        <= decoded;
         word_single <= single_err;
         word_double <= double_err;
+        current     <= decoded[30:29] == epoch;
       end
       if (code_take) word_valid <= 1'b1;
       else if (word_take) word_valid <= 1'b0;
@@ -138,9 +139,8 @@ module hmd_cache_fill
     // A word of an older epoch is dropped. A word with a double error cannot be trusted for its
     // slot or its epoch. It is held until every earlier request of the part has its fill and then
     // completes as an empty marker tile, so the completion count of the part stays in step.
-    // The epoch is compared after the decoded word is registered. It changes only in reset,
-    // which empties the stage.
-    assign current   = word[30:29] == epoch;
+    // The epoch is compared as the decoded word is registered. It changes only in reset, which
+    // empties the stage.
     assign drop      = word_valid && !word_double && !current;
     assign lost      = word_valid && word_double;
     assign marker_go = lost && !live && !done_valid[p];
@@ -164,7 +164,7 @@ module hmd_cache_fill
     logic [2:0]  in_word;
     logic [31:0] in_data;
     logic [10:0] in_slot;
-    logic [1:0]  in_epoch;
+    logic        in_current;
     logic        fill_ok, accept, fill_done;
 
     always_ff @(posedge clk_mem) begin
@@ -173,10 +173,10 @@ module hmd_cache_fill
       in_word  <= fill_word[p];
       in_data  <= fill_data[p];
       in_slot  <= fill_slot[p];
-      in_epoch <= fill_epoch[p];
+      in_current <= fill_epoch[p] == epoch;
     end
 
-    assign fill_ok   = !held && in_valid && in_epoch == epoch && live;
+    assign fill_ok   = !held && in_valid && in_current && live;
     assign accept    = offer && miss_ready[p];
     assign fill_done = fill_ok && in_last;
 

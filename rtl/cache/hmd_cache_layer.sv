@@ -367,10 +367,9 @@ module hmd_cache_layer
   // resolve stage in every clock in which the eye writes nothing, without the output register, so
   // the stamps of a waiting tile are judged in the clock after the read.
   //
-  // A word read in the clock in which the other port writes it returns no defined value. The other
-  // eye sees a hold a clock late, so it can write the slot's word in the select clock and the next.
-  // Such a write makes the slot busy whatever was read, since it comes from a fragment just
-  // committed, which cannot have left two clocks later.
+  // The other eye sees a hold a clock late, so it can still write the slot's word in the select
+  // clock and the next. Such a write makes the slot busy whatever was read, since it comes from a
+  // fragment just committed, which cannot have left two clocks later.
   logic [1:0][7:0] window_low, window_high;
   logic [1:0]      window_open, window_wraps, seen_busy;
   logic [1:0][8:0] stamp_word;
@@ -398,21 +397,25 @@ module hmd_cache_layer
     for (int e = 0; e < 2; e++) stamp_word[e] = {^stamp_seq[e], stamp_seq[e]};
 
   for (genvar b = 0; b < 4; b++) begin : g_stamps
-    logic [17:0]     mem [TAG_DEPTH];
+    logic [17:0]      mem [TAG_DEPTH];
     logic [1:0][17:0] out;
-    logic [1:0]      read_done, wrote_late;
-    logic            same_slot, write_a, write_b;
+    logic [1:0]       read, read_done, wrote_late;
+    logic             same_slot, write_a, write_b;
 
+    // Port B does not read the word that port A writes, because a read that meets a write of the
+    // other port returns no defined value.
     assign same_slot = res_tile[0][b].addr == res_tile[1][b].addr;
     assign write_a   = stamp_we[0][b] || stamp_we[1][b] && same_slot;
     assign write_b   = stamp_we[1][b] && !same_slot;
+    assign read[0]   = !write_a;
+    assign read[1]   = !write_b && !(write_a && same_slot);
 
     always_ff @(posedge clk_warp) begin
-      if (stamp_we[0][b]) mem[res_tile[0][b].addr][8:0] <= stamp_word[0];
-      if (stamp_we[1][b] && same_slot) mem[res_tile[0][b].addr][17:9] <= stamp_word[1];
+      for (int k = 0; k < 2; k++)
+        if (stamp_we[k][b] && (k == 0 || same_slot)) mem[res_tile[0][b].addr][9*k +: 9] <= stamp_word[k];
       if (write_b) mem[res_tile[1][b].addr][17:9] <= stamp_word[1];
-      if (!write_a) out[0] <= mem[res_tile[0][b].addr];
-      if (!write_b) out[1] <= mem[res_tile[1][b].addr];
+      if (read[0]) out[0] <= mem[res_tile[0][b].addr];
+      if (read[1]) out[1] <= mem[res_tile[1][b].addr];
     end
 
     for (genvar e = 0; e < 2; e++) begin : g_port
@@ -431,7 +434,7 @@ module hmd_cache_layer
       end
 
       always_ff @(posedge clk_warp) begin
-        read_done[e]     <= !stamp_we[e][b];
+        read_done[e]     <= read[e];
         wrote_late[e]    <= wrote_now;
         stamp_busy[e][b] <= busy_next;
         stamp_bad[e][b]  <= read_done[e] && bad_next;
