@@ -397,14 +397,17 @@ module hmd_cache_layer
     for (int e = 0; e < 2; e++) stamp_word[e] = {^stamp_seq[e], stamp_seq[e]};
 
   for (genvar b = 0; b < 4; b++) begin : g_stamps
-    logic [17:0]      mem [TAG_DEPTH];
-    logic [1:0][17:0] out;
-    logic [1:0]       read, read_done, wrote_late;
-    logic             same_slot, write_a, write_b;
+    logic [17:0]       mem [TAG_DEPTH];
+    logic [1:0][17:0]  out;
+    logic [TAG_AW-1:0] slot_a, slot_b;
+    logic [1:0]        read, read_done, wrote_late;
+    logic              same_slot, write_a, write_b;
 
     // Port B does not read the word that port A writes, because a read that meets a write of the
     // other port returns no defined value.
-    assign same_slot = res_tile[0][b].addr == res_tile[1][b].addr;
+    assign slot_a    = TAG_AW'(res_tile[0][b].addr);
+    assign slot_b    = TAG_AW'(res_tile[1][b].addr);
+    assign same_slot = slot_a == slot_b;
     assign write_a   = stamp_we[0][b] || stamp_we[1][b] && same_slot;
     assign write_b   = stamp_we[1][b] && !same_slot;
     assign read[0]   = !write_a;
@@ -412,10 +415,10 @@ module hmd_cache_layer
 
     always_ff @(posedge clk_warp) begin
       for (int k = 0; k < 2; k++)
-        if (stamp_we[k][b] && (k == 0 || same_slot)) mem[res_tile[0][b].addr][9*k +: 9] <= stamp_word[k];
-      if (write_b) mem[res_tile[1][b].addr][17:9] <= stamp_word[1];
-      if (read[0]) out[0] <= mem[res_tile[0][b].addr];
-      if (read[1]) out[1] <= mem[res_tile[1][b].addr];
+        if (stamp_we[k][b] && (k == 0 || same_slot)) mem[slot_a][9*k +: 9] <= stamp_word[k];
+      if (write_b) mem[slot_b][17:9] <= stamp_word[1];
+      if (read[0]) out[0] <= mem[slot_a];
+      if (read[1]) out[1] <= mem[slot_b];
     end
 
     for (genvar e = 0; e < 2; e++) begin : g_port
