@@ -605,10 +605,20 @@ to boxes per unit. This plan was reviewed once more in the same way.
        conflict miss underruns every analytic case (1,335 to 1,854 lines in
        three frames); four clocks still underrun steep, turn and nod.
      - high
-     - Open. The engine must finish a miss in two clocks and a conflict
-       miss in three, or overlap them.
-     - ``make perf`` holds the engine to 2 and 3 clocks (runs/perf-band.md);
-       the RTL engine is not yet at that bound
+     - The engine takes a miss in 2 clocks and a conflict miss in 3. The
+       stamps of every slot waiting in a resolve stage are read in every
+       clock on the eye's own port, without the output register, and
+       judged in the next clock, so the check of a selected slot is ready
+       two clocks after the select. A stamp that the other eye writes into
+       the word before the hold reaches it counts as busy. The request
+       register of a part is free again in the clock after the FIFO takes
+       its word, so misses of one part follow each other in 2 clocks.
+     - ``make cache-test`` cases engine_miss (96 misses in 172 clocks, 213
+       at 02fa118) and engine_conflict (96 conflict misses in 255 clocks,
+       504 at 02fa118), with both eyes offering; they fail with a slower
+       engine, and conflict_forward fails without the stamp bypass (``make
+       cache-mutants``). ``make sim-full`` still underruns, see
+       runs/cache-engine.md
    * - C7
      - Found by the cache unit tests: both eyes take contested slots from
        each other without end, because a tile that hits is held only once

@@ -279,6 +279,11 @@ Departure                                   Effect
 Control registers of the tile cache are     Stage valid bits, sweep state, allocator stages, the read guard
 not triplicated                             and the mask registers can be upset without a vote, which can
                                             lose or repeat a request or release a fragment wrongly.
+                                            The miss engine's state and counts are TMR, but its registers
+                                            for the check in hand (selected tile and slot, stamp
+                                            judgements, fragment window copies, pending flag) are single.
+                                            An upset there lasts one check and can let a conflict miss
+                                            replace a tile that a queued fragment still reads.
 Fault monitor not yet in the top            ``hmd_fault_monitor`` counts every disagreement and check-bit event
                                             of every domain and reports a persistent disagreement (``make
                                             io-fault-test``), but the top still counts with its inline logic,

@@ -186,24 +186,47 @@ client through the arbiter and the controller into another.
 Tile caches
 ~~~~~~~~~~~
 
-Each stored layer has one directory, shared by both eyes, and one 16-bank
-data store per eye (sizes in doc/formats.rst, Tile cache). A fill writes
-both eyes' stores from ``clk_mem``. Each eye's window reads come from the
-other port in ``clk_warp``.
+Each stored layer has one directory and one 16-bank data store, both shared
+by the two eyes (sizes in doc/formats.rst, Tile cache). Port A of every bank
+reads for eye 0 and port B for eye 1. A fill is written in ``clk_warp``
+through the port of an eye that is not reading, straight from the head of
+the layer's tile FIFO.
 
-The tag stage of an eye reads the four ways of up to four tag banks of
-every stored layer in one clock, and both eyes do so in the same clock. An
-EBR gives two ports, so the tags and the slot state are kept in distributed
-RAM, one read copy per eye. Misses cross to ``clk_mem`` in one asynchronous
-FIFO per layer and part, 64 entries deep, in (47,40) SECDED words.
-Completion crosses back as an 8-bit gray count per layer and part through
-three voted synchronizer chains. The rules of merge, replacement, epochs
-and sweeps, and what the message models found, are in doc/protocol.rst.
+The four tag banks of a layer are EBRs, and both eyes read them every clock
+on their own ports. The four stamp banks are EBRs as well, each word holding
+eye 0's stamp in the low byte and eye 1's in the high byte. Misses cross to
+``clk_mem`` in one asynchronous FIFO per layer and part, 16 entries deep, in
+(47,40) SECDED words, and whole tiles come back through one tile FIFO per
+layer. Completion is counted where the fill is written. The rules of merge,
+replacement, epochs and sweeps, and what the models found, are in
+doc/protocol.rst. The tags and stamps take 24 EBRs, which the EBR budget
+below does not hold.
 
-The fragment wait compares the completion count with the fragment's target
-modulo 256, so fewer than 128 misses of one layer and part may be
-outstanding. The FIFO depth (64) plus the requests that a port has accepted
-and not filled (at most 8) keeps this at 72 or fewer.
+One miss engine per layer takes the misses of both eyes one at a time:
+
+* A miss on an empty slot is allocated in the clock after the select, so a
+  miss takes 2 engine clocks.
+* For a conflict miss the stamps have already been read. Each eye's port of
+  every stamp bank reads the slot of the eye's resolve stage in every clock
+  in which the eye commits nothing, without the output register, and the
+  word is judged against both eyes' fragment windows in the next clock. The
+  slot is held for both eyes from the clock after the select and allocated
+  in the clock after that, so a conflict miss takes 3 engine clocks.
+* The other eye sees the hold a clock late and may still commit on the slot
+  in the select clock or the next. Such a stamp write counts as busy
+  without a read, since its fragment cannot have left by the decision.
+* A fragment leaves its resolve stage one clock after the engine's last
+  clock for it, because the stage registers the new tag. With one miss a
+  fragment it therefore takes 3 clocks, and 4 with one conflict miss, where
+  the cycle-level model counts 2 and 3.
+
+``make cache-test`` times the scene engine with both eyes offering (cases
+engine_miss and engine_conflict): 96 misses in 172 clocks and 96 conflict
+misses in 255, against 213 and 504 at 02fa118 (runs/cache-engine.md).
+
+The engine sends no request that would leave half the count range or more
+of a part outstanding (doc/protocol.rst, wrap limit), so the fragment wait
+can compare counts modulo 256.
 
 Warp and pixel lanes
 ~~~~~~~~~~~~~~~~~~~~
