@@ -105,8 +105,8 @@ oldest pose age 1.098 ms
 ```
 
 against 2,175 and 2,222 underruns and 117 lines matched at 2f4f0ca (runs/sim-full-2f4f0ca.md).
-The engine was one cause, not the only one. The run at 4610de0 is recorded in
-runs/sim-full-4610de0.md.
+The run at 4610de0 gave the same figures (runs/sim-full-4610de0.md). The engine was one cause,
+not the only one.
 
 ## Not done or not checked
 
