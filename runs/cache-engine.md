@@ -54,7 +54,16 @@ Each layer alone (yosys `synth_ecp5 -nowidelut`, top `hmd_cache_layer`, `-G LAYE
 | symbology | 2,785 | 2,689 | 132 | 276 | 3,009 | 2,751 | 24 |
 | three layers | 8,308 | 8,046 | 398 | 830 | 8,556 | 7,859 | 88 |
 
-Every layer keeps 92 to 104 DPR16X4. The commit message of 4610de0 compared the symbology layer
+Every layer keeps 92 to 104 DPR16X4.
+
+`make synth` (full design, each commit run on a copy of it), Tile cache row of the unit table
+(`hmd_tile_cache` and the two `hmd_warp_quad`):
+
+| commit | LUT4 | CCU2C | FF | DPR16X4 | EBR |
+|---|---|---|---|---|---|
+| 02fa118 | 19,752 | 1,669 | 18,088 | 430 | 102 |
+| 4610de0 | 19,697 | 2,046 | 17,319 | 430 | 102 |
+ The commit message of 4610de0 compared the symbology layer
 with the hierarchical figure of 02fa118 (2,939 LUT4); the like-for-like figure is 2,785.
 
 The three layers stay at about 8,000 LUT4 against the 4,500 asked, and the cache at 102 EBRs
