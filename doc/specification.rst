@@ -57,28 +57,34 @@ Utilization per unit
 the report, and scripts/unit_table.py writes the table beside the plan's
 rows (flow/unit_budget.csv). The cache row includes the lanes' quad
 selection, so the datapath row is compared with 10,800 LUT4 and the cache
-row with 12,000. The table of a01f485, the first top with every layer:
+row with 12,000. The table of 2726b8e, after the triplicated state was cut
+to what the protection classes require, with the table of a01f485 (the
+first top with every layer) in the last column:
 
-============================================  =====  ======  =====  ======  ===  ======  =========
-Unit                                          Inst.  LUT4    CCU2C  FF      EBR  MULT18  Plan LUT4
-============================================  =====  ======  =====  ======  ===  ======  =========
-Color datapath                                6      7,822   2,455  15,538  0    80      10,800
-Tile cache                                    3      19,315  1,651  17,777  102  0       12,000
-Pose and mesh update                          3      4,301   1,079  7,284   26   28      5,000
-SDRAM controller and arbiter                  2      4,385   78     3,262   0    0       4,400
-Input port and tiling writer                  7      9,302   270    6,669   16   0       2,700
-Scanout, line buffers, 7:1 LVDS               3      881     74     1,149   12   0       2,400
-Host register bus and alert layer             3      4,793   53     3,381   6    0       2,000
-Voters, ECC encoders, scrubbers (monitor)     1      1,294   92     915     0    0       6,000
-Other (frame control, resets, status, glue)          1,086   147    1,282   4    0
-Total                                                53,179  5,899  57,257  166  108     45,300
-============================================  =====  ======  =====  ======  ===  ======  =========
+============================================  =====  ======  =====  ======  ===  ======  =========  ==============
+Unit                                          Inst.  LUT4    CCU2C  FF      EBR  MULT18  Plan LUT4  LUT4 (a01f485)
+============================================  =====  ======  =====  ======  ===  ======  =========  ==============
+Color datapath                                6      7,691   2,458  15,538  0    80      10,800     7,822
+Tile cache                                    3      14,469  2,079  12,883  102  0       12,000     19,315
+Pose and mesh update                          3      3,346   1,079  7,118   26   28      5,000      4,301
+SDRAM controller and arbiter                  2      3,005   78     2,236   0    0       4,400      4,385
+Input port and tiling writer                  7      3,664   226    3,321   16   0       2,700      9,302
+Scanout, line buffers, 7:1 LVDS               3      863     74     1,155   12   0       2,400      881
+Host register bus and alert layer             3      2,547   62     2,423   8    0       2,000      4,793
+Voters, ECC encoders, scrubbers (monitor)     1      1,215   92     915     0    0       6,000      1,294
+Other (frame control, resets, status, glue)          1,595   147    1,910   4    0                  1,086
+Total                                                38,395  6,295  47,499  168  108     45,300     53,179
+============================================  =====  ======  =====  ======  ===  ======  =========  ==============
 
-The cache row is over its bar by 61% and the input port row by 245%, both
-beyond the redesign rule of more than half over a row. Voters, codecs and
-scrubbers sit inside the units, so their row holds only the fault monitor.
-The 166 EBRs are two over the 164 of the table above without the return
-holding store, which is not built.
+The design is within its 45,300 LUT4 as a whole, but three rows are still
+over their own: the caches by 21%, the input ports by 36% and the host and
+alert row by 27%. The caches also take 102 EBRs against their 90. The cuts
+came from triplication (5,361 TMR bits at 02fa118, 3,018 at 2726b8e), from
+the TMR register comparing its copies by parity, and from the cache's
+stages carrying indices and tile bits instead of windows. Voters, codecs
+and scrubbers sit inside the units, so their row holds only the fault
+monitor. The 168 EBRs are two over the 166 of the EBR table without the
+return holding store, which is not built.
 
 Normal operation
 ----------------
@@ -919,15 +925,12 @@ the pose unit yet, so a double error in a table is not reported.
 Not built yet
 -------------
 
-The image as built carries the scene and the panels. These parts of this
+The image as built carries every layer and both panels. These parts of this
 specification are not built, or are built otherwise:
 
 ==========================================  =========================================================
 Part                                        State
 ==========================================  =========================================================
-Sensor and symbology ports at the top       the memory side builds their capture, writers and buffer
-                                            managers (``hmd_mem_system``), but the top does not wire
-                                            them yet, so their layers are masked
 Night-mode curve                            not built (later release)
 Returning buffer (circular layout, origin,  not built. The writer starts at the first vertical sync
 holding store, origin behind buffer ready)  after lock, so a scene returns in up to 15 + 16.7 + 16.6
@@ -936,13 +939,13 @@ holding store, origin behind buffer ready)  after lock, so a scene returns in up
 Footprint walk before unmasking a           not built
 returning layer
 Pose age at reset                           reset to zero, not to its limit
-Fragment queue parity                       not built
-Allocator                                   one per layer, at most one allocation every two clocks,
-                                            not one per tag bank
+Allocator                                   one engine per layer, 2 clocks a miss and 3 a conflict
+                                            miss, not one per tag bank
 Parity refetch                              rewrites both stores behind a read guard, not the
                                             failing eye's store alone
-Directories                                 the scene tags are in 32 EBRs, not in distributed RAM,
-                                            and the reciprocal tables are in 2 EBRs
+Directories                                 the tags and stamps are in 24 EBRs, not in distributed
+                                            RAM, and the reciprocal tables are in 2 EBRs as SECDED
+                                            words
 ==========================================  =========================================================
 
 The review findings behind each of these are in doc/design_review.rst, and
