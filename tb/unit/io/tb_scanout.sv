@@ -257,9 +257,10 @@ module tb_scanout;
   always @(posedge clk_pix)  if (tmr_mismatch)      mismatch_pix  = mismatch_pix + 1;
   always @(posedge clk_warp) if (tmr_mismatch_warp) mismatch_warp = mismatch_warp + 1;
 
+  // One bit a copy, as a single upset flips it.
   `define UPSET(base) begin \
-    base``_a = ~base``_a; \
-    if (upset_copies > 1) base``_b = ~base``_b; \
+    base``_a[0] = ~base``_a[0]; \
+    if (upset_copies > 1) base``_b[0] = ~base``_b[0]; \
   end
 
   task automatic upsets();
