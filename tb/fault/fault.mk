@@ -13,6 +13,8 @@ FAULT_JSON   := verilator --json-only --timing -Wno-fatal -Wno-lint -Wno-style -
 # model leave out the optimization level, because they come after OPT_SLOW and would override it.
 FAULT_VERILATOR := $(subst OPT_SLOW=-O1,OPT_SLOW=-O0,$(subst -j 2 ,-j $(FAULT_JOBS) ,$(TB_VERILATOR)))
 FAULT_KNOWN  := tests/cases/fault/known_misses.txt
+# rd: upset targets public for reading only, the model settled after each upset (rw for a cross-check)
+FAULT_ACCESS ?= rd
 # Lists that aim at some of the required places only
 FAULT_PARTIAL := full_reset full_mem full_warp no_parity
 
@@ -83,7 +85,7 @@ $(FAULT_BUILD)/$(1)/survey.txt: $(2) $(TB_PRIMS) $(FAULT_SURVEY_DEPS)
 	$(FAULT_JSON) --top-module $(3) --Mdir $$(@D)/json $(2) $(TB_PRIMS) > $$(@D)/json/log 2>&1 \
 	  || { tail -20 $$(@D)/json/log; exit 1; }
 	$(PYTHON) tb/fault/survey.py --tree $$(@D)/json/V$(3).tree.json --rules tb/fault/classes.txt --top $(3) \
-	  --table $$@ --vlt $$(@D)/targets.new $(4) > $$(@D)/survey.log || { cat $$(@D)/survey.log; exit 1; }
+	  --table $$@ --vlt $$(@D)/targets.new --access $(FAULT_ACCESS) $(4) > $$(@D)/survey.log || { cat $$(@D)/survey.log; exit 1; }
 	@cmp -s $$(@D)/targets.new $$(@D)/targets.vlt || mv $$(@D)/targets.new $$(@D)/targets.vlt
 	@head -1 $$(@D)/survey.log
 

@@ -21,6 +21,7 @@
 #include <vector>
 
 #include "Vhmd_top.h"
+#include "Vhmd_top___024root.h"
 #include "spi_master.h"
 #include "verilated.h"
 #include "verilated_syms.h"
@@ -50,6 +51,11 @@ public:
 #include "tb_main.cpp"
 #undef main
 #undef Vhmd_top
+
+// The upset targets are public for reading only, so that the model does not evaluate their fan-out
+// as if they were inputs on every call. After an upset the model's settle pass recomputes every
+// combinational net from the state as it stands, then the clock goes on.
+void Vhmd_top___024root___eval_settle(Vhmd_top___024root* vlSelf);
 
 namespace fault {
 
@@ -86,8 +92,8 @@ struct Target {
     }
     uint64_t value(uint32_t e) const {
         uint64_t v = 0;
-        for (uint32_t b = 0; b < std::min(bits, 64u); ++b) v |= static_cast<uint64_t>(get(e, b)) << b;
-        return v;
+        std::memcpy(&v, element(e), std::min<uint32_t>(stride, 8));
+        return bits < 64 ? v & ((1ull << bits) - 1) : v;
     }
 };
 
@@ -272,7 +278,7 @@ void discover(FaultTop* top) {
     for (auto& r : rows) {
         auto it = by_path.find({r.scope, r.name});
         if (r.group.rfind("none.", 0) == 0 || r.position == "listed") continue;
-        if (it == by_path.end() || !it->second->var->isPublicRW()) {
+        if (it == by_path.end()) {
             problems.push_back("survey target " + r.scope + "." + r.name + " (" + r.group +
                                ") is not public in this build");
             continue;
@@ -641,6 +647,11 @@ bool initialise(FaultTop* top) {
     return true;
 }
 
+void settle(FaultTop* top) {
+    Vhmd_top___024root___eval_settle(top->rootp);
+    top->Vhmd_top::eval();
+}
+
 // Keeps a triplicated bit in disagreement with its two siblings for the hold time.
 void hold_persistent(FaultTop* top, Injection& inj, uint64_t now) {
     if (now > inj.at_ps + static_cast<uint64_t>(settings.hold_us * kUsPs)) return;
@@ -650,7 +661,7 @@ void hold_persistent(FaultTop* top, Injection& inj, uint64_t now) {
     bool vote = s[0]->get(inj.element, inj.bit);
     if (t->get(inj.element, inj.bit) == vote) {
         t->set(inj.element, inj.bit, !vote);
-        top->Vhmd_top::eval();
+        settle(top);
     }
 }
 
@@ -665,7 +676,7 @@ void flip(FaultTop* top, Injection& inj, uint64_t now) {
         if (s.size() == 2) t->set(inj.element, inj.bit, !s[0]->get(inj.element, inj.bit));
         else problems.push_back("persistent upset in " + inj.target + ", which has no two sibling copies");
     }
-    top->Vhmd_top::eval();
+    settle(top);
     std::printf("copy %d: %s upset at %.3f us in %s word %u bit %u", child_index, inj.kind.c_str(), now / 1e6,
                 inj.target.c_str(), inj.element, inj.bit);
     if (inj.kind == "double") std::printf(" and %u", inj.bit2);
@@ -1129,6 +1140,21 @@ Place place_of(const Injection& inj) {
             inj.group.substr(0, slash)};
 }
 
+// Pass rules. A single upset of a masked class changes no pixel. A refused host word may change
+// pixels only when it is reported. A dropped frame, or a texel spoiled on its way to the SDRAM,
+// lasts for one stored frame of its layer. Unprotected and released state keeps to its line.
+enum class Rule { masked, refused, frame, line };
+
+Rule rule_of(const std::string& cls, const std::string& group) {
+    static const std::set<std::string> frame = {"parity.line_message", "parity.tile_address",
+                                                "unprotected.line_check", "unprotected.tiler_read",
+                                                "unprotected.capture_shift"};
+    if (frame.count(group)) return Rule::frame;
+    if (group == "parity.host_word") return Rule::refused;
+    if (cls == "tmr" || cls == "secded" || cls == "parity" || cls == "duplicated") return Rule::masked;
+    return Rule::line;
+}
+
 void count_expected(const Injection& inj, bool failed) {
     Target* t = inj.applied ? target_of(inj) : nullptr;
     if (!t) return;
@@ -1352,12 +1378,19 @@ int report(int harness_status, double wall_s) {
 
             std::string verdict = "pass", why;
             std::set<std::string>& checks = misses[c.listed];
-            bool masked_class = cls == "tmr" || cls == "secded" || cls == "parity";
+            Rule rule = rule_of(cls, where.group);
+            bool masked_class = rule == Rule::masked;
             if (inj.kind == "single" && masked_class && differs) {
                 verdict = "FAIL";
                 why = "a pixel changed";
                 checks.insert("pixel changed");
-            } else if (inj.kind == "single" && !masked_class && differs) {
+            } else if (inj.kind == "single" && rule == Rule::refused && differs && !reported) {
+                verdict = "FAIL";
+                why = "a pixel changed and the refused word was not reported";
+                checks.insert("pixel changed");
+            } else if (inj.kind == "single" && rule == Rule::frame) {
+                // the layer may show its previous stored frame, which the copy's window cannot bound
+            } else if (inj.kind == "single" && rule == Rule::line && differs) {
                 double lines_after = (last_end - inj.at_ps) / (kLineUs * kUsPs);
                 if (line_numbers.size() > 1 || lines_after > 6) {
                     verdict = "FAIL";
@@ -1379,7 +1412,7 @@ int report(int harness_status, double wall_s) {
             if (panel != 0) {
                 std::snprintf(text, sizeof text, ", %+ld panel format errors", panel);
                 why += why.empty() ? text + 2 : text;
-                if (masked_class) {
+                if (rule != Rule::line) {
                     verdict = "FAIL";
                     checks.insert("panel format");
                 }

@@ -14,6 +14,9 @@ parser.add_argument("--rules", required=True)
 parser.add_argument("--top", default="hmd_top")
 parser.add_argument("--table", required=True, help="target table written for the campaign")
 parser.add_argument("--vlt", required=True, help="Verilator configuration written for the build")
+parser.add_argument("--access", choices=["rd", "rw"], default="rd",
+                    help="public access of the targets: rd leaves them out of the input evaluation of every clock, "
+                         "and the campaign settles the model after each upset")
 parser.add_argument("--listed", action="append", default=[],
                     help="groups (globs) that are listed in the table but neither public nor injected")
 args = parser.parse_args()
@@ -313,7 +316,7 @@ for r in rows:
 with open(args.vlt, "w") as out:
     out.write("`verilator_config\n// written by tb/fault/survey.py: the upset targets found in the design\n")
     for module, var in sorted(public):
-        out.write(f'public_flat_rw -module "{module}" -var "{var}"\n')
+        out.write(f'public_flat_{args.access} -module "{module}" -var "{var}"\n')
     readers |= {(module_name, var) for name, module_name, var, edge in events}
     for module, var in sorted(readers - public):
         out.write(f'public_flat_rd -module "{module}" -var "{var}"\n')
