@@ -22,14 +22,16 @@ build folder:
 
 * the target table, one line per clocked variable with its scope, module,
   kind, clock domain, unit, class, group and placement;
-* a Verilator configuration that makes every injected variable
-  ``public_flat_rw``, and the reader addresses and event signals that the
-  campaign watches ``public_flat_rd``.
+* a Verilator configuration that makes every injected variable, and the
+  reader addresses and event signals that the campaign watches,
+  ``public_flat_rd``.
 
 The campaign finds each row of the table in the model's scope table at
 start. A row that is not public in the build fails the campaign. A flip
-writes the variable's bytes in place and evaluates the model again at the
-same time, which settles the logic that reads it before the next clock edge.
+writes the variable's bytes in place, runs the model's settle pass, which
+recomputes every combinational net from the state as it stands, and
+evaluates the model again at the same time. The logic that reads the
+variable therefore sees the upset before the next clock edge.
 
 =============  =====================================================================  ============
 Class          Rule in tb/fault/classes.txt                                           Placement
@@ -38,19 +40,30 @@ tmr            ``copy_a/b/c`` of every ``hmd_tmr_reg``, the chains of           
                ``hmd_sync2_tmr`` and ``hmd_reset_sync``, and any clocked X_a, X_b
                and X_c of one scope (the fault monitor's copies), split into FIFO
                pointers, counters, registers, crossings and resets
+duplicated     both copies of the host settings in ``hmd_warp_regs`` and the          random
+               repair that rewrites a failing copy
 secded         ``hmd_dpram`` words of the meshes, alerts, configuration tables,       on read for
-               staging and holding stores, the miss FIFO words of the caches, and     staging and
-               the output register of those RAMs                                      meshes
-parity         cache bank words and fill buffer, and the cache's tag and stamp        on read for
-               stores                                                                 bank words
-                                                                                      and tags
+               staging and holding stores, the miss FIFO words of the caches, the     staging and
+               output register of those RAMs, the mesh and alert staging halves,      meshes, on
+               and code words on their way into or out of the alert store and the     write for
+               tilers' staging reads                                                  FIFOs
+parity         cache bank words and fill buffer, the cache's tag and stamp stores,    on read for
+               the SPI received byte, bus word and write shift, the alert write       bank words
+               address, the staged pose copies, line messages (capture, message       and tags, on
+               FIFO, tiler) and tile addresses (queue RAM and head registers)         write for
+                                                                                      the message
+                                                                                      FIFO
 release        fragment queue entries, whose parity releases a bad entry masked       on read
 unprotected    line buffers, node buffers, panel serializers, filter, blend and       on read for
                datapath registers, pose and fragment pipelines, cache window          the buffers
-               outputs
+               outputs and payload indices, line table, line completion state,
+               host read-back path, alert read pipeline, activity counters,
+               capture texel shift register, tiler read pipeline and rows above
+               the source, tiler line checks
 unlisted       every clocked variable that no rule claims                             random
-residual       I/O cell and clock primitive models and the port pins' flops,          none
-               listed and never injected
+residual       I/O cell and clock primitive models and the port pins' flops, the      none
+               tilers' staging decoder registers and tile queues, and the SDRAM
+               data registers, listed and never injected
 =============  =====================================================================  ============
 
 Unlisted state lies outside the protection map. It is injected and judged
@@ -130,18 +143,36 @@ upset applied before it ended.
 ==========  ===============================================  =================================================
 Kind        Upset                                            Pass rule
 ==========  ===============================================  =================================================
-single      one bit of one copy or word                      TMR, SECDED and parity: no pixel, line time or
-                                                             panel format differs, and the counters differ
-                                                             by at most one corrected event. Release,
-                                                             unprotected and unlisted state: the differing
-                                                             lines share one line number and end within 6
-                                                             lines of the upset
+single      one bit of one copy or word                      TMR, duplicated, SECDED and parity: no pixel,
+                                                             line time or panel format differs, and the
+                                                             counters differ by at most one corrected
+                                                             event. Release, unprotected and unlisted
+                                                             state: the differing lines share one line
+                                                             number and end within 6 lines of the upset.
+                                                             Exceptions below
 double      two bits of one SECDED word                      ``FAULT_COUNT`` bits 31-16 rise or the ``fault``
                                                              pin rises, against the fault-free run
 persistent  one bit of one copy held against the other two   as double, and no pixel differs
             for ``hold_us`` (0.5 us, over 16 clocks of
             every domain)
 ==========  ===============================================  =================================================
+
+Some groups fail by design in a way the rules above do not allow, and the
+protection map gives their effect. The campaign judges them by that effect:
+
+=================================  ===========================================================
+Groups                             Pass rule of a single upset
+=================================  ===========================================================
+``parity.host_word`` (SPI byte,    pixels may differ only when the upset was reported
+bus word, write shift, alert       (``FAULT_COUNT`` bits 31-16 or the ``fault`` pin), because a
+write address)                     refused word, and a refused pose commit with it, is
+                                   reported; no panel format error, at most one underrun
+``parity.line_message``,           pixels are not judged, because the frame being written is
+``parity.tile_address``,           dropped or its texels spoiled, and the layer shows its
+``unprotected.line_check``,        previous stored frame for up to one source frame, longer
+``unprotected.tiler_read``,        than a copy runs; no panel format error, at most one
+``unprotected.capture_shift``      underrun
+=================================  ===========================================================
 
 For every kind and class, the left and right lines of each frame and line
 must start within one pixel clock of each other in the copy, as the
@@ -196,10 +227,16 @@ Limits
 * Upsets fall between evaluations, which is between clock edges of some
   domain, never inside a clock edge. The model is two-state, so an upset
   never makes an unknown.
-* ``public_flat_rw`` moves the logic that reads the targets into the
-  evaluation of inputs, which slows the model. The CI build therefore
-  leaves the unlisted state private (``--listed 'unlisted.*'`` to the
+* ``public_flat_rw`` would move the logic that reads the targets into the
+  evaluation of inputs, which Verilator runs on every call of the model:
+  that pass took over half of the profile of the fault-free run. The
+  targets are therefore public for reading only and the campaign settles
+  the model after each write. ``FAULT_ACCESS=rw`` builds the targets
+  writable, for a cross-check of the two builds on one list. The CI build
+  also leaves the unlisted state private (``--listed 'unlisted.*'`` to the
   survey), and only ``make fault-full`` injects it.
+* The rules for dropped frames do not bound how long the layer shows its
+  previous frame, nor check that it returns to the fault-free picture.
 * A double error in a word that the reader takes but then drops (the staging
   rows above the source) is not reported by the design, correctly, and
   cannot be told from an unreported double error by this campaign. It fails
