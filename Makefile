@@ -24,7 +24,7 @@ include tb/unit/cache/cache_ooc.mk
 unit-test: flow-selftest crossings-selftest common-test io-test mem-test warp-test cache-test
 
 # CI: the test command of the README.
-test: lint unit-test model-test perf-test sim pack mutants
+test: lint unit-test model-test perf-test sim pack mutants fault
 
 # Planted faults of tests/cases/mutants/table.csv, each caught by its own check.
 .PHONY: mutants

@@ -587,9 +587,10 @@ to boxes per unit. This plan was reviewed once more in the same way.
      - ``make model``: mutant ``no_queue_parity`` fails. ``make
        cache-test``: queue_parity passes; ``make cache-mutants``
        no_queue_parity and no_wait_beyond fail it. ``make fault`` at
-       5546c58: five entries flipped as the head read them during fills,
-       two in the top bit of a wait number, all detected, at most one line
-       changed (2 pixels) and no underrun (runs/fault-ci-5546c58.md)
+       00525a6 on the design of 67cf4ad: five entries flipped as the head
+       read them during fills, two in the top bit of a wait number, all
+       detected, at most one line changed (2 pixels) and no underrun
+       (runs/fault-ci-00525a6.md)
    * - C5
      - A tag parity error was a plain miss refetched at once, without the
        conflict check, so the other eye's queued fragments read the new
@@ -600,12 +601,12 @@ to boxes per unit. This plan was reviewed once more in the same way.
        slot and every earlier miss of it has completed.
      - ``make model``: mutant ``tag_error_refetch`` fails. ``make
        cache-test``: tag_parity_conflict passes; ``make cache-mutants``
-       tag_parity_refetch fails it. ``make fault`` at 5546c58: three tags
-       flipped as eye 0 looked up a slot that eye 1 had read within
-       25 us, one per layer, and five more tags, all detected, no pixel
-       changed and no underrun (runs/fault-ci-5546c58.md). The campaign
-       does not see eye 1's queue, so a queued fragment on the slot is
-       likely but not shown
+       tag_parity_refetch fails it. ``make fault`` at 00525a6 on the
+       design of 67cf4ad: three tags flipped as eye 0 looked up a slot
+       that eye 1 had read within 25 us, one per layer, and five more
+       tags, all detected, no pixel changed and no underrun
+       (runs/fault-ci-00525a6.md). The campaign does not see eye 1's
+       queue, so a queued fragment on the slot is likely but not shown
    * - C6
      - Found by the cycle-level model: in a full band almost every miss is
        a conflict miss, and a miss engine per layer that takes five clocks a
@@ -716,10 +717,11 @@ Found since
        fragments waiting on it hang until the next reset.
      - high
      - None yet.
-     - ``make fault`` at 5546c58: two double errors placed as the words
-       were written, both read and reported, 2 and 1 lines changed and
-       the other lit lines after them matched, so no hang was seen within
-       at least 6 lit lines (runs/fault-ci-5546c58.md)
+     - ``make fault`` at 00525a6 on the design of 67cf4ad: two double
+       errors placed as the words were written, both read and reported, 2
+       and 1 lines changed and the other lit lines after them matched, so
+       no hang was seen within at least 6 lit lines
+       (runs/fault-ci-00525a6.md)
    * - C6
      - The scene cache keeps its tags in 32 EBRs, which the budget puts in
        distributed RAM. With the sensor and symbology stores the design
@@ -739,20 +741,27 @@ Found since
      - medium
      - The counters are TMR registers with their gray copies crossing
        through three voted chains (f1ca543).
-     - ``make fault`` found it (runs/fault-first-campaign.md); the
-       campaign has not been run again since the fix
+     - ``make fault`` found it (runs/fault-first-campaign.md). ``make
+       fault`` at 00525a6 passes, but none of its upsets fell in the
+       counters themselves (runs/fault-ci-00525a6.md)
    * - F2
      - A persistent TMR disagreement is reported nowhere: ``fault`` rises
        only after 255 clocks, it is not counted, and the FIFO pointers,
        voted chains and reset synchronizers report none.
      - medium
      - None yet.
-     - ``make fault`` and ``make fault-full``: 9 of 9 held upsets fail
+     - ``make fault`` and ``make fault-full``: 9 of 9 held upsets failed
+       before the fault monitor was in the top. ``make fault`` at 00525a6:
+       both held upsets (``u_port_a.u_state``, the committed pose's
+       ``hmd_tmr_reg``) reported (runs/fault-ci-00525a6.md). The chains of
+       ``hmd_sync2_tmr`` still report nothing (doc/protection.rst)
    * - F3
      - One-clock TMR corrections are not counted in ``FAULT_COUNT``.
      - low
-     - None yet.
-     - ``make fault``
+     - The fault monitor counts every one-clock disagreement.
+     - ``make fault`` at 00525a6: 10 of 14 TMR upsets counted as
+       corrected; the other four were in synchronizer chains, which have
+       no disagreement output (runs/fault-ci-00525a6.md)
    * - F4
      - An upset of the serializer's ``vsync_n`` bit sends a one-clock
        vertical sync, and a panel in sync mode loses the frame (74 lines
@@ -765,9 +774,12 @@ Found since
    * - F5
      - Three of 11 double errors in staging were read and not reported.
      - medium
-     - Open. The campaign cannot yet tell them from rows the tiler drops
-       unread.
-     - ``make fault``, ``make fault-full``
+     - Traced at 00525a6: the one read in ``make fault`` fell on a zero
+       row, which the tiler reads and drops by design. A symbology
+       staging single error is counted twice, because the symbology tiler
+       reads each staging word once for each half. Both are listed known
+       misses.
+     - ``make fault``, ``make fault-full`` (runs/fault-ci-00525a6.md)
    * - F6
      - Stage valid bits, sweep state, allocator stages, the read guard and
        the mask registers of the cache are not triplicated.

@@ -425,21 +425,32 @@ Fault injection
 
 Upsets are injected in simulation into the real ``hmd_top`` by the campaign
 of doc/fault_injection.rst (``make fault``, ``make fault-full``), with the
-pass rules of doc/specification.rst (Upsets). The short campaign reaches
-every class of this map: TMR registers in every unit and domain, SECDED
+pass rules of doc/specification.rst (Upsets) and, for the parity rows whose
+effect is a refused word or a dropped frame, the rules of
+doc/fault_injection.rst. The short campaign reaches every class of this map:
+TMR registers in every unit and domain, the duplicated host settings, SECDED
 words of the meshes, alert layer, reciprocal tables, staging and miss
 requests, parity-checked cache data, tags and stamps of all three layers,
-fragment queue entries, and the unprotected pixel pipeline, node buffers,
-line buffers and serializers.
+host words, line messages and tile addresses, fragment queue entries, and
+the unprotected pixel pipeline, node buffers, line buffers and serializers.
 
-At 5546c58 (runs/fault-ci-5546c58.md) no single upset of TMR, SECDED or
-parity state among 34 changed a pixel, and every double error was reported
-except those listed as known misses in tests/cases/fault/known_misses.txt:
-the reciprocal tables' double errors, whose outputs are not wired, one
-staging double error that was read and not reported, and one staging word
-counted twice. With the voter of the output timing's horizontal counter
-removed, or the scene texel parity check removed, the campaign fails as it
-must (``make fault-bypass``, ``make fault-no-parity``).
+On the design of 67cf4ad (runs/fault-ci-00525a6.md) no single upset of TMR,
+duplicated, SECDED or parity state among 38 changed a pixel. Every double
+error and held disagreement that reached a used word or a voted copy was
+reported, the reciprocal tables' doubles among them. Two copies fail and are
+listed in tests/cases/fault/known_misses.txt:
+
+* A staging double error placed on a read of a row above the source. The
+  tiler reads the staging store for every row of a tile and drops the decode
+  of the zero rows, so the word is never used and correctly not reported.
+* A single error in a symbology staging word counted as two corrected
+  events. The symbology tiler keeps two tiles in one staging word and reads
+  it once for each half, and each read is decoded and counted, so the
+  symbology staging store is read twice, not once as the SECDED table says.
+
+With the voter of the output timing's horizontal counter removed, or the
+scene texel parity check removed, the campaign fails as it must (``make
+fault-bypass``, ``make fault-no-parity``).
 
 Departures found
 ----------------
@@ -467,17 +478,15 @@ Fault monitor not yet in the top            ``hmd_fault_monitor`` counts every d
 A double error in a miss request word       The rebuilt cache completes the request as an empty marker tile
                                             and sweeps the layer (``hmd_cache_fill``), but no test or
                                             injection has shown yet that the waiting fragments are released.
-Reciprocal table errors not wired           ``hmd_warp_recip_rom`` corrects every read, but ``hmd_warp_pose``
-                                            leaves its ``single_err`` and ``double_err`` outputs unconnected,
-                                            so a double error there sets neither the fault pin nor a count.
 Activity monitors of the top                ``hmd_port_monitor``, which the top still holds on the sensor and
                                             symbology pins, has single ``idle`` and ``port_live`` registers.
                                             The writers in ``hmd_mem_system`` carry TMR monitors for all
                                             three ports and replace it once the top wires the ports.
-Staging double errors                       At 5546c58 two of the three that were read (sensor word 979,
-                                            symbology word 667) were not reported, and one single error in
-                                            a symbology word was counted twice. The campaign cannot yet
-                                            tell them from rows that the tiler drops unread.
+Staging double errors                       At 5546c58 two of the three that were read were not reported.
+                                            At 67cf4ad the one read in ``make fault`` fell on a zero row,
+                                            whose decode the tiler drops by design. A single error in a
+                                            symbology staging word is counted twice, because that store is
+                                            read once for each half of the word.
 Parity refetch                              The refetch rewrites both eyes' stores and a read guard keeps
                                             every reader off the slot until the fill completes, instead of
                                             writing the failing eye's store alone (doc/protocol.rst).
