@@ -16,7 +16,7 @@ FAULT_KNOWN  := tests/cases/fault/known_misses.txt
 # rd: upset targets public for reading only, the model settled after each upset (rw for a cross-check)
 FAULT_ACCESS ?= rd
 # Lists that aim at some of the required places only
-FAULT_PARTIAL := full_reset full_mem full_warp no_parity
+FAULT_PARTIAL := full_reset full_mem full_warp no_parity groups
 
 # fault_run MODEL, LIST, SURVEY: tests/cases/fault/LIST.txt on one model, judged against the known misses
 define fault_run
@@ -49,6 +49,13 @@ FAULT_QUEUE := release.queue_entry+release.queue_entry/bits=7,15,23,31,39,47
 FAULT_SHARED_TAG := parity.tag/shared=25
 FAULT_MEM_ALONE := tmr.*/domain=clk_mem+parity.*+secded.miss_request+secded.staging+unlisted.*
 FAULT_WARP_ALONE := tmr.*/domain=clk_warp+parity.*+secded.mesh+unprotected.*+unlisted.*
+# One upset in each group of the host, register and memory side state classed at 00525a6, which the
+# weighted draws of the full list seldom reach.
+FAULT_NEW_GROUPS := duplicated.setting+duplicated.repair+parity.host_word+parity.staged_pose+parity.line_message
+FAULT_NEW_GROUPS := $(FAULT_NEW_GROUPS)+parity.tile_address+secded.host_staging+secded.alert_path+secded.staging_path
+FAULT_NEW_GROUPS := $(FAULT_NEW_GROUPS)+unprotected.capture_shift+unprotected.tiler_read+unprotected.line_check
+FAULT_NEW_GROUPS := $(FAULT_NEW_GROUPS)+unprotected.line_completion+unprotected.read_back+unprotected.alert_read
+FAULT_NEW_GROUPS := $(FAULT_NEW_GROUPS)+unprotected.line_table+unprotected.activity
 
 fault-lists:
 	$(PYTHON) tb/fault/make_case.py --base tests/cases/tb/base --output tests/cases/fault/early --alert-rows 2 \
@@ -75,6 +82,8 @@ fault-lists:
 	  --copy '$(FAULT_MEM_ALONE):single:release=*.mem_reset@1000:10'
 	$(FAULT_GEN) $(FAULT_RESET) --seed 10 --output tests/cases/fault/full_warp.txt --case tests/cases/tb/reset_warp \
 	  --copy '$(FAULT_WARP_ALONE):single:release=*.warp_reset@1000:10'
+	$(FAULT_GEN) $(FAULT_EARLY) --seed 16 --output tests/cases/fault/groups.txt \
+	  --copy '$(FAULT_NEW_GROUPS):single:17:1'
 
 # SURVEY AND BUILD
 # fault_flavour NAME, RTL, TOP, SURVEY OPTIONS: the design's clocked state is surveyed, classed and
@@ -137,9 +146,9 @@ $(FAULT_BUILD)/rom/check: rtl/common/hmd_pkg.sv rtl/common/hmd_secded_dec.sv rtl
 fault-rom: $(FAULT_BUILD)/rom/check
 	@$< | grep -E "^(PASS|FAIL)" | tee $(FAULT_BUILD)/rom/log.txt; grep -q "^PASS" $(FAULT_BUILD)/rom/log.txt
 
-# The full campaign adds the first clocks after the board reset, and a reset of clk_mem alone and of
-# clk_warp alone, each its own fault-free run.
-fault-full: fault-case-full fault-case-full_reset fault-case-full_mem fault-case-full_warp
+# The full campaign adds the first clocks after the board reset, a reset of clk_mem alone and of
+# clk_warp alone, each its own fault-free run, and one upset in each group classed at 00525a6.
+fault-full: fault-case-full fault-case-full_reset fault-case-full_mem fault-case-full_warp fault-case-groups
 
 # BYPASSED VOTER
 # The horizontal counter of the output timing loses its voter. The campaign must then see the panels change.
