@@ -753,8 +753,10 @@ Found since
      - ``make fault`` and ``make fault-full``: 9 of 9 held upsets failed
        before the fault monitor was in the top. ``make fault`` at 00525a6:
        both held upsets (``u_port_a.u_state``, the committed pose's
-       ``hmd_tmr_reg``) reported (runs/fault-ci-00525a6.md). The chains of
-       ``hmd_sync2_tmr`` still report nothing (doc/protection.rst)
+       ``hmd_tmr_reg``) reported (runs/fault-ci-00525a6.md). ``make
+       fault-full`` at 00525a6: four of six held upsets reported, the two
+       others in ``hmd_sync2_tmr`` chains, which still report nothing
+       (runs/fault-full-00525a6.md)
    * - F3
      - One-clock TMR corrections are not counted in ``FAULT_COUNT``.
      - low
@@ -770,7 +772,9 @@ Found since
      - The sync and DE bits of the scanout's output stages and of each
        serializer's last word are TMR registers voted at the gearbox
        input (3058b5d).
-     - ``make fault-full`` found it; not run again since the fix
+     - ``make fault-full`` found it. ``make fault-full`` at 00525a6 put two
+       upsets in the serializers, neither in the voted control bits
+       (runs/fault-full-00525a6.md)
    * - F5
      - Three of 11 double errors in staging were read and not reported.
      - medium

@@ -264,7 +264,8 @@ Command                    Runs
                            during fills (``FAULT_JOBS=4``), part of ``make test``
 ``make fault-full``        tests/cases/fault/full.txt: three passes over the required places, mixed
                            lists and unlisted state; full_mem.txt and full_warp.txt: upsets in the
-                           first clock after a reset of ``clk_mem`` or ``clk_warp`` alone
+                           first clock after a reset of ``clk_mem`` or ``clk_warp`` alone;
+                           groups.txt: one upset in each group classed at 00525a6
 ``make fault-bypass``      the voter of the horizontal counter bypassed, must fail
 ``make fault-no-parity``   the texel parity check removed, must fail
 ``make fault-standin``     the machinery on the stand-in top (tb/top/standin_top.sv)

@@ -448,6 +448,11 @@ listed in tests/cases/fault/known_misses.txt:
   it once for each half, and each read is decoded and counted, so the
   symbology staging store is read twice, not once as the SECDED table says.
 
+``make fault-full`` on the same design (runs/fault-full-00525a6.md) found
+the same, and two held copies of ``hmd_sync2_tmr`` chains reported nowhere
+(below). Its upsets after a board reset, a ``clk_mem`` reset and a
+``clk_warp`` reset alone all passed.
+
 With the voter of the output timing's horizontal counter removed, or the
 scene texel parity check removed, the campaign fails as it must (``make
 fault-bypass``, ``make fault-no-parity``).
@@ -499,5 +504,6 @@ Single-chain crossings                      The crossings listed in doc/clocks.r
 Voted synchronizer chains                   ``hmd_sync2_tmr`` has no disagreement output, so a chain copy
                                             held against the other two is reported nowhere (``make
                                             fault-full`` at 5546c58, ``u_sync_vlines`` of the symbology
-                                            writer).
+                                            writer, and at 00525a6, the scan line count and a miss FIFO
+                                            write pointer).
 ==========================================  ==============================================================
