@@ -219,6 +219,8 @@ struct ResetWatch {
     bool held = true;
 };
 std::map<std::string, ResetWatch> resets;
+std::vector<std::pair<std::string, ResetWatch>> reset_list;  // the same, walked on every evaluation
+uint64_t next_fork_ps = UINT64_MAX;  // earliest start of a triggered copy not yet forked
 std::vector<std::string> problems;
 // Failed checks by list copy (-1 for the campaign), judged against the known misses by tb/fault/verdict.py.
 std::map<int, std::set<std::string>> misses;
@@ -302,6 +304,7 @@ void discover(FaultTop* top) {
             ResetWatch w{{&t, find_target(t.scope, "chain_b"), find_target(t.scope, "chain_c")}};
             if (w.chains[1] && w.chains[2]) resets[t.scope] = w;
         }
+    reset_list.assign(resets.begin(), resets.end());
 }
 
 bool where_holds(const std::string& where, const std::string& scope, const std::string& domain) {
@@ -422,6 +425,7 @@ void child_times(Child& c, uint64_t first_ps) {
     }
     c.end_ps = t;
     c.triggered = true;
+    next_fork_ps = std::min(next_fork_ps, first_ps);
 }
 
 // The copy runs a window past each upset. An upset that waits for a read moves its window with it.
@@ -827,7 +831,7 @@ void after_eval(FaultTop* top) {
     }
 
     // reset releases
-    for (auto& r : resets) {
+    for (auto& r : reset_list) {
         ResetWatch& w = r.second;
         int votes = w.chains[0]->get(0, 2) + w.chains[1]->get(0, 2) + w.chains[2]->get(0, 2);
         bool held = votes >= 2;
@@ -883,11 +887,16 @@ void after_eval(FaultTop* top) {
 
     // copies
     if (child_index < 0) {
-        for (auto& c : children)
-            if (c.triggered && !c.forked && now >= c.start_ps) {
-                fork_child(c, top);
-                if (child_index >= 0) break;
-            }
+        if (now >= next_fork_ps) {
+            for (auto& c : children)
+                if (c.triggered && !c.forked && now >= c.start_ps) {
+                    fork_child(c, top);
+                    if (child_index >= 0) break;
+                }
+            next_fork_ps = UINT64_MAX;
+            for (auto& c : children)
+                if (c.triggered && !c.forked) next_fork_ps = std::min(next_fork_ps, c.start_ps);
+        }
         if (child_index < 0) {
             if (now >= next_reap_ps) {
                 reap(false);

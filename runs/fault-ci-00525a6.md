@@ -136,3 +136,10 @@ held to three cores.
   was silent. The list does not time an upset on a host transfer.
 * The dropped-frame rule does not bound how long a layer shows its previous frame.
 * The 437 unlisted variables are injected only by `make fault-full`.
+
+## After this record
+
+The fault-free run no longer walks every copy and the reset map on each evaluation to find the
+next fork (the campaign code took 12% of the profile above). `make fault FAULT_JOBS=2` on the
+same list gives the same verdict for every copy, and took 265.8 s for the campaign under a load
+of 11 to 15, against 274.8 s under 10 to 13 before, a gain within the noise of the machine's load.
