@@ -471,27 +471,15 @@ and spoiled a whole frame).
 ==========================================  ==============================================================
 Departure                                   Effect
 ==========================================  ==============================================================
-Control registers of the tile cache are     Stage valid bits, sweep state, allocator stages, the read guard
-not triplicated                             and the mask registers can be upset without a vote, which can
-                                            lose or repeat a request or release a fragment wrongly.
-                                            The miss engine's state and counts are TMR, but its registers
-                                            for the check in hand (selected tile and slot, stamp
-                                            judgements, fragment window copies, pending flag) are single.
-                                            An upset there lasts one check and can let a conflict miss
-                                            replace a tile that a queued fragment still reads.
-Fault monitor not yet in the top            ``hmd_fault_monitor`` counts every disagreement and check-bit event
-                                            of every domain and reports a persistent disagreement (``make
-                                            io-fault-test``), but the top still counts with its inline logic,
-                                            where ``fault`` rises only after 255 ``clk_warp`` clocks of
-                                            disagreement and one-clock disagreements are not counted. The
-                                            alert store's events are not wired.
+Single registers of the miss engine         The body's stage valid bits, read guard, mask registers and
+                                            pointers are TMR, and so are the miss engine's state and counts,
+                                            but the engine's registers for the check in hand (selected tile
+                                            and slot, stamp judgements, fragment window copies, pending
+                                            flag) are single. An upset there lasts one check and can let a
+                                            conflict miss replace a tile that a queued fragment still reads.
 A double error in a miss request word       The rebuilt cache completes the request as an empty marker tile
                                             and sweeps the layer (``hmd_cache_fill``), but no test or
                                             injection has shown yet that the waiting fragments are released.
-Activity monitors of the top                ``hmd_port_monitor``, which the top still holds on the sensor and
-                                            symbology pins, has single ``idle`` and ``port_live`` registers.
-                                            The writers in ``hmd_mem_system`` carry TMR monitors for all
-                                            three ports and replace it once the top wires the ports.
 Staging double errors                       At 5546c58 two of the three that were read were not reported.
                                             At 67cf4ad the one read in ``make fault`` fell on a zero row,
                                             whose decode the tiler drops by design. A single error in a
