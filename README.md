@@ -7,12 +7,14 @@ over LVDS, night sensor and symbology on parallel ports, alerts on chip) onto tw
 
 This revision builds every layer at the top level: scene LVDS receive and word alignment, the
 sensor and symbology ports on their own clocks, one tiling writer and triple-buffer manager per
-stored layer, both SDRAM controllers and arbiters, the rebuilt tile cache (direct-mapped band,
-one store per layer read by both eyes) for scene, sensor and symbology, both pose and mesh
-units, two pixel lanes per eye with all four bilinear filters and the blend, the alert layer
-in SECDED words with its scrubber, line buffers, output timing, both 7:1 panel serializers,
-the host SPI port and the fault monitor. Timing is not closed, and the returning buffer and
-the night-mode curve are not built (see Open).
+stored layer, both SDRAM controllers and arbiters, the tile cache (direct-mapped band, one store
+per layer read by both eyes) for scene, sensor and symbology, both pose and mesh units, two
+pixel lanes per eye with all four bilinear filters and the blend, the alert layer in SECDED
+words with its scrubber, line buffers, output timing, both 7:1 panel serializers, the host SPI
+port and the fault monitor. Its triplicated state was cut to what the protection classes
+require, so the design now takes 38,395 LUT4 against its 45,300. Timing is not closed, the full
+design has not finished routing, and the returning buffer and the night-mode curve are not
+built (see Open).
 
 ## Documents
 
@@ -44,7 +46,8 @@ tests/cases/protocol/), the model tests (bit-exact model, optics error bound, go
 short cycle-level model run, the top-level Verilator testbench on short frames with every layer
 (`make sim`), the synthesis of the whole design with the TMR copy check and the per-unit
 utilization table and its packing for the device (`make pack`), and the planted faults
-(`make mutants`). The fault campaign (`make fault`) is not in it (see Open).
+(`make mutants`), and the short fault campaign (`make fault`: 57 upsets over every protection
+class, each judged against the fault-free run).
 
 Full-size runs, outside CI:
 
@@ -67,38 +70,45 @@ Figures name the commit and run that made them. Run records are in runs/.
 
 | Target | Result | Run |
 |---|---|---|
-| Every layer bit-exact on both panels, short frames | `make sim` cases base, stale_tiles, separation and reset_pix pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns | CI run of 805cbb1 |
-| Utilization per unit from synthesis | `make synth` writes the table (scripts/unit_table.py); before and after below | runs/units-before-rebuild.md, runs/full-a01f485.md |
-| Cycle-level model of the band cache | 11 of 12 cases of `make perf` clean, zero underruns in every case, 1.004 fetches per tile at worst, one store per layer for both eyes (the scene does not need one per eye) | runs/perf-band.md (a188651) |
+| Every layer bit-exact on both panels, short frames | `make sim` cases base, reset_warp, reset_pix, stale_tiles and separation pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns | `make sim-top` at 0c0cd84 |
+| Lost layer masked from the next line | cases loss and reset_streams pass every check of masking within 145 us of a loss (they still fail the return checks, see Open) | `make sim-top` at 0c0cd84 |
+| Size of the whole design | 38,395 LUT4 against the 45,300 of the plan (54,491 at 02fa118); 3,018 TMR bits against 5,361 | `make synth` at 2726b8e (runs/full-2726b8e.md) |
+| Cache miss engine (C6) | 2 clocks a miss and 3 a conflict miss, timed by cases engine_miss and engine_conflict of `make cache-test` (96 conflict misses in 255 clocks against 504) | runs/cache-engine.md (4610de0) |
+| Cycle-level model of the band cache | 11 of 12 cases of `make perf` clean, zero underruns in every case, 1.004 fetches per tile at worst | runs/perf-band.md (a188651) |
 | Protocol models of the band cache | `make model` passes, eight mutants fail as intended (C1, C2, C4, C5 among them) | runs/model-protocol.md (7c0b583) |
-| Cache unit tests from the specification | 29 cases pass, 2 listed known misses, 13 of 13 mutants caught (bypass dropped, tag refetched at once among them) | runs/cache-unit.md (b99a202); `make cache-test` again at 2f4f0ca |
-| Alert store, fault monitor, register map | `make io-host-test`: alert store 733 checks (scrub against host write at 19 offsets, L5), fault monitor 30 (persistent disagreement to the fault pin in 180.6 to 337.9 ns against 0.5 us, every one-clock disagreement counted), register map 138 | 67cd67b |
-| Pixel lanes with every layer | `make warp-test` 34 cases against the model, including alerts, warm-up and the settings latch | a63a773 |
-| Memory side with three streams | `make mem-test`: all three layers written and read back bit-exact through the fills and from the SDRAM map, with loss, return and a reset of each domain | 9b76c78 |
-| TMR copies survive synthesis | 226 triplicated registers, 5,353 bits, 16,059 flip-flops (8 bits constant in every copy) | CI run of 805cbb1 |
-| Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | CI run of 805cbb1 |
-| Planted faults | rows 1, 3, 4 and 5 of tests/cases/mutants/table.csv caught, one in the pin constraints | CI run of 805cbb1 |
-| CI | `.ci/run` passed from a fresh clone with an empty HOME in 15 min 58 s, with its listed known misses (16 min 48 s at 805cbb1, 21 min 31 s at 48e0741 on a busier machine) | CI run of c2474d6 |
+| Cache unit tests from the specification | 32 cases pass, 2 listed known misses, 14 of 14 mutants caught | `make cache-test` at 2726b8e, `make cache-mutants` at 4610de0 and 59ab0be |
+| Fault campaign reaches every class | `make fault` (in CI since e2322ff): 57 upsets over every class, no single upset in TMR, duplicated, SECDED or parity state changed a pixel, 2 listed known misses, 7 min 52 s from a fresh folder at two jobs; the removed-voter and removed-parity copies fail (38 lines, and 6 of 12 upsets); `make fault-full`: four lists and a list of one upset per new group, all pass as listed | runs/fault-ci-00525a6.md, runs/fault-full-00525a6.md (design 67cf4ad) |
+| Alert store, fault monitor, register map | `make io-host-test`: alert store 733 checks, fault monitor 30, register map 170 (planted single and double upsets in every new check), host 29 | d615c4a |
+| Pixel lanes with every layer | `make warp-test` 34 cases against the model | 2726b8e |
+| Memory side with three streams | `make mem-test` with loss, return, a reset of each domain and an upset tile address | d266d44 |
+| TMR copies survive synthesis | 200 triplicated registers, 3,018 bits, 9,054 flip-flops | `make synth` at 2726b8e |
+| Every single upset of a TMR copy flagged | `tb_tmr_reg` in `make common-test`: 42 upsets, each masked and flagged for one clock; seen failing with one copy left out of the parity compare | 0dd39fc |
+| Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | CI run of c2474d6 |
+| CI | `.ci/run` passed from a fresh clone with an empty HOME in 15 min 58 s at c2474d6 (not run since) | CI run of c2474d6 |
 
 ### Full-size place and route
 
-The top with every layer (a01f485) was placed at full size on four seeds, two without TMR boxes
-and two with the box hook (runs/full-a01f485.md, with a picture of the placement). It uses 88%
-of the LUT sites (74,427 TRELLIS_COMB of 83,640), 56,960 flip-flops, 166 of 208 EBRs and 108 of
-156 multipliers. Estimates after placement, in MHz:
+The merged design of 2726b8e was placed on seeds 1 to 4 with the TMR boxes by `make full` and
+routed for about an hour (runs/full-2726b8e.md, with a picture of the placement). It uses 73%
+of the LUT sites (61,365 TRELLIS_COMB of 83,640, against 88% at a01f485), 47,202 flip-flops,
+168 of 208 EBRs and 108 of 156 multipliers. Estimates after placement, in MHz:
 
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 (boxes) | Seed 4 (boxes) |
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_warp | 90 | 48.8 | 46.7 | 45.8 | 46.4 |
-| clk_mem | 120 | 52.7 | 50.9 | 50.4 | 44.7 |
-| clk_pix | 65 | 87.8 | 89.8 | 105.6 | 72.6 |
-| clk_scene | 65 | 90.1 | 77.9 | 67.5 | 84.8 |
+| clk_warp | 90 | 47.51 | 49.34 | 44.78 | 49.55 |
+| clk_mem | 120 | 50.56 | 53.74 | 57.19 | 56.97 |
+| clk_pix | 65 | 79.33 | 98.28 | 89.95 | 111.15 |
+| clk_scene | 65 | 105.31 | 81.81 | 76.81 | 88.63 |
 
-No seed finished routing within the session: at 01:04, shortly before the runs were stopped, the router still had 95,511 and
-99,590 of about 325,000 arcs to route on seeds 1 and 2 (no boxes, after 2,440 and 1,833 s) and
-208,662 and 218,602 on seeds 3 and 4 (boxes). No clock, hold or routed crossing figure and no
-voter feedback delay is reported for this design. With boxes, 8,672 and 9,353 of the 17,085
-copies found no legal site in their boxes at 88% of the LUT sites taken.
+No seed finished routing: after about 3,500 s the router still had 186,826, 219,809, 161,459
+and 144,780 of 271,104 arcs to route, and the runs were stopped. The second router, tried
+without boxes on this round's netlists, stops converging at about 14,000 overused wires, and its
+congestion is spread over the whole fabric (runs/full-2726b8e.md, runs/full-0dd39fc-router2.md).
+No clock, hold or routed crossing figure, no region check and no voter feedback delay is
+reported for this design. The box hook left about 4,000 of the 9,054 copies outside their
+boxes on every seed. Out of context the warp block with both eyes reaches 85.26 MHz, limited by
+the alert read handshake (11.73 ns), so the full design's 45 to 50 MHz estimates come from the
+spread of the full placement rather than from the units' own paths.
 
 The last routed full-size run is d2f7594 (scene layer only, no boxes): clk_warp 45.8 to 49.8
 MHz and clk_mem 72.6 to 89.1 MHz on seeds 1 to 4, no hold violation, every routed crossing
@@ -106,30 +116,32 @@ within its bound (runs/full-d2f7594.md).
 
 ### Utilization per unit
 
-`make synth` at a01f485 (the top with every layer), from runs/full-a01f485.md. Plan figures are
-the rows of the plan; the cache row counts the lanes' quad selection (`hmd_warp_quad`).
+`make synth` at 2726b8e, with a01f485 (the first top with every layer) for comparison. The
+cache row counts the lanes' quad selection (`hmd_warp_quad`).
 
 ```
-===========================================  =====  ======  =====  ======  =======  ===  ======  =========  ========  ===========
-Unit                                         Inst.  LUT4    CCU2C  FF      DPR16X4  EBR  MULT18  Plan LUT4  Plan EBR  Plan MULT18
-===========================================  =====  ======  =====  ======  =======  ===  ======  =========  ========  ===========
-Color datapath                               6      7,822   2,455  15,538  380      0    80      10,800     24        90
-Tile cache                                   3      19,315  1,651  17,777  430      102  0       12,000     90        0
-Pose and mesh update                         3      4,301   1,079  7,284   0        26   28      5,000      4         18
-SDRAM controller and arbiter                 2      4,385   78     3,262   0        0    0       4,400      8         0
-Input port and tiling writer                 7      9,302   270    6,669   111      16   0       2,700      6         0
-Scanout, line buffers, 7:1 LVDS              3      881     74     1,149   0        12   0       2,400      8         0
-Host register bus and alert layer            3      4,793   53     3,381   0        6    0       2,000      8         0
-Voters, ECC encoders, scrubbers              1      1,294   92     915     0        0    0       6,000      0         0
-Other (frame control, resets, status, glue)         1,086   147    1,282   0        4    0
-Total                                               53,179  5,899  57,257  921      166  108     45,300     148       108
-===========================================  =====  ======  =====  ======  =======  ===  ======  =========  ========  ===========
+===========================================  =====  ======  =====  ======  =======  ===  ======  =========  ========  ==============
+Unit                                         Inst.  LUT4    CCU2C  FF      DPR16X4  EBR  MULT18  Plan LUT4  Plan EBR  LUT4 (a01f485)
+===========================================  =====  ======  =====  ======  =======  ===  ======  =========  ========  ==============
+Color datapath                               6      7,691   2,458  15,538  380      0    80      10,800     24        7,822
+Tile cache                                   3      14,469  2,079  12,883  492      102  0       12,000     90        19,315
+Pose and mesh update                         3      3,346   1,079  7,118   0        26   28      5,000      4         4,301
+SDRAM controller and arbiter                 2      3,005   78     2,236   0        0    0       4,400      8         4,385
+Input port and tiling writer                 7      3,664   226    3,321   141      16   0       2,700      6         9,302
+Scanout, line buffers, 7:1 LVDS              3      863     74     1,155   0        12   0       2,400      8         881
+Host register bus and alert layer            3      2,547   62     2,423   0        8    0       2,000      8         4,793
+Voters, ECC encoders, scrubbers              1      1,215   92     915     0        0    0       6,000      0         1,294
+Other (frame control, resets, status, glue)         1,595   147    1,910   0        4    0                            1,086
+Total                                               38,395  6,295  47,499  1,013    168  108     45,300     148       53,179
+===========================================  =====  ======  =====  ======  =======  ===  ======  =========  ========  ==============
 ```
 
-Against the plan, the caches take 19,315 LUT4 and 102 EBRs against 12,000 and 90, the input
-ports and writers 9,302 LUT4 against 2,700, and the host and alert row 4,793 against 2,000.
-Packed for the device the design takes 74,427 of 83,640 LUT sites (88%), 166 of 208 EBRs and
-108 of 156 multipliers (nextpnr, a01f485).
+The cuts came from triplication: the writers keep only pointers, counters and phase in TMR,
+with tile addresses in distributed RAM and line messages under parity; the SDRAM ports take a
+request at the grant instead of copying it; the host path checks bus words and SPI bytes with
+parity; the blend and projection settings are held in two copies with a parity bit each; the
+TMR register compares its copies by parity. The cache's tag stages carry an index into a
+distributed RAM of windows instead of the windows.
 
 ### Open
 
@@ -142,74 +154,82 @@ Not built in this revision:
   symbology and 64.9 ms for the scene against the 33.3 ms allowed. Cases loss and
   reset_streams fail their return checks and are listed known misses.
 - The night-mode luminance curve.
-- Check bits and a scrub of the reciprocal tables (a ROM), so the fault campaign finds no
-  configuration table to inject.
 
-Timing and size:
-- No clock is closed at full size (figures above). Out of context the tile cache reaches
-  `clk_warp` 82.5 / 83.5 MHz and `clk_mem` 133.9 / 139.3 MHz against 120 and 160
-  (runs/cache-timing.md, 0d83ef9), the memory side `clk_mem` 126.2 to 131.9 MHz against 160
-  (runs/memtiming.md, ca09492), the warp 88.2 MHz against 120, limited by the alert stage's
-  placement and hit logic (runs/warp-timing.md, a63a773), the fault monitor 151.8 to
-  158.6 MHz on `clk_warp`.
-- The caches miss their 12,000 LUT4 and 90 EBR bar (19,315 and 102, C3). The tag and stamp
-  storage rule gives 102 EBRs (doc/formats.rst). The plan's redesign rule applies to the cache
-  row (more than half over) and to the input port row.
-- TMR boxes per unit (doc/floorplan.rst) are built before routing by flow/regions.py. On the
-  full design at a01f485 the first hook had not finished after 25 minutes on any seed; the
-  hook of 9fccbd2 finishes in about three minutes but leaves about half the copies outside
-  their boxes, because the device is too full (runs/full-a01f485.md). The region check is
-  therefore not met at full size.
-- Routing of the full design did not converge within the session, with or without boxes
-  (88% of the LUT sites taken); the caches and the writers must shrink first.
+Size:
+- Three rows are over their own budget although the whole is within it: the caches 14,469
+  LUT4 and 102 EBRs against 12,000 and 90 (C3; the tag bypass comparisons take about 1,900
+  LUT4, the store's read or write address choice about 350 a layer, and every tag and stamp
+  bank needs both ports of its block every clock), the input ports 3,664 against 2,700 (the
+  staging SECDED codecs about 250 a writer, the format checks), and the host and alert row
+  2,547 against 2,000 (the settings are read in parallel by the line 770 latch, so they cannot
+  move into a memory read one word at a time without a port change).
 
-Failing tests and known misses (tests/cases/tb/known_misses.txt, tests/cases/protocol/known_misses.txt):
-- A `clk_mem` reset alone clears the buffer managers, so the next latch finds no live buffer
-  and every world layer is masked for a whole frame, while the rest of the reset frame was still
-  shown from the old buffers; 12 and 15 lines also underrun (case reset_mem). After a
-  `clk_warp` reset alone the picture returns 1.974 ms after the release against 1.654 ms and
-  64 lines lack the alert layer; neither the cache nor the line table masks them, and the
-  scanout's run latch is the cause left, not confirmed (case reset_warp).
-- A layer lost in mid-frame stays shown to the end of the frame, because `hmd_warp_frame`
-  takes a layer's liveness only at the buffer latch (cases loss and reset_streams, checks of
-  masking within 145 us).
-- The board reset takes the SDRAM pins in the middle of a write burst (case reset, SDRAM
-  timing check).
+Timing:
+- No clock is closed at full size, and out of context the units stay below a third above their
+  clocks: the tile cache `clk_warp` 85.6 / 88.0 MHz and `clk_mem` 129.5 / 131.7 MHz at 4610de0
+  against 120 and 160 (stamp judge after the stamp block RAM read, 11.4 to 11.7 ns; the pop
+  path of `hmd_async_fifo`, 7.6 ns; runs/cache-engine.md), 81.9 / 75.7 MHz on `clk_warp` with
+  the rebuilt body at 3a36a5d (refetch guard, 13.2 ns); the memory side `clk_mem` 134.6 /
+  132.3 MHz at d266d44 (tile loop, head address check into the request handshake); the pose
+  unit 112.3 MHz since the reciprocal table's decoder sits behind its block RAM output (8.9
+  ns, 4e13174); the warp 88.2 MHz at a63a773 (alert stage). The merged cache has not been
+  timed out of context.
+
+Failing tests and known misses (tests/cases/tb/known_misses.txt, tests/cases/protocol/known_misses.txt,
+tests/cases/fault/known_misses.txt):
+- After a `clk_mem` reset alone the layers are masked from the next line as specified, but the
+  eyes stall 199 us on the lines started before the reset, as long as the controllers'
+  start-up wait, so lines 4 to 8 are black (8 and 10 underruns) and 17 lines miss the alert
+  layer; a layer published in mid-frame is shown only from the next latch (case reset_mem, not
+  traced further).
+- The board reset takes the SDRAM pins in the middle of a burst (case reset, SDRAM timing check).
 - Both eyes can take contested slots from each other without end when they need tiles one
   band apart in one column (cache cases capacity_two_eyes and contested_slots): a hit tile is
-  held only once its fragment commits. Within the roll envelope the eyes are at most 8 rows
-  apart, so this needs a band overflow, but it is a hang.
-- The cycle-level model holds the miss engine to 2 clocks a miss and 3 a conflict miss; the RTL
-  engine stalls a lookup 6 clocks for a conflict miss and 2 for an allocation (C6). At 5
-  clocks the model underruns every analytic case.
+  held only once its fragment commits. It needs a band overflow, but it is a hang.
+- A fragment still leaves the resolve stage one clock after the engine's last clock for it,
+  so one eye alone takes 3 clocks a fragment with a miss and 4 with a conflict miss where the
+  cycle-level model counts 2 and 3.
 - `make perf` fails on the analytic turn: the symbology needs 5 band rows of 4 (C8, no stall).
 - `make sim-full` on the steepest optics meshes during the 300 deg/s turn, every layer on:
-  2,175 and 2,222 lines underrun, 3,461 of 3,578 checked lines black; every finished line is
-  bit-exact and the oldest pose is 1.098 ms (runs/sim-full-2f4f0ca.md). The likely cause is
-  the miss engine's conflict-miss stalls (C6), not traced.
-- `make fault` (not in CI, 25 minutes): every required place reached but the configuration
-  tables, 7 of 46 upsets fail at dc19998, among them two tag upsets whose refetch made a line
-  late (C5) and miss-request double errors that are never reported
-  (runs/fault-survey-campaign.md). The removed-parity check is not yet seen failing on the
-  rebuilt cache. `make fault-full` is not recorded.
+  1,219 and 2,054 lines underrun (2,175 and 2,222 at 2f4f0ca), 743 of 3,578 checked lines
+  finished, every finished line bit-exact, oldest pose 1.098 ms (runs/sim-full-4610de0.md,
+  the engine's branch before the cache body was merged). The remaining cause is not traced.
+- Known misses of the fault campaign (tests/cases/fault/known_misses.txt): a sensor staging
+  double error that fell on a row above the source, whose decode the tiler drops by design, and
+  a symbology staging single error counted twice, because that store is read once for each
+  half of a word; in the full list a symbology staging double not reported (not traced), two
+  held `hmd_sync2_tmr` chain copies that report nothing, an upset that found no read within
+  500 us, and a serializer word that synthesis does not keep (runs/fault-full-00525a6.md).
+- 437 clocked variables are in no class of the fault campaign (the cache's stage and sweep
+  registers, the frame schedule, the mesh's host and scrub pipeline, SDRAM command registers
+  and others), and the rules for a refused host word and a dropped frame have not seen a real
+  refusal or drop.
 
 Protection weaknesses:
-- Single registers that doc/protection.rst puts in TMR, found by the fault survey: the line
-  table of `hmd_warp_frame`, SPI slave state, and cache control state in `hmd_tile_cache`,
-  `hmd_cache_fill` and `hmd_cache_layer`.
-- An upset queue entry is released masked but with its upset side payload, which places its
-  pixels by that payload (seen in a cache unit run, not a committed case).
-- Crossings outside the structure doc/clocks.rst names: the netlist check (`make crossings`)
-  found 71 failing endpoints at 2101f2c (runs/crossings.md); run by hand on the netlist of
-  a01f485 it found 10: the cache's `u_mem_to_warp` reset chains take two levels of logic
-  before their first flop, and `hmd_warp_frame`'s latch answer crossed on one chain (on three
-  since 815fd25). `make crossings` therefore fails.
-- The cache unit testbench allows a fragment offered in the first clock of a `clk_warp` reset
-  to be stopped by the warp, and a miss offered in the first two clocks of a `clk_mem` reset;
-  the RTL gates both since 2f4f0ca.
+- The blend and projection settings and the staged pose are held in two copies with a parity
+  bit each, a class that the plan does not have. Two flipped bits in one copy are not
+  detected, and the copies are not placed in separate regions.
+- A bus word, an SPI byte or an alert write address failing its parity is refused and
+  reported, so the host must write again; two flipped bits in one parity word are not
+  detected.
+- The TMR register compares the parities of its copies, so an even number of flipped bits in
+  one copy is not flagged (it is still masked by the vote).
+- Single registers remain in the miss engine's current check (selected tile, stamp
+  judgements, window copies, pending flag): one upset can let a tile be replaced under a
+  queued fragment. The stage indices and ring payload of the cache body are unprotected and
+  spoil at most the line.
+- Stamps are 8 bits, so a slot last used 256 or more fragments ago reads as busy while its old
+  number is in the eye's window; the Murphi model does not have this.
+- `hmd_sync2_tmr` has no disagreement output, so a stuck chain copy is reported nowhere.
+- The reciprocal table is never rewritten, so an upset stays until the next load and a second
+  one in the same word is a double error.
+- The TMR boxes are not met: the hook builds them where the placer has already filled the
+  slices, and about 4,000 of 9,054 copies find no free flop of their control set in their box
+  (see above).
+- An upset queue entry is released masked but with its upset side payload.
 - Staging double errors: an unreported one cannot be told from a row the tiler drops unread.
 - A request of the alert stage lost to an upset is recovered after 255 waiting clocks, which
-  can spoil that line; only its in-flight request pointers are triplicated.
+  can spoil that line.
 
 Memory side and lanes:
 - With the scene writer's request handshake held for six lines (forced in a unit run, not a
@@ -217,13 +237,12 @@ Memory side and lanes:
   back wrong; whether the force or the design causes it is not found.
 - A port returns after one good line at the vertical sync, where doc/specification.rst asks
   for two consecutive good lines.
-- The write load of the worst line per SDRAM part is 107% of a line (2,652 clocks), because
-  the symbology's tiles come after every odd line (doc/specification.rst).
+- Each writer has one idle clock between consecutive requests since d266d44.
+- The write load of the worst line per SDRAM part is 107% of a line (2,652 clocks).
 - At a zoom of 2.6 with layers on both coordinate pairs, 384 pairs a line split and 5 lines
   underran in the warp bench; the committed zoom case runs at 2.3 (runs/warp-timing.md).
 
 Other:
-- `make fault` is outside CI because of its time (25 minutes alone on a loaded machine).
 - SDRAM timing figures, PLL lock time (15 ms) and board figures are assumed, not from a data
   sheet. The scene gearboxes sample at a fixed +90 degree PLL phase; nextpnr does not time
   edge-clock paths.
