@@ -248,26 +248,29 @@ module hmd_warp_pose
   } proj_t;
 
   proj_t       p1, p2, p3, p4, p5;
-  logic [7:0]  p1_index, p1_frac, p2_frac;
+  logic [7:0]  s_index, p1_frac, p2_frac;
   logic [16:0] table_value, p3_value, p4_value;
   logic [8:0]  table_step, p3_step;
   logic [7:0]  p3_frac;
   logic [16:0] p4_product;
   logic [16:0] p5_rm;
   logic [4:0]  p_valid;
+  logic [1:0]  s_shift;
+  logic [16:0] s_scaled;
+
+  // The table is addressed from the rotation's output, a clock ahead of p1, because its read takes
+  // two clocks.
+  assign s_shift  = s[2][16] ? 2'd0 : s[2][15] ? 2'd1 : 2'd2;
+  assign s_scaled = 17'(s[2]) << s_shift;
+  assign s_index  = s_scaled[15:8];
 
   always_ff @(posedge clk) begin
-    logic [16:0] scaled;
-    logic [1:0]  sh;
-    sh = s[2][16] ? 2'd0 : s[2][15] ? 2'd1 : 2'd2;
-    scaled = 17'(s[2]) << sh;
     p1.item    <= rot_item_d[5];
     p1.node_ok <= s[2] >= 18'sd16384;
-    p1.shift   <= sh;
+    p1.shift   <= s_shift;
     p1.s0      <= s[0];
     p1.s1      <= s[1];
-    p1_index   <= scaled[15:8];
-    p1_frac    <= scaled[7:0];
+    p1_frac    <= s_scaled[7:0];
 
     p2      <= p1;
     p2_frac <= p1_frac;
@@ -289,8 +292,8 @@ module hmd_warp_pose
   end
 
   // A corrected table word needs no count, because the table is never rewritten.
-  hmd_warp_recip_rom u_rom (
-    .clk, .re(1'b1), .index(p1_index), .value(table_value), .step(table_step),
+  hmd_warp_recip_rom #(.OUTREG(1'b1)) u_rom (
+    .clk, .re(1'b1), .index(s_index), .value(table_value), .step(table_step),
     .single_err(), .double_err(table_double)
   );
 

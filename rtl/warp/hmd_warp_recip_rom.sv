@@ -1,5 +1,7 @@
 // Reciprocal table T[k] = round(2^24 / (256 + k)) with the step to T[k + 1], held as SECDED words.
-module hmd_warp_recip_rom (
+module hmd_warp_recip_rom #(
+  parameter bit OUTREG = 1'b0       // word registered ahead of the decoder, one more clock of latency
+) (
   input  logic        clk,
   input  logic        re,
   input  logic [7:0]  index,
@@ -45,24 +47,47 @@ module hmd_warp_recip_rom (
   end
 
   // READ AND CORRECT
-  logic [N-1:0] code;
-  logic         read_done;
+  logic [N-1:0] word;
+  logic         word_read;
 
-  always_ff @(posedge clk) begin
-    if (re) code <= table_rom[index];
-    read_done <= re;
+  if (!OUTREG) begin : g_plain
+    logic [N-1:0] code;
+    logic         read_done;
+
+    always_ff @(posedge clk) begin
+      if (re) code <= table_rom[index];
+      read_done <= re;
+    end
+
+    assign word      = code;
+    assign word_read = read_done;
+
+  end else begin : g_outreg
+    // The block RAM's clock to output and the decoder do not fit one clock at 120 MHz, so the
+    // word is registered once more before it is corrected.
+    logic [1:0][N-1:0] code;
+    logic [1:0]        read_done;
+
+    always_ff @(posedge clk) begin
+      if (re) code[0] <= table_rom[index];
+      code[1]   <= code[0];
+      read_done <= {read_done[0], re};
+    end
+
+    assign word      = code[1];
+    assign word_read = read_done[1];
   end
 
   logic [K-1:0] entry;
   logic         code_single, code_double;
 
   hmd_secded_dec #(.K(K)) u_dec (
-    .code, .data(entry), .single_err(code_single), .double_err(code_double)
+    .code(word), .data(entry), .single_err(code_single), .double_err(code_double)
   );
 
   assign value      = entry[16:0];
   assign step       = entry[25:17];
-  assign single_err = read_done && code_single;
-  assign double_err = read_done && code_double;
+  assign single_err = word_read && code_single;
+  assign double_err = word_read && code_double;
 
 endmodule
