@@ -97,8 +97,26 @@ module hmd_warp_alert
   // INPUT QUEUE
   // Two entries, so the generator's ready comes from a count register alone. Entries stay in
   // place and a read pointer picks the head, so the head's decision reaches only the pointers.
+  // The fields that the head lookup compares are kept in flip-flops beside the entries, so both
+  // entries are looked up at once and the read pointer picks one result at the end.
+  typedef struct packed {
+    alert_pos_t [1:0] alert;
+    logic [1:0]       color;
+    logic             first_of_line;
+    logic             fits;
+    place_t           place_a;
+    place_t           place_b;
+    logic signed [1:0][11:0] y1;      // y0 + 1 of each pixel, without a wrap
+    logic signed [1:0][10:0] x1;      // x0 + 1 of each pixel, wrapped like the quad's column
+    logic [1:0][7:0]         wanted;  // slots under each pixel's quad
+    logic signed [1:0][9:0]  y0_below, y1_below;   // (y >>> 2) - 1
+    logic signed [1:0][6:0]  x0_below, x1_below;   // (x >>> 5) - 1
+  } key_t;
+
   entry_t     in_slot [2];
   entry_t     head;
+  key_t       in_key_entry;
+  key_t [1:0] in_key;
   logic [1:0] in_count;
   logic       in_write, in_read;
   logic       push, advance;
@@ -107,9 +125,37 @@ module hmd_warp_alert
   assign push     = in_valid && in_ready;
   assign head     = in_slot[in_read];
 
+  always_comb begin
+    in_key_entry.alert         = in_entry.alert;
+    in_key_entry.color         = in_entry.side.color;
+    in_key_entry.first_of_line = in_entry.side.pair_index == '0 && in_entry.side.color == 2'd0
+                                 && in_entry.side.present[0] && !in_entry.warm;
+    in_key_entry.fits          = in_entry.fits;
+    in_key_entry.place_a       = in_entry.place_a;
+    in_key_entry.place_b       = in_entry.place_b;
+    in_key_entry.wanted        = '0;
+    for (int p = 0; p < 2; p++) begin
+      alert_pos_t      pos;
+      logic [3:0][2:0] slots;
+      pos = in_alert[p];
+      in_key_entry.y1[p] = 12'(pos.y0) + 12'sd1;
+      in_key_entry.x1[p] = pos.x0 + 11'sd1;
+      in_key_entry.y0_below[p] = 10'(pos.y0 >>> 2) - 10'sd1;
+      in_key_entry.y1_below[p] = 10'(in_key_entry.y1[p] >>> 2) - 10'sd1;
+      in_key_entry.x0_below[p] = 7'(pos.x0 >>> 5) - 7'sd1;
+      in_key_entry.x1_below[p] = 7'(in_key_entry.x1[p] >>> 5) - 7'sd1;
+      slots = {{in_key_entry.y1[p][1:0], in_key_entry.x1[p][4]},
+               {in_key_entry.y1[p][1:0], pos.x0[4]},
+               {pos.y0[1:0], in_key_entry.x1[p][4]},
+               {pos.y0[1:0], pos.x0[4]}};
+      for (int i = 0; i < 4; i++) in_key_entry.wanted[p][slots[i]] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (push) begin
       in_slot[in_write] <= in_entry;
+      in_key[in_write]  <= in_key_entry;
       in_write          <= !in_write;
     end
     if (advance) in_read <= !in_read;
@@ -132,53 +178,203 @@ module hmd_warp_alert
   logic               epoch;
 
   // HEAD LOOKUP
-  logic       head_valid, first_of_line, line_open, fresh;
-  logic [1:0] color;
-  logic       first_done;              // pixel 0 of a wide pair has been served
-  logic       second;                  // variant b serves the head
-  logic [1:0] serve, hit;
-  logic [1:0][7:0] wanted;             // slots under each pixel's quad
-  place_t     place;
-  logic       go, final_go;
+  // Where the window of the entry's color goes (variant b once pixel 0 of a wide pair has been
+  // served), whether its pixels are in the window and loaded, and which slots the move keeps.
+  typedef struct packed {
+    logic [3:0] row_outside, row_kept;
+    logic [1:0] half_outside, half_kept;
+  } move_t;
 
-  assign head_valid    = in_count != 2'd0;
-  assign color         = head.side.color;
-  assign first_of_line = head.side.pair_index == '0 && head.side.color == 2'd0
-                         && head.side.present[0] && !head.warm;
-  assign fresh         = head_valid && first_of_line && !line_open;
-  assign second        = first_done || !head.alert[0].ok;
-  assign place         = second ? head.place_b : head.place_a;
-  assign serve[0]      = head_valid && head.alert[0].ok && !first_done;
-  assign serve[1]      = head_valid && head.alert[1].ok && (second || head.fits);
-  assign final_go      = !(head.alert[1].ok && !serve[1]);
+  typedef struct packed {
+    logic [1:0]      color;
+    logic            first_of_line;
+    logic [1:0]      serve;
+    logic            ready;          // every pixel served is in a loaded window
+    logic            placing;        // the head's window is placed
+    logic [2:0]      moves;          // windows placed, per color
+    logic            final_go;
+    logic [1:0][7:0] wanted;         // slots under each pixel's quad
+    place_t          place;
+    move_t           move;
+  } look_t;
 
-  for (genvar p = 0; p < 2; p++) begin : g_pixel
-    alert_pos_t         pos;
-    logic signed [10:0] x1, y1;
-    logic [3:0][2:0]    slots;
-    logic signed [11:0] rows_in;
-    logic signed [7:0]  first_in, last_in;
-    logic               placed, loaded;
+  // WINDOW PLACEMENT
+  // A slot whose row or half word changes is dropped, and a slot outside the layer is marked
+  // zero and needs no read. Slot r holds the row of residue r in the window, whose upper bits
+  // (row >>> 2) are those of the first row, plus one when r lies below the first row's residue.
+  // The slot is kept when the new and the old upper bits agree, which is an equality with the
+  // window's upper bits, one more or one less (held beside the window), rather than a sum.
+  // Row k of the new window lies outside when the first row is below -k or at ROWS - k or
+  // above, compared with constants rather than after a sum.
+  typedef struct packed {
+    logic signed [10:0] row;
+    logic signed [9:0]  row_next;    // (row >>> 2) + 1
+    logic signed [9:0]  row_prev;    // (row >>> 2) - 1
+    logic signed [6:0]  half;
+    logic signed [6:0]  half_next;   // (half >>> 1) + 1
+    logic signed [6:0]  half_prev;   // (half >>> 1) - 1
+  } window_t;
 
-    assign pos       = head.alert[p];
-    assign x1        = pos.x0 + 11'sd1;
-    assign y1        = pos.y0 + 11'sd1;
-    assign slots     = {{y1[1:0], x1[4]}, {y1[1:0], pos.x0[4]},
-                        {pos.y0[1:0], x1[4]}, {pos.y0[1:0], pos.x0[4]}};
-    assign rows_in   = 12'(pos.y0) - 12'(win_row[color]);
-    assign first_in  = 8'(pos.x0 >>> 4) - 8'(win_half[color]);
-    assign last_in   = 8'(x1 >>> 4) - 8'(win_half[color]);
-    assign placed    = rows_in >= 0 && rows_in <= 12'sd2 && first_in >= 0 && first_in <= 8'sd1
-                       && last_in >= 0 && last_in <= 8'sd1;
-    assign loaded    = slot_valid[color][slots[0]] && slot_valid[color][slots[1]]
-                       && slot_valid[color][slots[2]] && slot_valid[color][slots[3]];
-    assign hit[p]    = placed && loaded;
+  function automatic window_t window_at(input place_t at);
+    window_t w;
+    w.row       = at.row;
+    w.row_next  = 10'(at.row >>> 2) + 10'sd1;
+    w.row_prev  = 10'(at.row >>> 2) - 10'sd1;
+    w.half      = at.half;
+    w.half_next = 7'(at.half >>> 1) + 7'sd1;
+    w.half_prev = 7'(at.half >>> 1) - 7'sd1;
+    return w;
+  endfunction
+
+  function automatic move_t move_of(input place_t at, input window_t old);
+    move_t             move;
+    logic [3:0]        row_k_out;
+    logic [1:0]        half_k_out;
+    logic signed [9:0] row_upper;
+    logic signed [6:0] half_upper;
+    logic              row_same, row_next, row_prev, half_same, half_next, half_prev;
+    for (int k = 0; k < 4; k++)
+      row_k_out[k] = at.row < -11'(k) || at.row >= 11'(ROWS - k);
+    for (int k = 0; k < 2; k++)
+      half_k_out[k] = at.half < -7'(k) || at.half >= 7'(HALVES - k);
+    for (int r = 0; r < 4; r++) move.row_outside[r] = row_k_out[2'(2'(r) - at.row[1:0])];
+    for (int h = 0; h < 2; h++) move.half_outside[h] = half_k_out[1'(h) ^ at.half[0]];
+    row_upper  = 10'(at.row >>> 2);
+    half_upper = 7'(at.half >>> 1);
+    row_same   = row_upper == 10'(old.row >>> 2);
+    row_next   = row_upper == old.row_next;
+    row_prev   = row_upper == old.row_prev;
+    half_same  = half_upper == 7'(old.half >>> 1);
+    half_next  = half_upper == old.half_next;
+    half_prev  = half_upper == old.half_prev;
+    for (int r = 0; r < 4; r++) begin
+      logic new_up, old_up;
+      new_up = 2'(r) < at.row[1:0];
+      old_up = 2'(r) < old.row[1:0];
+      move.row_kept[r] = new_up == old_up ? row_same : old_up ? row_next : row_prev;
+    end
+    for (int h = 0; h < 2; h++) begin
+      logic new_up, old_up;
+      new_up = 1'(h) < at.half[0];
+      old_up = 1'(h) < old.half[0];
+      move.half_kept[h] = new_up == old_up ? half_same : old_up ? half_next : half_prev;
+    end
+    return move;
+  endfunction
+
+  // A row lies in the window when its upper bits are the window's, plus one below the first
+  // row's residue, and likewise a half word.
+  function automatic logic row_in(input logic signed [11:0] row, input window_t w);
+    return row[1:0] < w.row[1:0] ? 10'(row >>> 2) == w.row_next : 10'(row >>> 2) == 10'(w.row >>> 2);
+  endfunction
+
+  function automatic logic half_in(input logic signed [6:0] half, input window_t w);
+    return half[0] < w.half[0] ? 7'(half >>> 1) == w.half_next : 7'(half >>> 1) == 7'(w.half >>> 1);
+  endfunction
+
+  // Against a window about to be placed at a, the window's upper bits plus one are matched as
+  // the row's upper bits less one, taken as the fragment enters.
+  function automatic logic row_at(input logic signed [11:0] row, input logic signed [9:0] below,
+                                  input place_t a);
+    return row[1:0] < a.row[1:0] ? below == 10'(a.row >>> 2) : 10'(row >>> 2) == 10'(a.row >>> 2);
+  endfunction
+
+  function automatic logic half_at(input logic signed [6:0] half, input logic signed [6:0] below,
+                                   input place_t a);
+    return half[0] < a.half[0] ? below == 7'(a.half >>> 1) : 7'(half >>> 1) == 7'(a.half >>> 1);
+  endfunction
+
+  // The quad's two rows and the half words of its two columns lie in the window.
+  function automatic logic [1:0] placed_in(input key_t k, input window_t w);
+    logic [1:0] placed;
+    for (int p = 0; p < 2; p++)
+      placed[p] = row_in(12'(k.alert[p].y0), w) && row_in(k.y1[p], w)
+                  && half_in(7'(k.alert[p].x0 >>> 4), w) && half_in(7'(k.x1[p] >>> 4), w);
+    return placed;
+  endfunction
+
+  function automatic logic [1:0] placed_at(input key_t k, input place_t a);
+    logic [1:0] placed;
+    for (int p = 0; p < 2; p++)
+      placed[p] = row_at(12'(k.alert[p].y0), k.y0_below[p], a) && row_at(k.y1[p], k.y1_below[p], a)
+                  && half_at(7'(k.alert[p].x0 >>> 4), k.x0_below[p], a)
+                  && half_at(7'(k.x1[p] >>> 4), k.x1_below[p], a);
+    return placed;
+  endfunction
+
+  window_t         win [3];
+  window_t         entry_win [2];
+  logic [1:0][1:0] entry_placed;       // [entry][pixel] in the window of the entry's color
+
+  for (genvar c = 0; c < 3; c++) begin : g_window
+    assign win_row[c]  = win[c].row;
+    assign win_half[c] = win[c].half;
+  end
+
+  logic        head_valid, first_of_line, line_open, fresh;
+  logic [1:0]  color;
+  logic        first_done;             // pixel 0 of a wide pair has been served
+  logic [1:0]  serve;
+  logic [1:0][7:0] wanted;
+  place_t      place;
+  logic        go, final_go;
+  look_t [1:0] entry_look;
+  look_t       look;
+
+  assign head_valid = in_count != 2'd0;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    key_t  key;
+    look_t result;
+
+    assign key = in_key[e];
+
+    // Both variants are worked out, and the one that serves is picked after the compares.
+    move_t move_a, move_b;
+    logic  second;                     // variant b serves the head
+
+    assign move_a = move_of(key.place_a, entry_win[e]);
+    assign move_b = move_of(key.place_b, entry_win[e]);
+    assign second = first_done || !key.alert[0].ok;
 
     always_comb begin
-      wanted[p] = '0;
-      for (int i = 0; i < 4; i++) wanted[p][slots[i]] = 1'b1;
+      logic [1:0] hit;
+      result = '0;
+      result.color         = key.color;
+      result.first_of_line = key.first_of_line;
+      result.place         = second ? key.place_b : key.place_a;
+      result.move          = move_a & {$bits(move_t){!second}} | move_b & {$bits(move_t){second}};
+      result.serve[0]      = head_valid && key.alert[0].ok && !first_done;
+      result.serve[1]      = head_valid && key.alert[1].ok && (second || key.fits);
+      result.final_go      = !(key.alert[1].ok && !result.serve[1]);
+
+      for (int p = 0; p < 2; p++) begin
+        logic loaded;
+        loaded = &(slot_valid[key.color] | ~key.wanted[p]);
+        hit[p] = entry_placed[e][p] && loaded;
+      end
+      result.wanted = key.wanted;
+      result.ready  = (!result.serve[0] || hit[0]) && (!result.serve[1] || hit[1]);
+      result.placing = (result.serve[0] || result.serve[1])
+                       && !(head_valid && key.first_of_line && !line_open);
+      for (int c = 0; c < 3; c++)
+        result.moves[c] = result.placing && (2'(c) == key.color || key.first_of_line && !placed_color[c]);
     end
+
+    assign entry_look[e] = result;
   end
+
+  // The results are picked with an and-or, so synthesis cannot share one set of compares between
+  // the entries behind a multiplexer of their operands, which would put the pointer back in front.
+  assign look          = entry_look[0] & {$bits(look_t){!in_read}}
+                         | entry_look[1] & {$bits(look_t){in_read}};
+  assign color         = look.color;
+  assign first_of_line = look.first_of_line;
+  assign fresh         = head_valid && first_of_line && !line_open;
+  assign place         = look.place;
+  assign serve         = look.serve;
+  assign final_go      = look.final_go;
+  assign wanted        = look.wanted;
 
   logic       sel_valid, sel_final, sel_load;
   logic [1:0] out_count;
@@ -187,7 +383,7 @@ module hmd_warp_alert
   // The selection stage takes the head in every clock in which it is free, whether or not the
   // head goes, so only its valid bit waits on the decision.
   assign sel_load  = !sel_valid || !sel_final || out_count != 2'd2;
-  assign ready_all = (!serve[0] || hit[0]) && (!serve[1] || hit[1]);
+  assign ready_all = look.ready;
   assign go        = head_valid && !fresh && ready_all && sel_load;
   assign advance   = go && final_go;
   logic  head_waits;
@@ -261,42 +457,57 @@ module hmd_warp_alert
       else                                       sel_quad[p] = '0;
     end
 
-  // WINDOW PLACEMENT
-  // A slot whose row or half word changes is dropped, and a slot outside the layer is marked
-  // zero and needs no read. The row a slot keeps is the one of its residue in the new window,
-  // and it is unchanged when that row lay in the old window too.
-  // With d the move of the window's first row, the row of residue r moves to d + ((r - row)
-  // mod 4) rows below the old first row, and it stays when that lies within the old four.
   logic [3:0] row_outside, row_kept;
   logic [1:0] half_outside, half_kept;
   logic       placing;
 
-  // Row k of the new window lies outside when the first row is below -k or at ROWS - k or
-  // above, compared with constants rather than after a sum.
-  always_comb begin
-    logic signed [11:0] row_move;
-    logic signed [7:0]  half_move;
-    logic [3:0]         row_k_out;
-    logic [1:0]         half_k_out;
-    for (int k = 0; k < 4; k++)
-      row_k_out[k] = place.row < -11'(k) || place.row >= 11'(ROWS - k);
-    for (int k = 0; k < 2; k++)
-      half_k_out[k] = place.half < -7'(k) || place.half >= 7'(HALVES - k);
-    for (int r = 0; r < 4; r++) row_outside[r] = row_k_out[2'(2'(r) - place.row[1:0])];
-    for (int h = 0; h < 2; h++) half_outside[h] = half_k_out[1'(h) ^ place.half[0]];
-    row_move  = 12'(place.row) - 12'(win_row[color]);
-    half_move = 8'(place.half) - 8'(win_half[color]);
-    for (int r = 0; r < 4; r++) begin
-      logic signed [3:0] offset;
-      offset      = 4'(row_move) + 4'(2'(2'(r) - place.row[1:0]));
-      row_kept[r] = row_move > -12'sd4 && row_move < 12'sd4 && offset >= 0 && offset <= 4'sd3;
+  assign row_outside  = look.move.row_outside;
+  assign row_kept     = look.move.row_kept;
+  assign half_outside = look.move.half_outside;
+  assign half_kept    = look.move.half_kept;
+  assign placing      = look.placing;
+
+  // The first fragment of a line places the windows of all three colors (SLOT STATE below).
+  // Each queue entry keeps a copy of its color's window, so the lookup does not choose among
+  // the three windows.
+  window_t    win_next [3];
+  logic [2:0] moves;
+
+  assign moves = look.moves;
+
+  for (genvar c = 0; c < 3; c++) begin : g_move
+    assign win_next[c] = moves[c] ? window_at(place) : win[c];
+  end
+
+  // Whether each entry's pixels lie in its window is registered, judged against the window of
+  // the next clock: the one placed now when its color moves, or else the one in place.
+  logic [1:0][1:0] placed_next;
+  window_t         entry_win_next [2];
+  logic [1:0]      placed_entering;
+  logic            moved_entering;
+
+  assign moved_entering  = moves[in_key_entry.color];
+  assign placed_entering = placed_at(in_key_entry, place) & {2{moved_entering}}
+                           | placed_in(in_key_entry, win[in_key_entry.color]) & {2{!moved_entering}};
+
+  always_comb
+    for (int e = 0; e < 2; e++) begin
+      logic moved;
+      moved = moves[in_key[e].color];
+      if (push && in_write == 1'(e)) begin
+        placed_next[e]    = placed_entering;
+        entry_win_next[e] = moved_entering ? window_at(place) : win[in_key_entry.color];
+      end else begin
+        placed_next[e]    = placed_at(in_key[e], place) & {2{moved}}
+                            | placed_in(in_key[e], entry_win[e]) & {2{!moved}};
+        entry_win_next[e] = moved ? window_at(place) : entry_win[e];
+      end
     end
-    for (int h = 0; h < 2; h++) begin
-      logic signed [2:0] offset;
-      offset       = 3'(half_move) + 3'(1'(h) ^ place.half[0]);
-      half_kept[h] = half_move > -8'sd2 && half_move < 8'sd2 && offset >= 0 && offset <= 3'sd1;
-    end
-    placing = (serve[0] || serve[1]) && !fresh;
+
+  always_ff @(posedge clk) begin
+    win          <= win_next;
+    entry_win    <= entry_win_next;
+    entry_placed <= placed_next;
   end
 
   // READ REQUESTS
@@ -446,22 +657,33 @@ module hmd_warp_alert
   // A landing is kept only if its slot still waits for that word in this line. A placement
   // drops every slot whose word changes, and the first fragment of a line drops them all,
   // so a line shows no word read before it started.
-  // The answer is registered with its request before it is judged against the window.
-  logic signed [11:0] arrival_row;
-  logic signed [7:0]  arrival_half;
+  // The answer is registered with its request and judged in the same clock against the window
+  // that stands when it is registered: the one placed in this clock if the placement moves the
+  // window of its color, or else the window as it is.
+  function automatic logic in_window(input flight_t word, input logic signed [10:0] row,
+                                     input logic signed [6:0] half);
+    logic signed [11:0] rows;
+    logic signed [7:0]  halves;
+    rows   = 12'(word.row) - 12'(row);
+    halves = 8'(word.half) - 8'(half);
+    return rows >= 0 && rows <= 12'sd3 && halves >= 0 && halves <= 8'sd1;
+  endfunction
+
+  logic landed_moves, landed_in_place, landed_in_window, arrival_in;
+
+  assign landed_moves     = moves[landed.color];
+  assign landed_in_place  = in_window(landed, place.row, place.half);
+  assign landed_in_window = in_window(landed, win_row[landed.color], win_half[landed.color]);
 
   always_ff @(posedge clk) begin
     arrived      <= landing;
     arrival      <= landed;
     arrival_data <= landed.half[0] ? rd_data[63:32] : rd_data[31:0];
+    arrival_in   <= landed_moves && landed_in_place || !landed_moves && landed_in_window;
     if (rst) arrived <= 1'b0;
   end
 
-  assign arrival_row  = 12'(arrival.row) - 12'(win_row[arrival.color]);
-  assign arrival_half = 8'(arrival.half) - 8'(win_half[arrival.color]);
-  assign accept       = arrived && arrival.epoch == epoch
-                        && arrival_row >= 0 && arrival_row <= 12'sd3
-                        && arrival_half >= 0 && arrival_half <= 8'sd1;
+  assign accept = arrived && arrival.epoch == epoch && arrival_in;
 
   // Each slot keeps its three colors in distributed RAM, read at the head's color.
   for (genvar s = 0; s < 8; s++) begin : g_slot
@@ -490,8 +712,6 @@ module hmd_warp_alert
     for (int c = 0; c < 3; c++)
       if (placing && c == int'(color)) begin
         placed_color[c] <= 1'b1;
-        win_row[c]      <= place.row;
-        win_half[c]     <= place.half;
         for (int s = 0; s < 8; s++) begin
           logic outside;
           outside = row_outside[s >> 1] || half_outside[s & 1];
@@ -506,8 +726,6 @@ module hmd_warp_alert
         end
       end else if (placing && first_of_line && !placed_color[c]) begin
         placed_color[c] <= 1'b1;
-        win_row[c]      <= place.row;
-        win_half[c]     <= place.half;
         for (int s = 0; s < 8; s++) begin
           slot_valid[c][s] <= row_outside[s >> 1] || half_outside[s & 1];
           slot_zero[c][s]  <= row_outside[s >> 1] || half_outside[s & 1];
