@@ -65,33 +65,32 @@ module hmd_warp_alert
   // Rows start one above the upper quad row, so that a row change in either direction finds
   // the next row loaded, and half words start at the one holding the leftmost texel. Pixels
   // served together lie within two rows and two columns, so their quads fit one 4 x 4 block.
-  function automatic place_t place_of(input logic signed [10:0] y_min, input logic signed [10:0] y_max,
-                                      input logic signed [10:0] x_min);
-    place_t place;
-    place.row  = 12'(y_max) - 12'(y_min) <= 12'sd1 ? y_min - 11'sd1 : y_min;
-    place.half = 7'(x_min >>> 4);
-    place.left = x_min[4:0];
-    return place;
-  endfunction
-
+  // The order of the two pixels, their distance and the rows above them are each a single sum
+  // of the inputs, so an entering fragment passes one carry chain before the queue.
   entry_t in_entry;
 
   always_comb begin
     alert_pos_t         a0, a1;
-    logic signed [10:0] y_min, y_max, x_min, x_max;
+    logic signed [11:0] dy, dx;
+    logic signed [10:0] y_min, x_min, above_0, above_1, above_min;
     logic               fits;
-    a0    = in_alert[0];
-    a1    = in_alert[1];
-    y_min = a0.y0 < a1.y0 ? a0.y0 : a1.y0;
-    y_max = a0.y0 < a1.y0 ? a1.y0 : a0.y0;
-    x_min = a0.x0 < a1.x0 ? a0.x0 : a1.x0;
-    x_max = a0.x0 < a1.x0 ? a1.x0 : a0.x0;
-    fits  = a0.ok && a1.ok && 12'(y_max) - 12'(y_min) <= 12'sd2
-            && 12'(x_max) - 12'(x_min) <= 12'sd2;
+    place_t             pair;
+    a0        = in_alert[0];
+    a1        = in_alert[1];
+    dy        = 12'(a0.y0) - 12'(a1.y0);
+    dx        = 12'(a0.x0) - 12'(a1.x0);
+    above_0   = a0.y0 - 11'sd1;
+    above_1   = a1.y0 - 11'sd1;
+    y_min     = dy < 0 ? a0.y0 : a1.y0;
+    x_min     = dx < 0 ? a0.x0 : a1.x0;
+    above_min = dy < 0 ? above_0 : above_1;
+    fits      = a0.ok && a1.ok && dy >= -12'sd2 && dy <= 12'sd2 && dx >= -12'sd2 && dx <= 12'sd2;
+    pair      = '{row: dy >= -12'sd1 && dy <= 12'sd1 ? above_min : y_min,
+                  half: 7'(x_min >>> 4), left: x_min[4:0]};
     in_entry = '{win_x: in_win_x, win_y: in_win_y, win_en: in_win_en, side: side_t'(in_side),
                  alert: in_alert, warm: in_warm, fits: fits,
-                 place_a: fits ? place_of(y_min, y_max, x_min) : place_of(a0.y0, a0.y0, a0.x0),
-                 place_b: place_of(a1.y0, a1.y0, a1.x0)};
+                 place_a: fits ? pair : '{row: above_0, half: 7'(a0.x0 >>> 4), left: a0.x0[4:0]},
+                 place_b: '{row: above_1, half: 7'(a1.x0 >>> 4), left: a1.x0[4:0]}};
   end
 
   // INPUT QUEUE
@@ -621,7 +620,6 @@ module hmd_warp_alert
   // Requests granted wait in order for their data. The pointers are triplicated, because a
   // wrong count would stop the requests of the eye for good.
   assign landing = rd_valid && flight_count != 0;
-  assign landed  = flight[flight_ptr.tail];
 
   always_comb begin
     flight_next = flight_ptr;
@@ -634,8 +632,13 @@ module hmd_warp_alert
     .clk, .rst, .en(1'b1), .d(flight_next), .q(flight_ptr), .mismatch
   );
 
-  always_ff @(posedge clk)
+  // The request at the tail is read a clock ahead into a register, from the next tail pointer,
+  // and taken from the request itself when it is written to that place in the same clock.
+  always_ff @(posedge clk) begin
     if (rd_req && rd_grant) flight[flight_ptr.head] <= request;
+    landed <= rd_req && rd_grant && flight_ptr.head == flight_next.tail ? request
+                                                                         : flight[flight_next.tail];
+  end
 
   // A request lost to an upset would leave its slot pending for good, so a head that has
   // waited PATIENCE clocks has the pending reads of its color issued again.
