@@ -204,8 +204,9 @@ are not built, so their row above is not built either.
 
 The reciprocal tables (``hmd_warp_recip_rom``, one per pose unit) are
 constant: their SECDED words are set when the image is loaded and never
-written. Each read is decoded after the table's read register, so a single
-error is corrected on every read and a scrubber write-back would add
+written. Each read is decoded after the table's read register (two
+registers in the pose unit, which addresses the table a clock earlier), so a
+single error is corrected on every read and a scrubber write-back would add
 nothing. An upset stays in its word until the next load, and a second
 upset in the same word makes a double error. The table flags both
 (``single_err``, ``double_err``) with the word. A single error is not
