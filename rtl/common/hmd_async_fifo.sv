@@ -31,6 +31,7 @@ module hmd_async_fifo #(
   logic [W-1:0] mem [1 << DEPTH_LOG2];
 
   // WRITE SIDE
+  // The gray pointer moves with the binary one, in the clock of the write.
   logic [P-1:0] wptr, wptr_gray, rptr_gray_wclk, rptr_wclk;
   logic         push;
 
@@ -43,17 +44,20 @@ module hmd_async_fifo #(
   );
 
   hmd_tmr_reg #(.W(P)) u_wptr_gray (
-    .clk(wclk), .rst(wrst), .en(1'b1), .d(to_gray(wptr)), .q(wptr_gray), .mismatch()
+    .clk(wclk), .rst(wrst), .en(push), .d(to_gray(wptr + 1'b1)), .q(wptr_gray), .mismatch()
   );
 
   always_ff @(posedge wclk)
     if (push) mem[wptr[DEPTH_LOG2-1:0]] <= w_data;
 
   // READ SIDE
-  logic [P-1:0] rptr, rptr_gray, wptr_gray_rclk;
-  logic         pop;
+  // The not-empty flag is a register, formed for the pointer both with and without a pop, so a
+  // pop only selects between two compares. A word written is therefore seen one clock after the
+  // synchronized pointer shows it.
+  logic [P-1:0] rptr, rptr_gray, rptr_step_gray, wptr_gray_rclk;
+  logic         pop, filled;
 
-  assign r_valid = !rrst && rptr_gray != wptr_gray_rclk;
+  assign r_valid = !rrst && filled;
   assign pop     = r_valid && r_ready;
   assign r_data  = mem[rptr[DEPTH_LOG2-1:0]];
 
@@ -62,7 +66,16 @@ module hmd_async_fifo #(
   );
 
   hmd_tmr_reg #(.W(P)) u_rptr_gray (
-    .clk(rclk), .rst(rrst), .en(1'b1), .d(to_gray(rptr + P'(pop))), .q(rptr_gray), .mismatch()
+    .clk(rclk), .rst(rrst), .en(pop), .d(rptr_step_gray), .q(rptr_gray), .mismatch()
+  );
+
+  hmd_tmr_reg #(.W(P), .INIT(P'(1))) u_rptr_step_gray (
+    .clk(rclk), .rst(rrst), .en(pop), .d(to_gray(rptr + P'(2))), .q(rptr_step_gray), .mismatch()
+  );
+
+  hmd_tmr_reg #(.W(1)) u_filled (
+    .clk(rclk), .rst(rrst), .en(1'b1),
+    .d(pop ? rptr_step_gray != wptr_gray_rclk : rptr_gray != wptr_gray_rclk), .q(filled), .mismatch()
   );
 
   // CROSSINGS
