@@ -492,8 +492,17 @@ module hmd_cache_layer
   always_comb
     for (int p = 0; p < 2; p++) complete_inc[p] = done_pending && done_part == 1'(p);
 
-  assign port_busy[0] = write_active && !write_port;
-  assign port_busy[1] = write_active && write_port;
+  // The ports the writer holds are registered from the writer's next state, so the eyes' read
+  // stages start from flip-flops.
+  logic write_active_next, write_port_next;
+  assign write_active_next = !dir_rst && ((load_tile && !head_marker) || (write_active && !write_last));
+  assign write_port_next   = load_tile ? (eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt) : write_port;
+
+  hmd_tmr_reg #(.W(2)) u_port_busy (
+    .clk(clk_warp), .rst(1'b0), .en(1'b1),
+    .d({write_active_next && write_port_next, write_active_next && !write_port_next}), .q(port_busy),
+    .mismatch(mismatch[10])
+  );
 
   for (genvar n = 0; n < 16; n++) begin : g_bank
     logic [TW:0]  wdata;
@@ -518,7 +527,7 @@ module hmd_cache_layer
   end
 
   // FAULTS
-  assign mismatch[15:10] = '0;
+  assign mismatch[15:11] = '0;
   always_ff @(posedge clk_warp) begin
     first_eval        <= state == CHECK;
     parity_error      <= (state == CHECK && old_bad) || (first_eval && |(stamp_bad & chosen));

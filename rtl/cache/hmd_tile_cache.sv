@@ -295,9 +295,18 @@ module hmd_tile_cache
   assign rf_taken[0] = |rf_grant && !rf_eye;
   assign rf_taken[1] = |rf_grant && rf_eye;
 
-  assign guard_completed = completed[guard_layer][guard_part];
-  assign guard_issued    = issued[guard_layer][guard_part];
-  assign guard_done      = !in_window(guard_need, guard_completed, 8'(guard_issued - guard_completed));
+  // The guard's need is loaded in the clock after the grant, when the issued count of the part
+  // already holds the refetch, and the counts it is judged with are a clock old, which can only
+  // hold the reads longer.
+  logic       grant_late;
+
+  always_ff @(posedge clk_warp) begin
+    grant_late      <= |rf_grant && !dir_rst;
+    guard_completed <= completed[guard_layer][guard_part];
+    guard_issued    <= issued[guard_layer][guard_part];
+  end
+
+  assign guard_done = !grant_late && !in_window(guard_need, guard_completed, 8'(guard_issued - guard_completed));
 
   logic [1:0] guard_layer_next;
   always_comb begin
@@ -308,7 +317,7 @@ module hmd_tile_cache
   hmd_tmr_reg #(.W(1 + 2 + 1 + 8)) u_guard (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
     .d({|rf_grant || (guard_active && !guard_done), guard_layer_next,
-        |rf_grant ? rf_tile.part : guard_part, |rf_grant ? rf_need[guard_layer_next] : guard_need}),
+        |rf_grant ? rf_tile.part : guard_part, grant_late ? issued[guard_layer][guard_part] : guard_need}),
     .q({guard_active, guard_layer, guard_part, guard_need}), .mismatch(guard_mismatch)
   );
 
@@ -891,10 +900,24 @@ module hmd_tile_cache
     logic [3:0] bad_bank;
     logic [5:0] bad_code;
 
+    // Lowest bad layer, then the lowest bad bank of it, each isolated with one subtraction and
+    // encoded with OR trees rather than a chain of 48 priority steps.
+    logic [2:0]       bad_layers, bad_layer_first;
+    logic [2:0][15:0] bad_first;
+    logic [2:0][3:0]  bad_index;
+
     always_comb begin
+      for (int l = 0; l < 3; l++) begin
+        bad_layers[l] = |out_bad_bank[l];
+        bad_first[l]  = out_bad_bank[l] & ~(out_bad_bank[l] - 16'd1);
+        bad_index[l]  = '0;
+        for (int n = 0; n < 16; n++)
+          if (bad_first[l][n]) bad_index[l] = bad_index[l] | 4'(n);
+      end
+      bad_layer_first = bad_layers & ~(bad_layers - 3'd1);
       bad_code = '0;
-      for (int k = 47; k >= 0; k--)
-        if (out_bad_bank[k / 16][k % 16]) bad_code = 6'(k);
+      for (int l = 0; l < 3; l++)
+        if (bad_layer_first[l]) bad_code = bad_code | {2'(l), bad_index[l]};
     end
 
     always_ff @(posedge clk_warp) begin
