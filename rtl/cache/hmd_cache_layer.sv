@@ -45,6 +45,8 @@ module hmd_cache_layer
   input  logic [1:0][3:0]            res_bad,         // a tag with bad parity
   input  logic [1:0][3:0][7:0]       res_miss,
   input  logic [1:0]                 res_warm,
+  input  logic [1:0]                 res_move,        // the eye's lookup stages move at this edge
+  input  logic [1:0][3:0][8:0]       pre_addr,        // slots of the stage before the resolve stage
   output logic [1:0][3:0]            res_drop,
   output logic [1:0]                 serving,         // the engine works for the eye's resolve stage
   output logic                       hold_valid,
@@ -363,13 +365,17 @@ module hmd_cache_layer
   // STAMPS
   // One word per slot, eye 0's stamp in the low byte and eye 1's in the high byte. Port A belongs to
   // eye 0 and port B to eye 1, and both eyes writing one word in the same clock write it together on
-  // port A, because two ports must not write one address. Each port reads the slot of its eye's
-  // resolve stage in every clock in which the eye writes nothing, without the output register, so
-  // the stamps of a waiting tile are judged in the clock after the read.
+  // port A, because two ports must not write one address. A commit's stamps are registered and
+  // written in the next clock. In every clock in which its port writes nothing, an eye reads the
+  // slot that its resolve stage holds in the next clock. The word is registered out of the block
+  // RAM and judged in the clock after, so the stamps of a tile are judged from flip-flops two
+  // clocks after it enters the resolve stage, the clock the engine first needs them.
   //
-  // The other eye sees a hold a clock late, so it can still write the slot's word in the select
-  // clock and the next. Such a write makes the slot busy whatever was read, since it comes from a
-  // fragment just committed, which cannot have left two clocks later.
+  // A commit from the read clock on that refers to the word makes the slot busy whatever was read,
+  // since it comes from a fragment just committed, which cannot have left two clocks later. A read
+  // that meets the write of the same word on the other port is dropped, and its slot counts as busy
+  // until it is read again. The other eye sees a hold a clock late, so it can still commit on the
+  // slot in the select clock and the next.
   logic [1:0][7:0] window_low, window_high;
   logic [1:0]      window_open, window_wraps, seen_busy;
   logic [1:0][8:0] stamp_word;
@@ -379,7 +385,7 @@ module hmd_cache_layer
                                               : number >= window_low[f] && number <= window_high[f]);
   endfunction
 
-  // Fragment windows (consumed, committed] of both eyes, as they stood in the read clock.
+  // Fragment windows (consumed, committed] of both eyes, a clock old.
   always_ff @(posedge clk_warp)
     for (int f = 0; f < 2; f++) begin
       window_low[f]   <= consumed[f] + 8'd1;
@@ -398,27 +404,54 @@ module hmd_cache_layer
 
   for (genvar b = 0; b < 4; b++) begin : g_stamps
     logic [17:0]       mem [TAG_DEPTH];
-    logic [1:0][17:0]  out;
-    logic [TAG_AW-1:0] slot_a, slot_b;
-    logic [1:0]        read, read_done, wrote_late;
-    logic              same_slot, write_a, write_b;
+    logic [1:0][17:0]  out, word;
+    logic [TAG_AW-1:0] slot_a, slot_b, pre_a, pre_b, next_a, next_b, port_a, port_b;
+    logic [1:0]        read, hit, read_done, read_ok;
+    logic              same_slot, meet_a, meet_b;
 
-    // Port B does not read the word that port A writes, because a read that meets a write of the
-    // other port returns no defined value.
+    // Writes of the last clock's commits
+    logic              write_a, write_b;
+    logic [1:0]        lanes_a;
+    logic [TAG_AW-1:0] write_slot_a, write_slot_b;
+    logic [17:0]       write_word_a;
+    logic [8:0]        write_word_b;
+
     assign slot_a    = TAG_AW'(res_tile[0][b].addr);
     assign slot_b    = TAG_AW'(res_tile[1][b].addr);
+    assign pre_a     = TAG_AW'(pre_addr[0][b]);
+    assign pre_b     = TAG_AW'(pre_addr[1][b]);
     assign same_slot = slot_a == slot_b;
-    assign write_a   = stamp_we[0][b] || stamp_we[1][b] && same_slot;
-    assign write_b   = stamp_we[1][b] && !same_slot;
-    assign read[0]   = !write_a;
-    assign read[1]   = !write_b && !(write_a && same_slot);
+
+    always_ff @(posedge clk_warp) begin
+      write_a      <= stamp_we[0][b] || stamp_we[1][b] && same_slot;
+      lanes_a      <= {stamp_we[1][b] && same_slot, stamp_we[0][b]};
+      write_slot_a <= slot_a;
+      write_word_a <= {stamp_word[1], stamp_word[0]};
+      write_b      <= stamp_we[1][b] && !same_slot;
+      write_slot_b <= slot_b;
+      write_word_b <= stamp_word[1];
+    end
+
+    // Every compare is made for both stage moves of the reading eye, which then only selects.
+    assign next_a  = res_move[0] ? pre_a : slot_a;
+    assign next_b  = res_move[1] ? pre_b : slot_b;
+    assign meet_a  = write_b && (res_move[0] ? write_slot_b == pre_a : write_slot_b == slot_a);
+    assign meet_b  = write_a && (res_move[1] ? write_slot_a == pre_b : write_slot_a == slot_b);
+    assign read[0] = !write_a && !meet_a;
+    assign read[1] = !write_b && !meet_b;
+    assign hit[0]  = stamp_we[0][b] && slot_a == pre_a
+                     || stamp_we[1][b] && (res_move[0] ? slot_b == pre_a : same_slot);
+    assign hit[1]  = stamp_we[1][b] && slot_b == pre_b
+                     || stamp_we[0][b] && (res_move[1] ? slot_a == pre_b : same_slot);
+    assign port_a  = write_a ? write_slot_a : next_a;
+    assign port_b  = write_b ? write_slot_b : next_b;
 
     always_ff @(posedge clk_warp) begin
       for (int k = 0; k < 2; k++)
-        if (stamp_we[k][b] && (k == 0 || same_slot)) mem[slot_a][9*k +: 9] <= stamp_word[k];
-      if (write_b) mem[slot_b][17:9] <= stamp_word[1];
-      if (read[0]) out[0] <= mem[slot_a];
-      if (read[1]) out[1] <= mem[slot_b];
+        if (write_a && lanes_a[k]) mem[port_a][9*k +: 9] <= write_word_a[9*k +: 9];
+      if (write_b) mem[port_b][17:9] <= write_word_b;
+      if (read[0]) out[0] <= mem[port_a];
+      if (read[1]) out[1] <= mem[port_b];
     end
 
     for (genvar e = 0; e < 2; e++) begin : g_port
@@ -426,21 +459,22 @@ module hmd_cache_layer
       assign wrote_now = stamp_we[!e][b] && same_slot;
 
       always_comb begin
-        busy_next = !read_done[e] || wrote_late[e] || wrote_now;
+        busy_next = !read_ok[e] || wrote_now;
         bad_next  = 1'b0;
         for (int f = 0; f < 2; f++) begin
           logic [8:0] s;
-          s = out[e][9*f +: 9];
+          s = word[e][9*f +: 9];
           if (^s) bad_next = 1'b1;
           if (^s ? seen_busy[f] : queued(s[7:0], f)) busy_next = 1'b1;
         end
       end
 
       always_ff @(posedge clk_warp) begin
-        read_done[e]     <= read[e];
-        wrote_late[e]    <= wrote_now;
+        read_done[e]     <= read[e] && !hit[e];
+        read_ok[e]       <= read_done[e] && !wrote_now;
+        word[e]          <= out[e];
         stamp_busy[e][b] <= busy_next;
-        stamp_bad[e][b]  <= read_done[e] && bad_next;
+        stamp_bad[e][b]  <= read_ok[e] && bad_next;
       end
     end
   end

@@ -247,7 +247,8 @@ module hmd_tile_cache
   tile_t [2:0][1:0][3:0]       res_tile;
   logic [2:0][1:0][3:0]        res_empty, res_bad;
   logic [2:0][1:0][3:0][7:0]   res_miss;
-  logic [1:0]                  res_warm;
+  logic [1:0]                  res_warm, res_move;
+  logic [2:0][1:0][3:0][8:0]   pre_addr;
   logic [2:0][1:0][3:0]        stamp_we;
   logic [2:0][1:0][3:0][8:0]   stamp_addr;
   logic [1:0][7:0]             stamp_seq, committed, consumed;
@@ -334,7 +335,7 @@ module hmd_tile_cache
       .snoop_valid(snoop_valid[l]), .snoop_bank(snoop_bank[l]), .snoop_addr(snoop_addr[l]),
       .snoop_jhigh(snoop_jhigh[l]), .snoop_miss(snoop_miss[l]),
       .res_req(res_req[l]), .res_tile(res_tile[l]), .res_empty(res_empty[l]), .res_bad(res_bad[l]),
-      .res_miss(res_miss[l]), .res_warm,
+      .res_miss(res_miss[l]), .res_warm, .res_move, .pre_addr(pre_addr[l]),
       .res_drop(res_drop[l]), .serving(serving[l]), .hold_valid(hold_valid[l]), .hold_eye(hold_eye[l]),
       .hold_bank(hold_bank[l]), .hold_addr(hold_addr[l]),
       .stamp_we(stamp_we[l]), .stamp_addr(stamp_addr[l]), .stamp_seq, .committed, .consumed,
@@ -588,9 +589,11 @@ module hmd_tile_cache
         assign res_miss[l][e][b]  = e_miss[l][b];
         assign stamp_we[l][e][b]  = commit && !e_masked && e_tiles[l][b].used;
         assign stamp_addr[l][e][b] = e_addr[l][b];
+        assign pre_addr[l][e][b]   = d_addr[l][b];
       end
     end
     assign res_warm[e]  = e_warm;
+    assign res_move[e]  = adv;
     assign stamp_seq[e] = committed[e] + 8'd1;
 
     // FRAGMENT COUNTS
