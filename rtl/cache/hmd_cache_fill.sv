@@ -238,9 +238,13 @@ module hmd_cache_fill
   // CREDIT
   // Room for every accepted request and for two more, judged a clock late against the FIFO as
   // its write side sees it, so a tile always finds a free entry.
+  // The sum is formed as two halves side by side.
+  logic [5:0] used_sum, part_sum;
+  assign used_sum = 6'(tile_used) + 6'(outstanding[0]);
+  assign part_sum = 6'(outstanding[1]) + 6'(tile_push) + 6'(done_valid[0]) + 6'(done_valid[1]);
+
   always_ff @(posedge clk_mem)
-    credit <= 32'(tile_used) + 32'(tile_push) + 32'(outstanding[0]) + 32'(outstanding[1]) + 32'(done_valid[0])
-              + 32'(done_valid[1]) + 3 < DEPTH;
+    credit <= 7'(used_sum) + 7'(part_sum) < 7'(DEPTH - 3);
 
   // FAULTS
   always_ff @(posedge clk_mem) begin
