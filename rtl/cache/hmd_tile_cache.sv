@@ -895,10 +895,12 @@ module hmd_tile_cache
 
     // REFETCH REQUEST
     // The tile of the lowest bad bank is fetched again into its slot. The bank is found in the
-    // clock after the detection and its tile in the next, when the issue pointer has been set back
-    // to the failing fragment and is held there, so the ring's read port gives its window. The
-    // failing fragment and the ones behind it are read again once the refetch has completed.
-    logic       bad_seen;
+    // clock after the detection. In the next the issue pointer has been set back to the failing
+    // fragment and is held there, so the ring's read port gives its window, which is registered,
+    // and the tile is worked out from that register a clock later. The failing fragment and the
+    // ones behind it are read again once the refetch has completed.
+    logic       bad_seen, bad_late;
+    window_t    bad_window;
     logic [1:0] bad_layer;
     logic [3:0] bad_bank;
     logic [5:0] bad_code;
@@ -930,14 +932,16 @@ module hmd_tile_cache
         bad_layer <= bad_code[5:4];
         bad_bank  <= bad_code[3:0];
       end
-      if (bad_seen) begin
+      bad_late      <= bad_seen && !dir_rst;
+      if (bad_seen) bad_window <= ring_win[issue_ptr[2:0]][bad_layer];
+      if (bad_late) begin
         rf_req_layer[e] <= bad_layer;
-        rf_req_tile[e]  <= refetch_tile(bad_layer, ring_win[issue_ptr[2:0]][bad_layer], bad_bank);
+        rf_req_tile[e]  <= refetch_tile(bad_layer, bad_window, bad_bank);
         rf_req[e] <= 1'b1;
       end
       if (rf_taken[e] || dir_rst) rf_req[e] <= 1'b0;
     end
-    assign rf_pending = rf_req[e] || bad_seen || (detect && !guard_active);
+    assign rf_pending = rf_req[e] || bad_seen || bad_late || (detect && !guard_active);
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk_warp)
