@@ -80,8 +80,7 @@ the eye committed on the same bank, and engine_conflict failed with eye 0 alone 
 
 - `make cache-test`: 32 passed, 0 failed, 2 known misses (capacity_two_eyes, contested_slots, as
   on main) at every commit from 178e34c to 440f1db.
-- `make cache-mutants`: 14 caught, 0 missed at afce7b7. The run at 65ccecd was still going at the
-  end of the session. No mutant line moved.
+- `make cache-mutants`: 14 caught, 0 missed at afce7b7 and at 65ccecd. No mutant line moved.
 - `make common-test`: passes at 178e34c. The FIFO testbench now alternates a slow writer and a
   slow reader, so the FIFO runs empty and full. With the flag formed without the pop it reported
   4,641 errors, where the old testbench, which kept the FIFO nearly full, passed it.
