@@ -19,7 +19,8 @@ paths were not the stamp judge but the two below.
 | 65ccecd | 2 | 89.13 | 142.35 | the same into WEA from `u_lookup_valid` (11.22 ns) | `outstanding` through the credit (7.03 ns) |
 
 Seed 2 of eb0ad0e was stopped after 880 s of routing with about 11,000 wires still overused, to
-free a core. 440f1db was started at the end of the session and is not in the table.
+free a core. The run of 440f1db was still placing at the end of the session and is not in the
+table, so the removal of the WEA compare is not measured.
 
 Cells after `synth_ecp5` (yosys `stat`):
 
@@ -80,7 +81,9 @@ the eye committed on the same bank, and engine_conflict failed with eye 0 alone 
 
 - `make cache-test`: 32 passed, 0 failed, 2 known misses (capacity_two_eyes, contested_slots, as
   on main) at every commit from 178e34c to 440f1db.
-- `make cache-mutants`: 14 caught, 0 missed at afce7b7 and at 65ccecd. No mutant line moved.
+- `make cache-mutants`: 14 caught, 0 missed at afce7b7 and at 65ccecd. At 440f1db the three stamp
+  mutants (no_stamp_check, no_stamp_parity, no_stamp_forward) were run alone and caught. No mutant
+  line moved.
 - `make common-test`: passes at 178e34c. The FIFO testbench now alternates a slow writer and a
   slow reader, so the FIFO runs empty and full. With the flag formed without the pop it reported
   4,641 errors, where the old testbench, which kept the FIFO nearly full, passed it.
