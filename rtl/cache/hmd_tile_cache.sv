@@ -247,7 +247,8 @@ module hmd_tile_cache
   tile_t [2:0][1:0][3:0]       res_tile;
   logic [2:0][1:0][3:0]        res_empty, res_bad;
   logic [2:0][1:0][3:0][7:0]   res_miss;
-  logic [1:0]                  res_warm;
+  logic [1:0]                  res_warm, res_move;
+  logic [2:0][1:0][3:0][8:0]   pre_addr;
   logic [2:0][1:0][3:0]        stamp_we;
   logic [2:0][1:0][3:0][8:0]   stamp_addr;
   logic [1:0][7:0]             stamp_seq, committed, consumed;
@@ -295,9 +296,18 @@ module hmd_tile_cache
   assign rf_taken[0] = |rf_grant && !rf_eye;
   assign rf_taken[1] = |rf_grant && rf_eye;
 
-  assign guard_completed = completed[guard_layer][guard_part];
-  assign guard_issued    = issued[guard_layer][guard_part];
-  assign guard_done      = !in_window(guard_need, guard_completed, 8'(guard_issued - guard_completed));
+  // The guard's need is loaded in the clock after the grant, when the issued count of the part
+  // already holds the refetch, and the counts it is judged with are a clock old, which can only
+  // hold the reads longer.
+  logic       grant_late;
+
+  always_ff @(posedge clk_warp) begin
+    grant_late      <= |rf_grant && !dir_rst;
+    guard_completed <= completed[guard_layer][guard_part];
+    guard_issued    <= issued[guard_layer][guard_part];
+  end
+
+  assign guard_done = !grant_late && !in_window(guard_need, guard_completed, 8'(guard_issued - guard_completed));
 
   logic [1:0] guard_layer_next;
   always_comb begin
@@ -308,7 +318,7 @@ module hmd_tile_cache
   hmd_tmr_reg #(.W(1 + 2 + 1 + 8)) u_guard (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
     .d({|rf_grant || (guard_active && !guard_done), guard_layer_next,
-        |rf_grant ? rf_tile.part : guard_part, |rf_grant ? rf_need[guard_layer_next] : guard_need}),
+        |rf_grant ? rf_tile.part : guard_part, grant_late ? issued[guard_layer][guard_part] : guard_need}),
     .q({guard_active, guard_layer, guard_part, guard_need}), .mismatch(guard_mismatch)
   );
 
@@ -325,7 +335,7 @@ module hmd_tile_cache
       .snoop_valid(snoop_valid[l]), .snoop_bank(snoop_bank[l]), .snoop_addr(snoop_addr[l]),
       .snoop_jhigh(snoop_jhigh[l]), .snoop_miss(snoop_miss[l]),
       .res_req(res_req[l]), .res_tile(res_tile[l]), .res_empty(res_empty[l]), .res_bad(res_bad[l]),
-      .res_miss(res_miss[l]), .res_warm,
+      .res_miss(res_miss[l]), .res_warm, .res_move, .pre_addr(pre_addr[l]),
       .res_drop(res_drop[l]), .serving(serving[l]), .hold_valid(hold_valid[l]), .hold_eye(hold_eye[l]),
       .hold_bank(hold_bank[l]), .hold_addr(hold_addr[l]),
       .stamp_we(stamp_we[l]), .stamp_addr(stamp_addr[l]), .stamp_seq, .committed, .consumed,
@@ -579,9 +589,11 @@ module hmd_tile_cache
         assign res_miss[l][e][b]  = e_miss[l][b];
         assign stamp_we[l][e][b]  = commit && !e_masked && e_tiles[l][b].used;
         assign stamp_addr[l][e][b] = e_addr[l][b];
+        assign pre_addr[l][e][b]   = d_addr[l][b];
       end
     end
     assign res_warm[e]  = e_warm;
+    assign res_move[e]  = adv;
     assign stamp_seq[e] = committed[e] + 8'd1;
 
     // FRAGMENT COUNTS
@@ -883,18 +895,34 @@ module hmd_tile_cache
 
     // REFETCH REQUEST
     // The tile of the lowest bad bank is fetched again into its slot. The bank is found in the
-    // clock after the detection and its tile in the next, when the issue pointer has been set back
-    // to the failing fragment and is held there, so the ring's read port gives its window. The
-    // failing fragment and the ones behind it are read again once the refetch has completed.
-    logic       bad_seen;
+    // clock after the detection. In the next the issue pointer has been set back to the failing
+    // fragment and is held there, so the ring's read port gives its window, which is registered,
+    // and the tile is worked out from that register a clock later. The failing fragment and the
+    // ones behind it are read again once the refetch has completed.
+    logic       bad_seen, bad_late;
+    window_t    bad_window;
     logic [1:0] bad_layer;
     logic [3:0] bad_bank;
     logic [5:0] bad_code;
 
+    // Lowest bad layer, then the lowest bad bank of it, each isolated with one subtraction and
+    // encoded with OR trees rather than a chain of 48 priority steps.
+    logic [2:0]       bad_layers, bad_layer_first;
+    logic [2:0][15:0] bad_first;
+    logic [2:0][3:0]  bad_index;
+
     always_comb begin
+      for (int l = 0; l < 3; l++) begin
+        bad_layers[l] = |out_bad_bank[l];
+        bad_first[l]  = out_bad_bank[l] & ~(out_bad_bank[l] - 16'd1);
+        bad_index[l]  = '0;
+        for (int n = 0; n < 16; n++)
+          if (bad_first[l][n]) bad_index[l] = bad_index[l] | 4'(n);
+      end
+      bad_layer_first = bad_layers & ~(bad_layers - 3'd1);
       bad_code = '0;
-      for (int k = 47; k >= 0; k--)
-        if (out_bad_bank[k / 16][k % 16]) bad_code = 6'(k);
+      for (int l = 0; l < 3; l++)
+        if (bad_layer_first[l]) bad_code = bad_code | {2'(l), bad_index[l]};
     end
 
     always_ff @(posedge clk_warp) begin
@@ -904,14 +932,16 @@ module hmd_tile_cache
         bad_layer <= bad_code[5:4];
         bad_bank  <= bad_code[3:0];
       end
-      if (bad_seen) begin
+      bad_late      <= bad_seen && !dir_rst;
+      if (bad_seen) bad_window <= ring_win[issue_ptr[2:0]][bad_layer];
+      if (bad_late) begin
         rf_req_layer[e] <= bad_layer;
-        rf_req_tile[e]  <= refetch_tile(bad_layer, ring_win[issue_ptr[2:0]][bad_layer], bad_bank);
+        rf_req_tile[e]  <= refetch_tile(bad_layer, bad_window, bad_bank);
         rf_req[e] <= 1'b1;
       end
       if (rf_taken[e] || dir_rst) rf_req[e] <= 1'b0;
     end
-    assign rf_pending = rf_req[e] || bad_seen || (detect && !guard_active);
+    assign rf_pending = rf_req[e] || bad_seen || bad_late || (detect && !guard_active);
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk_warp)
