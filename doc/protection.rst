@@ -478,6 +478,13 @@ Single registers of the miss engine         The body's stage valid bits, read gu
                                             and slot, stamp judgements, fragment window copies, pending
                                             flag) are single. An upset there lasts one check and can let a
                                             conflict miss replace a tile that a queued fragment still reads.
+Single registers of the cache's timing      The refetch guard's copies of the counts, the delayed stamp
+stages                                      writes of a commit, the registered refetch window and the grant
+                                            flag are single. An upset in a guard count copy can end the
+                                            guard a clock early, one in a delayed stamp write can mark a
+                                            slot wrongly busy or free for one check, and one in the refetch
+                                            window can fetch another tile into the slot, whose texels then
+                                            disagree with its tag until the slot is replaced.
 A double error in a miss request word       The rebuilt cache completes the request as an empty marker tile
                                             and sweeps the layer (``hmd_cache_fill``), but no test or
                                             injection has shown yet that the waiting fragments are released.
