@@ -165,15 +165,25 @@ Size:
   move into a memory read one word at a time without a port change).
 
 Timing:
-- No clock is closed at full size, and out of context the units stay below a third above their
-  clocks: the tile cache `clk_warp` 85.6 / 88.0 MHz and `clk_mem` 129.5 / 131.7 MHz at 4610de0
-  against 120 and 160 (stamp judge after the stamp block RAM read, 11.4 to 11.7 ns; the pop
-  path of `hmd_async_fifo`, 7.6 ns; runs/cache-engine.md), 81.9 / 75.7 MHz on `clk_warp` with
-  the rebuilt body at 3a36a5d (refetch guard, 13.2 ns); the memory side `clk_mem` 134.6 /
-  132.3 MHz at d266d44 (tile loop, head address check into the request handshake); the pose
-  unit 112.3 MHz since the reciprocal table's decoder sits behind its block RAM output (8.9
-  ns, 4e13174); the warp 88.2 MHz at a63a773 (alert stage). The merged cache has not been
-  timed out of context.
+- No clock is closed at full size, and the full design does not finish routing (see above). Its
+  congestion is spread over the fabric, and the nets at the top of the list are the cache's stage
+  enables and resets, the ports' resets and the lanes' quad selects. Next: the cache row back
+  to its budget, those enables registered and replicated per bank, fewer pipeline flip-flops in
+  the lanes, and a box hook that places boxes where free sites are.
+- Out of context at 120 MHz (seeds 1 and 2), after this round's timing changes: the pose unit
+  153.0 / 147.6 MHz (8c882b2, the reciprocal table's word registered before its decoder), the
+  alert stage 114.8 / 118.2 and the eye 110.4 / 109.9 MHz (0d98bf6; 90.6 / 89.3 at 2726b8e),
+  limited by the fragment generator's output into the alert queue (9.1 ns). The faster alert
+  stage costs about 1,380 LUT4 an eye. The warp block with both eyes reached 85.26 MHz at
+  2726b8e (alert read handshake through the shared store, 11.73 ns) and has not been run since.
+- The tile cache reaches `clk_warp` 91.44 / 89.13 MHz and `clk_mem` 130.82 / 142.35 MHz at
+  65ccecd against 120 and 160 (80.67 / 76.65 and 135.63 / 117.59 at 2726b8e;
+  runs/cache-timing-440f1db.md). The worst paths left run from the lookup stages' advance into
+  the stamp port addresses, and through the read stages' ready chain from `win_ready` back to
+  the issue, which needs skid registers; on `clk_mem` the request decoder into the epoch compare.
+  The last two stamp changes (dbeba9d, 440f1db) have not been timed.
+- The memory side reaches `clk_mem` 134.6 / 132.3 MHz at d266d44 against 160 (tile loop, head
+  address check into the request handshake).
 
 Failing tests and known misses (tests/cases/tb/known_misses.txt, tests/cases/protocol/known_misses.txt,
 tests/cases/fault/known_misses.txt):
@@ -182,7 +192,8 @@ tests/cases/fault/known_misses.txt):
   start-up wait, so lines 4 to 8 are black (8 and 10 underruns) and 17 lines miss the alert
   layer; a layer published in mid-frame is shown only from the next latch (case reset_mem, not
   traced further).
-- The board reset takes the SDRAM pins in the middle of a burst (case reset, SDRAM timing check).
+- The board reset takes the SDRAM pins with a burst or an open row in flight (case reset, SDRAM
+  timing check: a bank left open beyond tRAS max at 2726b8e).
 - Both eyes can take contested slots from each other without end when they need tiles one
   band apart in one column (cache cases capacity_two_eyes and contested_slots): a hit tile is
   held only once its fragment commits. It needs a band overflow, but it is a hang.
@@ -218,6 +229,14 @@ Protection weaknesses:
   judgements, window copies, pending flag): one upset can let a tile be replaced under a
   queued fragment. The stage indices and ring payload of the cache body are unprotected and
   spoil at most the line.
+- The cache's timing stages added single registers (the refetch guard's count copies, the
+  delayed stamp writes, the registered refetch window, the grant flag); an upset in the refetch
+  window can fetch another tile into the slot (doc/protection.rst). A conflict miss right after
+  a run of commits on the same stamp bank is judged a clock late; no engine case reaches it.
+- The asynchronous FIFO shows a new word one read clock later and publishes it one write clock
+  sooner since 178e34c; doc/clocks.rst does not give the new latency.
+- The reciprocal table's check bench (`make fault-rom`) runs the table without its second read
+  register, which only the pose unit uses.
 - Stamps are 8 bits, so a slot last used 256 or more fragments ago reads as busy while its old
   number is in the eye's window; the Murphi model does not have this.
 - `hmd_sync2_tmr` has no disagreement output, so a stuck chain copy is reported nowhere.
