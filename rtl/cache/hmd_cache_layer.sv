@@ -448,10 +448,8 @@ module hmd_cache_layer
     assign port_b  = write_b ? write_slot_b : next_b;
 
     always_ff @(posedge clk_warp) begin
-      // The high byte of port A and port B never write together. The term says so to synthesis,
-      // which otherwise orders the two writes with an address compare on the write enable.
       for (int k = 0; k < 2; k++)
-        if (write_a && lanes_a[k] && (k == 0 || !write_b)) mem[port_a][9*k +: 9] <= write_word_a[9*k +: 9];
+        if (write_a && lanes_a[k]) mem[port_a][9*k +: 9] <= write_word_a[9*k +: 9];
       if (write_b) mem[port_b][17:9] <= write_word_b;
       if (read[0]) out[0] <= mem[port_a];
       if (read[1]) out[1] <= mem[port_b];
