@@ -373,9 +373,8 @@ module hmd_cache_layer
   //
   // A commit from the read clock on that refers to the word makes the slot busy whatever was read,
   // since it comes from a fragment just committed, which cannot have left two clocks later. A read
-  // that meets the write of the same word on the other port returns no defined word, so its result
-  // is dropped and the slot counts as busy until it is read again. The read itself is made, to keep
-  // the address compare off the block RAM's enable. The other eye sees a hold a clock late, so it can still commit on the
+  // that meets the write of the same word on the other port is dropped, and its slot counts as busy
+  // until it is read again. The other eye sees a hold a clock late, so it can still commit on the
   // slot in the select clock and the next.
   logic [1:0][7:0] window_low, window_high;
   logic [1:0]      window_open, window_wraps, seen_busy;
@@ -407,8 +406,8 @@ module hmd_cache_layer
     logic [17:0]       mem [TAG_DEPTH];
     logic [1:0][17:0]  out, word;
     logic [TAG_AW-1:0] slot_a, slot_b, pre_a, pre_b, next_a, next_b, port_a, port_b;
-    logic [1:0]        read, meet, hit, read_done, read_ok;
-    logic              same_slot;
+    logic [1:0]        read, hit, read_done, read_ok;
+    logic              same_slot, meet_a, meet_b;
 
     // Writes of the last clock's commits
     logic              write_a, write_b;
@@ -436,10 +435,10 @@ module hmd_cache_layer
     // Every compare is made for both stage moves of the reading eye, which then only selects.
     assign next_a  = res_move[0] ? pre_a : slot_a;
     assign next_b  = res_move[1] ? pre_b : slot_b;
-    assign meet[0] = write_b && (res_move[0] ? write_slot_b == pre_a : write_slot_b == slot_a);
-    assign meet[1] = write_a && (res_move[1] ? write_slot_a == pre_b : write_slot_a == slot_b);
-    assign read[0] = !write_a;
-    assign read[1] = !write_b;
+    assign meet_a  = write_b && (res_move[0] ? write_slot_b == pre_a : write_slot_b == slot_a);
+    assign meet_b  = write_a && (res_move[1] ? write_slot_a == pre_b : write_slot_a == slot_b);
+    assign read[0] = !write_a && !meet_a;
+    assign read[1] = !write_b && !meet_b;
     assign hit[0]  = stamp_we[0][b] && slot_a == pre_a
                      || stamp_we[1][b] && (res_move[0] ? slot_b == pre_a : same_slot);
     assign hit[1]  = stamp_we[1][b] && slot_b == pre_b
@@ -471,7 +470,7 @@ module hmd_cache_layer
       end
 
       always_ff @(posedge clk_warp) begin
-        read_done[e]     <= read[e] && !meet[e] && !hit[e];
+        read_done[e]     <= read[e] && !hit[e];
         read_ok[e]       <= read_done[e] && !wrote_now;
         word[e]          <= out[e];
         stamp_busy[e][b] <= busy_next;
