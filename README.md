@@ -77,14 +77,14 @@ Figures name the commit and run that made them. Run records are in runs/.
 | Cycle-level model of the band cache | 11 of 12 cases of `make perf` clean, zero underruns in every case, 1.004 fetches per tile at worst | runs/perf-band.md (a188651) |
 | Protocol models of the band cache | `make model` passes, eight mutants fail as intended (C1, C2, C4, C5 among them) | runs/model-protocol.md (7c0b583) |
 | Cache unit tests from the specification | 32 cases pass, 2 listed known misses, 14 of 14 mutants caught | `make cache-test` at 2726b8e, `make cache-mutants` at 4610de0 and 59ab0be |
-| Fault campaign reaches every class | `make fault` (in CI since e2322ff): 57 upsets over every class, no single upset in TMR, duplicated, SECDED or parity state changed a pixel, 2 listed known misses, 7 min 52 s from a fresh folder at two jobs; the removed-voter and removed-parity copies fail (38 lines, and 6 of 12 upsets); `make fault-full`: four lists and a list of one upset per new group, all pass as listed | runs/fault-ci-00525a6.md, runs/fault-full-00525a6.md (design 67cf4ad) |
+| Fault campaign | `make fault` (in CI since e2322ff): 57 upsets, no single upset in TMR, duplicated, SECDED or parity state changed a pixel; on 67cf4ad every class was reached with 2 listed known misses, and since the cache's timing stages (2969281) the survey finds no stamp store, so the stamp class is not reached and 4 more misses are listed; the removed-voter and removed-parity copies fail (38 lines, and 6 of 12 upsets); `make fault-full` on 67cf4ad: every list passes as listed | runs/fault-ci-00525a6.md, runs/fault-full-00525a6.md; `make fault` at 2aece07 (116 s run) |
 | Alert store, fault monitor, register map | `make io-host-test`: alert store 733 checks, fault monitor 30, register map 170 (planted single and double upsets in every new check), host 29 | d615c4a |
 | Pixel lanes with every layer | `make warp-test` 34 cases against the model | 2726b8e |
 | Memory side with three streams | `make mem-test` with loss, return, a reset of each domain and an upset tile address | d266d44 |
 | TMR copies survive synthesis | 200 triplicated registers, 3,018 bits, 9,054 flip-flops | `make synth` at 2726b8e |
 | Every single upset of a TMR copy flagged | `tb_tmr_reg` in `make common-test`: 42 upsets, each masked and flagged for one clock; seen failing with one copy left out of the parity compare | 0dd39fc |
 | Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | CI run of c2474d6 |
-| CI | `.ci/run` passed from a fresh clone with an empty HOME in 15 min 58 s at c2474d6 (not run since) | CI run of c2474d6 |
+| CI | `.ci/run` passed from a fresh clone with an empty HOME in 15 min 58 s at c2474d6. At 0ede1bc it ran 26 min 2 s with the fault campaign added and failed on the stamp upsets of `make fault` (listed since, see Open); every other target it reached passed, and its synthesis showed the stamp fault below | `.ci/run` at 0ede1bc |
 
 ### Full-size place and route
 
@@ -181,7 +181,9 @@ Timing:
   runs/cache-timing-440f1db.md). The worst paths left run from the lookup stages' advance into
   the stamp port addresses, and through the read stages' ready chain from `win_ready` back to
   the issue, which needs skid registers; on `clk_mem` the request decoder into the epoch compare.
-  The last two stamp changes (dbeba9d, 440f1db) have not been timed.
+  Two later stamp changes (dbeba9d, 440f1db) made synthesis build the stamp stores of flip-flops
+  (the cache row at 140,189 LUT4 in the CI synthesis of 0ede1bc) and are reverted (c7fa24d,
+  3b33bc4).
 - The memory side reaches `clk_mem` 134.6 / 132.3 MHz at d266d44 against 160 (tile loop, head
   address check into the request handshake).
 
@@ -205,6 +207,9 @@ tests/cases/fault/known_misses.txt):
   1,219 and 2,054 lines underrun (2,175 and 2,222 at 2f4f0ca), 743 of 3,578 checked lines
   finished, every finished line bit-exact, oldest pose 1.098 ms (runs/sim-full-4610de0.md,
   the engine's branch before the cache body was merged). The remaining cause is not traced.
+- The fault campaign finds no stamp store in the build since 2969281, so the parity class of the
+  stamps is not reached; its three copies and the coverage check are listed known misses (not
+  traced).
 - Known misses of the fault campaign (tests/cases/fault/known_misses.txt): a sensor staging
   double error that fell on a row above the source, whose decode the tiler drops by design, and
   a symbology staging single error counted twice, because that store is read once for each
