@@ -12,7 +12,8 @@ per layer read by both eyes) for scene, sensor and symbology, both pose and mesh
 pixel lanes per eye with all four bilinear filters and the blend, the alert layer in SECDED
 words with its scrubber, line buffers, output timing, both 7:1 panel serializers, the host SPI
 port and the fault monitor. Its triplicated state was cut to what the protection classes
-require, so the design now takes 38,395 LUT4 against its 45,300. Timing is not closed, the full
+require, so the design now takes 42,416 LUT4 against its 45,300 (38,395 before this round's
+timing changes). Timing is not closed, the full
 design has not finished routing, and the returning buffer and the night-mode curve are not
 built (see Open).
 
@@ -72,7 +73,7 @@ Figures name the commit and run that made them. Run records are in runs/.
 |---|---|---|
 | Every layer bit-exact on both panels, short frames | `make sim` cases base, reset_warp, reset_pix, stale_tiles and separation pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns | `make sim-top` at 0c0cd84 |
 | Lost layer masked from the next line | cases loss and reset_streams pass every check of masking within 145 us of a loss (they still fail the return checks, see Open) | `make sim-top` at 0c0cd84 |
-| Size of the whole design | 38,395 LUT4 against the 45,300 of the plan (54,491 at 02fa118); 3,018 TMR bits against 5,361 | `make synth` at 2726b8e (runs/full-2726b8e.md) |
+| Size of the whole design | 38,395 LUT4 against the 45,300 of the plan (54,491 at 02fa118), 3,018 TMR bits against 5,361; 42,416 LUT4 and 3,069 TMR bits after the timing changes (the faster alert stage, the cache's timing stages) | `make synth` at 2726b8e (runs/full-2726b8e.md) and at 3b33bc4 |
 | Cache miss engine (C6) | 2 clocks a miss and 3 a conflict miss, timed by cases engine_miss and engine_conflict of `make cache-test` (96 conflict misses in 255 clocks against 504) | runs/cache-engine.md (4610de0) |
 | Cycle-level model of the band cache | 11 of 12 cases of `make perf` clean, zero underruns in every case, 1.004 fetches per tile at worst | runs/perf-band.md (a188651) |
 | Protocol models of the band cache | `make model` passes, eight mutants fail as intended (C1, C2, C4, C5 among them) | runs/model-protocol.md (7c0b583) |
@@ -135,6 +136,10 @@ Other (frame control, resets, status, glue)         1,595   147    1,910   0    
 Total                                               38,395  6,295  47,499  1,013    168  108     45,300     148       53,179
 ===========================================  =====  ======  =====  ======  =======  ===  ======  =========  ========  ==============
 ```
+
+At 3b33bc4, after this round's timing changes, `make synth` gives 42,416 LUT4, 6,557 CCU2C and
+49,565 flip-flops: the cache row 15,662 LUT4 (the timing stages), the color datapath 10,431 (the
+faster alert stage, 2,747 LUT4 an eye), the other rows within a few dozen of the table.
 
 The cuts came from triplication: the writers keep only pointers, counters and phase in TMR,
 with tile addresses in distributed RAM and line messages under parity; the SDRAM ports take a
