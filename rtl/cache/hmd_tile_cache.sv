@@ -167,8 +167,8 @@ module hmd_tile_cache
   endfunction
 
   // STORE ADDRESSES OF A WINDOW
-  // The same reads as store_reads, written as concatenations. A bank takes the column part of its
-  // column group and the row bits of its row group, so banks of one column share their column
+  // Reads from the sums of reads_pre, written as concatenations. A bank takes the column part of
+  // its column group and the row bits of its row group, so banks of one column share their column
   // bits, and the registers that hold them are merged.
   function automatic logic [15:0][11:0] bank_reads(input int l, input read_pre_t p);
     logic [15:0][11:0] a;
@@ -189,8 +189,8 @@ module hmd_tile_cache
   endfunction
 
   // REFETCH TILE
-  // Tile that holds the texel read by bank n of a window of layer l, as tile_at, with the window
-  // selected first so that one set of sums serves the three layers.
+  // Tile that holds the texel read by bank n of a window of layer l, with the window selected
+  // first so that one set of sums serves the three layers.
   function automatic tile_t refetch_tile(input logic [1:0] l, input window_t w, input logic [3:0] n);
     tile_t              t;
     logic signed [13:0] x, y, ic, yo, j;
