@@ -55,6 +55,15 @@ package hmd_pkg;
     return mask;
   endfunction
 
+  // Check bits of one part of a word of k data bits, the part starting at data bit offset. The
+  // sum of the parts' check bits is the word's.
+  function automatic logic [7:0] secded_part_checks(input logic [127:0] value, input int k,
+                                                    input int offset);
+    logic [7:0] checks = '0;
+    for (int c = 0; c < secded_checks(k); c++) checks[c] = ^(value & (secded_mask(k, c) >> offset));
+    return checks;
+  endfunction
+
   // Hamming position of data bit d.
   function automatic int secded_position(input int d);
     int pos = 2;

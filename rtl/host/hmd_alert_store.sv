@@ -51,11 +51,7 @@ module hmd_alert_store #(
 
   function automatic part_t part_code(input logic [31:0] value, input int offset);
     part_t part;
-    for (int c = 0; c < CHECK_W; c++) begin
-      logic [31:0] mask;
-      mask = 32'(hmd_pkg::secded_mask(DATA_W, c) >> offset);
-      part.check[c] = ^(value & mask);
-    end
+    part.check  = CHECK_W'(hmd_pkg::secded_part_checks(128'(value), DATA_W, offset));
     part.data   = value;
     part.parity = ^{part.check, value};
     return part;

@@ -58,11 +58,7 @@ module hmd_warp_mesh
 
   function automatic part_t part_code(input logic [17:0] value, input int offset);
     part_t part;
-    for (int c = 0; c < CHECK_W; c++) begin
-      logic [17:0] mask;
-      mask = 18'(hmd_pkg::secded_mask(MESH_DATA_W, c) >> offset);
-      part.check[c] = ^(value & mask);
-    end
+    part.check  = CHECK_W'(hmd_pkg::secded_part_checks(128'(value), MESH_DATA_W, offset));
     part.data   = value;
     part.parity = ^{part.check, value};
     return part;
