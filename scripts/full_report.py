@@ -7,7 +7,6 @@ import subprocess
 import sys
 
 
-
 def picture(folder):
     # A run stopped in routing leaves only the placement that the region hook wrote.
     for netlist in ('routed.json', 'placed.json'):
@@ -30,9 +29,7 @@ def estimates(folder):
     if not found:
         lines.append("no timing estimate in the log")
         return
-    last = {}
-    for clock, mhz in found:
-        last[clock] = mhz
+    last = dict(found)
     lines.append("placement estimates, not routed:")
     lines.extend(f"- {clock}: {mhz} MHz" for clock, mhz in sorted(last.items()))
 
