@@ -40,7 +40,24 @@ placement put them and builds three boxes around the median site of those copies
 Each copy outside its box then moves to the nearest legal flop site inside. A flop fed on its
 DI input shares its slice with the LUT that drives it, so the two move together into a slice
 whose LUT and flop of the same index are free. A flop fed on M moves alone. A copy tries at
-most ``SCAN_TILES`` (48) tiles of its box. When a box runs out of legal sites it doubles its
+most ``SCAN_TILES`` (48) tiles of its box.
+
+At 73% of the LUT sites most boxes have no free legal site left, because placement has
+already filled the slices around each unit. A copy that finds none is then swapped with other
+logic inside the box, so the density of the box and of the copy's old place stays as placement
+left it:
+
+* The copy's whole slice (both LUTs and both flops) changes place with a slice of the box
+  that holds only plain LUTs and flops and no copy. Both slices keep their control sets. This
+  is allowed only if every other cell of the copy's slice is plain logic or a copy of the same
+  unit and letter.
+* Otherwise, for example when the slice mate is a copy of another letter, the copy alone
+  (with its DI LUT) changes place with a flop of the box that has the same clock, reset,
+  enable and flop modes and is fed the same way.
+
+The copies of one box size are tried twice, since a copy blocked by a slice mate
+of another letter can swap once that mate has left. A copy fed on DI by a carry chain cannot
+move, and the script reports how many of the stuck copies are of that kind. When a box runs out of legal sites it doubles its
 height, up to five times, so its columns and the gaps between the copies of the unit stay as
 they were. A copy that still finds no site is routed where it is, and the check reports it.
 
@@ -85,7 +102,10 @@ It also prints the median and largest distance between the copies of a bit, and 
 Its self-test (``make flow-selftest``) places ``tests/cases/regions/tmr_block.sv`` out of
 context with one copy displaced before routing (``displace.py``), which must be moved into its
 box and pass, and it must fail on the same block routed without boxes (``no_boxes.py``), on a
-box table whose boxes touch (``touching.json``) and on a missing table.
+box table whose boxes touch (``touching.json``) and on a missing table. A second block
+(``tmr_crowd.sv``, the same registers among plain flops of each of their control sets) is
+placed with free sites refused (``swap_only.py``), and the run must route with at least one
+copy swapped into its box. With the swap also refused it reports none, which fails that step.
 
 Which flops are constrained
 ---------------------------

@@ -98,3 +98,11 @@ flow-selftest:
 	grep -q "unit count_reg: boxes a and b are 0 tiles apart" $(BUILD)/flow-selftest/block_touching.txt
 	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json \
 	  $(BUILD)/flow-selftest/missing.json
+	TMPDIR=/tmp yosys -q -p "read_slang rtl/common/hmd_reset_sync.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2_tmr.sv tests/cases/regions/tmr_block.sv tests/cases/regions/tmr_crowd.sv --top tmr_crowd; synth_ecp5 -nowidelut -top tmr_crowd -json $(BUILD)/flow-selftest/crowd.json"
+	env HMD_UNITS=tests/cases/regions/crowd_units.txt HMD_REGIONS_OUT=$(BUILD)/flow-selftest/crowd_boxes.json \
+	  $(NEXTPNR) --json $(BUILD)/flow-selftest/crowd.json --out-of-context --placer static --seed 1 \
+	  --pre-place flow/regions.py --pre-route tests/cases/regions/swap_only.py \
+	  --write $(BUILD)/flow-selftest/crowd_swapped.json -l $(BUILD)/flow-selftest/crowd_swapped.log -q \
+	  > $(BUILD)/flow-selftest/crowd_swapped.out
+	grep -q "copies moved into their boxes after placement, .* [1-9][0-9]* by a swap with other logic" \
+	  $(BUILD)/flow-selftest/crowd_swapped.out

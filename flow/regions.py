@@ -21,12 +21,14 @@ FILL = 0.15
 MAX_HEIGHT = 48
 GROW_STEPS = 5          # each step doubles the height of a unit's boxes
 SCAN_TILES = 48         # tiles a copy tries before it waits for the box to grow
+RETRIES = 2             # passes over the copies of one box size
 LETTERS = ("a", "b", "c")
 
 # NAMES
 # hmd_tmr_reg, hmd_sync2_tmr and hmd_reset_sync name their copies this way.
 TRIPLICATED = re.compile(r"(?:(?P<prefix>.*)\.)?(?P<kind>copy|meta|stable|chain)_(?P<copy>[abc])(?:\[(?P<bit>\d+)\])?")
 FLOP = "TRELLIS_FF"
+FLOP_MODES = ("REGSET", "SRMODE", "CEMUX", "CLKMUX", "LSRMUX", "GSR")
 DATA_PORTS = ("DI", "M")
 
 
@@ -198,12 +200,147 @@ def move_into(ctx, cell, lut, tiles, sites, full):
     return False
 
 
+def plain(cell):
+    mode = str(cell.params["MODE"]) if "MODE" in cell.params else "LOGIC"
+    return str(cell.type) == FLOP or (str(cell.type) == "TRELLIS_COMB" and mode == "LOGIC")
+
+
+def slice_bels(ctx):
+    """The two LUT and two flop bels of every slice, by the slice's name."""
+    slices = {}
+    for bel in ctx.getBels():
+        name = str(bel)
+        if name.endswith((".K0", ".K1", ".FF0", ".FF1")):
+            prefix, site = name.rsplit(".", 1)
+            slices.setdefault(prefix, {})[site] = bel
+    return slices
+
+
+def swap_into(ctx, cell, tiles, sites, slices, copy, unit, kept):
+    """Swaps the copy's whole slice with a slice of other logic inside the box.
+
+    Used when the box has no free legal site. The other slice takes the copy's old place,
+    so the density of the box and of the copy's old neighbourhood stays as placement left
+    it, and both slices keep their control sets. A slice mate of the copy goes with it only
+    if it is plain logic or a copy of the same unit and letter.
+    """
+    home = str(cell.bel).rsplit(".", 1)[0]
+    letter = copy[str(cell.name)]
+    home_cells = [(site, ctx.getBoundBelCell(bel)) for site, bel in slices[home].items()]
+    for _, mate in home_cells:
+        if mate is None:
+            continue
+        name = str(mate.name)
+        if not plain(mate) or (name in copy and (copy[name] != letter or unit_of(name, kept) != unit)):
+            return swap_flop(ctx, cell, tiles, sites, copy)
+    for tile in tiles[:SCAN_TILES]:
+        for target in sorted({str(f).rsplit(".", 1)[0] for f, _ in sites[tile]}):
+            if target == home:
+                continue
+            target_cells = [(site, ctx.getBoundBelCell(bel)) for site, bel in slices[target].items()]
+            if any(c is not None and (str(c.name) in copy or not plain(c)) for _, c in target_cells):
+                continue
+            moves = []
+            for (site, c), source, dest in [(h, home, target) for h in home_cells] + [(t, target, home) for t in target_cells]:
+                if c is not None:
+                    moves.append((c, slices[source][site], slices[dest][site], c.belStrength))
+            for c, src, _, _ in moves:
+                ctx.unbindBel(src)
+            for c, _, dst, strength in moves:
+                ctx.bindBel(dst, c, strength)
+            if all(ctx.isBelLocationValid(dst, False) for _, _, dst, _ in moves):
+                return True
+            for c, _, dst, _ in moves:
+                ctx.unbindBel(dst)
+            for c, src, _, strength in moves:
+                ctx.bindBel(src, c, strength)
+    return swap_flop(ctx, cell, tiles, sites, copy)
+
+
+def control_set(cell):
+    nets = tuple(str(cell.ports[p].net.name) if p in cell.ports and cell.ports[p].net is not None else ""
+                 for p in ("CLK", "LSR", "CE"))
+    return nets + tuple(str(cell.params[k]) if k in cell.params else "" for k in FLOP_MODES)
+
+
+def swap_flop(ctx, cell, tiles, sites, copy):
+    """Swaps a copy alone (with its DI LUT) with a flop of the same control set inside the box.
+
+    Used when the copy's slice mate must stay, for example a copy of another letter. Both
+    slices keep their control sets because the two flops share theirs.
+    """
+    lut = di_lut(cell)
+    if lut is not None and not plain(lut):
+        return False
+    key = control_set(cell)
+    home, home_lut = cell.bel, lut.bel if lut is not None else None
+    for tile in tiles[:SCAN_TILES]:
+        for flop_bel, lut_bel in sites[tile]:
+            other = ctx.getBoundBelCell(flop_bel)
+            if other is None or str(other.name) in copy or control_set(other) != key:
+                continue
+            other_lut = di_lut(other)
+            if (lut is None) != (other_lut is None):
+                continue
+            moves = [(cell, home, flop_bel), (other, flop_bel, home)]
+            if lut is not None:
+                if not plain(other_lut) or other_lut.bel != lut_bel:
+                    continue
+                moves += [(lut, home_lut, lut_bel), (other_lut, lut_bel, home_lut)]
+            strengths = [c.belStrength for c, _, _ in moves]
+            for c, src, _ in moves:
+                ctx.unbindBel(src)
+            for (c, _, dst), strength in zip(moves, strengths):
+                ctx.bindBel(dst, c, strength)
+            if all(ctx.isBelLocationValid(dst, False) for _, _, dst in moves):
+                return True
+            for c, _, dst in moves:
+                ctx.unbindBel(dst)
+            for (c, src, _), strength in zip(moves, strengths):
+                ctx.bindBel(src, c, strength)
+    return False
+
+
+def di_lut(cell):
+    net = cell.ports["DI"].net if "DI" in cell.ports else None
+    driver = net.driver.cell if net is not None else None
+    return driver if driver is not None and str(driver.type) == "TRELLIS_COMB" else None
+
+
 def box_tiles(box, sites):
     """Tiles of a box with flop sites, nearest its centre first."""
     x0, y0, x1, y1 = box
     cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
     tiles = [(x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1) if (x, y) in sites]
     return sorted(tiles, key=lambda t: abs(t[0] - cx) + abs(t[1] - cy))
+
+
+def place_copies(ctx, names, cells, copy, boxes, tiles, sites, slices, full, unit, kept, counts):
+    """Moves each copy outside its box into it, and returns the copies left outside."""
+    left = []
+    for name in names:
+        cell = cells[name]
+        box = boxes[copy[name]]
+        here = ctx.getBelLocation(cell.bel)
+        if inside(box, here.x, here.y):
+            continue
+        # A flop fed on DI shares its slice with the LUT that drives it, so both move.
+        lut = None
+        net = cell.ports["DI"].net if "DI" in cell.ports else None
+        if net is not None and net.driver.cell is not None and str(net.driver.cell.type) == "TRELLIS_COMB":
+            lut = net.driver.cell
+            if "MODE" in lut.params and "CCU2" in str(lut.params["MODE"]):
+                left.append(name)
+                continue
+        if move_into(ctx, cell, lut, tiles[copy[name]], sites, full):
+            counts["moved"] += 1
+            counts["paired"] += lut is not None
+        elif swap_into(ctx, cell, tiles[copy[name]], sites, slices, copy, unit, kept):
+            counts["moved"] += 1
+            counts["swapped"] += 1
+        else:
+            left.append(name)
+    return left
 
 
 def box_copies(ctx, copy, kept):
@@ -216,38 +353,28 @@ def box_copies(ctx, copy, kept):
             copy_sites[str(name)] = (copy[str(name)], where.x, where.y)
     table = build_boxes(copy_sites, kept)
     sites = slice_sites(ctx)
+    slices = slice_bels(ctx)
 
     by_unit = {}
     for name in sorted(cells):
         by_unit.setdefault(unit_of(name, kept), []).append(name)
 
-    moved, paired, grown, stuck = 0, 0, 0, []
+    counts = {"moved": 0, "paired": 0, "swapped": 0}
+    grown, stuck = 0, []
     full = set()                                  # tiles without a free flop site
     for unit, names in sorted(by_unit.items()):
         # A box whose free sites run out doubles its height, so its columns, and the gaps
         # between the copies of one unit, stay as they were.
         for attempt in range(GROW_STEPS + 1):
-            left = []
             tiles = {k: box_tiles(v, sites) for k, v in table[unit]["boxes"].items()}
-            for name in names:
-                cell = cells[name]
-                box = table[unit]["boxes"][copy[name]]
-                here = ctx.getBelLocation(cell.bel)
-                if inside(box, here.x, here.y):
-                    continue
-                # A flop fed on DI shares its slice with the LUT that drives it, so both move.
-                lut = None
-                net = cell.ports["DI"].net if "DI" in cell.ports else None
-                if net is not None and net.driver.cell is not None and str(net.driver.cell.type) == "TRELLIS_COMB":
-                    lut = net.driver.cell
-                    if "MODE" in lut.params and "CCU2" in str(lut.params["MODE"]):
-                        left.append(name)
-                        continue
-                if move_into(ctx, cell, lut, tiles[copy[name]], sites, full):
-                    moved += 1
-                    paired += lut is not None
-                else:
-                    left.append(name)
+            # A copy whose slice mate is a copy of another letter can swap once that mate has
+            # left, so the copies of one box size are tried again while any of them moves.
+            for _ in range(RETRIES):
+                left = place_copies(ctx, names, cells, copy, table[unit]["boxes"], tiles, sites, slices,
+                                    full, unit, kept, counts)
+                if len(left) in (0, len(names)):
+                    break
+                names = left
             if not left or attempt == GROW_STEPS:
                 stuck += left
                 break
@@ -260,8 +387,8 @@ def box_copies(ctx, copy, kept):
         b = entry["boxes"]
         print(f"regions: {unit}: {entry['copies']} flops a copy, "
               + " ".join(f"{k}=X{v[0]}-{v[2]}/Y{v[1]}-{v[3]}" for k, v in sorted(b.items())))
-    print(f"regions: {moved} copies moved into their boxes after placement, {paired} with their LUT, "
-          f"{grown} boxes grown")
+    print(f"regions: {counts['moved']} copies moved into their boxes after placement, {counts['paired']} with "
+          f"their LUT, {counts['swapped']} by a swap with other logic, {grown} boxes grown")
     out = os.environ.get("HMD_REGIONS_OUT")
     if out:
         with open(out, "w") as handle:
@@ -277,7 +404,9 @@ def box_copies(ctx, copy, kept):
             json.dump({"modules": {"placed": {"cells": placement}}}, handle)
     # A copy left outside its box is routed where it is, and the region check reports it.
     if stuck:
-        print(f"regions: {len(stuck)} copies found no site in their box, first {stuck[0]}")
+        carry = sum(1 for name in stuck if (lut := di_lut(cells[name])) is not None and not plain(lut))
+        print(f"regions: {len(stuck)} copies found no site in their box ({carry} fed by a carry chain), "
+              f"first {stuck[0]}")
 
 
 # The same script runs before placement, where it checks that the copies survived synthesis,
