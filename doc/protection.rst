@@ -507,4 +507,11 @@ Voted synchronizer chains                   ``hmd_sync2_tmr`` has no disagreemen
                                             fault-full`` at 5546c58, ``u_sync_vlines`` of the symbology
                                             writer, and at 00525a6, the scan line count and a miss FIFO
                                             write pointer).
+One voter for the three copies              ``hmd_tmr_reg`` computes the voted value and the next state
+                                            once and feeds them to all three copies, where the plan gives
+                                            each box its own voter. A single upset of a copy is still
+                                            masked, but a transient in the shared voter or next-state LUTs
+                                            reaches all three copies in the same clock. Three kept voters
+                                            would cost about two LUT4 a bit more (about 6,000 LUT4 for the
+                                            3,069 bits of 3b33bc4).
 ==========================================  ==============================================================
