@@ -35,11 +35,12 @@ pack: synth
 
 # The three copies of every triplicated flop go to three boxes beside their unit (doc/floorplan.rst).
 REGIONS  ?= 1
+ROUTER   ?= router1
 
 pnr: synth
 	@mkdir -p $(PNR)/seed$(SEED)
 	$(STAGE) $(PNR)/seed$(SEED)/pnr $(SYN)/$(TOP).json $(SYN)/units.txt $(LPF) flow/flow.mk flow/pnr.sh \
-	  flow/regions.py -- flow/pnr.sh $(SYN) $(PNR)/seed$(SEED) $(SEED) $(REGIONS) $(LPF) $(TOP) \
+	  flow/regions.py -- flow/pnr.sh $(SYN) $(PNR)/seed$(SEED) $(SEED) $(REGIONS) $(LPF) $(TOP) $(ROUTER) \
 	  || true
 	$(if $(filter 1,$(REGIONS)),$(PYTHON) scripts/check_regions.py $(SYN)/$(TOP).json $(PNR)/seed$(SEED)/routed.json \
 	  $(PNR)/seed$(SEED)/regions.json --timing $(PNR)/seed$(SEED)/report.json; status=$$?;) \
