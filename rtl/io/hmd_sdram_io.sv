@@ -44,13 +44,17 @@ module hmd_sdram_io (
   assign pad_ba = ba_pad;
   assign pad_a  = a_pad;
 
-  // Chip select is preset while clk_mem is in reset, so the part sees no command from power-up,
-  // when every flop starts at 0, until the controller drives its first inhibit through.
+  // Chip select and DQM are preset from the assertion of the reset, so the part sees no command
+  // and takes no data of a burst that the reset cuts, and sees no command from power-up, when every
+  // flop starts at 0, until the controller drives its first inhibit through.
   OFS1P3BX #(.GSR("DISABLED")) select_reg (
     .SCLK(clk), .SP(1'b1), .PD(rst), .D(command_in[4]), .Q(command_pad[4])
   );
+  OFS1P3BX #(.GSR("DISABLED")) mask_reg (
+    .SCLK(clk), .SP(1'b1), .PD(rst), .D(command_in[0]), .Q(command_pad[0])
+  );
 
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_command
+  for (genvar bit_index = 1; bit_index < 4; bit_index++) begin : gen_command
     OFS1P3DX #(.GSR("DISABLED")) command_reg (
       .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(command_in[bit_index]), .Q(command_pad[bit_index])
     );
@@ -68,19 +72,21 @@ module hmd_sdram_io (
     );
   end
 
-  // The tristate flop holds 1 for a released pad, as the pad's T input expects.
+  // The tristate flop holds 1 for a released pad, as the pad's T input expects, and the reset
+  // releases every pad at once. The three flops of a pad share one LSR in the I/O cell, so the
+  // data and capture flops are cleared by the same reset.
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : gen_dq
     logic data_q, release_q, pad_in;
 
     OFS1P3DX #(.GSR("DISABLED")) data_reg (
-      .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(dq_o[bit_index]), .Q(data_q)
+      .SCLK(clk), .SP(1'b1), .CD(rst), .D(dq_o[bit_index]), .Q(data_q)
     );
     OFS1P3BX #(.GSR("DISABLED")) release_reg (
-      .SCLK(clk), .SP(1'b1), .PD(1'b0), .D(!dq_oe[bit_index]), .Q(release_q)
+      .SCLK(clk), .SP(1'b1), .PD(rst), .D(!dq_oe[bit_index]), .Q(release_q)
     );
     BB pad (.I(data_q), .T(release_q), .O(pad_in), .B(pad_dq[bit_index]));
     IFS1P3DX #(.GSR("DISABLED")) capture_reg (
-      .SCLK(clk), .SP(1'b1), .CD(1'b0), .D(pad_in), .Q(dq_i[bit_index])
+      .SCLK(clk), .SP(1'b1), .CD(rst), .D(pad_in), .Q(dq_i[bit_index])
     );
   end
 

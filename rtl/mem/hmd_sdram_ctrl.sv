@@ -14,7 +14,7 @@ module hmd_sdram_ctrl #(
   parameter int T_RFC = 9,
   parameter int T_MRD = 2,
 
-  parameter int INIT_WAIT        = 24000,  // 200 us
+  parameter int INIT_WAIT        = 24000,  // 200 us, after configuration only
   parameter int REFRESH_INTERVAL = 1800,   // under 15.625 us less the longest wait for idle banks
 
   // Clocks from the edge that registers a READ to the edge whose input flop holds
@@ -70,32 +70,28 @@ module hmd_sdram_ctrl #(
   localparam int READ_TO_WRITE = CL + BL + 1;          // one idle clock on DQ
   localparam logic [11:0] MODE = 12'b00_0_00_011_0_011;  // burst 8, sequential, CL 3
 
+  // A reset after the first initialization finds the part powered, clocked and set up, so the
+  // restart waits only for the longest command that the reset may have cut: a WRITE with auto
+  // precharge keeps its bank busy for its 8 words, tWR and tRP.
+  localparam int RESTART_WAIT = WRITE_TO_ACT;
+
   localparam int WAIT_W = $clog2(INIT_WAIT + 1);
   localparam int REF_W  = $clog2(REFRESH_INTERVAL + 1);
 
   typedef enum logic [2:0] {
-    PH_POWER_UP, PH_REFRESH, PH_MODE, PH_RUN
+    PH_START, PH_WAIT, PH_REFRESH, PH_MODE, PH_RUN
   } phase_t;
 
+  // Control state, cleared by the reset
   typedef struct packed {
     phase_t                phase;
-    logic [WAIT_W-1:0]     wait_count;     // all banks: power-up, tRP, tRFC, tMRD
+    logic [WAIT_W-1:0]     wait_count;     // all banks: power-up or restart, tRP, tRFC, tMRD
     logic                  init_second;
     logic [REF_W-1:0]      refresh_count;
     logic                  refresh_due;
 
-    // activate stage
-    logic                  a_valid;
-    logic                  a_write;
-    logic [18:0]           a_addr;
-    logic [TAG_W-1:0]      a_tag;
-
-    // column stage
-    logic                  c_valid;
-    logic                  c_write;
-    logic [1:0]            c_bank;
-    logic [4:0]            c_column;
-    logic [TAG_W-1:0]      c_tag;
+    logic                  a_valid;        // activate stage
+    logic                  c_valid;        // column stage
     logic [1:0]            c_rcd;
 
     logic [3:0][3:0]       bank_wait;
@@ -104,15 +100,11 @@ module hmd_sdram_ctrl #(
 
     // data phase of the last column command
     logic                  burst_active;
-    logic                  burst_write;
     logic [2:0]            burst_word;
-    logic [TAG_W-1:0]      burst_tag;
 
-    // read return: a valid mark per clock of delay, the word count, and the tag of the burst
-    // whose words arrive once the next burst has begun
+    // read return: a valid mark per clock of delay and the word count
     logic [CAPTURE_DELAY:0] mark;
     logic [2:0]            rd_count;
-    logic [TAG_W-1:0]      rd_held_tag;
 
     // decisions of this clock and counters at zero, predicted a clock ahead to keep paths short
     logic                  col_go;
@@ -128,15 +120,60 @@ module hmd_sdram_ctrl #(
     logic [2:0]            write_word;
   } state_t;
 
-  localparam state_t RESET_STATE = '{
-    phase: PH_POWER_UP, wait_count: WAIT_W'(INIT_WAIT - 1), wait_low: (INIT_WAIT <= 2), default: '0
-  };
+  // Payload of the stages, read only under a valid flag of the control state
+  typedef struct packed {
+    logic                  a_write;
+    logic [18:0]           a_addr;
+    logic [TAG_W-1:0]      a_tag;
+    logic                  c_write;
+    logic [1:0]            c_bank;
+    logic [4:0]            c_column;
+    logic [TAG_W-1:0]      c_tag;
+    logic                  burst_write;
+    logic [TAG_W-1:0]      burst_tag;
+    logic [TAG_W-1:0]      rd_held_tag;    // tag of the burst whose words arrive once the next has begun
+  } payload_t;
 
-  state_t s, n;
+  localparam state_t RESET_STATE = '{phase: PH_START, wait_free: 1'b1, wait_low: 1'b1, default: '0};
+
+  // LOCAL RESET
+  // The port's reset is registered in three voted copies beside the controller, so the state and
+  // the pin registers hang on a net of their own. It asserts and releases a clock after the port's.
+  logic rst_a, rst_b, rst_c, rst_local;
+
+  (* keep *) always_ff @(posedge clk) rst_a <= rst;
+  (* keep *) always_ff @(posedge clk) rst_b <= rst;
+  (* keep *) always_ff @(posedge clk) rst_c <= rst;
+  assign rst_local = (rst_a & rst_b) | (rst_b & rst_c) | (rst_a & rst_c);
+
+  // STATE
+  state_t   s, n;
+  payload_t p, np;
+  logic     state_mismatch, payload_mismatch;
 
   hmd_tmr_reg #(.W($bits(state_t)), .INIT(RESET_STATE)) u_state (
-    .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch
+    .clk, .rst(rst_local), .en(1'b1), .d(n), .q(s), .mismatch(state_mismatch)
   );
+
+  hmd_tmr_reg #(.W($bits(payload_t))) u_payload (
+    .clk, .rst(1'b0), .en(1'b1), .d(np), .q(p), .mismatch(payload_mismatch)
+  );
+
+  assign mismatch = state_mismatch || payload_mismatch;
+
+  // WARM START
+  // Set by the first LOAD MODE after configuration and kept over every later reset, so that only
+  // the first start makes the power-up wait. Every flop starts at 0 at configuration. The flag is
+  // triplicated, and each copy is set again from the vote.
+  logic warm_a = 1'b0, warm_b = 1'b0, warm_c = 1'b0;
+  logic warm, warm_set;
+
+  assign warm     = (warm_a & warm_b) | (warm_b & warm_c) | (warm_a & warm_c);
+  assign warm_set = !rst_local && s.phase == PH_MODE && s.wait_free;
+
+  (* keep *) always_ff @(posedge clk) warm_a <= warm || warm_set;
+  (* keep *) always_ff @(posedge clk) warm_b <= warm || warm_set;
+  (* keep *) always_ff @(posedge clk) warm_c <= warm || warm_set;
 
   // DECISIONS
   // The column command needs an open row and ACTIVE and AUTO REFRESH need none, so the three exclude each other.
@@ -144,7 +181,7 @@ module hmd_sdram_ctrl #(
   hmd_mem_pkg::tile_addr_t a_view;
   logic col_now, act_now, ref_now;
 
-  assign a_view  = s.a_addr;
+  assign a_view  = p.a_addr;
   assign col_now = s.col_go;
   assign act_now = s.act_go;
   assign ref_now = s.ref_go;
@@ -153,9 +190,9 @@ module hmd_sdram_ctrl #(
   assign init_done = (s.phase == PH_RUN);
 
   // WRITE DATA REQUEST
-  assign wr_valid = (col_now && s.c_write) || s.write_on;
+  assign wr_valid = (col_now && p.c_write) || s.write_on;
   assign wr_word  = s.write_word;
-  assign wr_tag   = s.write_on ? s.burst_tag : s.c_tag;
+  assign wr_tag   = s.write_on ? p.burst_tag : p.c_tag;
   assign wr_last  = s.write_on && s.write_word == 3'd7;
 
   // READ DATA RETURN
@@ -171,7 +208,7 @@ module hmd_sdram_ctrl #(
 
   assign rd_valid = s.mark[CAPTURE_DELAY];
   assign rd_word  = s.rd_count;
-  assign rd_tag   = (s.rd_count == '0) ? s.burst_tag : s.rd_held_tag;
+  assign rd_tag   = (s.rd_count == '0) ? p.burst_tag : p.rd_held_tag;
   assign rd_data  = dq_word;
 
   // NEXT STATE AND COMMAND
@@ -195,6 +232,7 @@ module hmd_sdram_ctrl #(
     logic [WAIT_W-1:0]     wait_value;
 
     n          = s;
+    np         = p;
     cmd        = CMD_NOP;
     cmd_ba     = '0;
     cmd_a      = '0;
@@ -217,12 +255,20 @@ module hmd_sdram_ctrl #(
 
     // read capture markers
     for (int k = CAPTURE_DELAY; k > 0; k--) n.mark[k] = s.mark[k-1];
-    n.mark[0] = s.burst_active && !s.burst_write;
+    n.mark[0] = s.burst_active && !p.burst_write;
     if (rd_valid) n.rd_count = s.rd_count + 1'b1;
-    if (rd_valid && s.rd_count == '0) n.rd_held_tag = s.burst_tag;
+    if (rd_valid && s.rd_count == '0) np.rd_held_tag = p.burst_tag;
 
     case (s.phase)
-      PH_POWER_UP: begin
+      // first clock after the reset: the power-up wait once after configuration, else the restart wait
+      PH_START: begin
+        cmd        = CMD_INHIBIT;
+        n.phase    = PH_WAIT;
+        wait_load  = 1'b1;
+        wait_value = warm ? WAIT_W'(RESTART_WAIT - 1) : WAIT_W'(INIT_WAIT - 1);
+      end
+
+      PH_WAIT: begin
         cmd = CMD_INHIBIT;
         if (s.wait_free) begin
           cmd          = CMD_PRECHARGE;
@@ -263,24 +309,24 @@ module hmd_sdram_ctrl #(
         end
       end
 
-      default: n.phase = PH_POWER_UP;
+      default: n.phase = PH_START;
     endcase
 
     // Commands and request intake, which the decisions and the request flag allow only in PH_RUN
     if (col_now) begin
-      cmd      = s.c_write ? CMD_WRITE : CMD_READ;
-      cmd_ba   = s.c_bank;
-      cmd_a    = {1'b0, 1'b1, 2'b00, s.c_column, 3'b000};
+      cmd      = p.c_write ? CMD_WRITE : CMD_READ;
+      cmd_ba   = p.c_bank;
+      cmd_a    = {1'b0, 1'b1, 2'b00, p.c_column, 3'b000};
       n.c_valid      = 1'b0;
       n.col_wait     = 3'(BL - 1);
       n.burst_active = 1'b1;
-      n.burst_write  = s.c_write;
       n.burst_word   = '0;
-      n.burst_tag    = s.c_tag;
-      if (!s.c_write) n.turn_wait = 4'(READ_TO_WRITE - 1);
+      np.burst_write = p.c_write;
+      np.burst_tag   = p.c_tag;
+      if (!p.c_write) n.turn_wait = 4'(READ_TO_WRITE - 1);
       for (int b = 0; b < 4; b++)
-        if (s.c_bank == 2'(b)) begin
-          if (s.c_write) begin
+        if (p.c_bank == 2'(b)) begin
+          if (p.c_write) begin
             if (s.bank_wait[b] < 4'(WRITE_TO_ACT - 1)) n.bank_wait[b] = 4'(WRITE_TO_ACT - 1);
           end else begin
             if (s.bank_wait[b] < 4'(READ_TO_ACT - 1)) n.bank_wait[b] = 4'(READ_TO_ACT - 1);
@@ -296,24 +342,24 @@ module hmd_sdram_ctrl #(
     end
 
     if (act_now) begin
-      cmd      = CMD_ACTIVE;
-      cmd_ba   = a_view.bank;
-      cmd_a    = a_view.row;
-      n.a_valid  = 1'b0;
-      n.c_valid  = 1'b1;
-      n.c_write  = s.a_write;
-      n.c_bank   = a_view.bank;
-      n.c_column = a_view.column;
-      n.c_tag    = s.a_tag;
-      n.c_rcd    = 2'(T_RCD - 1);
+      cmd         = CMD_ACTIVE;
+      cmd_ba      = a_view.bank;
+      cmd_a       = a_view.row;
+      n.a_valid   = 1'b0;
+      n.c_valid   = 1'b1;
+      n.c_rcd     = 2'(T_RCD - 1);
+      np.c_write  = p.a_write;
+      np.c_bank   = a_view.bank;
+      np.c_column = a_view.column;
+      np.c_tag    = p.a_tag;
       n.bank_wait[a_view.bank] = 4'(T_RC - 1);
     end
 
     if (req_valid && req_ready) begin
-      n.a_valid = 1'b1;
-      n.a_write = req_write;
-      n.a_addr  = req_addr;
-      n.a_tag   = req_tag;
+      n.a_valid  = 1'b1;
+      np.a_write = req_write;
+      np.a_addr  = req_addr;
+      np.a_tag   = req_tag;
     end
 
     if (wait_load) n.wait_count = wait_value;
@@ -325,30 +371,30 @@ module hmd_sdram_ctrl #(
     n.wait_free   = wait_load ? (wait_value == '0) : s.wait_low;
     n.wait_low    = wait_load ? (wait_value <= WAIT_W'(1)) : (s.wait_count <= WAIT_W'(2));
     for (int b = 0; b < 4; b++)
-      n.bank_free[b] = !(col_now && s.c_bank == 2'(b)) && !(act_now && a_view.bank == 2'(b)) &&
+      n.bank_free[b] = !(col_now && p.c_bank == 2'(b)) && !(act_now && a_view.bank == 2'(b)) &&
                        (s.bank_wait[b] <= 4'd1);
 
     // Next clock's column command: the stage holds a tile that is not issued now and its timers run out.
     // An ACTIVE now leaves tRCD to run, so it needs no term.
     n.col_go = s.c_valid && !col_now && (s.c_rcd <= 2'd1) && (s.col_wait <= 3'd1) &&
-               (!s.c_write || s.turn_wait <= 4'd1);
+               (!p.c_write || s.turn_wait <= 4'd1);
 
     // Next clock's ACTIVE: the column stage empties now or stays empty, no refresh is due or about to be
     // (a refresh now leaves tRFC), and the bank of the tile then held is free.
     n.act_go = s.run && !s.refresh_hit && !s.refresh_due && s.wait_low &&
-               (col_now || (!s.c_valid && !act_now)) && n.a_valid && n.bank_free[n.a_addr[18:17]];
+               (col_now || (!s.c_valid && !act_now)) && n.a_valid && n.bank_free[np.a_addr[18:17]];
 
     // Next clock's AUTO REFRESH, on the same terms with every bank free
     n.ref_go = s.run && !ref_now && (s.refresh_hit || s.refresh_due) && s.wait_low &&
                (col_now || (!s.c_valid && !act_now)) && (&n.bank_free);
-    n.write_on   = n.burst_active && n.burst_write && n.burst_word != 3'd7;
+    n.write_on   = n.burst_active && np.burst_write && n.burst_word != 3'd7;
     n.write_word = n.write_on ? n.burst_word + 3'd1 : 3'd0;
   end
 
   // PIN REGISTERS
   // DQM is held high until the mode register is set, then low for the life of the part.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= CMD_INHIBIT;
       sd_ba    <= '0;
       sd_a     <= '0;
@@ -371,12 +417,12 @@ module hmd_sdram_ctrl #(
   // The state holds its reset values only after a first reset, so nothing is checked before one.
   logic reset_seen = 1'b0;
 
-  always_ff @(posedge clk) if (rst) reset_seen <= 1'b1;
+  always_ff @(posedge clk) if (rst_local) reset_seen <= 1'b1;
 
   always_ff @(posedge clk)
-    if (!rst && reset_seen) begin
+    if (!rst_local && reset_seen) begin
       assert (col_now == (s.run && s.c_valid && s.c_rcd == '0 && s.col_wait == '0 &&
-                          (!s.c_write || s.turn_wait == '0)))
+                          (!p.c_write || s.turn_wait == '0)))
         else $error("hmd_sdram_ctrl: predicted column command differs");
       assert (act_now == (s.run && !s.refresh_due && s.a_valid && !s.c_valid && s.bank_free[a_view.bank] &&
                           s.wait_free))
@@ -399,7 +445,7 @@ module hmd_sdram_ctrl #(
   // Timing parameters the counters can hold
   initial begin
     if (T_RCD < 2 || T_RCD > 4 || T_RC < 2 || T_RRD > T_RCD + 1 || T_RFC < 2 || WRITE_TO_ACT > 16 || T_RC > 16 ||
-        READ_TO_WRITE > 16 || REFRESH_INTERVAL < 2 || INIT_WAIT < 3)
+        READ_TO_WRITE > 16 || REFRESH_INTERVAL < 2 || INIT_WAIT < RESTART_WAIT)
       $fatal(1, "hmd_sdram_ctrl: timing parameter out of range");
     if (T_RAS > T_RCD + BL)
       $fatal(1, "hmd_sdram_ctrl: tRAS not covered by the auto precharge distance");

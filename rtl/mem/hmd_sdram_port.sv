@@ -60,36 +60,46 @@ module hmd_sdram_port #(
   } tag_t;
 
   typedef struct packed {
-    logic        valid;
     logic [18:0] addr;
     logic [10:0] slot;
     logic [1:0]  epoch;
   } miss_t;
 
+  // Control state, cleared by the reset
+  typedef struct packed {
+    logic [NUM_LAYERS-1:0]  miss;          // a miss is held
+    logic [NUM_WRITERS-1:0] write;         // a write request stood in the last clock
+    logic [NUM_WRITERS-1:0] done;          // the writer's last word is taken in this clock
+    logic                pick_valid;       // the arbiter's choice for the grant register
+    logic                grant_valid;      // the arbiter's choice, waiting for the controller
+  } state_t;
+
+  // Payload, read only under a flag of the control state. The round robin may start anywhere.
   typedef struct packed {
     logic [CLIENT_W-1:0] last_fill;
     logic [CLIENT_W-1:0] last_writer;
     miss_t [NUM_LAYERS-1:0] miss;
-    logic [NUM_WRITERS-1:0] write;         // a write request stood in the last clock
     logic [NUM_WRITERS-1:0] urgent;
-    logic [NUM_WRITERS-1:0] done;          // the writer's last word is taken in this clock
-    logic                pick_valid;       // the arbiter's choice for the grant register
     logic                pick_fill;
     logic [CLIENT_W-1:0] pick_client;
-    logic                grant_valid;    // the arbiter's choice, waiting for the controller
     logic                grant_write;
     logic [18:0]         grant_addr;
     tag_t                grant_tag;
-  } state_t;
+  } payload_t;
 
-  state_t s, n;
-  logic   state_mismatch, ctrl_mismatch;
+  state_t   s, n;
+  payload_t p, np;
+  logic     state_mismatch, payload_mismatch, ctrl_mismatch;
 
   hmd_tmr_reg #(.W($bits(state_t))) u_state (
     .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch(state_mismatch)
   );
 
-  assign mismatch = state_mismatch || ctrl_mismatch;
+  hmd_tmr_reg #(.W($bits(payload_t))) u_payload (
+    .clk, .rst(1'b0), .en(1'b1), .d(np), .q(p), .mismatch(payload_mismatch)
+  );
+
+  assign mismatch = state_mismatch || payload_mismatch || ctrl_mismatch;
 
   // CONTROLLER
   logic        req_valid, req_ready, req_write;
@@ -127,15 +137,15 @@ module hmd_sdram_port #(
   logic [CLIENT_W:0]      choice;
 
   assign pick_any    = s.pick_valid;
-  assign pick_fill   = s.pick_fill;
-  assign pick_client = s.pick_client;
+  assign pick_fill   = p.pick_fill;
+  assign pick_client = p.pick_client;
 
   always_comb begin
     for (int l = 0; l < NUM_LAYERS; l++)
-      miss_held[l] = s.miss[l].valid && !(grant_load && pick_fill && pick_client == CLIENT_W'(l));
+      miss_held[l] = s.miss[l] && !(grant_load && pick_fill && pick_client == CLIENT_W'(l));
     for (int w = 0; w < NUM_WRITERS; w++)
       write_held[w] = s.write[w] && !(grant_load && !pick_fill && pick_client == CLIENT_W'(w));
-    writers_urgent = write_held & s.urgent;
+    writers_urgent = write_held & p.urgent;
   end
 
   // first candidate above the last grant, else the first candidate
@@ -155,8 +165,8 @@ module hmd_sdram_port #(
   // The last grant of a group is taken from this clock's grant, so the choice turns past it.
   always_comb begin
     logic [CLIENT_W-1:0] last_writer, last_fill;
-    last_writer = (grant_load && !pick_fill) ? pick_client : s.last_writer;
-    last_fill   = (grant_load && pick_fill) ? pick_client : s.last_fill;
+    last_writer = (grant_load && !pick_fill) ? pick_client : p.last_writer;
+    last_fill   = (grant_load && pick_fill) ? pick_client : p.last_fill;
     next_fill   = 1'b0;
     choice      = '0;
     if (writers_urgent != '0) begin
@@ -183,15 +193,15 @@ module hmd_sdram_port #(
     pick_tag.fill   = pick_fill;
     pick_tag.client = pick_client;
     if (pick_fill) begin
-      pick_tag.slot  = s.miss[pick_client].slot;
-      pick_tag.epoch = s.miss[pick_client].epoch;
+      pick_tag.slot  = p.miss[pick_client].slot;
+      pick_tag.epoch = p.miss[pick_client].epoch;
     end
   end
 
   assign req_valid = s.grant_valid;
-  assign req_write = s.grant_write;
-  assign req_addr  = s.grant_addr;
-  assign req_tag   = s.grant_tag;
+  assign req_write = p.grant_write;
+  assign req_addr  = p.grant_addr;
+  assign req_tag   = p.grant_tag;
 
   // The ready waits neither for the request nor for the reset, so no path runs from a writer back
   // into it and the reset net stays off the writers' pointers. A writer offers nothing in reset,
@@ -220,21 +230,22 @@ module hmd_sdram_port #(
 
   // MISS INTAKE AND FILL RETURN
   always_comb begin
-    n = s;
+    n  = s;
+    np = p;
 
     for (int l = 0; l < NUM_LAYERS; l++) begin
-      miss_ready[l] = !rst && !s.miss[l].valid;
+      miss_ready[l] = !rst && !s.miss[l];
       if (miss_valid[l] && miss_ready[l]) begin
-        n.miss[l].valid = 1'b1;
-        n.miss[l].addr  = hmd_mem_pkg::tile_addr(int'(LAYER_ID[l]), miss_buffer[l], miss_i[l], miss_j[l]);
-        n.miss[l].slot  = miss_slot[l];
-        n.miss[l].epoch = miss_epoch[l];
+        n.miss[l]        = 1'b1;
+        np.miss[l].addr  = hmd_mem_pkg::tile_addr(int'(LAYER_ID[l]), miss_buffer[l], miss_i[l], miss_j[l]);
+        np.miss[l].slot  = miss_slot[l];
+        np.miss[l].epoch = miss_epoch[l];
       end
     end
 
     // A burst's words are taken in consecutive clocks, so word 6 marks the last word a clock ahead.
     // Only a burst under way counts past word 0, so the word alone tells that one is.
-    n.urgent = wr_urgent;
+    np.urgent = wr_urgent;
     for (int w = 0; w < NUM_WRITERS; w++)
       n.done[w] = wr_word == 3'd6 && (wr_tag.client == CLIENT_W'(w));
     for (int w = 0; w < NUM_WRITERS; w++)
@@ -242,21 +253,21 @@ module hmd_sdram_port #(
 
     if (req_valid && req_ready) n.grant_valid = 1'b0;
     if (grant_open) begin
-      n.grant_write = !pick_fill;
-      n.grant_addr  = pick_fill ? s.miss[pick_client].addr : wr_req_addr[pick_client];
-      n.grant_tag   = pick_tag;
+      np.grant_write = !pick_fill;
+      np.grant_addr  = pick_fill ? p.miss[pick_client].addr : wr_req_addr[pick_client];
+      np.grant_tag   = pick_tag;
     end
-    n.pick_valid  = choice[CLIENT_W];
-    n.pick_fill   = next_fill;
-    n.pick_client = choice[CLIENT_W-1:0];
+    n.pick_valid   = choice[CLIENT_W];
+    np.pick_fill   = next_fill;
+    np.pick_client = choice[CLIENT_W-1:0];
 
     if (grant_take) n.grant_valid = 1'b1;
     if (grant_load) begin
       if (pick_fill) begin
-        n.miss[pick_client].valid = 1'b0;
-        n.last_fill = pick_client;
+        n.miss[pick_client] = 1'b0;
+        np.last_fill        = pick_client;
       end else begin
-        n.last_writer = pick_client;
+        np.last_writer = pick_client;
       end
     end
 

@@ -83,7 +83,8 @@ void SdramModel::data_phase(uint64_t t_ps, const SdramPins& pins) {
         return;
     }
     unsigned column = (burst_.column & ~7u) | ((burst_.column + beat) & 7u);
-    if (!pins.dq_oe) violation(t_ps, "write data beat " + std::to_string(beat) + " not driven");
+    // A masked beat is not written, so it needs no data (a burst cut by the controller's reset).
+    if (!pins.dq_oe && !pins.dqm) violation(t_ps, "write data beat " + std::to_string(beat) + " not driven");
     if (!pins.dqm) {
         size_t i = index(burst_.bank, burst_.row, column);
         memory_[i] = pins.dq;

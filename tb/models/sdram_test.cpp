@@ -17,6 +17,7 @@ struct Driver {
     uint64_t period = kPeriod;
     uint32_t write_value = 0;
     bool write_oe = false;
+    bool dqm = false;
 
     explicit Driver(const std::string& name) : model(name) { model.quiet = true; }
 
@@ -31,6 +32,7 @@ struct Driver {
         pins.addr = addr;
         pins.dq = write_value;
         pins.dq_oe = write_oe;
+        pins.dqm = dqm;
         model.clock_edge(now, pins);
     }
     void nop(unsigned n) {
@@ -108,6 +110,23 @@ void rule(const std::string& what, unsigned expected, const std::function<void(D
 }  // namespace
 
 int main() {
+    // WRITE BURST CUT BY A CONTROLLER RESET
+    {
+        Driver d("cut write");
+        d.init();
+        d.edge(kActive, 0, 1);
+        d.nop(2);
+        d.write_oe = true;
+        d.edge(kWrite, 0, 1 << 10);
+        d.nop(4);
+        d.write_oe = false;
+        d.dqm = true;
+        d.nop(16);
+        expect(d.model.violations() == 0 && d.model.written(0, 1, 4) && !d.model.written(0, 1, 5),
+               "WRITE burst cut with DQ released and DQM high from beat 5: no violation, beats 5 to 7 not written (" +
+                   std::to_string(d.model.violations()) + " violations)");
+    }
+
     // LEGAL TRAFFIC
     {
         Driver d("legal");
@@ -183,6 +202,23 @@ int main() {
         d.edge(kActive, 0, 1);
         d.nop(2);
         d.write_burst(0, 0, 0, false);
+        d.edge(kPrecharge, 0, 0);
+        d.nop(4);
+    });
+    rule("WRITE burst whose last three beats are not driven", 3, [](Driver& d) {
+        d.edge(kActive, 0, 1);
+        d.nop(2);
+        d.write_oe = true;
+        d.edge(kWrite, 0, 1 << 10);
+        d.nop(4);
+        d.write_oe = false;
+        d.nop(16);
+    });
+    rule("tRAS max: bank left open through a controller reset of 100 us", 1, [](Driver& d) {
+        d.edge(kActive, 0, 1);
+        d.model.controller_reset(d.now, true);
+        while (d.now < 201000000) d.edge(kNop);
+        d.model.controller_reset(d.now, false);
         d.edge(kPrecharge, 0, 0);
         d.nop(4);
     });

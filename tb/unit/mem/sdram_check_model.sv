@@ -4,14 +4,16 @@
 // at the previous edge, which is where the part's inverted clock samples them.
 // Read data is driven from edge CL - 1 after the command for one clock, so the
 // controller's input flop takes word k CL + 1 + k clocks after its command edge.
+// The part does not see the controller's reset: its banks and bursts go on through it.
 module sdram_check_model #(
   parameter string NAME         = "sdram",
   parameter real   TCK_NS       = 8.333,
-  parameter int    POWER_UP     = 24000,     // clocks of NOP before the first command
+  parameter int    POWER_UP     = 24000,     // clocks of NOP before the first command after power-up
   parameter real   T_RCD_NS     = 20.0,
   parameter real   T_RP_NS      = 20.0,
   parameter real   T_RC_NS      = 70.0,
   parameter real   T_RAS_NS     = 42.0,
+  parameter real   T_RAS_MAX_NS = 100000.0,
   parameter real   T_RRD_NS     = 14.0,
   parameter real   T_WR_NS      = 14.0,
   parameter real   T_RFC_NS     = 70.0,
@@ -46,6 +48,7 @@ module sdram_check_model #(
   localparam int RP   = clocks(T_RP_NS);
   localparam int RC   = clocks(T_RC_NS);
   localparam int RAS  = clocks(T_RAS_NS);
+  localparam int RAS_MAX = int'(T_RAS_MAX_NS / TCK_NS);
   localparam int RRD  = clocks(T_RRD_NS);
   localparam int WR   = clocks(T_WR_NS);
   localparam int RFC  = clocks(T_RFC_NS);
@@ -81,6 +84,7 @@ module sdram_check_model #(
   // BANK STATE
   typedef struct {
     bit     active;
+    bit     ras_max_seen;
     int     row;
     longint act_edge;
     longint pre_edge;      // precharge start, idle from pre_edge + RP
@@ -97,6 +101,9 @@ module sdram_check_model #(
   longint power_up_origin = 0;
   bit     drive_prev = 0;
   bit     reset_prev = 1;
+  int     reset_edges = 0;       // consecutive edges with the controller in reset
+  bit     pins_known = 0;        // the pins have been through a reset once
+  bit     powered = 0;           // the power-up wait has been checked once
 
   // data bursts
   bit     burst_write = 0;
@@ -108,7 +115,7 @@ module sdram_check_model #(
   logic [31:0] out_word [longint];
 
   initial
-    for (int b = 0; b < 4; b++) banks[b] = '{active: 0, row: 0, act_edge: -1000, pre_edge: -1000, auto_pending: 0};
+    for (int b = 0; b < 4; b++) banks[b] = '{active: 0, ras_max_seen: 0, row: 0, act_edge: -1000, pre_edge: -1000, auto_pending: 0};
 
   function automatic bit bank_idle(input int b, input longint e);
     return !banks[b].active && !banks[b].auto_pending && e >= banks[b].pre_edge + RP;
@@ -125,17 +132,24 @@ module sdram_check_model #(
     edge_count++;
     e = edge_count;
 
-    // auto precharge
-    for (int b = 0; b < 4; b++)
+    // auto precharge and tRAS max
+    for (int b = 0; b < 4; b++) begin
       if (banks[b].auto_pending && e >= banks[b].pre_edge) begin
         banks[b].auto_pending = 0;
         banks[b].active = 0;
       end
+      if (banks[b].active && !banks[b].auto_pending && !banks[b].ras_max_seen && e - banks[b].act_edge > RAS_MAX) begin
+        violation($sformatf("bank %0d open beyond tRAS max", b));
+        banks[b].ras_max_seen = 1;
+      end
+    end
 
-    // write data and contention
-    if (burst_on && burst_write && e - burst_edge < BL) begin
-      if (dq_oe !== '1) violation("write data word not driven");
-      mem[index(burst_bank, burst_row, burst_column + int'(e - burst_edge))] = dq_o;
+    // write data and contention; a masked word needs no data and is not written
+    if (burst_on && burst_write && e - burst_edge < BL && pins_known) begin
+      if (!dqm) begin
+        if (dq_oe !== '1) violation("write data word not driven");
+        mem[index(burst_bank, burst_row, burst_column + int'(e - burst_edge))] = dq_o;
+      end
     end
     if (dq_oe !== '0 && dq_oe !== '1) violation("DQ output enable split or unknown");
     if (dq_drive_en && dq_oe != '0) violation("DQ driven by both the part and the controller");
@@ -145,15 +159,26 @@ module sdram_check_model #(
     if (!reset_prev && (cs_n === 1'bx || (!cs_n && $isunknown({ras_n, cas_n, we_n, ba, a}))))
       violation("unknown command or address");
 
-    // A controller reset cuts the burst on the pins and starts a new initialization.
+    // The controller takes its reset a clock after the port, and its pins follow a clock later, so
+    // from the third edge of a reset the pins are those that the reset set: no command, DQM high
+    // and DQ released. From there the controller's initialization sequence starts again. The
+    // power-up wait counts from the first reset only, because the part stays powered and clocked.
     if (controller_reset) begin
-      burst_on = 0;
-      init_complete = 0;
-      precharged_all = 0;
-      init_refreshes = 0;
-      power_up_over = 0;
-      power_up_origin = e;
-    end
+      if (reset_edges >= 2) begin
+        if (pins_known && (cs_n !== 1'b1 || dqm !== 1'b1 || dq_oe !== '0)) violation("pins not cut by the reset");
+        pins_known = 1;
+        init_complete = 0;
+        precharged_all = 0;
+        init_refreshes = 0;
+        if (!powered) begin
+          power_up_over = 0;
+          power_up_origin = e;
+        end
+      end
+      reset_edges++;
+    end else reset_edges = 0;
+    if (pins_known && !init_complete && !controller_reset && dqm !== 1'b1)
+      violation("DQM low before the mode register is set");
 
     // refresh rate
     if (controller_reset) refresh_origin_set = 0;
@@ -167,13 +192,15 @@ module sdram_check_model #(
     end
 
     cmd = {cs_n, ras_n, cas_n, we_n};
-    if (!power_up_over && !cs_n && !reset_prev && !controller_reset && cmd != 4'b0111) begin
+    if (!power_up_over && !cs_n && pins_known && !controller_reset && cmd != 4'b0111) begin
       if (e - power_up_origin <= POWER_UP) violation($sformatf("command %b in the power-up wait", cmd));
       power_up_over = 1;
+      powered = 1;
     end
 
-    // pins registered under reset are the reset values, or unset at time zero
-    if (!cs_n && !reset_prev) case (cmd[2:0])
+    // Every command reaches the part, also one registered in the clock that the reset begins. The
+    // pins are unset only at time zero, before the first reset.
+    if (!cs_n && pins_known) case (cmd[2:0])
       3'b011: begin  // ACTIVE
         count_act++;
         if (!init_complete) violation("ACTIVE before the mode register is set");
@@ -183,6 +210,7 @@ module sdram_check_model #(
         if (e - last_ref < RFC) violation("tRFC before ACTIVE");
         if (e - last_mode < T_MRD) violation("tMRD before ACTIVE");
         banks[ba].active = 1;
+        banks[ba].ras_max_seen = 0;
         banks[ba].row = a;
         banks[ba].act_edge = e;
         last_act = e;
@@ -225,6 +253,9 @@ module sdram_check_model #(
       end
 
       3'b010: begin  // PRECHARGE
+        for (int b = 0; b < 4; b++)
+          if ((a[10] || ba == 2'(b)) && banks[b].active && !banks[b].auto_pending && e - banks[b].act_edge < RAS)
+            violation($sformatf("PRECHARGE of bank %0d within tRAS", b));
         if (a[10]) begin
           for (int b = 0; b < 4; b++) begin
             if (banks[b].auto_pending) violation("PRECHARGE ALL over an auto precharge");

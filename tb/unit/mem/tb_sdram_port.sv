@@ -1,4 +1,4 @@
-// Unit test of one SDRAM port: tile writes, read-back fills, refresh under load and a reset.
+// Unit test of one SDRAM port: tile writes, read-back fills, refresh under load and resets.
 `timescale 1ps / 1ps
 module tb_sdram_port #(
   parameter real MODEL_TRCD_NS = 20.0   // raised only to see the model's check fire
@@ -7,6 +7,7 @@ module tb_sdram_port #(
   localparam int NL = 2;
   localparam int NW = 2;
   localparam int INIT_WAIT = 400;
+  localparam int RESTART_LIMIT = 48;   // release to the end of the restart, well below INIT_WAIT
   localparam int TILES = 240;
 
   logic clk = 0, rst = 1;
@@ -197,15 +198,87 @@ module tb_sdram_port #(
     if (c == limit) fail("traffic did not drain");
   endtask
 
+  // RESET IN TRAFFIC
+  // The reset is asserted at a point of the traffic, held for three clocks and released with a miss
+  // of every client waiting, which the port must take in the first clock after the release. The
+  // restart must end within RESTART_LIMIT clocks, and the part's model checks that the pins are cut,
+  // that a bank left open is precharged within the timing rules and that the sequence is complete.
+  typedef enum int { AT_RANDOM, AT_ACTIVE, AT_WRITE, AT_READ } cut_t;
+
+  task automatic reset_in_traffic(input cut_t point, input string label);
+    int c;
+    queue_writes(TILES, TILES);
+    queue_reads(0, TILES);
+    case (point)
+      AT_RANDOM: repeat (700) @(negedge clk);
+      AT_ACTIVE: begin
+        // an ACTIVE whose column command has not yet been issued
+        @(negedge clk);
+        while (!(!cs_n && !ras_n && cas_n && we_n)) @(negedge clk);
+      end
+      AT_WRITE: begin
+        // two words into a write burst
+        @(negedge clk);
+        while (!(!cs_n && ras_n && !cas_n && !we_n)) @(negedge clk);
+        repeat (2) @(negedge clk);
+      end
+      AT_READ: begin
+        @(negedge clk);
+        while (!(!cs_n && ras_n && !cas_n && we_n)) @(negedge clk);
+        @(negedge clk);
+      end
+    endcase
+    rst = 1;
+    repeat (3) @(negedge clk);
+    for (int w = 0; w < NW; w++) begin
+      foreach (issued[w][k]) generation[issued[w][k]] = -100;   // a cut burst leaves the tile unknown
+      issued[w].delete();
+      write_queue[w].delete();
+    end
+    for (int l = 0; l < NL; l++) begin
+      expected[l].delete();
+      read_queue[l].delete();
+      fill_words[l] = 0;
+    end
+    for (int k = 0; k < TILES; k++)
+      if (read_queue[tiles[k].layer].size() == 0) begin
+        automatic int l = tiles[k].layer;
+        read_queue[l].push_back(tiles[k]);
+        miss_valid[l]  = 1'b1;
+        miss_buffer[l] = tiles[k].buffer;
+        miss_i[l]      = tiles[k].i;
+        miss_j[l]      = tiles[k].j;
+      end
+    if (miss_ready != '0) fail($sformatf("%s: miss accepted during reset", label));
+    rst = 0;
+    #1;
+    if (miss_ready != '1) fail($sformatf("%s: miss not accepted at the first clock after reset", label));
+    c = 0;
+    while (!init_done && c < INIT_WAIT) begin
+      @(negedge clk);
+      c++;
+    end
+    if (c > RESTART_LIMIT) fail($sformatf("%s: restart took %0d clocks, limit %0d", label, c, RESTART_LIMIT));
+    wait_idle(20000);
+    queue_reads(0, 32);
+    wait_idle(20000);
+    $display("reset %s: restart in %0d clocks, fills %0d", label, c, fills_done);
+  endtask
+
   longint t0;
   int     violations;
-  int     c0, bursts0, bursts, span, refreshes, longest;
+  int     c0, bursts0, bursts, span, refreshes, longest, start;
 
   initial begin
     repeat (10) @(negedge clk);
     rst = 0;
-    wait (init_done);
-    $display("init done at edge %0d", part.edge_count);
+    start = 0;
+    while (!init_done) begin
+      @(negedge clk);
+      start++;
+    end
+    $display("init done at edge %0d, %0d clocks after the release", part.edge_count, start);
+    if (start < INIT_WAIT) fail($sformatf("first start after %0d clocks, without the power-up wait of %0d", start, INIT_WAIT));
 
     // writes alone, then reads alone
     queue_writes(0, TILES);
@@ -232,38 +305,12 @@ module tb_sdram_port #(
     queue_reads(TILES, TILES);
     wait_idle(20000);
 
-    // reset in mid traffic, a miss held at the first clock after it
-    queue_writes(TILES, TILES);
-    queue_reads(0, TILES);
-    repeat (700) @(negedge clk);
-    rst = 1;
-    repeat (5) @(negedge clk);
-    for (int w = 0; w < NW; w++) begin
-      foreach (issued[w][k]) generation[issued[w][k]] = -100;   // a cut burst leaves the tile unknown
-      issued[w].delete();
-      write_queue[w].delete();
-    end
-    for (int l = 0; l < NL; l++) begin
-      expected[l].delete();
-      read_queue[l].delete();
-      fill_words[l] = 0;
-    end
-    for (int k = 0; k < TILES; k++)
-      if (read_queue[tiles[k].layer].size() == 0) begin
-        automatic int l = tiles[k].layer;
-        read_queue[l].push_back(tiles[k]);
-        miss_valid[l]  = 1'b1;
-        miss_buffer[l] = tiles[k].buffer;
-        miss_i[l]      = tiles[k].i;
-        miss_j[l]      = tiles[k].j;
-      end
-    @(negedge clk);
-    if (miss_ready != '0) fail("miss accepted during reset");
-    rst = 0;
-    #1;
-    if (miss_ready != '1) fail("miss not accepted at the first clock after reset");
-    wait_idle(20000);
-    $display("after reset: fills %0d", fills_done);
+    // resets in traffic
+    urgent_mode = 1;
+    reset_in_traffic(AT_RANDOM, "in mid traffic");
+    reset_in_traffic(AT_ACTIVE, "after an ACTIVE");
+    reset_in_traffic(AT_WRITE, "in a write burst");
+    reset_in_traffic(AT_READ, "in a read burst");
 
     violations = part.errors;
     $display("model: %0d ACT, %0d READ, %0d WRITE, %0d REF, %0d violations",
