@@ -75,8 +75,9 @@ module hmd_sdram_ctrl #(
   // precharge keeps its bank busy for its 8 words, tWR and tRP.
   localparam int RESTART_WAIT = WRITE_TO_ACT;
 
-  localparam int WAIT_W = $clog2(INIT_WAIT + 1);
-  localparam int REF_W  = $clog2(REFRESH_INTERVAL + 1);
+  localparam int WAIT_W  = 4;
+  localparam int POWER_W = $clog2(INIT_WAIT + 1);
+  localparam int REF_W   = $clog2(REFRESH_INTERVAL + 1);
 
   typedef enum logic [2:0] {
     PH_START, PH_WAIT, PH_REFRESH, PH_MODE, PH_RUN
@@ -85,7 +86,8 @@ module hmd_sdram_ctrl #(
   // Control state, cleared by the reset
   typedef struct packed {
     phase_t                phase;
-    logic [WAIT_W-1:0]     wait_count;     // all banks: power-up or restart, tRP, tRFC, tMRD
+    logic [WAIT_W-1:0]     wait_count;     // all banks: restart, tRP, tRFC, tMRD
+    logic [POWER_W-1:0]    power_count;    // power-up wait
     logic                  init_second;
     logic [REF_W-1:0]      refresh_count;
     logic                  refresh_due;
@@ -116,6 +118,8 @@ module hmd_sdram_ctrl #(
     logic [3:0]            bank_free;
     logic                  wait_free;
     logic                  wait_low;       // wait_count at most 1
+    logic                  power_free;
+    logic                  power_low;      // power_count at most 1
     logic                  write_on;
     logic [2:0]            write_word;
   } state_t;
@@ -134,7 +138,9 @@ module hmd_sdram_ctrl #(
     logic [TAG_W-1:0]      rd_held_tag;    // tag of the burst whose words arrive once the next has begun
   } payload_t;
 
-  localparam state_t RESET_STATE = '{phase: PH_START, wait_free: 1'b1, wait_low: 1'b1, default: '0};
+  localparam state_t RESET_STATE = '{
+    phase: PH_START, wait_free: 1'b1, wait_low: 1'b1, power_free: 1'b1, power_low: 1'b1, default: '0
+  };
 
   // LOCAL RESET
   // The port's reset is registered in three voted copies beside the controller, so the state and
@@ -240,7 +246,8 @@ module hmd_sdram_ctrl #(
     wait_value = '0;
 
     // timers
-    if (!s.wait_free)       n.wait_count = s.wait_count - 1'b1;
+    if (!s.wait_free)       n.wait_count  = s.wait_count - 1'b1;
+    if (!s.power_free)      n.power_count = s.power_count - 1'b1;
     if (s.col_wait != '0)   n.col_wait   = s.col_wait - 1'b1;
     if (s.turn_wait != '0)  n.turn_wait  = s.turn_wait - 1'b1;
     if (s.c_rcd != '0)      n.c_rcd      = s.c_rcd - 1'b1;
@@ -260,17 +267,23 @@ module hmd_sdram_ctrl #(
     if (rd_valid && s.rd_count == '0) np.rd_held_tag = p.burst_tag;
 
     case (s.phase)
-      // first clock after the reset: the power-up wait once after configuration, else the restart wait
+      // First clock after the reset: the restart wait, and the power-up wait once after configuration.
+      // The long count has a counter of its own, so the short timers stay four bits wide.
       PH_START: begin
         cmd        = CMD_INHIBIT;
         n.phase    = PH_WAIT;
         wait_load  = 1'b1;
-        wait_value = warm ? WAIT_W'(RESTART_WAIT - 1) : WAIT_W'(INIT_WAIT - 1);
+        wait_value = WAIT_W'(RESTART_WAIT - 1);
+        if (!warm) begin
+          n.power_count = POWER_W'(INIT_WAIT - 1);
+          n.power_free  = 1'b0;
+          n.power_low   = (INIT_WAIT <= 2);
+        end
       end
 
       PH_WAIT: begin
         cmd = CMD_INHIBIT;
-        if (s.wait_free) begin
+        if (s.wait_free && s.power_free) begin
           cmd          = CMD_PRECHARGE;
           cmd_a[10]    = 1'b1;
           n.phase      = PH_REFRESH;
@@ -370,6 +383,10 @@ module hmd_sdram_ctrl #(
     n.refresh_hit = s.run && s.refresh_count == REF_W'(REFRESH_INTERVAL - 2);
     n.wait_free   = wait_load ? (wait_value == '0) : s.wait_low;
     n.wait_low    = wait_load ? (wait_value <= WAIT_W'(1)) : (s.wait_count <= WAIT_W'(2));
+    if (s.phase != PH_START) begin
+      n.power_free = s.power_low;
+      n.power_low  = s.power_count <= POWER_W'(2);
+    end
     for (int b = 0; b < 4; b++)
       n.bank_free[b] = !(col_now && p.c_bank == 2'(b)) && !(act_now && a_view.bank == 2'(b)) &&
                        (s.bank_wait[b] <= 4'd1);
@@ -380,9 +397,12 @@ module hmd_sdram_ctrl #(
                (!p.c_write || s.turn_wait <= 4'd1);
 
     // Next clock's ACTIVE: the column stage empties now or stays empty, no refresh is due or about to be
-    // (a refresh now leaves tRFC), and the bank of the tile then held is free.
-    n.act_go = s.run && !s.refresh_hit && !s.refresh_due && s.wait_low &&
-               (col_now || (!s.c_valid && !act_now)) && n.a_valid && n.bank_free[np.a_addr[18:17]];
+    // (a refresh now leaves tRFC), and the bank of the tile held since the last clock is free. A request
+    // taken now waits a clock more, which keeps the request and its address off this path. While
+    // bursts follow each other the next request is taken well before the column command it waits for.
+    n.act_go = s.run && !s.refresh_hit && !s.refresh_due && s.wait_low && s.a_valid && !act_now &&
+               (col_now || !s.c_valid) && !(col_now && p.c_bank == a_view.bank) &&
+               (s.bank_wait[a_view.bank] <= 4'd1);
 
     // Next clock's AUTO REFRESH, on the same terms with every bank free
     n.ref_go = s.run && !ref_now && (s.refresh_hit || s.refresh_due) && s.wait_low &&
@@ -416,8 +436,10 @@ module hmd_sdram_ctrl #(
   // Each predicted decision and flag must equal its value computed from the counters in the same clock.
   // The state holds its reset values only after a first reset, so nothing is checked before one.
   logic reset_seen = 1'b0;
+  logic taken_last;
 
   always_ff @(posedge clk) if (rst_local) reset_seen <= 1'b1;
+  always_ff @(posedge clk) taken_last <= req_valid && req_ready;
 
   always_ff @(posedge clk)
     if (!rst_local && reset_seen) begin
@@ -425,7 +447,7 @@ module hmd_sdram_ctrl #(
                           (!p.c_write || s.turn_wait == '0)))
         else $error("hmd_sdram_ctrl: predicted column command differs");
       assert (act_now == (s.run && !s.refresh_due && s.a_valid && !s.c_valid && s.bank_free[a_view.bank] &&
-                          s.wait_free))
+                          s.wait_free && !taken_last))
         else $error("hmd_sdram_ctrl: predicted ACTIVE differs");
       assert (ref_now == (s.run && s.refresh_due && !s.c_valid && (&s.bank_free) && s.wait_free))
         else $error("hmd_sdram_ctrl: predicted AUTO REFRESH differs");
@@ -439,13 +461,16 @@ module hmd_sdram_ctrl #(
         else $error("hmd_sdram_ctrl: request flag differs");
       assert (s.wait_low == (s.wait_count <= WAIT_W'(1)))
         else $error("hmd_sdram_ctrl: predicted wait flag differs");
+      assert (s.power_free == (s.power_count == '0) && s.power_low == (s.power_count <= POWER_W'(1)))
+        else $error("hmd_sdram_ctrl: predicted power-up flag differs");
     end
 `endif
 
   // Timing parameters the counters can hold
   initial begin
     if (T_RCD < 2 || T_RCD > 4 || T_RC < 2 || T_RRD > T_RCD + 1 || T_RFC < 2 || WRITE_TO_ACT > 16 || T_RC > 16 ||
-        READ_TO_WRITE > 16 || REFRESH_INTERVAL < 2 || INIT_WAIT < RESTART_WAIT)
+        READ_TO_WRITE > 16 || REFRESH_INTERVAL < 2 || INIT_WAIT < RESTART_WAIT || RESTART_WAIT > 16 ||
+        T_RP > 16 || T_MRD > 16)
       $fatal(1, "hmd_sdram_ctrl: timing parameter out of range");
     if (T_RAS > T_RCD + BL)
       $fatal(1, "hmd_sdram_ctrl: tRAS not covered by the auto precharge distance");

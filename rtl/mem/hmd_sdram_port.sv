@@ -51,6 +51,7 @@ module hmd_sdram_port #(
 );
 
   localparam int CLIENT_W = (NUM_LAYERS > NUM_WRITERS) ? $clog2(NUM_LAYERS + 1) : $clog2(NUM_WRITERS + 1);
+  localparam int CLIENTS  = (NUM_LAYERS > NUM_WRITERS) ? NUM_LAYERS : NUM_WRITERS;
 
   typedef struct packed {
     logic                fill;
@@ -82,6 +83,7 @@ module hmd_sdram_port #(
     logic [NUM_WRITERS-1:0] urgent;
     logic                pick_fill;
     logic [CLIENT_W-1:0] pick_client;
+    logic [CLIENTS-1:0]  pick_select;      // the pick's client, one-hot for the selects
     logic                grant_write;
     logic [18:0]         grant_addr;
     tag_t                grant_tag;
@@ -128,25 +130,16 @@ module hmd_sdram_port #(
   // arbiter into another. The choice is registered and made a clock ahead from the held requests,
   // less the one granted in this clock, so a request that arrives waits one more clock and a
   // registered choice always names a held request.
-  logic [NUM_LAYERS-1:0]  miss_held;
-  logic [NUM_WRITERS-1:0] write_held;
   logic                   pick_fill, pick_any, next_fill;
   logic [CLIENT_W-1:0]    pick_client;
-  logic [NUM_WRITERS-1:0] writers_urgent;
   logic                   grant_open, grant_load, grant_take;
   logic [CLIENT_W:0]      choice;
+  logic [CLIENTS-1:0]     choice_select, pick_select;
 
   assign pick_any    = s.pick_valid;
   assign pick_fill   = p.pick_fill;
   assign pick_client = p.pick_client;
-
-  always_comb begin
-    for (int l = 0; l < NUM_LAYERS; l++)
-      miss_held[l] = s.miss[l] && !(grant_load && pick_fill && pick_client == CLIENT_W'(l));
-    for (int w = 0; w < NUM_WRITERS; w++)
-      write_held[w] = s.write[w] && !(grant_load && !pick_fill && pick_client == CLIENT_W'(w));
-    writers_urgent = write_held & p.urgent;
-  end
+  assign pick_select = p.pick_select;
 
   // first candidate above the last grant, else the first candidate
   function automatic logic [CLIENT_W:0] round_robin(input logic [15:0] candidates,
@@ -162,21 +155,59 @@ module hmd_sdram_port #(
     return above[CLIENT_W] ? above : first;
   endfunction
 
-  // The last grant of a group is taken from this clock's grant, so the choice turns past it.
-  always_comb begin
-    logic [CLIENT_W-1:0] last_writer, last_fill;
-    last_writer = (grant_load && !pick_fill) ? pick_client : p.last_writer;
-    last_fill   = (grant_load && pick_fill) ? pick_client : p.last_fill;
-    next_fill   = 1'b0;
-    choice      = '0;
-    if (writers_urgent != '0) begin
-      choice = round_robin(16'(writers_urgent), last_writer);
-    end else if (miss_held != '0) begin
-      choice    = round_robin(16'(miss_held), last_fill);
-      next_fill = 1'b1;
-    end else if (write_held != '0) begin
-      choice = round_robin(16'(write_held), last_writer);
+  // the same choice, one-hot
+  function automatic logic [CLIENTS-1:0] round_robin_select(input logic [CLIENTS-1:0] candidates,
+                                                            input logic [CLIENT_W-1:0] last);
+    logic [CLIENTS-1:0] first, above;
+    first = '0;
+    above = '0;
+    for (int idx = CLIENTS - 1; idx >= 0; idx--)
+      if (candidates[idx]) begin
+        first = CLIENTS'(1) << idx;
+        if (idx > int'(last)) above = CLIENTS'(1) << idx;
+      end
+    return (above != '0) ? above : first;
+  endfunction
+
+  typedef struct packed {
+    logic [CLIENT_W:0]  choice;
+    logic [CLIENTS-1:0] select;
+    logic               fill;
+  } choice_t;
+
+  function automatic choice_t arbitrate(input logic [NUM_WRITERS-1:0] writes, input logic [NUM_LAYERS-1:0] misses,
+                                        input logic [CLIENT_W-1:0] last_writer, input logic [CLIENT_W-1:0] last_fill);
+    choice_t result;
+    logic [NUM_WRITERS-1:0] urgent;
+    urgent = writes & p.urgent;
+    result = '0;
+    if (urgent != '0) begin
+      result.choice = round_robin(16'(urgent), last_writer);
+      result.select = round_robin_select(CLIENTS'(urgent), last_writer);
+    end else if (misses != '0) begin
+      result.choice = round_robin(16'(misses), last_fill);
+      result.select = round_robin_select(CLIENTS'(misses), last_fill);
+      result.fill   = 1'b1;
+    end else if (writes != '0) begin
+      result.choice = round_robin(16'(writes), last_writer);
+      result.select = round_robin_select(CLIENTS'(writes), last_writer);
     end
+    return result;
+  endfunction
+
+  // The choice is made twice, once as if this clock's pick is granted (its request gone and the
+  // round robin turned past it) and once as if not, and the grant selects one. The grant waits on
+  // the controller's ready, so it joins the choice at the last step.
+  always_comb begin
+    choice_t taken, kept;
+    logic [NUM_WRITERS-1:0] pick_write;
+    logic [NUM_LAYERS-1:0]  pick_miss;
+    pick_write = pick_fill ? '0 : pick_select[NUM_WRITERS-1:0];
+    pick_miss  = pick_fill ? pick_select[NUM_LAYERS-1:0] : '0;
+    taken = arbitrate(s.write & ~pick_write, s.miss & ~pick_miss, pick_fill ? p.last_writer : pick_client,
+                      pick_fill ? pick_client : p.last_fill);
+    kept  = arbitrate(s.write, s.miss, p.last_writer, p.last_fill);
+    {choice, choice_select, next_fill} = grant_load ? taken : kept;
   end
 
   tag_t  pick_tag;
@@ -186,15 +217,26 @@ module hmd_sdram_port #(
   // reset clears the pick and the grant, so it stays out of these terms and off the arbiter's paths.
   assign grant_open = !s.grant_valid || req_ready;
   assign grant_load = pick_any && grant_open;
-  assign grant_take = grant_load && (pick_fill || wr_req_valid[pick_client]);
+  assign grant_take = grant_load && (pick_fill || (wr_req_valid & pick_select[NUM_WRITERS-1:0]) != '0);
+
+  // The pick's fields are selected by its one-hot copy, which saves the decode of the client number.
+  logic [18:0] pick_addr;
 
   always_comb begin
     pick_tag        = '0;
     pick_tag.fill   = pick_fill;
     pick_tag.client = pick_client;
+    pick_addr       = '0;
     if (pick_fill) begin
-      pick_tag.slot  = p.miss[pick_client].slot;
-      pick_tag.epoch = p.miss[pick_client].epoch;
+      for (int l = 0; l < NUM_LAYERS; l++)
+        if (pick_select[l]) begin
+          pick_tag.slot  = pick_tag.slot | p.miss[l].slot;
+          pick_tag.epoch = pick_tag.epoch | p.miss[l].epoch;
+          pick_addr      = pick_addr | p.miss[l].addr;
+        end
+    end else begin
+      for (int w = 0; w < NUM_WRITERS; w++)
+        if (pick_select[w]) pick_addr = pick_addr | wr_req_addr[w];
     end
   end
 
@@ -208,7 +250,7 @@ module hmd_sdram_port #(
   // and the writers and ports share their asynchronous reset.
   always_comb
     for (int w = 0; w < NUM_WRITERS; w++)
-      wr_req_ready[w] = pick_any && grant_open && !pick_fill && pick_client == CLIENT_W'(w);
+      wr_req_ready[w] = pick_any && grant_open && !pick_fill && pick_select[w];
 
   // WRITE DATA
   always_comb begin
@@ -220,12 +262,15 @@ module hmd_sdram_port #(
   end
 
 `ifndef SYNTHESIS
-  // PREDICTION CHECK
+  // PREDICTION CHECKS
   always_ff @(posedge clk)
-    if (!rst)
+    if (!rst) begin
       for (int w = 0; w < NUM_WRITERS; w++)
         assert (s.done[w] == (wr_last && wr_tag.client == CLIENT_W'(w)))
           else $error("hmd_sdram_port: last write word of writer %0d not predicted", w);
+      assert (!s.pick_valid || pick_select == CLIENTS'(1) << pick_client)
+        else $error("hmd_sdram_port: one-hot pick differs from the client number");
+    end
 `endif
 
   // MISS INTAKE AND FILL RETURN
@@ -254,18 +299,19 @@ module hmd_sdram_port #(
     if (req_valid && req_ready) n.grant_valid = 1'b0;
     if (grant_open) begin
       np.grant_write = !pick_fill;
-      np.grant_addr  = pick_fill ? p.miss[pick_client].addr : wr_req_addr[pick_client];
+      np.grant_addr  = pick_addr;
       np.grant_tag   = pick_tag;
     end
     n.pick_valid   = choice[CLIENT_W];
     np.pick_fill   = next_fill;
     np.pick_client = choice[CLIENT_W-1:0];
+    np.pick_select = choice_select;
 
     if (grant_take) n.grant_valid = 1'b1;
     if (grant_load) begin
       if (pick_fill) begin
-        n.miss[pick_client] = 1'b0;
-        np.last_fill        = pick_client;
+        n.miss        = n.miss & ~pick_select[NUM_LAYERS-1:0];
+        np.last_fill  = pick_client;
       end else begin
         np.last_writer = pick_client;
       end
