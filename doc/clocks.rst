@@ -246,6 +246,15 @@ drives every flip-flop of the domain. The local synchronizers may leave
 reset up to one clock apart, so every handshake into a port or the frame
 buffers is gated by the receiving unit's own reset.
 
+Each SDRAM port's arbiter takes its synchronizer directly, and the
+controller behind it takes a copy registered in three voted flops beside
+it, so the controller's state and pin registers hang on a net of their own
+and enter and leave reset a clock after the arbiter. The controller takes
+no request until its restart has ended, so the extra clock needs no
+handshake. The I/O cells of both parts take ``rst_mem`` asynchronously and
+cut the pins at the assertion (doc/specification.rst, SDRAM start and
+restart).
+
 Departures of the built design
 ------------------------------
 

@@ -76,8 +76,13 @@ heartbeat
 Completion counts per layer and part (gray, 8      ``clk_mem``     crossed through three chains
 bits)
 Miss FIFO pointers, six each side                  both            crossed through three chains
-SDRAM controller state, bank state, refresh        ``clk_mem``
-counter, arbiter, held misses, grant
+SDRAM controller state, bank state, refresh        ``clk_mem``     stage addresses and tags are
+counter, stage addresses and tags, arbiter, held                   not reset
+misses, grant
+SDRAM warm-start flag and the controller's reset   ``clk_mem``     three flops voted, outside
+copy, per part                                                     ``hmd_tmr_reg``, so the netlist
+                                                                   check does not count them and
+                                                                   the regions do not place them
 Buffer managers (buffer states, origins, layouts)  ``clk_mem``       one per stored layer
 Latch handshake (answer toggle, answering flag)    ``clk_mem``
 Tiling writer back ends (phase, line in hand,      ``clk_mem``       one per stored layer

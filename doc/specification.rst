@@ -179,10 +179,13 @@ Frame buffers and SDRAM
 Each buffer manager holds the state of its layer's three buffers (free,
 writing, ready, reading) and, for a buffer written after a return, its
 origin. Every SDRAM access is one tile burst (doc/formats.rst, SDRAM map).
-The controller keeps rows open, prepares the next bank during the current
-burst and refreshes every 1875 clocks (64 ms over 4096 rows). The arbiter of
-a part serves refresh when due, then writes whose tile has waited one line,
-then reads, then other writes.
+Every burst closes its row with auto precharge. The controller opens the
+next bank during the current burst and refreshes every 1800 clocks (15.0 us,
+below the 15.625 us of 64 ms over 4096 rows by the longest wait for idle
+banks). It decides an ACTIVE from the tile it has held since the last
+clock, so a request that finds the part idle waits one clock more, while
+back-to-back bursts lose nothing. The arbiter of a part serves refresh when due, then writes whose
+tile has waited one line, then reads, then other writes.
 
 Each part has three writers (scene, sensor, symbology) and three fill
 clients (one per stored layer), and each group is served round robin from
@@ -195,6 +198,95 @@ miss of each fill client and the request flag and urgency of each writer. A
 writer keeps its request and address until the grant takes them, so the
 port holds no copy of a write address, and no path runs from one client
 through the arbiter and the controller into another.
+
+SDRAM start and restart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller counts the part's timing in ``clk_mem`` clocks (8.33 ns). The
+figures are those of a 128 Mb x32 part of the 143 MHz grade, assumed and not
+taken from a chosen data sheet:
+
+==========  ===========  ======  ==========================================
+Figure      Assumed      Clocks  Use in the controller
+==========  ===========  ======  ==========================================
+tRCD        20 ns        3       ACTIVE to READ or WRITE
+tRP         20 ns        3       precharge to ACTIVE or AUTO REFRESH
+tRC         70 ns        9       ACTIVE to ACTIVE, one bank
+tRRD        14 ns        2       ACTIVE to ACTIVE, two banks (within tRCD)
+tRAS        42 ns,       6       covered by the auto precharge distance,
+            100 us max           and by the restart below
+tWR         14 ns        2       last write word to auto precharge
+tRFC        70 ns        9       AUTO REFRESH to any command
+tMRD        2 clocks     2       LOAD MODE to ACTIVE
+power-up    100 us       24,000  ``INIT_WAIT``, 200 us, first start only
+==========  ===========  ======  ==========================================
+
+The first start after configuration holds command inhibit with DQM high for
+``INIT_WAIT`` clocks, then issues PRECHARGE ALL, two AUTO REFRESH and LOAD
+MODE (burst 8, sequential, CAS latency 3), each after the wait of the one
+before, and takes requests tMRD after LOAD MODE.
+
+Every later start follows a reset of ``clk_mem``, alone or with the board
+reset, and finds the part powered and its mode register set. The power-up
+wait of an SDR part counts from stable power and clock, and the mode
+register keeps its value until it is loaded again or power is lost, so
+neither is owed again. What the reset may leave is a burst cut short, a
+WRITE whose auto precharge is still running, a refresh under way or a row
+opened without its column command. The longest of these is a WRITE with
+auto precharge, which keeps its bank busy for 8 words, tWR and tRP (13
+clocks). The restart therefore waits 13 clocks, then runs the same
+sequence. PRECHARGE ALL closes a row left open, and LOAD MODE is repeated
+because it costs 2 clocks. A restart takes 36 clocks (0.30 us) from the
+release of the port's reset to the first request, and the first start
+takes ``INIT_WAIT`` and 23 clocks (``make mem-test`` at 6b5c315,
+tb_sdram_port, with four resets in traffic: at a random point, after an
+ACTIVE, in a write burst and in a read burst).
+
+The controller tells the two apart by a flag that the first LOAD MODE sets
+and no reset clears (three copies, each set again from their vote). Every
+flop of the device starts at 0 at configuration, so a reconfigured device
+makes the full wait.
+
+The pins during a reset of ``clk_mem``:
+
+============  =======================  ==========================  ============================
+Pins          At the assertion         In the first clock after    Until LOAD MODE
+                                       the release
+============  =======================  ==========================  ============================
+CS_n          high (I/O cell preset)   high, command inhibit       the restart commands only
+DQM           high (I/O cell preset)   high                        high, low from the next clock
+DQ            released (tristate       released                    released
+              flop preset)
+RAS_n, CAS_n  last value, then the     inhibit encoding            the restart commands only
+WE_n, BA, A   inhibit encoding within
+              three clocks
+============  =======================  ==========================  ============================
+
+The I/O cells take ``rst_mem`` asynchronously, and the three flops of each
+DQ pad (output, tristate and input) share the cell's one reset. A write
+burst cut by the reset therefore has its remaining words masked, and a read
+burst's words are not taken. The tile belongs to a buffer that the reset
+drops, so its contents do not matter. A row left open is closed by the
+PRECHARGE ALL within 16 clocks of the release. A reset held for more than
+about 100 us leaves that row open beyond tRAS max, and no row is refreshed
+meanwhile. Only SDRAM contents can suffer, and they are not relied on after
+a reset.
+
+As built, the board reset does not reach the system PLL, whose reset input
+is tied low, so the part keeps its clock through it. A reset raised by a
+loss of the system PLL lock, or by a board reset that resets the PLL as
+doc/clocks.rst plans, takes the same short restart, although the part's
+clock was then not stable for the length of the reset. No data sheet rule
+covers that case, and it is not simulated.
+
+Inside a port, the arbiter takes the port's reset synchronizer directly and
+the controller a copy registered beside it (three flops, voted), so the
+controller enters and leaves reset a clock after its arbiter. It takes no
+request until its restart has ended, so the extra clock needs no
+handshake. The held miss flags, the write request flags, the last-word
+marks, the pick and the grant flag are cleared by the reset. The addresses,
+tags and slots of the stages are not, because they are read only under one
+of those flags.
 
 Tile caches
 ~~~~~~~~~~~
@@ -812,7 +904,8 @@ slopes where the part select sends most new tiles to one part (177 against
 scene store, which underruns 63 times there (runs/perf-test.md).
 
 The SDRAM port's unit test (tb/unit/mem/tb_sdram_port.sv, phase 2) moves
-2880 bursts in 29,186 clocks of its mixed traffic, 78% of the data bus.
+2880 bursts in 29,214 clocks of its mixed traffic, 78% of the data bus
+(``make mem-test`` at 6b5c315).
 
 Not measured: a mesh with minification 1.2 on the axis and the optics'
 curvature together, rolls beyond 35 degrees in a turn, and what
@@ -842,16 +935,14 @@ only after its partner has been seen out of reset.
    fragments waiting on fills are released with their world samples
    masked. The stored layers are masked from the next line started and
    stay masked until each has a newly published frame. The source domains
-   stop writing staging. After the release the controllers precharge,
-   refresh twice and set the mode register, and each writer restarts as
-   after a return, so each layer is back within one source frame and
-   0.2 ms. SDRAM contents are not relied on. Alerts and scanout continue
-   throughout.
+   stop writing staging. After the release the controllers restart in
+   0.30 us (SDRAM start and restart), and each writer restarts as after a
+   return, so each layer is back within one source frame. SDRAM contents
+   are not relied on. Alerts and scanout continue throughout.
 
    The old buffers cannot be shown to the end of the frame. The reset
    frees every buffer, so a restarted writer may take the index that the
-   warp is reading, and every miss after the reset would wait for the
-   controllers' start-up. The reset clears the live level of every layer,
+   warp is reading. The reset clears the live level of every layer,
    and the frame control masks each layer as after a loss (input loss and
    return). Lines started before the reset are shown as computed, at most
    five lines.
