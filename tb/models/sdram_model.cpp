@@ -138,6 +138,11 @@ void SdramModel::command(uint64_t t_ps, const SdramPins& pins) {
                             "WRITE", "READ", "BURST TERMINATE", "NOP"};
     std::string name = names[code];
 
+    // An edge within a clock of the assertion may carry a command registered before it.
+    constexpr uint64_t kResetGrace_ps = 10000;
+    if (controller_in_reset_ && t_ps > controller_reset_ps_ + kResetGrace_ps)
+        violation(t_ps, name + " while the controller is held in reset");
+
     // power-up and initialization
     if (init_state_ == InitState::PowerUp) {
         if (t_ps < first_edge_time_ + timing_.power_up_ps) {
@@ -349,9 +354,16 @@ void SdramModel::controller_drive(uint64_t t_ps, bool oe) {
 }
 
 void SdramModel::controller_reset(uint64_t t_ps, bool in_reset) {
-    (void)t_ps;
     controller_in_reset_ = in_reset;
+    controller_reset_ps_ = t_ps;
     if (in_reset) refresh_clock_running_ = false;
+    // A reset after the part was initialized starts the controller's restart sequence. The part
+    // stayed powered, so no power-up wait is owed.
+    if (!in_reset && init_state_ == InitState::Done) {
+        init_state_ = InitState::WaitPrecharge;
+        init_refresh_count_ = 0;
+        mode_set_ = false;
+    }
 }
 
 void SdramModel::finish(uint64_t t_ps) {

@@ -67,7 +67,9 @@ public:
     // Controller DQ enable seen between edges, for the contention check.
     void controller_drive(uint64_t t_ps, bool oe);
 
-    // The controller behind the pins is held in reset: refresh rate is not owed meanwhile.
+    // The controller behind the pins is held in reset: refresh rate is not owed meanwhile, no
+    // command may reach the part from the clock after the assertion, and after the release the
+    // controller must precharge all banks, refresh twice and set the mode before its next ACTIVE.
     void controller_reset(uint64_t t_ps, bool in_reset);
 
     void finish(uint64_t t_ps);
@@ -159,6 +161,7 @@ private:
     uint64_t refresh_credit_ = 0;
     uint64_t refresh_late_reported_ = 0;
     bool controller_in_reset_ = false;
+    uint64_t controller_reset_ps_ = 0;
 
     // read output pipeline, words by sampling edge
     std::vector<OutWord> out_words_;

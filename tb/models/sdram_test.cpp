@@ -214,6 +214,40 @@ int main() {
         d.write_oe = false;
         d.nop(16);
     });
+    rule("command while the controller is held in reset", 1, [](Driver& d) {
+        d.model.controller_reset(d.now, true);
+        d.nop(4);
+        d.edge(kRefresh);
+        d.nop(10);
+        d.model.controller_reset(d.now, false);
+    });
+    rule("ACTIVE after a controller reset without the restart sequence", 1, [](Driver& d) {
+        d.model.controller_reset(d.now, true);
+        d.nop(4);
+        d.model.controller_reset(d.now, false);
+        d.nop(2);
+        d.edge(kActive, 0, 1);
+        d.nop(4);
+    });
+    rule("restart after a controller reset: PRECHARGE ALL, two AUTO REFRESH, LOAD MODE, no power-up wait", 0,
+         [](Driver& d) {
+        d.edge(kActive, 1, 5);
+        d.nop(1);
+        d.model.controller_reset(d.now, true);
+        d.nop(8);
+        d.model.controller_reset(d.now, false);
+        d.nop(13);
+        d.edge(kPrecharge, 0, 1 << 10);
+        d.nop(2);
+        d.edge(kRefresh);
+        d.nop(8);
+        d.edge(kRefresh);
+        d.nop(8);
+        d.edge(kMode, 0, kModeValue);
+        d.nop(1);
+        d.edge(kActive, 1, 5);
+        d.nop(4);
+    });
     rule("tRAS max: bank left open through a controller reset of 100 us", 1, [](Driver& d) {
         d.edge(kActive, 0, 1);
         d.model.controller_reset(d.now, true);
