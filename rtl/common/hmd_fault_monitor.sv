@@ -74,6 +74,7 @@ module hmd_fault_monitor #(
   endfunction
 
   logic [DOMAINS-1:0][3:0] domain_gray;
+  logic [DOMAINS-1:0]      gray_mismatch;         // clk_warp, chains of the gray counts apart
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
     typedef struct packed {
@@ -120,7 +121,8 @@ module hmd_fault_monitor #(
     assign own_mismatch = |((copy_a ^ copy_b) | (copy_b ^ copy_c));
 
     hmd_sync2_tmr #(.W(4)) u_sync (
-      .clk(clk_warp), .d({state.uncorrectable.gray, state.corrected.gray}), .q(domain_gray[d])
+      .clk(clk_warp), .d({state.uncorrectable.gray, state.corrected.gray}), .q(domain_gray[d]),
+      .mismatch(gray_mismatch[d])
     );
   end
 
@@ -140,7 +142,7 @@ module hmd_fault_monitor #(
 
   hmd_reset_sync u_warp_reset (.clk(clk_warp), .arst_n, .rst(warp_rst));
 
-  always_ff @(posedge clk_warp) warp_seen <= !warp_rst && (warp_mismatch || warp_own_mismatch);
+  always_ff @(posedge clk_warp) warp_seen <= !warp_rst && (warp_mismatch || warp_own_mismatch || |gray_mismatch);
 
   function automatic logic [1:0] gray_to_binary(input logic [1:0] gray);
     return {gray[1], gray[1] ^ gray[0]};

@@ -14,3 +14,12 @@ common-test:
 	$(COMMON_BUILD)/fifo/sim
 	$(VERILATOR) --binary --timing -Wno-fatal -O2 $(COMMON_RTL) tb/unit/common/tb_tmr_reg.sv --top-module tb_tmr_reg --Mdir $(COMMON_BUILD)/tmr -o sim >/dev/null
 	$(COMMON_BUILD)/tmr/sim
+	$(VERILATOR) --binary --timing -Wno-fatal -O2 $(COMMON_RTL) tb/unit/common/tb_sync2_tmr.sv --top-module tb_sync2_tmr --Mdir $(COMMON_BUILD)/sync -o sim >/dev/null
+	$(COMMON_BUILD)/sync/sim
+	@mkdir -p $(COMMON_BUILD)/sync_bad
+	sed 's/(stable_b ^ stable_c))/(stable_a ^ stable_b))/' rtl/common/hmd_sync2_tmr.sv > $(COMMON_BUILD)/sync_bad/hmd_sync2_tmr.sv
+	@! cmp -s rtl/common/hmd_sync2_tmr.sv $(COMMON_BUILD)/sync_bad/hmd_sync2_tmr.sv || { echo "common-test: the bad copy of hmd_sync2_tmr.sv is unchanged"; exit 1; }
+	$(VERILATOR) --binary --timing -Wno-fatal -O2 $(filter-out %/hmd_sync2_tmr.sv,$(COMMON_RTL)) $(COMMON_BUILD)/sync_bad/hmd_sync2_tmr.sv tb/unit/common/tb_sync2_tmr.sv --top-module tb_sync2_tmr --Mdir $(COMMON_BUILD)/sync_bad -o sim >/dev/null
+	@if $(COMMON_BUILD)/sync_bad/sim > $(COMMON_BUILD)/sync_bad/log 2>&1; then \
+	  echo "FAIL tb_sync2_tmr passed with chain c left out of the compare"; exit 1; \
+	else grep -m1 "^FAIL" $(COMMON_BUILD)/sync_bad/log; echo "PASS tb_sync2_tmr fails with chain c left out of the compare"; fi
