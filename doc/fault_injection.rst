@@ -26,6 +26,32 @@ build folder:
   reader addresses and event signals that the campaign watches,
   ``public_flat_rd``.
 
+Rules name a variable by its name, by ``<triple>`` for hand-built copies, or
+by where its data goes. ``<reaches:M.PORT>`` takes the state below an
+instance of module ``M`` whose data reaches the port ``PORT`` of that
+instance, and ``<from:M.PORT>`` the state that takes its data from the port.
+Data moves through assignments and instance pins. Conditions, case
+selectors, indices and part-select offsets choose where data goes and carry
+none, so a store is followed through its write data and its read registers
+only. The ports of the units stay fixed while their insides change, so the
+cache's stores are found this way: stamps take their data from
+``hmd_cache_layer.stamp_seq``, tag words reach ``tag_rd`` and bank words reach
+``rd_data``, whether a store is a RAM cell or an array written in place, and
+under any name.
+
+The survey of the design stops (``--require``) when a required place of a
+built unit has no target (the ``expect`` lines below), or when state that a
+``complete`` line names takes no group. Every store of the design must take a
+group. ``make fault`` checks the check: the survey must stop on the CI build
+when the stamp rules are taken out of the table (``fault-survey-check``).
+
+From 2726b8e to 1c8563e the stamps found no target. The stamp store had left
+its ``hmd_tdpram`` cells for an array written in place in ``hmd_cache_layer``
+(``g_stamps[b].mem``, with 993db8f, merged at 2726b8e), and the rules knew it
+only as a RAM cell under a scope named for stamps or as a variable named for
+them. The survey of the tree before 2969281 with the rules of 1c8563e finds no
+stamp either, so 2969281 did not cause it.
+
 The campaign finds each row of the table in the model's scope table at
 start. A row that is not public in the build fails the campaign. A flip
 writes the variable's bytes in place, runs the model's settle pass, which
@@ -45,32 +71,84 @@ duplicated     both copies of the host settings in ``hmd_warp_regs`` and the    
 secded         ``hmd_dpram`` words of the meshes, alerts, configuration tables,       on read for
                staging and holding stores, the miss FIFO words of the caches, the     staging and
                output register of those RAMs, the mesh and alert staging halves,      meshes, on
-               and code words on their way into or out of the alert store and the     write for
-               tilers' staging reads                                                  FIFOs
-parity         cache bank words and fill buffer, the cache's tag and stamp stores,    on read for
-               the SPI received byte, bus word and write shift, the alert write       bank words
-               address, the staged pose copies, line messages (capture, message       and tags, on
-               FIFO, tiler) and tile addresses (queue RAM and head registers)         write for
-                                                                                      the message
-                                                                                      FIFO
-release        fragment queue entries, whose parity releases a bad entry masked       on read
-unprotected    line buffers, node buffers, panel serializers, filter, blend and       on read for
-               datapath registers, pose and fragment pipelines, cache window          the buffers
-               outputs and payload indices, line table, line completion state,
-               host read-back path, alert read pipeline, activity counters,
-               capture texel shift register, tiler read pipeline and rows above
-               the source, tiler line checks
-unlisted       every clocked variable that no rule claims                             random
+               and code words on their way into or out of the alert store, the        write for
+               tilers' staging reads, the miss requests (``req_code``, the fill's     FIFOs
+               ``code``) and the mesh's read, host and scrub paths
+parity         cache bank words and the texel path from the fill's assembly to the    on read for
+               tile FIFO, the cache's tag and stamp stores and the stamp words        bank words
+               registered on their way in and out, the SPI received byte, bus word    and tags, on
+               and write shift, the alert write address, the staged pose copies,      write for
+               line messages (capture, message FIFO, tiler) and tile addresses        the message
+               (queue RAM and head registers)                                         FIFO
+release        fragment queue entries and the lookup payload RAM, whose parity        on read
+               releases a bad entry masked
+unprotected    line buffers, node buffers, panel serializers and the scanout's        on read for
+               output pixel register, filter, blend and datapath registers, pose and  the buffers
+               fragment pipelines, the mesh's pose read port, cache window outputs,
+               window read pipeline, ring flags and payload indices, the tag stages'
+               copies of each fragment's window and tiles, line table and slot
+               table, the eyes' head decisions, line completion state, host
+               read-back path, alert read pipeline, activity counters, capture
+               texel shift register and the scene aligner's pixel outputs, tiler
+               read pipeline and rows above the source, tiler line checks, single
+               synchronizer chains, and the single flops on the way into the fault
+               monitor (``unprotected.report``)
+unlisted       the groups of the next section, and every clocked variable that no     random
+               rule claims (none on 1c8563e)
 residual       I/O cell and clock primitive models and the port pins' flops, the      none
-               tilers' staging decoder registers and tile queues, and the SDRAM
-               data registers, listed and never injected
+               tilers' staging decoder registers and tile queues, the SDRAM data
+               registers and the command, address and mask registers at the SDRAM
+               pins, the cache fill's first register (texels before their parity),
+               and the state of the SDRAM controller's simulation checks, listed
+               and never injected
 =============  =====================================================================  ============
 
 Unlisted state lies outside the protection map. It is injected and judged
 by the rule of the unprotected class, so that an upset there that lasts
-longer than a line is reported. The survey prints the unlisted variables of
-each module, which is where a register that doc/protection.rst puts in TMR
-but that the RTL builds single shows up.
+longer than a line is reported. The survey prints the variables that no rule
+claims, module by module, which is where a register that doc/protection.rst
+puts in TMR but that the RTL builds single shows up.
+
+State left out of the classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These groups hold single registers that doc/protection.rst either places in
+TMR or does not name. They keep the class ``unlisted``, so the CI build leaves
+them private and only ``make fault-full`` injects them. Counts are clocked
+variables over all instances on 1c8563e with the mismatch output of
+``hmd_sync2_tmr`` added.
+
+============================  =====  ==============================================================
+Group                         Count  Contents and why no class fits
+============================  =====  ==============================================================
+``unlisted.miss_engine``      186    the miss engine's check in hand (tile, old miss number and
+                                     parity, warm flag, seen counts, chosen bank, pending, stamp
+                                     judgements, the fragment window copies, the late count
+                                     copies), the request hold, the fill's request decode and fill
+                                     word handshakes, its done slot and marker, credit, epoch gray
+                                     source and the tile FIFO's used count. The map lists the
+                                     check registers as a departure, because one upset can let a
+                                     tile be replaced under a queued fragment. The handshakes,
+                                     credit and the epoch crossing's gray source are not in the map
+``unlisted.timing_stage``     76     delayed stamp write enables and slots, the refetch guard's
+                                     count copies, the registered refetch window and grant, and
+                                     the capture of a bank parity error, a departure of the map
+``unlisted.store_writer``     18     the data store writer's clock, port and alternate flags, the
+                                     pending done report, and the local reset register of the
+                                     layer's ``clk_mem`` FIFO sides, not in the map
+``unlisted.queue_control``    25     the queue's push and head registers (valid, masked, wait
+                                     numbers, head parity result) and the body's hold, room, floor
+                                     and done flags. The push wait numbers are folded into the
+                                     entry's parity after the register, so an upset there is not
+                                     found
+``unlisted.frame_schedule``   23     the line sequencer's compares and node start, registered every
+                                     clock from its triplicated state, which the map puts in TMR
+``unlisted.mesh_pipeline``    10     the mesh check's syndrome and picked word, and the scrubber's
+                                     read, offer, lost, cancel and written flags, where the map puts
+                                     the scrub sequencer and its pending write-back in TMR
+``unlisted.align_command``    1      the scene aligner's slip command to the deserializer, whose
+                                     upset moves the word alignment until the aligner finds it again
+============================  =====  ==============================================================
 
 The unit of a target is the instance below ``hmd_top`` that holds it, one
 level further down for the memory system, the warp and the caches. Its
@@ -157,6 +235,23 @@ persistent  one bit of one copy held against the other two   as double, and no p
             every domain)
 ==========  ===============================================  =================================================
 
+Three more checks hold the statements of the interface that the pass rules
+leave open:
+
+==================  ==============================================================  ===================
+Check               Rule                                                            Statement
+==================  ==============================================================  ===================
+``not counted``     a single upset of a TMR register, count or FIFO pointer moves   every disagreement
+                    ``FAULT_COUNT`` bits 15-0 by exactly one (not for synchronizer  that ends within
+                    and reset chains, whose one-clock disagreements are not         16 clocks is
+                    reported)                                                       counted
+``reported late``   a persistent disagreement raises ``FAULT_COUNT`` bits 31-16 or  the fault pin
+                    the ``fault`` pin within 0.5 us of the start of the hold        within 0.5 us
+``unit waits``      after a double error, no underrun is counted in the last three  no unit waits on a
+                    lines of the copy against the fault-free run, since a unit      double error
+                    left waiting shows black lines to the end of the copy
+==================  ==============================================================  ===================
+
 Some groups fail by design in a way the rules above do not allow, and the
 protection map gives their effect. The campaign judges them by that effect:
 
@@ -208,7 +303,7 @@ Two findings of the design review have upsets of their own in both lists:
 Checks of the campaign
 ----------------------
 
-Two builds of altered copies of the RTL must make the campaign fail:
+Three builds of altered copies of the RTL must make the campaign fail:
 
 * ``make fault-bypass`` replaces the voter of the output timing's
   horizontal counter by ``copy_a`` alone (tb/fault/make_bypass.sh) and
@@ -220,6 +315,17 @@ Two builds of altered copies of the RTL must make the campaign fail:
   the campaign fails on a changed pixel. The rewritten line is named in
   tb/fault/fault.mk and must be found exactly once, so the check fails
   rather than passes when the cache is rebuilt and the line is gone.
+* ``make fault-checks`` leaves the host's disagreements out of the fault
+  monitor in the top, raises the monitor's persistent run from 16 to 64
+  clocks and never completes a miss request with a double error
+  (``marker_go`` held low in ``hmd_cache_fill``). Its list
+  (tests/cases/fault/checks.txt) holds two TMR upsets in the host, two
+  2-us holds in the memory side and two miss request doubles. It passes
+  only when copies fail on ``not counted``, ``reported late`` and ``unit
+  waits``.
+
+The survey check of ``make fault`` (above) is the fourth: it must stop
+without the stamp rules.
 
 Limits
 ------
@@ -247,6 +353,13 @@ Limits
   fault-full``, on the cases reset_mem and reset_warp.
 * The fault-free run's own checks (picture model, timing rules) are printed
   but belong to ``make sim``.
+* ``unit waits`` sees a unit left waiting only as underruns in the last three
+  lines of its copy. A wait that ends before then passes, and a double error
+  that the design drops unread (a row above the source) is not a test of it.
+* The data flow rules take a function's result from its arguments and do not
+  look into its body, so a variable that a function reads directly, rather
+  than through an argument, is not followed. A store of the design that no
+  rule claims stops the survey all the same.
 * The residual exposures of doc/protection.rst (SDRAM contents, I/O cell
   flops) are not injected, because they are accepted as known issues.
   Configuration memory lies outside the image.
@@ -268,6 +381,7 @@ Command                    Runs
                            groups.txt: one upset in each group classed at 00525a6
 ``make fault-bypass``      the voter of the horizontal counter bypassed, must fail
 ``make fault-no-parity``   the texel parity check removed, must fail
+``make fault-checks``      the three checks of the judge, each on its own altered line, must fail
 ``make fault-standin``     the machinery on the stand-in top (tb/top/standin_top.sv)
 ``make fault-case-NAME``   tests/cases/fault/NAME.txt on the build with every variable public, or on
                            the CI build with ``FAULT_FLAVOUR=ci`` (scene.txt: the cache stores without

@@ -29,7 +29,7 @@ define fault_run
 	  $(if $(filter $(2),$(FAULT_PARTIAL)),--partial)
 endef
 
-.PHONY: fault fault-full fault-bypass fault-no-parity fault-standin fault-lists fault-survey fault-rom
+.PHONY: fault fault-full fault-bypass fault-no-parity fault-checks fault-standin fault-lists fault-survey fault-rom
 
 # UPSET LISTS
 # The CI list puts one upset in every required place of tb/fault/classes.txt, each in its own copy,
@@ -58,6 +58,9 @@ FAULT_NEW_GROUPS := $(FAULT_NEW_GROUPS)+unprotected.line_completion+unprotected.
 FAULT_NEW_GROUPS := $(FAULT_NEW_GROUPS)+unprotected.line_table+unprotected.activity
 
 fault-lists:
+	$(PYTHON) tb/fault/gen_faults.py --frames 8 --gap-us 150 --hold-us 2 --lines-after 6 $(FAULT_EARLY) --seed 17 \
+	  --output tests/cases/fault/checks.txt --copy 'tmr.register/scope=TOP.hmd_top.host*:single:2:1' \
+	  --copy 'tmr.register/scope=TOP.hmd_top.mem_system*:persistent:2:1' --copy 'secded.miss_request:double:2:1'
 	$(PYTHON) tb/fault/make_case.py --base tests/cases/tb/base --output tests/cases/fault/early --alert-rows 2 \
 	  --set frames=8 --set max_ms=12
 	$(FAULT_GEN) $(FAULT_EARLY) --seed 13 --output tests/cases/fault/ci.txt \
@@ -114,12 +117,18 @@ $(FAULT_BUILD)/design/survey.txt $(FAULT_BUILD)/ci/survey.txt: | fault-top-prese
 fault-top-present:
 	@test -f rtl/top/hmd_top.sv || { echo "fault: rtl/top/hmd_top.sv is missing, the campaign cannot run"; exit 1; }
 
-# Public state slows the model, so the CI build leaves the unlisted state private and the CI list
-# does not inject it.
+# Public state slows the model, so the CI build leaves private the unlisted state and the classed
+# groups that no line of the CI list names, and the CI list does not inject them.
 FAULT_PRIVATE := --listed 'unlisted.*'
+FAULT_PRIVATE += $(foreach g,lookup_stage report line_decision single_crossing capture_input pose_pipeline read_back,\
+                   --listed 'unprotected.$(g)')
+FAULT_PRIVATE += --listed 'secded.request_path' --listed 'secded.mesh_path'
 
-$(eval $(call fault_flavour,design,$(TB_RTL),hmd_top))
-$(eval $(call fault_flavour,ci,$(TB_RTL),hmd_top,$(FAULT_PRIVATE)))
+# The design's builds stop at the survey when a required place has no target or a store no class.
+FAULT_REQUIRE := --require
+
+$(eval $(call fault_flavour,design,$(TB_RTL),hmd_top,$(FAULT_REQUIRE)))
+$(eval $(call fault_flavour,ci,$(TB_RTL),hmd_top,$(FAULT_PRIVATE) $(FAULT_REQUIRE)))
 
 fault-survey: $(FAULT_BUILD)/design/survey.txt
 	@cat $(FAULT_BUILD)/design/survey.log
@@ -131,8 +140,26 @@ FAULT_FLAVOUR ?= design
 fault-case-%: $(FAULT_BUILD)/$(FAULT_FLAVOUR)/obj/fault
 	$(call fault_run,$<,$*,$(FAULT_BUILD)/$(FAULT_FLAVOUR)/survey.txt)
 
-fault: $(FAULT_BUILD)/ci/obj/fault fault-rom
+fault: $(FAULT_BUILD)/ci/obj/fault fault-rom fault-survey-check
 	$(call fault_run,$(FAULT_BUILD)/ci/obj/fault,ci,$(FAULT_BUILD)/ci/survey.txt)
+
+# SURVEY CHECK
+# The survey of the CI build must stop when the stamp rules are taken out of the class table, so a
+# store that the rules lose fails the build instead of leaving its class without a target.
+.PHONY: fault-survey-check
+fault-survey-check: $(FAULT_BUILD)/ci/survey.txt
+	@mkdir -p $(FAULT_BUILD)/survey_check
+	@grep -v "^group parity.stamp " tb/fault/classes.txt > $(FAULT_BUILD)/survey_check/classes.txt
+	@if $(PYTHON) tb/fault/survey.py --tree $(FAULT_BUILD)/ci/json/Vhmd_top.tree.json \
+	    --rules $(FAULT_BUILD)/survey_check/classes.txt --top hmd_top --table $(FAULT_BUILD)/survey_check/survey.txt \
+	    --vlt $(FAULT_BUILD)/survey_check/targets.vlt $(FAULT_PRIVATE) $(FAULT_REQUIRE) \
+	    > $(FAULT_BUILD)/survey_check/log 2>&1; then \
+	  echo "FAIL fault-survey-check: the survey passed without the stamp rules"; exit 1; \
+	elif grep -q "no target for parity scene stamps" $(FAULT_BUILD)/survey_check/log; then \
+	  echo "PASS fault-survey-check: the survey stops without the stamp rules"; \
+	else \
+	  cat $(FAULT_BUILD)/survey_check/log; echo "FAIL fault-survey-check: the survey failed, but not on the stamps"; exit 1; \
+	fi
 
 # RECIPROCAL TABLE
 # Every single upset of every word is corrected on read and every double one of every 17th word
@@ -158,7 +185,7 @@ FAULT_BYPASS_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/bypass/rtl/%,$(TB_RTL)) \
 $(FAULT_BYPASS_RTL) &: $(TB_RTL) tb/fault/make_bypass.sh
 	tb/fault/make_bypass.sh rtl $(FAULT_BUILD)/bypass/rtl io/hmd_timing_gen.sv h_reg
 
-$(eval $(call fault_flavour,bypass,$(FAULT_BYPASS_RTL),hmd_top,$(FAULT_PRIVATE)))
+$(eval $(call fault_flavour,bypass,$(FAULT_BYPASS_RTL),hmd_top,$(FAULT_PRIVATE) $(FAULT_REQUIRE)))
 
 fault-bypass: $(FAULT_BUILD)/bypass/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
@@ -187,7 +214,7 @@ $(FAULT_PARITY_RTL) &: $(TB_RTL) tb/fault/make_copy.sh
 	tb/fault/make_copy.sh rtl $(FAULT_BUILD)/no_parity/rtl $(FAULT_PARITY_FILE) '$(FAULT_PARITY_PATTERN)' \
 	  "$(FAULT_PARITY_REPLACE)"
 
-$(eval $(call fault_flavour,no_parity,$(FAULT_PARITY_RTL),hmd_top,$(FAULT_PRIVATE)))
+$(eval $(call fault_flavour,no_parity,$(FAULT_PARITY_RTL),hmd_top,$(FAULT_PRIVATE) $(FAULT_REQUIRE)))
 
 fault-no-parity: $(FAULT_BUILD)/no_parity/obj/fault
 	@mkdir -p $(FAULT_BUILD)/run
@@ -203,6 +230,33 @@ fault-no-parity: $(FAULT_BUILD)/no_parity/obj/fault
 	  tail -20 $(FAULT_BUILD)/run/no_parity.log; \
 	  echo "FAIL fault-no-parity: the campaign failed, but not on a pixel"; exit 1; \
 	fi
+
+# CHECKS OF THE JUDGE
+# Three rewritten lines, each of which one check of the judge must catch: the host's disagreements
+# left out of the monitor (a TMR upset not counted), a persistent run of 64 clocks instead of 16
+# (reported later than 0.5 us, on a hold of 2 us) and a miss request with a double error never
+# completed (the eyes wait on it to the end of the copy).
+FAULT_CHECKS_RTL = $(patsubst rtl/%,$(FAULT_BUILD)/checks/rtl/%,$(TB_RTL))
+
+$(FAULT_CHECKS_RTL) &: $(TB_RTL) tb/fault/make_copy.sh
+	tb/fault/make_copy.sh rtl $(FAULT_BUILD)/checks/rtl1 top/hmd_top.sv \
+	  '.warp_mismatch(host_mismatch || warp_mismatch ||' '.warp_mismatch(warp_mismatch ||'
+	tb/fault/make_copy.sh $(FAULT_BUILD)/checks/rtl1 $(FAULT_BUILD)/checks/rtl2 common/hmd_fault_monitor.sv \
+	  'parameter int RUN_LIMIT   = 16,' 'parameter int RUN_LIMIT   = 64,'
+	tb/fault/make_copy.sh $(FAULT_BUILD)/checks/rtl2 $(FAULT_BUILD)/checks/rtl cache/hmd_cache_fill.sv \
+	  'assign marker_go = lost && !live && !done_valid[p];' 'assign marker_go = 1'"'"'b0;'
+
+$(eval $(call fault_flavour,checks,$(FAULT_CHECKS_RTL),hmd_top,$(FAULT_PRIVATE) $(FAULT_REQUIRE)))
+
+fault-checks: $(FAULT_BUILD)/checks/obj/fault
+	@mkdir -p $(FAULT_BUILD)/run
+	@$(FAULT_BUILD)/checks/obj/fault --campaign tests/cases/fault/checks.txt --targets $(FAULT_BUILD)/checks/survey.txt \
+	  --out $(FAULT_BUILD)/run/checks --jobs $(FAULT_JOBS) > $(FAULT_BUILD)/run/checks.log 2>&1 || true
+	@grep -E "^FAIL (tmr|secded) " $(FAULT_BUILD)/run/checks.log | cut -c1-200 || true
+	@missing=""; for check in "not counted" "reported late" "unit waits"; do \
+	  grep -Eq "^copy [0-9]+: .*$$check" $(FAULT_BUILD)/run/checks.log || missing="$$missing, $$check"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL fault-checks: no copy failed on$${missing#,}"; exit 1; fi; \
+	echo "PASS fault-checks: the judge caught the uncounted upset, the late report and the waiting unit"
 
 # STAND-IN TOP
 # The machinery on the stand-in of the top's pins, whose panels show the scene looped back. Only the

@@ -61,6 +61,10 @@ namespace fault {
 
 constexpr uint64_t kUsPs = 1000000;
 constexpr double kLineUs = 1344 / 65.0;
+// doc/interface.rst: a persistent disagreement sets the fault pin within 0.5 us of its start.
+constexpr double kPersistentReportUs = 0.5;
+// Lines at the end of a copy in which a double error's copy must show every line in time.
+constexpr double kHangLines = 3;
 constexpr uint64_t kPixelPsFault = 15385;  // one clk_pix period, rounded up
 
 // The fault pin where the top has one, -1 where it has none (the stand-in).
@@ -1413,6 +1417,48 @@ int report(int harness_status, double wall_s) {
                 why = corrected_count ? "not reported on the fault pin or in FAULT_COUNT bits 31-16"
                                       : "not reported, and this top has no FAULT_COUNT source";
                 checks.insert("not reported");
+            }
+            // A held copy is reported within the time of the interface, counted from the start of the hold.
+            if (inj.kind == "persistent" && reported) {
+                uint64_t first = UINT64_MAX;
+                for (const auto& r : result.reports)
+                    if (r.t_ps > from && r.t_ps <= to &&
+                        (r.uncorrectable > c0.uncorrectable || (r.pin == 1 && c0.pin != 1))) {
+                        first = r.t_ps;
+                        break;
+                    }
+                double after_us = first == UINT64_MAX ? 1e9 : (first - from) / 1e6;
+                if (after_us > kPersistentReportUs) {
+                    verdict = "FAIL";
+                    std::snprintf(text, sizeof text, "%sreported %.3f us after the hold began, later than %.1f us",
+                                  why.empty() ? "" : ", ", after_us, kPersistentReportUs);
+                    why += text;
+                    checks.insert("reported late");
+                }
+            }
+            // A TMR register or count compares its copies, so a single upset there is one corrected event.
+            // Synchronizer and reset chains report only a disagreement that lasts, and are left out.
+            if (inj.kind == "single" && cls == "tmr" && where.group != "tmr.crossing" && where.group != "tmr.reset" &&
+                corrected != 1 && uncorrectable == 0) {
+                verdict = "FAIL";
+                std::snprintf(text, sizeof text, "%sFAULT_COUNT bits 15-0 moved by %+ld, not by one", why.empty() ? "" : ", ",
+                              corrected);
+                why += text;
+                checks.insert("not counted");
+            }
+            // A double error may spoil its word, but no unit waits on it, so the copy's last lines are all
+            // complete. A unit left waiting shows as an underrun on every line to the end of the copy.
+            if (inj.kind == "double" && to > from + static_cast<uint64_t>(2 * kHangLines * kLineUs * kUsPs)) {
+                uint64_t tail = to - static_cast<uint64_t>(kHangLines * kLineUs * kUsPs);
+                Report ct = report_at(result.reports, tail), gt = report_at(reports, tail);
+                long late_underruns = moved(ct.underrun, c1.underrun, gt.underrun, g1.underrun);
+                if (late_underruns > 0) {
+                    verdict = "FAIL";
+                    std::snprintf(text, sizeof text, "%s%+ld underruns in the last %.0f lines of the copy",
+                                  why.empty() ? "" : ", ", late_underruns, kHangLines);
+                    why += text;
+                    checks.insert("unit waits");
+                }
             }
             // A protected single upset may add one corrected event and nothing else.
             long underrun = moved(c0.underrun, c1.underrun, g0.underrun, g1.underrun);

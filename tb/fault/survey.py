@@ -5,6 +5,7 @@ Verilator configuration that makes the targets public."""
 import argparse
 import fnmatch
 import json
+import re
 import sys
 from collections import Counter, defaultdict
 
@@ -19,6 +20,9 @@ parser.add_argument("--access", choices=["rd", "rw"], default="rd",
                          "and the campaign settles the model after each upset")
 parser.add_argument("--listed", action="append", default=[],
                     help="groups (globs) that are listed in the table but neither public nor injected")
+parser.add_argument("--require", action="store_true",
+                    help="fail when a required place of a built unit has no target, or state that a complete "
+                         "line names is left to no group")
 args = parser.parse_args()
 
 tree = json.load(open(args.tree))
@@ -66,6 +70,8 @@ class Module:
         self.ports = {}      # name -> direction
         self.cells = []      # (local path, module addr, pins {port: expression})
         self.state = {}      # local path -> clock name as seen in this module
+        self.cell_pins = []  # per cell: (port VAR addr, pin expression)
+        self.flow = []       # (written VAR addr, VAR addrs whose values it takes)
 
 
 modules = {}
@@ -133,6 +139,7 @@ def walk_items(module, items, prefix, var_paths):
                 ref = expr[0] if expr and expr[0]["type"] == "VARREF" else None
                 pins[pin.get("name")] = ref["varp"] if ref else None
             module.cells.append((prefix + item["name"], item["modp"], pins))
+            module.cell_pins.append([(pin.get("modVarp"), pin.get("exprp", [])) for pin in item.get("pinsp", [])])
 
 
 for node in tree["modulesp"]:
@@ -173,17 +180,59 @@ for node in tree["modulesp"]:
                 module.state[path] = clock
                 break
 
+# DATA FLOW
+# An assignment moves data from the variables read on its right side to the variable it writes.
+# Conditions, case selectors, indices and part-select offsets choose where data goes but carry none,
+# so they are left out, and a store is followed through its write data and its read registers only.
+CONTROL_KEYS = {"condp", "bitp", "lsbp", "widthp", "dtypep", "sentreep"}
+
+
+def data_reads(expr, out):
+    if isinstance(expr, dict):
+        if expr.get("type") == "VARREF" and expr.get("access", "RD") != "WR":
+            out.append(expr["varp"])
+        for key, value in expr.items():
+            if key not in CONTROL_KEYS and isinstance(value, list):
+                data_reads(value, out)
+    elif isinstance(expr, list):
+        for item in expr:
+            data_reads(item, out)
+
+
+def collect_flow(stmt, flow):
+    if isinstance(stmt, dict):
+        if stmt.get("type") in ("ASSIGN", "ASSIGNDLY", "ASSIGNW", "ASSIGNALIAS"):
+            sources = []
+            data_reads(stmt.get("rhsp", []), sources)
+            for lhs in stmt.get("lhsp", []):
+                for ref in base_ref(lhs):
+                    flow.append((ref["varp"], sources))
+        for key, value in stmt.items():
+            if key not in ("lhsp", "rhsp", "dtypep") and isinstance(value, list):
+                collect_flow(value, flow)
+    elif isinstance(stmt, list):
+        for item in stmt:
+            collect_flow(item, flow)
+
+
+for node in tree["modulesp"]:
+    collect_flow(node.get("stmtsp", []), modules[node["addr"]].flow)
+
 # INSTANCES
 top = next(a for a, m in modules.items() if m.name == args.top)
 instances = []  # (scope, module, parent instance index, pin map)
 
 
+children = defaultdict(list)  # instance index -> (child instance index, pins of its cell)
+
+
 def elaborate(addr, scope, parent, pins):
     index_here = len(instances)
     instances.append((scope, modules[addr], parent, pins))
-    for path, child, child_pins in modules[addr].cells:
+    for (path, child, child_pins), pin_exprs in zip(modules[addr].cells, modules[addr].cell_pins):
         if child in modules:
-            elaborate(child, scope + "." + path, index_here, child_pins)
+            children[index_here].append((elaborate(child, scope + "." + path, index_here, child_pins), pin_exprs))
+    return index_here
 
 
 elaborate(top, "TOP." + args.top, -1, {})
@@ -205,8 +254,68 @@ def resolve_clock(index_here, name):
     return name
 
 
+# Data flow below every instance of a module, between (instance index, VAR addr) pairs, through the
+# module's assignments and the pins of the cells below it.
+def subtree(index_here):
+    out = [index_here]
+    for child, pin_exprs in children[index_here]:
+        out += subtree(child)
+    return out
+
+
+def flow_sources(root):
+    sources = defaultdict(set)
+    for i in subtree(root):
+        for target, reads in instances[i][1].flow:
+            sources[(i, target)].update((i, r) for r in reads)
+        for child, pin_exprs in children[i]:
+            for port, expr in pin_exprs:
+                if port not in nodes:
+                    continue
+                if nodes[port].get("direction") == "OUTPUT":
+                    for ref in (base_ref(expr[0]) if expr else []):
+                        sources[(i, ref["varp"])].add((child, port))
+                else:
+                    reads = []
+                    data_reads(expr, reads)
+                    sources[(child, port)].update((i, r) for r in reads)
+    return sources
+
+
+flow_sets = {}
+
+
+def flow_set(how, module_name, port, where):
+    """State whose data reaches the port of a module (reaches), or that takes data from it (from)."""
+    key = (how, module_name, port)
+    if key in flow_sets:
+        return flow_sets[key]
+    found = set()
+    anchors = [i for i, (scope, module, parent, pins) in enumerate(instances) if module.name == module_name]
+    for anchor in anchors:
+        module = instances[anchor][1]
+        if port not in module.ports or port not in module.vars:
+            sys.exit(f"{where}: module {module_name} has no port {port}")
+        edges = flow_sources(anchor)
+        if how == "from":
+            forward = defaultdict(set)
+            for target, reads in edges.items():
+                for read in reads:
+                    forward[read].add(target)
+            edges = forward
+        todo = [(anchor, module.vars[port]["addr"])]
+        while todo:
+            here = todo.pop()
+            if here in found:
+                continue
+            found.add(here)
+            todo += edges.get(here, ())
+    flow_sets[key] = found
+    return found
+
+
 # RULES
-rules, units, expects, domains, events = [], [], [], [], []
+rules, units, expects, domains, events, completes = [], [], [], [], [], []
 for number, line in enumerate(open(args.rules), 1):
     if "#" in line:
         line = line[:line.index("#")]
@@ -219,13 +328,18 @@ for number, line in enumerate(open(args.rules), 1):
         expects.append((words[1], words[2], " ".join(words[3:])))
     elif words[0] == "event":
         events.append((words[1], words[2], words[3], words[4]))
+    elif words[0] == "complete":
+        completes.append((words[1], words[2], f"{args.rules}:{number}"))
     elif words[0] == "domain":
         domains.append((words[1], words[2:]))
     elif words[0] == "group":
         if len(words) < 8:
             sys.exit(f"{args.rules}:{number}: group NAME CLASS POSITION MODULE SCOPE KIND VARIABLE..")
+        for v in words[7:]:
+            if v.startswith("<") and v != "<triple>" and not re.fullmatch(r"<(reaches|from):\w+\.\w+>", v):
+                sys.exit(f"{args.rules}:{number}: unknown variable rule {v}")
         rules.append({"group": words[1], "cls": words[2], "position": words[3], "module": words[4],
-                      "scope": words[5], "kind": words[6], "vars": words[7:]})
+                      "scope": words[5], "kind": words[6], "vars": words[7:], "where": f"{args.rules}:{number}"})
     else:
         sys.exit(f"{args.rules}:{number}: unknown line {words[0]}")
 
@@ -253,6 +367,16 @@ def triple(path, state):
     return path[-2:] in ("_a", "_b", "_c") and all(stem + c in state for c in "abc")
 
 
+def variable_matches(pattern, rule, index_here, module, path, name):
+    if pattern == "<triple>":
+        return triple(path, module.state)
+    if pattern.startswith("<"):
+        how, port = pattern[1:-1].split(":")
+        anchor, port = port.split(".")
+        return (index_here, module.vars[path]["addr"]) in flow_set(how, anchor, port, rule["where"])
+    return fnmatch.fnmatchcase(name, pattern)
+
+
 rows = []
 for index_here, (scope, module, parent, pins) in enumerate(instances):
     for path, clock in sorted(module.state.items()):
@@ -272,14 +396,42 @@ for index_here, (scope, module, parent, pins) in enumerate(instances):
                 continue
             if not fnmatch.fnmatchcase(kind, rule["kind"]):
                 continue
-            if not any(triple(path, module.state) if v == "<triple>" else fnmatch.fnmatchcase(name, v)
-                       for v in rule["vars"]):
+            if not any(variable_matches(v, rule, index_here, module, path, name) for v in rule["vars"]):
                 continue
-            row.update(group=rule["group"], cls=rule["cls"], position=rule["position"])
+            row.update(group=rule["group"], cls=rule["cls"], position=rule["position"], rule=rule["where"])
             break
         if any(fnmatch.fnmatchcase(row["group"], g) for g in args.listed):
             row["position"] = "listed"
         rows.append(row)
+
+# REQUIRED PLACES
+# A required place of a built unit without a target, or state of a complete line that no group
+# claims, stops the survey, so a store that is renamed or rebuilt is never dropped from its class.
+def where_holds(where, row):
+    kind, value = where.split("=", 1)
+    return fnmatch.fnmatchcase(row["scope"], value) if kind == "scope" else row["domain"] == value
+
+
+problems = []
+for group, where, reason in expects:
+    kind, value = where.split("=", 1)
+    if kind == "scope":
+        built = any(fnmatch.fnmatchcase(scope, value) for scope, module, parent, pins in instances)
+    else:
+        built = any(r["domain"] == value for r in rows)
+    targets = [r for r in rows if fnmatch.fnmatchcase(r["group"], group) and where_holds(where, r)
+               and not r["group"].startswith("none.") and r["position"] != "listed"]
+    if built and not targets:
+        problems.append(f"no target for {reason} ({group} {where})")
+for scope_glob, kind, where in completes:
+    loose_rows = [r for r in rows if fnmatch.fnmatchcase(r["scope"], scope_glob)
+                  and fnmatch.fnmatchcase(r["kind"], kind) and "rule" not in r]
+    for r in loose_rows:
+        problems.append(f"{r['kind']} {r['scope']}.{r['var']} ({r['module']}) is in no group ({where})")
+if problems and args.require:
+    for line in problems:
+        print(f"survey: FAIL {line}")
+    sys.exit(f"survey: FAIL {len(problems)} required places or stores without a class")
 
 with open(args.table, "w") as out:
     out.write("# written by tb/fault/survey.py from the design and " + args.rules + "\n")
@@ -328,7 +480,8 @@ print(f"survey: {len(instances)} instances, {len(rows)} clocked variables: " +
       ", ".join(f"{c} {n}" for c, n in sorted(by_class.items())))
 loose = defaultdict(list)
 for r in rows:
-    if r["cls"] == "unlisted":
+    if "rule" not in r:
         loose[r["module"]].append(r["var"])
+print(f"survey: {sum(len(v) for v in loose.values())} clocked variables in no group")
 for module, names in sorted(loose.items()):
-    print(f"survey: unlisted in {module}: {' '.join(sorted(set(names)))}")
+    print(f"survey: in no group in {module}: {' '.join(sorted(set(names)))}")
