@@ -37,7 +37,12 @@ only. The ports of the units stay fixed while their insides change, so the
 cache's stores are found this way: stamps take their data from
 ``hmd_cache_layer.stamp_seq``, tag words reach ``tag_rd`` and bank words reach
 ``rd_data``, whether a store is a RAM cell or an array written in place, and
-under any name.
+under any name. On the JSON tree of 1c8563e, of the same tree with the
+layer's stamp array, tag and bank cells, tile FIFO and their generate blocks
+renamed, and of 67cf4ad, whose stamps were byte-write RAM cells, the rules
+find the same 12 stamp stores, 12 tag stores and 48 bank stores with 3 tile
+FIFOs, and the renamed tree classes every variable as the original does
+(survey at cf50eb3).
 
 The survey of the design stops (``--require``) when a required place of a
 built unit has no target (the ``expect`` lines below), or when state that a

@@ -36,6 +36,15 @@ surviving copies and a region file places them in three separated regions.
 Every crossing of triplicated state uses three synchronizer chains
 (doc/clocks.rst).
 
+The chains of a crossing sample a changing input on either side of its edge,
+and then differ for one clock, as they do after a single upset. A crossing
+therefore reports (``hmd_sync2_tmr`` output ``mismatch``) only a disagreement
+of its last flops that lasts 4 clocks, from the fifth clock for as long as it
+lasts. A single upset of a chain is masked and not counted, and a chain held
+wrong reaches the fault monitor as a persistent disagreement 4 clocks later
+than a register's would, 62 ns in a 65 MHz domain. ``tb_sync2_tmr`` in ``make
+common-test`` shows both.
+
 A parity refetch delays one fragment by one miss time. The three-line lead
 leaves about 4000 warp clocks (45 us) of slack on a mean line, so the
 refetch is hidden unless the line was already within one miss time of an
@@ -353,6 +362,11 @@ read side's completion state (``clk_pix``)         it names fail its check or sh
 Serializer pipeline                                each pixel passes once
 Host read-back path (units' read stages, bus       a read word is used once by the host and never
 master's read words, SPI transmit shift)           by the picture
+Single flops on the way into the fault monitor     an upset adds a report, or delays or hides one
+(parity, ECC and disagreement pulses, refused-     report for a clock, and changes no pixel
+word pulse, the monitor's registered ORs,
+``host_irq``) and the disagreement count of each
+voted synchronizer
 Source clock activity counter (4 bits, each        an upset moves the toggle phase by at most 8
 source, no reset)                                  source clocks, inside the monitor's time-out of
                                                    128 ``clk_mem`` clocks
@@ -435,10 +449,14 @@ requests, parity-checked cache data, tags and stamps of all three layers,
 host words, line messages and tile addresses, fragment queue entries, and
 the unprotected pixel pipeline, node buffers, line buffers and serializers.
 
-On the design of 67cf4ad (runs/fault-ci-00525a6.md) no single upset of TMR,
-duplicated, SECDED or parity state among 38 changed a pixel. Every double
-error and held disagreement that reached a used word or a voted copy was
-reported, the reciprocal tables' doubles among them. Two copies fail and are
+On 1c8563e with the synchronizers' disagreement output (``make fault`` at
+cf50eb3, 57 copies, 246 s at two jobs) no single upset of TMR, duplicated,
+SECDED or parity state among 38 changed a pixel, the stamps of all three
+layers among them. Every one of the 9 upsets of TMR registers, counts and
+FIFO pointers moved ``FAULT_COUNT`` bits 15-0 by exactly one. Both held
+copies reached the fault pin within 0.5 us, and 7 of the 8 double errors
+were reported, with no underrun in the last three lines of any copy after a
+double error, the two miss requests among them. Two copies fail and are
 listed in tests/cases/fault/known_misses.txt:
 
 * A staging double error placed on a read of a row above the source. The
@@ -449,14 +467,40 @@ listed in tests/cases/fault/known_misses.txt:
   it once for each half, and each read is decoded and counted, so the
   symbology staging store is read twice, not once as the SECDED table says.
 
-``make fault-full`` on the same design (runs/fault-full-00525a6.md) found
-the same, and two held copies of ``hmd_sync2_tmr`` chains reported nowhere
-(below). Its upsets after a board reset, a ``clk_mem`` reset and a
-``clk_warp`` reset alone all passed.
+The statements of the fault reporting each have their tests:
+
+=======================================  ===================================================================
+Statement                                Tests
+=======================================  ===================================================================
+A persistent TMR disagreement sets the   ``make io-fault-test``, the monitor alone (202.8 ns from
+fault pin within 0.5 us                  ``clk_mem``, 334.3 and 337.9 ns from the 65 MHz domains, 205.6
+                                         ns from ``clk_warp`` at c2f9ec8), ``tb_sync2_tmr`` in ``make
+                                         common-test`` (a held chain reported from its fifth clock), and
+                                         ``reported late`` of ``make fault`` on the held copies of the
+                                         whole design
+Every disagreement that ends within 16   ``tb_tmr_reg`` (every single upset flagged for one clock),
+clocks is counted once in bits 15-0      ``make io-fault-test`` (one-clock disagreements in each domain,
+                                         150 apart), and ``not counted`` of ``make fault`` on the TMR
+                                         upsets of the whole design. The voted synchronizers count only
+                                         disagreements of 4 clocks or more (TMR, above)
+A SECDED double error never leaves a     ``unit waits`` of ``make fault`` on the double errors of meshes,
+unit waiting                             staging, miss requests, alert layer and reciprocal tables, and
+                                         ``make io-alert-test`` (an alert read of a double error answered
+                                         on time, at d615c4a)
+=======================================  ===================================================================
+
+``make fault-checks`` shows each of the three checks of the campaign failing
+on a design that breaks its statement (doc/fault_injection.rst).
+
+``make fault-full`` on 67cf4ad (runs/fault-full-00525a6.md) found the same,
+and two held copies of ``hmd_sync2_tmr`` chains reported nowhere (below). Its
+upsets after a board reset, a ``clk_mem`` reset and a ``clk_warp`` reset
+alone all passed.
 
 With the voter of the output timing's horizontal counter removed, or the
-scene texel parity check removed, the campaign fails as it must (``make
-fault-bypass``, ``make fault-no-parity``).
+scene texel parity check removed, the campaign fails as it must. At cf50eb3
+``make fault-bypass`` changed 38 lines with three upsets of one copy, and in
+``make fault-no-parity`` 6 of the 12 bank word upsets changed pixels.
 
 Departures found
 ----------------
@@ -502,9 +546,10 @@ Scanout disagreements in ``clk_warp``       ``hmd_scanout`` reports its ``clk_wa
                                             counted.
 Single-chain crossings                      The crossings listed in doc/clocks.rst under departures use
                                             one synchronizer chain.
-Voted synchronizer chains                   ``hmd_sync2_tmr`` has no disagreement output, so a chain copy
-                                            held against the other two is reported nowhere (``make
-                                            fault-full`` at 5546c58, ``u_sync_vlines`` of the symbology
-                                            writer, and at 00525a6, the scan line count and a miss FIFO
-                                            write pointer).
+Voted synchronizer chains                   ``hmd_sync2_tmr`` reports a disagreement of its chains that lasts
+                                            4 clocks (``mismatch``), but only the fault monitor's own gray
+                                            count chains are wired to it. Every other instance leaves the
+                                            output open, so a chain copy held against the other two is
+                                            still reported nowhere (``make fault-full`` at 00525a6, the
+                                            scan line count and a miss FIFO write pointer).
 ==========================================  ==============================================================
