@@ -379,7 +379,8 @@ Command                    Runs
 =========================  ============================================================================
 ``make fault``             tests/cases/fault/ci.txt: one upset in every required place, the triggers
                            taken in turn, doubles, persistent disagreements, and queue and tag upsets
-                           during fills (``FAULT_JOBS=4``), part of ``make test``
+                           during fills (``FAULT_JOBS=4``), the survey check and the reciprocal
+                           table check, part of ``make test``
 ``make fault-full``        tests/cases/fault/full.txt: three passes over the required places, mixed
                            lists and unlisted state; full_mem.txt and full_warp.txt: upsets in the
                            first clock after a reset of ``clk_mem`` or ``clk_warp`` alone;

@@ -492,10 +492,17 @@ unit waiting                             staging, miss requests, alert layer and
 ``make fault-checks`` shows each of the three checks of the campaign failing
 on a design that breaks its statement (doc/fault_injection.rst).
 
-``make fault-full`` on 67cf4ad (runs/fault-full-00525a6.md) found the same,
-and two held copies of ``hmd_sync2_tmr`` chains reported nowhere (below). Its
-upsets after a board reset, a ``clk_mem`` reset and a ``clk_warp`` reset
-alone all passed.
+``make fault-full`` at cf50eb3 (runs/fault-full-cf50eb3.md) passes with its
+failures listed. Besides the two staging misses above it found three
+departures in the fault reporting (below): the TMR registers of
+``hmd_async_fifo`` are counted nowhere (three copies), a held chain of
+``hmd_reset_sync`` is reported nowhere, and after a double error in a
+reciprocal table word every line of both panels underran to the end of the
+copy. Two mesh single errors in one copy were counted once each, but both in
+the window of the second upset, which the campaign judges per upset. Its
+upsets after a board reset, a ``clk_mem`` reset and a ``clk_warp`` reset alone
+passed, apart from an upset of the monitor's sensor-domain copies 36 ns after
+the board reset, which that domain's reset cleared.
 
 With the voter of the output timing's horizontal counter removed, or the
 scene texel parity check removed, the campaign fails as it must. At cf50eb3
@@ -546,6 +553,18 @@ Scanout disagreements in ``clk_warp``       ``hmd_scanout`` reports its ``clk_wa
                                             counted.
 Single-chain crossings                      The crossings listed in doc/clocks.rst under departures use
                                             one synchronizer chain.
+Asynchronous FIFO disagreements             ``hmd_async_fifo`` leaves the disagreement outputs of its six TMR
+                                            registers and its two crossings open, so an upset of a miss FIFO
+                                            or line message FIFO pointer is counted nowhere (``make
+                                            fault-full`` at cf50eb3, three copies).
+Reset synchronizer chains                   ``hmd_reset_sync`` has no disagreement output, so a chain held
+                                            against the other two is reported nowhere (``make fault-full``
+                                            at cf50eb3).
+Reciprocal table double error               A double error in word 209 of eye 0's table set the fault pin,
+                                            and every line of both panels underran from 122 us after it to
+                                            the end of the copy, 600 us after it (``make fault-full`` at
+                                            cf50eb3). The table keeps the word until the next load. Which
+                                            unit stalls is not traced.
 Voted synchronizer chains                   ``hmd_sync2_tmr`` reports a disagreement of its chains that lasts
                                             4 clocks (``mismatch``), but only the fault monitor's own gray
                                             count chains are wired to it. Every other instance leaves the
