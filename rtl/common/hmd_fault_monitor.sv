@@ -142,7 +142,8 @@ module hmd_fault_monitor #(
 
   hmd_reset_sync u_warp_reset (.clk(clk_warp), .arst_n, .rst(warp_rst));
 
-  always_ff @(posedge clk_warp) warp_seen <= !warp_rst && (warp_mismatch || warp_own_mismatch || |gray_mismatch);
+  always_ff @(posedge clk_warp)
+    warp_seen <= !warp_rst && (warp_mismatch || warp_own_mismatch || |gray_mismatch);
 
   function automatic logic [1:0] gray_to_binary(input logic [1:0] gray);
     return {gray[1], gray[1] ^ gray[0]};

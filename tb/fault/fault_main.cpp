@@ -1437,9 +1437,10 @@ int report(int harness_status, double wall_s) {
                 }
             }
             // A TMR register or count compares its copies, so a single upset there is one corrected event.
-            // Synchronizer and reset chains report only a disagreement that lasts, and are left out.
-            if (inj.kind == "single" && cls == "tmr" && where.group != "tmr.crossing" && where.group != "tmr.reset" &&
-                corrected != 1 && uncorrectable == 0) {
+            // Synchronizer and reset chains report only a disagreement that lasts, and are left out, as is
+            // a top without FAULT_COUNT (the stand-in).
+            if (corrected_count && inj.kind == "single" && cls == "tmr" && where.group != "tmr.crossing" &&
+                where.group != "tmr.reset" && corrected != 1 && uncorrectable == 0) {
                 verdict = "FAIL";
                 std::snprintf(text, sizeof text, "%sFAULT_COUNT bits 15-0 moved by %+ld, not by one", why.empty() ? "" : ", ",
                               corrected);

@@ -111,6 +111,10 @@ was not traced.
 | `make common-test` | PASS, `tb_sync2_tmr` 295 checks and `tb_monitor_sync` 13 checks (held chains reach the fault after 255.7 ns), each failing on its bad copy |
 | `make lint` | PASS, 16 PINMISSING warnings, all the open `mismatch` of `hmd_sync2_tmr` |
 
+The `not counted` check first failed the stand-in top, which has no `FAULT_COUNT`; it now applies
+only where the top has one. After that change `make fault-standin` passed and `make fault` passed
+again with the same two listed misses (57 copies, 308.4 s on a busier machine).
+
 ## Not reached
 
 - No held chain of an `hmd_sync2_tmr` outside the fault monitor was reported: the other 45
@@ -118,4 +122,7 @@ was not traced.
 - The residual groups (I/O cells, clock models, staging decoder and tile queues, SDRAM data and
   command registers, the fill's first register, the SDRAM controller's check state) are listed
   and never injected.
-- The synchronizer's new output and the monitor change were not synthesized or timed here.
+- The whole design was not synthesized, placed or timed with the new output. The fault monitor
+  alone (yosys `read_slang`, `synth_ecp5 -nowidelut`, five source domains) takes 1,257 LUT4, 930
+  flip-flops and 92 CCU2C against 1,196, 915 and 92 at 1c8563e; each wired synchronizer adds
+  about 10 LUT4 and 3 flip-flops, and an open output costs nothing.
