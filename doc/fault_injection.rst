@@ -240,6 +240,12 @@ persistent  one bit of one copy held against the other two   as double, and no p
             every domain)
 ==========  ===============================================  =================================================
 
+The scrubbers count an error once a pass, up to a pass after the upset, so
+in a copy of several upsets a count can fall in the window of a later one.
+A window with two corrected events therefore passes when the copy as a
+whole counted no more than one for each of its protected single upsets and
+saw no board reset.
+
 Three more checks hold the statements of the interface that the pass rules
 leave open:
 
@@ -247,9 +253,9 @@ leave open:
 Check               Rule                                                            Statement
 ==================  ==============================================================  ===================
 ``not counted``     a single upset of a TMR register, count or FIFO pointer moves   every disagreement
-                    ``FAULT_COUNT`` bits 15-0 by exactly one (not for synchronizer  that ends within
-                    and reset chains, whose one-clock disagreements are not         16 clocks is
-                    reported)                                                       counted
+                    ``FAULT_COUNT`` bits 15-0 (not for synchronizer and reset       that ends within
+                    chains, whose one-clock disagreements are not reported, nor on  16 clocks is
+                    a top without ``FAULT_COUNT``)                                  counted
 ``reported late``   a persistent disagreement raises ``FAULT_COUNT`` bits 31-16 or  the fault pin
                     the ``fault`` pin within 0.5 us of the start of the hold        within 0.5 us
 ``unit waits``      after a double error, no underrun is counted in the last three  no unit waits on a

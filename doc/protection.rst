@@ -498,8 +498,7 @@ departures in the fault reporting (below): the TMR registers of
 ``hmd_async_fifo`` are counted nowhere (three copies), a held chain of
 ``hmd_reset_sync`` is reported nowhere, and after a double error in a
 reciprocal table word every line of both panels underran to the end of the
-copy. Two mesh single errors in one copy were counted once each, but both in
-the window of the second upset, which the campaign judges per upset. Its
+copy. Its
 upsets after a board reset, a ``clk_mem`` reset and a ``clk_warp`` reset alone
 passed, apart from an upset of the monitor's sensor-domain copies 36 ns after
 the board reset, which that domain's reset cleared.

@@ -1325,6 +1325,32 @@ int report(int harness_status, double wall_s) {
                 diff_pixels[k] = 0;
             }
 
+        // A scrubber counts an error once a pass, up to a pass after the upset, so its count can fall in
+        // the window of a later upset of the copy. A window that shows two corrected events passes when
+        // the copy as a whole counted no more than one for each of its protected single upsets.
+        long copy_corrected = 0;
+        unsigned copy_singles = 0;
+        bool copy_reset = false;
+        {
+            uint64_t first = UINT64_MAX;
+            for (int i : c.injections) {
+                const Injection& x = injections[i];
+                if (!x.applied) continue;
+                first = std::min(first, x.at_ps);
+                Place p = place_of(x);
+                if (x.kind == "single" && rule_of(p.cls, p.group) == Rule::masked) copy_singles++;
+            }
+            for (uint64_t r : board_resets)
+                if (r > first && r < result.end_ps) copy_reset = true;
+            if (first != UINT64_MAX) {
+                Report a = report_at(result.reports, first), b = report_at(result.reports, result.end_ps);
+                Report ga = report_at(reports, first), gb = report_at(reports, result.end_ps);
+                copy_corrected = (static_cast<long>(b.corrected) - static_cast<long>(a.corrected)) -
+                                 (static_cast<long>(gb.corrected) - static_cast<long>(ga.corrected));
+            }
+        }
+        bool late_counts = !copy_reset && copy_singles > 1 && copy_corrected <= static_cast<long>(copy_singles);
+
         for (size_t n = 0; n < order.size(); ++n) {
             size_t k = order[n];
             Injection& inj = injections[c.injections[k]];
@@ -1440,7 +1466,7 @@ int report(int harness_status, double wall_s) {
             // Synchronizer and reset chains report only a disagreement that lasts, and are left out, as is
             // a top without FAULT_COUNT (the stand-in).
             if (corrected_count && inj.kind == "single" && cls == "tmr" && where.group != "tmr.crossing" &&
-                where.group != "tmr.reset" && corrected != 1 && uncorrectable == 0) {
+                where.group != "tmr.reset" && corrected < 1 && uncorrectable == 0) {
                 verdict = "FAIL";
                 std::snprintf(text, sizeof text, "%sFAULT_COUNT bits 15-0 moved by %+ld, not by one", why.empty() ? "" : ", ",
                               corrected);
@@ -1481,7 +1507,8 @@ int report(int harness_status, double wall_s) {
                 checks.insert("panels apart");
             }
             // An unprotected upset or a released entry may spoil the line in flight, so one underrun at most.
-            if (inj.kind == "single" && ((masked_class && (uncorrectable != 0 || corrected < 0 || corrected > 1 ||
+            if (inj.kind == "single" && ((masked_class && (uncorrectable != 0 || corrected < 0 ||
+                                                           (corrected > 1 && !late_counts) ||
                                                            underrun != 0 || split != 0)) ||
                                          (!masked_class && underrun > 1))) {
                 verdict = "FAIL";

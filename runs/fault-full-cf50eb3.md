@@ -17,7 +17,7 @@ name other upsets than in runs/fault-full-00525a6.md.
 
 | List | Case | Upsets, copies | Campaign | 00525a6 | Failures (coverage of partial lists apart) |
 |---|---|---|---|---|---|
-| full | early | 190, 154 | 637.5 s | 701.2 s | 8, all listed |
+| full | early | 190, 154 | 637.5 s (566.8 s rerun) | 701.2 s | 8, all listed (6 on the rerun) |
 | full_reset | reset, first clock after the 9 ms board reset | 9, 9 | 459.1 s | 475.5 s | 1, listed |
 | full_mem | reset_mem, first clock after a clk_mem reset | 10, 10 | 346.1 s | 350.8 s | 1, listed |
 | full_warp | reset_warp, first clock after a clk_warp reset | 10, 10 | 268.3 s | 275.6 s | 0 |
@@ -70,7 +70,7 @@ eight failures:
 | 7, 118 | not counted | TMR registers of `hmd_async_fifo` (a line message FIFO's `u_filled`, a miss FIFO's `u_rptr_step_gray`): the FIFO leaves the mismatch outputs of its six TMR registers open |
 | 22 | not reported | a held chain of `hmd_reset_sync` (`mem_system.u_rst_port_a.chain_c`), which has no disagreement output |
 | 12 | unit waits | double error in word 209 of eye 0's reciprocal table: fault pin set, then every line of both panels underran from 6763.7 us to the end of the copy at 7241.8 us (43 lines) |
-| 52, 53 | counters moved | two mesh single errors in one copy, counted by the scrubber at 6923.1 and 7127.6 us (copy 53: 6802.1 and 6920.1 us), both in the second upset's window; each is counted once, as specified |
+| 52, 53 | counters moved | two mesh single errors in one copy, counted by the scrubber at 6923.1 and 7127.6 us (copy 53: 6802.1 and 6920.1 us), both in the second upset's window; each is counted once, as specified (judge changed, see below) |
 | 14 | not reported | symbology staging double on a read of a zero row (listed since 5546c58) |
 | 116 | lines spoilt | the serializer's clock lane word, which synthesis does not keep (listed since 00525a6) |
 
@@ -78,6 +78,19 @@ Copies 20, 21 and 56, listed at 00525a6, now land elsewhere and pass, so they le
 held synchronizer chains that they found then (scan line count, miss FIFO write pointer) are not
 drawn by this list; a chain held in any instance but the monitor's own is still reported nowhere,
 since only the monitor wires the new output (doc/protection.rst, departures).
+
+Copies 52 and 53 showed a fault of the judge, which took counts per upset window while the
+scrubber counts a mesh error up to a pass (1.2 ms) later. The judge now lets a window show two
+corrected events when the copy as a whole counted no more than one for each of its protected
+single upsets (in the commit that adds this paragraph). The `full` list ran again on that judge:
+
+```
+make fault-case-full BUILD=/var/cache/oloron-hmd/b-r4-fault FAULT_JOBS=2
+190 injections in 154 copies, 566.8 s; 6 failures
+```
+
+Copies 52 and 53 pass there, secded shows 2 failures instead of 4, and the other six failures are
+the same. They left the list of known misses.
 
 Copy 12 is the one finding about the picture: a double error in a reciprocal table stays until
 the next load, and the copy shows that the picture stops while it is there. Which unit stalls
