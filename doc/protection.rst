@@ -498,10 +498,9 @@ departures in the fault reporting (below): the TMR registers of
 ``hmd_async_fifo`` are counted nowhere (three copies), a held chain of
 ``hmd_reset_sync`` is reported nowhere, and after a double error in a
 reciprocal table word every line of both panels underran to the end of the
-copy. Its
-upsets after a board reset, a ``clk_mem`` reset and a ``clk_warp`` reset alone
-passed, apart from an upset of the monitor's sensor-domain copies 36 ns after
-the board reset, which that domain's reset cleared.
+copy. Its upsets after a board reset, a ``clk_mem`` reset and a ``clk_warp``
+reset alone passed, apart from an upset of the monitor's sensor-domain copies
+36 ns after the board reset, which that domain's reset cleared.
 
 With the voter of the output timing's horizontal counter removed, or the
 scene texel parity check removed, the campaign fails as it must. At cf50eb3
