@@ -61,6 +61,10 @@ namespace fault {
 
 constexpr uint64_t kUsPs = 1000000;
 constexpr double kLineUs = 1344 / 65.0;
+// doc/interface.rst: a persistent disagreement sets the fault pin within 0.5 us of its start.
+constexpr double kPersistentReportUs = 0.5;
+// Lines at the end of a copy in which a double error's copy must show every line in time.
+constexpr double kHangLines = 3;
 constexpr uint64_t kPixelPsFault = 15385;  // one clk_pix period, rounded up
 
 // The fault pin where the top has one, -1 where it has none (the stand-in).
@@ -1321,6 +1325,32 @@ int report(int harness_status, double wall_s) {
                 diff_pixels[k] = 0;
             }
 
+        // A scrubber counts an error once a pass, up to a pass after the upset, so its count can fall in
+        // the window of a later upset of the copy. A window that shows two corrected events passes when
+        // the copy as a whole counted no more than one for each of its protected single upsets.
+        long copy_corrected = 0;
+        unsigned copy_singles = 0;
+        bool copy_reset = false;
+        {
+            uint64_t first = UINT64_MAX;
+            for (int i : c.injections) {
+                const Injection& x = injections[i];
+                if (!x.applied) continue;
+                first = std::min(first, x.at_ps);
+                Place p = place_of(x);
+                if (x.kind == "single" && rule_of(p.cls, p.group) == Rule::masked) copy_singles++;
+            }
+            for (uint64_t r : board_resets)
+                if (r > first && r < result.end_ps) copy_reset = true;
+            if (first != UINT64_MAX) {
+                Report a = report_at(result.reports, first), b = report_at(result.reports, result.end_ps);
+                Report ga = report_at(reports, first), gb = report_at(reports, result.end_ps);
+                copy_corrected = (static_cast<long>(b.corrected) - static_cast<long>(a.corrected)) -
+                                 (static_cast<long>(gb.corrected) - static_cast<long>(ga.corrected));
+            }
+        }
+        bool late_counts = !copy_reset && copy_singles > 1 && copy_corrected <= static_cast<long>(copy_singles);
+
         for (size_t n = 0; n < order.size(); ++n) {
             size_t k = order[n];
             Injection& inj = injections[c.injections[k]];
@@ -1414,6 +1444,49 @@ int report(int harness_status, double wall_s) {
                                       : "not reported, and this top has no FAULT_COUNT source";
                 checks.insert("not reported");
             }
+            // A held copy is reported within the time of the interface, counted from the start of the hold.
+            if (inj.kind == "persistent" && reported) {
+                uint64_t first = UINT64_MAX;
+                for (const auto& r : result.reports)
+                    if (r.t_ps > from && r.t_ps <= to &&
+                        (r.uncorrectable > c0.uncorrectable || (r.pin == 1 && c0.pin != 1))) {
+                        first = r.t_ps;
+                        break;
+                    }
+                double after_us = first == UINT64_MAX ? 1e9 : (first - from) / 1e6;
+                if (after_us > kPersistentReportUs) {
+                    verdict = "FAIL";
+                    std::snprintf(text, sizeof text, "%sreported %.3f us after the hold began, later than %.1f us",
+                                  why.empty() ? "" : ", ", after_us, kPersistentReportUs);
+                    why += text;
+                    checks.insert("reported late");
+                }
+            }
+            // A TMR register or count compares its copies, so a single upset there is one corrected event.
+            // Synchronizer and reset chains report only a disagreement that lasts, and are left out, as is
+            // a top without FAULT_COUNT (the stand-in).
+            if (corrected_count && inj.kind == "single" && cls == "tmr" && where.group != "tmr.crossing" &&
+                where.group != "tmr.reset" && corrected < 1 && uncorrectable == 0) {
+                verdict = "FAIL";
+                std::snprintf(text, sizeof text, "%sFAULT_COUNT bits 15-0 moved by %+ld, not by one", why.empty() ? "" : ", ",
+                              corrected);
+                why += text;
+                checks.insert("not counted");
+            }
+            // A double error may spoil its word, but no unit waits on it, so the copy's last lines are all
+            // complete. A unit left waiting shows as an underrun on every line to the end of the copy.
+            if (inj.kind == "double" && to > from + static_cast<uint64_t>(2 * kHangLines * kLineUs * kUsPs)) {
+                uint64_t tail = to - static_cast<uint64_t>(kHangLines * kLineUs * kUsPs);
+                Report ct = report_at(result.reports, tail), gt = report_at(reports, tail);
+                long late_underruns = moved(ct.underrun, c1.underrun, gt.underrun, g1.underrun);
+                if (late_underruns > 0) {
+                    verdict = "FAIL";
+                    std::snprintf(text, sizeof text, "%s%+ld underruns in the last %.0f lines of the copy",
+                                  why.empty() ? "" : ", ", late_underruns, kHangLines);
+                    why += text;
+                    checks.insert("unit waits");
+                }
+            }
             // A protected single upset may add one corrected event and nothing else.
             long underrun = moved(c0.underrun, c1.underrun, g0.underrun, g1.underrun);
             long split = moved(c0.split, c1.split, g0.split, g1.split);
@@ -1434,7 +1507,8 @@ int report(int harness_status, double wall_s) {
                 checks.insert("panels apart");
             }
             // An unprotected upset or a released entry may spoil the line in flight, so one underrun at most.
-            if (inj.kind == "single" && ((masked_class && (uncorrectable != 0 || corrected < 0 || corrected > 1 ||
+            if (inj.kind == "single" && ((masked_class && (uncorrectable != 0 || corrected < 0 ||
+                                                           (corrected > 1 && !late_counts) ||
                                                            underrun != 0 || split != 0)) ||
                                          (!masked_class && underrun > 1))) {
                 verdict = "FAIL";
