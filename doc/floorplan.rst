@@ -2,40 +2,42 @@ Floorplan
 =========
 
 Every triplicated flop has its three copies in three separate boxes of the device, so that
-one upset event in the fabric can reach only one copy. The boxes are per unit: each unit
-gets three boxes side by side, next to its own logic, one for each copy. Voters, next-state
-logic and the users of a register are placed freely, so only the copies are held.
+one upset event in the fabric can reach only one copy. The boxes are per register: each
+triplicated register of a unit gets three boxes side by side, next to its own logic, one for
+each copy. Voters, next-state logic and the users of a register are placed freely, so only the
+copies are held.
 
 The boxes are built by ``flow/regions.py``, which nextpnr runs before placement
 (``--pre-place``, where it only counts the copies) and again before routing
 (``--pre-route``, where it builds the boxes and moves the copies into them).
 ``scripts/check_regions.py`` then checks the routed design.
 
-Units
------
+Registers and units
+-------------------
 
-A unit is an instance whose module is listed in ``flow/units.csv``. Synthesis keeps those
-modules as their own hierarchy up to the utilization report and then flattens them, so every
-cell of a unit carries the unit's instance path (``make synth`` writes the list of paths to
-``units.txt`` beside the netlist). A triplicated register outside the kept units belongs to
-the block that instantiates it: a reset synchronizer of the top level is its own unit, and so
-is the frame control of the warp. The full design at 2f23081 had 37 such units, from the
-register file of the warp (558 flops a copy) down to the fault latch (one flop a copy).
+A register is one instance of ``hmd_tmr_reg``, ``hmd_sync2_tmr`` or ``hmd_reset_sync``, named by
+its instance path and the kind of its copies (``cache.u_guard.copy``,
+``mem_system.u_rst_port_a.chain``). The full design at 3b33bc4 has 342 of them, from the
+controller state of an SDRAM port down to single flops. A unit is an instance whose module is
+listed in ``flow/units.csv``. Synthesis keeps those modules as their own hierarchy up to the
+utilization report and then flattens them, so every cell of a unit carries the unit's instance
+path (``make synth`` writes the list of paths to ``units.txt`` beside the netlist). The check
+reports the copy-to-voter delays per unit.
 
 Boxes
 -----
 
-Placement runs without boxes. Before routing, the script takes each unit's copies where
+Placement runs without boxes. Before routing, the script takes each register's copies where
 placement put them and builds three boxes around the median site of those copies:
 
 * A box is sized so that its copies fill at most ``FILL`` (0.15) of its flop sites, at most
   ``MAX_HEIGHT`` (48) rows tall before it widens. Logic tiles of the LFE5U-85F lie in columns 2
   to 124 and rows 2 to 93, eight flops a tile.
-* The three boxes of a unit lie side by side in columns, ``GAP`` (2) empty columns apart, in
-  the order a, b, c.
-* Units are taken largest first, and each group of three goes to the free spot nearest its
-  centre, so no two units share a tile. When no free spot is left, the group goes to its
-  centre and shares tiles.
+* The three boxes of a register lie side by side in columns, ``GAP`` (2) empty columns apart,
+  in the order a, b, c.
+* Boxes of different registers may overlap. Only the three copies of one bit must lie apart,
+  and an upset that reaches copy a of one register and copy b of another still leaves each of
+  them outvoted.
 
 Each copy outside its box then moves to the nearest legal flop site inside. A flop fed on its
 DI input shares its slice with the LUT that drives it, so the two move together into a slice
@@ -50,16 +52,19 @@ left it:
 * The copy's whole slice (both LUTs and both flops) changes place with a slice of the box
   that holds only plain LUTs and flops and no copy. Both slices keep their control sets. This
   is allowed only if every other cell of the copy's slice is plain logic or a copy of the same
-  unit and letter.
+  register and letter.
 * Otherwise, for example when the slice mate is a copy of another letter, the copy alone
   (with its DI LUT) changes place with a flop of the box that has the same clock, reset,
   enable and flop modes and is fed the same way.
 
 The copies of one box size are tried twice, since a copy blocked by a slice mate
 of another letter can swap once that mate has left. A copy fed on DI by a carry chain cannot
-move, and the script reports how many of the stuck copies are of that kind. When a box runs out of legal sites it doubles its
-height, up to five times, so its columns and the gaps between the copies of the unit stay as
-they were. A copy that still finds no site is routed where it is, and the check reports it.
+move, and the script reports how many of the stuck copies are of that kind.
+
+When a box runs out of legal sites it doubles its height, so its columns and the gaps between
+the copies stay as they were, and at the full height the three boxes widen by a column each
+about their centre, eight steps in all. A copy that still finds no site is routed where it
+is, and the check reports it.
 
 We chose this layout for these reasons:
 
@@ -78,7 +83,17 @@ We chose this layout for these reasons:
   small boxes far from those positions it had not finished after 30 minutes on the full
   design. Overlapping boxes of neighbouring units also asked for more sites than they held.
   Building the boxes after placement costs a second move of the copies, which the placer does
-  not see, and that is why the voter feedback delays are reported by the check.
+  not see, and that is why the voter feedback delays are reported by the check. Regions for
+  each eye's warp and cache logic (the top and bottom 60% of the rows), tried on the netlist
+  of 3b33bc4 with the static and the heap placer, had not left legalisation after 30 minutes
+  either.
+* Boxes per unit (the second floorplan) grew to the full height for the large units, so the
+  cache's three boxes spanned 52 columns and again took a third of a unit each. On a trial
+  merge of this round's branches (44,463 LUT4) they left 649 to 1,526 of 11,751 copies
+  outside on seeds 1 to 4, and the second router started at 156,000 overused wires, where the
+  netlist of 3b33bc4 without boxes started at 97,000. Boxes per register, at the copies' own median, moved 7,297 copies and left 216
+  outside on the placement of 3b33bc4 seed 1 (1.5 minutes for the script, against 17
+  minutes and 2,510 left with boxes per unit).
 
 Check
 -----
@@ -89,12 +104,12 @@ Check
 
 The check finds the copies in the synthesized netlist, which keeps every net name, takes
 their sites from the netlist that nextpnr writes with ``--write``, and the boxes from the
-table that the script wrote (``regions.json`` beside the routed netlist). The unit rule and
+table that the script wrote (``regions.json`` beside the routed netlist). The register rule and
 the gap come from ``flow/regions.py``, so both sides group flops alike. It fails when:
 
-* a copy lies outside its unit's box for its letter, or is not placed;
+* a copy lies outside its register's box for its letter, or is not placed;
 * a bit lacks one of its three copies, or one flop carries two copies;
-* two boxes of one unit are fewer than ``GAP`` columns apart;
+* two boxes of one register are fewer than ``GAP`` columns apart;
 * a netlist or the box table cannot be read, or no copy is found.
 
 It also prints the median and largest distance between the copies of a bit, and with

@@ -96,7 +96,7 @@ flow-selftest:
 	grep -q "(copy [abc]) at .* lies outside box" $(BUILD)/flow-selftest/block_free.txt
 	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json \
 	  tests/cases/regions/touching.json > $(BUILD)/flow-selftest/block_touching.txt
-	grep -q "unit count_reg: boxes a and b are 0 tiles apart" $(BUILD)/flow-selftest/block_touching.txt
+	grep -q "register count_reg.copy: boxes a and b are 0 tiles apart" $(BUILD)/flow-selftest/block_touching.txt
 	! $(PYTHON) scripts/check_regions.py $(BUILD)/flow-selftest/block.json $(BUILD)/flow-selftest/block_regions.json \
 	  $(BUILD)/flow-selftest/missing.json
 	TMPDIR=/tmp yosys -q -p "read_slang rtl/common/hmd_reset_sync.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sync2_tmr.sv tests/cases/regions/tmr_block.sv tests/cases/regions/tmr_crowd.sv --top tmr_crowd; synth_ecp5 -nowidelut -top tmr_crowd -json $(BUILD)/flow-selftest/crowd.json"

@@ -10,16 +10,15 @@ ROWS = (2, 93)
 FLOPS_PER_TILE = 8
 
 # BOXES
-# Every unit gets three boxes side by side, one per copy, GAP empty columns apart, centred on
-# where placement put the unit's copies, or at the nearest spot where they share no tile
-# with the boxes of a larger unit. A register outside the kept units counts with the block
-# that instantiates it, so a reset synchronizer or a counter of the top level gets boxes
-# beside its own logic. A box is sized so that its copies take at most FILL of its flop
-# sites, and is as tall as MAX_HEIGHT allows before it widens.
+# Every triplicated register gets three boxes side by side, one per copy, GAP empty columns
+# apart, centred on where placement put its copies. Boxes of different registers may share
+# tiles, because only the three copies of one bit must lie apart. A box is sized so that its
+# copies take at most FILL of its flop sites, and is as tall as MAX_HEIGHT allows before it
+# widens.
 GAP = 2
 FILL = 0.15
 MAX_HEIGHT = 48
-GROW_STEPS = 5          # each step doubles the height of a unit's boxes
+GROW_STEPS = 8          # each step doubles the height of a register's boxes, then widens them
 SCAN_TILES = 48         # tiles a copy tries before it waits for the box to grow
 RETRIES = 2             # passes over the copies of one box size
 LETTERS = ("a", "b", "c")
@@ -32,30 +31,29 @@ FLOP_MODES = ("REGSET", "SRMODE", "CEMUX", "CLKMUX", "LSRMUX", "GSR")
 DATA_PORTS = ("DI", "M")
 
 
-def copy_of_names(names):
-    letters = set()
-    for name in names:
-        match = TRIPLICATED.fullmatch(name)
-        if match:
-            letters.add(match.group("copy"))
-    return letters
+def register_of(prefix, kind):
+    """The register a copy belongs to, which gets its own three boxes."""
+    return f"{prefix}.{kind}" if prefix else kind
 
 
 def assign_copies(ctx):
+    """Flop -> copy letter, and flop -> register, from the names of the nets the flops drive."""
     aliases = {}
     for alias, name in ctx.net_aliases:
         aliases.setdefault(str(name), []).append(str(alias))
 
-    copy = {}
+    copy, register = {}, {}
     for name, cell in ctx.cells:
         if cell.type != FLOP or "Q" not in cell.ports or cell.ports["Q"].net is None:
             continue
         net = cell.ports["Q"].net
-        letters = copy_of_names([str(net.name)] + aliases.get(str(net.name), []))
+        matches = [m for m in (TRIPLICATED.fullmatch(n) for n in [str(net.name)] + aliases.get(str(net.name), [])) if m]
+        letters = {m.group("copy") for m in matches}
         if len(letters) > 1:
             raise RuntimeError(f"regions: flop {name} carries copies {sorted(letters)}, merged by synthesis")
         if letters:
             copy[str(name)] = letters.pop()
+            register[str(name)] = min(register_of(m.group("prefix") or "", m.group("kind")) for m in matches)
 
     # Synthesis can drop the name of the last flop of a chain (hmd_reset_sync), so a
     # flop fed straight from a copy's flop joins that copy.
@@ -70,9 +68,10 @@ def assign_copies(ctx):
                 driver = net.driver.cell if net is not None else None
                 if driver is not None and driver.type == FLOP and str(driver.name) in copy:
                     copy[str(name)] = copy[str(driver.name)]
+                    register[str(name)] = register[str(driver.name)]
                     grown = True
                     break
-    return copy
+    return copy, register
 
 
 def unit_of(name, units):
@@ -92,7 +91,7 @@ def box_shape(count):
 
 
 def group_at(x0, y0, width, height):
-    """The three boxes of a unit side by side from column x0 and row y0."""
+    """The three boxes of a register side by side from column x0 and row y0."""
     boxes = {}
     for index, letter in enumerate(LETTERS):
         left = x0 + index * (width + GAP)
@@ -107,21 +106,6 @@ def place_boxes(centre, width, height):
     return group_at(x0, y0, width, height)
 
 
-def free_boxes(centre, width, height, used):
-    """The group of three boxes nearest its place by place_boxes that touches no used tile."""
-    total = 3 * width + 2 * GAP
-    ideal = place_boxes(centre, width, height)["a"]
-    spots = [(x, y) for x in range(COLUMNS[0], COLUMNS[1] - total + 2)
-             for y in range(ROWS[0], ROWS[1] - height + 2)]
-    spots.sort(key=lambda s: abs(s[0] - ideal[0]) + abs(s[1] - ideal[1]))
-    for x0, y0 in spots:
-        boxes = group_at(x0, y0, width, height)
-        if not any((x, y) in used for b in boxes.values()
-                   for x in range(b[0], b[2] + 1) for y in range(b[1], b[3] + 1)):
-            return boxes
-    return None
-
-
 def inside(box, x, y):
     x0, y0, x1, y1 = box
     return x0 <= x <= x1 and y0 <= y <= y1
@@ -132,25 +116,21 @@ def median(values):
     return values[len(values) // 2]
 
 
-def build_boxes(copy_sites, kept):
-    """Unit -> boxes per letter, from the sites of each unit's copies."""
+def build_boxes(copy_sites, register):
+    """Register -> boxes per letter, from the sites of each register's copies."""
     sites, letters = {}, {}
     for name, (letter, x, y) in copy_sites.items():
-        unit = unit_of(name, kept)
-        sites.setdefault(unit, []).append((x, y))
-        letters.setdefault(unit, {k: 0 for k in LETTERS})[letter] += 1
-    table, used = {}, set()
-    for unit in sorted(sites, key=lambda u: (-letters[u]["a"], u)):
-        counts = letters[unit]
+        group = register[name]
+        sites.setdefault(group, []).append((x, y))
+        letters.setdefault(group, {k: 0 for k in LETTERS})[letter] += 1
+    table = {}
+    for group in sorted(sites):
+        counts = letters[group]
         if len(set(counts.values())) != 1:
-            raise RuntimeError(f"regions: unit {unit} has unequal copy counts {counts}")
-        centre = (median(x for x, _ in sites[unit]), median(y for _, y in sites[unit]))
+            raise RuntimeError(f"regions: register {group} has unequal copy counts {counts}")
+        centre = (median(x for x, _ in sites[group]), median(y for _, y in sites[group]))
         width, height = box_shape(counts["a"])
-        # With no free spot left the group goes where its copies are, sharing tiles.
-        boxes = free_boxes(centre, width, height, used) or place_boxes(centre, width, height)
-        for x0, y0, x1, y1 in boxes.values():
-            used.update((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1))
-        table[unit] = {"copies": counts["a"], "centre": centre, "boxes": boxes}
+        table[group] = {"copies": counts["a"], "centre": centre, "boxes": place_boxes(centre, width, height)}
     return table
 
 
@@ -216,13 +196,13 @@ def slice_bels(ctx):
     return slices
 
 
-def swap_into(ctx, cell, tiles, sites, slices, copy, unit, kept):
+def swap_into(ctx, cell, tiles, sites, slices, copy, register):
     """Swaps the copy's whole slice with a slice of other logic inside the box.
 
     Used when the box has no free legal site. The other slice takes the copy's old place,
     so the density of the box and of the copy's old neighbourhood stays as placement left
     it, and both slices keep their control sets. A slice mate of the copy goes with it only
-    if it is plain logic or a copy of the same unit and letter.
+    if it is plain logic or a copy of the same register and letter.
     """
     home = str(cell.bel).rsplit(".", 1)[0]
     letter = copy[str(cell.name)]
@@ -231,7 +211,7 @@ def swap_into(ctx, cell, tiles, sites, slices, copy, unit, kept):
         if mate is None:
             continue
         name = str(mate.name)
-        if not plain(mate) or (name in copy and (copy[name] != letter or unit_of(name, kept) != unit)):
+        if not plain(mate) or (name in copy and (copy[name] != letter or register[name] != register[str(cell.name)])):
             return swap_flop(ctx, cell, tiles, sites, copy)
     for tile in tiles[:SCAN_TILES]:
         for target in sorted({str(f).rsplit(".", 1)[0] for f, _ in sites[tile]}):
@@ -315,7 +295,7 @@ def box_tiles(box, sites):
     return sorted(tiles, key=lambda t: abs(t[0] - cx) + abs(t[1] - cy))
 
 
-def place_copies(ctx, names, cells, copy, boxes, tiles, sites, slices, full, unit, kept, counts):
+def place_copies(ctx, names, cells, copy, register, boxes, tiles, sites, slices, full, counts):
     """Moves each copy outside its box into it, and returns the copies left outside."""
     left = []
     for name in names:
@@ -335,7 +315,7 @@ def place_copies(ctx, names, cells, copy, boxes, tiles, sites, slices, full, uni
         if move_into(ctx, cell, lut, tiles[copy[name]], sites, full):
             counts["moved"] += 1
             counts["paired"] += lut is not None
-        elif swap_into(ctx, cell, tiles[copy[name]], sites, slices, copy, unit, kept):
+        elif swap_into(ctx, cell, tiles[copy[name]], sites, slices, copy, register):
             counts["moved"] += 1
             counts["swapped"] += 1
         else:
@@ -343,7 +323,7 @@ def place_copies(ctx, names, cells, copy, boxes, tiles, sites, slices, full, uni
     return left
 
 
-def box_copies(ctx, copy, kept):
+def box_copies(ctx, copy, register, kept):
     cells = {}
     copy_sites = {}
     for name, cell in ctx.cells:
@@ -351,27 +331,27 @@ def box_copies(ctx, copy, kept):
             where = ctx.getBelLocation(cell.bel)
             cells[str(name)] = cell
             copy_sites[str(name)] = (copy[str(name)], where.x, where.y)
-    table = build_boxes(copy_sites, kept)
+    table = build_boxes(copy_sites, register)
     sites = slice_sites(ctx)
     slices = slice_bels(ctx)
 
-    by_unit = {}
+    by_group = {}
     for name in sorted(cells):
-        by_unit.setdefault(unit_of(name, kept), []).append(name)
+        by_group.setdefault(register[name], []).append(name)
 
     counts = {"moved": 0, "paired": 0, "swapped": 0}
     grown, stuck = 0, []
     full = set()                                  # tiles without a free flop site
-    for unit, names in sorted(by_unit.items()):
+    for group, names in sorted(by_group.items(), key=lambda item: (-len(item[1]), item[0])):
         # A box whose free sites run out doubles its height, so its columns, and the gaps
-        # between the copies of one unit, stay as they were.
+        # between the copies of one register, stay as they were.
         for attempt in range(GROW_STEPS + 1):
-            tiles = {k: box_tiles(v, sites) for k, v in table[unit]["boxes"].items()}
+            tiles = {k: box_tiles(v, sites) for k, v in table[group]["boxes"].items()}
             # A copy whose slice mate is a copy of another letter can swap once that mate has
             # left, so the copies of one box size are tried again while any of them moves.
             for _ in range(RETRIES):
-                left = place_copies(ctx, names, cells, copy, table[unit]["boxes"], tiles, sites, slices,
-                                    full, unit, kept, counts)
+                left = place_copies(ctx, names, cells, copy, register, table[group]["boxes"], tiles, sites,
+                                    slices, full, counts)
                 if len(left) in (0, len(names)):
                     break
                 names = left
@@ -379,20 +359,28 @@ def box_copies(ctx, copy, kept):
                 stuck += left
                 break
             grown += 1
-            for letter, (x0, y0, x1, y1) in list(table[unit]["boxes"].items()):
+            boxes = table[group]["boxes"]
+            x0, y0, x1, y1 = boxes["a"]
+            if (y0, y1) == ROWS:
+                # At the full height the three boxes widen by a column each about their centre.
+                centre = ((boxes["a"][0] + boxes["c"][2]) / 2, (y0 + y1) / 2)
+                table[group]["boxes"] = place_boxes(centre, x1 - x0 + 2, y1 - y0 + 1)
+            else:
                 grow = (y1 - y0 + 2) // 2
-                table[unit]["boxes"][letter] = (x0, max(ROWS[0], y0 - grow), x1, min(ROWS[1], y1 + grow))
+                for letter, (x0, y0, x1, y1) in list(boxes.items()):
+                    boxes[letter] = (x0, max(ROWS[0], y0 - grow), x1, min(ROWS[1], y1 + grow))
             names = left
-    for unit, entry in sorted(table.items()):
+    for group, entry in sorted(table.items(), key=lambda item: -item[1]["copies"])[:10]:
         b = entry["boxes"]
-        print(f"regions: {unit}: {entry['copies']} flops a copy, "
+        print(f"regions: {group}: {entry['copies']} flops a copy, "
               + " ".join(f"{k}=X{v[0]}-{v[2]}/Y{v[1]}-{v[3]}" for k, v in sorted(b.items())))
+    print(f"regions: {len(table)} registers boxed, the largest ten above")
     print(f"regions: {counts['moved']} copies moved into their boxes after placement, {counts['paired']} with "
           f"their LUT, {counts['swapped']} by a swap with other logic, {grown} boxes grown")
     out = os.environ.get("HMD_REGIONS_OUT")
     if out:
         with open(out, "w") as handle:
-            json.dump({"gap": GAP, "kept": kept, "units": table}, handle, indent=1, sort_keys=True)
+            json.dump({"gap": GAP, "kept": kept, "registers": table}, handle, indent=1, sort_keys=True)
     # The placement as routing starts, for the picture of a run that does not finish routing.
     placed_out = os.environ.get("HMD_PLACEMENT_OUT")
     if placed_out:
@@ -410,13 +398,13 @@ def box_copies(ctx, copy, kept):
 
 
 # The same script runs before placement, where it checks that the copies survived synthesis,
-# and before routing, where it builds the boxes of every unit around its placed copies and
+# and before routing, where it builds the boxes of every register around its placed copies and
 # moves each copy outside its box to the nearest legal site inside, with the LUT that feeds
 # its DI. The placer is not given the boxes: its strict legaliser searches around each cell's
 # solved position, which for a cell held to a small box far from it took longer than 30
 # minutes on the full design.
 if "ctx" in globals():
-    copies = assign_copies(ctx)
+    copies, registers = assign_copies(ctx)
     if not copies:
         raise RuntimeError("regions: no triplicated flop found")
     counts = {letter: 0 for letter in LETTERS}
@@ -429,6 +417,6 @@ if "ctx" in globals():
         placed |= str(name) in copies and bool(cell.bel)
     if placed:
         with open(os.environ["HMD_UNITS"]) as handle:
-            box_copies(ctx, copies, [line.strip() for line in handle if line.strip()])
+            box_copies(ctx, copies, registers, [line.strip() for line in handle if line.strip()])
     else:
         print("regions: " + ", ".join(f"copy {k} {v} flops" for k, v in sorted(counts.items())))

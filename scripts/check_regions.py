@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks that every copy of a triplicated flop lies in its unit's box for that copy.
+"""Checks that every copy of a triplicated flop lies in its register's box for that copy.
 
 The boxes are those that flow/regions.py built before routing and wrote to a JSON file
 (HMD_REGIONS_OUT). The copies are found in the synthesized netlist, where every name of a
@@ -28,33 +28,35 @@ def load_boxes(path, table):
         script = runpy.run_path(str(table))
         stated = int(script["GAP"])
         unit_of = script["unit_of"]
+        register_of = script["register_of"]
     except Exception as err:  # the table is Python, so any fault in it lands here
-        raise RegionError(f"no stated gap or unit rule in {table}: {err}")
+        raise RegionError(f"no stated gap or grouping rule in {table}: {err}")
     try:
         boxes = json.loads(Path(path).read_text())
-        units = {unit: {k: tuple(v) for k, v in entry["boxes"].items()} for unit, entry in boxes["units"].items()}
+        registers = {name: {k: tuple(v) for k, v in entry["boxes"].items()}
+                     for name, entry in boxes["registers"].items()}
         kept = list(boxes["kept"])
     except (OSError, ValueError, KeyError, TypeError) as err:
         raise RegionError(f"no box table: {err}")
-    if not units:
-        raise RegionError(f"{path} holds no unit")
-    return units, stated, lambda name: unit_of(name, kept)
+    if not registers:
+        raise RegionError(f"{path} holds no register")
+    return registers, stated, lambda name: unit_of(name, kept), register_of
 
 
 def check_separation(units, gap, errors):
     for unit, boxes in sorted(units.items()):
         if sorted(boxes) != list(LETTERS):
-            errors.append(f"unit {unit} has boxes {sorted(boxes)}")
+            errors.append(f"register {unit} has boxes {sorted(boxes)}")
             continue
         for i, first in enumerate(LETTERS):
             ax0, ay0, ax1, ay1 = boxes[first]
             if ax0 > ax1 or ay0 > ay1:
-                errors.append(f"unit {unit} box {first} is empty")
+                errors.append(f"register {unit} box {first} is empty")
             for second in LETTERS[i + 1:]:
                 bx0, by0, bx1, by1 = boxes[second]
                 apart = max(bx0 - ax1, ax0 - bx1, by0 - ay1, ay0 - by1) - 1
                 if apart < gap:
-                    errors.append(f"unit {unit}: boxes {first} and {second} are {apart} tiles apart, "
+                    errors.append(f"register {unit}: boxes {first} and {second} are {apart} tiles apart, "
                                   f"under the gap of {gap}")
 
 
@@ -155,7 +157,7 @@ def main():
 
     errors = []
     try:
-        units, gap, group = load_boxes(args.boxes, args.table)
+        units, gap, group, register_of = load_boxes(args.boxes, args.table)
         check_separation(units, gap, errors)
         copies, unnamed = find_copies(top_module(args.synth))
         placed = top_module(args.routed)["cells"]
@@ -173,13 +175,13 @@ def main():
         if where is None:
             errors.append(f"{flop} (copy {letter}) is not placed")
             continue
-        unit = group(flop)
-        box = units.get(unit, {}).get(letter)
+        register = register_of(key[0], key[1])
+        box = units.get(register, {}).get(letter)
         if box is None:
-            errors.append(f"{flop} (copy {letter}) belongs to unit {unit}, which has no box {letter}")
+            errors.append(f"{flop} (copy {letter}) belongs to register {register}, which has no box {letter}")
         elif not inside(box, *where):
             errors.append(f"{flop} (copy {letter}) at X{where[0]}/Y{where[1]} lies outside box {letter} "
-                          f"of unit {unit}")
+                          f"of register {register}")
         counts[letter] += 1
         groups[key][letter] = where
 
@@ -193,7 +195,7 @@ def main():
         spread.append(max(abs(p[0] - q[0]) + abs(p[1] - q[1]) for p in points for q in points))
 
     print("regions: " + ", ".join(f"copy {letter} {counts[letter]} flops" for letter in sorted(counts))
-          + f", {len(groups)} triplicated bits in {len(units)} units, {unnamed} copy names without a flop")
+          + f", {len(groups)} triplicated bits in {len(units)} registers, {unnamed} copy names without a flop")
     if spread:
         spread.sort()
         print(f"regions: distance between the copies of a bit, tiles: median {spread[len(spread) // 2]}, "
