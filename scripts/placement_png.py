@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Draws the placed cells of a nextpnr JSON as a small PNG, one color per top-level unit, with the
-TMR boxes of flow/regions.py outlined in black when their table is given.
+TMR boxes of the larger registers of flow/regions.py outlined in black when their table is given.
 
 Usage: placement_png.py ROUTED.json OUT.png [BOXES.json]
 """
@@ -15,6 +15,7 @@ PALETTE = [(230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30
            (170, 110, 40), (128, 0, 0), (128, 128, 0), (0, 0, 128)]
 OTHER = (120, 120, 120)
 SCALE = 4
+LARGE = 32
 
 
 def unit_of(name):
@@ -61,8 +62,11 @@ def main():
             for dx in range(SCALE - 1):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colors.get(u, OTHER)
     if len(sys.argv) > 3:
-        boxes = json.load(open(sys.argv[3]))['units']
+        # Only the boxes of registers of LARGE copies or more are drawn, so the picture stays legible.
+        boxes = json.load(open(sys.argv[3]))['registers']
         for entry in boxes.values():
+            if entry['copies'] < LARGE:
+                continue
             for x0, y0, x1, y1 in entry['boxes'].values():
                 for x in range(x0 * SCALE, min((x1 + 1) * SCALE, width)):
                     for y in (y0 * SCALE, min((y1 + 1) * SCALE, height) - 1):
