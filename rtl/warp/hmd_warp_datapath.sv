@@ -30,8 +30,11 @@ module hmd_warp_datapath
   output logic [9:0]             lb_line
 );
 
+  // Each blend takes its layer two clocks before the running value and gives its result three
+  // clocks after it, so the blends of a lane follow each other every three clocks.
   localparam int FILTER_LATENCY = 6;
-  localparam int BLEND_LATENCY  = 6;
+  localparam int BLEND_STEP     = 3;
+  localparam int BLEND_LATENCY  = 5;
 
   function automatic int blend_count();
     int n = 0;
@@ -39,7 +42,7 @@ module hmd_warp_datapath
     return n;
   endfunction
 
-  localparam int LANE_LATENCY = FILTER_LATENCY + BLEND_LATENCY * blend_count();
+  localparam int LANE_LATENCY = FILTER_LATENCY + BLEND_STEP * (blend_count() - 1) + BLEND_LATENCY;
 
   assign win_ready = 1'b1;
 
@@ -156,30 +159,58 @@ module hmd_warp_datapath
     end
   end
 
+  // DELAY RINGS
+  // Values that only wait beside the lanes go round distributed RAM rings instead of flip-flop
+  // chains. Every ring is written at the same pointer each clock, and a tap reads it a fixed
+  // distance back into a register.
+  logic [4:0] ring_ptr;
+
+  always_ff @(posedge clk) ring_ptr <= ring_ptr + 1'b1;
+
   // LANES
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] color;
+    logic [3:0] skip;
+  } lane_tap_t;
+
+  typedef struct packed {
+    logic [1:0] color;
+    logic [9:0] x;
+    logic [1:0] slot;
+    logic       last;
+  } lane_out_t;
+
   lane_meta_t lane_meta [2];
   logic [7:0] lane_value [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_lane
-    lane_meta_t meta_d [LANE_LATENCY];
+    lane_tap_t meta_d [LANE_LATENCY];
+    lane_out_t out_ring [32];
+    lane_out_t out_meta;
     logic [7:0] acc [5];
 
+    // Valid, color and skip step through flip-flops to the blends that use them, and the
+    // rest of the fragment waits in the ring until the lane's value comes out.
     always_ff @(posedge clk) begin
-      meta_d[0] <= quad_meta[p];
+      meta_d[0] <= '{valid: quad_meta[p].valid, color: quad_meta[p].color, skip: quad_meta[p].skip};
       for (int i = 1; i < LANE_LATENCY; i++) meta_d[i] <= meta_d[i-1];
+      out_ring[ring_ptr] <= '{color: quad_meta[p].color, x: quad_meta[p].x,
+                              slot: quad_meta[p].slot, last: quad_meta[p].last};
+      out_meta <= out_ring[5'(ring_ptr - 5'(LANE_LATENCY - 1))];
       if (rst) for (int i = 0; i < LANE_LATENCY; i++) meta_d[i].valid <= 1'b0;
     end
 
-    // Every filter runs at once. Layer l blends in from stage FILTER_LATENCY + BLEND_LATENCY *
-    // (built layers below l), so its filtered value waits that many blend stages.
+    // Every filter runs at once. Layer l blends in from stage FILTER_LATENCY + BLEND_STEP *
+    // (built layers below l), so its filtered value waits that many blend steps.
     assign acc[0] = 8'd0;
     for (genvar l = 0; l < 4; l++) begin : g_layer
       if (BUILT_LAYERS[l]) begin : g_built
         localparam int BELOW = $countones(BUILT_LAYERS & ((4'b1 << l) - 4'b1));
-        localparam int START = FILTER_LATENCY - 1 + BLEND_LATENCY * BELOW;
-        localparam int DELAY = BLEND_LATENCY * BELOW;
-        lane_meta_t meta_in;
-        logic [7:0] filtered, val;
+        localparam int START = FILTER_LATENCY - 1 + BLEND_STEP * BELOW;
+        localparam int DELAY = BLEND_STEP * BELOW;
+        lane_tap_t  meta_in;
+        logic [7:0] filtered, val, acc_in;
 
         hmd_warp_filter u_filter (
           .clk, .t00(quad[p][l][0]), .t10(quad[p][l][1]), .t01(quad[p][l][2]),
@@ -189,17 +220,19 @@ module hmd_warp_datapath
         if (DELAY == 0) begin : g_direct
           assign val = filtered;
         end else begin : g_delayed
-          logic [7:0] held [DELAY];
+          logic [7:0] held [16];
+          logic [7:0] held_out;
           always_ff @(posedge clk) begin
-            held[0] <= filtered;
-            for (int i = 1; i < DELAY; i++) held[i] <= held[i-1];
+            held[ring_ptr[3:0]] <= filtered;
+            held_out <= held[4'(ring_ptr[3:0] - 4'(DELAY - 1))];
           end
-          assign val = held[DELAY-1];
+          assign val = held_out;
         end
 
+        assign acc_in  = acc[l];
         assign meta_in = meta_d[START];
         hmd_warp_blend #(.OVERLAY(l >= 2)) u_blend (
-          .clk, .val, .acc_in(acc[l]), .skip(meta_in.skip[l]),
+          .clk, .val, .acc_in, .skip(meta_in.skip[l]),
           .add_mode(layer_ctrl[l][2]), .alpha(alpha[l]), .tint(tint[l][meta_in.color]),
           .acc_out(acc[l + 1])
         );
@@ -208,7 +241,14 @@ module hmd_warp_datapath
       end
     end
 
-    assign lane_meta[p]  = meta_d[LANE_LATENCY - 1];
+    always_comb begin
+      lane_meta[p]       = '0;
+      lane_meta[p].valid = meta_d[LANE_LATENCY - 1].valid;
+      lane_meta[p].color = out_meta.color;
+      lane_meta[p].x     = out_meta.x;
+      lane_meta[p].slot  = out_meta.slot;
+      lane_meta[p].last  = out_meta.last;
+    end
     assign lane_value[p] = acc[4];
   end
 

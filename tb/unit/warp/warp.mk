@@ -5,7 +5,7 @@ WARP_COMMON := rtl/common/hmd_pkg.sv rtl/common/hmd_tmr_reg.sv rtl/common/hmd_sy
 WARP_RTL := rtl/host/hmd_alert_store.sv rtl/warp/hmd_warp_pkg.sv rtl/warp/hmd_warp_regs.sv rtl/warp/hmd_warp_mesh.sv \
   rtl/warp/hmd_warp_recip_rom.sv rtl/warp/hmd_warp_pose.sv rtl/warp/hmd_warp_frag.sv \
   rtl/warp/hmd_warp_alert.sv rtl/warp/hmd_warp_quad.sv rtl/warp/hmd_warp_filter.sv rtl/warp/hmd_warp_blend.sv \
-  rtl/warp/hmd_warp_datapath.sv \
+  rtl/warp/hmd_warp_mult.sv rtl/warp/hmd_warp_datapath.sv \
   rtl/warp/hmd_warp_frame.sv rtl/warp/hmd_warp_eye.sv rtl/warp/hmd_warp.sv
 WARP_SIM := $(WARP_BUILD)/sim/Vhmd_warp
 WARP_JOBS ?= 2
