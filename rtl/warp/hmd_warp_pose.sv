@@ -37,6 +37,14 @@ module hmd_warp_pose
     logic [5:0] column;
   } item_t;
 
+  // Saturation to 18 bits, judged on the bits above bit 17 rather than by two compares with
+  // constants, so it needs no carry chain.
+  function automatic logic signed [17:0] clamp18(input logic signed [47:0] value);
+    if (!value[47] && value[46:17] != '0) return 18'sd131071;
+    if (value[47] && value[46:17] != '1) return -18'sd131072;
+    return value[17:0];
+  endfunction
+
   // READ SEQUENCE
   // A read is offered every other clock. The clock after it tells whether the host
   // took the port, and a lost read is offered again. The line ends a fixed time
@@ -206,10 +214,8 @@ module hmd_warp_pose
   end
 
   // ROTATION
-  // The multipliers have a second register on each side, so the placer can put
-  // one of them beside the DSP block.
-  logic signed [17:0] mat_a2 [3][3];
-  logic signed [17:0] mat_b2 [3];
+  // Each product has its input and output registers in the DSP block and a second output
+  // register in the fabric, so the placer can put that one beside the adders.
   logic signed [35:0] product_raw [3][3];
   logic signed [35:0] product [3][3];
   logic signed [36:0] partial [3];
@@ -217,41 +223,59 @@ module hmd_warp_pose
   logic signed [37:0] acc [3];
   logic signed [17:0] s [3];
   logic [5:0]         rot_valid_d;
-  item_t              rot_item_d [6];
+  logic [5:0]         rot_bottom_d;
+
+  for (genvar a = 0; a < 3; a++) begin : g_row
+    for (genvar b = 0; b < 3; b++) begin : g_col
+      hmd_warp_mult u_product (.clk, .a(mat_a[a][b]), .b(mat_b[b]), .p(product_raw[a][b]));
+    end
+  end
 
   always_ff @(posedge clk) begin
-    mat_a2 <= mat_a;
-    mat_b2 <= mat_b;
+    product <= product_raw;
     for (int a = 0; a < 3; a++) begin
-      for (int b = 0; b < 3; b++) begin
-        product_raw[a][b] <= mat_a2[a][b] * mat_b2[b];
-        product[a][b]     <= product_raw[a][b];
-      end
       partial[a] <= 37'(product[a][0]) + 37'(product[a][1]);
       third[a]   <= product[a][2];
       acc[a]     <= 38'(partial[a]) + 38'(third[a]);
-      s[a]       <= sat18(48'((acc[a] + 38'sd32768) >>> 16));
+      s[a]       <= clamp18(48'((acc[a] + 38'sd32768) >>> 16));
     end
     rot_valid_d   <= {rot_valid_d[4:0], rot_valid};
-    rot_item_d[0] <= rot_item;
-    for (int i = 1; i < 6; i++) rot_item_d[i] <= rot_item_d[i-1];
+    rot_bottom_d  <= {rot_bottom_d[4:0], rot_item.bottom};
     if (rst) rot_valid_d <= '0;
+  end
+
+  // DELAY RINGS
+  // The rotation's first two outputs and the node's item wait beside the reciprocal and the
+  // projection in distributed RAM rings, written every clock at one pointer and read a fixed
+  // distance back into a register. The pipeline never stalls, so the distances are constants.
+  localparam int S_DELAY    = 6;    // s to the projection's input register (q1)
+  localparam int ITEM_DELAY = 23;   // rot_item to the point write
+
+  logic [4:0] ring_ptr;
+
+  always_ff @(posedge clk) ring_ptr <= ring_ptr + 1'b1;
+
+  logic [1:0][17:0] s_ring [16];
+  logic [8:0]       item_ring [32];    // {rotated, color, column}
+  logic [8:0]       point_item;
+
+  always_ff @(posedge clk) begin
+    s_ring[ring_ptr[3:0]] <= {s[1], s[0]};
+    item_ring[ring_ptr]   <= {rot_item.rotated, rot_item.color, rot_item.column};
+    point_item            <= item_ring[5'(ring_ptr - 5'(ITEM_DELAY - 1))];
   end
 
   // RECIPROCAL
   typedef struct packed {
-    item_t              item;
+    logic               bottom;
     logic               node_ok;
     logic [1:0]         shift;
-    logic signed [17:0] s0;
-    logic signed [17:0] s1;
   } proj_t;
 
   proj_t       p1, p2, p3, p4, p5;
   logic [7:0]  s_index, p1_frac, p2_frac;
   logic [16:0] table_value, p3_value, p4_value;
-  logic [8:0]  table_step, p3_step;
-  logic [7:0]  p3_frac;
+  logic [8:0]  table_step;
   logic [16:0] p4_product;
   logic [16:0] p5_rm;
   logic [4:0]  p_valid;
@@ -265,11 +289,9 @@ module hmd_warp_pose
   assign s_index  = s_scaled[15:8];
 
   always_ff @(posedge clk) begin
-    p1.item    <= rot_item_d[5];
-    p1.node_ok <= s[2] >= 18'sd16384;
+    p1.bottom  <= rot_bottom_d[5];
+    p1.node_ok <= !s[2][17] && s[2][16:14] != '0;
     p1.shift   <= s_shift;
-    p1.s0      <= s[0];
-    p1.s1      <= s[1];
     p1_frac    <= s_scaled[7:0];
 
     p2      <= p1;
@@ -277,12 +299,9 @@ module hmd_warp_pose
 
     p3       <= p2;
     p3_value <= table_value;
-    p3_step  <= table_step;
-    p3_frac  <= p2_frac;
 
     p4         <= p3;
     p4_value   <= p3_value;
-    p4_product <= p3_step * p3_frac;
 
     p5    <= p4;
     p5_rm <= p4_value - 17'((p4_product + 17'd128) >> 8);
@@ -297,12 +316,17 @@ module hmd_warp_pose
     .single_err(), .double_err(table_double)
   );
 
+  // The step times the fraction, registered in p3 and p4.
+  hmd_warp_mult #(.AW(10), .BW(9), .PW(17)) u_step (
+    .clk, .a(10'(table_step)), .b(9'(p2_frac)), .p(p4_product)
+  );
+
   // PROJECTION
-  logic signed [17:0] q1_s [2];
-  logic signed [17:0] q1_rm;
+  // The first two rotated coordinates come from their ring straight into the multipliers'
+  // input registers (q1), and the focal length multiplies in c1 and c2 likewise.
+  logic signed [1:0][17:0] q1_s;
   logic signed [34:0] q2_product [2];
   logic signed [17:0] q3_q [2];
-  logic signed [17:0] c1_f, c1_q [2];
   logic signed [34:0] c2_product [2];
   logic signed [17:0] c3_c [2];
   logic signed [18:0] c2b_offset [2];
@@ -310,30 +334,37 @@ module hmd_warp_pose
   proj_t              q1, q2, q3, c1, c2, c2b, c2c, c3;
   logic [7:0]         q_valid;
 
+  assign q1_s = s_ring[4'(ring_ptr[3:0] - 4'(S_DELAY - 1))];
+
+  for (genvar a = 0; a < 2; a++) begin : g_project
+    hmd_warp_mult #(.AW(18), .BW(18), .PW(35)) u_divide (
+      .clk, .a(q1_s[a]), .b(18'(p5_rm)), .p(q2_product[a])
+    );
+    hmd_warp_mult #(.AW(18), .BW(18), .PW(35)) u_scale (
+      .clk, .a(18'(proj_f)), .b(q3_q[a]), .p(c2_product[a])
+    );
+  end
+
   always_ff @(posedge clk) begin
     q1      <= p5;
-    q1_s[0] <= p5.s0;
-    q1_s[1] <= p5.s1;
-    q1_rm   <= 18'(p5_rm);
 
     q2 <= q1;
-    for (int a = 0; a < 2; a++) q2_product[a] <= q1_s[a] * q1_rm;
 
+    // Rounding at 16 - shift bits is done as one sum on the product shifted left by shift.
     q3 <= q2;
     for (int a = 0; a < 2; a++) begin
+      logic signed [47:0] scaled;
       unique case (q2.shift)
-        2'd0:    q3_q[a] <= sat18(48'((q2_product[a] + 35'sd32768) >>> 16));
-        2'd1:    q3_q[a] <= sat18(48'((q2_product[a] + 35'sd16384) >>> 15));
-        default: q3_q[a] <= sat18(48'((q2_product[a] + 35'sd8192) >>> 14));
+        2'd0:    scaled = 48'(q2_product[a]);
+        2'd1:    scaled = 48'(q2_product[a]) <<< 1;
+        default: scaled = 48'(q2_product[a]) <<< 2;
       endcase
+      q3_q[a] <= clamp18((scaled + 48'sd32768) >>> 16);
     end
 
     c1   <= q3;
-    c1_f <= 18'(proj_f);
-    c1_q <= q3_q;
 
     c2 <= c1;
-    for (int a = 0; a < 2; a++) c2_product[a] <= c1_f * c1_q[a];
 
     c2b <= c2;
     for (int a = 0; a < 2; a++) c2b_offset[a] <= 19'((c2_product[a] + 35'sd32768) >>> 16);
@@ -343,8 +374,8 @@ module hmd_warp_pose
     c2c_sum[1] <= 20'(proj_cy) + 20'(c2b_offset[1]);
 
     c3 <= c2c;
-    c3_c[0] <= sat18(48'(c2c_sum[0]));
-    c3_c[1] <= sat18(48'(c2c_sum[1]));
+    c3_c[0] <= clamp18(48'(c2c_sum[0]));
+    c3_c[1] <= clamp18(48'(c2c_sum[1]));
 
     q_valid <= {q_valid[6:0], p_valid[4]};
     if (rst) q_valid <= '0;
@@ -359,7 +390,6 @@ module hmd_warp_pose
 
   node_xy_t           current, history [2];
   logic [3:0]         v_valid;
-  item_t              v_item [4];
   logic [3:0]         v_ok;
   logic signed [17:0] v1_top [2];
   logic signed [18:0] v1_diff [2];
@@ -375,8 +405,7 @@ module hmd_warp_pose
       history[0] <= current;
       history[1] <= history[0];
     end
-    v_valid[0] <= q_valid[7] && c3.item.bottom;
-    v_item[0]  <= c3.item;
+    v_valid[0] <= q_valid[7] && c3.bottom;
     v_ok[0]    <= current.ok && history[1].ok;
     v1_top[0]  <= history[1].u;
     v1_top[1]  <= history[1].v;
@@ -396,7 +425,6 @@ module hmd_warp_pose
 
     for (int i = 1; i < 4; i++) begin
       v_valid[i] <= v_valid[i-1];
-      v_item[i]  <= v_item[i-1];
       v_ok[i]    <= v_ok[i-1];
     end
     if (rst) v_valid <= '0;
@@ -404,8 +432,8 @@ module hmd_warp_pose
 
   // POINT WRITE
   assign point_we    = v_valid[3];
-  assign point_addr  = {target, v_item[3].rotated, 7'({v_item[3].color, 5'b0})
-                        + 7'(v_item[3].color) + 7'(v_item[3].column)};
+  assign point_addr  = {target, point_item[8], 7'({point_item[7:6], 5'b0})
+                        + 7'(point_item[7:6]) + 7'(point_item[5:0])};
   assign point_data  = {v4_point[1], v4_point[0]};
   assign point_valid = v_ok[3];
 
