@@ -316,16 +316,17 @@ module hmd_warp_frag
   logic [1:0] p2_color;
   logic [8:0] p2_pair_index;
   logic [1:0] p2_split, p2_x_first, p2_y_first;   // per pair
-  logic [1:0][1:0][11:0] p2_x_window, p2_y_window; // clamped positions [pair][pixel]
 
+  // Farther apart than two texels, tested on the bits of the difference.
   function automatic logic far(input logic signed [12:0] a, input logic signed [12:0] b);
     logic signed [13:0] d;
     d = 14'(a) - 14'(b);
-    return d > 14'sd2 || d < -14'sd2;
+    return !(d[13:2] == '0 && d[1:0] != 2'd3 || &d[13:2] && d[1]);
   endfunction
 
+  // Positions below -2048 are clamped to it.
   function automatic logic [11:0] window(input logic signed [12:0] position);
-    return position < -13'sd2048 ? 12'h800 : position[11:0];
+    return position[12] && !position[11] ? 12'h800 : position[11:0];
   endfunction
 
   always_comb begin
@@ -345,10 +346,6 @@ module hmd_warp_frag
                              || far(p_pixel[k][0].y0, p_pixel[k][1].y0));
         p2_x_first[k] <= p_pixel[k][0].x0 <= p_pixel[k][1].x0;
         p2_y_first[k] <= p_pixel[k][0].y0 <= p_pixel[k][1].y0;
-        for (int p = 0; p < 2; p++) begin
-          p2_x_window[k][p] <= window(p_pixel[k][p].x0);
-          p2_y_window[k][p] <= window(p_pixel[k][p].y0);
-        end
       end
     end
   end
@@ -358,7 +355,6 @@ module hmd_warp_frag
   logic [1:0] q_color;
   logic [8:0] q_pair_index;
   logic [1:0] q_x_first, q_y_first;
-  logic [1:0][1:0][11:0] q_x_window, q_y_window;
 
   always_ff @(posedge clk) begin
     if (p2_take) begin
@@ -368,8 +364,6 @@ module hmd_warp_frag
       q_split      <= |(pair_used & p2_split);
       q_x_first    <= p2_x_first;
       q_y_first    <= p2_y_first;
-      q_x_window   <= p2_x_window;
-      q_y_window   <= p2_y_window;
     end
   end
 
@@ -407,8 +401,8 @@ module hmd_warp_frag
       pair_has[k] = use0 || use1;
       take_x0 = use0 && (!use1 || q_x_first[k]);
       take_y0 = use0 && (!use1 || q_y_first[k]);
-      win_x[k] = take_x0 ? q_x_window[k][0] : q_x_window[k][1];
-      win_y[k] = take_y0 ? q_y_window[k][0] : q_y_window[k][1];
+      win_x[k] = window(take_x0 ? q_pixel[k][0].x0 : q_pixel[k][1].x0);
+      win_y[k] = window(take_y0 ? q_pixel[k][0].y0 : q_pixel[k][1].y0);
       for (int p = 0; p < 2; p++) begin
         // Bank coordinates come from the unclamped positions, since a window clamped at
         // -2048 reads only zeros whatever quad is picked.
