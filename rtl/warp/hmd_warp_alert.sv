@@ -35,8 +35,6 @@ module hmd_warp_alert
   output logic                   mismatch
 );
 
-  localparam int ROWS   = 192;
-  localparam int HALVES = 16;    // half words (16 texels) in an alert row
   localparam int FLIGHT = 8;     // requests granted and not yet answered, a power of 2
   localparam int PATIENCE = 255; // waiting clocks after which the head's reads are issued again
 
@@ -49,55 +47,75 @@ module hmd_warp_alert
     logic [4:0]         left;    // leftmost texel column of the pixels served, mod 32
   } place_t;
 
+  // ENTRY STAGE
+  // An entering fragment is registered with the order, distance and rows above of its two
+  // pixels, each a single sum of the inputs, and its placement is worked out from them in the
+  // next clock, so no clock passes more than one carry chain between the generator and the
+  // queue. The stage counts with the queue for the generator's ready.
   typedef struct packed {
-    logic [2:0][11:0] win_x;
-    logic [2:0][11:0] win_y;
-    logic [2:0]       win_en;
-    side_t            side;
-    alert_pos_t [1:0] alert;
-    logic             warm;
-    logic             fits;      // both pixels in one window
-    place_t           place_a;
-    place_t           place_b;
-  } entry_t;
+    alert_pos_t [1:0]   alert;
+    logic [1:0]         color;
+    logic               first_of_line;
+    logic signed [11:0] dy, dx;
+    logic signed [10:0] above_0, above_1;
+  } enter_t;
+
+  enter_t enter;
+  logic   enter_valid, take;
+  side_t  in_side_t;
+  logic [1:0] in_count;
+  logic       push;
+
+  assign in_side_t = side_t'(in_side);
+  assign in_ready  = 32'(in_count) + 32'(enter_valid) < 3;
+  assign take      = in_valid && in_ready;
+  assign push      = enter_valid && in_count != 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      enter.alert         <= in_alert;
+      enter.color         <= in_side_t.color;
+      enter.first_of_line <= in_side_t.pair_index == '0 && in_side_t.color == 2'd0
+                             && in_side_t.present[0] && !in_warm;
+      enter.dy            <= 12'(in_alert[0].y0) - 12'(in_alert[1].y0);
+      enter.dx            <= 12'(in_alert[0].x0) - 12'(in_alert[1].x0);
+      enter.above_0       <= in_alert[0].y0 - 11'sd1;
+      enter.above_1       <= in_alert[1].y0 - 11'sd1;
+    end
+    enter_valid <= take || enter_valid && !push;
+    if (rst) enter_valid <= 1'b0;
+  end
 
   // PLACEMENT
   // Rows start one above the upper quad row, so that a row change in either direction finds
   // the next row loaded, and half words start at the one holding the leftmost texel. Pixels
   // served together lie within two rows and two columns, so their quads fit one 4 x 4 block.
-  // The order of the two pixels, their distance and the rows above them are each a single sum
-  // of the inputs, so an entering fragment passes one carry chain before the queue.
-  entry_t in_entry;
+  logic   fits;
+  place_t place_a, place_b;
 
   always_comb begin
     alert_pos_t         a0, a1;
-    logic signed [11:0] dy, dx;
-    logic signed [10:0] y_min, x_min, above_0, above_1, above_min;
-    logic               fits;
+    logic signed [10:0] y_min, x_min, above_min;
     place_t             pair;
-    a0        = in_alert[0];
-    a1        = in_alert[1];
-    dy        = 12'(a0.y0) - 12'(a1.y0);
-    dx        = 12'(a0.x0) - 12'(a1.x0);
-    above_0   = a0.y0 - 11'sd1;
-    above_1   = a1.y0 - 11'sd1;
-    y_min     = dy < 0 ? a0.y0 : a1.y0;
-    x_min     = dx < 0 ? a0.x0 : a1.x0;
-    above_min = dy < 0 ? above_0 : above_1;
-    fits      = a0.ok && a1.ok && dy >= -12'sd2 && dy <= 12'sd2 && dx >= -12'sd2 && dx <= 12'sd2;
-    pair      = '{row: dy >= -12'sd1 && dy <= 12'sd1 ? above_min : y_min,
+    a0        = enter.alert[0];
+    a1        = enter.alert[1];
+    y_min     = enter.dy < 0 ? a0.y0 : a1.y0;
+    x_min     = enter.dx < 0 ? a0.x0 : a1.x0;
+    above_min = enter.dy < 0 ? enter.above_0 : enter.above_1;
+    fits      = a0.ok && a1.ok && enter.dy >= -12'sd2 && enter.dy <= 12'sd2
+                && enter.dx >= -12'sd2 && enter.dx <= 12'sd2;
+    pair      = '{row: enter.dy >= -12'sd1 && enter.dy <= 12'sd1 ? above_min : y_min,
                   half: 7'(x_min >>> 4), left: x_min[4:0]};
-    in_entry = '{win_x: in_win_x, win_y: in_win_y, win_en: in_win_en, side: side_t'(in_side),
-                 alert: in_alert, warm: in_warm, fits: fits,
-                 place_a: fits ? pair : '{row: above_0, half: 7'(a0.x0 >>> 4), left: a0.x0[4:0]},
-                 place_b: '{row: above_1, half: 7'(a1.x0 >>> 4), left: a1.x0[4:0]}};
+    place_a   = fits ? pair : '{row: enter.above_0, half: 7'(a0.x0 >>> 4), left: a0.x0[4:0]};
+    place_b   = '{row: enter.above_1, half: 7'(a1.x0 >>> 4), left: a1.x0[4:0]};
   end
 
   // INPUT QUEUE
   // Two entries, so the generator's ready comes from a count register alone. Entries stay in
   // place and a read pointer picks the head, so the head's decision reaches only the pointers.
-  // The fields that the head lookup compares are kept in flip-flops beside the entries, so both
-  // entries are looked up at once and the read pointer picks one result at the end.
+  // Only the fields that the head lookup compares are queued here, in flip-flops, so both
+  // entries are looked up at once and the read pointer picks one result at the end. The rest
+  // of the fragment waits in the payload ring (OUTPUT QUEUE below).
   typedef struct packed {
     alert_pos_t [1:0] alert;
     logic [1:0]       color;
@@ -112,31 +130,23 @@ module hmd_warp_alert
     logic signed [1:0][6:0]  x0_below, x1_below;   // (x >>> 5) - 1
   } key_t;
 
-  entry_t     in_slot [2];
-  entry_t     head;
   key_t       in_key_entry;
   key_t [1:0] in_key;
-  logic [1:0] in_count;
   logic       in_write, in_read;
-  logic       push, advance;
-
-  assign in_ready = in_count != 2'd2;
-  assign push     = in_valid && in_ready;
-  assign head     = in_slot[in_read];
+  logic       advance;
 
   always_comb begin
-    in_key_entry.alert         = in_entry.alert;
-    in_key_entry.color         = in_entry.side.color;
-    in_key_entry.first_of_line = in_entry.side.pair_index == '0 && in_entry.side.color == 2'd0
-                                 && in_entry.side.present[0] && !in_entry.warm;
-    in_key_entry.fits          = in_entry.fits;
-    in_key_entry.place_a       = in_entry.place_a;
-    in_key_entry.place_b       = in_entry.place_b;
+    in_key_entry.alert         = enter.alert;
+    in_key_entry.color         = enter.color;
+    in_key_entry.first_of_line = enter.first_of_line;
+    in_key_entry.fits          = fits;
+    in_key_entry.place_a       = place_a;
+    in_key_entry.place_b       = place_b;
     in_key_entry.wanted        = '0;
     for (int p = 0; p < 2; p++) begin
       alert_pos_t      pos;
       logic [3:0][2:0] slots;
-      pos = in_alert[p];
+      pos = enter.alert[p];
       in_key_entry.y1[p] = 12'(pos.y0) + 12'sd1;
       in_key_entry.x1[p] = pos.x0 + 11'sd1;
       in_key_entry.y0_below[p] = 10'(pos.y0 >>> 2) - 10'sd1;
@@ -151,14 +161,19 @@ module hmd_warp_alert
     end
   end
 
+  // The read pointer is set again every clock from the write pointer and the count, so an
+  // upset of either pointer cannot leave them out of step.
+  logic       in_write_next;
+  logic [1:0] in_count_next;
+
+  assign in_write_next = in_write ^ push;
+  assign in_count_next = in_count + 2'(push) - 2'(advance);
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      in_slot[in_write] <= in_entry;
-      in_key[in_write]  <= in_key_entry;
-      in_write          <= !in_write;
-    end
-    if (advance) in_read <= !in_read;
-    in_count <= in_count + 2'(push) - 2'(advance);
+    if (push) in_key[in_write] <= in_key_entry;
+    in_write <= in_write_next;
+    in_read  <= in_write_next ^ (in_count_next == 2'd1);
+    in_count <= in_count_next;
     if (rst) begin
       in_count <= '0;
       in_write <= 1'b0;
@@ -203,8 +218,6 @@ module hmd_warp_alert
   // (row >>> 2) are those of the first row, plus one when r lies below the first row's residue.
   // The slot is kept when the new and the old upper bits agree, which is an equality with the
   // window's upper bits, one more or one less (held beside the window), rather than a sum.
-  // Row k of the new window lies outside when the first row is below -k or at ROWS - k or
-  // above, compared with constants rather than after a sum.
   typedef struct packed {
     logic signed [10:0] row;
     logic signed [9:0]  row_next;    // (row >>> 2) + 1
@@ -225,6 +238,24 @@ module hmd_warp_alert
     return w;
   endfunction
 
+  // Row k of a window from row lies outside the layer (row < -k or row >= 192 - k), and half
+  // word k likewise (half < -k or half >= 16 - k). Both are bit tests on the few values near
+  // each bound instead of carry chains.
+  function automatic logic row_outside_at(input logic signed [10:0] row, input int k);
+    logic low, high;
+    low  = row[10] && !(k != 0 && &row[10:2] && row[1:0] >= 2'(4 - k));
+    high = !row[10] && (row[9:8] != '0 || &row[7:6]
+                        || k != 0 && row[9:2] == 8'h2f && row[1:0] >= 2'(4 - k));
+    return low || high;
+  endfunction
+
+  function automatic logic half_outside_at(input logic signed [6:0] half, input int k);
+    logic low, high;
+    low  = half[6] && !(k != 0 && &half);
+    high = !half[6] && (half[5:4] != '0 || k != 0 && &half[3:0]);
+    return low || high;
+  endfunction
+
   function automatic move_t move_of(input place_t at, input window_t old);
     move_t             move;
     logic [3:0]        row_k_out;
@@ -232,10 +263,8 @@ module hmd_warp_alert
     logic signed [9:0] row_upper;
     logic signed [6:0] half_upper;
     logic              row_same, row_next, row_prev, half_same, half_next, half_prev;
-    for (int k = 0; k < 4; k++)
-      row_k_out[k] = at.row < -11'(k) || at.row >= 11'(ROWS - k);
-    for (int k = 0; k < 2; k++)
-      half_k_out[k] = at.half < -7'(k) || at.half >= 7'(HALVES - k);
+    for (int k = 0; k < 4; k++) row_k_out[k] = row_outside_at(at.row, k);
+    for (int k = 0; k < 2; k++) half_k_out[k] = half_outside_at(at.half, k);
     for (int r = 0; r < 4; r++) move.row_outside[r] = row_k_out[2'(2'(r) - at.row[1:0])];
     for (int h = 0; h < 2; h++) move.half_outside[h] = half_k_out[1'(h) ^ at.half[0]];
     row_upper  = 10'(at.row >>> 2);
@@ -418,7 +447,7 @@ module hmd_warp_alert
     end
 
   // SELECTION STAGE
-  entry_t               sel_entry;
+  alert_pos_t [1:0]     sel_alert;
   logic [1:0]           sel_serve;
   logic [3:0][3:0][1:0] sel_block;
   logic [7:0]           first_quad;
@@ -437,11 +466,11 @@ module hmd_warp_alert
   assign sel_push = sel_valid && sel_final && out_count != 2'd2;
 
   always_ff @(posedge clk) begin
-    if (sel_valid && !sel_final) first_quad <= quad_of(sel_block, sel_entry.alert[0]);
+    if (sel_valid && !sel_final) first_quad <= quad_of(sel_block, sel_alert[0]);
     if (sel_load) begin
       sel_valid <= go;
       sel_final <= final_go;
-      sel_entry <= head;
+      sel_alert <= in_key[in_read].alert;
       sel_serve <= serve;
       sel_block <= block;
     end
@@ -451,8 +480,8 @@ module hmd_warp_alert
   // A pixel served in an earlier pass keeps its quad, and a pixel without a sample reads zeros.
   always_comb
     for (int p = 0; p < 2; p++) begin
-      if (sel_serve[p])                          sel_quad[p] = quad_of(sel_block, sel_entry.alert[p]);
-      else if (p == 0 && sel_entry.alert[0].ok)  sel_quad[p] = first_quad;
+      if (sel_serve[p])                     sel_quad[p] = quad_of(sel_block, sel_alert[p]);
+      else if (p == 0 && sel_alert[0].ok)   sel_quad[p] = first_quad;
       else                                       sel_quad[p] = '0;
     end
 
@@ -522,6 +551,7 @@ module hmd_warp_alert
   } flight_t;
 
   typedef struct packed {
+    logic                        granted;   // the request of the clock before was granted
     logic [$clog2(FLIGHT)-1:0]   head;
     logic [$clog2(FLIGHT)-1:0]   tail;
     logic [$clog2(FLIGHT+1)-1:0] count;
@@ -532,9 +562,11 @@ module hmd_warp_alert
     logic [2:0] slot;
   } pick_t;
 
-  flight_t     request, issue;
+  flight_t     request [2], issue, offered;
   pick_t       choice, chosen;
   logic        found, was_found, choose;
+  logic [1:0]  held;
+  logic        phase, granted;
   flight_ptr_t flight_ptr, flight_next;
   logic [$clog2(FLIGHT+1)-1:0] flight_count;
   flight_t     flight [FLIGHT];
@@ -543,6 +575,7 @@ module hmd_warp_alert
   logic [31:0] arrival_data;
 
   assign flight_count = flight_ptr.count;
+  assign granted      = flight_ptr.granted;
 
   // The slot is picked a clock ahead from the slot state and issued if it is still empty. Its
   // row and half word are taken from the window when it is issued, so a window that moved in
@@ -555,9 +588,12 @@ module hmd_warp_alert
     color_q <= color;
   end
 
+  // The lowest slot of a mask, isolated as one bit and encoded with OR gates rather than a
+  // priority chain.
   function automatic logic [3:0] lowest(input logic [7:0] mask);   // {found, slot}
-    for (int s = 0; s < 8; s++) if (mask[s]) return {1'b1, 3'(s)};
-    return '0;
+    logic [7:0] first;
+    first = mask & (~mask + 8'd1);
+    return {|mask, |first[7:4], |{first[7:6], first[3:2]}, |{first[7], first[5], first[3], first[1]}};
   endfunction
 
   // First the preferred color, then the lowest other color with a slot in the mask.
@@ -603,29 +639,44 @@ module hmd_warp_alert
     issue.slot  = chosen.slot;
     issue.row   = win_row[chosen.color] + 11'(2'(chosen.slot[2:1] - win_row[chosen.color][1:0]));
     issue.half  = win_half[chosen.color] + 7'(chosen.slot[0] ^ win_half[chosen.color][0]);
-    choose = was_found && chosen_open && !fresh && (!rd_req || rd_grant)
-             && 32'(flight_count) + 32'(rd_req) < FLIGHT;
+    choose = was_found && chosen_open && !fresh && (!held[!phase] || granted)
+             && 32'(flight_count) + 32'(granted) + 32'(rd_req) < FLIGHT;
   end
+
+  // The grant is registered before anything of the eye uses it, so the round trip through the
+  // shared store ends at a flop. Two request channels are offered in turn, one a clock, and
+  // each learns its grant in the clock after its offer, when the other channel is offered. A
+  // channel that was granted takes the next pick, and one that was not is offered again.
+  assign offered = request[!phase];    // the request offered a clock before
 
   always_ff @(posedge clk) begin
-    if (rd_req && rd_grant) rd_req <= 1'b0;
+    phase  <= !phase;
+    rd_req <= choose || held[!phase] && !granted;
     if (choose) begin
-      rd_req  <= 1'b1;
-      request <= issue;
-      rd_addr <= {issue.row[7:0], issue.half[3:1]};
+      held[!phase]    <= 1'b1;
+      request[!phase] <= issue;
+      rd_addr         <= {issue.row[7:0], issue.half[3:1]};
+    end else begin
+      if (granted) held[!phase] <= 1'b0;
+      rd_addr <= {offered.row[7:0], offered.half[3:1]};
     end
-    if (rst) rd_req <= 1'b0;
+    if (rst) begin
+      phase  <= 1'b0;
+      rd_req <= 1'b0;
+      held   <= '0;
+    end
   end
 
-  // Requests granted wait in order for their data. The pointers are triplicated, because a
-  // wrong count would stop the requests of the eye for good.
+  // Requests granted wait in order for their data. The pointers and the registered grant are
+  // triplicated, because a wrong count would stop the requests of the eye for good.
   assign landing = rd_valid && flight_count != 0;
 
   always_comb begin
     flight_next = flight_ptr;
-    if (rd_req && rd_grant) flight_next.head = flight_ptr.head + 1'b1;
+    flight_next.granted = rd_req && rd_grant;
+    if (granted) flight_next.head = flight_ptr.head + 1'b1;
     if (landing) flight_next.tail = flight_ptr.tail + 1'b1;
-    flight_next.count = flight_ptr.count + (rd_req && rd_grant) - landing;
+    flight_next.count = flight_ptr.count + granted - landing;
   end
 
   hmd_tmr_reg #(.W($bits(flight_ptr_t))) u_flight (
@@ -635,9 +686,8 @@ module hmd_warp_alert
   // The request at the tail is read a clock ahead into a register, from the next tail pointer,
   // and taken from the request itself when it is written to that place in the same clock.
   always_ff @(posedge clk) begin
-    if (rd_req && rd_grant) flight[flight_ptr.head] <= request;
-    landed <= rd_req && rd_grant && flight_ptr.head == flight_next.tail ? request
-                                                                         : flight[flight_next.tail];
+    if (granted) flight[flight_ptr.head] <= offered;
+    landed <= granted && flight_ptr.head == flight_next.tail ? offered : flight[flight_next.tail];
   end
 
   // A request lost to an upset would leave its slot pending for good, so a head that has
@@ -669,13 +719,23 @@ module hmd_warp_alert
     logic signed [7:0]  halves;
     rows   = 12'(word.row) - 12'(row);
     halves = 8'(word.half) - 8'(half);
-    return rows >= 0 && rows <= 12'sd3 && halves >= 0 && halves <= 8'sd1;
+    return rows[11:2] == '0 && halves[7:1] == '0;
   endfunction
 
-  logic landed_moves, landed_in_place, landed_in_window, arrival_in;
+  // The landing is judged against the placement of each queued entry at once, and the head's
+  // result is picked like the lookup's, so the compare does not wait for the lookup.
+  logic       landed_moves, landed_in_place, landed_in_window, arrival_in;
+  logic [1:0] landed_at;
+
+  for (genvar e = 0; e < 2; e++) begin : g_landed
+    place_t at;
+
+    assign at           = first_done || !in_key[e].alert[0].ok ? in_key[e].place_b : in_key[e].place_a;
+    assign landed_at[e] = in_window(landed, at.row, at.half);
+  end
 
   assign landed_moves     = moves[landed.color];
-  assign landed_in_place  = in_window(landed, place.row, place.half);
+  assign landed_in_place  = landed_at[in_read];
   assign landed_in_window = in_window(landed, win_row[landed.color], win_half[landed.color]);
 
   always_ff @(posedge clk) begin
@@ -752,55 +812,100 @@ module hmd_warp_alert
   end
 
   // OUTPUT QUEUE
+  // The payload of every fragment taken in is written into a ring of eight in distributed RAM,
+  // and only the alert quads go through the output queue. At most six fragments are inside
+  // (one entering, two queued, one selected, two out), and they leave in order, so the oldest
+  // payload lies the fragment count behind the write pointer. The read pointer is derived
+  // rather than stored, so an upset of the write pointer moves both and spoils only the
+  // fragments inside. The quads' read pointer is set from their write pointer and count like
+  // the input queue's.
   typedef struct packed {
-    logic [2:0][11:0] win_x;
-    logic [2:0][11:0] win_y;
-    logic [2:0]       win_en;
-    side_t            side;
-    logic             warm;
-  } out_t;
+    logic [2:0][11:0]   win_x;
+    logic [2:0][11:0]   win_y;
+    logic [2:0]         win_en;
+    sample_t [1:0][1:0] sample;
+    logic [1:0]         color;
+    logic [1:0]         present;
+    logic [8:0]         pair_index;
+    logic [1:0]         slot;
+    logic [1:0][5:0]    fx;
+    logic [1:0][5:0]    fy;
+    logic               warm;
+  } payload_t;
 
-  out_t out_entry, out_head;
-  out_t out_slot [2];
-  logic out_write, out_read;
-  logic pop;
+  payload_t        payload [8];
+  payload_t        pay_entry, pay_head;
+  logic [2:0]      pay_write, pay_read;
+  logic [1:0][7:0] out_quad [2];
+  logic [1:0][7:0] quad_head;
+  logic            out_write, out_read;
+  logic            pop;
 
   always_comb begin
-    out_entry.win_x  = sel_entry.win_x;
-    out_entry.win_y  = sel_entry.win_y;
-    out_entry.win_en = sel_entry.win_en;
-    out_entry.side   = sel_entry.side;
-    out_entry.warm   = sel_entry.warm;
+    pay_entry.win_x      = in_win_x;
+    pay_entry.win_y      = in_win_y;
+    pay_entry.win_en     = in_win_en;
+    pay_entry.sample     = in_side_t.sample;
+    pay_entry.color      = in_side_t.color;
+    pay_entry.present    = in_side_t.present;
+    pay_entry.pair_index = in_side_t.pair_index;
+    pay_entry.slot       = in_side_t.slot;
+    pay_entry.warm       = in_warm;
     for (int p = 0; p < 2; p++) begin
-      out_entry.side.alert[p].texel = sel_quad[p];
-      out_entry.side.alert[p].fx    = sel_entry.alert[p].fx;
-      out_entry.side.alert[p].fy    = sel_entry.alert[p].fy;
+      pay_entry.fx[p] = in_alert[p].fx;
+      pay_entry.fy[p] = in_alert[p].fy;
     end
   end
 
-  assign pop = frag_valid && frag_ready;
+  assign pop      = frag_valid && frag_ready;
+  assign pay_read = pay_write - 3'(enter_valid) - 3'(in_count) - 3'(sel_valid && sel_final)
+                    - 3'(out_count);
+  assign pay_head = payload[pay_read];
+  assign quad_head = out_quad[out_read];
 
-  assign out_head = out_slot[out_read];
+  logic       out_write_next;
+  logic [1:0] out_count_next;
+
+  assign out_write_next = out_write ^ sel_push;
+  assign out_count_next = out_count + 2'(sel_push) - 2'(pop);
 
   always_ff @(posedge clk) begin
-    if (sel_push) begin
-      out_slot[out_write] <= out_entry;
-      out_write           <= !out_write;
+    if (take) begin
+      payload[pay_write] <= pay_entry;
+      pay_write          <= pay_write + 1'b1;
     end
-    if (pop) out_read <= !out_read;
-    out_count <= out_count + 2'(sel_push) - 2'(pop);
+    if (sel_push) out_quad[out_write] <= sel_quad;
+    out_write <= out_write_next;
+    out_read  <= out_write_next ^ (out_count_next == 2'd1);
+    out_count <= out_count_next;
     if (rst) begin
+      pay_write <= '0;
       out_count <= '0;
       out_write <= 1'b0;
       out_read  <= 1'b0;
     end
   end
 
+  always_comb begin
+    side_t side;
+    side            = '0;
+    side.sample     = pay_head.sample;
+    side.color      = pay_head.color;
+    side.present    = pay_head.present;
+    side.pair_index = pay_head.pair_index;
+    side.slot       = pay_head.slot;
+    for (int p = 0; p < 2; p++) begin
+      side.alert[p].texel = quad_head[p];
+      side.alert[p].fx    = pay_head.fx[p];
+      side.alert[p].fy    = pay_head.fy[p];
+    end
+    frag_side = side;
+  end
+
   assign frag_valid  = out_count != 2'd0;
-  assign frag_win_x  = out_head.win_x;
-  assign frag_win_y  = out_head.win_y;
-  assign frag_win_en = out_head.win_en;
-  assign frag_side   = out_head.side;
-  assign frag_warm   = out_head.warm;
+  assign frag_win_x  = pay_head.win_x;
+  assign frag_win_y  = pay_head.win_y;
+  assign frag_win_en = pay_head.win_en;
+  assign frag_warm   = pay_head.warm;
 
 endmodule
