@@ -567,6 +567,7 @@ module hmd_warp_alert
   logic        found, was_found, choose;
   logic [1:0]  held;
   logic        phase, granted;
+  logic        room;          // room in flight for a new request beside one on offer
   flight_ptr_t flight_ptr, flight_next;
   logic [$clog2(FLIGHT+1)-1:0] flight_count;
   flight_t     flight [FLIGHT];
@@ -639,8 +640,7 @@ module hmd_warp_alert
     issue.slot  = chosen.slot;
     issue.row   = win_row[chosen.color] + 11'(2'(chosen.slot[2:1] - win_row[chosen.color][1:0]));
     issue.half  = win_half[chosen.color] + 7'(chosen.slot[0] ^ win_half[chosen.color][0]);
-    choose = was_found && chosen_open && !fresh && (!held[!phase] || granted)
-             && 32'(flight_count) + 32'(granted) + 32'(rd_req) < FLIGHT;
+    choose = was_found && chosen_open && !fresh && (!held[!phase] || granted) && room;
   end
 
   // The grant is registered before anything of the eye uses it, so the round trip through the
@@ -677,6 +677,13 @@ module hmd_warp_alert
     if (granted) flight_next.head = flight_ptr.head + 1'b1;
     if (landing) flight_next.tail = flight_ptr.tail + 1'b1;
     flight_next.count = flight_ptr.count + granted - landing;
+  end
+
+  // The room is judged a clock ahead from the next counts, leaving a place for the request on
+  // offer whether or not there is one, so no sum lies between the pick and the issue.
+  always_ff @(posedge clk) begin
+    room <= 32'(flight_next.count) + 32'(flight_next.granted) < FLIGHT - 1;
+    if (rst) room <= 1'b0;
   end
 
   hmd_tmr_reg #(.W($bits(flight_ptr_t))) u_flight (
