@@ -26,10 +26,20 @@ module hmd_warp_mult #(
 `else
   // Synthesis maps a product to the DSP block but keeps its registers in the fabric, so the
   // block is placed directly with both registers on. The cascade inputs and the unused clock,
-  // enable and reset pins stay open, as in the tool's own mapping. Tied to the constant net
-  // they left an arc that the router could not route.
+  // enable and reset pins stay open, as in the tool's own mapping, because the router has no
+  // path to the cascade inputs from the constant nets.
   logic [17:0] a18, b18;
   logic [35:0] p36;
+
+  // The registers' enable and reset come from two flip-flops of each multiplier, which start
+  // at the opposite value after configuration and take their working value in the first clock.
+  // Routed from the constant nets instead, the enables and resets of a whole eye left the
+  // router stuck on the last few hundred arcs on three placements of five.
+  logic dsp_enable = 1'b0;
+  logic dsp_reset  = 1'b1;
+
+  (* keep *) always_ff @(posedge clk) dsp_enable <= 1'b1;
+  (* keep *) always_ff @(posedge clk) dsp_reset  <= 1'b0;
 
   assign a18 = 18'(a);
   assign b18 = 18'(b);
@@ -49,7 +59,7 @@ module hmd_warp_mult #(
     .C8(1'b0), .C9(1'b0), .C10(1'b0), .C11(1'b0), .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0),
     .C16(1'b0), .C17(1'b0),
     .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-    .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+    .CLK0(clk), .CE0(dsp_enable), .RST0(dsp_reset),
     .P0(p36[0]), .P1(p36[1]), .P2(p36[2]), .P3(p36[3]), .P4(p36[4]), .P5(p36[5]), .P6(p36[6]),
     .P7(p36[7]), .P8(p36[8]), .P9(p36[9]), .P10(p36[10]), .P11(p36[11]), .P12(p36[12]),
     .P13(p36[13]), .P14(p36[14]), .P15(p36[15]), .P16(p36[16]), .P17(p36[17]), .P18(p36[18]),
