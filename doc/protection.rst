@@ -67,6 +67,8 @@ lookup payload index                                               are derived f
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
 Alert read port arbiter and answer strobes         ``clk_warp``
+Alert reads in flight per eye (head, tail, count   ``clk_warp``    a wrong count or a lost grant would
+and the registered grant)                                          stop the eye's alert reads
 Latch answer (buffer, live, origin, layout)        ``clk_warp``
 Fault monitor: disagreement runs, pending event    each domain     crossed through three chains,
 counts and gray counts                                             reset by the board reset only
@@ -339,11 +341,25 @@ Unprotected
 Register or store                                  Why its effect ends with the line
 =================================================  =================================================
 Pixel lanes, filter and blend registers            each pixel passes once
+Delay rings of the lanes and the pose unit         each value passes once. The rings of a unit share
+(distributed RAM) and their pointer                one pointer for writes and reads, so a flipped
+                                                   pointer bit moves them together and spoils at most
+                                                   the 23 clocks of values inside
 Horizontal interpolation accumulators              reloaded at every node column and line
 Node buffers and pose unit pipeline                rebuilt for every line
 Line table and line pose (serial, world and layer  an entry is written when its line starts and read
 masks, active layers)                              only for that line by both eyes
 Alert windows                                      refilled at the start of every line
+Alert request channels, offer phase and held       a flipped bit repeats or drops one read. A repeat
+requests (per eye)                                 is recorded in flight like any read and lands in
+                                                   order. A dropped read leaves its slot pending
+                                                   until the head's patience runs out, and the
+                                                   windows are refilled at the next line
+Alert stage queues and payload ring (per eye)      each fragment passes once. The read pointers are
+                                                   set every clock from the write pointers and the
+                                                   counts, so a flipped pointer or count spoils or
+                                                   repeats at most the six fragments inside, in
+                                                   the lines they belong to
 Window read pipeline, the ring's window and side   each fragment passes once
 payload, the payload index of each tag stage
 Line buffers                                       each slot is written for one line and shown once

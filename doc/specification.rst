@@ -289,12 +289,21 @@ symbology. This quad selection (``hmd_warp_quad``) is counted with the tile
 caches.
 
 The four filters of a lane run side by side, each in six clocks with three
-multipliers. The blend applies the layers in the order of doc/formats.rst,
-six clocks and two multipliers a layer, and the filtered value of a later
-layer waits in a delay line for its blend stage. A lane therefore takes 30
-clocks from its quads to its color value, and 20 multipliers. A layer that
-is disabled, masked on the line or dropped by the cache (``win_masked``)
-passes the running value through unchanged. Symbology and alert texels are
+multipliers. The blend applies the layers in the order of doc/formats.rst
+with two multipliers a layer. A blend takes the running value two clocks
+after its filtered value and gives its result three clocks later, so the
+blends of a lane follow one another every three clocks, and the
+filtered value of a later layer waits 3, 6 or 9 clocks. A lane therefore
+takes 20 clocks from its quads to its color value, and 20 multipliers. A
+layer that is disabled, masked on the line or dropped by the cache
+(``win_masked``) is blended with a zero weight, which passes the running
+value through unchanged in both modes. Values that only wait beside the
+lanes (the later layers' filtered values and each fragment's position, slot
+and color) wait in distributed RAM rings rather than in flip-flops, and so
+do the rotated coordinates and node items beside the reciprocal and the
+projection of the pose unit. The multipliers of the filters, the blends and
+the pose unit keep their input and output registers inside the DSP blocks.
+Symbology and alert texels are
 expanded to 8 bits after the quad selection. The pixel is written to the
 line buffer after its blue fragment, and the datapath never stalls the
 cache (``win_ready`` is always high).
@@ -376,16 +385,24 @@ clocks at 10 MHz), one per host read, and one scrub read in 1024 clocks with
 a write-back only after a corrected error. Neither eye starves.
 
 =======================================  =====  ==========  ===========  ==================
-Run (commit 5b497e7, eye 0 and eye 1)    Lines  Reads a     Most reads   Wait clocks a line,
+``make warp-test``, eye 0 and eye 1      Lines  Reads a     Most reads   Wait clocks a line,
                                                 line, mean  in a scan    mean (worst line)
                                                             line
 =======================================  =====  ==========  ===========  ==================
-``make warp-test``, case ``optics``      0-39   249, 260    307, 305     3.5, 9.8 (16, 25)
-the same case with ``--lines 768``       0-767  247, 247    307, 305     17.1, 19.0 (28, 28)
+case ``optics`` at 5b497e7               0-39   249, 260    307, 305     3.5, 9.8 (16, 25)
+the same with ``--lines 768``            0-767  247, 247    307, 305     17.1, 19.0 (28, 28)
+case ``optics`` at d909fb0               0-39   168, 176    307, 306     2.6, 8.4 (18, 33)
 =======================================  =====  ==========  ===========  ==================
 
 A wait stops the eye's fragments, so the waits come out of the 325 spare
 clocks of a line (warp time below).
+
+The grant reaches only a flip-flop of the eye, because the store is shared
+by both eyes and lies apart from at least one of them. Each eye offers its
+requests from two channels in turn, one a clock. A channel learns whether it
+was granted in the clock after its offer, while the other channel is
+offered, and then takes the next pick or offers its refused request again.
+An eye can therefore still have a request granted in every clock.
 
 Scanout
 ~~~~~~~
