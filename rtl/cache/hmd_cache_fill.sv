@@ -93,9 +93,9 @@ module hmd_cache_fill
   endfunction
 
   texels_t [1:0]     assembly;
-  logic    [1:0]     done_valid, done_marker, done_take;
+  logic    [1:0]     done_valid, done_marker, done_take, done_d;
   logic    [1:0][10:0] done_slot;
-  texels_t [1:0]     done_texels;
+  texels_t           held_texels;
   logic    [1:0]     corrected, uncorrectable;
   logic    [1:0][2:0] part_mismatch;
   logic    [1:0][4:0] outstanding;
@@ -204,36 +204,53 @@ module hmd_cache_fill
     logic finish;
     always_ff @(posedge clk_mem) finish <= fill_done;
 
-    // A completed tile waits in its own register until the merge below takes it. The next tile
-    // of the part needs eight more words, so the register is always free in time.
+    // Part 0's tile is written into the FIFO straight from its assembly in the clock after the
+    // last word, so only part 1's tile and the markers wait in a register of their own.
     logic done_next;
-    assign done_next = finish || marker_go || (done_valid[p] && !done_take[p]);
+    if (p == 0) begin : g_direct
+      assign done_next = marker_go || (done_valid[p] && !done_take[p]);
+    end else begin : g_held
+      assign done_next = finish || marker_go || (done_valid[p] && !done_take[p]);
+    end
+    assign done_d[p] = done_next;
 
     hmd_tmr_reg #(.W(1)) u_done_valid (
       .clk(clk_mem), .rst, .en(1'b1), .d(done_next), .q(done_valid[p]), .mismatch(part_mismatch[p][1])
     );
 
     // A marker carries no texels. The next tile's first word can enter the assembly in the clock
-    // the tile is taken, and the register still holds the old word at that edge.
+    // the tile is written, and the assembly still holds the old word at that edge.
     always_ff @(posedge clk_mem) begin
       if (fill_done) done_slot[p] <= in_slot;
       if (finish || marker_go) done_marker[p] <= marker_go;
-      if (finish) done_texels[p] <= assembly[p];
+    end
+
+    if (p == 1) begin : g_texels
+      always_ff @(posedge clk_mem)
+        if (finish) held_texels <= assembly[p];
     end
 
     assign part_mismatch[p][2] = 1'b0;
   end
 
   // MERGE INTO THE TILE FIFO
-  assign done_take[0] = done_valid[0];
-  assign done_take[1] = done_valid[1] && !done_valid[0];
-  // The write into the FIFO is registered once more, so its enable leaves a flip-flop for the
-  // many distributed RAM cells it drives.
-  always_ff @(posedge clk_mem) begin
-    tile_push <= !held && (done_valid[0] || done_valid[1]);
-    tile_data <= done_valid[0] ? {done_marker[0], 1'b0, done_slot[0], done_texels[0]}
-                               : {done_marker[1], 1'b1, done_slot[1], done_texels[1]};
-  end
+  // Part 0's tile goes first, in the clock after its last word, then a waiting marker of part 0,
+  // then part 1's tile or marker. The next tile of a part needs eight more words, so a waiting
+  // entry is always written in time. The write enable and the select are registered from the
+  // next state, so both leave one voter for the many distributed RAM cells they drive, and an
+  // upset can neither add nor lose a completion.
+  logic direct, merge_mismatch;
+  hmd_tmr_reg #(.W(2)) u_merge (
+    .clk(clk_mem), .rst, .en(1'b1), .d({g_part[0].fill_done, g_part[0].fill_done || done_d[0] || done_d[1]}),
+    .q({direct, tile_push}), .mismatch(merge_mismatch)
+  );
+
+  assign done_take[0] = tile_push && !direct && done_valid[0];
+  assign done_take[1] = tile_push && !direct && !done_valid[0] && done_valid[1];
+
+  assign tile_data = direct        ? {1'b0, 1'b0, done_slot[0], assembly[0]}
+                   : done_valid[0] ? {1'b1, 1'b0, done_slot[1], held_texels}
+                                   : {done_marker[1], 1'b1, done_slot[1], held_texels};
 
   // CREDIT
   // Room for every accepted request and for two more, judged a clock late against the FIFO as
@@ -250,7 +267,7 @@ module hmd_cache_fill
   always_ff @(posedge clk_mem) begin
     ecc_corrected     <= |corrected;
     ecc_uncorrectable <= |uncorrectable;
-    tmr_mismatch      <= |{epoch_mismatch, part_mismatch};
+    tmr_mismatch      <= |{epoch_mismatch, part_mismatch, merge_mismatch};
   end
 
 endmodule

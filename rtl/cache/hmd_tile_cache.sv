@@ -790,22 +790,23 @@ module hmd_tile_cache
     always_ff @(posedge clk_warp) eye_released[e] <= head_go && h_bad;
 
     // READ STAGES
-    // Window sums (PM), addresses (P0), block RAM read (P1), block RAM output register (P2), output.
-    logic                    pm_valid, p0_valid, p1_valid, p2_valid, out_valid, replay, detect, rf_pending;
-    logic                    pm_next, p0_next, p1_next, p2_next, out_next, move0;
-    logic [2:0]              pm_index, p0_index, p1_index, p2_index, out_index;
+    // Window sums (PM), block RAM read (P1), block RAM output register (P2), output. The bank
+    // addresses are selected from the sums in front of the block RAM's own address register, so
+    // no stage holds them.
+    logic                    pm_valid, p1_valid, p2_valid, out_valid, replay, detect, rf_pending;
+    logic                    pm_next, p1_next, p2_next, out_next;
+    logic [2:0]              pm_index, p1_index, p2_index, out_index;
     read_pre_t [2:0]         pm_pre;
-    logic [2:0][15:0]        p0_inside, p1_inside, p2_inside;
-    logic [2:0][15:0][10:0]  p0_addr;
+    logic [2:0][15:0]        pm_inside, p1_inside, p2_inside;
+    logic [2:0][15:0][10:0]  pm_addr;
     logic                    issue, move1, move2, move_out, oce, out_free, out_bad, masked_now;
     logic [2:0][15:0]        out_bad_bank;
     logic                    out_masked, out_bad_any;
 
     assign oce      = !p2_valid || move_out;
     assign move2    = p1_valid && oce;
-    assign move1    = p0_valid && (!p1_valid || oce) && !port_busy[e] && !guard_active && !detect;
-    assign move0    = pm_valid && (!p0_valid || move1) && !detect;
-    assign issue    = issue_ptr != load_ptr[3:0] && (!pm_valid || move0) && !guard_active && !detect
+    assign move1    = pm_valid && (!p1_valid || oce) && !port_busy[e] && !guard_active && !detect;
+    assign issue    = issue_ptr != load_ptr[3:0] && (!pm_valid || move1) && !guard_active && !detect
                       && !(replay && rf_pending);
     assign masked_now = out_masked;
     assign out_bad  = out_valid && !out_masked && out_bad_any;
@@ -816,18 +817,17 @@ module hmd_tile_cache
     assign move_out = p2_valid && out_free;
     assign detect   = out_bad && !replay;
 
-    assign pm_next  = issue || (pm_valid && !move0 && !detect);
-    assign p0_next  = move0 || (p0_valid && !move1 && !detect);
+    assign pm_next  = issue || (pm_valid && !move1 && !detect);
     assign p1_next  = move1 || (p1_valid && !move2 && !detect);
     assign p2_next  = (move2 || (p2_valid && !move_out)) && !detect;
     assign out_next = move_out || (out_valid && !out_take);
 
-    hmd_tmr_reg #(.W(5 + 1 + 8 + 4)) u_read_state (
+    hmd_tmr_reg #(.W(4 + 1 + 8 + 4)) u_read_state (
       .clk(clk_warp), .rst(rst_warp), .en(1'b1),
-      .d({pm_next, p0_next, p1_next, p2_next, out_next,
+      .d({pm_next, p1_next, p2_next, out_next,
           (replay && !move_out) || detect,
           load_ptr + 8'(head_go), detect ? out_ptr : issue_ptr + 4'(issue)}),
-      .q({pm_valid, p0_valid, p1_valid, p2_valid, out_valid, replay, load_ptr, issue_ptr}), .mismatch(mm[6])
+      .q({pm_valid, p1_valid, p2_valid, out_valid, replay, load_ptr, issue_ptr}), .mismatch(mm[6])
     );
 
     always_ff @(posedge clk_warp) begin
@@ -835,19 +835,9 @@ module hmd_tile_cache
         pm_index <= issue_ptr[2:0];
         for (int l = 0; l < 3; l++) pm_pre[l] <= reads_pre(l, ring_win[issue_ptr[2:0]][l], active_lines);
       end
-      if (move0) begin
-        p0_index <= pm_index;
-        for (int l = 0; l < 3; l++)
-          for (int n = 0; n < 16; n++) begin
-            logic [11:0] r;
-            r = bank_reads(l, pm_pre[l])[n];
-            p0_addr[l][n]   <= r[10:0];
-            p0_inside[l][n] <= r[11];
-          end
-      end
       if (move1) begin
-        p1_index  <= p0_index;
-        p1_inside <= p0_inside;
+        p1_index  <= pm_index;
+        p1_inside <= pm_inside;
       end
       if (move2) begin
         p2_index  <= p1_index;
@@ -855,13 +845,22 @@ module hmd_tile_cache
       end
     end
 
+    always_comb
+      for (int l = 0; l < 3; l++)
+        for (int n = 0; n < 16; n++) begin
+          logic [11:0] r;
+          r = bank_reads(l, pm_pre[l])[n];
+          pm_addr[l][n]   = r[10:0];
+          pm_inside[l][n] = r[11];
+        end
+
     assign rd_ce[e]  = move1;
     assign rd_oce[e] = oce;
     for (genvar l = 0; l < 3; l++) begin : g_read
-      assign rd_addr[l][e] = p0_addr[l];
+      assign rd_addr[l][e] = pm_addr[l];
     end
 
-    assign eye_idle[e] = issue_ptr == load_ptr[3:0] && !pm_valid && !p0_valid;
+    assign eye_idle[e] = issue_ptr == load_ptr[3:0] && !pm_valid;
 
     // OUTPUT
     // The parity of every bank is registered with the texels and judged from those registers. The

@@ -14,7 +14,7 @@ CACHE_TB     := tb/unit/cache/tb_cache.sv
 
 $(CACHE_OUT)/obj/tb_cache: $(CACHE_RTL) $(CACHE_TB)
 	@mkdir -p $(@D)
-	verilator $(CACHE_VFLAGS) -j 3 --Mdir $(@D) -o tb_cache $(CACHE_RTL) $(CACHE_TB) > $(@D)/build.log 2>&1 \
+	verilator $(CACHE_VFLAGS) -j 2 --Mdir $(@D) -o tb_cache $(CACHE_RTL) $(CACHE_TB) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
 # One log a case, so the cases run side by side under make -j.
