@@ -187,7 +187,6 @@ module hmd_cache_layer
   state_t           state, state_next;
   logic             eye, eye_next, turn;
   logic [1:0]       bank, bank_next;
-  logic [1:0][3:0]  chosen;              // the selected eye and bank, one-hot
   tile_t            tile;
   logic [7:0]       old_miss;
   logic             old_bad;
@@ -198,7 +197,7 @@ module hmd_cache_layer
   logic             can_issue_tile, pending, busy, free;
   logic [3:0]       pick0, pick1;
   logic             engine_write, engine_request, select, first_eval;
-  logic [1:0][3:0]  stamp_busy, stamp_bad;
+  logic             stamp_busy, stamp_bad;
 
   assign engine_idle = state == IDLE;
 
@@ -228,7 +227,7 @@ module hmd_cache_layer
     pending <= in_window(old_bad ? seen_issued : old_miss, completed[tile.part],
                          8'(issued[tile.part] - completed[tile.part]));
 
-  assign busy           = |(stamp_busy & chosen);
+  assign busy           = stamp_busy;
   assign free           = !busy && !pending;
   assign can_issue_tile = can_issue[tile.part];
 
@@ -263,8 +262,6 @@ module hmd_cache_layer
       warm           <= res_warm[eye_next];
       seen_issued    <= issued[res_tile[eye_next][bank_next].part];
       seen_committed <= committed;
-      chosen         <= '0;
-      chosen[eye_next][bank_next] <= 1'b1;
     end
 
   assign hold_valid = state != IDLE && state != REFETCH;
@@ -379,6 +376,8 @@ module hmd_cache_layer
   logic [1:0][7:0] window_low, window_high;
   logic [1:0]      window_open, window_wraps, seen_busy;
   logic [1:0][8:0] stamp_word;
+  logic [1:0][3:0][17:0] port_word;
+  logic [1:0][3:0] port_ok, port_wrote;
 
   function automatic logic queued(input logic [7:0] number, input int f);
     return window_open[f] && (window_wraps[f] ? number >= window_low[f] || number <= window_high[f]
@@ -455,28 +454,43 @@ module hmd_cache_layer
     end
 
     for (genvar e = 0; e < 2; e++) begin : g_port
-      logic wrote_now, busy_next, bad_next;
+      logic wrote_now;
       assign wrote_now = stamp_we[!e][b] && same_slot;
 
-      always_comb begin
-        busy_next = !read_ok[e] || wrote_now;
-        bad_next  = 1'b0;
-        for (int f = 0; f < 2; f++) begin
-          logic [8:0] s;
-          s = word[e][9*f +: 9];
-          if (^s) bad_next = 1'b1;
-          if (^s ? seen_busy[f] : queued(s[7:0], f)) busy_next = 1'b1;
-        end
+      always_ff @(posedge clk_warp) begin
+        read_done[e] <= read[e] && !hit[e];
+        read_ok[e]   <= read_done[e] && !wrote_now;
+        word[e]      <= out[e];
       end
 
-      always_ff @(posedge clk_warp) begin
-        read_done[e]     <= read[e] && !hit[e];
-        read_ok[e]       <= read_done[e] && !wrote_now;
-        word[e]          <= out[e];
-        stamp_busy[e][b] <= busy_next;
-        stamp_bad[e][b]  <= read_ok[e] && bad_next;
-      end
+      assign port_word[e][b]  = word[e];
+      assign port_ok[e][b]    = read_ok[e];
+      assign port_wrote[e][b] = wrote_now;
     end
+  end
+
+  // Only the slot of the check in hand is judged, from the word of its eye and bank, which the
+  // engine's voted registers select. The judgement is registered for the next clock, as the
+  // check needs it.
+  logic [17:0] word_held;
+  logic        busy_next, bad_next;
+
+  assign word_held = port_word[eye][bank];
+
+  always_comb begin
+    busy_next = !port_ok[eye][bank] || port_wrote[eye][bank];
+    bad_next  = 1'b0;
+    for (int f = 0; f < 2; f++) begin
+      logic [8:0] s;
+      s = word_held[9*f +: 9];
+      if (^s) bad_next = 1'b1;
+      if (^s ? seen_busy[f] : queued(s[7:0], f)) busy_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_warp) begin
+    stamp_busy <= busy_next;
+    stamp_bad  <= port_ok[eye][bank] && bad_next;
   end
 
   // DATA STORE
@@ -538,18 +552,18 @@ module hmd_cache_layer
     .mismatch(mismatch[10])
   );
 
+  // The write clock indexes the tile directly. Outside a write the port ignores both values, so
+  // no other value needs a default.
+  localparam int KB = WRITES > 1 ? $clog2(WRITES) : 1;
+  logic [KB-1:0] write_k;
+  logic [10:0]   waddr;
+
+  assign write_k = WRITES > 1 ? KB'(write_clock) : '0;
+  assign waddr   = write_address(LAYER, head_slot, int'(write_k));
+
   for (genvar n = 0; n < 16; n++) begin : g_bank
     logic [TW:0]  wdata;
-    logic [10:0]  waddr;
-    always_comb begin
-      wdata = '0;
-      waddr = '0;
-      for (int k = 0; k < WRITES; k++)
-        if (32'(write_clock) == k) begin
-          waddr = write_address(LAYER, head_slot, k);
-          wdata = head_texels[k * 16 + n];
-        end
-    end
+    assign wdata = head_texels[int'(write_k) * 16 + n];
 
     hmd_tdpram #(.AW(11), .DW(TW + 1)) u_bank (
       .clk(clk_warp),
@@ -564,7 +578,7 @@ module hmd_cache_layer
   assign mismatch[15:11] = '0;
   always_ff @(posedge clk_warp) begin
     first_eval        <= state == CHECK;
-    parity_error      <= (state == CHECK && old_bad) || (first_eval && |(stamp_bad & chosen));
+    parity_error      <= (state == CHECK && old_bad) || (first_eval && stamp_bad);
     tmr_mismatch_warp <= |mismatch || fifo_mismatch_r;
   end
 
