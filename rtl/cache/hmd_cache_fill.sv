@@ -101,19 +101,39 @@ module hmd_cache_fill
   logic    [1:0][4:0] outstanding;
   logic              credit;
 
+  // SHARED DECODER
+  // The engine sends at most one request every other clock, so one decoder keeps up with both
+  // parts. When both wait, the part not taken last goes first. The turn only orders the two
+  // decodes, so it is a single register.
+  logic [1:0]              code_want;
+  logic [1:0][CODE_W-1:0]  code_of;
+  logic                    decode_part, decode_turn;
+  logic [39:0]             decoded;
+  logic                    single_err, double_err;
+
+  assign decode_part = code_want[1] && (!code_want[0] || decode_turn);
+
+  always_ff @(posedge clk_mem)
+    if (rst) decode_turn <= 1'b0;
+    else if (|code_want) decode_turn <= !decode_part;
+
+  hmd_secded_dec #(.K(40)) u_dec (.code(code_of[decode_part]), .data(decoded), .single_err, .double_err);
+
   for (genvar p = 0; p < 2; p++) begin : g_part
 
     // REQUEST DECODE
     // The word is taken from the FIFO into a register and decoded into a second one, so neither
-    // the FIFO read nor the decoder lies on the port's handshake.
-    logic [39:0]       word, decoded;
+    // the FIFO read nor the decoder lies on the port's handshake. The parts share one decoder.
+    logic [39:0]       word;
     logic [CODE_W-1:0] code;
-    logic              single_err, double_err, current;
+    logic              current;
     logic              code_valid, word_valid, word_single, word_double, word_take, code_take;
     logic              drop, lost, marker_go, live, offer;
 
-    assign code_take    = code_valid && !word_valid;
+    assign code_want[p] = code_valid && !word_valid;
+    assign code_take    = code_want[p] && decode_part == 1'(p);
     assign req_ready[p] = !held && !code_valid;
+    assign code_of[p]   = code;
 
     always_ff @(posedge clk_mem) begin
       if (req_valid[p] && req_ready[p]) code <= req_code[p];
@@ -123,7 +143,6 @@ module hmd_cache_fill
         word        <= decoded;
         word_single <= single_err;
         word_double <= double_err;
-        current     <= decoded[30:29] == epoch;
       end
       if (code_take) word_valid <= 1'b1;
       else if (word_take) word_valid <= 1'b0;
@@ -133,14 +152,13 @@ module hmd_cache_fill
       end
     end
 
-    hmd_secded_dec #(.K(40)) u_dec (.code, .data(decoded), .single_err, .double_err);
-
     // slot (11), i (8), j (8), buffer (2), epoch (2), spare (9)
     // A word of an older epoch is dropped. A word with a double error cannot be trusted for its
     // slot or its epoch. It is held until every earlier request of the part has its fill and then
     // completes as an empty marker tile, so the completion count of the part stays in step.
-    // The epoch is compared as the decoded word is registered. It changes only in reset, which
-    // empties the stage.
+    // The epoch is compared at the registered word. It changes only in reset, which empties the
+    // stage.
+    assign current   = word[30:29] == epoch;
     assign drop      = word_valid && !word_double && !current;
     assign lost      = word_valid && word_double;
     assign marker_go = lost && !live && !done_valid[p];
