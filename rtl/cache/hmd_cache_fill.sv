@@ -257,18 +257,39 @@ module hmd_cache_fill
   // entry is always written in time. The write enable and the select are registered from the
   // next state, so both leave one voter for the many distributed RAM cells they drive, and an
   // upset can neither add nor lose a completion.
-  logic direct, merge_mismatch;
+  // The select is voted in four copies, each driving a quarter of the word, to share out its
+  // load. The copies take the same next state, so they agree whenever their votes do.
+  localparam int TEXEL_BITS = $bits(texels_t);
+
+  logic                  direct, merge_mismatch;
+  logic [3:0]            direct_copy, select_mismatch;
+  logic [TEXEL_BITS-1:0] texels_direct, texels_held, texels_in;
+
+  assign texels_direct = assembly[0];
+  assign texels_held   = held_texels;
+
   hmd_tmr_reg #(.W(2)) u_merge (
     .clk(clk_mem), .rst, .en(1'b1), .d({g_part[0].fill_done, g_part[0].fill_done || done_d[0] || done_d[1]}),
     .q({direct, tile_push}), .mismatch(merge_mismatch)
   );
 
+  for (genvar q = 0; q < 4; q++) begin : g_select
+    hmd_tmr_reg #(.W(1)) u_direct (
+      .clk(clk_mem), .rst, .en(1'b1), .d(g_part[0].fill_done), .q(direct_copy[q]),
+      .mismatch(select_mismatch[q])
+    );
+  end
+
+  always_comb
+    for (int i = 0; i < TEXEL_BITS; i++)
+      texels_in[i] = direct_copy[i * 4 / TEXEL_BITS] ? texels_direct[i] : texels_held[i];
+
   assign done_take[0] = tile_push && !direct && done_valid[0];
   assign done_take[1] = tile_push && !direct && !done_valid[0] && done_valid[1];
 
-  assign tile_data = direct        ? {1'b0, 1'b0, done_slot[0], assembly[0]}
-                   : done_valid[0] ? {1'b1, 1'b0, done_slot[1], held_texels}
-                                   : {done_marker[1], 1'b1, done_slot[1], held_texels};
+  assign tile_data = direct        ? {1'b0, 1'b0, done_slot[0], texels_in}
+                   : done_valid[0] ? {1'b1, 1'b0, done_slot[1], texels_in}
+                                   : {done_marker[1], 1'b1, done_slot[1], texels_in};
 
   // CREDIT
   // Room for every accepted request and for two more, judged a clock late against the FIFO as
@@ -285,7 +306,7 @@ module hmd_cache_fill
   always_ff @(posedge clk_mem) begin
     ecc_corrected     <= |corrected;
     ecc_uncorrectable <= |uncorrectable;
-    tmr_mismatch      <= |{epoch_mismatch, part_mismatch, merge_mismatch};
+    tmr_mismatch      <= |{epoch_mismatch, part_mismatch, merge_mismatch, select_mismatch};
   end
 
 endmodule

@@ -197,17 +197,21 @@ module hmd_cache_layer
   logic             can_issue_tile, pending, busy, free;
   logic [3:0]       pick0, pick1;
   logic             engine_write, engine_request, select, first_eval;
-  logic             stamp_busy, stamp_bad;
+  logic             stamp_busy, stamp_bad, busy_next, bad_next;
+  logic [7:0]       tile_i, tile_j;
+  logic [1:0][3:0][17:0] port_word;     // stamp words read by each eye's port of each bank
+  logic [1:0][3:0]  port_ok, port_wrote;
 
   assign engine_idle = state == IDLE;
 
   // Registered a clock ahead. The engine never issues in two clocks running, and the request
   // register of a part is free in the next clock when the FIFO takes its word in this one.
-  always_ff @(posedge clk_warp)
+  logic [1:0] can_issue_next;
+  always_comb
     for (int p = 0; p < 2; p++)
-      can_issue[p] <= (!req_hold[p] || req_wready[p]) && !issue_inc[p]
-                      && !(8'(issued[p] + 8'd1 - floor_need[0][p]) >= 8'd128)
-                      && !(8'(issued[p] + 8'd1 - floor_need[1][p]) >= 8'd128);
+      can_issue_next[p] = (!req_hold[p] || req_wready[p]) && !issue_inc[p]
+                          && !(8'(issued[p] + 8'd1 - floor_need[0][p]) >= 8'd128)
+                          && !(8'(issued[p] + 8'd1 - floor_need[1][p]) >= 8'd128);
 
   // Eye 0 first when both wait, then in turn. The lowest waiting bank of the eye is taken.
   always_comb begin
@@ -223,9 +227,17 @@ module hmd_cache_layer
   end
 
   // A tag with bad parity counts as the part's newest request at the select.
-  always_ff @(posedge clk_warp)
-    pending <= in_window(old_bad ? seen_issued : old_miss, completed[tile.part],
-                         8'(issued[tile.part] - completed[tile.part]));
+  logic pending_next;
+  assign pending_next = in_window(old_bad ? seen_issued : old_miss, completed[tile.part],
+                                  8'(issued[tile.part] - completed[tile.part]));
+
+  // The judgements that decide a check are worked out again every clock and voted, so an upset
+  // can neither free a slot in use nor send a request that has no room.
+  hmd_tmr_reg #(.W(5)) u_judge (
+    .clk(clk_warp), .rst(1'b0), .en(1'b1),
+    .d({can_issue_next, pending_next, busy_next, port_ok[eye][bank] && bad_next}),
+    .q({can_issue, pending, stamp_busy, stamp_bad}), .mismatch(mismatch[13])
+  );
 
   assign busy           = stamp_busy;
   assign free           = !busy && !pending;
@@ -254,12 +266,29 @@ module hmd_cache_layer
     .q({state, eye, bank, turn}), .mismatch(mismatch[4])
   );
 
+  // The tile of the check in hand is voted as its i and j, and its slot, tag address, j div R
+  // and part are wired from them. The counts seen at the select matter only for a tag or stamp
+  // with bad parity, so an upset there takes a second fault to spoil a check, and they stay single.
+  hmd_tmr_reg #(.W(8 + 8 + 8 + 1 + 1)) u_check (
+    .clk(clk_warp), .rst(1'b0), .en(select),
+    .d({res_tile[eye_next][bank_next].i, res_tile[eye_next][bank_next].j, res_miss[eye_next][bank_next],
+        res_bad[eye_next][bank_next], res_warm[eye_next]}),
+    .q({tile_i, tile_j, old_miss, old_bad, warm}), .mismatch(mismatch[14])
+  );
+
+  always_comb begin
+    tile       = '0;
+    tile.used  = 1'b1;
+    tile.i     = tile_i;
+    tile.j     = tile_j;
+    tile.slot  = 11'(int'(tile_i) % (1 << col_b(LAYER)) * (1 << RB) + int'(tile_j) % (1 << RB));
+    tile.addr  = 9'(int'(tile_i) % (1 << col_b(LAYER)) / 2 * (1 << (RB - 1)) + int'(tile_j) % (1 << RB) / 2);
+    tile.jhigh = 5'(tile_j >> RB);
+    tile.part  = tile_i[0] ^ tile_i[2] ^ tile_j[0];
+  end
+
   always_ff @(posedge clk_warp)
     if (select) begin
-      tile           <= res_tile[eye_next][bank_next];
-      old_miss       <= res_miss[eye_next][bank_next];
-      old_bad        <= res_bad[eye_next][bank_next];
-      warm           <= res_warm[eye_next];
       seen_issued    <= issued[res_tile[eye_next][bank_next].part];
       seen_committed <= committed;
     end
@@ -317,15 +346,18 @@ module hmd_cache_layer
     .data({9'b0, epoch_warp, buffer, req_tile.j, req_tile.i, req_tile.slot}), .code
   );
 
+  // A held flag lost or raised by an upset would drop a request or send one twice, so the flags
+  // are voted. The code itself is protected by its check bits.
   for (genvar p = 0; p < 2; p++) begin : g_request
-    always_ff @(posedge clk_warp) begin
+    always_ff @(posedge clk_warp)
       if (issue_inc[p]) req_code[p] <= code;
-      if (issue_inc[p]) req_hold[p] <= 1'b1;
-      else if (req_wready[p]) req_hold[p] <= 1'b0;
-      if (dir_rst) req_hold[p] <= 1'b0;
-    end
     assign req_push[p] = req_hold[p];
   end
+
+  hmd_tmr_reg #(.W(2)) u_request_hold (
+    .clk(clk_warp), .rst(dir_rst), .en(1'b1), .d(issue_inc | (req_hold & ~req_wready)), .q(req_hold),
+    .mismatch(mismatch[15])
+  );
 
   // TAGS
   tag_t new_tag;
@@ -376,8 +408,6 @@ module hmd_cache_layer
   logic [1:0][7:0] window_low, window_high;
   logic [1:0]      window_open, window_wraps, seen_busy;
   logic [1:0][8:0] stamp_word;
-  logic [1:0][3:0][17:0] port_word;
-  logic [1:0][3:0] port_ok, port_wrote;
 
   function automatic logic queued(input logic [7:0] number, input int f);
     return window_open[f] && (window_wraps[f] ? number >= window_low[f] || number <= window_high[f]
@@ -402,7 +432,7 @@ module hmd_cache_layer
     for (int e = 0; e < 2; e++) stamp_word[e] = {^stamp_seq[e], stamp_seq[e]};
 
   for (genvar b = 0; b < 4; b++) begin : g_stamps
-    logic [17:0]       mem [TAG_DEPTH];
+    logic [17:0]       stamp_mem [TAG_DEPTH];
     logic [1:0][17:0]  out, word;
     logic [TAG_AW-1:0] slot_a, slot_b, pre_a, pre_b, next_a, next_b, port_a, port_b;
     logic [1:0]        read, hit, read_done, read_ok;
@@ -447,10 +477,10 @@ module hmd_cache_layer
 
     always_ff @(posedge clk_warp) begin
       for (int k = 0; k < 2; k++)
-        if (write_a && lanes_a[k]) mem[port_a][9*k +: 9] <= write_word_a[9*k +: 9];
-      if (write_b) mem[port_b][17:9] <= write_word_b;
-      if (read[0]) out[0] <= mem[port_a];
-      if (read[1]) out[1] <= mem[port_b];
+        if (write_a && lanes_a[k]) stamp_mem[port_a][9*k +: 9] <= write_word_a[9*k +: 9];
+      if (write_b) stamp_mem[port_b][17:9] <= write_word_b;
+      if (read[0]) out[0] <= stamp_mem[port_a];
+      if (read[1]) out[1] <= stamp_mem[port_b];
     end
 
     for (genvar e = 0; e < 2; e++) begin : g_port
@@ -473,7 +503,6 @@ module hmd_cache_layer
   // engine's voted registers select. The judgement is registered for the next clock, as the
   // check needs it.
   logic [17:0] word_held;
-  logic        busy_next, bad_next;
 
   assign word_held = port_word[eye][bank];
 
@@ -488,10 +517,6 @@ module hmd_cache_layer
     end
   end
 
-  always_ff @(posedge clk_warp) begin
-    stamp_busy <= busy_next;
-    stamp_bad  <= port_ok[eye][bank] && bad_next;
-  end
 
   // DATA STORE
   // The writer holds one port of every bank for the clocks of a tile, and the eye of that port
@@ -503,7 +528,6 @@ module hmd_cache_layer
   logic                        head_marker, head_part;
   logic [10:0]                 head_slot;
   logic [TEXELS-1:0][TW:0]     head_texels;
-  logic                        done_pending, done_part;
 
   assign head_marker = tile_rdata[TILE_W-1];
   assign head_part   = tile_rdata[TILE_W-2];
@@ -520,25 +544,27 @@ module hmd_cache_layer
     .mismatch(mismatch[9])
   );
 
-  always_ff @(posedge clk_warp) begin
-    if (load_tile) begin
-      write_clock <= '0;
-      write_port  <= eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt;
-      write_alt   <= !write_alt;
-    end else if (write_active) begin
-      write_clock <= write_clock + 1'b1;
-    end
-  end
+  // The write clock and port are voted, because an upset there would write part of a tile into
+  // the wrong words. The alternation only chooses a port and stays single.
+  hmd_tmr_reg #(.W($bits(write_clock) + 1)) u_write_clock (
+    .clk(clk_warp), .rst(1'b0), .en(load_tile || write_active),
+    .d(load_tile ? {($bits(write_clock))'(0), eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt}
+                 : {write_clock + 1'b1, write_port}),
+    .q({write_clock, write_port}), .mismatch(mismatch[12])
+  );
 
-  // Completion counts in the clock after the last write of a tile, or after a marker.
-  always_ff @(posedge clk_warp) begin
-    done_pending <= !dir_rst && (write_last || (load_tile && head_marker));
-    done_part    <= head_part;
-    spoil        <= !dir_rst && load_tile && head_marker;
-  end
+  always_ff @(posedge clk_warp)
+    if (load_tile) write_alt <= !write_alt;
 
-  always_comb
-    for (int p = 0; p < 2; p++) complete_inc[p] = done_pending && done_part == 1'(p);
+  // Completion counts in the clock after the last write of a tile, or after a marker. The
+  // marker of each part is voted, because a lost or added completion would release fragments on
+  // the wrong fill.
+  hmd_tmr_reg #(.W(3)) u_done (
+    .clk(clk_warp), .rst(dir_rst), .en(1'b1),
+    .d({(write_last || (load_tile && head_marker)) && head_part,
+        (write_last || (load_tile && head_marker)) && !head_part, load_tile && head_marker}),
+    .q({complete_inc, spoil}), .mismatch(mismatch[11])
+  );
 
   // The ports the writer holds are registered from the writer's next state, so the eyes' read
   // stages start from flip-flops.
@@ -575,7 +601,6 @@ module hmd_cache_layer
   end
 
   // FAULTS
-  assign mismatch[15:11] = '0;
   always_ff @(posedge clk_warp) begin
     first_eval        <= state == CHECK;
     parity_error      <= (state == CHECK && old_bad) || (first_eval && stamp_bad);

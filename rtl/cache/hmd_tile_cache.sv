@@ -433,7 +433,10 @@ module hmd_tile_cache
           end
     end
 
-    always_ff @(posedge clk_warp) held <= adv ? held_d : held_e;
+    // The hold and the done flags decide whether a fragment commits, so they are voted.
+    logic       held_next;
+    logic [2:0] layer_done_next;
+    assign held_next = adv ? held_d : held_e;
 
     // Whether every tile of the resolve stage is resolved is registered from the stage's next
     // contents, so the commit starts from flip-flops.
@@ -450,8 +453,13 @@ module hmd_tile_cache
                               || (e_match[l][b] ? snoop_jhigh[l] == e_jhigh[l][b] : e_hit[l][b]);
 
     logic [2:0] layer_done;
-    always_ff @(posedge clk_warp)
-      for (int l = 0; l < 3; l++) layer_done[l] <= &done_next[l];
+    always_comb
+      for (int l = 0; l < 3; l++) layer_done_next[l] = &done_next[l];
+
+    hmd_tmr_reg #(.W(4)) u_resolve (
+      .clk(clk_warp), .rst(1'b0), .en(1'b1), .d({layer_done_next, held_next}), .q({layer_done, held}),
+      .mismatch(mm[9])
+    );
     assign all_done = &layer_done;
 
     assign leave  = e_valid && !serve && (e_warm ? (e_masked || all_done)
@@ -774,9 +782,12 @@ module hmd_tile_cache
         h_masked     <= q_entry.masked;
         h_bad_parity <= ^q_rdata;
       end
-      h_ready <= n_ready;
-      h_bad   <= n_bad;
     end
+
+    // The head's verdict releases a fragment, so it is voted.
+    hmd_tmr_reg #(.W(2)) u_head_verdict (
+      .clk(clk_warp), .rst(1'b0), .en(1'b1), .d({n_ready, n_bad}), .q({h_ready, h_bad}), .mismatch(mm[10])
+    );
 
     // Needs of the oldest waiting fragment bound how far the issued counts may run ahead.
     logic [2:0][1:0][7:0] floor;
@@ -959,7 +970,7 @@ module hmd_tile_cache
 `endif
 
     assign eye_mismatch[e] = |mm;
-    assign mm[15:9] = '0;
+    assign mm[15:11] = '0;
   end
 
   // FAULTS
