@@ -66,6 +66,16 @@ consumed counts, ring load count and room flags,                   pointer and h
 lookup payload index                                               are derived from these
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
+Cache miss engine: the checked tile's ``i`` and    ``clk_warp``    the slot, tag address, ``j div R``
+``j``, its miss number, tag parity and warm-up                     and part are wired from ``i`` and
+flags, the judgements (room to issue, fill                         ``j``; the judgements are worked
+pending, stamp busy, stamp parity), request                        out again every clock
+held flags, completion markers, store writer
+clock and port
+Cache tag and head stages: done flags of the       ``clk_warp``    worked out again every clock
+resolve stage, conflict hold, queue head verdict
+Cache tile merge: write enable and the select of   ``clk_mem``     the select in four copies, one
+part 0's tile                                                      for each quarter of the tile word
 Alert read port arbiter and answer strobes         ``clk_warp``
 Latch answer (buffer, live, origin, layout)        ``clk_warp``
 Fault monitor: disagreement runs, pending event    each domain     crossed through three chains,
@@ -472,19 +482,36 @@ and spoiled a whole frame).
 ==========================================  ==============================================================
 Departure                                   Effect
 ==========================================  ==============================================================
-Single registers of the miss engine         The body's stage valid bits, read guard, mask registers and
-                                            pointers are TMR, and so are the miss engine's state and counts,
-                                            but the engine's registers for the check in hand (selected tile
-                                            and slot, stamp judgements, fragment window copies, pending
-                                            flag) are single. An upset there lasts one check and can let a
-                                            conflict miss replace a tile that a queued fragment still reads.
+Single registers of the miss engine         The check in hand is voted (TMR table above). Left single:
+                                            the counts seen at the select (``seen_issued``,
+                                            ``seen_committed``), used only for a tag or stamp with bad
+                                            parity, so spoiling a check takes a second fault; ``serving``,
+                                            registered every clock from the voted next state, which holds a
+                                            resolve stage one clock longer or lets it leave one clock sooner
+                                            with every tile already resolved; ``first_eval`` and the parity
+                                            report, which add or hide one ``parity_error`` pulse; and the
+                                            stamp read path (the word registered out of each port, its
+                                            read flags, the fragment windows copied from the counts), which
+                                            is read again every clock. An upset in the read path lasts one
+                                            clock, and when that clock is the one in which a conflict check
+                                            decides, it can let the check replace a tile that a queued
+                                            fragment still reads. That exposure is open.
 Single registers of the cache's timing      The refetch guard's copies of the counts, the delayed stamp
-stages                                      writes of a commit, the registered refetch window and the grant
-                                            flag are single. An upset in a guard count copy can end the
-                                            guard a clock early, one in a delayed stamp write can mark a
-                                            slot wrongly busy or free for one check, and one in the refetch
-                                            window can fetch another tile into the slot, whose texels then
-                                            disagree with its tag until the slot is replaced.
+stages                                      writes of a commit, the registered refetch window, the refetch
+                                            request and the grant flag are single. An upset in a guard count
+                                            copy can end the guard a clock early. One in the slot of a
+                                            delayed stamp write puts the stamp into another slot, so the
+                                            slot it belonged to can be judged free while its fragment is
+                                            queued, and a conflict miss can then replace the tile under that
+                                            fragment. One in the refetch window can fetch another tile into
+                                            the slot, whose texels then disagree with its tag until the slot
+                                            is replaced. None of these is rebuilt within the line in
+                                            flight, so they stay open.
+Single registers of the cache fill path     The slot, part and marker fields of a tile on its way to the
+                                            store (the fill's held tile register and the tile FIFO entry)
+                                            carry no check. An upset there writes a tile into another slot or
+                                            takes it as a marker, and the slot's texels then disagree with
+                                            its tag, with good parity, until the slot is replaced.
 A double error in a miss request word       The rebuilt cache completes the request as an empty marker tile
                                             and sweeps the layer (``hmd_cache_fill``), but no test or
                                             injection has shown yet that the waiting fragments are released.

@@ -210,10 +210,18 @@ on their own ports. The four stamp banks are EBRs as well, each word holding
 eye 0's stamp in the low byte and eye 1's in the high byte. Misses cross to
 ``clk_mem`` in one asynchronous FIFO per layer and part, 16 entries deep, in
 (47,40) SECDED words, and whole tiles come back through one tile FIFO per
-layer. Completion is counted where the fill is written. The rules of merge,
-replacement, epochs and sweeps, and what the models found, are in
-doc/protocol.rst. The tags and stamps take 24 EBRs, which the EBR budget
-below does not hold.
+layer. Each part decodes a request over two clocks, the syndrome from the
+encoder's check bits first and the correction of the flagged bit second,
+and compares the epoch at the corrected word. A tile of part 0 is
+written into the tile FIFO from its assembly register in the clock after
+its last word, and a tile of part 1 waits in a register of its own until
+the FIFO's write port is free. The FIFO's write enable and the select
+between the two tiles are voted registers loaded from the next state. The
+select is kept in four voted copies, each driving a quarter of the tile
+word, and since all four load the same next state they hold the same value
+whenever their votes do. Completion is counted where the fill is written. The rules of merge, replacement, epochs and sweeps, and what the
+models found, are in doc/protocol.rst. The tags and stamps take 24 EBRs,
+which the EBR budget below does not hold.
 
 While a fragment is in the tag stages of its eye, its windows and side
 payload wait in a distributed RAM of eight entries, and the stages carry
@@ -239,10 +247,12 @@ One miss engine per layer takes the misses of both eyes one at a time:
   miss takes 2 engine clocks.
 * For a conflict miss the stamps have already been read. Each eye's port of
   every stamp bank reads the slot of the eye's resolve stage in every clock
-  in which the eye commits nothing, without the output register, and the
-  word is judged against both eyes' fragment windows in the next clock. The
-  slot is held for both eyes from the clock after the select and allocated
-  in the clock after that, so a conflict miss takes 3 engine clocks.
+  in which the eye commits nothing, and the word is registered out of the
+  block RAM. Only the word of the check in hand, which the engine's voted
+  eye and bank select, is judged against both eyes' fragment windows, and
+  the judgement is registered for the next clock. The slot is held for both
+  eyes from the clock after the select and allocated in the clock after
+  that, so a conflict miss takes 3 engine clocks.
 * The other eye sees the hold a clock late and may still commit on the slot
   in the select clock or the next. Such a stamp write counts as busy
   without a read, since its fragment cannot have left by the decision.

@@ -101,53 +101,54 @@ module hmd_cache_fill
   logic    [1:0][4:0] outstanding;
   logic              credit;
 
-  // SHARED DECODER
-  // The engine sends at most one request every other clock, so one decoder keeps up with both
-  // parts. When both wait, the part not taken last goes first. The turn only orders the two
-  // decodes, so it is a single register.
-  logic [1:0]              code_want;
-  logic [1:0][CODE_W-1:0]  code_of;
-  logic                    decode_part, decode_turn;
-  logic [39:0]             decoded;
-  logic                    single_err, double_err;
-
-  assign decode_part = code_want[1] && (!code_want[0] || decode_turn);
-
-  always_ff @(posedge clk_mem)
-    if (rst) decode_turn <= 1'b0;
-    else if (|code_want) decode_turn <= !decode_part;
-
-  hmd_secded_dec #(.K(40)) u_dec (.code(code_of[decode_part]), .data(decoded), .single_err, .double_err);
+  localparam int CHECKS = hmd_pkg::secded_checks(40);
 
   for (genvar p = 0; p < 2; p++) begin : g_part
 
     // REQUEST DECODE
-    // The word is taken from the FIFO into a register and decoded into a second one, so neither
-    // the FIFO read nor the decoder lies on the port's handshake. The parts share one decoder.
-    logic [39:0]       word;
-    logic [CODE_W-1:0] code;
-    logic              current;
-    logic              code_valid, word_valid, word_single, word_double, word_take, code_take;
+    // The word is taken from the FIFO into a register and decoded into a third one, so neither
+    // the FIFO read nor the decoder lies on the port's handshake. The decode of hmd_secded_dec is
+    // split over two clocks to keep each short: the syndrome is formed with the encoder's check
+    // bits and registered with the data, then the flagged bit is flipped.
+    logic [CODE_W-1:0] code, recoded;
+    logic [39:0]       received, repaired, word;
+    logic [CHECKS-1:0] syndrome;
+    logic              odd, current;
+    logic              code_valid, mid_valid, word_valid, word_single, word_double, word_take;
+    logic              code_take, mid_take;
     logic              drop, lost, marker_go, live, offer;
 
-    assign code_want[p] = code_valid && !word_valid;
-    assign code_take    = code_want[p] && decode_part == 1'(p);
+    assign code_take    = code_valid && !mid_valid;
+    assign mid_take     = mid_valid && !word_valid;
     assign req_ready[p] = !held && !code_valid;
-    assign code_of[p]   = code;
+
+    hmd_secded_enc #(.K(40)) u_check (.data(code[39:0]), .code(recoded));
+
+    always_comb
+      for (int d = 0; d < 40; d++)
+        repaired[d] = received[d] ^ (odd && syndrome == CHECKS'(hmd_pkg::secded_position(d)));
 
     always_ff @(posedge clk_mem) begin
       if (req_valid[p] && req_ready[p]) code <= req_code[p];
       if (req_valid[p] && req_ready[p]) code_valid <= 1'b1;
       else if (code_take) code_valid <= 1'b0;
       if (code_take) begin
-        word        <= decoded;
-        word_single <= single_err;
-        word_double <= double_err;
+        received <= code[39:0];
+        syndrome <= code[40 +: CHECKS] ^ recoded[40 +: CHECKS];
+        odd      <= ^code;
       end
-      if (code_take) word_valid <= 1'b1;
+      if (code_take) mid_valid <= 1'b1;
+      else if (mid_take) mid_valid <= 1'b0;
+      if (mid_take) begin
+        word        <= repaired;
+        word_single <= odd;
+        word_double <= !odd && syndrome != '0;
+      end
+      if (mid_take) word_valid <= 1'b1;
       else if (word_take) word_valid <= 1'b0;
       if (rst) begin
         code_valid <= 1'b0;
+        mid_valid  <= 1'b0;
         word_valid <= 1'b0;
       end
     end
