@@ -507,6 +507,14 @@ stages                                      writes of a commit, the registered r
                                             the slot, whose texels then disagree with its tag until the slot
                                             is replaced. None of these is rebuilt within the line in
                                             flight, so they stay open.
+Tag stage results of the cache              The per-tile results that the lookup stages carry (hit, pending,
+                                            snooped tag write, miss number, drop) are single. The done and
+                                            hold flags built from them are voted, but an upset in a result
+                                            bit can let one fragment commit on a slot that does not hold its
+                                            tile, which spoils that fragment's window (two pixels of one
+                                            color in the line in flight) and leaves the directory as it
+                                            was, or can send a request for a tile already resident, which
+                                            refetches it under the conflict rules.
 Single registers of the cache fill path     The slot, part and marker fields of a tile on its way to the
                                             store (the fill's held tile register and the tile FIFO entry)
                                             carry no check. An upset there writes a tile into another slot or
