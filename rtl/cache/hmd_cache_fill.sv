@@ -70,8 +70,10 @@ module hmd_cache_fill
   // accepted in that clock after a clk_warp reset carries the old epoch and its fill is dropped.
   // The raw rst_mem closes miss_valid in the last gate, so no request is offered to the SDRAM
   // side while it is in reset.
+  // Kept apart from the reset-seen copies, which load the same value, so that it drives only
+  // the handshakes.
   logic held;
-  always_ff @(posedge clk_mem) held <= rst;
+  (* keep *) always_ff @(posedge clk_mem) held <= rst;
 
   // TILES
   // A tile is assembled in store order, [write clock][bank], so the writer in clk_warp needs no
@@ -295,10 +297,18 @@ module hmd_cache_fill
   // CREDIT
   // Room for every accepted request and for two more, judged a clock late against the FIFO as
   // its write side sees it, so a tile always finds a free entry.
-  // The sum is formed as two halves side by side.
+  // The sum is formed as two halves side by side. The tiles between the fill and the FIFO are
+  // counted from their next state into a register of their own, off the voted write enable and
+  // its load. Like the credit, the count is single: an upset lets at most one request more in
+  // for a clock, which the spare entries hold.
   logic [5:0] used_sum, part_sum;
+  logic [1:0] in_flight;
+
+  always_ff @(posedge clk_mem)
+    in_flight <= rst ? 2'd0 : 2'(g_part[0].fill_done || done_d[0] || done_d[1]) + 2'(done_d[0]) + 2'(done_d[1]);
+
   assign used_sum = 6'(tile_used) + 6'(outstanding[0]);
-  assign part_sum = 6'(outstanding[1]) + 6'(tile_push) + 6'(done_valid[0]) + 6'(done_valid[1]);
+  assign part_sum = 6'(outstanding[1]) + 6'(in_flight);
 
   always_ff @(posedge clk_mem)
     credit <= 7'(used_sum) + 7'(part_sum) < 7'(DEPTH - 3);
