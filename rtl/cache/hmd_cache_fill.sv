@@ -145,6 +145,7 @@ module hmd_cache_fill
         word        <= repaired;
         word_single <= odd;
         word_double <= !odd && syndrome != '0;
+        current     <= repaired[30:29] == epoch;
       end
       if (mid_take) word_valid <= 1'b1;
       else if (word_take) word_valid <= 1'b0;
@@ -159,9 +160,8 @@ module hmd_cache_fill
     // A word of an older epoch is dropped. A word with a double error cannot be trusted for its
     // slot or its epoch. It is held until every earlier request of the part has its fill and then
     // completes as an empty marker tile, so the completion count of the part stays in step.
-    // The epoch is compared at the registered word. It changes only in reset, which empties the
-    // stage.
-    assign current   = word[30:29] == epoch;
+    // The epoch is compared as the corrected word is registered. It changes only in reset, which
+    // empties the stage.
     assign drop      = word_valid && !word_double && !current;
     assign lost      = word_valid && word_double;
     assign marker_go = lost && !live && !done_valid[p];

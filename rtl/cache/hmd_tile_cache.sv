@@ -765,16 +765,10 @@ module hmd_tile_cache
     assign head_seq = load_ptr + 8'd1;
     assign mm[7]    = 1'b0;
 
-    // One judgement of the entry chosen first, so the compares are not built twice. The head moves
-    // on only with a load, so the next fragment number is one on exactly when the queue loads.
-    logic [2:0][1:0][7:0] next_need;
-    logic                 next_masked, next_parity;
-
-    assign next_need   = qadv ? q_entry.need : h_need;
-    assign next_masked = qadv ? q_entry.masked : h_masked;
-    assign next_parity = qadv ? ^q_rdata : h_bad_parity;
-
-    assign {n_bad, n_ready} = judge(next_need, next_masked, head_seq + 8'(head_go), next_parity);
+    // Both entries are judged side by side and the load only selects, which keeps the room flags
+    // and the queue's advance off the compares.
+    assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_seq + 8'(head_go), ^q_rdata)
+                                   : judge(h_need, h_masked, head_seq, h_bad_parity);
 
     always_ff @(posedge clk_warp) begin
       if (qadv) begin
