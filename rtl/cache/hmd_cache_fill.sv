@@ -70,8 +70,10 @@ module hmd_cache_fill
   // accepted in that clock after a clk_warp reset carries the old epoch and its fill is dropped.
   // The raw rst_mem closes miss_valid in the last gate, so no request is offered to the SDRAM
   // side while it is in reset.
+  // Kept apart from the reset-seen copies, which load the same value, so that it drives only
+  // the handshakes.
   logic held;
-  always_ff @(posedge clk_mem) held <= rst;
+  (* keep *) always_ff @(posedge clk_mem) held <= rst;
 
   // TILES
   // A tile is assembled in store order, [write clock][bank], so the writer in clk_warp needs no
@@ -93,53 +95,72 @@ module hmd_cache_fill
   endfunction
 
   texels_t [1:0]     assembly;
-  logic    [1:0]     done_valid, done_marker, done_take;
+  logic    [1:0]     done_valid, done_marker, done_take, done_d;
   logic    [1:0][10:0] done_slot;
-  texels_t [1:0]     done_texels;
+  texels_t           held_texels;
   logic    [1:0]     corrected, uncorrectable;
   logic    [1:0][2:0] part_mismatch;
   logic    [1:0][4:0] outstanding;
   logic              credit;
 
+  localparam int CHECKS = hmd_pkg::secded_checks(40);
+
   for (genvar p = 0; p < 2; p++) begin : g_part
 
     // REQUEST DECODE
-    // The word is taken from the FIFO into a register and decoded into a second one, so neither
-    // the FIFO read nor the decoder lies on the port's handshake.
-    logic [39:0]       word, decoded;
-    logic [CODE_W-1:0] code;
-    logic              single_err, double_err, current;
-    logic              code_valid, word_valid, word_single, word_double, word_take, code_take;
+    // The word is taken from the FIFO into a register and decoded into a third one, so neither
+    // the FIFO read nor the decoder lies on the port's handshake. The decode of hmd_secded_dec is
+    // split over two clocks to keep each short: the syndrome is formed with the encoder's check
+    // bits and registered with the data, then the flagged bit is flipped.
+    logic [CODE_W-1:0] code, recoded;
+    logic [39:0]       received, repaired, word;
+    logic [CHECKS-1:0] syndrome;
+    logic              odd, current;
+    logic              code_valid, mid_valid, word_valid, word_single, word_double, word_take;
+    logic              code_take, mid_take;
     logic              drop, lost, marker_go, live, offer;
 
-    assign code_take    = code_valid && !word_valid;
+    assign code_take    = code_valid && !mid_valid;
+    assign mid_take     = mid_valid && !word_valid;
     assign req_ready[p] = !held && !code_valid;
+
+    hmd_secded_enc #(.K(40)) u_check (.data(code[39:0]), .code(recoded));
+
+    always_comb
+      for (int d = 0; d < 40; d++)
+        repaired[d] = received[d] ^ (odd && syndrome == CHECKS'(hmd_pkg::secded_position(d)));
 
     always_ff @(posedge clk_mem) begin
       if (req_valid[p] && req_ready[p]) code <= req_code[p];
       if (req_valid[p] && req_ready[p]) code_valid <= 1'b1;
       else if (code_take) code_valid <= 1'b0;
       if (code_take) begin
-        word        <= decoded;
-        word_single <= single_err;
-        word_double <= double_err;
-        current     <= decoded[30:29] == epoch;
+        received <= code[39:0];
+        syndrome <= code[40 +: CHECKS] ^ recoded[40 +: CHECKS];
+        odd      <= ^code;
       end
-      if (code_take) word_valid <= 1'b1;
+      if (code_take) mid_valid <= 1'b1;
+      else if (mid_take) mid_valid <= 1'b0;
+      if (mid_take) begin
+        word        <= repaired;
+        word_single <= odd;
+        word_double <= !odd && syndrome != '0;
+        current     <= repaired[30:29] == epoch;
+      end
+      if (mid_take) word_valid <= 1'b1;
       else if (word_take) word_valid <= 1'b0;
       if (rst) begin
         code_valid <= 1'b0;
+        mid_valid  <= 1'b0;
         word_valid <= 1'b0;
       end
     end
-
-    hmd_secded_dec #(.K(40)) u_dec (.code, .data(decoded), .single_err, .double_err);
 
     // slot (11), i (8), j (8), buffer (2), epoch (2), spare (9)
     // A word of an older epoch is dropped. A word with a double error cannot be trusted for its
     // slot or its epoch. It is held until every earlier request of the part has its fill and then
     // completes as an empty marker tile, so the completion count of the part stays in step.
-    // The epoch is compared as the decoded word is registered. It changes only in reset, which
+    // The epoch is compared as the corrected word is registered. It changes only in reset, which
     // empties the stage.
     assign drop      = word_valid && !word_double && !current;
     assign lost      = word_valid && word_double;
@@ -204,44 +225,90 @@ module hmd_cache_fill
     logic finish;
     always_ff @(posedge clk_mem) finish <= fill_done;
 
-    // A completed tile waits in its own register until the merge below takes it. The next tile
-    // of the part needs eight more words, so the register is always free in time.
+    // Part 0's tile is written into the FIFO straight from its assembly in the clock after the
+    // last word, so only part 1's tile and the markers wait in a register of their own.
     logic done_next;
-    assign done_next = finish || marker_go || (done_valid[p] && !done_take[p]);
+    if (p == 0) begin : g_direct
+      assign done_next = marker_go || (done_valid[p] && !done_take[p]);
+    end else begin : g_held
+      assign done_next = finish || marker_go || (done_valid[p] && !done_take[p]);
+    end
+    assign done_d[p] = done_next;
 
     hmd_tmr_reg #(.W(1)) u_done_valid (
       .clk(clk_mem), .rst, .en(1'b1), .d(done_next), .q(done_valid[p]), .mismatch(part_mismatch[p][1])
     );
 
     // A marker carries no texels. The next tile's first word can enter the assembly in the clock
-    // the tile is taken, and the register still holds the old word at that edge.
+    // the tile is written, and the assembly still holds the old word at that edge.
     always_ff @(posedge clk_mem) begin
       if (fill_done) done_slot[p] <= in_slot;
       if (finish || marker_go) done_marker[p] <= marker_go;
-      if (finish) done_texels[p] <= assembly[p];
+    end
+
+    if (p == 1) begin : g_texels
+      always_ff @(posedge clk_mem)
+        if (finish) held_texels <= assembly[p];
     end
 
     assign part_mismatch[p][2] = 1'b0;
   end
 
   // MERGE INTO THE TILE FIFO
-  assign done_take[0] = done_valid[0];
-  assign done_take[1] = done_valid[1] && !done_valid[0];
-  // The write into the FIFO is registered once more, so its enable leaves a flip-flop for the
-  // many distributed RAM cells it drives.
-  always_ff @(posedge clk_mem) begin
-    tile_push <= !held && (done_valid[0] || done_valid[1]);
-    tile_data <= done_valid[0] ? {done_marker[0], 1'b0, done_slot[0], done_texels[0]}
-                               : {done_marker[1], 1'b1, done_slot[1], done_texels[1]};
+  // Part 0's tile goes first, in the clock after its last word, then a waiting marker of part 0,
+  // then part 1's tile or marker. The next tile of a part needs eight more words, so a waiting
+  // entry is always written in time. The write enable and the select are registered from the
+  // next state, so both leave one voter for the many distributed RAM cells they drive, and an
+  // upset can neither add nor lose a completion.
+  // The select is voted in four copies, each driving a quarter of the word, to share out its
+  // load. The copies take the same next state, so they agree whenever their votes do.
+  localparam int TEXEL_BITS = $bits(texels_t);
+
+  logic                  direct, merge_mismatch;
+  logic [3:0]            direct_copy, select_mismatch;
+  logic [TEXEL_BITS-1:0] texels_direct, texels_held, texels_in;
+
+  assign texels_direct = assembly[0];
+  assign texels_held   = held_texels;
+
+  hmd_tmr_reg #(.W(2)) u_merge (
+    .clk(clk_mem), .rst, .en(1'b1), .d({g_part[0].fill_done, g_part[0].fill_done || done_d[0] || done_d[1]}),
+    .q({direct, tile_push}), .mismatch(merge_mismatch)
+  );
+
+  for (genvar q = 0; q < 4; q++) begin : g_select
+    hmd_tmr_reg #(.W(1)) u_direct (
+      .clk(clk_mem), .rst, .en(1'b1), .d(g_part[0].fill_done), .q(direct_copy[q]),
+      .mismatch(select_mismatch[q])
+    );
   end
+
+  always_comb
+    for (int i = 0; i < TEXEL_BITS; i++)
+      texels_in[i] = direct_copy[i * 4 / TEXEL_BITS] ? texels_direct[i] : texels_held[i];
+
+  assign done_take[0] = tile_push && !direct && done_valid[0];
+  assign done_take[1] = tile_push && !direct && !done_valid[0] && done_valid[1];
+
+  assign tile_data = direct        ? {1'b0, 1'b0, done_slot[0], texels_in}
+                   : done_valid[0] ? {1'b1, 1'b0, done_slot[1], texels_in}
+                                   : {done_marker[1], 1'b1, done_slot[1], texels_in};
 
   // CREDIT
   // Room for every accepted request and for two more, judged a clock late against the FIFO as
   // its write side sees it, so a tile always finds a free entry.
-  // The sum is formed as two halves side by side.
+  // The sum is formed as two halves side by side. The tiles between the fill and the FIFO are
+  // counted from their next state into a register of their own, off the voted write enable and
+  // its load. Like the credit, the count is single: an upset lets at most one request more in
+  // for a clock, which the spare entries hold.
   logic [5:0] used_sum, part_sum;
+  logic [1:0] in_flight;
+
+  always_ff @(posedge clk_mem)
+    in_flight <= rst ? 2'd0 : 2'(g_part[0].fill_done || done_d[0] || done_d[1]) + 2'(done_d[0]) + 2'(done_d[1]);
+
   assign used_sum = 6'(tile_used) + 6'(outstanding[0]);
-  assign part_sum = 6'(outstanding[1]) + 6'(tile_push) + 6'(done_valid[0]) + 6'(done_valid[1]);
+  assign part_sum = 6'(outstanding[1]) + 6'(in_flight);
 
   always_ff @(posedge clk_mem)
     credit <= 7'(used_sum) + 7'(part_sum) < 7'(DEPTH - 3);
@@ -250,7 +317,7 @@ module hmd_cache_fill
   always_ff @(posedge clk_mem) begin
     ecc_corrected     <= |corrected;
     ecc_uncorrectable <= |uncorrectable;
-    tmr_mismatch      <= |{epoch_mismatch, part_mismatch};
+    tmr_mismatch      <= |{epoch_mismatch, part_mismatch, merge_mismatch, select_mismatch};
   end
 
 endmodule

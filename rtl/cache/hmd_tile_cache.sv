@@ -433,7 +433,10 @@ module hmd_tile_cache
           end
     end
 
-    always_ff @(posedge clk_warp) held <= adv ? held_d : held_e;
+    // The hold and the done flags decide whether a fragment commits, so they are voted.
+    logic       held_next;
+    logic [2:0] layer_done_next;
+    assign held_next = adv ? held_d : held_e;
 
     // Whether every tile of the resolve stage is resolved is registered from the stage's next
     // contents, so the commit starts from flip-flops.
@@ -450,8 +453,13 @@ module hmd_tile_cache
                               || (e_match[l][b] ? snoop_jhigh[l] == e_jhigh[l][b] : e_hit[l][b]);
 
     logic [2:0] layer_done;
-    always_ff @(posedge clk_warp)
-      for (int l = 0; l < 3; l++) layer_done[l] <= &done_next[l];
+    always_comb
+      for (int l = 0; l < 3; l++) layer_done_next[l] = &done_next[l];
+
+    hmd_tmr_reg #(.W(4)) u_resolve (
+      .clk(clk_warp), .rst(1'b0), .en(1'b1), .d({layer_done_next, held_next}), .q({layer_done, held}),
+      .mismatch(mm[9])
+    );
     assign all_done = &layer_done;
 
     assign leave  = e_valid && !serve && (e_warm ? (e_masked || all_done)
@@ -757,6 +765,8 @@ module hmd_tile_cache
     assign head_seq = load_ptr + 8'd1;
     assign mm[7]    = 1'b0;
 
+    // Both entries are judged side by side and the load only selects, which keeps the room flags
+    // and the queue's advance off the compares.
     assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_seq + 8'(head_go), ^q_rdata)
                                    : judge(h_need, h_masked, head_seq, h_bad_parity);
 
@@ -766,9 +776,12 @@ module hmd_tile_cache
         h_masked     <= q_entry.masked;
         h_bad_parity <= ^q_rdata;
       end
-      h_ready <= n_ready;
-      h_bad   <= n_bad;
     end
+
+    // The head's verdict releases a fragment, so it is voted.
+    hmd_tmr_reg #(.W(2)) u_head_verdict (
+      .clk(clk_warp), .rst(1'b0), .en(1'b1), .d({n_ready, n_bad}), .q({h_ready, h_bad}), .mismatch(mm[10])
+    );
 
     // Needs of the oldest waiting fragment bound how far the issued counts may run ahead.
     logic [2:0][1:0][7:0] floor;
@@ -790,22 +803,23 @@ module hmd_tile_cache
     always_ff @(posedge clk_warp) eye_released[e] <= head_go && h_bad;
 
     // READ STAGES
-    // Window sums (PM), addresses (P0), block RAM read (P1), block RAM output register (P2), output.
-    logic                    pm_valid, p0_valid, p1_valid, p2_valid, out_valid, replay, detect, rf_pending;
-    logic                    pm_next, p0_next, p1_next, p2_next, out_next, move0;
-    logic [2:0]              pm_index, p0_index, p1_index, p2_index, out_index;
+    // Window sums (PM), block RAM read (P1), block RAM output register (P2), output. The bank
+    // addresses are selected from the sums in front of the block RAM's own address register, so
+    // no stage holds them.
+    logic                    pm_valid, p1_valid, p2_valid, out_valid, replay, detect, rf_pending;
+    logic                    pm_next, p1_next, p2_next, out_next;
+    logic [2:0]              pm_index, p1_index, p2_index, out_index;
     read_pre_t [2:0]         pm_pre;
-    logic [2:0][15:0]        p0_inside, p1_inside, p2_inside;
-    logic [2:0][15:0][10:0]  p0_addr;
+    logic [2:0][15:0]        pm_inside, p1_inside, p2_inside;
+    logic [2:0][15:0][10:0]  pm_addr;
     logic                    issue, move1, move2, move_out, oce, out_free, out_bad, masked_now;
     logic [2:0][15:0]        out_bad_bank;
     logic                    out_masked, out_bad_any;
 
     assign oce      = !p2_valid || move_out;
     assign move2    = p1_valid && oce;
-    assign move1    = p0_valid && (!p1_valid || oce) && !port_busy[e] && !guard_active && !detect;
-    assign move0    = pm_valid && (!p0_valid || move1) && !detect;
-    assign issue    = issue_ptr != load_ptr[3:0] && (!pm_valid || move0) && !guard_active && !detect
+    assign move1    = pm_valid && (!p1_valid || oce) && !port_busy[e] && !guard_active && !detect;
+    assign issue    = issue_ptr != load_ptr[3:0] && (!pm_valid || move1) && !guard_active && !detect
                       && !(replay && rf_pending);
     assign masked_now = out_masked;
     assign out_bad  = out_valid && !out_masked && out_bad_any;
@@ -816,18 +830,17 @@ module hmd_tile_cache
     assign move_out = p2_valid && out_free;
     assign detect   = out_bad && !replay;
 
-    assign pm_next  = issue || (pm_valid && !move0 && !detect);
-    assign p0_next  = move0 || (p0_valid && !move1 && !detect);
+    assign pm_next  = issue || (pm_valid && !move1 && !detect);
     assign p1_next  = move1 || (p1_valid && !move2 && !detect);
     assign p2_next  = (move2 || (p2_valid && !move_out)) && !detect;
     assign out_next = move_out || (out_valid && !out_take);
 
-    hmd_tmr_reg #(.W(5 + 1 + 8 + 4)) u_read_state (
+    hmd_tmr_reg #(.W(4 + 1 + 8 + 4)) u_read_state (
       .clk(clk_warp), .rst(rst_warp), .en(1'b1),
-      .d({pm_next, p0_next, p1_next, p2_next, out_next,
+      .d({pm_next, p1_next, p2_next, out_next,
           (replay && !move_out) || detect,
           load_ptr + 8'(head_go), detect ? out_ptr : issue_ptr + 4'(issue)}),
-      .q({pm_valid, p0_valid, p1_valid, p2_valid, out_valid, replay, load_ptr, issue_ptr}), .mismatch(mm[6])
+      .q({pm_valid, p1_valid, p2_valid, out_valid, replay, load_ptr, issue_ptr}), .mismatch(mm[6])
     );
 
     always_ff @(posedge clk_warp) begin
@@ -835,19 +848,9 @@ module hmd_tile_cache
         pm_index <= issue_ptr[2:0];
         for (int l = 0; l < 3; l++) pm_pre[l] <= reads_pre(l, ring_win[issue_ptr[2:0]][l], active_lines);
       end
-      if (move0) begin
-        p0_index <= pm_index;
-        for (int l = 0; l < 3; l++)
-          for (int n = 0; n < 16; n++) begin
-            logic [11:0] r;
-            r = bank_reads(l, pm_pre[l])[n];
-            p0_addr[l][n]   <= r[10:0];
-            p0_inside[l][n] <= r[11];
-          end
-      end
       if (move1) begin
-        p1_index  <= p0_index;
-        p1_inside <= p0_inside;
+        p1_index  <= pm_index;
+        p1_inside <= pm_inside;
       end
       if (move2) begin
         p2_index  <= p1_index;
@@ -855,13 +858,22 @@ module hmd_tile_cache
       end
     end
 
+    always_comb
+      for (int l = 0; l < 3; l++)
+        for (int n = 0; n < 16; n++) begin
+          logic [11:0] r;
+          r = bank_reads(l, pm_pre[l])[n];
+          pm_addr[l][n]   = r[10:0];
+          pm_inside[l][n] = r[11];
+        end
+
     assign rd_ce[e]  = move1;
     assign rd_oce[e] = oce;
     for (genvar l = 0; l < 3; l++) begin : g_read
-      assign rd_addr[l][e] = p0_addr[l];
+      assign rd_addr[l][e] = pm_addr[l];
     end
 
-    assign eye_idle[e] = issue_ptr == load_ptr[3:0] && !pm_valid && !p0_valid;
+    assign eye_idle[e] = issue_ptr == load_ptr[3:0] && !pm_valid;
 
     // OUTPUT
     // The parity of every bank is registered with the texels and judged from those registers. The
@@ -952,7 +964,7 @@ module hmd_tile_cache
 `endif
 
     assign eye_mismatch[e] = |mm;
-    assign mm[15:9] = '0;
+    assign mm[15:11] = '0;
   end
 
   // FAULTS
