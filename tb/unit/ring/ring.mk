@@ -1,0 +1,36 @@
+# Unit tests of the returning buffer: memory-side map and ring writer
+RING_RTL_DIR ?= rtl
+RING_COMMON  := $(RING_RTL_DIR)/common/hmd_pkg.sv $(filter-out $(RING_RTL_DIR)/common/hmd_pkg.sv,$(wildcard $(RING_RTL_DIR)/common/*.sv))
+RING_RTL     := $(addprefix $(RING_RTL_DIR)/mem/,hmd_mem_pkg.sv hmd_sdram_ctrl.sv hmd_sdram_port.sv hmd_video_capture.sv \
+                  hmd_tiler.sv hmd_frame_buffers.sv hmd_layer_writer.sv hmd_mem_system.sv)
+RING_BUILD   := $(BUILD)/ring
+RING_VFLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --assert -j 2
+RING_PART    ?= 0
+VERILATOR    ?= verilator
+
+.PHONY: ring-test ring-test-map ring-test-map-model
+
+ring-test: ring-test-map ring-test-map-model
+
+$(RING_BUILD)/map/sim: tb/unit/ring/tb_ring_map.sv tb/unit/mem/sdram_check_model.sv $(RING_COMMON) $(RING_RTL)
+	@mkdir -p $(RING_BUILD)/map
+	$(VERILATOR) $(RING_VFLAGS) $(RING_COMMON) $(RING_RTL) tb/unit/mem/sdram_check_model.sv tb/unit/ring/tb_ring_map.sv \
+	  --top-module tb_ring_map --Mdir $(RING_BUILD)/map -o sim >$(RING_BUILD)/map/build.log 2>&1 || (tail -30 $(RING_BUILD)/map/build.log; exit 1)
+
+ring-test-map: $(RING_BUILD)/map/sim
+	$(RING_BUILD)/map/sim +part_rule=$(RING_PART)
+	$(RING_BUILD)/map/sim +part_rule=$(RING_PART) +vlines=32
+	$(RING_BUILD)/map/sim +part_rule=$(RING_PART) +vlines=16
+
+# Each spoiled model of the map must be caught by its own check.
+RING_MAP_FAULTS := 1:read 2:order 3:word 4:last 5:read 6:slot 7:time
+
+ring-test-map-model: $(RING_BUILD)/map/sim
+	@for case in $(RING_MAP_FAULTS); do \
+	  fault=$${case%%:*}; kind=$${case##*:}; log=$(RING_BUILD)/map/fault$$fault.log; \
+	  if $(RING_BUILD)/map/sim +part_rule=$(RING_PART) +vlines=32 +quick +model_fault=$$fault >$$log 2>&1; then \
+	    echo "FAIL ring-test-map-model: model fault $$fault not caught"; exit 1; fi; \
+	  grep -q "ERROR $$kind " $$log || { echo "FAIL ring-test-map-model: model fault $$fault gave no $$kind error"; tail -5 $$log; exit 1; }; \
+	  echo "model fault $$fault caught by the $$kind check"; \
+	done
+	@echo "PASS ring-test-map-model: every spoiled map model caught"
