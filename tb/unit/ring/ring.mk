@@ -5,12 +5,12 @@ RING_RTL     := $(addprefix $(RING_RTL_DIR)/mem/,hmd_mem_pkg.sv hmd_sdram_ctrl.s
                   hmd_tiler.sv hmd_frame_buffers.sv hmd_layer_writer.sv hmd_mem_system.sv)
 RING_BUILD   := $(BUILD)/ring
 RING_VFLAGS  := --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --assert -j 2
-RING_PART    ?= 0
+RING_PART    ?= 1
 VERILATOR    ?= verilator
 
-.PHONY: ring-test ring-test-map ring-test-map-model
+.PHONY: ring-test ring-test-map ring-test-map-model ring-test-writer ring-test-writer-model
 
-ring-test: ring-test-map ring-test-map-model
+ring-test: ring-test-map ring-test-map-model ring-test-writer ring-test-writer-model
 
 $(RING_BUILD)/map/sim: tb/unit/ring/tb_ring_map.sv tb/unit/mem/sdram_check_model.sv $(RING_COMMON) $(RING_RTL)
 	@mkdir -p $(RING_BUILD)/map
@@ -34,3 +34,31 @@ ring-test-map-model: $(RING_BUILD)/map/sim
 	  echo "model fault $$fault caught by the $$kind check"; \
 	done
 	@echo "PASS ring-test-map-model: every spoiled map model caught"
+
+$(RING_BUILD)/writer/sim: tb/unit/ring/tb_ring_writer.sv tb/unit/mem/sdram_check_model.sv $(RING_COMMON) $(RING_RTL)
+	@mkdir -p $(RING_BUILD)/writer
+	$(VERILATOR) $(RING_VFLAGS) $(RING_COMMON) $(RING_RTL) tb/unit/mem/sdram_check_model.sv tb/unit/ring/tb_ring_writer.sv \
+	  --top-module tb_ring_writer --Mdir $(RING_BUILD)/writer -o sim >$(RING_BUILD)/writer/build.log 2>&1 || (tail -30 $(RING_BUILD)/writer/build.log; exit 1)
+
+RING_CASES ?= 0 1 2 3 4
+
+ring-test-writer: $(RING_BUILD)/writer/sim
+	@for case in $(RING_CASES); do \
+	  $(RING_BUILD)/writer/sim +part_rule=$(RING_PART) +case=$$case >$(RING_BUILD)/writer/case$$case.log 2>&1; status=$$?; \
+	  grep -E "^ *[0-9]+ (ERROR|.*ring \(start)|^(PASS|FAIL|ERRORS)" $(RING_BUILD)/writer/case$$case.log | head -40; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	$(RING_BUILD)/writer/sim +part_rule=$(RING_PART) +case=2 +vlines=16
+
+# Each spoiled model of the writer must be caught by its own check.
+RING_WRITER_FAULTS := 1:origin 2:layout 3:row0 4:publish 5:ring 6:ring_ok 7:alloc 8:readback
+
+ring-test-writer-model: $(RING_BUILD)/writer/sim
+	@for case in $(RING_WRITER_FAULTS); do \
+	  fault=$${case%%:*}; kind=$${case##*:}; log=$(RING_BUILD)/writer/fault$$fault.log; \
+	  if $(RING_BUILD)/writer/sim +part_rule=$(RING_PART) +vlines=16 +model_fault=$$fault >$$log 2>&1; then \
+	    echo "FAIL ring-test-writer-model: model fault $$fault not caught"; exit 1; fi; \
+	  grep -q "ERROR $$kind " $$log || { echo "FAIL ring-test-writer-model: model fault $$fault gave no $$kind error"; tail -5 $$log; exit 1; }; \
+	  echo "model fault $$fault caught by the $$kind check"; \
+	done
+	@echo "PASS ring-test-writer-model: every spoiled writer model caught"

@@ -9,8 +9,8 @@ module tb_ring_map #(
   localparam int NL = 3;
   localparam string LAYER_NAME [NL] = '{"scene", "sensor", "symbology"};
 
-  // +vlines=N sets TEST_VLINES (a multiple of 16). +part_rule=1 takes the part of the tile column
-  // for ring reads instead of the part of the channel. +model_fault=N spoils the bench's own model
+  // +vlines=N sets TEST_VLINES (a multiple of 16). +part_rule=0 expects ring reads from the part of
+  // the channel instead of the part of the tile column. +model_fault=N spoils the bench's own model
   // of the map to see its checks fail:
   //   1 seam: the second ring tile after tile row T - 1 taken as row T instead of row 0
   //   2 order: words expected with their index in the ring tile instead of the linear one
@@ -20,7 +20,7 @@ module tb_ring_map #(
   //   6 slot: fills expected with the slot of the request before
   //   7 time: a miss expected complete within 4 clocks of its acceptance
   int V = 768;
-  int PART_RULE = 0;
+  int PART_RULE = 1;
   int FAULT = 0;
   bit QUICK = 0;
 
