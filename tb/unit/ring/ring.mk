@@ -42,13 +42,16 @@ $(RING_BUILD)/writer/sim: tb/unit/ring/tb_ring_writer.sv tb/unit/mem/sdram_check
 
 RING_CASES ?= 0 1 2 3 4
 
+# Every case runs, and the target fails at the end if any of them failed.
 ring-test-writer: $(RING_BUILD)/writer/sim
-	@for case in $(RING_CASES); do \
-	  $(RING_BUILD)/writer/sim +part_rule=$(RING_PART) +case=$$case >$(RING_BUILD)/writer/case$$case.log 2>&1; status=$$?; \
-	  grep -E "^ *[0-9]+ (ERROR|.*ring \(start)|^(PASS|FAIL|ERRORS)" $(RING_BUILD)/writer/case$$case.log | head -40; \
-	  [ $$status -eq 0 ] || exit 1; \
-	done
-	$(RING_BUILD)/writer/sim +part_rule=$(RING_PART) +case=2 +vlines=16
+	@failed=""; \
+	for run in $(foreach c,$(RING_CASES),case=$(c):vlines=32) case=2:vlines=16 case=0:vlines=48; do \
+	  args=$$(echo $$run | sed 's/^/+/; s/:/ +/'); log=$(RING_BUILD)/writer/$$(echo $$run | tr '=:' '-_').log; \
+	  $(RING_BUILD)/writer/sim +part_rule=$(RING_PART) $$args >$$log 2>&1 || failed="$$failed $$run"; \
+	  grep -E "ERROR|^(PASS|FAIL)|ring \(start|read back" $$log | cut -c1-240 | head -30; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL ring-test-writer:$$failed"; exit 1; fi
+	@echo "PASS ring-test-writer"
 
 # Each spoiled model of the writer must be caught by its own check.
 RING_WRITER_FAULTS := 1:origin 2:layout 3:row0 4:publish 5:ring 6:ring_ok 7:alloc 8:readback
