@@ -23,7 +23,7 @@ ring-test-map: $(RING_BUILD)/map/sim
 	$(RING_BUILD)/map/sim +part_rule=$(RING_PART) +vlines=16
 
 # Each spoiled model of the map must be caught by its own check.
-RING_MAP_FAULTS := 1:read 2:order 3:word 4:last 5:read 6:slot 7:time
+RING_MAP_FAULTS := 1:read 2:order 3:word 4:last 5:read 6:slot 7:time 8:ready
 
 ring-test-map-model: $(RING_BUILD)/map/sim
 	@for case in $(RING_MAP_FAULTS); do \

@@ -19,6 +19,7 @@ module tb_ring_map #(
   //   5 part: ring reads expected from the other part rule
   //   6 slot: fills expected with the slot of the request before
   //   7 time: a miss expected complete within 4 clocks of its acceptance
+  //   8 ready: the last read of a miss expected on the pins before its acceptance
   int V = 768;
   int PART_RULE = 1;
   int FAULT = 0;
@@ -179,6 +180,7 @@ module tb_ring_map #(
     int bank;
     int row;
     int column;
+    longint at;           // clock of the command on the pins
   } read_t;
 
   typedef struct {
@@ -223,7 +225,7 @@ module tb_ring_map #(
     m.reads = (m.ring && q > 0) ? 2 : 1;
     for (int k = 0; k < m.reads; k++)
       m.read[k] = '{part: part, bank: (i >> 2) & 3, row: row_base(layer) + buffer * buffer_rows(layer) + (k == 0 ? ja : jb),
-                    column: sdram_column(layer, i)};
+                    column: sdram_column(layer, i), at: 0};
     for (int w = 0; w < 8; w++) begin
       m.from[w] = (m.reads == 2 && w >= 8 - split) ? 1 : 0;
       m.word[w] = m.from[w] == 1 ? w - (8 - split) : w + (m.reads == 2 ? split : 0);
@@ -254,7 +256,8 @@ module tb_ring_map #(
       if (!cs_n[p] && !rst_mem) begin
         if ({ras_n[p], cas_n[p], we_n[p]} == 3'b011) open_row[p][ba[p]] = int'(a[p]);
         if ({ras_n[p], cas_n[p], we_n[p]} == 3'b101) begin
-          read_log[p][read_count[p] % LOG] = '{part: p, bank: int'(ba[p]), row: open_row[p][ba[p]], column: int'(a[p][7:0])};
+          read_log[p][read_count[p] % LOG] = '{part: p, bank: int'(ba[p]), row: open_row[p][ba[p]], column: int'(a[p][7:0]),
+                                               at: clock};
           read_taken[p][read_count[p] % LOG] = 0;
           read_count[p]++;
         end
@@ -282,6 +285,10 @@ module tb_ring_map #(
       end
       read_taken[p][k % LOG] = 1;
       from = k + 1;
+      // The port takes the last read of a request with miss_ready, so its command follows the acceptance.
+      if (n == m.reads - 1 && (read_log[p][k % LOG].at <= m.taken) != (FAULT == 8))
+        fail("ready", $sformatf("%s: read %0d on the pins at clock %0d, miss accepted at %0d", m.name, n,
+                                read_log[p][k % LOG].at, m.taken));
     end
     while (read_first[p] < read_count[p] && read_taken[p][read_first[p] % LOG]) read_first[p]++;
   endfunction

@@ -38,6 +38,7 @@ module tb_ring_writer #(
   logic          clk_mem = 0, clk_warp = 0;
   logic [NL-1:0] clk_source = '0;
   logic [NL-1:0] rst_source = '1;
+  logic [NL-1:0] source_run = '1;
   logic          mem_arst_n = 1, rst_mem;
 
   localparam real HALF_PERIOD [NL] = '{7692.0, 7650.0, 7741.0};
@@ -50,7 +51,10 @@ module tb_ring_writer #(
   always #5555 clk_warp = ~clk_warp;
 
   for (genvar l = 0; l < NL; l++) begin : g_clock
-    initial forever #(HALF_PERIOD[l]) clk_source[l] = ~clk_source[l];
+    initial forever begin
+      #(HALF_PERIOD[l]);
+      if (source_run[l]) clk_source[l] = ~clk_source[l];
+    end
   end
 
   // DUT
@@ -557,6 +561,7 @@ module tb_ring_writer #(
   bit    frame_published [NL] = '{0, 0, 0};
   int    ring_frames [NL] = '{0, 0, 0}, plain_frames [NL] = '{0, 0, 0};
   int    ring_publishes [NL] = '{0, 0, 0}, plain_publishes [NL] = '{0, 0, 0};
+  int    drops [NL] = '{0, 0, 0};
   bit    expect_ring_frame [NL] = '{0, 0, 0};
   bit    in_latch = 0;
   bit    input_lost_seen [NL] = '{1, 1, 1};
@@ -621,6 +626,8 @@ module tb_ring_writer #(
           ring[l].origin_seen = int'(dut.frame_origin[l]);
           ring[l].origin_time = $time;
         end
+
+        if (dut.frame_drop[l]) drops[l]++;
 
         if (dut.frame_publish[l]) begin
           frame_published[l] = 1;
@@ -693,16 +700,20 @@ module tb_ring_writer #(
     repeat (count) @(posedge clk_source[layer]);
   endtask
 
-  // A return at first good line k: the source is off for four line periods, so the port is lost,
-  // and starts again at the sync fall of line k - 1.
-  task automatic return_at(input int layer, input int start_line, input bit ring_expected);
+  // A return at first good line k: the source sends no sync, or stops its clock, for four line
+  // periods, so the port is lost, and starts again at the sync fall of line k - 1.
+  task automatic return_at(input int layer, input int start_line, input bit ring_expected, input bit stop_clock);
     source_on[layer] = 0;
-    source_clocks(layer, 4 * H_TOTAL);
+    if (stop_clock) begin
+      source_run[layer] = 0;
+      #(4 * H_TOTAL * 2 * HALF_PERIOD[layer]);
+    end else source_clocks(layer, 4 * H_TOTAL);
     expect_ring_frame[layer] = ring_expected != (FAULT == 6 && hold[layer] != NONE);
     held_return_made[layer] = !ring_expected;
     if (ring_expected) expect_return(layer, start_line);
     vsync_time[layer] = 0;
     start_request[layer] = start_line;
+    source_run[layer] = 1;
     source_clocks(layer, 2);
   endtask
 
@@ -735,8 +746,18 @@ module tb_ring_writer #(
     return list[n % 10];
   endfunction
 
+  // A ring frame lost halfway is dropped unpublished, and the next return makes a new one.
   task automatic first_return(input int l);
-    return_at(l, phase(2 * CASE + 3 * l), 1);
+    int frames = ring_frames[l] + plain_frames[l], dropped = drops[l], published = ring_publishes[l];
+    return_at(l, phase(2 * CASE + 3 * l + 7), 1, 0);
+    for (int c = 0; c < 3 * frame_clocks() && ring_frames[l] + plain_frames[l] == frames; c++) @(posedge clk_source[l]);
+    if (ring_frames[l] + plain_frames[l] == frames)
+      fail("alloc", $sformatf("%s: no frame started after a return at line %0d", LAYER_NAME[l], phase(2 * CASE + 3 * l + 7)));
+    source_clocks(l, (V / 2) * H_TOTAL);
+    return_at(l, phase(2 * CASE + 3 * l), 1, 0);
+    if (drops[l] == dropped || ring_publishes[l] != published)
+      fail("publish", $sformatf("%s: ring frame lost halfway gave %0d drops and %0d publishes", LAYER_NAME[l],
+                                drops[l] - dropped, ring_publishes[l] - published));
     wait_ring_publish(l);
   endtask
 
@@ -754,7 +775,7 @@ module tb_ring_writer #(
     // the plain frame after the ring, lost in mid frame, and a return while the ring is held
     wait (plain_frames[l] > 0);
     source_clocks(l, (V / 2) * H_TOTAL);
-    return_at(l, second, 0);
+    return_at(l, second, 0, 0);
     restart = $time;
     wait_plain_publish(l, 1);
     if (ring_frames[l] != rings_before && FAULT != 6)
@@ -766,7 +787,7 @@ module tb_ring_writer #(
 
   task automatic free_return(input int l);
     int third = phase(2 * CASE + 3 * l + 5);
-    return_at(l, third, 1);
+    return_at(l, third, 1, CASE % 2 == 1);
     wait_ring_publish(l);
   endtask
 
