@@ -529,7 +529,7 @@ module tb_ring_writer #(
 
   // Every linear tile of the held ring buffer, each on the channel of its part.
   task automatic read_ring(input int layer);
-    int h = tile_h(layer), rows = V / tile_h(layer), c, left, count = 0;
+    int rows = V / tile_h(layer), c, left, count = 0;
     if (hold[layer] == NONE || ring[layer].replaced) return;
     read_buffer[layer] = ring[layer].buffer;
     for (int i = 0; i < tile_columns(layer); i++)
@@ -558,7 +558,6 @@ module tb_ring_writer #(
   bit    frame_is_ring [NL] = '{0, 0, 0};
   int    frame_buffer_index [NL] = '{-1, -1, -1};
   time   frame_alloc_time [NL] = '{0, 0, 0};
-  bit    frame_published [NL] = '{0, 0, 0};
   int    ring_frames [NL] = '{0, 0, 0}, plain_frames [NL] = '{0, 0, 0};
   int    ring_publishes [NL] = '{0, 0, 0}, plain_publishes [NL] = '{0, 0, 0};
   int    drops [NL] = '{0, 0, 0};
@@ -604,7 +603,6 @@ module tb_ring_writer #(
           frame_is_ring[l] = dut.frame_ring[l];
           frame_buffer_index[l] = int'(dut.frame_buffer[l]);
           frame_alloc_time[l] = $time;
-          frame_published[l] = 0;
           if (dut.frame_ring[l]) ring_frames[l]++;
           else plain_frames[l]++;
           if (dut.frame_ring[l] != expect_ring_frame[l])
@@ -630,7 +628,6 @@ module tb_ring_writer #(
         if (dut.frame_drop[l]) drops[l]++;
 
         if (dut.frame_publish[l]) begin
-          frame_published[l] = 1;
           if (frame_is_ring[l] && ring[l].active) begin
             ring_publishes[l]++;
             ring[l].publish_time = $time;
@@ -764,7 +761,6 @@ module tb_ring_writer #(
   task automatic held_return(input int l);
     int second = phase(2 * CASE + 3 * l + 1);
     int rings_before = ring_frames[l];
-    time restart;
 
     if (hold[l] == NONE) begin
       $display("%t %s: no ring buffer held, return while held not made", $time, LAYER_NAME[l]);
@@ -776,7 +772,6 @@ module tb_ring_writer #(
     wait (plain_frames[l] > 0);
     source_clocks(l, (V / 2) * H_TOTAL);
     return_at(l, second, 0, 0);
-    restart = $time;
     wait_plain_publish(l, 1);
     if (ring_frames[l] != rings_before && FAULT != 6)
       fail("ring_ok", $sformatf("%s: ring frame started while a ring buffer is held", LAYER_NAME[l]));
