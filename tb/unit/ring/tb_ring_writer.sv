@@ -388,6 +388,14 @@ module tb_ring_writer #(
     if (absent > 3) fail("publish", $sformatf("%s ring: %0d tiles not written at the publish", LAYER_NAME[layer], absent));
   endfunction
 
+  // Tile row of the same column whose word w a wrong word is, if any.
+  function automatic string word_source(input int layer, input int i, input int w, input logic [31:0] seen);
+    for (int j = 0; j < V / tile_h(layer); j++)
+      for (int k = 0; k < 8; k++)
+        if (ring_word(layer, i, j, k) === seen) return $sformatf(" (word %0d of tile row %0d)", k, j);
+    return "";
+  endfunction
+
   // After the publish: each ring tile once in its parts with the rows of the layout, row 0 of a
   // staggered column after the last row, and nothing else of the layer written.
   function automatic void check_ring(input int layer);
@@ -422,7 +430,8 @@ module tb_ring_writer #(
             want = ring_word(layer, i, j, w);
             if (seen !== want) begin
               wrong++;
-              if (wrong <= 8) fail("layout", $sformatf("%s: tile (%0d,%0d) part %0d word %0d is %h, expected %h", name, i, j, p, w, seen, want));
+              if (wrong <= 8) fail("layout", $sformatf("%s: tile (%0d,%0d) part %0d word %0d is %h, expected %h%s", name, i, j, p, w, seen,
+                                                       want, word_source(layer, i, w, seen)));
             end
           end
         end
@@ -780,6 +789,27 @@ module tb_ring_writer #(
                                 LAYER_NAME[l], frame_alloc_time[l], vsync_time[l]));
   endtask
 
+  // A clk_mem reset with the scene running, the other sources off. The reset ends 18 clocks before
+  // the sync fall of line k, so the line period that ends there is the first good one.
+  task automatic memory_reset_return();
+    int start = phase(2 * CASE + 4);
+    source_on[1] = 0;
+    source_on[2] = 0;
+    source_clocks(0, 4 * H_TOTAL);
+    while (!(src_v[0] == start && src_h[0] == H_ACTIVE + H_FRONT - 148)) @(posedge clk_source[0]);
+    mem_arst_n = 0;
+    source_clocks(0, 130);
+    for (int l = 0; l < NL; l++) begin
+      hold[l] = NONE;
+      newer_ready[l] = 0;
+    end
+    expect_ring_frame[0] = 1;
+    held_return_made[0] = 0;
+    expect_return(0, start);
+    mem_arst_n = 1;
+    wait_ring_publish(0);
+  endtask
+
   task automatic free_return(input int l);
     int third = phase(2 * CASE + 3 * l + 5);
     return_at(l, third, 1, CASE % 2 == 1);
@@ -840,6 +870,9 @@ module tb_ring_writer #(
     for (int l = 0; l < NL; l++)
       if (dut.ring_valid[l]) fail("ring", $sformatf("%s: ring still held after the latch of a newer frame", LAYER_NAME[l]));
     next_step();
+
+    // return after a clk_mem reset
+    memory_reset_return();
 
     for (int l = 0; l < NL; l++)
       $display("%t %s: %0d ring and %0d plain frames started, %0d and %0d published", $time, LAYER_NAME[l],
