@@ -22,10 +22,12 @@ ring-test-map: $(RING_BUILD)/map/sim
 	$(RING_BUILD)/map/sim +part_rule=$(RING_PART) +vlines=32
 	$(RING_BUILD)/map/sim +part_rule=$(RING_PART) +vlines=16
 
-# Each spoiled model of the map must be caught by its own check.
+# Each spoiled model of the map must be caught by its own check, on a run that passes unspoiled.
 RING_MAP_FAULTS := 1:read 2:order 3:word 4:last 5:read 6:slot 7:time 8:ready
 
 ring-test-map-model: $(RING_BUILD)/map/sim
+	@$(RING_BUILD)/map/sim +part_rule=$(RING_PART) +vlines=32 +quick >$(RING_BUILD)/map/fault0.log 2>&1 || \
+	  { echo "FAIL ring-test-map-model: the unspoiled run fails, so no fault can be shown"; tail -5 $(RING_BUILD)/map/fault0.log; exit 1; }
 	@for case in $(RING_MAP_FAULTS); do \
 	  fault=$${case%%:*}; kind=$${case##*:}; log=$(RING_BUILD)/map/fault$$fault.log; \
 	  if $(RING_BUILD)/map/sim +part_rule=$(RING_PART) +vlines=32 +quick +model_fault=$$fault >$$log 2>&1; then \
@@ -53,13 +55,15 @@ ring-test-writer: $(RING_BUILD)/writer/sim
 	if [ -n "$$failed" ]; then echo "FAIL ring-test-writer:$$failed"; exit 1; fi
 	@echo "PASS ring-test-writer"
 
-# Each spoiled model of the writer must be caught by its own check.
+# Each spoiled model of the writer must be caught by its own check, on a run that passes unspoiled.
 RING_WRITER_FAULTS := 1:origin 2:layout 3:row0 4:publish 5:ring 6:ring_ok 7:alloc 8:readback
 
 ring-test-writer-model: $(RING_BUILD)/writer/sim
+	@$(RING_BUILD)/writer/sim +part_rule=$(RING_PART) +vlines=16 +no_reset >$(RING_BUILD)/writer/fault0.log 2>&1 || \
+	  { echo "FAIL ring-test-writer-model: the unspoiled run fails, so no fault can be shown"; grep ERROR $(RING_BUILD)/writer/fault0.log | head -5; exit 1; }
 	@for case in $(RING_WRITER_FAULTS); do \
 	  fault=$${case%%:*}; kind=$${case##*:}; log=$(RING_BUILD)/writer/fault$$fault.log; \
-	  if $(RING_BUILD)/writer/sim +part_rule=$(RING_PART) +vlines=16 +model_fault=$$fault >$$log 2>&1; then \
+	  if $(RING_BUILD)/writer/sim +part_rule=$(RING_PART) +vlines=16 +no_reset +model_fault=$$fault >$$log 2>&1; then \
 	    echo "FAIL ring-test-writer-model: model fault $$fault not caught"; exit 1; fi; \
 	  grep -q "ERROR $$kind " $$log || { echo "FAIL ring-test-writer-model: model fault $$fault gave no $$kind error"; tail -5 $$log; exit 1; }; \
 	  echo "model fault $$fault caught by the $$kind check"; \

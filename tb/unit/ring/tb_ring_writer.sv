@@ -10,7 +10,8 @@ module tb_ring_writer #(
   localparam string LAYER_NAME [NL] = '{"scene", "sensor", "symbology"};
 
   // +vlines=N sets TEST_VLINES (a multiple of 16), +case=N picks the return phases of every layer,
-  // +part_rule=0 expects ring tiles in both parts instead of the part of their column.
+  // +part_rule=0 expects ring tiles in both parts instead of the part of their column, +no_reset
+  // leaves out the return after a clk_mem reset.
   // +model_fault=N spoils the bench's own model to see its checks fail:
   //   1 origin: R expected one row higher
   //   2 layout: ring rows placed without the stagger of their column
@@ -25,9 +26,11 @@ module tb_ring_writer #(
   int PART_RULE = 1;
   int FAULT = 0;
   bit TRACE = 0;
+  bit NO_RESET = 0;
 
   initial begin
     TRACE = $test$plusargs("trace");
+    NO_RESET = $test$plusargs("no_reset");
     void'($value$plusargs("vlines=%d", V));
     void'($value$plusargs("case=%d", CASE));
     void'($value$plusargs("part_rule=%d", PART_RULE));
@@ -872,7 +875,7 @@ module tb_ring_writer #(
     next_step();
 
     // return after a clk_mem reset
-    memory_reset_return();
+    if (!NO_RESET) memory_reset_return();
 
     for (int l = 0; l < NL; l++)
       $display("%t %s: %0d ring and %0d plain frames started, %0d and %0d published", $time, LAYER_NAME[l],
