@@ -9,25 +9,22 @@ module tb_ring_map #(
   localparam int NL = 3;
   localparam string LAYER_NAME [NL] = '{"scene", "sensor", "symbology"};
 
-  // +vlines=N sets TEST_VLINES (a multiple of 16). +part_rule=0 expects ring reads from the part of
-  // the channel instead of the part of the tile column. +model_fault=N spoils the bench's own model
-  // of the map to see its checks fail:
+  // +vlines=N sets TEST_VLINES (a multiple of 16). +model_fault=N spoils the bench's own model of
+  // the map to see its checks fail:
   //   1 seam: the second ring tile after tile row T - 1 taken as row T instead of row 0
   //   2 order: words expected with their index in the ring tile instead of the linear one
   //   3 split: the split taken one tile row too low
   //   4 last: fill_last expected on the last word of the first ring tile
-  //   5 part: ring reads expected from the other part rule
+  //   5 part: ring reads expected from the part of the channel, not of the tile column
   //   6 slot: fills expected with the slot of the request before
   //   7 time: a miss expected complete within 4 clocks of its acceptance
   //   8 ready: the last read of a miss expected on the pins before its acceptance
   int V = 768;
-  int PART_RULE = 1;
   int FAULT = 0;
   bit QUICK = 0;
 
   initial begin
     void'($value$plusargs("vlines=%d", V));
-    void'($value$plusargs("part_rule=%d", PART_RULE));
     void'($value$plusargs("model_fault=%d", FAULT));
     QUICK = $test$plusargs("quick");
   end
@@ -221,7 +218,7 @@ module tb_ring_map #(
     split = q * 8 / h;
     if (FAULT == 3 && q > 0) split = (q + 1) * 8 / h;
     part = channel;
-    if (m.ring && (PART_RULE == 1) != (FAULT == 5)) part = column_part(i);
+    if (m.ring && FAULT != 5) part = column_part(i);
     m.reads = (m.ring && q > 0) ? 2 : 1;
     for (int k = 0; k < m.reads; k++)
       m.read[k] = '{part: part, bank: (i >> 2) & 3, row: row_base(layer) + buffer * buffer_rows(layer) + (k == 0 ? ja : jb),
@@ -531,10 +528,10 @@ module tb_ring_map #(
              split_count, seam_count, read_count[0], read_count[1]);
     if (errors != 0) begin
       foreach (shown[kind]) $display("ERRORS %s: %0d", kind, shown[kind]);
-      $display("FAIL tb_ring_map V %0d part rule %0d: %0d errors", V, PART_RULE, errors);
+      $display("FAIL tb_ring_map V %0d: %0d errors", V, errors);
       $fatal(1);
     end
-    $display("PASS tb_ring_map V %0d part rule %0d", V, PART_RULE);
+    $display("PASS tb_ring_map V %0d", V);
     $finish;
   end
 

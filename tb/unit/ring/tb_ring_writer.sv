@@ -10,8 +10,7 @@ module tb_ring_writer #(
   localparam string LAYER_NAME [NL] = '{"scene", "sensor", "symbology"};
 
   // +vlines=N sets TEST_VLINES (a multiple of 16), +case=N picks the return phases of every layer,
-  // +part_rule=0 expects ring tiles in both parts instead of the part of their column, +no_reset
-  // leaves out the return after a clk_mem reset.
+  // +no_reset leaves out the return after a clk_mem reset.
   // +model_fault=N spoils the bench's own model to see its checks fail:
   //   1 origin: R expected one row higher
   //   2 layout: ring rows placed without the stagger of their column
@@ -23,7 +22,6 @@ module tb_ring_writer #(
   //   8 readback: ring tiles read back as if R were 0
   int V = 32;
   int CASE = 0;
-  int PART_RULE = 1;
   int FAULT = 0;
   bit TRACE = 0;
   bit NO_RESET = 0;
@@ -33,7 +31,6 @@ module tb_ring_writer #(
     NO_RESET = $test$plusargs("no_reset");
     void'($value$plusargs("vlines=%d", V));
     void'($value$plusargs("case=%d", CASE));
-    void'($value$plusargs("part_rule=%d", PART_RULE));
     void'($value$plusargs("model_fault=%d", FAULT));
   end
 
@@ -246,7 +243,7 @@ module tb_ring_writer #(
   endfunction
 
   function automatic bit ring_part(input int i, input int part);
-    return PART_RULE == 0 || part == (i + (i >> 2)) % 2;
+    return part == (i + (i >> 2)) % 2;
   endfunction
 
   function automatic int layer_of_row(input int row);
@@ -883,11 +880,11 @@ module tb_ring_writer #(
     if (part_a.errors + part_b.errors != 0) fail("sdram", "timing violations in the parts");
     if (errors != 0) begin
       foreach (shown[kind]) $display("ERRORS %s: %0d", kind, shown[kind]);
-      $display("FAIL tb_ring_writer case %0d V %0d part rule %0d: %0d errors", CASE, V, PART_RULE, errors);
+      $display("FAIL tb_ring_writer case %0d V %0d: %0d errors", CASE, V, errors);
       $fatal(1);
     end
     $display("%t %0d ring tiles read back, %0d returns while held not made", $time, tiles_read, untested);
-    $display("PASS tb_ring_writer case %0d V %0d part rule %0d", CASE, V, PART_RULE);
+    $display("PASS tb_ring_writer case %0d V %0d", CASE, V);
     $finish;
   end
 
