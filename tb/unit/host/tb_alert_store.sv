@@ -3,7 +3,7 @@
 module tb_alert_store;
 
   localparam int CLIENTS = 4;
-  localparam int LATENCY = 4;            // bus answer and lane answer, clocks
+  localparam int LATENCY = 4;            // bus answer, and lane answer after the take, clocks
 
   integer errors = 0;
   integer checks = 0;
@@ -153,8 +153,9 @@ module tb_alert_store;
 
   // LANE READS
   // Inputs change at the falling edge, and outputs are sampled just after it, so a sample shows
-  // what the next rising edge takes. One client requests one word, and the answer is checked
-  // against the clock of its grant.
+  // what the next rising edge takes. The grant shows in the clock after the take, and the
+  // request stays up in that clock, as a client that waits for its grant leaves it. One client
+  // requests one word, and the answer is checked against the clock of its grant.
   task automatic lane_read(input int client, input int word, output logic [63:0] data,
                            output logic double_seen);
     longint granted;
@@ -178,7 +179,7 @@ module tb_alert_store;
     data = rd_data;
     double_seen = uncorrectable;
     check($sformatf("lane %0d answer %0d clocks after its grant", client, cycle - granted),
-          cycle - granted == LATENCY);
+          cycle - granted == LATENCY - 1);
   endtask
 
   task automatic wait_scrub_pulse(output longint at, input int limit = 20000);
@@ -258,8 +259,8 @@ module tb_alert_store;
     lane_read(2, 700, word, double_seen);
     check("lane read data", word == 64'h5555_aaaa_0f0f_f0f0 && !double_seen);
 
-    // all four clients at once: each is granted once, in turn, within four clocks and the one
-    // that a scrub read may take
+    // all four clients at once: each is granted once, in turn, within four clocks of the first
+    // take and the one that a scrub read may take
     begin
       int granted_at [CLIENTS];
       int grants = 0;
@@ -284,8 +285,8 @@ module tb_alert_store;
       rd_req = '0;
       check("four clients granted", grants == CLIENTS);
       for (int c = 0; c < CLIENTS; c++)
-        check($sformatf("client %0d granted within five clocks", c),
-              granted_at[c] >= 0 && granted_at[c] <= CLIENTS);
+        check($sformatf("client %0d granted within six clocks", c),
+              granted_at[c] >= 1 && granted_at[c] <= CLIENTS + 1);
     end
 
     // a client that keeps requesting does not starve the others
@@ -338,17 +339,18 @@ module tb_alert_store;
             @(negedge clk);
             #1;
           end
-          // the scrub may take one of the first two clocks
-          check($sformatf("a grant in the clock of the host write or the next (%p)", granted),
-                granted.size() > 0 && granted[0] <= 1);
-          check("no lane read in the clock the word is written", !(2 inside {granted}));
+          // A read is taken a clock before its grant shows. The scrub may take one of the first
+          // two clocks.
+          check($sformatf("a read taken in the clock of the host write or the next (%p)", granted),
+                granted.size() > 0 && granted[0] >= 1 && granted[0] <= 2);
+          check("no lane read taken in the clock the word is written", !(3 inside {granted}));
           check("one answer per grant", valid_count == granted.size());
           for (int k = 0; k < granted.size() && k < answers.size(); k++)
-            if (granted[k] <= 1)
-              check($sformatf("read granted %0d clocks after the host write returns the old word", granted[k]),
+            if (granted[k] <= 2)
+              check($sformatf("read taken %0d clocks after the host write returns the old word", granted[k] - 1),
                     answers[k] == 64'h0000_0000_cccc_cccc);
             else
-              check($sformatf("read granted %0d clocks after the host write returns the new word", granted[k]),
+              check($sformatf("read taken %0d clocks after the host write returns the new word", granted[k] - 1),
                     answers[k] == 64'h0000_0002_dddd_dddd);
         end
       join
