@@ -11,7 +11,7 @@ module hmd_bus_master (
   output logic        bus_rd,
   output logic [15:0] bus_addr,
   output logic [31:0] bus_wdata,
-  input  logic [31:0] bus_rdata,        // four clocks after bus_rd
+  input  logic [31:0] bus_rdata,        // taken four clocks after bus_rd
   output logic        refused,          // pulse, a byte or bus word failed its parity
   output logic        tmr_mismatch
 );
@@ -37,11 +37,15 @@ module hmd_bus_master (
     .clk, .rst, .en(1'b1), .d(frame_next), .q(frame), .mismatch(frame_mismatch)
   );
 
-  // A command or address byte with bad parity turns the rest of the transfer into an ignored one.
-  logic byte_good, header_refused;
-  logic issue_read, issue_write;
+  // A command or address byte with bad parity turns the rest of the transfer into an ignored one,
+  // and so does a refused bus word, so a pose frame with a refused element does not commit.
+  // Every issued word steps the address, and one adder serves the first read and the rest.
+  logic        byte_good, header_refused, word_refused;
+  logic        issue_read, issue_write;
+  logic [15:0] addr_base;
 
   assign byte_good = ^{byte_data, byte_parity} == 1'b0;
+  assign addr_base = frame.index == 3'd2 ? {frame.addr[15:8], byte_data} : frame.addr;
 
   always_comb begin
     frame_next     = frame;
@@ -57,33 +61,24 @@ module hmd_bus_master (
                                  : byte_data == CMD_WRITE ? CMD_WR
                                  : byte_data == CMD_READ  ? CMD_RD : CMD_IGNORE;
         3'd1: frame_next.addr[15:8] = byte_data;
-        3'd2: begin
+        3'd2:
           // A read keeps the address of the word after the one being fetched.
-          frame_next.addr = {frame.addr[15:8], byte_data};
-          if (frame.command == CMD_RD && byte_good) begin
-            issue_read      = 1'b1;
-            frame_next.addr = {frame.addr[15:8], byte_data} + 16'd1;
-          end
-        end
+          issue_read = frame.command == CMD_RD && byte_good;
         default: begin
           // Byte 3 is the first write byte or the read dummy. Reads then run a word ahead.
           frame_next.phase = frame.phase + 2'd1;
-          if (frame.command == CMD_WR && frame.phase == 2'd3) begin
-            issue_write     = 1'b1;
-            frame_next.addr = frame.addr + 16'd1;
-          end
-          if (frame.command == CMD_RD && (frame.index == 3'd3 || frame.phase == 2'd3)) begin
-            issue_read       = 1'b1;
-            frame_next.phase = '0;
-            frame_next.addr  = frame.addr + 16'd1;
-          end
+          issue_write      = frame.command == CMD_WR && frame.phase == 2'd3;
+          issue_read       = frame.command == CMD_RD && (frame.index == 3'd3 || frame.phase == 2'd3);
+          if (issue_read) frame_next.phase = '0;
         end
       endcase
+      if (frame.index >= 3'd2) frame_next.addr = addr_base + 16'(issue_read || issue_write);
       if (frame.index inside {3'd0, 3'd1, 3'd2} && !byte_good) begin
         frame_next.command = CMD_IGNORE;
         header_refused     = frame.command != CMD_IGNORE;
       end
     end
+    if (frame_active && word_refused) frame_next.command = CMD_IGNORE;
   end
 
   // BUS STROBES
@@ -120,14 +115,13 @@ module hmd_bus_master (
       write_shift  <= {write_shift[15:0], byte_data};
       write_parity <= {write_parity[1:0], byte_parity};
     end
+    if (issue_write || issue_read) begin
+      addr_q      <= addr_base;
+      addr_parity <= frame.index == 3'd2 ? ^{frame.addr[15:8], byte_parity} : ^frame.addr;
+    end
     if (issue_write) begin
-      addr_q       <= frame.addr;
-      addr_parity  <= ^frame.addr;
       wdata_q      <= {write_shift, byte_data};
       wdata_parity <= ^{write_parity, byte_parity};
-    end else if (issue_read) begin
-      addr_q      <= frame.index == 3'd2 ? {frame.addr[15:8], byte_data} : frame.addr;
-      addr_parity <= frame.index == 3'd2 ? ^{frame.addr[15:8], byte_parity} : ^frame.addr;
     end
     if (rst) begin
       write_shift  <= '0;
@@ -139,7 +133,7 @@ module hmd_bus_master (
     end
   end
 
-  logic addr_good, wdata_good, word_refused;
+  logic addr_good, wdata_good;
 
   assign addr_good    = ^{addr_q, addr_parity} == 1'b0;
   assign wdata_good   = ^{wdata_q, wdata_parity} == 1'b0;

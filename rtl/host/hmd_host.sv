@@ -34,10 +34,22 @@ module hmd_host (
 
   logic       frame_active, byte_valid, byte_parity, refused;
   logic [7:0] byte_data, tx_byte;
-  logic [3:0] mismatch;
+  logic [5:0] mismatch;
+
+  // LOCAL RESETS
+  // The reset is taken through registers of this unit, one set for the port and the bus master
+  // and one for the registers, so the global net ends at a few flops beside them.
+  logic rst_port, rst_regs;
+
+  hmd_tmr_reg #(.W(1)) u_rst_port (
+    .clk, .rst(1'b0), .en(1'b1), .d(rst), .q(rst_port), .mismatch(mismatch[4])
+  );
+  hmd_tmr_reg #(.W(1)) u_rst_regs (
+    .clk, .rst(1'b0), .en(1'b1), .d(rst), .q(rst_regs), .mismatch(mismatch[5])
+  );
 
   hmd_spi_slave spi (
-    .clk, .rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
+    .clk, .rst(rst_port), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .frame_active, .byte_valid, .byte_data, .byte_parity, .tx_byte,
     .tmr_mismatch(mismatch[0])
   );
@@ -45,13 +57,13 @@ module hmd_host (
   logic [31:0] regs_rdata;
 
   hmd_bus_master master (
-    .clk, .rst, .frame_active, .byte_valid, .byte_data, .byte_parity, .tx_byte,
+    .clk, .rst(rst_port), .frame_active, .byte_valid, .byte_data, .byte_parity, .tx_byte,
     .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(regs_rdata | unit_rdata),
     .refused, .tmr_mismatch(mismatch[1])
   );
 
   hmd_host_regs regs (
-    .clk, .rst, .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(regs_rdata),
+    .clk, .rst(rst_regs), .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(regs_rdata),
     .scene_locked, .layer_live, .fault, .underrun_left, .underrun_right, .split_count,
     .corrected_count, .uncorrectable_count,
     .run, .panel_enable, .backlight_enable, .test_vlines, .host_irq, .heartbeat,
@@ -69,7 +81,7 @@ module hmd_host (
   assign report_next = refused ? 5'(REPORT_CLOCKS) : report != '0 ? report - 5'd1 : '0;
 
   hmd_tmr_reg #(.W(5)) report_reg (
-    .clk, .rst, .en(1'b1), .d(report_next), .q(report), .mismatch(report_mismatch)
+    .clk, .rst(rst_port), .en(1'b1), .d(report_next), .q(report), .mismatch(report_mismatch)
   );
 
   assign mismatch[3]  = report_mismatch || report != '0;

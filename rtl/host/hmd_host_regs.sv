@@ -6,7 +6,7 @@ module hmd_host_regs (
   input  logic        bus_rd,
   input  logic [15:0] bus_addr,
   input  logic [31:0] bus_wdata,
-  output logic [31:0] bus_rdata,        // four clocks after bus_rd
+  output logic [31:0] bus_rdata,        // from the clock after bus_rd up to the next read
   // STATUS SOURCES (clk_warp)
   input  logic        scene_locked,
   input  logic [2:0]  layer_live,
@@ -75,44 +75,46 @@ module hmd_host_regs (
   end
 
   // HEARTBEAT
-  logic [23:0] beat;
+  // The low 20 bits are a plain counter and only the top four are triplicated. An upset in the
+  // low bits moves one toggle by at most 2^20 clocks (11.7 ms) and changes nothing else.
+  logic [19:0] beat_low;
+  logic        beat_carry;
+  logic [3:0]  beat;
 
-  hmd_tmr_reg #(.W(24)) beat_reg (
-    .clk, .rst, .en(1'b1), .d(beat + 24'd1), .q(beat), .mismatch(mismatch[3])
+  always_ff @(posedge clk) begin
+    {beat_carry, beat_low} <= 21'(beat_low) + 21'd1;
+    if (rst) {beat_carry, beat_low} <= '0;
+  end
+
+  hmd_tmr_reg #(.W(4)) beat_reg (
+    .clk, .rst, .en(beat_carry), .d(beat + 4'd1), .q(beat), .mismatch(mismatch[3])
   );
 
-  assign heartbeat    = beat[23];
+  assign heartbeat    = beat[3];
   assign tmr_mismatch = |mismatch;
 
   // READ
+  // The word is taken in the clock of the read, so a counter reads as it stood then, and held
+  // for the master, which takes it four clocks after bus_rd.
   logic [31:0] read_mux;
-  logic [2:0][31:0] read_stage;
 
   always_comb begin
-    read_mux = '0;
-    if (selected) begin
-      unique case (bus_addr[7:0])
-        ADDR_ID:             read_mux = ID;
-        ADDR_CONTROL:        read_mux = {29'd0, control};
-        ADDR_STATUS:         read_mux = status;
-        ADDR_UNDERRUN_LEFT:  read_mux = {16'd0, underrun_left};
-        ADDR_UNDERRUN_RIGHT: read_mux = {16'd0, underrun_right};
-        ADDR_SPLIT_COUNT:    read_mux = split_count;
-        ADDR_FAULT_COUNT:    read_mux = {uncorrectable_count, corrected_count};
-        ADDR_TEST_VLINES:    read_mux = {22'd0, test_vlines};
-        default:             read_mux = '0;
-      endcase
-    end
+    unique case (bus_addr[7:0])
+      ADDR_ID:             read_mux = ID;
+      ADDR_CONTROL:        read_mux = {29'd0, control};
+      ADDR_STATUS:         read_mux = status;
+      ADDR_UNDERRUN_LEFT:  read_mux = {16'd0, underrun_left};
+      ADDR_UNDERRUN_RIGHT: read_mux = {16'd0, underrun_right};
+      ADDR_SPLIT_COUNT:    read_mux = split_count;
+      ADDR_FAULT_COUNT:    read_mux = {uncorrectable_count, corrected_count};
+      ADDR_TEST_VLINES:    read_mux = {22'd0, test_vlines};
+      default:             read_mux = '0;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_stage <= '0;
-      bus_rdata  <= '0;
-    end else begin
-      read_stage <= {read_stage[1:0], bus_rd ? read_mux : '0};
-      bus_rdata  <= read_stage[2];
-    end
+    if (bus_rd)                          bus_rdata <= read_mux;
+    if (rst || bus_rd && !selected)      bus_rdata <= '0;
   end
 
 endmodule
