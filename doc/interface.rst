@@ -131,7 +131,8 @@ Pose frame
 A pose frame is one write transfer of ten words from ``0x0120``: the nine
 elements ``POSE[0]`` to ``POSE[8]`` and a word of any value to
 ``POSE_COMMIT``. The commit takes effect when the fourth byte of the commit
-word has been received. It copies all nine staged elements at once,
+word has been received, or three clocks later when a staged element is found
+upset then and is first repaired. It copies all nine staged elements at once,
 increments ``POSE_SERIAL`` (modulo 256) and restarts the pose age.
 
 The pose used for a line is taken when the first eye starts that line, and
@@ -252,7 +253,11 @@ Requests                                          Outcome
 Host write and scrub write-back of the same       The host's word stands. The write-back is
 mesh, alert or curve word                         cancelled when the host wrote the word between
                                                   the scrub read and the write-back. A scrub read
-                                                  after the host write reads the new word
+                                                  after the host write reads the new word. An
+                                                  alert write-back is also given up when the
+                                                  high half of any alert word arrives between
+                                                  the scrub read and the write-back, and the
+                                                  word is corrected on the next pass
 Host write of a node or alert word and a pose     Reads taken in the clock of the write and the
 unit or lane read of it                           next return the old word. The word is stored in
                                                   the second clock, in which its store takes no
@@ -260,7 +265,9 @@ unit or lane read of it                           next return the old word. The 
 Lane reads of the alert store in one clock        One is taken a clock, the lanes in turn. A host
                                                   read, a stored host word, a scrub read or a
                                                   scrub write-back takes the clock first. Each
-                                                  read is answered four clocks after it is taken
+                                                  read is granted in the clock after it is taken
+                                                  and answered four clocks after it is taken. A
+                                                  lane is not taken in the clock of its grant
 Host read and scrub write-back of a store in      The host read goes first and the write-back
 one clock                                         follows in a later clock, unless cancelled
 Mesh write during scanout                         Lines started after the ``dz`` write use the new

@@ -3,7 +3,8 @@ Protection map
 
 Every register and store of the design is in one of five classes. Control
 state is triplicated with voted feedback. Host settings that are read every
-clock are held twice with a parity bit on each copy. Long-lived data words carry
+clock are held twice in flops, the first copy with a parity bit, and once
+more in a shadow RAM from which a failing copy is repaired. Long-lived data words carry
 SECDED check bits. Cache lines, tags and slot state carry parity and are
 refetched or held when it fails. What is left unprotected is rebuilt every
 line, so an upset there spoils at most the line in flight. Configuration
@@ -18,9 +19,11 @@ Class          Mechanism                                     Effect of one upset
 TMR            three copies, voted feedback into each copy   masked, the copy is corrected on the next
                every clock, copies kept apart in three       clock
                regions
-Duplicated     two copies with a parity bit each, output     masked, the copy is repaired within two
-               from the first copy unless its parity fails,  clocks
-               repair writes the output back to both
+Duplicated     a first copy with a parity bit and a second   masked, the first copy is repaired from the
+               that follows it while its parity holds,       shadow within three clocks
+               output from the first copy unless its
+               parity fails, and a shadow in two
+               distributed RAMs with a parity bit each
 SECDED         correction on every read, long-lived stores   masked
                scrubbed, a double error counted and
                reported
@@ -57,7 +60,8 @@ address counter, bus and read strobes                              word are pari
 Refused-word reports (20-clock runs)               ``clk_warp``    host, warp registers, alerts
 ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``,             ``clk_warp``
 ``SPLIT_COUNT``, ``FAULT_COUNT``
-Scrub sequencers, pending write-back and cancel    ``clk_warp``
+Scrub sequencers, pending write-back and cancel    ``clk_warp``    the interval timers are single
+                                                                   registers (unprotected table)
 Mesh host write strobes and addresses, alert host  ``clk_warp``    two clocks from the bus to the
 write strobes                                                      store
 Line sequencer, lead gate, frame phase, sweep      ``clk_warp``
@@ -66,13 +70,18 @@ consumed counts, ring load count and room flags,                   pointer and h
 lookup payload index                                               are derived from these
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
-Alert read port arbiter and answer strobes         ``clk_warp``
+Alert read port arbiter, grants and answer         ``clk_warp``    the host read tags are single
+strobes (lane and scrub tags)                                      registers
+Pending pose commit, shadow walk of               ``clk_warp``
+``hmd_warp_regs`` (reset fill and entry)
+Local copies of the board reset in ``hmd_host``   ``clk_warp``    one clock behind the reset
+and ``hmd_warp_regs``                                              synchronizer
 Latch answer (buffer, live, origin, layout)        ``clk_warp``
 Fault monitor: disagreement runs, pending event    each domain     crossed through three chains,
 counts and gray counts                                             reset by the board reset only
-Fault monitor: ``FAULT_COUNT`` halves, fault       ``clk_warp``
-latch, last STATUS read for ``host_irq``,
-heartbeat
+Fault monitor: ``FAULT_COUNT`` halves, fault       ``clk_warp``    the heartbeat's low 20 bits
+latch, last STATUS read for ``host_irq``,                          are a plain counter
+heartbeat (top four bits)
 Completion counts per layer and part (gray, 8      ``clk_mem``     crossed through three chains
 bits)
 Miss FIFO pointers, six each side                  both            crossed through three chains
@@ -127,31 +136,50 @@ Duplicated with parity
 
 The host copies of the blend and projection settings are read in parallel by
 the line 770 latch, in any clock, so they cannot sit in a memory that is read
-one word at a time. Each of the 15 settings (208 bits) is held in two copies,
-each copy with an even parity bit, in ``hmd_warp_regs``. The output and the
-read-back take the first copy unless its parity fails, and then the second.
-A failing copy is repaired in the next free bus clock: the output value is
-read through the read-back multiplexer, carried across one clock with a
-parity bit and written into both copies. A repair that meets a host write or
-fails that parity is dropped and tried again.
+one word at a time. Each of the 15 settings (208 bits) of ``hmd_warp_regs``
+is held in two flop copies. The first copy carries an even parity bit and is
+the one that host writes and repairs load. The second copy takes the first
+copy's value in every clock in which that parity holds, so it always holds
+the last good value. The output takes the first copy unless its parity
+fails, and then the second.
+
+Every setting and every staged pose element is also kept in a shadow of 32
+entries in two distributed RAMs (``shadow_a``, and ``shadow_b`` inverted so
+that synthesis keeps both), each word with its own parity bit. Host writes
+load the first copy and both shadow words together, and host reads are
+answered from the shadow, so the settings need no read multiplexer. A first
+copy whose parity fails is reloaded from the shadow three clocks after the
+upset: its failing entry is registered, the shadow words are read and
+registered, and the word whose parity holds is written back, unless the host
+writes in that clock. A walk reads one shadow entry in every clock without a
+host access or repair, and rewrites an entry whose two words disagree in
+parity from the good one. After the board reset the walk first writes every
+entry's reset value (32 clocks), long before the first bus word can arrive.
 
 ================================  ================================================================
 Upset                             Effect
 ================================  ================================================================
-one bit of either copy, or its    output unchanged, reported as a corrected disagreement (two or
-parity bit                        three clocks), both copies rewritten
-one bit in each copy              reported as uncorrectable (a 20-clock disagreement run), and the
-                                  second copy's value written into both
-two bits of one copy              not detected, the output may change until the host rewrites
+one bit of the first copy, or     output unchanged, reported as a corrected disagreement (three
+its parity bit                    clocks), first copy reloaded from the shadow
+one bit of the second copy        output unchanged, the bit is rewritten from the first copy at the
+                                  next clock, not reported
+one bit of one shadow word        reads and repairs take the other word, the walk rewrites it within
+                                  a pass (32 clocks) and reports it as corrected (one clock)
+first copy and both shadow words  output unchanged (the second copy holds), reported as uncorrectable
+of one entry                      (a 20-clock run) until the host rewrites the register
+one bit in each flop copy in the  the output may be wrong for up to three clocks, then both copies
+same clock                        are reloaded from the shadow
+two bits of one copy or word      not detected, the output may change until the host rewrites
 ================================  ================================================================
 
-In the hierarchical yosys run of ``hmd_warp_regs`` at 592322d the module
-took 1,388 LUT4 and 1,139 flip-flops, against 2,298 and 1,782 at 02fa118 with
-the settings and the staged pose triplicated. The copies are not placed in
-separate regions, so
-an upset of two bits of one copy, which triplication in three regions
-masks, is a residual exposure. ``make io-regmap-test`` plants each row
-above.
+The second copy is exposed for one clock only, because it reloads from the
+first copy in every clock, so two upsets reach the output only when they fall
+within the same three clocks. At 3b33bc4 both copies loaded together from the
+same value, and synthesis merged each second copy into its first (1,139
+flip-flops, none of them a second copy), so the netlist held one copy with a
+parity bit. Keeping both copies in that design took 1,716 LUT4 for
+``hmd_warp_regs`` alone. ``make io-regmap-test`` plants each row above except
+the last.
 
 SECDED
 ------
@@ -266,11 +294,13 @@ bus master's write shift
 Bus word (address and write data,  ``clk_warp``    the bus strobe is withheld and the word refused
 a parity bit each, checked after
 the registers)
-Staged pose elements, each held    ``clk_warp``    the commit takes the other copy; with both
-twice with a parity bit a copy                     copies of one element failing the commit is
-                                                   refused and the committed pose, its serial and
-                                                   its age stay
-Alert host write address, two      ``clk_warp``    the word is not written
+Staged pose elements, each held    ``clk_warp``    repaired from the shadow like a setting. A
+once with a parity bit, with its                   commit that finds an element failing waits
+shadow word as the second copy                     for the repair (three clocks). With the shadow
+                                                   words failing too the commit is refused and
+                                                   the committed pose, its serial and its age stay
+Alert host write address, held     ``clk_warp``    the word is not written
+from the high half to the write
 stages
 Line messages from each capture    written         taken as an abort, so the frame being written is
 to its tiler (16 or 17 bits and    source, read    dropped unpublished and the previous one stays
@@ -351,8 +381,14 @@ Completed line numbers (``clk_warp``) and the      a flipped number or flag can 
 read side's completion state (``clk_pix``)         it names fail its check or show its slot as it
                                                    stands
 Serializer pipeline                                each pixel passes once
-Host read-back path (units' read stages, bus       a read word is used once by the host and never
-master's read words, SPI transmit shift)           by the picture
+Host read-back path (units' read words, the alert  a read word is used once by the host and never
+store's host read tags, the shadow read words of   by the picture. A repair or walk that takes an
+``hmd_warp_regs``, bus master's read words, SPI    upset shadow read word finds its parity failing
+transmit shift)                                    and takes the other word or tries again
+Heartbeat low 20 bits                              an upset moves one heartbeat toggle by at most
+                                                   2^20 clocks (11.7 ms), and no pixel
+Scrub interval timers of the alert store           an upset moves one scrub read by at most 1024
+                                                   clocks (11 us) of a 17.6 ms pass
 Source clock activity counter (4 bits, each        an upset moves the toggle phase by at most 8
 source, no reset)                                  source clocks, inside the monitor's time-out of
                                                    128 ``clk_mem`` clocks
@@ -365,6 +401,9 @@ source (``clk_mem``, each tiler)                   the texels of at most two que
                                                    stored frame. Commits follow the triplicated
                                                    last-row marks
 =================================================  =================================================
+
+The heartbeat and scrub timer rows change no pixel and end with their next
+period, so they need no class of their own.
 
 The last two rows reach one stored frame rather than one line, as an upset
 in SDRAM does. Their registers hold pixel data of the kind the plan leaves

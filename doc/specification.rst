@@ -368,6 +368,15 @@ unit bench measured the load on that mesh with every layer on (below). The
 most reads of one eye in any scan line were 307, so both eyes together
 use at most 33% of the port's 1861 clocks a line.
 
+A lane read is taken in a clock in which its request is up and the port is
+free. The grant leaves the store's tag register in the next clock, and the
+word and ``rd_valid`` leave registers three clocks after the grant, four
+after the take. The store takes no request of a lane in the clock in which
+it grants that lane, so a request held up until its grant is read once and
+one lane is taken at most every other clock. The eye's request, the grant
+and the answer each start at a flop, so no path runs from one side through
+the other within a clock.
+
 The store serves host accesses and scrub reads and write-backs first, one
 clock each, and then the eyes in turn. A request of an eye therefore waits
 for at most one grant of the other eye and for the host and scrub clocks in
@@ -409,16 +418,28 @@ The data on the way to a register is checked rather than triplicated. Each
 received byte carries a parity bit counted from the same pin samples as its
 bits, and the bus word keeps a parity bit for its address and one for its
 data up to the bus, where the strobe is withheld if either fails. A command
-or address byte that fails ends the transfer as an ignored one. The staged
-pose elements carry a parity bit, and a commit with a failing element is
-refused. The mesh ``dx`` and ``dy`` words and the alert low half are staged
+or address byte that fails ends the transfer as an ignored one, and so does a
+refused bus word, so a pose frame with a refused element does not commit. The staged
+pose elements carry a parity bit and are repaired from the shadow, and a
+commit that finds a failing element waits for the repair (three clocks) and
+is refused only when the element's shadow words fail too. The mesh ``dx`` and ``dy`` words and the alert low half are staged
 with their part of the word's check bits, so an upset there is stored as a
 correctable error. The alert write address carries a parity bit over its two
 stages. Every refusal is reported as a 20-clock disagreement, which the
 fault monitor counts as uncorrectable and which sets the fault bit, so the
 host sees ``host_irq`` and writes again. The blend and projection settings
-are held twice with a parity bit each (doc/protection.rst). Read data on
-its way back to the host is not protected.
+are held in a first copy with a parity bit, a second copy that follows it
+and a shadow in distributed RAM, from which host reads are answered and a
+failing copy is repaired (doc/protection.rst). Read data on its way back to
+the host is not protected.
+
+The host port and ``hmd_warp_regs`` take their resets (``rst_host``, and
+``rst_regs`` of the warp) through triplicated registers of their own, two in
+each unit, so the synchronizer's voted output drives four flops and each
+local copy drives its unit's flops from beside them. The reset reaches these
+units one clock after the synchronizer releases or asserts it. The bus
+carries no word until three bytes after ``spi_cs_n`` falls, so no transfer
+meets the clock in which one unit is out of reset and the other is not.
 
 Sizes and margins
 -----------------

@@ -10,7 +10,7 @@ module hmd_warp_regs
   input  logic                      bus_rd,
   input  logic [15:0]               bus_addr,
   input  logic [31:0]               bus_wdata,
-  output logic [31:0]               rdata,        // four clocks after bus_rd
+  output logic [31:0]               rdata,        // valid from two clocks after bus_rd to the next read
 
   output logic [3:0][2:0]           layer_ctrl,
   output logic [3:0][8:0]           alpha,
@@ -26,21 +26,21 @@ module hmd_warp_regs
 
   localparam logic [17:0] ONE = 18'h10000;
 
-  // Settings 0-3 LAYER_CTRL, 4-7 ALPHA, 8-11 TINT, 12 PROJ_F, 13 PROJ_CX, 14 PROJ_CY.
+  // Entries 0-3 LAYER_CTRL, 4-7 ALPHA, 8-11 TINT, 12 PROJ_F, 13 PROJ_CX, 14 PROJ_CY and
+  // 16-24 the staged pose elements. Entry 15 and 25-31 are not used.
   localparam int SETTINGS = 15;
+  localparam int ENTRIES  = 32;
+  localparam int STAGED   = 16;
 
   function automatic int setting_width(input int k);
     return k < 4 ? 3 : k < 8 ? 9 : k < 12 ? 27 : k == 12 ? 16 : 18;
   endfunction
 
-  function automatic logic [7:0] setting_offset(input int k);
-    return k < 12 ? 8'(k) : 8'h10 + 8'(k - 12);
-  endfunction
-
-  function automatic logic [26:0] setting_init(input int k);
+  function automatic logic [26:0] entry_init(input int k);
     return k == 0 ? 27'h3 : k < 4 ? 27'h0 : k < 8 ? 27'd256
          : k < 12 ? {9'd256, 9'd256, 9'd256} : k == 12 ? 27'h4000
-         : k == 13 ? 27'(512 * 64) : 27'(384 * 64);
+         : k == 13 ? 27'(512 * 64) : k == 14 ? 27'(384 * 64)
+         : k >= STAGED && k < STAGED + 9 && (k - STAGED) % 4 == 0 ? 27'(ONE) : 27'h0;
   endfunction
 
   // Weights above 256 are stored as 256.
@@ -48,59 +48,101 @@ module hmd_warp_regs
     return value > 9'd256 ? 9'd256 : value;
   endfunction
 
+  logic [6:0] mismatches;
+
+  // LOCAL RESETS
+  // The board reset is taken through registers of this unit, one set for the settings and
+  // the shadow and one for the pose, so the global net ends at a few flops.
+  logic rst_settings, rst_pose;
+
+  hmd_tmr_reg #(.W(1)) u_rst_settings (
+    .clk, .rst(1'b0), .en(1'b1), .d(rst_regs), .q(rst_settings), .mismatch(mismatches[4])
+  );
+  hmd_tmr_reg #(.W(1)) u_rst_pose (
+    .clk, .rst(1'b0), .en(1'b1), .d(rst_regs), .q(rst_pose), .mismatch(mismatches[5])
+  );
+
   // DECODE
-  logic in_range;
+  logic       in_range, host_valid;
   logic [7:0] offset;
+  logic [4:0] host_entry;
+
   assign in_range = bus_addr[15:8] == 8'h01;
   assign offset   = bus_addr[7:0];
 
-  logic commit_write;
-  assign commit_write = bus_wr && in_range && offset == 8'h29;
+  // PROJ_F to PROJ_CY at 0x10-0x12 take entries 12-14, the staged pose at 0x20 takes 16.
+  assign host_entry = {offset[5], offset[4] ? 2'b11 : offset[3:2], offset[1:0]};
+  assign host_valid = in_range && (offset < 8'h0C || offset inside {8'h10, 8'h11, 8'h12}
+                                   || offset >= 8'h20 && offset < 8'h29);
 
-  logic [3:0] mismatches;
+  logic commit_write, host_load;
+  assign commit_write = bus_wr && in_range && offset == 8'h29;
+  assign host_load    = bus_wr && host_valid;
+
+  // LOAD VALUE
+  // Every load writes an entry's flop copy and both shadow copies together: a host write, the
+  // reset values after the board reset, and a good shadow word written back by a repair or by
+  // the walk. The host word is trimmed to its register here, which leaves a shadow word as it is.
+  logic        repair_write, fix_write, load;
+  logic [4:0]  load_entry, read_entry, walk_entry;
+  logic        walk_init;
+  logic [26:0] good_word, init_word;
+  logic [26:0] source, value;
+  logic        value_parity;
+
+  assign load       = host_load || walk_init || repair_write || fix_write;
+  assign load_entry = host_load ? host_entry : walk_init ? walk_entry : read_entry;
+  assign source     = host_load ? bus_wdata[26:0] : walk_init ? init_word : good_word;
+
+  always_comb begin
+    value = '0;
+    if (load_entry[4])                                value[17:0] = source[17:0];
+    else if (load_entry[3:2] == 2'b00)                value[2:0]  = load_entry[1:0] == 2'd3
+                                                                    ? source[2:0] & 3'b101
+                                                                    : source[2:0];
+    else if (load_entry[3:2] == 2'b01)                value[8:0]  = weight(source[8:0]);
+    else if (load_entry[3:2] == 2'b10)                value       = {weight(source[26:18]),
+                                                                     weight(source[17:9]),
+                                                                     weight(source[8:0])};
+    else if (load_entry[1:0] == 2'd0)                 value[15:0] = source[15:0];
+    else                                              value[17:0] = source[17:0];
+  end
+
+  assign value_parity = ^value;
+
+  logic [ENTRIES-1:0] entry_load, entry_bad;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_load
+    assign entry_load[i] = load && load_entry == 5'(i);
+  end
 
   // SETTINGS
-  // Each setting is held twice, each copy with its own parity bit, and the output takes the
-  // first copy unless its parity fails. Both copies load together, from a host write or from a
-  // repair that writes the output value back, so one upset is masked and then removed.
-  logic [31:0]               source;         // host word, or the value read back for a repair
-  logic [SETTINGS-1:0]       setting_load, setting_bad, setting_lost;
+  // The first copy carries a parity bit and the second follows it in every clock in which that
+  // parity holds. The output takes the first copy unless its parity fails, and then the second,
+  // which still holds the last good value. The first copy is repaired from the shadow.
   logic [SETTINGS-1:0][26:0] setting;
 
   for (genvar k = 0; k < SETTINGS; k++) begin : g_setting
-    localparam int          W    = setting_width(k);
-    localparam logic [W-1:0] INIT = W'(setting_init(k));
+    localparam int           W    = setting_width(k);
+    localparam logic [W-1:0] INIT = W'(entry_init(k));
 
-    logic [W-1:0] value;
-    logic [W:0]   first, second;              // {parity, value}
-    logic         first_good, second_good;
+    logic [W:0]   first;                    // {parity, value}
+    logic [W-1:0] second;
+    logic         first_good;
 
-    if (k >= 4 && k < 8) begin : g_alpha
-      assign value = weight(source[8:0]);
-    end else if (k >= 8 && k < 12) begin : g_tint
-      assign value = {weight(source[26:18]), weight(source[17:9]), weight(source[8:0])};
-    end else if (k == 3) begin : g_alert_ctrl
-      assign value = source[2:0] & 3'b101;
-    end else begin : g_plain
-      assign value = source[W-1:0];
+    always_ff @(posedge clk) begin
+      if (entry_load[k]) first <= {value_parity, value[W-1:0]};
+      if (rst_settings)  first <= {^INIT, INIT};
     end
 
     always_ff @(posedge clk) begin
-      if (setting_load[k]) begin
-        first  <= {^value, value};
-        second <= {^value, value};
-      end
-      if (rst_regs) begin
-        first  <= {^INIT, INIT};
-        second <= {^INIT, INIT};
-      end
+      if (first_good)   second <= first[W-1:0];
+      if (rst_settings) second <= INIT;
     end
 
-    assign first_good     = ^first == 1'b0;
-    assign second_good    = ^second == 1'b0;
-    assign setting[k]     = 27'(first_good ? first[W-1:0] : second[W-1:0]);
-    assign setting_bad[k]  = !first_good || !second_good;
-    assign setting_lost[k] = !first_good && !second_good;
+    assign first_good   = ^first == 1'b0;
+    assign setting[k]   = 27'(first_good ? first[W-1:0] : second);
+    assign entry_bad[k] = !first_good;
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_layer
@@ -113,77 +155,39 @@ module hmd_warp_regs
   assign proj_cx = setting[13][17:0];
   assign proj_cy = setting[14][17:0];
 
-  // REPAIR
-  // The lowest setting with a failing copy is read through the read-back multiplexer in a free
-  // bus clock and written back in the next, unless the host writes then. The value read carries
-  // a parity bit across that clock, and a repair whose value fails it is dropped and tried again.
-  logic [SETTINGS-1:0] bad_q;
-  logic [3:0]          repair_index, repair_index_q;
-  logic                repair_read, repair_pending;
-  logic [31:0]         repair_value;
-  logic                repair_parity, repair_write;
-  logic [31:0]         read_value;
-
-  always_comb begin
-    repair_index = '0;
-    for (int k = SETTINGS - 1; k >= 0; k--)
-      if (bad_q[k]) repair_index = 4'(k);
-  end
-
-  assign repair_read  = bad_q != '0 && !bus_wr && !bus_rd && !repair_pending;
-  assign repair_write = repair_pending && !bus_wr && ^{repair_value, repair_parity} == 1'b0;
-
-  always_ff @(posedge clk) begin
-    bad_q          <= setting_bad;
-    repair_pending <= repair_read;
-    if (repair_read) begin
-      repair_index_q <= repair_index;
-      repair_value   <= read_value;
-      repair_parity  <= ^read_value;
-    end
-    if (rst_regs) begin
-      bad_q          <= '0;
-      repair_pending <= 1'b0;
-    end
-  end
-
-  assign source = repair_write ? repair_value : bus_wdata;
-
-  for (genvar k = 0; k < SETTINGS; k++) begin : g_load
-    assign setting_load[k] = bus_wr && in_range && offset == setting_offset(k)
-                             || repair_write && repair_index_q == 4'(k);
-  end
-
   // POSE STAGING
-  // Each staged element is held twice with a parity bit a copy, and the commit takes the copy
-  // whose parity holds, so a single upset is masked. Only an element with both copies failing
-  // refuses the commit, which is reported, and the committed pose, serial and age stay.
-  logic [8:0][18:0] staged, staged_twin;     // {parity, element}
-  logic [8:0]       staged_good, twin_good;
-  logic [8:0][17:0] staged_element;
+  // Each staged element is held once with a parity bit, and its second copy is the shadow. A
+  // commit that finds an element failing waits for the repair, a few clocks, and is refused
+  // only when the shadow word fails too.
+  logic [8:0][18:0] staged;                 // {parity, element}
+  logic [8:0]       staged_good;
 
   for (genvar k = 0; k < 9; k++) begin : g_staged
     localparam logic [17:0] INIT = (k % 4 == 0) ? ONE : 18'h0;
 
     always_ff @(posedge clk) begin
-      if (bus_wr && in_range && offset == 8'h20 + 8'(k)) begin
-        staged[k]      <= {^bus_wdata[17:0], bus_wdata[17:0]};
-        staged_twin[k] <= {^bus_wdata[17:0], bus_wdata[17:0]};
-      end
-      if (rst_regs) begin
-        staged[k]      <= {^INIT, INIT};
-        staged_twin[k] <= {^INIT, INIT};
-      end
+      if (entry_load[STAGED + k]) staged[k] <= {value_parity, value[17:0]};
+      if (rst_pose)               staged[k] <= {^INIT, INIT};
     end
 
-    assign staged_good[k]    = ^staged[k] == 1'b0;
-    assign twin_good[k]      = ^staged_twin[k] == 1'b0;
-    assign staged_element[k] = staged_good[k] ? staged[k][17:0] : staged_twin[k][17:0];
+    assign staged_good[k]          = ^staged[k] == 1'b0;
+    assign entry_bad[STAGED + k]   = !staged_good[k];
   end
 
-  logic commit, commit_refused;
-  assign commit         = commit_write && &(staged_good | twin_good);
-  assign commit_refused = commit_write && !(&(staged_good | twin_good));
+  assign entry_bad[STAGED-1:SETTINGS]        = '0;
+  assign entry_bad[ENTRIES-1:STAGED + 9]     = '0;
+
+  logic commit, commit_pending, commit_refused, staged_lost;
+  logic commit_wanted;
+
+  assign commit_wanted  = commit_write || commit_pending;
+  assign commit         = commit_wanted && &staged_good;
+  assign commit_refused = commit_wanted && !(&staged_good) && staged_lost;
+
+  hmd_tmr_reg #(.W(1)) u_commit_pending (
+    .clk, .rst(rst_pose), .en(1'b1), .d(commit_wanted && !commit && !commit_refused),
+    .q(commit_pending), .mismatch(mismatches[6])
+  );
 
   // COMMITTED POSE
   logic [8:0] pose_mismatch;
@@ -191,13 +195,14 @@ module hmd_warp_regs
   for (genvar k = 0; k < 9; k++) begin : g_pose
     localparam logic [17:0] INIT = (k % 4 == 0) ? ONE : 18'h0;
     hmd_tmr_reg #(.W(18), .INIT(INIT)) u_pose (
-      .clk, .rst(rst_regs), .en(commit), .d(staged_element[k]), .q(pose[k]),
+      .clk, .rst(rst_pose), .en(commit), .d(staged[k][17:0]), .q(pose[k]),
       .mismatch(pose_mismatch[k])
     );
   end
 
   hmd_tmr_reg #(.W(8)) u_serial (
-    .clk, .rst(rst_regs), .en(commit), .d(pose_serial + 8'd1), .q(pose_serial), .mismatch(mismatches[0])
+    .clk, .rst(rst_pose), .en(commit), .d(pose_serial + 8'd1), .q(pose_serial),
+    .mismatch(mismatches[0])
   );
 
   // Every reset saturates the age, so world layers stay masked until the first commit.
@@ -212,54 +217,130 @@ module hmd_warp_regs
     .clk, .rst, .en(1'b1), .d(age_next), .q(pose_age), .mismatch(mismatches[1])
   );
 
+  // SHADOW
+  // Every entry is also kept in two distributed RAMs, the second inverted so that synthesis
+  // cannot merge them, each word with a parity bit. Host reads and repairs read the shadow,
+  // and a walk checks one entry a clock and rewrites a word whose copy fails. After the board
+  // reset the walk first writes every entry's reset value.
+  typedef struct packed {
+    logic       init;
+    logic [4:0] entry;
+  } walk_t;
+
+  walk_t walk, walk_next;
+
+  always_comb begin
+    walk_next.entry = walk.entry + 1'b1;
+    walk_next.init  = walk.init && walk.entry != 5'(ENTRIES - 1);
+  end
+
+  hmd_tmr_reg #(.W($bits(walk_t)), .INIT({1'b1, 5'd0})) u_walk (
+    .clk, .rst(rst_settings), .en(1'b1), .d(walk_next), .q(walk), .mismatch(mismatches[3])
+  );
+
+  assign walk_init  = walk.init;
+  assign walk_entry = walk.entry;
+
+  always_comb begin
+    init_word = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (walk.entry == 5'(i)) init_word = entry_init(i);
+  end
+
+  // One read a clock: a host read first, then a repair, then the walk. A repair or walk read
+  // takes no clock with a host write, which could change the word between its read and its use.
+  logic [ENTRIES-1:0] bad_q;
+  logic [4:0]         repair_entry;
+  logic               host_read, repair_read, walk_read, repair_pending;
+  logic [4:0]         read_addr;
+
+  assign host_read   = bus_rd && host_valid;
+  assign repair_read = bad_q != '0 && !bus_rd && !bus_wr && !repair_pending && !walk.init;
+  assign walk_read   = !bus_rd && !bus_wr && !repair_read && !walk.init;
+  assign read_addr   = host_read ? host_entry : repair_read ? repair_entry : walk.entry;
+
+  (* ram_style = "distributed" *) logic [27:0] shadow_a [ENTRIES];
+  (* ram_style = "distributed" *) logic [27:0] shadow_b [ENTRIES];   // inverted
+
+  always_ff @(posedge clk)
+    if (load) begin
+      shadow_a[load_entry] <= {value_parity, value};
+      shadow_b[load_entry] <= ~{value_parity, value};
+    end
+
+  // SHADOW READ
+  // The words are registered as read, and judged by their parity in the next clock.
+  logic [27:0] read_a, read_b;
+  logic        read_host, read_repair, read_walk;
+
+  always_ff @(posedge clk) begin
+    read_a      <= shadow_a[read_addr];
+    read_b      <= ~shadow_b[read_addr];
+    read_entry  <= read_addr;
+    read_host   <= host_read;
+    read_repair <= repair_read;
+    read_walk   <= walk_read;
+    if (rst_settings) begin
+      read_host   <= 1'b0;
+      read_repair <= 1'b0;
+      read_walk   <= 1'b0;
+    end
+  end
+
+  logic a_good, b_good;
+  assign a_good    = ^read_a == 1'b0;
+  assign b_good    = ^read_b == 1'b0;
+  assign good_word = a_good ? read_a[26:0] : read_b[26:0];
+
+  // A word that fails in one copy is rewritten from the other, unless the host writes then.
+  assign fix_write = read_walk && a_good != b_good && !bus_wr && !walk.init;
+
+  // REPAIR
+  // The lowest entry with a failing flop copy is read from the shadow in a clock without a
+  // host read and written back in the next, unless the host writes then.
+  always_comb begin
+    repair_entry = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--)
+      if (bad_q[i]) repair_entry = 5'(i);
+  end
+
+  logic shadow_lost;
+  assign shadow_lost  = (read_repair || read_host) && !a_good && !b_good;
+  assign staged_lost  = shadow_lost && read_entry[4];
+  assign repair_write = read_repair && !bus_wr && (a_good || b_good);
+
+  always_ff @(posedge clk) begin
+    bad_q          <= entry_bad;
+    repair_pending <= repair_read;
+    if (rst_settings) begin
+      bad_q          <= '0;
+      repair_pending <= 1'b0;
+    end
+  end
+
   // UNCORRECTABLE EVENTS
-  // A refused commit, or a setting with both copies failing, is reported as a disagreement that
-  // outlasts the fault monitor's 16-clock limit, so it is counted as uncorrectable and sets the
-  // fault bit. The repair then rewrites the second copy's value into both.
+  // A refused commit, or a repair that finds both shadow copies failing, is reported as a
+  // disagreement that outlasts the fault monitor's 16-clock limit, so it is counted as
+  // uncorrectable and sets the fault bit.
   localparam int REPORT_CLOCKS = 20;
 
   logic [4:0] report;
 
   hmd_tmr_reg #(.W(5)) u_report (
     .clk, .rst, .en(1'b1),
-    .d(commit_refused || setting_lost != '0 ? 5'(REPORT_CLOCKS) : report != '0 ? report - 5'd1 : '0),
+    .d(commit_refused || shadow_lost ? 5'(REPORT_CLOCKS) : report != '0 ? report - 5'd1 : '0),
     .q(report), .mismatch(mismatches[2])
   );
 
-  assign mismatches[3] = report != '0 || setting_bad != '0;
-  assign mismatch      = |mismatches || |pose_mismatch;
+  assign mismatch = |mismatches || |pose_mismatch || report != '0 || entry_bad != '0 || fix_write;
 
   // READ BACK
-  // A repair takes the multiplexer in a clock without a bus read.
-  logic [7:0] read_offset;
-  assign read_offset = repair_read ? setting_offset(int'(repair_index)) : offset;
-
-  always_comb begin
-    read_value = '0;
-    if (in_range || repair_read) begin
-      unique casez (read_offset)
-        8'b0000_00??: read_value = 32'(setting[read_offset[1:0]][2:0]);
-        8'b0000_01??: read_value = 32'(setting[{2'b01, read_offset[1:0]}][8:0]);
-        8'b0000_10??: read_value = 32'(setting[{2'b10, read_offset[1:0]}]);
-        8'h10:        read_value = 32'(setting[12][15:0]);
-        8'h11:        read_value = 32'(setting[13][17:0]);
-        8'h12:        read_value = 32'(setting[14][17:0]);
-        8'h20, 8'h21, 8'h22, 8'h23, 8'h24, 8'h25, 8'h26, 8'h27, 8'h28:
-                      read_value = 32'(staged_element[read_offset[3:0]]);
-        8'h29:        read_value = 32'(pose_serial);
-        default:      read_value = '0;
-      endcase
-    end
-  end
-
-  logic [2:0][31:0] read_stage;
+  // The bus holds its address through the read and the master takes the word four clocks after
+  // bus_rd, so the word is held here from two clocks after the read up to the next read.
   always_ff @(posedge clk) begin
-    read_stage <= {read_stage[1:0], bus_rd ? read_value : '0};
-    rdata      <= read_stage[2];
-    if (rst) begin
-      read_stage <= '0;
-      rdata      <= '0;
-    end
+    if (bus_rd)    rdata <= bus_rd && in_range && offset == 8'h29 ? 32'(pose_serial) : '0;
+    if (read_host) rdata <= 32'(good_word);
+    if (rst)       rdata <= '0;
   end
 
 endmodule

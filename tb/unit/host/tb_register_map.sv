@@ -145,9 +145,20 @@ module tb_register_map;
 
   always @(negedge clk)
     if (plant_alert_addr_armed && alerts.host.encode) begin
-      alerts.encode_addr     = alerts.encode_addr ^ 11'h1;
+      alerts.write_addr      = alerts.write_addr ^ 11'h1;
       plant_alert_addr_armed = 1'b0;
     end
+
+  // A staged element is upset in the clock of a POSE_COMMIT write.
+  logic plant_commit_armed = 1'b0, commit_waited = 1'b0;
+
+  always @(negedge clk) begin
+    if (plant_commit_armed && bus_wr && bus_addr == 16'h0129) begin
+      regs.staged[3][5]  = !regs.staged[3][5];
+      plant_commit_armed = 1'b0;
+    end
+    if (regs.commit_pending) commit_waited = 1'b1;
+  end
 
   integer read_doubles = 0;
   always @(posedge clk) if (mesh_read_double || alert_read_double) read_doubles <= read_doubles + 1;
@@ -232,6 +243,7 @@ module tb_register_map;
     logic [31:0] words [12];
     logic [31:0] tint_max, neighbour;
     logic [17:0] cx_before;
+    logic [3:0][8:0] alpha_before;
     longint      toggle_a, toggle_b;
 
     rst = 1'b1;
@@ -416,6 +428,28 @@ module tb_register_map;
     expect_read("its address neighbour is unchanged", 16'h0109, neighbour);
     check("data and address upsets reported as uncorrectable", longest_host >= 16);
 
+    // A refused element word ends its pose frame, so the frame's commit is not taken.
+    begin
+      logic [31:0] frame_words [12];
+      logic [7:0]  serial_before;
+      logic [8:0][17:0] pose_before;
+      for (int k = 0; k < 9; k++) frame_words[k] = 32'h0_0200 + 32'(k);
+      frame_words[9]       = 32'h0;
+      serial_before        = pose_serial;
+      pose_before          = pose;
+      plant_bus_addr       = 16'h0123;
+      plant_bus_addr_flips = '0;
+      plant_bus_data_flips = 32'h0000_0004;
+      plant_bus_armed      = 1'b1;
+      write_words(16'h0120, frame_words, 10);
+      check("pose element word upset is planted", !plant_bus_armed);
+      check("pose frame with a refused element keeps the pose and its serial",
+            pose == pose_before && pose_serial == serial_before);
+      write_words(16'h0120, frame_words, 10);
+      check("the pose frame sent again commits",
+            pose_serial == serial_before + 8'd1 && pose[3] == 18'h0_0203);
+    end
+
     // An address byte with a flipped bit turns the transfer into an ignored one.
     clear_runs();
     plant_byte_index = 3'd2;
@@ -426,8 +460,10 @@ module tb_register_map;
     check("address byte upset reported as uncorrectable", longest_host >= 16);
 
     // SETTINGS HELD TWICE
-    // An upset of either copy leaves the output as written, is reported as corrected (a short
-    // run) and is repaired. One upset in each copy is reported as uncorrectable.
+    // An upset of the first copy leaves the output as written, is reported as corrected (a
+    // short run) and is repaired from the shadow. The second copy follows the first in the
+    // next clock. A shadow word failing in one copy is rewritten from the other by the walk.
+    // A first copy whose shadow word fails in both copies is reported as uncorrectable.
     write_reg(16'h0109, 32'h0040_1080);
     cx_before = proj_cx;
     clear_runs();
@@ -436,28 +472,51 @@ module tb_register_map;
     check("upset of the first copy leaves TINT[1] as written", tint[1] == {9'd16, 9'd8, 9'd128});
     repeat (8) @(posedge clk);
     check($sformatf("first copy upset reported as corrected (%0d clocks)", longest_regs),
-          longest_regs > 0 && longest_regs < 16);
-    check("first copy repaired", regs.g_setting[9].first == regs.g_setting[9].second);
+          longest_regs > 0 && longest_regs <= 3);
+    check("first copy repaired", regs.g_setting[9].first[26:0] == regs.g_setting[9].second
+                                 && ^regs.g_setting[9].first == 1'b0);
     clear_runs();
     regs.g_setting[13].second[17] = !regs.g_setting[13].second[17];
     #1;
     check("upset of the second copy leaves PROJ_CX as written", proj_cx == cx_before);
-    repeat (8) @(posedge clk);
-    check("second copy upset reported as corrected", longest_regs > 0 && longest_regs < 16);
-    check("second copy repaired", regs.g_setting[13].first == regs.g_setting[13].second);
+    @(posedge clk);
+    #1;
+    check("second copy follows the first again", regs.g_setting[13].second == regs.g_setting[13].first[17:0]);
     expect_read("TINT[1] reads as written after the repair", 16'h0109, 32'h0040_1080);
+
     clear_runs();
-    regs.g_setting[5].first[0]  = !regs.g_setting[5].first[0];
-    regs.g_setting[5].second[1] = !regs.g_setting[5].second[1];
+    regs.shadow_a[9][4] = !regs.shadow_a[9][4];
+    expect_read("TINT[1] reads as written with one shadow copy upset", 16'h0109, 32'h0040_1080);
+    repeat (40) @(posedge clk);
+    check("shadow copy rewritten by the walk", regs.shadow_a[9] == ~regs.shadow_b[9]);
+    check($sformatf("shadow upset reported as corrected (%0d clocks)", longest_regs),
+          longest_regs > 0 && longest_regs < 16);
+
+    alpha_before = alpha;
+    clear_runs();
+    regs.shadow_a[5][2]        = !regs.shadow_a[5][2];
+    regs.shadow_b[5][3]        = !regs.shadow_b[5][3];
+    regs.g_setting[5].first[0] = !regs.g_setting[5].first[0];
     repeat (30) @(posedge clk);
-    check($sformatf("upsets of both copies reported as uncorrectable (%0d clocks)", longest_regs),
-          longest_regs >= 16);
+    check("ALPHA[1] output kept by the second copy", alpha[1] == alpha_before[1]);
+    check($sformatf("first copy and both shadow copies upset reported as uncorrectable (%0d clocks)",
+                    longest_regs), longest_regs >= 16);
     write_reg(16'h0105, 32'd256);
-    expect_read("ALPHA[1] rewritten after a double upset", 16'h0105, 32'd256);
+    expect_read("ALPHA[1] rewritten after a triple upset", 16'h0105, 32'd256);
+    check("ALPHA[1] first copy rewritten", ^regs.g_setting[5].first == 1'b0);
+
+    clear_runs();
+    regs.g_setting[4].first[2]  = !regs.g_setting[4].first[2];
+    regs.g_setting[4].second[2] = !regs.g_setting[4].second[2];
+    repeat (8) @(posedge clk);
+    check("upsets of both flop copies repaired from the shadow",
+          alpha[0] == alpha_before[0] && regs.g_setting[4].second == alpha_before[0]);
 
     // POSE STAGING
-    // An upset in one copy of a staged element is masked. A commit with both copies of an
-    // element upset is refused: the pose, its serial and its age stay.
+    // A staged element is held once with a parity bit, and its shadow word is the second copy.
+    // An element upset before the commit is repaired, one upset in the clock of the commit makes
+    // the commit wait for the repair, and a commit whose element and both shadow copies fail is
+    // refused: the pose, its serial and its age stay.
     begin
       logic [31:0] frame_words [12];
       logic [7:0]  serial_before;
@@ -465,20 +524,33 @@ module tb_register_map;
       for (int k = 0; k < 9; k++) frame_words[k] = k % 4 == 0 ? 32'h0_ff00 : 32'h0_0100;
       write_words(16'h0120, frame_words, 9);
       serial_before = pose_serial;
-      regs.staged[3][5]       = !regs.staged[3][5];
-      regs.staged_twin[6][17] = !regs.staged_twin[6][17];
+      regs.staged[3][5]    = !regs.staged[3][5];
+      regs.shadow_a[22][7] = !regs.shadow_a[22][7];
       write_reg(16'h0129, 32'h0);
-      check("commit with one copy of two elements upset takes the other copies",
+      check("commit after upsets of an element and of a shadow copy takes the written pose",
             pose_serial == serial_before + 8'd1 && pose[3] == 18'h0_0100 && pose[6] == 18'h0_0100
             && pose[4] == 18'h0_ff00);
+      expect_read("POSE[6] reads as written", 16'h0126, 32'h0_0100);
+
+      write_words(16'h0120, frame_words, 9);
+      serial_before  = pose_serial;
+      commit_waited  = 1'b0;
+      plant_commit_armed = 1'b1;
+      write_reg(16'h0129, 32'h0);
+      check("upset in the clock of the commit is planted", !plant_commit_armed);
+      check("commit waited for the repair", commit_waited);
+      check("commit after the wait takes the written pose",
+            pose_serial == serial_before + 8'd1 && pose[3] == 18'h0_0100);
+
       write_words(16'h0120, frame_words, 9);
       serial_before = pose_serial;
       pose_before   = pose;
       clear_runs();
-      regs.staged[3][5]      = !regs.staged[3][5];
-      regs.staged_twin[3][0] = !regs.staged_twin[3][0];
+      regs.staged[3][5]    = !regs.staged[3][5];
+      regs.shadow_a[19][0] = !regs.shadow_a[19][0];
+      regs.shadow_b[19][1] = !regs.shadow_b[19][1];
       write_reg(16'h0129, 32'h0);
-      check("commit with both copies of an element upset keeps the pose and its serial",
+      check("commit with an element and both its shadow copies upset keeps the pose and its serial",
             pose == pose_before && pose_serial == serial_before);
       check($sformatf("refused commit reported as uncorrectable (%0d clocks)", longest_regs),
             longest_regs >= 16);
