@@ -396,6 +396,25 @@ the same case with ``--lines 768``       0-767  247, 247    307, 305     17.1, 1
 A wait stops the eye's fragments, so the waits come out of the 325 spare
 clocks of a line (warp time below).
 
+The grant registered in the store limits one eye to a read every other clock.
+``make warp-test`` at a09f692 against an export of 1c8563e, eye 0 and eye 1:
+
+=====================  ==================  ==================  ==================
+Case                   Reads a line, mean  Wait clocks a line, Most reads in a
+                                           mean                scan line
+=====================  ==================  ==================  ==================
+``optics``, 1c8563e    167.8, 175.4        2.42, 6.98          307, 305
+``optics``, a09f692    166.8, 174.3        2.48, 7.44          301, 302
+``layers``, 1c8563e    326.6, 326.2        40.06, 41.85        567, 557
+``layers``, a09f692    323.9, 324.1        50.19, 50.39        550, 551
+``full``, 1c8563e      165.8, 165.6        15.26, 15.39        570, 557
+``full``, a09f692      164.6, 164.7        16.78, 16.87        554, 555
+=====================  ==================  ==================  ==================
+
+The optics mesh loses under half a clock a line. The synthetic ``layers``
+case, whose alert footprint is wider than any optics mesh, loses about ten.
+Every case shows no underrun and no pixel error.
+
 Scanout
 ~~~~~~~
 

@@ -82,33 +82,35 @@ module hmd_warp_regs
   // LOAD VALUE
   // Every load writes an entry's flop copy and both shadow copies together: a host write, the
   // reset values after the board reset, and a good shadow word written back by a repair or by
-  // the walk. The host word is trimmed to its register here, which leaves a shadow word as it is.
+  // the walk. A host word is trimmed to its register and its parity formed here. A shadow word
+  // is written back with its own parity bit, which keeps the trim and the parity tree out of
+  // the path from the shadow read.
   logic        repair_write, fix_write, load;
-  logic [4:0]  load_entry, read_entry, walk_entry;
+  logic [4:0]  load_entry, trim_entry, read_entry, walk_entry;
   logic        walk_init;
-  logic [26:0] good_word, init_word;
-  logic [26:0] source, value;
-  logic        value_parity;
+  logic [27:0] good_word, load_word;          // {parity, value}
+  logic [26:0] init_word, source, value;
 
   assign load       = host_load || walk_init || repair_write || fix_write;
-  assign load_entry = host_load ? host_entry : walk_init ? walk_entry : read_entry;
-  assign source     = host_load ? bus_wdata[26:0] : walk_init ? init_word : good_word;
+  assign trim_entry = host_load ? host_entry : walk_entry;
+  assign load_entry = host_load || walk_init ? trim_entry : read_entry;
+  assign source     = host_load ? bus_wdata[26:0] : init_word;
 
   always_comb begin
     value = '0;
-    if (load_entry[4])                                value[17:0] = source[17:0];
-    else if (load_entry[3:2] == 2'b00)                value[2:0]  = load_entry[1:0] == 2'd3
+    if (trim_entry[4])                                value[17:0] = source[17:0];
+    else if (trim_entry[3:2] == 2'b00)                value[2:0]  = trim_entry[1:0] == 2'd3
                                                                     ? source[2:0] & 3'b101
                                                                     : source[2:0];
-    else if (load_entry[3:2] == 2'b01)                value[8:0]  = weight(source[8:0]);
-    else if (load_entry[3:2] == 2'b10)                value       = {weight(source[26:18]),
+    else if (trim_entry[3:2] == 2'b01)                value[8:0]  = weight(source[8:0]);
+    else if (trim_entry[3:2] == 2'b10)                value       = {weight(source[26:18]),
                                                                      weight(source[17:9]),
                                                                      weight(source[8:0])};
-    else if (load_entry[1:0] == 2'd0)                 value[15:0] = source[15:0];
+    else if (trim_entry[1:0] == 2'd0)                 value[15:0] = source[15:0];
     else                                              value[17:0] = source[17:0];
   end
 
-  assign value_parity = ^value;
+  assign load_word = host_load || walk_init ? {^value, value} : good_word;
 
   logic [ENTRIES-1:0] entry_load, entry_bad;
 
@@ -131,7 +133,7 @@ module hmd_warp_regs
     logic         first_good;
 
     always_ff @(posedge clk) begin
-      if (entry_load[k]) first <= {value_parity, value[W-1:0]};
+      if (entry_load[k]) first <= {load_word[27], load_word[W-1:0]};
       if (rst_settings)  first <= {^INIT, INIT};
     end
 
@@ -166,7 +168,7 @@ module hmd_warp_regs
     localparam logic [17:0] INIT = (k % 4 == 0) ? ONE : 18'h0;
 
     always_ff @(posedge clk) begin
-      if (entry_load[STAGED + k]) staged[k] <= {value_parity, value[17:0]};
+      if (entry_load[STAGED + k]) staged[k] <= {load_word[27], load_word[17:0]};
       if (rst_pose)               staged[k] <= {^INIT, INIT};
     end
 
@@ -264,8 +266,8 @@ module hmd_warp_regs
 
   always_ff @(posedge clk)
     if (load) begin
-      shadow_a[load_entry] <= {value_parity, value};
-      shadow_b[load_entry] <= ~{value_parity, value};
+      shadow_a[load_entry] <= load_word;
+      shadow_b[load_entry] <= ~load_word;
     end
 
   // SHADOW READ
@@ -290,7 +292,7 @@ module hmd_warp_regs
   logic a_good, b_good;
   assign a_good    = ^read_a == 1'b0;
   assign b_good    = ^read_b == 1'b0;
-  assign good_word = a_good ? read_a[26:0] : read_b[26:0];
+  assign good_word = a_good ? read_a : read_b;
 
   // A word that fails in one copy is rewritten from the other, unless the host writes then.
   assign fix_write = read_walk && a_good != b_good && !bus_wr && !walk.init;
@@ -339,7 +341,7 @@ module hmd_warp_regs
   // bus_rd, so the word is held here from two clocks after the read up to the next read.
   always_ff @(posedge clk) begin
     if (bus_rd)    rdata <= bus_rd && in_range && offset == 8'h29 ? 32'(pose_serial) : '0;
-    if (read_host) rdata <= 32'(good_word);
+    if (read_host) rdata <= 32'(good_word[26:0]);
     if (rst)       rdata <= '0;
   end
 
