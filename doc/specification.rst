@@ -78,7 +78,11 @@ Total                                                38,395  6,295  47,499  168 
 
 The design is within its 45,300 LUT4 as a whole, but three rows are still
 over their own: the caches by 21%, the input ports by 36% and the host and
-alert row by 27%. The caches also take 102 EBRs against their 90. The cuts
+alert row by 27%. The caches also take 102 EBRs against their 90. At a9cc261
+the host and alert row takes 2,414 LUT4, 63 CCU2C, 2,251 flip-flops, 28
+DPR16X4 and 8 EBRs (``make synth``), 21% over its plan, and now holds the
+second copies of the host settings that synthesis had merged away before
+(runs/host-budget-a9cc261.md). The cuts
 came from triplication (5,361 TMR bits at 02fa118, 3,018 at 2726b8e), from
 the TMR register comparing its copies by parity, and from the cache's
 stages carrying indices and tile bits instead of windows. Voters, codecs
@@ -397,18 +401,18 @@ A wait stops the eye's fragments, so the waits come out of the 325 spare
 clocks of a line (warp time below).
 
 The grant registered in the store limits one eye to a read every other clock.
-``make warp-test`` at a09f692 against an export of 1c8563e, eye 0 and eye 1:
+``make warp-test`` at a9cc261 against an export of 1c8563e, eye 0 and eye 1:
 
 =====================  ==================  ==================  ==================
 Case                   Reads a line, mean  Wait clocks a line, Most reads in a
                                            mean                scan line
 =====================  ==================  ==================  ==================
 ``optics``, 1c8563e    167.8, 175.4        2.42, 6.98          307, 305
-``optics``, a09f692    166.8, 174.3        2.48, 7.44          301, 302
+``optics``, a9cc261    166.8, 174.3        2.48, 7.44          301, 302
 ``layers``, 1c8563e    326.6, 326.2        40.06, 41.85        567, 557
-``layers``, a09f692    323.9, 324.1        50.19, 50.39        550, 551
+``layers``, a9cc261    323.9, 324.1        50.19, 50.39        550, 551
 ``full``, 1c8563e      165.8, 165.6        15.26, 15.39        570, 557
-``full``, a09f692      164.6, 164.7        16.78, 16.87        554, 555
+``full``, a9cc261      164.6, 164.7        16.78, 16.87        554, 555
 =====================  ==================  ==================  ==================
 
 The optics mesh loses under half a clock a line. The synthetic ``layers``
@@ -454,8 +458,9 @@ the host is not protected.
 
 The host port and ``hmd_warp_regs`` take their resets (``rst_host``, and
 ``rst_regs`` of the warp) through triplicated registers of their own, two in
-each unit, so the synchronizer's voted output drives four flops and each
-local copy drives its unit's flops from beside them. The reset reaches these
+each unit, so the synchronizer's voted output drives the twelve flops of
+four local registers and each local copy drives its part of a unit from
+beside it. The reset reaches these
 units one clock after the synchronizer releases or asserts it. The bus
 carries no word until three bytes after ``spi_cs_n`` falls, so no transfer
 meets the clock in which one unit is out of reset and the other is not.
