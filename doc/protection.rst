@@ -177,7 +177,7 @@ first copy in every clock, so two upsets reach the output only when they fall
 within the same three clocks. At 3b33bc4 both copies loaded together from the
 same value, and synthesis merged each second copy into its first (1,139
 flip-flops, none of them a second copy), so the netlist held one copy with a
-parity bit. Keeping both copies in that design took 1,716 LUT4 for
+parity bit. Keeping both copies in that design took 1,717 LUT4 for
 ``hmd_warp_regs`` alone. With the follower and the shadow, ``make synth`` at
 a9cc261 gives the module 1,377 LUT4, 1,323 flip-flops and 28 DPR16X4, with
 no read-back multiplexer. ``make io-regmap-test`` plants each row above

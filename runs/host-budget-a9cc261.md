@@ -17,7 +17,7 @@ run with `CLIENTS=2`, as the top builds it.
   flip-flop list of the module has 222 bits of `first` and 171 of `staged` and none of
   `second` or `staged_twin`. An upset of a setting therefore failed both "copies" at once,
   reached the output, and the repair then wrote the upset value back with a good parity bit. With the settings' copies split into kept processes the module takes
-  1,716 LUT4 and 1,361 flip-flops, so the protected design would have been about 3,000 LUT4
+  1,717 LUT4 and 1,361 flip-flops, so the protected design would have been about 3,000 LUT4
   for the row.
 - The committed pose is nine 18-bit `hmd_tmr_reg` with an enable, 55 LUT4 each (voter, load
   multiplexer and three parity trees), 495 in all.
@@ -52,17 +52,20 @@ run with `CLIENTS=2`, as the top builds it.
 
 ## Counts
 
-Module runs (flattened `stat`):
+Module runs (the hierarchical run above, `stat` after flattening):
 
 | Module | Commit | LUT4 | CCU2C | FF | DPR16X4 | EBR |
 |---|---|---|---|---|---|---|
 | `hmd_host` | 1c8563e | 630 | 31 | 561 | 0 | 0 |
-| `hmd_host` | 9e7a3ef | 569 | 22 | 432 | 0 | 0 |
+| `hmd_host` | a9cc261 | 555 | 22 | 432 | 0 | 0 |
 | `hmd_warp_regs`, copies merged | 1c8563e | 1,343 | 16 | 1,139 | 0 | 0 |
-| `hmd_warp_regs`, settings' copies kept | 1c8563e | 1,716 | 16 | 1,361 | 0 | 0 |
-| `hmd_warp_regs` | a9cc261 | 1,372 | 26 | 1,323 | 28 | 0 |
-| `hmd_alert_store` | 1c8563e | 617 | 15 | 723 | 0 | 8 |
-| `hmd_alert_store` | 247445c | 558 | 15 | 496 | 0 | 8 |
+| `hmd_warp_regs`, settings' copies kept | 1c8563e | 1,717 | 16 | 1,361 | 0 | 0 |
+| `hmd_warp_regs` | a9cc261 | 1,387 | 26 | 1,323 | 28 | 0 |
+| `hmd_alert_store` | 1c8563e | 660 | 15 | 723 | 0 | 8 |
+| `hmd_alert_store` | a9cc261 | 575 | 15 | 496 | 0 | 8 |
+
+The commit messages quote a run of each module flattened before synthesis, which gives up to
+20 LUT4 less (617 and 558 for the alert store, 1,371 for the warp registers).
 
 `make synth` of the whole design, row "Host register bus and alert layer":
 
@@ -101,16 +104,19 @@ alone for this round.
 
 ## Tests
 
-At a09f692 and a9cc261: `make io-host-test` (alert store 733, fault monitor 30, register map
-182, host 29, all passed), `make warp-test` (34 passed, 0 failed), `make lint` (pass). `make sim`
-at a09f692: base, reset_warp, reset_pix, stale_tiles and separation pass; loss, reset,
+At a9cc261: `make io-host-test` (alert store 733, fault monitor 30, register map 182, host 29,
+all passed), `make warp-test` (34 passed, 0 failed) and `make lint` (pass). `make sim` at
+a09f692: base, reset_warp, reset_pix, stale_tiles and separation pass, and loss, reset,
 reset_streams and reset_mem fail exactly their listed checks (tests/cases/tb/known_misses.txt).
+The register map bench gained the upsets of the follower, the shadow and the clock of a commit,
+and a pose frame with a refused element. The alert store bench now checks the grant a clock
+after the take and the answer three clocks after the grant.
 
 ## Not done or not checked
 
 - The row misses 2,000 LUT4. Two changes outside these files would close it. The committed pose
   as a first copy with parity and a following second copy, rewritten by every commit, takes
-  `hmd_warp_regs` to 1,104 LUT4 and 1,179 flip-flops (module run of a variant), but
+  `hmd_warp_regs` to 1,111 LUT4 and 1,179 flip-flops (module run of a variant of a09f692), but
   tb/unit/warp/tb_warp.cpp plants its upset in `g_pose[0].u_pose.copy_a` and counts exactly
   three disagreement clocks, so `g_pose[k].u_pose` stays an `hmd_tmr_reg`. The frame latch of
   `hmd_warp_frame` reading the shadow one entry a clock, instead of 208 parallel bits, would
