@@ -78,7 +78,11 @@ Total                                                38,395  6,295  47,499  168 
 
 The design is within its 45,300 LUT4 as a whole, but three rows are still
 over their own: the caches by 21%, the input ports by 36% and the host and
-alert row by 27%. The caches also take 102 EBRs against their 90. The cuts
+alert row by 27%. The caches also take 102 EBRs against their 90. At a9cc261
+the host and alert row takes 2,414 LUT4, 63 CCU2C, 2,251 flip-flops, 28
+DPR16X4 and 8 EBRs (``make synth``), 21% over its plan, and now holds the
+second copies of the host settings that synthesis had merged away before
+(runs/host-budget-a9cc261.md). The cuts
 came from triplication (5,361 TMR bits at 02fa118, 3,018 at 2726b8e), from
 the TMR register comparing its copies by parity, and from the cache's
 stages carrying indices and tile bits instead of windows. Voters, codecs
@@ -479,6 +483,15 @@ unit bench measured the load on that mesh with every layer on (below). The
 most reads of one eye in any scan line were 307, so both eyes together
 use at most 33% of the port's 1861 clocks a line.
 
+A lane read is taken in a clock in which its request is up and the port is
+free. The grant leaves the store's tag register in the next clock, and the
+word and ``rd_valid`` leave registers three clocks after the grant, four
+after the take. A client offers a request for one clock and learns from the
+grant in the next clock whether it was taken. A request left up in the clock
+of its grant is taken again, so a client must not hold one request for two
+clocks. The eye's request and the grant each start at a flop, so no path
+runs from one side through the other within a clock.
+
 The store serves host accesses and scrub reads and write-backs first, one
 clock each, and then the eyes in turn. A request of an eye therefore waits
 for at most one grant of the other eye and for the host and scrub clocks in
@@ -499,12 +512,31 @@ case ``optics`` at d909fb0               0-39   168, 176    307, 306     2.6, 8.
 A wait stops the eye's fragments, so the waits come out of the 325 spare
 clocks of a line (warp time below).
 
-The grant reaches only a flip-flop of the eye, because the store is shared
-by both eyes and lies apart from at least one of them. Each eye offers its
-requests from two channels in turn, one a clock. A channel learns whether it
-was granted in the clock after its offer, while the other channel is
-offered, and then takes the next pick or offers its refused request again.
-An eye can therefore still have a request granted in every clock.
+Each eye offers its requests from two channels in turn, one a clock. A
+channel learns whether it was granted in the clock after its offer, while
+the other channel is offered, and then takes the next pick or offers its
+refused request again. An eye can therefore have a request granted in every
+clock.
+
+Before the eyes offered from two channels, the store took a lane's request
+at most every other clock. ``make warp-test`` at a9cc261 against an export
+of 1c8563e, eye 0 and eye 1:
+
+=====================  ==================  ==================  ==================
+Case                   Reads a line, mean  Wait clocks a line, Most reads in a
+                                           mean                scan line
+=====================  ==================  ==================  ==================
+``optics``, 1c8563e    167.8, 175.4        2.42, 6.98          307, 305
+``optics``, a9cc261    166.8, 174.3        2.48, 7.44          301, 302
+``layers``, 1c8563e    326.6, 326.2        40.06, 41.85        567, 557
+``layers``, a9cc261    323.9, 324.1        50.19, 50.39        550, 551
+``full``, 1c8563e      165.8, 165.6        15.26, 15.39        570, 557
+``full``, a9cc261      164.6, 164.7        16.78, 16.87        554, 555
+=====================  ==================  ==================  ==================
+
+The optics mesh loses under half a clock a line. The synthetic ``layers``
+case, whose alert footprint is wider than any optics mesh, loses about ten.
+Every case shows no underrun and no pixel error.
 
 Scanout
 ~~~~~~~
@@ -528,16 +560,29 @@ The data on the way to a register is checked rather than triplicated. Each
 received byte carries a parity bit counted from the same pin samples as its
 bits, and the bus word keeps a parity bit for its address and one for its
 data up to the bus, where the strobe is withheld if either fails. A command
-or address byte that fails ends the transfer as an ignored one. The staged
-pose elements carry a parity bit, and a commit with a failing element is
-refused. The mesh ``dx`` and ``dy`` words and the alert low half are staged
+or address byte that fails ends the transfer as an ignored one, and so does a
+refused bus word, so a pose frame with a refused element does not commit. The staged
+pose elements carry a parity bit and are repaired from the shadow, and a
+commit that finds a failing element waits for the repair (three clocks) and
+is refused only when the element's shadow words fail too. The mesh ``dx`` and ``dy`` words and the alert low half are staged
 with their part of the word's check bits, so an upset there is stored as a
 correctable error. The alert write address carries a parity bit over its two
 stages. Every refusal is reported as a 20-clock disagreement, which the
 fault monitor counts as uncorrectable and which sets the fault bit, so the
 host sees ``host_irq`` and writes again. The blend and projection settings
-are held twice with a parity bit each (doc/protection.rst). Read data on
-its way back to the host is not protected.
+are held in a first copy with a parity bit, a second copy that follows it
+and a shadow in distributed RAM, from which host reads are answered and a
+failing copy is repaired (doc/protection.rst). Read data on its way back to
+the host is not protected.
+
+The host port and ``hmd_warp_regs`` take their resets (``rst_host``, and
+``rst_regs`` of the warp) through triplicated registers of their own, two in
+each unit, so the synchronizer's voted output drives the twelve flops of
+four local registers and each local copy drives its part of a unit from
+beside it. The reset reaches these
+units one clock after the synchronizer releases or asserts it. The bus
+carries no word until three bytes after ``spi_cs_n`` falls, so no transfer
+meets the clock in which one unit is out of reset and the other is not.
 
 Sizes and margins
 -----------------

@@ -551,7 +551,6 @@ module hmd_warp_alert
   } flight_t;
 
   typedef struct packed {
-    logic                        granted;   // the request of the clock before was granted
     logic [$clog2(FLIGHT)-1:0]   head;
     logic [$clog2(FLIGHT)-1:0]   tail;
     logic [$clog2(FLIGHT+1)-1:0] count;
@@ -576,7 +575,7 @@ module hmd_warp_alert
   logic [31:0] arrival_data;
 
   assign flight_count = flight_ptr.count;
-  assign granted      = flight_ptr.granted;
+  assign granted      = rd_grant;      // registered in the store, for the offer of the clock before
 
   // The slot is picked a clock ahead from the slot state and issued if it is still empty. Its
   // row and half word are taken from the window when it is issued, so a window that moved in
@@ -643,10 +642,11 @@ module hmd_warp_alert
     choose = was_found && chosen_open && !fresh && (!held[!phase] || granted) && room;
   end
 
-  // The grant is registered before anything of the eye uses it, so the round trip through the
-  // shared store ends at a flop. Two request channels are offered in turn, one a clock, and
-  // each learns its grant in the clock after its offer, when the other channel is offered. A
-  // channel that was granted takes the next pick, and one that was not is offered again.
+  // The store registers its grant, so the round trip through the shared store is split at a
+  // flop on each side. Two request channels are offered in turn, one a clock, and each learns
+  // its grant in the clock after its offer, when the other channel is offered. A channel that
+  // was granted takes the next pick, and one that was not is offered again. No request is
+  // offered in two clocks running, which the store would take twice.
   assign offered = request[!phase];    // the request offered a clock before
 
   always_ff @(posedge clk) begin
@@ -667,22 +667,21 @@ module hmd_warp_alert
     end
   end
 
-  // Requests granted wait in order for their data. The pointers and the registered grant are
-  // triplicated, because a wrong count would stop the requests of the eye for good.
+  // Requests granted wait in order for their data. The pointers are triplicated, because a
+  // wrong count would stop the requests of the eye for good.
   assign landing = rd_valid && flight_count != 0;
 
   always_comb begin
     flight_next = flight_ptr;
-    flight_next.granted = rd_req && rd_grant;
     if (granted) flight_next.head = flight_ptr.head + 1'b1;
     if (landing) flight_next.tail = flight_ptr.tail + 1'b1;
     flight_next.count = flight_ptr.count + granted - landing;
   end
 
   // The room is judged a clock ahead from the next counts, leaving a place for the request on
-  // offer whether or not there is one, so no sum lies between the pick and the issue.
+  // offer, granted or not, and one more, so no sum lies between the pick and the issue.
   always_ff @(posedge clk) begin
-    room <= 32'(flight_next.count) + 32'(flight_next.granted) < FLIGHT - 1;
+    room <= 32'(flight_next.count) + 32'(rd_req) < FLIGHT - 1;
     if (rst) room <= 1'b0;
   end
 
