@@ -108,6 +108,41 @@ The part select sends the tiles that a level source row enters (all with one
 value of ``i mod 4``) to both parts alternately, and the bank rotates with
 ``i[3:2]`` over the same tiles.
 
+Ring layout
+~~~~~~~~~~~
+
+A buffer written after a return (a ring buffer) numbers its rows ``y' = 0,
+1, ...`` in arrival order. ``V`` is the number of active lines
+(``TEST_VLINES``, 768 in use), ``T = V / h`` its tile rows and ``R`` its
+origin, the number of rows stored before the first vertical sync, so a
+source row ``y`` lies at ``y' = (y + R) mod V``. The ring layout is used
+only when ``V`` is a multiple of 16, so ``T`` is even for every layer.
+
+* Row ``y'`` of tile column ``i`` lies in tile row ``j' = ((y' + o) / h) mod
+  T`` at in-tile row ``(y' + o) mod h``, with the stagger ``o`` above.
+* Tile ``(i, j')`` is written into both parts, at the bank, row
+  ``ROW_BASE[L] + f * ROWS[L] + j'`` and tile column of the SDRAM map. Rows
+  ``T`` to ``ROWS[L] - 1`` of the buffer are not written.
+* Tile row 0 of a column with ``o > 0`` holds the first ``h - o`` rows
+  written (in-tile rows ``o`` to ``h - 1``) and the last ``o`` (in-tile rows 0
+  to ``o - 1``). It is written once, after the last row.
+
+The cache addresses a ring buffer as any other, with tile ``(i, j)`` of the
+linear layout on part ``p = (i + (i >> 2) + j) mod 2``. The memory side
+maps the request (``hmd_mem_system``). With ``R = h * d + q`` (``0 <= q <
+h``), ``jA = (j + d) mod T``, ``jB = (jA + 1) mod T`` and ``Q = q * 8 / h``
+words:
+
+* ``q = 0``: part ``p`` reads tile ``(i, jA)`` and returns it unchanged.
+* ``q > 0``: part ``p`` reads tile ``(i, jA)`` and then ``(i, jB)``. Word
+  ``w >= Q`` of the first is returned as word ``w - Q``, and word ``w < Q``
+  of the second as word ``w + 8 - Q``, the last of them with ``fill_last``.
+  The other words are dropped, so the cache sees words 0 to 7 in order.
+
+Rows of the linear tile that lie outside the source land on rows of the
+ring that hold other source rows, and the cache drops them as it drops
+every texel outside the source.
+
 Geometry
 --------
 
@@ -585,6 +620,62 @@ sweep_busy[3]       c>w   sweep under way
 frame_buffer[3][2]  w>c   buffer of the frame being drawn, per layer
 frame_live[3]       w>c   the layer has a latched frame
 ==================  ====  ===============================================
+
+Tiling writer to buffer manager, per stored layer (``clk_mem``)
+
+======================  ====  ===========================================
+Signal                  Dir   Meaning
+======================  ====  ===========================================
+frame_alloc             t>b   take buffer ``frame_buffer`` for a new frame
+frame_buffer[2]         t>b   buffer index, fixed while a frame is written
+alloc_ok                b>t   a free buffer can be taken
+alloc_buffer[2]         b>t   the lowest free buffer
+frame_ring              t>b   the frame being written is a ring buffer,
+                              set with ``frame_alloc``
+frame_origin_valid      t>b   pulse, ``frame_origin`` is the ring's origin
+frame_origin[10]        t>b   ``R``, the row number of the first row
+                              stored after the first vertical sync
+frame_publish           t>b   pulse, both parts have taken the last tile
+frame_drop              t>b   pulse, the frame is abandoned
+ring_ok                 b>t   no ring buffer is held, a ring frame may
+                              start
+ring_valid              b>m   a published ring buffer is held
+ring_buffer[2]          b>m   its index
+ring_origin[10]         b>m   its origin ``R``
+======================  ====  ===========================================
+
+All frame requests leave registers of the tiler and are applied by the
+buffer manager one clock later. ``frame_origin_valid`` comes at most once
+a frame, in the clock the tiler starts the first row stored after the
+vertical sync. A ring frame that sees no vertical sync has ``R = 0``, which
+the buffer manager sets with ``frame_alloc``. ``ring_valid``,
+``ring_buffer`` and ``ring_origin`` are set in the clock after the
+``frame_publish`` of a ring frame and kept until that buffer is freed,
+and ``ring_ok`` is their complement. The tiler samples ``ring_ok`` with
+``alloc_ok`` at the first row of a frame, and a ring frame that finds it
+low is not started, so the writer waits for the next vertical sync. The
+memory-side map (b>m) reads the three held values combinationally for
+every miss whose ``miss_buffer`` equals ``ring_buffer``, so a plain
+buffer's miss is offered to the port in the same clock as before. A ring
+miss with ``q > 0`` gets ``miss_ready`` in the clock that the port takes
+its second read.
+
+Line messages, capture to tiler, per stored layer (source clock to
+``clk_mem``, through the message FIFO)
+
+======================  =================================================
+Field                   Meaning
+======================  =================================================
+y[10]                   row number in the buffer (``y`` of a plain frame,
+                        ``y'`` of a ring frame)
+slot[S]                 staging slot of the row (S is 3, or 4 for the
+                        symbology)
+last                    last row of the buffer (``y = V - 1``)
+kind[2]                 1 row stored, 2 abort
+origin                  first row stored after the ring's vertical sync
+ring                    row of a ring frame
+parity                  even parity over the message, top bit
+======================  =================================================
 
 Line buffers (``clk_warp`` write side, per eye)
 

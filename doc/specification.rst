@@ -25,7 +25,7 @@ Scene receiver and capture             1      clk_scene          0     0
 Sensor and symbology capture           2      clk_sensor,        0     0
                                               clk_symbol
 Input staging and tiling writer        3      source, clk_mem    16    0
-Return holding store                   1      clk_mem            4     0
+Return holding stores                  3      clk_mem            6     0
 SDRAM controller and arbiter           2      clk_mem            0     0
 Buffer managers                        3      clk_mem            0     0
 Tile cache tags, stamps, miss stream   3      clk_warp, clk_mem  24    0
@@ -39,7 +39,7 @@ Output timing and serializers          1      clk_pix            0     0
 Host SPI port and registers            1      clk_warp           0     0
 Voters, SECDED codecs, scrubbers       1      all                0     0
 Night-mode curve (later release)       2      clk_warp           0     0
-Total                                                            170   112
+Total                                                            172   112
 =====================================  =====  =================  ====  ======
 
 The pose and mesh units hold the six meshes (24 EBRs) and the node buffers
@@ -84,7 +84,7 @@ the TMR register comparing its copies by parity, and from the cache's
 stages carrying indices and tile bits instead of windows. Voters, codecs
 and scrubbers sit inside the units, so their row holds only the fault
 monitor. The 168 EBRs are two over the 166 of the EBR table without the
-return holding store, which is not built.
+return holding stores, which came later.
 
 Normal operation
 ----------------
@@ -627,63 +627,93 @@ because its new buffer may reuse the old index.
 A returning source's row number is unknown until its next vertical sync.
 Waiting for it costs up to a frame: 15 ms of PLL lock (the data sheet
 maximum, assumed), up to 16.7 ms of wait and a frame of 16.7 ms give 48.3 ms
-against the 33.3 ms allowed. The writer therefore starts at once:
+against the 33.3 ms allowed. The writer therefore starts at once and fills
+a ring buffer (doc/formats.rst, ring layout):
 
-* The writer takes a free buffer and stores rows from the line after the
-  second good line on, numbering them ``y' = 0, 1, ...`` in arrival order.
-* At the first vertical sync it records the origin R, the number of rows
-  stored before it, so a source row ``y`` lies at ``y' = (y + R) mod 768``.
-* The buffer uses the circular layout: tile row ``j = ((y' + o) / h) mod
-  (768 / h)`` with the stagger ``o`` of its column. Tile row 0 of a column
-  with ``o > 0`` then holds the first ``h - o`` rows written and the last
-  ``o`` rows written. Its first part waits in the return holding store
-  until the last rows arrive, and the whole tile is written then.
-* The buffer is published when its last tile is written. The buffer
-  manager writes the origin and the layout before it raises buffer ready
-  and holds them until the buffer is freed. They cross as held data behind
-  the ready level, and the warp takes them with the ready level, not with
-  the latch answer, which may have been given before the origin was known.
-  The 192 or 96 tile rows fit the 193 or 97 rows that the SDRAM map gives a
-  buffer.
+* After a loss or a reset of its source domain, the capture waits for two
+  consecutive good line periods with the lock held and stores rows from
+  the next line on, numbering them ``y' = 0, 1, ...`` in arrival order.
+  The tiler takes a free buffer with ``frame_ring`` set.
+* At the first vertical sync the capture marks the next row stored, and its
+  row number is the origin R. The tiler passes it to the buffer manager
+  (``frame_origin``), so a source row ``y`` lies at ``y' = (y + R) mod V``.
+  A ring frame that sees no vertical sync began at row 0, and R is 0.
+* Tile rows follow the ring layout. Tile row 0 of a column with ``o > 0``
+  holds the first ``h - o`` rows written and the last ``o``. The first part
+  goes into the writer's return holding store instead of the SDRAM and is
+  read back at the end, where the tiler's rows below the last line come
+  from the holding store and tile row 0 is written whole.
+* Every tile of a ring buffer is written into both parts, because the part
+  that the cache asks for a tile follows the source row and R is known only
+  at the vertical sync.
+* The buffer is published when both parts have taken its last tile. The
+  buffer manager holds the origin and the index of the ring buffer from the
+  publish until the buffer is freed (``ring_valid``, ``ring_buffer``,
+  ``ring_origin``).
+* The memory side maps every miss on the ring buffer to the ring layout
+  before the port takes it. When R is not a multiple of ``h`` a linear tile
+  lies in two ring tiles, which the port reads one after the other, and the
+  words are returned in linear order. The cache and the warp see the ring
+  buffer as a plain one.
+* The next frame starts at the next vertical sync and is plain. A return
+  while a ring buffer is still held (two returns within about two frames)
+  starts at the vertical sync instead, as does every return while
+  ``TEST_VLINES`` is not a multiple of 16.
 
-The circular layout keeps two properties that a plain row offset would
-break. A 4-row window covers at most two tile rows of a column, and
-these lie in different tag banks because every column has an even number
-(192 or 96) of tile rows around the circle. With the linear layout of
-doc/formats.rst a column with ``o > 0`` has 193 or 97 tile rows, and a
-window at the seam could touch three tile rows, two of them in one tag
-bank.
+The ring layout keeps two properties that a plain row offset would break.
+A 4-row window covers at most two tile rows of a column, and these lie in
+different tag banks because every column has an even number (192 or 96)
+of tile rows around the ring. With the linear layout a column with ``o >
+0`` would have 193 or 97 tile rows, and a window at the seam could touch
+three tile rows, two of them in one tag bank. The map keeps the cache's
+tag banks as they are, since the cache still addresses linear tiles.
 
-The returning layer stays masked until its buffer is published. If the
-buffer is still being written at the blanking latch it is latched as it
-stands and the ready level unmasks it later. Before it is unmasked, the tag
-stages walk the footprint of the next lines for that layer alone while it
-stays masked. Unmasking at once would need the footprint of both eyes in one
-line, 1262 scene tiles at m = 1.2, and end about four lines late. The layer
-is unmasked at the first line started after the walk's fills have
-completed, for both eyes together through the line table. At the 689 spare
-clocks of a mean line per part the walk takes about 10 lines. The return
-time from the source's clock is:
+The cost falls on the SDRAM while the ring buffer is written and read. Its
+writes take both parts (64 scene tiles a line on each, 29% of a line at
+11.4 clocks a tile, against 15% for a plain frame), and a miss with ``q >
+0`` reads two tiles. That lasts one source frame for the writes and until
+the next plain frame is latched for the reads. It has not been run through
+the cycle-level model.
 
-=================================================  ========
-Step                                               Time
-=================================================  ========
-Scene PLL lock (assumed maximum)                   15.000 ms
-Word alignment and two good lines                  0.062 ms
-768 rows from an arbitrary row (806 line periods)  16.667 ms
-Last tiles written and published (2 lines)         0.041 ms
-Footprint walk before unmasking (10 lines)         0.207 ms
-Next line started and shown (5 lines)              0.103 ms
-Total                                              32.080 ms
-Allowed, two source frames                         33.333 ms
-=================================================  ========
+The returning layer stays masked until its buffer is published and latched.
+The warp unmasks a layer only at the blanking latch, so a ring buffer is
+shown from the first latch after its publish. The unmasking on the ready
+level in mid-frame (the buffer latched as it stands and shown when it is
+published) and the footprint walk before it are not built. Before it is
+unmasked, the tag stages would walk the footprint of the next lines for that
+layer alone while it stays masked. Unmasking at once would need the
+footprint of both eyes in one line, 1262 scene tiles at m = 1.2, and end
+about four lines late. The layer would be unmasked at the first line
+started after the walk's fills have completed, for both eyes together
+through the line table. At the 689 spare clocks of a mean line per part the
+walk takes about 10 lines. The return time from the source's clock is:
 
-The margin (1.25 ms) rests on the assumed lock time. The sensor and
-symbology ports need no lock and return in 17.1 ms.
+=================================================  =========  =========
+Step                                               Specified  As built
+=================================================  =========  =========
+Scene PLL lock (assumed maximum)                   15.000 ms  15.000 ms
+Word alignment and two good lines                  0.062 ms   0.062 ms
+768 rows from an arbitrary row (806 line periods)  16.667 ms  16.667 ms
+Last tiles written and published (2 lines)         0.041 ms   0.041 ms
+Wait for the blanking latch                        none       16.667 ms
+Footprint walk before unmasking (10 lines)         0.207 ms   none
+Next line started and shown (5 lines)              0.103 ms   0.103 ms
+Total, worst phase                                 32.080 ms  48.540 ms
+Allowed, two source frames                         33.333 ms  33.333 ms
+=================================================  =========  =========
 
-The holding store keeps ``h - o`` rows of three quarters of the columns,
-384 h texels per layer: 384 words for the scene and 192 each for the sensor
-and symbology, 768 72-bit words in 4 EBRs, shared by the three writers.
+The margin of the specified design (1.25 ms) rests on the assumed lock
+time. As built, a scene is back within the two frames only when the latch
+follows the publish within 1.46 ms, and the sensor and symbology, which
+need no lock, when it follows within 16.46 ms. Without the walk the unmasked
+layer's first lines would miss on every tile of the footprint at once.
+
+Each writer has its own holding store of 512 72-bit words (2 EBRs), which
+keeps ``h - o`` rows of the three quarters of the columns with ``o > 0``
+as the staging words they were read from, with their check bits: 384
+words for the scene and the symbology and 192 for the sensor. A store
+shared by the three writers would take 4 EBRs but needs an arbiter between
+three tilers that may all return at once.
 
 EBR budget
 ~~~~~~~~~~
@@ -703,15 +733,16 @@ Reciprocal tables, two                      257 x 31              2      0
 Node buffers, two                           2 x 99 x 72           4      4
 SDRAM read and write buffers                none                  0      0
 Input staging                               see above             16     16
-Return holding store                        768 x 72              4      4
+Return holding stores, three                512 x 72              6      6
 Line buffers, two                           4096 x 24             12     12
 Alert layer                                 1536 x 72             6      6
 Night-mode curves, two                      256 x 13              2      0
-Total                                                             180    208
+Total                                                             182    210
 ==========================================  ====================  =====  =======
 
-The model decided the 32K scene store, so the budget is 208 of 208 with no
-EBR spare. The 16K column is kept for comparison. The plan's figure was also 180, but made up
+The model decided the 32K scene store, so the budget is 210 of the 208
+EBRs, two over because each writer has its own holding store (input loss
+and return). The 16K column is kept for comparison. The plan's figure was 180, made up
 differently: its six directory EBRs cannot give the tag stages their
 parallel reads, and its eight SDRAM buffer EBRs are not needed because fill
 words go straight to the data stores and staging is the write buffer. The
@@ -932,10 +963,12 @@ specification are not built, or are built otherwise:
 Part                                        State
 ==========================================  =========================================================
 Night-mode curve                            not built (later release)
-Returning buffer (circular layout, origin,  not built. The writer starts at the first vertical sync
-holding store, origin behind buffer ready)  after lock, so a scene returns in up to 15 + 16.7 + 16.6
-                                            + 16.7 = 64.9 ms against 33.3 ms, and the sensor or
-                                            symbology in up to 16.7 + 16.6 + 16.7 = 50.0 ms
+Unmasking a returning layer on the ready   not built. The ring buffer is shown from the first latch
+level                                       after its publish, so a scene returns in up to 15 + 16.7
+                                            + 16.7 = 48.5 ms against 33.3 ms, and the sensor or
+                                            symbology in up to 33.5 ms
+Return holding store                        one store of 2 EBRs per writer, not 4 EBRs shared by the
+                                            three writers
 Footprint walk before unmasking a           not built
 returning layer
 Pose age at reset                           reset to zero, not to its limit
