@@ -164,9 +164,7 @@ scene PLL                     ``clk_mem``,     lock                             
 ``clk_warp``                  ``clk_mem``      ``latch_req``                        toggle x3      6.8 ns
 ``clk_mem``                   ``clk_warp``     ``latch_ack``                        toggle x3      9.6 ns
 ``clk_mem``                   ``clk_warp``     latched buffer and live per layer    held data      9.6 ns
-``clk_mem``                   ``clk_warp``     layer live and buffer ready          level x3       9.6 ns
-``clk_mem``                   ``clk_warp``     origin and layout per layer, held    held data      9.6 ns
-                                               behind buffer ready
+``clk_mem``                   ``clk_warp``     layer live                           level x3       9.6 ns
 ``clk_warp``                  ``clk_pix``      line done per eye                    toggle x3      13.8 ns
 ``clk_warp``                  ``clk_pix``      line number per eye                  held data      13.8 ns
 ``clk_warp``                  ``clk_pix``      line buffers (12 EBRs)               memory         none
@@ -176,6 +174,9 @@ scene PLL                     ``clk_mem``,     lock                             
 ``clk_warp``                  ``clk_pix``      ``CONTROL.run`` at the latch         level x3       13.8 ns
 ``clk_warp``                  ``clk_pix``      ``TEST_VLINES``                      held data x3   13.8 ns
 ``clk_warp``                  each source      ``TEST_VLINES``                      held data x3   13.8 ns
+``clk_warp``                  ``clk_mem``      ``TEST_VLINES / 4`` for the ring     held data x3   6.8 ns
+                                               map
+``clk_mem``                   each source      loss seen by the activity monitor    toggle x3      13.8 ns
 ``clk_mem``, sources,         ``clk_warp``     corrected and uncorrectable events   gray x3        9.6 ns
 ``clk_pix``                                    (2 bits each)
 scene PLL                     ``clk_warp``     lock, for ``STATUS``                 level          1.0 ns
@@ -266,5 +267,9 @@ Instance                            Crossing
                                     ``hmd_fault_monitor`` once the top instantiates it
 ==================================  =====================================================
 
-The origin and layout row above belongs to the returning buffer, which is
-not built.
+A ring buffer's origin and layout stay in ``clk_mem``, where the memory-side
+map applies them to the misses (doc/formats.rst, ring layout), so nothing of
+them crosses into ``clk_warp``. The activity monitor toggles its answer at
+every loss, so a source whose clock stopped sees the loss once its clock
+runs again and restarts with the fast return (doc/specification.rst, input
+loss and return).

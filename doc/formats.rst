@@ -120,24 +120,36 @@ only when ``V`` is a multiple of 16, so ``T`` is even for every layer.
 
 * Row ``y'`` of tile column ``i`` lies in tile row ``j' = ((y' + o) / h) mod
   T`` at in-tile row ``(y' + o) mod h``, with the stagger ``o`` above.
-* Tile ``(i, j')`` is written into both parts, at the bank, row
-  ``ROW_BASE[L] + f * ROWS[L] + j'`` and tile column of the SDRAM map. Rows
-  ``T`` to ``ROWS[L] - 1`` of the buffer are not written.
+* Tile ``(i, j')`` is written into part ``(i + (i >> 2)) mod 2``, the part
+  select without its tile row, at the bank, row ``ROW_BASE[L] + f *
+  ROWS[L] + j'`` and tile column of the SDRAM map. Tiles ``i`` and ``i xor
+  1`` still share an address in different parts, and every tile row of a
+  column lies in one part. Rows ``T`` to ``ROWS[L] - 1`` of the buffer are
+  not written.
 * Tile row 0 of a column with ``o > 0`` holds the first ``h - o`` rows
   written (in-tile rows ``o`` to ``h - 1``) and the last ``o`` (in-tile rows 0
   to ``o - 1``). It is written once, after the last row.
 
 The cache addresses a ring buffer as any other, with tile ``(i, j)`` of the
-linear layout on part ``p = (i + (i >> 2) + j) mod 2``. The memory side
-maps the request (``hmd_mem_system``). With ``R = h * d + q`` (``0 <= q <
-h``), ``jA = (j + d) mod T``, ``jB = (jA + 1) mod T`` and ``Q = q * 8 / h``
-words:
+linear layout on its channel ``p = (i + (i >> 2) + j) mod 2``. The memory
+side maps the request (``hmd_mem_system``). With ``R = h * d + q`` (``0 <=
+q < h``), ``jA = (j + d) mod T``, ``jB = (jA + 1) mod T`` and ``Q = q * 8 /
+h`` words, the part ``(i + (i >> 2)) mod 2`` reads:
 
-* ``q = 0``: part ``p`` reads tile ``(i, jA)`` and returns it unchanged.
-* ``q > 0``: part ``p`` reads tile ``(i, jA)`` and then ``(i, jB)``. Word
-  ``w >= Q`` of the first is returned as word ``w - Q``, and word ``w < Q``
-  of the second as word ``w + 8 - Q``, the last of them with ``fill_last``.
-  The other words are dropped, so the cache sees words 0 to 7 in order.
+* ``q = 0``: tile ``(i, jA)``, returned unchanged.
+* ``q > 0``: tile ``(i, jA)`` and then ``(i, jB)``. Word ``w >= Q`` of the
+  first is returned as word ``w - Q``, and word ``w < Q`` of the second as
+  word ``w + 8 - Q``, the last of them with ``fill_last``. The other words
+  are dropped, so the cache sees words 0 to 7 in order.
+
+The fills go back on channel ``p`` whichever part read them. For each
+layer a part serves one channel at a time, and a channel reads from one
+part at a time: a request waits until the reads in flight of the part it
+needs, or of the other part for the same channel, are back, unless they
+are its own reads of the same ``q``. A channel stops adding reads to a part
+that the other channel waits for, and an idle part wanted by both takes
+first the channel it did not serve last. A plain buffer's misses go to the
+part of their channel, as before.
 
 Rows of the linear tile that lie outside the source land on rows of the
 ring that hold other source rows, and the cache drops them as it drops
@@ -656,9 +668,10 @@ and ``ring_ok`` is their complement. The tiler samples ``ring_ok`` with
 low is not started, so the writer waits for the next vertical sync. The
 memory-side map (b>m) reads the three held values combinationally for
 every miss whose ``miss_buffer`` equals ``ring_buffer``, so a plain
-buffer's miss is offered to the port in the same clock as before. A ring
-miss with ``q > 0`` gets ``miss_ready`` in the clock that the port takes
-its second read.
+buffer's miss is offered to its port in the same clock as before unless
+that port still serves ring reads of the other channel. A ring miss with
+``q > 0`` gets ``miss_ready`` in the clock that the port takes its second
+read.
 
 Line messages, capture to tiler, per stored layer (source clock to
 ``clk_mem``, through the message FIFO)

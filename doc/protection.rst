@@ -67,7 +67,7 @@ lookup payload index                                               are derived f
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
 Alert read port arbiter and answer strobes         ``clk_warp``
-Latch answer (buffer, live, origin, layout)        ``clk_warp``
+Latch answer (buffer, live)                        ``clk_warp``
 Fault monitor: disagreement runs, pending event    each domain     crossed through three chains,
 counts and gray counts                                             reset by the board reset only
 Fault monitor: ``FAULT_COUNT`` halves, fault       ``clk_warp``
@@ -78,15 +78,18 @@ bits)
 Miss FIFO pointers, six each side                  both            crossed through three chains
 SDRAM controller state, bank state, refresh        ``clk_mem``
 counter, arbiter, held misses, grant
-Buffer managers (buffer states, origins, layouts)  ``clk_mem``       one per stored layer
+Buffer managers (buffer states, ring buffer       ``clk_mem``       one per stored layer
+index, origin and flag)
+Ring map per part and layer (reads in flight, row  ``clk_mem``       six
+offset and pair phase)
 Latch handshake (answer toggle, answering flag)    ``clk_mem``
 Tiling writer back ends (phase, line in hand,      ``clk_mem``       one per stored layer
 tile loop, last-row marks of the read pipeline,
-tile queue pointers, frame requests)
-Holding store pointers                             ``clk_mem``
-Activity monitors, port-good flags                 ``clk_mem``       one per input port
+tile queue pointers, frame requests, ring flag)
+Activity monitors, port-good flags, loss toggle    ``clk_mem``       one per input port
 Input format checkers, capture counters, staging   each source
-write counts
+write counts, good-line count, ring start and
+origin flags, last loss toggle taken
 Output timing generator                            ``clk_pix``
 Scanout run latch, restart flags, scan line gray   ``clk_pix``
 register, frame toggle
@@ -360,13 +363,18 @@ Capture texel shift register (48 to 60 bits, each  pixel data ahead of the stagi
 source)                                            upset spoils the texels of one staging word, which
                                                    live in one stored frame
 Tiler read pipeline data (valid, part, entry,      an upset places, clears or halves one staging
-row, zero and half flags) and rows above the       read wrongly inside the tile queues, which spoils
-source (``clk_mem``, each tiler)                   the texels of at most two queued tiles of one
-                                                   stored frame. Commits follow the triplicated
-                                                   last-row marks
+row, zero and half flags, holding store flags and  read wrongly inside the tile queues or the
+address) and rows above the source (``clk_mem``,   holding store, which spoils the texels of at most
+each tiler)                                        two tiles of one stored frame. Commits follow the
+                                                   triplicated last-row marks
+Tiler origin register (10 bits, each tiler)        loaded from the checked line message in the clock
+                                                   the origin row starts and taken by the buffer
+                                                   manager in the next, so an upset must fall in that
+                                                   one clock. It would shift the rows of one ring
+                                                   buffer, which is shown for at most two frames
 =================================================  =================================================
 
-The last two rows reach one stored frame rather than one line, as an upset
+The last three rows reach one stored frame rather than one line, as an upset
 in SDRAM does. Their registers hold pixel data of the kind the plan leaves
 unprotected, and the queue pointers and the tile count do not depend on
 them, so the frame is still written whole and published in step.

@@ -643,18 +643,19 @@ a ring buffer (doc/formats.rst, ring layout):
   goes into the writer's return holding store instead of the SDRAM and is
   read back at the end, where the tiler's rows below the last line come
   from the holding store and tile row 0 is written whole.
-* Every tile of a ring buffer is written into both parts, because the part
-  that the cache asks for a tile follows the source row and R is known only
-  at the vertical sync.
+* A ring tile is written into the part of its column alone (the part
+  select without the tile row), because the part that the cache asks for
+  a tile follows the source row, and R is known only at the vertical sync.
 * The buffer is published when both parts have taken its last tile. The
   buffer manager holds the origin and the index of the ring buffer from the
   publish until the buffer is freed (``ring_valid``, ``ring_buffer``,
   ``ring_origin``).
 * The memory side maps every miss on the ring buffer to the ring layout
-  before the port takes it. When R is not a multiple of ``h`` a linear tile
-  lies in two ring tiles, which the port reads one after the other, and the
-  words are returned in linear order. The cache and the warp see the ring
-  buffer as a plain one.
+  and to the part of its column before a port takes it, and returns the
+  fills on the channel that asked. When R is not a multiple of ``h`` a
+  linear tile lies in two ring tiles of one column, which the part reads
+  one after the other, and the words are returned in linear order. The
+  cache and the warp see the ring buffer as a plain one.
 * The next frame starts at the next vertical sync and is plain. A return
   while a ring buffer is still held (two returns within about two frames)
   starts at the vertical sync instead, as does every return while
@@ -668,12 +669,12 @@ of tile rows around the ring. With the linear layout a column with ``o >
 three tile rows, two of them in one tag bank. The map keeps the cache's
 tag banks as they are, since the cache still addresses linear tiles.
 
-The cost falls on the SDRAM while the ring buffer is written and read. Its
-writes take both parts (64 scene tiles a line on each, 29% of a line at
-11.4 clocks a tile, against 15% for a plain frame), and a miss with ``q >
-0`` reads two tiles. That lasts one source frame for the writes and until
-the next plain frame is latched for the reads. It has not been run through
-the cycle-level model.
+The cost falls on the SDRAM while the ring buffer is read. A miss with ``q
+> 0`` reads two tiles, and a part serves the ring misses of one channel at
+a time, so ring reads that change part wait for the reads in flight. That
+lasts until the next plain frame is latched. The writes still alternate
+between the parts from one column to the next, as for a plain buffer. The
+ring reads have not been run through the cycle-level model.
 
 The returning layer stays masked until its buffer is published and latched.
 The warp unmasks a layer only at the blanking latch, so a ring buffer is

@@ -11,6 +11,15 @@ module hmd_frame_buffers (
   input  logic       frame_publish,    // the buffer being written is complete in both parts
   input  logic       frame_drop,       // the buffer being written is abandoned
   input  logic       input_lost,
+  input  logic       frame_ring,       // the buffer being written is a ring buffer
+  input  logic       frame_origin_valid,
+  input  logic [9:0] frame_origin,
+  output logic       ring_ok,          // no ring buffer is held
+
+  // RING BUFFER, held from its publish until it is freed
+  output logic       ring_valid,
+  output logic [1:0] ring_buffer,
+  output logic [9:0] ring_origin,
 
   // READER
   input  logic       latch,            // one clock, give the newest ready buffer
@@ -28,6 +37,9 @@ module hmd_frame_buffers (
     logic                live;
     logic [1:0]          latch_buffer;
     logic                latch_live;
+    logic                ring_valid;
+    logic [1:0]          ring_buffer;
+    logic [9:0]          ring_origin;
   } state_t;
 
   state_t s, n;
@@ -64,6 +76,19 @@ module hmd_frame_buffers (
     if (input_lost) n.live = 1'b0;
     else if (frame_publish) n.live = 1'b1;
 
+    // The origin of a ring frame is taken while no ring buffer is held, so the one being read
+    // keeps its own. It is 0 unless the frame passed a vertical sync.
+    if (!s.ring_valid) begin
+      if (frame_alloc && frame_ring) n.ring_origin = '0;
+      if (frame_origin_valid) n.ring_origin = frame_origin;
+      if (frame_publish && frame_ring)
+        for (int b = 0; b < 3; b++)
+          if (s.state[b] == WRITING) begin
+            n.ring_valid  = 1'b1;
+            n.ring_buffer = 2'(b);
+          end
+    end
+
     // the newest ready buffer replaces the one being read
     if (latch) begin
       for (int b = 0; b < 3; b++)
@@ -78,10 +103,16 @@ module hmd_frame_buffers (
         end
       n.latch_live = n.live;
     end
+
+    if (s.ring_valid && n.state[s.ring_buffer] == FREE) n.ring_valid = 1'b0;
   end
 
   assign latch_buffer = s.latch_buffer;
   assign latch_live   = s.latch_live;
   assign live         = s.live;
+  assign ring_ok      = !s.ring_valid;
+  assign ring_valid   = s.ring_valid;
+  assign ring_buffer  = s.ring_buffer;
+  assign ring_origin  = s.ring_origin;
 
 endmodule

@@ -22,6 +22,10 @@ module hmd_layer_writer #(
   output logic [1:0]       frame_buffer,
   input  logic             alloc_ok,
   input  logic [1:0]       alloc_buffer,
+  output logic             frame_ring,
+  output logic             frame_origin_valid,
+  output logic [9:0]       frame_origin,
+  input  logic             ring_ok,
   output logic             frame_publish,
   output logic             frame_drop,
   output logic             input_lost,
@@ -43,7 +47,7 @@ module hmd_layer_writer #(
 );
 
   localparam int STAGE_AW = hmd_mem_pkg::staging_addr_bits(LAYER);
-  localparam int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER);
+  localparam int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER) + 2;
 
   // RESETS
   // The clk_mem side takes its own synchronizer so that the voted release stays local to the unit.
@@ -60,14 +64,17 @@ module hmd_layer_writer #(
   logic [71:0]         stage_wdata, stage_rdata;
   logic                msg_w_valid, msg_w_ready, msg_r_valid, msg_r_ready;
   logic [MSG_W:0]      msg_w_data, msg_r_data;
-  logic                front_lost, activity, capture_mismatch;
+  logic                front_lost, activity, capture_mismatch, loss_toggle, loss_toggle_source;
 
   // TEST_VLINES changes only while the input is idle, so per-bit synchronizers suffice.
   hmd_sync2_tmr #(.W(10)) u_sync_vlines (.clk(clk_source), .d(test_vlines), .q(vlines));
 
-  hmd_video_capture #(.LAYER(LAYER)) u_capture (
+  hmd_sync2_tmr #(.W(1)) u_sync_loss (.clk(clk_source), .d(loss_toggle), .q(loss_toggle_source));
+
+  hmd_video_capture #(.LAYER(LAYER), .MSG_W(MSG_W)) u_capture (
     .clk(clk_source), .rst(rst_source),
     .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_data, .rx_locked, .vlines,
+    .loss_toggle(loss_toggle_source), .mem_reset(rst_mem_at_source),
     .stage_we, .stage_addr(stage_waddr), .stage_data(stage_wdata),
     .msg_valid(msg_w_valid), .msg_ready(msg_w_ready), .msg_data(msg_w_data),
     .lost(front_lost), .activity, .mismatch(capture_mismatch)
@@ -108,6 +115,7 @@ module hmd_layer_writer #(
     logic [$clog2(ACTIVITY_TIMEOUT+1)-1:0] idle_count;
     logic                                  stopped;
     logic                                  lost;
+    logic                                  loss_toggle;   // flips at every rise of lost
   } monitor_t;
 
   localparam monitor_t MONITOR_RESET = '{lost: 1'b1, default: '0};
@@ -126,6 +134,7 @@ module hmd_layer_writer #(
       m_next.idle_count = m.idle_count + 1'b1;
     end
     m_next.lost = front_lost_mem || !locked_mem || m_next.stopped || rst_source_at_mem;
+    m_next.loss_toggle = m.loss_toggle ^ (m_next.lost && !m.lost);
   end
 
   // The loss is registered to keep it off the tiler's line start, and reads as lost in the first clock after
@@ -135,17 +144,32 @@ module hmd_layer_writer #(
     .clk(clk_mem), .rst(rst_mem), .en(1'b1), .d(m_next), .q(m), .mismatch(monitor_mismatch)
   );
 
-  assign input_lost = m.lost;
+  assign input_lost  = m.lost;
+  assign loss_toggle = m.loss_toggle;
   assign locked     = locked_mem;
+
+  // RETURN HOLDING STORE
+  // Staging words of the first tile row of a ring buffer, kept with their check bits until the
+  // last rows arrive.
+  logic        hold_we, hold_re;
+  logic [8:0]  hold_waddr, hold_raddr;
+  logic [71:0] hold_wdata, hold_rdata;
+
+  hmd_dpram #(.AW(9), .DW(72)) u_holding (
+    .wclk(clk_mem), .we(hold_we), .waddr(hold_waddr), .wdata(hold_wdata),
+    .rclk(clk_mem), .re(hold_re), .raddr(hold_raddr), .rdata(hold_rdata)
+  );
 
   // BACK END
   logic tiler_mismatch;
 
-  hmd_tiler #(.LAYER(LAYER)) u_tiler (
+  hmd_tiler #(.LAYER(LAYER), .MSG_W(MSG_W)) u_tiler (
     .clk(clk_mem), .rst(rst_mem), .input_lost,
     .msg_valid(msg_r_valid), .msg_ready(msg_r_ready), .msg_data(msg_r_data),
     .stage_re, .stage_addr(stage_raddr), .stage_data(stage_rdata),
-    .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_publish, .frame_drop,
+    .hold_we, .hold_waddr, .hold_wdata, .hold_re, .hold_raddr, .hold_rdata,
+    .frame_alloc, .frame_buffer, .alloc_ok, .alloc_buffer, .frame_ring, .frame_origin_valid, .frame_origin,
+    .ring_ok, .frame_publish, .frame_drop,
     .wr_req_valid, .wr_req_ready, .wr_req_addr, .wr_urgent, .wr_word, .wr_data, .wr_done,
     .ecc_corrected, .ecc_uncorrectable, .mismatch(tiler_mismatch)
   );

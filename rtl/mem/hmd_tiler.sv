@@ -2,7 +2,7 @@
 module hmd_tiler #(
   parameter int LAYER    = 0,
   parameter int STAGE_AW = hmd_mem_pkg::staging_addr_bits(LAYER),
-  parameter int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER)
+  parameter int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER) + 2
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -18,11 +18,23 @@ module hmd_tiler #(
   output logic [STAGE_AW-1:0]  stage_addr,
   input  logic [71:0]          stage_data,
 
+  // RETURN HOLDING STORE
+  output logic                 hold_we,
+  output logic [8:0]           hold_waddr,
+  output logic [71:0]          hold_wdata,
+  output logic                 hold_re,
+  output logic [8:0]           hold_raddr,
+  input  logic [71:0]          hold_rdata,
+
   // FRAME BUFFER MANAGER
   output logic                 frame_alloc,      // registered requests, applied a clock later
   output logic [1:0]           frame_buffer,
   input  logic                 alloc_ok,
   input  logic [1:0]           alloc_buffer,
+  output logic                 frame_ring,
+  output logic                 frame_origin_valid,
+  output logic [9:0]           frame_origin,
+  input  logic                 ring_ok,
   output logic                 frame_publish,
   output logic                 frame_drop,
 
@@ -52,6 +64,7 @@ module hmd_tiler #(
   // and only odd lines complete tiles. Its virtual lines below the frame step two lines at a time.
   localparam bit         HALF    = LAYER == 2;
   localparam int         STEP    = HALF ? 2 : 1;
+  localparam int         HOLD_W  = HALF ? 4 : 3;   // held rows of a tile column group, 12 or 6
 
   typedef enum logic [1:0] {PH_IDLE, PH_LINE, PH_DRAIN} phase_t;
 
@@ -69,6 +82,7 @@ module hmd_tiler #(
     logic             msg_valid;
     phase_t           phase;
     logic             frame_active;
+    logic             ring;         // the frame is a ring buffer
     logic             spoiled;      // a queued address failed its parity, drop the frame
     logic [1:0]       buffer;
     logic             odd;          // the line in hand is odd (symbology)
@@ -90,6 +104,7 @@ module hmd_tiler #(
     logic             alloc_req;
     logic             publish_req;
     logic             drop_req;
+    logic             origin_req;
   } state_t;
 
   state_t s, n;
@@ -108,6 +123,9 @@ module hmd_tiler #(
     logic [ROW_W-1:0] row;
     logic             zero;
     logic             high;       // upper half of the staging word
+    logic             hold_read;  // the row comes from the holding store
+    logic             hold_write; // the row goes to the holding store only
+    logic [8:0]       hold_addr;
   } stage_t;
 
   logic [MSG_W:0]    msg_word;
@@ -124,7 +142,9 @@ module hmd_tiler #(
   logic [11:0]       row_base, tile_row;
 
   assign tile_i    = {s.k, s.cur_offset};
-  assign part      = s.parity;
+  // A ring buffer's tiles go to the part of their column alone, so both ring tiles under one linear
+  // tile lie in one part.
+  assign part      = s.ring ? s.parity ^ s.j[0] : s.parity;
   assign read_slot = s.cur_slot - SLOT_W'(TILE_H - 1) + SLOT_W'(s.r);
 
   if (LAYER == 0) begin : g_scene_column
@@ -151,7 +171,7 @@ module hmd_tiler #(
 
   // MESSAGE FIELDS
   logic [1:0]        msg_kind;
-  logic              msg_last, msg_ok, msg_abort, msg_line, msg_first, msg_cuts;
+  logic              msg_last, msg_ok, msg_abort, msg_line, msg_first, msg_cuts, msg_ring, msg_origin;
   logic [SLOT_W-1:0] msg_slot;
   logic [9:0]        msg_y;
   logic [1:0]        msg_offset;
@@ -169,7 +189,7 @@ module hmd_tiler #(
     assign expect_y = {s.j, ~s.cur_offset} + 10'd1;
   end
 
-  assign {msg_kind, msg_last, msg_slot, msg_y} = msg_word[MSG_W-1:0];
+  assign {msg_ring, msg_origin, msg_kind, msg_last, msg_slot, msg_y} = msg_word[MSG_W-1:0];
   assign msg_ok     = !(^msg_word);
   assign msg_abort  = msg_kind == MSG_ABORT || !msg_ok;
   assign msg_line   = msg_kind == MSG_LINE && msg_ok;
@@ -188,6 +208,25 @@ module hmd_tiler #(
   always_comb
     for (int r = 0; r < TILE_H; r++) msg_zero[r] = msg_y < 10'(TILE_H - 1 - r);
 
+  // RING BUFFER TOP AND HOLDING STORE ADDRESS
+  // Tile row 0 of a column with a stagger holds the first rows of a ring buffer and its last ones,
+  // so its first rows wait in the holding store. Held row r of column group k is kept at word
+  // {r + c, k}, with c placing the groups' 3, 2 and 1 quarters of h rows one after the other.
+  logic                held_tile, row_held;
+  logic [HOLD_W-1:0]   hold_row;
+  logic [ROW_W:0]      stagger;
+
+  assign held_tile = s.ring && s.j == '0 && s.cur_offset != '0 && s.virtual_line == '0;
+  assign stagger   = (ROW_W+1)'(s.cur_offset) * (ROW_W+1)'(TILE_H / 4);
+  assign row_held  = {1'b0, s.r} >= stagger;
+
+  always_comb
+    case (s.cur_offset)
+      2'd1:    hold_row = HOLD_W'(s.r) - HOLD_W'(TILE_H / 4);
+      2'd2:    hold_row = HOLD_W'(s.r) + HOLD_W'(TILE_H / 4);
+      default: hold_row = HOLD_W'(s.r) + HOLD_W'(TILE_H / 2);
+    endcase
+
   // CONTROL
   logic       drop_now;
   logic [1:0] head_fail, head_failed;
@@ -201,12 +240,13 @@ module hmd_tiler #(
     logic [1:0]       full_next;
     phase_t           phase_loop;
     logic [ROW_W-1:0] r_loop;
-    logic             parity_loop;
+    logic             part_loop;
 
     n             = s;
     n.alloc_req   = 1'b0;
     n.publish_req = 1'b0;
     n.drop_req    = 1'b0;
+    n.origin_req  = 1'b0;
     stage_re      = 1'b0;
     stage_addr    = {read_slot, tile_i[I_W-1:int'(HALF)]};
     above_next    = above_rows;
@@ -241,7 +281,7 @@ module hmd_tiler #(
               if (alloc_ok) n.buffer = alloc_buffer;
             end
           end else if (msg_line) begin
-            if (msg_bad != '0) begin
+            if (msg_bad != '0 || msg_ring != s.ring) begin
               n.drop_req     = 1'b1;
               n.frame_active = 1'b0;
             end
@@ -269,26 +309,30 @@ module hmd_tiler #(
     // line of the frame or the first line with a free buffer). It is registered and acted on in the next
     // clock, while the message still holds.
     start_line = s.phase == PH_IDLE && s.msg_valid && msg_line && !input_lost &&
-                 (s.frame_active ? msg_bad == '0 : msg_first && alloc_ok);
+                 (s.frame_active ? msg_bad == '0 && msg_ring == s.ring
+                                 : msg_first && alloc_ok && (!msg_ring || ring_ok));
     n.start    = start_line;
 
     // Tile loop, which moves only in PH_LINE
     if (s.go) begin
       stage_re = 1'b1;
-      if (s.r == '0) begin
+      if (s.r == '0 && !held_tile) begin
         alloc[part] = 1'b1;
         n.pending[part].wptr = s.pending[part].wptr + 1'b1;
       end
-      p1_next.valid = 1'b1;
+      p1_next.valid = !held_tile;
       p1_next.part  = part;
       p1_next.entry = (s.r == '0) ? s.pending[part].wptr[1:0] : s.pending[part].wptr[1:0] - 2'd1;
       p1_next.row   = s.r;
-      p1_next.zero  = above_rows[s.r] || (int'(s.r) + int'(s.virtual_line) >= TILE_H);
+      p1_next.zero  = !s.ring && (above_rows[s.r] || (int'(s.r) + int'(s.virtual_line) >= TILE_H));
+      p1_next.hold_read  = s.ring && int'(s.r) + int'(s.virtual_line) >= TILE_H;
+      p1_next.hold_write = held_tile && row_held;
+      p1_next.hold_addr  = 9'({hold_row, s.k});
       p1_next.high  = HALF && tile_i[0];
       n.r           = s.r + 1'b1;
       n.line_end    = s.r == ROW_W'(TILE_H - 2) && s.k == '1;
       if (s.r == ROW_W'(TILE_H - 1)) begin
-        n.last_row[0][part] = 1'b1;
+        if (!held_tile) n.last_row[0][part] = 1'b1;
         n.k      = s.k + 1'b1;
         n.parity = !s.parity;
         if (s.line_end) begin
@@ -297,7 +341,8 @@ module hmd_tiler #(
             n.parity       = s.parity ^ (s.cur_offset == 2'd0);
             n.cur_slot     = s.cur_slot + SLOT_W'(STEP);
             n.cur_offset   = s.cur_offset - 1'b1;
-            if (s.cur_offset == 2'd0) n.j = s.j + 1'b1;
+            // The row below the last one is tile row 0 again in a ring buffer.
+            if (s.cur_offset == 2'd0) n.j = s.ring ? 8'd0 : s.j + 1'b1;
             above_next = above_rows >> STEP;
           end else if (s.ending) begin
             n.phase = PH_DRAIN;
@@ -317,7 +362,7 @@ module hmd_tiler #(
     // of it. A line's first tile waits one clock more.
     phase_loop  = n.phase;
     r_loop      = n.r;
-    parity_loop = n.parity;
+    part_loop   = n.parity ^ (n.ring && n.j[0]);
 
     // A message spoiled while it was held is taken as an abort at the start too.
     if (s.start && !msg_ok) begin
@@ -330,7 +375,9 @@ module hmd_tiler #(
         n.alloc_req    = 1'b1;
         n.frame_active = 1'b1;
         n.spoiled      = 1'b0;
+        n.ring         = msg_ring;
       end
+      n.origin_req   = msg_ring && msg_origin;
       n.phase        = PH_LINE;
       n.cur_slot     = msg_slot;
       n.cur_offset   = msg_offset;
@@ -366,7 +413,8 @@ module hmd_tiler #(
     // The loop's next move is decided a clock ahead, from each queue's level and this clock's moves.
     for (int q = 0; q < 2; q++)
       full_next[q] = !wr_done[q] && (held[q] == 3'd4 || (held[q] == 3'd3 && alloc[q]));
-    n.go    = !s.start && phase_loop == PH_LINE && (r_loop != '0 || !full_next[parity_loop]);
+    n.go    = !s.start && phase_loop == PH_LINE &&
+              (r_loop != '0 || !full_next[part_loop]);
     n.empty = 1'b1;
     for (int q = 0; q < 2; q++)
       if (alloc[q] || !(held[q] == '0 || (held[q] == 3'd1 && wr_done[q]))) n.empty = 1'b0;
@@ -379,6 +427,7 @@ module hmd_tiler #(
                     fifo_slot != s.cur_slot + 1'b1, 8'(fifo_y[9:ROW_W]) > 8'(LAST_TILE_ROW)};
     end
     above_rows <= above_next;
+    if (s.start) frame_origin <= msg_y;
     p1 <= p1_next;
     p2 <= p1;
     p3 <= p2;
@@ -388,6 +437,8 @@ module hmd_tiler #(
 
   assign frame_alloc   = s.alloc_req;
   assign frame_buffer  = s.buffer;
+  assign frame_ring    = s.ring;
+  assign frame_origin_valid = s.origin_req;
   assign frame_publish = s.publish_req;
   assign frame_drop    = s.drop_req;
 
@@ -427,7 +478,7 @@ module hmd_tiler #(
   hmd_secded_enc #(.K(64)) u_check (.data(code[63:0]), .code(recoded));
 
   always_ff @(posedge clk) begin
-    code     <= stage_data;
+    code     <= p1.hold_read ? hold_rdata : stage_data;
     received <= code[63:0];
     syndrome <= code[64 +: CHECKS] ^ recoded[64 +: CHECKS];
     odd      <= ^code;
@@ -440,6 +491,14 @@ module hmd_tiler #(
     ecc_corrected     <= p3.valid && !p3.zero && odd;
     ecc_uncorrectable <= p3.valid && !p3.zero && !odd && syndrome != '0;
   end
+
+  // HOLDING STORE
+  // Read with staging, and written with the raw word that staging gave.
+  assign hold_re    = s.go;
+  assign hold_raddr = p1_next.hold_addr;
+  assign hold_we    = p2.hold_write;
+  assign hold_waddr = p2.hold_addr;
+  assign hold_wdata = code;
 
   // TILE QUEUES, four tiles per part in distributed RAM
   // Tile word w sits in the low array for even w and the high one for odd w. A staging read gives two

@@ -2,7 +2,7 @@
 module hmd_video_capture #(
   parameter int LAYER    = 0,
   parameter int STAGE_AW = hmd_mem_pkg::staging_addr_bits(LAYER),
-  parameter int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER)
+  parameter int MSG_W    = hmd_mem_pkg::line_msg_bits(LAYER) + 2
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -15,6 +15,8 @@ module hmd_video_capture #(
   input  logic [23:0]         pix_data,        // RGB888 for the scene, texel in the low bits otherwise
   input  logic                rx_locked,
   input  logic [9:0]          vlines,          // active lines per frame (TEST_VLINES)
+  input  logic                loss_toggle,     // the clk_mem monitor saw a loss, synchronized
+  input  logic                mem_reset,       // clk_mem reset, synchronized
 
   // STAGING, two tile rows of SECDED words
   output logic                stage_we,
@@ -50,11 +52,16 @@ module hmd_video_capture #(
     logic        de_seen;
     logic        line_bad;
     logic [1:0]  bad_count;
+    logic [1:0]  good_count;
     logic [9:0]  de_lines;
     logic        v_synced;
     logic        frame_bad;
     logic        lost;
+    logic        loss_seen;        // last loss_toggle taken
     logic        writing;
+    logic        ring;             // the frame is a ring buffer, started after a loss
+    logic        ring_synced;      // its vertical sync has passed
+    logic        origin_next;      // the next row stored is the ring's origin
     logic [9:0]  y;
     logic [SLOT_W-1:0] slot;
     logic        abort_pending;
@@ -93,7 +100,7 @@ module hmd_video_capture #(
 
   // FORMAT AND FRAME CONTROL
   logic hs_fall, hs_rise, vs_fall, de_rise, de_fall, timeout, boundary, period_bad;
-  logic y_last, lines_full, lines_exact;
+  logic y_last, lines_full, lines_exact, ring_allowed;
 
   // TEST_VLINES compares
   // TEST_VLINES changes only while the input is idle.
@@ -101,10 +108,14 @@ module hmd_video_capture #(
   assign lines_full  = s.de_lines >= vlines;
   assign lines_exact = s.de_lines == vlines;
 
+  // The ring layout needs an even number of tile rows of every layer.
+  assign ring_allowed = vlines[3:0] == '0 && vlines != '0;
+
   always_comb begin
     logic       send;
     logic [MSG_W-1:0] message;
     logic       abort;
+    logic       lose;
 
     hs_fall = pix_valid && s.hs_prev && !pix_hsync_n;
     hs_rise = pix_valid && !s.hs_prev && pix_hsync_n;
@@ -151,15 +162,33 @@ module hmd_video_capture #(
       if (s.h_synced || timeout) begin
         if (period_bad) begin
           if (s.bad_count != 2'd2) n.bad_count = s.bad_count + 1'b1;
+          n.good_count = '0;
           abort = 1'b1;
         end else begin
           n.bad_count = '0;
+          if (s.good_count != 2'd2) n.good_count = s.good_count + 1'b1;
         end
       end
     end
-    if (n.bad_count == 2'd2 || !rx_locked) begin
-      n.lost = 1'b1;
-      abort  = 1'b1;
+    // A stopped clock is seen only by the clk_mem monitor, which toggles its answer.
+    lose = n.bad_count == 2'd2 || !rx_locked || loss_toggle != s.loss_seen || mem_reset;
+    if (lose) begin
+      n.loss_seen = loss_toggle;
+      n.lost      = 1'b1;
+      abort       = 1'b1;
+    end
+
+    // fast return: a lost port takes rows from the line after its second good one
+    if (boundary && s.lost && !s.writing && n.good_count == 2'd2 && !lose && ring_allowed) begin
+      n.lost        = 1'b0;
+      n.writing     = 1'b1;
+      n.ring        = 1'b1;
+      n.ring_synced = 1'b0;
+      n.origin_next = 1'b0;
+      n.y           = '0;
+      n.v_synced    = 1'b0;
+      n.de_lines    = '0;
+      n.frame_bad   = 1'b0;
     end
 
     // line stored
@@ -168,15 +197,23 @@ module hmd_video_capture #(
         abort = 1'b1;
       end else begin
         send    = 1'b1;
-        message = {MSG_LINE, y_last, s.slot, s.y};
+        message = {s.ring, s.origin_next, MSG_LINE, y_last, s.slot, s.y};
         n.y     = s.y + 1'b1;
         n.slot  = s.slot + 1'b1;
+        n.origin_next = 1'b0;
         if (y_last) n.writing = 1'b0;
       end
     end
 
     // frame start, a wrong line count in two frames running loses the input
-    if (vs_fall) begin
+    // The first vertical sync of a ring frame only marks its origin, because the rows before it
+    // are the bottom of the source frame.
+    if (vs_fall && s.writing && s.ring && !s.ring_synced) begin
+      n.de_lines    = '0;
+      n.v_synced    = 1'b1;
+      n.ring_synced = 1'b1;
+      n.origin_next = 1'b1;
+    end else if (vs_fall) begin
       if (s.writing) abort = 1'b1;
       n.de_lines  = '0;
       n.v_synced  = 1'b1;
@@ -185,6 +222,7 @@ module hmd_video_capture #(
       if (rx_locked && n.h_synced && n.bad_count == '0 && !(n.frame_bad && s.frame_bad)) begin
         n.lost    = 1'b0;
         n.writing = 1'b1;
+        n.ring    = 1'b0;
         n.y       = '0;
       end
     end
@@ -209,7 +247,7 @@ module hmd_video_capture #(
       n.abort_pending = 1'b0;
       n.msg_valid     = 1'b1;
       message_load    = 1'b1;
-      message_next    = {MSG_ABORT, (MSG_W - 2)'(0)};
+      message_next    = {2'b00, MSG_ABORT, (MSG_W - 4)'(0)};
     end
   end
 

@@ -191,9 +191,17 @@ module tb_mem_system #(
     int j;
     int buffer;
     int frame;      // -1: order only
+    int split;      // a ring buffer holds rows from split on of frame, and the rows above of frame + 1
+    bit ring;
     logic [10:0] slot;
   } tile_t;
 
+  function automatic int row_frame(input tile_t t, input int y);
+    return y >= t.split ? t.frame : t.frame + 1;
+  endfunction
+
+  // Texels outside the source are 0 in a plain buffer. A ring buffer has other rows there, which
+  // the cache drops, so they are not compared.
   function automatic logic [31:0] tile_word(input tile_t t, input int w);
     int bits = texel_bits(t.layer);
     int o = (t.i % 4) * tile_h(t.layer) / 4;
@@ -204,8 +212,36 @@ module tb_mem_system #(
       n = w * (32 / bits) + b;
       x = tile_w(t.layer) * t.i + n % tile_w(t.layer);
       y = tile_h(t.layer) * t.j - o + n / tile_w(t.layer);
-      e = (y >= 0 && y < V) ? stored_texel(t.layer, t.frame, x, y) : 16'h0;
+      e = (y >= 0 && y < V) ? stored_texel(t.layer, row_frame(t, y), x, y) : 16'h0;
       word |= 32'(e) << (b * bits);
+    end
+    return word ^ 32'(CORRUPT == t.layer);
+  endfunction
+
+  function automatic logic [31:0] outside_mask(input tile_t t, input int w);
+    int bits = texel_bits(t.layer);
+    int o = (t.i % 4) * tile_h(t.layer) / 4;
+    logic [31:0] mask = '0;
+    int y;
+    for (int b = 0; b < 32 / bits; b++) begin
+      y = tile_h(t.layer) * t.j - o + (w * (32 / bits) + b) / tile_w(t.layer);
+      if (y < 0 || y >= V) mask |= ((32'd1 << bits) - 1) << (b * bits);
+    end
+    return mask;
+  endfunction
+
+  // Word w of ring tile (i, jr) of a ring buffer with origin R (Ring layout)
+  function automatic logic [31:0] ring_word(input tile_t t, input int jr, input int origin, input int w);
+    int bits = texel_bits(t.layer);
+    int o = (t.i % 4) * tile_h(t.layer) / 4;
+    logic [31:0] word = '0;
+    int n, x, yr, y;
+    for (int b = 0; b < 32 / bits; b++) begin
+      n = w * (32 / bits) + b;
+      x = tile_w(t.layer) * t.i + n % tile_w(t.layer);
+      yr = (tile_h(t.layer) * jr - o + n / tile_w(t.layer) + V) % V;
+      y = (yr - origin + V) % V;
+      word |= 32'(stored_texel(t.layer, row_frame(t, y), x, y)) << (b * bits);
     end
     return word ^ 32'(CORRUPT == t.layer);
   endfunction
@@ -223,25 +259,57 @@ module tb_mem_system #(
     return tile_column * 8;
   endfunction
 
+  // RING STARTS
+  // The frame and source row of the first row stored in a ring buffer, seen as its line message
+  // leaves the capture.
+  int ring_frame [NL] = '{-1, -1, -1};
+  int ring_row [NL] = '{-1, -1, -1};
+
+  `define RING_START(writer, l) \
+    always @(posedge clk_source[l]) \
+      if (dut.writer.u_capture.message_load && dut.writer.u_capture.message_next[hmd_mem_pkg::line_msg_bits(l) + 1] && \
+          dut.writer.u_capture.message_next[9:0] == '0) begin \
+        ring_frame[l] = src_frame[l]; \
+        ring_row[l] = src_v[l]; \
+      end
+
+  `RING_START(u_scene_writer, 0)
+  `RING_START(u_sensor_writer, 1)
+  `RING_START(u_symbol_writer, 2)
+
   // PUBLISH TRACKING AND LATCH
   // A publish and a latch in one clock give the latch the published buffer.
   int buffer_frame [NL][3];
+  int buffer_split [NL][3];
+  int buffer_origin [NL][3];
+  int ring_publishes [NL] = '{0, 0, 0};
+  realtime ring_publish_time [NL];
   int newest_ready [NL] = '{-1, -1, -1};
   int latch_expect [NL] = '{-1, -1, -1};
   int publishes [NL] = '{0, 0, 0};
   int drops [NL] = '{0, 0, 0};
 
-  initial foreach (buffer_frame[l, b]) buffer_frame[l][b] = -1;
+  initial foreach (buffer_frame[l, b]) begin
+    buffer_frame[l][b] = -1;
+    buffer_split[l][b] = 0;
+    buffer_origin[l][b] = -1;
+  end
 
   for (genvar l = 0; l < NL; l++) begin : g_track
     always @(posedge clk_mem) begin
       if (dut.frame_publish[l]) begin
         for (int b = 0; b < 3; b++)
           if (dut.g_buffers[l].u_buffers.s.state[b] == 2'd1) begin
-            buffer_frame[l][b] = src_frame[l];
+            buffer_frame[l][b] = dut.frame_ring[l] ? ring_frame[l] : src_frame[l];
+            buffer_split[l][b] = dut.frame_ring[l] ? ring_row[l] : 0;
+            buffer_origin[l][b] = dut.frame_ring[l] ? (V - ring_row[l]) % V : -1;
             newest_ready[l] = b;
           end
         publishes[l]++;
+        if (dut.frame_ring[l]) begin
+          ring_publishes[l]++;
+          ring_publish_time[l] = $realtime;
+        end
       end
       if (dut.frame_drop[l]) drops[l]++;
       if (dut.latch) begin
@@ -322,6 +390,8 @@ module tb_mem_system #(
 
   int latched_buffer [NL] = '{-1, -1, -1};
   int latched_frame [NL] = '{-1, -1, -1};
+  int latched_split [NL] = '{0, 0, 0};
+  int latched_origin [NL] = '{-1, -1, -1};
   bit latched_live [NL];
 
   task automatic do_latch();
@@ -335,6 +405,8 @@ module tb_mem_system #(
       if (latch_expect[l] >= 0 && latched_buffer[l] != latch_expect[l])
         fail($sformatf("%s latched buffer %0d, newest ready %0d", LAYER_NAME[l], latched_buffer[l], latch_expect[l]));
       latched_frame[l] = buffer_frame[l][latched_buffer[l]];
+      latched_split[l] = buffer_split[l][latched_buffer[l]];
+      latched_origin[l] = buffer_origin[l][latched_buffer[l]];
       if (latched_live[l] != layer_live[l])
         fail($sformatf("%s latch live %0d against layer live %0d", LAYER_NAME[l], latched_live[l], layer_live[l]));
     end
@@ -424,6 +496,8 @@ module tb_mem_system #(
             if (fill_word[p][l] != 3'(fill_count[p][l])) fail("fill word out of order");
             if (fill_slot[p][l] != t.slot) fail($sformatf("part %0d %s fill slot %0d, requested %0d", p, LAYER_NAME[l], fill_slot[p][l], t.slot));
             if (fill_last[p][l] != (fill_count[p][l] == 7)) fail("fill last flag wrong");
+            if (t.ring) want = (want & ~outside_mask(t, fill_count[p][l])) |
+                                    (fill_data[p][l] & outside_mask(t, fill_count[p][l]));
             if (t.frame >= 0 && fill_data[p][l] !== want)
               fail($sformatf("part %0d %s tile (%0d,%0d) frame %0d word %0d: %h, expected %h",
                              p, LAYER_NAME[l], t.i, t.j, t.frame, fill_count[p][l], fill_data[p][l], want));
@@ -457,8 +531,21 @@ module tb_mem_system #(
       for (int i = 0; i < (l == 0 ? 256 : 128); i++) begin
         o = (i % 4) * tile_h(l) / 4;
         for (int j = 0; tile_h(l) * j - o <= V - 1; j++) begin
-          t = '{layer: l, i: i, j: j, buffer: latched_buffer[l], frame: latched_frame[l], slot: '0};
+          t = '{layer: l, i: i, j: j, buffer: latched_buffer[l], frame: latched_frame[l], split: latched_split[l],
+                ring: latched_origin[l] >= 0, slot: '0};
           push_read(tile_part(i, j) * NL + l, t);
+          // a ring buffer holds tile row j of column i in the part of the column alone
+          if (latched_origin[l] >= 0) begin
+            if (j < V / tile_h(l))
+              for (int w = 0; w < 8; w++) begin
+                stored = tile_part(i, 0) == 0 ? part_a.peek((i >> 2) & 3, map_row(t), map_column(t) + w)
+                                              : part_b.peek((i >> 2) & 3, map_row(t), map_column(t) + w);
+                if (stored !== ring_word(t, j, latched_origin[l], w))
+                  fail_map($sformatf("%s ring tile (%0d,%0d) word %0d in part %0d: %h, expected %h", LAYER_NAME[l],
+                                     i, j, w, tile_part(i, 0), stored, ring_word(t, j, latched_origin[l], w)));
+              end
+            continue;
+          end
           for (int w = 0; w < 8; w++) begin
             stored = tile_part(i, j) == 0 ? part_a.peek((i >> 2) & 3, map_row(t), map_column(t) + w)
                                                        : part_b.peek((i >> 2) & 3, map_row(t), map_column(t) + w);
@@ -507,9 +594,40 @@ module tb_mem_system #(
     for (int l = 0; l < NL; l++) while (src_frame[l] < target[l]) @(posedge clk_source[l]);
   endtask
 
+  // FAST RETURN
+  // The ring buffer of a return is published within a source frame and six lines of the source's
+  // return, is latched as the newest buffer and reads back through the map, and its tiles lie in
+  // the ring layout in both parts.
+  realtime worst_return [NL] = '{0.0, 0.0, 0.0};
+
+  task automatic ring_return(input int l, input realtime back, input int counted, input string what);
+    realtime line_time = H_TOTAL * 2.0 * HALF_PERIOD[l];
+    realtime limit = (V + V_BLANK + 6) * line_time * 1.013;
+    realtime took;
+    while (ring_publishes[l] == counted && $realtime - back < 3 * limit) @(posedge clk_mem);
+    if (ring_publishes[l] == counted) begin
+      fail($sformatf("%s %s: no ring buffer published", LAYER_NAME[l], what));
+      return;
+    end
+    took = ring_publish_time[l] - back;
+    if (took > worst_return[l]) worst_return[l] = took;
+    $display("%t %s %s: ring buffer published %.1f us after the return, %.2f frames, origin %0d", $time,
+             LAYER_NAME[l], what, took / 1e6, took / ((V + V_BLANK) * line_time), (V - ring_row[l]) % V);
+    if (took > limit) fail($sformatf("%s %s: ring buffer %.1f us after the return, limit %.1f us", LAYER_NAME[l], what,
+                                     took / 1e6, limit / 1e6));
+    do_latch();
+    if (latched_origin[l] < 0) fail($sformatf("%s %s: the ring buffer was not latched", LAYER_NAME[l], what));
+    if (dut.ring_valid[l] !== 1'b1 || int'(dut.ring_origin[l]) != latched_origin[l])
+      fail($sformatf("%s %s: buffer manager holds origin %0d (valid %0d), expected %0d", LAYER_NAME[l], what,
+                     dut.ring_origin[l], dut.ring_valid[l], latched_origin[l]));
+    read_back();
+  endtask
+
   task automatic loss_and_return(input int l);
     bit [NL-1:0] others = ~(NL'(1) << l);
     int counted [NL];
+    int rings;
+    realtime back;
 
     // one short line drops that frame only, and the frame before it is published
     wait_line(l, 0);
@@ -529,9 +647,14 @@ module tb_mem_system #(
     short_line[l] = V > 9 ? 7 : 0;
     short_count[l] = 2;
     wait_frames(l, 1);
-    wait_line(l, short_line[l] + 4);
+    rings = ring_publishes[l];
+    wait_line(l, short_line[l] + 2);
+    back = $realtime;
+    #2us;
     if (!dut.input_lost[l]) fail($sformatf("%s: two bad lines did not lose the input", LAYER_NAME[l]));
+    wait_line(l, short_line[l] + 4);
     expect_live(others, "after two bad lines");
+    ring_return(l, back, rings, "after two bad lines");
     counted = publishes;
     wait_frames(l, 3);
     for (int k = 0; k < NL; k++)
@@ -546,7 +669,9 @@ module tb_mem_system #(
     if (!dut.input_lost[l]) fail($sformatf("%s: stopped clock not detected", LAYER_NAME[l]));
     if (buffer_writing(l)) fail($sformatf("%s: buffer still being written after clock loss", LAYER_NAME[l]));
     expect_live(others, "clock stopped");
+    rings = ring_publishes[l];
     source_run[l] = 1;
+    ring_return(l, $realtime, rings, "after the clock returned");
     wait_frames(l, 3);
     expect_live('1, "after the clock returned");
     read_back();
@@ -557,7 +682,9 @@ module tb_mem_system #(
     rst_source[l] = 1;
     #1us;
     if (!dut.input_lost[l]) fail($sformatf("%s: reset did not lose the input", LAYER_NAME[l]));
+    rings = ring_publishes[l];
     release_source(l);
+    ring_return(l, $realtime, rings, "after a source reset");
     wait_frames(l, 3);
     expect_live('1, "after a source reset");
     read_back();
@@ -633,7 +760,8 @@ module tb_mem_system #(
     for (int k = 0; k < 300; k++)
       for (int l = 0; l < NL; l++)
         push_read(tile_part(k % 128, k / 128) * NL + l, '{layer: l, i: k % 128, j: k / 128, buffer: latched_buffer[l],
-                                                          frame: latched_frame[l], slot: '0});
+                                                          frame: latched_frame[l], split: latched_split[l],
+                                                          ring: latched_origin[l] >= 0, slot: '0});
     repeat (300) @(negedge clk_mem);
     mem_arst_n = 0;
     repeat (10) @(negedge clk_mem);
@@ -643,7 +771,7 @@ module tb_mem_system #(
         clear_client(p * NL + l);
         fill_count[p][l] = 0;
         // the reset abandoned every buffer, so these fills are checked for order and slot only
-        push_read(p * NL + l, '{layer: l, i: p, j: 0, buffer: 0, frame: -1, slot: '0});
+        push_read(p * NL + l, '{layer: l, i: p, j: 0, buffer: 0, frame: -1, split: 0, ring: 0, slot: '0});
         miss_buffer[p][l] = '0;
         miss_i[p][l]      = 8'(p);
         miss_j[p][l]      = '0;
@@ -669,7 +797,8 @@ module tb_mem_system #(
   task automatic report_and_finish();
     if (part_a.errors != 0 || part_b.errors != 0) fail($sformatf("SDRAM timing: %0d and %0d violations", part_a.errors, part_b.errors));
     for (int l = 0; l < NL; l++)
-      $display("%s: publishes %0d, drops %0d, tiles read %0d", LAYER_NAME[l], publishes[l], drops[l], tiles_read[l]);
+      $display("%s: publishes %0d (ring %0d), drops %0d, tiles read %0d, slowest return %.1f us", LAYER_NAME[l],
+               publishes[l], ring_publishes[l], drops[l], tiles_read[l], worst_return[l] / 1e6);
     $display("SDRAM A %0d/%0d/%0d and B %0d/%0d/%0d ACT/WRITE/REF", part_a.count_act, part_a.count_write,
              part_a.count_refresh, part_b.count_act, part_b.count_write, part_b.count_refresh);
     if (errors != 0) begin
