@@ -630,9 +630,10 @@ maximum, assumed), up to 16.7 ms of wait and a frame of 16.7 ms give 48.3 ms
 against the 33.3 ms allowed. The writer therefore starts at once and fills
 a ring buffer (doc/formats.rst, ring layout):
 
-* After a loss or a reset of its source domain, the capture waits for two
-  consecutive good line periods with the lock held and stores rows from
-  the next line on, numbering them ``y' = 0, 1, ...`` in arrival order.
+* After a loss or a reset of its source domain or of ``clk_mem``, the
+  capture waits for two consecutive good line periods with the lock held
+  and stores rows from the next line on, numbering them ``y' = 0, 1,
+  ...`` in arrival order.
   The tiler takes a free buffer with ``frame_ring`` set.
 * At the first vertical sync the capture marks the next row stored, and its
   row number is the origin R. The tiler passes it to the buffer manager
@@ -706,8 +707,11 @@ Allowed, two source frames                         33.333 ms  33.333 ms
 The margin of the specified design (1.25 ms) rests on the assumed lock
 time. As built, a scene is back within the two frames only when the latch
 follows the publish within 1.46 ms, and the sensor and symbology, which
-need no lock, when it follows within 16.46 ms. Without the walk the unmasked
-layer's first lines would miss on every tile of the footprint at once.
+need no lock, when it follows within 16.46 ms. Meanwhile the layer is
+unmasked only at the latch, where the warm-up of lines 0 to 3 fetches its
+first tiles as for any new frame, so nothing misses at once. Unmasking in
+mid-frame without the walk would save the 0.207 ms of the walk (31.873 ms
+in all) but miss on every tile of the footprint at once.
 
 Each writer has its own holding store of 512 72-bit words (2 EBRs), which
 keeps ``h - o`` rows of the three quarters of the columns with ``o > 0``
@@ -715,6 +719,26 @@ as the staging words they were read from, with their check bits: 384
 words for the scene and the symbology and 192 for the sensor. A store
 shared by the three writers would take 4 EBRs but needs an arbiter between
 three tilers that may all return at once.
+
+``make mem-test-system`` (``TEST_VLINES`` 16, the commit that brought the
+good-line count under the lock) returns each layer three times (two bad
+lines, a stopped clock, a source reset), with origins 5, 6 and 4, so the
+map splits scene and sensor tiles in two of the three and symbology tiles
+in all three. Every ring buffer was published 1.03 to 1.07 source frames
+after its source returned, read back bit-exact through the map, and found
+at its ring address in the SDRAM.
+
+The return costs logic on both sides. A hierarchical ``synth_ecp5
+-nowidelut`` of the scene ``hmd_layer_writer`` alone grew from 1,306 LUT4,
+1,040 flip-flops and 8 EBRs (1c8563e) to 1,462 LUT4, 1,108 flip-flops and
+10 EBRs (92a8fc5), 72 LUT4 of it the selection between staging and the
+holding store ahead of the decoder. The map in ``hmd_mem_system`` took
+1,441 LUT4, 112 CCU2C and 192 flip-flops of the module's own logic and 188
+LUT4 and 186 flip-flops of triplicated state in the same kind of run
+(92a8fc5). Most of it selects request and fill fields between the two
+ports and channels of each layer. Applying the origin in the cache's
+address arithmetic instead would leave the ports as they are, but changes
+the tag stages.
 
 EBR budget
 ~~~~~~~~~~

@@ -173,9 +173,10 @@ module hmd_video_capture #(
     // A stopped clock is seen only by the clk_mem monitor, which toggles its answer.
     lose = n.bad_count == 2'd2 || !rx_locked || loss_toggle != s.loss_seen || mem_reset;
     if (lose) begin
-      n.loss_seen = loss_toggle;
-      n.lost      = 1'b1;
-      abort       = 1'b1;
+      n.loss_seen  = loss_toggle;
+      n.lost       = 1'b1;
+      n.good_count = '0;
+      abort        = 1'b1;
     end
 
     // fast return: a lost port takes rows from the line after its second good one
