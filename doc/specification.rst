@@ -720,9 +720,9 @@ words for the scene and the symbology and 192 for the sensor. A store
 shared by the three writers would take 4 EBRs but needs an arbiter between
 three tilers that may all return at once.
 
-``make mem-test-system`` (``TEST_VLINES`` 16, the commit that brought the
-good-line count under the lock) returns each layer three times (two bad
-lines, a stopped clock, a source reset), with origins 5, 6 and 4, so the
+``make mem-test-system`` (``TEST_VLINES`` 16, commit 5465ec9) returns each
+layer three times (two bad lines, a stopped clock, a source reset), with
+origins 5, 6 and 4, so the
 map splits scene and sensor tiles in two of the three and symbology tiles
 in all three. Every ring buffer was published 1.03 to 1.07 source frames
 after its source returned, read back bit-exact through the map, and found
