@@ -728,6 +728,25 @@ in all three. Every ring buffer was published 1.03 to 1.07 source frames
 after its source returned, read back bit-exact through the map, and found
 at its ring address in the SDRAM.
 
+In ``make sim-top`` at 5465ec9 (``TEST_VLINES`` 32, source frames of
+1.447 ms, two of them 2.895 ms) the layers came back, counted from the
+source's return to the first line that shows a frame sent after it, in:
+
+=============  ========================  ==========================
+Layer          Case loss (two returns)   Case reset_streams
+=============  ========================  ==========================
+scene          3.785 ms, 3.949 ms        3.186 ms
+sensor         3.351 ms, 5.137 ms        2.766 ms
+symbology      3.880 ms, 4.116 ms        2.367 ms
+=============  ========================  ==========================
+
+Publishing takes 1.03 to 1.07 source frames in the unit bench above, and
+the top-level run does not report it. The rest is the wait for the latch,
+and where the first lines
+shown cannot tell the ring buffer from a whole frame, the testbench counts
+from the first line that can (the sensor's 5.137 ms). The testbench's scene PLL locks within about 2 us, so these figures leave
+out the 15 ms lock, which at full size would add 0.9 of a source frame.
+
 The return costs logic on both sides. A hierarchical ``synth_ecp5
 -nowidelut`` of the scene ``hmd_layer_writer`` alone grew from 1,306 LUT4,
 1,040 flip-flops and 8 EBRs (1c8563e) to 1,462 LUT4, 1,108 flip-flops and
