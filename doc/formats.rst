@@ -670,8 +670,10 @@ memory-side map (b>m) reads the three held values combinationally for
 every miss whose ``miss_buffer`` equals ``ring_buffer``, so a plain
 buffer's miss is offered to its port in the same clock as before unless
 that port still serves ring reads of the other channel. A ring miss with
-``q > 0`` gets ``miss_ready`` in the clock that the port takes its second
-read.
+``q > 0`` gets ``miss_ready`` in the clock that the port takes its first
+read, because the cache may withdraw a miss it offers (its credit is shared
+by both channels). The map keeps the second read's fields until a port
+takes it, and the channel sends nothing else meanwhile.
 
 Line messages, capture to tiler, per stored layer (source clock to
 ``clk_mem``, through the message FIFO)

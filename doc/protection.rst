@@ -80,8 +80,8 @@ SDRAM controller state, bank state, refresh        ``clk_mem``
 counter, arbiter, held misses, grant
 Buffer managers (buffer states, ring buffer       ``clk_mem``       one per stored layer
 index, origin and flag)
-Ring map per part and layer (reads in flight, row  ``clk_mem``       six
-offset and pair phase)
+Ring map per layer (channel served by each part,   ``clk_mem``       three
+reads in flight, row offset and pair phase)
 Latch handshake (answer toggle, answering flag)    ``clk_mem``
 Tiling writer back ends (phase, line in hand,      ``clk_mem``       one per stored layer
 tile loop, last-row marks of the read pipeline,
@@ -367,6 +367,11 @@ row, zero and half flags, holding store flags and  read wrongly inside the tile 
 address) and rows above the source (``clk_mem``,   holding store, which spoils the texels of at most
 each tiler)                                        two tiles of one stored frame. Commits follow the
                                                    triplicated last-row marks
+Second read of a split ring miss (32 bits per      held from the first read's take to the second's,
+channel and layer, ``hmd_mem_system``)             a few clocks, as the cache's decoded request
+                                                   register holds the first. An upset sends the
+                                                   second read to another tile, which spoils one
+                                                   cached tile of the ring buffer
 Tiler origin register (10 bits, each tiler)        loaded from the checked line message in the clock
                                                    the origin row starts and taken by the buffer
                                                    manager in the next, so an upset must fall in that
@@ -374,7 +379,7 @@ Tiler origin register (10 bits, each tiler)        loaded from the checked line 
                                                    buffer, which is shown for at most two frames
 =================================================  =================================================
 
-The last three rows reach one stored frame rather than one line, as an upset
+The last four rows reach one stored frame rather than one line, as an upset
 in SDRAM does. Their registers hold pixel data of the kind the plan leaves
 unprotected, and the queue pointers and the tile count do not depend on
 them, so the frame is still written whole and published in step.
