@@ -382,7 +382,10 @@ Tiler origin register (10 bits, each tiler)        loaded from the checked line 
 The last four rows reach one stored frame rather than one line, as an upset
 in SDRAM does. Their registers hold pixel data of the kind the plan leaves
 unprotected, and the queue pointers and the tile count do not depend on
-them, so the frame is still written whole and published in step.
+them, so the frame is still written whole and published in step. The
+origin register and the held second read carry addresses rather than
+pixel data, but each is exposed for a few clocks of one return, and no
+count or pointer depends on them.
 
 Derived rather than stored
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
