@@ -93,7 +93,7 @@ Alert read port arbiter, grants and answer         ``clk_warp``    the host read
 strobes (lane and scrub tags)                                      registers
 Alert reads in flight per eye (head, tail, count)  ``clk_warp``    a wrong count or a lost grant would
                                                                    stop the eye's alert reads
-Pending pose commit, shadow walk of               ``clk_warp``
+Pending pose commit, shadow walk of                ``clk_warp``
 ``hmd_warp_regs`` (reset fill and entry)
 Local copies of the board reset in ``hmd_host``   ``clk_warp``    one clock behind the reset
 and ``hmd_warp_regs``                                              synchronizer
@@ -113,15 +113,18 @@ SDRAM warm-start flag and the controller's reset   ``clk_mem``     three flops v
 copy, per part                                                     ``hmd_tmr_reg``, so the netlist
                                                                    check does not count them and
                                                                    the regions do not place them
-Buffer managers (buffer states, origins, layouts)  ``clk_mem``       one per stored layer
+Buffer managers (buffer states, ring buffer        ``clk_mem``       one per stored layer
+index, origin and flag)
+Ring map per layer (channel served by each part,   ``clk_mem``       three
+reads in flight, row offset and pair phase)
 Latch handshake (answer toggle, answering flag)    ``clk_mem``
 Tiling writer back ends (phase, line in hand,      ``clk_mem``       one per stored layer
 tile loop, last-row marks of the read pipeline,
-tile queue pointers, frame requests)
-Holding store pointers                             ``clk_mem``
-Activity monitors, port-good flags                 ``clk_mem``       one per input port
+tile queue pointers, frame requests, ring flag)
+Activity monitors, port-good flags, loss toggle    ``clk_mem``       one per input port
 Input format checkers, capture counters, staging   each source
-write counts
+write counts, good-line count, ring start and
+origin flags, last loss toggle taken
 Output timing generator                            ``clk_pix``
 Scanout run latch, restart flags, scan line gray   ``clk_pix``
 register, frame toggle
@@ -443,19 +446,32 @@ Capture texel shift register (48 to 60 bits, each  pixel data ahead of the stagi
 source)                                            upset spoils the texels of one staging word, which
                                                    live in one stored frame
 Tiler read pipeline data (valid, part, entry,      an upset places, clears or halves one staging
-row, zero and half flags) and rows above the       read wrongly inside the tile queues, which spoils
-source (``clk_mem``, each tiler)                   the texels of at most two queued tiles of one
-                                                   stored frame. Commits follow the triplicated
-                                                   last-row marks
+row, zero and half flags, holding store flags and  read wrongly inside the tile queues or the
+address) and rows above the source (``clk_mem``,   holding store, which spoils the texels of at most
+each tiler)                                        two tiles of one stored frame. Commits follow the
+                                                   triplicated last-row marks
+Second read of a split ring miss (32 bits per      held from the first read's take to the second's,
+channel and layer, ``hmd_mem_system``)             a few clocks, as the cache's decoded request
+                                                   register holds the first. An upset sends the
+                                                   second read to another tile, which spoils one
+                                                   cached tile of the ring buffer
+Tiler origin register (10 bits, each tiler)        loaded from the checked line message in the clock
+                                                   the origin row starts and taken by the buffer
+                                                   manager in the next, so an upset must fall in that
+                                                   one clock. It would shift the rows of one ring
+                                                   buffer, which is shown for at most two frames
 =================================================  =================================================
 
 The heartbeat and scrub timer rows change no pixel and end with their next
 period, so they need no class of their own.
 
-The last two rows reach one stored frame rather than one line, as an upset
+The last four rows reach one stored frame rather than one line, as an upset
 in SDRAM does. Their registers hold pixel data of the kind the plan leaves
 unprotected, and the queue pointers and the tile count do not depend on
-them, so the frame is still written whole and published in step.
+them, so the frame is still written whole and published in step. The
+origin register and the held second read carry addresses rather than
+pixel data, but each is exposed for a few clocks of one return, and no
+count or pointer depends on them.
 
 Derived rather than stored
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
