@@ -95,7 +95,7 @@ Alert reads in flight per eye (head, tail, count)  ``clk_warp``    a wrong count
                                                                    stop the eye's alert reads
 Pending pose commit, shadow walk of                ``clk_warp``
 ``hmd_warp_regs`` (reset fill and entry)
-Local copies of the board reset in ``hmd_host``   ``clk_warp``    one clock behind the reset
+Local copies of the board reset in ``hmd_host``    ``clk_warp``    one clock behind the reset
 and ``hmd_warp_regs``                                              synchronizer
 Latch answer (buffer, live, origin, layout)        ``clk_warp``
 Fault monitor: disagreement runs, pending event    each domain     crossed through three chains,

@@ -523,8 +523,8 @@ at most every other clock. ``make warp-test`` at a9cc261 against an export
 of 1c8563e, eye 0 and eye 1:
 
 =====================  ==================  ==================  ==================
-Case                   Reads a line, mean  Wait clocks a line, Most reads in a
-                                           mean                scan line
+Case                   Reads a line, mean  Wait clocks a       Most reads in a
+                                           line, mean          scan line
 =====================  ==================  ==================  ==================
 ``optics``, 1c8563e    167.8, 175.4        2.42, 6.98          307, 305
 ``optics``, a9cc261    166.8, 174.3        2.48, 7.44          301, 302
@@ -1170,7 +1170,7 @@ specification are not built, or are built otherwise:
 Part                                        State
 ==========================================  =========================================================
 Night-mode curve                            not built (later release)
-Unmasking a returning layer on the ready   not built. The ring buffer is shown from the first latch
+Unmasking a returning layer on the ready    not built. The ring buffer is shown from the first latch
 level                                       after its publish, so a scene returns in up to 15 + 16.7
                                             + 16.7 = 48.5 ms against 33.3 ms, and the sensor or
                                             symbology in up to 33.5 ms
