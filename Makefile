@@ -20,6 +20,7 @@ include tb/unit/mem/mem.mk
 include tb/unit/warp/warp.mk
 include tb/unit/cache/cache.mk
 include tb/unit/cache/cache_ooc.mk
+include tb/unit/ring/ring.mk
 
 unit-test: flow-selftest crossings-selftest common-test io-test mem-test warp-test cache-test
 
