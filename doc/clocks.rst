@@ -226,7 +226,10 @@ clock of the destination. A sensor or symbology clock that stops is not
 turned into a reset. The activity monitor in ``clk_mem`` takes it as a loss
 of the layer, and the capture keeps its state and writes again only after two
 good lines and a vertical sync, as after any loss. The board reset (``rst_n``,
-bank 8) also resets the three PLLs.
+bank 8) does not reach the PLLs, whose ``RST`` inputs are tied low. They lock
+once after configuration and keep running while the board reset is held, so
+every domain has its clock at the release. A PLL that loses lock holds its
+own domains in reset (table above) until it locks again.
 
 The synchronizers are triplicated and voted like every other control flop,
 because one flipped flop in a single synchronizer would reset a whole
