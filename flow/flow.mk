@@ -35,7 +35,9 @@ pack: synth
 
 # The three copies of every triplicated flop go to three boxes beside their unit (doc/floorplan.rst).
 REGIONS  ?= 1
-ROUTER   ?= router1
+# Router1 and router2 with its default weights have not finished the full design; router2 with
+# the alternate weights kept lowering the overuse where the default weights turned back up.
+ROUTER   ?= router2-alt
 
 pnr: synth
 	@mkdir -p $(PNR)/seed$(SEED)

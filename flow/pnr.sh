@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
-# Usage: pnr.sh SYNTH_DIR OUT_DIR SEED REGIONS(0|1) LPF TOP [ROUTER]
+# Usage: pnr.sh SYNTH_DIR OUT_DIR SEED REGIONS(0|1) LPF TOP [router1|router2|router2-alt]
 set -u
 syn=$1 out=$2 seed=$3 regions=$4 lpf=$5 top=$6 router=${7:-router1}
+
+router_args="--router $router"
+[ "$router" = router2-alt ] && router_args="--router router2 --router2-alt-weights"
 
 if [ "$regions" = 1 ]; then
   export HMD_UNITS="$syn/units.txt" HMD_REGIONS_OUT="$out/regions.json" HMD_PLACEMENT_OUT="$out/placed.json"
@@ -9,5 +12,5 @@ if [ "$regions" = 1 ]; then
 fi
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$syn/$top.json" --lpf "$lpf" --placer static \
-  --router "$router" --seed "$seed" ${hooks:-} --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
+  $router_args --seed "$seed" ${hooks:-} --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --textcfg "$out/$top.config" -l "$out/pnr.log" -q
