@@ -55,15 +55,18 @@ full: synth
 	$(foreach s,$(SEEDS),($(MAKE) --no-print-directory pnr SEED=$(s) > $(BUILD)/full-seed$(s).log 2>&1; echo $$? > $(BUILD)/full-seed$(s).rc) &) wait
 	$(PYTHON) scripts/full_report.py $(PNR) flow/clocks.csv $(SEEDS)
 
-# Out-of-context timing of one unit: make ooc TOP=<module> FREQ=<MHz>
+# Out-of-context timing of one unit: make ooc TOP=<module> FREQ=<MHz> SEED=<n>
+# Each seed has its own folder, so two seeds can run side by side.
+OOC      = $(BUILD)/ooc/$(TOP)/seed$(SEED)
+
 ooc:
-	@mkdir -p $(BUILD)/ooc/$(TOP)
-	printf '%s\n' $(RTL_SRC) > $(BUILD)/ooc/$(TOP)/files.f
-	env TOP=$(TOP) OUT=$(BUILD)/ooc/$(TOP) FILELIST=$(BUILD)/ooc/$(TOP)/files.f TMPDIR=/tmp \
-	  yosys -q -l $(BUILD)/ooc/$(TOP)/synth.log -c flow/synth.tcl
-	$(NEXTPNR) --json $(BUILD)/ooc/$(TOP)/$(TOP).json --out-of-context --freq $(FREQ) --placer static \
-	  --report $(BUILD)/ooc/$(TOP)/report.json -l $(BUILD)/ooc/$(TOP)/pnr.log -q || true
-	$(PYTHON) scripts/check_timing.py $(BUILD)/ooc/$(TOP)/report.json
+	@mkdir -p $(OOC)
+	printf '%s\n' $(RTL_SRC) > $(OOC)/files.f
+	env TOP=$(TOP) OUT=$(OOC) FILELIST=$(OOC)/files.f TMPDIR=/tmp \
+	  yosys -q -l $(OOC)/synth.log -c flow/synth.tcl
+	$(NEXTPNR) --json $(OOC)/$(TOP).json --out-of-context --freq $(FREQ) --placer static --seed $(SEED) \
+	  --report $(OOC)/report.json -l $(OOC)/pnr.log -q || true
+	$(PYTHON) scripts/check_timing.py $(OOC)/report.json
 
 # The flow's own checks, each shown failing on a bad input and passing on a good one.
 .PHONY: flow-selftest
