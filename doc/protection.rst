@@ -63,7 +63,8 @@ Register                                           Domain          Notes
 Copies of ``LAYER_CTRL``, ``ALPHA``, ``TINT``,     ``clk_warp``    taken at the line 770 latch
 ``PROJ_F``, ``PROJ_CX``, ``PROJ_CY``
 Committed pose, ``POSE_SERIAL``                    ``clk_warp``
-Pose age counter                                   ``clk_warp``    set to its limit by every reset
+Pose age counter and the registered commit that    ``clk_warp``    set to its limit by every reset
+restarts it
 SPI slave sequencing, bus master frame state and   ``clk_warp``    the received bits and the bus
 address counter, bus and read strobes                              word are parity-checked
 Refused-word reports (20-clock runs)               ``clk_warp``    host, warp registers, alerts
@@ -93,6 +94,9 @@ Alert read port arbiter, grants and answer         ``clk_warp``    the host read
 strobes (lane and scrub tags)                                      registers
 Alert reads in flight per eye (head, tail, count)  ``clk_warp``    a wrong count or a lost grant would
                                                                    stop the eye's alert reads
+The eye's registers of the store's grant and       ``clk_warp``    a false or lost strobe would pair
+``rd_valid``                                                       every later answer with the wrong
+                                                                   request
 Pending pose commit, shadow walk of                ``clk_warp``
 ``hmd_warp_regs`` (reset fill and entry)
 Local copies of the board reset in ``hmd_host``    ``clk_warp``    one clock behind the reset
@@ -408,7 +412,8 @@ Horizontal interpolation accumulators              reloaded at every node column
 Node buffers and pose unit pipeline                rebuilt for every line
 Line table and line pose (serial, world and layer  an entry is written when its line starts and read
 masks, active layers)                              only for that line by both eyes
-Alert windows                                      refilled at the start of every line
+Alert windows, the eye's register of the answer    refilled at the start of every line
+word
 Alert request channels, offer phase and held       a flipped bit repeats or drops one read. A repeat
 requests (per eye)                                 is recorded in flight like any read and lands in
                                                    order. A dropped read leaves its slot pending

@@ -492,6 +492,14 @@ of its grant is taken again, so a client must not hold one request for two
 clocks. The eye's request and the grant each start at a flop, so no path
 runs from one side through the other within a clock.
 
+The store lies between the two eyes, which are placed at opposite sides of
+the warp block, so each eye registers the grant, ``rd_valid`` and the word
+again as they arrive and decides only from its own registers. The grant and
+``rd_valid`` move the eye's flight pointers, so their registers are
+triplicated like the pointers. Without them, ``rd_valid`` ran from the
+store's voter across the block into the eye's flight count and room (9.96 ns
+of routing and logic, ``hmd_warp`` out of context at 2aa18d8, seed 2).
+
 The store serves host accesses and scrub reads and write-backs first, one
 clock each, and then the eyes in turn. A request of an eye therefore waits
 for at most one grant of the other eye and for the host and scrub clocks in
@@ -512,11 +520,13 @@ case ``optics`` at d909fb0               0-39   168, 176    307, 306     2.6, 8.
 A wait stops the eye's fragments, so the waits come out of the 325 spare
 clocks of a line (warp time below).
 
-Each eye offers its requests from two channels in turn, one a clock. A
-channel learns whether it was granted in the clock after its offer, while
-the other channel is offered, and then takes the next pick or offers its
+Each eye offers its requests from three channels in turn, one a clock. A
+channel learns from the eye's grant register, two clocks after its offer,
+whether it was granted, and in that clock takes the next pick or offers its
 refused request again. An eye can therefore have a request granted in every
-clock.
+clock. A new request is issued only while the reads granted and not yet
+answered, the offers whose grants are not yet known and the new one fit the
+eye's eight places in flight.
 
 Before the eyes offered from two channels, the store took a lane's request
 at most every other clock. ``make warp-test`` at a9cc261 against an export

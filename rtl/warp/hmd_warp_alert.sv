@@ -128,6 +128,7 @@ module hmd_warp_alert
     logic [1:0][7:0]         wanted;  // slots under each pixel's quad
     logic signed [1:0][9:0]  y0_below, y1_below;   // (y >>> 2) - 1
     logic signed [1:0][6:0]  x0_below, x1_below;   // (x >>> 5) - 1
+    logic [5:0]              outside_a, outside_b; // window slots outside the layer, per variant
   } key_t;
 
   key_t       in_key_entry;
@@ -142,6 +143,8 @@ module hmd_warp_alert
     in_key_entry.fits          = fits;
     in_key_entry.place_a       = place_a;
     in_key_entry.place_b       = place_b;
+    in_key_entry.outside_a     = outside_of(place_a);
+    in_key_entry.outside_b     = outside_of(place_b);
     in_key_entry.wanted        = '0;
     for (int p = 0; p < 2; p++) begin
       alert_pos_t      pos;
@@ -256,17 +259,24 @@ module hmd_warp_alert
     return low || high;
   endfunction
 
-  function automatic move_t move_of(input place_t at, input window_t old);
+  // The slots of a window at a place that lie outside the layer follow from the place alone,
+  // so they are worked out as the fragment enters and kept with it.
+  function automatic logic [5:0] outside_of(input place_t at);   // {row slots, half slots}
+    logic [3:0] row_k_out, row_out;
+    logic [1:0] half_k_out, half_out;
+    for (int k = 0; k < 4; k++) row_k_out[k] = row_outside_at(at.row, k);
+    for (int k = 0; k < 2; k++) half_k_out[k] = half_outside_at(at.half, k);
+    for (int r = 0; r < 4; r++) row_out[r] = row_k_out[2'(2'(r) - at.row[1:0])];
+    for (int h = 0; h < 2; h++) half_out[h] = half_k_out[1'(h) ^ at.half[0]];
+    return {row_out, half_out};
+  endfunction
+
+  function automatic move_t move_of(input place_t at, input logic [5:0] outside, input window_t old);
     move_t             move;
-    logic [3:0]        row_k_out;
-    logic [1:0]        half_k_out;
     logic signed [9:0] row_upper;
     logic signed [6:0] half_upper;
     logic              row_same, row_next, row_prev, half_same, half_next, half_prev;
-    for (int k = 0; k < 4; k++) row_k_out[k] = row_outside_at(at.row, k);
-    for (int k = 0; k < 2; k++) half_k_out[k] = half_outside_at(at.half, k);
-    for (int r = 0; r < 4; r++) move.row_outside[r] = row_k_out[2'(2'(r) - at.row[1:0])];
-    for (int h = 0; h < 2; h++) move.half_outside[h] = half_k_out[1'(h) ^ at.half[0]];
+    {move.row_outside, move.half_outside} = outside;
     row_upper  = 10'(at.row >>> 2);
     half_upper = 7'(at.half >>> 1);
     row_same   = row_upper == 10'(old.row >>> 2);
@@ -361,8 +371,8 @@ module hmd_warp_alert
     move_t move_a, move_b;
     logic  second;                     // variant b serves the head
 
-    assign move_a = move_of(key.place_a, entry_win[e]);
-    assign move_b = move_of(key.place_b, entry_win[e]);
+    assign move_a = move_of(key.place_a, key.outside_a, entry_win[e]);
+    assign move_b = move_of(key.place_b, key.outside_b, entry_win[e]);
     assign second = first_done || !key.alert[0].ok;
 
     always_comb begin
@@ -514,6 +524,19 @@ module hmd_warp_alert
   logic [1:0]      placed_entering;
   logic            moved_entering;
 
+  // Whether the window of a queued entry's color moves is written out from the entries' own
+  // flags, so the head's choice comes last instead of a choice among the colors' moves.
+  logic [1:0] entry_moved;
+  logic       same_color;
+
+  assign same_color = in_key[0].color == in_key[1].color;
+
+  for (genvar e = 0; e < 2; e++) begin : g_moved
+    assign entry_moved[e] = in_read == 1'(e) ? entry_look[e].placing
+                            : entry_look[1 - e].placing
+                              && (same_color || in_key[1 - e].first_of_line && !placed_color[in_key[e].color]);
+  end
+
   assign moved_entering  = moves[in_key_entry.color];
   assign placed_entering = placed_at(in_key_entry, place) & {2{moved_entering}}
                            | placed_in(in_key_entry, win[in_key_entry.color]) & {2{!moved_entering}};
@@ -521,7 +544,7 @@ module hmd_warp_alert
   always_comb
     for (int e = 0; e < 2; e++) begin
       logic moved;
-      moved = moves[in_key[e].color];
+      moved = entry_moved[e];
       if (push && in_write == 1'(e)) begin
         placed_next[e]    = placed_entering;
         entry_win_next[e] = moved_entering ? window_at(place) : win[in_key_entry.color];
@@ -561,12 +584,14 @@ module hmd_warp_alert
     logic [2:0] slot;
   } pick_t;
 
-  flight_t     request [2], issue, offered;
+  flight_t     request [3], issue, offered;
   pick_t       choice, chosen;
   logic        found, was_found, choose;
-  logic [1:0]  held;
-  logic        phase, granted;
-  logic        room;          // room in flight for a new request beside one on offer
+  logic [2:0]  held;
+  logic [1:0]  phase, next;
+  logic        granted, answered, offered_before;
+  logic [63:0] answer;
+  logic        room;          // room in flight for a new request beside those on offer
   flight_ptr_t flight_ptr, flight_next;
   logic [$clog2(FLIGHT+1)-1:0] flight_count;
   flight_t     flight [FLIGHT];
@@ -575,7 +600,25 @@ module hmd_warp_alert
   logic [31:0] arrival_data;
 
   assign flight_count = flight_ptr.count;
-  assign granted      = rd_grant;      // registered in the store, for the offer of the clock before
+
+  // PORT REGISTERS
+  // The store may be placed far from the eye, so its grant and answer are registered here
+  // before any logic. The grant and the answer's valid bit move the flight pointers, and a
+  // false or lost one would pair every later answer with the wrong request, so both are
+  // triplicated.
+  logic [1:0] port_mismatch;
+  logic       flight_mismatch;
+
+  hmd_tmr_reg #(.W(1)) u_granted (
+    .clk, .rst, .en(1'b1), .d(rd_grant), .q(granted), .mismatch(port_mismatch[0])
+  );
+  hmd_tmr_reg #(.W(1)) u_answered (
+    .clk, .rst, .en(1'b1), .d(rd_valid), .q(answered), .mismatch(port_mismatch[1])
+  );
+
+  always_ff @(posedge clk) answer <= rd_data;
+
+  assign mismatch = flight_mismatch || |port_mismatch;
 
   // The slot is picked a clock ahead from the slot state and issued if it is still empty. Its
   // row and half word are taken from the window when it is issued, so a window that moved in
@@ -639,37 +682,40 @@ module hmd_warp_alert
     issue.slot  = chosen.slot;
     issue.row   = win_row[chosen.color] + 11'(2'(chosen.slot[2:1] - win_row[chosen.color][1:0]));
     issue.half  = win_half[chosen.color] + 7'(chosen.slot[0] ^ win_half[chosen.color][0]);
-    choose = was_found && chosen_open && !fresh && (!held[!phase] || granted) && room;
+    choose = was_found && chosen_open && !fresh && (!held[next] || granted) && room;
   end
 
-  // The store registers its grant, so the round trip through the shared store is split at a
-  // flop on each side. Two request channels are offered in turn, one a clock, and each learns
-  // its grant in the clock after its offer, when the other channel is offered. A channel that
-  // was granted takes the next pick, and one that was not is offered again. No request is
-  // offered in two clocks running, which the store would take twice.
-  assign offered = request[!phase];    // the request offered a clock before
+  // The grant is registered in the store and again here, so a request learns its grant two
+  // clocks after its offer. Three request channels are offered in turn, one a clock, and the
+  // channel whose grant arrives is the one offered next. A channel that was granted takes the
+  // next pick, and one that was not is offered again. No request is offered in two clocks
+  // running, which the store would take twice.
+  assign next    = phase == 2'd2 ? 2'd0 : phase + 2'd1;
+  assign offered = request[next];      // the request offered two clocks before
 
   always_ff @(posedge clk) begin
-    phase  <= !phase;
-    rd_req <= choose || held[!phase] && !granted;
+    phase          <= next;
+    offered_before <= rd_req;
+    rd_req         <= choose || held[next] && !granted;
     if (choose) begin
-      held[!phase]    <= 1'b1;
-      request[!phase] <= issue;
-      rd_addr         <= {issue.row[7:0], issue.half[3:1]};
+      held[next]    <= 1'b1;
+      request[next] <= issue;
+      rd_addr       <= {issue.row[7:0], issue.half[3:1]};
     end else begin
-      if (granted) held[!phase] <= 1'b0;
+      if (granted) held[next] <= 1'b0;
       rd_addr <= {offered.row[7:0], offered.half[3:1]};
     end
     if (rst) begin
-      phase  <= 1'b0;
-      rd_req <= 1'b0;
-      held   <= '0;
+      phase          <= '0;
+      offered_before <= 1'b0;
+      rd_req         <= 1'b0;
+      held           <= '0;
     end
   end
 
   // Requests granted wait in order for their data. The pointers are triplicated, because a
   // wrong count would stop the requests of the eye for good.
-  assign landing = rd_valid && flight_count != 0;
+  assign landing = answered && flight_count != 0;
 
   always_comb begin
     flight_next = flight_ptr;
@@ -678,15 +724,16 @@ module hmd_warp_alert
     flight_next.count = flight_ptr.count + granted - landing;
   end
 
-  // The room is judged a clock ahead from the next counts, leaving a place for the request on
-  // offer, granted or not, and one more, so no sum lies between the pick and the issue.
+  // The room is judged a clock ahead from the next counts, leaving a place for each of the
+  // two requests on offer whose grants are not yet known, granted or not, and one more, so no
+  // sum lies between the pick and the issue.
   always_ff @(posedge clk) begin
-    room <= 32'(flight_next.count) + 32'(rd_req) < FLIGHT - 1;
+    room <= 32'(flight_next.count) + 32'(offered_before) + 32'(rd_req) < FLIGHT - 1;
     if (rst) room <= 1'b0;
   end
 
   hmd_tmr_reg #(.W($bits(flight_ptr_t))) u_flight (
-    .clk, .rst, .en(1'b1), .d(flight_next), .q(flight_ptr), .mismatch
+    .clk, .rst, .en(1'b1), .d(flight_next), .q(flight_ptr), .mismatch(flight_mismatch)
   );
 
   // The request at the tail is read a clock ahead into a register, from the next tail pointer,
@@ -747,7 +794,7 @@ module hmd_warp_alert
   always_ff @(posedge clk) begin
     arrived      <= landing;
     arrival      <= landed;
-    arrival_data <= landed.half[0] ? rd_data[63:32] : rd_data[31:0];
+    arrival_data <= landed.half[0] ? answer[63:32] : answer[31:0];
     arrival_in   <= landed_moves && landed_in_place || !landed_moves && landed_in_window;
     if (rst) arrived <= 1'b0;
   end

@@ -82,35 +82,36 @@ module hmd_warp_regs
   // LOAD VALUE
   // Every load writes an entry's flop copy and both shadow copies together: a host write, the
   // reset values after the board reset, and a good shadow word written back by a repair or by
-  // the walk. A host word is trimmed to its register and its parity formed here. A shadow word
-  // is written back with its own parity bit, which keeps the trim and the parity tree out of
-  // the path from the shadow read.
+  // the walk. A host word is trimmed to its register and its parity formed here. The reset
+  // values are constants that need no trim, so they are taken from a table with their parity.
+  // A shadow word is written back with its own parity bit, which keeps the trim and the parity
+  // tree out of the path from the shadow read.
   logic        repair_write, fix_write, load;
-  logic [4:0]  load_entry, trim_entry, read_entry, walk_entry;
+  logic [4:0]  load_entry, read_entry, walk_entry;
   logic        walk_init;
-  logic [27:0] good_word, load_word;          // {parity, value}
-  logic [26:0] init_word, source, value;
+  logic [27:0] good_word, load_word, init_word;   // {parity, value}
+  logic [26:0] value;
 
   assign load       = host_load || walk_init || repair_write || fix_write;
-  assign trim_entry = host_load ? host_entry : walk_entry;
-  assign load_entry = host_load || walk_init ? trim_entry : read_entry;
-  assign source     = host_load ? bus_wdata[26:0] : init_word;
+  assign load_entry = host_load ? host_entry : walk_init ? walk_entry : read_entry;
 
   always_comb begin
-    value = '0;
-    if (trim_entry[4])                                value[17:0] = source[17:0];
-    else if (trim_entry[3:2] == 2'b00)                value[2:0]  = trim_entry[1:0] == 2'd3
+    logic [26:0] source;
+    source = bus_wdata[26:0];
+    value  = '0;
+    if (host_entry[4])                                value[17:0] = source[17:0];
+    else if (host_entry[3:2] == 2'b00)                value[2:0]  = host_entry[1:0] == 2'd3
                                                                     ? source[2:0] & 3'b101
                                                                     : source[2:0];
-    else if (trim_entry[3:2] == 2'b01)                value[8:0]  = weight(source[8:0]);
-    else if (trim_entry[3:2] == 2'b10)                value       = {weight(source[26:18]),
+    else if (host_entry[3:2] == 2'b01)                value[8:0]  = weight(source[8:0]);
+    else if (host_entry[3:2] == 2'b10)                value       = {weight(source[26:18]),
                                                                      weight(source[17:9]),
                                                                      weight(source[8:0])};
-    else if (trim_entry[1:0] == 2'd0)                 value[15:0] = source[15:0];
+    else if (host_entry[1:0] == 2'd0)                 value[15:0] = source[15:0];
     else                                              value[17:0] = source[17:0];
   end
 
-  assign load_word = host_load || walk_init ? {^value, value} : good_word;
+  assign load_word = host_load ? {^value, value} : walk_init ? init_word : good_word;
 
   logic [ENTRIES-1:0] entry_load, entry_bad;
 
@@ -207,17 +208,23 @@ module hmd_warp_regs
     .mismatch(mismatches[0])
   );
 
-  // Every reset saturates the age, so world layers stay masked until the first commit.
-  logic [AGE_W-1:0] age_next;
+  // Every reset saturates the age, so world layers stay masked until the first commit. The
+  // commit is registered with the age and restarts it a clock later, at one, and the age reads
+  // zero in between, so the parity checks of the commit stop at one register.
+  logic [AGE_W-1:0] age, age_next;
+  logic             committed;
+
   always_comb begin
-    age_next = pose_age;
-    if (commit) age_next = '0;
-    else if (pose_age != '1) age_next = pose_age + 1'b1;
+    age_next = age;
+    if (committed) age_next = AGE_W'(1);
+    else if (age != '1) age_next = age + 1'b1;
   end
 
-  hmd_tmr_reg #(.W(AGE_W), .INIT('1)) u_age (
-    .clk, .rst, .en(1'b1), .d(age_next), .q(pose_age), .mismatch(mismatches[1])
+  hmd_tmr_reg #(.W(AGE_W + 1), .INIT({1'b0, {AGE_W{1'b1}}})) u_age (
+    .clk, .rst, .en(1'b1), .d({commit, age_next}), .q({committed, age}), .mismatch(mismatches[1])
   );
+
+  assign pose_age = committed ? '0 : age;
 
   // SHADOW
   // Every entry is also kept in two distributed RAMs, the second inverted so that synthesis
@@ -246,18 +253,18 @@ module hmd_warp_regs
   always_comb begin
     init_word = '0;
     for (int i = 0; i < ENTRIES; i++)
-      if (walk.entry == 5'(i)) init_word = entry_init(i);
+      if (walk.entry == 5'(i)) init_word = {^entry_init(i), entry_init(i)};
   end
 
   // One read a clock: a host read first, then a repair, then the walk. A repair or walk read
   // takes no clock with a host write, which could change the word between its read and its use.
-  logic [ENTRIES-1:0] bad_q;
+  logic               bad_any;
   logic [4:0]         repair_entry;
   logic               host_read, repair_read, walk_read, repair_pending;
   logic [4:0]         read_addr;
 
   assign host_read   = bus_rd && host_valid;
-  assign repair_read = bad_q != '0 && !bus_rd && !bus_wr && !repair_pending && !walk.init;
+  assign repair_read = bad_any && !bus_rd && !bus_wr && !repair_pending && !walk.init;
   assign walk_read   = !bus_rd && !bus_wr && !repair_read && !walk.init;
   assign read_addr   = host_read ? host_entry : repair_read ? repair_entry : walk.entry;
 
@@ -299,11 +306,14 @@ module hmd_warp_regs
 
   // REPAIR
   // The lowest entry with a failing flop copy is read from the shadow in a clock without a
-  // host read and written back in the next, unless the host writes then.
+  // host read and written back in the next, unless the host writes then. The entry is found
+  // before the register, so the read address takes no priority chain.
+  logic [4:0] lowest_bad;
+
   always_comb begin
-    repair_entry = '0;
+    lowest_bad = '0;
     for (int i = ENTRIES - 1; i >= 0; i--)
-      if (bad_q[i]) repair_entry = 5'(i);
+      if (entry_bad[i]) lowest_bad = 5'(i);
   end
 
   logic shadow_lost;
@@ -312,10 +322,12 @@ module hmd_warp_regs
   assign repair_write = read_repair && !bus_wr && (a_good || b_good);
 
   always_ff @(posedge clk) begin
-    bad_q          <= entry_bad;
+    bad_any        <= entry_bad != '0;
+    repair_entry   <= lowest_bad;
     repair_pending <= repair_read;
     if (rst_settings) begin
-      bad_q          <= '0;
+      bad_any        <= 1'b0;
+      repair_entry   <= '0;
       repair_pending <= 1'b0;
     end
   end
