@@ -430,6 +430,13 @@ sweeps (at most 1.1 lines) and the warm-up fit the 33 lines before line 0
 starts at line 803. A warm-up line that has not started when line 0 of the
 scan begins is dropped as late.
 
+``make synth`` at 850e765 counts 10,452 LUT4 in the color datapath row
+(both eyes' fragment generators, alert stages and lanes) against its 10,800,
+so the row has 3% left, and 3,159 LUT4 in the pose and mesh row against its
+5,000. Out of context at 120 MHz the warp block reaches 109.1 and 105.5 MHz
+and one eye 116.5 and 116.1 MHz on seeds 1 and 2
+(runs/warp-timing-850e765.md).
+
 Pose and mesh units
 ~~~~~~~~~~~~~~~~~~~
 
@@ -515,6 +522,7 @@ a write-back only after a corrected error. Neither eye starves.
 case ``optics`` at 5b497e7               0-39   249, 260    307, 305     3.5, 9.8 (16, 25)
 the same with ``--lines 768``            0-767  247, 247    307, 305     17.1, 19.0 (28, 28)
 case ``optics`` at d909fb0               0-39   168, 176    307, 306     2.6, 8.4 (18, 33)
+case ``optics`` at 850e765               0-39   168, 176    307, 307     2.7, 7.7 (19, 29)
 =======================================  =====  ==========  ===========  ==================
 
 A wait stops the eye's fragments, so the waits come out of the 325 spare
@@ -547,6 +555,27 @@ Case                   Reads a line, mean  Wait clocks a       Most reads in a
 The optics mesh loses under half a clock a line. The synthetic ``layers``
 case, whose alert footprint is wider than any optics mesh, loses about ten.
 Every case shows no underrun and no pixel error.
+
+With the grant and the answer registered again in the eye and three
+channels, ``make warp-test`` at 850e765 against an export of main at 2aa18d8,
+eye 0 and eye 1, with the wait clocks of the worst line in parentheses:
+
+=====================  ==================  ========================  ==================
+Case                   Reads a line, mean  Wait clocks a line,       Most reads in a
+                                           mean (worst line)         scan line
+=====================  ==================  ========================  ==================
+``optics``, 2aa18d8    168.0, 175.5        2.63, 8.38 (18, 33)       307, 306
+``optics``, 850e765    168.1, 175.6        2.69, 7.69 (19, 29)       307, 307
+``layers``, 2aa18d8    329.5, 328.7        59.27, 58.60 (167, 168)   557, 555
+``layers``, 850e765    327.7, 327.5        51.40, 52.05 (130, 129)   551, 554
+``full``, 2aa18d8      167.1, 166.9        29.61, 29.78 (153, 141)   560, 564
+``full``, 850e765      166.2, 166.2        17.89, 18.16 (128, 150)   552, 563
+=====================  ==================  ========================  ==================
+
+The answers arrive a clock later than at 2aa18d8, and a refused request is
+offered again a clock later, but the ``layers`` and ``full`` cases wait
+fewer clocks. Both runs pass all 34 cases with no underrun and no pixel
+error. The cause of the difference was not traced.
 
 Scanout
 ~~~~~~~
