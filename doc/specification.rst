@@ -430,6 +430,13 @@ sweeps (at most 1.1 lines) and the warm-up fit the 33 lines before line 0
 starts at line 803. A warm-up line that has not started when line 0 of the
 scan begins is dropped as late.
 
+``make synth`` at 850e765 counts 10,452 LUT4 in the color datapath row
+(both eyes' fragment generators, alert stages and lanes) against its 10,800,
+so the row has 3% left, and 3,159 LUT4 in the pose and mesh row against its
+5,000. Out of context at 120 MHz the warp block reaches 109.1 and 105.5 MHz
+and one eye 116.5 and 116.1 MHz on seeds 1 and 2
+(runs/warp-timing-850e765.md).
+
 Pose and mesh units
 ~~~~~~~~~~~~~~~~~~~
 
@@ -492,6 +499,14 @@ of its grant is taken again, so a client must not hold one request for two
 clocks. The eye's request and the grant each start at a flop, so no path
 runs from one side through the other within a clock.
 
+The store lies between the two eyes, which are placed at opposite sides of
+the warp block, so each eye registers the grant, ``rd_valid`` and the word
+again as they arrive and decides only from its own registers. The grant and
+``rd_valid`` move the eye's flight pointers, so their registers are
+triplicated like the pointers. Without them, ``rd_valid`` ran from the
+store's voter across the block into the eye's flight count and room (9.96 ns
+of routing and logic, ``hmd_warp`` out of context at 2aa18d8, seed 2).
+
 The store serves host accesses and scrub reads and write-backs first, one
 clock each, and then the eyes in turn. A request of an eye therefore waits
 for at most one grant of the other eye and for the host and scrub clocks in
@@ -507,16 +522,19 @@ a write-back only after a corrected error. Neither eye starves.
 case ``optics`` at 5b497e7               0-39   249, 260    307, 305     3.5, 9.8 (16, 25)
 the same with ``--lines 768``            0-767  247, 247    307, 305     17.1, 19.0 (28, 28)
 case ``optics`` at d909fb0               0-39   168, 176    307, 306     2.6, 8.4 (18, 33)
+case ``optics`` at 850e765               0-39   168, 176    307, 307     2.7, 7.7 (19, 29)
 =======================================  =====  ==========  ===========  ==================
 
 A wait stops the eye's fragments, so the waits come out of the 325 spare
 clocks of a line (warp time below).
 
-Each eye offers its requests from two channels in turn, one a clock. A
-channel learns whether it was granted in the clock after its offer, while
-the other channel is offered, and then takes the next pick or offers its
+Each eye offers its requests from three channels in turn, one a clock. A
+channel learns from the eye's grant register, two clocks after its offer,
+whether it was granted, and in that clock takes the next pick or offers its
 refused request again. An eye can therefore have a request granted in every
-clock.
+clock. A new request is issued only while the reads granted and not yet
+answered, the offers whose grants are not yet known and the new one fit the
+eye's eight places in flight.
 
 Before the eyes offered from two channels, the store took a lane's request
 at most every other clock. ``make warp-test`` at a9cc261 against an export
@@ -537,6 +555,27 @@ Case                   Reads a line, mean  Wait clocks a       Most reads in a
 The optics mesh loses under half a clock a line. The synthetic ``layers``
 case, whose alert footprint is wider than any optics mesh, loses about ten.
 Every case shows no underrun and no pixel error.
+
+With the grant and the answer registered again in the eye and three
+channels, ``make warp-test`` at 850e765 against an export of main at 2aa18d8,
+eye 0 and eye 1, with the wait clocks of the worst line in parentheses:
+
+=====================  ==================  ========================  ==================
+Case                   Reads a line, mean  Wait clocks a line,       Most reads in a
+                                           mean (worst line)         scan line
+=====================  ==================  ========================  ==================
+``optics``, 2aa18d8    168.0, 175.5        2.63, 8.38 (18, 33)       307, 306
+``optics``, 850e765    168.1, 175.6        2.69, 7.69 (19, 29)       307, 307
+``layers``, 2aa18d8    329.5, 328.7        59.27, 58.60 (167, 168)   557, 555
+``layers``, 850e765    327.7, 327.5        51.40, 52.05 (130, 129)   551, 554
+``full``, 2aa18d8      167.1, 166.9        29.61, 29.78 (153, 141)   560, 564
+``full``, 850e765      166.2, 166.2        17.89, 18.16 (128, 150)   552, 563
+=====================  ==================  ========================  ==================
+
+The answers arrive a clock later than at 2aa18d8, and a refused request is
+offered again a clock later, but the ``layers`` and ``full`` cases wait
+fewer clocks. Both runs pass all 34 cases with no underrun and no pixel
+error. The cause of the difference was not traced.
 
 Scanout
 ~~~~~~~
