@@ -264,7 +264,7 @@ module hmd_cache_fill
   // load. The copies take the same next state, so they agree whenever their votes do.
   localparam int TEXEL_BITS = $bits(texels_t);
 
-  logic                  direct, merge_mismatch;
+  logic                  direct, merge_mismatch, direct_take, push_take, take_mismatch;
   logic [3:0]            direct_copy, select_mismatch;
   logic [TEXEL_BITS-1:0] texels_direct, texels_held, texels_in;
 
@@ -274,6 +274,13 @@ module hmd_cache_fill
   hmd_tmr_reg #(.W(2)) u_merge (
     .clk(clk_mem), .rst, .en(1'b1), .d({g_part[0].fill_done, g_part[0].fill_done || done_d[0] || done_d[1]}),
     .q({direct, tile_push}), .mismatch(merge_mismatch)
+  );
+
+  // A second voted copy of both flags drives the part handshakes, so the FIFO's write enable and
+  // its load stay off the path into the next state.
+  hmd_tmr_reg #(.W(2)) u_merge_take (
+    .clk(clk_mem), .rst, .en(1'b1), .d({g_part[0].fill_done, g_part[0].fill_done || done_d[0] || done_d[1]}),
+    .q({direct_take, push_take}), .mismatch(take_mismatch)
   );
 
   for (genvar q = 0; q < 4; q++) begin : g_select
@@ -287,8 +294,8 @@ module hmd_cache_fill
     for (int i = 0; i < TEXEL_BITS; i++)
       texels_in[i] = direct_copy[i * 4 / TEXEL_BITS] ? texels_direct[i] : texels_held[i];
 
-  assign done_take[0] = tile_push && !direct && done_valid[0];
-  assign done_take[1] = tile_push && !direct && !done_valid[0] && done_valid[1];
+  assign done_take[0] = push_take && !direct_take && done_valid[0];
+  assign done_take[1] = push_take && !direct_take && !done_valid[0] && done_valid[1];
 
   assign tile_data = direct        ? {1'b0, 1'b0, done_slot[0], texels_in}
                    : done_valid[0] ? {1'b1, 1'b0, done_slot[1], texels_in}
@@ -317,7 +324,7 @@ module hmd_cache_fill
   always_ff @(posedge clk_mem) begin
     ecc_corrected     <= |corrected;
     ecc_uncorrectable <= |uncorrectable;
-    tmr_mismatch      <= |{epoch_mismatch, part_mismatch, merge_mismatch, select_mismatch};
+    tmr_mismatch      <= |{epoch_mismatch, part_mismatch, merge_mismatch, take_mismatch, select_mismatch};
   end
 
 endmodule

@@ -75,7 +75,8 @@ module hmd_cache_layer
   // STORE READS PER EYE
   input  logic [1:0]                 rd_ce,
   input  logic [1:0]                 rd_oce,
-  input  logic [1:0][15:0][10:0]     rd_addr,
+  input  logic [1:0][15:0][10:0]     rd_addr,         // the write address while the writer holds the port
+  output logic [10:0]                write_addr,
   output logic [1:0][15:0][TW:0]     rd_data,
   output logic [1:0]                 port_busy,       // the writer holds the eye's port in this clock
   input  logic [1:0]                 eye_idle,
@@ -206,12 +207,15 @@ module hmd_cache_layer
 
   // Registered a clock ahead. The engine never issues in two clocks running, and the request
   // register of a part is free in the next clock when the FIFO takes its word in this one.
-  logic [1:0] can_issue_next;
+  // The test against the eyes' floors is registered once more, with one request to spare for
+  // the count that can be issued meanwhile, so the floors leave the FIFO's ready path.
+  logic [1:0] can_issue_next, floor_ok, floor_ok_next;
   always_comb
-    for (int p = 0; p < 2; p++)
-      can_issue_next[p] = (!req_hold[p] || req_wready[p]) && !issue_inc[p]
-                          && !(8'(issued[p] + 8'd1 - floor_need[0][p]) >= 8'd128)
-                          && !(8'(issued[p] + 8'd1 - floor_need[1][p]) >= 8'd128);
+    for (int p = 0; p < 2; p++) begin
+      floor_ok_next[p]  = !(8'(issued[p] + 8'd2 - floor_need[0][p]) >= 8'd128)
+                          && !(8'(issued[p] + 8'd2 - floor_need[1][p]) >= 8'd128);
+      can_issue_next[p] = (!req_hold[p] || req_wready[p]) && !issue_inc[p] && floor_ok[p];
+    end
 
   // Eye 0 first when both wait, then in turn. The lowest waiting bank of the eye is taken.
   always_comb begin
@@ -233,10 +237,10 @@ module hmd_cache_layer
 
   // The judgements that decide a check are worked out again every clock and voted, so an upset
   // can neither free a slot in use nor send a request that has no room.
-  hmd_tmr_reg #(.W(5)) u_judge (
+  hmd_tmr_reg #(.W(7)) u_judge (
     .clk(clk_warp), .rst(1'b0), .en(1'b1),
-    .d({can_issue_next, pending_next, busy_next, port_ok[eye][bank] && bad_next}),
-    .q({can_issue, pending, stamp_busy, stamp_bad}), .mismatch(mismatch[13])
+    .d({floor_ok_next, can_issue_next, pending_next, busy_next, port_ok[eye][bank] && bad_next}),
+    .q({floor_ok, can_issue, pending, stamp_busy, stamp_bad}), .mismatch(mismatch[13])
   );
 
   assign busy           = stamp_busy;
@@ -579,13 +583,12 @@ module hmd_cache_layer
   );
 
   // The write clock indexes the tile directly. Outside a write the port ignores both values, so
-  // no other value needs a default.
+  // no other value needs a default. The eye of the port puts the write address on its banks.
   localparam int KB = WRITES > 1 ? $clog2(WRITES) : 1;
   logic [KB-1:0] write_k;
-  logic [10:0]   waddr;
 
-  assign write_k = WRITES > 1 ? KB'(write_clock) : '0;
-  assign waddr   = write_address(LAYER, head_slot, int'(write_k));
+  assign write_k    = WRITES > 1 ? KB'(write_clock) : '0;
+  assign write_addr = write_address(LAYER, head_slot, int'(write_k));
 
   for (genvar n = 0; n < 16; n++) begin : g_bank
     logic [TW:0]  wdata;
@@ -594,9 +597,9 @@ module hmd_cache_layer
     hmd_tdpram #(.AW(11), .DW(TW + 1)) u_bank (
       .clk(clk_warp),
       .ce_a(rd_ce[0] || port_busy[0]), .oce_a(rd_oce[0]), .we_a(port_busy[0]), .be_a(2'b11),
-      .addr_a(port_busy[0] ? waddr : rd_addr[0][n]), .wdata_a(wdata), .rdata_a(rd_data[0][n]),
+      .addr_a(rd_addr[0][n]), .wdata_a(wdata), .rdata_a(rd_data[0][n]),
       .ce_b(rd_ce[1] || port_busy[1]), .oce_b(rd_oce[1]), .we_b(port_busy[1]), .be_b(2'b11),
-      .addr_b(port_busy[1] ? waddr : rd_addr[1][n]), .wdata_b(wdata), .rdata_b(rd_data[1][n])
+      .addr_b(rd_addr[1][n]), .wdata_b(wdata), .rdata_b(rd_data[1][n])
     );
   end
 

@@ -93,42 +93,58 @@ package hmd_cache_pkg;
 
   // STORE READS OF A WINDOW
   // Bank n = 4 by + bx reads texel (x, y) with x = wx + ((bx - wx) mod 4), y likewise. Each bank
-  // takes one of two column groups and two row groups, so the sums are formed once per window (in
-  // the clock before) and every bank only selects. Result per bank: {inside the source, address}.
+  // takes one of two column groups, and the row group of every column group and bank row is formed
+  // once per window (in the clock before), so a bank only selects between two column groups.
   typedef struct packed {
-    logic            en;
-    logic [1:0]      x_low, y_low;
-    logic [1:0]      ins_x;
-    logic [1:0][3:0] ins_y;
-    logic [1:0][7:0] ic;           // tile column of each column group
-    logic [1:0]      x2;           // bit 2 of each column group's texel column
-    logic [1:0][2:0] o;            // row offset of each column group
-    logic [1:0][2:0][3:0] jg;      // low bits of each row group plus 0, 1, 2
+    logic                 en;
+    logic [1:0]           x_low, y_low;
+    logic [1:0]           ins_x;
+    logic [1:0][3:0]      ins_y;
+    logic [1:0][7:0]      ic;      // tile column of each column group
+    logic [1:0]           x2;      // bit 2 of each column group's texel column
+    logic [1:0][3:0][2:0] row;     // row group of each column group and bank row, low bits
   } read_pre_t;
 
   function automatic read_pre_t reads_pre(input int l, input window_t w, input logic [9:0] lines);
     read_pre_t p;
     int wb, hb;
     logic signed [11:0] xg, yg, ic;
+    logic [2:0] o, y0;
     wb = tile_wb(l);
     hb = tile_hb(l);
     p.en    = w.en;
     p.x_low = w.x[1:0];
     p.y_low = w.y[1:0];
+    y0      = 3'(signed'(w.y) >>> 2);
     for (int k = 0; k < 2; k++) begin
       xg = (signed'(w.x) >>> 2) + 12'(k);
       yg = (signed'(w.y) >>> 2) + 12'(k);
       ic = wb == 2 ? xg : xg >>> 1;
+      o  = 3'(int'(ic[1:0]) * ((1 << hb) / 4));
       p.ic[k]    = 8'(ic);
       p.x2[k]    = xg[0];
-      p.o[k]     = 3'(int'(ic[1:0]) * ((1 << hb) / 4));
       p.ins_x[k] = xg >= 0 && xg < 12'sd256;
-      for (int b = 0; b < 4; b++)
+      for (int b = 0; b < 4; b++) begin
         p.ins_y[k][b] = yg >= 0 && (yg < signed'({4'b0, lines[9:2]})
                                     || (yg == signed'({4'b0, lines[9:2]}) && 2'(b) < lines[1:0]));
-      for (int d = 0; d < 3; d++) p.jg[k][d] = 4'(yg + 12'(d));
+        // Rows above the window's first bank row lie in the next row group.
+        p.row[k][b] = y0 + 3'(2'(b) < w.y[1:0]) + 3'((b + int'(o)) / 4);
+      end
     end
     return p;
+  endfunction
+
+  // A fill write gives every bank the same address, so it replaces the column and row groups and
+  // the bank selects stay as they are.
+  function automatic read_pre_t writes_pre(input int l, input read_pre_t p, input logic [10:0] addr);
+    read_pre_t q;
+    q = p;
+    for (int k = 0; k < 2; k++) begin
+      q.ic[k] = l == 0 ? addr[10:3] : {1'b0, addr[10:4]};
+      q.x2[k] = addr[0];
+      for (int b = 0; b < 4; b++) q.row[k][b] = l == 0 ? addr[2:0] : addr[3:1];
+    end
+    return q;
   endfunction
 
   // TILE WRITE

@@ -167,23 +167,20 @@ module hmd_tile_cache
   endfunction
 
   // STORE ADDRESSES OF A WINDOW
-  // Reads from the sums of reads_pre, written as concatenations. A bank takes the column part of
-  // its column group and the row bits of its row group, so banks of one column share their column
-  // bits, and the registers that hold them are merged.
+  // A bank takes the column part and the row group of its column group, so banks of one column
+  // share their column bits. Result per bank: {inside the source, address}.
   function automatic logic [15:0][11:0] bank_reads(input int l, input read_pre_t p);
     logic [15:0][11:0] a;
     logic              c, r;
     logic [7:0]        ic;
-    logic [3:0]        row;
-    int                q;
+    logic [2:0]        row;
     for (int n = 0; n < 16; n++) begin
       c    = 2'(n % 4) < p.x_low;
       r    = 2'(n / 4) < p.y_low;
       ic   = p.ic[c];
-      q    = (n / 4 + int'(p.o[c])) / 4;
-      row  = p.jg[r][q];
-      a[n] = l == 0 ? {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic, row[2:0]}
-                    : {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic[6:0], row[2:0], p.x2[c]};
+      row  = p.row[c][n / 4];
+      a[n] = l == 0 ? {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic, row}
+                    : {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic[6:0], row, p.x2[c]};
     end
     return a;
   endfunction
@@ -259,6 +256,7 @@ module hmd_tile_cache
   logic [2:0][7:0]             rf_need;
   logic [1:0]                  rd_ce, rd_oce, eye_idle, port_busy;
   logic [2:0][1:0][15:0][10:0] rd_addr;
+  logic [2:0][10:0]            write_addr;
   logic [1:0][15:0][16:0]      rd_scene;
   logic [1:0][15:0][8:0]       rd_sensor;
   logic [1:0][15:0][4:0]       rd_symbol;
@@ -342,7 +340,7 @@ module hmd_tile_cache
       .floor_need(floor_need[l]), .issued(issued[l]), .completed(completed[l]),
       .completed_late(completed_late[l]), .outstanding_late(outstanding_late[l]),
       .rf_valid(rf_valid[l]), .rf_tile, .rf_grant(rf_grant[l]), .rf_need(rf_need[l]),
-      .rd_ce, .rd_oce, .rd_addr(rd_addr[l]), .rd_data, .port_busy(port_busy_layer[l]), .eye_idle,
+      .rd_ce, .rd_oce, .rd_addr(rd_addr[l]), .write_addr(write_addr[l]), .rd_data, .port_busy(port_busy_layer[l]), .eye_idle,
       .spoil(spoil[l]),
       .miss_valid({miss_valid[1][l], miss_valid[0][l]}), .miss_ready({miss_ready[1][l], miss_ready[0][l]}),
       .miss_buffer({miss_buffer[1][l], miss_buffer[0][l]}), .miss_i({miss_i[1][l], miss_i[0][l]}),
@@ -630,12 +628,15 @@ module hmd_tile_cache
     endfunction
 
     // QUEUE
-    logic                 push_valid, push_masked, q1_valid, q2_valid, h_valid, qadv, q_re;
+    logic                 push_valid, push_masked, q1_valid, q2_valid, q3_valid, h_valid, qadv, q_re;
     logic [2:0]           push_index;
     logic [2:0][1:0][7:0] push_need;
     logic [LOOK_W:0]      push_look;
     logic [7:0]           wptr, rptr;
-    logic [ENTRY_W:0]     q_rdata, push_word;
+    logic [ENTRY_W:0]     q_rdata, q_word, push_word;
+    logic [6:0][35:0]     q_slices;          // the block RAM's 36-bit slices
+    logic [6:0]           q_slice_parity;
+    logic                 q_parity_bad;
     entry_t               q_entry;
     logic [2:0][1:0][7:0] h_need;
     logic                 h_masked, h_bad_parity, h_ready, h_bad, n_ready, n_bad, head_go, head_load;
@@ -689,7 +690,18 @@ module hmd_tile_cache
       .rclk(clk_warp), .re(q_re), .raddr(rptr), .rdata(q_rdata), .oce(qadv)
     );
 
-    assign q_entry = entry_t'(q_rdata[ENTRY_W-1:0]);
+    // The block RAM's output is registered once more in the fabric, with the parity of each of its
+    // slices, so the head's checks of the next entry start from flip-flops.
+    assign q_slices = $bits(q_slices)'(q_rdata);
+
+    always_ff @(posedge clk_warp)
+      if (qadv) begin
+        q_word <= q_rdata;
+        for (int k = 0; k < 7; k++) q_slice_parity[k] <= ^q_slices[k];
+      end
+
+    assign q_entry      = entry_t'(q_word[ENTRY_W-1:0]);
+    assign q_parity_bad = ^q_slice_parity;
 
     // RING IN FRONT OF THE STORE
     // A fragment takes its ring slot as it enters the head, where its payload is written, and
@@ -717,7 +729,7 @@ module hmd_tile_cache
     assign head_go   = h_valid && h_ready && room_two;
     assign qadv      = h_valid ? head_go : room_one;
     assign q_re      = qadv && wptr != rptr;
-    assign head_load = qadv && q2_valid;
+    assign head_load = qadv && q3_valid;
     assign head_slot = load_ptr[3:0] + 4'(head_go);
 
     // Every committed fragment is written in the clock after its commit, so the write pointer
@@ -727,9 +739,9 @@ module hmd_tile_cache
     hmd_tmr_reg #(.W(8)) u_queue_ptr (
       .clk(clk_warp), .rst(rst_warp), .en(q_re), .d(rptr + 8'd1), .q(rptr), .mismatch(mm[4])
     );
-    hmd_tmr_reg #(.W(3)) u_queue_valid (
-      .clk(clk_warp), .rst(rst_warp), .en(qadv), .d({q_re, q1_valid, q2_valid}),
-      .q({q1_valid, q2_valid, h_valid}), .mismatch(mm[5])
+    hmd_tmr_reg #(.W(4)) u_queue_valid (
+      .clk(clk_warp), .rst(rst_warp), .en(qadv), .d({q_re, q1_valid, q2_valid, q3_valid}),
+      .q({q1_valid, q2_valid, q3_valid, h_valid}), .mismatch(mm[5])
     );
 
     always_ff @(posedge clk_warp)
@@ -767,14 +779,14 @@ module hmd_tile_cache
 
     // Both entries are judged side by side and the load only selects, which keeps the room flags
     // and the queue's advance off the compares.
-    assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_seq + 8'(head_go), ^q_rdata)
+    assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_seq + 8'(head_go), q_parity_bad)
                                    : judge(h_need, h_masked, head_seq, h_bad_parity);
 
     always_ff @(posedge clk_warp) begin
       if (qadv) begin
         h_need       <= q_entry.need;
         h_masked     <= q_entry.masked;
-        h_bad_parity <= ^q_rdata;
+        h_bad_parity <= q_parity_bad;
       end
     end
 
@@ -788,8 +800,8 @@ module hmd_tile_cache
 
     always_ff @(posedge clk_warp)
       if (h_valid) floor <= h_need;
-      else if (q2_valid) floor <= q_entry.need;
-      else if (!q1_valid && wptr == rptr && !push_valid && !commit) floor <= issued;
+      else if (q3_valid) floor <= q_entry.need;
+      else if (!q1_valid && !q2_valid && wptr == rptr && !push_valid && !commit) floor <= issued;
 
     for (genvar l = 0; l < 3; l++) begin : g_floor
       assign floor_need[l][e] = floor[l];
@@ -858,14 +870,16 @@ module hmd_tile_cache
       end
     end
 
+    // While the writer holds a layer's port, the write address takes the place of the window's.
     always_comb
-      for (int l = 0; l < 3; l++)
+      for (int l = 0; l < 3; l++) begin
+        read_pre_t p;
+        p = port_busy_layer[l][e] ? writes_pre(l, pm_pre[l], write_addr[l]) : pm_pre[l];
         for (int n = 0; n < 16; n++) begin
-          logic [11:0] r;
-          r = bank_reads(l, pm_pre[l])[n];
-          pm_addr[l][n]   = r[10:0];
-          pm_inside[l][n] = r[11];
+          pm_addr[l][n]   = bank_reads(l, p)[n][10:0];
+          pm_inside[l][n] = bank_reads(l, pm_pre[l])[n][11];
         end
+      end
 
     assign rd_ce[e]  = move1;
     assign rd_oce[e] = oce;
