@@ -80,15 +80,17 @@ lookup payload index                                               are derived f
 Miss issue counts and outstanding counts per       ``clk_warp``
 layer and part
 Cache miss engine: the checked tile's ``i`` and    ``clk_warp``    the slot, tag address, ``j div R``
-``j``, its miss number, tag parity and warm-up                     and part are wired from ``i`` and
-flags, the judgements (room to issue, fill                         ``j``; the judgements are worked
-pending, stamp busy, stamp parity), request                        out again every clock
-held flags, completion markers, store writer
-clock and port
+``j``, its miss number, tag parity, late tag and                   and part are wired from ``i`` and
+warm-up flags, the judgements (room to issue,                      ``j``; the judgements are worked
+the floors' test a clock ahead, fill pending,                      out again every clock
+stamp busy, stamp parity), request held flags,
+completion markers, store writer clock, port and
+write address
 Cache tag and head stages: done flags of the       ``clk_warp``    worked out again every clock
 resolve stage, conflict hold, queue head verdict
 Cache tile merge: write enable and the select of   ``clk_mem``     the select in four copies, one
-part 0's tile                                                      for each quarter of the tile word
+part 0's tile, and a second copy of both for the                   for each quarter of the tile word
+part handshakes
 Alert read port arbiter, grants and answer         ``clk_warp``    the host read tags are single
 strobes (lane and scrub tags)                                      registers
 Alert reads in flight per eye (head, tail, count)  ``clk_warp``    a wrong count or a lost grant would
@@ -383,6 +385,12 @@ in each row above and a double upset across two parity words.
 The fragment queue belongs to the pixel pipeline, so an upset there may
 spoil its line. Its parity is there so that a flipped completion target or
 way cannot make a fragment wait for ever or read a slot it does not own.
+The parity of an entry is taken per block RAM slice as the entry leaves the
+RAM, and the entry then waits in one fabric register before the head. An
+upset in that register, as in the head's own registers, is not seen by the
+parity and spoils at most that fragment's pixels. The texels of each store
+write clock are registered from the tile FIFO's head a clock ahead. They
+carry their parity, so an upset there is found when the texel is read.
 
 The write pointer of each queue is not stored. It is the committed count
 less the write of the clock after a commit, and the head's fragment number

@@ -298,8 +298,20 @@ Tile caches
 Each stored layer has one directory and one 16-bank data store, both shared
 by the two eyes (sizes in doc/formats.rst, Tile cache). Port A of every bank
 reads for eye 0 and port B for eye 1. A fill is written in ``clk_warp``
-through the port of an eye that is not reading, straight from the head of
-the layer's tile FIFO.
+through the port of an eye that is not reading, from the head of the
+layer's tile FIFO. The texels and the store address of each write clock are
+registered from the head in the clock before (the address with the write
+clock and port, in one voted register), so the FIFO's distributed RAM read
+ends at flip-flops.
+
+Each eye forms the store addresses of a window in the clock before the read:
+the tile column and texel column bit of its two column groups, and the row
+group of every column group and bank row. A bank then only chooses between
+the two column groups by its bank column and the window's ``x mod 4``, and
+the four banks of a bank column share that choice. While the writer holds a
+port, the write address replaces the column and row groups of that eye's
+layer, so every bank takes it through the same choice and no bank has a
+multiplexer of its own between a read and a write address.
 
 The four tag banks of a layer are EBRs, and both eyes read them every clock
 on their own ports. The four stamp banks are EBRs as well, each word holding
@@ -319,6 +331,16 @@ whenever their votes do. Completion is counted where the fill is written. The ru
 models found, are in doc/protocol.rst. The tags and stamps take 24 EBRs,
 which the EBR budget below does not hold.
 
+The three caches therefore take 102 EBRs against the 90 of the plan: 64 for
+the stores, 12 for the tags, 12 for the stamps and 14 for the fragment
+queues. Both eyes read four tags of every layer in every clock, which takes
+both ports of every tag block, and each eye's port of a stamp bank reads or
+writes in every clock, so neither can share a block with the other. The
+stamps would fit distributed RAM only with a copy for every reading eye,
+about 2,700 DPR16X4 cells for the three layers. Read by the engine alone
+after the select, they would add a clock to every conflict miss, beyond
+the 288 clocks that case engine_conflict allows for 96 of them.
+
 While a fragment is in the tag stages of its eye, its windows and side
 payload wait in a distributed RAM of eight entries, and the stages carry
 only its index, the split of each window into tiles and the tag results.
@@ -332,9 +354,9 @@ payload is read from that slot while the window waits at the output.
 
 A tag write that a tile meets between its tag read and the resolve stage
 is kept as one hit bit. The tile then counts as pending, and when another
-tile took the slot, the part's issued count in the clock after the write
-stands for that tile's miss number, and the tile asks the engine for
-nothing in that clock. Both can only make a fragment or a conflict check
+tile took the slot, the part's issued count at the engine's select stands
+for that tile's miss number, and the tile asks the engine for nothing in
+the clock after the write. Both can only make a fragment or a conflict check
 wait longer than the exact miss number would.
 
 One miss engine per layer takes the misses of both eyes one at a time:
@@ -344,9 +366,13 @@ One miss engine per layer takes the misses of both eyes one at a time:
 * For a conflict miss the stamps have already been read. Each eye's port of
   every stamp bank reads the slot of the eye's resolve stage in every clock
   in which the eye commits nothing, and the word is registered out of the
-  block RAM. Only the word of the check in hand, which the engine's voted
-  eye and bank select, is judged against both eyes' fragment windows, and
-  the judgement is registered for the next clock. The slot is held for both
+  block RAM. The slot read is the one of the stage before while the resolve
+  stage is empty, or resolved or masked and not served, and the resolve
+  stage's own otherwise, so the choice comes from registers ahead of the
+  stage move. A read of the stage before in a clock in which the stages
+  stay is dropped. Every word is judged against both eyes' fragment windows
+  where it is read, and only the results for the check in hand, which the
+  engine's voted eye and bank select, are registered for the next clock. The slot is held for both
   eyes from the clock after the select and allocated in the clock after
   that, so a conflict miss takes 3 engine clocks.
 * The other eye sees the hold a clock late and may still commit on the slot
@@ -363,7 +389,9 @@ misses in 255, against 213 and 504 at 02fa118 (runs/cache-engine.md).
 
 The engine sends no request that would leave half the count range or more
 of a part outstanding (doc/protocol.rst, wrap limit), so the fragment wait
-can compare counts modulo 256.
+can compare counts modulo 256. The test against the eyes' floors is
+registered a clock ahead with one request to spare, so a part stops one
+count short of the limit.
 
 Warp and pixel lanes
 ~~~~~~~~~~~~~~~~~~~~
@@ -721,6 +749,11 @@ the same clock at one fragment a clock, and an EBR passes 36 bits each way
 a clock, so the queue takes 7 EBRs per eye at any depth up to 512. Six EBRs
 would need an entry of 216 bits or fewer, and every field above is either
 the lanes' payload or a target that the wait rules need in full.
+
+The entry leaving the block RAM's output register is registered once more
+in the fabric, with the parity of each 36-bit slice, and the head judges the
+next entry from those flip-flops. The queue's read latency is one clock
+longer for that, which the ring and the queue depth cover.
 
 The model needs 32 entries, and 64 with 0.2 us of fill latency added, and a
 queue of 256 still runs clean with 2.4 us added (runs/perf-queue.md). We

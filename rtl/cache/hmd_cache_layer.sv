@@ -44,8 +44,10 @@ module hmd_cache_layer
   input  logic [1:0][3:0]            res_empty,       // a cleared tag with good parity
   input  logic [1:0][3:0]            res_bad,         // a tag with bad parity
   input  logic [1:0][3:0][7:0]       res_miss,
+  input  logic [1:0][3:0]            res_late,        // tag written after the read, miss number unknown
   input  logic [1:0]                 res_warm,
   input  logic [1:0]                 res_move,        // the eye's lookup stages move at this edge
+  input  logic [1:0]                 res_pre,         // they may move: the resolve stage is done, masked or empty
   input  logic [1:0][3:0][8:0]       pre_addr,        // slots of the stage before the resolve stage
   output logic [1:0][3:0]            res_drop,
   output logic [1:0]                 serving,         // the engine works for the eye's resolve stage
@@ -190,7 +192,7 @@ module hmd_cache_layer
   logic [1:0]       bank, bank_next;
   tile_t            tile;
   logic [7:0]       old_miss;
-  logic             old_bad;
+  logic             old_bad, old_late;
   logic             warm;
   logic [1:0][7:0]  seen_committed;
   logic [7:0]       seen_issued;
@@ -200,7 +202,8 @@ module hmd_cache_layer
   logic             engine_write, engine_request, select, first_eval;
   logic             stamp_busy, stamp_bad, busy_next, bad_next;
   logic [7:0]       tile_i, tile_j;
-  logic [1:0][3:0][17:0] port_word;     // stamp words read by each eye's port of each bank
+  logic [1:0][3:0][1:0]  port_queued;   // per eye's port and bank, per stamp byte
+  logic [1:0][3:0][1:0]  port_bad;
   logic [1:0][3:0]  port_ok, port_wrote;
 
   assign engine_idle = state == IDLE;
@@ -230,9 +233,11 @@ module hmd_cache_layer
       if ((eye_next ? pick1[b] : pick0[b])) bank_next = 2'(b);
   end
 
-  // A tag with bad parity counts as the part's newest request at the select.
+  // A tag with bad parity, or one written after the eye read it, counts as the part's newest
+  // request at the select. The select comes at least a clock after such a write, so the count
+  // already holds that request.
   logic pending_next;
-  assign pending_next = in_window(old_bad ? seen_issued : old_miss, completed[tile.part],
+  assign pending_next = in_window(old_bad || old_late ? seen_issued : old_miss, completed[tile.part],
                                   8'(issued[tile.part] - completed[tile.part]));
 
   // The judgements that decide a check are worked out again every clock and voted, so an upset
@@ -272,12 +277,13 @@ module hmd_cache_layer
 
   // The tile of the check in hand is voted as its i and j, and its slot, tag address, j div R
   // and part are wired from them. The counts seen at the select matter only for a tag or stamp
-  // with bad parity, so an upset there takes a second fault to spoil a check, and they stay single.
-  hmd_tmr_reg #(.W(8 + 8 + 8 + 1 + 1)) u_check (
+  // with bad parity or a tag written late, so an upset there takes a second fault to spoil a
+  // check, and they stay single.
+  hmd_tmr_reg #(.W(8 + 8 + 8 + 1 + 1 + 1)) u_check (
     .clk(clk_warp), .rst(1'b0), .en(select),
     .d({res_tile[eye_next][bank_next].i, res_tile[eye_next][bank_next].j, res_miss[eye_next][bank_next],
-        res_bad[eye_next][bank_next], res_warm[eye_next]}),
-    .q({tile_i, tile_j, old_miss, old_bad, warm}), .mismatch(mismatch[14])
+        res_bad[eye_next][bank_next], res_late[eye_next][bank_next], res_warm[eye_next]}),
+    .q({tile_i, tile_j, old_miss, old_bad, old_late, warm}), .mismatch(mismatch[14])
   );
 
   always_comb begin
@@ -400,9 +406,13 @@ module hmd_cache_layer
   // eye 0 and port B to eye 1, and both eyes writing one word in the same clock write it together on
   // port A, because two ports must not write one address. A commit's stamps are registered and
   // written in the next clock. In every clock in which its port writes nothing, an eye reads the
-  // slot that its resolve stage holds in the next clock. The word is registered out of the block
-  // RAM and judged in the clock after, so the stamps of a tile are judged from flip-flops two
-  // clocks after it enters the resolve stage, the clock the engine first needs them.
+  // slot that its resolve stage holds in the next clock. That is the slot of the stage before it
+  // unless the resolve stage holds a fragment still to be resolved, and the choice is made from
+  // registers rather than from the stage move. A read of the stage before in a clock in which
+  // the stages stay is dropped, which costs nothing, since the engine checks only a fragment
+  // that is still to be resolved or that it serves. The word is registered out of the block RAM and judged in the clock after, so the
+  // stamps of a tile are judged from flip-flops two clocks after it enters the resolve stage, the
+  // clock the engine first needs them.
   //
   // A commit from the read clock on that refers to the word makes the slot busy whatever was read,
   // since it comes from a fragment just committed, which cannot have left two clocks later. A read
@@ -465,17 +475,17 @@ module hmd_cache_layer
       write_word_b <= stamp_word[1];
     end
 
-    // Every compare is made for both stage moves of the reading eye, which then only selects.
-    assign next_a  = res_move[0] ? pre_a : slot_a;
-    assign next_b  = res_move[1] ? pre_b : slot_b;
-    assign meet_a  = write_b && (res_move[0] ? write_slot_b == pre_a : write_slot_b == slot_a);
-    assign meet_b  = write_a && (res_move[1] ? write_slot_a == pre_b : write_slot_a == slot_b);
+    // Every compare is made for both slots the reading eye may read, which then only selects.
+    assign next_a  = res_pre[0] ? pre_a : slot_a;
+    assign next_b  = res_pre[1] ? pre_b : slot_b;
+    assign meet_a  = write_b && (res_pre[0] ? write_slot_b == pre_a : write_slot_b == slot_a);
+    assign meet_b  = write_a && (res_pre[1] ? write_slot_a == pre_b : write_slot_a == slot_b);
     assign read[0] = !write_a && !meet_a;
     assign read[1] = !write_b && !meet_b;
     assign hit[0]  = stamp_we[0][b] && slot_a == pre_a
-                     || stamp_we[1][b] && (res_move[0] ? slot_b == pre_a : same_slot);
+                     || stamp_we[1][b] && (res_pre[0] ? slot_b == pre_a : same_slot);
     assign hit[1]  = stamp_we[1][b] && slot_b == pre_b
-                     || stamp_we[0][b] && (res_move[1] ? slot_a == pre_b : same_slot);
+                     || stamp_we[0][b] && (res_pre[1] ? slot_a == pre_b : same_slot);
     assign port_a  = write_a ? write_slot_a : next_a;
     assign port_b  = write_b ? write_slot_b : next_b;
 
@@ -492,32 +502,34 @@ module hmd_cache_layer
       assign wrote_now = stamp_we[!e][b] && same_slot;
 
       always_ff @(posedge clk_warp) begin
-        read_done[e] <= read[e] && !hit[e];
+        read_done[e] <= read[e] && !hit[e] && (res_move[e] || !res_pre[e]);
         read_ok[e]   <= read_done[e] && !wrote_now;
         word[e]      <= out[e];
       end
 
-      assign port_word[e][b]  = word[e];
+      for (genvar f = 0; f < 2; f++) begin : g_stamp
+        assign port_bad[e][b][f]    = ^word[e][9*f +: 9];
+        assign port_queued[e][b][f] = queued(word[e][9*f +: 8], f);
+      end
       assign port_ok[e][b]    = read_ok[e];
       assign port_wrote[e][b] = wrote_now;
     end
   end
 
-  // Only the slot of the check in hand is judged, from the word of its eye and bank, which the
-  // engine's voted registers select. The judgement is registered for the next clock, as the
-  // check needs it.
-  logic [17:0] word_held;
+  // Every word is compared with the fragment windows where it is read, and only the results for
+  // the slot of the check in hand are taken, by the engine's voted eye and bank. The judgement is
+  // registered for the next clock, as the check needs it.
+  logic [1:0] held_bad, held_queued;
 
-  assign word_held = port_word[eye][bank];
+  assign held_bad    = port_bad[eye][bank];
+  assign held_queued = port_queued[eye][bank];
 
   always_comb begin
     busy_next = !port_ok[eye][bank] || port_wrote[eye][bank];
     bad_next  = 1'b0;
     for (int f = 0; f < 2; f++) begin
-      logic [8:0] s;
-      s = word_held[9*f +: 9];
-      if (^s) bad_next = 1'b1;
-      if (^s ? seen_busy[f] : queued(s[7:0], f)) busy_next = 1'b1;
+      if (held_bad[f]) bad_next = 1'b1;
+      if (held_bad[f] ? seen_busy[f] : held_queued[f]) busy_next = 1'b1;
     end
   end
 
@@ -548,13 +560,22 @@ module hmd_cache_layer
     .mismatch(mismatch[9])
   );
 
-  // The write clock and port are voted, because an upset there would write part of a tile into
-  // the wrong words. The alternation only chooses a port and stays single.
-  hmd_tmr_reg #(.W($bits(write_clock) + 1)) u_write_clock (
+  // The write clock, port and address are voted, because an upset there would write part of a
+  // tile into the wrong words. The address and the texels of each write clock are registered
+  // from the FIFO's head in the clock before, so the distributed RAM's read ends at flip-flops.
+  // The alternation only chooses a port and stays single.
+  localparam int KB = WRITES > 1 ? $clog2(WRITES) : 1;
+  logic [$bits(write_clock)-1:0] write_clock_next;
+  logic [KB-1:0]                 write_k_next;
+
+  assign write_clock_next = load_tile ? '0 : write_clock + 1'b1;
+  assign write_k_next     = WRITES > 1 ? KB'(write_clock_next) : '0;
+
+  hmd_tmr_reg #(.W($bits(write_clock) + 1 + 11)) u_write_clock (
     .clk(clk_warp), .rst(1'b0), .en(load_tile || write_active),
-    .d(load_tile ? {($bits(write_clock))'(0), eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt}
-                 : {write_clock + 1'b1, write_port}),
-    .q({write_clock, write_port}), .mismatch(mismatch[12])
+    .d({write_clock_next, load_tile ? (eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt) : write_port,
+        write_address(LAYER, head_slot, int'(write_k_next))}),
+    .q({write_clock, write_port, write_addr}), .mismatch(mismatch[12])
   );
 
   always_ff @(posedge clk_warp)
@@ -582,17 +603,11 @@ module hmd_cache_layer
     .mismatch(mismatch[10])
   );
 
-  // The write clock indexes the tile directly. Outside a write the port ignores both values, so
-  // no other value needs a default. The eye of the port puts the write address on its banks.
-  localparam int KB = WRITES > 1 ? $clog2(WRITES) : 1;
-  logic [KB-1:0] write_k;
-
-  assign write_k    = WRITES > 1 ? KB'(write_clock) : '0;
-  assign write_addr = write_address(LAYER, head_slot, int'(write_k));
-
+  // The next write clock indexes the tile directly. Outside a write the port ignores both values,
+  // so no other value needs a default. The eye of the port puts the write address on its banks.
   for (genvar n = 0; n < 16; n++) begin : g_bank
     logic [TW:0]  wdata;
-    assign wdata = head_texels[int'(write_k) * 16 + n];
+    always_ff @(posedge clk_warp) wdata <= head_texels[int'(write_k_next) * 16 + n];
 
     hmd_tdpram #(.AW(11), .DW(TW + 1)) u_bank (
       .clk(clk_warp),

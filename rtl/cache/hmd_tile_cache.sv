@@ -244,7 +244,8 @@ module hmd_tile_cache
   tile_t [2:0][1:0][3:0]       res_tile;
   logic [2:0][1:0][3:0]        res_empty, res_bad;
   logic [2:0][1:0][3:0][7:0]   res_miss;
-  logic [1:0]                  res_warm, res_move;
+  logic [2:0][1:0][3:0]        res_late;
+  logic [1:0]                  res_warm, res_move, res_pre;
   logic [2:0][1:0][3:0][8:0]   pre_addr;
   logic [2:0][1:0][3:0]        stamp_we;
   logic [2:0][1:0][3:0][8:0]   stamp_addr;
@@ -333,7 +334,7 @@ module hmd_tile_cache
       .snoop_valid(snoop_valid[l]), .snoop_bank(snoop_bank[l]), .snoop_addr(snoop_addr[l]),
       .snoop_jhigh(snoop_jhigh[l]), .snoop_miss(snoop_miss[l]),
       .res_req(res_req[l]), .res_tile(res_tile[l]), .res_empty(res_empty[l]), .res_bad(res_bad[l]),
-      .res_miss(res_miss[l]), .res_warm, .res_move, .pre_addr(pre_addr[l]),
+      .res_miss(res_miss[l]), .res_late(res_late[l]), .res_warm, .res_move, .res_pre, .pre_addr(pre_addr[l]),
       .res_drop(res_drop[l]), .serving(serving[l]), .hold_valid(hold_valid[l]), .hold_eye(hold_eye[l]),
       .hold_bank(hold_bank[l]), .hold_addr(hold_addr[l]),
       .stamp_we(stamp_we[l]), .stamp_addr(stamp_addr[l]), .stamp_seq, .committed, .consumed,
@@ -389,7 +390,8 @@ module hmd_tile_cache
     bank_tile_t [2:0][3:0] b_tiles, c_tiles, d_tiles, e_tiles;
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
     logic [2:0][3:0][7:0] e_miss;
-    logic [2:0][3:0]   e_fix;             // e_miss is taken from the issued count next clock
+    logic [2:0][3:0]   e_fix;             // the engine takes no tile in the clock after a tag write
+    logic [2:0][3:0]   e_late;            // a tag written after the read, e_miss is not its number
     logic [2:0][3:0]   e_pend;
     logic              adv, leave, commit, all_done, held, serve, room, take;
     logic [2:0][3:0]   c_match, d_match, e_match, b_match;
@@ -437,22 +439,23 @@ module hmd_tile_cache
     assign held_next = adv ? held_d : held_e;
 
     // Whether every tile of the resolve stage is resolved is registered from the stage's next
-    // contents, so the commit starts from flip-flops.
-    logic [2:0][3:0] done_next;
+    // contents, so the commit starts from flip-flops. Both contents are judged whole, and the
+    // stage move only selects, as late as it comes.
+    logic [2:0][3:0] done_move, done_stay;
     always_comb
       for (int l = 0; l < 3; l++)
-        for (int b = 0; b < 4; b++)
-          if (adv)
-            done_next[l][b] = !d_tiles[l][b].used
-                              || (d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b]
-                                  : d_sn[l][b] ? d_sn_hit[l][b] : tag_hit(tag_rd[l][e][b], full_tile(l, b, d_tiles[l][b]), buffer[l]));
-          else
-            done_next[l][b] = !e_tiles[l][b].used || e_drop[l][b] || res_drop[l][e][b]
-                              || (e_match[l][b] ? snoop_jhigh[l] == e_jhigh[l][b] : e_hit[l][b]);
+        for (int b = 0; b < 4; b++) begin
+          done_move[l][b] = !d_tiles[l][b].used
+                            || (d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b]
+                                : d_sn[l][b] ? d_sn_hit[l][b]
+                                : tag_hit(tag_rd[l][e][b], full_tile(l, b, d_tiles[l][b]), buffer[l]));
+          done_stay[l][b] = !e_tiles[l][b].used || e_drop[l][b] || res_drop[l][e][b]
+                            || (e_match[l][b] ? snoop_jhigh[l] == e_jhigh[l][b] : e_hit[l][b]);
+        end
 
     logic [2:0] layer_done;
     always_comb
-      for (int l = 0; l < 3; l++) layer_done_next[l] = &done_next[l];
+      for (int l = 0; l < 3; l++) layer_done_next[l] = adv ? &done_move[l] : &done_stay[l];
 
     hmd_tmr_reg #(.W(4)) u_resolve (
       .clk(clk_warp), .rst(1'b0), .en(1'b1), .d({layer_done_next, held_next}), .q({layer_done, held}),
@@ -520,9 +523,9 @@ module hmd_tile_cache
       end
       // A tag written by the engine is always valid, of the latched buffer and of good parity, so
       // only its hit is kept. Such a tile is taken as pending, and when another tile took the
-      // slot, the part's issued count in the clock after the write stands for that tile's miss
-      // number, while the tile asks the engine for nothing. Both can only make a fragment or a
-      // conflict check wait longer.
+      // slot, the part's issued count at the engine's select stands for that tile's miss number,
+      // while the tile asks the engine for nothing in the clock after the write. Both can only
+      // make a fragment or a conflict check wait longer.
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++) begin
           if (adv) begin
@@ -532,6 +535,7 @@ module hmd_tile_cache
             d_sn[l][b]      <= c_sn[l][b] || c_match[l][b];
             d_sn_hit[l][b]  <= c_match[l][b] ? snoop_jhigh[l] == c_jhigh[l][b] : c_sn_hit[l][b];
             e_fix[l][b]  <= d_match[l][b] || d_sn[l][b];
+            e_late[l][b] <= d_match[l][b] || d_sn[l][b];
             e_miss[l][b] <= tag_rd[l][e][b][15:8];
             if (d_match[l][b] || d_sn[l][b]) begin
               e_hit[l][b]   <= d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b] : d_sn_hit[l][b];
@@ -552,8 +556,8 @@ module hmd_tile_cache
               d_sn[l][b]      <= 1'b1;
               d_sn_hit[l][b]  <= snoop_jhigh[l] == d_jhigh[l][b];
             end
-            if (e_fix[l][b]) e_miss[l][b] <= issued[l][e_part[l][b]];
             e_fix[l][b] <= e_match[l][b];
+            if (e_match[l][b]) e_late[l][b] <= 1'b1;
             if (e_match[l][b]) begin
               e_hit[l][b]   <= snoop_jhigh[l] == e_jhigh[l][b];
               e_empty[l][b] <= 1'b0;
@@ -593,6 +597,7 @@ module hmd_tile_cache
         assign res_empty[l][e][b] = e_empty[l][b];
         assign res_bad[l][e][b]   = e_bad[l][b];
         assign res_miss[l][e][b]  = e_miss[l][b];
+        assign res_late[l][e][b]  = e_late[l][b];
         assign stamp_we[l][e][b]  = commit && !e_masked && e_tiles[l][b].used;
         assign stamp_addr[l][e][b] = e_addr[l][b];
         assign pre_addr[l][e][b]   = d_addr[l][b];
@@ -600,6 +605,8 @@ module hmd_tile_cache
     end
     assign res_warm[e]  = e_warm;
     assign res_move[e]  = adv;
+    // The resolve stage may leave only when this holds, and the engine checks it only when not.
+    assign res_pre[e]   = !e_valid || (!serve && (e_masked || all_done));
     assign stamp_seq[e] = committed[e] + 8'd1;
 
     // FRAGMENT COUNTS
@@ -753,7 +760,7 @@ module hmd_tile_cache
     // The head's checks are worked out for the entry that is in the head in the next clock, the
     // queue output as it loads or the head itself while it waits.
     function automatic logic [1:0] judge(input logic [2:0][1:0][7:0] need, input logic entry_masked,
-                                         input logic [7:0] seq, input logic parity_bad);
+                                         input logic seq_masked, input logic parity_bad);
       logic       beyond, waiting, masked;
       logic [7:0] t, out;
       beyond  = 1'b0;
@@ -767,20 +774,25 @@ module hmd_tile_cache
           if (t < out) waiting = 1'b1;
           if (t >= out && t < 8'd127) beyond = 1'b1;
         end
-      masked = entry_masked || masked_seq(seq);
+      masked = entry_masked || seq_masked;
       judge[1] = !masked && (parity_bad || beyond);                   // release masked
       judge[0] = masked || parity_bad || beyond || !waiting;          // ready
     endfunction
 
     // Entries leave the queue in order, so the head's fragment number is one past the ring's load
-    // count.
-    assign head_seq = load_ptr + 8'd1;
-    assign mm[7]    = 1'b0;
+    // count. The mask window is tested for it and for the fragment behind it, and the head's
+    // move only selects.
+    logic head_seq_masked, next_seq_masked;
+    assign head_seq        = load_ptr + 8'd1;
+    assign head_seq_masked = masked_seq(head_seq);
+    assign next_seq_masked = masked_seq(load_ptr + 8'd2);
+    assign mm[7]           = 1'b0;
 
     // Both entries are judged side by side and the load only selects, which keeps the room flags
     // and the queue's advance off the compares.
-    assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_seq + 8'(head_go), q_parity_bad)
-                                   : judge(h_need, h_masked, head_seq, h_bad_parity);
+    assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_go ? next_seq_masked : head_seq_masked,
+                                           q_parity_bad)
+                                   : judge(h_need, h_masked, head_seq_masked, h_bad_parity);
 
     always_ff @(posedge clk_warp) begin
       if (qadv) begin
@@ -795,20 +807,22 @@ module hmd_tile_cache
       .clk(clk_warp), .rst(1'b0), .en(1'b1), .d({n_ready, n_bad}), .q({h_ready, h_bad}), .mismatch(mm[10])
     );
 
-    // Needs of the oldest waiting fragment bound how far the issued counts may run ahead.
+    // Needs of the oldest waiting fragment bound how far the issued counts may run ahead. With
+    // nothing queued the floor follows the issued counts, but only while the resolve stage is empty
+    // too, so that no commit enters the enable.
     logic [2:0][1:0][7:0] floor;
 
     always_ff @(posedge clk_warp)
       if (h_valid) floor <= h_need;
       else if (q3_valid) floor <= q_entry.need;
-      else if (!q1_valid && !q2_valid && wptr == rptr && !push_valid && !commit) floor <= issued;
+      else if (!q1_valid && !q2_valid && wptr == rptr && !push_valid && !e_valid) floor <= issued;
 
     for (genvar l = 0; l < 3; l++) begin : g_floor
       assign floor_need[l][e] = floor[l];
     end
 
     always_ff @(posedge clk_warp) begin
-      if (head_go) ring_masked[load_ptr[2:0]] <= h_masked || masked_seq(head_seq) || h_bad;
+      if (head_go) ring_masked[load_ptr[2:0]] <= h_masked || head_seq_masked || h_bad;
       if (soft_event[e]) ring_masked <= '1;
     end
 
