@@ -205,9 +205,14 @@ module hmd_cache_fill
     // its request's acceptance that closely, and a marker only waits a clock longer.
     always_ff @(posedge clk_mem) live <= outstanding[p] != '0;
 
+    // Both steps of the count are formed from its registers, and the handshake only selects.
+    logic [4:0] outstanding_up, outstanding_down;
+    assign outstanding_up   = outstanding[p] + 1'b1;
+    assign outstanding_down = outstanding[p] - 1'b1;
+
     hmd_tmr_reg #(.W(5)) u_outstanding (
-      .clk(clk_mem), .rst, .en(accept != fill_done),
-      .d(accept ? outstanding[p] + 1'b1 : outstanding[p] - 1'b1), .q(outstanding[p]),
+      .clk(clk_mem), .rst, .en(1'b1),
+      .d(accept == fill_done ? outstanding[p] : accept ? outstanding_up : outstanding_down), .q(outstanding[p]),
       .mismatch(part_mismatch[p][0])
     );
 

@@ -198,7 +198,7 @@ module hmd_cache_layer
   logic [7:0]       seen_issued;
   logic [1:0]       can_issue, req_hold, issue_inc, complete_inc;
   logic             can_issue_tile, pending, busy, free;
-  logic [3:0]       pick0, pick1;
+  logic [1:0]       pick0, pick1;
   logic             engine_write, engine_request, select, first_eval;
   logic             stamp_busy, stamp_bad, busy_next, bad_next;
   logic [7:0]       tile_i, tile_j;
@@ -220,17 +220,20 @@ module hmd_cache_layer
       can_issue_next[p] = (!req_hold[p] || req_wready[p]) && !issue_inc[p] && floor_ok[p];
     end
 
-  // Eye 0 first when both wait, then in turn. The lowest waiting bank of the eye is taken.
+  // Eye 0 first when both wait, then in turn. The lowest waiting bank of the eye is taken, each
+  // eye's found as a table of its four requests rather than through a carry chain.
+  function automatic logic [1:0] lowest(input logic [3:0] v);
+    return v[0] ? 2'd0 : v[1] ? 2'd1 : v[2] ? 2'd2 : 2'd3;
+  endfunction
+
   always_comb begin
-    pick0 = res_req[0] & ~(res_req[0] - 4'd1);
-    pick1 = res_req[1] & ~(res_req[1] - 4'd1);
+    pick0 = lowest(res_req[0]);
+    pick1 = lowest(res_req[1]);
     // The engine keeps serving while a sweep waits, so fragments in the resolve stage can leave and
     // the lookup stages empty before the sweep starts.
     select = state == IDLE && !sweeping && !dir_rst && (|res_req[0] || |res_req[1]) && !rf_valid;
     eye_next = |res_req[1] && (!(|res_req[0]) || turn);
-    bank_next = '0;
-    for (int b = 0; b < 4; b++)
-      if ((eye_next ? pick1[b] : pick0[b])) bank_next = 2'(b);
+    bank_next = eye_next ? pick1 : pick0;
   end
 
   // A tag with bad parity, or one written after the eye read it, counts as the part's newest
@@ -538,8 +541,9 @@ module hmd_cache_layer
   // The writer holds one port of every bank for the clocks of a tile, and the eye of that port
   // issues no read meanwhile. Its write leaves the port's read latch and output register as they
   // were, so a read in flight on that port is not disturbed. The tile is written straight from the
-  // head of the tile FIFO, which is taken once its last clock is written.
-  logic                        write_active, write_port, write_alt, write_last, load_tile;
+  // head of the tile FIFO, which is taken once its last clock is written. A marker takes one
+  // clock of the writer without a port, so the FIFO is only ever taken from the writer's state.
+  logic                        write_active, write_port, write_alt, write_last, load_tile, write_marker;
   logic [$clog2(WRITES+1)-1:0] write_clock;
   logic                        head_marker, head_part;
   logic [10:0]                 head_slot;
@@ -551,12 +555,12 @@ module hmd_cache_layer
   assign head_texels = tile_rdata[TEXELS*(TW+1)-1:0];
 
   assign load_tile  = tile_valid && !write_active && !dir_rst;
-  assign write_last = write_active && 32'(write_clock) == WRITES - 1;
-  assign tile_pop   = (load_tile && head_marker) || write_last;
+  assign write_last = write_active && (write_marker || 32'(write_clock) == WRITES - 1);
+  assign tile_pop   = write_last;
 
   hmd_tmr_reg #(.W(1)) u_write_active (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
-    .d((load_tile && !head_marker) || (write_active && !write_last)), .q(write_active),
+    .d(load_tile || (write_active && !write_last)), .q(write_active),
     .mismatch(mismatch[9])
   );
 
@@ -568,33 +572,37 @@ module hmd_cache_layer
   logic [$bits(write_clock)-1:0] write_clock_next;
   logic [KB-1:0]                 write_k_next;
 
+  // The next write clock is the first of a tile unless a tile is being written, so the texels'
+  // select does not wait for the FIFO's flags.
   assign write_clock_next = load_tile ? '0 : write_clock + 1'b1;
-  assign write_k_next     = WRITES > 1 ? KB'(write_clock_next) : '0;
+  assign write_k_next     = WRITES > 1 && write_active ? KB'(write_clock + 1'b1) : '0;
 
-  hmd_tmr_reg #(.W($bits(write_clock) + 1 + 11)) u_write_clock (
+  logic write_marker_next;
+  assign write_marker_next = load_tile ? head_marker : write_marker;
+
+  hmd_tmr_reg #(.W($bits(write_clock) + 2 + 11)) u_write_clock (
     .clk(clk_warp), .rst(1'b0), .en(load_tile || write_active),
     .d({write_clock_next, load_tile ? (eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt) : write_port,
-        write_address(LAYER, head_slot, int'(write_k_next))}),
-    .q({write_clock, write_port, write_addr}), .mismatch(mismatch[12])
+        write_marker_next, write_address(LAYER, head_slot, int'(write_k_next))}),
+    .q({write_clock, write_port, write_marker, write_addr}), .mismatch(mismatch[12])
   );
 
   always_ff @(posedge clk_warp)
     if (load_tile) write_alt <= !write_alt;
 
-  // Completion counts in the clock after the last write of a tile, or after a marker. The
-  // marker of each part is voted, because a lost or added completion would release fragments on
-  // the wrong fill.
+  // Completion counts in the clock after the last write of a tile, or after a marker's clock.
+  // The marker of each part is voted, because a lost or added completion would release fragments
+  // on the wrong fill.
   hmd_tmr_reg #(.W(3)) u_done (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
-    .d({(write_last || (load_tile && head_marker)) && head_part,
-        (write_last || (load_tile && head_marker)) && !head_part, load_tile && head_marker}),
+    .d({write_last && head_part, write_last && !head_part, write_last && write_marker}),
     .q({complete_inc, spoil}), .mismatch(mismatch[11])
   );
 
   // The ports the writer holds are registered from the writer's next state, so the eyes' read
   // stages start from flip-flops.
   logic write_active_next, write_port_next;
-  assign write_active_next = !dir_rst && ((load_tile && !head_marker) || (write_active && !write_last));
+  assign write_active_next = !dir_rst && !write_marker_next && (load_tile || (write_active && !write_last));
   assign write_port_next   = load_tile ? (eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt) : write_port;
 
   hmd_tmr_reg #(.W(2)) u_port_busy (

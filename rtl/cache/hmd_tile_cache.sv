@@ -636,6 +636,7 @@ module hmd_tile_cache
 
     // QUEUE
     logic                 push_valid, push_masked, q1_valid, q2_valid, q3_valid, h_valid, qadv, q_re;
+    logic                 q_filled;
     logic [2:0]           push_index;
     logic [2:0][1:0][7:0] push_need;
     logic [LOOK_W:0]      push_look;
@@ -735,7 +736,7 @@ module hmd_tile_cache
     );
     assign head_go   = h_valid && h_ready && room_two;
     assign qadv      = h_valid ? head_go : room_one;
-    assign q_re      = qadv && wptr != rptr;
+    assign q_re      = qadv && q_filled;
     assign head_load = qadv && q3_valid;
     assign head_slot = load_ptr[3:0] + 4'(head_go);
 
@@ -745,6 +746,14 @@ module hmd_tile_cache
 
     hmd_tmr_reg #(.W(8)) u_queue_ptr (
       .clk(clk_warp), .rst(rst_warp), .en(q_re), .d(rptr + 8'd1), .q(rptr), .mismatch(mm[4])
+    );
+
+    // Whether the block RAM holds an entry is registered. The write pointer of the next clock is
+    // the committed count of this one, so the flag is formed for the read pointer with and without
+    // a read, and the read only selects.
+    hmd_tmr_reg #(.W(1)) u_queue_filled (
+      .clk(clk_warp), .rst(rst_warp), .en(1'b1),
+      .d(q_re ? committed[e] != 8'(rptr + 8'd1) : committed[e] != rptr), .q(q_filled), .mismatch(mm[11])
     );
     hmd_tmr_reg #(.W(4)) u_queue_valid (
       .clk(clk_warp), .rst(rst_warp), .en(qadv), .d({q_re, q1_valid, q2_valid, q3_valid}),
@@ -815,7 +824,7 @@ module hmd_tile_cache
     always_ff @(posedge clk_warp)
       if (h_valid) floor <= h_need;
       else if (q3_valid) floor <= q_entry.need;
-      else if (!q1_valid && !q2_valid && wptr == rptr && !push_valid && !e_valid) floor <= issued;
+      else if (!q1_valid && !q2_valid && !q_filled && !push_valid && !e_valid) floor <= issued;
 
     for (genvar l = 0; l < 3; l++) begin : g_floor
       assign floor_need[l][e] = floor[l];
@@ -992,7 +1001,7 @@ module hmd_tile_cache
 `endif
 
     assign eye_mismatch[e] = |mm;
-    assign mm[15:11] = '0;
+    assign mm[15:12] = '0;
   end
 
   // FAULTS
