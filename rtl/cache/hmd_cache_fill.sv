@@ -71,9 +71,7 @@ module hmd_cache_fill
   // The raw rst_mem closes miss_valid in the last gate, so no request is offered to the SDRAM
   // side while it is in reset.
   // Kept apart from the reset-seen copies, which load the same value, so that it drives only
-  // the handshakes.
-  logic held;
-  (* keep *) always_ff @(posedge clk_mem) held <= rst;
+  // the handshakes, and held once for each part, so that each copy drives one part's.
 
   // TILES
   // A tile is assembled in store order, [write clock][bank], so the writer in clk_warp needs no
@@ -118,7 +116,9 @@ module hmd_cache_fill
     logic              odd, current;
     logic              code_valid, mid_valid, word_valid, word_single, word_double, word_take;
     logic              code_take, mid_take;
-    logic              drop, lost, marker_go, live, offer;
+    logic              drop, lost, marker_go, live, offer, held;
+
+    (* keep *) always_ff @(posedge clk_mem) held <= rst;
 
     assign code_take    = code_valid && !mid_valid;
     assign mid_take     = mid_valid && !word_valid;

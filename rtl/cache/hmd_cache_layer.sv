@@ -107,7 +107,6 @@ module hmd_cache_layer
   output logic                       tmr_mismatch_mem
 );
 
-  localparam int TAG_DEPTH = 1 << TAG_AW;
 
   logic [15:0] mismatch;
 
@@ -247,7 +246,7 @@ module hmd_cache_layer
   // can neither free a slot in use nor send a request that has no room.
   hmd_tmr_reg #(.W(7)) u_judge (
     .clk(clk_warp), .rst(1'b0), .en(1'b1),
-    .d({floor_ok_next, can_issue_next, pending_next, busy_next, port_ok[eye][bank] && bad_next}),
+    .d({floor_ok_next, can_issue_next, pending_next, busy_next, held_ok && bad_next}),
     .q({floor_ok, can_issue, pending, stamp_busy, stamp_bad}), .mismatch(mismatch[13])
   );
 
@@ -272,10 +271,14 @@ module hmd_cache_layer
   assign engine_write   = (state == ALLOC || (state == EVAL && free)) && can_issue_tile;
   assign engine_request = engine_write || (state == REFETCH && can_issue[rf_tile.part]);
 
-  hmd_tmr_reg #(.W(3 + 1 + 2 + 1)) u_engine (
+  // The eye and bank of the check are also held one-hot, for the stamp judgement's select.
+  logic [1:0][3:0] check_port;
+
+  hmd_tmr_reg #(.W(3 + 1 + 2 + 1 + 8)) u_engine (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
-    .d({state_next, select ? eye_next : eye, select ? bank_next : bank, select ? eye_next ^ 1'b1 : turn}),
-    .q({state, eye, bank, turn}), .mismatch(mismatch[4])
+    .d({state_next, select ? eye_next : eye, select ? bank_next : bank, select ? eye_next ^ 1'b1 : turn,
+        select ? 8'(1) << {eye_next, bank_next} : check_port}),
+    .q({state, eye, bank, turn, check_port}), .mismatch(mismatch[4])
   );
 
   // The tile of the check in hand is voted as its i and j, and its slot, tag address, j div R
@@ -345,7 +348,7 @@ module hmd_cache_layer
   always_ff @(posedge clk_warp)
     for (int p = 0; p < 2; p++) begin
       completed_late[p]   <= completed[p];
-      outstanding_late[p] <= issued[p] + 8'(issue_inc[p]) - completed[p];
+      outstanding_late[p] <= issue_inc[p] ? 8'(issued[p] + 8'd1 - completed[p]) : 8'(issued[p] - completed[p]);
     end
 
   // REQUESTS
@@ -373,8 +376,18 @@ module hmd_cache_layer
   );
 
   // TAGS
-  tag_t new_tag;
-  assign new_tag = tag_word(buffer, tile.jhigh, issued[tile.part] + 8'd1);
+  // The parity of each part's next miss number is registered from the count's next value, so
+  // the tag's parity does not wait for the increment. An upset there only writes a tag that
+  // fails its parity.
+  tag_t       new_tag;
+  logic [1:0] next_miss_parity;
+
+  always_ff @(posedge clk_warp)
+    for (int p = 0; p < 2; p++)
+      next_miss_parity[p] <= dir_rst ? 1'b1 : issue_inc[p] ? ^8'(issued[p] + 8'd2) : ^8'(issued[p] + 8'd1);
+
+  assign new_tag = {next_miss_parity[tile.part] ^ ^{tile.jhigh, buffer, 1'b1},
+                    8'(issued[tile.part] + 8'd1), tile.jhigh, buffer, 1'b1};
 
   assign snoop_valid = engine_write;
   assign snoop_bank  = bank;
@@ -431,8 +444,9 @@ module hmd_cache_layer
                                               : number >= window_low[f] && number <= window_high[f]);
   endfunction
 
-  // Fragment windows (consumed, committed] of both eyes, a clock old.
-  always_ff @(posedge clk_warp)
+  // Fragment windows (consumed, committed] of both eyes, a clock old. Every layer keeps its own
+  // copy next to its stamp banks, where synthesis would otherwise share one set.
+  (* keep *) always_ff @(posedge clk_warp)
     for (int f = 0; f < 2; f++) begin
       window_low[f]   <= consumed[f] + 8'd1;
       window_high[f]  <= committed[f];
@@ -449,8 +463,7 @@ module hmd_cache_layer
     for (int e = 0; e < 2; e++) stamp_word[e] = {^stamp_seq[e], stamp_seq[e]};
 
   for (genvar b = 0; b < 4; b++) begin : g_stamps
-    logic [17:0]       stamp_mem [TAG_DEPTH];
-    logic [1:0][17:0]  out, word;
+    logic [1:0][17:0]  word;
     logic [TAG_AW-1:0] slot_a, slot_b, pre_a, pre_b, next_a, next_b, port_a, port_b;
     logic [1:0]        read, hit, read_done, read_ok;
     logic              same_slot, meet_a, meet_b;
@@ -492,13 +505,16 @@ module hmd_cache_layer
     assign port_a  = write_a ? write_slot_a : next_a;
     assign port_b  = write_b ? write_slot_b : next_b;
 
-    always_ff @(posedge clk_warp) begin
-      for (int k = 0; k < 2; k++)
-        if (write_a && lanes_a[k]) stamp_mem[port_a][9*k +: 9] <= write_word_a[9*k +: 9];
-      if (write_b) stamp_mem[port_b][17:9] <= write_word_b;
-      if (read[0]) out[0] <= stamp_mem[port_a];
-      if (read[1]) out[1] <= stamp_mem[port_b];
-    end
+    // The block RAM's byte writes and output register are placed directly. Inferred, the two
+    // ports' writes gained an address compare on the write enables, which synthesis adds to order
+    // writes of one word, although the ports never write the same word.
+    hmd_tdpram #(.AW(TAG_AW), .DW(18), .BYTES(1'b1)) u_ram (
+      .clk(clk_warp),
+      .ce_a(read[0] || write_a), .oce_a(1'b1), .we_a(write_a), .be_a(lanes_a), .addr_a(port_a),
+      .wdata_a(write_word_a), .rdata_a(word[0]),
+      .ce_b(read[1] || write_b), .oce_b(1'b1), .we_b(write_b), .be_b(2'b10), .addr_b(port_b),
+      .wdata_b({write_word_b, 9'd0}), .rdata_b(word[1])
+    );
 
     for (genvar e = 0; e < 2; e++) begin : g_port
       logic wrote_now;
@@ -507,7 +523,6 @@ module hmd_cache_layer
       always_ff @(posedge clk_warp) begin
         read_done[e] <= read[e] && !hit[e] && (res_move[e] || !res_pre[e]);
         read_ok[e]   <= read_done[e] && !wrote_now;
-        word[e]      <= out[e];
       end
 
       for (genvar f = 0; f < 2; f++) begin : g_stamp
@@ -520,15 +535,28 @@ module hmd_cache_layer
   end
 
   // Every word is compared with the fragment windows where it is read, and only the results for
-  // the slot of the check in hand are taken, by the engine's voted eye and bank. The judgement is
-  // registered for the next clock, as the check needs it.
+  // the slot of the check in hand are taken, by the engine's voted eye and bank held one-hot. The
+  // judgement is registered for the next clock, as the check needs it.
   logic [1:0] held_bad, held_queued;
-
-  assign held_bad    = port_bad[eye][bank];
-  assign held_queued = port_queued[eye][bank];
+  logic       held_ok, held_wrote;
 
   always_comb begin
-    busy_next = !port_ok[eye][bank] || port_wrote[eye][bank];
+    held_bad    = '0;
+    held_queued = '0;
+    held_ok     = 1'b0;
+    held_wrote  = 1'b0;
+    for (int e = 0; e < 2; e++)
+      for (int b = 0; b < 4; b++)
+        if (check_port[e][b]) begin
+          held_bad    = held_bad | port_bad[e][b];
+          held_queued = held_queued | port_queued[e][b];
+          held_ok     = held_ok | port_ok[e][b];
+          held_wrote  = held_wrote | port_wrote[e][b];
+        end
+  end
+
+  always_comb begin
+    busy_next = !held_ok || held_wrote;
     bad_next  = 1'b0;
     for (int f = 0; f < 2; f++) begin
       if (held_bad[f]) bad_next = 1'b1;

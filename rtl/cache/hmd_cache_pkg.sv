@@ -65,13 +65,7 @@ package hmd_cache_pkg;
   typedef logic [TAG_W-1:0] tag_t;
 
   // TAG WORDS
-  function automatic tag_t tag_word(input logic [1:0] buffer, input logic [4:0] jhigh,
-                                    input logic [7:0] miss);
-    logic [15:0] body;
-    body = {miss, jhigh, buffer, 1'b1};
-    return {^body, body};
-  endfunction
-
+  // {parity, miss number, j div R, buffer, valid}, written by the miss engine
   function automatic logic tag_ok(input tag_t t);
     return !(^t);
   endfunction

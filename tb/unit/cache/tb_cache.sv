@@ -568,7 +568,7 @@ module tb_cache;
   // The paths and the queue entry layout follow the RTL (hmd_tile_cache, hmd_cache_layer) and must follow
   // any change to them.
 `define TAG_RAM(l, b)   dut.g_layer[l].u_layer.g_tags[b].u_ram.mem
-`define STAMP_RAM(l, b) dut.g_layer[l].u_layer.g_stamps[b].stamp_mem
+`define STAMP_RAM(l, b) dut.g_layer[l].u_layer.g_stamps[b].u_ram.mem
 `define STORE_RAM(l, n) dut.g_layer[l].u_layer.g_bank[n].u_bank.mem
 `define QUEUE_RAM(e)    dut.g_eye[e].u_queue.g_outreg.mem
 `define QUEUE_WPTR(e)   dut.g_eye[e].wptr
