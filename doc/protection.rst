@@ -641,7 +641,9 @@ stages                                      writes of a commit, the registered r
                                             fragment. One in the refetch window can fetch another tile into
                                             the slot, whose texels then disagree with its tag until the slot
                                             is replaced. None of these is rebuilt within the line in
-                                            flight, so they stay open.
+                                            flight, so they stay open. The parity of each part's next miss
+                                            number, registered for the tag write, is single as well, and an
+                                            upset there only writes a tag that fails its parity.
 Tag stage results of the cache              The per-tile results that the lookup stages carry (hit, pending,
                                             snooped tag write, miss number, drop) are single. The done and
                                             hold flags built from them are voted, but an upset in a result

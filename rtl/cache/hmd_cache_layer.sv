@@ -204,6 +204,8 @@ module hmd_cache_layer
   logic [1:0][3:0][1:0]  port_queued;   // per eye's port and bank, per stamp byte
   logic [1:0][3:0][1:0]  port_bad;
   logic [1:0][3:0]  port_ok, port_wrote;
+  logic [1:0]       held_bad, held_queued;  // results for the slot of the check in hand
+  logic             held_ok, held_wrote;
 
   assign engine_idle = state == IDLE;
 
@@ -537,9 +539,6 @@ module hmd_cache_layer
   // Every word is compared with the fragment windows where it is read, and only the results for
   // the slot of the check in hand are taken, by the engine's voted eye and bank held one-hot. The
   // judgement is registered for the next clock, as the check needs it.
-  logic [1:0] held_bad, held_queued;
-  logic       held_ok, held_wrote;
-
   always_comb begin
     held_bad    = '0;
     held_queued = '0;
