@@ -315,7 +315,8 @@ multiplexer of its own between a read and a write address.
 
 The four tag banks of a layer are EBRs, and both eyes read them every clock
 on their own ports. The four stamp banks are EBRs as well, each word holding
-eye 0's stamp in the low byte and eye 1's in the high byte. Misses cross to
+eye 0's stamp in the low byte and eye 1's in the high byte, placed with
+their byte writes and output register (``hmd_tdpram``). Misses cross to
 ``clk_mem`` in one asynchronous FIFO per layer and part, 16 entries deep, in
 (47,40) SECDED words, and whole tiles come back through one tile FIFO per
 layer. Each part decodes a request over two clocks, the syndrome from the
@@ -327,7 +328,9 @@ the FIFO's write port is free. The FIFO's write enable and the select
 between the two tiles are voted registers loaded from the next state. The
 select is kept in four voted copies, each driving a quarter of the tile
 word, and since all four load the same next state they hold the same value
-whenever their votes do. Completion is counted where the fill is written. The rules of merge, replacement, epochs and sweeps, and what the
+whenever their votes do. Completion is counted where the fill is written.
+A marker tile holds the writer for one clock without a port, so the tile
+FIFO is taken only from the writer's own registers. The rules of merge, replacement, epochs and sweeps, and what the
 models found, are in doc/protocol.rst. The tags and stamps take 24 EBRs,
 which the EBR budget below does not hold.
 
