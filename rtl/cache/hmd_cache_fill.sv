@@ -212,8 +212,8 @@ module hmd_cache_fill
 
     hmd_tmr_reg #(.W(5)) u_outstanding (
       .clk(clk_mem), .rst, .en(1'b1),
-      .d(accept == fill_done ? outstanding[p] : accept ? outstanding_up : outstanding_down), .q(outstanding[p]),
-      .mismatch(part_mismatch[p][0])
+      .d(accept == fill_done ? outstanding[p] : accept ? outstanding_up : outstanding_down),
+      .q(outstanding[p]), .mismatch(part_mismatch[p][0])
     );
 
     logic [TPW-1:0][TW:0] in_texels;
@@ -284,7 +284,8 @@ module hmd_cache_fill
   // A second voted copy of both flags drives the part handshakes, so the FIFO's write enable and
   // its load stay off the path into the next state.
   hmd_tmr_reg #(.W(2)) u_merge_take (
-    .clk(clk_mem), .rst, .en(1'b1), .d({g_part[0].fill_done, g_part[0].fill_done || done_d[0] || done_d[1]}),
+    .clk(clk_mem), .rst, .en(1'b1),
+    .d({g_part[0].fill_done, g_part[0].fill_done || done_d[0] || done_d[1]}),
     .q({direct_take, push_take}), .mismatch(take_mismatch)
   );
 

@@ -47,7 +47,7 @@ module hmd_cache_layer
   input  logic [1:0][3:0]            res_late,        // tag written after the read, miss number unknown
   input  logic [1:0]                 res_warm,
   input  logic [1:0]                 res_move,        // the eye's lookup stages move at this edge
-  input  logic [1:0]                 res_pre,         // they may move: the resolve stage is done, masked or empty
+  input  logic [1:0]                 res_pre,         // they may move: resolve stage empty, or done and not served
   input  logic [1:0][3:0][8:0]       pre_addr,        // slots of the stage before the resolve stage
   output logic [1:0][3:0]            res_drop,
   output logic [1:0]                 serving,         // the engine works for the eye's resolve stage
@@ -350,7 +350,8 @@ module hmd_cache_layer
   always_ff @(posedge clk_warp)
     for (int p = 0; p < 2; p++) begin
       completed_late[p]   <= completed[p];
-      outstanding_late[p] <= issue_inc[p] ? 8'(issued[p] + 8'd1 - completed[p]) : 8'(issued[p] - completed[p]);
+      outstanding_late[p] <= issue_inc[p] ? 8'(issued[p] + 8'd1 - completed[p])
+                                          : 8'(issued[p] - completed[p]);
     end
 
   // REQUESTS
@@ -425,12 +426,12 @@ module hmd_cache_layer
   // port A, because two ports must not write one address. A commit's stamps are registered and
   // written in the next clock. In every clock in which its port writes nothing, an eye reads the
   // slot that its resolve stage holds in the next clock. That is the slot of the stage before it
-  // unless the resolve stage holds a fragment still to be resolved, and the choice is made from
-  // registers rather than from the stage move. A read of the stage before in a clock in which
-  // the stages stay is dropped, which costs nothing, since the engine checks only a fragment
-  // that is still to be resolved or that it serves. The word is registered out of the block RAM and judged in the clock after, so the
-  // stamps of a tile are judged from flip-flops two clocks after it enters the resolve stage, the
-  // clock the engine first needs them.
+  // unless the resolve stage holds a fragment still to be resolved or served, and the choice is
+  // made from registers rather than from the stage move. A read of the stage before in a clock in
+  // which the stages stay is dropped, which costs nothing, since the engine checks only a fragment
+  // that is still to be resolved or that it serves. The word is registered out of the block RAM
+  // and judged in the clock after, so the stamps of a tile are judged from flip-flops two clocks
+  // after it enters the resolve stage, the clock the engine first needs them.
   //
   // A commit from the read clock on that refers to the word makes the slot busy whatever was read,
   // since it comes from a fragment just committed, which cannot have left two clocks later. A read
@@ -629,7 +630,8 @@ module hmd_cache_layer
   // The ports the writer holds are registered from the writer's next state, so the eyes' read
   // stages start from flip-flops.
   logic write_active_next, write_port_next;
-  assign write_active_next = !dir_rst && !write_marker_next && (load_tile || (write_active && !write_last));
+  assign write_active_next = !dir_rst && !write_marker_next
+                             && (load_tile || (write_active && !write_last));
   assign write_port_next   = load_tile ? (eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt) : write_port;
 
   hmd_tmr_reg #(.W(2)) u_port_busy (

@@ -334,14 +334,16 @@ module hmd_tile_cache
       .snoop_valid(snoop_valid[l]), .snoop_bank(snoop_bank[l]), .snoop_addr(snoop_addr[l]),
       .snoop_jhigh(snoop_jhigh[l]), .snoop_miss(snoop_miss[l]),
       .res_req(res_req[l]), .res_tile(res_tile[l]), .res_empty(res_empty[l]), .res_bad(res_bad[l]),
-      .res_miss(res_miss[l]), .res_late(res_late[l]), .res_warm, .res_move, .res_pre, .pre_addr(pre_addr[l]),
+      .res_miss(res_miss[l]), .res_late(res_late[l]), .res_warm, .res_move, .res_pre,
+      .pre_addr(pre_addr[l]),
       .res_drop(res_drop[l]), .serving(serving[l]), .hold_valid(hold_valid[l]), .hold_eye(hold_eye[l]),
       .hold_bank(hold_bank[l]), .hold_addr(hold_addr[l]),
       .stamp_we(stamp_we[l]), .stamp_addr(stamp_addr[l]), .stamp_seq, .committed, .consumed,
       .floor_need(floor_need[l]), .issued(issued[l]), .completed(completed[l]),
       .completed_late(completed_late[l]), .outstanding_late(outstanding_late[l]),
       .rf_valid(rf_valid[l]), .rf_tile, .rf_grant(rf_grant[l]), .rf_need(rf_need[l]),
-      .rd_ce, .rd_oce, .rd_addr(rd_addr[l]), .write_addr(write_addr[l]), .rd_data, .port_busy(port_busy_layer[l]), .eye_idle,
+      .rd_ce, .rd_oce, .rd_addr(rd_addr[l]), .write_addr(write_addr[l]), .rd_data,
+      .port_busy(port_busy_layer[l]), .eye_idle,
       .spoil(spoil[l]),
       .miss_valid({miss_valid[1][l], miss_valid[0][l]}), .miss_ready({miss_ready[1][l], miss_ready[0][l]}),
       .miss_buffer({miss_buffer[1][l], miss_buffer[0][l]}), .miss_i({miss_i[1][l], miss_i[0][l]}),
@@ -753,7 +755,8 @@ module hmd_tile_cache
     // a read, and the read only selects.
     hmd_tmr_reg #(.W(1)) u_queue_filled (
       .clk(clk_warp), .rst(rst_warp), .en(1'b1),
-      .d(q_re ? committed[e] != 8'(rptr + 8'd1) : committed[e] != rptr), .q(q_filled), .mismatch(mm[11])
+      .d(q_re ? committed[e] != 8'(rptr + 8'd1) : committed[e] != rptr), .q(q_filled),
+      .mismatch(mm[11])
     );
     hmd_tmr_reg #(.W(4)) u_queue_valid (
       .clk(clk_warp), .rst(rst_warp), .en(qadv), .d({q_re, q1_valid, q2_valid, q3_valid}),
