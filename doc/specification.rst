@@ -82,7 +82,10 @@ alert row by 27%. The caches also take 102 EBRs against their 90. At a9cc261
 the host and alert row takes 2,414 LUT4, 63 CCU2C, 2,251 flip-flops, 28
 DPR16X4 and 8 EBRs (``make synth``), 21% over its plan, and now holds the
 second copies of the host settings that synthesis had merged away before
-(runs/host-budget-a9cc261.md). The cuts
+(runs/host-budget-a9cc261.md). At c5dbba9 the cache row takes 15,297 LUT4,
+2,137 CCU2C, 12,798 flip-flops, 492 DPR16X4 and 102 EBRs (``make synth``),
+27% over its 12,000, against 15,685 LUT4 at 2aa18d8. The changes between
+the two are recorded in runs/cache-c5dbba9.md. The cuts
 came from triplication (5,361 TMR bits at 02fa118, 3,018 at 2726b8e), from
 the TMR register comparing its copies by parity, and from the cache's
 stages carrying indices and tile bits instead of windows. Voters, codecs
