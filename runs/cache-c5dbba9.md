@@ -160,7 +160,10 @@ Neither bar of the row is met, and neither clock.
   timing changes too. On `clk_mem` the credit sum of four counts (7.1 to 7.2 ns) is left.
 
 Not done: the two known misses capacity_two_eyes and contested_slots were not worked on, and
-`make fault` was not run. Its survey should now find the stamp stores as `hmd_tdpram` (group
-parity.stamp). The new single registers (queue output word and slice parities, store write
+the fault campaign (`make fault`) was not run. Its survey (`make fault-survey-check`) stops on
+five stores outside the cache that are in no class (`warp.u_regs.shadow_a`, `shadow_b`,
+`mem_system.g_map[0..2].second_read`), on main 2aa18d8 as on this branch. Run without
+`--require` at bac77a7, it puts the twelve stamp stores (`g_stamps[b].u_ram.mem`, `hmd_tdpram`)
+and their read registers in group parity.stamp. The new single registers (queue output word and slice parities, store write
 texels, next miss parities) are in no group of tb/fault/classes.txt and are injected as unlisted
 state.
