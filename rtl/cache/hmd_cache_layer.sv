@@ -44,8 +44,10 @@ module hmd_cache_layer
   input  logic [1:0][3:0]            res_empty,       // a cleared tag with good parity
   input  logic [1:0][3:0]            res_bad,         // a tag with bad parity
   input  logic [1:0][3:0][7:0]       res_miss,
+  input  logic [1:0][3:0]            res_late,        // tag written after the read, miss number unknown
   input  logic [1:0]                 res_warm,
   input  logic [1:0]                 res_move,        // the eye's lookup stages move at this edge
+  input  logic [1:0]                 res_pre,         // they may move: resolve stage empty, or done and not served
   input  logic [1:0][3:0][8:0]       pre_addr,        // slots of the stage before the resolve stage
   output logic [1:0][3:0]            res_drop,
   output logic [1:0]                 serving,         // the engine works for the eye's resolve stage
@@ -75,7 +77,8 @@ module hmd_cache_layer
   // STORE READS PER EYE
   input  logic [1:0]                 rd_ce,
   input  logic [1:0]                 rd_oce,
-  input  logic [1:0][15:0][10:0]     rd_addr,
+  input  logic [1:0][15:0][10:0]     rd_addr,         // the write address while the writer holds the port
+  output logic [10:0]                write_addr,
   output logic [1:0][15:0][TW:0]     rd_data,
   output logic [1:0]                 port_busy,       // the writer holds the eye's port in this clock
   input  logic [1:0]                 eye_idle,
@@ -104,7 +107,6 @@ module hmd_cache_layer
   output logic                       tmr_mismatch_mem
 );
 
-  localparam int TAG_DEPTH = 1 << TAG_AW;
 
   logic [15:0] mismatch;
 
@@ -189,54 +191,65 @@ module hmd_cache_layer
   logic [1:0]       bank, bank_next;
   tile_t            tile;
   logic [7:0]       old_miss;
-  logic             old_bad;
+  logic             old_bad, old_late;
   logic             warm;
   logic [1:0][7:0]  seen_committed;
   logic [7:0]       seen_issued;
   logic [1:0]       can_issue, req_hold, issue_inc, complete_inc;
   logic             can_issue_tile, pending, busy, free;
-  logic [3:0]       pick0, pick1;
+  logic [1:0]       pick0, pick1;
   logic             engine_write, engine_request, select, first_eval;
   logic             stamp_busy, stamp_bad, busy_next, bad_next;
   logic [7:0]       tile_i, tile_j;
-  logic [1:0][3:0][17:0] port_word;     // stamp words read by each eye's port of each bank
+  logic [1:0][3:0][1:0]  port_queued;   // per eye's port and bank, per stamp byte
+  logic [1:0][3:0][1:0]  port_bad;
   logic [1:0][3:0]  port_ok, port_wrote;
+  logic [1:0]       held_bad, held_queued;  // results for the slot of the check in hand
+  logic             held_ok, held_wrote;
 
   assign engine_idle = state == IDLE;
 
   // Registered a clock ahead. The engine never issues in two clocks running, and the request
   // register of a part is free in the next clock when the FIFO takes its word in this one.
-  logic [1:0] can_issue_next;
+  // The test against the eyes' floors is registered once more, with one request to spare for
+  // the count that can be issued meanwhile, so the floors leave the FIFO's ready path.
+  logic [1:0] can_issue_next, floor_ok, floor_ok_next;
   always_comb
-    for (int p = 0; p < 2; p++)
-      can_issue_next[p] = (!req_hold[p] || req_wready[p]) && !issue_inc[p]
-                          && !(8'(issued[p] + 8'd1 - floor_need[0][p]) >= 8'd128)
-                          && !(8'(issued[p] + 8'd1 - floor_need[1][p]) >= 8'd128);
+    for (int p = 0; p < 2; p++) begin
+      floor_ok_next[p]  = !(8'(issued[p] + 8'd2 - floor_need[0][p]) >= 8'd128)
+                          && !(8'(issued[p] + 8'd2 - floor_need[1][p]) >= 8'd128);
+      can_issue_next[p] = (!req_hold[p] || req_wready[p]) && !issue_inc[p] && floor_ok[p];
+    end
 
-  // Eye 0 first when both wait, then in turn. The lowest waiting bank of the eye is taken.
+  // Eye 0 first when both wait, then in turn. The lowest waiting bank of the eye is taken, each
+  // eye's found as a table of its four requests rather than through a carry chain.
+  function automatic logic [1:0] lowest(input logic [3:0] v);
+    return v[0] ? 2'd0 : v[1] ? 2'd1 : v[2] ? 2'd2 : 2'd3;
+  endfunction
+
   always_comb begin
-    pick0 = res_req[0] & ~(res_req[0] - 4'd1);
-    pick1 = res_req[1] & ~(res_req[1] - 4'd1);
+    pick0 = lowest(res_req[0]);
+    pick1 = lowest(res_req[1]);
     // The engine keeps serving while a sweep waits, so fragments in the resolve stage can leave and
     // the lookup stages empty before the sweep starts.
     select = state == IDLE && !sweeping && !dir_rst && (|res_req[0] || |res_req[1]) && !rf_valid;
     eye_next = |res_req[1] && (!(|res_req[0]) || turn);
-    bank_next = '0;
-    for (int b = 0; b < 4; b++)
-      if ((eye_next ? pick1[b] : pick0[b])) bank_next = 2'(b);
+    bank_next = eye_next ? pick1 : pick0;
   end
 
-  // A tag with bad parity counts as the part's newest request at the select.
+  // A tag with bad parity, or one written after the eye read it, counts as the part's newest
+  // request at the select. The select comes at least a clock after such a write, so the count
+  // already holds that request.
   logic pending_next;
-  assign pending_next = in_window(old_bad ? seen_issued : old_miss, completed[tile.part],
+  assign pending_next = in_window(old_bad || old_late ? seen_issued : old_miss, completed[tile.part],
                                   8'(issued[tile.part] - completed[tile.part]));
 
   // The judgements that decide a check are worked out again every clock and voted, so an upset
   // can neither free a slot in use nor send a request that has no room.
-  hmd_tmr_reg #(.W(5)) u_judge (
+  hmd_tmr_reg #(.W(7)) u_judge (
     .clk(clk_warp), .rst(1'b0), .en(1'b1),
-    .d({can_issue_next, pending_next, busy_next, port_ok[eye][bank] && bad_next}),
-    .q({can_issue, pending, stamp_busy, stamp_bad}), .mismatch(mismatch[13])
+    .d({floor_ok_next, can_issue_next, pending_next, busy_next, held_ok && bad_next}),
+    .q({floor_ok, can_issue, pending, stamp_busy, stamp_bad}), .mismatch(mismatch[13])
   );
 
   assign busy           = stamp_busy;
@@ -260,20 +273,25 @@ module hmd_cache_layer
   assign engine_write   = (state == ALLOC || (state == EVAL && free)) && can_issue_tile;
   assign engine_request = engine_write || (state == REFETCH && can_issue[rf_tile.part]);
 
-  hmd_tmr_reg #(.W(3 + 1 + 2 + 1)) u_engine (
+  // The eye and bank of the check are also held one-hot, for the stamp judgement's select.
+  logic [1:0][3:0] check_port;
+
+  hmd_tmr_reg #(.W(3 + 1 + 2 + 1 + 8)) u_engine (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
-    .d({state_next, select ? eye_next : eye, select ? bank_next : bank, select ? eye_next ^ 1'b1 : turn}),
-    .q({state, eye, bank, turn}), .mismatch(mismatch[4])
+    .d({state_next, select ? eye_next : eye, select ? bank_next : bank, select ? eye_next ^ 1'b1 : turn,
+        select ? 8'(1) << {eye_next, bank_next} : check_port}),
+    .q({state, eye, bank, turn, check_port}), .mismatch(mismatch[4])
   );
 
   // The tile of the check in hand is voted as its i and j, and its slot, tag address, j div R
   // and part are wired from them. The counts seen at the select matter only for a tag or stamp
-  // with bad parity, so an upset there takes a second fault to spoil a check, and they stay single.
-  hmd_tmr_reg #(.W(8 + 8 + 8 + 1 + 1)) u_check (
+  // with bad parity or a tag written late, so an upset there takes a second fault to spoil a
+  // check, and they stay single.
+  hmd_tmr_reg #(.W(8 + 8 + 8 + 1 + 1 + 1)) u_check (
     .clk(clk_warp), .rst(1'b0), .en(select),
     .d({res_tile[eye_next][bank_next].i, res_tile[eye_next][bank_next].j, res_miss[eye_next][bank_next],
-        res_bad[eye_next][bank_next], res_warm[eye_next]}),
-    .q({tile_i, tile_j, old_miss, old_bad, warm}), .mismatch(mismatch[14])
+        res_bad[eye_next][bank_next], res_late[eye_next][bank_next], res_warm[eye_next]}),
+    .q({tile_i, tile_j, old_miss, old_bad, old_late, warm}), .mismatch(mismatch[14])
   );
 
   always_comb begin
@@ -332,7 +350,8 @@ module hmd_cache_layer
   always_ff @(posedge clk_warp)
     for (int p = 0; p < 2; p++) begin
       completed_late[p]   <= completed[p];
-      outstanding_late[p] <= issued[p] + 8'(issue_inc[p]) - completed[p];
+      outstanding_late[p] <= issue_inc[p] ? 8'(issued[p] + 8'd1 - completed[p])
+                                          : 8'(issued[p] - completed[p]);
     end
 
   // REQUESTS
@@ -360,8 +379,18 @@ module hmd_cache_layer
   );
 
   // TAGS
-  tag_t new_tag;
-  assign new_tag = tag_word(buffer, tile.jhigh, issued[tile.part] + 8'd1);
+  // The parity of each part's next miss number is registered from the count's next value, so
+  // the tag's parity does not wait for the increment. An upset there only writes a tag that
+  // fails its parity.
+  tag_t       new_tag;
+  logic [1:0] next_miss_parity;
+
+  always_ff @(posedge clk_warp)
+    for (int p = 0; p < 2; p++)
+      next_miss_parity[p] <= dir_rst ? 1'b1 : issue_inc[p] ? ^8'(issued[p] + 8'd2) : ^8'(issued[p] + 8'd1);
+
+  assign new_tag = {next_miss_parity[tile.part] ^ ^{tile.jhigh, buffer, 1'b1},
+                    8'(issued[tile.part] + 8'd1), tile.jhigh, buffer, 1'b1};
 
   assign snoop_valid = engine_write;
   assign snoop_bank  = bank;
@@ -396,9 +425,13 @@ module hmd_cache_layer
   // eye 0 and port B to eye 1, and both eyes writing one word in the same clock write it together on
   // port A, because two ports must not write one address. A commit's stamps are registered and
   // written in the next clock. In every clock in which its port writes nothing, an eye reads the
-  // slot that its resolve stage holds in the next clock. The word is registered out of the block
-  // RAM and judged in the clock after, so the stamps of a tile are judged from flip-flops two
-  // clocks after it enters the resolve stage, the clock the engine first needs them.
+  // slot that its resolve stage holds in the next clock. That is the slot of the stage before it
+  // unless the resolve stage holds a fragment still to be resolved or served, and the choice is
+  // made from registers rather than from the stage move. A read of the stage before in a clock in
+  // which the stages stay is dropped, which costs nothing, since the engine checks only a fragment
+  // that is still to be resolved or that it serves. The word is registered out of the block RAM
+  // and judged in the clock after, so the stamps of a tile are judged from flip-flops two clocks
+  // after it enters the resolve stage, the clock the engine first needs them.
   //
   // A commit from the read clock on that refers to the word makes the slot busy whatever was read,
   // since it comes from a fragment just committed, which cannot have left two clocks later. A read
@@ -414,8 +447,9 @@ module hmd_cache_layer
                                               : number >= window_low[f] && number <= window_high[f]);
   endfunction
 
-  // Fragment windows (consumed, committed] of both eyes, a clock old.
-  always_ff @(posedge clk_warp)
+  // Fragment windows (consumed, committed] of both eyes, a clock old. Every layer keeps its own
+  // copy next to its stamp banks, where synthesis would otherwise share one set.
+  (* keep *) always_ff @(posedge clk_warp)
     for (int f = 0; f < 2; f++) begin
       window_low[f]   <= consumed[f] + 8'd1;
       window_high[f]  <= committed[f];
@@ -432,8 +466,7 @@ module hmd_cache_layer
     for (int e = 0; e < 2; e++) stamp_word[e] = {^stamp_seq[e], stamp_seq[e]};
 
   for (genvar b = 0; b < 4; b++) begin : g_stamps
-    logic [17:0]       stamp_mem [TAG_DEPTH];
-    logic [1:0][17:0]  out, word;
+    logic [1:0][17:0]  word;
     logic [TAG_AW-1:0] slot_a, slot_b, pre_a, pre_b, next_a, next_b, port_a, port_b;
     logic [1:0]        read, hit, read_done, read_ok;
     logic              same_slot, meet_a, meet_b;
@@ -461,59 +494,73 @@ module hmd_cache_layer
       write_word_b <= stamp_word[1];
     end
 
-    // Every compare is made for both stage moves of the reading eye, which then only selects.
-    assign next_a  = res_move[0] ? pre_a : slot_a;
-    assign next_b  = res_move[1] ? pre_b : slot_b;
-    assign meet_a  = write_b && (res_move[0] ? write_slot_b == pre_a : write_slot_b == slot_a);
-    assign meet_b  = write_a && (res_move[1] ? write_slot_a == pre_b : write_slot_a == slot_b);
+    // Every compare is made for both slots the reading eye may read, which then only selects.
+    assign next_a  = res_pre[0] ? pre_a : slot_a;
+    assign next_b  = res_pre[1] ? pre_b : slot_b;
+    assign meet_a  = write_b && (res_pre[0] ? write_slot_b == pre_a : write_slot_b == slot_a);
+    assign meet_b  = write_a && (res_pre[1] ? write_slot_a == pre_b : write_slot_a == slot_b);
     assign read[0] = !write_a && !meet_a;
     assign read[1] = !write_b && !meet_b;
     assign hit[0]  = stamp_we[0][b] && slot_a == pre_a
-                     || stamp_we[1][b] && (res_move[0] ? slot_b == pre_a : same_slot);
+                     || stamp_we[1][b] && (res_pre[0] ? slot_b == pre_a : same_slot);
     assign hit[1]  = stamp_we[1][b] && slot_b == pre_b
-                     || stamp_we[0][b] && (res_move[1] ? slot_a == pre_b : same_slot);
+                     || stamp_we[0][b] && (res_pre[1] ? slot_a == pre_b : same_slot);
     assign port_a  = write_a ? write_slot_a : next_a;
     assign port_b  = write_b ? write_slot_b : next_b;
 
-    always_ff @(posedge clk_warp) begin
-      for (int k = 0; k < 2; k++)
-        if (write_a && lanes_a[k]) stamp_mem[port_a][9*k +: 9] <= write_word_a[9*k +: 9];
-      if (write_b) stamp_mem[port_b][17:9] <= write_word_b;
-      if (read[0]) out[0] <= stamp_mem[port_a];
-      if (read[1]) out[1] <= stamp_mem[port_b];
-    end
+    // The block RAM's byte writes and output register are placed directly. Inferred, the two
+    // ports' writes gained an address compare on the write enables, which synthesis adds to order
+    // writes of one word, although the ports never write the same word.
+    hmd_tdpram #(.AW(TAG_AW), .DW(18), .BYTES(1'b1)) u_ram (
+      .clk(clk_warp),
+      .ce_a(read[0] || write_a), .oce_a(1'b1), .we_a(write_a), .be_a(lanes_a), .addr_a(port_a),
+      .wdata_a(write_word_a), .rdata_a(word[0]),
+      .ce_b(read[1] || write_b), .oce_b(1'b1), .we_b(write_b), .be_b(2'b10), .addr_b(port_b),
+      .wdata_b({write_word_b, 9'd0}), .rdata_b(word[1])
+    );
 
     for (genvar e = 0; e < 2; e++) begin : g_port
       logic wrote_now;
       assign wrote_now = stamp_we[!e][b] && same_slot;
 
       always_ff @(posedge clk_warp) begin
-        read_done[e] <= read[e] && !hit[e];
+        read_done[e] <= read[e] && !hit[e] && (res_move[e] || !res_pre[e]);
         read_ok[e]   <= read_done[e] && !wrote_now;
-        word[e]      <= out[e];
       end
 
-      assign port_word[e][b]  = word[e];
+      for (genvar f = 0; f < 2; f++) begin : g_stamp
+        assign port_bad[e][b][f]    = ^word[e][9*f +: 9];
+        assign port_queued[e][b][f] = queued(word[e][9*f +: 8], f);
+      end
       assign port_ok[e][b]    = read_ok[e];
       assign port_wrote[e][b] = wrote_now;
     end
   end
 
-  // Only the slot of the check in hand is judged, from the word of its eye and bank, which the
-  // engine's voted registers select. The judgement is registered for the next clock, as the
-  // check needs it.
-  logic [17:0] word_held;
-
-  assign word_held = port_word[eye][bank];
+  // Every word is compared with the fragment windows where it is read, and only the results for
+  // the slot of the check in hand are taken, by the engine's voted eye and bank held one-hot. The
+  // judgement is registered for the next clock, as the check needs it.
+  always_comb begin
+    held_bad    = '0;
+    held_queued = '0;
+    held_ok     = 1'b0;
+    held_wrote  = 1'b0;
+    for (int e = 0; e < 2; e++)
+      for (int b = 0; b < 4; b++)
+        if (check_port[e][b]) begin
+          held_bad    = held_bad | port_bad[e][b];
+          held_queued = held_queued | port_queued[e][b];
+          held_ok     = held_ok | port_ok[e][b];
+          held_wrote  = held_wrote | port_wrote[e][b];
+        end
+  end
 
   always_comb begin
-    busy_next = !port_ok[eye][bank] || port_wrote[eye][bank];
+    busy_next = !held_ok || held_wrote;
     bad_next  = 1'b0;
     for (int f = 0; f < 2; f++) begin
-      logic [8:0] s;
-      s = word_held[9*f +: 9];
-      if (^s) bad_next = 1'b1;
-      if (^s ? seen_busy[f] : queued(s[7:0], f)) busy_next = 1'b1;
+      if (held_bad[f]) bad_next = 1'b1;
+      if (held_bad[f] ? seen_busy[f] : held_queued[f]) busy_next = 1'b1;
     end
   end
 
@@ -522,8 +569,9 @@ module hmd_cache_layer
   // The writer holds one port of every bank for the clocks of a tile, and the eye of that port
   // issues no read meanwhile. Its write leaves the port's read latch and output register as they
   // were, so a read in flight on that port is not disturbed. The tile is written straight from the
-  // head of the tile FIFO, which is taken once its last clock is written.
-  logic                        write_active, write_port, write_alt, write_last, load_tile;
+  // head of the tile FIFO, which is taken once its last clock is written. A marker takes one
+  // clock of the writer without a port, so the FIFO is only ever taken from the writer's state.
+  logic                        write_active, write_port, write_alt, write_last, load_tile, write_marker;
   logic [$clog2(WRITES+1)-1:0] write_clock;
   logic                        head_marker, head_part;
   logic [10:0]                 head_slot;
@@ -535,41 +583,55 @@ module hmd_cache_layer
   assign head_texels = tile_rdata[TEXELS*(TW+1)-1:0];
 
   assign load_tile  = tile_valid && !write_active && !dir_rst;
-  assign write_last = write_active && 32'(write_clock) == WRITES - 1;
-  assign tile_pop   = (load_tile && head_marker) || write_last;
+  assign write_last = write_active && (write_marker || 32'(write_clock) == WRITES - 1);
+  assign tile_pop   = write_last;
 
   hmd_tmr_reg #(.W(1)) u_write_active (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
-    .d((load_tile && !head_marker) || (write_active && !write_last)), .q(write_active),
+    .d(load_tile || (write_active && !write_last)), .q(write_active),
     .mismatch(mismatch[9])
   );
 
-  // The write clock and port are voted, because an upset there would write part of a tile into
-  // the wrong words. The alternation only chooses a port and stays single.
-  hmd_tmr_reg #(.W($bits(write_clock) + 1)) u_write_clock (
+  // The write clock, port and address are voted, because an upset there would write part of a
+  // tile into the wrong words. The address and the texels of each write clock are registered
+  // from the FIFO's head in the clock before, so the distributed RAM's read ends at flip-flops.
+  // The alternation only chooses a port and stays single.
+  localparam int KB = WRITES > 1 ? $clog2(WRITES) : 1;
+  logic [$bits(write_clock)-1:0] write_clock_next;
+  logic [KB-1:0]                 write_k_next;
+
+  // The next write clock is the first of a tile unless a tile is being written, so the texels'
+  // select does not wait for the FIFO's flags.
+  assign write_clock_next = load_tile ? '0 : write_clock + 1'b1;
+  assign write_k_next     = WRITES > 1 && write_active ? KB'(write_clock + 1'b1) : '0;
+
+  logic write_marker_next;
+  assign write_marker_next = load_tile ? head_marker : write_marker;
+
+  hmd_tmr_reg #(.W($bits(write_clock) + 2 + 11)) u_write_clock (
     .clk(clk_warp), .rst(1'b0), .en(load_tile || write_active),
-    .d(load_tile ? {($bits(write_clock))'(0), eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt}
-                 : {write_clock + 1'b1, write_port}),
-    .q({write_clock, write_port}), .mismatch(mismatch[12])
+    .d({write_clock_next, load_tile ? (eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt) : write_port,
+        write_marker_next, write_address(LAYER, head_slot, int'(write_k_next))}),
+    .q({write_clock, write_port, write_marker, write_addr}), .mismatch(mismatch[12])
   );
 
   always_ff @(posedge clk_warp)
     if (load_tile) write_alt <= !write_alt;
 
-  // Completion counts in the clock after the last write of a tile, or after a marker. The
-  // marker of each part is voted, because a lost or added completion would release fragments on
-  // the wrong fill.
+  // Completion counts in the clock after the last write of a tile, or after a marker's clock.
+  // The marker of each part is voted, because a lost or added completion would release fragments
+  // on the wrong fill.
   hmd_tmr_reg #(.W(3)) u_done (
     .clk(clk_warp), .rst(dir_rst), .en(1'b1),
-    .d({(write_last || (load_tile && head_marker)) && head_part,
-        (write_last || (load_tile && head_marker)) && !head_part, load_tile && head_marker}),
+    .d({write_last && head_part, write_last && !head_part, write_last && write_marker}),
     .q({complete_inc, spoil}), .mismatch(mismatch[11])
   );
 
   // The ports the writer holds are registered from the writer's next state, so the eyes' read
   // stages start from flip-flops.
   logic write_active_next, write_port_next;
-  assign write_active_next = !dir_rst && ((load_tile && !head_marker) || (write_active && !write_last));
+  assign write_active_next = !dir_rst && !write_marker_next
+                             && (load_tile || (write_active && !write_last));
   assign write_port_next   = load_tile ? (eye_idle[0] ? 1'b0 : eye_idle[1] ? 1'b1 : write_alt) : write_port;
 
   hmd_tmr_reg #(.W(2)) u_port_busy (
@@ -578,25 +640,18 @@ module hmd_cache_layer
     .mismatch(mismatch[10])
   );
 
-  // The write clock indexes the tile directly. Outside a write the port ignores both values, so
-  // no other value needs a default.
-  localparam int KB = WRITES > 1 ? $clog2(WRITES) : 1;
-  logic [KB-1:0] write_k;
-  logic [10:0]   waddr;
-
-  assign write_k = WRITES > 1 ? KB'(write_clock) : '0;
-  assign waddr   = write_address(LAYER, head_slot, int'(write_k));
-
+  // The next write clock indexes the tile directly. Outside a write the port ignores both values,
+  // so no other value needs a default. The eye of the port puts the write address on its banks.
   for (genvar n = 0; n < 16; n++) begin : g_bank
     logic [TW:0]  wdata;
-    assign wdata = head_texels[int'(write_k) * 16 + n];
+    always_ff @(posedge clk_warp) wdata <= head_texels[int'(write_k_next) * 16 + n];
 
     hmd_tdpram #(.AW(11), .DW(TW + 1)) u_bank (
       .clk(clk_warp),
       .ce_a(rd_ce[0] || port_busy[0]), .oce_a(rd_oce[0]), .we_a(port_busy[0]), .be_a(2'b11),
-      .addr_a(port_busy[0] ? waddr : rd_addr[0][n]), .wdata_a(wdata), .rdata_a(rd_data[0][n]),
+      .addr_a(rd_addr[0][n]), .wdata_a(wdata), .rdata_a(rd_data[0][n]),
       .ce_b(rd_ce[1] || port_busy[1]), .oce_b(rd_oce[1]), .we_b(port_busy[1]), .be_b(2'b11),
-      .addr_b(port_busy[1] ? waddr : rd_addr[1][n]), .wdata_b(wdata), .rdata_b(rd_data[1][n])
+      .addr_b(rd_addr[1][n]), .wdata_b(wdata), .rdata_b(rd_data[1][n])
     );
   end
 

@@ -167,23 +167,20 @@ module hmd_tile_cache
   endfunction
 
   // STORE ADDRESSES OF A WINDOW
-  // Reads from the sums of reads_pre, written as concatenations. A bank takes the column part of
-  // its column group and the row bits of its row group, so banks of one column share their column
-  // bits, and the registers that hold them are merged.
+  // A bank takes the column part and the row group of its column group, so banks of one column
+  // share their column bits. Result per bank: {inside the source, address}.
   function automatic logic [15:0][11:0] bank_reads(input int l, input read_pre_t p);
     logic [15:0][11:0] a;
     logic              c, r;
     logic [7:0]        ic;
-    logic [3:0]        row;
-    int                q;
+    logic [2:0]        row;
     for (int n = 0; n < 16; n++) begin
       c    = 2'(n % 4) < p.x_low;
       r    = 2'(n / 4) < p.y_low;
       ic   = p.ic[c];
-      q    = (n / 4 + int'(p.o[c])) / 4;
-      row  = p.jg[r][q];
-      a[n] = l == 0 ? {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic, row[2:0]}
-                    : {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic[6:0], row[2:0], p.x2[c]};
+      row  = p.row[c][n / 4];
+      a[n] = l == 0 ? {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic, row}
+                    : {p.en && p.ins_x[c] && p.ins_y[r][n / 4], ic[6:0], row, p.x2[c]};
     end
     return a;
   endfunction
@@ -247,7 +244,8 @@ module hmd_tile_cache
   tile_t [2:0][1:0][3:0]       res_tile;
   logic [2:0][1:0][3:0]        res_empty, res_bad;
   logic [2:0][1:0][3:0][7:0]   res_miss;
-  logic [1:0]                  res_warm, res_move;
+  logic [2:0][1:0][3:0]        res_late;
+  logic [1:0]                  res_warm, res_move, res_pre;
   logic [2:0][1:0][3:0][8:0]   pre_addr;
   logic [2:0][1:0][3:0]        stamp_we;
   logic [2:0][1:0][3:0][8:0]   stamp_addr;
@@ -259,6 +257,7 @@ module hmd_tile_cache
   logic [2:0][7:0]             rf_need;
   logic [1:0]                  rd_ce, rd_oce, eye_idle, port_busy;
   logic [2:0][1:0][15:0][10:0] rd_addr;
+  logic [2:0][10:0]            write_addr;
   logic [1:0][15:0][16:0]      rd_scene;
   logic [1:0][15:0][8:0]       rd_sensor;
   logic [1:0][15:0][4:0]       rd_symbol;
@@ -335,14 +334,16 @@ module hmd_tile_cache
       .snoop_valid(snoop_valid[l]), .snoop_bank(snoop_bank[l]), .snoop_addr(snoop_addr[l]),
       .snoop_jhigh(snoop_jhigh[l]), .snoop_miss(snoop_miss[l]),
       .res_req(res_req[l]), .res_tile(res_tile[l]), .res_empty(res_empty[l]), .res_bad(res_bad[l]),
-      .res_miss(res_miss[l]), .res_warm, .res_move, .pre_addr(pre_addr[l]),
+      .res_miss(res_miss[l]), .res_late(res_late[l]), .res_warm, .res_move, .res_pre,
+      .pre_addr(pre_addr[l]),
       .res_drop(res_drop[l]), .serving(serving[l]), .hold_valid(hold_valid[l]), .hold_eye(hold_eye[l]),
       .hold_bank(hold_bank[l]), .hold_addr(hold_addr[l]),
       .stamp_we(stamp_we[l]), .stamp_addr(stamp_addr[l]), .stamp_seq, .committed, .consumed,
       .floor_need(floor_need[l]), .issued(issued[l]), .completed(completed[l]),
       .completed_late(completed_late[l]), .outstanding_late(outstanding_late[l]),
       .rf_valid(rf_valid[l]), .rf_tile, .rf_grant(rf_grant[l]), .rf_need(rf_need[l]),
-      .rd_ce, .rd_oce, .rd_addr(rd_addr[l]), .rd_data, .port_busy(port_busy_layer[l]), .eye_idle,
+      .rd_ce, .rd_oce, .rd_addr(rd_addr[l]), .write_addr(write_addr[l]), .rd_data,
+      .port_busy(port_busy_layer[l]), .eye_idle,
       .spoil(spoil[l]),
       .miss_valid({miss_valid[1][l], miss_valid[0][l]}), .miss_ready({miss_ready[1][l], miss_ready[0][l]}),
       .miss_buffer({miss_buffer[1][l], miss_buffer[0][l]}), .miss_i({miss_i[1][l], miss_i[0][l]}),
@@ -391,7 +392,8 @@ module hmd_tile_cache
     bank_tile_t [2:0][3:0] b_tiles, c_tiles, d_tiles, e_tiles;
     logic [2:0][3:0]   c_sn, d_sn, c_sn_hit, d_sn_hit, e_hit, e_drop, e_empty, e_bad;
     logic [2:0][3:0][7:0] e_miss;
-    logic [2:0][3:0]   e_fix;             // e_miss is taken from the issued count next clock
+    logic [2:0][3:0]   e_fix;             // the engine takes no tile in the clock after a tag write
+    logic [2:0][3:0]   e_late;            // a tag written after the read, e_miss is not its number
     logic [2:0][3:0]   e_pend;
     logic              adv, leave, commit, all_done, held, serve, room, take;
     logic [2:0][3:0]   c_match, d_match, e_match, b_match;
@@ -439,22 +441,23 @@ module hmd_tile_cache
     assign held_next = adv ? held_d : held_e;
 
     // Whether every tile of the resolve stage is resolved is registered from the stage's next
-    // contents, so the commit starts from flip-flops.
-    logic [2:0][3:0] done_next;
+    // contents, so the commit starts from flip-flops. Both contents are judged whole, and the
+    // stage move only selects, as late as it comes.
+    logic [2:0][3:0] done_move, done_stay;
     always_comb
       for (int l = 0; l < 3; l++)
-        for (int b = 0; b < 4; b++)
-          if (adv)
-            done_next[l][b] = !d_tiles[l][b].used
-                              || (d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b]
-                                  : d_sn[l][b] ? d_sn_hit[l][b] : tag_hit(tag_rd[l][e][b], full_tile(l, b, d_tiles[l][b]), buffer[l]));
-          else
-            done_next[l][b] = !e_tiles[l][b].used || e_drop[l][b] || res_drop[l][e][b]
-                              || (e_match[l][b] ? snoop_jhigh[l] == e_jhigh[l][b] : e_hit[l][b]);
+        for (int b = 0; b < 4; b++) begin
+          done_move[l][b] = !d_tiles[l][b].used
+                            || (d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b]
+                                : d_sn[l][b] ? d_sn_hit[l][b]
+                                : tag_hit(tag_rd[l][e][b], full_tile(l, b, d_tiles[l][b]), buffer[l]));
+          done_stay[l][b] = !e_tiles[l][b].used || e_drop[l][b] || res_drop[l][e][b]
+                            || (e_match[l][b] ? snoop_jhigh[l] == e_jhigh[l][b] : e_hit[l][b]);
+        end
 
     logic [2:0] layer_done;
     always_comb
-      for (int l = 0; l < 3; l++) layer_done_next[l] = &done_next[l];
+      for (int l = 0; l < 3; l++) layer_done_next[l] = adv ? &done_move[l] : &done_stay[l];
 
     hmd_tmr_reg #(.W(4)) u_resolve (
       .clk(clk_warp), .rst(1'b0), .en(1'b1), .d({layer_done_next, held_next}), .q({layer_done, held}),
@@ -522,9 +525,9 @@ module hmd_tile_cache
       end
       // A tag written by the engine is always valid, of the latched buffer and of good parity, so
       // only its hit is kept. Such a tile is taken as pending, and when another tile took the
-      // slot, the part's issued count in the clock after the write stands for that tile's miss
-      // number, while the tile asks the engine for nothing. Both can only make a fragment or a
-      // conflict check wait longer.
+      // slot, the part's issued count at the engine's select stands for that tile's miss number,
+      // while the tile asks the engine for nothing in the clock after the write. Both can only
+      // make a fragment or a conflict check wait longer.
       for (int l = 0; l < 3; l++)
         for (int b = 0; b < 4; b++) begin
           if (adv) begin
@@ -534,6 +537,7 @@ module hmd_tile_cache
             d_sn[l][b]      <= c_sn[l][b] || c_match[l][b];
             d_sn_hit[l][b]  <= c_match[l][b] ? snoop_jhigh[l] == c_jhigh[l][b] : c_sn_hit[l][b];
             e_fix[l][b]  <= d_match[l][b] || d_sn[l][b];
+            e_late[l][b] <= d_match[l][b] || d_sn[l][b];
             e_miss[l][b] <= tag_rd[l][e][b][15:8];
             if (d_match[l][b] || d_sn[l][b]) begin
               e_hit[l][b]   <= d_match[l][b] ? snoop_jhigh[l] == d_jhigh[l][b] : d_sn_hit[l][b];
@@ -554,8 +558,8 @@ module hmd_tile_cache
               d_sn[l][b]      <= 1'b1;
               d_sn_hit[l][b]  <= snoop_jhigh[l] == d_jhigh[l][b];
             end
-            if (e_fix[l][b]) e_miss[l][b] <= issued[l][e_part[l][b]];
             e_fix[l][b] <= e_match[l][b];
+            if (e_match[l][b]) e_late[l][b] <= 1'b1;
             if (e_match[l][b]) begin
               e_hit[l][b]   <= snoop_jhigh[l] == e_jhigh[l][b];
               e_empty[l][b] <= 1'b0;
@@ -595,6 +599,7 @@ module hmd_tile_cache
         assign res_empty[l][e][b] = e_empty[l][b];
         assign res_bad[l][e][b]   = e_bad[l][b];
         assign res_miss[l][e][b]  = e_miss[l][b];
+        assign res_late[l][e][b]  = e_late[l][b];
         assign stamp_we[l][e][b]  = commit && !e_masked && e_tiles[l][b].used;
         assign stamp_addr[l][e][b] = e_addr[l][b];
         assign pre_addr[l][e][b]   = d_addr[l][b];
@@ -602,6 +607,8 @@ module hmd_tile_cache
     end
     assign res_warm[e]  = e_warm;
     assign res_move[e]  = adv;
+    // The resolve stage may leave only when this holds, and the engine checks it only when not.
+    assign res_pre[e]   = !e_valid || (!serve && (e_masked || all_done));
     assign stamp_seq[e] = committed[e] + 8'd1;
 
     // FRAGMENT COUNTS
@@ -630,12 +637,16 @@ module hmd_tile_cache
     endfunction
 
     // QUEUE
-    logic                 push_valid, push_masked, q1_valid, q2_valid, h_valid, qadv, q_re;
+    logic                 push_valid, push_masked, q1_valid, q2_valid, q3_valid, h_valid, qadv, q_re;
+    logic                 q_filled;
     logic [2:0]           push_index;
     logic [2:0][1:0][7:0] push_need;
     logic [LOOK_W:0]      push_look;
     logic [7:0]           wptr, rptr;
-    logic [ENTRY_W:0]     q_rdata, push_word;
+    logic [ENTRY_W:0]     q_rdata, q_word, push_word;
+    logic [6:0][35:0]     q_slices;          // the block RAM's 36-bit slices
+    logic [6:0]           q_slice_parity;
+    logic                 q_parity_bad;
     entry_t               q_entry;
     logic [2:0][1:0][7:0] h_need;
     logic                 h_masked, h_bad_parity, h_ready, h_bad, n_ready, n_bad, head_go, head_load;
@@ -689,7 +700,18 @@ module hmd_tile_cache
       .rclk(clk_warp), .re(q_re), .raddr(rptr), .rdata(q_rdata), .oce(qadv)
     );
 
-    assign q_entry = entry_t'(q_rdata[ENTRY_W-1:0]);
+    // The block RAM's output is registered once more in the fabric, with the parity of each of its
+    // slices, so the head's checks of the next entry start from flip-flops.
+    assign q_slices = $bits(q_slices)'(q_rdata);
+
+    always_ff @(posedge clk_warp)
+      if (qadv) begin
+        q_word <= q_rdata;
+        for (int k = 0; k < 7; k++) q_slice_parity[k] <= ^q_slices[k];
+      end
+
+    assign q_entry      = entry_t'(q_word[ENTRY_W-1:0]);
+    assign q_parity_bad = ^q_slice_parity;
 
     // RING IN FRONT OF THE STORE
     // A fragment takes its ring slot as it enters the head, where its payload is written, and
@@ -716,8 +738,8 @@ module hmd_tile_cache
     );
     assign head_go   = h_valid && h_ready && room_two;
     assign qadv      = h_valid ? head_go : room_one;
-    assign q_re      = qadv && wptr != rptr;
-    assign head_load = qadv && q2_valid;
+    assign q_re      = qadv && q_filled;
+    assign head_load = qadv && q3_valid;
     assign head_slot = load_ptr[3:0] + 4'(head_go);
 
     // Every committed fragment is written in the clock after its commit, so the write pointer
@@ -727,9 +749,18 @@ module hmd_tile_cache
     hmd_tmr_reg #(.W(8)) u_queue_ptr (
       .clk(clk_warp), .rst(rst_warp), .en(q_re), .d(rptr + 8'd1), .q(rptr), .mismatch(mm[4])
     );
-    hmd_tmr_reg #(.W(3)) u_queue_valid (
-      .clk(clk_warp), .rst(rst_warp), .en(qadv), .d({q_re, q1_valid, q2_valid}),
-      .q({q1_valid, q2_valid, h_valid}), .mismatch(mm[5])
+
+    // Whether the block RAM holds an entry is registered. The write pointer of the next clock is
+    // the committed count of this one, so the flag is formed for the read pointer with and without
+    // a read, and the read only selects.
+    hmd_tmr_reg #(.W(1)) u_queue_filled (
+      .clk(clk_warp), .rst(rst_warp), .en(1'b1),
+      .d(q_re ? committed[e] != 8'(rptr + 8'd1) : committed[e] != rptr), .q(q_filled),
+      .mismatch(mm[11])
+    );
+    hmd_tmr_reg #(.W(4)) u_queue_valid (
+      .clk(clk_warp), .rst(rst_warp), .en(qadv), .d({q_re, q1_valid, q2_valid, q3_valid}),
+      .q({q1_valid, q2_valid, q3_valid, h_valid}), .mismatch(mm[5])
     );
 
     always_ff @(posedge clk_warp)
@@ -741,7 +772,7 @@ module hmd_tile_cache
     // The head's checks are worked out for the entry that is in the head in the next clock, the
     // queue output as it loads or the head itself while it waits.
     function automatic logic [1:0] judge(input logic [2:0][1:0][7:0] need, input logic entry_masked,
-                                         input logic [7:0] seq, input logic parity_bad);
+                                         input logic seq_masked, input logic parity_bad);
       logic       beyond, waiting, masked;
       logic [7:0] t, out;
       beyond  = 1'b0;
@@ -755,26 +786,31 @@ module hmd_tile_cache
           if (t < out) waiting = 1'b1;
           if (t >= out && t < 8'd127) beyond = 1'b1;
         end
-      masked = entry_masked || masked_seq(seq);
+      masked = entry_masked || seq_masked;
       judge[1] = !masked && (parity_bad || beyond);                   // release masked
       judge[0] = masked || parity_bad || beyond || !waiting;          // ready
     endfunction
 
     // Entries leave the queue in order, so the head's fragment number is one past the ring's load
-    // count.
-    assign head_seq = load_ptr + 8'd1;
-    assign mm[7]    = 1'b0;
+    // count. The mask window is tested for it and for the fragment behind it, and the head's
+    // move only selects.
+    logic head_seq_masked, next_seq_masked;
+    assign head_seq        = load_ptr + 8'd1;
+    assign head_seq_masked = masked_seq(head_seq);
+    assign next_seq_masked = masked_seq(load_ptr + 8'd2);
+    assign mm[7]           = 1'b0;
 
     // Both entries are judged side by side and the load only selects, which keeps the room flags
     // and the queue's advance off the compares.
-    assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_seq + 8'(head_go), ^q_rdata)
-                                   : judge(h_need, h_masked, head_seq, h_bad_parity);
+    assign {n_bad, n_ready} = qadv ? judge(q_entry.need, q_entry.masked, head_go ? next_seq_masked : head_seq_masked,
+                                           q_parity_bad)
+                                   : judge(h_need, h_masked, head_seq_masked, h_bad_parity);
 
     always_ff @(posedge clk_warp) begin
       if (qadv) begin
         h_need       <= q_entry.need;
         h_masked     <= q_entry.masked;
-        h_bad_parity <= ^q_rdata;
+        h_bad_parity <= q_parity_bad;
       end
     end
 
@@ -783,20 +819,22 @@ module hmd_tile_cache
       .clk(clk_warp), .rst(1'b0), .en(1'b1), .d({n_ready, n_bad}), .q({h_ready, h_bad}), .mismatch(mm[10])
     );
 
-    // Needs of the oldest waiting fragment bound how far the issued counts may run ahead.
+    // Needs of the oldest waiting fragment bound how far the issued counts may run ahead. With
+    // nothing queued the floor follows the issued counts, but only while the resolve stage is empty
+    // too, so that no commit enters the enable.
     logic [2:0][1:0][7:0] floor;
 
     always_ff @(posedge clk_warp)
       if (h_valid) floor <= h_need;
-      else if (q2_valid) floor <= q_entry.need;
-      else if (!q1_valid && wptr == rptr && !push_valid && !commit) floor <= issued;
+      else if (q3_valid) floor <= q_entry.need;
+      else if (!q1_valid && !q2_valid && !q_filled && !push_valid && !e_valid) floor <= issued;
 
     for (genvar l = 0; l < 3; l++) begin : g_floor
       assign floor_need[l][e] = floor[l];
     end
 
     always_ff @(posedge clk_warp) begin
-      if (head_go) ring_masked[load_ptr[2:0]] <= h_masked || masked_seq(head_seq) || h_bad;
+      if (head_go) ring_masked[load_ptr[2:0]] <= h_masked || head_seq_masked || h_bad;
       if (soft_event[e]) ring_masked <= '1;
     end
 
@@ -858,14 +896,16 @@ module hmd_tile_cache
       end
     end
 
+    // While the writer holds a layer's port, the write address takes the place of the window's.
     always_comb
-      for (int l = 0; l < 3; l++)
+      for (int l = 0; l < 3; l++) begin
+        read_pre_t p;
+        p = port_busy_layer[l][e] ? writes_pre(l, pm_pre[l], write_addr[l]) : pm_pre[l];
         for (int n = 0; n < 16; n++) begin
-          logic [11:0] r;
-          r = bank_reads(l, pm_pre[l])[n];
-          pm_addr[l][n]   = r[10:0];
-          pm_inside[l][n] = r[11];
+          pm_addr[l][n]   = bank_reads(l, p)[n][10:0];
+          pm_inside[l][n] = bank_reads(l, pm_pre[l])[n][11];
         end
+      end
 
     assign rd_ce[e]  = move1;
     assign rd_oce[e] = oce;
@@ -964,7 +1004,7 @@ module hmd_tile_cache
 `endif
 
     assign eye_mismatch[e] = |mm;
-    assign mm[15:11] = '0;
+    assign mm[15:12] = '0;
   end
 
   // FAULTS
