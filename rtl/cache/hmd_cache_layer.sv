@@ -115,7 +115,8 @@ module hmd_cache_layer
   logic [TILE_W-1:0]      tile_wdata, tile_rdata;
   logic [4:0]             tile_used;
   logic [1:0]             epoch_gray, epoch_gray_warp, epoch_now, epoch_warp;
-  logic                   fill_mismatch, fifo_mismatch_w, fifo_mismatch_r;
+  logic                   fill_mismatch, fifo_mismatch_w, fifo_mismatch_r, epoch_mismatch;
+  logic [1:0]             req_mismatch_w, req_mismatch_r;
 
   // The FIFOs' clk_mem sides take the mem side reset through a local register, off the slow
   // reset net. Nothing is offered to them in that clock, since the fill side is held too.
@@ -126,7 +127,7 @@ module hmd_cache_layer
     hmd_async_fifo #(.W(CODE_W), .DEPTH_LOG2(4)) u_fifo (
       .wclk(clk_warp), .wrst(dir_rst), .w_valid(req_push[p]), .w_ready(req_wready[p]), .w_data(req_code[p]),
       .rclk(clk_mem), .rrst(mem_rst_local), .r_valid(req_rvalid[p]), .r_ready(req_rready[p]),
-      .r_data(req_rcode[p])
+      .r_data(req_rcode[p]), .tmr_mismatch_w(req_mismatch_w[p]), .tmr_mismatch_r(req_mismatch_r[p])
     );
   end
 
@@ -145,9 +146,11 @@ module hmd_cache_layer
     .tmr_mismatch_w(fifo_mismatch_w), .tmr_mismatch_r(fifo_mismatch_r)
   );
 
-  always_ff @(posedge clk_mem) tmr_mismatch_mem <= fill_mismatch || fifo_mismatch_w;
+  always_ff @(posedge clk_mem) tmr_mismatch_mem <= fill_mismatch || fifo_mismatch_w || |req_mismatch_r;
 
-  hmd_sync2_tmr #(.W(2)) u_epoch_sync (.clk(clk_warp), .d(epoch_gray), .q(epoch_gray_warp));
+  hmd_sync2_tmr #(.W(2)) u_epoch_sync (
+    .clk(clk_warp), .d(epoch_gray), .q(epoch_gray_warp), .mismatch(epoch_mismatch)
+  );
   assign epoch_now = {epoch_gray_warp[1], epoch_gray_warp[1] ^ epoch_gray_warp[0]};
 
   // Taken while the tag side is in reset, so it holds the epoch the mem side entered at its release.
@@ -604,7 +607,7 @@ module hmd_cache_layer
   always_ff @(posedge clk_warp) begin
     first_eval        <= state == CHECK;
     parity_error      <= (state == CHECK && old_bad) || (first_eval && stamp_bad);
-    tmr_mismatch_warp <= |mismatch || fifo_mismatch_r;
+    tmr_mismatch_warp <= |mismatch || fifo_mismatch_r || |req_mismatch_w || epoch_mismatch;
   end
 
 `ifndef SYNTHESIS

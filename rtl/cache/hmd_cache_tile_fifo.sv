@@ -63,10 +63,16 @@ module hmd_cache_tile_fifo #(
   );
 
   // CROSSINGS
-  hmd_sync2_tmr #(.W(5)) u_sync_rptr (.clk(wclk), .d(rptr_gray), .q(rptr_gray_wclk));
-  hmd_sync2_tmr #(.W(5)) u_sync_wptr (.clk(rclk), .d(wptr_gray), .q(wptr_gray_rclk));
+  logic w_sync_mismatch, r_sync_mismatch;
 
-  assign tmr_mismatch_w = |w_mismatch;
-  assign tmr_mismatch_r = |r_mismatch;
+  hmd_sync2_tmr #(.W(5)) u_sync_rptr (
+    .clk(wclk), .d(rptr_gray), .q(rptr_gray_wclk), .mismatch(w_sync_mismatch)
+  );
+  hmd_sync2_tmr #(.W(5)) u_sync_wptr (
+    .clk(rclk), .d(wptr_gray), .q(wptr_gray_rclk), .mismatch(r_sync_mismatch)
+  );
+
+  assign tmr_mismatch_w = |w_mismatch || w_sync_mismatch;
+  assign tmr_mismatch_r = |r_mismatch || r_sync_mismatch;
 
 endmodule

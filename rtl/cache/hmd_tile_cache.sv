@@ -215,14 +215,22 @@ module hmd_tile_cache
   // The mem side is held by either domain's reset, the tag side by its own and by the mem side.
   // A mem side reset alone releases the waiting fragments masked.
   logic warp_rst_mem, mem_side_rst, mem_rst_own, mem_rst_trip, mem_rst_warp, dir_rst, soft_rst;
+  logic reset_mismatch_mem;
+  logic [1:0] reset_mismatch_warp;
 
-  hmd_reset_sync u_warp_to_mem (.clk(clk_mem), .arst_n(!rst_warp), .rst(warp_rst_mem));
+  hmd_reset_sync u_warp_to_mem (
+    .clk(clk_mem), .arst_n(!rst_warp), .rst(warp_rst_mem), .mismatch(reset_mismatch_mem)
+  );
   assign mem_side_rst = rst_mem || warp_rst_mem;
 
   // Each source of the mem side's reset gets its own synchronizer, so that no gate sits in
   // front of an asynchronous reset, and the two are joined in clk_warp.
-  hmd_reset_sync u_mem_to_warp (.clk(clk_warp), .arst_n(!rst_mem), .rst(mem_rst_own));
-  hmd_reset_sync u_trip_to_warp (.clk(clk_warp), .arst_n(!warp_rst_mem), .rst(mem_rst_trip));
+  hmd_reset_sync u_mem_to_warp (
+    .clk(clk_warp), .arst_n(!rst_mem), .rst(mem_rst_own), .mismatch(reset_mismatch_warp[0])
+  );
+  hmd_reset_sync u_trip_to_warp (
+    .clk(clk_warp), .arst_n(!warp_rst_mem), .rst(mem_rst_trip), .mismatch(reset_mismatch_warp[1])
+  );
   assign mem_rst_warp = mem_rst_own || mem_rst_trip;
   assign dir_rst  = rst_warp || mem_rst_warp;
   assign soft_rst = mem_rst_warp && !rst_warp;
@@ -971,13 +979,13 @@ module hmd_tile_cache
   always_ff @(posedge clk_warp) begin
     parity_error      <= |eye_parity || |layer_parity;
     queue_released    <= |eye_released;
-    tmr_mismatch_warp <= |eye_mismatch || |layer_mismatch_warp || guard_mismatch;
+    tmr_mismatch_warp <= |eye_mismatch || |layer_mismatch_warp || guard_mismatch || |reset_mismatch_warp;
   end
 
   always_ff @(posedge clk_mem) begin
     ecc_corrected     <= |layer_corrected;
     ecc_uncorrectable <= |layer_uncorrectable;
-    tmr_mismatch_mem  <= |layer_mismatch_mem;
+    tmr_mismatch_mem  <= |layer_mismatch_mem || reset_mismatch_mem;
   end
 
 endmodule

@@ -85,17 +85,17 @@ module hmd_fault_monitor #(
       crossing_t          uncorrectable;
     } source_t;
 
-    logic    rst, seen, own_mismatch;
+    logic    rst, seen, own_mismatch, reset_mismatch;
     source_t state, next;
     (* keep *) source_t copy_a, copy_b, copy_c;
 
-    hmd_reset_sync u_reset (.clk(domain_clk[d]), .arst_n, .rst);
+    hmd_reset_sync u_reset (.clk(domain_clk[d]), .arst_n, .rst, .mismatch(reset_mismatch));
 
     // The OR of the domain's disagreements is registered once. An upset of this flop shows
     // as a one-clock disagreement and is counted like one.
     always_ff @(posedge domain_clk[d] or posedge rst)
       if (rst) seen <= 1'b0;
-      else     seen <= domain_mismatch[d] || own_mismatch;
+      else     seen <= domain_mismatch[d] || own_mismatch || reset_mismatch;
 
     always_comb begin
       logic short_end, persistent;
@@ -137,13 +137,14 @@ module hmd_fault_monitor #(
     logic                    fault;
   } warp_t;
 
-  logic  warp_rst, warp_seen, warp_own_mismatch;
+  logic  warp_rst, warp_seen, warp_own_mismatch, warp_reset_mismatch;
   warp_t warp_state, warp_next;
 
-  hmd_reset_sync u_warp_reset (.clk(clk_warp), .arst_n, .rst(warp_rst));
+  hmd_reset_sync u_warp_reset (.clk(clk_warp), .arst_n, .rst(warp_rst), .mismatch(warp_reset_mismatch));
 
   always_ff @(posedge clk_warp)
-    warp_seen <= !warp_rst && (warp_mismatch || warp_own_mismatch || |gray_mismatch);
+    warp_seen <= !warp_rst && (warp_mismatch || warp_own_mismatch || |gray_mismatch
+                               || warp_reset_mismatch);
 
   function automatic logic [1:0] gray_to_binary(input logic [1:0] gray);
     return {gray[1], gray[1] ^ gray[0]};

@@ -1,8 +1,11 @@
 // Reset synchronizer: asserted asynchronously, released on the third clock, three voted chains.
-module hmd_reset_sync (
+module hmd_reset_sync #(
+  parameter int REPORT_CLOCKS = 4   // clocks of disagreement before it is reported
+) (
   input  logic clk,
   input  logic arst_n,
-  output logic rst
+  output logic rst,
+  output logic mismatch             // level, as hmd_sync2_tmr
 );
 
   (* async_reg = "true" *) logic [2:0] chain_a, chain_b, chain_c;
@@ -21,5 +24,22 @@ module hmd_reset_sync (
     else         chain_c <= {chain_c[1:0], 1'b0};
 
   assign rst = (chain_a[2] & chain_b[2]) | (chain_b[2] & chain_c[2]) | (chain_a[2] & chain_c[2]);
+
+  // DISAGREEMENT
+  // The chains may leave reset one clock apart when the release meets the clock edge, so only a
+  // disagreement of the last flops that lasts REPORT_CLOCKS clocks is reported. A chain held wrong
+  // is then seen, and the release skew never is.
+  localparam int APART_W = $clog2(REPORT_CLOCKS + 1);
+
+  logic               apart_now;
+  logic [APART_W-1:0] apart;
+
+  assign apart_now = (chain_a[2] ^ chain_b[2]) | (chain_b[2] ^ chain_c[2]);
+
+  always_ff @(posedge clk)
+    if (!apart_now)                            apart <= '0;
+    else if (apart != APART_W'(REPORT_CLOCKS)) apart <= apart + 1'b1;
+
+  assign mismatch = apart == APART_W'(REPORT_CLOCKS);
 
 endmodule

@@ -16,10 +16,10 @@ module hmd_spi_slave (
 );
 
   // SAMPLING
-  logic sck, cs_n, mosi;
+  logic sck, cs_n, mosi, pin_mismatch, port_mismatch;
 
   hmd_sync2_tmr #(.W(3)) pin_sync (
-    .clk, .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi})
+    .clk, .d({spi_sck, spi_cs_n, spi_mosi}), .q({sck, cs_n, mosi}), .mismatch(pin_mismatch)
   );
 
   // PORT CONTROL
@@ -63,8 +63,10 @@ module hmd_spi_slave (
   end
 
   hmd_tmr_reg #(.W($bits(port_t))) port_reg (
-    .clk, .rst, .en(1'b1), .d(next), .q(port), .mismatch(tmr_mismatch)
+    .clk, .rst, .en(1'b1), .d(next), .q(port), .mismatch(port_mismatch)
   );
+
+  assign tmr_mismatch = port_mismatch || pin_mismatch;
 
   // RECEIVE SHIFT
   // The byte stays in the shift register for a whole spi_sck period after it completes.

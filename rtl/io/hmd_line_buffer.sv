@@ -20,7 +20,8 @@ module hmd_line_buffer (
   input  logic [9:0]  check_line,
   output logic        line_ready,       // from the clock after line_check to the next check
   output logic        underrun,         // pulse, the checked line is shown black
-  output logic        mismatch_warp
+  output logic        mismatch_warp,
+  output logic        mismatch_pix
 );
 
   // STORE
@@ -52,7 +53,9 @@ module hmd_line_buffer (
   logic [9:0] ready_line [4];
   logic       check_ok;
 
-  hmd_sync2_tmr #(.W(4)) toggle_sync (.clk(clk_pix), .d(done_toggle), .q(toggle_synced));
+  hmd_sync2_tmr #(.W(4)) toggle_sync (
+    .clk(clk_pix), .d(done_toggle), .q(toggle_synced), .mismatch(mismatch_pix)
+  );
 
   assign check_ok = ready_valid[check_line[1:0]] && ready_line[check_line[1:0]] == check_line;
 

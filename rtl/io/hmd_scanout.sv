@@ -44,11 +44,11 @@ module hmd_scanout (
   // RUN
   // CONTROL.run is taken at line 770 (two lines after the last active line) for the next frame.
   // While it is 0 the panels are black and no underrun is counted.
-  logic run_pix, run_frame, line_rst, run_mismatch;
+  logic run_pix, run_frame, line_rst, run_mismatch, run_sync_mismatch;
 
   assign line_rst = pix_rst || read_rst;
 
-  hmd_sync2_tmr #(.W(1)) run_sync (.clk(clk_pix), .d(run), .q(run_pix));
+  hmd_sync2_tmr #(.W(1)) run_sync (.clk(clk_pix), .d(run), .q(run_pix), .mismatch(run_sync_mismatch));
 
   hmd_tmr_reg #(.W(1)) run_reg (
     .clk(clk_pix), .rst(pix_rst), .en(line_start && v == v_active + 10'd2), .d(run_pix),
@@ -88,7 +88,7 @@ module hmd_scanout (
   logic [23:0] line_rgb [2];
   logic        line_ready [2];
   logic        underrun [2];
-  logic [1:0]  buffer_mismatch;
+  logic [1:0]  buffer_mismatch, buffer_mismatch_pix;
 
   assign line_arrived = line_ready[0] || line_ready[1];
 
@@ -100,7 +100,8 @@ module hmd_scanout (
       .clk_pix, .pix_rst(line_rst),
       .rd_en(de), .rd_slot(v[1:0]), .rd_x(h[9:0]), .rd_rgb(line_rgb[eye]),
       .line_check(line_start && v < v_active), .check_line(v),
-      .line_ready(line_ready[eye]), .underrun(underrun[eye]), .mismatch_warp(buffer_mismatch[eye])
+      .line_ready(line_ready[eye]), .underrun(underrun[eye]), .mismatch_warp(buffer_mismatch[eye]),
+      .mismatch_pix(buffer_mismatch_pix[eye])
     );
   end
 
@@ -130,6 +131,7 @@ module hmd_scanout (
   // UNDERRUN COUNTS
   logic [15:0] underrun_binary [2], underrun_gray [2], underrun_synced [2];
   logic [3:0]  count_mismatch;
+  logic [1:0]  count_sync_mismatch;
 
   for (genvar eye = 0; eye < 2; eye++) begin : gen_count
     hmd_tmr_reg #(.W(16)) u_count_binary (
@@ -144,7 +146,8 @@ module hmd_scanout (
     );
 
     hmd_sync2_tmr #(.W(16)) u_count_sync (
-      .clk(clk_warp), .d(underrun_gray[eye]), .q(underrun_synced[eye])
+      .clk(clk_warp), .d(underrun_gray[eye]), .q(underrun_synced[eye]),
+      .mismatch(count_sync_mismatch[eye])
     );
 
     always_comb
@@ -157,7 +160,7 @@ module hmd_scanout (
   // gray code can change in several bits at once and is taken only when two samples agree.
   logic [9:0] line_gray, line_synced;
   logic [1:0] scan_mismatch;
-  logic       line_mismatch;
+  logic       line_mismatch, frame_mismatch;
 
   hmd_tmr_reg #(.W(10)) line_reg (
     .clk(clk_pix), .rst(pix_rst), .en(1'b1), .d(v ^ (v >> 1)), .q(line_gray),
@@ -171,7 +174,9 @@ module hmd_scanout (
   hmd_word_sync #(.W(10)) line_sync (
     .clk(clk_warp), .rst(warp_rst), .d(line_gray), .q(line_synced), .mismatch(line_mismatch)
   );
-  hmd_sync2_tmr #(.W(1)) frame_sync (.clk(clk_warp), .d(frame_toggle), .q(scan_frame));
+  hmd_sync2_tmr #(.W(1)) frame_sync (
+    .clk(clk_warp), .d(frame_toggle), .q(scan_frame), .mismatch(frame_mismatch)
+  );
 
   always_comb
     for (int bit_index = 0; bit_index < 10; bit_index++)
@@ -180,7 +185,9 @@ module hmd_scanout (
   // MISMATCH
   assign tmr_mismatch      = timing_mismatch || vlines_mismatch || run_mismatch || restart_mismatch
                              || |count_mismatch
-                             || |control_mismatch || |scan_mismatch;
-  assign tmr_mismatch_warp = line_mismatch || |buffer_mismatch;
+                             || |control_mismatch || |scan_mismatch || run_sync_mismatch
+                             || |buffer_mismatch_pix;
+  assign tmr_mismatch_warp = line_mismatch || |buffer_mismatch || |count_sync_mismatch
+                             || frame_mismatch;
 
 endmodule

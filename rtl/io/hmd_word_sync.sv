@@ -14,9 +14,9 @@ module hmd_word_sync #(
   // differs from the one after it, so it is never taken. Each chain may tear on its own, and the
   // vote of torn chains is torn too, so the agreement test stays behind the vote.
   logic [W-1:0] synced, last;
-  logic [1:0]   copy_mismatch;
+  logic [2:0]   copy_mismatch;
 
-  hmd_sync2_tmr #(.W(W)) sync (.clk, .d, .q(synced));
+  hmd_sync2_tmr #(.W(W)) sync (.clk, .d, .q(synced), .mismatch(copy_mismatch[2]));
 
   // The last sample takes no reset, so the first sample after a release is compared with a real one.
   hmd_tmr_reg #(.W(W)) last_reg (

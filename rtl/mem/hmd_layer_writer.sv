@@ -51,11 +51,18 @@ module hmd_layer_writer #(
 
   // RESETS
   // The clk_mem side takes its own synchronizer so that the voted release stays local to the unit.
-  logic rst_mem, rst_mem_at_source, rst_source_at_mem;
+  logic       rst_mem, rst_mem_at_source, rst_source_at_mem;
+  logic [3:0] source_sync_mismatch, mem_sync_mismatch;    // crossings, each side
 
-  hmd_reset_sync u_rst_mem (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_mem));
-  hmd_reset_sync u_rst_mem_at_source (.clk(clk_source), .arst_n(arst_mem_n), .rst(rst_mem_at_source));
-  hmd_reset_sync u_rst_source_at_mem (.clk(clk_mem), .arst_n(!rst_source), .rst(rst_source_at_mem));
+  hmd_reset_sync u_rst_mem (
+    .clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_mem), .mismatch(mem_sync_mismatch[0])
+  );
+  hmd_reset_sync u_rst_mem_at_source (
+    .clk(clk_source), .arst_n(arst_mem_n), .rst(rst_mem_at_source), .mismatch(source_sync_mismatch[0])
+  );
+  hmd_reset_sync u_rst_source_at_mem (
+    .clk(clk_mem), .arst_n(!rst_source), .rst(rst_source_at_mem), .mismatch(mem_sync_mismatch[1])
+  );
 
   // FRONT END
   logic [9:0]          vlines;
@@ -67,9 +74,13 @@ module hmd_layer_writer #(
   logic                front_lost, activity, capture_mismatch, loss_toggle, loss_toggle_source;
 
   // TEST_VLINES changes only while the input is idle, so per-bit synchronizers suffice.
-  hmd_sync2_tmr #(.W(10)) u_sync_vlines (.clk(clk_source), .d(test_vlines), .q(vlines));
+  hmd_sync2_tmr #(.W(10)) u_sync_vlines (
+    .clk(clk_source), .d(test_vlines), .q(vlines), .mismatch(source_sync_mismatch[1])
+  );
 
-  hmd_sync2_tmr #(.W(1)) u_sync_loss (.clk(clk_source), .d(loss_toggle), .q(loss_toggle_source));
+  hmd_sync2_tmr #(.W(1)) u_sync_loss (
+    .clk(clk_source), .d(loss_toggle), .q(loss_toggle_source), .mismatch(source_sync_mismatch[2])
+  );
 
   hmd_video_capture #(.LAYER(LAYER), .MSG_W(MSG_W)) u_capture (
     .clk(clk_source), .rst(rst_source),
@@ -80,7 +91,7 @@ module hmd_layer_writer #(
     .lost(front_lost), .activity, .mismatch(capture_mismatch)
   );
 
-  assign mismatch_source = capture_mismatch;
+  assign mismatch_source = capture_mismatch || source_sync_mismatch != '0;
 
   // STAGING AND MESSAGES
   hmd_dpram #(.AW(STAGE_AW), .DW(72)) u_staging (
@@ -98,7 +109,8 @@ module hmd_layer_writer #(
     .wclk(clk_source), .wrst(rst_source || rst_mem_at_source),
     .w_valid(msg_w_valid), .w_ready(msg_w_ready), .w_data(msg_w_data),
     .rclk(clk_mem), .rrst(rst_mem || rst_source_at_mem),
-    .r_valid(msg_r_valid), .r_ready(msg_r_ready), .r_data(msg_r_data)
+    .r_valid(msg_r_valid), .r_ready(msg_r_ready), .r_data(msg_r_data),
+    .tmr_mismatch_w(source_sync_mismatch[3]), .tmr_mismatch_r(mem_sync_mismatch[2])
   );
 
   // LOSS OF INPUT
@@ -106,7 +118,8 @@ module hmd_layer_writer #(
 
   // The clock toggle comes from an unprotected counter, where an upset only moves its phase.
   hmd_sync2_tmr #(.W(2)) u_sync_status (
-    .clk(clk_mem), .d({front_lost, rx_locked}), .q({front_lost_mem, locked_mem})
+    .clk(clk_mem), .d({front_lost, rx_locked}), .q({front_lost_mem, locked_mem}),
+    .mismatch(mem_sync_mismatch[3])
   );
   hmd_sync2 u_sync_activity (.clk(clk_mem), .d(activity), .q(activity_mem));
 
@@ -174,6 +187,6 @@ module hmd_layer_writer #(
     .ecc_corrected, .ecc_uncorrectable, .mismatch(tiler_mismatch)
   );
 
-  assign mismatch_mem = tiler_mismatch || monitor_mismatch;
+  assign mismatch_mem = tiler_mismatch || monitor_mismatch || mem_sync_mismatch != '0;
 
 endmodule

@@ -174,10 +174,13 @@ module hmd_mem_system #(
   // FRAME BUFFERS AND LATCH HANDSHAKE
   logic       rst_buffers, latch_req_mem, latch, handshake_mismatch;
   logic [2:0] buffers_mismatch;
+  logic [4:0] sync_mismatch;      // reset and level chains apart
 
-  hmd_reset_sync u_rst_buffers (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_buffers));
+  hmd_reset_sync u_rst_buffers (
+    .clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_buffers), .mismatch(sync_mismatch[0])
+  );
 
-  hmd_sync2_tmr u_sync_latch (.clk(clk_mem), .d(latch_req), .q(latch_req_mem));
+  hmd_sync2_tmr u_sync_latch (.clk(clk_mem), .d(latch_req), .q(latch_req_mem), .mismatch(sync_mismatch[1]));
 
   typedef struct packed {
     logic ack;
@@ -237,7 +240,9 @@ module hmd_mem_system #(
   logic [1:0][NUM_LAYERS-1:0][31:0]   port_fill_data;
   logic [NUM_LAYERS-1:0]              map_mismatch;
 
-  hmd_sync2_tmr #(.W(8)) u_sync_rows (.clk(clk_mem), .d(test_vlines[9:2]), .q(vrows));
+  hmd_sync2_tmr #(.W(8)) u_sync_rows (
+    .clk(clk_mem), .d(test_vlines[9:2]), .q(vrows), .mismatch(sync_mismatch[2])
+  );
 
   for (genvar layer = 0; layer < NUM_LAYERS; layer++) begin : g_map
     localparam int L  = int'(LAYER_ID[layer]);
@@ -399,8 +404,12 @@ module hmd_mem_system #(
   // PORTS
   logic [1:0] rst_port, port_mismatch;
 
-  hmd_reset_sync u_rst_port_a (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_port[0]));
-  hmd_reset_sync u_rst_port_b (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_port[1]));
+  hmd_reset_sync u_rst_port_a (
+    .clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_port[0]), .mismatch(sync_mismatch[3])
+  );
+  hmd_reset_sync u_rst_port_b (
+    .clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_port[1]), .mismatch(sync_mismatch[4])
+  );
 
   hmd_sdram_port #(
     .NUM_LAYERS(NUM_LAYERS), .NUM_WRITERS(3), .LAYER_ID(LAYER_ID), .INIT_WAIT(INIT_WAIT),
@@ -435,6 +444,6 @@ module hmd_mem_system #(
   );
 
   assign tmr_mismatch_mem = (writer_mismatch != '0) || (buffers_mismatch != '0) || handshake_mismatch ||
-                            (port_mismatch != '0) || (map_mismatch != '0);
+                            (port_mismatch != '0) || (map_mismatch != '0) || (sync_mismatch != '0);
 
 endmodule

@@ -123,41 +123,56 @@ module hmd_top #(
   // Each domain has its own reset. Where two domains exchange data, each side is also held
   // while the other is in reset.
   logic rst_mem, rst_warp, rst_pix, rst_scene, rst_warp_scan, rst_pix_scan;
+  logic [9:0] reset_mismatch;     // chains apart, in the synchronizer's own clock
 
-  hmd_reset_sync mem_reset (.clk(clk_mem), .arst_n(rst_n && system_locked), .rst(rst_mem));
+  hmd_reset_sync mem_reset (
+    .clk(clk_mem), .arst_n(rst_n && system_locked), .rst(rst_mem), .mismatch(reset_mismatch[0])
+  );
 
   // The large clk_mem units take their own synchronizers from the same source, so no one voter
   // reaches every flop of the domain.
   logic rst_cache_mem;
 
-  hmd_reset_sync cache_mem_reset (.clk(clk_mem), .arst_n(rst_n && system_locked), .rst(rst_cache_mem));
+  hmd_reset_sync cache_mem_reset (
+    .clk(clk_mem), .arst_n(rst_n && system_locked), .rst(rst_cache_mem), .mismatch(reset_mismatch[1])
+  );
 
-  hmd_reset_sync warp_reset (.clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_warp));
+  hmd_reset_sync warp_reset (
+    .clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_warp), .mismatch(reset_mismatch[2])
+  );
 
   // The host registers, the counters and the fault latch keep their values over a clk_warp reset,
   // so they take their own synchronizer and only the board reset clears them.
   logic rst_host;
 
-  hmd_reset_sync host_reset (.clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_host));
-  hmd_reset_sync pix_reset (.clk(clk_pix), .arst_n(rst_n && output_pll_locked), .rst(rst_pix));
+  hmd_reset_sync host_reset (
+    .clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_host), .mismatch(reset_mismatch[3])
+  );
+  hmd_reset_sync pix_reset (
+    .clk(clk_pix), .arst_n(rst_n && output_pll_locked), .rst(rst_pix), .mismatch(reset_mismatch[5])
+  );
   hmd_reset_sync scene_reset (
-    .clk(clk_scene), .arst_n(rst_n && scene_pll_locked), .rst(rst_scene)
+    .clk(clk_scene), .arst_n(rst_n && scene_pll_locked), .rst(rst_scene), .mismatch(reset_mismatch[7])
   );
 
   // Each side of the scanout is also held while the other is in reset. The partner's reset
   // takes a synchronizer of its own and is joined after the vote.
   logic rst_pix_at_warp, rst_warp_at_pix;
 
-  hmd_reset_sync warp_scan_reset (.clk(clk_warp), .arst_n(!rst_pix), .rst(rst_pix_at_warp));
-  hmd_reset_sync pix_scan_reset (.clk(clk_pix), .arst_n(!rst_warp), .rst(rst_warp_at_pix));
+  hmd_reset_sync warp_scan_reset (
+    .clk(clk_warp), .arst_n(!rst_pix), .rst(rst_pix_at_warp), .mismatch(reset_mismatch[4])
+  );
+  hmd_reset_sync pix_scan_reset (
+    .clk(clk_pix), .arst_n(!rst_warp), .rst(rst_warp_at_pix), .mismatch(reset_mismatch[6])
+  );
   assign rst_warp_scan = rst_warp || rst_pix_at_warp;
   assign rst_pix_scan  = rst_pix || rst_warp_at_pix;
 
   // The parallel ports run on their own clocks, each with its own reset.
   logic rst_sensor, rst_symbol;
 
-  hmd_reset_sync sensor_reset (.clk(sen_clk), .arst_n(rst_n), .rst(rst_sensor));
-  hmd_reset_sync symbol_reset (.clk(sym_clk), .arst_n(rst_n), .rst(rst_symbol));
+  hmd_reset_sync sensor_reset (.clk(sen_clk), .arst_n(rst_n), .rst(rst_sensor), .mismatch(reset_mismatch[8]));
+  hmd_reset_sync symbol_reset (.clk(sym_clk), .arst_n(rst_n), .rst(rst_symbol), .mismatch(reset_mismatch[9]));
 
   // SCENE RECEIVER
   logic        pix_valid, pix_de, pix_hsync_n, pix_vsync_n, rx_locked, rx_mismatch;
@@ -355,8 +370,11 @@ module hmd_top #(
   );
 
   // STATUS INTO clk_warp
+  logic status_mismatch;
+
   hmd_sync2_tmr #(.W(4)) status_sync (
-    .clk(clk_warp), .d({scene_locked, layer_live}), .q({scene_locked_warp, layer_live_warp})
+    .clk(clk_warp), .d({scene_locked, layer_live}), .q({scene_locked_warp, layer_live_warp}),
+    .mismatch(status_mismatch)
   );
 
   // FAULTS
@@ -367,13 +385,16 @@ module hmd_top #(
   hmd_fault_monitor #(.DOMAINS(5), .EVENTS(2), .WARP_EVENTS(3)) fault_monitor (
     .arst_n(rst_n && system_locked),
     .clk_warp,
-    .warp_mismatch(host_mismatch || warp_mismatch || cache_mismatch_warp || scan_mismatch_warp),
+    .warp_mismatch(host_mismatch || warp_mismatch || cache_mismatch_warp || scan_mismatch_warp
+                   || status_mismatch || |reset_mismatch[4:2]),
     .warp_corrected({alert_scrub_corrected, mesh_scrub_corrected, cache_parity}),
     .warp_uncorrectable({alert_scrub_uncorrectable, mesh_scrub_uncorrectable, cache_released}),
     .warp_detected({1'b0, alert_uncorrectable, mesh_read_uncorrectable}),
     .domain_clk({sym_clk, sen_clk, clk_pix, clk_scene, clk_mem}),
-    .domain_mismatch({symbol_mismatch, sensor_mismatch, scan_mismatch || |panel_mismatch,
-                      rx_mismatch || scene_mismatch, mem_mismatch || cache_mismatch_mem}),
+    .domain_mismatch({symbol_mismatch || reset_mismatch[9], sensor_mismatch || reset_mismatch[8],
+                      scan_mismatch || |panel_mismatch || |reset_mismatch[6:5],
+                      rx_mismatch || scene_mismatch || reset_mismatch[7],
+                      mem_mismatch || cache_mismatch_mem || |reset_mismatch[1:0]}),
     .domain_corrected({2'b00, 2'b00, 2'b00, 2'b00, {cache_corrected, ecc_corrected}}),
     .domain_uncorrectable({2'b00, 2'b00, 2'b00, 2'b00, {cache_uncorrectable, ecc_uncorrectable}}),
     .corrected_count, .uncorrectable_count, .fault(fault_q)

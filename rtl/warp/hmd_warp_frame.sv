@@ -61,7 +61,7 @@ module hmd_warp_frame
   // SCAN POSITION
   logic [9:0] scan_prev;
   logic       scan_frame_prev;
-  logic [2:0] scan_mismatch;
+  logic [3:0] scan_mismatch;
 
   always_ff @(posedge clk) begin
     scan_prev       <= scan_line;
@@ -96,7 +96,7 @@ module hmd_warp_frame
   frame_t state, next;
   logic   ack;
 
-  hmd_sync2_tmr #(.W(1)) u_ack_sync (.clk, .d(latch_ack), .q(ack));
+  hmd_sync2_tmr #(.W(1)) u_ack_sync (.clk, .d(latch_ack), .q(ack), .mismatch(scan_mismatch[3]));
 
   // Armed out of reset, so the first blanking after reset already latches.
   localparam frame_t FRAME_INIT = '{phase: IDLE, armed: 1'b1, default: '0};
