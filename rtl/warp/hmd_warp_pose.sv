@@ -300,6 +300,10 @@ module hmd_warp_pose
     p3       <= p2;
     p3_value <= table_value;
 
+    // A table word with a double error would project its node far off and send every span
+    // beside it across the source, so the node is taken as one that cannot be projected.
+    if (table_double) p3.node_ok <= 1'b0;
+
     p4         <= p3;
     p4_value   <= p3_value;
 
