@@ -9,7 +9,7 @@ module tb_sync2_tmr;
 
   hmd_sync2_tmr #(.W(W), .REPORT_CLOCKS(REPORT)) dut (.clk, .d, .q, .mismatch);
 
-  // An instance without the new port, as every instance on main is wired.
+  // An instance with the report left open.
   hmd_sync2_tmr #(.W(W)) plain (.clk, .d, .q(q_plain));
 
   always #5 clk = !clk;
