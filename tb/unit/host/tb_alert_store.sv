@@ -49,6 +49,11 @@ module tb_alert_store;
     end
   endtask
 
+  // Words of the saturation case hold their own address.
+  function automatic logic [63:0] lane_value(input int word);
+    return {32'(word) ^ 32'h5a5a_0000, ~32'(word)};
+  endfunction
+
   // SECDED REFERENCE
   // The extended Hamming code of doc/formats.rst, written out here: data bits at the Hamming
   // positions from 3 upward that are not powers of two, check bit c over the positions with bit
@@ -153,30 +158,35 @@ module tb_alert_store;
 
   // LANE READS
   // Inputs change at the falling edge, and outputs are sampled just after it, so a sample shows
-  // what the next rising edge takes. The grant shows in the clock after the take, and the
-  // request stays up in that clock, as a client that waits for its grant leaves it. One client
-  // requests one word, and the answer is checked against the clock of its grant.
+  // what the next rising edge takes. A client offers a request for one clock and sees in the
+  // next clock, from rd_grant, whether it was taken. A refused request is offered again two
+  // clocks after its last offer, as an eye's channel does while its other channel is offered.
+  task automatic offer(input int client, input int word, output longint granted);
+    int offers = 0;
+    forever begin
+      @(negedge clk);
+      rd_req[client]  = 1'b1;
+      rd_addr[client] = 11'(word);
+      offers++;
+      @(negedge clk);
+      rd_req[client] = 1'b0;
+      #1;
+      if (rd_grant[client] || offers == 64) break;
+      @(negedge clk);
+    end
+    check($sformatf("lane %0d granted within 64 offers", client), rd_grant[client]);
+    granted = cycle;
+  endtask
+
   task automatic lane_read(input int client, input int word, output logic [63:0] data,
                            output logic double_seen);
     longint granted;
-    @(negedge clk);
-    rd_req[client]  = 1'b1;
-    rd_addr[client] = 11'(word);
-    #1;
-    while (!rd_grant[client]) begin
+    offer(client, word, granted);
+    for (int t = 0; t < 8 && !rd_valid[client]; t++) begin
       @(negedge clk);
       #1;
     end
-    granted = cycle;
-    @(negedge clk);
-    rd_req[client] = 1'b0;
-    double_seen = 1'b0;
-    #1;
-    while (!rd_valid[client]) begin
-      @(negedge clk);
-      #1;
-    end
-    data = rd_data;
+    data        = rd_data;
     double_seen = uncorrectable;
     check($sformatf("lane %0d answer %0d clocks after its grant", client, cycle - granted),
           cycle - granted == LATENCY - 1);
@@ -207,6 +217,32 @@ module tb_alert_store;
     if (scrub_uncorrectable) double_pulses <= double_pulses + 1;
     if (uncorrectable) read_double_pulses <= read_double_pulses + 1;
   end
+
+  // PORT MONITOR
+  // Every clock: a grant answers an offer of the clock before, at most one client is granted,
+  // and rd_valid follows each grant three clocks later and at no other time.
+  logic [CLIENTS-1:0]      offered_q = '0;
+  logic [3:1][CLIENTS-1:0] grant_age = '0;
+  integer                  unoffered_grants = 0, multiple_grants = 0, stray_answers = 0;
+
+  always @(posedge clk) offered_q <= rd_req;
+
+  always @(negedge clk) begin
+    #2;
+    if ((rd_grant & ~offered_q) != '0) unoffered_grants++;
+    if ($countones(rd_grant) > 1)      multiple_grants++;
+    if (rd_valid != grant_age[3])      stray_answers++;
+    grant_age = {grant_age[2:1], rd_grant};
+  end
+
+  task automatic port_checks(input string when);
+    check($sformatf("%s: every grant answers an offer of the clock before (%0d clocks without)",
+                    when, unoffered_grants), unoffered_grants == 0);
+    check($sformatf("%s: at most one grant a clock (%0d clocks with more)", when, multiple_grants),
+          multiple_grants == 0);
+    check($sformatf("%s: rd_valid three clocks after each grant and at no other time (%0d clocks wrong)",
+                    when, stray_answers), stray_answers == 0);
+  endtask
 
   initial begin
     logic [63:0] word, expected;
@@ -256,105 +292,237 @@ module tb_alert_store;
     check("writes beyond the store leave word 0", word == 64'h0123_4567_89ab_cdef);
 
     // LANE PORT
+    // Each case but the first starts from a reset, so no scrub read takes the port in its first
+    // 16 clocks.
     lane_read(2, 700, word, double_seen);
     check("lane read data", word == 64'h5555_aaaa_0f0f_f0f0 && !double_seen);
 
-    // all four clients at once: each is granted once, in turn, within four clocks of the first
-    // take and the one that a scrub read may take
+    // a request offered for one clock on a free port is taken, granted once in the next clock
+    // and answered three clocks after the grant
     begin
-      int granted_at [CLIENTS];
-      int grants = 0;
+      int grants = 0, answers = 0;
+      reset_dut();
       @(negedge clk);
-      for (int c = 0; c < CLIENTS; c++) begin
-        rd_req[c]  = 1'b1;
-        rd_addr[c] = c == 0 ? 11'd0 : c == 1 ? 11'd700 : c == 2 ? 11'd1535 : 11'd5;
-        granted_at[c] = -1;
-      end
+      rd_req[2]  = 1'b1;
+      rd_addr[2] = 11'd700;
+      @(negedge clk);
+      rd_req[2] = 1'b0;
       #1;
-      for (int t = 0; t < 2 * CLIENTS && grants < CLIENTS; t++) begin
-        check("at most one grant a clock", $countones(rd_grant) <= 1);
+      check("a one-clock offer is granted in the next clock", rd_grant == 4'b0100);
+      for (int t = 0; t < 8; t++) begin
+        grants += $countones(rd_grant);
+        if (rd_valid[2]) begin
+          answers++;
+          check("one-clock offer answered with its word", rd_data == 64'h5555_aaaa_0f0f_f0f0);
+        end
+        @(negedge clk);
+        #1;
+      end
+      check($sformatf("a one-clock offer is granted once (%0d grants)", grants), grants == 1);
+      check($sformatf("a one-clock offer is answered once (%0d answers)", answers), answers == 1);
+    end
+
+    // an offer in the clock of a host read is refused, is not kept by the store, and is taken
+    // when offered again
+    begin
+      int grants = 0;
+      logic [31:0] host_answer;
+      reset_dut();
+      @(negedge clk);
+      bus_rd     = 1'b1;
+      bus_addr   = 16'h8000 + 16'(2 * 700);
+      rd_req[0]  = 1'b1;
+      rd_addr[0] = 11'd0;
+      @(negedge clk);
+      bus_rd    = 1'b0;
+      rd_req[0] = 1'b0;
+      #1;
+      check("an offer in the clock of a host read is refused", rd_grant == '0);
+      for (int t = 0; t < 6; t++) begin
+        grants += $countones(rd_grant);
+        if (t == 3) host_answer = rdata;
+        @(negedge clk);
+        #1;
+      end
+      check("the host read beside the refused offer is answered", host_answer == 32'h0f0f_f0f0);
+      check($sformatf("a refused offer is not taken later (%0d grants)", grants), grants == 0);
+      lane_read(0, 0, word, double_seen);
+      check("the offer made again is taken and answered",
+            word == 64'h0123_4567_89ab_cdef && !double_seen);
+    end
+
+    // A request left up in the clock of its grant is taken again and read twice.
+    begin
+      int grants = 0, answers = 0;
+      reset_dut();
+      @(negedge clk);
+      rd_req[1]  = 1'b1;
+      rd_addr[1] = 11'd700;
+      @(negedge clk);
+      #1;
+      grants += rd_grant[1];
+      @(negedge clk);
+      rd_req[1] = 1'b0;
+      #1;
+      for (int t = 0; t < 8; t++) begin
+        grants += rd_grant[1];
+        if (rd_valid[1]) begin
+          answers++;
+          check("each read of the held request answers its word", rd_data == 64'h5555_aaaa_0f0f_f0f0);
+        end
+        @(negedge clk);
+        #1;
+      end
+      check($sformatf("a request held through its grant clock is granted twice (%0d)", grants), grants == 2);
+      check($sformatf("a request held through its grant clock is read twice (%0d)", answers), answers == 2);
+    end
+
+    // SATURATION
+    // Every client offers from two channels in turn and keeps both full, so every client offers
+    // in every clock. Grants must follow the clients in turn, and every request must be answered
+    // with its own word, in the order of the grants.
+    begin
+      localparam int PER_CLIENT = 40;
+      int     pending [CLIENTS][$], granted_words [CLIENTS][$];
+      int     channel_word [CLIENTS][2];
+      longint first_offer [CLIENTS][2], last_grant [CLIENTS];
+      logic   busy [CLIENTS][2];
+      logic [CLIENTS-1:0] offered_before;
+      int     grants [CLIENTS];
+      int     previous, last, expected, out_of_turn, wrong_words, longest_wait, longest_gap;
+      int     outstanding;
+
+      for (int w = 0; w < CLIENTS * PER_CLIENT; w++) write_word(100 + w, lane_value(100 + w));
+      reset_dut();
+      for (int c = 0; c < CLIENTS; c++) begin
+        for (int k = 0; k < PER_CLIENT; k++) pending[c].push_back(100 + c * PER_CLIENT + k);
+        busy[c]       = '{1'b0, 1'b0};
+        grants[c]     = 0;
+        last_grant[c] = cycle;
+      end
+      offered_before = '0;
+      previous       = 1;
+      last           = CLIENTS - 1;
+      out_of_turn    = 0;
+      wrong_words    = 0;
+      longest_wait   = 0;
+      longest_gap    = 0;
+      outstanding    = CLIENTS * PER_CLIENT;
+
+      for (int t = 0; t < 40 * PER_CLIENT && outstanding > 0; t++) begin
+        @(negedge clk);
+        #1;
+
+        // the grant seen now answers the offers of the clock before, made by channel previous
+        if (rd_grant != '0) begin
+          expected = -1;
+          for (int k = 1; k <= CLIENTS && expected < 0; k++)
+            if (offered_before[(last + k) % CLIENTS]) expected = (last + k) % CLIENTS;
+          for (int c = 0; c < CLIENTS; c++)
+            if (rd_grant[c]) begin
+              if (c != expected) out_of_turn++;
+              last = c;
+            end
+        end
         for (int c = 0; c < CLIENTS; c++)
-          if (rd_grant[c]) begin
-            granted_at[c] = t;
-            grants++;
+          if (offered_before[c] && rd_grant[c]) begin
+            granted_words[c].push_back(channel_word[c][previous]);
+            busy[c][previous] = 1'b0;
+            grants[c]++;
+            longest_wait = longest_wait > int'(cycle - first_offer[c][previous])
+                           ? longest_wait : int'(cycle - first_offer[c][previous]);
+            longest_gap  = longest_gap > int'(cycle - last_grant[c])
+                           ? longest_gap : int'(cycle - last_grant[c]);
+            last_grant[c] = cycle;
           end
-        @(negedge clk);
-        for (int c = 0; c < CLIENTS; c++) if (granted_at[c] >= 0) rd_req[c] = 1'b0;
-        #1;
+
+        // answers, in the order of the grants
+        for (int c = 0; c < CLIENTS; c++)
+          if (rd_valid[c]) begin
+            if (granted_words[c].size() == 0 || rd_data != lane_value(granted_words[c][0]))
+              wrong_words++;
+            if (granted_words[c].size() != 0) void'(granted_words[c].pop_front());
+            outstanding--;
+          end
+
+        // this clock's offers, from the other channel
+        previous = !previous;
+        for (int c = 0; c < CLIENTS; c++) begin
+          if (!busy[c][previous] && pending[c].size() != 0) begin
+            channel_word[c][previous] = pending[c].pop_front();
+            busy[c][previous]         = 1'b1;
+            first_offer[c][previous]  = cycle;
+          end
+          rd_req[c]  = busy[c][previous];
+          rd_addr[c] = 11'(channel_word[c][previous]);
+        end
+        offered_before = rd_req;
       end
       rd_req = '0;
-      check("four clients granted", grants == CLIENTS);
+
+      check($sformatf("saturation: every request answered (%0d left)", outstanding), outstanding == 0);
+      check($sformatf("saturation: each client served in turn (%0d grants out of turn)", out_of_turn),
+            out_of_turn == 0);
+      check($sformatf("saturation: every answer is the granted word, in grant order (%0d wrong)", wrong_words),
+            wrong_words == 0);
       for (int c = 0; c < CLIENTS; c++)
-        check($sformatf("client %0d granted within six clocks", c),
-              granted_at[c] >= 1 && granted_at[c] <= CLIENTS + 1);
+        check($sformatf("saturation: client %0d granted all its %0d requests (%0d)", c, PER_CLIENT, grants[c]),
+              grants[c] == PER_CLIENT);
+      // While it offers, a client waits for at most one grant of every other client and one
+      // scrub read. One request can wait longer: the turn of a client comes every CLIENTS clocks,
+      // so always on the clocks of the same channel, and the other channel's request waits until
+      // a scrub read shifts the turn by a clock, one scrub period at most (about 22 clocks here).
+      check($sformatf("saturation: no client waits more than %0d clocks between grants (%0d)",
+                      CLIENTS + 1, longest_gap), longest_gap <= CLIENTS + 1);
+      check($sformatf("saturation: no request waits more than %0d clocks (%0d)", 32, longest_wait),
+            longest_wait <= 32);
+      $display("tb_alert_store: saturation, longest wait of one request %0d clocks, of one client %0d",
+               longest_wait, longest_gap);
     end
 
-    // a client that keeps requesting does not starve the others
-    begin
-      int count [CLIENTS];
-      for (int c = 0; c < CLIENTS; c++) count[c] = 0;
-      @(negedge clk);
-      rd_req = '1;
-      repeat (40) begin
-        #1;
-        for (int c = 0; c < CLIENTS; c++) if (rd_grant[c]) count[c]++;
-        @(negedge clk);
-      end
-      @(negedge clk);
-      rd_req = '0;
-      for (int c = 0; c < CLIENTS; c++)
-        check($sformatf("client %0d has its share of 40 clocks (%0d grants)", c, count[c]),
-              count[c] >= 8);
-    end
-
-    // A host write and a lane read in the same clock: the read returns the old word, and a
-    // read granted after the word is written returns the new one.
-    begin
-      logic [63:0] answers [$];
+    // HOST WRITE AGAINST LANE READ
+    // The high half of a host word is taken in clock T and the word is written in clock T + 2,
+    // when the port takes no lane read. A read taken in T + 1 or before returns the old word, one
+    // taken in T + 3 or later the new one. One offer is made in each clock from T - 1 to T + 4 in
+    // turn, each on a fresh reset.
+    for (int offset = -1; offset <= 4; offset++) begin
+      longint high_at, granted;
+      logic [63:0] answer;
       write_word(41, 64'h0000_0000_cccc_cccc);
+      reset_dut();
       bus_write(16'h8000 + 16'(2 * 41), 32'hdddd_dddd);
-      @(negedge clk);
       fork
         begin
-          bus_wr = 1'b1;
-          bus_addr = 16'h8000 + 16'(2 * 41 + 1);
+          repeat (2) @(negedge clk);
+          bus_wr    = 1'b1;
+          bus_addr  = 16'h8000 + 16'(2 * 41 + 1);
           bus_wdata = 32'h2;
-          rd_req[3] = 1'b1;
-          rd_addr[3] = 11'd41;
+          high_at   = cycle;
           @(negedge clk);
           bus_wr = 1'b0;
-          repeat (5) @(negedge clk);
-          rd_req[3] = 1'b0;
         end
         begin
-          int granted [$];
-          int valid_count = 0;
-          #1;
-          for (int t = 0; t < 14; t++) begin
-            if (rd_grant[3]) granted.push_back(t);
-            if (rd_valid[3]) begin
-              answers.push_back(rd_data);
-              valid_count++;
-            end
+          repeat (offset + 1) @(negedge clk);
+          offer(3, 41, granted);
+          for (int t = 0; t < 8 && !rd_valid[3]; t++) begin
             @(negedge clk);
             #1;
           end
-          // A read is taken a clock before its grant shows. The scrub may take one of the first
-          // two clocks.
-          check($sformatf("a read taken in the clock of the host write or the next (%p)", granted),
-                granted.size() > 0 && granted[0] >= 1 && granted[0] <= 2);
-          check("no lane read taken in the clock the word is written", !(3 inside {granted}));
-          check("one answer per grant", valid_count == granted.size());
-          for (int k = 0; k < granted.size() && k < answers.size(); k++)
-            if (granted[k] <= 2)
-              check($sformatf("read taken %0d clocks after the host write returns the old word", granted[k] - 1),
-                    answers[k] == 64'h0000_0000_cccc_cccc);
-            else
-              check($sformatf("read taken %0d clocks after the host write returns the new word", granted[k] - 1),
-                    answers[k] == 64'h0000_0002_dddd_dddd);
+          answer = rd_data;
         end
       join
+      // granted holds the clock after the take
+      if (offset == 2)
+        check("a lane offer in the clock the host word is written is refused", granted - 1 != high_at + 2);
+      if (granted - 1 <= high_at + 1)
+        check($sformatf("read taken %0d clocks after the host high half returns the old word",
+                        granted - 1 - high_at), answer == 64'h0000_0000_cccc_cccc);
+      else
+        check($sformatf("read taken %0d clocks after the host high half returns the new word",
+                        granted - 1 - high_at), answer == 64'h0000_0002_dddd_dddd);
     end
+
+    port_checks("lane cases");
 
     // SINGLE ERROR
     write_upset(3, 64'h0f0f_0f0f_1234_5678, 72'h1 << 17);
@@ -463,6 +631,7 @@ module tb_alert_store;
              second_pass - first_pass, (second_pass - first_pass) / 90.0e3);
     check("scrub pass under one second", second_pass - first_pass < 90_000_000);
 
+    port_checks("whole run");
     check("no TMR disagreement", !mismatch);
     $display("tb_alert_store: %0d checks, %0d errors", checks, errors);
     $display("%0d passed, %0d failed", checks - errors, errors);
