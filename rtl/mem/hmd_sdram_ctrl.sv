@@ -165,7 +165,6 @@ module hmd_sdram_ctrl #(
     .clk, .rst(1'b0), .en(1'b1), .d(np), .q(p), .mismatch(payload_mismatch)
   );
 
-  assign mismatch = state_mismatch || payload_mismatch;
 
   // WARM START
   // Set by the first LOAD MODE after configuration and kept over every later reset, so that only
@@ -180,6 +179,10 @@ module hmd_sdram_ctrl #(
   (* keep *) always_ff @(posedge clk) warm_a <= warm || warm_set;
   (* keep *) always_ff @(posedge clk) warm_b <= warm || warm_set;
   (* keep *) always_ff @(posedge clk) warm_c <= warm || warm_set;
+
+  // The hand-built copies report with the registers, so their one-clock upsets are counted too.
+  assign mismatch = state_mismatch || payload_mismatch || rst_a != rst_b || rst_b != rst_c
+                    || warm_a != warm_b || warm_b != warm_c;
 
   // DECISIONS
   // The column command needs an open row and ACTIVE and AUTO REFRESH need none, so the three exclude each other.

@@ -16,7 +16,7 @@ FAULT_KNOWN  := tests/cases/fault/known_misses.txt
 # rd: upset targets public for reading only, the model settled after each upset (rw for a cross-check)
 FAULT_ACCESS ?= rd
 # Lists that aim at some of the required places only
-FAULT_PARTIAL := full_reset full_mem full_warp no_parity groups
+FAULT_PARTIAL := full_reset full_mem full_warp no_parity groups held
 
 # fault_run MODEL, LIST, SURVEY: tests/cases/fault/LIST.txt on one model, judged against the known misses
 define fault_run
@@ -87,6 +87,17 @@ fault-lists:
 	  --copy '$(FAULT_WARP_ALONE):single:release=*.warp_reset@1000:10'
 	$(FAULT_GEN) $(FAULT_EARLY) --seed 16 --output tests/cases/fault/groups.txt \
 	  --copy '$(FAULT_NEW_GROUPS):single:17:1'
+	$(FAULT_GEN) $(FAULT_EARLY) --seed 18 --output tests/cases/fault/held.txt $(FAULT_HELD)
+
+# Held chains of the synchronizers of each unit and of the reset synchronizers, and single upsets of
+# the asynchronous FIFOs' pointers, whose reports the units wire since a504cfa.
+FAULT_HELD := --copy 'tmr.reset:persistent:3:1' --copy 'tmr.crossing/scope=TOP.hmd_top.scanout*:persistent:2:1'
+FAULT_HELD += --copy 'tmr.crossing/scope=TOP.hmd_top.host*:persistent:1:1'
+FAULT_HELD += --copy 'tmr.crossing/scope=TOP.hmd_top.status_sync:persistent:1:1'
+FAULT_HELD += --copy 'tmr.crossing/scope=TOP.hmd_top.warp*:persistent:1:1'
+FAULT_HELD += --copy 'tmr.crossing/scope=TOP.hmd_top.mem_system*:persistent:2:1'
+FAULT_HELD += --copy 'tmr.crossing/scope=TOP.hmd_top.cache*:persistent:2:1'
+FAULT_HELD += --copy 'tmr.fifo_pointer/scope=*u_fifo*+tmr.fifo_pointer/scope=*u_messages*:single:2:1'
 
 # SURVEY AND BUILD
 # fault_flavour NAME, RTL, TOP, SURVEY OPTIONS: the design's clocked state is surveyed, classed and
@@ -174,8 +185,10 @@ fault-rom: $(FAULT_BUILD)/rom/check
 	@$< | grep -E "^(PASS|FAIL)" | tee $(FAULT_BUILD)/rom/log.txt; grep -q "^PASS" $(FAULT_BUILD)/rom/log.txt
 
 # The full campaign adds the first clocks after the board reset, a reset of clk_mem alone and of
-# clk_warp alone, each its own fault-free run, and one upset in each group classed at 00525a6.
-fault-full: fault-case-full fault-case-full_reset fault-case-full_mem fault-case-full_warp fault-case-groups
+# clk_warp alone, each its own fault-free run, one upset in each group classed at 00525a6 and the
+# held synchronizer chains.
+fault-full: fault-case-full fault-case-full_reset fault-case-full_mem fault-case-full_warp fault-case-groups \
+            fault-case-held
 
 # BYPASSED VOTER
 # The horizontal counter of the output timing loses its voter. The campaign must then see the panels change.

@@ -933,8 +933,8 @@ void after_eval(FaultTop* top) {
     for (int i : c.injections) {
         const Injection& inj = injections[i];
         if (!inj.applied && inj.at_ps != UINT64_MAX && now > inj.at_ps + settings.give_up_us * kUsPs) {
-            std::printf("copy %d: %s upset found no read within %.0f us\n", child_index, inj.group.c_str(),
-                        settings.give_up_us);
+            std::printf("copy %d: %s upset found no read within %.0f us (%s)\n", child_index, inj.group.c_str(),
+                        settings.give_up_us, inj.target.empty() ? "no target" : inj.target.c_str());
             injections[i].at_ps = UINT64_MAX;
         }
     }
