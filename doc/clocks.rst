@@ -111,6 +111,16 @@ routed delay. Kinds:
 * **reset**: asynchronous assertion, release on the third destination clock,
   three synchronizers voted.
 
+Every crossing of three chains, the reset synchronizers included, reports a
+disagreement of its last flops that lasts 4 destination clocks
+(``mismatch`` of ``hmd_sync2_tmr`` and ``hmd_reset_sync``). Sampling skew and
+a release that meets the clock edge part the chains for one clock only, so
+they are never reported. Each owner ORs the output into the mismatch output
+that it already has in the destination clock, and the fault monitor
+registers the OR of each domain once before its run counter, so no
+disagreement crosses a clock before it is registered in its own domain. The
+counts then cross as the gray x3 rows below say (doc/protection.rst).
+
 Bounds. For gray, held-data and multi-bit level crossings every bit's routed
 delay from the launching flop to the first synchronizer flop must lie below
 one destination period less 1.5 ns: 6.8 ns into ``clk_mem``, 9.6 ns into
@@ -179,8 +189,7 @@ scene PLL                     ``clk_mem``,     lock                             
 ``clk_mem``                   each source      loss seen by the activity monitor    toggle x3      13.8 ns
 ``clk_mem``, sources,         ``clk_warp``     corrected and uncorrectable events   gray x3        9.6 ns
 ``clk_pix``                                    (2 bits each)
-scene PLL                     ``clk_warp``     lock, for ``STATUS``                 level          1.0 ns
-                                                                                                   chain
+``clk_mem``                   ``clk_warp``     scene lock, for ``STATUS``           level x3       9.6 ns
 pins                          ``clk_warp``     ``spi_sck``, ``spi_cs_n``,           level x3       1.0 ns
                                                ``spi_mosi``                                        chain
 ============================  ===============  ===================================  =============  ========
@@ -259,22 +268,12 @@ restart).
 Departures of the built design
 ------------------------------
 
-``hmd_reset_sync`` and the pointer crossings of ``hmd_async_fifo`` now use
-three voted chains, and so do the completion counts and epochs of the tile
-cache. The following crossings still go through ``hmd_sync2``, one chain,
-where the table above asks for three. They are open:
-
-==================================  =====================================================
-Instance                            Crossing
-==================================  =====================================================
-``hmd_warp_frame.u_ack_sync``       ``latch_ack`` into ``clk_warp``
-``hmd_port_monitor.port_sync``      port good and source clock toggle of the monitors
-                                    that the top still holds for the sensor and
-                                    symbology pins
-``hmd_top.status_sync``             lock and layer live for ``STATUS``
-``hmd_top.mismatch_sync``           TMR disagreements into the fault latch, replaced by
-                                    ``hmd_fault_monitor`` once the top instantiates it
-==================================  =====================================================
+The latch answer (``hmd_warp_frame.u_ack_sync``) and the ``STATUS`` flags
+(``hmd_top.status_sync``), which this section once listed on one chain, use
+three voted chains, and the port monitors and the top's single disagreement
+synchronizer that it listed are gone. A grep of the RTL at a504cfa finds one
+``hmd_sync2`` left, the source clock toggle of each activity monitor
+(``hmd_layer_writer.u_sync_activity``), which the table allows.
 
 A ring buffer's origin and layout stay in ``clk_mem``, where the memory-side
 map applies them to the misses (doc/formats.rst, ring layout), so nothing of

@@ -302,12 +302,13 @@ Found while writing the specification
        (the replay of L3), resets a whole domain, or flips a bit of a
        register write.
      - high
-     - Partly fixed. ``hmd_reset_sync``, the pointer crossings of
-       ``hmd_async_fifo`` and the cache's counts use three voted chains.
-       The SPI pins, the latch handshake and other crossings still use one
-       (doc/clocks.rst).
+     - Fixed. ``hmd_reset_sync``, the pointer crossings of
+       ``hmd_async_fifo``, the cache's counts, the SPI pins, the latch
+       handshake and ``STATUS`` use three voted chains. Only the activity
+       monitors' clock toggles keep one, as doc/clocks.rst allows.
      - ``make fault``: upsets of the reset and crossing chains masked
-       (runs/fault-first-campaign.md). The single chains: no test
+       (runs/fault-first-campaign.md); ``make fault-case-held`` holds
+       chains of every kind of unit (runs/fault-full-e1f3604.md)
    * - S9
      - Changing ``spi_miso`` after the detected falling edge of
        ``spi_sck`` puts it up to 56 ns after that edge, beyond the 50 ns
@@ -759,14 +760,17 @@ Found since
        only after 255 clocks, it is not counted, and the FIFO pointers,
        voted chains and reset synchronizers report none.
      - medium
-     - None yet.
+     - The fault monitor takes every TMR disagreement of each domain.
+       Since a504cfa every voted chain, reset synchronizer and
+       asynchronous FIFO reports into its unit's mismatch output.
      - ``make fault`` and ``make fault-full``: 9 of 9 held upsets failed
        before the fault monitor was in the top. ``make fault`` at 00525a6:
        both held upsets (``u_port_a.u_state``, the committed pose's
        ``hmd_tmr_reg``) reported (runs/fault-ci-00525a6.md). ``make
        fault-full`` at 00525a6: four of six held upsets reported, the two
-       others in ``hmd_sync2_tmr`` chains, which still report nothing
-       (runs/fault-full-00525a6.md)
+       others in ``hmd_sync2_tmr`` chains, which still reported nothing
+       (runs/fault-full-00525a6.md). ``make fault-full`` at e1f3604 with
+       the held list: every held chain reported (runs/fault-full-e1f3604.md)
    * - F3
      - One-clock TMR corrections are not counted in ``FAULT_COUNT``.
      - low

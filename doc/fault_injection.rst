@@ -390,7 +390,9 @@ Command                    Runs
 ``make fault-full``        tests/cases/fault/full.txt: three passes over the required places, mixed
                            lists and unlisted state; full_mem.txt and full_warp.txt: upsets in the
                            first clock after a reset of ``clk_mem`` or ``clk_warp`` alone;
-                           groups.txt: one upset in each group classed at 00525a6
+                           groups.txt: one upset in each group classed at 00525a6; held.txt:
+                           held chains of reset synchronizers and of every unit's synchronizers,
+                           and asynchronous FIFO pointer upsets
 ``make fault-bypass``      the voter of the horizontal counter bypassed, must fail
 ``make fault-no-parity``   the texel parity check removed, must fail
 ``make fault-checks``      the three checks of the judge, each on its own altered line, must fail

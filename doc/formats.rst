@@ -182,7 +182,8 @@ Rotation, for each output component ``a``::
     acc  = r[a][0]*dx + r[a][1]*dy + r[a][2]*dz        (exact, 38 bits)
     s[a] = sat18((acc + 2^15) >> 16)
 
-Reciprocal. A node is invalid when ``s[2] < 2^14`` (below 0.25). Otherwise
+Reciprocal. A node is invalid when ``s[2] < 2^14`` (below 0.25), or when its
+table word ``T[idx]`` is read with a double error. Otherwise
 ``sh`` is 0, 1 or 2 so that ``m = s[2] << sh`` lies in ``[2^16, 2^17)``::
 
     idx = m[15:8]          fr = m[7:0]

@@ -45,8 +45,19 @@ therefore reports (``hmd_sync2_tmr`` output ``mismatch``) only a disagreement
 of its last flops that lasts 4 clocks, from the fifth clock for as long as it
 lasts. A single upset of a chain is masked and not counted, and a chain held
 wrong reaches the fault monitor as a persistent disagreement 4 clocks later
-than a register's would, 62 ns in a 65 MHz domain. ``tb_sync2_tmr`` in ``make
-common-test`` shows both.
+than a register's would, 62 ns in a 65 MHz domain. The reset synchronizers
+(``hmd_reset_sync``) report their last flops in the same way, because three
+chains released by one asynchronous edge may leave reset a clock apart.
+``tb_sync2_tmr`` and ``tb_reset_sync`` in ``make common-test`` show both, and
+each fails on a copy whose compare leaves one chain out.
+
+Every instance of the two synchronizers and of ``hmd_async_fifo`` (six TMR
+pointers and flags and two crossings, outputs ``tmr_mismatch_w`` and
+``tmr_mismatch_r``) reports into the mismatch output of its unit in its own
+clock, where the unit ORs it with its other disagreements. The fault monitor
+registers each domain's OR once, so a disagreement never crosses a clock
+before it is counted in its own domain (doc/clocks.rst). ``make lint`` at
+a504cfa lists no open ``mismatch`` pin.
 
 A parity refetch delays one fragment by one miss time. The three-line lead
 leaves about 4000 warp clocks (45 us) of slack on a mean line, so the
@@ -112,7 +123,9 @@ misses, grant
 SDRAM warm-start flag and the controller's reset   ``clk_mem``     three flops voted, outside
 copy, per part                                                     ``hmd_tmr_reg``, so the netlist
                                                                    check does not count them and
-                                                                   the regions do not place them
+                                                                   the regions do not place them;
+                                                                   reported with the controller's
+                                                                   registers
 Buffer managers (buffer states, ring buffer        ``clk_mem``       one per stored layer
 index, origin and flag)
 Ring map per layer (channel served by each part,   ``clk_mem``       three
@@ -293,6 +306,10 @@ Miss request        The request cannot be trusted for its slot or epoch. It comp
                     empty marker tile once every earlier request of its part has its fill, so
                     the completion count stays in step and no fragment waits for ever, and the
                     layer's tags are swept (``hmd_cache_fill``, ``hmd_cache_layer``).
+Reciprocal table    The node projected with the word is made invalid, so the pixels on either
+                    side of it sample 0 from the layers that use its coordinate pair, on every
+                    line that reads the word, until the image is loaded again. Taken as read,
+                    the word put the node far from its neighbours and stalled both eyes (below).
 ==================  ============================================================================
 
 The alert row is shown by ``make io-alert-test`` and the mesh readback by
@@ -537,15 +554,16 @@ requests, parity-checked cache data, tags and stamps of all three layers,
 host words, line messages and tile addresses, fragment queue entries, and
 the unprotected pixel pipeline, node buffers, line buffers and serializers.
 
-On 1c8563e with the synchronizers' disagreement output (``make fault`` at
-cf50eb3, 57 copies, 246 s at two jobs) no single upset of TMR, duplicated,
-SECDED or parity state among 38 changed a pixel, the stamps of all three
-layers among them. Every one of the 9 upsets of TMR registers, counts and
-FIFO pointers moved ``FAULT_COUNT`` bits 15-0 by exactly one. Both held
-copies reached the fault pin within 0.5 us, and 7 of the 8 double errors
+With every synchronizer reporting (``make fault`` at e1f3604, 57 copies,
+350 s at two jobs, runs/fault-full-e1f3604.md) no single upset of TMR,
+duplicated, SECDED or parity state among 38 changed a pixel. Every one of the
+8 upsets of TMR registers moved ``FAULT_COUNT`` bits 15-0 by exactly one, and
+the 4 upsets of synchronizer chains were masked and not counted. Both held
+copies, a tiler state register and a chain of a line message FIFO's read
+pointer crossing, were reported within 0.5 us, and 7 of the 8 double errors
 were reported, with no underrun in the last three lines of any copy after a
-double error, the two miss requests among them. Two copies fail and are
-listed in tests/cases/fault/known_misses.txt:
+double error. Two copies fail and are listed in
+tests/cases/fault/known_misses.txt:
 
 * A staging double error placed on a read of a row above the source. The
   tiler reads the staging store for every row of a tile and drops the decode
@@ -562,10 +580,11 @@ Statement                                Tests
 =======================================  ===================================================================
 A persistent TMR disagreement sets the   ``make io-fault-test``, the monitor alone (202.8 ns from
 fault pin within 0.5 us                  ``clk_mem``, 334.3 and 337.9 ns from the 65 MHz domains, 205.6
-                                         ns from ``clk_warp`` at c2f9ec8), ``tb_sync2_tmr`` in ``make
-                                         common-test`` (a held chain reported from its fifth clock), and
-                                         ``reported late`` of ``make fault`` on the held copies of the
-                                         whole design
+                                         ns from ``clk_warp`` at c2f9ec8), ``tb_sync2_tmr`` and
+                                         ``tb_reset_sync`` in ``make common-test`` (a held chain reported
+                                         from its fifth clock, its sixth for a reset chain held at its
+                                         first flop), and ``reported late`` of ``make fault`` on the held
+                                         copies of the whole design
 Every disagreement that ends within 16   ``tb_tmr_reg`` (every single upset flagged for one clock),
 clocks is counted once in bits 15-0      ``make io-fault-test`` (one-clock disagreements in each domain,
                                          150 apart), and ``not counted`` of ``make fault`` on the TMR
@@ -580,15 +599,20 @@ unit waiting                             staging, miss requests, alert layer and
 ``make fault-checks`` shows each of the three checks of the campaign failing
 on a design that breaks its statement (doc/fault_injection.rst).
 
-``make fault-full`` at cf50eb3 (runs/fault-full-cf50eb3.md) passes with its
-failures listed. Besides the two staging misses above it found three
-departures in the fault reporting (below): the TMR registers of
-``hmd_async_fifo`` are counted nowhere (three copies), a held chain of
-``hmd_reset_sync`` is reported nowhere, and after a double error in a
-reciprocal table word every line of both panels underran to the end of the
-copy. Its upsets after a board reset, a ``clk_mem`` reset and a ``clk_warp``
-reset alone passed, apart from an upset of the monitor's sensor-domain copies
-36 ns after the board reset, which that domain's reset cleared.
+``make fault-full`` at cf50eb3 (runs/fault-full-cf50eb3.md) found three
+departures in the fault reporting: the TMR registers of ``hmd_async_fifo``
+were counted nowhere, a held chain of ``hmd_reset_sync`` was reported
+nowhere, and after a double error in a reciprocal table word every line of
+both panels underran to the end of the copy. All three are fixed, and at
+e1f3604 (runs/fault-full-e1f3604.md) every list passes with its failures
+listed. The held list of ``make fault-full`` holds a chain of the
+synchronizers of every kind of unit and of three reset synchronizers for
+0.5 us, and each was reported within that time. Besides the staging and
+serializer misses, two upsets drew stores that their case never reads (the
+return holding store without a loss, a tag store while the layers are masked
+after a ``clk_mem`` reset) and were not applied. At cf50eb3 an upset of the
+monitor's sensor-domain copies 36 ns after the board reset was cleared by
+that domain's reset and not counted; the lists no longer draw it.
 
 With the voter of the output timing's horizontal counter removed, or the
 scene texel parity check removed, the campaign fails as it must. At cf50eb3
@@ -658,30 +682,11 @@ Staging double errors                       At 5546c58 two of the three that wer
 Parity refetch                              The refetch rewrites both eyes' stores and a read guard keeps
                                             every reader off the slot until the fill completes, instead of
                                             writing the failing eye's store alone (doc/protocol.rst).
-Scanout disagreements in ``clk_warp``       ``hmd_scanout`` reports its ``clk_warp`` copies (line-done
-                                            toggles, scan line synchronizer) on ``tmr_mismatch_warp``, which
-                                            the top does not connect yet, so their disagreements are not
-                                            counted.
-Single-chain crossings                      The crossings listed in doc/clocks.rst under departures use
-                                            one synchronizer chain.
-Asynchronous FIFO disagreements             ``hmd_async_fifo`` leaves the disagreement outputs of its six TMR
-                                            registers and its two crossings open, so an upset of a miss FIFO
-                                            or line message FIFO pointer is counted nowhere (``make
-                                            fault-full`` at cf50eb3, three copies).
-Reset synchronizer chains                   ``hmd_reset_sync`` has no disagreement output, so a chain held
-                                            against the other two is reported nowhere (``make fault-full``
-                                            at cf50eb3).
-Reciprocal table double error               A double error in word 209 of eye 0's table set the fault pin,
-                                            and every line of both panels underran from 122 us after it to
-                                            the end of the copy, 600 us after it (``make fault-full`` at
-                                            cf50eb3). The table keeps the word until the next load. Which
-                                            unit stalls is not traced.
-Voted synchronizer chains                   ``hmd_sync2_tmr`` reports a disagreement of its chains that lasts
-                                            4 clocks (``mismatch``), but only the fault monitor's own gray
-                                            count chains are wired to it. Every other instance leaves the
-                                            output open, so a chain copy held against the other two is
-                                            still reported nowhere (``make fault-full`` at 00525a6, the
-                                            scan line count and a miss FIFO write pointer).
+Ring map's second read                      The second read of a split ring pair (``second_read`` in the
+                                            ring map of ``hmd_mem_system``) is held in single registers
+                                            from the first read's take until its own. An upset fetches
+                                            another tile into the slot, whose texels then disagree with its
+                                            tag until the slot is replaced. It is classed unlisted.
 One voter for the three copies              ``hmd_tmr_reg`` computes the voted value and the next state
                                             once and feeds them to all three copies, where the plan gives
                                             each box its own voter. A single upset of a copy is still

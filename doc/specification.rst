@@ -1156,9 +1156,13 @@ the upset to at least six lit lines of each panel after it:
 
 The reciprocal tables are constant SECDED words (32 bits, 26 of data),
 decoded after the table's read register. A single error is corrected on
-every read. The table raises ``single_err`` or ``double_err`` with the
-corrected word, in the clock after the read. Neither output is wired past
-the pose unit yet, so a double error in a table is not reported.
+every read and not counted, because nothing rewrites the word. A double
+error sets the ``fault`` pin through the pose unit's ``double_err``, and the
+node projected with it is made invalid (doc/formats.rst, reciprocal), so the
+pixels on either side of it sample 0 from the layers that use its coordinate
+pair until the image is loaded again. Projected with the wrong word, the
+node would land far from its neighbours and send every span beside it
+across the source.
 
 Not built yet
 -------------

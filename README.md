@@ -249,7 +249,6 @@ Protection weaknesses:
   register, which only the pose unit uses.
 - Stamps are 8 bits, so a slot last used 256 or more fragments ago reads as busy while its old
   number is in the eye's window; the Murphi model does not have this.
-- `hmd_sync2_tmr` has no disagreement output, so a stuck chain copy is reported nowhere.
 - The reciprocal table is never rewritten, so an upset stays until the next load and a second
   one in the same word is a double error.
 - The TMR boxes are not met: the hook builds them where the placer has already filled the
