@@ -113,5 +113,17 @@ completed, leave the eyes waiting (50 and 27 lines changed).
 - `make fault-bypass`, `make fault-no-parity` and `make fault-standin` were not run on these trees.
 - The whole design was not synthesized with the new outputs. Each wired `hmd_sync2_tmr` adds about
   10 LUT4 and 3 flip-flops (runs/fault-full-cf50eb3.md), and each `hmd_reset_sync` a 3-bit counter.
+  Only the memory side was timed out of context (`make mem-ooc`, seed 1, 4 minutes each):
+
+  | Tree | TRELLIS_COMB | TRELLIS_FF | `clk_mem` (target 160 MHz) | `clk_scene`, `clk_sensor`, `clk_symbol` (87 MHz) |
+  |---|---|---|---|---|
+  | 2aa18d8 | 10,985 | - | 66.26 MHz | 108.96, 106.79, 116.69 MHz |
+  | e1f3604 | 11,171 | 6,362 | 68.59 MHz | 110.35, 105.11, 110.44 MHz |
+
+  Both miss `clk_mem` by far. The critical path at e1f3604 runs from a frame buffer state copy
+  through `ring_ok` and `ring_valid` into the ring map's `target` selection and the port's miss
+  buffer select, 27 logic stages (seed 1), which the reporting does not touch.
+- `make ring-test` fails `ring-test-writer` cases 1 to 4 at 32 virtual lines and case 2 at 16 on
+  e1f3604, and identically (13, 12, 12, 12 and 12 errors) on the RTL of 2aa18d8.
 - The cache was not probed in copy 12; the cause above follows from the table value and the
   copies' results.
