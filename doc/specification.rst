@@ -546,7 +546,13 @@ clock each, and then the eyes in turn. A request of an eye therefore waits
 for at most one grant of the other eye and for the host and scrub clocks in
 between: one clock per alert word while the host loads the layer (one in 576
 clocks at 10 MHz), one per host read, and one scrub read in 1024 clocks with
-a write-back only after a corrected error. Neither eye starves.
+a write-back only after a corrected error. Neither eye starves. One request
+can wait longer while both eyes offer in every clock: each eye's turn then
+falls on the clocks of one of its channels, and the other channel's request
+waits until a host or scrub clock shifts the turn. ``make io-alert-test``
+measures this with four clients offering in every clock and a scrub interval
+of 16 clocks: no client waited more than 5 clocks between grants, and one
+request waited 25 (eb673d8).
 
 =======================================  =====  ==========  ===========  ==================
 ``make warp-test``, eye 0 and eye 1      Lines  Reads a     Most reads   Wait clocks a line,
@@ -1234,9 +1240,13 @@ the upset to at least six lit lines of each panel after it:
 
 The reciprocal tables are constant SECDED words (32 bits, 26 of data),
 decoded after the table's read register. A single error is corrected on
-every read. The table raises ``single_err`` or ``double_err`` with the
-corrected word, in the clock after the read. Neither output is wired past
-the pose unit yet, so a double error in a table is not reported.
+every read and not counted, because nothing rewrites the word. A double
+error sets the ``fault`` pin through the pose unit's ``double_err``, and the
+node projected with it is made invalid (doc/formats.rst, reciprocal), so the
+pixels on either side of it sample 0 from the layers that use its coordinate
+pair until the image is loaded again. Projected with the wrong word, the
+node would land far from its neighbours and send every span beside it
+across the source.
 
 Not built yet
 -------------
