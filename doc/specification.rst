@@ -546,13 +546,15 @@ clock each, and then the eyes in turn. A request of an eye therefore waits
 for at most one grant of the other eye and for the host and scrub clocks in
 between: one clock per alert word while the host loads the layer (one in 576
 clocks at 10 MHz), one per host read, and one scrub read in 1024 clocks with
-a write-back only after a corrected error. Neither eye starves. One request
-can wait longer while both eyes offer in every clock: each eye's turn then
-falls on the clocks of one of its channels, and the other channel's request
-waits until a host or scrub clock shifts the turn. ``make io-alert-test``
-measures this with four clients offering in every clock and a scrub interval
-of 16 clocks: no client waited more than 5 clocks between grants, and one
-request waited 25 (eb673d8).
+a write-back only after a corrected error. Neither eye starves. A client
+that offers from an even number of channels while the others offer in every
+clock can have its turn fall on the clocks of one channel only, so the other
+channel's request waits until a host or scrub clock shifts the turn.
+``make io-alert-test`` measures this with four clients offering from two
+channels each in every clock and a scrub interval of 16 clocks: no client
+waited more than 5 clocks between grants, and one request waited 25
+(eb673d8). The eyes offer from three channels, so each channel's offers fall
+on both phases of the turn.
 
 =======================================  =====  ==========  ===========  ==================
 ``make warp-test``, eye 0 and eye 1      Lines  Reads a     Most reads   Wait clocks a line,
