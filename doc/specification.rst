@@ -554,7 +554,8 @@ channel's request waits until a host or scrub clock shifts the turn.
 channels each in every clock and a scrub interval of 16 clocks: no client
 waited more than 5 clocks between grants, and one request waited 25
 (eb673d8). The eyes offer from three channels, so each channel's offers fall
-on both phases of the turn.
+on both phases of the turn. No bench has measured a three-channel client
+against this case.
 
 =======================================  =====  ==========  ===========  ==================
 ``make warp-test``, eye 0 and eye 1      Lines  Reads a     Most reads   Wait clocks a line,
