@@ -11,10 +11,11 @@ Every received pixel is compared with the bit-exact picture model
 (model/picture.cpp), which the harness links directly.
 
 The testbench is written from doc/formats.rst, doc/interface.rst and
-doc/specification.rst. It reads no internal signal of the design: the pose,
-the frame of each source and the layer masks of each line are found from
-what the line shows, as described below. The only exception is the forced
-reset of one clock domain (Resets below).
+doc/specification.rst. The pose, the frame of each source and the layer
+masks of each line are found from what the line shows, as described below.
+It reads two internal signals of the design only: the synchronizer chains
+of a forced reset of one clock domain (Resets below), and the origin that
+each buffer manager publishes with a ring buffer (Line check).
 
 Board models
 ------------
@@ -113,18 +114,32 @@ must equal one of them exactly. A schedule names, for each stored layer,
 what it shows, and the pose:
 
 * each stored layer: the frame of the previous line, the four newest
-  frames of its source sent whole before the line started, the buffers that
-  a return may have written (below), or nothing (masked);
+  frames of its source sent whole before the line started that the writer
+  can have stored whole, the ring buffer of a return (below), or nothing
+  (masked);
 * pose: the pose of the previous line, the six newest poses committed
   before the line started, or the world layers masked.
 
-After a source returns in mid-frame, a buffer may hold its rows from the row
-where the writer started (frame N) and the rows above it from the next frame
-(N + 1), the layout of the fast return (doc/specification.rst, Input loss
-and return). A ``clk_mem`` reset and the board reset count as a return of
-every source at their release. For the last two returns of each source, and
-for four source frames after each, the harness adds these buffers for a
-start in each of the twelve rows from the row at which the source came back.
+After a source returns, its writer fills a ring buffer (doc/formats.rst,
+Ring layout). The buffer holds the rows from the first row stored, s, to
+the last row of that frame (frame N) and the rows above s of the next frame
+(N + 1). The harness takes s from the origin R that the buffer manager
+publishes with the buffer, s = (V - R) mod V (``ring_valid`` and
+``ring_origin`` of ``hmd_frame_buffers``, public in tb/top/public.vlt). N
+is the frame in which the source came back when s is the row at which it
+came back or a later one, and the next frame otherwise: a source that comes
+back in the last lines of a frame finds its two good lines, and the scene
+its word alignment, only after the vertical sync. The start of a source, a
+``clk_mem`` reset and the board reset count as a return of every source at
+their release. The ring buffer of each of the last four returns of a source
+is a candidate for four source frames after its return. The frame in which
+the source came back is never stored whole, and neither are N and N + 1
+when s > 0, so these are not offered as whole frames. A line that sees the
+rows of only one of the two frames is therefore named as the ring buffer,
+as the other eye and the other lines of its output frame name it. The
+pixels are still compared in full, so an origin that does not match the
+rows stored shows as rows out of place. A ring buffer published with no
+return waiting for it fails ``every ring buffer belongs to a return``.
 
 The candidates are searched in order: the previous line's schedule, then
 every layer on its newest frame with the newest pose, then one part at a
@@ -140,7 +155,8 @@ left out looks the same as a masked one, so a missing sensor or symbology
 layer shows as a layer that is never shown (``sensor layer shown``).
 
 A part of the schedule that another candidate reproduces is marked
-ambiguous and is not used by the rules below: a layer whose frame cannot be
+ambiguous and is not used by the rules below (every other frame offered for
+the layer is tried): a layer whose frame cannot be
 told (its footprint lies outside the source, or another frame gives the same
 pixels), a layer that looks the same masked or shown, a pose that another
 pose reproduces, and a world mask that makes no difference. The schedule of
@@ -720,9 +736,10 @@ Known limits
   a pose older than 2 ms) it is taken as masked.
 * A stored layer that is not built looks the same as one that is masked,
   so it shows as a layer never shown, not as a pixel failure.
-* The returned buffers tried are those that start within twelve rows of the
-  row at which the source came back, for four source frames after each of
-  the last two returns of a source.
+* The first row of a ring buffer is taken from the origin that the design
+  publishes, and its frame from that row and the row at which the source
+  came back. How soon after a return the capture starts is not checked,
+  only that the rows shown are those of the buffer so named.
 * A forced domain reset asserts at the domain's next clock edge, and the
   resets brought into partner domains follow from the forced vote. The
   path from the pins (``rst_n`` and the PLL lock) into one domain alone is

@@ -74,6 +74,13 @@ sim-refcheck: $(TB_BUILD)/refcheck/refcheck $(TB_BUILD)/refcheck/refcheck-mutant
 	    > $(TB_BUILD)/refcheck/mutant.log; then \
 	  echo "FAIL the line check accepted the lines against the mutant model"; exit 1; \
 	else grep "lines," $(TB_BUILD)/refcheck/mutant.log; echo "PASS the line check rejects the mutant model"; fi
+	@for plant in origin frame; do \
+	  if $(TB_BUILD)/refcheck/refcheck --check tests/cases/tb/base $(TB_BUILD)/refcheck/lines.bin $$plant \
+	      > $(TB_BUILD)/refcheck/planted-$$plant.log; then \
+	    echo "FAIL the line check accepted the lines with a ring buffer of the wrong $$plant"; exit 1; \
+	  else grep "lines," $(TB_BUILD)/refcheck/planted-$$plant.log; \
+	    echo "PASS the line check rejects a ring buffer of the wrong $$plant"; fi; \
+	done
 
 # The cross-check runs at the assumed 3 ns round trip, and at 1 ns where the capture must fail.
 sim-units: $(TB_BUILD)/sdram_test $(TB_BUILD)/video_test $(TB_BUILD)/loopback/loopback $(TB_BUILD)/crosscheck/crosscheck \

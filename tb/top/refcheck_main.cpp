@@ -58,8 +58,9 @@ int main(int argc, char** argv) {
     std::string mode = argc > 1 ? argv[1] : "";
     std::string case_dir = argc > 2 ? argv[2] : "tests/cases/tb/base";
     std::string file = argc > 3 ? argv[3] : "build/tb/refcheck/lines.bin";
+    std::string planted = argc > 4 ? argv[4] : "";
     if (mode != "--write" && mode != "--check") {
-        std::printf("usage: refcheck --write|--check CASE FILE\n");
+        std::printf("usage: refcheck --write|--check CASE FILE [origin|frame]\n");
         return 2;
     }
 
@@ -76,6 +77,7 @@ int main(int argc, char** argv) {
     std::string patterns[3] = {settings.text("scene_pattern", "noise"), settings.text("sensor_pattern", "noise"),
                                settings.text("symbol_pattern", "noise")};
     Reference reference;
+    if (!planted.empty()) reference.plant_ring(planted);
     for (int layer = 0; layer < kStored; ++layer) reference.set_pattern(layer, patterns[layer]);
     reference.set_source_lines(vlines);
     reference.base().write_register(0x0007, vlines);
@@ -89,13 +91,17 @@ int main(int argc, char** argv) {
     // SCHEDULE
     // Six frames of each source, each source a third of a frame behind the one before, poses every
     // millisecond, three output frames. The scene is masked on the first lines of the first frame,
-    // the sensor on a few lines of the second, the world layers on a few lines of the third, and the
-    // third shows a symbology buffer written after a return from row 10 on.
+    // the sensor on a few lines of the second, the world layers on a few lines of the third. The
+    // third shows two ring buffers: the symbology's from row 10 of the frame it returned in, and the
+    // sensor's, which returned in the last lines of frame 3, from row 4 of frame 4.
     double frame_ps = (vlines + 38) * kLinePs;
     for (uint64_t f = 0; f < 6; ++f)
         for (int layer = 0; layer < kStored; ++layer)
             reference.frame_sent(layer, f, static_cast<uint64_t>((f + 1 + layer / 3.0) * frame_ps));
     reference.source_returned(2, 2, 10, static_cast<uint64_t>(2.9 * frame_ps));
+    reference.ring_published(2, vlines - 10, static_cast<uint64_t>(4.0 * frame_ps));
+    reference.source_returned(1, 3, vlines - 2, static_cast<uint64_t>(3.5 * frame_ps));
+    reference.ring_published(1, vlines - 4, static_cast<uint64_t>(4.6 * frame_ps));
     for (unsigned serial = 1; serial <= 12; ++serial) {
         CommittedPose pose;
         pose.serial = serial;
@@ -113,7 +119,7 @@ int main(int argc, char** argv) {
             for (int eye = 0; eye < 2; ++eye) {
                 Truth t{eye, line, {}, serial, false, start};
                 t.frames[0] = LayerFrame{out + 1, 0};
-                t.frames[1] = LayerFrame{out + 1, 0};
+                t.frames[1] = out == 2 ? LayerFrame{4, 4} : LayerFrame{out + 1, 0};
                 t.frames[2] = out == 2 ? LayerFrame{2, 10} : LayerFrame{out, 0};
                 if (out == 0 && line < 5) t.frames[0] = LayerFrame{};
                 if (out == 1 && line >= 3 && line < 9) t.frames[1] = LayerFrame{};

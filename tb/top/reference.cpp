@@ -179,7 +179,36 @@ uint64_t Reference::frame_end(int layer, uint64_t frame) const {
 
 void Reference::source_returned(int layer, uint64_t frame, unsigned line, uint64_t t_ps) {
     returns_[layer].push_back({frame, line, t_ps});
-    if (returns_[layer].size() > 2) returns_[layer].erase(returns_[layer].begin());
+    if (returns_[layer].size() > 4) returns_[layer].erase(returns_[layer].begin());
+}
+
+// Source row y lies at y' = (y + R) mod V, so the first row stored is s = (V - R) mod V. It follows
+// the return's row in the same frame, or else lies in the next frame, because the capture starts
+// within a few lines. Rows s to V - 1 are of that frame and rows 0 to s - 1 of the one after.
+LayerFrame Reference::ring_published(int layer, unsigned origin, uint64_t t_ps) {
+    for (auto r = returns_[layer].rbegin(); r != returns_[layer].rend(); ++r) {
+        if (r->t_ps >= t_ps) continue;
+        if (r->ring_known) break;
+        unsigned first = (source_lines_ - origin % source_lines_) % source_lines_;
+        bool same_frame = first >= r->line && r->line < source_lines_;
+        if (planted_ring_ == "origin") first = (first + 1) % source_lines_;
+        if (planted_ring_ == "frame") same_frame = true;
+        r->ring = LayerFrame{static_cast<int64_t>(r->frame + (same_frame ? 0 : 1)), static_cast<int>(first)};
+        r->ring_known = true;
+        return r->ring;
+    }
+    return LayerFrame{};
+}
+
+// The frame a return cut into is never stored whole, nor are those a ring buffer holds in part.
+bool Reference::stored_whole(int layer, uint64_t frame) const {
+    for (const Return& r : returns_[layer]) {
+        if (frame == r.frame && r.line > 0 && r.line < source_lines_) return false;
+        if (r.ring_known && r.ring.split > 0 &&
+            (frame == static_cast<uint64_t>(r.ring.frame) || frame == static_cast<uint64_t>(r.ring.frame) + 1))
+            return false;
+    }
+    return true;
 }
 
 void Reference::pose_committed(const CommittedPose& pose) {
@@ -315,14 +344,12 @@ std::vector<LayerFrame> Reference::frame_options(int layer, uint64_t start_ps, c
     if (preferred.shown()) add(preferred);
     unsigned whole = 0;
     for (auto it = frame_end_[layer].rbegin(); it != frame_end_[layer].rend() && whole < 4; ++it)
-        if (it->second < start_ps) {
+        if (it->second < start_ps && stored_whole(layer, it->first)) {
             add(LayerFrame{static_cast<int64_t>(it->first), 0});
             ++whole;
         }
     for (const Return& r : returns_[layer])
-        if (r.t_ps < start_ps && start_ps - r.t_ps < return_window_ps_ && r.line < source_lines_)
-            for (unsigned split = r.line; split < std::min(source_lines_, r.line + 12); ++split)
-                add(LayerFrame{static_cast<int64_t>(r.frame), static_cast<int>(split)});
+        if (r.ring_known && r.t_ps < start_ps && start_ps - r.t_ps < return_window_ps_) add(r.ring);
     add(LayerFrame{});
     return options;
 }
@@ -471,9 +498,8 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
         Candidate other = best;
         if (best.frames[layer].shown()) {
             finding.frame_ambiguous[layer] = false;
-            unsigned tried = 0;
             for (const auto& f : layer_options[layer])
-                if (f.shown() && f != best.frames[layer] && tried++ < 4) {
+                if (f.shown() && f != best.frames[layer]) {
                     other.frames[layer] = f;
                     if ((finding.frame_ambiguous[layer] = same(eye, line, other, pixels))) break;
                 }

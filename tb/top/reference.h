@@ -108,10 +108,17 @@ public:
     void frame_sent(int layer, uint64_t frame, uint64_t end_ps);
     bool frame_known(int layer, uint64_t frame) const;
     uint64_t frame_end(int layer, uint64_t frame) const;
-    // A source that starts again at `line` of `frame` at t may be stored from a later row on. Such
-    // buffers are tried for `window_ps` after the return.
+    // A source that starts again at `line` of `frame` at t is stored into a ring buffer from a
+    // later row on. Neither that frame nor those the ring holds are stored whole.
     void source_returned(int layer, uint64_t frame, unsigned line, uint64_t t_ps);
+    // The ring buffer of the newest return before t is published with origin R, the rows stored
+    // before the first vertical sync. It is tried for `window_ps` after its return. Returns what
+    // the ring holds, or a frame of -1 when no return is waiting for a ring.
+    LayerFrame ring_published(int layer, unsigned origin, uint64_t t_ps);
     void set_return_window(uint64_t window_ps) { return_window_ps_ = window_ps; }
+    // A wrong ring for the self-tests of the line check: "origin" moves the first row down by one,
+    // "frame" takes the return's frame even where the ring starts in the next frame.
+    void plant_ring(const std::string& kind) { planted_ring_ = kind; }
 
     void pose_committed(const CommittedPose& pose);
     const CommittedPose* pose_by_serial(int serial, uint64_t before_ps) const;
@@ -152,6 +159,8 @@ private:
         uint64_t frame;
         unsigned line;
         uint64_t t_ps;
+        bool ring_known = false;
+        LayerFrame ring;
     };
 
     const std::vector<uint16_t>& scene_frame(const LayerFrame& f);
@@ -161,12 +170,14 @@ private:
     Score score(const picture::Line& line, const std::vector<uint32_t>& pixels) const;
     bool same(int eye, int line, const Candidate& c, const std::vector<uint32_t>& pixels);
     std::vector<LayerFrame> frame_options(int layer, uint64_t start_ps, const LayerFrame& preferred) const;
+    bool stored_whole(int layer, uint64_t frame) const;
 
     picture::Model base_;
     std::array<std::string, kStored> pattern_{"noise", "noise", "noise"};
     unsigned source_lines_ = 768;
     unsigned built_ = 0xF;
     uint64_t return_window_ps_ = UINT64_MAX;
+    std::string planted_ring_;
     std::array<std::map<uint64_t, uint64_t>, kStored> frame_end_;
     std::array<std::vector<Return>, kStored> returns_;
     std::map<std::pair<int, LayerFrame>, std::vector<uint16_t>> scene_frames_;

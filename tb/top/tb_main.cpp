@@ -138,6 +138,7 @@ int main(int argc, char** argv) {
     std::string case_dir = "tests/cases/tb/base", out_dir = "build/tb";
     int vlines_override = -1, frames_override = -1, built_override = -1;
     bool audit = false;
+    std::string planted_ring;
     for (int i = 1; i < argc; ++i) {
         std::string a = argv[i];
         if (a == "--case" && i + 1 < argc) case_dir = argv[++i];
@@ -146,6 +147,7 @@ int main(int argc, char** argv) {
         else if (a == "--frames" && i + 1 < argc) frames_override = std::atoi(argv[++i]);
         else if (a == "--built" && i + 1 < argc) built_override = static_cast<int>(std::strtol(argv[++i], nullptr, 0));
         else if (a == "--audit") audit = true;
+        else if (a == "--plant-ring" && i + 1 < argc) planted_ring = argv[++i];
     }
     CaseSettings settings;
     Checks checks;
@@ -171,6 +173,10 @@ int main(int argc, char** argv) {
     if (!load_register_writes(case_dir + "/regs.txt", regs) || !load_mesh_file(case_dir + "/meshes.txt", nodes)) {
         std::printf("FAIL cannot read regs.txt or meshes.txt of %s\n0 passed, 1 failed\n", case_dir.c_str());
         return 1;
+    }
+    if (!planted_ring.empty()) {
+        reference.plant_ring(planted_ring);
+        std::printf("line check plants a wrong ring buffer (%s), a run with it is no pass\n", planted_ring.c_str());
     }
     // Layers the design builds, for debugging a design that lacks some; a run with it is no pass.
     if (built_override >= 0) {
@@ -394,17 +400,24 @@ int main(int argc, char** argv) {
     unsigned explained = 0;
 
     // HOST TRAFFIC
+    // A start is a return, so the first buffer of each source is a ring buffer.
     auto start_sources = [&](uint64_t start) {
         if (!scene.running()) {
-            scene.start(start, vlines / 3, 517, 3, scene.frame() + 1);
+            uint64_t frame = scene.frame() + 1;
+            scene.start(start, vlines / 3, 517, 3, frame);
+            reference.source_returned(0, frame, vlines / 3, start);
             std::printf("%.3f us: scene source starts\n", start / 1e6);
         }
         if (!sensor.running() && settings.number("sensor_off", 0) == 0) {
-            sensor.start(start + 3 * kUs, vlines / 2, 211, sensor.frame() + 1);
+            uint64_t frame = sensor.frame() + 1;
+            sensor.start(start + 3 * kUs, vlines / 2, 211, frame);
+            reference.source_returned(1, frame, vlines / 2, start + 3 * kUs);
             std::printf("%.3f us: sensor source starts\n", (start + 3 * kUs) / 1e6);
         }
         if (!symbol.running() && settings.number("symbol_off", 0) == 0) {
-            symbol.start(start + 7 * kUs, 5, 1290, symbol.frame() + 1);
+            uint64_t frame = symbol.frame() + 1;
+            symbol.start(start + 7 * kUs, 5, 1290, frame);
+            reference.source_returned(2, frame, 5, start + 7 * kUs);
             std::printf("%.3f us: symbology source starts\n", (start + 7 * kUs) / 1e6);
         }
     };
@@ -910,6 +923,52 @@ int main(int argc, char** argv) {
         if (scope->varFind("chain_a") && std::string(entry.first).rfind("TOP.hmd_top.", 0) == 0)
             sync_scopes.push_back({std::string(entry.first).substr(12), scope});
     }
+    // RING BUFFERS
+    // Each buffer manager publishes the origin of a ring buffer with it, and the line check takes
+    // the source frame and first row from it and the return.
+    struct RingProbe {
+        int layer = -1;
+        const uint8_t* valid = nullptr;
+        const uint16_t* origin = nullptr;
+        bool last = false;
+    };
+    std::vector<RingProbe> ring_probes;
+    for (const auto& entry : *context->scopeNameMap()) {
+        std::string scope_name = entry.first;
+        const VerilatedVar* valid = entry.second->varFind("ring_valid");
+        const VerilatedVar* origin = entry.second->varFind("ring_origin");
+        size_t at = scope_name.find("g_buffers");
+        if (!valid || !origin || at == std::string::npos) continue;
+        size_t digit = scope_name.find_first_of("0123456789", at);
+        RingProbe probe;
+        probe.layer = digit == std::string::npos ? -1 : scope_name[digit] - '0';
+        probe.valid = static_cast<const uint8_t*>(valid->datap());
+        probe.origin = static_cast<const uint16_t*>(origin->datap());
+        if (probe.layer >= 0 && probe.layer < kStored) ring_probes.push_back(probe);
+    }
+    if (ring_probes.size() != static_cast<size_t>(kStored))
+        checks.fail("every ring buffer belongs to a return",
+                    format("%zu of 3 buffer managers with public ring_valid and ring_origin found", ring_probes.size()));
+    auto observe_rings = [&]() {
+        for (auto& probe : ring_probes) {
+            bool valid = *probe.valid & 1;
+            if (valid && !probe.last) {
+                unsigned origin = *probe.origin & 0x3FF;
+                LayerFrame ring = reference.ring_published(probe.layer, origin, now);
+                std::string item = "every ring buffer belongs to a return";
+                std::string text = format("%s ring buffer published at %.3f us with origin %u", kLayerNames[probe.layer],
+                                          now / 1e6, origin);
+                if (!ring.shown()) {
+                    checks.fail(item, text + " after no return");
+                } else {
+                    checks.pass(item);
+                    std::printf("%.3f us: %s holds frame %s\n", now / 1e6, text.c_str(), ring.text().c_str());
+                }
+            }
+            probe.last = valid;
+        }
+    };
+
     auto domain_reset_end = [&](DomainReset& d) {
         d.end_ps = now;
         std::printf("%.3f us: %s reset ends\n", now / 1e6, d.domain.c_str());
@@ -1148,6 +1207,7 @@ int main(int argc, char** argv) {
                 for (uint8_t* chain : d.held) *chain = 0x7;
         top->eval();
         ++evaluations;
+        observe_rings();
 
         for (auto& d : resets) {
             if (d.holding) {
@@ -1207,6 +1267,7 @@ int main(int argc, char** argv) {
     else
         checks.pass("run completes");
     if (!config_done) checks.fail("configuration written", "the host configuration did not finish");
+    if (!planted_ring.empty()) checks.fail("line check without a planted ring buffer", planted_ring);
     if (lines_checked == lines_black) checks.fail("pixels bit-exact against the model", "no line was checked");
     else checks.pass("pixels bit-exact against the model");
     checks.item("no line shown black where the model has a picture");
