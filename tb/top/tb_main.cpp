@@ -622,9 +622,11 @@ int main(int argc, char** argv) {
         if (!differ.empty())
             checks.fail("both eyes show one pose and one frame of each source", format("line %u:", l.line) + differ);
 
+        // After a clk_mem reset the picture is back only with a scene frame sent after the release.
         for (auto& d : resets)
             if (d.layer < 0 && d.end_ps != UINT64_MAX && l.start_ps > d.end_ps && d.first_picture_ps == UINT64_MAX &&
-                found[0].frames[0].shown() && !found[0].world_masked && !found[0].black)
+                found[0].frames[0].shown() && !found[0].world_masked && !found[0].black &&
+                (d.domain != "mem" || found[0].frames[0].frame >= sources[0].first_frame_after_reset))
                 d.first_picture_ps = l.start_ps;
         int pose_eye = found[0].pose_ambiguous ? 1 : 0;
         const LineFinding& posed = found[pose_eye];
