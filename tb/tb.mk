@@ -15,7 +15,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -O2 --timescale 1ns/1ps --
                 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 TB_MODEL_SRC ?= model/picture.cpp
 
-.PHONY: sim sim-units sim-loopback sim-top sim-more sim-full sim-mutant sim-xassign sim-standin sim-refcheck
+.PHONY: sim sim-units sim-loopback sim-top sim-more sim-full sim-full-probe sim-mutant sim-xassign sim-standin sim-refcheck
 
 sim: sim-units sim-top
 
@@ -100,18 +100,21 @@ sim-loopback: $(TB_BUILD)/loopback/loopback
 # TOP LEVEL
 # The design and harness are built once per flavour: plain, with --x-assign unique, and against the mutant model.
 define tb_build
-$(TB_BUILD)/$(1)/tb: $(TB_RTL) $(TB_PRIMS) $(TB_HARNESS) tb/top/ports.h tb/top/reference.h tb/top/public.vlt $(2)
+$(TB_BUILD)/$(1)/tb: $(TB_RTL) $(TB_PRIMS) $(TB_HARNESS) tb/top/ports.h tb/top/reference.h tb/top/probe.h tb/top/public.vlt \
+                     $(2) $(4)
 	@mkdir -p $$(@D)
 	@test -f rtl/top/hmd_top.sv || { echo "tb: rtl/top/hmd_top.sv is missing, the top-level testbench cannot run"; exit 1; }
 	$(TB_VERILATOR) $(3) --Mdir $$(@D) --top-module hmd_top \
 	  -CFLAGS "$(TB_CXXFLAGS) -I$(CURDIR)/tb/models -I$(CURDIR)/tb/top -I$(CURDIR)/model" \
-	  tb/top/public.vlt $(TB_RTL) $(TB_PRIMS) $(addprefix $(CURDIR)/,$(TB_HARNESS)) $(abspath $(2)) \
+	  tb/top/public.vlt $(4) $(TB_RTL) $(TB_PRIMS) $(addprefix $(CURDIR)/,$(TB_HARNESS)) $(abspath $(2)) \
 	  -o tb > $$(@D)/build.log 2>&1 || { tail -40 $$(@D)/build.log; exit 1; }
 endef
 # An asynchronous reset held low from time zero has no edge, so --x-initial-edge applies it at start.
 $(eval $(call tb_build,obj,$(TB_MODEL_SRC),--x-initial-edge))
 $(eval $(call tb_build,xassign,$(TB_MODEL_SRC),--x-assign unique --x-initial unique --x-initial-edge))
 $(eval $(call tb_build,mutant,$(TB_BUILD)/mutant/picture.cpp,--x-initial-edge))
+# The stall probe's signals are public only here, because they slow the simulation.
+$(eval $(call tb_build,probe,$(TB_MODEL_SRC),--x-initial-edge,tb/top/probe.vlt))
 
 $(TB_BUILD)/mutant/picture.cpp: model/picture.cpp tb/top/make_mutant.sh
 	tb/top/make_mutant.sh model/picture.cpp $@
@@ -147,6 +150,13 @@ sim-full: $(TB_BUILD)/obj/tb
 	@mkdir -p $(TB_BUILD)/run/full
 	$(TB_BUILD)/obj/tb --case tests/cases/tb/full --out $(TB_BUILD)/run/full > $(TB_BUILD)/run/full/log.txt 2>&1; \
 	  status=$$?; tail -40 $(TB_BUILD)/run/full/log.txt; exit $$status
+
+# The full case with the stall probe, which writes the clocks of every line of both eyes to probe.txt.
+sim-full-probe: $(TB_BUILD)/probe/tb
+	@mkdir -p $(TB_BUILD)/run/full-probe
+	$(TB_BUILD)/probe/tb --case tests/cases/tb/full --out $(TB_BUILD)/run/full-probe \
+	  --probe $(TB_BUILD)/run/full-probe/probe.txt > $(TB_BUILD)/run/full-probe/log.txt 2>&1; \
+	  status=$$?; tail -40 $(TB_BUILD)/run/full-probe/log.txt; exit $$status
 
 sim-xassign: $(TB_BUILD)/xassign/tb
 	@mkdir -p $(TB_BUILD)/run/xassign

@@ -17,6 +17,7 @@
 #include <vector>
 
 #include "ports.h"
+#include "probe.h"
 #include "reference.h"
 #include "sdram_model.h"
 #include "spi_master.h"
@@ -138,7 +139,7 @@ int main(int argc, char** argv) {
     std::string case_dir = "tests/cases/tb/base", out_dir = "build/tb";
     int vlines_override = -1, frames_override = -1, built_override = -1;
     bool audit = false;
-    std::string planted_ring;
+    std::string planted_ring, probe_path;
     for (int i = 1; i < argc; ++i) {
         std::string a = argv[i];
         if (a == "--case" && i + 1 < argc) case_dir = argv[++i];
@@ -148,6 +149,7 @@ int main(int argc, char** argv) {
         else if (a == "--built" && i + 1 < argc) built_override = static_cast<int>(std::strtol(argv[++i], nullptr, 0));
         else if (a == "--audit") audit = true;
         else if (a == "--plant-ring" && i + 1 < argc) planted_ring = argv[++i];
+        else if (a == "--probe" && i + 1 < argc) probe_path = argv[++i];
     }
     CaseSettings settings;
     Checks checks;
@@ -595,10 +597,10 @@ int main(int argc, char** argv) {
             }
             if (line_log) {
                 const LineFinding& f = found[eye];
-                std::fprintf(line_log, "%d %u %.3f %d %s %s %s %d %d %u %u %u\n", eye, line.line, line.start_ps / 1e6,
-                             f.matched, f.frames[0].text().c_str(), f.frames[1].text().c_str(),
+                std::fprintf(line_log, "%d %u %.3f %d %s %s %s %d %d %u %u %u %d\n", eye, line.line,
+                             line.start_ps / 1e6, f.matched, f.frames[0].text().c_str(), f.frames[1].text().c_str(),
                              f.frames[2].text().c_str(), f.serial, f.world_masked, f.layer_mask, f.missing,
-                             f.bad_pixels);
+                             f.bad_pixels, f.black);
             }
         }
         if (!found[0].matched || !found[1].matched) return;
@@ -1125,6 +1127,16 @@ int main(int argc, char** argv) {
         }
     }
 
+    // STALL PROBE (debugging, build flavour probe)
+    StallProbe probe;
+    bool probing = false;
+    if (!probe_path.empty()) {
+        std::string missing;
+        probing = probe.attach(context.get(), missing);
+        if (!probing) checks.fail("stall probe attached", "not public in this build:" + missing);
+        else std::printf("stall probe attached, writing %s\n", probe_path.c_str());
+    }
+
     // START
     // The board reset falls 1 ns in, because an asynchronous reset that is low from time zero has no
     // edge and the simulator would not apply it before the first clock.
@@ -1210,6 +1222,7 @@ int main(int argc, char** argv) {
         top->eval();
         ++evaluations;
         observe_rings();
+        if (probing) probe.sample(t);
 
         for (auto& d : resets) {
             if (d.holding) {
@@ -1258,6 +1271,11 @@ int main(int argc, char** argv) {
     sdram_a.finish(now);
     sdram_b.finish(now);
     if (line_log) std::fclose(line_log);
+    if (probing)
+        if (std::FILE* out = std::fopen(probe_path.c_str(), "w")) {
+            probe.write(out);
+            std::fclose(out);
+        }
     if (schedule_log) std::fclose(schedule_log);
     if (explain_log) std::fclose(explain_log);
 
