@@ -193,7 +193,9 @@ with each layer on its newest frame. For every line that differs, the
 harness writes the differing pixels to ``mismatches.txt`` in the run folder
 with each color's scene sample position and each layer's filter result, and
 names a neighbouring scene frame that reproduces a pixel, which tells stale
-tiles from wrong ones.
+tiles from wrong ones. It also lists the runs of differing pixels across the
+line and how many of them are black, against the closest candidate and,
+where that leaves a layer out, against the whole model.
 
 At the end the harness reads ``ID`` to ``TEST_VLINES`` in one burst and
 reports ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``, ``SPLIT_COUNT``, ``STATUS``
@@ -203,6 +205,31 @@ L that runs at the end. The run prints one PASS or FAIL line per check,
 writes the figures of a run record to ``summary.txt`` (underrun counts,
 oldest pose age, slowest return of each source) and closes with ``N passed,
 M failed``.
+
+Stall probe
+~~~~~~~~~~~
+
+``make sim-full-probe`` runs the full case on a build in which
+tb/top/probe.vlt makes the handshakes of both eyes, of the tile cache's
+lookup and queue stages and of its SDRAM ports public, which the plain
+build leaves private because they slow it. With ``--probe FILE`` the
+harness counts, from each line an eye starts to the next, the ``clk_warp``
+clocks in which:
+
+* the fragment generator offers a fragment and the cache takes or refuses
+  it, and for a refusal whether the engine serves the eye's resolve stage,
+  a tile of that stage is not yet resolved, its slot is held by the other
+  eye's check or the queue is full;
+* the queue head waits on a fill, and of which layer, or waits for room in
+  the ring in front of the store;
+* a read of the store waits because a fill holds the eye's port, and the
+  datapath waits for a window.
+
+In the same span it counts the ``clk_mem`` clocks in which each layer's
+miss is taken by a port or waits for it, and the fill words. It also notes
+when the line buffer took the line (``lb_done``). tb/top/probe_summary.py
+joins the file with ``lines.txt`` and sums it over the lines shown black
+and those finished, per eye.
 
 Loss and return of a source
 ---------------------------
@@ -452,8 +479,13 @@ Domain            What the harness does and checks
                   source frames, as after a loss, and the other layers are
                   unaffected
 ``clk_mem``       the SDRAM models owe no refresh while the controllers are
-                  held; every stored layer may be masked until it is seen again;
-                  the picture must return within two source frames
+                  held, and the writers' copies of the reset in the source
+                  domains (``u_rst_mem_at_source``) are held with the
+                  ``clk_mem`` synchronizers, because they share its
+                  asynchronous reset; every stored layer may be masked until it
+                  is seen again; the picture must return within two source
+                  frames, at the first line that shows a scene frame sent after
+                  the release
 ``clk_warp``      the transfer under way is dropped, no pose is written during
                   the hold, and a pose is committed right after the ``ID`` read,
                   so the next frame must show the world layers; the picture must

@@ -579,6 +579,38 @@ void Reference::explain(std::FILE* out, int eye, int line, const std::vector<uin
                 o.frames[0] = LayerFrame{f, 0};
                 others.push_back({f, render(eye, line, o)});
             }
+    // Differing pixels in runs (gaps below 8 pixels joined), and how many of them are black. With a
+    // layer left out the runs are given against the whole model too.
+    auto differing = [&](const picture::Line& model_line) {
+        auto differs = [&](int at) {
+            uint32_t want = static_cast<uint32_t>(model_line[at].red) << 16 | model_line[at].green << 8 |
+                            model_line[at].blue;
+            return want != pixels[at];
+        };
+        std::string spans;
+        for (int x = 0; x < kWidth;) {
+            if (!differs(x)) {
+                ++x;
+                continue;
+            }
+            int first = x, last = x, count = 0, black = 0;
+            for (; x < kWidth && x - last < 8; ++x)
+                if (differs(x)) {
+                    last = x;
+                    ++count;
+                    black += pixels[x] == 0;
+                }
+            spans += " " + std::to_string(first) + "-" + std::to_string(last) + " (" + std::to_string(count) + ", " +
+                     std::to_string(black) + " black)";
+        }
+        return spans;
+    };
+    std::fprintf(out, "  differing x:%s\n", differing(expected).c_str());
+    if (c.missing) {
+        Candidate whole = c;
+        whole.missing = 0;
+        std::fprintf(out, "  differing x with every layer:%s\n", differing(render(eye, line, whole)).c_str());
+    }
     unsigned shown = 0;
     for (int x = 0; x < kWidth && shown < limit; ++x) {
         uint32_t want = static_cast<uint32_t>(expected[x].red) << 16 | expected[x].green << 8 | expected[x].blue;

@@ -905,9 +905,11 @@ int main(int argc, char** argv) {
     // register read starts in the first clock after the release, with no other transfer under way.
     // Every synchronizer of the domain that the pins reach is held, including those inside the units.
     auto default_scopes = [](const std::string& domain) -> std::string {
+        // The writers' copies in the source domains take the same asynchronous reset as clk_mem, so
+        // they are held with it and each capture sees the reset as the design would.
         if (domain == "mem")
             return "mem_reset cache_mem_reset mem_system.u_rst_buffers mem_system.u_rst_port_a "
-                   "mem_system.u_rst_port_b mem_system.*.u_rst_mem";
+                   "mem_system.u_rst_port_b mem_system.*.u_rst_mem mem_system.*.u_rst_mem_at_source";
         if (domain == "warp") return "warp_reset warp_scan_reset";
         if (domain == "pix") return "pix_reset pix_scan_reset";
         if (domain == "scene") return "scene_reset";
