@@ -562,11 +562,13 @@ spicheck       4 passed, 0 failed (``ID``, counters, write and read  0.02 s
                back, the read in the first clock after a reset), on
                the triplicated SPI port of 92e6a05
 refcheck       192 lines found with the schedule they were rendered  3.4 s
-               with (58 partly ambiguous): three sources on their
-               own frames, masked scene and sensor lines, world
-               masked lines and a symbology buffer returned from
-               row 10. Against the mutant model 171 of 192 are
-               rejected
+               with (44 partly ambiguous, db51015): three sources
+               on their own frames, masked scene and sensor lines,
+               world masked lines, a symbology ring buffer from row
+               10 and a sensor ring buffer that starts at row 4 of
+               the next frame. Against the mutant model 171 of 192
+               are rejected, with rings planted an origin one row
+               off or on the return's frame 41 and 49
 sim-standin    reset case on the stand-in: SDRAM timing, panel       78 s
                format and skew, eye agreement and the transfer at
                the release pass (13.6 ms simulated); the read at
@@ -717,6 +719,59 @@ the CI set of the rebuilt design will take longer than the 6 min of
 cases measured on the scene-only top. If it runs well beyond 8 minutes,
 loss or reset_streams can move to ``TB_MORE_CASES``.
 
+Top-level cases with ring buffers named from their origin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-top TB_JOBS=1`` on 6234e83 (RTL of 2aa18d8) took 39 min on one
+core of a shared machine, every case passing or failing only its listed
+checks:
+
+==============  ========  ======================  ========  =========  ======
+Case            Passed,   Lines checked, matched  Underrun  Simulated  Wall
+                failed
+==============  ========  ======================  ========  =========  ======
+base            17, 0     256, 256                0, 0      13.1 ms    190 s
+loss            17, 3     640, 640                0, 0      21.8 ms    359 s
+reset           18, 0     256, 256                0, 0      14.9 ms    281 s
+reset_streams   20, 1     448, 448                0, 0      17.5 ms    292 s
+reset_mem       18, 1     320, 320                0, 0      14.6 ms    231 s
+reset_warp      19, 0     320, 320                0, 0      14.6 ms    230 s
+reset_pix       19, 0     282, 282                0, 0      14.2 ms    242 s
+stale_tiles     16, 0     448, 448                0, 0      17.5 ms    316 s
+separation      17, 0     256, 256                0, 0      13.1 ms    203 s
+==============  ========  ======================  ========  =========  ======
+
+What fails is the return time, as tests/cases/tb/known_misses.txt lists
+with the figures. The warp unmasks a returning layer only at the line 770
+latch, so a ring buffer published after a latch waits up to an output frame
+(loss: back 2.668 to 3.949 ms against 2.895 ms, reset_streams: the scene
+3.186 ms). After the ``clk_mem`` reset of reset_mem, which ends in the
+vertical blanking of every source, the rings start at row 0 of the next
+frame and the picture is back 3.046 ms after the reset. Before the ring
+buffers were named from their origin, loss and reset_streams also failed
+the eye and pixel checks on lines that show one frame of a ring (named as
+that whole frame) or a ring that starts in the next frame (no candidate).
+reset_mem on db51015, whose forced ``clk_mem`` reset also reaches the
+captures, gives the same 3.046 ms with rings of origin 0.
+
+The line check was seen failing on wrong rings: ``make sim-refcheck``
+plants an origin one row off and the return's frame for a ring that starts
+in the next frame, and both are rejected (41 and 49 of 192 lines unmatched).
+On the design, loss with ``--plant-ring frame`` names the scene's ring
+after its return at line 31 of frame 13 as 13/14 from row 5, and
+reset_streams with ``--plant-ring origin`` moves every ring's first row one
+down; both fail ``pixels bit-exact against the model`` (122 and 123 pixels
+of line 8 of the right eye), as well as the check that no ring was planted.
+
+``make sim-full`` and ``make sim-full-probe`` on the RTL of 2aa18d8
+underrun on 1,428 and 2,206 lines (runs/sim-full-2aa18d8.md). The probe
+traces it to the lookup: a fragment whose tile misses holds the eye's
+resolve stage while its layer's engine takes the miss, the right eye meets
+most new tiles first and needs a median of 1,994 clocks for a line of
+1,861, and an eye that has lost its three lines of lead finishes no further
+line in the frame. Two lines of the left eye also differ from every
+candidate.
+
 Faults found on the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -792,10 +847,11 @@ Known limits
   are blanked and the underrun count held.
 * A case takes 6.2 ms of simulated configuration before its first checked
   frame, most of it the mesh rows over SPI.
-* ``make sim-full`` ran only on the scene-only top (Results). It is meant
-  for the integrated top, and at 10 to 17 s per simulated ms its 133 ms take
-  25 to 40 minutes. Its figures (underrun counts, oldest pose age) are
-  written to ``summary.txt`` in its run folder.
+* ``make sim-full`` takes 43 to 50 minutes on one core at 19 to 23 s per
+  simulated ms for its 133 ms, so it is outside CI. Its figures (underrun
+  counts, oldest pose age) are written to ``summary.txt`` in its run folder.
+  It holds no loss, return or reset, so ring buffers are not run at full
+  size.
 * ``make sim-mutant`` needs a top whose scene path works. It passed on the
   RTL of 958d7a8 and cannot pass on the top not yet wired to the rebuilt
   cache, whose lines are black.
