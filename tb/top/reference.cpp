@@ -402,22 +402,17 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
         }
         return c;
     };
-    auto trial = [&](const Candidate& c, uint64_t* error = nullptr) {
+    auto trial = [&](const Candidate& c) {
         Score s = score(render(eye, line, c), pixels);
         if (s.error < best_score.error) {
             best = c;
             best_score = s;
         }
         if (s.bad == 0) found = true;
-        if (error) *error = s.error;
         return s.bad == 0;
     };
-    // Each descent moves by its own error. Measured against the best of an earlier descent (the
-    // alerts left out after a run of black lines), no move of a later one counted as closer, and a
-    // line one pose and three frames away from its start was not found.
     auto descend = [&](Candidate start, int rounds) {
-        uint64_t current_error = 0;
-        if (trial(start, &current_error)) return true;
+        if (trial(start)) return true;
         Candidate current = start;
         for (int round = 0; round < rounds; ++round) {
             bool moved = false;
@@ -425,11 +420,10 @@ LineFinding Reference::check(int eye, int line, const std::vector<uint32_t>& pix
             for (int d : {kStored, 0, 1, 2})
                 for (size_t option = 0; option < dimension_count(d); ++option) {
                     Candidate c = with(current, d, option);
-                    uint64_t error = 0;
-                    if (trial(c, &error)) return true;
-                    if (error < current_error) {
+                    uint64_t before = best_score.error;
+                    if (trial(c)) return true;
+                    if (best_score.error < before) {
                         current = c;
-                        current_error = error;
                         moved = true;
                     }
                 }
