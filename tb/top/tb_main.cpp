@@ -603,7 +603,22 @@ int main(int argc, char** argv) {
                              f.bad_pixels, f.black);
             }
         }
-        if (!found[0].matched || !found[1].matched) return;
+        // The next line's search starts from this one's schedule. Where one eye is black or wrong,
+        // the other eye's finding is taken, because after a run of black lines of one eye a stale
+        // start (every layer masked, the alerts left out) is several frames and a pose away from
+        // the other eye's next line, which the search then may not reach.
+        auto prefer = [&](const LineFinding& f) {
+            for (int layer = 0; layer < kStored; ++layer)
+                if (!f.frame_ambiguous[layer] || !f.mask_ambiguous[layer]) preferred.frames[layer] = f.frames[layer];
+            if (!f.pose_ambiguous) preferred.serial = f.serial;
+            preferred.world_masked = f.world_masked;
+            preferred.missing = f.missing;
+        };
+        if (!found[0].matched || !found[1].matched) {
+            for (int eye = 0; eye < 2; ++eye)
+                if (found[eye].matched && !found[eye].black) prefer(found[eye]);
+            return;
+        }
 
         // BOTH EYES
         // A part of the schedule that a line cannot tell is not compared.
