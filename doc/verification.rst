@@ -141,7 +141,8 @@ pixels are still compared in full, so an origin that does not match the
 rows stored shows as rows out of place. A ring buffer published with no
 return waiting for it fails ``every ring buffer belongs to a return``.
 
-The candidates are searched in order: the previous line's schedule, then
+The candidates are searched in order: the previous line's schedule (that
+of the eye that matched, where the other eye's line was black or wrong), then
 every layer on its newest frame with the newest pose, then one part at a
 time toward the smallest sum of absolute pixel differences, the pose first
 (one world mask is the simpler reading of a line than every world layer
@@ -741,6 +742,10 @@ stale_tiles     16, 0     448, 448                0, 0      17.5 ms    316 s
 separation      17, 0     256, 256                0, 0      13.1 ms    203 s
 ==============  ========  ======================  ========  =========  ======
 
+The same target on 0cd8f32 (``clk_mem`` reset held in the source domains,
+search started from the eye that matched) took 40 min and gave the same
+verdicts, checks and line counts in every case.
+
 What fails is the return time, as tests/cases/tb/known_misses.txt lists
 with the figures. The warp unmasks a returning layer only at the line 770
 latch, so a ring buffer published after a latch waits up to an output frame
@@ -769,8 +774,10 @@ traces it to the lookup: a fragment whose tile misses holds the eye's
 resolve stage while its layer's engine takes the miss, the right eye meets
 most new tiles first and needs a median of 1,994 clocks for a line of
 1,861, and an eye that has lost its three lines of lead finishes no further
-line in the frame. Two lines of the left eye also differ from every
-candidate.
+line in the frame. Two finished lines of the left eye failed the pixel
+check there because the search started from a stale schedule while the
+right eye was black. They are bit-exact, and 0cd8f32 starts the search from
+the eye that matched.
 
 Faults found on the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,8 +2,9 @@
 
 `make sim-full` on tests/cases/tb/full (768 active lines, two checked frames, every layer on, the
 steepest meshes of the optics reference, the pose turning at 300 degrees a second with 30 degrees
-of tilt), first on the harness of 2aa18d8 and then with the stall probe on the harness of 6234e83.
-The RTL is the same in both, and so is every figure of the two runs.
+of tilt), first on the harness of 2aa18d8, then with the stall probe on the harness of 6234e83,
+and last on the harness of 0cd8f32, which fixes the line check's start (Wrong pixels below). The
+RTL is the same in all three, and so are the underrun counts and black lines.
 
 ```
 build/tb/obj/tb --case tests/cases/tb/full --out <folder>     # make sim-full, commit 2aa18d8, Verilator 5.046
@@ -25,7 +26,7 @@ FAIL underrun counters zero: UNDERRUN_LEFT 1428, UNDERRUN_RIGHT 2206
 
 | Eye | Lines checked | Finished | Black | Wrong pixels | Underrun count |
 |---|---|---|---|---|---|
-| left (0) | 1,789 | 529 | 1,258 | 2 | 1,428 |
+| left (0) | 1,789 | 529 (531 on 0cd8f32) | 1,258 | 2 (0 on 0cd8f32) | 1,428 |
 | right (1) | 1,789 | 50 | 1,739 | 0 | 2,206 |
 
 The underrun counters run from `CONTROL.run` at 78.1 ms, the line check from line 515 of the
@@ -37,6 +38,7 @@ line both finished, and no emitted pixel uses a pose of 2 ms or more (oldest 1.0
 | 2f4f0ca | 2,175 | 2,222 | 117 | 3,461 | 1.098 ms |
 | 4610de0 | 1,219 | 2,054 | 743 | 2,835 | 1.098 ms |
 | 2aa18d8 | 1,428 | 2,206 | 579 | 2,997 | 1.098 ms |
+| 2aa18d8, harness of 0cd8f32 | 1,428 | 2,206 | 581 | 2,997 | 1.098 ms |
 
 ## Cause of the underruns
 
@@ -70,6 +72,16 @@ The right eye reaches most new tiles first (its mesh samples lower rows, runs/si
 the engines serve its resolve stage 422 clocks a line and the left eye's 103. A line of 1,536 fragments then takes the
 right eye a median of 1,994 clocks against the 1,861 of a line period.
 
+Per miss of either eye the engines serve the right eye a median of 2.9 clocks and the left eye
+0.6, about the check, evaluation and tag write of a conflict miss. The cost is highest near the top
+and bottom of the frame, where the mesh is steepest: 299 of the right eye's lines take over 2,300
+clocks, 103 of them in lines 0 to 199 and 132 in lines 500 to 766, and lines 20 to 22 of the first
+whole frame
+take 2,917 to 3,207 clocks, of which the engines serve the eye 1,275 to 1,561 for about 110
+misses (about 13 clocks a miss) while its queue head waits 1,194 to 1,435 clocks on fills. The
+probe does not split the engine's clocks into its states, so whether those long misses wait in
+evaluation for a slot still used by queued fragments or for room to issue is not traced.
+
 The slack does the rest. An eye starts a line at most three lines before the scan (`SCAN_AHEAD`),
 so it comes out of vertical blanking three lines ahead. The right eye loses its median 133 to 278
 clocks on every line and uses up those 5,600 clocks within about 20 lines, which is where its
@@ -83,14 +95,33 @@ The design review's C7 does not show here: resident windows pass at full rate (t
 lines with few misses take 1,592 to 1,620 clocks for 1,536 fragments), and slots held by the
 other eye cost 0.2 clocks a line, so the eyes do not take slots from each other without end.
 
-## Wrong pixels
+## Wrong pixels (a fault of the line check)
 
-Lines 628 and 725 of the left eye in the first checked frame differ in 630 and 646 pixels from
-every candidate and are reproduced in both runs. The nearest candidate leaves the alert layer
-out. Against it, the first 24 differing pixels of each line differ by exactly the model's alert
-contribution to that line (an alert-only render of the same line matches all 24, of the lines
-around it at most 3), so the part of the line that the listing shows is right with the alerts
-in. Where the rest of the line differs is not in the listing of this run.
+Lines 628 and 725 of the left eye in the first checked frame failed the pixel check in both runs
+(630 and 646 pixels differ from every candidate, the nearest one leaving the alert layer out).
+They are right. A rerun on db51015, whose mismatches.txt gives the runs of differing pixels,
+finds no differing pixel against the whole model with the nearest candidate's frames and pose
+(`differing x with every layer:` empty), and an alert-only render of line 628 accounts for the
+listed differences exactly.
+
+The search never tried that candidate. It starts from the previous line's schedule, which was
+updated only when both eyes matched. The right eye was black on every line, so the start stayed
+at an old schedule (every layer masked, the alerts left out), several frames and a pose away from
+the left eye's line, and the search's one-part-at-a-time moves do not cross such a gap on noise
+pictures. b2db9b6 let each descent move by its own error instead, which was not the cause: line
+628 still failed and line 725 took a wrong nearest candidate (reverted in 81ae6fc). 0cd8f32 takes
+the start from the eye that matched when the other did not. `make sim-full` on 0cd8f32 (2,528 s,
+18.9 s per simulated ms) matches line 628 (frames 5, serial 97) and line 725 (frames 5, serial 99)
+and passes the pixel check:
+
+```
+counters: UNDERRUN_LEFT 1428, UNDERRUN_RIGHT 2206, SPLIT_COUNT 5911, STATUS 0x71, FAULT_COUNT 0x0
+3578 lines checked, 581 matched, 0 matched with a layer left out, 2997 black
+PASS pixels bit-exact against the model
+FAIL no line shown black where the model has a picture: eye 0 line 515 at 94767.297 us shown black
+FAIL underrun counters zero: UNDERRUN_LEFT 1428, UNDERRUN_RIGHT 2206
+15 passed, 2 failed
+```
 
 ## Not checked
 
