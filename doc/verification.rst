@@ -11,10 +11,11 @@ Every received pixel is compared with the bit-exact picture model
 (model/picture.cpp), which the harness links directly.
 
 The testbench is written from doc/formats.rst, doc/interface.rst and
-doc/specification.rst. It reads no internal signal of the design: the pose,
-the frame of each source and the layer masks of each line are found from
-what the line shows, as described below. The only exception is the forced
-reset of one clock domain (Resets below).
+doc/specification.rst. The pose, the frame of each source and the layer
+masks of each line are found from what the line shows, as described below.
+It reads two internal signals of the design only: the synchronizer chains
+of a forced reset of one clock domain (Resets below), and the origin that
+each buffer manager publishes with a ring buffer (Line check).
 
 Board models
 ------------
@@ -113,20 +114,35 @@ must equal one of them exactly. A schedule names, for each stored layer,
 what it shows, and the pose:
 
 * each stored layer: the frame of the previous line, the four newest
-  frames of its source sent whole before the line started, the buffers that
-  a return may have written (below), or nothing (masked);
+  frames of its source sent whole before the line started that the writer
+  can have stored whole, the ring buffer of a return (below), or nothing
+  (masked);
 * pose: the pose of the previous line, the six newest poses committed
   before the line started, or the world layers masked.
 
-After a source returns in mid-frame, a buffer may hold its rows from the row
-where the writer started (frame N) and the rows above it from the next frame
-(N + 1), the layout of the fast return (doc/specification.rst, Input loss
-and return). A ``clk_mem`` reset and the board reset count as a return of
-every source at their release. For the last two returns of each source, and
-for four source frames after each, the harness adds these buffers for a
-start in each of the twelve rows from the row at which the source came back.
+After a source returns, its writer fills a ring buffer (doc/formats.rst,
+Ring layout). The buffer holds the rows from the first row stored, s, to
+the last row of that frame (frame N) and the rows above s of the next frame
+(N + 1). The harness takes s from the origin R that the buffer manager
+publishes with the buffer, s = (V - R) mod V (``ring_valid`` and
+``ring_origin`` of ``hmd_frame_buffers``, public in tb/top/public.vlt). N
+is the frame in which the source came back when s is the row at which it
+came back or a later one, and the next frame otherwise: a source that comes
+back in the last lines of a frame finds its two good lines, and the scene
+its word alignment, only after the vertical sync. The start of a source, a
+``clk_mem`` reset and the board reset count as a return of every source at
+their release. The ring buffer of each of the last four returns of a source
+is a candidate for four source frames after its return. The frame in which
+the source came back is never stored whole, and neither are N and N + 1
+when s > 0, so these are not offered as whole frames. A line that sees the
+rows of only one of the two frames is therefore named as the ring buffer,
+as the other eye and the other lines of its output frame name it. The
+pixels are still compared in full, so an origin that does not match the
+rows stored shows as rows out of place. A ring buffer published with no
+return waiting for it fails ``every ring buffer belongs to a return``.
 
-The candidates are searched in order: the previous line's schedule, then
+The candidates are searched in order: the previous line's schedule (that
+of the eye that matched, where the other eye's line was black or wrong), then
 every layer on its newest frame with the newest pose, then one part at a
 time toward the smallest sum of absolute pixel differences, the pose first
 (one world mask is the simpler reading of a line than every world layer
@@ -140,7 +156,8 @@ left out looks the same as a masked one, so a missing sensor or symbology
 layer shows as a layer that is never shown (``sensor layer shown``).
 
 A part of the schedule that another candidate reproduces is marked
-ambiguous and is not used by the rules below: a layer whose frame cannot be
+ambiguous and is not used by the rules below (every other frame offered for
+the layer is tried): a layer whose frame cannot be
 told (its footprint lies outside the source, or another frame gives the same
 pixels), a layer that looks the same masked or shown, a pose that another
 pose reproduces, and a world mask that makes no difference. The schedule of
@@ -177,7 +194,9 @@ with each layer on its newest frame. For every line that differs, the
 harness writes the differing pixels to ``mismatches.txt`` in the run folder
 with each color's scene sample position and each layer's filter result, and
 names a neighbouring scene frame that reproduces a pixel, which tells stale
-tiles from wrong ones.
+tiles from wrong ones. It also lists the runs of differing pixels across the
+line and how many of them are black, against the closest candidate and,
+where that leaves a layer out, against the whole model.
 
 At the end the harness reads ``ID`` to ``TEST_VLINES`` in one burst and
 reports ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``, ``SPLIT_COUNT``, ``STATUS``
@@ -187,6 +206,31 @@ L that runs at the end. The run prints one PASS or FAIL line per check,
 writes the figures of a run record to ``summary.txt`` (underrun counts,
 oldest pose age, slowest return of each source) and closes with ``N passed,
 M failed``.
+
+Stall probe
+~~~~~~~~~~~
+
+``make sim-full-probe`` runs the full case on a build in which
+tb/top/probe.vlt makes the handshakes of both eyes, of the tile cache's
+lookup and queue stages and of its SDRAM ports public, which the plain
+build leaves private because they slow it. With ``--probe FILE`` the
+harness counts, from each line an eye starts to the next, the ``clk_warp``
+clocks in which:
+
+* the fragment generator offers a fragment and the cache takes or refuses
+  it, and for a refusal whether the engine serves the eye's resolve stage,
+  a tile of that stage is not yet resolved, its slot is held by the other
+  eye's check or the queue is full;
+* the queue head waits on a fill, and of which layer, or waits for room in
+  the ring in front of the store;
+* a read of the store waits because a fill holds the eye's port, and the
+  datapath waits for a window.
+
+In the same span it counts the ``clk_mem`` clocks in which each layer's
+miss is taken by a port or waits for it, and the fill words. It also notes
+when the line buffer took the line (``lb_done``). tb/top/probe_summary.py
+joins the file with ``lines.txt`` and sums it over the lines shown black
+and those finished, per eye.
 
 Loss and return of a source
 ---------------------------
@@ -436,8 +480,13 @@ Domain            What the harness does and checks
                   source frames, as after a loss, and the other layers are
                   unaffected
 ``clk_mem``       the SDRAM models owe no refresh while the controllers are
-                  held; every stored layer may be masked until it is seen again;
-                  the picture must return within two source frames
+                  held, and the writers' copies of the reset in the source
+                  domains (``u_rst_mem_at_source``) are held with the
+                  ``clk_mem`` synchronizers, because they share its
+                  asynchronous reset; every stored layer may be masked until it
+                  is seen again; the picture must return within two source
+                  frames, at the first line that shows a scene frame sent after
+                  the release
 ``clk_warp``      the transfer under way is dropped, no pose is written during
                   the hold, and a pose is committed right after the ``ID`` read,
                   so the next frame must show the world layers; the picture must
@@ -514,11 +563,13 @@ spicheck       4 passed, 0 failed (``ID``, counters, write and read  0.02 s
                back, the read in the first clock after a reset), on
                the triplicated SPI port of 92e6a05
 refcheck       192 lines found with the schedule they were rendered  3.4 s
-               with (58 partly ambiguous): three sources on their
-               own frames, masked scene and sensor lines, world
-               masked lines and a symbology buffer returned from
-               row 10. Against the mutant model 171 of 192 are
-               rejected
+               with (44 partly ambiguous, db51015): three sources
+               on their own frames, masked scene and sensor lines,
+               world masked lines, a symbology ring buffer from row
+               10 and a sensor ring buffer that starts at row 4 of
+               the next frame. Against the mutant model 171 of 192
+               are rejected, with rings planted an origin one row
+               off or on the return's frame 41 and 49
 sim-standin    reset case on the stand-in: SDRAM timing, panel       78 s
                format and skew, eye agreement and the transfer at
                the release pass (13.6 ms simulated); the read at
@@ -669,6 +720,65 @@ the CI set of the rebuilt design will take longer than the 6 min of
 cases measured on the scene-only top. If it runs well beyond 8 minutes,
 loss or reset_streams can move to ``TB_MORE_CASES``.
 
+Top-level cases with ring buffers named from their origin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sim-top TB_JOBS=1`` on 6234e83 (RTL of 2aa18d8) took 39 min on one
+core of a shared machine, every case passing or failing only its listed
+checks:
+
+==============  ========  ======================  ========  =========  ======
+Case            Passed,   Lines checked, matched  Underrun  Simulated  Wall
+                failed
+==============  ========  ======================  ========  =========  ======
+base            17, 0     256, 256                0, 0      13.1 ms    190 s
+loss            17, 3     640, 640                0, 0      21.8 ms    359 s
+reset           18, 0     256, 256                0, 0      14.9 ms    281 s
+reset_streams   20, 1     448, 448                0, 0      17.5 ms    292 s
+reset_mem       18, 1     320, 320                0, 0      14.6 ms    231 s
+reset_warp      19, 0     320, 320                0, 0      14.6 ms    230 s
+reset_pix       19, 0     282, 282                0, 0      14.2 ms    242 s
+stale_tiles     16, 0     448, 448                0, 0      17.5 ms    316 s
+separation      17, 0     256, 256                0, 0      13.1 ms    203 s
+==============  ========  ======================  ========  =========  ======
+
+The same target on 0cd8f32 (``clk_mem`` reset held in the source domains,
+search started from the eye that matched) took 40 min and gave the same
+verdicts, checks and line counts in every case.
+
+What fails is the return time, as tests/cases/tb/known_misses.txt lists
+with the figures. The warp unmasks a returning layer only at the line 770
+latch, so a ring buffer published after a latch waits up to an output frame
+(loss: back 2.668 to 3.949 ms against 2.895 ms, reset_streams: the scene
+3.186 ms). After the ``clk_mem`` reset of reset_mem, which ends in the
+vertical blanking of every source, the rings start at row 0 of the next
+frame and the picture is back 3.046 ms after the reset. Before the ring
+buffers were named from their origin, loss and reset_streams also failed
+the eye and pixel checks on lines that show one frame of a ring (named as
+that whole frame) or a ring that starts in the next frame (no candidate).
+reset_mem on db51015, whose forced ``clk_mem`` reset also reaches the
+captures, gives the same 3.046 ms with rings of origin 0.
+
+The line check was seen failing on wrong rings: ``make sim-refcheck``
+plants an origin one row off and the return's frame for a ring that starts
+in the next frame, and both are rejected (41 and 49 of 192 lines unmatched).
+On the design, loss with ``--plant-ring frame`` names the scene's ring
+after its return at line 31 of frame 13 as 13/14 from row 5, and
+reset_streams with ``--plant-ring origin`` moves every ring's first row one
+down; both fail ``pixels bit-exact against the model`` (122 and 123 pixels
+of line 8 of the right eye), as well as the check that no ring was planted.
+
+``make sim-full`` and ``make sim-full-probe`` on the RTL of 2aa18d8
+underrun on 1,428 and 2,206 lines (runs/sim-full-2aa18d8.md). The probe
+traces it to the lookup: a fragment whose tile misses holds the eye's
+resolve stage while its layer's engine takes the miss, the right eye meets
+most new tiles first and needs a median of 1,994 clocks for a line of
+1,861, and an eye that has lost its three lines of lead finishes no further
+line in the frame. Two finished lines of the left eye failed the pixel
+check there because the search started from a stale schedule while the
+right eye was black. They are bit-exact, and 0cd8f32 starts the search from
+the eye that matched.
+
 Faults found on the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -720,9 +830,10 @@ Known limits
   a pose older than 2 ms) it is taken as masked.
 * A stored layer that is not built looks the same as one that is masked,
   so it shows as a layer never shown, not as a pixel failure.
-* The returned buffers tried are those that start within twelve rows of the
-  row at which the source came back, for four source frames after each of
-  the last two returns of a source.
+* The first row of a ring buffer is taken from the origin that the design
+  publishes, and its frame from that row and the row at which the source
+  came back. How soon after a return the capture starts is not checked,
+  only that the rows shown are those of the buffer so named.
 * A forced domain reset asserts at the domain's next clock edge, and the
   resets brought into partner domains follow from the forced vote. The
   path from the pins (``rst_n`` and the PLL lock) into one domain alone is
@@ -743,10 +854,11 @@ Known limits
   are blanked and the underrun count held.
 * A case takes 6.2 ms of simulated configuration before its first checked
   frame, most of it the mesh rows over SPI.
-* ``make sim-full`` ran only on the scene-only top (Results). It is meant
-  for the integrated top, and at 10 to 17 s per simulated ms its 133 ms take
-  25 to 40 minutes. Its figures (underrun counts, oldest pose age) are
-  written to ``summary.txt`` in its run folder.
+* ``make sim-full`` takes 43 to 50 minutes on one core at 19 to 23 s per
+  simulated ms for its 133 ms, so it is outside CI. Its figures (underrun
+  counts, oldest pose age) are written to ``summary.txt`` in its run folder.
+  It holds no loss, return or reset, so ring buffers are not run at full
+  size.
 * ``make sim-mutant`` needs a top whose scene path works. It passed on the
   RTL of 958d7a8 and cannot pass on the top not yet wired to the rebuilt
   cache, whose lines are black.
