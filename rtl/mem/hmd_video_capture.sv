@@ -172,10 +172,14 @@ module hmd_video_capture #(
     end
     // A stopped clock is seen only by the clk_mem monitor, which toggles its answer.
     lose = n.bad_count == 2'd2 || !rx_locked || loss_toggle != s.loss_seen || mem_reset;
+    // The line count of the frame in hand is dropped too, because a loss late in a frame would
+    // otherwise fail every line after the return up to the next vertical sync.
     if (lose) begin
       n.loss_seen  = loss_toggle;
       n.lost       = 1'b1;
       n.good_count = '0;
+      n.v_synced   = 1'b0;
+      n.de_lines   = '0;
       abort        = 1'b1;
     end
 
@@ -220,7 +224,9 @@ module hmd_video_capture #(
       n.v_synced  = 1'b1;
       n.frame_bad = s.v_synced && !lines_exact;
       if (n.frame_bad && s.frame_bad) n.lost = 1'b1;
-      if (rx_locked && n.h_synced && n.bad_count == '0 && !(n.frame_bad && s.frame_bad)) begin
+      // A lost port needs its two good lines here too, so a sync after one good line is no return.
+      if (rx_locked && n.h_synced && n.bad_count == '0 && !(n.frame_bad && s.frame_bad) &&
+          (!s.lost || n.good_count == 2'd2)) begin
         n.lost    = 1'b0;
         n.writing = 1'b1;
         n.ring    = 1'b0;
