@@ -24,7 +24,7 @@ module hmd_frame_buffers (
   // READER
   input  logic       latch,            // one clock, give the newest ready buffer
   output logic [1:0] latch_buffer,
-  output logic       latch_live,
+  output logic       latch_live,       // the buffer being read was published since the last loss
 
   output logic       live,
   output logic       mismatch
@@ -36,7 +36,9 @@ module hmd_frame_buffers (
     buffer_state_t [2:0] state;
     logic                live;
     logic [1:0]          latch_buffer;
-    logic                latch_live;
+    logic                ready;
+    logic                early;        // the buffer latched is being written
+    logic                claim;        // the next frame is written into the buffer latched
     logic                ring_valid;
     logic [1:0]          ring_buffer;
     logic [9:0]          ring_origin;
@@ -48,7 +50,8 @@ module hmd_frame_buffers (
     .clk, .rst, .en(1'b1), .d(n), .q(s), .mismatch
   );
 
-  // lowest free buffer, offered only while none is being written
+  // Lowest free buffer, offered only while none is being written. A claim offers the buffer
+  // latched instead, which the reader holds but does not show.
   always_comb begin
     alloc_ok     = 1'b0;
     alloc_buffer = '0;
@@ -57,24 +60,45 @@ module hmd_frame_buffers (
         alloc_ok     = !rst;
         alloc_buffer = 2'(b);
       end
+    if (s.claim) begin
+      alloc_ok     = !rst;
+      alloc_buffer = s.latch_buffer;
+    end
     for (int b = 0; b < 3; b++)
       if (s.state[b] == WRITING) alloc_ok = 1'b0;
   end
 
   always_comb begin
-    logic found;
-    n     = s;
-    found = 1'b0;
+    logic found, writing;
+    n       = s;
+    found   = 1'b0;
+    writing = 1'b0;
 
+    // A buffer latched while it is written goes to the reader at its publish, and the layer is
+    // ready from then on. A drop of it leaves the claim for the next frame.
     for (int b = 0; b < 3; b++) begin
       if (frame_publish && s.state[b] == READY) n.state[b] = FREE;
-      if ((frame_publish || frame_drop) && s.state[b] == WRITING) n.state[b] = frame_publish ? READY : FREE;
+      if ((frame_publish || frame_drop) && s.state[b] == WRITING)
+        n.state[b] = !frame_publish ? FREE : s.early ? READING : READY;
     end
-    for (int b = 0; b < 3; b++)
-      if (frame_alloc && frame_buffer == 2'(b) && s.state[b] == FREE) n.state[b] = WRITING;
+    if (frame_publish && s.early) n.ready = 1'b1;
+    if (frame_drop && s.early) n.claim = 1'b1;
+    if (frame_publish || frame_drop) n.early = 1'b0;
 
-    if (input_lost) n.live = 1'b0;
-    else if (frame_publish) n.live = 1'b1;
+    for (int b = 0; b < 3; b++)
+      if (frame_alloc && frame_buffer == 2'(b) &&
+          (s.state[b] == FREE || (s.claim && s.latch_buffer == 2'(b)))) begin
+        n.state[b] = WRITING;
+        n.early    = s.claim && s.latch_buffer == 2'(b);
+      end
+    if (frame_alloc) n.claim = 1'b0;
+
+    if (input_lost) begin
+      n.live  = 1'b0;
+      n.ready = 1'b0;
+    end else if (frame_publish) begin
+      n.live = 1'b1;
+    end
 
     // The origin of a ring frame is taken while no ring buffer is held, so the one being read
     // keeps its own. It is 0 unless the frame passed a vertical sync.
@@ -89,26 +113,44 @@ module hmd_frame_buffers (
           end
     end
 
-    // the newest ready buffer replaces the one being read
+    // The newest ready buffer replaces the one being read. A layer that is not live is latched
+    // early instead, so the warp can show it from its publish on without waiting for the next
+    // latch: the buffer being written is latched as it stands, or else the next frame is claimed
+    // for the buffer latched. Nothing published before the loss is shown again, so a held ring
+    // buffer is released.
     if (latch) begin
       for (int b = 0; b < 3; b++)
         if (n.state[b] == READY) begin
           found          = 1'b1;
           n.latch_buffer = 2'(b);
         end
-      if (found)
+      if (!n.live) begin
+        for (int b = 0; b < 3; b++)
+          if (n.state[b] == WRITING) begin
+            writing        = 1'b1;
+            n.latch_buffer = 2'(b);
+          end
+        n.ring_valid = 1'b0;
+        n.early      = writing;
+        n.claim      = !writing;
+      end
+      if (writing)
+        for (int b = 0; b < 3; b++) begin
+          if (n.state[b] inside {READY, READING}) n.state[b] = FREE;
+        end
+      else if (found)
         for (int b = 0; b < 3; b++) begin
           if (n.state[b] == READING) n.state[b] = FREE;
           if (n.state[b] == READY)   n.state[b] = READING;
         end
-      n.latch_live = n.live;
+      n.ready = n.live;
     end
 
     if (s.ring_valid && n.state[s.ring_buffer] == FREE) n.ring_valid = 1'b0;
   end
 
   assign latch_buffer = s.latch_buffer;
-  assign latch_live   = s.latch_live;
+  assign latch_live   = s.ready;
   assign live         = s.live;
   assign ring_ok      = !s.ring_valid;
   assign ring_valid   = s.ring_valid;

@@ -51,10 +51,11 @@ module hmd_layer_writer #(
 
   // RESETS
   // The clk_mem side takes its own synchronizer so that the voted release stays local to the unit.
+  // The source side takes the clk_mem reset from it, so it sees every reset of the back end.
   logic rst_mem, rst_mem_at_source, rst_source_at_mem;
 
   hmd_reset_sync u_rst_mem (.clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_mem));
-  hmd_reset_sync u_rst_mem_at_source (.clk(clk_source), .arst_n(arst_mem_n), .rst(rst_mem_at_source));
+  hmd_reset_sync u_rst_mem_at_source (.clk(clk_source), .arst_n(!rst_mem), .rst(rst_mem_at_source));
   hmd_reset_sync u_rst_source_at_mem (.clk(clk_mem), .arst_n(!rst_source), .rst(rst_source_at_mem));
 
   // FRONT END

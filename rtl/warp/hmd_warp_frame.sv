@@ -93,10 +93,16 @@ module hmd_warp_frame
     logic [2:0]     known;
   } frame_t;
 
-  frame_t state, next;
-  logic   ack;
+  frame_t     state, next;
+  logic       ack;
+  logic [2:0] ready;
+  logic       ready_mismatch;
 
   hmd_sync2_tmr #(.W(1)) u_ack_sync (.clk, .d(latch_ack), .q(ack));
+
+  // The latched live flag stays up after the answer, and rises after it when the buffer latched
+  // for a returning layer is published.
+  hmd_sync2_tmr #(.W(3)) u_ready_sync (.clk, .d(latch_live), .q(ready), .mismatch(ready_mismatch));
 
   // Armed out of reset, so the first blanking after reset already latches.
   localparam frame_t FRAME_INIT = '{phase: IDLE, armed: 1'b1, default: '0};
@@ -181,9 +187,11 @@ module hmd_warp_frame
     for (int l = 0; l < 3; l++)
       changed[l] = !state.known[l] || state.buffer[l] != latch_buffer[l] || !state.live[l];
 
-    // A layer lost or reset on the memory side stays masked from the next line started until the
-    // next latch, which takes it again only with a newly published buffer.
+    // A layer lost or reset on the memory side is masked from the next line started. Between the
+    // warm-up and the next latch it follows the ready level, so a layer latched early is shown
+    // from the next line started after its buffer is published.
     next.live = state.live & layer_live;
+    if (state.latched && state.phase inside {IDLE, WAIT_START, RUN}) next.live = ready & layer_live;
 
     // Blanking ahead of the latch arms it too, because a clk_pix reset restarts scanout there
     // without a frame start, and the frame after it would otherwise be lost.
@@ -317,6 +325,6 @@ module hmd_warp_frame
     end
   end
 
-  assign mismatch = |scan_mismatch;
+  assign mismatch = |scan_mismatch || ready_mismatch;
 
 endmodule
