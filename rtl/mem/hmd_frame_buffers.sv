@@ -146,7 +146,8 @@ module hmd_frame_buffers (
       n.ready = n.live;
     end
 
-    if (s.ring_valid && n.state[s.ring_buffer] == FREE) n.ring_valid = 1'b0;
+    // Released a clock after its buffer is freed, which is before the writer can take that buffer.
+    if (s.ring_valid && s.state[s.ring_buffer] == FREE) n.ring_valid = 1'b0;
   end
 
   assign latch_buffer = s.latch_buffer;
