@@ -146,8 +146,13 @@ module hmd_frame_buffers (
       n.ready = n.live;
     end
 
-    // Released a clock after its buffer is freed, which is before the writer can take that buffer.
-    if (s.ring_valid && s.state[s.ring_buffer] == FREE) n.ring_valid = 1'b0;
+    // The ring buffer is freed by a newer publish while ready, or by a latch that finds a newer one
+    // while it is read. Both are judged from the registered states, which keeps the release off the
+    // end of the latch logic. Every other way of freeing it goes through the latch of a layer that
+    // is not live, which releases it above.
+    if (s.ring_valid && ((frame_publish && s.state[s.ring_buffer] == READY) ||
+                         (latch && found && s.state[s.ring_buffer] == READING)))
+      n.ring_valid = 1'b0;
   end
 
   assign latch_buffer = s.latch_buffer;
