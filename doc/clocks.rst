@@ -163,7 +163,9 @@ scene PLL                     ``clk_mem``,     lock                             
 ``clk_mem``                   ``clk_warp``     cache data stores (128 EBRs)         memory         none
 ``clk_warp``                  ``clk_mem``      ``latch_req``                        toggle x3      6.8 ns
 ``clk_mem``                   ``clk_warp``     ``latch_ack``                        toggle x3      9.6 ns
-``clk_mem``                   ``clk_warp``     latched buffer and live per layer    held data      9.6 ns
+``clk_mem``                   ``clk_warp``     latched buffer per layer             held data      9.6 ns
+``clk_mem``                   ``clk_warp``     latched live per layer (ready        level x3       9.6 ns
+                                               level), also taken at the answer
 ``clk_mem``                   ``clk_warp``     layer live                           level x3       9.6 ns
 ``clk_warp``                  ``clk_pix``      line done per eye                    toggle x3      13.8 ns
 ``clk_warp``                  ``clk_pix``      line number per eye                  held data      13.8 ns
@@ -184,6 +186,13 @@ scene PLL                     ``clk_warp``     lock, for ``STATUS``             
 pins                          ``clk_warp``     ``spi_sck``, ``spi_cs_n``,           level x3       1.0 ns
                                                ``spi_mosi``                                        chain
 ============================  ===============  ===================================  =============  ========
+
+The latched live flag is not held data. It rises after the answer when the
+buffer latched for a returning layer is published, and falls at a loss. The
+frame control takes it at the answer as it stands and follows its
+synchronized level once the warm-up is done. A flag caught while it rises
+is taken up then, and one caught while it falls is cleared by the live
+level, which falls in the same ``clk_mem`` clock.
 
 The scan line jumps at the end of a frame and where ``TEST_VLINES`` moves the
 blanking, so its gray code can change in several bits at once. It crosses
@@ -224,9 +233,11 @@ Each reset is asserted asynchronously, so a partner sees it even when the
 clock of the domain that raised it has stopped, and released on the third
 clock of the destination. A sensor or symbology clock that stops is not
 turned into a reset. The activity monitor in ``clk_mem`` takes it as a loss
-of the layer, and the capture keeps its state and writes again only after two
-good lines and a vertical sync, as after any loss. The board reset (``rst_n``,
-bank 8) also resets the three PLLs.
+of the layer, and the capture keeps its state and writes again after two
+good lines, as after any loss. Each writer brings ``rst_mem`` into its source
+domain from its own ``clk_mem`` synchronizer, so the capture sees every reset
+of its back end. The board reset (``rst_n``, bank 8) also resets the three
+PLLs.
 
 The synchronizers are triplicated and voted like every other control flop,
 because one flipped flop in a single synchronizer would reset a whole

@@ -205,11 +205,12 @@ Second review of the plan
      - Rows stored from an arbitrary origin in a circular layout, origin
        recorded at the first vertical sync, first partial tiles held until
        the end (S3). Return in 31.9 ms.
-     - Still open. The memory side builds only the plain scheme, writing
-       from the first vertical sync after lock: 15 + 16.7 + 16.6 + 16.7 ms
-       (latch) = 64.9 ms against 33.3 ms. ``make sim`` case loss passes with
-       the scene alone (``--built 1``), but its simulated lock is far below
-       15 ms, so it cannot show the miss
+     - Built: ring layout, holding store, memory-side map, and the early
+       latch with the ready level (21e1f32). ``make ring-test``; ``make
+       sim-case-loss`` and ``sim-case-reset_streams`` at 21e1f32 return every
+       layer in 1.26 to 2.44 ms against 2.895 ms, except the scene after its
+       reset (3.12 ms, word alignment). The simulated lock is far below
+       15 ms (doc/specification.rst, input loss and return)
    * - R6
      - Tile stagger and the checkerboard sent a level line's misses to one
        SDRAM, 140% of a line on one part.
@@ -266,8 +267,8 @@ Found while writing the specification
      - high
      - Every latch of a layer after a loss sweeps its tags, whatever the
        index.
-     - Not built. The warp sweeps only when the latched index changes and
-       at the first latch after a reset (``hmd_warp_frame``). No test yet
+     - Built: a layer that was not live is swept at the latch whatever its
+       index (``hmd_warp_frame``, ``changed``). No test of its own
    * - S5
      - The host writes a mesh node while the pose unit reads the same word
        through the other EBR port. The read data are undefined, which can
@@ -431,8 +432,10 @@ Third review, of the revised specification
        completed. At the spare 689 clocks of a mean line per part the 631 tiles
        take about 10 lines (0.22 ms), so the return takes 32.1 ms against
        33.3 ms.
-     - Not built (no warm-up walk, no pre-read). The rule is in the
-       specification. No test yet
+     - The ready level is built (21e1f32), the walk is not, so this case
+       is open at full size. ``make sim-case-loss`` at 21e1f32 unmasks in
+       mid-frame without an underrun, on the smaller footprints of
+       ``TEST_VLINES`` 32
    * - T2
      - The origin of a returning buffer is known only at the source's
        first vertical sync, but it reaches ``clk_warp`` only in the latch
@@ -452,7 +455,9 @@ Third review, of the revised specification
        as held data behind the ready level (a new row in the crossing
        table, 9.6 ns), and the warp takes them with the ready level, not
        with the latch answer.
-     - Not built (R5). The rule is in the specification. No test yet
+     - Departs: the origin and layout stay in ``clk_mem``, where the map
+       applies them, and the warp takes only the ready level. ``make
+       ring-test``
    * - T3
      - A parity refetch writes the slot again in both eyes' stores while
        the other eye may be reading it. Eye 0 finds a parity error in

@@ -98,6 +98,8 @@ Pending pose commit, shadow walk of                ``clk_warp``
 Local copies of the board reset in ``hmd_host``    ``clk_warp``    one clock behind the reset
 and ``hmd_warp_regs``                                              synchronizer
 Latch answer (buffer, live, origin, layout)        ``clk_warp``
+Ready level per layer (latched live flag)          ``clk_warp``    crossed through three chains in
+                                                                   ``hmd_warp_frame``
 Fault monitor: disagreement runs, pending event    each domain     crossed through three chains,
 counts and gray counts                                             reset by the board reset only
 Fault monitor: ``FAULT_COUNT`` halves, fault       ``clk_warp``    the heartbeat's low 20 bits
@@ -113,8 +115,9 @@ SDRAM warm-start flag and the controller's reset   ``clk_mem``     three flops v
 copy, per part                                                     ``hmd_tmr_reg``, so the netlist
                                                                    check does not count them and
                                                                    the regions do not place them
-Buffer managers (buffer states, ring buffer        ``clk_mem``       one per stored layer
-index, origin and flag)
+Buffer managers (buffer states, latched buffer,    ``clk_mem``       one per stored layer
+ready flag, early latch and claim flags, ring
+buffer index, origin and flag)
 Ring map per layer (channel served by each part,   ``clk_mem``       three
 reads in flight, row offset and pair phase)
 Latch handshake (answer toggle, answering flag)    ``clk_mem``

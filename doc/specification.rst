@@ -181,8 +181,10 @@ Frame buffers and SDRAM
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each buffer manager holds the state of its layer's three buffers (free,
-writing, ready, reading) and, for a buffer written after a return, its
-origin. Every SDRAM access is one tile burst (doc/formats.rst, SDRAM map).
+writing, ready, reading), the buffer latched with its ready flag, the early
+latch and claim flags (input loss and return) and, for a buffer written
+after a return, its origin. Every SDRAM access is one tile burst
+(doc/formats.rst, SDRAM map).
 Every burst closes its row with auto precharge. The controller opens the
 next bank during the current burst and refreshes every 1800 clocks (15.0 us,
 below the 15.625 us of 64 ms over 4096 rows by the longest wait for idle
@@ -777,16 +779,41 @@ A loss is seen within two line periods (41 us), 1 us for a stopped clock.
 The layer is masked from the next line started, so the panel stops showing
 it within 5 lines plus that (145 us), far inside one output frame.
 
-The buffer manager's live level (port good and a buffer published since the
-last loss or reset) crosses into ``clk_warp`` through three voted chains. The
-frame control keeps one live bit per layer for the running frame. The latch
-answer sets it from the latched live flag and the live level together, and
-every clock clears it while the level is low, so a layer lost in mid-frame
-is masked from the next line started and stays masked to the end of the
-frame even if the port recovers. Only the next latch, which needs a newly
-published buffer, shows it again. A layer that was masked in the last frame
-has its tags swept at the next latch as if its buffer index had changed,
-because its new buffer may reuse the old index.
+Each buffer manager keeps two levels per layer. The live level is the port
+good and a buffer published since the last loss or reset. The ready level
+is the buffer being read published since the last loss or reset, and it is
+the live flag of the latch answer. Both cross into ``clk_warp`` through
+three voted chains, the ready level in ``hmd_warp_frame`` itself. The frame
+control keeps one live bit per layer. The latch answer sets it from the
+latched flag and the live level, and every clock clears it while the live
+level is low, so a layer lost in mid-frame is masked from the next line
+started. Between the warm-up and the next latch the bit follows the ready
+level, so a layer comes back from the next line started after its ready
+level rises, for both eyes together through the line table. A layer that
+was masked in the last frame has its tags swept at the next latch as if its
+buffer index had changed, because its new buffer may reuse the old index.
+
+A latch that finds a layer not live latches it early, so that the buffer
+can be shown from its publish without waiting for the next latch:
+
+* If a buffer is being written, the latch takes it as it stands. Its publish
+  then puts it straight into reading.
+* Otherwise the latch takes the newest ready buffer, or keeps the one being
+  read, and claims it for the next frame. While the claim holds, the buffer
+  manager offers that buffer to the writer instead of the lowest free one,
+  although it is being read, because the warp holds it masked. The frame
+  written into it is latched early in the same way.
+* Either way the answer's flag is low, every other buffer published before
+  the loss is freed, a held ring buffer is released, and the warp sweeps the
+  layer's tags as for any new index.
+
+At the publish of the buffer latched early the ready level rises, and the
+warp shows the layer from the next line started. Its buffer index is the
+one it latched, so nothing but the mask changes during the frame and no tag
+sweep runs while lines are drawn. A drop of that buffer leaves the claim
+for the next frame. The claim lapses only when the writer allocates a buffer
+that it chose in the two clocks before the latch made the claim, and the
+layer then waits for the next latch that finds it live, as before.
 
 A returning source's row number is unknown until its next vertical sync.
 Waiting for it costs up to a frame: 15 ms of PLL lock (the data sheet
@@ -841,18 +868,16 @@ lasts until the next plain frame is latched. The writes still alternate
 between the parts from one column to the next, as for a plain buffer. The
 ring reads have not been run through the cycle-level model.
 
-The returning layer stays masked until its buffer is published and latched.
-The warp unmasks a layer only at the blanking latch, so a ring buffer is
-shown from the first latch after its publish. The unmasking on the ready
-level in mid-frame (the buffer latched as it stands and shown when it is
-published) and the footprint walk before it are not built. Before it is
-unmasked, the tag stages would walk the footprint of the next lines for that
-layer alone while it stays masked. Unmasking at once would need the
-footprint of both eyes in one line, 1262 scene tiles at m = 1.2, and end
-about four lines late. The layer would be unmasked at the first line
-started after the walk's fills have completed, for both eyes together
-through the line table. At the 689 spare clocks of a mean line per part the
-walk takes about 10 lines. The return time from the source's clock is:
+The warp shows the returning layer from the next line started after its
+publish (early latch above). The footprint walk that the tag stages were to
+make before the unmasking is not built, so the first lines after it miss
+on the layer's whole footprint at once. For both eyes at m = 1.2 that is
+1262 scene tiles, about four lines of one part's time against the warp's
+lead of three lines. The short-frame testbench shows no underrun (runs
+below), but its footprints are smaller than the full-size ones, so the
+full-size case is open. A publish that falls in the output's vertical
+blanking is shown from line 0, up to 38 lines later. The return time from
+the source's clock is:
 
 =================================================  =========  =========
 Step                                               Specified  As built
@@ -861,21 +886,18 @@ Scene PLL lock (assumed maximum)                   15.000 ms  15.000 ms
 Word alignment and two good lines                  0.062 ms   0.062 ms
 768 rows from an arbitrary row (806 line periods)  16.667 ms  16.667 ms
 Last tiles written and published (2 lines)         0.041 ms   0.041 ms
-Wait for the blanking latch                        none       16.667 ms
 Footprint walk before unmasking (10 lines)         0.207 ms   none
+Output blanking, worst phase (38 lines)            0.786 ms   0.786 ms
 Next line started and shown (5 lines)              0.103 ms   0.103 ms
-Total, worst phase                                 32.080 ms  48.540 ms
+Total, worst phase                                 32.866 ms  32.659 ms
 Allowed, two source frames                         33.333 ms  33.333 ms
 =================================================  =========  =========
 
-The margin of the specified design (1.25 ms) rests on the assumed lock
-time. As built, a scene is back within the two frames only when the latch
-follows the publish within 1.46 ms, and the sensor and symbology, which
-need no lock, when it follows within 16.46 ms. Meanwhile the layer is
-unmasked only at the latch, where the warm-up of lines 0 to 3 fetches its
-first tiles as for any new frame, so nothing misses at once. Unmasking in
-mid-frame without the walk would save the 0.207 ms of the walk (31.873 ms
-in all) but miss on every tile of the footprint at once.
+The margin as built (0.67 ms) rests on the assumed lock time and on a word
+alignment of three lines. The sensor and symbology need neither, so their
+margin is 15.7 ms. The early latch misses a returning buffer only in the
+clock race described above, and the layer then waits for the next latch,
+up to 16.7 ms more.
 
 Each writer has its own holding store of 512 72-bit words (2 EBRs), which
 keeps ``h - o`` rows of the three quarters of the columns with ``o > 0``
@@ -892,24 +914,65 @@ in all three. Every ring buffer was published 1.03 to 1.07 source frames
 after its source returned, read back bit-exact through the map, and found
 at its ring address in the SDRAM.
 
-In ``make sim-top`` at 5465ec9 (``TEST_VLINES`` 32, source frames of
-1.447 ms, two of them 2.895 ms) the layers came back, counted from the
-source's return to the first line that shows a frame sent after it, in:
+``make ring-test`` (tb/unit/ring) returns each layer at ten phases around
+the vertical sync, after idle lines, a stopped clock and a ``clk_mem``
+reset, and checks the origin, every ring tile in its part, tile row 0
+written after the last row, the held ring buffer and a read-back through
+the map. At 2aa18d8 five of its seven writer runs failed. A return at line
+``V + 2`` started a plain frame at the vertical sync after one good line,
+and after a loss late in a frame the data-enable line count survived the
+loss, so every line up to the next vertical sync was bad and the ring
+started a frame late with origin 0. The capture now needs its two good
+lines at a vertical sync too and drops the count at a loss, and every run
+passes at c76bd42. The bench also requires the held ring buffer to be
+released in the clock its buffer is freed (case 4 caught a release a
+clock late at 9935b0e).
 
-=============  ========================  ==========================
-Layer          Case loss (two returns)   Case reset_streams
-=============  ========================  ==========================
-scene          3.785 ms, 3.949 ms        3.186 ms
-sensor         3.351 ms, 5.137 ms        2.766 ms
-symbology      3.880 ms, 4.116 ms        2.367 ms
-=============  ========================  ==========================
+In ``make sim-case-loss``, ``sim-case-reset_streams`` and
+``sim-case-reset_mem`` at 21e1f32 (``TEST_VLINES`` 32, source frames of
+1.447 ms, two of them 2.895 ms) the layers came back in the times below,
+counted from the source's return or the end of the reset. The first figure
+is the design's: the display time of the first line started with the layer
+unmasked, found from prints of the buffer manager and the frame control in
+a debug build of the same RTL (not committed). The figure in parentheses is
+the testbench's, from the first line that it can tell shows a frame sent
+after the return. Its line check cannot yet tell a ring buffer that starts
+in the frame after the return, and the first lines of every frame sample
+source rows above the picture, so it counts later or not at all (n/a). At
+5465ec9 the testbench counted 3.785 and 3.949 ms for the scene, 3.351 and
+5.137 ms for the sensor and 3.880 and 4.116 ms for the symbology in case
+loss, and 3.186, 2.766 and 2.367 ms in case reset_streams. The testbench
+gave the same figures and verdicts again at 9935b0e and c76bd42.
 
-Publishing takes 1.03 to 1.07 source frames in the unit bench above, and
-the top-level run does not report it. The rest is the wait for the latch,
-and where the first lines
-shown cannot tell the ring buffer from a whole frame, the testbench counts
-from the first line that can (the sensor's 5.137 ms). The testbench's scene PLL locks within about 2 us, so these figures leave
-out the 15 ms lock, which at full size would add 0.9 of a source frame.
+=============  ========================  ========================  ===================
+Layer          Case loss, first return   Case loss, second return  Case reset_streams
+=============  ========================  ========================  ===================
+scene          1.738 ms (2.338 ms)       2.439 ms (n/a)            3.124 ms (3.186 ms)
+sensor         1.593 ms (1.593 ms)       2.180 ms (n/a)            1.257 ms (1.319 ms)
+symbology      1.833 ms (2.432 ms)       1.552 ms (n/a)            2.284 ms (2.367 ms)
+=============  ========================  ========================  ===================
+
+Every return but the scene's after its ``clk_scene`` reset is within the
+two source frames. There the scene's word alignment took 0.777 ms (37.6
+lines) from the end of the reset to ``rx_locked``, where the table above
+allows three lines, and the buffer was published 0.055 ms after the last
+line of an output frame had started, so it was first shown at line 0 of the
+next one, 0.834 ms after the publish. The short frames make the vertical
+blanking 38 of 70 lines. The alignment time lies in ``hmd_scene_align``
+and is not traced here. Every returning buffer was latched early, the three
+second returns of case loss through a claim.
+
+After the ``clk_mem`` reset of case reset_mem all three layers were shown
+from line 0 of the frame that began 1.474 ms after the release (the
+testbench saw them at line 4, 1.557 ms). At 2aa18d8 the same case showed
+them a frame later, from 2.922 ms (line 4 at 3.004 ms), because the writers
+did not take the reset into their source domains and the warp showed a
+layer only from a latch. The testbench's check of this return takes the
+first line after the reset that it reads as showing the scene, and it reads
+a line whose world layers sample rows outside the picture that way, so it
+reports 0.130 ms on both commits. No run showed an underrun. The testbench's
+scene PLL locks within about 2 us, so these figures leave out the 15 ms
+lock, which at full size would add 0.9 of a source frame.
 
 The return costs logic on both sides. A hierarchical ``synth_ecp5
 -nowidelut`` of the scene ``hmd_layer_writer`` alone grew from 1,306 LUT4,
@@ -1084,8 +1147,10 @@ only after its partner has been seen out of reset.
    stay masked until each has a newly published frame. The source domains
    stop writing staging. After the release the controllers restart in
    0.30 us (SDRAM start and restart), and each writer restarts as after a
-   return, so each layer is back within one source frame. SDRAM contents
-   are not relied on. Alerts and scanout continue throughout.
+   return, so each layer's buffer is published about a source frame after
+   the release and shown from the next line started (input loss and
+   return). SDRAM contents are not relied on. Alerts and scanout continue
+   throughout.
 
    The old buffers cannot be shown to the end of the frame. The reset
    frees every buffer, so a restarted writer may take the index that the
@@ -1170,14 +1235,10 @@ specification are not built, or are built otherwise:
 Part                                        State
 ==========================================  =========================================================
 Night-mode curve                            not built (later release)
-Unmasking a returning layer on the ready    not built. The ring buffer is shown from the first latch
-level                                       after its publish, so a scene returns in up to 15 + 16.7
-                                            + 16.7 = 48.5 ms against 33.3 ms, and the sensor or
-                                            symbology in up to 33.5 ms
 Return holding store                        one store of 2 EBRs per writer, not 4 EBRs shared by the
                                             three writers
-Footprint walk before unmasking a           not built
-returning layer
+Footprint walk before unmasking a           not built. The first lines started after the ready level
+returning layer                             rises miss on the layer's whole footprint at once
 Pose age at reset                           reset to zero, not to its limit
 Allocator                                   one engine per layer, 2 clocks a miss and 3 a conflict
                                             miss, not one per tag bank
