@@ -974,6 +974,19 @@ reports 0.130 ms on both commits. No run showed an underrun. The testbench's
 scene PLL locks within about 2 us, so these figures leave out the 15 ms
 lock, which at full size would add 0.9 of a source frame.
 
+The line check names a line that samples only the rows of one source frame
+in a ring buffer as that whole frame. Case loss therefore fails ``one frame
+of each source per output frame`` at c76bd42, which is not among its known
+misses: output frame 9 shows the sensor's ring buffer (frames 10 and 11,
+split at row 24) from line 14, and lines 29 to 31, which sample only rows
+of frame 11, are named frame 11. Every line of that frame matches the
+model bit for bit. At 2aa18d8 the same buffer was first shown from a latch,
+and the case passed this check. Case reset fails this check and ``both
+eyes show one pose and one frame of each source`` in the same way on both
+commits (the symbology's ring buffer after the board reset), and it is not
+listed either. Cases base, reset_mem, reset_warp and reset_pix pass every
+check at c76bd42.
+
 The return costs logic on both sides. A hierarchical ``synth_ecp5
 -nowidelut`` of the scene ``hmd_layer_writer`` alone grew from 1,306 LUT4,
 1,040 flip-flops and 8 EBRs (1c8563e) to 1,462 LUT4, 1,108 flip-flops and
