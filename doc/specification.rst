@@ -980,8 +980,8 @@ of each source per output frame`` at c76bd42, which is not among its known
 misses: output frame 9 shows the sensor's ring buffer (frames 10 and 11,
 split at row 24) from line 14, and lines 29 to 31, which sample only rows
 of frame 11, are named frame 11. Every line of that frame matches the
-model bit for bit. At 2aa18d8 the same buffer was first shown from a latch,
-and the case passed this check. Case reset fails this check and ``both
+model bit for bit. At 2aa18d8 the sensor came back only at the next latch,
+a frame later, and the case passed this check. Case reset fails this check and ``both
 eyes show one pose and one frame of each source`` in the same way on both
 commits (the symbology's ring buffer after the board reset), and it is not
 listed either. Cases base, reset_mem, reset_warp and reset_pix pass every
