@@ -51,6 +51,7 @@ module hmd_layer_writer #(
 
   // RESETS
   // The clk_mem side takes its own synchronizer so that the voted release stays local to the unit.
+  // The source side takes the clk_mem reset from it, so it sees every reset of the back end.
   logic       rst_mem, rst_mem_at_source, rst_source_at_mem;
   logic [3:0] source_sync_mismatch, mem_sync_mismatch;    // crossings, each side
 
@@ -58,7 +59,7 @@ module hmd_layer_writer #(
     .clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_mem), .mismatch(mem_sync_mismatch[0])
   );
   hmd_reset_sync u_rst_mem_at_source (
-    .clk(clk_source), .arst_n(arst_mem_n), .rst(rst_mem_at_source), .mismatch(source_sync_mismatch[0])
+    .clk(clk_source), .arst_n(!rst_mem), .rst(rst_mem_at_source), .mismatch(source_sync_mismatch[0])
   );
   hmd_reset_sync u_rst_source_at_mem (
     .clk(clk_mem), .arst_n(!rst_source), .rst(rst_source_at_mem), .mismatch(mem_sync_mismatch[1])
