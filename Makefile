@@ -22,7 +22,7 @@ include tb/unit/cache/cache.mk
 include tb/unit/cache/cache_ooc.mk
 include tb/unit/ring/ring.mk
 
-unit-test: flow-selftest crossings-selftest common-test io-test mem-test warp-test cache-test
+unit-test: flow-selftest crossings-selftest common-test io-test mem-test warp-test cache-test ring-test
 
 # CI: the test command of the README.
 test: lint unit-test model-test perf-test sim pack mutants fault
