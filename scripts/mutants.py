@@ -3,7 +3,8 @@
 
 draw: picks lines of the given files at random and a fault for each from the fixed operator list,
       and appends the rows to the table (rows are never rewritten).
-run:  applies each row to a fresh copy of the tracked files and runs its check, which must fail.
+run:  applies each row to a fresh copy of the tracked files and runs its check, which must fail
+      (a row with status missed is a listed miss and must not be caught).
 """
 import argparse
 import concurrent.futures
@@ -100,7 +101,11 @@ def run_one(row, tracked, args):
     lines = open(target).read().split('\n')
     number = int(row['line']) - 1
     if number >= len(lines) or lines[number].strip() != row['original']:
-        return row['id'], False, f"line gone from {row['file']}:{row['line']}"
+        # A line moved by edits above it is still the row's line when its text is found once.
+        found = [i for i, text in enumerate(lines) if text.strip() == row['original']]
+        if len(found) != 1:
+            return row['id'], False, f"line gone from {row['file']}:{row['line']}"
+        number = found[0]
     indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
     lines[number] = indent + row['mutated']
     open(target, 'w').write('\n'.join(lines))
@@ -111,7 +116,7 @@ def run_one(row, tracked, args):
     except subprocess.TimeoutExpired:
         return row['id'], False, f"check timed out after {args.timeout} s"
     caught = result.returncode != 0
-    text = (f"{row['file']}:{row['line']} {row['operator']} "
+    text = (f"{row['file']}:{number + 1} {row['operator']} "
             f"{'caught' if caught else 'SURVIVED'} by '{row['check']}'")
     if caught:
         shutil.rmtree(work, ignore_errors=True)
@@ -136,15 +141,24 @@ def run(args):
         chosen.append(row)
     if not chosen:
         raise SystemExit("mutants: no row to run")
+    # A row listed as missed is a drawn fault that its check did not catch. It still runs, and
+    # the run fails if it is caught, so the listing is removed once the check is fixed.
+    listed = {row['id'] for row in chosen if row['status'] == 'missed'}
     failed = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for ident, caught, text in pool.map(lambda r: run_one(r, tracked, args), chosen):
+            if ident in listed:
+                print(f"mutant {ident}: KNOWN MISS {text}" if not caught else
+                      f"mutant {ident}: {text}, but it is listed as missed")
+                if caught:
+                    failed.append(ident)
+                continue
             print(f"mutant {ident}: {text}")
             if not caught:
                 failed.append(ident)
     if failed:
         raise SystemExit(f"mutants: FAIL, not caught: {' '.join(failed)}")
-    print(f"mutants: PASS, all {len(chosen)} planted faults were caught")
+    print(f"mutants: PASS, {len(chosen) - len(listed)} planted faults caught, {len(listed)} listed as missed")
 
 
 def main():
