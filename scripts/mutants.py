@@ -157,7 +157,7 @@ def run(args):
             if not caught:
                 failed.append(ident)
     if failed:
-        raise SystemExit(f"mutants: FAIL, not caught: {' '.join(failed)}")
+        raise SystemExit(f"mutants: FAIL, not caught, or caught though listed as missed: {' '.join(failed)}")
     print(f"mutants: PASS, {len(chosen) - len(listed)} planted faults caught, {len(listed)} listed as missed")
 
 
