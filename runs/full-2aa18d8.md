@@ -40,10 +40,17 @@ Overused wires (thousands) after each iteration:
 | boxes, seed 4 | 108.2 | 73.5 | 43.7 | 36.9 | 36.7 | 40.0 | | 40.0 (iter 10, rising) |
 | no boxes, seed 1 | 92.8 | 59.5 | 30.2 | 21.0 | 18.0 | 17.2 | 17.9 | 18.4 (iter 13, rising) |
 | no boxes, seed 2 | 91.0 | 56.1 | 25.7 | 16.0 | 12.4 | 11.1 | 10.6 | 18.3 (iter 19, rising) |
-| no boxes, seed 1, alternate weights | 59.0 | 46.1 | 33.6 | 28.1 | 24.8 | 22.4 | 21.1 | 18.5 (iter 17) |
+| no boxes, seed 1, alternate weights | 59.0 | 46.1 | 33.6 | 28.1 | 24.8 | 22.4 | 21.1 | 16.5 at best (iter 23, then flat) |
+| no boxes, seed 2, alternate weights | 55.7 | 42.4 | 29.0 | | | 17.6 | | 6.6 at best (iter 116), 7.1 at iter 136 |
+| no boxes, seed 3, alternate weights | 56.0 | 41.7 | | | | 16.2 | | 7.3 at best, 7.5 at iter 82 |
+| boxes, seed 2, alternate weights | | 58.8 | | | | | | 32.9 at best (iter 30) |
 
-The boxed runs were stopped after about 40 minutes of routing, the unboxed ones once the
-overuse had risen for several iterations.
+The boxed runs were stopped after about 40 minutes of routing, the unboxed ones with the
+default weights once the overuse had risen for several iterations. With the alternate weights
+(`--router2-alt-weights`, seed 1 routed from a saved placement) the overuse kept falling
+slowly: on seed 2 by about 20 wires an iteration after iteration 100, between 7,000 and 7,400
+and never below 6,644, after about three hours. Those runs were still going when this record
+was written and had not finished. `make full` now routes this way (ROUTER=router2-alt).
 
 ## Cause
 
@@ -70,7 +77,8 @@ to 17,000 without boxes.
 ## What follows
 
 - Fewer LUTs in the centre: the cache row is 15,685 LUT4 against its 12,000, and each eye's
-  alert stage is 2,848 LUT4, more than its lanes.
+  alert stage is 2,848 LUT4, more than its lanes. The merges after 2aa18d8 went the other way:
+  at eac6a86 the design packs into 67,818 TRELLIS_COMB (81%) and 42,238 flip-flops.
 - The `move_out`, `tag_ce` (1,057 loads each) and fill enables registered and copied per bank,
   and `rst_warp` taken through local registered copies.
 - Boxes chosen before placement, so the placer fills round them, instead of moved into after.
@@ -78,5 +86,4 @@ to 17,000 without boxes.
 ![placement, seed 2, boxes](full-2aa18d8-seed2-placement.png)
 
 The picture is seed 2 after the box hook: one color per top-level unit (warp, cache, memory
-side and the rest), the black outlines the boxes of
-registers with 32 or more copies.
+side and the rest), the black outlines the boxes of registers with 32 or more copies.
