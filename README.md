@@ -103,8 +103,8 @@ router2's alternate weights (runs/full-2aa18d8.md, with a picture of the placeme
 | no boxes, seed 1, router2 | 17,161 | 10 | rising |
 | no boxes, seed 2, router2 | 10,602 | 12 | rising |
 | no boxes, seed 1, alternate weights | 16,540 | 23 | flat |
-| no boxes, seed 2, alternate weights | 6,644 | 116 | 7,000 to 7,400, falling about 20 an iteration, not finished |
-| no boxes, seed 3, alternate weights | 7,305 | about 80 | falling slowly, not finished |
+| no boxes, seed 2, alternate weights | 6,644 | 116 | 7,000 to 7,400 up to iteration 148, not finished |
+| no boxes, seed 3, alternate weights | 7,305 | about 80 | 7,800 at iteration 92, not finished |
 | boxes, seed 2, alternate weights | 32,857 | 30 | stopped |
 
 Estimates after placement, in MHz (before the box hook, so the same with and without boxes):

@@ -41,15 +41,15 @@ Overused wires (thousands) after each iteration:
 | no boxes, seed 1 | 92.8 | 59.5 | 30.2 | 21.0 | 18.0 | 17.2 | 17.9 | 18.4 (iter 13, rising) |
 | no boxes, seed 2 | 91.0 | 56.1 | 25.7 | 16.0 | 12.4 | 11.1 | 10.6 | 18.3 (iter 19, rising) |
 | no boxes, seed 1, alternate weights | 59.0 | 46.1 | 33.6 | 28.1 | 24.8 | 22.4 | 21.1 | 16.5 at best (iter 23, then flat) |
-| no boxes, seed 2, alternate weights | 55.7 | 42.4 | 29.0 | | | 17.6 | | 6.6 at best (iter 116), 7.1 at iter 136 |
-| no boxes, seed 3, alternate weights | 56.0 | 41.7 | | | | 16.2 | | 7.3 at best, 7.5 at iter 82 |
+| no boxes, seed 2, alternate weights | 55.7 | 42.4 | 29.0 | | | 17.6 | | 6.6 at best (iter 116), 7.4 at iter 148 |
+| no boxes, seed 3, alternate weights | 56.0 | 41.7 | | | | 16.2 | | 7.3 at best, 7.8 at iter 92 |
 | boxes, seed 2, alternate weights | | 58.8 | | | | | | 32.9 at best (iter 30) |
 
 The boxed runs were stopped after about 40 minutes of routing, the unboxed ones with the
 default weights once the overuse had risen for several iterations. With the alternate weights
-(`--router2-alt-weights`, seed 1 routed from a saved placement) the overuse kept falling
-slowly: on seed 2 by about 20 wires an iteration after iteration 100, between 7,000 and 7,400
-and never below 6,644, after about three hours. Those runs were still going when this record
+(`--router2-alt-weights`, seed 1 routed from a saved placement) the overuse fell for longer,
+but on seed 2 it stayed between 7,000 and 7,400 from iteration 100 to 148, never below the
+6,644 of iteration 116, after about three hours. Those runs were still going when this record
 was written and had not finished. `make full` now routes this way (ROUTER=router2-alt).
 
 ## Cause
