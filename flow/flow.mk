@@ -35,8 +35,8 @@ pack: synth
 
 # The three copies of every triplicated flop go to three boxes beside their unit (doc/floorplan.rst).
 REGIONS  ?= 1
-# Router1 and router2 with its default weights have not finished the full design; router2 with
-# the alternate weights kept lowering the overuse where the default weights turned back up.
+# No router has finished the full design. Router2 with its alternate weights came lowest (about
+# 7,000 overused wires), where the default weights turned back up from about 10,600.
 ROUTER   ?= router2-alt
 
 pnr: synth
