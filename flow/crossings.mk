@@ -2,7 +2,8 @@
 CROSSINGS_CASES := tests/cases/crossings
 CROSSINGS_OUT   := $(BUILD)/crossings-selftest
 CROSSINGS_RTL   := rtl/common/hmd_sync2.sv rtl/common/hmd_sync2_tmr.sv rtl/common/hmd_reset_sync.sv \
-                   rtl/common/hmd_tmr_reg.sv rtl/common/hmd_async_fifo.sv rtl/common/hmd_dpram.sv
+                   rtl/common/hmd_tmr_reg.sv rtl/common/hmd_async_fifo.sv rtl/common/hmd_dpram.sv \
+                   rtl/warp/hmd_warp_mult.sv
 CROSSINGS_CHECK := $(PYTHON) scripts/check_crossings.py --clocks flow/clocks.csv --doc doc/clocks.rst
 
 .PHONY: crossings crossings-selftest
@@ -13,7 +14,8 @@ crossings: synth
 # Each case is synthesized alone. The clean one must pass and every other must fail for its cause.
 crossings-selftest:
 	@mkdir -p $(CROSSINGS_OUT)
-	for name in clean unsynchronized tmr_one_chain logic_before_sync one_chain held_without_flag unknown_clock; do \
+	for name in clean unsynchronized mult_unsynchronized tmr_one_chain logic_before_sync one_chain held_without_flag \
+	    unknown_clock; do \
 	  TMPDIR=/tmp yosys -q -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(CROSSINGS_RTL) \
 	    $(CROSSINGS_CASES)/clocks.sv $(CROSSINGS_CASES)/$$name.sv --top crossings_$$name; \
 	    synth_ecp5 -nowidelut -top crossings_$$name -json $(CROSSINGS_OUT)/$$name.json" || exit 1; \
@@ -22,6 +24,9 @@ crossings-selftest:
 	! $(CROSSINGS_CHECK) --allow $(CROSSINGS_CASES)/allow.csv $(CROSSINGS_OUT)/unsynchronized.json \
 	  > $(CROSSINGS_OUT)/unsynchronized.txt
 	grep -q "^crossings: no synchronizer: clk_mem -> clk_warp: q\[" $(CROSSINGS_OUT)/unsynchronized.txt
+	! $(CROSSINGS_CHECK) --allow $(CROSSINGS_CASES)/allow.csv $(CROSSINGS_OUT)/mult_unsynchronized.json \
+	  > $(CROSSINGS_OUT)/mult_unsynchronized.txt
+	grep -q "^crossings: no synchronizer: clk_mem -> clk_warp: u_mult.u_dsp.A0 " $(CROSSINGS_OUT)/mult_unsynchronized.txt
 	! $(CROSSINGS_CHECK) --allow $(CROSSINGS_CASES)/allow.csv $(CROSSINGS_OUT)/tmr_one_chain.json \
 	  > $(CROSSINGS_OUT)/tmr_one_chain.txt
 	grep -q "^crossings: TMR value into one chain: clk_mem -> clk_warp: u_sync.meta\[" $(CROSSINGS_OUT)/tmr_one_chain.txt

@@ -369,7 +369,7 @@ class Graph:
             elif kind == 'MULT18X18D':
                 clocked = [p for p in MULT_CLOCKS if any(isinstance(b, int) for b in bits_of(cell, p))]
                 if clocked:
-                    self.unsupported[f"{kind} with registers"] += 1
+                    self.add_mult(name, cell, clocked)
                     continue
                 self.add_arcs(cell, [p for p, d in ports.items() if d == 'output'],
                               [p for p, d in ports.items() if d == 'input'])
@@ -461,6 +461,32 @@ class Graph:
                 self.memories.append([clock_a, {clock_b}, name, 'EBR'])
             if write_b:
                 self.memories.append([clock_b, {clock_a}, name, 'EBR'])
+
+    def add_mult(self, name, cell, clocked):
+        # A multiplier with a register on every path from its inputs to its outputs is a clocked
+        # cell of one domain: its data inputs are endpoints and its outputs launch. Any other use
+        # of its registers, or clocks of two domains, is left to the unmodelled list.
+        params = cell['parameters']
+        def used(key):
+            return str(params.get(key, 'NONE')).strip() != 'NONE'
+        inputs_registered = used('REG_INPUTA_CLK') and used('REG_INPUTB_CLK')
+        later_registered = used('REG_PIPELINE_CLK') or used('REG_OUTPUT_CLK')
+        domains = {self.domain(cell, pin) for pin in clocked}
+        if len(domains) != 1 or not (inputs_registered or later_registered):
+            self.unsupported['MULT18X18D with registers'] += 1
+            return
+        domain = domains.pop()
+        for pin, bits in cell['connections'].items():
+            direction = cell['port_directions'].get(pin)
+            if pin in MULT_CLOCKS or re.fullmatch(r'(CE|RST)\d', pin):
+                continue
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if direction == 'output':
+                    self.launch[bit] = (domain, name, 'mult')
+                else:
+                    self.endpoints.append((domain, name, pin, bit, 'mult', None))
 
     def add_gearbox(self, name, cell, kind):
         domain = self.domain(cell, GEARBOXES[kind])
