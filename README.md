@@ -85,7 +85,7 @@ branches are merged at eac6a86; `make test` and `.ci/run` on it are in the CI ro
 | Pixel lanes with every layer | `make warp-test` 34 cases against the model | 850e765 |
 | Memory side with three streams | `make mem-test` with loss, return into a ring buffer, a reset of each domain and an upset tile address | c76bd42 |
 | TMR copies survive synthesis | 277 triplicated registers, 3,422 bits | `make synth` at eac6a86 |
-| Every crossing of the netlist synchronized as doc/clocks.rst names it | `make crossings` passes on the synthesized design, the multipliers with their registers in the DSP blocks now modelled as clocked cells; `make crossings-selftest` fails each planted case, a clk_mem register straight into a clk_warp multiplier among them | `make crossings` at the commit after 2618df7 (RTL of eac6a86) |
+| Every crossing of the netlist synchronized as doc/clocks.rst names it | `make crossings` passes on the synthesized design, the multipliers with their registers in the DSP blocks now modelled as clocked cells; `make crossings-selftest` fails each planted case, a clk_mem register straight into a clk_warp multiplier among them | `make crossings` at baf87e2 (RTL of eac6a86) |
 | Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | `make pack` at eac6a86 |
 | CI | `.ci/run` passed from a fresh clone with an empty HOME in 18 min 30 s (`make -j8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with reset_streams its only known miss, synthesis with the TMR check, pack, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at eac6a86 |
 
