@@ -95,12 +95,12 @@ branches are merged at eac6a86; `make test` and `.ci/run` on it are in the CI ro
 The design does not finish routing. The netlist of 2aa18d8 (every round-4 unit merged) packs
 into 65,992 of 83,640 TRELLIS_COMB (79%), 40,796 flip-flops, 174 of 208 EBRs and 108 of 156
 multipliers. `make full` placed it on seeds 1 to 4 with the TMR boxes per register and
-routed with router2; seeds 1 and 2 were also placed and routed without boxes, and with
-router2's alternate weights (runs/full-2aa18d8.md, with a picture of the placement).
+routed with router2; seeds 1 to 3 were also placed and routed without boxes, with router2's
+default and alternate weights (runs/full-2aa18d8.md, with a picture of the placement).
 
 | Run | Least overused wires | At iteration | Then |
 |---|---|---|---|
-| boxes, seeds 1 to 4, router2 | 36,885 to 52,334 | 5 to 7 | rising |
+| boxes, seeds 1 to 4, router2 | 35,789 to 52,334 | 5 to 7 | rising |
 | no boxes, seed 1, router2 | 17,161 | 10 | rising |
 | no boxes, seed 2, router2 | 10,602 | 12 | rising |
 | no boxes, seed 1, alternate weights | 16,540 | 23 | flat |
