@@ -87,7 +87,7 @@ branches are merged at eac6a86; `make test` and `.ci/run` on it are in the CI ro
 | TMR copies survive synthesis | 277 triplicated registers, 3,422 bits | `make synth` at eac6a86 |
 | Every crossing of the netlist synchronized as doc/clocks.rst names it | `make crossings` passes on the synthesized design, the multipliers with their registers in the DSP blocks now modelled as clocked cells; `make crossings-selftest` fails each planted case, a clk_mem register straight into a clk_warp multiplier among them | `make crossings` at baf87e2 (RTL of eac6a86) |
 | Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | `make pack` at eac6a86 |
-| CI | `.ci/run` passed from a fresh clone with an empty HOME in 18 min 30 s (`make -j8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with reset_streams its only known miss, synthesis with the TMR check, pack, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at eac6a86 |
+| CI | `.ci/run` passed from a fresh clone with an empty HOME in 19 min 7 s at b8310ee (18 min 30 s at eac6a86; `make -j8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with reset_streams its only known miss, synthesis with the TMR check, pack, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at eac6a86 and b8310ee |
 
 
 ### Full-size place and route
@@ -126,7 +126,9 @@ multipliers sit in the DSP rows, so the placer packs both eyes round the stores.
 are chosen after placement on a fabric that is 79% full, so 33 of 407 boxes grow over 60
 rows tall and about 9,000 copies move, which leaves every boxed seed near 40,000 overused
 wires. The merges since 2aa18d8 add logic: at eac6a86 the design packs into 67,818
-TRELLIS_COMB (81%) and 42,238 flip-flops, and it has not been placed.
+TRELLIS_COMB (81%) and 42,238 flip-flops. Placed with boxes on seeds 1 and 2 it gives clk_warp
+43.42 and 50.79 MHz and clk_mem 56.59 and 39.63 MHz before routing, and router2 started at
+about 73,000 overused wires; those runs did not finish in the session (runs/full-eac6a86.md).
 
 ### Utilization per unit
 
