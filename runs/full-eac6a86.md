@@ -17,9 +17,9 @@ Estimates after placement, before the box hook, in MHz:
 | sym_clk | 65 | 72.46 | 70.81 |
 
 The box hook moved 9,296 and 9,006 copies (1,490 and 1,563 by a swap), and left 43 and 231
-outside their boxes. Router2 began at 72,843 and 72,996 overused wires and seed 1 was at 57,258
-after four iterations, against 55,659 and 58,800 after the first two on the smaller netlist of
-2aa18d8 (runs/full-2aa18d8.md). Both runs were still routing when this record was written and
+outside their boxes. Router2 began at 72,843 and 72,996 overused wires, and seed 1 was at 57,258
+after four iterations (the runs of the smaller netlist of 2aa18d8 are in runs/full-2aa18d8.md).
+Both runs were still routing when this record was written and
 stop with the session, so this record has no clock, hold, crossing or region figure.
 
 ![placement, seed 1, boxes](full-eac6a86-seed1-placement.png)
