@@ -91,7 +91,8 @@ def draw(args):
 
 
 def run_one(row, tracked, args):
-    """Applies one row to a fresh copy and runs its check; returns (id, caught, text)."""
+    """Applies one row to a fresh copy and runs its check; returns (id, caught, text), with caught
+    None when the row could not run."""
     work = os.path.abspath(os.path.join(args.build, f"mutant{row['id']}"))
     shutil.rmtree(work, ignore_errors=True)
     for path in tracked:
@@ -104,7 +105,7 @@ def run_one(row, tracked, args):
         # A line moved by edits above it is still the row's line when its text is found once.
         found = [i for i, text in enumerate(lines) if text.strip() == row['original']]
         if len(found) != 1:
-            return row['id'], False, f"line gone from {row['file']}:{row['line']}"
+            return row['id'], None, f"line gone from {row['file']}:{row['line']}"
         number = found[0]
     indent = lines[number][:len(lines[number]) - len(lines[number].lstrip())]
     lines[number] = indent + row['mutated']
@@ -114,7 +115,7 @@ def run_one(row, tracked, args):
         result = subprocess.run(row['check'], shell=True, cwd=work, env=env,
                                 capture_output=True, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        return row['id'], False, f"check timed out after {args.timeout} s"
+        return row['id'], None, f"check timed out after {args.timeout} s"
     caught = result.returncode != 0
     text = (f"{row['file']}:{number + 1} {row['operator']} "
             f"{'caught' if caught else 'SURVIVED'} by '{row['check']}'")
@@ -147,6 +148,10 @@ def run(args):
     failed = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for ident, caught, text in pool.map(lambda r: run_one(r, tracked, args), chosen):
+            if caught is None:
+                print(f"mutant {ident}: {text}")
+                failed.append(ident)
+                continue
             if ident in listed:
                 print(f"mutant {ident}: KNOWN MISS {text}" if not caught else
                       f"mutant {ident}: {text}, but it is listed as missed")
@@ -157,7 +162,8 @@ def run(args):
             if not caught:
                 failed.append(ident)
     if failed:
-        raise SystemExit(f"mutants: FAIL, not caught, or caught though listed as missed: {' '.join(failed)}")
+        raise SystemExit(f"mutants: FAIL, not run, not caught, or caught though listed as missed: "
+                         f"{' '.join(failed)}")
     print(f"mutants: PASS, {len(chosen) - len(listed)} planted faults caught, {len(listed)} listed as missed")
 
 
