@@ -198,8 +198,10 @@ pins                          ``clk_warp``     ``spi_sck``, ``spi_cs_n``,       
 
 The latched live flag is not held data. It rises after the answer when the
 buffer latched for a returning layer is published, and falls at a loss. The
-frame control takes it at the answer as it stands and follows its
-synchronized level once the warm-up is done. A flag caught while it rises
+frame control takes only its synchronized level, at the answer and in the
+three clocks after it, and follows that level again once the warm-up is
+done. The flag settles one ``clk_mem`` clock before the answer toggles, but
+the two chains can still resolve a clock apart. A flag caught while it rises
 is taken up then, and one caught while it falls is cleared by the live
 level, which falls in the same ``clk_mem`` clock.
 

@@ -101,7 +101,9 @@ module hmd_warp_frame
   hmd_sync2_tmr #(.W(1)) u_ack_sync (.clk, .d(latch_ack), .q(ack), .mismatch(scan_mismatch[3]));
 
   // The latched live flag stays up after the answer, and rises after it when the buffer latched
-  // for a returning layer is published.
+  // for a returning layer is published. Only its synchronized copy is taken, at the answer and in
+  // the three clocks after it, because the chains of the flag and of the answer may resolve a
+  // clock apart.
   hmd_sync2_tmr #(.W(3)) u_ready_sync (.clk, .d(latch_live), .q(ready), .mismatch(ready_mismatch));
 
   // Armed out of reset, so the first blanking after reset already latches.
@@ -201,15 +203,17 @@ module hmd_warp_frame
       WAIT_ACK: if (ack == state.req) begin
         next.latched = 1'b1;
         next.buffer  = latch_buffer;
-        next.live    = latch_live & layer_live;
+        next.live    = ready & layer_live;
         next.known   = 3'b111;
         sweep_now    = changed;
         next.wait_count = 2'd3;
         next.phase   = SWEEP;
       end
       SWEEP: begin
-        if (state.wait_count != 0) next.wait_count = state.wait_count - 1'b1;
-        else if (!(|sweep_busy)) begin
+        if (state.wait_count != 0) begin
+          next.wait_count = state.wait_count - 1'b1;
+          next.live       = ready & layer_live;
+        end else if (!(|sweep_busy)) begin
           next.phase     = WARM;
           next.next_line = '0;
         end
