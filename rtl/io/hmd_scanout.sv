@@ -4,7 +4,7 @@ module hmd_scanout (
   input  logic        clk_warp,
   input  logic        warp_rst,         // clk_warp reset, joined with the clk_pix reset
   input  logic [9:0]  test_vlines,
-  input  logic        run,              // CONTROL bit 0
+  input  logic        run,              // CONTROL bit 0 as latched by the warp for its frame
   input  logic        lb_we [2],
   input  logic [1:0]  lb_slot [2],
   input  logic [9:0]  lb_x [2],
@@ -42,8 +42,9 @@ module hmd_scanout (
   );
 
   // RUN
-  // CONTROL.run is taken at line 770 (two lines after the last active line) for the next frame.
-  // While it is 0 the panels are black and no underrun is counted.
+  // The warp latches CONTROL.run at line 770, or later up to line 803 after a clk_warp reset, and
+  // starts no line of that frame while it is 0. Its copy is taken here at the frame start, so the
+  // panels are black and no underrun is counted in exactly those frames.
   logic run_pix, run_frame, line_rst, run_mismatch, run_sync_mismatch;
 
   assign line_rst = pix_rst || read_rst;
@@ -51,7 +52,7 @@ module hmd_scanout (
   hmd_sync2_tmr #(.W(1)) run_sync (.clk(clk_pix), .d(run), .q(run_pix), .mismatch(run_sync_mismatch));
 
   hmd_tmr_reg #(.W(1)) run_reg (
-    .clk(clk_pix), .rst(pix_rst), .en(line_start && v == v_active + 10'd2), .d(run_pix),
+    .clk(clk_pix), .rst(pix_rst), .en(frame_start), .d(run_pix),
     .q(run_frame), .mismatch(run_mismatch)
   );
 

@@ -188,7 +188,7 @@ module hmd_top #(
   logic        bus_wr, bus_rd, miso, miso_oe;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, unit_rdata;
-  logic        run, panel_enable, backlight_enable, host_mismatch;
+  logic        run, frame_run, panel_enable, backlight_enable, host_mismatch;
   logic [9:0]  test_vlines;
   logic        scene_locked_warp, fault_warp;
   logic [2:0]  layer_live_warp;
@@ -233,6 +233,7 @@ module hmd_top #(
   hmd_warp warp (
     .clk(clk_warp), .rst(rst_warp), .rst_regs(rst_host),
     .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(unit_rdata), .active_lines(test_vlines),
+    .run, .frame_run,
     .scan_line, .scan_frame,
     .latch_req, .latch_ack, .latch_buffer, .latch_live, .layer_live(layer_live_warp), .sweep_start,
     .sweep_busy, .frame_buffer, .frame_live,
@@ -290,7 +291,7 @@ module hmd_top #(
   logic [1:0]  panel_mismatch;
 
   hmd_scanout scanout (
-    .clk_warp, .warp_rst(rst_warp_scan), .test_vlines, .run, .lb_we, .lb_slot, .lb_x, .lb_rgb,
+    .clk_warp, .warp_rst(rst_warp_scan), .test_vlines, .run(frame_run), .lb_we, .lb_slot, .lb_x, .lb_rgb,
     .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count,
     .tmr_mismatch_warp(scan_mismatch_warp),
     .clk_pix, .pix_rst(rst_pix), .read_rst(rst_pix_scan), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n,

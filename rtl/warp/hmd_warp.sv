@@ -13,6 +13,8 @@ module hmd_warp
   input  logic [31:0]                 bus_wdata,
   output logic [31:0]                 bus_rdata,
   input  logic [9:0]                  active_lines,   // TEST_VLINES
+  input  logic                        run = 1'b1,     // CONTROL bit 0, held running while unconnected
+  output logic                        frame_run,      // run as latched for the frame, to the scanout
 
   // scanout position, synchronized from clk_pix
   input  logic [9:0]                  scan_line,
@@ -142,7 +144,7 @@ module hmd_warp
   hmd_warp_frame u_frame (
     .clk, .rst, .active_lines, .scan_line, .scan_frame,
     .latch_req, .latch_ack, .latch_buffer, .latch_live, .layer_live, .sweep_start,
-    .sweep_busy, .frame_buffer, .frame_live, .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy,
+    .sweep_busy, .frame_buffer, .frame_live, .run, .frame_run, .layer_ctrl, .alpha, .tint, .proj_f, .proj_cx, .proj_cy,
     .frame_ctrl, .frame_alpha, .frame_tint, .frame_proj_f, .frame_proj_cx, .frame_proj_cy,
     .pose, .pose_serial, .pose_age,
     .eye_ready, .node_start, .node_warm, .node_line, .node_parity, .line_pose, .line_table,

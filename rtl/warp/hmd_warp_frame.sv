@@ -20,12 +20,14 @@ module hmd_warp_frame
   output logic [2:0]            frame_live,
 
   // settings as written, and as latched for the frame
+  input  logic                  run,          // CONTROL bit 0
   input  logic [3:0][2:0]       layer_ctrl,
   input  logic [3:0][8:0]       alpha,
   input  logic [3:0][2:0][8:0]  tint,
   input  logic [15:0]           proj_f,
   input  logic signed [17:0]    proj_cx,
   input  logic signed [17:0]    proj_cy,
+  output logic                  frame_run,
   output logic [3:0][2:0]       frame_ctrl,
   output logic [3:0][8:0]       frame_alpha,
   output logic [3:0][2:0][8:0]  frame_tint,
@@ -155,7 +157,7 @@ module hmd_warp_frame
     late     <= state.parity == scan_parity && scan_line >= state.next_line;
     start_ok <= state.next_line == '0
                 || $signed({2'b0, state.next_line}) <= 12'(scan_rel) + 12'sd4;
-    in_frame <= state.phase == RUN && state.next_line < active_lines;
+    in_frame <= state.phase == RUN && state.next_line < active_lines && frame_run;
   end
 
   logic ready_q;
@@ -172,7 +174,7 @@ module hmd_warp_frame
   localparam int WARM_LINES = 4;
 
   assign warm_go = state.phase == WARM && state.next_line < 10'(WARM_LINES)
-                   && state.next_line < active_lines && ready_q && recent == '0;
+                   && state.next_line < active_lines && frame_run && ready_q && recent == '0;
 
   logic [2:0] changed, sweep_now;
 
@@ -252,8 +254,10 @@ module hmd_warp_frame
 
   // SETTINGS OF THE FRAME
   // The blend and projection registers are copied at the latch, so a frame and its warm-up
-  // use one set of them whenever the host writes.
+  // use one set of them whenever the host writes. The copy of run also goes to the scanout, so
+  // the panels show exactly the frames whose lines are started.
   typedef struct packed {
+    logic                 run;
     logic [3:0][2:0]      ctrl;
     logic [3:0][8:0]      alpha;
     logic [3:0][2:0][8:0] tint;
@@ -263,20 +267,21 @@ module hmd_warp_frame
   } settings_t;
 
   localparam settings_t SETTINGS_INIT = '{
-    ctrl: {3'h0, 3'h0, 3'h0, 3'h3}, alpha: {4{9'd256}}, tint: {12{9'd256}},
+    run: 1'b0, ctrl: {3'h0, 3'h0, 3'h0, 3'h3}, alpha: {4{9'd256}}, tint: {12{9'd256}},
     proj_f: 16'h4000, proj_cx: 18'(512 * 64), proj_cy: 18'(384 * 64)};
 
   settings_t settings, written;
   logic      latch_now;
 
   assign latch_now = latch_window && state.armed && state.phase inside {IDLE, RUN};
-  assign written   = '{ctrl: layer_ctrl, alpha: alpha, tint: tint, proj_f: proj_f,
+  assign written   = '{run: run, ctrl: layer_ctrl, alpha: alpha, tint: tint, proj_f: proj_f,
                        proj_cx: proj_cx, proj_cy: proj_cy};
 
   hmd_tmr_reg #(.W($bits(settings_t)), .INIT(SETTINGS_INIT)) u_settings (
     .clk, .rst, .en(latch_now), .d(written), .q(settings), .mismatch(scan_mismatch[2])
   );
 
+  assign frame_run     = settings.run;
   assign frame_ctrl    = settings.ctrl;
   assign frame_alpha   = settings.alpha;
   assign frame_tint    = settings.tint;
