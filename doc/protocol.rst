@@ -83,7 +83,10 @@ Decided rules
 * Wrap limit. No request is sent to part ``p`` when the part would then
   have half the count range or more outstanding, or when issued would pass
   a queued need by that much. The head check ``(written - need) mod 2^n <
-  2^(n-1)`` then never wraps.
+  2^(n-1)`` then never wraps. An eye with nothing queued is bounded by the
+  written count, because every need still to come is at least that count,
+  and warm-up lookups, which queue nothing, then cannot hold the bound
+  back while their own misses raise the issued count.
 * Conflict miss. A slot holding another tile is replaced only when no
   queued fragment of either eye refers to it (stamps) and its fill has been
   written. The stall waits only on queued fragments, whose tiles are

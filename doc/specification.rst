@@ -1271,7 +1271,8 @@ only after its partner has been seen out of reset.
    the next line 770 latch, or at once when the reset ends between line
    770 and line 803, so the picture returns with the next frame, world
    layers masked until a pose is committed. The copy of ``CONTROL.run`` in
-   ``clk_pix`` is kept. Underruns are not counted from the reset until a
+   ``clk_pix`` is kept until the frame start, where it takes the warp's
+   copy for that frame. Underruns are not counted from the reset until a
    line arrives complete in either eye, and at most until the second frame
    start after the reset, because a reset after line 803 costs the warp
    the next frame.

@@ -828,14 +828,16 @@ module hmd_tile_cache
     );
 
     // Needs of the oldest waiting fragment bound how far the issued counts may run ahead. With
-    // nothing queued the floor follows the issued counts, but only while the resolve stage is empty
-    // too, so that no commit enters the enable.
+    // nothing queued the floor follows the completed counts, whatever the lookup stages hold. A
+    // fragment still to commit takes the issued or completed count of its commit clock, neither
+    // below the completed count now, and warm-up fragments, which never commit, cannot hold the
+    // floor back while their own misses raise the issued counts.
     logic [2:0][1:0][7:0] floor;
 
     always_ff @(posedge clk_warp)
       if (h_valid) floor <= h_need;
       else if (q3_valid) floor <= q_entry.need;
-      else if (!q1_valid && !q2_valid && !q_filled && !push_valid && !e_valid) floor <= issued;
+      else if (!q1_valid && !q2_valid && !q_filled && !push_valid) floor <= completed;
 
     for (genvar l = 0; l < 3; l++) begin : g_floor
       assign floor_need[l][e] = floor[l];
