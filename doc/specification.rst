@@ -251,8 +251,11 @@ takes ``INIT_WAIT`` and 23 clocks (``make mem-test`` at 6b5c315,
 tb_sdram_port, with four resets in traffic: at a random point, after an
 ACTIVE, in a write burst and in a read burst).
 
-The controller tells the two apart by a flag that the first LOAD MODE sets
-and no reset clears (three copies, each set again from their vote). Every
+The controller tells the two apart by a flag that no reset clears (three
+copies, each set again from their vote). It is set four clocks after the
+first LOAD MODE is decided, and only if the reset is still low then. LOAD
+MODE reaches the pins two clocks after the decision and the part samples it
+half a clock later, and until then the I/O preset of CS can cut it. Every
 flop of the device starts at 0 at configuration, so a reconfigured device
 makes the full wait.
 

@@ -89,6 +89,7 @@ module hmd_sdram_ctrl #(
     logic [WAIT_W-1:0]     wait_count;     // all banks: restart, tRP, tRFC, tMRD
     logic [POWER_W-1:0]    power_count;    // power-up wait
     logic                  init_second;
+    logic [3:0]            mode_sent;      // LOAD MODE decided, one bit a clock after
     logic [REF_W-1:0]      refresh_count;
     logic                  refresh_due;
 
@@ -167,14 +168,18 @@ module hmd_sdram_ctrl #(
 
 
   // WARM START
-  // Set by the first LOAD MODE after configuration and kept over every later reset, so that only
-  // the first start makes the power-up wait. Every flop starts at 0 at configuration. The flag is
-  // triplicated, and each copy is set again from the vote.
+  // Set once the part has taken the first LOAD MODE after configuration and kept over every later
+  // reset, so that only the first start makes the power-up wait. Every flop starts at 0 at
+  // configuration. The flag is triplicated, and each copy is set again from the vote.
+  // LOAD MODE reaches the pin register a clock after it is decided, the I/O flop a clock later,
+  // and the part samples it half a clock after that on the inverted clock. The I/O preset of CS
+  // can cut it until then, so the flag waits for a reset seen low at the fourth edge, one and a
+  // half clocks after the sample, which also covers skew between the two reset nets.
   logic warm_a = 1'b0, warm_b = 1'b0, warm_c = 1'b0;
   logic warm, warm_set;
 
   assign warm     = (warm_a & warm_b) | (warm_b & warm_c) | (warm_a & warm_c);
-  assign warm_set = !rst_local && s.phase == PH_MODE && s.wait_free;
+  assign warm_set = !rst_local && s.mode_sent[3];
 
   (* keep *) always_ff @(posedge clk) warm_a <= warm || warm_set;
   (* keep *) always_ff @(posedge clk) warm_b <= warm || warm_set;
@@ -249,6 +254,7 @@ module hmd_sdram_ctrl #(
     wait_value = '0;
 
     // timers
+    n.mode_sent = {s.mode_sent[2:0], 1'b0};
     if (!s.wait_free)       n.wait_count  = s.wait_count - 1'b1;
     if (!s.power_free)      n.power_count = s.power_count - 1'b1;
     if (s.col_wait != '0)   n.col_wait   = s.col_wait - 1'b1;
@@ -309,6 +315,7 @@ module hmd_sdram_ctrl #(
         if (s.wait_free) begin
           cmd          = CMD_MODE;
           cmd_a        = MODE;
+          n.mode_sent[0] = 1'b1;
           n.phase      = PH_RUN;
           wait_load    = 1'b1;
           wait_value   = WAIT_W'(T_MRD - 1);
