@@ -255,9 +255,12 @@ The synchronizers are triplicated and voted like every other control flop,
 because one flipped flop in a single synchronizer would reset a whole
 domain.
 
-The fault monitor takes the board reset with the system PLL lock through a
-synchronizer of its own in every domain, so only the board reset clears the
-upset counts and the fault latch. Its source-side counts are reset
+The fault monitor takes the board reset alone through a synchronizer of its
+own in every domain, and so do the host registers, the committed pose and the
+split count in ``clk_warp`` and the underrun counts in ``clk_pix``. Only the
+board reset clears them, and an unlock of a PLL leaves them as they were. The
+SPI slave and the bus master take ``rst_warp``, so the host port is closed
+while the units behind it are in reset. Its source-side counts are reset
 asynchronously, so they return to zero with the ``clk_warp`` side even while
 their clock is stopped. A port stays closed until its own domain and every partner it
 exchanges data with are out of reset. What each reset does is in

@@ -1,7 +1,8 @@
 // Host port: SPI slave, register bus master and the global registers.
 module hmd_host (
   input  logic        clk,              // clk_warp
-  input  logic        rst,
+  input  logic        rst,              // board reset, registers
+  input  logic        rst_port,         // clk_warp reset, SPI slave and bus master
   input  logic        spi_sck,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -37,19 +38,20 @@ module hmd_host (
   logic [5:0] mismatch;
 
   // LOCAL RESETS
-  // The reset is taken through registers of this unit, one set for the port and the bus master
-  // and one for the registers, so the global net ends at a few flops beside them.
-  logic rst_port, rst_regs;
+  // The resets are taken through registers of this unit, one set for the port and the bus master
+  // and one for the registers, so the global nets end at a few flops beside them. The port is
+  // also held while the registers are, so it never opens ahead of them.
+  logic rst_port_local, rst_regs;
 
   hmd_tmr_reg #(.W(1)) u_rst_port (
-    .clk, .rst(1'b0), .en(1'b1), .d(rst), .q(rst_port), .mismatch(mismatch[4])
+    .clk, .rst(1'b0), .en(1'b1), .d(rst || rst_port), .q(rst_port_local), .mismatch(mismatch[4])
   );
   hmd_tmr_reg #(.W(1)) u_rst_regs (
     .clk, .rst(1'b0), .en(1'b1), .d(rst), .q(rst_regs), .mismatch(mismatch[5])
   );
 
   hmd_spi_slave spi (
-    .clk, .rst(rst_port), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
+    .clk, .rst(rst_port_local), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .frame_active, .byte_valid, .byte_data, .byte_parity, .tx_byte,
     .tmr_mismatch(mismatch[0])
   );
@@ -57,7 +59,7 @@ module hmd_host (
   logic [31:0] regs_rdata;
 
   hmd_bus_master master (
-    .clk, .rst(rst_port), .frame_active, .byte_valid, .byte_data, .byte_parity, .tx_byte,
+    .clk, .rst(rst_port_local), .frame_active, .byte_valid, .byte_data, .byte_parity, .tx_byte,
     .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .bus_rdata(regs_rdata | unit_rdata),
     .refused, .tmr_mismatch(mismatch[1])
   );
@@ -81,7 +83,7 @@ module hmd_host (
   assign report_next = refused ? 5'(REPORT_CLOCKS) : report != '0 ? report - 5'd1 : '0;
 
   hmd_tmr_reg #(.W(5)) report_reg (
-    .clk, .rst(rst_port), .en(1'b1), .d(report_next), .q(report), .mismatch(report_mismatch)
+    .clk, .rst(rst_port_local), .en(1'b1), .d(report_next), .q(report), .mismatch(report_mismatch)
   );
 
   assign mismatch[3]  = report_mismatch || report != '0;

@@ -19,6 +19,7 @@ module hmd_scanout (
   input  logic        clk_pix,
   input  logic        pix_rst,          // clk_pix reset alone
   input  logic        read_rst,         // clk_pix reset joined with the clk_warp reset
+  input  logic        count_rst,        // board reset alone, for the underrun counts
   output logic [23:0] panel_rgb [2],
   output logic        panel_de,
   output logic        panel_hsync_n,
@@ -135,12 +136,12 @@ module hmd_scanout (
 
   for (genvar eye = 0; eye < 2; eye++) begin : gen_count
     hmd_tmr_reg #(.W(16)) u_count_binary (
-      .clk(clk_pix), .rst(pix_rst),
+      .clk(clk_pix), .rst(count_rst),
       .en(underrun[eye] && run_frame && !excused && underrun_binary[eye] != '1),
       .d(underrun_binary[eye] + 16'd1), .q(underrun_binary[eye]), .mismatch(count_mismatch[2*eye])
     );
     hmd_tmr_reg #(.W(16)) u_count_gray (
-      .clk(clk_pix), .rst(pix_rst), .en(1'b1),
+      .clk(clk_pix), .rst(count_rst), .en(1'b1),
       .d(underrun_binary[eye] ^ (underrun_binary[eye] >> 1)), .q(underrun_gray[eye]),
       .mismatch(count_mismatch[2*eye+1])
     );

@@ -123,7 +123,7 @@ module hmd_top #(
   // Each domain has its own reset. Where two domains exchange data, each side is also held
   // while the other is in reset.
   logic rst_mem, rst_warp, rst_pix, rst_scene, rst_warp_scan, rst_pix_scan;
-  logic [9:0] reset_mismatch;     // chains apart, in the synchronizer's own clock
+  logic [10:0] reset_mismatch;    // chains apart, in the synchronizer's own clock
 
   hmd_reset_sync mem_reset (
     .clk(clk_mem), .arst_n(rst_n && system_locked), .rst(rst_mem), .mismatch(reset_mismatch[0])
@@ -141,15 +141,19 @@ module hmd_top #(
     .clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_warp), .mismatch(reset_mismatch[2])
   );
 
-  // The host registers, the counters and the fault latch keep their values over a clk_warp reset,
-  // so they take their own synchronizer and only the board reset clears them.
-  logic rst_host;
+  // The host registers, the committed pose, the counters and the fault latch keep their values
+  // over a clk_warp or clk_pix reset, an unlock of either PLL included, so they take synchronizers
+  // of their own from the board reset alone.
+  logic rst_host, rst_pix_count;
 
   hmd_reset_sync host_reset (
-    .clk(clk_warp), .arst_n(rst_n && system_locked), .rst(rst_host), .mismatch(reset_mismatch[3])
+    .clk(clk_warp), .arst_n(rst_n), .rst(rst_host), .mismatch(reset_mismatch[3])
   );
   hmd_reset_sync pix_reset (
     .clk(clk_pix), .arst_n(rst_n && output_pll_locked), .rst(rst_pix), .mismatch(reset_mismatch[5])
+  );
+  hmd_reset_sync pix_count_reset (
+    .clk(clk_pix), .arst_n(rst_n), .rst(rst_pix_count), .mismatch(reset_mismatch[10])
   );
   hmd_reset_sync scene_reset (
     .clk(clk_scene), .arst_n(rst_n && scene_pll_locked), .rst(rst_scene), .mismatch(reset_mismatch[7])
@@ -196,8 +200,10 @@ module hmd_top #(
   logic [31:0] split_count;
   logic        host_irq_q, heartbeat_q;
 
+  // The SPI port and the bus master reset with the clk_warp units behind them, the registers
+  // with the board alone.
   hmd_host host (
-    .clk(clk_warp), .rst(rst_host), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(miso),
+    .clk(clk_warp), .rst(rst_host), .rst_port(rst_warp), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso(miso),
     .spi_miso_oe(miso_oe), .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .unit_rdata,
     .scene_locked(scene_locked_warp), .layer_live(layer_live_warp), .fault(fault_warp),
     .underrun_left(underrun_count[0]), .underrun_right(underrun_count[1]), .split_count,
@@ -291,7 +297,7 @@ module hmd_top #(
 
   hmd_scanout scanout (
     .clk_warp, .warp_rst(rst_warp_scan), .test_vlines, .run, .lb_we, .lb_slot, .lb_x, .lb_rgb,
-    .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count,
+    .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count, .count_rst(rst_pix_count),
     .tmr_mismatch_warp(scan_mismatch_warp),
     .clk_pix, .pix_rst(rst_pix), .read_rst(rst_pix_scan), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n,
     .frame_toggle, .tmr_mismatch(scan_mismatch)
@@ -383,7 +389,7 @@ module hmd_top #(
   logic fault_q;
 
   hmd_fault_monitor #(.DOMAINS(5), .EVENTS(2), .WARP_EVENTS(3)) fault_monitor (
-    .arst_n(rst_n && system_locked),
+    .arst_n(rst_n),
     .clk_warp,
     .warp_mismatch(host_mismatch || warp_mismatch || cache_mismatch_warp || scan_mismatch_warp
                    || status_mismatch || |reset_mismatch[4:2]),
@@ -392,7 +398,7 @@ module hmd_top #(
     .warp_detected({1'b0, alert_uncorrectable, mesh_read_uncorrectable}),
     .domain_clk({sym_clk, sen_clk, clk_pix, clk_scene, clk_mem}),
     .domain_mismatch({symbol_mismatch || reset_mismatch[9], sensor_mismatch || reset_mismatch[8],
-                      scan_mismatch || |panel_mismatch || |reset_mismatch[6:5],
+                      scan_mismatch || |panel_mismatch || |reset_mismatch[6:5] || reset_mismatch[10],
                       rx_mismatch || scene_mismatch || reset_mismatch[7],
                       mem_mismatch || cache_mismatch_mem || |reset_mismatch[1:0]}),
     .domain_corrected({2'b00, 2'b00, 2'b00, 2'b00, {cache_corrected, ecc_corrected}}),

@@ -180,12 +180,13 @@ module hmd_warp
   end
 
   // SPLIT COUNT
+  // Cleared by the board reset alone, as the other counters.
   logic [32:0] split_sum;
   logic        split_mismatch;
   assign split_sum = 33'(split_count) + 33'(split[0]) + 33'(split[1]);
 
   hmd_tmr_reg #(.W(32)) u_split (
-    .clk, .rst, .en(|split), .d(split_sum[32] ? '1 : split_sum[31:0]), .q(split_count),
+    .clk, .rst(rst_regs), .en(|split), .d(split_sum[32] ? '1 : split_sum[31:0]), .q(split_count),
     .mismatch(split_mismatch)
   );
 

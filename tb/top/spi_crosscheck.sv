@@ -17,7 +17,7 @@ module spi_crosscheck (
   logic [31:0] bus_wdata;
 
   hmd_host u_host (
-    .clk, .rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
+    .clk, .rst, .rst_port(rst), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .unit_rdata(32'd0),
     .scene_locked(1'b1), .layer_live(3'b101), .fault(1'b0),
     .underrun_left(16'd3), .underrun_right(16'd4), .split_count(32'd5),

@@ -30,7 +30,7 @@ module tb_register_map;
   logic [15:0] corrected_count = 16'h0a0b, uncorrectable_count = 16'h0c0d;
 
   hmd_host host (
-    .clk, .rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
+    .clk, .rst, .rst_port(rst), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .unit_rdata,
     .scene_locked, .layer_live, .fault, .underrun_left, .underrun_right, .split_count,
     .corrected_count, .uncorrectable_count,

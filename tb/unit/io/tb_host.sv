@@ -25,7 +25,7 @@ module tb_host;
   logic        fault = 1'b0;
 
   hmd_host dut (
-    .clk, .rst, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
+    .clk, .rst, .rst_port(rst), .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso, .spi_miso_oe,
     .bus_wr, .bus_rd, .bus_addr, .bus_wdata, .unit_rdata,
     .scene_locked, .layer_live, .fault, .underrun_left(16'h0102), .underrun_right(16'h0304),
     .split_count(32'h0506_0708), .corrected_count(16'h0a0b), .uncorrectable_count(16'h0c0d),

@@ -39,7 +39,7 @@ module tb_scanout;
   hmd_scanout dut (
     .clk_warp, .warp_rst, .test_vlines(10'(VLINES)), .run(1'b1), .lb_we, .lb_slot, .lb_x, .lb_rgb,
     .lb_done, .lb_line, .scan_line, .scan_frame, .underrun_count, .tmr_mismatch_warp,
-    .clk_pix, .pix_rst, .read_rst(1'b0), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n, .frame_toggle,
+    .clk_pix, .pix_rst, .read_rst(1'b0), .count_rst(pix_rst), .panel_rgb, .panel_de, .panel_hsync_n, .panel_vsync_n, .frame_toggle,
     .tmr_mismatch
   );
 
