@@ -189,6 +189,7 @@ scene PLL                     ``clk_mem``,     lock                             
 ``clk_warp``                  ``clk_mem``      ``TEST_VLINES / 4`` for the ring     held data x3   6.8 ns
                                                map
 ``clk_mem``                   each source      loss seen by the activity monitor    toggle x3      13.8 ns
+``clk_mem``                   each source      no ring buffer held (``ring_ok``)    level x3       13.8 ns
 ``clk_mem``, sources,         ``clk_warp``     corrected and uncorrectable events   gray x3        9.6 ns
 ``clk_pix``                                    (2 bits each)
 ``clk_mem``                   ``clk_warp``     scene lock, for ``STATUS``           level x3       9.6 ns

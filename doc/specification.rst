@@ -940,8 +940,11 @@ a ring buffer (doc/formats.rst, ring layout):
   cache and the warp see the ring buffer as a plain one.
 * The next frame starts at the next vertical sync and is plain. A return
   while a ring buffer is still held (two returns within about two frames)
-  starts at the vertical sync instead, as does every return while
-  ``TEST_VLINES`` is not a multiple of 16.
+  starts at the vertical sync instead, with a plain frame that is written
+  and published, as does every return while ``TEST_VLINES`` is not a
+  multiple of 16. The capture takes ``ring_ok`` from the buffer manager
+  through a synchronizer of its own, so it starts no ring frame that the
+  tiler would refuse.
 
 The ring layout keeps two properties that a plain row offset would break.
 A 4-row window covers at most two tile rows of a column, and these lie in

@@ -53,7 +53,8 @@ module hmd_layer_writer #(
   // The clk_mem side takes its own synchronizer so that the voted release stays local to the unit.
   // The source side takes the clk_mem reset from it, so it sees every reset of the back end.
   logic       rst_mem, rst_mem_at_source, rst_source_at_mem;
-  logic [3:0] source_sync_mismatch, mem_sync_mismatch;    // crossings, each side
+  logic [4:0] source_sync_mismatch;
+  logic [3:0] mem_sync_mismatch;    // crossings, each side
 
   hmd_reset_sync u_rst_mem (
     .clk(clk_mem), .arst_n(arst_mem_n), .rst(rst_mem), .mismatch(mem_sync_mismatch[0])
@@ -83,10 +84,18 @@ module hmd_layer_writer #(
     .clk(clk_source), .d(loss_toggle), .q(loss_toggle_source), .mismatch(source_sync_mismatch[2])
   );
 
+  // The capture starts a ring frame only while no ring buffer is held, which the tiler requires
+  // too, so a return that finds one held waits for the vertical sync and a plain frame.
+  logic ring_free_source;
+
+  hmd_sync2_tmr #(.W(1)) u_sync_ring (
+    .clk(clk_source), .d(ring_ok), .q(ring_free_source), .mismatch(source_sync_mismatch[4])
+  );
+
   hmd_video_capture #(.LAYER(LAYER), .MSG_W(MSG_W)) u_capture (
     .clk(clk_source), .rst(rst_source),
     .pix_valid, .pix_de, .pix_hsync_n, .pix_vsync_n, .pix_data, .rx_locked, .vlines,
-    .loss_toggle(loss_toggle_source), .mem_reset(rst_mem_at_source),
+    .loss_toggle(loss_toggle_source), .mem_reset(rst_mem_at_source), .ring_free(ring_free_source),
     .stage_we, .stage_addr(stage_waddr), .stage_data(stage_wdata),
     .msg_valid(msg_w_valid), .msg_ready(msg_w_ready), .msg_data(msg_w_data),
     .lost(front_lost), .activity, .mismatch(capture_mismatch)

@@ -17,6 +17,7 @@ module hmd_video_capture #(
   input  logic [9:0]          vlines,          // active lines per frame (TEST_VLINES)
   input  logic                loss_toggle,     // the clk_mem monitor saw a loss, synchronized
   input  logic                mem_reset,       // clk_mem reset, synchronized
+  input  logic                ring_free,       // no ring buffer held, synchronized
 
   // STAGING, two tile rows of SECDED words
   output logic                stage_we,
@@ -184,7 +185,8 @@ module hmd_video_capture #(
     end
 
     // fast return: a lost port takes rows from the line after its second good one
-    if (boundary && s.lost && !s.writing && n.good_count == 2'd2 && !lose && ring_allowed) begin
+    if (boundary && s.lost && !s.writing && n.good_count == 2'd2 && !lose && ring_allowed &&
+        ring_free) begin
       n.lost        = 1'b0;
       n.writing     = 1'b1;
       n.ring        = 1'b1;
