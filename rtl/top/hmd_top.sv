@@ -315,16 +315,30 @@ module hmd_top #(
   );
 
   // PARALLEL PORTS
-  // Each pin is taken by a flop in the port's own clock, which synthesis can put in the I/O cell.
+  // Every pin is taken by an instantiated input flop of its I/O cell on the port's own clock, so
+  // the sampling point is fixed by the cell and not by placement.
   logic       sen_de_q, sen_hsync_q, sen_vsync_q, sym_de_q, sym_hsync_q, sym_vsync_q;
   logic [7:0] sen_data_q;
   logic [3:0] sym_data_q;
+  logic [10:0] sen_pins, sen_pins_q;
+  logic [6:0]  sym_pins, sym_pins_q;
 
-  always_ff @(posedge sen_clk)
-    {sen_de_q, sen_hsync_q, sen_vsync_q, sen_data_q} <= {sen_de, sen_hsync_n, sen_vsync_n, sen_data};
+  assign sen_pins = {sen_de, sen_hsync_n, sen_vsync_n, sen_data};
+  assign sym_pins = {sym_de, sym_hsync_n, sym_vsync_n, sym_data};
+  assign {sen_de_q, sen_hsync_q, sen_vsync_q, sen_data_q} = sen_pins_q;
+  assign {sym_de_q, sym_hsync_q, sym_vsync_q, sym_data_q} = sym_pins_q;
 
-  always_ff @(posedge sym_clk)
-    {sym_de_q, sym_hsync_q, sym_vsync_q, sym_data_q} <= {sym_de, sym_hsync_n, sym_vsync_n, sym_data};
+  for (genvar bit_index = 0; bit_index < 11; bit_index++) begin : gen_sensor_pin
+    IFS1P3DX #(.GSR("DISABLED")) capture_reg (
+      .SCLK(sen_clk), .SP(1'b1), .CD(1'b0), .D(sen_pins[bit_index]), .Q(sen_pins_q[bit_index])
+    );
+  end
+
+  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : gen_symbol_pin
+    IFS1P3DX #(.GSR("DISABLED")) capture_reg (
+      .SCLK(sym_clk), .SP(1'b1), .CD(1'b0), .D(sym_pins[bit_index]), .Q(sym_pins_q[bit_index])
+    );
+  end
 
   // MEMORY SYSTEM
   logic        scene_locked, ecc_corrected, ecc_uncorrectable, mem_mismatch, scene_mismatch;
