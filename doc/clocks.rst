@@ -189,6 +189,7 @@ scene PLL                     ``clk_mem``,     lock                             
 ``clk_warp``                  ``clk_mem``      ``TEST_VLINES / 4`` for the ring     held data x3   6.8 ns
                                                map
 ``clk_mem``                   each source      loss seen by the activity monitor    toggle x3      13.8 ns
+``clk_mem``                   each source      no ring buffer held (``ring_ok``)    level x3       13.8 ns
 ``clk_mem``, sources,         ``clk_warp``     corrected and uncorrectable events   gray x3        9.6 ns
 ``clk_pix``                                    (2 bits each)
 ``clk_mem``                   ``clk_warp``     scene lock, for ``STATUS``           level x3       9.6 ns
@@ -257,9 +258,12 @@ The synchronizers are triplicated and voted like every other control flop,
 because one flipped flop in a single synchronizer would reset a whole
 domain.
 
-The fault monitor takes the board reset with the system PLL lock through a
-synchronizer of its own in every domain, so only the board reset clears the
-upset counts and the fault latch. Its source-side counts are reset
+The fault monitor takes the board reset alone through a synchronizer of its
+own in every domain, and so do the host registers, the committed pose and the
+split count in ``clk_warp`` and the underrun counts in ``clk_pix``. Only the
+board reset clears them, and an unlock of a PLL leaves them as they were. The
+SPI slave and the bus master take ``rst_warp``, so the host port is closed
+while the units behind it are in reset. Its source-side counts are reset
 asynchronously, so they return to zero with the ``clk_warp`` side even while
 their clock is stopped. A port stays closed until its own domain and every partner it
 exchanges data with are out of reset. What each reset does is in

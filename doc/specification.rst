@@ -251,8 +251,11 @@ takes ``INIT_WAIT`` and 23 clocks (``make mem-test`` at 6b5c315,
 tb_sdram_port, with four resets in traffic: at a random point, after an
 ACTIVE, in a write burst and in a read burst).
 
-The controller tells the two apart by a flag that the first LOAD MODE sets
-and no reset clears (three copies, each set again from their vote). Every
+The controller tells the two apart by a flag that no reset clears (three
+copies, each set again from their vote). It is set four clocks after the
+first LOAD MODE is decided, and only if the reset is still low then. LOAD
+MODE reaches the pins two clocks after the decision and the part samples it
+half a clock later, and until then the I/O preset of CS can cut it. Every
 flop of the device starts at 0 at configuration, so a reconfigured device
 makes the full wait.
 
@@ -937,8 +940,11 @@ a ring buffer (doc/formats.rst, ring layout):
   cache and the warp see the ring buffer as a plain one.
 * The next frame starts at the next vertical sync and is plain. A return
   while a ring buffer is still held (two returns within about two frames)
-  starts at the vertical sync instead, as does every return while
-  ``TEST_VLINES`` is not a multiple of 16.
+  starts at the vertical sync instead, with a plain frame that is written
+  and published, as does every return while ``TEST_VLINES`` is not a
+  multiple of 16. The capture takes ``ring_ok`` from the buffer manager
+  through a synchronizer of its own, so it starts no ring frame that the
+  tiler would refuse.
 
 The ring layout keeps two properties that a plain row offset would break.
 A 4-row window covers at most two tile rows of a column, and these lie in
