@@ -6,7 +6,8 @@ PRIM_SRC := $(sort $(wildcard tb/primitives/*.sv) $(wildcard tb/primitives/*.v))
 LPF      := constraints/hmd_top.lpf
 SYN      := $(BUILD)/synth
 PNR      := $(BUILD)/pnr
-SEED     ?= 1
+COMMITTED_SEED := 1
+SEED     ?= $(COMMITTED_SEED)
 SEEDS    ?= 1 2 3 4
 NEXTPNR  := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 STAGE    := scripts/stage.sh
@@ -39,23 +40,39 @@ REGIONS  ?= 1
 # 7,000 overused wires), where the default weights turned back up from about 10,600.
 ROUTER   ?= router2-alt
 
+# Wall-clock limit of each seed's nextpnr as timeout(1) takes it (10h, 90m); 0 sets none.
+PNR_TIMEOUT ?= 0
+SEED_DIR  = $(PNR)/seed$(SEED)
+SEED_RESULTS := nextpnr.rc timing.txt regions.txt
+
+# Each check of a seed writes its output and exit status into the seed folder, and
+# scripts/full_report.py decides from them (folder, synthesized netlist, report timing the copies).
+define seed_checks
+	$(PYTHON) scripts/check_regions.py $2 $1/routed.json $1/regions.json --timing $3 > $1/regions.txt 2>&1; \
+	  echo "exit status $$?" >> $1/regions.txt
+	$(PYTHON) scripts/check_timing.py $1/report.json flow/clocks.csv $1/pnr.log > $1/timing.txt 2>&1; \
+	  echo "exit status $$?" >> $1/timing.txt
+endef
+
 pnr: synth
-	@mkdir -p $(PNR)/seed$(SEED)
-	$(STAGE) $(PNR)/seed$(SEED)/pnr $(SYN)/$(TOP).json $(SYN)/units.txt $(LPF) flow/flow.mk flow/pnr.sh \
-	  flow/regions.py -- flow/pnr.sh $(SYN) $(PNR)/seed$(SEED) $(SEED) $(REGIONS) $(LPF) $(TOP) $(ROUTER) \
-	  || true
-	$(if $(filter 1,$(REGIONS)),$(PYTHON) scripts/check_regions.py $(SYN)/$(TOP).json $(PNR)/seed$(SEED)/routed.json \
-	  $(PNR)/seed$(SEED)/regions.json --timing $(PNR)/seed$(SEED)/report.json; status=$$?;) \
-	$(PYTHON) scripts/check_timing.py $(PNR)/seed$(SEED)/report.json flow/clocks.csv $(PNR)/seed$(SEED)/pnr.log \
-	  && exit $${status:-0}
+	@mkdir -p $(SEED_DIR)
+	rm -f $(addprefix $(SEED_DIR)/,$(SEED_RESULTS))
+	$(STAGE) $(SEED_DIR)/pnr $(SYN)/$(TOP).json $(SYN)/units.txt $(LPF) flow/flow.mk flow/pnr.sh flow/regions.py -- \
+	  flow/pnr.sh $(SYN) $(SEED_DIR) $(SEED) $(REGIONS) $(LPF) $(TOP) $(ROUTER) $(PNR_TIMEOUT); \
+	  echo $$? > $(SEED_DIR)/nextpnr.rc
+	$(call seed_checks,$(SEED_DIR),$(SYN)/$(TOP).json,$(SEED_DIR)/report.json)
+	$(PYTHON) scripts/full_report.py $(PNR) $(SEED)
 
 bit: pnr
 	ecppack --compress $(PNR)/seed$(SEED)/$(TOP).config $(PNR)/seed$(SEED)/$(TOP).bit
 
-# Full-size runs: the committed seed and three others side by side.
+# Full-size runs: the committed seed and three others side by side. The committed seed and at
+# least one other must pass every check of make pnr.
 full: synth
-	$(foreach s,$(SEEDS),($(MAKE) --no-print-directory pnr SEED=$(s) > $(BUILD)/full-seed$(s).log 2>&1; echo $$? > $(BUILD)/full-seed$(s).rc) &) wait
-	$(PYTHON) scripts/full_report.py $(PNR) flow/clocks.csv $(SEEDS)
+	@mkdir -p $(PNR)
+	$(foreach s,$(SEEDS),(rm -f $(PNR)/full-seed$(s).rc $(addprefix $(PNR)/seed$(s)/,$(SEED_RESULTS)); \
+	  $(MAKE) --no-print-directory pnr SEED=$(s) > $(PNR)/full-seed$(s).log 2>&1; echo $$? > $(PNR)/full-seed$(s).rc) &) wait
+	$(PYTHON) scripts/full_report.py $(PNR) --committed $(COMMITTED_SEED) $(SEEDS)
 
 # Out-of-context timing of one unit: make ooc TOP=<module> FREQ=<MHz> SEED=<n>
 # Each seed has its own folder, so two seeds can run side by side.
@@ -71,12 +88,29 @@ ooc:
 	$(PYTHON) scripts/check_timing.py $(OOC)/report.json
 
 # The flow's own checks, each shown failing on a bad input and passing on a good one.
+FULL_TEST := $(BUILD)/flow-selftest/full
+
+# fixture_seed(folder, report, log, placed block): a seed folder checked as make pnr checks one
+define fixture_seed
+	mkdir -p $1
+	cp tests/cases/flow/$2 $1/report.json
+	cp tests/cases/flow/$3 $1/pnr.log
+	cp $(BUILD)/flow-selftest/$4 $1/routed.json
+	cp $(BUILD)/flow-selftest/boxes.json $1/regions.json
+	echo 0 > $1/nextpnr.rc
+	echo 0 > $(dir $1)full-$(notdir $1).rc
+	$(call seed_checks,$1,$(BUILD)/flow-selftest/block.json,$(BUILD)/flow-selftest/block_report.json)
+endef
+
 .PHONY: flow-selftest
 flow-selftest:
 	@mkdir -p $(BUILD)/flow-selftest
 	$(PYTHON) scripts/check_timing.py tests/cases/flow/report_all_pass.json flow/clocks.csv tests/cases/flow/pnr_clean.log
 	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_clk_mem_fails.json flow/clocks.csv
 	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_all_pass.json flow/clocks.csv tests/cases/flow/pnr_hold_fails.log
+	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_all_pass.json flow/clocks.csv tests/cases/flow/pnr_crossing_fails.log
+	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_crossing_fails.json flow/clocks.csv tests/cases/flow/pnr_clean.log
+	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_all_pass.json flow/clocks.csv tests/cases/flow/pnr_unrouted.log
 	! $(PYTHON) scripts/check_timing.py $(BUILD)/flow-selftest/missing.json flow/clocks.csv
 	TMPDIR=/tmp yosys -q -p "read_slang tests/cases/flow/merged_tmr.sv --top merged_tmr; synth_ecp5 -nowidelut -top merged_tmr -json $(BUILD)/flow-selftest/merged.json"
 	! $(PYTHON) scripts/check_tmr.py $(BUILD)/flow-selftest/merged.json
@@ -88,6 +122,7 @@ flow-selftest:
 	env HMD_UNITS=tests/cases/regions/units.txt HMD_REGIONS_OUT=$(BUILD)/flow-selftest/boxes.json \
 	  $(NEXTPNR) --json $(BUILD)/flow-selftest/block.json --out-of-context --placer static --seed 1 \
 	  --pre-place flow/regions.py --pre-route tests/cases/regions/displace.py \
+	  --report $(BUILD)/flow-selftest/block_report.json --detailed-timing-report \
 	  --write $(BUILD)/flow-selftest/block_regions.json -l $(BUILD)/flow-selftest/block_regions.log -q \
 	  > $(BUILD)/flow-selftest/block_regions.out
 	grep -q "regions: [1-9][0-9]* copies moved into their boxes after placement" $(BUILD)/flow-selftest/block_regions.out
@@ -112,3 +147,50 @@ flow-selftest:
 	  > $(BUILD)/flow-selftest/crowd_swapped.out
 	grep -q "copies moved into their boxes after placement, .* [1-9][0-9]* by a swap with other logic" \
 	  $(BUILD)/flow-selftest/crowd_swapped.out
+
+	# FULL-SIZE VERDICT
+	# Seed folders are made from the fixtures and the block placed above. Seed 1 of each failing
+	# set differs from the clean set in one result.
+	$(call fixture_seed,$(FULL_TEST)/clean/seed1,report_all_pass.json,pnr_clean.log,block_regions.json)
+	$(call fixture_seed,$(FULL_TEST)/clean/seed2,report_all_pass.json,pnr_clean.log,block_regions.json)
+	$(call fixture_seed,$(FULL_TEST)/clean/seed3,report_all_pass.json,pnr_clean.log,block_regions.json)
+	$(call fixture_seed,$(FULL_TEST)/clean/seed4,report_all_pass.json,pnr_clean.log,block_regions.json)
+	$(PYTHON) scripts/full_report.py $(FULL_TEST)/clean --committed 1 1 2 3 4 > $(FULL_TEST)/clean.txt
+	grep -q "^full: PASS, the committed seed 1 and seeds 2, 3, 4 pass every check" $(FULL_TEST)/clean.txt
+
+	rm -rf $(FULL_TEST)/hold && cp -r $(FULL_TEST)/clean $(FULL_TEST)/hold
+	$(call fixture_seed,$(FULL_TEST)/hold/seed1,report_all_pass.json,pnr_hold_fails.log,block_regions.json)
+	! $(PYTHON) scripts/full_report.py $(FULL_TEST)/hold --committed 1 1 2 3 4 > $(FULL_TEST)/hold.txt
+	grep -q "^seed 1 (committed): FAIL: timing: hold FAIL" $(FULL_TEST)/hold.txt
+
+	rm -rf $(FULL_TEST)/crossing && cp -r $(FULL_TEST)/clean $(FULL_TEST)/crossing
+	$(call fixture_seed,$(FULL_TEST)/crossing/seed1,report_all_pass.json,pnr_crossing_fails.log,block_regions.json)
+	! $(PYTHON) scripts/full_report.py $(FULL_TEST)/crossing --committed 1 1 2 3 4 > $(FULL_TEST)/crossing.txt
+	grep -q "^seed 1 (committed): FAIL: timing: crossings FAIL" $(FULL_TEST)/crossing.txt
+
+	rm -rf $(FULL_TEST)/regions && cp -r $(FULL_TEST)/clean $(FULL_TEST)/regions
+	$(call fixture_seed,$(FULL_TEST)/regions/seed1,report_all_pass.json,pnr_clean.log,block_free.json)
+	! $(PYTHON) scripts/full_report.py $(FULL_TEST)/regions --committed 1 1 2 3 4 > $(FULL_TEST)/regions.txt
+	grep -q "^seed 1 (committed): FAIL: regions: FAIL" $(FULL_TEST)/regions.txt
+
+	rm -rf $(FULL_TEST)/missing && cp -r $(FULL_TEST)/clean $(FULL_TEST)/missing
+	rm $(FULL_TEST)/missing/seed1/timing.txt $(FULL_TEST)/missing/full-seed1.rc
+	! $(PYTHON) scripts/full_report.py $(FULL_TEST)/missing --committed 1 1 2 3 4 > $(FULL_TEST)/missing.txt
+	grep -q "^seed 1 (committed): FAIL: no timing result; no make result" $(FULL_TEST)/missing.txt
+
+	rm -rf $(FULL_TEST)/stopped && cp -r $(FULL_TEST)/clean $(FULL_TEST)/stopped
+	$(call fixture_seed,$(FULL_TEST)/stopped/seed1,report_all_pass.json,pnr_unrouted.log,block_regions.json)
+	rm $(FULL_TEST)/stopped/seed1/report.json && echo 124 > $(FULL_TEST)/stopped/seed1/nextpnr.rc
+	$(call seed_checks,$(FULL_TEST)/stopped/seed1,$(BUILD)/flow-selftest/block.json,$(BUILD)/flow-selftest/block_report.json)
+	! $(PYTHON) scripts/full_report.py $(FULL_TEST)/stopped --committed 1 1 2 3 4 > $(FULL_TEST)/stopped.txt
+	grep -q "^seed 1 (committed): FAIL: nextpnr stopped at its time limit, routing not finished" $(FULL_TEST)/stopped.txt
+	grep -q "^| clk_mem | 131.20 (placed) | 144.01 |" $(FULL_TEST)/stopped.txt
+
+	rm -rf $(FULL_TEST)/alone && cp -r $(FULL_TEST)/clean $(FULL_TEST)/alone
+	$(call fixture_seed,$(FULL_TEST)/alone/seed2,report_crossing_fails.json,pnr_clean.log,block_regions.json)
+	$(call fixture_seed,$(FULL_TEST)/alone/seed3,report_crossing_fails.json,pnr_clean.log,block_regions.json)
+	$(call fixture_seed,$(FULL_TEST)/alone/seed4,report_crossing_fails.json,pnr_clean.log,block_regions.json)
+	! $(PYTHON) scripts/full_report.py $(FULL_TEST)/alone --committed 1 1 2 3 4 > $(FULL_TEST)/alone.txt
+	grep -q "^full: FAIL, no other seed passed" $(FULL_TEST)/alone.txt
+	! $(PYTHON) scripts/full_report.py $(FULL_TEST)/clean --committed 1 1 2 3 > $(FULL_TEST)/three.txt
+	grep -q "^full: FAIL, 3 seeds run, four are needed" $(FULL_TEST)/three.txt
