@@ -79,8 +79,9 @@ data sheet maximum, assumed (doc/specification.rst, input loss and return).
 through synchronizers, so the design does not depend on the PLL's output
 phase or on a timing model of the relation.
 
-The SDRAM clocks are ``clk_mem`` forwarded through ODDRX1F. The SDRAM and
-parallel port input budgets are in doc/pins.rst.
+The SDRAM clocks are ``clk_mem`` forwarded through ODDRX1F. The timing
+budgets of the SDRAM interface and of the sensor and symbology inputs are in
+doc/pins.rst.
 
 Crossings
 ---------

@@ -129,6 +129,49 @@ Capture edge                              16.67 ns
 Capture margin                            2.1 ns setup, 3.5 ns hold
 ========================================  ========================================
 
+Sensor and symbology ports
+--------------------------
+
+Every pin of the two parallel ports is sampled by an input flop in its own I/O cell
+(IFS1P3DX), on the rising edge of the port's own clock, as doc/interface.rst states. The
+port clock enters on its PCLK ball (clock pin table above) and reaches the flops through a
+DCCA and the primary clock network. The data go from the input buffer straight to the flop,
+with no input delay cell. In ``make pack`` at ee0e6e4 the 18 flops sit in the IOLOGIC of
+their own pads (sensor X0/Y47 to X0/Y53 on the left edge, symbology X58/Y0 to X65/Y0 on the
+top edge), and ``sen_clk`` and ``sym_clk`` are promoted to the global network. The path from
+each flop into the capture logic is an ordinary path of the port's clock domain, which
+nextpnr times against the 65 MHz constraint.
+
+We take the source to change data, syncs and data enable on the falling edge of its clock,
+as the testbench sources do, so the design samples the middle of the pixel. The budget at
+65 MHz (15.38 ns) below holds for both ports. Figures marked (a) are assumed, and none are
+taken from a data sheet or from a routed run. nextpnr-ecp5 gives no delays before routing,
+and its LPF reader takes no input setup or hold preference, so no run checks this budget.
+Clock and data traces are taken as equal in length, so their flight of about 1 ns cancels
+and only the skew remains. Times are counted from an edge at the source's clock pin.
+
+========================================  ========================================
+Item                                      Value
+========================================  ========================================
+Clock low or high time, with jitter       6.92 ns minimum (a), 45 % of the period
+Source clock to output, falling edge      0.5 ns to 4.0 ns (a)
+Board skew, data to clock                 0.3 ns either way (a)
+Data pad to input flop                    0.8 ns to 1.2 ns (a)
+Clock pin to input flop                   2.5 ns to 4.0 ns (a)
+Input flop setup / hold                   0.5 ns / 0.5 ns (a)
+Data settled at the flop, latest          5.5 ns after the falling edge
+Capture edge at the flop, earliest        9.42 ns after the falling edge
+Next data change at the flop, earliest    7.92 ns after the rising edge
+Capture edge at the flop, latest          4.0 ns after the rising edge
+Capture margin                            3.42 ns setup, 3.42 ns hold
+========================================  ========================================
+
+The setup margin is 9.42 - 5.5 - 0.5 ns and the hold margin is 7.92 - 4.0 - 0.5 ns. With
+the other figures as above, the source's clock to output may lie anywhere from -2.9 ns to
+7.4 ns after its falling edge. A source that changes on the rising edge instead would have
+15.9 ns less its clock to output for setup, but its hold margin would be its minimum clock
+to output less 4.0 ns, so it needs at least 4.0 ns there or an input delay on the data.
+
 Board signals
 -------------
 
