@@ -133,15 +133,14 @@ scripts/check_timing.py checks the bounds on the routed design in ``make
 pnr`` and ``make full``. It takes nextpnr's worst routed delay for every pair
 of clocks from the log and compares it with the bound of the destination
 clock in flow/clocks.csv: 6.8 ns into ``clk_mem``, 9.6 ns into ``clk_warp``
-and 13.8 ns into ``clk_pix`` and ``clk_scene``. A pair with no bound in the
-file fails, and so would a crossing into ``clk_sensor`` or ``clk_symbol``,
-which have none because their ports are not built. ``make flow-selftest``
-shows the check failing on a report and a log of tests/cases/flow/. The
-worst pair is a bound on every path between the two clocks, so it is
-stricter than the per-bit rule above. The 1.0 ns chain net is not checked.
-In runs/floorplan-regions.md every crossing of the top as then built met its
-bound, the closest being ``clk_mem`` to ``clk_warp`` at 7.88 to 8.00 ns, and
-8.47 to 8.93 ns with the three TMR regions, against 9.6 ns.
+and 13.8 ns into each 65 MHz domain. A pair with no bound in the file fails.
+``make flow-selftest`` shows the check failing on a report and a log of
+tests/cases/flow/. The worst pair is a bound on every path between the two
+clocks, so it is stricter than the per-bit rule above. The 1.0 ns chain net
+is not checked. In runs/floorplan-regions.md every crossing of the top as
+then built met its bound, the closest being ``clk_mem`` to ``clk_warp`` at
+7.88 to 8.00 ns, and 8.47 to 8.93 ns with the three TMR regions, against
+9.6 ns.
 
 ============================  ===============  ===================================  =============  ========
 From                          To               Signal                               Kind           Bound

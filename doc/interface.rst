@@ -241,8 +241,12 @@ that underrun. Balls, banks and I/O standards are in doc/pins.rst.
 
 While a domain is in reset its ports take no transfer. The SPI port ignores
 ``spi_sck`` and leaves ``spi_miso`` undriven, an input port writes nothing,
-the SDRAM controllers hold CS high, and the serializers send zero on every
-pair. What each reset does is in doc/specification.rst.
+and the SDRAM controllers hold CS high. While ``clk_pix`` is in reset the
+serializers send the clock pattern, DE low, both syncs inactive and zero
+pixel data, which keeps the panels' receivers locked. The serializers run on
+the output PLL, so from a loss of its lock (an oscillator stop) until the
+timing generator starts at line 768 after the relock, the panel words are
+not defined. What each reset does is in doc/specification.rst.
 
 Where requests meet
 -------------------

@@ -281,12 +281,11 @@ about 100 us leaves that row open beyond tRAS max, and no row is refreshed
 meanwhile. Only SDRAM contents can suffer, and they are not relied on after
 a reset.
 
-As built, the board reset does not reach the system PLL, whose reset input
-is tied low, so the part keeps its clock through it. A reset raised by a
-loss of the system PLL lock, or by a board reset that resets the PLL as
-doc/clocks.rst plans, takes the same short restart, although the part's
-clock was then not stable for the length of the reset. No data sheet rule
-covers that case, and it is not simulated.
+The board reset does not reach the system PLL, whose reset input is tied
+low (doc/clocks.rst), so the part keeps its clock through it. A reset raised
+by a loss of the system PLL lock takes the same short restart, although the
+part's clock was then not stable for the length of the reset. No data sheet
+rule covers that case, and it is not simulated.
 
 Inside a port, the arbiter takes the port's reset synchronizer directly and
 the controller a copy registered beside it (three flops, voted), so the
@@ -1277,19 +1276,19 @@ only after its partner has been seen out of reset.
    the next frame.
 
 ``clk_pix`` alone
-   The serializers send zero on every pair and the line buffer read side
-   resets. The warp discards the line in flight and waits for the frame
-   start. After the release the timing generator starts at line 768, so
-   the next frame's latch and warm-up run normally. As after a ``clk_warp``
-   reset, no underrun is counted until a line arrives complete. Both
-   panels share the clock and stay aligned. The panel and backlight enables
-   stay as ``CONTROL`` sets them.
+   The serializers send idle words (doc/interface.rst, Video ports) and
+   the line buffer read side resets. The warp discards the line in flight
+   and waits for the frame start. After the release the timing generator
+   starts at line 768, so the next frame's latch and warm-up run normally.
+   As after a ``clk_warp`` reset, no underrun is counted until a line
+   arrives complete. Both panels share the clock and stay aligned. The
+   panel and backlight enables stay as ``CONTROL`` sets them.
 
 Board reset
-   Every domain and every PLL resets. Registers take their reset values
-   (doc/interface.rst), so ``CONTROL.run`` is 0 and the panels are black and
-   disabled until the host sets them. Mesh, alert and table memories keep
-   their contents, and the scrubbers correct them.
+   Every domain resets. The PLLs keep running. Registers take their reset
+   values (doc/interface.rst), so ``CONTROL.run`` is 0 and the panels are
+   black and disabled until the host sets them. Mesh, alert and table
+   memories keep their contents, and the scrubbers correct them.
 
 The first transfer after a release is taken as normal. The SPI
 synchronizers are not reset and keep sampling the pins, so a ``spi_cs_n``
@@ -1343,7 +1342,6 @@ Return holding store                        one store of 2 EBRs per writer, not 
                                             three writers
 Footprint walk before unmasking a           not built. The first lines started after the ready level
 returning layer                             rises miss on the layer's whole footprint at once
-Pose age at reset                           reset to zero, not to its limit
 Allocator                                   one engine per layer, 2 clocks a miss and 3 a conflict
                                             miss, not one per tag bank
 Parity refetch                              rewrites both stores behind a read guard, not the
