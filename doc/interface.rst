@@ -135,13 +135,16 @@ word has been received, or three clocks later when a staged element is found
 upset then and is first repaired. It copies all nine staged elements at once,
 increments ``POSE_SERIAL`` (modulo 256) and restarts the pose age.
 
-The pose used for a line is taken when the first eye starts that line, and
-both eyes use it. A line whose pose age at its start plus its own emission
-delay reaches 2 ms is shown with the world-stabilized layers masked (the
-layers with ``LAYER_CTRL.world`` set). Alerts and fixed layers are never
-masked for age. After any reset the age starts at its limit, so world layers
-stay masked until the first commit. The staged elements are not checked, so
-the host sends a rotation.
+The pose of line ``y`` is taken when its nodes are started, at the earliest
+when scanout starts line ``y - 4``, and both eyes use it. The fragments of
+line ``y`` start at the earliest when scanout starts line ``y - 3``. A line
+whose pose age at its start plus its own emission delay reaches 2 ms is
+shown with the world-stabilized layers masked (the layers with
+``LAYER_CTRL.world`` set). A line may be masked up to 1.4 line periods
+(28.4 us) before its last pixel reaches 2 ms, never after. Alerts and fixed
+layers are never masked for age. After any reset the age starts at its
+limit, so world layers stay masked until the first commit. The staged
+elements are not checked, so the host sends a rotation.
 
 Mesh and alert load
 -------------------
@@ -280,9 +283,9 @@ Mesh write during scanout                         Lines started after the ``dz``
 Alert write during scanout                        Lines started after the high-half write show the
                                                   new word. On lines in flight the two eyes may
                                                   differ for up to four lines
-Pose commit during a line                         The line keeps the pose taken when its first eye
-                                                  started it, for both eyes. The new pose is used
-                                                  from the next line started
+Pose commit during a line                         The line keeps the pose taken when its nodes
+                                                  were started, for both eyes. The new pose is
+                                                  used from the next line started
 Two commits between two line starts               Only the later one is used. ``POSE_SERIAL``
                                                   counts both
 Register write during a frame                     Used from the next line 770 latch, for the

@@ -108,8 +108,10 @@ buffer per layer for both eyes, together with the blend, projection and
 returns after a loss, has its tags swept (at most 2048 clocks for the
 scene). The tag stages then
 walk the footprint of output lines 0 to 3 without producing pixels, which
-fetches the first rows' tiles. Line ``y`` may start when scanout starts line
-``y - 3``, so line 0 starts at line 803.
+fetches the first rows' tiles. The pose units take the pose of line ``y``
+and compute its nodes when scanout starts line ``y - 4``, and the fragments
+of line ``y`` start when scanout starts line ``y - 3``. Either may start
+later, and line 0 starts both at line 803.
 
 For every line the pose unit of each eye rotates and projects the two node
 rows of all three colors (198 nodes, both the rotated and the fixed pair),
@@ -482,10 +484,10 @@ line, and interpolates 396 coordinates vertically. The table holds ``T[k]``
 and ``T[k] - T[k+1]`` in one 31-bit word (25 data bits and 6 check bits),
 which gives the exact ``rm`` of doc/formats.rst from one read.
 
-The pose used for a line is taken when the first eye starts the line and
-recorded with its serial, the pose-age decision and the layer mask in a
-line table that both eyes read. Both eyes therefore show every line with the
-same pose and the same layers.
+The frame control takes the pose of a line when it starts both pose units
+on the line's nodes, and records it with its serial, the pose-age decision
+and the layer mask in a line table that both eyes read. Both eyes therefore
+show every line with the same pose and the same layers.
 
 Alerts
 ~~~~~~
@@ -818,12 +820,14 @@ miss FIFO of 16 entries or more leaves the underrun count unchanged.
 Line buffer depth and warp lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Line ``y`` may start when scanout starts line ``y - 3``, so the line buffer
-needs four slots: three lines ahead and the line being shown. The lead gives
-each line up to 3 x 1861 = 5583 warp clocks against the 1536 it needs, which
-absorbs the 107% worst line above. Four lines of 1024 x 24 bits are 98,304
-bits, six EBRs in the 4096 x 4 shape. A longer lead would add 20.7 us of
-pose age per line.
+The nodes of line ``y`` are computed into the node buffer from the start of
+scanout line ``y - 4``, and its fragments start with scanout line
+``y - 3``, once line ``y - 4`` has left slot ``y mod 4``. The line buffer
+therefore needs four slots: three lines ahead and the line being shown. The
+lead gives the fragments of each line up to 3 x 1861 = 5583 warp clocks
+against the 1536 they need, which absorbs the 107% worst line above. Four
+lines of 1024 x 24 bits are 98,304 bits, six EBRs in the 4096 x 4 shape. A
+longer lead would add 20.7 us of pose age per line.
 
 Staging depth
 ~~~~~~~~~~~~~
@@ -845,18 +849,25 @@ Pose age
 ~~~~~~~~
 
 The age of a pixel is the time since the SPI port committed its pose. It is
-the age when the line was started plus the time from the start to the end
-of the line's emission. With the lead of three lines the second part is at
-most 4 x 20.677 = 82.7 us, plus a few output clocks. A line is computed
-with its world layers masked when the age at its start plus its own
-emission delay, counted to the end of the line from the scan position,
-reaches 2 ms. The age counter saturates and is set to its limit by every
-reset, so a pose is never taken as fresh without a commit.
+the age when the line's nodes were started plus the time from that start to
+the line's emission. The nodes of line ``y`` start no earlier than scanout
+line ``y - 4`` and its last pixel leaves in line ``y``, so the second part
+is below 5 x 20.677 = 103.4 us. A line is computed with its world layers
+masked when the age at its start plus its own emission delay reaches 2 ms.
+The frame control counts that delay as the whole lines from the scan line
+to the end of line ``y`` (at most five) plus 256 ``clk_warp`` clocks (2.8
+us) for the synchronizers and serializers. This exceeds the true delay by
+the 320 blanking clocks after the last pixel (4.9 us), the margin and the
+part of the scan line already shown (up to one line), so a line is masked
+up to 28.4 us before its last pixel reaches 2 ms and never after it. The
+age counter saturates and is set to its limit by every reset, so a pose is
+never taken as fresh without a commit.
 
 At a 1 kHz pose rate the age at a line start stays below 1 ms plus the
-host's lateness, so pixels are at most 1.083 ms old. The host may be late
-by up to 0.917 ms before lines are masked. A pose frame (nine elements and
-the commit, 43 bytes) takes 34.4 us at 10 MHz.
+host's lateness, so pixels are at most 1.103 ms old. A line started four
+lines ahead counts 5 x 1861 + 256 clocks (106.2 us) of emission, so the host
+may be late by up to 0.894 ms before lines are masked. A pose frame (nine
+elements and the commit, 43 bytes) takes 34.4 us at 10 MHz.
 
 Input loss and return
 ~~~~~~~~~~~~~~~~~~~~~
