@@ -18,14 +18,17 @@ Horizontal    1024    24           136    160         1344
 Vertical      768     3            6      29          806
 ============  ======  ===========  =====  ==========  =====
 
-Both syncs are active low. A line lasts 20.677 us, which is 1861 clocks of
-``clk_warp`` (90 MHz) and 2481 clocks of ``clk_mem`` (120 MHz). Lines are
-numbered from the first active line, so line 768 is the first front-porch
-line and line 805 the last back-porch line.
+Both syncs are active low. On the panels VS changes with the leading edge
+of HS. The inputs take VS changing anywhere in the line. A line lasts
+20.677 us, which is 1861 clocks of ``clk_warp`` (90 MHz) and 2481 clocks of
+``clk_mem`` (120 MHz). Lines are numbered from the first active line, so
+line 768 is the first front-porch line and line 805 the last back-porch
+line.
 
 For simulation only, register ``TEST_VLINES`` reduces the number of active
 lines of every input check and of the output timing (blanking is unchanged).
-Its reset value is 768 and its range 1 to 768. The short frames of CI use it.
+It does not change the alert layer (256 x 192). Its reset value is 768 and
+its range 1 to 768. The short frames of CI use it.
 
 LVDS bit mapping
 ----------------

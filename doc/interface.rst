@@ -22,6 +22,11 @@ A write takes effect when its fourth byte has been received. A transfer
 that ends inside a word drops that word. Any other command byte is ignored
 up to the end of the transfer.
 
+A ``spi_cs_n`` fall before the third ``clk_warp`` clock after ``rst_n``
+rises (22 to 33 ns later, 44 ns when the rise meets a clock edge) is ignored
+until ``spi_cs_n`` rises. A later fall starts a transfer. After a system PLL
+unlock the same holds from the relock.
+
 Transfers are spaced by the host. A pose frame at 1 kHz takes 43 bytes
 (34.4 us at 10 MHz), so mesh and alert loads are split into bursts between
 pose frames. ``spi_miso`` is driven only while ``spi_cs_n`` is low and is
@@ -70,7 +75,8 @@ Address        Name            Acc.  Contents
 0x0002         STATUS          R     bit 0 scene locked, bits 4-6 layer live, bit 8 fault
 0x0003         UNDERRUN_LEFT   R     lines shown black on the left panel (saturating)
 0x0004         UNDERRUN_RIGHT  R     lines shown black on the right panel (saturating)
-0x0005         SPLIT_COUNT     R     fragments split into two clocks (saturating)
+0x0005         SPLIT_COUNT     R     pixel pairs issued as two fragments, one count a
+                                     pair and color, both eyes added (saturating)
 0x0006         FAULT_COUNT     R     corrected upsets (bits 15-0), uncorrectable (31-16)
 0x0007         TEST_VLINES     RW    active lines of the input checks and output timing
 0x0100+L       LAYER_CTRL[L]   RW    bit 0 enable, bit 1 world, bit 2 mode (0 over, 1 add)
@@ -83,7 +89,8 @@ Address        Name            Acc.  Contents
 0x0129         POSE_COMMIT     W     any write commits the staged pose
 0x0129         POSE_SERIAL     R     serial number of the committed pose (bits 7-0)
 0x1000-0x6FFF  MESH            RW    mesh ``e * 3 + c`` at 0x1000 + 0x1000 * (e * 3 + c),
-                                     node k at + 4k, words dx, dy, dz at + 0, 1, 2
+                                     node k at + 4k, words dx, dy, dz at + 0, 1, 2,
+                                     each bits 17-0, Q2.16 signed, bits 31-18 read 0
 0x8000-0x8BFF  ALERT           RW    alert word w at 0x8000 + 2w, low half then high half
 =============  ==============  ====  ===================================================
 
@@ -184,7 +191,8 @@ Field                Meaning
 ``UNDERRUN_*``       lines of that panel shown black because they were not complete, not
                      counting lines while ``run`` is 0 or in the frame of a ``clk_warp``
                      or ``clk_pix`` reset
-``SPLIT_COUNT``      fragments issued as single pixels
+``SPLIT_COUNT``      pixel pairs issued as two fragments, one count a pair and color,
+                     both eyes added
 ``FAULT_COUNT``      bits 15-0: single SECDED errors, cache parity refetches and TMR
                      disagreements that end within 16 clocks of their domain. Bits
                      31-16: double SECDED errors and TMR disagreements lasting 16
@@ -234,7 +242,8 @@ left and right panels  out          five LVDS pairs each, the mapping of doc/for
 ``osc_clk``            in           65 MHz oscillator
 =====================  ===========  =================================================================
 
-Every video input follows the timing of doc/formats.rst. A port is taken
+Every video input follows the timing of doc/formats.rst. Each video input
+clock and ``osc_clk`` may lie within 200 ppm of 65 MHz. A port is taken
 as lost after two consecutive bad line periods, when its clock stops for
 about 1 us, or when the scene PLL unlocks. The layer is masked from the next
 line started and returns within two of its source frames of the source's

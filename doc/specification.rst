@@ -154,7 +154,12 @@ after two consecutive good lines.
 
 A bad line drops the frame being written and the buffer goes back unpublished,
 so the previous frame stays the newest. The capture takes lines again from
-the next vertical sync, once the lines before it were good.
+the next vertical sync, once the lines before it were good. A line period
+is judged at the horizontal sync fall that ends it, after its data enable.
+A bad line found after the frame's last row has been stored (a wrong period
+between the sync falls of lines V-2 and V-1, a wrong sync width on line
+V-1, or data enable after line V-1) therefore does not drop that frame. A
+loss before the publish still drops it.
 
 Staging holds two tile rows per layer as 64-bit words with 8 check bits.
 A staging word is one tile row of the scene (4 texels) or the sensor (8
@@ -462,6 +467,8 @@ fragments reach the tag stages marked ``frag_warm`` and are dropped there
 once they have allocated and requested their tiles, so they write no pixel
 and count no split. A warm-up line is never masked for pose age and takes no
 alert samples. Its line table entry is rewritten when the real line starts.
+A layer disabled at the latch takes no lookup and no SDRAM read, warm-up
+lines included.
 The four lines take about 6,200 clocks (3.3 lines), and the latch, the
 sweeps (at most 1.1 lines) and the warm-up fit the 33 lines before line 0
 starts at line 803. A warm-up line that has not started when line 0 of the
@@ -1303,9 +1310,10 @@ Board reset
 
 The first transfer after a release is taken as normal. The SPI
 synchronizers are not reset and keep sampling the pins, so a ``spi_cs_n``
-fall in the first clock after the release starts a transfer, while a
-transfer already under way across the reset is ignored until ``spi_cs_n``
-rises. An input port counts its first good line from
+fall in the first ``clk_warp`` clock after the port's reset synchronizer
+releases starts a transfer, while a transfer already under way across the
+reset is ignored until ``spi_cs_n`` rises (doc/interface.rst, Host SPI
+port). An input port counts its first good line from
 the first full line it sees. The first miss request after a ``clk_mem`` or
 ``clk_warp`` release carries the new epoch.
 
