@@ -22,6 +22,11 @@ A write takes effect when its fourth byte has been received. A transfer
 that ends inside a word drops that word. Any other command byte is ignored
 up to the end of the transfer.
 
+A ``spi_cs_n`` fall before the third ``clk_warp`` clock after ``rst_n``
+rises (22 to 33 ns later, 44 ns when the rise meets a clock edge) is ignored
+until ``spi_cs_n`` rises. A later fall starts a transfer. After a system PLL
+unlock the same holds from the relock.
+
 Transfers are spaced by the host. A pose frame at 1 kHz takes 43 bytes
 (34.4 us at 10 MHz), so mesh and alert loads are split into bursts between
 pose frames. ``spi_miso`` is driven only while ``spi_cs_n`` is low and is
@@ -70,7 +75,8 @@ Address        Name            Acc.  Contents
 0x0002         STATUS          R     bit 0 scene locked, bits 4-6 layer live, bit 8 fault
 0x0003         UNDERRUN_LEFT   R     lines shown black on the left panel (saturating)
 0x0004         UNDERRUN_RIGHT  R     lines shown black on the right panel (saturating)
-0x0005         SPLIT_COUNT     R     fragments split into two clocks (saturating)
+0x0005         SPLIT_COUNT     R     pixel pairs issued as two fragments, one count a
+                                     pair and color, both eyes added (saturating)
 0x0006         FAULT_COUNT     R     corrected upsets (bits 15-0), uncorrectable (31-16)
 0x0007         TEST_VLINES     RW    active lines of the input checks and output timing
 0x0100+L       LAYER_CTRL[L]   RW    bit 0 enable, bit 1 world, bit 2 mode (0 over, 1 add)
@@ -83,7 +89,8 @@ Address        Name            Acc.  Contents
 0x0129         POSE_COMMIT     W     any write commits the staged pose
 0x0129         POSE_SERIAL     R     serial number of the committed pose (bits 7-0)
 0x1000-0x6FFF  MESH            RW    mesh ``e * 3 + c`` at 0x1000 + 0x1000 * (e * 3 + c),
-                                     node k at + 4k, words dx, dy, dz at + 0, 1, 2
+                                     node k at + 4k, words dx, dy, dz at + 0, 1, 2,
+                                     each bits 17-0, Q2.16 signed, bits 31-18 read 0
 0x8000-0x8BFF  ALERT           RW    alert word w at 0x8000 + 2w, low half then high half
 =============  ==============  ====  ===================================================
 
@@ -135,13 +142,16 @@ word has been received, or three clocks later when a staged element is found
 upset then and is first repaired. It copies all nine staged elements at once,
 increments ``POSE_SERIAL`` (modulo 256) and restarts the pose age.
 
-The pose used for a line is taken when the first eye starts that line, and
-both eyes use it. A line whose pose age at its start plus its own emission
-delay reaches 2 ms is shown with the world-stabilized layers masked (the
-layers with ``LAYER_CTRL.world`` set). Alerts and fixed layers are never
-masked for age. After any reset the age starts at its limit, so world layers
-stay masked until the first commit. The staged elements are not checked, so
-the host sends a rotation.
+The pose of line ``y`` is taken when its nodes are started, at the earliest
+when scanout starts line ``y - 4``, and both eyes use it. The fragments of
+line ``y`` start at the earliest when scanout starts line ``y - 3``. A line
+whose pose age at its start plus its own emission delay reaches 2 ms is
+shown with the world-stabilized layers masked (the layers with
+``LAYER_CTRL.world`` set). A line may be masked up to 1.4 line periods
+(28.4 us) before its last pixel reaches 2 ms, never after. Alerts and fixed
+layers are never masked for age. After any reset the age starts at its
+limit, so world layers stay masked until the first commit. The staged
+elements are not checked, so the host sends a rotation.
 
 Mesh and alert load
 -------------------
@@ -181,7 +191,8 @@ Field                Meaning
 ``UNDERRUN_*``       lines of that panel shown black because they were not complete, not
                      counting lines while ``run`` is 0 or in the frame of a ``clk_warp``
                      or ``clk_pix`` reset
-``SPLIT_COUNT``      fragments issued as single pixels
+``SPLIT_COUNT``      pixel pairs issued as two fragments, one count a pair and color,
+                     both eyes added
 ``FAULT_COUNT``      bits 15-0: single SECDED errors, cache parity refetches and TMR
                      disagreements that end within 16 clocks of their domain. Bits
                      31-16: double SECDED errors and TMR disagreements lasting 16
@@ -231,7 +242,8 @@ left and right panels  out          five LVDS pairs each, the mapping of doc/for
 ``osc_clk``            in           65 MHz oscillator
 =====================  ===========  =================================================================
 
-Every video input follows the timing of doc/formats.rst. A port is taken
+Every video input follows the timing of doc/formats.rst. Each video input
+clock and ``osc_clk`` may lie within 200 ppm of 65 MHz. A port is taken
 as lost after two consecutive bad line periods, when its clock stops for
 about 1 us, or when the scene PLL unlocks. The layer is masked from the next
 line started and returns within two of its source frames of the source's
@@ -241,8 +253,12 @@ that underrun. Balls, banks and I/O standards are in doc/pins.rst.
 
 While a domain is in reset its ports take no transfer. The SPI port ignores
 ``spi_sck`` and leaves ``spi_miso`` undriven, an input port writes nothing,
-the SDRAM controllers hold CS high, and the serializers send zero on every
-pair. What each reset does is in doc/specification.rst.
+and the SDRAM controllers hold CS high. While ``clk_pix`` is in reset the
+serializers send the clock pattern, DE low, both syncs inactive and zero
+pixel data, which keeps the panels' receivers locked. The serializers run on
+the output PLL, so from a loss of its lock (an oscillator stop) until the
+timing generator starts at line 768 after the relock, the panel words are
+not defined. What each reset does is in doc/specification.rst.
 
 Where requests meet
 -------------------
@@ -276,9 +292,9 @@ Mesh write during scanout                         Lines started after the ``dz``
 Alert write during scanout                        Lines started after the high-half write show the
                                                   new word. On lines in flight the two eyes may
                                                   differ for up to four lines
-Pose commit during a line                         The line keeps the pose taken when its first eye
-                                                  started it, for both eyes. The new pose is used
-                                                  from the next line started
+Pose commit during a line                         The line keeps the pose taken when its nodes
+                                                  were started, for both eyes. The new pose is
+                                                  used from the next line started
 Two commits between two line starts               Only the later one is used. ``POSE_SERIAL``
                                                   counts both
 Register write during a frame                     Used from the next line 770 latch, for the

@@ -108,8 +108,10 @@ buffer per layer for both eyes, together with the blend, projection and
 returns after a loss, has its tags swept (at most 2048 clocks for the
 scene). The tag stages then
 walk the footprint of output lines 0 to 3 without producing pixels, which
-fetches the first rows' tiles. Line ``y`` may start when scanout starts line
-``y - 3``, so line 0 starts at line 803.
+fetches the first rows' tiles. The pose units take the pose of line ``y``
+and compute its nodes when scanout starts line ``y - 4``, and the fragments
+of line ``y`` start when scanout starts line ``y - 3``. Either may start
+later, and line 0 starts both at line 803.
 
 For every line the pose unit of each eye rotates and projects the two node
 rows of all three colors (198 nodes, both the rotated and the fixed pair),
@@ -152,7 +154,12 @@ after two consecutive good lines.
 
 A bad line drops the frame being written and the buffer goes back unpublished,
 so the previous frame stays the newest. The capture takes lines again from
-the next vertical sync, once the lines before it were good.
+the next vertical sync, once the lines before it were good. A line period
+is judged at the horizontal sync fall that ends it, after its data enable.
+A bad line found after the frame's last row has been stored (a wrong period
+between the sync falls of lines V-2 and V-1, a wrong sync width on line
+V-1, or data enable after line V-1) therefore does not drop that frame. A
+loss before the publish still drops it.
 
 Staging holds two tile rows per layer as 64-bit words with 8 check bits.
 A staging word is one tile row of the scene (4 texels) or the sensor (8
@@ -284,12 +291,11 @@ about 100 us leaves that row open beyond tRAS max, and no row is refreshed
 meanwhile. Only SDRAM contents can suffer, and they are not relied on after
 a reset.
 
-As built, the board reset does not reach the system PLL, whose reset input
-is tied low, so the part keeps its clock through it. A reset raised by a
-loss of the system PLL lock, or by a board reset that resets the PLL as
-doc/clocks.rst plans, takes the same short restart, although the part's
-clock was then not stable for the length of the reset. No data sheet rule
-covers that case, and it is not simulated.
+The board reset does not reach the system PLL, whose reset input is tied
+low (doc/clocks.rst), so the part keeps its clock through it. A reset raised
+by a loss of the system PLL lock takes the same short restart, although the
+part's clock was then not stable for the length of the reset. No data sheet
+rule covers that case, and it is not simulated.
 
 Inside a port, the arbiter takes the port's reset synchronizer directly and
 the controller a copy registered beside it (three flops, voted), so the
@@ -464,6 +470,8 @@ fragments reach the tag stages marked ``frag_warm`` and are dropped there
 once they have allocated and requested their tiles, so they write no pixel
 and count no split. A warm-up line is never masked for pose age and takes no
 alert samples. Its line table entry is rewritten when the real line starts.
+A layer disabled at the latch takes no lookup and no SDRAM read, warm-up
+lines included.
 The four lines take about 6,200 clocks (3.3 lines), and the latch, the
 sweeps (at most 1.1 lines) and the warm-up fit the 33 lines before line 0
 starts at line 803. A warm-up line that has not started when line 0 of the
@@ -486,10 +494,10 @@ line, and interpolates 396 coordinates vertically. The table holds ``T[k]``
 and ``T[k] - T[k+1]`` in one 31-bit word (25 data bits and 6 check bits),
 which gives the exact ``rm`` of doc/formats.rst from one read.
 
-The pose used for a line is taken when the first eye starts the line and
-recorded with its serial, the pose-age decision and the layer mask in a
-line table that both eyes read. Both eyes therefore show every line with the
-same pose and the same layers.
+The frame control takes the pose of a line when it starts both pose units
+on the line's nodes, and records it with its serial, the pose-age decision
+and the layer mask in a line table that both eyes read. Both eyes therefore
+show every line with the same pose and the same layers.
 
 Alerts
 ~~~~~~
@@ -822,12 +830,14 @@ miss FIFO of 16 entries or more leaves the underrun count unchanged.
 Line buffer depth and warp lead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Line ``y`` may start when scanout starts line ``y - 3``, so the line buffer
-needs four slots: three lines ahead and the line being shown. The lead gives
-each line up to 3 x 1861 = 5583 warp clocks against the 1536 it needs, which
-absorbs the 107% worst line above. Four lines of 1024 x 24 bits are 98,304
-bits, six EBRs in the 4096 x 4 shape. A longer lead would add 20.7 us of
-pose age per line.
+The nodes of line ``y`` are computed into the node buffer from the start of
+scanout line ``y - 4``, and its fragments start with scanout line
+``y - 3``, once line ``y - 4`` has left slot ``y mod 4``. The line buffer
+therefore needs four slots: three lines ahead and the line being shown. The
+lead gives the fragments of each line up to 3 x 1861 = 5583 warp clocks
+against the 1536 they need, which absorbs the 107% worst line above. Four
+lines of 1024 x 24 bits are 98,304 bits, six EBRs in the 4096 x 4 shape. A
+longer lead would add 20.7 us of pose age per line.
 
 Staging depth
 ~~~~~~~~~~~~~
@@ -849,18 +859,25 @@ Pose age
 ~~~~~~~~
 
 The age of a pixel is the time since the SPI port committed its pose. It is
-the age when the line was started plus the time from the start to the end
-of the line's emission. With the lead of three lines the second part is at
-most 4 x 20.677 = 82.7 us, plus a few output clocks. A line is computed
-with its world layers masked when the age at its start plus its own
-emission delay, counted to the end of the line from the scan position,
-reaches 2 ms. The age counter saturates and is set to its limit by every
-reset, so a pose is never taken as fresh without a commit.
+the age when the line's nodes were started plus the time from that start to
+the line's emission. The nodes of line ``y`` start no earlier than scanout
+line ``y - 4`` and its last pixel leaves in line ``y``, so the second part
+is below 5 x 20.677 = 103.4 us. A line is computed with its world layers
+masked when the age at its start plus its own emission delay reaches 2 ms.
+The frame control counts that delay as the whole lines from the scan line
+to the end of line ``y`` (at most five) plus 256 ``clk_warp`` clocks (2.8
+us) for the synchronizers and serializers. This exceeds the true delay by
+the 320 blanking clocks after the last pixel (4.9 us), the margin and the
+part of the scan line already shown (up to one line), so a line is masked
+up to 28.4 us before its last pixel reaches 2 ms and never after it. The
+age counter saturates and is set to its limit by every reset, so a pose is
+never taken as fresh without a commit.
 
 At a 1 kHz pose rate the age at a line start stays below 1 ms plus the
-host's lateness, so pixels are at most 1.083 ms old. The host may be late
-by up to 0.917 ms before lines are masked. A pose frame (nine elements and
-the commit, 43 bytes) takes 34.4 us at 10 MHz.
+host's lateness, so pixels are at most 1.103 ms old. A line started four
+lines ahead counts 5 x 1861 + 256 clocks (106.2 us) of emission, so the host
+may be late by up to 0.894 ms before lines are masked. A pose frame (nine
+elements and the commit, 43 bytes) takes 34.4 us at 10 MHz.
 
 Input loss and return
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1284,25 +1301,26 @@ only after its partner has been seen out of reset.
    the next frame.
 
 ``clk_pix`` alone
-   The serializers send zero on every pair and the line buffer read side
-   resets. The warp discards the line in flight and waits for the frame
-   start. After the release the timing generator starts at line 768, so
-   the next frame's latch and warm-up run normally. As after a ``clk_warp``
-   reset, no underrun is counted until a line arrives complete. Both
-   panels share the clock and stay aligned. The panel and backlight enables
-   stay as ``CONTROL`` sets them.
+   The serializers send idle words (doc/interface.rst, Video ports) and
+   the line buffer read side resets. The warp discards the line in flight
+   and waits for the frame start. After the release the timing generator
+   starts at line 768, so the next frame's latch and warm-up run normally.
+   As after a ``clk_warp`` reset, no underrun is counted until a line
+   arrives complete. Both panels share the clock and stay aligned. The
+   panel and backlight enables stay as ``CONTROL`` sets them.
 
 Board reset
-   Every domain and every PLL resets. Registers take their reset values
-   (doc/interface.rst), so ``CONTROL.run`` is 0 and the panels are black and
-   disabled until the host sets them. Mesh, alert and table memories keep
-   their contents, and the scrubbers correct them.
+   Every domain resets. The PLLs keep running. Registers take their reset
+   values (doc/interface.rst), so ``CONTROL.run`` is 0 and the panels are
+   black and disabled until the host sets them. Mesh, alert and table
+   memories keep their contents, and the scrubbers correct them.
 
 The first transfer after a release is taken as normal. The SPI
 synchronizers are not reset and keep sampling the pins, so a ``spi_cs_n``
-fall in the first clock after the release starts a transfer, while a
-transfer already under way across the reset is ignored until ``spi_cs_n``
-rises. An input port counts its first good line from
+fall in the first ``clk_warp`` clock after the port's reset synchronizer
+releases starts a transfer, while a transfer already under way across the
+reset is ignored until ``spi_cs_n`` rises (doc/interface.rst, Host SPI
+port). An input port counts its first good line from
 the first full line it sees. The first miss request after a ``clk_mem`` or
 ``clk_warp`` release carries the new epoch.
 
@@ -1350,7 +1368,6 @@ Return holding store                        one store of 2 EBRs per writer, not 
                                             three writers
 Footprint walk before unmasking a           not built. The first lines started after the ready level
 returning layer                             rises miss on the layer's whole footprint at once
-Pose age at reset                           reset to zero, not to its limit
 Allocator                                   one engine per layer, 2 clocks a miss and 3 a conflict
                                             miss, not one per tag bank
 Parity refetch                              rewrites both stores behind a read guard, not the
