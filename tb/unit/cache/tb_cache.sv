@@ -21,7 +21,9 @@
 //   gap e n                    n clocks without an offer in eye e's sequence
 //   sync                       wait until every offer is taken
 //   wait n                     n clk_warp clocks
-//   drain                      sync, then wait until every fragment has left (fails after 200,000 clocks)
+//   drain                      sync, then wait until every fragment has left
+//   limit n                    clk_warp clocks that each later sync, drain and idle may wait before the
+//                              case fails as a hang (200,000)
 //   idle                       drain, then wait until no request is open in either part; later requests
 //                              must come from fragments taken after it
 //   port p hold|run [n]        part p starts no new tile (for n clk_mem clocks when n is given)
@@ -56,6 +58,8 @@ module tb_cache;
 
   localparam int TIMEOUT = 200000;
   localparam int SOURCE_W = 1024;
+
+  int limit = TIMEOUT;
 
   // LAYER GEOMETRY
   localparam int TILE_W  [3] = '{4, 8, 8};
@@ -694,9 +698,9 @@ module tb_cache;
     while (stream[0].size() > 0 || stream[1].size() > 0 || offered[0] != null || offered[1] != null ||
            gap_left[0] > 0 || gap_left[1] > 0) begin
       @(negedge clk_warp);
-      if (++waited > TIMEOUT) begin
+      if (++waited > limit) begin
         $display("FAIL %0d: offers not taken after %0d clocks (eye 0 %0d left, eye 1 %0d left)", warp_clock,
-                 TIMEOUT, stream[0].size(), stream[1].size());
+                 limit, stream[0].size(), stream[1].size());
         report_state();
         $fatal(1, "FAIL hang");
       end
@@ -709,9 +713,9 @@ module tb_cache;
     waited = 0;
     while (in_cache[0].size() > 0 || in_cache[1].size() > 0) begin
       @(negedge clk_warp);
-      if (++waited > TIMEOUT) begin
+      if (++waited > limit) begin
         $display("FAIL %0d: %0d and %0d fragments still in the cache after %0d clocks", warp_clock,
-                 in_cache[0].size(), in_cache[1].size(), TIMEOUT);
+                 in_cache[0].size(), in_cache[1].size(), limit);
         report_state();
         $fatal(1, "FAIL hang");
       end
@@ -725,8 +729,8 @@ module tb_cache;
     while (pending[0].size() > 0 || pending[1].size() > 0 || serving[0] != null || serving[1] != null ||
            miss_valid != '0) begin
       @(negedge clk_warp);
-      if (++waited > TIMEOUT) begin
-        $display("FAIL %0d: requests still open after %0d clocks", warp_clock, TIMEOUT);
+      if (++waited > limit) begin
+        $display("FAIL %0d: requests still open after %0d clocks", warp_clock, limit);
         report_state();
         $fatal(1, "FAIL hang");
       end
@@ -972,6 +976,7 @@ module tb_cache;
         "sync":  sync_offers();
         "wait":  warp_clocks(a[0]);
         "drain": drain();
+        "limit": limit = a[0];
         "idle":  settle();
         "port": begin
           hold[a[0]] = w[2] == "hold" && a.size() < 3;
