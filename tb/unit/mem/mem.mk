@@ -15,6 +15,13 @@ mem-test-port:
 	$(VERILATOR) $(MEM_VFLAGS) $(MEM_COMMON) $(MEM_RTL) tb/unit/mem/sdram_check_model.sv tb/unit/mem/tb_sdram_port.sv \
 	  --top-module tb_sdram_port --Mdir $(MEM_BUILD)/port -o sim >$(MEM_BUILD)/port/build.log 2>&1 || (tail -30 $(MEM_BUILD)/port/build.log; exit 1)
 	$(MEM_BUILD)/port/sim
+	@failed=""; \
+	for cut in $$(seq 0 27); do \
+	  $(MEM_BUILD)/port/sim +cut=$$cut > $(MEM_BUILD)/port/cut$$cut.log 2>&1 || failed="$$failed $$cut"; \
+	  grep -h -E "^cut|ERROR|violation" $(MEM_BUILD)/port/cut$$cut.log | head -4; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL mem-test-port: start cut at clocks$$failed after PRECHARGE ALL"; exit 1; fi
+	@echo "PASS mem-test-port: every start cut from PRECHARGE ALL to the end of the first start"
 
 # The model must flag a controller that is one clock short of its tRCD.
 mem-test-model:

@@ -104,6 +104,8 @@ module sdram_check_model #(
   int     reset_edges = 0;       // consecutive edges with the controller in reset
   bit     pins_known = 0;        // the pins have been through a reset once
   bit     powered = 0;           // the power-up wait has been checked once
+  bit     mode_loaded = 0;       // the mode register, kept through every controller reset
+  bit     start_again = 0;       // a reset came before the first LOAD MODE, so the whole start is owed
 
   // data bursts
   bit     burst_write = 0;
@@ -170,9 +172,12 @@ module sdram_check_model #(
         init_complete = 0;
         precharged_all = 0;
         init_refreshes = 0;
-        if (!powered) begin
+        // A start cut before the part has taken its first LOAD MODE leaves it without a mode register,
+        // so the next start must make the power-up wait and the whole sequence again.
+        if (!powered || !mode_loaded) begin
           power_up_over = 0;
           power_up_origin = e;
+          start_again = powered;
         end
       end
       reset_edges++;
@@ -193,7 +198,9 @@ module sdram_check_model #(
 
     cmd = {cs_n, ras_n, cas_n, we_n};
     if (!power_up_over && !cs_n && pins_known && !controller_reset && cmd != 4'b0111) begin
-      if (e - power_up_origin <= POWER_UP) violation($sformatf("command %b in the power-up wait", cmd));
+      if (e - power_up_origin <= POWER_UP)
+        violation(start_again ? $sformatf("command %b of a short restart before the part has its mode register", cmd)
+                              : $sformatf("command %b in the power-up wait", cmd));
       power_up_over = 1;
       powered = 1;
     end
@@ -203,7 +210,8 @@ module sdram_check_model #(
     if (!cs_n && pins_known) case (cmd[2:0])
       3'b011: begin  // ACTIVE
         count_act++;
-        if (!init_complete) violation("ACTIVE before the mode register is set");
+        if (!mode_loaded) violation("ACTIVE to a part that has never taken LOAD MODE");
+        else if (!init_complete) violation("ACTIVE before the mode register is set");
         if (!bank_idle(ba, e)) violation($sformatf("ACTIVE to bank %0d not idle (tRP)", ba));
         if (e - banks[ba].act_edge < RC) violation($sformatf("tRC bank %0d: %0d", ba, e - banks[ba].act_edge));
         if (e - last_act < RRD) violation("tRRD");
@@ -290,6 +298,7 @@ module sdram_check_model #(
         if (a != 12'h033 || ba != 0) violation($sformatf("mode %h is not burst 8, CL 3", a));
         last_mode = e;
         init_complete = 1;
+        mode_loaded = 1;
       end
 
       default: ;

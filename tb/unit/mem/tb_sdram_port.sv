@@ -29,6 +29,8 @@ module tb_sdram_port #(
   logic [1:0]           ba;
   logic [11:0]          a;
   logic [31:0]          dq_o, dq_oe, dq_i, drive;
+  logic                 cs_n_reg, dqm_reg;
+  logic [31:0]          dq_oe_reg;
 
   hmd_sdram_port #(
     .NUM_LAYERS(NL), .NUM_WRITERS(NW), .LAYER_ID({2'd1, 2'd0}), .INIT_WAIT(INIT_WAIT)
@@ -37,9 +39,17 @@ module tb_sdram_port #(
     .wr_req_valid, .wr_req_ready, .wr_req_addr, .wr_urgent, .wr_take, .wr_word, .wr_data, .wr_done,
     .miss_valid, .miss_ready, .miss_buffer, .miss_i, .miss_j, .miss_slot, .miss_epoch,
     .fill_valid, .fill_word, .fill_data, .fill_slot, .fill_epoch, .fill_last,
-    .sd_cs_n(cs_n), .sd_ras_n(ras_n), .sd_cas_n(cas_n), .sd_we_n(we_n), .sd_ba(ba), .sd_a(a),
-    .sd_dqm(dqm), .sd_dq_o(dq_o), .sd_dq_oe(dq_oe), .sd_dq_i(dq_i)
+    .sd_cs_n(cs_n_reg), .sd_ras_n(ras_n), .sd_cas_n(cas_n), .sd_we_n(we_n), .sd_ba(ba), .sd_a(a),
+    .sd_dqm(dqm_reg), .sd_dq_o(dq_o), .sd_dq_oe(dq_oe_reg), .sd_dq_i(dq_i)
   );
+
+  // The I/O cells of the top preset CS, DQM and the DQ release asynchronously with the port's reset,
+  // so a command still in the pin register when the reset asserts never reaches the part. The bench
+  // has no I/O flop behind the pin register, so a command is cut by a reset that asserts in the clock
+  // before its pin register edge or in the clock after it, one clock fewer than in the top.
+  assign cs_n  = cs_n_reg || rst;
+  assign dqm   = dqm_reg || rst;
+  assign dq_oe = rst ? '0 : dq_oe_reg;
 
   sdram_check_model #(.NAME("part"), .POWER_UP(INIT_WAIT - 2), .T_RCD_NS(MODEL_TRCD_NS)) part (
     .clk, .controller_reset(rst), .cs_n, .ras_n, .cas_n, .we_n, .ba, .a, .dqm, .dq_o, .dq_oe,
@@ -265,11 +275,78 @@ module tb_sdram_port #(
     $display("reset %s: restart in %0d clocks, fills %0d", label, c, fills_done);
   endtask
 
+  // START CUT BEFORE LOAD MODE
+  // A board reset of 500 ns is asserted a number of clocks after the first start's PRECHARGE ALL has
+  // reached the part. A part that has not taken LOAD MODE by then needs the full start again, with
+  // INIT_WAIT, and its model refuses a short restart and any ACTIVE. After traffic a second reset must
+  // take the short restart, because the completed start has certainly set the mode register.
+  localparam int BOARD_RESET = 60;
+
+  task automatic start_cut(input int cut);
+    int  c, restart, later;
+    bit  loaded;
+    repeat (10) @(negedge clk);
+    rst = 0;
+    c = 0;
+    while (!(!cs_n && !ras_n && cas_n && !we_n && a[10])) begin
+      @(negedge clk);
+      if (++c > 2 * INIT_WAIT) begin
+        fail("no PRECHARGE ALL in the first start");
+        return;
+      end
+    end
+    repeat (cut) @(negedge clk);
+    rst = 1;
+    repeat (BOARD_RESET) @(negedge clk);
+    loaded = part.mode_loaded;
+    rst = 0;
+    restart = 0;
+    while (!init_done && restart < 2 * INIT_WAIT) begin
+      @(negedge clk);
+      restart++;
+    end
+    if (!init_done) fail($sformatf("cut %0d: no start within %0d clocks of the release", cut, 2 * INIT_WAIT));
+    if (!loaded && restart < INIT_WAIT)
+      fail($sformatf("cut %0d: the part has no mode register, yet the start took %0d clocks, without INIT_WAIT",
+                     cut, restart));
+
+    queue_writes(0, 32);
+    wait_idle(20000);
+    queue_reads(0, 32);
+    wait_idle(20000);
+
+    rst = 1;
+    repeat (BOARD_RESET) @(negedge clk);
+    rst = 0;
+    later = 0;
+    while (!init_done && later < 2 * INIT_WAIT) begin
+      @(negedge clk);
+      later++;
+    end
+    if (later > RESTART_LIMIT) fail($sformatf("cut %0d: restart after a completed start took %0d clocks, limit %0d",
+                                              cut, later, RESTART_LIMIT));
+    queue_reads(0, 32);
+    wait_idle(20000);
+    $display("cut %0d: LOAD MODE %0s before the reset, next start %0d clocks, later restart %0d clocks, fills %0d",
+             cut, loaded ? "taken" : "not taken", restart, later, fills_done);
+  endtask
+
   longint t0;
   int     violations;
   int     c0, bursts0, bursts, span, refreshes, longest, start;
 
   initial begin
+    int cut;
+    if ($value$plusargs("cut=%d", cut)) begin
+      start_cut(cut);
+      if (part.errors != 0 || errors != 0) begin
+        $display("FAIL tb_sdram_port cut %0d: %0d checker errors, %0d timing violations", cut, errors, part.errors);
+        $fatal(1);
+      end
+      $display("PASS tb_sdram_port cut %0d", cut);
+      $finish;
+    end
+
     repeat (10) @(negedge clk);
     rst = 0;
     start = 0;
