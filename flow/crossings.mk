@@ -15,7 +15,7 @@ crossings: synth
 crossings-selftest:
 	@mkdir -p $(CROSSINGS_OUT)
 	for name in clean unsynchronized mult_unsynchronized tmr_one_chain logic_before_sync one_chain held_without_flag \
-	    unknown_clock; do \
+	    live_beside_held unknown_clock; do \
 	  TMPDIR=/tmp yosys -q -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(CROSSINGS_RTL) \
 	    $(CROSSINGS_CASES)/clocks.sv $(CROSSINGS_CASES)/$$name.sv --top crossings_$$name; \
 	    synth_ecp5 -nowidelut -top crossings_$$name -json $(CROSSINGS_OUT)/$$name.json" || exit 1; \
@@ -42,6 +42,10 @@ crossings-selftest:
 	  > $(CROSSINGS_OUT)/held_without_flag.txt
 	grep -q "^crossings: held data not sampled behind a synchronized flag: clk_mem -> clk_warp: held_warp\[" \
 	  $(CROSSINGS_OUT)/held_without_flag.txt
+	! $(CROSSINGS_CHECK) --allow $(CROSSINGS_CASES)/allow.csv $(CROSSINGS_OUT)/live_beside_held.json \
+	  > $(CROSSINGS_OUT)/live_beside_held.txt
+	grep -q "^crossings: 9 failures" $(CROSSINGS_OUT)/live_beside_held.txt
+	grep -q "^crossings: no synchronizer: clk_mem -> clk_warp: u_state.copy_a\[2\] " $(CROSSINGS_OUT)/live_beside_held.txt
 	! $(CROSSINGS_CHECK) --allow $(CROSSINGS_CASES)/allow.csv $(CROSSINGS_OUT)/unknown_clock.json \
 	  > $(CROSSINGS_OUT)/unknown_clock.txt
 	grep -q "^crossings: clock not traced to a source of flow/clocks.csv: spare_clk" $(CROSSINGS_OUT)/unknown_clock.txt
