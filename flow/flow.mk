@@ -29,10 +29,15 @@ synth:
 	$(PYTHON) scripts/check_tmr.py $(SYN)/$(TOP).json
 	$(PYTHON) scripts/unit_table.py $(SYN)/stat.txt flow/units.csv flow/unit_budget.csv $(TOP) $(SYN)/units.rst
 
+# The first flop behind each of these pins must be its I/O cell flop, so that the sampling point
+# does not move with placement.
+SAMPLED_INPUTS := sen_data sen_hsync_n sen_vsync_n sen_de sym_data sym_hsync_n sym_vsync_n sym_de sda_dq sdb_dq
+
 # CI packs the synthesized design for the device without placing it.
 pack: synth
-	$(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --pack-only -l $(SYN)/pack.log -q
+	$(NEXTPNR) --json $(SYN)/$(TOP).json --lpf $(LPF) --pack-only --write $(SYN)/packed.json -l $(SYN)/pack.log -q
 	$(PYTHON) scripts/check_pins.py $(LPF)
+	$(PYTHON) scripts/check_input_regs.py $(SYN)/packed.json $(SAMPLED_INPUTS)
 
 # The three copies of every triplicated flop go to three boxes beside their unit (doc/floorplan.rst).
 REGIONS  ?= 1
@@ -112,6 +117,15 @@ flow-selftest:
 	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_crossing_fails.json flow/clocks.csv tests/cases/flow/pnr_clean.log
 	! $(PYTHON) scripts/check_timing.py tests/cases/flow/report_all_pass.json flow/clocks.csv tests/cases/flow/pnr_unrouted.log
 	! $(PYTHON) scripts/check_timing.py $(BUILD)/flow-selftest/missing.json flow/clocks.csv
+	TMPDIR=/tmp yosys -q -p "read_slang -v $$(yosys-config --datdir)/ecp5/cells_bb.v rtl/io/ecp5_io_cells.v tests/cases/flow/input_regs.sv --top input_regs; \
+	  synth_ecp5 -top input_regs -json $(BUILD)/flow-selftest/input_regs.json"
+	$(NEXTPNR) --json $(BUILD)/flow-selftest/input_regs.json --lpf tests/cases/flow/input_regs.lpf --pack-only \
+	  --write $(BUILD)/flow-selftest/input_regs_packed.json -l $(BUILD)/flow-selftest/input_regs.log -q
+	$(PYTHON) scripts/check_input_regs.py $(BUILD)/flow-selftest/input_regs_packed.json good bidir
+	! $(PYTHON) scripts/check_input_regs.py $(BUILD)/flow-selftest/input_regs_packed.json good bad bidir \
+	  > $(BUILD)/flow-selftest/input_regs.txt
+	grep -q "bad feeds TRELLIS_FF .* pin M, not an I/O cell input flop" $(BUILD)/flow-selftest/input_regs.txt
+	! $(PYTHON) scripts/check_input_regs.py $(BUILD)/flow-selftest/input_regs_packed.json good missing
 	TMPDIR=/tmp yosys -q -p "read_slang tests/cases/flow/merged_tmr.sv --top merged_tmr; synth_ecp5 -nowidelut -top merged_tmr -json $(BUILD)/flow-selftest/merged.json"
 	! $(PYTHON) scripts/check_tmr.py $(BUILD)/flow-selftest/merged.json
 	TMPDIR=/tmp yosys -q -p "read_slang rtl/common/hmd_tmr_reg.sv --top hmd_tmr_reg -G W=4; synth_ecp5 -nowidelut -top hmd_tmr_reg -json $(BUILD)/flow-selftest/kept.json"
