@@ -112,9 +112,10 @@ io-pins-placed:
 	grep -q "placed: LVDS output lpanel_clk_p" $(IO_BUILD)/pins/bad_placed.log
 	@echo "pins: placed design with a panel clock moved to its B pad rejected"
 
-# Whole top with the left panel looped into the scene input; about two minutes, outside io-test.
-IO_TOP_RTL := rtl/common/hmd_pkg.sv rtl/mem/hmd_mem_pkg.sv \
-              $(sort $(filter-out rtl/common/hmd_pkg.sv rtl/mem/hmd_mem_pkg.sv,$(wildcard rtl/*/*.sv)))
+# Whole top with the left panel looped into the scene input and an oscillator stop; about six
+# minutes, outside io-test.
+IO_TOP_PKGS := rtl/common/hmd_pkg.sv $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
+IO_TOP_RTL := $(IO_TOP_PKGS) $(sort $(filter-out $(IO_TOP_PKGS),$(wildcard rtl/*/*.sv)))
 
 $(IO_BUILD)/top_smoke/Vtb: $(IO_TOP_RTL) $(IO_PRIMS) tb/unit/io/tb_top_smoke.sv
 	@mkdir -p $(@D)/obj

@@ -9,7 +9,8 @@ module tb_top_smoke;
   integer checks = 0;
 
   logic osc_clk = 1'b0;
-  always #(OSC_HALF) osc_clk = !osc_clk;
+  logic osc_run = 1'b1;
+  always #(OSC_HALF) osc_clk = osc_run && !osc_clk;
 
   logic        rst_n = 1'b0;
   logic        spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
@@ -54,6 +55,24 @@ module tb_top_smoke;
     #(300);
   endtask
 
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    logic [7:0] frame [16];
+    frame = '{default: 8'h00};
+    frame[0] = 8'h01;
+    {frame[1], frame[2]} = address;
+    {frame[3], frame[4], frame[5], frame[6]} = value;
+    spi_transfer(frame, 7);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] frame [16];
+    frame = '{default: 8'h00};
+    frame[0] = 8'h02;
+    {frame[1], frame[2]} = address;
+    spi_transfer(frame, 8);
+    value = {rx_bytes[4], rx_bytes[5], rx_bytes[6], rx_bytes[7]};
+  endtask
+
   task automatic check(input string what, input logic ok);
     checks = checks + 1;
     if (!ok) begin
@@ -65,6 +84,7 @@ module tb_top_smoke;
   initial begin
     logic [7:0] frame [16];
     logic       beat;
+    logic [31:0] value, fault_count, split_count;
     #(100);
     rst_n = 1'b1;
     wait (dut.system_locked && dut.output_pll_locked);
@@ -95,6 +115,42 @@ module tb_top_smoke;
     check("heartbeat toggles every short frame", heartbeat != beat);
     check("scene receiver aligned on the looped panel", dut.rx_locked);
     check("no fault", !fault && !host_irq);
+
+    // OSCILLATOR STOP
+    // A stop of osc_clk unlocks the system PLL, and through clk_pix the output PLL, so clk_mem,
+    // clk_warp and clk_pix are reset from their real source. Only the board reset may clear the
+    // settings and the counts, and the host port takes a read from the first clk_warp clock after
+    // the release.
+    write_register(16'h0100, 32'd5);
+    write_register(16'h0104, 32'h0a0);
+    read_register(16'h0006, fault_count);
+    read_register(16'h0005, split_count);
+    osc_run = 1'b0;
+    #(20_000);
+    check("system PLL unlocked by the stop", !dut.system_locked);
+    osc_run = 1'b1;
+    wait (dut.rst_warp);
+    wait (!dut.rst_warp);
+    @(posedge dut.clk_warp);
+    read_register(16'h0100, value);
+    check($sformatf("LAYER_CTRL[0] read in the first clk_warp clock after the release (%h)", value), value == 5);
+    read_register(16'h0104, value);
+    check($sformatf("ALPHA[0] kept (%h)", value), value == 32'h0a0);
+    read_register(16'h0001, value);
+    check($sformatf("CONTROL kept (%h)", value), value == 6);
+    read_register(16'h0007, value);
+    check($sformatf("TEST_VLINES kept (%h)", value), value == 12);
+    read_register(16'h0006, value);
+    check($sformatf("FAULT_COUNT kept (%h, before %h)", value, fault_count), value == fault_count);
+    read_register(16'h0005, value);
+    check($sformatf("SPLIT_COUNT kept (%h, before %h)", value, split_count), value == split_count);
+    wait (dut.system_locked && dut.output_pll_locked);
+    #(3_000_000);
+    check("panel and backlight enables after the stop", lpanel_en && rpanel_en && lbacklight_en && rbacklight_en);
+    beat = heartbeat;
+    #(1_100_000);
+    check("heartbeat toggles every short frame after the stop", heartbeat != beat);
+    check("no fault after the stop", !fault && !host_irq);
 
     $display("tb_top_smoke: %0d checks, %0d errors", checks, errors);
     $display("%0d passed, %0d failed", checks - errors, errors);
