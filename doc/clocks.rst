@@ -131,14 +131,17 @@ to the second flop must be below 1.0 ns, which leaves most of a period for
 settling.
 
 scripts/check_timing.py checks the bounds on the routed design in ``make
-pnr`` and ``make full``. It takes nextpnr's worst routed delay for every pair
-of clocks from the log and compares it with the bound of the destination
-clock in flow/clocks.csv: 6.8 ns into ``clk_mem``, 9.6 ns into ``clk_warp``
-and 13.8 ns into each 65 MHz domain. A pair with no bound in the file fails.
-``make flow-selftest`` shows the check failing on a report and a log of
-tests/cases/flow/. The worst pair is a bound on every path between the two
-clocks, so it is stricter than the per-bit rule above. The 1.0 ns chain net
-is not checked. In runs/floorplan-regions.md every crossing of the top as
+pnr`` and ``make full``. It reads only the timing summary that follows
+routing, so a seed whose routing did not finish fails. It takes nextpnr's
+worst routed delay for every pair of clocks from the log and from the
+cross-domain paths of the report, and compares each with the bound of the
+destination clock in flow/clocks.csv: 6.8 ns into ``clk_mem``, 9.6 ns into
+``clk_warp`` and 13.8 ns into each 65 MHz domain. A pair with no bound in the
+file fails, and so does a run with no routed crossing. The worst pair is a
+bound on every path between the two clocks, so it is stricter than the
+per-bit rule above. The 1.0 ns chain net is not checked. ``make
+flow-selftest`` shows the check failing on the fixtures of tests/cases/flow/.
+In runs/floorplan-regions.md every crossing of the top as
 then built met its bound, the closest being ``clk_mem`` to ``clk_warp`` at
 7.88 to 8.00 ns, and 8.47 to 8.93 ns with the three TMR regions, against
 9.6 ns.

@@ -45,7 +45,8 @@ the clock crossing check, the unit tests of every area (the tile cache's from
 tests/cases/protocol/), the model tests (bit-exact model, optics error bound, golden render), a
 short cycle-level model run, the top-level Verilator testbench on short frames with every layer
 (`make sim`), the synthesis of the whole design with the TMR copy check and the per-unit
-utilization table and its packing for the device (`make pack`), and the planted faults
+utilization table and its packing for the device (`make pack`, which also checks that every
+sensor, symbology and SDRAM data input is sampled by its I/O cell's flop), and the planted faults
 (`make mutants`), and the short fault campaign (`make fault`: 57 upsets over every protection
 class, each judged against the fault-free run).
 
@@ -53,7 +54,8 @@ Full-size runs, outside CI:
 
 | Command | What it runs |
 |---|---|
-| `make full` | synthesis, then place and route on seeds 1 to 4 side by side with the TMR boxes (router2 with its alternate weights; ROUTER and REGIONS=0 change that), the region check, timing of every clock, hold and crossings, utilization and a placement picture |
+| `make full` | synthesis, then place and route on seeds 1 to 4 side by side with the TMR boxes (router2 with its alternate weights; ROUTER, REGIONS=0 and PNR_TIMEOUT, a wall-clock limit per seed, change that); each seed is judged on every clock, hold, the routed crossing bounds and the region check, and the target passes only when the committed seed 1 and one other pass every check, with a placement picture per seed |
+| `make io-top-smoke` | the whole top with the left panel looped into the scene input and a 20 us stop of `osc_clk` (about six minutes) |
 | `make crossings` | the clock crossing check on the synthesized netlist |
 | `make model` | the two Murphi models of the tile cache protocol and their mutants (rumur) |
 | `make perf` | the cycle-level model at full size on all cases |
@@ -64,17 +66,23 @@ Full-size runs, outside CI:
 
 ## Status
 
-Figures name the commit and run that made them. Run records are in runs/. This round's
-branches are merged at eac6a86; `make test` and `.ci/run` on it are in the CI row.
+Figures name the commit and run that made them. Run records are in runs/. The RTL was last
+changed at 28bb38c, which is the netlist of the full-size run; `make test` and `.ci/run` are in
+the CI row.
 
 ### Met
 
 | Target | Result | Run |
 |---|---|---|
-| Every layer bit-exact on both panels, short frames | `make sim-top`: cases base, loss, reset, reset_mem, reset_warp, reset_pix, stale_tiles and separation pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns; case reset_streams fails its scene return check, listed (see Open) | `make test` at 844978c (RTL of eac6a86) |
+| Every layer bit-exact on both panels, short frames | `make sim-top`: cases base, loss, reset, reset_mem, reset_warp, reset_pix, stale_tiles and separation pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns; case reset_streams fails its scene return check, listed (see Open). Cases reset_mem, reset_warp and reset_pix force the three chains of the chosen reset synchronizers for 64 clocks with every clock running: they show that the domain behind each recovers and answers a host read in its first clock after the release, but not what a real source does, since an unlock of the system PLL stops `clk_mem`, `clk_warp` and `clk_pix` together (see the oscillator stop row) | `make test` at f99bffb (RTL of 28bb38c) |
 | Lost layer masked from the next line and back within two source frames | cases loss and reset_streams mask within 145 us of a loss; the returning ring buffer is shown from the ready level, so in case loss the scene is back 1.800 and 2.501 ms, the sensor 1.593 and 2.242 ms and the symbology 1.895 and 1.552 ms after their two returns (allowance 2.895 ms; 3.8 to 5.1 ms at 2aa18d8); after a `clk_mem` reset the picture is back 1.598 ms after the release | `make test` at 844978c (RTL of eac6a86) |
+| Settings and counts kept over an oscillator stop | `make io-top-smoke`: `osc_clk` stopped 20 us in mid-traffic unlocks both PLLs; `LAYER_CTRL`, `ALPHA`, `CONTROL`, `TEST_VLINES`, `FAULT_COUNT` and `SPLIT_COUNT` read back unchanged, the first read starting in the first `clk_warp` clock after the release, and the panels back on; on 3f2e9f9 the registers read their reset values. The bench's older heartbeat and no-fault checks fail (see Open) | 8f175e5 (RTL of 28bb38c) |
+| SDRAM start after a board reset at any clock of the first start | `make mem-test-port`: 500 ns board resets from PRECHARGE ALL to the end of the first start (cuts 0 to 27) against a part model that keeps its mode register only once it has taken LOAD MODE; every cut passes, cuts 20 and 21 fail on 3f2e9f9 | `make test` at f99bffb |
+| Warm-up of more than 126 tiles a part | cache cases warm_floor and warm_floor_other_eye: no hang, where both stop after about 150 fragments an eye on 3f2e9f9; `make cache-test` 34 passed, 2 listed | `make test` at f99bffb |
+| Sensor and symbology inputs sampled in their I/O cells | `make pack`: 82 pads (sensor, symbology, both SDRAM data buses) go straight into an I/O cell input flop; the 18 sensor and symbology pads fail on 3f2e9f9; budgets in doc/pins.rst, from assumed figures | `make pack` at 3544881 |
+| `make full` judges every seed | each seed on clocks, hold, routed crossing bounds and the TMR boxes, seed 1 and one other needed; `make flow-selftest` fails on a hold violation, a crossing over its bound in the log and in the report, a copy out of its box, a missing result, a time-out and three seeds | 28bb38c |
 | Ring buffer unit benches | `make ring-test`: the memory-side map on every layer, origin, stagger and seam, and the writer at ten return phases of each layer, with every spoiled model caught; two capture faults found by the writer bench fixed (a return at line V+2 started a plain frame, and a late-frame loss started its ring a frame late) | `make ring-test` at c76bd42, in CI from 844978c |
-| Fault campaign | `make fault` (in CI): 57 upsets, no single upset in TMR, duplicated, SECDED or parity state changed a pixel, copies 1 and 38 listed; `make fault-full`: every list passes as listed, with a new held list of 14 synchronizer and FIFO chains held for 0.5 us, each reported within 0.5 us; the removed-voter and removed-parity copies failed at cf50eb3 (38 lines, and 6 of 12 upsets) and were not run again this round | runs/fault-full-e1f3604.md, `make fault` at e1f3604 (349.8 s) |
+| Fault campaign | `make fault` (in CI): 57 upsets, no single upset in TMR, duplicated, SECDED or parity state changed a pixel, copies 1 and 38 listed; `make fault-full`: every list passes as listed, with a new held list of 14 synchronizer and FIFO chains held for 0.5 us, each reported within 0.5 us; the removed-voter and removed-parity copies failed at cf50eb3 (38 lines, and 6 of 12 upsets) and were not run again this round | runs/fault-full-e1f3604.md, `make fault` at e1f3604 (349.8 s); at 3544881 every list of `make fault-full` passes as listed once full_mem copy 6, which now applies, left the list (387d559), and `make fault` passes in `make test` at f99bffb |
 | Every synchronizer reports a disagreement | every `hmd_sync2_tmr`, `hmd_reset_sync` and `hmd_async_fifo` reports into its unit's mismatch output, and the SDRAM controller's hand-built reset and warm-start copies too; `tb_sync2_tmr`, `tb_reset_sync` and `tb_monitor_sync` in `make common-test`; `tb_reset_sync` and `tb_monitor_sync` seen failing on copies with a chain left out; lint shows no unconnected mismatch pin | a504cfa, 486e0b3, e1f3604 |
 | Reciprocal table double error | a node whose table word has a double error is taken as unprojectable, so one upset spoils 4 lines instead of 45 lines to the end of the run | fault-full copy 12 at ab4692a |
 | Cache unit tests from the specification | 32 cases pass, 2 listed known misses, 14 of 14 mutants caught | `make cache-test`, `make cache-mutants` at c5dbba9 |
@@ -85,54 +93,48 @@ branches are merged at eac6a86; `make test` and `.ci/run` on it are in the CI ro
 | Pixel lanes with every layer | `make warp-test` 34 cases against the model | 850e765 |
 | Memory side with three streams | `make mem-test` with loss, return into a ring buffer, a reset of each domain and an upset tile address | c76bd42 |
 | TMR copies survive synthesis | 277 triplicated registers, 3,422 bits | `make synth` at eac6a86 |
-| Every crossing of the netlist synchronized as doc/clocks.rst names it | `make crossings` passes on the synthesized design, the multipliers with their registers in the DSP blocks now modelled as clocked cells; `make crossings-selftest` fails each planted case, a clk_mem register straight into a clk_warp multiplier among them | `make crossings` at baf87e2 (RTL of eac6a86) |
+| Every crossing of the netlist synchronized as doc/clocks.rst names it | `make crossings` passes on the synthesized design, the multipliers with their registers in the DSP blocks now modelled as clocked cells; `make crossings-selftest` fails each planted case, a clk_mem register straight into a clk_warp multiplier among them | `make crossings` at 3544881 (RTL of 28bb38c), with the held-data allowance of the frame control narrowed to the buffer bits and the selftest case live_beside_held |
 | Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | `make pack` at eac6a86 |
-| CI | `.ci/run` passed from a fresh clone with an empty HOME in 19 min 7 s at b8310ee (18 min 30 s at eac6a86; `make -j8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with reset_streams its only known miss, synthesis with the TMR check, pack, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at eac6a86 and b8310ee |
+| CI | `.ci/run` passed from a fresh clone with an empty HOME in 11 min 45 s at 387d559 (`make -j8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with reset_streams its only known miss, synthesis with the TMR check, pack with the input register check, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at 387d559 |
 
 
 ### Full-size place and route
 
-The design does not finish routing. The netlist of 2aa18d8 (every round-4 unit merged) packs
-into 65,992 of 83,640 TRELLIS_COMB (79%), 40,796 flip-flops, 174 of 208 EBRs and 108 of 156
-multipliers. `make full` placed it on seeds 1 to 4 with the TMR boxes per register and
-routed with router2; seeds 1 to 3 were also placed and routed without boxes, with router2's
-default and alternate weights (runs/full-2aa18d8.md, with a picture of the placement).
+The design does not finish routing. `make full PNR_TIMEOUT=150m` on 28bb38c (runs/full-28bb38c.md,
+with a picture of seed 3's placement) packed 67,790 of 83,640 TRELLIS_COMB (81%), 42,286
+flip-flops, 174 of 208 EBRs and 108 of 156 multipliers, placed seeds 1 to 4 with the TMR boxes
+and ran router2 with its alternate weights. Every seed stopped at the limit in routing (least
+overused wires 38,445, 42,865, 31,550 and 38,297), so `make full` fails on every seed for want of
+a routed report. Estimates after placement, in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_warp | 90 | 45.51 | 41.74 | 49.11 | 38.36 |
+| clk_mem | 120 | 51.20 | 61.79 | 53.71 | 39.82 |
+| clk_pix | 65 | 94.26 | 111.53 | 79.21 | 80.93 |
+| clk_scene | 65 | 79.43 | 98.91 | 110.17 | 96.07 |
+| clk_sensor | 65 | 98.71 | 86.53 | 103.00 | 96.39 |
+| clk_symbol | 65 | 109.51 | 110.95 | 107.94 | 80.50 |
+
+Earlier runs on the netlist of 2aa18d8 (runs/full-2aa18d8.md) also tried router2 without boxes:
 
 | Run | Least overused wires | At iteration | Then |
 |---|---|---|---|
 | boxes, seeds 1 to 4, router2 | 35,789 to 52,334 | 5 to 7 | rising |
-| no boxes, seed 1, router2 | 17,161 | 10 | rising |
 | no boxes, seed 2, router2 | 10,602 | 12 | rising |
-| no boxes, seed 1, alternate weights | 16,540 | 23 | flat |
 | no boxes, seed 2, alternate weights | 6,644 | 116 | 7,000 to 7,400 up to iteration 148, not finished |
-| no boxes, seed 3, alternate weights | 7,305 | about 80 | 7,800 at iteration 92, not finished |
-| boxes, seed 2, alternate weights | 32,857 | 30 | stopped |
 
-Estimates after placement, in MHz (before the box hook, so the same with and without boxes):
-
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| clk_warp | 90 | 47.07 | 50.37 | 51.88 | 38.07 |
-| clk_mem | 120 | 53.75 | 58.15 | 62.49 | 43.00 |
-| clk_pix | 65 | 87.04 | 128.62 | 110.93 | 114.63 |
-| clk_scene | 65 | 95.25 | 84.39 | 84.90 | 83.35 |
-| clk_sensor | 65 | 64.38 | 70.24 | 58.86 | 63.72 |
-| clk_symbol | 65 | 102.41 | 94.70 | 99.20 | 96.23 |
-
-No clock, hold, routed crossing or voter feedback figure exists for this design. The overuse
-that is left lies in one block where both eyes' pixel lanes meet the cache's shared stores
-(about X48-108, Y6-54 on seed 1): the lanes of both eyes read one store per layer, and their
-multipliers sit in the DSP rows, so the placer packs both eyes round the stores. The boxes
-are chosen after placement on a fabric that is 79% full, so 33 of 407 boxes grow over 60
-rows tall and about 9,000 copies move, which leaves every boxed seed near 40,000 overused
-wires. The merges since 2aa18d8 add logic: at eac6a86 the design packs into 67,818
-TRELLIS_COMB (81%) and 42,238 flip-flops. Placed with boxes on seeds 1 and 2 it gives clk_warp
-43.42 and 50.79 MHz and clk_mem 56.59 and 39.63 MHz before routing, and router2 started at
-about 73,000 overused wires; those runs did not finish in the session (runs/full-eac6a86.md).
+No clock, hold, routed crossing or voter feedback figure exists for this design. On 2aa18d8 the
+overuse that was left lay in one block where both eyes' pixel lanes meet the cache's shared
+stores (about X48-108, Y6-54 on seed 1), and the boxes, chosen after placement on a fabric about
+80% full, grow tall and move about 9,000 copies, which leaves every boxed seed between 31,000 and
+52,000 overused wires.
 
 ### Utilization per unit
 
-`make synth` at eac6a86 (build/synth/units.rst, written by scripts/unit_table.py). The cache
+`make synth` at eac6a86 (build/synth/units.rst, written by scripts/unit_table.py). At 28bb38c the
+total is 45,280 LUT4, 6,126 CCU2C and 42,609 flip-flops (cache 15,791 LUT4, input ports 4,793,
+host 2,416, other 3,306), with 277 triplicated registers, 3,431 bits. The cache
 row counts the lanes' quad selection (`hmd_warp_quad`). At 2aa18d8, before this round's
 branches, the total was 44,575 LUT4, 5,760 CCU2C and 41,101 flip-flops.
 
@@ -208,6 +210,25 @@ Timing out of context (120 MHz `clk_warp`, 160 MHz `clk_mem`, two seeds):
   target selection is 27 logic levels (135.34 / 132.31 MHz before it, fd306db).
 - `hmd_frame_buffers` 171.35 MHz and `hmd_warp_frame` 148.77 MHz at c76bd42.
 
+Checks of this round's mends (doc/specification.rst and doc/interface.rst describe the mended
+behaviour):
+- A return while a ring buffer is still held now starts a plain frame at the next vertical sync
+  (e7f219e), and `CONTROL.run` = 0 now starts no line and counts no split (891fefe). No case of
+  the top-level testbench or of a unit bench has been seen failing on 3f2e9f9 and passing on
+  them; `make sim` passes with them.
+- The scene warm-up deadlock was not reproduced at the top level: a scene-only case of 24 lines
+  passed on 3f2e9f9 as well, because the short-frame footprint lies mostly above the source. The
+  cache unit cases warm_floor and warm_floor_other_eye show it.
+- No top-level case stops `osc_clk` or the scene clock; the oscillator stop is in `make
+  io-top-smoke` only, outside CI, and the scene clock stop is not built. That bench's older
+  checks fail: the heartbeat does not toggle every short frame and the fault pin is set (not
+  traced).
+- The sensor and symbology input budgets in doc/pins.rst rest on assumed figures (source clock
+  to output, board skew, I/O delays, flop setup and hold), and nextpnr cannot check them.
+- No run drives an input clock 200 ppm from 65 MHz; the top-level sources run at -100 to +80 ppm.
+- `make sim-full` at f99bffb (runs/sim-full-f99bffb.md) reads SPLIT_COUNT 0, against 5,911 at
+  2aa18d8; not traced.
+
 Failing tests and known misses (tests/cases/tb/known_misses.txt, tests/cases/protocol/known_misses.txt,
 tests/cases/fault/known_misses.txt):
 - After a `clk_scene` reset the scene is back 3.186 ms after the release against 2.895 ms (case
@@ -220,9 +241,9 @@ tests/cases/fault/known_misses.txt):
   unchanged RTL with fills out of order and unwritten words, which was not traced (the bench's
   tile addresses alias for i of 128 and above in the narrow layers). The draw ran before the
   table was committed.
-- `make sim-full` at 2aa18d8, both eyes on the steepest meshes during the 300 deg/s turn: 1,428
-  and 2,206 underruns, 581 of 3,578 lines finished, every finished line bit-exact (after the line
-  check fix 0cd8f32), oldest pose 1.098 ms (runs/sim-full-2aa18d8.md). Cause: the cache refuses
+- `make sim-full` at f99bffb, both eyes on the steepest meshes during the 300 deg/s turn: 1,351
+  and 2,208 underruns, 660 of 3,578 lines finished, every finished line bit-exact, oldest pose
+  1.098 ms (runs/sim-full-f99bffb.md; 1,428 and 2,206 at 2aa18d8, runs/sim-full-2aa18d8.md). Cause: the cache refuses
   an eye's fragments while a layer's engine serves that eye's resolve stage, and the three
   layers' stalls add up; the right eye meets most new tiles first (engines serve it 422 clocks a
   line against 103), so its line takes a median 1,994 clocks against 1,861 and it runs out of its
@@ -234,8 +255,8 @@ tests/cases/fault/known_misses.txt):
 - `make perf` fails on the analytic turn: the symbology needs 5 band rows of 4 (C8, no stall).
 - Fault campaign: copy 1 (a sensor staging double error on a row the tiler drops by design, not
   reported, correctly) and copy 38 (a symbology staging single counted twice, since the word is
-  read once per half); in the full lists copy 14, 116, 53 (the return holding store, never read
-  in that case) and full_mem 6 (a tag store not read while the layers are masked after a reset).
+  read once per half); in the full lists copy 14, 116 and 53 (the return holding store, never read
+  in that case).
 
 Protection weaknesses:
 - The blend and projection settings and the staged pose are held in two copies with a parity
