@@ -46,10 +46,11 @@ RING_CASES ?= 0 1 2 3 4
 # Every case runs, and the target fails at the end if any of them failed.
 ring-test-writer: $(RING_BUILD)/writer/sim
 	@failed=""; \
-	for run in $(foreach c,$(RING_CASES),case=$(c):vlines=32) case=2:vlines=16 case=0:vlines=48; do \
-	  args=$$(echo $$run | sed 's/^/+/; s/:/ +/'); log=$(RING_BUILD)/writer/$$(echo $$run | tr '=:' '-_').log; \
+	for run in $(foreach c,$(RING_CASES),case=$(c):vlines=32) case=2:vlines=16 case=0:vlines=48 \
+	    $(foreach c,$(RING_CASES),case=$(c):vlines=32:second_loss:no_reset); do \
+	  args=$$(echo $$run | sed 's/^/+/; s/:/ +/g'); log=$(RING_BUILD)/writer/$$(echo $$run | tr '=:' '-_').log; \
 	  $(RING_BUILD)/writer/sim $$args >$$log 2>&1 || failed="$$failed $$run"; \
-	  grep -E "ERROR|^(PASS|FAIL)|ring \(start|read back" $$log | cut -c1-240 | head -30; \
+	  grep -E "ERROR|^(PASS|FAIL)|ring \(start|read back|clock stopped" $$log | cut -c1-240 | head -30; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL ring-test-writer:$$failed"; exit 1; fi
 	@echo "PASS ring-test-writer"

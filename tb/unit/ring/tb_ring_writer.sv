@@ -10,7 +10,8 @@ module tb_ring_writer #(
   localparam string LAYER_NAME [NL] = '{"scene", "sensor", "symbology"};
 
   // +vlines=N sets TEST_VLINES (a multiple of 16), +case=N picks the return phases of every layer,
-  // +no_reset leaves out the return after a clk_mem reset.
+  // +no_reset leaves out the return after a clk_mem reset, and +second_loss replaces the return while the
+  // ring is held by a clock stop early in the frame after the ring frame.
   // +model_fault=N spoils the bench's own model to see its checks fail:
   //   1 origin: R expected one row higher
   //   2 layout: ring rows placed without the stagger of their column
@@ -25,10 +26,12 @@ module tb_ring_writer #(
   int FAULT = 0;
   bit TRACE = 0;
   bit NO_RESET = 0;
+  bit SECOND_LOSS = 0;
 
   initial begin
     TRACE = $test$plusargs("trace");
     NO_RESET = $test$plusargs("no_reset");
+    SECOND_LOSS = $test$plusargs("second_loss");
     void'($value$plusargs("vlines=%d", V));
     void'($value$plusargs("case=%d", CASE));
     void'($value$plusargs("model_fault=%d", FAULT));
@@ -816,6 +819,46 @@ module tb_ring_writer #(
     wait_ring_publish(l);
   endtask
 
+  // The first return has published its ring buffer, and the source clock stops for 3 to 13 us at
+  // line 4 to 16 of the plain frame after it. The ring is still held, so the next frame starts plain
+  // at the next vertical sync and is published within two source frames of the restart.
+  task automatic second_loss(input int l);
+    int  line = 4 + (5 * CASE + 4 * l) % 13;
+    int  stop_us = 3 + (3 * CASE + 4 * l) % 11;
+    int  frame, target;
+    time restart, frame_time = time'(lines_per_frame() * H_TOTAL) * time'(2 * HALF_PERIOD[l]), waited;
+
+    if (hold[l] == NONE) begin
+      $display("%t %s: no ring buffer held, second loss not made", $time, LAYER_NAME[l]);
+      untested++;
+      return;
+    end
+    wait (plain_frames[l] > 0);
+    frame = src_frame[l];
+    while (!(src_v[l] == line && src_h[l] == H_ACTIVE / 2)) @(posedge clk_source[l]);
+    // The ring stays held until the next latch, so a stop a frame later tests the same rule.
+    if (src_frame[l] != frame)
+      $display("%t %s: line %0d of the frame after the ring had passed, stop made a frame later", $time, LAYER_NAME[l], line);
+    source_run[l] = 0;
+    #(stop_us * 1000000);
+    expect_ring_frame[l] = FAULT == 6;
+    held_return_made[l] = 1;
+    vsync_time[l] = 0;
+    target = plain_publishes[l] + 1;
+    source_run[l] = 1;
+    restart = $time;
+    while (plain_publishes[l] < target && $time - restart < 4 * frame_time) @(posedge clk_source[l]);
+    waited = $time - restart;
+    $display("%t %s: clock stopped %0d us at line %0d, next frame published %0.3f source frames after the restart",
+             $time, LAYER_NAME[l], stop_us, line, real'(waited) / real'(frame_time));
+    if (plain_publishes[l] < target || waited > 2 * frame_time)
+      fail("second", $sformatf("%s: clock stopped %0d us at line %0d, no frame published within two source frames",
+                               LAYER_NAME[l], stop_us, line));
+    if (vsync_time[l] == 0 || frame_alloc_time[l] < vsync_time[l] || frame_alloc_time[l] > vsync_time[l] + frame_time / 2)
+      fail("second", $sformatf("%s: frame after the restart started at %0t, first vertical sync at %0t", LAYER_NAME[l],
+                               frame_alloc_time[l], vsync_time[l]));
+  endtask
+
   // Each layer runs its own returns, and the latches between them are made for all layers at once.
   int step = 0;
   int untested = 0;
@@ -828,7 +871,8 @@ module tb_ring_writer #(
       steps_done[l] = 1;
       wait (step == 2);
       read_ring(l);
-      held_return(l);
+      if (SECOND_LOSS) second_loss(l);
+      else held_return(l);
       steps_done[l] = 2;
       wait (step == 3);
       free_return(l);
