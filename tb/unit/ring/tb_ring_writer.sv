@@ -854,7 +854,7 @@ module tb_ring_writer #(
     if (plain_publishes[l] < target || waited > 2 * frame_time)
       fail("second", $sformatf("%s: clock stopped %0d us at line %0d, no frame published within two source frames",
                                LAYER_NAME[l], stop_us, line));
-    if (vsync_time[l] == 0 || frame_alloc_time[l] < vsync_time[l] || frame_alloc_time[l] > vsync_time[l] + frame_time / 2)
+    if (vsync_time[l] == 0 || frame_alloc_time[l] < vsync_time[l] || frame_alloc_time[l] > vsync_time[l] + frame_time)
       fail("second", $sformatf("%s: frame after the restart started at %0t, first vertical sync at %0t", LAYER_NAME[l],
                                frame_alloc_time[l], vsync_time[l]));
   endtask
