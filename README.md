@@ -212,10 +212,12 @@ Timing out of context (120 MHz `clk_warp`, 160 MHz `clk_mem`, two seeds):
 
 Checks of this round's mends (doc/specification.rst and doc/interface.rst describe the mended
 behaviour):
-- A return while a ring buffer is still held now starts a plain frame at the next vertical sync
-  (e7f219e), and `CONTROL.run` = 0 now starts no line and counts no split (891fefe). No case of
-  the top-level testbench or of a unit bench has been seen failing on 3f2e9f9 and passing on
-  them; `make sim` passes with them.
+- `CONTROL.run` = 0 now starts no line and counts no split (891fefe). No case has been seen
+  failing on 3f2e9f9 and passing on it; `make sim` passes with it. A return while a ring buffer
+  is still held starts a plain frame at the next vertical sync (e7f219e): the ring writer bench's
+  second-loss runs publish 2.28 to 2.40 source frames after the restart on 3f2e9f9 and 1.24 to
+  1.40 now (`make ring-test` passes at the merge of 9f41d40; its source pauses its raster
+  rather than running on while its clock is absent).
 - The scene warm-up deadlock was not reproduced at the top level: a scene-only case of 24 lines
   passed on 3f2e9f9 as well, because the short-frame footprint lies mostly above the source. The
   cache unit cases warm_floor and warm_floor_other_eye show it.
