@@ -71,12 +71,13 @@ First review of the plan
        line y started when scanout starts line y - 3, pose per line in a
        table both eyes read, mask on start age plus the line's own emission
        delay.
-     - Partly built. The warp latches at line 796 (``LATCH_LEAD``), not
-       770, and has no tag-only warm-up: line 0 starts 6 lines before its
-       active period and that delay is counted in its pose mask. ``make
-       warp-test`` checks the pose age of every line shown, and ``make
-       sim`` checks it on the panels with both eyes on one pose (base passes
-       with the scene alone, doc/verification.rst)
+     - Built. The warp latches at line 770 (``LATCH_LEAD`` of 36 lines),
+       walks the footprint of lines 0 to 3 as tag-only warm-up lines, and
+       starts line ``y`` when scanout starts line ``y - 3`` (line 0 at line
+       803). ``make warp-test`` checks the windows of every warm-up fragment
+       against the model (bad-warm fails on a shifted reference) and the
+       pose age of every line shown, and ``make sim`` checks the pose age on
+       the panels with both eyes on one pose
    * - L2
      - A reset of ``clk_mem`` alone loses a pending miss and hangs the eye,
        alerts included. A reset of ``clk_warp`` alone lets an old fill land
