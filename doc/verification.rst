@@ -378,6 +378,10 @@ stale_tiles     pose held, ``PROJ_F`` = 24 texels so the whole output       R1
                 after three
 separation      lateral color four times the optics (16.5 texels red to     O4, R3
                 blue at the top edge)
+clock_limits_   base with the oscillator at +200 ppm and every source at
+slow            -200 ppm (``_slow``), then the oscillator at -200 ppm and
+clock_limits_   every source at +200 ppm (``_fast``), without wander, the
+fast            edges of the tolerance of doc/interface.rst
 full            two whole 1024 x 768 frames during the 300 degree a         B2, O2
                 second turn (the pose passes zero at 110 ms), all meshes
                 and the whole alert layer, so that a buffer latch and a

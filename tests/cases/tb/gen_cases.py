@@ -152,6 +152,14 @@ def main():
     wide = dataclasses.replace(steepest, lateral=(4 * 0.00305, 0.0, -4 * 0.00305))
     write_case("separation", wide, base)
 
+    # Every clock at the edge of its tolerance: the oscillator fast and the sources slow, then the
+    # other way round, without wander.
+    for name, osc, sign in (("clock_limits_slow", 200, -1), ("clock_limits_fast", -200, 1)):
+        write_case(name, steepest,
+                   dict(base, osc_ppm=osc, osc_wander_ppm=0, scene_ppm=200 * sign, scene_wander_ppm=0,
+                        sensor_ppm=200 * sign, sensor_wander_ppm=0, symbol_ppm=200 * sign,
+                        symbol_wander_ppm=0))
+
     # Two whole 1024 x 768 frames during the turn, all meshes and the whole alert layer. The pose
     # passes through zero in the checked frames.
     full = {"vlines": 768, "frames": 2, "mesh_rows": 25, "pose_rate_dps": 300, "pose_tilt_deg": 30,
