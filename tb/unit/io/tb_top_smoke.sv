@@ -78,43 +78,45 @@ module tb_top_smoke;
     if (!ok) begin
       errors = errors + 1;
       $display("FAIL: %s", what);
+    end else begin
+      $display("PASS: %s", what);
     end
   endtask
 
+  // The heartbeat toggles every 2^23 clk_warp clocks (93 ms), longer than this run, so here its
+  // counter must advance and drive the pin. A read of STATUS comes first, since host_irq also
+  // flags a STATUS change not yet read.
+  task automatic check_health(input string when);
+    logic [31:0] status, faults;
+    logic [19:0] beat_before;
+    beat_before = dut.host.regs.beat_low;
+    #(1_100_000);
+    check($sformatf("heartbeat counter advances%s (%0d to %0d)", when, beat_before, dut.host.regs.beat_low),
+          dut.host.regs.beat_low != beat_before && heartbeat === dut.host.regs.beat[3]);
+    read_register(16'h0002, status);
+    read_register(16'h0006, faults);
+    #(1_000);
+    check($sformatf("no fault%s (STATUS %h, FAULT_COUNT %h, fault %b, host_irq %b)", when, status, faults,
+                    fault, host_irq), !fault && !host_irq && !status[8] && faults[31:16] == 16'd0);
+  endtask
+
   initial begin
-    logic [7:0] frame [16];
-    logic       beat;
     logic [31:0] value, fault_count, split_count;
     #(100);
     rst_n = 1'b1;
     wait (dut.system_locked && dut.output_pll_locked);
     #(1000);
 
-    frame = '{default: 8'h00};
-    frame[0] = 8'h02;
-    spi_transfer(frame, 8);
-    check($sformatf("ID read through the top (%h)", {rx_bytes[4], rx_bytes[5], rx_bytes[6], rx_bytes[7]}),
-          {rx_bytes[4], rx_bytes[5], rx_bytes[6], rx_bytes[7]} == 32'h484D_4401);
-
-    frame = '{default: 8'h00};
-    frame[0] = 8'h01;
-    frame[2] = 8'h07;
-    frame[6] = 8'd12;
-    spi_transfer(frame, 7);
-    frame = '{default: 8'h00};
-    frame[0] = 8'h01;
-    frame[2] = 8'h01;
-    frame[6] = 8'h06;
-    spi_transfer(frame, 7);
+    read_register(16'h0000, value);
+    check($sformatf("ID read through the top (%h)", value), value == 32'h484D_4401);
+    write_register(16'h0007, 32'd12);
+    write_register(16'h0001, 32'h6);
     check("panel and backlight enables", lpanel_en && rpanel_en && lbacklight_en && rbacklight_en);
 
     // The frame running at the TEST_VLINES write keeps its 768 lines, the next one has 12.
     #(17_000_000);
-    beat = heartbeat;
-    #(1_100_000);
-    check("heartbeat toggles every short frame", heartbeat != beat);
     check("scene receiver aligned on the looped panel", dut.rx_locked);
-    check("no fault", !fault && !host_irq);
+    check_health("");
 
     // OSCILLATOR STOP
     // A stop of osc_clk unlocks the system PLL, and through clk_pix the output PLL, so clk_mem,
@@ -147,10 +149,7 @@ module tb_top_smoke;
     wait (dut.system_locked && dut.output_pll_locked);
     #(3_000_000);
     check("panel and backlight enables after the stop", lpanel_en && rpanel_en && lbacklight_en && rbacklight_en);
-    beat = heartbeat;
-    #(1_100_000);
-    check("heartbeat toggles every short frame after the stop", heartbeat != beat);
-    check("no fault after the stop", !fault && !host_irq);
+    check_health(" after the stop");
 
     $display("tb_top_smoke: %0d checks, %0d errors", checks, errors);
     $display("%0d passed, %0d failed", checks - errors, errors);
