@@ -558,6 +558,17 @@ bool Reference::newest_black(int eye, int line, uint64_t start_ps, unsigned miss
                        [](const picture::Rgb& p) { return p.red == 0 && p.green == 0 && p.blue == 0; });
 }
 
+int Reference::splits(int eye, int line, const LineFinding& finding) {
+    Candidate c;
+    c.frames = finding.frames;
+    c.pose = finding.serial >= 0 ? pose_by_serial(finding.serial, UINT64_MAX) : nullptr;
+    c.world_masked = finding.world_masked;
+    c.missing = finding.missing;
+    auto trace = std::make_unique<picture::LineTrace>();
+    render(eye, line, c, trace.get());
+    return trace->splits;
+}
+
 void Reference::explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels,
                         const LineFinding& finding, unsigned limit) {
     Candidate c;

@@ -137,6 +137,10 @@ public:
     void explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels, const LineFinding& finding,
                  unsigned limit);
 
+    // Pairs of the line issued as two fragments, all colors, under the finding's layers, pose and
+    // world mask.
+    int splits(int eye, int line, const LineFinding& finding);
+
     // Stored layers that are enabled and built
     unsigned stored_layers_shown() const;
     uint64_t renders = 0;

@@ -140,6 +140,7 @@ int main(int argc, char** argv) {
     int vlines_override = -1, frames_override = -1, built_override = -1;
     bool audit = false;
     std::string planted_ring, probe_path;
+    int planted_run = -1;
     for (int i = 1; i < argc; ++i) {
         std::string a = argv[i];
         if (a == "--case" && i + 1 < argc) case_dir = argv[++i];
@@ -150,6 +151,7 @@ int main(int argc, char** argv) {
         else if (a == "--audit") audit = true;
         else if (a == "--plant-ring" && i + 1 < argc) planted_ring = argv[++i];
         else if (a == "--probe" && i + 1 < argc) probe_path = argv[++i];
+        else if (a == "--plant-run" && i + 1 < argc) planted_run = std::atoi(argv[++i]);
     }
     CaseSettings settings;
     Checks checks;
@@ -401,6 +403,8 @@ int main(int argc, char** argv) {
     std::FILE* explain_log = std::fopen((out_dir + "/mismatches.txt").c_str(), "w");
     unsigned explained = 0;
 
+    uint32_t first_control = 0x7;
+
     // HOST TRAFFIC
     // A start is a return, so the first buffer of each source is a ring buffer.
     auto start_sources = [&](uint64_t start) {
@@ -481,7 +485,7 @@ int main(int argc, char** argv) {
             }
         }
 
-        SpiTransfer control = spi_write(0x0001, {0x7});
+        SpiTransfer control = spi_write(0x0001, {first_control});
         control.label = "CONTROL";
         control.done = [&](const SpiTransfer& t) {
             config_done = true;
@@ -527,6 +531,160 @@ int main(int argc, char** argv) {
         timers.at(t + kMs, [&, t]() { pose_frame(t + kMs); });
     };
 
+    // CONTROL.RUN SCHEDULE
+    // run_schedule gives CONTROL.run of each checked frame, with the panels and backlight enabled
+    // throughout. The value of frame k + 1 is written at the vertical sync of frame k, a frame ahead of
+    // its line 770 latch. SPLIT_COUNT is read at every vertical sync, before line 0 of the frame
+    // starts, and the SDRAM commands are counted from line V + 1 to line V + 1, so that each count
+    // holds exactly one frame's warm-up and lines.
+    struct RunFrame {
+        int64_t raster = -1;  // left panel frame index
+        bool run = false;
+        uint64_t vsync_ps = 0;
+        bool split_read = false;
+        uint32_t split_count = 0;
+        uint64_t split_sampled_ps = 0;
+        unsigned lines[2] = {0, 0}, black[2] = {0, 0};
+        unsigned unmatched = 0;
+        struct Shown {
+            int eye;
+            unsigned line;
+            LineFinding found;
+        };
+        std::vector<Shown> shown;
+    };
+    std::vector<bool> run_schedule;
+    for (const std::string& value : split(settings.text("run_schedule", ""), ","))
+        run_schedule.push_back(value != "0");
+    if (!run_schedule.empty()) first_control = 0x6 | (run_schedule[0] ? 1 : 0);
+    std::vector<RunFrame> run_frames;
+    std::map<int64_t, size_t> run_frame_of_raster;
+    std::map<int64_t, std::pair<uint64_t, uint64_t>> sdram_at_frame_end;  // reads, writes
+    auto expected_run = [&](size_t k) { return run_frames[k].run != (static_cast<int>(k) == planted_run); };
+
+    auto run_frame_start = [&](uint64_t t) {
+        int64_t raster = left_frame_index + 1;
+        timers.at(t + static_cast<uint64_t>(output_frame_ps - 2 * kLinePs), [&, raster]() {
+            sdram_at_frame_end[raster] = {sdram_a.count_read + sdram_b.count_read,
+                                          sdram_a.count_write + sdram_b.count_write};
+        });
+        if (run_schedule.empty() || t < check_from_ps) return;
+
+        size_t k = run_frames.size();
+        RunFrame frame;
+        frame.raster = raster;
+        frame.vsync_ps = t;
+        frame.run = run_schedule[std::min(k, run_schedule.size() - 1)];
+        run_frames.push_back(frame);
+        run_frame_of_raster[raster] = k;
+
+        SpiTransfer read = spi_read(0x0005, 1);
+        read.urgent = true;
+        read.label = "SPLIT_COUNT";
+        read.done = [&, k](const SpiTransfer& x) {
+            run_frames[k].split_read = true;
+            run_frames[k].split_count = x.read_word(0);
+            run_frames[k].split_sampled_ps = x.byte_end_ps[3];
+        };
+        spi.queue(std::move(read));
+
+        if (k + 1 < run_schedule.size() && run_schedule[k + 1] != run_schedule[k]) {
+            uint32_t value = 0x6 | (run_schedule[k + 1] ? 1 : 0);
+            SpiTransfer write = spi_write(0x0001, {value});
+            write.urgent = true;
+            write.label = "CONTROL";
+            uint64_t latch = t + static_cast<uint64_t>(output_frame_ps - 2 * kLinePs);
+            write.done = [&, value, latch](const SpiTransfer& x) {
+                std::string item = "CONTROL writes land before their latch";
+                std::string text = format("CONTROL 0x%x written at %.3f us, line V + 1 at %.3f us", value,
+                                          x.word_time(0) / 1e6, latch / 1e6);
+                if (x.word_time(0) >= latch) checks.fail(item, text);
+                else checks.pass(item);
+            };
+            spi.queue(std::move(write));
+        }
+    };
+
+    // A line of a frame with run 0 must be black and is not compared with the model. Lines between
+    // the start of the check and the first checked frame are not judged, because that frame's run
+    // may have been latched before the configuration.
+    auto run_line_taken = [&](const ReceivedLine& l, const ReceivedLine& r) {
+        if (run_schedule.empty()) return false;
+        auto it = run_frame_of_raster.find(left_frame_index);
+        if (it == run_frame_of_raster.end()) return true;
+        RunFrame& frame = run_frames[it->second];
+        for (int eye = 0; eye < 2; ++eye) {
+            const ReceivedLine& line = eye ? r : l;
+            ++frame.lines[eye];
+            frame.black[eye] += std::all_of(line.pixels.begin(), line.pixels.end(), [](uint32_t p) { return p == 0; });
+        }
+        return !expected_run(it->second);
+    };
+
+    auto run_line_found = [&](int eye, const ReceivedLine& line, const LineFinding& found) {
+        auto it = run_frame_of_raster.find(left_frame_index);
+        if (run_schedule.empty() || it == run_frame_of_raster.end()) return;
+        RunFrame& frame = run_frames[it->second];
+        if (!found.matched) ++frame.unmatched;
+        else frame.shown.push_back({eye, line.line, found});
+    };
+
+    // Split pairs of a frame from the model. A line that looks the same with a layer or the world
+    // layers masked or shown (a black line above the source, for one) takes the state that the
+    // other lines of the frame show, since the layers are latched for the frame and no input is
+    // lost, and the pose of the nearest line of its eye. Returns -1 with the reason when the lines
+    // of the frame disagree or none decides.
+    auto run_frame_splits = [&](const RunFrame& frame, std::string& why) -> int {
+        int state[kStored + 1];
+        for (int d = 0; d <= kStored; ++d) {
+            state[d] = -1;
+            for (const auto& s : frame.shown) {
+                bool open = d < kStored ? s.found.mask_ambiguous[d] : s.found.world_ambiguous;
+                if (open) continue;
+                int value = d < kStored ? (s.found.frames[d].shown() ? 1 : 0) : (s.found.world_masked ? 1 : 0);
+                if (state[d] >= 0 && state[d] != value) {
+                    why = d < kStored ? format("%s shown on some lines, masked on others", kLayerNames[d])
+                                      : std::string("world layers masked on some lines only");
+                    return -1;
+                }
+                state[d] = value;
+            }
+            if (state[d] < 0) {
+                why = d < kStored ? format("no line tells whether %s is shown", kLayerNames[d])
+                                  : std::string("no line tells whether the world layers are masked");
+                return -1;
+            }
+        }
+        int total = 0;
+        for (const auto& s : frame.shown) {
+            LineFinding f = s.found;
+            for (int layer = 0; layer < kStored; ++layer)
+                if (f.mask_ambiguous[layer] && f.frames[layer].shown() != (state[layer] == 1))
+                    f.frames[layer] = state[layer] ? LayerFrame{0, 0} : LayerFrame{};
+            f.world_masked = state[kStored] == 1;
+            if (f.world_masked) {
+                f.serial = -1;
+            } else if (f.serial < 0 || f.pose_ambiguous || f.world_ambiguous) {
+                unsigned distance = UINT32_MAX;
+                for (const auto& o : frame.shown) {
+                    if (o.eye != s.eye || o.found.serial < 0 || o.found.pose_ambiguous || o.found.world_ambiguous)
+                        continue;
+                    unsigned d = o.line > s.line ? o.line - s.line : s.line - o.line;
+                    if (d < distance) {
+                        distance = d;
+                        f.serial = o.found.serial;
+                    }
+                }
+                if (distance == UINT32_MAX) {
+                    why = format("no line of eye %d tells its pose", s.eye);
+                    return -1;
+                }
+            }
+            total += reference.splits(s.eye, static_cast<int>(s.line), f);
+        }
+        return total;
+    };
+
     // LINE CHECK
     struct Pending {
         bool valid = false;
@@ -547,6 +705,7 @@ int main(int argc, char** argv) {
         if (skew > static_cast<uint64_t>(kPixelPs))
             checks.fail("panels within one pixel clock", format("line %u starts %.3f ns apart", l.line, skew / 1000.0));
         if (l.start_ps < check_from_ps || finished) return;
+        if (run_line_taken(l, r)) return;
 
         LineFinding found[2];
         for (int eye = 0; eye < 2; ++eye) {
@@ -564,6 +723,7 @@ int main(int argc, char** argv) {
                 newest->commit_ps >= board_reset_until && line.end_ps - newest->commit_ps < 2 * kMs &&
                 !reference.newest_black(eye, static_cast<int>(line.line), line.start_ps, found[eye].missing))
                 matched = found[eye].matched = false;
+            run_line_found(eye, line, found[eye]);
             if (matched && found[eye].missing) {
                 // the line is the model's with a layer left out
                 ++lines_missing;
@@ -834,6 +994,13 @@ int main(int argc, char** argv) {
             };
             spi.queue(std::move(counters));
         }
+    };
+
+    // The run schedule's reads go ahead of the final counter read queued in the same frame.
+    auto harness_frame = left.on_frame;
+    left.on_frame = [&, harness_frame](uint64_t frame, uint64_t t) {
+        run_frame_start(t);
+        harness_frame(frame, t);
     };
 
     // SOURCE LOSS AND RETURN
@@ -1412,6 +1579,96 @@ int main(int argc, char** argv) {
             std::fprintf(summary, "%s_shown_lines %llu\n%s_slowest_return_ms %.3f\n", s.name.c_str(),
                          (unsigned long long)s.shown_lines, s.name.c_str(), s.worst_return_ms);
         std::fclose(summary);
+    }
+
+    // CONTROL.RUN RESULTS
+    if (!run_schedule.empty()) {
+        std::string split_item = "SPLIT_COUNT unchanged over every frame with run 0";
+        std::string rise_item = "SPLIT_COUNT rises by the split pairs of the lines shown with run 1";
+        std::string read_item = "SDRAM read only in frames with run 1";
+        std::string write_item = "capture writes go on in frames with run 0";
+        std::string panel_item = "panels black in exactly the frames with run 0";
+        std::vector<std::string> items{split_item, read_item, write_item, panel_item};
+        if (std::find(run_schedule.begin(), run_schedule.end(), true) != run_schedule.end()) items.push_back(rise_item);
+        if (planted_run >= 0) checks.fail("run schedule without a planted expectation", format("frame %d", planted_run));
+        if (run_frames.empty() || !run_frames[0].split_read) {
+            for (const auto& item : items) checks.fail(item, "SPLIT_COUNT not read at the first checked frame");
+        } else if (!run_schedule[0] && run_frames[0].split_count != 0) {
+            checks.fail(split_item, format("%u at the first checked frame, with run 0 since the board reset",
+                                           run_frames[0].split_count));
+        }
+        size_t evaluated = 0;
+        for (size_t k = 0; k + 1 < run_frames.size() && k < run_schedule.size(); ++k) {
+            const RunFrame& frame = run_frames[k];
+            const RunFrame& next = run_frames[k + 1];
+            bool run = expected_run(k);
+            std::string name = format("frame %zu (run %d)", k, run ? 1 : 0);
+            ++evaluated;
+
+            // SPLIT_COUNT
+            uint64_t line_zero = frame.vsync_ps + static_cast<uint64_t>(30 * kLinePs);
+            uint32_t rise = next.split_count - frame.split_count;
+            std::string text = format("%s: SPLIT_COUNT %u to %u", name.c_str(), frame.split_count, next.split_count);
+            if (!next.split_read) {
+                checks.fail(run ? rise_item : split_item, name + ": SPLIT_COUNT not read at its end");
+            } else if (frame.split_sampled_ps >= line_zero || next.split_sampled_ps >= next.vsync_ps + static_cast<uint64_t>(30 * kLinePs)) {
+                checks.fail(run ? rise_item : split_item, text + ", a read was taken after line 0 could start");
+            } else if (!run) {
+                if (rise) checks.fail(split_item, text);
+                else checks.pass(split_item);
+            } else {
+                std::string why;
+                int expected = frame.unmatched ? -1 : run_frame_splits(frame, why);
+                text += format(", rise %u, model %d over %u + %u lines", rise, expected, frame.lines[0],
+                               frame.lines[1]);
+                if (frame.unmatched)
+                    checks.fail(rise_item, text + format(", %u lines match no model candidate, so the count is "
+                                                         "not known", frame.unmatched));
+                else if (expected < 0)
+                    checks.fail(rise_item, text + ", count not known: " + why);
+                else if (frame.lines[0] != vlines || frame.lines[1] != vlines)
+                    checks.fail(rise_item, text + ", lines missing");
+                else if (expected == 0)
+                    checks.fail(rise_item, text + ", the case splits no pair");
+                else if (static_cast<int64_t>(rise) != expected)
+                    checks.fail(rise_item, text);
+                else
+                    checks.pass(rise_item, text);
+            }
+            std::printf("run schedule %s\n", text.c_str());
+
+            // SDRAM
+            auto start = sdram_at_frame_end.find(frame.raster - 1), end = sdram_at_frame_end.find(frame.raster);
+            if (start == sdram_at_frame_end.end() || end == sdram_at_frame_end.end()) {
+                checks.fail(read_item, name + ": SDRAM counts not taken at both ends");
+                checks.fail(write_item, name + ": SDRAM counts not taken at both ends");
+            } else {
+                uint64_t reads = end->second.first - start->second.first;
+                uint64_t writes = end->second.second - start->second.second;
+                std::string counts = format("%s: %llu SDRAM reads, %llu writes", name.c_str(),
+                                            (unsigned long long)reads, (unsigned long long)writes);
+                std::printf("run schedule %s\n", counts.c_str());
+                if (run != (reads > 0)) checks.fail(read_item, counts);
+                else checks.pass(read_item);
+                if (!run && !writes) checks.fail(write_item, counts);
+                else if (!run) checks.pass(write_item, counts);
+            }
+
+            // PANELS
+            // With run 1 a black line must be the model's, which leaves pixels above the source black.
+            std::string lines = format("%s: %u and %u lines, %u and %u black", name.c_str(), frame.lines[0],
+                                       frame.lines[1], frame.black[0], frame.black[1]);
+            if (run) lines += format(", %zu matching the model", frame.shown.size());
+            std::printf("run schedule %s\n", lines.c_str());
+            bool whole = frame.lines[0] == vlines && frame.lines[1] == vlines;
+            bool black = frame.black[0] == vlines && frame.black[1] == vlines;
+            bool pictures = frame.shown.size() == 2 * vlines && frame.black[0] < vlines && frame.black[1] < vlines;
+            if (!whole || (run ? !pictures : !black)) checks.fail(panel_item, lines);
+            else checks.pass(panel_item);
+        }
+        if (evaluated < run_schedule.size())
+            for (const auto& item : items)
+                checks.fail(item, format("%zu of %zu scheduled frames evaluated", evaluated, run_schedule.size()));
     }
 
     unsigned passed = 0, failed = 0;
