@@ -378,6 +378,11 @@ stale_tiles     pose held, ``PROJ_F`` = 24 texels so the whole output       R1
                 after three
 separation      lateral color four times the optics (16.5 texels red to     O4, R3
                 blue at the top edge)
+run_stop        16 lines, node column 11 of every mesh moved 72 texels
+                right and the shift taken back over columns 12 to 15, so
+                display columns 320 to 351 sample about 3.2 texels a pixel
+                and their 16 pairs split in every color, ``CONTROL.run``
+                0, 0, 1, 0 over the four checked frames
 full            two whole 1024 x 768 frames during the 300 degree a         B2, O2
                 second turn (the pose passes zero at 110 ms), all meshes
                 and the whole alert layer, so that a buffer latch and a
@@ -504,6 +509,43 @@ counters must read zero at the end, and the run must end.
 The host port's own reset is exercised in the SPI cross-check, where the
 testbench owns it.
 
+Run control
+-----------
+
+A case with ``run_schedule`` gives ``CONTROL.run`` for each checked frame as
+a list of 0 and 1 (the last value holds after it), with the panel and
+backlight enables set throughout. The configuration writes the first value.
+The value of frame k + 1 is written at the vertical sync of frame k, a frame
+ahead of the line 770 latch that takes it. At every vertical sync the
+harness reads ``SPLIT_COUNT``, which lands before line 0 of the frame
+starts, and it counts SDRAM reads and writes from line V + 1 of one frame to
+line V + 1 of the next, so that each count holds the warm-up and the lines
+of one frame. The checks are:
+
+* ``panels black in exactly the frames with run 0``: every line of both
+  panels is black in a frame with run 0. In a frame with run 1 every line
+  of both panels matches the model and each panel shows a picture on some
+  line, so a line is black there only where the model draws it black
+  (above the source rows of a short frame);
+* ``SPLIT_COUNT unchanged over every frame with run 0``, and 0 at the first
+  checked frame when run has been 0 since the board reset;
+* ``SPLIT_COUNT rises by the split pairs of the lines shown with run 1``:
+  the rise over the frame equals the pairs that the model splits
+  (doc/formats.rst, Fragments) on every line of both eyes, under the pose
+  and masks that each line matched. A line that looks the same with a layer
+  masked or shown takes the state that the other lines of the frame show,
+  and the pose of the nearest line of its eye. A line that matches no
+  candidate, lines that disagree on a layer, and a frame in which the
+  model splits no pair leave the check failed;
+* ``SDRAM read only in frames with run 1``: no read in a frame with run 0
+  and at least one in a frame with run 1;
+* ``capture writes go on in frames with run 0``;
+* ``CONTROL writes land before their latch``.
+
+The option ``--plant-run K`` expects the other value of run in checked
+frame K while the scheduled one is written, to see these checks fail. A run
+with it is no pass.
+
 Mutant run
 ----------
 
@@ -521,7 +563,8 @@ Command                Runs
 =====================  ===============================================================
 ``make sim``           model unit tests, cross-checks, the line check self-test and
                        the short-frame cases base, loss, reset, reset_streams,
-                       reset_mem, reset_warp, reset_pix, stale_tiles and separation,
+                       reset_mem, reset_warp, reset_pix, stale_tiles, separation
+                       and run_stop,
                        ``TB_JOBS`` (4) at a time, each one to its end, judged against
                        the known misses (CI)
 ``make sim-more``      the cases outside CI (``TB_MORE_CASES``, now blend)
