@@ -75,6 +75,7 @@ the CI row.
 | Target | Result | Run |
 |---|---|---|
 | Every layer bit-exact on both panels, short frames | `make sim-top`: cases base, loss, reset, reset_mem, reset_warp, reset_pix, stale_tiles and separation pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns; case reset_streams fails its scene return check, listed (see Open). Cases reset_mem, reset_warp and reset_pix force the three chains of the chosen reset synchronizers for 64 clocks with every clock running: they show that the domain behind each recovers and answers a host read in its first clock after the release, but not what a real source does, since an unlock of the system PLL stops `clk_mem`, `clk_warp` and `clk_pix` together (see the oscillator stop row) | `make test` at f99bffb (RTL of 28bb38c) |
+| `CONTROL.run` = 0 starts no line | `make sim-top` case run_stop: in every frame with run at 0 both panels are black, `SPLIT_COUNT` stays at 0 and the SDRAM is not read while the captures write on; the one frame with run at 1 raises `SPLIT_COUNT` by 1,536, the split pairs that the model gives for its 32 lines, and matches the model bit-exact. It fails on 3f2e9f9 (runs/sim-run-stop.md) | `make sim-top` at 22856c0, every case passing but reset_streams (listed), 18 min 23 s with `TB_JOBS=4` |
 | Lost layer masked from the next line and back within two source frames | cases loss and reset_streams mask within 145 us of a loss; the returning ring buffer is shown from the ready level, so in case loss the scene is back 1.800 and 2.501 ms, the sensor 1.593 and 2.242 ms and the symbology 1.895 and 1.552 ms after their two returns (allowance 2.895 ms; 3.8 to 5.1 ms at 2aa18d8); after a `clk_mem` reset the picture is back 1.598 ms after the release | `make test` at 844978c (RTL of eac6a86) |
 | Settings and counts kept over an oscillator stop | `make io-top-smoke`: `osc_clk` stopped 20 us in mid-traffic unlocks both PLLs; `LAYER_CTRL`, `ALPHA`, `CONTROL`, `TEST_VLINES`, `FAULT_COUNT` and `SPLIT_COUNT` read back unchanged, the first read starting in the first `clk_warp` clock after the release, and the panels back on; on 3f2e9f9 the registers read their reset values. The bench's older heartbeat and no-fault checks fail (see Open) | 8f175e5 (RTL of 28bb38c) |
 | SDRAM start after a board reset at any clock of the first start | `make mem-test-port`: 500 ns board resets from PRECHARGE ALL to the end of the first start (cuts 0 to 27) against a part model that keeps its mode register only once it has taken LOAD MODE; every cut passes, cuts 20 and 21 fail on 3f2e9f9 | `make test` at f99bffb |
@@ -212,8 +213,10 @@ Timing out of context (120 MHz `clk_warp`, 160 MHz `clk_mem`, two seeds):
 
 Checks of this round's mends (doc/specification.rst and doc/interface.rst describe the mended
 behaviour):
-- `CONTROL.run` = 0 now starts no line and counts no split (891fefe). No case has been seen
-  failing on 3f2e9f9 and passing on it; `make sim` passes with it. A return while a ring buffer
+- `CONTROL.run` = 0 now starts no line and counts no split (891fefe). The top-level case
+  run_stop (in `make sim-top`) fails on 3f2e9f9, where `SPLIT_COUNT` rises 1,536 in every frame
+  with run at 0 and the tile caches read the SDRAM (883 to 890 reads a frame), and passes on the
+  mended RTL (runs/sim-run-stop.md). Its panels are black with run at 0 on both RTLs. A return while a ring buffer
   is still held starts a plain frame at the next vertical sync (e7f219e): the ring writer bench's
   second-loss runs publish 2.28 to 2.40 source frames after the restart on 3f2e9f9 and 1.24 to
   1.40 now (`make ring-test` passes at the merge of 9f41d40; its source pauses its raster
