@@ -77,7 +77,7 @@ the CI row.
 | Every layer bit-exact on both panels, short frames | `make sim-top`: cases base, loss, reset, reset_mem, reset_warp, reset_pix, stale_tiles and separation pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns; case reset_streams fails its scene return check, listed (see Open). Cases reset_mem, reset_warp and reset_pix force the three chains of the chosen reset synchronizers for 64 clocks with every clock running: they show that the domain behind each recovers and answers a host read in its first clock after the release, but not what a real source does, since an unlock of the system PLL stops `clk_mem`, `clk_warp` and `clk_pix` together (see the oscillator stop row) | `make test` at f99bffb (RTL of 28bb38c) |
 | `CONTROL.run` = 0 starts no line | `make sim-top` case run_stop: in every frame with run at 0 both panels are black, `SPLIT_COUNT` stays at 0 and the SDRAM is not read while the captures write on; the one frame with run at 1 raises `SPLIT_COUNT` by 1,536, the split pairs that the model gives for its 32 lines, and matches the model bit-exact. It fails on 3f2e9f9 (runs/sim-run-stop.md) | `make sim-top` at 22856c0, every case passing but reset_streams (listed), 18 min 23 s with `TB_JOBS=4` |
 | Lost layer masked from the next line and back within two source frames | cases loss and reset_streams mask within 145 us of a loss; the returning ring buffer is shown from the ready level, so in case loss the scene is back 1.800 and 2.501 ms, the sensor 1.593 and 2.242 ms and the symbology 1.895 and 1.552 ms after their two returns (allowance 2.895 ms; 3.8 to 5.1 ms at 2aa18d8); after a `clk_mem` reset the picture is back 1.598 ms after the release | `make test` at 844978c (RTL of eac6a86) |
-| Settings and counts kept over an oscillator stop | `make io-top-smoke`: `osc_clk` stopped 20 us in mid-traffic unlocks both PLLs; `LAYER_CTRL`, `ALPHA`, `CONTROL`, `TEST_VLINES`, `FAULT_COUNT` and `SPLIT_COUNT` read back unchanged, the first read starting in the first `clk_warp` clock after the release, and the panels back on; on 3f2e9f9 the registers read their reset values. The bench's older heartbeat and no-fault checks fail (see Open) | 8f175e5 (RTL of 28bb38c) |
+| Settings and counts kept over an oscillator stop | `make io-top-smoke`: `osc_clk` stopped 20 us in mid-traffic unlocks both PLLs; `LAYER_CTRL`, `ALPHA`, `CONTROL`, `TEST_VLINES`, `FAULT_COUNT` and `SPLIT_COUNT` read back unchanged, the first read starting in the first `clk_warp` clock after the release, and the panels back on; on 3f2e9f9 the registers read their reset values. The heartbeat counter advances and STATUS shows no fault before and after the stop (both checks fail with the counter and the fault input forced) | ddeaf4d (RTL of 28bb38c), 15 passed |
 | SDRAM start after a board reset at any clock of the first start | `make mem-test-port`: 500 ns board resets from PRECHARGE ALL to the end of the first start (cuts 0 to 27) against a part model that keeps its mode register only once it has taken LOAD MODE; every cut passes, cuts 20 and 21 fail on 3f2e9f9 | `make test` at f99bffb |
 | Warm-up of more than 126 tiles a part | cache cases warm_floor and warm_floor_other_eye: no hang, where both stop after about 150 fragments an eye on 3f2e9f9; `make cache-test` 34 passed, 2 listed | `make test` at f99bffb |
 | Sensor and symbology inputs sampled in their I/O cells | `make pack`: 82 pads (sensor, symbology, both SDRAM data buses) go straight into an I/O cell input flop; the 18 sensor and symbology pads fail on 3f2e9f9; budgets in doc/pins.rst, from assumed figures | `make pack` at 3544881 |
@@ -225,14 +225,14 @@ behaviour):
   passed on 3f2e9f9 as well, because the short-frame footprint lies mostly above the source. The
   cache unit cases warm_floor and warm_floor_other_eye show it.
 - No top-level case stops `osc_clk` or the scene clock; the oscillator stop is in `make
-  io-top-smoke` only, outside CI, and the scene clock stop is not built. That bench's older
-  checks fail: the heartbeat does not toggle every short frame and the fault pin is set (not
-  traced).
+  io-top-smoke` only, outside CI, and the scene clock stop is not built.
 - The sensor and symbology input budgets in doc/pins.rst rest on assumed figures (source clock
   to output, board skew, I/O delays, flop setup and hold), and nextpnr cannot check them.
-- No run drives an input clock 200 ppm from 65 MHz; the top-level sources run at -100 to +80 ppm.
-- `make sim-full` at f99bffb (runs/sim-full-f99bffb.md) reads SPLIT_COUNT 0, against 5,911 at
-  2aa18d8; not traced.
+- `make sim-full` reads SPLIT_COUNT 0 since the `CONTROL.run` mend. At 3f2e9f9 the same case
+  counts 22,631 splits, every one before the configuration is written at 78 ms, in frames whose
+  lines were started with run at 0 and the projection and meshes not yet loaded. On the mended RTL
+  a copy that prints every split pulse printed none, so no line of that case splits once it is
+  configured (runs/sim-full-f721478.md).
 
 Failing tests and known misses (tests/cases/tb/known_misses.txt, tests/cases/protocol/known_misses.txt,
 tests/cases/fault/known_misses.txt):
@@ -246,9 +246,9 @@ tests/cases/fault/known_misses.txt):
   unchanged RTL with fills out of order and unwritten words, which was not traced (the bench's
   tile addresses alias for i of 128 and above in the narrow layers). The draw ran before the
   table was committed.
-- `make sim-full` at f99bffb, both eyes on the steepest meshes during the 300 deg/s turn: 1,351
+- `make sim-full` at f721478 (as at f99bffb), both eyes on the steepest meshes during the 300 deg/s turn: 1,351
   and 2,208 underruns, 660 of 3,578 lines finished, every finished line bit-exact, oldest pose
-  1.098 ms (runs/sim-full-f99bffb.md; 1,428 and 2,206 at 2aa18d8, runs/sim-full-2aa18d8.md). Cause: the cache refuses
+  1.098 ms (runs/sim-full-f721478.md; 1,428 and 2,206 at 2aa18d8, runs/sim-full-2aa18d8.md). Cause: the cache refuses
   an eye's fragments while a layer's engine serves that eye's resolve stage, and the three
   layers' stalls add up; the right eye meets most new tiles first (engines serve it 422 clocks a
   line against 103), so its line takes a median 1,994 clocks against 1,861 and it runs out of its
