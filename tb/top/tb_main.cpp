@@ -140,6 +140,7 @@ int main(int argc, char** argv) {
     int vlines_override = -1, frames_override = -1, built_override = -1;
     bool audit = false;
     std::string planted_ring, probe_path;
+    double late_read_ns = 0;
     for (int i = 1; i < argc; ++i) {
         std::string a = argv[i];
         if (a == "--case" && i + 1 < argc) case_dir = argv[++i];
@@ -150,6 +151,7 @@ int main(int argc, char** argv) {
         else if (a == "--audit") audit = true;
         else if (a == "--plant-ring" && i + 1 < argc) planted_ring = argv[++i];
         else if (a == "--probe" && i + 1 < argc) probe_path = argv[++i];
+        else if (a == "--late-read" && i + 1 < argc) late_read_ns = std::atof(argv[++i]);
     }
     CaseSettings settings;
     Checks checks;
@@ -359,6 +361,7 @@ int main(int argc, char** argv) {
     std::vector<uint32_t> final_registers;
     uint64_t board_reset_until = 0;
     double oldest_pose_ms = 0;
+    bool panels_undefined = false;  // from an output PLL unlock to the clk_pix release
     // events placed at a phase of a checked output frame
     std::multimap<unsigned, std::pair<double, std::function<void()>>> frame_events;
 
@@ -377,6 +380,7 @@ int main(int argc, char** argv) {
         std::vector<std::pair<std::string, const uint8_t*>> others;  // synchronizers not held
         std::vector<bool> others_same;
         bool holding = false, clock_level = false, in_reset = false, not_forced = false;
+        bool observed = false, armed = false;  // reset from its real source, chains watched only
         unsigned clocks = 0, hold_clocks = 0, frames_after = 0;
         uint64_t assert_ps = UINT64_MAX, release_ps = UINT64_MAX, end_ps = UINT64_MAX;
         uint64_t first_picture_ps = UINT64_MAX;
@@ -1144,6 +1148,297 @@ int main(int argc, char** argv) {
         }
     }
 
+    // CLOCK STOPS
+    // osc_stop N:phase:us stops osc_clk with rst_n high. The system and output PLLs lose lock and the
+    // design resets clk_mem, clk_warp and clk_pix by itself, so the harness forces nothing and only
+    // watches the chains of the top's synchronizers. scene_stop N:phase:us stops the scene clock as a
+    // loss, which unlocks the scene PLL, and watches rst_scene. Each stop waits until the host port is
+    // idle, so that no pose commit is cut and the read after the release finds the port free.
+    struct ClockStop {
+        std::string clock;                    // osc or scene
+        FramePoint at;
+        double length_us = 0;
+        std::vector<DomainReset*> domains;
+        std::vector<uint32_t> before, after;  // host registers around the stop
+        uint64_t stop_ps = UINT64_MAX;
+    };
+    std::deque<ClockStop> clock_stops;
+    const double warp_clock_ps = 1e6 / 90.0;
+
+    // registers the case wrote, as the register map stores them
+    auto stored_value = [](uint32_t address, uint32_t value) -> uint32_t {
+        auto field = [](uint32_t v) { return std::min<uint32_t>(v & 0x1FF, 256); };
+        if (address == 0x0001) return value & 0x7;
+        if (address >= 0x0100 && address <= 0x0103) return value & (address == 0x0103 ? 0x5 : 0x7);
+        if (address >= 0x0104 && address <= 0x0107) return field(value);
+        if (address >= 0x0108 && address <= 0x010B)
+            return field(value) | field(value >> 9) << 9 | field(value >> 18) << 18;
+        if (address == 0x0110) return value & 0xFFFF;
+        if (address == 0x0111 || address == 0x0112) return value & 0x3FFFF;
+        return value;
+    };
+    std::map<uint32_t, uint32_t> written = {{0x0001, 0x7}, {0x0007, vlines}};
+    for (const auto& w : regs) written[w.address] = stored_value(w.address, w.value);
+    auto register_name = [](uint32_t address) -> std::string {
+        const char* low[8] = {"ID", "CONTROL", "STATUS", "UNDERRUN_LEFT", "UNDERRUN_RIGHT", "SPLIT_COUNT",
+                              "FAULT_COUNT", "TEST_VLINES"};
+        const char* layered[3] = {"LAYER_CTRL", "ALPHA", "TINT"};
+        const char* projection[3] = {"PROJ_F", "PROJ_CX", "PROJ_CY"};
+        if (address < 8) return low[address];
+        if (address >= 0x0100 && address < 0x010C)
+            return format("%s[%u]", layered[(address - 0x0100) / 4], (address - 0x0100) % 4);
+        if (address >= 0x0110 && address < 0x0113) return projection[address - 0x0110];
+        if (address == 0x0129) return "POSE_SERIAL";
+        return format("0x%04x", address);
+    };
+
+    // The three reads go to the front of the queue in this order, ahead of any pose frame.
+    const std::vector<std::pair<uint32_t, unsigned>> state_reads = {{0x0000, 8}, {0x0100, 19}, {0x0129, 1}};
+    auto state_index = [&](uint32_t address) {
+        int base = 0;
+        for (const auto& r : state_reads) {
+            if (address >= r.first && address < r.first + r.second) return base + static_cast<int>(address - r.first);
+            base += static_cast<int>(r.second);
+        }
+        return -1;
+    };
+    auto queue_state_reads = [&](std::vector<uint32_t>* words, uint64_t not_before,
+                                 std::function<void(const SpiTransfer&)> first_done, std::function<void()> all_done) {
+        words->clear();
+        for (size_t n = state_reads.size(); n-- > 0;) {
+            SpiTransfer read = spi_read(state_reads[n].first, state_reads[n].second);
+            read.urgent = true;
+            read.not_before_ps = not_before;
+            read.label = n ? "registers around the clock stop" : "ID and registers after the clock stop";
+            unsigned count = state_reads[n].second;
+            bool last = n + 1 == state_reads.size();
+            read.done = [=](const SpiTransfer& x) {
+                for (unsigned i = 0; i < count; ++i) words->push_back(x.read_word(i));
+                if (n == 0 && first_done) first_done(x);
+                if (last && all_done) all_done();
+            };
+            spi.queue_front(std::move(read));
+        }
+    };
+
+    // A scratch delay of the read after each release, to see the first-clock check fail.
+    uint64_t late_read_ps = static_cast<uint64_t>(late_read_ns * kNs);
+    std::string first_read_item = "register read in the first clk_warp clock after each PLL relock";
+    auto check_first_read = [&, first_read_item](const SpiTransfer& x, const std::string& what, uint64_t release_ps) {
+        double delay_ns = (x.start_ps - release_ps) / 1e3;
+        std::string text = format("%s: ID 0x%08x, STATUS 0x%x, chip select fell %.1f ns after the release", what.c_str(),
+                                  x.read_word(0), x.read_word(2), delay_ns);
+        if (x.read_word(0) != kId) checks.fail(first_read_item, text);
+        else if (delay_ns * 1e3 > warp_clock_ps)
+            checks.fail(first_read_item, text + format(", one clk_warp clock is %.1f ns", warp_clock_ps / 1e3));
+        else checks.pass(first_read_item, text);
+    };
+
+    // Registers and the committed pose must read as before the stop, the counts no lower.
+    auto compare_state = [&](ClockStop& stop) {
+        std::string kept = "registers keep their values over the osc_clk stop";
+        std::string counted = "counters and fault record kept over the osc_clk stop";
+        size_t words = 0;
+        for (const auto& r : state_reads) words += r.second;
+        if (stop.before.size() != words || stop.after.size() != words) {
+            std::string text = format("%zu of %zu words read before the stop, %zu after", stop.before.size(), words,
+                                      stop.after.size());
+            checks.fail(kept, text);
+            checks.fail(counted, text);
+            return;
+        }
+        std::string wrong;
+        unsigned compared = 0;
+        for (const auto& [address, value] : written) {
+            int i = state_index(address);
+            if (i < 0) continue;
+            ++compared;
+            if (stop.before[i] != value)
+                wrong += format(" %s 0x%x before the stop,", register_name(address).c_str(), stop.before[i]);
+            if (stop.after[i] != value)
+                wrong += format(" %s 0x%x after,", register_name(address).c_str(), stop.after[i]);
+            if (stop.before[i] != value || stop.after[i] != value) wrong += format(" written 0x%x;", value);
+        }
+        int serial = state_index(0x0129);
+        if ((stop.before[serial] & 0xFF) != (stop.after[serial] & 0xFF))
+            wrong += format(" POSE_SERIAL %u before the stop, %u after;", stop.before[serial] & 0xFF,
+                            stop.after[serial] & 0xFF);
+        if (!wrong.empty()) checks.fail(kept, wrong.substr(1));
+        else checks.pass(kept, format("%u registers as written and POSE_SERIAL %u on both sides of the stop",
+                                      compared, stop.after[serial] & 0xFF));
+
+        std::string lower, counts;
+        for (uint32_t address = 0x0003; address <= 0x0006; ++address) {
+            uint32_t a = stop.before[state_index(address)], b = stop.after[state_index(address)];
+            bool dropped = address == 0x0006 ? (b & 0xFFFF) < (a & 0xFFFF) || (b >> 16) < (a >> 16) : b < a;
+            std::string text = format(" %s 0x%x then 0x%x,", register_name(address).c_str(), a, b);
+            counts += text;
+            if (dropped) lower += text;
+        }
+        counts.pop_back();
+        if (!lower.empty()) {
+            lower.pop_back();
+            checks.fail(counted, "lower after the stop:" + lower);
+        } else {
+            checks.pass(counted, counts.substr(1));
+        }
+    };
+
+    auto watch_synchronizer = [&](ClockStop& stop, const std::string& domain, const std::string& scope) {
+        DomainReset d;
+        d.domain = domain;
+        d.layer = domain_layer(domain);
+        d.clock_ps = domain_clock_ps(domain);
+        d.observed = true;
+        // clk_mem resets with the others, so the picture is back as after a clk_mem reset
+        d.allowed_ms = settings.number("domain_return_ms", 2 * sources[0].frame_ps / 1e9);
+        for (const auto& s : sync_scopes) {
+            const VerilatedVar* clock = s.second->varFind("clk");
+            if (s.first != scope || !clock) continue;
+            const char* names[3] = {"chain_a", "chain_b", "chain_c"};
+            for (int i = 0; i < 3; ++i) d.chains[i] = static_cast<uint8_t*>(s.second->varFind(names[i])->datap());
+            d.clock = static_cast<const uint8_t*>(clock->datap());
+        }
+        if (!d.clock) {
+            checks.fail("clock stop watches its reset synchronizers",
+                        format("%s stop: no synchronizer %s with public chains and clk", stop.clock.c_str(),
+                               scope.c_str()));
+            d.not_forced = true;
+        }
+        resets.push_back(d);
+        stop.domains.push_back(&resets.back());
+    };
+
+    // ASSERTION AND RELEASE
+    auto reset_asserted = [&](ClockStop& stop, DomainReset& d) {
+        std::printf("%.3f us: rst_%s asserted, %.3f us after the %s stop\n", now / 1e6, d.domain.c_str(),
+                    (now - stop.stop_ps) / 1e6, stop.clock.c_str());
+        // clk_mem: as a forced reset, every stored layer may be masked until a frame sent after the release
+        if (d.domain == "mem") {
+            sdram_a.controller_reset(now, true);
+            sdram_b.controller_reset(now, true);
+            for (auto& s : sources) {
+                s.mask_allowed = true;
+                s.memory_reset = true;
+                s.memory_reset_ps = now;
+                s.first_frame_after_reset = INT64_MAX;
+            }
+        }
+    };
+    auto reset_released = [&](ClockStop& stop, DomainReset& d) {
+        std::printf("%.3f us: rst_%s released, %.3f us after the %s stop\n", now / 1e6, d.domain.c_str(),
+                    (now - stop.stop_ps) / 1e6, stop.clock.c_str());
+        if (d.domain == "mem") {
+            sdram_a.controller_reset(now, false);
+            sdram_b.controller_reset(now, false);
+            for (int layer = 0; layer < kStored; ++layer) {
+                reference.source_returned(layer, source_frame(layer), source_line(layer) + 1, now);
+                sources[layer].first_frame_after_reset = static_cast<int64_t>(source_frame(layer));
+            }
+        }
+        if (d.domain == "pix") {
+            panels_undefined = false;
+            pending[0].valid = pending[1].valid = false;
+            left.resync();
+            right.resync();
+        }
+        uint64_t release_ps = now;
+        std::string what = format("%s stop, rst_%s", stop.clock.c_str(), d.domain.c_str());
+        if (d.domain == "warp") {
+            board_reset_until = now;
+            spi.paused = false;
+            ClockStop* held = &stop;
+            queue_state_reads(
+                &stop.after, now + late_read_ps,
+                [&, what, release_ps](const SpiTransfer& x) { check_first_read(x, what, release_ps); },
+                [&, held]() { compare_state(*held); });
+            // the host commits a pose at once, so that the world layers come back with the picture
+            queue_pose(now);
+        }
+        if (d.domain == "scene") {
+            spi.paused = false;
+            SpiTransfer first = spi_read(0x0000, 3);
+            first.urgent = true;
+            first.not_before_ps = now + late_read_ps;
+            first.label = "ID and STATUS after the scene stop";
+            first.done = [&, what, release_ps](const SpiTransfer& x) { check_first_read(x, what, release_ps); };
+            spi.queue_front(std::move(first));
+        }
+    };
+    auto watch_clock_stops = [&]() {
+        for (auto& stop : clock_stops)
+            for (DomainReset* d : stop.domains) {
+                if (!d->armed || !d->clock) continue;
+                bool asserted = d->voted();
+                if (asserted && !d->in_reset) {
+                    d->in_reset = true;
+                    reset_asserted(stop, *d);
+                } else if (!asserted && d->in_reset) {
+                    d->in_reset = false;
+                    d->armed = false;
+                    d->release_ps = d->end_ps = now;
+                    reset_released(stop, *d);
+                }
+            }
+    };
+
+    // STOPS
+    auto stop_osc = [&](ClockStop& stop) {
+        stop.stop_ps = now;
+        osc_level = false;
+        ports::osc(top.get(), false);
+        osc_next = now + stop.length_us * kUs;
+        panels_undefined = true;
+        board_reset_until = UINT64_MAX;
+        for (DomainReset* d : stop.domains) {
+            d->armed = true;
+            d->assert_ps = now;
+        }
+        std::printf("%.3f us: osc_clk stops for %.1f us\n", now / 1e6, stop.length_us);
+        timers.at(static_cast<uint64_t>(osc_next), [&]() { std::printf("%.3f us: osc_clk runs again\n", now / 1e6); });
+    };
+    std::function<void(ClockStop&)> stop_scene = [&](ClockStop& stop) {
+        spi.paused = true;
+        if (spi.active()) {
+            timers.at(now + 1 * kUs, [&]() { stop_scene(stop); });
+            return;
+        }
+        stop.stop_ps = now;
+        for (DomainReset* d : stop.domains) {
+            d->armed = true;
+            d->assert_ps = now;
+        }
+        Loss loss;
+        loss.at = stop.at;
+        loss.length_us = stop.length_us;
+        lose(0, loss);
+    };
+    for (const std::string& clock : {std::string("osc"), std::string("scene")})
+        for (const std::string& item : split(settings.text(clock + "_stop", ""), ",")) {
+            std::vector<std::string> f = split(item, ":");
+            ClockStop stop;
+            stop.clock = clock;
+            stop.at = {static_cast<unsigned>(std::stoul(f.at(0))), f.size() > 1 ? std::stod(f[1]) : 0.0};
+            stop.length_us = f.size() > 2 ? std::stod(f[2]) : 20.0;
+            clock_stops.push_back(stop);
+            ClockStop* added = &clock_stops.back();
+            if (clock == "osc") {
+                watch_synchronizer(*added, "mem", "mem_reset");
+                watch_synchronizer(*added, "warp", "warp_reset");
+                watch_synchronizer(*added, "pix", "pix_reset");
+                // the registers are read first, then the port is held idle and the clock stopped
+                frame_events.insert({stop.at.frame, {stop.at.phase, [&, added]() {
+                    queue_state_reads(&added->before, now, nullptr, [&, added]() {
+                        spi.paused = true;
+                        timers.at(now + 1 * kUs, [&, added]() { stop_osc(*added); });
+                    });
+                }}});
+            } else {
+                watch_synchronizer(*added, "scene", "scene_reset");
+                frame_events.insert({stop.at.frame, {stop.at.phase, [&, added]() { stop_scene(*added); }}});
+            }
+        }
+
     // STALL PROBE (debugging, build flavour probe)
     StallProbe probe;
     bool probing = false;
@@ -1241,7 +1536,9 @@ int main(int argc, char** argv) {
         observe_rings();
         if (probing) probe.sample(t);
 
+        watch_clock_stops();
         for (auto& d : resets) {
+            if (d.observed) continue;
             if (d.holding) {
                 bool level = *d.clock & 1;
                 for (size_t i = 0; i < d.others.size(); ++i)
@@ -1279,8 +1576,8 @@ int main(int argc, char** argv) {
         if (before_b.dq_oe) sdram_b.controller_drive(t, true);
 
         uint8_t pl = ports::panel_left(top.get()), pr = ports::panel_right(top.get());
-        if (pl != panel_l) left.observe(t, pl);
-        if (pr != panel_r) right.observe(t, pr);
+        if (pl != panel_l && !panels_undefined) left.observe(t, pl);
+        if (pr != panel_r && !panels_undefined) right.observe(t, pr);
         panel_l = pl;
         panel_r = pr;
     }
@@ -1305,6 +1602,8 @@ int main(int argc, char** argv) {
         checks.pass("run completes");
     if (!config_done) checks.fail("configuration written", "the host configuration did not finish");
     if (!planted_ring.empty()) checks.fail("line check without a planted ring buffer", planted_ring);
+    if (late_read_ns > 0)
+        checks.fail("register read after a PLL relock not delayed", format("delayed by %.1f ns", late_read_ns));
     if (lines_checked == lines_black) checks.fail("pixels bit-exact against the model", "no line was checked");
     else checks.pass("pixels bit-exact against the model");
     checks.item("no line shown black where the model has a picture");

@@ -141,6 +141,13 @@ def main():
                dict(base, frames=5, max_ms=40, domain_reset="scene,sensor,symbol",
                     domain_reset_at="1:0.33,2:0.62,3:0.91", domain_reset_clocks=64))
 
+    # Resets from their real sources in mid-line. Stopping osc_clk with rst_n high unlocks the system
+    # and output PLLs, which reset clk_mem, clk_warp and clk_pix together. Stopping the scene clock
+    # unlocks the scene PLL, which resets clk_scene.
+    for name, length in (("osc_stop_short", 5), ("osc_stop_long", 45)):
+        write_case(name, steepest, dict(base, frames=3, max_ms=40, osc_stop=f"1:0.47:{length}"))
+    write_case("scene_stop", steepest, dict(base, frames=4, max_ms=40, scene_stop="1:0.33:20"))
+
     # Held pose and a footprint of a few tiles: every frame reuses the tiles of the one before, and
     # buffer 0 comes back three frames later with different content.
     write_case("stale_tiles", steepest,
