@@ -7,8 +7,9 @@ TB_PRIMS     := $(wildcard tb/primitives/*.v)
 TB_PKGS      := rtl/common/hmd_pkg.sv $(filter-out rtl/common/hmd_pkg.sv,$(wildcard rtl/*/*_pkg.sv))
 TB_RTL       := $(TB_PKGS) $(sort $(filter-out $(TB_PKGS),$(wildcard rtl/*/*.sv)))
 TB_HARNESS   := tb/top/tb_main.cpp tb/top/reference.cpp $(TB_MODELS)
-TB_CI_CASES  ?= base loss reset reset_streams reset_mem reset_warp reset_pix stale_tiles separation
-TB_MORE_CASES ?= blend
+TB_CI_CASES  ?= base loss reset reset_streams reset_mem reset_warp reset_pix stale_tiles separation osc_stop_long \
+                scene_stop
+TB_MORE_CASES ?= blend osc_stop_short
 TB_KNOWN     := tests/cases/tb/known_misses.txt
 TB_VERILATOR := verilator --cc --exe --build --timing -O2 --timescale 1ns/1ps --pins-inout-enables \
                 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 2 \

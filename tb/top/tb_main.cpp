@@ -1353,7 +1353,7 @@ int main(int argc, char** argv) {
                 [&, what, release_ps](const SpiTransfer& x) { check_first_read(x, what, release_ps); },
                 [&, held]() { compare_state(*held); });
             // the host commits a pose at once, so that the world layers come back with the picture
-            queue_pose(now);
+            queue_pose(now + late_read_ps);
         }
         if (d.domain == "scene") {
             spi.paused = false;
