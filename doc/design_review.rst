@@ -91,8 +91,11 @@ First review of the plan
        warp-test`` (reset, reset-blank), ``make cache-test``
        (stale_fill_done, stale_fill_slot, mem_reset_masked, each failing
        without its rule in ``make cache-mutants``) and ``make model``
-       (runs/model-protocol.md). A reset of one domain cannot be reached
-       from the pins, so the top-level cases do not cover it. The alert
+       (runs/model-protocol.md). At the top level ``make sim`` forces each
+       domain's reset alone (reset_mem, reset_warp, reset_pix) and reaches
+       the resets through their sources (osc_stop_long, scene_stop), each
+       with a host read in the first clock after the release.
+       osc_stop_short is a listed miss (doc/verification.rst). The alert
        layer is not built
    * - L3
      - Reference counts, slot state and FIFO pointers were in no

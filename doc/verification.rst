@@ -372,6 +372,12 @@ reset_mem       ``clk_mem``, ``clk_warp`` and ``clk_pix`` each alone        L2
 reset_warp      held for 64 of its clocks in mid-line (at 0.47, 0.21 and
 reset_pix       0.68 of frame 1), the run going on until three output
                 frames after the reset ends
+osc_stop_short  ``osc_clk`` stopped for 5 us and 45 us at 0.47 of frame 1     L2
+osc_stop_long   (plus the register reads before it), ``rst_n`` high, so
+                that both PLLs unlock and ``clk_mem``, ``clk_warp`` and
+                ``clk_pix`` reset together
+scene_stop      the scene clock stopped for 20 us at 0.33 of frame 1, so     L2, L4
+                that the scene PLL unlocks and ``clk_scene`` resets
 stale_tiles     pose held, ``PROJ_F`` = 24 texels so the whole output       R1
                 comes from a few tiles, smooth pictures that differ in
                 every frame, six frames, so buffer 0 is latched again
@@ -504,6 +510,63 @@ counters must read zero at the end, and the run must end.
 The host port's own reset is exercised in the SPI cross-check, where the
 testbench owns it.
 
+Resets from their sources
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The only ``clk_mem`` or ``clk_warp`` reset that the board can make is a
+system PLL unlock, which an oscillator stop causes, and it resets
+``clk_mem``, ``clk_warp`` and, through the output PLL, ``clk_pix`` together.
+The cases osc_stop_short and osc_stop_long make it so, and scene_stop
+reaches ``rst_scene`` through the scene PLL. Nothing is forced. The harness
+watches the vote of the chains of ``mem_reset``, ``warp_reset``,
+``pix_reset`` or ``scene_reset`` and takes its rise and fall as the
+assertion and release.
+
+=============================  ==================================================
+Setting                        Meaning
+=============================  ==================================================
+``osc_stop``                   ``frame:phase:us``, comma-separated: the registers
+                               are read at ``frame:phase``, then ``osc_clk`` stops
+                               low for ``us`` with ``rst_n`` high
+``scene_stop``                 ``frame:phase:us``: the scene clock stops for
+                               ``us`` as a loss of kind ``stop``
+=============================  ==================================================
+
+Each stop waits until the SPI port is idle and no transfer starts until the
+release, so that no pose commit is cut. For an oscillator stop the harness
+does and checks the following:
+
+* Before the stop it reads ``ID`` to ``TEST_VLINES``, ``0x0100`` to
+  ``0x0112`` and ``POSE_SERIAL``.
+* From the stop until the ``clk_pix`` release the panel pins are not fed to
+  the receivers, because doc/interface.rst leaves the panel words undefined
+  from an output PLL unlock until the timing restarts. Both receivers then
+  resynchronize.
+* At the rise and fall of ``rst_mem`` the SDRAM models are told that the
+  controllers are held and restart, and every stored layer may be masked
+  until a frame sent after the release is shown, as after a forced
+  ``clk_mem`` reset. The SDRAM clock simply stops.
+* In the first ``clk_warp`` clock after the release of ``rst_warp`` the
+  same reads start again. ``ID`` must read right, every register that the
+  case wrote must read as written (``ALPHA`` and ``TINT`` fields clamped to
+  256, the world bit of ``LAYER_CTRL[3]`` as 0), ``POSE_SERIAL`` must not
+  change, and no count of ``UNDERRUN_LEFT``, ``UNDERRUN_RIGHT``,
+  ``SPLIT_COUNT`` or either half of ``FAULT_COUNT`` may be lower than before.
+  A pose is committed next.
+* Lines may be black from the stop until two source frames after each
+  release, and the picture must return within that allowance, the one of a
+  ``clk_mem`` reset. Every other rule of the line check holds, and the
+  underrun counters must read zero at the end.
+
+For a scene clock stop, the scene layer is lost and returns as in the loss
+case (masked within 145 us, back within two source frames of its return),
+and an ``ID`` and ``STATUS`` read starts in the first ``clk_warp`` clock after
+the release of ``rst_scene``.
+
+The first-clock check was seen failing with the harness option
+``--late-read NS``, which delays every read after a release and fails the
+run in any case.
+
 Mutant run
 ----------
 
@@ -521,10 +584,12 @@ Command                Runs
 =====================  ===============================================================
 ``make sim``           model unit tests, cross-checks, the line check self-test and
                        the short-frame cases base, loss, reset, reset_streams,
-                       reset_mem, reset_warp, reset_pix, stale_tiles and separation,
+                       reset_mem, reset_warp, reset_pix, stale_tiles, separation,
+                       osc_stop_long and scene_stop,
                        ``TB_JOBS`` (4) at a time, each one to its end, judged against
                        the known misses (CI)
-``make sim-more``      the cases outside CI (``TB_MORE_CASES``, now blend)
+``make sim-more``      the cases outside CI (``TB_MORE_CASES``, now blend and
+                       osc_stop_short)
 ``make sim-full``      two 1024 x 768 frames (outside CI)
 ``make sim-standin``   the reset case on the stand-in top, harness checks only
 ``make sim-mutant``    stale_tiles against the mutant model, expected to fail
@@ -778,6 +843,69 @@ line in the frame. Two finished lines of the left eye failed the pixel
 check there because the search started from a stale schedule while the
 right eye was black. They are bit-exact, and 0cd8f32 starts the search from
 the eye that matched.
+
+Top-level cases with clock stops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case ran alone with the harness of 7315126, on the RTL of 4c6c8c4
+and on that of 3f2e9f9, six runs at a time on a shared machine (20 to 23 s
+per simulated ms). A run on 3f2e9f9 stops at its 40 ms limit.
+
+==============  =======  ========  ======================  ========  =========  ======
+Case            RTL      Passed,   Lines checked, matched  Underrun  Simulated  Wall
+                         failed    (alerts left out)
+==============  =======  ========  ======================  ========  =========  ======
+osc_stop_short  4c6c8c4  20, 4     262, 257 (5)            2, 3      14.0 ms    292 s
+osc_stop_long   4c6c8c4  23, 0     262, 262                0, 0      14.0 ms    328 s
+scene_stop      4c6c8c4  19, 0     320, 320                0, 0      14.6 ms    300 s
+osc_stop_short  3f2e9f9  12, 9     2786, 141 (2590)        not read  40.0 ms    864 s
+osc_stop_long   3f2e9f9  12, 9     2782, 141 (2586)        not read  40.0 ms    842 s
+scene_stop      3f2e9f9  19, 0     320, 320                0, 0      14.6 ms    295 s
+==============  =======  ========  ======================  ========  =========  ======
+
+The system PLL model drops its lock 0.22 us after ``osc_clk`` stops and
+the output PLL 0.05 us after. After the restart ``rst_pix`` is released in
+2.0 us and ``rst_mem`` and ``rst_warp`` in 12.8 us, the lock time of the
+models. On 4c6c8c4 the read after the release starts 0.0 ns after the fall
+of ``rst_warp``, returns ``ID``, and every written register (17),
+``POSE_SERIAL`` and the counts read as before. The picture is back 1.127 ms
+(45 us stop) and 1.189 ms (5 us stop) after the ``clk_mem`` release,
+against 2.895 ms.
+
+On 3f2e9f9 every register reads its reset value after the stop
+(``CONTROL`` 0, ``TEST_VLINES`` 0x300, ``LAYER_CTRL[1]`` 0, ``PROJ_F``
+0x4000, ``POSE_SERIAL`` 0), so the panels carry 806-line frames, no
+picture returns and the run does not end. The scene stop passes there as
+well, because the scene reset was not changed.
+
+osc_stop_short fails on 4c6c8c4 and is a listed miss. The stop moves the
+output timing, so the rings of frame 9 are published in mid-frame and each
+layer enters at a line, not at the latch. The stall probe (``--probe`` on
+the probe build) shows the first line with the scene (19) taking 5,474
+``clk_warp`` clocks with 460 scene misses and 3,680 fill words, after
+line 13, the sensor's first, had taken 2,708:
+
+.. code-block:: text
+
+   # eye line start_us done_us clocks ... misses_scene ... fills_scene
+   0  13  11994.299  12027.510  2708 ...   0 ...    0
+   0  19  12118.367  12182.312  5474 ...  460 ... 3680
+   0  22  12214.379  12243.379  2320 ...   51 ...  424
+
+Line 19 is finished 1.9 us after scanout starts it, and the eye has not
+won back its lead when the symbology enters at line 22. Lines 19 and 22 of
+both eyes and 23 of the right eye are black and counted. They match the
+model only as world-masked lines without alerts, which is why the pose-age,
+eye and alert checks fail with the underrun check. A 15 us stop fails in
+the same way (5 and 6 underruns), while 25 us and 45 us stops, whose
+layers enter at other lines, pass. The forced reset_mem case does not
+show it, because there the rings are latched at a frame start, after the
+tag-only warm-up.
+
+The first-clock check was seen failing on osc_stop_long with
+``--late-read 12``: ``spi_cs_n`` fell 12.0 ns after the release, against
+one ``clk_warp`` clock of 11.1 ns. The register check fails on 3f2e9f9 as
+listed above.
 
 Faults found on the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

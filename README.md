@@ -75,6 +75,7 @@ the CI row.
 | Target | Result | Run |
 |---|---|---|
 | Every layer bit-exact on both panels, short frames | `make sim-top`: cases base, loss, reset, reset_mem, reset_warp, reset_pix, stale_tiles and separation pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns; case reset_streams fails its scene return check, listed (see Open). Cases reset_mem, reset_warp and reset_pix force the three chains of the chosen reset synchronizers for 64 clocks with every clock running: they show that the domain behind each recovers and answers a host read in its first clock after the release, but not what a real source does, since an unlock of the system PLL stops `clk_mem`, `clk_warp` and `clk_pix` together (see the oscillator stop row) | `make test` at f99bffb (RTL of 28bb38c) |
+| Resets from their real sources, with an access in the first clock after | cases osc_stop_long and scene_stop (CI): `osc_clk` stopped 45 us in mid-line with `rst_n` high unlocks both PLLs, and the scene clock stopped 20 us unlocks the scene PLL; nothing is forced, the harness finds each release on the top's synchronizers. A read starts 0.0 ns after the fall of `rst_warp` or `rst_scene` and returns `ID`; after the oscillator stop the 17 written registers, `POSE_SERIAL` and the counts read as before, and the picture is back 1.127 ms after the `clk_mem` release (allowance 2.895 ms). On 3f2e9f9 both oscillator cases fail: every register reads its reset value and no picture returns. osc_stop_short (5 us) fails now, listed (see Open) | runs of 7315126 on the RTL of 4c6c8c4, doc/verification.rst |
 | Lost layer masked from the next line and back within two source frames | cases loss and reset_streams mask within 145 us of a loss; the returning ring buffer is shown from the ready level, so in case loss the scene is back 1.800 and 2.501 ms, the sensor 1.593 and 2.242 ms and the symbology 1.895 and 1.552 ms after their two returns (allowance 2.895 ms; 3.8 to 5.1 ms at 2aa18d8); after a `clk_mem` reset the picture is back 1.598 ms after the release | `make test` at 844978c (RTL of eac6a86) |
 | Settings and counts kept over an oscillator stop | `make io-top-smoke`: `osc_clk` stopped 20 us in mid-traffic unlocks both PLLs; `LAYER_CTRL`, `ALPHA`, `CONTROL`, `TEST_VLINES`, `FAULT_COUNT` and `SPLIT_COUNT` read back unchanged, the first read starting in the first `clk_warp` clock after the release, and the panels back on; on 3f2e9f9 the registers read their reset values. The bench's older heartbeat and no-fault checks fail (see Open) | 8f175e5 (RTL of 28bb38c) |
 | SDRAM start after a board reset at any clock of the first start | `make mem-test-port`: 500 ns board resets from PRECHARGE ALL to the end of the first start (cuts 0 to 27) against a part model that keeps its mode register only once it has taken LOAD MODE; every cut passes, cuts 20 and 21 fail on 3f2e9f9 | `make test` at f99bffb |
@@ -221,10 +222,12 @@ behaviour):
 - The scene warm-up deadlock was not reproduced at the top level: a scene-only case of 24 lines
   passed on 3f2e9f9 as well, because the short-frame footprint lies mostly above the source. The
   cache unit cases warm_floor and warm_floor_other_eye show it.
-- No top-level case stops `osc_clk` or the scene clock; the oscillator stop is in `make
-  io-top-smoke` only, outside CI, and the scene clock stop is not built. That bench's older
-  checks fail: the heartbeat does not toggle every short frame and the fault pin is set (not
-  traced).
+- Case osc_stop_short underruns on 5 lines: after a 5 us (or 15 us) `osc_clk` stop the returning
+  layers enter in mid-frame, and the scene's first line finds its cache cold (460 misses, 5,474
+  `clk_warp` clocks against 1,861 a line), which uses up the three-line lead. It is listed in
+  tests/cases/tb/known_misses.txt and runs in `make sim-more`.
+- The `make io-top-smoke` bench's older checks fail: the heartbeat does not toggle every short
+  frame and the fault pin is set (not traced).
 - The sensor and symbology input budgets in doc/pins.rst rest on assumed figures (source clock
   to output, board skew, I/O delays, flop setup and hold), and nextpnr cannot check them.
 - No run drives an input clock 200 ppm from 65 MHz; the top-level sources run at -100 to +80 ppm.
