@@ -902,6 +902,13 @@ layers enter at other lines, pass. The forced reset_mem case does not
 show it, because there the rings are latched at a frame start, after the
 tag-only warm-up.
 
+``make sim-top TB_JOBS=4`` on 741dd5c took 15 min 36 s on the shared
+machine with ``make sim-more TB_JOBS=2`` beside it. Every case passed but
+reset_streams, judged a known miss. osc_stop_long took 263 s and
+scene_stop 317 s, against 271 to 347 s for the reset cases of the
+same run. ``make sim-more`` passed blend and judged osc_stop_short a known
+miss.
+
 The first-clock check was seen failing on osc_stop_long with
 ``--late-read 12``: ``spi_cs_n`` fell 12.0 ns after the release, against
 one ``clk_warp`` clock of 11.1 ns. The register check fails on 3f2e9f9 as
