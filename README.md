@@ -55,7 +55,7 @@ Full-size runs, outside CI:
 | Command | What it runs |
 |---|---|
 | `make full` | synthesis, then place and route on seeds 1 to 4 side by side with the TMR boxes (router2 with its alternate weights; ROUTER, REGIONS=0 and PNR_TIMEOUT, a wall-clock limit per seed, change that); each seed is judged on every clock, hold, the routed crossing bounds and the region check, and the target passes only when the committed seed 1 and one other pass every check, with a placement picture per seed |
-| `make io-top-smoke` | the whole top with the left panel looped into the scene input and a 20 us stop of `osc_clk` (about six minutes) |
+| `make io-top-smoke` | the whole top with the left panel looped into the scene input and a 20 us stop of `osc_clk` (about ten minutes) |
 | `make crossings` | the clock crossing check on the synthesized netlist |
 | `make model` | the two Murphi models of the tile cache protocol and their mutants (rumur) |
 | `make perf` | the cycle-level model at full size on all cases |
@@ -74,9 +74,9 @@ the CI row.
 
 | Target | Result | Run |
 |---|---|---|
-| Every layer bit-exact on both panels, short frames | `make sim-top`: cases base, loss, reset, reset_mem, reset_warp, reset_pix, stale_tiles and separation pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns; case reset_streams fails its scene return check, listed (see Open). Cases reset_mem, reset_warp and reset_pix force the three chains of the chosen reset synchronizers for 64 clocks with every clock running: they show that the domain behind each recovers and answers a host read in its first clock after the release, but not what a real source does, since an unlock of the system PLL stops `clk_mem`, `clk_warp` and `clk_pix` together (see the oscillator stop row) | `make test` at f99bffb (RTL of 28bb38c) |
-| `CONTROL.run` = 0 starts no line | `make sim-top` case run_stop: in every frame with run at 0 both panels are black, `SPLIT_COUNT` stays at 0 and the SDRAM is not read while the captures write on; the one frame with run at 1 raises `SPLIT_COUNT` by 1,536, the split pairs that the model gives for its 32 lines, and matches the model bit-exact. It fails on 3f2e9f9 (runs/sim-run-stop.md) | `make sim-top` at 22856c0, every case passing but reset_streams (listed), 18 min 23 s with `TB_JOBS=4` |
-| Resets from their real sources, with an access in the first clock after | cases osc_stop_long and scene_stop (CI): `osc_clk` stopped 45 us in mid-line with `rst_n` high unlocks both PLLs, and the scene clock stopped 20 us unlocks the scene PLL; nothing is forced, the harness finds each release on the top's synchronizers. A read starts 0.0 ns after the fall of `rst_warp` or `rst_scene` and returns `ID`; after the oscillator stop the 17 written registers, `POSE_SERIAL` and the counts read as before, and the picture is back 1.127 ms after the `clk_mem` release (allowance 2.895 ms). On 3f2e9f9 both oscillator cases fail: every register reads its reset value and no picture returns. osc_stop_short (5 us) fails now, listed (see Open); all three in CI | runs of 7315126 on the RTL of 4c6c8c4, doc/verification.rst |
+| Every layer bit-exact on both panels, short frames | `make sim-top`: cases base, loss, reset, reset_mem, reset_warp, reset_pix, stale_tiles, separation, clock_limits_slow and clock_limits_fast (oscillator and sources 200 ppm from 65 MHz in opposite directions), run_stop, osc_stop_long and scene_stop pass every check with all four layers on: every pixel of both panels against the C++ model, panels within one pixel clock, one pose and one source frame per line on both eyes, pose age under 2 ms, SDRAM command timing, zero underruns; cases reset_streams and osc_stop_short fail, listed (see Open). Cases reset_mem, reset_warp and reset_pix force the three chains of the chosen reset synchronizers for 64 clocks with every clock running: they show that the domain behind each recovers and answers a host read in its first clock after the release, but not what a real source does, since an unlock of the system PLL stops `clk_mem`, `clk_warp` and `clk_pix` together (see the oscillator stop row) | `.ci/run` at efd5dbf (RTL of 28bb38c) |
+| `CONTROL.run` = 0 starts no line | `make sim-top` case run_stop: in every frame with run at 0 both panels are black, `SPLIT_COUNT` stays at 0 and the SDRAM is not read while the captures write on; the one frame with run at 1 raises `SPLIT_COUNT` by 1,536, the split pairs that the model gives for its 32 lines, and matches the model bit-exact. It fails on 3f2e9f9 (runs/sim-run-stop.md) | `make sim-top` at 22856c0, and `.ci/run` at efd5dbf |
+| Resets from their real sources, with an access in the first clock after | cases osc_stop_long and scene_stop (CI): `osc_clk` stopped 45 us in mid-line with `rst_n` high unlocks both PLLs, and the scene clock stopped 20 us unlocks the scene PLL; nothing is forced, the harness finds each release on the top's synchronizers. A read starts 0.0 ns after the fall of `rst_warp` or `rst_scene` and returns `ID`; after the oscillator stop the 17 written registers, `POSE_SERIAL` and the counts read as before, and the picture is back 1.127 ms after the `clk_mem` release (allowance 2.895 ms). On 3f2e9f9 both oscillator cases fail: every register reads its reset value and no picture returns. osc_stop_short (5 us) fails now, listed (see Open); all three in CI | runs of 7315126 on the RTL of 4c6c8c4, doc/verification.rst, and `.ci/run` at efd5dbf |
 | Lost layer masked from the next line and back within two source frames | cases loss and reset_streams mask within 145 us of a loss; the returning ring buffer is shown from the ready level, so in case loss the scene is back 1.800 and 2.501 ms, the sensor 1.593 and 2.242 ms and the symbology 1.895 and 1.552 ms after their two returns (allowance 2.895 ms; 3.8 to 5.1 ms at 2aa18d8); after a `clk_mem` reset the picture is back 1.598 ms after the release | `make test` at 844978c (RTL of eac6a86) |
 | Settings and counts kept over an oscillator stop | `make io-top-smoke`: `osc_clk` stopped 20 us in mid-traffic unlocks both PLLs; `LAYER_CTRL`, `ALPHA`, `CONTROL`, `TEST_VLINES`, `FAULT_COUNT` and `SPLIT_COUNT` read back unchanged, the first read starting in the first `clk_warp` clock after the release, and the panels back on; on 3f2e9f9 the registers read their reset values. The heartbeat counter advances and STATUS shows no fault before and after the stop (both checks fail with the counter and the fault input forced) | ddeaf4d (RTL of 28bb38c), 15 passed |
 | SDRAM start after a board reset at any clock of the first start | `make mem-test-port`: 500 ns board resets from PRECHARGE ALL to the end of the first start (cuts 0 to 27) against a part model that keeps its mode register only once it has taken LOAD MODE; every cut passes, cuts 20 and 21 fail on 3f2e9f9 | `make test` at f99bffb |
@@ -97,7 +97,7 @@ the CI row.
 | TMR copies survive synthesis | 277 triplicated registers, 3,422 bits | `make synth` at eac6a86 |
 | Every crossing of the netlist synchronized as doc/clocks.rst names it | `make crossings` passes on the synthesized design, the multipliers with their registers in the DSP blocks now modelled as clocked cells; `make crossings-selftest` fails each planted case, a clk_mem register straight into a clk_warp multiplier among them | `make crossings` at 3544881 (RTL of 28bb38c), with the held-data allowance of the frame control narrowed to the buffer bits and the selftest case live_beside_held |
 | Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | `make pack` at eac6a86 |
-| CI | `.ci/run` passed from a fresh clone with an empty HOME in 11 min 45 s at 387d559 (`make -j8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with reset_streams its only known miss, synthesis with the TMR check, pack with the input register check, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at 387d559 |
+| CI | `.ci/run` passed from a fresh clone with an empty HOME in 19 min 14 s at efd5dbf (`make -j8 TB_JOBS=8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with its 15 cases, reset_streams and osc_stop_short its known misses, synthesis with the TMR check, pack with the input register check, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at efd5dbf |
 
 
 ### Full-size place and route
@@ -222,9 +222,11 @@ behaviour):
   second-loss runs publish 2.28 to 2.40 source frames after the restart on 3f2e9f9 and 1.24 to
   1.40 now (`make ring-test` passes at the merge of 9f41d40; its source pauses its raster
   rather than running on while its clock is absent).
-- The scene warm-up deadlock was not reproduced at the top level: a scene-only case of 24 lines
-  passed on 3f2e9f9 as well, because the short-frame footprint lies mostly above the source. The
-  cache unit cases warm_floor and warm_floor_other_eye show it.
+- The scene warm-up deadlock shows at the top level only in the full-size case: `make sim-full`
+  on 3f2e9f9 shows every line black (0 of 3,578 lines, 2,304 underruns a panel), and with the
+  floor mend of 6a8e1eb alone it finishes 640 lines (runs/sim-full-f721478.md). The short cases
+  pass on 3f2e9f9 too, because their footprint lies mostly above the source. The cache unit cases
+  warm_floor and warm_floor_other_eye show it in CI.
 - Case osc_stop_short underruns on 5 lines: after a 5 us (or 15 us) `osc_clk` stop the returning
   layers enter in mid-frame, and the scene's first line finds its cache cold (460 misses, 5,474
   `clk_warp` clocks against 1,861 a line), which uses up the three-line lead. It is listed in

@@ -1,6 +1,6 @@
 # Full-length frames at f721478
 
-`make sim-full` on f721478 (RTL of 28bb38c), one core on a shared machine: 133.4 ms simulated in
+`make sim-full` on f721478 (RTL of 28bb38c, harness of 4c6c8c4), one core on a shared machine: 133.4 ms simulated in
 3,275 s (24.5 s per simulated ms).
 
 ```
@@ -34,7 +34,17 @@ the meshes only partly loaded. Once the case is configured no line splits. The m
 control starts no line with run at 0, so it counts none of them, which matches doc/interface.rst.
 The case run_stop shows the count rising in a frame with run at 1 (runs/sim-run-stop.md).
 
+## Cache floor on 3f2e9f9
+
 On 3f2e9f9 the case shows no line at all: every line of both panels is black and both underrun
-counters reach 2,304, every line of the three frames scanned after the configuration. This is the symptom of the tile
-cache's warm-up deadlock mended at 6a8e1eb, but the cause was not confirmed with prints in that
-run.
+counters reach 2,304. A third copy, 3f2e9f9 with only the cache floor mend of 6a8e1eb applied,
+finishes lines again, so the warm-up deadlock of the tile cache is what blanks the case there.
+
+| Figure | 3f2e9f9 | 3f2e9f9 with 6a8e1eb | f721478 |
+|---|---|---|---|
+| Lines matched of 3,578 | 0 | 640 | 660 |
+| Underruns, left / right | 2,304 / 2,304 | 1,370 / 2,206 | 1,351 / 2,208 |
+| SPLIT_COUNT | 22,631 | 22,711 | 0 |
+| Simulated in | 3,296 s | 2,860 s | 3,275 s |
+
+The case stays outside CI, since one run takes close to an hour of one core.
