@@ -227,12 +227,11 @@ behaviour):
   floor mend of 6a8e1eb alone it finishes 640 lines (runs/sim-full-f721478.md). The short cases
   pass on 3f2e9f9 too, because their footprint lies mostly above the source. The cache unit cases
   warm_floor and warm_floor_other_eye show it in CI.
-- Case osc_stop_short underruns on 5 lines: after a 5 us (or 15 us) `osc_clk` stop the returning
-  layers enter in mid-frame, and the scene's first line finds its cache cold (460 misses, 5,474
-  `clk_warp` clocks against 1,861 a line), which uses up the three-line lead. It is listed in
-  tests/cases/tb/known_misses.txt and runs in `make sim-top`. A layer returning in mid-frame has no
-  footprint walk before it is shown (see Not built).
 - A host transfer cut by an oscillator stop is not tested: each stop waits for an idle SPI port.
+- The clock stop cases check that no count is lower after the stop, but every count reads 0 in
+  them, so that check has run on zeros only.
+- In run_stop the split count of the five lines that the model also draws black is taken with the
+  layer masks of the other lines and the pose of the nearest line, since their pixels cannot tell.
 - The sensor and symbology input budgets in doc/pins.rst rest on assumed figures (source clock
   to output, board skew, I/O delays, flop setup and hold), and nextpnr cannot check them.
 - `make sim-full` reads SPLIT_COUNT 0 since the `CONTROL.run` mend. At 3f2e9f9 the same case
@@ -247,6 +246,11 @@ tests/cases/fault/known_misses.txt):
   reset_streams): the receiver finds its word alignment 0.777 ms (37.6 lines) after the reset,
   where the budget assumes 3 lines (`hmd_scene_align`, not traced), and the publish then waits
   through the output blanking. Sensor 1.319 ms and symbology 2.346 ms pass.
+- Case osc_stop_short underruns on 5 lines: after a 5 us (or 15 us) `osc_clk` stop the returning
+  layers enter in mid-frame, and the scene's first line finds its cache cold (460 misses, 5,474
+  `clk_warp` clocks against 1,861 a line), which uses up the three-line lead. It is listed in
+  tests/cases/tb/known_misses.txt and runs in `make sim-top`. A layer returning in mid-frame has no
+  footprint walk before it is shown (see Not built).
 - Planted fault 7 (the SDRAM port's pick client losing its top bit) survives `make
   mem-test-port`, whose bench has two clients, so the top bit is never set; it is listed as
   missed in tests/cases/mutants/table.csv. A three-client version of that bench failed on the
