@@ -558,12 +558,17 @@ bool Reference::newest_black(int eye, int line, uint64_t start_ps, unsigned miss
                        [](const picture::Rgb& p) { return p.red == 0 && p.green == 0 && p.blue == 0; });
 }
 
-int Reference::splits(int eye, int line, const LineFinding& finding) {
+Reference::Candidate Reference::candidate_of(const LineFinding& finding) {
     Candidate c;
     c.frames = finding.frames;
     c.pose = finding.serial >= 0 ? pose_by_serial(finding.serial, UINT64_MAX) : nullptr;
     c.world_masked = finding.world_masked;
     c.missing = finding.missing;
+    return c;
+}
+
+int Reference::splits(int eye, int line, const LineFinding& finding) {
+    Candidate c = candidate_of(finding);
     auto trace = std::make_unique<picture::LineTrace>();
     render(eye, line, c, trace.get());
     return trace->splits;
@@ -571,11 +576,7 @@ int Reference::splits(int eye, int line, const LineFinding& finding) {
 
 void Reference::explain(std::FILE* out, int eye, int line, const std::vector<uint32_t>& pixels,
                         const LineFinding& finding, unsigned limit) {
-    Candidate c;
-    c.frames = finding.frames;
-    c.pose = finding.serial >= 0 ? pose_by_serial(finding.serial, UINT64_MAX) : nullptr;
-    c.world_masked = finding.world_masked;
-    c.missing = finding.missing;
+    Candidate c = candidate_of(finding);
     auto trace = std::make_unique<picture::LineTrace>();
     picture::Line expected = render(eye, line, c, trace.get());
     std::fprintf(out, "eye %d line %d scene %s sensor %s symbology %s serial %d world masked %d left out 0x%x\n", eye,

@@ -167,6 +167,7 @@ private:
         LayerFrame ring;
     };
 
+    Candidate candidate_of(const LineFinding& finding);
     const std::vector<uint16_t>& scene_frame(const LayerFrame& f);
     const std::vector<uint8_t>& gray_frame(int layer, const LayerFrame& f);
     const picture::Model& model_for(const LayerFrames& frames, unsigned missing);

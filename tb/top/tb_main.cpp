@@ -1161,6 +1161,19 @@ int main(int argc, char** argv) {
         }
     };
 
+    // clk_mem: every stored layer is masked from the next line started until a frame sent after the
+    // release is published and latched. Lines started before the reset may still be shown.
+    auto memory_reset_begin = [&]() {
+        sdram_a.controller_reset(now, true);
+        sdram_b.controller_reset(now, true);
+        for (auto& s : sources) {
+            s.mask_allowed = true;
+            s.memory_reset = true;
+            s.memory_reset_ps = now;
+            s.first_frame_after_reset = INT64_MAX;
+        }
+    };
+
     auto domain_reset_end = [&](DomainReset& d) {
         d.end_ps = now;
         std::printf("%.3f us: %s reset ends\n", now / 1e6, d.domain.c_str());
@@ -1247,18 +1260,7 @@ int main(int argc, char** argv) {
         d.holding = true;
         d.assert_ps = now;
         d.clock_level = *d.clock & 1;
-        // clk_mem: every stored layer is masked from the next line started until a frame sent after
-        // the release is published and latched. Lines started before the reset may still be shown.
-        if (d.domain == "mem") {
-            sdram_a.controller_reset(now, true);
-            sdram_b.controller_reset(now, true);
-            for (auto& s : sources) {
-                s.mask_allowed = true;
-                s.memory_reset = true;
-                s.memory_reset_ps = now;
-                s.first_frame_after_reset = INT64_MAX;
-            }
-        }
+        if (d.domain == "mem") memory_reset_begin();
         if (d.domain == "warp") {
             spi.abort(now);
             board_reset_until = UINT64_MAX;
@@ -1480,17 +1482,7 @@ int main(int argc, char** argv) {
     auto reset_asserted = [&](ClockStop& stop, DomainReset& d) {
         std::printf("%.3f us: rst_%s asserted, %.3f us after the %s stop\n", now / 1e6, d.domain.c_str(),
                     (now - stop.stop_ps) / 1e6, stop.clock.c_str());
-        // clk_mem: as a forced reset, every stored layer may be masked until a frame sent after the release
-        if (d.domain == "mem") {
-            sdram_a.controller_reset(now, true);
-            sdram_b.controller_reset(now, true);
-            for (auto& s : sources) {
-                s.mask_allowed = true;
-                s.memory_reset = true;
-                s.memory_reset_ps = now;
-                s.first_frame_after_reset = INT64_MAX;
-            }
-        }
+        if (d.domain == "mem") memory_reset_begin();
     };
     auto reset_released = [&](ClockStop& stop, DomainReset& d) {
         std::printf("%.3f us: rst_%s released, %.3f us after the %s stop\n", now / 1e6, d.domain.c_str(),
