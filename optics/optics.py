@@ -89,11 +89,15 @@ def mesh_nodes(optics, eye, color):
     return np.round(directions(optics, eye, color, x, y) * ONE).astype(np.int64)
 
 
-def mesh_text(optics):
+def mesh_text(optics, edit=None):
+    """Mesh file text; edit, when given, takes and returns each eye and color's nodes."""
     lines = []
     for eye in range(2):
         for color in range(3):
-            for dx, dy, dz in mesh_nodes(optics, eye, color):
+            nodes = mesh_nodes(optics, eye, color)
+            if edit is not None:
+                nodes = edit(nodes)
+            for dx, dy, dz in nodes:
                 lines.append(f"{dx} {dy} {dz}")
     return "\n".join(lines) + "\n"
 

@@ -568,7 +568,8 @@ int main(int argc, char** argv) {
 
     auto run_frame_start = [&](uint64_t t) {
         int64_t raster = left_frame_index + 1;
-        timers.at(t + static_cast<uint64_t>(output_frame_ps - 2 * kLinePs), [&, raster]() {
+        uint64_t latch = t + static_cast<uint64_t>(output_frame_ps - 2 * kLinePs);  // line V + 1
+        timers.at(latch, [&, raster]() {
             sdram_at_frame_end[raster] = {sdram_a.count_read + sdram_b.count_read,
                                           sdram_a.count_write + sdram_b.count_write};
         });
@@ -597,7 +598,6 @@ int main(int argc, char** argv) {
             SpiTransfer write = spi_write(0x0001, {value});
             write.urgent = true;
             write.label = "CONTROL";
-            uint64_t latch = t + static_cast<uint64_t>(output_frame_ps - 2 * kLinePs);
             write.done = [&, value, latch](const SpiTransfer& x) {
                 std::string item = "CONTROL writes land before their latch";
                 std::string text = format("CONTROL 0x%x written at %.3f us, line V + 1 at %.3f us", value,
@@ -1174,18 +1174,20 @@ int main(int argc, char** argv) {
         }
     };
 
+    // every writer starts again as after a return
+    auto memory_reset_end = [&]() {
+        sdram_a.controller_reset(now, false);
+        sdram_b.controller_reset(now, false);
+        for (int layer = 0; layer < kStored; ++layer) {
+            reference.source_returned(layer, source_frame(layer), source_line(layer) + 1, now);
+            sources[layer].first_frame_after_reset = static_cast<int64_t>(source_frame(layer));
+        }
+    };
+
     auto domain_reset_end = [&](DomainReset& d) {
         d.end_ps = now;
         std::printf("%.3f us: %s reset ends\n", now / 1e6, d.domain.c_str());
-        if (d.domain == "mem") {
-            sdram_a.controller_reset(now, false);
-            sdram_b.controller_reset(now, false);
-            // every writer starts again as after a return
-            for (int layer = 0; layer < kStored; ++layer) {
-                reference.source_returned(layer, source_frame(layer), source_line(layer) + 1, now);
-                sources[layer].first_frame_after_reset = static_cast<int64_t>(source_frame(layer));
-            }
-        }
+        if (d.domain == "mem") memory_reset_end();
         if (d.domain == "warp") board_reset_until = now;
         if (d.layer >= 0) {
             Source& s = sources[d.layer];
@@ -1487,14 +1489,7 @@ int main(int argc, char** argv) {
     auto reset_released = [&](ClockStop& stop, DomainReset& d) {
         std::printf("%.3f us: rst_%s released, %.3f us after the %s stop\n", now / 1e6, d.domain.c_str(),
                     (now - stop.stop_ps) / 1e6, stop.clock.c_str());
-        if (d.domain == "mem") {
-            sdram_a.controller_reset(now, false);
-            sdram_b.controller_reset(now, false);
-            for (int layer = 0; layer < kStored; ++layer) {
-                reference.source_returned(layer, source_frame(layer), source_line(layer) + 1, now);
-                sources[layer].first_frame_after_reset = static_cast<int64_t>(source_frame(layer));
-            }
-        }
+        if (d.domain == "mem") memory_reset_end();
         if (d.domain == "pix") {
             panels_undefined = false;
             pending[0].valid = pending[1].valid = false;
@@ -1897,12 +1892,12 @@ int main(int argc, char** argv) {
             ++evaluated;
 
             // SPLIT_COUNT
-            uint64_t line_zero = frame.vsync_ps + static_cast<uint64_t>(30 * kLinePs);
+            auto line_zero = [](const RunFrame& f) { return f.vsync_ps + static_cast<uint64_t>(30 * kLinePs); };
             uint32_t rise = next.split_count - frame.split_count;
             std::string text = format("%s: SPLIT_COUNT %u to %u", name.c_str(), frame.split_count, next.split_count);
             if (!next.split_read) {
                 checks.fail(run ? rise_item : split_item, name + ": SPLIT_COUNT not read at its end");
-            } else if (frame.split_sampled_ps >= line_zero || next.split_sampled_ps >= next.vsync_ps + static_cast<uint64_t>(30 * kLinePs)) {
+            } else if (frame.split_sampled_ps >= line_zero(frame) || next.split_sampled_ps >= line_zero(next)) {
                 checks.fail(run ? rise_item : split_item, text + ", a read was taken after line 0 could start");
             } else if (!run) {
                 if (rise) checks.fail(split_item, text);

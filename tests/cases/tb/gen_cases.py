@@ -85,21 +85,19 @@ def footprint_rows(model, lines, focal, amplitude, tilt):
     return float(v.min()), float(v.max())
 
 
-def stretched_mesh_text(model, column, shifts):
-    """Mesh text of the optics with node columns column, column + 1, ... moved right by shifts (texels)."""
-    lines = []
-    for eye in range(2):
-        for color in range(3):
-            nodes = optics.mesh_nodes(model, eye, color).reshape(optics.MESH_ROWS, optics.MESH_COLUMNS, 3)
-            for offset, shift in enumerate(shifts):
-                dz = nodes[:, column + offset, 2]
-                nodes[:, column + offset, 0] += np.round(shift * dz * 64.0 / optics.PROJ_F).astype(np.int64)
-            lines += [f"{dx} {dy} {dz}" for dx, dy, dz in nodes.reshape(-1, 3)]
-    return "\n".join(lines) + "\n"
+def stretched_columns(column, shifts):
+    """Mesh edit that moves node columns column, column + 1, ... right by shifts (texels)."""
+    def edit(nodes):
+        nodes = nodes.reshape(optics.MESH_ROWS, optics.MESH_COLUMNS, 3)
+        for offset, shift in enumerate(shifts):
+            dz = nodes[:, column + offset, 2]
+            nodes[:, column + offset, 0] += np.round(shift * dz * 64.0 / optics.PROJ_F).astype(np.int64)
+        return nodes.reshape(-1, 3)
+    return edit
 
 
 def write_case(name, model, settings, focal=optics.PROJ_F, layers=ALL_LAYERS, alert_rows=12, short=True,
-               mesh_text=None):
+               mesh_edit=None):
     folder = os.path.join(HERE, name)
     os.makedirs(folder, exist_ok=True)
     lines = settings["vlines"]
@@ -123,7 +121,7 @@ def write_case(name, model, settings, focal=optics.PROJ_F, layers=ALL_LAYERS, al
     with open(os.path.join(folder, "regs.txt"), "w") as out:
         out.write("".join(f"{address:04x} {value:x}\n" for address, value in writes))
     with open(os.path.join(folder, "meshes.txt"), "w") as out:
-        out.write(mesh_text or optics.mesh_text(model))
+        out.write(optics.mesh_text(model, mesh_edit))
     write_pgm(os.path.join(folder, "alerts.pgm"), alert_picture(alert_rows if ALERTS in layers else 0), 3)
 
 
@@ -186,7 +184,7 @@ def main():
     # sample about 3.2 texels a pixel and every pair there is split.
     write_case("run_stop", steepest,
                dict(base, vlines=16, frames=4, run_schedule="0,0,1,0", max_ms=30),
-               mesh_text=stretched_mesh_text(steepest, 11, (72, 54, 36, 18)))
+               mesh_edit=stretched_columns(11, (72, 54, 36, 18)))
 
     # Two whole 1024 x 768 frames during the turn, all meshes and the whole alert layer. The pose
     # passes through zero in the checked frames.
