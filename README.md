@@ -97,7 +97,7 @@ the CI row.
 | TMR copies survive synthesis | 277 triplicated registers, 3,422 bits | `make synth` at eac6a86 |
 | Every crossing of the netlist synchronized as doc/clocks.rst names it | `make crossings` passes on the synthesized design, the multipliers with their registers in the DSP blocks now modelled as clocked cells; `make crossings-selftest` fails each planted case, a clk_mem register straight into a clk_warp multiplier among them | `make crossings` at 3544881 (RTL of 28bb38c), with the held-data allowance of the frame control narrowed to the buffer bits and the selftest case live_beside_held |
 | Pin plan | 167 of 205 balls, LVDS outputs on A pads, one VCCIO per bank | `make pack` at eac6a86 |
-| CI | `.ci/run` passed from a fresh clone with an empty HOME in 17 min 30 s at 673625e (19 min 14 s at efd5dbf) (`make -j8 TB_JOBS=8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with its 15 cases, reset_streams and osc_stop_short its known misses, synthesis with the TMR check, pack with the input register check, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at 673625e |
+| CI | `.ci/run` passed from a fresh clone with an empty HOME in 17 min 42 s at 66622d2 (17 min 30 s at 673625e) (`make -j8 TB_JOBS=8 test`): lint, every unit test with ring-test, model tests, perf, `make sim` with its 15 cases, reset_streams and osc_stop_short its known misses, synthesis with the TMR check, pack with the input register check, the planted faults (3 caught, row 7 listed as missed) and `make fault` | `.ci/run` at 66622d2 |
 
 
 ### Full-size place and route
